@@ -1,0 +1,143 @@
+Units and their ports
+=====================
+
+The core RTL in ``rtl/core`` is written as chip code. It uses the library cells below for every memory, clock gate, clock divider and synchronizer, and never instantiates an ECP5 primitive. ``rtl/fpga`` maps the library cells onto the device and holds the top level ``hub_top`` with its pins, PLLs and I/O cells. Simulation of the core alone uses the behavioural cells in ``rtl/core/lib``. The FPGA build and the pin-level testbench use ``rtl/fpga/lib`` in their place.
+
+All resets are active low, asserted asynchronously and released synchronously. A stream uses ``valid`` and ``ready``, and a word moves in every cycle in which both are high. A packet inside the core is a 68-bit word ``{type[3:0], payload[63:0]}``. Its channel is given by the stream it travels on and its sequence number exists only on the lane.
+
+Library cells
+-------------
+
+.. table:: Library cells
+
+   =================  ==============================================  =============================================
+   Cell               Ports                                           FPGA mapping
+   =================  ==============================================  =============================================
+   lib_sram_sdp       clk, wr_en, wr_addr, wr_data, rd_en, rd_addr,   DP16KD, read data one cycle after rd_en
+                      rd_data; parameters WIDTH, DEPTH
+   lib_sram_dc        wr_clk, wr_en, wr_addr, wr_data, rd_clk,        DP16KD with two clocks
+                      rd_en, rd_addr, rd_data
+   lib_fifo_dc        wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data,  Gray pointers, two-flop synchronizers, reset
+                      wr_level; rd_clk, rd_rst_n, rd_valid,           handshake; storage in lib_sram_dc or in
+                      rd_ready, rd_data, rd_level; WIDTH, DEPTH_LOG2, registers when RAM_STYLE is "reg"
+                      RAM_STYLE
+   lib_sync           clk, rst_n, d, q; WIDTH, RESET_VALUE            two flip-flops per bit
+   lib_reset_sync     clk, rst_in_n, rst_out_n                        asynchronous assert, two-flop release
+   lib_clock_gate     clk, enable, test_enable, gclk                  gclk is clk; the gated logic also keeps the
+                                                                      enable in its own code
+   lib_clock_divider  clk, rst_n, clk_out, clk_en; parameter DIVIDE   clk_out is clk and clk_en pulses once every
+                                                                      DIVIDE cycles; the chip view gives a divided
+                                                                      clk_out and a constant clk_en
+   =================  ==============================================  =============================================
+
+Logic behind a clock gate or divider is written as ``always @(posedge gclk) if (enable)`` or ``if (clk_en)``, so it is correct in both views and no gated or divided clock reaches a flip-flop clock pin in the FPGA build.
+
+lib_fifo_dc clears both pointers when either side is reset. Each side holds ``wr_ready`` or ``rd_valid`` low from its own reset until it has seen the other side leave reset, so no transfer is accepted while either side is in reset.
+
+Lane PHY
+--------
+
+``lane_phy`` runs on the lane clock of its side (125 MHz) and connects one port's pins to its link layer. Pins are reached through a 4-bit word each way, bit 0 being the first on the wire, and an abstract delay line.
+
+.. table:: lane_phy ports
+
+   ==============  ===  =====  ===================================================================
+   Port            Dir  Width  Meaning
+   ==============  ===  =====  ===================================================================
+   clk             in   1      lane clock
+   rst_n           in   1      lane reset
+   rx_bits         in   4      deserialized input, bit 0 received first
+   tx_bits         out  4      serializer input, bit 0 sent first
+   delay_step      out  1      move the input delay one tap (FPGA: DELAYF MOVE, high for one cycle)
+   delay_up        out  1      direction of the step, 1 adds delay
+   delay_reset     out  1      return the delay to tap 0 (FPGA: DELAYF LOADN, active high here)
+   delay_limit     in   1      the delay is at either end of its range (FPGA: DELAYF CFLAG)
+   tx_pkt_valid    in   1      a packet is offered
+   tx_pkt          in   80     the offered packet, sequence number filled in
+   tx_pkt_take     out  1      the PHY latched tx_pkt at the start of a slot
+   tx_os_type      in   8      ordered-set type to send when the PHY sends a set
+   tx_os_data      in   32     D0 in bits 31:24 to D3 in bits 7:0
+   tx_os_urgent    in   1      send the set at the next slot ahead of any non-trigger packet
+   tx_os_take      out  1      the PHY latched the ordered set
+   rx_pkt_valid    out  1      one cycle: a packet with good CRC and no code error
+   rx_pkt          out  80     the received packet
+   rx_os_valid     out  1      one cycle: an ordered set whose inverted copy matched
+   rx_os_type      out  8
+   rx_os_data      out  32
+   rx_error        out  1      one cycle: a slot was discarded (CRC, code or disparity error, or
+                               a comma out of place)
+   rx_locked       out  1      eye found, slots aligned, lock not lost
+   rx_tap          out  7      current delay tap, for status
+   ==============  ===  =====  ===================================================================
+
+The link layer offers its best packet and its current ordered set in every cycle and may change them in any cycle. The PHY decides at each slot start, which keeps a late trigger ahead of anything not yet started.
+
+Link layer
+----------
+
+``link_layer`` holds one port's channel queues, retransmit buffers and block handshake. Its lane side runs on the side's lane clock and connects to ``lane_phy`` by the ports above with the directions reversed. Its core side runs on ``core_clk``. Channel c of a flat vector uses bits ``[c*68 +: 68]``.
+
+.. table:: link_layer core-side ports
+
+   =================  ===  ======  ==================================================================
+   Port               Dir  Width   Meaning
+   =================  ===  ======  ==================================================================
+   core_clk           in   1
+   core_rst_n         in   1
+   core_rx_valid      out  3       per channel, a received packet is waiting
+   core_rx_ready      in   3
+   core_rx_data       out  3*68
+   core_rx_block_end  out  1       readout channel: this packet is the last of its block
+   core_rx_block_bad  out  1       readout channel: the block's EOB checksum failed
+   core_tx_valid      in   3       per channel, a packet to send
+   core_tx_ready      out  3
+   core_tx_data       in   3*68
+   core_port_up       out  1       the link is up (start-up exchange complete)
+   core_port_restart  out  1       one cycle: the link came up with a new session, transfers in
+                                   flight on it were lost
+   =================  ===  ======  ==================================================================
+
+Parameter ``READOUT_DEPTH_LOG2`` sets the readout receive queue, 9 (512 packets, four blocks) on downstream ports and 4 on the uplink. The link layer inserts EOB on the readout channel after 128 packets or after a TRM, and waits for the ACK before it sends the next block.
+
+Crossbar
+--------
+
+``crossbar`` runs on ``core_clk``. It connects to all thirteen link layers' core sides (ports in bits ``[p*3+c]``), broadcasts requests from the uplink to the active downstream ports, merges their replies for the trigger and slow-control channels, and passes the readout request to the sub-event builder. The readout data of ports 1 to 12 goes to the builder directly.
+
+.. table:: crossbar to sub-event builder
+
+   ===============  ===  =====  ====================================================================
+   Port             Dir  Width  Meaning
+   ===============  ===  =====  ====================================================================
+   readout_start    out  1      one cycle: a readout request was broadcast
+   readout_number   out  16     its trigger number
+   readout_type     out  8      its readout type (HDR bits 31:24)
+   readout_ports    out  12     ports 1 to 12 that received it
+   readout_done     in   1      one cycle: the sub-event is closed
+   readout_missing  in   12     ports that gave no complete transfer
+   readout_status   in   16     status bits for the uplink's status transfer
+   active_ports     out  12     the active-port mask
+   ===============  ===  =====  ====================================================================
+
+Sub-event builder to gigabit port
+---------------------------------
+
+.. table:: event stream (core_clk)
+
+   ===========  ===  =====  ==========================================================================
+   Port         Dir  Width  Meaning
+   ===========  ===  =====  ==========================================================================
+   event_valid  out  1
+   event_ready  in   1
+   event_data   out  64     sub-event words in order
+   event_last   out  1      the last word of a sub-event (trailer 1)
+   event_late   out  1      the sub-event carries late data, stable for the whole sub-event
+   event_seq    out  32     sub-event sequence number, stable for the whole sub-event
+   ===========  ===  =====  ==========================================================================
+
+``gbe_port`` takes this stream through a dual-clock FIFO into ``gbe_tx_clk``, cuts it into datagrams, and drives RGMII through the I/O cells as rising-edge and falling-edge nibbles (``rgmii_txd_rise``, ``rgmii_txd_fall``, ``rgmii_tx_ctl_rise``, ``rgmii_tx_ctl_fall``, and the same names with ``rx`` on ``gbe_rx_clk``). Its receive side checks the FCS, answers ARP requests for the hub's IP address, and obeys PAUSE frames, which are the event builder's back-pressure.
+
+Hub core and top level
+----------------------
+
+``hub_core`` instantiates the thirteen lane PHYs and link layers, the crossbar, the sub-event builder and the gigabit port. Ports 0 to 6 run on ``lane_clk[0]`` (left side) and ports 7 to 12 on ``lane_clk[1]`` (right side). Lane port p uses ``lane_rx_bits[4*p +: 4]`` and the same slice of the other lane vectors. ``hub_top`` adds the pins, the PLLs, each side's ECLKSYNCB and CLKDIVF, DELAYF with IDDRX2F and ODDRX2F on every lane, ODDRX1F and IDDRX1F on RGMII, the reset synchronizers and an output register in the I/O cell of every output.
