@@ -169,7 +169,11 @@ Network addresses
 Sub-events
 ----------
 
-The sub-event builder collects the readout of one trigger from every port that was active when the readout request went out. It reads one block at a time from each port in rotation, so all readout queues drain and refill together. A sub-event is a sequence of 64-bit words.
+The sub-event builder collects the readout of one trigger from every port that was active when the readout request went out. It reads one block at a time from each port in rotation, so all readout queues drain and refill together. In round r it takes block r of every port in port order, waiting for that block if it has not arrived, and it skips a port whose transfer ended in an earlier round. The order of blocks in a sub-event therefore depends only on the transfers' lengths, never on their timing. A port that drops, restarts or passes the readout time-out is marked missing and skipped from then on. The blocks already taken from it stay in the sub-event.
+
+A transfer whose HDR carries a trigger number other than the open sub-event's belongs to a sub-event already closed. The builder sends it alone as a late sub-event (header, that port's blocks, trailer with the late flag) and then goes on with the open one.
+
+A sub-event is a sequence of 64-bit words.
 
 .. table:: Sub-event words
 
