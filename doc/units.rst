@@ -19,8 +19,8 @@ Library cells
                       rd_en, rd_addr, rd_data
    lib_fifo_dc        wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data,  Gray pointers, two-flop synchronizers, reset
                       wr_level; rd_clk, rd_rst_n, rd_valid,           handshake; storage in lib_sram_dc or in
-                      rd_ready, rd_data, rd_level; WIDTH, DEPTH_LOG2, registers when RAM_STYLE is "reg"
-                      RAM_STYLE
+                      rd_ready, rd_data, rd_level; WIDTH,             registers when RAM_STYLE is "reg"
+                      DEPTH_LOG2, RAM_STYLE
    lib_sync           clk, rst_n, d, q; WIDTH, RESET_VALUE            two flip-flops per bit
    lib_reset_sync     clk, rst_in_n, rst_out_n                        asynchronous assert, two-flop release
    lib_clock_gate     clk, enable, test_enable, gclk                  gclk is clk; the gated logic also keeps the
