@@ -1,0 +1,110 @@
+Trigger latency
+===============
+
+A trigger packet must leave every downstream port within 1.2 us of arriving at the uplink, under full readout load. The trigger channel has its own queues, its own sequence numbers and the highest priority at every transmitter, so the only traffic that can delay a trigger is the slot already on the wire ahead of it.
+
+Origin of the bound
+-------------------
+
+The specification's figure follows from the reference network, in which a trigger crosses at most ten hops within 5 us at a lane rate of 2 Gb/s ("The HADES DAQ System: Trigger and Readout Board Network", sections V.A and V.C). One hop therefore has 500 ns. A packet with its CRC is 88 bits, or 110 bit times after 8b/10b coding.
+
+.. table:: Per-hop share scaled to the lane rate
+
+   ==============================================  ===========  ===========
+   Item                                            2 Gb/s       500 Mb/s
+   ==============================================  ===========  ===========
+   one packet with CRC (110 bit times)             55 ns        220 ns
+   four packet times in a hop                      220 ns       880 ns
+   logic, the rest of the 500 ns share             280 ns       280 ns
+   hop                                             500 ns       1160 ns
+   ==============================================  ===========  ===========
+
+Packet times scale with the lane rate while the logic time does not, so a hop at 500 Mb/s takes 4 x 220 + 280 = 1160 ns. The specification keeps the customer's 1.2 us as the limit.
+
+Measured bound
+--------------
+
+The latency of one trigger at one downstream port is measured from the first bit of the trigger packet at the uplink receive pins to the last bit of the same packet at that port's transmit pins. The bound must hold at every downstream port, under full readout load and with bit errors on the readout traffic.
+
+Three slot times of the path are spent on the wire and cannot be shortened.
+
+.. table:: Wire time
+
+   ============================================================  =========
+   Part                                                          Time
+   ============================================================  =========
+   trigger received whole, since its CRC comes last              220 ns
+   slot already on the output lane, at most                      220 ns
+   trigger sent whole                                            220 ns
+   total                                                         660 ns
+   ============================================================  =========
+
+The slot already on the output lane costs at most one slot because a trigger that is waiting when a slot starts is sent even when an ordered set is due, and the transmitter holds no packet beyond the one on the wire. That leaves 1200 - 660 = 540 ns for the hub's logic, clock crossings included. The design target for the logic is 320 ns (19 core cycles), so that the four-packet view of a hop also stays within the limit (4 x 220 + 320 = 1200 ns).
+
+.. table:: Logic on the trigger path
+
+   ==============================================  ====================  ========
+   Stage                                           Cycles                Time
+   ==============================================  ====================  ========
+   uplink PHY receive, last CRC bit at the pins    7 lane                56 ns
+   to good packet out
+   link receive, sequence check and write into     2 lane                16 ns
+   the trigger queue
+   lane-to-core crossing                           1 lane + 3 core       58 ns
+   crossbar broadcast                              3 core                50 ns
+   core-to-lane crossing                           1 core + 3 lane       41 ns
+   link transmit select                            2 lane                16 ns
+   downstream PHY transmit, slot start to first    7 lane                56 ns
+   bit at the pins
+   total                                                                 293 ns
+   ==============================================  ====================  ========
+
+A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 293 = 953 ns in the worst case, which leaves 27 ns against the design target and 247 ns against the specification's limit.
+
+Errors on other traffic
+-----------------------
+
+Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore never delays the trigger behind it. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it.
+
+Only a trigger packet that is itself corrupted is outside the bound. The hub discards it and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
+
+.. table:: Retransmit round trip for a corrupted trigger
+
+   ============================================================  =========
+   Step                                                          Time
+   ============================================================  =========
+   error found by the uplink PHY                                 56 ns
+   retransmit request issued by the link layer                   16 ns
+   slot already on the uplink transmit lane, at most             220 ns
+   PHY transmit to the first bit at the pins                     56 ns
+   retransmit request sent whole                                 220 ns
+   far end receive and link layer                                72 ns
+   slot already on the far end's lane, at most                   220 ns
+   far end PHY transmit                                          56 ns
+   resend marker sent whole                                      220 ns
+   total, plus the cable delay in each direction                 1136 ns
+   ============================================================  =========
+
+The replayed trigger follows the resend marker directly, and from its first bit the 1.2 us bound applies again.
+
+Measurement in the testbench
+----------------------------
+
+The top-level testbench measures the latency at the pins of the RTL. The far-end model of the uplink records the time at which it drives the first bit of each trigger packet, and every downstream far-end model records the time at which it receives the last bit of that trigger. The testbench pairs the two times by trigger number and fails the run if any trigger at any port takes longer than 1.2 us or never arrives. It reports the largest latency against the 953 ns of the tables above.
+
+The load during the measurement is as follows:
+
+- Every downstream far end sends readout blocks back to back, and the uplink far end sends readout requests and slow-control requests between the triggers.
+- Triggers are injected at random offsets to the slot boundaries, so that the wait for the slot on each downstream lane covers its whole range. One case has a readout packet start on a right-side port one lane cycle before the trigger reaches that port's transmitter.
+- Bit errors are injected into uplink readout packets directly ahead of a trigger, and into downstream lanes so that readout replays run while triggers are sent.
+- Corrupted trigger packets are injected in a separate case, which checks the bound plus one retransmit round trip.
+
+Bound from the routed design
+----------------------------
+
+The simulation counts whole clock cycles. Every stage in the table is a whole number of cycles of a clock that meets its period in the routed design, so the routed delays inside a clock domain cannot lengthen it. What the cycle count does not contain is added from the routed timing report:
+
+- the input path from the uplink receive pins to the IDDRX2F and the output path from the ODDRX2F to the transmit pins, with the edge-clock insertion delay of each side,
+- the data path of each crossing, which must be shorter than one period of the destination clock so that the one cycle allowed for the synchronizer covers it (see :doc:`clocks_resets`).
+
+The release flow adds the pin delays to the 953 ns and checks both crossings of the trigger path against their bounds. The result must stay under 1.2 us at every downstream port.
