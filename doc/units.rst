@@ -97,7 +97,7 @@ Link layer
                                    flight on it were lost
    =================  ===  ======  ==================================================================
 
-Parameter ``READOUT_DEPTH_LOG2`` sets the readout receive queue, 9 (512 packets, four blocks) on downstream ports and 4 on the uplink. The link layer inserts EOB on the readout channel after 128 packets or after a TRM, and waits for the ACK before it sends the next block.
+Parameter ``READOUT_DEPTH_LOG2`` sets the readout receive queue, 9 (512 packets, four blocks) on downstream ports and 8 (256 packets, two blocks) on the uplink. The receiver acknowledges a block only while room for a whole block of 128 packets remains after it, so no queue may be shorter than two blocks. The link layer inserts EOB on the readout channel after 128 packets or after a TRM, and waits for the ACK before it sends the next block.
 
 Crossbar
 --------
