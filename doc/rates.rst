@@ -1,0 +1,131 @@
+Rates and depths
+================
+
+The hub must carry every lane at line rate in both directions, deliver at least 100 MB/s of UDP payload with all twelve downstream ports contributing, and capture the traffic of three ports into the SDRAM without losing a record.
+
+Lane
+----
+
+A lane runs at 500 Mb/s with 8b/10b coding, so a symbol takes 20 ns. Packets and ordered sets both fill an 11-symbol slot of 220 ns, which gives 4.545 million slots a second. The transmitter sends an ordered set after at most eight packets, so at full load eight of every nine slots carry a packet.
+
+.. table:: Lane rates at full load
+
+   ============================================  ==================
+   Quantity                                      Value
+   ============================================  ==================
+   slots                                         4.545 M/s
+   packets (8 of 9 slots)                        4.04 M/s
+   payload (8 bytes a packet)                    32.3 MB/s
+   readout block payload, after EOB and ACK      31.1 MB/s
+   ============================================  ==================
+
+A trigger may take the slot of a due ordered set, which stretches one interval to nine packets. Triggers are rare enough that this does not change the figures.
+
+Core merge load
+---------------
+
+Every packet that the twelve downstream lanes deliver passes one core path that moves one packet per 60 MHz cycle (the merge path for trigger and slow-control replies, or the sub-event builder for readout data). At full load the lanes deliver 12 x 4.04 M = 48.5 million packets a second, which is 81% of the 60 million cycles. Even if every slot carried a packet, the load would be 12 x 4.545 M = 54.5 million, or 91%. The broadcast path towards the downstream ports is a separate path, so the two directions never compete for a cycle.
+
+Readout queues and block acknowledgment
+---------------------------------------
+
+A readout block is at most 128 packets (1 KB of payload) closed by an EOB, and the sender waits for the ACK before it starts the next block. Each downstream port has a readout receive queue of 512 packets, which is four blocks. The uplink's readout receive queue has 256 packets, two blocks, although it only ever holds readout requests.
+
+The receiver acknowledges a block only when, after that block, the queue still has room for one more whole block. An empty downstream queue therefore acknowledges its first three blocks at once and the fourth only when the builder has taken 128 packets. A full queue holds the sender back at a block boundary, and no packet is ever refused in the middle of a block.
+
+The handshake costs each block one acknowledgment round trip, during which the sender's lane carries only ordered sets.
+
+.. table:: Block acknowledgment round trip
+
+   ============================================================  =========
+   Step                                                          Time
+   ============================================================  =========
+   EOB received and checked by the PHY                           56 ns
+   ACK queued by the link layer                                  16 ns
+   slot already on the hub's transmit lane, at most              220 ns
+   PHY transmit to the first bit at the pins                     56 ns
+   ACK sent whole                                                220 ns
+   far end receive and link layer                                72 ns
+   slot already on the far end's lane, at most                   220 ns
+   far end PHY transmit                                          56 ns
+   total, plus the cable delay in each direction                 916 ns
+   ============================================================  =========
+
+A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way the round trip adds 1.02 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
+
+Sub-event builder
+-----------------
+
+The builder takes one block from each port in turn, as given in :doc:`formats`. While it copies a block from one port, every other port's queue refills at its own lane rate, so all twelve queues refill in parallel. The lanes supply 12 x 32.3 MB/s = 388 MB/s, or 373 MB/s after EOB and ACK, against a line that carries at most 125 MB/s. The builder therefore never waits for a port in the middle of a sub-event while at least four ports still have blocks to send (4 x 31.1 MB/s = 124 MB/s).
+
+When the ports' fragments are of about equal size, every port has blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
+
+Each sub-event starts with a fixed cost. The readout request takes up to 1.2 us to reach the front ends, the first packet needs about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so a sub-event costs about 26 us more than its line time, plus the front ends' response time. At twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
+
+The largest sub-event that the formats allow has twelve transfers of 65,535 DAT packets each. With HDR and TRM each transfer is 65,537 packets in 513 blocks, and the sub-event is 792,603 words (6,340,824 bytes in 4,332 datagrams). The rate holds up to this size, as long as the fragments are of about equal size.
+
+Gigabit Ethernet
+----------------
+
+Each datagram is one Ethernet frame. A full frame carries 1472 bytes of UDP payload, of which 8 bytes are the fragment header and 1464 bytes are sub-event data.
+
+.. table:: Bytes on the wire for one full frame
+
+   ====================================  ======
+   Part                                  Bytes
+   ====================================  ======
+   preamble and start delimiter          8
+   MAC header                            14
+   IPv4 header                           20
+   UDP header                            8
+   fragment header                       8
+   sub-event data                        1464
+   frame check sequence                  4
+   inter-frame gap                       12
+   total                                 1538
+   ====================================  ======
+
+At 125 MB/s on the line this is 125 x 1464 / 1538 = 119.0 MB/s of sub-event data, or 119.6 MB/s counted as UDP payload. The 100 MB/s target therefore needs the builder and the MAC to keep the line 84% busy. The short last datagram of each sub-event costs one more frame overhead, which is under 0.2% at twelve ports of 4 KB. PAUSE frames from the event builder stop the line and lower the rate. The target assumes that the event builder sends none.
+
+SDRAM
+-----
+
+The SDRAM runs at 100 MHz with 32 data bits, 400 MB/s raw. The controller is sized for 70% of that, 280 MB/s. The controller expects four banks of 8192 rows of 512 columns (64 MB, a row of 2 KB holds 128 trace records), and every timing figure below is an assumed figure until the part is chosen.
+
+.. table:: Assumed SDRAM timing at 100 MHz
+
+   ==========================================  =======  ======
+   Parameter                                   Time     Cycles
+   ==========================================  =======  ======
+   activate to write (tRCD)                    20 ns    2
+   write recovery (tWR)                        20 ns    2
+   precharge (tRP)                             20 ns    2
+   refresh cycle (tRFC)                        70 ns    7
+   refresh interval (8192 rows in 64 ms)       7.8 us   781
+   ==========================================  =======  ======
+
+Capture writes in row-sized bursts. The controller keeps a row open while records arrive and closes it only when the row is full, so a row of 512 data cycles costs about 8 more cycles for activate, write recovery, precharge and the burst stop, 98.5% efficiency. Refresh is issued at a row change, when no row is open, and takes 7 of every 781 cycles, 0.9%. Capture can therefore use up to 390 MB/s.
+
+Three ports at full load make 3 x 4.04 M = 12.1 million records a second. At 16 bytes a record that is 194 MB/s. If every slot of the three lanes carried a packet, it would be 3 x 4.545 M = 13.6 million records or 218 MB/s, which is the upper bound. Both are within the 280 MB/s of the sizing figure, and the upper bound uses 56% of the raw rate. The rest serves host readback.
+
+Trace FIFO
+----------
+
+Each side of the device passes its records to the SDRAM controller through a dual-clock FIFO. All three chosen ports can sit on one side, so one FIFO must take up to 13.6 million records a second, one every 73 ns. The FIFO must cover the longest time in which the controller writes nothing.
+
+.. table:: Longest write stall
+
+   ============================================================  =======
+   Cause                                                         Time
+   ============================================================  =======
+   record being written when the stall starts                    40 ns
+   row change (tWR, tRP, tRCD)                                   60 ns
+   refresh due at the same row change                            70 ns
+   host readback of one record with two row changes              170 ns
+   FIFO crossing, write to visible at the controller             40 ns
+   total                                                         380 ns
+   ============================================================  =======
+
+A refresh plus a row change, with the record in progress and the crossing, takes 210 ns, in which 3 records arrive. With a host readback in the same stall it is 380 ns and 6 records. The controller writes a record in 4 cycles (40 ns) against one arriving every 73 ns, so any backlog drains after the stall. A record is 128 bits wide, and four DP16KD blocks of 36 bits give that width with 512 entries, so each side's FIFO holds 512 records. That is more than 80 times the need, and it lets the controller serve a host readback of a whole row (about 5.5 us, 75 records) while capture runs.
+
+The ring fills the whole SDRAM by default, 4,194,304 records, which holds about 0.35 s of three ports at full load.
