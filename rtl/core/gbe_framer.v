@@ -1,0 +1,234 @@
+// UDP datagram framer
+
+module gbe_framer (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        enable,
+    input  wire [47:0] source_mac,
+    input  wire [31:0] source_ip,
+    input  wire [15:0] source_port,
+    input  wire [47:0] destination_mac,
+    input  wire [31:0] destination_ip,
+    input  wire [15:0] destination_port,
+
+    input  wire        word_valid,
+    output wire        word_ready,
+    input  wire [65:0] word_data,
+
+    output wire        frame_valid,
+    input  wire        frame_start,
+    input  wire        frame_take,
+    output wire [7:0]  frame_byte,
+    output wire        frame_end,
+    output reg         datagram_sent
+);
+
+    localparam [1:0] TAG_LAST  = 2'b01;
+    localparam [1:0] TAG_START = 2'b10;
+
+    localparam [7:0] DATAGRAM_WORDS = 8'd183;
+    localparam       HEADER_BYTES   = 50;
+
+    wire [1:0]  word_tag  = word_data[65:64];
+    wire [63:0] word_body = word_data[63:0];
+
+    // slot table
+    reg  [1:0]  slot_full;
+    reg  [7:0]  slot_words [0:1];
+    reg  [31:0] slot_seq   [0:1];
+    reg  [15:0] slot_index [0:1];
+    reg  [1:0]  slot_last;
+    reg  [1:0]  slot_late;
+
+    // buffer fill
+    reg         filling;
+    reg         fill_slot;
+    reg  [7:0]  fill_count;
+    reg  [15:0] fill_index;
+    reg  [31:0] fill_seq;
+    reg         fill_late;
+
+    wire fill_room = !slot_full[fill_slot];
+    wire fill_abort = filling && word_valid && word_tag == TAG_START;
+
+    assign word_ready = filling ? (word_tag != TAG_START && fill_room)
+                                : (word_tag != TAG_START || enable);
+
+    wire pop        = word_valid && word_ready;
+    wire store      = pop && filling;
+    wire fill_close = (store && (word_tag == TAG_LAST || fill_count == DATAGRAM_WORDS - 8'd1)) ||
+                      (fill_abort && fill_count != 8'd0);
+    wire close_last = store ? (word_tag == TAG_LAST) : 1'b1;
+    wire [7:0] close_words = store ? fill_count + 8'd1 : fill_count;
+
+    // send side
+    reg         send_slot;
+    reg         send_active;
+    reg  [10:0] send_index;
+    reg  [10:0] send_last_index;
+    reg  [7:0]  read_pointer;
+    reg  [63:0] current_word;
+    reg  [15:0] identification;
+    reg  [18:0] config_sum;
+    reg  [18:0] header_sum;
+    reg  [16:0] folded_sum;
+    reg  [15:0] header_checksum;
+    wire        send_done = send_active && frame_take && frame_end;
+
+    // track slots
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_full     <= 2'b00;
+            slot_last     <= 2'b00;
+            slot_late     <= 2'b00;
+            slot_words[0] <= 8'd0;
+            slot_words[1] <= 8'd0;
+            slot_seq[0]   <= 32'h0;
+            slot_seq[1]   <= 32'h0;
+            slot_index[0] <= 16'h0;
+            slot_index[1] <= 16'h0;
+        end else begin
+            if (send_done)
+                slot_full[send_slot] <= 1'b0;
+            if (fill_close) begin
+                slot_full[fill_slot]  <= 1'b1;
+                slot_words[fill_slot] <= close_words;
+                slot_seq[fill_slot]   <= fill_seq;
+                slot_index[fill_slot] <= fill_index;
+                slot_last[fill_slot]  <= close_last;
+                slot_late[fill_slot]  <= fill_late;
+            end
+        end
+    end
+
+    // Stop filling when a start word arrives early. This happens only after a
+    // reset of the core side cut a sub-event short, and the part already
+    // buffered goes out marked last.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filling    <= 1'b0;
+            fill_slot  <= 1'b0;
+            fill_count <= 8'd0;
+            fill_index <= 16'h0;
+            fill_seq   <= 32'h0;
+            fill_late  <= 1'b0;
+        end else begin
+            if (pop && !filling && word_tag == TAG_START) begin
+                filling    <= 1'b1;
+                fill_count <= 8'd0;
+                fill_index <= 16'h0;
+                fill_seq   <= word_body[31:0];
+                fill_late  <= word_body[32];
+            end
+
+            if (store)
+                fill_count <= fill_count + 8'd1;
+
+            if (fill_close) begin
+                fill_slot  <= ~fill_slot;
+                fill_count <= 8'd0;
+                fill_index <= fill_index + 16'h1;
+            end
+
+            if ((store && word_tag == TAG_LAST) || fill_abort)
+                filling <= 1'b0;
+        end
+    end
+
+    // frame buffer
+    wire [63:0] read_word;
+    wire        read_enable = frame_start ||
+                              (send_active && frame_take &&
+                               (send_index == HEADER_BYTES - 1 ||
+                                (send_index >= HEADER_BYTES && send_index[2:0] == 3'd1)));
+
+    lib_sram_sdp #(
+        .WIDTH (64),
+        .DEPTH (512)
+    ) frame_buffer (
+        .clk     (clk),
+        .wr_en   (store),
+        .wr_addr ({fill_slot, fill_count}),
+        .wr_data (word_body),
+        .rd_en   (read_enable),
+        .rd_addr ({send_slot, frame_start ? 8'd0 : read_pointer}),
+        .rd_data (read_word)
+    );
+
+    // Data byte k sits at send_index 50 + k, so a word ends where
+    // send_index[2:0] is 1 and the next word is loaded then.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_slot       <= 1'b0;
+            send_active     <= 1'b0;
+            send_index      <= 11'd0;
+            send_last_index <= 11'd0;
+            read_pointer    <= 8'd0;
+            current_word    <= 64'h0;
+            identification  <= 16'h0;
+            datagram_sent   <= 1'b0;
+        end else begin
+            datagram_sent <= 1'b0;
+
+            if (frame_start) begin
+                send_active     <= 1'b1;
+                send_index      <= 11'd0;
+                send_last_index <= 11'd49 + {slot_words[send_slot], 3'b000};
+                read_pointer    <= 8'd1;
+            end else if (send_active && frame_take) begin
+                send_index <= send_index + 11'd1;
+                if (read_enable) begin
+                    current_word <= read_word;
+                    read_pointer <= read_pointer + 8'd1;
+                end else if (send_index >= HEADER_BYTES) begin
+                    current_word <= {current_word[55:0], 8'h00};
+                end
+                if (frame_end) begin
+                    send_active    <= 1'b0;
+                    send_slot      <= ~send_slot;
+                    identification <= identification + 16'h1;
+                    datagram_sent  <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // header fields
+    wire [7:0]  words        = slot_words[send_slot];
+    wire [15:0] ip_length    = 16'd36 + {5'b0, words, 3'b000};
+    wire [15:0] udp_length   = 16'd16 + {5'b0, words, 3'b000};
+    wire [7:0]  flags        = {slot_last[send_slot], slot_late[send_slot], 6'b0};
+
+    // Sum the IPv4 header in a pipeline. Its inputs settle at least 32 cycles
+    // before the checksum bytes leave (preamble plus 24 header bytes), and the
+    // pipeline needs four.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_sum      <= 19'h0;
+            header_sum      <= 19'h0;
+            folded_sum      <= 17'h0;
+            header_checksum <= 16'h0;
+        end else begin
+            config_sum      <= 19'h0C511 + {3'b0, source_ip[31:16]} + {3'b0, source_ip[15:0]} +
+                               {3'b0, destination_ip[31:16]} + {3'b0, destination_ip[15:0]};
+            header_sum      <= config_sum + {3'b0, ip_length} + {3'b0, identification};
+            folded_sum      <= {1'b0, header_sum[15:0]} + {14'h0, header_sum[18:16]};
+            header_checksum <= ~(folded_sum[15:0] + {15'h0, folded_sum[16]});
+        end
+    end
+
+    wire [HEADER_BYTES*8-1:0] header = {
+        destination_mac, source_mac, 16'h0800,
+        8'h45, 8'h00, ip_length, identification, 16'h4000, 8'h40, 8'h11, header_checksum,
+        source_ip, destination_ip,
+        source_port, destination_port, udp_length, 16'h0000,
+        slot_seq[send_slot], slot_index[send_slot], flags, 8'h01
+    };
+
+    assign frame_valid = slot_full[send_slot] && !send_active && enable;
+    assign frame_byte  = (send_index < HEADER_BYTES) ? header[(HEADER_BYTES - 1 - send_index) * 8 +: 8]
+                                                     : current_word[63:56];
+    assign frame_end   = (send_index == send_last_index);
+
+endmodule

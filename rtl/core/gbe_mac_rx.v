@@ -1,0 +1,152 @@
+// Gigabit MAC receiver
+
+module gbe_mac_rx (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [3:0]  rgmii_rxd_rise,
+    input  wire [3:0]  rgmii_rxd_fall,
+    input  wire        rgmii_rx_ctl_rise,
+    input  wire        rgmii_rx_ctl_fall,
+
+    output reg         arp_seen,
+    output reg  [47:0] arp_sender_mac,
+    output reg  [31:0] arp_sender_ip,
+    output reg  [31:0] arp_target_ip,
+    output reg         pause_seen,
+    output reg  [15:0] pause_quanta,
+    output reg         frame_error
+);
+
+    localparam [1:0] IDLE     = 2'd0;
+    localparam [1:0] PREAMBLE = 2'd1;
+    localparam [1:0] BODY     = 2'd2;
+    localparam [1:0] DISCARD  = 2'd3;
+
+    localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+    localparam        HEAD_BYTES  = 42;
+
+    // register pins
+    reg [7:0] rx_byte;
+    reg       rx_dv;
+    reg       rx_er;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_byte <= 8'h00;
+            rx_dv   <= 1'b0;
+            rx_er   <= 1'b0;
+        end else begin
+            rx_byte <= {rgmii_rxd_fall, rgmii_rxd_rise};
+            rx_dv   <= rgmii_rx_ctl_rise;
+            rx_er   <= rgmii_rx_ctl_rise ^ rgmii_rx_ctl_fall;
+        end
+    end
+
+    // frame state
+    reg  [1:0]                state;
+    reg  [10:0]               position;
+    reg  [31:0]               crc;
+    reg                       coding_error;
+    reg  [HEAD_BYTES*8-1:0]   head;
+    wire [31:0]               crc_next;
+
+    gbe_crc32 receive_crc (
+        .crc_in  (crc),
+        .data    (rx_byte),
+        .crc_out (crc_next)
+    );
+
+    // Byte n of the frame ends up in head[(HEAD_BYTES-1-n)*8 +: 8]
+    wire [47:0] destination = head[36*8 +: 48];
+    wire [15:0] ether_type  = head[28*8 +: 16];
+    wire [63:0] arp_fixed   = head[20*8 +: 64];
+    wire [15:0] pause_code  = head[26*8 +: 16];
+    wire [15:0] quanta      = head[24*8 +: 16];
+    wire [47:0] sender_mac  = head[14*8 +: 48];
+    wire [31:0] sender_ip   = head[10*8 +: 32];
+    wire [31:0] target_ip   = head[ 0*8 +: 32];
+
+    wire frame_end  = (state == BODY) && !rx_dv;
+    wire frame_good = frame_end && !coding_error && (position >= 11'd64) && (crc == CRC_RESIDUE);
+    wire is_arp     = (ether_type == 16'h0806) && (arp_fixed == 64'h0001_0800_0604_0001);
+    wire is_pause   = (destination == 48'h0180C2000001) && (ether_type == 16'h8808) &&
+                      (pause_code == 16'h0001);
+
+    // track frame
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state        <= IDLE;
+            position     <= 11'd0;
+            crc          <= 32'hFFFFFFFF;
+            coding_error <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (rx_dv)
+                        state <= (rx_byte == 8'h55) ? PREAMBLE : DISCARD;
+                end
+
+                PREAMBLE: begin
+                    position     <= 11'd0;
+                    crc          <= 32'hFFFFFFFF;
+                    coding_error <= 1'b0;
+                    if (!rx_dv)
+                        state <= IDLE;
+                    else if (rx_byte == 8'hD5)
+                        state <= BODY;
+                    else if (rx_byte != 8'h55 || rx_er)
+                        state <= DISCARD;
+                end
+
+                BODY: begin
+                    if (!rx_dv) begin
+                        state <= IDLE;
+                    end else begin
+                        crc <= crc_next;
+                        if (position != 11'h7FF)
+                            position <= position + 11'd1;
+                        if (rx_er)
+                            coding_error <= 1'b1;
+                    end
+                end
+
+                default: begin
+                    if (!rx_dv)
+                        state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // capture header bytes
+    always @(posedge clk) begin
+        if (state == BODY && rx_dv && position < HEAD_BYTES)
+            head <= {head[HEAD_BYTES*8-9:0], rx_byte};
+    end
+
+    // report frame
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arp_seen       <= 1'b0;
+            arp_sender_mac <= 48'h0;
+            arp_sender_ip  <= 32'h0;
+            arp_target_ip  <= 32'h0;
+            pause_seen     <= 1'b0;
+            pause_quanta   <= 16'h0;
+            frame_error    <= 1'b0;
+        end else begin
+            arp_seen    <= frame_good && is_arp;
+            pause_seen  <= frame_good && is_pause;
+            frame_error <= frame_end && !frame_good;
+            if (frame_good && is_arp) begin
+                arp_sender_mac <= sender_mac;
+                arp_sender_ip  <= sender_ip;
+                arp_target_ip  <= target_ip;
+            end
+            if (frame_good && is_pause)
+                pause_quanta <= quanta;
+        end
+    end
+
+endmodule

@@ -1,0 +1,222 @@
+// Gigabit MAC transmitter
+
+module gbe_mac_tx (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        enable,
+    input  wire        pause_load,
+    input  wire [15:0] pause_quanta,
+    output wire        between_frames,
+
+    input  wire        arp_valid,
+    output wire        arp_start,
+    output wire        arp_take,
+    input  wire [7:0]  arp_byte,
+    input  wire        arp_end,
+
+    input  wire        datagram_valid,
+    output wire        datagram_start,
+    output wire        datagram_take,
+    input  wire [7:0]  datagram_byte,
+    input  wire        datagram_end,
+
+    output reg  [3:0]  rgmii_txd_rise,
+    output reg  [3:0]  rgmii_txd_fall,
+    output reg         rgmii_tx_ctl_rise,
+    output reg         rgmii_tx_ctl_fall
+);
+
+    localparam [2:0] IDLE     = 3'd0;
+    localparam [2:0] PREAMBLE = 3'd1;
+    localparam [2:0] BODY     = 3'd2;
+    localparam [2:0] PAD      = 3'd3;
+    localparam [2:0] FCS      = 3'd4;
+    localparam [2:0] GAP      = 3'd5;
+
+    localparam [10:0] MIN_BODY = 11'd60;
+    localparam [3:0]  GAP_BYTES = 4'd12;
+
+    // pause timer
+    reg  [15:0] pause_left;
+    reg  [5:0]  pause_slot;
+    wire        paused = (pause_left != 16'h0);
+
+    // One quantum is 512 bit times, 64 cycles of the byte clock. A new PAUSE
+    // frame replaces whatever is left of the previous one.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pause_left <= 16'h0;
+            pause_slot <= 6'd0;
+        end else if (pause_load) begin
+            pause_left <= pause_quanta;
+            pause_slot <= 6'd0;
+        end else if (paused) begin
+            pause_slot <= pause_slot + 6'd1;
+            if (pause_slot == 6'd63)
+                pause_left <= pause_left - 16'h1;
+        end
+    end
+
+    // frame sequencer
+    reg  [2:0]  state;
+    reg  [3:0]  count;
+    reg  [10:0] length;
+    reg         use_arp;
+
+    reg  [7:0]  a_byte;
+    reg         a_enable;
+    reg         a_data;
+    reg         a_fcs;
+    reg  [1:0]  a_fcs_index;
+
+    // Decide in the last gap cycle as well, so back-to-back frames keep
+    // exactly twelve idle bytes.
+    wire can_start   = (state == IDLE) || (state == GAP && count == GAP_BYTES - 4'd1);
+    wire go          = can_start && enable && !paused;
+    assign arp_start      = go && arp_valid;
+    assign datagram_start = go && !arp_valid && datagram_valid;
+
+    wire       in_body     = (state == BODY);
+    assign arp_take       = in_body && use_arp;
+    assign datagram_take  = in_body && !use_arp;
+    wire [7:0] source_byte = use_arp ? arp_byte : datagram_byte;
+    wire       source_end  = use_arp ? arp_end  : datagram_end;
+
+    // The configuration is read only from the preamble on, so it may change
+    // in any idle or gap cycle.
+    assign between_frames = (state == IDLE) || (state == GAP);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state       <= IDLE;
+            count       <= 4'd0;
+            length      <= 11'd0;
+            use_arp     <= 1'b0;
+            a_byte      <= 8'h00;
+            a_enable    <= 1'b0;
+            a_data      <= 1'b0;
+            a_fcs       <= 1'b0;
+            a_fcs_index <= 2'd0;
+        end else begin
+            a_data      <= 1'b0;
+            a_fcs       <= 1'b0;
+            a_fcs_index <= 2'd0;
+
+            case (state)
+                PREAMBLE: begin
+                    a_byte   <= (count == 4'd7) ? 8'hD5 : 8'h55;
+                    a_enable <= 1'b1;
+                    count    <= count + 4'd1;
+                    if (count == 4'd7) begin
+                        state  <= BODY;
+                        length <= 11'd0;
+                    end
+                end
+
+                BODY: begin
+                    a_byte   <= source_byte;
+                    a_enable <= 1'b1;
+                    a_data   <= 1'b1;
+                    length   <= length + 11'd1;
+                    if (source_end) begin
+                        state <= (length + 11'd1 < MIN_BODY) ? PAD : FCS;
+                        count <= 4'd0;
+                    end
+                end
+
+                PAD: begin
+                    a_byte   <= 8'h00;
+                    a_enable <= 1'b1;
+                    a_data   <= 1'b1;
+                    length   <= length + 11'd1;
+                    if (length + 11'd1 == MIN_BODY) begin
+                        state <= FCS;
+                        count <= 4'd0;
+                    end
+                end
+
+                FCS: begin
+                    a_byte      <= 8'h00;
+                    a_enable    <= 1'b1;
+                    a_fcs       <= 1'b1;
+                    a_fcs_index <= count[1:0];
+                    count       <= count + 4'd1;
+                    if (count == 4'd3) begin
+                        state <= GAP;
+                        count <= 4'd0;
+                    end
+                end
+
+                default: begin
+                    a_byte   <= 8'h00;
+                    a_enable <= 1'b0;
+                    if (state == GAP)
+                        count <= count + 4'd1;
+                    if (state == GAP && count == GAP_BYTES - 4'd1)
+                        state <= IDLE;
+                    if (arp_start || datagram_start) begin
+                        state   <= PREAMBLE;
+                        count   <= 4'd0;
+                        use_arp <= arp_start;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // frame check sequence
+    reg  [7:0]  b_byte;
+    reg         b_enable;
+    reg         b_data;
+    reg         b_fcs;
+    reg  [1:0]  b_fcs_index;
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+
+    gbe_crc32 transmit_crc (
+        .crc_in  (crc),
+        .data    (b_byte),
+        .crc_out (crc_next)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_byte      <= 8'h00;
+            b_enable    <= 1'b0;
+            b_data      <= 1'b0;
+            b_fcs       <= 1'b0;
+            b_fcs_index <= 2'd0;
+            crc         <= 32'hFFFFFFFF;
+        end else begin
+            b_byte      <= a_byte;
+            b_enable    <= a_enable;
+            b_data      <= a_data;
+            b_fcs       <= a_fcs;
+            b_fcs_index <= a_fcs_index;
+            if (b_data)
+                crc <= crc_next;
+            else if (!b_fcs)
+                crc <= 32'hFFFFFFFF;
+        end
+    end
+
+    // drive pins
+    wire [31:0] fcs = ~crc;
+    wire [7:0]  out_byte = b_fcs ? fcs[b_fcs_index * 8 +: 8] : b_byte;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rgmii_txd_rise    <= 4'h0;
+            rgmii_txd_fall    <= 4'h0;
+            rgmii_tx_ctl_rise <= 1'b0;
+            rgmii_tx_ctl_fall <= 1'b0;
+        end else begin
+            rgmii_txd_rise    <= out_byte[3:0];
+            rgmii_txd_fall    <= out_byte[7:4];
+            rgmii_tx_ctl_rise <= b_enable;
+            rgmii_tx_ctl_fall <= b_enable;
+        end
+    end
+
+endmodule
