@@ -1,0 +1,194 @@
+// Dual-clock FIFO
+
+module lib_fifo_dc #(
+    parameter WIDTH = 68,
+    parameter DEPTH_LOG2 = 4,
+    parameter RAM_STYLE = "block"
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst_n,
+    input  wire                  wr_valid,
+    output wire                  wr_ready,
+    input  wire [WIDTH-1:0]      wr_data,
+    output wire [DEPTH_LOG2:0]   wr_level,
+
+    input  wire                  rd_clk,
+    input  wire                  rd_rst_n,
+    output wire                  rd_valid,
+    input  wire                  rd_ready,
+    output wire [WIDTH-1:0]      rd_data,
+    output wire [DEPTH_LOG2:0]   rd_level
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam POINTER_WIDTH = DEPTH_LOG2 + 1;
+
+    function [POINTER_WIDTH-1:0] to_gray;
+        input [POINTER_WIDTH-1:0] binary;
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    function [POINTER_WIDTH-1:0] to_binary;
+        input [POINTER_WIDTH-1:0] gray;
+        integer i;
+        begin
+            to_binary[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
+            for (i = POINTER_WIDTH - 2; i >= 0; i = i - 1)
+                to_binary[i] = to_binary[i+1] ^ gray[i];
+        end
+    endfunction
+
+    // Reset both sides when either reset is asserted. The clear reaches every
+    // pointer and synchronizer flop at once, so a pointer never jumps while the
+    // other side is still reading it, and each side is released in its own clock
+    // only after both resets have ended.
+    wire both_rst_n = wr_rst_n & rd_rst_n;
+    wire wr_side_rst_n;
+    wire rd_side_rst_n;
+
+    lib_reset_sync wr_reset (
+        .clk       (wr_clk),
+        .rst_in_n  (both_rst_n),
+        .rst_out_n (wr_side_rst_n)
+    );
+
+    lib_reset_sync rd_reset (
+        .clk       (rd_clk),
+        .rst_in_n  (both_rst_n),
+        .rst_out_n (rd_side_rst_n)
+    );
+
+    // pointers
+    reg  [POINTER_WIDTH-1:0] wr_count;
+    reg  [POINTER_WIDTH-1:0] wr_gray;
+    reg  [POINTER_WIDTH-1:0] rd_count_at_wr;
+    wire [POINTER_WIDTH-1:0] rd_gray_at_wr;
+    reg  [POINTER_WIDTH-1:0] fetch_count;
+    reg  [POINTER_WIDTH-1:0] rd_count;
+    reg  [POINTER_WIDTH-1:0] rd_gray;
+    reg  [POINTER_WIDTH-1:0] wr_count_at_rd;
+    wire [POINTER_WIDTH-1:0] wr_gray_at_rd;
+    reg                      word_valid;
+
+    // write side
+    wire [POINTER_WIDTH-1:0] wr_used = wr_count - rd_count_at_wr;
+    wire                     wr_full = wr_used[POINTER_WIDTH-1];
+    wire                     write = wr_valid & wr_ready;
+    wire [POINTER_WIDTH-1:0] wr_count_next = wr_count + 1'b1;
+
+    assign wr_ready = wr_side_rst_n & ~wr_full;
+    assign wr_level = wr_used;
+
+    // advance write pointer
+    always @(posedge wr_clk or negedge wr_side_rst_n) begin
+        if (!wr_side_rst_n) begin
+            wr_count <= {POINTER_WIDTH{1'b0}};
+            wr_gray  <= {POINTER_WIDTH{1'b0}};
+        end else if (write) begin
+            wr_count <= wr_count_next;
+            wr_gray  <= to_gray(wr_count_next);
+        end
+    end
+
+    // bring read pointer across
+    lib_sync #(.WIDTH(POINTER_WIDTH)) rd_pointer_sync (
+        .clk   (wr_clk),
+        .rst_n (wr_side_rst_n),
+        .d     (rd_gray),
+        .q     (rd_gray_at_wr)
+    );
+
+    always @(posedge wr_clk or negedge wr_side_rst_n) begin
+        if (!wr_side_rst_n)
+            rd_count_at_wr <= {POINTER_WIDTH{1'b0}};
+        else
+            rd_count_at_wr <= to_binary(rd_gray_at_wr);
+    end
+
+    // read side
+    wire                     take = word_valid & rd_ready;
+    wire                     waiting = wr_count_at_rd != fetch_count;
+    wire                     fetch = waiting & (~word_valid | rd_ready);
+    wire [POINTER_WIDTH-1:0] rd_count_next = rd_count + 1'b1;
+
+    assign rd_valid = word_valid;
+    assign rd_level = wr_count_at_rd - rd_count;
+
+    // bring write pointer across
+    lib_sync #(.WIDTH(POINTER_WIDTH)) wr_pointer_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_side_rst_n),
+        .d     (wr_gray),
+        .q     (wr_gray_at_rd)
+    );
+
+    always @(posedge rd_clk or negedge rd_side_rst_n) begin
+        if (!rd_side_rst_n)
+            wr_count_at_rd <= {POINTER_WIDTH{1'b0}};
+        else
+            wr_count_at_rd <= to_binary(wr_gray_at_rd);
+    end
+
+    // Fetch ahead into the read register. A slot is handed back to the writer
+    // only when its word is taken, so the writer never overwrites a fetched word.
+    always @(posedge rd_clk or negedge rd_side_rst_n) begin
+        if (!rd_side_rst_n) begin
+            fetch_count <= {POINTER_WIDTH{1'b0}};
+            rd_count    <= {POINTER_WIDTH{1'b0}};
+            rd_gray     <= {POINTER_WIDTH{1'b0}};
+            word_valid  <= 1'b0;
+        end else begin
+            if (fetch)
+                fetch_count <= fetch_count + 1'b1;
+            if (take) begin
+                rd_count <= rd_count_next;
+                rd_gray  <= to_gray(rd_count_next);
+            end
+            if (fetch)
+                word_valid <= 1'b1;
+            else if (take)
+                word_valid <= 1'b0;
+        end
+    end
+
+    // storage
+    /* verilator lint_off WIDTHEXPAND */
+    localparam USE_REGISTERS = (RAM_STYLE == "reg");
+    /* verilator lint_on WIDTHEXPAND */
+
+    generate
+        if (!USE_REGISTERS) begin : block
+            lib_sram_dc #(
+                .WIDTH (WIDTH),
+                .DEPTH (DEPTH)
+            ) storage (
+                .wr_clk  (wr_clk),
+                .wr_en   (write),
+                .wr_addr (wr_count[DEPTH_LOG2-1:0]),
+                .wr_data (wr_data),
+                .rd_clk  (rd_clk),
+                .rd_en   (fetch),
+                .rd_addr (fetch_count[DEPTH_LOG2-1:0]),
+                .rd_data (rd_data)
+            );
+        end else begin : registers
+            // The FPGA build may place these in distributed RAM, which has a
+            // synchronous write and an asynchronous read like the array below.
+            (* ram_style = "distributed" *) reg [WIDTH-1:0] cells [0:DEPTH-1];
+            reg [WIDTH-1:0] read_word;
+
+            always @(posedge wr_clk) begin
+                if (write)
+                    cells[wr_count[DEPTH_LOG2-1:0]] <= wr_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (fetch)
+                    read_word <= cells[fetch_count[DEPTH_LOG2-1:0]];
+            end
+
+            assign rd_data = read_word;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,1 @@
+../../core/lib/lib_sync.v
