@@ -34,6 +34,10 @@ Logic behind a clock gate or divider is written as ``always @(posedge gclk) if (
 
 lib_fifo_dc clears both pointers when either side is reset. Each side holds ``wr_ready`` or ``rd_valid`` low from its own reset until it has seen the other side leave reset, so no transfer is accepted while either side is in reset.
 
+Either reset clears both sides of lib_fifo_dc at once, and each side leaves reset two cycles of its own clock after both resets have ended. Whatever the FIFO held is then lost. ``wr_level`` counts the words written and not yet taken as the write side sees them, and ``rd_level`` counts the words the read side can take, including the one shown on ``rd_data``. Both levels are zero while either side is in reset. ``RAM_STYLE`` defaults to ``"block"``. With ``"reg"`` the FPGA build may place the storage in distributed RAM, which keeps the synchronous write and the registered read.
+
+A read of the address that is written in the same cycle returns undefined data from both SRAM cells, and the chip view returns unknown bits in simulation.
+
 Lane PHY
 --------
 
