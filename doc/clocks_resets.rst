@@ -1,0 +1,158 @@
+Clocks and resets
+=================
+
+The hub runs on one 125 MHz LVDS reference clock, from which three PLLs make the lane and core clocks. The lanes are mesochronous to the reference, so no lane needs clock compensation, and each receiver finds its own sample phase and word boundary. The Ethernet receive clock and the host clock come from pins.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ==================  ========  ===============================================  ============================================
+   Clock               Freq.     Source                                           Logic
+   ==================  ========  ===============================================  ============================================
+   ref_clk             125 MHz   LVDS pair on the lower-left PLL input (bank 6)   PLL inputs only
+   lane_eclk_left,     250 MHz   each side's lane PLL CLKOP through ECLKSYNCB     IDDRX2F and ODDRX2F of that side
+   lane_eclk_right
+   lane_clk_left,      125 MHz   CLKDIVF of each side's edge clock                PHY, link layer and trace tap of that
+   lane_clk_right                                                                 side's ports, time base (left)
+   core_clk            60 MHz    core PLL CLKOS, VCO 600 MHz divided by 10        crossbar, sub-event builder, slow control,
+                                                                                  register space
+   sdram_clk           100 MHz   core PLL CLKOP, VCO divided by 6                 SDRAM controller, trace writer and settings
+   sdram_clk_out       100 MHz   core PLL CLKOS2, shifted copy of sdram_clk       SDRAM clock pin only
+   gbe_tx_clk          125 MHz   left lane PLL CLKOS                              MAC transmit, UDP framer
+   gbe_tx_clk_90       125 MHz   left lane PLL CLKOS2, 90 degrees                 RGMII TXC pin only
+   gbe_rx_clk          125 MHz   RGMII RXC pin                                    MAC receive, ARP
+   host_clk            60 MHz    FT232H CLKOUT pin                                host bridge
+   ==================  ========  ===============================================  ============================================
+
+The device has four PLLs and the hub uses three. Each lane PLL feeds the edge clocks of its own side, and the left one also gives the Ethernet transmit clocks.
+
+.. table:: PLL settings
+
+   ==================  ======================  ======================
+   Setting             Lane PLL (each side)    Core PLL
+   ==================  ======================  ======================
+   input               125 MHz                 125 MHz
+   CLKI_DIV            1                       5
+   CLKFB_DIV           2                       4
+   feedback            CLKOP                   CLKOP
+   phase detector      125 MHz                 25 MHz
+   VCO                 500 MHz                 600 MHz
+   CLKOP               250 MHz (DIV 2)         100 MHz (DIV 6)
+   CLKOS               125 MHz (DIV 4)         60 MHz (DIV 10)
+   CLKOS2              125 MHz (DIV 4),        100 MHz (DIV 6),
+                       one VCO cycle later     shifted in VCO cycles
+   ==================  ======================  ======================
+
+One VCO cycle of the lane PLL is 2 ns, which is 90 degrees at 125 MHz. The core PLL shifts the SDRAM pin clock in steps of one VCO cycle (1.67 ns, 60 degrees at 100 MHz), and the step is chosen in the SDRAM timing budget.
+
+Clock-domain crossings
+----------------------
+
+Every signal that passes from one clock to another uses one of three structures:
+
+- a dual-clock FIFO (lib_fifo_dc) with Gray-coded pointers, two-flop pointer synchronizers and a reset handshake,
+- a two-flop synchronizer (lib_sync) on a level, or on a toggle that carries an event,
+- the time base, a Gray-coded count through a two-flop synchronizer.
+
+nextpnr treats every clock of the hub as unrelated and reports the delay of each crossing without judging it. The release flow reads the detailed timing report and fails unless each crossing below is within its bound and no other crossing exists. Every synchronizer is placed next to its destination logic.
+
+.. table:: Crossings
+
+   ====  ===============================  ==================  ======================================================
+   No.   Signal                           From, to            Structure
+   ====  ===============================  ==================  ======================================================
+   1     receive channel queues, three    lane, core          dual-clock FIFO per channel. The readout queue also
+         per port                                             carries the block-end and checksum-error bits.
+   2     transmit channel queues, three   core, lane          dual-clock FIFO per channel
+         per port
+   3     link up, per port                lane, core          two-flop synchronizer on a level
+   4     link restart event, per port     lane, core          two-flop synchronizer on a toggle, one-cycle pulse on
+                                                              the core side
+   5     PHY lock and delay tap, per      lane, core          lock as a level, tap in Gray code (it moves one step
+         port, for status                                     at a time), two-flop synchronizers
+   6     time base                        left lane, right    Gray-coded count, two-flop synchronizer
+                                          lane
+   7     left lane reset, for the time    left lane, right    two-flop synchronizer on a level
+         base                             lane
+   8     trace records, per side          lane, SDRAM         dual-clock FIFO, 512 records of 128 bits
+   9     trace settings (port selectors,  SDRAM, lane         settings bus qualified by an enable level through a
+         trigger source and number)                           two-flop synchronizer
+   10    trace register requests and      core, SDRAM and     dual-clock FIFO each way
+         replies                          back
+   11    event stream                     core, GbE transmit  dual-clock FIFO
+   12    ARP requests and PAUSE times     GbE receive, GbE    dual-clock FIFO
+                                          transmit
+   13    Ethernet settings (addresses     core, GbE transmit  settings bus qualified by an enable level through a
+         and UDP ports)                   and receive         two-flop synchronizer
+   14    Ethernet status counters         GbE transmit and    Gray-coded counters, two-flop synchronizers
+                                          receive, core
+   15    host requests and replies        host, core and      dual-clock FIFO each way
+                                          back
+   16    SDRAM status and lost-record     SDRAM, core         carried in the replies of crossing 10
+         counts
+   17    resets                           reset pin and       lib_reset_sync in every domain, asynchronous assert,
+                                          requests, every     two-flop release
+                                          domain
+   ====  ===============================  ==================  ======================================================
+
+.. table:: Crossing bounds in the routed design
+
+   ================================  ==================================================================
+   Structure                         Bound
+   ================================  ==================================================================
+   Gray pointer or Gray count bus    bit-to-bit skew under one period of the faster of the two clocks,
+                                     and every bit's delay under one destination period
+   FIFO storage in registers         write-side register to read-side register under one read period,
+                                     since the pointer shows an entry two read cycles after its write
+   FIFO storage in block RAM         no crossing path (each port of the RAM is clocked by its own side)
+   two-flop synchronizer             source register to first flop under one destination period
+   qualified settings bus            under two destination periods. The settings change only while
+                                     the enable is low, and the testbench asserts that they never
+                                     change while the synchronized enable is high.
+   ================================  ==================================================================
+
+The first-flop bound keeps every synchronizer within the three destination cycles that the latency budget in :doc:`latency` allows.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a lib_reset_sync in that domain. A domain is reset in three ways:
+
+- The reset pin resets every domain.
+- A write to the domain reset register in the hub's register space (see :doc:`registers`) resets one domain alone for 16 cycles of its clock. The request for the core domain is held by a counter that only the reset pin clears, so a core reset always completes.
+- A PLL that loses lock holds every domain that it clocks in reset until it locks again. The lane PLLs hold their side's lane domains (and the left one the Ethernet transmit domain), and the core PLL holds the core and SDRAM domains.
+
+A write that resets the core gets no reply, because the reply is lost with the core. A reset of the left lane domain also drops the uplink, so request it from the host.
+
+Reset of one domain alone
+-------------------------
+
+No port accepts a transfer while the logic behind it is in reset. Every dual-clock FIFO clears both of its pointers when either side is reset, through its reset handshake, and each side holds its ready or valid signal low until it has seen the other side's reset end. A lane transmitter in reset drives a constant level, so its far end loses lock.
+
+.. table:: Effect of a reset of one domain
+
+   ==============  ==========================================================================================
+   Domain          Effect
+   ==============  ==========================================================================================
+   lane, one side  That side's PHYs and link layers restart and their ports drop from the active-port mask and
+                   from every open merge. The far ends lose lock. The ports then rejoin through the start-up
+                   exchange with a new session, since the hub side has lost its sequence state, so the
+                   transfers in flight on them are flagged. A left reset also restarts the time base
+                   (see :doc:`trace`).
+   core            Every link restarts with a new session, because the channel queues between the lanes and
+                   the core have cleared. Merges and the sub-event in progress are lost. The sub-event's
+                   last datagram is never sent, so the event builder sees it incomplete, and the sub-event
+                   sequence number restarts at zero. Register values return to their defaults.
+   GbE             The Ethernet port stalls. The builder waits on the event stream, the readout queues fill
+                   and hold the front ends at block boundaries, and the readout time-out does not run. Words
+                   of the sub-event in progress that were in the event FIFO are lost, so after the reset
+                   the port skips to the next sub-event and starts it with a new datagram.
+   SDRAM           Trace capture stops and its settings return to their defaults (see :doc:`trace`). No
+                   other traffic is affected.
+   host            The host bridge stalls. A host request that the core has already taken completes, and
+                   its reply is discarded.
+   ==============  ==========================================================================================
+
+The testbench resets each domain alone in mid-traffic and checks an access in the first cycle after the reset ends.
