@@ -12,10 +12,12 @@ Clocks
    Clock               Freq.     Source                                           Logic
    ==================  ========  ===============================================  ============================================
    ref_clk             125 MHz   LVDS pair on the lower-left PLL input (bank 6)   PLL inputs only
-   lane_eclk_left,     250 MHz   each side's lane PLL CLKOP through ECLKSYNCB     IDDRX2F and ODDRX2F of that side
-   lane_eclk_right
-   lane_clk_left,      125 MHz   CLKDIVF of each side's edge clock                PHY, link layer and trace tap of that
-   lane_clk_right                                                                 side's ports, time base (left)
+   lane_eclk_left      250 MHz   left lane PLL CLKOP through ECLKSYNCB            IDDRX2F and ODDRX2F of the left side
+   lane_eclk_right     250 MHz   right lane PLL CLKOP through ECLKSYNCB           IDDRX2F and ODDRX2F of the right side
+   lane_clk_left       125 MHz   CLKDIVF of the left edge clock                   PHY, link layer and trace tap of ports 0
+                                                                                  to 6, time base
+   lane_clk_right      125 MHz   CLKDIVF of the right edge clock                  PHY, link layer and trace tap of ports 7
+                                                                                  to 12
    core_clk            60 MHz    core PLL CLKOS, VCO 600 MHz divided by 10        crossbar, sub-event builder, slow control,
                                                                                   register space
    sdram_clk           100 MHz   core PLL CLKOP, VCO divided by 6                 SDRAM controller, trace writer and settings

@@ -41,23 +41,36 @@ Three slot times of the path are spent on the wire and cannot be shortened.
 
 The slot already on the output lane costs at most one slot because a trigger that is waiting when a slot starts is sent even when an ordered set is due, and the transmitter holds no packet beyond the one on the wire. That leaves 1200 - 660 = 540 ns for the hub's logic, clock crossings included. The design target for the logic is 320 ns (19 core cycles), so that the four-packet view of a hop also stays within the limit (4 x 220 + 320 = 1200 ns).
 
-.. table:: Logic on the trigger path
+.. list-table:: Logic on the trigger path
+   :header-rows: 1
 
-   ==============================================  ====================  ========
-   Stage                                           Cycles                Time
-   ==============================================  ====================  ========
-   uplink PHY receive, last CRC bit at the pins    7 lane                56 ns
-   to good packet out
-   link receive, sequence check and write into     2 lane                16 ns
-   the trigger queue
-   lane-to-core crossing                           1 lane + 3 core       58 ns
-   crossbar broadcast                              3 core                50 ns
-   core-to-lane crossing                           1 core + 3 lane       41 ns
-   link transmit select                            2 lane                16 ns
-   downstream PHY transmit, slot start to first    7 lane                56 ns
-   bit at the pins
-   total                                                                 293 ns
-   ==============================================  ====================  ========
+   * - Stage
+     - Cycles
+     - Time
+   * - uplink PHY receive, last CRC bit at the pins to good packet out
+     - 7 lane
+     - 56 ns
+   * - link receive, sequence check and write into the trigger queue
+     - 2 lane
+     - 16 ns
+   * - lane-to-core crossing
+     - 1 lane + 3 core
+     - 58 ns
+   * - crossbar broadcast
+     - 3 core
+     - 50 ns
+   * - core-to-lane crossing
+     - 1 core + 3 lane
+     - 41 ns
+   * - link transmit select
+     - 2 lane
+     - 16 ns
+   * - downstream PHY transmit, slot start to first bit at the pins
+     - 7 lane
+     - 56 ns
+   * - total
+     - 
+     - 293 ns
 
 A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 293 = 953 ns in the worst case, which leaves 27 ns against the design target and 247 ns against the specification's limit.
 

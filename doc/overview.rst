@@ -91,18 +91,21 @@ Port loss
 
 The lane PHY declares lock lost when it has received no valid ordered set (one whose inverted copy matched) for 6 us, or 16 consecutive code errors. A healthy lane carries a valid ordered set at least every ten slots (2.2 us), so a single corrupted ordered set never drops a working port. Random data on a dead lane almost never forms a valid ordered set, so the timer also catches a lane that receives noise after its far end lost power. Lock loss takes the link down, and the crossbar then removes the port from the active-port mask and from every open merge.
 
-.. table:: Drop budget at hub level
+.. list-table:: Drop budget at hub level
+   :header-rows: 1
 
-   ============================================================  ========
-   Step                                                          Bound
-   ============================================================  ========
-   lane detection, last valid ordered set to lock lost           6.0 us
-   link down passed to the core, PHY and link pipelines          0.1 us
-   and the two-flop synchronizer
-   removal from the active-port mask and every open merge        1.0 us
-   margin                                                        2.9 us
-   total, the specification's limit                              10.0 us
-   ============================================================  ========
+   * - Step
+     - Bound
+   * - lane detection, last valid ordered set to lock lost
+     - 6.0 us
+   * - link down passed to the core through the PHY and link pipelines and the two-flop synchronizer
+     - 0.1 us
+   * - removal from the active-port mask and every open merge
+     - 1.0 us
+   * - margin
+     - 2.9 us
+   * - total, the specification's limit
+     - 10.0 us
 
 The dropped port is flagged in every sub-event and merged reply that it did not complete.
 
@@ -111,18 +114,18 @@ Rejoin
 
 A lane that locks again runs the start-up exchange (see :doc:`link`), in which each end gives its session number and the session it holds for its peer. What you see at the hub afterwards depends on whether both ends kept their session.
 
-.. table:: Rejoin seen from the hub
+.. list-table:: Rejoin seen from the hub
+   :header-rows: 1
 
-   ==================  ===============================================  ===============================================
-   Case                Link                                             Data
-   ==================  ===============================================  ===============================================
-   session kept        both ends resume go-back-N from the exchanged    nothing is lost. Blocks of a sub-event that
-                       sequence numbers                                 was closed meanwhile go out as late data.
-   new session (a      both ends clear sequence state, retransmit       the transfers in flight on that port are lost.
-   front end power-    buffers and partial blocks, and the link layer   The open sub-event gets trailer flag bit 1 and
-   cycled, or a hub    reports a restart                                the port in its missing-port mask, and open
-   side reset)                                                          merges mark the port missing.
-   ==================  ===============================================  ===============================================
+   * - Case
+     - Link
+     - Data
+   * - session kept
+     - Both ends resume go-back-N from the exchanged sequence numbers.
+     - Nothing is lost. Blocks of a sub-event that was closed meanwhile go out as late data.
+   * - new session (a front end power-cycled, or a hub side reset)
+     - Both ends clear sequence state, retransmit buffers and partial blocks, and the link layer reports a restart.
+     - The transfers in flight on that port are lost. The open sub-event gets trailer flag bit 1 and the port in its missing-port mask, and open merges mark the port missing.
 
 In both cases the other ports keep running undisturbed, and the port returns to the active-port mask as described above.
 

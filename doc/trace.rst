@@ -18,7 +18,7 @@ A record is four 32-bit words at consecutive word addresses. Byte n of a record 
    Word    Bits    Field        Meaning
    ======  ======  ===========  ========================================================
    0       31:0    timestamp    lane cycles of the left side (8 ns), see below
-   1       31:28   zero
+   1       31:28   reserved     zero
    1       27:24   port         port number, 0 to 12
    1       23:16   flags        see below
    1       15:0    header       packet header (type, channel, sequence number)
