@@ -84,12 +84,16 @@ nextpnr treats every clock of the hub as unrelated and reports the delay of each
    10    trace register requests and      core, SDRAM and     dual-clock FIFO each way
          replies                          back
    11    event stream                     core, GbE transmit  dual-clock FIFO
-   12    ARP requests and PAUSE times     GbE receive, GbE    dual-clock FIFO
-                                          transmit
-   13    Ethernet settings (addresses     core, GbE transmit  settings bus qualified by an enable level through a
-         and UDP ports)                   and receive         two-flop synchronizer
-   14    Ethernet status counters         GbE transmit and    Gray-coded counters, two-flop synchronizers
-                                          receive, core
+   12    ARP requests and PAUSE times     GbE receive, GbE    event as a 2-bit Gray count through a two-flop
+                                          transmit            synchronizer. The request fields stay unchanged for
+                                                              at least one minimum frame after the event and are
+                                                              sampled without synchronizers.
+   13    Ethernet settings (addresses     core, GbE transmit  snapshot register copied on a toggle handshake, with
+         and UDP ports, enable)                               request and acknowledge through two-flop
+                                                              synchronizers, taken only between frames
+   14    Ethernet status events (frames   GbE transmit and    each event as a 2-bit Gray count through a two-flop
+         sent, ARP replies, PAUSE         receive, core       synchronizer, counted in the core
+         frames, FCS errors)
    15    host requests and replies        host, core and      dual-clock FIFO each way
                                           back
    16    SDRAM status and lost-record     SDRAM, core         carried in the replies of crossing 10
@@ -113,6 +117,9 @@ nextpnr treats every clock of the hub as unrelated and reports the delay of each
    qualified settings bus            under two destination periods. The settings change only while
                                      the enable is low, and the testbench asserts that they never
                                      change while the synchronized enable is high.
+   handshake snapshot or held        under one destination period. The source holds the bus
+   fields (crossings 12 and 13)      unchanged from before the toggle until the acknowledge, or for
+                                     a minimum frame, and the testbench asserts this.
    ================================  ==================================================================
 
 The first-flop bound keeps every synchronizer within the three destination cycles that the latency budget in :doc:`latency` allows.

@@ -23,7 +23,7 @@ A trigger arrives on the uplink as a single HDR packet on channel 0. The crossba
 
 Sending the trigger opens the busy-release merge for its trigger number. Each front end answers with a busy-release transfer (HDR and TRM) that carries the same trigger number. When every port of the merge has answered, the hub sends one merged busy-release to the uplink. Its TRM holds the OR of the front ends' status bits, bit 15 set when a port is missing, and the missing-port mask. A trigger sent while no downstream port is active closes its merge at once with an empty reply.
 
-The central trigger system sends the next trigger only after it has the busy-release of the previous one. If a trigger arrives while the previous busy-release merge is still open, the hub forwards it without delay and closes the old merge as if its time-out had expired, so the ports that have not answered are marked missing in it.
+The central trigger system normally sends the next trigger only after it has the busy-release of the previous one. A trigger that arrives while a busy-release merge is still open is forwarded without delay all the same, and its merge waits. Up to four merges can wait, and each opens when the one before it closes. A busy-release for a waiting merge is held at its port until that merge opens, so it is never discarded as a reply with the wrong number. A trigger that finds four merges waiting is still forwarded, but gets no merge, and the hub counts it as lost.
 
 Readout and sub-events
 ----------------------
@@ -66,7 +66,7 @@ A merge collects the replies to one request on one channel. The trigger channel 
    ===============  ==========================================  =========  ==============================
    Merge            Counted from                                Default    Effect when it expires
    ===============  ==========================================  =========  ==============================
-   busy-release     the trigger forwarded                       100 us     merged reply sent, missing
+   busy-release     the merge opening                           100 us     merged reply sent, missing
                                                                            ports flagged
    readout          the request forwarded, then the last        1 ms       port marked missing and skipped
                     block taken from the port whose block the              (trailer flag bit 2)
@@ -82,7 +82,7 @@ In a tree of hubs, set each hub's time-outs longer than those of the hubs below 
 Active-port mask
 ----------------
 
-The active-port mask has one bit for each of ports 1 to 12. A port's bit is set while its link is up, that is from the end of a successful start-up exchange until the link layer declares the link down. You can read the mask in the hub's register space.
+The active-port mask has one bit for each of ports 1 to 12. A port's bit is set while its link is up, that is from the end of a successful start-up exchange until the link layer declares the link down. A port whose bit is cleared in the port-enable register counts as down. You can read the mask in the hub's register space.
 
 A port that comes up takes part only in merges opened after it came up. It never joins a merge that is already open, so a rejoining port enters each channel between two merges, and each channel does this on its own.
 
