@@ -1,0 +1,1 @@
+# Hub reference model

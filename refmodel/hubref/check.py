@@ -1,0 +1,256 @@
+# Observation checker
+
+import json
+import re
+
+from .constants import TYPE_CODES, TRIGGER
+from . import subevent as se
+
+LINE_RX = re.compile(r"^(\d+) (\d+) rx ([0-3]) (HDR|DAT|TRM) ([0-9a-fA-F]{16})$")
+LINE_TRIG = re.compile(r"^(\d+) (\d+) (trig_first|trig_last) (\d+)$")
+LINE_UDP = re.compile(r"^(\d+) gbe (udp|frame) ([0-9a-fA-F]*)$")
+LINE_LINK = re.compile(r"^(\d+) (\d+) link (up|down)$")
+
+
+class Observation:
+    def __init__(self):
+        self.rx = {}
+        self.trig_first = {}
+        self.trig_last = {}
+        self.udp = []
+        self.frames = []
+        self.links = []
+        self.bad_lines = []
+
+    def parse(self, lines):
+        for index, raw in enumerate(lines, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = LINE_RX.match(line)
+            if match:
+                time, port, channel, ptype, payload = match.groups()
+                if int(port) > 12:
+                    self.bad_lines.append((index, line))
+                    continue
+                self.rx.setdefault("%d/%d" % (int(port), int(channel)), []).append(
+                    (int(time), "%s %s" % (ptype, payload.lower())))
+                continue
+            match = LINE_TRIG.match(line)
+            if match:
+                time, port, kind, number = match.groups()
+                table = self.trig_first if kind == "trig_first" else self.trig_last
+                table.setdefault((int(port), int(number)), int(time))
+                continue
+            match = LINE_UDP.match(line)
+            if match and len(match.group(3)) % 2 == 0:
+                time, kind, data = match.groups()
+                (self.udp if kind == "udp" else self.frames).append((int(time), data.lower()))
+                continue
+            match = LINE_LINK.match(line)
+            if match:
+                time, port, state = match.groups()
+                self.links.append((int(time), int(port), state))
+                continue
+            self.bad_lines.append((index, line))
+
+
+def group_transfers(key, packets):
+    port, channel = (int(part) for part in key.split("/"))
+    transfers = []
+    current = []
+    for _, text in packets:
+        ptype = text.split()[0]
+        if ptype == "HDR" and current:
+            transfers.append(current)
+            current = []
+        current.append(text)
+        if ptype == "TRM" or (channel == TRIGGER and port != 0 and ptype == "HDR"):
+            transfers.append(current)
+            current = []
+    if current:
+        transfers.append(current)
+    return transfers
+
+
+def match_sequence(expected, observed):
+    # Return (matched, furthest expected index, furthest observed index)
+    positions = {0}
+    furthest = (0, 0)
+    for index, item in enumerate(expected):
+        reached = set()
+        for position in positions:
+            if item == "*":
+                reached.update(range(position, len(observed) + 1))
+            elif isinstance(item, dict):
+                reached.add(position)
+                if position < len(observed) and observed[position] == item["optional"]:
+                    reached.add(position + 1)
+            elif position < len(observed) and observed[position] == item:
+                reached.add(position + 1)
+        if not reached:
+            return False, index, max(positions)
+        positions = reached
+        furthest = (index + 1, max(positions))
+    if len(observed) in positions:
+        return True, len(expected), len(observed)
+    return False, furthest[0], max(positions)
+
+
+def describe(item):
+    if item == "*":
+        return "any"
+    if isinstance(item, dict):
+        return "optional " + describe(item["optional"])
+    if isinstance(item, list):
+        text = " | ".join(item[:3])
+        if len(item) > 3:
+            text += " | ... (%d packets)" % len(item)
+        return text
+    return item[:48] + ("..." if len(item) > 48 else "")
+
+
+class Checker:
+    def __init__(self, expected, observation, out=print):
+        self.expected = expected
+        self.observation = observation
+        self.out = out
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, name, good, detail=""):
+        if good:
+            self.passed += 1
+            self.out("PASS %s" % name)
+        else:
+            self.failed += 1
+            self.out("FAIL %s%s" % (name, ": " + detail if detail else ""))
+
+    def run(self):
+        self.check_parse()
+        self.check_streams()
+        self.check_triggers()
+        self.check_udp()
+        self.check_frames()
+        self.check_links()
+        total = self.passed + self.failed
+        self.out("%d passed, %d failed" % (self.passed, self.failed))
+        return self.failed == 0 and total > 0
+
+    def check_parse(self):
+        bad = self.observation.bad_lines
+        detail = "; ".join("line %d: %s" % (index, line[:60]) for index, line in bad[:5])
+        self.result("parse", not bad, "%d unparsed lines: %s" % (len(bad), detail))
+
+    def compare(self, name, alternatives, observed):
+        best = None
+        for alternative in alternatives:
+            matched, expected_index, observed_index = match_sequence(alternative, observed)
+            if matched:
+                self.result(name, True)
+                return
+            if best is None or expected_index > best[1]:
+                best = (alternative, expected_index, observed_index)
+        alternative, expected_index, observed_index = best
+        want = describe(alternative[expected_index]) if expected_index < len(alternative) else "end"
+        got = describe(observed[observed_index]) if observed_index < len(observed) else "end"
+        self.result(name, False, "item %d expected %s, observed %s (%d expected, %d observed, %d alternatives)" % (
+            observed_index, want, got, len(alternative), len(observed), len(alternatives)))
+
+    def check_streams(self):
+        streams = self.expected["streams"]
+        keys = sorted(set(streams) | set(self.observation.rx), key=lambda key: tuple(map(int, key.split("/"))))
+        for key in keys:
+            observed = group_transfers(key, self.observation.rx.get(key, []))
+            self.compare("stream %s" % key, streams.get(key, [[]]), observed)
+
+    def check_triggers(self):
+        bound = self.expected["latency_bound_ns"]
+        exempt_bound = self.expected["exempt_latency_bound_ns"]
+        for trigger in self.expected["triggers"]:
+            number = trigger["number"]
+            start = self.observation.trig_first.get((0, number))
+            if start is None:
+                self.result("trigger %d first bit" % number, False, "no trig_first on port 0")
+                continue
+            for port in trigger["ports"] + trigger["optional_ports"]:
+                name = "trigger %d port %d" % (number, port)
+                end = self.observation.trig_last.get((port, number))
+                if end is None:
+                    if port in trigger["ports"]:
+                        self.result(name, False, "no trig_last")
+                    continue
+                limit = exempt_bound if port in trigger["exempt_ports"] else bound
+                latency = end - start
+                self.result(name, 0 <= latency <= limit, "latency %d ns over %d ns" % (latency, limit))
+
+    def check_udp(self):
+        observed = [data for _, data in self.observation.udp]
+        self.compare("udp", self.expected["udp"], observed)
+
+    def check_frames(self):
+        want = self.expected["frame"]
+        payloads = [data for _, data in self.observation.udp]
+        for index, (_, data) in enumerate(self.observation.frames):
+            problems = []
+            frame = bytes.fromhex(data)
+            if len(frame) < 42:
+                self.result("frame %d" % index, False, "frame of %d bytes" % len(frame))
+                continue
+            fields = se.frame_fields(frame)
+            if fields["dest_mac"] != se.parse_mac(want["dest_mac"]):
+                problems.append("destination MAC")
+            if fields["source_mac"] != se.parse_mac(want["source_mac"]):
+                problems.append("source MAC")
+            if fields["ethertype"] != 0x0800 or fields["version_ihl"] != 0x45 or fields["protocol"] != 17:
+                problems.append("not IPv4 UDP without options")
+            if fields["total_length"] != len(frame) - 14 or fields["udp_length"] != len(frame) - 34:
+                problems.append("lengths")
+            if fields["flags_fragment"] != 0x4000:
+                problems.append("DF or fragment offset")
+            if fields["ttl"] != 64:
+                problems.append("TTL")
+            if not fields["ip_checksum_ok"]:
+                problems.append("IPv4 header checksum")
+            if fields["source_ip"] != se.parse_ip(want["source_ip"]) or fields["dest_ip"] != se.parse_ip(want["dest_ip"]):
+                problems.append("IP addresses")
+            if fields["source_port"] != want["source_port"] or fields["dest_port"] != want["dest_port"]:
+                problems.append("UDP ports")
+            if fields["udp_checksum"] != 0:
+                problems.append("UDP checksum not zero")
+            if index < len(payloads) and fields["payload"].hex() != payloads[index]:
+                problems.append("payload differs from udp line %d" % index)
+            self.result("frame %d" % index, not problems, ", ".join(problems))
+
+    def check_links(self):
+        links = self.observation.links
+        dead_ports = {entry["port"] for entry in self.expected["dead"]}
+        up_by = self.expected["links_up_by_ns"]
+        for port in self.expected["connected"]:
+            if port in dead_ports:
+                continue
+            first = [time for time, link_port, state in links if link_port == port and state == "up"]
+            self.result("linkup %d" % port, bool(first) and first[0] <= up_by,
+                        "first link up %s, needed by %d" % (first[0] if first else "never", up_by))
+        for entry in self.expected["dead"]:
+            ups = [time for time, link_port, state in links if link_port == entry["port"] and state == "up"]
+            self.result("dead %d" % entry["port"], not ups, "link up at %s" % ups[:1])
+        for entry in self.expected["drops"]:
+            port, time, latest = entry["port"], entry["time_ns"], entry["latest_ns"]
+            downs = [when for when, link_port, state in links if link_port == port and state == "down" and when >= time]
+            self.result("drop %d at %d" % (port, time), bool(downs) and downs[0] <= latest,
+                        "first link down after the drop at %s" % (downs[0] if downs else "never"))
+        for entry in self.expected["rejoins"]:
+            port, time = entry["port"], entry["time_ns"]
+            ups = [when for when, link_port, state in links if link_port == port and state == "up" and when >= time]
+            self.result("rejoin %d at %d" % (port, time), bool(ups) and ups[0] <= self.expected["end_ns"],
+                        "no link up after %d" % time)
+
+
+def check(expected_path, observed_path, out=print):
+    with open(expected_path) as handle:
+        expected = json.load(handle)
+    observation = Observation()
+    with open(observed_path) as handle:
+        observation.parse(handle.readlines())
+    return Checker(expected, observation, out).run()

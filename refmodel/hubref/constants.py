@@ -1,0 +1,74 @@
+# Model constants
+
+# Wire timing
+SLOT_NS = 220
+PACKETS_PER_ORDERED_SET = 8
+BLOCK_PACKETS = 128
+
+# Receive queues in packets
+DOWNSTREAM_READOUT_QUEUE = 512
+UPLINK_READOUT_QUEUE = 16
+
+# Hub and link delays used by the timing model
+HUB_FORWARD_NS = 300
+HUB_MERGE_NS = 300
+ACK_NS = 660
+RETRANSMIT_NS = 1320
+STARTUP_NS = 2000
+DOWN_DETECT_MIN_NS = 400
+DOWN_DETECT_MAX_NS = 9000
+RESTART_DETECT_NS = 660
+
+# Merge time-outs
+TRIGGER_TIMEOUT_NS = 1_000_000
+READOUT_TIMEOUT_NS = 1_000_000
+SLOW_TIMEOUT_NS = 100_000
+
+# Check bounds
+LATENCY_BOUND_NS = 1200
+EXEMPT_LATENCY_BOUND_NS = 20_000
+DROP_BOUND_NS = 10_000
+
+# Gigabit port
+GBE_NS_PER_BYTE = 8
+GBE_FRAME_OVERHEAD = 8 + 14 + 20 + 8 + 4 + 12
+GBE_FIFO_WORDS = 4096
+PAUSE_QUANTUM_NS = 512
+DATAGRAM_WORDS = 183
+FRAGMENT_VERSION = 1
+SUBEVENT_VERSION = 1
+
+# Packet types and channels
+DAT, HDR, TRM, EOB, ACK = 0, 1, 2, 3, 4
+TYPE_NAMES = {DAT: "DAT", HDR: "HDR", TRM: "TRM", EOB: "EOB", ACK: "ACK"}
+TYPE_CODES = {name: code for code, name in TYPE_NAMES.items()}
+TRIGGER, READOUT, SLOW = 0, 1, 2
+
+# Addresses
+BROADCAST = 0xFFFF
+GROUP_BASE = 0xFF00
+UNASSIGNED = 0x0000
+MISSING_STATUS_BIT = 0x8000
+
+# Port layout
+PORTS = 13
+DOWNSTREAM_PORTS = tuple(range(1, 13))
+LEFT_PORTS = tuple(range(0, 7))
+RIGHT_PORTS = tuple(range(7, 13))
+RESET_DOMAINS = ("lane_left", "lane_right", "core", "gbe_tx", "gbe_rx", "sdram", "host")
+SLOT_KINDS = ("pkt0", "pkt1", "pkt2", "IDL", "RTR", "RSM", "STU")
+
+# Hub settings
+DEFAULT_SETTINGS = {
+    "address": 0xF000,
+    "group": 0x00,
+    "mac": "02:00:00:00:00:01",
+    "ip": "192.168.1.2",
+    "udp_port": 50000,
+    "dest_mac": "02:00:00:00:00:02",
+    "dest_ip": "192.168.1.1",
+    "dest_udp_port": 50000,
+    "trigger_timeout": TRIGGER_TIMEOUT_NS,
+    "readout_timeout": READOUT_TIMEOUT_NS,
+    "slow_timeout": SLOW_TIMEOUT_NS,
+}

@@ -1,0 +1,221 @@
+# Links and far-end models
+
+from . import constants as k
+from .constants import HDR, DAT, TRM, TRIGGER, READOUT, SLOW
+from . import packets as pk
+from .lane import Transmitter
+
+
+class Link:
+    def __init__(self, sim, port, hub, recorder, detect_ns):
+        self.sim = sim
+        self.port = port
+        self.hub = hub
+        self.recorder = recorder
+        self.detect_ns = detect_ns
+        self.connected = True
+        self.lane_ok = True
+        self.listening = True
+        self.hub_held = False
+        self.detect = None
+        self.pending_up = None
+        self.far_end = None
+        self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
+        self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
+
+    def to_hub(self, channel, ptype, payload):
+        self.hub.receive(self.port, channel, ptype, payload)
+
+    def hub_block_end(self):
+        self.hub.readout_block_end(self.port)
+
+    def to_far(self, channel, ptype, payload):
+        if not self.listening:
+            return
+        self.recorder.rx(self.port, channel, ptype, payload, self.sim.now)
+        if self.far_end is not None:
+            self.far_end.receive(channel, ptype, payload)
+
+    def far_block_end(self):
+        self.sim.at(self.sim.now + k.ACK_NS, self.hub_tx.ack)
+
+    # Start-up and loss
+    def start(self):
+        if self.connected and self.lane_ok:
+            self.schedule_up(k.STARTUP_NS, False)
+
+    def schedule_up(self, delay, new_session):
+        self.sim.cancel(self.pending_up)
+        self.pending_up = self.sim.at(self.sim.now + delay, self.bring_up, new_session)
+
+    def bring_up(self, new_session):
+        self.pending_up = None
+        if not self.lane_ok or self.hub_held or self.hub.in_reset:
+            return
+        if new_session:
+            self.far_tx.flush_started()
+            self.hub_tx.flush_started()
+        self.listening = True
+        self.hub.port_up(self.port, new_session)
+        self.far_tx.enable()
+        self.hub_tx.enable()
+
+    def go_down(self, restart):
+        self.hub.port_down(self.port, restart)
+        self.far_tx.disable()
+        self.hub_tx.disable()
+        if restart:
+            self.hub_tx.flush_started()
+
+    def drop(self, mode):
+        self.lane_ok = False
+        self.far_tx.disable()
+        self.sim.cancel(self.pending_up)
+        self.pending_up = None
+        self.sim.cancel(self.detect)
+        self.detect = self.sim.at(self.sim.now + self.detect_ns, self.detected)
+
+    def detected(self):
+        self.detect = None
+        if not self.lane_ok and self.port in self.hub.up:
+            self.go_down(False)
+
+    def resume(self):
+        self.lane_ok = True
+        if self.detect is not None:
+            self.sim.cancel(self.detect)
+            self.detect = None
+        if self.port in self.hub.up:
+            self.far_tx.enable(k.RETRANSMIT_NS)
+        else:
+            self.schedule_up(k.STARTUP_NS, False)
+
+    def restart(self):
+        # Come back from a power cycle with a new session
+        self.lane_ok = True
+        self.sim.cancel(self.detect)
+        self.detect = None
+        self.far_tx.flush_all()
+        self.far_tx.disable()
+        self.listening = False
+        if self.far_end is not None:
+            self.far_end.power_on()
+        if self.port in self.hub.up:
+            self.sim.at(self.sim.now + k.RESTART_DETECT_NS, self.restart_seen)
+        else:
+            self.schedule_up(k.STARTUP_NS, True)
+
+    def restart_seen(self):
+        if self.port in self.hub.up:
+            self.go_down(True)
+        self.schedule_up(k.STARTUP_NS, True)
+
+    # Hub-side resets
+    def hub_reset_begin(self):
+        self.hub_held = True
+        self.far_tx.disable()
+        self.hub_tx.flush_all()
+        self.hub_tx.disable()
+        self.sim.cancel(self.pending_up)
+        self.pending_up = None
+
+    def hub_reset_end(self):
+        self.hub_held = False
+        if self.connected and self.lane_ok:
+            self.schedule_up(k.STARTUP_NS, True)
+
+
+class FrontEnd:
+    """Far-end behaviour of a downstream port."""
+
+    def __init__(self, sim, port, config, link, sender):
+        self.sim = sim
+        self.port = port
+        self.config = config
+        self.link = link
+        self.sender = sender
+        self.address = config["address"]
+        self.group = config.get("group", 0)
+        self.registers = dict(config.get("registers", {}))
+        self.parts = {channel: [] for channel in pk.CHANNELS}
+        self.powered = True
+        self.epoch = 0
+
+    def power_off(self):
+        self.powered = False
+        self.epoch += 1
+
+    def power_on(self):
+        self.powered = True
+        self.epoch += 1
+        self.registers = dict(self.config.get("registers", {}))
+        self.parts = {channel: [] for channel in pk.CHANNELS}
+
+    def receive(self, channel, ptype, payload):
+        parts = self.parts[channel]
+        if ptype == HDR:
+            parts.clear()
+        parts.append((ptype, payload))
+        if channel == TRIGGER and ptype == HDR:
+            parts.clear()
+            self.on_trigger(payload)
+        elif ptype == TRM:
+            transfer = list(parts)
+            parts.clear()
+            if transfer[0][0] == HDR:
+                self.on_request(channel, transfer)
+
+    def later(self, delay, channel, packets):
+        if not self.powered or not self.config.get("auto", True):
+            return
+        self.sim.at(self.sim.now + delay, self.fire, self.epoch, channel, packets)
+
+    def fire(self, epoch, channel, packets):
+        if epoch == self.epoch and self.powered:
+            self.sender(self.port, channel, packets)
+
+    def on_trigger(self, payload):
+        fields = pk.hdr_fields(payload)
+        if fields["number"] in self.config.get("ignore_triggers", []):
+            return
+        status = self.config.get("busy_status", 0)
+        reply = pk.busy_release(self.address, fields["source"], fields["number"], status)
+        self.later(self.config.get("busy_ns", 3000), TRIGGER, reply)
+
+    def on_request(self, channel, transfer):
+        fields = pk.hdr_fields(transfer[0][1])
+        number = fields["number"]
+        if channel == READOUT:
+            if number in self.config.get("ignore_readouts", []):
+                return
+            count = self.data_count(number)
+            status = self.config.get("readout_status", 0)
+            reply = pk.readout_data(self.address, fields["source"], number, count, status, self.port)
+            self.later(self.config.get("readout_ns", 3000), READOUT, reply)
+            return
+
+        # Answer every slow-control request, with data only when addressed
+        target = fields["target"]
+        addressed = self.address != 0 and (target == self.address or target == k.BROADCAST
+                                           or target == k.GROUP_BASE + self.group)
+        words = []
+        if addressed:
+            for ptype, access in transfer[1:-1]:
+                command = access >> 56
+                register = (access >> 32) & 0xFFFF
+                data = access & 0xFFFFFFFF
+                if command == 0x02:
+                    self.registers[register] = data
+                else:
+                    data = self.registers.get(register, 0)
+                words.append(pk.slow_reply_word(self.address, register, data))
+        reply = pk.reply_transfer(self.address, fields["source"], number, words, 0)
+        self.later(self.config.get("slow_ns", 2000), SLOW, reply)
+
+    def data_count(self, number):
+        counts = self.config.get("data_packets", 8)
+        if isinstance(counts, dict):
+            return counts.get(str(number), counts.get("default", 8))
+        if isinstance(counts, list):
+            return counts[number % len(counts)]
+        return counts

@@ -1,0 +1,293 @@
+# Stimulus and expected result
+
+import json
+import os
+
+from . import constants as k
+from .constants import TYPE_NAMES, TRIGGER, HDR
+from . import packets as pk
+from .model import Run
+
+CORNERS = (
+    {"name": "nominal"},
+    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS},
+    {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
+    {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
+)
+
+RESET_MARGIN_NS = 2000
+RESTART_MARGIN_NS = 1000
+UDP_RESET_MARGIN_NS = 20000
+
+
+def packet_text(ptype, payload):
+    return "%s %016x" % (TYPE_NAMES[ptype], payload)
+
+
+def settings_lines(settings):
+    lines = []
+    for name in sorted(settings):
+        value = settings[name]
+        if name == "registers":
+            continue
+        if name in ("address", "group"):
+            value = "0x%04x" % value if name == "address" else "0x%02x" % value
+        lines.append("0 hub config %s %s" % (name, value))
+    return lines
+
+
+def stimulus(scenario, sends):
+    lines = []
+    timed = []
+    for order, (time, port, channel, packets) in enumerate(sends):
+        for ptype, payload in packets:
+            timed.append((time, order, "%d %d send %d %s" % (time, port, channel, packet_text(ptype, payload))))
+    for order, event in enumerate(scenario.events):
+        kind = event["event"]
+        text = None
+        if kind == "corrupt":
+            text = "corrupt %s %s" % (event["slot"], event["direction"])
+        elif kind == "drop":
+            text = "drop %s" % event["mode"]
+        elif kind in ("resume", "restart"):
+            text = kind
+        elif kind == "pause":
+            text = "pause %d" % event["quanta"]
+        elif kind == "reset":
+            text = "reset %s %d" % (event["domain"], event["length_ns"])
+        if text is not None:
+            timed.append((event["time"], len(sends) + order, "%d %s %s" % (event["time"], event["port"], text)))
+    timed.sort(key=lambda item: (item[0], item[1]))
+    lines += settings_lines(scenario.settings)
+    lines += [text for _, _, text in timed]
+    lines.append("%d hub end" % scenario.end_ns)
+    return lines
+
+
+def replay_events(scenario, sends):
+    events = [{"time": time, "port": port, "event": "send", "channel": channel, "packets": packets}
+              for time, port, channel, packets in sends]
+    events += [event for event in scenario.events if event["event"] != "send"]
+    events.sort(key=lambda event: event["time"])
+    return events
+
+
+def uncertain_windows(scenario, recorder):
+    # Collect (ports, start, end) spans in which a reset or restart makes delivery uncertain
+    windows = []
+    for event in scenario.events:
+        time = event["time"]
+        if event["event"] == "reset":
+            domain = event["domain"]
+            end = time + event["length_ns"] + 4 * k.STARTUP_NS + RESET_MARGIN_NS
+            if domain == "core":
+                windows.append((set(range(k.PORTS)), time - RESET_MARGIN_NS, end))
+            elif domain == "lane_left":
+                windows.append((set(k.LEFT_PORTS) | {0}, time - RESET_MARGIN_NS, end))
+            elif domain == "lane_right":
+                windows.append((set(k.RIGHT_PORTS), time - RESET_MARGIN_NS, end))
+        elif event["event"] == "restart":
+            start = time - RESTART_MARGIN_NS
+            for other in scenario.events:
+                if other["port"] == event["port"] and other["event"] == "drop" and other["time"] <= time:
+                    start = min(start, other["time"])
+            windows.append(({event["port"]}, start, time + 4 * k.STARTUP_NS + RESTART_MARGIN_NS))
+    return windows
+
+
+def stream_items(recorder, windows):
+    streams = {}
+    for (port, channel), log in recorder.rx_log.items():
+        items = []
+        current = []
+        for time, ptype, payload in log:
+            if ptype == HDR and current:
+                items.append(current)
+                current = []
+            current.append((time, ptype, payload))
+            if ptype == pk.TRM or (channel == TRIGGER and port != 0 and ptype == HDR):
+                items.append(current)
+                current = []
+        if current:
+            items.append(current)
+        sequence = []
+        for transfer in items:
+            texts = [packet_text(ptype, payload) for _, ptype, payload in transfer]
+            time = transfer[-1][0]
+            optional = any(port in ports and start <= time <= end for ports, start, end in windows)
+            sequence.append({"optional": texts} if optional else texts)
+        streams["%d/%d" % (port, channel)] = sequence
+    return streams
+
+
+def udp_items(scenario, recorder):
+    resets = [event for event in scenario.events
+              if event["event"] == "reset" and event["domain"] in ("gbe_tx", "core")]
+    lost_sequences = {sequence for _, _, sequence in recorder.lost}
+    items = []
+    for time, data, sequence in recorder.datagrams:
+        touched = sequence in lost_sequences
+        for event in resets:
+            if event["time"] - UDP_RESET_MARGIN_NS <= time <= event["time"] + event["length_ns"] + UDP_RESET_MARGIN_NS:
+                touched = True
+        if touched:
+            if not items or items[-1] != "*":
+                items.append("*")
+        else:
+            items.append(data.hex())
+    if recorder.lost and (not items or items[-1] != "*"):
+        items.append("*")
+    return items
+
+
+def unique(alternatives):
+    seen = []
+    for alternative in alternatives:
+        if alternative not in seen:
+            seen.append(alternative)
+    return seen
+
+
+def trigger_table(scenario, runs):
+    per_number = {}
+    for run, recorder in runs:
+        uplink = run.uplink_trigger_slots()
+        corrupt_in = [time for time, kind in run.links[0].far_tx.corrupted if kind.startswith("pkt")]
+        for number_value, slot in uplink.items():
+            entry = per_number.setdefault(number_value, {"seen": [], "exempt": set(), "latency": {}})
+            received = set()
+            for port in k.DOWNSTREAM_PORTS:
+                for time, ptype, payload in recorder.rx_log.get((port, TRIGGER), []):
+                    if ptype == HDR and payload & 0xFFFF == number_value:
+                        received.add(port)
+                        latency = time - slot
+                        entry["latency"][port] = max(entry["latency"].get(port, 0), latency)
+                        if latency > k.LATENCY_BOUND_NS and run.corner["name"] == "nominal":
+                            entry["exempt"].add(port)
+                        break
+            entry["seen"].append(received)
+
+            # Exempt triggers caught by a retransmission on their path
+            if any(time <= slot <= time + k.RETRANSMIT_NS + 2 * k.SLOT_NS for time in corrupt_in):
+                entry["exempt"] |= set(k.DOWNSTREAM_PORTS)
+            for port in k.DOWNSTREAM_PORTS:
+                out_slots = run.downstream_trigger_slots(port)
+                if number_value in out_slots:
+                    sent = out_slots[number_value]
+                    corrupt_out = [time for time, kind in run.links[port].hub_tx.corrupted if kind.startswith("pkt")]
+                    if any(time <= sent <= time + k.RETRANSMIT_NS + 2 * k.SLOT_NS for time in corrupt_out):
+                        entry["exempt"].add(port)
+    table = []
+    for number_value in sorted(per_number):
+        entry = per_number[number_value]
+        required = set.intersection(*entry["seen"]) if entry["seen"] else set()
+        optional = set.union(*entry["seen"]) - required if entry["seen"] else set()
+        if len(entry["seen"]) < len(runs):
+            optional |= required
+            required = set()
+        table.append({"number": number_value, "ports": sorted(required), "optional_ports": sorted(optional),
+                      "exempt_ports": sorted(entry["exempt"]),
+                      "model_latency_ns": {str(port): value for port, value in sorted(entry["latency"].items())}})
+    return table
+
+
+def drops_and_rejoins(scenario, runs):
+    drops = []
+    rejoins = []
+    dead = []
+    events = scenario.events
+    for index, event in enumerate(events):
+        port = event["port"]
+        if event["event"] != "drop":
+            continue
+        back = [other["time"] for other in events[index + 1:]
+                if other["port"] == port and other["event"] in ("resume", "restart")]
+        back_time = back[0] if back else None
+        ever_up = any(state == "up" for recorder in (recorder for _, recorder in runs)
+                      for _, link_port, state in recorder.links if link_port == port)
+        if not ever_up:
+            dead.append({"port": port})
+            continue
+        if back_time is None or back_time - event["time"] > k.DROP_BOUND_NS:
+            drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.DROP_BOUND_NS})
+        if back_time is not None:
+            rejoins.append({"port": port, "time_ns": back_time})
+    for event in events:
+        if event["event"] == "reset" and event["domain"] in ("core", "lane_left", "lane_right"):
+            ports = {"core": range(k.PORTS), "lane_left": k.LEFT_PORTS, "lane_right": k.RIGHT_PORTS}[event["domain"]]
+            for port in ports:
+                if port in scenario.connected:
+                    rejoins.append({"port": port, "time_ns": event["time"] + event["length_ns"]})
+    return drops, rejoins, dead
+
+
+def first_traffic(scenario):
+    times = [event["time"] for event in scenario.events if event["event"] == "send"]
+    return min(times) if times else scenario.end_ns
+
+
+def frame_expectation(settings):
+    return {"dest_mac": settings["dest_mac"], "source_mac": settings["mac"], "source_ip": settings["ip"],
+            "dest_ip": settings["dest_ip"], "source_port": settings["udp_port"],
+            "dest_port": settings["dest_udp_port"]}
+
+
+def generate(scenario, outdir, log=print):
+    os.makedirs(outdir, exist_ok=True)
+
+    log("generate: running far-end behaviour for %s" % scenario.name)
+    first = Run(scenario, auto=True, corner=CORNERS[0])
+    first.execute(scenario.events)
+    sends = first.recorder.sends
+    log("generate: %d transfers sent by far ends" % len(sends))
+
+    runs = []
+    for corner in CORNERS:
+        log("generate: corner %s" % corner["name"])
+        run = Run(scenario, auto=False, corner=corner)
+        recorder = run.execute(replay_events(scenario, sends))
+        runs.append((run, recorder))
+
+    streams = {}
+    udp = []
+    for run, recorder in runs:
+        windows = uncertain_windows(scenario, recorder)
+        for key, sequence in stream_items(recorder, windows).items():
+            streams.setdefault(key, [])
+        udp.append(udp_items(scenario, recorder))
+    for key in list(streams):
+        alternatives = []
+        for run, recorder in runs:
+            windows = uncertain_windows(scenario, recorder)
+            alternatives.append(stream_items(recorder, windows).get(key, []))
+        streams[key] = unique(alternatives)
+
+    drops, rejoins, dead = drops_and_rejoins(scenario, runs)
+    nominal = runs[0][1]
+    expected = {
+        "format": 1,
+        "case": scenario.name,
+        "end_ns": scenario.end_ns,
+        "latency_bound_ns": k.LATENCY_BOUND_NS,
+        "exempt_latency_bound_ns": k.EXEMPT_LATENCY_BOUND_NS,
+        "drop_bound_ns": k.DROP_BOUND_NS,
+        "connected": sorted(scenario.connected),
+        "links_up_by_ns": first_traffic(scenario),
+        "streams": dict(sorted(streams.items())),
+        "udp": unique(udp),
+        "frame": frame_expectation(scenario.settings),
+        "triggers": trigger_table(scenario, runs),
+        "drops": drops,
+        "rejoins": rejoins,
+        "dead": dead,
+        "subevents": nominal.subevents,
+        "notes": nominal.notes,
+    }
+
+    with open(os.path.join(outdir, "stim.txt"), "w") as handle:
+        handle.write("\n".join(stimulus(scenario, sends)) + "\n")
+    with open(os.path.join(outdir, "expected.json"), "w") as handle:
+        json.dump(expected, handle, indent=1)
+    log("generate: %d sub-events, %d datagrams, %d triggers written to %s" % (
+        len(nominal.subevents), len(nominal.datagrams), len(expected["triggers"]), outdir))
+    return expected, runs

@@ -1,0 +1,221 @@
+# Lane transmitter timing model
+
+import heapq
+import itertools
+from collections import deque
+
+from . import constants as k
+from .constants import HDR, TRM, EOB
+
+
+class Simulator:
+    def __init__(self):
+        self.now = 0
+        self.heap = []
+        self.order = itertools.count()
+
+    def at(self, time, action, *args):
+        event = [max(time, self.now), next(self.order), action, args, True]
+        heapq.heappush(self.heap, event)
+        return event
+
+    @staticmethod
+    def cancel(event):
+        if event is not None:
+            event[4] = False
+
+    def run(self, until):
+        while self.heap and self.heap[0][0] <= until:
+            time, _, action, args, live = heapq.heappop(self.heap)
+            if not live:
+                continue
+            self.now = time
+            action(*args)
+        self.now = until
+
+
+class Entry:
+    __slots__ = ("ptype", "payload", "transfer", "last", "offered")
+
+    def __init__(self, ptype, payload, transfer, last, offered):
+        self.ptype = ptype
+        self.payload = payload
+        self.transfer = transfer
+        self.last = last
+        self.offered = offered
+
+
+class Transmitter:
+    """One direction of one lane, as seen by its link layer."""
+
+    transfer_ids = itertools.count(1)
+
+    def __init__(self, sim, port, name, deliver, block_end, far_end_ack=True):
+        self.sim = sim
+        self.port = port
+        self.name = name
+        self.deliver = deliver
+        self.block_end = block_end
+        self.queues = [deque(), deque(), deque()]
+        self.enabled = False
+        self.scheduled = None
+        self.free_at = 0
+        self.stalled_until = 0
+        self.since_set = 0
+        self.block_count = 0
+        self.eob_pending = False
+        self.awaiting_ack = False
+        self.corrupt_pending = []
+        self.corrupted = []
+        self.inflight = None
+        self.started = set()
+        self.sent_log = []
+
+    # Queue a transfer
+    def offer(self, channel, packets, tag=None):
+        transfer = next(self.transfer_ids)
+        for index, (ptype, payload) in enumerate(packets):
+            self.queues[channel].append(Entry(ptype, payload, transfer, index == len(packets) - 1, self.sim.now))
+        self.kick()
+        return transfer
+
+    def has_work(self):
+        if self.queues[0]:
+            return True
+        if (self.queues[1] or self.eob_pending) and not self.awaiting_ack:
+            return True
+        return bool(self.queues[2])
+
+    def kick(self):
+        if self.scheduled is not None or not self.enabled or not self.has_work():
+            return
+        start = max(self.sim.now, self.free_at, self.stalled_until)
+        self.scheduled = self.sim.at(start, self.slot)
+
+    def slot(self):
+        self.scheduled = None
+        now = self.sim.now
+        if not self.enabled:
+            return
+        if now < self.stalled_until:
+            self.kick()
+            return
+
+        # Send an ordered set when due, unless a trigger waits
+        if self.since_set >= k.PACKETS_PER_ORDERED_SET and not self.queues[0]:
+            self.since_set = 0
+            self.consume_set_corruption("IDL")
+            self.free_at = now + k.SLOT_NS
+            self.kick()
+            return
+
+        channel = None
+        if self.queues[0]:
+            channel = 0
+        elif (self.queues[1] or self.eob_pending) and not self.awaiting_ack:
+            channel = 1
+        elif self.queues[2]:
+            channel = 2
+        if channel is None:
+            self.since_set = 0
+            return
+
+        # Hit the slot with a pending bit error
+        kind = "pkt%d" % channel
+        if kind in self.corrupt_pending:
+            self.corrupt_pending.remove(kind)
+            self.corrupted.append((now, kind))
+            self.stalled_until = now + k.RETRANSMIT_NS
+            self.free_at = now + k.SLOT_NS
+            self.since_set = 0
+            self.kick()
+            return
+
+        self.since_set += 1
+        self.free_at = now + k.SLOT_NS
+        if channel == 1 and self.eob_pending:
+            self.eob_pending = False
+            self.awaiting_ack = True
+            self.block_count = 0
+            self.inflight = (None, self.sim.at(now + k.SLOT_NS, self.block_end))
+            self.kick()
+            return
+
+        entry = self.queues[channel].popleft()
+        self.started.add(entry.transfer)
+        if entry.last:
+            self.started.discard(entry.transfer)
+        self.sent_log.append((now, channel, entry.ptype, entry.payload))
+        if channel == 1:
+            self.block_count += 1
+            if self.block_count == k.BLOCK_PACKETS or entry.ptype == TRM:
+                self.eob_pending = True
+        self.inflight = ((channel, entry), self.sim.at(now + k.SLOT_NS, self.arrive, channel, entry))
+        self.kick()
+
+    def arrive(self, channel, entry):
+        self.inflight = None
+        self.deliver(channel, entry.ptype, entry.payload)
+
+    def ack(self):
+        self.awaiting_ack = False
+        self.kick()
+
+    def consume_set_corruption(self, kind):
+        if kind in self.corrupt_pending:
+            self.corrupt_pending.remove(kind)
+            self.corrupted.append((self.sim.now, kind))
+
+    def corrupt(self, kind):
+        # Ordered sets other than IDL only change timing, so they are consumed at once
+        if kind.startswith("pkt") or kind == "IDL":
+            self.corrupt_pending.append(kind)
+        else:
+            self.corrupted.append((self.sim.now, kind))
+
+    # Stop sending, keeping state for a resume
+    def disable(self):
+        self.enabled = False
+        self.sim.cancel(self.scheduled)
+        self.scheduled = None
+        if self.inflight is not None:
+            item, event = self.inflight
+            if event[4] and event[0] > self.sim.now:
+                self.sim.cancel(event)
+                if item is None:
+                    self.eob_pending = True
+                    self.awaiting_ack = False
+                else:
+                    channel, entry = item
+                    self.queues[channel].appendleft(entry)
+                    self.started.add(entry.transfer)
+                    if channel == 1:
+                        self.block_count -= 1
+                        self.eob_pending = False
+            self.inflight = None
+
+    def enable(self, delay=0):
+        self.enabled = True
+        self.stalled_until = max(self.stalled_until, self.sim.now + delay)
+        self.kick()
+
+    # Drop transfers that already started, keep whole ones
+    def flush_started(self):
+        for channel in range(3):
+            self.queues[channel] = deque(entry for entry in self.queues[channel]
+                                         if entry.transfer not in self.started)
+        self.started.clear()
+        self.reset_link_state()
+
+    def flush_all(self):
+        for channel in range(3):
+            self.queues[channel].clear()
+        self.started.clear()
+        self.reset_link_state()
+
+    def reset_link_state(self):
+        self.block_count = 0
+        self.eob_pending = False
+        self.awaiting_ack = False
+        self.since_set = 0
+        self.stalled_until = 0

@@ -1,0 +1,139 @@
+# Scenario files
+
+import json
+
+from . import constants as k
+from .constants import TYPE_CODES, TRIGGER, READOUT, SLOW
+from . import packets as pk
+
+
+def number(value):
+    if isinstance(value, str):
+        return int(value, 0)
+    return int(value)
+
+
+class Scenario:
+    def __init__(self, data, name="case"):
+        self.data = data
+        self.name = data.get("name", name)
+        self.length = data.get("length", "short")
+        self.end_ns = number(data["end_ns"])
+        self.settings = dict(k.DEFAULT_SETTINGS)
+        for key, value in data.get("hub", {}).items():
+            if key not in self.settings and key != "registers":
+                raise ValueError("unknown hub setting %s" % key)
+            if key == "registers":
+                self.settings[key] = {number(reg): number(val) for reg, val in value.items()}
+            elif key in ("address", "group", "udp_port", "dest_udp_port", "trigger_timeout",
+                         "readout_timeout", "slow_timeout"):
+                self.settings[key] = number(value)
+            else:
+                self.settings[key] = value
+        self.settings.setdefault("registers", {})
+        self.connected = set(data.get("connected", range(k.PORTS)))
+        self.uplink_address = number(data.get("uplink", {}).get("address", 0x0001))
+        self.front_ends = self.front_end_configs(data.get("front_ends", {}))
+        self.events = self.expand(data.get("events", []))
+
+    def front_end_configs(self, given):
+        default = given.get("default", {})
+        configs = {}
+        for port in k.DOWNSTREAM_PORTS:
+            config = dict(default)
+            config.update(given.get(str(port), {}))
+            config["address"] = number(config.get("address", 0x0100 + port))
+            config["group"] = number(config.get("group", 0x01))
+            config["registers"] = {number(reg): number(val) for reg, val in config.get("registers", {}).items()}
+            configs[port] = config
+        return configs
+
+    def expand(self, items):
+        events = []
+        for item in items:
+            events += self.expand_one(item)
+        events.sort(key=lambda event: event["time"])
+        return events
+
+    def expand_one(self, item):
+        time = number(item.get("t", 0))
+        port = item.get("port", 0)
+        kind = item["do"]
+        repeat = number(item.get("repeat", 1))
+        period = number(item.get("period_ns", 0))
+        events = []
+        for index in range(repeat):
+            at = time + index * period
+            events += self.expand_at(item, kind, at, port, index)
+        return events
+
+    def expand_at(self, item, kind, time, port, index):
+        def event(name, **fields):
+            fields.update({"time": time, "port": port, "event": name})
+            return fields
+
+        source = self.uplink_address
+        if kind == "trigger":
+            value = number(item["number"]) + index
+            packets = pk.trigger_transfer(source, value, number(item.get("type", 1)), number(item.get("info", 0)))
+            return [event("send", channel=TRIGGER, packets=packets)]
+        if kind == "readout":
+            value = number(item["number"]) + index
+            packets = pk.readout_request(source, value, number(item.get("type", 1)))
+            return [event("send", channel=READOUT, packets=packets)]
+        if kind == "cycle":
+            # Send a trigger and, after a gap, its readout request
+            value = number(item["number"]) + index
+            trigger = pk.trigger_transfer(source, value, number(item.get("type", 1)), number(item.get("info", 0)))
+            events = [event("send", channel=TRIGGER, packets=trigger)]
+            gap = number(item.get("readout_after_ns", 1000))
+            request = pk.readout_request(source, value, number(item.get("type", 1)))
+            events.append({"time": time + gap, "port": port, "event": "send", "channel": READOUT,
+                           "packets": request})
+            return events
+        if kind == "slow":
+            accesses = []
+            for access in item.get("accesses", []):
+                command = 0x02 if access[0] == "write" else 0x01
+                data = number(access[2]) if len(access) > 2 else 0
+                accesses.append(pk.slow_access(command, number(access[1]), data))
+            packets = pk.slow_request(source, number(item.get("target", 0xFFFF)), number(item["number"]) + index,
+                                      accesses)
+            return [event("send", channel=SLOW, packets=packets)]
+        if kind == "send":
+            packets = [(TYPE_CODES[ptype], int(payload, 16)) for ptype, payload in item["packets"]]
+            return [event("send", channel=number(item["channel"]), packets=packets)]
+        if kind == "busy_release":
+            config = self.front_ends[port]
+            packets = pk.busy_release(config["address"], source, number(item["number"]), number(item.get("status", 0)))
+            return [event("send", channel=TRIGGER, packets=packets)]
+        if kind == "readout_data":
+            config = self.front_ends[port]
+            packets = pk.readout_data(config["address"], source, number(item["number"]), number(item["count"]),
+                                      number(item.get("status", 0)), port)
+            return [event("send", channel=READOUT, packets=packets)]
+        if kind == "corrupt":
+            if item["slot"] not in k.SLOT_KINDS:
+                raise ValueError("unknown slot kind %s" % item["slot"])
+            return [event("corrupt", slot=item["slot"], direction=item.get("direction", "in"))]
+        if kind == "drop":
+            return [event("drop", mode=item.get("mode", "noise"))]
+        if kind in ("resume", "restart"):
+            return [event(kind)]
+        if kind == "power_cycle":
+            off = number(item.get("off_ns", 5000))
+            return [event("power_off"), event("drop", mode=item.get("mode", "low")),
+                    {"time": time + off, "port": port, "event": "restart"}]
+        if kind == "pause":
+            return [event("pause", quanta=number(item["quanta"]))]
+        if kind == "reset":
+            if item["domain"] not in k.RESET_DOMAINS:
+                raise ValueError("unknown reset domain %s" % item["domain"])
+            return [event("reset", domain=item["domain"], length_ns=number(item.get("length_ns", 200)))]
+        raise ValueError("unknown scenario event %s" % kind)
+
+
+def load(path):
+    with open(path) as handle:
+        data = json.load(handle)
+    return Scenario(data, name=path)
