@@ -1,0 +1,141 @@
+External interface
+==================
+
+The hub is seen from outside through its thirteen lanes, a reference clock and a reset input on the 2.5 V side banks, and through the SDRAM, gigabit Ethernet and USB FIFO interfaces on the 3.3 V top and bottom banks. The ball of each signal is given in :doc:`pins`, and the register map in :doc:`registers`.
+
+Pins
+----
+
+All resets and strobes marked ``_n`` are active low. Every output is registered in its I/O cell.
+
+.. table:: Lanes, clock and reset
+
+   =================  ===  ======  ===========  ===============================================================
+   Signal             Dir  Width   Standard     Use
+   =================  ===  ======  ===========  ===============================================================
+   lane_rx_p/n        in   13      LVDS 2.5 V   receive pair of ports 0 to 12, 500 Mb/s 8b/10b, bit a of each
+                                                code group first
+   lane_tx_p/n        out  13      LVDS 2.5 V   transmit pair of ports 0 to 12
+   ref_clk_p/n        in   1       LVDS 2.5 V   125 MHz reference, the clock of every lane's far end as well
+   reset_n            in   1       LVCMOS25     resets every domain of the hub
+   =================  ===  ======  ===========  ===============================================================
+
+Port 0 is the uplink and ports 1 to 12 lead to front ends. Ports 0 to 6 sit on the left side and ports 7 to 12 on the right. A far end must be clocked from the same 125 MHz reference, because the lanes have no clock compensation. The format on the lanes is given in :doc:`formats` and the link behaviour in :doc:`link` and :doc:`phy`.
+
+.. table:: Gigabit Ethernet PHY
+
+   =================  ===  ======  ===========  ===============================================================
+   Signal             Dir  Width   Standard     Use
+   =================  ===  ======  ===========  ===============================================================
+   rgmii_txc          out  1       LVCMOS33     125 MHz transmit clock, 90 degrees after the data
+   rgmii_txd          out  4       LVCMOS33     transmit data, both edges
+   rgmii_tx_ctl       out  1       LVCMOS33     transmit enable and error, both edges
+   rgmii_rxc          in   1       LVCMOS33     125 MHz receive clock, on a PCLK pin
+   rgmii_rxd          in   4       LVCMOS33     receive data, both edges
+   rgmii_rx_ctl       in   1       LVCMOS33     receive valid and error, both edges
+   mdc                out  1       LVCMOS33     management clock
+   mdio               io   1       LVCMOS33     management data
+   phy_reset_n        out  1       LVCMOS33     PHY reset
+   =================  ===  ======  ===========  ===============================================================
+
+The hub sends its transmit data with the clock already delayed by 2 ns, and it expects the PHY to delay the receive clock by 2 ns against the receive data. Only 1000 Mb/s full duplex is supported.
+
+.. table:: SDRAM
+
+   =================  ===  ======  ===========  ===============================================================
+   Signal             Dir  Width   Standard     Use
+   =================  ===  ======  ===========  ===============================================================
+   sdram_clk          out  1       LVCMOS33     100 MHz, phase-shifted copy of the controller clock
+   sdram_cke          out  1       LVCMOS33     clock enable
+   sdram_cs_n         out  1       LVCMOS33     chip select
+   sdram_ras_n        out  1       LVCMOS33     row strobe
+   sdram_cas_n        out  1       LVCMOS33     column strobe
+   sdram_we_n         out  1       LVCMOS33     write enable
+   sdram_ba           out  2       LVCMOS33     bank address
+   sdram_a            out  13      LVCMOS33     row and column address
+   sdram_dq           io   32      LVCMOS33     data
+   sdram_dqm          out  4       LVCMOS33     byte masks
+   =================  ===  ======  ===========  ===============================================================
+
+The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 columns, used only by the trace unit (see :doc:`trace`). Its assumed timing is listed in :doc:`rates`.
+
+.. table:: FT232H synchronous 245 FIFO
+
+   =================  ===  ======  ===========  ===============================================================
+   Signal             Dir  Width   Standard     Use
+   =================  ===  ======  ===========  ===============================================================
+   ft_clkout          in   1       LVCMOS33     60 MHz clock from the FT232H, on a PCLK pin
+   ft_data            io   8       LVCMOS33     data
+   ft_rxf_n           in   1       LVCMOS33     the host has written a byte that the hub can read
+   ft_txe_n           in   1       LVCMOS33     the hub can write a byte to the host
+   ft_rd_n            out  1       LVCMOS33     read strobe
+   ft_wr_n            out  1       LVCMOS33     write strobe
+   ft_oe_n            out  1       LVCMOS33     data output enable of the FT232H
+   ft_siwu_n          out  1       LVCMOS33     send the bytes written so far to the host at once
+   =================  ===  ======  ===========  ===============================================================
+
+Host port
+---------
+
+The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts ft_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+
+Ethernet port
+-------------
+
+The hub sends each sub-event as one or more UDP datagrams in the format given in :doc:`formats`. It sends frames only while the Ethernet port is enabled in the register space, from the hub's own MAC address, IP address and UDP port to the destination MAC address, IP address and UDP port held in registers. Nothing is sent with the default settings.
+
+.. table:: What the Ethernet port answers
+
+   =========================================  ==================================================================
+   Received frame                             Outcome
+   =========================================  ==================================================================
+   ARP request for the hub's IP address       ARP reply, sent at the next frame boundary ahead of any datagram
+   PAUSE frame                                no frame starts until the pause time has run out. A frame already
+                                              on the wire is finished. A new PAUSE frame replaces the time left.
+   frame with a bad FCS                       ignored and counted
+   any other frame                            ignored
+   =========================================  ==================================================================
+
+The hub answers no other protocol, ICMP included.
+
+Registers
+---------
+
+The hub's 16-bit register space is reached from the uplink or the host by a slow-control request to the hub's address, a group address that includes the hub, or 0xFFFF (see :doc:`overview`). Every register, its reset value and its access type are listed in :doc:`registers`.
+
+Contention
+----------
+
+The table below gives the outcome wherever two requests can meet on one address or resource. Where it says that the order is free, either order can happen, and a test must accept both.
+
+.. list-table:: Outcome when requests meet
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - slow-control requests from the uplink and from the host
+     - The hub serves one request at a time, and the other waits in its queue until the merged reply of the first is sent. Each master's requests are served in the order sent. The order between the two masters is free.
+   * - a trigger and a readout replay on one downstream lane
+     - The trigger goes first by channel priority, and the replay resumes in the next slot.
+   * - a trigger and an ordered set that is due
+     - The trigger takes the slot, and the ordered set follows in the next slot.
+   * - a trigger and a readout request from the uplink in the same core cycle
+     - Both are forwarded. On every downstream lane the trigger goes first.
+   * - a readout request while the previous sub-event is still open
+     - The request waits in the uplink's readout queue and is forwarded when the sub-event closes.
+   * - a reply to a broadcast from a port that is being dropped
+     - The port is removed from the merge. A reply that the merge took before the removal counts. A reply after the removal is discarded by the merge rule and counted.
+   * - a late reply that carries an old number
+     - The merge discards it and counts it, and never takes it as the answer to the open request.
+   * - host readback of the SDRAM during capture
+     - Capture has priority, and the readback is served between capture writes. A readback of a record that capture is overwriting returns either the whole old record or the whole new one, and which of the two is free.
+   * - a write to the trace settings while a capture runs
+     - The settings stay unchanged, and a sticky status bit records the refused write.
+   * - a write that stops the capture and a capture trigger
+     - The order is free. If the trigger was taken first, the post-trigger window is cut short and the status shows both the trigger and the stop. Otherwise the status shows the stop alone and no trigger record is written.
+   * - a register write and a hardware update of the same register in one cycle (status counters)
+     - The order is free.
+   * - an ARP reply and a datagram on the Ethernet transmit side
+     - The ARP reply goes first at the next frame boundary.
+   * - a request for a domain reset and a transfer through that domain
+     - The transfer is lost as described in :doc:`clocks_resets`. A write that resets the core gets no reply.
