@@ -10,7 +10,7 @@ CORE_LIB := $(sort $(wildcard rtl/core/lib/*.v))
 FPGA_LIB := $(sort $(wildcard rtl/fpga/lib/*.v))
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: test-lib lint-lib
+.PHONY: test-lib lint-lib test-ecp5
 
 # Run the FIFO smoke test in both views, in both storage styles and clock ratios.
 FIFO_CASES := core:reg:4:8000:16667 core:block:4:16667:8000 core:block:9:16667:8000 core:reg:2:7100:13300 \
@@ -62,4 +62,13 @@ lint-lib: $(ECP5_BLACKBOX)
 	done
 	@echo "lint-lib: passed"
 
-CI_TARGETS += lint-lib test-lib
+# Check the ECP5 primitive models that the pin-level testbench uses.
+test-ecp5:
+	@mkdir -p $(LIB_BUILD)
+	@echo "test-ecp5: PLL, edge clock, divider, delay and gearing models"
+	@$(IVERILOG) -g2012 -o $(LIB_BUILD)/ecp5_models tb/unit/ecp5/tb_ecp5_models.v $(ECP5_MODELS)
+	@$(VVP) -n $(LIB_BUILD)/ecp5_models > $(LIB_BUILD)/ecp5_models.log || { cat $(LIB_BUILD)/ecp5_models.log; exit 1; }
+	@cat $(LIB_BUILD)/ecp5_models.log
+	@grep -q '^PASS' $(LIB_BUILD)/ecp5_models.log
+
+CI_TARGETS += lint-lib test-lib test-ecp5
