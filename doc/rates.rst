@@ -51,7 +51,7 @@ The handshake costs each block one acknowledgment round trip, during which the s
    total, plus the cable delay in each direction                 916 ns
    ============================================================  =========
 
-A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way the round trip adds 1.02 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
+A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way (an assumed figure) the round trip adds 1.02 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
 
 Sub-event builder
 -----------------
@@ -60,7 +60,7 @@ The builder takes one block from each port in turn, as given in :doc:`formats`. 
 
 When the ports' fragments are of about equal size, every port has blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
 
-Each sub-event starts with a fixed cost. The readout request takes up to 1.2 us to reach the front ends, the first packet needs about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so a sub-event costs about 26 us more than its line time, plus the front ends' response time. At twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
+Each sub-event starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so a sub-event costs about 26 us more than its line time, plus the front ends' response time. At twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
 
 The largest sub-event that the formats allow has twelve transfers of 65,535 DAT packets each. With HDR and TRM each transfer is 65,537 packets in 513 blocks, and the sub-event is 792,603 words (6,340,824 bytes in 4,332 datagrams). The rate holds up to this size, as long as the fragments are of about equal size.
 
