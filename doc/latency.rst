@@ -79,7 +79,7 @@ Errors on other traffic
 
 Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore never delays the trigger behind it. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it.
 
-Only a trigger packet that is itself corrupted is outside the bound. The hub discards it and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
+Only a trigger packet that is itself corrupted is outside the bound. Note that a bit error which turns a symbol of another packet into a comma moves the receiver's slot boundary until the next ordered set, and a trigger in those slots is then discarded as corrupted too. The hub discards it and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
 
 .. table:: Retransmit round trip for a corrupted trigger
 
