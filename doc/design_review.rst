@@ -185,3 +185,9 @@ No test named in the table exists yet. The Murphi message model of the link (``m
      - The right side ignores the count from the start of the left reset until four cycles after its end, and flags the records concerned.
      - Trace testbench with a left lane reset during capture.
      - test not yet written
+   * - R29
+     - medium
+     - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
+     - None yet. Holding the alignment while locked and treating a comma out of place as a discarded slot would remove the case, but it changes the wire rule in :doc:`formats` and the PHY, and it needs its own review. The case is stated in :doc:`latency`.
+     - Trigger latency with a bit error that forms a comma in the readout packet directly ahead of a trigger.
+     - open

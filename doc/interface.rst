@@ -1,23 +1,23 @@
 External interface
 ==================
 
-The hub is seen from outside through its thirteen lanes, a reference clock and a reset input on the 2.5 V side banks, and through the SDRAM, gigabit Ethernet and USB FIFO interfaces on the 3.3 V top and bottom banks. The ball of each signal is given in :doc:`pins`, and the register map in :doc:`registers`.
+The hub is seen from outside through its thirteen lanes and the reference clock on the 2.5 V side banks, and through a reset input and the SDRAM, gigabit Ethernet and USB FIFO interfaces on the 3.3 V banks. The ball of each signal is given in :doc:`pins`, and the register map in :doc:`registers`.
 
 Pins
 ----
 
-All resets and strobes marked ``_n`` are active low. Every output is registered in its I/O cell.
+All signals whose names end in ``_n`` are active low. A differential pair is named by its true ball, and the complement ball carries the inverse. Every output is registered in its I/O cell.
 
 .. table:: Lanes, clock and reset
 
    =================  ===  ======  ===========  ===============================================================
    Signal             Dir  Width   Standard     Use
    =================  ===  ======  ===========  ===============================================================
-   lane_rx_p/n        in   13      LVDS 2.5 V   receive pair of ports 0 to 12, 500 Mb/s 8b/10b, bit a of each
+   lane_rx_p          in   13      LVDS 2.5 V   receive pair of ports 0 to 12, 500 Mb/s 8b/10b, bit a of each
                                                 code group first
-   lane_tx_p/n        out  13      LVDS 2.5 V   transmit pair of ports 0 to 12
-   ref_clk_p/n        in   1       LVDS 2.5 V   125 MHz reference, the clock of every lane's far end as well
-   reset_n            in   1       LVCMOS25     resets every domain of the hub
+   lane_tx_p          out  13      LVDS 2.5 V   transmit pair of ports 0 to 12
+   ref_clk_p          in   1       LVDS 2.5 V   125 MHz reference, the clock of every lane's far end as well
+   reset_n            in   1       LVCMOS33     resets every domain of the hub, with a pull-up
    =================  ===  ======  ===========  ===============================================================
 
 Port 0 is the uplink and ports 1 to 12 lead to front ends. Ports 0 to 6 sit on the left side and ports 7 to 12 on the right. A far end must be clocked from the same 125 MHz reference, because the lanes have no clock compensation. The format on the lanes is given in :doc:`formats` and the link behaviour in :doc:`link` and :doc:`phy`.
@@ -33,8 +33,8 @@ Port 0 is the uplink and ports 1 to 12 lead to front ends. Ports 0 to 6 sit on t
    rgmii_rxc          in   1       LVCMOS33     125 MHz receive clock, on a PCLK pin
    rgmii_rxd          in   4       LVCMOS33     receive data, both edges
    rgmii_rx_ctl       in   1       LVCMOS33     receive valid and error, both edges
-   mdc                out  1       LVCMOS33     management clock
-   mdio               io   1       LVCMOS33     management data
+   phy_mdc            out  1       LVCMOS33     management clock
+   phy_mdio           io   1       LVCMOS33     management data, with a pull-up
    phy_reset_n        out  1       LVCMOS33     PHY reset
    =================  ===  ======  ===========  ===============================================================
 
@@ -64,20 +64,20 @@ The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 
    =================  ===  ======  ===========  ===============================================================
    Signal             Dir  Width   Standard     Use
    =================  ===  ======  ===========  ===============================================================
-   ft_clkout          in   1       LVCMOS33     60 MHz clock from the FT232H, on a PCLK pin
-   ft_data            io   8       LVCMOS33     data
-   ft_rxf_n           in   1       LVCMOS33     the host has written a byte that the hub can read
-   ft_txe_n           in   1       LVCMOS33     the hub can write a byte to the host
-   ft_rd_n            out  1       LVCMOS33     read strobe
-   ft_wr_n            out  1       LVCMOS33     write strobe
-   ft_oe_n            out  1       LVCMOS33     data output enable of the FT232H
-   ft_siwu_n          out  1       LVCMOS33     send the bytes written so far to the host at once
+   host_clkout        in   1       LVCMOS33     60 MHz clock from the FT232H CLKOUT, on a PCLK pin
+   host_d             io   8       LVCMOS33     data
+   host_rxf_n         in   1       LVCMOS33     the host has written a byte that the hub can read
+   host_txe_n         in   1       LVCMOS33     the hub can write a byte to the host
+   host_rd_n          out  1       LVCMOS33     read strobe
+   host_wr_n          out  1       LVCMOS33     write strobe
+   host_oe_n          out  1       LVCMOS33     data output enable of the FT232H
+   host_siwu_n        out  1       LVCMOS33     send the bytes written so far to the host at once
    =================  ===  ======  ===========  ===============================================================
 
 Host port
 ---------
 
-The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts ft_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts host_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
 
 Ethernet port
 -------------
