@@ -66,16 +66,16 @@ A merge collects the replies to one request on one channel. The trigger channel 
    ===============  ==========================================  =========  ==============================
    Merge            Counted from                                Default    Effect when it expires
    ===============  ==========================================  =========  ==============================
-   busy-release     the merge opening                           100 us     merged reply sent, missing
+   busy-release     the merge opening                           1 ms       merged reply sent, missing
                                                                            ports flagged
    readout          the request forwarded, then the last        1 ms       port marked missing and skipped
                     block taken from the port whose block the              (trailer flag bit 2)
                     builder waits for
-   slow control     the request forwarded                       10 ms      merged reply sent, missing
+   slow control     the request forwarded                       100 us     merged reply sent, missing
                                                                            ports flagged
    ===============  ==========================================  =========  ==============================
 
-Each time-out is held in a register (see :doc:`registers`) and counted in ticks of 1 us, so it expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next. It stops while the Ethernet port holds the builder back, so back-pressure from the event builder never marks a port missing.
+Each time-out is held in a 16-bit register in microseconds (see :doc:`registers`), so it can be set up to 65.5 ms. It is counted in ticks of 1 us and expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next, and it starts again with every block taken. It stops while the Ethernet port holds the builder back, so neither a large sub-event nor back-pressure from the event builder marks a port missing.
 
 In a tree of hubs, set each hub's time-outs longer than those of the hubs below it, by at least the time that a merged reply takes to climb one level. Otherwise a hub would time out a whole subtree in which only one front end is slow. The defaults suit a hub whose downstream ports lead to front ends.
 
