@@ -10,7 +10,7 @@ CORE_LIB := $(sort $(wildcard rtl/core/lib/*.v))
 FPGA_LIB := $(sort $(wildcard rtl/fpga/lib/*.v))
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: test-lib lint-lib test-ecp5
+.PHONY: test-lib lint-lib test-ecp5 check-pins
 
 # Run the FIFO smoke test in both views, in both storage styles and clock ratios.
 FIFO_CASES := core:reg:4:8000:16667 core:block:4:16667:8000 core:block:9:16667:8000 core:reg:2:7100:13300 \
@@ -71,4 +71,20 @@ test-ecp5:
 	@cat $(LIB_BUILD)/ecp5_models.log
 	@grep -q '^PASS' $(LIB_BUILD)/ecp5_models.log
 
-CI_TARGETS += lint-lib test-lib test-ecp5
+# Regenerate the pin plan, compare it with the committed files, and see the
+# bank and pair check fail on a database with one complement ball removed.
+TRELLIS_IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
+check-pins:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 flow/pinplan.py --database $(TRELLIS_IODB) --lpf $(FLOW_BUILD)/hub_top.lpf --doc $(FLOW_BUILD)/pins.rst
+	@diff -u constraints/hub_top.lpf $(FLOW_BUILD)/hub_top.lpf
+	@diff -u doc/pins.rst $(FLOW_BUILD)/pins.rst
+	@echo "check-pins: committed constraints and pin tables are current"
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); del d['packages']['CABGA554']['U5']; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(TRELLIS_IODB) $(FLOW_BUILD)/iodb_planted.json
+	@if python3 flow/pinplan.py --database $(FLOW_BUILD)/iodb_planted.json --lpf $(FLOW_BUILD)/planted.lpf \
+	    --doc $(FLOW_BUILD)/planted.rst; then echo "check-pins: planted fault not caught"; exit 1; fi
+	@echo "check-pins: planted unbonded complement caught"
+
+CI_TARGETS += lint-lib test-lib test-ecp5 check-pins

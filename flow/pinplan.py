@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Pin and bank plan for hub_top."""
+
+import argparse
+import json
+import os
+import sys
+
+DEFAULT_DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+PACKAGE = "CABGA554"
+
+# Configuration pins stay with the SPI flash, in quad mode with its hold pin.
+CONFIG_FUNCTIONS = ("SN/CSN", "D0/MOSI", "D1/MISO", "D2/IO2", "D3/IO3", "HOLDN")
+
+LEFT_LANE_ROWS = [50, 53, 71, 74, 77, 80, 83]
+RIGHT_LANE_ROWS = [50, 53, 71, 74, 77, 80]
+
+LVDS = "IO_TYPE=LVDS"
+FAST_OUTPUT = "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST"
+SLOW_OUTPUT = "IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW"
+INPUT = "IO_TYPE=LVCMOS33 PULLMODE=NONE"
+PULLED_INPUT = "IO_TYPE=LVCMOS33 PULLMODE=UP"
+BIDIR = "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE"
+PULLED_BIDIR = "IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=UP"
+
+
+def fail(message):
+    print(f"pinplan: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def load_pins(path):
+    if not os.path.isfile(path):
+        fail(f"device database {path} not found (give --database)")
+    with open(path) as handle:
+        database = json.load(handle)
+    if PACKAGE not in database.get("packages", {}):
+        fail(f"{path} has no package {PACKAGE}")
+    metadata = {(entry["row"], entry["col"], entry["pio"]): entry for entry in database["pio_metadata"]}
+    pins = {}
+    for ball, location in database["packages"][PACKAGE].items():
+        key = (location["row"], location["col"], location["pio"])
+        if key not in metadata:
+            fail(f"ball {ball} has no I/O metadata")
+        entry = metadata[key]
+        pins[ball] = {
+            "ball": ball,
+            "row": key[0],
+            "col": key[1],
+            "pio": key[2],
+            "bank": entry["bank"],
+            "function": entry.get("function", ""),
+        }
+    return pins
+
+
+def ball_at(pins, bank, row, col, pio):
+    for pin in pins.values():
+        if (pin["bank"], pin["row"], pin["col"], pin["pio"]) == (bank, row, col, pio):
+            return pin["ball"]
+    fail(f"no bonded ball in bank {bank} at row {row}, column {col}, PIO {pio}")
+
+
+def side_column(pins, bank):
+    columns = {pin["col"] for pin in pins.values() if pin["bank"] == bank}
+    if len(columns) != 1:
+        fail(f"bank {bank} is not a side bank")
+    return columns.pop()
+
+
+def plan(pins):
+    """Return a list of (port, ball, settings, interface, role)."""
+    rows = []
+
+    # reference clock on the lower-left PLL input pair
+    reference = [pin for pin in pins.values() if pin["function"] == "LLC_GPLL0T_IN"]
+    if len(reference) != 1:
+        fail("no single LLC_GPLL0T_IN ball")
+    rows.append(("ref_clk_p", reference[0]["ball"], LVDS, "clock", "pll_input"))
+
+    # lanes, transmit on A/B and receive on C/D of one row
+    for side, bank, lane_rows, first_port in (("left", 6, LEFT_LANE_ROWS, 0), ("right", 3, RIGHT_LANE_ROWS, 7)):
+        column = side_column(pins, bank)
+        for index, row in enumerate(lane_rows):
+            port = first_port + index
+            rows.append((f"lane_tx_p[{port}]", ball_at(pins, bank, row, column, "A"), LVDS, f"lane {side}", "lvds_output"))
+            rows.append((f"lane_rx_p[{port}]", ball_at(pins, bank, row, column, "C"), LVDS, f"lane {side}", "lvds_input"))
+
+    # top banks, clock inputs first on PCLK balls
+    top = {0: sorted((p for p in pins.values() if p["bank"] == 0), key=lambda p: (p["col"], p["pio"])),
+           1: sorted((p for p in pins.values() if p["bank"] == 1), key=lambda p: (p["col"], p["pio"]))}
+    used = {row[1] for row in rows}
+
+    def take_pclk(bank, function):
+        for pin in top[bank]:
+            if pin["function"] == function and pin["ball"] not in used:
+                used.add(pin["ball"])
+                return pin["ball"]
+        fail(f"no free {function} ball in bank {bank}")
+
+    rows.append(("rgmii_rxc", take_pclk(0, "PCLKT0_0"), INPUT, "rgmii", "pclk_input"))
+    rows.append(("ft_clkout", take_pclk(1, "PCLKT1_0"), INPUT, "host", "pclk_input"))
+
+    def take(banks, ports, settings, interface):
+        for port in ports:
+            ball = None
+            for bank in banks:
+                for pin in top.get(bank, []) + bottom.get(bank, []):
+                    if pin["ball"] not in used:
+                        ball = pin["ball"]
+                        break
+                if ball:
+                    break
+            if ball is None:
+                fail(f"no free ball in banks {banks} for {port}")
+            used.add(ball)
+            rows.append((port, ball, settings, interface, "single"))
+
+    bottom = {4: sorted((p for p in pins.values() if p["bank"] == 4), key=lambda p: (p["col"], p["pio"])),
+              8: sorted((p for p in pins.values() if p["bank"] == 8
+                         and not any(function in p["function"] for function in CONFIG_FUNCTIONS)),
+                        key=lambda p: (p["col"], p["pio"]))}
+
+    # Ethernet PHY and host FIFO
+    take([0], bus("rgmii_rxd", 4) + ["rgmii_rx_ctl"], INPUT, "rgmii")
+    take([0], ["rgmii_txc"] + bus("rgmii_txd", 4) + ["rgmii_tx_ctl"], FAST_OUTPUT, "rgmii")
+    take([0], ["mdc", "phy_reset_n"], SLOW_OUTPUT, "rgmii")
+    take([0], ["mdio"], PULLED_BIDIR, "rgmii")
+    take([1], ["ft_rxf_n", "ft_txe_n"], PULLED_INPUT, "host")
+    take([1], ["ft_rd_n", "ft_wr_n", "ft_oe_n", "ft_siwu_n"], FAST_OUTPUT, "host")
+    take([1], bus("ft_data", 8), BIDIR, "host")
+
+    # SDRAM data on top, address on the bottom, the rest where room is left
+    take([0, 1], ["sdram_clk"] + bus("sdram_dqm", 4), FAST_OUTPUT, "sdram")
+    take([0, 1], bus("sdram_dq", 32), BIDIR, "sdram")
+    take([4], bus("sdram_a", 13) + ["sdram_ba[0]"], FAST_OUTPUT, "sdram")
+    take([0, 1], ["sdram_ba[1]", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"], FAST_OUTPUT, "sdram")
+    take([0, 1, 4, 8], ["sdram_cke"], FAST_OUTPUT, "sdram")
+
+    # board reset in bank 8
+    take([8], ["reset_n"], PULLED_INPUT, "reset")
+    return rows
+
+
+def check(pins, rows):
+    """Check every ball's bank and pair role against the database."""
+    bank_voltage = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5, 8: 3.3}
+    expected_banks = {"lane left": {6, 7}, "lane right": {2, 3}, "clock": {6}, "rgmii": {0, 1},
+                      "host": {0, 1}, "sdram": {0, 1, 4, 8}, "reset": {8}}
+    balls = set()
+    ports = set()
+    for port, ball, settings, interface, role in rows:
+        if ball in balls:
+            fail(f"ball {ball} used twice")
+        if port in ports:
+            fail(f"port {port} placed twice")
+        balls.add(ball)
+        ports.add(port)
+        pin = pins.get(ball)
+        if pin is None:
+            fail(f"{port}: ball {ball} not in {PACKAGE}")
+        if pin["bank"] not in expected_banks[interface]:
+            fail(f"{port}: ball {ball} in bank {pin['bank']}, expected {sorted(expected_banks[interface])}")
+        if any(function in pin["function"] for function in CONFIG_FUNCTIONS):
+            fail(f"{port}: ball {ball} is a configuration pin ({pin['function']})")
+        lvds = "LVDS" in settings
+        if lvds != (bank_voltage[pin["bank"]] == 2.5):
+            fail(f"{port}: {settings} in a {bank_voltage[pin['bank']]} V bank")
+        if role in ("lvds_output", "lvds_input", "pll_input"):
+            true_pio = "A" if role == "lvds_output" else pin["pio"]
+            if pin["pio"] != true_pio or pin["pio"] not in ("A", "C"):
+                fail(f"{port}: ball {ball} is PIO {pin['pio']}, not the true side of a pair")
+            if role == "lvds_output" and pin["bank"] not in (2, 3, 6, 7):
+                fail(f"{port}: true LVDS output outside the side banks")
+            partner = "B" if pin["pio"] == "A" else "D"
+            partners = [p for p in pins.values()
+                        if (p["row"], p["col"], p["pio"]) == (pin["row"], pin["col"], partner)]
+            if len(partners) != 1:
+                fail(f"{port}: complement of {ball} is not bonded")
+            if partners[0]["ball"] in balls:
+                fail(f"{port}: complement {partners[0]['ball']} is used")
+            balls.add(partners[0]["ball"])
+        if role == "pll_input" and not pin["function"].endswith("GPLL0T_IN"):
+            fail(f"{port}: ball {ball} does not feed a PLL ({pin['function']})")
+        if role == "pclk_input" and not pin["function"].startswith("PCLKT"):
+            fail(f"{port}: ball {ball} is not a PCLK input ({pin['function']})")
+
+
+def complement(pins, ball):
+    pin = pins[ball]
+    partner = "B" if pin["pio"] == "A" else "D"
+    for other in pins.values():
+        if (other["row"], other["col"], other["pio"]) == (pin["row"], pin["col"], partner):
+            return other["ball"]
+    return ""
+
+
+INTERFACE_TITLES = [
+    ("clock", "Reference clock"),
+    ("reset", "Reset"),
+    ("lane left", "Left lanes"),
+    ("lane right", "Right lanes"),
+    ("rgmii", "Ethernet PHY"),
+    ("host", "Host FIFO"),
+    ("sdram", "SDRAM"),
+]
+
+CLOCKS = [("ref_clk_p", 125), ("rgmii_rxc", 125), ("ft_clkout", 60)]
+
+
+def write_lpf(path, pins, rows):
+    lines = ["# Generated by flow/pinplan.py from the Trellis I/O database, do not edit", ""]
+    lines.append("# Clocks")
+    for port, megahertz in CLOCKS:
+        lines.append(f'FREQUENCY PORT "{port}" {megahertz} MHZ;')
+    for interface, title in INTERFACE_TITLES:
+        lines.append("")
+        lines.append(f"# {title}")
+        for port, ball, settings, row_interface, role in rows:
+            if row_interface != interface:
+                continue
+            bank = pins[ball]["bank"]
+            lines.append(f'LOCATE COMP "{port}" SITE "{ball}";  # bank {bank}')
+            lines.append(f'IOBUF PORT "{port}" {settings};')
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def table(headers, body):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
+    for line in body:
+        out.append("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
+    out.append(rule)
+    return ["   " + line for line in out]
+
+
+def write_doc(path, pins, rows):
+    text = ["Pins and banks", "==============", "",
+            "The hub's pins follow the board: lanes and the reference clock on the left and right sides at 2.5 V, "
+            "and memory, Ethernet and host on the top and bottom at 3.3 V. "
+            "The table below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis "
+            "I/O database, and the script stops if a ball is in the wrong bank, is not the true side of a pair, "
+            "or is a configuration pin. "
+            "To change a pin, you edit the plan in the script and run ``python3 flow/pinplan.py``, "
+            "never the generated files.", ""]
+    use = {}
+    for port, ball, settings, interface, role in rows:
+        use.setdefault(pins[ball]["bank"], set()).add(interface.split()[0])
+    voltages = {0: "3.3 V", 1: "3.3 V", 2: "2.5 V", 3: "2.5 V", 4: "3.3 V", 6: "2.5 V", 7: "2.5 V", 8: "3.3 V"}
+    body = []
+    for bank in sorted(voltages):
+        count = sum(1 for pin in pins.values() if pin["bank"] == bank)
+        taken = sum(1 for port, ball, *_ in rows if pins[ball]["bank"] == bank)
+        paired = sum(1 for port, ball, settings, *_ in rows if pins[ball]["bank"] == bank and "LVDS" in settings)
+        body.append((bank, voltages[bank], count, taken + paired, ", ".join(sorted(use.get(bank, []))) or "spare"))
+    text += [".. table:: Banks", ""] + table(("Bank", "VCCIO", "Balls", "Used", "Interfaces"), body) + [""]
+    text += ["Each lane is one LVDS pair per direction. Transmit pairs are A/B pairs, which have the true LVDS "
+             "driver, and receive pairs are the C/D pairs of the same row. Every left-side lane sits in bank 6 and "
+             "every right-side lane in bank 3, so one edge clock per side reaches all of its gearing cells. "
+             "The reference clock enters on the lower-left PLL input pair. "
+             "A differential port is named by its true ball, and the complement ball follows it.", ""]
+    text += ["The top and bottom need one ball more than banks 0, 1 and 4 hold, so ``sdram_cke``, the SDRAM signal "
+             "that changes least often, is placed in bank 8 on a ball that configuration leaves free. "
+             "The reset input is placed there too. "
+             "The flash keeps its chip select, data and hold balls.", ""]
+    text += [".. table:: Clock inputs", ""] + table(
+        ("Port", "Frequency (MHz)", "Ball"),
+        [(port, megahertz, next(ball for p, ball, *_ in rows if p == port)) for port, megahertz in CLOCKS]) + [""]
+    for interface, title in INTERFACE_TITLES:
+        body = []
+        for port, ball, settings, row_interface, role in rows:
+            if row_interface != interface:
+                continue
+            pair = complement(pins, ball) if "LVDS" in settings else ""
+            standard = " ".join(part.split("=")[1] for part in settings.split())
+            body.append((port, ball, pair, pins[ball]["bank"], standard))
+        text += [title, "-" * len(title), "", f".. table:: {title} pins", ""]
+        text += table(("Port", "Ball", "Complement", "Bank", "Settings"), body) + [""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--database", default=os.environ.get("TRELLIS_IODB", DEFAULT_DATABASE))
+    parser.add_argument("--lpf", default="constraints/hub_top.lpf")
+    parser.add_argument("--doc", default="doc/pins.rst")
+    arguments = parser.parse_args()
+
+    print(f"pinplan: reading {arguments.database}")
+    pins = load_pins(arguments.database)
+
+    rows = plan(pins)
+    print(f"pinplan: {len(rows)} ports placed")
+
+    check(pins, rows)
+    print("pinplan: banks, pair roles and configuration pins checked")
+
+    write_lpf(arguments.lpf, pins, rows)
+    write_doc(arguments.doc, pins, rows)
+    print(f"pinplan: wrote {arguments.lpf} and {arguments.doc}")
+
+
+if __name__ == "__main__":
+    main()
