@@ -52,13 +52,13 @@ One VCO cycle of the lane PLL is 2 ns, which is 90 degrees at 125 MHz. The core 
 Clock-domain crossings
 ----------------------
 
-Every signal that passes from one clock to another uses one of three structures:
+A signal that passes from one clock to another uses one of three structures:
 
 - a dual-clock FIFO (lib_fifo_dc) with Gray-coded pointers, two-flop pointer synchronizers and a reset handshake,
 - a two-flop synchronizer (lib_sync) on a level, or on a toggle that carries an event,
 - the time base, a Gray-coded count through a two-flop synchronizer.
 
-nextpnr treats every clock of the hub as unrelated and reports the delay of each crossing without judging it. The release flow reads the detailed timing report and fails unless each crossing below is within its bound and no other crossing exists. Every synchronizer is placed next to its destination logic.
+nextpnr treats all clocks of the hub as unrelated and reports the delay of each crossing without judging it. The release flow reads the detailed timing report and fails unless each crossing below is within its bound and no other crossing exists. Each synchronizer is placed next to its destination logic.
 
 .. table:: Crossings
 
@@ -122,7 +122,7 @@ nextpnr treats every clock of the hub as unrelated and reports the delay of each
                                      a minimum frame, and the testbench asserts this.
    ================================  ==================================================================
 
-The first-flop bound keeps every synchronizer within the three destination cycles that the latency budget in :doc:`latency` allows.
+The first-flop bound keeps each synchronizer within the three destination cycles that the latency budget in :doc:`latency` allows.
 
 Resets
 ------
@@ -131,14 +131,14 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
 
 - The reset pin resets every domain.
 - A write to the domain reset register in the hub's register space (see :doc:`registers`) resets one domain alone for 16 cycles of its clock. The request for the core domain is held by a counter that only the reset pin clears, so a core reset always completes.
-- A PLL that loses lock holds every domain that it clocks in reset until it locks again. The lane PLLs hold their side's lane domains (and the left one the Ethernet transmit domain), and the core PLL holds the core and SDRAM domains.
+- A PLL that loses lock holds the domains that it clocks in reset until it locks again. The lane PLLs hold their side's lane domains (and the left one the Ethernet transmit domain), and the core PLL holds the core and SDRAM domains.
 
 A write that resets the core gets no reply, because the reply is lost with the core. A reset of the left lane domain also drops the uplink, so request it from the host.
 
 Reset of one domain alone
 -------------------------
 
-No port accepts a transfer while the logic behind it is in reset. Every dual-clock FIFO clears both of its pointers when either side is reset, through its reset handshake, and each side holds its ready or valid signal low until it has seen the other side's reset end. A lane transmitter in reset drives a constant level, so its far end loses lock.
+No port accepts a transfer while the logic behind it is in reset. A dual-clock FIFO clears both of its pointers when either side is reset, through its reset handshake, and each side holds its ready or valid signal low until it has seen the other side's reset end. A lane transmitter in reset drives a constant level, so its far end loses lock.
 
 .. table:: Effect of a reset of one domain
 

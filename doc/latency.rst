@@ -1,7 +1,7 @@
 Trigger latency
 ===============
 
-A trigger packet must leave every downstream port within 1.2 us of arriving at the uplink, under full readout load. The trigger channel has its own queues, its own sequence numbers and the highest priority at every transmitter, so the only traffic that can delay a trigger is the slot already on the wire ahead of it.
+A trigger packet must leave every downstream port within 1.2 us of arriving at the uplink, under full readout load. The trigger channel has separate queues, separate sequence numbers and the highest priority at each transmitter, so the only traffic that can delay a trigger is the slot already on the wire ahead of it.
 
 Origin of the bound
 -------------------
@@ -107,7 +107,7 @@ The top-level testbench measures the latency at the pins of the RTL. The far-end
 
 The load during the measurement is as follows:
 
-- Every downstream far end sends readout blocks back to back, and the uplink far end sends readout requests and slow-control requests between the triggers.
+- All downstream far ends send readout blocks back to back, and the uplink far end sends readout requests and slow-control requests between the triggers.
 - Triggers are injected at random offsets to the slot boundaries, so that the wait for the slot on each downstream lane covers its whole range. One case has a readout packet start on a right-side port one lane cycle before the trigger reaches that port's transmitter.
 - Bit errors are injected into uplink readout packets directly ahead of a trigger, and into downstream lanes so that readout replays run while triggers are sent.
 - Corrupted trigger packets are injected in a separate case, which checks the bound plus one retransmit round trip.
@@ -115,7 +115,7 @@ The load during the measurement is as follows:
 Bound from the routed design
 ----------------------------
 
-The simulation counts whole clock cycles. Every stage in the table is a whole number of cycles of a clock that meets its period in the routed design, so the routed delays inside a clock domain cannot lengthen it. What the cycle count does not contain is added from the routed timing report:
+The simulation counts whole clock cycles. Each stage in the table is a whole number of cycles of a clock that meets its period in the routed design, so the routed delays inside a clock domain cannot lengthen it. What the cycle count does not contain is added from the routed timing report:
 
 - the input path from the uplink receive pins to the IDDRX2F and the output path from the ODDRX2F to the transmit pins, with the edge-clock insertion delay of each side,
 - the data path of each crossing, which must be shorter than one period of the destination clock so that the one cycle allowed for the synchronizer covers it (see :doc:`clocks_resets`).

@@ -24,7 +24,7 @@ A trigger may take the slot of a due ordered set, which stretches one interval t
 Core merge load
 ---------------
 
-Every packet that the twelve downstream lanes deliver passes one core path that moves one packet per 60 MHz cycle (the merge path for trigger and slow-control replies, or the sub-event builder for readout data). At full load the lanes deliver 12 x 4.04 M = 48.5 million packets a second, which is 81% of the 60 million cycles. Even if every slot carried a packet, the load would be 12 x 4.545 M = 54.5 million, or 91%. The broadcast path towards the downstream ports is a separate path, so the two directions never compete for a cycle.
+Each packet that the twelve downstream lanes deliver passes one core path that moves one packet per 60 MHz cycle (the merge path for trigger and slow-control replies, or the sub-event builder for readout data). At full load the lanes deliver 12 x 4.04 M = 48.5 million packets a second, which is 81% of the 60 million cycles. Even if every slot carried a packet, the load would be 12 x 4.545 M = 54.5 million, or 91%. The broadcast path towards the downstream ports is a separate path, so the two directions never compete for a cycle.
 
 Readout queues and block acknowledgment
 ---------------------------------------
@@ -56,9 +56,9 @@ A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9
 Sub-event builder
 -----------------
 
-The builder takes one block from each port in turn, as given in :doc:`formats`. While it copies a block from one port, every other port's queue refills at its own lane rate, so all twelve queues refill in parallel. The lanes supply 12 x 32.3 MB/s = 388 MB/s, or 373 MB/s after EOB and ACK, against a line that carries at most 125 MB/s. The builder therefore never waits for a port in the middle of a sub-event while at least four ports still have blocks to send (4 x 31.1 MB/s = 124 MB/s).
+The builder takes one block from each port in turn, as given in :doc:`formats`. While it copies a block from one port, the other ports' queues refill at its own lane rate, so all twelve queues refill in parallel. The lanes supply 12 x 32.3 MB/s = 388 MB/s, or 373 MB/s after EOB and ACK, against a line that carries at most 125 MB/s. The builder therefore never waits for a port in the middle of a sub-event while at least four ports still have blocks to send (4 x 31.1 MB/s = 124 MB/s).
 
-When the ports' fragments are of about equal size, every port has blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
+When the ports' fragments are of about equal size, all ports have blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
 
 Each sub-event starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so a sub-event costs about 26 us more than its line time, plus the front ends' response time. At twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
 
@@ -90,7 +90,7 @@ At 125 MB/s on the line this is 125 x 1464 / 1538 = 119.0 MB/s of sub-event data
 SDRAM
 -----
 
-The SDRAM runs at 100 MHz with 32 data bits, 400 MB/s raw. The controller is sized for 70% of that, 280 MB/s. The controller expects four banks of 8192 rows of 512 columns (64 MB, a row of 2 KB holds 128 trace records), and every timing figure below is an assumed figure until the part is chosen.
+The SDRAM runs at 100 MHz with 32 data bits, 400 MB/s raw. The controller is sized for 70% of that, 280 MB/s. The controller expects four banks of 8192 rows of 512 columns (64 MB, a row of 2 KB holds 128 trace records), and the timing figures below are assumed until the part is chosen.
 
 .. table:: Assumed SDRAM timing at 100 MHz
 
