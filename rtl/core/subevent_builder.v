@@ -1,0 +1,603 @@
+// Sub-event builder
+
+module subevent_builder #(
+    parameter CLOCK_MHZ = 60
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    // Readout channels of ports 1 to 12
+    input  wire [11:0]      readout_valid,
+    output wire [11:0]      readout_ready,
+    input  wire [12*68-1:0] readout_data,
+    input  wire [11:0]      readout_block_end,
+    input  wire [11:0]      readout_block_bad,
+    input  wire [12:0]      port_up,
+    input  wire [12:0]      port_restart,
+
+    // Crossbar
+    input  wire             readout_start,
+    input  wire [15:0]      readout_number,
+    input  wire [7:0]       readout_type,
+    input  wire [11:0]      readout_ports,
+    output reg              readout_done,
+    output reg  [11:0]      readout_missing,
+    output reg  [15:0]      readout_status,
+
+    // Configuration and counters
+    input  wire [15:0]      hub_address,
+    input  wire [15:0]      readout_timeout_us,
+    output reg              readout_timeout_event,
+    output reg              late_event,
+
+    // Event stream
+    output wire             event_valid,
+    input  wire             event_ready,
+    output wire [63:0]      event_data,
+    output wire             event_last,
+    output wire             event_late,
+    output reg  [31:0]      event_seq
+);
+
+    localparam TYPE_DAT = 4'd0;
+    localparam TYPE_HDR = 4'd1;
+    localparam TYPE_TRM = 4'd2;
+
+    localparam KIND_HEADER  = 2'd0;
+    localparam KIND_BLOCK   = 2'd1;
+    localparam KIND_TRAILER = 2'd2;
+
+    localparam STATE_IDLE        = 3'd0;
+    localparam STATE_CHECK       = 3'd1;
+    localparam STATE_OPEN_HEADER = 3'd2;
+    localparam STATE_BLOCK       = 3'd3;
+    localparam STATE_CLOSE       = 3'd4;
+    localparam STATE_LATE_HEADER = 3'd5;
+    localparam STATE_LATE_CLOSE  = 3'd6;
+
+    localparam DESCRIPTOR_WIDTH = 43;
+
+    // Microsecond tick
+    reg [7:0] tick_count;
+    reg       tick_us;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_count <= 8'd0;
+            tick_us    <= 1'b0;
+        end else begin
+            tick_us <= (tick_count == CLOCK_MHZ - 1);
+            if (tick_count == CLOCK_MHZ - 1)
+                tick_count <= 8'd0;
+            else
+                tick_count <= tick_count + 1'b1;
+        end
+    end
+
+    // Register port state
+    reg [11:0] up;
+    reg [11:0] restarted;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            up        <= 12'h000;
+            restarted <= 12'h000;
+        end else begin
+            up        <= port_up[12:1];
+            restarted <= port_restart[12:1];
+        end
+    end
+    wire [11:0] lost = ~up | restarted;
+
+    // Latch a start that arrives during a late sub-event
+    reg        start_pending;
+    reg [15:0] start_number;
+    reg [7:0]  start_type;
+    reg [11:0] start_ports;
+
+    // Open sub-event
+    reg        open;
+    reg [15:0] open_number;
+    reg [7:0]  open_type;
+    reg [11:0] pending;
+    reg [11:0] checked;
+    reg [11:0] missing;
+    reg [11:0] error;
+    reg        flag_restart;
+    reg        flag_timeout;
+    reg        inactivity;
+    reg [15:0] status;
+    reg [15:0] elapsed;
+
+    // Late sub-event
+    reg        late;
+    reg        late_from_open;
+    reg [11:0] late_missing;
+    reg [11:0] late_error;
+    reg        late_restart;
+    reg        late_timeout;
+    reg [15:0] late_elapsed;
+
+    reg [2:0]  state;
+    reg [3:0]  current;
+    reg [11:0] first_block;
+    reg [15:0] last_number [0:11];
+    reg [15:0] transfer_sum [0:11];
+
+    // Selected port
+    wire        head_valid = readout_valid[current];
+    wire [67:0] head_data  = readout_data[current*68 +: 68];
+    wire        head_end   = readout_block_end[current];
+    wire        head_bad   = readout_block_bad[current];
+    wire [3:0]  head_type  = head_data[67:64];
+    wire [11:0] current_bit = 12'h001 << current;
+
+    // Staged packet
+    reg         stage_valid;
+    reg  [67:0] stage_data;
+    reg         stage_end;
+    reg         stage_bad;
+    reg  [7:0]  offset;
+    wire [3:0]  stage_type = stage_data[67:64];
+    wire        stage_close = stage_valid && (stage_end || stage_type == TYPE_TRM || offset == 8'd127);
+
+    // Block slots and descriptors
+    reg  [2:0]  slots_written;
+    reg  [2:0]  slots_read;
+    wire [2:0]  slots_used = slots_written - slots_read;
+    wire [3:0]  descriptor_count;
+    reg         descriptor_push;
+    reg  [DESCRIPTOR_WIDTH-1:0] descriptor_in;
+    wire        descriptor_room = descriptor_count <= 4'd6;
+    wire        block_room = (slots_used < 3'd4) && descriptor_room;
+
+    // Time-outs and drops
+    // The first expiry marks the ports that never answered. After it the timer
+    // restarts on every packet taken, and a second expiry marks every port left.
+    wire        open_timed_out = open && elapsed >= readout_timeout_us;
+    wire        late_timed_out = late && late_elapsed >= readout_timeout_us;
+    wire [11:0] dropped = open ? (pending & lost) : 12'h000;
+    wire [11:0] expired = open_timed_out ? (pending & (inactivity ? 12'hFFF : ~checked)) : 12'h000;
+    wire        abort_open = !late && (dropped[current] || expired[current]);
+    wire        abort_late = late && (lost[current] || late_timed_out);
+    wire        abort = late ? abort_late : abort_open;
+
+    // Take packets only while the staged one does not end the block
+    wire        reading = (state == STATE_BLOCK) && block_room && !stage_close && !abort;
+    assign readout_ready = reading ? current_bit : 12'h000;
+    wire        take = reading && head_valid;
+
+    // Next port in rotation after the current one
+    wire [11:0] pending_after = pending & ~dropped & ~expired &
+                                ~((stage_valid && stage_type == TYPE_TRM) ? current_bit : 12'h000);
+    wire [11:0] above_current = pending_after & ~((current_bit << 1) - 12'h001);
+    reg  [3:0]  next_port;
+    reg         next_found;
+    integer n;
+    always @(*) begin
+        next_port  = 4'd0;
+        next_found = 1'b0;
+        for (n = 11; n >= 0; n = n - 1)
+            if (pending_after[n]) begin
+                next_port  = n[3:0];
+                next_found = 1'b1;
+            end
+        for (n = 11; n >= 0; n = n - 1)
+            if (above_current[n])
+                next_port = n[3:0];
+    end
+
+    // Lowest pending port whose first HDR is not yet seen
+    wire [11:0] unchecked = pending & ~checked & ~dropped & ~expired;
+    reg  [3:0]  check_port;
+    integer u;
+    always @(*) begin
+        check_port = 4'd0;
+        for (u = 11; u >= 0; u = u - 1)
+            if (unchecked[u])
+                check_port = u[3:0];
+    end
+
+    // Lowest live port with data while idle
+    wire [11:0] stray = readout_valid & ~lost;
+    reg  [3:0]  waiting_port;
+    integer w;
+    always @(*) begin
+        waiting_port = 4'd0;
+        for (w = 11; w >= 0; w = w - 1)
+            if (stray[w])
+                waiting_port = w[3:0];
+    end
+
+    // Lowest pending port
+    wire [11:0] live_pending = pending & ~dropped & ~expired;
+    reg  [3:0]  lowest_pending;
+    integer l;
+    always @(*) begin
+        lowest_pending = 4'd0;
+        for (l = 11; l >= 0; l = l - 1)
+            if (live_pending[l])
+                lowest_pending = l[3:0];
+    end
+
+    // Block memory, four slots of 128 words
+    wire [63:0] block_word;
+    wire        block_read;
+    wire [8:0]  block_read_address;
+    lib_sram_sdp #(
+        .WIDTH(64),
+        .DEPTH(512)
+    ) block_memory (
+        .clk     (clk),
+        .wr_en   (stage_valid && !abort),
+        .wr_addr ({slots_written[1:0], offset[6:0]}),
+        .wr_data (stage_data[63:0]),
+        .rd_en   (block_read),
+        .rd_addr (block_read_address),
+        .rd_data (block_word)
+    );
+
+    // Sum the half-words of a DAT payload
+    wire [15:0] stage_sum = stage_data[63:48] + stage_data[47:32] + stage_data[31:16] + stage_data[15:0];
+
+    integer i;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state                 <= STATE_IDLE;
+            current               <= 4'd0;
+            start_pending         <= 1'b0;
+            start_number          <= 16'h0000;
+            start_type            <= 8'h00;
+            start_ports           <= 12'h000;
+            open                  <= 1'b0;
+            open_number           <= 16'h0000;
+            open_type             <= 8'h00;
+            pending               <= 12'h000;
+            checked               <= 12'h000;
+            missing               <= 12'h000;
+            error                 <= 12'h000;
+            flag_restart          <= 1'b0;
+            flag_timeout          <= 1'b0;
+            inactivity            <= 1'b0;
+            status                <= 16'h0000;
+            elapsed               <= 16'h0000;
+            late                  <= 1'b0;
+            late_from_open        <= 1'b0;
+            late_missing          <= 12'h000;
+            late_error            <= 12'h000;
+            late_restart          <= 1'b0;
+            late_timeout          <= 1'b0;
+            late_elapsed          <= 16'h0000;
+            first_block           <= 12'h000;
+            stage_valid           <= 1'b0;
+            stage_data            <= 68'h0;
+            stage_end             <= 1'b0;
+            stage_bad             <= 1'b0;
+            offset                <= 8'd0;
+            slots_written         <= 3'd0;
+            descriptor_push       <= 1'b0;
+            descriptor_in         <= {DESCRIPTOR_WIDTH{1'b0}};
+            readout_done          <= 1'b0;
+            readout_missing       <= 12'h000;
+            readout_status        <= 16'h0000;
+            readout_timeout_event <= 1'b0;
+            late_event            <= 1'b0;
+            for (i = 0; i < 12; i = i + 1) begin
+                last_number[i]  <= 16'h0000;
+                transfer_sum[i] <= 16'h0000;
+            end
+        end else begin
+            descriptor_push       <= 1'b0;
+            readout_done          <= 1'b0;
+            readout_timeout_event <= 1'b0;
+            late_event            <= 1'b0;
+
+            if (readout_start) begin
+                start_pending <= 1'b1;
+                start_number  <= readout_number;
+                start_type    <= readout_type;
+                start_ports   <= readout_ports;
+            end
+
+            // Mark lost and timed-out ports missing
+            if (open) begin
+                if (open_timed_out || (inactivity && take))
+                    elapsed <= 16'h0000;
+                else if (tick_us && elapsed != 16'hFFFF)
+                    elapsed <= elapsed + 1'b1;
+                if (open_timed_out)
+                    inactivity <= 1'b1;
+                missing      <= missing | dropped | expired;
+                pending      <= pending & ~dropped & ~expired;
+                flag_restart <= flag_restart | ((pending & restarted) != 12'h000);
+                flag_timeout <= flag_timeout | (expired != 12'h000);
+                readout_timeout_event <= (expired != 12'h000) && !flag_timeout;
+            end
+            if (late && tick_us && late_elapsed != 16'hFFFF)
+                late_elapsed <= late_elapsed + 1'b1;
+
+            // Stage the taken packet
+            stage_valid <= take;
+            if (take) begin
+                stage_data <= head_data;
+                stage_end  <= head_end;
+                stage_bad  <= head_bad;
+            end
+
+            case (state)
+                STATE_IDLE: begin
+                    if (start_pending && !readout_start) begin
+                        start_pending <= 1'b0;
+                        open          <= 1'b1;
+                        open_number   <= start_number;
+                        open_type     <= start_type;
+                        pending       <= start_ports;
+                        checked       <= 12'h000;
+                        missing       <= 12'h000;
+                        error         <= 12'h000;
+                        flag_restart  <= 1'b0;
+                        flag_timeout  <= 1'b0;
+                        inactivity    <= 1'b0;
+                        status        <= 16'h0000;
+                        elapsed       <= 16'h0000;
+                        for (i = 0; i < 12; i = i + 1)
+                            if (start_ports[i])
+                                last_number[i] <= start_number;
+                        state <= STATE_CHECK;
+                    end else if (stray != 12'h000) begin
+                        current        <= waiting_port;
+                        late_from_open <= 1'b0;
+                        state          <= STATE_LATE_HEADER;
+                    end
+                end
+
+                // Look at the first packet of every pending port before the header goes out
+                STATE_CHECK: begin
+                    current <= check_port;
+                    if (unchecked == 12'h000) begin
+                        state <= STATE_OPEN_HEADER;
+                    end else if (current == check_port && head_valid) begin
+                        if (head_type == TYPE_HDR && head_data[15:0] == open_number)
+                            checked[current] <= 1'b1;
+                        else begin
+                            late_from_open <= 1'b1;
+                            state          <= STATE_LATE_HEADER;
+                        end
+                    end
+                end
+
+                STATE_OPEN_HEADER: begin
+                    if (descriptor_room) begin
+                        descriptor_push <= 1'b1;
+                        descriptor_in   <= {KIND_HEADER, 1'b0, open_number, 4'h0, open_type, 12'h000};
+                        first_block     <= 12'hFFF;
+                        current         <= lowest_pending;
+                        state           <= (live_pending != 12'h000) ? STATE_BLOCK : STATE_CLOSE;
+                    end
+                end
+
+                STATE_BLOCK: begin
+                    // Store the staged packet
+                    if (stage_valid) begin
+                        offset <= offset + 1'b1;
+                        if (stage_type == TYPE_HDR)
+                            transfer_sum[current] <= 16'h0000;
+                        else if (stage_type == TYPE_DAT)
+                            transfer_sum[current] <= transfer_sum[current] + stage_sum;
+                    end
+
+                    if (abort) begin
+                        offset      <= 8'd0;
+                        stage_valid <= 1'b0;
+                        if (late) begin
+                            late_missing <= late_missing | current_bit;
+                            late_restart <= late_restart | restarted[current];
+                            late_timeout <= late_timeout | late_timed_out;
+                            state        <= STATE_LATE_CLOSE;
+                        end else begin
+                            current <= next_port;
+                            state   <= next_found ? STATE_BLOCK : STATE_CLOSE;
+                        end
+                    end else if (stage_close) begin
+                        descriptor_push <= 1'b1;
+                        descriptor_in   <= {KIND_BLOCK, late, current + 4'd1, 1'b0, stage_bad,
+                                            stage_type == TYPE_TRM, first_block[current],
+                                            offset + 8'd1, 24'h000000};
+                        slots_written <= slots_written + 1'b1;
+                        offset        <= 8'd0;
+                        first_block[current] <= 1'b0;
+
+                        // Check the transfer at its TRM
+                        if (stage_bad) begin
+                            if (late)
+                                late_error <= late_error | current_bit;
+                            else
+                                error <= error | current_bit;
+                        end
+                        if (stage_type == TYPE_TRM) begin
+                            if (stage_data[15:0] != transfer_sum[current]) begin
+                                if (late)
+                                    late_error <= late_error | current_bit;
+                                else
+                                    error <= error | current_bit;
+                            end
+                            if (!late)
+                                status <= status | stage_data[31:16];
+                        end
+
+                        if (late) begin
+                            if (stage_type == TYPE_TRM)
+                                state <= STATE_LATE_CLOSE;
+                        end else begin
+                            if (stage_type == TYPE_TRM)
+                                pending[current] <= 1'b0;
+                            current <= next_port;
+                            state   <= next_found ? STATE_BLOCK : STATE_CLOSE;
+                        end
+                    end
+                end
+
+                STATE_CLOSE: begin
+                    if (descriptor_room) begin
+                        descriptor_push <= 1'b1;
+                        descriptor_in   <= {KIND_TRAILER, 1'b0, 13'h0000, flag_timeout, flag_restart,
+                                            1'b0, missing, error};
+                        readout_done    <= 1'b1;
+                        readout_missing <= missing;
+                        readout_status  <= status | {missing != 12'h000, 15'h0000};
+                        open            <= 1'b0;
+                        pending         <= 12'h000;
+                        state           <= STATE_IDLE;
+                    end
+                end
+
+                STATE_LATE_HEADER: begin
+                    if (descriptor_room) begin
+                        descriptor_push <= 1'b1;
+                        descriptor_in   <= {KIND_HEADER, 1'b1,
+                                            (head_valid && head_type == TYPE_HDR) ? head_data[15:0]
+                                                                                  : last_number[current],
+                                            24'h000000};
+                        first_block[current] <= head_valid && head_type == TYPE_HDR;
+                        late          <= 1'b1;
+                        late_missing  <= 12'h000;
+                        late_error    <= 12'h000;
+                        late_restart  <= 1'b0;
+                        late_timeout  <= 1'b0;
+                        late_elapsed  <= 16'h0000;
+                        state         <= STATE_BLOCK;
+                    end
+                end
+
+                default: begin
+                    if (descriptor_room) begin
+                        descriptor_push <= 1'b1;
+                        descriptor_in   <= {KIND_TRAILER, 1'b1, 13'h0000, late_timeout, late_restart,
+                                            1'b1, late_missing, late_error};
+                        late_event      <= 1'b1;
+                        late            <= 1'b0;
+                        state           <= late_from_open ? STATE_CHECK : STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Descriptor queue
+    wire                        descriptor_valid;
+    wire                        descriptor_pop;
+    wire [DESCRIPTOR_WIDTH-1:0] descriptor;
+    core_reg_fifo #(
+        .WIDTH(DESCRIPTOR_WIDTH),
+        .DEPTH(8),
+        .COUNT_WIDTH(4)
+    ) descriptor_fifo (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (descriptor_push),
+        .push_data (descriptor_in),
+        .out_valid (descriptor_valid),
+        .out_ready (descriptor_pop),
+        .out_data  (descriptor),
+        .count     (descriptor_count)
+    );
+
+    wire [1:0]  descriptor_kind  = descriptor[42:41];
+    wire        descriptor_late  = descriptor[40];
+    wire [15:0] field_a          = descriptor[39:24];
+    wire [11:0] field_b          = descriptor[23:12];
+    wire [11:0] field_c          = descriptor[11:0];
+    wire [7:0]  block_count      = field_a[7:0];
+
+    // Emit words through one landing stage so block memory words stay in order
+    wire [2:0]  output_count;
+    reg         land_valid;
+    reg         land_from_memory;
+    reg  [65:0] land_word;
+    reg         land_late;
+    reg  [7:0]  emit_index;
+    reg  [31:0] word_count;
+    reg  [31:0] issue_seq;
+    wire        room  = (output_count + land_valid) <= 3'd2;
+    wire        issue = descriptor_valid && room;
+
+    assign block_read         = issue && descriptor_kind == KIND_BLOCK && emit_index != 8'd0;
+    assign block_read_address = {slots_read[1:0], emit_index[6:0] - 7'd1};
+    assign descriptor_pop     = issue && (descriptor_kind == KIND_HEADER ||
+                                          (descriptor_kind == KIND_BLOCK && emit_index == block_count) ||
+                                          (descriptor_kind != KIND_HEADER && descriptor_kind != KIND_BLOCK &&
+                                           emit_index != 8'd0));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            land_valid       <= 1'b0;
+            land_from_memory <= 1'b0;
+            land_word        <= 66'h0;
+            land_late        <= 1'b0;
+            emit_index       <= 8'd0;
+            word_count       <= 32'd0;
+            issue_seq        <= 32'd0;
+            slots_read       <= 3'd0;
+        end else begin
+            land_valid       <= issue;
+            land_from_memory <= block_read;
+            if (issue) begin
+                land_late  <= descriptor_late;
+                word_count <= word_count + 1'b1;
+                case (descriptor_kind)
+                    KIND_HEADER: begin
+                        land_word  <= {1'b0, descriptor_late, hub_address, field_a, field_b[7:0], 8'h01, 16'h0000};
+                        word_count <= 32'd1;
+                    end
+                    KIND_BLOCK: begin
+                        land_word <= {1'b0, descriptor_late, 16'hB10C, 4'h0, field_a[15:12],
+                                      5'b00000, field_a[10:8], 8'h00, block_count, 16'h0000};
+                        if (emit_index == block_count) begin
+                            emit_index <= 8'd0;
+                            slots_read <= slots_read + 1'b1;
+                        end else begin
+                            emit_index <= emit_index + 1'b1;
+                        end
+                    end
+                    default: begin
+                        if (emit_index == 8'd0) begin
+                            land_word  <= {1'b0, descriptor_late, 16'hE0F5, 3'b000, field_b, 1'b0,
+                                           3'b000, field_c, 1'b0, 13'h0000, field_a[2:0]};
+                            emit_index <= 8'd1;
+                        end else begin
+                            land_word  <= {1'b1, descriptor_late, word_count + 32'd1, issue_seq};
+                            emit_index <= 8'd0;
+                            issue_seq  <= issue_seq + 1'b1;
+                        end
+                    end
+                endcase
+            end
+        end
+    end
+
+    wire [65:0] output_word;
+    core_reg_fifo #(
+        .WIDTH(66),
+        .DEPTH(4),
+        .COUNT_WIDTH(3)
+    ) output_fifo (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (land_valid),
+        .push_data (land_from_memory ? {1'b0, land_late, block_word} : land_word),
+        .out_valid (event_valid),
+        .out_ready (event_ready),
+        .out_data  (output_word),
+        .count     (output_count)
+    );
+
+    assign event_last = output_word[65];
+    assign event_late = output_word[64];
+    assign event_data = output_word[63:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            event_seq <= 32'd0;
+        else if (event_valid && event_ready && event_last)
+            event_seq <= event_seq + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,516 @@
+// Core units smoke testbench
+
+`timescale 1ns/1ps
+
+module core_smoke_tb;
+
+    localparam DAT = 4'd0;
+    localparam HDR = 4'd1;
+    localparam TRM = 4'd2;
+    localparam QUEUE = 512;
+    localparam LOG = 256;
+    localparam HUB = 16'hF000;
+    localparam MASTER = 16'hA000;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+    always #8 clk = !clk;
+
+    integer cycle = 0;
+    integer errors = 0;
+    integer checks = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // Link-layer models, one queue per port and channel
+    reg  [69:0] rx_queue [0:39*QUEUE-1];
+    integer     rx_head [0:38];
+    integer     rx_tail [0:38];
+    reg  [67:0] tx_log [0:39*LOG-1];
+    integer     tx_count [0:38];
+    reg  [12:0] port_up = 13'h000F;
+    reg  [12:0] port_restart = 13'h0000;
+
+    wire [38:0]      core_rx_valid;
+    wire [38:0]      core_rx_ready;
+    wire [39*68-1:0] core_rx_data;
+    wire [38:0]      xbar_rx_ready;
+    wire [38:0]      core_tx_valid;
+    wire [38:0]      core_tx_ready;
+    wire [39*68-1:0] core_tx_data;
+    wire [11:0]      readout_ready;
+    wire [11:0]      block_end;
+    wire [11:0]      block_bad;
+    reg  [38:0]      tx_stall = 39'h0;
+
+    genvar k;
+    generate
+        for (k = 0; k < 39; k = k + 1) begin : link
+            wire [69:0] head = rx_queue[k*QUEUE + rx_head[k]];
+            assign core_rx_valid[k] = rx_head[k] != rx_tail[k];
+            assign core_rx_data[k*68 +: 68] = head[67:0];
+            if (k % 3 == 1 && k > 1) begin : readout
+                assign core_rx_ready[k] = readout_ready[k/3-1];
+                assign block_end[k/3-1] = head[68];
+                assign block_bad[k/3-1] = head[69];
+            end else begin : other
+                assign core_rx_ready[k] = xbar_rx_ready[k];
+            end
+            assign core_tx_ready[k] = !tx_stall[k];
+
+            always @(posedge clk) begin
+                if (core_rx_valid[k] && core_rx_ready[k])
+                    rx_head[k] <= rx_head[k] + 1;
+                if (core_tx_valid[k] && core_tx_ready[k]) begin
+                    tx_log[k*LOG + tx_count[k]] <= core_tx_data[k*68 +: 68];
+                    tx_count[k] <= tx_count[k] + 1;
+                end
+            end
+        end
+    endgenerate
+
+    // Core units
+    wire        readout_start;
+    wire [15:0] readout_number;
+    wire [7:0]  readout_type;
+    wire [11:0] readout_ports;
+    wire        readout_done;
+    wire [11:0] readout_missing;
+    wire [15:0] readout_status;
+    wire [11:0] active_ports;
+    wire        local_request_valid, local_request_ready, local_reply_valid, local_reply_ready;
+    wire [67:0] local_request_data, local_reply_data;
+    wire [15:0] hub_address;
+    wire [7:0]  hub_group;
+    wire [12:0] port_enable;
+    wire [15:0] trigger_timeout_us, readout_timeout_us, slow_control_timeout_us;
+    wire [11:0] active_trigger, active_slow_control;
+    wire        slow_control_idle;
+    wire [3:0]  trigger_discard_increment, slow_control_discard_increment;
+    wire        trigger_timeout_event, trigger_overlap_event, trigger_lost_event;
+    wire        slow_control_timeout_event, slow_control_overflow_event;
+    wire        readout_timeout_event, late_event;
+    wire        event_valid, event_last, event_late;
+    reg         event_ready = 1'b1;
+    wire [63:0] event_data;
+    wire [31:0] event_seq;
+    wire        host_reply_valid;
+    wire [67:0] host_reply_data;
+    wire        host_request_ready;
+    wire [6:0]  soft_reset;
+
+    crossbar xbar (
+        .clk(clk), .rst_n(rst_n),
+        .core_rx_valid(core_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(core_rx_data),
+        .core_tx_valid(core_tx_valid), .core_tx_ready(core_tx_ready), .core_tx_data(core_tx_data),
+        .port_up(port_up), .port_restart(port_restart),
+        .host_request_valid(1'b0), .host_request_ready(host_request_ready), .host_request_data(68'h0),
+        .host_reply_valid(host_reply_valid), .host_reply_ready(1'b1), .host_reply_data(host_reply_data),
+        .local_request_valid(local_request_valid), .local_request_ready(local_request_ready),
+        .local_request_data(local_request_data),
+        .local_reply_valid(local_reply_valid), .local_reply_ready(local_reply_ready),
+        .local_reply_data(local_reply_data),
+        .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
+        .readout_ports(readout_ports), .readout_done(readout_done), .readout_missing(readout_missing),
+        .readout_status(readout_status), .active_ports(active_ports),
+        .hub_address(hub_address), .port_enable(port_enable),
+        .trigger_timeout_us(trigger_timeout_us), .slow_control_timeout_us(slow_control_timeout_us),
+        .active_trigger(active_trigger), .active_slow_control(active_slow_control),
+        .slow_control_idle(slow_control_idle),
+        .trigger_discard_increment(trigger_discard_increment), .trigger_timeout_event(trigger_timeout_event),
+        .trigger_overlap_event(trigger_overlap_event), .trigger_lost_event(trigger_lost_event),
+        .slow_control_discard_increment(slow_control_discard_increment),
+        .slow_control_timeout_event(slow_control_timeout_event),
+        .slow_control_overflow_event(slow_control_overflow_event)
+    );
+
+    wire [12*68-1:0] readout_data;
+    generate
+        for (k = 1; k < 13; k = k + 1) begin : readout_wiring
+            assign readout_data[(k-1)*68 +: 68] = core_rx_data[(k*3+1)*68 +: 68];
+        end
+    endgenerate
+    wire [11:0] readout_valid = {core_rx_valid[37], core_rx_valid[34], core_rx_valid[31], core_rx_valid[28],
+                                 core_rx_valid[25], core_rx_valid[22], core_rx_valid[19], core_rx_valid[16],
+                                 core_rx_valid[13], core_rx_valid[10], core_rx_valid[7], core_rx_valid[4]};
+
+    subevent_builder builder (
+        .clk(clk), .rst_n(rst_n),
+        .readout_valid(readout_valid), .readout_ready(readout_ready), .readout_data(readout_data),
+        .readout_block_end(block_end), .readout_block_bad(block_bad),
+        .port_up(port_up), .port_restart(port_restart),
+        .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
+        .readout_ports(readout_ports), .readout_done(readout_done), .readout_missing(readout_missing),
+        .readout_status(readout_status),
+        .hub_address(hub_address), .readout_timeout_us(readout_timeout_us),
+        .readout_timeout_event(readout_timeout_event), .late_event(late_event),
+        .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
+        .event_last(event_last), .event_late(event_late), .event_seq(event_seq)
+    );
+
+    sc_endpoint endpoint (
+        .clk(clk), .rst_n(rst_n), .hard_rst_n(rst_n),
+        .request_valid(local_request_valid), .request_ready(local_request_ready),
+        .request_data(local_request_data),
+        .reply_valid(local_reply_valid), .reply_ready(local_reply_ready), .reply_data(local_reply_data),
+        .port_up(port_up), .port_lock(port_up),
+        .active_trigger(active_trigger), .active_readout(active_ports),
+        .active_slow_control(active_slow_control), .slow_control_idle(slow_control_idle),
+        .trigger_discard_increment(trigger_discard_increment), .trigger_timeout_event(trigger_timeout_event),
+        .trigger_overlap_event(trigger_overlap_event), .trigger_lost_event(trigger_lost_event),
+        .slow_control_discard_increment(slow_control_discard_increment),
+        .slow_control_timeout_event(slow_control_timeout_event),
+        .slow_control_overflow_event(slow_control_overflow_event),
+        .readout_timeout_event(readout_timeout_event), .late_event(late_event),
+        .hub_address(hub_address), .hub_group(hub_group), .port_enable(port_enable),
+        .trigger_timeout_us(trigger_timeout_us), .readout_timeout_us(readout_timeout_us),
+        .slow_control_timeout_us(slow_control_timeout_us),
+        .source_mac(), .source_ip(), .source_udp_port(), .dest_mac(), .dest_ip(), .dest_udp_port(),
+        .soft_reset(soft_reset)
+    );
+
+    // Event stream log with a stalling sink
+    reg  [65:0] event_log [0:1023];
+    reg  [31:0] event_seq_log [0:1023];
+    integer     event_count = 0;
+    reg  [15:0] lfsr = 16'hACE1;
+    always @(posedge clk) begin
+        lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        event_ready <= lfsr[3] | lfsr[7];
+        if (event_valid && event_ready) begin
+            event_log[event_count] <= {event_last, event_late, event_data};
+            event_seq_log[event_count] <= event_seq;
+            event_count <= event_count + 1;
+        end
+    end
+
+    // Trigger latency monitor
+    integer trigger_seen = -1;
+    integer worst_latency = 0;
+    reg     [38:0] tx_valid_before = 39'h0;
+    integer m;
+    always @(posedge clk) begin
+        tx_valid_before <= core_tx_valid;
+        if (core_rx_valid[0] && core_rx_data[67:64] == HDR && trigger_seen < 0)
+            trigger_seen = cycle;
+        for (m = 1; m < 13; m = m + 1)
+            if (core_tx_valid[m*3] && !tx_valid_before[m*3] && trigger_seen >= 0 &&
+                cycle - trigger_seen > worst_latency)
+                worst_latency = cycle - trigger_seen;
+    end
+
+    // Helpers
+    task push;
+        input integer port;
+        input integer channel;
+        input [3:0]   packet_type;
+        input [63:0]  payload;
+        input         last_in_block;
+        input         bad;
+        integer index;
+        begin
+            index = port*3 + channel;
+            rx_queue[index*QUEUE + rx_tail[index]] = {bad, last_in_block, packet_type, payload};
+            rx_tail[index] = rx_tail[index] + 1;
+        end
+    endtask
+
+    task wait_cycles;
+        input integer count;
+        begin
+            repeat (count) @(posedge clk);
+        end
+    endtask
+
+    task expect_equal;
+        input [255:0] label;
+        input [67:0]  seen;
+        input [67:0]  wanted;
+        begin
+            checks = checks + 1;
+            if (seen !== wanted) begin
+                errors = errors + 1;
+                $display("FAIL %0s: got %017h, expected %017h", label, seen, wanted);
+            end
+        end
+    endtask
+
+    task expect_packet;
+        input [255:0] label;
+        input integer port;
+        input integer channel;
+        input integer position;
+        input [3:0]   packet_type;
+        input [63:0]  payload;
+        integer index;
+        begin
+            index = port*3 + channel;
+            if (tx_count[index] <= position) begin
+                errors = errors + 1;
+                checks = checks + 1;
+                $display("FAIL %0s: port %0d channel %0d sent only %0d packets", label, port, channel,
+                         tx_count[index]);
+            end else
+                expect_equal(label, tx_log[index*LOG + position], {packet_type, payload});
+        end
+    endtask
+
+    task expect_count;
+        input [255:0] label;
+        input integer port;
+        input integer channel;
+        input integer wanted;
+        begin
+            checks = checks + 1;
+            if (tx_count[port*3 + channel] != wanted) begin
+                errors = errors + 1;
+                $display("FAIL %0s: port %0d channel %0d sent %0d packets, expected %0d", label,
+                         port, channel, tx_count[port*3 + channel], wanted);
+            end
+        end
+    endtask
+
+    task expect_word;
+        input [255:0] label;
+        input integer position;
+        input         last;
+        input         late;
+        input [63:0]  word;
+        begin
+            checks = checks + 1;
+            if (event_count <= position) begin
+                errors = errors + 1;
+                $display("FAIL %0s: only %0d event words", label, event_count);
+            end else if (event_log[position] !== {last, late, word}) begin
+                errors = errors + 1;
+                $display("FAIL %0s: word %0d is %017h, expected %017h", label, position,
+                         event_log[position], {last, late, word});
+            end
+        end
+    endtask
+
+    function [15:0] half_sum;
+        input [63:0] payload;
+        half_sum = payload[63:48] + payload[47:32] + payload[31:16] + payload[15:0];
+    endfunction
+
+    // Send a request to the hub's registers
+    task hub_write;
+        input [15:0] number;
+        input [15:0] register;
+        input [31:0] data;
+        begin
+            push(0, 2, HDR, {MASTER, HUB, 16'd1, number}, 0, 0);
+            push(0, 2, DAT, {8'h02, 8'h00, register, data}, 0, 0);
+            push(0, 2, TRM, {MASTER, number, 16'h0000, 16'h0000}, 0, 0);
+        end
+    endtask
+
+    task hub_read;
+        input [15:0] number;
+        input [15:0] register;
+        begin
+            push(0, 2, HDR, {MASTER, HUB, 16'd1, number}, 0, 0);
+            push(0, 2, DAT, {8'h01, 8'h00, register, 32'h0}, 0, 0);
+            push(0, 2, TRM, {MASTER, number, 16'h0000, 16'h0000}, 0, 0);
+        end
+    endtask
+
+    integer i, p, base, uplink_control, sum;
+    reg [63:0] payload;
+
+    initial begin
+        for (i = 0; i < 39; i = i + 1) begin
+            rx_head[i] = 0;
+            rx_tail[i] = 0;
+            tx_count[i] = 0;
+        end
+        if ($test$plusargs("vcd")) begin
+            $dumpfile("core_smoke.vcd");
+            $dumpvars(0, core_smoke_tb);
+        end
+        wait_cycles(4);
+        rst_n = 1'b1;
+        wait_cycles(10);
+
+        // Configure short time-outs
+        $display("core-smoke: configure time-outs through the hub's registers");
+        hub_write(16'd1, 16'h0010, 32'd3);
+        hub_write(16'd2, 16'h0011, 32'd5);
+        wait_cycles(60);
+        expect_count("config replies", 0, 2, 6);
+        expect_packet("config HDR", 0, 2, 0, HDR, {HUB, MASTER, 16'd1, 16'd1});
+        expect_packet("config DAT", 0, 2, 1, DAT, {HUB, 16'h0010, 32'd3});
+        expect_packet("config TRM", 0, 2, 2, TRM, {HUB, 16'd1, 16'h0000, 16'h0000});
+        expect_packet("config DAT 2", 0, 2, 4, DAT, {HUB, 16'h0011, 32'd5});
+        for (p = 1; p < 13; p = p + 1)
+            expect_count("config not forwarded", p, 2, 0);
+        uplink_control = 6;
+
+        // Trigger broadcast and busy-release merge
+        $display("core-smoke: trigger to ports 1 to 3 and busy-release merge");
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0010}, 0, 0);
+        wait_cycles(8);
+        for (p = 1; p < 4; p = p + 1)
+            expect_packet("trigger forwarded", p, 0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0010});
+        for (p = 4; p < 13; p = p + 1)
+            expect_count("trigger not on a down port", p, 0, 0);
+        checks = checks + 1;
+        if (worst_latency > 3) begin
+            errors = errors + 1;
+            $display("FAIL trigger latency %0d cycles", worst_latency);
+        end
+        $display("core-smoke: trigger latency %0d cycles", worst_latency);
+        push(1, 0, HDR, {16'h0101, HUB, 16'd0, 16'h0010}, 0, 0);
+        push(1, 0, TRM, {16'h0101, 16'h0010, 16'h0001, 16'h0000}, 0, 0);
+        push(3, 0, HDR, {16'h0103, HUB, 16'd0, 16'h0010}, 0, 0);
+        push(3, 0, TRM, {16'h0103, 16'h0010, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(20);
+        expect_count("merge waits for port 2", 0, 0, 0);
+        push(2, 0, HDR, {16'h0102, HUB, 16'd0, 16'h0010}, 0, 0);
+        push(2, 0, TRM, {16'h0102, 16'h0010, 16'h0002, 16'h0000}, 0, 0);
+        wait_cycles(20);
+        expect_count("busy merge", 0, 0, 2);
+        expect_packet("busy HDR", 0, 0, 0, HDR, {HUB, MASTER, 16'd0, 16'h0010});
+        expect_packet("busy TRM", 0, 0, 1, TRM, {HUB, 16'h0010, 16'h0003, 16'h0000});
+
+        // Late busy-release reply and merge time-out
+        $display("core-smoke: stale reply discarded, port 3 times out");
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0011}, 0, 0);
+        wait_cycles(8);
+        push(3, 0, HDR, {16'h0103, HUB, 16'd0, 16'h0010}, 0, 0);
+        push(3, 0, TRM, {16'h0103, 16'h0010, 16'h0004, 16'h0000}, 0, 0);
+        push(1, 0, HDR, {16'h0101, HUB, 16'd0, 16'h0011}, 0, 0);
+        push(1, 0, TRM, {16'h0101, 16'h0011, 16'h0000, 16'h0000}, 0, 0);
+        push(2, 0, HDR, {16'h0102, HUB, 16'd0, 16'h0011}, 0, 0);
+        push(2, 0, TRM, {16'h0102, 16'h0011, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(100);
+        expect_count("merge still open", 0, 0, 2);
+        wait_cycles(200);
+        expect_count("merge after time-out", 0, 0, 4);
+        expect_packet("time-out TRM", 0, 0, 3, TRM, {HUB, 16'h0011, 16'h8000, 16'h0008});
+
+        // Slow-control broadcast read, ports answer out of order
+        $display("core-smoke: slow-control broadcast and ordered reply merge");
+        push(0, 2, HDR, {MASTER, 16'hFFFF, 16'd1, 16'd3}, 0, 0);
+        push(0, 2, DAT, {8'h01, 8'h00, 16'h0001, 32'h0}, 0, 0);
+        push(0, 2, TRM, {MASTER, 16'd3, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        for (p = 1; p < 4; p = p + 1) begin
+            expect_count("request forwarded", p, 2, 3);
+            expect_packet("request DAT", p, 2, 1, DAT, {8'h01, 8'h00, 16'h0001, 32'h0});
+        end
+        for (p = 3; p >= 1; p = p - 1) begin
+            push(p, 2, HDR, {16'h0100 + p[15:0], MASTER, 16'd1, 16'd3}, 0, 0);
+            push(p, 2, DAT, {16'h0100 + p[15:0], 16'h0001, 32'h0000_0100 + p}, 0, 0);
+            push(p, 2, TRM, {16'h0100 + p[15:0], 16'd3, 16'h0000, 16'h0000}, 0, 0);
+            wait_cycles(6);
+        end
+        wait_cycles(30);
+        expect_count("merged reply", 0, 2, uplink_control + 6);
+        expect_packet("merged HDR", 0, 2, uplink_control, HDR, {HUB, MASTER, 16'd4, 16'd3});
+        expect_packet("hub DAT first", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0001, 32'h0000_F000});
+        for (p = 1; p < 4; p = p + 1)
+            expect_packet("port DAT in order", 0, 2, uplink_control + 1 + p, DAT,
+                          {16'h0100 + p[15:0], 16'h0001, 32'h0000_0100 + p});
+        expect_packet("merged TRM", 0, 2, uplink_control + 5, TRM, {HUB, 16'd3, 16'h0000, 16'h0000});
+        uplink_control = uplink_control + 6;
+
+        // Readout of three ports
+        $display("core-smoke: readout of ports 1 to 3 into one sub-event");
+        push(0, 1, HDR, {MASTER, 16'hFFFF, 8'h07, 8'h00, 16'h0010}, 0, 0);
+        push(0, 1, TRM, {MASTER, 16'h0010, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        for (p = 1; p < 4; p = p + 1)
+            expect_count("readout request forwarded", p, 1, 2);
+        push(1, 1, HDR, {16'h0101, HUB, 16'd2, 16'h0010}, 0, 0);
+        push(1, 1, DAT, 64'h1111_0000_0000_0001, 0, 0);
+        push(1, 1, DAT, 64'h1111_0000_0000_0002, 0, 0);
+        push(1, 1, TRM, {16'h0101, 16'h0010, 16'h0020, half_sum(64'h1111_0000_0000_0001) +
+                                                      half_sum(64'h1111_0000_0000_0002)}, 1, 0);
+        push(2, 1, HDR, {16'h0102, HUB, 16'd130, 16'h0010}, 0, 0);
+        sum = 0;
+        for (i = 0; i < 130; i = i + 1) begin
+            payload = {16'h2222, 16'h0000, 16'h0000, i[15:0]};
+            sum = sum + half_sum(payload);
+            push(2, 1, DAT, payload, i == 126, 0);
+        end
+        push(2, 1, TRM, {16'h0102, 16'h0010, 16'h0000, sum[15:0]}, 1, 0);
+        push(3, 1, HDR, {16'h0103, HUB, 16'd0, 16'h0010}, 0, 0);
+        push(3, 1, TRM, {16'h0103, 16'h0010, 16'h0000, 16'h0000}, 1, 0);
+        wait_cycles(600);
+        base = 0;
+        expect_word("sub-event header", base, 0, 0, {HUB, 16'h0010, 8'h07, 8'h01, 16'h0000});
+        expect_word("port 1 block", base + 1, 0, 0, {16'hB10C, 8'd1, 8'h03, 16'd4, 16'h0000});
+        expect_word("port 1 TRM", base + 5, 0, 0, {16'h0101, 16'h0010, 16'h0020, 16'h2225});
+        expect_word("port 2 block 0", base + 6, 0, 0, {16'hB10C, 8'd2, 8'h01, 16'd128, 16'h0000});
+        expect_word("port 2 last DAT of block 0", base + 6 + 128, 0, 0, {16'h2222, 32'h0, 16'd126});
+        expect_word("port 3 block", base + 135, 0, 0, {16'hB10C, 8'd3, 8'h03, 16'd2, 16'h0000});
+        expect_word("port 2 block 1", base + 138, 0, 0, {16'hB10C, 8'd2, 8'h02, 16'd4, 16'h0000});
+        expect_word("port 2 block 1 first DAT", base + 139, 0, 0, {16'h2222, 32'h0, 16'd127});
+        expect_word("trailer 0", base + 143, 0, 0, {16'hE0F5, 16'h0000, 16'h0000, 16'h0000});
+        expect_word("trailer 1", base + 144, 1, 0, {32'd145, 32'd0});
+        expect_equal("event_seq", event_seq_log[base], 68'd0);
+        expect_count("readout status", 0, 1, 2);
+        expect_packet("readout status HDR", 0, 1, 0, HDR, {HUB, MASTER, 16'd0, 16'h0010});
+        expect_packet("readout status TRM", 0, 1, 1, TRM, {HUB, 16'h0010, 16'h0020, 16'h0000});
+
+        // Readout with port 3 silent, then its late transfer
+        $display("core-smoke: readout time-out and late sub-event");
+        push(0, 1, HDR, {MASTER, 16'hFFFF, 8'h07, 8'h00, 16'h0011}, 0, 0);
+        push(0, 1, TRM, {MASTER, 16'h0011, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        push(1, 1, HDR, {16'h0101, HUB, 16'd0, 16'h0011}, 0, 0);
+        push(1, 1, TRM, {16'h0101, 16'h0011, 16'h0000, 16'h0000}, 1, 0);
+        push(2, 1, HDR, {16'h0102, HUB, 16'd0, 16'h0011}, 0, 0);
+        push(2, 1, TRM, {16'h0102, 16'h0011, 16'h0000, 16'h0000}, 1, 0);
+        wait_cycles(400);
+        push(3, 1, HDR, {16'h0103, HUB, 16'd0, 16'h0011}, 0, 0);
+        push(3, 1, TRM, {16'h0103, 16'h0011, 16'h0000, 16'h0000}, 1, 0);
+        wait_cycles(60);
+        base = 145;
+        expect_word("second header", base, 0, 0, {HUB, 16'h0011, 8'h07, 8'h01, 16'h0000});
+        expect_word("second port 1 block", base + 1, 0, 0, {16'hB10C, 8'd1, 8'h03, 16'd2, 16'h0000});
+        expect_word("second port 2 block", base + 4, 0, 0, {16'hB10C, 8'd2, 8'h03, 16'd2, 16'h0000});
+        expect_word("second trailer 0", base + 7, 0, 0, {16'hE0F5, 16'h0008, 16'h0000, 16'h0004});
+        expect_word("second trailer 1", base + 8, 1, 0, {32'd9, 32'd1});
+        expect_packet("second status TRM", 0, 1, 3, TRM, {HUB, 16'h0011, 16'h8000, 16'h0008});
+        base = 154;
+        expect_word("late header", base, 0, 1, {HUB, 16'h0011, 8'h00, 8'h01, 16'h0000});
+        expect_word("late block", base + 1, 0, 1, {16'hB10C, 8'd3, 8'h03, 16'd2, 16'h0000});
+        expect_word("late trailer 0", base + 4, 0, 1, {16'hE0F5, 16'h0000, 16'h0000, 16'h0001});
+        expect_word("late trailer 1", base + 5, 1, 1, {32'd6, 32'd2});
+        expect_equal("late event_seq", event_seq_log[base + 5], 68'd2);
+        checks = checks + 1;
+        if (event_count != 160) begin
+            errors = errors + 1;
+            $display("FAIL event words: %0d, expected 160", event_count);
+        end
+
+        // Counters
+        $display("core-smoke: counters");
+        hub_read(16'd4, 16'h0020);
+        hub_read(16'd5, 16'h0021);
+        hub_read(16'd6, 16'h0027);
+        hub_read(16'd7, 16'h0028);
+        wait_cycles(80);
+        expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd1});
+        expect_packet("trigger time-outs", 0, 2, uplink_control + 4, DAT, {HUB, 16'h0021, 32'd1});
+        expect_packet("readout time-outs", 0, 2, uplink_control + 7, DAT, {HUB, 16'h0027, 32'd1});
+        expect_packet("late sub-events", 0, 2, uplink_control + 10, DAT, {HUB, 16'h0028, 32'd1});
+
+        $display("core-smoke: %0d checks, %0d failed", checks, errors);
+        if (errors == 0 && checks > 0)
+            $display("core-smoke: PASS");
+        else
+            $display("core-smoke: FAIL");
+        $finish;
+    end
+
+    // Guard against a hang
+    initial begin
+        #2000000;
+        $display("core-smoke: FAIL time limit");
+        $finish;
+    end
+
+endmodule
