@@ -34,16 +34,16 @@ module gbe_framer (
     wire [63:0] word_body = word_data[63:0];
 
     // slot table
-    reg  [1:0]  slot_full;
-    reg  [7:0]  slot_words [0:1];
-    reg  [31:0] slot_seq   [0:1];
-    reg  [15:0] slot_index [0:1];
-    reg  [1:0]  slot_last;
-    reg  [1:0]  slot_late;
+    reg  [3:0]  slot_full;
+    reg  [7:0]  slot_words [0:3];
+    reg  [31:0] slot_seq   [0:3];
+    reg  [15:0] slot_index [0:3];
+    reg  [3:0]  slot_last;
+    reg  [3:0]  slot_late;
 
     // buffer fill
     reg         filling;
-    reg         fill_slot;
+    reg  [1:0]  fill_slot;
     reg  [7:0]  fill_count;
     reg  [15:0] fill_index;
     reg  [31:0] fill_seq;
@@ -63,7 +63,7 @@ module gbe_framer (
     wire [7:0] close_words = store ? fill_count + 8'd1 : fill_count;
 
     // send side
-    reg         send_slot;
+    reg  [1:0]  send_slot;
     reg         send_active;
     reg  [10:0] send_index;
     reg  [10:0] send_last_index;
@@ -77,17 +77,18 @@ module gbe_framer (
     wire        send_done = send_active && frame_take && frame_end;
 
     // track slots
+    integer slot;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_full     <= 2'b00;
-            slot_last     <= 2'b00;
-            slot_late     <= 2'b00;
-            slot_words[0] <= 8'd0;
-            slot_words[1] <= 8'd0;
-            slot_seq[0]   <= 32'h0;
-            slot_seq[1]   <= 32'h0;
-            slot_index[0] <= 16'h0;
-            slot_index[1] <= 16'h0;
+            slot_full <= 4'b0000;
+            slot_last <= 4'b0000;
+            slot_late <= 4'b0000;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                slot_words[slot] <= 8'd0;
+                slot_seq[slot]   <= 32'h0;
+                slot_index[slot] <= 16'h0;
+            end
         end else begin
             if (send_done)
                 slot_full[send_slot] <= 1'b0;
@@ -108,7 +109,7 @@ module gbe_framer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filling    <= 1'b0;
-            fill_slot  <= 1'b0;
+            fill_slot  <= 2'd0;
             fill_count <= 8'd0;
             fill_index <= 16'h0;
             fill_seq   <= 32'h0;
@@ -126,7 +127,7 @@ module gbe_framer (
                 fill_count <= fill_count + 8'd1;
 
             if (fill_close) begin
-                fill_slot  <= ~fill_slot;
+                fill_slot  <= fill_slot + 2'd1;
                 fill_count <= 8'd0;
                 fill_index <= fill_index + 16'h1;
             end
@@ -145,7 +146,7 @@ module gbe_framer (
 
     lib_sram_sdp #(
         .WIDTH (64),
-        .DEPTH (512)
+        .DEPTH (1024)
     ) frame_buffer (
         .clk     (clk),
         .wr_en   (store),
@@ -160,7 +161,7 @@ module gbe_framer (
     // send_index[2:0] is 1 and the next word is loaded then.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            send_slot       <= 1'b0;
+            send_slot       <= 2'd0;
             send_active     <= 1'b0;
             send_index      <= 11'd0;
             send_last_index <= 11'd0;
@@ -186,7 +187,7 @@ module gbe_framer (
                 end
                 if (frame_end) begin
                     send_active    <= 1'b0;
-                    send_slot      <= ~send_slot;
+                    send_slot      <= send_slot + 2'd1;
                     identification <= identification + 16'h1;
                     datagram_sent  <= 1'b1;
                 end
