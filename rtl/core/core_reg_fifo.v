@@ -19,6 +19,7 @@ module core_reg_fifo #(
     // Entry 0 is the head, so the output comes straight from a register.
     reg [WIDTH-1:0] entry [0:DEPTH-1];
     wire            pop = out_valid && out_ready;
+    wire [31:0]     fill = {{(32-COUNT_WIDTH){1'b0}}, count};
 
     assign out_valid = (count != 0);
     assign out_data  = entry[0];
@@ -34,11 +35,11 @@ module core_reg_fifo #(
     always @(posedge clk) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
             if (pop) begin
-                if (push && i == count - 1)
+                if (push && i == fill - 1)
                     entry[i] <= push_data;
                 else if (i < DEPTH - 1)
                     entry[i] <= entry[i+1];
-            end else if (push && i == count) begin
+            end else if (push && i == fill) begin
                 entry[i] <= push_data;
             end
         end

@@ -62,7 +62,6 @@ module crossbar #(
     output wire             slow_control_overflow_event
 );
 
-    localparam TYPE_DAT = 4'd0;
     localparam TYPE_HDR = 4'd1;
     localparam TYPE_TRM = 4'd2;
 
@@ -398,6 +397,23 @@ module crossbar #(
     assign core_tx_data[2*68 +: 68] = control_uplink_data;
     assign trigger_out_ready[0] = 1'b1;
     assign readout_out_ready[0] = 1'b1;
+
+    // Mark inputs that other units take
+    wire [11:0] readout_valid_unused;
+    wire [12*68-1:0] readout_data_unused;
+    wire [12*16-1:0] busy_source_unused;
+    generate
+        for (p = 1; p < 13; p = p + 1) begin : readout_unused
+            assign readout_valid_unused[p-1] = core_rx_valid[p*3+1];
+            assign readout_data_unused[(p-1)*68 +: 68] = core_rx_data[(p*3+1)*68 +: 68];
+            assign busy_source_unused[(p-1)*16 +: 16] = core_rx_data[(p*3)*68+48 +: 16];
+        end
+    endgenerate
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, readout_valid_unused, readout_data_unused, busy_source_unused, port_enable[0], restarted[0],
+                    trigger_out_valid[0], trigger_out_data[67:0], readout_out_valid[0], readout_out_data[67:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Downstream transmit
     generate

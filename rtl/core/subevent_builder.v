@@ -87,6 +87,10 @@ module subevent_builder #(
     end
     wire [11:0] lost = ~up | restarted;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, port_up[0], port_restart[0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // Latch a start that arrives during a late sub-event
     reg        start_pending;
     reg [15:0] start_number;

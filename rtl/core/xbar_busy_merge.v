@@ -31,7 +31,6 @@ module xbar_busy_merge #(
     output wire          lost_event
 );
 
-    localparam TYPE_DAT = 4'd0;
     localparam TYPE_HDR = 4'd1;
     localparam TYPE_TRM = 4'd2;
 
@@ -45,6 +44,8 @@ module xbar_busy_merge #(
     localparam PHASE_DISCARD = 2'd2;
 
     localparam QUEUE_LOG2 = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+    localparam integer QUEUE_TOP = QUEUE_DEPTH - 1;
+    localparam [QUEUE_LOG2-1:0] QUEUE_LAST = QUEUE_TOP[QUEUE_LOG2-1:0];
 
     reg  [1:0]  state;
     reg  [15:0] number;
@@ -78,10 +79,10 @@ module xbar_busy_merge #(
             queue_count <= 0;
         end else begin
             if (queue_push)
-                queue_tail <= (queue_tail == QUEUE_DEPTH - 1) ? 0 : queue_tail + 1'b1;
+                queue_tail <= (queue_tail == QUEUE_LAST) ? 0 : queue_tail + 1'b1;
             if (queue_pop)
-                queue_head <= (queue_head == QUEUE_DEPTH - 1) ? 0 : queue_head + 1'b1;
-            queue_count <= queue_count + queue_push - queue_pop;
+                queue_head <= (queue_head == QUEUE_LAST) ? 0 : queue_head + 1'b1;
+            queue_count <= queue_count + {{QUEUE_LOG2{1'b0}}, queue_push} - {{QUEUE_LOG2{1'b0}}, queue_pop};
         end
     end
 
@@ -141,9 +142,14 @@ module xbar_busy_merge #(
         end
     endgenerate
 
-    assign discard_increment = discard[0] + discard[1] + discard[2] + discard[3] +
-                               discard[4] + discard[5] + discard[6] + discard[7] +
-                               discard[8] + discard[9] + discard[10] + discard[11];
+    reg [3:0] discard_total;
+    integer d;
+    always @(*) begin
+        discard_total = 4'd0;
+        for (d = 0; d < 12; d = d + 1)
+            discard_total = discard_total + {3'b000, discard[d]};
+    end
+    assign discard_increment = discard_total;
 
     // OR the accepted status fields
     reg [15:0] status_in;

@@ -102,10 +102,14 @@ module xbar_sc_merge #(
     // Count each discarded reply once, at its HDR
     wire [12:0] discarded = ((state == STATE_IDLE) ? idle_header : 13'h0000) |
                             ((take && is_header && !header_match) ? (13'h0001 << current) : 13'h0000);
-    assign discard_increment = discarded[0] + discarded[1] + discarded[2] + discarded[3] +
-                               discarded[4] + discarded[5] + discarded[6] + discarded[7] +
-                               discarded[8] + discarded[9] + discarded[10] + discarded[11] +
-                               discarded[12];
+    reg [3:0] discard_total;
+    integer d;
+    always @(*) begin
+        discard_total = 4'd0;
+        for (d = 0; d < 13; d = d + 1)
+            discard_total = discard_total + {3'b000, discarded[d]};
+    end
+    assign discard_increment = discard_total;
 
     // Reply buffer
     wire                  buffer_write = take && is_data && phase == PHASE_DATA && !written[ADDR_WIDTH];

@@ -7,7 +7,7 @@ module core_smoke_tb;
     localparam DAT = 4'd0;
     localparam HDR = 4'd1;
     localparam TRM = 4'd2;
-    localparam QUEUE = 512;
+    localparam QUEUE = 1024;
     localparam LOG = 256;
     localparam HUB = 16'hF000;
     localparam MASTER = 16'hA000;
@@ -169,16 +169,19 @@ module core_smoke_tb;
     );
 
     // Event stream log with a stalling sink
-    reg  [65:0] event_log [0:1023];
-    reg  [31:0] event_seq_log [0:1023];
+    reg  [65:0] event_log [0:2047];
+    reg  [31:0] event_seq_log [0:2047];
+    integer     event_cycle_log [0:2047];
     integer     event_count = 0;
+    reg         steady_sink = 1'b0;
     reg  [15:0] lfsr = 16'hACE1;
     always @(posedge clk) begin
         lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-        event_ready <= lfsr[3] | lfsr[7];
+        event_ready <= steady_sink | lfsr[3] | lfsr[7];
         if (event_valid && event_ready) begin
             event_log[event_count] <= {event_last, event_late, event_data};
             event_seq_log[event_count] <= event_seq;
+            event_cycle_log[event_count] <= cycle;
             event_count <= event_count + 1;
         end
     end
@@ -485,6 +488,48 @@ module core_smoke_tb;
             errors = errors + 1;
             $display("FAIL event words: %0d, expected 160", event_count);
         end
+
+        // Sustained readout, three ports of three blocks each
+        $display("core-smoke: sustained readout of ports 1 to 3, three blocks each");
+        steady_sink = 1'b1;
+        push(0, 1, HDR, {MASTER, 16'hFFFF, 8'h07, 8'h00, 16'h0012}, 0, 0);
+        push(0, 1, TRM, {MASTER, 16'h0012, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        for (p = 1; p < 4; p = p + 1) begin
+            push(p, 1, HDR, {16'h0100 + p[15:0], HUB, 16'd382, 16'h0012}, 0, 0);
+            sum = 0;
+            for (i = 0; i < 382; i = i + 1) begin
+                payload = {16'h3300 + p[15:0], 16'h0000, 16'h0000, i[15:0]};
+                sum = sum + half_sum(payload);
+                push(p, 1, DAT, payload, i == 126 || i == 254, 0);
+            end
+            push(p, 1, TRM, {16'h0100 + p[15:0], 16'h0012, 16'h0000, sum[15:0]}, 1, 0);
+        end
+        i = 0;
+        while (event_count < 160 + 1164 && i < 5000) begin
+            wait_cycles(1);
+            i = i + 1;
+        end
+        base = 160;
+        expect_word("sustained header", base, 0, 0, {HUB, 16'h0012, 8'h07, 8'h01, 16'h0000});
+        expect_word("round 0 port 2", base + 130, 0, 0, {16'hB10C, 8'd2, 8'h01, 16'd128, 16'h0000});
+        expect_word("round 1 port 1", base + 388, 0, 0, {16'hB10C, 8'd1, 8'h00, 16'd128, 16'h0000});
+        expect_word("round 2 port 3", base + 1033, 0, 0, {16'hB10C, 8'd3, 8'h02, 16'd128, 16'h0000});
+        expect_word("sustained trailer 0", base + 1162, 0, 0, {16'hE0F5, 16'h0000, 16'h0000, 16'h0000});
+        expect_word("sustained trailer 1", base + 1163, 1, 0, {32'd1164, 32'd3});
+        checks = checks + 1;
+        if (event_count >= base + 1164) begin
+            i = event_cycle_log[base + 1163] - event_cycle_log[base + 200] + 1;
+            $display("core-smoke: %0d words in %0d cycles after the first two blocks", 964, i);
+            if (i > 974) begin
+                errors = errors + 1;
+                $display("FAIL builder below one word per cycle");
+            end
+        end else begin
+            errors = errors + 1;
+            $display("FAIL sustained sub-event incomplete, %0d words", event_count - base);
+        end
+        steady_sink = 1'b0;
 
         // Counters
         $display("core-smoke: counters");

@@ -1,0 +1,70 @@
+# Core-clock units: crossbar, sub-event builder and slow-control endpoint
+
+CORE_UNITS_BUILD := $(BUILD)/core
+IVERILOG ?= iverilog
+VVP ?= vvp
+VERILATOR ?= verilator
+YOSYS ?= yosys
+NEXTPNR_ECP5 ?= nextpnr-ecp5
+
+CORE_UNITS_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hold.v rtl/core/xbar_fanout.v \
+                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/core_reg_fifo.v \
+                rtl/core/subevent_builder.v rtl/core/sc_endpoint.v
+CORE_UNITS_TOPS := crossbar subevent_builder sc_endpoint
+CORE_UNITS_SMOKE_TB := tb/unit/core/core_smoke_tb.v
+
+.PHONY: core-lint core-smoke core-ooc
+
+core-lint:
+	@command -v $(VERILATOR) > /dev/null || { echo "core-lint: $(VERILATOR) not found"; exit 1; }
+	@set -e; for top in $(CORE_UNITS_TOPS); do \
+	    echo "core-lint: $$top"; \
+	    $(VERILATOR) --lint-only -Wall -Irtl/core -Irtl/core/lib rtl/core/$$top.v --top-module $$top; \
+	done
+	@echo "core-lint: core_ooc_top"
+	@$(VERILATOR) --lint-only -Wall -Irtl/core -Irtl/core/lib flow/core/core_ooc_top.v --top-module core_ooc_top
+	@echo "core-lint: passed"
+
+core-smoke:
+	@mkdir -p $(CORE_UNITS_BUILD)/planted
+	@echo "core-smoke: compile"
+	@$(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/core_smoke.vvp $(CORE_UNITS_SMOKE_TB) $(CORE_UNITS_SOURCES) rtl/core/lib/lib_sram_sdp.v
+	@$(VVP) -n $(CORE_UNITS_BUILD)/core_smoke.vvp | tee $(CORE_UNITS_BUILD)/core_smoke.log
+	@grep -q '^core-smoke: PASS' $(CORE_UNITS_BUILD)/core_smoke.log
+	@set -e; for plant in "xbar_busy_merge.v@status <= status | status_in;@status <= status;" \
+	        "subevent_builder.v@current + 4'd1@current" \
+	        "xbar_sc_merge.v@for (c = 12; c >= 0; c = c - 1)@for (c = 0; c <= 12; c = c + 1)"; do \
+	    file=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
+	    echo "core-smoke: planted fault in $$file: '$$planted'"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	        rtl/core/$$file "$$original" "$$planted" $(CORE_UNITS_BUILD)/planted/$$file; \
+	    sources=""; for source in $(CORE_UNITS_SOURCES); do \
+	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_UNITS_BUILD)/planted/$$file"; \
+	        else sources="$$sources $$source"; fi; \
+	    done; \
+	    $(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/planted/core_smoke.vvp $(CORE_UNITS_SMOKE_TB) $$sources rtl/core/lib/lib_sram_sdp.v; \
+	    $(VVP) -n $(CORE_UNITS_BUILD)/planted/core_smoke.vvp > $(CORE_UNITS_BUILD)/planted/core_smoke.log; \
+	    if grep -q '^core-smoke: FAIL' $(CORE_UNITS_BUILD)/planted/core_smoke.log; then \
+	        grep -m 1 '^FAIL' $(CORE_UNITS_BUILD)/planted/core_smoke.log; \
+	    else echo "core-smoke: planted fault not caught"; exit 1; fi; \
+	done
+	@echo "core-smoke: passed, every planted fault caught"
+
+# Out-of-context place and route at 80 MHz, a third above the 60 MHz core clock
+core-ooc:
+	@mkdir -p $(CORE_UNITS_BUILD)
+	@echo "core-ooc: synthesize crossbar, builder and endpoint as one block"
+	@$(YOSYS) -q -l $(CORE_UNITS_BUILD)/core_ooc_yosys.log flow/core/core_ooc.ys
+	@echo "core-ooc: synthesize the units apart for their cell counts"
+	@$(YOSYS) -q -l $(CORE_UNITS_BUILD)/core_units_yosys.log flow/core/core_units.ys
+	@echo "core-ooc: place and route, seed 1"
+	@$(NEXTPNR_ECP5) --85k --package CABGA554 --speed 8 --out-of-context --freq 80 --seed 1 \
+	    --json $(CORE_UNITS_BUILD)/core_ooc.json --report $(CORE_UNITS_BUILD)/core_ooc_report.json \
+	    --log $(CORE_UNITS_BUILD)/core_ooc_nextpnr.log > /dev/null 2>&1 || \
+	    { tail -20 $(CORE_UNITS_BUILD)/core_ooc_nextpnr.log; exit 1; }
+	@python3 flow/core/ooc_summary.py --report $(CORE_UNITS_BUILD)/core_ooc_report.json \
+	    --units $(CORE_UNITS_BUILD) --target 80
+
+CI_TARGETS += core-lint core-smoke
+RELEASE_TARGETS += core-ooc
