@@ -1,0 +1,160 @@
+Crossbar and sub-event builder
+==============================
+
+The crossbar, the sub-event builder and the slow-control endpoint run on ``core_clk`` (60 MHz). The crossbar takes requests from the uplink and the host bridge, broadcasts them to the active downstream ports and merges the replies. The builder reads the readout channels of ports 1 to 12 and writes sub-events to the gigabit port. The endpoint holds the hub's own registers (see the register chapter). Their fixed ports are listed in the units chapter, and this chapter gives their behaviour and the ports added to them.
+
+Every register in this chapter is reset by ``core_rst_n``. Time-outs are counted in microsecond ticks, one every 60 core cycles, so a merge with a time-out of T microseconds closes between T and T + 1 microseconds after it opens.
+
+Port boundaries and latency
+---------------------------
+
+The crossbar reaches every link layer across the device, so it registers each signal at the port. The uplink's three receive channels and the host request each enter a two-entry skid buffer, whose ``ready`` is a register and which takes one packet per cycle. The downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel is driven from a register.
+
+.. table:: Latency in core cycles
+
+   ====================================================  ======================================================  ======
+   From                                                  To                                                      Cycles
+   ====================================================  ======================================================  ======
+   uplink trigger HDR taken (``core_rx_valid[0]`` and    ``core_tx_valid[p*3]`` of every active downstream port   2
+   ``core_rx_ready[0]`` high)
+   uplink readout request HDR taken                      downstream ``core_tx_valid[p*3+1]`` and                 2
+                                                         ``readout_start``
+   slow-control request packet taken                     downstream ``core_tx_valid[p*3+2]`` and the endpoint    2
+   ``port_up[p]`` low                                    port p out of every active mask and every open merge    2
+   last busy-release TRM offered by a link layer         merged HDR on ``core_tx_valid[0]``                      3
+   ``readout_done``                                      status HDR on ``core_tx_valid[1]``                      1
+   ====================================================  ======================================================  ======
+
+A trigger therefore spends 2 cycles (33 ns) of its 50 ns crossbar budget, as long as every downstream trigger queue is ready. The smoke testbench measures the trigger row. The other rows are read from the RTL.
+
+Active ports
+------------
+
+The crossbar keeps one active-port mask per channel. Port p is eligible while ``port_up[p]`` is high, its bit in PORT_ENABLE is set and ``port_restart[p]`` is not pulsing. An eligible port joins a channel's mask only in a cycle in which that channel is idle:
+
+- trigger channel: no busy-release merge open and none queued;
+- readout channel: no readout open (from the forwarded request HDR until the status TRM is taken);
+- slow-control channel: no request being forwarded and no merge open or sending.
+
+A port that stops being eligible leaves all three masks in the next cycle. Every open merge stops waiting for it at the same time and marks it missing, and any packet waiting in its transmit register is cleared. The readout mask is the ``active_ports`` output to the builder.
+
+Broadcast
+---------
+
+A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask. It waits only while a downstream trigger register is still full, that is, while a link layer does not take triggers. It never waits for a merge. Any other packet on the uplink's channel 0 is dropped.
+
+A readout request HDR waits while a readout is open. When it is forwarded, ``readout_start`` pulses with the HDR's trigger number, readout type (bits 31:24) and the readout mask as ``readout_ports``. The request's remaining packets go to the same ports. A packet that is not an HDR and arrives outside a request is dropped.
+
+Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar. A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
+
+Busy-release merge
+------------------
+
+Each forwarded trigger queues a merge with its trigger number, the trigger's source address and the trigger mask at that moment. The queue holds four merges. A merge opens when the previous one has sent its reply. It waits for every port in its set that is still active, and ports of the set that left in the meantime are missing from the start.
+
+.. table:: Busy-release replies
+
+   =====================================================  ===========================================
+   Reply on a port's channel 0                            Result
+   =====================================================  ===========================================
+   HDR and then TRM, both with the open merge's number    accepted, status ORed, port no longer awaited
+   HDR with another number                                the transfer is discarded and counted once
+   TRM with another number after an accepted HDR          discarded and counted
+   any packet before an HDR                               dropped, not counted
+   any reply while no merge is open or queued             discarded, counted at its HDR
+   =====================================================  ===========================================
+
+A port that the open merge no longer awaits keeps its next reply in its link layer while any merge is open or queued, because that reply can belong to a queued trigger. The merge closes when no port is awaited, or at the time-out (TRIGGER_TIMEOUT), which marks every awaited port missing and counts once. It then sends HDR (source the hub, target the trigger's source, length 0, the trigger number) and TRM (source the hub, the trigger number, status the OR of the accepted statuses with bit 15 set when a port is missing, and the missing-port mask with bit p for port p in place of the checksum).
+
+A trigger that arrives while a merge is open or queued is forwarded at once, its merge is queued, and TRIGGER_OVERLAPS counts it. When the queue is full, the trigger is still forwarded, its merge is never opened, its replies are later discarded as not matching, and TRIGGER_MERGES_LOST counts it.
+
+Slow-control merge
+------------------
+
+The merge opens with the request HDR. Its sources are the endpoint and the ports the request went to. It takes them strictly in the order endpoint, port 1, ..., port 12, and a later source's reply waits in its link layer until its turn.
+
+For the source being taken, an HDR with the request's transfer number starts the reply. Each following DAT is stored with bits 63:48 replaced by the source address of that HDR, and the TRM ORs its status in and finishes the source. An HDR with another number starts a transfer that is discarded and counted, and packets before an HDR are dropped. A source that drops is marked missing at once. At the time-out (SLOW_CONTROL_TIMEOUT) every source not yet finished is marked missing. The DATs already stored from a missing source stay in the reply.
+
+The merged reply goes to the master that sent the request, the uplink's channel 2 or the host reply stream. It is HDR (source the hub, target the request's source, length the number of DATs stored, the transfer number), the DATs, and TRM (source the hub, the transfer number, status the OR of every source's status with bit 15 set when a source is missing and bit 14 set when DATs were dropped, and the missing-port mask in place of the checksum). The DATs are held in a 512-word buffer (``lib_sram_sdp``, 64 bits wide) until every source is finished, because the HDR must carry their count. A DAT that finds the buffer full is dropped and counted in SLOW_CONTROL_OVERFLOWS. A broadcast to the hub and twelve ports fits for requests of up to 39 accesses.
+
+While no slow-control merge is open, the crossbar discards everything that arrives on the downstream slow-control channels and on the endpoint's reply, and counts each discarded HDR.
+
+Readout status
+--------------
+
+When the builder pulses ``readout_done``, the crossbar sends HDR (source the hub, target the readout request's source, length 0, the trigger number) and TRM (source the hub, the trigger number, ``readout_status``, and ``readout_missing`` shifted so that bit p stands for port p) on the uplink's channel 1. The readout stays open until that TRM is taken, so the next readout request is held until then.
+
+While the uplink's ``port_up[0]`` is low, the crossbar drops the merged replies and status transfers that it would send to the uplink, so a lost uplink cannot stall the merges.
+
+Sub-event builder
+-----------------
+
+The builder takes one readout at a time. A ``readout_start`` that arrives while it is sending a late sub-event is kept and handled next.
+
+It first looks at the head of every port in ``readout_ports``, lowest port first, without taking anything. An HDR with the readout's trigger number passes. Anything else is a late transfer, which the builder sends as a late sub-event before it looks again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
+
+Then the builder takes blocks in rotation, one block per port per round in port order, and skips a port whose transfer has ended or that is missing. It waits for a block that has not arrived. A block ends at the packet marked ``core_rx_block_end``, at a TRM, or after 128 packets. Each block is written whole into one of four 128-word slots of a ``lib_sram_sdp`` block memory and sent with its block header only when it is complete, because the header holds the packet count and the EOB checksum flag.
+
+.. table:: Missing and error ports
+
+   ===========================================================  =======================================================
+   Event on a pending port                                      Result
+   ===========================================================  =======================================================
+   ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is dropped.
+                                                                A restart also sets trailer flag bit 1
+   first readout time-out while its first HDR is not yet seen   missing, trailer flag bit 2
+   second readout time-out (see below)                          missing, trailer flag bit 2
+   a block with ``core_rx_block_bad``                           error bit, block flag bit 2
+   TRM checksum differs from the sum of the DAT half-words       error bit
+   ===========================================================  =======================================================
+
+The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer restarts at every packet taken, and when it expires again every port still pending is marked missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
+
+When the last pending port is finished or missing, the builder writes trailer 0 and trailer 1 and pulses ``readout_done`` with ``readout_missing`` (bit i for port i + 1) and ``readout_status``, which is the OR of the status fields of the front ends' TRMs with bit 15 set when a port is missing.
+
+Late sub-events
+~~~~~~~~~~~~~~~
+
+A late sub-event is sent when a late transfer turns up during the first look at a readout's ports, or when the builder is idle and a port whose link is up holds data. Its header carries the HDR's trigger number, or, for the remainder of a transfer that lost its beginning, the number of the last readout request that went to that port, and readout type 0. It contains that port's blocks up to the one that holds the TRM, and trailer 0 has flag bit 0 set. If the port drops, restarts or passes READOUT_TIMEOUT (counted from the start of the late sub-event) before the TRM, the late sub-event is closed with that port in its missing mask. LATE_SUBEVENTS counts late sub-events.
+
+Event stream
+~~~~~~~~~~~~
+
+``event_seq`` starts at 0 after reset, counts every sub-event sent (late ones included) and changes after the handshake of the word with ``event_last``, so it equals the sequence number in trailer 1 for the whole sub-event. ``event_late`` is set on every word of a late sub-event.
+
+The block memory is read while the next block is written, so the builder gives one word per cycle as long as the ports deliver. The smoke testbench measures 964 words in 964 cycles over the last seven blocks of a sub-event of three ports with three full blocks each, against 480 MB/s needed for one word per cycle. A sub-event made of small blocks, or one that starts from idle, has gaps, because a block is sent only when it is complete.
+
+Added ports
+-----------
+
+.. table:: Crossbar ports beyond the units chapter
+
+   ===============================  ===  =====  ============================================================
+   Port                             Dir  Width  Meaning
+   ===============================  ===  =====  ============================================================
+   host_request_valid/ready/data    in   68     slow-control requests from the host bridge (tied off in
+                                                ``hub_core`` until the bridge exists)
+   host_reply_valid/ready/data      out  68     merged replies to host requests
+   local_request_valid/ready/data   out  68     every slow-control request, to ``sc_endpoint``
+   local_reply_valid/ready/data     in   68     the endpoint's reply
+   hub_address                      in   16     from ``sc_endpoint``
+   port_enable                      in   13     from ``sc_endpoint``
+   trigger_timeout_us               in   16     from ``sc_endpoint``
+   slow_control_timeout_us          in   16     from ``sc_endpoint``
+   active_trigger                   out  12     trigger mask, bit i for port i + 1
+   active_slow_control              out  12     slow-control mask
+   slow_control_idle                out  1      no request being forwarded and no merge open
+   trigger_discard_increment        out  4      busy-release replies discarded in this cycle
+   slow_control_discard_increment   out  4      slow-control replies discarded in this cycle
+   trigger_timeout_event and four   out  1      one-cycle events for the counters in the register chapter
+   other ``*_event`` ports
+   ===============================  ===  =====  ============================================================
+
+The crossbar drives ``core_rx_ready`` of the downstream readout channels (index p*3+1) low. ``hub_core`` connects those channels to the builder's ``readout_valid``, ``readout_ready`` and ``readout_data`` (bit or slice p - 1 for port p), together with ``core_rx_block_end`` and ``core_rx_block_bad``. The builder also takes ``port_up``, ``port_restart``, ``hub_address`` and ``readout_timeout_us``, and gives ``readout_timeout_event`` and ``late_event``. The endpoint takes ``hard_rst_n`` for the core reset stretcher.
+
+Known limits
+------------
+
+- A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
+- A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
+- The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer.
