@@ -18,6 +18,7 @@ CORNERS = (
 RESET_MARGIN_NS = 2000
 RESTART_MARGIN_NS = 1000
 UDP_RESET_MARGIN_NS = 20000
+END_MARGIN_NS = 20000
 
 
 def packet_text(ptype, payload):
@@ -95,7 +96,7 @@ def uncertain_windows(scenario, recorder):
     return windows
 
 
-def stream_items(recorder, windows):
+def stream_items(recorder, windows, tail):
     streams = {}
     for (port, channel), log in recorder.rx_log.items():
         items = []
@@ -114,19 +115,19 @@ def stream_items(recorder, windows):
         for transfer in items:
             texts = [packet_text(ptype, payload) for _, ptype, payload in transfer]
             time = transfer[-1][0]
-            optional = any(port in ports and start <= time <= end for ports, start, end in windows)
+            optional = time > tail or any(port in ports and start <= time <= end for ports, start, end in windows)
             sequence.append({"optional": texts} if optional else texts)
         streams["%d/%d" % (port, channel)] = sequence
     return streams
 
 
-def udp_items(scenario, recorder):
+def udp_items(scenario, recorder, tail):
     resets = [event for event in scenario.events
               if event["event"] == "reset" and event["domain"] in ("gbe_tx", "core")]
     lost_sequences = {sequence for _, _, sequence in recorder.lost}
     items = []
     for time, data, sequence in recorder.datagrams:
-        touched = sequence in lost_sequences
+        touched = sequence in lost_sequences or time > tail
         for event in resets:
             if event["time"] - UDP_RESET_MARGIN_NS <= time <= event["time"] + event["length_ns"] + UDP_RESET_MARGIN_NS:
                 touched = True
@@ -135,7 +136,7 @@ def udp_items(scenario, recorder):
                 items.append("*")
         else:
             items.append(data.hex())
-    if recorder.lost and (not items or items[-1] != "*"):
+    if (recorder.lost or scenario.open_end) and (not items or items[-1] != "*"):
         items.append("*")
     return items
 
@@ -148,12 +149,14 @@ def unique(alternatives):
     return seen
 
 
-def trigger_table(scenario, runs):
+def trigger_table(scenario, runs, tail):
     per_number = {}
     for run, recorder in runs:
         uplink = run.uplink_trigger_slots()
         corrupt_in = [time for time, kind in run.links[0].far_tx.corrupted if kind.startswith("pkt")]
         for number_value, slot in uplink.items():
+            if slot > tail:
+                continue
             entry = per_number.setdefault(number_value, {"seen": [], "exempt": set(), "latency": {}})
             received = set()
             for port in k.DOWNSTREAM_PORTS:
@@ -200,15 +203,17 @@ def drops_and_rejoins(scenario, runs):
         port = event["port"]
         if event["event"] != "drop":
             continue
-        back = [other["time"] for other in events[index + 1:]
+        back = [other for other in events[index + 1:]
                 if other["port"] == port and other["event"] in ("resume", "restart")]
-        back_time = back[0] if back else None
+        back_time = back[0]["time"] if back else None
+        back_kind = back[0]["event"] if back else None
         ever_up = any(state == "up" for recorder in (recorder for _, recorder in runs)
                       for _, link_port, state in recorder.links if link_port == port)
         if not ever_up:
             dead.append({"port": port})
             continue
-        if back_time is None or back_time - event["time"] > k.DROP_BOUND_NS:
+        # A power cycle forces a new session, so the port must drop even when it is short
+        if back_time is None or back_kind == "restart" or back_time - event["time"] > k.DROP_BOUND_NS:
             drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.DROP_BOUND_NS})
         if back_time is not None:
             rejoins.append({"port": port, "time_ns": back_time})
@@ -219,6 +224,15 @@ def drops_and_rejoins(scenario, runs):
                 if port in scenario.connected:
                     rejoins.append({"port": port, "time_ns": event["time"] + event["length_ns"]})
     return drops, rejoins, dead
+
+
+def last_activity(run, recorder):
+    times = [time for log in recorder.rx_log.values() for time, _, _ in log]
+    for link in run.links.values():
+        times += [entry[0] for entry in link.far_tx.sent_log[-1:] + link.hub_tx.sent_log[-1:]]
+    times += [time for time, _, _ in recorder.datagrams]
+    times += [time for time, _, _, _ in recorder.sends]
+    return max(times, default=0)
 
 
 def first_traffic(scenario):
@@ -248,19 +262,29 @@ def generate(scenario, outdir, log=print):
         recorder = run.execute(replay_events(scenario, sends))
         runs.append((run, recorder))
 
+    # Leave the last stretch of an open-ended case unchecked
+    tail = scenario.end_ns - END_MARGIN_NS if scenario.open_end else scenario.end_ns
     streams = {}
     udp = []
+    per_run = []
     for run, recorder in runs:
         windows = uncertain_windows(scenario, recorder)
-        for key, sequence in stream_items(recorder, windows).items():
+        items = stream_items(recorder, windows, tail)
+        per_run.append(items)
+        for key in items:
             streams.setdefault(key, [])
-        udp.append(udp_items(scenario, recorder))
+        udp.append(udp_items(scenario, recorder, tail))
     for key in list(streams):
-        alternatives = []
-        for run, recorder in runs:
-            windows = uncertain_windows(scenario, recorder)
-            alternatives.append(stream_items(recorder, windows).get(key, []))
+        alternatives = [items.get(key, []) for items in per_run]
+        if scenario.open_end:
+            alternatives = [alternative + ["*"] for alternative in alternatives]
         streams[key] = unique(alternatives)
+
+    # Refuse a case whose traffic is still running near its end
+    last = max(last_activity(run, recorder) for run, recorder in runs)
+    if last + END_MARGIN_NS > scenario.end_ns and not scenario.open_end:
+        raise ValueError("%s: traffic runs until %d ns, so end_ns must be at least %d" % (
+            scenario.name, last, last + END_MARGIN_NS))
 
     drops, rejoins, dead = drops_and_rejoins(scenario, runs)
     nominal = runs[0][1]
@@ -276,7 +300,7 @@ def generate(scenario, outdir, log=print):
         "streams": dict(sorted(streams.items())),
         "udp": unique(udp),
         "frame": frame_expectation(scenario.settings),
-        "triggers": trigger_table(scenario, runs),
+        "triggers": trigger_table(scenario, runs, tail),
         "drops": drops,
         "rejoins": rejoins,
         "dead": dead,

@@ -329,13 +329,12 @@ class Hub:
 
     # Sub-event builder
     def builder_port_lost(self, port, restart):
+        # Flag a cut transfer at once, because the hub cannot know yet whether the session survives
         subevent = self.open
         if subevent is not None and port in subevent.taken and port not in subevent.done:
-            if port not in subevent.missing:
-                subevent.missing.add(port)
-            if restart:
-                subevent.errors.add(port)
-                subevent.flags |= se.TRAILER_RESTART
+            subevent.missing.add(port)
+            subevent.errors.add(port)
+            subevent.flags |= se.TRAILER_RESTART
         for request in self.requests:
             if port in request["ports"]:
                 request["lost"].add(port)
@@ -401,6 +400,8 @@ class Hub:
                 for port in subevent.ports:
                     if port not in self.up or port in request["lost"]:
                         subevent.missing.add(port)
+                        subevent.errors.add(port)
+                        subevent.flags |= se.TRAILER_RESTART
                 self.open = subevent
                 self.emit(subevent, [se.header_word(self.address, subevent.number, subevent.readout_type)])
                 return True

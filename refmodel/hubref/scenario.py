@@ -18,6 +18,7 @@ class Scenario:
         self.data = data
         self.name = data.get("name", name)
         self.length = data.get("length", "short")
+        self.open_end = bool(data.get("open_end", False))
         self.end_ns = number(data["end_ns"])
         self.settings = dict(k.DEFAULT_SETTINGS)
         for key, value in data.get("hub", {}).items():
