@@ -355,6 +355,7 @@ module sc_endpoint #(
                     end
 
                     TYPE_TRM: begin
+                        addressed   <= 1'b0;
                         reply_valid <= 1'b1;
                         reply_data  <= {TYPE_TRM, reply_source, reply_number,
                                         status | ((received != expected) ? (16'h0001 << STATUS_LENGTH) : 16'h0000),
