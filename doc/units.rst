@@ -79,7 +79,7 @@ The link layer offers its best packet and its current ordered set in every cycle
 Link layer
 ----------
 
-``link_layer`` holds one port's channel queues, retransmit buffers and block handshake. Its lane side runs on the side's lane clock and connects to ``lane_phy`` by the ports above with the directions reversed. Its core side runs on ``core_clk``. Channel c of a flat vector uses bits ``[c*68 +: 68]``.
+``link_layer`` holds one port's channel queues, retransmit buffers and block handshake. Its lane side runs on ``lane_clk`` with ``lane_rst_n``, the side's lane clock and reset, and connects to ``lane_phy`` by the packet, ordered-set, ``rx_error`` and ``rx_locked`` ports above with the directions reversed. Its core side runs on ``core_clk``. Channel c of a flat vector uses bits ``[c*68 +: 68]``.
 
 .. table:: link_layer core-side ports
 
@@ -145,3 +145,44 @@ Hub core and top level
 ----------------------
 
 ``hub_core`` instantiates the thirteen lane PHYs and link layers, the crossbar, the sub-event builder and the gigabit port. Ports 0 to 6 run on ``lane_clk[0]`` (left side) and ports 7 to 12 on ``lane_clk[1]`` (right side). Lane port p uses ``lane_rx_bits[4*p +: 4]`` and the same slice of the other lane vectors. ``hub_top`` adds the pins, the PLLs, each side's ECLKSYNCB and CLKDIVF, DELAYF with IDDRX2F and ODDRX2F on every lane, ODDRX1F and IDDRX1F on RGMII, the reset synchronizers and an output register in the I/O cell of every output.
+
+``hub_core`` also holds the slow-control endpoint ``sc_endpoint``, which drives the configuration of the other units and the domain reset requests. Every bus below without a clock of its own runs on ``core_clk``.
+
+.. table:: hub_core ports
+
+   ==================  ===  =====  ========================================================================
+   Port                Dir  Width  Meaning
+   ==================  ===  =====  ========================================================================
+   lane_clk            in   2      lane clock of the left (0) and right (1) side
+   lane_rst_n          in   2      lane reset of each side
+   core_clk            in   1
+   core_rst_n          in   1      core reset, from the pin, the core PLL lock or a register request
+   core_hard_rst_n     in   1      core reset from the pin and the core PLL lock only
+   gbe_tx_clk          in   1      Ethernet transmit clock
+   gbe_tx_rst_n        in   1
+   gbe_rx_clk          in   1      Ethernet receive clock
+   gbe_rx_rst_n        in   1
+   lane_rx_bits        in   52     deserialized input of every port
+   lane_tx_bits        out  52     serializer input of every port
+   lane_delay_step     out  13     per port, as ``delay_step`` of ``lane_phy``
+   lane_delay_up       out  13
+   lane_delay_reset    out  13
+   lane_delay_limit    in   13
+   rgmii_txd_rise      out  4      RGMII nibbles on ``gbe_tx_clk`` and ``gbe_rx_clk``, as in ``gbe_port``
+   rgmii_txd_fall      out  4
+   rgmii_tx_ctl_rise   out  1
+   rgmii_tx_ctl_fall   out  1
+   rgmii_rxd_rise      in   4
+   rgmii_rxd_fall      in   4
+   rgmii_rx_ctl_rise   in   1
+   rgmii_rx_ctl_fall   in   1
+   host_request_valid  in   1      slow-control packets from the host bridge
+   host_request_ready  out  1
+   host_request_data   in   68
+   host_reply_valid    out  1      slow-control replies to the host bridge
+   host_reply_ready    in   1
+   host_reply_data     out  68
+   soft_reset          out  7      domain reset requests: left lane, right lane, core, GbE transmit,
+                                   GbE receive, SDRAM and host, in bits 0 to 6
+   ==================  ===  =====  ========================================================================
+
