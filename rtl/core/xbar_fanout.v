@@ -19,8 +19,8 @@ module xbar_fanout #(
     wire [PORTS-1:0] port_free;
     wire [PORTS-1:0] port_load;
 
-    // Wait for every addressed live port
-    assign port_free = ~out_valid | out_ready | ~port_live | ~in_ports;
+    // Wait for every live port, addressed or not, to keep the port set off the ready path
+    assign port_free = ~out_valid | out_ready | ~port_live;
     assign in_ready  = &port_free;
     assign port_load = {PORTS{in_valid && in_ready}} & in_ports & port_live;
 

@@ -63,20 +63,59 @@ module xbar_sc_merge #(
     reg  [ADDR_WIDTH:0]   written;
     reg  [ADDR_WIDTH:0]   issued;
 
+    // Register the open request
+    reg         open_pending;
+    reg  [15:0] open_number_held;
+    reg  [15:0] open_requester_held;
+    reg  [12:0] open_sources_held;
+    reg         open_host_held;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_pending        <= 1'b0;
+            open_number_held    <= 16'h0000;
+            open_requester_held <= 16'h0000;
+            open_sources_held   <= 13'h0000;
+            open_host_held      <= 1'b0;
+        end else begin
+            open_pending <= open_valid;
+            if (open_valid) begin
+                open_number_held    <= open_number;
+                open_requester_held <= open_requester;
+                open_sources_held   <= open_sources;
+                open_host_held      <= open_host;
+            end
+        end
+    end
+
     // Pick the lowest waiting source, which keeps hub, then ports 1 to 12, in order
-    reg [3:0] current;
+    reg [3:0] lowest;
     integer c;
     always @(*) begin
-        current = 4'd0;
+        lowest = 4'd0;
         for (c = 12; c >= 0; c = c - 1)
             if (waiting[c])
-                current = c[3:0];
+                lowest = c[3:0];
+    end
+
+    // Register the choice and skip the cycle after every change of waiting,
+    // so the source multiplexer is driven from a register
+    reg  [3:0]  current;
+    reg  [12:0] waiting_before;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current        <= 4'd0;
+            waiting_before <= 13'h0000;
+        end else begin
+            current        <= lowest;
+            waiting_before <= waiting;
+        end
     end
 
     wire        current_valid = reply_valid[current];
     wire [67:0] current_data  = reply_data[current*68 +: 68];
     wire [3:0]  current_type  = current_data[67:64];
-    wire        collecting    = (state == STATE_COLLECT) && (waiting != 13'h0000);
+    wire        collecting    = (state == STATE_COLLECT) && (waiting != 13'h0000) &&
+                                waiting == waiting_before;
     wire        take          = collecting && current_valid;
     wire        is_header     = (current_type == TYPE_HDR);
     wire        is_data       = (current_type == TYPE_DAT);
@@ -88,7 +127,7 @@ module xbar_sc_merge #(
     genvar p;
     generate
         for (p = 0; p < 13; p = p + 1) begin : source
-            assign reply_ready[p] = (state == STATE_IDLE) || (collecting && current == p);
+            assign reply_ready[p] = (state == STATE_IDLE && !open_pending) || (collecting && current == p);
         end
     endgenerate
 
@@ -100,7 +139,7 @@ module xbar_sc_merge #(
     end
 
     // Count each discarded reply once, at its HDR
-    wire [12:0] discarded = ((state == STATE_IDLE) ? idle_header : 13'h0000) |
+    wire [12:0] discarded = ((state == STATE_IDLE && !open_pending) ? idle_header : 13'h0000) |
                             ((take && is_header && !header_match) ? (13'h0001 << current) : 13'h0000);
     reg [3:0] discard_total;
     integer d;
@@ -162,7 +201,7 @@ module xbar_sc_merge #(
     assign uplink_data  = fifo_data;
     assign host_valid   = fifo_valid && to_host;
     assign host_data    = fifo_data;
-    assign busy         = (state != STATE_IDLE);
+    assign busy         = (state != STATE_IDLE) || open_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,12 +242,12 @@ module xbar_sc_merge #(
             overflow_event <= take && is_data && phase == PHASE_DATA && written[ADDR_WIDTH];
             case (state)
                 STATE_IDLE: begin
-                    if (open_valid) begin
-                        number    <= open_number;
-                        requester <= open_requester;
-                        to_host   <= open_host;
-                        waiting   <= open_sources & ~source_drop;
-                        missing   <= open_sources & source_drop;
+                    if (open_pending) begin
+                        number    <= open_number_held;
+                        requester <= open_requester_held;
+                        to_host   <= open_host_held;
+                        waiting   <= open_sources_held & ~source_drop;
+                        missing   <= open_sources_held & source_drop;
                         status    <= 16'h0000;
                         overflow  <= 1'b0;
                         elapsed   <= 16'h0000;
