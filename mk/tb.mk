@@ -1,0 +1,26 @@
+# Pin-level testbench
+TB_BUILD := $(BUILD)/tb
+TB_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
+	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PROCASSINIT -Wno-ZERODLY -Wno-MULTITOP -Itb
+TB_LOOPBACK_SOURCES := tb/loopback_tb.sv tb/far_end.sv tb/far_end_code.sv
+
+.PHONY: tb-loopback tb-short tb-full
+
+$(TB_BUILD)/loopback/loopback_tb: $(TB_LOOPBACK_SOURCES)
+	@echo "tb: building the loopback bench"
+	@mkdir -p $(TB_BUILD)/loopback
+	$(TB_VERILATOR) --top-module loopback_tb tb/loopback_tb.sv tb/far_end.sv \
+		--Mdir $(TB_BUILD)/loopback/obj -o ../loopback_tb > $(TB_BUILD)/loopback/build.log 2>&1 \
+		|| { tail -20 $(TB_BUILD)/loopback/build.log; exit 1; }
+
+tb-loopback: $(TB_BUILD)/loopback/loopback_tb
+	python3 tb/loopback.py --binary $(TB_BUILD)/loopback/loopback_tb --work $(TB_BUILD)/loopback
+
+tb-short:
+	python3 tb/run_case.py --build $(TB_BUILD)/hub --length short
+
+tb-full:
+	python3 tb/run_case.py --build $(TB_BUILD)/hub --length full
+
+CI_TARGETS += tb-loopback tb-short
+RELEASE_TARGETS += tb-full
