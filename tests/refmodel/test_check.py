@@ -1,0 +1,142 @@
+# Stimulus and checker tests
+
+import json
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+from hubref.check import Checker, Observation, match_sequence
+from hubref.generate import generate
+from hubref.observe import observation_lines
+from hubref.scenario import Scenario
+
+REFMODEL = os.path.join(os.path.dirname(__file__), "..", "..", "refmodel")
+
+CASE = {
+    "name": "check_case", "end_ns": 90000, "connected": [0, 1, 2, 3],
+    "front_ends": {"default": {"data_packets": 4}},
+    "events": [
+        {"t": 10000, "do": "cycle", "number": 1, "readout_after_ns": 1000},
+        {"t": 14000, "do": "slow", "number": 1, "target": "0xFFFF", "accesses": [["read", "0x0001"]]},
+        {"t": 30000, "port": 3, "do": "drop", "mode": "noise"},
+        {"t": 50000, "port": 3, "do": "resume"},
+        {"t": 60000, "do": "trigger", "number": 2},
+    ],
+}
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    outdir = tmp_path_factory.mktemp("case")
+    expected, runs = generate(Scenario(CASE), str(outdir), log=lambda text: None)
+    run, recorder = runs[0]
+    lines = observation_lines(run, recorder)
+    return outdir, json.loads((outdir / "expected.json").read_text()), lines
+
+
+def check_lines(expected, lines):
+    output = []
+    observation = Observation()
+    observation.parse(lines)
+    good = Checker(expected, observation, output.append).run()
+    return good, output
+
+
+def test_match_sequence_optional_and_wildcard():
+    assert match_sequence(["a", {"optional": "b"}, "c"], ["a", "c"])[0]
+    assert match_sequence(["a", {"optional": "b"}, "c"], ["a", "b", "c"])[0]
+    assert not match_sequence(["a", {"optional": "b"}, "c"], ["a", "b", "b", "c"])[0]
+    assert match_sequence(["a", "*", "d"], ["a", "b", "c", "d"])[0]
+    assert match_sequence(["a", "*"], ["a"])[0]
+    assert not match_sequence(["a", "d"], ["a", "b", "d"])[0]
+
+
+def test_stimulus_lines(generated):
+    outdir, expected, lines = generated
+    stim = (outdir / "stim.txt").read_text().splitlines()
+    grammar = re.compile(r"^\d+ (\d+ send [0-2] (HDR|DAT|TRM) [0-9a-f]{16}|\d+ (drop (noise|low)|resume|restart|"
+                         r"corrupt \S+ (in|out))|gbe pause \d+|hub (config \S+ \S+|reset \S+ \d+|end))$")
+    assert all(grammar.match(line) for line in stim)
+    times = [int(line.split()[0]) for line in stim]
+    assert times == sorted(times)
+    assert stim[-1] == "90000 hub end"
+    assert "10000 0 send 0 HDR 0001ffff01000001" in stim
+    assert "30000 3 drop noise" in stim
+
+
+def test_model_observation_passes(generated):
+    outdir, expected, lines = generated
+    good, output = check_lines(expected, lines)
+    assert good, output
+    assert output[-1].endswith(" 0 failed")
+    assert any(line.startswith("PASS trigger 1 port 2") for line in output)
+    assert any(line.startswith("PASS drop 3 at 30000") for line in output)
+
+
+def test_missing_packet_fails(generated):
+    outdir, expected, lines = generated
+    victim = next(index for index, line in enumerate(lines) if " 2 rx 2 DAT" in line)
+    good, output = check_lines(expected, lines[:victim] + lines[victim + 1:])
+    assert not good
+    assert any(line.startswith("FAIL stream 2/2") for line in output)
+
+
+def test_reordered_transfers_fail(generated):
+    outdir, expected, lines = generated
+    uplink = [index for index, line in enumerate(lines) if " 0 rx 0 " in line]
+    changed = list(lines)
+    changed[uplink[0]], changed[uplink[2]] = changed[uplink[2]], changed[uplink[0]]
+    good, output = check_lines(expected, changed)
+    assert any(line.startswith("FAIL stream 0/0") for line in output)
+
+
+def test_slow_trigger_fails(generated):
+    outdir, expected, lines = generated
+    start = next(int(line.split()[0]) for line in lines if line.endswith("0 trig_first 1"))
+    changed = [line for line in lines if not line.endswith("1 trig_last 1")]
+    changed.append("%d 1 trig_last 1" % (start + 1201))
+    good, output = check_lines(expected, changed)
+    assert "FAIL trigger 1 port 1: latency 1201 ns over 1200 ns" in output
+
+
+def test_late_link_down_fails(generated):
+    outdir, expected, lines = generated
+    changed = [line for line in lines if not line.endswith("3 link down")]
+    changed.append("40001 3 link down")
+    good, output = check_lines(expected, changed)
+    assert any(line.startswith("FAIL drop 3 at 30000") for line in output)
+
+
+def test_changed_datagram_fails(generated):
+    outdir, expected, lines = generated
+    index = next(index for index, line in enumerate(lines) if " gbe udp " in line)
+    text = lines[index]
+    lines = list(lines)
+    lines[index] = text[:-1] + ("0" if text[-1] != "0" else "1")
+    good, output = check_lines(expected, lines)
+    assert any(line.startswith("FAIL udp") for line in output)
+
+
+def test_unparsed_line_fails(generated):
+    outdir, expected, lines = generated
+    good, output = check_lines(expected, lines + ["12345 1 rx 9 HDR 00"])
+    assert not good
+    assert output[0].startswith("FAIL parse")
+
+
+def test_command_line_exit_status(generated, tmp_path):
+    outdir, expected, lines = generated
+    observed = tmp_path / "observed.txt"
+    observed.write_text("\n".join(lines) + "\n")
+    environment = dict(os.environ, PYTHONPATH=REFMODEL)
+    command = [sys.executable, "-m", "hubref", "check", str(outdir / "expected.json"), str(observed)]
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^\d+ passed, 0 failed$", result.stdout.splitlines()[-1])
+    observed.write_text("\n".join(lines) + "\nnonsense\n")
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1].endswith("1 failed")

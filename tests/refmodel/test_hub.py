@@ -1,0 +1,177 @@
+# Hub model tests
+
+from hubref.constants import HDR, DAT, TRM
+from hubref.model import Run
+from hubref.scenario import Scenario
+
+
+def simulate(data):
+    scenario = Scenario(data)
+    run = Run(scenario, auto=True, corner={"name": "nominal"})
+    recorder = run.execute(scenario.events)
+    return run, recorder
+
+
+def received(recorder, port, channel):
+    return [(ptype, payload) for _, ptype, payload in recorder.rx_log.get((port, channel), [])]
+
+
+def words_of(recorder):
+    # Join the datagrams of each sub-event into 64-bit words
+    by_sequence = {}
+    for _, data, sequence in recorder.datagrams:
+        body = data[8:]
+        words = [int.from_bytes(body[index:index + 8], "big") for index in range(0, len(body), 8)]
+        by_sequence.setdefault(sequence, []).extend(words)
+    return by_sequence
+
+
+def pattern(port, number, index):
+    return (port << 56) | (number << 40) | (((index * 0x9E37) & 0xFFFF) << 16) | index
+
+
+def test_trigger_reaches_every_active_port_unchanged():
+    run, recorder = simulate({"end_ns": 30000, "connected": [0, 1, 7, 12],
+                              "events": [{"t": 10000, "do": "trigger", "number": 5, "type": 10, "info": 60}]})
+    for port in (1, 7, 12):
+        assert received(recorder, port, 0) == [(HDR, 0x0001FFFF0A3C0005)]
+    for port in (2, 6, 11):
+        assert received(recorder, port, 0) == []
+
+
+def test_merged_busy_release():
+    run, recorder = simulate({"end_ns": 30000, "connected": [0, 1, 2],
+                              "front_ends": {"1": {"busy_status": 0x0004}, "2": {"busy_status": 0x0100}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 9}]})
+    assert received(recorder, 0, 0) == [(HDR, 0xF000000100000009), (TRM, 0xF000000901040000)]
+
+
+def test_missing_port_mask_after_drop():
+    run, recorder = simulate({"end_ns": 40000, "connected": [0, 1, 2, 3],
+                              "front_ends": {"default": {"busy_ns": 6000}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 1},
+                                         {"t": 12000, "port": 3, "do": "drop", "mode": "noise"}]})
+    assert received(recorder, 0, 0) == [(HDR, 0xF000000100000001), (TRM, 0xF000000180000008)]
+    downs = [time for time, port, state in recorder.links if port == 3 and state == "down"]
+    assert downs and 12000 <= downs[0] <= 22000
+
+
+def test_late_reply_with_old_number_is_discarded():
+    run, recorder = simulate({"end_ns": 50000, "connected": [0, 1, 5],
+                              "front_ends": {"5": {"busy_ns": 6000}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 1},
+                                         {"t": 20000, "do": "trigger", "number": 2},
+                                         {"t": 22500, "port": 5, "do": "busy_release", "number": 1,
+                                          "status": "0x0011"}]})
+    assert received(recorder, 0, 0) == [
+        (HDR, 0xF000000100000001), (TRM, 0xF000000100000000),
+        (HDR, 0xF000000100000002), (TRM, 0xF000000200000000),
+    ]
+    assert "discard reply port 5 channel 0 number 1" in recorder.notes
+
+
+def test_trigger_merge_times_out():
+    run, recorder = simulate({"end_ns": 60000, "connected": [0, 1, 2],
+                              "hub": {"trigger_timeout": 20000},
+                              "front_ends": {"2": {"ignore_triggers": [3]}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 3}]})
+    assert received(recorder, 0, 0) == [(HDR, 0xF000000100000003), (TRM, 0xF000000380000004)]
+    assert recorder.rx_log[(0, 0)][-1][0] > 30000
+
+
+def test_three_port_subevent_words():
+    # Port 1 sends one DAT, port 2 sends 200 DATs in two blocks, port 5 sends none
+    run, recorder = simulate({"end_ns": 120000, "connected": [0, 1, 2, 5],
+                              "front_ends": {"1": {"data_packets": 1}, "2": {"data_packets": 200},
+                                             "5": {"data_packets": 0}},
+                              "events": [{"t": 10000, "do": "readout", "number": 7, "type": 1}]})
+    port1 = [0xB10C010300030000, 0x0101000100010007, pattern(1, 7, 0), 0x0101000700000800]
+    data2 = [pattern(2, 7, index) for index in range(200)]
+    port2_first = [0xB10C020100800000, 0x0102000100c80007] + data2[:127]
+    port5 = [0xB10C050300020000, 0x0105000100000007, 0x0105000700000000]
+    checksum2 = sum((word >> shift) & 0xFFFF for word in data2 for shift in (48, 32, 16, 0)) & 0xFFFF
+    port2_second = [0xB10C0202004a0000] + data2[127:] + [0x0102000700000000 | checksum2]
+    body = [0xF000000701010000] + port1 + port2_first + port5 + port2_second
+    length = len(body) + 2
+    assert length == 214
+    expected = body + [0xE0F5000000000000, (length << 32) | 0]
+    assert words_of(recorder) == {0: expected}
+    heads = [data[:8] for _, data, _ in recorder.datagrams]
+    assert heads == [bytes([0, 0, 0, 0, 0, 0, 0x00, 1]), bytes([0, 0, 0, 0, 0, 1, 0x80, 1])]
+    assert received(recorder, 0, 1) == [(HDR, 0xF000000100000007), (TRM, 0xF000000700000000)]
+
+
+def test_late_data_after_readout_timeout():
+    run, recorder = simulate({"end_ns": 80000, "connected": [0, 1, 2],
+                              "hub": {"readout_timeout": 8000},
+                              "front_ends": {"1": {"data_packets": 0, "readout_ns": 500},
+                                             "2": {"data_packets": 0, "readout_ns": 20000}},
+                              "events": [{"t": 10000, "do": "readout", "number": 4, "type": 2}]})
+    words = words_of(recorder)
+    assert words[0] == [0xF000000402010000, 0xB10C010300020000, 0x0101000100000004, 0x0101000400000000,
+                        0xE0F5000400000004, (6 << 32) | 0]
+    assert words[1] == [0xF000000400010000, 0xB10C020300020000, 0x0102000100000004, 0x0102000400000000,
+                        0xE0F5000000000001, (6 << 32) | 1]
+    flags = [data[6] for _, data, _ in recorder.datagrams]
+    assert flags == [0x80, 0xC0]
+    assert received(recorder, 0, 1) == [(HDR, 0xF000000100000004), (TRM, 0xF000000480000004)]
+
+
+def test_power_cycle_flags_the_lost_transfer():
+    run, recorder = simulate({"end_ns": 120000, "connected": [0, 1, 2],
+                              "front_ends": {"1": {"data_packets": 0}, "2": {"data_packets": {"1": 200, "default": 0}}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1},
+                                         {"t": 20000, "port": 2, "do": "power_cycle", "off_ns": 5000}]})
+    words = words_of(recorder)
+    assert list(words) == [0]
+    assert words[0][-2] == 0xE0F5000400040002
+    downs = [time for time, port, state in recorder.links if port == 2 and state == "down"]
+    assert downs and downs[0] <= 30000
+
+
+def test_lane_drop_resume_loses_nothing():
+    run, recorder = simulate({"end_ns": 150000, "connected": [0, 1, 2],
+                              "front_ends": {"1": {"data_packets": 0}, "2": {"data_packets": 200}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1},
+                                         {"t": 20000, "port": 2, "do": "drop", "mode": "noise"},
+                                         {"t": 35000, "port": 2, "do": "resume"}]})
+    words = words_of(recorder)
+    data = [word for word in words[1] if word >> 56 == 2 and (word >> 40) & 0xFFFF == 1]
+    assert data == [pattern(2, 1, index) for index in range(200)]
+    assert words[0][-2] == 0xE0F5000400040002
+    assert words[1][-2] == 0xE0F5000000000001
+
+
+def test_slow_control_address_classes():
+    access = [["read", "0x0010"]]
+    run, recorder = simulate({
+        "end_ns": 80000, "connected": [0, 1, 2],
+        "hub": {"address": "0xF000", "group": "0x22", "registers": {"0x0010": "0xAAAA0001"}},
+        "front_ends": {"1": {"address": "0x0201", "group": "0x22", "registers": {"0x0010": "0x11"}},
+                       "2": {"address": "0x0202", "group": "0x33", "registers": {"0x0010": "0x22"}}},
+        "events": [{"t": 10000, "do": "slow", "number": 1, "target": "0xF000", "accesses": access},
+                   {"t": 20000, "do": "slow", "number": 2, "target": "0xFFFF", "accesses": access},
+                   {"t": 30000, "do": "slow", "number": 3, "target": "0xFF22", "accesses": access},
+                   {"t": 40000, "do": "slow", "number": 4, "target": "0x0202", "accesses": access},
+                   {"t": 50000, "do": "slow", "number": 5, "target": "0x0000", "accesses": access}]})
+    assert received(recorder, 0, 2) == [
+        (HDR, 0xF000000100010001), (DAT, 0xF0000010AAAA0001), (TRM, 0xF000000100000000),
+        (HDR, 0xF000000100030002), (DAT, 0xF0000010AAAA0001), (DAT, 0x0201001000000011),
+        (DAT, 0x0202001000000022), (TRM, 0xF000000200000000),
+        (HDR, 0xF000000100020003), (DAT, 0xF0000010AAAA0001), (DAT, 0x0201001000000011),
+        (TRM, 0xF000000300000000),
+        (HDR, 0xF000000100010004), (DAT, 0x0202001000000022), (TRM, 0xF000000400000000),
+        (HDR, 0xF000000100000005), (TRM, 0xF000000500000000),
+    ]
+    assert len(received(recorder, 1, 2)) == 4 * 3
+
+
+def test_port_readded_only_between_merges():
+    run, recorder = simulate({"end_ns": 80000, "connected": [0, 1, 2],
+                              "hub": {"trigger_timeout": 200000},
+                              "front_ends": {"1": {"ignore_triggers": [1]}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 1},
+                                         {"t": 12000, "port": 2, "do": "drop", "mode": "low"},
+                                         {"t": 20000, "port": 2, "do": "resume"},
+                                         {"t": 40000, "do": "trigger", "number": 2}]})
+    assert [payload & 0xFFFF for ptype, payload in received(recorder, 2, 0)] == [1]
