@@ -17,7 +17,7 @@ CORNERS = (
 
 RESET_MARGIN_NS = 2000
 RESTART_MARGIN_NS = 1000
-UDP_RESET_MARGIN_NS = 20000
+UDP_RESET_MARGIN_NS = 5000
 END_MARGIN_NS = 20000
 
 
@@ -124,12 +124,16 @@ def stream_items(recorder, windows, tail):
 def udp_items(scenario, recorder, tail):
     resets = [event for event in scenario.events
               if event["event"] == "reset" and event["domain"] in ("gbe_tx", "core")]
-    lost_sequences = {sequence for _, _, sequence in recorder.lost}
+    # Leave out every sub-event that was being built or sent around a reset
+    lost = {serial for _, _, (_, serial) in recorder.lost}
     items = []
-    for time, data, sequence in recorder.datagrams:
-        touched = sequence in lost_sequences or time > tail
+    for time, data, (sequence, serial) in recorder.datagrams:
+        touched = serial in lost or time > tail
+        start = recorder.started.get(serial, time)
         for event in resets:
-            if event["time"] - UDP_RESET_MARGIN_NS <= time <= event["time"] + event["length_ns"] + UDP_RESET_MARGIN_NS:
+            begin = event["time"] - UDP_RESET_MARGIN_NS
+            end = event["time"] + event["length_ns"] + UDP_RESET_MARGIN_NS
+            if start <= end and time >= begin:
                 touched = True
         if touched:
             if not items or items[-1] != "*":

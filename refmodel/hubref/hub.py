@@ -1,26 +1,29 @@
 # Hub packet-level model
 
+import itertools
 from collections import deque
 
 from . import constants as k
 from .constants import HDR, DAT, TRM, TRIGGER, READOUT, SLOW
 from . import packets as pk
 from . import subevent as se
+from .registers import HubRegisters
+
+MERGE_QUEUE = 4
 
 
 class Block:
-    __slots__ = ("packets", "first", "last", "number", "arrived")
+    __slots__ = ("packets", "first", "last", "number")
 
-    def __init__(self, packets, first, last, number, arrived):
+    def __init__(self, packets, first, last, number):
         self.packets = packets
         self.first = first
         self.last = last
         self.number = number
-        self.arrived = arrived
 
 
 class Merge:
-    def __init__(self, channel, number, source, ports, local_words, opened=None):
+    def __init__(self, channel, number, source, ports, local_words=(), local_status=0):
         self.channel = channel
         self.number = number
         self.source = source
@@ -28,19 +31,23 @@ class Merge:
         self.waiting = set(ports)
         self.missing = set()
         self.replies = {}
-        self.local_words = local_words
+        self.local_words = list(local_words)
+        self.local_status = local_status
         self.timer = None
+        self.counted = True
 
 
 class SubEvent:
-    def __init__(self, number, readout_type, source, ports, sequence, late=False):
+    serials = itertools.count()
+    def __init__(self, number, readout_type, source, ports, late=False):
         self.number = number
         self.readout_type = readout_type
         self.source = source
         self.ports = sorted(ports)
-        self.sequence = sequence
         self.late = late
+        self.sequence = None
         self.taken = {port: 0 for port in self.ports}
+        self.passed = set()
         self.done = set()
         self.missing = set()
         self.errors = set()
@@ -49,6 +56,8 @@ class SubEvent:
         self.words_sent = 0
         self.pending_words = []
         self.fragment_index = 0
+        self.started = False
+        self.serial = next(SubEvent.serials)
 
 
 class Hub:
@@ -56,52 +65,61 @@ class Hub:
         self.sim = sim
         self.settings = settings
         self.recorder = recorder
-        self.address = settings["address"]
-        self.group = settings["group"]
-        self.registers = dict(settings.get("registers", {}))
-        self.default_registers = dict(self.registers)
+        self.registers = HubRegisters(settings)
         self.links = {}
         self.up = set()
         self.active = {channel: set() for channel in pk.CHANNELS}
         self.pending_add = {channel: set() for channel in pk.CHANNELS}
+        self.in_reset = False
+        self.forward_ns = k.HUB_FORWARD_NS
+        self.merge_ns = k.HUB_MERGE_NS
+        self.gbe = GigabitPort(sim, recorder)
+        self.gbe.room_changed = self.step_builder
+        self.clear_core()
+
+    def clear_core(self):
         self.merges = {TRIGGER: deque(), SLOW: deque()}
         self.replies = {channel: {port: deque() for port in range(k.PORTS)} for channel in (TRIGGER, SLOW)}
         self.assembly = {(port, channel): [] for port in range(k.PORTS) for channel in pk.CHANNELS}
         self.readout_assembly = {port: [] for port in range(k.PORTS)}
-        self.readout_number = {port: None for port in range(k.PORTS)}
+        self.readout_number = {port: 0 for port in range(k.PORTS)}
         self.blocks = {port: deque() for port in range(k.PORTS)}
         self.queue_fill = {port: 0 for port in range(k.PORTS)}
         self.ack_owed = {port: False for port in range(k.PORTS)}
-        self.requests = deque()
-        self.lost_request_ports = {}
-        self.late_port = None
+        self.readout_waiting = deque()
+        self.slow_waiting = deque()
+        self.readout_busy = False
         self.open = None
         self.late = None
+        self.late_port = None
         self.sequence = 0
-        self.wait_timer = None
-        self.waiting_port = None
-        self.gbe = GigabitPort(sim, recorder)
-        self.gbe.room_changed = self.step_builder
-        self.in_reset = False
-        self.forward_ns = k.HUB_FORWARD_NS
-        self.merge_ns = k.HUB_MERGE_NS
+        self.readout_timer = None
+        self.timeout_stage = 0
+        self.late_timer = None
+
+    @property
+    def address(self):
+        return self.registers.address
 
     # Packets from the lanes
     def receive(self, port, channel, ptype, payload):
         if self.in_reset or port not in self.up:
             return
         if channel == READOUT and port != 0:
-            self.receive_readout(port, ptype, payload)
+            self.readout_assembly[port].append((ptype, payload))
+            if ptype == HDR:
+                self.readout_number[port] = payload & 0xFFFF
             return
         parts = self.assembly[(port, channel)]
-        if ptype == HDR and parts:
+        if ptype == HDR:
             parts.clear()
-        if ptype != HDR and not parts:
+        elif not parts:
             return
         parts.append((ptype, payload))
-        if port == 0 and channel == TRIGGER and ptype == HDR:
+        if port == 0 and channel == TRIGGER:
             parts.clear()
-            self.sim.at(self.sim.now + self.forward_ns, self.trigger_in, payload)
+            if ptype == HDR:
+                self.sim.at(self.sim.now + self.forward_ns, self.trigger_in, payload)
             return
         if ptype == TRM:
             transfer = list(parts)
@@ -110,11 +128,6 @@ class Hub:
                 self.sim.at(self.sim.now + self.forward_ns, self.request_in, channel, transfer)
             else:
                 self.reply_in(port, channel, transfer)
-
-    def receive_readout(self, port, ptype, payload):
-        self.readout_assembly[port].append((ptype, payload))
-        if ptype == HDR:
-            self.readout_number[port] = payload & 0xFFFF
 
     def readout_block_end(self, port):
         # Queue a finished block and acknowledge it when room for another remains
@@ -128,8 +141,8 @@ class Hub:
         if not packets:
             return
         first = packets[0][0] == HDR
-        last = packets[-1][0] == TRM
-        self.blocks[port].append(Block(packets, first, last, self.readout_number[port], self.sim.now))
+        number = packets[0][1] & 0xFFFF if first else self.readout_number[port]
+        self.blocks[port].append(Block(packets, first, packets[-1][0] == TRM, number))
         self.queue_fill[port] += len(packets)
         if k.DOWNSTREAM_READOUT_QUEUE - self.queue_fill[port] >= k.BLOCK_PACKETS:
             self.sim.at(self.sim.now + k.ACK_NS, self.links[port].far_tx.ack)
@@ -143,7 +156,7 @@ class Hub:
             self.ack_owed[port] = False
             self.sim.at(self.sim.now + k.ACK_NS, self.links[port].far_tx.ack)
 
-    # Requests from the uplink
+    # Trigger channel
     def trigger_in(self, payload):
         if self.in_reset:
             return
@@ -152,64 +165,86 @@ class Hub:
         for port in ports:
             self.links[port].hub_tx.offer(TRIGGER, [(HDR, payload)])
         self.recorder.trigger_forwarded(fields["number"], ports, self.sim.now)
-        self.add_merge(Merge(TRIGGER, fields["number"], fields["source"], ports, []))
+        merge = Merge(TRIGGER, fields["number"], fields["source"], ports)
+        queue = self.merges[TRIGGER]
+        if len(queue) >= MERGE_QUEUE:
+            self.recorder.note("trigger %d forwarded without a merge" % fields["number"])
+            return
+        queue.append(merge)
+        if len(queue) == 1:
+            self.open_merge(TRIGGER)
 
+    # Requests on the readout and slow-control channels
     def request_in(self, channel, transfer):
         if self.in_reset:
             return
-        fields = pk.hdr_fields(transfer[0][1])
         if channel == READOUT:
-            ports = sorted(self.active[READOUT])
-            for port in ports:
-                self.links[port].hub_tx.offer(READOUT, transfer)
-            self.requests.append({"number": fields["number"], "type": (fields["length"] >> 8) & 0xFF,
-                                  "source": fields["source"], "ports": ports, "lost": set()})
-            self.step_builder()
-            return
+            self.readout_waiting.append(transfer)
+            self.forward_readout()
+        else:
+            self.slow_waiting.append(transfer)
+            self.forward_slow()
 
-        # Classify the slow-control target
+    def forward_readout(self):
+        # Forward the next readout request only once the previous one is closed
+        if self.readout_busy or not self.readout_waiting or self.in_reset:
+            return
+        transfer = self.readout_waiting.popleft()
+        fields = pk.hdr_fields(transfer[0][1])
+        ports = sorted(self.active[READOUT])
+        for port in ports:
+            self.links[port].hub_tx.offer(READOUT, transfer)
+        self.readout_busy = True
+        self.open = SubEvent(fields["number"], (fields["length"] >> 8) & 0xFF, fields["source"], ports)
+        self.timeout_stage = 0
+        self.restart_readout_timer()
+        self.step_builder()
+
+    def forward_slow(self):
+        if self.merges[SLOW] or not self.slow_waiting or self.in_reset:
+            return
+        transfer = self.slow_waiting.popleft()
+        fields = pk.hdr_fields(transfer[0][1])
         target = fields["target"]
-        group_hit = target == k.GROUP_BASE + self.group
-        local = target == self.address or target == k.BROADCAST or group_hit
-        forward = target != self.address
-        accesses = [payload for ptype, payload in transfer if ptype == DAT]
-        words = self.local_access(accesses) if local else []
-        ports = sorted(self.active[SLOW]) if forward else []
+        address = self.address
+        local = target != 0 and (target == address or target == k.BROADCAST or target == k.GROUP_BASE + self.registers.group)
+        words, status = [], 0
+        if local:
+            accesses = [payload for ptype, payload in transfer if ptype == DAT]
+            words, status = self.local_access(address, accesses)
+        ports = [] if target == address and address != 0 else sorted(self.active[SLOW])
         for port in ports:
             self.links[port].hub_tx.offer(SLOW, transfer)
-        self.add_merge(Merge(SLOW, fields["number"], fields["source"], ports, words))
+        self.merges[SLOW].append(Merge(SLOW, fields["number"], fields["source"], ports, words, status))
+        self.open_merge(SLOW)
 
-    def local_access(self, accesses):
+    def local_access(self, address, accesses):
         words = []
+        status = 0
         for access in accesses:
             command = access >> 56
             register = (access >> 32) & 0xFFFF
-            data = access & 0xFFFFFFFF
-            if command == 0x02:
-                self.registers[register] = data
-            else:
-                data = self.registers.get(register, 0)
-            words.append(pk.slow_reply_word(self.address, register, data))
-        return words
+            value, bits = self.registers.access(command, register, access & 0xFFFFFFFF, self)
+            status |= bits
+            words.append(pk.slow_reply_word(address, register, value))
+        return words, status
 
     # Merges on the trigger and slow-control channels
-    def add_merge(self, merge):
-        queue = self.merges[merge.channel]
-        queue.append(merge)
-        if len(queue) == 1:
-            self.open_merge(merge.channel)
-
     def open_merge(self, channel):
         merge = self.merges[channel][0]
         for port in list(merge.waiting):
             if port not in self.up:
                 merge.waiting.discard(port)
                 merge.missing.add(port)
-        timeout = self.settings["trigger_timeout"] if channel == TRIGGER else self.settings["slow_timeout"]
-        merge.timer = self.sim.at(self.sim.now + timeout, self.merge_timeout, merge)
+        register = 0x0010 if channel == TRIGGER else 0x0012
+        merge.timer = self.sim.at(self.sim.now + self.registers.timeout_ns(register), self.merge_timeout, merge)
         self.try_merge(channel)
 
     def reply_in(self, port, channel, transfer):
+        if not self.merges[channel]:
+            self.recorder.note("discard reply port %d channel %d number %d with no merge" % (
+                port, channel, pk.hdr_fields(transfer[0][1])["number"]))
+            return
         self.replies[channel][port].append(transfer)
         self.try_merge(channel)
 
@@ -222,12 +257,12 @@ class Hub:
             replies = self.replies[channel][port]
             while replies:
                 transfer = replies.popleft()
-                if pk.hdr_fields(transfer[0][1])["number"] == merge.number:
+                number = pk.hdr_fields(transfer[0][1])["number"]
+                if number == merge.number:
                     merge.replies[port] = transfer
                     merge.waiting.discard(port)
                     break
-                self.recorder.note("discard reply port %d channel %d number %d" % (
-                    port, channel, pk.hdr_fields(transfer[0][1])["number"]))
+                self.recorder.note("discard reply port %d channel %d number %d" % (port, channel, number))
         if not merge.waiting:
             self.close_merge(channel)
 
@@ -242,7 +277,7 @@ class Hub:
     def close_merge(self, channel):
         merge = self.merges[channel].popleft()
         self.sim.cancel(merge.timer)
-        status = 0
+        status = merge.local_status
         words = list(merge.local_words)
         for port in sorted(merge.replies):
             transfer = merge.replies[port]
@@ -259,15 +294,20 @@ class Hub:
         if self.merges[channel]:
             self.open_merge(channel)
         else:
+            for port in range(k.PORTS):
+                self.replies[channel][port].clear()
             self.readd(channel)
+            if channel == SLOW:
+                self.sim.at(self.sim.now + self.merge_ns, self.forward_slow)
 
     def send_up(self, channel, transfer):
-        if self.in_reset:
+        # Drop replies for an uplink that is down, so a lost uplink never stalls a merge
+        if self.in_reset or 0 not in self.up:
+            self.recorder.note("reply on channel %d dropped, uplink down" % channel)
             return
         self.links[0].hub_tx.offer(channel, transfer)
 
     def readd(self, channel):
-        # Add returning ports only while no merge is open on the channel
         for port in sorted(self.pending_add[channel]):
             if port in self.up:
                 self.active[channel].add(port)
@@ -275,12 +315,14 @@ class Hub:
 
     def channel_idle(self, channel):
         if channel == READOUT:
-            return self.open is None and self.late is None and not self.requests
+            return not self.readout_busy
         return not self.merges[channel]
 
     # Port state from the links
     def port_down(self, port, restart):
         if port not in self.up:
+            if restart:
+                self.builder_port_lost(port, True)
             return
         self.up.discard(port)
         self.recorder.link(port, "down", self.sim.now)
@@ -292,6 +334,7 @@ class Hub:
                 if port in merge.waiting:
                     merge.waiting.discard(port)
                     merge.missing.add(port)
+            self.replies[channel][port].clear()
             self.try_merge(channel)
         self.builder_port_lost(port, restart)
 
@@ -301,7 +344,8 @@ class Hub:
         self.up.add(port)
         self.recorder.link(port, "up", self.sim.now)
         if new_session:
-            self.session_restart(port)
+            self.builder_port_lost(port, True)
+            self.forget_port(port)
         if port == 0:
             return
         for channel in pk.CHANNELS:
@@ -309,157 +353,187 @@ class Hub:
                 self.active[channel].add(port)
             else:
                 self.pending_add[channel].add(port)
+        self.step_builder()
 
     def forget_port(self, port):
         # Clear what a new session makes stale
         for channel in pk.CHANNELS:
             self.assembly[(port, channel)] = []
         self.readout_assembly[port] = []
-        if self.blocks[port] and not self.blocks[port][-1].last:
-            while self.blocks[port] and not self.blocks[port][-1].last:
-                block = self.blocks[port].pop()
-                self.queue_fill[port] -= len(block.packets)
+        while self.blocks[port] and not self.blocks[port][-1].last:
+            block = self.blocks[port].pop()
+            self.queue_fill[port] -= len(block.packets)
         self.ack_owed[port] = False
-
-    def session_restart(self, port):
-        if self.open is not None and port in self.open.missing and port not in self.open.done:
-            self.open.errors.add(port)
-            self.open.flags |= se.TRAILER_RESTART
-        self.forget_port(port)
 
     # Sub-event builder
     def builder_port_lost(self, port, restart):
-        # Flag a cut transfer at once, because the hub cannot know yet whether the session survives
         subevent = self.open
         if subevent is not None and port in subevent.taken and port not in subevent.done:
             subevent.missing.add(port)
-            subevent.errors.add(port)
-            subevent.flags |= se.TRAILER_RESTART
-        for request in self.requests:
-            if port in request["ports"]:
-                request["lost"].add(port)
-        if self.waiting_port == port:
-            self.stop_waiting()
-        self.step_builder()
-
-    def stop_waiting(self):
-        self.sim.cancel(self.wait_timer)
-        self.wait_timer = None
-        self.waiting_port = None
-
-    def wait_for(self, port):
-        if self.waiting_port == port:
-            return
-        self.stop_waiting()
-        self.waiting_port = port
-        self.wait_timer = self.sim.at(self.sim.now + self.settings["readout_timeout"], self.readout_timeout, port)
-
-    def readout_timeout(self, port):
-        self.wait_timer = None
-        self.waiting_port = None
+            if restart:
+                subevent.errors.add(port)
+                subevent.flags |= se.TRAILER_RESTART
         if self.late is not None and self.late_port == port:
-            self.late.flags |= se.TRAILER_TIMEOUT
-            self.close_subevent(self.late)
-            self.late = None
-        elif self.open is not None and port in self.open.taken and port not in self.open.done:
-            self.open.missing.add(port)
-            self.open.flags |= se.TRAILER_TIMEOUT
+            self.late.missing.add(port)
+            self.close_late()
         self.step_builder()
+
+    def restart_readout_timer(self):
+        self.sim.cancel(self.readout_timer)
+        register_ns = self.registers.timeout_ns(0x0011)
+        self.readout_timer = self.sim.at(self.sim.now + register_ns, self.readout_timeout)
+
+    def readout_timeout(self):
+        self.readout_timer = None
+        subevent = self.open
+        if subevent is None:
+            return
+
+        # Let the time-out wait while the Ethernet port holds the builder back
+        if self.gbe.blocked:
+            self.restart_readout_timer()
+            return
+        pending = [port for port in subevent.ports if port not in subevent.done and port not in subevent.missing]
+        if self.timeout_stage == 0:
+            pending = [port for port in pending if port not in subevent.passed]
+            self.timeout_stage = 1
+            self.restart_readout_timer()
+        for port in pending:
+            subevent.missing.add(port)
+        if pending:
+            subevent.flags |= se.TRAILER_TIMEOUT
+        self.step_builder()
+
+    def late_timeout(self):
+        self.late_timer = None
+        if self.late is not None:
+            if self.gbe.blocked:
+                self.late_timer = self.sim.at(self.sim.now + self.registers.timeout_ns(0x0011), self.late_timeout)
+                return
+            self.late.missing.add(self.late_port)
+            self.late.flags |= se.TRAILER_TIMEOUT
+            self.close_late()
+            self.step_builder()
 
     def step_builder(self):
         if self.in_reset or self.gbe.in_reset:
             return
-        for _ in range(100000):
+        for _ in range(1000000):
             if not self.builder_move():
                 return
 
     def builder_move(self):
-        # Finish a late sub-event first
         if self.late is not None:
-            port = self.late_port
-            if not self.blocks[port]:
-                self.wait_for(port)
-                return False
-            block = self.blocks[port][0]
-            if block.first and self.late.taken[port] > 0:
-                self.close_subevent(self.late)
-                self.late = None
-                return True
-            if not self.take_block(self.late, port):
-                return False
-            if block.last:
-                self.close_subevent(self.late)
-                self.late = None
-            return True
-
-        if self.open is None:
-            if self.requests:
-                request = self.requests.popleft()
-                subevent = SubEvent(request["number"], request["type"], request["source"], request["ports"],
-                                    self.next_sequence())
-                for port in subevent.ports:
-                    if port not in self.up or port in request["lost"]:
-                        subevent.missing.add(port)
-                        subevent.errors.add(port)
-                        subevent.flags |= se.TRAILER_RESTART
-                self.open = subevent
-                self.emit(subevent, [se.header_word(self.address, subevent.number, subevent.readout_type)])
-                return True
+            return self.move_late()
+        subevent = self.open
+        if subevent is None:
+            # Send data held by a port while the builder is idle as late data
             for port in range(1, k.PORTS):
-                if self.blocks[port]:
+                if self.blocks[port] and port in self.up:
                     self.start_late(port)
                     return True
-            self.readd(READOUT)
             return False
+        if not subevent.started:
+            return self.move_look(subevent)
+        return self.move_rotate(subevent)
 
-        subevent = self.open
-        port = self.next_port(subevent)
-        if port is None:
-            self.close_subevent(subevent)
-            self.open = None
-            self.stop_waiting()
-            if not self.requests:
-                self.readd(READOUT)
-            return True
-        if not self.blocks[port]:
-            self.wait_for(port)
-            return False
-        block = self.blocks[port][0]
-        if subevent.taken[port] == 0 and (not block.first or block.number != subevent.number):
+    def move_look(self, subevent):
+        # Look at every port's first packet before the header goes out
+        for port in subevent.ports:
+            if port in subevent.passed or port in subevent.missing:
+                continue
+            if not self.blocks[port]:
+                return False
+            block = self.blocks[port][0]
+            if block.first and block.number == subevent.number:
+                subevent.passed.add(port)
+                continue
             self.start_late(port)
             return True
+        subevent.started = True
+        subevent.sequence = self.next_sequence()
+        self.recorder.subevent_start(subevent, self.sim.now)
+        self.emit(subevent, [se.header_word(self.address, subevent.number, subevent.readout_type)])
+        return True
+
+    def move_rotate(self, subevent):
+        live = [port for port in subevent.ports if port not in subevent.done and port not in subevent.missing]
+        if not live:
+            self.close_open()
+            return True
+        port = min(live, key=lambda candidate: (subevent.taken[candidate], candidate))
+        if not self.blocks[port]:
+            return False
+        block = self.blocks[port][0]
         if not self.take_block(subevent, port):
             return False
         if block.last:
             subevent.done.add(port)
+        if self.timeout_stage == 1:
+            self.restart_readout_timer()
         return True
 
-    @staticmethod
-    def next_port(subevent):
-        # Take the lowest round first, then the lowest port, skipping finished and missing ports
-        live = [port for port in subevent.ports if port not in subevent.done and port not in subevent.missing]
-        if not live:
-            return None
-        return min(live, key=lambda port: (subevent.taken[port], port))
+    def move_late(self):
+        port = self.late_port
+        if not self.blocks[port]:
+            return False
+        block = self.blocks[port][0]
+        if block.first and self.late.taken[port] > 0:
+            self.close_late()
+            return True
+        if not self.take_block(self.late, port):
+            return False
+        if block.last:
+            self.close_late()
+        return True
 
     def start_late(self, port):
         block = self.blocks[port][0]
-        number = block.number if block.number is not None else 0
-        late = SubEvent(number, 0, 0, [port], self.next_sequence(), late=True)
+        late = SubEvent(block.number, 0, 0, [port], late=True)
         late.flags |= se.TRAILER_LATE
+        late.started = True
+        late.sequence = self.next_sequence()
+        self.recorder.subevent_start(late, self.sim.now)
         self.late = late
         self.late_port = port
-        if self.open is not None:
-            self.flush_partial(self.open)
-        self.emit(late, [se.header_word(self.address, number, 0)])
+        self.late_timer = self.sim.at(self.sim.now + self.registers.timeout_ns(0x0011), self.late_timeout)
+        self.emit(late, [se.header_word(self.address, late.number, 0)])
+
+    def close_late(self):
+        self.sim.cancel(self.late_timer)
+        self.late_timer = None
+        self.close_subevent(self.late)
+        self.late = None
+        self.late_port = None
+
+    def close_open(self):
+        subevent = self.open
+        self.sim.cancel(self.readout_timer)
+        self.readout_timer = None
+        self.close_subevent(subevent)
+        self.open = None
+        missing = port_mask(subevent.missing)
+        status = subevent.status | (k.MISSING_STATUS_BIT if missing else 0)
+        reply = pk.reply_transfer(self.address, subevent.source, subevent.number, [], status, missing)
+        self.sim.at(self.sim.now + self.merge_ns, self.readout_closed, reply)
+
+    def readout_closed(self, reply):
+        if self.in_reset:
+            return
+        self.send_up(READOUT, reply)
+        self.readout_busy = False
+        self.readd(READOUT)
+        self.forward_readout()
+        self.step_builder()
 
     def take_block(self, subevent, port):
         block = self.blocks[port][0]
         words = se.block_words(port, self.block_flags(block), block.packets)
         if not self.gbe.room(len(words) + 2 + k.DATAGRAM_WORDS):
+            self.gbe.blocked = True
             return False
+        self.gbe.blocked = False
         self.blocks[port].popleft()
-        self.stop_waiting()
         self.release_block(port, block)
         subevent.taken[port] += 1
         if block.last:
@@ -484,17 +558,9 @@ class Hub:
     def emit(self, subevent, words):
         subevent.pending_words += words
         subevent.words_sent += len(words)
-        while len(subevent.pending_words) >= k.DATAGRAM_WORDS:
-            chunk = subevent.pending_words[:k.DATAGRAM_WORDS]
+        while len(subevent.pending_words) > k.DATAGRAM_WORDS:
+            self.push_datagram(subevent, subevent.pending_words[:k.DATAGRAM_WORDS], False)
             subevent.pending_words = subevent.pending_words[k.DATAGRAM_WORDS:]
-            self.push_datagram(subevent, chunk, False)
-
-    def flush_partial(self, subevent):
-        # Close the open sub-event's partial datagram before a late sub-event goes out
-        if subevent.pending_words:
-            chunk = subevent.pending_words
-            subevent.pending_words = []
-            self.push_datagram(subevent, chunk, False)
 
     def push_datagram(self, subevent, chunk, last):
         flags = (0x80 if last else 0) | (0x40 if subevent.late else 0)
@@ -502,50 +568,33 @@ class Hub:
         head += bytes([flags, k.FRAGMENT_VERSION])
         data = head + b"".join(word.to_bytes(8, "big") for word in chunk)
         subevent.fragment_index += 1
-        self.gbe.push(data, subevent.sequence, len(chunk))
+        self.gbe.push(data, (subevent.sequence, subevent.serial), len(chunk))
 
     def close_subevent(self, subevent):
+        if subevent.sequence is None:
+            subevent.sequence = self.next_sequence()
+            self.recorder.subevent_start(subevent, self.sim.now)
+            self.emit(subevent, [se.header_word(self.address, subevent.number, subevent.readout_type)])
         missing = port_mask(subevent.missing)
         errors = port_mask(subevent.errors)
         length = subevent.words_sent + 2
-        trailer = se.trailer_words(missing, errors, subevent.flags, length, subevent.sequence)
-        subevent.pending_words += trailer
-        while len(subevent.pending_words) > k.DATAGRAM_WORDS:
-            chunk = subevent.pending_words[:k.DATAGRAM_WORDS]
-            subevent.pending_words = subevent.pending_words[k.DATAGRAM_WORDS:]
-            self.push_datagram(subevent, chunk, False)
+        self.emit(subevent, se.trailer_words(missing, errors, subevent.flags, length, subevent.sequence))
         self.push_datagram(subevent, subevent.pending_words, True)
         subevent.pending_words = []
         self.recorder.subevent(subevent, missing, errors, length, self.sim.now)
-        if not subevent.late:
-            status = subevent.status | (k.MISSING_STATUS_BIT if missing else 0)
-            reply = pk.reply_transfer(self.address, subevent.source, subevent.number, [], status, missing)
-            self.sim.at(self.sim.now + self.merge_ns, self.send_up, READOUT, reply)
 
     # Resets of hub clock domains
     def core_reset(self, length):
         self.in_reset = True
         for port in sorted(self.up):
-            self.port_down(port, True)
+            self.port_down(port, False)
         for channel in (TRIGGER, SLOW):
             for merge in self.merges[channel]:
                 self.sim.cancel(merge.timer)
-            self.merges[channel].clear()
-            for port in range(k.PORTS):
-                self.replies[channel][port].clear()
-        for port in range(k.PORTS):
-            self.blocks[port].clear()
-            self.queue_fill[port] = 0
-            self.ack_owed[port] = False
-            self.readout_assembly[port] = []
-            for channel in pk.CHANNELS:
-                self.assembly[(port, channel)] = []
-        self.requests.clear()
-        self.open = None
-        self.late = None
-        self.stop_waiting()
-        self.sequence = 0
-        self.registers = dict(self.default_registers)
+        self.sim.cancel(self.readout_timer)
+        self.sim.cancel(self.late_timer)
+        self.clear_core()
+        self.registers.reset()
         self.gbe.clear()
         for channel in pk.CHANNELS:
             self.active[channel].clear()
@@ -578,6 +627,8 @@ class GigabitPort:
         self.queue = deque()
         self.fill = 0
         self.busy = False
+        self.blocked = False
+        self.current = None
         self.paused_until = 0
         self.in_reset = False
         self.rx_reset = False
@@ -610,6 +661,7 @@ class GigabitPort:
 
     def sent(self, data, sequence, words):
         self.busy = False
+        self.current = None
         self.fill -= words
         self.recorder.datagram(data, sequence, self.sim.now)
         if self.room_changed:
@@ -620,13 +672,16 @@ class GigabitPort:
         if self.rx_reset:
             return
         self.paused_until = self.sim.now + quanta * k.PAUSE_QUANTUM_NS
-        if quanta == 0:
-            self.paused_until = self.sim.now
+        if self.wake is not None:
+            self.sim.cancel(self.wake)
+            self.wake = None
         self.kick()
 
     def clear(self):
         if self.busy:
+            data, sequence, words = self.current[3]
             self.sim.cancel(self.current)
+            self.recorder.datagram_lost(data, sequence, self.sim.now)
             self.busy = False
         for data, sequence, words in self.queue:
             self.recorder.datagram_lost(data, sequence, self.sim.now)
@@ -635,9 +690,6 @@ class GigabitPort:
 
     def tx_reset(self, length):
         self.in_reset = True
-        if self.busy:
-            data, sequence, words = self.current[3]
-            self.recorder.datagram_lost(data, sequence, self.sim.now)
         self.clear()
         self.sim.at(self.sim.now + length, self.tx_release)
 

@@ -18,6 +18,8 @@ class Recorder:
         self.forwarded = {}
         self.notes = []
         self.sends = []
+        self.started = {}
+        self.closed = {}
 
     def rx(self, port, channel, ptype, payload, time):
         self.rx_log.setdefault((port, channel), []).append((time, ptype, payload))
@@ -31,7 +33,11 @@ class Recorder:
     def datagram_lost(self, data, sequence, time):
         self.lost.append((time, data, sequence))
 
+    def subevent_start(self, subevent, time):
+        self.started[subevent.serial] = time
+
     def subevent(self, subevent, missing, errors, length, time):
+        self.closed[subevent.serial] = time
         self.subevents.append({"time": time, "number": subevent.number, "sequence": subevent.sequence,
                                "late": subevent.late, "missing": missing, "errors": errors,
                                "flags": subevent.flags, "length": length})

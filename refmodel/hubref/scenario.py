@@ -22,16 +22,16 @@ class Scenario:
         self.end_ns = number(data["end_ns"])
         self.settings = dict(k.DEFAULT_SETTINGS)
         for key, value in data.get("hub", {}).items():
-            if key not in self.settings and key != "registers":
+            if key not in self.settings:
                 raise ValueError("unknown hub setting %s" % key)
-            if key == "registers":
-                self.settings[key] = {number(reg): number(val) for reg, val in value.items()}
-            elif key in ("address", "group", "udp_port", "dest_udp_port", "trigger_timeout",
+            if key in ("address", "group", "udp_port", "dest_udp_port", "trigger_timeout",
                          "readout_timeout", "slow_timeout"):
                 self.settings[key] = number(value)
             else:
                 self.settings[key] = value
-        self.settings.setdefault("registers", {})
+        for key in ("trigger_timeout", "readout_timeout", "slow_timeout"):
+            if self.settings[key] % 1000 or not 0 < self.settings[key] <= 65535000:
+                raise ValueError("%s must be a whole number of microseconds up to 65535 us" % key)
         self.connected = set(data.get("connected", range(k.PORTS)))
         self.uplink_address = number(data.get("uplink", {}).get("address", 0x0001))
         self.front_ends = self.front_end_configs(data.get("front_ends", {}))

@@ -19,7 +19,7 @@ def received(recorder, port, channel):
 def words_of(recorder):
     # Join the datagrams of each sub-event into 64-bit words
     by_sequence = {}
-    for _, data, sequence in recorder.datagrams:
+    for _, data, (sequence, _) in recorder.datagrams:
         body = data[8:]
         words = [int.from_bytes(body[index:index + 8], "big") for index in range(0, len(body), 8)]
         by_sequence.setdefault(sequence, []).extend(words)
@@ -118,8 +118,10 @@ def test_late_data_after_readout_timeout():
 
 
 def test_power_cycle_flags_the_lost_transfer():
-    run, recorder = simulate({"end_ns": 120000, "connected": [0, 1, 2],
-                              "front_ends": {"1": {"data_packets": 0}, "2": {"data_packets": {"1": 200, "default": 0}}},
+    # Port 3 keeps the sub-event open until port 2 is back with its new session
+    run, recorder = simulate({"end_ns": 150000, "connected": [0, 1, 2, 3],
+                              "front_ends": {"1": {"data_packets": 0}, "2": {"data_packets": {"1": 200, "default": 0}},
+                                             "3": {"data_packets": 200}},
                               "events": [{"t": 10000, "do": "readout", "number": 1},
                                          {"t": 20000, "port": 2, "do": "power_cycle", "off_ns": 5000}]})
     words = words_of(recorder)
@@ -138,15 +140,15 @@ def test_lane_drop_resume_loses_nothing():
     words = words_of(recorder)
     data = [word for word in words[1] if word >> 56 == 2 and (word >> 40) & 0xFFFF == 1]
     assert data == [pattern(2, 1, index) for index in range(200)]
-    assert words[0][-2] == 0xE0F5000400040002
+    assert words[0][-2] == 0xE0F5000400000000
     assert words[1][-2] == 0xE0F5000000000001
 
 
 def test_slow_control_address_classes():
-    access = [["read", "0x0010"]]
+    access = [["read", "0x0010"], ["write", "0x0040", "0x1234"]]
     run, recorder = simulate({
         "end_ns": 80000, "connected": [0, 1, 2],
-        "hub": {"address": "0xF000", "group": "0x22", "registers": {"0x0010": "0xAAAA0001"}},
+        "hub": {"address": "0xF000", "group": "0x22"},
         "front_ends": {"1": {"address": "0x0201", "group": "0x22", "registers": {"0x0010": "0x11"}},
                        "2": {"address": "0x0202", "group": "0x33", "registers": {"0x0010": "0x22"}}},
         "events": [{"t": 10000, "do": "slow", "number": 1, "target": "0xF000", "accesses": access},
@@ -155,15 +157,15 @@ def test_slow_control_address_classes():
                    {"t": 40000, "do": "slow", "number": 4, "target": "0x0202", "accesses": access},
                    {"t": 50000, "do": "slow", "number": 5, "target": "0x0000", "accesses": access}]})
     assert received(recorder, 0, 2) == [
-        (HDR, 0xF000000100010001), (DAT, 0xF0000010AAAA0001), (TRM, 0xF000000100000000),
-        (HDR, 0xF000000100030002), (DAT, 0xF0000010AAAA0001), (DAT, 0x0201001000000011),
-        (DAT, 0x0202001000000022), (TRM, 0xF000000200000000),
-        (HDR, 0xF000000100020003), (DAT, 0xF0000010AAAA0001), (DAT, 0x0201001000000011),
+        (HDR, 0xF000000100020001), (DAT, 0xF0000010000003E8), (DAT, 0xF000004000001234), (TRM, 0xF000000100000000),
+        (HDR, 0xF000000100060002), (DAT, 0xF0000010000003E8), (DAT, 0xF000004000001234), (DAT, 0x0201001000000011), (DAT, 0x0201004000001234),
+        (DAT, 0x0202001000000022), (DAT, 0x0202004000001234), (TRM, 0xF000000200000000),
+        (HDR, 0xF000000100040003), (DAT, 0xF0000010000003E8), (DAT, 0xF000004000001234), (DAT, 0x0201001000000011), (DAT, 0x0201004000001234),
         (TRM, 0xF000000300000000),
-        (HDR, 0xF000000100010004), (DAT, 0x0202001000000022), (TRM, 0xF000000400000000),
+        (HDR, 0xF000000100020004), (DAT, 0x0202001000000022), (DAT, 0x0202004000001234), (TRM, 0xF000000400000000),
         (HDR, 0xF000000100000005), (TRM, 0xF000000500000000),
     ]
-    assert len(received(recorder, 1, 2)) == 4 * 3
+    assert len(received(recorder, 1, 2)) == 4 * 4
 
 
 def test_port_readded_only_between_merges():
