@@ -179,7 +179,14 @@ module sc_endpoint #(
     wire [31:0] write_data   = request_data[31:0];
     wire        take         = request_valid && request_ready;
 
-    assign request_ready = !reply_valid || reply_ready;
+    // Sum the reply DATs two cycles behind, and hold a TRM until the sum is complete
+    reg         sum_first;
+    reg         sum_second;
+    reg  [15:0] sum_high;
+    reg  [15:0] sum_low;
+    wire        sum_busy = sum_first || sum_second;
+
+    assign request_ready = (!reply_valid || reply_ready) && !(request_type == TYPE_TRM && sum_busy);
 
     reg         addressed;
     reg  [15:0] reply_source;
@@ -246,16 +253,22 @@ module sc_endpoint #(
     wire is_write    = command == COMMAND_WRITE;
     wire write       = access && is_write && known && writable;
     wire [31:0] echo = is_write ? write_data : read_data;
-    wire [15:0] reply_sum = payload_sum(reply_source, register, echo);
 
-    function [15:0] payload_sum;
-        input [15:0] node;
-        input [15:0] address;
-        input [31:0] data;
-        begin
-            payload_sum = node + address + data[31:16] + data[15:0];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_first  <= 1'b0;
+            sum_second <= 1'b0;
+            sum_high   <= 16'h0000;
+            sum_low    <= 16'h0000;
+        end else begin
+            sum_first  <= access;
+            sum_second <= sum_first;
+            if (sum_first) begin
+                sum_high <= reply_data[63:48] + reply_data[47:32];
+                sum_low  <= reply_data[31:16] + reply_data[15:0];
+            end
         end
-    endfunction
+    end
 
     // Soft-reset requests
     reg [5:0] reset_request;
@@ -342,7 +355,6 @@ module sc_endpoint #(
                     TYPE_DAT: begin
                         if (addressed) begin
                             received    <= received + 1'b1;
-                            checksum    <= checksum + reply_sum;
                             reply_valid <= 1'b1;
                             reply_data  <= {TYPE_DAT, reply_source, register, echo};
                             if (!known)
@@ -365,6 +377,9 @@ module sc_endpoint #(
                     default: ;
                 endcase
             end
+
+            if (sum_second)
+                checksum <= checksum + sum_high + sum_low;
 
             // Arm the core reset once the reply TRM has left
             if (core_reset_armed && reply_valid && reply_ready && reply_data[67:64] == TYPE_TRM)

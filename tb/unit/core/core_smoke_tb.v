@@ -201,6 +201,28 @@ module core_smoke_tb;
                 worst_latency = cycle - trigger_seen;
     end
 
+    // Check the checksum of every endpoint reply
+    reg [15:0] endpoint_sum = 16'h0000;
+    integer    endpoint_trailers = 0;
+    always @(posedge clk) begin
+        if (local_reply_valid && local_reply_ready) begin
+            case (local_reply_data[67:64])
+                HDR: endpoint_sum <= 16'h0000;
+                DAT: endpoint_sum <= endpoint_sum + half_sum(local_reply_data[63:0]);
+                TRM: begin
+                    endpoint_trailers = endpoint_trailers + 1;
+                    checks = checks + 1;
+                    if (local_reply_data[15:0] !== endpoint_sum) begin
+                        errors = errors + 1;
+                        $display("FAIL endpoint checksum %04h, expected %04h", local_reply_data[15:0],
+                                 endpoint_sum);
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
     // Helpers
     task push;
         input integer port;
