@@ -1,7 +1,7 @@
 Reference model
 ===============
 
-The reference model ``hubref`` predicts, packet by packet, what the far end of every hub port receives and which UDP datagrams leave the gigabit port. It is written in Python from the formats chapter and knows nothing of the RTL. It reads a scenario (a JSON file in ``tests/cases``), runs the far ends of all thirteen lanes and the hub as one event-driven simulation, and writes two files for the pin-level testbench: the stimulus, which the testbench plays into the far-end models, and the expected result, which the model later compares with the testbench's observation log.
+The reference model ``hubref`` predicts, transfer by transfer, what the far end of every hub port receives and which UDP datagrams leave the gigabit port. It is written in Python from the formats, operation, crossbar and register chapters and shares no code with the RTL. It reads a scenario (a JSON file in ``tests/cases``), runs the far ends of all thirteen lanes and the hub as one event-driven simulation, and writes two files for the pin-level testbench: the stimulus, which the testbench plays into its far-end models, and the expected result, which the model later compares with the testbench's observation log.
 
 ::
 
@@ -9,7 +9,113 @@ The reference model ``hubref`` predicts, packet by packet, what the far end of e
    (run the testbench, which reads stim.txt and writes observed.txt)
    python3 -m hubref check build/refmodel/CASE/expected.json build/refmodel/CASE/observed.txt
 
-Run the commands from ``refmodel`` or put ``refmodel`` on ``PYTHONPATH``. ``check`` prints one PASS or FAIL line per check and ends with ``N passed, M failed``. Its exit status is 1 when any check fails, when a line of the observation cannot be parsed, or when no check ran.
+Run the commands from ``refmodel`` or put ``refmodel`` on ``PYTHONPATH``. ``generate --observe`` also writes ``model_observed.txt``, the observation log that the model itself would produce, which is useful as an example of the format. ``check`` prints one PASS or FAIL line per check and ends with ``N passed, M failed``. Its exit status is 1 when any check fails, when a line of the observation cannot be parsed, or when the files cannot be read.
+
+.. table:: Make targets
+
+   ======================  ========  ==================================================================
+   Target                  Set       What it runs
+   ======================  ========  ==================================================================
+   refmodel-test           CI        the unit tests in ``tests/refmodel`` with pytest
+   refmodel-cases          CI        ``generate`` on every short case, then ``check`` of the model's
+                                     own observation against the expected file
+   refmodel-cases-full     release   the same for the cases marked ``"length": "full"``
+   ======================  ========  ==================================================================
+
+The model needs only the Python standard library. The unit tests need pytest, which the targets do not install.
+
+How the model works
+-------------------
+
+Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
+
+Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active and records every packet they send. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus four times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
+
+.. table:: Timing corners
+
+   ============  =====================================================================
+   Corner        Setting
+   ============  =====================================================================
+   nominal       lock loss seen 400 ns after a drop, 300 ns from packet to forward
+   late_detect   lock loss seen 9 us after a drop
+   fast_hub      100 ns from packet to forward and from last reply to merged reply
+   slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
+   ============  =====================================================================
+
+Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays (1 us or more in every case). ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
+
+Scenario files
+--------------
+
+A scenario is one JSON object. Numbers may be given as integers or as strings such as ``"0xF000"``.
+
+.. table:: Scenario keys
+
+   ============  =====================================================================================
+   Key           Meaning
+   ============  =====================================================================================
+   name          case name, used for the output directory
+   description   what the case exercises
+   length        ``short`` (run in CI) or ``full`` (run at a release)
+   end_ns        end of the run
+   open_end      true when traffic may still run at the end, so the last 20 us are left unchecked
+   connected     ports whose far end exists (default all 13). Others never come up
+   hub           hub settings, the names of the ``config`` table below
+   uplink        ``{"address": ...}``, the network address of the trigger system (default 0x0001)
+   front_ends    ``default`` and per-port objects with the front-end keys below
+   events        list of timed events, see below
+   ============  =====================================================================================
+
+.. table:: Front-end keys
+
+   ===============  =========  ==================================================================
+   Key              Default    Meaning
+   ===============  =========  ==================================================================
+   address          0x0100+p   network address of the front end on port p
+   group            0x01       group, so it answers 0xFF00 plus this value
+   registers        empty      register file, address to value. Unknown registers read as zero
+   busy_ns          3000       delay from trigger received to busy-release sent
+   busy_status      0          TRM status of the busy-release
+   readout_ns       3000       delay from readout request received to data sent
+   data_packets     8          DAT count of the data transfer: a number, a list indexed by the
+                               trigger number modulo its length, or an object keyed by trigger
+                               number with a ``default``
+   readout_status   0          TRM status of the data transfer
+   slow_ns          2000       delay from slow-control request received to reply sent
+   ignore_triggers  none       trigger numbers it never answers
+   ignore_readouts  none       readout numbers it never answers
+   auto             true       false turns the behaviour model off, so only explicit events send
+   ===============  =========  ==================================================================
+
+The data transfer is HDR (the front end's address, the request's source, the DAT count, the trigger number), the DAT packets and TRM. DAT k of port p for trigger n carries p in bits 63:56, n in bits 55:40, (k x 0x9E37) modulo 2^16 in bits 31:16 and k in bits 15:0, so a misplaced packet names its origin.
+
+Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) and ``do``. Adding ``repeat`` and ``period_ns`` repeats it, with the number increased by one each time where the event has one.
+
+.. table:: Scenario events
+
+   =============  ==========================================  ==========================================
+   do             Further keys                                Effect
+   =============  ==========================================  ==========================================
+   trigger        number, type, info                          uplink sends a trigger
+   readout        number, type                                uplink sends a readout request
+   cycle          number, type, info, readout_after_ns        a trigger and, after the gap, its readout
+                                                              request
+   slow           number, target, accesses                    uplink sends a slow-control request. Each
+                                                              access is ``["read", reg]`` or
+                                                              ``["write", reg, data]``
+   send           channel, packets                            the far end sends raw packets, each
+                                                              ``[type, payload_hex]``
+   busy_release   number, status                              a downstream far end sends a busy-release
+   readout_data   number, count, status                       a downstream far end sends a data transfer
+   corrupt        slot, direction                             as the ``corrupt`` stimulus line
+   drop           mode                                        as the ``drop`` stimulus line
+   resume                                                     as the ``resume`` stimulus line
+   restart                                                    as the ``restart`` stimulus line
+   power_cycle    off_ns, mode                                the front end stops answering, the lane
+                                                              drops, and after ``off_ns`` it restarts
+   pause          quanta                                      (port ``gbe``) a PAUSE frame
+   reset          domain, length_ns                           (port ``hub``) a reset of one domain
+   =============  ==========================================  ==========================================
 
 Stimulus file
 -------------
@@ -47,27 +153,31 @@ Stimulus file
    hub     ``end``                                       The last line. The testbench stops at this time.
    ======  ===========================================  ==================================================================
 
-A ``send`` line gives the time at which the far end's application offers the packet, not the time it goes on the wire. Every packet of a transfer usually carries the same time, and the far-end link sends it when the channel priority and the readout block handshake allow. A far end never reacts to what it receives, so every reply in the stimulus was placed by the model at a time that leaves a margin over the hub's worst-case latency (see "Timing" below).
+A ``send`` line gives the time at which the far end's application offers the packet, not the time it goes on the wire. Every packet of a transfer usually carries the same time, and the far-end link sends it when the channel priority and the readout block handshake allow. A far end never reacts to what it receives, so every reply in the stimulus was placed by the model at a time that leaves a margin over the hub's worst-case latency.
 
-The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK.
+The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK. When either end starts a new session, the far end drops every transfer of which it has already sent a packet and keeps the transfers it has not started, which it sends once the link is up again. A ``restart`` clears everything the far end held.
+
+Every connected port's link must be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0 and must never come up.
 
 .. table:: Hub settings in ``config`` lines
 
-   ================  =============  =========================================================
-   Name              Default        Meaning
-   ================  =============  =========================================================
-   address           0xF000         hub network address
-   group             0x00           hub group (answers requests to 0xFF00 + group)
-   mac               02:00:00:00:00:01  hub MAC address (source of every frame)
-   ip                192.168.1.2    hub IPv4 address
-   udp_port          50000          UDP source port
-   dest_mac          02:00:00:00:00:02  event builder MAC address
-   dest_ip           192.168.1.1    event builder IPv4 address
-   dest_udp_port     50000          UDP destination port
-   trigger_timeout   1000000        trigger merge time-out in ns
-   readout_timeout   1000000        readout time-out in ns
-   slow_timeout      100000         slow-control merge time-out in ns
-   ================  =============  =========================================================
+   ================  ==================  ====================================================
+   Name              Default             Meaning
+   ================  ==================  ====================================================
+   address           0xf000              hub network address (register NETWORK_ADDRESS)
+   group             0x00                hub group (register GROUP)
+   mac               02:00:00:00:00:01   hub MAC address
+   ip                192.168.1.2         hub IPv4 address
+   udp_port          50000               UDP source port
+   dest_mac          02:00:00:00:00:02   event builder MAC address
+   dest_ip           192.168.1.1         event builder IPv4 address
+   dest_udp_port     50000               UDP destination port
+   trigger_timeout   1000000             busy-release merge time-out in ns (whole microseconds)
+   readout_timeout   1000000             readout time-out in ns
+   slow_timeout      100000              slow-control merge time-out in ns
+   ================  ==================  ====================================================
+
+The defaults equal the reset values of the hub registers, so a testbench that leaves the registers alone matches a case that sets no ``hub`` key. A case that changes a setting needs the testbench to set the matching parameter or register before traffic starts.
 
 Observation file
 ----------------
@@ -89,8 +199,8 @@ The testbench writes one line per observed event, in time order. Lines that star
    ``<t> gbe udp <hex>``                        The PHY model received a good frame that holds a UDP datagram. The
                                                 hex string is the whole UDP payload, fragment header included.
    ``<t> gbe frame <hex>``                      Optional. The whole Ethernet frame from destination MAC to the end
-                                                of the payload, without preamble and FCS. When present, the header
-                                                fields are checked as well.
+                                                of the payload, without preamble, padding and FCS. When present,
+                                                the header fields are checked as well.
    ``<t> <port> link up`` or ``link down``      The hub's own view of that port (``core_port_up``) changed.
    ===========================================  ==================================================================
 
@@ -99,24 +209,29 @@ The number in ``trig_first`` and ``trig_last`` is the trigger number from the HD
 Expected file
 -------------
 
-``expected.json`` is written by ``generate`` and read only by ``check``, so you never need to write it. Its top level holds the case name, the end time, the bounds used by the checks and the lists below.
+``expected.json`` is written by ``generate`` and read only by ``check``, so you never need to write it. Its top level holds the case name, the end time, the bounds used by the checks and the lists below. ``subevents`` and ``notes`` are there for you to read and are not checked.
 
 .. table:: Expected file keys
 
-   ============  ======================================================================================
-   Key           Contents
-   ============  ======================================================================================
-   streams       for each ``"<port>/<channel>"``, a list of alternative packet sequences, each a list of
-                 transfers, each a list of ``"<type> <hex16>"`` strings
-   udp           a list of alternative datagram sequences, each a list of hex strings
-   frame         the Ethernet, IPv4 and UDP header values the ``frame`` lines must carry
-   triggers      for each trigger, its number, the ports that must receive it within the latency bound,
-                 the ports whose reception is optional, and whether it is exempt from the bound
-   drops         for each ``drop`` or power cycle, the port, the time and the latest time for ``link down``
-   rejoins       for each ``resume`` or ``restart``, the port and the time after which ``link up`` must follow
-   ============  ======================================================================================
+   ===============  ======================================================================================
+   Key              Contents
+   ===============  ======================================================================================
+   streams          for each ``"<port>/<channel>"``, a list of alternative sequences, each a list of
+                    transfers, each a list of ``"<type> <hex16>"`` strings
+   udp              a list of alternative datagram sequences, each a list of hex strings
+   frame            the Ethernet, IPv4 and UDP header values the ``frame`` lines must carry
+   triggers         for each trigger, its number, the ports that must receive it, the ports that may, the
+                    ports exempt from the latency bound, and the model's own latency for reference
+   drops            for each drop, the port, the time and the latest time for ``link down``
+   rejoins          for each resume, restart or lane reset, the port and the time after which ``link up``
+                    must follow
+   dead             ports that must never come up
+   links_up_by_ns   the time of the first ``send`` line
+   subevents        the sub-events of the nominal corner (number, sequence, masks, flags, length)
+   notes            discarded replies and dropped transfers of the nominal corner
+   ===============  ======================================================================================
 
-An alternative sequence may contain the wildcard ``"*"`` in place of a transfer or a datagram. It matches any number of observed items (zero or more) and is used only where a reset makes the exact loss unpredictable.
+An item of a sequence can be ``{"optional": transfer}``, which matches that transfer or nothing, or the wildcard ``"*"``, which matches any number of items. Optional items mark deliveries near a reset or a restart, and the wildcard stands for the datagrams of a sub-event that a reset of the core or of the Ethernet transmitter overlaps, because the specification leaves their loss open.
 
 Checks
 ------
@@ -126,16 +241,79 @@ Checks
    ==============================  ==================================================================================
    Check                           Passes when
    ==============================  ==================================================================================
+   ``parse``                       every line of the observation was understood
    ``stream <port>/<channel>``     the packets the far end received on that channel, in order, equal one of the
                                    alternatives (a port and channel with no expected traffic must receive nothing)
    ``trigger <n> port <p>``        ``trig_last`` of trigger n at port p follows ``trig_first`` of trigger n by at most
-                                   1200 ns, or by at most 20000 ns for a trigger exempt from the bound
+                                   1200 ns, or by at most 20000 ns for a port exempt from the bound
+   ``trigger <n> first bit``       fails when the uplink never sent trigger n
    ``udp``                         the datagrams, in order, equal one of the alternatives
-   ``frame <k>``                   the headers of frame k carry the expected addresses, ports, lengths, DF, TTL 64,
-                                   a valid IPv4 header checksum and a zero UDP checksum
+   ``frame <k>``                   the headers of frame k carry the expected addresses and ports, matching IPv4 and
+                                   UDP lengths, DF, TTL 64, a valid IPv4 header checksum and a zero UDP checksum,
+                                   and its payload equals the k-th ``udp`` line
+   ``linkup <port>``               the port's first ``link up`` comes before the first ``send`` line
+   ``dead <port>``                 the port never comes up
    ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns
    ``rejoin <port> at <t>``        a ``link up`` for that port follows t before the end of the run
-   ``parse``                       every line of the observation was understood
    ==============================  ==================================================================================
 
-A trigger is exempt from the latency bound when its own slot is corrupted on the uplink or on that downstream lane, or when it is sent within one retransmission of a corrupted packet on the uplink (the receiver drops every packet up to the resend marker, so such a trigger needs a retransmission too).
+A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when the trigger was sent on the uplink within one retransmission (1760 ns) of a corrupted uplink packet, when the trigger met a corrupted packet on that downstream lane within the same window, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us.
+
+Cases
+-----
+
+.. table:: Scenario cases in ``tests/cases``
+
+   ======================================  ======  ============================================================
+   Case                                    Length  What it exercises
+   ======================================  ======  ============================================================
+   trigger_latency_readout_errors          short   triggers under line-rate readout from twelve ports with
+                                                   readout bit errors (open end)
+   trigger_during_readout_replay           short   triggers while a replay runs on the same downstream lane
+   back_to_back_blocks                     short   two back-to-back blocks with no downstream traffic
+   back_to_back_blocks_full                full    100 back-to-back blocks
+   ordered_set_errors                      short   bit errors in IDL, RTR, RSM and STU in both directions
+   ethernet_backpressure                   short   30 us of PAUSE during readout
+   ethernet_backpressure_full              full    300 us of PAUSE with every readout queue full
+   lane_drop_resume                        short   noise for 15 us in the middle of a block, session kept
+   power_cycle_mid_block                   short   a front end power-cycled in the middle of a block
+   port_drop_mid_transfer                  short   a lane held low for good during a transfer
+   subevent_over_66k                       full    one sub-event of 67,992 bytes in 47 datagrams
+   reset_<domain>                          short   a reset of each of the seven domains alone in mid-traffic,
+                                                   with a transfer offered as it ends
+   late_busy_release                       short   a busy-release with an old trigger number
+   readout_request_error_then_trigger      short   a bit error in an uplink readout request and a trigger
+                                                   220 ns later
+   twelve_ports_short                      short   twelve 512-byte fragments
+   twelve_ports_8k                         full    twelve 8 KB fragments
+   noisy_dead_lane                         short   a port with noise and no far end from the start
+   ======================================  ======  ============================================================
+
+The short cases run between 50 and 150 us of simulated time, because the gigabit line needs about 12 us for every full datagram.
+
+Decisions the specification leaves open
+---------------------------------------
+
+The model decides the following points. Each one is a proposal for the specification, and a testbench failure on one of them should be settled there.
+
+- The HDR of a busy-release, a front end's data transfer and a slow-control reply carries the request's source as its target. The merged busy-release, the readout status transfer and the merged slow-control reply carry the hub as source, the request's source as target and the number of DATs as length.
+- Bit 15 of a merged TRM status is set on all three channels when a port is missing.
+- A request addressed to the hub alone is answered in the merged form, with a missing-port mask of zero in place of the checksum.
+- A port that restarts (new session) while the open sub-event still waits for its transfer is set in the missing-port mask and in the error-port mask, and trailer flag bit 1 is set. A port that drops with its session kept is only missing. When the restart is seen after the sub-event has closed, nothing more is flagged, because the port was already missing.
+- After a drop with the session kept, nothing the far end sent is lost. The remainder of the transfer, including a block that was partly received at the drop, reaches the builder after the rejoin and leaves as a late sub-event.
+- A far end that sees a new session drops the transfers of which it has already sent a packet and keeps the transfers not yet started. The hub's link layer does the same for a far-end restart. A reset of a lane side or of the core clears the hub side completely.
+- Sub-event sequence numbers start at 0 after a core reset and are given in the order in which sub-events are sent, late ones included. A late sub-event found while the builder looks at the ports' first packets therefore takes a lower number than the sub-event that found it.
+- Datagrams are cut every 183 words with no regard to the trailer, so a sub-event of 183k + 1 words has trailer 0 in its second-to-last datagram and trailer 1 alone in its last.
+- A reply that arrives while no merge of its channel is open or queued is discarded at once.
+- The busy-release merge queue holds four merges including the open one. A further trigger is forwarded without a merge.
+- A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
+- The Ethernet port sends datagrams from reset with the default addresses. The register chapter has no enable register, while the interface chapter says nothing is sent with the default settings. A testbench that needs an enable sets it before the first ``send``.
+
+Limits of the model
+-------------------
+
+- Corrupted ordered sets change neither content nor timing in the model. The checks of those cases rest on content and trigger latency.
+- The hub's status counters (0x0020 to 0x0028), PORT_LOCK and SOFT_RESET are not modelled, and ``generate`` refuses a case that reads or writes them.
+- Trace capture, the SDRAM and the host bridge are not modelled, so the ``sdram`` and ``host`` reset cases check only that every other output is unchanged.
+- The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench.
+- The model's lane timing is slot-accurate but approximates the ACK and retransmission round trips with fixed delays. Outputs that depend on finer timing are kept out of the cases rather than predicted.

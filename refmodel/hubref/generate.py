@@ -140,7 +140,7 @@ def udp_items(scenario, recorder, tail):
                 items.append("*")
         else:
             items.append(data.hex())
-    if (recorder.lost or scenario.open_end) and (not items or items[-1] != "*"):
+    if scenario.open_end and (not items or items[-1] != "*"):
         items.append("*")
     return items
 

@@ -37,6 +37,11 @@ class Scenario:
         self.front_ends = self.front_end_configs(data.get("front_ends", {}))
         self.events = self.expand(data.get("events", []))
 
+        # Hold the lanes of absent far ends low from the start
+        absent = [{"time": 0, "port": port, "event": "drop", "mode": "low"}
+                  for port in range(k.PORTS) if port not in self.connected]
+        self.events = absent + self.events
+
     def front_end_configs(self, given):
         default = given.get("default", {})
         configs = {}
