@@ -553,6 +553,57 @@ module core_smoke_tb;
         end
         steady_sink = 1'b0;
 
+        // Port 1 drops after its first block, its remainder comes late
+        $display("core-smoke: port 1 drops mid-transfer, remainder as a late sub-event");
+        push(0, 1, HDR, {MASTER, 16'hFFFF, 8'h07, 8'h00, 16'h0013}, 0, 0);
+        push(0, 1, TRM, {MASTER, 16'h0013, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        push(1, 1, HDR, {16'h0101, HUB, 16'd200, 16'h0013}, 0, 0);
+        sum = 0;
+        for (i = 0; i < 127; i = i + 1) begin
+            payload = {16'h4401, 16'h0000, 16'h0000, i[15:0]};
+            sum = sum + half_sum(payload);
+            push(1, 1, DAT, payload, i == 126, 0);
+        end
+        for (p = 2; p < 4; p = p + 1) begin
+            push(p, 1, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0013}, 0, 0);
+            push(p, 1, TRM, {16'h0100 + p[15:0], 16'h0013, 16'h0000, 16'h0000}, 1, 0);
+        end
+        wait_cycles(400);
+        port_up[1] = 1'b0;
+        wait_cycles(20);
+        base = 1324;
+        expect_word("drop header", base, 0, 0, {HUB, 16'h0013, 8'h07, 8'h01, 16'h0000});
+        expect_word("drop port 1 block kept", base + 1, 0, 0, {16'hB10C, 8'd1, 8'h01, 16'd128, 16'h0000});
+        expect_word("drop port 3 block", base + 133, 0, 0, {16'hB10C, 8'd3, 8'h03, 16'd2, 16'h0000});
+        expect_word("drop trailer 0", base + 136, 0, 0, {16'hE0F5, 16'h0002, 16'h0000, 16'h0000});
+        expect_word("drop trailer 1", base + 137, 1, 0, {32'd138, 32'd4});
+        expect_packet("drop status TRM", 0, 1, 7, TRM, {HUB, 16'h0013, 16'h8000, 16'h0002});
+        for (i = 127; i < 200; i = i + 1) begin
+            payload = {16'h4401, 16'h0000, 16'h0000, i[15:0]};
+            sum = sum + half_sum(payload);
+            push(1, 1, DAT, payload, 0, 0);
+        end
+        push(1, 1, TRM, {16'h0101, 16'h0013, 16'h0000, sum[15:0]}, 1, 0);
+        wait_cycles(50);
+        checks = checks + 1;
+        if (event_count != base + 138) begin
+            errors = errors + 1;
+            $display("FAIL builder took data from a port that is down");
+        end
+        port_up[1] = 1'b1;
+        wait_cycles(200);
+        base = 1462;
+        expect_word("remainder header", base, 0, 1, {HUB, 16'h0013, 8'h00, 8'h01, 16'h0000});
+        expect_word("remainder block", base + 1, 0, 1, {16'hB10C, 8'd1, 8'h02, 16'd74, 16'h0000});
+        expect_word("remainder trailer 0", base + 76, 0, 1, {16'hE0F5, 16'h0000, 16'h0000, 16'h0001});
+        expect_word("remainder trailer 1", base + 77, 1, 1, {32'd78, 32'd5});
+        checks = checks + 1;
+        if (event_count != base + 78) begin
+            errors = errors + 1;
+            $display("FAIL event words: %0d, expected %0d", event_count, base + 78);
+        end
+
         // Counters
         $display("core-smoke: counters");
         hub_read(16'd4, 16'h0020);
@@ -563,7 +614,7 @@ module core_smoke_tb;
         expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd1});
         expect_packet("trigger time-outs", 0, 2, uplink_control + 4, DAT, {HUB, 16'h0021, 32'd1});
         expect_packet("readout time-outs", 0, 2, uplink_control + 7, DAT, {HUB, 16'h0027, 32'd1});
-        expect_packet("late sub-events", 0, 2, uplink_control + 10, DAT, {HUB, 16'h0028, 32'd1});
+        expect_packet("late sub-events", 0, 2, uplink_control + 10, DAT, {HUB, 16'h0028, 32'd2});
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)
