@@ -36,8 +36,9 @@ module far_end #(
   integer protocol_errors = 0, duplicates = 0, corruptions = 0;
 
   // log helpers
-  task automatic observe_time(input [63:0] time_ps);
-    $write("OBS %0d.%03d %0d ", time_ps / 1000, time_ps % 1000, PORT);
+  // Times are logged in whole nanoseconds, rounded to widen a measured latency.
+  task automatic observe_time(input [63:0] time_ps, input reg round_up);
+    $write("OBS %0d %0d ", round_up ? (time_ps + 999) / 1000 : time_ps / 1000, PORT);
   endtask
 
   task automatic protocol_error(input [8*64-1:0] text);
@@ -337,7 +338,7 @@ module far_end #(
         build_slot();
         slot_index = 0;
         if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until) begin
-          observe_time(pin_time);
+          observe_time(pin_time, 1'b0);
           $display("trig_first %0d", slot_trigger_number);
         end
         check_link_timers();
@@ -711,7 +712,7 @@ module far_end #(
     // log the first good copy of a trigger
     if (bits[79:72] == {HDR, 4'd0} && PORT != 0 && link_up && !trigger_seen[bits[15:0]]) begin
       trigger_seen[bits[15:0]] = 1'b1;
-      observe_time($time + 1000);
+      observe_time($time + 1000, 1'b1);
       $display("trig_last %0d", bits[15:0]);
     end
     if (!link_up || dropping) return;
@@ -747,8 +748,8 @@ module far_end #(
         if (rx_block_count > BLOCK_PACKETS)
           protocol_error("block longer than 128 packets");
       end
-      observe_time($time + 1000);
-      $display("rx %0d %0d %016h", c, kind, bits[63:0]);
+      observe_time($time + 1000, 1'b0);
+      $display("rx %0d %0s %016h", c, kind == HDR ? "HDR" : kind == TRM ? "TRM" : "DAT", bits[63:0]);
     end
   endtask
 

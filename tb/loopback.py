@@ -142,12 +142,12 @@ def check(stimulus, output):
     received = {}
     trig_last = {}
     for line in output.splitlines():
-        match = re.match(r"OBS (\S+) (\d+) rx (\d) (\d) ([0-9a-f]{16})$", line)
+        match = re.match(r"OBS (\d+) (\d+) rx (\d) (HDR|DAT|TRM) ([0-9a-f]{16})$", line)
         if match:
             key = (int(match.group(2)), int(match.group(3)))
-            kind = ["DAT", "HDR", "TRM"][int(match.group(4))]
+            kind = match.group(4)
             received.setdefault(key, []).append((kind, int(match.group(5), 16)))
-        match = re.match(r"OBS (\S+) (\d+) trig_last (\d+)$", line)
+        match = re.match(r"OBS (\d+) (\d+) trig_last (\d+)$", line)
         if match:
             trig_last.setdefault(int(match.group(2)), []).append(int(match.group(3)))
 

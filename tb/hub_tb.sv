@@ -1,0 +1,241 @@
+// Hub pin-level testbench
+`timescale 1ps/1ps
+
+module hub_tb;
+
+  // reference clock and power-on reset
+  reg ref_clk = 1'b0;
+  always #4000 ref_clk = ~ref_clk;
+
+  reg reset_n = 1'b0;
+  initial #500000 reset_n = 1'b1;
+
+  // FT232H clock, 60 MHz
+  reg ft_clkout = 1'b0;
+  always #8333 ft_clkout = ~ft_clkout;
+
+  wire [12:0] lane_rx;
+  wire [12:0] lane_tx;
+  wire        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  wire [3:0]  rgmii_txd, rgmii_rxd;
+  wire        mdc, mdio, phy_reset_n;
+  wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_a;
+  wire [31:0] sdram_dq;
+  wire [3:0]  sdram_dqm;
+  wire [7:0]  ft_data;
+  wire        ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n;
+
+  pullup (mdio);
+
+  hub_top dut (
+    .ref_clk_p    (ref_clk),
+    .reset_n      (reset_n),
+    .lane_rx_p    (lane_rx),
+    .lane_tx_p    (lane_tx),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dq     (sdram_dq),
+    .sdram_dqm    (sdram_dqm),
+    .ft_clkout    (ft_clkout),
+    .ft_data      (ft_data),
+    .ft_rxf_n     (1'b1),
+    .ft_txe_n     (1'b1),
+    .ft_rd_n      (ft_rd_n),
+    .ft_wr_n      (ft_wr_n),
+    .ft_oe_n      (ft_oe_n),
+    .ft_siwu_n    (ft_siwu_n)
+  );
+
+  // Each far end gets its own phase, drift direction and session number.
+  genvar port;
+  generate
+    for (port = 0; port < 13; port = port + 1) begin : far
+      far_end #(
+        .PORT            (port),
+        .PHASE_PS        ((port * 1237 + 300) % 8000),
+        .DRIFT_PS_PER_MS (2500),
+        .DRIFT_SPAN_PS   (3000 + port * 150),
+        .SESSION         (16 + port * 11)
+      ) lane (
+        .ref_clk (ref_clk),
+        .rx      (lane_tx[port]),
+        .tx      (lane_rx[port])
+      );
+    end
+  endgenerate
+
+  rgmii_phy phy (
+    .txc    (rgmii_txc),
+    .txd    (rgmii_txd),
+    .tx_ctl (rgmii_tx_ctl),
+    .rxc    (rgmii_rxc),
+    .rxd    (rgmii_rxd),
+    .rx_ctl (rgmii_rx_ctl)
+  );
+
+  pin_checks checks (
+    .reset_n      (reset_n),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq     (sdram_dq),
+    .ft_rd_n      (ft_rd_n),
+    .ft_wr_n      (ft_wr_n),
+    .ft_oe_n      (ft_oe_n),
+    .ft_siwu_n    (ft_siwu_n),
+    .ft_data      (ft_data),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .lane_tx      (lane_tx)
+  );
+
+  // ------------------------------------------------------------------
+  // Link state as the hub sees it
+  // ------------------------------------------------------------------
+  reg [12:0] port_up_seen = 13'd0;
+
+  always @(posedge dut.core_clk) begin : link_watch
+    integer p;
+    for (p = 0; p < 13; p = p + 1)
+      if (dut.core.port_up[p] !== port_up_seen[p] && !$isunknown(dut.core.port_up[p])) begin
+        port_up_seen[p] = dut.core.port_up[p];
+        $display("OBS %0d %0d link %0s", $time / 1000, p, port_up_seen[p] ? "up" : "down");
+      end
+  end
+
+  // ------------------------------------------------------------------
+  // Domain resets
+  // ------------------------------------------------------------------
+  // A domain reset forces the input of that domain's reset synchronizer low,
+  // so the release goes through the same two flip-flops as a power-on reset.
+  task automatic domain_reset(input [8*16-1:0] domain, input integer length_ns, output reg known);
+    known = 1'b1;
+    $display("RESET %0t %0s for %0d ns", $time, domain, length_ns);
+    case (domain)
+      "lane_left":  force dut.lane_left_reset.rst_in_n = 1'b0;
+      "lane_right": force dut.lane_right_reset.rst_in_n = 1'b0;
+      "core":       force dut.core_reset.rst_in_n = 1'b0;
+      "gbe_tx":     force dut.gbe_tx_reset.rst_in_n = 1'b0;
+      "gbe_rx":     force dut.gbe_rx_reset.rst_in_n = 1'b0;
+      "sdram":      force dut.sdram_reset.rst_in_n = 1'b0;
+      default:      known = 1'b0;
+    endcase
+    if (known) begin
+      #(length_ns * 64'd1000);
+      case (domain)
+        "lane_left":  release dut.lane_left_reset.rst_in_n;
+        "lane_right": release dut.lane_right_reset.rst_in_n;
+        "core":       release dut.core_reset.rst_in_n;
+        "gbe_tx":     release dut.gbe_tx_reset.rst_in_n;
+        "gbe_rx":     release dut.gbe_rx_reset.rst_in_n;
+        "sdram":      release dut.sdram_reset.rst_in_n;
+        default:      ;
+      endcase
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hub events and the end of the run
+  // ------------------------------------------------------------------
+  integer errors = 0;
+  reg [63:0] end_ps = 0;
+
+  initial begin : hub_events
+    integer file, time_ns, length_ns;
+    string line, path;
+    reg [8*16-1:0] port_name, event_name, word1, word2;
+    reg [63:0] at;
+    reg known;
+    if (!$value$plusargs("stim=%s", path)) begin
+      $display("ERROR hub_tb: no +stim= file given");
+      $finish;
+    end
+
+    // find the end time first
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR hub_tb: cannot open %0s", path);
+      $finish;
+    end
+    while ($fgets(line, file) > 0) begin
+      port_name = 0; event_name = 0;
+      if ($sscanf(line, "%d %s %s", time_ns, port_name, event_name) != 0 && port_name == "hub" && event_name == "end")
+        end_ps = time_ns * 64'd1000;
+    end
+    $fclose(file);
+    if (end_ps == 0) begin
+      $display("ERROR hub_tb: no hub end line in %0s", path);
+      $finish;
+    end
+
+    // play the hub lines
+    file = $fopen(path, "r");
+    while ($fgets(line, file) > 0) begin
+      port_name = 0; event_name = 0; word1 = 0; word2 = 0;
+      if ($sscanf(line, "%d %s %s %s %s", time_ns, port_name, event_name, word1, word2) == 0) continue;
+      if (port_name != "hub") continue;
+      at = time_ns;
+      at = at * 1000;
+      if (at > $time) #(at - $time);
+      case (event_name)
+        "config", "end": ;
+        "reset": begin
+          if ($sscanf(word2, "%d", length_ns) != 1) length_ns = 0;
+          fork
+            begin
+              domain_reset(word1, length_ns, known);
+              if (!known) begin
+                errors = errors + 1;
+                $display("ERROR hub_tb: no reset for domain %0s", word1);
+              end
+            end
+          join_none
+        end
+        default: begin
+          errors = errors + 1;
+          $display("ERROR hub_tb: unknown hub event: %0s", line);
+        end
+      endcase
+    end
+    $fclose(file);
+  end
+
+  // progress and end
+  initial begin : progress
+    integer step;
+    wait (end_ps != 0);
+    for (step = 1; step <= 10; step = step + 1) begin
+      #(end_ps / 10);
+      $display("PROGRESS %0d us of %0d us", $time / 1000000, end_ps / 1000000);
+    end
+    $finish;
+  end
+
+endmodule
