@@ -88,3 +88,105 @@ check-pins:
 	@echo "check-pins: planted unbonded complement caught"
 
 CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
+
+# FPGA build: lint, synthesis, packing, place and route
+YOSYS ?= yosys
+NEXTPNR ?= nextpnr-ecp5
+SEED ?= 1
+DEVICE_OPTIONS := --85k --package CABGA554 --speed 8
+HUB_UNITS := lane_phy link_layer crossbar subevent_builder gbe_port sc_endpoint
+CORE_SOURCES := $(sort $(wildcard rtl/core/*.v))
+MISSING_UNITS := $(filter-out $(basename $(notdir $(CORE_SOURCES))),$(HUB_UNITS))
+STANDIN_SOURCES := $(foreach unit,$(MISSING_UNITS),$(BUILD)/standin/$(unit).v)
+FPGA_SOURCES := rtl/fpga/hub_top.v $(FPGA_LIB) $(CORE_SOURCES) $(STANDIN_SOURCES)
+LPF := constraints/hub_top.lpf
+
+.PHONY: lint lint-core lint-fpga synth pack pnr test-flow-checks flow-inputs-force
+
+# Name every unit that is missing and built from a stand-in.
+define warn_standins
+	@$(if $(MISSING_UNITS),echo "WARNING: stand-ins used for missing units: $(MISSING_UNITS)";)
+	@for file in $(STANDIN_SOURCES); do test -f $$file || { echo "missing unit and no stand-in: $$file"; exit 1; }; done
+endef
+
+lint: lint-core lint-fpga
+
+lint-core:
+	$(warn_standins)
+	@echo "lint-core: verilator over rtl/core with rtl/core/lib"
+	@$(VERILATOR) --lint-only -Irtl/core -Irtl/core/lib --top-module hub_core $(CORE_SOURCES) $(STANDIN_SOURCES) $(CORE_LIB)
+	@echo "lint-core: passed"
+
+lint-fpga: $(ECP5_BLACKBOX)
+	$(warn_standins)
+	@echo "lint-fpga: verilator over rtl/fpga with rtl/fpga/lib and the ECP5 blackboxes"
+	@$(VERILATOR) --lint-only --top-module hub_top $(FPGA_SOURCES) $(ECP5_BLACKBOX)
+	@echo "lint-fpga: passed"
+
+# Redo a stage only when the content of its inputs changes, not their dates.
+$(FLOW_BUILD)/%.inputs: flow-inputs-force
+	@mkdir -p $(FLOW_BUILD)
+	@{ echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
+STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
+STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
+STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
+STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py
+STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) seed $(SEED)
+
+synth: $(FLOW_BUILD)/hub_top.json
+
+$(FLOW_BUILD)/hub_top.json: $(FLOW_BUILD)/synth.inputs
+	$(warn_standins)
+	@echo "synth: yosys synth_ecp5 over $(words $(FPGA_SOURCES)) files"
+	@printf '%s\n' $(FPGA_SOURCES) > $(FLOW_BUILD)/sources.txt
+	@rm -f $@
+	@FLOW_BUILD=$(FLOW_BUILD) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl > /dev/null \
+	    || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }
+	@python3 flow/report_synth.py $(FLOW_BUILD)/hub_top.json | tee $(FLOW_BUILD)/utilization.txt
+
+pack: $(FLOW_BUILD)/packed.stamp
+
+$(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs $(FLOW_BUILD)/hub_top.json
+	@echo "pack: nextpnr-ecp5 --pack-only"
+	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --pack-only \
+	    --write $(FLOW_BUILD)/packed.json --log $(FLOW_BUILD)/pack.log --quiet || { tail -30 $(FLOW_BUILD)/pack.log; exit 1; }
+	@python3 flow/check_io.py $(FLOW_BUILD)/packed.json
+	@touch $@
+
+pnr: $(FLOW_BUILD)/pnr.stamp
+
+$(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs $(FLOW_BUILD)/hub_top.json
+	@echo "pnr: nextpnr-ecp5 --placer static --seed $(SEED)"
+	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer static --seed $(SEED) \
+	    --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
+	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
+	    --log $(FLOW_BUILD)/pnr.log --quiet || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }
+	@python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log
+	@touch $@
+
+# See the I/O and timing checks fail on planted faults.
+test-flow-checks:
+	@mkdir -p $(FLOW_BUILD)/planted
+	@echo "test-flow-checks: an output driven from a fabric flip-flop"
+	@$(YOSYS) -q -p "read_verilog tests/cases/flow/unregistered_output.v; \
+	    synth_ecp5 -top unregistered_output -json $(FLOW_BUILD)/planted/unregistered.json"
+	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/planted/unregistered.json --lpf tests/cases/flow/unregistered_output.lpf \
+	    --pack-only --write $(FLOW_BUILD)/planted/unregistered_packed.json --log $(FLOW_BUILD)/planted/pack.log --quiet
+	@if python3 flow/check_io.py $(FLOW_BUILD)/planted/unregistered_packed.json; then \
+	    echo "test-flow-checks: unregistered output not caught"; exit 1; fi
+	@echo "test-flow-checks: a clock below its constraint"
+	@if python3 flow/check_timing.py tests/cases/flow/timing_fail.json tests/cases/flow/timing_fail.log; then \
+	    echo "test-flow-checks: failing clock not caught"; exit 1; fi
+	@echo "test-flow-checks: a hold violation"
+	@if python3 flow/check_timing.py tests/cases/flow/timing_hold.json tests/cases/flow/timing_hold.log; then \
+	    echo "test-flow-checks: hold violation not caught"; exit 1; fi
+	@echo "test-flow-checks: a missing report"
+	@if python3 flow/check_timing.py $(FLOW_BUILD)/planted/none.json $(FLOW_BUILD)/planted/none.log; then \
+	    echo "test-flow-checks: missing report not caught"; exit 1; fi
+	@echo "test-flow-checks: every planted fault caught"
+
+CI_TARGETS += test-flow-checks lint synth pack
+RELEASE_TARGETS += pnr

@@ -1,0 +1,446 @@
+// Readout hub top level
+
+module hub_top (
+    // reference and reset
+    input  wire        ref_clk_p,
+    input  wire        reset_n,
+
+    // lanes
+    input  wire [12:0] lane_rx_p,
+    output wire [12:0] lane_tx_p,
+
+    // Ethernet PHY
+    output wire        rgmii_txc,
+    output wire [3:0]  rgmii_txd,
+    output wire        rgmii_tx_ctl,
+    input  wire        rgmii_rxc,
+    input  wire [3:0]  rgmii_rxd,
+    input  wire        rgmii_rx_ctl,
+    output wire        mdc,
+    inout  wire        mdio,
+    output wire        phy_reset_n,
+
+    // SDRAM
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    inout  wire [31:0] sdram_dq,
+    output wire [3:0]  sdram_dqm,
+
+    // FT232H FIFO
+    input  wire        ft_clkout,
+    inout  wire [7:0]  ft_data,
+    input  wire        ft_rxf_n,
+    input  wire        ft_txe_n,
+    output wire        ft_rd_n,
+    output wire        ft_wr_n,
+    output wire        ft_oe_n,
+    output wire        ft_siwu_n
+);
+
+    // lane PLLs, 125 MHz in, 250 MHz edge clock, 125 MHz and 125 MHz at 90 degrees
+    wire [1:0] lane_fast_clk;
+    wire [1:0] lane_word_clk;
+    wire [1:0] lane_quadrature_clk;
+    wire [1:0] lane_pll_locked;
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : lane_plls
+            // CLKOS2 runs one VCO cycle (2 ns) behind CLKOS, which is 90 degrees.
+            EHXPLLL #(
+                .CLKI_DIV      (1),
+                .CLKFB_DIV     (2),
+                .FEEDBK_PATH   ("CLKOP"),
+                .CLKOP_ENABLE  ("ENABLED"),
+                .CLKOP_DIV     (2),
+                .CLKOP_CPHASE  (1),
+                .CLKOP_FPHASE  (0),
+                .CLKOS_ENABLE  (side == 0 ? "ENABLED" : "DISABLED"),
+                .CLKOS_DIV     (4),
+                .CLKOS_CPHASE  (3),
+                .CLKOS_FPHASE  (0),
+                .CLKOS2_ENABLE (side == 0 ? "ENABLED" : "DISABLED"),
+                .CLKOS2_DIV    (4),
+                .CLKOS2_CPHASE (4),
+                .CLKOS2_FPHASE (0)
+            ) pll (
+                .CLKI         (ref_clk_p),
+                .CLKFB        (lane_fast_clk[side]),
+                .PHASESEL1    (1'b0),
+                .PHASESEL0    (1'b0),
+                .PHASEDIR     (1'b0),
+                .PHASESTEP    (1'b0),
+                .PHASELOADREG (1'b0),
+                .STDBY        (1'b0),
+                .PLLWAKESYNC  (1'b0),
+                .RST          (1'b0),
+                .ENCLKOP      (1'b1),
+                .ENCLKOS      (1'b1),
+                .ENCLKOS2     (1'b1),
+                .ENCLKOS3     (1'b0),
+                .CLKOP        (lane_fast_clk[side]),
+                .CLKOS        (lane_word_clk[side]),
+                .CLKOS2       (lane_quadrature_clk[side]),
+                .CLKOS3       (),
+                .LOCK         (lane_pll_locked[side]),
+                .INTLOCK      (),
+                .REFCLK       (),
+                .CLKINTFB     ()
+            );
+        end
+    endgenerate
+
+    // Ethernet transmit clocks from the left PLL
+    wire gbe_tx_clk = lane_word_clk[0];
+    wire gbe_tx_clk_90 = lane_quadrature_clk[0];
+
+    // edge clocks and lane clocks
+    wire [1:0] lane_eclk;
+    wire [1:0] lane_clk;
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : edge_clocks
+            ECLKSYNCB sync (
+                .ECLKI (lane_fast_clk[side]),
+                .STOP  (1'b0),
+                .ECLKO (lane_eclk[side])
+            );
+
+            // hold the divider until the PLL locks
+            CLKDIVF #(
+                .DIV ("2.0")
+            ) divider (
+                .CLKI    (lane_eclk[side]),
+                .RST     (!lane_pll_locked[side]),
+                .ALIGNWD (1'b0),
+                .CDIVX   (lane_clk[side])
+            );
+        end
+    endgenerate
+
+    // core PLL, VCO 600 MHz: 100 MHz SDRAM, 60 MHz core, shifted SDRAM pin clock
+    wire sdram_clk_internal;
+    wire core_clk;
+    wire sdram_clk_shifted;
+    wire core_pll_locked;
+
+    // CLKOS2 runs three VCO cycles (5 ns, 180 degrees) behind CLKOP. This is
+    // the starting point for the SDRAM timing budget, which picks the step.
+    EHXPLLL #(
+        .CLKI_DIV      (5),
+        .CLKFB_DIV     (4),
+        .FEEDBK_PATH   ("CLKOP"),
+        .CLKOP_ENABLE  ("ENABLED"),
+        .CLKOP_DIV     (6),
+        .CLKOP_CPHASE  (5),
+        .CLKOP_FPHASE  (0),
+        .CLKOS_ENABLE  ("ENABLED"),
+        .CLKOS_DIV     (10),
+        .CLKOS_CPHASE  (9),
+        .CLKOS_FPHASE  (0),
+        .CLKOS2_ENABLE ("ENABLED"),
+        .CLKOS2_DIV    (6),
+        .CLKOS2_CPHASE (8),
+        .CLKOS2_FPHASE (0)
+    ) core_pll (
+        .CLKI         (ref_clk_p),
+        .CLKFB        (sdram_clk_internal),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b1),
+        .ENCLKOS      (1'b1),
+        .ENCLKOS2     (1'b1),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (sdram_clk_internal),
+        .CLKOS        (core_clk),
+        .CLKOS2       (sdram_clk_shifted),
+        .CLKOS3       (),
+        .LOCK         (core_pll_locked),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    wire gbe_rx_clk = rgmii_rxc;
+
+    // Reset every domain from the pin, its PLL lock and its register request.
+    wire [6:0] soft_reset;
+    wire [1:0] lane_rst_n;
+    wire       core_rst_n;
+    wire       core_hard_rst_n;
+    wire       gbe_tx_rst_n;
+    wire       gbe_rx_rst_n;
+    wire       sdram_rst_n;
+
+    lib_reset_sync lane_left_reset (
+        .clk       (lane_clk[0]),
+        .rst_in_n  (reset_n & lane_pll_locked[0] & ~soft_reset[0]),
+        .rst_out_n (lane_rst_n[0])
+    );
+
+    lib_reset_sync lane_right_reset (
+        .clk       (lane_clk[1]),
+        .rst_in_n  (reset_n & lane_pll_locked[1] & ~soft_reset[1]),
+        .rst_out_n (lane_rst_n[1])
+    );
+
+    lib_reset_sync core_reset (
+        .clk       (core_clk),
+        .rst_in_n  (reset_n & core_pll_locked & ~soft_reset[2]),
+        .rst_out_n (core_rst_n)
+    );
+
+    lib_reset_sync core_hard_reset (
+        .clk       (core_clk),
+        .rst_in_n  (reset_n & core_pll_locked),
+        .rst_out_n (core_hard_rst_n)
+    );
+
+    lib_reset_sync gbe_tx_reset (
+        .clk       (gbe_tx_clk),
+        .rst_in_n  (reset_n & lane_pll_locked[0] & ~soft_reset[3]),
+        .rst_out_n (gbe_tx_rst_n)
+    );
+
+    lib_reset_sync gbe_rx_reset (
+        .clk       (gbe_rx_clk),
+        .rst_in_n  (reset_n & ~soft_reset[4]),
+        .rst_out_n (gbe_rx_rst_n)
+    );
+
+    lib_reset_sync sdram_reset (
+        .clk       (sdram_clk_internal),
+        .rst_in_n  (reset_n & core_pll_locked & ~soft_reset[5]),
+        .rst_out_n (sdram_rst_n)
+    );
+
+    // lanes
+    wire [51:0] lane_rx_bits;
+    wire [51:0] lane_tx_bits;
+    wire [12:0] lane_delay_step;
+    wire [12:0] lane_delay_up;
+    wire [12:0] lane_delay_reset;
+    wire [12:0] lane_delay_limit;
+
+    genvar port;
+    generate
+        for (port = 0; port < 13; port = port + 1) begin : lanes
+            localparam SIDE = (port < 7) ? 0 : 1;
+            wire delayed;
+
+            // Step the input delay. DELAYF adds delay while DIRECTION is low.
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (0)
+            ) delay (
+                .A         (lane_rx_p[port]),
+                .LOADN     (~lane_delay_reset[port]),
+                .MOVE      (lane_delay_step[port]),
+                .DIRECTION (~lane_delay_up[port]),
+                .Z         (delayed),
+                .CFLAG     (lane_delay_limit[port])
+            );
+
+            // deserialize, Q0 first on the wire
+            IDDRX2F deserializer (
+                .D       (delayed),
+                .SCLK    (lane_clk[SIDE]),
+                .ECLK    (lane_eclk[SIDE]),
+                .RST     (1'b0),
+                .ALIGNWD (1'b0),
+                .Q0      (lane_rx_bits[4*port]),
+                .Q1      (lane_rx_bits[4*port + 1]),
+                .Q2      (lane_rx_bits[4*port + 2]),
+                .Q3      (lane_rx_bits[4*port + 3])
+            );
+
+            // serialize, D0 first on the wire
+            ODDRX2F serializer (
+                .SCLK (lane_clk[SIDE]),
+                .ECLK (lane_eclk[SIDE]),
+                .RST  (1'b0),
+                .D0   (lane_tx_bits[4*port]),
+                .D1   (lane_tx_bits[4*port + 1]),
+                .D2   (lane_tx_bits[4*port + 2]),
+                .D3   (lane_tx_bits[4*port + 3]),
+                .Q    (lane_tx_p[port])
+            );
+        end
+    endgenerate
+
+    // RGMII transmit, both edges, and TXC from the 90 degree clock
+    wire [3:0] rgmii_txd_rise;
+    wire [3:0] rgmii_txd_fall;
+    wire       rgmii_tx_ctl_rise;
+    wire       rgmii_tx_ctl_fall;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : rgmii_transmit
+            ODDRX1F data (
+                .SCLK (gbe_tx_clk),
+                .RST  (1'b0),
+                .D0   (rgmii_txd_rise[bit_index]),
+                .D1   (rgmii_txd_fall[bit_index]),
+                .Q    (rgmii_txd[bit_index])
+            );
+        end
+    endgenerate
+
+    ODDRX1F rgmii_control_out (
+        .SCLK (gbe_tx_clk),
+        .RST  (1'b0),
+        .D0   (rgmii_tx_ctl_rise),
+        .D1   (rgmii_tx_ctl_fall),
+        .Q    (rgmii_tx_ctl)
+    );
+
+    ODDRX1F rgmii_clock_out (
+        .SCLK (gbe_tx_clk_90),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (rgmii_txc)
+    );
+
+    // RGMII receive, Q0 from the rising edge
+    wire [3:0] rgmii_rxd_rise;
+    wire [3:0] rgmii_rxd_fall;
+    wire       rgmii_rx_ctl_rise;
+    wire       rgmii_rx_ctl_fall;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : rgmii_receive
+            IDDRX1F data (
+                .D    (rgmii_rxd[bit_index]),
+                .SCLK (gbe_rx_clk),
+                .RST  (1'b0),
+                .Q0   (rgmii_rxd_rise[bit_index]),
+                .Q1   (rgmii_rxd_fall[bit_index])
+            );
+        end
+    endgenerate
+
+    IDDRX1F rgmii_control_in (
+        .D    (rgmii_rx_ctl),
+        .SCLK (gbe_rx_clk),
+        .RST  (1'b0),
+        .Q0   (rgmii_rx_ctl_rise),
+        .Q1   (rgmii_rx_ctl_fall)
+    );
+
+    // core
+    hub_core core (
+        .lane_clk           (lane_clk),
+        .lane_rst_n         (lane_rst_n),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .core_hard_rst_n    (core_hard_rst_n),
+        .gbe_tx_clk         (gbe_tx_clk),
+        .gbe_tx_rst_n       (gbe_tx_rst_n),
+        .gbe_rx_clk         (gbe_rx_clk),
+        .gbe_rx_rst_n       (gbe_rx_rst_n),
+        .lane_rx_bits       (lane_rx_bits),
+        .lane_tx_bits       (lane_tx_bits),
+        .lane_delay_step    (lane_delay_step),
+        .lane_delay_up      (lane_delay_up),
+        .lane_delay_reset   (lane_delay_reset),
+        .lane_delay_limit   (lane_delay_limit),
+        .rgmii_txd_rise     (rgmii_txd_rise),
+        .rgmii_txd_fall     (rgmii_txd_fall),
+        .rgmii_tx_ctl_rise  (rgmii_tx_ctl_rise),
+        .rgmii_tx_ctl_fall  (rgmii_tx_ctl_fall),
+        .rgmii_rxd_rise     (rgmii_rxd_rise),
+        .rgmii_rxd_fall     (rgmii_rxd_fall),
+        .rgmii_rx_ctl_rise  (rgmii_rx_ctl_rise),
+        .rgmii_rx_ctl_fall  (rgmii_rx_ctl_fall),
+        .host_request_valid (1'b0),
+        .host_request_ready (),
+        .host_request_data  (68'd0),
+        .host_reply_valid   (),
+        .host_reply_ready   (1'b1),
+        .host_reply_data    (),
+        .soft_reset         (soft_reset)
+    );
+
+    // Hold the SDRAM idle until its controller exists: clock running, CKE low,
+    // deselected with a NOP command, bytes masked and DQ released.
+    wire [23:0] sdram_idle_levels = {1'b0, 1'b1, 3'b111, 2'b00, 13'd0, 4'b1111};
+    wire [23:0] sdram_idle_pins;
+
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = sdram_idle_pins;
+    assign sdram_dq = 32'bz;
+
+    generate
+        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin : sdram_idle
+            ODDRX1F level (
+                .SCLK (sdram_clk_internal),
+                .RST  (1'b0),
+                .D0   (sdram_idle_levels[bit_index]),
+                .D1   (sdram_idle_levels[bit_index]),
+                .Q    (sdram_idle_pins[bit_index])
+            );
+        end
+    endgenerate
+
+    ODDRX1F sdram_clock_out (
+        .SCLK (sdram_clk_shifted),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (sdram_clk)
+    );
+
+    // Hold the FT232H strobes high and its data released until the host bridge
+    // exists. The strobes are clocked by the core clock, which runs whether or
+    // not the FT232H drives CLKOUT.
+    wire [3:0] host_idle_pins;
+
+    assign {ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n} = host_idle_pins;
+    assign ft_data = 8'bz;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : host_idle
+            ODDRX1F level (
+                .SCLK (core_clk),
+                .RST  (1'b0),
+                .D0   (1'b1),
+                .D1   (1'b1),
+                .Q    (host_idle_pins[bit_index])
+            );
+        end
+    endgenerate
+
+    // Keep MDC low and MDIO released, and release the PHY reset with the
+    // Ethernet transmit domain.
+    assign mdio = 1'bz;
+
+    ODDRX1F management_clock_out (
+        .SCLK (gbe_tx_clk),
+        .RST  (1'b0),
+        .D0   (1'b0),
+        .D1   (1'b0),
+        .Q    (mdc)
+    );
+
+    ODDRX1F phy_reset_out (
+        .SCLK (gbe_tx_clk),
+        .RST  (1'b0),
+        .D0   (gbe_tx_rst_n),
+        .D1   (gbe_tx_rst_n),
+        .Q    (phy_reset_n)
+    );
+
+endmodule
