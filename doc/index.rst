@@ -21,6 +21,7 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    registers
    interface
    pins
+   fpga
    gbe
    reference_model
    testbench

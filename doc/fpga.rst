@@ -1,0 +1,145 @@
+FPGA build
+==========
+
+``hub_top`` is the FPGA top level. It holds the pins, the three PLLs, each side's edge clock and lane clock, the I/O cells and the reset synchronizers, and it instantiates ``hub_core`` with the ports listed in :doc:`units`. The FPGA build reads ``rtl/fpga/lib`` in place of ``rtl/core/lib``, so every library SRAM becomes DP16KD block RAM and every clock gate or divider becomes a clock enable. The balls and I/O standards are given in :doc:`pins`, and the clocks in :doc:`clocks_resets`.
+
+Clock generation
+----------------
+
+Each lane PLL multiplies the 125 MHz reference to a 500 MHz VCO. Its CLKOP (250 MHz) feeds the side's ECLKSYNCB, and CLKDIVF divides that edge clock by two into the side's lane clock, so the lane clock and the edge clock keep a fixed phase. The divider is held in reset until its PLL locks. The left PLL also gives the Ethernet transmit clock on CLKOS and its 90 degree copy on CLKOS2. The core PLL gives the SDRAM clock on CLKOP, the core clock on CLKOS and the SDRAM pin clock on CLKOS2.
+
+.. table:: Output phase settings
+
+   ==========  ======  ===  ======  =================================
+   PLL         Output  DIV  CPHASE  Phase
+   ==========  ======  ===  ======  =================================
+   lane        CLKOP   2    1       0
+   lane        CLKOS   4    3       0
+   lane        CLKOS2  4    4       one VCO cycle, 2 ns (90 degrees)
+   core        CLKOP   6    5       0
+   core        CLKOS   10   9       0
+   core        CLKOS2  6    8       three VCO cycles, 5 ns (180 degrees)
+   ==========  ======  ===  ======  =================================
+
+A CPHASE of DIV - 1 is zero phase, and each step above it delays the output by one VCO cycle. The SDRAM pin clock phase of 180 degrees is a starting value, and you set the final one from the SDRAM timing budget.
+
+Lane I/O
+--------
+
+Each receive pair passes through a DELAYF into an IDDRX2F, and each transmit pair is driven by an ODDRX2F. Both gearing cells run on the side's edge clock and lane clock. The table gives the bit order that ``hub_top`` assumes, which matches ``lane_phy`` (bit 0 first on the wire).
+
+.. table:: Gearing bit order
+
+   ============  ============================  ============================
+   Cell          First bit in time             Connected to
+   ============  ============================  ============================
+   IDDRX2F       Q0, then Q1, Q2, Q3           ``lane_rx_bits[4*p + i]`` = Qi
+   ODDRX2F       D0, then D1, D2, D3           Di = ``lane_tx_bits[4*p + i]``
+   IDDRX1F       Q0 (rising edge), then Q1     ``rgmii_rxd_rise`` = Q0
+   ODDRX1F       D0 (high phase), then D1      D0 = ``rgmii_txd_rise``
+   ============  ============================  ============================
+
+The delay line is driven as follows: ``delay_step`` pulses MOVE, DIRECTION is the inverse of ``delay_up`` (DELAYF adds delay while DIRECTION is low), ``delay_reset`` drives LOADN low, and CFLAG returns as ``delay_limit``. The simulation models assume 128 taps of 25 ps. Note that this bit order and the DELAYF direction are the models' assumptions and have not been measured on a device.
+
+Ethernet I/O
+------------
+
+RGMII transmit data and control leave through ODDRX1F on ``gbe_tx_clk``, and TXC leaves through an ODDRX1F on the 90 degree clock with D0 high and D1 low, so TXC rises 2 ns after each data change. Receive data and control enter through IDDRX1F on the receive clock from the RXC pin.
+
+Pins of units not yet built
+---------------------------
+
+The SDRAM controller, the host bridge and the MDIO master are not part of the build yet. Until they are, ``hub_top`` drives their pins to the idle levels below, each through an I/O register.
+
+.. table:: Idle levels
+
+   ==================================  ====================================================
+   Pins                                Level
+   ==================================  ====================================================
+   sdram_clk                           100 MHz from the shifted core PLL output
+   sdram_cke                           low
+   sdram_cs_n, ras_n, cas_n, we_n      high (device deselected, NOP)
+   sdram_ba, sdram_a                   low
+   sdram_dqm                           high
+   sdram_dq, ft_data, mdio             released
+   ft_rd_n, ft_wr_n, ft_oe_n,          high, clocked by ``core_clk`` so that they do not
+   ft_siwu_n                           depend on the FT232H clock
+   mdc                                 low
+   phy_reset_n                         follows the Ethernet transmit reset
+   ==================================  ====================================================
+
+Note that every I/O register starts low after configuration, so the FT232H strobes are low until the core PLL locks and the first core clock edge arrives. The board must hold them high with pull-up resistors.
+
+Resets
+------
+
+Each domain's reset is released by a lib_reset_sync in that domain. Its asynchronous input is the AND of the reset pin, the lock of the PLL that makes the clock, and the domain's request from the register space.
+
+.. table:: Reset sources
+
+   ==============  ===========  =============================  ===================
+   Domain          Clock        PLL lock                       soft_reset bit
+   ==============  ===========  =============================  ===================
+   left lanes      lane_clk[0]  left lane PLL                  0
+   right lanes     lane_clk[1]  right lane PLL                 1
+   core            core_clk     core PLL                       2
+   core, hard      core_clk     core PLL                       none
+   GbE transmit    gbe_tx_clk   left lane PLL                  3
+   GbE receive     gbe_rx_clk   none (RXC pin)                 4
+   SDRAM           sdram_clk    core PLL                       5
+   ==============  ===========  =============================  ===================
+
+Simulation models
+-----------------
+
+The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the primitives that yosys's ``cells_sim.v`` leaves as blackboxes, DP16KD included. ``make test-ecp5`` checks their frequencies, phases, bit order and delay range.
+
+.. table:: ECP5 models
+
+   ==========  =====================================================================================
+   Model       Behaviour
+   ==========  =====================================================================================
+   EHXPLLL     measures CLKI over 64 cycles, then runs every enabled output from the dividers and
+               CPHASE/FPHASE, and raises LOCK with the first output edge. RST stops the outputs.
+   ECLKSYNCB   passes ECLKI, and STOP takes effect while the clock is low
+   CLKDIVF     divides by two only. CDIVX follows CLKI by 1 ps, and a rising ALIGNWD slips one cycle.
+   DELAYF      transport delay of 25 ps per tap, 128 taps, DIRECTION low adds delay, CFLAG high at the
+               end of the range in the current direction
+   IDDRX2F     samples D on both ECLK edges and presents four samples on each SCLK rise, Q0 earliest.
+               ALIGNWD is not modelled.
+   ODDRX2F     latches D3 to D0 on each SCLK rise and sends D0 first, from half an SCLK period after
+               the rise
+   IDDRX1F     Q0 is the rising-edge sample and Q1 the falling-edge sample after it
+   ODDRX1F     D0 during the high phase of SCLK, D1 during the low phase
+   DP16KD      both ports of one width (1 to 36 bits), NORMAL write mode, chip selects tied low,
+               no initial contents
+   ==========  =====================================================================================
+
+Build flow
+----------
+
+The flow is run with make from the repository root. Each stage is redone only when the content of its inputs changes, because a stamp file holds the hash of every input file and the tool version.
+
+.. table:: Flow targets
+
+   ================  ============  ==========================================================================
+   Target            In CI         What it does
+   ================  ============  ==========================================================================
+   lint              yes           verilator over ``rtl/core`` with ``rtl/core/lib``, and over ``rtl/fpga``
+                                   with ``rtl/fpga/lib`` and the yosys ECP5 blackboxes
+   lint-lib          yes           every library cell alone, both views
+   test-lib          yes           FIFO and divider smoke tests in both views
+   test-ecp5         yes           the primitive models
+   check-pins        yes           regenerates the pin plan and compares it with the committed files
+   test-flow-checks  yes           plants an unregistered output, a slow clock and a hold violation and
+                                   sees the checks fail
+   synth             yes           yosys ``synth_ecp5 -nowidelut``, cell counts in
+                                   ``build/flow/utilization.txt``
+   pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
+   pnr               release       full place and route with ``--placer static`` and ``SEED`` (default 1),
+                                   then ``flow/check_timing.py``
+   ================  ============  ==========================================================================
+
+``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC), and its output enable too where one is used. ``flow/check_timing.py`` fails unless every clock in nextpnr's report meets its constraint and the log shows no hold violation. It also lists the worst path of every pair of clocks. nextpnr prints hold results only when a hold check fails, so a passing run has no hold figure to show.
+
+When a unit that ``hub_core`` needs is not in ``rtl/core`` yet, the flow builds a stand-in of the same name from ``build/standin`` and prints its name. Stand-ins are never committed, so a clean checkout fails synthesis until every unit exists.
