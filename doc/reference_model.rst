@@ -17,6 +17,8 @@ Run the commands from ``refmodel`` or put ``refmodel`` on ``PYTHONPATH``. ``gene
    Target                  Set       What it runs
    ======================  ========  ==================================================================
    refmodel-test           CI        the unit tests in ``tests/refmodel`` with pytest
+   refmodel-faults         CI        ``tests/refmodel/break_model.py``, which plants each of its listed
+                                     faults in a copy of the model and fails unless a unit test catches it
    refmodel-cases          CI        ``generate`` on every short case, then ``check`` of the model's
                                      own observation against the expected file
    refmodel-cases-full     release   the same for the cases marked ``"length": "full"``

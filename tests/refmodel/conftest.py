@@ -3,4 +3,6 @@
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "refmodel"))
+# Import the model under test, which the fault runner may point at a planted copy
+REFMODEL = os.environ.get("HUBREF_PATH", os.path.join(os.path.dirname(__file__), "..", "..", "refmodel"))
+sys.path.insert(0, REFMODEL)

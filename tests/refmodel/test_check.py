@@ -13,7 +13,7 @@ from hubref.generate import generate
 from hubref.observe import observation_lines
 from hubref.scenario import Scenario
 
-REFMODEL = os.path.join(os.path.dirname(__file__), "..", "..", "refmodel")
+REFMODEL = os.environ.get("HUBREF_PATH", os.path.join(os.path.dirname(__file__), "..", "..", "refmodel"))
 
 CASE = {
     "name": "check_case", "end_ns": 90000, "connected": [0, 1, 2, 3],

@@ -177,3 +177,15 @@ def test_port_readded_only_between_merges():
                                          {"t": 20000, "port": 2, "do": "resume"},
                                          {"t": 40000, "do": "trigger", "number": 2}]})
     assert [payload & 0xFFFF for ptype, payload in received(recorder, 2, 0)] == [1]
+
+
+def test_register_status_bits():
+    # Read an unused address (status bit 0) and write the read-only HUB_ID (status bit 2)
+    run, recorder = simulate({"end_ns": 40000, "connected": [0],
+                              "events": [{"t": 10000, "do": "slow", "number": 6, "target": "0xF000",
+                                          "accesses": [["read", "0x0099"], ["write", "0x0000", "0x5"],
+                                                       ["read", "0x0000"]]}]})
+    assert received(recorder, 0, 2) == [
+        (HDR, 0xF000000100030006), (DAT, 0xF000009900000000), (DAT, 0xF000000000000005),
+        (DAT, 0xF000000000010100), (TRM, 0xF000000600050000),
+    ]

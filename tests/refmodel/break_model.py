@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+# Planted faults for the reference model tests
+
+import os
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+
+# Each fault is (name, file, original text, replacement)
+FAULTS = [
+    ("crc polynomial", "packets.py", "^ 0x07) & 0xFF", "^ 0x09) & 0xFF"),
+    ("checksum skips a half-word", "packets.py", "for shift in (48, 32, 16, 0):", "for shift in (48, 32, 16):"),
+    ("trigger type and info swapped", "packets.py", "length_field = ((trigger_type & 0xFF) << 8) | (info & 0xFF)",
+     "length_field = ((info & 0xFF) << 8) | (trigger_type & 0xFF)"),
+    ("sub-event version misplaced", "subevent.py", "(SUBEVENT_VERSION << 16)", "(SUBEVENT_VERSION << 8)"),
+    ("block cut ignores TRM", "subevent.py", "if len(current) == BLOCK_PACKETS or ptype == TRM:",
+     "if len(current) == BLOCK_PACKETS:"),
+    ("datagram one word too long", "constants.py", "DATAGRAM_WORDS = 183", "DATAGRAM_WORDS = 184"),
+    ("last flag in the late bit", "hub.py", "flags = (0x80 if last else 0)", "flags = (0x40 if last else 0)"),
+    ("rotation takes a port whole", "hub.py", "key=lambda candidate: (subevent.taken[candidate], candidate)",
+     "key=lambda candidate: (candidate, subevent.taken[candidate])"),
+    ("missing status bit not set", "hub.py", "status |= k.MISSING_STATUS_BIT\n        if channel == TRIGGER",
+     "status |= 0\n        if channel == TRIGGER"),
+    ("merge takes any number", "hub.py", "if number == merge.number:", "if True:"),
+    ("drop leaves the merge waiting", "hub.py", "                if port in merge.waiting:\n                    merge.waiting.discard(port)\n                    merge.missing.add(port)\n            self.replies",
+     "                pass\n            self.replies"),
+    ("rejoin during an open merge", "hub.py", "            if self.channel_idle(channel):\n                self.active",
+     "            if True:\n                self.active"),
+    ("restart not flagged", "hub.py", "                subevent.flags |= se.TRAILER_RESTART\n        if self.late",
+     "                pass\n        if self.late"),
+    ("late header keeps a readout type", "hub.py", "self.emit(late, [se.header_word(self.address, late.number, 0)])",
+     "self.emit(late, [se.header_word(self.address, late.number, 1)])"),
+    ("hub ignores its group", "hub.py", "or target == k.GROUP_BASE + self.registers.group)", ")"),
+    ("register status lost", "hub.py", "            status |= bits\n", "            status |= 0\n"),
+    ("optional items always match", "check.py", "                reached.add(position)\n                if position",
+     "                reached.update(range(position, len(observed) + 1))\n                if position"),
+    ("latency bound too loose", "check.py", "0 <= latency <= limit", "0 <= latency <= limit + 200"),
+    ("drop window too loose", "check.py", "downs[0] <= latest", "downs[0] <= latest + 5000"),
+    ("unparsed lines ignored", "check.py", "        self.result(\"parse\", not bad,", "        self.result(\"parse\", True,"),
+]
+
+
+def run_fault(index, name, filename, original, replacement, workdir):
+    copy = os.path.join(workdir, "fault%02d" % index)
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "refmodel"), copy, ignore=shutil.ignore_patterns("__pycache__"))
+    path = os.path.join(copy, "hubref", filename)
+    with open(path) as handle:
+        text = handle.read()
+    if text.count(original) != 1:
+        return "not applied"
+
+    # Plant the fault and run the unit tests against the copy
+    with open(path, "w") as handle:
+        handle.write(text.replace(original, replacement))
+    environment = dict(os.environ, HUBREF_PATH=copy)
+    result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", HERE],
+                            capture_output=True, text=True, env=environment, cwd=HERE)
+    failed = [line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAILED")]
+    if result.returncode == 0:
+        return "not caught"
+    return "caught by %d: %s" % (len(failed), ", ".join(test.split("::")[-1] for test in failed[:3]))
+
+
+def main():
+    workdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "refmodel", "faults")
+    os.makedirs(workdir, exist_ok=True)
+    missed = 0
+    for index, (name, filename, original, replacement) in enumerate(FAULTS):
+        outcome = run_fault(index, name, filename, original, replacement, workdir)
+        good = outcome.startswith("caught")
+        missed += 0 if good else 1
+        print("%s fault %d (%s): %s" % ("PASS" if good else "FAIL", index, name, outcome), flush=True)
+    print("%d faults, %d caught, %d missed" % (len(FAULTS), len(FAULTS) - missed, missed))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
