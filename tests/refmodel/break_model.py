@@ -50,7 +50,7 @@ def run_fault(index, name, filename, original, replacement, workdir):
     path = os.path.join(copy, "hubref", filename)
     with open(path) as handle:
         text = handle.read()
-    if text.count(original) != 1:
+    if original and text.count(original) != 1:
         return "not applied"
 
     # Plant the fault and run the unit tests against the copy
@@ -62,12 +62,21 @@ def run_fault(index, name, filename, original, replacement, workdir):
     failed = [line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAILED")]
     if result.returncode == 0:
         return "not caught"
+    if not failed:
+        return "tests did not run: " + result.stdout.strip().splitlines()[-1]
     return "caught by %d: %s" % (len(failed), ", ".join(test.split("::")[-1] for test in failed[:3]))
 
 
 def main():
-    workdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "refmodel", "faults")
+    workdir = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "refmodel", "faults"))
     os.makedirs(workdir, exist_ok=True)
+
+    # Require the unchanged copy to pass, so a fault is never counted as caught by a broken setup
+    outcome = run_fault(99, "none", "packets.py", "", "", workdir)
+    good = outcome == "not caught"
+    print("%s baseline: %s" % ("PASS" if good else "FAIL", "unchanged copy passes" if good else outcome), flush=True)
+    if outcome != "not caught":
+        return 1
     missed = 0
     for index, (name, filename, original, replacement) in enumerate(FAULTS):
         outcome = run_fault(index, name, filename, original, replacement, workdir)
