@@ -42,7 +42,7 @@ module gbe_arp (
             reply_sent <= 1'b0;
 
             // take request
-            if (request && !active && request_target_ip == local_ip) begin
+            if (request && !active && !frame_start && request_target_ip == local_ip) begin
                 peer_mac    <= request_sender_mac;
                 peer_ip     <= request_sender_ip;
                 frame_valid <= 1'b1;
@@ -70,7 +70,34 @@ module gbe_arp (
         local_mac, local_ip, peer_mac, peer_ip
     };
 
-    assign frame_byte = reply[(REPLY_BYTES - 1 - index) * 8 +: 8];
+    // Present each reply byte from a register, loaded when the previous one
+    // is taken. The position returns to zero at the end of every reply.
+    wire [REPLY_BYTES*8-1:0] reply_in_order;
+    reg  [7:0]               reply_byte;
+    reg  [5:0]               next_position;
+
+    genvar byte_number;
+    generate
+        for (byte_number = 0; byte_number < REPLY_BYTES; byte_number = byte_number + 1) begin : order
+            assign reply_in_order[byte_number*8 +: 8] = reply[(REPLY_BYTES - 1 - byte_number)*8 +: 8];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reply_byte    <= 8'h00;
+            next_position <= 6'd0;
+        end else begin
+            if (frame_start || (active && frame_take))
+                reply_byte <= reply_in_order[next_position*8 +: 8];
+            if (active && frame_take && frame_end)
+                next_position <= 6'd0;
+            else if (frame_start || (active && frame_take))
+                next_position <= next_position + 6'd1;
+        end
+    end
+
+    assign frame_byte = reply_byte;
     assign frame_end  = (index == REPLY_BYTES - 1);
 
 endmodule

@@ -49,7 +49,7 @@ module gbe_framer (
     reg  [31:0] fill_seq;
     reg         fill_late;
 
-    wire fill_room = !slot_full[fill_slot];
+    reg  fill_room;
     wire fill_abort = filling && word_valid && word_tag == TAG_START;
 
     assign word_ready = filling ? (word_tag != TAG_START && fill_room)
@@ -70,11 +70,27 @@ module gbe_framer (
     reg  [7:0]  read_pointer;
     reg  [63:0] current_word;
     reg  [15:0] identification;
-    reg  [18:0] config_sum;
-    reg  [18:0] header_sum;
-    reg  [16:0] folded_sum;
-    reg  [15:0] header_checksum;
     wire        send_done = send_active && frame_take && frame_end;
+
+    // Keep the room flag of the next fill slot in a register, because it
+    // gates the FIFO read.
+    reg [3:0] slot_full_next;
+    wire [1:0] fill_slot_next = fill_close ? fill_slot + 2'd1 : fill_slot;
+
+    always @(*) begin
+        slot_full_next = slot_full;
+        if (send_done)
+            slot_full_next[send_slot] = 1'b0;
+        if (fill_close)
+            slot_full_next[fill_slot] = 1'b1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            fill_room <= 1'b1;
+        else
+            fill_room <= !slot_full_next[fill_slot_next];
+    end
 
     // track slots
     integer slot;
@@ -90,10 +106,8 @@ module gbe_framer (
                 slot_index[slot] <= 16'h0;
             end
         end else begin
-            if (send_done)
-                slot_full[send_slot] <= 1'b0;
+            slot_full <= slot_full_next;
             if (fill_close) begin
-                slot_full[fill_slot]  <= 1'b1;
                 slot_words[fill_slot] <= close_words;
                 slot_seq[fill_slot]   <= fill_seq;
                 slot_index[fill_slot] <= fill_index;
@@ -127,7 +141,7 @@ module gbe_framer (
                 fill_count <= fill_count + 8'd1;
 
             if (fill_close) begin
-                fill_slot  <= fill_slot + 2'd1;
+                fill_slot  <= fill_slot_next;
                 fill_count <= 8'd0;
                 fill_index <= fill_index + 16'h1;
             end
@@ -139,10 +153,12 @@ module gbe_framer (
 
     // frame buffer
     wire [63:0] read_word;
-    wire        read_enable = frame_start ||
-                              (send_active && frame_take &&
-                               (send_index == HEADER_BYTES - 1 ||
-                                (send_index >= HEADER_BYTES && send_index[2:0] == 3'd1)));
+    reg         fetch_first;
+    wire        word_boundary = send_active && frame_take &&
+                                (send_index == HEADER_BYTES - 1 ||
+                                 (send_index >= HEADER_BYTES && send_index[2:0] == 3'd1));
+    reg         boundary_seen;
+    wire        read_enable = fetch_first || boundary_seen;
 
     lib_sram_sdp #(
         .WIDTH (64),
@@ -153,9 +169,28 @@ module gbe_framer (
         .wr_addr ({fill_slot, fill_count}),
         .wr_data (word_body),
         .rd_en   (read_enable),
-        .rd_addr ({send_slot, frame_start ? 8'd0 : read_pointer}),
+        .rd_addr ({send_slot, read_pointer}),
         .rd_data (read_word)
     );
+
+    // Read the next word one cycle after a word boundary and catch the data
+    // in a register of its own, because the block RAM output is late. The
+    // word is ready five cycles before it is needed.
+    reg        read_done;
+    reg [63:0] next_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done     <= 1'b0;
+            boundary_seen <= 1'b0;
+            next_word     <= 64'h0;
+        end else begin
+            read_done     <= read_enable;
+            boundary_seen <= word_boundary;
+            if (read_done)
+                next_word <= read_word;
+        end
+    end
 
     // Data byte k sits at send_index 50 + k, so a word ends where
     // send_index[2:0] is 1 and the next word is loaded then.
@@ -169,51 +204,94 @@ module gbe_framer (
             current_word    <= 64'h0;
             identification  <= 16'h0;
             datagram_sent   <= 1'b0;
+            fetch_first     <= 1'b0;
         end else begin
             datagram_sent <= 1'b0;
+            fetch_first   <= frame_start;
 
             if (frame_start) begin
                 send_active     <= 1'b1;
                 send_index      <= 11'd0;
                 send_last_index <= 11'd49 + {slot_words[send_slot], 3'b000};
-                read_pointer    <= 8'd1;
-            end else if (send_active && frame_take) begin
-                send_index <= send_index + 11'd1;
-                if (read_enable) begin
-                    current_word <= read_word;
+                read_pointer    <= 8'd0;
+            end else begin
+                if (read_enable)
                     read_pointer <= read_pointer + 8'd1;
-                end else if (send_index >= HEADER_BYTES) begin
-                    current_word <= {current_word[55:0], 8'h00};
-                end
-                if (frame_end) begin
-                    send_active    <= 1'b0;
-                    send_slot      <= send_slot + 2'd1;
-                    identification <= identification + 16'h1;
-                    datagram_sent  <= 1'b1;
+
+                if (send_active && frame_take) begin
+                    send_index <= send_index + 11'd1;
+                    if (word_boundary)
+                        current_word <= next_word;
+                    else if (send_index >= HEADER_BYTES)
+                        current_word <= {current_word[55:0], 8'h00};
+                    if (frame_end) begin
+                        send_active    <= 1'b0;
+                        send_slot      <= send_slot + 2'd1;
+                        identification <= identification + 16'h1;
+                        datagram_sent  <= 1'b1;
+                    end
                 end
             end
         end
     end
 
-    // header fields
-    wire [7:0]  words        = slot_words[send_slot];
-    wire [15:0] ip_length    = 16'd36 + {5'b0, words, 3'b000};
-    wire [15:0] udp_length   = 16'd16 + {5'b0, words, 3'b000};
-    wire [7:0]  flags        = {slot_last[send_slot], slot_late[send_slot], 6'b0};
+    // Hold the header fields of the frame being sent
+    reg  [15:0] ip_length;
+    reg  [15:0] udp_length;
+    reg  [31:0] header_seq;
+    reg  [15:0] header_index;
+    reg  [7:0]  header_flags;
+    reg         in_header;
 
-    // Sum the IPv4 header in a pipeline. Its inputs settle at least 32 cycles
-    // before the checksum bytes leave (preamble plus 24 header bytes), and the
-    // pipeline needs four.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            ip_length    <= 16'h0;
+            udp_length   <= 16'h0;
+            header_seq   <= 32'h0;
+            header_index <= 16'h0;
+            header_flags <= 8'h0;
+            in_header    <= 1'b0;
+        end else if (frame_start) begin
+            ip_length    <= 16'd36 + {5'b0, slot_words[send_slot], 3'b000};
+            udp_length   <= 16'd16 + {5'b0, slot_words[send_slot], 3'b000};
+            header_seq   <= slot_seq[send_slot];
+            header_index <= slot_index[send_slot];
+            header_flags <= {slot_last[send_slot], slot_late[send_slot], 6'b0};
+            in_header    <= 1'b1;
+        end else if (send_active && frame_take && send_index == HEADER_BYTES - 1) begin
+            in_header <= 1'b0;
+        end
+    end
+
+    // Sum the IPv4 header in a pipeline with one adder per stage. Its inputs
+    // settle at least 31 cycles before the checksum bytes leave (preamble plus
+    // 24 header bytes), and the pipeline needs six.
+    reg  [16:0] source_sum;
+    reg  [16:0] destination_sum;
+    reg  [17:0] address_sum;
+    reg  [18:0] config_sum;
+    reg  [16:0] length_sum;
+    reg  [18:0] header_sum;
+    reg  [16:0] folded_sum;
+    reg  [15:0] header_checksum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_sum      <= 17'h0;
+            destination_sum <= 17'h0;
+            address_sum     <= 18'h0;
             config_sum      <= 19'h0;
+            length_sum      <= 17'h0;
             header_sum      <= 19'h0;
             folded_sum      <= 17'h0;
             header_checksum <= 16'h0;
         end else begin
-            config_sum      <= 19'h0C511 + {3'b0, source_ip[31:16]} + {3'b0, source_ip[15:0]} +
-                               {3'b0, destination_ip[31:16]} + {3'b0, destination_ip[15:0]};
-            header_sum      <= config_sum + {3'b0, ip_length} + {3'b0, identification};
+            source_sum      <= {1'b0, source_ip[31:16]} + {1'b0, source_ip[15:0]};
+            destination_sum <= {1'b0, destination_ip[31:16]} + {1'b0, destination_ip[15:0]};
+            address_sum     <= {1'b0, source_sum} + {1'b0, destination_sum};
+            config_sum      <= {1'b0, address_sum} + 19'h0C511;
+            length_sum      <= {1'b0, ip_length} + {1'b0, identification};
+            header_sum      <= config_sum + {2'b0, length_sum};
             folded_sum      <= {1'b0, header_sum[15:0]} + {14'h0, header_sum[18:16]};
             header_checksum <= ~(folded_sum[15:0] + {15'h0, folded_sum[16]});
         end
@@ -224,12 +302,39 @@ module gbe_framer (
         8'h45, 8'h00, ip_length, identification, 16'h4000, 8'h40, 8'h11, header_checksum,
         source_ip, destination_ip,
         source_port, destination_port, udp_length, 16'h0000,
-        slot_seq[send_slot], slot_index[send_slot], flags, 8'h01
+        header_seq, header_index, header_flags, 8'h01
     };
 
+    // Present each header byte from a register, loaded when the previous
+    // byte is taken, so the MAC sees no wide multiplexer in front of it.
+    // The position returns to zero at the end of every frame.
+    wire [HEADER_BYTES*8-1:0] header_in_order;
+    reg  [7:0]                header_byte;
+    reg  [5:0]                next_position;
+
+    genvar byte_number;
+    generate
+        for (byte_number = 0; byte_number < HEADER_BYTES; byte_number = byte_number + 1) begin : order
+            assign header_in_order[byte_number*8 +: 8] = header[(HEADER_BYTES - 1 - byte_number)*8 +: 8];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_byte   <= 8'h00;
+            next_position <= 6'd0;
+        end else begin
+            if (frame_start || (in_header && frame_take))
+                header_byte <= header_in_order[next_position*8 +: 8];
+            if (send_done)
+                next_position <= 6'd0;
+            else if (frame_start || (in_header && frame_take))
+                next_position <= next_position + 6'd1;
+        end
+    end
+
     assign frame_valid = slot_full[send_slot] && !send_active && enable;
-    assign frame_byte  = (send_index < HEADER_BYTES) ? header[(HEADER_BYTES - 1 - send_index) * 8 +: 8]
-                                                     : current_word[63:56];
+    assign frame_byte  = in_header ? header_byte : current_word[63:56];
     assign frame_end   = (send_index == send_last_index);
 
 endmodule

@@ -67,11 +67,37 @@ module gbe_mac_rx (
     wire [31:0] sender_ip   = head[10*8 +: 32];
     wire [31:0] target_ip   = head[ 0*8 +: 32];
 
-    wire frame_end  = (state == BODY) && !rx_dv;
-    wire frame_good = frame_end && !coding_error && (position >= 11'd64) && (crc == CRC_RESIDUE);
-    wire is_arp     = (ether_type == 16'h0806) && (arp_fixed == 64'h0001_0800_0604_0001);
-    wire is_pause   = (destination == 48'h0180C2000001) && (ether_type == 16'h8808) &&
-                      (pause_code == 16'h0001);
+    wire frame_end = (state == BODY) && !rx_dv;
+
+    // Register the frame checks one cycle after the end, because the header
+    // compares and the CRC residue together are too deep for one cycle.
+    reg ending;
+    reg crc_match;
+    reg length_match;
+    reg clean;
+    reg is_arp;
+    reg is_pause;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ending       <= 1'b0;
+            crc_match    <= 1'b0;
+            length_match <= 1'b0;
+            clean        <= 1'b0;
+            is_arp       <= 1'b0;
+            is_pause     <= 1'b0;
+        end else begin
+            ending       <= frame_end;
+            crc_match    <= (crc == CRC_RESIDUE);
+            length_match <= (position >= 11'd64);
+            clean        <= !coding_error;
+            is_arp       <= (ether_type == 16'h0806) && (arp_fixed == 64'h0001_0800_0604_0001);
+            is_pause     <= (destination == 48'h0180C2000001) && (ether_type == 16'h8808) &&
+                            (pause_code == 16'h0001);
+        end
+    end
+
+    wire frame_good = ending && crc_match && length_match && clean;
 
     // track frame
     always @(posedge clk or negedge rst_n) begin
@@ -138,7 +164,7 @@ module gbe_mac_rx (
         end else begin
             arp_seen    <= frame_good && is_arp;
             pause_seen  <= frame_good && is_pause;
-            frame_error <= frame_end && !frame_good;
+            frame_error <= ending && !frame_good;
             if (frame_good && is_arp) begin
                 arp_sender_mac <= sender_mac;
                 arp_sender_ip  <= sender_ip;

@@ -71,11 +71,27 @@ module gbe_mac_tx (
     reg  [1:0]  a_fcs_index;
 
     // Decide in the last gap cycle as well, so back-to-back frames keep
-    // exactly twelve idle bytes.
-    wire can_start   = (state == IDLE) || (state == GAP && count == GAP_BYTES - 4'd1);
-    wire go          = can_start && enable && !paused;
-    assign arp_start      = go && arp_valid;
-    assign datagram_start = go && !arp_valid && datagram_valid;
+    // exactly twelve idle bytes. The source hears of it one cycle later,
+    // which still leaves it seven preamble cycles before its first byte.
+    wire can_start       = (state == IDLE) || (state == GAP && count == GAP_BYTES - 4'd1);
+    wire go              = can_start && enable && !paused;
+    wire choose_arp      = go && arp_valid;
+    wire choose_datagram = go && !arp_valid && datagram_valid;
+    reg  arp_chosen;
+    reg  datagram_chosen;
+
+    assign arp_start      = arp_chosen;
+    assign datagram_start = datagram_chosen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arp_chosen      <= 1'b0;
+            datagram_chosen <= 1'b0;
+        end else begin
+            arp_chosen      <= choose_arp;
+            datagram_chosen <= choose_datagram;
+        end
+    end
 
     wire       in_body     = (state == BODY);
     assign arp_take       = in_body && use_arp;
@@ -155,10 +171,10 @@ module gbe_mac_tx (
                         count <= count + 4'd1;
                     if (state == GAP && count == GAP_BYTES - 4'd1)
                         state <= IDLE;
-                    if (arp_start || datagram_start) begin
+                    if (choose_arp || choose_datagram) begin
                         state   <= PREAMBLE;
                         count   <= 4'd0;
-                        use_arp <= arp_start;
+                        use_arp <= choose_arp;
                     end
                 end
             endcase

@@ -62,9 +62,10 @@ module gbe_port (
     end
 
     // bridge to transmit clock
-    wire        word_valid;
+    wire        fifo_read_valid;
+    wire        fifo_read_ready;
+    wire [65:0] fifo_read_data;
     wire        word_ready;
-    wire [65:0] word_data;
     wire [9:0]  write_level_unused;
     wire [9:0]  read_level_unused;
 
@@ -81,11 +82,30 @@ module gbe_port (
         .wr_level (write_level_unused),
         .rd_clk   (gbe_tx_clk),
         .rd_rst_n (gbe_tx_rst_n),
-        .rd_valid (word_valid),
-        .rd_ready (word_ready),
-        .rd_data  (word_data),
+        .rd_valid (fifo_read_valid),
+        .rd_ready (fifo_read_ready),
+        .rd_data  (fifo_read_data),
         .rd_level (read_level_unused)
     );
+
+    // Register the FIFO output, because the block RAM read data arrives late
+    // in the cycle and the framer decodes the tag of every word.
+    reg         word_valid;
+    reg  [65:0] word_data;
+
+    assign fifo_read_ready = !word_valid || word_ready;
+
+    always @(posedge gbe_tx_clk or negedge gbe_tx_rst_n) begin
+        if (!gbe_tx_rst_n) begin
+            word_valid <= 1'b0;
+            word_data  <= 66'h0;
+        end else begin
+            if (fifo_read_ready)
+                word_valid <= fifo_read_valid;
+            if (fifo_read_ready && fifo_read_valid)
+                word_data <= fifo_read_data;
+        end
+    end
 
     // copy configuration
     wire                    between_frames;
