@@ -139,6 +139,26 @@ Sub-event builder to gigabit port
    event_seq    out  32     sub-event sequence number, stable for the whole sub-event
    ===========  ===  =====  ==========================================================================
 
+The register block drives the configuration of ``gbe_port`` and reads its status, all in ``core_clk``.
+
+.. table:: gbe_port configuration and status (core_clk)
+
+   =======================  ===  =====  ==========================================================
+   Port                     Dir  Width  Meaning
+   =======================  ===  =====  ==========================================================
+   config_source_mac        in   48     the hub's MAC address
+   config_source_ip         in   32     the hub's IPv4 address, answered by ARP
+   config_source_port       in   16     UDP source port
+   config_destination_mac   in   48     event-builder MAC address
+   config_destination_ip    in   32     event-builder IPv4 address
+   config_destination_port  in   16     UDP destination port
+   config_enable            in   1      send datagrams and ARP replies
+   status_frames_sent       out  32     datagram frames sent
+   status_pause_frames      out  32     PAUSE frames received
+   status_fcs_errors        out  32     received frames dropped for a bad FCS, RX_ER or a short length
+   status_arp_replies       out  32     ARP replies sent
+   =======================  ===  =====  ==========================================================
+
 ``gbe_port`` takes this stream through a dual-clock FIFO into ``gbe_tx_clk``, cuts it into datagrams, and drives RGMII through the I/O cells as rising-edge and falling-edge nibbles (``rgmii_txd_rise``, ``rgmii_txd_fall``, ``rgmii_tx_ctl_rise``, ``rgmii_tx_ctl_fall``, and the same names with ``rx`` on ``gbe_rx_clk``). Its receive side checks the FCS, answers ARP requests for the hub's IP address, and obeys PAUSE frames, which are the event builder's back-pressure.
 
 Hub core and top level
