@@ -1,6 +1,7 @@
 # Observation log from a model run
 
 from .constants import TYPE_NAMES, TRIGGER, HDR
+from .subevent import build_frame
 
 
 def observation_lines(run, recorder):
@@ -12,8 +13,10 @@ def observation_lines(run, recorder):
                 lines.append((time, "%d %d trig_last %d" % (time, port, payload & 0xFFFF)))
     for number, time in run.uplink_trigger_slots().items():
         lines.append((time, "%d 0 trig_first %d" % (time, number)))
-    for time, data, _ in recorder.datagrams:
+    for index, (time, data, _) in enumerate(recorder.datagrams):
         lines.append((time, "%d gbe udp %s" % (time, data.hex())))
+        frame = build_frame(run.scenario.settings, data, index)
+        lines.append((time, "%d gbe frame %s" % (time, frame.hex())))
     for time, port, state in recorder.links:
         lines.append((time, "%d %d link %s" % (time, port, state)))
     lines.sort(key=lambda item: item[0])

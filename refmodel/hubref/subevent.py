@@ -99,3 +99,15 @@ def frame_fields(frame):
         "udp_length": int.from_bytes(udp[4:6], "big"), "udp_checksum": int.from_bytes(udp[6:8], "big"),
         "payload": frame[42:],
     }
+
+
+def build_frame(settings, payload, identification):
+    # Wrap a UDP payload in UDP, IPv4 and Ethernet headers
+    udp = settings["udp_port"].to_bytes(2, "big") + settings["dest_udp_port"].to_bytes(2, "big")
+    udp += (8 + len(payload)).to_bytes(2, "big") + bytes(2)
+    total = 20 + len(udp) + len(payload)
+    ip = bytes([0x45, 0]) + total.to_bytes(2, "big") + (identification & 0xFFFF).to_bytes(2, "big")
+    ip += bytes([0x40, 0, 64, 17, 0, 0]) + parse_ip(settings["ip"]) + parse_ip(settings["dest_ip"])
+    ip = ip[:10] + ip_checksum(ip).to_bytes(2, "big") + ip[12:]
+    ethernet = parse_mac(settings["dest_mac"]) + parse_mac(settings["mac"]) + bytes([0x08, 0x00])
+    return ethernet + ip + udp + payload

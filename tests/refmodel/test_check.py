@@ -140,3 +140,17 @@ def test_command_line_exit_status(generated, tmp_path):
     result = subprocess.run(command, capture_output=True, text=True, env=environment)
     assert result.returncode == 1
     assert result.stdout.splitlines()[-1].endswith("1 failed")
+
+
+def test_frame_headers(generated):
+    outdir, expected, lines = generated
+    good, output = check_lines(expected, lines)
+    assert "PASS frame 0" in output
+    index = next(index for index, line in enumerate(lines) if " gbe frame " in line)
+    time, _, _, data = lines[index].split()
+    frame = bytearray.fromhex(data)
+    frame[22] = 63
+    changed = list(lines)
+    changed[index] = "%s gbe frame %s" % (time, frame.hex())
+    good, output = check_lines(expected, changed)
+    assert "FAIL frame 0: TTL, IPv4 header checksum" in output
