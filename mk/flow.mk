@@ -124,6 +124,8 @@ lint-fpga: $(ECP5_BLACKBOX)
 	@echo "lint-fpga: passed"
 
 # Redo a stage only when the content of its inputs changes, not their dates.
+.PRECIOUS: $(FLOW_BUILD)/%.inputs
+
 $(FLOW_BUILD)/%.inputs: flow-inputs-force
 	@mkdir -p $(FLOW_BUILD)
 	@{ echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
@@ -133,7 +135,7 @@ STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
 STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
-STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py
+STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) seed $(SEED)
 
 synth: $(FLOW_BUILD)/hub_top.json
@@ -149,7 +151,9 @@ $(FLOW_BUILD)/hub_top.json: $(FLOW_BUILD)/synth.inputs
 
 pack: $(FLOW_BUILD)/packed.stamp
 
-$(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs $(FLOW_BUILD)/hub_top.json
+$(FLOW_BUILD)/pack.inputs $(FLOW_BUILD)/pnr.inputs: $(FLOW_BUILD)/hub_top.json
+
+$(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs
 	@echo "pack: nextpnr-ecp5 --pack-only"
 	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --pack-only \
 	    --write $(FLOW_BUILD)/packed.json --log $(FLOW_BUILD)/pack.log --quiet || { tail -30 $(FLOW_BUILD)/pack.log; exit 1; }
@@ -158,12 +162,13 @@ $(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs $(FLOW_BUILD)/hub_top.json
 
 pnr: $(FLOW_BUILD)/pnr.stamp
 
-$(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs $(FLOW_BUILD)/hub_top.json
+$(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer static --seed $(SEED)"
 	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer static --seed $(SEED) \
 	    --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
 	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
 	    --log $(FLOW_BUILD)/pnr.log --quiet || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }
+	@python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800
 	@python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log
 	@touch $@
 
