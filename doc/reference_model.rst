@@ -315,6 +315,7 @@ Limits of the model
 -------------------
 
 - Corrupted ordered sets change neither content nor timing in the model. The checks of those cases rest on content and trigger latency.
+- A bad EOB checksum (block flag bit 2) cannot be injected, since the stimulus has no event for it.
 - The hub's status counters (0x0020 to 0x0028), PORT_LOCK and SOFT_RESET are not modelled, and ``generate`` refuses a case that reads or writes them.
 - Trace capture, the SDRAM and the host bridge are not modelled, so the ``sdram`` and ``host`` reset cases check only that every other output is unchanged.
 - The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench.

@@ -57,6 +57,7 @@ class SubEvent:
         self.pending_words = []
         self.fragment_index = 0
         self.started = False
+        self.sums = {}
         self.serial = next(SubEvent.serials)
 
 
@@ -536,8 +537,18 @@ class Hub:
         self.blocks[port].popleft()
         self.release_block(port, block)
         subevent.taken[port] += 1
+
+        # Compare the TRM checksum with the DAT half-words of the whole transfer
+        if block.first:
+            subevent.sums[port] = 0
+        if port in subevent.sums:
+            dats = [payload for ptype, payload in block.packets if ptype == DAT]
+            subevent.sums[port] = (subevent.sums[port] + pk.dat_checksum(dats)) & 0xFFFF
         if block.last:
-            subevent.status |= pk.trm_fields(block.packets[-1][1])["status"]
+            trailer = pk.trm_fields(block.packets[-1][1])
+            subevent.status |= trailer["status"]
+            if port in subevent.sums and trailer["checksum"] != subevent.sums[port]:
+                subevent.errors.add(port)
         self.emit(subevent, words)
         return True
 

@@ -39,6 +39,8 @@ FAULTS = [
      "                reached.update(range(position, len(observed) + 1))\n                if position"),
     ("latency bound too loose", "check.py", "0 <= latency <= limit", "0 <= latency <= limit + 200"),
     ("drop window too loose", "check.py", "downs[0] <= latest", "downs[0] <= latest + 5000"),
+    ("TRM checksum not compared", "hub.py", 'if port in subevent.sums and trailer["checksum"] != subevent.sums[port]:',
+     "if False:"),
     ("TTL not checked", "check.py", 'if fields["ttl"] != 64:', "if False:"),
     ("unparsed lines ignored", "check.py", "        self.result(\"parse\", not bad,", "        self.result(\"parse\", True,"),
 ]

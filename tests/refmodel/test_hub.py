@@ -189,3 +189,14 @@ def test_register_status_bits():
         (HDR, 0xF000000100030006), (DAT, 0xF000009900000000), (DAT, 0xF000000000000005),
         (DAT, 0xF000000000010100), (TRM, 0xF000000600050000),
     ]
+
+
+def test_trm_checksum_error_marks_the_port():
+    # Port 2 sends one DAT of 0x0001000100010001 with a TRM checksum of 5 instead of 4
+    packets = [["HDR", "0102000100010003"], ["DAT", "0001000100010001"], ["TRM", "0102000300000005"]]
+    run, recorder = simulate({"end_ns": 40000, "connected": [0, 2],
+                              "front_ends": {"2": {"auto": False}},
+                              "events": [{"t": 10000, "do": "readout", "number": 3},
+                                         {"t": 14000, "port": 2, "do": "send", "channel": 1, "packets": packets}]})
+    words = words_of(recorder)
+    assert words[0][-2] == 0xE0F5000000040000
