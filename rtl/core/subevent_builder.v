@@ -156,8 +156,8 @@ module subevent_builder #(
     // Time-outs and drops
     // The first expiry marks the ports that never answered. After it the timer
     // restarts on every packet taken, and a second expiry marks every port left.
-    wire        open_timed_out = open && elapsed >= readout_timeout_us;
-    wire        late_timed_out = late && late_elapsed >= readout_timeout_us;
+    reg         open_timed_out;
+    reg         late_timed_out;
     wire [11:0] dropped = open ? (pending & lost) : 12'h000;
     wire [11:0] expired = open_timed_out ? (pending & (inactivity ? 12'hFFF : ~checked)) : 12'h000;
     wire        abort_open = !late && (dropped[current] || expired[current]);
@@ -220,6 +220,19 @@ module subevent_builder #(
         for (l = 11; l >= 0; l = l - 1)
             if (live_pending[l])
                 lowest_pending = l[3:0];
+    end
+
+    // Compare the timers one cycle ahead, so no adder sits on the take path
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_timed_out <= 1'b0;
+            late_timed_out <= 1'b0;
+        end else begin
+            open_timed_out <= open && state != STATE_CLOSE && !open_timed_out && !(inactivity && take) &&
+                              elapsed >= readout_timeout_us;
+            late_timed_out <= late && state != STATE_LATE_CLOSE && !late_timed_out &&
+                              late_elapsed >= readout_timeout_us;
+        end
     end
 
     // Block memory, four slots of 128 words
