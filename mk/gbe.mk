@@ -10,7 +10,7 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 VERILATOR ?= verilator
 
-.PHONY: gbe-lint gbe-smoke gbe-ooc gbe-sources
+.PHONY: gbe-lint gbe-smoke gbe-faults gbe-ooc gbe-sources
 
 CI_TARGETS += gbe-lint gbe-smoke
 RELEASE_TARGETS += gbe-ooc
@@ -35,6 +35,12 @@ gbe-smoke: gbe-sources
 	@! grep -q 'ERROR' $(GBE_BUILD)/smoke.log || { echo "gbe-smoke: errors in $(GBE_BUILD)/smoke.log"; exit 1; }
 	@grep -q '^GBE SMOKE PASS' $(GBE_BUILD)/smoke.log || { echo "gbe-smoke: no pass line"; exit 1; }
 	@echo "gbe-smoke: passed"
+
+# Plant known faults in copies of the port and expect the smoke testbench to
+# catch each one (about eight minutes, outside CI).
+gbe-faults: gbe-sources
+	@mkdir -p $(GBE_BUILD)
+	@tb/unit/gbe/plant_faults.sh $(GBE_BUILD)
 
 # Synthesize the port alone and place it out of context with every clock a
 # third above its rate (transmit and receive 167 MHz, core 80 MHz).
