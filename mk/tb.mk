@@ -4,7 +4,7 @@ TB_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-WIDTH -Wn
 	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PROCASSINIT -Wno-ZERODLY -Wno-MULTITOP -Itb
 TB_LOOPBACK_SOURCES := tb/loopback_tb.sv tb/far_end.sv tb/far_end_code.sv
 
-.PHONY: tb-loopback tb-short tb-full
+.PHONY: tb-loopback tb-loopback-planted tb-loopback-icarus tb-short tb-full
 
 $(TB_BUILD)/loopback/loopback_tb: $(TB_LOOPBACK_SOURCES)
 	@echo "tb: building the loopback bench"
@@ -16,11 +16,21 @@ $(TB_BUILD)/loopback/loopback_tb: $(TB_LOOPBACK_SOURCES)
 tb-loopback: $(TB_BUILD)/loopback/loopback_tb
 	python3 tb/loopback.py --binary $(TB_BUILD)/loopback/loopback_tb --work $(TB_BUILD)/loopback
 
+tb-loopback-planted:
+	python3 tb/loopback_planted.py $(TB_BUILD)/planted
+
+$(TB_BUILD)/icarus/loopback.vvp: $(TB_LOOPBACK_SOURCES)
+	@mkdir -p $(TB_BUILD)/icarus
+	iverilog -g2012 -Itb -s loopback_tb -o $@ tb/loopback_tb.sv tb/far_end.sv
+
+tb-loopback-icarus: $(TB_BUILD)/icarus/loopback.vvp
+	python3 tb/loopback.py --binary "vvp -n $<" --work $(TB_BUILD)/icarus
+
 tb-short:
 	python3 tb/run_case.py --build $(TB_BUILD)/hub --length short
 
 tb-full:
 	python3 tb/run_case.py --build $(TB_BUILD)/hub --length full
 
-CI_TARGETS += tb-loopback tb-short
-RELEASE_TARGETS += tb-full
+CI_TARGETS += tb-loopback tb-loopback-planted tb-short
+RELEASE_TARGETS += tb-full tb-loopback-icarus

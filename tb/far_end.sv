@@ -28,6 +28,9 @@ module far_end #(
   localparam [3:0] DAT = 4'd0, HDR = 4'd1, TRM = 4'd2, EOB = 4'd3, ACK = 4'd4;
   localparam [7:0] IDL = 8'h3C, RTR = 8'h5A, RSM = 8'h96, STU = 8'hC3;
 
+  reg trace = 1'b0;
+  initial trace = $test$plusargs("trace_lanes");
+
   // statistics
   integer sent_packets = 0, replayed_packets = 0, received_packets = 0;
   integer slot_errors = 0, rtr_sent = 0, rsm_sent = 0, rtr_received = 0, rsm_received = 0;
@@ -481,9 +484,6 @@ module far_end #(
   reg        rx_synced = 1'b0;
   integer    packets_since_set = 0;
   reg        error_since_set = 1'b0;
-
-  reg trace = 1'b0;
-  initial trace = $test$plusargs("trace_lanes");
 
   task automatic slot_error_found;
     if (trace) $display("TRACE %0t %0d slot error index %0d link %0d", $time, PORT, rx_index, link_up);
@@ -953,14 +953,12 @@ module far_end #(
     end
   end
 
-  final report();
-
   // Report counters at the end of the run.
-  task automatic report;
+  final begin
     $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,
       new_sessions, resumed_sessions, link_ups, duplicates, corruptions, protocol_errors);
-  endtask
+  end
 
 endmodule

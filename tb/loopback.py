@@ -3,6 +3,7 @@
 import argparse
 import random
 import re
+import shlex
 import subprocess
 import sys
 
@@ -111,7 +112,7 @@ def build_stimulus(seed):
 
 
 def run(binary, stimulus_path, seed):
-    command = [binary, "+stim=" + stimulus_path, "+end_ns=%d" % END_NS, "+error_from_ns=10000",
+    command = shlex.split(binary) + ["+stim=" + stimulus_path, "+end_ns=%d" % END_NS, "+error_from_ns=10000",
                "+error_to_ns=150000", "+error_interval_ns=15000", "+seed=%d" % seed]
     print("loopback: running %s" % " ".join(command), flush=True)
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)

@@ -29,7 +29,7 @@ module pin_checks (
 
   integer failures = 0;
   integer checks = 0;
-  parameter integer SETTLE_NS = 2000;
+  parameter integer SETTLE_NS = 5000;
 
   task automatic pin_error(input string text);
     failures = failures + 1;

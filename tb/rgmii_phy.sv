@@ -301,8 +301,10 @@ module rgmii_phy #(
 
   // Report the port at the end and fail an ARP request left unanswered.
   final begin
-    if (arp_waiting && $time - arp_time > 64'd40000000)
-      frame_error("no ARP reply within 40 us");
+    if (arp_waiting && $time - arp_time > 64'd40000000) begin
+      frame_errors = frame_errors + 1;
+      $display("ERROR %0t rgmii_phy: no ARP reply within 40 us", $time);
+    end
     $display("STATS gbe frames=%0d datagrams=%0d errors=%0d pause_sent=%0d arp_requests=%0d arp_replies=%0d",
       frames_received, datagrams, frame_errors, pause_sent, arp_requests, arp_replies);
   end
