@@ -31,7 +31,7 @@ How the model works
 
 Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
 
-Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active and records every packet they send. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus four times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
+Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active and records every packet they send. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
 
 .. table:: Timing corners
 
@@ -42,6 +42,7 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    late_detect   lock loss seen 9 us after a drop
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
+   slow_rejoin   10 us from resume, restart or reset end to link up
    ============  =====================================================================
 
 Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays (1 us or more in every case). ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.

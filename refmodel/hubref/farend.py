@@ -13,6 +13,7 @@ class Link:
         self.hub = hub
         self.recorder = recorder
         self.detect_ns = detect_ns
+        self.rejoin_ns = k.STARTUP_NS
         self.connected = True
         self.lane_ok = True
         self.listening = True
@@ -88,7 +89,7 @@ class Link:
         if self.port in self.hub.up:
             self.far_tx.enable(k.RETRANSMIT_NS)
         else:
-            self.schedule_up(k.STARTUP_NS, False)
+            self.schedule_up(self.rejoin_ns, False)
 
     def restart(self):
         # Come back from a power cycle with a new session
@@ -103,12 +104,12 @@ class Link:
         if self.port in self.hub.up:
             self.sim.at(self.sim.now + k.RESTART_DETECT_NS, self.restart_seen)
         else:
-            self.schedule_up(k.STARTUP_NS, True)
+            self.schedule_up(self.rejoin_ns, True)
 
     def restart_seen(self):
         if self.port in self.hub.up:
             self.go_down(True)
-        self.schedule_up(k.STARTUP_NS, True)
+        self.schedule_up(self.rejoin_ns, True)
 
     # Hub-side resets
     def hub_reset_begin(self):
@@ -122,7 +123,7 @@ class Link:
     def hub_reset_end(self):
         self.hub_held = False
         if self.connected and self.lane_ok:
-            self.schedule_up(k.STARTUP_NS, True)
+            self.schedule_up(self.rejoin_ns, True)
 
 
 class FrontEnd:

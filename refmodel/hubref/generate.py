@@ -13,6 +13,7 @@ CORNERS = (
     {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
+    {"name": "slow_rejoin", "rejoin_ns": 10000},
 )
 
 RESET_MARGIN_NS = 2000
@@ -80,7 +81,7 @@ def uncertain_windows(scenario, recorder):
         time = event["time"]
         if event["event"] == "reset":
             domain = event["domain"]
-            end = time + event["length_ns"] + 4 * k.STARTUP_NS + RESET_MARGIN_NS
+            end = time + event["length_ns"] + 10000 + k.STARTUP_NS + RESET_MARGIN_NS
             if domain == "core":
                 windows.append((set(range(k.PORTS)), time - RESET_MARGIN_NS, end))
             elif domain == "lane_left":
@@ -92,7 +93,7 @@ def uncertain_windows(scenario, recorder):
             for other in scenario.events:
                 if other["port"] == event["port"] and other["event"] == "drop" and other["time"] <= time:
                     start = min(start, other["time"])
-            windows.append(({event["port"]}, start, time + 4 * k.STARTUP_NS + RESTART_MARGIN_NS))
+            windows.append(({event["port"]}, start, time + 10000 + k.STARTUP_NS + RESTART_MARGIN_NS))
     return windows
 
 

@@ -66,6 +66,7 @@ class Run:
         for port in range(k.PORTS):
             link = Link(self.sim, port, self.hub, self.recorder, detect_ns)
             link.connected = port in scenario.connected
+            link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
             self.links[port] = link
             self.hub.links[port] = link
             if port != 0 and port in scenario.front_ends:
