@@ -1,0 +1,221 @@
+Pin-level testbench
+===================
+
+The testbench drives ``hub_top`` only through its pins. Thirteen far-end models sit on the lanes, an RGMII PHY model sits on the Ethernet pins, and a set of pin checks watches the SDRAM, FT232H and management pins. The stimulus comes from the reference model (see :doc:`reference_model`), and the testbench writes an observation log that the reference model then checks. The far ends and the PHY model are written from the formats chapter and the Ethernet, IPv4 and ARP standards. They share no code with the RTL or with ``hubref``.
+
+.. table:: Testbench files
+
+   ==========================  ===========================================================================
+   File                        Contents
+   ==========================  ===========================================================================
+   ``tb/hub_tb.sv``            top level: clocks, power-on reset, ``hub_top``, the models, domain resets,
+                               the hub's link state, progress and end of run
+   ``tb/far_end.sv``           the far-end lane model, one instance per port
+   ``tb/far_end_code.sv``      8b/10b encoder tables and CRC-8, included by the far end
+   ``tb/rgmii_phy.sv``         the RGMII PHY model
+   ``tb/pin_checks.sv``        idle-level and unknown-level checks of the other pins
+   ``tb/run_case.py``          builds the testbench once and runs cases through ``hubref``
+   ``tb/loopback_tb.sv``       two far ends back to back over drifting wires
+   ``tb/loopback.py``          stimulus and checks of the loopback bench
+   ``tb/loopback_planted.py``  planted faults in copies of the far end
+   ==========================  ===========================================================================
+
+Running a case
+--------------
+
+You run every short case with ``make tb-short`` and every full-length case with ``make tb-full``. To run chosen cases, call the runner directly::
+
+   python3 tb/run_case.py --build build/tb/hub --case twelve_ports_short --case reset_core
+
+The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. It prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, or ``hubref check`` fails. A missing ``hub_top`` or an empty case list also fails the run.
+
+.. table:: Files of one case in ``build/tb/hub/<case>``
+
+   ================  =====================================================
+   File              Contents
+   ================  =====================================================
+   ``stim.txt``      stimulus from ``hubref generate``
+   ``expected.json`` expected result from ``hubref generate``
+   ``sim.log``       the whole simulator output
+   ``observed.txt``  the observation lines, sorted by time
+   ``check.log``     the output of ``hubref check``
+   ================  =====================================================
+
+``build/tb/hub/results.txt`` holds one line per case with its verdict, simulated time, wall time and reason.
+
+.. table:: Make targets
+
+   ========================  ========  ==============================================================
+   Target                    Set       What it runs
+   ========================  ========  ==============================================================
+   ``tb-loopback``           CI        the loopback bench under Verilator
+   ``tb-loopback-planted``   CI        the loopback checks on three faulty copies of the far end
+   ``tb-short``              CI        every case in ``tests/cases`` with ``"length": "short"``
+   ``tb-full``               release   every case with ``"length": "full"``
+   ``tb-loopback-icarus``    release   the loopback bench under Icarus
+   ========================  ========  ==============================================================
+
+Far-end model
+-------------
+
+Each far end is a complete link end. Its transmitter builds 11-symbol slots, sends an ordered set after at most eight packets (nine when a trigger is waiting), encodes them in 8b/10b with its own running disparity and serializes bit ``a`` first. Its receiver recovers the bits, aligns to every comma, decodes with a disparity check, discards a slot with a code, disparity or CRC error, and accepts an ordered set only when every inverted byte matches.
+
+The serializer is clocked by the reference clock. Four bits follow every rising edge at 2 ns spacing, delayed by a phase of the far end's own. The phase starts at ``(1237 p + 300) mod 8000`` ps for port p and moves at 2.5 ps per us (one 25 ps delay tap per 10 us), back and forth over a span of 3 ns plus 150 ps per port. The deserializer samples ideally. It samples each bit 1 ns after the latest edge, so it follows any phase of the hub's transmitter without errors.
+
+.. table:: Link rules of the far end
+
+   ==============================  ===============================================================
+   Rule                            Setting
+   ==============================  ===============================================================
+   sequence numbers                8 bits per channel, window of 32 unacknowledged packets
+   acknowledgment                  every IDL and RTR carries the next expected number of each
+                                   channel. An acknowledgment outside the window is ignored
+   error in a slot                 drop every packet until an RSM that covers the expected numbers,
+                                   send RTR at once and again every 3 us while dropping
+   RTR received                    rewind every channel to the requested number and send RSM
+                                   before any replayed packet
+   acknowledgment time-out         no progress for 5 us rewinds every channel to its oldest
+                                   unacknowledged packet, with an RSM
+   readout blocks                  EOB after 128 packets or a TRM, next block only after the ACK.
+                                   ACK and EOB take the next sequence number of channel 1. An ACK
+                                   goes ahead of a blocked block
+   ACK as receiver                 sent only while the readout queue still has room for a whole
+                                   block after this one (queue of 512 packets, drained at once)
+   lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
+   ==============================  ===============================================================
+
+The start-up exchange runs whenever the link is down. The far end sends STU with its session number, the session it holds for the peer and the flags. On the first STU from the peer it decides once: it resumes when it holds the peer's session and the peer holds its own, and otherwise it clears its sequence state, retransmit buffers and partial blocks and holds the peer's new session. It then sets the ready flag. It goes up when the peer's STU shows ready with the far end's own session, and after it has sent four ready STUs, or at once when an IDL arrives from a ready peer. A resumed link replays from the oldest unacknowledged packet with an RSM. A far end that is up ignores a ready STU that matches its sessions and goes down on any other STU. A power cycle (``restart``) starts the far end with the next session number and empty queues. After a new session the far end drops the rest of a transfer it had started, so no orphan DAT or TRM is sent.
+
+.. table:: Stimulus events of a far end
+
+   =========================  =================================================================
+   Event                      What the far end does
+   =========================  =================================================================
+   ``send c type payload``    queues the packet on channel c
+   ``corrupt kind [in|out]``  flips one bit in symbol 4 of the next slot of that kind, in its
+                              own transmit slot (``in``) or in the hub's slot before decoding
+                              (``out``)
+   ``drop noise|low``         replaces its transmit line by random bits or a low level, and
+                              keeps its state
+   ``resume``                 transmits again
+   ``restart``                power cycle, which also ends a drop
+   =========================  =================================================================
+
+.. table:: Observation lines of a far end
+
+   ==========================  =====================================================================
+   Line                        Time
+   ==========================  =====================================================================
+   ``rx c type payload``       end of the last bit of the packet, once accepted in sequence
+   ``trig_first n``            start of the first bit of a trigger HDR at the pin of far end 0,
+                               first transmission only, rounded down to the nanosecond
+   ``trig_last n``             end of the last bit of the first good copy of trigger n at a
+                               downstream far end, whether or not the far end was dropping, rounded
+                               up to the nanosecond
+   ==========================  =====================================================================
+
+The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, more than nine packets between ordered sets on an error-free stretch, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters.
+
+RGMII PHY model
+---------------
+
+The model samples TXD and TX_CTL at both TXC edges (bits 3:0 at the rising edge, bits 7:4 at the falling edge), which is the hub's centre-aligned timing. It drives its own 125 MHz RXC and changes RXD and RX_CTL 2 ns before each RXC edge, as a PHY with its receive delay on. It checks every frame from the hub and reports a failed check as ``ERROR``.
+
+.. table:: Frame checks of the PHY model
+
+   ================  ==================================================================
+   Check             Passes when
+   ================  ==================================================================
+   preamble          seven 0x55 bytes and 0xD5, no transmit error signalled
+   length and FCS    64 bytes or more, CRC-32 correct
+   source            the hub's MAC address (02:00:00:00:00:01)
+   IPv4              version 4 with no options, header checksum, protocol 17, DF set,
+                     offset zero, TTL 64, the hub's address as source, 192.168.1.1 as
+                     destination, length inside the frame
+   UDP               length equal to the IPv4 payload, checksum zero
+   ARP               only after a request: operation 2, the hub's MAC and IP as sender,
+                     the model's MAC and IP as target and destination
+   EtherType         0x0800 or 0x0806 only
+   ================  ==================================================================
+
+A datagram to UDP port 50000 is logged as ``gbe udp`` (the UDP payload) and as ``gbe frame`` (destination MAC to the end of the IPv4 datagram). The model sends one ARP request for 192.168.1.2 at 6 us and fails the run if no reply arrives within 40 us. A ``gbe pause q`` line sends one PAUSE frame with that quanta value.
+
+Pin checks and resets
+---------------------
+
+From 5 us after the power-on reset is released (the PLL models need about 2 us to lock), the pin checks sample every 10 ns.
+
+.. table:: Idle pin checks
+
+   ========================================  ===========================================================
+   Check                                     Fails when
+   ========================================  ===========================================================
+   unknown outputs                           any SDRAM, FT232H, Ethernet or lane output is X or Z
+   SDRAM idle                                CKE high, CS_N low and a command other than NOP
+   FT232H idle                               RD_N, WR_N or OE_N low (the testbench sends no host traffic)
+   released buses (Icarus only)              SDRAM DQ or FT232H data driven, or MDIO not at its pull-up
+   ========================================  ===========================================================
+
+A ``reset <domain> <length_ns>`` line forces the input of that domain's reset synchronizer in ``hub_top`` low for the given time and then releases it, so the release passes through the same two flip-flops as a power-on reset. The soft-reset register is not used, because a register write would add slow-control traffic that the reference model does not expect. The domains ``lane_left``, ``lane_right``, ``core``, ``gbe_tx``, ``gbe_rx`` and ``sdram`` are supported. ``hub_top`` has no host domain yet, so a ``reset host`` line is reported as an error and its case fails.
+
+``config`` lines are not applied. The runner accepts a case only when every setting equals the register reset value, and fails it otherwise.
+
+The hub's own link state is read from ``hub_core``'s ``port_up`` at every core clock edge and logged as ``link up`` or ``link down``.
+
+Loopback bench
+--------------
+
+The loopback bench tests the far end against itself before it meets the hub. Two far ends (ports 1 and 2) run over wires whose delay sweeps over 6 ns, with faster drift than in the hub testbench and random single-bit errors from 10 us to 150 us. Port 2 has a 192-packet readout queue drained at one packet per 500 ns, so its ACKs must wait for room. The 360 us scenario sends triggers, readout and slow-control transfers both ways, plants errors in every slot kind in both directions, drops each lane once (noise, then low) with the session kept, power-cycles port 2 while idle and port 1 in mid-traffic.
+
+.. table:: Loopback checks
+
+   ==============================  ===============================================================
+   Check                           Passes when
+   ==============================  ===============================================================
+   streams                         each direction and channel delivers packets in order with no
+                                   duplicate. Every transfer arrives whole, except those offered
+                                   between 10 us after the quiet power cycle and 10 us after the
+                                   busy one
+   triggers                        every trigger has a ``trig_last`` line
+   counters                        both ends sent RTRs, replayed packets, received RSMs, had their
+                                   blocks acknowledged, resumed a session, started three sessions,
+                                   came up five times and applied every planted error. Port 2
+                                   held back at least one ACK
+   protocol                        no ``ERROR`` line
+   ==============================  ===============================================================
+
+``tb-loopback-planted`` builds three faulty copies of the far end (a duplicate accepted as new data, an EOB checksum over the high halves only, an ACK sent without room) and passes only when the loopback checks fail on each.
+
+Simulator
+---------
+
+The testbench is built with Verilator 5 (``--binary --timing``), because a case needs hundreds of microseconds of a design with thirteen lanes at 500 Mb/s. With the lane PHYs running, the testbench ran 31 us of simulated time per wall second under Verilator and 2.8 us per second under Icarus (the same 105 us case, the link layer replaced by a placeholder). The loopback bench runs at about 700 us per second.
+
+The models also elaborate and run in Icarus (``-g2012``), for the four-state run, and ``tb-loopback-icarus`` passes. Three Verilator behaviours shaped the code. An intra-assignment delay on a non-blocking assignment is not scheduled per assignment, so the serializer and the wires use explicit processes with queues of due times. An ``always @(signal)`` block with a blocking assignment is not run on every change, so edges are written as ``posedge or negedge``. ``$sscanf`` returns -1 on a line with fewer fields than the format, so lines are judged by the fields they filled. The four-state checks of released buses run only under Icarus, because Verilator has no Z level.
+
+Results
+-------
+
+.. table:: Short cases
+
+   ====================================  ======  ===================================================
+   Case                                  Result  Reason
+   ====================================  ======  ===================================================
+   every short case (19)                 FAIL    ``hub_tb`` does not build, ``link_layer`` is not in
+                                                 the tree
+   ====================================  ======  ===================================================
+
+The loopback bench passes all 39 checks under Verilator and Icarus, and each of the three planted faults is caught. With the link layer replaced by a placeholder, the PHY model's ARP request was answered by the hub's gigabit port and the reply passed every check.
+
+Limits
+------
+
+The testbench does not cover the following:
+
+- Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model.
+- The far end's start-up rules and time-outs are its own reading of the formats chapter. Where the link chapter fixes them differently, the far end must follow it.
+- The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
+- The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
+- The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.
+- The ``frame`` and ``udp`` checks of the PHY model have not yet run against datagrams from the hub.
+- Hub settings other than the register reset values cannot be applied.
