@@ -31,15 +31,15 @@ The runner builds ``hub_tb`` with Verilator once, and then for each case it runs
 
 .. table:: Files of one case in ``build/tb/hub/<case>``
 
-   ================  =====================================================
-   File              Contents
-   ================  =====================================================
-   ``stim.txt``      stimulus from ``hubref generate``
-   ``expected.json`` expected result from ``hubref generate``
-   ``sim.log``       the whole simulator output
-   ``observed.txt``  the observation lines, sorted by time
-   ``check.log``     the output of ``hubref check``
-   ================  =====================================================
+   =================  =====================================================
+   File               Contents
+   =================  =====================================================
+   ``stim.txt``       stimulus from ``hubref generate``
+   ``expected.json``  expected result from ``hubref generate``
+   ``sim.log``        the whole simulator output
+   ``observed.txt``   the observation lines, sorted by time
+   ``check.log``      the output of ``hubref check``
+   =================  =====================================================
 
 ``build/tb/hub/results.txt`` holds one line per case with its verdict, simulated time, wall time and reason.
 
