@@ -200,3 +200,25 @@ def test_trm_checksum_error_marks_the_port():
                                          {"t": 14000, "port": 2, "do": "send", "channel": 1, "packets": packets}]})
     words = words_of(recorder)
     assert words[0][-2] == 0xE0F5000000040000
+
+
+def test_readout_request_waits_for_the_open_subevent():
+    # Port 1 answers readout 1 after 20 us, so readout 2 must reach the port only after that
+    run, recorder = simulate({"end_ns": 80000, "connected": [0, 1],
+                              "front_ends": {"1": {"data_packets": 0, "readout_ns": 20000}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1},
+                                         {"t": 12000, "do": "readout", "number": 2}]})
+    arrivals = [(time, payload & 0xFFFF) for time, ptype, payload in recorder.rx_log[(1, 1)] if ptype == HDR]
+    closed = recorder.subevents[0]["time"]
+    assert [number for _, number in arrivals] == [1, 2]
+    assert arrivals[1][0] > closed > 30000
+
+
+def test_fifth_overlapping_trigger_gets_no_merge():
+    run, recorder = simulate({"end_ns": 60000, "connected": [0, 1],
+                              "front_ends": {"1": {"busy_ns": 20000}},
+                              "events": [{"t": 10000, "do": "trigger", "number": 1, "repeat": 5, "period_ns": 1000}]})
+    numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(0, 0)] if ptype == HDR]
+    assert numbers == [1, 2, 3, 4]
+    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(1, 0)]] == [1, 2, 3, 4, 5]
+    assert "trigger 5 forwarded without a merge" in recorder.notes
