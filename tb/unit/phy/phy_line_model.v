@@ -1,0 +1,140 @@
+// Serial line and delay line model
+
+`timescale 1ns / 1ps
+
+module phy_line_model #(
+    parameter integer LATENCY = 2,
+    parameter real    ZONE_PS = 100.0,
+    parameter real    BASE_PS = 40000.0,
+    parameter integer SEED = 1
+) (
+    input  wire       clk,
+    input  wire [3:0] tx_bits,
+    output reg  [3:0] rx_bits,
+    input  wire       delay_step,
+    input  wire       delay_up,
+    input  wire       delay_reset,
+    output reg        delay_limit
+);
+
+    localparam real BIT_PS = 2000.0;
+    localparam real TAP_PS = 25.0;
+
+    // Line state set by the testbench
+    real    phase_ps;
+    real    drift_ps_per_cycle;
+    integer mode;
+    integer tap;
+    integer cycle;
+    integer seed;
+    integer steps_seen;
+    integer last_step_cycle;
+    integer step_rule_violations;
+
+    reg       history [0:4095];
+    reg [3:0] pipe_bits [0:7];
+    integer   pipe_source [0:7];
+    integer   newest_source;
+    integer   sample_source;
+
+
+    initial begin
+        phase_ps = 0.0;
+        drift_ps_per_cycle = 0.0;
+        mode = 0;
+        tap = 0;
+        cycle = 0;
+        seed = SEED;
+        steps_seen = 0;
+        last_step_cycle = -10;
+        step_rule_violations = 0;
+        rx_bits = 4'd0;
+        delay_limit = 1'b1;
+        newest_source = 0;
+    end
+
+    // Flip one transmitted bit, counted back from the newest
+    task flip_bit(input integer back);
+        integer index;
+        begin
+            index = 4 * cycle - 1 - back;
+            history[index & 4095] = !history[index & 4095];
+        end
+    endtask
+
+    // Sample one bit at the receiver's edge
+    function sample_bit(input integer word_cycle, input integer bit_in_word);
+        real    position;
+        integer index;
+        real    offset;
+        reg     value;
+        begin
+            position = (word_cycle * 8000.0 + bit_in_word * BIT_PS - tap * TAP_PS - BASE_PS - phase_ps) / BIT_PS;
+            index = $rtoi(position);
+            if (position < index)
+                index = index - 1;
+            offset = (position - index) * BIT_PS;
+            value = history[index & 4095];
+            if (offset < ZONE_PS && history[(index - 1) & 4095] != value)
+                value = $random(seed);
+            if (BIT_PS - offset < ZONE_PS && history[(index + 1) & 4095] != value)
+                value = $random(seed);
+            sample_source = index;
+            sample_bit = value;
+        end
+    endfunction
+
+    integer bit_index;
+    integer stage;
+    integer source;
+    reg [3:0] word;
+
+    always @(posedge clk) begin
+        // Record the transmitted word
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+            history[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
+        cycle = cycle + 1;
+        phase_ps = phase_ps + drift_ps_per_cycle;
+
+        // Move the delay line
+        if (delay_reset)
+            tap = 0;
+        else if (delay_step) begin
+            if (cycle - last_step_cycle < 2)
+                step_rule_violations = step_rule_violations + 1;
+            last_step_cycle = cycle;
+            steps_seen = steps_seen + 1;
+            if (delay_up && tap < 127)
+                tap = tap + 1;
+            else if (!delay_up && tap > 0)
+                tap = tap - 1;
+        end
+
+        delay_limit <= (tap == 0) || (tap == 127);
+
+        // Sample the next word
+        source = 0;
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+            if (mode == 1)
+                word[bit_index] = 1'b0;
+            else if (mode == 2)
+                word[bit_index] = $random(seed);
+            else
+                begin
+                word[bit_index] = sample_bit(cycle, bit_index);
+                source = sample_source;
+            end
+        end
+
+        // Delay by the input register pipeline
+        for (stage = 7; stage > 0; stage = stage - 1) begin
+            pipe_bits[stage] = pipe_bits[stage - 1];
+            pipe_source[stage] = pipe_source[stage - 1];
+        end
+        pipe_bits[0] = word;
+        pipe_source[0] = source;
+        rx_bits <= (LATENCY == 0) ? word : pipe_bits[LATENCY];
+        newest_source <= (LATENCY == 0) ? source : pipe_source[LATENCY];
+    end
+
+endmodule

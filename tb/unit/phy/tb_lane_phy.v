@@ -1,0 +1,450 @@
+// Lane PHY smoke testbench
+
+`timescale 1ns / 1ps
+
+module tb_lane_phy;
+
+    parameter integer SEED = 7;
+    parameter integer DRIFT_TAPS = 6;
+
+    localparam integer DELAY_LATENCY = 3;
+    localparam [7:0] SET_IDLE = 8'h3C;
+    localparam [7:0] SET_RETRANSMIT = 8'h5A;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b1;
+    initial #1 rst_n = 1'b0;
+    always #4 clk = !clk;
+
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    integer failures = 0;
+    task fail(input [8*80-1:0] message);
+        begin
+            failures = failures + 1;
+            $display("FAIL at cycle %0d: %0s", cycle, message);
+        end
+    endtask
+
+    // Two PHYs joined by two line models
+    wire [3:0]  a_tx_bits, a_rx_bits, b_tx_bits, b_rx_bits;
+    wire        a_step, a_up, a_reset, a_limit, b_step, b_up, b_reset, b_limit;
+    reg         a_pkt_valid, b_pkt_valid;
+    reg  [79:0] a_pkt, b_pkt;
+    wire        a_pkt_take, b_pkt_take;
+    reg  [7:0]  a_os_type, b_os_type;
+    reg  [31:0] a_os_data, b_os_data;
+    reg         a_os_urgent, b_os_urgent;
+    wire        a_os_take, b_os_take;
+    wire        a_rx_pkt_valid, b_rx_pkt_valid, a_rx_os_valid, b_rx_os_valid;
+    wire [79:0] a_rx_pkt, b_rx_pkt;
+    wire [7:0]  a_rx_os_type, b_rx_os_type;
+    wire [31:0] a_rx_os_data, b_rx_os_data;
+    wire        a_rx_error, b_rx_error, a_locked, b_locked;
+    wire [6:0]  a_tap, b_tap;
+
+    lane_phy #(.DELAY_LATENCY(DELAY_LATENCY)) phy_a (
+        .clk(clk), .rst_n(rst_n), .rx_bits(a_rx_bits), .tx_bits(a_tx_bits),
+        .delay_step(a_step), .delay_up(a_up), .delay_reset(a_reset), .delay_limit(a_limit),
+        .tx_pkt_valid(a_pkt_valid), .tx_pkt(a_pkt), .tx_pkt_take(a_pkt_take),
+        .tx_os_type(a_os_type), .tx_os_data(a_os_data), .tx_os_urgent(a_os_urgent), .tx_os_take(a_os_take),
+        .rx_pkt_valid(a_rx_pkt_valid), .rx_pkt(a_rx_pkt), .rx_os_valid(a_rx_os_valid),
+        .rx_os_type(a_rx_os_type), .rx_os_data(a_rx_os_data), .rx_error(a_rx_error),
+        .rx_locked(a_locked), .rx_tap(a_tap));
+
+    lane_phy #(.DELAY_LATENCY(DELAY_LATENCY)) phy_b (
+        .clk(clk), .rst_n(rst_n), .rx_bits(b_rx_bits), .tx_bits(b_tx_bits),
+        .delay_step(b_step), .delay_up(b_up), .delay_reset(b_reset), .delay_limit(b_limit),
+        .tx_pkt_valid(b_pkt_valid), .tx_pkt(b_pkt), .tx_pkt_take(b_pkt_take),
+        .tx_os_type(b_os_type), .tx_os_data(b_os_data), .tx_os_urgent(b_os_urgent), .tx_os_take(b_os_take),
+        .rx_pkt_valid(b_rx_pkt_valid), .rx_pkt(b_rx_pkt), .rx_os_valid(b_rx_os_valid),
+        .rx_os_type(b_rx_os_type), .rx_os_data(b_rx_os_data), .rx_error(b_rx_error),
+        .rx_locked(b_locked), .rx_tap(b_tap));
+
+    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .SEED(SEED)) line_ab (
+        .clk(clk), .tx_bits(a_tx_bits), .rx_bits(b_rx_bits),
+        .delay_step(b_step), .delay_up(b_up), .delay_reset(b_reset), .delay_limit(b_limit));
+
+    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .SEED(SEED + 100)) line_ba (
+        .clk(clk), .tx_bits(b_tx_bits), .rx_bits(a_rx_bits),
+        .delay_step(a_step), .delay_up(a_up), .delay_reset(a_reset), .delay_limit(a_limit));
+
+    // Traffic from A to B, checked at B
+    integer seed;
+    integer traffic_percent = 0;
+    integer trigger_percent = 10;
+    reg     checking = 1'b0;
+    integer serial = 0;
+    integer set_count = 0;
+    integer first_serial = 0;
+    integer first_set = 0;
+    integer force_retransmit = 0;
+
+    reg [79:0] packet_queue [0:1023];
+    integer packet_head = 0, packet_tail = 0;
+    reg [39:0] set_queue [0:1023];
+    integer set_head = 0, set_tail = 0;
+
+    integer packets_sent = 0, packets_received = 0, packets_skipped = 0;
+    integer sets_sent = 0, sets_received = 0, idles_skipped = 0, others_skipped = 0, idles_sent = 0;
+    integer b_errors = 0, a_errors = 0;
+    integer packets_since_set = 0;
+    integer cadence_violations = 0;
+
+    function integer draw(input integer limit);
+        begin
+            draw = $unsigned($random(seed)) % limit;
+        end
+    endfunction
+
+    task new_packet;
+        reg [3:0] channel;
+        begin
+            channel = (draw(100) < trigger_percent) ? 4'd0 : 4'd1 + (draw(2));
+            a_pkt = {4'd0, channel, serial[7:0], serial[31:0], $random(seed)};
+            a_pkt_valid = (draw(100)) < traffic_percent;
+        end
+    endtask
+
+    task new_set;
+        begin
+            a_os_type = force_retransmit ? SET_RETRANSMIT : SET_IDLE;
+            a_os_urgent = force_retransmit != 0;
+            a_os_data = set_count;
+        end
+    endtask
+
+    initial begin
+        seed = SEED;
+        a_pkt_valid = 1'b0;
+        a_pkt = 80'd0;
+        a_os_urgent = 1'b0;
+        b_pkt_valid = 1'b0;
+        b_pkt = 80'd0;
+        b_os_type = 8'hC3;
+        b_os_data = 32'h0;
+        b_os_urgent = 1'b0;
+        new_set;
+    end
+
+    // Capture each take as the PHY latches it, then offer anew at the falling edge
+    reg        packet_taken = 1'b0, set_taken = 1'b0;
+    reg [79:0] packet_taken_value;
+    reg [39:0] set_taken_value;
+    reg        b_set_taken = 1'b0;
+    always @(posedge clk) begin
+        packet_taken <= a_pkt_take;
+        packet_taken_value <= a_pkt;
+        set_taken <= a_os_take;
+        set_taken_value <= {a_os_type, a_os_data};
+        b_set_taken <= b_os_take;
+    end
+
+    always @(negedge clk) begin
+        if (packet_taken) begin
+            if (checking) begin
+                packet_queue[packet_tail % 1024] = packet_taken_value;
+                packet_tail = packet_tail + 1;
+                packets_sent = packets_sent + 1;
+            end
+            if (packets_since_set >= 8 && packet_taken_value[75:72] != 4'd0)
+                cadence_violations = cadence_violations + 1;
+            if (packets_since_set >= 9)
+                cadence_violations = cadence_violations + 1;
+            packets_since_set = packets_since_set + 1;
+            serial = serial + 1;
+            new_packet;
+        end else if (draw(16) == 0)
+            new_packet;
+        if (set_taken) begin
+            if (checking) begin
+                set_queue[set_tail % 1024] = set_taken_value;
+                set_tail = set_tail + 1;
+                sets_sent = sets_sent + 1;
+                if (set_taken_value[39:32] == SET_IDLE)
+                    idles_sent = idles_sent + 1;
+            end
+            packets_since_set = 0;
+            set_count = set_count + 1;
+            new_set;
+        end
+        if (b_set_taken)
+            b_os_data = b_os_data + 32'd1;
+    end
+
+    // Check packets and sets at B in order
+    reg found;
+    always @(posedge clk) begin
+        if (b_rx_error)
+            b_errors = b_errors + 1;
+        if (a_rx_error)
+            a_errors = a_errors + 1;
+        if (checking && b_rx_pkt_valid && b_rx_pkt[63:32] >= first_serial) begin
+            found = 1'b0;
+            while (!found && packet_head != packet_tail) begin
+                if (packet_queue[packet_head % 1024] == b_rx_pkt)
+                    found = 1'b1;
+                else
+                    packets_skipped = packets_skipped + 1;
+                packet_head = packet_head + 1;
+            end
+            if (!found) begin
+                fail("received packet never sent");
+                $display("  received %h, queue %0d to %0d, first serial %0d", b_rx_pkt, packet_head, packet_tail, first_serial);
+            end
+            packets_received = packets_received + 1;
+        end
+        if (checking && b_rx_os_valid && b_rx_os_data >= first_set) begin
+            found = 1'b0;
+            while (!found && set_head != set_tail) begin
+                if (set_queue[set_head % 1024] == {b_rx_os_type, b_rx_os_data})
+                    found = 1'b1;
+                else if (set_queue[set_head % 1024][39:32] == SET_IDLE)
+                    idles_skipped = idles_skipped + 1;
+                else
+                    others_skipped = others_skipped + 1;
+                set_head = set_head + 1;
+            end
+            if (!found)
+                fail("received set never sent");
+            sets_received = sets_received + 1;
+        end
+    end
+
+    // Watch lock and delay resets while locked
+    integer b_lock_drops = 0, b_wraps = 0, a_lock_drops = 0;
+    reg b_locked_last = 1'b0, a_locked_last = 1'b0;
+    always @(posedge clk) begin
+        if (b_locked_last && !b_locked)
+            b_lock_drops = b_lock_drops + 1;
+        if (a_locked_last && !a_locked)
+            a_lock_drops = a_lock_drops + 1;
+        if (b_locked && b_reset)
+            b_wraps = b_wraps + 1;
+        b_locked_last <= b_locked;
+        a_locked_last <= a_locked;
+    end
+
+    // Measure transmit latency from a set take to its comma at tx_bits
+    reg [31:0] tx_window = 32'd0;
+    integer take_cycle = -1;
+    integer tx_latency_max = 0;
+    integer position;
+    always @(posedge clk)
+        if (a_os_take && take_cycle < 0)
+            take_cycle = cycle;
+
+    always @(posedge clk) begin
+        tx_window = {a_tx_bits, tx_window[31:4]};
+        if (take_cycle >= 0)
+            for (position = 19; position <= 22; position = position + 1)
+                if (tx_window[position +: 10] == 10'b0101111100 || tx_window[position +: 10] == 10'b1010000011) begin
+                    // Count from the take to the word that carries the comma's first bit
+                    if (cycle - 7 + position / 4 - take_cycle > tx_latency_max)
+                        tx_latency_max = cycle - 7 + position / 4 - take_cycle;
+                    take_cycle = -1;
+                end
+    end
+
+    // Measure receive latency from the last bit of a set at rx_bits to rx_os_valid
+    integer rx_latency_max = 0;
+    integer set_end_source = -1;
+    integer set_end_cycle = -1;
+    reg [31:0] rx_source_window;
+    always @(posedge clk) begin
+        if (b_rx_os_valid && set_end_cycle >= 0 && cycle - set_end_cycle > rx_latency_max)
+            rx_latency_max = cycle - set_end_cycle;
+    end
+
+    task run_slots(input integer slots);
+        begin
+            repeat (slots * 55 / 2) @(posedge clk);
+        end
+    endtask
+
+    task start_checking;
+        begin
+            @(posedge clk);
+            first_serial = serial;
+            first_set = set_count;
+            packet_head = 0; packet_tail = 0; set_head = 0; set_tail = 0;
+            packets_sent = 0; packets_received = 0; packets_skipped = 0;
+            sets_sent = 0; sets_received = 0; idles_skipped = 0; others_skipped = 0; idles_sent = 0;
+            b_errors = 0;
+            checking = 1'b1;
+        end
+    endtask
+
+    task wait_lock(input integer limit_cycles);
+        integer waited;
+        begin
+            waited = 0;
+            while (!(a_locked && b_locked) && waited < limit_cycles) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            if (!(a_locked && b_locked))
+                fail("no lock");
+            else
+                $display("phy-smoke: locked after %0d cycles, taps A %0d B %0d", waited, a_tap, b_tap);
+        end
+    endtask
+
+    task settle_queues;
+        begin
+            run_slots(4);
+        end
+    endtask
+
+    integer injected, index, start_cycle, start_drops;
+    real centre_phase;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = SEED;
+
+        // Lock from a random phase
+        line_ab.phase_ps = draw(2000);
+        line_ba.phase_ps = draw(2000);
+        $display("phy-smoke: phases %0.0f ps and %0.0f ps", line_ab.phase_ps, line_ba.phase_ps);
+        repeat (5) @(posedge clk);
+        rst_n = 1'b1;
+        traffic_percent = 0;
+        wait_lock(200000);
+
+        // Pass packets and sets with exact content
+        $display("phy-smoke: traffic");
+        traffic_percent = 90;
+        start_checking;
+        run_slots(400);
+        traffic_percent = 0;
+        settle_queues;
+        $display("phy-smoke: %0d packets sent, %0d received, %0d sets sent, %0d received, %0d idle sets probed of %0d",
+                 packets_sent, packets_received, sets_sent, sets_received, idles_skipped, idles_sent);
+        if (packets_received != packets_sent || packets_skipped != 0)
+            fail("packets lost without error");
+        if (others_skipped != 0)
+            fail("non-idle set lost");
+        if (idles_skipped * 4 > idles_sent + 4)
+            fail("more than one idle set in four probed");
+        if (b_errors != 0)
+            fail("error reported on a clean line");
+        if (cadence_violations != 0)
+            fail("set cadence broken");
+        if (packets_sent < 100)
+            fail("too little traffic");
+
+        // Report CRC errors on injected bit errors
+        $display("phy-smoke: bit errors in packets");
+        traffic_percent = 100;
+        start_checking;
+        injected = 0;
+        for (index = 0; index < 20; index = index + 1) begin
+            start_cycle = serial;
+            while (serial == start_cycle) @(posedge clk);
+            repeat (11) @(posedge clk);
+            line_ab.flip_bit(0);
+            injected = injected + 1;
+            run_slots(3);
+        end
+        traffic_percent = 0;
+        settle_queues;
+        $display("phy-smoke: %0d flips, %0d packets lost, %0d errors reported", injected, packets_skipped, b_errors);
+        if (packets_skipped != injected)
+            fail("packets lost differ from bit errors");
+        if (b_errors != injected)
+            fail("errors reported differ from bit errors");
+        if (!b_locked)
+            fail("lock lost on bit errors");
+
+        // Ignore sets whose inverted copy does not match
+        $display("phy-smoke: bit errors in set copies");
+        traffic_percent = 50;
+        start_checking;
+        injected = 0;
+        for (index = 0; index < 10; index = index + 1) begin
+            @(negedge clk);
+            force_retransmit = 1;
+            new_set;
+            start_cycle = set_count;
+            while (set_count == start_cycle) @(posedge clk);
+            force_retransmit = 0;
+            repeat (19) @(posedge clk);
+            line_ab.flip_bit(0);
+            injected = injected + 1;
+            run_slots(3);
+        end
+        traffic_percent = 0;
+        settle_queues;
+        $display("phy-smoke: %0d flips, %0d non-idle sets ignored, %0d errors reported", injected, others_skipped, b_errors);
+        if (others_skipped != injected)
+            fail("corrupted sets not ignored");
+        if (b_errors != injected)
+            fail("errors reported differ from bit errors");
+        if (packets_skipped != 0)
+            fail("packet lost");
+
+        $display("phy-smoke: transmit latency %0d cycles from take to first bit", tx_latency_max);
+        if (tx_latency_max > 7 || tx_latency_max < 1)
+            fail("transmit latency out of budget");
+
+        // Drop lock on a dead line and on noise, then lock again
+        $display("phy-smoke: dead line");
+        line_ab.mode = 1;
+        start_cycle = cycle;
+        while (b_locked && cycle - start_cycle < 1000) @(posedge clk);
+        $display("phy-smoke: lock lost %0d cycles after the line died", cycle - start_cycle);
+        if (b_locked || cycle - start_cycle > 781)
+            fail("lock not lost within 6 us plus margin");
+        // Move the eye to tap 85 while the line is dead, so that the drift below soon wraps
+        line_ab.phase_ps = 875.0;
+        line_ab.mode = 0;
+        wait_lock(200000);
+        if (b_tap < 80)
+            fail("relock away from tap 85");
+
+        // Track a long drift through a delay wrap
+        $display("phy-smoke: drift of %0d taps upward from tap %0d", DRIFT_TAPS, b_tap);
+        traffic_percent = 60;
+        start_checking;
+        line_ab.drift_ps_per_cycle = -25.0 * 0.02 * 0.008;
+        start_cycle = cycle;
+        start_drops = b_lock_drops;
+        while (cycle - start_cycle < DRIFT_TAPS * 6250) begin
+            run_slots(100);
+            $display("phy-smoke: drift %0.2f taps, tap %0d, edges %0d %0d, wraps %0d, errors %0d, packets %0d",
+                     (cycle - start_cycle) * 0.02 * 0.008, b_tap, phy_b.lock.edge_low, phy_b.lock.edge_high,
+                     b_wraps, b_errors, packets_received);
+            if (b_errors != 0 || b_lock_drops != start_drops)
+                fail("error while tracking drift");
+        end
+        line_ab.drift_ps_per_cycle = 0.0;
+        traffic_percent = 0;
+        settle_queues;
+        if (b_wraps < 1)
+            fail("no delay wrap");
+        if (packets_received != packets_sent || packets_skipped != 0)
+            fail("packets lost while tracking drift");
+
+        $display("phy-smoke: noise");
+        line_ab.mode = 2;
+        start_cycle = cycle;
+        while (b_locked && cycle - start_cycle < 1000) @(posedge clk);
+        $display("phy-smoke: lock lost %0d cycles after noise began", cycle - start_cycle);
+        if (b_locked || cycle - start_cycle > 781)
+            fail("lock not lost within 6 us plus margin");
+        line_ab.mode = 0;
+        wait_lock(200000);
+
+        if (line_ab.step_rule_violations != 0 || line_ba.step_rule_violations != 0)
+            fail("delay stepped in consecutive cycles");
+
+        if (failures == 0)
+            $display("PASS lane_phy smoke");
+        else
+            $display("FAILED lane_phy smoke: %0d failures", failures);
+        $finish;
+    end
+
+endmodule
