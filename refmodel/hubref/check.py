@@ -22,6 +22,7 @@ class Observation:
         self.links = []
         self.bad_lines = []
 
+    # Sort each line into its table, keeping the ones that match nothing
     def parse(self, lines):
         for index, raw in enumerate(lines, 1):
             line = raw.strip()
@@ -74,7 +75,7 @@ def group_transfers(key, packets):
 
 
 def match_sequence(expected, observed):
-    # Return (matched, furthest expected index, furthest observed index)
+    # Track every observed position that the expected items so far can reach
     positions = {0}
     furthest = (0, 0)
     for index, item in enumerate(expected):
@@ -142,6 +143,7 @@ class Checker:
         detail = "; ".join("line %d: %s" % (index, line[:60]) for index, line in bad[:5])
         self.result("parse", not bad, "%d unparsed lines: %s" % (len(bad), detail))
 
+    # Report the alternative that matched furthest when none matches
     def compare(self, name, alternatives, observed):
         best = None
         for alternative in alternatives:

@@ -68,6 +68,7 @@ class Link:
         if restart:
             self.hub_tx.flush_started()
 
+    # Lose the lane into the hub, keeping the session
     def drop(self, mode):
         self.lane_ok = False
         self.far_tx.disable()
@@ -81,6 +82,7 @@ class Link:
         if not self.lane_ok and self.port in self.hub.up:
             self.go_down(False)
 
+    # Resume the lane, or rejoin when the hub saw it go down
     def resume(self):
         self.lane_ok = True
         if self.detect is not None:
@@ -127,7 +129,6 @@ class Link:
 
 
 class FrontEnd:
-    """Far-end behaviour of a downstream port."""
 
     def __init__(self, sim, port, config, link, sender):
         self.sim = sim
@@ -175,6 +176,7 @@ class FrontEnd:
         if epoch == self.epoch and self.powered:
             self.sender(self.port, channel, packets)
 
+    # Answer requests after the configured delays
     def on_trigger(self, payload):
         fields = pk.hdr_fields(payload)
         if fields["number"] in self.config.get("ignore_triggers", []):

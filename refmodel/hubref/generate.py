@@ -260,6 +260,7 @@ def generate(scenario, outdir, log=print):
     sends = first.recorder.sends
     log("generate: %d transfers sent by far ends" % len(sends))
 
+    # Replay the fixed stimulus in every timing corner
     runs = []
     for corner in CORNERS:
         log("generate: corner %s" % corner["name"])
@@ -291,6 +292,7 @@ def generate(scenario, outdir, log=print):
         raise ValueError("%s: traffic runs until %d ns, so end_ns must be at least %d" % (
             scenario.name, last, last + END_MARGIN_NS))
 
+    # Collect the link checks
     drops, rejoins, dead = drops_and_rejoins(scenario, runs)
     nominal = runs[0][1]
     expected = {
@@ -313,6 +315,7 @@ def generate(scenario, outdir, log=print):
         "notes": nominal.notes,
     }
 
+    # Write both files
     with open(os.path.join(outdir, "stim.txt"), "w") as handle:
         handle.write("\n".join(stimulus(scenario, sends)) + "\n")
     with open(os.path.join(outdir, "expected.json"), "w") as handle:

@@ -46,7 +46,6 @@ class Entry:
 
 
 class Transmitter:
-    """One direction of one lane, as seen by its link layer."""
 
     transfer_ids = itertools.count(1)
 
@@ -109,6 +108,7 @@ class Transmitter:
             self.kick()
             return
 
+        # Pick the channel by fixed priority
         channel = None
         if self.queues[0]:
             channel = 0
@@ -131,6 +131,7 @@ class Transmitter:
             self.kick()
             return
 
+        # Close a readout block with EOB and wait for its ACK
         self.since_set += 1
         self.free_at = now + k.SLOT_NS
         if channel == 1 and self.eob_pending:
@@ -141,6 +142,7 @@ class Transmitter:
             self.kick()
             return
 
+        # Send the packet, cutting blocks after 128 packets or a TRM
         entry = self.queues[channel].popleft()
         self.started.add(entry.transfer)
         if entry.last:
@@ -178,6 +180,8 @@ class Transmitter:
         self.enabled = False
         self.sim.cancel(self.scheduled)
         self.scheduled = None
+
+        # Take back the packet on the wire, which the far end never completes
         if self.inflight is not None:
             item, event = self.inflight
             if event[4] and event[0] > self.sim.now:

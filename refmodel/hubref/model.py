@@ -50,7 +50,6 @@ class Recorder:
 
 
 class Run:
-    """One simulation of the hub and its far ends."""
 
     def __init__(self, scenario, auto, corner):
         self.scenario = scenario
@@ -103,6 +102,7 @@ class Run:
         elif kind == "reset":
             self.reset(event["domain"], event["length_ns"])
 
+    # Reset one hub clock domain
     def reset(self, domain, length):
         if domain == "core":
             for link in self.links.values():
@@ -129,6 +129,7 @@ class Run:
         for port in ports:
             self.links[port].hub_reset_end()
 
+    # Start the links, queue the events and run to the end
     def execute(self, events):
         for link in self.links.values():
             link.start()

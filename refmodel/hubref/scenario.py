@@ -78,6 +78,7 @@ class Scenario:
             fields.update({"time": time, "port": port, "event": name})
             return fields
 
+        # Build the packets of each event kind
         source = self.uplink_address
         if kind == "trigger":
             value = number(item["number"]) + index
