@@ -264,13 +264,23 @@ Verification
    ARP request for the hub                              one reply with the fields above
    ARP request for another address                      no reply
    ARP request with a bad FCS                           no reply, status_fcs_errors is 1
+   ARP request with RX_ER in byte 30                    no reply, status_fcs_errors is 2
    PAUSE cases                                          the release times above, event stream held
+   config_enable low for 80 us under load               no frame starts from 13 us after it falls
+                                                        until it rises, no word accepted in the
+                                                        last 20 us, the next frame within 500 ns
+                                                        of the rise, nothing lost
+   destination IP and port changed under load           every frame carries the old pair or the new
+                                                        one, never a mix, never old after new
+   ARP request during 1000-word sub-events              the reply starts at the next frame boundary
+                                                        (within 12.5 us), datagrams intact
    rate runs                                            every frame back to back after the first
    status counters                                      equal to what the models saw and sent
+   all sub-events                                       every planned word received once, in order
    ===================================================  =====================================================
 
-``make gbe-faults`` plants ten faults in copies of the port, one at a time (CRC polynomial, gap length, the last-gap start decision, PAUSE quantum length, PAUSE reload, datagram size, late flag, checksum constant, ARP address match, FCS check), and fails unless the smoke testbench catches each one.
+``make gbe-faults`` plants eleven faults in copies of the port, one at a time (CRC polynomial, gap length, the last-gap start decision, PAUSE quantum length, PAUSE reload, datagram size, late flag, checksum constant, ARP address match, FCS check, RX_ER check), and fails unless the smoke testbench catches each one.
 
 ``make gbe-lint`` runs Verilator with ``-Wall`` on the port and its library cells. ``make gbe-ooc`` synthesizes the port alone for the LFE5U-85F and places and routes it out of context with ``gbe_tx_clk`` and ``gbe_rx_clk`` at 167 MHz and ``core_clk`` at 80 MHz.
 
-Not covered yet: resets of one domain alone in mid-traffic, ``config_enable`` switched off and on under load, configuration changes under load, receive frames with RX_ER, and the RGMII pins through real I/O cell models.
+Not covered yet: resets of one domain alone in mid-traffic and an access in the first cycle after each reset, frames with an odd preamble or a missing SFD, back-to-back received frames, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.

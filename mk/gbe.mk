@@ -37,7 +37,7 @@ gbe-smoke: gbe-sources
 	@echo "gbe-smoke: passed"
 
 # Plant known faults in copies of the port and expect the smoke testbench to
-# catch each one (about eight minutes, outside CI).
+# catch each one (about fifteen minutes, outside CI).
 gbe-faults: gbe-sources
 	@mkdir -p $(GBE_BUILD)
 	@tb/unit/gbe/plant_faults.sh $(GBE_BUILD)

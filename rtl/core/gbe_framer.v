@@ -263,9 +263,9 @@ module gbe_framer (
         end
     end
 
-    // Sum the IPv4 header in a pipeline with one adder per stage. Its inputs
-    // settle at least 31 cycles before the checksum bytes leave (preamble plus
-    // 24 header bytes), and the pipeline needs six.
+    // Sum the IPv4 header in a pipeline with one adder per stage. The first
+    // checksum byte is loaded 31 cycles after the frame start, and the sum
+    // settles at most seven cycles after the start or a configuration copy.
     reg  [16:0] source_sum;
     reg  [16:0] destination_sum;
     reg  [17:0] address_sum;

@@ -10,6 +10,8 @@ module gbe_port_tb;
     localparam [47:0] PEER_MAC  = 48'h02_00_5E_10_00_99;
     localparam [31:0] PEER_IP   = 32'hC0A8_0A01;
     localparam [15:0] PEER_PORT = 16'd50001;
+    localparam [31:0] NEXT_IP   = 32'hC0A8_0B07;
+    localparam [15:0] NEXT_PORT = 16'd50123;
 
     localparam PLAN_MAX  = 1024;
     localparam FRAME_MAX = 8192;
@@ -78,6 +80,9 @@ module gbe_port_tb;
     reg         rgmii_rx_ctl_rise = 1'b0;
     reg         rgmii_rx_ctl_fall = 1'b0;
     reg         config_enable = 1'b0;
+    reg  [31:0] destination_ip = PEER_IP;
+    reg  [15:0] destination_port = PEER_PORT;
+    reg         next_destination_seen = 1'b0;
     wire [31:0] status_frames_sent;
     wire [31:0] status_pause_frames;
     wire [31:0] status_fcs_errors;
@@ -96,8 +101,8 @@ module gbe_port_tb;
         .config_source_ip        (HUB_IP),
         .config_source_port      (HUB_PORT),
         .config_destination_mac  (PEER_MAC),
-        .config_destination_ip   (PEER_IP),
-        .config_destination_port (PEER_PORT),
+        .config_destination_ip   (destination_ip),
+        .config_destination_port (destination_port),
         .config_enable           (config_enable),
         .status_frames_sent      (status_frames_sent),
         .status_pause_frames     (status_pause_frames),
@@ -145,6 +150,7 @@ module gbe_port_tb;
     integer     frames_begun = 0;
     integer     datagram_frames = 0;
     integer     arp_frames = 0;
+    time        arp_start_time = 0;
 
     integer     receive_index = 0;
     integer     receive_word = 0;
@@ -251,7 +257,10 @@ module gbe_port_tb;
                 check(capture[8 + 22] == 8'd64, "IPv4 TTL");
                 check(capture[8 + 23] == 8'd17, "IPv4 protocol");
                 check(field32(8 + 26) == HUB_IP, "source IP");
-                check(field32(8 + 30) == PEER_IP, "destination IP");
+                if (field32(8 + 30) == NEXT_IP && field16(8 + 36) == NEXT_PORT)
+                    next_destination_seen = 1'b1;
+                else if (field32(8 + 30) != PEER_IP || field16(8 + 36) != PEER_PORT || next_destination_seen)
+                    check(0, "destination IP and port");
                 sum = 0;
                 for (i = 0; i < 10; i = i + 1)
                     sum = sum + field16(8 + 14 + 2 * i);
@@ -261,7 +270,6 @@ module gbe_port_tb;
                 check(field16(8 + 16) + 14 + 4 == body || (body == 64 && field16(8 + 16) + 18 < 64),
                       "IPv4 total length");
                 check(field16(8 + 34) == HUB_PORT, "UDP source port");
-                check(field16(8 + 36) == PEER_PORT, "UDP destination port");
                 check(field16(8 + 38) == field16(8 + 16) - 20, "UDP length");
                 check(field16(8 + 40) == 16'h0000, "UDP checksum not zero");
                 check(field16(8 + 38) % 8 == 0 && field16(8 + 38) >= 24, "UDP length not whole words");
@@ -303,6 +311,7 @@ module gbe_port_tb;
                 end
             end else if (field16(8 + 12) == 16'h0806) begin
                 arp_frames = arp_frames + 1;
+                arp_start_time = frame_start_time[frame_total];
                 check(body == 64, "ARP reply not padded to 64 bytes");
                 check(field48(8) == PEER_MAC, "ARP destination MAC");
                 check(field48(8 + 6) == HUB_MAC, "ARP source MAC");
@@ -324,16 +333,19 @@ module gbe_port_tb;
     reg  [7:0] send_buffer [0:127];
     time       sent_end_time;
 
+    integer receive_error_at = -1;
+
     task drive_byte;
         input [7:0] value;
         input       valid;
+        input       error;
         begin
             @(posedge gbe_rx_clk);
             #1000;
             rgmii_rxd_rise    = value[3:0];
             rgmii_rxd_fall    = value[7:4];
             rgmii_rx_ctl_rise = valid;
-            rgmii_rx_ctl_fall = valid;
+            rgmii_rx_ctl_fall = valid ^ error;
         end
     endtask
 
@@ -350,16 +362,16 @@ module gbe_port_tb;
             if (corrupt)
                 crc = crc ^ 32'h0000_0100;
             for (i = 0; i < 7; i = i + 1)
-                drive_byte(8'h55, 1'b1);
-            drive_byte(8'hD5, 1'b1);
+                drive_byte(8'h55, 1'b1, 1'b0);
+            drive_byte(8'hD5, 1'b1, 1'b0);
             for (i = 0; i < length; i = i + 1)
-                drive_byte(send_buffer[i], 1'b1);
+                drive_byte(send_buffer[i], 1'b1, i == receive_error_at);
             for (i = 0; i < 4; i = i + 1)
-                drive_byte(crc[8 * i +: 8], 1'b1);
-            drive_byte(8'h00, 1'b0);
+                drive_byte(crc[8 * i +: 8], 1'b1, 1'b0);
+            drive_byte(8'h00, 1'b0, 1'b0);
             sent_end_time = $time;
             for (i = 0; i < 11; i = i + 1)
-                drive_byte(8'h00, 1'b0);
+                drive_byte(8'h00, 1'b0, 1'b0);
         end
     endtask
 
@@ -480,6 +492,7 @@ module gbe_port_tb;
     task expect_pause;
         input time    watch_from;
         input time    release_time;
+        input time    slack;
         integer frame;
         begin
             frame = first_start_after(watch_from);
@@ -487,9 +500,9 @@ module gbe_port_tb;
                 $display("ERROR: no frame after the pause");
                 errors = errors + 1;
             end else begin
-                $display("PAUSE: held from %0t ns, release expected %0t ns, next frame %0t ns",
+                $display("HOLD: held from %0t ns, release expected %0t ns, next frame %0t ns",
                          watch_from / 1000, release_time / 1000, frame_start_time[frame] / 1000);
-                if (frame_start_time[frame] < release_time || frame_start_time[frame] > release_time + 200000) begin
+                if (frame_start_time[frame] < release_time || frame_start_time[frame] > release_time + slack) begin
                     $display("ERROR: transmission resumed %0d ns from the expected time",
                              (frame_start_time[frame] - release_time) / 1000);
                     errors = errors + 1;
@@ -506,6 +519,8 @@ module gbe_port_tb;
     integer i;
     time    pause_time;
     time    first_pause_time;
+    time    off_time;
+    time    on_time;
     reg [31:0] crc_check;
 
     initial begin
@@ -568,6 +583,14 @@ module gbe_port_tb;
         check(arp_frames == 1, "ARP reply to a bad frame");
         check(status_fcs_errors == 1, "bad FCS not counted");
 
+        $display("TEST fcs: request with RX_ER ignored and counted");
+        receive_error_at = 30;
+        send_arp_request(HUB_IP, 1'b0);
+        receive_error_at = -1;
+        #5000000;
+        check(arp_frames == 1, "ARP reply to a frame with RX_ER");
+        check(status_fcs_errors == 2, "RX_ER not counted");
+
         $display("TEST pause: 300 quanta under load");
         frames_before = plan_count;
         for (i = 0; i < 8; i = i + 1)
@@ -582,7 +605,7 @@ module gbe_port_tb;
                  accepted_words - words_before, event_valid);
         check(accepted_words == words_before && event_valid, "event stream not held during pause");
         #10000000;
-        expect_pause(pause_time + 200000, pause_time + 300 * 512000);
+        expect_pause(pause_time + 200000, pause_time + 300 * 512000, 200000);
 
         $display("TEST pause: a second PAUSE restarts the count");
         send_pause(16'd400);
@@ -591,7 +614,7 @@ module gbe_port_tb;
         send_pause(16'd100);
         pause_time = sent_end_time;
         #60000000;
-        expect_pause(first_pause_time + 200000, pause_time + 100 * 512000);
+        expect_pause(first_pause_time + 200000, pause_time + 100 * 512000, 200000);
 
         $display("TEST pause: zero quanta resumes");
         send_pause(16'd1000);
@@ -600,8 +623,33 @@ module gbe_port_tb;
         send_pause(16'd0);
         pause_time = sent_end_time;
         #3000000;
-        expect_pause(first_pause_time + 200000, pause_time);
+        expect_pause(first_pause_time + 200000, pause_time, 200000);
         wait_plan_done(3000);
+
+        $display("TEST enable: off and on under load");
+        for (i = 0; i < 6; i = i + 1)
+            plan(1000, 1'b0);
+        #30000000;
+        config_enable = 1'b0;
+        off_time = $time;
+        #60000000;
+        words_before = accepted_words;
+        #20000000;
+        check(accepted_words == words_before, "event stream not held while disabled");
+        config_enable = 1'b1;
+        on_time = $time;
+        #2000000;
+        expect_pause(off_time + 13000000, on_time, 500000);
+        wait_plan_done(2000);
+
+        $display("TEST config: destination changed under load");
+        for (i = 0; i < 6; i = i + 1)
+            plan(1000, 1'b0);
+        #25000000;
+        destination_ip = NEXT_IP;
+        destination_port = NEXT_PORT;
+        wait_plan_done(2000);
+        check(next_destination_seen, "new destination never used");
 
         $display("TEST rate: 183-word sub-events");
         first = frame_total;
@@ -649,6 +697,19 @@ module gbe_port_tb;
         wait_plan_done(2000);
         measure_rate(first + 1, frame_total - 1, "random sizes");
 
+        $display("TEST arp: request under load");
+        frames_before = arp_frames;
+        for (i = 0; i < 6; i = i + 1)
+            plan(1000, 1'b0);
+        #20000000;
+        send_arp_request(HUB_IP, 1'b0);
+        pause_time = sent_end_time;
+        wait_plan_done(2000);
+        check(arp_frames == frames_before + 1, "no ARP reply under load");
+        $display("ARP: request end %0t ns, reply start %0t ns", pause_time / 1000, arp_start_time / 1000);
+        check(arp_start_time > pause_time && arp_start_time < pause_time + 12500000,
+              "ARP reply not sent at the next frame boundary");
+
         $display("TEST status counters");
         #2000000;
         $display("STATUS frames sent %0d (model %0d), ARP replies %0d (model %0d), PAUSE %0d (sent %0d), FCS errors %0d",
@@ -657,7 +718,7 @@ module gbe_port_tb;
         check(status_frames_sent == datagram_frames, "frames sent counter");
         check(status_arp_replies == arp_frames, "ARP replies counter");
         check(status_pause_frames == pause_frames_sent, "PAUSE counter");
-        check(status_fcs_errors == 1, "FCS error counter");
+        check(status_fcs_errors == 2, "FCS error counter");
         check(receive_index == plan_count, "sub-events lost");
 
         if (errors == 0)

@@ -37,6 +37,7 @@ plant late_flag       rtl/core/gbe_framer.v  "s/slot_late\[send_slot\], 6'b0/1'b
 plant checksum        rtl/core/gbe_framer.v  "s/19'h0C511/19'h0C510/"
 plant arp_any_address rtl/core/gbe_arp.v     "s/request_target_ip == local_ip/1'b1/"
 plant fcs_ignored     rtl/core/gbe_mac_rx.v  "s/(crc == CRC_RESIDUE)/1'b1/"
+plant rx_er_ignored   rtl/core/gbe_mac_rx.v  "s/coding_error <= 1'b1;/coding_error <= 1'b0;/"
 
 if [ $missed -ne 0 ]; then
     echo "plant_faults: $missed fault(s) not caught"
