@@ -19,6 +19,9 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
+# Least delay of a front-end reply after its request
+REPLY_MARGIN_NS = 1500
+
 # Merge time-outs
 TRIGGER_TIMEOUT_NS = 1_000_000
 READOUT_TIMEOUT_NS = 1_000_000

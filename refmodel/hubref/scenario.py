@@ -51,6 +51,11 @@ class Scenario:
             config["address"] = number(config.get("address", 0x0100 + port))
             config["group"] = number(config.get("group", 0x01))
             config["registers"] = {number(reg): number(val) for reg, val in config.get("registers", {}).items()}
+
+            # Keep replies clear of the hub's latency, since the stimulus fixes their times
+            for key in ("busy_ns", "readout_ns", "slow_ns"):
+                if key in config and number(config[key]) < k.REPLY_MARGIN_NS:
+                    raise ValueError("port %d: %s must be at least %d ns" % (port, key, k.REPLY_MARGIN_NS))
             configs[port] = config
         return configs
 

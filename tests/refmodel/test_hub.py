@@ -104,7 +104,7 @@ def test_three_port_subevent_words():
 def test_late_data_after_readout_timeout():
     run, recorder = simulate({"end_ns": 80000, "connected": [0, 1, 2],
                               "hub": {"readout_timeout": 8000},
-                              "front_ends": {"1": {"data_packets": 0, "readout_ns": 500},
+                              "front_ends": {"1": {"data_packets": 0, "readout_ns": 1500},
                                              "2": {"data_packets": 0, "readout_ns": 20000}},
                               "events": [{"t": 10000, "do": "readout", "number": 4, "type": 2}]})
     words = words_of(recorder)

@@ -31,8 +31,15 @@ def main():
         sys.exit("plant: no rows")
 
     missed = []
+    baselines = {}
     for name, target, path, original, planted in rows:
-        print(f"plant {name}: {path}: '{original}' -> '{planted}', expecting {target} to fail", flush=True)
+        # Run the bench once on the clean design
+        if target not in baselines:
+            output, status = run(target, "rtl/core", os.path.join(args.work, "baseline", target))
+            baselines[target] = failing_cases(output)
+            print(f"plant: {target} on the clean design fails {len(baselines[target])} case(s)", flush=True)
+
+        print(f"plant {name}: {path}: '{original}' -> '{planted}'", flush=True)
 
         # Copy the design and plant the bug
         work = os.path.join(args.work, name)
@@ -48,18 +55,16 @@ def main():
         with open(target_file, "w") as source:
             source.write(text.replace(original, planted))
 
-        # Run the bench on the copy
-        result = subprocess.run(
-            ["make", "--no-print-directory", target,
-             f"UNIT_RTL={work}/rtl/core", f"UNIT_BUILD={work}/build"],
-            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        with open(os.path.join(work, "make.log"), "w") as log:
-            log.write(result.stdout)
-        failures = [line for line in result.stdout.splitlines()
-                    if line.startswith("FAIL") or "passed," in line]
-        for line in failures[:6]:
-            print(f"  {line}")
-        if result.returncode == 0:
+        # Run the bench on the copy and look for a case that passed before
+        output, status = run(target, os.path.join(work, "rtl/core"), os.path.join(work, "build"))
+        if "passed," not in output:
+            print(f"plant {name}: bench did not run on the copy (build error)")
+            missed.append(name)
+            continue
+        new_failures = sorted(failing_cases(output) - baselines[target])
+        for case in new_failures[:6]:
+            print(f"  newly failing: {case}")
+        if status == 0 or not new_failures:
             print(f"plant {name}: NOT CAUGHT")
             missed.append(name)
         else:
@@ -67,6 +72,26 @@ def main():
 
     print(f"{len(rows) - len(missed)} passed, {len(missed)} failed")
     sys.exit(1 if missed else 0)
+
+
+def run(target, rtl, build):
+    """Run one bench target on a design tree and keep its output."""
+    result = subprocess.run(
+        ["make", "--no-print-directory", target, f"UNIT_RTL={rtl}", f"UNIT_BUILD={build}"],
+        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    os.makedirs(build, exist_ok=True)
+    with open(os.path.join(build, "make.log"), "w") as log:
+        log.write(result.stdout)
+    return result.stdout, result.returncode
+
+
+def failing_cases(output):
+    """Names of the failing cases in a bench's output."""
+    cases = set()
+    for line in output.splitlines():
+        if line.startswith("FAIL "):
+            cases.add(line[5:].split(" (")[0])
+    return cases
 
 
 if __name__ == "__main__":

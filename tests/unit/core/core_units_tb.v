@@ -1,0 +1,1136 @@
+// Crossbar, builder and endpoint unit testbench
+
+`timescale 1ps / 1ps
+
+module core_units_tb;
+
+    localparam [3:0] DAT = 4'd0;
+    localparam [3:0] HDR = 4'd1;
+    localparam [3:0] TRM = 4'd2;
+
+    localparam [15:0] HUB = 16'hF000;
+    localparam [15:0] MASTER = 16'h0100;
+    localparam QUEUE = 4096;
+    localparam LOG = 2048;
+    localparam EVENTS = 32768;
+    localparam TRIGGER_BUDGET = 3;
+
+    // Clock and reset
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+    always #8333 clk = ~clk;
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // Link-layer side of the 13 ports
+    reg  [38:0]      rx_valid = 39'd0;
+    wire [38:0]      rx_ready;
+    reg  [39*68-1:0] rx_data = {39*68{1'b0}};
+    reg  [38:0]      rx_block_end = 39'd0;
+    reg  [38:0]      rx_block_bad = 39'd0;
+    wire [38:0]      crossbar_rx_ready;
+    wire [38:0]      tx_valid;
+    reg  [38:0]      tx_ready = {39{1'b1}};
+    wire [39*68-1:0] tx_data;
+    reg  [12:0]      port_up = 13'd0;
+    reg  [12:0]      port_restart = 13'd0;
+
+    // Builder stream
+    wire [11:0]      builder_ready;
+    wire [11:0]      readout_valid;
+    wire [12*68-1:0] readout_data;
+    wire [11:0]      readout_end;
+    wire [11:0]      readout_bad;
+
+    genvar g;
+    generate
+        for (g = 0; g < 13; g = g + 1) begin : route
+            if (g == 0) begin : uplink
+                assign rx_ready[2:0] = crossbar_rx_ready[2:0];
+            end else begin : downstream
+                assign rx_ready[3*g]     = crossbar_rx_ready[3*g];
+                assign rx_ready[3*g + 1] = builder_ready[g - 1];
+                assign rx_ready[3*g + 2] = crossbar_rx_ready[3*g + 2];
+                assign readout_valid[g - 1] = rx_valid[3*g + 1];
+                assign readout_data[68*(g - 1) +: 68] = rx_data[68*(3*g + 1) +: 68];
+                assign readout_end[g - 1] = rx_block_end[3*g + 1];
+                assign readout_bad[g - 1] = rx_block_bad[3*g + 1];
+            end
+        end
+    endgenerate
+
+    // Units under test
+    wire        local_request_valid, local_request_ready, local_reply_valid, local_reply_ready;
+    wire [67:0] local_request_data, local_reply_data;
+    wire        host_request_ready, host_reply_valid;
+    wire [67:0] host_reply_data;
+    wire        readout_start, readout_done;
+    wire [15:0] readout_number, readout_status;
+    wire [7:0]  readout_type;
+    wire [11:0] readout_ports, readout_missing, active_ports, active_trigger, active_slow_control;
+    wire [15:0] hub_address, trigger_timeout_us, readout_timeout_us, slow_control_timeout_us;
+    wire [7:0]  hub_group;
+    wire [12:0] port_enable;
+    wire        slow_control_idle;
+    wire [3:0]  trigger_discard_increment, slow_control_discard_increment;
+    wire        trigger_timeout_event, trigger_overlap_event, trigger_lost_event;
+    wire        slow_control_timeout_event, slow_control_overflow_event;
+    wire        readout_timeout_event, late_event;
+    wire        event_valid, event_last, event_late;
+    reg         event_ready = 1'b1;
+    wire [63:0] event_data;
+    wire [31:0] event_seq;
+    wire [47:0] source_mac, dest_mac;
+    wire [31:0] source_ip, dest_ip;
+    wire [15:0] source_udp_port, dest_udp_port;
+    wire [6:0]  soft_reset;
+
+    crossbar switch (
+        .clk (clk), .rst_n (rst_n),
+        .core_rx_valid (rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (rx_data),
+        .core_tx_valid (tx_valid), .core_tx_ready (tx_ready), .core_tx_data (tx_data),
+        .port_up (port_up), .port_restart (port_restart),
+        .host_request_valid (1'b0), .host_request_ready (host_request_ready), .host_request_data (68'd0),
+        .host_reply_valid (host_reply_valid), .host_reply_ready (1'b1), .host_reply_data (host_reply_data),
+        .local_request_valid (local_request_valid), .local_request_ready (local_request_ready),
+        .local_request_data (local_request_data),
+        .local_reply_valid (local_reply_valid), .local_reply_ready (local_reply_ready),
+        .local_reply_data (local_reply_data),
+        .readout_start (readout_start), .readout_number (readout_number), .readout_type (readout_type),
+        .readout_ports (readout_ports), .readout_done (readout_done), .readout_missing (readout_missing),
+        .readout_status (readout_status), .active_ports (active_ports),
+        .hub_address (hub_address), .port_enable (port_enable),
+        .trigger_timeout_us (trigger_timeout_us), .slow_control_timeout_us (slow_control_timeout_us),
+        .active_trigger (active_trigger), .active_slow_control (active_slow_control),
+        .slow_control_idle (slow_control_idle),
+        .trigger_discard_increment (trigger_discard_increment), .trigger_timeout_event (trigger_timeout_event),
+        .trigger_overlap_event (trigger_overlap_event), .trigger_lost_event (trigger_lost_event),
+        .slow_control_discard_increment (slow_control_discard_increment),
+        .slow_control_timeout_event (slow_control_timeout_event),
+        .slow_control_overflow_event (slow_control_overflow_event)
+    );
+
+    subevent_builder builder (
+        .clk (clk), .rst_n (rst_n),
+        .readout_valid (readout_valid), .readout_ready (builder_ready), .readout_data (readout_data),
+        .readout_block_end (readout_end), .readout_block_bad (readout_bad),
+        .port_up (port_up), .port_restart (port_restart),
+        .readout_start (readout_start), .readout_number (readout_number), .readout_type (readout_type),
+        .readout_ports (readout_ports), .readout_done (readout_done), .readout_missing (readout_missing),
+        .readout_status (readout_status),
+        .hub_address (hub_address), .readout_timeout_us (readout_timeout_us),
+        .readout_timeout_event (readout_timeout_event), .late_event (late_event),
+        .event_valid (event_valid), .event_ready (event_ready), .event_data (event_data),
+        .event_last (event_last), .event_late (event_late), .event_seq (event_seq)
+    );
+
+    sc_endpoint registers (
+        .clk (clk), .rst_n (rst_n), .hard_rst_n (rst_n),
+        .request_valid (local_request_valid), .request_ready (local_request_ready),
+        .request_data (local_request_data),
+        .reply_valid (local_reply_valid), .reply_ready (local_reply_ready), .reply_data (local_reply_data),
+        .port_up (port_up), .port_lock (port_up),
+        .active_trigger (active_trigger), .active_readout (active_ports),
+        .active_slow_control (active_slow_control), .slow_control_idle (slow_control_idle),
+        .trigger_discard_increment (trigger_discard_increment), .trigger_timeout_event (trigger_timeout_event),
+        .trigger_overlap_event (trigger_overlap_event), .trigger_lost_event (trigger_lost_event),
+        .slow_control_discard_increment (slow_control_discard_increment),
+        .slow_control_timeout_event (slow_control_timeout_event),
+        .slow_control_overflow_event (slow_control_overflow_event),
+        .readout_timeout_event (readout_timeout_event), .late_event (late_event),
+        .hub_address (hub_address), .hub_group (hub_group), .port_enable (port_enable),
+        .trigger_timeout_us (trigger_timeout_us), .readout_timeout_us (readout_timeout_us),
+        .slow_control_timeout_us (slow_control_timeout_us),
+        .source_mac (source_mac), .source_ip (source_ip), .source_udp_port (source_udp_port),
+        .dest_mac (dest_mac), .dest_ip (dest_ip), .dest_udp_port (dest_udp_port),
+        .soft_reset (soft_reset)
+    );
+
+    // Receive queues, one per port and channel
+    reg [69:0] rx_queue [0:38][0:QUEUE-1];
+    integer    rx_head [0:38];
+    integer    rx_tail [0:38];
+    integer    rx_taken_cycle [0:38];
+    reg [38:0] rx_stall = 39'd0;
+    integer    stall_percent = 0;
+    integer    seed = 5;
+
+    // Transmit logs
+    reg [67:0] tx_log [0:38][0:LOG-1];
+    integer    tx_cycle [0:38][0:LOG-1];
+    integer    tx_count [0:38];
+
+    // Event stream log
+    reg [63:0] event_words [0:EVENTS-1];
+    reg        event_lasts [0:EVENTS-1];
+    reg        event_lates [0:EVENTS-1];
+    reg [31:0] event_seqs [0:EVENTS-1];
+    integer    event_count = 0;
+    integer    event_last_count = 0;
+    integer    event_ready_percent = 100;
+
+    // Local reply log
+    reg [67:0] local_log [0:LOG-1];
+    integer    local_count = 0;
+
+    integer k, n;
+    initial begin
+        for (k = 0; k < 39; k = k + 1) begin
+            rx_head[k] = 0;
+            rx_tail[k] = 0;
+            tx_count[k] = 0;
+            rx_taken_cycle[k] = -1;
+        end
+    end
+
+    // Drive and log every channel
+    always @(posedge clk) begin
+        for (k = 0; k < 39; k = k + 1) begin
+            if (rx_valid[k] && rx_ready[k]) begin
+                rx_head[k] = rx_head[k] + 1;
+                rx_taken_cycle[k] = cycle;
+            end
+            if (tx_valid[k] && tx_ready[k]) begin
+                tx_log[k][tx_count[k] % LOG] = tx_data[k*68 +: 68];
+                tx_cycle[k][tx_count[k] % LOG] = cycle;
+                tx_count[k] = tx_count[k] + 1;
+            end
+        end
+        for (k = 0; k < 39; k = k + 1) begin
+            n = rx_head[k] % QUEUE;
+            rx_valid[k] <= rx_head[k] != rx_tail[k] && !rx_stall[k] && (($urandom(seed) % 100) >= stall_percent);
+            rx_data[k*68 +: 68] <= rx_queue[k][n][67:0];
+            rx_block_end[k] <= rx_queue[k][n][68];
+            rx_block_bad[k] <= rx_queue[k][n][69];
+        end
+        if (event_valid && event_ready) begin
+            event_words[event_count % EVENTS] = event_data;
+            event_lasts[event_count % EVENTS] = event_last;
+            event_lates[event_count % EVENTS] = event_late;
+            event_seqs[event_count % EVENTS] = event_seq;
+            event_count = event_count + 1;
+            if (event_last) event_last_count = event_last_count + 1;
+        end
+        if (local_reply_valid && local_reply_ready) begin
+            local_log[local_count % LOG] = local_reply_data;
+            local_count = local_count + 1;
+        end
+        event_ready <= ($urandom(seed) % 100) < event_ready_percent;
+    end
+
+    // Results
+    integer passed = 0;
+    integer failed = 0;
+    integer case_errors = 0;
+    integer errors_total = 0;
+    reg [8*200-1:0] failed_names;
+
+    task automatic error(input [8*100-1:0] text);
+        begin
+            case_errors = case_errors + 1;
+            errors_total = errors_total + 1;
+            if (case_errors <= 12) $display("  ERROR at cycle %0d: %0s", cycle, text);
+        end
+    endtask
+
+    task automatic finish_case(input [8*70-1:0] name);
+        begin
+            if (case_errors == 0) begin
+                passed = passed + 1;
+                $display("PASS %0s", name);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s (%0d errors)", name, case_errors);
+            end
+            case_errors = 0;
+        end
+    endtask
+
+    task automatic check(input condition, input [8*100-1:0] text);
+        if (!condition) error(text);
+    endtask
+
+    task automatic check_value(input [63:0] seen, input [63:0] expected, input [8*60-1:0] text);
+        if (seen !== expected) begin
+            error(text);
+            if (case_errors <= 12) $display("    seen %h, expected %h", seen, expected);
+        end
+    endtask
+
+    // Packet helpers
+    function automatic [63:0] head_payload(input [15:0] source, input [15:0] target, input [15:0] length,
+                                           input [15:0] number);
+        head_payload = {source, target, length, number};
+    endfunction
+
+    function automatic [63:0] tail_payload(input [15:0] source, input [15:0] number, input [15:0] status,
+                                           input [15:0] checksum);
+        tail_payload = {source, number, status, checksum};
+    endfunction
+
+    function automatic [15:0] half_sum(input [63:0] payload);
+        half_sum = payload[63:48] + payload[47:32] + payload[31:16] + payload[15:0];
+    endfunction
+
+    task automatic push(input integer port, input integer channel, input [3:0] kind, input [63:0] payload,
+                        input end_flag, input bad_flag);
+        integer index;
+        begin
+            index = port * 3 + channel;
+            rx_queue[index][rx_tail[index] % QUEUE] = {bad_flag, end_flag, kind, payload};
+            rx_tail[index] = rx_tail[index] + 1;
+        end
+    endtask
+
+    task automatic flush(input integer port, input integer channel);
+        rx_tail[port * 3 + channel] = rx_head[port * 3 + channel];
+    endtask
+
+    task automatic cycles(input integer count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Wait for a transmit count, or fail after a limit
+    task automatic wait_tx(input integer index, input integer count, input integer limit, output integer ok);
+        integer start;
+        begin
+            start = cycle;
+            while (tx_count[index] < count && cycle - start < limit) @(posedge clk);
+            ok = tx_count[index] >= count;
+        end
+    endtask
+
+    // Find the next TRM on a transmit log from a position
+    task automatic wait_trm(input integer index, input integer from, input integer limit, output integer position);
+        integer start;
+        integer i;
+        begin
+            start = cycle;
+            position = -1;
+            i = from;
+            while (position < 0 && cycle - start < limit) begin
+                while (i < tx_count[index] && position < 0) begin
+                    if (tx_log[index][i % LOG][67:64] == TRM) position = i;
+                    i = i + 1;
+                end
+                if (position < 0) @(posedge clk);
+            end
+        end
+    endtask
+
+    function automatic [63:0] payload_of(input integer index, input integer position);
+        payload_of = tx_log[index][position % LOG][63:0];
+    endfunction
+
+    function automatic [3:0] kind_of(input integer index, input integer position);
+        kind_of = tx_log[index][position % LOG][67:64];
+    endfunction
+
+    // Slow-control access from the uplink
+    reg [15:0] transfer_number = 16'h2000;
+    reg [63:0] request_dat [0:63];
+    integer    request_length;
+    reg [63:0] reply_dat [0:1023];
+    integer    reply_length;
+    reg [15:0] reply_status;
+    reg [15:0] reply_check;
+    reg [15:0] reply_source;
+    reg [15:0] reply_target;
+    reg [15:0] reply_header_length;
+    reg [15:0] reply_number;
+    integer    reply_ok;
+
+    task automatic send_request(input [15:0] target, input [15:0] length_field);
+        integer i;
+        reg [15:0] checksum;
+        begin
+            transfer_number = transfer_number + 1;
+            checksum = 16'd0;
+            push(0, 2, HDR, head_payload(MASTER, target, length_field, transfer_number), 1'b0, 1'b0);
+            for (i = 0; i < request_length; i = i + 1) begin
+                push(0, 2, DAT, request_dat[i], 1'b0, 1'b0);
+                checksum = checksum + half_sum(request_dat[i]);
+            end
+            push(0, 2, TRM, tail_payload(MASTER, transfer_number, 16'd0, checksum), 1'b0, 1'b0);
+        end
+    endtask
+
+    // Collect the reply transfer on the uplink from a log position
+    task automatic collect_reply(input integer from, input integer limit);
+        integer position;
+        integer i;
+        begin
+            reply_ok = 0;
+            reply_length = 0;
+            wait_trm(2, from, limit, position);
+            if (position < 0) error("no reply TRM on the uplink");
+            else if (kind_of(2, from) != HDR) error("reply does not start with HDR");
+            else begin
+                reply_ok = 1;
+                {reply_source, reply_target, reply_header_length, reply_number} = payload_of(2, from);
+                for (i = from + 1; i < position; i = i + 1) begin
+                    if (kind_of(2, i) != DAT) error("reply holds a packet that is not DAT");
+                    reply_dat[reply_length] = payload_of(2, i);
+                    reply_length = reply_length + 1;
+                end
+                reply_status = payload_of(2, position) >> 16;
+                reply_check = payload_of(2, position);
+                check_value(payload_of(2, position) >> 48, HUB, "reply TRM source is not the hub");
+                check_value(payload_of(2, position) >> 32 & 16'hFFFF, transfer_number, "reply TRM number");
+                check_value(reply_source, HUB, "reply HDR source is not the hub");
+                check_value(reply_target, MASTER, "reply HDR target is not the requester");
+                check_value(reply_number, transfer_number, "reply HDR number");
+                check_value(reply_header_length, reply_length, "reply HDR length differs from its DATs");
+            end
+        end
+    endtask
+
+    task automatic access(input [15:0] target, input integer limit);
+        integer from;
+        begin
+            from = tx_count[2];
+            send_request(target, request_length);
+            collect_reply(from, limit);
+        end
+    endtask
+
+    // Single register access to the hub
+    task automatic register_access(input [7:0] command, input [15:0] address, input [31:0] data,
+                                   output [31:0] value, output [15:0] status);
+        begin
+            request_length = 1;
+            request_dat[0] = {command, 8'h00, address, data};
+            access(HUB, 2000);
+            value = 32'hDEADBEEF;
+            status = 16'hFFFF;
+            if (reply_ok && reply_length == 1) begin
+                value = reply_dat[0][31:0];
+                status = reply_status;
+                check_value(reply_dat[0][63:48], HUB, "reply DAT not tagged with the hub address");
+                check_value(reply_dat[0][47:32], address, "reply DAT register address");
+            end else if (reply_ok) error("register reply without exactly one DAT");
+        end
+    endtask
+
+    task automatic read_expect(input [15:0] address, input [31:0] expected, input [8*40-1:0] name);
+        reg [31:0] value;
+        reg [15:0] status;
+        begin
+            register_access(8'h01, address, 32'd0, value, status);
+            if (value !== expected || status[3:0] != 4'd0) begin
+                error("register read");
+                $display("    %0s (0x%h) read %h status %h, expected %h", name, address, value, status, expected);
+            end
+        end
+    endtask
+
+    task automatic write_register(input [15:0] address, input [31:0] data);
+        reg [31:0] value;
+        reg [15:0] status;
+        begin
+            register_access(8'h02, address, data, value, status);
+            check_value(value, data, "write reply data");
+            check_value(status[3:0], 4'd0, "write reply status");
+        end
+    endtask
+
+    task automatic read_value(input [15:0] address, output [31:0] value);
+        reg [15:0] status;
+        register_access(8'h01, address, 32'd0, value, status);
+    endtask
+
+    // Let leftover data of a failed case leave as late sub-events
+    task automatic settle;
+        integer begin_cycle;
+        integer last_word;
+        integer busy;
+        integer port;
+        begin
+            begin_cycle = cycle;
+            last_word = event_count;
+            busy = 1;
+            while (busy && cycle - begin_cycle < 100000) begin
+                busy = 0;
+                for (port = 1; port <= 12; port = port + 1)
+                    if (rx_head[port * 3 + 1] != rx_tail[port * 3 + 1]) busy = 1;
+                cycles(300);
+                if (event_count != last_word) busy = 1;
+                last_word = event_count;
+            end
+            if (busy) error("readout queues never drained");
+        end
+    endtask
+
+    // Busy-release helpers
+    reg [15:0] trigger_number = 16'h0040;
+
+    task automatic send_trigger(input [7:0] trigger_type);
+        begin
+            trigger_number = trigger_number + 1;
+            push(0, 0, HDR, head_payload(MASTER, 16'hFFFF, {trigger_type, 8'h5A}, trigger_number), 1'b0, 1'b0);
+        end
+    endtask
+
+    task automatic busy_reply(input integer port, input [15:0] number, input [15:0] status);
+        begin
+            push(port, 0, HDR, head_payload(16'h1000 + port, MASTER, 16'd0, number), 1'b0, 1'b0);
+            push(port, 0, TRM, tail_payload(16'h1000 + port, number, status, 16'd0), 1'b0, 1'b0);
+        end
+    endtask
+
+    // Wait for the merged busy-release of the current trigger
+    reg [15:0] merged_status;
+    reg [15:0] merged_missing;
+    integer    merged_cycle;
+
+    task automatic collect_busy(input integer from, input integer limit, output integer ok);
+        integer position;
+        begin
+            ok = 0;
+            wait_trm(0, from, limit, position);
+            if (position < 0) error("no merged busy-release on the uplink");
+            else if (position != from + 1 || kind_of(0, from) != HDR) error("merged busy-release is not HDR then TRM");
+            else begin
+                ok = 1;
+                merged_cycle = tx_cycle[0][position % LOG];
+                check_value(payload_of(0, from), head_payload(HUB, MASTER, 16'd0, trigger_number),
+                            "merged busy-release HDR");
+                check_value(payload_of(0, position) >> 32, {HUB, trigger_number}, "merged TRM source and number");
+                merged_status = payload_of(0, position) >> 16;
+                merged_missing = payload_of(0, position);
+            end
+        end
+    endtask
+
+    // Sub-event expectation
+    reg [67:0] transfer [1:12][0:QUEUE-1];
+    integer    transfer_length [1:12];
+    reg        transfer_bad [1:12][0:63];
+    reg [63:0] expected_words [0:EVENTS-1];
+    integer    expected_count;
+
+    // Queue a front end's readout transfer, cut into blocks of 128 packets
+    task automatic make_transfer(input integer port, input [15:0] number, input integer dats,
+                                 input [15:0] status, input integer bad_block);
+        integer i;
+        integer total;
+        reg [63:0] word;
+        reg [15:0] checksum;
+        begin
+            total = dats + 2;
+            checksum = 16'd0;
+            transfer[port][0] = {HDR, head_payload(16'h1000 + port, MASTER, dats[15:0], number)};
+            for (i = 1; i <= dats; i = i + 1) begin
+                word = {port[7:0], number[7:0], i[15:0], $urandom(seed)};
+                transfer[port][i] = {DAT, word};
+                checksum = checksum + half_sum(word);
+            end
+            transfer[port][total - 1] = {TRM, tail_payload(16'h1000 + port, number, status, checksum)};
+            transfer_length[port] = total;
+            for (i = 0; i < 64; i = i + 1) transfer_bad[port][i] = (i == bad_block);
+        end
+    endtask
+
+    task automatic queue_blocks(input integer port, input integer first_block, input integer last_block);
+        integer i;
+        begin
+            for (i = first_block * 128; i < transfer_length[port] && i < (last_block + 1) * 128; i = i + 1)
+                push(port, 1, transfer[port][i][67:64], transfer[port][i][63:0],
+                     (i % 128 == 127) || (i == transfer_length[port] - 1), transfer_bad[port][i / 128]);
+        end
+    endtask
+
+    function automatic integer blocks_of(input integer port);
+        blocks_of = (transfer_length[port] + 127) / 128;
+    endfunction
+
+    // Build the expected words: header, rotation rounds, trailers
+    task automatic expect_subevent(input [15:0] number, input [7:0] readout_kind, input [12:0] ports,
+                                   input [12:0] cut, input [12:0] missing, input [12:0] error_ports,
+                                   input [15:0] flags, input [31:0] sequence_number);
+        integer round;
+        integer port;
+        integer i;
+        integer count;
+        integer blocks;
+        begin
+            expected_count = 0;
+            expected_words[expected_count] = {HUB, number, readout_kind, 8'd1, 16'd0};
+            expected_count = expected_count + 1;
+            for (round = 0; round < 64; round = round + 1)
+                for (port = 1; port <= 12; port = port + 1) begin
+                    blocks = blocks_of(port);
+                    if (cut[port]) blocks = 1;
+                    if (ports[port] && round < blocks) begin
+                        count = transfer_length[port] - round * 128;
+                        if (count > 128) count = 128;
+                        expected_words[expected_count] = {16'hB10C, port[7:0],
+                            5'd0, transfer_bad[port][round], round == blocks_of(port) - 1, round == 0,
+                            count[15:0], 16'd0};
+                        expected_count = expected_count + 1;
+                        for (i = 0; i < count; i = i + 1) begin
+                            expected_words[expected_count] = transfer[port][round * 128 + i][63:0];
+                            expected_count = expected_count + 1;
+                        end
+                    end
+                end
+            expected_words[expected_count] = {16'hE0F5, 3'd0, missing, 3'd0, error_ports, flags};
+            expected_words[expected_count + 1] = {expected_count[31:0] + 32'd2, sequence_number};
+            expected_count = expected_count + 2;
+        end
+    endtask
+
+    // Compare the captured sub-event from a start index
+    task automatic compare_subevent(input integer from, input late, input [8*40-1:0] name);
+        integer i;
+        integer shown;
+        begin
+            shown = 0;
+            if (event_count - from != expected_count) begin
+                error("sub-event length differs");
+                $display("    %0s: %0d words seen, %0d expected", name, event_count - from, expected_count);
+            end
+            for (i = 0; i < expected_count && from + i < event_count; i = i + 1) begin
+                if (event_words[(from + i) % EVENTS] !== expected_words[i]) begin
+                    if (shown < 4) begin
+                        error("sub-event word differs");
+                        $display("    %0s word %0d: seen %h, expected %h", name, i,
+                                 event_words[(from + i) % EVENTS], expected_words[i]);
+                    end
+                    shown = shown + 1;
+                end
+                if (event_lates[(from + i) % EVENTS] !== late) begin
+                    if (shown < 4) error("event_late wrong on a word");
+                    shown = shown + 1;
+                end
+                if (event_seqs[(from + i) % EVENTS] !== expected_words[expected_count - 1][31:0]) begin
+                    if (shown < 4) error("event_seq differs from trailer 1");
+                    shown = shown + 1;
+                end
+                if (event_lasts[(from + i) % EVENTS] !== (i == expected_count - 1)) begin
+                    if (shown < 4) error("event_last on the wrong word");
+                    shown = shown + 1;
+                end
+            end
+            if (shown > 0) $display("    %0s: %0d word errors", name, shown);
+        end
+    endtask
+
+    // Wait for a sub-event end
+    task automatic wait_subevent(input integer from, input integer limit, output integer ok);
+        integer start;
+        integer i;
+        begin
+            start = cycle;
+            ok = 0;
+            i = from;
+            while (!ok && cycle - start < limit) begin
+                while (i < event_count && !ok) begin
+                    if (event_lasts[i % EVENTS]) ok = 1;
+                    i = i + 1;
+                end
+                if (!ok) @(posedge clk);
+            end
+        end
+    endtask
+
+    // Readout request and status check
+    reg [15:0] readout_request_number;
+    integer    readout_start_cycle;
+    always @(posedge clk) if (readout_start) readout_start_cycle <= cycle;
+
+    task automatic send_readout(input [15:0] number, input [7:0] kind);
+        begin
+            readout_request_number = number;
+            push(0, 1, HDR, head_payload(MASTER, 16'hFFFF, {kind, 8'h00}, number), 1'b0, 1'b0);
+            push(0, 1, TRM, tail_payload(MASTER, number, 16'd0, 16'd0), 1'b0, 1'b0);
+        end
+    endtask
+
+    // Front ends answer only after the request reached them
+    task automatic wait_readout_start(input integer limit);
+        integer begin_cycle;
+        begin
+            begin_cycle = cycle;
+            @(posedge clk);
+            while (!readout_start && cycle - begin_cycle < limit) @(posedge clk);
+            if (!readout_start) error("no readout_start for the request");
+            cycles(2);
+        end
+    endtask
+
+    task automatic check_status_transfer(input integer from, input [15:0] number, input [15:0] status,
+                                         input [12:0] missing);
+        integer position;
+        begin
+            wait_trm(1, from, 3000, position);
+            if (position != from + 1 || kind_of(1, from) != HDR) error("readout status is not HDR then TRM");
+            else begin
+                check_value(payload_of(1, from), head_payload(HUB, MASTER, 16'd0, number), "status HDR");
+                check_value(payload_of(1, position), tail_payload(HUB, number, status, {3'd0, missing}),
+                            "status TRM");
+            end
+        end
+    endtask
+
+    // Main sequence
+    integer ok;
+    integer i, p, from, from_event, from_local, start, latency, worst_latency;
+    integer counts [0:38];
+    reg [31:0] value;
+    reg [15:0] status;
+    reg [12:0] mask;
+    reg [15:0] expected_status;
+    reg [15:0] number;
+    reg [31:0] sequence_before;
+    reg [31:0] timeouts_before;
+    reg [31:0] lates_before;
+
+    initial begin
+        $display("core_units_tb: crossbar, sub-event builder and slow-control endpoint");
+        cycles(10);
+        rst_n = 1'b1;
+        port_up = 13'h0001;
+        cycles(20);
+
+        // Register reset values
+        $display("case register reset values");
+        read_expect(16'h0000, 32'h00010100, "HUB_ID");
+        read_expect(16'h0001, 32'h0000F000, "NETWORK_ADDRESS");
+        read_expect(16'h0002, 32'h00000000, "GROUP");
+        read_expect(16'h0003, 32'h00001FFF, "PORT_ENABLE");
+        read_expect(16'h0004, 32'h00000001, "PORT_UP");
+        read_expect(16'h0006, 32'h00000000, "ACTIVE_TRIGGER");
+        read_expect(16'h0007, 32'h00000000, "ACTIVE_READOUT");
+        read_expect(16'h0008, 32'h00000000, "ACTIVE_SLOW_CONTROL");
+        read_expect(16'h0010, 32'd1000, "TRIGGER_TIMEOUT");
+        read_expect(16'h0011, 32'd1000, "READOUT_TIMEOUT");
+        read_expect(16'h0012, 32'd100, "SLOW_CONTROL_TIMEOUT");
+        for (i = 16'h0020; i <= 16'h0028; i = i + 1) read_expect(i, 32'd0, "counter");
+        read_expect(16'h0030, 32'd0, "SOFT_RESET");
+        read_expect(16'h0040, 32'h00000200, "SOURCE_MAC_HIGH");
+        read_expect(16'h0041, 32'h00000001, "SOURCE_MAC_LOW");
+        read_expect(16'h0042, 32'hC0A80102, "SOURCE_IP");
+        read_expect(16'h0043, 32'd50000, "SOURCE_UDP_PORT");
+        read_expect(16'h0044, 32'h00000200, "DEST_MAC_HIGH");
+        read_expect(16'h0045, 32'h00000002, "DEST_MAC_LOW");
+        read_expect(16'h0046, 32'hC0A80101, "DEST_IP");
+        read_expect(16'h0047, 32'd50000, "DEST_UDP_PORT");
+        for (i = 16'h0100; i <= 16'h0107; i = i + 1) read_expect(i, 32'd0, "trace register");
+        finish_case("register reset values");
+
+        // Register writes and access errors
+        $display("case register write, read back and access errors");
+        write_register(16'h0010, 32'd5);
+        write_register(16'h0011, 32'd20);
+        write_register(16'h0012, 32'd8);
+        write_register(16'h0002, 32'h00000034);
+        read_expect(16'h0010, 32'd5, "TRIGGER_TIMEOUT after write");
+        read_expect(16'h0002, 32'h34, "GROUP after write");
+        check_value(trigger_timeout_us, 16'd5, "trigger_timeout_us output");
+        check_value(readout_timeout_us, 16'd20, "readout_timeout_us output");
+        register_access(8'h02, 16'h0000, 32'h12345678, value, status);
+        check(status[2], "write to HUB_ID does not set status bit 2");
+        read_expect(16'h0000, 32'h00010100, "HUB_ID after write attempt");
+        register_access(8'h01, 16'h0009, 32'd0, value, status);
+        check(status[0], "unknown address does not set status bit 0");
+        check_value(value, 32'd0, "unknown address does not read zero");
+        register_access(8'h07, 16'h0010, 32'd0, value, status);
+        check(status[1], "bad command does not set status bit 1");
+        request_length = 2;
+        request_dat[0] = {8'h02, 8'h00, 16'h0012, 32'd9};
+        request_dat[1] = {8'h01, 8'h00, 16'h0012, 32'd0};
+        from = tx_count[2];
+        send_request(HUB, 16'd2);
+        collect_reply(from, 2000);
+        check(reply_length == 2 && reply_dat[1][31:0] == 32'd9, "read after write in one request not new value");
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        from = tx_count[2];
+        send_request(HUB, 16'd3);
+        collect_reply(from, 2000);
+        check(reply_status[3], "length mismatch does not set status bit 3");
+        for (p = 1; p < 13; p = p + 1) check(tx_count[p * 3 + 2] == 0, "hub-addressed request forwarded to a port");
+        finish_case("register write, read back and status bits");
+
+        // Bring ports 1 to 10 up
+        port_up = 13'b0011111111111;
+        cycles(10);
+        read_expect(16'h0006, 32'h000007FE, "ACTIVE_TRIGGER");
+        read_expect(16'h0007, 32'h000007FE, "ACTIVE_READOUT");
+        read_expect(16'h0008, 32'h000007FE, "ACTIVE_SLOW_CONTROL");
+        read_expect(16'h0004, 32'h000007FF, "PORT_UP");
+        finish_case("active-port registers");
+
+        // Trigger broadcast and latency
+        $display("case trigger broadcast to the active ports, budget %0d core cycles", TRIGGER_BUDGET);
+        worst_latency = 0;
+        for (i = 0; i < 4; i = i + 1) begin
+            for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+            from = tx_count[0];
+            send_trigger(8'h10 + i);
+            cycles(3 + i);
+            wait_tx(3, counts[3] + 1, 200, ok);
+            cycles(10);
+            for (p = 1; p < 13; p = p + 1) begin
+                if (port_up[p]) begin
+                    if (tx_count[p * 3] != counts[p * 3] + 1) error("active port did not get exactly one trigger");
+                    else begin
+                        check_value(tx_log[p * 3][counts[p * 3] % LOG],
+                                    {HDR, head_payload(MASTER, 16'hFFFF, {8'h10 + i[7:0], 8'h5A}, trigger_number)},
+                                    "forwarded trigger");
+                        latency = tx_cycle[p * 3][counts[p * 3] % LOG] - rx_taken_cycle[0];
+                        if (latency > worst_latency) worst_latency = latency;
+                    end
+                end else if (tx_count[p * 3] != counts[p * 3]) error("inactive port got a trigger");
+                if (tx_count[p * 3 + 1] != counts[p * 3 + 1] || tx_count[p * 3 + 2] != counts[p * 3 + 2])
+                    error("trigger leaked onto another channel");
+            end
+            for (p = 1; p <= 10; p = p + 1) busy_reply(p, trigger_number, 16'd1 << p);
+            collect_busy(from, 2000, ok);
+            if (ok) begin
+                check_value(merged_status, 16'h07FE, "merged status is not the OR of the replies");
+                check_value(merged_missing, 16'd0, "missing mask with every port replying");
+            end
+        end
+        $display("  worst trigger latency %0d core cycles (%0d ns)", worst_latency, worst_latency * 16667 / 1000);
+        if (worst_latency > TRIGGER_BUDGET) error("trigger latency over the crossbar budget");
+        finish_case("trigger broadcast within the crossbar budget");
+
+        // Late reply with an old number
+        $display("case busy-release merge with a late old-number reply");
+        from = tx_count[0];
+        send_trigger(8'h20);
+        cycles(8);
+        busy_reply(3, trigger_number - 16'd1, 16'h4000);
+        for (p = 1; p <= 10; p = p + 1) busy_reply(p, trigger_number, 16'h0001);
+        collect_busy(from, 2000, ok);
+        if (ok) begin
+            check_value(merged_status, 16'h0001, "old-number reply status merged");
+            check_value(merged_missing, 16'd0, "missing mask");
+        end
+        read_expect(16'h0020, 32'd1, "TRIGGER_DISCARDS");
+        finish_case("late reply with an old number discarded");
+
+        // Missing-port mask on time-out
+        $display("case busy-release time-out of 5 us");
+        from = tx_count[0];
+        send_trigger(8'h21);
+        wait_tx(0 * 3 + 3, tx_count[3] + 1, 100, ok);
+        start = cycle;
+        for (p = 1; p <= 10; p = p + 1) if (p != 5 && p != 8) busy_reply(p, trigger_number, 16'h0002);
+        collect_busy(from, 2000, ok);
+        if (ok) begin
+            check_value(merged_status, 16'h8002, "time-out status bit 15");
+            check_value(merged_missing, 16'h0120, "time-out missing mask");
+        end
+        read_expect(16'h0021, 32'd1, "TRIGGER_TIMEOUTS");
+        // Late answers to the closed merge are discarded
+        busy_reply(5, trigger_number, 16'h0002);
+        busy_reply(8, trigger_number, 16'h0002);
+        cycles(20);
+        finish_case("missing-port mask on time-out");
+        // Merge reply takes 3 cycles after the close, so 5 to 6 us is 300 to 370 cycles
+        $display("  merge closed %0d cycles after the trigger reached port 1", merged_cycle - start);
+        if (merged_cycle - start < 5 * 60 || merged_cycle - start > 6 * 60 + 10)
+            error("5 us time-out outside 5 to 6 us after the merge opened (300 to 370 cycles)");
+        finish_case("busy-release time-out between T and T + 1 us");
+
+        // Port dropped from an open merge
+        $display("case port dropped from an open merge");
+        write_register(16'h0010, 32'd1000);
+        from = tx_count[0];
+        send_trigger(8'h22);
+        cycles(8);
+        for (p = 1; p <= 10; p = p + 1) if (p != 6) busy_reply(p, trigger_number, 16'h0004);
+        cycles(100);
+        check(tx_count[0] == from, "merge closed before the last port replied");
+        start = cycle;
+        port_up[6] = 1'b0;
+        collect_busy(from, 2000, ok);
+        if (ok) begin
+            $display("  merged reply %0d cycles after the drop", merged_cycle - start);
+            if (merged_cycle - start > 60) error("dropped port not removed within 1 us");
+            check_value(merged_status, 16'h8004, "dropped port status");
+            check_value(merged_missing, 16'h0040, "dropped port missing mask");
+        end
+        check(active_trigger[5] == 1'b0, "dropped port still in the trigger mask");
+        finish_case("port dropped from an open merge within 1 us");
+
+        // Port re-added only between merges
+        $display("case port re-added only between merges");
+        from = tx_count[0];
+        send_trigger(8'h23);
+        cycles(8);
+        port_up[6] = 1'b1;
+        cycles(20);
+        check(active_trigger[5] == 1'b0, "port joined the trigger mask while a merge is open");
+        counts[18] = tx_count[18];
+        number = trigger_number;
+        send_trigger(8'h24);
+        cycles(10);
+        check(tx_count[18] == counts[18], "second trigger sent to the port that came up during a merge");
+        for (p = 1; p <= 10; p = p + 1) if (p != 6) busy_reply(p, number, 16'h0008);
+        trigger_number = number;
+        collect_busy(from, 2000, ok);
+        if (ok) check_value(merged_missing, 16'd0, "first merge waited for or flagged the rejoined port");
+        from = from + 2;
+        trigger_number = number + 1;
+        for (p = 1; p <= 10; p = p + 1) if (p != 6) busy_reply(p, trigger_number, 16'h0008);
+        collect_busy(from, 2000, ok);
+        if (ok) check_value(merged_missing, 16'd0, "queued merge flagged the rejoined port");
+        cycles(10);
+        check(active_trigger[5] == 1'b1, "port not back in the trigger mask between merges");
+        counts[18] = tx_count[18];
+        from = tx_count[0];
+        send_trigger(8'h25);
+        cycles(10);
+        check(tx_count[18] == counts[18] + 1, "port not sent the trigger after rejoining");
+        for (p = 1; p <= 10; p = p + 1) busy_reply(p, trigger_number, 16'h0008);
+        collect_busy(from, 2000, ok);
+        if (ok) check_value(merged_missing, 16'd0, "merge after rejoin");
+        finish_case("port re-added only between merges");
+
+        // Slow-control broadcast with a merged reply
+        $display("case slow-control broadcast, merged reply");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        request_length = 2;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        request_dat[1] = {8'h01, 8'h00, 16'h0010, 32'd0};
+        from = tx_count[2];
+        from_local = local_count;
+        send_request(16'hFFFF, 16'd2);
+        cycles(20);
+        for (p = 1; p <= 12; p = p + 1) begin
+            if (port_up[p]) begin
+                if (tx_count[p * 3 + 2] != counts[p * 3 + 2] + 4) error("request not forwarded whole to an active port");
+                else begin
+                    check_value(tx_log[p * 3 + 2][(counts[p * 3 + 2]) % LOG],
+                                {HDR, head_payload(MASTER, 16'hFFFF, 16'd2, transfer_number)}, "forwarded HDR");
+                    check_value(tx_log[p * 3 + 2][(counts[p * 3 + 2] + 2) % LOG], {DAT, request_dat[1]},
+                                "forwarded DAT");
+                end
+            end else if (tx_count[p * 3 + 2] != counts[p * 3 + 2]) error("request sent to an inactive port");
+        end
+        // Reply from the ports in scrambled order, one DAT from each, two from port 7
+        for (i = 0; i < 10; i = i + 1) begin
+            p = 10 - ((i * 3) % 10);
+            push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, (p == 7) ? 16'd2 : 16'd1, transfer_number), 1'b0, 1'b0);
+            push(p, 2, DAT, {16'h0000, 16'h0000, p[15:0], 16'hAB00 + p[15:0]}, 1'b0, 1'b0);
+            if (p == 7) push(p, 2, DAT, {16'h0000, 16'h0001, 32'h77777777}, 1'b0, 1'b0);
+            push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'h0100 << (p % 4), 16'd0), 1'b0, 1'b0);
+        end
+        collect_reply(from, 3000);
+        if (reply_ok) begin
+            check_value(reply_length, 13, "merged reply DAT count");
+            check_value(reply_dat[0], {HUB, 16'h0000, 32'h00010100}, "hub DAT 0 first");
+            check_value(reply_dat[1], {HUB, 16'h0010, 32'd1000}, "hub DAT 1 second");
+            n = 2;
+            for (p = 1; p <= 10; p = p + 1) begin
+                check_value(reply_dat[n], {16'h1000 + p[15:0], 16'h0000, p[15:0], 16'hAB00 + p[15:0]},
+                            "port DAT in port order, tagged");
+                n = n + 1;
+                if (p == 7) begin
+                    check_value(reply_dat[n], {16'h1007, 16'h0001, 32'h77777777}, "second DAT of port 7");
+                    n = n + 1;
+                end
+            end
+            check_value(reply_status, 16'h0F00, "merged status OR");
+            check_value(reply_check, 16'd0, "merged missing mask");
+        end
+        finish_case("slow-control broadcast merged in port order");
+
+        // Request to another node
+        $display("case slow-control request to another node");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        from = tx_count[2];
+        from_local = local_count;
+        send_request(16'h1004, 16'd1);
+        cycles(20);
+        for (p = 1; p <= 10; p = p + 1)
+            check(tx_count[p * 3 + 2] == counts[p * 3 + 2] + 3, "node request not forwarded to every active port");
+        for (p = 1; p <= 10; p = p + 1) begin
+            push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, (p == 4) ? 16'd1 : 16'd0, transfer_number), 1'b0, 1'b0);
+            if (p == 4) push(p, 2, DAT, {16'h0000, 16'h0000, 32'h00C0FFEE}, 1'b0, 1'b0);
+            push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'd0, 16'd0), 1'b0, 1'b0);
+        end
+        collect_reply(from, 3000);
+        if (reply_ok) begin
+            check_value(reply_length, 1, "only the node's DAT in the merged reply");
+            check_value(reply_dat[0], {16'h1004, 16'h0000, 32'h00C0FFEE}, "node DAT tagged");
+            check_value(reply_check, 16'd0, "missing mask");
+        end
+        if (local_count - from_local != 2) error("endpoint reply to another node is not HDR and TRM only");
+        else begin
+            check_value(local_log[from_local % LOG][67:64], HDR, "endpoint empty reply HDR");
+            check_value(local_log[from_local % LOG][31:16], 16'd0, "endpoint empty reply length");
+            check_value(local_log[(from_local + 1) % LOG][67:64], TRM, "endpoint empty reply TRM");
+        end
+        finish_case("request to another node, empty local reply");
+
+        // Readout from three ports
+        $display("case readout: sub-event from ports 2, 5 and 9");
+        port_up = 13'b0001000100101;
+        cycles(10);
+        check_value(active_ports, 12'b000100010010, "readout mask");
+        from = tx_count[1];
+        from_event = event_count;
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        make_transfer(2, 16'h0301, 300, 16'h0001, -1);
+        make_transfer(5, 16'h0301, 10, 16'h0010, -1);
+        make_transfer(9, 16'h0301, 140, 16'h0200, 1);
+        send_readout(16'h0301, 8'h0B);
+        wait_readout_start(100);
+        cycles(8);
+        for (p = 1; p <= 12; p = p + 1) begin
+            if (port_up[p]) begin
+                if (tx_count[p * 3 + 1] != counts[p * 3 + 1] + 2) error("readout request not forwarded whole");
+                else check_value(tx_log[p * 3 + 1][counts[p * 3 + 1] % LOG],
+                                 {HDR, head_payload(MASTER, 16'hFFFF, 16'h0B00, 16'h0301)}, "forwarded readout HDR");
+            end else if (tx_count[p * 3 + 1] != counts[p * 3 + 1]) error("readout request sent to an inactive port");
+        end
+        // Deliver port 9 first and port 2 last with stalls
+        stall_percent = 30;
+        queue_blocks(9, 0, 9);
+        cycles(200);
+        queue_blocks(5, 0, 9);
+        cycles(100);
+        queue_blocks(2, 0, 9);
+        wait_subevent(from_event, 20000, ok);
+        stall_percent = 0;
+        if (!ok) error("sub-event not closed");
+        expect_subevent(16'h0301, 8'h0B, 13'b0001000100100, 13'd0, 13'd0, 13'b0001000000000, 16'd0, 32'd0);
+        compare_subevent(from_event, 1'b0, "three-port sub-event");
+        check_status_transfer(from, 16'h0301, 16'h0211, 13'd0);
+        finish_case("three-port sub-event, every word, block rotation");
+
+        // Back-pressure for longer than the readout time-out
+        $display("case event_ready low for 200 us with a 20 us readout time-out");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0302, 600, 16'h0001, -1);
+        make_transfer(5, 16'h0302, 250, 16'h0002, -1);
+        make_transfer(9, 16'h0302, 400, 16'h0004, -1);
+        event_ready_percent = 0;
+        send_readout(16'h0302, 8'h0C);
+        wait_readout_start(100);
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        queue_blocks(9, 0, 9);
+        cycles(200 * 60);
+        event_ready_percent = 50;
+        wait_subevent(from_event, 40000, ok);
+        event_ready_percent = 100;
+        if (!ok) error("sub-event not closed after back-pressure");
+        expect_subevent(16'h0302, 8'h0C, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before);
+        compare_subevent(from_event, 1'b0, "back-pressure sub-event");
+        check_status_transfer(from, 16'h0302, 16'h0007, 13'd0);
+        settle;
+        finish_case("back-pressure alone marks no port missing, nothing lost");
+
+        // Readout time-out, then the late transfer
+        // Readout time-out on a middle port while a later port waits
+        $display("case readout time-out on port 5 while port 9 has its data waiting");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0303, 20, 16'h0001, -1);
+        make_transfer(9, 16'h0303, 5, 16'h0004, -1);
+        send_readout(16'h0303, 8'h0D);
+        wait_readout_start(100);
+        queue_blocks(2, 0, 9);
+        queue_blocks(9, 0, 9);
+        start = cycle;
+        wait_subevent(from_event, 40 * 60, ok);
+        if (!ok) error("sub-event not closed by the time-out");
+        else $display("  closed %0d cycles after the request", cycle - start);
+        transfer_length[5] = 0;
+        expect_subevent(16'h0303, 8'h0D, 13'b0001000000100, 13'd0, 13'b0000000100000, 13'd0, 16'h0004, sequence_before);
+        compare_subevent(from_event, 1'b0, "time-out sub-event");
+        check_status_transfer(from, 16'h0303, 16'h8005, 13'b0000000100000);
+        settle;
+        finish_case("readout time-out marks only the silent port");
+
+        // Readout time-out on the last port, then its late transfer
+        $display("case readout time-out on port 9, then its late transfer");
+        from = tx_count[1];
+        from_event = event_count;
+        read_value(16'h0027, timeouts_before);
+        read_value(16'h0028, lates_before);
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0305, 20, 16'h0001, -1);
+        make_transfer(5, 16'h0305, 5, 16'h0002, -1);
+        send_readout(16'h0305, 8'h0D);
+        wait_readout_start(100);
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        start = cycle;
+        wait_subevent(from_event, 40 * 60, ok);
+        if (!ok) error("sub-event not closed by the time-out");
+        else $display("  closed %0d cycles after the request", cycle - start);
+        if (cycle - start < 20 * 60) error("readout closed before the 20 us time-out");
+        transfer_length[9] = 0;
+        expect_subevent(16'h0305, 8'h0D, 13'b0000000100100, 13'd0, 13'b1000000000, 13'd0, 16'h0004, sequence_before);
+        compare_subevent(from_event, 1'b0, "time-out sub-event");
+        check_status_transfer(from, 16'h0305, 16'h8003, 13'b1000000000);
+        read_value(16'h0027, value);
+        check_value(value, timeouts_before + 1, "READOUT_TIMEOUTS did not count once");
+        from_event = event_count;
+        make_transfer(9, 16'h0305, 7, 16'h0010, -1);
+        queue_blocks(9, 0, 9);
+        wait_subevent(from_event, 3000, ok);
+        if (!ok) error("late transfer not sent");
+        expect_subevent(16'h0305, 8'h00, 13'b1000000000, 13'd0, 13'd0, 13'd0, 16'h0001, sequence_before + 1);
+        compare_subevent(from_event, 1'b1, "late sub-event");
+        read_value(16'h0028, value);
+        check_value(value, lates_before + 1, "LATE_SUBEVENTS did not count once");
+        settle;
+        finish_case("readout time-out and late sub-event");
+
+        // Port restart in mid-readout
+        $display("case port 9 restarts after its first block");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0304, 300, 16'h0001, -1);
+        make_transfer(5, 16'h0304, 10, 16'h0002, -1);
+        make_transfer(9, 16'h0304, 140, 16'h0004, -1);
+        send_readout(16'h0304, 8'h0E);
+        wait_readout_start(100);
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        queue_blocks(9, 0, 0);
+        start = cycle;
+        while (rx_head[28] != rx_tail[28] && cycle - start < 5000) @(posedge clk);
+        // Send part of the next block, then restart
+        for (i = 128; i < 138; i = i + 1) push(9, 1, transfer[9][i][67:64], transfer[9][i][63:0], 1'b0, 1'b0);
+        cycles(100);
+        port_restart[9] = 1'b1;
+        cycles(1);
+        port_restart[9] = 1'b0;
+        flush(9, 1);
+        wait_subevent(from_event, 5000, ok);
+        if (!ok) error("sub-event not closed after the restart");
+        expect_subevent(16'h0304, 8'h0E, 13'b0001000100100, 13'b0001000000000, 13'b0001000000000, 13'd0,
+                        16'h0002, sequence_before);
+        compare_subevent(from_event, 1'b0, "restart sub-event");
+        check_status_transfer(from, 16'h0304, 16'h8003, 13'b0001000000000);
+        finish_case("port restart flagged, earlier block kept");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) $fatal(1, "core_units_tb: failures");
+        $finish(0);
+    end
+
+    // Watchdog
+    initial begin
+        #3000000000;
+        $display("FAIL watchdog: bench did not finish");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "core_units_tb: time-out");
+    end
+
+endmodule
