@@ -135,31 +135,57 @@ module hub_tb;
   // ------------------------------------------------------------------
   // A domain reset forces the input of that domain's reset synchronizer low,
   // so the release goes through the same two flip-flops as a power-on reset.
-  task automatic domain_reset(input [8*16-1:0] domain, input integer length_ns, output reg known);
-    known = 1'b1;
-    $display("RESET %0t %0s for %0d ns", $time, domain, length_ns);
+  reg  [5:0] reset_held = 6'd0;
+  reg [63:0] reset_until [0:5];
+
+  function automatic integer domain_index(input [8*16-1:0] domain);
     case (domain)
-      "lane_left":  force dut.lane_left_reset.rst_in_n = 1'b0;
-      "lane_right": force dut.lane_right_reset.rst_in_n = 1'b0;
-      "core":       force dut.core_reset.rst_in_n = 1'b0;
-      "gbe_tx":     force dut.gbe_tx_reset.rst_in_n = 1'b0;
-      "gbe_rx":     force dut.gbe_rx_reset.rst_in_n = 1'b0;
-      "sdram":      force dut.sdram_reset.rst_in_n = 1'b0;
-      default:      known = 1'b0;
+      "lane_left":  domain_index = 0;
+      "lane_right": domain_index = 1;
+      "core":       domain_index = 2;
+      "gbe_tx":     domain_index = 3;
+      "gbe_rx":     domain_index = 4;
+      "sdram":      domain_index = 5;
+      default:      domain_index = -1;
     endcase
-    if (known) begin
-      #(length_ns * 64'd1000);
-      case (domain)
-        "lane_left":  release dut.lane_left_reset.rst_in_n;
-        "lane_right": release dut.lane_right_reset.rst_in_n;
-        "core":       release dut.core_reset.rst_in_n;
-        "gbe_tx":     release dut.gbe_tx_reset.rst_in_n;
-        "gbe_rx":     release dut.gbe_rx_reset.rst_in_n;
-        "sdram":      release dut.sdram_reset.rst_in_n;
-        default:      ;
-      endcase
-    end
+  endfunction
+
+  task automatic force_reset(input integer domain);
+    case (domain)
+      0: force dut.lane_left_reset.rst_in_n = 1'b0;
+      1: force dut.lane_right_reset.rst_in_n = 1'b0;
+      2: force dut.core_reset.rst_in_n = 1'b0;
+      3: force dut.gbe_tx_reset.rst_in_n = 1'b0;
+      4: force dut.gbe_rx_reset.rst_in_n = 1'b0;
+      default: force dut.sdram_reset.rst_in_n = 1'b0;
+    endcase
   endtask
+
+  task automatic release_reset(input integer domain);
+    case (domain)
+      0: release dut.lane_left_reset.rst_in_n;
+      1: release dut.lane_right_reset.rst_in_n;
+      2: release dut.core_reset.rst_in_n;
+      3: release dut.gbe_tx_reset.rst_in_n;
+      4: release dut.gbe_rx_reset.rst_in_n;
+      default: release dut.sdram_reset.rst_in_n;
+    endcase
+  endtask
+
+  // Release each forced reset at its time, checked every nanosecond.
+  initial begin : reset_release
+    integer domain;
+    forever begin
+      #1000;
+      if (reset_held != 0)
+        for (domain = 0; domain < 6; domain = domain + 1)
+          if (reset_held[domain] && $time >= reset_until[domain]) begin
+            release_reset(domain);
+            reset_held[domain] = 1'b0;
+            $display("RESET %0t domain %0d released", $time, domain);
+          end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Hub events and the end of the run
@@ -168,11 +194,10 @@ module hub_tb;
   reg [63:0] end_ps = 0;
 
   initial begin : hub_events
-    integer file, time_ns, length_ns;
+    integer file, time_ns, length_ns, index;
     string line, path;
     reg [8*16-1:0] port_name, event_name, word1, word2;
     reg [63:0] at;
-    reg known;
     if (!$value$plusargs("stim=%s", path)) begin
       $display("ERROR hub_tb: no +stim= file given");
       $finish;
@@ -207,16 +232,16 @@ module hub_tb;
       case (event_name)
         "config", "end": ;
         "reset": begin
-          if ($sscanf(word2, "%d", length_ns) != 1) length_ns = 0;
-          fork
-            begin
-              domain_reset(word1, length_ns, known);
-              if (!known) begin
-                errors = errors + 1;
-                $display("ERROR hub_tb: no reset for domain %0s", word1);
-              end
-            end
-          join_none
+          index = domain_index(word1);
+          if (index < 0 || $sscanf(line, "%d %s %s %s %d", time_ns, port_name, event_name, word1, length_ns) != 5) begin
+            errors = errors + 1;
+            $display("ERROR hub_tb: no reset for this line: %0s", line);
+          end else begin
+            $display("RESET %0t %0s for %0d ns", $time, word1, length_ns);
+            force_reset(index);
+            reset_until[index] = $time + length_ns * 64'd1000;
+            reset_held[index] = 1'b1;
+          end
         end
         default: begin
           errors = errors + 1;

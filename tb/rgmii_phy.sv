@@ -289,7 +289,7 @@ module rgmii_phy #(
           at = time_ns;
           at = at * 1000;
           if (at > $time) #(at - $time);
-          if (event_name == "pause" && $sscanf(word1, "%d", quanta) == 1)
+          if (event_name == "pause" && $sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, quanta) == 4)
             send_pause(quanta);
           else
             frame_error({"bad stimulus line: ", line});
