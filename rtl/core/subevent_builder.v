@@ -172,7 +172,13 @@ module subevent_builder #(
     // Next port in rotation after the current one
     wire [11:0] pending_after = pending & ~dropped & ~expired &
                                 ~((stage_valid && stage_type == TYPE_TRM) ? current_bit : 12'h000);
-    wire [11:0] above_current = pending_after & ~((current_bit << 1) - 12'h001);
+    reg  [11:0] above_mask;
+    integer b;
+    always @(*) begin
+        for (b = 0; b < 12; b = b + 1)
+            above_mask[b] = (b > current);
+    end
+    wire [11:0] above_current = pending_after & above_mask;
     reg  [3:0]  next_port;
     reg         next_found;
     integer n;

@@ -111,12 +111,32 @@ module xbar_sc_merge #(
         end
     end
 
-    wire        current_valid = reply_valid[current];
-    wire [67:0] current_data  = reply_data[current*68 +: 68];
-    wire [3:0]  current_type  = current_data[67:64];
+    // Register the selected packet and handle it in the next cycle. No packet is
+    // taken while a TRM waits there, because that TRM may retire the source.
+    reg         stage_valid;
+    reg  [67:0] current_data;
+    reg  [3:0]  stage_source;
+    wire        stage_trailer = stage_valid && current_data[67:64] == TYPE_TRM;
     wire        collecting    = (state == STATE_COLLECT) && (waiting != 13'h0000) &&
-                                waiting == waiting_before;
-    wire        take          = collecting && current_valid;
+                                waiting == waiting_before && !stage_trailer;
+    wire        pop           = collecting && reply_valid[current];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid  <= 1'b0;
+            current_data <= 68'h0;
+            stage_source <= 4'd0;
+        end else begin
+            stage_valid <= pop;
+            if (pop) begin
+                current_data <= reply_data[current*68 +: 68];
+                stage_source <= current;
+            end
+        end
+    end
+
+    wire [3:0]  current_type  = current_data[67:64];
+    wire        take          = stage_valid && (state == STATE_COLLECT);
     wire        is_header     = (current_type == TYPE_HDR);
     wire        is_data       = (current_type == TYPE_DAT);
     wire        is_trailer    = (current_type == TYPE_TRM);
@@ -140,7 +160,7 @@ module xbar_sc_merge #(
 
     // Count each discarded reply once, at its HDR
     wire [12:0] discarded = ((state == STATE_IDLE && !open_pending) ? idle_header : 13'h0000) |
-                            ((take && is_header && !header_match) ? (13'h0001 << current) : 13'h0000);
+                            ((take && is_header && !header_match) ? (13'h0001 << stage_source) : 13'h0000);
     reg [3:0] discard_total;
     integer d;
     always @(*) begin
@@ -292,12 +312,12 @@ module xbar_sc_merge #(
                     end else begin
                         missing <= missing | (waiting & source_drop);
                         waiting <= waiting & ~source_drop &
-                                   ~((take && is_trailer && phase == PHASE_DATA) ? (13'h0001 << current) : 13'h0000);
+                                   ~((take && is_trailer && phase == PHASE_DATA) ? (13'h0001 << stage_source) : 13'h0000);
                         if (source_drop[current])
                             phase <= PHASE_HEADER;
                     end
 
-                    if (waiting == 13'h0000)
+                    if (waiting == 13'h0000 && !stage_valid)
                         state <= STATE_HEADER;
                 end
 
