@@ -10,10 +10,19 @@ UNIT_FIFO_SOURCES = $(UNIT_RTL)/lib/lib_fifo_dc.v $(UNIT_RTL)/lib/lib_sram_dc.v 
 	$(UNIT_RTL)/lib/lib_sync.v $(UNIT_RTL)/lib/lib_reset_sync.v
 UNIT_CELL_SOURCES = $(UNIT_RTL)/lib/lib_sync.v $(UNIT_RTL)/lib/lib_reset_sync.v \
 	$(UNIT_RTL)/lib/lib_clock_gate.v $(UNIT_RTL)/lib/lib_clock_divider.v
+UNIT_CORE_SOURCES = $(UNIT_RTL)/crossbar.v $(UNIT_RTL)/xbar_skid.v $(UNIT_RTL)/xbar_hold.v \
+	$(UNIT_RTL)/xbar_fanout.v $(UNIT_RTL)/xbar_busy_merge.v $(UNIT_RTL)/xbar_sc_merge.v \
+	$(UNIT_RTL)/core_reg_fifo.v $(UNIT_RTL)/subevent_builder.v $(UNIT_RTL)/sc_endpoint.v \
+	$(UNIT_RTL)/lib/lib_sram_sdp.v
 
-.PHONY: unit-tests unit-lib unit-fifo unit-cells unit-planted
+.PHONY: unit-tests unit-lib unit-fifo unit-cells unit-core unit-planted
 
-unit-tests: unit-lib
+# Run every bench even when one fails, then fail if any did
+unit-tests:
+	@status=0; for target in unit-fifo unit-cells unit-core; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "unit-tests: $$target failed"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "unit-tests: failures"; exit 1; fi
 	@echo "unit-tests: every bench passed"
 
 unit-lib: unit-fifo unit-cells
@@ -34,6 +43,13 @@ unit-cells:
 	@echo "unit-cells: compile"
 	@$(IVERILOG) -g2012 -o $(UNIT_BUILD)/lib/cells tests/unit/lib/cells_tb.v $(UNIT_CELL_SOURCES)
 	@$(UNIT_RUN) unit-cells $(UNIT_BUILD)/lib/cells.log $(VVP) -n $(UNIT_BUILD)/lib/cells
+
+# Crossbar, sub-event builder and slow-control endpoint
+unit-core:
+	@mkdir -p $(UNIT_BUILD)/core
+	@echo "unit-core: compile"
+	@$(IVERILOG) -g2012 -o $(UNIT_BUILD)/core/core_units tests/unit/core/core_units_tb.v $(UNIT_CORE_SOURCES)
+	@$(UNIT_RUN) unit-core $(UNIT_BUILD)/core/core_units.log $(VVP) -n $(UNIT_BUILD)/core/core_units
 
 # Planted bugs in copies of the design
 unit-planted:

@@ -803,13 +803,16 @@ module core_units_tb;
         send_trigger(8'h20);
         cycles(8);
         busy_reply(3, trigger_number - 16'd1, 16'h4000);
+        // Port 4 sends a TRM with the old number after a good HDR
+        push(4, 0, HDR, head_payload(16'h1004, MASTER, 16'd0, trigger_number), 1'b0, 1'b0);
+        push(4, 0, TRM, tail_payload(16'h1004, trigger_number - 16'd1, 16'h2000, 16'd0), 1'b0, 1'b0);
         for (p = 1; p <= 10; p = p + 1) busy_reply(p, trigger_number, 16'h0001);
         collect_busy(from, 2000, ok);
         if (ok) begin
             check_value(merged_status, 16'h0001, "old-number reply status merged");
             check_value(merged_missing, 16'd0, "missing mask");
         end
-        read_expect(16'h0020, 32'd1, "TRIGGER_DISCARDS");
+        read_expect(16'h0020, 32'd2, "TRIGGER_DISCARDS");
         finish_case("late reply with an old number discarded");
 
         // Missing-port mask on time-out
