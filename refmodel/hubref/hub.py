@@ -181,6 +181,9 @@ class Hub:
             return
         if channel == READOUT:
             self.readout_waiting.append(transfer)
+            if self.readout_busy:
+                number = pk.hdr_fields(transfer[0][1])["number"]
+                self.recorder.note("readout request %d held by the open sub-event" % number)
             self.forward_readout()
         else:
             self.slow_waiting.append(transfer)

@@ -154,3 +154,17 @@ def test_frame_headers(generated):
     changed[index] = "%s gbe frame %s" % (time, frame.hex())
     good, output = check_lines(expected, changed)
     assert "FAIL frame 0: TTL, IPv4 header checksum" in output
+
+
+def test_generate_refuses_fragile_cases(tmp_path):
+    held = {"name": "held", "end_ns": 90000, "connected": [0, 1],
+            "front_ends": {"1": {"data_packets": 0, "readout_ns": 20000}},
+            "events": [{"t": 10000, "do": "readout", "number": 1}, {"t": 12000, "do": "readout", "number": 2}]}
+    with pytest.raises(ValueError, match="readout request 2 held"):
+        generate(Scenario(held), str(tmp_path / "held"), log=lambda text: None)
+    quick = {"name": "quick", "end_ns": 50000, "front_ends": {"default": {"busy_ns": 1000}}, "events": []}
+    with pytest.raises(ValueError, match="busy_ns must be at least 1500"):
+        Scenario(quick)
+    short = {"name": "short", "end_ns": 20000, "events": [{"t": 10000, "do": "trigger", "number": 1}]}
+    with pytest.raises(ValueError, match="end_ns must be at least"):
+        generate(Scenario(short), str(tmp_path / "short"), log=lambda text: None)
