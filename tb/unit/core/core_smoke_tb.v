@@ -96,6 +96,23 @@ module core_smoke_tb;
     wire        host_reply_valid;
     wire [67:0] host_reply_data;
     wire        host_request_ready;
+
+    // Host bridge model
+    reg  [67:0] host_queue [0:15];
+    reg  [67:0] host_log [0:15];
+    integer     host_head = 0;
+    integer     host_tail = 0;
+    integer     host_count = 0;
+    wire        host_request_valid = host_head != host_tail;
+    wire [67:0] host_request_data = host_queue[host_head];
+    always @(posedge clk) begin
+        if (host_request_valid && host_request_ready)
+            host_head <= host_head + 1;
+        if (host_reply_valid) begin
+            host_log[host_count] <= host_reply_data;
+            host_count <= host_count + 1;
+        end
+    end
     wire [6:0]  soft_reset;
 
     crossbar xbar (
@@ -103,7 +120,8 @@ module core_smoke_tb;
         .core_rx_valid(core_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(core_rx_data),
         .core_tx_valid(core_tx_valid), .core_tx_ready(core_tx_ready), .core_tx_data(core_tx_data),
         .port_up(port_up), .port_restart(port_restart),
-        .host_request_valid(1'b0), .host_request_ready(host_request_ready), .host_request_data(68'h0),
+        .host_request_valid(host_request_valid), .host_request_ready(host_request_ready),
+        .host_request_data(host_request_data),
         .host_reply_valid(host_reply_valid), .host_reply_ready(1'b1), .host_reply_data(host_reply_data),
         .local_request_valid(local_request_valid), .local_request_ready(local_request_ready),
         .local_request_data(local_request_data),
@@ -604,17 +622,56 @@ module core_smoke_tb;
             $display("FAIL event words: %0d, expected %0d", event_count, base + 78);
         end
 
+        // Host and uplink requests at the same time
+        $display("core-smoke: host and uplink requests serialized");
+        host_queue[host_tail] = {4'd1, 16'hB000, HUB, 16'd1, 16'd9};
+        host_queue[host_tail + 1] = {4'd0, 8'h01, 8'h00, 16'h0000, 32'h0};
+        host_queue[host_tail + 2] = {4'd2, 16'hB000, 16'd9, 16'h0000, 16'h0000};
+        host_tail = host_tail + 3;
+        hub_read(16'd10, 16'h0001);
+        wait_cycles(60);
+        checks = checks + 3;
+        if (host_count != 3 || host_log[1] !== {DAT, HUB, 16'h0000, 32'h0001_0100} ||
+            host_log[0] !== {HDR, HUB, 16'hB000, 16'd1, 16'd9}) begin
+            errors = errors + 1;
+            $display("FAIL host reply: %0d packets, HDR %017h, DAT %017h", host_count, host_log[0], host_log[1]);
+        end
+        expect_packet("uplink reply beside host", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0001, 32'h0000_F000});
+        expect_count("uplink reply length", 0, 2, uplink_control + 3);
+        uplink_control = uplink_control + 3;
+
+        // Second trigger while the first merge is open
+        $display("core-smoke: trigger during an open busy-release merge");
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0020}, 0, 0);
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0021}, 0, 0);
+        wait_cycles(8);
+        for (p = 1; p < 4; p = p + 1)
+            expect_packet("second trigger forwarded at once", p, 0, 3, HDR,
+                          {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0021});
+        for (p = 1; p < 4; p = p + 1) begin
+            push(p, 0, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0020}, 0, 0);
+            push(p, 0, TRM, {16'h0100 + p[15:0], 16'h0020, 16'h0000, 16'h0000}, 0, 0);
+            push(p, 0, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0021}, 0, 0);
+            push(p, 0, TRM, {16'h0100 + p[15:0], 16'h0021, 16'h0010, 16'h0000}, 0, 0);
+        end
+        wait_cycles(40);
+        expect_count("two merged replies", 0, 0, 8);
+        expect_packet("first merge", 0, 0, 5, TRM, {HUB, 16'h0020, 16'h0000, 16'h0000});
+        expect_packet("queued merge", 0, 0, 7, TRM, {HUB, 16'h0021, 16'h0010, 16'h0000});
+
         // Counters
         $display("core-smoke: counters");
         hub_read(16'd4, 16'h0020);
         hub_read(16'd5, 16'h0021);
         hub_read(16'd6, 16'h0027);
         hub_read(16'd7, 16'h0028);
-        wait_cycles(80);
+        hub_read(16'd11, 16'h0022);
+        wait_cycles(120);
         expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd1});
         expect_packet("trigger time-outs", 0, 2, uplink_control + 4, DAT, {HUB, 16'h0021, 32'd1});
         expect_packet("readout time-outs", 0, 2, uplink_control + 7, DAT, {HUB, 16'h0027, 32'd1});
         expect_packet("late sub-events", 0, 2, uplink_control + 10, DAT, {HUB, 16'h0028, 32'd2});
+        expect_packet("trigger overlaps", 0, 2, uplink_control + 13, DAT, {HUB, 16'h0022, 32'd1});
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)
