@@ -45,7 +45,7 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    slow_rejoin   10 us from resume, restart or reset end to link up
    ============  =====================================================================
 
-Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, since the close time depends on the hub's speed. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
+Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, or a slow-control request for the previous merge, since that moment depends on the hub's speed. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
 
 Scenario files
 --------------

@@ -294,9 +294,9 @@ def generate(scenario, outdir, log=print):
 
     # Refuse a readout request that waits for the previous sub-event, because the data
     # in the stimulus would then reach a slower hub before its request
-    held = [note for note in runs[0][1].notes if "held by the open sub-event" in note]
+    held = [note for note in runs[0][1].notes if "held by the open" in note]
     if held:
-        raise ValueError("%s: %s, so space the readout requests further apart" % (scenario.name, held[0]))
+        raise ValueError("%s: %s, so space the requests further apart" % (scenario.name, held[0]))
 
     # Collect the link checks
     drops, rejoins, dead = drops_and_rejoins(scenario, runs)

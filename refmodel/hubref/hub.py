@@ -187,6 +187,9 @@ class Hub:
             self.forward_readout()
         else:
             self.slow_waiting.append(transfer)
+            if self.merges[SLOW]:
+                number = pk.hdr_fields(transfer[0][1])["number"]
+                self.recorder.note("slow-control request %d held by the open merge" % number)
             self.forward_slow()
 
     def forward_readout(self):
