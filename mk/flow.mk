@@ -83,8 +83,9 @@ check-pins:
 	@echo "check-pins: committed constraints and pin tables are current"
 	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); del d['packages']['CABGA554']['U5']; \
 	    json.dump(d, open(sys.argv[2], 'w'))" $(TRELLIS_IODB) $(FLOW_BUILD)/iodb_planted.json
-	@if python3 flow/pinplan.py --database $(FLOW_BUILD)/iodb_planted.json --lpf $(FLOW_BUILD)/planted.lpf \
-	    --doc $(FLOW_BUILD)/planted.rst; then echo "check-pins: planted fault not caught"; exit 1; fi
+	@! python3 flow/pinplan.py --database $(FLOW_BUILD)/iodb_planted.json --lpf $(FLOW_BUILD)/planted.lpf \
+	    --doc $(FLOW_BUILD)/planted.rst > $(FLOW_BUILD)/planted_pins.out 2>&1
+	@grep "complement of V4 is not bonded" $(FLOW_BUILD)/planted_pins.out
 	@echo "check-pins: planted unbonded complement caught"
 
 CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
@@ -180,18 +181,36 @@ test-flow-checks:
 	    synth_ecp5 -top unregistered_output -json $(FLOW_BUILD)/planted/unregistered.json"
 	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/planted/unregistered.json --lpf tests/cases/flow/unregistered_output.lpf \
 	    --pack-only --write $(FLOW_BUILD)/planted/unregistered_packed.json --log $(FLOW_BUILD)/planted/pack.log --quiet
-	@if python3 flow/check_io.py $(FLOW_BUILD)/planted/unregistered_packed.json; then \
-	    echo "test-flow-checks: unregistered output not caught"; exit 1; fi
+	@! python3 flow/check_io.py $(FLOW_BUILD)/planted/unregistered_packed.json > $(FLOW_BUILD)/planted/io.out
+	@grep "FAIL unregistered" $(FLOW_BUILD)/planted/io.out
 	@echo "test-flow-checks: a clock below its constraint"
-	@if python3 flow/check_timing.py tests/cases/flow/timing_fail.json tests/cases/flow/timing_fail.log; then \
-	    echo "test-flow-checks: failing clock not caught"; exit 1; fi
+	@! python3 flow/check_timing.py tests/cases/flow/timing_fail.json tests/cases/flow/timing_fail_log.txt \
+	    > $(FLOW_BUILD)/planted/timing_fail.out
+	@grep "FAIL core_clk" $(FLOW_BUILD)/planted/timing_fail.out
 	@echo "test-flow-checks: a hold violation"
-	@if python3 flow/check_timing.py tests/cases/flow/timing_hold.json tests/cases/flow/timing_hold.log; then \
-	    echo "test-flow-checks: hold violation not caught"; exit 1; fi
+	@! python3 flow/check_timing.py tests/cases/flow/timing_hold.json tests/cases/flow/timing_hold_log.txt \
+	    > $(FLOW_BUILD)/planted/timing_hold.out
+	@grep "FAIL hold" $(FLOW_BUILD)/planted/timing_hold.out
 	@echo "test-flow-checks: a missing report"
-	@if python3 flow/check_timing.py $(FLOW_BUILD)/planted/none.json $(FLOW_BUILD)/planted/none.log; then \
-	    echo "test-flow-checks: missing report not caught"; exit 1; fi
+	@! python3 flow/check_timing.py $(FLOW_BUILD)/planted/none.json $(FLOW_BUILD)/planted/none.log \
+	    > $(FLOW_BUILD)/planted/timing_missing.out 2>&1
+	@grep "FAIL cannot read" $(FLOW_BUILD)/planted/timing_missing.out
 	@echo "test-flow-checks: every planted fault caught"
+
+# Time one unit alone, for example make ooc-lane_phy OOC_FREQ=167.
+OOC_FREQ ?= 80
+OOC_BUILD := $(FLOW_BUILD)/ooc
+
+ooc-%: $(ECP5_BLACKBOX)
+	@mkdir -p $(OOC_BUILD)/$*
+	@echo "ooc-$*: yosys, then nextpnr --out-of-context at $(OOC_FREQ) MHz"
+	@printf '%s\n' $(FPGA_LIB) $(CORE_SOURCES) $(STANDIN_SOURCES) > $(OOC_BUILD)/$*/sources.txt
+	@FLOW_BUILD=$(OOC_BUILD)/$* TOP=$* $(YOSYS) -q -l $(OOC_BUILD)/$*/synth.log -c flow/synth.tcl > /dev/null \
+	    || { tail -30 $(OOC_BUILD)/$*/synth.log; exit 1; }
+	@$(NEXTPNR) $(DEVICE_OPTIONS) --out-of-context --freq $(OOC_FREQ) --placer static --seed $(SEED) \
+	    --json $(OOC_BUILD)/$*/$*.json --report $(OOC_BUILD)/$*/report.json \
+	    --log $(OOC_BUILD)/$*/pnr.log --quiet || { tail -30 $(OOC_BUILD)/$*/pnr.log; exit 1; }
+	@python3 flow/check_timing.py $(OOC_BUILD)/$*/report.json $(OOC_BUILD)/$*/pnr.log
 
 CI_TARGETS += test-flow-checks lint synth pack
 RELEASE_TARGETS += pnr
