@@ -18,6 +18,8 @@ The testbench drives ``hub_top`` only through its pins. Thirteen far-end models 
    ``tb/loopback_tb.sv``       two far ends back to back over drifting wires
    ``tb/loopback.py``          stimulus and checks of the loopback bench
    ``tb/loopback_planted.py``  planted faults in copies of the far end
+   ``tb/gbe_phy_tb.sv``        the PHY model on ``gbe_port`` and the ECP5 I/O cell models
+   ``tb/gbe_phy.py``           stimulus and checks of the PHY model bench
    ==========================  ===========================================================================
 
 Running a case
@@ -50,6 +52,7 @@ The runner builds ``hub_tb`` with Verilator once, and then for each case it runs
    ========================  ========  ==============================================================
    ``tb-loopback``           CI        the loopback bench under Verilator
    ``tb-loopback-planted``   CI        the loopback checks on three faulty copies of the far end
+   ``tb-gbe-phy``            CI        the PHY model against ``gbe_port``
    ``tb-short``              CI        every case in ``tests/cases`` with ``"length": "short"``
    ``tb-full``               release   every case with ``"length": "full"``
    ``tb-loopback-icarus``    release   the loopback bench under Icarus
@@ -138,6 +141,8 @@ The model samples TXD and TX_CTL at both TXC edges (bits 3:0 at the rising edge,
    EtherType         0x0800 or 0x0806 only
    ================  ==================================================================
 
+``tb-gbe-phy`` runs the model on ``gbe_port`` alone, through the same I/O cell models as ``hub_top``. Two sub-events (400 words, then 5 words flagged late) must come back whole from the ``udp`` lines, in four datagrams whose fragment indices, last flags and late flags are correct. The ARP request must be answered and the PAUSE frame counted. With a wrong source IP address given to ``gbe_port``, the model reports every frame and the bench fails.
+
 A datagram to UDP port 50000 is logged as ``gbe udp`` (the UDP payload) and as ``gbe frame`` (destination MAC to the end of the IPv4 datagram). The model sends one ARP request for 192.168.1.2 at 6 us and fails the run if no reply arrives within 40 us. A ``gbe pause q`` line sends one PAUSE frame with that quanta value.
 
 Pin checks and resets
@@ -217,5 +222,5 @@ The testbench does not cover the following:
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
 - The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.
-- The ``frame`` and ``udp`` checks of the PHY model have not yet run against datagrams from the hub.
+- The ``frame`` and ``udp`` checks of the PHY model have run against ``gbe_port`` alone, not yet against sub-events from the hub.
 - Hub settings other than the register reset values cannot be applied.
