@@ -4,7 +4,7 @@ TB_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-WIDTH -Wn
 	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PROCASSINIT -Wno-ZERODLY -Wno-MULTITOP -Itb
 TB_LOOPBACK_SOURCES := tb/loopback_tb.sv tb/far_end.sv tb/far_end_code.sv
 
-.PHONY: tb-loopback tb-loopback-planted tb-loopback-icarus tb-gbe-phy tb-short tb-full
+.PHONY: tb-loopback tb-loopback-planted tb-loopback-icarus tb-gbe-phy tb-short tb-full tb-four-state
 
 $(TB_BUILD)/loopback/loopback_tb: $(TB_LOOPBACK_SOURCES)
 	@echo "tb: building the loopback bench"
@@ -44,5 +44,8 @@ tb-short:
 tb-full:
 	python3 tb/run_case.py --build $(TB_BUILD)/hub --length full
 
+tb-four-state:
+	python3 tb/run_case.py --build $(TB_BUILD)/icarus-hub --simulator icarus --case twelve_ports_short
+
 CI_TARGETS += tb-loopback tb-loopback-planted tb-gbe-phy tb-short
-RELEASE_TARGETS += tb-full tb-loopback-icarus
+RELEASE_TARGETS += tb-full tb-loopback-icarus tb-four-state

@@ -56,11 +56,16 @@ def design_sources():
     return sources
 
 
-def build(work, jobs):
-    binary = os.path.join(work, "hub_tb")
-    command = ["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--Mdir", os.path.join(work, "obj"),
-               "-o", binary] + [os.path.join(ROOT, source) for source in TB_SOURCES] + design_sources()
-    log("tb: building hub_tb with %d design files" % len(design_sources()))
+def build(work, jobs, simulator):
+    sources = [os.path.join(ROOT, source) for source in TB_SOURCES] + design_sources()
+    if simulator == "icarus":
+        binary = os.path.join(work, "hub_tb.vvp")
+        command = ["iverilog", "-g2012", "-I" + os.path.join(ROOT, "tb"), "-s", "hub_tb", "-o", binary] + sources
+    else:
+        binary = os.path.join(work, "hub_tb")
+        command = ["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--Mdir", os.path.join(work, "obj"),
+                   "-o", binary] + sources
+    log("tb: building hub_tb for %s with %d design files" % (simulator, len(design_sources())))
     started = time.time()
     with open(os.path.join(work, "build.log"), "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
@@ -71,7 +76,7 @@ def build(work, jobs):
             log("tb:   " + line)
         return None
     log("tb: built in %.0f s" % (time.time() - started))
-    return binary
+    return ["vvp", "-n", binary] if simulator == "icarus" else [binary]
 
 
 def select_cases(length, names):
@@ -112,7 +117,7 @@ def run_case(binary, path, scenario, work, timeout):
 
     # simulation
     started = time.time()
-    process = subprocess.Popen([binary, "+stim=" + stimulus], cwd=case_dir, stdout=subprocess.PIPE,
+    process = subprocess.Popen(binary + ["+stim=" + stimulus], cwd=case_dir, stdout=subprocess.PIPE,
                                stderr=subprocess.STDOUT, text=True)
     watchdog = threading.Timer(timeout, process.kill)
     watchdog.start()
@@ -141,8 +146,9 @@ def run_case(binary, path, scenario, work, timeout):
             observed.append((int(fields.split()[0]), len(observed), fields))
         elif line.startswith("ERROR"):
             errors.append(line.strip())
-        elif "$finish" in line:
-            finished = True
+        elif line.startswith("PROGRESS"):
+            fields = line.split()
+            finished = len(fields) == 6 and fields[1] == fields[4]
     observed.sort()
     with open(os.path.join(case_dir, "observed.txt"), "w") as handle:
         handle.write("".join(fields + "\n" for _, _, fields in observed))
@@ -171,6 +177,7 @@ def main():
     parser.add_argument("--case", action="append", default=[], help="run only this case (repeatable)")
     parser.add_argument("--timeout", type=float, default=0, help="wall seconds per case")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     arguments = parser.parse_args()
     timeout = arguments.timeout or (1800 if arguments.length == "short" else 4 * 3600)
     work = os.path.abspath(arguments.build)
@@ -188,7 +195,7 @@ def main():
         log("0 passed, 1 failed")
         sys.exit(1)
 
-    binary = build(work, arguments.jobs)
+    binary = build(work, arguments.jobs, arguments.simulator)
     if binary is None:
         for path, scenario in cases:
             log("FAIL %s: hub_tb does not build" % scenario.get("name"))
