@@ -259,6 +259,7 @@ module hub_tb;
     for (step = 1; step <= 10; step = step + 1) begin
       #(end_ps / 10);
       $display("PROGRESS %0d us of %0d us", $time / 1000000, end_ps / 1000000);
+      $fflush;
     end
     $finish;
   end

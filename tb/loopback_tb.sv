@@ -58,6 +58,7 @@ module loopback_tb;
     for (step = 1; step <= 10; step = step + 1) begin
       #(end_ns * 64'd100);
       $display("PROGRESS %0d us of %0d us", $time / 1000000, end_ns / 1000);
+      $fflush;
     end
     $display("WIRE errors planted %0d", flipped);
     $finish;
