@@ -251,6 +251,9 @@ Checks
                                    1200 ns, or by at most 20000 ns for a port exempt from the bound
    ``trigger <n> first bit``       fails when the uplink never sent trigger n
    ``udp``                         the datagrams, in order, equal one of the alternatives
+   ``subevent <n> structure``      the datagrams of sub-event n, rebuilt in fragment order, form a sub-event whose
+                                   header, block headers, trailer mark, length, sequence number and late flag agree
+                                   with the formats chapter (skipped when a reset in the case may cut a sub-event)
    ``frame <k>``                   the headers of frame k carry the expected addresses and ports, matching IPv4 and
                                    UDP lengths, DF, TTL 64, a valid IPv4 header checksum and a zero UDP checksum,
                                    and its payload equals the k-th ``udp`` line

@@ -98,6 +98,56 @@ def match_sequence(expected, observed):
     return False, furthest[0], max(positions)
 
 
+def subevent_problems(datagrams):
+    # Rebuild each sub-event from its fragments and check its words against the formats
+    results = []
+    words, sequence, index, late = [], None, 0, False
+    for data in datagrams:
+        raw = bytes.fromhex(data)
+        if len(raw) < 16 or (len(raw) - 8) % 8:
+            results.append(("datagram size", "datagram of %d bytes" % len(raw)))
+            continue
+        number = int.from_bytes(raw[0:4], "big")
+        fragment = int.from_bytes(raw[4:6], "big")
+        flags = raw[6]
+        if sequence is None:
+            sequence, index, words, late = number, 0, [], bool(flags & 0x40)
+        name = "subevent %d structure" % sequence
+        if number != sequence or fragment != index or raw[7] != 1 or bool(flags & 0x40) != late:
+            results.append((name, "fragment %d of sub-event %d out of order" % (fragment, number)))
+            sequence = None
+            continue
+        words += [int.from_bytes(raw[offset:offset + 8], "big") for offset in range(8, len(raw), 8)]
+        index += 1
+        if flags & 0x80:
+            results.append((name, subevent_word_problem(words, sequence, late)))
+            sequence = None
+    if sequence is not None:
+        results.append(("subevent %d structure" % sequence, "no last fragment"))
+    return results
+
+
+def subevent_word_problem(words, sequence, late):
+    if len(words) < 3 or (words[0] >> 16) & 0xFF != 1 or words[0] & 0xFFFF:
+        return "bad header word"
+    position = 1
+    while position < len(words) - 2:
+        word = words[position]
+        if word >> 48 != se.BLOCK_MARK or word & 0xFFFF:
+            return "word %d is neither a block header nor the trailer" % position
+        position += 1 + ((word >> 16) & 0xFFFF)
+    if position != len(words) - 2:
+        return "blocks overrun the trailer"
+    trailer, last = words[-2], words[-1]
+    if trailer >> 48 != se.TRAILER_MARK:
+        return "no trailer mark"
+    if last >> 32 != len(words) or last & 0xFFFFFFFF != sequence:
+        return "trailer 1 gives length %d and sequence %d" % (last >> 32, last & 0xFFFFFFFF)
+    if bool(trailer & se.TRAILER_LATE) != late:
+        return "late flag differs between trailer and fragments"
+    return None
+
+
 def describe(item):
     if item == "*":
         return "any"
@@ -132,6 +182,7 @@ class Checker:
         self.check_streams()
         self.check_triggers()
         self.check_udp()
+        self.check_structure()
         self.check_frames()
         self.check_links()
         total = self.passed + self.failed
@@ -189,6 +240,13 @@ class Checker:
     def check_udp(self):
         observed = [data for _, data in self.observation.udp]
         self.compare("udp", self.expected["udp"], observed)
+
+    def check_structure(self):
+        # Skip runs in which a reset may legally leave a sub-event without its trailer
+        if any("*" in alternative for alternative in self.expected["udp"]):
+            return
+        for name, problem in subevent_problems([data for _, data in self.observation.udp]):
+            self.result(name, problem is None, problem or "")
 
     def check_frames(self):
         want = self.expected["frame"]

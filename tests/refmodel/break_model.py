@@ -44,6 +44,7 @@ FAULTS = [
     ("merge queue unlimited", "hub.py", "MERGE_QUEUE = 4", "MERGE_QUEUE = 99"),
     ("TRM checksum not compared", "hub.py", 'if port in subevent.sums and trailer["checksum"] != subevent.sums[port]:',
      "if False:"),
+    ("trailer length not compared", "check.py", "if last >> 32 != len(words) or", "if False and"),
     ("TTL not checked", "check.py", 'if fields["ttl"] != 64:', "if False:"),
     ("unparsed lines ignored", "check.py", "        self.result(\"parse\", not bad,", "        self.result(\"parse\", True,"),
 ]

@@ -168,3 +168,17 @@ def test_generate_refuses_fragile_cases(tmp_path):
     short = {"name": "short", "end_ns": 20000, "events": [{"t": 10000, "do": "trigger", "number": 1}]}
     with pytest.raises(ValueError, match="end_ns must be at least"):
         generate(Scenario(short), str(tmp_path / "short"), log=lambda text: None)
+
+
+def test_subevent_structure_check():
+    from hubref import subevent as se
+    from hubref.check import subevent_problems
+    words = se.subevent_words(0xF000, 1, 1, [(2, 3, [(1, 0x11), (2, 0x22)])], 0, 0, 0, 5)
+    good = [item.hex() for item in se.fragment(words, 5, late=False)]
+    assert subevent_problems(good) == [("subevent 5 structure", None)]
+    words[-1] = (7 << 32) | 5
+    bad = [item.hex() for item in se.fragment(words, 5, late=False)]
+    assert subevent_problems(bad) == [("subevent 5 structure", "trailer 1 gives length 7 and sequence 5")]
+    long_words = list(words[:3]) + [0xB10C020300000000 | (200 << 16)] + [0] * 200 + words[-2:]
+    cut = [item.hex() for item in se.fragment(long_words, 5, late=False)][:-1]
+    assert subevent_problems(cut)[-1] == ("subevent 5 structure", "no last fragment")
