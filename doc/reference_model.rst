@@ -324,3 +324,4 @@ Limits of the model
 - Trace capture, the SDRAM and the host bridge are not modelled, so the ``sdram`` and ``host`` reset cases check only that every other output is unchanged.
 - The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench.
 - The model's lane timing is slot-accurate but approximates the ACK and retransmission round trips with fixed delays. Outputs that depend on finer timing are kept out of the cases rather than predicted.
+- Every case has been run through ``generate`` and through ``check`` against the model's own observation, which tests the tools and the cases but not the RTL. The comparison with the RTL happens in the pin-level testbench.
