@@ -14,12 +14,16 @@ UNIT_CORE_SOURCES = $(UNIT_RTL)/crossbar.v $(UNIT_RTL)/xbar_skid.v $(UNIT_RTL)/x
 	$(UNIT_RTL)/xbar_fanout.v $(UNIT_RTL)/xbar_busy_merge.v $(UNIT_RTL)/xbar_sc_merge.v \
 	$(UNIT_RTL)/core_reg_fifo.v $(UNIT_RTL)/subevent_builder.v $(UNIT_RTL)/sc_endpoint.v \
 	$(UNIT_RTL)/lib/lib_sram_sdp.v
+UNIT_GBE_SOURCES = $(UNIT_RTL)/gbe_port.v $(UNIT_RTL)/gbe_framer.v $(UNIT_RTL)/gbe_arp.v \
+	$(UNIT_RTL)/gbe_mac_tx.v $(UNIT_RTL)/gbe_mac_rx.v $(UNIT_RTL)/gbe_crc32.v \
+	$(UNIT_RTL)/gbe_config_sync.v $(UNIT_RTL)/gbe_event_cross.v $(UNIT_FIFO_SOURCES) \
+	$(UNIT_RTL)/lib/lib_sram_sdp.v
 
-.PHONY: unit-tests unit-lib unit-fifo unit-cells unit-core unit-planted
+.PHONY: unit-tests unit-lib unit-fifo unit-cells unit-core unit-gbe unit-planted
 
 # Run every bench even when one fails, then fail if any did
 unit-tests:
-	@status=0; for target in unit-fifo unit-cells unit-core; do \
+	@status=0; for target in unit-fifo unit-cells unit-core unit-gbe; do \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "unit-tests: $$target failed"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "unit-tests: failures"; exit 1; fi
@@ -50,6 +54,13 @@ unit-core:
 	@echo "unit-core: compile"
 	@$(IVERILOG) -g2012 -o $(UNIT_BUILD)/core/core_units tests/unit/core/core_units_tb.v $(UNIT_CORE_SOURCES)
 	@$(UNIT_RUN) unit-core $(UNIT_BUILD)/core/core_units.log $(VVP) -n $(UNIT_BUILD)/core/core_units
+
+# Gigabit port through an RGMII receiver model
+unit-gbe:
+	@mkdir -p $(UNIT_BUILD)/gbe
+	@echo "unit-gbe: compile"
+	@$(IVERILOG) -g2012 -o $(UNIT_BUILD)/gbe/gbe_port_unit tests/unit/gbe/gbe_port_unit_tb.v $(UNIT_GBE_SOURCES)
+	@$(UNIT_RUN) unit-gbe $(UNIT_BUILD)/gbe/gbe_port_unit.log $(VVP) -n $(UNIT_BUILD)/gbe/gbe_port_unit
 
 # Planted bugs in copies of the design
 unit-planted:
