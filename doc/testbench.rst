@@ -72,9 +72,11 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
    ==============================  ===============================================================
    sequence numbers                8 bits per channel, window of 32 unacknowledged packets
    acknowledgment                  every IDL and RTR carries the next expected number of each
-                                   channel. An acknowledgment outside the window is ignored
-   error in a slot                 drop every packet until an RSM that covers the expected numbers,
-                                   send RTR at once and again every 3 us while dropping
+                                   channel. An IDL point outside the window is ignored, and an RTR
+                                   with any point outside its window is ignored whole
+   error in a slot                 drop every packet until the next RSM, send RTR at once and again
+                                   every 3 us while dropping. A packet up to 31 ahead of the expected
+                                   number counts as an error, one further ahead or behind as old
    RTR received                    rewind every channel to the requested number and send RSM
                                    before any replayed packet
    acknowledgment time-out         no progress for 5 us rewinds every channel to its oldest
@@ -87,7 +89,7 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
    lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
    ==============================  ===============================================================
 
-The start-up exchange runs whenever the link is down. The far end sends STU with its session number, the session it holds for the peer and the flags. On the first STU from the peer it decides once: it resumes when it holds the peer's session and the peer holds its own, and otherwise it clears its sequence state, retransmit buffers and partial blocks and holds the peer's new session. It then sets the ready flag. It goes up when the peer's STU shows ready with the far end's own session, and after it has sent four ready STUs, or at once when an IDL arrives from a ready peer. A resumed link replays from the oldest unacknowledged packet with an RSM. A far end that is up ignores a ready STU that matches its sessions and goes down on any other STU. A power cycle (``restart``) starts the far end with the next session number and empty queues. After a new session the far end drops the rest of a transfer it had started, so no orphan DAT or TRM is sent.
+The start-up exchange follows the link message model in ``model/link_message.m``. While the link is down, the far end sends STU with its session number, the session it holds for the peer, bit 0 set when it holds one and bit 1 (ready) set when the peer's last STU showed that the peer holds the far end's own session. On every STU it receives, the far end clears its sequence state, retransmit buffers and partial blocks when it held a session that the STU does not confirm (another peer session, bit 0 clear, or another session held for the far end), and then holds the peer's session. It goes up when a ready STU confirms both sessions, or when an RSM arrives while the peer confirms the far end's session. Going up replays every channel from its oldest unacknowledged packet after an RSM. A far end that is up answers a ready STU that confirms both sessions with the same replay, and goes down on any other STU. A power cycle (``restart``) starts the far end with the next session number and empty queues. After a new session the far end drops the rest of a transfer it had started, so no orphan DAT or TRM is sent.
 
 .. table:: Stimulus events of a far end
 
@@ -117,7 +119,7 @@ The start-up exchange runs whenever the link is down. The far end sends STU with
                                up to the nanosecond
    ==========================  =====================================================================
 
-The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, more than nine packets between ordered sets on an error-free stretch, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters.
+The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters.
 
 RGMII PHY model
 ---------------
@@ -218,7 +220,7 @@ Limits
 The testbench does not cover the following:
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model.
-- The far end's start-up rules and time-outs are its own reading of the formats chapter. Where the link chapter fixes them differently, the far end must follow it.
+- The far end's start-up rules follow the link message model, and its time-outs are its own choice. Where the link chapter fixes them differently, the far end must follow it. The model's option of a block credit at start (the receiver sends one ACK before the first block) is not implemented, because the formats chapter and the reference model send the first block without one.
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
 - The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.

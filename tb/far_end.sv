@@ -56,9 +56,8 @@ module far_end #(
   reg  [7:0] own_session = SESSION[7:0];
   reg  [7:0] held_session = 8'd0;
   reg        held_valid = 1'b0;
-  reg        decided = 1'b0;
-  reg        peer_ready = 1'b0;
-  integer    ready_sets_sent = 0;
+  reg        agree = 1'b0;
+  reg        cleared_in_start = 1'b0;
 
   // transmit queues and retransmit buffers, per channel
   reg [67:0] app_queue [0:3*APP_DEPTH-1];
@@ -159,9 +158,10 @@ module far_end #(
     if (link_up)
       $display("LINK %0t %0d down", $time, PORT);
     link_up = 1'b0;
-    decided = 1'b0;
-    peer_ready = 1'b0;
-    ready_sets_sent = 0;
+    agree = 1'b0;
+    dropping = 1'b0;
+    rsm_pending = 1'b0;
+    cleared_in_start = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -300,8 +300,7 @@ module far_end #(
     end else begin
       run_length = 0;
       if (!link_up) begin
-        build_ordered_set(STU, {own_session, held_session, 6'd0, decided, held_valid, 8'd0});
-        if (decided && peer_ready) ready_sets_sent = ready_sets_sent + 1;
+        build_ordered_set(STU, {own_session, held_session, 6'd0, agree, held_valid, 8'd0});
         kind = 6;
       end else if (rsm_pending) begin
         build_ordered_set(RSM, {send_seq[0], send_seq[1], send_seq[2], 8'd0});
@@ -589,112 +588,111 @@ module far_end #(
     data = {rx_byte[2], rx_byte[3], rx_byte[4], rx_byte[5]};
     case (rx_byte[1])
       STU: receive_startup(data[31:24], data[23:16], data[15:8]);
-      IDL: begin
-        // an idle set from a ready peer shows that the peer is up
-        if (!link_up && decided && peer_ready) begin
-          ready_sets_sent = 4;
-          check_link_up();
-        end
-        if (link_up) receive_acknowledge(data, 1'b0);
+      IDL: if (link_up) receive_acknowledge(data);
+      RTR: if (link_up) receive_retransmit_request(data);
+      RSM: begin
+        // a resend marker from a peer that is already up ends the start-up
+        if (!link_up && agree)
+          enter_up();
+        if (link_up) receive_resend_marker(data);
       end
-      RTR: if (link_up) begin
-        rtr_received = rtr_received + 1;
-        receive_acknowledge(data, 1'b1);
-      end
-      RSM: if (link_up) receive_resend_marker(data);
       default: protocol_error("unknown ordered set");
     endcase
   endtask
 
-  // Cumulative acknowledgment, rewinding the sender on a retransmit request.
-  task automatic receive_acknowledge(input [31:0] data, input reg rewind);
+  function automatic reg in_window(input integer c, input [7:0] point);
+    in_window = ((point - acked_seq[c]) & 8'hFF) <= window_used(c);
+  endfunction
+
+  task automatic release_packets(input integer c, input [7:0] point);
+    if (point != acked_seq[c])
+      ack_progress_time = $time;
+    if (((send_seq[c] - acked_seq[c]) & 8'hFF) < ((point - acked_seq[c]) & 8'hFF))
+      send_seq[c] = point;
+    acked_seq[c] = point;
+  endtask
+
+  // Cumulative acknowledgment, each channel on its own
+  task automatic receive_acknowledge(input [31:0] data);
     integer c;
-    reg [7:0] next;
-    for (c = 0; c < 3; c = c + 1) begin
-      next = data[31 - 8*c -: 8];
-      if (((next - acked_seq[c]) & 8'hFF) <= window_used(c)) begin
-        if (next != acked_seq[c])
-          ack_progress_time = $time;
-        if (((send_seq[c] - acked_seq[c]) & 8'hFF) < ((next - acked_seq[c]) & 8'hFF))
-          send_seq[c] = next;
-        acked_seq[c] = next;
-        if (rewind) begin
-          send_seq[c] = next;
-          rsm_pending = 1'b1;
-        end
+    for (c = 0; c < 3; c = c + 1)
+      if (in_window(c, data[31 - 8*c -: 8]))
+        release_packets(c, data[31 - 8*c -: 8]);
+  endtask
+
+  // Replay from the requested points, ignored whole if any point is outside its window
+  task automatic receive_retransmit_request(input [31:0] data);
+    integer c;
+    reg all_inside;
+    rtr_received = rtr_received + 1;
+    all_inside = 1'b1;
+    for (c = 0; c < 3; c = c + 1)
+      if (!in_window(c, data[31 - 8*c -: 8])) all_inside = 1'b0;
+    if (all_inside) begin
+      for (c = 0; c < 3; c = c + 1) begin
+        release_packets(c, data[31 - 8*c -: 8]);
+        send_seq[c] = data[31 - 8*c -: 8];
       end
+      rsm_pending = 1'b1;
     end
   endtask
 
   task automatic receive_resend_marker(input [31:0] data);
     integer c;
-    reg [7:0] start;
-    reg covered;
     rsm_received = rsm_received + 1;
-    covered = 1'b1;
-    for (c = 0; c < 3; c = c + 1) begin
-      start = data[31 - 8*c -: 8];
-      if (((expected_seq[c] - start) & 8'hFF) >= 128)
-        covered = 1'b0;
+    for (c = 0; c < 3; c = c + 1)
+      if (((expected_seq[c] - data[31 - 8*c -: 8]) & 8'hFF) > WINDOW)
+        protocol_error("resend marker skips packets");
+    dropping = 1'b0;
+  endtask
+
+  // Keep or clear the session state against the peer's start-up set.
+  task automatic take_startup(input [7:0] session, input [7:0] peer_held, input [7:0] flags);
+    if (held_valid && (held_session != session || !flags[0] || peer_held != own_session)) begin
+      clear_sequence_state();
+      held_valid = 1'b0;
     end
-    if (covered)
-      dropping = 1'b0;
-    else if (dropping)
-      rtr_due = 1'b1;
+    if (!held_valid) begin
+      held_valid = 1'b1;
+      held_session = session;
+      new_sessions = new_sessions + 1;
+      cleared_in_start = 1'b1;
+    end
+    agree = flags[0] && peer_held == own_session;
   endtask
 
   task automatic receive_startup(input [7:0] session, input [7:0] peer_held, input [7:0] flags);
-    reg resume;
-    // a ready set from a peer still finishing its start-up needs no answer
+    integer c;
+    // a ready set that matches both sessions only asks for a replay
     if (link_up) begin
-      if (session == held_session && flags[0] && flags[1] && peer_held == own_session)
+      if (flags[0] && flags[1] && held_valid && held_session == session && peer_held == own_session) begin
+        for (c = 0; c < 3; c = c + 1)
+          send_seq[c] = acked_seq[c];
+        rsm_pending = 1'b1;
         return;
+      end
       go_down();
     end
 
-    if (decided && session != held_session) begin
-      decided = 1'b0;
-      peer_ready = 1'b0;
-      ready_sets_sent = 0;
-    end
-
-    // decide resume or new session once per start-up
-    if (!decided) begin
-      resume = held_valid && session == held_session && flags[0] && peer_held == own_session;
-      if (resume) begin
-        resumed_sessions = resumed_sessions + 1;
-        for (int c = 0; c < 3; c = c + 1)
-          send_seq[c] = acked_seq[c];
-        rsm_pending = 1'b1;
-        dropping = 1'b1;
-      end else begin
-        new_sessions = new_sessions + 1;
-        clear_sequence_state();
-        held_session = session;
-        held_valid = 1'b1;
-      end
-      decided = 1'b1;
-      ready_sets_sent = 0;
-    end
-
-    if (flags[1] && flags[0] && peer_held == own_session)
-      peer_ready = 1'b1;
-    check_link_up();
+    take_startup(session, peer_held, flags);
+    if (agree && flags[1])
+      enter_up();
   endtask
 
-  task automatic check_link_up;
-    if (!link_up && decided && peer_ready && ready_sets_sent >= 4) begin
-      link_up = 1'b1;
-      link_ups = link_ups + 1;
-      rtr_due = dropping;
-      ack_progress_time = $time;
-      $display("LINK %0t %0d up", $time, PORT);
-    end
+  // Go up and replay every channel from its oldest unacknowledged packet.
+  task automatic enter_up;
+    integer c;
+    link_up = 1'b1;
+    link_ups = link_ups + 1;
+    if (!cleared_in_start)
+      resumed_sessions = resumed_sessions + 1;
+    dropping = 1'b0;
+    for (c = 0; c < 3; c = c + 1)
+      send_seq[c] = acked_seq[c];
+    rsm_pending = 1'b1;
+    ack_progress_time = $time;
+    $display("LINK %0t %0d up", $time, PORT);
   endtask
-
-  function automatic [7:0] signed_distance(input [7:0] from, input [7:0] to);
-    signed_distance = to - from;
-  endfunction
 
   task automatic receive_packet;
     reg [79:0] bits;
@@ -728,7 +726,7 @@ module far_end #(
     // order by sequence number
     ahead = seq - expected_seq[c];
     if (ahead != 0) begin
-      if (ahead >= 128) begin
+      if (ahead >= WINDOW) begin
         duplicates = duplicates + 1;
       end else begin
         dropping = 1'b1;
@@ -809,7 +807,6 @@ module far_end #(
     integer c;
     reg pending;
     release_acks();
-    check_link_up();
 
     // lock loss
     if (aligned && $time - last_comma_time > LOCK_LOSS_NS * 1000) begin
