@@ -218,6 +218,14 @@ module core_units_tb;
         event_ready <= ($urandom(seed) % 100) < event_ready_percent;
     end
 
+    // Count the counter events at the crossbar
+    integer slow_control_timeout_pulses = 0;
+    integer trigger_timeout_pulses = 0;
+    always @(posedge clk) begin
+        if (slow_control_timeout_event) slow_control_timeout_pulses <= slow_control_timeout_pulses + 1;
+        if (trigger_timeout_event) trigger_timeout_pulses <= trigger_timeout_pulses + 1;
+    end
+
     // Results
     integer passed = 0;
     integer failed = 0;
@@ -973,6 +981,75 @@ module core_units_tb;
         end
         finish_case("request to another node, empty local reply");
 
+        // Group, foreign group and unassigned targets
+        $display("case slow-control targets: own group, other group, 0x0000");
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        for (i = 0; i < 3; i = i + 1) begin
+            for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+            from = tx_count[2];
+            from_local = local_count;
+            send_request(i == 0 ? 16'hFF34 : i == 1 ? 16'hFF35 : 16'h0000, 16'd1);
+            cycles(20);
+            for (p = 1; p <= 10; p = p + 1) begin
+                check(tx_count[p * 3 + 2] == counts[p * 3 + 2] + 3, "request not forwarded to every active port");
+                push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, 16'd0, transfer_number), 1'b0, 1'b0);
+                push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'd0, 16'd0), 1'b0, 1'b0);
+            end
+            collect_reply(from, 3000);
+            if (reply_ok) begin
+                if (i == 0) begin
+                    check_value(reply_length, 1, "own group: hub DAT count");
+                    check_value(reply_dat[0], {HUB, 16'h0000, 32'h00010100}, "own group: hub DAT");
+                end else check_value(reply_length, 0, "other group or 0x0000 answered with data");
+                check_value(reply_check, 16'd0, "missing mask");
+            end
+        end
+        finish_case("group and unassigned targets");
+
+        // Slow-control merge time-out
+        $display("case slow-control time-out of 9 us with port 3 silent");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        read_value(16'h0025, timeouts_before);
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0012, 32'd0};
+        from = tx_count[2];
+        send_request(16'hFFFF, 16'd1);
+        cycles(20);
+        start = cycle;
+        for (p = 1; p <= 10; p = p + 1) if (p != 3) begin
+            push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, 16'd1, transfer_number), 1'b0, 1'b0);
+            push(p, 2, DAT, {16'h0000, 16'h0012, 16'h0000, p[15:0]}, 1'b0, 1'b0);
+            push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'h0001, 16'd0), 1'b0, 1'b0);
+        end
+        collect_reply(from, 3000);
+        if (reply_ok) begin
+            $display("  merged reply %0d cycles after the request", cycle - start);
+            // Sources are taken in port order, so the silent port 3 holds back ports 4 to 10
+            // and the time-out marks all of them missing.
+            check_value(reply_length, 3, "hub DAT and the DATs of ports 1 and 2");
+            check_value(reply_dat[0], {HUB, 16'h0012, 32'd9}, "hub DAT first");
+            check_value(reply_dat[1], {16'h1001, 16'h0012, 32'd1}, "port 1 DAT");
+            check_value(reply_dat[2], {16'h1002, 16'h0012, 32'd2}, "port 2 DAT");
+            check_value(reply_status, 16'h8001, "time-out status bit 15");
+            check_value(reply_check, 16'h07F8, "time-out missing mask, ports 3 to 10");
+            latency = cycle - start;
+        end
+        finish_case("slow-control time-out marks the silent port and the ports behind it");
+        // Request taken 20 cycles before start, reply 5 packets long
+        if (reply_ok && latency + 20 < 9 * 60) error("slow-control merge closed before 9 us");
+        finish_case("slow-control time-out between T and T + 1 us");
+        read_value(16'h0025, value);
+        $display("  SLOW_CONTROL_TIMEOUTS %0d before, %0d after, %0d slow_control_timeout_event cycles",
+                 timeouts_before, value, slow_control_timeout_pulses);
+        check_value(value, timeouts_before + 1, "SLOW_CONTROL_TIMEOUTS did not count once");
+        // A late reply from the silent port is discarded
+        push(3, 2, HDR, head_payload(16'h1003, MASTER, 16'd1, transfer_number), 1'b0, 1'b0);
+        push(3, 2, DAT, {16'h0000, 16'h0012, 32'd3}, 1'b0, 1'b0);
+        push(3, 2, TRM, tail_payload(16'h1003, transfer_number, 16'h0001, 16'd0), 1'b0, 1'b0);
+        finish_case("SLOW_CONTROL_TIMEOUTS counts one per merge");
+        cycles(30);
+
         // Readout from three ports
         $display("case readout: sub-event from ports 2, 5 and 9");
         port_up = 13'b0001000100101;
@@ -1075,6 +1152,7 @@ module core_units_tb;
         if (!ok) error("sub-event not closed by the time-out");
         else $display("  closed %0d cycles after the request", cycle - start);
         if (cycle - start < 20 * 60) error("readout closed before the 20 us time-out");
+        if (cycle - start > 21 * 60 + 40) error("readout closed more than 21 us after the request");
         transfer_length[9] = 0;
         expect_subevent(16'h0305, 8'h0D, 13'b0000000100100, 13'd0, 13'b1000000000, 13'd0, 16'h0004, sequence_before);
         compare_subevent(from_event, 1'b0, "time-out sub-event");
