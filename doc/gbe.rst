@@ -108,7 +108,7 @@ A frame shorter than 60 bytes before the FCS is padded with zero bytes, which ha
 
 To rebuild a sub-event, you collect the datagrams of one source address by sequence number and concatenate their payloads after the fragment header in fragment-index order. The sub-event is complete when you hold the datagram with the last flag and every index below it. Its final word is trailer 1, whose length field must equal the number of words you collected. The hub sends the datagrams of a sub-event in order and does not interleave sub-events, but the network may lose a datagram. There is no retransmission, so a sub-event with a missing index is incomplete and you should discard or flag it. The late flag is the same in every datagram of a sub-event.
 
-After a reset of ``core_clk`` in the middle of a sub-event, the part already buffered goes out as a last fragment without a trailer. After a reset of ``gbe_tx_clk``, the rest of the interrupted sub-event is dropped up to the next sub-event. In both cases the trailer check above finds the damaged sub-event.
+A reset of either side of the bridge FIFO clears the FIFO, so the words in it are lost. After a reset of ``core_clk``, the datagrams already in the slots are still sent, and a sub-event cut short goes out with its last buffered datagram marked last but without a trailer. After a reset of ``gbe_tx_clk``, the slots are emptied as well, a frame on the line is cut off (the PHY's link partner sees a bad FCS), and the framer drops words until the next start word. In every case the trailer check above finds the damaged sub-events, and the sub-events that follow are complete. These cases have not been simulated.
 
 ARP
 ---
