@@ -49,7 +49,6 @@ module lane_phy #(
     wire [9:0] symbol;
     wire       symbol_valid;
     wire       symbol_realign;
-    wire [6:0] slot_bit;
 
     phy_rx_align align (
         .clk(clk),
@@ -60,8 +59,7 @@ module lane_phy #(
         .slip_repeat(slip_repeat),
         .symbol(symbol),
         .symbol_valid(symbol_valid),
-        .symbol_realign(symbol_realign),
-        .slot_bit(slot_bit)
+        .symbol_realign(symbol_realign)
     );
 
     // Receive slots
@@ -76,7 +74,6 @@ module lane_phy #(
     wire decoded_error;
     wire decoded_comma;
     wire comma_misplaced;
-    wire slot_probed;
 
     phy_rx_slot slot (
         .clk(clk),
@@ -101,8 +98,7 @@ module lane_phy #(
         .decoded_valid(decoded_valid),
         .decoded_error(decoded_error),
         .decoded_comma(decoded_comma),
-        .comma_misplaced(comma_misplaced),
-        .slot_probed_now(slot_probed)
+        .comma_misplaced(comma_misplaced)
     );
 
     // Eye search, tracking and lock
@@ -117,11 +113,10 @@ module lane_phy #(
         .delay_limit(delay_limit),
         .rx_locked(rx_locked),
         .rx_tap(rx_tap),
-        .slot_bit(slot_bit),
-        .decoded_valid(decoded_valid),
-        .decoded_error(decoded_error),
-        .decoded_comma(decoded_comma),
-        .comma_misplaced(comma_misplaced),
+        .decoded_valid_in(decoded_valid),
+        .decoded_error_in(decoded_error),
+        .decoded_comma_in(decoded_comma),
+        .comma_misplaced_in(comma_misplaced),
         .set_good(set_good),
         .idle_first_copy(idle_first_copy),
         .probe_done(probe_done),

@@ -82,8 +82,9 @@ module phy_decoder (
     always @(*) data = {high, low};
 
     // Count ones per sub-block
-    wire [2:0] six_ones = code[0] + code[1] + code[2] + code[3] + code[4] + code[5];
-    wire [2:0] four_ones = code[6] + code[7] + code[8] + code[9];
+    wire [2:0] six_ones = {2'd0, code[0]} + {2'd0, code[1]} + {2'd0, code[2]} + {2'd0, code[3]} +
+                          {2'd0, code[4]} + {2'd0, code[5]};
+    wire [2:0] four_ones = {2'd0, code[6]} + {2'd0, code[7]} + {2'd0, code[8]} + {2'd0, code[9]};
 
     // Check disparity against the running value
     wire six_positive = (six_ones == 3'd4) || (six == 6'b111000);

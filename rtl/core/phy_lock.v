@@ -15,17 +15,16 @@ module phy_lock #(
     input  wire       delay_limit,
     output wire       rx_locked,
     output wire [6:0] rx_tap,
-    input  wire [6:0] slot_bit,
-    input  wire       decoded_valid,
-    input  wire       decoded_error,
-    input  wire       decoded_comma,
-    input  wire       comma_misplaced,
+    input  wire       decoded_valid_in,
+    input  wire       decoded_error_in,
+    input  wire       decoded_comma_in,
+    input  wire       comma_misplaced_in,
     input  wire       set_good,
     input  wire       idle_first_copy,
     input  wire       probe_done,
     input  wire       probe_clean,
     input  wire       probe_void,
-    output wire       align_hold,
+    output reg        align_hold,
     output reg        slip_skip,
     output reg        slip_repeat,
     output reg        probe_mark,
@@ -38,34 +37,44 @@ module phy_lock #(
                      S_SCAN    = 4'd3,
                      S_PLACE   = 4'd4,
                      S_ACQUIRE = 4'd5,
+                     S_RECORD  = 4'd6,
                      T_CENTRE  = 4'd8,
                      T_OUT     = 4'd9,
                      T_ARMED   = 4'd10,
                      T_ALIGN   = 4'd11,
                      T_PROBE   = 4'd12,
-                     T_WAIT    = 4'd13;
+                     T_WAIT    = 4'd13,
+                     T_UPDATE  = 4'd14;
 
     localparam [1:0] MODE_PROBE = 2'd0,
                      MODE_WRAP_UP = 2'd1,
                      MODE_WRAP_DOWN = 2'd2;
 
-    // First slot bit at which the probe may start, so that its first step reaches the second copy
-    localparam integer PROBE_START = 63 - 4 * (4 + DELAY_LATENCY);
-    localparam [7:0] SLIP_DELAY = DELAY_LATENCY + 2;
+    // The first probe step must reach the receiver at bit 60 of the slot. Counted from the cycle after
+    // the type byte of an idle set is known, that takes 3 - DELAY_LATENCY cycles.
+    localparam [9:0] ALIGN_WAIT = 10'd3 - DELAY_LATENCY[9:0];
+    localparam [3:0] SLIP_DELAY = DELAY_LATENCY[3:0] + 4'd2;
+    localparam [9:0] LOCK_LIMIT = LOCK_TIMEOUT[9:0];
+    localparam [9:0] MEASURE_LIMIT = MEASURE_TIMEOUT[9:0];
+    localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
+    localparam [7:0] EYE_MINIMUM = MIN_EYE[7:0];
 
     reg [3:0]  state;
     reg [6:0]  tap;
-    reg [7:0]  tap_target;
+    reg [6:0]  tap_target;
     reg [9:0]  timer;
     reg [79:0] pass_ring;
     reg        measure_seen;
+    reg        measure_passed;
     reg [6:0]  measure_count;
     reg [7:0]  scan_count;
     reg [7:0]  run_length;
+    reg [7:0]  run_start;
     reg [7:0]  best_length;
+    reg [7:0]  best_start;
     reg [7:0]  best_end;
-    reg signed [9:0] edge_low;
-    reg signed [9:0] edge_high;
+    reg signed [8:0] edge_low;
+    reg signed [8:0] edge_high;
     reg [1:0]  mode;
     reg        side_high;
     reg        beyond_high;
@@ -73,68 +82,123 @@ module phy_lock #(
     reg [1:0]  idle_count;
     reg [4:0]  error_run;
     reg [9:0]  set_timer;
-    reg [7:0]  sequence_count;
-    reg [7:0]  sequence_steps;
+    reg [6:0]  steps_left;
+    reg        step_phase;
+    reg [3:0]  settle_left;
     reg        sequence_up;
     reg        probe_ran;
 
     assign rx_tap = tap;
-    assign rx_locked = state[3];
-    assign align_hold = (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
 
-    // Derive the centre and the reachable edges
-    wire signed [10:0] edge_sum = edge_low + edge_high;
-    wire signed [9:0]  centre = edge_sum[10:1];
-    wire [6:0] centre_tap = (centre < 0) ? 7'd0 : (centre > 127) ? 7'd127 : centre[6:0];
-    wire high_reachable = (edge_high >= 3) && (edge_high <= 126);
-    wire low_reachable = (edge_low >= 1) && (edge_low <= 124);
+    // Register the symbol flags at the boundary
+    reg decoded_valid;
+    reg decoded_error;
+    reg decoded_comma;
+    reg comma_misplaced;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            decoded_valid <= 1'b0;
+            decoded_error <= 1'b0;
+            decoded_comma <= 1'b0;
+            comma_misplaced <= 1'b0;
+        end else begin
+            decoded_valid <= decoded_valid_in;
+            decoded_error <= decoded_error_in;
+            decoded_comma <= decoded_comma_in;
+            comma_misplaced <= comma_misplaced_in;
+        end
+    assign rx_locked = state[3];
+
+    // Hold the word alignment from the probe decision until the probed slot has ended
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            align_hold <= 1'b0;
+        else
+            align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
+
+    // Derive the centre and the reachable edges, registered, so decisions wait a cycle after the edges move
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [9:0] edge_sum = edge_low + edge_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [8:0] centre = edge_sum[9:1];
+    reg [6:0] centre_tap;
+    reg       centre_over;
+    reg       centre_under;
+    reg       centre_placed;
+    reg       high_reachable;
+    reg       low_reachable;
+    reg [6:0] base_high;
+    reg [6:0] base_low;
+    reg [6:0] sweep_base;
+    reg [6:0] sweep_target;
+    reg [1:0] edge_hold;
+    wire      edges_moved = edge_hold != 2'd0;
+
+    always @(posedge clk) begin
+        centre_tap <= centre[8] ? 7'd0 : centre[6:0];
+        centre_over <= centre > 9'sd88;
+        centre_under <= centre < -9'sd8;
+        centre_placed <= (centre >= 9'sd8) && (centre <= 9'sd88);
+        high_reachable <= (edge_high >= 9'sd3) && (edge_high <= 9'sd126);
+        low_reachable <= edge_low >= 9'sd1;
+        base_high <= edge_high[6:0] - (beyond_high ? 7'd2 : 7'd3);
+        base_low <= edge_low[6:0] + (beyond_low ? 7'd2 : 7'd3);
+        sweep_base <= edge_high[6:0] - 7'd2;
+        sweep_target <= edge_low[6:0] + 7'd82;
+    end
+
     wire probe_high = high_reachable && (side_high || !low_reachable);
-    wire signed [9:0] base_high = edge_high - 10'sd3 + (beyond_high ? 10'sd1 : 10'sd0);
-    wire signed [9:0] base_low = edge_low + 10'sd3 - (beyond_low ? 10'sd1 : 10'sd0);
 
     // Sweep a downward wrap from two taps inside the high edge to two taps inside the next low edge
-    wire signed [9:0] sweep_base = edge_high - 10'sd2;
-    wire signed [9:0] sweep_steps = edge_low + 10'sd82 - $signed({3'd0, tap});
+    wire [6:0] sweep_steps = sweep_target - tap;
 
     // Walk one tap every second cycle toward the target
     wire walking = (state == S_ACQUIRE) || (state == T_CENTRE) || (state == T_OUT);
-    wire walk_up = {1'b0, tap} < tap_target;
-    wire walk_down = {1'b0, tap} > tap_target;
-    wire walk_now = walking && (walk_up || walk_down);
+    reg  walk_up;
+    reg  walk_down;
+    wire at_target = !walk_up && !walk_down;
 
-    // Check lock loss
-    wire lock_lost = rx_locked && ((set_timer >= LOCK_TIMEOUT) || (error_run >= 5'd16));
+    // Compare a cycle late, which is safe because a step never follows a step and every position on the way
+    // is inside the guarded eye
+    always @(posedge clk) begin
+        walk_up <= tap < tap_target;
+        walk_down <= tap > tap_target;
+    end
+
+    // Decide lock loss in a register of its own
+    reg lock_lost;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            lock_lost <= 1'b0;
+        else
+            lock_lost <= rx_locked && !lock_lost && ((set_timer >= LOCK_LIMIT) || (error_run >= 5'd16));
 
     // Classify the measurement symbol
     wire measure_fail = measure_seen && decoded_valid && (decoded_error || comma_misplaced);
     wire measure_pass = measure_seen && decoded_valid && !decoded_error && !comma_misplaced &&
-                        (measure_count == MEASURE_SYMBOLS - 1);
-    wire measure_timeout = timer == MEASURE_TIMEOUT;
+                        (measure_count == MEASURE_LAST);
+    wire measure_done = measure_pass || measure_fail || (timer == MEASURE_LIMIT);
 
-    // Locate the widest run found by the scan
-    wire [8:0] run_first = 9'd48 + best_end - best_length + 9'd1;
-    wire [8:0] run_last = 9'd48 + best_end;
-
+    // Request a step from the walk, the probe sequence or the eye search
     reg step_request;
     reg step_direction;
-
     always @(*) begin
         step_request = 1'b0;
         step_direction = 1'b1;
-        if (walk_now) begin
+        if (walking && !at_target) begin
             step_request = 1'b1;
             step_direction = walk_up;
         end
-        if (state == T_PROBE && sequence_count < {sequence_steps[6:0], 1'b0} && !sequence_count[0]) begin
+        if (state == T_PROBE && steps_left != 7'd0 && !step_phase) begin
             step_request = 1'b1;
             step_direction = sequence_up;
         end
-        if (state == S_MEASURE && (measure_pass || measure_fail || measure_timeout) && tap != 7'd127)
+        if (state == S_RECORD && tap != 7'd127)
             step_request = 1'b1;
     end
 
     // Issue a step, never in two cycles running and never past the end of the range
-    wire step_blocked = delay_step || (delay_limit && (step_direction == tap[6]));
+    wire step_blocked = delay_step || (delay_limit && (step_direction == tap[6])) || lock_lost;
     wire step_now = step_request && !step_blocked;
 
     always @(posedge clk or negedge rst_n) begin
@@ -142,27 +206,48 @@ module phy_lock #(
             delay_step <= 1'b0;
             delay_up <= 1'b1;
         end else begin
-            delay_step <= step_now && !lock_lost;
+            delay_step <= step_now;
             if (step_now)
                 delay_up <= step_direction;
         end
+    end
+
+    // Move the edges by a registered amount, one adder each
+    reg signed [8:0] low_delta;
+    reg signed [8:0] high_delta;
+    wire signed [8:0] probe_delta = probe_clean ? 9'sd1 : -9'sd1;
+    wire probe_valid = probe_done && !probe_void && probe_ran && mode == MODE_PROBE;
+
+    // Rotate the pass ring, one bit per tap measured and twice round for the scan
+    always @(posedge clk) begin
+        if (state == S_START)
+            pass_ring <= {80{1'b1}};
+        else if (state == S_RECORD)
+            pass_ring <= {pass_ring[78:0], pass_ring[79] & measure_passed};
+        else if (state == S_SCAN)
+            pass_ring <= {pass_ring[78:0], pass_ring[79]};
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_START;
             tap <= 7'd0;
-            tap_target <= 8'd0;
+            tap_target <= 7'd0;
             timer <= 10'd0;
-            pass_ring <= {80{1'b1}};
             measure_seen <= 1'b0;
+            measure_passed <= 1'b0;
             measure_count <= 7'd0;
             scan_count <= 8'd0;
             run_length <= 8'd0;
+            run_start <= 8'd0;
             best_length <= 8'd0;
+            best_start <= 8'd0;
             best_end <= 8'd0;
-            edge_low <= 10'sd0;
-            edge_high <= 10'sd0;
+            edge_low <= 9'sd0;
+            edge_high <= 9'sd0;
+            edge_hold <= 2'd2;
+            low_delta <= 9'sd0;
+            high_delta <= 9'sd0;
             mode <= MODE_PROBE;
             side_high <= 1'b0;
             beyond_high <= 1'b0;
@@ -170,8 +255,9 @@ module phy_lock #(
             idle_count <= 2'd0;
             error_run <= 5'd0;
             set_timer <= 10'd0;
-            sequence_count <= 8'd0;
-            sequence_steps <= 8'd0;
+            steps_left <= 7'd0;
+            step_phase <= 1'b0;
+            settle_left <= 4'd0;
             sequence_up <= 1'b0;
             probe_ran <= 1'b0;
             delay_reset <= 1'b0;
@@ -186,19 +272,25 @@ module phy_lock #(
             probe_mark <= 1'b0;
             force_bad <= 1'b0;
 
-            // Count taps as they are issued
-            if (step_now && !lock_lost)
+            // Count taps as they are issued, and move the edges
+            if (step_now)
                 tap <= step_direction ? tap + 7'd1 : tap - 7'd1;
+            edge_low <= edge_low + low_delta;
+            edge_high <= edge_high + high_delta;
+            low_delta <= 9'sd0;
+            high_delta <= 9'sd0;
+            if (edge_hold != 2'd0)
+                edge_hold <= edge_hold - 2'd1;
 
             // Time sets and runs of code errors while locked
             if (set_good || !rx_locked)
                 set_timer <= 10'd0;
             else if (set_timer != 10'h3FF)
                 set_timer <= set_timer + 10'd1;
-            if (!rx_locked || state == T_PROBE || state == T_WAIT)
+            if (!rx_locked || align_hold)
                 error_run <= 5'd0;
             else if (decoded_valid)
-                error_run <= decoded_error ? (error_run == 5'd31 ? error_run : error_run + 5'd1) : 5'd0;
+                error_run <= !decoded_error ? 5'd0 : (error_run == 5'd31) ? error_run : error_run + 5'd1;
             if (idle_first_copy && idle_count != 2'd3)
                 idle_count <= idle_count + 2'd1;
 
@@ -206,7 +298,6 @@ module phy_lock #(
                 S_START: begin
                     delay_reset <= 1'b1;
                     tap <= 7'd0;
-                    pass_ring <= {80{1'b1}};
                     timer <= 10'd0;
                     state <= S_SETTLE;
                 end
@@ -222,103 +313,120 @@ module phy_lock #(
                 end
 
                 S_MEASURE: begin
+                    // Align on the first comma, then count clean symbols
                     timer <= timer + 10'd1;
                     if (decoded_valid && !measure_seen && decoded_comma)
                         measure_seen <= 1'b1;
                     else if (decoded_valid && measure_seen)
                         measure_count <= measure_count + 7'd1;
-                    if (measure_pass || measure_fail || measure_timeout) begin
-                        pass_ring <= {pass_ring[78:0], pass_ring[79] & measure_pass};
-                        timer <= 10'd0;
-                        if (tap == 7'd127) begin
-                            scan_count <= 8'd0;
-                            run_length <= 8'd0;
-                            best_length <= 8'd0;
-                            best_end <= 8'd0;
-                            state <= S_SCAN;
-                        end else
-                            state <= S_SETTLE;
+                    if (measure_done) begin
+                        measure_passed <= measure_pass;
+                        state <= S_RECORD;
                     end
                 end
 
+                S_RECORD: begin
+                    // Record the tap and step to the next
+                    timer <= 10'd0;
+                    if (tap == 7'd127) begin
+                        scan_count <= 8'd0;
+                        run_length <= 8'd0;
+                        best_length <= 8'd0;
+                        state <= S_SCAN;
+                    end else
+                        state <= S_SETTLE;
+                end
+
                 S_SCAN: begin
-                    // Rotate the ring twice so that a run across tap 79 is seen whole
-                    pass_ring <= {pass_ring[78:0], pass_ring[79]};
+                    // Find the widest run, reading the ring twice so that a run across tap 79 is seen whole
                     scan_count <= scan_count + 8'd1;
                     if (pass_ring[79]) begin
                         if (run_length != 8'd80)
                             run_length <= run_length + 8'd1;
-                        if (run_length + 8'd1 > best_length && run_length != 8'd80) begin
+                        if (run_length == 8'd0)
+                            run_start <= scan_count;
+                        if (run_length >= best_length && run_length != 8'd80) begin
                             best_length <= run_length + 8'd1;
+                            best_start <= (run_length == 8'd0) ? scan_count : run_start;
                             best_end <= scan_count;
                         end
                     end else
                         run_length <= 8'd0;
                     if (scan_count == 8'd159) begin
-                        edge_low <= {1'b0, run_first};
-                        edge_high <= {1'b0, run_last};
+                        edge_low <= $signed({1'b0, best_start} + 9'd48);
+                        edge_high <= $signed({1'b0, best_end} + 9'd48);
+                        edge_hold <= 2'd2;
                         state <= S_PLACE;
                     end
                 end
 
                 S_PLACE: begin
-                    // Bring the centre into taps 8 to 87
-                    if (best_length < MIN_EYE)
+                    // Bring the centre into taps 8 to 88, then start from tap 0
+                    if (best_length < EYE_MINIMUM)
                         state <= S_START;
-                    else if (centre > 87) begin
-                        edge_low <= edge_low - 10'sd80;
-                        edge_high <= edge_high - 10'sd80;
-                    end else if (centre < 8) begin
-                        edge_low <= edge_low + 10'sd80;
-                        edge_high <= edge_high + 10'sd80;
+                    else if (edges_moved || low_delta != 9'sd0) begin
+                    end else if (centre_over) begin
+                        low_delta <= -9'sd80;
+                        high_delta <= -9'sd80;
+                        edge_hold <= 2'd2;
+                    end else if (!centre_placed) begin
+                        low_delta <= 9'sd80;
+                        high_delta <= 9'sd80;
+                        edge_hold <= 2'd2;
                     end else begin
                         delay_reset <= 1'b1;
                         tap <= 7'd0;
-                        tap_target <= {1'b0, centre_tap};
+                        tap_target <= centre_tap;
                         timer <= 10'd0;
                         state <= S_ACQUIRE;
                     end
                 end
 
                 S_ACQUIRE: begin
-                    if (!walk_now && {1'b0, tap} == tap_target)
+                    if (at_target)
                         timer <= timer + 10'd1;
-                    if (set_good && {1'b0, tap} == tap_target) begin
+                    if (set_good && at_target) begin
                         idle_count <= 2'd0;
                         side_high <= 1'b1;
                         beyond_high <= 1'b0;
                         beyond_low <= 1'b0;
                         state <= T_CENTRE;
-                    end else if (timer == LOCK_TIMEOUT)
+                    end else if (timer == LOCK_LIMIT)
                         state <= S_START;
                 end
 
                 T_CENTRE: begin
-                    tap_target <= {1'b0, centre_tap};
-                    if (idle_count == 2'd3) begin
-                        if (centre > 88) begin
+                    // Probe one idle set in four, or wrap when the centre leaves taps -8 to 88
+                    tap_target <= centre_tap;
+                    timer <= 10'd0;
+                    if (idle_count == 2'd3 && !edges_moved && low_delta == 9'sd0 && high_delta == 9'sd0) begin
+                        if (centre_over) begin
                             mode <= MODE_WRAP_UP;
-                            tap_target <= {1'b0, tap};
-                            state <= T_ARMED;
-                        end else if (centre < -8) begin
+                            tap_target <= tap;
+                            state <= T_OUT;
+                        end else if (centre_under) begin
                             mode <= MODE_WRAP_DOWN;
-                            tap_target <= sweep_base[7:0];
+                            tap_target <= sweep_base;
                             state <= T_OUT;
                         end else if (high_reachable || low_reachable) begin
                             mode <= MODE_PROBE;
                             side_high <= probe_high;
-                            tap_target <= probe_high ? base_high[7:0] : base_low[7:0];
+                            tap_target <= probe_high ? base_high : base_low;
                             state <= T_OUT;
                         end
                     end
                 end
 
                 T_OUT: begin
-                    if ({1'b0, tap} == tap_target && !delay_step)
+                    // Wait for the late comparison to see the new target
+                    if (timer != 10'd3)
+                        timer <= timer + 10'd1;
+                    if (timer == 10'd3 && at_target && !delay_step)
                         state <= T_ARMED;
                 end
 
                 T_ARMED: begin
+                    timer <= 10'd0;
                     if (idle_first_copy) begin
                         probe_mark <= 1'b1;
                         state <= T_ALIGN;
@@ -326,48 +434,50 @@ module phy_lock #(
                 end
 
                 T_ALIGN: begin
-                    // Start so that the first step reaches the second copy
-                    if (slot_bit >= PROBE_START && slot_bit < PROBE_START + 8) begin
-                        sequence_count <= 8'd0;
+                    timer <= timer + 10'd1;
+                    if (timer == ALIGN_WAIT) begin
+                        timer <= 10'd0;
                         probe_ran <= 1'b1;
+                        step_phase <= 1'b0;
+                        settle_left <= SLIP_DELAY;
                         sequence_up <= (mode == MODE_WRAP_DOWN) || (mode == MODE_PROBE && side_high);
-                        if (mode == MODE_WRAP_DOWN)
-                            sequence_steps <= sweep_steps[7:0];
-                        else if (mode == MODE_WRAP_UP)
-                            sequence_steps <= 8'd0;
-                        else
-                            sequence_steps <= 8'd6;
+                        steps_left <= (mode == MODE_WRAP_DOWN) ? sweep_steps :
+                                      (mode == MODE_WRAP_UP) ? 7'd0 : 7'd6;
                         state <= T_PROBE;
-                    end else if (slot_bit >= PROBE_START + 8) begin
-                        probe_ran <= 1'b0;
-                        state <= T_WAIT;
                     end
                 end
 
                 T_PROBE: begin
-                    sequence_count <= sequence_count + 8'd1;
-                    if (mode == MODE_PROBE && sequence_count == 8'd5)
-                        sequence_up <= !sequence_up;
-
-                    // Jump one bit period down at once
-                    if (mode == MODE_WRAP_UP && sequence_count == 8'd0) begin
+                    // Jump one bit period down at once for an upward wrap
+                    if (mode == MODE_WRAP_UP && steps_left == 7'd0 && settle_left == SLIP_DELAY && !step_phase) begin
                         delay_reset <= 1'b1;
                         tap <= 7'd0;
-                        edge_low <= edge_low - 10'sd80;
-                        edge_high <= edge_high - 10'sd80;
+                        low_delta <= -9'sd80;
+                        high_delta <= -9'sd80;
                     end
 
-                    // Slip once the last change has reached the window
-                    if (sequence_count == {sequence_steps[6:0], 1'b0} + SLIP_DELAY) begin
-                        if (mode == MODE_WRAP_UP)
-                            slip_skip <= 1'b1;
-                        if (mode == MODE_WRAP_DOWN) begin
-                            slip_repeat <= 1'b1;
-                            force_bad <= 1'b1;
-                            edge_low <= edge_low + 10'sd80;
-                            edge_high <= edge_high + 10'sd80;
+                    // Step every second cycle, turning back half way through a probe
+                    if (steps_left != 7'd0) begin
+                        step_phase <= !step_phase;
+                        if (step_now) begin
+                            steps_left <= steps_left - 7'd1;
+                            if (mode == MODE_PROBE && steps_left == 7'd4)
+                                sequence_up <= !sequence_up;
                         end
-                        state <= T_WAIT;
+                    end else begin
+                        // Slip once the last change has reached the gearbox
+                        step_phase <= 1'b1;
+                        settle_left <= settle_left - 4'd1;
+                        if (settle_left == 4'd0) begin
+                            slip_skip <= mode == MODE_WRAP_UP;
+                            slip_repeat <= mode == MODE_WRAP_DOWN;
+                            force_bad <= mode == MODE_WRAP_DOWN;
+                            if (mode == MODE_WRAP_DOWN) begin
+                                low_delta <= 9'sd80;
+                                high_delta <= 9'sd80;
+                            end
+                            state <= T_WAIT;
+                        end
                     end
                 end
 
@@ -375,27 +485,34 @@ module phy_lock #(
                     timer <= timer + 10'd1;
                     if (probe_done || timer == 10'd40) begin
                         timer <= 10'd0;
-                        idle_count <= 2'd0;
-                        side_high <= !side_high;
-                        state <= T_CENTRE;
-                        if (probe_done && !probe_void && probe_ran && mode == MODE_PROBE) begin
-                            if (side_high) begin
-                                if (beyond_high == probe_clean) begin
-                                    edge_high <= edge_high + (probe_clean ? 10'sd1 : -10'sd1);
-                                    if (!low_reachable)
-                                        edge_low <= edge_low + (probe_clean ? 10'sd1 : -10'sd1);
-                                end
-                                beyond_high <= probe_clean;
-                            end else begin
-                                if (beyond_low == probe_clean) begin
-                                    edge_low <= edge_low - (probe_clean ? 10'sd1 : -10'sd1);
-                                    if (!high_reachable)
-                                        edge_high <= edge_high - (probe_clean ? 10'sd1 : -10'sd1);
-                                end
-                                beyond_low <= probe_clean;
+                        state <= T_UPDATE;
+
+                        // Move the probed edge, and the unreachable edge with it to keep the width
+                        if (probe_valid && side_high) begin
+                            beyond_high <= probe_clean;
+                            if (beyond_high == probe_clean) begin
+                                high_delta <= probe_delta;
+                                if (!low_reachable)
+                                    low_delta <= probe_delta;
+                            end
+                        end
+                        if (probe_valid && !side_high) begin
+                            beyond_low <= probe_clean;
+                            if (beyond_low == probe_clean) begin
+                                low_delta <= -probe_delta;
+                                if (!high_reachable)
+                                    high_delta <= -probe_delta;
                             end
                         end
                     end
+                end
+
+                T_UPDATE: begin
+                    edge_hold <= 2'd2;
+                    idle_count <= 2'd0;
+                    side_high <= !side_high;
+                    probe_ran <= 1'b0;
+                    state <= T_CENTRE;
                 end
 
                 default: state <= S_START;

@@ -23,8 +23,7 @@ module phy_rx_slot (
     output reg         decoded_valid,
     output reg         decoded_error,
     output reg         decoded_comma,
-    output wire        comma_misplaced,
-    output wire        slot_probed_now
+    output wire        comma_misplaced
 );
 
     localparam [7:0] SET_IDLE = 8'h3C;
@@ -89,7 +88,6 @@ module phy_rx_slot (
     assign rx_pkt = data;
     assign rx_os_type = data[79:72];
     assign rx_os_data = data[71:40];
-    assign slot_probed_now = slot_probed;
 
     wire comma_out_of_place = decoded_comma && in_slot && (index != 4'd0 || realign_late);
     assign comma_misplaced = comma_out_of_place;

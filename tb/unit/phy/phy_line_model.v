@@ -36,6 +36,9 @@ module phy_line_model #(
     integer   pipe_source [0:7];
     integer   newest_source;
     integer   sample_source;
+    real      sample_margin;
+    integer   word_index [0:3];
+    real      word_margin [0:3];
 
 
     initial begin
@@ -80,6 +83,7 @@ module phy_line_model #(
             if (BIT_PS - offset < ZONE_PS && history[(index + 1) & 4095] != value)
                 value = $random(seed);
             sample_source = index;
+            sample_margin = (offset < BIT_PS - offset) ? offset : BIT_PS - offset;
             sample_bit = value;
         end
     endfunction
@@ -115,6 +119,7 @@ module phy_line_model #(
         // Sample the next word
         source = 0;
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+            word_index[bit_index] = -1;
             if (mode == 1)
                 word[bit_index] = 1'b0;
             else if (mode == 2)
@@ -123,6 +128,8 @@ module phy_line_model #(
                 begin
                 word[bit_index] = sample_bit(cycle, bit_index);
                 source = sample_source;
+                word_index[bit_index] = sample_source;
+                word_margin[bit_index] = sample_margin;
             end
         end
 

@@ -6,8 +6,10 @@ module tb_lane_phy;
 
     parameter integer SEED = 7;
     parameter integer DRIFT_TAPS = 6;
+    parameter integer DOWN_TAPS = 24;
 
     localparam integer DELAY_LATENCY = 3;
+    localparam real ZONE_PS = 100.0;
     localparam [7:0] SET_IDLE = 8'h3C;
     localparam [7:0] SET_RETRANSMIT = 8'h5A;
 
@@ -62,11 +64,11 @@ module tb_lane_phy;
         .rx_os_type(b_rx_os_type), .rx_os_data(b_rx_os_data), .rx_error(b_rx_error),
         .rx_locked(b_locked), .rx_tap(b_tap));
 
-    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .SEED(SEED)) line_ab (
+    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .ZONE_PS(ZONE_PS), .SEED(SEED)) line_ab (
         .clk(clk), .tx_bits(a_tx_bits), .rx_bits(b_rx_bits),
         .delay_step(b_step), .delay_up(b_up), .delay_reset(b_reset), .delay_limit(b_limit));
 
-    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .SEED(SEED + 100)) line_ba (
+    phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .ZONE_PS(ZONE_PS), .SEED(SEED + 100)) line_ba (
         .clk(clk), .tx_bits(b_tx_bits), .rx_bits(a_rx_bits),
         .delay_step(a_step), .delay_up(a_up), .delay_reset(a_reset), .delay_limit(a_limit));
 
@@ -228,6 +230,7 @@ module tb_lane_phy;
 
     // Measure transmit latency from a set take to its comma at tx_bits
     reg [31:0] tx_window = 32'd0;
+    integer slot_grid = -1;
     integer take_cycle = -1;
     integer tx_latency_max = 0;
     integer position;
@@ -240,6 +243,8 @@ module tb_lane_phy;
         if (take_cycle >= 0)
             for (position = 19; position <= 22; position = position + 1)
                 if (tx_window[position +: 10] == 10'b0101111100 || tx_window[position +: 10] == 10'b1010000011) begin
+                    if (slot_grid < 0)
+                        slot_grid = 4 * (cycle - 7) + position;
                     // Count from the take to the word that carries the comma's first bit
                     if (cycle - 7 + position / 4 - take_cycle > tx_latency_max)
                         tx_latency_max = cycle - 7 + position / 4 - take_cycle;
@@ -247,14 +252,65 @@ module tb_lane_phy;
                 end
     end
 
-    // Measure receive latency from the last bit of a set at rx_bits to rx_os_valid
+    // Measure receive latency from the last bit of a slot at rx_bits to its result at B
     integer rx_latency_max = 0;
-    integer set_end_source = -1;
-    integer set_end_cycle = -1;
-    reg [31:0] rx_source_window;
+    integer rx_latency_min = 1000;
+    integer slot_end = -1;
+    integer slot_end_cycle = 0;
+    integer latest_end;
+    reg     measure_latency = 1'b0;
     always @(posedge clk) begin
-        if (b_rx_os_valid && set_end_cycle >= 0 && cycle - set_end_cycle > rx_latency_max)
-            rx_latency_max = cycle - set_end_cycle;
+        if (slot_grid >= 0 && line_ab.newest_source >= slot_grid + 109) begin
+            latest_end = slot_grid + 109 + 110 * ((line_ab.newest_source - slot_grid - 109) / 110);
+            if (latest_end != slot_end) begin
+                slot_end = latest_end;
+                slot_end_cycle = cycle;
+            end
+        end
+        if (measure_latency && (b_rx_pkt_valid || b_rx_os_valid || b_rx_error)) begin
+            if (cycle - slot_end_cycle > rx_latency_max)
+                rx_latency_max = cycle - slot_end_cycle;
+            if (cycle - slot_end_cycle < rx_latency_min)
+                rx_latency_min = cycle - slot_end_cycle;
+        end
+    end
+
+    // Check that packets and the first copy of every set are sampled at least one tap inside the eye
+    reg     slot_is_set [0:4095];
+    integer slot_taken = 0;
+    reg     margin_check = 1'b0;
+    integer margin_violations = 0;
+    integer margin_samples = 0;
+    real    margin_least = 2000.0;
+    integer sample, sample_slot, sample_position;
+    always @(posedge clk)
+        if (a_pkt_take || a_os_take) begin
+            slot_is_set[slot_taken % 4096] = a_os_take;
+            slot_taken = slot_taken + 1;
+        end
+
+    always @(negedge clk)
+        if (margin_check && slot_grid >= 0)
+            for (sample = 0; sample < 4; sample = sample + 1)
+                if (line_ab.word_index[sample] >= slot_grid) begin
+                    sample_slot = (line_ab.word_index[sample] - slot_grid) / 110;
+                    sample_position = (line_ab.word_index[sample] - slot_grid) % 110;
+                    if (!slot_is_set[sample_slot % 4096] || sample_position < 60) begin
+                        margin_samples = margin_samples + 1;
+                        if (line_ab.word_margin[sample] < margin_least)
+                            margin_least = line_ab.word_margin[sample];
+                        if (line_ab.word_margin[sample] < ZONE_PS + 25.0)
+                            margin_violations = margin_violations + 1;
+                    end
+                end
+
+    // Count delay wraps by their slips
+    integer wraps_up = 0, wraps_down = 0;
+    always @(posedge clk) begin
+        if (phy_b.lock.slip_skip)
+            wraps_up = wraps_up + 1;
+        if (phy_b.lock.slip_repeat)
+            wraps_down = wraps_down + 1;
     end
 
     task run_slots(input integer slots);
@@ -315,9 +371,12 @@ module tb_lane_phy;
 
         // Pass packets and sets with exact content
         $display("phy-smoke: traffic");
+        margin_check = 1'b1;
         traffic_percent = 90;
         start_checking;
+        measure_latency = 1'b1;
         run_slots(400);
+        measure_latency = 1'b0;
         traffic_percent = 0;
         settle_queues;
         $display("phy-smoke: %0d packets sent, %0d received, %0d sets sent, %0d received, %0d idle sets probed of %0d",
@@ -388,8 +447,17 @@ module tb_lane_phy;
         $display("phy-smoke: transmit latency %0d cycles from take to first bit", tx_latency_max);
         if (tx_latency_max > 7 || tx_latency_max < 1)
             fail("transmit latency out of budget");
+        $display("phy-smoke: receive latency %0d to %0d cycles from last slot bit to result", rx_latency_min,
+                 rx_latency_max);
+        if (rx_latency_max > 7 || rx_latency_min < 1)
+            fail("receive latency out of budget");
 
         // Drop lock on a dead line and on noise, then lock again
+        margin_check = 1'b0;
+        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within one tap of the zone",
+                 margin_samples, margin_least, margin_violations);
+        if (margin_violations != 0)
+            fail("protected bit sampled outside the guarded eye");
         $display("phy-smoke: dead line");
         line_ab.mode = 1;
         start_cycle = cycle;
@@ -411,6 +479,10 @@ module tb_lane_phy;
         line_ab.drift_ps_per_cycle = -25.0 * 0.02 * 0.008;
         start_cycle = cycle;
         start_drops = b_lock_drops;
+        margin_samples = 0;
+        margin_least = 2000.0;
+        run_slots(20);
+        margin_check = 1'b1;
         while (cycle - start_cycle < DRIFT_TAPS * 6250) begin
             run_slots(100);
             $display("phy-smoke: drift %0.2f taps, tap %0d, edges %0d %0d, wraps %0d, errors %0d, packets %0d",
@@ -422,10 +494,40 @@ module tb_lane_phy;
         line_ab.drift_ps_per_cycle = 0.0;
         traffic_percent = 0;
         settle_queues;
-        if (b_wraps < 1)
+        margin_check = 1'b0;
+        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within one tap of the zone",
+                 margin_samples, margin_least, margin_violations);
+        if (margin_violations != 0)
+            fail("protected bit sampled outside the guarded eye while tracking");
+        if (b_wraps < 1 || wraps_up < 1)
             fail("no delay wrap");
         if (packets_received != packets_sent || packets_skipped != 0)
             fail("packets lost while tracking drift");
+
+        // Drift down through a wrap, which may cost a slot but must report every loss
+        $display("phy-smoke: drift of %0d taps downward from tap %0d", DOWN_TAPS, b_tap);
+        traffic_percent = 60;
+        start_checking;
+        line_ab.drift_ps_per_cycle = 25.0 * 0.02 * 0.008;
+        start_cycle = cycle;
+        start_drops = b_lock_drops;
+        while (cycle - start_cycle < DOWN_TAPS * 6250) begin
+            run_slots(400);
+            $display("phy-smoke: drift %0.2f taps, tap %0d, edges %0d %0d, downward wraps %0d, errors %0d, packets %0d",
+                     (cycle - start_cycle) * 0.02 * 0.008, b_tap, phy_b.lock.edge_low, phy_b.lock.edge_high,
+                     wraps_down, b_errors, packets_received);
+        end
+        line_ab.drift_ps_per_cycle = 0.0;
+        traffic_percent = 0;
+        settle_queues;
+        $display("phy-smoke: %0d downward wraps, %0d packets lost, %0d errors reported", wraps_down, packets_skipped,
+                 b_errors);
+        if (wraps_down < 1)
+            fail("no downward wrap");
+        if (packets_skipped > b_errors || b_errors > 3 * wraps_down)
+            fail("loss at a downward wrap not reported or too large");
+        if (b_lock_drops != start_drops)
+            fail("lock lost at a downward wrap");
 
         $display("phy-smoke: noise");
         line_ab.mode = 2;

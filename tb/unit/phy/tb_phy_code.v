@@ -14,7 +14,9 @@ module tb_phy_code;
     wire       decoded_error;
     wire       rd_decoded;
 
-    phy_encoder encoder (.data(data), .comma(comma), .rd_in(rd), .code(code), .rd_out(rd_encoded));
+    wire [16:0] precode;
+    phy_encode_table table_stage (.data(data), .comma(comma), .precode(precode));
+    phy_encode_disparity disparity_stage (.precode(precode), .rd_in(rd), .code(code), .rd_out(rd_encoded));
     phy_decoder decoder (.code(code), .rd_in(rd), .data(decoded), .comma(decoded_comma),
                          .error(decoded_error), .rd_out(rd_decoded));
 
