@@ -241,6 +241,19 @@ module core_smoke_tb;
         end
     end
 
+    // Soft-reset monitor
+    integer core_reset_rise = -1;
+    integer core_reset_cycles = 0;
+    integer lane_reset_cycles = 0;
+    always @(posedge clk) begin
+        if (soft_reset[2] && core_reset_rise < 0)
+            core_reset_rise = cycle;
+        if (soft_reset[2])
+            core_reset_cycles = core_reset_cycles + 1;
+        if (soft_reset[0])
+            lane_reset_cycles = lane_reset_cycles + 1;
+    end
+
     // Helpers
     task push;
         input integer port;
@@ -659,6 +672,64 @@ module core_smoke_tb;
         expect_packet("first merge", 0, 0, 5, TRM, {HUB, 16'h0020, 16'h0000, 16'h0000});
         expect_packet("queued merge", 0, 0, 7, TRM, {HUB, 16'h0021, 16'h0010, 16'h0000});
 
+        // Port 2 drops while a busy-release merge waits for it
+        $display("core-smoke: port drop ends the wait of an open merge");
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0030}, 0, 0);
+        wait_cycles(8);
+        for (p = 1; p < 4; p = p + 2) begin
+            push(p, 0, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0030}, 0, 0);
+            push(p, 0, TRM, {16'h0100 + p[15:0], 16'h0030, 16'h0000, 16'h0000}, 0, 0);
+        end
+        wait_cycles(20);
+        expect_count("merge waits for port 2", 0, 0, 8);
+        port_up[2] = 1'b0;
+        wait_cycles(6);
+        expect_count("merge closed by the drop", 0, 0, 10);
+        expect_packet("drop merge TRM", 0, 0, 9, TRM, {HUB, 16'h0030, 16'h8000, 16'h0004});
+        port_up[2] = 1'b1;
+        wait_cycles(6);
+
+        // Six triggers in a row fill the merge queue
+        $display("core-smoke: six triggers in a row, one merge lost");
+        for (i = 0; i < 6; i = i + 1)
+            push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0040 + i[15:0]}, 0, 0);
+        wait_cycles(12);
+        for (p = 1; p < 4; p = p + 1) begin
+            expect_count("six triggers forwarded", p, 0, 11);
+            for (i = 0; i < 6; i = i + 1) begin
+                push(p, 0, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0040 + i[15:0]}, 0, 0);
+                push(p, 0, TRM, {16'h0100 + p[15:0], 16'h0040 + i[15:0], 16'h0000, 16'h0000}, 0, 0);
+            end
+        end
+        wait_cycles(120);
+        expect_count("five merged replies", 0, 0, 20);
+        expect_packet("last queued merge", 0, 0, 19, TRM, {HUB, 16'h0044, 16'h0000, 16'h0000});
+
+        // Core soft reset waits for the merged reply
+        $display("core-smoke: soft reset of lane_left and core");
+        hub_write(16'd12, 16'h0030, 32'h0000_0005);
+        i = 0;
+        while (tx_count[2] < uplink_control + 3 && i < 200) begin
+            wait_cycles(1);
+            i = i + 1;
+        end
+        base = cycle;
+        wait_cycles(60);
+        checks = checks + 3;
+        if (core_reset_rise < 0 || core_reset_rise < base) begin
+            errors = errors + 1;
+            $display("FAIL core reset at cycle %0d, merged reply out at %0d", core_reset_rise, base);
+        end
+        if (core_reset_cycles != 32) begin
+            errors = errors + 1;
+            $display("FAIL core reset held %0d cycles", core_reset_cycles);
+        end
+        if (lane_reset_cycles != 32) begin
+            errors = errors + 1;
+            $display("FAIL lane_left reset held %0d cycles", lane_reset_cycles);
+        end
+        uplink_control = uplink_control + 3;
+
         // Counters
         $display("core-smoke: counters");
         hub_read(16'd4, 16'h0020);
@@ -666,12 +737,16 @@ module core_smoke_tb;
         hub_read(16'd6, 16'h0027);
         hub_read(16'd7, 16'h0028);
         hub_read(16'd11, 16'h0022);
-        wait_cycles(120);
-        expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd1});
+        hub_read(16'd13, 16'h0023);
+        hub_read(16'd14, 16'h0006);
+        wait_cycles(160);
+        expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd4});
         expect_packet("trigger time-outs", 0, 2, uplink_control + 4, DAT, {HUB, 16'h0021, 32'd1});
         expect_packet("readout time-outs", 0, 2, uplink_control + 7, DAT, {HUB, 16'h0027, 32'd1});
         expect_packet("late sub-events", 0, 2, uplink_control + 10, DAT, {HUB, 16'h0028, 32'd2});
-        expect_packet("trigger overlaps", 0, 2, uplink_control + 13, DAT, {HUB, 16'h0022, 32'd1});
+        expect_packet("trigger overlaps", 0, 2, uplink_control + 13, DAT, {HUB, 16'h0022, 32'd6});
+        expect_packet("trigger merges lost", 0, 2, uplink_control + 16, DAT, {HUB, 16'h0023, 32'd1});
+        expect_packet("trigger mask after rejoin", 0, 2, uplink_control + 19, DAT, {HUB, 16'h0006, 32'h0000_000E});
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)
