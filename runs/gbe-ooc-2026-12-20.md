@@ -35,4 +35,6 @@ Yosys counts 1399 LUT4 and 246 CCU2C. The budget is 3,000 LUTs and 8 block RAMs,
 | 3 | 168.29 MHz | 201.86 MHz | 218.96 MHz |
 | 4 | 167.70 MHz | 189.04 MHz | 227.27 MHz |
 
-Every seed meets its targets, but `gbe_tx_clk` has under 2% margin. Its worst path is now the block RAM output of the bridge FIFO into the register that follows it (4.10 ns of the 5.91 ns is the RAM's clock to output), which only an output register in the library's block RAM mapping would shorten. The cross-domain paths are reported by nextpnr but not constrained here, and hold was not checked separately from nextpnr's own router checks. The unit was not placed together with the rest of the design.
+The longest cross-domain paths, which nextpnr reports without a constraint, are 5.11 ns from `gbe_rx_clk` to `gbe_tx_clk` (the ARP fields, sampled without a synchronizer) and 1.37 ns from `core_clk` to `gbe_tx_clk` (the configuration snapshot). Both are well inside the 16 ns that the guide allows these unsynchronized fields.
+
+Every seed meets its targets, but `gbe_tx_clk` has under 2% margin. Its worst path is now the block RAM output of the bridge FIFO into the register that follows it (4.10 ns of the 5.91 ns is the RAM's clock to output), which only an output register in the library's block RAM mapping would shorten. No constraint bounds the cross-domain paths in this run, and hold was not checked separately from nextpnr's own router checks. The unit was not placed together with the rest of the design.
