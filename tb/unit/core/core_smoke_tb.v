@@ -730,6 +730,53 @@ module core_smoke_tb;
         end
         uplink_control = uplink_control + 3;
 
+        // Group request with register errors and a silent port
+        $display("core-smoke: group request, register errors, slow-control time-out");
+        hub_write(16'd15, 16'h0012, 32'd2);
+        wait_cycles(40);
+        uplink_control = uplink_control + 3;
+        push(0, 2, HDR, {MASTER, 16'hFF00, 16'd2, 16'd16}, 0, 0);
+        push(0, 2, DAT, {8'h01, 8'h00, 16'h0099, 32'h0}, 0, 0);
+        push(0, 2, DAT, {8'h02, 8'h00, 16'h0004, 32'd5}, 0, 0);
+        push(0, 2, TRM, {MASTER, 16'd16, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        expect_count("group request forwarded", 3, 2, 7);
+        for (p = 1; p < 3; p = p + 1) begin
+            push(p, 2, HDR, {16'h0100 + p[15:0], MASTER, 16'd2, 16'd16}, 0, 0);
+            push(p, 2, DAT, {16'h0100 + p[15:0], 16'h0099, 32'h0000_0099}, 0, 0);
+            push(p, 2, DAT, {16'h0100 + p[15:0], 16'h0004, 32'd5}, 0, 0);
+            push(p, 2, TRM, {16'h0100 + p[15:0], 16'd16, 16'h0000, 16'h0000}, 0, 0);
+        end
+        wait_cycles(60);
+        expect_count("slow-control merge waits for port 3", 0, 2, uplink_control);
+        wait_cycles(200);
+        expect_count("merged reply after the time-out", 0, 2, uplink_control + 8);
+        expect_packet("group HDR", 0, 2, uplink_control, HDR, {HUB, MASTER, 16'd6, 16'd16});
+        expect_packet("unknown register", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0099, 32'h0});
+        expect_packet("read-only write", 0, 2, uplink_control + 2, DAT, {HUB, 16'h0004, 32'd5});
+        expect_packet("port 2 second DAT", 0, 2, uplink_control + 6, DAT, {16'h0102, 16'h0004, 32'd5});
+        expect_packet("group TRM", 0, 2, uplink_control + 7, TRM, {HUB, 16'd16, 16'h8005, 16'h0008});
+        uplink_control = uplink_control + 8;
+        push(3, 2, HDR, {16'h0103, MASTER, 16'd2, 16'd16}, 0, 0);
+        push(3, 2, TRM, {16'h0103, 16'd16, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(20);
+
+        // Port 3 restarts while a busy-release merge waits for it
+        $display("core-smoke: port restart ends the wait of an open merge");
+        push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0050}, 0, 0);
+        wait_cycles(8);
+        for (p = 1; p < 3; p = p + 1) begin
+            push(p, 0, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0050}, 0, 0);
+            push(p, 0, TRM, {16'h0100 + p[15:0], 16'h0050, 16'h0000, 16'h0000}, 0, 0);
+        end
+        wait_cycles(20);
+        @(negedge clk) port_restart[3] = 1'b1;
+        @(negedge clk) port_restart[3] = 1'b0;
+        wait_cycles(6);
+        expect_count("merge closed by the restart", 0, 0, 22);
+        expect_packet("restart merge TRM", 0, 0, 21, TRM, {HUB, 16'h0050, 16'h8000, 16'h0008});
+        wait_cycles(6);
+
         // Counters
         $display("core-smoke: counters");
         hub_read(16'd4, 16'h0020);
@@ -739,7 +786,9 @@ module core_smoke_tb;
         hub_read(16'd11, 16'h0022);
         hub_read(16'd13, 16'h0023);
         hub_read(16'd14, 16'h0006);
-        wait_cycles(160);
+        hub_read(16'd17, 16'h0024);
+        hub_read(16'd18, 16'h0025);
+        wait_cycles(200);
         expect_packet("discarded busy replies", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0020, 32'd4});
         expect_packet("trigger time-outs", 0, 2, uplink_control + 4, DAT, {HUB, 16'h0021, 32'd1});
         expect_packet("readout time-outs", 0, 2, uplink_control + 7, DAT, {HUB, 16'h0027, 32'd1});
@@ -747,6 +796,8 @@ module core_smoke_tb;
         expect_packet("trigger overlaps", 0, 2, uplink_control + 13, DAT, {HUB, 16'h0022, 32'd6});
         expect_packet("trigger merges lost", 0, 2, uplink_control + 16, DAT, {HUB, 16'h0023, 32'd1});
         expect_packet("trigger mask after rejoin", 0, 2, uplink_control + 19, DAT, {HUB, 16'h0006, 32'h0000_000E});
+        expect_packet("slow-control discards", 0, 2, uplink_control + 22, DAT, {HUB, 16'h0024, 32'd1});
+        expect_packet("slow-control time-outs", 0, 2, uplink_control + 25, DAT, {HUB, 16'h0025, 32'd1});
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)
