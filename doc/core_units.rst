@@ -152,9 +152,40 @@ Added ports
 
 The crossbar drives ``core_rx_ready`` of the downstream readout channels (index p*3+1) low. ``hub_core`` connects those channels to the builder's ``readout_valid``, ``readout_ready`` and ``readout_data`` (bit or slice p - 1 for port p), together with ``core_rx_block_end`` and ``core_rx_block_bad``. The builder also takes ``port_up``, ``port_restart``, ``hub_address`` and ``readout_timeout_us``, and gives ``readout_timeout_event`` and ``late_event``. The endpoint takes ``hard_rst_n`` for the core reset stretcher.
 
+Smoke testbench
+---------------
+
+``make core-smoke`` runs ``tb/unit/core/core_smoke_tb.v`` in Icarus Verilog in under ten seconds. It connects the three units as ``hub_core`` does, with behavioural link-layer queues on all thirteen ports (ports 1 to 3 up), a host bridge model and an event sink that stalls at random. Every expected packet and word is written out in the testbench, which prints one line per scenario and ends with the number of checks and PASS or FAIL. The target then rebuilds the testbench three times, each with one planted fault (status OR dropped in the busy-release merge, port number off by one in the block header, source order reversed in the slow-control merge), and fails unless each run fails.
+
+.. table:: Smoke testbench scenarios
+
+   ==================================================  ==========================================================
+   Scenario                                            Checked
+   ==================================================  ==========================================================
+   register writes addressed to the hub                reply content, nothing forwarded
+   trigger to ports 1 to 3                             forwarded to exactly those ports, latency at most 3 cycles,
+                                                       merge waits for the last port, status OR
+   stale busy-release reply, silent port               stale reply discarded, time-out, missing mask
+   slow-control broadcast answered out of order        hub DAT first, then ports 1 to 3, node tags, length
+   readout of three ports, one of two blocks           every block header, block order, trailers, status transfer
+   readout with a silent port, then its late reply     missing and time-out flags, late sub-event, ``event_seq``
+   three ports of three full blocks, steady sink       964 words in 964 cycles after the first two blocks
+   port drop after one block                           block kept, port missing, remainder as a late sub-event
+   host and uplink requests together                   each reply to its own master
+   second trigger during an open merge                 forwarded at once, queued merge answered in order
+   port drop and port restart during a merge           merge closes within 6 cycles, missing mask
+   six triggers in a row                               five merged replies, one merge lost
+   core and lane_left soft resets                      core reset after the merged reply, both held 32 cycles
+   group request, unknown and read-only registers      status bits 0 and 2, slow-control time-out, late reply
+                                                       discarded
+   counters                                            every counter read back through the registers
+   endpoint replies                                    checksum of every endpoint TRM
+   ==================================================  ==========================================================
+
 Known limits
 ------------
 
 - A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
 - A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
 - The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer.
+- The smoke testbench does not reach the reply buffer overflow, a request longer than its HDR length, a readout request held behind an open readout, or a restart during a readout.
