@@ -381,7 +381,7 @@ module sc_endpoint #(
             if (sum_second)
                 checksum <= checksum + sum_high + sum_low;
 
-            // Arm the core reset once the reply TRM has left
+            // Disarm once the reply TRM has left
             if (core_reset_armed && reply_valid && reply_ready && reply_data[67:64] == TYPE_TRM)
                 core_reset_armed <= 1'b0;
         end
