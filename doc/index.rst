@@ -25,4 +25,5 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    gbe
    reference_model
    testbench
+   unit_tests
    design_review

@@ -62,7 +62,7 @@ def main():
             missed.append(name)
             continue
         new_failures = sorted(failing_cases(output) - baselines[target])
-        for case in new_failures[:6]:
+        for case in new_failures:
             print(f"  newly failing: {case}")
         if status == 0 or not new_failures:
             print(f"plant {name}: NOT CAUGHT")
