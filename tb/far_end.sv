@@ -38,7 +38,6 @@ module far_end #(
   integer ack_timeouts = 0, new_sessions = 0, resumed_sessions = 0, link_ups = 0;
   integer protocol_errors = 0, duplicates = 0, corruptions = 0;
 
-  // log helpers
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
   task automatic observe_time(input [63:0] time_ps, input reg round_up);
     $write("OBS %0d %0d ", round_up ? (time_ps + 999) / 1000 : time_ps / 1000, PORT);

@@ -63,7 +63,7 @@ module hub_tb;
     .ft_siwu_n    (ft_siwu_n)
   );
 
-  // Each far end gets its own phase, drift direction and session number.
+  // Each far end gets its own phase, drift span and session number.
   genvar port;
   generate
     for (port = 0; port < 13; port = port + 1) begin : far
