@@ -47,6 +47,8 @@ A readout request HDR waits while a readout is open. When it is forwarded, ``rea
 
 Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar. A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
 
+On every channel a packet moves only when the transmit registers of all active ports on that channel are free, even those of ports that the packet does not go to, which keeps the port set off the ready path.
+
 Busy-release merge
 ------------------
 
@@ -122,7 +124,7 @@ Event stream
 
 ``event_seq`` starts at 0 after reset, counts every sub-event sent (late ones included) and changes after the handshake of the word with ``event_last``, so it equals the sequence number in trailer 1 for the whole sub-event. ``event_late`` is set on every word of a late sub-event.
 
-The block memory is read while the next block is written, so the builder gives one word per cycle as long as the ports deliver. The smoke testbench measures 964 words in 964 cycles over the last seven blocks of a sub-event of three ports with three full blocks each, against 480 MB/s needed for one word per cycle. A sub-event made of small blocks, or one that starts from idle, has gaps, because a block is sent only when it is complete.
+The block memory is read while the next block is written, so the builder gives one word per cycle (480 MB/s) as long as the ports deliver. The smoke testbench measures 964 words in 964 cycles over words 200 to 1163 of a sub-event of three ports with three full blocks each. A sub-event made of small blocks, or one that starts from idle, has gaps, because a block is sent only when it is complete.
 
 Added ports
 -----------
@@ -132,8 +134,8 @@ Added ports
    ===============================  ===  =====  ============================================================
    Port                             Dir  Width  Meaning
    ===============================  ===  =====  ============================================================
-   host_request_valid/ready/data    in   68     slow-control requests from the host bridge (tied off in
-                                                ``hub_core`` until the bridge exists)
+   host_request_valid/ready/data    in   68     slow-control requests from the host bridge (tied off until
+                                                the bridge exists)
    host_reply_valid/ready/data      out  68     merged replies to host requests
    local_request_valid/ready/data   out  68     every slow-control request, to ``sc_endpoint``
    local_reply_valid/ready/data     in   68     the endpoint's reply
