@@ -204,19 +204,21 @@ module core_smoke_tb;
         end
     end
 
-    // Trigger latency monitor
-    integer trigger_seen = -1;
+    // Trigger latency monitor, every trigger to ports 1 to 3
+    integer offered [0:63];
     integer worst_latency = 0;
-    reg     [38:0] tx_valid_before = 39'h0;
+    integer triggers_timed = 0;
     integer m;
+    initial for (m = 0; m < 64; m = m + 1) offered[m] = -1;
     always @(posedge clk) begin
-        tx_valid_before <= core_tx_valid;
-        if (core_rx_valid[0] && core_rx_data[67:64] == HDR && trigger_seen < 0)
-            trigger_seen = cycle;
-        for (m = 1; m < 13; m = m + 1)
-            if (core_tx_valid[m*3] && !tx_valid_before[m*3] && trigger_seen >= 0 &&
-                cycle - trigger_seen > worst_latency)
-                worst_latency = cycle - trigger_seen;
+        if (core_rx_valid[0] && offered[rx_head[0]] < 0)
+            offered[rx_head[0]] = cycle;
+        for (m = 1; m < 4; m = m + 1)
+            if (core_tx_valid[m*3] && core_tx_ready[m*3]) begin
+                triggers_timed = triggers_timed + 1;
+                if (cycle - offered[tx_count[m*3]] > worst_latency)
+                    worst_latency = cycle - offered[tx_count[m*3]];
+            end
     end
 
     // Check the checksum of every endpoint reply
@@ -270,10 +272,12 @@ module core_smoke_tb;
         end
     endtask
 
+    // Return just after the edge, so stimulus never races the design
     task wait_cycles;
         input integer count;
         begin
             repeat (count) @(posedge clk);
+            #1;
         end
     endtask
 
@@ -410,12 +414,7 @@ module core_smoke_tb;
             expect_packet("trigger forwarded", p, 0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0010});
         for (p = 4; p < 13; p = p + 1)
             expect_count("trigger not on a down port", p, 0, 0);
-        checks = checks + 1;
-        if (worst_latency > 3) begin
-            errors = errors + 1;
-            $display("FAIL trigger latency %0d cycles", worst_latency);
-        end
-        $display("core-smoke: trigger latency %0d cycles", worst_latency);
+
         push(1, 0, HDR, {16'h0101, HUB, 16'd0, 16'h0010}, 0, 0);
         push(1, 0, TRM, {16'h0101, 16'h0010, 16'h0001, 16'h0000}, 0, 0);
         push(3, 0, HDR, {16'h0103, HUB, 16'd0, 16'h0010}, 0, 0);
@@ -798,6 +797,13 @@ module core_smoke_tb;
         expect_packet("trigger mask after rejoin", 0, 2, uplink_control + 19, DAT, {HUB, 16'h0006, 32'h0000_000E});
         expect_packet("slow-control discards", 0, 2, uplink_control + 22, DAT, {HUB, 16'h0024, 32'd1});
         expect_packet("slow-control time-outs", 0, 2, uplink_control + 25, DAT, {HUB, 16'h0025, 32'd1});
+
+        $display("core-smoke: worst trigger latency %0d cycles over %0d deliveries", worst_latency, triggers_timed);
+        checks = checks + 1;
+        if (worst_latency > 3 || triggers_timed < 30) begin
+            errors = errors + 1;
+            $display("FAIL trigger latency");
+        end
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)
