@@ -165,8 +165,10 @@ Smoke testbench
    Scenario                                            Checked
    ==================================================  ==========================================================
    register writes addressed to the hub                reply content, nothing forwarded
-   trigger to ports 1 to 3                             forwarded to exactly those ports, latency at most 3 cycles,
-                                                       merge waits for the last port, status OR
+   trigger to ports 1 to 3                             forwarded to exactly those ports, merge waits for the last
+                                                       port, status OR
+   every trigger of the run                            latency at most 3 cycles on ports 1 to 3 (36 deliveries,
+                                                       worst 2)
    stale busy-release reply, silent port               stale reply discarded, time-out, missing mask
    slow-control broadcast answered out of order        hub DAT first, then ports 1 to 3, node tags, length
    readout of three ports, one of two blocks           every block header, block order, trailers, status transfer
