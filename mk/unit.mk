@@ -34,11 +34,13 @@ unit-lib: unit-fifo unit-cells
 # Dual-clock FIFO in both RAM styles
 unit-fifo:
 	@mkdir -p $(UNIT_BUILD)/lib
-	@set -e; for style in block reg; do \
-	    echo "unit-fifo: compile, RAM_STYLE $$style"; \
-	    $(IVERILOG) -g2012 -o $(UNIT_BUILD)/lib/fifo_dc_$$style -P fifo_dc_tb.RAM_STYLE=\"$$style\" \
-	        tests/unit/lib/fifo_dc_tb.v $(UNIT_FIFO_SOURCES); \
-	    $(UNIT_RUN) "unit-fifo $$style" $(UNIT_BUILD)/lib/fifo_dc_$$style.log $(VVP) -n $(UNIT_BUILD)/lib/fifo_dc_$$style; \
+	@set -e; for run in block:4 reg:4 block:9; do \
+	    style=$${run%:*}; depth=$${run#*:}; \
+	    echo "unit-fifo: compile, RAM_STYLE $$style, DEPTH_LOG2 $$depth"; \
+	    $(IVERILOG) -g2012 -o $(UNIT_BUILD)/lib/fifo_dc_$$style$$depth -P fifo_dc_tb.RAM_STYLE=\"$$style\" \
+	        -P fifo_dc_tb.DEPTH_LOG2=$$depth tests/unit/lib/fifo_dc_tb.v $(UNIT_FIFO_SOURCES); \
+	    $(UNIT_RUN) "unit-fifo $$style depth 2^$$depth" $(UNIT_BUILD)/lib/fifo_dc_$$style$$depth.log \
+	        $(VVP) -n $(UNIT_BUILD)/lib/fifo_dc_$$style$$depth; \
 	done
 
 # Synchronizers, clock gate and divider

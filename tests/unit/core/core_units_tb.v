@@ -642,6 +642,59 @@ module core_units_tb;
         end
     endtask
 
+    // Walk every sub-event from a log position and check that each port's packets
+    // appear exactly once and in order, late sub-events included
+    task automatic check_delivery(input integer from, input [12:0] ports, input [8*40-1:0] name);
+        integer position;
+        integer delivered [1:12];
+        integer port;
+        integer count;
+        integer i;
+        integer shown;
+        integer subevents;
+        reg [63:0] word;
+        begin
+            for (port = 1; port <= 12; port = port + 1) delivered[port] = 0;
+            position = from;
+            shown = 0;
+            subevents = 0;
+            while (position < event_count) begin
+                position = position + 1;
+                word = event_words[position % EVENTS];
+                while (position < event_count && word[63:48] == 16'hB10C) begin
+                    port = word[47:40];
+                    count = word[31:16];
+                    for (i = 1; i <= count; i = i + 1) begin
+                        if (port < 1 || port > 12 || !ports[port] || delivered[port] >= transfer_length[port]) begin
+                            if (shown < 4) error("block word that no port sent");
+                            shown = shown + 1;
+                        end else begin
+                            if (event_words[(position + i) % EVENTS] !== transfer[port][delivered[port]][63:0]) begin
+                                if (shown < 4) error("packet out of order, lost or repeated");
+                                shown = shown + 1;
+                            end
+                            delivered[port] = delivered[port] + 1;
+                        end
+                    end
+                    position = position + count + 1;
+                    word = event_words[position % EVENTS];
+                end
+                if (word[63:48] != 16'hE0F5) begin
+                    error("sub-event structure not understood");
+                    position = event_count;
+                end
+                position = position + 2;
+                subevents = subevents + 1;
+            end
+            $display("  %0s: %0d sub-events walked", name, subevents);
+            for (port = 1; port <= 12; port = port + 1)
+                if (ports[port] && delivered[port] != transfer_length[port]) begin
+                    error("port packets missing from the event stream");
+                    $display("    port %0d: %0d of %0d packets delivered", port, delivered[port], transfer_length[port]);
+                end
+        end
+    endtask
+
     // Readout request and status check
     reg [15:0] readout_request_number;
     integer    readout_start_cycle;
@@ -900,6 +953,7 @@ module core_units_tb;
         for (p = 1; p <= 10; p = p + 1) busy_reply(p, trigger_number, 16'h0008);
         collect_busy(from, 2000, ok);
         if (ok) check_value(merged_missing, 16'd0, "merge after rejoin");
+        read_expect(16'h0022, 32'd1, "TRIGGER_OVERLAPS");
         finish_case("port re-added only between merges");
 
         // Slow-control broadcast with a merged reply
@@ -1110,6 +1164,8 @@ module core_units_tb;
         check_status_transfer(from, 16'h0302, 16'h0007, 13'd0);
         settle;
         finish_case("back-pressure alone marks no port missing, nothing lost");
+        check_delivery(from_event, 13'b0001000100100, "back-pressure");
+        finish_case("back-pressure: every packet delivered once, in order");
 
         // Readout time-out, then the late transfer
         // Readout time-out on a middle port while a later port waits
@@ -1133,6 +1189,8 @@ module core_units_tb;
         check_status_transfer(from, 16'h0303, 16'h8005, 13'b0000000100000);
         settle;
         finish_case("readout time-out marks only the silent port");
+        check_delivery(from_event, 13'b1000000100, "time-out on port 5");
+        finish_case("time-out on port 5: every packet delivered once, in order");
 
         // Readout time-out on the last port, then its late transfer
         $display("case readout time-out on port 9, then its late transfer");
@@ -1200,6 +1258,87 @@ module core_units_tb;
         compare_subevent(from_event, 1'b0, "restart sub-event");
         check_status_transfer(from, 16'h0304, 16'h8003, 13'b0001000000000);
         finish_case("port restart flagged, earlier block kept");
+
+        // Readout mask changes only between readouts
+        $display("case port 7 comes up during a readout");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        counts[22] = tx_count[22];
+        make_transfer(2, 16'h0306, 30, 16'h0001, -1);
+        make_transfer(5, 16'h0306, 40, 16'h0002, -1);
+        make_transfer(9, 16'h0306, 50, 16'h0004, -1);
+        send_readout(16'h0306, 8'h0F);
+        wait_readout_start(100);
+        check_value(readout_ports, 12'b000100010010, "readout_ports");
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        cycles(20);
+        port_up[7] = 1'b1;
+        cycles(20);
+        check(active_ports[6] == 1'b0, "port joined the readout mask during a readout");
+        check(tx_count[22] == counts[22], "open readout request sent to the new port");
+        queue_blocks(9, 0, 9);
+        wait_subevent(from_event, 5000, ok);
+        if (!ok) error("sub-event not closed");
+        expect_subevent(16'h0306, 8'h0F, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before);
+        compare_subevent(from_event, 1'b0, "sub-event while port 7 came up");
+        check_status_transfer(from, 16'h0306, 16'h0007, 13'd0);
+        cycles(10);
+        check(active_ports[6] == 1'b1, "port not in the readout mask after the readout");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0307, 3, 16'h0001, -1);
+        make_transfer(5, 16'h0307, 4, 16'h0002, -1);
+        make_transfer(7, 16'h0307, 5, 16'h0008, -1);
+        make_transfer(9, 16'h0307, 6, 16'h0004, -1);
+        send_readout(16'h0307, 8'h0F);
+        wait_readout_start(100);
+        check_value(readout_ports, 12'b000101010010, "readout_ports after rejoin");
+        check(tx_count[22] == counts[22] + 2, "next readout request not sent to the rejoined port");
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        queue_blocks(7, 0, 9);
+        queue_blocks(9, 0, 9);
+        wait_subevent(from_event, 5000, ok);
+        if (!ok) error("sub-event not closed");
+        expect_subevent(16'h0307, 8'h0F, 13'b0001010100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before);
+        compare_subevent(from_event, 1'b0, "sub-event with port 7");
+        check_status_transfer(from, 16'h0307, 16'h000F, 13'd0);
+        finish_case("readout mask changes only between readouts");
+
+        // Slow-control mask changes only between merges
+        $display("case port 11 comes up during a slow-control merge");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        from = tx_count[2];
+        send_request(16'h1002, 16'd1);
+        cycles(20);
+        port_up[11] = 1'b1;
+        cycles(20);
+        check(active_slow_control[10] == 1'b0, "port joined the slow-control mask during a merge");
+        check(tx_count[35] == counts[35], "open request sent to the new port");
+        for (p = 1; p <= 12; p = p + 1) if (p == 2 || p == 5 || p == 7 || p == 9) begin
+            push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, 16'd0, transfer_number), 1'b0, 1'b0);
+            push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'd0, 16'd0), 1'b0, 1'b0);
+        end
+        collect_reply(from, 3000);
+        if (reply_ok) check_value(reply_check, 16'd0, "missing mask, the new port not awaited");
+        cycles(10);
+        check(active_slow_control[10] == 1'b1, "port not in the slow-control mask after the merge");
+        from = tx_count[2];
+        send_request(16'h1002, 16'd1);
+        cycles(20);
+        check(tx_count[35] == counts[35] + 3, "next request not sent to the rejoined port");
+        for (p = 1; p <= 12; p = p + 1) if (p == 2 || p == 5 || p == 7 || p == 9 || p == 11) begin
+            push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, 16'd0, transfer_number), 1'b0, 1'b0);
+            push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'd0, 16'd0), 1'b0, 1'b0);
+        end
+        collect_reply(from, 3000);
+        if (reply_ok) check_value(reply_check, 16'd0, "missing mask after rejoin");
+        finish_case("slow-control mask changes only between merges");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");

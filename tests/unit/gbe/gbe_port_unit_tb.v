@@ -532,6 +532,25 @@ module gbe_port_unit_tb;
         check_value(status_fcs_errors, 1, "status_fcs_errors after one bad frame");
         finish_case("foreign ARP ignored, bad-FCS frame counted and ignored");
 
+        // PAUSE with a bad FCS
+        $display("case PAUSE of 1000 quanta with a bad FCS");
+        fork
+            for (i = 0; i < 6; i = i + 1) send_subevent(183, 1'b0);
+            begin
+                #5000000;
+                build_pause(16'd1000);
+                send_rx_frame(1'b1);
+                seen_start = latest_start;
+                #40000000;
+                if (latest_start == seen_start) error("bad-FCS PAUSE held the line");
+            end
+        join
+        wait_words(200);
+        #2000000;
+        check_value(status_pause_frames, 0, "bad PAUSE counted as good");
+        check_value(status_fcs_errors, 2, "status_fcs_errors after the second bad frame");
+        finish_case("bad-FCS PAUSE ignored and counted");
+
         // PAUSE under load
         $display("case PAUSE of 300 quanta under load");
         fork
