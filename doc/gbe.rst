@@ -108,7 +108,7 @@ A frame shorter than 60 bytes before the FCS is padded with zero bytes, which ha
 
 To rebuild a sub-event, you collect the datagrams of one source address by sequence number and concatenate their payloads after the fragment header in fragment-index order. The sub-event is complete when you hold the datagram with the last flag and every index below it. Its final word is trailer 1, whose length field must equal the number of words you collected. The hub sends the datagrams of a sub-event in order and does not interleave sub-events, but the network may lose a datagram. There is no retransmission, so a sub-event with a missing index is incomplete and you should discard or flag it. The late flag is the same in every datagram of a sub-event.
 
-A reset of either side of the bridge FIFO clears the FIFO, so the words in it are lost. After a reset of ``core_clk``, the datagrams already in the slots are still sent, and a sub-event cut short goes out with its last buffered datagram marked last but without a trailer. After a reset of ``gbe_tx_clk``, the slots are emptied as well, a frame on the line is cut off (the PHY's link partner sees a bad FCS), and the framer drops words until the next start word. In every case the trailer check above finds the damaged sub-events, and the sub-events that follow are complete. These cases have not been simulated.
+A reset of either side of the bridge FIFO clears the FIFO, so the words in it are lost. After a reset of ``core_clk``, the datagrams already in the slots are still sent, and a sub-event cut short goes out with its last buffered datagram marked last but without a trailer. After a reset of ``gbe_tx_clk``, the slots are emptied as well, a frame on the line is cut off (the PHY's link partner sees a bad FCS), and the framer drops words until the next start word. In every case the trailer check above finds the damaged sub-events, and the sub-events that follow are complete.
 
 ARP
 ---
@@ -277,10 +277,16 @@ Verification
    rate runs                                            every frame back to back after the first
    status counters                                      equal to what the models saw and sent
    all sub-events                                       every planned word received once, in order
+   gbe_tx_rst_n low for 3 us under load                 no event word accepted during the reset, a
+                                                        later sub-event whole after it
+   gbe_rx_rst_n low for 1 us, then an ARP request       one reply
+   core_rst_n low for 1 us under load                   status counters cleared, a later sub-event
+                                                        whole after it, status_frames_sent within
+                                                        one of the frames seen after the reset
    ===================================================  =====================================================
 
 ``make gbe-faults`` plants eleven faults in copies of the port, one at a time (CRC polynomial, gap length, the last-gap start decision, PAUSE quantum length, PAUSE reload, datagram size, late flag, checksum constant, ARP address match, FCS check, RX_ER check), and fails unless the smoke testbench catches each one.
 
 ``make gbe-lint`` runs Verilator with ``-Wall`` on the port and its library cells. ``make gbe-ooc`` synthesizes the port alone for the LFE5U-85F and places and routes it out of context with ``gbe_tx_clk`` and ``gbe_rx_clk`` at 167 MHz and ``core_clk`` at 80 MHz.
 
-Not covered yet: resets of one domain alone in mid-traffic and an access in the first cycle after each reset, frames with an odd preamble or a missing SFD, back-to-back received frames, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.
+Not covered yet: the content of the datagrams cut short by a reset (the testbench skips them), an access checked in the first cycle after each reset, frames with an odd preamble or a missing SFD, received frames with the minimum gap between them, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.

@@ -47,8 +47,14 @@ module gbe_port_tb;
     wire        event_last  = (source_word == plan_size[source_index] - 1);
     wire        event_late  = plan_late[source_index];
 
-    always @(posedge core_clk) begin
-        if (event_valid && event_ready) begin
+    // Drop the sub-event in progress when the core is reset, as the builder would
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            if (source_word != 0) begin
+                source_index <= source_index + 1;
+                source_word  <= 0;
+            end
+        end else if (event_valid && event_ready) begin
             if (event_last) begin
                 source_index <= source_index + 1;
                 source_word  <= 0;
@@ -56,7 +62,7 @@ module gbe_port_tb;
                 source_word <= source_word + 1;
             end
         end
-        if (!event_valid || event_ready)
+        if (core_rst_n && (!event_valid || event_ready))
             source_stall <= stalls_on && ($random & 3) == 0;
     end
 
@@ -219,7 +225,47 @@ module gbe_port_tb;
     endtask
 
     // Body byte n of the frame is capture[8 + n]
+    // After a reset, skip frames until a whole sub-event later than resync_after begins
+    reg     tolerate = 1'b0;
+    integer resync_after = 0;
+
     task decode_frame;
+        integer     i;
+        reg  [31:0] crc;
+        reg         whole;
+        begin
+            if (!tolerate) begin
+                check_frame;
+            end else begin
+                crc = 32'hFFFFFFFF;
+                for (i = 8; i < capture_length - 4; i = i + 1)
+                    crc = crc_byte(crc, capture[i]);
+                crc = ~crc;
+                whole = capture_length >= 72 && capture[7] == 8'hD5 &&
+                        {capture[capture_length - 1], capture[capture_length - 2],
+                         capture[capture_length - 3], capture[capture_length - 4]} == crc;
+                if (whole && field16(8 + 12) == 16'h0800 && field16(8 + 46) == 0 &&
+                    field32(8 + 42) > SEQ_BASE + resync_after) begin
+                    $display("RESYNC %0t: sub-event %0d", $time, field32(8 + 42) - SEQ_BASE);
+                    tolerate = 1'b0;
+                    receive_index = field32(8 + 42) - SEQ_BASE;
+                    receive_word = 0;
+                    receive_fragment = 0;
+                    check_frame;
+                end else begin
+                    if (whole && field16(8 + 12) == 16'h0800)
+                        datagram_frames = datagram_frames + 1;
+                    if (frame_total < FRAME_MAX) begin
+                        frame_wire_bytes[frame_total] = capture_length + 12;
+                        frame_payload[frame_total] = 0;
+                    end
+                    frame_total = frame_total + 1;
+                end
+            end
+        end
+    endtask
+
+    task check_frame;
         integer     i;
         integer     body;
         integer     words;
@@ -720,6 +766,49 @@ module gbe_port_tb;
         check(status_pause_frames == pause_frames_sent, "PAUSE counter");
         check(status_fcs_errors == 2, "FCS error counter");
         check(receive_index == plan_count, "sub-events lost");
+
+        $display("TEST reset: gbe_tx_rst_n alone in mid-traffic");
+        for (i = 0; i < 6; i = i + 1)
+            plan(1500, 1'b0);
+        #20000000;
+        resync_after = source_index;
+        tolerate = 1'b1;
+        gbe_tx_rst_n = 1'b0;
+        #1000000;
+        words_before = accepted_words;
+        #2000000;
+        check(accepted_words == words_before, "event words accepted during transmit reset");
+        gbe_tx_rst_n = 1'b1;
+        wait_plan_done(2000);
+        check(!tolerate, "no whole sub-event after transmit reset");
+
+        $display("TEST reset: gbe_rx_rst_n alone, then an ARP request");
+        frames_before = arp_frames;
+        gbe_rx_rst_n = 1'b0;
+        #1000000;
+        gbe_rx_rst_n = 1'b1;
+        #1000000;
+        send_arp_request(HUB_IP, 1'b0);
+        #5000000;
+        check(arp_frames == frames_before + 1, "no ARP reply after receive reset");
+
+        $display("TEST reset: core_rst_n alone in mid-traffic");
+        for (i = 0; i < 6; i = i + 1)
+            plan(1500, 1'b0);
+        #20000000;
+        resync_after = source_index;
+        tolerate = 1'b1;
+        core_rst_n = 1'b0;
+        #1000000;
+        check(status_frames_sent == 0, "status not cleared by core reset");
+        core_rst_n = 1'b1;
+        frames_before = datagram_frames;
+        wait_plan_done(2000);
+        check(!tolerate, "no whole sub-event after core reset");
+        $display("STATUS after core reset: frames sent %0d, model %0d", status_frames_sent,
+                 datagram_frames - frames_before);
+        check(status_frames_sent + 1 >= datagram_frames - frames_before &&
+              status_frames_sent <= datagram_frames - frames_before + 1, "frames sent after core reset");
 
         if (errors == 0)
             $display("GBE SMOKE PASS: %0d frames, %0d sub-events", frame_total, receive_index);
