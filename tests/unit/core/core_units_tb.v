@@ -698,7 +698,9 @@ module core_units_tb;
     // Readout request and status check
     reg [15:0] readout_request_number;
     integer    readout_start_cycle;
+    integer    readout_done_cycle = 0;
     always @(posedge clk) if (readout_start) readout_start_cycle <= cycle;
+    always @(posedge clk) if (readout_done) readout_done_cycle <= cycle;
 
     task automatic send_readout(input [15:0] number, input [7:0] kind);
         begin
@@ -1339,6 +1341,42 @@ module core_units_tb;
         collect_reply(from, 3000);
         if (reply_ok) check_value(reply_check, 16'd0, "missing mask after rejoin");
         finish_case("slow-control mask changes only between merges");
+
+        // Port dropped in mid-readout
+        $display("case port 7 drops after its first block");
+        port_up[11] = 1'b0;
+        cycles(5);
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        make_transfer(2, 16'h0308, 100, 16'h0001, -1);
+        make_transfer(5, 16'h0308, 10, 16'h0002, -1);
+        make_transfer(7, 16'h0308, 200, 16'h0008, -1);
+        make_transfer(9, 16'h0308, 20, 16'h0004, -1);
+        send_readout(16'h0308, 8'h10);
+        wait_readout_start(100);
+        queue_blocks(2, 0, 9);
+        queue_blocks(5, 0, 9);
+        queue_blocks(7, 0, 0);
+        queue_blocks(9, 0, 9);
+        start = cycle;
+        while (rx_head[22] != rx_tail[22] && cycle - start < 5000) @(posedge clk);
+        for (i = 128; i < 140; i = i + 1) push(7, 1, transfer[7][i][67:64], transfer[7][i][63:0], 1'b0, 1'b0);
+        cycles(100);
+        start = cycle;
+        port_up[7] = 1'b0;
+        flush(7, 1);
+        wait_subevent(from_event, 5000, ok);
+        if (!ok) error("sub-event not closed after the drop");
+        else begin
+            $display("  readout_done %0d cycles after the drop", readout_done_cycle - start);
+            if (readout_done_cycle - start > 60) error("dropped port not removed within 1 us");
+        end
+        expect_subevent(16'h0308, 8'h10, 13'b0001010100100, 13'b0000010000000, 13'b0000010000000, 13'd0,
+                        16'h0000, sequence_before);
+        compare_subevent(from_event, 1'b0, "drop sub-event");
+        check_status_transfer(from, 16'h0308, 16'h8007, 13'b0000010000000);
+        finish_case("port drop in mid-readout marked missing within 1 us");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");
