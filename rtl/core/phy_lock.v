@@ -116,7 +116,8 @@ module phy_lock #(
         else
             align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
 
-    // Derive the centre and the reachable edges, registered, so decisions wait a cycle after the edges move
+    // Derive the centre and the reachable edges, registered, so decisions wait a cycle after the edges move.
+    // The centre is kept within taps -16 to 95 and placed within 16 to 95.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [9:0] edge_sum = edge_low + edge_high;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -136,11 +137,12 @@ module phy_lock #(
 
     always @(posedge clk) begin
         centre_tap <= centre[8] ? 7'd0 : centre[6:0];
-        centre_over <= centre > 9'sd88;
-        centre_under <= centre < -9'sd8;
-        centre_placed <= (centre >= 9'sd8) && (centre <= 9'sd88);
-        high_reachable <= (edge_high >= 9'sd3) && (edge_high <= 9'sd126);
-        low_reachable <= edge_low >= 9'sd1;
+        centre_over <= !centre[8] && (centre[7] || (centre[6] && centre[5]));
+        centre_under <= centre[8] && (centre[7:4] != 4'b1111);
+        centre_placed <= !centre[8] && !centre[7] && !(centre[6] && centre[5]) && (centre[6:4] != 3'd0);
+        high_reachable <= !edge_high[8] && !edge_high[7] && (edge_high[6:2] != 5'd0 || edge_high[1:0] == 2'd3) &&
+                          (edge_high[6:0] != 7'd127);
+        low_reachable <= !edge_low[8] && (edge_low[7:0] != 8'd0);
         base_high <= edge_high[6:0] - (beyond_high ? 7'd2 : 7'd3);
         base_low <= edge_low[6:0] + (beyond_low ? 7'd2 : 7'd3);
         sweep_base <= edge_high[6:0] - 7'd2;
@@ -160,9 +162,10 @@ module phy_lock #(
 
     // Compare a cycle late, which is safe because a step never follows a step and every position on the way
     // is inside the guarded eye
+    wire [7:0] walk_distance = {1'b0, tap_target} - {1'b0, tap};
     always @(posedge clk) begin
-        walk_up <= tap < tap_target;
-        walk_down <= tap > tap_target;
+        walk_up <= !walk_distance[7] && (walk_distance[6:0] != 7'd0);
+        walk_down <= walk_distance[7];
     end
 
     // Decide lock loss in a register of its own
@@ -171,7 +174,7 @@ module phy_lock #(
         if (!rst_n)
             lock_lost <= 1'b0;
         else
-            lock_lost <= rx_locked && !lock_lost && ((set_timer >= LOCK_LIMIT) || (error_run >= 5'd16));
+            lock_lost <= rx_locked && !lock_lost && ((set_timer == LOCK_LIMIT) || (error_run == 5'd16));
 
     // Classify the measurement symbol
     wire measure_fail = measure_seen && decoded_valid && (decoded_error || comma_misplaced);
@@ -285,12 +288,12 @@ module phy_lock #(
             // Time sets and runs of code errors while locked
             if (set_good || !rx_locked)
                 set_timer <= 10'd0;
-            else if (set_timer != 10'h3FF)
+            else
                 set_timer <= set_timer + 10'd1;
             if (!rx_locked || align_hold)
                 error_run <= 5'd0;
             else if (decoded_valid)
-                error_run <= !decoded_error ? 5'd0 : (error_run == 5'd31) ? error_run : error_run + 5'd1;
+                error_run <= !decoded_error ? 5'd0 : (error_run == 5'd16) ? error_run : error_run + 5'd1;
             if (idle_first_copy && idle_count != 2'd3)
                 idle_count <= idle_count + 2'd1;
 
@@ -329,7 +332,7 @@ module phy_lock #(
                     // Record the tap and step to the next
                     timer <= 10'd0;
                     if (tap == 7'd127) begin
-                        scan_count <= 8'd0;
+                        scan_count <= 8'd48;
                         run_length <= 8'd0;
                         best_length <= 8'd0;
                         state <= S_SCAN;
@@ -352,16 +355,16 @@ module phy_lock #(
                         end
                     end else
                         run_length <= 8'd0;
-                    if (scan_count == 8'd159) begin
-                        edge_low <= $signed({1'b0, best_start} + 9'd48);
-                        edge_high <= $signed({1'b0, best_end} + 9'd48);
+                    if (scan_count == 8'd207) begin
+                        edge_low <= $signed({1'b0, best_start});
+                        edge_high <= $signed({1'b0, best_end});
                         edge_hold <= 2'd2;
                         state <= S_PLACE;
                     end
                 end
 
                 S_PLACE: begin
-                    // Bring the centre into taps 8 to 88, then start from tap 0
+                    // Bring the centre into taps 16 to 95, then start from tap 0
                     if (best_length < EYE_MINIMUM)
                         state <= S_START;
                     else if (edges_moved || low_delta != 9'sd0) begin
@@ -396,7 +399,7 @@ module phy_lock #(
                 end
 
                 T_CENTRE: begin
-                    // Probe one idle set in four, or wrap when the centre leaves taps -8 to 88
+                    // Probe one idle set in four, or wrap when the centre leaves taps -16 to 95
                     tap_target <= centre_tap;
                     timer <= 10'd0;
                     if (idle_count == 2'd3 && !edges_moved && low_delta == 9'sd0 && high_delta == 9'sd0) begin

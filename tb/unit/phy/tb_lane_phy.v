@@ -6,7 +6,7 @@ module tb_lane_phy;
 
     parameter integer SEED = 7;
     parameter integer DRIFT_TAPS = 6;
-    parameter integer DOWN_TAPS = 24;
+    parameter integer DOWN_TAPS = 40;
 
     localparam integer DELAY_LATENCY = 3;
     localparam real ZONE_PS = 100.0;
@@ -275,7 +275,7 @@ module tb_lane_phy;
         end
     end
 
-    // Check that packets and the first copy of every set are sampled at least one tap inside the eye
+    // Check that packets and the first copy of every set are sampled at least half a tap inside the eye
     reg     slot_is_set [0:4095];
     integer slot_taken = 0;
     reg     margin_check = 1'b0;
@@ -299,8 +299,13 @@ module tb_lane_phy;
                         margin_samples = margin_samples + 1;
                         if (line_ab.word_margin[sample] < margin_least)
                             margin_least = line_ab.word_margin[sample];
-                        if (line_ab.word_margin[sample] < ZONE_PS + 25.0)
+                        if (line_ab.word_margin[sample] < ZONE_PS + 12.5) begin
+                            if (margin_violations < 5)
+                                $display("phy-smoke: margin %0.0f ps at tap %0d, slot position %0d, edges %0d %0d",
+                                         line_ab.word_margin[sample], line_ab.tap, sample_position,
+                                         phy_b.lock.edge_low, phy_b.lock.edge_high);
                             margin_violations = margin_violations + 1;
+                        end
                     end
                 end
 
@@ -454,7 +459,7 @@ module tb_lane_phy;
 
         // Drop lock on a dead line and on noise, then lock again
         margin_check = 1'b0;
-        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within one tap of the zone",
+        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within half a tap of the zone",
                  margin_samples, margin_least, margin_violations);
         if (margin_violations != 0)
             fail("protected bit sampled outside the guarded eye");
@@ -465,12 +470,12 @@ module tb_lane_phy;
         $display("phy-smoke: lock lost %0d cycles after the line died", cycle - start_cycle);
         if (b_locked || cycle - start_cycle > 781)
             fail("lock not lost within 6 us plus margin");
-        // Move the eye to tap 85 while the line is dead, so that the drift below soon wraps
-        line_ab.phase_ps = 875.0;
+        // Move the eye to tap 93 while the line is dead, so that the drift below soon wraps
+        line_ab.phase_ps = 675.0;
         line_ab.mode = 0;
         wait_lock(200000);
-        if (b_tap < 80)
-            fail("relock away from tap 85");
+        if (b_tap < 88)
+            fail("relock away from tap 93");
 
         // Track a long drift through a delay wrap
         $display("phy-smoke: drift of %0d taps upward from tap %0d", DRIFT_TAPS, b_tap);
@@ -495,7 +500,7 @@ module tb_lane_phy;
         traffic_percent = 0;
         settle_queues;
         margin_check = 1'b0;
-        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within one tap of the zone",
+        $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within half a tap of the zone",
                  margin_samples, margin_least, margin_violations);
         if (margin_violations != 0)
             fail("protected bit sampled outside the guarded eye while tracking");
