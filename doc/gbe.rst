@@ -263,6 +263,8 @@ Verification
    stalls on the event stream                           on every one
    ARP request for the hub                              one reply with the fields above
    ARP request for another address                      no reply
+   ARP request with a 2-byte preamble, then a PAUSE     one reply, the PAUSE counted
+   frame after the minimum gap of 12 bytes
    ARP request with a bad FCS                           no reply, status_fcs_errors is 1
    ARP request with RX_ER in byte 30                    no reply, status_fcs_errors is 2
    PAUSE cases                                          the release times above, event stream held
@@ -289,4 +291,4 @@ Verification
 
 ``make gbe-lint`` runs Verilator with ``-Wall`` on the port and its library cells. ``make gbe-ooc`` synthesizes the port alone for the LFE5U-85F and places and routes it out of context with ``gbe_tx_clk`` and ``gbe_rx_clk`` at 167 MHz and ``core_clk`` at 80 MHz.
 
-Not covered yet: the content of the datagrams cut short by a reset (the testbench skips them), an access checked in the first cycle after each reset, frames with an odd preamble or a missing SFD, received frames with the minimum gap between them, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.
+Not covered yet: the content of the datagrams cut short by a reset (the testbench skips them), an access checked in the first cycle after each reset, a frame with a missing SFD, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.

@@ -380,6 +380,7 @@ module gbe_port_tb;
     time       sent_end_time;
 
     integer receive_error_at = -1;
+    integer preamble_bytes = 7;
 
     task drive_byte;
         input [7:0] value;
@@ -407,7 +408,7 @@ module gbe_port_tb;
             crc = ~crc;
             if (corrupt)
                 crc = crc ^ 32'h0000_0100;
-            for (i = 0; i < 7; i = i + 1)
+            for (i = 0; i < preamble_bytes; i = i + 1)
                 drive_byte(8'h55, 1'b1, 1'b0);
             drive_byte(8'hD5, 1'b1, 1'b0);
             for (i = 0; i < length; i = i + 1)
@@ -623,10 +624,19 @@ module gbe_port_tb;
         #5000000;
         check(arp_frames == 1, "ARP reply to a foreign address");
 
+        $display("TEST receive: short preamble, then a PAUSE after the minimum gap");
+        preamble_bytes = 2;
+        send_arp_request(HUB_IP, 1'b0);
+        preamble_bytes = 7;
+        send_pause(16'd0);
+        #5000000;
+        check(arp_frames == 2, "no ARP reply to a request with a short preamble");
+        check(status_pause_frames == 1, "PAUSE after the minimum gap not seen");
+
         $display("TEST fcs: bad request ignored and counted");
         send_arp_request(HUB_IP, 1'b1);
         #5000000;
-        check(arp_frames == 1, "ARP reply to a bad frame");
+        check(arp_frames == 2, "ARP reply to a bad frame");
         check(status_fcs_errors == 1, "bad FCS not counted");
 
         $display("TEST fcs: request with RX_ER ignored and counted");
@@ -634,7 +644,7 @@ module gbe_port_tb;
         send_arp_request(HUB_IP, 1'b0);
         receive_error_at = -1;
         #5000000;
-        check(arp_frames == 1, "ARP reply to a frame with RX_ER");
+        check(arp_frames == 2, "ARP reply to a frame with RX_ER");
         check(status_fcs_errors == 2, "RX_ER not counted");
 
         $display("TEST pause: 300 quanta under load");
