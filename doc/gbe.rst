@@ -1,7 +1,7 @@
 Gigabit event-builder port
 ==========================
 
-``gbe_port`` sends every sub-event from the sub-event builder to the event-builder computer as UDP datagrams over gigabit Ethernet, through an RGMII PHY. It answers ARP requests for its own IP address and obeys PAUSE frames, which are how the event-builder computer slows the hub down. It never drops data. When the line is held, the port stops taking words from the event stream.
+``gbe_port`` sends every sub-event from the sub-event builder to the event-builder computer as UDP datagrams over gigabit Ethernet, through an RGMII PHY. It answers ARP requests for its own IP address and obeys PAUSE frames, which are how the event-builder computer slows the hub down. Outside a reset it drops no data. When the line is held, the port stops taking words from the event stream.
 
 The port has three clock domains. The event stream, the configuration and the status counters are on ``core_clk`` (60 MHz). The transmit path runs on ``gbe_tx_clk`` (125 MHz) and the receive path on ``gbe_rx_clk`` (125 MHz, from the PHY's RXC). A dual-clock FIFO of 512 words of 66 bits carries the sub-events from ``core_clk`` into ``gbe_tx_clk``. Ahead of every sub-event the port writes a start word with the sequence number and the late flag, and the two extra bits mark start, data and last words. The framer cuts the sub-events into datagrams and buffers each one whole in one of four 183-word slots, because the IPv4 and UDP lengths are sent before the data. The MAC sends one buffered datagram while the framer fills the others. Four slots are used rather than two so that a short last fragment does not leave the line idle while the next full datagram is still being written. With two slots the testbench saw a gap after every 184-word sub-event.
 
@@ -108,7 +108,7 @@ A frame shorter than 60 bytes before the FCS is padded with zero bytes, which ha
 
 To rebuild a sub-event, you collect the datagrams of one source address by sequence number and concatenate their payloads after the fragment header in fragment-index order. The sub-event is complete when you hold the datagram with the last flag and every index below it. Its final word is trailer 1, whose length field must equal the number of words you collected. The hub sends the datagrams of a sub-event in order and does not interleave sub-events, but the network may lose a datagram. There is no retransmission, so a sub-event with a missing index is incomplete and you should discard or flag it. The late flag is the same in every datagram of a sub-event.
 
-A reset of either side of the bridge FIFO clears the FIFO, so the words in it are lost. After a reset of ``core_clk``, the datagrams already in the slots are still sent, and a sub-event cut short goes out with its last buffered datagram marked last but without a trailer. After a reset of ``gbe_tx_clk``, the slots are emptied as well, a frame on the line is cut off (the PHY's link partner sees a bad FCS), and the framer drops words until the next start word. In every case the trailer check above finds the damaged sub-events, and the sub-events that follow are complete.
+A reset of either side of the bridge FIFO clears the FIFO, so the words in it are lost. After a reset of ``core_clk``, the datagrams already in the slots are still sent, and a sub-event cut short goes out with its last buffered datagram marked last but without a trailer. After a reset of ``gbe_tx_clk``, the slots are emptied as well, a frame on the line is cut off and arrives with a bad FCS, and the framer drops words until the next start word. In every case the trailer check above finds the damaged sub-events, and the sub-events that follow are complete.
 
 ARP
 ---
@@ -136,7 +136,7 @@ A reply goes out before any buffered datagram at the next frame boundary. While 
 PAUSE and back-pressure
 -----------------------
 
-The port obeys IEEE 802.3 Annex 31B PAUSE frames: destination 01-80-C2-00-00-01, EtherType 0x8808, opcode 0x0001, and a 16-bit quanta value. The PAUSE timer starts when the frame has been received and checked, and runs for quanta x 512 bit times (quanta x 512 ns at 1 Gb/s). A frame already on the line is finished. No new frame, ARP reply included, starts while the timer runs. A new PAUSE frame loads the timer again with its own quanta, and quanta 0 releases the transmitter at once.
+The port obeys IEEE 802.3 Annex 31B PAUSE frames: destination 01-80-C2-00-00-01, EtherType 0x8808, opcode 0x0001, and a 16-bit quanta value. The PAUSE timer starts when the frame has been received and checked, and runs for quanta x 512 bit times (quanta x 512 ns at 1 Gb/s). A frame already on the line is finished. No new frame, ARP reply included, starts while the timer runs. A new PAUSE frame loads the timer again with its own quanta, and quanta 0 releases the transmitter at once. A PAUSE frame sent to the hub's own MAC address instead of the reserved multicast address is ignored, as is any other MAC Control opcode.
 
 This is how the event-builder computer applies back-pressure, and it reaches the sub-event builder without loss. While the MAC is held, the framer fills its four slots, then the 512-word FIFO fills, and then ``event_ready`` stays low. The port holds up to 4 x 183 + 512 = 1244 words (9952 bytes) before the event stream stops. When the pause ends, transmission resumes from the first buffered datagram.
 
@@ -145,14 +145,14 @@ This is how the event-builder computer applies back-pressure, and it reaches the
    ==================================  ========================  ========================
    Case                                Expected release          Next frame started
    ==================================  ========================  ========================
-   300 quanta under load               end of PAUSE + 153.6 us   95 ns after release
-   400 quanta, then 100 quanta 50 us   second PAUSE + 51.2 us    90 ns after release
+   300 quanta under load               end of PAUSE + 153.6 us   92 ns after release
+   400 quanta, then 100 quanta 50 us   second PAUSE + 51.2 us    95 ns after release
    later
-   1000 quanta, then 0 quanta 20 us    end of the second PAUSE   94 ns after release
+   1000 quanta, then 0 quanta 20 us    end of the second PAUSE   91 ns after release
    later
    ==================================  ========================  ========================
 
-The delay of about 95 ns is the receive pipeline, the crossing into ``gbe_tx_clk`` and the transmit pipeline. In the first case no event word was accepted from 30 us to 150 us into the pause while ``event_valid`` was high.
+The delay of 90 to 95 ns is the receive pipeline, the crossing into ``gbe_tx_clk`` and the transmit pipeline, and it varies with the phase between the two 125 MHz clocks. In the first case no event word was accepted from 30 us to 150 us into the pause while ``event_valid`` was high.
 
 Rates
 -----
