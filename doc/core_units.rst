@@ -93,7 +93,7 @@ Sub-event builder
 
 The builder takes one readout at a time. A ``readout_start`` that arrives while it is sending a late sub-event is kept and handled next.
 
-It first looks at the head of every port in ``readout_ports``, lowest port first, without taking anything. An HDR with the readout's trigger number passes. Anything else is a late transfer, which the builder sends as a late sub-event before it looks again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
+It first compares the head of every port in ``readout_ports`` with the readout's trigger number, all ports at once and without taking anything. A port whose head is an HDR with that number passes. A port whose head is anything else holds a late transfer, which the builder sends as a late sub-event (lowest such port first) before it compares again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
 
 Then the builder takes blocks in rotation, one block per port per round in port order, and skips a port whose transfer has ended or that is missing. It waits for a block that has not arrived. A block ends at the packet marked ``core_rx_block_end``, at a TRM, or after 128 packets. Each block is written whole into one of four 128-word slots of a ``lib_sram_sdp`` block memory and sent with its block header only when it is complete, because the header holds the packet count and the EOB checksum flag.
 
@@ -105,12 +105,12 @@ Then the builder takes blocks in rotation, one block per port per round in port 
    ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is dropped.
                                                                 A restart also sets trailer flag bit 1
    first readout time-out while its first HDR is not yet seen   missing, trailer flag bit 2
-   second readout time-out (see below)                          missing, trailer flag bit 2
+   later time-out while the builder waits for its block         missing, trailer flag bit 2
    a block with ``core_rx_block_bad``                           error bit, block flag bit 2
    TRM checksum differs from the sum of the DAT half-words       error bit
    ===========================================================  =======================================================
 
-The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer restarts at every packet taken, and when it expires again every port still pending is marked missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
+The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer runs only while the builder waits for the current port's next block with room to take it, and it restarts whenever the builder is not waiting. When it expires again, only that port is marked missing and the rotation goes on. Back-pressure on the event stream therefore never marks a port missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
 
 When the last pending port is finished or missing, the builder writes trailer 0 and trailer 1 and pulses ``readout_done`` with ``readout_missing`` (bit i for port i + 1) and ``readout_status``, which is the OR of the status fields of the front ends' TRMs with bit 15 set when a port is missing.
 

@@ -83,7 +83,7 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
    0x0107   TRACE_READ_DATA         --      0                   reserved for trace capture
    =======  ======================  ======  ==================  ===================================================
 
-Every counter is 16 bits wide and stops at 0xFFFF. The trace-capture addresses read as zero and ignore writes without setting a status bit, because the trace unit is not built yet. A time-out register written with 0 closes its merge in the cycle after it opens. Never write 0 to READOUT_TIMEOUT, because a port holding late data would then make the builder send one empty late sub-event after another.
+Every counter is 16 bits wide and stops at 0xFFFF. The trace-capture addresses read as zero and ignore writes without setting a status bit, because the trace unit is not built yet. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
 
 The configuration leaves ``sc_endpoint`` as output ports (``hub_address``, ``hub_group``, ``port_enable``, the three time-outs and the six GbE fields), which ``hub_core`` wires to the crossbar, the sub-event builder and the gigabit port. The GbE fields are core-clock registers, so the gigabit port must take them through its own synchronizer.
 

@@ -154,12 +154,16 @@ module subevent_builder #(
     wire        block_room = (slots_used < 3'd4) && descriptor_room;
 
     // Time-outs and drops
-    // The first expiry marks the ports that never answered. After it the timer
-    // restarts on every packet taken, and a second expiry marks every port left.
+    // The first expiry marks the ports that never showed their HDR. After it the
+    // timer runs only while the builder waits for the current port with room to
+    // take its block, so back-pressure never times a port out, and each expiry
+    // marks only that port.
     reg         open_timed_out;
     reg         late_timed_out;
     wire [11:0] dropped = open ? (pending & lost) : 12'h000;
-    wire [11:0] expired = open_timed_out ? (pending & (inactivity ? 12'hFFF : ~checked)) : 12'h000;
+    wire        starved = (state == STATE_BLOCK) && !late && block_room && !stage_valid && !head_valid;
+    wire [11:0] expired = !open_timed_out ? 12'h000 :
+                          inactivity ? (pending & current_bit & {12{starved}}) : (pending & ~checked);
     wire        abort_open = !late && (dropped[current] || expired[current]);
     wire        abort_late = late && (lost[current] || late_timed_out);
     wire        abort = late ? abort_late : abort_open;
@@ -195,14 +199,34 @@ module subevent_builder #(
                 next_port = n[3:0];
     end
 
-    // Lowest pending port whose first HDR is not yet seen
+    // Compare every port's head with the open trigger number, one cycle behind
+    reg  [11:0] head_match;
+    reg  [11:0] head_other;
+    reg         check_armed;
+    integer h;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_match <= 12'h000;
+            head_other <= 12'h000;
+        end else begin
+            for (h = 0; h < 12; h = h + 1) begin
+                head_match[h] <= readout_valid[h] && readout_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 readout_data[h*68 +: 16] == open_number;
+                head_other[h] <= readout_valid[h] && !(readout_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 readout_data[h*68 +: 16] == open_number);
+            end
+        end
+    end
+
+    // Lowest pending port whose head is a late transfer
     wire [11:0] unchecked = pending & ~checked & ~dropped & ~expired;
+    wire [11:0] late_heads = unchecked & head_other & {12{check_armed}};
     reg  [3:0]  check_port;
     integer u;
     always @(*) begin
         check_port = 4'd0;
         for (u = 11; u >= 0; u = u - 1)
-            if (unchecked[u])
+            if (late_heads[u])
                 check_port = u[3:0];
     end
 
@@ -235,9 +259,9 @@ module subevent_builder #(
             late_timed_out <= 1'b0;
         end else begin
             open_timed_out <= open && state != STATE_CLOSE && !open_timed_out && !(inactivity && take) &&
-                              elapsed >= readout_timeout_us;
+                              elapsed > readout_timeout_us;
             late_timed_out <= late && state != STATE_LATE_CLOSE && !late_timed_out &&
-                              late_elapsed >= readout_timeout_us;
+                              late_elapsed > readout_timeout_us;
         end
     end
 
@@ -290,6 +314,7 @@ module subevent_builder #(
             late_timeout          <= 1'b0;
             late_elapsed          <= 16'h0000;
             first_block           <= 12'h000;
+            check_armed           <= 1'b0;
             stage_valid           <= 1'b0;
             stage_data            <= 68'h0;
             stage_end             <= 1'b0;
@@ -322,7 +347,7 @@ module subevent_builder #(
 
             // Mark lost and timed-out ports missing
             if (open) begin
-                if (open_timed_out || (inactivity && take))
+                if (open_timed_out || (inactivity && !starved))
                     elapsed <= 16'h0000;
                 else if (tick_us && elapsed != 16'hFFFF)
                     elapsed <= elapsed + 1'b1;
@@ -354,6 +379,7 @@ module subevent_builder #(
                         open_type     <= start_type;
                         pending       <= start_ports;
                         checked       <= 12'h000;
+                        check_armed   <= 1'b0;
                         missing       <= 12'h000;
                         error         <= 12'h000;
                         flag_restart  <= 1'b0;
@@ -372,18 +398,19 @@ module subevent_builder #(
                     end
                 end
 
-                // Look at the first packet of every pending port before the header goes out
+                // Look at the first packet of every pending port before the header goes out.
+                // Skip the first cycle, whose compare used the previous trigger number.
                 STATE_CHECK: begin
-                    current <= check_port;
+                    check_armed <= 1'b1;
+                    if (check_armed)
+                        checked <= checked | (head_match & pending);
                     if (unchecked == 12'h000) begin
                         state <= STATE_OPEN_HEADER;
-                    end else if (current == check_port && head_valid) begin
-                        if (head_type == TYPE_HDR && head_data[15:0] == open_number)
-                            checked[current] <= 1'b1;
-                        else begin
-                            late_from_open <= 1'b1;
-                            state          <= STATE_LATE_HEADER;
-                        end
+                    end else if (late_heads != 12'h000) begin
+                        current        <= check_port;
+                        check_armed    <= 1'b0;
+                        late_from_open <= 1'b1;
+                        state          <= STATE_LATE_HEADER;
                     end
                 end
 

@@ -162,7 +162,8 @@ module xbar_busy_merge #(
     end
 
     // Merge state
-    wire timed_out = (state == STATE_OPEN) && (elapsed >= timeout_us);
+    // Close after more than T ticks, so between T and T + 1 microseconds
+    wire timed_out = (state == STATE_OPEN) && (elapsed > timeout_us);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

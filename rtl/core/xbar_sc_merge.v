@@ -141,7 +141,7 @@ module xbar_sc_merge #(
     wire        is_data       = (current_type == TYPE_DAT);
     wire        is_trailer    = (current_type == TYPE_TRM);
     wire        header_match  = (current_data[15:0] == number);
-    wire        timed_out     = (state == STATE_COLLECT) && (waiting != 13'h0000) && (elapsed >= timeout_us);
+    wire        timed_out     = (state == STATE_COLLECT) && (waiting != 13'h0000) && (elapsed > timeout_us);
 
     // Drain every source while no merge is open, and only the current one while collecting
     genvar p;
