@@ -10,7 +10,7 @@ Running
 
 ``make unit-tests`` runs every testbench, even after one has failed, and fails if any did. It takes about 40 seconds. You can run one testbench alone with ``make unit-fifo``, ``make unit-cells``, ``make unit-core`` or ``make unit-gbe``. Logs are written to ``build/unit``.
 
-``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes a little over two minutes. Both targets are in ``CI_TARGETS``.
+``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three minutes. Both targets are in ``CI_TARGETS``.
 
 Testbenches
 -----------
@@ -22,17 +22,17 @@ Testbenches
      - Testbench
      - What it checks
    * - ``unit-fifo``
-     - ``tests/unit/lib/fifo_dc_tb.v``, run with ``RAM_STYLE`` ``"block"`` and ``"reg"``, depth 16
+     - ``tests/unit/lib/fifo_dc_tb.v``, run with ``RAM_STYLE`` ``"block"`` and ``"reg"`` at depth 16 and with ``"block"`` at depth 512
      - Capacity and both levels when full and empty. Order, no loss and no duplication over about 26,000 words with random stalls on both sides and two clocks whose periods drift independently (write faster, read faster, nearly equal). A reset of each side alone in mid-traffic, with the FIFO full and half full, and both resets overlapping and ending in either order. During every reset no word is accepted on either side and both levels are zero. After it the side not in reset stays not ready until it has seen the reset end, no word written before the reset is ever read, and a write and a read are made in the first cycle the FIFO allows.
    * - ``unit-cells``
      - ``tests/unit/lib/cells_tb.v``
      - ``lib_sync`` reset value and two-edge delay, ``lib_reset_sync`` asynchronous assertion and release on the second edge, ``lib_clock_gate`` edge count against a latched enable and no glitch under random enable changes, ``lib_clock_divider`` period for DIVIDE 2, 3 and 4 and a constant ``clk_en``.
    * - ``unit-core``
      - ``tests/unit/core/core_units_tb.v``
-     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event and a port restart.
+     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges.
    * - ``unit-gbe``
      - ``tests/unit/gbe/gbe_port_unit_tb.v``
-     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters.
+     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters.
 
 Results of the last run
 -----------------------
@@ -43,20 +43,23 @@ Results of the last run
    * - Target
      - Passed
      - Failed
-   * - ``unit-fifo`` (block)
+   * - ``unit-fifo``, block, depth 16
      - 11
      - 0
-   * - ``unit-fifo`` (reg)
+   * - ``unit-fifo``, reg, depth 16
+     - 11
+     - 0
+   * - ``unit-fifo``, block, depth 512
      - 11
      - 0
    * - ``unit-cells``
      - 4
      - 0
    * - ``unit-core``
-     - 15
-     - 5
+     - 22
+     - 3
    * - ``unit-gbe``
-     - 11
+     - 12
      - 0
 
 The measured figures were these:
@@ -73,6 +76,12 @@ The measured figures were these:
    * - port dropped from an open busy-release merge to the merged reply
      - 5 core cycles
      - 1 us
+   * - port dropped in mid-readout to ``readout_done``
+     - 4 core cycles
+     - 1 us
+   * - readout time-out of 20 us, request to the end of the sub-event
+     - 1226 core cycles (20.4 us)
+     - 20 to 21 us
    * - FIFO write side ready after the last reset ends
      - 2 write-clock edges
      - two cycles of its own clock
@@ -83,10 +92,10 @@ The measured figures were these:
      - 103.63 MB/s
      - 100 MB/s
    * - first frame after a PAUSE of 300 quanta ends
-     - 93 ns after the hold
+     - 90 ns after the hold
      - no frame during the hold
    * - first frame after a PAUSE with quanta 0
-     - 97 ns after its last byte
+     - 93 ns after its last byte
      - at once
 
 Failing tests
@@ -101,20 +110,14 @@ These cases fail on the current RTL and stay in the testbench until the design i
      - What was seen
      - Rule broken
    * - busy-release time-out between T and T + 1 us
-     - With TRIGGER_TIMEOUT at 5, the merged reply left 264 cycles (4.4 us) after the trigger was forwarded.
+     - With TRIGGER_TIMEOUT at 5, the merged busy-release was taken 262 cycles (4.4 us) after the trigger was taken by port 1.
      - A merge with a time-out of T microseconds closes between T and T + 1 microseconds after it opens (core units chapter).
-   * - slow-control time-out between T and T + 1 us
-     - With SLOW_CONTROL_TIMEOUT at 9, the merged reply left about 512 cycles (8.5 us) after the request.
-     - The same rule.
-   * - SLOW_CONTROL_TIMEOUTS counts one per merge
-     - One merge closed by the time-out raised ``slow_control_timeout_event`` for two cycles, and the counter went from 0 to 2.
-     - The register counts slow-control merges closed by the time-out.
    * - back-pressure alone marks no port missing, nothing lost
-     - ``event_ready`` was held low for 200 us with READOUT_TIMEOUT at 20. The builder closed the sub-event after four blocks with ports 2, 5 and 9 missing and trailer flag bit 2, and the rest of the data left later as late sub-events.
+     - ``event_ready`` was held low for 200 us with READOUT_TIMEOUT at 20. The builder closed the sub-event after four blocks with ports 2, 5 and 9 missing and trailer flag bit 2, and the rest of the data left later as late sub-events. No packet was lost, because the delivery case that walks those late sub-events passes.
      - The readout time-out stops while the Ethernet port holds the builder back, so back-pressure never marks a port missing (operation chapter, merges).
    * - readout time-out marks only the silent port
      - Port 5 sent nothing and port 9's whole transfer was waiting from the request on. At the first time-out both ports 5 and 9 were marked missing, and port 9's data left as a late sub-event.
-     - The first time-out marks missing only the ports that have not yet shown their HDR (core units chapter). Port 9's HDR was at the head of its queue, but the first look at the ports stops at port 5 and never reaches it.
+     - The first time-out marks missing only the ports that have not yet shown their HDR (core units chapter). Port 9's HDR had been waiting at the head of its queue since the request, and its data is delivered later without loss as a late sub-event.
 
 Assumptions
 -----------
@@ -161,13 +164,13 @@ Each row below was planted in a copy of the design by ``make unit-planted``, and
      - register reset values, register write, slow-control broadcast, group and unassigned targets
    * - trailer-marker
      - trailer 0 marker 0xE0F6
-     - three-port sub-event, readout time-out and late sub-event, port restart (the other two sub-event cases fail already)
+     - every sub-event case that passes on the clean design (seven)
    * - pause-half-quantum
      - PAUSE quantum of 256 bit times
      - PAUSE holds for quanta x 512 ns
    * - ipv4-ttl
      - TTL 63
-     - every case that sends datagrams (eight)
+     - every case that sends datagrams (nine)
    * - datagram-182-words
      - 182 words per datagram
      - sub-event of 183 words, sub-event over 66 KB, both PAUSE cases, sustained rate of 183-word sub-events
@@ -178,6 +181,6 @@ Not covered
 -----------
 
 - The host bridge slow-control master, PORT_ENABLE changes during a merge, the merge queue with more than two triggers, SOFT_RESET and COUNTER_CLEAR.
-- The readout and slow-control masks rejoining between merges (only the trigger channel is tested).
+- Stalls on the downstream ``core_tx_ready`` while a trigger is forwarded.
 - ``config_enable``, configuration changes, resets of one domain alone and RX_ER on the gigabit port.
 - The FPGA views of the library cells.
