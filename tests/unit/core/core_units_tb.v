@@ -381,6 +381,9 @@ module core_units_tb;
                     reply_dat[reply_length] = payload_of(2, i);
                     reply_length = reply_length + 1;
                 end
+                // Leave TRM bits 15:0 unchecked for a hub-addressed request. The operation
+                // chapter keeps such a request out of any merge (checksum), the core units
+                // chapter makes the endpoint a merge source (missing-port mask).
                 reply_status = payload_of(2, position) >> 16;
                 reply_check = payload_of(2, position);
                 check_value(payload_of(2, position) >> 48, HUB, "reply TRM source is not the hub");
@@ -539,6 +542,7 @@ module core_units_tb;
         end
     endtask
 
+    // Mark every packet of a bad block, since the port list does not say which one carries it
     task automatic queue_blocks(input integer port, input integer first_block, input integer last_block);
         integer i;
         begin
@@ -1252,6 +1256,7 @@ module core_units_tb;
         port_restart[9] = 1'b1;
         cycles(1);
         port_restart[9] = 1'b0;
+        // Clear the queue as a new session does
         flush(9, 1);
         wait_subevent(from_event, 5000, ok);
         if (!ok) error("sub-event not closed after the restart");

@@ -108,6 +108,7 @@ module fifo_dc_tb;
     // Write side
     always @(posedge wr_clk) begin
         // Check levels
+        // The write side may count its own write one cycle late, never the other way.
         if ((!wr_rst_n || !rd_rst_n) && wr_level != 0) error("wr_level not zero during reset");
         if (wr_level > DEPTH) error("wr_level above depth");
         if (wr_rst_n && rd_rst_n && wr_level + 1 < tail - head) error("wr_level below the words held");
@@ -235,6 +236,8 @@ module fifo_dc_tb;
         wait_rd(8);
 
         // Fill to capacity
+        // The documents give no capacity. The level ports are DEPTH_LOG2 + 1 bits wide,
+        // so the testbench expects exactly 2^DEPTH_LOG2 words.
         $display("case capacity: fill with the reader stopped");
         write_percent = 100;
         wait_wr(4 * DEPTH);
