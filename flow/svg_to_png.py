@@ -43,26 +43,36 @@ def main():
     height = int(float(view.group(2)) * scale) + 1
     pixels = bytearray([255] * (width * height * 3))
 
-    # Draw empty sites pale and used sites in their fill colour, the used ones last.
+    # Shade each block of pixels by the share of its sites that are used.
     shapes = RECT.findall(text)
     if not shapes:
         sys.exit("svg_to_png: no rectangles in the picture")
+    block = 4
+    columns, rows = width // block + 1, height // block + 1
+    sites = [0] * (columns * rows)
+    filled = [0] * (columns * rows)
     used = 0
-    for pass_filled in (False, True):
-        for x, y, w, h, stroke, fill in shapes:
-            filled = fill != "none"
-            if filled != pass_filled or float(w) > 1000:
-                continue
-            shade = colour(fill) if filled else (225, 225, 225)
-            used += filled
-            left, top = int(float(x) * scale), int(float(y) * scale)
-            right = max(left + 1, int((float(x) + float(w)) * scale))
-            bottom = max(top + 1, int((float(y) + float(h)) * scale))
-            for row in range(max(top, 0), min(bottom, height)):
-                start = (row * width + max(left, 0)) * 3
-                count = min(right, width) - max(left, 0)
-                if count > 0:
-                    pixels[start:start + 3 * count] = bytes(shade) * count
+    for x, y, w, h, stroke, fill in shapes:
+        if float(w) > 1000:
+            continue
+        column = int((float(x) + float(w) / 2) * scale) // block
+        row = int((float(y) + float(h) / 2) * scale) // block
+        index = row * columns + column
+        sites[index] += 1
+        if fill != "none":
+            filled[index] += 1
+            used += 1
+    for index, count in enumerate(sites):
+        if count == 0:
+            continue
+        share = filled[index] / count
+        shade = (255 - int(90 * share), int(235 * (1 - share)), int(235 * (1 - share))) if share else (235, 235, 235)
+        row, column = divmod(index, columns)
+        for line in range(row * block, min((row + 1) * block, height)):
+            left = column * block
+            count_pixels = min(block, width - left)
+            if count_pixels > 0:
+                pixels[(line * width + left) * 3:(line * width + left + count_pixels) * 3] = bytes(shade) * count_pixels
     write_png(sys.argv[2], width, height, pixels)
     print(f"svg_to_png: {len(shapes)} sites, {used} used, {width}x{height} pixels to {sys.argv[2]}")
 

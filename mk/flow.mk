@@ -165,12 +165,16 @@ pnr: $(FLOW_BUILD)/pnr.stamp
 
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer static --seed $(SEED)"
-	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer static --seed $(SEED) \
+	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg
+	@status=0; \
+	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer static --seed $(SEED) \
 	    --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
 	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
-	    --log $(FLOW_BUILD)/pnr.log --quiet || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }
-	@python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800
-	@python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log
+	    --log $(FLOW_BUILD)/pnr.log --quiet || status=1; \
+	test -f $(FLOW_BUILD)/report.json || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }; \
+	python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800 || status=1; \
+	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log || status=1; \
+	exit $$status
 	@touch $@
 
 # See the I/O and timing checks fail on planted faults.
