@@ -10,7 +10,7 @@ Running
 
 ``make unit-tests`` runs every testbench, even after one has failed, and fails if any did. It takes about 40 seconds. You can run one testbench alone with ``make unit-fifo``, ``make unit-cells``, ``make unit-core`` or ``make unit-gbe``. Logs are written to ``build/unit``.
 
-``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three minutes. Both targets are in ``CI_TARGETS``.
+``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about two and a half minutes. Both targets are in ``CI_TARGETS``.
 
 Testbenches
 -----------
@@ -56,8 +56,8 @@ Results of the last run
      - 4
      - 0
    * - ``unit-core``
-     - 22
-     - 3
+     - 25
+     - 0
    * - ``unit-gbe``
      - 12
      - 0
@@ -79,9 +79,15 @@ The measured figures were these:
    * - port dropped in mid-readout to ``readout_done``
      - 4 core cycles
      - 1 us
-   * - readout time-out of 20 us, request to the end of the sub-event
-     - 1226 core cycles (20.4 us)
+   * - readout time-out of 20 us, ``readout_start`` to ``readout_done``
+     - 1253 core cycles (20.9 us)
      - 20 to 21 us
+   * - busy-release time-out of 5 us, trigger taken by port 1 to the merged TRM taken
+     - 322 core cycles (5.4 us)
+     - 5 to 6 us
+   * - slow-control time-out of 9 us, 20 cycles after the request to the merged TRM taken
+     - 594 core cycles (9.9 us)
+     - 9 to 10 us
    * - FIFO write side ready after the last reset ends
      - 2 write-clock edges
      - two cycles of its own clock
@@ -101,7 +107,7 @@ The measured figures were these:
 Failing tests
 ~~~~~~~~~~~~~
 
-These cases fail on the current RTL and stay in the testbench until the design is fixed.
+The last run has no failing case. Earlier runs of the same cases on older RTL failed the cases below, and the RTL has since been changed so that they pass.
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +116,17 @@ These cases fail on the current RTL and stay in the testbench until the design i
      - What was seen
      - Rule broken
    * - busy-release time-out between T and T + 1 us
-     - With TRIGGER_TIMEOUT at 5, the merged busy-release was taken 262 cycles (4.4 us) after the trigger was taken by port 1.
+     - With TRIGGER_TIMEOUT at 5, the merged busy-release was taken 264 cycles (4.4 us) after the trigger was taken by port 1. The slow-control time-out of 9 us closed after about 8.5 us in the same way.
      - A merge with a time-out of T microseconds closes between T and T + 1 microseconds after it opens (core units chapter).
+   * - SLOW_CONTROL_TIMEOUTS counts one per merge
+     - One merge closed by the time-out raised ``slow_control_timeout_event`` for two cycles, and the counter went from 0 to 2.
+     - The register counts slow-control merges closed by the time-out.
    * - back-pressure alone marks no port missing, nothing lost
-     - ``event_ready`` was held low for 200 us with READOUT_TIMEOUT at 20. The builder closed the sub-event after four blocks with ports 2, 5 and 9 missing and trailer flag bit 2, and the rest of the data left later as late sub-events. No packet was lost, because the delivery case that walks those late sub-events passes.
+     - ``event_ready`` was held low for 200 us with READOUT_TIMEOUT at 20. The builder closed the sub-event after four blocks with ports 2, 5 and 9 missing and trailer flag bit 2, and the rest of the data left later as late sub-events.
      - The readout time-out stops while the Ethernet port holds the builder back, so back-pressure never marks a port missing (operation chapter, merges).
    * - readout time-out marks only the silent port
-     - Port 5 sent nothing and port 9's whole transfer was waiting from the request on. At the first time-out both ports 5 and 9 were marked missing, and port 9's data left as a late sub-event.
-     - The first time-out marks missing only the ports that have not yet shown their HDR (core units chapter). Port 9's HDR had been waiting at the head of its queue since the request, and its data is delivered later without loss as a late sub-event.
+     - Port 5 sent nothing and port 9's whole transfer was waiting from the request on. At the first time-out both ports 5 and 9 were marked missing.
+     - The first time-out marks missing only the ports that have not yet shown their HDR (core units chapter).
 
 Assumptions
 -----------
@@ -164,7 +173,7 @@ Each row below was planted in a copy of the design by ``make unit-planted``, and
      - register reset values, register write, slow-control broadcast, group and unassigned targets
    * - trailer-marker
      - trailer 0 marker 0xE0F6
-     - every sub-event case that passes on the clean design (seven)
+     - every sub-event case (nine)
    * - pause-half-quantum
      - PAUSE quantum of 256 bit times
      - PAUSE holds for quanta x 512 ns
@@ -173,7 +182,7 @@ Each row below was planted in a copy of the design by ``make unit-planted``, and
      - every case that sends datagrams (nine)
    * - datagram-182-words
      - 182 words per datagram
-     - sub-event of 183 words, sub-event over 66 KB, both PAUSE cases, sustained rate of 183-word sub-events
+     - sub-event of 183 words, sub-event over 66 KB, the three PAUSE cases, sustained rate of 183-word sub-events
 
 A fault that removes the number check on the busy-release HDR alone is not caught, because the merge still refuses the TRM with the old number and the merged status stays right. It is not in the table.
 
