@@ -29,7 +29,7 @@ Testbenches
      - ``lib_sync`` reset value and two-edge delay, ``lib_reset_sync`` asynchronous assertion and release on the second edge, ``lib_clock_gate`` edge count against a latched enable and no glitch under random enable changes, ``lib_clock_divider`` period for DIVIDE 2, 3 and 4 and a constant ``clk_en``.
    * - ``unit-core``
      - ``tests/unit/core/core_units_tb.v``
-     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges.
+     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges. PORT_ENABLE, the queue of four waiting busy-release merges, COUNTER_CLEAR and a request from the host bridge.
    * - ``unit-gbe``
      - ``tests/unit/gbe/gbe_port_unit_tb.v``
      - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters.
@@ -56,7 +56,7 @@ Results of the last run
      - 4
      - 0
    * - ``unit-core``
-     - 25
+     - 29
      - 0
    * - ``unit-gbe``
      - 12
@@ -141,6 +141,7 @@ Where the documents leave a point open, the testbenches assume the following.
 - A front end sends its readout transfer only after the request has reached it, so the testbench queues readout data after ``readout_start``. Data that reaches an idle builder earlier is a late sub-event by the specification.
 - ``core_rx_block_bad`` is high on every packet of a bad block. A bad block sets its block flag bit 2 and the error-port mask but not the status sent to the uplink.
 - A port restart clears the port's readout queue, because the link layer starts a new session.
+- Four busy-release merges can wait behind the open one, as the operation chapter says, so the sixth trigger in a row gets no merge. The core units chapter says only that the queue holds four merges.
 - Slow-control sources are taken strictly in port order, so a silent port holds back the replies of every higher port, and the time-out marks all of them missing. The testbench expects this, as specified. Note that it hides the replies of healthy nodes behind one silent node.
 - The PAUSE timer starts at the end of the PAUSE frame on the receive pins. A frame may start up to 200 ns after that, while the PAUSE is still in the receive pipeline, and the first frame after the hold must start within 500 ns of its end.
 - The rate is the UDP payload (fragment header included) from the start of the fifth datagram of a run to the start of the last, divided by that time, so that the FIFO is full and only the line limits it.
@@ -189,7 +190,7 @@ A fault that removes the number check on the busy-release HDR alone is not caugh
 Not covered
 -----------
 
-- The host bridge slow-control master, PORT_ENABLE changes during a merge, the merge queue with more than two triggers, SOFT_RESET and COUNTER_CLEAR.
+- A PORT_ENABLE change during an open merge, SOFT_RESET, and host and uplink requests waiting at the same time.
 - Stalls on the downstream ``core_tx_ready`` while a trigger is forwarded.
 - ``config_enable``, configuration changes, resets of one domain alone and RX_ER on the gigabit port.
 - The FPGA views of the library cells.

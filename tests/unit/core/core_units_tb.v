@@ -59,6 +59,15 @@ module core_units_tb;
         end
     endgenerate
 
+    // Host bridge side
+    reg         host_valid = 1'b0;
+    reg  [67:0] host_data = 68'd0;
+    reg  [67:0] host_queue [0:255];
+    integer     host_head = 0;
+    integer     host_tail = 0;
+    reg  [67:0] host_log [0:255];
+    integer     host_count = 0;
+
     // Units under test
     wire        local_request_valid, local_request_ready, local_reply_valid, local_reply_ready;
     wire [67:0] local_request_data, local_reply_data;
@@ -90,7 +99,7 @@ module core_units_tb;
         .core_rx_valid (rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (rx_data),
         .core_tx_valid (tx_valid), .core_tx_ready (tx_ready), .core_tx_data (tx_data),
         .port_up (port_up), .port_restart (port_restart),
-        .host_request_valid (1'b0), .host_request_ready (host_request_ready), .host_request_data (68'd0),
+        .host_request_valid (host_valid), .host_request_ready (host_request_ready), .host_request_data (host_data),
         .host_reply_valid (host_reply_valid), .host_reply_ready (1'b1), .host_reply_data (host_reply_data),
         .local_request_valid (local_request_valid), .local_request_ready (local_request_ready),
         .local_request_data (local_request_data),
@@ -210,6 +219,13 @@ module core_units_tb;
             event_seqs[event_count % EVENTS] = event_seq;
             event_count = event_count + 1;
             if (event_last) event_last_count = event_last_count + 1;
+        end
+        if (host_valid && host_request_ready) host_head = host_head + 1;
+        host_valid <= host_head != host_tail;
+        host_data <= host_queue[host_head % 256];
+        if (host_reply_valid) begin
+            host_log[host_count % 256] = host_reply_data;
+            host_count = host_count + 1;
         end
         if (local_reply_valid && local_reply_ready) begin
             local_log[local_count % LOG] = local_reply_data;
@@ -1383,6 +1399,85 @@ module core_units_tb;
         compare_subevent(from_event, 1'b0, "drop sub-event");
         check_status_transfer(from, 16'h0308, 16'h8007, 13'b0000010000000);
         finish_case("port drop in mid-readout marked missing within 1 us");
+
+        // Port enable register
+        $display("case PORT_ENABLE removes a port at once");
+        write_register(16'h0010, 32'd1000);
+        register_access(8'h02, 16'h0003, 32'h00001FDE, value, status);
+        cycles(3);
+        check_value(active_trigger, 12'b000100000010, "trigger mask with port 5 disabled");
+        check_value(active_ports, 12'b000100000010, "readout mask with port 5 disabled");
+        check_value(active_slow_control, 12'b000100000010, "slow-control mask with port 5 disabled");
+        read_expect(16'h0003, 32'h00001FDF, "PORT_ENABLE, bit 0 always 1");
+        counts[15] = tx_count[15];
+        from = tx_count[0];
+        send_trigger(8'h30);
+        cycles(10);
+        check(tx_count[15] == counts[15], "trigger sent to a disabled port");
+        busy_reply(2, trigger_number, 16'd0);
+        busy_reply(9, trigger_number, 16'd0);
+        collect_busy(from, 2000, ok);
+        if (ok) check_value(merged_missing, 16'd0, "disabled port awaited");
+        write_register(16'h0003, 32'h00001FFF);
+        cycles(3);
+        check_value(active_trigger, 12'b000100010010, "trigger mask after enabling port 5 again");
+        finish_case("PORT_ENABLE clears and restores the active masks");
+
+        // Merge queue of four
+        // The operation chapter lets four merges wait behind the open one, so the
+        // sixth trigger in a row gets no merge.
+        $display("case six triggers in a row, four merges waiting");
+        read_value(16'h0022, timeouts_before);
+        read_value(16'h0023, lates_before);
+        from = tx_count[0];
+        counts[6] = tx_count[6];
+        number = trigger_number + 1;
+        for (i = 0; i < 6; i = i + 1) send_trigger(8'h40 + i);
+        cycles(30);
+        check(tx_count[6] == counts[6] + 6, "not every trigger forwarded");
+        for (i = 0; i < 6; i = i + 1) begin
+            busy_reply(2, number + i, 16'h0001 << i);
+            busy_reply(5, number + i, 16'h0001 << i);
+            busy_reply(9, number + i, 16'h0001 << i);
+        end
+        for (i = 0; i < 5; i = i + 1) begin
+            trigger_number = number + i;
+            collect_busy(from + 2 * i, 2000, ok);
+            if (ok) check_value(merged_status, 16'h0001 << i, "queued merge status");
+        end
+        cycles(200);
+        check(tx_count[0] == from + 10, "a merge for the sixth trigger was sent");
+        trigger_number = number + 5;
+        read_value(16'h0022, value);
+        check_value(value - timeouts_before, 32'd5, "TRIGGER_OVERLAPS increase");
+        read_value(16'h0023, value);
+        check_value(value - lates_before, 32'd1, "TRIGGER_MERGES_LOST increase");
+        finish_case("merge queue holds four waiting merges");
+
+        // Counter clear
+        $display("case COUNTER_CLEAR");
+        write_register(16'h002F, 32'd1);
+        for (i = 16'h0020; i <= 16'h0028; i = i + 1) read_expect(i, 32'd0, "counter after COUNTER_CLEAR");
+        finish_case("COUNTER_CLEAR clears every counter");
+
+        // Request from the host bridge
+        $display("case slow-control request from the host bridge");
+        transfer_number = transfer_number + 1;
+        host_queue[host_tail % 256] = {HDR, head_payload(16'h0200, HUB, 16'd1, transfer_number)};
+        host_queue[(host_tail + 1) % 256] = {DAT, 8'h01, 8'h00, 16'h0000, 32'd0};
+        host_queue[(host_tail + 2) % 256] = {TRM, tail_payload(16'h0200, transfer_number, 16'd0, 16'd0)};
+        from = host_count;
+        counts[2] = tx_count[2];
+        host_tail = host_tail + 3;
+        cycles(200);
+        if (host_count - from != 3) error("host reply is not HDR, DAT and TRM");
+        else begin
+            check_value(host_log[from % 256], {HDR, head_payload(HUB, 16'h0200, 16'd1, transfer_number)}, "host reply HDR");
+            check_value(host_log[(from + 1) % 256], {DAT, HUB, 16'h0000, 32'h00010100}, "host reply DAT");
+            check_value(host_log[(from + 2) % 256] >> 32, {TRM, HUB, transfer_number}, "host reply TRM");
+        end
+        check(tx_count[2] == counts[2], "host reply also sent to the uplink");
+        finish_case("host request answered on the host reply stream");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");
