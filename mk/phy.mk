@@ -56,3 +56,49 @@ phy-ooc:
 	    awk -v target=$(PHY_OOC_MHZ) '{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { fmax = $$(i - 1); break } } \
 	        END { if (fmax + 0 < target) { print "phy-ooc: Fmax " fmax " MHz below " target " MHz"; exit 1 } \
 	              else print "phy-ooc: Fmax " fmax " MHz meets " target " MHz" }'
+
+# Plant one fault at a time in a copy of the PHY and require phy-smoke's checks to catch each.
+PHY_MUTANTS := \
+    "phy_crc8.v|8'h07 : |8'h05 : |CRC polynomial" \
+    "phy_encode_table.v|six_negative = 6'b101001;|six_negative = 6'b101010;|5b/6b table entry" \
+    "phy_lock.v|10'd3 - DELAY_LATENCY|10'd6 - DELAY_LATENCY|probe three cycles late" \
+    "phy_lock.v|slip_skip <= mode == MODE_WRAP_UP;|slip_skip <= 1'b0;|no slip at an upward wrap" \
+    "phy_lock.v|LOCK_TIMEOUT = 750|LOCK_TIMEOUT = 1000|lock timeout of 8 us" \
+    "phy_rx_slot.v|wire copy_match = (byte_late == ~data[39:32]);|wire copy_match = 1'b1;|no inverted-copy check" \
+    "phy_tx.v|set_due = packets_since_set >= 4'd8;|set_due = packets_since_set >= 4'd9;|set cadence of nine"
+
+.PHONY: phy-mutants
+CI_TARGETS += phy-mutants
+
+phy-mutants:
+	@set -e; number=0; for mutant in $(PHY_MUTANTS); do \
+	    number=$$((number + 1)); \
+	    IFS='|' read file original planted name <<< "$$mutant"; \
+	    echo "phy-mutants: $$number $$name in $$file"; \
+	    directory=$(PHY_BUILD)/mutant_$$number; \
+	    rm -rf $$directory; mkdir -p $$directory/rtl; \
+	    cp $(PHY_RTL) $$directory/rtl/; \
+	    grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-mutants: line not found in $$file"; exit 1; }; \
+	    ORIGINAL="$$original" PLANTED="$$planted" perl -pi -e 's/\Q$$ENV{ORIGINAL}\E/$$ENV{PLANTED}/' $$directory/rtl/$$file; \
+	    ! grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-mutants: fault not planted"; exit 1; }; \
+	    caught=""; \
+	    $(IVERILOG) -g2012 -o $$directory/code tb/unit/phy/tb_phy_code.v $$directory/rtl/phy_encode_table.v \
+	        $$directory/rtl/phy_encode_disparity.v $$directory/rtl/phy_decoder.v $$directory/rtl/phy_crc8.v; \
+	    $(VVP) -n $$directory/code > $$directory/code.log 2>&1 || true; \
+	    grep -q '^PASS' $$directory/code.log || caught="code tables"; \
+	    if [ -z "$$caught" ]; then \
+	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
+	            -Mdir $$directory/bench -o tb_lane_phy $(PHY_TB) $$directory/rtl/*.v > $$directory/build.log 2>&1 || \
+	            { tail -20 $$directory/build.log; exit 1; }; \
+	        for seed in $(PHY_SEEDS); do \
+	            timeout 120 $$directory/bench/tb_lane_phy +seed=$$seed > $$directory/smoke_$$seed.log 2>&1 || true; \
+	            if ! grep -q '^PASS' $$directory/smoke_$$seed.log; then \
+	                caught="seed $$seed: $$(grep -m1 'FAIL' $$directory/smoke_$$seed.log | sed 's/^FAIL at cycle [0-9]*: //')"; \
+	                break; \
+	            fi; \
+	        done; \
+	    fi; \
+	    if [ -z "$$caught" ]; then echo "phy-mutants: $$name was not caught"; exit 1; fi; \
+	    echo "phy-mutants: caught by $$caught"; \
+	done
+	@echo "phy-mutants: every planted fault was caught"

@@ -30,6 +30,9 @@ module phy_line_model #(
     integer steps_seen;
     integer last_step_cycle;
     integer step_rule_violations;
+    integer replace_start;
+    integer comma_start;
+    reg [9:0] recent;
 
     reg       history [0:4095];
     reg [3:0] pipe_bits [0:7];
@@ -51,6 +54,9 @@ module phy_line_model #(
         steps_seen = 0;
         last_step_cycle = -10;
         step_rule_violations = 0;
+        replace_start = -1000000;
+        comma_start = -1000000;
+        recent = 10'd0;
         rx_bits = 4'd0;
         delay_limit = 1'b1;
         newest_source = 0;
@@ -94,9 +100,18 @@ module phy_line_model #(
     reg [3:0] word;
 
     always @(posedge clk) begin
-        // Record the transmitted word
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
-            history[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
+        // Record the transmitted word, overwriting a set's second copy with its first when asked, or in
+        // mode 3 for every set
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+            recent = {tx_bits[bit_index], recent[9:1]};
+            if (recent == 10'b0101111100 || recent == 10'b1010000011)
+                comma_start = 4 * cycle + bit_index - 9;
+            if ((4 * cycle + bit_index >= replace_start + 60 && 4 * cycle + bit_index < replace_start + 110) ||
+                (mode == 3 && 4 * cycle + bit_index >= comma_start + 60 && 4 * cycle + bit_index < comma_start + 110))
+                history[(4 * cycle + bit_index) & 4095] = history[(4 * cycle + bit_index - 50) & 4095];
+            else
+                history[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
+        end
         cycle = cycle + 1;
         phase_ps = phase_ps + drift_ps_per_cycle;
 

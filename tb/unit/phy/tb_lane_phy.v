@@ -109,11 +109,13 @@ module tb_lane_phy;
         end
     endtask
 
+    // Give a forced retransmit request balanced bytes, so that a copy made equal to the first stays free of
+    // code and disparity errors and only the inverted-copy check can reject it
     task new_set;
         begin
             a_os_type = force_retransmit ? SET_RETRANSMIT : SET_IDLE;
             a_os_urgent = force_retransmit != 0;
-            a_os_data = set_count;
+            a_os_data = force_retransmit ? 32'h5AA55AA5 : set_count;
         end
     endtask
 
@@ -214,6 +216,12 @@ module tb_lane_phy;
         end
     end
 
+    // Note the last valid set at B
+    integer last_valid_set = 0;
+    always @(posedge clk)
+        if (b_rx_os_valid)
+            last_valid_set <= cycle;
+
     // Watch lock and delay resets while locked
     integer b_lock_drops = 0, b_wraps = 0, a_lock_drops = 0;
     reg b_locked_last = 1'b0, a_locked_last = 1'b0;
@@ -283,9 +291,15 @@ module tb_lane_phy;
     integer margin_samples = 0;
     real    margin_least = 2000.0;
     integer sample, sample_slot, sample_position;
+    integer retransmit_slot = 0;
+    integer retransmits_taken = 0;
     always @(posedge clk)
         if (a_pkt_take || a_os_take) begin
             slot_is_set[slot_taken % 4096] = a_os_take;
+            if (a_os_take && a_os_type == SET_RETRANSMIT) begin
+                retransmit_slot = slot_taken;
+                retransmits_taken = retransmits_taken + 1;
+            end
             slot_taken = slot_taken + 1;
         end
 
@@ -414,16 +428,15 @@ module tb_lane_phy;
         end
         traffic_percent = 0;
         settle_queues;
+        // A flipped bit can also spoil the next slot through the running disparity
         $display("phy-smoke: %0d flips, %0d packets lost, %0d errors reported", injected, packets_skipped, b_errors);
-        if (packets_skipped != injected)
-            fail("packets lost differ from bit errors");
-        if (b_errors != injected)
-            fail("errors reported differ from bit errors");
+        if (packets_skipped < injected || packets_skipped > b_errors || b_errors > 2 * injected)
+            fail("packets lost or errors reported do not match the bit errors");
         if (!b_locked)
             fail("lock lost on bit errors");
 
-        // Ignore sets whose inverted copy does not match
-        $display("phy-smoke: bit errors in set copies");
+        // Ignore sets whose inverted copy does not match, after a bit error or with the copy made equal
+        $display("phy-smoke: errors in set copies");
         traffic_percent = 50;
         start_checking;
         injected = 0;
@@ -431,23 +444,26 @@ module tb_lane_phy;
             @(negedge clk);
             force_retransmit = 1;
             new_set;
-            start_cycle = set_count;
-            while (set_count == start_cycle) @(posedge clk);
+            start_cycle = retransmits_taken;
+            while (retransmits_taken == start_cycle) @(negedge clk);
             force_retransmit = 0;
-            repeat (19) @(posedge clk);
-            line_ab.flip_bit(0);
+            new_set;
+            if (index % 2 == 0) begin
+                repeat (19) @(posedge clk);
+                line_ab.flip_bit(0);
+            end else
+                line_ab.replace_start = slot_grid + 110 * retransmit_slot;
             injected = injected + 1;
             run_slots(3);
         end
         traffic_percent = 0;
         settle_queues;
-        $display("phy-smoke: %0d flips, %0d non-idle sets ignored, %0d errors reported", injected, others_skipped, b_errors);
+        $display("phy-smoke: %0d copies damaged, %0d non-idle sets ignored, %0d errors reported", injected,
+                 others_skipped, b_errors);
         if (others_skipped != injected)
-            fail("corrupted sets not ignored");
-        if (b_errors != injected)
-            fail("errors reported differ from bit errors");
-        if (packets_skipped != 0)
-            fail("packet lost");
+            fail("damaged sets not ignored");
+        if (packets_skipped + others_skipped > b_errors || b_errors > injected + injected / 2)
+            fail("errors reported do not match the damaged sets");
 
         $display("phy-smoke: transmit latency %0d cycles from take to first bit", tx_latency_max);
         if (tx_latency_max > 7 || tx_latency_max < 1)
@@ -533,6 +549,20 @@ module tb_lane_phy;
             fail("loss at a downward wrap not reported or too large");
         if (b_lock_drops != start_drops)
             fail("lock lost at a downward wrap");
+
+        // Drop lock when every set fails its copy check, after 6 us and no later than one cycle after
+        $display("phy-smoke: sets without a valid copy");
+        traffic_percent = 60;
+        run_slots(20);
+        line_ab.mode = 3;
+        start_cycle = cycle;
+        while (b_locked && cycle - start_cycle < 2000) @(posedge clk);
+        $display("phy-smoke: lock lost %0d cycles after the last valid set", cycle - last_valid_set);
+        if (b_locked || cycle - last_valid_set < 750 || cycle - last_valid_set > 760)
+            fail("lock not lost between 6 us and 6 us plus ten cycles");
+        line_ab.mode = 0;
+        traffic_percent = 0;
+        wait_lock(200000);
 
         $display("phy-smoke: noise");
         line_ab.mode = 2;
