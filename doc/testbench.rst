@@ -113,7 +113,8 @@ The start-up exchange follows the link message model in ``model/link_message.m``
    ==========================  =====================================================================
    ``rx c type payload``       end of the last bit of the packet, once accepted in sequence
    ``trig_first n``            start of the first bit of a trigger HDR at the pin of far end 0,
-                               first transmission only, rounded down to the nanosecond
+                               first transmission that reaches the pin (a copy sent into a drop
+                               does not), rounded down to the nanosecond
    ``trig_last n``             end of the last bit of the first good copy of trigger n at a
                                downstream far end, whether or not the far end was dropping, rounded
                                up to the nanosecond
@@ -172,7 +173,7 @@ The hub's own link state is read from ``hub_core``'s ``port_up`` at every core c
 Loopback bench
 --------------
 
-The loopback bench tests the far end against itself before it meets the hub. Two far ends (ports 1 and 2) run over wires whose delay sweeps over 6 ns, with faster drift than in the hub testbench and random single-bit errors from 10 us to 150 us. Port 2 has a 192-packet readout queue drained at one packet per 500 ns, so its ACKs must wait for room. The 360 us scenario sends triggers, readout and slow-control transfers both ways, plants errors in every slot kind in both directions, drops each lane once (noise, then low) with the session kept, power-cycles port 2 while idle and port 1 in mid-traffic.
+The loopback bench tests the far end against itself before it meets the hub. Two far ends (ports 0 and 2) run over wires whose delay sweeps over 6 ns, with faster drift than in the hub testbench and random single-bit errors from 10 us to 150 us. Port 2 has a 192-packet readout queue drained at one packet per 500 ns, so its ACKs must wait for room. The 360 us scenario sends triggers, readout and slow-control transfers both ways, plants errors in every slot kind in both directions, drops each lane once (noise, then low) with the session kept, power-cycles port 2 while idle and port 1 in mid-traffic.
 
 .. table:: Loopback checks
 
@@ -183,7 +184,9 @@ The loopback bench tests the far end against itself before it meets the hub. Two
                                    duplicate. Every transfer arrives whole, except those offered
                                    between 10 us after the quiet power cycle and 10 us after the
                                    busy one
-   triggers                        every trigger has a ``trig_last`` line
+   triggers                        every trigger has a ``trig_first`` and a ``trig_last`` line, no
+                                   trigger arrives sooner than one slot (220 ns) after it left, and
+                                   at least 80% take one slot plus the wire (220 to 228 ns)
    counters                        both ends sent RTRs, replayed packets, received RSMs, had their
                                    blocks acknowledged, resumed a session, started three sessions,
                                    came up five times and applied every planted error. Port 2
@@ -212,7 +215,7 @@ Results
                                                  the tree
    ====================================  ======  ===================================================
 
-The loopback bench passes all 39 checks under Verilator and Icarus, and each of the three planted faults is caught. With the link layer replaced by a placeholder, the PHY model's ARP request was answered by the hub's gigabit port and the reply passed every check.
+The loopback bench passes all 41 checks under Verilator and Icarus, and each of the three planted faults is caught. With the link layer replaced by a placeholder, the PHY model's ARP request was answered by the hub's gigabit port and the reply passed every check.
 
 Limits
 ------

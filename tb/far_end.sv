@@ -280,13 +280,13 @@ module far_end #(
     if (c >= 0) begin
       packet = retransmit[c*256 + send_seq[c]];
       bits = {packet[67:64], c[3:0], send_seq[c], packet[63:0]};
+      if (c == 0 && packet[67:64] == HDR) begin
+        slot_trigger = 1'b1;
+        slot_trigger_number = packet[15:0];
+      end
       if (send_seq[c] == sent_high[c]) begin
         sent_high[c] = sent_high[c] + 1;
         sent_packets = sent_packets + 1;
-        if (c == 0 && packet[67:64] == HDR) begin
-          slot_trigger = 1'b1;
-          slot_trigger_number = packet[15:0];
-        end
       end else begin
         replayed_packets = replayed_packets + 1;
       end
@@ -338,7 +338,10 @@ module far_end #(
       if (slot_index == 11) begin
         build_slot();
         slot_index = 0;
-        if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until) begin
+        // log a trigger the first time it reaches the pin, which is after a drop for one sent into it
+        if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until
+            && !trigger_seen[slot_trigger_number]) begin
+          trigger_seen[slot_trigger_number] = 1'b1;
           observe_time(pin_time, 1'b0);
           $display("trig_first %0d", slot_trigger_number);
         end

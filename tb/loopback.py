@@ -13,6 +13,11 @@ RESTART_BUSY_NS = 275000
 LOSS_UNTIL_NS = 285000
 KINDS = ["pkt0", "pkt1", "pkt2", "IDL", "RTR", "RSM", "STU"]
 
+# End A is the uplink far end (port 0), so it logs trig_first, and end B is port 2.
+PORT_NUMBER = {1: 0, 2: 2}
+END_OF_PORT = {0: 1, 2: 2}
+WIRE_LATENCY_NS = (220, 228)
+
 
 class Stimulus:
     def __init__(self, seed):
@@ -47,7 +52,8 @@ class Stimulus:
 
     def text(self):
         ordered = sorted(self.lines, key=lambda line: line[0])
-        return "".join("%d %d %s\n" % line for line in ordered) + "%d hub end\n" % END_NS
+        return "".join("%d %d %s\n" % (time_ns, PORT_NUMBER[port], text) for time_ns, port, text in ordered) \
+            + "%d hub end\n" % END_NS
 
 
 # Build the scenario: errors, drops, a quiet restart and a restart in mid-traffic.
@@ -145,12 +151,13 @@ def check(stimulus, output):
     for line in output.splitlines():
         match = re.match(r"OBS (\d+) (\d+) rx (\d) (HDR|DAT|TRM) ([0-9a-f]{16})$", line)
         if match:
-            key = (int(match.group(2)), int(match.group(3)))
+            key = (END_OF_PORT[int(match.group(2))], int(match.group(3)))
             kind = match.group(4)
             received.setdefault(key, []).append((kind, int(match.group(5), 16)))
-        match = re.match(r"OBS (\d+) (\d+) trig_last (\d+)$", line)
+        match = re.match(r"OBS (\d+) (\d+) (trig_first|trig_last) (\d+)$", line)
         if match:
-            trig_last.setdefault(int(match.group(2)), []).append(int(match.group(3)))
+            key = (match.group(3), END_OF_PORT[int(match.group(2))])
+            trig_last.setdefault(key, {}).setdefault(int(match.group(4)), int(match.group(1)))
 
     # delivery in order, complete outside the loss window
     for sender in (1, 2):
@@ -173,16 +180,25 @@ def check(stimulus, output):
 
     required_triggers = [number for time_ns, number in stimulus.triggers
                          if not (RESTART_QUIET_NS + 10000 <= time_ns < LOSS_UNTIL_NS)]
-    seen = set(trig_last.get(2, []))
-    verdict("trig_last for every trigger", all(number in seen for number in required_triggers),
-            "missing %s" % [n for n in required_triggers if n not in seen])
+    first = trig_last.get(("trig_first", 1), {})
+    last = trig_last.get(("trig_last", 2), {})
+    verdict("trig_first for every trigger", all(number in first for number in required_triggers),
+            "missing %s" % [n for n in required_triggers if n not in first])
+    verdict("trig_last for every trigger", all(number in last for number in required_triggers),
+            "missing %s" % [n for n in required_triggers if n not in last])
+
+    # an undisturbed trigger takes one slot plus the wire
+    latencies = [last[number] - first[number] for number in required_triggers if number in first and number in last]
+    inside = [value for value in latencies if WIRE_LATENCY_NS[0] <= value <= WIRE_LATENCY_NS[1]]
+    verdict("trigger latency of one slot plus the wire", latencies and min(latencies) >= WIRE_LATENCY_NS[0]
+            and len(inside) >= 0.8 * len(latencies), "latencies %s" % sorted(latencies)[:10])
 
     # counters that show each mechanism ran
     stats = {}
     for line in output.splitlines():
         if line.startswith("STATS "):
             fields = line.split()
-            stats[int(fields[1])] = {key: int(value) for key, value in (field.split("=") for field in fields[2:])}
+            stats[END_OF_PORT[int(fields[1])]] = {key: int(value) for key, value in (field.split("=") for field in fields[2:])}
     verdict("counters reported", set(stats) == {1, 2})
     if set(stats) != {1, 2}:
         return results

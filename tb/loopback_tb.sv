@@ -8,7 +8,7 @@ module loopback_tb;
 
   wire a_tx, b_tx, a_rx, b_rx;
 
-  far_end #(.PORT(1), .PHASE_PS(700), .DRIFT_PS_PER_MS(25000), .DRIFT_SPAN_PS(9000), .SESSION(17))
+  far_end #(.PORT(0), .PHASE_PS(700), .DRIFT_PS_PER_MS(25000), .DRIFT_SPAN_PS(9000), .SESSION(17))
     end_a (.ref_clk(ref_clk), .rx(a_rx), .tx(a_tx));
 
   // Give end B a small readout queue drained slower than the line, so its ACKs must wait.
