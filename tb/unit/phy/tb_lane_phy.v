@@ -216,6 +216,15 @@ module tb_lane_phy;
         end
     end
 
+    // Count probes at B
+    integer probes = 0;
+    reg     probing_last = 1'b0;
+    always @(posedge clk) begin
+        if (phy_b.lock.state == 4'd12 && !probing_last)
+            probes = probes + 1;
+        probing_last <= phy_b.lock.state == 4'd12;
+    end
+
     // Note the last valid set at B
     integer last_valid_set = 0;
     always @(posedge clk)
@@ -391,10 +400,13 @@ module tb_lane_phy;
         // Pass packets and sets with exact content
         $display("phy-smoke: traffic");
         margin_check = 1'b1;
-        traffic_percent = 90;
+        traffic_percent = 100;
         start_checking;
         measure_latency = 1'b1;
+        start_cycle = cycle;
+        start_drops = probes;
         run_slots(400);
+        $display("phy-smoke: %0d probes in %0d us at full load", probes - start_drops, (cycle - start_cycle) / 125);
         measure_latency = 1'b0;
         traffic_percent = 0;
         settle_queues;
@@ -495,7 +507,7 @@ module tb_lane_phy;
 
         // Track a long drift through a delay wrap
         $display("phy-smoke: drift of %0d taps upward from tap %0d", DRIFT_TAPS, b_tap);
-        traffic_percent = 60;
+        traffic_percent = 100;
         start_checking;
         line_ab.drift_ps_per_cycle = -25.0 * 0.02 * 0.008;
         start_cycle = cycle;
@@ -527,7 +539,7 @@ module tb_lane_phy;
 
         // Drift down through a wrap, which may cost a slot but must report every loss
         $display("phy-smoke: drift of %0d taps downward from tap %0d", DOWN_TAPS, b_tap);
-        traffic_percent = 60;
+        traffic_percent = 100;
         start_checking;
         line_ab.drift_ps_per_cycle = 25.0 * 0.02 * 0.008;
         start_cycle = cycle;
