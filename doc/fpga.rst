@@ -49,7 +49,7 @@ RGMII transmit data and control leave through ODDRX1F on ``gbe_tx_clk``, and TXC
 Pins of units not yet built
 ---------------------------
 
-The SDRAM controller, the host bridge and the MDIO master are not part of the build yet. Until they are, ``hub_top`` drives their pins to the idle levels below, each through an I/O register.
+The SDRAM controller, the host bridge and the MDIO master are not part of the build yet. Until they are, ``hub_top`` drives their pins to the idle levels below. Each level comes from an output register in the I/O cell (OFS1P3BX for a high level, OFS1P3DX for a low one) that configuration sets or clears, so the pins hold their idle level from the moment the outputs are enabled, before any PLL locks. The SDRAM clock leaves through an ODDRX1F.
 
 .. table:: Idle levels
 
@@ -62,13 +62,11 @@ The SDRAM controller, the host bridge and the MDIO master are not part of the bu
    sdram_ba, sdram_a                   low
    sdram_dqm                           high
    sdram_dq, ft_data, mdio             released
-   ft_rd_n, ft_wr_n, ft_oe_n,          high, clocked by ``core_clk`` so that they do not
-   ft_siwu_n                           depend on the FT232H clock
+   ft_rd_n, ft_wr_n, ft_oe_n,          high
+   ft_siwu_n
    mdc                                 low
-   phy_reset_n                         follows the Ethernet transmit reset
+   phy_reset_n                         low until the Ethernet transmit domain leaves reset
    ==================================  ====================================================
-
-Note that every I/O register starts low after configuration, so the FT232H strobes are low until the core PLL locks and the first core clock edge arrives. The board must hold them high with pull-up resistors.
 
 Resets
 ------
@@ -111,6 +109,8 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
                the rise
    IDDRX1F     Q0 is the rising-edge sample and Q1 the falling-edge sample after it
    ODDRX1F     D0 during the high phase of SCLK, D1 during the low phase
+   OFS1P3BX    output register that starts set, with an asynchronous preset
+   OFS1P3DX    output register that starts clear, with an asynchronous clear
    DP16KD      both ports of one width (1 to 36 bits), NORMAL write mode, chip selects tied low,
                no initial contents
    ==========  =====================================================================================
@@ -140,6 +140,6 @@ The flow is run with make from the repository root. Each stage is redone only wh
                                    then ``flow/check_timing.py``
    ================  ============  ==========================================================================
 
-``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC), and its output enable too where one is used. ``flow/check_timing.py`` fails unless every clock in nextpnr's report meets its constraint and the log shows no hold violation. It also lists the worst path of every pair of clocks. nextpnr prints hold results only when a hold check fails, so a passing run has no hold figure to show.
+``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used. ``flow/check_timing.py`` fails unless every clock in nextpnr's report meets its constraint and the log shows no hold violation. It also lists the worst path of every pair of clocks. nextpnr prints hold results only when a hold check fails, so a passing run has no hold figure to show.
 
 When a unit that ``hub_core`` needs is not in ``rtl/core`` yet, the flow builds a stand-in of the same name from ``build/standin`` and prints its name. Stand-ins are never committed, so a clean checkout fails synthesis until every unit exists.

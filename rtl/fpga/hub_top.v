@@ -376,8 +376,10 @@ module hub_top (
     );
 
     // Hold the SDRAM idle until its controller exists: clock running, CKE low,
-    // deselected with a NOP command, bytes masked and DQ released.
-    wire [23:0] sdram_idle_levels = {1'b0, 1'b1, 3'b111, 2'b00, 13'd0, 4'b1111};
+    // deselected with a NOP command, bytes masked and DQ released. Each level
+    // sits in an I/O register that configuration already sets or clears, so
+    // the pins never pass through another level.
+    localparam [23:0] SDRAM_IDLE = {1'b0, 1'b1, 3'b111, 2'b00, 13'd0, 4'b1111};
     wire [23:0] sdram_idle_pins;
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = sdram_idle_pins;
@@ -385,13 +387,11 @@ module hub_top (
 
     generate
         for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin : sdram_idle
-            ODDRX1F level (
-                .SCLK (sdram_clk_internal),
-                .RST  (1'b0),
-                .D0   (sdram_idle_levels[bit_index]),
-                .D1   (sdram_idle_levels[bit_index]),
-                .Q    (sdram_idle_pins[bit_index])
-            );
+            if (SDRAM_IDLE[bit_index]) begin : high
+                OFS1P3BX level (.PD(1'b0), .D(1'b1), .SP(1'b1), .SCLK(sdram_clk_internal), .Q(sdram_idle_pins[bit_index]));
+            end else begin : low
+                OFS1P3DX level (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(sdram_clk_internal), .Q(sdram_idle_pins[bit_index]));
+            end
         end
     endgenerate
 
@@ -404,8 +404,8 @@ module hub_top (
     );
 
     // Hold the FT232H strobes high and its data released until the host bridge
-    // exists. The strobes are clocked by the core clock, which runs whether or
-    // not the FT232H drives CLKOUT.
+    // exists. Configuration sets these registers, so the strobes are high from
+    // the moment the outputs are enabled, before any clock runs.
     wire [3:0] host_idle_pins;
 
     assign {ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n} = host_idle_pins;
@@ -413,34 +413,15 @@ module hub_top (
 
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : host_idle
-            ODDRX1F level (
-                .SCLK (core_clk),
-                .RST  (1'b0),
-                .D0   (1'b1),
-                .D1   (1'b1),
-                .Q    (host_idle_pins[bit_index])
-            );
+            OFS1P3BX level (.PD(1'b0), .D(1'b1), .SP(1'b1), .SCLK(core_clk), .Q(host_idle_pins[bit_index]));
         end
     endgenerate
 
-    // Keep MDC low and MDIO released, and release the PHY reset with the
-    // Ethernet transmit domain.
+    // Keep MDC low and MDIO released, and hold the PHY in reset from
+    // configuration until the Ethernet transmit domain leaves reset.
     assign mdio = 1'bz;
 
-    ODDRX1F management_clock_out (
-        .SCLK (gbe_tx_clk),
-        .RST  (1'b0),
-        .D0   (1'b0),
-        .D1   (1'b0),
-        .Q    (mdc)
-    );
-
-    ODDRX1F phy_reset_out (
-        .SCLK (gbe_tx_clk),
-        .RST  (1'b0),
-        .D0   (gbe_tx_rst_n),
-        .D1   (gbe_tx_rst_n),
-        .Q    (phy_reset_n)
-    );
+    OFS1P3DX management_clock_out (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(gbe_tx_clk), .Q(mdc));
+    OFS1P3DX phy_reset_out (.CD(1'b0), .D(gbe_tx_rst_n), .SP(1'b1), .SCLK(gbe_tx_clk), .Q(phy_reset_n));
 
 endmodule

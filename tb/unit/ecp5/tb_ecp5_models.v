@@ -132,6 +132,22 @@ module tb_ecp5_models;
     ODDRX1F ddr_out (.SCLK(lane_slow), .RST(1'b0), .D0(ddr_data_rise), .D1(ddr_data_fall), .Q(ddr_line));
     IDDRX1F ddr_in (.D(ddr_line), .SCLK(lane_slow), .RST(1'b0), .Q0(ddr_q0), .Q1(ddr_q1));
 
+    // output registers start at their configured level
+    reg  register_data = 1'b0;
+    wire set_register;
+    wire clear_register;
+
+    OFS1P3BX set_out (.PD(1'b0), .D(register_data), .SP(1'b1), .SCLK(lane_slow), .Q(set_register));
+    OFS1P3DX clear_out (.CD(1'b0), .D(register_data), .SP(1'b1), .SCLK(lane_slow), .Q(clear_register));
+
+    initial begin
+        #1;
+        if (set_register !== 1'b1 || clear_register !== 1'b0) begin
+            errors = errors + 1;
+            $display("ERROR output registers start at %b and %b", set_register, clear_register);
+        end
+    end
+
     // check the DDR pair comes back in order
     integer ddr_seen_rise = 0;
     integer ddr_seen_fall = 0;
@@ -208,6 +224,11 @@ module tb_ecp5_models;
         if (ddr_seen_rise != 1 || ddr_seen_fall != 1) begin
             errors = errors + 1;
             $display("ERROR DDR order");
+        end
+        $display("output registers: %b and %b after clocking a low level", set_register, clear_register);
+        if (set_register !== 1'b0 || clear_register !== 1'b0) begin
+            errors = errors + 1;
+            $display("ERROR output registers did not load");
         end
 
         if (errors == 0) begin
