@@ -54,6 +54,27 @@ def main():
         delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
         print(f"crossing {path.get('from')} -> {path.get('to')}: {delay:.2f} ns")
 
+    # Every net that leaves one clock for another, grouped by the driving
+    # instance. This lists crossings for review and judges none of them.
+    groups = {}
+    for net in report.get("detailed_net_timings", []):
+        source = net.get("event", "")
+        for endpoint in net.get("endpoints", []):
+            destination = endpoint.get("event", "")
+            if not source or not destination or source == destination or "async" in source + destination:
+                continue
+            instance = re.sub(r"\[\d+\]", "[*]", net.get("driver", "?"))
+            instance = instance.split("_TRELLIS")[0].split("$")[0]
+            instance = instance.rsplit(".", 1)[0] if "." in instance else instance
+            key = (source, destination, instance)
+            worst = max(endpoint.get("delay", [0.0]))
+            count, previous = groups.get(key, (0, 0.0))
+            groups[key] = (count + 1, max(previous, worst))
+    if groups:
+        print(f"{'from':28s} {'to':28s} {'nets':>5s} {'worst':>8s}  driving instance")
+    for (source, destination, instance), (count, worst) in sorted(groups.items()):
+        print(f"{source[:28]:28s} {destination[:28]:28s} {count:5d} {worst:6.2f} ns  {instance}")
+
     for failure in failures:
         print(f"check_timing: FAIL {failure}")
     if failures:

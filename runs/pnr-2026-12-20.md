@@ -44,19 +44,29 @@ The SDRAM clock, its shifted copy, the 90 degree Ethernet clock and the edge clo
 
 ## Crossings
 
-nextpnr reports these worst paths between clocks and does not judge them. Every listed path ends in a synchronizer or a FIFO pointer, and none of them has been checked against the bounds in the clocks chapter yet.
+nextpnr reports the delay of each net that leaves one clock for another and does not judge it. `flow/check_timing.py` groups these nets by the instance that drives them. Every group below belongs to a crossing listed in the clocks chapter (channel FIFO pointers, link-up and reset synchronizers, the Ethernet bridge FIFO, the settings snapshot and the ARP and PAUSE events), and none of them has been checked against its bound yet.
 
-| From | To | Worst path |
-|---|---|---|
-| core_clk | lane_clk[0] | 1.77 ns |
-| core_clk | lane_clk[1] | 1.93 ns |
-| core_clk | gbe_tx_clk | 1.77 ns |
-| core_clk | gbe_rx_clk | 1.46 ns |
-| lane_clk[0] | core_clk | 2.15 ns |
-| lane_clk[1] | core_clk | 2.40 ns |
-| gbe_tx_clk | core_clk | 1.69 ns |
-| gbe_rx_clk | gbe_tx_clk | 6.46 ns |
-| asynchronous inputs | core_clk | 7.45 ns |
+| From | To | Nets | Worst net | Driving instance |
+|---|---|---|---|---|
+| core_clk | gbe_tx_clk | 10 | 1.30 ns | core.ethernet.bridge |
+| core_clk | gbe_tx_clk | 194 | 1.38 ns | core.ethernet.config_crossing |
+| core_clk | lane_clk[0] | 153 | 1.40 ns | core.ports[*].link.channels[*].rx |
+| core_clk | lane_clk[0] | 126 | 1.33 ns | core.ports[*].link.channels[*].tx |
+| core_clk | lane_clk[0] and [1] | 4 each | 1.71 ns | core_reset (FIFO reset handshake) |
+| core_clk | lane_clk[1] | 132 | 1.43 ns | core.ports[*].link.channels[*].rx |
+| core_clk | lane_clk[1] | 108 | 1.36 ns | core.ports[*].link.channels[*].tx |
+| gbe_tx_clk | core_clk | 10 | 1.37 ns | core.ethernet.bridge |
+| lane_clk[0] | core_clk | 153 | 1.36 ns | core.ports[*].link.channels[*].rx |
+| lane_clk[0] | core_clk | 126 | 1.37 ns | core.ports[*].link.channels[*].tx |
+| lane_clk[0] | core_clk | 7 | 1.60 ns | core.ports[*].link.up_sync |
+| lane_clk[1] | core_clk | 132 | 1.69 ns | core.ports[*].link.channels[*].rx |
+| lane_clk[1] | core_clk | 108 | 1.36 ns | core.ports[*].link.channels[*].tx |
+| lane_clk[1] | core_clk | 6 | 1.43 ns | core.ports[*].link.up_sync |
+| gbe_rx_clk | gbe_tx_clk | 162 | 6.55 ns | core.ethernet.arp_crossing |
+| gbe_rx_clk | gbe_tx_clk | 32 | 3.52 ns | core.ethernet.pause_crossing.gray_sync |
+| gbe_rx_clk | gbe_tx_clk | 80 | 1.65 ns | core.ethernet.receiver |
+
+The ARP request fields reach the transmit clock through 6.55 ns of routing. They are held for a minimum frame and sampled without synchronizers, so their bound is one transmit period (8 ns), which this net meets by 1.45 ns before logic delay is counted. The lane and core FIFO pointers come from the stand-in link layer, so their figures will change with the real unit.
 
 ## What failed and why
 
