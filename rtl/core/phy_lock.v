@@ -59,6 +59,13 @@ module phy_lock #(
     localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
     localparam [7:0] EYE_MINIMUM = MIN_EYE[7:0];
 
+    // Refuse a delay line slower than the probe timing allows
+    generate
+        if (DELAY_LATENCY < 0 || DELAY_LATENCY > 3) begin : latency_above_three_cycles
+            phy_lock_delay_latency_unsupported unsupported ();
+        end
+    endgenerate
+
     reg [3:0]  state;
     reg [6:0]  tap;
     reg [6:0]  tap_target;

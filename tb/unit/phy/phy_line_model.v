@@ -42,6 +42,7 @@ module phy_line_model #(
     real      sample_margin;
     integer   word_index [0:3];
     real      word_margin [0:3];
+    integer   word_tap;
 
 
     initial begin
@@ -132,6 +133,7 @@ module phy_line_model #(
         delay_limit <= (tap == 0) || (tap == 127);
 
         // Sample the next word
+        word_tap = tap;
         source = 0;
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
             word_index[bit_index] = -1;

@@ -312,6 +312,31 @@ module tb_lane_phy;
             slot_taken = slot_taken + 1;
         end
 
+    // Check that a probe moves the sampler only inside a set's second copy, and find where its samples fall
+    integer armed_tap = 0;
+    integer probe_first = 1000, probe_last = -1, probe_leaks = 0;
+    reg     probe_window = 1'b0;
+    always @(negedge clk) begin
+        if (phy_b.lock.state == 4'd10)
+            armed_tap = line_ab.tap;
+        if (phy_b.lock.state == 4'd12 && phy_b.lock.mode == 2'd0)
+            probe_window = 1'b1;
+        if (phy_b.lock.state == 4'd8)
+            probe_window = 1'b0;
+        if (probe_window && margin_check && slot_grid >= 0 && line_ab.word_tap != armed_tap)
+            for (sample = 0; sample < 4; sample = sample + 1)
+                if (line_ab.word_index[sample] >= slot_grid) begin
+                    sample_slot = (line_ab.word_index[sample] - slot_grid) / 110;
+                    sample_position = (line_ab.word_index[sample] - slot_grid) % 110;
+                    if (!slot_is_set[sample_slot % 4096] || sample_position < 60)
+                        probe_leaks = probe_leaks + 1;
+                    else begin
+                        if (sample_position < probe_first) probe_first = sample_position;
+                        if (sample_position > probe_last) probe_last = sample_position;
+                    end
+                end
+    end
+
     always @(negedge clk)
         if (margin_check && slot_grid >= 0)
             for (sample = 0; sample < 4; sample = sample + 1)
@@ -491,6 +516,10 @@ module tb_lane_phy;
                  margin_samples, margin_least, margin_violations);
         if (margin_violations != 0)
             fail("protected bit sampled outside the guarded eye");
+        $display("phy-smoke: probe samples at slot bits %0d to %0d, %0d outside second copies", probe_first,
+                 probe_last, probe_leaks);
+        if (probe_leaks != 0 || probe_last < 0)
+            fail("probe outside a second copy, or no probe seen");
         $display("phy-smoke: dead line");
         line_ab.mode = 1;
         start_cycle = cycle;

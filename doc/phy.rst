@@ -1,0 +1,293 @@
+Lane PHY
+========
+
+``lane_phy`` turns one port's serial lane into the packets and ordered sets of :doc:`formats` and back. It runs on the lane clock of its side (125 MHz) and moves 4 bits per cycle in each direction, so an 8b/10b symbol takes 2.5 cycles and an 11-symbol slot takes 27.5 cycles (220 ns). The receiver has one sampler behind an abstract delay line. It finds the eye by sweeping the delay, follows the far end's slowly drifting phase while locked, and aligns symbols and slots on the commas. The ports are listed in :doc:`units`. The design contains no vendor primitive. The FPGA wrapper maps ``delay_step``, ``delay_up`` and ``delay_reset`` onto DELAYF and ``rx_bits`` and ``tx_bits`` onto IDDRX2F and ODDRX2F.
+
+.. table:: Source files in rtl/core
+
+   ==========================  ================================================================
+   File                        Contents
+   ==========================  ================================================================
+   lane_phy.v                  top level, wiring only
+   phy_tx.v                    slot choice, byte selection, CRC, 10:4 gearbox
+   phy_encode_table.v          8b/10b encoder, table stage (5b/6b and 3b/4b, negative column)
+   phy_encode_disparity.v      8b/10b encoder, running-disparity stage
+   phy_rx_align.v              4:10 gearbox, comma search, word alignment and bit slip
+   phy_decoder.v               8b/10b decoder with disparity and run checks
+   phy_rx_slot.v               slot framing, CRC check, inverted-copy check, probe results
+   phy_crc8.v                  CRC-8 byte step (polynomial 0x07)
+   phy_lock.v                  eye search, drift tracking, delay wraps, lock and lock loss
+   ==========================  ================================================================
+
+Delay line
+----------
+
+The figures below describe the ECP5 DELAYF fine delay as this design assumes it. They have not been measured on a device, and you must check them against the FPGA wrapper before you rely on any timing in this chapter.
+
+.. table:: Assumed delay-line figures
+
+   ===========================================  ==============  ===================================
+   Figure                                       Value           Status
+   ===========================================  ==============  ===================================
+   taps                                         128 (0 to 127)  assumed, DELAYF fine delay
+   step                                         25 ps           assumed, DELAYF fine delay
+   bit period at 500 Mb/s                       80 taps         follows from the step
+   shortest spacing of two ``delay_step``       2 cycles        assumed DELAYF MOVE rule
+   ``delay_step`` or ``delay_reset`` to the     3 cycles        assumed, wrapper parameter
+   first ``rx_bits`` word at the new delay                      ``DELAY_LATENCY``
+   ``delay_reset`` (LOADN) effect               tap 0 at once   assumed
+   ===========================================  ==============  ===================================
+
+``DELAY_LATENCY`` counts from the cycle in which ``delay_step`` is high to the first cycle in which ``rx_bits`` carries a word sampled at the new delay. It sets the probe timing to the exact cycle, so you must give the value of the wrapper in use. Values from 0 to 3 are supported, and elaboration fails for any other value.
+
+The PHY keeps its own tap count, shown on ``rx_tap``. It never steps up while ``delay_limit`` is high and the tap is 64 or more, and never steps down while ``delay_limit`` is high and the tap is below 64.
+
+Receive path
+------------
+
+Gearbox and alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. A comma found sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place. While a probe or a wrap is in progress the alignment is held, so a comma-like pattern in a probed copy cannot move the boundary.
+
+A bit slip moves the symbol boundary by one bit without losing data. ``slip_skip`` adds one to the unread count (the line lost a bit, so the next boundary lies one bit earlier), and ``slip_repeat`` subtracts one (the line repeated a bit). Only the delay wraps below use them.
+
+Decoding and slots
+~~~~~~~~~~~~~~~~~~
+
+The decoder accepts exactly the 256 data codes of each column and K28.5. It flags a code not in the tables, a sub-block whose disparity does not fit the running disparity, a run of more than five, and a misused alternate D.x.7. K28.5 is accepted in either column and resets the running disparity, so the disparity is correct again after every comma.
+
+A slot that starts with a comma is an ordered set. The receiver compares every byte of the second copy with the inverse of the byte five symbols earlier. A slot that starts with data is a packet, and its CRC is computed over symbols 0 to 9 and compared with symbol 10. Every slot ends in exactly one of the outcomes below, unless it was probed.
+
+.. table:: Slot outcomes (only while ``rx_locked`` is high)
+
+   ========================================================  ===============================================
+   Slot                                                      Output, one cycle
+   ========================================================  ===============================================
+   packet, CRC good, no code error                           ``rx_pkt_valid``
+   packet with a CRC, code or disparity error                ``rx_error``
+   set with both copies matching and no code error           ``rx_os_valid``
+   set with a code error or a second copy that does not      ``rx_error``
+   match
+   slot cut short by a comma out of place                    ``rx_error``
+   slot in progress when a downward wrap ends                ``rx_error``
+   probed idle set                                           nothing
+   ========================================================  ===============================================
+
+``rx_pkt``, ``rx_os_type`` and ``rx_os_data`` are driven from the slot's byte register. They are valid in the cycle of the pulse and hold for at least one more cycle, until the next symbol arrives.
+
+Note that a single bit error can change the running disparity, so the disparity error may only show in the next slot. One flipped bit can therefore cost two slots, and both are reported.
+
+Eye search
+~~~~~~~~~~
+
+The eye search runs after reset and after every lock loss. It pulses ``delay_reset`` and measures every tap from 0 to 127 in turn.
+
+1. Wait 9 cycles after the step.
+2. Wait for a comma, which aligns the gearbox.
+3. Count 64 symbols after the comma. The tap passes if none has a code error and no comma is out of place. It fails on the first error, or when 600 cycles pass without a result.
+
+Taps t and t + 80 sample the same point of the bit, one bit apart, so their results are combined (both must pass) in an 80-position ring. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, steps up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within 6 µs, the search starts again.
+
+On a lane that carries ordered sets only, a search took 23,200 to 25,000 cycles (about 190 µs) in the smoke bench. On a fully loaded lane a tap can wait 9 slots for its comma, which gives about 55,000 cycles by calculation. That case was not run.
+
+Drift tracking
+~~~~~~~~~~~~~~
+
+The far end is mesochronous, so its phase drifts slowly in either direction. The only place where a sample outside the eye does no harm is the second copy of an idle (IDL) set, because the set is then discarded and its cumulative acknowledgments come again in the next one. Every probe is therefore placed inside such a copy, and a probed set is never reported.
+
+The second copy lasts 50 bits (12.5 cycles), and a step may come at most every second cycle. A probe can therefore step 3 taps out and 3 back (steps 2 cycles apart, 12 cycles in all). The sampler cannot reach an eye edge from the centre of a 70-tap eye in that time, so the PHY walks the sampler toward the edge first, over ordinary traffic, and probes from 2 or 3 taps inside the last measured edge. Packets and the first five bytes of every set are then sampled at least 2 taps (50 ps) inside the last measured edge, and otherwise at the centre. A second sampler would remove this limit, but the port list has one input per lane.
+
+.. table:: Tracking cycle
+
+   ====  ==================================================================================
+   Step  Action
+   ====  ==================================================================================
+   1     Walk to the centre and wait until three idle sets have passed unprobed.
+   2     Choose the edge to probe. The high and low edges alternate, and an edge that
+         cannot be reached is skipped.
+   3     Walk to U - 3 (probe at the edge) or U - 2 (probe beyond it), or to L + 3 or
+         L + 2 for the low edge.
+   4     At the next idle set, once its type byte is decoded, mark the set as probed and
+         hold the alignment.
+   5     Step 3 taps outward and 3 back. The first change reaches the receiver at bit 60
+         to 63 of the slot. In the smoke bench the probed samples fell at bits 60 to 101.
+   6     At the end of the slot, judge the copy. It is clean when every second-copy byte
+         matches and no symbol has a code error. A set whose first copy had a code error
+         gives no result.
+   7     Update the edge as in the table below and return to step 1.
+   ====  ==================================================================================
+
+.. table:: Edge update after a probe of the high edge U (the low edge is the mirror image)
+
+   =============  =============  ===========================  ===============
+   Probed tap     Copy           U becomes                    Next probe
+   =============  =============  ===========================  ===============
+   U + 1          clean          U + 1                        U + 1 again
+   U + 1          errors         U                            U
+   U              clean          U                            U + 1
+   U              errors         U - 1                        U again
+   =============  =============  ===========================  ===============
+
+An edge that lies outside taps 0 to 127 (or 1 for the low edge, 126 for the high edge) cannot be probed. It then moves together with the other edge, which keeps the measured width.
+
+The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY therefore follows a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets. On a lane with no packets it follows about 0.3 taps per µs. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the guaranteed rate. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
+
+Delay wraps
+~~~~~~~~~~~
+
+The centre is kept within taps -16 to 95. When it leaves this range, the sampler moves one bit period to the equivalent position and the gearbox slips one bit, so that no symbol is lost or repeated. A wrap, like a probe, waits for the fourth idle set.
+
+When the centre passes tap 95 the wrap is hitless. At the start of an idle set's second copy the PHY pulses ``delay_reset``, which moves the sampler from tap c to tap 0. This is one bit period plus c - 80 taps, and tap 0 then lies c - 80 taps below the centre of the next bit's eye, inside its guarded range. The line loses exactly one bit, which falls in the second copy, and ``slip_skip`` moves the boundary back one bit before the next slot starts. L and U drop by 80, and the sampler walks up to the new centre. The jump lands inside the guarded eye when L is at most 78 at the wrap, which holds for every eye of about 40 taps or more.
+
+When the centre falls below tap -16 the wrap is not hitless. The delay line can return only to tap 0, so the sampler has to step up by one bit period through the transition. The PHY walks to U - 2, and at the start of an idle set's second copy it steps up every second cycle to L + 82, which is 84 - (U - L) steps. It then repeats one bit with ``slip_repeat``. The sweep would fit in the second copy only for an eye of 79 taps or more. For a 72-tap eye it takes 13 steps (26 cycles) and runs about 14 cycles into the next slot, so the PHY marks the slot in progress bad and reports it with ``rx_error``, and the link layer retransmits. In the smoke bench each downward wrap cost one slot and reported it.
+
+Transmit path
+-------------
+
+The transmitter sends an unbroken sequence of 11-symbol slots. It decides the content of a slot when the slot's first symbol is prepared, which is 3 cycles before the symbol's first bit appears at ``tx_bits``.
+
+.. table:: Slot choice
+
+   ==================================================================  ===============
+   Condition at the slot start                                         Slot sent
+   ==================================================================  ===============
+   first slot after reset                                              ordered set
+   no packet offered (``tx_pkt_valid`` low)                            ordered set
+   9 packets since the last set                                        ordered set
+   8 packets since the last set or ``tx_os_urgent``, and the offered   ordered set
+   packet is not a trigger (channel field ``tx_pkt[75:72]`` not 0)
+   any other case                                                      packet
+   ==================================================================  ===============
+
+At most eight packets therefore run between two sets, or nine when a trigger was waiting when the set became due. While the receiver is not locked the transmitter works unchanged, so the link layer's STU set goes out like any other set.
+
+``tx_pkt_take`` or ``tx_os_take`` is high in the cycle in which the slot content is latched. Both are decoded in the same cycle from the offer and the PHY's state, so the link layer sees the take in the cycle in which it offered the packet or set that was taken. The set's type and data are latched whole, and the second copy is formed from the latched bytes.
+
+The transmit pipeline has three stages. In the prepare stage the byte is chosen and looked up in the 6b and 4b tables, and the CRC is updated. In the encode stage the running disparity selects the column, and in the last stage the gearbox appends the code. The byte after the current one is selected a stage ahead from the latched slot registers, and the CRC byte is formed while symbol 9 is prepared.
+
+Lock and lock loss
+------------------
+
+``rx_locked`` is high from the first valid set at the centre after an eye search until lock is lost. Lock is lost on either of these conditions:
+
+- 750 cycles (6 µs) pass without a valid ordered set. A set counts only when its second copy matched, and a probed set never counts.
+- 16 consecutive symbols have code or disparity errors. Symbols of a probed slot are not counted.
+
+The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
+
+.. table:: Lock-loss times measured in the smoke bench
+
+   ===============================================  ==============================================
+   Line                                             ``rx_locked`` falls
+   ===============================================  ==============================================
+   dead (constant 0)                                47 to 51 cycles after the line dies
+   every set's second copy equal to its first        753 cycles (6.02 µs) after the last valid set
+   random bits                                      495 to 752 cycles after the noise starts
+   ===============================================  ==============================================
+
+Of the 10 µs in which the hub must drop a port that loses lock or power, the lane takes at most 6.02 µs to detect it. The link layer and the crossbar have the remaining 3.98 µs.
+
+Latency
+-------
+
+.. table:: Latency in lane cycles (8 ns)
+
+   ===================================================  =======  =======  =====================
+   Path                                                 Budget   Design   Smoke bench
+   ===================================================  =======  =======  =====================
+   ``tx_*_take`` to the slot's first bit at ``tx_bits``  7        3        3
+   last bit of a slot at ``rx_bits`` to                 7        5        5
+   ``rx_pkt_valid``, ``rx_os_valid`` or ``rx_error``
+   ===================================================  =======  =======  =====================
+
+On the wire a slot takes 27.5 cycles. A trigger packet that arrives while a set is already on the line waits at most one slot, because a waiting trigger goes ahead of any set not yet started.
+
+Parameters
+----------
+
+.. table:: phy_lock parameters (only ``DELAY_LATENCY`` is passed through ``lane_phy``)
+
+   =================  =======  ===========================================================
+   Parameter          Default  Meaning
+   =================  =======  ===========================================================
+   DELAY_LATENCY      3        cycles from a delay change to ``rx_bits``, 0 to 3
+   LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
+   MEASURE_SYMBOLS    64       clean symbols a tap needs during the eye search
+   MEASURE_TIMEOUT    600      cycles after which a tap fails
+   MIN_EYE            16       narrowest eye, in taps, that the search accepts
+   =================  =======  ===========================================================
+
+Verification
+------------
+
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables and runs the two-PHY testbench in ``tb/unit/phy``. ``make phy-mutants`` plants seven faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+
+The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
+
+The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit or overwrite a set's second copy with its first. The bench runs on seeds 7, 11 and 23 and checks the cases below.
+
+.. table:: Smoke-bench checks
+
+   =============================================  ======================================================
+   Case                                           Passes when
+   =============================================  ======================================================
+   lock from a random phase                       both PHYs lock within 200,000 cycles
+   400 slots at full load                         every packet arrives in order with exact content, every
+                                                  set except probed idle sets arrives, at most one idle
+                                                  set in four is probed, no error is reported, the set
+                                                  cadence holds
+   20 bit flips in packets                        every hit packet is lost, every loss is reported, at
+                                                  most one extra slot per flip
+   10 damaged second copies (5 flipped bits, 5    every damaged set is ignored and reported
+   copies equal to the first on balanced bytes)
+   latency                                        the figures in the latency table
+   sampling margin                                every bit of a packet and of a set's first five bytes
+                                                  is sampled more than 112.5 ps from a transition, that
+                                                  is half a tap outside the random zone
+   probe placement                                every sample taken away from the armed tap during a
+                                                  probe lies in bits 60 to 109 of a set
+   dead line                                      lock lost within 781 cycles (6 µs plus 0.25 µs)
+   drift of 6 taps up at 0.02 taps/µs, full load  at least one upward wrap, no error, no lock loss, no
+   from tap 93                                    packet lost, margins as above
+   drift of 40 taps down at 0.02 taps/µs          at least one downward wrap, no lock loss, every lost
+                                                  packet reported, at most 3 errors per wrap
+   every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
+   random bits                                    lock lost within 781 cycles, then relock
+   delay steps                                    never two in consecutive cycles
+   =============================================  ======================================================
+
+.. table:: Planted faults (phy-mutants)
+
+   ==========================================  ===============================================
+   Fault                                       Caught by
+   ==========================================  ===============================================
+   CRC polynomial 0x05                         code tables
+   one 5b/6b table entry changed               code tables
+   probe three cycles late                     sampling margin
+   no slip at an upward wrap                   error while tracking the drift
+   lock timeout of 1000 cycles                 lock-loss time with bad second copies
+   no inverted-copy check                      damaged sets not ignored
+   set due after nine packets                  set cadence
+   ==========================================  ===============================================
+
+.. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Fmax, seeds 1, 2, 3             168.6, 167.2, 174.8 MHz (target 167)
+   LUT4                            1056 (900 logic, 156 in carry chains)
+   flip-flops                      640
+   ==============================  ======================================
+
+The budget is about 1100 LUT4 per PHY, 14,300 for thirteen. Thirteen PHYs at this size use 13,728.
+
+Limits
+------
+
+- The guard between packet samples and the measured eye edge is 2 taps (50 ps) while the sampler is out for a probe. This is the most that a single sampler allows, and it leaves little margin against jitter on a real lane.
+- A downward wrap costs one slot on any realistic eye.
+- The probe timing depends on ``DELAY_LATENCY`` being exact. With the value 3 the first probed sample falls on bit 60, so a delay line one cycle faster than declared would move it into the first copy. The smoke bench checks only the value 3.
+- The line model has a fixed random zone and no jitter, so the bench shows the tracking logic, not its behaviour on a real eye.
+- Tracking uses idle sets only. A far end that sends other sets for long periods is tracked more slowly.
