@@ -76,6 +76,8 @@ Lane PHY
 
 The link layer offers its best packet and its current ordered set in every cycle and may change them in any cycle. The PHY decides at each slot start, which keeps a late trigger ahead of anything not yet started.
 
+``lane_phy`` has one parameter, ``DELAY_LATENCY`` (0 to 3, default 3): the number of cycles from a cycle in which ``delay_step`` or ``delay_reset`` is high to the first ``rx_bits`` word sampled at the new delay. ``hub_core`` sets it to the value of the delay line and input cells in use, because the PHY times its eye probes to the exact cycle.
+
 Link layer
 ----------
 
