@@ -32,7 +32,7 @@ Testbenches
      - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges. PORT_ENABLE, the queue of four waiting busy-release merges, COUNTER_CLEAR and a request from the host bridge.
    * - ``unit-gbe``
      - ``tests/unit/gbe/gbe_port_unit_tb.v``
-     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters.
+     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters. A reset of ``gbe_tx_clk`` alone in the middle of a frame, a reset of ``core_clk`` alone in the middle of a sub-event, and a reset of ``gbe_rx_clk`` alone in the middle of a received frame and just before one.
 
 Results of the last run
 -----------------------
@@ -59,7 +59,7 @@ Results of the last run
      - 29
      - 0
    * - ``unit-gbe``
-     - 12
+     - 15
      - 0
 
 The measured figures were these:
@@ -144,6 +144,7 @@ Where the documents leave a point open, the testbenches assume the following.
 - Four busy-release merges can wait behind the open one, as the operation chapter says, so the sixth trigger in a row gets no merge. The core units chapter says only that the queue holds four merges.
 - Slow-control sources are taken strictly in port order, so a silent port holds back the replies of every higher port, and the time-out marks all of them missing. The testbench expects this, as specified. Note that it hides the replies of healthy nodes behind one silent node.
 - The PAUSE timer starts at the end of the PAUSE frame on the receive pins. A frame may start up to 200 ns after that, while the PAUSE is still in the receive pipeline, and the first frame after the hold must start within 500 ns of its end.
+- After a reset of ``gbe_tx_clk`` the first datagram has IPv4 identification 0, because the framer is in that domain. After a reset of ``core_clk`` the event source restarts its sequence numbers at 0, as the builder does, and ``status_frames_sent`` may be up to one below or three above the datagrams seen after the reset.
 - The rate is the UDP payload (fragment header included) from the start of the fifth datagram of a run to the start of the last, divided by that time, so that the FIFO is full and only the line limits it.
 
 Planted faults
@@ -192,5 +193,5 @@ Not covered
 
 - A PORT_ENABLE change during an open merge, SOFT_RESET, and host and uplink requests waiting at the same time.
 - Stalls on the downstream ``core_tx_ready`` while a trigger is forwarded.
-- ``config_enable``, configuration changes, resets of one domain alone and RX_ER on the gigabit port.
+- ``config_enable``, configuration changes and RX_ER on the gigabit port.
 - The FPGA views of the library cells.

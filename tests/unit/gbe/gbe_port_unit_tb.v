@@ -113,6 +113,18 @@ module gbe_port_unit_tb;
     wire       tx_ctl_pin = gbe_tx_clk ? pin_c0 : pin_c1;
     always @(gbe_tx_clk) txc <= #2000 gbe_tx_clk;
 
+    // Reset bookkeeping
+    longint    reset_assert_time = 0;
+    longint    reset_release_time = 0;
+    integer    cut_frames = 0;
+    integer    resync = 0;
+    integer    truncation_allowed = 0;
+    integer    truncated_seen = 0;
+    reg [31:0] interrupted_seq = 32'd0;
+    reg [31:0] resync_seq = 32'd0;
+    integer    skipped_words = 0;
+    integer    accepted_in_reset = 0;
+
     // RGMII receiver model
     reg [7:0]  frame [0:4095];
     integer    frame_length = 0;
@@ -139,6 +151,7 @@ module gbe_port_unit_tb;
                 frame_length = 0;
                 frame_start = $time;
                 latest_start = $time;
+                if (!gbe_tx_rst_n) error("frame started while gbe_tx_rst_n is low");
                 if (frames_seen > 0 && gap_bytes < smallest_gap) smallest_gap = gap_bytes;
                 if (frames_seen > 0 && gap_bytes < 12) error("inter-frame gap under 12 bytes");
             end
@@ -149,7 +162,9 @@ module gbe_port_unit_tb;
                 in_frame = 0;
                 gap_bytes = 0;
                 frames_seen = frames_seen + 1;
-                decode_frame;
+                // Skip a frame that a transmit reset cut short
+                if (frame_start < reset_release_time && $time >= reset_assert_time) cut_frames = cut_frames + 1;
+                else decode_frame;
             end
             gap_bytes = gap_bytes + 1;
         end
@@ -163,6 +178,7 @@ module gbe_port_unit_tb;
     integer    sent_count = 0;
     always @(posedge core_clk)
         if (event_valid && event_ready) begin
+            if (!core_rst_n || !gbe_tx_rst_n) accepted_in_reset = accepted_in_reset + 1;
             sent_words[sent_count % WORDS] = event_data;
             sent_last[sent_count % WORDS] = event_last;
             sent_late[sent_count % WORDS] = event_late;
@@ -265,6 +281,24 @@ module gbe_port_unit_tb;
                 flags = frame[48];
                 check_value(frame[49], 8'd1, "fragment version");
                 check_value(flags[5:0], 6'd0, "fragment flag bits 5:0");
+                // Find the next sub-event after a reset
+                if (resync) begin
+                    if (index == 0 && sequence_number != interrupted_seq) begin
+                        i = received_words;
+                        while (i < sent_count && !(sent_seq[i % WORDS] == sequence_number &&
+                               (i == 0 || sent_last[(i - 1) % WORDS] || sent_seq[(i - 1) % WORDS] != sequence_number)))
+                            i = i + 1;
+                        if (i >= sent_count) error("datagram after the reset for a sub-event never sent");
+                        else begin
+                            skipped_words = i - received_words;
+                            received_words = i;
+                        end
+                        expected_index = 0;
+                        resync = 0;
+                        resync_seq = sequence_number;
+                    end else if (!(truncation_allowed && sequence_number == interrupted_seq))
+                        error("datagram after the reset neither continues the buffered part nor starts a sub-event");
+                end
                 check_value(index, expected_index[15:0], "fragment index");
                 check_value(sequence_number, sent_seq[received_words % WORDS], "fragment sequence number");
                 check_value(flags[6], sent_late[received_words % WORDS], "fragment late flag");
@@ -281,7 +315,9 @@ module gbe_port_unit_tb;
                     if (i < words - 1 && sent_last[received_words % WORDS]) error("sub-event end inside a datagram");
                     received_words = received_words + 1;
                 end
-                if (flags[7] != sent_last[(received_words - 1) % WORDS])
+                if (resync && truncation_allowed && flags[7] && !sent_last[(received_words - 1) % WORDS])
+                    truncated_seen = truncated_seen + 1;
+                else if (flags[7] != sent_last[(received_words - 1) % WORDS])
                     error("last flag does not match the end of the sub-event");
                 if (!flags[7] && words != 183) error("datagram before the last not full");
                 expected_index = flags[7] ? 0 : expected_index + 1;
@@ -397,11 +433,14 @@ module gbe_port_unit_tb;
     reg [31:0] next_seq = 32'd0;
     reg [63:0] word_count = 64'd0;
 
+    reg abort_source = 1'b0;
+
     task automatic send_subevent(input integer words, input late);
         integer i;
         integer target;
         begin
-            for (i = 0; i < words; i = i + 1) begin
+            i = 0;
+            while (i < words && !abort_source) begin
                 while (($urandom(seed) % 100) < stall_percent) begin
                     event_valid = 1'b0;
                     @(posedge core_clk);
@@ -415,10 +454,11 @@ module gbe_port_unit_tb;
                 target = sent_count + 1;
                 @(posedge core_clk);
                 #1;
-                while (sent_count < target) begin
+                while (sent_count < target && !abort_source) begin
                     @(posedge core_clk);
                     #1;
                 end
+                i = i + 1;
             end
             event_valid = 1'b0;
             event_last = 1'b0;
@@ -649,6 +689,106 @@ module gbe_port_unit_tb;
         check_value(status_pause_frames, 3, "status_pause_frames");
         check_value(tx_error_seen, 0, "TX_ER asserted");
         finish_case("status counters");
+
+        // Transmit reset alone in mid-sub-event
+        $display("case gbe_tx reset alone in the middle of a sub-event");
+        datagrams_before = datagrams;
+        interrupted_seq = next_seq;
+        fork
+            begin
+                send_subevent(2000, 1'b0);
+                send_subevent(50, 1'b0);
+                send_subevent(50, 1'b0);
+            end
+            begin
+                // Cut the fourth datagram on the line
+                while (datagrams < datagrams_before + 3) #100000;
+                while (!in_frame) #1000;
+                #2001300;
+                resync = 1;
+                truncation_allowed = 0;
+                identification = 0;
+                reset_assert_time = $time;
+                reset_release_time = $time + 1000000000;
+                gbe_tx_rst_n = 1'b0;
+                #200000;
+                reset_release_time = $time;
+                gbe_tx_rst_n = 1'b1;
+            end
+        join
+        wait_words(500);
+        $display("  %0d frame cut, %0d words of the interrupted sub-event dropped", cut_frames, skipped_words);
+        if (resync) error("no sub-event started after the reset");
+        check_value(resync_seq, interrupted_seq + 1, "first sub-event after the reset is not the next one");
+        check_value(accepted_in_reset, 0, "event word accepted during a reset");
+        finish_case("gbe_tx reset skips to the next sub-event");
+
+        // Core reset alone in mid-sub-event
+        // The builder restarts its sequence numbers at zero, so the source does too.
+        $display("case core reset alone in the middle of a sub-event");
+        datagrams_before = datagrams;
+        interrupted_seq = next_seq;
+        fork
+            begin
+                send_subevent(3000, 1'b0);
+                wait (core_rst_n === 1'b1 && abort_source === 1'b0);
+                next_seq = 0;
+                send_subevent(40, 1'b0);
+                send_subevent(40, 1'b0);
+            end
+            begin
+                while (datagrams < datagrams_before + 3) #100000;
+                #1300;
+                resync = 1;
+                truncation_allowed = 1;
+                abort_source = 1'b1;
+                core_rst_n = 1'b0;
+                #500000;
+                core_rst_n = 1'b1;
+                datagrams_before = datagrams;
+                abort_source = 1'b0;
+            end
+        join
+        wait_words(500);
+        #3000000;
+        if (resync) error("no sub-event started after the reset");
+        check_value(resync_seq, 32'd0, "first sub-event after the reset");
+        check_value(truncated_seen, 1, "buffered part sent as one last fragment without trailer");
+        check_value(accepted_in_reset, 0, "event word accepted during a reset");
+        $display("  %0d datagrams after the reset, status_frames_sent %0d", datagrams - datagrams_before,
+                 status_frames_sent);
+        if (status_frames_sent + 1 < datagrams - datagrams_before || status_frames_sent > datagrams - datagrams_before + 3)
+            error("status_frames_sent not restarted at the core reset");
+        finish_case("core reset sends the buffered part as a last fragment");
+
+        // Receive reset alone in mid-frame
+        $display("case gbe_rx reset alone in the middle of an ARP request");
+        frames_before = arp_replies_seen;
+        build_arp_request(HUB_IP);
+        fork
+            send_rx_frame(1'b0);
+            begin
+                #300000;
+                gbe_rx_rst_n = 1'b0;
+                #100000;
+                gbe_rx_rst_n = 1'b1;
+            end
+        join
+        #5000000;
+        check_value(arp_replies_seen - frames_before, 0, "reply to a request cut by the reset");
+        build_arp_request(HUB_IP);
+        send_rx_frame(1'b0);
+        #5000000;
+        check_value(arp_replies_seen - frames_before, 1, "reply to the request after the reset");
+        // Start a request in the first cycle after the reset ends
+        @(negedge gbe_rx_clk);
+        gbe_rx_rst_n = 1'b0;
+        repeat (4) @(negedge gbe_rx_clk);
+        gbe_rx_rst_n = 1'b1;
+        send_rx_frame(1'b0);
+        #5000000;
+        check_value(arp_replies_seen - frames_before, 2, "reply to a request that starts as the reset ends");
+        finish_case("gbe_rx reset drops the frame in progress only");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "gbe_port_unit_tb: failures");
