@@ -276,12 +276,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1, 2, 3             168.6, 167.2, 174.8 MHz (target 167)
-   LUT4                            1056 (900 logic, 156 in carry chains)
-   flip-flops                      640
+   Fmax, seeds 1 to 4              177.0, 183.1, 174.2, 172.2 MHz (target 167)
+   LUT4 before packing             1064 (908 logic, 156 in carry chains)
+   logic cells after packing       1142 (TRELLIS_COMB)
+   flip-flops                      641
    ==============================  ======================================
 
-The budget is about 1100 LUT4 per PHY, 14,300 for thirteen. Thirteen PHYs at this size use 13,728.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,832 LUT4, or 14,846 logic cells after packing, which is 4% over the budget if you read it as packed cells.
 
 Limits
 ------

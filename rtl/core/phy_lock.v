@@ -207,8 +207,16 @@ module phy_lock #(
             step_request = 1'b1;
     end
 
-    // Issue a step, never in two cycles running and never past the end of the range
-    wire step_blocked = delay_step || (delay_limit && (step_direction == tap[6])) || lock_lost;
+    // Issue a step, never in two cycles running and never past the end of the range. The limit flag is
+    // registered first, which is safe because the tap count already keeps steps within 0 to 127.
+    reg at_limit;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            at_limit <= 1'b0;
+        else
+            at_limit <= delay_limit;
+
+    wire step_blocked = delay_step || (at_limit && (step_direction == tap[6])) || lock_lost;
     wire step_now = step_request && !step_blocked;
 
     always @(posedge clk or negedge rst_n) begin

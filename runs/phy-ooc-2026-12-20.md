@@ -1,0 +1,44 @@
+# lane_phy out of context, 2026-12-20
+
+`make phy-ooc`: yosys `synth_ecp5 -nowidelut` of `lane_phy` alone, then nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 8 --out-of-context --freq 167`, a third above the 125 MHz lane clock. Seeds 2 to 4 were run by hand with the same command and `--seed`.
+
+The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths were the receive gearbox (fill count, comma position and symbol multiplexer in one cycle), the transmit byte multiplexer feeding the 8b/10b encoder and its running disparity in one cycle, and the eye tracker, where the edge sum, the centre comparisons, the step decision and the tap counter formed one long chain. The fixes, one or two per run, were: the encoder split into a table stage and a disparity stage, with the slot content latched one cycle earlier (take to first bit went from 2 to 3 cycles); the gearbox fill held one-hot and the comma decision registered; the centre, reachability and wrap flags registered, with decisions held for two cycles after the edges move; edge moves applied from registered amounts through one adder per edge; the symbol flags, the lock-loss decision, the walk comparison and the delay-limit flag registered at the tracker's boundary. Area came down by turning the threshold comparisons into bit tests, counting the eye scan in taps, and comparing the walk by one subtraction.
+
+| Run (seed 1) | Fmax | LUT4 (logic + carry) | Worst path |
+|---|---|---|---|
+| first | 105.11 MHz FAIL | 1387 | tap register through centre compare into step and tap enable |
+| one-hot gearbox, slot_bit removed | 110.67 MHz FAIL | 1080 | transmit byte mux into encoder and disparity |
+| encoder in two stages | 106.44 MHz FAIL | 1105 | edge sum into centre compare into walk compare |
+| centre and flags registered | 135.80 MHz FAIL | 1089 | lock state into alignment hold into symbol register |
+| hold and comma decision registered | 141.00 MHz FAIL | 1063 | transmit byte mux into table stage |
+| byte selected a stage ahead | 148.94 MHz FAIL | 1082 | measurement result into step and state |
+| lock loss and measurement registered | 162.39 MHz FAIL | 1081 | probe result into edge adder |
+| probe result registered first | 150.58 MHz FAIL | 1094 | result and reachability flags into edge adder |
+| edge moves from registered amounts | 166.42 MHz FAIL | 1100 | state decode into state enable |
+| symbol flags registered | 160.51 MHz FAIL | 1100 | walk compare into step decision |
+| walk compare registered | 174.70 MHz | 1096 | gearbox fill into symbol register |
+| bit-test thresholds, scan in taps | 168.55 MHz | 1056 | delay-limit flag into step enable |
+| delay-limit flag registered (committed) | 177.02 MHz | 1064 | gearbox fill into symbol register |
+
+Final figures from the committed RTL:
+
+```
+Info:     Total LUT4s:      1064/83640     1%
+Info:         logic LUTs:    908/83640     1%
+Info:         carry LUTs:    156/83640     0%
+Info:      Total DFFs:       641/83640     0%
+Info: 	          TRELLIS_FF:     641/  83640     0%
+Info: 	        TRELLIS_COMB:    1142/  83640     1%
+Info: Max frequency for clock 'clk': 177.02 MHz (PASS at 167.00 MHz)
+```
+
+| Seed | Fmax |
+|---|---|
+| 1 | 177.02 MHz |
+| 2 | 183.08 MHz |
+| 3 | 174.19 MHz |
+| 4 | 172.18 MHz |
+
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1064 LUT4 before packing (13,832 for thirteen), but 1142 logic cells after packing (TRELLIS_COMB, 14,846 for thirteen), which is 4% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down.
+
+The unit was not placed with the rest of the design, and the input and output ports are unconstrained in out-of-context mode, so paths to and from the link layer and the I/O cells are not timed here. The takes are decoded in the same cycle from the link layer's offer, so that path runs through both units and must be timed in the full build. Hold was left to nextpnr's own checks.
