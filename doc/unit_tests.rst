@@ -23,7 +23,7 @@ Testbenches
      - What it checks
    * - ``unit-fifo``
      - ``tests/unit/lib/fifo_dc_tb.v``, run with ``RAM_STYLE`` ``"block"`` and ``"reg"`` at depth 16 and with ``"block"`` at depth 512
-     - Capacity and both levels when full and empty. Order, no loss and no duplication over about 26,000 words with random stalls on both sides and two clocks whose periods drift independently (write faster, read faster, nearly equal). A reset of each side alone in mid-traffic, with the FIFO full and half full, and both resets overlapping and ending in either order. During every reset no word is accepted on either side and both levels are zero. After it the side not in reset stays not ready until it has seen the reset end, no word written before the reset is ever read, and a write and a read are made in the first cycle the FIFO allows.
+     - Capacity and both levels when full and empty. Order, no loss and no duplication over about 26,000 words with random stalls on both sides and two clocks whose periods drift independently (write faster, read faster, nearly equal). A reset of each side alone in mid-traffic, with the FIFO full and half full, and both resets overlapping and ending in either order. During every reset no word is accepted on either side and both levels are zero. After it the write side stays not ready for at least two of its own edges, so it cannot take a word before it has seen the other side's reset end. No word written before the reset is ever read, and a write and a read are made in the first cycle the FIFO allows.
    * - ``unit-cells``
      - ``tests/unit/lib/cells_tb.v``
      - ``lib_sync`` reset value and two-edge delay, ``lib_reset_sync`` asynchronous assertion and release on the second edge, ``lib_clock_gate`` edge count against a latched enable and no glitch under random enable changes, ``lib_clock_divider`` period for DIVIDE 2, 3 and 4 and a constant ``clk_en``.
