@@ -221,7 +221,7 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables and runs the two-PHY testbench in ``tb/unit/phy``. ``make phy-mutants`` plants seven faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables and runs the two-PHY testbench in ``tb/unit/phy``. ``make phy-mutants`` plants nine faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
 
@@ -237,6 +237,10 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
                                                   set except probed idle sets arrives, at most one idle
                                                   set in four is probed, no error is reported, the set
                                                   cadence holds
+   slot priority, whole run                       no set is sent while a trigger waits and fewer than 9
+                                                  packets have passed, no other packet is sent while a
+                                                  set is urgent, and at least one trigger went ahead
+                                                  of a due or urgent set
    20 bit flips in packets                        every hit packet is lost, every loss is reported, at
                                                   most one extra slot per flip
    10 damaged second copies (5 flipped bits, 5    every damaged set is ignored and reported
@@ -269,6 +273,8 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    lock timeout of 1000 cycles                 lock-loss time with bad second copies
    no inverted-copy check                      damaged sets not ignored
    set due after nine packets                  set cadence
+   trigger held behind a due set               slot priority
+   urgent set ignored                          slot priority
    ==========================================  ===============================================
 
 .. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)

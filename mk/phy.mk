@@ -59,13 +59,15 @@ phy-ooc:
 
 # Plant one fault at a time in a copy of the PHY and require phy-smoke's checks to catch each.
 PHY_MUTANTS := \
-    "phy_crc8.v|8'h07 : |8'h05 : |CRC polynomial" \
-    "phy_encode_table.v|six_negative = 6'b101001;|six_negative = 6'b101010;|5b/6b table entry" \
-    "phy_lock.v|10'd3 - DELAY_LATENCY|10'd6 - DELAY_LATENCY|probe three cycles late" \
-    "phy_lock.v|slip_skip <= mode == MODE_WRAP_UP;|slip_skip <= 1'b0;|no slip at an upward wrap" \
-    "phy_lock.v|LOCK_TIMEOUT = 750|LOCK_TIMEOUT = 1000|lock timeout of 8 us" \
-    "phy_rx_slot.v|wire copy_match = (byte_late == ~data[39:32]);|wire copy_match = 1'b1;|no inverted-copy check" \
-    "phy_tx.v|set_due = packets_since_set >= 4'd8;|set_due = packets_since_set >= 4'd9;|set cadence of nine"
+    "phy_crc8.v@8'h07 : @8'h05 : @CRC polynomial" \
+    "phy_encode_table.v@six_negative = 6'b101001;@six_negative = 6'b101010;@5b/6b table entry" \
+    "phy_lock.v@10'd3 - DELAY_LATENCY@10'd6 - DELAY_LATENCY@probe three cycles late" \
+    "phy_lock.v@slip_skip <= mode == MODE_WRAP_UP;@slip_skip <= 1'b0;@no slip at an upward wrap" \
+    "phy_lock.v@LOCK_TIMEOUT = 750@LOCK_TIMEOUT = 1000@lock timeout of 8 us" \
+    "phy_rx_slot.v@wire copy_match = (byte_late == ~data[39:32]);@wire copy_match = 1'b1;@no inverted-copy check" \
+    "phy_tx.v@set_due = packets_since_set >= 4'd8;@set_due = packets_since_set >= 4'd9;@set cadence of nine" \
+    "phy_tx.v@((set_due || tx_os_urgent) && !trigger_waiting)@(set_due || tx_os_urgent)@trigger behind a due set" \
+    "phy_tx.v@((set_due || tx_os_urgent) && @((set_due) && @urgent set ignored"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants
@@ -73,7 +75,7 @@ CI_TARGETS += phy-mutants
 phy-mutants:
 	@set -e; number=0; for mutant in $(PHY_MUTANTS); do \
 	    number=$$((number + 1)); \
-	    IFS='|' read file original planted name <<< "$$mutant"; \
+	    IFS='@' read file original planted name <<< "$$mutant"; \
 	    echo "phy-mutants: $$number $$name in $$file"; \
 	    directory=$(PHY_BUILD)/mutant_$$number; \
 	    rm -rf $$directory; mkdir -p $$directory/rtl; \

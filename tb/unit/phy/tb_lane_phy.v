@@ -302,8 +302,17 @@ module tb_lane_phy;
     integer sample, sample_slot, sample_position;
     integer retransmit_slot = 0;
     integer retransmits_taken = 0;
+    integer priority_violations = 0;
+    integer triggers_ahead = 0;
     always @(posedge clk)
         if (a_pkt_take || a_os_take) begin
+            // Check that a waiting trigger goes ahead of a due or urgent set, and an urgent set ahead of other packets
+            if (a_os_take && a_pkt_valid && a_pkt[75:72] == 4'd0 && packets_since_set < 9 && slot_taken > 0)
+                priority_violations = priority_violations + 1;
+            if (a_pkt_take && a_os_urgent && a_pkt[75:72] != 4'd0)
+                priority_violations = priority_violations + 1;
+            if (a_pkt_take && a_pkt[75:72] == 4'd0 && (a_os_urgent || packets_since_set >= 8))
+                triggers_ahead = triggers_ahead + 1;
             slot_is_set[slot_taken % 4096] = a_os_take;
             if (a_os_take && a_os_type == SET_RETRANSMIT) begin
                 retransmit_slot = slot_taken;
@@ -447,6 +456,9 @@ module tb_lane_phy;
             fail("error reported on a clean line");
         if (cadence_violations != 0)
             fail("set cadence broken");
+        $display("phy-smoke: %0d triggers sent ahead of a due or urgent set", triggers_ahead);
+        if (priority_violations != 0)
+            fail("slot priority broken");
         if (packets_sent < 100)
             fail("too little traffic");
 
@@ -615,6 +627,8 @@ module tb_lane_phy;
         line_ab.mode = 0;
         wait_lock(200000);
 
+        if (priority_violations != 0 || cadence_violations != 0 || triggers_ahead == 0)
+            fail("slot priority or cadence broken, or no trigger went ahead of a set");
         if (line_ab.step_rule_violations != 0 || line_ba.step_rule_violations != 0)
             fail("delay stepped in consecutive cycles");
 
