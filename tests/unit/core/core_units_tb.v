@@ -1423,6 +1423,57 @@ module core_units_tb;
         check_value(active_trigger, 12'b000100010010, "trigger mask after enabling port 5 again");
         finish_case("PORT_ENABLE clears and restores the active masks");
 
+        // Port disabled while a merge waits for it
+        $display("case PORT_ENABLE clears a port that an open merge waits for");
+        from = tx_count[0];
+        send_trigger(8'h31);
+        cycles(8);
+        busy_reply(2, trigger_number, 16'h0010);
+        busy_reply(5, trigger_number, 16'h0010);
+        cycles(50);
+        check(tx_count[0] == from, "merge closed while port 9 was awaited");
+        write_register(16'h0003, 32'h00001DFF);
+        collect_busy(from, 200, ok);
+        if (ok) begin
+            check_value(merged_missing, 16'h0200, "disabled port missing mask");
+            check_value(merged_status, 16'h8010, "disabled port status");
+        end
+        write_register(16'h0003, 32'h00001FFF);
+        cycles(3);
+        check_value(active_trigger, 12'b000100010010, "trigger mask after enabling port 9 again");
+        finish_case("PORT_ENABLE removes a port from an open merge");
+
+        // Downstream trigger register held full
+        $display("case port 5 takes no triggers for 40 cycles");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        from = tx_count[0];
+        tx_ready[15] = 1'b0;
+        number = trigger_number + 1;
+        send_trigger(8'h32);
+        cycles(6);
+        send_trigger(8'h33);
+        cycles(40);
+        tx_ready[15] = 1'b1;
+        cycles(20);
+        for (p = 2; p <= 9; p = p + 1) if (p == 2 || p == 5 || p == 9) begin
+            if (tx_count[p * 3] != counts[p * 3] + 2) error("port did not get exactly two triggers");
+            else begin
+                check_value(tx_log[p * 3][counts[p * 3] % LOG][15:0], number, "first trigger number");
+                check_value(tx_log[p * 3][(counts[p * 3] + 1) % LOG][15:0], number + 16'd1, "second trigger number");
+            end
+        end
+        for (i = 0; i < 2; i = i + 1) begin
+            busy_reply(2, number + i, 16'd0);
+            busy_reply(5, number + i, 16'd0);
+            busy_reply(9, number + i, 16'd0);
+        end
+        trigger_number = number;
+        collect_busy(from, 2000, ok);
+        trigger_number = number + 1;
+        collect_busy(from + 2, 2000, ok);
+        if (ok) check_value(merged_missing, 16'd0, "missing mask after the stall");
+        finish_case("triggers wait for a full downstream register, none lost");
+
         // Merge queue of four
         // The operation chapter lets four merges wait behind the open one, so the
         // sixth trigger in a row gets no merge.
