@@ -40,7 +40,7 @@ The figures below describe the ECP5 DELAYF fine delay as this design assumes it.
 
 ``DELAY_LATENCY`` counts from the cycle in which ``delay_step`` is high to the first cycle in which ``rx_bits`` carries a word sampled at the new delay. It sets the probe timing to the exact cycle, so you must give the value of the wrapper in use. Values from 0 to 3 are supported, and elaboration fails for any other value.
 
-The PHY keeps its own tap count, shown on ``rx_tap``. It never steps up while ``delay_limit`` is high and the tap is 64 or more, and never steps down while ``delay_limit`` is high and the tap is below 64.
+The PHY keeps its own tap count, shown on ``rx_tap``, and never steps beyond 0 or 127 by that count. As a second guard it registers ``delay_limit`` and does not step toward the nearer end of the range (up from tap 64 or more, down from below 64) while the registered flag is high.
 
 Receive path
 ------------

@@ -382,16 +382,15 @@ module phy_lock #(
                     // Bring the centre into taps 16 to 95, then start from tap 0
                     if (best_length < EYE_MINIMUM)
                         state <= S_START;
-                    else if (edges_moved || low_delta != 9'sd0) begin
-                    end else if (centre_over) begin
+                    else if (!edges_moved && centre_over) begin
                         low_delta <= -9'sd80;
                         high_delta <= -9'sd80;
                         edge_hold <= 2'd2;
-                    end else if (!centre_placed) begin
+                    end else if (!edges_moved && !centre_placed) begin
                         low_delta <= 9'sd80;
                         high_delta <= 9'sd80;
                         edge_hold <= 2'd2;
-                    end else begin
+                    end else if (!edges_moved) begin
                         delay_reset <= 1'b1;
                         tap <= 7'd0;
                         tap_target <= centre_tap;
