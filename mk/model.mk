@@ -1,0 +1,52 @@
+# Murphi models of the link protocol, run outside CI
+
+MODEL_BUILD := $(BUILD)/model
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_THREADS ?= 2
+MODEL_LIMIT ?= 300
+
+# Each message check is the model with some constants changed. A check named
+# with -safety drops the liveness property, which only pays off with faults off.
+MODEL_MESSAGE_CHECKS := data-safety session-safety trigger-progress block-progress
+MODEL_SET_data-safety := HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
+MODEL_SET_session-safety := TRIGGER_TRAFFIC=false PROGRESS=false
+MODEL_SET_trigger-progress := BLOCK_TRAFFIC=false RESTARTS=false LANE_LOSS=false
+MODEL_SET_block-progress := TRIGGER_TRAFFIC=false RESTARTS=false LANE_LOSS=false UP_AT_START=true
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; for check in $(MODEL_MESSAGE_CHECKS) pipeline; do \
+	    case $$check in \
+	        pipeline) source=model/link_pipeline.m; settings="" ;; \
+	        data-safety) source=model/link_message.m; settings="$(MODEL_SET_data-safety)" ;; \
+	        session-safety) source=model/link_message.m; settings="$(MODEL_SET_session-safety)" ;; \
+	        trigger-progress) source=model/link_message.m; settings="$(MODEL_SET_trigger-progress)" ;; \
+	        block-progress) source=model/link_message.m; settings="$(MODEL_SET_block-progress)" ;; \
+	    esac; \
+	    echo "model: $$check from $$source $$settings"; \
+	    : > $(MODEL_BUILD)/$$check.sed; \
+	    for setting in $$settings; do \
+	        echo "s/^  $${setting%%=*}: .*;/  $${setting%%=*}: $${setting#*=};/" >> $(MODEL_BUILD)/$$check.sed; \
+	    done; \
+	    case $$check in *-safety) echo '/^liveness/,$$d' >> $(MODEL_BUILD)/$$check.sed ;; esac; \
+	    sed -f $(MODEL_BUILD)/$$check.sed $$source > $(MODEL_BUILD)/$$check.m; \
+	    for setting in $$settings; do \
+	        grep -q "^  $${setting%%=*}: $${setting#*=};" $(MODEL_BUILD)/$$check.m || \
+	            { echo "model: $$check: constant $${setting%%=*} not found"; exit 1; }; \
+	    done; \
+	    $(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$check.c $(MODEL_BUILD)/$$check.m; \
+	    $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$check $(MODEL_BUILD)/$$check.c -lpthread; \
+	    start=$$(date +%s); \
+	    status=0; timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$check > $(MODEL_BUILD)/$$check.log 2>&1 || status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    grep -A3 '^State Space Explored' $(MODEL_BUILD)/$$check.log | grep 'states' | sed "s/^[[:space:]]*/model: $$check: /" || true; \
+	    if [ $$status -eq 124 ]; then echo "model: $$check: did not finish in $(MODEL_LIMIT) s"; exit 1; fi; \
+	    if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$check.log; then \
+	        grep -v 'states explored\|liveness constraints' $(MODEL_BUILD)/$$check.log | tail -40; \
+	        echo "model: $$check: FAILED after $$seconds s"; exit 1; \
+	    fi; \
+	    echo "model: $$check: passed in $$seconds s"; \
+	done
+	@echo "model: all checks passed"

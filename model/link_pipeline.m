@@ -1,0 +1,305 @@
+-- Link transmit pipeline model
+
+const
+  SEQ_MOD: 4;
+  WINDOW: 2;
+  DATA_MOD: 8;
+  TRIGGER_LIMIT: 2;
+
+type
+  chan_t: 0..1;
+  seq_t: 0..SEQ_MOD-1;
+  data_t: 0..DATA_MOD-1;
+  event_t: 0..2;
+
+  tag_t: record
+    valid: boolean;
+    chan: chan_t;
+    seq: seq_t;
+    data: data_t;
+  end;
+
+  pointer_t: record
+    oldest: seq_t;
+    next: seq_t;
+    write: seq_t;
+    generated: data_t;
+  end;
+
+var
+  queue: array [chan_t] of boolean;
+  queue_data: array [chan_t] of data_t;
+  ram: array [chan_t] of array [seq_t] of data_t;
+  pointer: array [chan_t] of pointer_t;
+  read: tag_t;
+  offer: tag_t;
+  rsm_pending: boolean;
+
+  -- reference state
+  expect: array [chan_t] of seq_t;
+  sent: array [chan_t] of seq_t;
+  trigger_age: 0..TRIGGER_LIMIT;
+  trigger_watch: boolean;
+
+function plus(a: seq_t; b: 0..SEQ_MOD): seq_t;
+begin
+  return (a + b) % SEQ_MOD;
+end;
+
+function distance(origin: seq_t; target: seq_t): seq_t;
+begin
+  return (target + SEQ_MOD - origin) % SEQ_MOD;
+end;
+
+function between(low: seq_t; point: seq_t; high: seq_t): boolean;
+begin
+  return distance(low, point) <= distance(low, high);
+end;
+
+function pending(c: chan_t): boolean;
+begin
+  return pointer[c].next != pointer[c].write;
+end;
+
+function any_pending(): boolean;
+begin
+  return pending(0) | pending(1);
+end;
+
+function wanted(): chan_t;
+begin
+  if pending(0) then
+    return 0;
+  end;
+  return 1;
+end;
+
+function offer_live(): boolean;
+begin
+  return offer.valid & !rsm_pending & offer.seq = pointer[offer.chan].next
+         & pending(offer.chan);
+end;
+
+function stored_data(c: chan_t; s: seq_t): data_t;
+begin
+  return (pointer[c].generated + DATA_MOD - distance(s, pointer[c].write)) % DATA_MOD;
+end;
+
+startstate
+begin
+  for c: chan_t do
+    queue[c] := false;
+    undefine queue_data[c];
+    undefine ram[c];
+    pointer[c].oldest := 0;
+    pointer[c].next := 0;
+    pointer[c].write := 0;
+    pointer[c].generated := 0;
+    expect[c] := 0;
+    sent[c] := 0;
+  end;
+  undefine read;
+  read.valid := false;
+  undefine offer;
+  offer.valid := false;
+  rsm_pending := false;
+  trigger_age := 0;
+  trigger_watch := false;
+end;
+
+-- One lane clock cycle. The inputs are the PHY take, the PHY taking the
+-- pending RSM, a packet arriving in each transmit queue, and either no event,
+-- an IDL acknowledgment or an RTR rewind with one point per channel.
+ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
+        event: event_t; point0: seq_t; point1: seq_t do
+  rule "cycle"
+    (!take | offer_live())
+    & (!os_take | rsm_pending)
+    & (event != 0 | (point0 = 0 & point1 = 0))
+    & (event = 0 | (between(pointer[0].oldest, point0, sent[0])
+                    & between(pointer[1].oldest, point1, sent[1])))
+  ==>
+  var
+    point: array [chan_t] of seq_t;
+    arrive: array [chan_t] of boolean;
+    next_pointer: array [chan_t] of pointer_t;
+    next_read: tag_t;
+    next_offer: tag_t;
+    next_rsm: boolean;
+    load: boolean;
+    load_chan: chan_t;
+    bypass: boolean;
+    c: chan_t;
+    s: seq_t;
+    hold: boolean;
+  begin
+    point[0] := point0;
+    point[1] := point1;
+    arrive[0] := arrive0;
+    arrive[1] := arrive1;
+    next_pointer := pointer;
+    next_rsm := rsm_pending;
+
+    -- check the packet handed to the PHY
+    if take then
+      c := offer.chan;
+      s := offer.seq;
+      assert s = expect[c] "packet out of sequence order";
+      assert offer.data = stored_data(c, s) "stale packet data sent";
+      next_pointer[c].next := plus(s, 1);
+      expect[c] := plus(s, 1);
+      if distance(pointer[c].oldest, plus(s, 1)) > distance(pointer[c].oldest, sent[c]) then
+        sent[c] := plus(s, 1);
+      end;
+      if c = 0 then
+        trigger_watch := false;
+      end;
+    end;
+
+    -- apply acknowledgment or rewind
+    if event = 1 then
+      for c: chan_t do
+        next_pointer[c].oldest := point[c];
+        if !between(point[c], next_pointer[c].next, pointer[c].write) then
+          next_pointer[c].next := point[c];
+        end;
+        if !between(point[c], expect[c], pointer[c].write) then
+          expect[c] := point[c];
+        end;
+      end;
+    elsif event = 2 then
+      for c: chan_t do
+        next_pointer[c].oldest := point[c];
+        next_pointer[c].next := point[c];
+        expect[c] := point[c];
+      end;
+      next_rsm := true;
+      trigger_watch := false;
+    end;
+    if os_take then
+      next_rsm := false;
+    end;
+
+    -- pick the queue to load, trigger first
+    load := false;
+    for c: chan_t do
+      if !load & queue[c] & distance(pointer[c].oldest, pointer[c].write) < WINDOW then
+        load := true;
+        load_chan := c;
+      end;
+    end;
+    bypass := load & load_chan = 0 & !pending(0);
+
+    -- select the offer
+    next_read.valid := false;
+    undefine next_read.chan;
+    undefine next_read.seq;
+    undefine next_read.data;
+    next_offer := offer;
+    if take then
+      next_offer.valid := false;
+    end;
+    if bypass then
+      next_offer.valid := true;
+      next_offer.chan := 0;
+      next_offer.seq := pointer[0].write;
+      next_offer.data := queue_data[0];
+    elsif any_pending() then
+      c := wanted();
+      s := pointer[c].next;
+      hold := offer.valid & !take & offer.chan = c & offer.seq = s;
+      if !hold then
+        if read.valid & read.chan = c & read.seq = s then
+          next_offer := read;
+        else
+          next_offer.valid := false;
+          next_read.valid := true;
+          next_read.chan := c;
+          next_read.seq := s;
+          if load & load_chan = c & pointer[c].write = s then
+            undefine next_read.data;
+          else
+            next_read.data := ram[c][s];
+          end;
+        end;
+      end;
+    else
+      next_offer.valid := false;
+    end;
+    if !next_offer.valid then
+      undefine next_offer.chan;
+      undefine next_offer.seq;
+      undefine next_offer.data;
+    end;
+
+    -- write the loaded packet
+    if load then
+      c := load_chan;
+      ram[c][pointer[c].write] := queue_data[c];
+      next_pointer[c].write := plus(pointer[c].write, 1);
+      next_pointer[c].generated := (pointer[c].generated + 1) % DATA_MOD;
+      queue[c] := false;
+      undefine queue_data[c];
+      if c = 0 & !pending(0) & !rsm_pending & event != 2 then
+        trigger_watch := true;
+        trigger_age := 0;
+      end;
+    end;
+
+    -- accept new queue entries
+    for c: chan_t do
+      if arrive[c] & !queue[c] then
+        queue[c] := true;
+        queue_data[c] := next_pointer[c].generated;
+      end;
+    end;
+
+    -- forget freed entries
+    for c: chan_t do
+      s := pointer[c].oldest;
+      while s != next_pointer[c].oldest do
+        undefine ram[c][s];
+        s := plus(s, 1);
+      end;
+    end;
+
+    pointer := next_pointer;
+    read := next_read;
+    offer := next_offer;
+    rsm_pending := next_rsm;
+
+    -- time the trigger short path
+    if trigger_watch then
+      if offer_live() & offer.chan = 0 then
+        trigger_watch := false;
+        trigger_age := 0;
+      else
+        assert trigger_age < TRIGGER_LIMIT "trigger packet not offered within two cycles";
+        trigger_age := trigger_age + 1;
+      end;
+    else
+      trigger_age := 0;
+    end;
+  end;
+endruleset;
+
+invariant "window never exceeded"
+  forall c: chan_t do
+    distance(pointer[c].oldest, pointer[c].write) <= WINDOW
+  end;
+
+invariant "next to send inside the window"
+  forall c: chan_t do
+    between(pointer[c].oldest, pointer[c].next, pointer[c].write)
+  end;
+
+invariant "pipeline and reference agree on the next packet"
+  forall c: chan_t do
+    expect[c] = pointer[c].next
+  end;
+
+liveness "every stored packet handed to the PHY"
+  forall c: chan_t do
+    !queue[c] & !pending(c)
+  end
+  & !rsm_pending;

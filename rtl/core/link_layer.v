@@ -1,0 +1,383 @@
+// Link layer
+
+module link_layer #(
+    parameter READOUT_DEPTH_LOG2 = 9,
+    parameter TIMER_CYCLES = 512
+) (
+    input  wire          lane_clk,
+    input  wire          lane_rst_n,
+
+    output wire          tx_pkt_valid,
+    output wire [79:0]   tx_pkt,
+    input  wire          tx_pkt_take,
+    output reg  [7:0]    tx_os_type,
+    output reg  [31:0]   tx_os_data,
+    output reg           tx_os_urgent,
+    input  wire          tx_os_take,
+    input  wire          rx_pkt_valid,
+    input  wire [79:0]   rx_pkt,
+    input  wire          rx_os_valid,
+    input  wire [7:0]    rx_os_type,
+    input  wire [31:0]   rx_os_data,
+    input  wire          rx_error,
+    input  wire          rx_locked,
+
+    input  wire          core_clk,
+    input  wire          core_rst_n,
+    output wire [2:0]    core_rx_valid,
+    input  wire [2:0]    core_rx_ready,
+    output wire [203:0]  core_rx_data,
+    output wire          core_rx_block_end,
+    output wire          core_rx_block_bad,
+    input  wire [2:0]    core_tx_valid,
+    output wire [2:0]    core_tx_ready,
+    input  wire [203:0]  core_tx_data,
+    output wire          core_port_up,
+    output reg           core_port_restart
+);
+
+    localparam [7:0] SET_IDL = 8'h3C;
+    localparam [7:0] SET_RTR = 8'h5A;
+    localparam [7:0] SET_RSM = 8'h96;
+    localparam [7:0] SET_STU = 8'hC3;
+    localparam       BLOCK_ENTRIES = 128;
+    localparam       TIMER_WIDTH = $clog2(TIMER_CYCLES);
+
+    // Restart the link on a core reset too, because the channel queues lose
+    // their contents with it.
+    wire lane_reset_n;
+    lib_reset_sync lane_reset (
+        .clk       (lane_clk),
+        .rst_in_n  (lane_rst_n & core_rst_n),
+        .rst_out_n (lane_reset_n)
+    );
+
+    // Hold the lane side of every queue in reset for a few cycles after the
+    // sequence state is cleared, so a new session starts with empty queues.
+    reg  [2:0] flush_count;
+    wire       flushing = flush_count != 3'd0;
+    wire       queue_reset_n = lane_reset_n & ~flushing;
+
+    // control state
+    reg        up;
+    reg  [7:0] session;
+    reg        session_set;
+    reg  [7:0] held;
+    reg        valid;
+    reg        agree;
+    reg        had_traffic;
+    reg        restart_pending;
+    reg        restart_toggle;
+    reg  [7:0] cycle_count;
+    reg        rtr_due;
+    reg  [TIMER_WIDTH-1:0] repeat_count;
+
+    // received ordered sets
+    wire       set_idl = rx_os_valid && rx_os_type == SET_IDL;
+    wire       set_rtr = rx_os_valid && rx_os_type == SET_RTR;
+    wire       set_rsm = rx_os_valid && rx_os_type == SET_RSM;
+    wire       set_stu = rx_os_valid && rx_os_type == SET_STU;
+    wire [7:0] peer_session = rx_os_data[31:24];
+    wire [7:0] peer_held    = rx_os_data[23:16];
+    wire       peer_valid   = rx_os_data[8];
+    wire       peer_ready   = rx_os_data[9];
+
+    wire stu_agrees = peer_valid && peer_ready && valid && held == peer_session && peer_held == session;
+    wire stu_in_up  = set_stu && up;
+    wire take_stu   = set_stu && !(up && stu_agrees);
+    wire clear      = take_stu && valid && (held != peer_session || !peer_valid || peer_held != session);
+    wire agree_next = peer_valid && peer_held == session;
+    wire enter_up   = !up && !flushing && rx_locked && session_set &&
+                      ((set_stu && !clear && agree_next && peer_ready) || (set_rsm && agree));
+    wire leave_up   = up && (!rx_locked || take_stu);
+    wire resume     = enter_up || (stu_in_up && stu_agrees);
+    wire link_up    = up && !leave_up;
+
+    // transmit and receive paths
+    wire [2:0]   transmit_queue_valid;
+    wire [2:0]   transmit_queue_ready;
+    wire [203:0] transmit_queue_data;
+    wire         block_ack_request;
+    wire         block_ack_loaded;
+    wire         block_ack_received;
+    wire         rsm_pending;
+    wire [23:0]  rsm_point;
+    wire         rsm_taken = tx_os_take && tx_os_type == SET_RSM;
+
+    wire         dropping;
+    wire         error_event;
+    wire [23:0]  expect_point;
+    wire         eob_received;
+    wire [2:0]   receive_valid;
+    wire [2:0]   receive_ready;
+    wire [67:0]  receive_data;
+    wire [71:0]  readout_data;
+
+    link_transmit #(
+        .TIMEOUT_CYCLES (TIMER_CYCLES)
+    ) transmit (
+        .clk                (lane_clk),
+        .rst_n              (lane_reset_n),
+        .link_up            (link_up),
+        .clear              (clear | flushing),
+        .queue_valid        (transmit_queue_valid),
+        .queue_ready        (transmit_queue_ready),
+        .queue_data         (transmit_queue_data),
+        .ack_valid          (set_idl && link_up),
+        .ack_point          (rx_os_data[31:8]),
+        .rewind_valid       (set_rtr && link_up),
+        .rewind_point       (rx_os_data[31:8]),
+        .resume             (resume),
+        .block_ack_request  (block_ack_request),
+        .block_ack_loaded   (block_ack_loaded),
+        .block_ack_received (block_ack_received),
+        .rsm_pending        (rsm_pending),
+        .rsm_point          (rsm_point),
+        .rsm_taken          (rsm_taken),
+        .tx_pkt_valid       (tx_pkt_valid),
+        .tx_pkt             (tx_pkt),
+        .tx_pkt_take        (tx_pkt_take)
+    );
+
+    link_receive receive (
+        .clk                (lane_clk),
+        .rst_n              (lane_reset_n),
+        .link_up            (link_up),
+        .clear              (clear | flushing),
+        .rx_pkt_valid       (rx_pkt_valid),
+        .rx_pkt             (rx_pkt),
+        .rx_error           (rx_error),
+        .rsm_received       (set_rsm && link_up),
+        .dropping           (dropping),
+        .error_event        (error_event),
+        .expect_point       (expect_point),
+        .eob_received       (eob_received),
+        .block_ack_received (block_ack_received),
+        .queue_valid        (receive_valid),
+        .queue_ready        (receive_ready),
+        .queue_data         (receive_data),
+        .readout_data       (readout_data)
+    );
+
+    // channel queues
+    wire [READOUT_DEPTH_LOG2:0] readout_level;
+    wire [7:0] unused_set_data = rx_os_data[7:0];
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : channel
+            wire [4:0] unused_transmit_level;
+            wire [4:0] unused_transmit_fill;
+            lib_fifo_dc #(
+                .WIDTH      (68),
+                .DEPTH_LOG2 (4),
+                .RAM_STYLE  ("reg")
+            ) transmit_queue (
+                .wr_clk   (core_clk),
+                .wr_rst_n (core_rst_n),
+                .wr_valid (core_tx_valid[c]),
+                .wr_ready (core_tx_ready[c]),
+                .wr_data  (core_tx_data[c*68 +: 68]),
+                .wr_level (unused_transmit_level),
+                .rd_clk   (lane_clk),
+                .rd_rst_n (queue_reset_n),
+                .rd_valid (transmit_queue_valid[c]),
+                .rd_ready (transmit_queue_ready[c]),
+                .rd_data  (transmit_queue_data[c*68 +: 68]),
+                .rd_level (unused_transmit_fill)
+            );
+
+            if (c == 1) begin : readout
+                wire [71:0] entry;
+                wire [READOUT_DEPTH_LOG2:0] unused_readout_fill;
+                wire [1:0] unused_spare = entry[71:70];
+
+                lib_fifo_dc #(
+                    .WIDTH      (72),
+                    .DEPTH_LOG2 (READOUT_DEPTH_LOG2),
+                    .RAM_STYLE  ("block")
+                ) receive_queue (
+                    .wr_clk   (lane_clk),
+                    .wr_rst_n (queue_reset_n),
+                    .wr_valid (receive_valid[1]),
+                    .wr_ready (receive_ready[1]),
+                    .wr_data  (readout_data),
+                    .wr_level (readout_level),
+                    .rd_clk   (core_clk),
+                    .rd_rst_n (core_rst_n),
+                    .rd_valid (core_rx_valid[1]),
+                    .rd_ready (core_rx_ready[1]),
+                    .rd_data  (entry),
+                    .rd_level (unused_readout_fill)
+                );
+
+                assign core_rx_data[68 +: 68] = entry[67:0];
+                assign core_rx_block_end = entry[68];
+                assign core_rx_block_bad = entry[69];
+            end else begin : plain
+                wire [4:0] unused_receive_level;
+                wire [4:0] unused_receive_fill;
+                lib_fifo_dc #(
+                    .WIDTH      (68),
+                    .DEPTH_LOG2 (4),
+                    .RAM_STYLE  ("reg")
+                ) receive_queue (
+                    .wr_clk   (lane_clk),
+                    .wr_rst_n (queue_reset_n),
+                    .wr_valid (receive_valid[c]),
+                    .wr_ready (receive_ready[c]),
+                    .wr_data  (receive_data),
+                    .wr_level (unused_receive_level),
+                    .rd_clk   (core_clk),
+                    .rd_rst_n (core_rst_n),
+                    .rd_valid (core_rx_valid[c]),
+                    .rd_ready (core_rx_ready[c]),
+                    .rd_data  (core_rx_data[c*68 +: 68]),
+                    .rd_level (unused_receive_fill)
+                );
+            end
+        end
+    endgenerate
+
+    // block credit
+    reg  [1:0] ack_owed;
+    localparam [READOUT_DEPTH_LOG2:0] READOUT_LIMIT = (1 << READOUT_DEPTH_LOG2) - BLOCK_ENTRIES;
+    assign block_ack_request = ack_owed != 2'd0 && receive_ready[1] && readout_level <= READOUT_LIMIT;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            ack_owed <= 2'd1;
+        else if (clear || flushing)
+            ack_owed <= 2'd1;
+        else
+            ack_owed <= ack_owed + (eob_received ? 2'd1 : 2'd0) - (block_ack_loaded ? 2'd1 : 2'd0);
+    end
+
+    // start-up exchange and link state
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            up <= 1'b0;
+            session <= 8'd0;
+            session_set <= 1'b0;
+            held <= 8'd0;
+            valid <= 1'b0;
+            agree <= 1'b0;
+            had_traffic <= 1'b0;
+            restart_pending <= 1'b0;
+            restart_toggle <= 1'b0;
+            cycle_count <= 8'd0;
+            flush_count <= 3'd0;
+        end else begin
+            cycle_count <= cycle_count + 1'b1;
+
+            // take a session number when the lane first locks
+            if (!session_set && rx_locked) begin
+                session <= cycle_count;
+                session_set <= 1'b1;
+            end
+
+            if (clear)
+                flush_count <= 3'd7;
+            else if (flushing)
+                flush_count <= flush_count - 1'b1;
+
+            if (take_stu && session_set) begin
+                if (clear || !valid) begin
+                    held <= peer_session;
+                    valid <= 1'b1;
+                end
+                agree <= agree_next;
+                if (clear && had_traffic)
+                    restart_pending <= 1'b1;
+                if (clear)
+                    had_traffic <= 1'b0;
+            end
+
+            if (leave_up) begin
+                up <= 1'b0;
+                if (!take_stu)
+                    agree <= 1'b0;
+            end else if (enter_up) begin
+                up <= 1'b1;
+                had_traffic <= 1'b1;
+                restart_pending <= 1'b0;
+                if (restart_pending)
+                    restart_toggle <= ~restart_toggle;
+            end else if (!rx_locked) begin
+                agree <= 1'b0;
+            end
+        end
+    end
+
+    // retransmit request and its repeat
+    wire rtr_taken = tx_os_take && tx_os_type == SET_RTR;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            rtr_due <= 1'b0;
+            repeat_count <= 0;
+        end else if (!link_up || !dropping) begin
+            rtr_due <= 1'b0;
+            repeat_count <= 0;
+        end else if (error_event) begin
+            rtr_due <= 1'b1;
+            repeat_count <= 0;
+        end else if (rtr_taken) begin
+            rtr_due <= 1'b0;
+            repeat_count <= 0;
+        end else if (!rtr_due) begin
+            repeat_count <= repeat_count + 1'b1;
+            if (&repeat_count)
+                rtr_due <= 1'b1;
+        end
+    end
+
+    // ordered set to offer
+    always @(*) begin
+        tx_os_urgent = 1'b0;
+        if (!up) begin
+            tx_os_type = SET_STU;
+            tx_os_data = {session, valid ? held : 8'd0, 6'd0, agree, valid, 8'd0};
+        end else if (rsm_pending) begin
+            tx_os_type = SET_RSM;
+            tx_os_data = {rsm_point, 8'd0};
+            tx_os_urgent = 1'b1;
+        end else if (rtr_due) begin
+            tx_os_type = SET_RTR;
+            tx_os_data = {expect_point, 8'd0};
+            tx_os_urgent = 1'b1;
+        end else begin
+            tx_os_type = SET_IDL;
+            tx_os_data = {expect_point, 8'd0};
+        end
+    end
+
+    // core-side status
+    wire restart_at_core;
+    reg  restart_seen;
+
+    lib_sync port_up_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (up),
+        .q     (core_port_up)
+    );
+
+    lib_sync restart_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (restart_toggle),
+        .q     (restart_at_core)
+    );
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            restart_seen <= 1'b0;
+            core_port_restart <= 1'b0;
+        end else begin
+            restart_seen <= restart_at_core;
+            core_port_restart <= restart_at_core ^ restart_seen;
+        end
+    end
+
+endmodule

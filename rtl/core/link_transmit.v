@@ -1,0 +1,331 @@
+// Link transmit path
+
+module link_transmit #(
+    parameter WINDOW = 32,
+    parameter TIMEOUT_CYCLES = 512
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    input  wire          link_up,
+    input  wire          clear,
+
+    input  wire [2:0]    queue_valid,
+    output reg  [2:0]    queue_ready,
+    input  wire [203:0]  queue_data,
+
+    input  wire          ack_valid,
+    input  wire [23:0]   ack_point,
+    input  wire          rewind_valid,
+    input  wire [23:0]   rewind_point,
+    input  wire          resume,
+
+    input  wire          block_ack_request,
+    output wire          block_ack_loaded,
+    input  wire          block_ack_received,
+
+    output reg           rsm_pending,
+    output reg  [23:0]   rsm_point,
+    input  wire          rsm_taken,
+
+    output wire          tx_pkt_valid,
+    output wire [79:0]   tx_pkt,
+    input  wire          tx_pkt_take
+);
+
+    localparam [3:0] TYPE_TRM = 4'd2;
+    localparam [3:0] TYPE_EOB = 4'd3;
+    localparam [3:0] TYPE_ACK = 4'd4;
+
+    integer c;
+
+    // sequence pointers
+    reg  [7:0] oldest [0:2];
+    reg  [7:0] next   [0:2];
+    reg  [7:0] write  [0:2];
+
+    reg  [2:0] pending;
+    reg  [2:0] room;
+    reg  [2:0] unacked;
+    reg  [7:0] stored;
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1) begin
+            stored     = write[c] - oldest[c];
+            pending[c] = next[c] != write[c];
+            room[c]    = stored < WINDOW[7:0];
+            unacked[c] = oldest[c] != write[c];
+        end
+    end
+
+    // block state
+    reg        block_wait;
+    reg        eob_due;
+    reg  [7:0] block_count;
+    reg  [7:0] block_number;
+    reg  [31:0] block_sum;
+
+    // choose the packet to store
+    reg        load;
+    reg  [1:0] load_chan;
+    reg  [67:0] load_data;
+    reg        load_block_ack;
+    reg        load_eob;
+    always @(*) begin
+        load = 1'b0;
+        load_chan = 2'd0;
+        load_data = 68'd0;
+        load_block_ack = 1'b0;
+        load_eob = 1'b0;
+        queue_ready = 3'b000;
+        if (link_up && !clear) begin
+            if (queue_valid[0] && room[0]) begin
+                load = 1'b1;
+                load_chan = 2'd0;
+                load_data = queue_data[0 +: 68];
+                queue_ready[0] = 1'b1;
+            end else if (block_ack_request && room[1]) begin
+                load = 1'b1;
+                load_chan = 2'd1;
+                load_data = {TYPE_ACK, 64'd0};
+                load_block_ack = 1'b1;
+            end else if (eob_due && room[1]) begin
+                load = 1'b1;
+                load_chan = 2'd1;
+                load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
+                load_eob = 1'b1;
+            end else if (queue_valid[1] && room[1] && !block_wait && !eob_due) begin
+                load = 1'b1;
+                load_chan = 2'd1;
+                load_data = queue_data[68 +: 68];
+                queue_ready[1] = 1'b1;
+            end else if (queue_valid[2] && room[2]) begin
+                load = 1'b1;
+                load_chan = 2'd2;
+                load_data = queue_data[136 +: 68];
+                queue_ready[2] = 1'b1;
+            end
+        end
+    end
+
+    assign block_ack_loaded = load_block_ack;
+
+    // Send a trigger straight from its queue when the trigger channel has
+    // nothing older to send, so it never waits for a buffer read.
+    wire bypass = load && load_chan == 2'd0 && !pending[0];
+
+    // retransmit buffer
+    reg         read_valid;
+    reg  [1:0]  read_chan;
+    reg  [7:0]  read_seq;
+    wire [71:0] read_data;
+    wire [3:0]  unused_read = read_data[71:68];
+    reg         read_issue;
+    reg  [1:0]  read_issue_chan;
+    reg  [7:0]  read_issue_seq;
+
+    lib_sram_sdp #(
+        .WIDTH (72),
+        .DEPTH (256)
+    ) buffer (
+        .clk     (clk),
+        .wr_en   (load),
+        .wr_addr ({load_chan, write[load_chan][5:0]}),
+        .wr_data ({4'd0, load_data}),
+        .rd_en   (read_issue),
+        .rd_addr ({read_issue_chan, read_issue_seq[5:0]}),
+        .rd_data (read_data)
+    );
+
+    // offer register
+    reg         offer_valid;
+    reg  [1:0]  offer_chan;
+    reg  [7:0]  offer_seq;
+    reg  [67:0] offer_data;
+
+    wire offer_live = offer_valid && offer_seq == next[offer_chan] && pending[offer_chan];
+    assign tx_pkt_valid = link_up && !rsm_pending && offer_live;
+    assign tx_pkt = {offer_data[67:64], 2'b00, offer_chan, offer_seq, offer_data[63:0]};
+    wire take = tx_pkt_valid && tx_pkt_take;
+
+    reg  [1:0] wanted;
+    always @(*) begin
+        if (pending[0])
+            wanted = 2'd0;
+        else if (pending[1])
+            wanted = 2'd1;
+        else
+            wanted = 2'd2;
+    end
+
+    wire hold  = offer_valid && !take && offer_chan == wanted && offer_seq == next[wanted];
+    wire ready = read_valid && read_chan == wanted && read_seq == next[wanted];
+
+    always @(*) begin
+        read_issue = 1'b0;
+        read_issue_chan = wanted;
+        read_issue_seq = next[wanted];
+        if (!bypass && pending != 3'b000 && !hold && !ready)
+            read_issue = 1'b1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_chan <= 2'd0;
+            read_seq <= 8'd0;
+            offer_valid <= 1'b0;
+            offer_chan <= 2'd0;
+            offer_seq <= 8'd0;
+            offer_data <= 68'd0;
+        end else begin
+            read_valid <= read_issue;
+            read_chan <= read_issue_chan;
+            read_seq <= read_issue_seq;
+
+            // update the offer
+            if (clear) begin
+                offer_valid <= 1'b0;
+            end else if (bypass) begin
+                offer_valid <= 1'b1;
+                offer_chan <= 2'd0;
+                offer_seq <= write[0];
+                offer_data <= load_data;
+            end else if (pending != 3'b000) begin
+                if (!hold) begin
+                    offer_valid <= ready;
+                    offer_chan <= read_chan;
+                    offer_seq <= read_seq;
+                    offer_data <= read_data[67:0];
+                end
+            end else begin
+                offer_valid <= 1'b0;
+            end
+        end
+    end
+
+    // acknowledgment checks
+    reg [2:0] ack_inside;
+    reg [2:0] rewind_inside;
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1) begin
+            ack_inside[c] = (ack_point[23 - 8*c -: 8] - oldest[c]) <= (write[c] - oldest[c]);
+            rewind_inside[c] = (rewind_point[23 - 8*c -: 8] - oldest[c]) <= (write[c] - oldest[c]);
+        end
+    end
+
+    wire rewind_accept = rewind_valid && rewind_inside == 3'b111;
+
+    // acknowledgment time-out
+    reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count;
+    reg                               progress;
+    wire timeout = link_up && !rsm_pending && unacked != 3'b000 && &timeout_count;
+
+    always @(*) begin
+        progress = 1'b0;
+        for (c = 0; c < 3; c = c + 1)
+            if (ack_valid && ack_inside[c] && ack_point[23 - 8*c -: 8] != oldest[c])
+                progress = 1'b1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            timeout_count <= 0;
+        else if (clear || !link_up || unacked == 3'b000 || progress || rewind_accept || resume || rsm_pending)
+            timeout_count <= 0;
+        else
+            timeout_count <= timeout_count + 1'b1;
+    end
+
+    // pointer updates
+    reg  [7:0] next_after_take [0:2];
+    reg  [7:0] ack_next [0:2];
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1) begin
+            next_after_take[c] = next[c] + ((take && offer_chan == c[1:0]) ? 8'd1 : 8'd0);
+            if ((next_after_take[c] - ack_point[23 - 8*c -: 8]) > (write[c] - ack_point[23 - 8*c -: 8]))
+                ack_next[c] = ack_point[23 - 8*c -: 8];
+            else
+                ack_next[c] = next_after_take[c];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (c = 0; c < 3; c = c + 1) begin
+                oldest[c] <= 8'd0;
+                next[c] <= 8'd0;
+                write[c] <= 8'd0;
+            end
+            rsm_pending <= 1'b0;
+            rsm_point <= 24'd0;
+        end else if (clear) begin
+            for (c = 0; c < 3; c = c + 1) begin
+                oldest[c] <= 8'd0;
+                next[c] <= 8'd0;
+                write[c] <= 8'd0;
+            end
+            rsm_pending <= 1'b0;
+            rsm_point <= 24'd0;
+        end else begin
+            for (c = 0; c < 3; c = c + 1) begin
+                if (rewind_accept) begin
+                    oldest[c] <= rewind_point[23 - 8*c -: 8];
+                    next[c] <= rewind_point[23 - 8*c -: 8];
+                end else if (resume || timeout) begin
+                    next[c] <= oldest[c];
+                end else if (ack_valid && ack_inside[c]) begin
+                    oldest[c] <= ack_point[23 - 8*c -: 8];
+                    next[c] <= ack_next[c];
+                end else begin
+                    next[c] <= next_after_take[c];
+                end
+                if (load && load_chan == c[1:0])
+                    write[c] <= write[c] + 1'b1;
+            end
+
+            // resend marker
+            if (rewind_accept) begin
+                rsm_pending <= 1'b1;
+                rsm_point <= rewind_point;
+            end else if (resume || timeout) begin
+                rsm_pending <= 1'b1;
+                rsm_point <= {oldest[0], oldest[1], oldest[2]};
+            end else if (rsm_taken) begin
+                rsm_pending <= 1'b0;
+            end
+        end
+    end
+
+    // block handshake
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_wait <= 1'b1;
+            eob_due <= 1'b0;
+            block_count <= 8'd0;
+            block_number <= 8'd0;
+            block_sum <= 32'd0;
+        end else if (clear) begin
+            block_wait <= 1'b1;
+            eob_due <= 1'b0;
+            block_count <= 8'd0;
+            block_number <= 8'd0;
+            block_sum <= 32'd0;
+        end else begin
+            if (block_ack_received)
+                block_wait <= 1'b0;
+            if (load_eob) begin
+                eob_due <= 1'b0;
+                block_wait <= 1'b1;
+                block_count <= 8'd0;
+                block_sum <= 32'd0;
+                block_number <= block_number + 1'b1;
+            end else if (load && load_chan == 2'd1 && !load_block_ack) begin
+                block_count <= block_count + 1'b1;
+                block_sum <= block_sum + load_data[63:32] + load_data[31:0];
+                if (load_data[67:64] == TYPE_TRM || block_count == 8'd127)
+                    eob_due <= 1'b1;
+            end
+        end
+    end
+
+endmodule
