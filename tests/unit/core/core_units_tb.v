@@ -242,6 +242,28 @@ module core_units_tb;
         if (trigger_timeout_event) trigger_timeout_pulses <= trigger_timeout_pulses + 1;
     end
 
+    // Measure soft reset pulses
+    integer soft_rise [0:6];
+    integer soft_width [0:6];
+    integer soft_pulses [0:6];
+    integer bit_index;
+    initial for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin
+        soft_rise[bit_index] = 0;
+        soft_width[bit_index] = 0;
+        soft_pulses[bit_index] = 0;
+    end
+    reg [6:0] soft_previous = 7'd0;
+    always @(posedge clk) begin
+        for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin
+            if (soft_reset[bit_index] && !soft_previous[bit_index]) begin
+                soft_rise[bit_index] = cycle;
+                soft_pulses[bit_index] = soft_pulses[bit_index] + 1;
+            end
+            if (!soft_reset[bit_index] && soft_previous[bit_index]) soft_width[bit_index] = cycle - soft_rise[bit_index];
+        end
+        soft_previous = soft_reset;
+    end
+
     // Results
     integer passed = 0;
     integer failed = 0;
@@ -1529,6 +1551,51 @@ module core_units_tb;
         end
         check(tx_count[2] == counts[2], "host reply also sent to the uplink");
         finish_case("host request answered on the host reply stream");
+
+        // Host and uplink requests at the same time
+        $display("case host and uplink requests waiting together");
+        from = host_count;
+        from_local = tx_count[2];
+        transfer_number = transfer_number + 1;
+        host_queue[host_tail % 256] = {HDR, head_payload(16'h0200, HUB, 16'd1, transfer_number)};
+        host_queue[(host_tail + 1) % 256] = {DAT, 8'h01, 8'h00, 16'h0010, 32'd0};
+        host_queue[(host_tail + 2) % 256] = {TRM, tail_payload(16'h0200, transfer_number, 16'd0, 16'd0)};
+        host_tail = host_tail + 3;
+        number = transfer_number;
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0012, 32'd0};
+        send_request(HUB, 16'd1);
+        cycles(300);
+        if (host_count - from != 3) error("host reply missing");
+        else check_value(host_log[(from + 1) % 256], {DAT, HUB, 16'h0010, 32'd1000}, "host reply DAT");
+        if (tx_count[2] - from_local != 3) error("uplink reply missing");
+        else begin
+            check_value(tx_log[2][(from_local + 1) % LOG], {DAT, HUB, 16'h0012, 32'd9}, "uplink reply DAT");
+            check_value(tx_log[2][(from_local + 2) % LOG][47:32], transfer_number, "uplink reply number");
+        end
+        finish_case("host and uplink requests each answered on their own stream");
+
+        // Soft resets
+        $display("case SOFT_RESET pulses");
+        for (i = 0; i < 7; i = i + 1) begin
+            counts[0] = soft_pulses[i];
+            from = tx_count[2];
+            write_register(16'h0030, 32'd1 << i);
+            cycles(80);
+            if (soft_pulses[i] != counts[0] + 1) error("no soft reset pulse");
+            else begin
+                if (soft_width[i] != 32) begin
+                    error("soft reset pulse not 32 core cycles");
+                    $display("    bit %0d: %0d cycles", i, soft_width[i]);
+                end
+                if (i == 2 && soft_rise[2] <= tx_cycle[2][(tx_count[2] - 1) % LOG])
+                    error("core reset started before its reply TRM left the crossbar");
+                if (i != 2 && soft_rise[i] > tx_cycle[2][(tx_count[2] - 1) % LOG])
+                    error("domain reset not asserted at once, only after the reply");
+            end
+            check(soft_reset == 7'd0, "soft reset still asserted");
+        end
+        finish_case("SOFT_RESET pulses of 32 cycles, core after its reply");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");
