@@ -89,7 +89,7 @@ The eye search runs after reset and after every lock loss. It pulses ``delay_res
 
 Taps t and t + 80 sample the same point of the bit, one bit apart, so their results are combined (both must pass) in an 80-position ring. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, steps up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within 6 µs, the search starts again.
 
-On a lane that carries ordered sets only, a search took 23,200 to 25,000 cycles (about 190 µs) in the smoke bench. On a fully loaded lane a tap can wait 9 slots for its comma, which gives about 55,000 cycles by calculation. That case was not run.
+In the smoke bench a search took 23,200 to 25,000 cycles (about 190 µs) on a lane that carried ordered sets only, and 29,900 to 31,700 cycles (about 250 µs) on a fully loaded lane. A tap can wait up to 9 slots for its comma, so the longest search is about 55,000 cycles by calculation.
 
 Drift tracking
 ~~~~~~~~~~~~~~
@@ -257,7 +257,9 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    drift of 40 taps down at 0.02 taps/µs          at least one downward wrap, no lock loss, every lost
                                                   packet reported, at most 3 errors per wrap
    every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
-   random bits                                    lock lost within 781 cycles, then relock
+   random bits                                    lock lost within 781 cycles
+   relock at full load                            lock within 200,000 cycles, then 200 slots of traffic
+                                                  pass with no loss and no error
    delay steps                                    never two in consecutive cycles
    =============================================  ======================================================
 

@@ -624,8 +624,18 @@ module tb_lane_phy;
         $display("phy-smoke: lock lost %0d cycles after noise began", cycle - start_cycle);
         if (b_locked || cycle - start_cycle > 781)
             fail("lock not lost within 6 us plus margin");
+        // Lock again while the far end sends at full load, then check the traffic
+        traffic_percent = 100;
         line_ab.mode = 0;
         wait_lock(200000);
+        start_checking;
+        run_slots(200);
+        traffic_percent = 0;
+        settle_queues;
+        $display("phy-smoke: after relocking at full load, %0d packets sent, %0d received, %0d errors", packets_sent,
+                 packets_received, b_errors);
+        if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
+            fail("traffic wrong after relocking at full load");
 
         if (priority_violations != 0 || cadence_violations != 0 || triggers_ahead == 0)
             fail("slot priority or cadence broken, or no trigger went ahead of a set");
