@@ -34,6 +34,18 @@ module gbe_port_unit_tb;
     reg         event_late = 1'b0;
     reg  [31:0] event_seq = 32'd0;
 
+    // Configuration
+    reg  [47:0] source_mac = HUB_MAC;
+    reg  [31:0] source_ip = HUB_IP;
+    reg  [15:0] source_port = HUB_PORT;
+    reg  [47:0] destination_mac = BUILDER_MAC;
+    reg  [31:0] destination_ip = BUILDER_IP;
+    reg  [15:0] destination_port = BUILDER_PORT;
+    reg         config_enable = 1'b1;
+    reg  [191:0] config_seen = {BUILDER_MAC, HUB_MAC, HUB_IP, BUILDER_IP, HUB_PORT, BUILDER_PORT};
+    reg  [191:0] config_next = {BUILDER_MAC, HUB_MAC, HUB_IP, BUILDER_IP, HUB_PORT, BUILDER_PORT};
+    integer      config_changes_seen = 0;
+
     wire [31:0] status_frames_sent, status_pause_frames, status_fcs_errors, status_arp_replies;
     wire [3:0]  txd_rise, txd_fall;
     wire        tx_ctl_rise, tx_ctl_fall;
@@ -44,9 +56,9 @@ module gbe_port_unit_tb;
         .core_clk (core_clk), .core_rst_n (core_rst_n),
         .event_valid (event_valid), .event_ready (event_ready), .event_data (event_data),
         .event_last (event_last), .event_late (event_late), .event_seq (event_seq),
-        .config_source_mac (HUB_MAC), .config_source_ip (HUB_IP), .config_source_port (HUB_PORT),
-        .config_destination_mac (BUILDER_MAC), .config_destination_ip (BUILDER_IP),
-        .config_destination_port (BUILDER_PORT), .config_enable (1'b1),
+        .config_source_mac (source_mac), .config_source_ip (source_ip), .config_source_port (source_port),
+        .config_destination_mac (destination_mac), .config_destination_ip (destination_ip),
+        .config_destination_port (destination_port), .config_enable (config_enable),
         .status_frames_sent (status_frames_sent), .status_pause_frames (status_pause_frames),
         .status_fcs_errors (status_fcs_errors), .status_arp_replies (status_arp_replies),
         .gbe_tx_clk (gbe_tx_clk), .gbe_tx_rst_n (gbe_tx_rst_n),
@@ -87,6 +99,10 @@ module gbe_port_unit_tb;
             error(text);
             if (case_errors <= 12) $display("    seen %h, expected %h", seen, expected);
         end
+    endtask
+
+    task automatic check(input condition, input [8*100-1:0] text);
+        if (!condition) error(text);
     endtask
 
     // CRC-32 of Ethernet, reflected
@@ -248,8 +264,13 @@ module gbe_port_unit_tb;
 
             if (field16(12) == 16'h0800) begin
                 // IPv4 and UDP header
-                check_value(field48(0), BUILDER_MAC, "destination MAC");
-                check_value(field48(6), HUB_MAC, "source MAC");
+                // Fields must all be old or all be new
+                if ({field48(0), field48(6), field32(26), field32(30), field16(34), field16(36)} != config_seen) begin
+                    if ({field48(0), field48(6), field32(26), field32(30), field16(34), field16(36)} == config_next) begin
+                        config_seen = config_next;
+                        config_changes_seen = config_changes_seen + 1;
+                    end else error("address or port fields match neither configuration");
+                end
                 check_value(frame[14], 8'h45, "version and IHL");
                 check_value(frame[15], 8'h00, "DSCP and ECN");
                 words = (field16(16) - 36) / 8;
@@ -264,10 +285,6 @@ module gbe_port_unit_tb;
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 check_value(sum[15:0], 16'hFFFF, "IPv4 header checksum");
-                check_value(field32(26), HUB_IP, "source IP");
-                check_value(field32(30), BUILDER_IP, "destination IP");
-                check_value(field16(34), HUB_PORT, "UDP source port");
-                check_value(field16(36), BUILDER_PORT, "UDP destination port");
                 check_value(field16(38), 16 + 8 * words, "UDP length");
                 check_value(field16(40), 16'd0, "UDP checksum");
                 expected_length = 42 + 16 + 8 * words - 8;
@@ -789,6 +806,45 @@ module gbe_port_unit_tb;
         #5000000;
         check_value(arp_replies_seen - frames_before, 2, "reply to a request that starts as the reset ends");
         finish_case("gbe_rx reset drops the frame in progress only");
+
+        // Send disabled in the middle of a sub-event
+        $display("case config_enable low for 100 us in the middle of a sub-event");
+        datagrams_before = datagrams;
+        fork
+            begin
+                send_subevent(400, 1'b0);
+                send_subevent(50, 1'b0);
+            end
+            begin
+                while (datagrams < datagrams_before + 1) #100000;
+                config_enable = 1'b0;
+                // A frame may already be starting while the enable crosses into gbe_tx_clk
+                #1000000;
+                seen_start = latest_start;
+                #100000000;
+                if (latest_start != seen_start) error("frame started while config_enable was low");
+                config_enable = 1'b1;
+            end
+        join
+        wait_words(500);
+        check(datagrams - datagrams_before == 4, "datagrams of the two sub-events");
+        finish_case("config_enable holds frames and loses nothing");
+
+        // Configuration change under load
+        $display("case every address and port changed under load");
+        config_next = {48'h02_00_00_00_00_22, 48'h02_00_00_00_00_11, 32'hC0A8_0202, 32'hC0A8_0201, 16'd40000, 16'd40001};
+        fork
+            for (i = 0; i < 12; i = i + 1) send_subevent(183, 1'b0);
+            begin
+                #30001300;
+                @(posedge core_clk);
+                #1;
+                {destination_mac, source_mac, source_ip, destination_ip, source_port, destination_port} = config_next;
+            end
+        join
+        wait_words(500);
+        check_value(config_changes_seen, 1, "frames switched to the new configuration once");
+        finish_case("configuration changes between frames only");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "gbe_port_unit_tb: failures");
