@@ -32,7 +32,7 @@ Testbenches
      - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven directly. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 3 core cycles. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges. PORT_ENABLE, also while a merge waits for the port, a downstream trigger register held full, the queue of four waiting busy-release merges, COUNTER_CLEAR, requests from the host bridge, also together with one from the uplink, and the SOFT_RESET pulses.
    * - ``unit-gbe``
      - ``tests/unit/gbe/gbe_port_unit_tb.v``
-     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address and with a bad FCS, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters. A reset of ``gbe_tx_clk`` alone in the middle of a frame, a reset of ``core_clk`` alone in the middle of a sub-event, and a reset of ``gbe_rx_clk`` alone in the middle of a received frame and just before one. ``config_enable`` low for 100 us in the middle of a sub-event, and every address and port changed at once under load, after which each frame carries either all old or all new fields.
+     - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address, with a bad FCS and with RX_ER, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters. A reset of ``gbe_tx_clk`` alone in the middle of a frame, a reset of ``core_clk`` alone in the middle of a sub-event, and a reset of ``gbe_rx_clk`` alone in the middle of a received frame and just before one. ``config_enable`` low for 100 us in the middle of a sub-event, and every address and port changed at once under load, after which each frame carries either all old or all new fields.
 
 Results of the last run
 -----------------------
@@ -59,7 +59,7 @@ Results of the last run
      - 33
      - 0
    * - ``unit-gbe``
-     - 17
+     - 18
      - 0
 
 The measured figures were these:
@@ -192,5 +192,4 @@ Not covered
 -----------
 
 - The effect of a SOFT_RESET on the units, because the testbench does not feed ``soft_reset`` back into the resets.
-- RX_ER on the gigabit port.
 - The FPGA views of the library cells.

@@ -363,6 +363,7 @@ module gbe_port_unit_tb;
     reg [7:0]  send_frame [0:127];
     integer    send_length;
     longint    pause_received_at = 0;
+    integer    rx_error_at = -1;
 
     task automatic send_rx_frame(input bad_fcs);
         integer i;
@@ -382,7 +383,7 @@ module gbe_port_unit_tb;
                 rxd_rise <= byte_value[3:0];
                 rxd_fall <= byte_value[7:4];
                 rx_ctl_rise <= 1'b1;
-                rx_ctl_fall <= 1'b1;
+                rx_ctl_fall <= (i != rx_error_at);
             end
             @(negedge gbe_rx_clk);
             rx_ctl_rise <= 1'b0;
@@ -845,6 +846,19 @@ module gbe_port_unit_tb;
         wait_words(500);
         check_value(config_changes_seen, 1, "frames switched to the new configuration once");
         finish_case("configuration changes between frames only");
+
+        // Receive error inside a frame
+        $display("case ARP request with RX_ER on one byte");
+        frames_before = arp_replies_seen;
+        words_before = status_fcs_errors;
+        build_arp_request(HUB_IP);
+        rx_error_at = 30;
+        send_rx_frame(1'b0);
+        rx_error_at = -1;
+        #5000000;
+        check_value(arp_replies_seen - frames_before, 0, "reply to a frame with RX_ER");
+        check_value(status_fcs_errors - words_before, 1, "status_fcs_errors after RX_ER");
+        finish_case("RX_ER frame dropped and counted");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "gbe_port_unit_tb: failures");
