@@ -48,7 +48,7 @@ Receive path
 Gearbox and alignment
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. A comma found sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place. While a probe or a wrap is in progress the alignment is held, so a comma-like pattern in a probed copy cannot move the boundary.
+Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot and registered after the comma choice) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. A comma found sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place. While a probe or a wrap is in progress the alignment is held, so a comma-like pattern in a probed copy cannot move the boundary.
 
 A bit slip moves the symbol boundary by one bit without losing data. ``slip_skip`` adds one to the unread count (the line lost a bit, so the next boundary lies one bit earlier), and ``slip_repeat`` subtracts one (the line repeated a bit). Only the delay wraps below use them.
 
@@ -284,13 +284,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              177.0, 183.1, 174.2, 172.2 MHz (target 167)
-   LUT4 before packing             1064 (908 logic, 156 in carry chains)
-   logic cells after packing       1142 (TRELLIS_COMB)
-   flip-flops                      641
+   Fmax, seeds 1 to 4              185.0, 191.9, 186.6, 191.6 MHz (target 167)
+   LUT4 before packing             1063 (907 logic, 156 in carry chains)
+   logic cells after packing       1141 (TRELLIS_COMB)
+   flip-flops                      649
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,832 LUT4, or 14,846 logic cells after packing, which is 4% over the budget if you read it as packed cells.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,819 LUT4, or 14,833 logic cells after packing, which is 4% over the budget if you read it as packed cells.
 
 Limits
 ------

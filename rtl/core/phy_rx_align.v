@@ -17,11 +17,12 @@ module phy_rx_align (
 
     reg [19:0] window;
     reg [19:6] window_late;
-    reg [13:10] comma_fill;
-    reg         comma_taken;
 
-    // Hold the count of unread bits one-hot, bit i for i bits, to keep the symbol select shallow
+    // Hold the count of unread bits one-hot, bit i for i bits, to keep the symbol select shallow. The count
+    // in use (after any comma) and the count without the comma are both registered.
     reg [14:2] fill;
+    reg [14:2] fill_plain;
+    reg        comma_taken;
 
     // Shift in the word, oldest bit lowest
     always @(posedge clk or negedge rst_n) begin
@@ -42,42 +43,39 @@ module phy_rx_align (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             window_late <= 14'd0;
-            comma_fill <= 4'd0;
-            comma_taken <= 1'b0;
-        end else begin
+        else
             window_late <= window[19:6];
-            comma_fill <= comma_now;
-            comma_taken <= (comma_now != 4'd0) && !align_hold;
-        end
     end
 
-    // Take the comma position unless held
-    wire [14:2] fill_used = comma_taken ? {1'b0, comma_fill, 8'd0} : fill;
-    wire        emit = |fill_used[14:10];
+    // Pick the symbol that starts fill bits back
+    wire       emit = |fill[14:10];
+    wire [9:0] symbol_now = ({10{fill[10]}} & window_late[19:10]) |
+                            ({10{fill[11]}} & window_late[18:9]) |
+                            ({10{fill[12]}} & window_late[17:8]) |
+                            ({10{fill[13]}} & window_late[16:7]) |
+                            ({10{fill[14]}} & window_late[15:6]);
 
-    // Pick the symbol that starts fill_used bits back
-    wire [9:0] symbol_now = ({10{fill_used[10]}} & window_late[19:10]) |
-                            ({10{fill_used[11]}} & window_late[18:9]) |
-                            ({10{fill_used[12]}} & window_late[17:8]) |
-                            ({10{fill_used[13]}} & window_late[16:7]) |
-                            ({10{fill_used[14]}} & window_late[15:6]);
-
-    // Advance the fill, then apply any slip
-    wire [14:2] fill_after = emit ? {6'd0, fill_used[14:8]} : {fill_used[10:2], 4'd0};
+    // Advance the fill, apply any slip, and take a comma's position unless held
+    wire [14:2] fill_after = emit ? {6'd0, fill[14:8]} : {fill[10:2], 4'd0};
     wire [14:2] fill_next = slip_skip ? {fill_after[13:2], 1'b0} :
                             slip_repeat ? {1'b0, fill_after[14:3]} : fill_after;
+    wire        comma_take = (comma_now != 4'd0) && !align_hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= 13'd4;
+            fill_plain <= 13'd4;
+            comma_taken <= 1'b0;
             symbol_valid <= 1'b0;
             symbol_realign <= 1'b0;
         end else begin
-            fill <= fill_next;
+            fill <= comma_take ? {1'b0, comma_now, 8'd0} : fill_next;
+            fill_plain <= fill_next;
+            comma_taken <= comma_take;
             symbol_valid <= emit;
-            symbol_realign <= comma_taken && ({1'b0, comma_fill, 8'd0} != fill);
+            symbol_realign <= comma_taken && (fill != fill_plain);
         end
     end
 

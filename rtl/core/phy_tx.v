@@ -166,7 +166,7 @@ module phy_tx (
             running <= 1'b1;
         end else begin
             fill <= fill_next;
-            buffer <= append ? ({4'd0, buffer[13:4]} | ({4'd0, code} << remaining)) : {4'd0, buffer[13:4]};
+            buffer <= append ? ({4'd0, buffer[13:4]} | ({4'd0, code} << remaining[1:0])) : {4'd0, buffer[13:4]};
         end
     end
 

@@ -2,7 +2,7 @@
 
 `make phy-ooc`: yosys `synth_ecp5 -nowidelut` of `lane_phy` alone, then nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 8 --out-of-context --freq 167`, a third above the 125 MHz lane clock. Seeds 2 to 4 were run by hand with the same command and `--seed`.
 
-The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths were the receive gearbox (fill count, comma position and symbol multiplexer in one cycle), the transmit byte multiplexer feeding the 8b/10b encoder and its running disparity in one cycle, and the eye tracker, where the edge sum, the centre comparisons, the step decision and the tap counter formed one long chain. The fixes, one or two per run, were: the encoder split into a table stage and a disparity stage, with the slot content latched one cycle earlier (take to first bit went from 2 to 3 cycles); the gearbox fill held one-hot and the comma decision registered; the centre, reachability and wrap flags registered, with decisions held for two cycles after the edges move; edge moves applied from registered amounts through one adder per edge; the symbol flags, the lock-loss decision, the walk comparison and the delay-limit flag registered at the tracker's boundary. Area came down by turning the threshold comparisons into bit tests, counting the eye scan in taps, and comparing the walk by one subtraction.
+The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths were the receive gearbox (fill count, comma position and symbol multiplexer in one cycle), the transmit byte multiplexer feeding the 8b/10b encoder and its running disparity in one cycle, and the eye tracker, where the edge sum, the centre comparisons, the step decision and the tap counter formed one long chain. The fixes, one or two per run, were: the encoder split into a table stage and a disparity stage, with the slot content latched one cycle earlier (take to first bit went from 2 to 3 cycles); the gearbox fill held one-hot and the comma decision registered; the centre, reachability and wrap flags registered, with decisions held for two cycles after the edges move; edge moves applied from registered amounts through one adder per edge; the symbol flags, the lock-loss decision, the walk comparison and the delay-limit flag registered at the tracker's boundary; and the gearbox's fill count registered after the comma choice, so that the symbol multiplexer reads a register. Area came down by turning the threshold comparisons into bit tests, counting the eye scan in taps, and comparing the walk by one subtraction.
 
 | Run (seed 1) | Fmax | LUT4 (logic + carry) | Worst path |
 |---|---|---|---|
@@ -18,27 +18,28 @@ The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths w
 | symbol flags registered | 160.51 MHz FAIL | 1100 | walk compare into step decision |
 | walk compare registered | 174.70 MHz | 1096 | gearbox fill into symbol register |
 | bit-test thresholds, scan in taps | 168.55 MHz | 1056 | delay-limit flag into step enable |
-| delay-limit flag registered (committed) | 177.02 MHz | 1064 | gearbox fill into symbol register |
+| delay-limit flag registered | 177.02 MHz | 1064 | gearbox fill into symbol register |
+| shift by two bits in the transmit gearbox | 164.47 MHz FAIL | 1060 | comma position through fill into symbol register |
+| fill after the comma registered (committed) | 184.95 MHz | 1063 | walk comparison into tracker state enable |
 
 Final figures from the committed RTL:
 
 ```
-Info:     Total LUT4s:      1064/83640     1%
-Info:         logic LUTs:    908/83640     1%
+Info:     Total LUT4s:      1063/83640     1%
+Info:         logic LUTs:    907/83640     1%
 Info:         carry LUTs:    156/83640     0%
-Info:      Total DFFs:       641/83640     0%
-Info: 	          TRELLIS_FF:     641/  83640     0%
-Info: 	        TRELLIS_COMB:    1142/  83640     1%
-Info: Max frequency for clock 'clk': 177.02 MHz (PASS at 167.00 MHz)
+Info: 	          TRELLIS_FF:     649/  83640     0%
+Info: 	        TRELLIS_COMB:    1141/  83640     1%
+Info: Max frequency for clock 'clk': 184.95 MHz (PASS at 167.00 MHz)
 ```
 
 | Seed | Fmax |
 |---|---|
-| 1 | 177.02 MHz |
-| 2 | 183.08 MHz |
-| 3 | 174.19 MHz |
-| 4 | 172.18 MHz |
+| 1 | 184.95 MHz |
+| 2 | 191.94 MHz |
+| 3 | 186.57 MHz |
+| 4 | 191.64 MHz |
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1064 LUT4 before packing (13,832 for thirteen), but 1142 logic cells after packing (TRELLIS_COMB, 14,846 for thirteen), which is 4% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1063 LUT4 before packing (13,819 for thirteen), but 1141 logic cells after packing (TRELLIS_COMB, 14,833 for thirteen), which is 4% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down.
 
 The unit was not placed with the rest of the design, and the input and output ports are unconstrained in out-of-context mode, so paths to and from the link layer and the I/O cells are not timed here. The takes are decoded in the same cycle from the link layer's offer, so that path runs through both units and must be timed in the full build. Hold was left to nextpnr's own checks.
