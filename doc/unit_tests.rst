@@ -8,9 +8,9 @@ Each testbench runs in Icarus Verilog (``iverilog -g2012``) on the chip-view lib
 Running
 -------
 
-``make unit-tests`` runs every testbench, even after one has failed, and fails if any did. It takes about 50 seconds. You can run one testbench alone with ``make unit-fifo``, ``make unit-cells``, ``make unit-core`` or ``make unit-gbe``. Logs are written to ``build/unit``.
+``make unit-tests`` runs every testbench, even after one has failed, and fails if any did. It takes under a minute. You can run one testbench alone with ``make unit-fifo``, ``make unit-cells``, ``make unit-core`` or ``make unit-gbe``. Logs are written to ``build/unit``.
 
-``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three minutes. Both targets are in ``CI_TARGETS``.
+``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three and a half minutes. Both targets are in ``CI_TARGETS``.
 
 Testbenches
 -----------
@@ -181,10 +181,10 @@ Each row below was planted in a copy of the design by ``make unit-planted``, and
      - PAUSE holds for quanta x 512 ns
    * - ipv4-ttl
      - TTL 63
-     - every case that sends datagrams (eleven)
+     - every case that sends datagrams (thirteen)
    * - datagram-182-words
      - 182 words per datagram
-     - sub-event of 183 words, sub-event over 66 KB, the three PAUSE cases, sustained rate of 183-word sub-events, both transmit-side reset cases
+     - ten cases, among them sub-event of 183 words, sub-event over 66 KB, the PAUSE cases and the sustained rate of 183-word sub-events
 
 A fault that removes the number check on the busy-release HDR alone is not caught, because the merge still refuses the TRM with the old number and the merged status stays right. It is not in the table.
 
