@@ -96,7 +96,7 @@ Drift tracking
 
 The far end is mesochronous, so its phase drifts slowly in either direction. The only place where a sample outside the eye does no harm is the second copy of an idle (IDL) set, because the set is then discarded and its cumulative acknowledgments come again in the next one. Every probe is therefore placed inside such a copy, and a probed set is never reported.
 
-The second copy lasts 50 bits (12.5 cycles), and a step may come at most every second cycle. A probe can therefore step 3 taps out and 3 back (steps 2 cycles apart, 12 cycles in all). The sampler cannot reach an eye edge from the centre of a 70-tap eye in that time, so the PHY walks the sampler toward the edge first, over ordinary traffic, and probes from 2 or 3 taps inside the last measured edge. Packets and the first five bytes of every set are then sampled at least 2 taps (50 ps) inside the last measured edge, and otherwise at the centre. A second sampler would remove this limit, but the port list has one input per lane.
+The second copy lasts 50 bits (12.5 cycles), and a step may come at most every second cycle. A probe can therefore step 3 taps out and 3 back (steps 2 cycles apart, 12 cycles in all). The sampler cannot reach an eye edge from the centre of a 70-tap eye in that time, so the PHY walks the sampler toward the edge first, over ordinary traffic, and probes from 2 or 3 taps inside the last measured edge. A walk moves one tap every third cycle. Packets and the first five bytes of every set are then sampled at least 2 taps (50 ps) inside the last measured edge, and otherwise at the centre. A second sampler would remove this limit, but the port list has one input per lane.
 
 .. table:: Tracking cycle
 
@@ -140,7 +140,7 @@ The centre is kept within taps -16 to 95. When it leaves this range, the sampler
 
 When the centre passes tap 95 the wrap is hitless. At the start of an idle set's second copy the PHY pulses ``delay_reset``, which moves the sampler from tap c to tap 0. This is one bit period plus c - 80 taps, and tap 0 then lies c - 80 taps below the centre of the next bit's eye, inside its guarded range. The line loses exactly one bit, which falls in the second copy, and ``slip_skip`` moves the boundary back one bit before the next slot starts. L and U drop by 80, and the sampler walks up to the new centre. The jump lands inside the guarded eye when L is at most 78 at the wrap, which holds for every eye of about 40 taps or more.
 
-When the centre falls below tap -16 the wrap is not hitless. The delay line can return only to tap 0, so the sampler has to step up by one bit period through the transition. The PHY walks to U - 2, and at the start of an idle set's second copy it steps up every second cycle to L + 82, which is 84 - (U - L) steps. It then repeats one bit with ``slip_repeat``. The sweep would fit in the second copy only for an eye of 79 taps or more. For a 72-tap eye it takes 13 steps (26 cycles) and runs about 14 cycles into the next slot, so the PHY marks the slot in progress bad and reports it with ``rx_error``, and the link layer retransmits. In the smoke bench each downward wrap cost one slot and reported it.
+When the centre falls below tap -16 the wrap is not hitless. The delay line can return only to tap 0, so the sampler has to step up by one bit period through the transition. The PHY walks to U - 2, and at the start of an idle set's second copy it steps up every second cycle to L + 82, which is 84 - (U - L) steps. It then repeats one bit with ``slip_repeat``. The sweep would fit in the second copy only for an eye of 79 taps or more. For a 72-tap eye it takes 13 steps (26 cycles) and runs about 14 cycles into the next slot, so the PHY marks the slot in progress bad and reports it with ``rx_error``, and the link layer retransmits. In the smoke bench each downward wrap cost one slot and reported it, and the bench allows up to three.
 
 Transmit path
 -------------
@@ -284,13 +284,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              185.0, 191.9, 186.6, 191.6 MHz (target 167)
-   LUT4 before packing             1063 (907 logic, 156 in carry chains)
-   logic cells after packing       1141 (TRELLIS_COMB)
-   flip-flops                      649
+   Fmax, seeds 1 to 4              192.2, 168.0, 184.3, 191.7 MHz (target 167)
+   LUT4 before packing             1044 (916 logic, 128 in carry chains)
+   logic cells after packing       1106 (TRELLIS_COMB)
+   flip-flops                      636
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,819 LUT4, or 14,833 logic cells after packing, which is 4% over the budget if you read it as packed cells.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,572 LUT4, or 14,378 logic cells after packing, which is 0.5% over the budget if you read it as packed cells.
 
 Limits
 ------

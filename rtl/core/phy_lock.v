@@ -4,8 +4,7 @@ module phy_lock #(
     parameter integer DELAY_LATENCY = 3,
     parameter integer LOCK_TIMEOUT = 750,
     parameter integer MEASURE_SYMBOLS = 64,
-    parameter integer MEASURE_TIMEOUT = 600,
-    parameter integer MIN_EYE = 16
+    parameter integer MEASURE_TIMEOUT = 600
 ) (
     input  wire       clk,
     input  wire       rst_n,
@@ -57,7 +56,6 @@ module phy_lock #(
     localparam [9:0] LOCK_LIMIT = LOCK_TIMEOUT[9:0];
     localparam [9:0] MEASURE_LIMIT = MEASURE_TIMEOUT[9:0];
     localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
-    localparam [7:0] EYE_MINIMUM = MIN_EYE[7:0];
 
     // Refuse a delay line slower than the probe timing allows
     generate
@@ -123,7 +121,8 @@ module phy_lock #(
         else
             align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
 
-    // Derive the centre and the reachable edges, registered, so decisions wait a cycle after the edges move.
+    // Derive the centre, the reachable edges and the walk target, registered, so decisions wait three cycles
+    // after the edges move.
     // The centre is kept within taps -16 to 95 and placed within 16 to 95.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [9:0] edge_sum = edge_low + edge_high;
@@ -135,10 +134,8 @@ module phy_lock #(
     reg       centre_placed;
     reg       high_reachable;
     reg       low_reachable;
-    reg [6:0] base_high;
-    reg [6:0] base_low;
-    reg [6:0] sweep_base;
-    reg [6:0] sweep_target;
+    reg [6:0] walk_base;
+    reg [6:0] sweep_steps;
     reg [1:0] edge_hold;
     wire      edges_moved = edge_hold != 2'd0;
 
@@ -150,25 +147,32 @@ module phy_lock #(
         high_reachable <= !edge_high[8] && !edge_high[7] && (edge_high[6:2] != 5'd0 || edge_high[1:0] == 2'd3) &&
                           (edge_high[6:0] != 7'd127);
         low_reachable <= !edge_low[8] && (edge_low[7:0] != 8'd0);
-        base_high <= edge_high[6:0] - (beyond_high ? 7'd2 : 7'd3);
-        base_low <= edge_low[6:0] + (beyond_low ? 7'd2 : 7'd3);
-        sweep_base <= edge_high[6:0] - 7'd2;
-        sweep_target <= edge_low[6:0] + 7'd82;
+        walk_base <= (centre_under || probe_high ? edge_high[6:0] : edge_low[6:0]) + walk_offset;
+        sweep_steps <= edge_low[6:0] - edge_high[6:0] + 7'd84;
     end
 
     wire probe_high = high_reachable && (side_high || !low_reachable);
 
-    // Sweep a downward wrap from two taps inside the high edge to two taps inside the next low edge
-    wire [6:0] sweep_steps = sweep_target - tap;
+    // Walk to two or three taps inside the probed edge, or for a downward wrap two taps inside the high edge
+    // and sweep from there to two taps inside the next low edge
+    reg [6:0] walk_offset;
+    always @(*) begin
+        if (centre_under)
+            walk_offset = -7'd2;
+        else if (probe_high)
+            walk_offset = beyond_high ? -7'd2 : -7'd3;
+        else
+            walk_offset = beyond_low ? 7'd2 : 7'd3;
+    end
 
-    // Walk one tap every second cycle toward the target
+    // Walk one tap every third cycle toward the target
     wire walking = (state == S_ACQUIRE) || (state == T_CENTRE) || (state == T_OUT);
     reg  walk_up;
     reg  walk_down;
     wire at_target = !walk_up && !walk_down;
 
-    // Compare a cycle late, which is safe because a step never follows a step and every position on the way
-    // is inside the guarded eye
+    // Compare a cycle late, which is safe because a walk step never follows a step within two cycles and
+    // every position on the way is inside the guarded eye
     wire [7:0] walk_distance = {1'b0, tap_target} - {1'b0, tap};
     always @(posedge clk) begin
         walk_up <= !walk_distance[7] && (walk_distance[6:0] != 7'd0);
@@ -216,14 +220,19 @@ module phy_lock #(
         else
             at_limit <= delay_limit;
 
-    wire step_blocked = delay_step || (at_limit && (step_direction == tap[6])) || lock_lost;
+    wire step_blocked = delay_step || (at_limit && (step_direction == tap[6])) || lock_lost ||
+                        (walking && step_late);
     wire step_now = step_request && !step_blocked;
 
+    // Walk one step in three cycles, so that the late tap count and comparison are fresh at each step
+    reg step_late;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_step <= 1'b0;
             delay_up <= 1'b1;
+            step_late <= 1'b0;
         end else begin
+            step_late <= delay_step;
             delay_step <= step_now;
             if (step_now)
                 delay_up <= step_direction;
@@ -234,6 +243,7 @@ module phy_lock #(
     reg signed [8:0] low_delta;
     reg signed [8:0] high_delta;
     wire signed [8:0] probe_delta = probe_clean ? 9'sd1 : -9'sd1;
+    wire signed [8:0] probe_delta_low = probe_clean ? -9'sd1 : 9'sd1;
     wire probe_valid = probe_done && !probe_void && probe_ran && mode == MODE_PROBE;
 
     // Rotate the pass ring, one bit per tap measured and twice round for the scan
@@ -263,7 +273,7 @@ module phy_lock #(
             best_end <= 8'd0;
             edge_low <= 9'sd0;
             edge_high <= 9'sd0;
-            edge_hold <= 2'd2;
+            edge_hold <= 2'd3;
             low_delta <= 9'sd0;
             high_delta <= 9'sd0;
             mode <= MODE_PROBE;
@@ -290,15 +300,14 @@ module phy_lock #(
             probe_mark <= 1'b0;
             force_bad <= 1'b0;
 
-            // Count taps as they are issued, and move the edges
-            if (step_now)
-                tap <= step_direction ? tap + 7'd1 : tap - 7'd1;
+            // Count taps a cycle after they are issued, and move the edges
+            if (delay_step)
+                tap <= tap + {{6{!delay_up}}, 1'b1};
             edge_low <= edge_low + low_delta;
             edge_high <= edge_high + high_delta;
             low_delta <= 9'sd0;
             high_delta <= 9'sd0;
-            if (edge_hold != 2'd0)
-                edge_hold <= edge_hold - 2'd1;
+            edge_hold <= {edge_hold[1] & edge_hold[0], edge_hold[1] & !edge_hold[0]};
 
             // Time sets and runs of code errors while locked
             if (set_good || !rx_locked)
@@ -309,8 +318,8 @@ module phy_lock #(
                 error_run <= 5'd0;
             else if (decoded_valid)
                 error_run <= !decoded_error ? 5'd0 : (error_run == 5'd16) ? error_run : error_run + 5'd1;
-            if (idle_first_copy && idle_count != 2'd3)
-                idle_count <= idle_count + 2'd1;
+            if (idle_first_copy)
+                idle_count <= {idle_count[1] | idle_count[0], idle_count[1] | !idle_count[0]};
 
             case (state)
                 S_START: begin
@@ -373,23 +382,23 @@ module phy_lock #(
                     if (scan_count == 8'd207) begin
                         edge_low <= $signed({1'b0, best_start});
                         edge_high <= $signed({1'b0, best_end});
-                        edge_hold <= 2'd2;
+                        edge_hold <= 2'd3;
                         state <= S_PLACE;
                     end
                 end
 
                 S_PLACE: begin
-                    // Bring the centre into taps 16 to 95, then start from tap 0
-                    if (best_length < EYE_MINIMUM)
+                    // Give up on an eye under 16 taps, bring the centre into taps 16 to 95, then start from tap 0
+                    if (best_length[7:4] == 4'd0)
                         state <= S_START;
                     else if (!edges_moved && centre_over) begin
                         low_delta <= -9'sd80;
                         high_delta <= -9'sd80;
-                        edge_hold <= 2'd2;
+                        edge_hold <= 2'd3;
                     end else if (!edges_moved && !centre_placed) begin
                         low_delta <= 9'sd80;
                         high_delta <= 9'sd80;
-                        edge_hold <= 2'd2;
+                        edge_hold <= 2'd3;
                     end else if (!edges_moved) begin
                         delay_reset <= 1'b1;
                         tap <= 7'd0;
@@ -423,12 +432,12 @@ module phy_lock #(
                             state <= T_OUT;
                         end else if (centre_under) begin
                             mode <= MODE_WRAP_DOWN;
-                            tap_target <= sweep_base;
+                            tap_target <= walk_base;
                             state <= T_OUT;
                         end else if (high_reachable || low_reachable) begin
                             mode <= MODE_PROBE;
                             side_high <= probe_high;
-                            tap_target <= probe_high ? base_high : base_low;
+                            tap_target <= walk_base;
                             state <= T_OUT;
                         end
                     end
@@ -516,16 +525,16 @@ module phy_lock #(
                         if (probe_valid && !side_high) begin
                             beyond_low <= probe_clean;
                             if (beyond_low == probe_clean) begin
-                                low_delta <= -probe_delta;
+                                low_delta <= probe_delta_low;
                                 if (!high_reachable)
-                                    high_delta <= -probe_delta;
+                                    high_delta <= probe_delta_low;
                             end
                         end
                     end
                 end
 
                 T_UPDATE: begin
-                    edge_hold <= 2'd2;
+                    edge_hold <= 2'd3;
                     idle_count <= 2'd0;
                     side_high <= !side_high;
                     probe_ran <= 1'b0;

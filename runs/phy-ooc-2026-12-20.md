@@ -2,7 +2,7 @@
 
 `make phy-ooc`: yosys `synth_ecp5 -nowidelut` of `lane_phy` alone, then nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 8 --out-of-context --freq 167`, a third above the 125 MHz lane clock. Seeds 2 to 4 were run by hand with the same command and `--seed`.
 
-The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths were the receive gearbox (fill count, comma position and symbol multiplexer in one cycle), the transmit byte multiplexer feeding the 8b/10b encoder and its running disparity in one cycle, and the eye tracker, where the edge sum, the centre comparisons, the step decision and the tap counter formed one long chain. The fixes, one or two per run, were: the encoder split into a table stage and a disparity stage, with the slot content latched one cycle earlier (take to first bit went from 2 to 3 cycles); the gearbox fill held one-hot and the comma decision registered; the centre, reachability and wrap flags registered, with decisions held for two cycles after the edges move; edge moves applied from registered amounts through one adder per edge; the symbol flags, the lock-loss decision, the walk comparison and the delay-limit flag registered at the tracker's boundary; and the gearbox's fill count registered after the comma choice, so that the symbol multiplexer reads a register. Area came down by turning the threshold comparisons into bit tests, counting the eye scan in taps, and comparing the walk by one subtraction.
+The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths were the receive gearbox (fill count, comma position and symbol multiplexer in one cycle), the transmit byte multiplexer feeding the 8b/10b encoder and its running disparity in one cycle, and the eye tracker, where the edge sum, the centre comparisons, the step decision and the tap counter formed one long chain. The fixes, one or two per run, were: the encoder split into a table stage and a disparity stage, with the slot content latched one cycle earlier (take to first bit went from 2 to 3 cycles); the gearbox fill held one-hot and the comma decision registered; the centre, reachability and wrap flags registered, with decisions held for two cycles after the edges move; edge moves applied from registered amounts through one adder per edge; the symbol flags, the lock-loss decision, the walk comparison and the delay-limit flag registered at the tracker's boundary; and the gearbox's fill count registered after the comma choice, so that the symbol multiplexer reads a register. Area came down by turning the threshold comparisons into bit tests, counting the eye scan in taps, comparing the walk by one subtraction, computing every walk target with one adder, and counting the taps with one adder a cycle after each step.
 
 | Run (seed 1) | Fmax | LUT4 (logic + carry) | Worst path |
 |---|---|---|---|
@@ -20,26 +20,28 @@ The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths w
 | bit-test thresholds, scan in taps | 168.55 MHz | 1056 | delay-limit flag into step enable |
 | delay-limit flag registered | 177.02 MHz | 1064 | gearbox fill into symbol register |
 | shift by two bits in the transmit gearbox | 164.47 MHz FAIL | 1060 | comma position through fill into symbol register |
-| fill after the comma registered (committed) | 184.95 MHz | 1063 | walk comparison into tracker state enable |
+| fill after the comma registered | 184.95 MHz | 1063 | walk comparison into tracker state enable |
+| one walk-target adder, bit-level counters, one tap adder fed by the step decision | 185.25 MHz | 1032 | step decision into tap adder (seed 4: 165.62 MHz FAIL) |
+| tap counted a cycle late from the registered step, walks every third cycle (committed) | 192.20 MHz | 1044 | lock state into eye-scan counter enable |
 
 Final figures from the committed RTL:
 
 ```
-Info:     Total LUT4s:      1063/83640     1%
-Info:         logic LUTs:    907/83640     1%
-Info:         carry LUTs:    156/83640     0%
-Info: 	          TRELLIS_FF:     649/  83640     0%
-Info: 	        TRELLIS_COMB:    1141/  83640     1%
-Info: Max frequency for clock 'clk': 184.95 MHz (PASS at 167.00 MHz)
+Info:     Total LUT4s:      1044/83640     1%
+Info:         logic LUTs:    916/83640     1%
+Info:         carry LUTs:    128/83640     0%
+Info: 	          TRELLIS_FF:     636/  83640     0%
+Info: 	        TRELLIS_COMB:    1106/  83640     1%
+Info: Max frequency for clock 'clk': 192.20 MHz (PASS at 167.00 MHz)
 ```
 
 | Seed | Fmax |
 |---|---|
-| 1 | 184.95 MHz |
-| 2 | 191.94 MHz |
-| 3 | 186.57 MHz |
-| 4 | 191.64 MHz |
+| 1 | 192.20 MHz |
+| 2 | 168.04 MHz |
+| 3 | 184.33 MHz |
+| 4 | 191.68 MHz |
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1063 LUT4 before packing (13,819 for thirteen), but 1141 logic cells after packing (TRELLIS_COMB, 14,833 for thirteen), which is 4% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1044 LUT4 before packing (13,572 for thirteen) and 1106 logic cells after packing (TRELLIS_COMB, 14,378 for thirteen), which is 0.5% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down. Seed 2 leaves only 0.6% timing margin, and its worst path is the tracker's state decode.
 
 The unit was not placed with the rest of the design, and the input and output ports are unconstrained in out-of-context mode, so paths to and from the link layer and the I/O cells are not timed here. The takes are decoded in the same cycle from the link layer's offer, so that path runs through both units and must be timed in the full build. Hold was left to nextpnr's own checks.
