@@ -160,7 +160,7 @@ The transmitter sends an unbroken sequence of 11-symbol slots. It decides the co
    any other case                                                      packet
    ==================================================================  ===============
 
-At most eight packets therefore run between two sets, or nine when a trigger was waiting when the set became due. While the receiver is not locked the transmitter works unchanged, so the link layer's STU set goes out like any other set.
+At most eight packets therefore run between two sets, or nine when a trigger was waiting when the set became due. No take is given during reset. ``tx_bits`` carries zeros until the first set, whose take comes in the second cycle after ``rst_n`` rises. While the receiver is not locked the transmitter works unchanged, so the link layer's STU set goes out like any other set.
 
 ``tx_pkt_take`` or ``tx_os_take`` is high in the cycle in which the slot content is latched. Both are decoded in the same cycle from the offer and the PHY's state, so the link layer sees the take in the cycle in which it offered the packet or set that was taken. The set's type and data are latched whole, and the second copy is formed from the latched bytes.
 
@@ -215,7 +215,6 @@ Parameters
    LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
    MEASURE_SYMBOLS    64       clean symbols a tap needs during the eye search
    MEASURE_TIMEOUT    600      cycles after which a tap fails
-   MIN_EYE            16       narrowest eye, in taps, that the search accepts
    =================  =======  ===========================================================
 
 Verification
