@@ -1,0 +1,318 @@
+// Trace tap of one lane side
+
+module trace_tap #(
+    parameter FIRST_PORT = 0,
+    parameter PORTS = 7,
+    parameter TIME_SOURCE = 1,
+    parameter FIFO_DEPTH_LOG2 = 9
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+
+    // receive streams of this side's PHYs
+    input  wire [PORTS-1:0]      rx_pkt_valid,
+    input  wire [PORTS*80-1:0]   rx_pkt,
+    input  wire [PORTS-1:0]      rx_error,
+
+    // time base, driven by the left tap and taken by the right one
+    output wire [31:0]           time_gray,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]           time_gray_in,
+    input  wire                  time_rst_n_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // settings from sdram_clk, stable while settings_enable is high
+    input  wire                  settings_enable,
+    input  wire [14:0]           settings_selectors,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                  settings_trigger_any,
+    input  wire [15:0]           settings_trigger_number,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // records in sdram_clk
+    input  wire                  sdram_clk,
+    input  wire                  sdram_rst_n,
+    output wire                  record_valid,
+    input  wire                  record_ready,
+    output wire [141:0]          record_data,
+    output wire [FIFO_DEPTH_LOG2:0] record_level
+);
+
+    // settings enable
+    wire enabled;
+
+    lib_sync enable_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (settings_enable),
+        .q     (enabled)
+    );
+
+    // time base
+    wire [31:0] stamp;
+    wire        stamp_unknown;
+    wire        source_running;
+
+    function [31:0] gray_to_binary;
+        input [31:0] gray;
+        integer bit_index;
+        begin
+            gray_to_binary[31] = gray[31];
+            for (bit_index = 30; bit_index >= 0; bit_index = bit_index - 1)
+                gray_to_binary[bit_index] = gray_to_binary[bit_index+1] ^ gray[bit_index];
+        end
+    endfunction
+
+    generate
+        if (TIME_SOURCE) begin : time_source
+            reg  [31:0] time_count;
+            reg  [31:0] gray_count;
+            reg         counting;
+            wire [31:0] time_next = time_count + 1'b1;
+
+            // count left lane cycles
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    time_count <= 32'd0;
+                    counting   <= 1'b0;
+                end else begin
+                    time_count <= time_next;
+                    counting   <= 1'b1;
+                end
+            end
+
+            // The Gray copy has no reset and holds its value through a reset,
+            // so it changes in one bit per cycle or only after the reset ends,
+            // when the right side is already ignoring it.
+            always @(posedge clk) begin
+                if (counting)
+                    gray_count <= time_next ^ (time_next >> 1);
+            end
+
+            assign time_gray = gray_count;
+            assign stamp = time_count;
+            assign stamp_unknown = 1'b0;
+            assign source_running = 1'b1;
+        end else begin : time_copy
+            wire [31:0] gray_synced;
+            reg  [2:0]  hold;
+
+            lib_sync #(.WIDTH(32)) gray_sync (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (time_gray_in),
+                .q     (gray_synced)
+            );
+
+            lib_sync #(.RESET_VALUE(1'b1)) source_reset_sync (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (time_rst_n_in),
+                .q     (source_running)
+            );
+
+            // ignore the count until four cycles after the left reset ends
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    hold <= 3'd4;
+                else if (!source_running)
+                    hold <= 3'd4;
+                else if (hold != 3'd0)
+                    hold <= hold - 1'b1;
+            end
+
+            assign time_gray = 32'd0;
+
+            assign stamp_unknown = !source_running || (hold != 3'd0);
+            assign stamp = stamp_unknown ? 32'd0 : gray_to_binary(gray_synced) + 32'd2;
+        end
+    endgenerate
+
+    // time restart still to be flagged
+    reg restart_pending;
+    wire chosen_load;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            restart_pending <= (TIME_SOURCE != 0);
+        else if (!source_running)
+            restart_pending <= 1'b1;
+        else if (chosen_load && !stamp_unknown)
+            restart_pending <= 1'b0;
+    end
+
+    // chosen ports and trigger candidates
+    reg  [PORTS-1:0] chosen;
+    reg  [3:0]       local_number;
+    wire [PORTS-1:0] candidate;
+    wire [PORTS-1:0] arrival;
+
+    integer selector_port;
+    integer selector;
+
+    always @(*) begin
+        for (selector_port = 0; selector_port < PORTS; selector_port = selector_port + 1) begin
+            chosen[selector_port] = 1'b0;
+            local_number = FIRST_PORT[3:0] + selector_port[3:0];
+            for (selector = 0; selector < 3; selector = selector + 1)
+                if (settings_selectors[5*selector+4] && settings_selectors[5*selector +: 4] == local_number)
+                    chosen[selector_port] = 1'b1;
+        end
+    end
+
+    genvar port;
+    generate
+        for (port = 0; port < PORTS; port = port + 1) begin : ports
+            // Watch port 0 for HDR packets on the trigger channel.
+            if (FIRST_PORT + port == 0) begin : trigger_watch
+                wire [7:0]  header_high = rx_pkt[80*port+72 +: 8];
+                wire [15:0] number = rx_pkt[80*port +: 16];
+                wire header_match = header_high == 8'h10;
+                wire number_match = settings_trigger_any || number == settings_trigger_number;
+                assign candidate[port] = rx_pkt_valid[port] && header_match && number_match;
+            end else begin : no_trigger
+                assign candidate[port] = 1'b0;
+            end
+
+            assign arrival[port] = enabled &&
+                (((rx_pkt_valid[port] || rx_error[port]) && chosen[port]) || candidate[port]);
+        end
+    endgenerate
+
+
+    // one waiting record per port
+    reg [PORTS-1:0]    slot_valid;
+    reg [31:0]         slot_time      [0:PORTS-1];
+    reg [79:0]         slot_packet    [0:PORTS-1];
+    reg [PORTS-1:0]    slot_error;
+    reg [PORTS-1:0]    slot_restart;
+    reg [PORTS-1:0]    slot_candidate;
+    reg [PORTS-1:0]    slot_chosen;
+    reg [PORTS*PORTS-1:0] older;
+    reg [PORTS-1:0]    grant;
+    reg [11:0]         lost_count;
+
+    wire fifo_ready;
+    wire push = (|slot_valid) && fifo_ready;
+    wire [PORTS-1:0] pop = grant & {PORTS{fifo_ready}};
+    wire [PORTS-1:0] load = arrival & (~slot_valid | pop);
+    wire [PORTS-1:0] drop = arrival & slot_valid & ~pop;
+
+    assign chosen_load = |(load & chosen);
+
+    // grant the oldest waiting record, lower port first on a tie
+    integer grant_port;
+
+    always @(*) begin
+        for (grant_port = 0; grant_port < PORTS; grant_port = grant_port + 1)
+            grant[grant_port] = slot_valid[grant_port] &&
+                                !(|(slot_valid & older[PORTS*grant_port +: PORTS]));
+    end
+
+    integer i;
+    integer j;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_valid     <= {PORTS{1'b0}};
+            slot_error     <= {PORTS{1'b0}};
+            slot_restart   <= {PORTS{1'b0}};
+            slot_candidate <= {PORTS{1'b0}};
+            slot_chosen    <= {PORTS{1'b0}};
+            older          <= {PORTS*PORTS{1'b0}};
+        end else if (!enabled) begin
+            slot_valid <= {PORTS{1'b0}};
+        end else begin
+            slot_valid <= (slot_valid & ~pop) | load;
+            for (i = 0; i < PORTS; i = i + 1) begin
+                if (load[i]) begin
+                    slot_error[i]     <= rx_error[i] && !rx_pkt_valid[i];
+                    slot_restart[i]   <= restart_pending || stamp_unknown;
+                    slot_candidate[i] <= candidate[i];
+                    slot_chosen[i]    <= chosen[i];
+                end
+
+                // age order
+                for (j = 0; j < PORTS; j = j + 1) begin
+                    if (load[i])
+                        older[PORTS*i+j] <= (j != i) && ((slot_valid[j] && !pop[j]) || (load[j] && j < i));
+                    else if (load[j])
+                        older[PORTS*i+j] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // slot contents, no reset
+    integer store_port;
+
+    always @(posedge clk) begin
+        for (store_port = 0; store_port < PORTS; store_port = store_port + 1) begin
+            if (load[store_port]) begin
+                slot_time[store_port]   <= stamp;
+                slot_packet[store_port] <= rx_pkt_valid[store_port] ? rx_pkt[80*store_port +: 80] : 80'd0;
+            end
+        end
+    end
+
+    // count records lost since the last one passed on
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lost_count <= 12'd0;
+        else if (!enabled)
+            lost_count <= 12'd0;
+        else if (push)
+            lost_count <= (drop != {PORTS{1'b0}}) ? 12'd1 : 12'd0;
+        else if (drop != {PORTS{1'b0}} && lost_count != 12'hFFF)
+            lost_count <= lost_count + 1'b1;
+    end
+
+    // form the granted record
+    reg [127:0] record;
+    reg         record_candidate;
+    reg         record_chosen;
+    reg [3:0]   port_number;
+
+    integer record_port;
+
+    always @(*) begin
+        record = 128'd0;
+        record_candidate = 1'b0;
+        record_chosen = 1'b0;
+        port_number = 4'd0;
+        for (record_port = 0; record_port < PORTS; record_port = record_port + 1) begin
+            if (grant[record_port]) begin
+                port_number = FIRST_PORT[3:0] + record_port[3:0];
+                record = record | {slot_time[record_port], 4'd0, port_number,
+                                   4'd0, slot_restart[record_port], lost_count != 12'd0,
+                                   slot_error[record_port], 1'b0, slot_packet[record_port]};
+                record_candidate = record_candidate | slot_candidate[record_port];
+                record_chosen = record_chosen | slot_chosen[record_port];
+            end
+        end
+    end
+
+    // cross into sdram_clk
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [FIFO_DEPTH_LOG2:0] read_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    lib_fifo_dc #(
+        .WIDTH      (142),
+        .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+    ) records (
+        .wr_clk   (clk),
+        .wr_rst_n (rst_n),
+        .wr_valid (|slot_valid),
+        .wr_ready (fifo_ready),
+        .wr_data  ({lost_count, record_candidate, record_chosen, record}),
+        .wr_level (record_level),
+        .rd_clk   (sdram_clk),
+        .rd_rst_n (sdram_rst_n),
+        .rd_valid (record_valid),
+        .rd_ready (record_ready),
+        .rd_data  (record_data),
+        .rd_level (read_level)
+    );
+
+endmodule
