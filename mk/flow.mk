@@ -105,7 +105,7 @@ STANDIN_SOURCES := $(foreach unit,$(MISSING_UNITS),$(BUILD)/standin/$(unit).v)
 FPGA_SOURCES := rtl/fpga/hub_top.v $(FPGA_LIB) $(CORE_SOURCES) $(STANDIN_SOURCES)
 LPF := constraints/hub_top.lpf
 
-.PHONY: lint lint-core lint-fpga synth pack pnr test-flow-checks flow-inputs-force
+.PHONY: lint lint-core lint-fpga synth pack pnr test-flow-checks test-top flow-inputs-force
 
 # Name every unit that is missing and built from a stand-in.
 define warn_standins
@@ -180,6 +180,20 @@ $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	exit $$status
 	@touch $@
 
+# Start hub_top at its pins with the ECP5 models: locks, gearing start,
+# resets and idle levels. Verilator runs it, since the models use delays.
+test-top:
+	$(warn_standins)
+	@mkdir -p $(FLOW_BUILD)/top
+	@echo "test-top: verilator --binary --timing over hub_top and the ECP5 models"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_hub_top_start \
+	    --Mdir $(FLOW_BUILD)/top -o tb_hub_top_start tb/unit/fpga/tb_hub_top_start.v rtl/fpga/hub_top.v \
+	    $(FPGA_LIB) $(ECP5_MODELS) $(CORE_SOURCES) $(STANDIN_SOURCES) > $(FLOW_BUILD)/top/build.log 2>&1 \
+	    || { grep -m 20 Error $(FLOW_BUILD)/top/build.log; exit 1; }
+	@$(FLOW_BUILD)/top/tb_hub_top_start > $(FLOW_BUILD)/top/run.log 2>&1 || { cat $(FLOW_BUILD)/top/run.log; exit 1; }
+	@grep -v "^- " $(FLOW_BUILD)/top/run.log
+	@grep -q '^PASS' $(FLOW_BUILD)/top/run.log
+
 # See the I/O and timing checks fail on planted faults.
 test-flow-checks:
 	@mkdir -p $(FLOW_BUILD)/planted
@@ -219,5 +233,5 @@ ooc-%: $(ECP5_BLACKBOX)
 	    --log $(OOC_BUILD)/$*/pnr.log --quiet || { tail -30 $(OOC_BUILD)/$*/pnr.log; exit 1; }
 	@python3 flow/check_timing.py $(OOC_BUILD)/$*/report.json $(OOC_BUILD)/$*/pnr.log
 
-CI_TARGETS += test-flow-checks lint synth pack
+CI_TARGETS += test-flow-checks lint test-top synth pack
 RELEASE_TARGETS += pnr

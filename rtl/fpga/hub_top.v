@@ -61,7 +61,7 @@ module hub_top (
                 .CLKOP_DIV     (2),
                 .CLKOP_CPHASE  (1),
                 .CLKOP_FPHASE  (0),
-                .CLKOS_ENABLE  (side == 0 ? "ENABLED" : "DISABLED"),
+                .CLKOS_ENABLE  ("ENABLED"),
                 .CLKOS_DIV     (4),
                 .CLKOS_CPHASE  (3),
                 .CLKOS_FPHASE  (0),
@@ -103,21 +103,54 @@ module hub_top (
     // edge clocks and lane clocks
     wire [1:0] lane_eclk;
     wire [1:0] lane_clk;
+    wire [1:0] gearing_ready;
 
     generate
         for (side = 0; side < 2; side = side + 1) begin : edge_clocks
+            // Start the edge clock and its divider in order after lock: stop
+            // the edge clock, release the divider, then restart the edge clock,
+            // so the divider and every gearing cell start on the same edge.
+            // The sequence runs on the PLL's 125 MHz output, which does not
+            // pass through either cell.
+            wire      locked;
+            reg [4:0] start_count;
+            reg       eclk_stop;
+            reg       divider_reset;
+            reg       ready;
+
+            lib_reset_sync lock_sync (
+                .clk       (lane_word_clk[side]),
+                .rst_in_n  (lane_pll_locked[side]),
+                .rst_out_n (locked)
+            );
+
+            always @(posedge lane_word_clk[side] or negedge locked) begin
+                if (!locked) begin
+                    start_count   <= 5'd0;
+                    eclk_stop     <= 1'b0;
+                    divider_reset <= 1'b1;
+                    ready         <= 1'b0;
+                end else if (!ready) begin
+                    start_count   <= start_count + 1'b1;
+                    eclk_stop     <= (start_count >= 5'd8) && (start_count < 5'd24);
+                    divider_reset <= (start_count < 5'd16);
+                    ready         <= (start_count == 5'd31);
+                end
+            end
+
+            assign gearing_ready[side] = ready;
+
             ECLKSYNCB sync (
                 .ECLKI (lane_fast_clk[side]),
-                .STOP  (1'b0),
+                .STOP  (eclk_stop),
                 .ECLKO (lane_eclk[side])
             );
 
-            // hold the divider until the PLL locks
             CLKDIVF #(
                 .DIV ("2.0")
             ) divider (
                 .CLKI    (lane_eclk[side]),
-                .RST     (!lane_pll_locked[side]),
+                .RST     (divider_reset),
                 .ALIGNWD (1'b0),
                 .CDIVX   (lane_clk[side])
             );
@@ -186,13 +219,13 @@ module hub_top (
 
     lib_reset_sync lane_left_reset (
         .clk       (lane_clk[0]),
-        .rst_in_n  (reset_n & lane_pll_locked[0] & ~soft_reset[0]),
+        .rst_in_n  (reset_n & gearing_ready[0] & ~soft_reset[0]),
         .rst_out_n (lane_rst_n[0])
     );
 
     lib_reset_sync lane_right_reset (
         .clk       (lane_clk[1]),
-        .rst_in_n  (reset_n & lane_pll_locked[1] & ~soft_reset[1]),
+        .rst_in_n  (reset_n & gearing_ready[1] & ~soft_reset[1]),
         .rst_out_n (lane_rst_n[1])
     );
 

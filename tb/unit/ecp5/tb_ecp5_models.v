@@ -234,9 +234,10 @@ module tb_ecp5_models;
         if (errors == 0) begin
             $display("PASS tb_ecp5_models");
             $finish;
+        end else begin
+            $display("FAIL tb_ecp5_models (%0d errors)", errors);
+            $fatal(1);
         end
-        $display("FAIL tb_ecp5_models (%0d errors)", errors);
-        $fatal(1);
     end
 
 endmodule

@@ -52,9 +52,10 @@ module tb_lib_clock_divider;
         if (errors == 0) begin
             $display("PASS tb_lib_clock_divider (DIVIDE %0d, %0d updates)", DIVIDE, fpga_count);
             $finish;
+        end else begin
+            $display("FAIL tb_lib_clock_divider (DIVIDE %0d, %0d updates, %0d high cycles)", DIVIDE, fpga_count, high_cycles);
+            $fatal(1);
         end
-        $display("FAIL tb_lib_clock_divider (DIVIDE %0d, %0d updates, %0d high cycles)", DIVIDE, fpga_count, high_cycles);
-        $fatal(1);
     end
 
 endmodule
