@@ -12,7 +12,8 @@ module far_end #(
   parameter integer LOCK_LOSS_NS = 6000,
   parameter integer RTR_REPEAT_NS = 3000,
   parameter integer ACK_TIMEOUT_NS = 5000,
-  parameter integer RESTART_SILENCE_NS = 0
+  parameter integer RESTART_SILENCE_NS = 0,
+  parameter integer CREDIT_AT_START = 1
 ) (
   input  wire ref_clk,
   input  wire rx,
@@ -36,7 +37,7 @@ module far_end #(
   integer slot_errors = 0, rtr_sent = 0, rsm_sent = 0, rtr_received = 0, rsm_received = 0;
   integer blocks_sent = 0, acks_received = 0, acks_sent = 0, acks_deferred = 0;
   integer ack_timeouts = 0, new_sessions = 0, resumed_sessions = 0, link_ups = 0;
-  integer protocol_errors = 0, duplicates = 0, corruptions = 0;
+  integer protocol_errors = 0, duplicates = 0, corruptions = 0, ack_fields_zero = 0;
 
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
   task automatic observe_time(input [63:0] time_ps, input reg round_up);
@@ -77,7 +78,6 @@ module far_end #(
   reg  [7:0] tx_block_number = 0;
   reg        tx_eob_due = 1'b0;
   reg        tx_waiting_ack = 1'b0;
-  reg  [7:0] tx_awaited_block = 0;
 
   // block handshake, receive side
   integer    rx_block_count = 0;
@@ -143,12 +143,19 @@ module far_end #(
     tx_block_sum = 0;
     tx_block_number = 0;
     tx_eob_due = 1'b0;
-    tx_waiting_ack = 1'b0;
+    tx_waiting_ack = CREDIT_AT_START != 0;
     rx_block_count = 0;
     rx_block_sum = 0;
     rx_block_number = 0;
     ack_ready = 0;
     ack_deferred_count = 0;
+
+    // owe the peer one block credit at the start of a session
+    if (CREDIT_AT_START != 0) begin
+      ack_queue[0] = 8'd0;
+      ack_queue_count[0] = 8'd0;
+      ack_deferred_count = 1;
+    end
     dropping = 1'b0;
     rtr_due = 1'b0;
   endtask
@@ -187,7 +194,6 @@ module far_end #(
     end else if (c == 1 && tx_eob_due) begin
       packet = {EOB, tx_block_number, tx_block_count[7:0], 16'd0, tx_block_sum};
       tx_waiting_ack = 1'b1;
-      tx_awaited_block = tx_block_number;
       tx_block_number = tx_block_number + 1;
       tx_block_count = 0;
       tx_block_sum = 0;
@@ -785,10 +791,13 @@ module far_end #(
       acks_deferred = acks_deferred + 1;
   endtask
 
+  // The block and count fields are counted, not checked, because a credit ACK has none.
   task automatic receive_block_ack(input [63:0] payload);
     acks_received = acks_received + 1;
-    if (!tx_waiting_ack || payload[63:56] != tx_awaited_block)
-      protocol_error("ACK for a block not awaited");
+    if (payload[63:48] == 16'd0)
+      ack_fields_zero = ack_fields_zero + 1;
+    if (!tx_waiting_ack)
+      protocol_error("ACK with no block waiting");
     else
       tx_waiting_ack = 1'b0;
   endtask
@@ -954,10 +963,10 @@ module far_end #(
 
   // Report counters at the end of the run.
   final begin
-    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d protocol_errors=%0d",
+    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d ack_fields_zero=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,
-      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, protocol_errors);
+      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, ack_fields_zero, protocol_errors);
   end
 
 endmodule

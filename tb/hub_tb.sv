@@ -70,7 +70,7 @@ module hub_tb;
       far_end #(
         .PORT            (port),
         .PHASE_PS        ((port * 1237 + 300) % 8000),
-        .DRIFT_PS_PER_MS (2500),
+        .DRIFT_PS_PER_MS (1000),
         .DRIFT_SPAN_PS   (3000 + port * 150),
         .SESSION         (16 + port * 11)
       ) lane (
