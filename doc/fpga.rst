@@ -6,7 +6,7 @@ FPGA build
 Clock generation
 ----------------
 
-Each lane PLL multiplies the 125 MHz reference to a 500 MHz VCO. Its CLKOP (250 MHz) feeds the side's ECLKSYNCB, and CLKDIVF divides that edge clock by two into the side's lane clock, so the lane clock and the edge clock keep a fixed phase. The divider is held in reset until its PLL locks. The left PLL also gives the Ethernet transmit clock on CLKOS and its 90 degree copy on CLKOS2. The core PLL gives the SDRAM clock on CLKOP, the core clock on CLKOS and the SDRAM pin clock on CLKOS2.
+Each lane PLL multiplies the 125 MHz reference to a 500 MHz VCO. Its CLKOP (250 MHz) feeds the side's ECLKSYNCB, and CLKDIVF divides that edge clock by two into the side's lane clock, so the lane clock and the edge clock keep a fixed phase. The left PLL also gives the Ethernet transmit clock on CLKOS and its 90 degree copy on CLKOS2. The core PLL gives the SDRAM clock on CLKOP, the core clock on CLKOS and the SDRAM pin clock on CLKOS2.
 
 .. table:: Output phase settings
 
@@ -20,6 +20,8 @@ Each lane PLL multiplies the 125 MHz reference to a 500 MHz VCO. Its CLKOP (250 
    core        CLKOS   10   9       0
    core        CLKOS2  6    8       three VCO cycles, 5 ns (180 degrees)
    ==========  ======  ===  ======  =================================
+
+After each lane PLL locks, a short sequence on its 125 MHz CLKOS output starts the gearing. The lock is synchronized first, and the sequence then counts 32 cycles: the divider is held in reset for the first 16, the edge clock is stopped through ECLKSYNCB STOP from cycle 8 to cycle 23, and the side's lane reset is released only after cycle 31. The divider therefore leaves reset while the edge clock is stopped, and the divider and every gearing cell start on the same edge.
 
 A CPHASE of DIV - 1 is zero phase, and each step above it delays the output by one VCO cycle. The SDRAM pin clock phase of 180 degrees is a starting value, and you set the final one from the SDRAM timing budget.
 
@@ -78,8 +80,8 @@ Each domain's reset is released by a lib_reset_sync in that domain. Its asynchro
    ==============  ===========  =============================  ===================
    Domain          Clock        PLL lock                       soft_reset bit
    ==============  ===========  =============================  ===================
-   left lanes      lane_clk[0]  left lane PLL                  0
-   right lanes     lane_clk[1]  right lane PLL                 1
+   left lanes      lane_clk[0]  left lane PLL, gearing start   0
+   right lanes     lane_clk[1]  right lane PLL, gearing start  1
    core            core_clk     core PLL                       2
    core, hard      core_clk     core PLL                       none
    GbE transmit    gbe_tx_clk   left lane PLL                  3
@@ -133,6 +135,9 @@ The flow is run with make from the repository root. Each stage is redone only wh
    check-pins        yes           regenerates the pin plan and compares it with the committed files
    test-flow-checks  yes           plants an unregistered output, a slow clock and a hold violation and
                                    sees the checks fail
+   test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
+                                   gearing start and reset release, and checks the clock periods and
+                                   the idle pin levels from time zero
    synth             yes           yosys ``synth_ecp5 -nowidelut``, cell counts in
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
