@@ -90,6 +90,46 @@ You read records through a readback window in the register space. It has a recor
 
 Capture has priority on the SDRAM. The controller serves a readback between capture writes and closes and reopens rows as needed, and the side FIFOs cover the time this takes (see :doc:`rates`). Every record is written and read as one 4-word burst, one burst at a time, so a readback of a record that capture is overwriting returns either the whole old record or the whole new one. Which of the two you get is not defined. To read a trace that does not change, stop the capture or wait until a triggered capture shows done.
 
+Registers
+---------
+
+The trace registers sit at 0x0100 to 0x010E of the hub's register space. They are held in the SDRAM clock and reached through ``trace_capture``'s register port, which takes one access at a time and answers each one, a write included. A read of TRACE_READ_DATA waits for the SDRAM, so its reply can take a few hundred nanoseconds while capture runs. An access that is in flight when the SDRAM domain is reset is answered with zero, and the next access waits until both sides of the register path are out of reset.
+
+.. table:: Trace registers
+
+   =======  ======================  ======  ===========  ====================================================
+   Address  Name                    Access  Reset value  Meaning
+   =======  ======================  ======  ===========  ====================================================
+   0x0100   TRACE_CONTROL           RW      0            bit 0 triggered mode (0 ring), bit 1 any trigger
+                                                         (0 the chosen number), bits 31:16 trigger number.
+                                                         Setting
+   0x0101   TRACE_PORTS             RW      0            selector s in bits 8s+4 to 8s: bit 8s+4 enable,
+                                                         bits 8s+3:8s port number. Setting
+   0x0102   TRACE_PRE_WINDOW        RW      0            pre-trigger window in records [21:0]. Setting
+   0x0103   TRACE_POST_WINDOW       RW      0            post-trigger window in records [21:0]. Setting
+   0x0104   TRACE_STATUS            RO      0            bits 2:0 state (0 stopped, 1 ring, 2 pre-trigger
+                                                         window, 3 armed, 4 post-trigger window, 5 done),
+                                                         bit 4 triggered, bit 5 stopped by a command, bit 6
+                                                         refused setting (sticky), bit 7 records lost, bit 8
+                                                         SDRAM initialized
+   0x0105   TRACE_WRITE_POINTER     RO      0            index of the next record to be written [21:0]
+   0x0106   TRACE_READ_ADDRESS      RW      0            record index of the readback window [21:0]
+   0x0107   TRACE_READ_DATA         RO      --           a read fetches the record at TRACE_READ_ADDRESS and
+                                                         returns its word 0
+   0x0108   TRACE_READ_DATA_1       RO      0            word 1 of the fetched record
+   0x0109   TRACE_READ_DATA_2       RO      0            word 2 of the fetched record
+   0x010A   TRACE_READ_DATA_3       RO      0            word 3 of the fetched record. A read advances
+                                                         TRACE_READ_ADDRESS by one
+   0x010B   TRACE_COMMAND           W       --           bit 0 start, bit 1 stop, bit 2 clear the refused-
+                                                         setting bit. Reads as zero
+   0x010C   TRACE_TRIGGER_INDEX     RO      0            index of the trigger record [21:0]
+   0x010D   TRACE_RECORDS_WRITTEN   RO      0            records written since the start, stops at all ones
+   0x010E   TRACE_RECORDS_LOST      RO      0            records lost in the side FIFOs since the start,
+                                                         stops at all ones
+   =======  ======================  ======  ===========  ====================================================
+
+The four settings registers are written only while the capture is stopped or done. A start clears the write pointer, the trigger index, both counts and the triggered and stopped bits. A start while a capture runs and a stop while none runs are ignored. A write to a read-only register changes nothing and is answered with reply status bit 2, and an address above 0x010E with bit 0 (see :doc:`registers`).
+
 Resets
 ------
 
