@@ -63,9 +63,9 @@ You choose up to three ports with three selectors, each holding an enable bit an
                writes the trigger record and the post-trigger window, then stops.
    ==========  =======================================================================
 
-The pre-trigger and post-trigger windows are counted in records of all chosen ports together, and their sum plus one must not exceed the ring size. The ring fills the whole SDRAM by default (4,194,304 records).
+The pre-trigger and post-trigger windows are counted in records of all chosen ports together, and their sum plus one must not exceed the ring size. The ring fills the whole SDRAM (4,194,304 records).
 
-The trigger source is the uplink's trigger channel. The tap of port 0 watches every good HDR packet on channel 0, whether or not port 0 is chosen. With the source set to a chosen trigger number, the capture fires on the first trigger packet whose number field (HDR bits 15:0) equals that number once the capture is armed. With the source set to any trigger, it fires on the first trigger after arming. The trigger packet itself is written as a record of port 0 with the trigger flag. If port 0 is chosen, that record replaces its ordinary one.
+The trigger source is the uplink's trigger channel. The tap of port 0 watches every good HDR packet on channel 0, whether or not port 0 is chosen. With the source set to a chosen trigger number, the capture fires on the first trigger packet whose number field (HDR payload bits 15:0) equals that number once the capture is armed. With the source set to any trigger, it fires on the first trigger after arming. The trigger packet itself is written as a record of port 0 with the trigger flag. If port 0 is chosen, that record replaces its ordinary one.
 
 A capture runs as follows:
 
