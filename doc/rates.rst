@@ -104,7 +104,7 @@ The SDRAM runs at 100 MHz with 32 data bits, 400 MB/s raw. The controller is siz
    refresh interval (8192 rows in 64 ms)       7.8 us   781
    ==========================================  =======  ======
 
-Capture writes in row-sized bursts. The controller keeps a row open while records arrive and closes it only when the row is full, so a row of 512 data cycles costs about 8 more cycles for activate, write recovery, precharge and the burst stop, 98.5% efficiency. Refresh is issued at a row change, when no row is open, and takes 7 of every 781 cycles, 0.9%. Capture can therefore use up to 390 MB/s.
+Capture writes each record as a burst of four words and keeps a row open while records arrive, closing it only when the row is full. A row of 512 data cycles then costs 5 more cycles for write recovery, precharge and activate. At full load a row fills in about 10.6 us, longer than the 7.8 us refresh interval, so a refresh cannot wait for a row change. It closes the open row, which costs 12 cycles every 760. The controller therefore reaches 97.5% efficiency, and capture can use up to 390 MB/s (see :doc:`sdram`).
 
 Three ports at full load make 3 x 4.04 M = 12.1 million records a second. At 16 bytes a record that is 194 MB/s. If every slot of the three lanes carried a packet, it would be 3 x 4.545 M = 13.6 million records or 218 MB/s, which is the upper bound. Both are within the 280 MB/s of the sizing figure, and the upper bound uses 56% of the raw rate. The rest serves host readback.
 
