@@ -220,9 +220,11 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables and runs the two-PHY testbench in ``tb/unit/phy``. ``make phy-mutants`` plants nine faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants ten faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
+
+The four-state reset check holds ``rst_n`` low from power-up for three cycles, then runs 3000 cycles on random input and random offers, and fails if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset.
 
 The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit or overwrite a set's second copy with its first. The bench runs on seeds 7, 11 and 23 and checks the cases below.
 
@@ -276,6 +278,7 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    set due after nine packets                  set cadence
    trigger held behind a due set               slot priority
    urgent set ignored                          slot priority
+   transmit buffer without reset               four-state reset check
    ==========================================  ===============================================
 
 .. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)

@@ -25,6 +25,11 @@ phy-smoke:
 	@$(VVP) -n $(PHY_BUILD)/code > $(PHY_BUILD)/code.log || { cat $(PHY_BUILD)/code.log; exit 1; }
 	@grep -q '^PASS' $(PHY_BUILD)/code.log || { cat $(PHY_BUILD)/code.log; exit 1; }
 	@grep '^phy-code\|^PASS' $(PHY_BUILD)/code.log
+	@echo "phy-smoke: four-state reset check"
+	@$(IVERILOG) -g2012 -o $(PHY_BUILD)/reset tb/unit/phy/tb_phy_reset.v $(PHY_RTL)
+	@$(VVP) -n $(PHY_BUILD)/reset > $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
+	@grep -q '^PASS' $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
+	@grep '^PASS' $(PHY_BUILD)/reset.log
 	@echo "phy-smoke: building the bench with Verilator"
 	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
 	    -Mdir $(PHY_BUILD)/bench -o tb_lane_phy $(PHY_TB) $(PHY_RTL) > $(PHY_BUILD)/bench_build.log 2>&1 || \
@@ -67,7 +72,8 @@ PHY_MUTANTS := \
     "phy_rx_slot.v@wire copy_match = (byte_late == ~data[39:32]);@wire copy_match = 1'b1;@no inverted-copy check" \
     "phy_tx.v@set_due = packets_since_set >= 4'd8;@set_due = packets_since_set >= 4'd9;@set cadence of nine" \
     "phy_tx.v@((set_due || tx_os_urgent) && !trigger_waiting)@(set_due || tx_os_urgent)@trigger behind a due set" \
-    "phy_tx.v@((set_due || tx_os_urgent) && @((set_due) && @urgent set ignored"
+    "phy_tx.v@((set_due || tx_os_urgent) && @((set_due) && @urgent set ignored" \
+    "phy_tx.v@            buffer <= 14'd0;@@transmit buffer without reset"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants
@@ -88,6 +94,11 @@ phy-mutants:
 	        $$directory/rtl/phy_encode_disparity.v $$directory/rtl/phy_decoder.v $$directory/rtl/phy_crc8.v; \
 	    $(VVP) -n $$directory/code > $$directory/code.log 2>&1 || true; \
 	    grep -q '^PASS' $$directory/code.log || caught="code tables"; \
+	    if [ -z "$$caught" ]; then \
+	        $(IVERILOG) -g2012 -o $$directory/reset tb/unit/phy/tb_phy_reset.v $$directory/rtl/*.v; \
+	        $(VVP) -n $$directory/reset > $$directory/reset.log 2>&1 || true; \
+	        grep -q '^PASS' $$directory/reset.log || caught="four-state reset check"; \
+	    fi; \
 	    if [ -z "$$caught" ]; then \
 	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
 	            -Mdir $$directory/bench -o tb_lane_phy $(PHY_TB) $$directory/rtl/*.v > $$directory/build.log 2>&1 || \

@@ -122,8 +122,7 @@ module phy_lock #(
             align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
 
     // Derive the centre, the reachable edges and the walk target, registered, so decisions wait three cycles
-    // after the edges move.
-    // The centre is kept within taps -16 to 95 and placed within 16 to 95.
+    // after the edges move. The centre is kept within taps -16 to 95 and placed within 16 to 95.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [9:0] edge_sum = edge_low + edge_high;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -139,18 +138,6 @@ module phy_lock #(
     reg [1:0] edge_hold;
     wire      edges_moved = edge_hold != 2'd0;
 
-    always @(posedge clk) begin
-        centre_tap <= centre[8] ? 7'd0 : centre[6:0];
-        centre_over <= !centre[8] && (centre[7] || (centre[6] && centre[5]));
-        centre_under <= centre[8] && (centre[7:4] != 4'b1111);
-        centre_placed <= !centre[8] && !centre[7] && !(centre[6] && centre[5]) && (centre[6:4] != 3'd0);
-        high_reachable <= !edge_high[8] && !edge_high[7] && (edge_high[6:2] != 5'd0 || edge_high[1:0] == 2'd3) &&
-                          (edge_high[6:0] != 7'd127);
-        low_reachable <= !edge_low[8] && (edge_low[7:0] != 8'd0);
-        walk_base <= (centre_under || probe_high ? edge_high[6:0] : edge_low[6:0]) + walk_offset;
-        sweep_steps <= edge_low[6:0] - edge_high[6:0] + 7'd84;
-    end
-
     wire probe_high = high_reachable && (side_high || !low_reachable);
 
     // Walk to two or three taps inside the probed edge, or for a downward wrap two taps inside the high edge
@@ -163,6 +150,18 @@ module phy_lock #(
             walk_offset = beyond_high ? -7'd2 : -7'd3;
         else
             walk_offset = beyond_low ? 7'd2 : 7'd3;
+    end
+
+    always @(posedge clk) begin
+        centre_tap <= centre[8] ? 7'd0 : centre[6:0];
+        centre_over <= !centre[8] && (centre[7] || (centre[6] && centre[5]));
+        centre_under <= centre[8] && (centre[7:4] != 4'b1111);
+        centre_placed <= !centre[8] && !centre[7] && !(centre[6] && centre[5]) && (centre[6:4] != 3'd0);
+        high_reachable <= !edge_high[8] && !edge_high[7] && (edge_high[6:2] != 5'd0 || edge_high[1:0] == 2'd3) &&
+                          (edge_high[6:0] != 7'd127);
+        low_reachable <= !edge_low[8] && (edge_low[7:0] != 8'd0);
+        walk_base <= (centre_under || probe_high ? edge_high[6:0] : edge_low[6:0]) + walk_offset;
+        sweep_steps <= edge_low[6:0] - edge_high[6:0] + 7'd84;
     end
 
     // Walk one tap every third cycle toward the target
@@ -214,6 +213,7 @@ module phy_lock #(
     // Issue a step, never in two cycles running and never past the end of the range. The limit flag is
     // registered first, which is safe because the tap count already keeps steps within 0 to 127.
     reg at_limit;
+    reg step_late;
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             at_limit <= 1'b0;
@@ -225,7 +225,6 @@ module phy_lock #(
     wire step_now = step_request && !step_blocked;
 
     // Walk one step in three cycles, so that the late tap count and comparison are fresh at each step
-    reg step_late;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_step <= 1'b0;

@@ -1,0 +1,60 @@
+// Lane PHY reset check in four-state simulation
+
+`timescale 1ns / 1ps
+
+module tb_phy_reset;
+
+    reg         clk = 1'b0;
+    reg         rst_n = 1'b1;
+    reg  [3:0]  rx_bits = 4'd0;
+    reg         tx_pkt_valid = 1'b0;
+    reg  [79:0] tx_pkt = 80'd0;
+    reg         tx_os_urgent = 1'b0;
+    wire [3:0]  tx_bits;
+    wire        delay_step, delay_up, delay_reset;
+    wire        tx_pkt_take, tx_os_take, rx_pkt_valid, rx_os_valid, rx_error, rx_locked;
+    wire [79:0] rx_pkt;
+    wire [7:0]  rx_os_type;
+    wire [31:0] rx_os_data;
+    wire [6:0]  rx_tap;
+
+    always #4 clk = !clk;
+
+    lane_phy phy (
+        .clk(clk), .rst_n(rst_n), .rx_bits(rx_bits), .tx_bits(tx_bits),
+        .delay_step(delay_step), .delay_up(delay_up), .delay_reset(delay_reset), .delay_limit(1'b0),
+        .tx_pkt_valid(tx_pkt_valid), .tx_pkt(tx_pkt), .tx_pkt_take(tx_pkt_take),
+        .tx_os_type(8'h3C), .tx_os_data(32'h0), .tx_os_urgent(tx_os_urgent), .tx_os_take(tx_os_take),
+        .rx_pkt_valid(rx_pkt_valid), .rx_pkt(rx_pkt), .rx_os_valid(rx_os_valid), .rx_os_type(rx_os_type),
+        .rx_os_data(rx_os_data), .rx_error(rx_error), .rx_locked(rx_locked), .rx_tap(rx_tap));
+
+    wire [23:0] controls = {tx_bits, delay_step, delay_up, delay_reset, tx_pkt_take, tx_os_take, rx_pkt_valid,
+                            rx_os_valid, rx_error, rx_locked, rx_tap, 3'd0};
+
+    integer cycle, unknown = 0, seed = 3;
+
+    // Hold reset for a few cycles from power-up, then run on random input and a random offer
+    initial begin
+        #1 rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #1 rst_n = 1'b1;
+        for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
+            @(negedge clk);
+            if (^controls === 1'bx) begin
+                if (unknown < 5)
+                    $display("phy-reset: unknown control output %b at cycle %0d after reset", controls, cycle);
+                unknown = unknown + 1;
+            end
+            rx_bits = $random(seed);
+            tx_pkt_valid = $random(seed);
+            tx_pkt = {$random(seed), $random(seed), $random(seed)};
+            tx_os_urgent = ($random(seed) & 7) == 0;
+        end
+        if (unknown == 0)
+            $display("PASS lane_phy four-state reset check, 3000 cycles");
+        else
+            $display("FAILED lane_phy four-state reset check: %0d cycles with unknown controls", unknown);
+        $finish;
+    end
+
+endmodule
