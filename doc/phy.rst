@@ -286,13 +286,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              192.2, 168.0, 184.3, 191.7 MHz (target 167)
-   LUT4 before packing             1044 (916 logic, 128 in carry chains)
-   logic cells after packing       1106 (TRELLIS_COMB)
+   Fmax, seeds 1 to 4              198.1, 184.7, 186.8, 171.7 MHz (target 167)
+   LUT4 before packing             1035 (907 logic, 128 in carry chains)
+   logic cells after packing       1097 (TRELLIS_COMB)
    flip-flops                      636
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,572 LUT4, or 14,378 logic cells after packing, which is 0.5% over the budget if you read it as packed cells.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,455 LUT4, or 14,261 logic cells after packing, both within the budget.
 
 Limits
 ------

@@ -22,26 +22,27 @@ The first run reached 105.11 MHz with 1067 LUT4 and 160 CCU2C. The worst paths w
 | shift by two bits in the transmit gearbox | 164.47 MHz FAIL | 1060 | comma position through fill into symbol register |
 | fill after the comma registered | 184.95 MHz | 1063 | walk comparison into tracker state enable |
 | one walk-target adder, bit-level counters, one tap adder fed by the step decision | 185.25 MHz | 1032 | step decision into tap adder (seed 4: 165.62 MHz FAIL) |
-| tap counted a cycle late from the registered step, walks every third cycle (committed) | 192.20 MHz | 1044 | lock state into eye-scan counter enable |
+| tap counted a cycle late from the registered step, walks every third cycle | 192.20 MHz | 1044 | lock state into eye-scan counter enable |
+| signals declared before use, same logic (committed) | 198.14 MHz | 1035 | walk comparison into tracker state enable |
 
 Final figures from the committed RTL:
 
 ```
-Info:     Total LUT4s:      1044/83640     1%
-Info:         logic LUTs:    916/83640     1%
+Info:     Total LUT4s:      1035/83640     1%
+Info:         logic LUTs:    907/83640     1%
 Info:         carry LUTs:    128/83640     0%
 Info: 	          TRELLIS_FF:     636/  83640     0%
-Info: 	        TRELLIS_COMB:    1106/  83640     1%
-Info: Max frequency for clock 'clk': 192.20 MHz (PASS at 167.00 MHz)
+Info: 	        TRELLIS_COMB:    1097/  83640     1%
+Info: Max frequency for clock 'clk': 198.14 MHz (PASS at 167.00 MHz)
 ```
 
 | Seed | Fmax |
 |---|---|
-| 1 | 192.20 MHz |
-| 2 | 168.04 MHz |
-| 3 | 184.33 MHz |
-| 4 | 191.68 MHz |
+| 1 | 198.14 MHz |
+| 2 | 184.74 MHz |
+| 3 | 186.78 MHz |
+| 4 | 171.67 MHz |
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1044 LUT4 before packing (13,572 for thirteen) and 1106 logic cells after packing (TRELLIS_COMB, 14,378 for thirteen), which is 0.5% over the budget if the budget is read as packed cells. The difference is cells that nextpnr adds while packing, which this run did not break down. Seed 2 leaves only 0.6% timing margin, and its worst path is the tracker's state decode.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1035 LUT4 before packing (13,455 for thirteen) and 1097 logic cells after packing (TRELLIS_COMB, 14,261 for thirteen), so it is within the budget by either count, with 0.3% to spare on packed cells. Moving three declarations ahead of their use changed yosys's result by 9 LUT4 with the same logic, which shows how much of the last percent is noise. Seed 4 leaves 2.8% timing margin, and the worst paths are in the tracker's state decode.
 
 The unit was not placed with the rest of the design, and the input and output ports are unconstrained in out-of-context mode, so paths to and from the link layer and the I/O cells are not timed here. The takes are decoded in the same cycle from the link layer's offer, so that path runs through both units and must be timed in the full build. Hold was left to nextpnr's own checks.
