@@ -131,7 +131,7 @@ The second copy lasts 50 bits (12.5 cycles), and a step may come at most every s
 
 An edge that lies outside taps 0 to 127 (or 1 for the low edge, 126 for the high edge) cannot be probed. It then moves together with the other edge, which keeps the measured width.
 
-The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. These rates are derived, not measured. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
+The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. A bench copy run by hand at 0.04 and 0.05 taps per µs on seeds 7 and 11 also passed, while at 0.08 taps per µs the downward drift lost lock, so the design rate has little margin. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
 
 Delay wraps
 ~~~~~~~~~~~
