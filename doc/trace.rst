@@ -46,7 +46,7 @@ One 32-bit counter counts the cycles of the left lane clock, 8 ns each, and wrap
 
 A right-side stamp is therefore the left count at the moment of stamping or one less. Together with each side's rounding to its own clock cycle this gives an uncertainty of two counts (16 ns) between sides. Two records from opposite sides whose timestamps differ by two counts or more are in timestamp order, and closer ones may be in either order. Records from one side are in exact order, and records with equal timestamps from one side are written in port order.
 
-A reset of the left lane domain restarts the counter at zero when the reset ends. The Gray copy keeps its last value through the reset and changes only after the reset ends. The right side sees the left reset through a two-flop synchronizer and ignores the Gray count from then until four right-side cycles after its end, so it never takes a count that is changing in several bits. Right-side records made in the two cycles before it sees the reset still carry the old count. Right-side records made in that time carry timestamp zero and the time-restart flag, and the first record of each side after it carries the flag too. A reset of the right lane domain does not touch the time base. The right side's records resume with correct timestamps once its ports are up again.
+A reset of the left lane domain restarts the counter at zero when the reset ends. The Gray copy keeps its last value through the reset and changes only after the reset ends. The right side sees the left reset through a two-flop synchronizer and ignores the Gray count from then until four right-side cycles after its end, so it never takes a count that is changing in several bits. Right-side records made in that time carry timestamp zero and the time-restart flag, and the first record of each side after it carries the flag too. Right-side records made in the two cycles before the right side sees the reset still carry the old count. A reset of the right lane domain does not touch the time base. The right side's records resume with correct timestamps once its ports are up again.
 
 Capture
 -------
