@@ -93,7 +93,7 @@ def select_cases(length, names):
 
 
 # Run one case and return (passed, reason, simulated_us, wall_seconds).
-def run_case(binary, path, scenario, work, timeout):
+def run_case(binary, path, scenario, work, timeout, settle_ns=0):
     name = scenario.get("name", os.path.basename(path)[:-5])
     case_dir = os.path.join(work, name)
     os.makedirs(case_dir, exist_ok=True)
@@ -114,6 +114,18 @@ def run_case(binary, path, scenario, work, timeout):
                     return False, "hub setting the testbench cannot apply: " + line.strip(), 0, 0
             if len(fields) >= 3 and fields[1] == "hub" and fields[2] == "end":
                 end_ns = int(fields[0])
+
+    # Delay every event but the settings by the settle time, so the lanes can lock first.
+    if settle_ns:
+        shifted = os.path.join(case_dir, "stim_settled.txt")
+        with open(stimulus) as source, open(shifted, "w") as target:
+            for line in source:
+                fields = line.split()
+                if len(fields) >= 3 and not line.startswith("#") and fields[2] != "config":
+                    fields[0] = str(int(fields[0]) + settle_ns)
+                target.write(" ".join(fields) + "\n")
+        stimulus = shifted
+        end_ns += settle_ns
 
     # simulation
     started = time.time()
@@ -143,7 +155,9 @@ def run_case(binary, path, scenario, work, timeout):
     for line in output:
         if line.startswith("OBS "):
             fields = line[4:].strip()
-            observed.append((int(fields.split()[0]), len(observed), fields))
+            parts = fields.split(" ", 1)
+            moment = max(0, int(parts[0]) - settle_ns)
+            observed.append((moment, len(observed), "%d %s" % (moment, parts[1])))
         elif line.startswith("ERROR"):
             errors.append(line.strip())
         elif line.startswith("PROGRESS"):
@@ -178,6 +192,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=0, help="wall seconds per case")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--settle-us", type=int, default=0,
+                        help="diagnosis only: delay the stimulus so the lanes lock first, and move the log back")
     arguments = parser.parse_args()
     timeout = arguments.timeout or (1800 if arguments.length == "short" else 4 * 3600)
     work = os.path.abspath(arguments.build)
@@ -207,7 +223,7 @@ def main():
     for index, (path, scenario) in enumerate(cases):
         name = scenario.get("name")
         log("tb: case %d of %d: %s" % (index + 1, len(cases), name))
-        good, reason, simulated_us, wall = run_case(binary, path, scenario, work, timeout)
+        good, reason, simulated_us, wall = run_case(binary, path, scenario, work, timeout, arguments.settle_us * 1000)
         speed = simulated_us / wall if wall > 0 else 0
         log("%s %s: %s (%.0f us simulated in %.0f s, %.1f us/s)" % ("PASS" if good else "FAIL", name, reason,
                                                                      simulated_us, wall, speed))
