@@ -120,7 +120,7 @@ Trigger channel (0)
 Readout channel (1)
 ~~~~~~~~~~~~~~~~~~~
 
-The readout request goes down as HDR (target 0xFFFF, number = trigger number, and the length field replaced by the readout type [31:24] and zero [23:16]) followed by TRM. It carries no DAT packets. Each front end answers with one transfer: HDR (source = its address, length = its DAT count, number = trigger number), the DAT packets, and TRM. The link layer cuts this channel into blocks of at most 128 packets (1 KB of payload) and closes each block with an EOB. The hub answers the uplink with a two-packet status transfer once the sub-event is built: HDR, then TRM with the missing-port mask in place of the checksum.
+The readout request goes down as HDR (target 0xFFFF, number = trigger number, and the length field replaced by the readout type [31:24] and zero [23:16]) followed by TRM. It carries no DAT packets. Each front end answers with one transfer: HDR (source = its address, length = its DAT count, number = trigger number), the DAT packets, and TRM. The link layer cuts this channel into blocks of at most 128 packets (1 KB of payload) and closes each block with an EOB. A sender sends a block only after an ACK. Every session therefore starts with one credit ACK from the receiver, sent once its readout queue has room for a whole block, and after that each ACK answers one EOB. The hub answers the uplink with a two-packet status transfer once the sub-event is built: HDR, then TRM with the missing-port mask in place of the checksum.
 
 .. table:: EOB and ACK payload
 
