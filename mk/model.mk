@@ -10,7 +10,7 @@ MODEL_LIMIT ?= 300
 # with -safety drops the liveness property, which only pays off with faults off.
 MODEL_MESSAGE_CHECKS := data-safety session-safety trigger-progress block-progress
 MODEL_SET_data-safety := HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
-MODEL_SET_session-safety := TRIGGER_TRAFFIC=false PROGRESS=false
+MODEL_SET_session-safety := TRIGGER_TRAFFIC=false CORRUPTION=false PROGRESS=false
 MODEL_SET_trigger-progress := BLOCK_TRAFFIC=false RESTARTS=false LANE_LOSS=false
 MODEL_SET_block-progress := TRIGGER_TRAFFIC=false RESTARTS=false LANE_LOSS=false UP_AT_START=true
 

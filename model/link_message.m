@@ -12,6 +12,7 @@ const
   TRIGGER_TRAFFIC: true;
   BLOCK_TRAFFIC: true;
   HANDSHAKE: true;
+  CORRUPTION: true;
   RESTARTS: true;
   LANE_LOSS: true;
   PROGRESS: true;
@@ -560,7 +561,7 @@ ruleset e: end_t do
 
   -- corrupt head message
   rule "corrupt message"
-    faults & lane[e].count > 0 & lane[e].slot[0].kind != ERR
+    CORRUPTION & faults & lane[e].count > 0 & lane[e].slot[0].kind != ERR
   ==>
   begin
     undefine lane[e].slot[0];

@@ -34,6 +34,7 @@ var
   read: tag_t;
   offer: tag_t;
   rsm_pending: boolean;
+  room: array [chan_t] of boolean;
 
   -- reference state
   expect: array [chan_t] of seq_t;
@@ -76,8 +77,7 @@ end;
 
 function offer_live(): boolean;
 begin
-  return offer.valid & !rsm_pending & offer.seq = pointer[offer.chan].next
-         & pending(offer.chan);
+  return offer.valid & !rsm_pending;
 end;
 
 function stored_data(c: chan_t; s: seq_t): data_t;
@@ -97,6 +97,7 @@ begin
     pointer[c].generated := 0;
     expect[c] := 0;
     sent[c] := 0;
+    room[c] := true;
   end;
   undefine read;
   read.valid := false;
@@ -132,6 +133,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     c: chan_t;
     s: seq_t;
     hold: boolean;
+    ready: boolean;
   begin
     point[0] := point0;
     point[1] := point1;
@@ -183,12 +185,12 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     -- pick the queue to load, trigger first
     load := false;
     for c: chan_t do
-      if !load & queue[c] & distance(pointer[c].oldest, pointer[c].write) < WINDOW then
+      if !load & queue[c] & room[c] then
         load := true;
         load_chan := c;
       end;
     end;
-    bypass := load & load_chan = 0 & !pending(0);
+    bypass := load & load_chan = 0 & !pending(0) & event != 2;
 
     -- select the offer
     next_read.valid := false;
@@ -199,32 +201,35 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     if take then
       next_offer.valid := false;
     end;
-    if bypass then
+    c := wanted();
+    s := pointer[c].next;
+    hold := offer.valid & !take & offer.chan = c;
+    ready := read.valid & !take & read.chan = c & read.seq = s;
+    if event = 2 then
+      next_offer.valid := false;
+    elsif bypass then
       next_offer.valid := true;
       next_offer.chan := 0;
       next_offer.seq := pointer[0].write;
       next_offer.data := queue_data[0];
-    elsif any_pending() then
-      c := wanted();
-      s := pointer[c].next;
-      hold := offer.valid & !take & offer.chan = c & offer.seq = s;
-      if !hold then
-        if read.valid & read.chan = c & read.seq = s then
-          next_offer := read;
-        else
-          next_offer.valid := false;
-          next_read.valid := true;
-          next_read.chan := c;
-          next_read.seq := s;
-          if load & load_chan = c & pointer[c].write = s then
-            undefine next_read.data;
-          else
-            next_read.data := ram[c][s];
-          end;
-        end;
-      end;
+    elsif event = 1 then
+      next_offer.valid := false;
+    elsif any_pending() & hold then
+      next_offer := offer;
+    elsif ready then
+      next_offer := read;
     else
       next_offer.valid := false;
+    end;
+    if !bypass & any_pending() & !hold & !ready then
+      next_read.valid := true;
+      next_read.chan := c;
+      next_read.seq := s;
+      if load & load_chan = c & pointer[c].write = s then
+        undefine next_read.data;
+      else
+        next_read.data := ram[c][s];
+      end;
     end;
     if !next_offer.valid then
       undefine next_offer.chan;
@@ -261,6 +266,11 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
         undefine ram[c][s];
         s := plus(s, 1);
       end;
+    end;
+
+    -- register the window check one packet early
+    for c: chan_t do
+      room[c] := distance(pointer[c].oldest, pointer[c].write) < WINDOW - 1;
     end;
 
     pointer := next_pointer;

@@ -72,15 +72,34 @@ module link_layer #(
     reg        rtr_due;
     reg  [TIMER_WIDTH-1:0] repeat_count;
 
-    // received ordered sets
-    wire       set_idl = rx_os_valid && rx_os_type == SET_IDL;
-    wire       set_rtr = rx_os_valid && rx_os_type == SET_RTR;
-    wire       set_rsm = rx_os_valid && rx_os_type == SET_RSM;
-    wire       set_stu = rx_os_valid && rx_os_type == SET_STU;
-    wire [7:0] peer_session = rx_os_data[31:24];
-    wire [7:0] peer_held    = rx_os_data[23:16];
-    wire       peer_valid   = rx_os_data[8];
-    wire       peer_ready   = rx_os_data[9];
+    // register received ordered sets
+    reg        set_idl;
+    reg        set_rtr;
+    reg        set_rsm;
+    reg        set_stu;
+    reg [31:0] set_data;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            set_idl <= 1'b0;
+            set_rtr <= 1'b0;
+            set_rsm <= 1'b0;
+            set_stu <= 1'b0;
+            set_data <= 32'd0;
+        end else begin
+            set_idl <= rx_os_valid && rx_os_type == SET_IDL;
+            set_rtr <= rx_os_valid && rx_os_type == SET_RTR;
+            set_rsm <= rx_os_valid && rx_os_type == SET_RSM;
+            set_stu <= rx_os_valid && rx_os_type == SET_STU;
+            if (rx_os_valid)
+                set_data <= rx_os_data;
+        end
+    end
+
+    wire [7:0] peer_session = set_data[31:24];
+    wire [7:0] peer_held    = set_data[23:16];
+    wire       peer_valid   = set_data[8];
+    wire       peer_ready   = set_data[9];
 
     wire stu_agrees = peer_valid && peer_ready && valid && held == peer_session && peer_held == session;
     wire stu_in_up  = set_stu && up;
@@ -124,9 +143,9 @@ module link_layer #(
         .queue_ready        (transmit_queue_ready),
         .queue_data         (transmit_queue_data),
         .ack_valid          (set_idl && link_up),
-        .ack_point          (rx_os_data[31:8]),
+        .ack_point          (set_data[31:8]),
         .rewind_valid       (set_rtr && link_up),
-        .rewind_point       (rx_os_data[31:8]),
+        .rewind_point       (set_data[31:8]),
         .resume             (resume),
         .block_ack_request  (block_ack_request),
         .block_ack_loaded   (block_ack_loaded),
@@ -161,7 +180,7 @@ module link_layer #(
 
     // channel queues
     wire [READOUT_DEPTH_LOG2:0] readout_level;
-    wire [7:0] unused_set_data = rx_os_data[7:0];
+    wire [7:0] unused_set_data = set_data[7:0];
 
     genvar c;
     generate

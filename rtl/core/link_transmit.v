@@ -45,16 +45,29 @@ module link_transmit #(
     reg  [7:0] write  [0:2];
 
     reg  [2:0] pending;
-    reg  [2:0] room;
     reg  [2:0] unacked;
-    reg  [7:0] stored;
     always @(*) begin
         for (c = 0; c < 3; c = c + 1) begin
-            stored     = write[c] - oldest[c];
             pending[c] = next[c] != write[c];
-            room[c]    = stored < WINDOW[7:0];
             unacked[c] = oldest[c] != write[c];
         end
+    end
+
+    // Register the window check one packet early to shorten the load path.
+    // At most one packet is stored per cycle, so the window still holds.
+    reg  [2:0] room;
+    reg  [7:0] stored [0:2];
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1)
+            stored[c] = write[c] - oldest[c];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            room <= 3'b111;
+        else
+            for (c = 0; c < 3; c = c + 1)
+                room[c] <= clear || stored[c] < WINDOW[7:0] - 8'd1;
     end
 
     // block state
@@ -109,9 +122,15 @@ module link_transmit #(
 
     assign block_ack_loaded = load_block_ack;
 
+    // Drop the offer whenever an acknowledgment or a rewind may move a
+    // pointer, so a valid offer always holds the next packet of its channel.
+    wire rewind_event;
+    wire ack_event;
+
     // Send a trigger straight from its queue when the trigger channel has
-    // nothing older to send, so it never waits for a buffer read.
-    wire bypass = load && load_chan == 2'd0 && !pending[0];
+    // nothing older to send, so it never waits for a buffer read. An
+    // acknowledgment cannot move the pointer of a channel with nothing to send.
+    wire bypass = load && load_chan == 2'd0 && !pending[0] && !rewind_event;
 
     // retransmit buffer
     reg         read_valid;
@@ -142,8 +161,7 @@ module link_transmit #(
     reg  [7:0]  offer_seq;
     reg  [67:0] offer_data;
 
-    wire offer_live = offer_valid && offer_seq == next[offer_chan] && pending[offer_chan];
-    assign tx_pkt_valid = link_up && !rsm_pending && offer_live;
+    assign tx_pkt_valid = link_up && !rsm_pending && offer_valid;
     assign tx_pkt = {offer_data[67:64], 2'b00, offer_chan, offer_seq, offer_data[63:0]};
     wire take = tx_pkt_valid && tx_pkt_take;
 
@@ -157,8 +175,8 @@ module link_transmit #(
             wanted = 2'd2;
     end
 
-    wire hold  = offer_valid && !take && offer_chan == wanted && offer_seq == next[wanted];
-    wire ready = read_valid && read_chan == wanted && read_seq == next[wanted];
+    wire hold  = offer_valid && !take && offer_chan == wanted;
+    wire ready = read_valid && !take && read_chan == wanted && read_seq == next[wanted];
 
     always @(*) begin
         read_issue = 1'b0;
@@ -183,20 +201,22 @@ module link_transmit #(
             read_seq <= read_issue_seq;
 
             // update the offer
-            if (clear) begin
+            if (clear || rewind_event) begin
                 offer_valid <= 1'b0;
             end else if (bypass) begin
                 offer_valid <= 1'b1;
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
                 offer_data <= load_data;
-            end else if (pending != 3'b000) begin
-                if (!hold) begin
-                    offer_valid <= ready;
-                    offer_chan <= read_chan;
-                    offer_seq <= read_seq;
-                    offer_data <= read_data[67:0];
-                end
+            end else if (ack_event) begin
+                offer_valid <= 1'b0;
+            end else if (pending != 3'b000 && hold) begin
+                offer_valid <= 1'b1;
+            end else if (ready) begin
+                offer_valid <= 1'b1;
+                offer_chan <= read_chan;
+                offer_seq <= read_seq;
+                offer_data <= read_data[67:0];
             end else begin
                 offer_valid <= 1'b0;
             end
@@ -219,6 +239,8 @@ module link_transmit #(
     reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count;
     reg                               progress;
     wire timeout = link_up && !rsm_pending && unacked != 3'b000 && &timeout_count;
+    assign rewind_event = rewind_accept || resume || timeout;
+    assign ack_event = ack_valid && ack_inside != 3'b000;
 
     always @(*) begin
         progress = 1'b0;

@@ -1,0 +1,220 @@
+Link layer
+==========
+
+``link_layer`` carries one port's three virtual channels over its lane. It numbers every packet it sends, keeps each one in a retransmit buffer until the far end acknowledges it, and replays from the first packet the far end is missing. The readout channel is cut into blocks, and the sender waits for the far end's acknowledgment of each block before it starts the next. A start-up exchange decides whether a link that comes back resumes where it stopped or starts a new session. The lane side runs on the lane clock of its side (125 MHz, 8 ns) and the core side on ``core_clk``. The ports are listed in :doc:`units`, and the bit layouts of packets and ordered sets in :doc:`formats`.
+
+.. table:: Source files in rtl/core
+
+   =================  ==================================================================
+   File               Contents
+   =================  ==================================================================
+   link_layer.v       start-up exchange, ordered-set choice, timers, channel queues,
+                      block credit, core-side status
+   link_transmit.v    sequence pointers, retransmit buffer, packet offer, EOB and ACK
+                      insertion, acknowledgment time-out
+   link_receive.v     sequence check, error handling, readout block assembly and EOB check
+   =================  ==================================================================
+
+.. table:: Parameters
+
+   ==================  =======  ===============================================================
+   Parameter           Default  Meaning
+   ==================  =======  ===============================================================
+   READOUT_DEPTH_LOG2  9        readout receive queue of 2^n packets, at least 8 (two blocks)
+   TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of the
+                                acknowledgment time-out (4.096 us)
+   ==================  =======  ===============================================================
+
+Channels and sequence numbers
+-----------------------------
+
+Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and only while fewer than 32 packets of its channel are stored.
+
+The retransmit buffer is one ``lib_sram_sdp`` of 256 words of 72 bits (one block RAM), which holds ``{4'b0, type, payload}``. It is split into four regions of 64 words, one per channel, and region 3 is reserved for the fourth channel. A packet is stored at address ``{channel[1:0], seq[5:0]}``. The region is twice the window, so a stored packet is never overwritten before it is acknowledged.
+
+The receiver keeps the next expected sequence number of each channel and takes a packet only when its sequence number equals it. The difference d = (seq - expected) mod 256 decides what happens to every other packet.
+
+.. table:: Received packet with a good CRC, link up
+
+   ==============================  ===========================================================
+   Case                            Action
+   ==============================  ===========================================================
+   receiver dropping               discarded
+   d = 0, queue has room           taken, expected number incremented
+   d = 0, channel queue full       discarded without incrementing; the far end replays it
+                                   after its acknowledgment time-out (channels 0 and 2 only,
+                                   because the block credit keeps room on channel 1)
+   d = 0, reserved type, or EOB    discarded, expected number incremented
+   or ACK outside channel 1
+   1 <= d <= 31 (a gap)            discarded, receiver starts dropping and sends RTR
+   d >= 32 (a duplicate)           discarded silently
+   channel field 3 to 15           discarded
+   ==============================  ===========================================================
+
+A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
+
+Sending order
+-------------
+
+The transmitter offers one packet to the PHY in every cycle, and the PHY takes it or sends an ordered set at the next slot start. The offered packet is the next packet of the highest-priority channel that has one to send: trigger, then readout, then slow control. The same order holds during a replay, so a trigger never waits behind a replay of another channel.
+
+The offer is a register filled from a retransmit-buffer read, which takes one cycle. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
+
+The offer register is cleared in every cycle in which an acknowledgment or a rewind arrives, and it is refilled from the buffer with the current pointers two cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
+
+The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
+
+.. table:: Ordered set offered by the link layer
+
+   ==================================  =====  ============================================  ======
+   State                               Set    D0 to D3                                      Urgent
+   ==================================  =====  ============================================  ======
+   link not up                         STU    session, held peer session, flags, 0          no
+   RSM pending                         RSM    replay point of channels 0, 1, 2, and 0       yes
+   receiver dropping and RTR due       RTR    next expected of channels 0, 1, 2, and 0      yes
+   otherwise                           IDL    next expected of channels 0, 1, 2, and 0      no
+   ==================================  =====  ============================================  ======
+
+Acknowledgment
+--------------
+
+Every IDL acknowledges, per channel, every packet before the next expected number it carries. The transmitter takes a channel's value only when it lies inside the window, from the oldest unacknowledged packet up to the write pointer. It then frees the packets before it and, when the next packet to send lies behind it, moves that pointer up to it. A value outside the window is ignored, because it can only be a stale or damaged copy. Received ordered sets are registered for one cycle before they act.
+
+Retransmit request and resend marker
+------------------------------------
+
+The receiver starts dropping on a slot that the PHY discards (``rx_error``) and on a packet that leaves a gap. It sends an RTR with its next expected numbers as the next ordered set and then discards every packet until an RSM arrives. Because an RTR or its RSM can be lost, it repeats the RTR every 512 lane cycles (4.096 us) while it is still dropping.
+
+The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It then frees the packets before each value, sets each channel's next packet to that value, and offers the RSM with the same values. It sends no packet until the PHY has taken the RSM, and then replays each channel from its point in priority order.
+
+A transmitter with unacknowledged packets that sees no acknowledgment move for 512 lane cycles rewinds every channel to its oldest unacknowledged packet and sends an RSM with those points. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
+
+Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. The 4.096 us timers therefore cover cables of up to 700 ns (about 140 m) each way.
+
+.. table:: Longest acknowledgment round trip
+
+   ============================================================  =========
+   Step                                                          Time
+   ============================================================  =========
+   packet sent whole                                             220 ns
+   far-end PHY receive and link layer                            72 ns
+   wait for the far end's next ordered-set slot, at most         1980 ns
+   IDL sent whole, after the far-end PHY transmit                276 ns
+   PHY receive, ordered-set register and pointer update          72 ns
+   total, plus the cable delay in each direction                 2620 ns
+   ============================================================  =========
+
+Block handshake
+---------------
+
+The readout channel is cut into blocks. The transmitter inserts an EOB after the 128th packet of a block or after a TRM, whichever comes first, and then loads no further readout packet until the far end's ACK arrives. The EOB carries the block number, the packet count and the sum of the 32-bit halves of the block's payloads, as given in :doc:`formats`. EOB and ACK take sequence numbers on channel 1 and are retransmitted like any other packet. An ACK may be inserted between the packets of a block that this end sends, and it never counts as part of that block.
+
+The receiver owes one ACK for every EOB it takes and one at the start of every session. It sends an owed ACK only while its readout queue has room for a whole block (at most 2^READOUT_DEPTH_LOG2 - 128 entries used). A sender therefore starts each session waiting for an ACK, and a block always finds room for all of its packets. An empty queue of 512 packets acknowledges the first three blocks at once and the fourth only after the core has taken 128 packets.
+
+The receiver holds the latest packet of a block back until the next packet or the EOB arrives. The last packet of a block enters the readout queue with ``core_rx_block_end`` set, and with ``core_rx_block_bad`` set when the EOB's checksum or count differs from the block as received. A bad block is still acknowledged and kept. The sub-event builder flags the port for it. ``core_rx_block_bad`` is valid only together with ``core_rx_block_end``.
+
+.. table:: Readout receive queue entry (lib_fifo_dc, 72 bits, block RAM)
+
+   ======  ==================================================
+   Bits    Contents
+   ======  ==================================================
+   71:70   zero
+   69      block bad, on the last packet of the block
+   68      block end, on the last packet of the block
+   67:0    packet, type and payload
+   ======  ==================================================
+
+Start-up exchange
+-----------------
+
+The link layer is down after reset and whenever ``rx_locked`` is low. While it is down it offers no packet, so the PHY sends its STU in every slot. The STU carries the end's own session number (D0), the peer session for which it holds sequence state (D1, zero when it holds none) and two flags in D2: bit 0 (valid) says that it holds state, and bit 1 (ready) says that the last STU it received agreed with it. A received STU agrees when it says valid, its session equals the held one and its held session equals the receiver's own.
+
+An end takes its session number from a free-running lane-cycle counter when its receiver first locks after a reset. Every end must use a new session number after every restart, because the exchange tells a kept session from a new one by the number alone.
+
+.. table:: Received STU
+
+   =====================================================  ==============================================
+   Condition                                              Action
+   =====================================================  ==============================================
+   end holds state, and the STU's session differs from    clear all sequence state, then hold the STU's
+   the held one, or its valid flag is 0, or its held      session (a new session)
+   session differs from the end's own
+   end holds no state                                     hold the STU's session with cleared state
+   end down, STU agrees after the above and says ready    link up
+   end up, STU agrees and says ready                      rewind every channel to its oldest packet and
+                                                          send RSM
+   end up, any other STU                                  link down, then the rows above
+   =====================================================  ==============================================
+
+An end that is down and agrees also comes up when it receives an RSM, because that is the first ordered set an end sends once it is up. When the link comes up, every channel is rewound to its oldest unacknowledged packet, an RSM with those points is sent, and the receiver stops dropping. If both ends kept their session, go-back-N resumes and nothing is lost.
+
+Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_restart`` pulses when the link comes up after a clear that followed traffic, and ``core_port_up`` follows the link state through a two-flop synchronizer. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
+
+.. table:: Other messages while the link is down
+
+   ==========================  ==========================================================
+   Message                     Action
+   ==========================  ==========================================================
+   packet, IDL, RTR            discarded, because the far end may still be up
+   RSM                         link up if the last STU agreed, discarded otherwise
+   discarded slot              ignored
+   ==========================  ==========================================================
+
+What the models check and leave out
+-----------------------------------
+
+Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the buffer with its one-cycle read, the three pointers per channel, the offer register, the trigger's direct path and the registered window check, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
+
+.. table:: Checks
+
+   ===============  ==============================================================================
+   Model            Properties
+   ===============  ==============================================================================
+   message          every packet taken in order and exactly once per channel within a session;
+                    an acknowledgment or RTR frees only packets the far end has taken; an RSM never
+                    skips a packet; the readout queue never overflows and a second block never
+                    arrives before its ACK; an ACK never arrives with no block waiting; the window
+                    is never exceeded; with faults switched off, the link comes up with every
+                    packet acknowledged from every reachable state
+   pipeline         the packets taken by the PHY on each channel are the stored packets in sequence
+                    order after every rewind, with the data stored for that number (no stale read);
+                    no packet is taken while an RSM waits; a trigger that leaves its queue with
+                    nothing older to send is offered within two cycles; every stored packet is
+                    eventually taken
+   ===============  ==============================================================================
+
+The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations.
+
+.. table:: Message model configurations
+
+   ================  =====================================================================
+   Configuration     Contents
+   ================  =====================================================================
+   data-safety       both channels as plain data, loss and damage, no block handshake,
+                     no lane loss, no restart, safety properties only
+   session-safety    readout blocks with the handshake, loss, lane loss and one restart,
+                     no damaged slots and no trigger traffic, safety properties only
+   trigger-progress  trigger traffic with loss and damage, no lane loss or restart,
+                     the progress property
+   block-progress    readout blocks with loss and damage, starting with the link up,
+                     no lane loss or restart, the progress property
+   ================  =====================================================================
+
+What the models leave out:
+
+- the real sizes (sequence numbers modulo 256, windows of 32, blocks of 128 packets, a third channel);
+- a lane that holds more than one message in each direction, and the lane timing itself. Timers are modelled as expiring only after everything in flight has arrived, which the timer values above make true;
+- session numbers that repeat, which is why every end must use a new session number after each restart;
+- more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
+- the progress property with lane loss or a restart, which the safety configurations do not check;
+- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side;
+- the EOB checksum, which the smoke testbench covers only for good blocks.
+
+The models decided these rules, which the RTL follows:
+
+- A new session starts with one owed ACK at the receiver and the sender waiting for it. Without it, a receiver that kept complete blocks across the restart could receive a block with no room for it.
+- An end that is up answers an agreeing, ready STU with a rewind to its oldest packet and an RSM, so a far end that is still down comes up. Replying with an STU instead makes two ends that are up answer each other for ever.
+- An end that is down and ready comes up on an RSM as well as on a ready STU, and an end that comes up sends the RSM before any packet.
+- An end that holds state clears it when the peer says it holds none, so an end that restarted is detected even when its session number is reused.
+- An RTR also acknowledges the packets before its points, and an RTR with any point outside the window is ignored whole.
+- The offer register is cleared on every acknowledgment and rewind instead of comparing the offer with the pointers at the PHY, which shortens the path from ``tx_pkt_take`` to the pointers.

@@ -1,0 +1,117 @@
+// Slot-level lane stand-in
+
+module link_phy_standin #(
+    parameter SLOT_CYCLES = 28
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [31:0] seed,
+    input  wire [9:0]  error_per_1024,
+    input  wire        lane_down,
+
+    input  wire        tx_pkt_valid,
+    input  wire [79:0] tx_pkt,
+    output reg         tx_pkt_take,
+    input  wire [7:0]  tx_os_type,
+    input  wire [31:0] tx_os_data,
+    input  wire        tx_os_urgent,
+    output reg         tx_os_take,
+
+    output reg         rx_pkt_valid,
+    output reg  [79:0] rx_pkt,
+    output reg         rx_os_valid,
+    output reg  [7:0]  rx_os_type,
+    output reg  [31:0] rx_os_data,
+    output reg         rx_error,
+    output reg         rx_locked
+);
+
+    integer    random_state;
+    integer    slot_count;
+    integer    since_set;
+    integer    lock_wait;
+    reg        first_slot;
+    reg        flight_valid;
+    reg        flight_packet;
+    reg [79:0] flight_pkt;
+    reg [7:0]  flight_type;
+    reg [31:0] flight_data;
+    wire       trigger = tx_pkt[75:72] == 4'd0;
+    wire       send_set = first_slot || !tx_pkt_valid || since_set >= 9 ||
+                          ((since_set >= 8 || tx_os_urgent) && !trigger);
+
+    // decide at the slot start from the offer of that cycle
+    always @(*) begin
+        tx_pkt_take = rst_n && slot_count == 0 && !send_set;
+        tx_os_take = rst_n && slot_count == 0 && send_set;
+    end
+
+    initial random_state = 0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            random_state <= seed;
+            slot_count <= 0;
+            since_set <= 0;
+            lock_wait <= 200;
+            first_slot <= 1'b1;
+            flight_valid <= 1'b0;
+            flight_packet <= 1'b0;
+            rx_pkt_valid <= 1'b0;
+            rx_os_valid <= 1'b0;
+            rx_error <= 1'b0;
+            rx_locked <= 1'b0;
+        end else begin
+            rx_pkt_valid <= 1'b0;
+            rx_os_valid <= 1'b0;
+            rx_error <= 1'b0;
+
+            // follow the far end's lock
+            if (lane_down) begin
+                rx_locked <= 1'b0;
+                lock_wait <= 200;
+            end else if (lock_wait > 0) begin
+                lock_wait <= lock_wait - 1;
+            end else begin
+                rx_locked <= 1'b1;
+            end
+
+            slot_count <= (slot_count == SLOT_CYCLES - 1) ? 0 : slot_count + 1;
+
+            if (slot_count == 0) begin
+                // deliver the previous slot
+                if (flight_valid && rx_locked && !lane_down) begin
+                    random_state = random_state * 1103515245 + 12345;
+                    if (((random_state >>> 8) & 32'h3ff) < error_per_1024) begin
+                        if (flight_packet)
+                            rx_error <= 1'b1;
+                    end else if (flight_packet) begin
+                        rx_pkt_valid <= 1'b1;
+                        rx_pkt <= flight_pkt;
+                    end else begin
+                        rx_os_valid <= 1'b1;
+                        rx_os_type <= flight_type;
+                        rx_os_data <= flight_data;
+                    end
+                end
+            end
+
+            // latch the slot in the cycle of the take
+            if (tx_pkt_take) begin
+                flight_valid <= 1'b1;
+                flight_packet <= 1'b1;
+                flight_pkt <= tx_pkt;
+                since_set <= since_set + 1;
+                first_slot <= 1'b0;
+            end else if (tx_os_take) begin
+                flight_valid <= 1'b1;
+                flight_packet <= 1'b0;
+                flight_type <= tx_os_type;
+                flight_data <= tx_os_data;
+                since_set <= 0;
+                first_slot <= 1'b0;
+            end
+        end
+    end
+
+endmodule

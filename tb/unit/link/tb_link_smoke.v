@@ -1,0 +1,337 @@
+// Link layer smoke testbench
+
+`timescale 1ns / 1ps
+
+module tb_link_smoke;
+
+    reg lane_clk = 1'b0;
+    reg core_clk = 1'b0;
+    always #4 lane_clk = ~lane_clk;
+    always #8.333 core_clk = ~core_clk;
+
+    reg        lane_rst_n_a = 1'b0;
+    reg        lane_rst_n_b = 1'b0;
+    reg        core_rst_n = 1'b0;
+    reg [31:0] seed = 1;
+    reg [9:0]  error_rate = 10'd0;
+    reg        down_ab = 1'b0;
+    reg        down_ba = 1'b0;
+    reg        generate_on = 1'b0;
+    integer    failures = 0;
+
+    // link ends and lane stand-ins
+    wire        a_tx_pkt_valid, b_tx_pkt_valid;
+    wire [79:0] a_tx_pkt, b_tx_pkt;
+    wire        a_tx_pkt_take, b_tx_pkt_take;
+    wire [7:0]  a_tx_os_type, b_tx_os_type;
+    wire [31:0] a_tx_os_data, b_tx_os_data;
+    wire        a_tx_os_urgent, b_tx_os_urgent;
+    wire        a_tx_os_take, b_tx_os_take;
+    wire        a_rx_pkt_valid, b_rx_pkt_valid;
+    wire [79:0] a_rx_pkt, b_rx_pkt;
+    wire        a_rx_os_valid, b_rx_os_valid;
+    wire [7:0]  a_rx_os_type, b_rx_os_type;
+    wire [31:0] a_rx_os_data, b_rx_os_data;
+    wire        a_rx_error, b_rx_error;
+    wire        a_rx_locked, b_rx_locked;
+
+    wire [2:0]   rx_valid [0:1];
+    reg  [2:0]   rx_ready [0:1];
+    wire [203:0] rx_data [0:1];
+    wire         rx_block_end [0:1];
+    wire         rx_block_bad [0:1];
+    reg  [2:0]   tx_valid [0:1];
+    wire [2:0]   tx_ready [0:1];
+    reg  [203:0] tx_data [0:1];
+    wire         port_up [0:1];
+    wire         port_restart [0:1];
+
+    link_phy_standin lane_ab (
+        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate),
+        .lane_down (down_ab | ~lane_rst_n_a),
+        .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
+        .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
+        .tx_os_take (a_tx_os_take),
+        .rx_pkt_valid (b_rx_pkt_valid), .rx_pkt (b_rx_pkt), .rx_os_valid (b_rx_os_valid),
+        .rx_os_type (b_rx_os_type), .rx_os_data (b_rx_os_data), .rx_error (b_rx_error),
+        .rx_locked (b_rx_locked)
+    );
+
+    link_phy_standin lane_ba (
+        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate),
+        .lane_down (down_ba | ~lane_rst_n_b),
+        .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
+        .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
+        .tx_os_take (b_tx_os_take),
+        .rx_pkt_valid (a_rx_pkt_valid), .rx_pkt (a_rx_pkt), .rx_os_valid (a_rx_os_valid),
+        .rx_os_type (a_rx_os_type), .rx_os_data (a_rx_os_data), .rx_error (a_rx_error),
+        .rx_locked (a_rx_locked)
+    );
+
+    link_layer #(.READOUT_DEPTH_LOG2 (9)) end_a (
+        .lane_clk (lane_clk), .lane_rst_n (lane_rst_n_a),
+        .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
+        .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
+        .tx_os_take (a_tx_os_take),
+        .rx_pkt_valid (a_rx_pkt_valid), .rx_pkt (a_rx_pkt), .rx_os_valid (a_rx_os_valid),
+        .rx_os_type (a_rx_os_type), .rx_os_data (a_rx_os_data), .rx_error (a_rx_error),
+        .rx_locked (a_rx_locked),
+        .core_clk (core_clk), .core_rst_n (core_rst_n),
+        .core_rx_valid (rx_valid[0]), .core_rx_ready (rx_ready[0]), .core_rx_data (rx_data[0]),
+        .core_rx_block_end (rx_block_end[0]), .core_rx_block_bad (rx_block_bad[0]),
+        .core_tx_valid (tx_valid[0]), .core_tx_ready (tx_ready[0]), .core_tx_data (tx_data[0]),
+        .core_port_up (port_up[0]), .core_port_restart (port_restart[0])
+    );
+
+    link_layer #(.READOUT_DEPTH_LOG2 (8)) end_b (
+        .lane_clk (lane_clk), .lane_rst_n (lane_rst_n_b),
+        .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
+        .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
+        .tx_os_take (b_tx_os_take),
+        .rx_pkt_valid (b_rx_pkt_valid), .rx_pkt (b_rx_pkt), .rx_os_valid (b_rx_os_valid),
+        .rx_os_type (b_rx_os_type), .rx_os_data (b_rx_os_data), .rx_error (b_rx_error),
+        .rx_locked (b_rx_locked),
+        .core_clk (core_clk), .core_rst_n (core_rst_n),
+        .core_rx_valid (rx_valid[1]), .core_rx_ready (rx_ready[1]), .core_rx_data (rx_data[1]),
+        .core_rx_block_end (rx_block_end[1]), .core_rx_block_bad (rx_block_bad[1]),
+        .core_tx_valid (tx_valid[1]), .core_tx_ready (tx_ready[1]), .core_tx_data (tx_data[1]),
+        .core_port_up (port_up[1]), .core_port_restart (port_restart[1])
+    );
+
+    // Each end sends numbered packets on every channel. Payload bits 31:0
+    // count the packets of that channel, and bits 63:60 name the sender.
+    integer sent [0:5];
+    integer received [0:5];
+    integer left_in_transfer [0:5];
+    integer since_block_end [0:1];
+    integer restarts [0:1];
+    integer random_state;
+    integer side;
+    integer chan;
+    integer index;
+
+    function integer next_random;
+        input integer dummy;
+        begin
+            random_state = random_state * 1103515245 + 12345;
+            next_random = (random_state >>> 8) & 32'hffff;
+        end
+    endfunction
+
+    initial begin
+        for (index = 0; index < 6; index = index + 1) begin
+            sent[index] = 0;
+            received[index] = 0;
+            left_in_transfer[index] = 0;
+        end
+        since_block_end[0] = 0;
+        since_block_end[1] = 0;
+        restarts[0] = 0;
+        restarts[1] = 0;
+        tx_valid[0] = 3'b000;
+        tx_valid[1] = 3'b000;
+        tx_data[0] = 204'd0;
+        tx_data[1] = 204'd0;
+        rx_ready[0] = 3'b111;
+        rx_ready[1] = 3'b111;
+    end
+
+    // transfer type of the next packet
+    function [3:0] next_type;
+        input integer stream;
+        input integer channel;
+        begin
+            if (channel == 0)
+                next_type = 4'd1;
+            else if (left_in_transfer[stream] == 0)
+                next_type = 4'd1;
+            else if (left_in_transfer[stream] == 1)
+                next_type = 4'd2;
+            else
+                next_type = 4'd0;
+        end
+    endfunction
+
+    // drive the core-side transmit queues, with nonblocking updates so the
+    // queues sample the values of the edge
+    reg  [2:0]   valid_next;
+    reg  [203:0] data_next;
+    always @(posedge core_clk) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            valid_next = tx_valid[side];
+            data_next = tx_data[side];
+            for (chan = 0; chan < 3; chan = chan + 1) begin
+                index = side * 3 + chan;
+                if (tx_valid[side][chan] && tx_ready[side][chan]) begin
+                    sent[index] = sent[index] + 1;
+                    if (chan != 0) begin
+                        if (left_in_transfer[index] == 0)
+                            left_in_transfer[index] = (chan == 1) ? 2 + next_random(0) % 300 : 4;
+                        left_in_transfer[index] = left_in_transfer[index] - 1;
+                    end
+                    valid_next[chan] = 1'b0;
+                end
+                if (!valid_next[chan] && (generate_on || left_in_transfer[index] != 0) &&
+                    next_random(0) % (chan == 0 ? 40 : 4) == 0) begin
+                    valid_next[chan] = 1'b1;
+                    data_next[chan*68 +: 68] = {next_type(index, chan), side[3:0], 28'd0, sent[index]};
+                end
+            end
+            tx_valid[side] <= valid_next;
+            tx_data[side] <= data_next;
+            rx_ready[side] <= (next_random(0) % 8 != 0) ? 3'b111 : 3'b000;
+        end
+    end
+
+    // check the core-side receive queues
+    always @(posedge core_clk) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            if (port_restart[side])
+                restarts[side] = restarts[side] + 1;
+            for (chan = 0; chan < 3; chan = chan + 1) begin
+                index = (1 - side) * 3 + chan;
+                if (rx_valid[side][chan] && rx_ready[side][chan]) begin
+                    if (rx_data[side][chan*68 +: 32] != received[index] ||
+                        rx_data[side][chan*68 + 60 +: 4] != 1 - side) begin
+                        $display("FAIL side %0d channel %0d: packet %0d from %0d, expected %0d at %0t",
+                                 side, chan, rx_data[side][chan*68 +: 32], rx_data[side][chan*68 + 60 +: 4],
+                                 received[index], $time);
+                        failures = failures + 1;
+                    end
+                    received[index] = rx_data[side][chan*68 +: 32] + 1;
+                    if (chan == 1) begin
+                        since_block_end[side] = since_block_end[side] + 1;
+                        if (rx_block_bad[side]) begin
+                            $display("FAIL side %0d: block marked bad at %0t", side, $time);
+                            failures = failures + 1;
+                        end
+                        if ((rx_data[side][68 + 64 +: 4] == 4'd2 || since_block_end[side] == 128) !=
+                            rx_block_end[side]) begin
+                            $display("FAIL side %0d: block end %0b after %0d packets, type %0d at %0t", side,
+                                     rx_block_end[side], since_block_end[side], rx_data[side][68 + 64 +: 4], $time);
+                            failures = failures + 1;
+                        end
+                        if (rx_block_end[side])
+                            since_block_end[side] = 0;
+                    end
+                end
+            end
+        end
+    end
+
+    // wait until both ends report the link up
+    task wait_up;
+        input integer limit;
+        integer waited;
+        begin
+            waited = 0;
+            while (!(port_up[0] && port_up[1]) && waited < limit) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (!(port_up[0] && port_up[1])) begin
+                $display("FAIL link not up after %0d core cycles", limit);
+                failures = failures + 1;
+            end else begin
+                $display("link-smoke: link up at %0t", $time);
+            end
+        end
+    endtask
+
+    // wait until every packet sent so far has arrived
+    task drain;
+        input integer limit;
+        integer waited;
+        integer missing;
+        begin
+            waited = 0;
+            missing = 1;
+            while (missing != 0 && waited < limit) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+                missing = 0;
+                for (index = 0; index < 6; index = index + 1)
+                    if (received[index] != sent[index] || left_in_transfer[index] != 0)
+                        missing = missing + 1;
+            end
+            if (missing != 0) begin
+                $display("FAIL %0d streams not drained after %0d core cycles", missing, limit);
+                for (index = 0; index < 6; index = index + 1)
+                    $display("  stream %0d: sent %0d received %0d", index, sent[index], received[index]);
+                failures = failures + 1;
+            end else begin
+                $display("link-smoke: drained at %0t, sent %0d %0d %0d / %0d %0d %0d", $time,
+                         sent[0], sent[1], sent[2], sent[3], sent[4], sent[5]);
+            end
+        end
+    endtask
+
+    integer run_seed;
+    initial begin
+        if (!$value$plusargs("seed=%d", run_seed))
+            run_seed = 1;
+        seed = run_seed;
+        $timeformat(-9, 0, " ns", 1);
+        random_state = run_seed * 7919;
+
+        // start-up
+        $display("link-smoke: reset and start-up");
+        #100 core_rst_n = 1'b1;
+        lane_rst_n_a = 1'b1;
+        lane_rst_n_b = 1'b1;
+        wait_up(20000);
+
+        // clean traffic
+        $display("link-smoke: clean traffic");
+        generate_on = 1'b1;
+        #200000;
+        generate_on = 1'b0;
+        drain(40000);
+
+        // bit errors
+        $display("link-smoke: traffic with 2%% of slots corrupted");
+        error_rate = 10'd20;
+        generate_on = 1'b1;
+        #400000;
+        generate_on = 1'b0;
+        drain(100000);
+        error_rate = 10'd0;
+
+        // lane loss with the session kept
+        $display("link-smoke: lane A to B lost for 20 us in mid-traffic");
+        generate_on = 1'b1;
+        #50000 down_ab = 1'b1;
+        #20000 down_ab = 1'b0;
+        #100000;
+        generate_on = 1'b0;
+        drain(100000);
+        if (restarts[0] != 0 || restarts[1] != 0) begin
+            $display("FAIL restart reported after a lane loss with the session kept");
+            failures = failures + 1;
+        end
+
+        // restart of end B
+        $display("link-smoke: end B restarts with a new session");
+        lane_rst_n_b = 1'b0;
+        #1000 lane_rst_n_b = 1'b1;
+        wait_up(40000);
+        #2000;
+        if (restarts[0] != 1) begin
+            $display("FAIL end A reported %0d restarts, expected 1", restarts[0]);
+            failures = failures + 1;
+        end
+        for (index = 0; index < 6; index = index + 1)
+            received[index] = sent[index];
+        generate_on = 1'b1;
+        #100000;
+        generate_on = 1'b0;
+        drain(100000);
+
+        if (failures == 0)
+            $display("PASS link-smoke seed %0d", run_seed);
+        else
+            $display("FAIL link-smoke seed %0d: %0d failures", run_seed, failures);
+        $finish;
+    end
+
+endmodule
