@@ -115,13 +115,13 @@ def run_case(binary, path, scenario, work, timeout, settle_ns=0):
             if len(fields) >= 3 and fields[1] == "hub" and fields[2] == "end":
                 end_ns = int(fields[0])
 
-    # Delay every event but the settings by the settle time, so the lanes can lock first.
+    # Delay every event after time 0 by the settle time, so the lanes can lock first.
     if settle_ns:
         shifted = os.path.join(case_dir, "stim_settled.txt")
         with open(stimulus) as source, open(shifted, "w") as target:
             for line in source:
                 fields = line.split()
-                if len(fields) >= 3 and not line.startswith("#") and fields[2] != "config":
+                if len(fields) >= 3 and not line.startswith("#") and int(fields[0]) > 0:
                     fields[0] = str(int(fields[0]) + settle_ns)
                 target.write(" ".join(fields) + "\n")
         stimulus = shifted
