@@ -1,8 +1,10 @@
 // Trace unit for out-of-context builds
 
 module trace_ooc_top (
-    input  wire [1:0]    lane_clk,
-    input  wire [1:0]    lane_rst_n,
+    input  wire          lane_clk_left,
+    input  wire          lane_rst_left_n,
+    input  wire          lane_clk_right,
+    input  wire          lane_rst_right_n,
     input  wire          sdram_clk,
     input  wire          sdram_rst_n,
     input  wire          core_clk,
@@ -36,6 +38,10 @@ module trace_ooc_top (
 );
 
     wire [31:0]  time_gray;
+    wire         time_running;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]  right_time_gray;
+    wire         right_time_running;
     wire         settings_enable;
     wire [14:0]  settings_selectors;
     wire         settings_trigger_any;
@@ -48,20 +54,22 @@ module trace_ooc_top (
     wire [141:0] right_data;
     wire [9:0]   left_level;
     wire [9:0]   right_level;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     trace_tap #(
         .FIRST_PORT  (0),
         .PORTS       (7),
         .TIME_SOURCE (1)
     ) left_tap (
-        .clk                     (lane_clk[0]),
-        .rst_n                   (lane_rst_n[0]),
+        .clk                     (lane_clk_left),
+        .rst_n                   (lane_rst_left_n),
         .rx_pkt_valid            (rx_pkt_valid[6:0]),
         .rx_pkt                  (rx_pkt[559:0]),
         .rx_error                (rx_error[6:0]),
         .time_gray               (time_gray),
+        .time_running            (time_running),
         .time_gray_in            (32'd0),
-        .time_rst_n_in           (1'b1),
+        .time_running_in         (1'b1),
         .settings_enable         (settings_enable),
         .settings_selectors      (settings_selectors),
         .settings_trigger_any    (settings_trigger_any),
@@ -79,14 +87,15 @@ module trace_ooc_top (
         .PORTS       (6),
         .TIME_SOURCE (0)
     ) right_tap (
-        .clk                     (lane_clk[1]),
-        .rst_n                   (lane_rst_n[1]),
+        .clk                     (lane_clk_right),
+        .rst_n                   (lane_rst_right_n),
         .rx_pkt_valid            (rx_pkt_valid[12:7]),
         .rx_pkt                  (rx_pkt[1039:560]),
         .rx_error                (rx_error[12:7]),
-        .time_gray               (),
+        .time_gray               (right_time_gray),
+        .time_running            (right_time_running),
         .time_gray_in            (time_gray),
-        .time_rst_n_in           (lane_rst_n[0]),
+        .time_running_in         (time_running),
         .settings_enable         (settings_enable),
         .settings_selectors      (settings_selectors),
         .settings_trigger_any    (settings_trigger_any),

@@ -135,14 +135,16 @@ module sdram_ctrl #(
             if (precharge_wait != 4'd0)
                 precharge_wait <= precharge_wait - 1'b1;
 
+            // Drive the data bus at all times except around a read, so the
+            // enable never changes next to a write burst.
+            sdram_dq_enable <= initialized && !(issue_burst && !request_write) &&
+                               (read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}});
+
             // shift out write data
             if (burst_left != 2'd0) begin
-                burst_left      <= burst_left - 1'b1;
-                sdram_dq_out    <= burst_words[95:64];
-                burst_words     <= {burst_words[63:0], 32'd0};
-                sdram_dq_enable <= 1'b1;
-            end else begin
-                sdram_dq_enable <= 1'b0;
+                burst_left   <= burst_left - 1'b1;
+                sdram_dq_out <= burst_words[95:64];
+                burst_words  <= {burst_words[63:0], 32'd0};
             end
 
             // power-up wait, precharge, two refreshes, mode register
@@ -209,7 +211,6 @@ module sdram_ctrl #(
                 if (request_write) begin
                     {sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_WRITE;
                     sdram_dq_out    <= request_data[127:96];
-                    sdram_dq_enable <= 1'b1;
                     burst_words     <= request_data[95:0];
                     burst_left      <= 2'd3;
                     command_wait    <= 4'd3;

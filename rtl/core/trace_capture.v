@@ -178,6 +178,10 @@ module trace_capture #(
     reg  [21:0] read_address;
     reg  [95:0] readback;
 
+    // The windows count down, so their end is a compare with one.
+    wire window_last = (window_count == 22'd1);
+    wire post_empty = (post_window == 22'd0);
+
     wire running = (state == STATE_RING) || (state == STATE_PRE) ||
                    (state == STATE_ARMED) || (state == STATE_POST);
 
@@ -185,15 +189,70 @@ module trace_capture #(
     assign settings_trigger_any = trigger_any;
     assign settings_trigger_number = trigger_number;
 
+    // hold one record of each side in a register after its FIFO
+    reg          left_held;
+    reg  [141:0] left_record;
+    reg          right_held;
+    reg  [141:0] right_record;
+    wire         left_taken;
+    wire         right_taken;
+
+    // Refill a holding register only once it is empty, which keeps the
+    // SDRAM side out of the FIFO read path. A side then gives a record every
+    // second cycle, twice the rate the SDRAM takes them.
+    assign left_ready = !left_held;
+    assign right_ready = !right_held;
+
+    always @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            left_held  <= 1'b0;
+            right_held <= 1'b0;
+        end else begin
+            if (left_taken)
+                left_held <= 1'b0;
+            else if (left_ready)
+                left_held <= left_valid;
+            if (right_taken)
+                right_held <= 1'b0;
+            else if (right_ready)
+                right_held <= right_valid;
+        end
+    end
+
+    always @(posedge sdram_clk) begin
+        if (left_ready && left_valid)
+            left_record <= left_data;
+        if (right_ready && right_valid)
+            right_record <= right_data;
+    end
+
     // merge the two sides, older timestamp first
-    wire [31:0] time_difference = left_data[127:96] - right_data[127:96];
-    wire        take_left = left_valid && (!right_valid || time_difference[31] || time_difference == 32'd0);
-    wire        offered = left_valid || right_valid;
-    wire [141:0] offer = take_left ? left_data : right_data;
-    wire        offer_candidate = offer[129];
-    wire        offer_chosen = offer[128];
-    wire [11:0] offer_lost = offer[141:130];
-    wire [32:0] lost_sum = {1'b0, records_lost} + {21'd0, offer_lost};
+    wire [31:0] time_difference = left_record[127:96] - right_record[127:96];
+    wire        take_left = left_held && (!right_held || time_difference[31] || time_difference == 32'd0);
+    reg         merged_valid;
+    reg  [141:0] merged;
+    wire        take;
+    wire        merge_take = (left_held || right_held) && !merged_valid;
+
+    always @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n)
+            merged_valid <= 1'b0;
+        else if (merge_take)
+            merged_valid <= 1'b1;
+        else if (take)
+            merged_valid <= 1'b0;
+    end
+
+    always @(posedge sdram_clk) begin
+        if (merge_take)
+            merged <= take_left ? left_record : right_record;
+    end
+
+    wire        offer_candidate = merged[129];
+    wire        offer_chosen = merged[128];
+    wire [11:0] offer_lost = merged[141:130];
+    reg  [11:0] lost_step;
+    wire [32:0] lost_sum = {1'b0, records_lost} + {21'd0, lost_step};
 
     reg          capture_valid;
     reg  [127:0] capture_record;
@@ -207,14 +266,14 @@ module trace_capture #(
 
     wire capture_accept = memory_ready && !serving_read;
     wire read_accept = memory_ready && serving_read;
-    wire room = !capture_valid || capture_accept;
-    wire take = offered && (!running || room);
+    wire room = !capture_valid;
+    assign take = merged_valid && (!running || room);
     wire fire = offer_candidate && state == STATE_ARMED;
     wire keep = running && (!offer_candidate || offer_chosen || fire);
     wire store = take && keep;
 
-    assign left_ready = take && take_left;
-    assign right_ready = take && !take_left;
+    assign left_taken = merge_take && take_left;
+    assign right_taken = merge_take && !take_left;
 
     // register access decode
     wire        access_write = request_word[36];
@@ -388,6 +447,7 @@ module trace_capture #(
             window_count    <= 22'd0;
             records_written <= 32'd0;
             records_lost    <= 32'd0;
+            lost_step       <= 12'd0;
             capture_valid   <= 1'b0;
             capture_record  <= 128'd0;
             capture_index   <= 22'd0;
@@ -395,18 +455,17 @@ module trace_capture #(
             if (capture_accept)
                 capture_valid <= 1'b0;
 
-            // count records lost in the taps
-            if (take && running) begin
-                if (lost_sum[32])
-                    records_lost <= 32'hFFFF_FFFF;
-                else
-                    records_lost <= lost_sum[31:0];
-            end
+            // count records lost in the taps, one cycle later
+            lost_step <= (take && running) ? offer_lost : 12'd0;
+            if (lost_sum[32])
+                records_lost <= 32'hFFFF_FFFF;
+            else
+                records_lost <= lost_sum[31:0];
 
             // write one record
             if (store) begin
                 capture_valid  <= 1'b1;
-                capture_record <= offer[127:0] | {47'd0, fire, 80'd0};
+                capture_record <= merged[127:0] | {47'd0, fire, 80'd0};
                 capture_index  <= write_index;
                 write_index    <= (write_index + 1'b1) & RING_MASK;
                 if (records_written != 32'hFFFF_FFFF)
@@ -414,21 +473,21 @@ module trace_capture #(
 
                 case (state)
                     STATE_PRE: begin
-                        window_count <= window_count + 1'b1;
-                        if (window_count + 1'b1 >= pre_window)
+                        window_count <= window_count - 1'b1;
+                        if (window_last)
                             state <= STATE_ARMED;
                     end
                     STATE_ARMED: begin
                         if (fire) begin
                             triggered     <= 1'b1;
                             trigger_index <= write_index;
-                            window_count  <= 22'd0;
-                            state         <= (post_window == 22'd0) ? STATE_DONE : STATE_POST;
+                            window_count  <= post_window;
+                            state         <= post_empty ? STATE_DONE : STATE_POST;
                         end
                     end
                     STATE_POST: begin
-                        window_count <= window_count + 1'b1;
-                        if (window_count + 1'b1 >= post_window)
+                        window_count <= window_count - 1'b1;
+                        if (window_last)
                             state <= STATE_DONE;
                     end
                     default: ;
@@ -443,7 +502,7 @@ module trace_capture #(
                 stopped         <= 1'b0;
                 write_index     <= 22'd0;
                 trigger_index   <= 22'd0;
-                window_count    <= 22'd0;
+                window_count    <= pre_window;
                 records_written <= 32'd0;
                 records_lost    <= 32'd0;
             end else if (command_stop && (running || state == STATE_DONE)) begin
@@ -451,9 +510,9 @@ module trace_capture #(
                 stopped <= 1'b1;
             end
 
-            settings_enable <= running && !(command_stop) &&
-                               !(store && state == STATE_POST && window_count + 1'b1 >= post_window) &&
-                               !(store && fire && post_window == 22'd0);
+            settings_enable <= running && !command_stop &&
+                               !(store && state == STATE_POST && window_last) &&
+                               !(store && fire && post_empty);
         end
     end
 

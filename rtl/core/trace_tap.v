@@ -16,9 +16,10 @@ module trace_tap #(
 
     // time base, driven by the left tap and taken by the right one
     output wire [31:0]           time_gray,
+    output wire                  time_running,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]           time_gray_in,
-    input  wire                  time_rst_n_in,
+    input  wire                  time_running_in,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // settings from sdram_clk, stable while settings_enable is high
@@ -53,13 +54,13 @@ module trace_tap #(
     wire        stamp_unknown;
     wire        source_running;
 
+    // Each bit is the parity of the Gray bits above it, as a tree rather than a chain.
     function [31:0] gray_to_binary;
         input [31:0] gray;
         integer bit_index;
         begin
-            gray_to_binary[31] = gray[31];
-            for (bit_index = 30; bit_index >= 0; bit_index = bit_index - 1)
-                gray_to_binary[bit_index] = gray_to_binary[bit_index+1] ^ gray[bit_index];
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                gray_to_binary[bit_index] = ^(gray >> bit_index);
         end
     endfunction
 
@@ -90,11 +91,14 @@ module trace_tap #(
             end
 
             assign time_gray = gray_count;
+            assign time_running = counting;
             assign stamp = time_count;
             assign stamp_unknown = 1'b0;
             assign source_running = 1'b1;
         end else begin : time_copy
             wire [31:0] gray_synced;
+            reg  [31:0] time_binary;
+            reg  [31:0] time_copied;
             reg  [2:0]  hold;
 
             lib_sync #(.WIDTH(32)) gray_sync (
@@ -107,7 +111,7 @@ module trace_tap #(
             lib_sync #(.RESET_VALUE(1'b1)) source_reset_sync (
                 .clk   (clk),
                 .rst_n (rst_n),
-                .d     (time_rst_n_in),
+                .d     (time_running_in),
                 .q     (source_running)
             );
 
@@ -122,9 +126,17 @@ module trace_tap #(
             end
 
             assign time_gray = 32'd0;
+            assign time_running = 1'b0;
+
+            // Convert and correct in registers of their own, so the count is
+            // four cycles old: two in the synchronizer and two here.
+            always @(posedge clk) begin
+                time_binary <= gray_to_binary(gray_synced);
+                time_copied <= time_binary + 32'd4;
+            end
 
             assign stamp_unknown = !source_running || (hold != 3'd0);
-            assign stamp = stamp_unknown ? 32'd0 : gray_to_binary(gray_synced) + 32'd2;
+            assign stamp = stamp_unknown ? 32'd0 : time_copied;
         end
     endgenerate
 
@@ -160,6 +172,17 @@ module trace_tap #(
         end
     end
 
+    // Register the chosen ports. The settings are stable long before the
+    // synchronized enable rises, so the copy is never a cycle late.
+    reg [PORTS-1:0] watching;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            watching <= {PORTS{1'b0}};
+        else
+            watching <= chosen & {PORTS{enabled}};
+    end
+
     genvar port;
     generate
         for (port = 0; port < PORTS; port = port + 1) begin : ports
@@ -174,8 +197,8 @@ module trace_tap #(
                 assign candidate[port] = 1'b0;
             end
 
-            assign arrival[port] = enabled &&
-                (((rx_pkt_valid[port] || rx_error[port]) && chosen[port]) || candidate[port]);
+            assign arrival[port] = ((rx_pkt_valid[port] || rx_error[port]) && watching[port]) ||
+                                   (enabled && candidate[port]);
         end
     endgenerate
 
@@ -193,10 +216,21 @@ module trace_tap #(
     reg [11:0]         lost_count;
 
     wire fifo_ready;
-    wire push = (|slot_valid) && fifo_ready;
-    wire [PORTS-1:0] pop = grant & {PORTS{fifo_ready}};
-    wire [PORTS-1:0] load = arrival & (~slot_valid | pop);
-    wire [PORTS-1:0] drop = arrival & slot_valid & ~pop;
+    reg  out_valid;
+    reg  picked;
+    reg  [PORTS-1:0] picked_slot;
+
+    // Pick a slot in one cycle and copy it out in the next, and refill the
+    // output register and the slots only when they are empty, so the FIFO's
+    // full flag reaches no wide enable. The copy never meets a refill of the
+    // picked slot, because a pick waits for an empty output register. A slot
+    // still full at its port's next packet has waited a whole slot time, so
+    // its FIFO is full and the record is lost either way.
+    wire pick = (|slot_valid) && !picked && !out_valid;
+    wire push = picked;
+    wire [PORTS-1:0] pop = grant & {PORTS{pick}};
+    wire [PORTS-1:0] load = arrival & ~slot_valid;
+    wire [PORTS-1:0] drop = arrival & slot_valid;
 
     assign chosen_load = |(load & chosen);
 
@@ -235,7 +269,7 @@ module trace_tap #(
                 // age order
                 for (j = 0; j < PORTS; j = j + 1) begin
                     if (load[i])
-                        older[PORTS*i+j] <= (j != i) && ((slot_valid[j] && !pop[j]) || (load[j] && j < i));
+                        older[PORTS*i+j] <= (j != i) && (slot_valid[j] || (load[j] && j < i));
                     else if (load[j])
                         older[PORTS*i+j] <= 1'b0;
                 end
@@ -267,7 +301,18 @@ module trace_tap #(
             lost_count <= lost_count + 1'b1;
     end
 
-    // form the granted record
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            picked      <= 1'b0;
+            picked_slot <= {PORTS{1'b0}};
+        end else begin
+            picked <= pick;
+            if (pick)
+                picked_slot <= grant;
+        end
+    end
+
+    // form the picked record
     reg [127:0] record;
     reg         record_candidate;
     reg         record_chosen;
@@ -281,7 +326,7 @@ module trace_tap #(
         record_chosen = 1'b0;
         port_number = 4'd0;
         for (record_port = 0; record_port < PORTS; record_port = record_port + 1) begin
-            if (grant[record_port]) begin
+            if (picked_slot[record_port]) begin
                 port_number = FIRST_PORT[3:0] + record_port[3:0];
                 record = record | {slot_time[record_port], 4'd0, port_number,
                                    4'd0, slot_restart[record_port], lost_count != 12'd0,
@@ -290,6 +335,23 @@ module trace_tap #(
                 record_chosen = record_chosen | slot_chosen[record_port];
             end
         end
+    end
+
+    // register the record ahead of the FIFO
+    reg [141:0] out_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            out_valid <= 1'b0;
+        else if (push)
+            out_valid <= 1'b1;
+        else if (fifo_ready)
+            out_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (push)
+            out_data <= {lost_count, record_candidate, record_chosen, record};
     end
 
     // cross into sdram_clk
@@ -303,9 +365,9 @@ module trace_tap #(
     ) records (
         .wr_clk   (clk),
         .wr_rst_n (rst_n),
-        .wr_valid (|slot_valid),
+        .wr_valid (out_valid),
         .wr_ready (fifo_ready),
-        .wr_data  ({lost_count, record_candidate, record_chosen, record}),
+        .wr_data  (out_data),
         .wr_level (record_level),
         .rd_clk   (sdram_clk),
         .rd_rst_n (sdram_rst_n),

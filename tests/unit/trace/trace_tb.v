@@ -221,6 +221,11 @@ module trace_tb;
 
     // unit under test
     wire [31:0]  time_gray;
+    wire         time_running;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]  right_time_gray;
+    wire         right_time_running;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         settings_enable;
     wire [14:0]  settings_selectors;
     wire         settings_trigger_any;
@@ -238,7 +243,7 @@ module trace_tb;
     trace_tap #(.FIRST_PORT(0), .PORTS(7), .TIME_SOURCE(1)) left_tap (
         .clk (left_clk), .rst_n (left_rst_n),
         .rx_pkt_valid (rx_valid[6:0]), .rx_pkt (rx_pkt[559:0]), .rx_error (rx_error[6:0]),
-        .time_gray (time_gray), .time_gray_in (32'd0), .time_rst_n_in (1'b1),
+        .time_gray (time_gray), .time_running (time_running), .time_gray_in (32'd0), .time_running_in (1'b1),
         .settings_enable (settings_enable), .settings_selectors (settings_selectors),
         .settings_trigger_any (settings_trigger_any), .settings_trigger_number (settings_trigger_number),
         .sdram_clk (sdram_clk), .sdram_rst_n (sdram_rst_n),
@@ -249,7 +254,7 @@ module trace_tb;
     trace_tap #(.FIRST_PORT(7), .PORTS(6), .TIME_SOURCE(0)) right_tap (
         .clk (right_clk), .rst_n (right_rst_n),
         .rx_pkt_valid (rx_valid[12:7]), .rx_pkt (rx_pkt[1039:560]), .rx_error (rx_error[12:7]),
-        .time_gray (), .time_gray_in (time_gray), .time_rst_n_in (left_rst_n),
+        .time_gray (right_time_gray), .time_running (right_time_running), .time_gray_in (time_gray), .time_running_in (time_running),
         .settings_enable (settings_enable), .settings_selectors (settings_selectors),
         .settings_trigger_any (settings_trigger_any), .settings_trigger_number (settings_trigger_number),
         .sdram_clk (sdram_clk), .sdram_rst_n (sdram_rst_n),

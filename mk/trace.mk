@@ -1,0 +1,97 @@
+# Trace capture and SDRAM controller: lint, unit testbench, planted faults, out-of-context build
+
+TRACE_BUILD := $(BUILD)/trace
+TRACE_RTL ?= rtl/core
+TRACE_UNITS := trace_tap.v trace_capture.v sdram_ctrl.v
+TRACE_LIB_CELLS := lib_fifo_dc.v lib_sram_dc.v lib_sync.v lib_reset_sync.v
+TRACE_SOURCES = $(addprefix $(TRACE_RTL)/,$(TRACE_UNITS)) $(addprefix $(TRACE_RTL)/lib/,$(TRACE_LIB_CELLS))
+TRACE_FPGA_SOURCES := $(addprefix rtl/core/,$(TRACE_UNITS)) $(addprefix rtl/fpga/lib/,$(TRACE_LIB_CELLS))
+TRACE_TB := tests/unit/trace/trace_tb.v tests/unit/trace/sdram_model.v
+TRACE_PHASES ?= 3.1 7.7
+TRACE_SEED ?= 1
+IVERILOG ?= iverilog
+VVP ?= vvp
+VERILATOR ?= verilator
+
+.PHONY: trace-lint trace-test trace-planted trace-ooc
+CI_TARGETS += trace-lint trace-test trace-planted
+RELEASE_TARGETS += trace-ooc
+
+trace-lint:
+	@echo "trace-lint: sdram_ctrl"
+	@$(VERILATOR) --lint-only -Wall --top-module sdram_ctrl $(TRACE_RTL)/sdram_ctrl.v
+	@echo "trace-lint: trace_capture"
+	@$(VERILATOR) --lint-only -Wall --top-module trace_capture $(TRACE_SOURCES)
+	@echo "trace-lint: trace_tap, left and right"
+	@$(VERILATOR) --lint-only -Wall --top-module trace_tap $(TRACE_SOURCES)
+	@$(VERILATOR) --lint-only -Wall --top-module trace_tap -GFIRST_PORT=7 -GPORTS=6 -GTIME_SOURCE=0 $(TRACE_SOURCES)
+	@echo "trace-lint: out-of-context top"
+	@$(VERILATOR) --lint-only -Wall --top-module trace_ooc_top flow/trace/trace_ooc_top.v $(TRACE_SOURCES)
+	@echo "trace-lint: passed"
+
+# Run the bench with the right lane clock at each phase behind the left one.
+trace-test:
+	@mkdir -p $(TRACE_BUILD)
+	@echo "trace-test: compile"
+	@$(IVERILOG) -g2012 -o $(TRACE_BUILD)/trace_tb $(TRACE_TB) $(TRACE_SOURCES)
+	@set -e; for phase in $(TRACE_PHASES); do \
+	    echo "trace-test: right lane clock $$phase ns late"; \
+	    timeout 170 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
+	        $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$phase; \
+	done
+	@echo "trace-test: passed"
+
+# Plant one fault at a time in a copy of the design and require trace-test to catch each.
+TRACE_PLANTS := \
+    "sdram_ctrl.v~command_wait   <= T_RCD - 1;~command_wait   <= T_RCD - 2;~write one cycle inside tRCD" \
+    "trace_capture.v~parameter REFRESH_INTERVAL = 760~parameter REFRESH_INTERVAL = 800~refresh interval over 7.8 us" \
+    "trace_capture.v~(!right_valid || time_difference[31] || time_difference == 32'd0)~(!right_valid || !time_difference[31])~merge takes the younger record" \
+    "trace_tap.v~time_binary + 32'd4~time_binary + 32'd2~right stamps not corrected for the synchronizer" \
+    "sdram_ctrl.v~(read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}})~1'b1~data bus driven into a read"
+
+trace-planted:
+	@set -e; number=0; for plant in $(TRACE_PLANTS); do \
+	    number=$$((number + 1)); \
+	    IFS='~' read file original planted name <<< "$$plant"; \
+	    echo "trace-planted: $$number $$name in $$file"; \
+	    directory=$(TRACE_BUILD)/planted_$$number; \
+	    rm -rf $$directory; mkdir -p $$directory/rtl/lib; \
+	    cp $(addprefix rtl/core/,$(TRACE_UNITS)) $$directory/rtl/; \
+	    cp $(addprefix rtl/core/lib/,$(TRACE_LIB_CELLS)) $$directory/rtl/lib/; \
+	    [ "$$(grep -cF "$$original" $$directory/rtl/$$file)" = 1 ] || { echo "trace-planted: line not found once in $$file"; exit 1; }; \
+	    ORIGINAL="$$original" PLANTED="$$planted" perl -pi -e 's/\Q$$ENV{ORIGINAL}\E/$$ENV{PLANTED}/' $$directory/rtl/$$file; \
+	    ! grep -qF "$$original" $$directory/rtl/$$file || { echo "trace-planted: fault not planted"; exit 1; }; \
+	    if $(MAKE) --no-print-directory trace-test TRACE_RTL=$$directory/rtl TRACE_BUILD=$$directory/build \
+	        TRACE_PHASES=3.1 > $$directory/test.log 2>&1; then \
+	        echo "trace-planted: $$name was not caught"; exit 1; \
+	    fi; \
+	    grep -q 'passed, [0-9]* failed' $$directory/test.log || { echo "trace-planted: the bench did not run"; tail -5 $$directory/test.log; exit 1; }; \
+	    echo "trace-planted: caught by $$(grep -m1 'FAIL' $$directory/test.log | sed 's/^trace-test: FAIL  //')"; \
+	done
+	@echo "trace-planted: every planted fault was caught"
+
+# Synthesize both taps and the writer and place them out of context, lane clocks
+# at 167 MHz, sdram_clk at 133 MHz and core_clk at 80 MHz.
+trace-ooc:
+	@mkdir -p $(TRACE_BUILD)
+	@echo "trace-ooc: yosys synth_ecp5"
+	@yosys -q -l $(TRACE_BUILD)/ooc_synth.log -p "read_verilog flow/trace/trace_ooc_top.v $(TRACE_FPGA_SOURCES); \
+	    synth_ecp5 -nowidelut -top trace_ooc_top -json $(TRACE_BUILD)/trace.json; tee -o $(TRACE_BUILD)/ooc_stat.txt stat"
+	@printf 'ctx.addClock("lane_clk_left", 167)\nctx.addClock("lane_clk_right", 167)\nctx.addClock("sdram_clk", 133)\nctx.addClock("core_clk", 80)\n' \
+	    > $(TRACE_BUILD)/clocks.py
+	@echo "trace-ooc: nextpnr-ecp5 --85k CABGA554 speed 8, seed $(TRACE_SEED)"
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(TRACE_SEED) \
+	    --json $(TRACE_BUILD)/trace.json --pre-pack $(TRACE_BUILD)/clocks.py \
+	    --report $(TRACE_BUILD)/ooc_report.json --log $(TRACE_BUILD)/ooc_pnr.log --quiet || \
+	    { tail -30 $(TRACE_BUILD)/ooc_pnr.log; exit 1; }
+	@grep -E 'TRELLIS_COMB:|DP16KD:|TRELLIS_FF:' $(TRACE_BUILD)/ooc_pnr.log | tail -3 > $(TRACE_BUILD)/ooc_summary.txt
+	@grep -E 'Max frequency for clock' $(TRACE_BUILD)/ooc_pnr.log | tail -4 >> $(TRACE_BUILD)/ooc_summary.txt
+	@cat $(TRACE_BUILD)/ooc_summary.txt
+	@[ $$(grep -c 'Max frequency' $(TRACE_BUILD)/ooc_summary.txt) -eq 4 ] || { echo "trace-ooc: not every clock reported"; exit 1; }
+	@! grep -q 'FAIL at' $(TRACE_BUILD)/ooc_summary.txt || { echo "trace-ooc: a clock misses its target"; exit 1; }
+	@luts=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(TRACE_BUILD)/ooc_summary.txt); \
+	 rams=$$(sed -n 's/.*DP16KD: *\([0-9]*\)\/.*/\1/p' $(TRACE_BUILD)/ooc_summary.txt); \
+	 [ -n "$$luts" ] && [ -n "$$rams" ] || { echo "trace-ooc: utilisation not found"; exit 1; }; \
+	 echo "trace-ooc: $$luts LUTs of 4500, $$rams block RAMs of 12"; \
+	 [ $$luts -le 4500 ] && [ $$rams -le 12 ] || { echo "trace-ooc: over budget"; exit 1; }
+	@echo "trace-ooc: passed"
