@@ -42,7 +42,7 @@ A record is four 32-bit words at consecutive word addresses. Byte n of a record 
 Time base
 ---------
 
-One 32-bit counter counts the cycles of the left lane clock, 8 ns each, and wraps after 34.4 s. A left-side record carries the count of the cycle in which its PHY delivered the packet. The count reaches the right side in Gray code through a two-flop synchronizer, and the right side adds two to make up for the synchronizer's delay. The two lane clocks come from the same reference at the same frequency, so this delay is constant, except that the synchronizer can take either the old or the new count when a right-side edge falls close to a change.
+One 32-bit counter counts the cycles of the left lane clock, 8 ns each, and wraps after 34.4 s. A left-side record carries the count of the cycle in which its PHY delivered the packet. The count reaches the right side in Gray code through a two-flop synchronizer and is converted to binary and corrected in two more registers, and the right side adds four to make up for these four cycles. The two lane clocks come from the same reference at the same frequency, so this delay is constant, except that the synchronizer can take either the old or the new count when a right-side edge falls close to a change.
 
 A right-side stamp is therefore the left count at the moment of stamping or one less. Together with each side's rounding to its own clock cycle this gives an uncertainty of two counts (16 ns) between sides. Two records from opposite sides whose timestamps differ by two counts or more are in timestamp order, and closer ones may be in either order. Records from one side are in exact order, and records with equal timestamps from one side are written in port order.
 
