@@ -99,7 +99,7 @@ module host_bus #(
 
     wire read_room    = rx_space >= READ_MARGIN[4:0];
     wire write_wanted = tx_valid && !txe_sample_n;
-    wire write_quiet  = !write_pending && !write_seen;
+    wire write_quiet  = !write_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
