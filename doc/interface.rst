@@ -64,20 +64,20 @@ The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 
    =================  ===  ======  ===========  ===============================================================
    Signal             Dir  Width   Standard     Use
    =================  ===  ======  ===========  ===============================================================
-   host_clkout        in   1       LVCMOS33     60 MHz clock from the FT232H CLKOUT, on a PCLK pin
-   host_d             io   8       LVCMOS33     data
-   host_rxf_n         in   1       LVCMOS33     the host has written a byte that the hub can read
-   host_txe_n         in   1       LVCMOS33     the hub can write a byte to the host
-   host_rd_n          out  1       LVCMOS33     read strobe
-   host_wr_n          out  1       LVCMOS33     write strobe
-   host_oe_n          out  1       LVCMOS33     data output enable of the FT232H
-   host_siwu_n        out  1       LVCMOS33     send the bytes written so far to the host at once
+   ft_clkout          in   1       LVCMOS33     60 MHz clock from the FT232H CLKOUT, on a PCLK pin
+   ft_data            io   8       LVCMOS33     data
+   ft_rxf_n           in   1       LVCMOS33     the host has written a byte that the hub can read
+   ft_txe_n           in   1       LVCMOS33     the hub can write a byte to the host
+   ft_rd_n            out  1       LVCMOS33     read strobe
+   ft_wr_n            out  1       LVCMOS33     write strobe
+   ft_oe_n            out  1       LVCMOS33     data output enable of the FT232H
+   ft_siwu_n          out  1       LVCMOS33     send the bytes written so far to the host at once
    =================  ===  ======  ===========  ===============================================================
 
 Host port
 ---------
 
-The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts host_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts ft_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
 
 Ethernet port
 -------------
