@@ -77,7 +77,25 @@ The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 
 Host port
 ---------
 
-The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, and asserts ft_siwu_n after the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, with channel 2 and sequence number 0 in every header, and pulses ft_siwu_n low for one clock cycle after the last byte of the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+
+The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no frame marker, so the bridge counts bytes from its reset on. When a packet is incomplete and no byte arrives for 65,536 cycles of ft_clkout (1.09 ms), its bytes are dropped, and the next byte starts a new packet. A host that has lost count of its bytes therefore pauses for longer than that and sends the request again.
+
+.. table:: Host port when a reset meets a request
+
+   ==========================================  ==================================================================
+   Event                                       Outcome
+   ==========================================  ==================================================================
+   host reset before the core takes the HDR    the request is lost, and no reply comes
+   host reset after the core took the HDR and  the bridge closes the request with a TRM of its own (source 0, the
+   before the TRM                              request's number, status and checksum 0). The accesses taken before
+                                               the reset are carried out, and the reply is discarded.
+   host reset after the core took the TRM      the reply, and any part of it not yet sent, is discarded
+   core reset                                  the request in progress and its reply are lost. Bytes of a packet
+                                               are still counted, so alignment is kept.
+   ==========================================  ==================================================================
+
+After a host reset the host purges the FT232H's buffers and sends its next request whole. A reply that the host does not read waits in the bridge's 512-packet queue. When the queue is full, the crossbar's slow-control path waits too, and uplink requests wait with it.
 
 Ethernet port
 -------------
