@@ -23,6 +23,7 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    pins
    fpga
    gbe
+   host
    reference_model
    testbench
    unit_tests

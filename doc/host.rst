@@ -1,0 +1,250 @@
+Host FIFO bridge
+================
+
+``host_bridge`` is the host computer's register port. It connects an FT232H in synchronous 245 FIFO mode to the crossbar's host request and reply streams, so that you reach the hub's registers, and through the hub every node's registers, with the same slow-control transfers that the uplink carries. The pin side runs on ``host_clk``, which is the FT232H's 60 MHz CLKOUT, and the crossbar side on ``core_clk``. Two ``lib_fifo_dc`` queues cross between them, one packet of 68 bits per entry.
+
+.. table:: Submodules
+
+   ================  ========  ==================================================================
+   Module            Clock     Contents
+   ================  ========  ==================================================================
+   host_bridge       both      the two queues and the three parts below
+   host_bus          host_clk  FT232H bus sequencer, pin registers, strobe round trip
+   host_framer       host_clk  bytes to packets and back, reserved-type filter, realignment
+   host_core_port    core_clk  request register toward the crossbar, host-reset recovery
+   ================  ========  ==================================================================
+
+The request queue holds 16 packets in registers (distributed RAM in the FPGA build). The reply queue holds 512 packets in ``lib_sram_dc`` (two block RAMs), so a merged reply of up to 510 DAT packets never holds the crossbar while the host reads it.
+
+Ports
+-----
+
+.. table:: host_bridge ports
+
+   ====================  ===  =====  ==========================================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ==========================================================
+   host_clk              in   1      FT232H CLKOUT, 60 MHz
+   host_rst_n            in   1      host reset, released in ``host_clk``
+   ft_data_in            in   8      data bus as received
+   ft_data_out           out  8      data bus to drive
+   ft_data_out_enable    out  1      drive ``ft_data_out`` onto the bus
+   ft_rxf_n              in   1      the FT232H holds a byte from the host
+   ft_txe_n              in   1      the FT232H can take a byte for the host
+   ft_rd_n               out  1      read strobe
+   ft_wr_n               out  1      write strobe
+   ft_oe_n               out  1      FT232H data output enable
+   ft_siwu_n             out  1      send immediate
+   core_clk              in   1      core clock, 60 MHz
+   core_rst_n            in   1      core reset
+   host_request_valid    out  1      request packets to the crossbar
+   host_request_ready    in   1
+   host_request_data     out  68     ``{type[3:0], payload[63:0]}``
+   host_reply_valid      in   1      merged reply packets from the crossbar
+   host_reply_ready      out  1
+   host_reply_data       in   68
+   ====================  ===  =====  ==========================================================
+
+Every pin output comes straight from a flip-flop and every pin input goes straight into one. Both resets are asynchronous and active low.
+
+.. table:: Parameters
+
+   ===================  =======  ==================================================================
+   Parameter            Default  Meaning
+   ===================  =======  ==================================================================
+   PIN_STAGES           0        register stages that the top level adds between the bridge and
+                                 the balls, outputs and inputs counted together (2 with an I/O
+                                 register each way)
+   RESYNC_CYCLES_LOG2   16       silence, in ``host_clk`` cycles as a power of two, after which a
+                                 partial packet is dropped
+   REPLY_DEPTH_LOG2     9        reply queue depth
+   ===================  =======  ==================================================================
+
+Byte protocol
+-------------
+
+You send a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), as given in :doc:`formats`. Each packet is 10 bytes: the two header bytes, then the eight payload bytes most significant first. The bridge ignores the channel nibble and the sequence byte of the header, and it drops a packet whose type is not HDR, DAT or TRM. The reply comes back in the same form with channel 2 and sequence number 0, and ``ft_siwu_n`` is pulsed low for one cycle after the last byte of its TRM so that the FT232H sends the reply at once. You must wait for the reply before you send the next request.
+
+.. table:: Bytes of one packet
+
+   ====  ================================================
+   Byte  Contents
+   ====  ================================================
+   0     type [7:4], channel [3:0] (2 in a reply)
+   1     sequence number (0 in a reply)
+   2-9   payload bits 63:56 down to 7:0
+   ====  ================================================
+
+The packets carry no frame marker, so the bridge counts bytes from its reset. If a packet is left incomplete and no byte follows for 2^16 cycles (1.09 ms), the bridge drops its bytes. A host program that has lost its place therefore waits 2 ms, purges the FT232H and sends its request again.
+
+Writing a register
+~~~~~~~~~~~~~~~~~~
+
+This request from host address 0x0001 writes 500 (0x1F4) to TRIGGER_TIMEOUT (0x0010) in the hub at 0xF000, with transfer number 0x0042. The TRM's checksum is 0x0200 + 0x0010 + 0x0000 + 0x01F4 = 0x0404.
+
+.. table:: Write request and reply
+
+   =========  =========================================  =============================================
+   Packet     Request bytes                              Reply bytes
+   =========  =========================================  =============================================
+   HDR        12 00 00 01 F0 00 00 01 00 42              12 00 F0 00 00 01 00 01 00 42
+   DAT        02 00 02 00 00 10 00 00 01 F4              02 00 F0 00 00 10 00 00 01 F4
+   TRM        22 00 00 01 00 42 00 00 04 04              22 00 F0 00 00 42 00 00 00 00
+   =========  =========================================  =============================================
+
+Reading a register
+~~~~~~~~~~~~~~~~~~
+
+This request reads HUB_ID (0x0000), which holds 0x00010100 after reset.
+
+.. table:: Read request and reply
+
+   =========  =========================================  =============================================
+   Packet     Request bytes                              Reply bytes
+   =========  =========================================  =============================================
+   HDR        12 00 00 01 F0 00 00 01 00 43              12 00 F0 00 00 01 00 01 00 43
+   DAT        02 00 01 00 00 00 00 00 00 00              02 00 F0 00 00 00 00 01 01 00
+   TRM        22 00 00 01 00 43 00 00 01 00              22 00 F0 00 00 43 00 00 00 00
+   =========  =========================================  =============================================
+
+The reply TRM carries the status bits and, in place of a checksum, the missing-port mask (see :doc:`core_units`). Both examples follow :doc:`formats` and :doc:`registers`. They have not been run through ``hub_core``, because the unit testbench answers with a model of the crossbar.
+
+Bus sequence
+------------
+
+The bridge samples ``ft_rxf_n``, ``ft_txe_n`` and the data bus in input registers and drives every strobe from an output register. A strobe therefore takes effect at the FT232H two cycles (plus ``PIN_STAGES``) after the sample that decided it. The FT232H moves a byte at a rising edge of CLKOUT only when its strobe is low and its RXF# or TXE# is low at that edge, and the bridge lines each strobe up with the sample of the same edge to learn whether the byte moved.
+
+To read, the bridge drives ``ft_oe_n`` low, and one cycle later ``ft_rd_n`` low while the last sample of ``ft_rxf_n`` was low. Every edge at which both RXF# and RD# were low delivers a byte. The bridge stops reading while fewer than ``PIN_STAGES`` + 3 byte places are free in its packet assembly, because that many bytes can still arrive after the decision.
+
+To write, the bridge drives the bus and pulses ``ft_wr_n`` low for one cycle, only after a sample of ``ft_txe_n`` low. It then waits until the outcome of that edge is known. A byte refused because TXE# had gone high is written again before any later byte, so the host receives every byte once and in order. A write therefore takes ``PIN_STAGES`` + 3 cycles, which gives 20 MB/s with the default and 12 MB/s with I/O registers. That is far more than register traffic needs.
+
+Between reading and writing, the bridge raises ``ft_rd_n`` and ``ft_oe_n`` together and waits at least ``PIN_STAGES`` + 3 cycles before it drives the bus. After writing, it releases the bus and waits as long before ``ft_oe_n`` goes low. A reply waiting with TXE# low goes ahead of further reading.
+
+Timing budget
+-------------
+
+The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board figure is an assumed value, marked (A), and must be checked against the FT232H data sheet and the board. The ECP5 I/O register figures are assumed too, until a routed timing report of ``hub_top`` with the host pins replaces them. Times are measured from the rising edge of CLKOUT at the FT232H.
+
+.. table:: Assumed figures
+
+   ==========================================================  ===============
+   Figure                                                      Value
+   ==========================================================  ===============
+   FT232H output delay after CLKOUT (RXF#, TXE#, data) (A)     1.0 to 7.15 ns
+   FT232H input setup before CLKOUT (RD#, WR#, OE#, data) (A)  8.0 ns
+   FT232H input hold after CLKOUT (A)                          0 ns
+   board trace, each way (A)                                   0.5 ns
+   ECP5 clock to output through an output register (A)         1.0 to 5.4 ns
+   ECP5 input register setup, with input delay (A)             1.2 ns
+   ECP5 input register hold, with input delay (A)              0 ns
+   ECP5 input register hold, without input delay (A)           2.7 ns
+   ==========================================================  ===============
+
+.. table:: Budget
+
+   ===================================  ===========================================  ==========
+   Path                                 Arithmetic                                   Margin
+   ===================================  ===========================================  ==========
+   hub to FT232H, setup                 16.67 - 8.0 - (0.5 + 5.4 + 0.5)              2.27 ns
+   hub to FT232H, hold                  0.5 + 1.0 + 0.5 - 0                          2.0 ns
+   FT232H to hub, setup                 (16.67 + 0.5) - (7.15 + 0.5) - 1.2           8.32 ns
+   FT232H to hub, hold with delay       (1.0 + 0.5) - (0.5 + 0)                      1.0 ns
+   FT232H to hub, hold without delay    (1.0 + 0.5) - (0.5 + 2.7)                    -1.7 ns
+   ===================================  ===========================================  ==========
+
+The input registers must therefore use the input delay that zeroes their hold time, and the outputs must leave from I/O registers, which makes ``PIN_STAGES`` 2. The bus turnaround needs no figure of its own, because the bridge leaves at least two whole cycles between one side releasing the bus and the other driving it.
+
+Resets
+------
+
+While ``host_rst_n`` is low, ``host_bus`` holds every strobe high and releases the bus, so the FT232H moves no byte, and both queues are cleared through their reset handshake. The core port learns of the host reset through a two-flop synchronizer and then acts on the request in progress.
+
+.. table:: Host reset during a request
+
+   ==========================================  ==================================================================
+   State when the host reset starts            Outcome
+   ==========================================  ==================================================================
+   HDR not yet taken by the core               the request is lost, and no reply comes
+   HDR taken, TRM not                          the core port sends a TRM of its own (source 0, the request's
+                                               number, status and checksum 0), so the crossbar frees its
+                                               slow-control path. The accesses taken before the reset are
+                                               carried out.
+   request taken whole                         its reply, and the rest of any reply under way, is taken from the
+                                               crossbar and discarded
+   ==========================================  ==================================================================
+
+The core port counts the replies that it still owes. Every reply owed when the host reset starts is discarded, even when the reset has already ended and the host has sent a new request, so the new request always gets its own reply. The bridge reads again in the first cycles after the reset ends. You purge the FT232H's buffers during the reset, because a byte count that the reset cut short would misalign the next request.
+
+A core reset clears both queues and the core port. The request in progress and its reply are lost, but ``host_framer`` keeps counting bytes, so packet alignment survives. The host sees no reply and must send the request again.
+
+Connection in the top level
+---------------------------
+
+``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` and connects these by name. It clocks the bridge from ``ft_clkout`` and makes ``host_rst_n`` with a ``lib_reset_sync`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``.
+
+.. table:: I/O cells in hub_top
+
+   =================================  =====================================================================
+   Pins                               Cell
+   =================================  =====================================================================
+   ft_rd_n, ft_wr_n, ft_oe_n,         output register preset by ``host_rst_n``, so the strobe is high from
+   ft_siwu_n                          configuration and throughout a host reset
+   ft_data                            bidirectional buffer, output register on ``ft_data_out``, register
+                                      on ``ft_data_out_enable`` cleared by ``host_rst_n``, input register
+                                      with the zero-hold input delay
+   ft_rxf_n, ft_txe_n                 input register with the zero-hold input delay
+   =================================  =====================================================================
+
+With these registers ``PIN_STAGES`` is 2. The unit testbench runs with both 0 and 2.
+
+Clock crossings
+---------------
+
+.. table:: Crossings of the bridge
+
+   ==============================  ==================  ===========================================
+   Signal                          From, to            Structure
+   ==============================  ==================  ===========================================
+   request packets                 host, core          ``lib_fifo_dc``, 16 entries in registers
+   reply packets                   core, host          ``lib_fifo_dc``, 512 entries in block RAM
+   host reset, for the core port   host, core          ``lib_sync`` on ``host_rst_n``
+   ==============================  ==================  ===========================================
+
+The host reset must stay low for at least two ``core_clk`` cycles so that the synchronizer sees it. Every host reset source meets this, because ``lib_reset_sync`` holds its output low for at least two ``host_clk`` cycles and a soft reset lasts far longer.
+
+Verification
+------------
+
+``make host-test`` runs ``tests/unit/host/host_bridge_tb.v`` in Icarus Verilog, once with ``PIN_STAGES`` 0 and once with 2, in about ten seconds. The FT232H model drives RXF# and TXE# and the data bus at a random delay of 1.0 to 7.15 ns after each CLKOUT edge, takes bytes only at edges where the FT232H rules allow it, holds back the host's view of written bytes until SIWU# or 512 bytes, and checks the protocol at every edge. The crossbar model is a register file that checks nothing itself and answers each request with an HDR, one DAT per access and a TRM. The core clock runs at 59.88 MHz against 60 MHz, so the two clocks drift. The bench prints one line per scenario and ends with ``N passed, M failed``.
+
+.. table:: Scenarios
+
+   ==========================================  ==============================================================
+   Scenario                                    Checked
+   ==========================================  ==============================================================
+   single write, single read, empty request    reply bytes, request packets at the crossbar
+   request of 24 accesses                      as above
+   TXE# held high in random bursts             replies whole, some writes refused and repeated
+   crossbar not ready for 3000 cycles          reading stops (190 of 420 bytes read), then the reply
+   packet of a reserved type                   dropped before the crossbar
+   partial packet and silence                  alignment regained
+   host reset in mid-request                   pins idle in reset, closing TRM with the request's number,
+                                               cut reply discarded, OE# two cycles after the reset ends,
+                                               next request answered
+   host reset in mid-reply                     pins idle in reset, rest of the reply discarded, OE# two
+                                               cycles after the reset ends, next request answered
+   20 random requests with every back-pressure  replies and requests
+   whole run                                   no FT232H protocol violation, one SIWU# per reply TRM
+   ==========================================  ==============================================================
+
+The protocol checks in the model are: RD# low only with OE# low since the edge before, RD# and WR# started only on a sample of RXF# or TXE# low, WR# only while the hub drives the bus, the hub never driving while OE# is low or in the cycle after, SIWU# never together with WR#, and no unknown value on a driven bus.
+
+``make host-faults`` plants each fault of ``tests/unit/host/faults.tsv`` in a copy of the bridge under ``build/host/faults`` and fails unless the testbench fails on it. Six of the seven are caught. The seventh (the core port not discarding replies in the first cycle of a host reset) is listed as equivalent, because the stale-reply count takes over one cycle later.
+
+Known limits
+------------
+
+- The testbench does not apply a core reset alone, and nothing has run the bridge inside ``hub_core`` or ``hub_top``.
+- A host that stops reading holds the crossbar's slow-control path once the reply queue is full, and uplink requests wait with it.
+- The timing budget rests on assumed figures. No routed report of the host pins exists yet.
+- Writes to the FT232H use a third of the bus rate, by design.
