@@ -183,16 +183,33 @@ module host_bridge_tb;
             crossbar_registers[reply_index] = 32'h1000_0000 + reply_index;
     end
 
+    function [3:0] taken_type(input [67:0] packet);
+        taken_type = packet[67:64];
+    endfunction
+
+    // Like the crossbar, drop packets outside a request, and lose the open
+    // request and every queued reply in a core reset.
+    reg         in_request = 1'b0;
+    integer     orphans = 0;
+
     always @(posedge core_clk) begin
         core_cycle = core_cycle + 1;
 
+        if (!core_rst_n) begin
+            in_request = 1'b0;
+            reply_head = reply_tail;
+        end
+
         // take a request packet
-        if (host_request_valid && host_request_ready) begin
+        if (host_request_valid && host_request_ready && !in_request && taken_type(host_request_data) != TYPE_HDR) begin
+            orphans = orphans + 1;
+        end else if (host_request_valid && host_request_ready) begin
             taken = host_request_data;
             request_log[request_log_count % 8192] = taken;
             request_log_count = request_log_count + 1;
             case (taken[67:64])
                 TYPE_HDR: begin
+                    in_request       = 1'b1;
                     open_number      = taken[15:0];
                     open_source      = taken[63:48];
                     reply_body_count = 0;
@@ -207,6 +224,7 @@ module host_bridge_tb;
                     reply_body_count = reply_body_count + 1;
                 end
                 TYPE_TRM: begin
+                    in_request = 1'b0;
                     reply_queue[reply_tail % 8192] = {TYPE_HDR, HUB, open_source, reply_body_count[15:0], open_number};
                     reply_tail = reply_tail + 1;
                     for (reply_index = 0; reply_index < reply_body_count; reply_index = reply_index + 1) begin
@@ -226,7 +244,9 @@ module host_bridge_tb;
             reply_head    = reply_head + 1;
             replies_taken = replies_taken + 1;
         end
-        if (!host_reply_valid || host_reply_ready) begin
+        if (!core_rst_n) begin
+            host_reply_valid <= 1'b0;
+        end else if (!host_reply_valid || host_reply_ready) begin
             if (reply_head != reply_tail && core_cycle >= reply_release &&
                 ($urandom % 100) < reply_valid_percent) begin
                 host_reply_valid <= 1'b1;
@@ -572,6 +592,29 @@ module host_bridge_tb;
         check(cycles <= 3, "reset in mid-reply: access right after the reset");
         check_reply("after reset in mid-reply");
         check(reply_head == reply_tail, "reset in mid-reply: crossbar replies all taken");
+
+        // Reset the core side while the crossbar is taking a request. The
+        // request is lost, and the host sends the next one after its own
+        // time-out.
+        $display("core reset in mid-request");
+        request_ready_percent = 15;
+        build_request(40, 50);
+        send_request;
+        wait (request_log_count - log_start >= 6);
+        count = ft.violations;
+        orphans = 0;
+        core_reset_request_n = 1'b0;
+        repeat (20) @(posedge core_clk);
+        core_reset_request_n = 1'b1;
+        request_ready_percent = 100;
+        receive_packet(packet, ok, 20000);
+        check(!ok, "core reset in mid-request: no reply to the lost request");
+        adopt_registers;
+        build_request(3, 50);
+        send_request;
+        check_reply("after core reset");
+        $display("  %0d packets of the lost request dropped outside a request", orphans);
+        check(orphans > 0 && ft.violations == count, "core reset in mid-request: bus kept running");
 
         // Random traffic with every kind of back-pressure.
         $display("random requests");
