@@ -92,7 +92,9 @@ The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no fra
                                                the reset are carried out, and the reply is discarded.
    host reset after the core took the TRM      the reply, and any part of it not yet sent, is discarded
    core reset                                  the request in progress and its reply are lost. Bytes of a packet
-                                               are still counted, so alignment is kept.
+                                               are still counted, so alignment is kept. A reply packet that was
+                                               on its way can reach the host ahead of the next reply, so the host
+                                               matches replies to requests by transfer number.
    ==========================================  ==================================================================
 
 After a host reset the host purges the FT232H's buffers and sends its next request whole. A reply that the host does not read waits in the bridge's 512-packet queue. When the queue is full, the crossbar's slow-control path waits too, and uplink requests wait with it.
