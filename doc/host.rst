@@ -175,7 +175,7 @@ While ``host_rst_n`` is low, ``host_bus`` holds every strobe high and releases t
 
 The core port counts the replies that it still owes. Every reply owed when the host reset starts is discarded, even when the reset has already ended and the host has sent a new request, so the new request always gets its own reply. The bridge reads again in the first cycles after the reset ends. You purge the FT232H's buffers during the reset, because a byte count that the reset cut short would misalign the next request.
 
-A core reset clears both queues and the core port. The request in progress and its reply are lost, but ``host_framer`` keeps counting bytes, so packet alignment survives. The host sees no reply and must send the request again.
+A core reset clears both queues and the core port. The request in progress and its reply are lost, but ``host_framer`` keeps counting bytes, so packet alignment survives. The rest of a cut request reaches the crossbar after the reset as packets outside a request, which the crossbar drops. The host sees no reply and must send the request again. When the core reset cuts a reply, the packet that ``host_framer`` is sending is finished, and it reaches the host ahead of the next reply without a TRM, so you match each reply to its request by its transfer number.
 
 Connection in the top level
 ---------------------------
@@ -233,6 +233,8 @@ Verification
                                                next request answered
    host reset in mid-reply                     pins idle in reset, rest of the reply discarded, OE# two
                                                cycles after the reset ends, next request answered
+   core reset in mid-request                   no reply to the lost request, the rest of it dropped outside
+                                               a request, bus undisturbed, next request answered
    20 random requests with every back-pressure  replies and requests
    whole run                                   no FT232H protocol violation, one SIWU# per reply TRM
    ==========================================  ==============================================================
@@ -244,7 +246,7 @@ The protocol checks in the model are: RD# low only with OE# low since the edge b
 Known limits
 ------------
 
-- The testbench does not apply a core reset alone, and nothing has run the bridge inside ``hub_core`` or ``hub_top``.
+- The testbench applies a core reset only in mid-request, never in mid-reply, and nothing has run the bridge inside ``hub_core`` or ``hub_top``.
 - A host that stops reading holds the crossbar's slow-control path once the reply queue is full, and uplink requests wait with it.
 - The timing budget rests on assumed figures. No routed report of the host pins exists yet.
 - Writes to the FT232H use a third of the bus rate, by design.
