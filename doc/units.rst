@@ -163,6 +163,37 @@ The register block drives the configuration of ``gbe_port`` and reads its status
 
 ``gbe_port`` takes this stream through a dual-clock FIFO into ``gbe_tx_clk``, cuts it into datagrams, and drives RGMII through the I/O cells as rising-edge and falling-edge nibbles (``rgmii_txd_rise``, ``rgmii_txd_fall``, ``rgmii_tx_ctl_rise``, ``rgmii_tx_ctl_fall``, and the same names with ``rx`` on ``gbe_rx_clk``). Its receive side checks the FCS, answers ARP requests for the hub's IP address, and obeys PAUSE frames, which are the event builder's back-pressure.
 
+Host bridge
+-----------
+
+``host_bridge`` connects the FT232H synchronous FIFO to the crossbar's host request and reply streams. Its pin side runs on ``host_clk`` (the FT232H CLKOUT) with ``host_rst_n``, and its crossbar side on ``core_clk`` with ``core_rst_n``. ``hub_top`` instantiates it between the pins and ``hub_core``. Its behaviour, parameters and timing are given in :doc:`host`.
+
+.. table:: host_bridge ports
+
+   ====================  ===  =====  ==========================================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ==========================================================
+   host_clk              in   1      FT232H CLKOUT
+   host_rst_n            in   1      host reset
+   ft_data_in            in   8      data bus as received
+   ft_data_out           out  8      data bus to drive
+   ft_data_out_enable    out  1      drive ``ft_data_out``
+   ft_rxf_n              in   1
+   ft_txe_n              in   1
+   ft_rd_n               out  1
+   ft_wr_n               out  1
+   ft_oe_n               out  1
+   ft_siwu_n             out  1
+   core_clk              in   1
+   core_rst_n            in   1
+   host_request_valid    out  1      to ``host_request_valid`` of ``hub_core``
+   host_request_ready    in   1
+   host_request_data     out  68
+   host_reply_valid      in   1      from ``host_reply_valid`` of ``hub_core``
+   host_reply_ready      out  1
+   host_reply_data       in   68
+   ====================  ===  =====  ==========================================================
+
 Hub core and top level
 ----------------------
 
