@@ -29,23 +29,35 @@ trace-lint:
 	@$(VERILATOR) --lint-only -Wall --top-module trace_ooc_top flow/trace/trace_ooc_top.v $(TRACE_SOURCES)
 	@echo "trace-lint: passed"
 
-# Run the bench with the right lane clock at each phase behind the left one.
+# Run the bench with the right lane clock at each phase behind the left one,
+# the phases side by side, showing the progress of the first.
 trace-test:
 	@mkdir -p $(TRACE_BUILD)
 	@echo "trace-test: compile"
 	@$(IVERILOG) -g2012 -o $(TRACE_BUILD)/trace_tb $(TRACE_TB) $(TRACE_SOURCES)
-	@set -e; for phase in $(TRACE_PHASES); do \
-	    echo "trace-test: right lane clock $$phase ns late"; \
+	@set -e; first=$(firstword $(TRACE_PHASES)); pids=""; \
+	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
+	    echo "trace-test: right lane clock $$phase ns late, in the background"; \
 	    timeout 170 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
-	        $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$phase; \
-	done
+	        $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$phase > $(TRACE_BUILD)/trace_$$phase.out 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	echo "trace-test: right lane clock $$first ns late"; \
+	status=0; \
+	timeout 170 tests/unit/run_bench.sh "trace-test $$first ns" $(TRACE_BUILD)/trace_$$first.log \
+	    $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$first || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
+	    grep -h 'FAIL' $(TRACE_BUILD)/trace_$$phase.log || true; tail -n 1 $(TRACE_BUILD)/trace_$$phase.out; \
+	done; \
+	[ $$status -eq 0 ] || { echo "trace-test: failures"; exit 1; }
 	@echo "trace-test: passed"
 
 # Plant one fault at a time in a copy of the design and require trace-test to catch each.
 TRACE_PLANTS := \
     "sdram_ctrl.v~command_wait   <= T_RCD - 1;~command_wait   <= T_RCD - 2;~write one cycle inside tRCD" \
     "trace_capture.v~parameter REFRESH_INTERVAL = 760~parameter REFRESH_INTERVAL = 800~refresh interval over 7.8 us" \
-    "trace_capture.v~(!right_valid || time_difference[31] || time_difference == 32'd0)~(!right_valid || !time_difference[31])~merge takes the younger record" \
+    "trace_capture.v~(!right_held || time_difference[31] || time_difference == 32'd0)~(!right_held || !time_difference[31])~merge takes the younger record" \
     "trace_tap.v~time_binary + 32'd4~time_binary + 32'd2~right stamps not corrected for the synchronizer" \
     "sdram_ctrl.v~(read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}})~1'b1~data bus driven into a read"
 

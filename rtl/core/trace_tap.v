@@ -232,7 +232,7 @@ module trace_tap #(
     wire [PORTS-1:0] load = arrival & ~slot_valid;
     wire [PORTS-1:0] drop = arrival & slot_valid;
 
-    assign chosen_load = |(load & chosen);
+    assign chosen_load = |(load & watching);
 
     // grant the oldest waiting record, lower port first on a tie
     integer grant_port;
@@ -263,7 +263,7 @@ module trace_tap #(
                     slot_error[i]     <= rx_error[i] && !rx_pkt_valid[i];
                     slot_restart[i]   <= restart_pending || stamp_unknown;
                     slot_candidate[i] <= candidate[i];
-                    slot_chosen[i]    <= chosen[i];
+                    slot_chosen[i]    <= watching[i];
                 end
 
                 // age order

@@ -176,6 +176,7 @@ module trace_tb;
     localparam RING = 1 << RING_LOG2;
     localparam EVENTS = 8192;
     localparam CAS_LATENCY = 2;
+    localparam INVERSION_LIMIT = 16;
 
     integer passed = 0;
     integer failed = 0;
@@ -567,6 +568,9 @@ module trace_tb;
     integer ring_errors;
     integer ring_records;
     integer close_pairs;
+    integer gap_total;
+    reg     side_lost_seen [0:1];
+    integer largest_inversion = 0;
     integer trigger_records;
     integer trigger_position;
     integer restart_flags;
@@ -601,6 +605,9 @@ module trace_tb;
         begin
             ring_errors = 0;
             ring_records = count;
+            gap_total = 0;
+            side_lost_seen[0] = 0;
+            side_lost_seen[1] = 0;
             close_pairs = 0;
             trigger_records = 0;
             trigger_position = -1;
@@ -670,8 +677,15 @@ module trace_tb;
                         end else if ($signed(stamp - event_low[entry]) < 0 || $signed(event_high[entry] - stamp) < 0) begin
                             ring_error(position, "timestamp outside its bounds");
                         end
-                        if (last_serial[port] >= 0 && serial != last_serial[port] + 1)
-                            ring_error(position, "slot missing or repeated");
+                        // a gap is allowed only after a lost flag on its side
+                        if (flags[2])
+                            side_lost_seen[port >= 7] = 1;
+                        if (last_serial[port] >= 0 && serial != last_serial[port] + 1) begin
+                            if (side_lost_seen[port >= 7] && serial > last_serial[port] + 1)
+                                gap_total = gap_total + serial - last_serial[port] - 1;
+                            else
+                                ring_error(position, "slot missing or repeated");
+                        end
                         if (first_serial[port] < 0)
                             first_serial[port] = serial;
                         last_serial[port] = serial;
@@ -694,6 +708,11 @@ module trace_tb;
                             if (event_time[record_entry[other]] - event_time[record_entry[position]] < 16.0 &&
                                 event_time[record_entry[position]] - event_time[record_entry[other]] < 16.0)
                                 close_pairs = close_pairs + 1;
+                            // written later but older by more than the FIFO latency
+                            if ($signed(record_stamp[other] - stamp) > largest_inversion)
+                                largest_inversion = $signed(record_stamp[other] - stamp);
+                            if ($signed(record_stamp[other] - stamp) > INVERSION_LIMIT)
+                                ring_error(position, "written after a younger record of the other side");
                             if ($signed(stamp - record_stamp[other]) >= 2 &&
                                 event_time[record_entry[position]] <= event_time[record_entry[other]])
                                 ring_error(position, "stamps two apart against arrival order");
@@ -1133,6 +1152,7 @@ module trace_tb;
         check(!access_timeout && access_value == 0, "access outstanding across the SDRAM reset answered with zero");
         #2000;
         reset_domain(3, 16);
+        stop_time = $realtime;
         request_valid = 1'b1;
         request_write = 1'b0;
         request_address = PORTS;
@@ -1158,40 +1178,79 @@ module trace_tb;
               "taps drop records while the capture is stopped");
         traffic(13'd0);
 
-        // capture again after the new initialization
+        // case: capture started during initialization, FIFOs fill
+        $display("trace-test: capture started 50 us before the SDRAM is ready, both FIFOs fill");
+        #(stop_time + 50000.0 - $realtime);
+        write_register(PORTS, three_ports(4'd2, 4'd5, 4'd9));
+        for (port = 0; port < 13; port = port + 1)
+            start_count[port] = event_count[port];
+        deepest = 0;
+        write_register(COMMAND, 32'd1);
+        traffic(13'b0_0010_0010_0100);
         index = 0;
         read_register(STATUS);
         while (!access_value[8] && index < 3000) begin
             index = index + 1;
             read_register(STATUS);
         end
-        write_register(PORTS, three_ports(4'd2, 4'd5, 4'd9));
-        for (port = 0; port < 13; port = port + 1)
-            start_count[port] = event_count[port];
-        write_register(COMMAND, 32'd1);
-        #1000;
-        traffic(13'b0_0010_0010_0100);
-        #30000;
+        #10000;
         traffic(13'd0);
-        #2000;
+        #60000;
         write_register(COMMAND, 32'd2);
         wait_state(3'd0, 10);
         read_register(WRITTEN);
         written = access_value;
+        read_register(LOST);
         walk_ring(0, written);
-        check(ring_errors == 0 && written > 300 && written == (event_count[2] - start_count[2]) +
+        $display("trace-test: %0d records, deepest side FIFO %0d records", written, deepest);
+        check(access_value == 0 && deepest > 300 && ring_errors == 0 && written == (event_count[2] - start_count[2]) +
               (event_count[5] - start_count[5]) + (event_count[9] - start_count[9]),
-              "capture after the SDRAM reset and new initialization is whole");
+              "backlog of both sides written whole, merged within the inversion limit");
+
+        // case: records lost when the FIFO overflows
+        $display("trace-test: capture started 95 us before the SDRAM is ready, the left FIFO overflows");
+        reset_domain(3, 16);
+        stop_time = $realtime;
+        #5000;
+        for (port = 0; port < 13; port = port + 1)
+            start_count[port] = event_count[port];
+        write_register(PORTS, three_ports(4'd2, 4'd5, 4'd9));
+        write_register(COMMAND, 32'd1);
+        traffic(13'b0_0010_0010_0100);
+        index = 0;
+        read_register(STATUS);
+        while (!access_value[8] && index < 3000) begin
+            index = index + 1;
+            read_register(STATUS);
+        end
+        #10000;
+        traffic(13'd0);
+        #60000;
+        write_register(COMMAND, 32'd2);
+        wait_state(3'd0, 10);
+        read_register(STATUS);
+        earlier = access_value;
+        read_register(WRITTEN);
+        written = access_value;
+        read_register(LOST);
+        walk_ring(0, written);
+        $display("trace-test: %0d records written, %0d lost, %0d missing from the port sequences, %0d lost flags",
+                 written, access_value, gap_total, lost_flags);
+        check(access_value > 0 && earlier[7] && lost_flags > 0 && gap_total == access_value && ring_errors == 0 &&
+              written + access_value == (event_count[2] - start_count[2]) + (event_count[5] - start_count[5]) +
+              (event_count[9] - start_count[9]),
+              "lost records counted, flagged on the next record and missing from the ring only");
         check(memory.part.errors == 0, "SDRAM command timing held through the resets");
+
+        $display("trace-test: largest cross-side write-order inversion %0d counts", largest_inversion);
 
         // case: settings crossing
         check(settings_violations == 0, "settings never change while a tap sees the enable high");
 
         // case: efficiency with the controller saturated
         wait (stream2_done && stream3_done);
-        $display("trace-test: saturated writes, CAS latency 2: %0d words in %0d cycles, %0.1f%%, %0d refreshes",
-                 stream2.memory.part.data_beats, stream2_cycles,
-                 100.0 * 4 * 4096 / stream2_cycles, stream2.memory.part.refreshes);
+        $display("trace-test: saturated writes, CAS latency 2: %0d words in %0d cycles, %0.1f%%",
+                 4 * 4096, stream2_cycles, 100.0 * 4 * 4096 / stream2_cycles);
         $display("trace-test: saturated writes, CAS latency 3: %0d cycles, %0.1f%%",
                  stream3_cycles, 100.0 * 4 * 4096 / stream3_cycles);
         check(4.0 * 4096 / stream2_cycles > 0.95 && 4.0 * 4096 / stream3_cycles > 0.95,
