@@ -191,6 +191,7 @@ module host_bridge_tb;
     // request and every queued reply in a core reset.
     reg         in_request = 1'b0;
     integer     orphans = 0;
+    integer     reserved_seen = 0;
 
     always @(posedge core_clk) begin
         core_cycle = core_cycle + 1;
@@ -201,6 +202,8 @@ module host_bridge_tb;
         end
 
         // take a request packet
+        if (host_request_valid && host_request_ready && taken_type(host_request_data) > TYPE_TRM)
+            reserved_seen = reserved_seen + 1;
         if (host_request_valid && host_request_ready && !in_request && taken_type(host_request_data) != TYPE_HDR) begin
             orphans = orphans + 1;
         end else if (host_request_valid && host_request_ready) begin
@@ -521,8 +524,10 @@ module host_bridge_tb;
 
         // Drop a packet of a reserved type.
         $display("reserved packet type");
+        count = reserved_seen;
         send_packet({4'd5, 64'h0123_4567_89AB_CDEF});
         run_request(2, 50, "after a reserved type");
+        check(reserved_seen == count, "reserved packet type: never reaches the crossbar");
 
         // Regain alignment after a partial packet and a silence.
         $display("partial packet and resync");
