@@ -16,6 +16,7 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    latency
    rates
    trace
+   sdram
    clocks_resets
    fourth_channel
    registers
