@@ -215,7 +215,7 @@ The host reset must stay low for at least two ``core_clk`` cycles so that the sy
 Verification
 ------------
 
-``make host-test`` runs ``tests/unit/host/host_bridge_tb.v`` in Icarus Verilog, once with ``PIN_STAGES`` 0 and once with 2, in about ten seconds. The FT232H model drives RXF# and TXE# and the data bus at a random delay of 1.0 to 7.15 ns after each CLKOUT edge, takes bytes only at edges where the FT232H rules allow it, holds back the host's view of written bytes until SIWU# or 512 bytes, and checks the protocol at every edge. The crossbar model is a register file that checks nothing itself and answers each request with an HDR, one DAT per access and a TRM. The core clock runs at 59.88 MHz against 60 MHz, so the two clocks drift. The bench prints one line per scenario and ends with ``N passed, M failed``.
+``make host-test`` runs ``tests/unit/host/host_bridge_tb.v`` in Icarus Verilog, once with ``PIN_STAGES`` 0 and once with 2, in about ten seconds. The FT232H model drives RXF# and TXE# and the data bus at a random delay of 1.0 to 7.15 ns after each CLKOUT edge, takes bytes only at edges where the FT232H rules allow it, holds back the host's view of written bytes until SIWU# or 512 bytes, and checks the protocol at every edge. The crossbar model is a register file that answers each request with an HDR, one DAT per access and a TRM. Like the crossbar, it drops packets that arrive outside a request and loses its open request and queued replies in a core reset. The core clock runs at 59.88 MHz against 60 MHz, so the two clocks drift. The bench prints one line per scenario and ends with ``N passed, M failed``.
 
 .. table:: Scenarios
 
