@@ -194,6 +194,59 @@ Host bridge
    host_reply_data       in   68
    ====================  ===  =====  ==========================================================
 
+Trace unit
+----------
+
+``trace_tap`` runs on the lane clock of its side and takes the receive streams of that side's PHYs (``rx_pkt_valid``, ``rx_pkt``, ``rx_error``, port p of the side in bits ``[80*p +: 80]`` and ``[p]``). The left tap (parameters ``FIRST_PORT`` 0, ``PORTS`` 7, ``TIME_SOURCE`` 1) holds the time base, and the right tap (7, 6, 0) takes it. Each tap ends in its own 512-record dual-clock FIFO into ``sdram_clk``. ``trace_capture`` runs on ``sdram_clk``, merges both sides, holds the trace registers and contains ``sdram_ctrl`` (see :doc:`sdram`).
+
+.. table:: trace_tap ports
+
+   =======================  ===  =====  ==============================================================
+   Port                     Dir  Width  Meaning
+   =======================  ===  =====  ==============================================================
+   clk, rst_n               in   1      lane clock and reset of the side
+   rx_pkt_valid             in   PORTS  as ``lane_phy``, per port of the side
+   rx_pkt                   in   80*P
+   rx_error                 in   PORTS
+   time_gray                out  32     time base in Gray code (left tap)
+   time_running             out  1      the time base is counting (left tap)
+   time_gray_in             in   32     ``time_gray`` of the left tap (right tap)
+   time_running_in          in   1      ``time_running`` of the left tap (right tap)
+   settings_enable          in   1      capture running, from ``trace_capture``
+   settings_selectors       in   15     selector s in bits ``[5*s +: 5]``, {enable, port}
+   settings_trigger_any     in   1
+   settings_trigger_number  in   16
+   sdram_clk, sdram_rst_n   in   1      read side of the record FIFO
+   record_valid             out  1      a record for ``trace_capture``, in sdram_clk
+   record_ready             in   1
+   record_data              out  142    {lost count[11:0], trigger candidate, chosen, record[127:0]}
+   record_level             out  10     records in the FIFO as the write side sees them
+   =======================  ===  =====  ==============================================================
+
+.. table:: trace_capture ports
+
+   ==========================  ===  =====  ===========================================================
+   Port                        Dir  Width  Meaning
+   ==========================  ===  =====  ===========================================================
+   sdram_clk, sdram_rst_n      in   1
+   left_valid, left_ready,     --   --     records of the left tap (``record_*``)
+   left_data
+   right_valid, right_ready,   --   --     records of the right tap
+   right_data
+   settings_*                  out  --     to both taps, see above
+   core_clk, core_rst_n        in   1      register port clock and reset
+   register_request_valid      in   1      one access at a time, the next only after the reply
+   register_request_ready      out  1
+   register_request_write      in   1
+   register_request_address    in   4      register address minus 0x0100
+   register_request_data       in   32
+   register_reply_valid        out  1
+   register_reply_ready        in   1
+   register_reply_data         out  32     read data, or the data written
+   register_reply_status       out  2      bit 0 unknown address, bit 1 write to a read-only register
+   sdram_*                     --   --     the pins of ``sdram_ctrl``, see :doc:`sdram`
+   ==========================  ===  =====  ===========================================================
+
 Hub core and top level
 ----------------------
 
