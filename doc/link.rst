@@ -78,7 +78,7 @@ The PHY sends an ordered set after at most 8 packets. A trigger that is waiting 
 Acknowledgment
 --------------
 
-Every IDL acknowledges, per channel, every packet before the next expected number it carries. The transmitter takes a channel's value only when it lies inside the window, from the oldest unacknowledged packet up to the write pointer. It then frees the packets before it and, when the next packet to send lies behind it, moves that pointer up to it. A value outside the window is ignored, because it can only be a stale or damaged copy. Received ordered sets are registered for one cycle before they act.
+Every IDL acknowledges, per channel, every packet before the next expected number it carries. The transmitter takes a channel's value only when it lies inside the window, from the oldest unacknowledged packet up to the write pointer. It then frees the packets before it and, when the next packet to send lies behind it, moves that pointer up to it. A value outside the window is ignored, because it can only be a stale or damaged copy. A received IDL, RTR or RSM acts on the pointers two lane cycles after the PHY delivers it. It is checked against the window in the first of them, which is safe because ordered sets arrive at least a slot apart and the window can only have grown in between.
 
 Retransmit request and resend marker
 ------------------------------------

@@ -6,24 +6,28 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 2
 MODEL_LIMIT ?= 300
 
-# Each message check is the model with some constants changed. A check named
-# with -safety drops the liveness property, which only pays off with faults off.
-MODEL_MESSAGE_CHECKS := data-safety session-safety trigger-progress block-progress
+# Each check is a model with some constants changed. A check named with
+# -safety drops the liveness property, whose proof takes most of the time.
+MODEL_CHECKS := data-safety session-safety trigger-progress block-progress pipeline-safety pipeline-progress
 MODEL_SET_data-safety := HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
 MODEL_SET_session-safety := TRIGGER_TRAFFIC=false CORRUPTION=false PROGRESS=false
 MODEL_SET_trigger-progress := BLOCK_TRAFFIC=false RESTARTS=false LANE_LOSS=false
 MODEL_SET_block-progress := TRIGGER_TRAFFIC=false RESTARTS=false LANE_LOSS=false UP_AT_START=true
+MODEL_SET_pipeline-safety :=
+MODEL_SET_pipeline-progress := DATA_MOD=4
 
 .PHONY: model
 model:
 	@mkdir -p $(MODEL_BUILD)
-	@set -e; for check in $(MODEL_MESSAGE_CHECKS) pipeline; do \
+	@set -e; for check in $(MODEL_CHECKS); do \
 	    case $$check in \
-	        pipeline) source=model/link_pipeline.m; settings="" ;; \
 	        data-safety) source=model/link_message.m; settings="$(MODEL_SET_data-safety)" ;; \
 	        session-safety) source=model/link_message.m; settings="$(MODEL_SET_session-safety)" ;; \
 	        trigger-progress) source=model/link_message.m; settings="$(MODEL_SET_trigger-progress)" ;; \
 	        block-progress) source=model/link_message.m; settings="$(MODEL_SET_block-progress)" ;; \
+	        pipeline-safety) source=model/link_pipeline.m; settings="$(MODEL_SET_pipeline-safety)" ;; \
+	        pipeline-progress) source=model/link_pipeline.m; settings="$(MODEL_SET_pipeline-progress)" ;; \
+	        *) echo "model: unknown check $$check"; exit 1 ;; \
 	    esac; \
 	    echo "model: $$check from $$source $$settings"; \
 	    : > $(MODEL_BUILD)/$$check.sed; \

@@ -31,6 +31,7 @@ var
   queue_data: array [chan_t] of data_t;
   ram: array [chan_t] of array [seq_t] of data_t;
   pointer: array [chan_t] of pointer_t;
+  select: tag_t;
   read: tag_t;
   offer: tag_t;
   rsm_pending: boolean;
@@ -75,6 +76,11 @@ begin
   return 1;
 end;
 
+function first(c: chan_t): boolean;
+begin
+  return c = 0 | !pending(0);
+end;
+
 function offer_live(): boolean;
 begin
   return offer.valid & !rsm_pending;
@@ -99,6 +105,8 @@ begin
     sent[c] := 0;
     room[c] := true;
   end;
+  undefine select;
+  select.valid := false;
   undefine read;
   read.valid := false;
   undefine offer;
@@ -125,6 +133,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     arrive: array [chan_t] of boolean;
     next_pointer: array [chan_t] of pointer_t;
     next_read: tag_t;
+    next_select: tag_t;
     next_offer: tag_t;
     next_rsm: boolean;
     load: boolean;
@@ -201,10 +210,8 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     if take then
       next_offer.valid := false;
     end;
-    c := wanted();
-    s := pointer[c].next;
-    hold := offer.valid & !take & offer.chan = c;
-    ready := read.valid & !take & read.chan = c & read.seq = s;
+    hold := offer.valid & !take & first(offer.chan);
+    ready := read.valid & !take & first(read.chan) & read.seq = pointer[read.chan].next;
     if event = 2 then
       next_offer.valid := false;
     elsif bypass then
@@ -214,23 +221,37 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       next_offer.data := queue_data[0];
     elsif event = 1 then
       next_offer.valid := false;
-    elsif any_pending() & hold then
+    elsif hold then
       next_offer := offer;
     elsif ready then
       next_offer := read;
     else
       next_offer.valid := false;
     end;
-    if !bypass & any_pending() & !hold & !ready then
-      next_read.valid := true;
-      next_read.chan := c;
-      next_read.seq := s;
-      if load & load_chan = c & pointer[c].write = s then
+
+    -- read the packet selected in the cycle before
+    if select.valid then
+      next_read := select;
+      c := select.chan;
+      s := select.seq;
+      if (load & load_chan = c & pointer[c].write = s) | isundefined(ram[c][s]) then
         undefine next_read.data;
       else
         next_read.data := ram[c][s];
       end;
     end;
+
+    -- select the next packet to read
+    next_select.valid := any_pending();
+    if any_pending() then
+      next_select.chan := wanted();
+      next_select.seq := pointer[wanted()].next;
+    else
+      undefine next_select.chan;
+      undefine next_select.seq;
+    end;
+    undefine next_select.data;
+
     if !next_offer.valid then
       undefine next_offer.chan;
       undefine next_offer.seq;
@@ -274,6 +295,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     end;
 
     pointer := next_pointer;
+    select := next_select;
     read := next_read;
     offer := next_offer;
     rsm_pending := next_rsm;

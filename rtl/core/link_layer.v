@@ -110,7 +110,9 @@ module link_layer #(
                       ((set_stu && !clear && agree_next && peer_ready) || (set_rsm && agree));
     wire leave_up   = up && (!rx_locked || take_stu);
     wire resume     = enter_up || (stu_in_up && stu_agrees);
-    wire link_up    = up && !leave_up;
+    // Use the registered state on the packet paths. A packet taken in the
+    // cycle the lane is lost is replayed after the link comes back.
+    wire link_up    = up;
 
     // transmit and receive paths
     wire [2:0]   transmit_queue_valid;
@@ -138,7 +140,7 @@ module link_layer #(
         .clk                (lane_clk),
         .rst_n              (lane_reset_n),
         .link_up            (link_up),
-        .clear              (clear | flushing),
+        .clear              (flushing),
         .queue_valid        (transmit_queue_valid),
         .queue_ready        (transmit_queue_ready),
         .queue_data         (transmit_queue_data),
@@ -162,7 +164,7 @@ module link_layer #(
         .clk                (lane_clk),
         .rst_n              (lane_reset_n),
         .link_up            (link_up),
-        .clear              (clear | flushing),
+        .clear              (flushing),
         .rx_pkt_valid       (rx_pkt_valid),
         .rx_pkt             (rx_pkt),
         .rx_error           (rx_error),
@@ -260,8 +262,22 @@ module link_layer #(
 
     // block credit
     reg  [1:0] ack_owed;
+    // Register the room check, and count an EOB two cycles late so the check
+    // already includes the block's last packet, written as the EOB arrives.
     localparam [READOUT_DEPTH_LOG2:0] READOUT_LIMIT = (1 << READOUT_DEPTH_LOG2) - BLOCK_ENTRIES;
-    assign block_ack_request = ack_owed != 2'd0 && receive_ready[1] && readout_level <= READOUT_LIMIT;
+    reg readout_room;
+    reg eob_counted;
+    assign block_ack_request = ack_owed != 2'd0 && readout_room;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            readout_room <= 1'b0;
+            eob_counted <= 1'b0;
+        end else begin
+            readout_room <= receive_ready[1] && readout_level <= READOUT_LIMIT;
+            eob_counted <= eob_received;
+        end
+    end
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n)
@@ -269,7 +285,7 @@ module link_layer #(
         else if (clear || flushing)
             ack_owed <= 2'd1;
         else
-            ack_owed <= ack_owed + (eob_received ? 2'd1 : 2'd0) - (block_ack_loaded ? 2'd1 : 2'd0);
+            ack_owed <= ack_owed + (eob_counted ? 2'd1 : 2'd0) - (block_ack_loaded ? 2'd1 : 2'd0);
     end
 
     // start-up exchange and link state

@@ -71,6 +71,8 @@ module link_transmit #(
     end
 
     // block state
+    reg        counted;
+    reg  [67:0] counted_data;
     reg        block_wait;
     reg        eob_due;
     reg  [7:0] block_count;
@@ -106,7 +108,7 @@ module link_transmit #(
                 load_chan = 2'd1;
                 load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
                 load_eob = 1'b1;
-            end else if (queue_valid[1] && room[1] && !block_wait && !eob_due) begin
+            end else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted) begin
                 load = 1'b1;
                 load_chan = 2'd1;
                 load_data = queue_data[68 +: 68];
@@ -133,15 +135,17 @@ module link_transmit #(
     wire bypass = load && load_chan == 2'd0 && !pending[0] && !rewind_event;
 
     // retransmit buffer
+    reg         select_valid;
+    reg  [1:0]  select_chan;
+    reg  [7:0]  select_seq;
     reg         read_valid;
     reg  [1:0]  read_chan;
     reg  [7:0]  read_seq;
     wire [71:0] read_data;
     wire [3:0]  unused_read = read_data[71:68];
-    reg         read_issue;
-    reg  [1:0]  read_issue_chan;
-    reg  [7:0]  read_issue_seq;
 
+    // Read in every cycle the packet chosen in the cycle before. A read whose
+    // pointer has moved meanwhile fails the check below and is not used.
     lib_sram_sdp #(
         .WIDTH (72),
         .DEPTH (256)
@@ -150,8 +154,8 @@ module link_transmit #(
         .wr_en   (load),
         .wr_addr ({load_chan, write[load_chan][5:0]}),
         .wr_data ({4'd0, load_data}),
-        .rd_en   (read_issue),
-        .rd_addr ({read_issue_chan, read_issue_seq[5:0]}),
+        .rd_en   (1'b1),
+        .rd_addr ({select_chan, select_seq[5:0]}),
         .rd_data (read_data)
     );
 
@@ -165,6 +169,7 @@ module link_transmit #(
     assign tx_pkt = {offer_data[67:64], 2'b00, offer_chan, offer_seq, offer_data[63:0]};
     wire take = tx_pkt_valid && tx_pkt_take;
 
+    // channel of the next packet to send
     reg  [1:0] wanted;
     always @(*) begin
         if (pending[0])
@@ -175,19 +180,22 @@ module link_transmit #(
             wanted = 2'd2;
     end
 
-    wire hold  = offer_valid && !take && offer_chan == wanted;
-    wire ready = read_valid && !take && read_chan == wanted && read_seq == next[wanted];
-
+    // no channel of higher priority has a packet to send
+    reg  [2:0] first;
     always @(*) begin
-        read_issue = 1'b0;
-        read_issue_chan = wanted;
-        read_issue_seq = next[wanted];
-        if (!bypass && pending != 3'b000 && !hold && !ready)
-            read_issue = 1'b1;
+        first[0] = 1'b1;
+        first[1] = !pending[0];
+        first[2] = !pending[0] && !pending[1];
     end
+
+    wire hold  = offer_valid && !take && first[offer_chan];
+    wire ready = read_valid && !take && first[read_chan] && read_seq == next[read_chan];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_chan <= 2'd0;
+            select_seq <= 8'd0;
             read_valid <= 1'b0;
             read_chan <= 2'd0;
             read_seq <= 8'd0;
@@ -196,9 +204,12 @@ module link_transmit #(
             offer_seq <= 8'd0;
             offer_data <= 68'd0;
         end else begin
-            read_valid <= read_issue;
-            read_chan <= read_issue_chan;
-            read_seq <= read_issue_seq;
+            select_valid <= pending != 3'b000;
+            select_chan <= wanted;
+            select_seq <= next[wanted];
+            read_valid <= select_valid;
+            read_chan <= select_chan;
+            read_seq <= select_seq;
 
             // update the offer
             if (clear || rewind_event) begin
@@ -210,7 +221,7 @@ module link_transmit #(
                 offer_data <= load_data;
             end else if (ack_event) begin
                 offer_valid <= 1'b0;
-            end else if (pending != 3'b000 && hold) begin
+            end else if (hold) begin
                 offer_valid <= 1'b1;
             end else if (ready) begin
                 offer_valid <= 1'b1;
@@ -233,39 +244,64 @@ module link_transmit #(
         end
     end
 
-    wire rewind_accept = rewind_valid && rewind_inside == 3'b111;
+    // Decide on an acknowledgment or a rewind in the cycle it arrives and act
+    // on it in the next. Ordered sets come at least a slot apart, so the
+    // pointers it was checked against can only have grown in between.
+    reg [2:0]  ack_use;
+    reg [23:0] ack_value;
+    reg        rewind_accept;
+    reg [23:0] rewind_value;
+    reg        resume_taken;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_use <= 3'b000;
+            ack_value <= 24'd0;
+            rewind_accept <= 1'b0;
+            rewind_value <= 24'd0;
+            resume_taken <= 1'b0;
+        end else begin
+            ack_use <= (ack_valid && !clear) ? ack_inside : 3'b000;
+            ack_value <= ack_point;
+            rewind_accept <= rewind_valid && !clear && rewind_inside == 3'b111;
+            rewind_value <= rewind_point;
+            resume_taken <= resume && !clear;
+        end
+    end
 
     // acknowledgment time-out
     reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count;
     reg                               progress;
     wire timeout = link_up && !rsm_pending && unacked != 3'b000 && &timeout_count;
-    assign rewind_event = rewind_accept || resume || timeout;
-    assign ack_event = ack_valid && ack_inside != 3'b000;
+    assign rewind_event = rewind_accept || resume_taken || timeout;
+    assign ack_event = ack_use != 3'b000;
 
     always @(*) begin
         progress = 1'b0;
         for (c = 0; c < 3; c = c + 1)
-            if (ack_valid && ack_inside[c] && ack_point[23 - 8*c -: 8] != oldest[c])
+            if (ack_use[c] && ack_value[23 - 8*c -: 8] != oldest[c])
                 progress = 1'b1;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             timeout_count <= 0;
-        else if (clear || !link_up || unacked == 3'b000 || progress || rewind_accept || resume || rsm_pending)
+        else if (clear || !link_up || unacked == 3'b000 || progress || rewind_accept || resume_taken || rsm_pending)
             timeout_count <= 0;
         else
             timeout_count <= timeout_count + 1'b1;
     end
 
     // pointer updates
+    // A take moves a pointer that lies behind the acknowledgment at most up to
+    // it, so the window test can use the pointer before the take.
     reg  [7:0] next_after_take [0:2];
     reg  [7:0] ack_next [0:2];
     always @(*) begin
         for (c = 0; c < 3; c = c + 1) begin
             next_after_take[c] = next[c] + ((take && offer_chan == c[1:0]) ? 8'd1 : 8'd0);
-            if ((next_after_take[c] - ack_point[23 - 8*c -: 8]) > (write[c] - ack_point[23 - 8*c -: 8]))
-                ack_next[c] = ack_point[23 - 8*c -: 8];
+            if ((next[c] - ack_value[23 - 8*c -: 8]) > (write[c] - ack_value[23 - 8*c -: 8]))
+                ack_next[c] = ack_value[23 - 8*c -: 8];
             else
                 ack_next[c] = next_after_take[c];
         end
@@ -291,12 +327,12 @@ module link_transmit #(
         end else begin
             for (c = 0; c < 3; c = c + 1) begin
                 if (rewind_accept) begin
-                    oldest[c] <= rewind_point[23 - 8*c -: 8];
-                    next[c] <= rewind_point[23 - 8*c -: 8];
-                end else if (resume || timeout) begin
+                    oldest[c] <= rewind_value[23 - 8*c -: 8];
+                    next[c] <= rewind_value[23 - 8*c -: 8];
+                end else if (resume_taken || timeout) begin
                     next[c] <= oldest[c];
-                end else if (ack_valid && ack_inside[c]) begin
-                    oldest[c] <= ack_point[23 - 8*c -: 8];
+                end else if (ack_use[c]) begin
+                    oldest[c] <= ack_value[23 - 8*c -: 8];
                     next[c] <= ack_next[c];
                 end else begin
                     next[c] <= next_after_take[c];
@@ -308,8 +344,8 @@ module link_transmit #(
             // resend marker
             if (rewind_accept) begin
                 rsm_pending <= 1'b1;
-                rsm_point <= rewind_point;
-            end else if (resume || timeout) begin
+                rsm_point <= rewind_value;
+            end else if (resume_taken || timeout) begin
                 rsm_pending <= 1'b1;
                 rsm_point <= {oldest[0], oldest[1], oldest[2]};
             end else if (rsm_taken) begin
@@ -319,20 +355,28 @@ module link_transmit #(
     end
 
     // block handshake
+
+    // Count a readout packet in the cycle after it is stored, and store no
+    // other readout packet in that cycle, so a due EOB is seen in time.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            counted <= 1'b0;
+            counted_data <= 68'd0;
             block_wait <= 1'b1;
             eob_due <= 1'b0;
             block_count <= 8'd0;
             block_number <= 8'd0;
             block_sum <= 32'd0;
         end else if (clear) begin
+            counted <= 1'b0;
             block_wait <= 1'b1;
             eob_due <= 1'b0;
             block_count <= 8'd0;
             block_number <= 8'd0;
             block_sum <= 32'd0;
         end else begin
+            counted <= queue_ready[1];
+            counted_data <= load_data;
             if (block_ack_received)
                 block_wait <= 1'b0;
             if (load_eob) begin
@@ -341,10 +385,10 @@ module link_transmit #(
                 block_count <= 8'd0;
                 block_sum <= 32'd0;
                 block_number <= block_number + 1'b1;
-            end else if (load && load_chan == 2'd1 && !load_block_ack) begin
+            end else if (counted) begin
                 block_count <= block_count + 1'b1;
-                block_sum <= block_sum + load_data[63:32] + load_data[31:0];
-                if (load_data[67:64] == TYPE_TRM || block_count == 8'd127)
+                block_sum <= block_sum + counted_data[63:32] + counted_data[31:0];
+                if (counted_data[67:64] == TYPE_TRM || block_count == 8'd127)
                     eob_due <= 1'b1;
             end
         end

@@ -8,6 +8,9 @@ module link_phy_standin #(
     input  wire [31:0] seed,
     input  wire [9:0]  error_per_1024,
     input  wire        lane_down,
+    input  wire        ack_os_valid,
+    input  wire [7:0]  ack_os_type,
+    input  wire [31:0] ack_os_data,
 
     input  wire        tx_pkt_valid,
     input  wire [79:0] tx_pkt,
@@ -27,6 +30,10 @@ module link_phy_standin #(
 );
 
     integer    random_state;
+    integer    rtr_count;
+    integer    order_errors;
+    reg [2:0]  replay_check;
+    reg [23:0] replay_point;
     integer    slot_count;
     integer    since_set;
     integer    lock_wait;
@@ -46,7 +53,47 @@ module link_phy_standin #(
         tx_os_take = rst_n && slot_count == 0 && send_set;
     end
 
-    initial random_state = 0;
+    initial begin
+        random_state = 0;
+        rtr_count = 0;
+        order_errors = 0;
+        replay_check = 3'b000;
+        replay_point = 24'd0;
+    end
+
+    // After an RSM the first packet of each channel must lie between its
+    // replay point and the highest acknowledgment the sender got since.
+    reg [23:0] replay_limit;
+    reg [7:0]  first_seq;
+    reg [7:0]  offset;
+    reg [7:0]  allowed;
+    integer    chan;
+    always @(posedge clk) begin
+        if (tx_os_take && tx_os_type == 8'h5A)
+            rtr_count = rtr_count + 1;
+        if (ack_os_valid && ack_os_type == 8'h3C) begin
+            for (chan = 0; chan < 3; chan = chan + 1)
+                if (replay_check[chan] && ack_os_data[31 - 8*chan -: 8] - replay_limit[23 - 8*chan -: 8] < 8'd32)
+                    replay_limit[23 - 8*chan -: 8] = ack_os_data[31 - 8*chan -: 8];
+        end
+        if (tx_os_take && tx_os_type == 8'h96) begin
+            replay_check = 3'b111;
+            replay_point = tx_os_data[31:8];
+            replay_limit = tx_os_data[31:8];
+        end
+        if (tx_pkt_take && tx_pkt[75:72] < 4'd3 && replay_check[tx_pkt[73:72]]) begin
+            chan = tx_pkt[73:72];
+            first_seq = tx_pkt[71:64];
+            offset = first_seq - replay_point[23 - 8*chan -: 8];
+            allowed = replay_limit[23 - 8*chan -: 8] - replay_point[23 - 8*chan -: 8];
+            if (offset > allowed) begin
+                $display("FAIL %m: channel %0d replay starts at %0d, RSM said %0d, acknowledged up to %0d at %0t",
+                         chan, first_seq, replay_point[23 - 8*chan -: 8], replay_limit[23 - 8*chan -: 8], $time);
+                order_errors = order_errors + 1;
+            end
+            replay_check[chan] = 1'b0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -49,6 +49,7 @@ module tb_link_smoke;
     link_phy_standin lane_ab (
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate),
         .lane_down (down_ab | ~lane_rst_n_a),
+        .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
         .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
         .tx_os_take (a_tx_os_take),
@@ -60,6 +61,7 @@ module tb_link_smoke;
     link_phy_standin lane_ba (
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate),
         .lane_down (down_ba | ~lane_rst_n_b),
+        .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
         .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
         .tx_os_take (b_tx_os_take),
@@ -287,6 +289,10 @@ module tb_link_smoke;
         #200000;
         generate_on = 1'b0;
         drain(40000);
+        if (lane_ab.rtr_count != 0 || lane_ba.rtr_count != 0) begin
+            $display("FAIL %0d retransmit requests on a clean lane", lane_ab.rtr_count + lane_ba.rtr_count);
+            failures = failures + 1;
+        end
 
         // bit errors
         $display("link-smoke: traffic with 2%% of slots corrupted");
@@ -327,6 +333,8 @@ module tb_link_smoke;
         generate_on = 1'b0;
         drain(100000);
 
+        failures = failures + lane_ab.order_errors + lane_ba.order_errors;
+        $display("link-smoke: %0d and %0d retransmit requests", lane_ab.rtr_count, lane_ba.rtr_count);
         if (failures == 0)
             $display("PASS link-smoke seed %0d", run_seed);
         else
