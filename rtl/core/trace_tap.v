@@ -54,13 +54,27 @@ module trace_tap #(
     wire        stamp_unknown;
     wire        source_running;
 
-    // Each bit is the parity of the Gray bits above it, as a tree rather than a chain.
-    function [31:0] gray_to_binary;
+    // Gray to binary in two steps. Each bit first takes the parity of the
+    // Gray bits above it within its byte, then the parities of the bytes above.
+    function [31:0] byte_parities;
         input [31:0] gray;
         integer bit_index;
         begin
             for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
-                gray_to_binary[bit_index] = ^(gray >> bit_index);
+                byte_parities[bit_index] = ^((gray[8*(bit_index/8) +: 8]) >> (bit_index % 8));
+        end
+    endfunction
+
+    function [31:0] gray_to_binary;
+        input [31:0] partial;
+        integer bit_index;
+        integer byte_index;
+        begin
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+                gray_to_binary[bit_index] = partial[bit_index];
+                for (byte_index = bit_index / 8 + 1; byte_index < 4; byte_index = byte_index + 1)
+                    gray_to_binary[bit_index] = gray_to_binary[bit_index] ^ partial[8*byte_index];
+            end
         end
     endfunction
 
@@ -97,7 +111,7 @@ module trace_tap #(
             assign source_running = 1'b1;
         end else begin : time_copy
             wire [31:0] gray_synced;
-            reg  [31:0] time_binary;
+            reg  [31:0] time_partial;
             reg  [31:0] time_copied;
             reg  [2:0]  hold;
 
@@ -131,8 +145,8 @@ module trace_tap #(
             // Convert and correct in registers of their own, so the count is
             // four cycles old: two in the synchronizer and two here.
             always @(posedge clk) begin
-                time_binary <= gray_to_binary(gray_synced);
-                time_copied <= time_binary + 32'd4;
+                time_partial <= byte_parities(gray_synced);
+                time_copied  <= gray_to_binary(time_partial) + 32'd4;
             end
 
             assign stamp_unknown = !source_running || (hold != 3'd0);
