@@ -44,6 +44,8 @@ module lane_phy #(
 
     // Receive gearbox
     wire       align_hold;
+    wire       align_keep;
+    wire       set_overdue;
     wire       slip_skip;
     wire       slip_repeat;
     wire [9:0] symbol;
@@ -55,6 +57,8 @@ module lane_phy #(
         .rst_n(rst_n),
         .rx_bits(rx_bits),
         .align_hold(align_hold),
+        .align_keep(align_keep),
+        .set_overdue(set_overdue),
         .slip_skip(slip_skip),
         .slip_repeat(slip_repeat),
         .symbol(symbol),
@@ -123,6 +127,8 @@ module lane_phy #(
         .probe_clean(probe_clean),
         .probe_void(probe_void),
         .align_hold(align_hold),
+        .align_keep(align_keep),
+        .set_overdue(set_overdue),
         .slip_skip(slip_skip),
         .slip_repeat(slip_repeat),
         .probe_mark(probe_mark),

@@ -3,6 +3,7 @@
 module phy_lock #(
     parameter integer DELAY_LATENCY = 3,
     parameter integer LOCK_TIMEOUT = 750,
+    parameter integer REALIGN_TIMEOUT = 440,
     parameter integer MEASURE_SYMBOLS = 64,
     parameter integer MEASURE_TIMEOUT = 600
 ) (
@@ -24,6 +25,8 @@ module phy_lock #(
     input  wire       probe_clean,
     input  wire       probe_void,
     output reg        align_hold,
+    output reg        align_keep,
+    output reg        set_overdue,
     output reg        slip_skip,
     output reg        slip_repeat,
     output reg        probe_mark,
@@ -54,6 +57,7 @@ module phy_lock #(
     localparam [9:0] ALIGN_WAIT = 10'd3 - DELAY_LATENCY[9:0];
     localparam [3:0] SLIP_DELAY = DELAY_LATENCY[3:0] + 4'd2;
     localparam [9:0] LOCK_LIMIT = LOCK_TIMEOUT[9:0];
+    localparam [9:0] REALIGN_LIMIT = REALIGN_TIMEOUT[9:0];
     localparam [9:0] MEASURE_LIMIT = MEASURE_TIMEOUT[9:0];
     localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
 
@@ -114,12 +118,23 @@ module phy_lock #(
         end
     assign rx_locked = state[3];
 
-    // Hold the word alignment from the probe decision until the probed slot has ended
+    // Hold the word alignment from the probe decision until the probed slot has ended, and keep it while locked
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            align_hold <= 1'b0;
+            align_keep <= 1'b0;
+        end else begin
+            align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
+            align_keep <= rx_locked;
+        end
+
+    // Let one stray comma realign after 440 cycles (3.5 us) without a valid set, so that a slip just after a
+    // probed set is realigned at the first moved set and inside the 750-cycle lock timeout
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            align_hold <= 1'b0;
+            set_overdue <= 1'b0;
         else
-            align_hold <= (state == T_ALIGN) || (state == T_PROBE) || (state == T_WAIT);
+            set_overdue <= rx_locked && (set_timer >= REALIGN_LIMIT);
 
     // Derive the centre, the reachable edges and the walk target, registered, so decisions wait three cycles
     // after the edges move. The centre is kept within taps -16 to 95 and placed within 16 to 95.

@@ -5,6 +5,8 @@ module phy_rx_align (
     input  wire       rst_n,
     input  wire [3:0] rx_bits,
     input  wire       align_hold,
+    input  wire       align_keep,
+    input  wire       set_overdue,
     input  wire       slip_skip,
     input  wire       slip_repeat,
     output reg  [9:0] symbol,
@@ -23,6 +25,16 @@ module phy_rx_align (
     reg [14:2] fill;
     reg [14:2] fill_plain;
     reg        comma_taken;
+    reg        comma_confirmed;
+
+    // Track the slot index of the oldest unread symbol, and the window position of a comma seen away from
+    // the slots modulo 110 bits
+    reg [3:0]   slot_index;
+    reg [13:10] place_near;
+    reg [6:0]   candidate;
+    reg         candidate_valid;
+    reg [13:10] candidate_near;
+    reg         comma_seen;
 
     // Shift in the word, oldest bit lowest
     always @(posedge clk or negedge rst_n) begin
@@ -57,25 +69,68 @@ module phy_rx_align (
                             ({10{fill[13]}} & window_late[16:7]) |
                             ({10{fill[14]}} & window_late[15:6]);
 
-    // Advance the fill, apply any slip, and take a comma's position unless held
+    // Advance the fill and apply any slip
     wire [14:2] fill_after = emit ? {6'd0, fill[14:8]} : {fill[10:2], 4'd0};
     wire [14:2] fill_next = slip_skip ? {fill_after[13:2], 1'b0} :
                             slip_repeat ? {1'b0, fill_after[14:3]} : fill_after;
-    wire        comma_take = (comma_now != 4'd0) && !align_hold;
+
+    // Decide per comma position from registers alone, bit i for a comma i bits back. While searching every
+    // comma is taken. While locked a comma away from the slot start is taken only when the comma before it lay at
+    // the same new position or the sets are overdue, so that one false comma cannot move the slots.
+    wire [13:10] place_hit = place_near & {4{!comma_taken}};
+    wire [13:10] candidate_hit = candidate_near & {4{!comma_seen}};
+    wire [13:10] comma_allowed = {4{!align_hold}} &
+                                 ({4{!align_keep}} | candidate_hit | ({4{set_overdue}} & ~place_hit));
+    wire [13:10] comma_pick = comma_now & comma_allowed;
+    wire         comma_found = comma_now != 4'd0;
+    wire         comma_take = comma_pick != 4'd0;
+    wire         comma_stray = comma_found && !align_hold && align_keep && ((comma_now & place_hit) == 4'd0) &&
+                               !comma_take;
+
+    // Count symbols through the slot, and find one word ahead where a comma would start slot symbol 0. The
+    // look-ahead ignores a comma taken, which restarts the slot, and a slip, which comes only while the
+    // alignment is held.
+    wire [3:0] index_next = !emit ? slot_index : (slot_index == 4'd10) ? 4'd0 : slot_index + 4'd1;
+    wire       emit_ahead = |fill_next[14:10];
+
+    // Step the candidate by the word modulo 110 bits
+    wire [6:0] comma_next = comma_now[10] ? 7'd6 : comma_now[11] ? 7'd5 : comma_now[12] ? 7'd4 : 7'd3;
+    wire [6:0] candidate_stepped = (candidate[6:2] == 5'd0) ? {4'b1101, candidate[1], !candidate[1], candidate[0]} :
+                                   {candidate[6:2] - 5'd1, candidate[1:0]};
+    wire       candidate_kept = candidate_valid && align_keep && !align_hold && !slip_skip && !slip_repeat;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= 13'd4;
             fill_plain <= 13'd4;
             comma_taken <= 1'b0;
+            comma_confirmed <= 1'b0;
+            comma_seen <= 1'b0;
             symbol_valid <= 1'b0;
             symbol_realign <= 1'b0;
+            slot_index <= 4'd0;
+            place_near <= 4'd0;
+            candidate <= 7'd0;
+            candidate_valid <= 1'b0;
+            candidate_near <= 4'd0;
         end else begin
-            fill <= comma_take ? {1'b0, comma_now, 8'd0} : fill_next;
+            fill <= {1'b0, comma_pick, 8'd0} | (fill_next & {13{!comma_take}});
             fill_plain <= fill_next;
             comma_taken <= comma_take;
+            comma_confirmed <= comma_take && align_keep;
+            comma_seen <= comma_found;
             symbol_valid <= emit;
-            symbol_realign <= comma_taken && (fill != fill_plain);
+            symbol_realign <= comma_taken && (fill != fill_plain || comma_confirmed);
+
+            // Restart the slot at a comma taken
+            slot_index <= comma_take ? 4'd0 : index_next;
+            place_near <= fill_next[9:6] & {4{!emit_ahead && index_next == 4'd0}};
+
+            // Note a stray comma, and forget it at any other comma, a hold, a slip or lock loss
+            candidate <= comma_stray ? comma_next : candidate_stepped;
+            candidate_valid <= comma_stray || (candidate_kept && !comma_found);
+            candidate_near <= {4{candidate_kept}} & {candidate_stepped == 7'd7, candidate_stepped == 7'd8,
+                                                      candidate_stepped == 7'd9, candidate_stepped == 7'd10};
         end
     end
 

@@ -92,10 +92,15 @@ module phy_rx_slot (
     wire comma_out_of_place = decoded_comma && in_slot && (index != 4'd0 || realign_late);
     assign comma_misplaced = comma_out_of_place;
 
+    // Start a set at a comma while searching, and while locked only at slot index 0 or at a comma the gearbox
+    // realigned to. Any other comma is a code error in the slot it falls in.
+    wire comma_start = decoded_comma && (!locked || !in_slot || index == 4'd0 || realign_late);
+    wire symbol_error = decoded_error || (decoded_comma && !comma_start);
+
     wire copy_symbol = slot_is_set && (index >= 4'd6);
     wire copy_match = (byte_late == ~data[39:32]);
-    wire packet_good = !slot_bad && !decoded_error && (byte_late == crc) && !force_bad;
-    wire set_valid = !slot_bad && !first_copy_bad && !copy_bad && !decoded_error && copy_match && !force_bad;
+    wire packet_good = !slot_bad && !symbol_error && (byte_late == crc) && !force_bad;
+    wire set_valid = !slot_bad && !first_copy_bad && !copy_bad && !symbol_error && copy_match && !force_bad;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,7 +134,7 @@ module phy_rx_slot (
                 slot_bad <= 1'b1;
 
             if (decoded_valid) begin
-                if (decoded_comma) begin
+                if (comma_start) begin
                     // Start a set, discarding any slot cut short
                     rx_error <= locked && comma_out_of_place && !slot_probed;
                     in_slot <= 1'b1;
@@ -147,18 +152,18 @@ module phy_rx_slot (
                     if (index == 4'd0) begin
                         // Start a packet
                         slot_is_set <= 1'b0;
-                        slot_bad <= decoded_error;
+                        slot_bad <= symbol_error;
                         slot_probed <= 1'b0;
                         crc <= crc_next;
                     end else if (slot_is_set) begin
                         if (copy_symbol)
-                            copy_bad <= copy_bad || decoded_error || !copy_match;
+                            copy_bad <= copy_bad || symbol_error || !copy_match;
                         else
-                            first_copy_bad <= first_copy_bad || decoded_error;
+                            first_copy_bad <= first_copy_bad || symbol_error;
                         if (index == 4'd1)
-                            idle_first_copy <= !decoded_error && (byte_late == SET_IDLE);
+                            idle_first_copy <= !symbol_error && (byte_late == SET_IDLE);
                     end else begin
-                        slot_bad <= slot_bad || decoded_error;
+                        slot_bad <= slot_bad || symbol_error;
                         if (index != 4'd10)
                             crc <= crc_next;
                     end

@@ -32,6 +32,12 @@ module phy_line_model #(
     integer step_rule_violations;
     integer replace_start;
     integer comma_start;
+    integer plant_first;
+    integer plant_aligned;
+    integer plant_bit;
+    integer plant_comma_start;
+    reg     plant_armed;
+    reg [9:0] plant_word;
     reg [9:0] recent;
 
     reg       history [0:4095];
@@ -57,6 +63,11 @@ module phy_line_model #(
         step_rule_violations = 0;
         replace_start = -1000000;
         comma_start = -1000000;
+        plant_first = 0;
+        plant_aligned = 0;
+        plant_bit = -1;
+        plant_comma_start = -1;
+        plant_armed = 1'b0;
         recent = 10'd0;
         rx_bits = 4'd0;
         delay_limit = 1'b1;
@@ -69,6 +80,36 @@ module phy_line_model #(
         begin
             index = 4 * cycle - 1 - back;
             history[index & 4095] = !history[index & 4095];
+        end
+    endtask
+
+    // Arm a single flipped bit that forms a comma inside symbols 1 to 8 of the slot starting at bit first,
+    // at a symbol boundary or away from every boundary
+    task plant_comma(input integer first, input integer aligned);
+        begin
+            plant_first = first;
+            plant_aligned = aligned;
+            plant_bit = -1;
+            plant_comma_start = -1;
+            plant_armed = 1'b1;
+        end
+    endtask
+
+    // Flip the first bit of the newest ten that turns them into a comma
+    task plant_check(input integer newest);
+        integer back, k;
+        begin
+            for (back = 0; back < 10 && plant_armed; back = back + 1) begin
+                for (k = 0; k < 10; k = k + 1)
+                    plant_word[k] = history[(newest - 9 + k) & 4095];
+                plant_word[9 - back] = !plant_word[9 - back];
+                if (plant_word == 10'b0101111100 || plant_word == 10'b1010000011) begin
+                    history[(newest - back) & 4095] = !history[(newest - back) & 4095];
+                    plant_bit = newest - back;
+                    plant_comma_start = newest - 9;
+                    plant_armed = 1'b0;
+                end
+            end
         end
     endtask
 
@@ -112,6 +153,9 @@ module phy_line_model #(
                 history[(4 * cycle + bit_index) & 4095] = history[(4 * cycle + bit_index - 50) & 4095];
             else
                 history[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
+            if (plant_armed && 4 * cycle + bit_index - 9 >= plant_first + 10 && 4 * cycle + bit_index <= plant_first + 89 &&
+                (((4 * cycle + bit_index - 9 - plant_first) % 10 == 0) == (plant_aligned != 0)))
+                plant_check(4 * cycle + bit_index);
         end
         cycle = cycle + 1;
         phase_ps = phase_ps + drift_ps_per_cycle;

@@ -93,6 +93,9 @@ module tb_lane_phy;
     integer b_errors = 0, a_errors = 0;
     integer packets_since_set = 0;
     integer cadence_violations = 0;
+    integer directed_left = 0;
+    integer directed_aligned = 0;
+    reg [79:0] directed_trigger;
 
     function integer draw(input integer limit);
         begin
@@ -158,8 +161,15 @@ module tb_lane_phy;
                 cadence_violations = cadence_violations + 1;
             packets_since_set = packets_since_set + 1;
             serial = serial + 1;
-            new_packet;
-        end else if (draw(16) == 0)
+            if (directed_left == 2) begin
+                directed_trigger = {4'd1, 4'd0, serial[7:0], serial[31:0], 32'h7E1C0DE5};
+                a_pkt = directed_trigger;
+                directed_left = 1;
+            end else begin
+                directed_left = 0;
+                new_packet;
+            end
+        end else if (draw(16) == 0 && directed_left == 0)
             new_packet;
         if (set_taken) begin
             if (checking) begin
@@ -215,6 +225,23 @@ module tb_lane_phy;
             sets_received = sets_received + 1;
         end
     end
+
+    // Note when the directed trigger and the first error after it was armed arrive at B
+    integer trigger_cycle = -1;
+    integer error_cycle = -1;
+    reg     directed_watch = 1'b0;
+    always @(posedge clk) begin
+        if (directed_watch && b_rx_error && error_cycle < 0)
+            error_cycle <= cycle;
+        if (b_rx_pkt_valid && b_rx_pkt == directed_trigger)
+            trigger_cycle <= cycle;
+    end
+
+    // Count realignments while locked at B
+    integer realigns = 0;
+    always @(posedge clk)
+        if (phy_b.align.comma_confirmed)
+            realigns = realigns + 1;
 
     // Count probes at B
     integer probes = 0;
@@ -314,6 +341,8 @@ module tb_lane_phy;
             if (a_pkt_take && a_pkt[75:72] == 4'd0 && (a_os_urgent || packets_since_set >= 8))
                 triggers_ahead = triggers_ahead + 1;
             slot_is_set[slot_taken % 4096] = a_os_take;
+            if (a_pkt_take && directed_left == 2)
+                line_ab.plant_comma(slot_grid + 110 * slot_taken, directed_aligned);
             if (a_os_take && a_os_type == SET_RETRANSMIT) begin
                 retransmit_slot = slot_taken;
                 retransmits_taken = retransmits_taken + 1;
@@ -412,6 +441,88 @@ module tb_lane_phy;
     task settle_queues;
         begin
             run_slots(4);
+        end
+    endtask
+
+    // Send a readout packet with a comma formed by one flipped bit, directly followed by a trigger
+    task false_comma(input integer aligned);
+        integer drops;
+        begin
+            traffic_percent = 0;
+            settle_queues;
+            start_checking;
+            drops = b_lock_drops;
+            realigns = 0;
+            trigger_cycle = -1;
+            error_cycle = -1;
+            directed_trigger = 80'd0;
+            directed_watch = 1'b1;
+            @(negedge clk);
+            directed_aligned = aligned;
+
+            // Carry D28.5 (0xBC) in the payload, which one flipped bit turns into K28.5 at a symbol boundary
+            a_pkt = {4'd0, 4'd1, serial[7:0], serial[31:0], 32'hBC62BC83};
+            a_pkt_valid = 1'b1;
+            directed_left = 2;
+            while (directed_left != 0) @(posedge clk);
+            run_slots(12);
+            directed_watch = 1'b0;
+            $display("phy-smoke: comma %0s formed at packet bit %0d by flipping bit %0d, error at cycle %0d, trigger at cycle %0d",
+                     aligned ? "at a symbol boundary" : "between symbol boundaries",
+                     line_ab.plant_comma_start - line_ab.plant_first, line_ab.plant_bit - line_ab.plant_first,
+                     error_cycle, trigger_cycle);
+            $display("phy-smoke: %0d packets sent, %0d received, %0d lost, %0d errors, %0d realignments", packets_sent,
+                     packets_received, packets_skipped, b_errors, realigns);
+            if (line_ab.plant_bit < 0)
+                fail("no single flipped bit forms a comma in the packet");
+            else if (trigger_cycle < 0)
+                fail("trigger behind a false comma lost");
+            else if (trigger_cycle - error_cycle < 27 || trigger_cycle - error_cycle > 28)
+                fail("trigger behind a false comma not one slot after the error");
+            if (packets_sent != 2 || packets_skipped != 1 || b_errors != 1)
+                fail("false comma did not cost exactly its own packet");
+            if (realigns != 0 || b_lock_drops != drops)
+                fail("false comma moved the alignment or lost lock");
+        end
+    endtask
+
+    // Shift the line by whole bits, as a far end that restarts at another phase would, and require the
+    // realignment within the given number of cycles
+    task line_slip(input integer bits, input integer load, input integer bound);
+        integer drops, jump, realigned, recovered;
+        begin
+            traffic_percent = load;
+            run_slots(20);
+            start_checking;
+            drops = b_lock_drops;
+            realigns = 0;
+            realigned = -1;
+            recovered = -1;
+            line_ab.phase_ps = line_ab.phase_ps + bits * 2000.0;
+            jump = cycle;
+            while (recovered < 0 && cycle - jump < 2000) begin
+                @(posedge clk);
+                if (realigns != 0 && realigned < 0)
+                    realigned = cycle;
+                if (realigned >= 0 && b_rx_os_valid)
+                    recovered = cycle;
+            end
+            $display("phy-smoke: slip of %0d bits at %0d%% load, realigned after %0d cycles, first valid set after %0d cycles",
+                     bits, load, realigned - jump, recovered - jump);
+            if (recovered < 0 || recovered - jump >= 750 || b_lock_drops != drops)
+                fail("no recovery from a slip within 6 us without lock loss");
+            if (realigned < 0 || realigned - jump > bound)
+                fail("realignment after a slip too late");
+            if (realigns != 1)
+                fail("not exactly one realignment on a slip");
+            index = b_errors;
+            run_slots(100);
+            traffic_percent = 0;
+            settle_queues;
+            $display("phy-smoke: %0d packets sent, %0d received, %0d lost, %0d errors, %0d of them after the first valid set",
+                     packets_sent, packets_received, packets_skipped, b_errors, b_errors - index);
+            if (b_errors != index || packets_skipped > b_errors || packets_received + packets_skipped != packets_sent)
+                fail("error after the realignment, or loss not reported");
         end
     endtask
 
@@ -522,6 +633,11 @@ module tb_lane_phy;
         if (rx_latency_max > 7 || rx_latency_min < 1)
             fail("receive latency out of budget");
 
+        // Form a comma in a packet ahead of a trigger, away from and at a symbol boundary
+        $display("phy-smoke: false commas");
+        false_comma(0);
+        false_comma(1);
+
         // Drop lock on a dead line and on noise, then lock again
         margin_check = 1'b0;
         $display("phy-smoke: %0d protected bits sampled, least margin %0.0f ps, %0d within half a tap of the zone",
@@ -532,6 +648,12 @@ module tb_lane_phy;
                  probe_last, probe_leaks);
         if (probe_leaks != 0 || probe_last < 0)
             fail("probe outside a second copy, or no probe seen");
+
+        // Realign after a slip of a few bits and of whole symbols
+        $display("phy-smoke: line slips");
+        line_slip(3, 100, 750);
+        line_slip(40, 100, 750);
+        line_slip(3, 0, 110);
         $display("phy-smoke: dead line");
         line_ab.mode = 1;
         start_cycle = cycle;
