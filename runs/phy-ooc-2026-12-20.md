@@ -46,3 +46,28 @@ Info: Max frequency for clock 'clk': 198.14 MHz (PASS at 167.00 MHz)
 The budget is about 1100 LUTs per PHY, 14,300 for thirteen. The PHY uses 1035 LUT4 before packing (13,455 for thirteen) and 1097 logic cells after packing (TRELLIS_COMB, 14,261 for thirteen), so it is within the budget by either count, with 0.3% to spare on packed cells. Moving three declarations ahead of their use changed yosys's result by 9 LUT4 with the same logic, which shows how much of the last percent is noise. Seed 4 leaves 2.8% timing margin, and the worst paths are in the tracker's state decode.
 
 The unit was not placed with the rest of the design, and the input and output ports are unconstrained in out-of-context mode, so paths to and from the link layer and the I/O cells are not timed here. The takes are decoded in the same cycle from the link layer's offer, so that path runs through both units and must be timed in the full build. Hold was left to nextpnr's own checks.
+
+## Held slot alignment
+
+The receiver now keeps its slot alignment while locked and realigns only on a repeated stray comma or when valid sets are overdue. The first version compared the comma position with the slot start, the candidate position and the overdue flag in the same cycle as the fill update. It failed at 160.46 MHz on seed 1, with the window through the comma compare, the take decision and the candidate adder into the take register. The position compares were then made a cycle ahead from registers, so the take only gates the comma hits with a registered mask. Tracking the slot start as a symbol index beside the existing fill count, instead of a bit counter modulo 110 with its own slip correction, gave 1120 LUT4 against 1126 and 186.81 MHz against 179.21 MHz on seed 1, and that version is committed.
+
+```
+Info:     Total LUT4s:      1120/83640     1%
+Info:         logic LUTs:    980/83640     1%
+Info:         carry LUTs:    140/83640     0%
+Info: 	          TRELLIS_FF:     660/  83640     0%
+Info: 	        TRELLIS_COMB:    1190/  83640     1%
+Info: Max frequency for clock 'clk': 186.81 MHz (PASS at 167.00 MHz)
+```
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax, seed 1 | 198.14 MHz | 186.81 MHz |
+| Fmax, seed 2 | 184.74 MHz | 177.84 MHz |
+| Fmax, seed 3 | 186.78 MHz | 183.76 MHz |
+| Fmax, seed 4 | 171.67 MHz | 174.49 MHz |
+| LUT4 (logic + carry) | 1035 (907 + 128) | 1120 (980 + 140) |
+| logic cells after packing (TRELLIS_COMB) | 1097 | 1190 |
+| flip-flops | 636 | 660 |
+
+Every seed meets 167 MHz, and the least margin is 4.5% on seed 4. The worst path on seed 1 now runs from the receive window through the comma compare into the enable of the candidate register. The alignment rule costs 85 LUT4 and 93 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 20 LUT4 (1.8%) before packing and by 90 logic cells (8.2%) after packing. Thirteen PHYs use 14,560 LUT4 or 15,470 packed cells against 14,300. The bit-counter version and the one-hot fill changes were measured on seed 1 only, and the port timing caveats of the first run still apply.
