@@ -70,4 +70,4 @@ Info: Max frequency for clock 'clk': 186.81 MHz (PASS at 167.00 MHz)
 | logic cells after packing (TRELLIS_COMB) | 1097 | 1190 |
 | flip-flops | 636 | 660 |
 
-Every seed meets 167 MHz, and the least margin is 4.5% on seed 4. The worst path on seed 1 now runs from the receive window through the comma compare into the enable of the candidate register. The alignment rule costs 85 LUT4 and 93 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 20 LUT4 (1.8%) before packing and by 90 logic cells (8.2%) after packing. Thirteen PHYs use 14,560 LUT4 or 15,470 packed cells against 14,300. The bit-counter version and the one-hot fill changes were measured on seed 1 only, and the port timing caveats of the first run still apply.
+Every seed meets 167 MHz, and the least margin is 4.5% on seed 4. The worst path on seed 1 now runs from the receive window through the comma compare into the enable of the candidate register. The alignment rule costs 85 LUT4 and 93 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 20 LUT4 (1.8%) before packing and by 90 logic cells (8.2%) after packing. Thirteen PHYs use 14,560 LUT4 or 15,470 packed cells against 14,300. The intermediate versions were measured on seed 1 only, and the port timing caveats of the first run still apply.
