@@ -54,7 +54,7 @@ Each lane runs 8b/10b at 500 Mb/s, so a symbol takes 20 ns. Bit ``a`` of each 10
    10      CRC-8                                    ~D2 is symbol 9, ~D3 is symbol 10
    ======  =======================================  ================================================
 
-Put differently, an ordered set is the comma followed by the five bytes T, D0, D1, D2, D3 and then the same five bytes inverted. The receiver accepts an ordered set only when every inverted byte matches, so a set hit by a bit error is ignored. K28.5 appears nowhere else, and the receiver aligns its slot boundary to every comma.
+Put differently, an ordered set is the comma followed by the five bytes T, D0, D1, D2, D3 and then the same five bytes inverted. The receiver accepts an ordered set only when every inverted byte matches, so a set hit by a bit error is ignored. K28.5 appears nowhere else. A receiver that is locked keeps its slot boundary and discards a slot that holds a comma anywhere but in symbol 0. It moves the boundary only on the evidence given in :doc:`phy`.
 
 The transmitter sends an ordered set after at most eight consecutive packets. A trigger packet (channel 0) that is waiting when a slot starts is sent even when the ordered set is due, so at most nine packets can run between two sets. An idle lane carries only ordered sets.
 
