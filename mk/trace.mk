@@ -57,7 +57,7 @@ trace-test:
 TRACE_PLANTS := \
     "sdram_ctrl.v~command_wait   <= T_RCD - 1;~command_wait   <= T_RCD - 2;~write one cycle inside tRCD" \
     "trace_capture.v~parameter REFRESH_INTERVAL = 760~parameter REFRESH_INTERVAL = 800~refresh interval over 7.8 us" \
-    "trace_capture.v~(!right_held || time_difference[31] || time_difference == 32'd0)~(!right_held || !time_difference[31])~merge takes the younger record" \
+    "trace_capture.v~left_first    <= time_difference[31] || time_difference == 32'd0;~left_first    <= !time_difference[31];~merge takes the younger record" \
     "trace_tap.v~gray_to_binary(time_partial) + 32'd4~gray_to_binary(time_partial) + 32'd2~right stamps not corrected for the synchronizer" \
     "sdram_ctrl.v~(read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}})~1'b1~data bus driven into a read"
 

@@ -226,13 +226,28 @@ module trace_capture #(
             right_record <= right_data;
     end
 
-    // merge the two sides, older timestamp first
+    // Merge the two sides, older timestamp first. The compare is registered,
+    // so a merge waits one cycle after either holding register changes.
     wire [31:0] time_difference = left_record[127:96] - right_record[127:96];
-    wire        take_left = left_held && (!right_held || time_difference[31] || time_difference == 32'd0);
+    reg         left_first;
+    reg         compare_fresh;
+    wire        take_left = left_held && (!right_held || left_first);
     reg         merged_valid;
     reg  [141:0] merged;
     wire        take;
-    wire        merge_take = (left_held || right_held) && !merged_valid;
+    wire        merge_take = (left_held || right_held) && !merged_valid && compare_fresh;
+    wire        holds_change = left_taken || right_taken || (left_ready && left_valid) ||
+                               (right_ready && right_valid);
+
+    always @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            left_first    <= 1'b0;
+            compare_fresh <= 1'b0;
+        end else begin
+            left_first    <= time_difference[31] || time_difference == 32'd0;
+            compare_fresh <= !holds_change;
+        end
+    end
 
     always @(posedge sdram_clk or negedge sdram_rst_n) begin
         if (!sdram_rst_n)

@@ -154,6 +154,31 @@ module trace_tap #(
         end
     endgenerate
 
+    // Register the PHY outputs and the stamp of their cycle together, so the
+    // PHYs along the edge reach only these registers.
+    reg [PORTS-1:0]    input_valid;
+    reg [PORTS-1:0]    input_error;
+    reg [PORTS*80-1:0] input_packet;
+    reg [31:0]         input_stamp;
+    reg                input_unknown;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid   <= {PORTS{1'b0}};
+            input_error   <= {PORTS{1'b0}};
+            input_unknown <= 1'b1;
+        end else begin
+            input_valid   <= rx_pkt_valid;
+            input_error   <= rx_error;
+            input_unknown <= stamp_unknown;
+        end
+    end
+
+    always @(posedge clk) begin
+        input_packet <= rx_pkt;
+        input_stamp  <= stamp;
+    end
+
     // time restart still to be flagged
     reg restart_pending;
     wire chosen_load;
@@ -163,7 +188,7 @@ module trace_tap #(
             restart_pending <= (TIME_SOURCE != 0);
         else if (!source_running)
             restart_pending <= 1'b1;
-        else if (chosen_load && !stamp_unknown)
+        else if (chosen_load && !input_unknown)
             restart_pending <= 1'b0;
     end
 
@@ -202,16 +227,16 @@ module trace_tap #(
         for (port = 0; port < PORTS; port = port + 1) begin : ports
             // Watch port 0 for HDR packets on the trigger channel.
             if (FIRST_PORT + port == 0) begin : trigger_watch
-                wire [7:0]  header_high = rx_pkt[80*port+72 +: 8];
-                wire [15:0] number = rx_pkt[80*port +: 16];
+                wire [7:0]  header_high = input_packet[80*port+72 +: 8];
+                wire [15:0] number = input_packet[80*port +: 16];
                 wire header_match = header_high == 8'h10;
                 wire number_match = settings_trigger_any || number == settings_trigger_number;
-                assign candidate[port] = rx_pkt_valid[port] && header_match && number_match;
+                assign candidate[port] = input_valid[port] && header_match && number_match;
             end else begin : no_trigger
                 assign candidate[port] = 1'b0;
             end
 
-            assign arrival[port] = ((rx_pkt_valid[port] || rx_error[port]) && watching[port]) ||
+            assign arrival[port] = ((input_valid[port] || input_error[port]) && watching[port]) ||
                                    (enabled && candidate[port]);
         end
     endgenerate
@@ -274,8 +299,8 @@ module trace_tap #(
             slot_valid <= (slot_valid & ~pop) | load;
             for (i = 0; i < PORTS; i = i + 1) begin
                 if (load[i]) begin
-                    slot_error[i]     <= rx_error[i] && !rx_pkt_valid[i];
-                    slot_restart[i]   <= restart_pending || stamp_unknown;
+                    slot_error[i]     <= input_error[i] && !input_valid[i];
+                    slot_restart[i]   <= restart_pending || input_unknown;
                     slot_candidate[i] <= candidate[i];
                     slot_chosen[i]    <= watching[i];
                 end
@@ -297,8 +322,8 @@ module trace_tap #(
     always @(posedge clk) begin
         for (store_port = 0; store_port < PORTS; store_port = store_port + 1) begin
             if (load[store_port]) begin
-                slot_time[store_port]   <= stamp;
-                slot_packet[store_port] <= rx_pkt_valid[store_port] ? rx_pkt[80*store_port +: 80] : 80'd0;
+                slot_time[store_port]   <= input_stamp;
+                slot_packet[store_port] <= input_packet[80*store_port +: 80];
             end
         end
     end
@@ -344,7 +369,8 @@ module trace_tap #(
                 port_number = FIRST_PORT[3:0] + record_port[3:0];
                 record = record | {slot_time[record_port], 4'd0, port_number,
                                    4'd0, slot_restart[record_port], lost_count != 12'd0,
-                                   slot_error[record_port], 1'b0, slot_packet[record_port]};
+                                   slot_error[record_port], 1'b0,
+                                   slot_error[record_port] ? 80'd0 : slot_packet[record_port]};
                 record_candidate = record_candidate | slot_candidate[record_port];
                 record_chosen = record_chosen | slot_chosen[record_port];
             end
