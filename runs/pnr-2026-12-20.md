@@ -1,14 +1,56 @@
 # First place and route of hub_top, 2026-12-20
 
-This run placed and routed the whole hub for the first time, to find out whether the pins, PLLs, edge clocks and I/O registers are accepted and how far each clock is from its target. The link layer did not exist yet, so a stand-in of the same name was used (channel FIFOs only, no retransmit buffers and no block handshake). It was built from the working tree at commit 5a1b9c0, which also held uncommitted edits to the lane PHY and the gigabit framer. The figures are therefore a first look and not a result for any release.
+Two runs were made on one seed with the static placer. The first used a stand-in for the link layer, which did not exist yet. The second ran from a clean export of commit 204ed16, which holds every unit that `hub_core` instantiates. The second run is the one that counts, and the first is kept below for comparison.
 
 ```
-make pnr SEED=1     # nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed 1
+git archive 204ed16 | tar -x -C build/pnr-204ed16
+cd build/pnr-204ed16 && nice -n 10 make synth pack pnr SEED=1
 ```
 
-Synthesis took about 4 minutes and place and route about 22 minutes (router 484 s), one core each.
+Synthesis took about 5 minutes and place and route about 30 minutes (router 964 s), one core each. Packing passed the I/O register check (50 driven pins, all registered in their I/O cells).
 
-## Utilization
+## Full design, commit 204ed16
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 57,001 | 83,640 | 68% |
+| TRELLIS_FF | 34,661 | 83,640 | 41% |
+| TRELLIS_RAMW (distributed RAM) | 1,065 | 10,455 | 10% |
+| DP16KD | 62 | 208 | 29% |
+| EHXPLLL | 3 | 4 | 75% |
+| IOLOGIC and SIOLOGIC | 26 and 42 | 224 and 141 | |
+
+The trace unit, the SDRAM controller and the host bridge are not in the design yet.
+
+```
+Info: Max frequency for clock        '$glbnet$lane_word_clk[1]': 410.85 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$lane_clk[1]': 66.71 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$lane_clk[0]': 68.87 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 217.34 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock              '$glbnet$gbe_tx_clk': 143.99 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                '$glbnet$core_clk': 50.48 MHz (FAIL at 60.00 MHz)
+```
+
+| Clock | Target | Stand-in link layer | Full design | Result |
+|---|---|---|---|---|
+| lane_clk[0] | 125 MHz | 81.39 MHz | 68.87 MHz | fails |
+| lane_clk[1] | 125 MHz | 76.86 MHz | 66.71 MHz | fails |
+| core_clk | 60 MHz | 60.23 MHz | 50.48 MHz | fails |
+| gbe_tx_clk (also the left gearing start) | 125 MHz | 136.48 MHz | 143.99 MHz | meets |
+| gbe_rx_clk (RXC pin) | 125 MHz | 229.89 MHz | 217.34 MHz | meets |
+| right gearing start (lane_word_clk[1]) | 125 MHz | not present | 410.85 MHz | meets |
+
+Both lane clocks fail on paths between the lane PHY and the link layer's transmit side, about 15 ns long with 10 to 11 ns of routing (on the right side from the PHY's slot logic through the ordered-set data into the link transmitter's sequence selection, 43 steps). The core clock fails on the crossbar's slow-control fanout into the transmit queue of port 10 (19.8 ns, 17.8 ns of it routing, 21 steps), a path that crosses the device from the crossbar to a lane on the right edge. The placement picture shows the logic spread evenly over the whole device with no floorplan. A register stage on each port boundary of the crossbar, as planned, and keeping each side's ports against their own edge are the fixes to try first.
+
+The net-level crossing list shows one group that is not a listed crossing: nets driven from `link.receive` in the core domain reach the reset synchronizers of the link layer's channel FIFOs (`receive_queue.wr_reset` and `transmit_queue.wr_reset`, up to 7.26 ns). They come from a look-up table that combines resets, so a glitch on it can clear a FIFO. A FIFO reset input should come straight from a register or a reset synchronizer. The other groups are the channel FIFO pointers, the reset handshakes, the lock synchronizers, the Ethernet bridge FIFO, the settings snapshot and the ARP and PAUSE events, as listed in the clocks chapter. None of them has been judged against its bound.
+
+![placement, full design](pnr-2026-12-20-full.png)
+
+## Stand-in link layer
+
+This run was built from the working tree at commit 5a1b9c0, which also held uncommitted edits to the lane PHY and the gigabit framer, with a stand-in link layer (channel FIFOs only, no retransmit buffers and no block handshake). Synthesis took about 4 minutes and place and route about 22 minutes.
+
+### Utilization
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
@@ -22,7 +64,7 @@ Synthesis took about 4 minutes and place and route about 22 minutes (router 484 
 
 The stand-in link layer holds its three receive and three transmit queues only, so the link layers' real LUT and block RAM counts are still to come.
 
-## Clocks
+### Clocks
 
 ```
 ERROR: Max frequency for clock             '$glbnet$lane_clk[1]': 76.86 MHz (FAIL at 125.00 MHz)
@@ -42,7 +84,7 @@ Info: Max frequency for clock                '$glbnet$core_clk': 60.23 MHz (PASS
 
 The SDRAM clock, its shifted copy, the 90 degree Ethernet clock and the edge clocks reach only I/O cells, so nextpnr reports no register-to-register figure for them. The FT232H clock drives no logic yet. No hold violation was printed, but nextpnr prints hold results only when a hold check fails, so no hold figure exists for this run.
 
-## Crossings
+### Crossings
 
 nextpnr reports the delay of each net that leaves one clock for another and does not judge it. `flow/check_timing.py` groups these nets by the instance that drives them. Every group below belongs to a crossing listed in the clocks chapter (channel FIFO pointers, link-up and reset synchronizers, the Ethernet bridge FIFO, the settings snapshot and the ARP and PAUSE events), and none of them has been checked against its bound yet.
 
@@ -68,7 +110,7 @@ nextpnr reports the delay of each net that leaves one clock for another and does
 
 The ARP request fields reach the transmit clock through 6.55 ns of routing. They are held for a minimum frame and sampled without synchronizers, so their bound is one transmit period (8 ns), which this net meets by 1.45 ns before logic delay is counted. The lane and core FIFO pointers come from the stand-in link layer, so their figures will change with the real unit.
 
-## What failed and why
+### What failed and why
 
 Both lane clocks fail on the lane PHY's transmit path, from the encoder's enable register through the CRC and 8b/10b logic into the code register (13.0 ns on the right side with 35 steps, 9.7 ns of it routing). On the left side the same path starts in the stand-in link layer's transmit channel select, which is combinational in the stand-in, so that part of the path is not representative. The lane PHY needs its transmit path cut by a register, or its ports placed near their pins, to reach 125 MHz with the third of margin that the unit budget asks for (167 MHz).
 
@@ -78,4 +120,4 @@ The core clock meets its target with no margin. Its worst path runs from the cro
 
 ## Not checked
 
-The crossing bounds, hold times and the bitstream were not checked. The real link layer, the SDRAM controller, the trace unit and the host bridge were not in the design.
+The crossing bounds, hold times and the bitstream were not checked, and only one seed was run. The SDRAM controller, the trace unit and the host bridge were in neither design, and the link layer only in the second.
