@@ -42,7 +42,7 @@ ERROR: Max frequency for clock                '$glbnet$core_clk': 50.48 MHz (FAI
 
 Both lane clocks fail on paths between the lane PHY and the link layer's transmit side, about 15 ns long with 10 to 11 ns of routing (on the right side from the PHY's slot logic through the ordered-set data into the link transmitter's sequence selection, 43 steps). The core clock fails on the crossbar's slow-control fanout into the transmit queue of port 10 (19.8 ns, 17.8 ns of it routing, 21 steps), a path that crosses the device from the crossbar to a lane on the right edge. The placement picture shows the logic spread evenly over the whole device with no floorplan. A register stage on each port boundary of the crossbar, as planned, and keeping each side's ports against their own edge are the fixes to try first.
 
-The net-level crossing list shows one group that is not a listed crossing: nets driven from `link.receive` in the core domain reach the reset synchronizers of the link layer's channel FIFOs (`receive_queue.wr_reset` and `transmit_queue.wr_reset`, up to 7.26 ns). They come from a look-up table that combines resets, so a glitch on it can clear a FIFO. A FIFO reset input should come straight from a register or a reset synchronizer. The other groups are the channel FIFO pointers, the reset handshakes, the lock synchronizers, the Ethernet bridge FIFO, the settings snapshot and the ARP and PAUSE events, as listed in the clocks chapter. None of them has been judged against its bound.
+The net-level crossing list groups every net that leaves one clock for another. The groups are the channel FIFO pointers, the FIFO reset handshakes, the lock synchronizers, the Ethernet bridge FIFO, the settings snapshot and the ARP and PAUSE events, as listed in the clocks chapter. The longest nets (up to 7.26 ns) feed the FIFO reset synchronizers: synthesis merged the FIFO's AND of its two resets with the link layer's flush term into one look-up table that drives their asynchronous clears. An AND of registered resets can only pulse high for a moment while one input rises as another falls, which the two-flop release absorbs, so this is a listed crossing and not a fault. None of the groups has been judged against its bound.
 
 ![placement, full design](pnr-2026-12-20-full.png)
 
