@@ -5,7 +5,7 @@ Before any design work the plan of the hub was reviewed by reviewers who had no 
 
 Rows from R12 onwards are further failing cases, and changes to the plan found while this specification was written. They have not yet had an independent review of their own. Later work that changes the architecture is reviewed in the same way.
 
-No test named in the table exists yet. The Murphi message model of the link (``model/link_message.m``) is written, but no run of it is recorded.
+No test named in the table exists yet, apart from the lane PHY smoke-bench cases of R29. The Murphi message model of the link (``model/link_message.m``) is written, but no run of it is recorded.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -188,6 +188,6 @@ No test named in the table exists yet. The Murphi message model of the link (``m
    * - R29
      - medium
      - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
-     - None yet. Holding the alignment while locked and treating a comma out of place as a discarded slot would remove the case, but it changes the wire rule in :doc:`formats` and the PHY, and it needs its own review. The case is stated in :doc:`latency`.
-     - Trigger latency with a bit error that forms a comma in the readout packet directly ahead of a trigger.
-     - open
+     - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
+     - Lane PHY smoke bench (``make phy-smoke``): a comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error, and line slips of 3 and 40 bits at full load and 3 bits on an idle lane, which must realign within the lock timeout. Five planted faults in ``make phy-mutants``. Trigger latency with such an error in the top-level testbench.
+     - PHY fixed and tested in its smoke bench. Top-level test not yet written.

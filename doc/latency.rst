@@ -77,9 +77,11 @@ A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to
 Errors on other traffic
 -----------------------
 
-Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore never delays the trigger behind it. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it.
+Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it, apart from the two cases given below. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it.
 
-Only a trigger packet that is itself corrupted is outside the bound. Note that a bit error which turns a symbol of another packet into a comma moves the receiver's slot boundary until the next ordered set, and a trigger in those slots is then discarded as corrupted too. The hub discards it and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
+A bit error that forms a comma inside another packet does not move the slot boundary of a locked receiver. Only the slot that holds the comma is discarded, and a trigger in the next slot is decoded at the old alignment and accepted on time (see :doc:`phy`). The lane PHY's smoke bench shows this for a comma at and away from a symbol boundary in the readout packet directly ahead of a trigger.
+
+Only a trigger packet that is itself corrupted is outside the bound. Two cases make a trigger corrupted although the bit error lies in the packet ahead of it. A flipped bit can leave its disparity error to the next slot, which happens when every later sub-block of the hit packet is balanced. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
 
 .. table:: Retransmit round trip for a corrupted trigger
 

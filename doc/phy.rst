@@ -48,7 +48,18 @@ Receive path
 Gearbox and alignment
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot and registered after the comma choice) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. A comma found sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place. While a probe or a wrap is in progress the alignment is held, so a comma-like pattern in a probed copy cannot move the boundary.
+Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot and registered after the comma choice) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. The gearbox also counts the symbols of the slot, so it knows at which position a comma would start slot symbol 0.
+
+While ``rx_locked`` is low, every comma found is taken. It sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place, and the eye search counts it as a failure.
+
+While ``rx_locked`` is high, the alignment is kept. A comma that starts slot symbol 0 is the start of an ordered set. Any other comma is a stray comma. It does not move the boundary, and the slot it falls in is discarded with ``rx_error``. A stray comma at a symbol boundary is decoded as a code error of its slot, and one between boundaries damages the symbols it spans. The gearbox realigns to a stray comma only on either of these conditions:
+
+- The comma before it was a stray comma at the same position, a whole number of slots earlier. Any comma at the slot start, a probe, a wrap or a lock loss in between cancels this.
+- No valid ordered set has come for 440 cycles (3.5 µs, ``REALIGN_TIMEOUT``).
+
+A bit error that forms a comma inside a packet therefore costs that packet only, and the next slot is decoded at the old alignment. A far end whose slots have moved (for example after its transmitter restarted at another phase) is realigned at its second moved set, or at its first moved set once the sets are overdue. The second condition is needed when the last set before the move was probed, because the set timer then already runs from two sets back and two more sets can take up to 550 cycles. The realignment comes at most 440 cycles plus one set interval (275 cycles at 10 slots) after the last valid set, if at most one set before the move was unusable, and the realigned set is reported valid 27 cycles later. That is 742 cycles at the latest, within the 750-cycle lock timeout. The cut-short slot at the old alignment is reported with ``rx_error``.
+
+While a probe or a wrap is in progress every comma is ignored, so a comma-like pattern in a probed copy can neither move the boundary nor count as a stray comma.
 
 A bit slip moves the symbol boundary by one bit without losing data. ``slip_skip`` adds one to the unread count (the line lost a bit, so the next boundary lies one bit earlier), and ``slip_repeat`` subtracts one (the line repeated a bit). Only the delay wraps below use them.
 
@@ -69,7 +80,9 @@ A slot that starts with a comma is an ordered set. The receiver compares every b
    set with both copies matching and no code error           ``rx_os_valid``
    set with a code error or a second copy that does not      ``rx_error``
    match
-   slot cut short by a comma out of place                    ``rx_error``
+   slot that holds a stray comma (locked)                    ``rx_error``
+   slot cut short by a realignment or, while searching, by   ``rx_error``
+   a comma out of place
    slot in progress when a downward wrap ends                ``rx_error``
    probed idle set                                           nothing
    ========================================================  ===============================================
@@ -174,7 +187,7 @@ Lock and lock loss
 - 750 cycles (6 µs) pass without a valid ordered set. A set counts only when its second copy matched, and a probed set never counts.
 - 16 consecutive symbols have code or disparity errors. Symbols of a probed slot are not counted.
 
-The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
+A far end whose slots move by whole bits is realigned within the lock timeout (see `Gearbox and alignment`_) and normally keeps its lock. The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
 
 .. table:: Lock-loss times measured in the smoke bench
 
@@ -193,13 +206,13 @@ Latency
 
 .. table:: Latency in lane cycles (8 ns)
 
-   ===================================================  =======  =======  =====================
-   Path                                                 Budget   Design   Smoke bench
-   ===================================================  =======  =======  =====================
-   ``tx_*_take`` to the slot's first bit at ``tx_bits``  7        3        3
-   last bit of a slot at ``rx_bits`` to                 7        5        5
+   =====================================================  =======  =======  =====================
+   Path                                                   Budget   Design   Smoke bench
+   =====================================================  =======  =======  =====================
+   ``tx_*_take`` to the slot's first bit at ``tx_bits``   7        3        3
+   last bit of a slot at ``rx_bits`` to                   7        5        5
    ``rx_pkt_valid``, ``rx_os_valid`` or ``rx_error``
-   ===================================================  =======  =======  =====================
+   =====================================================  =======  =======  =====================
 
 On the wire a slot takes 27.5 cycles. A trigger packet that arrives while a set is already on the line waits at most one slot, because a waiting trigger goes ahead of any set not yet started.
 
@@ -213,6 +226,7 @@ Parameters
    =================  =======  ===========================================================
    DELAY_LATENCY      3        cycles from a delay change to ``rx_bits``, 0 to 3
    LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
+   REALIGN_TIMEOUT    440      cycles without a valid set after which one stray comma realigns
    MEASURE_SYMBOLS    64       clean symbols a tap needs during the eye search
    MEASURE_TIMEOUT    600      cycles after which a tap fails
    =================  =======  ===========================================================
@@ -220,13 +234,13 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants ten faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants fifteen faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
 
 The four-state reset check holds ``rst_n`` low from power-up for three cycles, then runs 3000 cycles on random input and random offers, and fails if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset.
 
-The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit or overwrite a set's second copy with its first. The bench runs on seeds 7, 11 and 23 and checks the cases below.
+The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, or overwrite a set's second copy with its first. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
 
 .. table:: Smoke-bench checks
 
@@ -257,6 +271,14 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    from tap 93                                    packet lost, margins as above
    drift of 40 taps down at 0.02 taps/µs          at least one downward wrap, no lock loss, every lost
                                                   packet reported, at most 3 errors per wrap
+   comma formed by one flipped bit in symbols 1   the readout packet is lost with exactly one
+   to 8 of a readout packet, directly followed    ``rx_error``, the trigger arrives intact 27 or 28
+   by a trigger, once between symbol boundaries   cycles after that error, no realignment, no lock
+   and once at one (D28.5 turned into K28.5)      loss
+   slip of 3 bits and of 40 bits at full load     exactly one realignment, a valid set within 750
+                                                  cycles of the slip, no lock loss, no error after
+                                                  that set, every lost packet reported
+   slip of 3 bits on an idle lane                 realignment within 110 cycles (four slots)
    every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
    random bits                                    lock lost within 781 cycles
    relock at full load                            lock within 200,000 cycles, then 200 slots of traffic
@@ -279,6 +301,12 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    trigger held behind a due set               slot priority
    urgent set ignored                          slot priority
    transmit buffer without reset               four-state reset check
+   realignment at every stray comma            trigger behind a false comma lost
+   slot restarted at every comma               trigger behind a false comma lost
+   no realignment on a repeated comma          realignment after a slip too late
+   no realignment when sets are overdue        slip at full load not recovered in 6 µs
+                                               (seed 11)
+   slot index ignored for a comma in place     slip of 40 bits not recovered in 6 µs
    ==========================================  ===============================================
 
 .. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
@@ -286,13 +314,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              198.1, 184.7, 186.8, 171.7 MHz (target 167)
-   LUT4 before packing             1035 (907 logic, 128 in carry chains)
-   logic cells after packing       1097 (TRELLIS_COMB)
-   flip-flops                      636
+   Fmax, seeds 1 to 4              186.8, 177.8, 183.8, 174.5 MHz (target 167)
+   LUT4 before packing             1120 (980 logic, 140 in carry chains)
+   logic cells after packing       1190 (TRELLIS_COMB)
+   flip-flops                      660
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 13,455 LUT4, or 14,261 logic cells after packing, both within the budget.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,560 LUT4, or 15,470 logic cells after packing, which exceeds the budget by 1.8% and 8.2%. The held alignment added 85 LUT4.
 
 Limits
 ------
@@ -302,3 +330,9 @@ Limits
 - The probe timing depends on ``DELAY_LATENCY`` being exact. With the value 3 the first probed sample falls on bit 60, so a delay line one cycle faster than declared would move it into the first copy. The smoke bench checks only the value 3.
 - The line model has a fixed random zone and no jitter, so the bench shows the tracking logic, not its behaviour on a real eye.
 - Tracking uses idle sets only. A far end that sends other sets for long periods is tracked more slowly.
+- A false comma still moves the slots when it arrives after 440 cycles without a valid set. At full load that is the case in the last 55 to 110 cycles before the first valid set after a probed set, and likewise after a set lost to an error. The slots are then lost until the next set, as before.
+- The bound of 742 cycles for a realignment after a slip leaves 8 cycles against the lock timeout, and it holds only when at most one set before the slip was unusable. The smoke bench measured at most 504 cycles to the first valid set after a slip.
+- Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
+- A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
+- The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
+- A flipped bit whose disparity error shows only in the next slot still costs that slot, so a trigger directly behind the hit packet can be lost. The directed cases place the flip in symbols 1 to 8, where the packet's later symbols take the disparity error.
