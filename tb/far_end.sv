@@ -441,16 +441,42 @@ module far_end #(
     end
   end
 
+  reg  [7:0] rx_byte [0:10];
+  integer    rx_index = 0;
+  reg        rx_slot_os = 1'b0;
+  reg        rx_slot_bad = 1'b0;
+  reg        rx_synced = 1'b0;
+  integer    packets_since_set = 0;
+  reg        error_since_set = 1'b0;
+
+  // A locked receiver keeps its boundaries at a stray comma and discards the slot. It moves
+  // them only when two stray commas in a row agree on the new position.
+  reg        stray_bit_seen = 1'b0;
+  integer    stray_bit_position = 0;
+  reg        stray_slot_seen = 1'b0;
+  integer    stray_slot_index = 0;
+
   task automatic receive_bit(input reg bit_value);
     reg comma;
     rx_shift = {rx_shift[8:0], bit_value};
     rx_bits = rx_bits + 1;
     comma = rx_shift == 10'b0011111010 || rx_shift == 10'b1100000101;
-    if (comma && $time >= silent_until) begin
-      if (aligned && rx_bits != 10)
+    if (comma && $time >= silent_until && aligned && rx_bits != 10) begin
+      if (stray_bit_seen && stray_bit_position == rx_bits) begin
         slot_error_found();
+        stray_bit_seen = 1'b0;
+        rx_synced = 1'b0;
+        rx_bits = 0;
+        receive_symbol(rx_shift);
+      end else begin
+        stray_bit_seen = 1'b1;
+        stray_bit_position = rx_bits;
+        rx_slot_bad = 1'b1;
+      end
+    end else if (comma && $time >= silent_until) begin
       if (!aligned) last_comma_time = $time;
       aligned = 1'b1;
+      stray_bit_seen = 1'b0;
       rx_bits = 0;
       receive_symbol(rx_shift);
     end else if (aligned && rx_bits == 10) begin
@@ -484,13 +510,6 @@ module far_end #(
   // ------------------------------------------------------------------
   // Receive slots
   // ------------------------------------------------------------------
-  reg  [7:0] rx_byte [0:10];
-  integer    rx_index = 0;
-  reg        rx_slot_os = 1'b0;
-  reg        rx_slot_bad = 1'b0;
-  reg        rx_synced = 1'b0;
-  integer    packets_since_set = 0;
-  reg        error_since_set = 1'b0;
 
   task automatic slot_error_found;
     if (trace) $display("TRACE %0t %0d slot error index %0d link %0d", $time, PORT, rx_index, link_up);
@@ -548,6 +567,21 @@ module far_end #(
         code_error_run = 0;
         go_down();
       end
+    end
+
+    // treat a comma inside a slot as a bad symbol unless the one before was in the same place
+    if (comma && rx_synced && rx_index != 11) begin
+      if (stray_slot_seen && stray_slot_index == rx_index) begin
+        stray_slot_seen = 1'b0;
+        slot_error_found();
+      end else begin
+        stray_slot_seen = 1'b1;
+        stray_slot_index = rx_index;
+        comma = 1'b0;
+        bad = 1'b1;
+      end
+    end else if (comma) begin
+      stray_slot_seen = 1'b0;
     end
 
     // frame slots on commas
