@@ -225,13 +225,23 @@ module trace_tap #(
     genvar port;
     generate
         for (port = 0; port < PORTS; port = port + 1) begin : ports
-            // Watch port 0 for HDR packets on the trigger channel.
+            // Watch port 0 for HDR packets on the trigger channel, compared
+            // on the way into the input register.
             if (FIRST_PORT + port == 0) begin : trigger_watch
-                wire [7:0]  header_high = input_packet[80*port+72 +: 8];
-                wire [15:0] number = input_packet[80*port +: 16];
+                wire [7:0]  header_high = rx_pkt[80*port+72 +: 8];
+                wire [15:0] number = rx_pkt[80*port +: 16];
                 wire header_match = header_high == 8'h10;
                 wire number_match = settings_trigger_any || number == settings_trigger_number;
-                assign candidate[port] = input_valid[port] && header_match && number_match;
+                reg  trigger_seen;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        trigger_seen <= 1'b0;
+                    else
+                        trigger_seen <= rx_pkt_valid[port] && header_match && number_match;
+                end
+
+                assign candidate[port] = trigger_seen;
             end else begin : no_trigger
                 assign candidate[port] = 1'b0;
             end
