@@ -78,7 +78,8 @@ PHY_MUTANTS := \
     "phy_rx_slot.v@(!locked || !in_slot || index == 4'd0 || realign_late)@(1'b1)@slot restart at every comma" \
     "phy_rx_align.v@({4{!align_keep}} | candidate_hit | @({4{!align_keep}} | @no realignment on a repeated comma" \
     "phy_lock.v@set_overdue <= rx_locked && (set_timer >= REALIGN_LIMIT);@set_overdue <= 1'b0;@no realignment when sets are overdue" \
-    "phy_rx_align.v@{4{!emit_ahead && index_next == 4'd0}}@{4{!emit_ahead}}@slot index ignored for a comma in place"
+    "phy_rx_align.v@{4{!emit_ahead && index_next == 4'd0}}@{4{!emit_ahead}}@slot index ignored for a comma in place" \
+    "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants

@@ -466,8 +466,10 @@ module phy_lock #(
                 end
 
                 T_ARMED: begin
+                    // Leave an idle set unprobed while sets are overdue, so that a set realigned to late
+                    // still counts before the lock timeout
                     timer <= 10'd0;
-                    if (idle_first_copy) begin
+                    if (idle_first_copy && !set_overdue) begin
                         probe_mark <= 1'b1;
                         state <= T_ALIGN;
                     end

@@ -487,13 +487,18 @@ module tb_lane_phy;
     endtask
 
     // Shift the line by whole bits, as a far end that restarts at another phase would, and require the
-    // realignment within the given number of cycles
-    task line_slip(input integer bits, input integer load, input integer bound);
+    // realignment within the given number of cycles. Slip while a probe is armed when asked.
+    task line_slip(input integer bits, input integer load, input integer bound, input integer armed);
         integer drops, jump, realigned, recovered;
         begin
             traffic_percent = load;
             run_slots(20);
             start_checking;
+            jump = cycle;
+            while (armed != 0 && phy_b.lock.state != 4'd10 && cycle - jump < 5000)
+                @(posedge clk);
+            if (armed != 0 && phy_b.lock.state != 4'd10)
+                fail("no armed probe to slip under");
             drops = b_lock_drops;
             realigns = 0;
             realigned = -1;
@@ -507,8 +512,8 @@ module tb_lane_phy;
                 if (realigned >= 0 && b_rx_os_valid)
                     recovered = cycle;
             end
-            $display("phy-smoke: slip of %0d bits at %0d%% load, realigned after %0d cycles, first valid set after %0d cycles",
-                     bits, load, realigned - jump, recovered - jump);
+            $display("phy-smoke: slip of %0d bits at %0d%% load, probe %0s, realigned after %0d cycles, first valid set after %0d cycles",
+                     bits, load, armed ? "armed" : "free", realigned - jump, recovered - jump);
             if (recovered < 0 || recovered - jump >= 750 || b_lock_drops != drops)
                 fail("no recovery from a slip within 6 us without lock loss");
             if (realigned < 0 || realigned - jump > bound)
@@ -651,9 +656,10 @@ module tb_lane_phy;
 
         // Realign after a slip of a few bits and of whole symbols
         $display("phy-smoke: line slips");
-        line_slip(3, 100, 750);
-        line_slip(40, 100, 750);
-        line_slip(3, 0, 110);
+        line_slip(3, 100, 750, 0);
+        line_slip(40, 100, 750, 0);
+        line_slip(3, 100, 750, 1);
+        line_slip(3, 0, 110, 0);
         $display("phy-smoke: dead line");
         line_ab.mode = 1;
         start_cycle = cycle;
