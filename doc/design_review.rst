@@ -189,5 +189,5 @@ No test named in the table exists yet, apart from the lane PHY smoke-bench cases
      - medium
      - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
      - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
-     - Lane PHY smoke bench (``make phy-smoke``): a comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error, and line slips of 3 and 40 bits at full load and 3 bits on an idle lane, which must realign within the lock timeout. Five planted faults in ``make phy-mutants``. Trigger latency with such an error in the top-level testbench.
+     - Lane PHY smoke bench (``make phy-smoke``): a comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error, and line slips of 3 and 40 bits at full load (once while a probe is armed) and 3 bits on an idle lane, which must realign within the lock timeout. Six planted faults in ``make phy-mutants``. Trigger latency with such an error in the top-level testbench.
      - PHY fixed and tested in its smoke bench. Top-level test not yet written.

@@ -57,7 +57,7 @@ While ``rx_locked`` is high, the alignment is kept. A comma that starts slot sym
 - The comma before it was a stray comma at the same position, a whole number of slots earlier. Any comma at the slot start, a probe, a wrap or a lock loss in between cancels this.
 - No valid ordered set has come for 440 cycles (3.5 µs, ``REALIGN_TIMEOUT``).
 
-A bit error that forms a comma inside a packet therefore costs that packet only, and the next slot is decoded at the old alignment. A far end whose slots have moved (for example after its transmitter restarted at another phase) is realigned at its second moved set, or at its first moved set once the sets are overdue. The second condition is needed when the last set before the move was probed, because the set timer then already runs from two sets back and two more sets can take up to 550 cycles. The realignment comes at most 440 cycles plus one set interval (275 cycles at 10 slots) after the last valid set, if at most one set before the move was unusable, and the realigned set is reported valid 27 cycles later. That is 742 cycles at the latest, within the 750-cycle lock timeout. The cut-short slot at the old alignment is reported with ``rx_error``.
+A bit error that forms a comma inside a packet therefore costs that packet only, and the next slot is decoded at the old alignment. A far end whose slots have moved (for example after its transmitter restarted at another phase) is realigned at its second moved set, or at its first moved set once the sets are overdue. The second condition is needed when the last set before the move was probed, because the set timer then already runs from two sets back and two more sets can take up to 550 cycles. The realignment comes at most 440 cycles plus one set interval (275 cycles at 10 slots) after the last valid set, if at most one set before the move was unusable, and the realigned set is reported valid 27 cycles later. That is 742 cycles at the latest, within the 750-cycle lock timeout. To keep this bound, the tracker probes no idle set while the sets are overdue, because a probed set does not count. The cut-short slot at the old alignment is reported with ``rx_error``.
 
 While a probe or a wrap is in progress every comma is ignored, so a comma-like pattern in a probed copy can neither move the boundary nor count as a stray comma.
 
@@ -234,7 +234,7 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants fifteen faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants sixteen faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
 
@@ -278,6 +278,8 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    slip of 3 bits and of 40 bits at full load     exactly one realignment, a valid set within 750
                                                   cycles of the slip, no lock loss, no error after
                                                   that set, every lost packet reported
+   slip of 3 bits at full load while a probe is   as above
+   armed
    slip of 3 bits on an idle lane                 realignment within 110 cycles (four slots)
    every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
    random bits                                    lock lost within 781 cycles
@@ -307,6 +309,8 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    no realignment when sets are overdue        slip at full load not recovered in 6 µs
                                                (seed 11)
    slot index ignored for a comma in place     slip of 40 bits not recovered in 6 µs
+   idle set probed while sets are overdue      slip with a probe armed not recovered in
+                                               6 µs (seed 23)
    ==========================================  ===============================================
 
 .. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
@@ -314,13 +318,13 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              186.8, 177.8, 183.8, 174.5 MHz (target 167)
-   LUT4 before packing             1120 (980 logic, 140 in carry chains)
-   logic cells after packing       1190 (TRELLIS_COMB)
+   Fmax, seeds 1 to 4              169.7, 177.6, 174.6, 173.6 MHz (target 167)
+   LUT4 before packing             1113 (973 logic, 140 in carry chains)
+   logic cells after packing       1183 (TRELLIS_COMB)
    flip-flops                      660
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,560 LUT4, or 15,470 logic cells after packing, which exceeds the budget by 1.8% and 8.2%. The held alignment added 85 LUT4.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,469 LUT4, or 15,379 logic cells after packing, which exceeds the budget by 1.2% and 7.5%. The held alignment added 78 LUT4.
 
 Limits
 ------
@@ -331,7 +335,7 @@ Limits
 - The line model has a fixed random zone and no jitter, so the bench shows the tracking logic, not its behaviour on a real eye.
 - Tracking uses idle sets only. A far end that sends other sets for long periods is tracked more slowly.
 - A false comma still moves the slots when it arrives after 440 cycles without a valid set. At full load that is the case in the last 55 to 110 cycles before the first valid set after a probed set, and likewise after a set lost to an error. The slots are then lost until the next set, as before.
-- The bound of 742 cycles for a realignment after a slip leaves 8 cycles against the lock timeout, and it holds only when at most one set before the slip was unusable. The smoke bench measured at most 504 cycles to the first valid set after a slip.
+- The bound of 742 cycles for a realignment after a slip leaves 8 cycles against the lock timeout, and it holds only when at most one set before the slip was unusable. The smoke bench measured at most 504 cycles from a slip to the first valid set.
 - Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).

@@ -49,25 +49,25 @@ The unit was not placed with the rest of the design, and the input and output po
 
 ## Held slot alignment
 
-The receiver now keeps its slot alignment while locked and realigns only on a repeated stray comma or when valid sets are overdue. The first version compared the comma position with the slot start, the candidate position and the overdue flag in the same cycle as the fill update. It failed at 160.46 MHz on seed 1, with the window through the comma compare, the take decision and the candidate adder into the take register. The position compares were then made a cycle ahead from registers, so the take only gates the comma hits with a registered mask. Tracking the slot start as a symbol index beside the existing fill count, instead of a bit counter modulo 110 with its own slip correction, gave 1120 LUT4 against 1126 and 186.81 MHz against 179.21 MHz on seed 1, and that version is committed.
+The receiver now keeps its slot alignment while locked and realigns only on a repeated stray comma or when valid sets are overdue. The first version compared the comma position with the slot start, the candidate position and the overdue flag in the same cycle as the fill update. It failed at 160.46 MHz on seed 1, with the window through the comma compare, the take decision and the candidate adder into the take register. The position compares were then made a cycle ahead from registers, so the take only gates the comma hits with a registered mask. Tracking the slot start as a symbol index beside the existing fill count, instead of a bit counter modulo 110 with its own slip correction, gave 1120 LUT4 against 1126 and 186.81 MHz against 179.21 MHz on seed 1. The last change leaves idle sets unprobed while sets are overdue. It moved seed 1 to 169.69 MHz, with the worst path now in the tracker's step decision (4.42 ns of its 5.89 ns in routing), and that version is committed.
 
 ```
-Info:     Total LUT4s:      1120/83640     1%
-Info:         logic LUTs:    980/83640     1%
+Info:     Total LUT4s:      1113/83640     1%
+Info:         logic LUTs:    973/83640     1%
 Info:         carry LUTs:    140/83640     0%
 Info: 	          TRELLIS_FF:     660/  83640     0%
-Info: 	        TRELLIS_COMB:    1190/  83640     1%
-Info: Max frequency for clock 'clk': 186.81 MHz (PASS at 167.00 MHz)
+Info: 	        TRELLIS_COMB:    1183/  83640     1%
+Info: Max frequency for clock 'clk': 169.69 MHz (PASS at 167.00 MHz)
 ```
 
 | Figure | Before | After |
 |---|---|---|
-| Fmax, seed 1 | 198.14 MHz | 186.81 MHz |
-| Fmax, seed 2 | 184.74 MHz | 177.84 MHz |
-| Fmax, seed 3 | 186.78 MHz | 183.76 MHz |
-| Fmax, seed 4 | 171.67 MHz | 174.49 MHz |
-| LUT4 (logic + carry) | 1035 (907 + 128) | 1120 (980 + 140) |
-| logic cells after packing (TRELLIS_COMB) | 1097 | 1190 |
+| Fmax, seed 1 | 198.14 MHz | 169.69 MHz |
+| Fmax, seed 2 | 184.74 MHz | 177.59 MHz |
+| Fmax, seed 3 | 186.78 MHz | 174.55 MHz |
+| Fmax, seed 4 | 171.67 MHz | 173.58 MHz |
+| LUT4 (logic + carry) | 1035 (907 + 128) | 1113 (973 + 140) |
+| logic cells after packing (TRELLIS_COMB) | 1097 | 1183 |
 | flip-flops | 636 | 660 |
 
-Every seed meets 167 MHz, and the least margin is 4.5% on seed 4. The worst path on seed 1 now runs from the receive window through the comma compare into the enable of the candidate register. The alignment rule costs 85 LUT4 and 93 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 20 LUT4 (1.8%) before packing and by 90 logic cells (8.2%) after packing. Thirteen PHYs use 14,560 LUT4 or 15,470 packed cells against 14,300. The intermediate versions were measured on seed 1 only, and the port timing caveats of the first run still apply.
+Every seed meets 167 MHz, and the least margin is 1.6% on seed 1. The alignment rule costs 78 LUT4 and 86 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 13 LUT4 (1.2%) before packing and by 83 logic cells (7.5%) after packing. Thirteen PHYs use 14,469 LUT4 or 15,379 packed cells against 14,300. The intermediate versions were measured on seed 1 only, and the port timing caveats of the first run still apply.
