@@ -339,5 +339,5 @@ Limits
 - Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
-- A probe that leaves code errors in the second copy can leave a disparity error to the next slot, which is then lost and reported. On seed 4 the smoke bench lost one packet this way while tracking the upward drift (code errors in symbols 6 and 7 of the probed copy, a disparity error in symbol 0 of the next packet), and its drift check failed. In hand runs of seeds 1 to 20 outside the three CI seeds, only seed 4 failed with this RTL, and only seed 2 failed, at the same check, with the RTL before the held alignment.
+- A probe that leaves code errors in the second copy can leave a disparity error to the next slot, which is then lost and reported. On seed 4 the smoke bench lost one packet this way while tracking the upward drift (code errors in symbols 6 and 7 of the probed copy, a disparity error in symbol 0 of the next packet), and its drift check failed. In hand runs of seeds 1 to 20 other than the CI seeds 7 and 11, only seed 4 failed with this RTL, and only seed 2 failed, at the same check, with the RTL before the held alignment.
 - A flipped bit whose disparity error shows only in the next slot still costs that slot, so a trigger directly behind the hit packet can be lost. The directed cases place the flip in symbols 1 to 8, where the packet's later symbols usually take the disparity error. In a hand run of the bench with random payloads and the comma allowed anywhere in the packet, 13 of 185 comma-forming flips (seeds 7, 11 and 23) cost the trigger behind in this way, none of them with a realignment, and every such flip lay in symbols 8 to 10.
