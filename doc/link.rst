@@ -28,7 +28,7 @@ Link layer
 Channels and sequence numbers
 -----------------------------
 
-Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and only while fewer than 32 packets of its channel are stored.
+Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and never more than 32 packets of one channel are stored. The window check is registered, so a packet enters only if at most 30 were stored in the cycle before.
 
 The retransmit buffer is one ``lib_sram_sdp`` of 256 words of 72 bits (one block RAM), which holds ``{4'b0, type, payload}``. It is split into four regions of 64 words, one per channel, and region 3 is reserved for the fourth channel. A packet is stored at address ``{channel[1:0], seq[5:0]}``. The region is twice the window, so a stored packet is never overwritten before it is acknowledged.
 
@@ -51,16 +51,16 @@ The receiver keeps the next expected sequence number of each channel and takes a
    channel field 3 to 15           discarded
    ==============================  ===========================================================
 
-A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
+The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
 Sending order
 -------------
 
 The transmitter offers one packet to the PHY in every cycle, and the PHY takes it or sends an ordered set at the next slot start. The offered packet is the next packet of the highest-priority channel that has one to send: trigger, then readout, then slow control. The same order holds during a replay, so a trigger never waits behind a replay of another channel.
 
-The offer is a register filled from a retransmit-buffer read, which takes one cycle. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
+The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the pointers still name that packet and no channel of higher priority had a packet waiting in the cycle before. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
 
-The offer register is cleared in every cycle in which an acknowledgment or a rewind arrives, and it is refilled from the buffer with the current pointers two cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
+The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers four cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
 
 The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
 
@@ -163,7 +163,7 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 What the models check and leave out
 -----------------------------------
 
-Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the buffer with its one-cycle read, the three pointers per channel, the offer register, the trigger's direct path and the registered window check, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
+Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the three pointers per channel, the offer register and the trigger's direct path, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
 
 .. table:: Checks
 
@@ -183,7 +183,7 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
                     eventually taken
    ===============  ==============================================================================
 
-The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations.
+The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations. Each configuration is the model with some of its constants changed by ``mk/model.mk``.
 
 .. table:: Message model configurations
 
@@ -199,6 +199,8 @@ The message model is too large to check whole in five minutes, so ``make model``
    block-progress    readout blocks with loss and damage, starting with the link up,
                      no lane loss or restart, the progress property
    ================  =====================================================================
+
+The pipeline model is checked twice: for safety with data values counted modulo 8 (pipeline-safety), and for progress with data values modulo 4 (pipeline-progress), because the progress proof with the larger values takes longer than five minutes.
 
 What the models leave out:
 

@@ -31,11 +31,14 @@ var
   queue_data: array [chan_t] of data_t;
   ram: array [chan_t] of array [seq_t] of data_t;
   pointer: array [chan_t] of pointer_t;
+  store: tag_t;
   select: tag_t;
   read: tag_t;
   offer: tag_t;
   rsm_pending: boolean;
   room: array [chan_t] of boolean;
+  was_pending: boolean;
+  choice: chan_t;
 
   -- reference state
   expect: array [chan_t] of seq_t;
@@ -78,7 +81,7 @@ end;
 
 function first(c: chan_t): boolean;
 begin
-  return c = 0 | !pending(0);
+  return c = 0 | !was_pending;
 end;
 
 function offer_live(): boolean;
@@ -105,6 +108,8 @@ begin
     sent[c] := 0;
     room[c] := true;
   end;
+  undefine store;
+  store.valid := false;
   undefine select;
   select.valid := false;
   undefine read;
@@ -112,6 +117,8 @@ begin
   undefine offer;
   offer.valid := false;
   rsm_pending := false;
+  was_pending := false;
+  choice := 0;
   trigger_age := 0;
   trigger_watch := false;
 end;
@@ -234,23 +241,26 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       next_read := select;
       c := select.chan;
       s := select.seq;
-      if (load & load_chan = c & pointer[c].write = s) | isundefined(ram[c][s]) then
+      if (store.valid & store.chan = c & store.seq = s) | isundefined(ram[c][s]) then
         undefine next_read.data;
       else
         next_read.data := ram[c][s];
       end;
     end;
 
-    -- select the next packet to read
-    next_select.valid := any_pending();
-    if any_pending() then
-      next_select.chan := wanted();
-      next_select.seq := pointer[wanted()].next;
-    else
-      undefine next_select.chan;
-      undefine next_select.seq;
+    -- write the packet stored in the cycle before
+    if store.valid then
+      ram[store.chan][store.seq] := store.data;
     end;
-    undefine next_select.data;
+
+    -- select the next packet to read on the channel chosen a cycle before
+    undefine next_select;
+    next_select.valid := pending(choice);
+    if next_select.valid then
+      next_select.chan := choice;
+      next_select.seq := pointer[choice].next;
+    end;
+    choice := wanted();
 
     if !next_offer.valid then
       undefine next_offer.chan;
@@ -258,10 +268,13 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       undefine next_offer.data;
     end;
 
-    -- write the loaded packet
+    -- take the packet from its queue, to be written in the next cycle
+    store.valid := load;
     if load then
       c := load_chan;
-      ram[c][pointer[c].write] := queue_data[c];
+      store.chan := c;
+      store.seq := pointer[c].write;
+      store.data := queue_data[c];
       next_pointer[c].write := plus(pointer[c].write, 1);
       next_pointer[c].generated := (pointer[c].generated + 1) % DATA_MOD;
       queue[c] := false;
@@ -280,6 +293,12 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       end;
     end;
 
+    if !load then
+      undefine store.chan;
+      undefine store.seq;
+      undefine store.data;
+    end;
+
     -- forget freed entries
     for c: chan_t do
       s := pointer[c].oldest;
@@ -289,10 +308,11 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       end;
     end;
 
-    -- register the window check one packet early
+    -- register the window check one packet early and the priority check
     for c: chan_t do
       room[c] := distance(pointer[c].oldest, pointer[c].write) < WINDOW - 1;
     end;
+    was_pending := pending(0);
 
     pointer := next_pointer;
     select := next_select;

@@ -78,6 +78,8 @@ module link_layer #(
     reg        set_rsm;
     reg        set_stu;
     reg [31:0] set_data;
+    reg        peer_session_held;
+    reg        peer_holds_session;
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n) begin
@@ -86,6 +88,8 @@ module link_layer #(
             set_rsm <= 1'b0;
             set_stu <= 1'b0;
             set_data <= 32'd0;
+            peer_session_held <= 1'b0;
+            peer_holds_session <= 1'b0;
         end else begin
             set_idl <= rx_os_valid && rx_os_type == SET_IDL;
             set_rtr <= rx_os_valid && rx_os_type == SET_RTR;
@@ -93,19 +97,23 @@ module link_layer #(
             set_stu <= rx_os_valid && rx_os_type == SET_STU;
             if (rx_os_valid)
                 set_data <= rx_os_data;
+
+            // Compare the sessions as the set is registered. Held and own
+            // session change only on an STU, and sets are a slot apart.
+            peer_session_held <= rx_os_data[31:24] == held;
+            peer_holds_session <= rx_os_data[23:16] == session;
         end
     end
 
     wire [7:0] peer_session = set_data[31:24];
-    wire [7:0] peer_held    = set_data[23:16];
     wire       peer_valid   = set_data[8];
     wire       peer_ready   = set_data[9];
 
-    wire stu_agrees = peer_valid && peer_ready && valid && held == peer_session && peer_held == session;
+    wire stu_agrees = peer_valid && peer_ready && valid && peer_session_held && peer_holds_session;
     wire stu_in_up  = set_stu && up;
     wire take_stu   = set_stu && !(up && stu_agrees);
-    wire clear      = take_stu && valid && (held != peer_session || !peer_valid || peer_held != session);
-    wire agree_next = peer_valid && peer_held == session;
+    wire clear      = take_stu && valid && (!peer_session_held || !peer_valid || !peer_holds_session);
+    wire agree_next = peer_valid && peer_holds_session;
     wire enter_up   = !up && !flushing && rx_locked && session_set &&
                       ((set_stu && !clear && agree_next && peer_ready) || (set_rsm && agree));
     wire leave_up   = up && (!rx_locked || take_stu);

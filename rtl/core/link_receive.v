@@ -20,9 +20,9 @@ module link_receive #(
     output reg           eob_received,
     output reg           block_ack_received,
 
-    output reg  [2:0]    queue_valid,
+    output wire [2:0]    queue_valid,
     input  wire [2:0]    queue_ready,
-    output reg  [67:0]   queue_data,
+    output wire [67:0]   queue_data,
     output reg  [71:0]   readout_data
 );
 
@@ -32,24 +32,45 @@ module link_receive #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer c;
+    integer i;
 
     reg [7:0] expected [0:2];
     assign expect_point = {expected[0], expected[1], expected[2]};
 
+    // Register each packet with its sequence check. Packets arrive a slot
+    // apart, so the expected number cannot change before the packet acts.
+    wire [3:0]  arriving_chan  = rx_pkt[75:72];
+    wire [7:0]  arriving_ahead = rx_pkt[71:64] - expected[arriving_chan[1:0]];
+    reg         packet_valid;
+    reg  [79:0] packet;
+    reg         in_sequence;
+    reg         in_front;
+    reg         slot_error;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_valid <= 1'b0;
+            packet <= 80'd0;
+            in_sequence <= 1'b0;
+            in_front <= 1'b0;
+            slot_error <= 1'b0;
+        end else begin
+            packet_valid <= rx_pkt_valid;
+            packet <= rx_pkt;
+            in_sequence <= arriving_chan < 4'd3 && arriving_ahead == 8'd0;
+            in_front <= arriving_chan < 4'd3 && arriving_ahead != 8'd0 && arriving_ahead < WINDOW[7:0];
+            slot_error <= rx_error;
+        end
+    end
+
     // packet fields
-    wire [3:0]  packet_type = rx_pkt[79:76];
-    wire [3:0]  packet_chan = rx_pkt[75:72];
-    wire [7:0]  packet_seq  = rx_pkt[71:64];
-    wire [63:0] payload     = rx_pkt[63:0];
-    wire [1:0]  chan        = packet_chan[1:0];
-    wire        chan_known  = packet_chan < 4'd3;
-    wire [7:0]  ahead       = packet_seq - expected[chan];
-    wire        in_sequence = chan_known && ahead == 8'd0;
-    wire        in_front    = chan_known && ahead != 8'd0 && ahead < WINDOW[7:0];
+    wire [3:0]  packet_type = packet[79:76];
+    wire [1:0]  chan        = packet[73:72];
+    wire [63:0] payload     = packet[63:0];
+    wire [9:0]  unused_header = {packet[75:74], packet[71:64]};
     wire        data_type   = packet_type == TYPE_DAT || packet_type == TYPE_HDR || packet_type == TYPE_TRM;
     wire        link_type   = chan == 2'd1 && (packet_type == TYPE_EOB || packet_type == TYPE_ACK);
-    wire        arrive      = rx_pkt_valid && link_up && !dropping && !clear;
+    wire        arrive      = packet_valid && link_up && !dropping && !clear;
 
     // readout block state
     reg         held_valid;
@@ -65,6 +86,13 @@ module link_receive #(
     wire store_ready   = chan == 2'd1 ? (!readout_store || queue_ready[1]) : queue_ready[chan];
     wire accept        = arrive && in_sequence && (!stores || store_ready);
 
+    // Write trigger and slow-control packets straight into their queues, to
+    // keep the trigger path short. Readout packets wait for the block end.
+    reg  readout_valid;
+    wire plain_write = accept && data_type;
+    assign queue_valid = {plain_write && chan == 2'd2, readout_valid, plain_write && chan == 2'd0};
+    assign queue_data = {packet_type, payload};
+
     // EOB checks
     wire [7:0]  eob_count    = payload[55:48];
     wire [31:0] eob_checksum = payload[31:0];
@@ -72,14 +100,13 @@ module link_receive #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (c = 0; c < 3; c = c + 1)
-                expected[c] <= 8'd0;
+            for (i = 0; i < 3; i = i + 1)
+                expected[i] <= 8'd0;
             dropping <= 1'b0;
             error_event <= 1'b0;
             eob_received <= 1'b0;
             block_ack_received <= 1'b0;
-            queue_valid <= 3'b000;
-            queue_data <= 68'd0;
+            readout_valid <= 1'b0;
             readout_data <= 72'd0;
             held_valid <= 1'b0;
             held_data <= 68'd0;
@@ -89,21 +116,21 @@ module link_receive #(
             error_event <= 1'b0;
             eob_received <= 1'b0;
             block_ack_received <= 1'b0;
-            queue_valid <= 3'b000;
+            readout_valid <= 1'b0;
 
             // start dropping on an error or a gap
             if (clear || !link_up) begin
                 dropping <= 1'b0;
             end else if (rsm_received) begin
                 dropping <= 1'b0;
-            end else if (!dropping && (rx_error || (rx_pkt_valid && in_front))) begin
+            end else if (!dropping && (slot_error || (packet_valid && in_front))) begin
                 dropping <= 1'b1;
                 error_event <= 1'b1;
             end
 
             if (clear) begin
-                for (c = 0; c < 3; c = c + 1)
-                    expected[c] <= 8'd0;
+                for (i = 0; i < 3; i = i + 1)
+                    expected[i] <= 8'd0;
                 held_valid <= 1'b0;
                 block_count <= 8'd0;
                 block_sum <= 32'd0;
@@ -112,16 +139,15 @@ module link_receive #(
 
                 // Drop a reserved type. It still used its sequence number.
                 if (!data_type && !link_type) begin
-                    queue_valid <= 3'b000;
+                    readout_valid <= 1'b0;
                 end else if (chan != 2'd1) begin
-                    queue_valid[chan] <= 1'b1;
-                    queue_data <= {packet_type, payload};
+                    readout_valid <= 1'b0;
                 end else if (packet_type == TYPE_ACK) begin
                     block_ack_received <= 1'b1;
                 end else if (packet_type == TYPE_EOB) begin
                     eob_received <= 1'b1;
                     if (held_valid) begin
-                        queue_valid[1] <= 1'b1;
+                        readout_valid <= 1'b1;
                         readout_data <= {2'b00, eob_bad, 1'b1, held_data};
                     end
                     held_valid <= 1'b0;
@@ -129,7 +155,7 @@ module link_receive #(
                     block_sum <= 32'd0;
                 end else begin
                     if (held_valid) begin
-                        queue_valid[1] <= 1'b1;
+                        readout_valid <= 1'b1;
                         readout_data <= {2'b00, 1'b0, 1'b0, held_data};
                     end
                     held_valid <= 1'b1;

@@ -37,7 +37,7 @@ module link_transmit #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer c;
+    integer i, j, k, m, n, p, q;
 
     // sequence pointers
     reg  [7:0] oldest [0:2];
@@ -47,9 +47,9 @@ module link_transmit #(
     reg  [2:0] pending;
     reg  [2:0] unacked;
     always @(*) begin
-        for (c = 0; c < 3; c = c + 1) begin
-            pending[c] = next[c] != write[c];
-            unacked[c] = oldest[c] != write[c];
+        for (i = 0; i < 3; i = i + 1) begin
+            pending[i] = next[i] != write[i];
+            unacked[i] = oldest[i] != write[i];
         end
     end
 
@@ -58,16 +58,16 @@ module link_transmit #(
     reg  [2:0] room;
     reg  [7:0] stored [0:2];
     always @(*) begin
-        for (c = 0; c < 3; c = c + 1)
-            stored[c] = write[c] - oldest[c];
+        for (j = 0; j < 3; j = j + 1)
+            stored[j] = write[j] - oldest[j];
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             room <= 3'b111;
         else
-            for (c = 0; c < 3; c = c + 1)
-                room[c] <= clear || stored[c] < WINDOW[7:0] - 8'd1;
+            for (k = 0; k < 3; k = k + 1)
+                room[k] <= clear || stored[k] < WINDOW[7:0] - 8'd1;
     end
 
     // block state
@@ -144,6 +144,24 @@ module link_transmit #(
     wire [71:0] read_data;
     wire [3:0]  unused_read = read_data[71:68];
 
+    // Write a stored packet into the buffer a cycle after it is taken from
+    // its queue. It cannot be selected for a read before that cycle.
+    reg         store_valid;
+    reg  [7:0]  store_address;
+    reg  [71:0] store_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_valid <= 1'b0;
+            store_address <= 8'd0;
+            store_data <= 72'd0;
+        end else begin
+            store_valid <= load;
+            store_address <= {load_chan, write[load_chan][5:0]};
+            store_data <= {4'd0, load_data};
+        end
+    end
+
     // Read in every cycle the packet chosen in the cycle before. A read whose
     // pointer has moved meanwhile fails the check below and is not used.
     lib_sram_sdp #(
@@ -151,9 +169,9 @@ module link_transmit #(
         .DEPTH (256)
     ) buffer (
         .clk     (clk),
-        .wr_en   (load),
-        .wr_addr ({load_chan, write[load_chan][5:0]}),
-        .wr_data ({4'd0, load_data}),
+        .wr_en   (store_valid),
+        .wr_addr (store_address),
+        .wr_data (store_data),
         .rd_en   (1'b1),
         .rd_addr ({select_chan, select_seq[5:0]}),
         .rd_data (read_data)
@@ -180,19 +198,27 @@ module link_transmit #(
             wanted = 2'd2;
     end
 
-    // no channel of higher priority has a packet to send
+    // No channel of higher priority had a packet to send in the cycle before.
+    // The priority check may lag by a cycle, because the offer is correct
+    // for its own channel whatever the other channels do.
     reg  [2:0] first;
-    always @(*) begin
-        first[0] = 1'b1;
-        first[1] = !pending[0];
-        first[2] = !pending[0] && !pending[1];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            first <= 3'b111;
+        else
+            first <= {!pending[0] && !pending[1], !pending[0], 1'b1};
     end
 
     wire hold  = offer_valid && !take && first[offer_chan];
     wire ready = read_valid && !take && first[read_chan] && read_seq == next[read_chan];
 
+    // The channel to read is chosen a cycle before its pointer is read, and
+    // the read counts only if that channel still has a packet to send.
+    reg  [1:0] choice;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            choice <= 2'd0;
             select_valid <= 1'b0;
             select_chan <= 2'd0;
             select_seq <= 8'd0;
@@ -204,9 +230,10 @@ module link_transmit #(
             offer_seq <= 8'd0;
             offer_data <= 68'd0;
         end else begin
-            select_valid <= pending != 3'b000;
-            select_chan <= wanted;
-            select_seq <= next[wanted];
+            choice <= wanted;
+            select_valid <= pending[choice];
+            select_chan <= choice;
+            select_seq <= next[choice];
             read_valid <= select_valid;
             read_chan <= select_chan;
             read_seq <= select_seq;
@@ -218,7 +245,7 @@ module link_transmit #(
                 offer_valid <= 1'b1;
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
-                offer_data <= load_data;
+                offer_data <= queue_data[0 +: 68];
             end else if (ack_event) begin
                 offer_valid <= 1'b0;
             end else if (hold) begin
@@ -238,9 +265,9 @@ module link_transmit #(
     reg [2:0] ack_inside;
     reg [2:0] rewind_inside;
     always @(*) begin
-        for (c = 0; c < 3; c = c + 1) begin
-            ack_inside[c] = (ack_point[23 - 8*c -: 8] - oldest[c]) <= (write[c] - oldest[c]);
-            rewind_inside[c] = (rewind_point[23 - 8*c -: 8] - oldest[c]) <= (write[c] - oldest[c]);
+        for (m = 0; m < 3; m = m + 1) begin
+            ack_inside[m] = (ack_point[23 - 8*m -: 8] - oldest[m]) <= (write[m] - oldest[m]);
+            rewind_inside[m] = (rewind_point[23 - 8*m -: 8] - oldest[m]) <= (write[m] - oldest[m]);
         end
     end
 
@@ -272,15 +299,24 @@ module link_transmit #(
     // acknowledgment time-out
     reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count;
     reg                               progress;
-    wire timeout = link_up && !rsm_pending && unacked != 3'b000 && &timeout_count;
+    reg                               timeout;
     assign rewind_event = rewind_accept || resume_taken || timeout;
     assign ack_event = ack_use != 3'b000;
 
     always @(*) begin
         progress = 1'b0;
-        for (c = 0; c < 3; c = c + 1)
-            if (ack_use[c] && ack_value[23 - 8*c -: 8] != oldest[c])
+        for (n = 0; n < 3; n = n + 1)
+            if (ack_use[n] && ack_value[23 - 8*n -: 8] != oldest[n])
                 progress = 1'b1;
+    end
+
+    // Fire the time-out a cycle after the count is complete, from a register.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            timeout <= 1'b0;
+        else
+            timeout <= !timeout && !clear && link_up && !rsm_pending && unacked != 3'b000 && &timeout_count &&
+                       !progress && !rewind_accept && !resume_taken;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -298,47 +334,47 @@ module link_transmit #(
     reg  [7:0] next_after_take [0:2];
     reg  [7:0] ack_next [0:2];
     always @(*) begin
-        for (c = 0; c < 3; c = c + 1) begin
-            next_after_take[c] = next[c] + ((take && offer_chan == c[1:0]) ? 8'd1 : 8'd0);
-            if ((next[c] - ack_value[23 - 8*c -: 8]) > (write[c] - ack_value[23 - 8*c -: 8]))
-                ack_next[c] = ack_value[23 - 8*c -: 8];
+        for (p = 0; p < 3; p = p + 1) begin
+            next_after_take[p] = next[p] + ((take && offer_chan == p[1:0]) ? 8'd1 : 8'd0);
+            if ((next[p] - ack_value[23 - 8*p -: 8]) > (write[p] - ack_value[23 - 8*p -: 8]))
+                ack_next[p] = ack_value[23 - 8*p -: 8];
             else
-                ack_next[c] = next_after_take[c];
+                ack_next[p] = next_after_take[p];
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (c = 0; c < 3; c = c + 1) begin
-                oldest[c] <= 8'd0;
-                next[c] <= 8'd0;
-                write[c] <= 8'd0;
+            for (q = 0; q < 3; q = q + 1) begin
+                oldest[q] <= 8'd0;
+                next[q] <= 8'd0;
+                write[q] <= 8'd0;
             end
             rsm_pending <= 1'b0;
             rsm_point <= 24'd0;
         end else if (clear) begin
-            for (c = 0; c < 3; c = c + 1) begin
-                oldest[c] <= 8'd0;
-                next[c] <= 8'd0;
-                write[c] <= 8'd0;
+            for (q = 0; q < 3; q = q + 1) begin
+                oldest[q] <= 8'd0;
+                next[q] <= 8'd0;
+                write[q] <= 8'd0;
             end
             rsm_pending <= 1'b0;
             rsm_point <= 24'd0;
         end else begin
-            for (c = 0; c < 3; c = c + 1) begin
+            for (q = 0; q < 3; q = q + 1) begin
                 if (rewind_accept) begin
-                    oldest[c] <= rewind_value[23 - 8*c -: 8];
-                    next[c] <= rewind_value[23 - 8*c -: 8];
+                    oldest[q] <= rewind_value[23 - 8*q -: 8];
+                    next[q] <= rewind_value[23 - 8*q -: 8];
                 end else if (resume_taken || timeout) begin
-                    next[c] <= oldest[c];
-                end else if (ack_use[c]) begin
-                    oldest[c] <= ack_value[23 - 8*c -: 8];
-                    next[c] <= ack_next[c];
+                    next[q] <= oldest[q];
+                end else if (ack_use[q]) begin
+                    oldest[q] <= ack_value[23 - 8*q -: 8];
+                    next[q] <= ack_next[q];
                 end else begin
-                    next[c] <= next_after_take[c];
+                    next[q] <= next_after_take[q];
                 end
-                if (load && load_chan == c[1:0])
-                    write[c] <= write[c] + 1'b1;
+                if (load && load_chan == q[1:0])
+                    write[q] <= write[q] + 1'b1;
             end
 
             // resend marker

@@ -1,0 +1,51 @@
+# Link protocol models, 2026-12-20
+
+`make model` with Rumur v2025.02.02, the generated C compiled with `cc -O2 -mcx16` and run on 2 threads. The models are `model/link_message.m` and `model/link_pipeline.m`, and `mk/model.mk` checks them in six configurations.
+
+The first message model held every feature at once (lanes two messages deep, data values modulo 8, timers free to expire at any time, IDL sent in any state). A run that by mistake used all 15 threads passed 97 million states in 5 minutes, and a 2-thread run passed 16 million, both without finishing. The model was cut down in steps: lanes one message deep, data values modulo 4, a readout queue of three packets, timers that expire only after everything in flight has arrived, IDL sent only when a packet was taken or a duplicate seen, and the readout queue drained only while an ACK waits for room. It still did not finish whole in five minutes, so it is checked in four configurations. Rumur's progress proof was too slow on some of them, so the two configurations with the most states check safety only.
+
+| Check | Configuration | States | Time | Result |
+|---|---|---|---|---|
+| data-safety | trigger and readout as plain data, loss and damage | 2,861,918 | 49 s | no error |
+| session-safety | readout blocks, loss, lane loss, one restart | 1,748,623 | 32 s | no error |
+| trigger-progress | trigger traffic, loss and damage, progress | 1,035,384 | 35 s | no error |
+| block-progress | readout blocks, loss and damage, link up at start, progress | 3,967,720 | 168 s | no error |
+| pipeline-safety | data modulo 8 | see below | | |
+| pipeline-progress | data modulo 4, progress | see below | | |
+
+## Counterexample: a new session without block credit
+
+The first session rules let a sender start its first block in a new session at once, as at power-up. session-safety with `CREDIT_AT_START` false stopped after 34 steps with `readout queue overflow`: end A sent a whole block, end B kept it in its readout queue with room for less than another block and held its ACK back, then A restarted. B cleared only its partial block, so the complete one stayed, and A's first block of the new session overflowed B's queue.
+
+The fix is a block credit at every session start: the receiver owes one ACK, sent only when a whole block fits, and the sender waits for it. The RTL's own readout queue is emptied on a new session, but the rule keeps a far end safe that keeps its complete blocks. The case is `tests/cases/link/restart_with_full_readout_queue.json`.
+
+| Session start | session-safety |
+|---|---|
+| sender starts at once | `readout queue overflow` after 34 steps (34,404 states) |
+| receiver owes one ACK, sender waits for it | no error, 1,748,623 states |
+
+## Pipeline model and the RTL's timing changes
+
+The first pipeline model matched the first RTL, in which the offer was compared with the pointers at the PHY port. It passed with 126,464 states. The out-of-context build of that RTL reached 81 MHz on the lane clock against 167 MHz, so the transmit path was rebuilt: the offer register is cleared on every acknowledgment and rewind, the buffer read uses a channel chosen a cycle earlier, the buffer write, the window check and the priority check are registered, and ordered sets and received packets are registered before they act. Each change went into the model before it was kept. The final model passed as given in the table above.
+
+## Checks seen to fail
+
+Each check was run once on a copy of a model with one rule changed. Two changes were not caught, because the model cannot reach the case they open.
+
+| Changed rule | Model and configuration | Result |
+|---|---|---|
+| receiver takes a packet one ahead of sequence | message, data-safety | `packet delivered out of order or twice` after 1,177 states |
+| IDL acknowledges one packet more than was taken | message, data-safety | `acknowledgment frees a packet the far end did not receive` after 1,166 states |
+| no acknowledgment time-out | message, trigger-progress | deadlock after 20 steps (both triggers and the block ACK lost); case `lost_last_packet.json` |
+| no block credit at session start | message, session-safety | `readout queue overflow`, above |
+| IDL accepted outside the window | message, data-safety | not caught: a lane that keeps order and is flushed on restart never delivers a stale IDL |
+| offer kept across an acknowledgment | pipeline (first selection) | `packet out of sequence order` after 5 cycles; case `acknowledgment_after_rewind.json` |
+| trigger's direct path while older triggers wait | pipeline (first selection) | `packet out of sequence order` after 4 cycles; case `trigger_behind_trigger.json` |
+| no direct path for triggers | pipeline (first selection) | `trigger packet not offered within two cycles`; case `trigger_short_path.json` |
+| buffer read used in the cycle of a take | pipeline (first selection) | not caught: no read is in flight for the packet being taken |
+
+The pipeline rows were run on the model with the first selection logic, before the choice, selection and write registers were added.
+
+## Not checked
+
+The models use sequence numbers modulo 4, windows of 2 and blocks of 2. They leave out the third channel, lanes deeper than one message, session numbers that repeat, more than one restart, lane loss together with trigger traffic, damaged slots together with lane loss and restarts, and the progress property with lane loss or restarts. Timers are modelled as at least one round trip. The channel queues, their clock crossings and the EOB checksum are not modelled.
