@@ -196,7 +196,9 @@ module trace_tap #(
     reg  [PORTS-1:0] chosen;
     reg  [3:0]       local_number;
     wire [PORTS-1:0] candidate;
+    wire [PORTS-1:0] candidate_now;
     wire [PORTS-1:0] arrival;
+    reg  [PORTS-1:0] input_arrival;
 
     integer selector_port;
     integer selector;
@@ -234,20 +236,31 @@ module trace_tap #(
                 wire number_match = settings_trigger_any || number == settings_trigger_number;
                 reg  trigger_seen;
 
+                assign candidate_now[port] = rx_pkt_valid[port] && header_match && number_match;
+
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n)
                         trigger_seen <= 1'b0;
                     else
-                        trigger_seen <= rx_pkt_valid[port] && header_match && number_match;
+                        trigger_seen <= candidate_now[port];
                 end
 
                 assign candidate[port] = trigger_seen;
             end else begin : no_trigger
+                assign candidate_now[port] = 1'b0;
                 assign candidate[port] = 1'b0;
             end
 
-            assign arrival[port] = ((input_valid[port] || input_error[port]) && watching[port]) ||
-                                   (enabled && candidate[port]);
+            // decide on the way into the input register
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    input_arrival[port] <= 1'b0;
+                else
+                    input_arrival[port] <= ((rx_pkt_valid[port] || rx_error[port]) && watching[port]) ||
+                                           (enabled && candidate_now[port]);
+            end
+
+            assign arrival[port] = input_arrival[port];
         end
     endgenerate
 
