@@ -212,10 +212,10 @@ What the models leave out:
 - a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side;
 - the EOB checksum, which the smoke testbench covers only for good blocks.
 
-The models decided these rules, which the RTL follows:
+Writing the models fixed these rules, and the RTL follows them:
 
-- A new session starts with one owed ACK at the receiver and the sender waiting for it. Without it, a receiver that kept complete blocks across the restart could receive a block with no room for it.
-- An end that is up answers an agreeing, ready STU with a rewind to its oldest packet and an RSM, so a far end that is still down comes up. Replying with an STU instead makes two ends that are up answer each other for ever.
+- A new session starts with one owed ACK at the receiver and the sender waiting for it. Without it, the session-safety check finds a receiver that kept complete blocks across a restart and then receives a block with no room for it.
+- An end that is up answers an agreeing, ready STU with a rewind to its oldest packet and an RSM, so a far end that is still down comes up. Replying with an STU instead would make two ends that are up answer each other without end.
 - An end that is down and ready comes up on an RSM as well as on a ready STU, and an end that comes up sends the RSM before any packet.
 - An end that holds state clears it when the peer says it holds none, so an end that restarted is detected even when its session number is reused.
 - An RTR also acknowledges the packets before its points, and an RTR with any point outside the window is ignored whole.

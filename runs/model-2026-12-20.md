@@ -10,8 +10,10 @@ The first message model held every feature at once (lanes two messages deep, dat
 | session-safety | readout blocks, loss, lane loss, one restart | 1,748,623 | 32 s | no error |
 | trigger-progress | trigger traffic, loss and damage, progress | 1,035,384 | 35 s | no error |
 | block-progress | readout blocks, loss and damage, link up at start, progress | 3,967,720 | 168 s | no error |
-| pipeline-safety | data modulo 8 | see below | | |
-| pipeline-progress | data modulo 4, progress | see below | | |
+| pipeline-safety | data modulo 8 | 663,041 | 196 s | no error |
+| pipeline-progress | data modulo 4, progress | 165,761 | 256 s | no error |
+
+pipeline-progress leaves only 44 s of the five-minute limit.
 
 ## Counterexample: a new session without block credit
 
@@ -39,12 +41,13 @@ Each check was run once on a copy of a model with one rule changed. Two changes 
 | no acknowledgment time-out | message, trigger-progress | deadlock after 20 steps (both triggers and the block ACK lost); case `lost_last_packet.json` |
 | no block credit at session start | message, session-safety | `readout queue overflow`, above |
 | IDL accepted outside the window | message, data-safety | not caught: a lane that keeps order and is flushed on restart never delivers a stale IDL |
-| offer kept across an acknowledgment | pipeline (first selection) | `packet out of sequence order` after 5 cycles; case `acknowledgment_after_rewind.json` |
-| trigger's direct path while older triggers wait | pipeline (first selection) | `packet out of sequence order` after 4 cycles; case `trigger_behind_trigger.json` |
-| no direct path for triggers | pipeline (first selection) | `trigger packet not offered within two cycles`; case `trigger_short_path.json` |
-| buffer read used in the cycle of a take | pipeline (first selection) | not caught: no read is in flight for the packet being taken |
+| offer kept across an acknowledgment | pipeline, final, safety | `packet out of sequence order` after 7 cycles (3,101 states); case `acknowledgment_after_rewind.json` |
+| trigger's direct path while older triggers wait | pipeline, final, safety | `packet out of sequence order` after 4 cycles (437 states); case `trigger_behind_trigger.json` |
+| no direct path for triggers | pipeline, final, safety | `trigger packet not offered within two cycles` after 4 cycles (157 states); case `trigger_short_path.json` |
+| sequence number of a buffer read not checked | pipeline, final, safety | `packet out of sequence order` after 7 cycles (3,265 states); case `stale_buffer_read.json` |
+| buffer read used in the cycle of a take | pipeline, first selection | not caught: no read is in flight for the packet being taken |
 
-The pipeline rows were run on the model with the first selection logic, before the choice, selection and write registers were added.
+The first three pipeline rows also failed on the first model, in 5, 4 and 4 cycles.
 
 ## Not checked
 
