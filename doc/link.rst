@@ -160,6 +160,29 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
    discarded slot              ignored
    ==========================  ==========================================================
 
+Smoke testbench
+---------------
+
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, drop an ordered set or lose the lane. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through clean traffic, 2% of slots damaged, 20 us of lane loss in one direction, and a restart of one end.
+
+.. table:: Smoke testbench checks
+
+   ==============================================================  ==========================================
+   Check                                                           Seen to fail on
+   ==============================================================  ==========================================
+   every packet arrives once and in order on each channel, and     a receiver that takes a packet one ahead
+   every stream drains after each phase                            (not caught, see below)
+   block end on every TRM and after 128 packets, no bad block      not tried
+   the first packet of each channel after an RSM lies between its  an RTR that does not rewind the next
+   replay point and the highest acknowledgment since               packet to send
+   no RTR on a clean lane                                          not tried
+   a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
+   offered within two lane cycles
+   one restart reported after the restart, none after lane loss    not tried
+   ==============================================================  ==========================================
+
+A receiver that takes a packet one ahead of sequence is not caught, because in the stand-in every lost packet shows as a discarded slot and the receiver drops until the replay, so no packet ever arrives ahead.
+
 What the models check and leave out
 -----------------------------------
 

@@ -221,6 +221,30 @@ module tb_link_smoke;
         end
     end
 
+    // A trigger that leaves end A's transmit queue while the trigger channel
+    // has nothing older to send must be offered within two lane cycles.
+    integer trigger_wait = -1;
+    integer triggers_timed = 0;
+    always @(posedge lane_clk) begin
+        if (trigger_wait >= 0) begin
+            if (a_tx_pkt_valid && a_tx_pkt[75:72] == 4'd0) begin
+                trigger_wait = -1;
+                triggers_timed = triggers_timed + 1;
+            end else if (end_a.transmit.rsm_pending || end_a.transmit.rewind_event || !end_a.transmit.link_up) begin
+                trigger_wait = -1;
+            end else if (trigger_wait >= 1) begin
+                $display("FAIL trigger not offered within two lane cycles at %0t", $time);
+                failures = failures + 1;
+                trigger_wait = -1;
+            end else begin
+                trigger_wait = trigger_wait + 1;
+            end
+        end
+        if (end_a.transmit.queue_valid[0] && end_a.transmit.queue_ready[0] && !end_a.transmit.pending[0] &&
+            !end_a.transmit.rsm_pending && !end_a.transmit.rewind_event)
+            trigger_wait = 0;
+    end
+
     // wait until both ends report the link up
     task wait_up;
         input integer limit;
@@ -334,7 +358,12 @@ module tb_link_smoke;
         drain(100000);
 
         failures = failures + lane_ab.order_errors + lane_ba.order_errors;
-        $display("link-smoke: %0d and %0d retransmit requests", lane_ab.rtr_count, lane_ba.rtr_count);
+        $display("link-smoke: %0d and %0d retransmit requests, %0d triggers timed on the direct path",
+                 lane_ab.rtr_count, lane_ba.rtr_count, triggers_timed);
+        if (triggers_timed == 0) begin
+            $display("FAIL no trigger was timed");
+            failures = failures + 1;
+        end
         if (failures == 0)
             $display("PASS link-smoke seed %0d", run_seed);
         else
