@@ -170,9 +170,9 @@ Smoke testbench
    ==============================================================  ==========================================
    Check                                                           Seen to fail on
    ==============================================================  ==========================================
-   every packet arrives once and in order on each channel, and     a receiver that takes a packet one ahead
-   every stream drains after each phase                            (not caught, see below)
-   block end on every TRM and after 128 packets, no bad block      not tried
+   every packet arrives once and in order on each channel, and     a direct path that sends the readout
+   every stream drains after each phase                            queue's packet as a trigger
+   block end on every TRM and after 128 packets, no bad block      block end left off the last packet
    the first packet of each channel after an RSM lies between its  an RTR that does not rewind the next
    replay point and the highest acknowledgment since               packet to send
    no RTR on a clean lane                                          not tried
@@ -181,7 +181,7 @@ Smoke testbench
    one restart reported after the restart, none after lane loss    not tried
    ==============================================================  ==========================================
 
-A receiver that takes a packet one ahead of sequence is not caught, because in the stand-in every lost packet shows as a discarded slot and the receiver drops until the replay, so no packet ever arrives ahead.
+A receiver that takes a packet one ahead of sequence was not caught, because in the stand-in every lost packet shows as a discarded slot and the receiver drops until the replay, so no packet ever arrives ahead.
 
 What the models check and leave out
 -----------------------------------
