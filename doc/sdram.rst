@@ -144,7 +144,7 @@ Each side's records wait in a dual-clock FIFO of 512 records while the controlle
 
 The 290 ns, with about 110 ns from the PHY through the tap, the FIFO and the merge registers before the writer sees a record, cover six records arriving at 73 ns. The FIFO holds 512, so a side drops no record unless the SDRAM stays unavailable for about 37 us, which only an SDRAM reset or a capture started during initialization causes. After a gap the controller drains the backlog at one record per 40 ns against one arriving every 73 ns.
 
-In the testbench the line-rate case (three ports, 2,332 records, 44 row activations, 26 refreshes and host readback running) never had more than one record waiting in either FIFO. A capture started 50 us before the SDRAM was ready filled the left FIFO to 402 records and lost none, and one started 95 us before overflowed it and lost 250 records, each counted and flagged.
+In the testbench the line-rate case (three ports, 2,332 records, 44 row activations, 26 refreshes and host readback running) never had more than one record waiting in either FIFO. A capture started 50 us before the SDRAM was ready filled the left FIFO to 402 records and lost none, and one started 95 us before overflowed it and lost 249 records, all counted and flagged.
 
 Verification
 ------------
