@@ -65,20 +65,20 @@ The controller counts every interval in whole cycles of 10 ns. The figures below
 
 .. table:: Assumed SDRAM timing
 
-   ====================================  ==============  =======  ======================
-   Parameter                             Assumed         Cycles   Parameter in RTL
-   ====================================  ==============  =======  ======================
-   activate to read or write (tRCD)      20 ns           2        T_RCD
-   precharge to activate (tRP)           20 ns           2        T_RP
+   ====================================  ===============  =======  ======================
+   Parameter                             Assumed          Cycles   Parameter in RTL
+   ====================================  ===============  =======  ======================
+   activate to read or write (tRCD)      20 ns            2        T_RCD
+   precharge to activate (tRP)           20 ns            2        T_RP
    activate to precharge (tRAS)          42 ns to 100 us  5        T_RAS
-   activate to activate (tRC)            63 ns           7        T_RAS + T_RP
-   last write word to precharge (tWR)    20 ns           2        T_WR
-   refresh cycle (tRFC)                  70 ns           7        T_RFC
-   mode register to command (tMRD)       2 cycles        2        T_MRD
-   refresh interval (tREFI)              7.8 us          781      REFRESH_INTERVAL 760
-   power-up wait                         100 us          10,000   INIT_CYCLES
-   CAS latency at 100 MHz                2 (3 allowed)   2        CAS_LATENCY
-   ====================================  ==============  =======  ======================
+   activate to activate (tRC)            63 ns            7        T_RAS + T_RP
+   last write word to precharge (tWR)    20 ns            2        T_WR
+   refresh cycle (tRFC)                  70 ns            7        T_RFC
+   mode register to command (tMRD)       2 cycles         2        T_MRD
+   refresh interval (tREFI)              7.8 us           781      REFRESH_INTERVAL 760
+   power-up wait                         100 us           10,000   INIT_CYCLES
+   CAS latency at 100 MHz                2 (3 allowed)    2        CAS_LATENCY
+   ====================================  ===============  =======  ======================
 
 The testbench's SDRAM model checks every command against this table and the burst rules and fails on any violation (see `Verification`_).
 
