@@ -31,6 +31,8 @@ You run every short case with ``make tb-short`` and every full-length case with 
 
 The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. It prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, or ``hubref check`` fails. A missing ``hub_top`` or an empty case list also fails the run.
 
+A case can be run with ``--settle-us N`` for diagnosis. Every event after time 0 is then delayed by N us, so that the lane PHYs finish their eye search first, and the observation is moved back by N us before the check (earlier lines are put at time 0). No make target uses it, and a result obtained with it is never a pass of the case.
+
 .. table:: Files of one case in ``build/tb/hub/<case>``
 
    =================  =====================================================
@@ -63,7 +65,7 @@ Far-end model
 
 Each far end is a complete link end. Its transmitter builds 11-symbol slots, sends an ordered set after at most eight packets (nine when a trigger is waiting), encodes them in 8b/10b with its own running disparity and serializes bit ``a`` first. Its receiver recovers the bits, aligns to every comma, decodes with a disparity check, discards a slot with a code, disparity or CRC error, and accepts an ordered set only when every inverted byte matches.
 
-The serializer is clocked by the reference clock. Four bits follow every rising edge at 2 ns spacing, delayed by a phase of the far end's own. The phase starts at ``(1237 p + 300) mod 8000`` ps for port p and moves at 2.5 ps per us (one 25 ps delay tap per 10 us), back and forth over a span of 3 ns plus 150 ps per port. The deserializer samples ideally. It samples each bit 1 ns after the latest edge, so it follows any phase of the hub's transmitter without errors.
+The serializer is clocked by the reference clock. Four bits follow every rising edge at 2 ns spacing, delayed by a phase of the far end's own. The phase starts at ``(1237 p + 300) mod 8000`` ps for port p and moves at 1 ps per us, back and forth over a span of 3 ns plus 150 ps per port. This is 80% of the 1.25 ps per us that the PHY chapter guarantees to follow under any load. The deserializer samples ideally. It samples each bit 1 ns after the latest edge, so it follows any phase of the hub's transmitter without errors.
 
 .. table:: Link rules of the far end
 
@@ -81,9 +83,11 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
                                    before any replayed packet
    acknowledgment time-out         no progress for 5 us rewinds every channel to its oldest
                                    unacknowledged packet, with an RSM
-   readout blocks                  EOB after 128 packets or a TRM, next block only after the ACK.
-                                   ACK and EOB take the next sequence number of channel 1. An ACK
-                                   goes ahead of a blocked block
+   readout blocks                  a block only after an ACK, with one credit ACK owed at the start of
+                                   every session. EOB after 128 packets or a TRM. ACK and EOB take
+                                   the next sequence number of channel 1. An ACK goes ahead of a
+                                   blocked block. The block and count fields of a received ACK are
+                                   not checked, because the hub sends them as zero
    ACK as receiver                 sent only while the readout queue still has room for a whole
                                    block after this one (queue of 512 packets, drained at once)
    lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
@@ -206,16 +210,67 @@ The models also elaborate and run in Icarus (``-g2012``), for the four-state run
 Results
 -------
 
-.. table:: Short cases
+The runs below used the committed tree of 20 December, 15:41 UTC (built from an export of that commit, because other units were being edited in the working tree).
 
-   ====================================  ======  ===================================================
+.. table:: Short cases, ``make tb-short``
+
+   ====================================  ======  ============================================================
    Case                                  Result  Reason
-   ====================================  ======  ===================================================
-   every short case (19)                 FAIL    ``hub_tb`` does not build, ``link_layer`` is not in
-                                                 the tree
-   ====================================  ======  ===================================================
+   ====================================  ======  ============================================================
+   every short case (19)                 FAIL    no port is up in time. The reference model expects every
+                                                 link up by 10 us, and the lane PHY's eye search takes about
+                                                 355 us (all 13 PHYs locked at 361 us with far ends at the
+                                                 testbench's drift)
+   ====================================  ======  ============================================================
 
-The loopback bench passes all 41 checks under Verilator and Icarus, and each of the three planted faults is caught. With the link layer replaced by a placeholder, the PHY model's ARP request was answered by the hub's gigabit port and the reply passed every check.
+With ``--settle-us 450`` the same cases show what else the hub does. These are diagnostic results, not passes.
+
+.. table:: Short cases with a 450 us settle time (diagnosis only)
+
+   ====================================  ======  ==========  ===============================================
+   Case                                  Result  Checks      Failed checks
+   ====================================  ======  ==========  ===============================================
+   back_to_back_blocks                   PASS    20 of 20
+   ethernet_backpressure                 FAIL    29 of 31    uplink status transfer, datagrams
+   lane_drop_resume                      FAIL    54 of 71    port 4 never rejoins (new eye search), streams
+   late_busy_release                     FAIL    40 of 52    trigger 2 latency 1492 ns on 12 ports
+   noisy_dead_lane                       FAIL    61 of 64    uplink status transfer, datagrams
+   ordered_set_errors                    FAIL    95 of 110   streams, rejoin of port 6, datagrams
+   port_drop_mid_transfer                FAIL    68 of 81    streams, datagrams
+   power_cycle_mid_block                 FAIL    36 of 47    port 5 never rejoins, streams, one trigger
+   readout_request_error_then_trigger    FAIL    67 of 69    uplink status transfer, datagrams
+   reset_core                            FAIL    93 of 96    uplink slow-control reply, sub-event header
+   reset_gbe_rx                          FAIL    84 of 87    uplink status transfer, datagrams
+   reset_gbe_tx                          FAIL    89 of 92    as reset_gbe_rx, and a frame with a bad FCS
+   reset_host                            FAIL    96 of 99    as reset_gbe_rx, and no host reset in hub_top
+   reset_lane_left                       FAIL    43 of 91    ports of the side never rejoin (new eye search)
+   reset_lane_right                      FAIL    58 of 90    ports of the side never rejoin (new eye search)
+   reset_sdram                           FAIL    96 of 99    uplink status transfer, datagrams
+   trigger_during_readout_replay         FAIL    56 of 94    trigger latency on 24 port checks, streams
+   trigger_latency_readout_errors        FAIL    115 of 139  trigger latency on 24 port checks
+   twelve_ports_short                    FAIL    53 of 55    uplink status transfer, datagrams
+   ====================================  ======  ==========  ===============================================
+
+The failures have few causes:
+
+- The hub asks some far ends for retransmission about every microsecond with no error planted (92 RTRs on port 0 and 65 to 136 on ports 3, 6, 8 and 11 in twelve_ports_short, none on the others). The hub's PHY reports ``rx_error`` while its delay line is walking, so the uplink's readout request and the status transfer to the uplink are delayed or lost, and the sub-event goes out flagged late.
+- An undisturbed trigger arrives 832 ns after it left. The failing latency checks show 1272 or 1492 ns, two or three slots more, as a replay on the uplink after one of those RTRs would take.
+- A port that drops, is power-cycled or has its side reset needs a new eye search of about 355 us before it rejoins.
+- A ``gbe_tx`` reset cuts a frame, which the PHY model reports as a bad FCS.
+- ``hub_top`` has no reset synchronizer for the host domain.
+
+The loopback bench passes all 41 checks under Verilator and Icarus, each of the three planted faults is caught, and the PHY model bench passes its 17 checks against ``gbe_port``.
+
+.. table:: Simulation speed
+
+   =====================================================  ==================
+   Run                                                    Simulated per second
+   =====================================================  ==================
+   hub testbench, short cases, Verilator, one thread       5.2 us (2.9 to 8.1)
+   hub testbench, link layer replaced, Verilator           15 to 31 us
+   hub testbench, link layer replaced, Icarus              2.8 us
+   loopback bench, Verilator                               700 us
+   =====================================================  ==================
 
 Limits
 ------
@@ -223,7 +278,8 @@ Limits
 The testbench does not cover the following:
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model.
-- The far end's start-up rules follow the link message model, and its time-outs are its own choice. Where the link chapter fixes them differently, the far end must follow it. The model's option of a block credit at start (the receiver sends one ACK before the first block) is not implemented, because the formats chapter and the reference model send the first block without one.
+- The far end's start-up and credit rules follow the link message model and the link layer, and its time-outs are its own choice. Where the link chapter fixes them differently, the far end must follow it.
+- The reference model does not model the block credit at start, so a front end's first block leaves about one round trip later in the testbench than in the model.
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
 - The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.
