@@ -259,6 +259,8 @@ The failures have few causes:
 - A ``gbe_tx`` reset cuts a frame, which the PHY model reports as a bad FCS.
 - ``hub_top`` has no reset synchronizer for the host domain.
 
+``make tb-four-state`` (twelve_ports_short under Icarus) fails. The PHY transmit words ``lane_tx_bits`` of all 13 lanes are still unknown 56 us into the run, so every lane output is X, no port comes up and the ARP request gets no reply. The pin checks also saw unknown levels on SDRAM, FT232H and Ethernet outputs at some samples. The source of the unknown values was not traced.
+
 The loopback bench passes all 41 checks under Verilator and Icarus, each of the three planted faults is caught, and the PHY model bench passes its 17 checks against ``gbe_port``.
 
 .. table:: Simulation speed
