@@ -46,6 +46,16 @@ The net-level crossing list groups every net that leaves one clock for another. 
 
 ![placement, full design](pnr-2026-12-20-full.png)
 
+### Floorplan attempt
+
+A pre-place script for nextpnr was tried on the same netlist. It constrained every cell of ports 0 to 6 to columns 1 to 46 and every cell of ports 7 to 12 to columns 80 to 125 (39,285 and 33,037 cells). With `--placer static` the run stayed in strict legalisation for 35 minutes and was stopped. With `--placer heap` it failed at once:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_1636$CCU2_COMB0' of type 'TRELLIS_COMB'
+```
+
+That cell is a carry-chain helper that nextpnr inserts without a port name, so it stays outside the region while the rest of its chain is inside. A floorplan therefore has to constrain whole carry chains, and the script is not in the repository until it does.
+
 ## Stand-in link layer
 
 This run was built from the working tree at commit 5a1b9c0, which also held uncommitted edits to the lane PHY and the gigabit framer, with a stand-in link layer (channel FIFOs only, no retransmit buffers and no block handshake). Synthesis took about 4 minutes and place and route about 22 minutes.
