@@ -11,6 +11,7 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    formats
    units
    overview
+   core_units
    link
    phy
    latency
