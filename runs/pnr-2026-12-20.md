@@ -48,7 +48,7 @@ The net-level crossing list groups every net that leaves one clock for another. 
 
 ### Floorplan attempt
 
-A pre-place script for nextpnr was tried on the same netlist. It constrained every cell of ports 0 to 6 to columns 1 to 46 and every cell of ports 7 to 12 to columns 80 to 125 (39,285 and 33,037 cells). With `--placer static` the run stayed in strict legalisation for 35 minutes and was stopped. With `--placer heap` it failed at once:
+A pre-place script for nextpnr was tried on the same netlist. It constrained every cell of ports 0 to 6 to columns 1 to 46 and every cell of ports 7 to 12 to columns 80 to 125 (39,285 and 33,037 cells). With `--placer static` the run stayed in strict legalisation for 35 minutes and was stopped. With `--placer heap` it failed in the first analytical placement pass:
 
 ```
 ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_1636$CCU2_COMB0' of type 'TRELLIS_COMB'
