@@ -31,9 +31,26 @@ module DELAYF (
             tap = tap - 1;
     end
 
-    // Delay as a transport line, so pulses shorter than the delay still pass.
-    always @(A)
-        delayed <= #(tap * TAP_PS) A;
+    // Queue each input change with its due time and apply the changes in order. An intra-assignment delay
+    // would lose changes closer than the delay in Verilator, which blocks the process for the whole delay.
+    reg     pending_value [0:7];
+    time    pending_due [0:7];
+    integer pending_head = 0;
+    integer pending_tail = 0;
+
+    always @(A) begin
+        pending_value[pending_tail % 8] = A;
+        pending_due[pending_tail % 8] = $time + tap * TAP_PS;
+        pending_tail = pending_tail + 1;
+    end
+
+    always begin
+        wait (pending_head != pending_tail);
+        if (pending_due[pending_head % 8] > $time)
+            #(pending_due[pending_head % 8] - $time);
+        delayed = pending_value[pending_head % 8];
+        pending_head = pending_head + 1;
+    end
 
     assign Z = delayed;
     assign CFLAG = (DIRECTION === 1'b0) ? (tap == TAPS - 1) : (tap == 0);
