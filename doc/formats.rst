@@ -133,6 +133,8 @@ The readout request goes down as HDR (target 0xFFFF, number = trigger number, an
    31:0   checksum  EOB: sum modulo 2^32 of every 32-bit half of the block's payloads; ACK: zero
    =====  ========  ===========================================================
 
+An ACK carries the block number and count of the EOB that it answers. The credit ACK at the start of a session answers no EOB, so its block and count fields are zero.
+
 Slow-control channel (2)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
