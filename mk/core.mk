@@ -8,9 +8,9 @@ YOSYS ?= yosys
 NEXTPNR_ECP5 ?= nextpnr-ecp5
 
 CORE_UNITS_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hold.v rtl/core/xbar_fanout.v \
-                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/core_reg_fifo.v \
+                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/xbar_port.v rtl/core/core_reg_fifo.v \
                 rtl/core/subevent_builder.v rtl/core/sc_endpoint.v
-CORE_UNITS_TOPS := crossbar subevent_builder sc_endpoint
+CORE_UNITS_TOPS := crossbar subevent_builder sc_endpoint xbar_port
 CORE_UNITS_SMOKE_TB := tb/unit/core/core_smoke_tb.v
 
 .PHONY: core-lint core-smoke core-ooc
@@ -52,19 +52,29 @@ core-smoke:
 	@echo "core-smoke: passed, every planted fault caught"
 
 # Out-of-context place and route at 80 MHz, a third above the 60 MHz core clock
+CORE_OOC_SEEDS ?= 1 2 3
+
 core-ooc:
 	@mkdir -p $(CORE_UNITS_BUILD)
 	@echo "core-ooc: synthesize crossbar, builder and endpoint as one block"
 	@$(YOSYS) -q -l $(CORE_UNITS_BUILD)/core_ooc_yosys.log flow/core/core_ooc.ys
 	@echo "core-ooc: synthesize the units apart for their cell counts"
 	@$(YOSYS) -q -l $(CORE_UNITS_BUILD)/core_units_yosys.log flow/core/core_units.ys
-	@echo "core-ooc: place and route, seed 1"
-	@$(NEXTPNR_ECP5) --85k --package CABGA554 --speed 8 --out-of-context --freq 80 --seed 1 \
-	    --json $(CORE_UNITS_BUILD)/core_ooc.json --report $(CORE_UNITS_BUILD)/core_ooc_report.json \
-	    --log $(CORE_UNITS_BUILD)/core_ooc_nextpnr.log > /dev/null 2>&1 || \
-	    { tail -20 $(CORE_UNITS_BUILD)/core_ooc_nextpnr.log; exit 1; }
-	@python3 flow/core/ooc_summary.py --report $(CORE_UNITS_BUILD)/core_ooc_report.json \
-	    --units $(CORE_UNITS_BUILD) --target 80
+	@# Run the seeds side by side, one core each
+	@for seed in $(CORE_OOC_SEEDS); do \
+	    echo "core-ooc: place and route, seed $$seed"; \
+	    ( $(NEXTPNR_ECP5) --85k --package CABGA554 --speed 8 --out-of-context --freq 80 --seed $$seed \
+	        --json $(CORE_UNITS_BUILD)/core_ooc.json --report $(CORE_UNITS_BUILD)/core_ooc_report_$$seed.json \
+	        --log $(CORE_UNITS_BUILD)/core_ooc_nextpnr_$$seed.log > /dev/null 2>&1; \
+	      echo $$? > $(CORE_UNITS_BUILD)/core_ooc_$$seed.status ) & \
+	done; wait
+	@status=0; for seed in $(CORE_OOC_SEEDS); do \
+	    echo "core-ooc: seed $$seed"; \
+	    if [ "$$(cat $(CORE_UNITS_BUILD)/core_ooc_$$seed.status)" != 0 ]; then \
+	        tail -20 $(CORE_UNITS_BUILD)/core_ooc_nextpnr_$$seed.log; status=1; continue; fi; \
+	    python3 flow/core/ooc_summary.py --report $(CORE_UNITS_BUILD)/core_ooc_report_$$seed.json \
+	        --units $(CORE_UNITS_BUILD) --target 80 || status=1; \
+	done; exit $$status
 
 CI_TARGETS += core-lint core-smoke
 RELEASE_TARGETS += core-ooc

@@ -121,7 +121,7 @@ module crossbar #(
     wire        trigger_ready;
     wire [67:0] trigger_data;
     xbar_skid #(.WIDTH(68)) trigger_input (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .flush(1'b0),
         .in_valid(core_rx_valid[0]), .in_ready(core_rx_ready[0]), .in_data(core_rx_data[0*68 +: 68]),
         .out_valid(trigger_valid), .out_ready(trigger_ready), .out_data(trigger_data)
     );
@@ -130,7 +130,7 @@ module crossbar #(
     wire        request_ready;
     wire [67:0] request_data;
     xbar_skid #(.WIDTH(68)) readout_input (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .flush(1'b0),
         .in_valid(core_rx_valid[1]), .in_ready(core_rx_ready[1]), .in_data(core_rx_data[1*68 +: 68]),
         .out_valid(request_valid), .out_ready(request_ready), .out_data(request_data)
     );
@@ -139,7 +139,7 @@ module crossbar #(
     wire        uplink_control_ready;
     wire [67:0] uplink_control_data;
     xbar_skid #(.WIDTH(68)) control_input (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .flush(1'b0),
         .in_valid(core_rx_valid[2]), .in_ready(core_rx_ready[2]), .in_data(core_rx_data[2*68 +: 68]),
         .out_valid(uplink_control_valid), .out_ready(uplink_control_ready), .out_data(uplink_control_data)
     );
@@ -148,7 +148,7 @@ module crossbar #(
     wire        host_control_ready;
     wire [67:0] host_control_data;
     xbar_skid #(.WIDTH(68)) host_input (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .flush(1'b0),
         .in_valid(host_request_valid), .in_ready(host_request_ready), .in_data(host_request_data),
         .out_valid(host_control_valid), .out_ready(host_control_ready), .out_data(host_control_data)
     );
@@ -212,7 +212,8 @@ module crossbar #(
 
     // Busy-release merge
     wire        busy_out_valid;
-    wire        busy_out_ready = core_tx_ready[0] || !uplink_up;
+    wire        busy_stage_ready;
+    wire        busy_out_ready = busy_stage_ready || !uplink_up;
     wire [67:0] busy_out_data;
     wire        trigger_busy;
 
@@ -260,7 +261,8 @@ module crossbar #(
     reg         status_valid;
     reg  [67:0] status_data;
     reg         status_trailer;
-    wire        status_ready = core_tx_ready[1] || !uplink_up;
+    wire        status_stage_ready;
+    wire        status_ready = status_stage_ready || !uplink_up;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -364,7 +366,11 @@ module crossbar #(
     end
 
     wire        control_uplink_valid;
+    wire        control_uplink_ready;
     wire [67:0] control_uplink_data;
+    wire        control_host_valid;
+    wire        control_host_ready;
+    wire [67:0] control_host_data;
     xbar_sc_merge #(.DEPTH(REPLY_DEPTH), .ADDR_WIDTH(REPLY_ADDR_WIDTH)) control_merge (
         .clk(clk), .rst_n(rst_n),
         .hub_address(hub_address), .timeout_us(slow_control_timeout_us), .tick_us(tick_us),
@@ -373,9 +379,9 @@ module crossbar #(
         .open_sources({(hub_only ? 12'h000 : active[2]), 1'b1}), .open_host(choose_host),
         .reply_valid(control_reply_valid), .reply_ready(control_reply_ready),
         .reply_data(control_reply_data), .source_drop({drop, 1'b0}),
-        .uplink_valid(control_uplink_valid), .uplink_ready(core_tx_ready[2] || !uplink_up),
+        .uplink_valid(control_uplink_valid), .uplink_ready(control_uplink_ready || !uplink_up),
         .uplink_data(control_uplink_data),
-        .host_valid(host_reply_valid), .host_ready(host_reply_ready), .host_data(host_reply_data),
+        .host_valid(control_host_valid), .host_ready(control_host_ready), .host_data(control_host_data),
         .busy(control_merge_busy), .discard_increment(slow_control_discard_increment),
         .timeout_event(slow_control_timeout_event), .overflow_event(slow_control_overflow_event)
     );
@@ -388,13 +394,33 @@ module crossbar #(
     assign local_request_data   = control_out_data[0 +: 68];
     assign control_out_ready[0] = local_request_ready;
 
-    // Uplink transmit
-    assign core_tx_valid[0] = busy_out_valid;
-    assign core_tx_data[0*68 +: 68] = busy_out_data;
-    assign core_tx_valid[1] = status_valid;
-    assign core_tx_data[1*68 +: 68] = status_data;
-    assign core_tx_valid[2] = control_uplink_valid;
-    assign core_tx_data[2*68 +: 68] = control_uplink_data;
+    // Uplink transmit registers
+    // Drop the uplink's replies while it is down, so a lost uplink cannot stall a merge.
+    xbar_skid #(.WIDTH(68)) busy_output (
+        .clk(clk), .rst_n(rst_n), .flush(!uplink_up),
+        .in_valid(busy_out_valid && uplink_up), .in_ready(busy_stage_ready), .in_data(busy_out_data),
+        .out_valid(core_tx_valid[0]), .out_ready(core_tx_ready[0]), .out_data(core_tx_data[0*68 +: 68])
+    );
+
+    xbar_skid #(.WIDTH(68)) status_output (
+        .clk(clk), .rst_n(rst_n), .flush(!uplink_up),
+        .in_valid(status_valid && uplink_up), .in_ready(status_stage_ready), .in_data(status_data),
+        .out_valid(core_tx_valid[1]), .out_ready(core_tx_ready[1]), .out_data(core_tx_data[1*68 +: 68])
+    );
+
+    xbar_skid #(.WIDTH(68)) control_output (
+        .clk(clk), .rst_n(rst_n), .flush(!uplink_up),
+        .in_valid(control_uplink_valid && uplink_up), .in_ready(control_uplink_ready),
+        .in_data(control_uplink_data),
+        .out_valid(core_tx_valid[2]), .out_ready(core_tx_ready[2]), .out_data(core_tx_data[2*68 +: 68])
+    );
+
+    // Host reply register
+    xbar_skid #(.WIDTH(68)) host_output (
+        .clk(clk), .rst_n(rst_n), .flush(1'b0),
+        .in_valid(control_host_valid), .in_ready(control_host_ready), .in_data(control_host_data),
+        .out_valid(host_reply_valid), .out_ready(host_reply_ready), .out_data(host_reply_data)
+    );
     assign trigger_out_ready[0] = 1'b1;
     assign readout_out_ready[0] = 1'b1;
 

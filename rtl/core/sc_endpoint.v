@@ -115,6 +115,19 @@ module sc_endpoint #(
     reg [11:0] port_enable_bits;
     assign port_enable = {port_enable_bits, 1'b1};
 
+    // Register port status from the port edges
+    reg [12:0] port_up_seen;
+    reg [12:0] port_lock_seen;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_up_seen   <= 13'h0000;
+            port_lock_seen <= 13'h0000;
+        end else begin
+            port_up_seen   <= port_up;
+            port_lock_seen <= port_lock;
+        end
+    end
+
     // Event counters, saturating
     reg  [15:0] trigger_discards;
     reg  [15:0] trigger_timeouts;
@@ -213,8 +226,8 @@ module sc_endpoint #(
             ADDR_NETWORK_ADDRESS:   begin read_data = {16'h0000, hub_address}; writable = 1'b1; end
             ADDR_GROUP:             begin read_data = {24'h000000, hub_group}; writable = 1'b1; end
             ADDR_PORT_ENABLE:       begin read_data = {19'h00000, port_enable}; writable = 1'b1; end
-            ADDR_PORT_UP:           read_data = {19'h00000, port_up};
-            ADDR_PORT_LOCK:         read_data = {19'h00000, port_lock};
+            ADDR_PORT_UP:           read_data = {19'h00000, port_up_seen};
+            ADDR_PORT_LOCK:         read_data = {19'h00000, port_lock_seen};
             ADDR_ACTIVE_TRIGGER:    read_data = {19'h00000, active_trigger, 1'b0};
             ADDR_ACTIVE_READOUT:    read_data = {19'h00000, active_readout, 1'b0};
             ADDR_ACTIVE_CONTROL:    read_data = {19'h00000, active_slow_control, 1'b0};

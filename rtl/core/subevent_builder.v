@@ -87,6 +87,29 @@ module subevent_builder #(
     end
     wire [11:0] lost = ~up | restarted;
 
+    // Readout input registers
+    // Drop what they hold, and what the port offers, in the cycle of a restart
+    // and the next, as the port-end stage does. The link clears its queue before
+    // it reports the restart, so that data belongs to the old session.
+    wire [11:0]      queue_valid;
+    wire [11:0]      queue_ready;
+    wire [12*68-1:0] queue_data;
+    wire [11:0]      queue_end;
+    wire [11:0]      queue_bad;
+
+    genvar q;
+    generate
+        for (q = 0; q < 12; q = q + 1) begin : port
+            xbar_skid #(.WIDTH(70)) input_stage (
+                .clk(clk), .rst_n(rst_n), .flush(port_restart[q+1] || restarted[q]),
+                .in_valid(readout_valid[q]), .in_ready(readout_ready[q]),
+                .in_data({readout_block_bad[q], readout_block_end[q], readout_data[q*68 +: 68]}),
+                .out_valid(queue_valid[q]), .out_ready(queue_ready[q]),
+                .out_data({queue_bad[q], queue_end[q], queue_data[q*68 +: 68]})
+            );
+        end
+    endgenerate
+
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, port_up[0], port_restart[0]};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -127,10 +150,10 @@ module subevent_builder #(
     reg [15:0] transfer_sum [0:11];
 
     // Selected port
-    wire        head_valid = readout_valid[current];
-    wire [67:0] head_data  = readout_data[current*68 +: 68];
-    wire        head_end   = readout_block_end[current];
-    wire        head_bad   = readout_block_bad[current];
+    wire        head_valid = queue_valid[current];
+    wire [67:0] head_data  = queue_data[current*68 +: 68];
+    wire        head_end   = queue_end[current];
+    wire        head_bad   = queue_bad[current];
     wire [3:0]  head_type  = head_data[67:64];
     wire [11:0] current_bit = 12'h001 << current;
 
@@ -170,7 +193,7 @@ module subevent_builder #(
 
     // Take packets only while the staged one does not end the block
     wire        reading = (state == STATE_BLOCK) && block_room && !stage_close && !abort;
-    assign readout_ready = reading ? current_bit : 12'h000;
+    assign queue_ready = reading ? current_bit : 12'h000;
     wire        take = reading && head_valid;
 
     // Next port in rotation after the current one
@@ -210,10 +233,10 @@ module subevent_builder #(
             head_other <= 12'h000;
         end else begin
             for (h = 0; h < 12; h = h + 1) begin
-                head_match[h] <= readout_valid[h] && readout_data[h*68+64 +: 4] == TYPE_HDR &&
-                                 readout_data[h*68 +: 16] == open_number;
-                head_other[h] <= readout_valid[h] && !(readout_data[h*68+64 +: 4] == TYPE_HDR &&
-                                 readout_data[h*68 +: 16] == open_number);
+                head_match[h] <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 queue_data[h*68 +: 16] == open_number;
+                head_other[h] <= queue_valid[h] && !(queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 queue_data[h*68 +: 16] == open_number);
             end
         end
     end
@@ -231,7 +254,7 @@ module subevent_builder #(
     end
 
     // Lowest live port with data while idle
-    wire [11:0] stray = readout_valid & ~lost;
+    wire [11:0] stray = queue_valid & ~lost;
     reg  [3:0]  waiting_port;
     integer w;
     always @(*) begin

@@ -11,37 +11,30 @@ module xbar_fanout #(
     input  wire [WIDTH-1:0]       in_data,
     input  wire [PORTS-1:0]       in_ports,
     input  wire [PORTS-1:0]       port_live,
-    output reg  [PORTS-1:0]       out_valid,
+    output wire [PORTS-1:0]       out_valid,
     input  wire [PORTS-1:0]       out_ready,
-    output reg  [PORTS*WIDTH-1:0] out_data
+    output wire [PORTS*WIDTH-1:0] out_data
 );
 
+    wire [PORTS-1:0] port_room;
     wire [PORTS-1:0] port_free;
     wire [PORTS-1:0] port_load;
 
-    // Wait for every live port, addressed or not, to keep the port set off the ready path
-    assign port_free = ~out_valid | out_ready | ~port_live;
+    // Wait for every live port, addressed or not, to keep the port set off the ready path.
+    // Each port's room is a register of its skid buffer, so the ready from the port
+    // never reaches this decision in the same cycle.
+    assign port_free = port_room | ~port_live;
     assign in_ready  = &port_free;
     assign port_load = {PORTS{in_valid && in_ready}} & in_ports & port_live;
 
     genvar p;
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    out_valid[p] <= 1'b0;
-                else if (!port_live[p])
-                    out_valid[p] <= 1'b0;
-                else if (port_load[p])
-                    out_valid[p] <= 1'b1;
-                else if (out_ready[p])
-                    out_valid[p] <= 1'b0;
-            end
-
-            always @(posedge clk) begin
-                if (port_load[p])
-                    out_data[p*WIDTH +: WIDTH] <= in_data;
-            end
+            xbar_skid #(.WIDTH(WIDTH)) stage (
+                .clk(clk), .rst_n(rst_n), .flush(!port_live[p]),
+                .in_valid(port_load[p]), .in_ready(port_room[p]), .in_data(in_data),
+                .out_valid(out_valid[p]), .out_ready(out_ready[p]), .out_data(out_data[p*WIDTH +: WIDTH])
+            );
         end
     endgenerate
 

@@ -195,7 +195,8 @@ module core_units_tb;
     // Drive and log every channel
     always @(posedge clk) begin
         for (k = 0; k < 39; k = k + 1) begin
-            if (rx_valid[k] && rx_ready[k]) begin
+            // Count no take beyond a queue that was just flushed
+            if (rx_valid[k] && rx_ready[k] && rx_head[k] != rx_tail[k]) begin
                 rx_head[k] = rx_head[k] + 1;
                 rx_taken_cycle[k] = cycle;
             end
