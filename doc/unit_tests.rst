@@ -139,7 +139,7 @@ Where the documents leave a point open, the testbenches assume the following.
 - The trigger latency is counted from the clock edge at which the uplink HDR is taken to the edge at which the downstream transmit register is taken, with every downstream ``core_tx_ready`` high.
 - The reply to a request for the hub's own address is checked for source, target, length, number, DATs and status. Its TRM checksum field is not checked, because the operation chapter says such a request takes no part in a merge (checksum) and the core units chapter makes the endpoint a merge source (missing-port mask).
 - A front end sends its readout transfer only after the request has reached it, so the testbench queues readout data after ``readout_start``. Data that reaches an idle builder earlier is a late sub-event by the specification.
-- ``core_rx_block_bad`` is high on every packet of a bad block. A bad block sets its block flag bit 2 and the error-port mask but not the status sent to the uplink.
+- ``core_rx_block_bad`` is high only on the last packet of a bad block, together with ``core_rx_block_end``. A bad block sets its block flag bit 2 and the error-port mask but not the status sent to the uplink.
 - A port restart clears the port's readout queue, because the link layer starts a new session.
 - Four busy-release merges can wait behind the open one, as the operation chapter says, so the sixth trigger in a row gets no merge. The core units chapter says only that the queue holds four merges.
 - Slow-control sources are taken strictly in port order, so a silent port holds back the replies of every higher port, and the time-out marks all of them missing. The testbench expects this, as specified. Note that it hides the replies of healthy nodes behind one silent node.
