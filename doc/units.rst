@@ -94,7 +94,8 @@ Link layer
    core_rx_ready      in   3
    core_rx_data       out  3*68
    core_rx_block_end  out  1       readout channel: this packet is the last of its block
-   core_rx_block_bad  out  1       readout channel: the block's EOB checksum failed
+   core_rx_block_bad  out  1       readout channel: the block's EOB checksum or count failed, set
+                                   only on the last packet, together with core_rx_block_end
    core_tx_valid      in   3       per channel, a packet to send
    core_tx_ready      out  3
    core_tx_data       in   3*68
