@@ -77,7 +77,7 @@ A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to
 Errors on other traffic
 -----------------------
 
-Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it, apart from the two cases given below. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it.
+Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it, apart from the two cases given below. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it. The replay starts with a resend marker, and the link layer offers no packet while the marker waits, so a trigger that reaches the transmitter in that time waits for the marker's slot as well, at most 220 ns more.
 
 A bit error that forms a comma inside another packet does not move the slot boundary of a locked receiver. Only the slot that holds the comma is discarded, and a trigger in the next slot is decoded at the old alignment and accepted on time (see :doc:`phy`). The lane PHY's smoke bench shows this for a comma at and away from a symbol boundary in the readout packet directly ahead of a trigger.
 
