@@ -101,6 +101,9 @@ nextpnr treats all clocks of the hub as unrelated and reports the delay of each 
    17    resets                           reset pin and       lib_reset_sync in every domain, asynchronous assert,
                                           requests, every     two-flop release
                                           domain
+   18    core reset into the lane side    core, lane          lib_reset_sync in the lane domain on the AND of the
+         of each link layer                                   lane and core resets, asynchronous assert, two-flop
+                                                              release, so a core reset restarts every link
    ====  ===============================  ==================  ======================================================
 
 .. table:: Crossing bounds in the routed design
