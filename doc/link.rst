@@ -51,14 +51,14 @@ The receiver keeps the next expected sequence number of each channel and takes a
    channel field 3 to 15           discarded
    ==============================  ===========================================================
 
-The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
+The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
 Sending order
 -------------
 
 The transmitter offers one packet to the PHY in every cycle, and the PHY takes it or sends an ordered set at the next slot start. The offered packet is the next packet of the highest-priority channel that has one to send: trigger, then readout, then slow control. The same order holds during a replay, so a trigger never waits behind a replay of another channel.
 
-The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the pointers still name that packet and no channel of higher priority had a packet waiting in the cycle before. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
+The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the read is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
 
 The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers four cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
 
@@ -186,7 +186,7 @@ A receiver that takes a packet one ahead of sequence was not caught, because in 
 What the models check and leave out
 -----------------------------------
 
-Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the three pointers per channel, the offer register and the trigger's direct path, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
+Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the marks that tell a current buffer read, the three pointers per channel, the offer register and the trigger's direct path, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
 
 .. table:: Checks
 

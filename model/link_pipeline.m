@@ -17,6 +17,7 @@ type
     chan: chan_t;
     seq: seq_t;
     data: data_t;
+    current: boolean;
   end;
 
   pointer_t: record
@@ -150,6 +151,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     s: seq_t;
     hold: boolean;
     ready: boolean;
+    moved: array [chan_t] of boolean;
   begin
     point[0] := point0;
     point[1] := point1;
@@ -172,6 +174,13 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       if c = 0 then
         trigger_watch := false;
       end;
+    end;
+
+    -- mark the next pointers that this cycle moves
+    for c: chan_t do
+      moved[c] := event = 2
+                  | (take & offer.chan = c)
+                  | (event = 1 & !between(point[c], pointer[c].next, pointer[c].write));
     end;
 
     -- apply acknowledgment or rewind
@@ -213,12 +222,13 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     undefine next_read.chan;
     undefine next_read.seq;
     undefine next_read.data;
+    undefine next_read.current;
     next_offer := offer;
     if take then
       next_offer.valid := false;
     end;
     hold := offer.valid & !take & first(offer.chan);
-    ready := read.valid & !take & first(read.chan) & read.seq = pointer[read.chan].next;
+    ready := read.valid & read.current & !take & first(read.chan);
     if event = 2 then
       next_offer.valid := false;
     elsif bypass then
@@ -232,6 +242,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       next_offer := offer;
     elsif ready then
       next_offer := read;
+      undefine next_offer.current;
     else
       next_offer.valid := false;
     end;
@@ -239,6 +250,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     -- read the packet selected in the cycle before
     if select.valid then
       next_read := select;
+      next_read.current := select.current & !moved[select.chan];
       c := select.chan;
       s := select.seq;
       if (store.valid & store.chan = c & store.seq = s) | isundefined(ram[c][s]) then
@@ -259,6 +271,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
     if next_select.valid then
       next_select.chan := choice;
       next_select.seq := pointer[choice].next;
+      next_select.current := !moved[choice];
     end;
     choice := wanted();
 
@@ -267,6 +280,7 @@ ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
       undefine next_offer.seq;
       undefine next_offer.data;
     end;
+    undefine next_offer.current;
 
     -- take the packet from its queue, to be written in the next cycle
     store.valid := load;

@@ -55,7 +55,7 @@ module link_layer #(
     // Hold the lane side of every queue in reset for a few cycles after the
     // sequence state is cleared, so a new session starts with empty queues.
     reg  [2:0] flush_count;
-    wire       flushing = flush_count != 3'd0;
+    reg        flushing;
     wire       queue_reset_n = lane_reset_n & ~flushing;
 
     // control state
@@ -270,6 +270,8 @@ module link_layer #(
 
     // block credit
     reg  [1:0] ack_owed;
+    wire [1:0] ack_owed_more = ack_owed + 2'd1;
+    wire [1:0] ack_owed_less = ack_owed - 2'd1;
     // Register the room check, and count an EOB two cycles late so the check
     // already includes the block's last packet, written as the EOB arrives.
     localparam [READOUT_DEPTH_LOG2:0] READOUT_LIMIT = (1 << READOUT_DEPTH_LOG2) - BLOCK_ENTRIES;
@@ -292,8 +294,10 @@ module link_layer #(
             ack_owed <= 2'd1;
         else if (clear || flushing)
             ack_owed <= 2'd1;
-        else
-            ack_owed <= ack_owed + (eob_counted ? 2'd1 : 2'd0) - (block_ack_loaded ? 2'd1 : 2'd0);
+        else if (eob_counted && !block_ack_loaded)
+            ack_owed <= ack_owed_more;
+        else if (block_ack_loaded && !eob_counted)
+            ack_owed <= ack_owed_less;
     end
 
     // start-up exchange and link state
@@ -310,6 +314,7 @@ module link_layer #(
             restart_toggle <= 1'b0;
             cycle_count <= 8'd0;
             flush_count <= 3'd0;
+            flushing <= 1'b0;
         end else begin
             cycle_count <= cycle_count + 1'b1;
 
@@ -319,10 +324,12 @@ module link_layer #(
                 session_set <= 1'b1;
             end
 
+            // keep the flush flag as a register beside its count
             if (clear)
                 flush_count <= 3'd7;
             else if (flushing)
                 flush_count <= flush_count - 1'b1;
+            flushing <= clear || flush_count > 3'd1;
 
             if (take_stu && session_set) begin
                 if (clear || !valid) begin

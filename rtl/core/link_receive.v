@@ -46,6 +46,16 @@ module link_receive #(
     reg         in_sequence;
     reg         in_front;
     reg         slot_error;
+    reg         data_type;
+    reg         link_type;
+    reg         stores;
+
+    // decode the type on the way in
+    wire [3:0]  arriving_type = rx_pkt[79:76];
+    wire        arriving_data = arriving_type == TYPE_DAT || arriving_type == TYPE_HDR ||
+                                arriving_type == TYPE_TRM;
+    wire        arriving_eob  = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_EOB;
+    wire        arriving_ack  = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_ACK;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -54,9 +64,15 @@ module link_receive #(
             in_sequence <= 1'b0;
             in_front <= 1'b0;
             slot_error <= 1'b0;
+            data_type <= 1'b0;
+            link_type <= 1'b0;
+            stores <= 1'b0;
         end else begin
             packet_valid <= rx_pkt_valid;
             packet <= rx_pkt;
+            data_type <= arriving_data;
+            link_type <= arriving_eob || arriving_ack;
+            stores <= arriving_data || arriving_eob;
             in_sequence <= arriving_chan < 4'd3 && arriving_ahead == 8'd0;
             in_front <= arriving_chan < 4'd3 && arriving_ahead != 8'd0 && arriving_ahead < WINDOW[7:0];
             slot_error <= rx_error;
@@ -68,9 +84,20 @@ module link_receive #(
     wire [1:0]  chan        = packet[73:72];
     wire [63:0] payload     = packet[63:0];
     wire [9:0]  unused_header = {packet[75:74], packet[71:64]};
-    wire        data_type   = packet_type == TYPE_DAT || packet_type == TYPE_HDR || packet_type == TYPE_TRM;
-    wire        link_type   = chan == 2'd1 && (packet_type == TYPE_EOB || packet_type == TYPE_ACK);
-    wire        arrive      = packet_valid && link_up && !dropping && !clear;
+    // Register the link state for the packet path. A change that a received
+    // set causes comes a slot away from any packet. A packet that arrives in
+    // the cycle the lock is lost is still taken, and the far end replays from
+    // its acknowledged point, so the receiver sees a duplicate.
+    reg         open;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            open <= 1'b0;
+        else
+            open <= link_up && !clear;
+    end
+
+    wire        arrive      = packet_valid && open && !dropping;
+
 
     // readout block state
     reg         held_valid;
@@ -81,9 +108,21 @@ module link_receive #(
     // A data packet is taken only when its queue can store it. One that is
     // refused is dropped without advancing, and the far end replays it after
     // its acknowledgment time-out.
-    wire stores        = data_type || (chan == 2'd1 && packet_type == TYPE_EOB);
+    // Take the queues' ready flags from registers. Packets arrive a slot
+    // apart, so no write lies between a flag and its use. A read in between
+    // only adds room, so a trigger or slow-control queue that was full in the
+    // cycle before refuses the packet, and the block credit keeps room on
+    // the readout queue.
+    reg  [2:0] room;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            room <= 3'b000;
+        else
+            room <= queue_ready;
+    end
+
     wire readout_store = chan == 2'd1 && held_valid;
-    wire store_ready   = chan == 2'd1 ? (!readout_store || queue_ready[1]) : queue_ready[chan];
+    wire store_ready   = chan == 2'd1 ? (!readout_store || room[1]) : room[chan];
     wire accept        = arrive && in_sequence && (!stores || store_ready);
 
     // Write trigger and slow-control packets straight into their queues, to

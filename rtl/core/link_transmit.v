@@ -37,20 +37,20 @@ module link_transmit #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer i, j, k, m, n, p, q;
+    integer i, j, k, m, n, p, q, r, t, u, w, x;
 
     // sequence pointers
     reg  [7:0] oldest [0:2];
     reg  [7:0] next   [0:2];
     reg  [7:0] write  [0:2];
 
+    // Keep the pending flags as registers updated with the pointers, so the
+    // offer enable never waits for a pointer compare.
     reg  [2:0] pending;
     reg  [2:0] unacked;
     always @(*) begin
-        for (i = 0; i < 3; i = i + 1) begin
-            pending[i] = next[i] != write[i];
+        for (i = 0; i < 3; i = i + 1)
             unacked[i] = oldest[i] != write[i];
-        end
     end
 
     // Register the window check one packet early to shorten the load path.
@@ -88,7 +88,6 @@ module link_transmit #(
     always @(*) begin
         load = 1'b0;
         load_chan = 2'd0;
-        load_data = 68'd0;
         load_block_ack = 1'b0;
         load_eob = 1'b0;
         queue_ready = 3'b000;
@@ -96,30 +95,40 @@ module link_transmit #(
             if (queue_valid[0] && room[0]) begin
                 load = 1'b1;
                 load_chan = 2'd0;
-                load_data = queue_data[0 +: 68];
                 queue_ready[0] = 1'b1;
             end else if (block_ack_request && room[1]) begin
                 load = 1'b1;
                 load_chan = 2'd1;
-                load_data = {TYPE_ACK, 64'd0};
                 load_block_ack = 1'b1;
             end else if (eob_due && room[1]) begin
                 load = 1'b1;
                 load_chan = 2'd1;
-                load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
                 load_eob = 1'b1;
             end else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted) begin
                 load = 1'b1;
                 load_chan = 2'd1;
-                load_data = queue_data[68 +: 68];
                 queue_ready[1] = 1'b1;
             end else if (queue_valid[2] && room[2]) begin
                 load = 1'b1;
                 load_chan = 2'd2;
-                load_data = queue_data[136 +: 68];
                 queue_ready[2] = 1'b1;
             end
         end
+    end
+
+    // Choose the stored data without the link state and the last condition,
+    // which only matter when a packet is stored at all.
+    always @(*) begin
+        if (queue_valid[0] && room[0])
+            load_data = queue_data[0 +: 68];
+        else if (block_ack_request && room[1])
+            load_data = {TYPE_ACK, 64'd0};
+        else if (eob_due && room[1])
+            load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
+        else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted)
+            load_data = queue_data[68 +: 68];
+        else
+            load_data = queue_data[136 +: 68];
     end
 
     assign block_ack_loaded = load_block_ack;
@@ -132,7 +141,7 @@ module link_transmit #(
     // Send a trigger straight from its queue when the trigger channel has
     // nothing older to send, so it never waits for a buffer read. An
     // acknowledgment cannot move the pointer of a channel with nothing to send.
-    wire bypass = load && load_chan == 2'd0 && !pending[0] && !rewind_event;
+    wire bypass = link_up && !clear && queue_valid[0] && room[0] && !pending[0] && !rewind_event;
 
     // retransmit buffer
     reg         select_valid;
@@ -182,9 +191,15 @@ module link_transmit #(
     reg  [1:0]  offer_chan;
     reg  [7:0]  offer_seq;
     reg  [67:0] offer_data;
+    reg  [67:0] direct_data;
+    reg         direct;
+
+    // Keep the direct-path packet in its own register, so the buffer output
+    // reaches the offer register without a multiplexer.
+    wire [67:0] offered = direct ? direct_data : offer_data;
 
     assign tx_pkt_valid = link_up && !rsm_pending && offer_valid;
-    assign tx_pkt = {offer_data[67:64], 2'b00, offer_chan, offer_seq, offer_data[63:0]};
+    assign tx_pkt = {offered[67:64], 2'b00, offer_chan, offer_seq, offered[63:0]};
     wire take = tx_pkt_valid && tx_pkt_take;
 
     // channel of the next packet to send
@@ -209,8 +224,15 @@ module link_transmit #(
             first <= {!pending[0] && !pending[1], !pending[0], 1'b1};
     end
 
+    // Mark a read as current when no take, acknowledgment or rewind has moved
+    // its channel's next pointer since the pointer was registered. This
+    // replaces the sequence compare in front of the offer enable.
+    reg  [2:0] moved;
+    reg        select_fresh;
+    reg        read_match;
+
     wire hold  = offer_valid && !take && first[offer_chan];
-    wire ready = read_valid && !take && first[read_chan] && read_seq == next[read_chan];
+    wire ready = read_valid && read_match && !take && first[read_chan];
 
     // The channel to read is chosen a cycle before its pointer is read, and
     // the read counts only if that channel still has a packet to send.
@@ -219,6 +241,8 @@ module link_transmit #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             choice <= 2'd0;
+            select_fresh <= 1'b0;
+            read_match <= 1'b0;
             select_valid <= 1'b0;
             select_chan <= 2'd0;
             select_seq <= 8'd0;
@@ -228,9 +252,12 @@ module link_transmit #(
             offer_valid <= 1'b0;
             offer_chan <= 2'd0;
             offer_seq <= 8'd0;
-            offer_data <= 68'd0;
+            direct_data <= 68'd0;
+            direct <= 1'b0;
         end else begin
             choice <= wanted;
+            select_fresh <= !moved[choice];
+            read_match <= select_valid && select_fresh && !moved[select_chan];
             select_valid <= pending[choice];
             select_chan <= choice;
             select_seq <= next[choice];
@@ -245,7 +272,8 @@ module link_transmit #(
                 offer_valid <= 1'b1;
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
-                offer_data <= queue_data[0 +: 68];
+                direct_data <= queue_data[0 +: 68];
+                direct <= 1'b1;
             end else if (ack_event) begin
                 offer_valid <= 1'b0;
             end else if (hold) begin
@@ -254,11 +282,21 @@ module link_transmit #(
                 offer_valid <= 1'b1;
                 offer_chan <= read_chan;
                 offer_seq <= read_seq;
-                offer_data <= read_data[67:0];
+                direct <= 1'b0;
             end else begin
                 offer_valid <= 1'b0;
             end
         end
+    end
+
+    // Load the buffer data on every current read unless a held offer still
+    // uses it. The data matters only while the offer is valid and not direct,
+    // so the enable needs none of the clearing conditions.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            offer_data <= 68'd0;
+        else if (ready && !(hold && !direct))
+            offer_data <= read_data[67:0];
     end
 
     // acknowledgment checks
@@ -332,14 +370,90 @@ module link_transmit #(
     // A take moves a pointer that lies behind the acknowledgment at most up to
     // it, so the window test can use the pointer before the take.
     reg  [7:0] next_after_take [0:2];
+    reg  [7:0] next_plus [0:2];
+    reg  [7:0] write_plus [0:2];
+
+    // Increment the pointers ahead of the take and store decisions, which
+    // then only select.
+    always @(*) begin
+        for (x = 0; x < 3; x = x + 1) begin
+            next_plus[x] = next[x] + 8'd1;
+            write_plus[x] = write[x] + 8'd1;
+        end
+    end
+
     reg  [7:0] ack_next [0:2];
+    reg  [7:0] ack_ahead [0:2];
+
+    // Test the sign of next minus the acknowledgment. Both lie inside a
+    // window of at most 32 packets, so the difference is within +-32.
     always @(*) begin
         for (p = 0; p < 3; p = p + 1) begin
-            next_after_take[p] = next[p] + ((take && offer_chan == p[1:0]) ? 8'd1 : 8'd0);
-            if ((next[p] - ack_value[23 - 8*p -: 8]) > (write[p] - ack_value[23 - 8*p -: 8]))
+            next_after_take[p] = (take && offer_chan == p[1:0]) ? next_plus[p] : next[p];
+            ack_ahead[p] = next[p] - ack_value[23 - 8*p -: 8];
+            if (ack_ahead[p][7])
                 ack_next[p] = ack_value[23 - 8*p -: 8];
             else
                 ack_next[p] = next_after_take[p];
+        end
+    end
+
+    // Test a cycle early whether an acknowledgment will move a next pointer.
+    // A take in between moves the pointer at most up to the acknowledgment,
+    // and a rewind or acknowledgment in between marks the channel, so the
+    // mark never misses.
+    reg  [2:0] ack_moves;
+    reg  [7:0] early_ahead [0:2];
+    always @(*) begin
+        for (r = 0; r < 3; r = r + 1)
+            early_ahead[r] = next[r] - ack_point[23 - 8*r -: 8];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ack_moves <= 3'b000;
+        else
+            for (w = 0; w < 3; w = w + 1)
+                ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][7];
+    end
+
+    // next pointer moves
+    always @(*) begin
+        for (t = 0; t < 3; t = t + 1)
+            moved[t] = clear || rewind_event || (ack_use[t] && ack_moves[t]) || (take && offer_chan == t[1:0]);
+    end
+
+    // Derive each pending flag from the registered pointers and this cycle's
+    // take and store. A rewind or an acknowledgment compares its point with
+    // the write pointer and its successor, both known before the store. An
+    // acknowledgment that lies ahead of the next pointer but short of the
+    // write pointer leaves a packet to send, so only one of every stored
+    // packet changes the flag.
+    reg  [2:0] pending_next;
+    reg  [7:0] jump [0:2];
+    reg  [2:0] acknowledged;
+    reg  [2:0] loads;
+    reg  [2:0] takes;
+    always @(*) begin
+        for (u = 0; u < 3; u = u + 1) begin
+            loads[u] = load && load_chan == u[1:0];
+            takes[u] = take && offer_chan == u[1:0];
+            jump[u] = rewind_accept ? rewind_value[23 - 8*u -: 8] : oldest[u];
+            acknowledged[u] = loads[u] ? ack_value[23 - 8*u -: 8] == write_plus[u] :
+                                         ack_value[23 - 8*u -: 8] == write[u];
+
+            if (rewind_event)
+                pending_next[u] = loads[u] ? jump[u] != write_plus[u] : jump[u] != write[u];
+            else if (loads[u] && !takes[u])
+                pending_next[u] = 1'b1;
+            else if (takes[u] && !loads[u])
+                pending_next[u] = next_plus[u] != write[u];
+            else
+                pending_next[u] = pending[u];
+
+            // clear on an acknowledgment of every stored packet
+            if (!rewind_event && ack_use[u] && acknowledged[u])
+                pending_next[u] = 1'b0;
         end
     end
 
@@ -350,6 +464,7 @@ module link_transmit #(
                 next[q] <= 8'd0;
                 write[q] <= 8'd0;
             end
+            pending <= 3'b000;
             rsm_pending <= 1'b0;
             rsm_point <= 24'd0;
         end else if (clear) begin
@@ -358,9 +473,11 @@ module link_transmit #(
                 next[q] <= 8'd0;
                 write[q] <= 8'd0;
             end
+            pending <= 3'b000;
             rsm_pending <= 1'b0;
             rsm_point <= 24'd0;
         end else begin
+            pending <= pending_next;
             for (q = 0; q < 3; q = q + 1) begin
                 if (rewind_accept) begin
                     oldest[q] <= rewind_value[23 - 8*q -: 8];
@@ -374,7 +491,7 @@ module link_transmit #(
                     next[q] <= next_after_take[q];
                 end
                 if (load && load_chan == q[1:0])
-                    write[q] <= write[q] + 1'b1;
+                    write[q] <= write_plus[q];
             end
 
             // resend marker

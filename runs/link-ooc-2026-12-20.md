@@ -45,3 +45,52 @@ Info: Max frequency for clock 'core_clk': 195.39 MHz (PASS at 80.00 MHz)
 | 3 | 141.36 MHz FAIL | 211.28 MHz |
 
 Every seed of the committed RTL meets the 125 MHz lane clock itself, but none reaches the 167 MHz out-of-context target. The remaining worst path starts at the pointer registers and runs through the pending compare, the priority and hold decisions to the enable of the offer register. It needs the pending flags kept as registers that are updated with the pointers, which was not done.
+
+## Pending flags, current reads and registered receive decisions
+
+The committed RTL above missed the lane target on every seed. Its worst path ran from the pointer registers through the 8-bit pending compare (a carry chain) and the channel and hold decisions into the enable of the 80-bit offer register. About three quarters of it was routing.
+
+The pending flag of each channel is now a register updated with the pointers. Its next value compares the rewind point, the oldest pointer or the acknowledgment with the write pointer and its successor, which are all registers, and the take and the store only select among the results. The sequence compare at the buffer read is replaced by a mark that travels with the read and is cleared when a take, an acknowledgment or a rewind moves that channel's next pointer. Whether an acknowledgment moves it is tested a cycle early from the sign of the difference, because both lie inside a window of 32. These two changes alter the read rule of the transmit pipeline, so `model/link_pipeline.m` was changed to match and `make model` was run again (see `runs/model-2026-12-20.md`). The trigger's direct path is unchanged, so a trigger is still offered within two lane cycles of leaving its queue.
+
+Each run below used one netlist placed with seeds 1 and 2 side by side, and seed 3 where given.
+
+| Change | Lane Fmax, seeds 1, 2 (3) | Worst path after the change |
+|---|---|---|
+| pending flags registered, read marks instead of the sequence compare | 143.02, 139.70 (140.43) MHz FAIL | acknowledgment test (subtraction and comparison) into the pending flags and read marks |
+| acknowledgment move tested a cycle early, pending flag cleared only by an acknowledgment of every stored packet | 145.75, 144.45 MHz FAIL | the early test itself, and the load choice into the offer enable |
+| early test from the sign bit, flush flag registered, direct path decided from its own terms | 150.20, 164.07 MHz FAIL | take through the next-pointer increment, and the buffer output through the offer data multiplexer |
+| direct-path packet in its own register, pointer increments ahead of the take | 153.68, 164.10 MHz FAIL | readout queue full flag through the receive accept into the channel 0 queue write |
+| readout queue ready flag registered in the receiver | 163.13, 171.17 (162.92) MHz FAIL | channel 0 queue full flag through the accept, and the load choice into the stored data |
+| every receive queue ready flag registered, stored data chosen without the link state | 154.92, 160.82 MHz FAIL | registered ready flag through the accept into the readout register enable |
+| packet type decoded on the way into the receive register | 141.04, 169.98 (158.48) MHz FAIL | flush flag and link state through the accept into the readout register enable |
+| link state registered for the receive packet path | 163.43, 166.22 (163.05) MHz FAIL | load choice into the offer enable, and a queue write inside `lib_fifo_dc` |
+| offer data loaded on every current read unless a held offer uses it | 174.00, 155.71 (172.53) MHz, seed 2 FAIL | load choice into a 2-bit adder, read as the block credit counter |
+| block credit counter without an adder (committed) | 166.58, 161.92 (160.69) MHz FAIL | buffer output into the offer data register, and the window test into the acknowledgment decision |
+
+The receive changes rest on packets arriving a slot apart. No write can fall between a registered queue flag and its use, so a stale flag only refuses a packet whose queue was full in the cycle before, and the block credit keeps room on the readout queue. The smoke testbench asserts that a registered room flag is never set for a queue that is not ready, that each pending flag equals the compare of its pointers, that a read marked current names the next packet to send, and that the registered flush flag equals its count.
+
+Final figures from the RTL at this change, seed 1:
+
+```
+Info:     Total LUT4s:      2369/83640     2%
+Info:         logic LUTs:   1375/83640     1%
+Info:         carry LUTs:    484/83640     0%
+Info:      Total DFFs:      1616/83640     1%
+Info: 	              DP16KD:       4/    208     1%
+ERROR: Max frequency for clock 'lane_clk': 166.58 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 191.39 MHz (PASS at 80.00 MHz)
+```
+
+| Seed | lane_clk before | lane_clk after | core_clk after |
+|---|---|---|---|
+| 1 | 138.97 MHz FAIL | 166.58 MHz FAIL | 191.39 MHz |
+| 2 | 143.78 MHz FAIL | 161.92 MHz FAIL | 193.27 MHz |
+| 3 | 141.36 MHz FAIL | 160.69 MHz FAIL | 203.83 MHz |
+
+The lane clock gained 18 to 28 MHz but still misses 167 MHz on every seed, by 0.4 to 6.3 MHz. The netlist before the last change reached 174.00 and 172.53 MHz on seeds 1 and 3 and 155.71 MHz on seed 2, so the placement spread of one netlist is up to 18 MHz, and the seeds above do not rank the last changes against each other. LUT4s grew from 2271 to 2369 and flip-flops from 1531 to 1616.
+
+Three paths remain near the limit:
+
+- the retransmit buffer output into the offer data register. The block RAM's clock to output is 4.26 ns, so routing may use only 1.7 ns. Closing it needs the block RAM's output register or one more read stage, which adds a cycle to every buffer read and has to be modelled first.
+- the acknowledgment and rewind window tests (a subtraction and a comparison in series) into the registered decision.
+- write paths inside `lib_fifo_dc` from the full flag through the write enable into the distributed RAM of a 16-entry receive queue. They belong to the library cell.

@@ -52,3 +52,22 @@ The first three pipeline rows also failed on the first model, in 5, 4 and 4 cycl
 ## Not checked
 
 The models use sequence numbers modulo 4, windows of 2 and blocks of 2. They leave out the third channel, lanes deeper than one message, session numbers that repeat, more than one restart, lane loss together with trigger traffic, damaged slots together with lane loss and restarts, and the progress property with lane loss or restarts. Timers are modelled as at least one round trip. The channel queues, their clock crossings and the EOB checksum are not modelled.
+
+## Read marks instead of the sequence compare
+
+To shorten the lane clock's worst path, the transmitter no longer compares a buffer read's sequence number with the next pointer in front of the offer register. A read carries a mark instead, set when its pointer is registered and cleared when a take, an acknowledgment that lies ahead of the next pointer, or a rewind moves that channel's next pointer in any cycle before the read reaches the offer. `model/link_pipeline.m` now holds the mark in the selection and read registers and uses it in place of the compare. The pending flags became registers in the RTL as well, but they equal the pointer compare in every cycle, which the smoke testbench asserts, so the model keeps the compare for them.
+
+`make model` was run again on the changed model, with the same settings:
+
+| Check | States | Time | Result |
+|---|---|---|---|
+| data-safety | 2,861,918 | 58 s | no error |
+| session-safety | 1,748,623 | 43 s | no error |
+| trigger-progress | 1,035,384 | 37 s | no error |
+| block-progress | 3,967,720 | 151 s | no error |
+| pipeline-safety | 787,457 | 219 s | no error |
+| pipeline-progress | 196,865 | 258 s | no error |
+
+The pipeline checks grew from 663,041 and 165,761 states. pipeline-progress leaves 42 s of the five-minute limit. The message model did not change, and its figures differ from the first table only in time.
+
+A copy of the pipeline model whose read mark ignores a move between the selection and the read stopped in pipeline-safety with `packet out of sequence order` after 8 cycles (2,409 states).
