@@ -42,8 +42,10 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    late_detect   lock loss seen 9 us after a drop
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
-   slow_rejoin   10 us from resume, restart or reset end to link up
+   slow_rejoin   the rejoin bound (450 us) from resume, restart or reset end to link up
    ============  =====================================================================
+
+Every session of a lane starts with both senders waiting for the block credit. Each receiver sends its credit ACK 660 ns after link up, the hub only once its readout queue for that port has room for a whole block, so a front end's first block leaves one ACK later than it would without the credit.
 
 Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, or a slow-control request for the previous merge, since that moment depends on the hub's speed. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
 
@@ -92,7 +94,7 @@ A scenario is one JSON object. Numbers may be given as integers or as strings su
 
 The data transfer is HDR (the front end's address, the request's source, the DAT count, the trigger number), the DAT packets and TRM. DAT k of port p for trigger n carries p in bits 63:56, n in bits 55:40, (k x 0x9E37) modulo 2^16 in bits 31:16 and k in bits 15:0, so a misplaced packet names its origin.
 
-Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) and ``do``. Adding ``repeat`` and ``period_ns`` repeats it, with the number increased by one each time where the event has one.
+Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) and ``do``. A time (``t`` or ``end_ns``) can also be written ``"rejoin+N"``, which is N ns after the rejoin bound. Use it for traffic that must find a rejoined port, so that the case follows the bound when the lane PHY's eye search changes. Adding ``repeat`` and ``period_ns`` repeats it, with the number increased by one each time where the event has one.
 
 .. table:: Scenario events
 
@@ -160,7 +162,9 @@ A ``send`` line gives the time at which the far end's application offers the pac
 
 The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK. When either end starts a new session, the far end drops every transfer of which it has already sent a packet and keeps the transfers it has not started, which it sends once the link is up again. A ``restart`` clears everything the far end held.
 
-Every connected port's link must be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0 and must never come up.
+Time 0 of the stimulus is the start of the scenario, not the power-on reset. The testbench holds every line back until the link of every far end present at the start is up, and that moment becomes time 0. The specification bounds no start-up time, so the testbench waits up to the start limit (450 us, the same figure as the rejoin bound below) and fails the case after it. The hub's own view of every connected port must then be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0, which is applied from the power-on reset, and it must never come up.
+
+The rejoin bound is the longest eye search of the lane PHY chapter (55,000 lane cycles, 440 us) plus 10 us for the first valid set at the centre and the start-up exchange. It is set in ``constants.py`` as ``REJOIN_BOUND_NS``, and it must follow the PHY chapter whenever the search changes.
 
 .. table:: Hub settings in ``config`` lines
 
@@ -185,7 +189,7 @@ The defaults equal the reset values of the hub registers, so a testbench that le
 Observation file
 ----------------
 
-The testbench writes one line per observed event, in time order. Lines that start with ``#`` and empty lines are ignored. Any other line that does not match the table is an error.
+The testbench writes one line per observed event, in time order. Times count from time 0 of the stimulus, and an event before it (a link coming up at the start) is logged at 0. Lines that start with ``#`` and empty lines are ignored. Any other line that does not match the table is an error.
 
 .. table:: Observation lines
 
@@ -230,6 +234,8 @@ Expected file
                     must follow
    dead             ports that must never come up
    links_up_by_ns   the time of the first ``send`` line
+   rejoin_bound_ns  the longest time from a rejoin's cause to its ``link up``
+   start_limit_ns   the longest wait of the testbench for the far ends' links at the start
    subevents        the sub-events of the nominal corner (number, sequence, masks, flags, length)
    notes            discarded replies and dropped transfers of the nominal corner
    ===============  ======================================================================================
@@ -260,7 +266,8 @@ Checks
    ``linkup <port>``               the port's first ``link up`` comes before the first ``send`` line
    ``dead <port>``                 the port never comes up
    ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns
-   ``rejoin <port> at <t>``        a ``link up`` for that port follows t before the end of the run
+   ``rejoin <port> at <t>``        a ``link up`` for that port follows t by at most the rejoin bound, and
+                                   comes before the end of the run
    ==============================  ==================================================================================
 
 A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when the trigger was sent on the uplink within one retransmission (1760 ns) of a corrupted uplink packet, when the trigger met a corrupted packet on that downstream lane within the same window, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us.

@@ -303,8 +303,9 @@ class Checker:
         for entry in self.expected["rejoins"]:
             port, time = entry["port"], entry["time_ns"]
             ups = [when for when, link_port, state in links if link_port == port and state == "up" and when >= time]
-            self.result("rejoin %d at %d" % (port, time), bool(ups) and ups[0] <= self.expected["end_ns"],
-                        "no link up after %d" % time)
+            latest = min(time + self.expected["rejoin_bound_ns"], self.expected["end_ns"])
+            self.result("rejoin %d at %d" % (port, time), bool(ups) and ups[0] <= latest,
+                        "first link up after %d at %s, needed by %d" % (time, ups[0] if ups else "never", latest))
 
 
 def check(expected_path, observed_path, out=print):

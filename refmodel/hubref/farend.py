@@ -20,6 +20,7 @@ class Link:
         self.hub_held = False
         self.detect = None
         self.pending_up = None
+        self.session_started = False
         self.far_end = None
         self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
         self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
@@ -58,8 +59,18 @@ class Link:
             self.hub_tx.flush_started()
         self.listening = True
         self.hub.port_up(self.port, new_session)
+        if new_session or not self.session_started:
+            self.session_started = True
+            self.start_credit()
         self.far_tx.enable()
         self.hub_tx.enable()
+
+    # Each session starts with both senders waiting for the receiver's credit ACK
+    def start_credit(self):
+        self.far_tx.awaiting_ack = True
+        self.hub.session_credit(self.port)
+        self.hub_tx.awaiting_ack = True
+        self.sim.at(self.sim.now + k.ACK_NS, self.hub_tx.ack)
 
     def go_down(self, restart):
         self.hub.port_down(self.port, restart)

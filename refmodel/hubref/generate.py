@@ -13,7 +13,7 @@ CORNERS = (
     {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
-    {"name": "slow_rejoin", "rejoin_ns": 10000},
+    {"name": "slow_rejoin", "rejoin_ns": k.REJOIN_BOUND_NS},
 )
 
 RESET_MARGIN_NS = 2000
@@ -81,7 +81,7 @@ def uncertain_windows(scenario, recorder):
         time = event["time"]
         if event["event"] == "reset":
             domain = event["domain"]
-            end = time + event["length_ns"] + 10000 + k.STARTUP_NS + RESET_MARGIN_NS
+            end = time + event["length_ns"] + k.REJOIN_BOUND_NS + k.STARTUP_NS + RESET_MARGIN_NS
             if domain == "core":
                 windows.append((set(range(k.PORTS)), time - RESET_MARGIN_NS, end))
             elif domain == "lane_left":
@@ -93,7 +93,7 @@ def uncertain_windows(scenario, recorder):
             for other in scenario.events:
                 if other["port"] == event["port"] and other["event"] == "drop" and other["time"] <= time:
                     start = min(start, other["time"])
-            windows.append(({event["port"]}, start, time + 10000 + k.STARTUP_NS + RESTART_MARGIN_NS))
+            windows.append(({event["port"]}, start, time + k.REJOIN_BOUND_NS + k.STARTUP_NS + RESTART_MARGIN_NS))
     return windows
 
 
@@ -308,6 +308,8 @@ def generate(scenario, outdir, log=print):
         "latency_bound_ns": k.LATENCY_BOUND_NS,
         "exempt_latency_bound_ns": k.EXEMPT_LATENCY_BOUND_NS,
         "drop_bound_ns": k.DROP_BOUND_NS,
+        "rejoin_bound_ns": k.REJOIN_BOUND_NS,
+        "start_limit_ns": k.START_LIMIT_NS,
         "connected": sorted(scenario.connected),
         "links_up_by_ns": first_traffic(scenario),
         "streams": dict(sorted(streams.items())),

@@ -151,6 +151,13 @@ class Hub:
             self.ack_owed[port] = True
         self.step_builder()
 
+    def session_credit(self, port):
+        # Owe the new session's first ACK and send it once a whole block fits
+        if port == 0 or k.DOWNSTREAM_READOUT_QUEUE - self.queue_fill[port] >= k.BLOCK_PACKETS:
+            self.sim.at(self.sim.now + k.ACK_NS, self.links[port].far_tx.ack)
+        else:
+            self.ack_owed[port] = True
+
     def release_block(self, port, block):
         self.queue_fill[port] -= len(block.packets)
         if self.ack_owed[port] and k.DOWNSTREAM_READOUT_QUEUE - self.queue_fill[port] >= k.BLOCK_PACKETS:

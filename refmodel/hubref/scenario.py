@@ -13,13 +13,21 @@ def number(value):
     return int(value)
 
 
+# A time may be given as "rejoin+N", N ns after the rejoin bound, so that traffic
+# meant for a rejoined port follows the bound when the lane PHY's search changes.
+def moment(value):
+    if isinstance(value, str) and value.startswith("rejoin+"):
+        return k.REJOIN_BOUND_NS + number(value[len("rejoin+"):])
+    return number(value)
+
+
 class Scenario:
     def __init__(self, data, name="case"):
         self.data = data
         self.name = data.get("name", name)
         self.length = data.get("length", "short")
         self.open_end = bool(data.get("open_end", False))
-        self.end_ns = number(data["end_ns"])
+        self.end_ns = moment(data["end_ns"])
         self.settings = dict(k.DEFAULT_SETTINGS)
         for key, value in data.get("hub", {}).items():
             if key not in self.settings:
@@ -67,7 +75,7 @@ class Scenario:
         return events
 
     def expand_one(self, item):
-        time = number(item.get("t", 0))
+        time = moment(item.get("t", 0))
         port = item.get("port", 0)
         kind = item["do"]
         repeat = number(item.get("repeat", 1))

@@ -47,6 +47,10 @@ FAULTS = [
     ("trailer length not compared", "check.py", "if last >> 32 != len(words) or", "if False and"),
     ("TTL not checked", "check.py", 'if fields["ttl"] != 64:', "if False:"),
     ("unparsed lines ignored", "check.py", "        self.result(\"parse\", not bad,", "        self.result(\"parse\", True,"),
+    ("no block credit at session start", "farend.py", "        self.far_tx.awaiting_ack = True\n",
+     "        self.far_tx.awaiting_ack = False\n"),
+    ("rejoin bound ignored", "check.py", 'latest = min(time + self.expected["rejoin_bound_ns"], self.expected["end_ns"])',
+     'latest = self.expected["end_ns"]'),
 ]
 
 

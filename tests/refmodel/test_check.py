@@ -182,3 +182,19 @@ def test_subevent_structure_check():
     long_words = list(words[:3]) + [0xB10C020300000000 | (200 << 16)] + [0] * 200 + words[-2:]
     cut = [item.hex() for item in se.fragment(long_words, 5, late=False)][:-1]
     assert subevent_problems(cut)[-1] == ("subevent 5 structure", "no last fragment")
+
+
+def test_rejoin_after_the_bound_fails(generated):
+    outdir, expected, lines = generated
+    rejoin = expected["rejoins"][0]
+    late = rejoin["time_ns"] + expected["rejoin_bound_ns"] + 1000
+    moved = []
+    for line in lines:
+        fields = line.split()
+        if fields[1:] == [str(rejoin["port"]), "link", "up"] and int(fields[0]) >= rejoin["time_ns"]:
+            line = "%d %d link up" % (late, rejoin["port"])
+        moved.append(line)
+    short = dict(expected, end_ns=late + 1000)
+    good, output = check_lines(short, sorted(moved, key=lambda text: int(text.split()[0])))
+    assert not good
+    assert any(text.startswith("FAIL rejoin") for text in output)

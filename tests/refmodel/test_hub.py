@@ -1,5 +1,6 @@
 # Hub model tests
 
+from hubref import constants as k
 from hubref.constants import HDR, DAT, TRM
 from hubref.model import Run
 from hubref.scenario import Scenario
@@ -222,3 +223,31 @@ def test_fifth_overlapping_trigger_gets_no_merge():
     assert numbers == [1, 2, 3, 4]
     assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(1, 0)]] == [1, 2, 3, 4, 5]
     assert "trigger 5 forwarded without a merge" in recorder.notes
+
+
+def test_first_block_waits_for_the_session_credit():
+    scenario = Scenario({"name": "credit", "end_ns": 40000, "connected": [0, 1], "events": []})
+    run = Run(scenario, auto=False, corner={"name": "nominal"})
+    for link in run.links.values():
+        link.start()
+    link = run.links[1]
+
+    # Check both senders wait from link up until the credit ACK arrives
+    run.sim.run(k.STARTUP_NS)
+    assert link.far_tx.awaiting_ack and link.hub_tx.awaiting_ack
+    run.sim.run(k.STARTUP_NS + k.ACK_NS)
+    assert not link.far_tx.awaiting_ack and not link.hub_tx.awaiting_ack
+
+    # Check a restart owes a new credit
+    link.restart()
+    run.sim.run(k.STARTUP_NS + k.ACK_NS + k.RESTART_DETECT_NS + k.STARTUP_NS)
+    assert link.far_tx.awaiting_ack and link.hub_tx.awaiting_ack
+    run.sim.run(k.STARTUP_NS + k.ACK_NS + k.RESTART_DETECT_NS + k.STARTUP_NS + k.ACK_NS)
+    assert not link.far_tx.awaiting_ack
+
+
+def test_first_block_leaves_one_ack_after_link_up():
+    run, recorder = simulate({"name": "credit_block", "end_ns": 60000, "connected": [0, 1],
+                              "events": [{"t": 500, "port": 1, "do": "readout_data", "number": 1, "count": 2}]})
+    first = [time for time, channel, _, _ in run.links[1].far_tx.sent_log if channel == 1]
+    assert first and first[0] >= k.STARTUP_NS + k.ACK_NS
