@@ -27,11 +27,16 @@ Running a case
 
 You run every short case with ``make tb-short`` and every full-length case with ``make tb-full``. To run chosen cases, call the runner directly::
 
-   python3 tb/run_case.py --build build/tb/hub --case twelve_ports_short --case reset_core
+   python3 tb/run_case.py --build build/tb/hub --jobs 4 --case twelve_ports_short --case reset_core
 
-The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. It prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, or ``hubref check`` fails. A missing ``hub_top`` or an empty case list also fails the run.
+The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. ``--jobs`` sets how many cases run side by side (and the build threads). ``--design`` takes the RTL from another tree, for example an export of one commit (``git archive HEAD rtl sim``), when the working tree holds edits that you do not want to test. The runner prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the links are not up by the start limit, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, or ``hubref check`` fails. A missing ``hub_top`` or an empty case list also fails the run.
 
-A case can be run with ``--settle-us N`` for diagnosis. Every event after time 0 is then delayed by N us, so that the lane PHYs finish their eye search first, and the observation is moved back by N us before the check (earlier lines are put at time 0). No make target uses it, and a result obtained with it is never a pass of the case.
+Start of a case
+---------------
+
+The lane PHYs need an eye search after the power-on reset, and the specification does not bound how long it takes. The testbench therefore plays no stimulus line until every far end present at the start reports its link up, polled every microsecond. That moment is time 0 of the scenario. Every stimulus time counts from it, and the runner moves every observation back by it, so that the start-up is logged at time 0. A far end with a ``drop`` line at time 0 is absent: its drop is applied from the power-on reset, and the testbench does not wait for it. If the links are not up by the start limit (450 us, the rejoin bound of :doc:`reference_model`), the testbench reports an ``ERROR`` and the case fails.
+
+The simulation prints ``START`` lines while it waits, ``ZERO <ns>`` at time 0, and ten ``PROGRESS`` lines from there to the end time.
 
 .. table:: Files of one case in ``build/tb/hub/<case>``
 
@@ -77,17 +82,18 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
                                    channel. An IDL point outside the window is ignored, and an RTR
                                    with any point outside its window is ignored whole
    error in a slot                 drop every packet until the next RSM, send RTR at once and again
-                                   every 3 us while dropping. A packet up to 31 ahead of the expected
-                                   number counts as an error, one further ahead or behind as old
+                                   every 4.096 us while dropping. A packet up to 31 ahead of the
+                                   expected number counts as an error, one further ahead or behind
+                                   as old
    RTR received                    rewind every channel to the requested number and send RSM
                                    before any replayed packet
-   acknowledgment time-out         no progress for 5 us rewinds every channel to its oldest
+   acknowledgment time-out         no progress for 4.096 us rewinds every channel to its oldest
                                    unacknowledged packet, with an RSM
    readout blocks                  a block only after an ACK, with one credit ACK owed at the start of
                                    every session. EOB after 128 packets or a TRM. ACK and EOB take
                                    the next sequence number of channel 1. An ACK goes ahead of a
-                                   blocked block. The block and count fields of a received ACK are
-                                   not checked, because the hub sends them as zero
+                                   blocked block. A received ACK must carry the block number and
+                                   count of the EOB it answers, and zero in both for the credit ACK
    ACK as receiver                 sent only while the readout queue still has room for a whole
                                    block after this one (queue of 512 packets, drained at once)
    lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
@@ -124,7 +130,7 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                                up to the nanosecond
    ==========================  =====================================================================
 
-The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters.
+The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
 
 RGMII PHY model
 ---------------
@@ -149,6 +155,8 @@ The model samples TXD and TX_CTL at both TXC edges (bits 3:0 at the rising edge,
    ================  ==================================================================
 
 ``tb-gbe-phy`` runs the model on ``gbe_port`` alone, through the same I/O cell models as ``hub_top``. Two sub-events (400 words, then 5 words flagged late) must come back whole from the ``udp`` lines, in four datagrams whose fragment indices, last flags and late flags are correct. The ARP request must be answered and the PAUSE frame counted. With a wrong source IP address given to ``gbe_port``, the model reports every frame and the bench fails.
+
+A reset of the hub's Ethernet transmit domain may cut off the frame on the line, which then arrives with a bad FCS (see :doc:`gbe`). The model marks the frame that is in progress when the testbench asserts that reset. If that frame fails its preamble, length or FCS check, the model prints a ``NOTE`` instead of an ``ERROR`` and does not log it. Any other frame, and a marked frame with a good FCS, gets every check. The reference model expects the datagrams of the sub-event that such a reset overlaps as a wildcard.
 
 A datagram to UDP port 50000 is logged as ``gbe udp`` (the UDP payload) and as ``gbe frame`` (destination MAC to the end of the IPv4 datagram). The model sends one ARP request for 192.168.1.2 at 6 us and fails the run if no reply arrives within 40 us. A ``gbe pause q`` line sends one PAUSE frame with that quanta value.
 

@@ -39,10 +39,10 @@ tb-gbe-phy: $(TB_BUILD)/gbe/gbe_phy_tb
 	python3 tb/gbe_phy.py $(TB_BUILD)/gbe/gbe_phy_tb $(TB_BUILD)/gbe/stim.txt
 
 tb-short:
-	python3 tb/run_case.py --build $(TB_BUILD)/hub --length short
+	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 4 --length short
 
 tb-full:
-	python3 tb/run_case.py --build $(TB_BUILD)/hub --length full
+	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 2 --length full
 
 tb-four-state:
 	python3 tb/run_case.py --build $(TB_BUILD)/icarus-hub --simulator icarus --case twelve_ports_short

@@ -16,6 +16,7 @@ module far_end #(
   parameter integer CREDIT_AT_START = 1
 ) (
   input  wire ref_clk,
+  input  wire start,
   input  wire rx,
   output reg  tx
 );
@@ -37,14 +38,14 @@ module far_end #(
   integer slot_errors = 0, rtr_sent = 0, rsm_sent = 0, rtr_received = 0, rsm_received = 0;
   integer blocks_sent = 0, acks_received = 0, acks_sent = 0, acks_deferred = 0;
   integer ack_timeouts = 0, new_sessions = 0, resumed_sessions = 0, link_ups = 0;
-  integer protocol_errors = 0, duplicates = 0, corruptions = 0, ack_fields_zero = 0;
+  integer protocol_errors = 0, duplicates = 0, corruptions = 0;
 
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
   task automatic observe_time(input [63:0] time_ps, input reg round_up);
     $write("OBS %0d %0d ", round_up ? (time_ps + 999) / 1000 : time_ps / 1000, PORT);
   endtask
 
-  task automatic protocol_error(input [8*64-1:0] text);
+  task automatic protocol_error(input string text);
     protocol_errors = protocol_errors + 1;
     $display("ERROR %0t far_end %0d: %0s", $time, PORT, text);
   endtask
@@ -78,6 +79,7 @@ module far_end #(
   reg  [7:0] tx_block_number = 0;
   reg        tx_eob_due = 1'b0;
   reg        tx_waiting_ack = 1'b0;
+  reg [15:0] tx_ack_fields = 16'd0;
 
   // block handshake, receive side
   integer    rx_block_count = 0;
@@ -144,6 +146,7 @@ module far_end #(
     tx_block_number = 0;
     tx_eob_due = 1'b0;
     tx_waiting_ack = CREDIT_AT_START != 0;
+    tx_ack_fields = 16'd0;
     rx_block_count = 0;
     rx_block_sum = 0;
     rx_block_number = 0;
@@ -194,6 +197,7 @@ module far_end #(
     end else if (c == 1 && tx_eob_due) begin
       packet = {EOB, tx_block_number, tx_block_count[7:0], 16'd0, tx_block_sum};
       tx_waiting_ack = 1'b1;
+      tx_ack_fields = {tx_block_number, tx_block_count[7:0]};
       tx_block_number = tx_block_number + 1;
       tx_block_count = 0;
       tx_block_sum = 0;
@@ -825,15 +829,18 @@ module far_end #(
       acks_deferred = acks_deferred + 1;
   endtask
 
-  // The block and count fields are counted, not checked, because a credit ACK has none.
+  // An ACK names the block it answers, and the credit ACK of a session has zero fields.
   task automatic receive_block_ack(input [63:0] payload);
     acks_received = acks_received + 1;
-    if (payload[63:48] == 16'd0)
-      ack_fields_zero = ack_fields_zero + 1;
-    if (!tx_waiting_ack)
+    if (!tx_waiting_ack) begin
       protocol_error("ACK with no block waiting");
-    else
-      tx_waiting_ack = 1'b0;
+      return;
+    end
+    tx_waiting_ack = 1'b0;
+    if (payload[63:48] != tx_ack_fields)
+      protocol_error($sformatf("ACK block and count %04h, expected %04h", payload[63:48], tx_ack_fields));
+    if (payload[47:0] != 48'd0)
+      protocol_error("ACK reserved or checksum field not zero");
   endtask
 
   // readout queue drain
@@ -929,6 +936,9 @@ module far_end #(
     endcase
   endfunction
 
+  // Stimulus times count from the rise of start.
+  reg [63:0] zero_ps = 0;
+
   reg [8*1024-1:0] stim_path;
   initial begin : stimulus
     integer file, fields, time_ns, channel, count;
@@ -954,8 +964,20 @@ module far_end #(
           fields = $sscanf(line, "%d %s %s %s %s %s", time_ns, port_name, event_name, word1, word2, word3);
           // Judge a line by its fields, because $sscanf returns -1 on a short line in one simulator
           if (port_name == 0 || event_name == 0 || port_name != own_name) continue;
+
+          // Apply a drop at time 0 before the start, so the port is absent from the beginning.
+          if (time_ns == 0 && event_name == "drop" && !start) begin
+            drop_mode = (word1 == "low") ? 2 : 1;
+            continue;
+          end
+
+          // wait for time zero of the scenario
+          if (!start) begin
+            wait (start);
+            zero_ps = $time;
+          end
           at = time_ns;
-          at = at * 1000;
+          at = at * 1000 + zero_ps;
           if (at > $time) #(at - $time);
 
           case (event_name)
@@ -997,10 +1019,10 @@ module far_end #(
 
   // Report counters at the end of the run.
   final begin
-    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d ack_fields_zero=%0d protocol_errors=%0d",
+    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,
-      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, ack_fields_zero, protocol_errors);
+      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, protocol_errors);
   end
 
 endmodule

@@ -63,6 +63,11 @@ module hub_tb;
     .ft_siwu_n    (ft_siwu_n)
   );
 
+  // scenario start and domain resets
+  reg         start = 1'b0;
+  wire [12:0] far_link_up;
+  reg   [5:0] reset_held = 6'd0;
+
   // Each far end gets its own phase, drift span and session number.
   genvar port;
   generate
@@ -72,22 +77,27 @@ module hub_tb;
         .PHASE_PS        ((port * 1237 + 300) % 8000),
         .DRIFT_PS_PER_MS (1000),
         .DRIFT_SPAN_PS   (3000 + port * 150),
-        .SESSION         (16 + port * 11)
+        .SESSION         (16 + port * 11),
+        .RTR_REPEAT_NS   (4096),
+        .ACK_TIMEOUT_NS  (4096)
       ) lane (
         .ref_clk (ref_clk),
+        .start   (start),
         .rx      (lane_tx[port]),
         .tx      (lane_rx[port])
       );
+      assign far_link_up[port] = lane.link_up;
     end
   endgenerate
 
   rgmii_phy phy (
-    .txc    (rgmii_txc),
-    .txd    (rgmii_txd),
-    .tx_ctl (rgmii_tx_ctl),
-    .rxc    (rgmii_rxc),
-    .rxd    (rgmii_rxd),
-    .rx_ctl (rgmii_rx_ctl)
+    .txc      (rgmii_txc),
+    .txd      (rgmii_txd),
+    .tx_ctl   (rgmii_tx_ctl),
+    .tx_reset (reset_held[3]),
+    .rxc      (rgmii_rxc),
+    .rxd      (rgmii_rxd),
+    .rx_ctl   (rgmii_rx_ctl)
   );
 
   pin_checks checks (
@@ -131,11 +141,55 @@ module hub_tb;
   end
 
   // ------------------------------------------------------------------
+  // Hub link events, counted per port for diagnosis
+  // ------------------------------------------------------------------
+  reg link_trace = 1'b0;
+  initial link_trace = $test$plusargs("link_trace");
+
+  generate
+    for (port = 0; port < 13; port = port + 1) begin : link_monitor
+      integer rx_errors = 0, gaps = 0, refused = 0, rtr_sent = 0, rsm_sent = 0, rsm_received = 0;
+
+      always @(posedge dut.core.ports[port].link.lane_clk) begin
+        if (dut.core.ports[port].rx_error && dut.core.ports[port].rx_locked) begin
+          rx_errors = rx_errors + 1;
+          if (link_trace)
+            $display("LINKTRACE %0t %0d rx_error tap %0d", $time, port, dut.core.ports[port].rx_tap);
+        end
+        if (dut.core.ports[port].link.receive.packet_valid && dut.core.ports[port].link.receive.in_front
+            && dut.core.ports[port].link.receive.arrive) begin
+          gaps = gaps + 1;
+          if (link_trace)
+            $display("LINKTRACE %0t %0d gap header %h", $time, port, dut.core.ports[port].link.receive.packet[79:64]);
+        end
+        if (dut.core.ports[port].link.receive.arrive && dut.core.ports[port].link.receive.in_sequence
+            && dut.core.ports[port].link.receive.stores && !dut.core.ports[port].link.receive.store_ready) begin
+          refused = refused + 1;
+          if (link_trace)
+            $display("LINKTRACE %0t %0d refused header %h", $time, port, dut.core.ports[port].link.receive.packet[79:64]);
+        end
+        if (dut.core.ports[port].tx_os_take && dut.core.ports[port].tx_os_type == 8'h5A) begin
+          rtr_sent = rtr_sent + 1;
+          if (link_trace)
+            $display("LINKTRACE %0t %0d RTR sent %h", $time, port, dut.core.ports[port].tx_os_data);
+        end
+        if (dut.core.ports[port].tx_os_take && dut.core.ports[port].tx_os_type == 8'h96)
+          rsm_sent = rsm_sent + 1;
+        if (dut.core.ports[port].rx_os_valid && dut.core.ports[port].rx_os_type == 8'h96)
+          rsm_received = rsm_received + 1;
+      end
+
+      final
+        $display("LINKSTATS %0d rx_errors=%0d gaps=%0d refused=%0d rtr_sent=%0d rsm_sent=%0d rsm_received=%0d",
+                 port, rx_errors, gaps, refused, rtr_sent, rsm_sent, rsm_received);
+    end
+  endgenerate
+
+  // ------------------------------------------------------------------
   // Domain resets
   // ------------------------------------------------------------------
   // A domain reset forces the input of that domain's reset synchronizer low,
   // so the release goes through the same two flip-flops as a power-on reset.
-  reg  [5:0] reset_held = 6'd0;
   reg [63:0] reset_until [0:5];
 
   function automatic integer domain_index(input [8*16-1:0] domain);
@@ -192,6 +246,9 @@ module hub_tb;
   // ------------------------------------------------------------------
   integer errors = 0;
   reg [63:0] end_ps = 0;
+  reg [63:0] zero_ps = 0;
+  reg [12:0] present = 13'h1fff;
+  reg        stimulus_read = 1'b0;
 
   initial begin : hub_events
     integer file, time_ns, length_ns, index;
@@ -213,12 +270,19 @@ module hub_tb;
       port_name = 0; event_name = 0;
       if ($sscanf(line, "%d %s %s", time_ns, port_name, event_name) != 0 && port_name == "hub" && event_name == "end")
         end_ps = time_ns * 64'd1000;
+
+      // A far end dropped at time 0 is absent from the start.
+      if (time_ns == 0 && event_name == "drop" && $sscanf(line, "%d %d", time_ns, index) == 2 && index >= 0
+          && index < 13)
+        present[index] = 1'b0;
     end
     $fclose(file);
     if (end_ps == 0) begin
       $display("ERROR hub_tb: no hub end line in %0s", path);
       $finish;
     end
+    stimulus_read = 1'b1;
+    wait (start);
 
     // play the hub lines
     file = $fopen(path, "r");
@@ -227,7 +291,7 @@ module hub_tb;
       if ($sscanf(line, "%d %s %s %s %s", time_ns, port_name, event_name, word1, word2) == 0) continue;
       if (port_name != "hub") continue;
       at = time_ns;
-      at = at * 1000;
+      at = at * 1000 + zero_ps;
       if (at > $time) #(at - $time);
       case (event_name)
         "config", "end": ;
@@ -252,13 +316,53 @@ module hub_tb;
     $fclose(file);
   end
 
+  // ------------------------------------------------------------------
+  // Start of the scenario
+  // ------------------------------------------------------------------
+  // Time zero is the first whole microsecond at which every far end present at
+  // the start has its link up, because the lanes' eye search takes an unbounded
+  // share of the start.
+  initial begin : scenario_start
+    reg [63:0] limit_ns;
+    reg        late;
+    if (!$value$plusargs("start_limit_ns=%d", limit_ns))
+      limit_ns = 500000;
+    wait (stimulus_read);
+    $display("START waiting for links %h, limit %0d us", present, limit_ns / 1000);
+    $fflush;
+
+    // poll the far ends every microsecond
+    late = 1'b0;
+    while ((far_link_up & present) != present && !late) begin
+      #1000000;
+      late = $time > limit_ns * 1000;
+      if ($time % 50000000 == 0) begin
+        $display("START %0d us, far-end links %h up", $time / 1000000, far_link_up & present);
+        $fflush;
+      end
+    end
+
+    // fail the case when a link misses the limit
+    if (late) begin
+      $display("ERROR hub_tb: far-end links %h of %h up after %0d us", far_link_up & present, present,
+               $time / 1000000);
+      $fflush;
+      $finish;
+    end else begin
+      zero_ps = $time;
+      $display("ZERO %0d", zero_ps / 1000);
+      $fflush;
+      start = 1'b1;
+    end
+  end
+
   // progress and end
   initial begin : progress
     integer step;
-    wait (end_ps != 0);
+    wait (start);
     for (step = 1; step <= 10; step = step + 1) begin
       #(end_ps / 10);
-      $display("PROGRESS %0d us of %0d us", $time / 1000000, end_ps / 1000000);
+      $display("PROGRESS %0d us of %0d us", ($time - zero_ps) / 1000000, end_ps / 1000000);
       $fflush;
     end
     $finish;

@@ -12,6 +12,8 @@ FAULTS = [
     ("EOB checksum of high halves only", "tx_block_sum = tx_block_sum + packet[63:32] + packet[31:0];",
      "tx_block_sum = tx_block_sum + packet[63:32];"),
     ("ACK without room", "queue_level + BLOCK_PACKETS <= READOUT_DEPTH", "1"),
+    ("ACK with zero block and count", "packet = {ACK, ack_queue[0], ack_queue_count[0], 48'd0};",
+     "packet = {ACK, 16'd0, 48'd0};"),
 ]
 
 

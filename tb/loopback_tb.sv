@@ -9,12 +9,12 @@ module loopback_tb;
   wire a_tx, b_tx, a_rx, b_rx;
 
   far_end #(.PORT(0), .PHASE_PS(700), .DRIFT_PS_PER_MS(25000), .DRIFT_SPAN_PS(9000), .SESSION(17))
-    end_a (.ref_clk(ref_clk), .rx(a_rx), .tx(a_tx));
+    end_a (.ref_clk(ref_clk), .start(1'b1), .rx(a_rx), .tx(a_tx));
 
   // Give end B a small readout queue drained slower than the line, so its ACKs must wait.
   far_end #(.PORT(2), .PHASE_PS(5300), .DRIFT_PS_PER_MS(40000), .DRIFT_SPAN_PS(7000), .SESSION(90),
             .READOUT_DEPTH(192), .DRAIN_NS(500))
-    end_b (.ref_clk(ref_clk), .rx(b_rx), .tx(b_tx));
+    end_b (.ref_clk(ref_clk), .start(1'b1), .rx(b_rx), .tx(b_tx));
 
   // wire settings
   integer end_ns = 100000;

@@ -13,6 +13,7 @@ module rgmii_phy #(
   input  wire       txc,
   input  wire [3:0] txd,
   input  wire       tx_ctl,
+  input  wire       tx_reset,
   output reg        rxc,
   output reg  [3:0] rxd,
   output reg        rx_ctl
@@ -23,7 +24,16 @@ module rgmii_phy #(
   reg     arp_waiting = 1'b0;
   reg [63:0] arp_time = 0;
 
+  // A frame on the line when the transmit domain is reset may be cut off with a
+  // bad FCS, so its faults are reported as a note and the frame is not logged.
+  reg     frame_cut = 1'b0;
+  integer frames_cut = 0;
+
   task automatic frame_error(input string text);
+    if (frame_cut) begin
+      $display("NOTE %0t rgmii_phy: frame cut by a transmit reset: %0s", $time, text);
+      return;
+    end
     frame_errors = frame_errors + 1;
     $display("ERROR %0t rgmii_phy: %0s", $time, text);
   endtask
@@ -45,6 +55,13 @@ module rgmii_phy #(
   reg        frame_overrun = 1'b0;
   reg        rise_enable = 1'b0;
 
+  // mark the frame in flight at a transmit reset
+  always @(posedge tx_reset)
+    if (frame_active && !frame_cut) begin
+      frame_cut = 1'b1;
+      frames_cut = frames_cut + 1;
+    end
+
   always @(posedge txc) begin
     low_nibble = txd;
     rise_enable = tx_ctl;
@@ -62,6 +79,7 @@ module rgmii_phy #(
         frame_active = 1'b1;
         frame_length = 0;
         frame_overrun = 1'b0;
+        frame_cut = 1'b0;
       end
       if (frame_length < 2048)
         frame[frame_length] = {txd, low_nibble};
@@ -113,6 +131,9 @@ module rgmii_phy #(
       frame_error("bad FCS");
       return;
     end
+
+    // A frame with a good FCS was sent whole, so every check applies.
+    frame_cut = 1'b0;
     if (mac_at(start + 6) != HUB_MAC)
       frame_error("source MAC is not the hub's");
 

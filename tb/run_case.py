@@ -9,6 +9,7 @@ import subprocess
 import sys
 import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -32,8 +33,12 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-styl
                    "-Wno-MULTIDRIVEN", "-Wno-PINMISSING", "--top-module", "hub_tb", "-Itb"]
 
 
+OUTPUT_LOCK = threading.Lock()
+
+
 def log(text):
-    print(text, flush=True)
+    with OUTPUT_LOCK:
+        print(text, flush=True)
 
 
 def same_value(name, value):
@@ -48,16 +53,16 @@ def same_value(name, value):
     return value.lower() == default
 
 
-def design_sources():
-    sources = sorted(glob.glob(os.path.join(ROOT, "rtl/core/*.v")))
-    sources += sorted(glob.glob(os.path.join(ROOT, "rtl/fpga/lib/*.v")))
-    sources += sorted(glob.glob(os.path.join(ROOT, "sim/ecp5/*.v")))
-    sources.append(os.path.join(ROOT, "rtl/fpga/hub_top.v"))
+def design_sources(design):
+    sources = sorted(glob.glob(os.path.join(design, "rtl/core/*.v")))
+    sources += sorted(glob.glob(os.path.join(design, "rtl/fpga/lib/*.v")))
+    sources += sorted(glob.glob(os.path.join(design, "sim/ecp5/*.v")))
+    sources.append(os.path.join(design, "rtl/fpga/hub_top.v"))
     return sources
 
 
-def build(work, jobs, simulator):
-    sources = [os.path.join(ROOT, source) for source in TB_SOURCES] + design_sources()
+def build(work, jobs, simulator, design):
+    sources = [os.path.join(ROOT, source) for source in TB_SOURCES] + design_sources(design)
     if simulator == "icarus":
         binary = os.path.join(work, "hub_tb.vvp")
         command = ["iverilog", "-g2012", "-I" + os.path.join(ROOT, "tb"), "-s", "hub_tb", "-o", binary] + sources
@@ -65,7 +70,8 @@ def build(work, jobs, simulator):
         binary = os.path.join(work, "hub_tb")
         command = ["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--Mdir", os.path.join(work, "obj"),
                    "-o", binary] + sources
-    log("tb: building hub_tb for %s with %d design files" % (simulator, len(design_sources())))
+    log("tb: building hub_tb for %s with %d design files from %s" % (simulator, len(sources) - len(TB_SOURCES),
+                                                                     design))
     started = time.time()
     with open(os.path.join(work, "build.log"), "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
@@ -93,7 +99,7 @@ def select_cases(length, names):
 
 
 # Run one case and return (passed, reason, simulated_us, wall_seconds).
-def run_case(binary, path, scenario, work, timeout, settle_ns=0):
+def run_case(binary, path, scenario, work, timeout):
     name = scenario.get("name", os.path.basename(path)[:-5])
     case_dir = os.path.join(work, name)
     os.makedirs(case_dir, exist_ok=True)
@@ -114,29 +120,19 @@ def run_case(binary, path, scenario, work, timeout, settle_ns=0):
                     return False, "hub setting the testbench cannot apply: " + line.strip(), 0, 0
             if len(fields) >= 3 and fields[1] == "hub" and fields[2] == "end":
                 end_ns = int(fields[0])
-
-    # Delay every event after time 0 by the settle time, so the lanes can lock first.
-    if settle_ns:
-        shifted = os.path.join(case_dir, "stim_settled.txt")
-        with open(stimulus) as source, open(shifted, "w") as target:
-            for line in source:
-                fields = line.split()
-                if len(fields) >= 3 and not line.startswith("#") and int(fields[0]) > 0:
-                    fields[0] = str(int(fields[0]) + settle_ns)
-                target.write(" ".join(fields) + "\n")
-        stimulus = shifted
-        end_ns += settle_ns
+    with open(os.path.join(case_dir, "expected.json")) as handle:
+        start_limit_ns = json.load(handle)["start_limit_ns"]
 
     # simulation
     started = time.time()
-    process = subprocess.Popen(binary + ["+stim=" + stimulus], cwd=case_dir, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
+    process = subprocess.Popen(binary + ["+stim=" + stimulus, "+start_limit_ns=%d" % start_limit_ns], cwd=case_dir,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     watchdog = threading.Timer(timeout, process.kill)
     watchdog.start()
     output = []
     for line in process.stdout:
         output.append(line)
-        if line.startswith("PROGRESS"):
+        if line.startswith(("PROGRESS", "START", "ZERO")):
             log("tb:   %s: %s (%.0f s)" % (name, line.strip(), time.time() - started))
     process.wait()
     watchdog.cancel()
@@ -148,6 +144,15 @@ def run_case(binary, path, scenario, work, timeout, settle_ns=0):
     if process.returncode != 0:
         return False, "simulator exit status %d" % process.returncode, 0, wall
 
+    # Move the observation to the scenario's time zero; the start-up is logged at 0.
+    zero_ns = None
+    for line in output:
+        if line.startswith("ZERO "):
+            zero_ns = int(line.split()[1])
+    if zero_ns is None:
+        errors = [line.strip() for line in output if line.startswith("ERROR")]
+        return False, "links not up at the start: " + (errors[0] if errors else "no ZERO line"), 0, wall
+
     # observation, sorted by time
     observed = []
     errors = []
@@ -156,7 +161,7 @@ def run_case(binary, path, scenario, work, timeout, settle_ns=0):
         if line.startswith("OBS "):
             fields = line[4:].strip()
             parts = fields.split(" ", 1)
-            moment = max(0, int(parts[0]) - settle_ns)
+            moment = max(0, int(parts[0]) - zero_ns)
             observed.append((moment, len(observed), "%d %s" % (moment, parts[1])))
         elif line.startswith("ERROR"):
             errors.append(line.strip())
@@ -181,7 +186,7 @@ def run_case(binary, path, scenario, work, timeout, settle_ns=0):
         reasons.append("%d testbench errors, first: %s" % (len(errors), errors[0]))
     if result.returncode != 0:
         reasons.append("hubref check: %s, first: %s" % (summary, failures[0] if failures else "?"))
-    return not reasons, "; ".join(reasons) or summary, end_ns / 1000.0, wall
+    return not reasons, "; ".join(reasons) or summary, (end_ns + zero_ns) / 1000.0, wall
 
 
 def main():
@@ -190,10 +195,9 @@ def main():
     parser.add_argument("--length", choices=["short", "full"], default="short")
     parser.add_argument("--case", action="append", default=[], help="run only this case (repeatable)")
     parser.add_argument("--timeout", type=float, default=0, help="wall seconds per case")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=2, help="cases run side by side, and build threads")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
-    parser.add_argument("--settle-us", type=int, default=0,
-                        help="diagnosis only: delay the stimulus so the lanes lock first, and move the log back")
+    parser.add_argument("--design", default=ROOT, help="tree that holds rtl/ and sim/ (default: this checkout)")
     arguments = parser.parse_args()
     timeout = arguments.timeout or (1800 if arguments.length == "short" else 4 * 3600)
     work = os.path.abspath(arguments.build)
@@ -201,7 +205,8 @@ def main():
 
     # a missing top level or case list fails the run
     missing = []
-    if not os.path.exists(os.path.join(ROOT, "rtl/fpga/hub_top.v")):
+    design = os.path.abspath(arguments.design)
+    if not os.path.exists(os.path.join(design, "rtl/fpga/hub_top.v")):
         missing.append("rtl/fpga/hub_top.v")
     cases = select_cases(arguments.length, arguments.case)
     if not cases:
@@ -211,29 +216,33 @@ def main():
         log("0 passed, 1 failed")
         sys.exit(1)
 
-    binary = build(work, arguments.jobs, arguments.simulator)
+    binary = build(work, arguments.jobs, arguments.simulator, design)
     if binary is None:
         for path, scenario in cases:
             log("FAIL %s: hub_tb does not build" % scenario.get("name"))
         log("0 passed, %d failed" % len(cases))
         sys.exit(1)
 
-    passed = failed = 0
-    rows = []
-    for index, (path, scenario) in enumerate(cases):
+    # Run the cases side by side, each in its own simulator process.
+    def one(item):
+        index, (path, scenario) = item
         name = scenario.get("name")
         log("tb: case %d of %d: %s" % (index + 1, len(cases), name))
-        good, reason, simulated_us, wall = run_case(binary, path, scenario, work, timeout, arguments.settle_us * 1000)
+        good, reason, simulated_us, wall = run_case(binary, path, scenario, work, timeout)
         speed = simulated_us / wall if wall > 0 else 0
         log("%s %s: %s (%.0f us simulated in %.0f s, %.1f us/s)" % ("PASS" if good else "FAIL", name, reason,
                                                                      simulated_us, wall, speed))
-        rows.append((name, good, reason, simulated_us, wall))
-        passed += good
-        failed += not good
+        return name, good, reason, simulated_us, wall
+
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        rows = list(pool.map(one, enumerate(cases)))
+    passed = sum(1 for row in rows if row[1])
+    failed = len(rows) - passed
     with open(os.path.join(work, "results.txt"), "w") as handle:
         for name, good, reason, simulated_us, wall in rows:
             handle.write("%s %s %.0f %.1f %s\n" % (name, "PASS" if good else "FAIL", simulated_us, wall, reason))
-    log("%d passed, %d failed" % (passed, failed))
+    log("%d passed, %d failed in %.0f s" % (passed, failed, time.time() - started))
     sys.exit(1 if failed else 0)
 
 
