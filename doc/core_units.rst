@@ -8,24 +8,33 @@ Every register in this chapter is reset by ``core_rst_n``. Time-outs are counted
 Port boundaries and latency
 ---------------------------
 
-The crossbar reaches every link layer across the device, so it registers each signal at the port. The uplink's three receive channels and the host request each enter a two-entry skid buffer, whose ``ready`` is a register and which takes one packet per cycle. The downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel is driven from a register.
+The crossbar sits in the middle of the device and the link layers sit at its left and right edges (ports 0 to 6 left, 7 to 12 right), so every stream between them is registered at both ends and no path has to cross the device in one cycle.
+
+At the port end, ``xbar_port`` holds a two-entry skid buffer on each of the port's three receive and three transmit channels (the readout channel with its block flags) and registers ``port_up``, ``port_restart`` and the lock status. ``hub_core`` instantiates it in its port loop as ``ports[p].boundary``, next to ``ports[p].link``, so that a floorplan region for the port can hold both.
+
+At the crossbar end, the uplink's three receive channels and the host request each enter a two-entry skid buffer, and the downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel and the host reply leave through a two-entry skid buffer, and ``port_up`` and ``port_restart`` are registered. The builder takes each readout channel through its own skid buffer and registers ``port_up`` and ``port_restart``, and the endpoint registers the port status that it reads. The ``ready`` of every skid buffer is a register, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle.
+
+A port-end stage, and each of the builder's input buffers, drops what it holds and what it is offered in the cycle of a ``port_restart`` pulse and in the next. The link layer clears its queues before it reports a restart, so that data belongs to the old session.
+
+The figures below are counted at the link layer's core side, so they include both ends.
 
 .. table:: Latency in core cycles
 
    ====================================================  ======================================================  ======
    From                                                  To                                                      Cycles
    ====================================================  ======================================================  ======
-   uplink trigger HDR taken (``core_rx_valid[0]`` and    ``core_tx_valid[p*3]`` of every active downstream port   2
-   ``core_rx_ready[0]`` high)
-   uplink readout request HDR taken                      downstream ``core_tx_valid[p*3+1]`` and                 2
-                                                         ``readout_start``
-   slow-control request packet taken                     downstream ``core_tx_valid[p*3+2]`` and the endpoint    2
-   ``port_up[p]`` low                                    port p out of every active mask and every open merge    2
-   last busy-release TRM offered by a link layer         merged HDR on ``core_tx_valid[0]``                      3
-   ``readout_done``                                      status HDR on ``core_tx_valid[1]``                      1
+   uplink trigger HDR taken from the uplink's link       trigger HDR offered to the link layer of every active   4
+   layer                                                 downstream port
+   uplink readout request HDR taken                      downstream readout channel                              4
+   uplink readout request HDR taken                      ``readout_start``                                       3
+   slow-control request packet taken                     downstream slow-control channel                         4
+   slow-control request packet taken                     ``local_request_valid`` to the endpoint                 3
+   ``port_up`` low at the link layer                     port p out of every active mask and every open merge    3
+   last busy-release TRM taken from a link layer         merged HDR offered to the uplink's link layer           6
+   ``readout_done``                                      status HDR offered to the uplink's link layer           3
    ====================================================  ======================================================  ======
 
-A trigger therefore spends 2 cycles (33 ns) of its 50 ns crossbar budget, as long as every downstream trigger queue is ready. The smoke testbench measures the trigger row. The other rows are read from the RTL.
+A trigger therefore spends 4 cycles (67 ns) of its 83 ns crossbar budget (see :doc:`latency`), as long as every downstream trigger queue is ready. The smoke testbench and the unit testbench measure the trigger row. The other rows are read from the RTL.
 
 Active ports
 ------------
@@ -157,7 +166,7 @@ The crossbar drives ``core_rx_ready`` of the downstream readout channels (index 
 Smoke testbench
 ---------------
 
-``make core-smoke`` runs ``tb/unit/core/core_smoke_tb.v`` in Icarus Verilog in under ten seconds. It connects the three units as ``hub_core`` does, with behavioural link-layer queues on all thirteen ports (ports 1 to 3 up), a host bridge model and an event sink that stalls at random. Every expected packet and word is written out in the testbench, which prints one line per scenario and ends with the number of checks and PASS or FAIL. The target then rebuilds the testbench three times, each with one planted fault (status OR dropped in the busy-release merge, port number off by one in the block header, source order reversed in the slow-control merge), and fails unless each run fails.
+``make core-smoke`` runs ``tb/unit/core/core_smoke_tb.v`` in Icarus Verilog in under ten seconds. It connects the three units as ``hub_core`` does, through a port-end stage on every port, with behavioural link-layer queues on all thirteen ports (ports 1 to 3 up), a host bridge model and an event sink that stalls at random. Every expected packet and word is written out in the testbench, which prints one line per scenario and ends with the number of checks and PASS or FAIL. The target then rebuilds the testbench three times, each with one planted fault (status OR dropped in the busy-release merge, port number off by one in the block header, source order reversed in the slow-control merge), and fails unless each run fails.
 
 .. table:: Smoke testbench scenarios
 
@@ -167,8 +176,8 @@ Smoke testbench
    register writes addressed to the hub                reply content, nothing forwarded
    trigger to ports 1 to 3                             forwarded to exactly those ports, merge waits for the last
                                                        port, status OR
-   every trigger of the run                            latency at most 3 cycles on ports 1 to 3 (36 deliveries,
-                                                       worst 2)
+   every trigger of the run                            latency at most 5 cycles on ports 1 to 3 (36 deliveries,
+                                                       worst 4)
    stale busy-release reply, silent port               stale reply discarded, time-out, missing mask
    slow-control broadcast answered out of order        hub DAT first, then ports 1 to 3, node tags, length
    readout of three ports, one of two blocks           every block header, block order, trailers, status transfer
@@ -177,7 +186,7 @@ Smoke testbench
    port drop after one block                           block kept, port missing, remainder as a late sub-event
    host and uplink requests together                   each reply to its own master
    second trigger during an open merge                 forwarded at once, queued merge answered in order
-   port drop and port restart during a merge           merge closes within 6 cycles, missing mask
+   port drop and port restart during a merge           merge closes within 8 cycles, missing mask
    six triggers in a row                               five merged replies, one merge lost
    core and lane_left soft resets                      core reset after the merged reply, both held 32 cycles
    group request, unknown and read-only registers      status bits 0 and 2, slow-control time-out, late reply

@@ -48,17 +48,17 @@ The slot already on the output lane costs at most one slot because a trigger tha
      - Cycles
      - Time
    * - uplink PHY receive, last CRC bit at the pins to good packet out
-     - 7 lane
-     - 56 ns
+     - 6 lane
+     - 48 ns
    * - link receive, sequence check and write into the trigger queue
      - 2 lane
      - 16 ns
    * - lane-to-core crossing
      - 1 lane + 3 core
      - 58 ns
-   * - crossbar broadcast
-     - 3 core
-     - 50 ns
+   * - crossbar broadcast, port stages included
+     - 5 core
+     - 83 ns
    * - core-to-lane crossing
      - 1 core + 3 lane
      - 41 ns
@@ -66,13 +66,27 @@ The slot already on the output lane costs at most one slot because a trigger tha
      - 2 lane
      - 16 ns
    * - downstream PHY transmit, slot start to first bit at the pins
-     - 7 lane
-     - 56 ns
+     - 5 lane
+     - 40 ns
    * - total
      - 
-     - 293 ns
+     - 302 ns
 
-A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 293 = 953 ns in the worst case, which leaves 27 ns against the design target and 247 ns against the specification's limit.
+A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 302 = 962 ns in the worst case, which leaves 18 ns against the design target and 238 ns against the specification's limit.
+
+The crossbar row runs from the uplink's receive queue to a downstream transmit queue. Every stream between the crossbar and a port is registered once at the port and once at the crossbar, so that no path crosses the device in one cycle (see :doc:`core_units`). A trigger therefore passes four registers and takes 4 core cycles (67 ns) when every downstream trigger queue is ready, against 5 budgeted. The two PHY rows give up the time for this. They are budgeted at one and two lane cycles above the PHY's design figures of 5 cycles for receive and 3 for transmit (see :doc:`phy`), where 7 each had been allowed.
+
+.. table:: Change of the budget for the crossbar's port registers
+
+   ===============================  =================  =================
+   Stage                            Before             After
+   ===============================  =================  =================
+   uplink PHY receive               7 lane, 56 ns      6 lane, 48 ns
+   crossbar broadcast               3 core, 50 ns      5 core, 83 ns
+   downstream PHY transmit          7 lane, 56 ns      5 lane, 40 ns
+   logic total                      293 ns             302 ns
+   ===============================  =================  =================
+
 
 Errors on other traffic
 -----------------------
@@ -81,23 +95,23 @@ Each channel has its own sequence numbers. A readout packet hit by a bit error m
 
 A bit error that forms a comma inside another packet does not move the slot boundary of a locked receiver. Only the slot that holds the comma is discarded, and a trigger in the next slot is decoded at the old alignment and accepted on time (see :doc:`phy`). The lane PHY's smoke bench shows this for a comma at and away from a symbol boundary in the readout packet directly ahead of a trigger.
 
-Only a trigger packet that is itself corrupted is outside the bound. Two cases make a trigger corrupted although the bit error lies in the packet ahead of it. A flipped bit can leave its disparity error to the next slot, which happens when every later sub-block of the hit packet is balanced. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1136 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
+Only a trigger packet that is itself corrupted is outside the bound. Two cases make a trigger corrupted although the bit error lies in the packet ahead of it. A flipped bit can leave its disparity error to the next slot, which happens when every later sub-block of the hit packet is balanced. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1088 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
 
 .. table:: Retransmit round trip for a corrupted trigger
 
    ============================================================  =========
    Step                                                          Time
    ============================================================  =========
-   error found by the uplink PHY                                 56 ns
+   error found by the uplink PHY                                 48 ns
    retransmit request issued by the link layer                   16 ns
    slot already on the uplink transmit lane, at most             220 ns
-   PHY transmit to the first bit at the pins                     56 ns
+   PHY transmit to the first bit at the pins                     40 ns
    retransmit request sent whole                                 220 ns
-   far end receive and link layer                                72 ns
+   far end receive and link layer                                64 ns
    slot already on the far end's lane, at most                   220 ns
-   far end PHY transmit                                          56 ns
+   far end PHY transmit                                          40 ns
    resend marker sent whole                                      220 ns
-   total, plus the cable delay in each direction                 1136 ns
+   total, plus the cable delay in each direction                 1088 ns
    ============================================================  =========
 
 The replayed trigger follows the resend marker directly, and from its first bit the 1.2 us bound applies again.
@@ -105,7 +119,7 @@ The replayed trigger follows the resend marker directly, and from its first bit 
 Measurement in the testbench
 ----------------------------
 
-The top-level testbench measures the latency at the pins of the RTL. The far-end model of the uplink records the time at which it drives the first bit of each trigger packet, and every downstream far-end model records the time at which it receives the last bit of that trigger. The testbench pairs the two times by trigger number and fails the run if any trigger at any port takes longer than 1.2 us or never arrives. It reports the largest latency against the 953 ns of the tables above.
+The top-level testbench measures the latency at the pins of the RTL. The far-end model of the uplink records the time at which it drives the first bit of each trigger packet, and every downstream far-end model records the time at which it receives the last bit of that trigger. The testbench pairs the two times by trigger number and fails the run if any trigger at any port takes longer than 1.2 us or never arrives. It reports the largest latency against the 962 ns of the tables above.
 
 The load during the measurement is as follows:
 
@@ -122,4 +136,4 @@ The simulation counts whole clock cycles. Each stage in the table is a whole num
 - the input path from the uplink receive pins to the IDDRX2F and the output path from the ODDRX2F to the transmit pins, with the edge-clock insertion delay of each side,
 - the data path of each crossing, which must be shorter than one period of the destination clock so that the one cycle allowed for the synchronizer covers it (see :doc:`clocks_resets`).
 
-The release flow adds the pin delays to the 953 ns and checks both crossings of the trigger path against their bounds. The result must stay under 1.2 us at every downstream port.
+The release flow adds the pin delays to the 962 ns and checks both crossings of the trigger path against their bounds. The result must stay under 1.2 us at every downstream port.

@@ -11,6 +11,7 @@ module core_smoke_tb;
     localparam LOG = 256;
     localparam HUB = 16'hF000;
     localparam MASTER = 16'hA000;
+    localparam TRIGGER_BUDGET = 5;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -42,6 +43,40 @@ module core_smoke_tb;
     wire [11:0]      block_bad;
     reg  [38:0]      tx_stall = 39'h0;
 
+    // Port-end stages between the link-layer models and the core units, as in hub_core
+    wire [38:0]      stage_rx_valid;
+    wire [38:0]      stage_rx_ready;
+    wire [39*68-1:0] stage_rx_data;
+    wire [12:0]      stage_block_end;
+    wire [12:0]      stage_block_bad;
+    wire [38:0]      stage_tx_valid;
+    wire [38:0]      stage_tx_ready;
+    wire [39*68-1:0] stage_tx_data;
+    wire [12:0]      stage_port_up;
+    wire [12:0]      stage_port_restart;
+    wire [12:0]      stage_port_lock;
+
+    genvar s;
+    generate
+        for (s = 0; s < 13; s = s + 1) begin : port
+            xbar_port boundary (
+                .clk(clk), .rst_n(rst_n),
+                .link_rx_valid(core_rx_valid[3*s +: 3]), .link_rx_ready(core_rx_ready[3*s +: 3]),
+                .link_rx_data(core_rx_data[3*68*s +: 3*68]),
+                .link_rx_block_end(s == 0 ? 1'b0 : block_end[s-1]), .link_rx_block_bad(s == 0 ? 1'b0 : block_bad[s-1]),
+                .link_tx_valid(core_tx_valid[3*s +: 3]), .link_tx_ready(core_tx_ready[3*s +: 3]),
+                .link_tx_data(core_tx_data[3*68*s +: 3*68]),
+                .link_up(port_up[s]), .link_restart(port_restart[s]), .link_lock(port_up[s]),
+                .core_rx_valid(stage_rx_valid[3*s +: 3]), .core_rx_ready(stage_rx_ready[3*s +: 3]),
+                .core_rx_data(stage_rx_data[3*68*s +: 3*68]),
+                .core_rx_block_end(stage_block_end[s]), .core_rx_block_bad(stage_block_bad[s]),
+                .core_tx_valid(stage_tx_valid[3*s +: 3]), .core_tx_ready(stage_tx_ready[3*s +: 3]),
+                .core_tx_data(stage_tx_data[3*68*s +: 3*68]),
+                .port_up(stage_port_up[s]), .port_restart(stage_port_restart[s]), .port_lock(stage_port_lock[s])
+            );
+        end
+    endgenerate
+
     genvar k;
     generate
         for (k = 0; k < 39; k = k + 1) begin : link
@@ -49,11 +84,11 @@ module core_smoke_tb;
             assign core_rx_valid[k] = rx_head[k] != rx_tail[k];
             assign core_rx_data[k*68 +: 68] = head[67:0];
             if (k % 3 == 1 && k > 1) begin : readout
-                assign core_rx_ready[k] = readout_ready[k/3-1];
+                assign stage_rx_ready[k] = readout_ready[k/3-1];
                 assign block_end[k/3-1] = head[68];
                 assign block_bad[k/3-1] = head[69];
             end else begin : other
-                assign core_rx_ready[k] = xbar_rx_ready[k];
+                assign stage_rx_ready[k] = xbar_rx_ready[k];
             end
             assign core_tx_ready[k] = !tx_stall[k];
 
@@ -117,9 +152,9 @@ module core_smoke_tb;
 
     crossbar xbar (
         .clk(clk), .rst_n(rst_n),
-        .core_rx_valid(core_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(core_rx_data),
-        .core_tx_valid(core_tx_valid), .core_tx_ready(core_tx_ready), .core_tx_data(core_tx_data),
-        .port_up(port_up), .port_restart(port_restart),
+        .core_rx_valid(stage_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(stage_rx_data),
+        .core_tx_valid(stage_tx_valid), .core_tx_ready(stage_tx_ready), .core_tx_data(stage_tx_data),
+        .port_up(stage_port_up), .port_restart(stage_port_restart),
         .host_request_valid(host_request_valid), .host_request_ready(host_request_ready),
         .host_request_data(host_request_data),
         .host_reply_valid(host_reply_valid), .host_reply_ready(1'b1), .host_reply_data(host_reply_data),
@@ -144,18 +179,18 @@ module core_smoke_tb;
     wire [12*68-1:0] readout_data;
     generate
         for (k = 1; k < 13; k = k + 1) begin : readout_wiring
-            assign readout_data[(k-1)*68 +: 68] = core_rx_data[(k*3+1)*68 +: 68];
+            assign readout_data[(k-1)*68 +: 68] = stage_rx_data[(k*3+1)*68 +: 68];
         end
     endgenerate
-    wire [11:0] readout_valid = {core_rx_valid[37], core_rx_valid[34], core_rx_valid[31], core_rx_valid[28],
-                                 core_rx_valid[25], core_rx_valid[22], core_rx_valid[19], core_rx_valid[16],
-                                 core_rx_valid[13], core_rx_valid[10], core_rx_valid[7], core_rx_valid[4]};
+    wire [11:0] readout_valid = {stage_rx_valid[37], stage_rx_valid[34], stage_rx_valid[31], stage_rx_valid[28],
+                                 stage_rx_valid[25], stage_rx_valid[22], stage_rx_valid[19], stage_rx_valid[16],
+                                 stage_rx_valid[13], stage_rx_valid[10], stage_rx_valid[7], stage_rx_valid[4]};
 
     subevent_builder builder (
         .clk(clk), .rst_n(rst_n),
         .readout_valid(readout_valid), .readout_ready(readout_ready), .readout_data(readout_data),
-        .readout_block_end(block_end), .readout_block_bad(block_bad),
-        .port_up(port_up), .port_restart(port_restart),
+        .readout_block_end(stage_block_end[12:1]), .readout_block_bad(stage_block_bad[12:1]),
+        .port_up(stage_port_up), .port_restart(stage_port_restart),
         .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
         .readout_ports(readout_ports), .readout_done(readout_done), .readout_missing(readout_missing),
         .readout_status(readout_status),
@@ -170,7 +205,7 @@ module core_smoke_tb;
         .request_valid(local_request_valid), .request_ready(local_request_ready),
         .request_data(local_request_data),
         .reply_valid(local_reply_valid), .reply_ready(local_reply_ready), .reply_data(local_reply_data),
-        .port_up(port_up), .port_lock(port_up),
+        .port_up(stage_port_up), .port_lock(stage_port_lock),
         .active_trigger(active_trigger), .active_readout(active_ports),
         .active_slow_control(active_slow_control), .slow_control_idle(slow_control_idle),
         .trigger_discard_increment(trigger_discard_increment), .trigger_timeout_event(trigger_timeout_event),
@@ -682,7 +717,7 @@ module core_smoke_tb;
         wait_cycles(20);
         expect_count("merge waits for port 2", 0, 0, 8);
         port_up[2] = 1'b0;
-        wait_cycles(6);
+        wait_cycles(8);
         expect_count("merge closed by the drop", 0, 0, 10);
         expect_packet("drop merge TRM", 0, 0, 9, TRM, {HUB, 16'h0030, 16'h8000, 16'h0004});
         port_up[2] = 1'b1;
@@ -771,7 +806,7 @@ module core_smoke_tb;
         wait_cycles(20);
         @(negedge clk) port_restart[3] = 1'b1;
         @(negedge clk) port_restart[3] = 1'b0;
-        wait_cycles(6);
+        wait_cycles(8);
         expect_count("merge closed by the restart", 0, 0, 22);
         expect_packet("restart merge TRM", 0, 0, 21, TRM, {HUB, 16'h0050, 16'h8000, 16'h0008});
         wait_cycles(6);
@@ -800,7 +835,7 @@ module core_smoke_tb;
 
         $display("core-smoke: worst trigger latency %0d cycles over %0d deliveries", worst_latency, triggers_timed);
         checks = checks + 1;
-        if (worst_latency > 3 || triggers_timed < 30) begin
+        if (worst_latency > TRIGGER_BUDGET || triggers_timed < 30) begin
             errors = errors + 1;
             $display("FAIL trigger latency");
         end

@@ -13,7 +13,7 @@ module core_units_tb;
     localparam QUEUE = 4096;
     localparam LOG = 2048;
     localparam EVENTS = 32768;
-    localparam TRIGGER_BUDGET = 3;
+    localparam TRIGGER_BUDGET = 5;
 
     // Clock and reset
     reg clk = 1'b0;
@@ -42,19 +42,48 @@ module core_units_tb;
     wire [11:0]      readout_end;
     wire [11:0]      readout_bad;
 
+    // Port-end stages between the link-layer models and the core units, as in hub_core
+    wire [38:0]      core_rx_valid;
+    wire [38:0]      core_rx_ready;
+    wire [39*68-1:0] core_rx_data;
+    wire [12:0]      core_block_end;
+    wire [12:0]      core_block_bad;
+    wire [38:0]      core_tx_valid;
+    wire [38:0]      core_tx_ready;
+    wire [39*68-1:0] core_tx_data;
+    wire [12:0]      core_port_up;
+    wire [12:0]      core_port_restart;
+    wire [12:0]      core_port_lock;
+
     genvar g;
     generate
         for (g = 0; g < 13; g = g + 1) begin : route
+            xbar_port boundary (
+                .clk (clk), .rst_n (rst_n),
+                .link_rx_valid (rx_valid[3*g +: 3]), .link_rx_ready (rx_ready[3*g +: 3]),
+                .link_rx_data (rx_data[3*68*g +: 3*68]),
+                .link_rx_block_end (rx_block_end[3*g + 1]), .link_rx_block_bad (rx_block_bad[3*g + 1]),
+                .link_tx_valid (tx_valid[3*g +: 3]), .link_tx_ready (tx_ready[3*g +: 3]),
+                .link_tx_data (tx_data[3*68*g +: 3*68]),
+                .link_up (port_up[g]), .link_restart (port_restart[g]), .link_lock (port_up[g]),
+                .core_rx_valid (core_rx_valid[3*g +: 3]), .core_rx_ready (core_rx_ready[3*g +: 3]),
+                .core_rx_data (core_rx_data[3*68*g +: 3*68]),
+                .core_rx_block_end (core_block_end[g]), .core_rx_block_bad (core_block_bad[g]),
+                .core_tx_valid (core_tx_valid[3*g +: 3]), .core_tx_ready (core_tx_ready[3*g +: 3]),
+                .core_tx_data (core_tx_data[3*68*g +: 3*68]),
+                .port_up (core_port_up[g]), .port_restart (core_port_restart[g]), .port_lock (core_port_lock[g])
+            );
+
             if (g == 0) begin : uplink
-                assign rx_ready[2:0] = crossbar_rx_ready[2:0];
+                assign core_rx_ready[2:0] = crossbar_rx_ready[2:0];
             end else begin : downstream
-                assign rx_ready[3*g]     = crossbar_rx_ready[3*g];
-                assign rx_ready[3*g + 1] = builder_ready[g - 1];
-                assign rx_ready[3*g + 2] = crossbar_rx_ready[3*g + 2];
-                assign readout_valid[g - 1] = rx_valid[3*g + 1];
-                assign readout_data[68*(g - 1) +: 68] = rx_data[68*(3*g + 1) +: 68];
-                assign readout_end[g - 1] = rx_block_end[3*g + 1];
-                assign readout_bad[g - 1] = rx_block_bad[3*g + 1];
+                assign core_rx_ready[3*g]     = crossbar_rx_ready[3*g];
+                assign core_rx_ready[3*g + 1] = builder_ready[g - 1];
+                assign core_rx_ready[3*g + 2] = crossbar_rx_ready[3*g + 2];
+                assign readout_valid[g - 1] = core_rx_valid[3*g + 1];
+                assign readout_data[68*(g - 1) +: 68] = core_rx_data[68*(3*g + 1) +: 68];
+                assign readout_end[g - 1] = core_block_end[g];
+                assign readout_bad[g - 1] = core_block_bad[g];
             end
         end
     endgenerate
@@ -96,9 +125,9 @@ module core_units_tb;
 
     crossbar switch (
         .clk (clk), .rst_n (rst_n),
-        .core_rx_valid (rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (rx_data),
-        .core_tx_valid (tx_valid), .core_tx_ready (tx_ready), .core_tx_data (tx_data),
-        .port_up (port_up), .port_restart (port_restart),
+        .core_rx_valid (core_rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (core_rx_data),
+        .core_tx_valid (core_tx_valid), .core_tx_ready (core_tx_ready), .core_tx_data (core_tx_data),
+        .port_up (core_port_up), .port_restart (core_port_restart),
         .host_request_valid (host_valid), .host_request_ready (host_request_ready), .host_request_data (host_data),
         .host_reply_valid (host_reply_valid), .host_reply_ready (1'b1), .host_reply_data (host_reply_data),
         .local_request_valid (local_request_valid), .local_request_ready (local_request_ready),
@@ -123,7 +152,7 @@ module core_units_tb;
         .clk (clk), .rst_n (rst_n),
         .readout_valid (readout_valid), .readout_ready (builder_ready), .readout_data (readout_data),
         .readout_block_end (readout_end), .readout_block_bad (readout_bad),
-        .port_up (port_up), .port_restart (port_restart),
+        .port_up (core_port_up), .port_restart (core_port_restart),
         .readout_start (readout_start), .readout_number (readout_number), .readout_type (readout_type),
         .readout_ports (readout_ports), .readout_done (readout_done), .readout_missing (readout_missing),
         .readout_status (readout_status),
@@ -138,7 +167,7 @@ module core_units_tb;
         .request_valid (local_request_valid), .request_ready (local_request_ready),
         .request_data (local_request_data),
         .reply_valid (local_reply_valid), .reply_ready (local_reply_ready), .reply_data (local_reply_data),
-        .port_up (port_up), .port_lock (port_up),
+        .port_up (core_port_up), .port_lock (core_port_lock),
         .active_trigger (active_trigger), .active_readout (active_ports),
         .active_slow_control (active_slow_control), .slow_control_idle (slow_control_idle),
         .trigger_discard_increment (trigger_discard_increment), .trigger_timeout_event (trigger_timeout_event),
