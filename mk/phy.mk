@@ -3,6 +3,11 @@
 PHY_BUILD := $(BUILD)/phy
 PHY_RTL := rtl/core/lane_phy.v $(sort $(wildcard rtl/core/phy_*.v))
 PHY_TB := tb/unit/phy/tb_lane_phy.v tb/unit/phy/phy_line_model.v
+PHY_IO_TB := tb/unit/phy/tb_lane_phy_io.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v \
+    sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
+# Wire phase, drift in ps per us, microseconds of traffic and the wraps each run must show
+PHY_IO_RUNS := "+phase=700 +drift=-1 +run=300 +up=1" "+phase=2575 +drift=1.25 +run=900 +down=1" \
+    "+phase=0 +drift=1 +run=300"
 PHY_SEEDS ?= 7 11 23
 PHY_OOC_MHZ ?= 167
 PHY_OOC_SEED ?= 1
@@ -40,6 +45,19 @@ phy-smoke:
 	        { tail -30 $(PHY_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^phy-smoke:' $(PHY_BUILD)/smoke_$$seed.log | grep -v '^phy-smoke: drift [0-9]' || true; \
 	    grep -q '^PASS' $(PHY_BUILD)/smoke_$$seed.log || { grep 'FAIL' $(PHY_BUILD)/smoke_$$seed.log | head -20; exit 1; }; \
+	done
+	@echo "phy-smoke: building the bench through the ECP5 lane cells"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io \
+	    -Mdir $(PHY_BUILD)/io -o tb_lane_phy_io $(PHY_IO_TB) $(PHY_RTL) > $(PHY_BUILD)/io_build.log 2>&1 || \
+	    { tail -30 $(PHY_BUILD)/io_build.log; exit 1; }
+	@set -e; number=0; for run in $(PHY_IO_RUNS); do \
+	    number=$$((number + 1)); \
+	    echo "phy-smoke: lane cells $$run"; \
+	    timeout 120 $(PHY_BUILD)/io/tb_lane_phy_io $$run > $(PHY_BUILD)/io_$$number.log 2>&1 || \
+	        { tail -30 $(PHY_BUILD)/io_$$number.log; exit 1; }; \
+	    grep '^phy-io: locked' $(PHY_BUILD)/io_$$number.log; \
+	    grep '^phy-io: [0-9]* us' $(PHY_BUILD)/io_$$number.log | tail -1; \
+	    grep -q '^PASS' $(PHY_BUILD)/io_$$number.log || { grep 'FAIL' $(PHY_BUILD)/io_$$number.log | head -20; exit 1; }; \
 	done
 	@echo "phy-smoke: passed"
 
@@ -79,7 +97,10 @@ PHY_MUTANTS := \
     "phy_rx_align.v@({4{!align_keep}} | candidate_hit | @({4{!align_keep}} | @no realignment on a repeated comma" \
     "phy_lock.v@set_overdue <= rx_locked && (set_timer >= REALIGN_LIMIT);@set_overdue <= 1'b0;@no realignment when sets are overdue" \
     "phy_rx_align.v@{4{!emit_ahead && index_next == 4'd0}}@{4{!emit_ahead}}@slot index ignored for a comma in place" \
-    "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue"
+    "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue" \
+    "phy_lock.v@measure_aligned <= measure_passed;@measure_aligned <= 1'b0;@comma wait at every tap of the search" \
+    "phy_lock.v@step_request && !step_blocked && (delay_up == step_direction)@step_request && !step_blocked@direction turned with the step" \
+    "phy_rx_slot.v@(disparity_free && disparity_known)@(1'b0 && disparity_known)@running disparity kept after a probe"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants
@@ -113,6 +134,18 @@ phy-mutants:
 	            timeout 120 $$directory/bench/tb_lane_phy +seed=$$seed > $$directory/smoke_$$seed.log 2>&1 || true; \
 	            if ! grep -q '^PASS' $$directory/smoke_$$seed.log; then \
 	                caught="seed $$seed: $$(grep -m1 'FAIL' $$directory/smoke_$$seed.log | sed 's/^FAIL at cycle [0-9]*: //')"; \
+	                break; \
+	            fi; \
+	        done; \
+	    fi; \
+	    if [ -z "$$caught" ]; then \
+	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io \
+	            -Mdir $$directory/io -o tb_lane_phy_io $(PHY_IO_TB) $$directory/rtl/*.v > $$directory/io_build.log 2>&1 || \
+	            { tail -20 $$directory/io_build.log; exit 1; }; \
+	        for run in $(PHY_IO_RUNS); do \
+	            timeout 120 $$directory/io/tb_lane_phy_io $$run > $$directory/io.log 2>&1 || true; \
+	            if ! grep -q '^PASS' $$directory/io.log; then \
+	                caught="lane cells $$run: $$(grep -m1 'FAIL' $$directory/io.log | sed 's/^FAIL at cycle [0-9]*: //')"; \
 	                break; \
 	            fi; \
 	        done; \

@@ -1,7 +1,7 @@
 // Lane PHY
 
 module lane_phy #(
-    parameter integer DELAY_LATENCY = 3
+    parameter integer DELAY_LATENCY = 1
 ) (
     input  wire        clk,
     input  wire        rst_n,

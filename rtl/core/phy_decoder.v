@@ -6,6 +6,7 @@ module phy_decoder (
     output reg  [7:0] data,
     output wire       comma,
     output wire       error,
+    output wire       code_error,
     output wire       rd_out
 );
 
@@ -106,7 +107,8 @@ module phy_decoder (
     wire comma_positive = (code == 10'b1010000011);
     assign comma = comma_negative | comma_positive;
 
-    assign error = !comma && (!six_valid || !four_valid || six_disparity_bad || four_disparity_bad || run_bad);
+    assign code_error = !comma && (!six_valid || !four_valid || run_bad);
+    assign error = code_error || (!comma && (six_disparity_bad || four_disparity_bad));
     assign rd_out = comma ? comma_negative : rd_data;
 
 endmodule

@@ -1,11 +1,11 @@
 // Eye search, drift tracking and lock
 
 module phy_lock #(
-    parameter integer DELAY_LATENCY = 3,
+    parameter integer DELAY_LATENCY = 1,
     parameter integer LOCK_TIMEOUT = 750,
     parameter integer REALIGN_TIMEOUT = 440,
-    parameter integer MEASURE_SYMBOLS = 64,
-    parameter integer MEASURE_TIMEOUT = 600
+    parameter integer MEASURE_SYMBOLS = 12,
+    parameter integer MEASURE_TIMEOUT = 330
 ) (
     input  wire       clk,
     input  wire       rst_n,
@@ -60,6 +60,7 @@ module phy_lock #(
     localparam [9:0] REALIGN_LIMIT = REALIGN_TIMEOUT[9:0];
     localparam [9:0] MEASURE_LIMIT = MEASURE_TIMEOUT[9:0];
     localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
+    localparam [9:0] SETTLE_LAST = DELAY_LATENCY[9:0] + 10'd7;
 
     // Refuse a delay line slower than the probe timing allows
     generate
@@ -74,6 +75,7 @@ module phy_lock #(
     reg [9:0]  timer;
     reg [79:0] pass_ring;
     reg        measure_seen;
+    reg        measure_aligned;
     reg        measure_passed;
     reg [6:0]  measure_count;
     reg [7:0]  scan_count;
@@ -221,7 +223,7 @@ module phy_lock #(
             step_request = 1'b1;
             step_direction = sequence_up;
         end
-        if (state == S_RECORD && tap != 7'd127)
+        if (state == S_RECORD && tap != 7'd80)
             step_request = 1'b1;
     end
 
@@ -237,9 +239,11 @@ module phy_lock #(
 
     wire step_blocked = delay_step || (at_limit && (step_direction == tap[6])) || lock_lost ||
                         (walking && step_late);
-    wire step_now = step_request && !step_blocked;
+    wire step_now = step_request && !step_blocked && (delay_up == step_direction);
 
-    // Walk one step in three cycles, so that the late tap count and comparison are fresh at each step
+    // Walk one step in three cycles, so that the late tap count and comparison are fresh at each step. Turn
+    // the direction only while no step is high and step a cycle later, so that DIRECTION never changes at
+    // an edge of MOVE.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_step <= 1'b0;
@@ -248,7 +252,7 @@ module phy_lock #(
         end else begin
             step_late <= delay_step;
             delay_step <= step_now;
-            if (step_now)
+            if (step_request && !delay_step)
                 delay_up <= step_direction;
         end
     end
@@ -260,7 +264,8 @@ module phy_lock #(
     wire signed [8:0] probe_delta_low = probe_clean ? -9'sd1 : 9'sd1;
     wire probe_valid = probe_done && !probe_void && probe_ran && mode == MODE_PROBE;
 
-    // Rotate the pass ring, one bit per tap measured and twice round for the scan
+    // Rotate the pass ring, one bit per tap measured, then twice round for the scan. Tap 80 samples the
+    // point of tap 0 one bit later and is combined with it, so that a bit boundary between taps 79 and 80 is seen.
     always @(posedge clk) begin
         if (state == S_START)
             pass_ring <= {80{1'b1}};
@@ -277,6 +282,7 @@ module phy_lock #(
             tap_target <= 7'd0;
             timer <= 10'd0;
             measure_seen <= 1'b0;
+            measure_aligned <= 1'b0;
             measure_passed <= 1'b0;
             measure_count <= 7'd0;
             scan_count <= 8'd0;
@@ -340,21 +346,22 @@ module phy_lock #(
                     delay_reset <= 1'b1;
                     tap <= 7'd0;
                     timer <= 10'd0;
+                    measure_aligned <= 1'b0;
                     state <= S_SETTLE;
                 end
 
                 S_SETTLE: begin
                     timer <= timer + 10'd1;
-                    if (timer == 10'd8) begin
+                    if (timer == SETTLE_LAST) begin
                         timer <= 10'd0;
-                        measure_seen <= 1'b0;
+                        measure_seen <= measure_aligned;
                         measure_count <= 7'd0;
                         state <= S_MEASURE;
                     end
                 end
 
                 S_MEASURE: begin
-                    // Align on the first comma, then count clean symbols
+                    // Count clean symbols at once after a passing tap, else from the next comma
                     timer <= timer + 10'd1;
                     if (decoded_valid && !measure_seen && decoded_comma)
                         measure_seen <= 1'b1;
@@ -367,10 +374,11 @@ module phy_lock #(
                 end
 
                 S_RECORD: begin
-                    // Record the tap and step to the next
+                    // Record the tap and step to the next, keeping the symbol boundary of a passing tap
                     timer <= 10'd0;
-                    if (tap == 7'd127) begin
-                        scan_count <= 8'd48;
+                    measure_aligned <= measure_passed;
+                    if (tap == 7'd80) begin
+                        scan_count <= 8'd1;
                         run_length <= 8'd0;
                         best_length <= 8'd0;
                         state <= S_SCAN;
@@ -393,7 +401,7 @@ module phy_lock #(
                         end
                     end else
                         run_length <= 8'd0;
-                    if (scan_count == 8'd207) begin
+                    if (scan_count == 8'd160) begin
                         edge_low <= $signed({1'b0, best_start});
                         edge_high <= $signed({1'b0, best_end});
                         edge_hold <= 2'd3;
@@ -498,9 +506,10 @@ module phy_lock #(
                         high_delta <= -9'sd80;
                     end
 
-                    // Step every second cycle, turning back half way through a probe
+                    // Step every second cycle, turning back half way through a probe, and ask again at once
+                    // for a step held back by a turn
                     if (steps_left != 7'd0) begin
-                        step_phase <= !step_phase;
+                        step_phase <= !step_phase && step_now;
                         if (step_now) begin
                             steps_left <= steps_left - 7'd1;
                             if (mode == MODE_PROBE && steps_left == 7'd4)

@@ -17,7 +17,7 @@ module phy_rx_align (
     localparam [9:0] COMMA_NEGATIVE = 10'b0101111100;
     localparam [9:0] COMMA_POSITIVE = 10'b1010000011;
 
-    reg [19:0] window;
+    reg [19:6] window;
     reg [19:6] window_late;
 
     // Hold the count of unread bits one-hot, bit i for i bits, to keep the symbol select shallow. The count
@@ -39,19 +39,29 @@ module phy_rx_align (
     // Shift in the word, oldest bit lowest
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            window <= 20'd0;
+            window <= 14'd0;
         else
-            window <= {rx_bits, window[19:4]};
+            window <= {rx_bits, window[19:10]};
     end
 
-    // Find a comma that ends in the newest word, at most one per word
-    reg [13:10] comma_now;
-    integer     position;
+    // Find a comma that ends in the newest word, at most one per word. The search runs on the word on its
+    // way into the window and is registered beside it, to keep the compare off the path into the alignment.
+    wire [19:7] window_next = {rx_bits, window[19:11]};
+    reg  [13:10] comma_search;
+    reg  [13:10] comma_now;
+    integer      position;
     always @(*) begin
-        comma_now = 4'd0;
+        comma_search = 4'd0;
         for (position = 7; position <= 10; position = position + 1)
-            if (window[position +: 10] == COMMA_NEGATIVE || window[position +: 10] == COMMA_POSITIVE)
-                comma_now = 4'd0 | (4'd1 << (10 - position));
+            if (window_next[position +: 10] == COMMA_NEGATIVE || window_next[position +: 10] == COMMA_POSITIVE)
+                comma_search = 4'd0 | (4'd1 << (10 - position));
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            comma_now <= 4'd0;
+        else
+            comma_now <= comma_search;
     end
 
     always @(posedge clk or negedge rst_n) begin

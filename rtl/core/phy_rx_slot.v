@@ -28,11 +28,19 @@ module phy_rx_slot (
 
     localparam [7:0] SET_IDLE = 8'h3C;
 
-    // Decode with the running disparity
+    // Decode with the running disparity. After a probed slot the disparity is not checked until a symbol
+    // with an unbalanced sub-block has set it again, because the probe may have left it wrong.
     reg        disparity;
+    reg        disparity_free;
+    wire [2:0] six_ones = {2'd0, symbol[0]} + {2'd0, symbol[1]} + {2'd0, symbol[2]} + {2'd0, symbol[3]} +
+                          {2'd0, symbol[4]} + {2'd0, symbol[5]};
+    wire [2:0] four_ones = {2'd0, symbol[6]} + {2'd0, symbol[7]} + {2'd0, symbol[8]} + {2'd0, symbol[9]};
+    wire       disparity_known = (six_ones != 3'd3) || (four_ones != 3'd2);
+    wire       probe_closing;
     wire [7:0] byte_now;
     wire       comma_now;
     wire       error_now;
+    wire       code_error_now;
     wire       disparity_next;
 
     phy_decoder decoder (
@@ -41,6 +49,7 @@ module phy_rx_slot (
         .data(byte_now),
         .comma(comma_now),
         .error(error_now),
+        .code_error(code_error_now),
         .rd_out(disparity_next)
     );
 
@@ -49,6 +58,7 @@ module phy_rx_slot (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             disparity <= 1'b0;
+            disparity_free <= 1'b0;
             decoded_valid <= 1'b0;
             decoded_error <= 1'b0;
             decoded_comma <= 1'b0;
@@ -56,8 +66,12 @@ module phy_rx_slot (
         end else begin
             if (symbol_valid)
                 disparity <= disparity_next;
+            if (symbol_valid && (disparity_known || comma_now))
+                disparity_free <= 1'b0;
+            else if (probe_closing)
+                disparity_free <= 1'b1;
             decoded_valid <= symbol_valid;
-            decoded_error <= symbol_valid && error_now;
+            decoded_error <= symbol_valid && (disparity_free ? code_error_now : error_now);
             decoded_comma <= symbol_valid && comma_now;
             realign_late <= symbol_realign;
         end
@@ -96,6 +110,7 @@ module phy_rx_slot (
     // realigned to. Any other comma is a code error in the slot it falls in.
     wire comma_start = decoded_comma && (!locked || !in_slot || index == 4'd0 || realign_late);
     wire symbol_error = decoded_error || (decoded_comma && !comma_start);
+    assign probe_closing = decoded_valid && !comma_start && in_slot && index == 4'd10 && slot_is_set && slot_probed;
 
     wire copy_symbol = slot_is_set && (index >= 4'd6);
     wire copy_match = (byte_late == ~data[39:32]);

@@ -545,7 +545,7 @@ module tb_lane_phy;
         repeat (5) @(posedge clk);
         rst_n = 1'b1;
         traffic_percent = 0;
-        wait_lock(200000);
+        wait_lock(7500);
 
         // Pass packets and sets with exact content
         $display("phy-smoke: traffic");
@@ -670,7 +670,7 @@ module tb_lane_phy;
         // Move the eye to tap 93 while the line is dead, so that the drift below soon wraps
         line_ab.phase_ps = 675.0;
         line_ab.mode = 0;
-        wait_lock(200000);
+        wait_lock(7500);
         if (b_tap < 88)
             fail("relock away from tap 93");
 
@@ -743,7 +743,7 @@ module tb_lane_phy;
             fail("lock not lost between 6 us and 6 us plus ten cycles");
         line_ab.mode = 0;
         traffic_percent = 0;
-        wait_lock(200000);
+        wait_lock(7500);
 
         $display("phy-smoke: noise");
         line_ab.mode = 2;
@@ -755,7 +755,7 @@ module tb_lane_phy;
         // Lock again while the far end sends at full load, then check the traffic
         traffic_percent = 100;
         line_ab.mode = 0;
-        wait_lock(200000);
+        wait_lock(7500);
         start_checking;
         run_slots(200);
         traffic_percent = 0;
