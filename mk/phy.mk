@@ -35,6 +35,9 @@ phy-smoke:
 	@$(VVP) -n $(PHY_BUILD)/reset > $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
 	@grep -q '^PASS' $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
 	@grep '^PASS' $(PHY_BUILD)/reset.log
+	@$(VVP) -n $(PHY_BUILD)/reset +plant > $(PHY_BUILD)/reset_plant.log 2>&1 || true
+	@grep -q '^FAILED' $(PHY_BUILD)/reset_plant.log || { echo "phy-smoke: unknown set data after lock not seen"; exit 1; }
+	@echo "phy-smoke: unknown set data after lock was seen at tx_bits"
 	@echo "phy-smoke: building the bench with Verilator"
 	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
 	    -Mdir $(PHY_BUILD)/bench -o tb_lane_phy $(PHY_TB) $(PHY_RTL) > $(PHY_BUILD)/bench_build.log 2>&1 || \

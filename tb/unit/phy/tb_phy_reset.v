@@ -10,6 +10,7 @@ module tb_phy_reset;
     reg         tx_pkt_valid = 1'b0;
     reg  [79:0] tx_pkt = 80'd0;
     reg         tx_os_urgent = 1'b0;
+    reg  [31:0] os_data = 32'd0;
     wire [3:0]  tx_bits;
     wire        delay_step, delay_up, delay_reset;
     wire        tx_pkt_take, tx_os_take, rx_pkt_valid, rx_os_valid, rx_error, rx_locked;
@@ -24,34 +25,76 @@ module tb_phy_reset;
         .clk(clk), .rst_n(rst_n), .rx_bits(rx_bits), .tx_bits(tx_bits),
         .delay_step(delay_step), .delay_up(delay_up), .delay_reset(delay_reset), .delay_limit(1'b0),
         .tx_pkt_valid(tx_pkt_valid), .tx_pkt(tx_pkt), .tx_pkt_take(tx_pkt_take),
-        .tx_os_type(8'h3C), .tx_os_data(32'h0), .tx_os_urgent(tx_os_urgent), .tx_os_take(tx_os_take),
+        .tx_os_type(8'h3C), .tx_os_data(os_data), .tx_os_urgent(tx_os_urgent), .tx_os_take(tx_os_take),
         .rx_pkt_valid(rx_pkt_valid), .rx_pkt(rx_pkt), .rx_os_valid(rx_os_valid), .rx_os_type(rx_os_type),
         .rx_os_data(rx_os_data), .rx_error(rx_error), .rx_locked(rx_locked), .rx_tap(rx_tap));
 
     wire [23:0] controls = {tx_bits, delay_step, delay_up, delay_reset, tx_pkt_take, tx_os_take, rx_pkt_valid,
                             rx_os_valid, rx_error, rx_locked, rx_tap, 3'd0};
 
-    integer cycle, unknown = 0, seed = 3;
+    integer cycle, unknown = 0, seed = 3, lock_cycle = -1;
+    reg     loopback = 1'b0;
+    reg     plant = 1'b0;
 
-    // Hold reset for a few cycles from power-up, then run on random input and a random offer
+    // Check every control output at each falling edge
+    task check_controls(input [8*24-1:0] phase);
+        begin
+            if (^controls === 1'bx) begin
+                if (unknown < 5)
+                    $display("phy-reset: unknown control output %b at cycle %0d %0s", controls, cycle, phase);
+                unknown = unknown + 1;
+            end
+        end
+    endtask
+
+    // Offer a packet or nothing, with the packet bits unknown while no packet is offered
+    task offer;
+        begin
+            tx_pkt_valid = $random(seed);
+            tx_pkt = tx_pkt_valid ? {$random(seed), $random(seed), $random(seed)} : 80'bx;
+            tx_os_urgent = ($random(seed) & 7) == 0;
+        end
+    endtask
+
+    // Loop the transmit words back to the receiver once asked
+    always @(posedge clk)
+        if (loopback)
+            rx_bits <= tx_bits;
+
     initial begin
+        plant = $test$plusargs("plant");
         #1 rst_n = 1'b0;
         repeat (3) @(posedge clk);
         #1 rst_n = 1'b1;
+
+        // Run on random input after reset
         for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
             @(negedge clk);
-            if (^controls === 1'bx) begin
-                if (unknown < 5)
-                    $display("phy-reset: unknown control output %b at cycle %0d after reset", controls, cycle);
-                unknown = unknown + 1;
-            end
+            check_controls("after reset");
             rx_bits = $random(seed);
-            tx_pkt_valid = $random(seed);
-            tx_pkt = {$random(seed), $random(seed), $random(seed)};
-            tx_os_urgent = ($random(seed) & 7) == 0;
+            offer;
         end
-        if (unknown == 0)
-            $display("PASS lane_phy four-state reset check, 3000 cycles");
+
+        // Lock on its own transmit words, then keep checking
+        loopback = 1'b1;
+        for (cycle = 3000; cycle < 20000 && (lock_cycle < 0 || cycle < lock_cycle + 3000); cycle = cycle + 1) begin
+            @(negedge clk);
+            check_controls(rx_locked ? "after lock" : "while searching");
+            if (rx_locked && lock_cycle < 0)
+                lock_cycle = cycle;
+            offer;
+            if (plant && lock_cycle >= 0 && cycle == lock_cycle + 1000)
+                os_data = 32'bx;
+            else if (tx_os_take)
+                os_data = os_data + 32'd1;
+        end
+        if (lock_cycle < 0)
+            $display("phy-reset: no lock on the looped-back line");
+        else
+            $display("phy-reset: locked on the looped-back line at cycle %0d", lock_cycle);
+
+        if (unknown == 0 && lock_cycle >= 0)
+            $display("PASS lane_phy four-state reset check, %0d cycles, locked at cycle %0d", cycle, lock_cycle);
         else
             $display("FAILED lane_phy four-state reset check: %0d cycles with unknown controls", unknown);
         $finish;
