@@ -163,7 +163,15 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Smoke testbench
 ---------------
 
-``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, drop an ordered set or lose the lane. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through clean traffic, 2% of slots damaged, 20 us of lane loss in one direction, and a restart of one end.
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
+
+- clean traffic,
+- 2% of slots damaged,
+- 2% of packets lost without a discarded slot, so the next packet of the channel leaves a gap,
+- end B's core stops taking slow-control packets for 100 us while end A pauses its readout stream, so B's slow-control receive queue fills and refuses packets,
+- 20 us of lane loss in one direction,
+- a restart of end B with the lanes idle,
+- a restart of end B in mid-traffic.
 
 .. table:: Smoke testbench checks
 
@@ -171,17 +179,26 @@ Smoke testbench
    Check                                                           Seen to fail on
    ==============================================================  ==========================================
    every packet arrives once and in order on each channel, and     a direct path that sends the readout
-   every stream drains after each phase                            queue's packet as a trigger
+   every stream drains after each phase. After the restart in      queue's packet as a trigger, and a
+   mid-traffic, each stream may skip forward once.                 receiver that takes a packet one ahead
    block end on every TRM and after 128 packets, no bad block      block end left off the last packet
    the first packet of each channel after an RSM lies between its  an RTR that does not rewind the next
    replay point and the highest acknowledgment since               packet to send
-   no RTR on a clean lane                                          not tried
+   no RTR on a clean lane                                          a buffer read used after its pointer moved
    a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
    offered within two lane cycles
-   one restart reported after the restart, none after lane loss    not tried
+   one restart reported after each restart of end B, none after    not tried
+   lane loss
+   each pending flag equals the compare of its pointers            a pending flag not cleared by an
+                                                                   acknowledgment of every stored packet
+   a buffer read marked current names the next packet to send      a read mark that ignores a pointer move
+                                                                   between the read and the offer
+   the registered flush flag agrees with its count                 a flush flag that falls a cycle early
+   a registered queue room flag is never set for a queue that is   not tried
+   not ready
+   end B's slow-control queue fills and refuses at least one       a hold with the readout stream running,
+   packet, and packets are lost unseen in both directions          which starves the slow-control channel
    ==============================================================  ==========================================
-
-A receiver that takes a packet one ahead of sequence was not caught, because in the stand-in every lost packet shows as a discarded slot and the receiver drops until the replay, so no packet ever arrives ahead.
 
 What the models check and leave out
 -----------------------------------
@@ -232,7 +249,7 @@ What the models leave out:
 - session numbers that repeat, which is why every end must use a new session number after each restart;
 - more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
 - the progress property with lane loss or a restart, which the safety configurations do not check;
-- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side;
+- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue);
 - the EOB checksum, which the smoke testbench covers only for good blocks.
 
 Writing the models fixed these rules, and the RTL follows them:

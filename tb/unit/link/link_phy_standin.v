@@ -7,6 +7,7 @@ module link_phy_standin #(
     input  wire        rst_n,
     input  wire [31:0] seed,
     input  wire [9:0]  error_per_1024,
+    input  wire [9:0]  loss_per_1024,
     input  wire        lane_down,
     input  wire        ack_os_valid,
     input  wire [7:0]  ack_os_type,
@@ -31,6 +32,7 @@ module link_phy_standin #(
 
     integer    random_state;
     integer    rtr_count;
+    integer    lost_count;
     integer    order_errors;
     reg [2:0]  replay_check;
     reg [23:0] replay_point;
@@ -56,6 +58,7 @@ module link_phy_standin #(
     initial begin
         random_state = 0;
         rtr_count = 0;
+        lost_count = 0;
         order_errors = 0;
         replay_check = 3'b000;
         replay_point = 24'd0;
@@ -132,6 +135,9 @@ module link_phy_standin #(
                     if (((random_state >>> 8) & 32'h3ff) < error_per_1024) begin
                         if (flight_packet)
                             rx_error <= 1'b1;
+                    end else if (flight_packet && ((random_state >>> 18) & 32'h3ff) < loss_per_1024) begin
+                        // lose the packet without a discarded slot, so the next one leaves a gap
+                        lost_count = lost_count + 1;
                     end else if (flight_packet) begin
                         rx_pkt_valid <= 1'b1;
                         rx_pkt <= flight_pkt;

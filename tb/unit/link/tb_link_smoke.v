@@ -14,6 +14,8 @@ module tb_link_smoke;
     reg        core_rst_n = 1'b0;
     reg [31:0] seed = 1;
     reg [9:0]  error_rate = 10'd0;
+    reg [9:0]  loss_rate = 10'd0;
+    reg        hold_slow_control = 1'b0;
     reg        down_ab = 1'b0;
     reg        down_ba = 1'b0;
     reg        generate_on = 1'b0;
@@ -47,7 +49,7 @@ module tb_link_smoke;
     wire         port_restart [0:1];
 
     link_phy_standin lane_ab (
-        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate),
+        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
         .lane_down (down_ab | ~lane_rst_n_a),
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
@@ -59,7 +61,7 @@ module tb_link_smoke;
     );
 
     link_phy_standin lane_ba (
-        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate),
+        .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
         .lane_down (down_ba | ~lane_rst_n_b),
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
@@ -107,6 +109,10 @@ module tb_link_smoke;
     integer left_in_transfer [0:5];
     integer since_block_end [0:1];
     integer restarts [0:1];
+    reg     restart_phase = 1'b0;
+    reg     resync [0:5];
+    integer skipped = 0;
+    integer stream;
     integer random_state;
     integer side;
     integer chan;
@@ -130,6 +136,8 @@ module tb_link_smoke;
         since_block_end[1] = 0;
         restarts[0] = 0;
         restarts[1] = 0;
+        for (index = 0; index < 6; index = index + 1)
+            resync[index] = 1'b0;
         tx_valid[0] = 3'b000;
         tx_valid[1] = 3'b000;
         tx_data[0] = 204'd0;
@@ -174,6 +182,7 @@ module tb_link_smoke;
                     valid_next[chan] = 1'b0;
                 end
                 if (!valid_next[chan] && (generate_on || left_in_transfer[index] != 0) &&
+                    !(hold_slow_control && index == 1) &&
                     next_random(0) % (chan == 0 ? 40 : 4) == 0) begin
                     valid_next[chan] = 1'b1;
                     data_next[chan*68 +: 68] = {next_type(index, chan), side[3:0], 28'd0, sent[index]};
@@ -181,7 +190,8 @@ module tb_link_smoke;
             end
             tx_valid[side] <= valid_next;
             tx_data[side] <= data_next;
-            rx_ready[side] <= (next_random(0) % 8 != 0) ? 3'b111 : 3'b000;
+            rx_ready[side] <= ((next_random(0) % 8 != 0) ? 3'b111 : 3'b000) &
+                              ((hold_slow_control && side == 1) ? 3'b011 : 3'b111);
         end
     end
 
@@ -193,7 +203,12 @@ module tb_link_smoke;
             for (chan = 0; chan < 3; chan = chan + 1) begin
                 index = (1 - side) * 3 + chan;
                 if (rx_valid[side][chan] && rx_ready[side][chan]) begin
-                    if (rx_data[side][chan*68 +: 32] != received[index] ||
+                    // Allow one forward gap on each stream after a restart under traffic,
+                    // which loses the packets in flight. A repeated or older packet always fails.
+                    if (resync[index] && rx_data[side][chan*68 +: 32] >= received[index] &&
+                        rx_data[side][chan*68 + 60 +: 4] == 1 - side) begin
+                        skipped = skipped + rx_data[side][chan*68 +: 32] - received[index];
+                    end else if (rx_data[side][chan*68 +: 32] != received[index] ||
                         rx_data[side][chan*68 + 60 +: 4] != 1 - side) begin
                         $display("FAIL side %0d channel %0d: packet %0d from %0d, expected %0d at %0t",
                                  side, chan, rx_data[side][chan*68 +: 32], rx_data[side][chan*68 + 60 +: 4],
@@ -201,6 +216,7 @@ module tb_link_smoke;
                         failures = failures + 1;
                     end
                     received[index] = rx_data[side][chan*68 +: 32] + 1;
+                    resync[index] = 1'b0;
                     if (chan == 1) begin
                         since_block_end[side] = since_block_end[side] + 1;
                         if (rx_block_bad[side]) begin
@@ -244,6 +260,54 @@ module tb_link_smoke;
             !end_a.transmit.rsm_pending && !end_a.transmit.rewind_event)
             trigger_wait = 0;
     end
+
+    // Check the registered pending flags and read marks of both ends against
+    // the pointers they stand for.
+    integer flag_chan;
+    always @(posedge lane_clk) begin
+        for (flag_chan = 0; flag_chan < 3; flag_chan = flag_chan + 1) begin
+            if (end_a.transmit.pending[flag_chan] != (end_a.transmit.next[flag_chan] != end_a.transmit.write[flag_chan]) ||
+                end_b.transmit.pending[flag_chan] != (end_b.transmit.next[flag_chan] != end_b.transmit.write[flag_chan])) begin
+                $display("FAIL pending flag of channel %0d disagrees with the pointers at %0t", flag_chan, $time);
+                failures = failures + 1;
+            end
+        end
+        if ((end_a.transmit.read_valid && end_a.transmit.read_match &&
+             end_a.transmit.read_seq != end_a.transmit.next[end_a.transmit.read_chan]) ||
+            (end_b.transmit.read_valid && end_b.transmit.read_match &&
+             end_b.transmit.read_seq != end_b.transmit.next[end_b.transmit.read_chan])) begin
+            $display("FAIL buffer read marked current for a moved pointer at %0t", $time);
+            failures = failures + 1;
+        end
+        if ((end_a.receive.arrive && end_a.receive.room[end_a.receive.chan] &&
+             !end_a.receive.queue_ready[end_a.receive.chan]) ||
+            (end_b.receive.arrive && end_b.receive.room[end_b.receive.chan] &&
+             !end_b.receive.queue_ready[end_b.receive.chan])) begin
+            $display("FAIL registered queue room set for a queue that is not ready at %0t", $time);
+            failures = failures + 1;
+        end
+        if (end_a.flushing != (end_a.flush_count != 3'd0) || end_b.flushing != (end_b.flush_count != 3'd0)) begin
+            $display("FAIL flush flag disagrees with its count at %0t", $time);
+            failures = failures + 1;
+        end
+    end
+
+    // Start the block count of end A's readout stream again once its queues
+    // have been flushed for a new session.
+    always @(negedge end_a.flushing) begin
+        since_block_end[0] = 0;
+        if (restart_phase)
+            for (stream = 3; stream < 6; stream = stream + 1)
+                resync[stream] = 1'b1;
+    end
+
+    // count packets refused at end B's full slow-control queue
+    integer refused_count = 0;
+    integer refused_before = 0;
+    always @(posedge lane_clk)
+        if (end_b.receive.arrive && end_b.receive.in_sequence && end_b.receive.chan == 2'd2 &&
+            end_b.receive.data_type && !end_b.receive.accept)
+            refused_count = refused_count + 1;
 
     // wait until both ends report the link up
     task wait_up;
@@ -327,6 +391,42 @@ module tb_link_smoke;
         drain(100000);
         error_rate = 10'd0;
 
+        // packets lost without a discarded slot
+        $display("link-smoke: traffic with 2%% of packets lost unseen");
+        loss_rate = 10'd20;
+        generate_on = 1'b1;
+        #300000;
+        generate_on = 1'b0;
+        drain(100000);
+        loss_rate = 10'd0;
+        $display("link-smoke: %0d and %0d packets lost unseen", lane_ab.lost_count, lane_ba.lost_count);
+        if (lane_ab.lost_count == 0 || lane_ba.lost_count == 0) begin
+            $display("FAIL no packet was lost unseen");
+            failures = failures + 1;
+        end
+
+        // Pause end A's readout stream meanwhile, so slow-control packets get
+        // the lane at full load.
+        $display("link-smoke: end B stops taking slow-control packets for 100 us");
+        generate_on = 1'b1;
+        hold_slow_control = 1'b1;
+        #80000;
+        if (end_b.core_rx_valid[2] !== 1'b1 || end_b.channel[2].plain.receive_queue.wr_ready !== 1'b0) begin
+            $display("FAIL end B's slow-control receive queue did not fill");
+            failures = failures + 1;
+        end
+        refused_before = refused_count;
+        #20000;
+        hold_slow_control = 1'b0;
+        #50000;
+        generate_on = 1'b0;
+        drain(100000);
+        $display("link-smoke: %0d slow-control packets refused at a full queue", refused_count);
+        if (refused_count == 0) begin
+            $display("FAIL no packet was refused at a full queue");
+            failures = failures + 1;
+        end
+
         // lane loss with the session kept
         $display("link-smoke: lane A to B lost for 20 us in mid-traffic");
         generate_on = 1'b1;
@@ -356,6 +456,27 @@ module tb_link_smoke;
         #100000;
         generate_on = 1'b0;
         drain(100000);
+
+        // restart of end B under traffic
+        $display("link-smoke: end B restarts in mid-traffic");
+        generate_on = 1'b1;
+        #30000;
+        restart_phase = 1'b1;
+        lane_rst_n_b = 1'b0;
+        #1000 lane_rst_n_b = 1'b1;
+        since_block_end[1] = 0;
+        for (index = 0; index < 3; index = index + 1)
+            resync[index] = 1'b1;
+        wait_up(40000);
+        restart_phase = 1'b0;
+        #60000;
+        generate_on = 1'b0;
+        drain(100000);
+        $display("link-smoke: %0d packets lost with the restart", skipped);
+        if (restarts[0] != 2) begin
+            $display("FAIL end A reported %0d restarts, expected 2", restarts[0]);
+            failures = failures + 1;
+        end
 
         failures = failures + lane_ab.order_errors + lane_ba.order_errors;
         $display("link-smoke: %0d and %0d retransmit requests, %0d triggers timed on the direct path",
