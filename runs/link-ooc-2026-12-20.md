@@ -52,7 +52,7 @@ The committed RTL above missed the lane target on every seed. Its worst path ran
 
 The pending flag of each channel is now a register updated with the pointers. Its next value compares the rewind point, the oldest pointer or the acknowledgment with the write pointer and its successor, which are all registers, and the take and the store only select among the results. The sequence compare at the buffer read is replaced by a mark that travels with the read and is cleared when a take, an acknowledgment or a rewind moves that channel's next pointer. Whether an acknowledgment moves it is tested a cycle early from the sign of the difference, because both lie inside a window of 32. These two changes alter the read rule of the transmit pipeline, so `model/link_pipeline.m` was changed to match and `make model` was run again (see `runs/model-2026-12-20.md`). The trigger's direct path is unchanged, so a trigger is still offered within two lane cycles of leaving its queue.
 
-Each run below used one netlist placed with seeds 1 and 2 side by side, and seed 3 where given.
+Each run below used one netlist placed with seeds 1 and 2 side by side, and seed 3 where given, each as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/link-sn` so the runs do not share a build directory.
 
 | Change | Lane Fmax, seeds 1, 2 (3) | Worst path after the change |
 |---|---|---|
