@@ -5,9 +5,12 @@ PHY_RTL := rtl/core/lane_phy.v $(sort $(wildcard rtl/core/phy_*.v))
 PHY_TB := tb/unit/phy/tb_lane_phy.v tb/unit/phy/phy_line_model.v
 PHY_IO_TB := tb/unit/phy/tb_lane_phy_io.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v \
     sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
-# Wire phase, drift in ps per us, microseconds of traffic and the wraps each run must show
+# Wire phase, drift in ps per us, microseconds of traffic, the wraps each run must show, and sets only
+# during the eye search, where a comma can fall between a step and the count
 PHY_IO_RUNS := "+phase=700 +drift=-1 +run=300 +up=1" "+phase=2575 +drift=1.25 +run=900 +down=1" \
-    "+phase=0 +drift=1 +run=300"
+    "+phase=0 +drift=1 +run=300" "+phase=75 +drift=1 +run=100 +idle_search" \
+    "+phase=350 +drift=-1 +run=100 +idle_search" "+phase=900 +drift=1 +run=100 +idle_search" \
+    "+phase=1725 +drift=-1 +run=100 +idle_search"
 PHY_SEEDS ?= 7 11 23
 PHY_OOC_MHZ ?= 167
 PHY_OOC_SEED ?= 1
@@ -103,7 +106,8 @@ PHY_MUTANTS := \
     "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue" \
     "phy_lock.v@measure_aligned <= measure_passed;@measure_aligned <= 1'b0;@comma wait at every tap of the search" \
     "phy_lock.v@step_request && !step_blocked && (delay_up == step_direction)@step_request && !step_blocked@direction turned with the step" \
-    "phy_rx_slot.v@(disparity_free && disparity_known)@(1'b0 && disparity_known)@running disparity kept after a probe"
+    "phy_rx_slot.v@(disparity_free ? code_error_now : error_now)@error_now@running disparity kept after a probe" \
+    "phy_lock.v@if (measure_aligned && decoded_valid && comma_misplaced) begin@if (1'b0) begin@comma while a tap settles ignored"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants

@@ -351,8 +351,14 @@ module phy_lock #(
                 end
 
                 S_SETTLE: begin
+                    // Fail a tap at once when a comma moves the known boundary while it settles, because the
+                    // gearbox has then realigned and the count alone would pass a step across a bit boundary
                     timer <= timer + 10'd1;
-                    if (timer == SETTLE_LAST) begin
+                    if (measure_aligned && decoded_valid && comma_misplaced) begin
+                        timer <= 10'd0;
+                        measure_passed <= 1'b0;
+                        state <= S_RECORD;
+                    end else if (timer == SETTLE_LAST) begin
                         timer <= 10'd0;
                         measure_seen <= measure_aligned;
                         measure_count <= 7'd0;

@@ -41,7 +41,7 @@ module tb_lane_phy_io;
     wire [3:0]  a_tx_bits, b_rx_bits, b_tx_bits;
     wire        b_step, b_up, b_reset, b_limit;
     wire        a_step, a_up, a_reset;
-    reg  [79:0] a_pkt = 80'd0;
+    reg  [79:0] a_pkt = {4'd0, 4'd1, 8'd0, 32'd0, 32'h3F0011FF};
     wire        a_pkt_take, a_os_take;
     reg  [31:0] a_os_data = 32'd0;
     wire        b_rx_pkt_valid, b_rx_os_valid, b_rx_error, b_locked;
@@ -59,7 +59,7 @@ module tb_lane_phy_io;
     lane_phy #(.DELAY_LATENCY(DELAY_LATENCY)) phy_a (
         .clk(clk), .rst_n(rst_n), .rx_bits(4'd0), .tx_bits(a_tx_bits),
         .delay_step(a_step), .delay_up(a_up), .delay_reset(a_reset), .delay_limit(1'b0),
-        .tx_pkt_valid(1'b1), .tx_pkt(a_pkt), .tx_pkt_take(a_pkt_take),
+        .tx_pkt_valid(a_offer), .tx_pkt(a_pkt), .tx_pkt_take(a_pkt_take),
         .tx_os_type(SET_IDLE), .tx_os_data(a_os_data), .tx_os_urgent(1'b0), .tx_os_take(a_os_take),
         .rx_pkt_valid(a_rx_pkt_valid), .rx_pkt(a_rx_pkt), .rx_os_valid(a_rx_os_valid),
         .rx_os_type(a_rx_os_type), .rx_os_data(a_rx_os_data), .rx_error(a_rx_error),
@@ -115,8 +115,11 @@ module tb_lane_phy_io;
         .D(delayed), .SCLK(clk), .ECLK(eclk), .RST(1'b0), .ALIGNWD(1'b0),
         .Q0(b_rx_bits[0]), .Q1(b_rx_bits[1]), .Q2(b_rx_bits[2]), .Q3(b_rx_bits[3]));
 
-    // Offer packets back to back with a serial number, every tenth a trigger
+    // Offer packets back to back with a serial number, every tenth a trigger. Send sets only until the
+    // first lock when asked, so that commas come every slot during the eye search.
     reg [31:0] serial = 32'd0;
+    reg        idle_search = 1'b0;
+    reg        a_offer = 1'b1;
     always @(posedge clk) begin
         if (a_pkt_take) begin
             serial <= serial + 32'd1;
@@ -182,6 +185,8 @@ module tb_lane_phy_io;
             drift_ps_per_us = 0.0;
         if (!$value$plusargs("run=%d", run_us))
             run_us = 400;
+        idle_search = $test$plusargs("idle_search");
+        a_offer = !idle_search;
         if (!$value$plusargs("lock=%d", limit_us))
             limit_us = 60;
         if (!$value$plusargs("up=%d", up_least))
@@ -189,11 +194,12 @@ module tb_lane_phy_io;
         if (!$value$plusargs("down=%d", down_least))
             down_least = 0;
         wire_ps = 10000.0 + phase_ps;
-        $display("phy-io: wire phase %0.0f ps, drift %0.2f ps/us, %0d us of traffic", phase_ps, drift_ps_per_us,
-                 run_us);
+        $display("phy-io: wire phase %0.0f ps, drift %0.2f ps/us, %0d us of traffic, %0s during the search", phase_ps,
+                 drift_ps_per_us, run_us, idle_search ? "sets only" : "full load");
         @(posedge rst_n);
         @(posedge clk);
         wait_lock(limit_us);
+        a_offer = 1'b1;
 
         // Run at full load with drift and no planted error
         checking = 1'b1;
