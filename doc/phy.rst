@@ -33,12 +33,16 @@ The figures below describe the ECP5 DELAYF fine delay as this design assumes it.
    step                                         25 ps           assumed, DELAYF fine delay
    bit period at 500 Mb/s                       80 taps         follows from the step
    shortest spacing of two ``delay_step``       2 cycles        assumed DELAYF MOVE rule
-   ``delay_step`` or ``delay_reset`` to the     3 cycles        assumed, wrapper parameter
-   first ``rx_bits`` word at the new delay                      ``DELAY_LATENCY``
+   ``delay_up`` (DIRECTION) set up before the   1 cycle         design rule, no DELAYF figure used
+   rise of ``delay_step`` (MOVE)
+   ``delay_step`` or ``delay_reset`` to the     1 cycle         ECP5 wrapper with the models in
+   first ``rx_bits`` word at the new delay                      ``sim/ecp5``, ``DELAY_LATENCY``
    ``delay_reset`` (LOADN) effect               tap 0 at once   assumed
    ===========================================  ==============  ===================================
 
-``DELAY_LATENCY`` counts from the cycle in which ``delay_step`` is high to the first cycle in which ``rx_bits`` carries a word sampled at the new delay. It sets the probe timing to the exact cycle, so you must give the value of the wrapper in use. Values from 0 to 3 are supported, and elaboration fails for any other value.
+``DELAY_LATENCY`` counts from the cycle in which ``delay_step`` is high to the first cycle in which ``rx_bits`` carries a word sampled at the new delay. It sets the probe timing to the exact cycle, so you must give the value of the wrapper in use. Values from 0 to 3 are supported, and elaboration fails for any other value. The default of 1 is the latency of the ECP5 lane cells in ``rtl/fpga``. DELAYF moves at the rise of MOVE, and IDDRX2F hands the next four samples, all taken at the new delay, to the lane clock edge that follows.
+
+The PHY changes ``delay_up`` only in a cycle in which ``delay_step`` is low and no step is issued, so DIRECTION is stable for a whole cycle before MOVE rises and never changes at an edge of MOVE. A step that turns the direction therefore comes one cycle later than a step in the same direction.
 
 The PHY keeps its own tap count, shown on ``rx_tap``, and never steps beyond 0 or 127 by that count. As a second guard it registers ``delay_limit`` and does not step toward the nearer end of the range (up from tap 64 or more, down from below 64) while the registered flag is high.
 
@@ -68,6 +72,8 @@ Decoding and slots
 
 The decoder accepts exactly the 256 data codes of each column and K28.5. It flags a code not in the tables, a sub-block whose disparity does not fit the running disparity, a run of more than five, and a misused alternate D.x.7. K28.5 is accepted in either column and resets the running disparity, so the disparity is correct again after every comma.
 
+After a probed slot the running disparity may be wrong, because the probe can decode misaligned symbols. The decoder therefore checks no disparity from the end of a probed slot until a symbol with an unbalanced sub-block has set the running disparity again. The code tables and the run rule are still checked, and the CRC or the inverted copy covers the slot.
+
 A slot that starts with a comma is an ordered set. The receiver compares every byte of the second copy with the inverse of the byte five symbols earlier. A slot that starts with data is a packet, and its CRC is computed over symbols 0 to 9 and compared with symbol 10. Every slot ends in exactly one of the outcomes below, unless it was probed.
 
 .. table:: Slot outcomes (only while ``rx_locked`` is high)
@@ -94,15 +100,53 @@ Note that a single bit error can change the running disparity, so the disparity 
 Eye search
 ~~~~~~~~~~
 
-The eye search runs after reset and after every lock loss. It pulses ``delay_reset`` and measures every tap from 0 to 127 in turn.
+The eye search runs after reset and after every lock loss. It pulses ``delay_reset`` and measures taps 0 to 80 in turn, one step apart.
 
-1. Wait 9 cycles after the step.
-2. Wait for a comma, which aligns the gearbox.
-3. Count 64 symbols after the comma. The tap passes if none has a code error and no comma is out of place. It fails on the first error, or when 600 cycles pass without a result.
+1. Wait ``DELAY_LATENCY`` + 8 cycles after the step, so that every symbol counted was sampled at the new tap. If the previous tap passed and a comma out of place arrives in this time, the tap fails at once.
+2. If the previous tap passed, the symbol boundary is still known, so count at once. Otherwise wait for a comma, which aligns the gearbox.
+3. Count 12 symbols. The tap passes if none has a code error and no comma is out of place. It fails on the first error, or when 330 cycles pass without a result.
 
-Taps t and t + 80 sample the same point of the bit, one bit apart, so their results are combined (both must pass) in an 80-position ring. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, steps up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within 6 µs, the search starts again.
+Counting without a new comma is what finds the bit boundary on a clean line. A step across the boundary between two bits shifts every symbol by one bit, so the first tap beyond it shows code errors and fails, even where every sample is clean. While the PHY is not locked the gearbox takes every comma, so a comma that arrives while the tap settles would realign the gearbox and hide the shift. Such a comma is out of place, and it fails the tap in step 1. Tap 80 samples the point of tap 0 one bit later, and its result is combined with that of tap 0 (both must pass), so that a boundary between taps 79 and 80 is also seen. The 80 results form a ring of positions, one bit period round. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, walks up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within 6 µs, the search starts again.
 
-In the smoke bench a search took 23,200 to 25,000 cycles (about 190 µs) on a lane that carried ordered sets only, and 29,900 to 31,700 cycles (about 250 µs) on a fully loaded lane. A tap can wait up to 9 slots for its comma, so the longest search is about 55,000 cycles by calculation.
+.. table:: Eye search time on a fully loaded lane (lane cycles of 8 ns, ``DELAY_LATENCY`` of 1)
+
+   ==================================================  ========================================
+   Part                                                Longest time
+   ==================================================  ========================================
+   tap with the boundary known: step, settle, 12       42 cycles
+   symbols and the decision
+   tap that waits for a comma                          340 cycles (ends by the 330-cycle limit)
+   scan of the ring                                    160 cycles
+   walk to the centre (one tap every third cycle)      285 cycles
+   first valid set at the centre                       303 cycles (one set interval of 10 slots
+                                                       and the set itself)
+   ==================================================  ========================================
+
+A comma comes at least every 10 slots (275 cycles) at full load, so a tap that waits for a comma and passes needs at most 275 + 31 cycles, within the 330-cycle limit. A tap waits for a comma after reset and after every failing tap. With F failing taps out of 81 the search therefore takes at most 81 × 42 + (F + 1) × 298 + 748 cycles. An eye of W taps has about 81 - W failing taps. With a ``DELAY_LATENCY`` of 3, as in the smoke bench, every tap takes 2 cycles more (162 cycles in all).
+
+.. table:: Longest eye search for some eye widths
+
+   ==============================  ================  ================
+   Eye                             Failing taps      Longest search
+   ==============================  ================  ================
+   79 taps (clean line)            2                 5044 cycles (40.4 µs)
+   72 taps (smoke bench)           9                 7130 cycles (57.0 µs)
+   71 taps                         10                7428 cycles (59.4 µs)
+   40 taps                         41                16,666 cycles (133 µs)
+   ==============================  ================  ================
+
+The search stays under 60 µs on a fully loaded lane for every eye of 71 taps or more, and each further tap lost to the eye adds up to 2.4 µs. Before this method the PHY waited for a comma and counted 64 symbols at every one of 128 taps, which took about 250 µs at full load in the smoke bench and about 355 µs in the hub testbench.
+
+.. table:: Measured lock times
+
+   ============================================================  ==================================
+   Bench                                                         From the search start to lock
+   ============================================================  ==================================
+   smoke bench, 72-tap eye, ordered sets only                    3895 to 4417 cycles (31 to 35 µs)
+   smoke bench, 72-tap eye, full load                            4280 to 4748 cycles (34 to 38 µs)
+   lane-cell bench, clean line, full load                        3753 to 4001 cycles (30 to 32 µs)
+   lane-cell bench, clean line, ordered sets only                3506 to 3850 cycles (28 to 31 µs)
+   ============================================================  ==================================
 
 Drift tracking
 ~~~~~~~~~~~~~~
@@ -124,7 +168,7 @@ The second copy lasts 50 bits (12.5 cycles), and a step may come at most every s
    4     At the next idle set, once its type byte is decoded, mark the set as probed and
          hold the alignment.
    5     Step 3 taps outward and 3 back. The first change reaches the receiver at bit 60
-         to 63 of the slot. In the smoke bench the probed samples fell at bits 60 to 101.
+         to 63 of the slot. In the smoke bench the probed samples fell at bits 60 to 105.
    6     At the end of the slot, judge the copy. It is clean when every second-copy byte
          matches and no symbol has a code error. A set whose first copy had a code error
          gives no result.
@@ -144,7 +188,7 @@ The second copy lasts 50 bits (12.5 cycles), and a step may come at most every s
 
 An edge that lies outside taps 0 to 127 (or 1 for the low edge, 126 for the high edge) cannot be probed. It then moves together with the other edge, which keeps the measured width.
 
-The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. A bench copy run by hand at 0.04 and 0.05 taps per µs on seeds 7 and 11 also passed, while at 0.08 taps per µs the downward drift lost lock, so the design rate has little margin. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
+The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. With the eye search used before, a bench copy run by hand at 0.04 and 0.05 taps per µs on seeds 7 and 11 also passed, while at 0.08 taps per µs the downward drift lost lock, so the design rate has little margin. The lane-cell bench drifts at 0.04 and 0.05 taps per µs (1 and 1.25 ps per µs) at full load on a clean line. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
 
 Delay wraps
 ~~~~~~~~~~~
@@ -224,21 +268,21 @@ Parameters
    =================  =======  ===========================================================
    Parameter          Default  Meaning
    =================  =======  ===========================================================
-   DELAY_LATENCY      3        cycles from a delay change to ``rx_bits``, 0 to 3
+   DELAY_LATENCY      1        cycles from a delay change to ``rx_bits``, 0 to 3
    LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
    REALIGN_TIMEOUT    440      cycles without a valid set after which one stray comma realigns
-   MEASURE_SYMBOLS    64       clean symbols a tap needs during the eye search
-   MEASURE_TIMEOUT    600      cycles after which a tap fails
+   MEASURE_SYMBOLS    12       clean symbols a tap needs during the eye search
+   MEASURE_TIMEOUT    330      cycles after which a tap fails
    =================  =======  ===========================================================
 
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus and runs the two-PHY testbench in ``tb/unit/phy`` in Verilator. ``make phy-mutants`` plants sixteen faults one at a time in a copy of the RTL and fails unless the smoke checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants twenty faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
 
-The four-state reset check holds ``rst_n`` low from power-up for three cycles, then runs 3000 cycles on random input and random offers, and fails if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset.
+The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
 
 The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, or overwrite a set's second copy with its first. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
 
@@ -247,7 +291,7 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    =============================================  ======================================================
    Case                                           Passes when
    =============================================  ======================================================
-   lock from a random phase                       both PHYs lock within 200,000 cycles
+   lock from a random phase                       both PHYs lock within 7500 cycles (60 µs)
    400 slots at full load                         every packet arrives in order with exact content, every
                                                   set except probed idle sets arrives, at most one idle
                                                   set in four is probed, no error is reported, the set
@@ -283,10 +327,30 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    slip of 3 bits on an idle lane                 realignment within 110 cycles (four slots)
    every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
    random bits                                    lock lost within 781 cycles
-   relock at full load                            lock within 200,000 cycles, then 200 slots of traffic
+   relock at full load                            lock within 7500 cycles, then 200 slots of traffic
                                                   pass with no loss and no error
    delay steps                                    never two in consecutive cycles
    =============================================  ======================================================
+
+The lane-cell bench (``tb_lane_phy_io.v``) joins two PHYs through the ECP5 cells of the lane wrapper, using the models in ``sim/ecp5``. The sender's ``tx_bits`` go through ODDRX2F onto a wire whose delay drifts, and the receiver takes them through DELAYF and IDDRX2F, all clocked by ECLKSYNCB and CLKDIVF as in ``hub_top``. The cells are connected as the wrapper connects them (LOADN from ``delay_reset`` inverted, MOVE from ``delay_step``, DIRECTION from ``delay_up`` inverted, Q0 first on the wire), and the PHYs run with ``DELAY_LATENCY`` 1. The wire is clean, so only the bit boundary limits the eye, as in the hub testbench. The sender offers packets back to back, or, with ``+idle_search``, sends ordered sets only until the receiver has locked, so that commas come every slot during the eye search. A run fails if the receiver does not lock within 60 µs, reports ``rx_error``, loses or changes a packet, loses lock, sees no valid set or shows fewer delay wraps than asked for. The line is then held low for 10 µs, and the PHY must lose lock and lock again within 60 µs at full load.
+
+.. table:: Lane-cell bench runs in phy-smoke
+
+   ===============  ================  ===============  ===================================================
+   Wire phase       Drift             Traffic          Result
+   ===============  ================  ===============  ===================================================
+   700 ps           -1 ps per µs      300 µs           one upward wrap, 1212 packets, no error
+   2575 ps          +1.25 ps per µs   900 µs           one downward wrap, 3636 packets, no error
+   0 ps             +1 ps per µs      300 µs           1212 packets, no error
+   75 ps            +1 ps per µs      100 µs           sets only during the search, 403 packets, no error
+   350 ps           -1 ps per µs      100 µs           sets only during the search, 403 packets, no error
+   900 ps           +1 ps per µs      100 µs           sets only during the search, 403 packets, no error
+   1725 ps          -1 ps per µs      100 µs           sets only during the search, 403 packets, no error
+   ===============  ================  ===============  ===================================================
+
+A sweep run by hand over wire phases 0 to 1975 ps in steps of 25 ps, at +1 and -1 ps per µs, for 200 µs each, with and without ``+idle_search`` (320 runs), passed in every run. Without the settle rule of the eye search, 7 of the 80 phases with ordered sets only during the search at +1 ps per µs failed, among them 75, 350, 900 and 1725 ps. The eye search had missed the bit boundary, and the PHY reported 100 to 121 errors in the first 100 µs.
+
+The same bench with the PHY before the changes above reported 377 errors and lost 31 packets in 300 µs (wire phase 0 ps, drift +1 ps per µs), with the measured eye 93 taps wide, and the PHY took 257 µs to lock.
 
 .. table:: Planted faults (phy-mutants)
 
@@ -295,7 +359,7 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==========================================  ===============================================
    CRC polynomial 0x05                         code tables
    one 5b/6b table entry changed               code tables
-   probe three cycles late                     sampling margin
+   probe three cycles late                     probe placement
    no slip at an upward wrap                   error while tracking the drift
    lock timeout of 1000 cycles                 lock-loss time with bad second copies
    no inverted-copy check                      damaged sets not ignored
@@ -306,11 +370,17 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    realignment at every stray comma            trigger behind a false comma lost
    slot restarted at every comma               trigger behind a false comma lost
    no realignment on a repeated comma          realignment after a slip too late
-   no realignment when sets are overdue        slip at full load not recovered in 6 µs
-                                               (seed 11)
+   no realignment when sets are overdue        slip with a probe armed not recovered in
+                                               6 µs (seed 7)
    slot index ignored for a comma in place     slip of 40 bits not recovered in 6 µs
    idle set probed while sets are overdue      slip with a probe armed not recovered in
-                                               6 µs (seed 23)
+                                               6 µs (seed 7)
+   comma wait at every tap of the search       no lock within 7500 cycles
+   direction turned with the step              no lock within 7500 cycles
+   running disparity kept after a probe        lane-cell bench, error without a planted error
+                                               (2575 ps run)
+   comma while a tap settles ignored           lane-cell bench, error without a planted error
+                                               (75 ps run, sets only during the search)
    ==========================================  ===============================================
 
 .. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
@@ -318,20 +388,24 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              169.7, 177.6, 174.6, 173.6 MHz (target 167)
-   LUT4 before packing             1113 (973 logic, 140 in carry chains)
-   logic cells after packing       1183 (TRELLIS_COMB)
-   flip-flops                      660
+   Fmax, seeds 1 to 4              186.7, 170.1, 186.5, 191.3 MHz (target 167)
+   LUT4 before packing             1129 (989 logic, 140 in carry chains)
+   logic cells after packing       1199 (TRELLIS_COMB)
+   flip-flops                      666
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,469 LUT4, or 15,379 logic cells after packing, which exceeds the budget by 1.2% and 7.5%. The held alignment added 78 LUT4.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,677 LUT4, or 15,587 logic cells after packing, which exceeds the budget by 2.6% and 9.0%. The held alignment added 78 LUT4, and the eye search, direction and disparity changes another 16.
 
 Limits
 ------
 
 - The guard between packet samples and the measured eye edge is 2 taps (50 ps) while the sampler is out for a probe. This is the most that a single sampler allows, and it leaves little margin against jitter on a real lane.
-- A downward wrap costs one slot on any realistic eye.
-- The probe timing depends on ``DELAY_LATENCY`` being exact. With the value 3 the first probed sample falls on bit 60, so a delay line one cycle faster than declared would move it into the first copy. The smoke bench checks only the value 3.
+- A downward wrap costs one slot on any eye narrower than 79 taps. On the clean line of the lane-cell bench the sweep ends inside the probed copy and costs nothing.
+- The probe timing depends on ``DELAY_LATENCY`` being exact. With the value 3 the first probed sample falls on bit 60, so a delay line one cycle faster than declared would move it into the first copy. The smoke bench checks the probe placement with the value 3 only. The lane-cell bench runs the value 1 and has no placement check. It also passed with the value 3 declared, so it would not show a wrong value.
+- The value 1 follows from the ECP5 models in ``sim/ecp5``, not from a device. The real DELAYF and IDDRX2F may take longer.
+- The lane-cell bench repeats the wrapper's connections, because ``hub_top`` has no lane module of its own. A change to the wrapper must be copied to the bench by hand.
+- The eye search judges a tap by 12 symbols (120 bits), so a tap with a bit error rate below about 1 in 100 can pass. The edge tracking then moves the edge inward, one tap per probe.
+- The search time grows by up to 2.4 µs for every tap by which the eye is narrower than 81 taps, and it exceeds 60 µs at full load for an eye under 71 taps.
 - The line model has a fixed random zone and no jitter, so the bench shows the tracking logic, not its behaviour on a real eye.
 - Tracking uses idle sets only. A far end that sends other sets for long periods is tracked more slowly.
 - A false comma still moves the slots when it arrives after 440 cycles without a valid set. At full load that is the case in the last 55 to 110 cycles before the first valid set after a probed set, and likewise after a set lost to an error. The slots are then lost until the next set, as before.
@@ -339,5 +413,6 @@ Limits
 - Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
-- A probe that leaves code errors in the second copy can leave a disparity error to the next slot, which is then lost and reported. On seed 4 the smoke bench lost one packet this way while tracking the upward drift (code errors in symbols 6 and 7 of the probed copy, a disparity error in symbol 0 of the next packet), and its drift check failed. In hand runs of seeds 1 to 20 other than the CI seeds 7 and 11, only seed 4 failed with this RTL, and only seed 2 failed, at the same check, with the RTL before the held alignment.
+- After a probed slot the disparity check waits for an unbalanced sub-block, so a bit error in the first symbols of the next slot can show only as a code error or through the CRC. Before this rule, a probe that left code errors in the second copy could leave a disparity error to the next slot, which was then lost and reported (seed 4 of the smoke bench failed its drift check this way). Seed 4 now passes that check.
+- In hand runs of seeds 1 to 20 with the present RTL, seeds 4, 13 and 14 failed the slip checks, and the CI seeds 7, 11 and 23 passed. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
 - A flipped bit whose disparity error shows only in the next slot still costs that slot, so a trigger directly behind the hit packet can be lost. The directed cases place the flip in symbols 1 to 8, where the packet's later symbols usually take the disparity error. In a hand run of the bench with random payloads and the comma allowed anywhere in the packet, 13 of 185 comma-forming flips (seeds 7, 11 and 23) cost the trigger behind in this way, none of them with a realignment, and every such flip lay in symbols 8 to 10.

@@ -71,3 +71,32 @@ Info: Max frequency for clock 'clk': 169.69 MHz (PASS at 167.00 MHz)
 | flip-flops | 636 | 660 |
 
 Every seed meets 167 MHz, and the least margin is 1.6% on seed 1. The alignment rule costs 78 LUT4 and 86 packed cells, most of it in the candidate position counter and the per-position decision. The PHY is now above the budget of about 1100 LUTs, by 13 LUT4 (1.2%) before packing and by 83 logic cells (7.5%) after packing. Thirteen PHYs use 14,469 LUT4 or 15,379 packed cells against 14,300. The intermediate versions were measured on seed 1 only, and the port timing caveats of the first run still apply.
+
+## Faster eye search, bit boundary and delay direction
+
+The eye search now sweeps taps 0 to 80 once and counts 12 symbols at a tap without waiting for a comma when the tap before it passed. A step across a bit boundary then shows as code errors, which the old search hid by realigning on a fresh comma at every tap. That was why the hub's lanes centred on an arbitrary point of a clean eye and walked across the bit boundary while tracking. The PHY also turns `delay_up` a cycle ahead of the step, because a turn in the same edge as MOVE made the DELAYF model step the old way. After a probed slot, the decoder skips the disparity check until an unbalanced sub-block, and `DELAY_LATENCY` defaults to 1, the latency of the ECP5 lane cells in the models.
+
+The first build of this RTL failed at 161.92 MHz on seed 1, on the comma search (window register, comma compare, stray-comma decision, candidate enable). The comma search now runs on the word on its way into the window and is registered beside it. The next build failed at 159.06 MHz with the new disparity choice in front of the decoder, so the decoder now gives the code error without the disparity checks, and the choice is made at its output. That version reached 182.45 MHz with 1130 LUT4. A last change fails a tap at once when a comma out of place arrives while the tap settles, which the lane-cell bench showed to be needed when only ordered sets arrive during the search. It is the committed version.
+
+```
+Info:     Total LUT4s:      1129/83640     1%
+Info:         logic LUTs:    989/83640     1%
+Info:         carry LUTs:    140/83640     0%
+Info: 	          TRELLIS_FF:     666/  83640     0%
+Info: 	        TRELLIS_COMB:    1199/  83640     1%
+Info: Max frequency for clock 'clk': 186.67 MHz (PASS at 167.00 MHz)
+```
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax, seed 1 | 169.69 MHz | 186.67 MHz |
+| Fmax, seed 2 | 177.59 MHz | 170.07 MHz |
+| Fmax, seed 3 | 174.55 MHz | 186.46 MHz |
+| Fmax, seed 4 | 173.58 MHz | 191.28 MHz |
+| LUT4 (logic + carry) | 1113 (973 + 140) | 1129 (989 + 140) |
+| logic cells after packing (TRELLIS_COMB) | 1183 | 1199 |
+| flip-flops | 660 | 666 |
+| eye search at full load, smoke bench | 29,900 to 31,700 cycles | 4280 to 4748 cycles |
+| lock at full load, lane-cell bench | 257 µs | 30 to 32 µs |
+
+Every seed meets 167 MHz. Seed 2 leaves only 1.8% margin, on the receive symbol path (nets of the window, the symbol select and the decoded byte in the report, 4.41 ns of its 5.88 ns in routing), which this change did not touch. The PHY uses 16 LUT4 more than before, and is above the budget of about 1100 LUTs by 29 LUT4 (2.6%) before packing and by 99 logic cells (9.0%) after packing. Thirteen PHYs use 14,677 LUT4 or 15,587 packed cells against 14,300. The intermediate builds were run on seed 1 only, and the port timing caveats of the first run still apply.
