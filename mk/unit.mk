@@ -11,7 +11,7 @@ UNIT_FIFO_SOURCES = $(UNIT_RTL)/lib/lib_fifo_dc.v $(UNIT_RTL)/lib/lib_sram_dc.v 
 UNIT_CELL_SOURCES = $(UNIT_RTL)/lib/lib_sync.v $(UNIT_RTL)/lib/lib_reset_sync.v \
 	$(UNIT_RTL)/lib/lib_clock_gate.v $(UNIT_RTL)/lib/lib_clock_divider.v
 UNIT_CORE_SOURCES = $(UNIT_RTL)/crossbar.v $(UNIT_RTL)/xbar_skid.v $(UNIT_RTL)/xbar_hold.v \
-	$(UNIT_RTL)/xbar_fanout.v $(UNIT_RTL)/xbar_busy_merge.v $(UNIT_RTL)/xbar_sc_merge.v $(UNIT_RTL)/xbar_port.v \
+	$(UNIT_RTL)/xbar_fanout.v $(UNIT_RTL)/xbar_busy_merge.v $(UNIT_RTL)/xbar_sc_merge.v $(UNIT_RTL)/xbar_port.v $(UNIT_RTL)/xbar_queue.v \
 	$(UNIT_RTL)/core_reg_fifo.v $(UNIT_RTL)/subevent_builder.v $(UNIT_RTL)/sc_endpoint.v \
 	$(UNIT_RTL)/lib/lib_sram_sdp.v
 UNIT_GBE_SOURCES = $(UNIT_RTL)/gbe_port.v $(UNIT_RTL)/gbe_framer.v $(UNIT_RTL)/gbe_arp.v \

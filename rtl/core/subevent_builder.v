@@ -87,10 +87,10 @@ module subevent_builder #(
     end
     wire [11:0] lost = ~up | restarted;
 
-    // Readout input registers
-    // Drop what they hold, and what the port offers, in the cycle of a restart
-    // and the next, as the port-end stage does. The link clears its queue before
-    // it reports the restart, so that data belongs to the old session.
+    // Readout input queues
+    // Drop what they hold one cycle after a restart reaches the builder. The
+    // port-end stage has already dropped the old session's data behind it, and
+    // the registered restart keeps port_restart off any gate at this end.
     wire [11:0]      queue_valid;
     wire [11:0]      queue_ready;
     wire [12*68-1:0] queue_data;
@@ -100,8 +100,8 @@ module subevent_builder #(
     genvar q;
     generate
         for (q = 0; q < 12; q = q + 1) begin : port
-            xbar_skid #(.WIDTH(70)) input_stage (
-                .clk(clk), .rst_n(rst_n), .flush(port_restart[q+1] || restarted[q]),
+            xbar_queue #(.WIDTH(70)) input_stage (
+                .clk(clk), .rst_n(rst_n), .flush(restarted[q]),
                 .in_valid(readout_valid[q]), .in_ready(readout_ready[q]),
                 .in_data({readout_block_bad[q], readout_block_end[q], readout_data[q*68 +: 68]}),
                 .out_valid(queue_valid[q]), .out_ready(queue_ready[q]),

@@ -7,39 +7,36 @@ module xbar_skid #(
     input  wire             rst_n,
     input  wire             flush,
     input  wire             in_valid,
-    output wire             in_ready,
+    output reg              in_ready,
     input  wire [WIDTH-1:0] in_data,
     output reg              out_valid,
     input  wire             out_ready,
     output reg  [WIDTH-1:0] out_data
 );
 
-    reg             spare_valid;
     reg [WIDTH-1:0] spare_data;
     wire            advance = out_ready || !out_valid;
 
-    // Take input only while the spare entry is empty, so in_ready is a register
-    assign in_ready = !spare_valid;
-
-    // Drop the held entries and the input of a flush cycle
+    // Take input only while the spare entry is empty. in_ready is that
+    // register itself, with no gate behind it, so the boundary check can see it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid   <= 1'b0;
-            spare_valid <= 1'b0;
+            out_valid <= 1'b0;
+            in_ready  <= 1'b1;
         end else if (flush) begin
-            out_valid   <= 1'b0;
-            spare_valid <= 1'b0;
+            out_valid <= 1'b0;
+            in_ready  <= 1'b1;
         end else if (advance) begin
-            out_valid   <= spare_valid || in_valid;
-            spare_valid <= 1'b0;
+            out_valid <= !in_ready || in_valid;
+            in_ready  <= 1'b1;
         end else if (in_valid && in_ready) begin
-            spare_valid <= 1'b1;
+            in_ready  <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         if (advance)
-            out_data <= spare_valid ? spare_data : in_data;
+            out_data <= in_ready ? in_data : spare_data;
         if (!advance && in_valid && in_ready)
             spare_data <= in_data;
     end
