@@ -8,7 +8,7 @@ YOSYS ?= yosys
 NEXTPNR_ECP5 ?= nextpnr-ecp5
 
 CORE_UNITS_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hold.v rtl/core/xbar_fanout.v \
-                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/xbar_port.v rtl/core/core_reg_fifo.v \
+                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/xbar_port.v rtl/core/xbar_queue.v rtl/core/core_reg_fifo.v \
                 rtl/core/subevent_builder.v rtl/core/sc_endpoint.v
 CORE_UNITS_TOPS := crossbar subevent_builder sc_endpoint xbar_port
 CORE_UNITS_SMOKE_TB := tb/unit/core/core_smoke_tb.v
