@@ -120,7 +120,7 @@ module hub_top (
 
             lib_reset_sync lock_sync (
                 .clk       (lane_word_clk[side]),
-                .rst_in_n  (lane_pll_locked[side]),
+                .rst_in_n  (lane_pll_locked[side] & reset_n),
                 .rst_out_n (locked)
             );
 
