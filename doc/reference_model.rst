@@ -42,7 +42,7 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    late_detect   lock loss seen 9 us after a drop
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
-   slow_rejoin   the rejoin bound (450 us) from resume, restart or reset end to link up
+   slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
    ============  =====================================================================
 
 Every session of a lane starts with both senders waiting for the block credit. Each receiver sends its credit ACK 660 ns after link up, the hub only once its readout queue for that port has room for a whole block, so a front end's first block leaves one ACK later than it would without the credit.
@@ -162,9 +162,9 @@ A ``send`` line gives the time at which the far end's application offers the pac
 
 The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK. When either end starts a new session, the far end drops every transfer of which it has already sent a packet and keeps the transfers it has not started, which it sends once the link is up again. A ``restart`` clears everything the far end held.
 
-Time 0 of the stimulus is the start of the scenario, not the power-on reset. The testbench holds every line back until the link of every far end present at the start is up, and that moment becomes time 0. The specification bounds no start-up time, so the testbench waits up to the start limit (450 us, the same figure as the rejoin bound below) and fails the case after it. The hub's own view of every connected port must then be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0, which is applied from the power-on reset, and it must never come up.
+Time 0 of the stimulus is the start of the scenario, not the power-on reset. The testbench holds every line back until the link of every far end present at the start is up, and that moment becomes time 0. The specification bounds no start-up time, so the testbench waits up to the start limit (70 us, the same figure as the rejoin bound below) and fails the case after it. The hub's own view of every connected port must then be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0, which is applied from the power-on reset, and it must never come up.
 
-The rejoin bound is the longest eye search of the lane PHY chapter (55,000 lane cycles, 440 us) plus 10 us for the first valid set at the centre and the start-up exchange. It is set in ``constants.py`` as ``REJOIN_BOUND_NS``, and it must follow the PHY chapter whenever the search changes.
+The rejoin bound is the longest eye search of the lane PHY chapter on a loaded lane with an eye of 71 taps or more (60 us, which includes the first valid set at the centre) plus 10 us for the start-up exchange, 70 us in all. The testbench's clean lanes give eyes of about 79 taps. The bound is set in ``constants.py`` as ``REJOIN_BOUND_NS``, and it must follow the PHY chapter whenever the search changes. Note that it does not cover a lane that comes back in the middle of a search, where the PHY may first finish the search that is running.
 
 .. table:: Hub settings in ``config`` lines
 

@@ -32,10 +32,11 @@ LATENCY_BOUND_NS = 1200
 EXEMPT_LATENCY_BOUND_NS = 20_000
 DROP_BOUND_NS = 10_000
 
-# Rejoin bound: the lane PHY chapter's longest eye search (55,000 lane cycles of 8 ns),
-# then the first valid set at the centre and the start-up exchange. The specification
-# bounds no start-up time, so the same bound limits the wait for the links at the start.
-PHY_SEARCH_NS = 55_000 * 8
+# Rejoin bound: the lane PHY chapter's longest eye search on a loaded lane for every eye
+# of 71 taps or more (60 us, the first valid set at the centre included), then the start-up
+# exchange. The specification bounds no start-up time, so the same bound limits the wait
+# for the links at the start.
+PHY_SEARCH_NS = 60_000
 STARTUP_EXCHANGE_NS = 10_000
 REJOIN_BOUND_NS = PHY_SEARCH_NS + STARTUP_EXCHANGE_NS
 START_LIMIT_NS = REJOIN_BOUND_NS

@@ -128,6 +128,7 @@ def udp_items(scenario, recorder, tail):
     # Leave out every sub-event that was being built or sent around a reset
     lost = {serial for _, _, (_, serial) in recorder.lost}
     items = []
+    marks = sorted(event["time"] for event in resets)
     for time, data, (sequence, serial) in recorder.datagrams:
         touched = serial in lost or time > tail
         start = recorder.started.get(serial, time)
@@ -136,6 +137,12 @@ def udp_items(scenario, recorder, tail):
             end = event["time"] + event["length_ns"] + UDP_RESET_MARGIN_NS
             if start <= end and time >= begin:
                 touched = True
+
+        # A sub-event cut by a reset can still leave a datagram that the model never built
+        while marks and marks[0] <= time:
+            marks.pop(0)
+            if not items or items[-1] != "*":
+                items.append("*")
         if touched:
             if not items or items[-1] != "*":
                 items.append("*")
@@ -154,7 +161,7 @@ def unique(alternatives):
     return seen
 
 
-def trigger_table(scenario, runs, tail):
+def trigger_table(scenario, runs, tail, rejoins=()):
     per_number = {}
     for run, recorder in runs:
         uplink = run.uplink_trigger_slots()
@@ -175,6 +182,12 @@ def trigger_table(scenario, runs, tail):
                         break
             entry["seen"].append(received)
 
+            # A port that may still be rejoining can miss the trigger or meet its start-up resend marker
+            for rejoin in rejoins:
+                if rejoin["time_ns"] <= slot <= rejoin["time_ns"] + k.REJOIN_BOUND_NS and rejoin["port"] != 0:
+                    entry.setdefault("rejoining", set()).add(rejoin["port"])
+                    entry["exempt"].add(rejoin["port"])
+
             # Exempt triggers caught by a retransmission on their path
             if any(time <= slot <= time + k.RETRANSMIT_NS + 2 * k.SLOT_NS for time in corrupt_in):
                 entry["exempt"] |= set(k.DOWNSTREAM_PORTS)
@@ -193,6 +206,8 @@ def trigger_table(scenario, runs, tail):
         if len(entry["seen"]) < len(runs):
             optional |= required
             required = set()
+        optional |= required & entry.get("rejoining", set())
+        required -= entry.get("rejoining", set())
         table.append({"number": number_value, "ports": sorted(required), "optional_ports": sorted(optional),
                       "exempt_ports": sorted(entry["exempt"]),
                       "model_latency_ns": {str(port): value for port, value in sorted(entry["latency"].items())}})
@@ -255,7 +270,9 @@ def generate(scenario, outdir, log=print):
     os.makedirs(outdir, exist_ok=True)
 
     log("generate: running far-end behaviour for %s" % scenario.name)
-    first = Run(scenario, auto=True, corner=CORNERS[0])
+    # Let the front ends answer as late as a rejoin may make them, so that no reply
+    # in the stimulus can reach the hub before its request
+    first = Run(scenario, auto=True, corner={"name": "behaviour", "rejoin_ns": k.REJOIN_BOUND_NS})
     first.execute(scenario.events)
     sends = first.recorder.sends
     log("generate: %d transfers sent by far ends" % len(sends))
@@ -300,6 +317,20 @@ def generate(scenario, outdir, log=print):
 
     # Collect the link checks
     drops, rejoins, dead = drops_and_rejoins(scenario, runs)
+
+    # Refuse an uplink request sent while a downstream port may still be rejoining, because
+    # whether that port takes part depends on a rejoin time that the specification leaves open.
+    # A request sent while the uplink itself rejoins waits for the uplink and is kept.
+    def rejoining(port, time):
+        return any(entry["port"] == port and entry["time_ns"] < time < entry["time_ns"] + k.REJOIN_BOUND_NS
+                   for entry in rejoins)
+    for time, port, channel, packets in sends:
+        if port != 0 or rejoining(0, time):
+            continue
+        late = [entry["port"] for entry in rejoins if entry["port"] != 0 and rejoining(entry["port"], time)]
+        if late:
+            raise ValueError("%s: uplink request at %d ns while port %d may still be rejoining, so move it past "
+                             "the rejoin bound" % (scenario.name, time, late[0]))
     nominal = runs[0][1]
     expected = {
         "format": 1,
@@ -315,7 +346,7 @@ def generate(scenario, outdir, log=print):
         "streams": dict(sorted(streams.items())),
         "udp": unique(udp),
         "frame": frame_expectation(scenario.settings),
-        "triggers": trigger_table(scenario, runs, tail),
+        "triggers": trigger_table(scenario, runs, tail, rejoins),
         "drops": drops,
         "rejoins": rejoins,
         "dead": dead,

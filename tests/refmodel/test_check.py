@@ -9,6 +9,7 @@ import sys
 import pytest
 
 from hubref.check import Checker, Observation, match_sequence
+from hubref.constants import REJOIN_BOUND_NS
 from hubref.generate import generate
 from hubref.observe import observation_lines
 from hubref.scenario import Scenario
@@ -16,14 +17,14 @@ from hubref.scenario import Scenario
 REFMODEL = os.environ.get("HUBREF_PATH", os.path.join(os.path.dirname(__file__), "..", "..", "refmodel"))
 
 CASE = {
-    "name": "check_case", "end_ns": 90000, "connected": [0, 1, 2, 3],
+    "name": "check_case", "end_ns": "rejoin+90000", "connected": [0, 1, 2, 3],
     "front_ends": {"default": {"data_packets": 4}},
     "events": [
         {"t": 10000, "do": "cycle", "number": 1, "readout_after_ns": 1000},
         {"t": 14000, "do": "slow", "number": 1, "target": "0xFFFF", "accesses": [["read", "0x0001"]]},
         {"t": 30000, "port": 3, "do": "drop", "mode": "noise"},
         {"t": 50000, "port": 3, "do": "resume"},
-        {"t": 60000, "do": "trigger", "number": 2},
+        {"t": "rejoin+60000", "do": "trigger", "number": 2},
     ],
 }
 
@@ -62,7 +63,7 @@ def test_stimulus_lines(generated):
     assert all(grammar.match(line) for line in stim)
     times = [int(line.split()[0]) for line in stim]
     assert times == sorted(times)
-    assert stim[-1] == "90000 hub end"
+    assert stim[-1] == "%d hub end" % (REJOIN_BOUND_NS + 90000)
     assert "10000 0 send 0 HDR 0001ffff01000001" in stim
     assert "30000 3 drop noise" in stim
 
@@ -168,6 +169,30 @@ def test_generate_refuses_fragile_cases(tmp_path):
     short = {"name": "short", "end_ns": 20000, "events": [{"t": 10000, "do": "trigger", "number": 1}]}
     with pytest.raises(ValueError, match="end_ns must be at least"):
         generate(Scenario(short), str(tmp_path / "short"), log=lambda text: None)
+    rejoining = {"name": "rejoining", "end_ns": "rejoin+60000", "connected": [0, 1, 2],
+                 "events": [{"t": 10000, "port": 2, "do": "drop", "mode": "noise"},
+                            {"t": 30000, "port": 2, "do": "resume"},
+                            {"t": 40000, "do": "trigger", "number": 1}]}
+    with pytest.raises(ValueError, match="while port 2 may still be rejoining"):
+        generate(Scenario(rejoining), str(tmp_path / "rejoining"), log=lambda text: None)
+
+
+def test_replies_after_a_lane_reset_follow_the_rejoin_bound(tmp_path):
+    with open(os.path.join(os.path.dirname(__file__), "..", "cases", "reset_lane_left.json")) as handle:
+        scenario = Scenario(json.load(handle))
+    generate(scenario, str(tmp_path), log=lambda text: None)
+    reset_end = next(event["time"] + event["length_ns"] for event in scenario.events if event["event"] == "reset")
+
+    # Check no busy-release for the trigger sent at the reset end can precede the uplink's latest rejoin
+    replies = [int(line.split()[0]) for line in (tmp_path / "stim.txt").read_text().splitlines()
+               if re.match(r"^\d+ ([1-9]|1[0-2]) send 0 HDR [0-9a-f]{12}0064$", line)]
+    assert replies and min(replies) >= reset_end + REJOIN_BOUND_NS
+
+    # Check the ports of the reset side may miss that trigger, while the other side must get it in time
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    entry = next(trigger for trigger in expected["triggers"] if trigger["number"] == 100)
+    assert entry["ports"] == list(range(7, 13))
+    assert set(range(1, 7)) <= set(entry["optional_ports"]) and set(range(1, 7)) <= set(entry["exempt_ports"])
 
 
 def test_subevent_structure_check():
@@ -198,3 +223,23 @@ def test_rejoin_after_the_bound_fails(generated):
     good, output = check_lines(short, sorted(moved, key=lambda text: int(text.split()[0])))
     assert not good
     assert any(text.startswith("FAIL rejoin") for text in output)
+
+
+def test_core_reset_allows_a_cut_subevent_only_at_the_reset(tmp_path):
+    with open(os.path.join(os.path.dirname(__file__), "..", "cases", "reset_core.json")) as handle:
+        scenario = Scenario(json.load(handle))
+    expected, runs = generate(scenario, str(tmp_path), log=lambda text: None)
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    run, recorder = runs[0]
+    lines = [line for line in observation_lines(run, recorder) if " gbe frame " not in line]
+    reset = next(event["time"] for event in scenario.events if event["event"] == "reset")
+
+    # Place a header-only datagram marked last, as a core reset leaves it, right after the reset
+    cut = "%d gbe udp 0000000000008001f000000101010000" % (reset + 1000)
+    good, output = check_lines(expected, sorted(lines + [cut], key=lambda text: int(text.split()[0])))
+    assert good, [text for text in output if text.startswith("FAIL")]
+
+    # Check the same datagram after the next sub-event fails
+    late = "%d gbe udp 0000000000008001f000000101010000" % (scenario.end_ns - 1000)
+    good, output = check_lines(expected, sorted(lines + [late], key=lambda text: int(text.split()[0])))
+    assert not good
