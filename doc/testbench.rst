@@ -34,7 +34,7 @@ The runner builds ``hub_tb`` with Verilator once, and then for each case it runs
 Start of a case
 ---------------
 
-The lane PHYs need an eye search after the power-on reset, and the specification does not bound how long it takes. The testbench therefore plays no stimulus line until every far end present at the start reports its link up, polled every microsecond. That moment is time 0 of the scenario. Every stimulus time counts from it, and the runner moves every observation back by it, so that the start-up is logged at time 0. A far end with a ``drop`` line at time 0 is absent: its drop is applied from the power-on reset, and the testbench does not wait for it. If the links are not up by the start limit (450 us, the rejoin bound of :doc:`reference_model`), the testbench reports an ``ERROR`` and the case fails.
+The lane PHYs need an eye search after the power-on reset, and the specification does not bound how long it takes. The testbench therefore plays no stimulus line until every far end present at the start reports its link up, polled every microsecond. That moment is time 0 of the scenario. Every stimulus time counts from it, and the runner moves every observation back by it, so that the start-up is logged at time 0. A far end with a ``drop`` line at time 0 is absent: its drop is applied from the power-on reset, and the testbench does not wait for it. If the links are not up by the start limit (70 us, the rejoin bound of :doc:`reference_model`), the testbench reports an ``ERROR`` and the case fails.
 
 The simulation prints ``START`` lines while it waits, ``ZERO <ns>`` at time 0, and ten ``PROGRESS`` lines from there to the end time.
 
@@ -208,6 +208,26 @@ The loopback bench tests the far end against itself before it meets the hub. Two
 
 ``tb-loopback-planted`` builds three faulty copies of the far end (a duplicate accepted as new data, an EOB checksum over the high halves only, an ACK sent without room) and passes only when the loopback checks fail on each.
 
+Diagnosis
+---------
+
+At the end of a run the testbench prints a ``LINKSTATS`` line per port with the hub's own link events: slots that the PHY discarded while locked (``rx_error``), packets that left a sequence gap, packets refused by a full queue, and the RTR and RSM sets sent and received. A far end prints a ``STATS`` line with its counters. Three plusargs, given when you run ``hub_tb`` by hand from a case directory, print traces:
+
+.. table:: Trace options of ``hub_tb``
+
+   ================  ==================================================================================
+   Plusarg           Lines printed
+   ================  ==================================================================================
+   ``+link_trace``   ``LINKTRACE``: each ``rx_error`` with the delay tap, each gap, refused packet and RTR
+   ``+build_trace``  ``BUILDTRACE``: readout start and done, blocks taken, first and last event words
+   ``+trace_lanes``  ``TRACE``: every slot a far end sends and receives
+   ================  ==================================================================================
+
+For example::
+
+   cd build/tb/hub/readout_request_error_then_trigger
+   ../hub_tb +stim=stim.txt +start_limit_ns=70000 +link_trace > trace.log
+
 Simulator
 ---------
 
@@ -287,11 +307,11 @@ Limits
 
 The testbench does not cover the following:
 
-- Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model.
-- The far end's start-up and credit rules follow the link message model and the link layer, and its time-outs are its own choice. Where the link chapter fixes them differently, the far end must follow it.
-- The reference model does not model the block credit at start, so a front end's first block leaves about one round trip later in the testbench than in the model.
+- Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model, so a hub that is much slower than the model makes replies arrive before their requests. The far end then prints a ``NOTE``, and the case usually fails on a later check.
+- The far end's start-up and credit rules follow the link message model and the link layer.
+- The rejoin bound does not cover a lane that returns in the middle of an eye search.
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
 - The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.
-- The ``frame`` and ``udp`` checks of the PHY model have run against ``gbe_port`` alone, not yet against sub-events from the hub.
+- The cut-frame path of the PHY model depends on a frame being on the line when the Ethernet transmit reset comes, which depends on the hub's speed.
 - Hub settings other than the register reset values cannot be applied.

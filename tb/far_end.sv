@@ -105,6 +105,7 @@ module far_end #(
   integer    corrupt_out [0:6];
   reg        stimulus_done = 1'b0;
   reg        trigger_seen [0:65535];
+  reg        request_seen [0:2*65536-1];
 
   integer c0;
   initial begin
@@ -119,6 +120,8 @@ module far_end #(
     end
     for (c0 = 0; c0 < 65536; c0 = c0 + 1)
       trigger_seen[c0] = 1'b0;
+    for (c0 = 0; c0 < 2 * 65536; c0 = c0 + 1)
+      request_seen[c0] = 1'b0;
     clear_sequence_state();
   end
 
@@ -792,6 +795,8 @@ module far_end #(
         if (rx_block_count > BLOCK_PACKETS)
           protocol_error("block longer than 128 packets");
       end
+      if (kind == HDR && c > 0)
+        request_seen[(c - 1) * 65536 + bits[15:0]] = 1'b1;
       observe_time($time + 1000, 1'b0);
       $display("rx %0d %0s %016h", c, kind == HDR ? "HDR" : kind == TRM ? "TRM" : "DAT", bits[63:0]);
     end
@@ -986,8 +991,14 @@ module far_end #(
               if (fields != 6 || channel > 2 || type_code(word2) > TRM) begin
                 $display("ERROR far_end %0d: bad send line: %0s", PORT, line);
                 protocol_errors = protocol_errors + 1;
-              end else
+              end else begin
+                // Note a reply offered before its request arrived, which means the hub was slower than the stimulus assumes.
+                if (PORT != 0 && type_code(word2) == HDR && !(channel == 0 ? trigger_seen[payload[15:0]]
+                    : request_seen[(channel - 1) * 65536 + payload[15:0]]))
+                  $display("NOTE %0t far_end %0d: reply %0d on channel %0d offered before its request", $time, PORT,
+                           payload[15:0], channel);
                 queue_packet(channel, type_code(word2), payload);
+              end
             end
             "corrupt": begin
               count = corrupt_kind(word1);

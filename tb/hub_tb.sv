@@ -185,6 +185,32 @@ module hub_tb;
     end
   endgenerate
 
+  // Trace the sub-event builder's readouts, blocks and event words.
+  reg build_trace = 1'b0;
+  reg event_open = 1'b0;
+  initial build_trace = $test$plusargs("build_trace");
+
+  always @(posedge dut.core_clk) begin : builder_watch
+    integer p;
+    if (build_trace) begin
+      if (dut.core.builder.readout_start)
+        $display("BUILDTRACE %0t readout %0d start", $time, dut.core.builder.readout_number);
+      if (dut.core.builder.readout_done)
+        $display("BUILDTRACE %0t readout done, missing %h", $time, dut.core.builder.readout_missing);
+      for (p = 0; p < 12; p = p + 1)
+        if (dut.core.builder.readout_valid[p] && dut.core.builder.readout_ready[p]
+            && dut.core.builder.readout_block_end[p])
+          $display("BUILDTRACE %0t block end taken from port %0d", $time, p + 1);
+      if (dut.core.builder.event_valid && dut.core.builder.event_ready) begin
+        if (!event_open)
+          $display("BUILDTRACE %0t event first word %h", $time, dut.core.builder.event_data);
+        if (dut.core.builder.event_last)
+          $display("BUILDTRACE %0t event last word %h", $time, dut.core.builder.event_data);
+        event_open = !dut.core.builder.event_last;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Domain resets
   // ------------------------------------------------------------------

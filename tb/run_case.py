@@ -186,7 +186,10 @@ def run_case(binary, path, scenario, work, timeout):
         reasons.append("%d testbench errors, first: %s" % (len(errors), errors[0]))
     if result.returncode != 0:
         reasons.append("hubref check: %s, first: %s" % (summary, failures[0] if failures else "?"))
-    return not reasons, "; ".join(reasons) or summary, (end_ns + zero_ns) / 1000.0, wall
+    # A reply ahead of its request fails nothing by itself but explains later failures.
+    early = [line for line in output if line.startswith("NOTE") and "before its request" in line]
+    notes = ["%d replies offered before their request, first: %s" % (len(early), early[0].strip())] if early else []
+    return not reasons, "; ".join(reasons + notes) or summary, (end_ns + zero_ns) / 1000.0, wall
 
 
 def main():
