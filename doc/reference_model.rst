@@ -31,7 +31,7 @@ How the model works
 
 Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
 
-Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active and records every packet they send. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
+Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active, with every rejoin taking the whole rejoin bound, and records every packet they send. A front end behind a rejoining lane therefore answers as late as the hub can make it, and no reply in the stimulus can reach the hub before its request. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
 
 .. table:: Timing corners
 
@@ -47,7 +47,7 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
 
 Every session of a lane starts with both senders waiting for the block credit. Each receiver sends its credit ACK 660 ns after link up, the hub only once its readout queue for that port has room for a whole block, so a front end's first block leaves one ACK later than it would without the credit.
 
-Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, or a slow-control request for the previous merge, since that moment depends on the hub's speed. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
+Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, or a slow-control request for the previous merge, since that moment depends on the hub's speed. It also refuses a request from the uplink that is sent while a downstream port may still be rejoining (from the resume, restart or reset end up to the rejoin bound), since whether that port takes part depends on its rejoin time. A request sent while the uplink itself rejoins waits for the uplink and is accepted. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
 
 Scenario files
 --------------
@@ -240,7 +240,7 @@ Expected file
    notes            discarded replies and dropped transfers of the nominal corner
    ===============  ======================================================================================
 
-An item of a sequence can be ``{"optional": transfer}``, which matches that transfer or nothing, or the wildcard ``"*"``, which matches any number of items. Optional items mark deliveries near a reset or a restart, and the wildcard stands for the datagrams of a sub-event that a reset of the core or of the Ethernet transmitter overlaps, because the specification leaves their loss open.
+An item of a sequence can be ``{"optional": transfer}``, which matches that transfer or nothing, or the wildcard ``"*"``, which matches any number of items. Optional items mark deliveries near a reset or a restart, and the wildcard stands for the datagrams of a sub-event that a reset of the core or of the Ethernet transmitter overlaps, because the specification leaves their loss open. A wildcard is also placed at the time of every such reset, even where the model sent nothing, because a sub-event cut by a core reset can still leave its last buffered datagram, marked last and without a trailer (see :doc:`gbe`).
 
 Checks
 ------
@@ -270,7 +270,7 @@ Checks
                                    comes before the end of the run
    ==============================  ==================================================================================
 
-A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when the trigger was sent on the uplink within one retransmission (1760 ns) of a corrupted uplink packet, when the trigger met a corrupted packet on that downstream lane within the same window, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us.
+A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when the trigger was sent on the uplink within one retransmission (1760 ns) of a corrupted uplink packet, when the trigger met a corrupted packet on that downstream lane within the same window, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
 
 Cases
 -----

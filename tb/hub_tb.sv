@@ -197,6 +197,8 @@ module hub_tb;
         $display("BUILDTRACE %0t readout %0d start", $time, dut.core.builder.readout_number);
       if (dut.core.builder.readout_done)
         $display("BUILDTRACE %0t readout done, missing %h", $time, dut.core.builder.readout_missing);
+      if (dut.core.builder.port_restart != 0)
+        $display("BUILDTRACE %0t restart of ports %h", $time, dut.core.builder.port_restart);
       for (p = 0; p < 12; p = p + 1)
         if (dut.core.builder.readout_valid[p] && dut.core.builder.readout_ready[p]
             && dut.core.builder.readout_block_end[p])

@@ -189,7 +189,7 @@ def run_case(binary, path, scenario, work, timeout):
     # A reply ahead of its request fails nothing by itself but explains later failures.
     early = [line for line in output if line.startswith("NOTE") and "before its request" in line]
     notes = ["%d replies offered before their request, first: %s" % (len(early), early[0].strip())] if early else []
-    return not reasons, "; ".join(reasons + notes) or summary, (end_ns + zero_ns) / 1000.0, wall
+    return not reasons, "; ".join((reasons or [summary]) + notes), (end_ns + zero_ns) / 1000.0, wall
 
 
 def main():
