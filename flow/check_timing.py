@@ -6,6 +6,25 @@ import re
 import sys
 
 
+def crossing_groups(report):
+    """Every net that leaves one clock for another, grouped by the driving instance."""
+    groups = {}
+    for net in report.get("detailed_net_timings", []):
+        source = net.get("event", "")
+        for endpoint in net.get("endpoints", []):
+            destination = endpoint.get("event", "")
+            if not source or not destination or source == destination or "async" in source + destination:
+                continue
+            instance = re.sub(r"\[\d+\]", "[*]", net.get("driver", "?"))
+            instance = instance.split("_TRELLIS")[0].split("$")[0]
+            instance = instance.rsplit(".", 1)[0] if "." in instance else instance
+            key = (source, destination, instance)
+            worst = max(endpoint.get("delay", [0.0]))
+            count, previous = groups.get(key, (0, 0.0))
+            groups[key] = (count + 1, max(previous, worst))
+    return groups
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_timing.py report.json pnr.log")
@@ -54,22 +73,7 @@ def main():
         delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
         print(f"crossing {path.get('from')} -> {path.get('to')}: {delay:.2f} ns")
 
-    # Every net that leaves one clock for another, grouped by the driving
-    # instance. This lists crossings for review and judges none of them.
-    groups = {}
-    for net in report.get("detailed_net_timings", []):
-        source = net.get("event", "")
-        for endpoint in net.get("endpoints", []):
-            destination = endpoint.get("event", "")
-            if not source or not destination or source == destination or "async" in source + destination:
-                continue
-            instance = re.sub(r"\[\d+\]", "[*]", net.get("driver", "?"))
-            instance = instance.split("_TRELLIS")[0].split("$")[0]
-            instance = instance.rsplit(".", 1)[0] if "." in instance else instance
-            key = (source, destination, instance)
-            worst = max(endpoint.get("delay", [0.0]))
-            count, previous = groups.get(key, (0, 0.0))
-            groups[key] = (count + 1, max(previous, worst))
+    groups = crossing_groups(report)
     if groups:
         print(f"{'from':28s} {'to':28s} {'nets':>5s} {'worst':>8s}  driving instance")
     for (source, destination, instance), (count, worst) in sorted(groups.items()):
