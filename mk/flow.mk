@@ -97,6 +97,7 @@ CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
+PLACER ?= heap
 DEVICE_OPTIONS := --85k --package CABGA554 --speed 8
 HUB_UNITS := lane_phy link_layer crossbar subevent_builder gbe_port sc_endpoint
 CORE_SOURCES := $(sort $(wildcard rtl/core/*.v))
@@ -140,7 +141,7 @@ STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
 STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py
-STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) seed $(SEED)
+STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED)
 
 synth: $(FLOW_BUILD)/hub_top.json
 
@@ -167,10 +168,10 @@ $(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs
 pnr: $(FLOW_BUILD)/pnr.stamp
 
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
-	@echo "pnr: nextpnr-ecp5 --placer static --seed $(SEED)"
+	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)"
 	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg
 	@status=0; \
-	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer static --seed $(SEED) \
+	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	    --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
 	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
 	    --log $(FLOW_BUILD)/pnr.log --quiet || status=1; \
