@@ -79,6 +79,18 @@ module hub_core (
             wire        rx_locked;
             wire [6:0]  rx_tap;
 
+            wire [2:0]      link_rx_valid;
+            wire [2:0]      link_rx_ready;
+            wire [3*68-1:0] link_rx_data;
+            wire            link_block_end;
+            wire            link_block_bad;
+            wire [2:0]      link_tx_valid;
+            wire [2:0]      link_tx_ready;
+            wire [3*68-1:0] link_tx_data;
+            wire            link_up;
+            wire            link_restart;
+            wire            link_lock;
+
             lane_phy phy (
                 .clk          (lane_clk[SIDE]),
                 .rst_n        (lane_rst_n[SIDE]),
@@ -127,6 +139,42 @@ module hub_core (
                 .rx_locked         (rx_locked),
                 .core_clk          (core_clk),
                 .core_rst_n        (core_rst_n),
+                .core_rx_valid     (link_rx_valid),
+                .core_rx_ready     (link_rx_ready),
+                .core_rx_data      (link_rx_data),
+                .core_rx_block_end (link_block_end),
+                .core_rx_block_bad (link_block_bad),
+                .core_tx_valid     (link_tx_valid),
+                .core_tx_ready     (link_tx_ready),
+                .core_tx_data      (link_tx_data),
+                .core_port_up      (link_up),
+                .core_port_restart (link_restart)
+            );
+
+            // bring lock to the core for status
+            lib_sync lock_sync (
+                .clk   (core_clk),
+                .rst_n (core_rst_n),
+                .d     (rx_locked),
+                .q     (link_lock)
+            );
+
+            // Register every stream at the port end, next to the link layer.
+            // The crossbar, builder and endpoint register them again at their end.
+            xbar_port boundary (
+                .clk               (core_clk),
+                .rst_n             (core_rst_n),
+                .link_rx_valid     (link_rx_valid),
+                .link_rx_ready     (link_rx_ready),
+                .link_rx_data      (link_rx_data),
+                .link_rx_block_end (link_block_end),
+                .link_rx_block_bad (link_block_bad),
+                .link_tx_valid     (link_tx_valid),
+                .link_tx_ready     (link_tx_ready),
+                .link_tx_data      (link_tx_data),
+                .link_up           (link_up),
+                .link_restart      (link_restart),
+                .link_lock         (link_lock),
                 .core_rx_valid     (rx_valid[3*port +: 3]),
                 .core_rx_ready     (rx_ready[3*port +: 3]),
                 .core_rx_data      (rx_data[3*68*port +: 3*68]),
@@ -135,16 +183,9 @@ module hub_core (
                 .core_tx_valid     (tx_valid[3*port +: 3]),
                 .core_tx_ready     (tx_ready[3*port +: 3]),
                 .core_tx_data      (tx_data[3*68*port +: 3*68]),
-                .core_port_up      (port_up[port]),
-                .core_port_restart (port_restart[port])
-            );
-
-            // bring lock to the core for status
-            lib_sync lock_sync (
-                .clk   (core_clk),
-                .rst_n (core_rst_n),
-                .d     (rx_locked),
-                .q     (port_lock[port])
+                .port_up           (port_up[port]),
+                .port_restart      (port_restart[port]),
+                .port_lock         (port_lock[port])
             );
 
             // Send downstream readout data to the builder, all else to the crossbar.
