@@ -13,7 +13,7 @@ CORE_UNITS_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hol
 CORE_UNITS_TOPS := crossbar subevent_builder sc_endpoint xbar_port
 CORE_UNITS_SMOKE_TB := tb/unit/core/core_smoke_tb.v
 
-.PHONY: core-lint core-smoke core-ooc
+.PHONY: core-lint core-smoke core-boundary core-ooc
 
 core-lint:
 	@command -v $(VERILATOR) > /dev/null || { echo "core-lint: $(VERILATOR) not found"; exit 1; }
@@ -51,6 +51,13 @@ core-smoke:
 	done
 	@echo "core-smoke: passed, every planted fault caught"
 
+# Register at both ends of every stream between a port and the centre units,
+# checked on hub_core's netlist and on each planted fault
+core-boundary:
+	@mkdir -p $(CORE_UNITS_BUILD)/boundary
+	@python3 flow/core/boundary_check.py --rtl rtl/core --work $(CORE_UNITS_BUILD)/boundary \
+	    --plants flow/core/boundary_plants.tsv
+
 # Out-of-context place and route at 80 MHz, a third above the 60 MHz core clock
 CORE_OOC_SEEDS ?= 1 2 3
 
@@ -76,5 +83,5 @@ core-ooc:
 	        --units $(CORE_UNITS_BUILD) --target 80 || status=1; \
 	done; exit $$status
 
-CI_TARGETS += core-lint core-smoke
+CI_TARGETS += core-lint core-smoke core-boundary
 RELEASE_TARGETS += core-ooc
