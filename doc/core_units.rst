@@ -12,9 +12,9 @@ The crossbar sits in the middle of the device and the link layers sit at its lef
 
 At the port end, ``xbar_port`` holds a two-entry skid buffer on each of the port's three receive and three transmit channels (the readout channel with its block flags) and registers ``port_up``, ``port_restart`` and the lock status. ``hub_core`` instantiates it in its port loop as ``ports[p].boundary``, next to ``ports[p].link``, so that a floorplan region for the port can hold both.
 
-At the crossbar end, the uplink's three receive channels and the host request each enter a two-entry skid buffer, and the downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel and the host reply leave through a two-entry skid buffer, and ``port_up`` and ``port_restart`` are registered. The builder takes each readout channel through its own skid buffer and registers ``port_up`` and ``port_restart``, and the endpoint registers the port status that it reads. The ``ready`` of every skid buffer is a register, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle.
+At the crossbar end, the uplink's three receive channels and the host request each enter a two-entry skid buffer, and the downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel and the host reply leave through a two-entry skid buffer, and ``port_up`` and ``port_restart`` are registered. The builder takes each readout channel through its own two-entry queue and registers ``port_up`` and ``port_restart``, and the endpoint registers the port status that it reads. The queue selects its head with a read pointer, so the builder's ``ready`` drives three registers and not the clock enable of every data bit. The ``ready`` that every buffer gives is a register with no gate behind it, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle.
 
-A port-end stage, and each of the builder's input buffers, drops what it holds and what it is offered in the cycle of a ``port_restart`` pulse and in the next. The link layer clears its queues before it reports a restart, so that data belongs to the old session.
+A port-end stage drops what it holds and what it is offered in the cycle of a ``port_restart`` pulse and in the next. The link layer clears its queues before it reports a restart, so that data belongs to the old session. Each of the builder's input queues is cleared one cycle after the registered restart reaches the builder.
 
 The figures below are counted at the link layer's core side, so they include both ends.
 
@@ -35,6 +35,49 @@ The figures below are counted at the link layer's core side, so they include bot
    ====================================================  ======================================================  ======
 
 A trigger therefore spends 4 cycles (67 ns) of its 83 ns crossbar budget (see :doc:`latency`), as long as every downstream trigger queue is ready. The smoke testbench and the unit testbench measure the trigger row. The other rows are read from the RTL.
+
+Placement of the port stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A floorplan should keep each port's stage with its link layer at the port's own edge, and the crossbar, the builder and the endpoint between the two edges.
+
+.. table:: Instances for a floorplan
+
+   =============================================  ===================================================
+   Instance in ``hub_top``                        Region
+   =============================================  ===================================================
+   ``core.ports[p].boundary``, p = 0 to 6         left edge, with ``core.ports[p].link`` and ``phy``
+   ``core.ports[p].boundary``, p = 7 to 12        right edge, with ``core.ports[p].link`` and ``phy``
+   ``core.switch``, ``core.builder``,             middle
+   ``core.registers``
+   =============================================  ===================================================
+
+The port-end stages hold only registers and their multiplexers and no carry chain, so a region can take all of their cells. The wires between a stage and the middle then run from a register to a register across about half the device. An out-of-context run of the core units cannot time them, so the boundary check below makes sure that each has a register at both ends.
+
+Boundary check
+~~~~~~~~~~~~~~
+
+``make core-boundary`` (in CI, about a minute) synthesizes ``hub_core`` in yosys with the hierarchy kept and with the lane PHY, the link layer, the gigabit port and the library cells as black boxes. ``flow/core/boundary_check.py`` then follows every net bit between an instance of a port (``ports[p].*``) and the crossbar, the builder or the endpoint. The check fails when such a bit
+
+- does not start or end at a port-end stage (``xbar_port``),
+- is driven by anything but a register or a constant,
+- reaches an output of the receiving unit before a register, or
+- passes more than 2 LUT levels before its first register.
+
+The target then applies each fault of ``flow/core/boundary_plants.tsv`` to a copy of the sources and fails unless the check fails on the copy too.
+
+.. table:: Boundary check results
+
+   ===============================================  ============================================================
+   Input                                            Result
+   ===============================================  ============================================================
+   ``hub_core`` with the port-end stages            passes, 6390 net bits, at most 2 LUT levels to a register
+   ``hub_core`` before the stages were added        fails, 6391 findings (link layer wired to the centre units)
+   port's transmit ``ready`` ORed into the          fails, reaches the crossbar's event outputs before a register
+   broadcast decision (``ready-into-broadcast``)    (7 LUT levels)
+   transmit ``ready`` passed straight through a     fails, ``core_tx_ready`` driven by the link layer's
+   port-end stage (``ready-through-port-stage``)    ``ready`` and not by a register
+   ===============================================  ============================================================
 
 Active ports
 ------------
@@ -162,6 +205,19 @@ Added ports
    ===============================  ===  =====  ============================================================
 
 The crossbar drives ``core_rx_ready`` of the downstream readout channels (index p*3+1) low. ``hub_core`` connects those channels to the builder's ``readout_valid``, ``readout_ready`` and ``readout_data`` (bit or slice p - 1 for port p), together with ``core_rx_block_end`` and ``core_rx_block_bad``. The builder also takes ``port_up``, ``port_restart``, ``hub_address`` and ``readout_timeout_us``, and gives ``readout_timeout_event`` and ``late_event``. The endpoint takes ``hard_rst_n`` for the core reset stretcher.
+
+.. table:: Ports of the port-end stage ``xbar_port``
+
+   ===============================================  ===  =====  ===================================================
+   Port                                             Dir  Width  Meaning
+   ===============================================  ===  =====  ===================================================
+   link_rx_valid/ready/data, link_rx_block_end/bad  in   3+204  the link layer's three receive channels
+   link_tx_valid/ready/data                         out  3+204  the link layer's three transmit channels
+   link_up, link_restart, link_lock                 in   1      the link layer's status and the lock synchronizer
+   core_rx_valid/ready/data, core_rx_block_end/bad  out  3+204  to the crossbar and the builder, registered
+   core_tx_valid/ready/data                         in   3+204  from the crossbar, ``core_tx_ready`` registered
+   port_up, port_restart, port_lock                 out  1      the status, one cycle later
+   ===============================================  ===  =====  ===================================================
 
 Smoke testbench
 ---------------

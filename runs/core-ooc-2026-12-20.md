@@ -34,3 +34,38 @@ The per-unit figures come from synthesizing each unit alone (`flow/core/core_uni
 The crossbar's two block RAMs are the slow-control reply buffer, which the resource table books under slow control. The crossbar's flip-flop count is high because every port boundary is registered in both directions.
 
 Not checked by this run: the paths between the block's ports and the link layers, which an out-of-context run does not time, so the routes across the device to the lane logic on both sides are only seen in the whole-design run. Hold times were not reviewed. Seed 4 was not run. `ooc_summary.py` was seen to fail with a 90 MHz target and with the unit reports missing.
+
+## Port registers at both ends
+
+The first place and route of the whole hub missed 60 MHz on a path from the crossbar's slow-control fan-out into the transmit queue of port 10 (19.8 ns, 17.8 ns of it routing), because the transmit ``ready`` of every port reached the broadcast decision in the same cycle. Every stream between the crossbar and a port now has a register at the port end (``xbar_port``, placed by ``hub_core`` next to each link layer) and one at the crossbar end whose ``ready`` is a register. The out-of-context block contains only the crossbar end, so the figures below cover the added skid buffers of the crossbar and the builder's input queues but not the wire across the device. `make core-boundary` checks that wire's two ends in the netlist instead.
+
+The first build with the stages missed 80 MHz on all three seeds (75.35, 73.98 and 74.41 MHz). In each the worst path ran from the builder's block-slot control through its read decision into the clock enable of an input skid buffer's data register (13.3 ns, 10.7 ns of it routing), because the builder's ``ready`` fanned out to 840 data enables. The builder's inputs were changed to two-entry queues that select their head by a read pointer, and the builder's restart was registered before it clears them.
+
+```
+core-ooc: seed 1
+core-ooc: clk Fmax 80.6 MHz against 80 MHz, met
+core-ooc: seed 2
+core-ooc: clk Fmax 83.8 MHz against 80 MHz, met
+core-ooc: seed 3
+core-ooc: clk Fmax 80.7 MHz against 80 MHz, met
+core-ooc: placed TRELLIS_COMB 11926 of 83640
+core-ooc: placed TRELLIS_FF 11035 of 83640
+core-ooc: crossbar 6088 LUTs (5996 LUT4, 46 CCU2C), 2 DP16KD, budget 7500, within
+core-ooc: subevent_builder 3230 LUTs (3010 LUT4, 110 CCU2C), 2 DP16KD, budget 4000, within
+core-ooc: sc_endpoint 1301 LUTs (1039 LUT4, 131 CCU2C), 0 DP16KD, budget 2500, within
+```
+
+| | Before (build 7) | Stages, first build | Stages, builder queues |
+|---|---|---|---|
+| Fmax, seed 1 | 88.3 MHz | 75.4 MHz | 80.6 MHz |
+| Fmax, seed 2 | 90.3 MHz | 74.0 MHz | 83.8 MHz |
+| Fmax, seed 3 | 84.7 MHz | 74.4 MHz | 80.7 MHz |
+| TRELLIS_COMB placed | 7624 | | 11926 |
+| TRELLIS_FF placed | 7885 | | 11035 |
+| crossbar LUTs | 3198 | | 6088 |
+| subevent_builder LUTs | 3109 | | 3230 |
+| sc_endpoint LUTs | 1352 | | 1301 |
+
+The before column is build 7 from the table above, the same RTL and tools, and was not run again. The three seeds ran side by side with `make core-ooc` (seeds 1 to 3 by default). The worst paths of the last build are the slow-control merge's buffer control (seed 1, 12.41 ns, 9.14 ns of it routing) and the builder's take into its staged packet register (seed 3, 12.39 ns, 9.84 ns of it routing), both inside the block and both met by less than 1%. The crossbar's LUT count nearly doubled, most of it the data multiplexers of the transmit skid buffers, which also spread the block and lengthen its routes.
+
+Not checked: the whole hub was not placed and routed again, so the 60 MHz core clock across the device is not yet shown. Hold times were not reviewed.
