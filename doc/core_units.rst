@@ -257,4 +257,7 @@ Known limits
 - A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
 - A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
 - The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer.
+- A port-end stage drops whatever the link layer offers in the cycle of a ``port_restart`` pulse and the next. This relies on the link layer clearing its queues before it reports the restart, and on a new session's first packet arriving at least one slot after the link comes up. A packet in those two cycles would be lost without a count.
+- A packet that the crossbar offers to a port in the last cycle before it sees that port's restart passes the port-end stage after the stage's drop window and goes into the new session. Before the stages were added, the same held for packets written in the two cycles after the pulse.
+- The event stream to the gigabit port, the host bridge streams and the gigabit port's configuration are registered only at the centre. If those units are placed at an edge, their streams need a stage at that end as well, which the boundary check does not cover.
 - The smoke testbench does not reach the reply buffer overflow, a request longer than its HDR length, a readout request held behind an open readout, or a restart during a readout.
