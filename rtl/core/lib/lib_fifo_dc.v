@@ -22,6 +22,8 @@ module lib_fifo_dc #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
     localparam POINTER_WIDTH = DEPTH_LOG2 + 1;
+    localparam [POINTER_WIDTH-1:0] ONE = {{(POINTER_WIDTH-1){1'b0}}, 1'b1};
+    localparam [POINTER_WIDTH-1:0] FULL_DISTANCE = ONE << DEPTH_LOG2;
 
     function [POINTER_WIDTH-1:0] to_gray;
         input [POINTER_WIDTH-1:0] binary;
@@ -60,35 +62,34 @@ module lib_fifo_dc #(
 
     // pointers
     reg  [POINTER_WIDTH-1:0] wr_count;
+    reg  [POINTER_WIDTH-1:0] wr_count_after;
     reg  [POINTER_WIDTH-1:0] wr_gray;
-    reg  [POINTER_WIDTH-1:0] rd_count_at_wr;
+    reg                      wr_room;
+    reg  [POINTER_WIDTH-1:0] wr_used;
     wire [POINTER_WIDTH-1:0] rd_gray_at_wr;
-    reg  [POINTER_WIDTH-1:0] fetch_count;
+    reg  [POINTER_WIDTH-1:0] rd_count_at_wr;
+    reg  [DEPTH_LOG2-1:0]    fetch_count;
+    reg  [POINTER_WIDTH-1:0] fetch_count_after;
+    reg  [POINTER_WIDTH-1:0] fetch_gray;
+    reg                      waiting;
     reg  [POINTER_WIDTH-1:0] rd_count;
+    reg  [POINTER_WIDTH-1:0] rd_count_after;
     reg  [POINTER_WIDTH-1:0] rd_gray;
-    reg  [POINTER_WIDTH-1:0] wr_count_at_rd;
+    reg  [POINTER_WIDTH-1:0] rd_used;
     wire [POINTER_WIDTH-1:0] wr_gray_at_rd;
+    reg  [POINTER_WIDTH-1:0] wr_count_at_rd;
     reg                      word_valid;
 
     // write side
-    wire [POINTER_WIDTH-1:0] wr_used = wr_count - rd_count_at_wr;
-    wire                     wr_full = wr_used[POINTER_WIDTH-1];
+    // wr_ready is the AND of two flops, so the storage write enable is one LUT
+    // from registers. A single ready flop would need the first stage of the
+    // reset synchronizer to keep the two-cycle release.
     wire                     write = wr_valid & wr_ready;
-    wire [POINTER_WIDTH-1:0] wr_count_next = wr_count + 1'b1;
+    wire [POINTER_WIDTH-1:0] wr_used_write = wr_count_after - rd_count_at_wr;
+    wire [POINTER_WIDTH-1:0] wr_used_hold = wr_count - rd_count_at_wr;
 
-    assign wr_ready = wr_side_rst_n & ~wr_full;
+    assign wr_ready = wr_side_rst_n & wr_room;
     assign wr_level = wr_used;
-
-    // advance write pointer
-    always @(posedge wr_clk or negedge wr_side_rst_n) begin
-        if (!wr_side_rst_n) begin
-            wr_count <= {POINTER_WIDTH{1'b0}};
-            wr_gray  <= {POINTER_WIDTH{1'b0}};
-        end else if (write) begin
-            wr_count <= wr_count_next;
-            wr_gray  <= to_gray(wr_count_next);
-        end
-    end
 
     // bring read pointer across
     lib_sync #(.WIDTH(POINTER_WIDTH)) rd_pointer_sync (
@@ -98,21 +99,39 @@ module lib_fifo_dc #(
         .q     (rd_gray_at_wr)
     );
 
+    // Decide full and the level one cycle ahead for both outcomes of the
+    // write, so the handshake only selects between register-fed results. Both
+    // use a binary copy of the synchronized read pointer, which keeps the
+    // adder off the synchronizer output and frees a slot one cycle later.
     always @(posedge wr_clk or negedge wr_side_rst_n) begin
-        if (!wr_side_rst_n)
+        if (!wr_side_rst_n) begin
+            wr_count       <= {POINTER_WIDTH{1'b0}};
+            wr_count_after <= ONE;
+            wr_gray        <= {POINTER_WIDTH{1'b0}};
             rd_count_at_wr <= {POINTER_WIDTH{1'b0}};
-        else
+            wr_room        <= 1'b1;
+            wr_used        <= {POINTER_WIDTH{1'b0}};
+        end else begin
+            if (write) begin
+                wr_count       <= wr_count_after;
+                wr_count_after <= wr_count_after + 1'b1;
+                wr_gray        <= to_gray(wr_count_after);
+            end
             rd_count_at_wr <= to_binary(rd_gray_at_wr);
+            wr_room        <= write ? (wr_count_after ^ rd_count_at_wr) != FULL_DISTANCE
+                                    : (wr_count ^ rd_count_at_wr) != FULL_DISTANCE;
+            wr_used        <= write ? wr_used_write : wr_used_hold;
+        end
     end
 
     // read side
     wire                     take = word_valid & rd_ready;
-    wire                     waiting = wr_count_at_rd != fetch_count;
     wire                     fetch = waiting & (~word_valid | rd_ready);
-    wire [POINTER_WIDTH-1:0] rd_count_next = rd_count + 1'b1;
+    wire [POINTER_WIDTH-1:0] rd_used_hold = wr_count_at_rd - rd_count;
+    wire [POINTER_WIDTH-1:0] rd_used_take = wr_count_at_rd - rd_count_after;
 
     assign rd_valid = word_valid;
-    assign rd_level = wr_count_at_rd - rd_count;
+    assign rd_level = rd_used;
 
     // bring write pointer across
     lib_sync #(.WIDTH(POINTER_WIDTH)) wr_pointer_sync (
@@ -122,28 +141,40 @@ module lib_fifo_dc #(
         .q     (wr_gray_at_rd)
     );
 
-    always @(posedge rd_clk or negedge rd_side_rst_n) begin
-        if (!rd_side_rst_n)
-            wr_count_at_rd <= {POINTER_WIDTH{1'b0}};
-        else
-            wr_count_at_rd <= to_binary(wr_gray_at_rd);
-    end
-
     // Fetch ahead into the read register. A slot is handed back to the writer
     // only when its word is taken, so the writer never overwrites a fetched word.
     always @(posedge rd_clk or negedge rd_side_rst_n) begin
         if (!rd_side_rst_n) begin
-            fetch_count <= {POINTER_WIDTH{1'b0}};
-            rd_count    <= {POINTER_WIDTH{1'b0}};
-            rd_gray     <= {POINTER_WIDTH{1'b0}};
-            word_valid  <= 1'b0;
+            fetch_count       <= {DEPTH_LOG2{1'b0}};
+            fetch_count_after <= ONE;
+            fetch_gray        <= {POINTER_WIDTH{1'b0}};
+            waiting           <= 1'b0;
+            wr_count_at_rd    <= {POINTER_WIDTH{1'b0}};
+            rd_count          <= {POINTER_WIDTH{1'b0}};
+            rd_count_after    <= ONE;
+            rd_gray           <= {POINTER_WIDTH{1'b0}};
+            rd_used           <= {POINTER_WIDTH{1'b0}};
+            word_valid        <= 1'b0;
         end else begin
-            if (fetch)
-                fetch_count <= fetch_count + 1'b1;
-            if (take) begin
-                rd_count <= rd_count_next;
-                rd_gray  <= to_gray(rd_count_next);
+            if (fetch) begin
+                fetch_count       <= fetch_count_after[DEPTH_LOG2-1:0];
+                fetch_count_after <= fetch_count_after + 1'b1;
+                fetch_gray        <= to_gray(fetch_count_after);
             end
+            if (take) begin
+                rd_count       <= rd_count_after;
+                rd_count_after <= rd_count_after + 1'b1;
+                rd_gray        <= to_gray(rd_count_after);
+            end
+
+            // Take the level from a binary copy of the write pointer one cycle
+            // older, which keeps the adder off the synchronizer output. The
+            // copy still covers every fetched word, so the level is never
+            // zero while rd_valid is high.
+            waiting        <= fetch ? to_gray(fetch_count_after) != wr_gray_at_rd : fetch_gray != wr_gray_at_rd;
+            wr_count_at_rd <= to_binary(wr_gray_at_rd);
+            rd_used        <= take ? rd_used_take : rd_used_hold;
+
             if (fetch)
                 word_valid <= 1'b1;
             else if (take)
@@ -168,7 +199,7 @@ module lib_fifo_dc #(
                 .wr_data (wr_data),
                 .rd_clk  (rd_clk),
                 .rd_en   (fetch),
-                .rd_addr (fetch_count[DEPTH_LOG2-1:0]),
+                .rd_addr (fetch_count),
                 .rd_data (rd_data)
             );
         end else begin : registers
@@ -184,7 +215,7 @@ module lib_fifo_dc #(
 
             always @(posedge rd_clk) begin
                 if (fetch)
-                    read_word <= cells[fetch_count[DEPTH_LOG2-1:0]];
+                    read_word <= cells[fetch_count];
             end
 
             assign rd_data = read_word;
