@@ -137,6 +137,8 @@ module link_layer #(
     wire         error_event;
     wire [23:0]  expect_point;
     wire         eob_received;
+    wire [15:0]  eob_fields;
+    reg  [15:0]  ack_fields;
     wire [2:0]   receive_valid;
     wire [2:0]   receive_ready;
     wire [67:0]  receive_data;
@@ -158,6 +160,7 @@ module link_layer #(
         .rewind_point       (set_data[31:8]),
         .resume             (resume),
         .block_ack_request  (block_ack_request),
+        .block_ack_fields   (ack_fields),
         .block_ack_loaded   (block_ack_loaded),
         .block_ack_received (block_ack_received),
         .rsm_pending        (rsm_pending),
@@ -181,6 +184,7 @@ module link_layer #(
         .error_event        (error_event),
         .expect_point       (expect_point),
         .eob_received       (eob_received),
+        .eob_fields         (eob_fields),
         .block_ack_received (block_ack_received),
         .queue_valid        (receive_valid),
         .queue_ready        (receive_ready),
@@ -298,6 +302,18 @@ module link_layer #(
             ack_owed <= ack_owed_more;
         else if (block_ack_loaded && !eob_counted)
             ack_owed <= ack_owed_less;
+    end
+
+    // Answer each EOB with its block number and count. The sender waits for
+    // every ACK before its next EOB, so one owed ACK at a time is held, and the
+    // session's credit ACK carries zero.
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            ack_fields <= 16'd0;
+        else if (clear || flushing)
+            ack_fields <= 16'd0;
+        else if (eob_received)
+            ack_fields <= eob_fields;
     end
 
     // start-up exchange and link state

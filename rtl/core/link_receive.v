@@ -18,6 +18,7 @@ module link_receive #(
     output reg           error_event,
     output wire [23:0]   expect_point,
     output reg           eob_received,
+    output reg  [15:0]   eob_fields,
     output reg           block_ack_received,
 
     output wire [2:0]    queue_valid,
@@ -144,6 +145,7 @@ module link_receive #(
             dropping <= 1'b0;
             error_event <= 1'b0;
             eob_received <= 1'b0;
+            eob_fields <= 16'd0;
             block_ack_received <= 1'b0;
             readout_valid <= 1'b0;
             readout_data <= 72'd0;
@@ -185,6 +187,7 @@ module link_receive #(
                     block_ack_received <= 1'b1;
                 end else if (packet_type == TYPE_EOB) begin
                     eob_received <= 1'b1;
+                    eob_fields <= payload[63:48];
                     if (held_valid) begin
                         readout_valid <= 1'b1;
                         readout_data <= {2'b00, eob_bad, 1'b1, held_data};

@@ -21,6 +21,7 @@ module link_transmit #(
     input  wire          resume,
 
     input  wire          block_ack_request,
+    input  wire [15:0]   block_ack_fields,
     output wire          block_ack_loaded,
     input  wire          block_ack_received,
 
@@ -122,7 +123,7 @@ module link_transmit #(
         if (queue_valid[0] && room[0])
             load_data = queue_data[0 +: 68];
         else if (block_ack_request && room[1])
-            load_data = {TYPE_ACK, 64'd0};
+            load_data = {TYPE_ACK, block_ack_fields, 48'd0};
         else if (eob_due && room[1])
             load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
         else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted)
