@@ -21,8 +21,8 @@ Link layer
    Parameter           Default  Meaning
    ==================  =======  ===============================================================
    READOUT_DEPTH_LOG2  9        readout receive queue of 2^n packets, at least 8 (two blocks)
-   TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of the
-                                acknowledgment time-out (4.096 us)
+   TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
+                                channel's acknowledgment time-out (4.096 us)
    ==================  =======  ===============================================================
 
 Channels and sequence numbers
@@ -58,7 +58,7 @@ Sending order
 
 The transmitter offers one packet to the PHY in every cycle, and the PHY takes it or sends an ordered set at the next slot start. The offered packet is the next packet of the highest-priority channel that has one to send: trigger, then readout, then slow control. The same order holds during a replay, so a trigger never waits behind a replay of another channel.
 
-The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the read is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It is offered in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
+The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the read is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It enters the offer register in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
 
 The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers four cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
 
@@ -75,6 +75,29 @@ The PHY sends an ordered set after at most 8 packets. A trigger that is waiting 
    otherwise                           IDL    next expected of channels 0, 1, 2, and 0      no
    ==================================  =====  ============================================  ======
 
+Interface to the PHY
+--------------------
+
+Every port toward the PHY is a register, and each take is only registered. This keeps the link's selection and pointer logic out of every path to or from the PHY. Note that the PHY decodes its takes from the offer in the cycle of the offer, so one path still runs from the link's offer registers through the PHY's slot choice into the link's take registers.
+
+.. table:: Registered PHY interface
+
+   ====================================  =============================================================
+   Signal                                Register
+   ====================================  =============================================================
+   ``tx_pkt_valid``, ``tx_pkt``          copy of the offer register, one lane cycle later
+   ``tx_os_type``, ``tx_os_data``,       the ordered set chosen from the link state of the cycle
+   ``tx_os_urgent``                      before
+   ``tx_pkt_take``, ``tx_os_take``       registered with the channel of the packet shown or the type
+                                         of the set shown, and acted on one lane cycle later
+   ====================================  =============================================================
+
+The PHY takes at most once per slot (27.5 cycles), so the packet it took is still shown for one cycle after the take but cannot be taken again. The registered take advances the next pointer of the channel shown, unless a rewind, or an acknowledgment that lies ahead of that pointer, acted in the cycle of the take. In that case the packet that went out is sent again after the RSM, or it was already acknowledged, so nothing is lost or repeated in sequence order. A packet is shown only when the offer register held it in the cycle before and no take, acknowledgment or rewind moved its channel's next pointer in that cycle, no RSM waits and the link is not going down.
+
+A trigger on the direct path is held in the offer register in the lane cycle after it leaves its transmit queue and is shown to the PHY in the cycle after that. The link layer therefore offers it two lane cycles after it leaves the queue, which is the link transmit row of :doc:`latency`.
+
+The RSM carries the next pointer of every channel. No take moves these pointers while the RSM waits, but an acknowledgment can, so the RSM is hidden for the cycle after a rewind or an acknowledgment, and an RSM taken in such a cycle is sent again. The RSM that the PHY sends therefore always names the packet from which each channel goes on. RTR and IDL carry the receiver's next expected numbers of the cycle before, which does no harm because they are cumulative.
+
 Acknowledgment
 --------------
 
@@ -87,7 +110,9 @@ The receiver starts dropping on a slot that the PHY discards (``rx_error``) and 
 
 The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It then frees the packets before each value, sets each channel's next packet to that value, and offers the RSM with the same values. It sends no packet until the PHY has taken the RSM, and then replays each channel from its point in priority order.
 
-A transmitter with unacknowledged packets that sees no acknowledgment move for 512 lane cycles rewinds every channel to its oldest unacknowledged packet and sends an RSM with those points. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
+Each channel has its own acknowledgment time-out. A channel that has sent packets which are not yet acknowledged, and whose own acknowledgment has not moved for 512 lane cycles, is rewound to its oldest unacknowledged packet, and an RSM is sent. The other channels go on from their next packet, which the RSM names. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
+
+The time-out is the only recovery when a channel's last packet is refused at a full receive queue, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment, on its own time-out and on a rewind of every channel (RTR or start-up). It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
 
 Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. The 4.096 us timers therefore cover cables of up to 700 ns (about 140 m) each way.
 
@@ -169,6 +194,7 @@ Smoke testbench
 - 2% of slots damaged,
 - 2% of packets lost without a discarded slot, so the next packet of the channel leaves a gap,
 - end B's core stops taking slow-control packets for 100 us while end A pauses its readout stream, so B's slow-control receive queue fills and refuses packets,
+- end B's core stops taking slow-control packets again, and end A sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
 - 20 us of lane loss in one direction,
 - a restart of end B with the lanes idle,
 - a restart of end B in mid-traffic.
@@ -183,7 +209,9 @@ Smoke testbench
    mid-traffic, each stream may skip forward once.                 receiver that takes a packet one ahead
    block end on every TRM and after 128 packets, no bad block      block end left off the last packet
    the first packet of each channel after an RSM lies between its  an RTR that does not rewind the next
-   replay point and the highest acknowledgment since               packet to send
+   replay point and the highest acknowledgment since               packet to send, and an RSM that kept the
+                                                                   points of its rewind after an
+                                                                   acknowledgment moved the next pointer
    no RTR on a clean lane                                          a buffer read used after its pointer moved
    a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
    offered within two lane cycles
@@ -198,12 +226,15 @@ Smoke testbench
    not ready
    end B's slow-control queue fills and refuses at least one       a hold with the readout stream running,
    packet, and packets are lost unseen in both directions          which starves the slow-control channel
+   the last slow-control packet, refused with no later packet      one time-out for all channels, restarted
+   behind it, reaches end B's core within 30 us while at least     by any acknowledgment (the RTL before
+   20 readout packets are sent                                     the per-channel time-out)
    ==============================================================  ==========================================
 
 What the models check and leave out
 -----------------------------------
 
-Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the marks that tell a current buffer read, the three pointers per channel, the offer register and the trigger's direct path, with an acknowledgment or a rewind possible in any cycle, including one with a read in flight or a packet being taken. The results are recorded in ``runs/model-2026-12-20.md``.
+Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the marks that tell a current buffer read, the three pointers per channel, the offer register and the trigger's direct path, the registers that show the offer to the PHY, and the registered packet and RSM takes. An acknowledgment, a rewind or a time-out of either or both channels is possible in any cycle, including one with a read in flight or a take registered. The PHY may take in any cycle but the one after a take, which covers every slot length. The results are recorded in ``runs/model-2026-12-20.md``.
 
 .. table:: Checks
 
@@ -212,8 +243,9 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
    ===============  ==============================================================================
    message          every packet taken in order and exactly once per channel within a session;
                     an acknowledgment or RTR frees only packets the far end has taken; an RSM never
-                    skips a packet; the readout queue never overflows and a second block never
-                    arrives before its ACK; an ACK never arrives with no block waiting; the window
+                    skips a packet on a channel that it replays; the readout queue never overflows
+                    and a second block never arrives before its ACK; an ACK never arrives with no
+                    block waiting; the window
                     is never exceeded; with faults switched off, the link comes up with every
                     packet acknowledged from every reachable state
    pipeline         the packets taken by the PHY on each channel are the stored packets in sequence
@@ -240,7 +272,7 @@ The message model is too large to check whole in five minutes, so ``make model``
                      no lane loss or restart, the progress property
    ================  =====================================================================
 
-The pipeline model is checked twice: for safety with data values counted modulo 8 (pipeline-safety), and for progress with data values modulo 4 (pipeline-progress), because the progress proof with the larger values takes longer than five minutes.
+The pipeline model is checked twice: for safety with data values counted modulo 4 (pipeline-safety), and for progress with a single data value and without the trigger timer (pipeline-progress). With the registered interface the safety check with data values modulo 8 and the progress check with values modulo 2 did not finish in five minutes. The data values serve only to find a stale buffer read, which the safety check still does, and the trigger timer is a safety property. pipeline-progress still does not finish its progress proof in five minutes, so ``make model`` fails on it, and the progress of the transmit pipeline with the registered interface is not proved.
 
 What the models leave out:
 
@@ -248,9 +280,11 @@ What the models leave out:
 - a lane that holds more than one message in each direction, and the lane timing itself. Timers are modelled as expiring only after everything in flight has arrived, which the timer values above make true;
 - session numbers that repeat, which is why every end must use a new session number after each restart;
 - more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
-- the progress property with lane loss or a restart, which the safety configurations do not check;
+- the progress property with lane loss or a restart, which the safety configurations do not check, and the progress property of the pipeline model, which does not finish;
 - a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue);
-- the EOB checksum, which the smoke testbench covers only for good blocks.
+- the EOB checksum, which the smoke testbench covers only for good blocks;
+- the time-out count itself. A time-out may fire for any channel with packets in flight once everything in flight has arrived, so the message model cannot show a count that other channels keep restarting, and the smoke testbench covers that case;
+- the replay points carried by an RSM in the pipeline model, and their change by an acknowledgment while the RSM waits. The message model checks the points of replayed channels only, through a flag per channel that exists in the model alone, and keeps the points set at the rewind.
 
 Writing the models fixed these rules, and the RTL follows them:
 
@@ -260,3 +294,5 @@ Writing the models fixed these rules, and the RTL follows them:
 - An end that holds state clears it when the peer says it holds none, so an end that restarted is detected even when its session number is reused.
 - An RTR also acknowledges the packets before its points, and an RTR with any point outside the window is ignored whole.
 - The offer register is cleared on every acknowledgment and rewind instead of comparing the offer with the pointers at the PHY, which shortens the path from ``tx_pkt_take`` to the pointers.
+- A registered take is dropped when a rewind, or an acknowledgment that lies ahead of the next pointer, acted in the cycle of the take, and a packet is shown to the PHY only if its pointer did not move in the cycle before. Without the first rule the pipeline and its reference disagree on the next packet, and without the second the PHY takes a packet while an RSM waits.
+- A time-out RSM names the next packet of every channel that it does not replay. Those points can lie ahead of what the receiver has, which is harmless because the receiver only stops dropping on an RSM, and a later gap starts an RTR.

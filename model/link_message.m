@@ -35,6 +35,7 @@ type
     seq: seq_t;
     data: data_t;
     point: array [chan_t] of seq_t;
+    replay: array [chan_t] of boolean;
     session: session_t;
     held: session_t;
     valid: boolean;
@@ -73,6 +74,7 @@ type
     tx: array [chan_t] of tx_t;
     rsm_pending: boolean;
     rsm_point: array [chan_t] of seq_t;
+    rsm_replay: array [chan_t] of boolean;
     block_count: 0..BLOCK;
     block_wait: boolean;
     rx: array [chan_t] of rx_t;
@@ -160,6 +162,7 @@ begin
   end;
   node[e].rsm_pending := false;
   undefine node[e].rsm_point;
+  undefine node[e].rsm_replay;
   node[e].dropping := false;
   node[e].ack_due := false;
   node[e].rtr_sent := false;
@@ -183,6 +186,7 @@ begin
   node[e].rtr_sent := false;
   node[e].rsm_pending := false;
   undefine node[e].rsm_point;
+  undefine node[e].rsm_replay;
 end;
 
 procedure enter_up(e: end_t);
@@ -193,6 +197,7 @@ begin
   for c: chan_t do
     node[e].tx[c].next := node[e].tx[c].oldest;
     node[e].rsm_point[c] := node[e].tx[c].oldest;
+    node[e].rsm_replay[c] := true;
   end;
   node[e].rsm_pending := true;
 end;
@@ -303,12 +308,14 @@ begin
           release(e, c, m.point[c]);
           node[e].tx[c].next := m.point[c];
           node[e].rsm_point[c] := m.point[c];
+          node[e].rsm_replay[c] := true;
         end;
         node[e].rsm_pending := true;
       end;
     case RSM:
       for c: chan_t do
-        assert distance(m.point[c], node[e].rx[c].expect) <= WINDOW "resend marker skips packets";
+        assert !m.replay[c] | distance(m.point[c], node[e].rx[c].expect) <= WINDOW
+          "resend marker skips packets";
       end;
       node[e].dropping := false;
       node[e].rtr_sent := false;
@@ -320,6 +327,7 @@ begin
         for c: chan_t do
           node[e].tx[c].next := node[e].tx[c].oldest;
           node[e].rsm_point[c] := node[e].tx[c].oldest;
+          node[e].rsm_replay[c] := true;
         end;
         node[e].rsm_pending := true;
       end;
@@ -482,9 +490,11 @@ ruleset e: end_t do
     undefine m;
     m.kind := RSM;
     m.point := node[e].rsm_point;
+    m.replay := node[e].rsm_replay;
     push(e, m);
     node[e].rsm_pending := false;
     undefine node[e].rsm_point;
+    undefine node[e].rsm_replay;
   end;
 
   -- send acknowledgment
@@ -520,18 +530,24 @@ ruleset e: end_t do
     node[e].rtr_sent := true;
   end;
 
-  -- replay on acknowledgment time-out
-  rule "acknowledgment time-out"
-    node[e].mode = UP & !node[e].rsm_pending & round_trip(e) & !node[peer(e)].ack_due
-    & (node[e].tx[0].oldest != node[e].tx[0].write | node[e].tx[1].oldest != node[e].tx[1].write)
-  ==>
-  begin
-    for c: chan_t do
-      node[e].tx[c].next := node[e].tx[c].oldest;
-      node[e].rsm_point[c] := node[e].tx[c].oldest;
+  -- Replay a channel on its own acknowledgment time-out. The other channels
+  -- go on from their next packet, which the RSM names without a replay.
+  ruleset x: chan_t do
+    rule "acknowledgment time-out"
+      node[e].mode = UP & !node[e].rsm_pending & round_trip(e) & !node[peer(e)].ack_due
+      & node[e].tx[x].oldest != node[e].tx[x].next
+    ==>
+    begin
+      for c: chan_t do
+        if c = x then
+          node[e].tx[c].next := node[e].tx[c].oldest;
+        end;
+        node[e].rsm_point[c] := node[e].tx[c].next;
+        node[e].rsm_replay[c] := c = x;
+      end;
+      node[e].rsm_pending := true;
     end;
-    node[e].rsm_pending := true;
-  end;
+  endruleset;
 
   -- send start-up set
   rule "send STU"

@@ -5,12 +5,15 @@ const
   WINDOW: 2;
   DATA_MOD: 8;
   TRIGGER_LIMIT: 2;
+  TRIGGER_TIMING: true;
+  TIMEOUTS: true;
 
 type
   chan_t: 0..1;
   seq_t: 0..SEQ_MOD-1;
   data_t: 0..DATA_MOD-1;
-  event_t: 0..2;
+  event_t: 0..3;
+  phy_t: 0..2;
 
   tag_t: record
     valid: boolean;
@@ -36,6 +39,13 @@ var
   select: tag_t;
   read: tag_t;
   offer: tag_t;
+  shown: tag_t;
+  taken: boolean;
+  taken_chan: chan_t;
+  kept: boolean;
+  shown_rsm: boolean;
+  set_taken: boolean;
+  rsm_kept: boolean;
   rsm_pending: boolean;
   room: array [chan_t] of boolean;
   was_pending: boolean;
@@ -85,14 +95,14 @@ begin
   return c = 0 | !was_pending;
 end;
 
-function offer_live(): boolean;
+function in_flight(c: chan_t): boolean;
 begin
-  return offer.valid & !rsm_pending;
+  return pointer[c].oldest != pointer[c].next;
 end;
 
 function stored_data(c: chan_t; s: seq_t): data_t;
 begin
-  return (pointer[c].generated + DATA_MOD - distance(s, pointer[c].write)) % DATA_MOD;
+  return (pointer[c].generated + DATA_MOD * SEQ_MOD - distance(s, pointer[c].write)) % DATA_MOD;
 end;
 
 startstate
@@ -117,6 +127,14 @@ begin
   read.valid := false;
   undefine offer;
   offer.valid := false;
+  undefine shown;
+  shown.valid := false;
+  taken := false;
+  undefine taken_chan;
+  kept := false;
+  shown_rsm := false;
+  set_taken := false;
+  rsm_kept := false;
   rsm_pending := false;
   was_pending := false;
   choice := 0;
@@ -124,228 +142,316 @@ begin
   trigger_watch := false;
 end;
 
--- One lane clock cycle. The inputs are the PHY take, the PHY taking the
--- pending RSM, a packet arriving in each transmit queue, and either no event,
--- an IDL acknowledgment or an RTR rewind with one point per channel.
-ruleset take: boolean; os_take: boolean; arrive0: boolean; arrive1: boolean;
-        event: event_t; point0: seq_t; point1: seq_t do
-  rule "cycle"
-    (!take | offer_live())
-    & (!os_take | rsm_pending)
-    & (event != 0 | (point0 = 0 & point1 = 0))
-    & (event = 0 | (between(pointer[0].oldest, point0, sent[0])
-                    & between(pointer[1].oldest, point1, sent[1])))
-  ==>
-  var
-    point: array [chan_t] of seq_t;
-    arrive: array [chan_t] of boolean;
-    next_pointer: array [chan_t] of pointer_t;
-    next_read: tag_t;
-    next_select: tag_t;
-    next_offer: tag_t;
-    next_rsm: boolean;
-    load: boolean;
-    load_chan: chan_t;
-    bypass: boolean;
-    c: chan_t;
-    s: seq_t;
-    hold: boolean;
-    ready: boolean;
-    moved: array [chan_t] of boolean;
-  begin
-    point[0] := point0;
-    point[1] := point1;
-    arrive[0] := arrive0;
-    arrive[1] := arrive1;
-    next_pointer := pointer;
-    next_rsm := rsm_pending;
+-- One lane clock cycle. The inputs are the PHY taking the packet or the RSM
+-- shown to it, a packet arriving in each transmit queue, and either no event,
+-- an IDL acknowledgment or an RTR rewind with one point per channel, or an
+-- acknowledgment time-out, whose points flag the channels that expired.
+procedure cycle(phy: phy_t; arrive0: boolean; arrive1: boolean; event: event_t; point0: seq_t; point1: seq_t);
+var
+  point: array [chan_t] of seq_t;
+  arrive: array [chan_t] of boolean;
+  next_pointer: array [chan_t] of pointer_t;
+  next_read: tag_t;
+  next_select: tag_t;
+  next_offer: tag_t;
+  next_rsm: boolean;
+  load: boolean;
+  load_chan: chan_t;
+  bypass: boolean;
+  c: chan_t;
+  s: seq_t;
+  hold: boolean;
+  ready: boolean;
+  moved: array [chan_t] of boolean;
+  take_now: boolean;
+  take: boolean;
+  os_take: boolean;
+  next_shown: tag_t;
+  next_kept: boolean;
+  take_chan: chan_t;
+begin
+  take := phy = 1;
+  os_take := phy = 2;
+  point[0] := point0;
+  point[1] := point1;
+  arrive[0] := arrive0;
+  arrive[1] := arrive1;
+  next_pointer := pointer;
+  next_rsm := rsm_pending;
 
-    -- check the packet handed to the PHY
-    if take then
-      c := offer.chan;
-      s := offer.seq;
-      assert s = expect[c] "packet out of sequence order";
-      assert offer.data = stored_data(c, s) "stale packet data sent";
-      next_pointer[c].next := plus(s, 1);
-      expect[c] := plus(s, 1);
-      if distance(pointer[c].oldest, plus(s, 1)) > distance(pointer[c].oldest, sent[c]) then
-        sent[c] := plus(s, 1);
-      end;
-      if c = 0 then
-        trigger_watch := false;
-      end;
+  -- act on the take registered in the cycle before
+  take_now := taken & kept;
+  if take_now then
+    next_pointer[taken_chan].next := plus(pointer[taken_chan].next, 1);
+  end;
+
+  -- check the packet handed to the PHY
+  undefine take_chan;
+  if take then
+    take_chan := shown.chan;
+    c := shown.chan;
+    s := shown.seq;
+    assert !rsm_pending "packet taken while an RSM waits";
+    assert s = expect[c] "packet out of sequence order";
+    assert shown.data = stored_data(c, s) "stale packet data sent";
+    expect[c] := plus(s, 1);
+    if distance(pointer[c].oldest, plus(s, 1)) > distance(pointer[c].oldest, sent[c]) then
+      sent[c] := plus(s, 1);
     end;
-
-    -- mark the next pointers that this cycle moves
-    for c: chan_t do
-      moved[c] := event = 2
-                  | (take & offer.chan = c)
-                  | (event = 1 & !between(point[c], pointer[c].next, pointer[c].write));
-    end;
-
-    -- apply acknowledgment or rewind
-    if event = 1 then
-      for c: chan_t do
-        next_pointer[c].oldest := point[c];
-        if !between(point[c], next_pointer[c].next, pointer[c].write) then
-          next_pointer[c].next := point[c];
-        end;
-        if !between(point[c], expect[c], pointer[c].write) then
-          expect[c] := point[c];
-        end;
-      end;
-    elsif event = 2 then
-      for c: chan_t do
-        next_pointer[c].oldest := point[c];
-        next_pointer[c].next := point[c];
-        expect[c] := point[c];
-      end;
-      next_rsm := true;
+    if c = 0 then
       trigger_watch := false;
     end;
-    if os_take then
-      next_rsm := false;
-    end;
+  end;
 
-    -- pick the queue to load, trigger first
-    load := false;
+  -- mark the next pointers that this cycle moves
+  for c: chan_t do
+    moved[c] := event >= 2
+                | (take_now & taken_chan = c)
+                | (event = 1 & !between(point[c], pointer[c].next, pointer[c].write));
+  end;
+
+  -- A take counts only when no rewind and no acknowledgment moves the next
+  -- pointer of its channel in the cycle of the take.
+  next_kept := false;
+  if take then
+    next_kept := event < 2
+                 & (event = 0 | between(point[take_chan], pointer[take_chan].next, pointer[take_chan].write));
+  end;
+
+  -- A registered RSM take clears the RSM unless a rewind or an
+  -- acknowledgment came in the cycle of the take, which may move the points.
+  if set_taken & rsm_kept then
+    next_rsm := false;
+  end;
+
+  -- apply acknowledgment or rewind
+  if event = 1 then
     for c: chan_t do
-      if !load & queue[c] & room[c] then
-        load := true;
-        load_chan := c;
+      next_pointer[c].oldest := point[c];
+      if !between(point[c], next_pointer[c].next, pointer[c].write) then
+        next_pointer[c].next := point[c];
+      end;
+      if !between(point[c], expect[c], pointer[c].write) then
+        expect[c] := point[c];
       end;
     end;
-    bypass := load & load_chan = 0 & !pending(0) & event != 2;
+  elsif event = 2 then
+    for c: chan_t do
+      next_pointer[c].oldest := point[c];
+      next_pointer[c].next := point[c];
+      expect[c] := point[c];
+    end;
+    next_rsm := true;
+    trigger_watch := false;
+  elsif event = 3 then
+    for c: chan_t do
+      if point[c] = 1 then
+        next_pointer[c].next := pointer[c].oldest;
+      else
+        next_pointer[c].next := pointer[c].next;
+      end;
+      expect[c] := next_pointer[c].next;
+    end;
+    next_rsm := true;
+    trigger_watch := false;
+  end;
 
-    -- select the offer
-    next_read.valid := false;
-    undefine next_read.chan;
-    undefine next_read.seq;
-    undefine next_read.data;
-    undefine next_read.current;
+  -- pick the queue to load, trigger first
+  load := false;
+  for c: chan_t do
+    if !load & queue[c] & room[c] then
+      load := true;
+      load_chan := c;
+    end;
+  end;
+  bypass := load & load_chan = 0 & !pending(0) & event < 2;
+
+  -- select the offer
+  next_read.valid := false;
+  undefine next_read.chan;
+  undefine next_read.seq;
+  undefine next_read.data;
+  undefine next_read.current;
+  next_offer := offer;
+  hold := offer.valid & !(take_now & taken_chan = offer.chan) & first(offer.chan);
+  ready := read.valid & read.current & !take_now & first(read.chan);
+  if event >= 2 then
+    next_offer.valid := false;
+  elsif bypass then
+    next_offer.valid := true;
+    next_offer.chan := 0;
+    next_offer.seq := pointer[0].write;
+    next_offer.data := queue_data[0];
+  elsif event = 1 then
+    next_offer.valid := false;
+  elsif hold then
     next_offer := offer;
-    if take then
-      next_offer.valid := false;
-    end;
-    hold := offer.valid & !take & first(offer.chan);
-    ready := read.valid & read.current & !take & first(read.chan);
-    if event = 2 then
-      next_offer.valid := false;
-    elsif bypass then
-      next_offer.valid := true;
-      next_offer.chan := 0;
-      next_offer.seq := pointer[0].write;
-      next_offer.data := queue_data[0];
-    elsif event = 1 then
-      next_offer.valid := false;
-    elsif hold then
-      next_offer := offer;
-    elsif ready then
-      next_offer := read;
-      undefine next_offer.current;
-    else
-      next_offer.valid := false;
-    end;
-
-    -- read the packet selected in the cycle before
-    if select.valid then
-      next_read := select;
-      next_read.current := select.current & !moved[select.chan];
-      c := select.chan;
-      s := select.seq;
-      if (store.valid & store.chan = c & store.seq = s) | isundefined(ram[c][s]) then
-        undefine next_read.data;
-      else
-        next_read.data := ram[c][s];
-      end;
-    end;
-
-    -- write the packet stored in the cycle before
-    if store.valid then
-      ram[store.chan][store.seq] := store.data;
-    end;
-
-    -- select the next packet to read on the channel chosen a cycle before
-    undefine next_select;
-    next_select.valid := pending(choice);
-    if next_select.valid then
-      next_select.chan := choice;
-      next_select.seq := pointer[choice].next;
-      next_select.current := !moved[choice];
-    end;
-    choice := wanted();
-
-    if !next_offer.valid then
-      undefine next_offer.chan;
-      undefine next_offer.seq;
-      undefine next_offer.data;
-    end;
+  elsif ready then
+    next_offer := read;
     undefine next_offer.current;
+  else
+    next_offer.valid := false;
+  end;
 
-    -- take the packet from its queue, to be written in the next cycle
-    store.valid := load;
-    if load then
-      c := load_chan;
-      store.chan := c;
-      store.seq := pointer[c].write;
-      store.data := queue_data[c];
-      next_pointer[c].write := plus(pointer[c].write, 1);
-      next_pointer[c].generated := (pointer[c].generated + 1) % DATA_MOD;
-      queue[c] := false;
-      undefine queue_data[c];
-      if c = 0 & !pending(0) & !rsm_pending & event != 2 then
-        trigger_watch := true;
-        trigger_age := 0;
-      end;
-    end;
-
-    -- accept new queue entries
-    for c: chan_t do
-      if arrive[c] & !queue[c] then
-        queue[c] := true;
-        queue_data[c] := next_pointer[c].generated;
-      end;
-    end;
-
-    if !load then
-      undefine store.chan;
-      undefine store.seq;
-      undefine store.data;
-    end;
-
-    -- forget freed entries
-    for c: chan_t do
-      s := pointer[c].oldest;
-      while s != next_pointer[c].oldest do
-        undefine ram[c][s];
-        s := plus(s, 1);
-      end;
-    end;
-
-    -- register the window check one packet early and the priority check
-    for c: chan_t do
-      room[c] := distance(pointer[c].oldest, pointer[c].write) < WINDOW - 1;
-    end;
-    was_pending := pending(0);
-
-    pointer := next_pointer;
-    select := next_select;
-    read := next_read;
-    offer := next_offer;
-    rsm_pending := next_rsm;
-
-    -- time the trigger short path
-    if trigger_watch then
-      if offer_live() & offer.chan = 0 then
-        trigger_watch := false;
-        trigger_age := 0;
-      else
-        assert trigger_age < TRIGGER_LIMIT "trigger packet not offered within two cycles";
-        trigger_age := trigger_age + 1;
-      end;
+  -- read the packet selected in the cycle before
+  if select.valid then
+    next_read := select;
+    next_read.current := select.current & !moved[select.chan];
+    c := select.chan;
+    s := select.seq;
+    if (store.valid & store.chan = c & store.seq = s) | isundefined(ram[c][s]) then
+      undefine next_read.data;
     else
+      next_read.data := ram[c][s];
+    end;
+  end;
+
+  -- write the packet stored in the cycle before
+  if store.valid then
+    ram[store.chan][store.seq] := store.data;
+  end;
+
+  -- select the next packet to read on the channel chosen a cycle before
+  undefine next_select;
+  next_select.valid := pending(choice);
+  if next_select.valid then
+    next_select.chan := choice;
+    next_select.seq := pointer[choice].next;
+    next_select.current := !moved[choice];
+  end;
+  choice := wanted();
+
+  if !next_offer.valid then
+    undefine next_offer.chan;
+    undefine next_offer.seq;
+    undefine next_offer.data;
+  end;
+  undefine next_offer.current;
+
+  -- take the packet from its queue, to be written in the next cycle
+  store.valid := load;
+  if load then
+    c := load_chan;
+    store.chan := c;
+    store.seq := pointer[c].write;
+    store.data := queue_data[c];
+    next_pointer[c].write := plus(pointer[c].write, 1);
+    next_pointer[c].generated := (pointer[c].generated + 1) % DATA_MOD;
+    queue[c] := false;
+    undefine queue_data[c];
+    if TRIGGER_TIMING & c = 0 & !pending(0) & !rsm_pending & event < 2 then
+      trigger_watch := true;
       trigger_age := 0;
     end;
+  end;
+
+  -- accept new queue entries
+  for c: chan_t do
+    if arrive[c] & !queue[c] then
+      queue[c] := true;
+      queue_data[c] := next_pointer[c].generated;
+    end;
+  end;
+
+  if !load then
+    undefine store.chan;
+    undefine store.seq;
+    undefine store.data;
+  end;
+
+  -- forget freed entries
+  for c: chan_t do
+    s := pointer[c].oldest;
+    while s != next_pointer[c].oldest do
+      undefine ram[c][s];
+      s := plus(s, 1);
+    end;
+  end;
+
+  -- register the window check one packet early and the priority check
+  for c: chan_t do
+    room[c] := distance(pointer[c].oldest, pointer[c].write) < WINDOW - 1;
+  end;
+  was_pending := pending(0);
+
+  -- show the offer to the PHY a cycle later, unless its pointer moved
+  undefine next_shown;
+  next_shown.valid := offer.valid & !rsm_pending & !moved[offer.chan];
+  if next_shown.valid then
+    next_shown.chan := offer.chan;
+    next_shown.seq := offer.seq;
+    next_shown.data := offer.data;
+  end;
+  shown := next_shown;
+  shown_rsm := rsm_pending & event = 0;
+
+  -- register the takes
+  taken := take;
+  if take then
+    taken_chan := take_chan;
+  else
+    undefine taken_chan;
+  end;
+  kept := next_kept;
+  set_taken := os_take;
+  rsm_kept := os_take & event = 0;
+
+  pointer := next_pointer;
+  select := next_select;
+  read := next_read;
+  offer := next_offer;
+  rsm_pending := next_rsm;
+
+  -- time the trigger short path
+  if trigger_watch then
+    if shown.valid & shown.chan = 0 then
+      trigger_watch := false;
+      trigger_age := 0;
+    else
+      assert trigger_age < TRIGGER_LIMIT "trigger packet not offered within two cycles";
+      trigger_age := trigger_age + 1;
+    end;
+  else
+    trigger_age := 0;
+  end;
+end;
+
+-- The PHY takes at most once a slot. The model lets it take in any cycle but
+-- the one after a take.
+function phy_allowed(phy: phy_t): boolean;
+begin
+  return phy = 0
+         | (!(taken | set_taken) & ((phy = 1 & shown.valid) | (phy = 2 & shown_rsm)));
+end;
+
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean do
+  rule "cycle"
+    phy_allowed(phy)
+  ==>
+  begin
+    cycle(phy, arrive0, arrive1, 0, 0, 0);
+  end;
+endruleset;
+
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; event: 1..2; point0: seq_t; point1: seq_t do
+  rule "cycle with an IDL or RTR"
+    phy_allowed(phy)
+    & between(pointer[0].oldest, point0, sent[0])
+    & between(pointer[1].oldest, point1, sent[1])
+  ==>
+  begin
+    cycle(phy, arrive0, arrive1, event, point0, point1);
+  end;
+endruleset;
+
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; expired0: boolean; expired1: boolean do
+  rule "cycle with a time-out"
+    TIMEOUTS & phy_allowed(phy)
+    & (expired0 | expired1) & !rsm_pending
+    & (!expired0 | in_flight(0)) & (!expired1 | in_flight(1))
+  ==>
+  begin
+    cycle(phy, arrive0, arrive1, 3, (expired0 ? 1 : 0), (expired1 ? 1 : 0));
   end;
 endruleset;
 
@@ -361,7 +467,10 @@ invariant "next to send inside the window"
 
 invariant "pipeline and reference agree on the next packet"
   forall c: chan_t do
-    expect[c] = pointer[c].next
+    (taken & kept & taken_chan = c) -> expect[c] = plus(pointer[c].next, 1)
+  end
+  & forall c: chan_t do
+    !(taken & kept & taken_chan = c) -> expect[c] = pointer[c].next
   end;
 
 liveness "every stored packet handed to the PHY"

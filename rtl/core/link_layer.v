@@ -129,9 +129,25 @@ module link_layer #(
     wire         block_ack_request;
     wire         block_ack_loaded;
     wire         block_ack_received;
-    wire         rsm_pending;
+    wire         rsm_offered;
     wire [23:0]  rsm_point;
-    wire         rsm_taken = tx_os_take && tx_os_type == SET_RSM;
+
+    // Register the set take and act on it a cycle later, like the packet
+    // take, so no PHY output reaches the link state through logic.
+    reg          set_taken;
+    reg  [7:0]   set_taken_type;
+    wire         rsm_taken = set_taken && set_taken_type == SET_RSM;
+    wire         rtr_taken = set_taken && set_taken_type == SET_RTR;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            set_taken <= 1'b0;
+            set_taken_type <= 8'd0;
+        end else begin
+            set_taken <= tx_os_take;
+            set_taken_type <= tx_os_type;
+        end
+    end
 
     wire         dropping;
     wire         error_event;
@@ -150,6 +166,7 @@ module link_layer #(
         .clk                (lane_clk),
         .rst_n              (lane_reset_n),
         .link_up            (link_up),
+        .link_leaving       (leave_up),
         .clear              (flushing),
         .queue_valid        (transmit_queue_valid),
         .queue_ready        (transmit_queue_ready),
@@ -163,8 +180,8 @@ module link_layer #(
         .block_ack_fields   (ack_fields),
         .block_ack_loaded   (block_ack_loaded),
         .block_ack_received (block_ack_received),
-        .rsm_pending        (rsm_pending),
         .rsm_point          (rsm_point),
+        .rsm_offered        (rsm_offered),
         .rsm_taken          (rsm_taken),
         .tx_pkt_valid       (tx_pkt_valid),
         .tx_pkt             (tx_pkt),
@@ -376,7 +393,6 @@ module link_layer #(
     end
 
     // retransmit request and its repeat
-    wire rtr_taken = tx_os_take && tx_os_type == SET_RTR;
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n) begin
@@ -399,22 +415,30 @@ module link_layer #(
     end
 
     // ordered set to offer
-    always @(*) begin
-        tx_os_urgent = 1'b0;
-        if (!up) begin
-            tx_os_type = SET_STU;
-            tx_os_data = {session, valid ? held : 8'd0, 6'd0, agree, valid, 8'd0};
-        end else if (rsm_pending) begin
-            tx_os_type = SET_RSM;
-            tx_os_data = {rsm_point, 8'd0};
-            tx_os_urgent = 1'b1;
+    // Register the set, so it reaches the PHY a cycle after the state that
+    // chose it. The acknowledgments it carries are cumulative, and an RSM is
+    // shown only once its replay points are final.
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            tx_os_type <= SET_STU;
+            tx_os_data <= 32'd0;
+            tx_os_urgent <= 1'b0;
+        end else if (!up) begin
+            tx_os_type <= SET_STU;
+            tx_os_data <= {session, valid ? held : 8'd0, 6'd0, agree, valid, 8'd0};
+            tx_os_urgent <= 1'b0;
+        end else if (rsm_offered) begin
+            tx_os_type <= SET_RSM;
+            tx_os_data <= {rsm_point, 8'd0};
+            tx_os_urgent <= 1'b1;
         end else if (rtr_due) begin
-            tx_os_type = SET_RTR;
-            tx_os_data = {expect_point, 8'd0};
-            tx_os_urgent = 1'b1;
+            tx_os_type <= SET_RTR;
+            tx_os_data <= {expect_point, 8'd0};
+            tx_os_urgent <= 1'b1;
         end else begin
-            tx_os_type = SET_IDL;
-            tx_os_data = {expect_point, 8'd0};
+            tx_os_type <= SET_IDL;
+            tx_os_data <= {expect_point, 8'd0};
+            tx_os_urgent <= 1'b0;
         end
     end
 

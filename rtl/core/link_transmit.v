@@ -8,6 +8,7 @@ module link_transmit #(
     input  wire          rst_n,
 
     input  wire          link_up,
+    input  wire          link_leaving,
     input  wire          clear,
 
     input  wire [2:0]    queue_valid,
@@ -25,12 +26,12 @@ module link_transmit #(
     output wire          block_ack_loaded,
     input  wire          block_ack_received,
 
-    output reg           rsm_pending,
-    output reg  [23:0]   rsm_point,
+    output wire [23:0]   rsm_point,
+    output wire          rsm_offered,
     input  wire          rsm_taken,
 
-    output wire          tx_pkt_valid,
-    output wire [79:0]   tx_pkt,
+    output reg           tx_pkt_valid,
+    output reg  [79:0]   tx_pkt,
     input  wire          tx_pkt_take
 );
 
@@ -38,7 +39,9 @@ module link_transmit #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer i, j, k, m, n, p, q, r, t, u, w, x;
+    integer j, k, m, n, p, q, r, t, u, v, w, x, y;
+
+    reg        rsm_pending;
 
     // sequence pointers
     reg  [7:0] oldest [0:2];
@@ -48,11 +51,6 @@ module link_transmit #(
     // Keep the pending flags as registers updated with the pointers, so the
     // offer enable never waits for a pointer compare.
     reg  [2:0] pending;
-    reg  [2:0] unacked;
-    always @(*) begin
-        for (i = 0; i < 3; i = i + 1)
-            unacked[i] = oldest[i] != write[i];
-    end
 
     // Register the window check one packet early to shorten the load path.
     // At most one packet is stored per cycle, so the window still holds.
@@ -199,9 +197,17 @@ module link_transmit #(
     // reaches the offer register without a multiplexer.
     wire [67:0] offered = direct ? direct_data : offer_data;
 
-    assign tx_pkt_valid = link_up && !rsm_pending && offer_valid;
-    assign tx_pkt = {offered[67:64], 2'b00, offer_chan, offer_seq, offered[63:0]};
-    wire take = tx_pkt_valid && tx_pkt_take;
+    // Register the take and act on it a cycle later. The PHY takes at most
+    // once per slot, so the packet it took is shown for one more cycle but
+    // never taken twice. A take counts only if no rewind and no
+    // acknowledgment moved that channel's next pointer in the cycle of the
+    // take, because the packet is then sent again after the RSM or was
+    // already acknowledged.
+    reg        taken;
+    reg  [1:0] taken_chan;
+    reg        kept;
+    reg        rsm_kept;
+    wire       take = taken && kept;
 
     // channel of the next packet to send
     reg  [1:0] wanted;
@@ -232,7 +238,7 @@ module link_transmit #(
     reg        select_fresh;
     reg        read_match;
 
-    wire hold  = offer_valid && !take && first[offer_chan];
+    wire hold  = offer_valid && !(take && taken_chan == offer_chan) && first[offer_chan];
     wire ready = read_valid && read_match && !take && first[read_chan];
 
     // The channel to read is chosen a cycle before its pointer is read, and
@@ -335,36 +341,49 @@ module link_transmit #(
         end
     end
 
-    // acknowledgment time-out
-    reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count;
-    reg                               progress;
-    reg                               timeout;
-    assign rewind_event = rewind_accept || resume_taken || timeout;
+    // acknowledgment time-out, one count per channel
+    // Progress on one channel must not restart the count of another, or a
+    // channel whose last packet was refused is never replayed while other
+    // traffic flows. A count runs only while the channel has sent packets
+    // that are not acknowledged, so a channel held back by higher priority
+    // traffic never times out. It waits while an RSM is pending and restarts
+    // on its own time-out and on a rewind of every channel.
+    reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count [0:2];
+    reg [2:0]                         progress;
+    reg [2:0]                         in_flight;
+    reg [2:0]                         timeout;
+    wire                              timeout_any = timeout != 3'b000;
+    assign rewind_event = rewind_accept || resume_taken || timeout_any;
     assign ack_event = ack_use != 3'b000;
 
     always @(*) begin
-        progress = 1'b0;
-        for (n = 0; n < 3; n = n + 1)
-            if (ack_use[n] && ack_value[23 - 8*n -: 8] != oldest[n])
-                progress = 1'b1;
+        for (n = 0; n < 3; n = n + 1) begin
+            progress[n] = ack_use[n] && ack_value[23 - 8*n -: 8] != oldest[n];
+            in_flight[n] = oldest[n] != next[n];
+        end
     end
 
-    // Fire the time-out a cycle after the count is complete, from a register.
+    // Fire a time-out a cycle after its count is complete, from a register.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            timeout <= 1'b0;
+            timeout <= 3'b000;
         else
-            timeout <= !timeout && !clear && link_up && !rsm_pending && unacked != 3'b000 && &timeout_count &&
-                       !progress && !rewind_accept && !resume_taken;
+            for (v = 0; v < 3; v = v + 1)
+                timeout[v] <= !timeout_any && !clear && link_up && !rsm_pending && in_flight[v] &&
+                              &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken;
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            timeout_count <= 0;
-        else if (clear || !link_up || unacked == 3'b000 || progress || rewind_accept || resume_taken || rsm_pending)
-            timeout_count <= 0;
-        else
-            timeout_count <= timeout_count + 1'b1;
+        if (!rst_n) begin
+            for (y = 0; y < 3; y = y + 1)
+                timeout_count[y] <= 0;
+        end else begin
+            for (y = 0; y < 3; y = y + 1)
+                if (clear || !link_up || !in_flight[y] || progress[y] || rewind_accept || resume_taken || timeout[y])
+                    timeout_count[y] <= 0;
+                else if (!rsm_pending && !(&timeout_count[y]))
+                    timeout_count[y] <= timeout_count[y] + 1'b1;
+        end
     end
 
     // pointer updates
@@ -390,7 +409,7 @@ module link_transmit #(
     // window of at most 32 packets, so the difference is within +-32.
     always @(*) begin
         for (p = 0; p < 3; p = p + 1) begin
-            next_after_take[p] = (take && offer_chan == p[1:0]) ? next_plus[p] : next[p];
+            next_after_take[p] = (take && taken_chan == p[1:0]) ? next_plus[p] : next[p];
             ack_ahead[p] = next[p] - ack_value[23 - 8*p -: 8];
             if (ack_ahead[p][7])
                 ack_next[p] = ack_value[23 - 8*p -: 8];
@@ -421,7 +440,7 @@ module link_transmit #(
     // next pointer moves
     always @(*) begin
         for (t = 0; t < 3; t = t + 1)
-            moved[t] = clear || rewind_event || (ack_use[t] && ack_moves[t]) || (take && offer_chan == t[1:0]);
+            moved[t] = clear || rewind_event || (ack_use[t] && ack_moves[t]) || (take && taken_chan == t[1:0]);
     end
 
     // Derive each pending flag from the registered pointers and this cycle's
@@ -438,8 +457,9 @@ module link_transmit #(
     always @(*) begin
         for (u = 0; u < 3; u = u + 1) begin
             loads[u] = load && load_chan == u[1:0];
-            takes[u] = take && offer_chan == u[1:0];
-            jump[u] = rewind_accept ? rewind_value[23 - 8*u -: 8] : oldest[u];
+            takes[u] = take && taken_chan == u[1:0];
+            jump[u] = rewind_accept ? rewind_value[23 - 8*u -: 8] :
+                      (resume_taken || timeout[u]) ? oldest[u] : next[u];
             acknowledged[u] = loads[u] ? ack_value[23 - 8*u -: 8] == write_plus[u] :
                                          ack_value[23 - 8*u -: 8] == write[u];
 
@@ -467,7 +487,6 @@ module link_transmit #(
             end
             pending <= 3'b000;
             rsm_pending <= 1'b0;
-            rsm_point <= 24'd0;
         end else if (clear) begin
             for (q = 0; q < 3; q = q + 1) begin
                 oldest[q] <= 8'd0;
@@ -476,15 +495,14 @@ module link_transmit #(
             end
             pending <= 3'b000;
             rsm_pending <= 1'b0;
-            rsm_point <= 24'd0;
         end else begin
             pending <= pending_next;
             for (q = 0; q < 3; q = q + 1) begin
                 if (rewind_accept) begin
                     oldest[q] <= rewind_value[23 - 8*q -: 8];
                     next[q] <= rewind_value[23 - 8*q -: 8];
-                end else if (resume_taken || timeout) begin
-                    next[q] <= oldest[q];
+                end else if (resume_taken || timeout_any) begin
+                    next[q] <= jump[q];
                 end else if (ack_use[q]) begin
                     oldest[q] <= ack_value[23 - 8*q -: 8];
                     next[q] <= ack_next[q];
@@ -496,17 +514,45 @@ module link_transmit #(
             end
 
             // resend marker
-            if (rewind_accept) begin
+            if (rewind_event) begin
                 rsm_pending <= 1'b1;
-                rsm_point <= rewind_value;
-            end else if (resume_taken || timeout) begin
-                rsm_pending <= 1'b1;
-                rsm_point <= {oldest[0], oldest[1], oldest[2]};
-            end else if (rsm_taken) begin
+            end else if (rsm_taken && rsm_kept) begin
                 rsm_pending <= 1'b0;
             end
         end
     end
+
+    // offer to the PHY
+    // Drive the PHY from registers only. A packet is shown a cycle after the
+    // offer register holds it, and not at all when its channel's next
+    // pointer moves in that cycle, an RSM waits or the link goes down.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_pkt_valid <= 1'b0;
+            tx_pkt <= 80'd0;
+            taken <= 1'b0;
+            taken_chan <= 2'd0;
+            kept <= 1'b0;
+            rsm_kept <= 1'b0;
+        end else begin
+            tx_pkt_valid <= offer_valid && link_up && !link_leaving && !rsm_pending && !moved[offer_chan];
+            tx_pkt <= {offered[67:64], 2'b00, offer_chan, offer_seq, offered[63:0]};
+
+            // register the take
+            taken <= tx_pkt_take;
+            taken_chan <= tx_pkt[73:72];
+            kept <= !clear && !rewind_event && !(ack_use[tx_pkt[73:72]] && ack_ahead[tx_pkt[73:72]][7]);
+            rsm_kept <= !rewind_event && !ack_event;
+        end
+    end
+
+    // The RSM carries the next pointers, which no take moves while it waits.
+    // An acknowledgment can still move them, so the RSM is hidden for the
+    // cycle after a rewind or an acknowledgment, and one taken in such a
+    // cycle is sent again. The set the PHY takes then always carries the
+    // points from which each channel goes on.
+    assign rsm_point = {next[0], next[1], next[2]};
+    assign rsm_offered = rsm_pending && !rewind_event && !ack_event;
 
     // block handshake
 

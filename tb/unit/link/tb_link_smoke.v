@@ -16,6 +16,13 @@ module tb_link_smoke;
     reg [9:0]  error_rate = 10'd0;
     reg [9:0]  loss_rate = 10'd0;
     reg        hold_slow_control = 1'b0;
+    reg        block_slow_control = 1'b0;
+    reg        single_slow_control = 1'b0;
+    reg        last_slow_control = 1'b0;
+    integer    slow_control_offset = 0;
+    integer    slow_control_accepted = 0;
+    integer    readout_before = 0;
+    integer    refuse_wait = 0;
     reg        down_ab = 1'b0;
     reg        down_ba = 1'b0;
     reg        generate_on = 1'b0;
@@ -183,15 +190,22 @@ module tb_link_smoke;
                 end
                 if (!valid_next[chan] && (generate_on || left_in_transfer[index] != 0) &&
                     !(hold_slow_control && index == 1) &&
-                    next_random(0) % (chan == 0 ? 40 : 4) == 0) begin
+                    !(single_slow_control && index == 2 &&
+                      (last_slow_control || sent[2] + slow_control_offset != slow_control_accepted)) &&
+                    !(single_slow_control && index == 4) &&
+                    next_random(0) % ((chan == 0 || (single_slow_control && index == 1)) ? 40 : 4) == 0) begin
                     valid_next[chan] = 1'b1;
                     data_next[chan*68 +: 68] = {next_type(index, chan), side[3:0], 28'd0, sent[index]};
+
+                    // make the packet sent into a full queue the last one
+                    if (single_slow_control && index == 2 && end_b.channel[2].plain.receive_queue.wr_ready !== 1'b1)
+                        last_slow_control = 1'b1;
                 end
             end
             tx_valid[side] <= valid_next;
             tx_data[side] <= data_next;
             rx_ready[side] <= ((next_random(0) % 8 != 0) ? 3'b111 : 3'b000) &
-                              ((hold_slow_control && side == 1) ? 3'b011 : 3'b111);
+                              (((hold_slow_control || block_slow_control) && side == 1) ? 3'b011 : 3'b111);
         end
     end
 
@@ -308,6 +322,11 @@ module tb_link_smoke;
         if (end_b.receive.arrive && end_b.receive.in_sequence && end_b.receive.chan == 2'd2 &&
             end_b.receive.data_type && !end_b.receive.accept)
             refused_count = refused_count + 1;
+
+    // count slow-control packets that end B takes from the lane
+    always @(posedge lane_clk)
+        if (end_b.receive.accept && end_b.receive.chan == 2'd2 && end_b.receive.data_type)
+            slow_control_accepted = slow_control_accepted + 1;
 
     // wait until both ends report the link up
     task wait_up;
@@ -426,6 +445,49 @@ module tb_link_smoke;
             $display("FAIL no packet was refused at a full queue");
             failures = failures + 1;
         end
+
+        // End A sends slow-control packets one at a time into end B's full
+        // queue and stops after the first one refused. Only the time-out of
+        // that channel can replay it, because no later packet shows a gap.
+        // End A's readout and triggers fill about two thirds of the lane
+        // meanwhile, so readout keeps being acknowledged but leaves slots for
+        // slow control. End
+        // B sends no readout, so its block ACKs never wait behind a window of
+        // readout packets and end A's readout never stalls.
+        $display("link-smoke: last slow-control packet refused while readout traffic flows");
+        slow_control_offset = slow_control_accepted - sent[2];
+        refused_before = refused_count;
+        block_slow_control = 1'b1;
+        single_slow_control = 1'b1;
+        generate_on = 1'b1;
+        wait (last_slow_control);
+        refuse_wait = 0;
+        while (refused_count == refused_before && refuse_wait < 500) begin
+            #100;
+            refuse_wait = refuse_wait + 1;
+        end
+        if (refused_count == refused_before) begin
+            $display("FAIL the last slow-control packet was not refused within 50 us");
+            failures = failures + 1;
+        end
+        #2000 block_slow_control = 1'b0;
+        readout_before = sent[1];
+        #30000;
+        $display("link-smoke: %0d slow-control packets refused, readout %0d packets sent meanwhile",
+                 refused_count - refused_before, sent[1] - readout_before);
+        if (sent[1] - readout_before < 20) begin
+            $display("FAIL readout traffic stopped while the slow-control packet waited");
+            failures = failures + 1;
+        end
+        if (received[2] != sent[2]) begin
+            $display("FAIL refused slow-control packet %0d not replayed within 30 us while readout flows",
+                     received[2]);
+            failures = failures + 1;
+        end
+        generate_on = 1'b0;
+        single_slow_control = 1'b0;
+        last_slow_control = 1'b0;
+        drain(100000);
 
         // lane loss with the session kept
         $display("link-smoke: lane A to B lost for 20 us in mid-traffic");

@@ -71,3 +71,31 @@ To shorten the lane clock's worst path, the transmitter no longer compares a buf
 The pipeline checks grew from 663,041 and 165,761 states. pipeline-progress leaves 42 s of the five-minute limit. The message model did not change, and its figures differ from the first table only in time.
 
 A copy of the pipeline model whose read mark ignores a move between the selection and the read stopped in pipeline-safety with `packet out of sequence order` after 8 cycles (2,409 states).
+
+## Registered PHY interface and per-channel time-out
+
+The link layer now shows its offer to the PHY through registers and acts on each take one lane cycle after the PHY gives it, and each channel has its own acknowledgment time-out. `model/link_pipeline.m` gained the registers that show the packet and the RSM to the PHY, the registered takes with the flag that drops a take when a rewind or an acknowledgment moved its channel's next pointer in the cycle of the take, and a time-out event that rewinds the expired channels to their oldest packet and leaves the others at their next packet. The PHY may take in any cycle but the one after a take. Its rules were split into three rule sets (plain cycle, IDL or RTR, time-out) around one procedure. In `model/link_message.m` the time-out rule replays only the expired channel, and the RSM carries a flag per channel, kept in the model alone, that says which points are replays, so the check that an RSM never skips a packet applies to replayed channels only.
+
+The pipeline checks no longer fit in five minutes with their old settings. pipeline-safety with data values modulo 8 passed about 820,000 states in 225 s without finishing, and pipeline-progress with data values modulo 2, with a single data value and with a single data value and no time-out all explored 270,000 to 370,000 states in under 100 s and then did not finish the progress proof, which Rumur ran at about 500 to 900 states a second. pipeline-safety now uses data values modulo 4, and pipeline-progress a single data value and no trigger timer.
+
+`make model`, Rumur v2025.02.02 on 2 threads:
+
+| Check | States | Time | Result |
+|---|---|---|---|
+| data-safety | 3,202,358 | 60 s | no error |
+| session-safety | 1,960,906 | 37 s | no error |
+| trigger-progress | 1,148,104 | 80 s | no error |
+| block-progress | 4,249,706 | 255 s | no error |
+| pipeline-safety (data modulo 4) | 371,265 | 90 s | no error |
+| pipeline-progress (one data value, no trigger timer) | about 370,000 | 300 s | did not finish, `make model` fails |
+
+block-progress leaves 45 s of the limit, and the machine was shared with other runs at the time. pipeline-progress stays a listed miss. A run of the same binary with a 25-minute limit was started to learn whether the property holds at all; its result is given below if it finished.
+
+Each new check was run once on a copy of a model with one rule changed:
+
+| Changed rule | Model and configuration | Result |
+|---|---|---|
+| a registered take always counts, even after a rewind or an acknowledgment that moved its pointer | pipeline, safety, data modulo 4 | `pipeline and reference agree on the next packet` after 282 states |
+| a packet shown to the PHY although its pointer moved in the cycle before | pipeline, safety, data modulo 4 | `packet taken while an RSM waits` after 379 states |
+| the RSM shown in the cycle after a rewind or an acknowledgment | pipeline, safety, data modulo 4 | not caught (475,585 states), because the model has no RSM points. The smoke testbench failed on the same fault in the RTL (an RSM that kept the points of its rewind) |
+| a time-out RSM that claims a replay on every channel | message, data-safety | `resend marker skips packets` after 5,366 states, so the points of channels that are not replayed can lie ahead of the receiver |
