@@ -58,10 +58,11 @@ The simulation prints ``START`` lines while it waits, ``ZERO <ns>`` at time 0, a
    Target                    Set       What it runs
    ========================  ========  ==============================================================
    ``tb-loopback``           CI        the loopback bench under Verilator
-   ``tb-loopback-planted``   CI        the loopback checks on three faulty copies of the far end
+   ``tb-loopback-planted``   CI        the loopback checks on four faulty copies of the far end
    ``tb-gbe-phy``            CI        the PHY model against ``gbe_port``
-   ``tb-short``              CI        every case in ``tests/cases`` with ``"length": "short"``
-   ``tb-full``               release   every case with ``"length": "full"``
+   ``tb-short``              CI        every case in ``tests/cases`` with ``"length": "short"``, four at
+                                       a time
+   ``tb-full``               release   every case with ``"length": "full"``, two at a time
    ``tb-loopback-icarus``    release   the loopback bench under Icarus
    ========================  ========  ==============================================================
 
@@ -206,7 +207,7 @@ The loopback bench tests the far end against itself before it meets the hub. Two
    protocol                        no ``ERROR`` line
    ==============================  ===============================================================
 
-``tb-loopback-planted`` builds three faulty copies of the far end (a duplicate accepted as new data, an EOB checksum over the high halves only, an ACK sent without room) and passes only when the loopback checks fail on each.
+``tb-loopback-planted`` builds four faulty copies of the far end (a duplicate accepted as new data, an EOB checksum over the high halves only, an ACK sent without room, an ACK with zero block and count) and passes only when the loopback checks fail on each.
 
 Diagnosis
 ---------
@@ -238,69 +239,117 @@ The models also elaborate and run in Icarus (``-g2012``), for the four-state run
 Results
 -------
 
-The runs below used the committed tree of 20 December, 15:41 UTC (built from an export of that commit, because other units were being edited in the working tree).
+The results below come from ``tb/run_case.py --jobs 4 --length short`` with ``--design`` set to an export of the committed tree at 17:45 UTC, which is what ``make tb-short`` runs on a clean checkout.
 
-.. table:: Short cases, ``make tb-short``
+.. table:: Short cases (committed tree at 17:45 UTC)
 
-   ====================================  ======  ============================================================
-   Case                                  Result  Reason
-   ====================================  ======  ============================================================
-   every short case (19)                 FAIL    no port is up in time. The reference model expects every
-                                                 link up by 10 us, and the lane PHY's eye search takes about
-                                                 355 us (all 13 PHYs locked at 361 us with far ends at the
-                                                 testbench's drift)
-   ====================================  ======  ============================================================
-
-With ``--settle-us 450`` the same cases show what else the hub does. These are diagnostic results, not passes.
-
-.. table:: Short cases with a 450 us settle time (diagnosis only)
-
-   ====================================  ======  ==========  ===============================================
-   Case                                  Result  Checks      Failed checks
-   ====================================  ======  ==========  ===============================================
+   ====================================  ======  ==========  ============================================
+   Case                                  Result  Checks      Cause of the miss
+   ====================================  ======  ==========  ============================================
    back_to_back_blocks                   PASS    20 of 20
-   ethernet_backpressure                 FAIL    29 of 31    uplink status transfer, datagrams
-   lane_drop_resume                      FAIL    54 of 71    port 4 never rejoins (new eye search), streams
-   late_busy_release                     FAIL    40 of 52    trigger 2 latency 1492 ns on 12 ports
-   noisy_dead_lane                       FAIL    61 of 64    uplink status transfer, datagrams
-   ordered_set_errors                    FAIL    95 of 110   streams, rejoin of port 6, datagrams
-   port_drop_mid_transfer                FAIL    68 of 81    streams, datagrams
-   power_cycle_mid_block                 FAIL    36 of 47    port 5 never rejoins, streams, one trigger
-   readout_request_error_then_trigger    FAIL    67 of 69    uplink status transfer, datagrams
-   reset_core                            FAIL    93 of 96    uplink slow-control reply, sub-event header
-   reset_gbe_rx                          FAIL    84 of 87    uplink status transfer, datagrams
-   reset_gbe_tx                          FAIL    89 of 92    as reset_gbe_rx, and a frame with a bad FCS
-   reset_host                            FAIL    96 of 99    as reset_gbe_rx, and no host reset in hub_top
-   reset_lane_left                       FAIL    43 of 91    ports of the side never rejoin (new eye search)
-   reset_lane_right                      FAIL    58 of 90    ports of the side never rejoin (new eye search)
-   reset_sdram                           FAIL    96 of 99    uplink status transfer, datagrams
-   trigger_during_readout_replay         FAIL    56 of 94    trigger latency on 24 port checks, streams
-   trigger_latency_readout_errors        FAIL    115 of 139  trigger latency on 24 port checks
-   twelve_ports_short                    FAIL    53 of 55    uplink status transfer, datagrams
-   ====================================  ======  ==========  ===============================================
+   ethernet_backpressure                 PASS    33 of 33
+   lane_drop_resume                      FAIL    74 of 75    partly received block dropped at the drop
+   late_busy_release                     PASS    52 of 52
+   noisy_dead_lane                       PASS    65 of 65
+   ordered_set_errors                    PASS    113 of 113
+   port_drop_mid_transfer                PASS    83 of 83
+   power_cycle_mid_block                 PASS    51 of 51
+   readout_request_error_then_trigger    PASS    69 of 69
+   reset_core                            PASS    94 of 94
+   reset_gbe_rx                          PASS    88 of 88
+   reset_gbe_tx                          PASS    93 of 93
+   reset_host                            FAIL    --          no host domain in ``hub_top``
+   reset_lane_left                       FAIL    107 of 109  no port restart after a lane reset
+   reset_lane_right                      FAIL    98 of 100   no port restart after a lane reset
+   reset_sdram                           PASS    100 of 100
+   trigger_during_readout_replay         PASS    96 of 96
+   trigger_latency_readout_errors        PASS    140 of 140
+   twelve_ports_short                    PASS    59 of 59
+   ====================================  ======  ==========  ============================================
 
-The failures have few causes:
+The misses have the causes below. Each is a fault of the design or of its specification, and none is caused by the testbench as far as the traces show.
 
-- The hub asks some far ends for retransmission about every microsecond with no error planted (92 RTRs on port 0 and 65 to 136 on ports 3, 6, 8 and 11 in twelve_ports_short, none on the others). The hub's PHY reports ``rx_error`` while its delay line is walking, so the uplink's readout request and the status transfer to the uplink are delayed or lost, and the sub-event goes out flagged late.
-- An undisturbed trigger arrives 832 ns after it left. The failing latency checks show 1272 or 1492 ns, two or three slots more, as a replay on the uplink after one of those RTRs would take.
-- A port that drops, is power-cycled or has its side reset needs a new eye search of about 355 us before it rejoins.
-- A ``gbe_tx`` reset cuts a frame, which the PHY model reports as a bad FCS.
-- ``hub_top`` has no reset synchronizer for the host domain.
+.. table:: Design faults seen by the short cases
 
-``make tb-four-state`` (twelve_ports_short under Icarus) fails. The PHY transmit words ``lane_tx_bits`` of all 13 lanes are still unknown 56 us into the run, so every lane output is X, no port comes up and the ARP request gets no reply. The pin checks also saw unknown levels on SDRAM, FT232H and Ethernet outputs at some samples. The source of the unknown values was not traced.
+   ==============================  ======================================================================
+   Case                            Cause and evidence
+   ==============================  ======================================================================
+   lane_drop_resume                The sub-event builder drops the partly received block of a port that
+                                   goes down, as the crossbar chapter says, although the session is kept
+                                   and the requirements ask for a rejoin without losing a block. Port 4
+                                   goes down at 29.8 us and up at 66.0 us. The late sub-event holds a
+                                   first block of 85 packets without the first-block flag, starting at
+                                   DAT 42 (``b10c040000550000``, then ``04000100f506002a``). HDR and
+                                   DAT 0 to 41 of trigger 1, which the hub had acknowledged, are lost.
+   reset_lane_left,                After a reset of one lane side, ``core_port_restart`` never pulses for
+   reset_lane_right                the ports of that side. The reset clears ``had_traffic``,
+                                   ``restart_pending`` and ``restart_toggle`` in ``link_layer``, so the
+                                   link comes up with a new session but reports no restart (and a toggle
+                                   that was 1 would give its pulse at the reset instead of at link up).
+                                   With ``+build_trace`` no restart line appears, although port 8 goes
+                                   down at 25.1 us and comes up with a new session at 54.6 us. The
+                                   builder's input queue is therefore never flushed. It keeps the first
+                                   packets of trigger 1 from every port of the side (HDR and DAT 0 to 2
+                                   of port 8, ``0108000100500001``, ``0800010000000000``), starts a late
+                                   sub-event with them when the ports come up, and completes it with the
+                                   whole transfer of trigger 2 (one block of 26 packets, flags first and
+                                   last). Sub-event 2 and its status transfer to the uplink never appear.
+                                   For the same reason trailer 0 of sub-event 0 has flags 0 where the
+                                   formats chapter asks for bit 1 (a port restarted during the readout).
+                                   Its error-port mask is 0 where the model sets the restarted ports,
+                                   which is the open point between the crossbar chapter and the model
+                                   listed in :doc:`reference_model`.
+   reset_host                      ``hub_top`` has no reset synchronizer for the host domain, so the
+                                   testbench cannot apply ``reset host`` and reports an error.
+   ==============================  ======================================================================
 
-The loopback bench passes all 41 checks under Verilator and Icarus, each of the three planted faults is caught, and the PHY model bench passes its 17 checks against ``gbe_port``.
+Two more design faults were found and have been dealt with since. The link layer sent every ACK with zero in its block and count fields, so each far end reported ``ACK block and count 0000, expected 0002`` (and so on) once per block. The link layer now answers each EOB with its fields, as :doc:`formats` requires. The lane PHY reported ``rx_error`` on clean lanes while its delay walked towards an eye edge to probe it, and the link layer answered each with an RTR and a replay, as the link chapter requires (the hub's ``LINKSTATS`` showed no sequence gap and no refused packet, only PHY errors). With the PHY of the committed tree at 16:25 UTC, 12 of the 13 ports showed about 100 to 600 such errors in a case, with the tap moving by about one step per three cycles between the errors of one burst (port 0 from 27.8 to 28.3 us after time 0: taps 62, 71, 80 and 81). The first copy of trigger 4 in trigger_latency_readout_errors reached the hub while it was dropping after one of these errors, so trigger 4 took 1272 ns to every port. With the PHY at 16:40 UTC only port 6 still showed them (65 errors at taps 3 to 7 and 20 to 30 in readout_request_error_then_trigger), and with the PHY at 16:54 UTC no case shows an ``rx_error`` that was not planted.
 
-.. table:: Simulation speed
+.. table:: The same short cases on successive trees
 
-   =====================================================  ==================
-   Run                                                    Simulated per second
-   =====================================================  ==================
-   hub testbench, short cases, Verilator, one thread       5.2 us (2.9 to 8.1)
-   hub testbench, link layer replaced, Verilator           15 to 31 us
-   hub testbench, link layer replaced, Icarus              2.8 us
-   loopback bench, Verilator                               700 us
-   =====================================================  ==================
+   ==================================  ============  ===============================  ==========
+   Tree                                Time 0        Unplanted ``rx_error`` per port  Passed
+   ==================================  ============  ===============================  ==========
+   committed at 16:25 UTC              203 us        0 to 617, on 12 ports            1 of 19
+   committed at 16:40 UTC, ACK fixed   31 to 32 us   port 6 only                      13 of 19
+   committed at 16:54 UTC, ACK fixed   31 to 32 us   none                             15 of 19
+   ==================================  ============  ===============================  ==========
+
+The first two rows used the 450 us rejoin bound of the earlier PHY chapter, and the first also the far-end timers of 3 and 5 us. The second and third rows used the ACK fix on an export of the tree, before it was committed.
+
+.. table:: Run times of the run in the first table (19 cases, four at a time, 415 s for the cases and 454 s with the build, on a shared machine at a load of about 30)
+
+   ====================================  ==============  ==========  ==========
+   Case                                  Simulated, us   Wall, s     us per s
+   ====================================  ==============  ==========  ==========
+   back_to_back_blocks                   151             30          5.1
+   ethernet_backpressure                 162             36          4.5
+   lane_drop_resume                      262             79          3.3
+   late_busy_release                     82              27          3.1
+   noisy_dead_lane                       92              25          3.7
+   ordered_set_errors                    212             57          3.7
+   port_drop_mid_transfer                152             41          3.7
+   power_cycle_mid_block                 242             54          4.5
+   readout_request_error_then_trigger    102             31          3.2
+   reset_core                            242             103         2.3
+   reset_gbe_rx                          177             53          3.3
+   reset_gbe_tx                          177             74          2.4
+   reset_host                            177             79          2.2
+   reset_lane_left                       242             196         1.2
+   reset_lane_right                      242             202         1.2
+   reset_sdram                           177             166         1.1
+   trigger_during_readout_replay         132             124         1.1
+   trigger_latency_readout_errors        122             80          1.5
+   twelve_ports_short                    137             77          1.8
+   ====================================  ==============  ==========  ==========
+
+The simulated time includes the start-up of 31 to 32 us before time 0. In an earlier run of the same cases at a lower load, the cases took 259 s.
+
+The cut-frame rule of the PHY model was seen to fail without its marking. In a build of ``hub_tb`` whose PHY model input ``tx_reset`` was tied low, reset_gbe_tx reported ``ERROR 87006000 rgmii_phy: bad FCS``. With the marking, the same frame gives ``NOTE 87006000 rgmii_phy: frame cut by a transmit reset: bad FCS`` and the case passes. The far end's ACK field check was seen to fail on the hub before the fix, and ``tb-loopback-planted`` plants an ACK with zero fields in the far end and sees it caught.
+
+``make tb-four-state`` (twelve_ports_short under Icarus) was not run again. In its last run, with the earlier start, the PHY transmit words ``lane_tx_bits`` of all 13 lanes were still unknown 56 us into the run, so every lane output was X and no port came up. The pin checks also saw unknown levels on SDRAM, FT232H and Ethernet outputs at some samples. The source of the unknown values was not traced.
+
+The loopback bench passes all 41 checks under Verilator, each of its four planted faults is caught, and the PHY model bench passes its 17 checks against ``gbe_port``.
 
 Limits
 ------
