@@ -94,3 +94,28 @@ Three paths remain near the limit:
 - the retransmit buffer output into the offer data register. The block RAM's clock to output is 4.26 ns, so routing may use only 1.7 ns. Closing it needs the block RAM's output register or one more read stage, which adds a cycle to every buffer read and has to be modelled first.
 - the acknowledgment and rewind window tests (a subtraction and a comparison in series) into the registered decision.
 - write paths inside `lib_fifo_dc` from the full flag through the write enable into the distributed RAM of a 16-entry receive queue. They belong to the library cell.
+
+## Registered PHY interface and per-channel time-out
+
+In the first full-chip place and route both lane clocks reached 67 to 69 MHz, on paths of about 15 ns that ran between the lane PHY and the link layer's transmit side, two thirds of them routing. They started in the PHY's slot logic and ran through `tx_pkt_take` or `tx_os_take` into the link transmitter's selection and pointer updates, or started in the link's offer and ran through the 2-to-1 packet multiplexer and the ordered-set choice into the PHY. An out-of-context run times one unit alone, so it never showed these paths.
+
+The link layer now drives `tx_pkt_valid`, `tx_pkt`, `tx_os_type`, `tx_os_data` and `tx_os_urgent` straight from registers and feeds each take only into a register, and it acts on the take one lane cycle later. The acknowledgment time-out became one count per channel in the same change. Both alter the transmit pipeline, so `model/link_pipeline.m` and `model/link_message.m` were changed to match and `make model` was run again (see `runs/model-2026-12-20.md`). The smoke testbench passes on seeds 1 to 3.
+
+The netlists before and after were placed with seeds 1 to 3 side by side, each as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/link-<run>-sn`. "Before" is a clean export of commit 7fbd2bd, which already holds the ACK fields and the registered flags of `lib_fifo_dc`, and "after" is commit 96e72b4.
+
+```
+Info:     Total LUT4s:      2543/83640     3%
+Info:      Total DFFs:      1862/83640     2%
+ERROR: Max frequency for clock 'lane_clk': 162.95 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 201.94 MHz (PASS at 80.00 MHz)
+```
+
+| Seed | lane_clk before | lane_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 158.15 MHz FAIL | 162.95 MHz FAIL | 208.94 MHz | 201.94 MHz |
+| 2 | 157.70 MHz FAIL | 156.45 MHz FAIL | 234.69 MHz | 217.16 MHz |
+| 3 | 151.47 MHz FAIL | 157.60 MHz FAIL | 200.24 MHz | 220.65 MHz |
+
+The lane clock moved by +4.8, -1.3 and +6.1 MHz, within the placement spread of one netlist, and still misses 167 MHz on every seed. LUT4s grew from 2448 to 2543 and flip-flops from 1740 to 1862, most of them the 80-bit packet register and the 41 bits of the set register toward the PHY. The worst lane paths after the change are internal to the link layer, 6.1 to 6.4 ns with 3.7 to 4.7 ns of routing. As far as the merged net names show, they run from the received-set registers through carry chains into the start-up decision (seed 1) and into the transmitter's channel choice (seeds 2 and 3). On top of commit 8fd2ec2, before the ACK fields and the FIFO change, the same link change reached 165.56, 164.20 and 157.21 MHz against 166.58, 161.92 and 160.69 MHz for 8fd2ec2 itself.
+
+Not checked: the full-chip place and route was not run again, so the gain on the paths between the PHY and the link layer is not measured. The PHY still decodes its takes in the cycle of the offer, so one register-to-register path still leaves the link layer, passes the PHY's slot choice and returns to the link layer's take register.
