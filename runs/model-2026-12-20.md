@@ -89,7 +89,7 @@ The pipeline checks no longer fit in five minutes with their old settings. pipel
 | pipeline-safety (data modulo 4) | 371,265 | 90 s | no error |
 | pipeline-progress (one data value, no trigger timer) | about 370,000 | 300 s | did not finish, `make model` fails |
 
-block-progress leaves 45 s of the limit, and the machine was shared with other runs at the time. pipeline-progress stays a listed miss. A run of the same binary with a 25-minute limit was started to learn whether the property holds at all; its result is given below if it finished.
+block-progress leaves 45 s of the limit, and the machine was shared with other runs at the time. The same pipeline-progress binary, run again with a 25-minute limit, found no error in 370,241 states after 706 s, so the property holds for this configuration, but the check stays a listed miss against the five-minute rule and `make model` fails on it.
 
 Each new check was run once on a copy of a model with one rule changed:
 
