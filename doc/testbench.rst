@@ -343,7 +343,7 @@ The first two rows used the 450 us rejoin bound of the earlier PHY chapter, and 
    twelve_ports_short                    137             77          1.8
    ====================================  ==============  ==========  ==========
 
-The simulated time includes the start-up of 31 to 32 us before time 0. In an earlier run of the same cases at a lower load, the cases took 259 s.
+The simulated time includes the start-up of 31 to 32 us before time 0. ``make tb-short`` on the working tree at 17:55 UTC, at a lower load, gave the same verdicts in 247 s for the cases and 287 s with the build.
 
 The cut-frame rule of the PHY model was seen to fail without its marking. In a build of ``hub_tb`` whose PHY model input ``tx_reset`` was tied low, reset_gbe_tx reported ``ERROR 87006000 rgmii_phy: bad FCS``. With the marking, the same frame gives ``NOTE 87006000 rgmii_phy: frame cut by a transmit reset: bad FCS`` and the case passes. The far end's ACK field check was seen to fail on the hub before the fix, and ``tb-loopback-planted`` plants an ACK with zero fields in the far end and sees it caught.
 
