@@ -302,7 +302,7 @@ Cases
    noisy_dead_lane                         short   a port with noise and no far end from the start
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 145 us of simulated time, because the gigabit line needs about 12 us for every full datagram.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound.
 
 Decisions the specification leaves open
 ---------------------------------------
