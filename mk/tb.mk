@@ -39,7 +39,7 @@ tb-gbe-phy: $(TB_BUILD)/gbe/gbe_phy_tb
 	python3 tb/gbe_phy.py $(TB_BUILD)/gbe/gbe_phy_tb $(TB_BUILD)/gbe/stim.txt
 
 tb-short:
-	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 4 --length short
+	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 4 --length short --known-misses tests/cases/known_misses.txt
 
 tb-full:
 	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 2 --length full

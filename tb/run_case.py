@@ -201,7 +201,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="cases run side by side, and build threads")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--design", default=ROOT, help="tree that holds rtl/ and sim/ (default: this checkout)")
+    parser.add_argument("--known-misses", help="file of case names that are listed misses, each with its reason")
     arguments = parser.parse_args()
+    known = read_known_misses(arguments.known_misses)
     timeout = arguments.timeout or (1800 if arguments.length == "short" else 4 * 3600)
     work = os.path.abspath(arguments.build)
     os.makedirs(work, exist_ok=True)
@@ -240,13 +242,39 @@ def main():
     started = time.time()
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         rows = list(pool.map(one, enumerate(cases)))
-    passed = sum(1 for row in rows if row[1])
-    failed = len(rows) - passed
+    passed = sum(1 for row in rows if row[1] and row[0] not in known)
+    misses = [row[0] for row in rows if not row[1] and row[0] in known]
+    failed = [row[0] for row in rows if not row[1] and row[0] not in known]
+    unexpected = [row[0] for row in rows if row[1] and row[0] in known]
     with open(os.path.join(work, "results.txt"), "w") as handle:
         for name, good, reason, simulated_us, wall in rows:
             handle.write("%s %s %.0f %.1f %s\n" % (name, "PASS" if good else "FAIL", simulated_us, wall, reason))
-    log("%d passed, %d failed in %.0f s" % (passed, failed, time.time() - started))
-    sys.exit(1 if failed else 0)
+
+    # Report listed misses apart, and fail on a listed miss that now passes
+    for name in misses:
+        log("MISS %s: listed miss, %s" % (name, known[name]))
+    for name in unexpected:
+        log("FAIL %s: passes but is listed as a miss; take it off the list" % name)
+    log("%d listed misses, %d unexpected passes" % (len(misses), len(unexpected)))
+    log("%d passed, %d failed in %.0f s" % (passed, len(failed) + len(unexpected), time.time() - started))
+    sys.exit(1 if failed or unexpected else 0)
+
+
+# Listed misses: one case per line, its name, a tab and the reason
+def read_known_misses(path):
+    known = {}
+    if not path:
+        return known
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                log("FAIL unparsed line %d of %s" % (number, path))
+                sys.exit(1)
+            known[fields[0]] = fields[1]
+    return known
 
 
 if __name__ == "__main__":
