@@ -21,7 +21,7 @@ OPERATORS = [
     ("and-to-or", re.compile(r"&&"), lambda m: "||"),
     ("or-to-and", re.compile(r"\|\|"), lambda m: "&&"),
     ("less-to-less-equal", re.compile(r"(?<![<=])<(?![<=])"), lambda m: "<="),
-    ("constant-plus-one", re.compile(r"(?<![\w'.])(\d+)(?![\w'.])"), lambda m: str(int(m.group(1)) + 1)),
+    ("constant-plus-one", re.compile(r"(?<![\w'.:\[])(\d+)(?![\w'.:\]])"), lambda m: str(int(m.group(1)) + 1)),
     ("bit-one-to-zero", re.compile(r"1'b1"), lambda m: "1'b0"),
     ("bit-zero-to-one", re.compile(r"1'b0"), lambda m: "1'b1"),
     ("iotype-lvds-to-lvcmos", re.compile(r"IO_TYPE=LVDS\b"), lambda m: "IO_TYPE=LVCMOS25"),
@@ -32,21 +32,26 @@ OPERATORS = [
 OPERATOR_BY_NAME = {name: (pattern, replace) for name, pattern, replace in OPERATORS}
 
 # Files to draw from, and the checks that must catch a fault in each
-DESIGN_GLOBS = ["rtl/core/*.v", "rtl/fpga/*.v"]
+DESIGN_GLOBS = ["rtl/core/*.v", "rtl/core/lib/*.v", "rtl/fpga/*.v"]
 CONSTRAINT_GLOBS = ["constraints/*.lpf", "mk/flow.mk"]
 CHECKS = {
-    "rtl/core/lane_phy": "phy-smoke tb-short",
-    "rtl/core/phy_": "phy-smoke tb-short",
-    "rtl/core/link_": "tb-short",
-    "rtl/core/crossbar": "core-smoke tb-short",
-    "rtl/core/xbar_": "core-smoke tb-short",
-    "rtl/core/subevent": "core-smoke tb-short",
-    "rtl/core/sc_": "core-smoke tb-short",
-    "rtl/core/gbe_": "gbe-smoke tb-short",
-    "rtl/core/": "tb-short",
-    "rtl/fpga/": "tb-short",
-    "constraints/": "pins-check timing-check",
-    "mk/flow.mk": "pins-check timing-check",
+    "rtl/core/lane_phy": "phy-smoke",
+    "rtl/core/phy_": "phy-smoke",
+    "rtl/core/link_": "link-smoke",
+    "rtl/core/crossbar": "unit-core core-smoke",
+    "rtl/core/xbar_": "unit-core core-smoke",
+    "rtl/core/subevent": "unit-core core-smoke",
+    "rtl/core/sc_": "unit-core core-smoke",
+    "rtl/core/core_": "unit-core core-smoke",
+    "rtl/core/gbe_": "unit-gbe gbe-smoke",
+    "rtl/core/host_": "host-test",
+    "rtl/core/trace_": "trace-test",
+    "rtl/core/sdram_": "trace-test",
+    "rtl/core/lib/": "test-lib unit-fifo",
+    "rtl/core/": "test-top tb-short",
+    "rtl/fpga/": "test-top tb-short",
+    "constraints/": "check-pins",
+    "mk/flow.mk": "check-flow",
 }
 
 
@@ -61,7 +66,11 @@ def code_part(line):
     return line.split("//", 1)[0]
 
 
+CONSTRAINT_OPERATORS = {"iotype-lvds-to-lvcmos", "frequency-halved", "speed-grade-down"}
+
+
 def candidates(path):
+    constraint = not path.endswith(".v")
     lines = (ROOT / path).read_text().splitlines()
     found = []
     for number, line in enumerate(lines, 1):
@@ -69,6 +78,8 @@ def candidates(path):
         if not code.strip() or code.lstrip().startswith(("`", "module", "parameter", "localparam", "input", "output", "#")):
             continue
         for name, pattern, _ in OPERATORS:
+            if (name in CONSTRAINT_OPERATORS) != constraint:
+                continue
             if pattern.search(code):
                 found.append((number, name))
     return found
@@ -184,9 +195,18 @@ def run(selected, jobs):
         digest = hashlib.sha1(planted.encode()).hexdigest()[:8]
         print(f"plant_faults: {row['id']} planted {row['operator']} at {row['file']}:{number} ({digest})", flush=True)
 
+        # Drop a fault that no longer parses
+        if target.suffix == ".v":
+            parse = subprocess.run(["yosys", "-q", "-p", f"read_verilog -sv {target}"],
+                                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
+            if parse != 0:
+                print(f"plant_faults: {row['id']} does not build")
+                results.append((row["id"], "does not build"))
+                continue
+
         # Run the checks that must catch it
         caught = False
-        for check in row["checks"].split():
+        for check in ["lint"] * (target.suffix == ".v") + row["checks"].split():
             status = subprocess.run(["make", "-C", str(work), f"-j{jobs}", check, f"BUILD={work}/build"],
                                     stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
             print(f"plant_faults: {row['id']} {check} exit {status}", flush=True)
