@@ -154,7 +154,7 @@ Then the builder takes blocks in rotation, one block per port per round in port 
    ===========================================================  =======================================================
    Event on a pending port                                      Result
    ===========================================================  =======================================================
-   ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is dropped.
+   ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is parked.
                                                                 A restart also sets trailer flag bit 1
    first readout time-out while its first HDR is not yet seen   missing, trailer flag bit 2
    later time-out while the builder waits for its block         missing, trailer flag bit 2
@@ -164,12 +164,14 @@ Then the builder takes blocks in rotation, one block per port per round in port 
 
 The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer runs only while the builder waits for the current port's next block with room to take it, and it restarts whenever the builder is not waiting. When it expires again, only that port is marked missing and the rotation goes on. Back-pressure on the event stream therefore never marks a port missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
 
+A block that the builder is taking when its port drops or times out is not sent in the open sub-event. Its packets are parked in a second ``lib_sram_sdp`` of 2048 words, 128 for each port, because the link layer has already acknowledged them and a port that keeps its session sends only the rest of the block after the rejoin. When the builder next takes a block from that port, normally in the late sub-event that follows the rejoin, it first copies the parked packets back into the block slot at one per cycle and then takes the rest. The block therefore leaves whole, with its real packet count and its first-block flag, and the TRM checksum is checked across the drop. A ``port_restart`` pulse discards a parked block, because the far end of a new session drops the transfer as well. A block whose last packet is already staged when its port drops is finished and sent in the open sub-event, after which the port is missing.
+
 When the last pending port is finished or missing, the builder writes trailer 0 and trailer 1 and pulses ``readout_done`` with ``readout_missing`` (bit i for port i + 1) and ``readout_status``, which is the OR of the status fields of the front ends' TRMs with bit 15 set when a port is missing.
 
 Late sub-events
 ~~~~~~~~~~~~~~~
 
-A late sub-event is sent when a late transfer turns up during the first look at a readout's ports, or when the builder is idle and a port whose link is up holds data. Its header carries the HDR's trigger number, or, for the remainder of a transfer that lost its beginning, the number of the last readout request that went to that port, and readout type 0. It contains that port's blocks up to the one that holds the TRM, and trailer 0 has flag bit 0 set. If the port drops, restarts or passes READOUT_TIMEOUT (counted from the start of the late sub-event) before the TRM, the late sub-event is closed with that port in its missing mask. LATE_SUBEVENTS counts late sub-events.
+A late sub-event is sent when a late transfer turns up during the first look at a readout's ports, or when the builder is idle and a port whose link is up holds data. Its header carries the HDR's trigger number (for a parked block that starts with its HDR, the parked HDR's number), or, for the remainder of a transfer that lost its beginning, the number of the last readout request that went to that port, and readout type 0. It contains that port's blocks up to the one that holds the TRM, and trailer 0 has flag bit 0 set. If the port drops, restarts or passes READOUT_TIMEOUT (counted from the start of the late sub-event) before the TRM, the late sub-event is closed with that port in its missing mask. LATE_SUBEVENTS counts late sub-events.
 
 Event stream
 ~~~~~~~~~~~~
@@ -240,6 +242,9 @@ Smoke testbench
    readout with a silent port, then its late reply     missing and time-out flags, late sub-event, ``event_seq``
    three ports of three full blocks, steady sink       964 words in 964 cycles after the first two blocks
    port drop after one block                           block kept, port missing, remainder as a late sub-event
+   port drop in the middle of a block, session kept    open sub-event without the block, port missing, after the
+                                                       rejoin the whole block (62 packets, first and last flags,
+                                                       no error) in a late sub-event
    host and uplink requests together                   each reply to its own master
    second trigger during an open merge                 forwarded at once, queued merge answered in order
    port drop and port restart during a merge           merge closes within 8 cycles, missing mask

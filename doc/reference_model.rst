@@ -313,7 +313,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - Bit 15 of a merged TRM status is set on all three channels when a port is missing.
 - A request addressed to the hub alone is answered in the merged form, with a missing-port mask of zero in place of the checksum. The register chapter describes the endpoint's own reply with the checksum of its DATs, which would be the other choice.
 - A port that restarts (new session) while the open sub-event still waits for its transfer is set in the missing-port mask and in the error-port mask, and trailer flag bit 1 is set. A port that drops with its session kept is only missing. When the restart is seen after the sub-event has closed, nothing more is flagged, because the port was already missing. The crossbar chapter sets the error bit only for checksum errors, so one of the two chapters must change.
-- After a drop with the session kept, nothing the far end sent is lost. The remainder of the transfer, including a block that was partly received at the drop, reaches the builder after the rejoin and leaves as a late sub-event. The crossbar chapter drops a partly received block of a port that goes down, which would lose those packets.
+- After a drop with the session kept, nothing the far end sent is lost. The remainder of the transfer, including a block that was partly received at the drop, reaches the builder after the rejoin and leaves as a late sub-event. The crossbar chapter does the same by parking the packets of such a block that the builder had already taken.
 - A far end that sees a new session drops the transfers of which it has already sent a packet and keeps the transfers not yet started. The hub's link layer does the same for a far-end restart. A reset of a lane side or of the core clears the hub side completely.
 - Sub-event sequence numbers start at 0 after a core reset and are given in the order in which sub-events are sent, late ones included. A late sub-event found while the builder looks at the ports' first packets therefore takes a lower number than the sub-event that found it.
 - Datagrams are cut every 183 words with no regard to the trailer, so a sub-event of 183k + 1 words has trailer 0 in its second-to-last datagram and trailer 1 alone in its last.

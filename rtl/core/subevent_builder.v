@@ -148,6 +148,19 @@ module subevent_builder #(
     reg [11:0] first_block;
     reg [15:0] last_number [0:11];
     reg [15:0] transfer_sum [0:11];
+    reg [15:0] transfer_number [0:11];
+
+    // Parked partial blocks
+    // A port that drops or times out in the middle of a block keeps its session,
+    // so the rest of the block follows after the rejoin. Park what was already
+    // taken and copy it back in front of the rest, to avoid losing packets that
+    // the link layer has acknowledged. A restart clears the parked block.
+    reg [11:0] parked;
+    reg [11:0] parked_first;
+    reg [7:0]  parked_count [0:11];
+    reg [6:0]  restore_index;
+    reg        restore_write;
+    reg [6:0]  restore_address;
 
     // Selected port
     wire        head_valid = queue_valid[current];
@@ -184,15 +197,24 @@ module subevent_builder #(
     reg         open_timed_out;
     reg         late_timed_out;
     wire [11:0] dropped = open ? (pending & lost) : 12'h000;
-    wire        starved = (state == STATE_BLOCK) && !late && block_room && !stage_valid && !head_valid;
+    wire        starved = (state == STATE_BLOCK) && !late && block_room && !stage_valid && !head_valid &&
+                          !parked[current];
     wire [11:0] expired = !open_timed_out ? 12'h000 :
                           inactivity ? (pending & current_bit & {12{starved}}) : (pending & ~checked);
     wire        abort_open = !late && (dropped[current] || expired[current]);
     wire        abort_late = late && (lost[current] || late_timed_out);
     wire        abort = late ? abort_late : abort_open;
 
+    // Finish a block whose last packet is staged unless the port restarted
+    wire        cut = abort && !(stage_close && !restarted[current]);
+    wire [7:0]  cut_count = offset + {7'd0, stage_valid};
+
+    // Copy a parked block back before taking the rest of it
+    wire        restoring = (state == STATE_BLOCK) && parked[current] && block_room && !abort;
+    wire        restore_last = restore_index == parked_count[current][6:0] - 7'd1;
+
     // Take packets only while the staged one does not end the block
-    wire        reading = (state == STATE_BLOCK) && block_room && !stage_close && !abort;
+    wire        reading = (state == STATE_BLOCK) && block_room && !stage_close && !abort && !parked[current];
     assign queue_ready = reading ? current_bit : 12'h000;
     wire        take = reading && head_valid;
 
@@ -288,6 +310,21 @@ module subevent_builder #(
         end
     end
 
+    // Park memory, one block of 128 words for each port
+    wire [63:0] park_word;
+    lib_sram_sdp #(
+        .WIDTH(64),
+        .DEPTH(2048)
+    ) park_memory (
+        .clk     (clk),
+        .wr_en   (stage_valid),
+        .wr_addr ({current, offset[6:0]}),
+        .wr_data (stage_data[63:0]),
+        .rd_en   (restoring),
+        .rd_addr ({current, restore_index}),
+        .rd_data (park_word)
+    );
+
     // Block memory, four slots of 128 words
     wire [63:0] block_word;
     wire        block_read;
@@ -297,9 +334,9 @@ module subevent_builder #(
         .DEPTH(512)
     ) block_memory (
         .clk     (clk),
-        .wr_en   (stage_valid && !abort),
-        .wr_addr ({slots_written[1:0], offset[6:0]}),
-        .wr_data (stage_data[63:0]),
+        .wr_en   ((stage_valid && !cut) || restore_write),
+        .wr_addr ({slots_written[1:0], restore_write ? restore_address : offset[6:0]}),
+        .wr_data (restore_write ? park_word : stage_data[63:0]),
         .rd_en   (block_read),
         .rd_addr (block_read_address),
         .rd_data (block_word)
@@ -337,6 +374,11 @@ module subevent_builder #(
             late_timeout          <= 1'b0;
             late_elapsed          <= 16'h0000;
             first_block           <= 12'h000;
+            parked                <= 12'h000;
+            parked_first          <= 12'h000;
+            restore_index         <= 7'd0;
+            restore_write         <= 1'b0;
+            restore_address       <= 7'd0;
             check_armed           <= 1'b0;
             stage_valid           <= 1'b0;
             stage_data            <= 68'h0;
@@ -352,11 +394,16 @@ module subevent_builder #(
             readout_timeout_event <= 1'b0;
             late_event            <= 1'b0;
             for (i = 0; i < 12; i = i + 1) begin
-                last_number[i]  <= 16'h0000;
-                transfer_sum[i] <= 16'h0000;
+                last_number[i]     <= 16'h0000;
+                transfer_sum[i]    <= 16'h0000;
+                transfer_number[i] <= 16'h0000;
+                parked_count[i]    <= 8'd0;
             end
         end else begin
             descriptor_push       <= 1'b0;
+            restore_write         <= restoring;
+            restore_address       <= restore_index;
+            parked                <= parked & ~restarted;
             readout_done          <= 1'b0;
             readout_timeout_event <= 1'b0;
             late_event            <= 1'b0;
@@ -451,15 +498,36 @@ module subevent_builder #(
                     // Store the staged packet
                     if (stage_valid) begin
                         offset <= offset + 1'b1;
-                        if (stage_type == TYPE_HDR)
-                            transfer_sum[current] <= 16'h0000;
-                        else if (stage_type == TYPE_DAT)
+                        if (stage_type == TYPE_HDR) begin
+                            transfer_sum[current]    <= 16'h0000;
+                            transfer_number[current] <= stage_data[15:0];
+                        end else if (stage_type == TYPE_DAT) begin
                             transfer_sum[current] <= transfer_sum[current] + stage_sum;
+                        end
                     end
 
-                    if (abort) begin
-                        offset      <= 8'd0;
-                        stage_valid <= 1'b0;
+                    // Copy the parked block back into the slot
+                    if (restoring) begin
+                        restore_index <= restore_index + 1'b1;
+                        if (restore_last) begin
+                            parked[current]      <= 1'b0;
+                            first_block[current] <= parked_first[current];
+                            offset               <= parked_count[current];
+                            restore_index        <= 7'd0;
+                        end
+                    end
+
+                    if (cut) begin
+                        offset        <= 8'd0;
+                        stage_valid   <= 1'b0;
+                        restore_index <= 7'd0;
+
+                        // Park the partial block unless the session is gone
+                        if (!parked[current] && !restarted[current] && cut_count != 8'd0) begin
+                            parked[current]       <= 1'b1;
+                            parked_first[current] <= first_block[current];
+                            parked_count[current] <= cut_count;
+                        end
                         if (late) begin
                             late_missing <= late_missing | current_bit;
                             late_restart <= late_restart | restarted[current];
@@ -526,6 +594,7 @@ module subevent_builder #(
                     if (descriptor_room) begin
                         descriptor_push <= 1'b1;
                         descriptor_in   <= {KIND_HEADER, 1'b1,
+                                            (parked[current] && parked_first[current]) ? transfer_number[current] :
                                             (head_valid && head_type == TYPE_HDR) ? head_data[15:0]
                                                                                   : last_number[current],
                                             24'h000000};

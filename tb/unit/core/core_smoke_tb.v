@@ -833,6 +833,60 @@ module core_smoke_tb;
         expect_packet("slow-control discards", 0, 2, uplink_control + 22, DAT, {HUB, 16'h0024, 32'd1});
         expect_packet("slow-control time-outs", 0, 2, uplink_control + 25, DAT, {HUB, 16'h0025, 32'd1});
 
+        // Port 1 drops in the middle of a block, its session kept
+        $display("core-smoke: port 1 drops mid-block, the block comes whole after the rejoin");
+        wait_cycles(200);
+        base = event_count;
+        push(0, 1, HDR, {MASTER, 16'hFFFF, 8'h07, 8'h00, 16'h0061}, 0, 0);
+        push(0, 1, TRM, {MASTER, 16'h0061, 16'h0000, 16'h0000}, 0, 0);
+        wait_cycles(10);
+        push(1, 1, HDR, {16'h0101, HUB, 16'd60, 16'h0061}, 0, 0);
+        sum = 0;
+        for (i = 0; i < 40; i = i + 1) begin
+            payload = {16'h6101, 16'h0000, 16'h0000, i[15:0]};
+            sum = sum + half_sum(payload);
+            push(1, 1, DAT, payload, 0, 0);
+        end
+        for (p = 2; p < 4; p = p + 1) begin
+            push(p, 1, HDR, {16'h0100 + p[15:0], HUB, 16'd0, 16'h0061}, 0, 0);
+            push(p, 1, TRM, {16'h0100 + p[15:0], 16'h0061, 16'h0000, 16'h0000}, 1, 0);
+        end
+        wait_cycles(200);
+        port_up[1] = 1'b0;
+        wait_cycles(40);
+        expect_word("mid-block header", base, 0, 0, {HUB, 16'h0061, 8'h07, 8'h01, 16'h0000});
+        expect_word("mid-block port 2 block", base + 1, 0, 0, {16'hB10C, 8'd2, 8'h03, 16'd2, 16'h0000});
+        expect_word("mid-block port 3 block", base + 4, 0, 0, {16'hB10C, 8'd3, 8'h03, 16'd2, 16'h0000});
+        expect_word("mid-block trailer 0", base + 7, 0, 0, {16'hE0F5, 16'h0002, 16'h0000, 16'h0000});
+        expect_word("mid-block trailer 1", base + 8, 1, 0, {32'd9, event_log[base + 8][31:0]});
+        for (i = 40; i < 60; i = i + 1) begin
+            payload = {16'h6101, 16'h0000, 16'h0000, i[15:0]};
+            sum = sum + half_sum(payload);
+            push(1, 1, DAT, payload, 0, 0);
+        end
+        push(1, 1, TRM, {16'h0101, 16'h0061, 16'h0000, sum[15:0]}, 1, 0);
+        wait_cycles(50);
+        checks = checks + 1;
+        if (event_count != base + 9) begin
+            errors = errors + 1;
+            $display("FAIL mid-block drop: %0d event words, expected %0d", event_count - base, 9);
+        end
+        port_up[1] = 1'b1;
+        wait_cycles(300);
+        base = base + 9;
+        expect_word("rejoin header", base, 0, 1, {HUB, 16'h0061, 8'h00, 8'h01, 16'h0000});
+        expect_word("rejoin block whole", base + 1, 0, 1, {16'hB10C, 8'd1, 8'h03, 16'd62, 16'h0000});
+        expect_word("rejoin HDR kept", base + 2, 0, 1, {16'h0101, HUB, 16'd60, 16'h0061});
+        expect_word("rejoin DAT 39 kept", base + 42, 0, 1, {16'h6101, 16'h0000, 16'h0000, 16'd39});
+        expect_word("rejoin DAT 40", base + 43, 0, 1, {16'h6101, 16'h0000, 16'h0000, 16'd40});
+        expect_word("rejoin trailer 0", base + 64, 0, 1, {16'hE0F5, 16'h0000, 16'h0000, 16'h0001});
+        expect_word("rejoin trailer 1", base + 65, 1, 1, {32'd66, event_log[base - 1][31:0] + 32'd1});
+        checks = checks + 1;
+        if (event_count != base + 66) begin
+            errors = errors + 1;
+            $display("FAIL event words after the rejoin: %0d, expected %0d", event_count - base, 66);
+        end
+
         $display("core-smoke: worst trigger latency %0d cycles over %0d deliveries", worst_latency, triggers_timed);
         checks = checks + 1;
         if (worst_latency > TRIGGER_BUDGET || triggers_timed < 30) begin
