@@ -14,7 +14,7 @@ check-flow:
 planted-faults:
 	@python3 flow/plant_faults.py run --jobs 4
 
-CI_TARGETS += check-flow
+CI_TARGETS += check-flow planted-faults
 
 .PHONY: check-crossings test-crossing-check
 
