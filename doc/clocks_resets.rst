@@ -70,8 +70,8 @@ nextpnr treats all clocks of the hub as unrelated and reports the delay of each 
    2     transmit channel queues, three   core, lane          dual-clock FIFO per channel
          per port
    3     link up, per port                lane, core          two-flop synchronizer on a level
-   4     link restart event, per port     lane, core          two-flop synchronizer on a toggle, one-cycle pulse on
-                                                              the core side
+   4     link session level, per port     lane, core          two-flop synchronizer on a level, one-cycle pulse on
+                                                              its rise on the core side
    5     PHY lock and delay tap, per      lane, core          lock as a level, tap in Gray code (it moves one step
          port, for status                                     at a time), two-flop synchronizers
    6     time base                        left lane, right    Gray-coded count, two-flop synchronizer

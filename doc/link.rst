@@ -173,7 +173,7 @@ An end takes its session number from a free-running lane-cycle counter when its 
 
 An end that is down and agrees also comes up when it receives an RSM, because that is the first ordered set an end sends once it is up. When the link comes up, every channel is rewound to its oldest unacknowledged packet, an RSM with those points is sent, and the receiver stops dropping. If both ends kept their session, go-back-N resumes and nothing is lost.
 
-Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_restart`` pulses when the link comes up after a clear that followed traffic, and ``core_port_up`` follows the link state through a two-flop synchronizer. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
+Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_up`` follows the link state through a two-flop synchronizer. A second level, set when the link comes up and cleared by a clear or a lane reset, rises at the first link-up of every new session at this end. ``core_port_restart`` pulses on each rise except the first after a core reset, because the core then holds nothing of an older session. The decision is made in the core domain, so a reset of the lane side alone, which loses the lane-side state, is still reported at the next link-up. The level stays low for at least the 7 lane cycles of the flush and high for at least a slot, so the synchronizer never misses a change. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
 
 .. table:: Other messages while the link is down
 
@@ -197,7 +197,8 @@ Smoke testbench
 - end B's core stops taking slow-control packets again, and end A sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
 - 20 us of lane loss in one direction,
 - a restart of end B with the lanes idle,
-- a restart of end B in mid-traffic.
+- a restart of end B in mid-traffic,
+- a reset of end A's lane side alone in mid-traffic.
 
 .. table:: Smoke testbench checks
 
@@ -215,8 +216,9 @@ Smoke testbench
    no RTR on a clean lane                                          a buffer read used after its pointer moved
    a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
    offered within two lane cycles
-   one restart reported after each restart of end B, none after    not tried
-   lane loss
+   one restart reported at each end after each restart of end B    a lane-side reset that clears the
+   and after the lane reset of end A, none after lane loss         restart state (the RTL before the
+                                                                   decision moved to the core side)
    each pending flag equals the compare of its pointers            a pending flag not cleared by an
                                                                    acknowledgment of every stored packet
    a buffer read marked current names the next packet to send      a read mark that ignores a pointer move
@@ -272,7 +274,7 @@ The message model is too large to check whole in five minutes, so ``make model``
                      no lane loss or restart, the progress property
    ================  =====================================================================
 
-The pipeline model is checked twice: for safety with data values counted modulo 4 (pipeline-safety), and for progress with a single data value and without the trigger timer (pipeline-progress). With the registered interface the safety check with data values modulo 8 and the progress check with values modulo 2 did not finish in five minutes. The data values serve only to find a stale buffer read, which the safety check still does, and the trigger timer is a safety property. pipeline-progress still does not finish its progress proof in five minutes, so ``make model`` fails on it. Run without the limit it found no error after 12 minutes.
+The pipeline model is checked twice: for safety with data values counted modulo 4 (pipeline-safety), and for progress with a single data value, without the trigger timer, with sequence numbers modulo 3 and without RTR rewinds (pipeline-progress). In pipeline-progress the time-out of either or both channels is the only rewind, and an IDL may still move a channel's next pointer forward. With the registered interface the safety check with data values modulo 8 did not finish in five minutes, and the progress check with modulo 4 and RTR rewinds needed 12 minutes. The data values serve only to find a stale buffer read, which the safety check still does, and the trigger timer is a safety property. Most of a progress check's time is spent on the progress proof after the search, and that time grows faster than the state count.
 
 What the models leave out:
 
@@ -281,6 +283,7 @@ What the models leave out:
 - session numbers that repeat, which is why every end must use a new session number after each restart;
 - more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
 - the progress property with lane loss or a restart, which the safety configurations do not check;
+- in the pipeline model, progress after an RTR rewind, and progress with a sequence number outside the window. With sequence numbers modulo 3 and a window of 2 every number lies inside the window. pipeline-safety checks both cases for safety only, so ``make model`` does not find a transmit pipeline that can stall only after an RTR or only with a number outside the window;
 - a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue);
 - the EOB checksum, which the smoke testbench covers only for good blocks;
 - the time-out count itself. A time-out may fire for any channel with packets in flight once everything in flight has arrived, so the message model cannot show a count that other channels keep restarting, and the smoke testbench covers that case;

@@ -65,9 +65,7 @@ module link_layer #(
     reg  [7:0] held;
     reg        valid;
     reg        agree;
-    reg        had_traffic;
-    reg        restart_pending;
-    reg        restart_toggle;
+    reg        session_up;
     reg  [7:0] cycle_count;
     reg        rtr_due;
     reg  [TIMER_WIDTH-1:0] repeat_count;
@@ -342,9 +340,7 @@ module link_layer #(
             held <= 8'd0;
             valid <= 1'b0;
             agree <= 1'b0;
-            had_traffic <= 1'b0;
-            restart_pending <= 1'b0;
-            restart_toggle <= 1'b0;
+            session_up <= 1'b0;
             cycle_count <= 8'd0;
             flush_count <= 3'd0;
             flushing <= 1'b0;
@@ -370,10 +366,8 @@ module link_layer #(
                     valid <= 1'b1;
                 end
                 agree <= agree_next;
-                if (clear && had_traffic)
-                    restart_pending <= 1'b1;
                 if (clear)
-                    had_traffic <= 1'b0;
+                    session_up <= 1'b0;
             end
 
             if (leave_up) begin
@@ -382,10 +376,7 @@ module link_layer #(
                     agree <= 1'b0;
             end else if (enter_up) begin
                 up <= 1'b1;
-                had_traffic <= 1'b1;
-                restart_pending <= 1'b0;
-                if (restart_pending)
-                    restart_toggle <= ~restart_toggle;
+                session_up <= 1'b1;
             end else if (!rx_locked) begin
                 agree <= 1'b0;
             end
@@ -443,8 +434,14 @@ module link_layer #(
     end
 
     // core-side status
-    wire restart_at_core;
-    reg  restart_seen;
+    // Decide on a restart in the core domain, because a lane reset clears the
+    // lane side. The session level rises at the first link-up of every new
+    // session at this end, after a clear or a lane reset. A rise reports a
+    // restart unless it is the first since the core reset, when the core
+    // holds nothing of an older session.
+    wire session_at_core;
+    reg  session_seen;
+    reg  core_linked;
 
     lib_sync port_up_sync (
         .clk   (core_clk),
@@ -453,20 +450,23 @@ module link_layer #(
         .q     (core_port_up)
     );
 
-    lib_sync restart_sync (
+    lib_sync session_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (restart_toggle),
-        .q     (restart_at_core)
+        .d     (session_up),
+        .q     (session_at_core)
     );
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            restart_seen <= 1'b0;
+            session_seen <= 1'b0;
+            core_linked <= 1'b0;
             core_port_restart <= 1'b0;
         end else begin
-            restart_seen <= restart_at_core;
-            core_port_restart <= restart_at_core ^ restart_seen;
+            session_seen <= session_at_core;
+            core_port_restart <= session_at_core && !session_seen && core_linked;
+            if (session_at_core)
+                core_linked <= 1'b1;
         end
     end
 

@@ -117,6 +117,8 @@ module tb_link_smoke;
     integer since_block_end [0:1];
     integer restarts [0:1];
     reg     restart_phase = 1'b0;
+    reg     reset_a_phase = 1'b0;
+    integer restarts_before [0:1];
     reg     resync [0:5];
     integer skipped = 0;
     integer stream;
@@ -315,6 +317,15 @@ module tb_link_smoke;
                 resync[stream] = 1'b1;
     end
 
+    // Start the block count of end B's readout stream again once its queues
+    // have been flushed after end A's lane reset.
+    always @(negedge end_b.flushing) begin
+        since_block_end[1] = 0;
+        if (reset_a_phase)
+            for (stream = 0; stream < 3; stream = stream + 1)
+                resync[stream] = 1'b1;
+    end
+
     // count packets refused at end B's full slow-control queue
     integer refused_count = 0;
     integer refused_before = 0;
@@ -508,8 +519,8 @@ module tb_link_smoke;
         #1000 lane_rst_n_b = 1'b1;
         wait_up(40000);
         #2000;
-        if (restarts[0] != 1) begin
-            $display("FAIL end A reported %0d restarts, expected 1", restarts[0]);
+        if (restarts[0] != 1 || restarts[1] != 1) begin
+            $display("FAIL ends A and B reported %0d and %0d restarts, expected 1 each", restarts[0], restarts[1]);
             failures = failures + 1;
         end
         for (index = 0; index < 6; index = index + 1)
@@ -535,8 +546,34 @@ module tb_link_smoke;
         generate_on = 1'b0;
         drain(100000);
         $display("link-smoke: %0d packets lost with the restart", skipped);
-        if (restarts[0] != 2) begin
-            $display("FAIL end A reported %0d restarts, expected 2", restarts[0]);
+        if (restarts[0] != 2 || restarts[1] != 2) begin
+            $display("FAIL ends A and B reported %0d and %0d restarts, expected 2 each", restarts[0], restarts[1]);
+            failures = failures + 1;
+        end
+
+        // Reset end A's lane side alone under traffic. Its core keeps the
+        // transfers of the old session, so both ends report one restart.
+        $display("link-smoke: end A's lane side resets in mid-traffic");
+        restarts_before[0] = restarts[0];
+        restarts_before[1] = restarts[1];
+        generate_on = 1'b1;
+        #30000;
+        reset_a_phase = 1'b1;
+        lane_rst_n_a = 1'b0;
+        #1000 lane_rst_n_a = 1'b1;
+        since_block_end[0] = 0;
+        for (index = 3; index < 6; index = index + 1)
+            resync[index] = 1'b1;
+        wait_up(40000);
+        reset_a_phase = 1'b0;
+        #60000;
+        generate_on = 1'b0;
+        drain(100000);
+        $display("link-smoke: %0d packets lost with the restarts, restarts %0d and %0d", skipped,
+                 restarts[0] - restarts_before[0], restarts[1] - restarts_before[1]);
+        if (restarts[0] - restarts_before[0] != 1 || restarts[1] - restarts_before[1] != 1) begin
+            $display("FAIL lane reset of end A: restarts %0d at end A and %0d at end B, expected 1 each",
+                     restarts[0] - restarts_before[0], restarts[1] - restarts_before[1]);
             failures = failures + 1;
         end
 
