@@ -29,7 +29,7 @@ The model needs only the Python standard library. The unit tests need pytest, wh
 How the model works
 -------------------
 
-Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
+Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
 
 Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active, with every rejoin taking the whole rejoin bound, and records every packet they send. A front end behind a rejoining lane therefore answers as late as the hub can make it, and no reply in the stimulus can reach the hub before its request. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
 
@@ -270,7 +270,7 @@ Checks
                                    comes before the end of the run
    ==============================  ==================================================================================
 
-A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when the trigger was sent on the uplink within one retransmission (1760 ns) of a corrupted uplink packet, when the trigger met a corrupted packet on that downstream lane within the same window, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
+A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when that trigger packet was itself corrupted, on the uplink (every port is then exempt) or on that port's downstream lane, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A corrupted packet of another channel never exempts the trigger behind it, however close it comes. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
 
 Cases
 -----

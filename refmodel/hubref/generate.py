@@ -165,7 +165,7 @@ def trigger_table(scenario, runs, tail, rejoins=()):
     per_number = {}
     for run, recorder in runs:
         uplink = run.uplink_trigger_slots()
-        corrupt_in = [time for time, kind in run.links[0].far_tx.corrupted if kind.startswith("pkt")]
+        corrupt_in = {number_value for _, number_value in run.links[0].far_tx.corrupted_triggers}
         for number_value, slot in uplink.items():
             if slot > tail:
                 continue
@@ -188,16 +188,14 @@ def trigger_table(scenario, runs, tail, rejoins=()):
                     entry.setdefault("rejoining", set()).add(rejoin["port"])
                     entry["exempt"].add(rejoin["port"])
 
-            # Exempt triggers caught by a retransmission on their path
-            if any(time <= slot <= time + k.RETRANSMIT_NS + 2 * k.SLOT_NS for time in corrupt_in):
+            # Exempt a trigger that was itself corrupted, on the uplink or on one downstream lane. A corrupted
+            # packet of another channel never exempts the trigger behind it.
+            if number_value in corrupt_in:
                 entry["exempt"] |= set(k.DOWNSTREAM_PORTS)
             for port in k.DOWNSTREAM_PORTS:
-                out_slots = run.downstream_trigger_slots(port)
-                if number_value in out_slots:
-                    sent = out_slots[number_value]
-                    corrupt_out = [time for time, kind in run.links[port].hub_tx.corrupted if kind.startswith("pkt")]
-                    if any(time <= sent <= time + k.RETRANSMIT_NS + 2 * k.SLOT_NS for time in corrupt_out):
-                        entry["exempt"].add(port)
+                corrupt_out = {number for _, number in run.links[port].hub_tx.corrupted_triggers}
+                if number_value in corrupt_out:
+                    entry["exempt"].add(port)
     table = []
     for number_value in sorted(per_number):
         entry = per_number[number_value]

@@ -60,12 +60,14 @@ class Transmitter:
         self.scheduled = None
         self.free_at = 0
         self.stalled_until = 0
+        self.channel_stalled_until = [0, 0, 0]
         self.since_set = 0
         self.block_count = 0
         self.eob_pending = False
         self.awaiting_ack = False
         self.corrupt_pending = []
         self.corrupted = []
+        self.corrupted_triggers = []
         self.inflight = None
         self.started = set()
         self.sent_log = []
@@ -79,16 +81,29 @@ class Transmitter:
         return transfer
 
     def has_work(self):
+        return bool(self.waiting_channels())
+
+    def waiting_channels(self):
+        channels = []
         if self.queues[0]:
-            return True
+            channels.append(0)
         if (self.queues[1] or self.eob_pending) and not self.awaiting_ack:
-            return True
-        return bool(self.queues[2])
+            channels.append(1)
+        if self.queues[2]:
+            channels.append(2)
+        return channels
 
     def kick(self):
-        if self.scheduled is not None or not self.enabled or not self.has_work():
+        if not self.enabled or not self.has_work():
             return
-        start = max(self.sim.now, self.free_at, self.stalled_until)
+        ready = min(self.channel_stalled_until[channel] for channel in self.waiting_channels())
+        start = max(self.sim.now, self.free_at, self.stalled_until, ready)
+
+        # Move a slot that waits for a replay forward when another channel can go sooner
+        if self.scheduled is not None:
+            if self.scheduled[0] <= start:
+                return
+            self.sim.cancel(self.scheduled)
         self.scheduled = self.sim.at(start, self.slot)
 
     def slot(self):
@@ -100,8 +115,12 @@ class Transmitter:
             self.kick()
             return
 
+        # Keep only the channels not waiting for their own replay
+        ready = [channel for channel in self.waiting_channels() if self.channel_stalled_until[channel] <= now]
+        trigger_ready = 0 in ready
+
         # Send an ordered set when due, unless a trigger waits
-        if self.since_set >= k.PACKETS_PER_ORDERED_SET and not self.queues[0]:
+        if self.since_set >= k.PACKETS_PER_ORDERED_SET and not trigger_ready:
             self.since_set = 0
             self.consume_set_corruption("IDL")
             self.free_at = now + k.SLOT_NS
@@ -109,23 +128,22 @@ class Transmitter:
             return
 
         # Pick the channel by fixed priority
-        channel = None
-        if self.queues[0]:
-            channel = 0
-        elif (self.queues[1] or self.eob_pending) and not self.awaiting_ack:
-            channel = 1
-        elif self.queues[2]:
-            channel = 2
-        if channel is None:
-            self.since_set = 0
+        if not ready:
+            if not self.waiting_channels():
+                self.since_set = 0
+            self.kick()
             return
+        channel = ready[0]
 
-        # Hit the slot with a pending bit error
+        # Hit the slot with a pending bit error. Only the hit channel waits for its replay, because every channel
+        # has its own sequence numbers.
         kind = "pkt%d" % channel
         if kind in self.corrupt_pending:
             self.corrupt_pending.remove(kind)
             self.corrupted.append((now, kind))
-            self.stalled_until = now + k.RETRANSMIT_NS
+            if channel == 0 and self.queues[0][0].ptype == HDR:
+                self.corrupted_triggers.append((now, self.queues[0][0].payload & 0xFFFF))
+            self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS
             self.free_at = now + k.SLOT_NS
             self.since_set = 0
             self.kick()
@@ -223,3 +241,4 @@ class Transmitter:
         self.awaiting_ack = False
         self.since_set = 0
         self.stalled_until = 0
+        self.channel_stalled_until = [0, 0, 0]

@@ -59,6 +59,10 @@ FAULTS = [
      '        required -= entry.get("rejoining", set())\n', ""),
     ("rejoin bound ignored", "check.py", 'latest = min(time + self.expected["rejoin_bound_ns"], self.expected["end_ns"])',
      'latest = self.expected["end_ns"]'),
+    ("trigger exempt behind any corrupted packet", "generate.py", "if number_value in corrupt_in:",
+     "if run.links[0].far_tx.corrupted:"),
+    ("trigger stalled behind another channel's error", "lane.py",
+     "self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS", "self.stalled_until = now + k.RETRANSMIT_NS"),
 ]
 
 

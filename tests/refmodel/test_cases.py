@@ -1,10 +1,12 @@
 # Scenario case outcome tests
 
+import json
 import os
 
 import pytest
 
 from hubref.generate import generate
+from hubref.model import Run
 from hubref.scenario import load
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "cases")
@@ -61,15 +63,46 @@ def test_dead_lane_never_joins(outcome):
     assert all(not key.startswith("9/") for key in expected["streams"])
 
 
-def test_trigger_behind_uplink_error_is_exempt(outcome):
-    triggers = {entry["number"]: entry for entry in outcome("readout_request_error_then_trigger")["triggers"]}
-    assert triggers[1]["exempt_ports"] == []
-    assert triggers[2]["exempt_ports"] == list(range(1, 13))
-
-
 def test_large_subevent_fragments(outcome):
     expected = outcome("subevent_over_66k")
     datagrams = expected["udp"][0]
     assert len(expected["udp"]) == 1 and len(datagrams) == 47
     assert expected["subevents"][0]["length"] * 8 == 67992
     assert [bytes.fromhex(item)[6] for item in datagrams] == [0] * 46 + [0x80]
+
+
+def trigger_entry(expected, number):
+    return [entry for entry in expected["triggers"] if entry["number"] == number][0]
+
+
+def exempt_ports(expected, number):
+    return trigger_entry(expected, number)["exempt_ports"]
+
+
+def test_trigger_behind_a_corrupted_readout_request_keeps_the_bound(outcome):
+    expected = outcome("readout_request_error_then_trigger")
+    assert exempt_ports(expected, 1) == []
+    assert exempt_ports(expected, 2) == []
+    assert max(trigger_entry(expected, 2)["model_latency_ns"].values()) <= expected["latency_bound_ns"]
+
+    # Check that trigger 2 leaves the far end within two slots of its offer
+    scenario = load(os.path.join(CASES, "readout_request_error_then_trigger.json"))
+    run = Run(scenario, auto=True, corner={"name": "nominal"})
+    run.execute(scenario.events)
+    assert run.links[0].far_tx.corrupted[0][1] == "pkt1"
+    assert run.uplink_trigger_slots()[2] <= 15220 + 2 * 220
+
+
+def test_corrupted_trigger_is_exempt(tmp_path):
+    scenario = {"name": "corrupted_trigger", "length": "short", "end_ns": 50000,
+                "front_ends": {"default": {"data_packets": 2}},
+                "events": [{"t": 10000, "do": "trigger", "number": 1},
+                           {"t": 15000, "do": "corrupt", "slot": "pkt0"},
+                           {"t": 15000, "do": "trigger", "number": 2},
+                           {"t": 20000, "do": "trigger", "number": 3}]}
+    path = tmp_path / "corrupted_trigger.json"
+    path.write_text(json.dumps(scenario))
+    expected, runs = generate(load(str(path)), str(tmp_path / "out"), log=lambda text: None)
+    assert exempt_ports(expected, 1) == []
+    assert exempt_ports(expected, 2) == list(range(1, 13))
+    assert exempt_ports(expected, 3) == []
