@@ -14,7 +14,7 @@ MODEL_SET_session-safety := TRIGGER_TRAFFIC=false CORRUPTION=false PROGRESS=fals
 MODEL_SET_trigger-progress := BLOCK_TRAFFIC=false RESTARTS=false LANE_LOSS=false
 MODEL_SET_block-progress := TRIGGER_TRAFFIC=false RESTARTS=false LANE_LOSS=false UP_AT_START=true
 MODEL_SET_pipeline-safety := DATA_MOD=4
-MODEL_SET_pipeline-progress := DATA_MOD=1 TRIGGER_TIMING=false
+MODEL_SET_pipeline-progress := DATA_MOD=1 TRIGGER_TIMING=false SEQ_MOD=3 LAST_EVENT=1
 
 .PHONY: model
 model:

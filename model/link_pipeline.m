@@ -7,6 +7,8 @@ const
   TRIGGER_LIMIT: 2;
   TRIGGER_TIMING: true;
   TIMEOUTS: true;
+  -- 1 for IDL only, 2 for IDL and RTR
+  LAST_EVENT: 2;
 
 type
   chan_t: 0..1;
@@ -433,7 +435,7 @@ ruleset phy: phy_t; arrive0: boolean; arrive1: boolean do
   end;
 endruleset;
 
-ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; event: 1..2; point0: seq_t; point1: seq_t do
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; event: 1..LAST_EVENT; point0: seq_t; point1: seq_t do
   rule "cycle with an IDL or RTR"
     phy_allowed(phy)
     & between(pointer[0].oldest, point0, sent[0])

@@ -99,3 +99,45 @@ Each new check was run once on a copy of a model with one rule changed:
 | a packet shown to the PHY although its pointer moved in the cycle before | pipeline, safety, data modulo 4 | `packet taken while an RSM waits` after 379 states |
 | the RSM shown in the cycle after a rewind or an acknowledgment | pipeline, safety, data modulo 4 | not caught (475,585 states), because the model has no RSM points. The smoke testbench failed on the same fault in the RTL (an RSM that kept the points of its rewind) |
 | a time-out RSM that claims a replay on every channel | message, data-safety | `resend marker skips packets` after 5,366 states, so the points of channels that are not replayed can lie ahead of the receiver |
+
+## Cutting pipeline-progress down to the limit
+
+pipeline-progress took 706 s, so it was cut down instead of being left as a miss. Most of its time went to Rumur's progress proof after the search, which proved a few hundred states a second. Two cuts were tried on their own and then together, each run on one thread with a single data value and no trigger timer:
+
+| pipeline-progress settings | States | Time, one thread | Result |
+|---|---|---|---|
+| sequence numbers modulo 4, IDL and RTR (before) | 370,241 | 706 s on 2 threads | no error, over the limit |
+| sequence numbers modulo 3 | 208,261 | 292 s | no error |
+| modulo 4, no RTR | over 303,000 | over 280 s | stopped by hand during the proof |
+| modulo 3, no RTR | 174,025 | 147 s (search 48 s) | no error |
+
+Counting the points of an IDL or RTR from each channel's oldest packet, so that no rule is tried for a point outside the window, gave the same 208,261 states in the same time at modulo 3 and was not kept.
+
+pipeline-progress now runs with `SEQ_MOD=3 LAST_EVENT=1`. `LAST_EVENT` is a new constant of `model/link_pipeline.m` that ends the IDL and RTR rule set after the IDL (1) or after the RTR (2, the default), so every other check runs the model as before. The check still has both channels, the registered packet and RSM takes, the time-out of either or both channels with its RSM, and IDLs that move a next pointer forward. It no longer checks progress after an RTR rewind, or with a sequence number outside the window, because modulo 3 with a window of 2 leaves none. pipeline-safety still checks both cases for safety.
+
+`make model`, Rumur v2025.02.02 on 2 threads, machine shared with other runs:
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| data-safety | 3,202,358 | 60 s | 3,202,358 | 67 s | no error |
+| session-safety | 1,960,906 | 37 s | 1,960,906 | 40 s | no error |
+| trigger-progress | 1,148,104 | 80 s | 1,148,104 | 36 s | no error |
+| block-progress | 4,249,706 | 255 s | 4,249,706 | 145 s | no error |
+| pipeline-safety | 371,265 | 90 s | 371,265 | 113 s | no error |
+| pipeline-progress | 370,241 | 706 s | 174,025 | 147 s | no error |
+
+`make model` passed every check in about 12 minutes including compilation, the longest check being pipeline-progress at 147 s. The message model did not change, and block-progress ran in 145 s this time against 255 s before, on a machine with other runs. The pipeline-safety state count shows that the new constant at its default leaves the pipeline model as it was.
+
+```
+model: pipeline-progress from model/link_pipeline.m DATA_MOD=1 TRIGGER_TIMING=false SEQ_MOD=3 LAST_EVENT=1
+model: pipeline-progress: 174025 states, 3735368 rules fired in 147s.
+model: pipeline-progress: passed in 147 s
+model: all checks passed
+```
+
+Two copies of the pipeline model, each with one rule changed, were checked with the pipeline-progress settings:
+
+| Changed rule | Result |
+|---|---|
+| the channel choice always picks channel 0, so a packet of channel 1 is never read | `every stored packet handed to the PHY` violated with a trace of 14 cycles (11,196 states, 14 s) |
+| a registered RSM take never clears the waiting RSM, so the pipeline stops after any rewind | `every stored packet handed to the PHY` violated with a trace of 17 cycles through a time-out of channel 1 (107,389 states, 297 s) |
