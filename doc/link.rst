@@ -173,7 +173,7 @@ An end takes its session number from a free-running lane-cycle counter when its 
 
 An end that is down and agrees also comes up when it receives an RSM, because that is the first ordered set an end sends once it is up. When the link comes up, every channel is rewound to its oldest unacknowledged packet, an RSM with those points is sent, and the receiver stops dropping. If both ends kept their session, go-back-N resumes and nothing is lost.
 
-Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_up`` follows the link state through a two-flop synchronizer. A second level, set when the link comes up and cleared by a clear or a lane reset, rises at the first link-up of every new session at this end. ``core_port_restart`` pulses on each rise except the first after a core reset, because the core then holds nothing of an older session. The decision is made in the core domain, so a reset of the lane side alone, which loses the lane-side state, is still reported at the next link-up. The level stays low for at least the 7 lane cycles of the flush and high for at least a slot, so the synchronizer never misses a change. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
+Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_up`` follows the link state through a two-flop synchronizer and a register, and rises only while the session level below is seen high, so it never rises before the restart of its session is reported. A second level, set when the link comes up and cleared by a clear or a lane reset, rises at the first link-up of every new session at this end. ``core_port_restart`` pulses on each rise except the first after a core reset, because the core then holds nothing of an older session. The decision is made in the core domain, so a reset of the lane side alone, which loses the lane-side state, is still reported at the next link-up. The level stays low for at least the 7 lane cycles of the flush and high for at least a slot, so the synchronizer never misses a change. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
 
 .. table:: Other messages while the link is down
 
@@ -217,8 +217,8 @@ Smoke testbench
    a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
    offered within two lane cycles
    one restart reported at each end after each restart of end B    a lane-side reset that clears the
-   and after the lane reset of end A, none after lane loss         restart state (the RTL before the
-                                                                   decision moved to the core side)
+   and after the lane reset of end A, none after lane loss, and    restart state, and a port shown up a
+   no restart reported after the port is shown up                  cycle before its restart
    each pending flag equals the compare of its pointers            a pending flag not cleared by an
                                                                    acknowledgment of every stored packet
    a buffer read marked current names the next packet to send      a read mark that ignores a pointer move

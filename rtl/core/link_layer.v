@@ -32,7 +32,7 @@ module link_layer #(
     input  wire [2:0]    core_tx_valid,
     output wire [2:0]    core_tx_ready,
     input  wire [203:0]  core_tx_data,
-    output wire          core_port_up,
+    output reg           core_port_up,
     output reg           core_port_restart
 );
 
@@ -439,6 +439,7 @@ module link_layer #(
     // session at this end, after a clear or a lane reset. A rise reports a
     // restart unless it is the first since the core reset, when the core
     // holds nothing of an older session.
+    wire up_at_core;
     wire session_at_core;
     reg  session_seen;
     reg  core_linked;
@@ -447,7 +448,7 @@ module link_layer #(
         .clk   (core_clk),
         .rst_n (core_rst_n),
         .d     (up),
-        .q     (core_port_up)
+        .q     (up_at_core)
     );
 
     lib_sync session_sync (
@@ -461,8 +462,12 @@ module link_layer #(
         if (!core_rst_n) begin
             session_seen <= 1'b0;
             core_linked <= 1'b0;
+            core_port_up <= 1'b0;
             core_port_restart <= 1'b0;
         end else begin
+            // Raise the port only together with or after its restart, so the
+            // core never takes old-session data from a port shown up.
+            core_port_up <= up_at_core && session_at_core;
             session_seen <= session_at_core;
             core_port_restart <= session_at_core && !session_seen && core_linked;
             if (session_at_core)

@@ -212,10 +212,18 @@ module tb_link_smoke;
     end
 
     // check the core-side receive queues
+    reg [1:0] up_before = 2'b00;
     always @(posedge core_clk) begin
         for (side = 0; side < 2; side = side + 1) begin
             if (port_restart[side])
                 restarts[side] = restarts[side] + 1;
+
+            // fail a restart reported after the port was already shown up
+            if (port_restart[side] && up_before[side]) begin
+                $display("FAIL side %0d: restart reported after the port came up at %0t", side, $time);
+                failures = failures + 1;
+            end
+            up_before[side] = port_up[side];
             for (chan = 0; chan < 3; chan = chan + 1) begin
                 index = (1 - side) * 3 + chan;
                 if (rx_valid[side][chan] && rx_ready[side][chan]) begin
