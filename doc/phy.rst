@@ -70,9 +70,11 @@ A bit slip moves the symbol boundary by one bit without losing data. ``slip_skip
 Decoding and slots
 ~~~~~~~~~~~~~~~~~~
 
-The decoder accepts exactly the 256 data codes of each column and K28.5. It flags a code not in the tables, a sub-block whose disparity does not fit the running disparity, a run of more than five, and a misused alternate D.x.7. K28.5 is accepted in either column and resets the running disparity, so the disparity is correct again after every comma.
+The decoder accepts exactly the 256 data codes of each column and K28.5. A code that is in neither column, a run of more than five and a misused alternate D.x.7 are code errors. A code of the other column than the running disparity gives is a disparity error. The decoder then takes the running disparity from the column the received code belongs to, so the error is reported once and the next symbol is checked against the disparity the far end used. K28.5 is accepted in either column and resets the running disparity.
 
-After a probed slot the running disparity may be wrong, because the probe can decode misaligned symbols. The decoder therefore checks no disparity from the end of a probed slot until a symbol with an unbalanced sub-block has set the running disparity again. The code tables and the run rule are still checked, and the CRC or the inverted copy covers the slot.
+A disparity error alone does not discard a slot. One flipped bit can turn a code into a valid code of the other column, and the disparity error then shows at the next unbalanced sub-block, which may lie in the next slot. The flipped byte is caught by the CRC of its packet or by the inverted copy of its set, so the slot that holds only the disparity error is delivered. Disparity errors still count as errors toward lock loss, in the eye search and in the judgement of a probe.
+
+After a probed slot the running disparity may be wrong, because the probe can decode misaligned symbols. The first unbalanced sub-block after it then gives a disparity error and sets the running disparity again, and the slot is delivered when its CRC or inverted copy passes.
 
 A slot that starts with a comma is an ordered set. The receiver compares every byte of the second copy with the inverse of the byte five symbols earlier. A slot that starts with data is a packet, and its CRC is computed over symbols 0 to 9 and compared with symbol 10. Every slot ends in exactly one of the outcomes below, unless it was probed.
 
@@ -82,7 +84,7 @@ A slot that starts with a comma is an ordered set. The receiver compares every b
    Slot                                                      Output, one cycle
    ========================================================  ===============================================
    packet, CRC good, no code error                           ``rx_pkt_valid``
-   packet with a CRC, code or disparity error                ``rx_error``
+   packet with a CRC or code error                           ``rx_error``
    set with both copies matching and no code error           ``rx_os_valid``
    set with a code error or a second copy that does not      ``rx_error``
    match
@@ -94,8 +96,6 @@ A slot that starts with a comma is an ordered set. The receiver compares every b
    ========================================================  ===============================================
 
 ``rx_pkt``, ``rx_os_type`` and ``rx_os_data`` are driven from the slot's byte register. They are valid in the cycle of the pulse and hold for at least one more cycle, until the next symbol arrives.
-
-Note that a single bit error can change the running disparity, so the disparity error may only show in the next slot. One flipped bit can therefore cost two slots, and both are reported.
 
 Eye search
 ~~~~~~~~~~
@@ -280,7 +280,7 @@ Verification
 
 ``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants twenty faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
 
-The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. Finally it compares the CRC of ten bytes with a bitwise reference.
+The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
 The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
 
@@ -319,6 +319,11 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    to 8 of a readout packet, directly followed    ``rx_error``, the trigger arrives intact 27 or 28
    by a trigger, once between symbol boundaries   cycles after that error, no realignment, no lock
    and once at one (D28.5 turned into K28.5)      loss
+   each of the 30 bits of symbols 8 to 10 of a    for every flip the readout packet is lost with exactly
+   readout packet flipped in turn, directly       one ``rx_error``, the trigger arrives intact 27 or 28
+   followed by a trigger                          cycles after that error, no realignment, no lock
+                                                  loss, and at least one flip leaves a disparity error
+                                                  to the trigger slot
    slip of 3 bits and of 40 bits at full load     exactly one realignment, a valid set within 750
                                                   cycles of the slip, no lock loss, no error after
                                                   that set, every lost packet reported
@@ -370,15 +375,17 @@ The same bench with the PHY before the changes above reported 377 errors and los
    realignment at every stray comma            trigger behind a false comma lost
    slot restarted at every comma               trigger behind a false comma lost
    no realignment on a repeated comma          realignment after a slip too late
-   no realignment when sets are overdue        slip with a probe armed not recovered in
-                                               6 µs (seed 7)
+   no realignment when sets are overdue        packet at the old alignment delivered wrong
+                                               (seed 7)
    slot index ignored for a comma in place     slip of 40 bits not recovered in 6 µs
-   idle set probed while sets are overdue      slip with a probe armed not recovered in
-                                               6 µs (seed 7)
-   comma wait at every tap of the search       no lock within 7500 cycles
+   idle set probed while sets are overdue      slip not recovered in 6 µs (seed 11, seed 7
+                                               no longer catches it)
+   comma wait at every tap of the search       slip not recovered in 6 µs (seed 7)
    direction turned with the step              no lock within 7500 cycles
-   running disparity kept after a probe        lane-cell bench, error without a planted error
-                                               (2575 ps run)
+   slot discarded on a disparity error         flip in a readout packet cost the trigger
+                                               behind it (seed 7)
+   running disparity kept from the running     code tables
+   value on a disparity error
    comma while a tap settles ignored           lane-cell bench, error without a planted error
                                                (75 ps run, sets only during the search)
    ==========================================  ===============================================
@@ -413,6 +420,7 @@ Limits
 - Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
-- After a probed slot the disparity check waits for an unbalanced sub-block, so a bit error in the first symbols of the next slot can show only as a code error or through the CRC. Before this rule, a probe that left code errors in the second copy could leave a disparity error to the next slot, which was then lost and reported (seed 4 of the smoke bench failed its drift check this way). Seed 4 now passes that check.
+- A probe that leaves code errors in the second copy can leave a disparity error to the next slot. That slot was once lost and reported (seed 4 of the smoke bench failed its drift check this way), and a later rule stopped the disparity check after a probed slot. The general rule for disparity errors now covers this case, so that rule and its planted fault were removed. Seed 4 passes its drift checks with the present RTL and still fails the slip checks, as the next item describes.
 - In hand runs of seeds 1 to 20 with the present RTL, seeds 4, 13 and 14 failed the slip checks, and the CI seeds 7, 11 and 23 passed. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
-- A flipped bit whose disparity error shows only in the next slot still costs that slot, so a trigger directly behind the hit packet can be lost. The directed cases place the flip in symbols 1 to 8, where the packet's later symbols usually take the disparity error. In a hand run of the bench with random payloads and the comma allowed anywhere in the packet, 13 of 185 comma-forming flips (seeds 7, 11 and 23) cost the trigger behind in this way, none of them with a realignment, and every such flip lay in symbols 8 to 10.
+- A slot with a disparity error alone is delivered, so two bit errors in one packet, one that the disparity check would have caught and one the CRC misses, now pass. The CRC-8 catches every error confined to one byte, which covers every single flipped bit, but it does not catch every pair of damaged bytes. The rate of such pairs on a real lane was not measured.
+- Before disparity errors were separated from code errors, a flipped bit whose disparity error showed only in the next slot cost that slot, so a trigger directly behind the hit packet could be lost. In a hand run of the bench with random payloads, 13 of 185 comma-forming flips (seeds 7, 11 and 23) cost the trigger behind in this way, and every such flip lay in symbols 8 to 10. With the bench's fixed payload, 6 of the 30 flips in symbols 8 to 10 cost the trigger with the earlier RTL (seed 7), and none does now. The directed case covers one payload, so the smoke bench shows the rule on 5 carried disparity errors per seed, not on every code.

@@ -106,7 +106,8 @@ PHY_MUTANTS := \
     "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue" \
     "phy_lock.v@measure_aligned <= measure_passed;@measure_aligned <= 1'b0;@comma wait at every tap of the search" \
     "phy_lock.v@step_request && !step_blocked && (delay_up == step_direction)@step_request && !step_blocked@direction turned with the step" \
-    "phy_rx_slot.v@(disparity_free ? code_error_now : error_now)@error_now@running disparity kept after a probe" \
+    "phy_rx_slot.v@wire symbol_code_error = decoded_code_error @wire symbol_code_error = decoded_error @slot discarded on a disparity error" \
+    "phy_decoder.v@wire column = (fits_running || !fits_other) ? rd_in : !rd_in;@wire column = rd_in;@disparity kept from the running value" \
     "phy_lock.v@if (measure_aligned && decoded_valid && comma_misplaced) begin@if (1'b0) begin@comma while a tap settles ignored"
 
 .PHONY: phy-mutants

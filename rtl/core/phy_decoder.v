@@ -5,8 +5,8 @@ module phy_decoder (
     input  wire       rd_in,
     output reg  [7:0] data,
     output wire       comma,
-    output wire       error,
     output wire       code_error,
+    output wire       disparity_error,
     output wire       rd_out
 );
 
@@ -87,16 +87,18 @@ module phy_decoder (
                           {2'd0, code[4]} + {2'd0, code[5]};
     wire [2:0] four_ones = {2'd0, code[6]} + {2'd0, code[7]} + {2'd0, code[8]} + {2'd0, code[9]};
 
-    // Check disparity against the running value
+    // Check disparity in each column
     wire six_positive = (six_ones == 3'd4) || (six == 6'b111000);
     wire six_negative = (six_ones == 3'd2) || (six == 6'b000111);
-    wire six_disparity_bad = (six_positive && rd_in) || (six_negative && !rd_in);
-    wire rd_middle = (six_ones == 3'd4) ? 1'b1 : (six_ones == 3'd2) ? 1'b0 : rd_in;
+    wire rd_middle_negative = (six_ones == 3'd4);
+    wire rd_middle_positive = (six_ones != 3'd2);
 
     wire four_positive = (four_ones == 3'd3) || (four == 4'b1100);
     wire four_negative = (four_ones == 3'd1) || (four == 4'b0011);
-    wire four_disparity_bad = (four_positive && rd_middle) || (four_negative && !rd_middle);
-    wire rd_data = (four_ones == 3'd3) ? 1'b1 : (four_ones == 3'd1) ? 1'b0 : rd_middle;
+    wire fits_negative = !six_negative && !((four_positive && rd_middle_negative) || (four_negative && !rd_middle_negative));
+    wire fits_positive = !six_positive && !((four_positive && rd_middle_positive) || (four_negative && !rd_middle_positive));
+    wire rd_after_negative = (four_ones == 3'd3) ? 1'b1 : (four_ones == 3'd1) ? 1'b0 : rd_middle_negative;
+    wire rd_after_positive = (four_ones == 3'd3) ? 1'b1 : (four_ones == 3'd1) ? 1'b0 : rd_middle_positive;
 
     // Reject runs over five and a misused alternate 7
     wire run_bad = (six[1:0] == 2'b11 && four == 4'b1110) || (six[1:0] == 2'b00 && four == 4'b0001) ||
@@ -107,8 +109,14 @@ module phy_decoder (
     wire comma_positive = (code == 10'b1010000011);
     assign comma = comma_negative | comma_positive;
 
-    assign code_error = !comma && (!six_valid || !four_valid || run_bad);
-    assign error = code_error || (!comma && (six_disparity_bad || four_disparity_bad));
-    assign rd_out = comma ? comma_negative : rd_data;
+    // Flag a code in neither column as a code error, and a code of the other column as a disparity error
+    wire fits_running = rd_in ? fits_positive : fits_negative;
+    wire fits_other = rd_in ? fits_negative : fits_positive;
+    assign code_error = !comma && (!six_valid || !four_valid || run_bad || (!fits_running && !fits_other));
+    assign disparity_error = !comma && !code_error && !fits_running;
+
+    // Take the running disparity from the column the received code belongs to
+    wire column = (fits_running || !fits_other) ? rd_in : !rd_in;
+    assign rd_out = comma ? comma_negative : column ? rd_after_positive : rd_after_negative;
 
 endmodule

@@ -28,19 +28,14 @@ module phy_rx_slot (
 
     localparam [7:0] SET_IDLE = 8'h3C;
 
-    // Decode with the running disparity. After a probed slot the disparity is not checked until a symbol
-    // with an unbalanced sub-block has set it again, because the probe may have left it wrong.
+    // Decode with the running disparity. A disparity error alone does not discard a slot, because one flipped
+    // bit can leave it to the next slot, or a probe to the slot after the probed set, and the CRC or the
+    // inverted copy covers every byte. It still counts toward lock loss and fails a tap or a probe.
     reg        disparity;
-    reg        disparity_free;
-    wire [2:0] six_ones = {2'd0, symbol[0]} + {2'd0, symbol[1]} + {2'd0, symbol[2]} + {2'd0, symbol[3]} +
-                          {2'd0, symbol[4]} + {2'd0, symbol[5]};
-    wire [2:0] four_ones = {2'd0, symbol[6]} + {2'd0, symbol[7]} + {2'd0, symbol[8]} + {2'd0, symbol[9]};
-    wire       disparity_known = (six_ones != 3'd3) || (four_ones != 3'd2);
-    wire       probe_closing;
     wire [7:0] byte_now;
     wire       comma_now;
-    wire       error_now;
     wire       code_error_now;
+    wire       disparity_error_now;
     wire       disparity_next;
 
     phy_decoder decoder (
@@ -48,30 +43,28 @@ module phy_rx_slot (
         .rd_in(disparity),
         .data(byte_now),
         .comma(comma_now),
-        .error(error_now),
         .code_error(code_error_now),
+        .disparity_error(disparity_error_now),
         .rd_out(disparity_next)
     );
 
     reg [7:0] byte_late;
     reg       realign_late;
+    reg       decoded_code_error;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             disparity <= 1'b0;
-            disparity_free <= 1'b0;
             decoded_valid <= 1'b0;
             decoded_error <= 1'b0;
+            decoded_code_error <= 1'b0;
             decoded_comma <= 1'b0;
             realign_late <= 1'b0;
         end else begin
             if (symbol_valid)
                 disparity <= disparity_next;
-            if (symbol_valid && (disparity_known || comma_now))
-                disparity_free <= 1'b0;
-            else if (probe_closing)
-                disparity_free <= 1'b1;
             decoded_valid <= symbol_valid;
-            decoded_error <= symbol_valid && (disparity_free ? code_error_now : error_now);
+            decoded_error <= symbol_valid && (code_error_now || disparity_error_now);
+            decoded_code_error <= symbol_valid && code_error_now;
             decoded_comma <= symbol_valid && comma_now;
             realign_late <= symbol_realign;
         end
@@ -88,6 +81,8 @@ module phy_rx_slot (
     reg        slot_bad;
     reg        first_copy_bad;
     reg        copy_bad;
+    reg        first_copy_disparity;
+    reg        copy_disparity;
     reg        slot_probed;
     reg [79:0] data;
     reg [7:0]  crc;
@@ -110,12 +105,14 @@ module phy_rx_slot (
     // realigned to. Any other comma is a code error in the slot it falls in.
     wire comma_start = decoded_comma && (!locked || !in_slot || index == 4'd0 || realign_late);
     wire symbol_error = decoded_error || (decoded_comma && !comma_start);
-    assign probe_closing = decoded_valid && !comma_start && in_slot && index == 4'd10 && slot_is_set && slot_probed;
+    wire symbol_code_error = decoded_code_error || (decoded_comma && !comma_start);
+    wire symbol_disparity = decoded_error && !decoded_code_error;
 
     wire copy_symbol = slot_is_set && (index >= 4'd6);
     wire copy_match = (byte_late == ~data[39:32]);
-    wire packet_good = !slot_bad && !symbol_error && (byte_late == crc) && !force_bad;
-    wire set_valid = !slot_bad && !first_copy_bad && !copy_bad && !symbol_error && copy_match && !force_bad;
+    wire packet_good = !slot_bad && !symbol_code_error && (byte_late == crc) && !force_bad;
+    wire set_valid = !slot_bad && !first_copy_bad && !copy_bad && !symbol_code_error && copy_match && !force_bad;
+    wire probe_valid = set_valid && !first_copy_disparity && !copy_disparity && !symbol_disparity;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -125,6 +122,8 @@ module phy_rx_slot (
             slot_bad <= 1'b0;
             first_copy_bad <= 1'b0;
             copy_bad <= 1'b0;
+            first_copy_disparity <= 1'b0;
+            copy_disparity <= 1'b0;
             slot_probed <= 1'b0;
             rx_pkt_valid <= 1'b0;
             rx_os_valid <= 1'b0;
@@ -158,6 +157,8 @@ module phy_rx_slot (
                     slot_bad <= 1'b0;
                     first_copy_bad <= 1'b0;
                     copy_bad <= 1'b0;
+                    first_copy_disparity <= 1'b0;
+                    copy_disparity <= 1'b0;
                     slot_probed <= 1'b0;
                 end else if (in_slot) begin
                     index <= (index == 4'd10) ? 4'd0 : index + 4'd1;
@@ -167,18 +168,21 @@ module phy_rx_slot (
                     if (index == 4'd0) begin
                         // Start a packet
                         slot_is_set <= 1'b0;
-                        slot_bad <= symbol_error;
+                        slot_bad <= symbol_code_error;
                         slot_probed <= 1'b0;
                         crc <= crc_next;
                     end else if (slot_is_set) begin
-                        if (copy_symbol)
-                            copy_bad <= copy_bad || symbol_error || !copy_match;
-                        else
-                            first_copy_bad <= first_copy_bad || symbol_error;
+                        if (copy_symbol) begin
+                            copy_bad <= copy_bad || symbol_code_error || !copy_match;
+                            copy_disparity <= copy_disparity || symbol_disparity;
+                        end else begin
+                            first_copy_bad <= first_copy_bad || symbol_code_error;
+                            first_copy_disparity <= first_copy_disparity || symbol_disparity;
+                        end
                         if (index == 4'd1)
                             idle_first_copy <= !symbol_error && (byte_late == SET_IDLE);
                     end else begin
-                        slot_bad <= slot_bad || symbol_error;
+                        slot_bad <= slot_bad || symbol_code_error;
                         if (index != 4'd10)
                             crc <= crc_next;
                     end
@@ -188,8 +192,8 @@ module phy_rx_slot (
                         if (slot_is_set) begin
                             if (slot_probed) begin
                                 probe_done <= 1'b1;
-                                probe_clean <= set_valid;
-                                probe_void <= first_copy_bad;
+                                probe_clean <= probe_valid;
+                                probe_void <= first_copy_bad || first_copy_disparity;
                             end else begin
                                 set_good <= set_valid;
                                 rx_os_valid <= locked && set_valid;

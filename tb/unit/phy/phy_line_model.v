@@ -36,6 +36,7 @@ module phy_line_model #(
     integer plant_aligned;
     integer plant_bit;
     integer plant_comma_start;
+    integer flip_at;
     reg     plant_armed;
     reg [9:0] plant_word;
     reg [9:0] recent;
@@ -68,6 +69,7 @@ module phy_line_model #(
         plant_bit = -1;
         plant_comma_start = -1;
         plant_armed = 1'b0;
+        flip_at = -1000000;
         recent = 10'd0;
         rx_bits = 4'd0;
         delay_limit = 1'b1;
@@ -153,6 +155,11 @@ module phy_line_model #(
                 history[(4 * cycle + bit_index) & 4095] = history[(4 * cycle + bit_index - 50) & 4095];
             else
                 history[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
+
+            // Flip the bit armed by the testbench
+            if (4 * cycle + bit_index == flip_at)
+                history[(4 * cycle + bit_index) & 4095] = !tx_bits[bit_index];
+
             if (plant_armed && 4 * cycle + bit_index - 9 >= plant_first + 10 && 4 * cycle + bit_index <= plant_first + 89 &&
                 (((4 * cycle + bit_index - 9 - plant_first) % 10 == 0) == (plant_aligned != 0)))
                 plant_check(4 * cycle + bit_index);

@@ -95,6 +95,7 @@ module tb_lane_phy;
     integer cadence_violations = 0;
     integer directed_left = 0;
     integer directed_aligned = 0;
+    integer directed_flip = -1;
     reg [79:0] directed_trigger;
 
     function integer draw(input integer limit);
@@ -230,11 +231,16 @@ module tb_lane_phy;
     integer trigger_cycle = -1;
     integer error_cycle = -1;
     reg     directed_watch = 1'b0;
+    integer trigger_slot_errors = 0;
     always @(posedge clk) begin
         if (directed_watch && b_rx_error && error_cycle < 0)
             error_cycle <= cycle;
         if (b_rx_pkt_valid && b_rx_pkt == directed_trigger)
             trigger_cycle <= cycle;
+
+        // Count symbol errors decoded after the hit packet closed and before the trigger's result
+        if (directed_watch && error_cycle >= 0 && trigger_cycle < 0 && phy_b.slot.decoded_error)
+            trigger_slot_errors <= trigger_slot_errors + 1;
     end
 
     // Count realignments while locked at B
@@ -341,7 +347,9 @@ module tb_lane_phy;
             if (a_pkt_take && a_pkt[75:72] == 4'd0 && (a_os_urgent || packets_since_set >= 8))
                 triggers_ahead = triggers_ahead + 1;
             slot_is_set[slot_taken % 4096] = a_os_take;
-            if (a_pkt_take && directed_left == 2)
+            if (a_pkt_take && directed_left == 2 && directed_flip >= 0)
+                line_ab.flip_at = slot_grid + 110 * slot_taken + directed_flip;
+            else if (a_pkt_take && directed_left == 2)
                 line_ab.plant_comma(slot_grid + 110 * slot_taken, directed_aligned);
             if (a_os_take && a_os_type == SET_RETRANSMIT) begin
                 retransmit_slot = slot_taken;
@@ -483,6 +491,53 @@ module tb_lane_phy;
                 fail("false comma did not cost exactly its own packet");
             if (realigns != 0 || b_lock_drops != drops)
                 fail("false comma moved the alignment or lost lock");
+        end
+    endtask
+
+    // Flip each bit of symbols 8 to 10 of a readout packet directly followed by a trigger. A flip that leaves
+    // the running disparity wrong shows as a disparity error in the trigger's first unbalanced sub-block, and
+    // the trigger must still arrive in its own slot.
+    task disparity_flips;
+        integer drops, position, carried, lost;
+        begin
+            carried = 0;
+            lost = 0;
+            for (position = 80; position < 110; position = position + 1) begin
+                traffic_percent = 0;
+                settle_queues;
+                start_checking;
+                drops = b_lock_drops;
+                realigns = 0;
+                trigger_cycle = -1;
+                error_cycle = -1;
+                trigger_slot_errors = 0;
+                directed_trigger = 80'd0;
+                directed_watch = 1'b1;
+                @(negedge clk);
+                directed_flip = position;
+                a_pkt = {4'd0, 4'd1, serial[7:0], serial[31:0], 32'h5A3C96E1};
+                a_pkt_valid = 1'b1;
+                directed_left = 2;
+                while (directed_left != 0) @(posedge clk);
+                run_slots(12);
+                directed_watch = 1'b0;
+                directed_flip = -1;
+                if (trigger_slot_errors != 0)
+                    carried = carried + 1;
+                if (trigger_cycle < 0 || trigger_cycle - error_cycle < 27 || trigger_cycle - error_cycle > 28 ||
+                    packets_sent != 2 || packets_skipped != 1 || b_errors != 1 || realigns != 0 ||
+                    b_lock_drops != drops) begin
+                    lost = lost + 1;
+                    $display("phy-smoke: flip at packet bit %0d: error at cycle %0d, trigger at cycle %0d, %0d errors, %0d lost, %0d realignments",
+                             position, error_cycle, trigger_cycle, b_errors, packets_skipped, realigns);
+                end
+            end
+            $display("phy-smoke: 30 flips in symbols 8 to 10, %0d left a disparity error to the trigger slot, %0d cost more than the hit packet",
+                     carried, lost);
+            if (lost != 0)
+                fail("flip in a readout packet cost the trigger behind it");
+            if (carried == 0)
+                fail("no flip left a disparity error to the trigger slot");
         end
     endtask
 
@@ -642,6 +697,10 @@ module tb_lane_phy;
         $display("phy-smoke: false commas");
         false_comma(0);
         false_comma(1);
+
+        // Flip a bit near the end of a packet ahead of a trigger
+        $display("phy-smoke: disparity carry-over");
+        disparity_flips;
 
         // Drop lock on a dead line and on noise, then lock again
         margin_check = 1'b0;

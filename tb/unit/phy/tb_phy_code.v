@@ -11,14 +11,24 @@ module tb_phy_code;
     wire       rd_encoded;
     wire [7:0] decoded;
     wire       decoded_comma;
-    wire       decoded_error;
+    wire       code_error;
+    wire       disparity_error;
+    wire       decoded_error = code_error || disparity_error;
     wire       rd_decoded;
+    wire       other_code_error;
+    wire       other_disparity_error;
+    wire       other_rd_decoded;
+    wire [7:0] other_decoded;
+    wire       other_comma;
 
     wire [16:0] precode;
     phy_encode_table table_stage (.data(data), .comma(comma), .precode(precode));
     phy_encode_disparity disparity_stage (.precode(precode), .rd_in(rd), .code(code), .rd_out(rd_encoded));
     phy_decoder decoder (.code(code), .rd_in(rd), .data(decoded), .comma(decoded_comma),
-                         .error(decoded_error), .rd_out(rd_decoded));
+                         .code_error(code_error), .disparity_error(disparity_error), .rd_out(rd_decoded));
+    phy_decoder other_column (.code(code), .rd_in(!rd), .data(other_decoded), .comma(other_comma),
+                              .code_error(other_code_error), .disparity_error(other_disparity_error),
+                              .rd_out(other_rd_decoded));
 
     reg  [7:0] crc;
     reg  [7:0] crc_byte;
@@ -27,6 +37,7 @@ module tb_phy_code;
 
     integer failures = 0;
     integer value, disparity, ones, index, valid_codes, longest, run;
+    integer other_column_codes;
     reg [9:0] probe;
 
     initial begin
@@ -53,13 +64,26 @@ module tb_phy_code;
 
         // Count the codes the decoder accepts and their longest run
         valid_codes = 0;
+        other_column_codes = 0;
         longest = 0;
         for (disparity = 0; disparity < 2; disparity = disparity + 1)
             for (value = 0; value < 1024; value = value + 1) begin
                 rd = disparity[0];
                 probe = value[9:0];
                 force decoder.code = probe;
+                force other_column.code = probe;
                 #1;
+
+                // Check that a code of the other column is a disparity error and takes that column's disparity
+                if (code_error != other_code_error || (disparity_error && other_disparity_error) ||
+                    (disparity_error && rd_decoded != other_rd_decoded) || (disparity_error && decoded != other_decoded)) begin
+                    failures = failures + 1;
+                    $display("FAIL code %b from disparity %0d: code error %b, disparity error %b, disparity out %b, other column %b %b %b",
+                             probe, rd, code_error, disparity_error, rd_decoded, other_code_error, other_disparity_error,
+                             other_rd_decoded);
+                end
+                if (disparity_error)
+                    other_column_codes = other_column_codes + 1;
                 if (!decoded_error) begin
                     valid_codes = valid_codes + 1;
                     run = 1;
@@ -69,8 +93,14 @@ module tb_phy_code;
                     end
                 end
                 release decoder.code;
+                release other_column.code;
             end
         $display("phy-code: decoder accepts %0d codes over both disparities, longest run %0d", valid_codes, longest);
+        $display("phy-code: %0d codes over both disparities belong to the other column only", other_column_codes);
+        if (other_column_codes == 0) begin
+            failures = failures + 1;
+            $display("FAIL no code of the other column seen as a disparity error");
+        end
         if (valid_codes != 2 * 256 + 4 || longest > 5) begin
             failures = failures + 1;
             $display("FAIL decoder accepts codes outside the table");
