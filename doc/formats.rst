@@ -36,7 +36,7 @@ EOB and ACK never leave the link layer. Everything the hub's core sees is a tran
 CRC
 ~~~
 
-Each packet is followed on the wire by one CRC-8 byte over its ten bytes (header first). The polynomial is x^8 + x^2 + x + 1 (0x07), the register starts at 0xFF, bits are taken most significant first, and there is no final inversion. A packet whose CRC fails, or that contains a code or disparity error, is discarded whole.
+Each packet is followed on the wire by one CRC-8 byte over its ten bytes (header first). The polynomial is x^8 + x^2 + x + 1 (0x07), the register starts at 0xFF, bits are taken most significant first, and there is no final inversion. A packet whose CRC fails, or that contains a code error, is discarded whole. A running-disparity error alone does not discard it, because a flipped bit can leave that error to the next slot, while the CRC already covers every byte of the packet that holds the bit.
 
 Wire format
 -----------

@@ -70,8 +70,8 @@ Lane PHY
    rx_os_valid     out  1      one cycle: an ordered set whose inverted copy matched
    rx_os_type      out  8
    rx_os_data      out  32
-   rx_error        out  1      one cycle: a slot was discarded (CRC, code or disparity error, or
-                               a comma out of place)
+   rx_error        out  1      one cycle: a slot was discarded (CRC error, code error, copy
+                               mismatch or a comma out of place)
    rx_locked       out  1      eye found, slots aligned, lock not lost
    rx_tap          out  7      current delay tap, for status
    ==============  ===  =====  ===================================================================
