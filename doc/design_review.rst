@@ -5,7 +5,7 @@ Before any design work the plan of the hub was reviewed by reviewers who had no 
 
 Rows from R12 onwards are further failing cases, and changes to the plan found while this specification was written. They have not yet had an independent review of their own. Later work that changes the architecture is reviewed in the same way.
 
-No test named in the table exists yet, apart from the lane PHY smoke-bench cases of R29. The Murphi message model of the link (``model/link_message.m``) is written, but no run of it is recorded.
+Each row names the tests that cover it and gives their last recorded result. The pin-level results are those of the short cases in :doc:`testbench`, run on the committed tree at 17:45 UTC, with the number of checks passed. The full-length cases of ``make tb-full`` have no recorded run. The model results are recorded in ``runs/model-2026-12-20.md``. The unit and smoke targets named in the table (``core-smoke``, ``unit-core``, ``link-smoke``, ``host-test``, ``trace-test``, ``gbe-smoke`` and ``test-crossing-check``) were run again on commit a8791cf and passed. So were ``lane_drop_resume`` and ``power_cycle_mid_block`` of ``tb-short`` (see R4). ``readout_request_error_then_trigger``, ``reset_lane_left`` and ``reset_lane_right`` were run on commit 39dd198 and failed (see R5 and R13). The other targets are given as their chapters record them, and the remaining short cases have no recorded run on a committed tree since the link layer changed its PHY interface (96e72b4) and the builder began to park a partly read block (d96c59e).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -21,173 +21,173 @@ No test named in the table exists yet, apart from the lane PHY smoke-bench cases
      - high
      - The latency budget counted four packet times (880 ns) and then allowed 500 ns of logic, 1380 ns against the 1.2 us bound. The clock crossings of the planned trigger path alone take about 175 ns.
      - One account of the path: 660 ns on the wire at most, 540 ns for logic, a design target of 320 ns split per stage (see :doc:`latency`). A waiting trigger takes the slot of a due ordered set, and the transmitter holds no packet beyond the one on the wire.
-     - Pin-to-pin trigger latency in the top-level testbench under full readout load, including a readout packet that starts on a right-side port one lane cycle before the trigger is ready. Routed-delay bound of the same path in the release flow.
-     - test not yet written
+     - ``trigger_latency_readout_errors`` in ``make tb-short``. Triggers come every 8 us while twelve ports send readout at line rate with bit errors on four ports, and every trigger at every port is held to 1200 ns from its first bit at the uplink pins to its last bit at the port's pins. No case places a readout packet on a right-side port one lane cycle before the trigger. For the routed bound, ``make check-crossings`` judges the two crossings of the trigger path, but no script adds the routed pin delays to the cycle count.
+     - Passes in CI (``tb-short``, 140 of 140 checks). The right-side case and the routed bound are not yet written.
    * - R2
      - high
      - With one sequence space per lane, a retransmit request on a downstream lane makes a new trigger wait behind the whole readout replay, up to 32 x 220 ns = 7 us.
      - A sequence space and retransmit window per channel. The retransmit request names the next expected packet of every channel, and the replay obeys channel priority.
-     - Trigger latency while a readout replay runs on the same downstream lane. Murphi message model.
-     - model written, not yet run. Testbench case not yet written.
+     - ``trigger_during_readout_replay`` in ``make tb-short``. Bit errors in the slow-control and readout requests to port 3 start replays on that lane while triggers arrive, and every trigger is held to 1200 ns. Murphi message model, check trigger-progress of ``make model`` (outside CI), recorded in ``runs/model-2026-12-20.md``.
+     - Passes in CI (``tb-short``, 96 of 96). ``make model``, which is in neither CI nor the release set, passes every check, trigger-progress with 1,148,104 states.
    * - R3
      - high
      - A retransmit request or resend marker hit by a bit error is lost, the transmitter fills its window and idles, and the link never recovers while it stays up. A corrupted acknowledgment frees packets that the far end never received.
      - Ordered-set data sent twice, the second copy inverted, and ignored when the copies disagree. Requests repeated every round trip while the receiver drops. Replay on acknowledgment time-out. Acknowledgments outside the window ignored.
-     - Testbench cases with errors injected into each ordered-set type. Murphi message model with loss and corruption of every message.
-     - model written, not yet run. Testbench cases not yet written.
+     - ``ordered_set_errors`` in ``make tb-short`` (bit errors in IDL, RTR, RSM and STU in both directions). ``make link-smoke`` (2% damaged slots, lost packets, lane loss). Murphi message model, checks data-safety and trigger-progress of ``make model``.
+     - Passes in CI (``tb-short``, 113 of 113, and ``link-smoke``). ``make model`` (outside CI) passes data-safety and trigger-progress. A planted fault that accepts an IDL outside the window was not caught by the model, because the modelled lane never delivers a stale IDL.
    * - R4
      - high
      - A front end that is power-cycled comes back with its counters at zero. Go-back-N from the old point resends stale triggers or asks for packets that no longer exist, so the port never rejoins and holds every merge until its time-out.
      - Start-up exchange with session numbers. A kept session resumes without loss. A new session clears both ends and flags the lost transfer. A port rejoins only between merges.
-     - Testbench: a lane dropped in mid-block and resumed (no block lost), and a far end power-cycled in mid-block (flagged, other ports undisturbed, dropped within 10 us). Murphi message model with a restart.
-     - model written, not yet run. Testbench cases not yet written.
+     - ``lane_drop_resume`` (noise on port 4 for 15 us in mid-block, session kept) and ``power_cycle_mid_block`` in ``make tb-short``. The scenario of a port drop in the middle of a block with the session kept in ``make core-smoke``. Murphi message model, check session-safety of ``make model`` (lane loss and one restart).
+     - Passes in CI (``tb-short``). ``lane_drop_resume`` failed on the tree at 17:45 UTC (74 of 75, the partly received block was dropped at the drop). After the builder fix (d96c59e) it passed 76 of 76 on commit a8791cf, and ``power_cycle_mid_block`` passed 51 of 51. ``core-smoke`` passes its mid-block scenario. ``make model`` (outside CI) passes session-safety (1,960,906 states).
    * - R5
      - high
      - A core reset clears the write pointer of a dual-clock FIFO asynchronously, several Gray bits change at once, and the lane side reads 6 or 23 entries of stale data as triggers.
      - Reset handshake on every dual-clock FIFO. Both pointers clear, and each side stays not-ready until it has seen the other side's reset end. A core reset restarts every link.
-     - Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends.
-     - test not yet written
+     - The domain reset cases of ``make tb-short``: ``reset_core``, ``reset_gbe_rx``, ``reset_gbe_tx``, ``reset_sdram``, ``reset_host``, ``reset_lane_left`` and ``reset_lane_right``. The access in the first cycle after a reset is asserted only in unit benches, because the pin-level stimulus cannot place it in a given hub cycle: ``make unit-fifo`` (each side alone and both overlapping, in mid-traffic), ``make unit-gbe``, ``make host-test`` and ``make trace-test``.
+     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because a lane-side reset left the link layer without a restart report. That report was added in 16d003e, but on commit 39dd198 both cases still fail (97 of 99 and 88 of 90 checks), because the second sub-event and its status transfer to the uplink never appear. The cause was not traced.
    * - R6
      - high
      - Only the idle set carried a comma. A 1 KB block at line rate runs 28.4 us without one, so a lock-loss rule on commas drops a healthy port during every block.
      - Every ordered set begins with a comma, and every transmitter sends an ordered set after at most eight packets. The lock-loss time is more than twice the longest interval between sets.
-     - Testbench: 100 back-to-back blocks with no downstream traffic and no lock loss.
-     - test not yet written
+     - ``back_to_back_blocks`` in ``make tb-short`` (two full blocks from port 1 with nothing sent downstream). ``back_to_back_blocks_full`` in ``make tb-full`` (100 blocks). ``make phy-smoke`` checks the set cadence at full load.
+     - The two-block case passes in CI (``tb-short``, 20 of 20). The 100-block case is a release run with no recorded result.
    * - R7
      - high
      - An ACK sent as soon as an EOB is accepted lets a two-block queue acknowledge blocks A and B under Ethernet back-pressure, and block C then arrives with no room.
      - ACK only when room for one more whole block remains after the EOB.
-     - Sustained back-pressure with full readout queues, checked for no loss and no refused packet.
-     - test not yet written
+     - ``ethernet_backpressure`` in ``make tb-short`` (30 us of PAUSE, four ports of 1 KB). ``ethernet_backpressure_full`` in ``make tb-full`` (300 us of PAUSE with every readout queue full). Murphi message model, checks session-safety and block-progress (the readout queue never overflows). ``make unit-core`` (long back-pressure, nothing lost and no port marked missing).
+     - The short case passes in CI (``tb-short``, 33 of 33), and so does ``unit-core``. ``make model`` (outside CI) passes session-safety and block-progress. The full case, the only one that fills every queue, is a release run with no recorded result.
    * - R8
      - high
      - With the builder reading ports in order and two-block queues, the port being read refills at one lane's rate, and twelve ports of 4 KB give about 60 MB/s against the 100 MB/s target.
      - Four blocks of readout queue per downstream port, and the block rotation of R14. The specification states the sub-event sizes for which 100 MB/s holds.
-     - Full-length Verilator rate run at twelve ports of 4 KB and at the largest sub-event.
-     - test not yet written
+     - None. ``twelve_ports_8k`` and ``subevent_over_66k`` in ``make tb-full`` carry full-size traffic, but ``hubref check`` has no rate check, and no case sends twelve fragments of 4 KB.
+     - Not yet written.
    * - R9
      - medium
      - A sub-event over 65,507 bytes does not fit one UDP datagram, and a port that drops after the header went out cannot be flagged in it.
      - Each sub-event goes out as datagrams of one frame each with a fragment header. The trailer in the last datagram carries the length and the missing-port and late flags.
-     - Testbench: a sub-event over 66 KB, and a port dropped in mid-transfer.
-     - test not yet written
+     - ``subevent_over_66k`` in ``make tb-full`` (67,992 bytes in 47 datagrams). ``port_drop_mid_transfer`` in ``make tb-short``. ``make gbe-smoke`` (66,000 bytes in 46 datagrams) and ``make unit-gbe`` (8400 words) at the gigabit port alone.
+     - ``port_drop_mid_transfer`` passes in CI (``tb-short``, 83 of 83), and so do ``gbe-smoke`` and ``unit-gbe``. ``subevent_over_66k`` is a release run with no recorded result.
    * - R10
      - medium
      - Each side stamped trace records from its own counter, started at its own reset release, so records from the two sides could not be ordered.
      - One timestamp counter in the left lane clock, passed to the right side in Gray code. The specification gives the cross-side uncertainty and the effect of a side reset (see :doc:`trace`).
-     - Trace testbench with one port on each side and a known arrival order.
-     - test not yet written
+     - ``make trace-test``, case cross-side order. Ports 2 and 9 send in pairs 16 ns apart in either order, with the right lane clock 3.1 ns and 7.7 ns behind the left.
+     - Passes in CI (``trace-test``).
    * - R11
      - medium
      - nextpnr treats every clock as unrelated and only reports the delay of a crossing, so a Gray pointer bus with 9 ns of skew into an 8 ns clock would pass.
      - A release-flow check reads the detailed timing report and fails on a listed crossing over its bound or on an unlisted crossing. Synchronizers are placed next to their destination.
-     - The crossing check on every release place-and-route, seen to fail once on a planted skewed crossing.
-     - test not yet written
+     - ``make check-crossings`` runs ``flow/check_crossings.py`` on the release place-and-route report against ``flow/crossings.tsv``. ``make test-crossing-check`` plants a skewed Gray pointer and an unlisted crossing.
+     - ``test-crossing-check`` passes in CI. ``check-crossings`` is a release run. Its only recorded result was judged after the run on the heap-placer report of commit 45d08c3 (``runs/pnr-2026-12-20-placer.md``): all 35 groups listed and within bound, one at exactly its 8.0 ns. That design held no trace unit, SDRAM controller or host bridge. The placement of synchronizers is checked only through the net delay.
    * - R12
      - high
      - A port that was dropped or timed out during request n answers late, while the merge of request n+1 is open. Without numbers the merge takes that reply as the answer to n+1, and the real answer then counts twice.
      - Every request and reply carries the request's number, and a merge discards and counts any reply with a different number.
-     - Testbench: a far end that answers after the time-out, checked that the next merged reply holds that port's correct answer and that the discard count rises.
-     - test not yet written
+     - ``late_busy_release`` in ``make tb-short`` (port 5 answers trigger 1 while the merge of trigger 2 is open). ``make unit-core`` (replies with an old number, planted fault merge-old-trailer). ``make core-smoke`` (stale reply discarded, discard count read back through the registers). The reference model has no status counters, so the pin-level case does not check the count.
+     - Passes in CI (``tb-short``, 52 of 52, ``unit-core``, ``core-smoke``).
    * - R13
      - high
      - A bit error in an uplink readout packet makes a receiver that drops everything until the resend marker also discard the intact trigger behind it. The trigger then waits a retransmit round trip and misses the 1.2 us bound.
      - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay.
-     - Trigger latency with an error injected into the uplink readout packet directly ahead of a trigger. Murphi message model.
-     - model written, not yet run. Testbench case not yet written.
+     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later). Murphi message model, checks data-safety and trigger-progress of ``make model``.
+     - Fails, not a listed miss. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). The cause was not traced. ``make model`` (outside CI) passes data-safety and trigger-progress.
    * - R14
      - high
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
      - Block rotation. The builder takes one block from each port in turn, so all queues refill in parallel (see :doc:`rates`).
-     - Full-length rate run at twelve ports of 4 KB, of 8 KB, and at the largest sub-event.
-     - test not yet written
+     - None. ``twelve_ports_8k`` and ``subevent_over_66k`` in ``make tb-full`` carry full-size traffic, but ``hubref check`` has no rate check, and no case sends twelve fragments of 4 KB.
+     - Not yet written.
    * - R15
      - high
      - A lane that receives noise after its far end lost power can stay in the merge beyond 10 us. Random data shows the comma pattern often (about 1 in 64 aligned words), and only about 1 in 4 random 10-bit words is a code error, so 16 code errors in sequence almost never occur.
      - The loss timer restarts only on a complete ordered set whose inverted copy matches, and it runs for 6 us.
-     - Testbench: a far end that stops and drives random bits, checked for removal from every merge within 10 us.
-     - test not yet written
+     - ``ordered_set_errors`` (port 6 sends noise for 12 us) and ``lane_drop_resume`` (port 4, 15 us) in ``make tb-short``, each checked for link down within 10 us. ``noisy_dead_lane`` (noise from the start, never up). ``make phy-smoke`` (random bits lose lock within 781 cycles). ``make unit-core`` (a port dropped from an open merge gives the merged reply within 8 core cycles).
+     - Passes in CI (``tb-short``, ``ordered_set_errors`` and ``noisy_dead_lane``, ``phy-smoke``, ``unit-core``). For ``lane_drop_resume`` see R4.
    * - R16
      - high
      - With the trigger allowed to take a due ordered set's slot, valid ordered sets can be ten slots (2.2 us) apart. One corrupted set then leaves 4.4 us without a valid set, and a 4 us loss time drops a healthy port.
      - A loss time of 6 us, more than two of the longest intervals between sets.
-     - Testbench: at full readout load, corrupt one ordered set directly after a trigger took a set's slot, and check that the lane stays locked.
-     - test not yet written
+     - ``make phy-smoke`` checks the parts: sets with a spoiled second copy lose lock 750 to 760 cycles after the last valid set, damaged sets are ignored, and a trigger goes ahead of a due set. No bench corrupts the set directly after a trigger took a set's slot.
+     - Not yet written. The parts pass in CI (``phy-smoke``).
    * - R17
      - medium
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
      - Rates recomputed as 4.04 M packets/s and 32.3 MB/s per lane, and 48.5 M/s or 81% of the 60 MHz core cycles (see :doc:`rates`). The core clock stays at 60 MHz.
-     - Full-length rate run with every lane at line rate, packets per lane compared with 4.04 M/s.
-     - test not yet written
+     - None. ``hubref check`` has no rate check. ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger).
+     - Not yet written.
    * - R18
      - low
      - A short ordered set would have left no room for a fourth channel's sequence number, so the later channel would have needed a new wire format.
      - The 11-symbol ordered set carries a type and four data bytes, each twice. Field D3 is reserved for channel 3 and sent as zero (see :doc:`fourth_channel`).
-     - Testbench check that D3 is sent as zero and ignored on receive. Synthesis comparison when the fourth channel is built.
-     - test not yet written
+     - None. The far-end model checks the reserved fields of EOB and ACK but not D3 of an ordered set.
+     - Not yet written.
    * - R19
      - high
      - The uplink readout queue of 16 packets can never have room for a whole 128-packet block after an EOB, so the hub never acknowledges the first readout request's block, and every later request waits for ever.
      - Uplink readout queue of 256 packets (two blocks).
-     - Testbench: a run with more readout requests than one block's acknowledgment covers.
-     - test not yet written
+     - Every short case with more than one readout request from the uplink, among them ``ordered_set_errors`` (four requests) and ``port_drop_mid_transfer`` (two) in ``make tb-short``. The uplink far end sends a block only after an ACK, so a withheld ACK stops the later requests and fails the case.
+     - Passes in CI (``tb-short``).
    * - R20
      - medium
      - The readout request's HDR had its length field set to zero, while the builder takes the readout type from HDR bits 31:24, so every sub-event header would carry type zero.
      - The readout request carries the readout type in bits 31:24 in place of the length, as the trigger does.
-     - Reference-model check of the readout type in every sub-event header.
-     - test not yet written
+     - The ``udp`` and sub-event structure checks of every short case with a readout, which compare each sub-event header with ``hubref``. ``make refmodel-test`` and ``make refmodel-faults`` (a late header without its readout type). ``make unit-core`` checks every sub-event word. Every pin-level case uses readout type 1.
+     - Passes in CI (``tb-short``, ``refmodel-test``, ``refmodel-faults``, ``unit-core``).
    * - R21
      - low
      - A line limit of 119.6 MB/s counts the 8-byte fragment header as sub-event data.
      - 1464 bytes of sub-event data per 1538 bytes on the wire give 119.0 MB/s. The 100 MB/s target needs 84% of the line either way.
-     - Rate run reporting UDP payload and sub-event data separately.
-     - test not yet written
+     - ``make gbe-smoke`` prints sub-event data and UDP payload apart for back-to-back sub-events (183 words: 118.99 and 119.64 MB/s), at the gigabit port alone.
+     - Passes in CI (``gbe-smoke``). No full-chip rate run exists.
    * - R22
      - low
      - A trace rate of 218 MB/s assumes a packet in every slot of three lanes, which the ordered-set rule does not allow.
      - 194 MB/s at full load, with 218 MB/s kept as the upper bound. Both fit the 280 MB/s sizing of the SDRAM.
-     - Trace run with three ports at full load and no lost record.
-     - test not yet written
+     - ``make trace-test``, case ring at line rate. Ports 2, 5 and 9 send 4.04 M packets/s each with readback during capture (11.94 M records/s, none lost).
+     - Passes in CI (``trace-test``).
    * - R23
      - medium
      - A trigger that arrives while the previous busy-release merge is open would have its replies discarded as carrying the wrong number, and its own merge would then time out.
      - Up to four busy-release merges wait in order. Replies for a waiting merge are held at their port until it opens.
-     - Testbench: two triggers closer together than the front ends' busy-release time.
-     - test not yet written
+     - ``make core-smoke`` (second trigger during an open merge, six triggers in a row) and ``make unit-core`` (queue of four waiting busy-release merges). No pin-level case sends triggers closer together than the busy-release time.
+     - Passes in CI (``core-smoke``, ``unit-core``). The pin-level case is not yet written.
    * - R24
      - medium
      - A readout request forwarded while the previous sub-event is open lets front ends send data for the newer trigger, which the builder would treat as late data.
      - The hub forwards the next readout request only after the open sub-event is closed.
-     - Testbench: readout requests sent back to back from the uplink.
-     - test not yet written
+     - None. No pin-level case sends readout requests back to back, and the core smoke bench does not reach a readout request held behind an open readout.
+     - Not yet written.
    * - R25
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
      - No fix in this revision. Overlapping sub-events would need the next readout request before the open sub-event closes, which R24 forbids. The range is stated in :doc:`rates`.
-     - Rate run at twelve ports of 4 KB (112 MB/s expected) and at a sub-event below 16 KB.
-     - open
+     - None. No rate run exists (see R8).
+     - Open, no fix in this revision. Test not yet written.
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.
      - No hardware fix. Each hub's time-outs are set longer than those below it (see :doc:`overview`).
      - None in the one-hub testbench, because it is a configuration rule.
-     - no test
+     - No test.
    * - R27
      - medium
      - A reset of the core or Ethernet domain in the middle of a sub-event loses the words in the event FIFO, so a sub-event leaves without its last datagram.
      - The Ethernet port skips to the next sub-event and starts it with a new datagram. The event builder sees the incomplete sub-event by its missing last fragment.
-     - Testbench: each of the two resets during a sub-event, checked that the next sub-event is whole.
-     - test not yet written
+     - ``reset_core`` and ``reset_gbe_tx`` in ``make tb-short``, in which the datagrams of the cut sub-event may be anything and the next sub-event must be whole. ``make unit-gbe`` and ``make gbe-smoke`` reset ``gbe_tx_clk`` and ``core_clk`` in mid-sub-event.
+     - Passes in CI (``tb-short``, 94 of 94 and 93 of 93, ``unit-gbe``, ``gbe-smoke``). The content of the cut datagrams is not checked.
    * - R28
      - medium
      - A left lane reset restarts the time base, and the Gray count then jumps in many bits at once, so the right side could take a torn timestamp.
      - The right side ignores the count from the start of the left reset until four cycles after its end, and flags the records concerned.
-     - Trace testbench with a left lane reset during capture.
-     - test not yet written
+     - ``make trace-test``, case left lane reset alone in mid-capture. Right-side records in the window carry timestamp zero and the time-restart flag, and so does the first record of each side after it.
+     - Passes in CI (``trace-test``).
    * - R29
      - medium
      - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
      - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
-     - Lane PHY smoke bench (``make phy-smoke``): a comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error, and line slips of 3 and 40 bits at full load (once while a probe is armed) and 3 bits on an idle lane, which must realign within the lock timeout. Six planted faults in ``make phy-mutants``. Trigger latency with such an error in the top-level testbench.
-     - PHY fixed and tested in its smoke bench. Top-level test not yet written.
+     - Lane PHY smoke bench (``make phy-smoke``). A comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error. Line slips of 3 and 40 bits at full load (once while a probe is armed) and of 3 bits on an idle lane, which must realign within the lock timeout. Six of the planted faults in ``make phy-mutants``. The far end's planted error flips one bit in symbol 4, and no top-level case is set up so that the flip forms a comma.
+     - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``). In hand runs seeds 4, 13 and 14 failed the slip checks, and 13 of 185 random comma-forming flips cost the trigger behind (see :doc:`phy`). The top-level case is not yet written.
