@@ -5,7 +5,7 @@ Before any design work the plan of the hub was reviewed by reviewers who had no 
 
 Rows from R12 onwards are further failing cases, and changes to the plan found while this specification was written. They have not yet had an independent review of their own. Later work that changes the architecture is reviewed in the same way.
 
-Each row names the tests that cover it and gives their last recorded result. The pin-level results are those of the short cases in :doc:`testbench`, run on the committed tree at 17:45 UTC, with the number of checks passed. The full-length cases of ``make tb-full`` have no recorded run. The model results are recorded in ``runs/model-2026-12-20.md``. The unit and smoke targets named in the table (``core-smoke``, ``unit-core``, ``link-smoke``, ``host-test``, ``trace-test``, ``gbe-smoke`` and ``test-crossing-check``) were run again on commit a8791cf and passed. So were ``lane_drop_resume`` and ``power_cycle_mid_block`` of ``tb-short`` (see R4). ``readout_request_error_then_trigger``, ``reset_lane_left`` and ``reset_lane_right`` were run on commit 39dd198 and failed (see R5 and R13). The other targets are given as their chapters record them, and the remaining short cases have no recorded run on a committed tree since the link layer changed its PHY interface (96e72b4) and the builder began to park a partly read block (d96c59e).
+Each row names the tests that cover it and gives their last recorded result. The pin-level results are those of the short cases in :doc:`testbench`, run on the committed tree at 17:45 UTC, with the number of checks passed. The full-length cases of ``make tb-full`` have no recorded run. The model results are recorded in ``runs/model-2026-12-20.md``. The unit and smoke targets named in the table (``core-smoke``, ``unit-core``, ``link-smoke``, ``host-test``, ``trace-test``, ``gbe-smoke`` and ``test-crossing-check``) were run again on commit a8791cf and passed. So were ``lane_drop_resume`` and ``power_cycle_mid_block`` of ``tb-short`` (see R4). ``readout_request_error_then_trigger``, ``reset_lane_left`` and ``reset_lane_right`` were run on commit 39dd198 and failed, and all three are now listed misses (see R5 and R13). The other targets are given as their chapters record them, and the remaining short cases have no recorded run on a committed tree since the link layer changed its PHY interface (96e72b4) and the builder began to park a partly read block (d96c59e).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -46,7 +46,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - A core reset clears the write pointer of a dual-clock FIFO asynchronously, several Gray bits change at once, and the lane side reads 6 or 23 entries of stale data as triggers.
      - Reset handshake on every dual-clock FIFO. Both pointers clear, and each side stays not-ready until it has seen the other side's reset end. A core reset restarts every link.
      - The domain reset cases of ``make tb-short``: ``reset_core``, ``reset_gbe_rx``, ``reset_gbe_tx``, ``reset_sdram``, ``reset_host``, ``reset_lane_left`` and ``reset_lane_right``. The access in the first cycle after a reset is asserted only in unit benches, because the pin-level stimulus cannot place it in a given hub cycle: ``make unit-fifo`` (each side alone and both overlapping, in mid-traffic), ``make unit-gbe``, ``make host-test`` and ``make trace-test``.
-     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because a lane-side reset left the link layer without a restart report. That report was added in 16d003e, but on commit 39dd198 both cases still fail (97 of 99 and 88 of 90 checks), because the second sub-event and its status transfer to the uplink never appear. The cause was not traced.
+     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, the restart being reported only when the port rejoins. On commit 39dd198, after the restart report of 16d003e, they passed 97 of 99 and 88 of 90 checks, failing the ``udp`` check and the uplink readout stream.
    * - R6
      - high
      - Only the idle set carried a comma. A 1 KB block at line rate runs 28.4 us without one, so a lock-loss rule on commas drops a healthy port during every block.
@@ -94,7 +94,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - A bit error in an uplink readout packet makes a receiver that drops everything until the resend marker also discard the intact trigger behind it. The trigger then waits a retransmit round trip and misses the 1.2 us bound.
      - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay.
      - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later). Murphi message model, checks data-safety and trigger-progress of ``make model``.
-     - Fails, not a listed miss. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). The cause was not traced. ``make model`` (outside CI) passes data-safety and trigger-progress.
+     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency.
    * - R14
      - high
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
@@ -189,5 +189,5 @@ Each row names the tests that cover it and gives their last recorded result. The
      - medium
      - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
      - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
-     - Lane PHY smoke bench (``make phy-smoke``). A comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, where the trigger must arrive one slot after the error. Line slips of 3 and 40 bits at full load (once while a probe is armed) and of 3 bits on an idle lane, which must realign within the lock timeout. Six of the planted faults in ``make phy-mutants``. The far end's planted error flips one bit in symbol 4, and no top-level case is set up so that the flip forms a comma.
-     - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``). In hand runs seeds 4, 13 and 14 failed the slip checks, and 13 of 185 random comma-forming flips cost the trigger behind (see :doc:`phy`). The top-level case is not yet written.
+     - Lane PHY smoke bench (``make phy-smoke``). A comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, and each of the 30 bits of symbols 8 to 10 flipped in turn, where the trigger must arrive one slot after the error. Line slips of 3 and 40 bits at full load (once while a probe is armed) and of 3 bits on an idle lane, which must realign within the lock timeout. Six of the planted faults in ``make phy-mutants``. The far end's planted error flips one bit in symbol 4, and no top-level case is set up so that the flip forms a comma.
+     - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``), as :doc:`phy` records. In hand runs seeds 4, 13 and 14 failed the slip checks. Until 21331a9 a flip whose disparity error reached the next slot cost the trigger behind (13 of 185 random comma-forming flips, 6 of the 30 directed flips on seed 7). The PHY now delivers a slot whose only fault is a disparity error. The top-level case is not yet written.
