@@ -61,13 +61,13 @@ Each item is a missed target, a failing test or a part not yet built.
 
 1. Both lane clocks miss 125 MHz in the full chip. The best figures are 97.99 and 102.83 MHz (45d08c3, heap placer, seed 1). The worst paths run between a link layer's small FIFOs and its transmitter and across each port's cells, which the placer spreads over many columns. The library FIFO flags and the PHY to link interface have since been registered, and a port-boundary stage was added for the core clock, which raised the design to 74% of the LUTs. A floorplan that keeps each side's ports against their edge failed to legalize in nextpnr.
 2. The link layer alone misses its out-of-context aim of 167 MHz (156 to 163 MHz on three seeds) while it meets 125 MHz.
-3. The full-chip runs have no hold figures, because nextpnr prints hold results only for a violation. No bitstream has been packed from a routed design.
-4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `reset_host` (the host bridge is not in `hub_top`), and `reset_lane_left` and `reset_lane_right` until the restart report after a lane-side reset lands.
+3. The full-chip runs have no hold figures, because nextpnr prints hold results only for a violation. No bitstream has been packed from a routed design. Since the registered library FIFO flags (cd4e9a9), the heap placer fails to legalize the reset synchronizer flip-flops of some FIFOs on every seed tried at a8791cf, so that commit was placed with the static placer.
+4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `reset_host` (the host bridge is not in `hub_top`), and `reset_lane_left` and `reset_lane_right`, where the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask because the restart is reported only at the rejoin.
 5. The host bridge, trace capture and SDRAM controller are built and pass their unit benches but are not in `hub_top`. Their pins are driven to safe idle levels.
-6. The full-length rate runs in Verilator, coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run have not been run to completion. The four-state run failed before the lane reset fix in `hub_top`.
+6. The full-length pin-level cases (`make tb-full`), including the rate runs, coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run have not been run to completion. The four-state run failed before the lane reset fix in `hub_top`.
 7. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 8. The crossbar moves a broadcast packet only when every active port can take it, so one stuck port stalls triggers to all ports. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out.
-9. 100 MB/s of UDP payload needs sub-events of at least 37 words, because each sub-event is at least one datagram.
+9. 100 MB/s of UDP payload with all twelve ports is reached only from sub-events of about 16 KB, by calculation (review row R25): the hub forwards the next readout request only after the open sub-event closes, so each sub-event costs about 26 us beyond its line time. The gigabit port alone needs sub-events of at least 37 words. No full-chip rate run exists yet (rows R8, R14 and R17).
 10. There is no Ethernet enable register, so datagrams are sent from reset, unlike the interface chapter.
 11. Review rows from R12 on were not reviewed independently.
 12. The fourth virtual channel is specified but not built.
