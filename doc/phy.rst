@@ -395,13 +395,15 @@ The same bench with the PHY before the changes above reported 377 errors and los
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seeds 1 to 4              186.7, 170.1, 186.5, 191.3 MHz (target 167)
-   LUT4 before packing             1129 (989 logic, 140 in carry chains)
-   logic cells after packing       1199 (TRELLIS_COMB)
-   flip-flops                      666
+   Fmax, seed 1                    183.7 MHz (target 167)
+   LUT4 before packing             1146 (1006 logic, 140 in carry chains)
+   logic cells after packing       1216 (TRELLIS_COMB)
+   flip-flops                      668
    ==============================  ======================================
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,677 LUT4, or 15,587 logic cells after packing, which exceeds the budget by 2.6% and 9.0%. The held alignment added 78 LUT4, and the eye search, direction and disparity changes another 16.
+Seeds 2 to 4 were last run before the disparity rule, at 170.1, 186.5 and 191.3 MHz, when seed 1 gave 186.7 MHz.
+
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,898 LUT4, or 15,808 logic cells after packing, which exceeds the budget by 4.2% and 10.5%. The held alignment added 78 LUT4, the eye search, direction and disparity changes another 16, and the rule that delivers a slot with a disparity error alone another 17.
 
 Limits
 ------
