@@ -48,7 +48,7 @@ The figures below come from commit a8791cf and the run records it names, unless 
 |---|---|---|
 | Every port has its pin and I/O standard, every output is registered in its I/O cell | 115 pins, 50 driven outputs registered | `make check-pins`, `make pack` |
 | Link protocol model-checked before the link RTL | six checks pass | `runs/model-2026-12-20.md` |
-| Trigger latency, pin to pin, under readout load | 832 ns on every undisturbed trigger, bound 1200 ns | `make tb-short` |
+| Trigger latency, pin to pin, under readout load | 832 ns on every undisturbed trigger, bound 1200 ns (a trigger behind a corrupted readout packet misses, see known issue 4) | `make tb-short` |
 | UDP payload rate of the gigabit port | 119.6 MB/s with full datagrams, 103.6 MB/s with the smallest 12-port sub-event | `make unit-gbe`, `doc/gbe.rst` |
 | Trace capture of three ports without drops | 11.94 M records/s for 195 us, 97.5% SDRAM efficiency | `make trace-test`, `doc/sdram.rst` |
 | Core clock in the full chip | 64.51 MHz against 60 MHz (commit 45d08c3, heap placer) | `runs/pnr-2026-12-20-placer.md` |
@@ -62,7 +62,10 @@ Each item is a missed target, a failing test or a part not yet built.
 1. Both lane clocks miss 125 MHz in the full chip. The best figures are 97.99 and 102.83 MHz (45d08c3, heap placer, seed 1). The worst paths run between a link layer's small FIFOs and its transmitter and across each port's cells, which the placer spreads over many columns. The library FIFO flags and the PHY to link interface have since been registered, and a port-boundary stage was added for the core clock, which raised the design to 74% of the LUTs. A floorplan that keeps each side's ports against their edge failed to legalize in nextpnr.
 2. The link layer alone misses its out-of-context aim of 167 MHz (156 to 163 MHz on three seeds) while it meets 125 MHz.
 3. The full-chip runs have no hold figures, because nextpnr prints hold results only for a violation. No bitstream has been packed from a routed design. Since the registered library FIFO flags (cd4e9a9), the heap placer fails to legalize the reset synchronizer flip-flops of some FIFOs on every seed tried at a8791cf, so that commit was placed with the static placer.
-4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `reset_host` (the host bridge is not in `hub_top`), and `reset_lane_left` and `reset_lane_right`, where the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask because the restart is reported only at the rejoin.
+4. Pin-level cases listed in `tests/cases/known_misses.txt` fail:
+   - `readout_request_error_then_trigger` (review row R13): the link receiver drops every channel from a discarded slot until the resend marker, so an intact trigger right behind a corrupted readout packet waits a retransmit round trip and leaves after 1492 ns against the 1200 ns bound.
+   - `reset_lane_left` and `reset_lane_right`: the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, because the restart is reported only at the rejoin.
+   - `reset_host`: the host bridge is not in `hub_top`.
 5. The host bridge, trace capture and SDRAM controller are built and pass their unit benches but are not in `hub_top`. Their pins are driven to safe idle levels.
 6. The full-length pin-level cases (`make tb-full`), including the rate runs, coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run have not been run to completion. The four-state run failed before the lane reset fix in `hub_top`.
 7. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
