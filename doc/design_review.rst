@@ -92,9 +92,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R13
      - high
      - A bit error in an uplink readout packet makes a receiver that drops everything until the resend marker also discard the intact trigger behind it. The trigger then waits a retransmit round trip and misses the 1.2 us bound.
-     - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay.
-     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later). Murphi message model, checks data-safety and trigger-progress of ``make model``.
-     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency.
+     - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay. The lane PHY delivers a slot whose only fault is a running-disparity error, so a flipped bit that leaves its disparity error to the next slot does not cost the trigger there (see :doc:`phy`).
+     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later). Murphi message model, checks data-safety and trigger-progress of ``make model``. Lane PHY smoke bench (``make phy-smoke``): each bit of symbols 8 to 10 of a readout packet flipped in turn ahead of a trigger, which must arrive in its own slot (fails on the PHY before 21331a9). Reference model unit test that trigger 2 of the case is not exempt from the bound.
+     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency. The uplink PHY delivered trigger 2 with the PHY before and after 21331a9, so the disparity carry-over is not the cause in this case. The PHY part is fixed and tested in its smoke bench.
    * - R14
      - high
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
