@@ -15,3 +15,8 @@ ci: $(CI_TARGETS)
 # Full-size runs outside CI
 release: $(RELEASE_TARGETS)
 	@echo "release: all targets finished ($(RELEASE_TARGETS))"
+
+# List the CI targets
+.PHONY: ci-targets
+ci-targets:
+	@echo $(CI_TARGETS)
