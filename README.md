@@ -40,7 +40,7 @@ Make `build/` a link to a folder outside the checkout to keep results between se
 
 ## Status
 
-The figures below come from commit a8791cf and the run records it names, unless a row says otherwise.
+The figures below come from the run records and commits that each row names. CI passed on commit aebfdbd.
 
 ### Met
 
@@ -51,15 +51,16 @@ The figures below come from commit a8791cf and the run records it names, unless 
 | Trigger latency, pin to pin, under readout load | 832 ns on every undisturbed trigger, bound 1200 ns (a trigger behind a corrupted readout packet misses, see known issue 4) | `make tb-short` |
 | UDP payload rate of the gigabit port | 119.6 MB/s with full datagrams, 103.6 MB/s with the smallest 12-port sub-event | `make unit-gbe`, `doc/gbe.rst` |
 | Trace capture of three ports without drops | 11.94 M records/s for 195 us, 97.5% SDRAM efficiency | `make trace-test`, `doc/sdram.rst` |
-| Core clock in the full chip | 64.51 MHz against 60 MHz (commit 45d08c3, heap placer) | `runs/pnr-2026-12-20-placer.md` |
-| Clock crossings listed and within bound | 35 groups | `make check-crossings` on the 45d08c3 run |
+| Core clock in the full chip | 70.20 MHz against 60 MHz (commit c031c0c, heap placer, seed 2) | `runs/pnr-2026-12-20-a8791cf.md` |
+| Gigabit transmit clock in the full chip | 154.49 MHz against 125 MHz (same run) | `runs/pnr-2026-12-20-a8791cf.md` |
+| Clock crossings listed and within bound | 33 groups (one Gray counter was unlisted until this run) | `flow/check_crossings.py` on the c031c0c run |
 | Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks miss 125 MHz in the full chip. The best figures are 97.99 and 102.83 MHz (45d08c3, heap placer, seed 1). The worst paths run between a link layer's small FIFOs and its transmitter and across each port's cells, which the placer spreads over many columns. The library FIFO flags and the PHY to link interface have since been registered, and a port-boundary stage was added for the core clock, which raised the design to 74% of the LUTs. A floorplan that keeps each side's ports against their edge failed to legalize in nextpnr.
+1. Both lane clocks and the RGMII receive clock miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz for the lanes and 111.30 MHz for RXC (c031c0c, heap placer, seed 2). The worst paths run through cells that the placer spreads over many columns, because the device is 81% full after packing. The port-boundary stages added for the core clock cost about 5,700 LUTs and 10,900 flip-flops. A floorplan that keeps each side's ports against their edge failed to legalize in nextpnr.
 2. The link layer alone misses its out-of-context aim of 167 MHz (156 to 163 MHz on three seeds) while it meets 125 MHz.
 3. The full-chip runs have no hold figures, because nextpnr prints hold results only for a violation. No bitstream has been packed from a routed design. Since the registered library FIFO flags (cd4e9a9), the heap placer fails to legalize the reset synchronizer flip-flops of some FIFOs on every seed tried at a8791cf, so that commit was placed with the static placer.
 4. Pin-level cases listed in `tests/cases/known_misses.txt` fail:

@@ -35,6 +35,8 @@ This is the best routed result so far. The router took 3214 s, three times as lo
 
 TRELLIS_COMB was 68,437 (81%) and TRELLIS_FF 53,839 (64%). No hold violation was printed. The receive clock now fails: its worst path (9.0 ns, 7.5 ns of routing) runs from the Ethernet receiver's frame-end logic across the device and back, from column 19 to 84 and back to 9, so the receive logic was spread out. The crossing check found one group that `flow/crossings.tsv` did not list, the Gray counter of the ARP crossing (`core.ethernet.arp_crossing.gray_sync`, 4 nets). It was added to the table as a Gray counter with an 8.0 ns bound, and all 33 groups are then within bound.
 
+![placement at c031c0c, heap seed 2](pnr-2026-12-20-c031c0c.png)
+
 ## Static placer at a8791cf
 
 Seeds 1 and 2 placed. Their estimates after placement are below. Routing had not finished when this record was written, so no routed figure exists for this commit.
