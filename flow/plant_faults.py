@@ -165,6 +165,7 @@ def run(selected, jobs):
     if not rows:
         raise SystemExit("plant_faults: the table is empty")
     results = []
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "HEAD"], check=True, capture_output=True).stdout
     for row in rows:
         if selected and row["id"] not in selected:
             continue
@@ -174,7 +175,6 @@ def run(selected, jobs):
         work.mkdir(parents=True)
 
         # Copy the committed tree
-        archive = subprocess.run(["git", "-C", str(ROOT), "archive", "HEAD"], check=True, capture_output=True).stdout
         subprocess.run(["tar", "-x", "-C", str(work)], input=archive, check=True)
         target = work / row["file"]
         number = locate(target, row) if target.exists() else None

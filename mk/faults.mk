@@ -5,9 +5,8 @@
 # Check the device the flow targets
 check-flow:
 	@echo "check-flow: device options of the full-chip flow"
-	@options=$$(make -s -f Makefile -p -n 2>/dev/null | sed -n 's/^DEVICE_OPTIONS := //p' | head -1); \
-	  echo "check-flow: DEVICE_OPTIONS = $$options"; \
-	  test "$$options" = "--85k --package CABGA554 --speed 8" || { echo "check-flow: FAIL device is not LFE5U-85F speed 8 CABGA554"; exit 1; }
+	@echo "check-flow: DEVICE_OPTIONS = $(DEVICE_OPTIONS)"
+	@test "$(DEVICE_OPTIONS)" = "--85k --package CABGA554 --speed 8" || { echo "check-flow: FAIL device is not LFE5U-85F speed 8 CABGA554"; exit 1; }
 	@echo "check-flow: passed"
 
 # Plant the drawn faults in copies and require a check to catch each
