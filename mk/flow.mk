@@ -98,6 +98,7 @@ YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
 PLACER ?= heap
+FLOORPLAN ?= 1
 DEVICE_OPTIONS := --85k --package CABGA554 --speed 8
 HUB_UNITS := lane_phy link_layer crossbar subevent_builder gbe_port sc_endpoint
 CORE_SOURCES := $(sort $(wildcard rtl/core/*.v))
@@ -140,8 +141,9 @@ STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
 STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
-STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py
-STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED)
+STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py
+STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
+    floorplan $(FLOORPLAN)
 
 synth: $(FLOW_BUILD)/hub_top.json
 
@@ -167,14 +169,21 @@ $(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs
 
 pnr: $(FLOW_BUILD)/pnr.stamp
 
+# The floorplan runs after packing and also pins the flip-flop control sets
+# too small to share a tile, which the heap placer cannot legalize late.
+PNR_FLOORPLAN := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
-	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)"
-	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg
+	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)$(if $(PNR_FLOORPLAN), with the floorplan)"
+	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/floorplan.json
 	@status=0; \
+	FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(FLOW_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	    --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
+	    $(PNR_FLOORPLAN) --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
 	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
-	    --log $(FLOW_BUILD)/pnr.log --quiet || status=1; \
+	    --log $(FLOW_BUILD)/pnr.log --quiet > $(FLOW_BUILD)/pnr.out 2>&1 || status=1; \
+	cat $(FLOW_BUILD)/pnr.out; \
+	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(FLOW_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
 	test -f $(FLOW_BUILD)/report.json || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }; \
 	python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800 || status=1; \
 	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log || status=1; \
