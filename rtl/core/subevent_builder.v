@@ -128,6 +128,7 @@ module subevent_builder #(
     reg [11:0] checked;
     reg [11:0] missing;
     reg [11:0] error;
+    reg [11:0] session_lost;
     reg        flag_restart;
     reg        flag_timeout;
     reg        inactivity;
@@ -197,6 +198,10 @@ module subevent_builder #(
     reg         open_timed_out;
     reg         late_timed_out;
     wire [11:0] dropped = open ? (pending & lost) : 12'h000;
+
+    // A restart of a port that has not finished its transfer loses the
+    // transfer, even when the port already left the sub-event at its drop
+    wire [11:0] restart_lost = open ? ((pending | missing) & restarted) : 12'h000;
     wire        starved = (state == STATE_BLOCK) && !late && block_room && !stage_valid && !head_valid &&
                           !parked[current];
     wire [11:0] expired = !open_timed_out ? 12'h000 :
@@ -361,6 +366,7 @@ module subevent_builder #(
             checked               <= 12'h000;
             missing               <= 12'h000;
             error                 <= 12'h000;
+            session_lost          <= 12'h000;
             flag_restart          <= 1'b0;
             flag_timeout          <= 1'b0;
             inactivity            <= 1'b0;
@@ -425,7 +431,8 @@ module subevent_builder #(
                     inactivity <= 1'b1;
                 missing      <= missing | dropped | expired;
                 pending      <= pending & ~dropped & ~expired;
-                flag_restart <= flag_restart | ((pending & restarted) != 12'h000);
+                session_lost <= session_lost | restart_lost;
+                flag_restart <= flag_restart | (restart_lost != 12'h000);
                 flag_timeout <= flag_timeout | (expired != 12'h000);
                 readout_timeout_event <= (expired != 12'h000) && !flag_timeout;
             end
@@ -452,6 +459,7 @@ module subevent_builder #(
                         check_armed   <= 1'b0;
                         missing       <= 12'h000;
                         error         <= 12'h000;
+                        session_lost  <= 12'h000;
                         flag_restart  <= 1'b0;
                         flag_timeout  <= 1'b0;
                         inactivity    <= 1'b0;
@@ -580,7 +588,7 @@ module subevent_builder #(
                     if (descriptor_room) begin
                         descriptor_push <= 1'b1;
                         descriptor_in   <= {KIND_TRAILER, 1'b0, 13'h0000, flag_timeout, flag_restart,
-                                            1'b0, missing, error};
+                                            1'b0, missing, error | session_lost};
                         readout_done    <= 1'b1;
                         readout_missing <= missing;
                         readout_status  <= status | {missing != 12'h000, 15'h0000};

@@ -1329,8 +1329,8 @@ module core_units_tb;
         flush(9, 1);
         wait_subevent(from_event, 5000, ok);
         if (!ok) error("sub-event not closed after the restart");
-        expect_subevent(16'h0304, 8'h0E, 13'b0001000100100, 13'b0001000000000, 13'b0001000000000, 13'd0,
-                        16'h0002, sequence_before);
+        expect_subevent(16'h0304, 8'h0E, 13'b0001000100100, 13'b0001000000000, 13'b0001000000000,
+                        13'b0001000000000, 16'h0002, sequence_before);
         compare_subevent(from_event, 1'b0, "restart sub-event");
         check_status_transfer(from, 16'h0304, 16'h8003, 13'b0001000000000);
         finish_case("port restart flagged, earlier block kept");
