@@ -154,8 +154,9 @@ Then the builder takes blocks in rotation, one block per port per round in port 
    ===========================================================  =======================================================
    Event on a pending port                                      Result
    ===========================================================  =======================================================
-   ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is parked.
-                                                                A restart also sets trailer flag bit 1
+   ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is parked
+   ``port_restart`` pulse on a port that has not finished,      trailer flag bit 1 and the port's error bit, a parked
+   pending or already missing                                   block is discarded
    first readout time-out while its first HDR is not yet seen   missing, trailer flag bit 2
    later time-out while the builder waits for its block         missing, trailer flag bit 2
    a block with ``core_rx_block_bad``                           error bit, block flag bit 2
@@ -165,6 +166,8 @@ Then the builder takes blocks in rotation, one block per port per round in port 
 The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer runs only while the builder waits for the current port's next block with room to take it, and it restarts whenever the builder is not waiting. When it expires again, only that port is marked missing and the rotation goes on. Back-pressure on the event stream therefore never marks a port missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
 
 A block that the builder is taking when its port drops or times out is not sent in the open sub-event. Its packets are parked in a second ``lib_sram_sdp`` of 2048 words, 128 for each port, because the link layer has already acknowledged them and a port that keeps its session sends only the rest of the block after the rejoin. When the builder next takes a block from that port, normally in the late sub-event that follows the rejoin, it first copies the parked packets back into the block slot at one per cycle and then takes the rest. The block therefore leaves whole, with its real packet count and its first-block flag, and the TRM checksum is checked across the drop. A ``port_restart`` pulse discards a parked block, because the far end of a new session drops the transfer as well. A block whose last packet is already staged when its port drops is finished and sent in the open sub-event, after which the port is missing.
+
+A restart means that the transfer is lost, so the builder flags it whenever the pulse arrives while the sub-event is open, even for a port that was marked missing earlier at its drop. It cannot flag a restart that is reported after the sub-event has closed. ``core_port_restart`` pulses when the link comes up with a new session, so after a reset of one lane side the pulse comes only at the rejoin, about 30 us after the drop, and the sub-event open during the reset has closed by then without the flag. The open sub-event gets the flag only when the link layer also pulses ``core_port_restart`` at the drop whenever its own lane side loses the session (its session level falls while the port is up). That change belongs to the link layer and is not yet made, so ``reset_lane_left`` and ``reset_lane_right`` stay listed misses.
 
 When the last pending port is finished or missing, the builder writes trailer 0 and trailer 1 and pulses ``readout_done`` with ``readout_missing`` (bit i for port i + 1) and ``readout_status``, which is the OR of the status fields of the front ends' TRMs with bit 15 set when a port is missing.
 
@@ -256,12 +259,164 @@ Smoke testbench
    endpoint replies                                    checksum of every endpoint TRM
    ==================================================  ==========================================================
 
+Queued readout requests (specified, not built)
+----------------------------------------------
+
+This section is the design for review row R25. None of it is in the RTL yet. Today a readout request waits until the open sub-event's status TRM is taken, so every sub-event pays the request's trip, the front ends' response and the first block at lane rate before the builder can start. With queued requests the crossbar forwards up to four readout requests ahead, the front ends answer them in order, and the builder finds the next sub-event's transfers already in the readout queues when it closes the current one. Sub-events then leave back to back and in request order. :doc:`rates` derives the sizes for which this holds 100 MB/s.
+
+Forwarding and the readout queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A readout is outstanding from the cycle its request HDR is forwarded until its status TRM has been taken by the uplink's link layer. The crossbar forwards a request HDR while fewer than four readouts are outstanding and holds it otherwise. Each forwarded request pulses ``readout_start`` as today, with the readout mask at that moment, and the crossbar pushes the request's source address and trigger number into its own queue of four entries. The builder pushes number, type and port mask into a start queue of four entries, which replaces the one-entry latch ``start_pending``. Both queues are filled in the same order and can never overflow, because the crossbar counts outstanding readouts.
+
+.. table:: Readout queue
+
+   ======================  =========  ======  ===================================================
+   Queue                   Unit       Depth   Entry
+   ======================  =========  ======  ===================================================
+   request descriptors     crossbar   4       source address (16), trigger number (16)
+   status replies          crossbar   4       ``readout_status`` (16), ``readout_missing`` (12)
+   starts                  builder    4       trigger number (16), readout type (8), port mask
+                                              (12), restart mask (12)
+   ======================  =========  ======  ===================================================
+
+The readout mask is no longer frozen while a readout is open. A port that becomes eligible joins it in the cycle after a request's TRM has been forwarded, so every request goes to one fixed set of ports and each start entry holds that set. A port that stops being eligible leaves the mask at once, as today.
+
+Matching transfers to readouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A front end answers its requests in order, one transfer each, and every transfer's HDR carries the trigger number of its request. The builder opens the readout at the head of its start queue and compares each pending port's head HDR with three kinds of number:
+
+.. table:: Head of a port's queue while readout N is open
+
+   ============================================================  =========================================
+   Head                                                          Result
+   ============================================================  =========================================
+   HDR with N                                                    the port passes, as today
+   HDR with the number of a later entry of the start queue       the port has skipped N. It is marked
+   that holds this port                                          missing at once with trailer flag bit 2
+                                                                 left clear, and its head is left in
+                                                                 place for the later readout
+   anything else (HDR with an older or unknown number, or a      late transfer, sent as a late sub-event
+   packet that is not an HDR)                                    before the builder compares again
+   ============================================================  =========================================
+
+A port's transfer for N + 1 arrives behind its TRM for N. The builder stops taking from a port once its TRM for N is staged, exactly as today, so that transfer stays in the builder's input queue and the link layer's readout queue until N closes. The link layer acknowledges no block beyond its four-block queue, so a fast port is held back by its own block handshake and loses nothing. When N closes, the builder pops the start queue and opens N + 1 in the next cycle, and the comparison usually finds every head already waiting.
+
+The late-data rule of the idle builder changes in the same way: a port whose head is an HDR that matches a queued readout is not stray and waits for that readout.
+
+Time-outs, missing and late transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+READOUT_TIMEOUT starts when a readout becomes the open one, not at its ``readout_start``, because a front end answers a queued request only after the earlier ones. Its two stages are unchanged: the first expiry marks the ports that have not shown their HDR, and later expiries mark only a port that the builder waits for with room to take its block. A port marked missing by the time-out sends its transfer later. That transfer then meets either a later open readout, which finds an older number at the head and sends it as a late sub-event, or the idle builder, which sends it as today. A late sub-event keeps the order of sub-events in the event stream, because it is written between two sub-events and never inside one.
+
+Status replies
+~~~~~~~~~~~~~~
+
+The builder pulses ``readout_done`` once per readout in start order. The crossbar pushes ``readout_status`` and ``readout_missing`` into its status queue and sends the status transfers one at a time on the uplink's channel 1, each with the source address and number of the request descriptor at the head. It pops both heads when the TRM is taken, and only then does the readout stop counting as outstanding. While ``port_up[0]`` is low the status transfers are dropped as today, so the queue keeps draining.
+
+Drop and restart with readouts outstanding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Port events with several readouts outstanding
+
+   ===============================  ========================================================================
+   Event                            Result
+   ===============================  ========================================================================
+   ``port_up`` low, session kept    missing in the open readout at once, as today. Each queued readout that
+                                    holds the port marks it missing at its opening unless the port is up
+                                    again by then. The link layer replays the requests after the rejoin, so
+                                    the port's transfers arrive and are taken either by a readout still
+                                    queued or as late sub-events
+   ``port_restart`` pulse           missing in the open readout with flag bit 1 and its error bit. The
+                                    port's bit is set in the restart mask of every queued entry that holds
+                                    it, because the new session has lost those requests. Each such readout
+                                    then opens with the port missing, flag bit 1 and its error bit, and no
+                                    late data can follow for it
+   ===============================  ========================================================================
+
+Crossbar changes
+~~~~~~~~~~~~~~~~
+
+The readout merge state ``readout_open`` becomes a count of outstanding readouts (0 to 4), and the channel-idle rule for the readout mask becomes "no request between its HDR and its TRM". The status sender takes its source address and number from the descriptor queue instead of the registers of the one open request. ``readout_start`` and its fields, and ``readout_done`` with its fields, keep their meaning and width.
+
+Tests that would show it
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Unit bench: four requests sent back to back to three ports that answer after a delay. Every request must be forwarded before the first status TRM, the sub-events must leave in order with no idle cycle between the trailer of one and the header of the next while the heads are waiting, and the status transfers must carry the numbers in order.
+- Unit bench: a fifth request held until the first status TRM is taken.
+- Unit bench: a port that answers N + 1 while N is open, with no transfer for N. The port must be missing in N at once, without a time-out, and its transfer must be taken whole in N + 1.
+- Unit bench: a restart with three readouts outstanding. Every one of them must carry the port missing, flag bit 1 and its error bit, and no late sub-event may follow.
+- Pin-level case: twelve ports with transfers of one DAT and requests back to back, in which the reference model checks the sub-event order and a rate check requires at least 100 MB/s of UDP payload over 40 sub-events.
+
+Hung front end (specified, not built)
+-------------------------------------
+
+This section is the design for review row R30. None of it is in the RTL yet. A front end whose lane stays locked but which stops taking packets sends no acknowledgment. Its link layer's trigger window of 32 packets fills, then the 16-entry trigger transmit queue, the two entries of the port-end stage and the crossbar's transmit register, so the port holds 51 triggers. After that the crossbar holds every broadcast, because a trigger moves only when every active port can take it. No lock is lost, so the 6 us loss timer never drops the port.
+
+Detection
+~~~~~~~~~
+
+Two rules drop such a port, and whichever fires first applies.
+
+.. table:: Hung-port rules
+
+   ======================  =====================================================================  ====================
+   Rule                    Condition                                                              Time to drop
+   ======================  =====================================================================  ====================
+   acknowledgment stall    in the link layer, two acknowledgment time-outs in a row on the        8.2 us after the
+                           trigger channel with no acknowledgment of that channel between them,   first unanswered
+                           while the lane is locked and the link is up                            trigger, at most
+   full trigger register   in the crossbar, a trigger waits and this port's transmit register     16 core cycles
+                           for channel 0 has stayed full for 8 core cycles (133 ns)               (267 ns)
+   ======================  =====================================================================  ====================
+
+The acknowledgment time-out is 512 lane cycles (4.096 us), so the first rule fires 8.19 us after the last acknowledgment of the trigger channel, and ``core_port_up`` falls 3 core cycles later, within 8.3 us and within the specification's 10 us. A locked lane carries a valid ordered set at least every 6 us, or the loss timer drops it, and every IDL acknowledges every trigger that the far end has taken. Two time-outs without progress therefore mean that the far end took no trigger for 8.2 us. The rule watches only the trigger channel, because a front end may refuse slow-control and readout requests for a while at a full receive queue, and those channels have their own merge time-outs.
+
+At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), the port takes 8.3 / 0.22 = 38 triggers before the first rule drops it, against the 51 that it can hold. The broadcast therefore never waits for a hung port at any trigger rate, and the second rule is only a backstop for a front end that acknowledges now and then but too slowly to keep its queue from filling. A healthy port never fills its register, because triggers reach it no faster than its lane sends them. The backstop's wait of 8 cycles and the 2 cycles to clear the port's mask add at most 10 core cycles (167 ns) to a trigger, which takes the worst case of :doc:`latency` from 962 ns to 1129 ns, still within 1200 ns.
+
+Drop and rejoin
+~~~~~~~~~~~~~~~
+
+The acknowledgment-stall rule takes the link down in the link layer, with its session kept, as a loss of lock does. ``core_port_up`` then falls, and the crossbar and builder drop the port exactly as a lost port: it leaves every mask in the next cycle, every open merge marks it missing, and the open sub-event marks it missing. The full-register rule sets the port's bit in a new crossbar register ``hung_ports``, which acts on eligibility like a low ``port_up``. The bit is cleared when ``port_up`` is low or the port's PORT_ENABLE bit is cleared.
+
+After a hung drop the link layer holds the link down for 100 us before it answers the start-up exchange, so a front end that stays hung is dropped about once every 108 us instead of flapping. It then rejoins as a lost port does. With the session kept, the unacknowledged triggers are replayed, and their busy-release replies are discarded because their numbers match no open merge.
+
+Flags
+~~~~~
+
+A hung port is in the missing-port mask of every busy-release, slow-control and readout reply whose merge or readout it leaves, with bit 15 of the status set, as for a lost port. The sub-event trailer also sets flag bit 3 (see :doc:`formats`), so that the event builder can tell a hung front end from a lost one. The builder takes the flag from a new level ``port_hung`` that the link layer raises from the drop until the link is up again, and from the crossbar's ``hung_ports``.
+
+.. table:: Figures of the hung-port design
+
+   ================================================  ==========================
+   Quantity                                          Value
+   ================================================  ==========================
+   triggers held for one port                        32 + 16 + 2 + 1 = 51
+   acknowledgment time-out                           4.096 us
+   time-outs without progress before the drop        2 (8.2 us)
+   drop to ``core_port_up`` low                      3 core cycles
+   triggers sent to the port before the drop         38, at one trigger per uplink slot
+   full-register wait before the crossbar drops it   8 core cycles
+   worst trigger latency on the other ports          1129 ns (bound 1200 ns)
+   hold-off before the rejoin                        100 us
+   ================================================  ==========================
+
+Tests that would show it
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pin-level case: the far end of port 5 stops taking packets while its lane stays locked, with triggers every 2 us and readout on every port. Port 5 must be down within 10 us, every other port must receive every trigger within 1200 ns, every reply after the drop must carry port 5 missing, and the sub-event open at the drop must carry trailer flag bit 3. The far end then takes packets again and must rejoin after the hold-off.
+- The same case with one trigger in every uplink slot, where the broadcast must never wait.
+- Unit bench: a port whose transmit register stays full must be dropped by the crossbar after 8 cycles with ``hung_ports`` set, and a trigger offered at the same time must reach the other ports within 16 cycles.
+- Link smoke bench: an end that stops taking packets must be taken down after two trigger time-outs, and an end that refuses slow-control packets for 20 us must not.
+
 Known limits
 ------------
 
 - A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
 - A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
-- The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer.
+- The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer. The design above lifts this for readout requests.
+- The crossbar moves a broadcast only when every active port can take it, so a front end that stops taking packets while its lane stays locked holds the triggers of every port. The design above bounds the wait.
 - A port-end stage drops whatever the link layer offers in the cycle of a ``port_restart`` pulse and the next. This relies on the link layer clearing its queues before it reports the restart, and on a new session's first packet arriving at least one slot after the link comes up. A packet in those two cycles would be lost without a count.
 - A packet that the crossbar offers to a port in the last cycle before it sees that port's restart passes the port-end stage after the stage's drop window and goes into the new session. Before the stages were added, the same held for packets written in the two cycles after the pulse.
 - The event stream to the gigabit port, the host bridge streams and the gigabit port's configuration are registered only at the centre. If those units are placed at an edge, their streams need a stage at that end as well, which the boundary check does not cover.

@@ -46,7 +46,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - A core reset clears the write pointer of a dual-clock FIFO asynchronously, several Gray bits change at once, and the lane side reads 6 or 23 entries of stale data as triggers.
      - Reset handshake on every dual-clock FIFO. Both pointers clear, and each side stays not-ready until it has seen the other side's reset end. A core reset restarts every link.
      - The domain reset cases of ``make tb-short``: ``reset_core``, ``reset_gbe_rx``, ``reset_gbe_tx``, ``reset_sdram``, ``reset_host``, ``reset_lane_left`` and ``reset_lane_right``. The access in the first cycle after a reset is asserted only in unit benches, because the pin-level stimulus cannot place it in a given hub cycle: ``make unit-fifo`` (each side alone and both overlapping, in mid-traffic), ``make unit-gbe``, ``make host-test`` and ``make trace-test``.
-     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, the restart being reported only when the port rejoins. On commit 39dd198, after the restart report of 16d003e, they passed 97 of 99 and 88 of 90 checks, failing the ``udp`` check and the uplink readout stream.
+     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, the restart being reported only when the port rejoins. On commit f10ecf5 they passed 99 of 100 and 90 of 91 checks, failing only the ``udp`` check (trailer 0 of that sub-event shows no error ports and flags 0, where 0x007E or 0x1F80 and flag bit 1 are expected). The builder now flags a restart of any unfinished port while the sub-event is open and sets its error bit (``unit-core``, case port 9 restarts after its first block, which fails on the builder before the change). Both cases pass once the link layer also pulses ``core_port_restart`` when its own lane side loses the session while the port is up, which was run only on a copy of the tree with that change (see :doc:`core_units`).
    * - R6
      - high
      - Only the idle set carried a comma. A 1 KB block at line rate runs 28.4 us without one, so a lock-loss rule on commas drops a healthy port during every block.
@@ -164,9 +164,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R25
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
-     - No fix in this revision. Overlapping sub-events would need the next readout request before the open sub-event closes, which R24 forbids. The range is stated in :doc:`rates`.
-     - None. No rate run exists (see R8).
-     - Open, no fix in this revision. Test not yet written.
+     - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
+     - None yet. The unit bench and pin-level cases that would show it are listed in :doc:`core_units`. No rate run exists (see R8).
+     - Specified, not built.
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.
@@ -191,3 +191,9 @@ Each row names the tests that cover it and gives their last recorded result. The
      - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
      - Lane PHY smoke bench (``make phy-smoke``). A comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, and each of the 30 bits of symbols 8 to 10 flipped in turn, where the trigger must arrive one slot after the error. Line slips of 3 and 40 bits at full load (once while a probe is armed) and of 3 bits on an idle lane, which must realign within the lock timeout. Six of the planted faults in ``make phy-mutants``. The far end's planted error flips one bit in symbol 4, and no top-level case is set up so that the flip forms a comma.
      - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``), as :doc:`phy` records. In hand runs seeds 4, 13 and 14 failed the slip checks. Until 21331a9 a flip whose disparity error reached the next slot cost the trigger behind (13 of 185 random comma-forming flips, 6 of the 30 directed flips on seed 7). The PHY now delivers a slot whose only fault is a disparity error. The top-level case is not yet written.
+   * - R30
+     - high
+     - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
+     - The link layer takes the link down after two trigger-channel acknowledgment time-outs without progress (8.2 us), before the 51 triggers are reached even at one trigger per uplink slot. As a backstop, the crossbar drops a port whose trigger register stays full for 8 core cycles, which costs the other ports at most 167 ns (1129 ns worst case). The port is dropped and rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
+     - None yet. The pin-level cases, unit bench and link smoke-bench phases that would show it are listed in :doc:`core_units`.
+     - Specified, not built.

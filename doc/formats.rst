@@ -189,7 +189,7 @@ A sub-event is a sequence of 64-bit words.
    trailer 1       length of the sub-event in words including header and trailer [63:32], sub-event sequence number [31:0]
    ==============  =========================================================================
 
-Block flags are bit 0 first block of the port's transfer, bit 1 last block (it contains the TRM), and bit 2 checksum error in the EOB. In the port masks, bit p stands for port p. Trailer flags are bit 0 late (the sub-event carries data for a trigger that was already closed), bit 1 a port restarted during the readout and its transfer was lost, and bit 2 a port timed out.
+Block flags are bit 0 first block of the port's transfer, bit 1 last block (it contains the TRM), and bit 2 checksum error in the EOB. In the port masks, bit p stands for port p. Trailer flags are bit 0 late (the sub-event carries data for a trigger that was already closed), bit 1 a port restarted during the readout and its transfer was lost, and bit 2 a port timed out. Bit 3 is assigned to a port dropped because it stopped taking packets while its lane stayed locked (the hung-port design of :doc:`core_units`, not yet built) and is 0 until then.
 
 UDP datagrams
 -------------

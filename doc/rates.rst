@@ -64,6 +64,59 @@ Each sub-event starts with a fixed cost. The readout request needs about 1.2 us 
 
 The largest sub-event that the formats allow has twelve transfers of 65,535 DAT packets each. With HDR and TRM each transfer is 65,537 packets in 513 blocks, and the sub-event is 792,603 words (6,340,824 bytes in 4,332 datagrams). The rate holds up to this size, as long as the fragments are of about equal size.
 
+Rate with queued readout requests
+---------------------------------
+
+This derivation is for the queued readout requests specified in :doc:`core_units`, which are not built. With up to four readouts outstanding, the fixed cost of each sub-event above is paid while earlier sub-events are still leaving, and the rate is set by whichever of the line, the lanes and the builder is slowest for one sub-event.
+
+Gigabit framing
+~~~~~~~~~~~~~~~
+
+A sub-event of n words leaves in f = ceil(n / 183) datagrams (see :doc:`gbe`). Each datagram carries 8 bytes of fragment header and takes 74 bytes on the wire beyond its sub-event data: preamble and SFD (8), MAC header (14), IPv4 header (20), UDP header (8), fragment header (8), FCS (4) and the inter-frame gap (12). A frame of two words or more needs no padding. The UDP payload is 8n + 8f bytes and the wire time is 8n + 74f bytes at 125 MB/s, so back-to-back sub-events give
+
+   rate = (8n + 8f) / (8n + 74f) x 125 MB/s.
+
+For a single datagram (f = 1), 100 MB/s needs 8n + 8 >= 0.8 x (8n + 74), that is n >= 32 words (256 bytes of sub-event, 100.0 MB/s). Counted as sub-event data without the fragment header, the bound is n >= 37 words, as :doc:`gbe` gives. A second datagram costs least when n = 184, and even there the rate is 114.8 MB/s, so no larger sub-event falls below 100 MB/s. The smallest twelve-port sub-event, a header, three words per port (block header, HDR, TRM) and two trailer words, is 39 words. It gives 320 bytes of UDP payload in 3.09 us, 103.6 MB/s. The framing therefore allows 100 MB/s for every twelve-port sub-event.
+
+Lanes and block handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port sends its transfer of d DAT packets as d + 2 packets in b = ceil((d + 2) / 128) blocks, each closed by an EOB, with an ordered set after at most eight packets. After each block the sender waits for the ACK. The round trip is 916 ns from the table above plus 50 ns of cable each way, 1.02 us. One port's transfer therefore occupies its lane for
+
+   T_lane = (p + ceil(p / 8)) x 220 ns + b x 1.02 us, with p = d + 2 + b,
+
+and the twelve lanes run in parallel. The ACK comes back at once, because the builder drains each queue at line rate or faster and an empty queue acknowledges three blocks ahead.
+
+.. table:: One sub-event of twelve equal transfers
+
+   ======  ======  ==========  =========  ==========  =========  =========
+   d       Words   UDP bytes   Line (us)  Lanes (us)  Builder    UDP rate
+                                                      (us)       (MB/s)
+   ======  ======  ==========  =========  ==========  =========  =========
+   0       39      320         3.09       1.90        1.2        103.6
+   1       51      416         3.86       2.12        1.4        107.9
+   10      159     1280        10.77      4.32        3.2        118.9
+   126     1551    12480       104.6      33.1        26.4       119.3
+   1000    12123   97520       815.5      258.3       205.4      119.6
+   ======  ======  ==========  =========  ==========  =========  =========
+
+The lanes take at most 62% of the line time at the smallest size and about a third of it from one full block a port upwards, so they never set the rate with equal transfers. The same lanes also carry the trigger (one slot), the busy-release reply (two packets) and the readout request (HDR, TRM and EOB with its own ACK round trip) of each sub-event. On a downstream lane that is 2 + 3 packets and one round trip, 2.4 us per sub-event at the smallest size, and on the uplink 1.9 us each way, both under the 3.09 us of line time.
+
+Builder
+~~~~~~~
+
+The builder column counts one cycle per word, two per block for its descriptor and staging, and eight per sub-event for the head compare, the header and the trailer, at 60 MHz. It is read from the state sequence of ``subevent_builder`` and has not been measured. The builder needs at most 40% of the line time at every size, so it never sets the rate.
+
+Front-end response
+~~~~~~~~~~~~~~~~~~
+
+Four outstanding readouts hide the request's trip (about 1.2 us), the front ends' response time and the first packet's return (about 0.3 us), as long as these and the sub-event's own lane time fit into four sub-event periods. At exactly 100 MB/s the smallest sub-event has a period of 3.2 us, so a front end must answer within 4 x 3.2 - 1.2 - 0.3 - 1.9 = 9.4 us. The allowance grows in proportion to the sub-event size. The requests must also arrive at least once per period, 312,500 a second at the smallest size.
+
+Result
+~~~~~~
+
+With queued readout requests, the whole chip keeps 100 MB/s of UDP payload from the smallest twelve-port sub-event (39 words, 312 bytes) upwards, as long as the fragments are of about equal size, the front ends answer within the allowance above and the event builder sends no PAUSE frames. The gigabit framing alone would allow it from 32 words. A sub-event in which one port carries most of the data is limited by that port's lane in its last rounds, as given for the built design above.
+
 Gigabit Ethernet
 ----------------
 
