@@ -73,19 +73,28 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
    0x0046   DEST_IP                 RW      0xC0A80101          event builder IPv4 address (192.168.1.1), parameter
                                                                 DEST_IP
    0x0047   DEST_UDP_PORT           RW      50000               UDP destination port [15:0], parameter DEST_UDP_PORT
-   0x0100   TRACE_CONTROL           --      0                   reserved for trace capture
-   0x0101   TRACE_PORTS             --      0                   reserved for trace capture
-   0x0102   TRACE_PRE_WINDOW        --      0                   reserved for trace capture
-   0x0103   TRACE_POST_WINDOW       --      0                   reserved for trace capture
-   0x0104   TRACE_STATUS            --      0                   reserved for trace capture
-   0x0105   TRACE_WRITE_POINTER     --      0                   reserved for trace capture
-   0x0106   TRACE_READ_ADDRESS      --      0                   reserved for trace capture
-   0x0107   TRACE_READ_DATA         --      0                   reserved for trace capture
+   0x0048   ETHERNET_CONTROL        RW      0                   bit 0 enable: the gigabit port sends datagrams and
+                                                                ARP replies only while it is set
+   0x0100   TRACE_CONTROL and the   --      --                  the trace capture registers at 0x0100 to 0x010E,
+            trace registers after                               listed in :doc:`trace`
+            it
    =======  ======================  ======  ==================  ===================================================
 
-Every counter is 16 bits wide and stops at 0xFFFF. The trace-capture addresses read as zero and ignore writes without setting a status bit, because the trace unit is not built yet. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
+Every counter is 16 bits wide and stops at 0xFFFF. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
 
-The configuration leaves ``sc_endpoint`` as output ports (``hub_address``, ``hub_group``, ``port_enable``, the three time-outs and the six GbE fields), which ``hub_core`` wires to the crossbar, the sub-event builder and the gigabit port. The GbE fields are core-clock registers, so the gigabit port must take them through its own synchronizer.
+The configuration leaves ``sc_endpoint`` as output ports (``hub_address``, ``hub_group``, ``port_enable``, the three time-outs, the six GbE fields and ``ethernet_enable``), which ``hub_core`` wires to the crossbar, the sub-event builder and the gigabit port. The GbE fields and the enable are core-clock registers, so the gigabit port takes them through its own synchronizer, between two frames.
+
+Ethernet enable
+---------------
+
+ETHERNET_CONTROL is 0 after every core reset, so the hub sends nothing on Ethernet until you write 1 to bit 0 of 0x0048, and a core reset stops it again. Set the addresses and UDP ports first and the enable last, because a frame takes the settings that the port holds when it starts. While the enable is 0, the gigabit port starts no frame and takes no new sub-event, so the builder stalls once the event FIFO is full and the readout queues fill behind it. An ARP request that arrives while the enable is 0 is answered once you set it (see :doc:`gbe`).
+
+Trace registers
+---------------
+
+The endpoint passes every read or write of 0x0100 to 0x010E to the trace unit's register port and answers with its reply, so the reply DAT carries the trace register's value (for a write, the data written), and the trace unit's refusals become reply status bits 0 and 2. The endpoint holds the next packet of the request until that reply is in, so the replies keep the order of the accesses. A read of TRACE_READ_DATA waits for the SDRAM, which takes a few hundred nanoseconds during capture and up to 100 us after an SDRAM reset, while the controller initializes the part. A DAT with an unknown command to a trace address is answered by the endpoint itself with status bit 1 and never reaches the trace unit. 0x010F and the rest of the block up to 0x01FF are unknown addresses.
+
+``sc_endpoint`` has a parameter ``TRACE_REGISTERS``. ``hub_core`` sets it to 1. With the default 0, used by unit benches that have no trace unit, 0x0100 to 0x0107 read as zero and ignore writes, and the trace port is never used.
 
 Soft resets
 -----------

@@ -107,3 +107,28 @@ trace-ooc:
 	 echo "trace-ooc: $$luts LUTs of 4500, $$rams block RAMs of 12"; \
 	 [ $$luts -le 4500 ] && [ $$rams -le 12 ] || { echo "trace-ooc: over budget"; exit 1; }
 	@echo "trace-ooc: passed"
+
+# Trace registers reached through the slow-control endpoint, and the same
+# bench on an endpoint whose trace status bits are swapped, which must fail.
+TRACE_REGISTER_TB := tests/unit/trace/trace_register_tb.v tests/unit/trace/trace_tb.v tests/unit/trace/sdram_model.v
+
+.PHONY: trace-register-test
+CI_TARGETS += trace-register-test
+
+trace-register-test:
+	@mkdir -p $(TRACE_BUILD)/register
+	@echo "trace-register-test: compile"
+	@$(IVERILOG) -g2012 -s trace_register_tb -o $(TRACE_BUILD)/register/bench $(TRACE_REGISTER_TB) \
+	    rtl/core/sc_endpoint.v $(TRACE_SOURCES)
+	@timeout 300 tests/unit/run_bench.sh trace-register-test $(TRACE_BUILD)/register/bench.log \
+	    $(VVP) -n $(TRACE_BUILD)/register/bench
+	@echo "trace-register-test: planted fault, trace status bits swapped"
+	@sed 's/if (trace_reply_status\[0\])/if (trace_reply_status[1])/; t; s/if (trace_reply_status\[1\])/if (trace_reply_status[0])/' \
+	    rtl/core/sc_endpoint.v > $(TRACE_BUILD)/register/sc_endpoint_planted.v
+	@! cmp -s rtl/core/sc_endpoint.v $(TRACE_BUILD)/register/sc_endpoint_planted.v || { echo "trace-register-test: fault not planted"; exit 1; }
+	@$(IVERILOG) -g2012 -s trace_register_tb -o $(TRACE_BUILD)/register/planted $(TRACE_REGISTER_TB) \
+	    $(TRACE_BUILD)/register/sc_endpoint_planted.v $(TRACE_SOURCES)
+	@if timeout 300 $(VVP) -n $(TRACE_BUILD)/register/planted > $(TRACE_BUILD)/register/planted.log 2>&1; then :; fi
+	@grep -q 'passed, [1-9][0-9]* failed' $(TRACE_BUILD)/register/planted.log || { echo "trace-register-test: planted fault not caught"; exit 1; }
+	@echo "trace-register-test: planted fault caught by $$(grep -m1 '^FAIL' $(TRACE_BUILD)/register/planted.log)"
+	@echo "trace-register-test: passed"

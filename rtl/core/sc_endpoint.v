@@ -14,7 +14,8 @@ module sc_endpoint #(
     parameter [15:0] TRIGGER_TIMEOUT   = 16'd1000,
     parameter [15:0] READOUT_TIMEOUT   = 16'd1000,
     parameter [15:0] CONTROL_TIMEOUT   = 16'd100,
-    parameter        RESET_STRETCH     = 32
+    parameter        RESET_STRETCH     = 32,
+    parameter        TRACE_REGISTERS   = 0
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -59,6 +60,20 @@ module sc_endpoint #(
     output reg  [47:0] dest_mac,
     output reg  [31:0] dest_ip,
     output reg  [15:0] dest_udp_port,
+    output reg         ethernet_enable,
+
+    // Trace register port, one access outstanding
+    output reg         trace_request_valid,
+    output reg         trace_request_write,
+    output reg  [3:0]  trace_request_address,
+    output reg  [31:0] trace_request_data,
+    output wire        trace_reply_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        trace_request_ready,
+    input  wire        trace_reply_valid,
+    input  wire [31:0] trace_reply_data,
+    input  wire [1:0]  trace_reply_status,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Soft resets: lane_left, lane_right, core, gbe_tx, gbe_rx, sdram, host
     output wire [6:0]  soft_reset
@@ -103,8 +118,10 @@ module sc_endpoint #(
     localparam ADDR_DEST_MAC_LOW        = 16'h0045;
     localparam ADDR_DEST_IP             = 16'h0046;
     localparam ADDR_DEST_UDP_PORT       = 16'h0047;
+    localparam ADDR_ETHERNET_CONTROL    = 16'h0048;
     localparam ADDR_TRACE_FIRST         = 16'h0100;
-    localparam ADDR_TRACE_LAST          = 16'h0107;
+    localparam ADDR_TRACE_LAST          = 16'h010E;
+    localparam ADDR_RESERVED_LAST       = 16'h0107;
 
     // Reply status bits
     localparam STATUS_UNKNOWN_REGISTER = 0;
@@ -199,7 +216,11 @@ module sc_endpoint #(
     reg  [15:0] sum_low;
     wire        sum_busy = sum_first || sum_second;
 
-    assign request_ready = (!reply_valid || reply_ready) && !(request_type == TYPE_TRM && sum_busy);
+    // Hold every request while a trace access is out, so its reply keeps its place.
+    reg         trace_wait;
+
+    assign request_ready = (!reply_valid || reply_ready) && !trace_wait &&
+                           !(request_type == TYPE_TRM && sum_busy);
 
     reg         addressed;
     reg  [15:0] reply_source;
@@ -212,6 +233,8 @@ module sc_endpoint #(
     wire header_addressed = (target != 16'h0000) &&
                             (target == hub_address || target == 16'hFFFF ||
                              target == {8'hFF, hub_group});
+
+    wire trace_address = register >= ADDR_TRACE_FIRST && register <= ADDR_TRACE_LAST;
 
     // Read multiplexer
     reg [31:0] read_data;
@@ -253,9 +276,11 @@ module sc_endpoint #(
             ADDR_DEST_MAC_LOW:      begin read_data = dest_mac[31:0]; writable = 1'b1; end
             ADDR_DEST_IP:           begin read_data = dest_ip; writable = 1'b1; end
             ADDR_DEST_UDP_PORT:     begin read_data = {16'h0000, dest_udp_port}; writable = 1'b1; end
+            ADDR_ETHERNET_CONTROL:  begin read_data = {31'd0, ethernet_enable}; writable = 1'b1; end
             default: begin
-                // Answer the reserved trace-capture block with zero
-                known    = (register >= ADDR_TRACE_FIRST && register <= ADDR_TRACE_LAST);
+                // Without a trace unit the reserved block reads as zero.
+                known    = (TRACE_REGISTERS != 0) ? trace_address :
+                           (register >= ADDR_TRACE_FIRST && register <= ADDR_RESERVED_LAST);
                 writable = known;
             end
         endcase
@@ -267,6 +292,12 @@ module sc_endpoint #(
     wire write       = access && is_write && known && writable;
     wire [31:0] echo = is_write ? write_data : read_data;
 
+    // trace accesses leave through the trace register port
+    wire forward = access && (TRACE_REGISTERS != 0) && trace_address && (is_read || is_write);
+    wire trace_answer = trace_wait && trace_reply_valid && !reply_valid;
+
+    assign trace_reply_ready = trace_wait && !reply_valid;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_first  <= 1'b0;
@@ -274,7 +305,7 @@ module sc_endpoint #(
             sum_high   <= 16'h0000;
             sum_low    <= 16'h0000;
         end else begin
-            sum_first  <= access;
+            sum_first  <= (access && !forward) || trace_answer;
             sum_second <= sum_first;
             if (sum_first) begin
                 sum_high <= reply_data[63:48] + reply_data[47:32];
@@ -305,6 +336,7 @@ module sc_endpoint #(
             dest_mac                <= DEST_MAC;
             dest_ip                 <= DEST_IP;
             dest_udp_port           <= DEST_UDP_PORT;
+            ethernet_enable         <= 1'b0;
             counter_clear           <= 1'b0;
             reset_request           <= 6'b000000;
             core_reset_armed        <= 1'b0;
@@ -317,6 +349,11 @@ module sc_endpoint #(
             received                <= 16'h0000;
             checksum                <= 16'h0000;
             status                  <= 16'h0000;
+            trace_wait              <= 1'b0;
+            trace_request_valid     <= 1'b0;
+            trace_request_write     <= 1'b0;
+            trace_request_address   <= 4'd0;
+            trace_request_data      <= 32'd0;
         end else begin
             counter_clear <= 1'b0;
             reset_request <= 6'b000000;
@@ -345,6 +382,7 @@ module sc_endpoint #(
                     ADDR_DEST_MAC_LOW:    dest_mac[31:0]    <= write_data;
                     ADDR_DEST_IP:         dest_ip           <= write_data;
                     ADDR_DEST_UDP_PORT:   dest_udp_port     <= write_data[15:0];
+                    ADDR_ETHERNET_CONTROL: ethernet_enable  <= write_data[0];
                     default: ;
                 endcase
             end
@@ -367,15 +405,23 @@ module sc_endpoint #(
 
                     TYPE_DAT: begin
                         if (addressed) begin
-                            received    <= received + 1'b1;
-                            reply_valid <= 1'b1;
-                            reply_data  <= {TYPE_DAT, reply_source, register, echo};
-                            if (!known)
-                                status[STATUS_UNKNOWN_REGISTER] <= 1'b1;
-                            if (!is_read && !is_write)
-                                status[STATUS_UNKNOWN_COMMAND] <= 1'b1;
-                            if (is_write && known && !writable)
-                                status[STATUS_READ_ONLY] <= 1'b1;
+                            received <= received + 1'b1;
+                            if (forward) begin
+                                trace_wait            <= 1'b1;
+                                trace_request_valid   <= 1'b1;
+                                trace_request_write   <= is_write;
+                                trace_request_address <= register[3:0];
+                                trace_request_data    <= write_data;
+                            end else begin
+                                reply_valid <= 1'b1;
+                                reply_data  <= {TYPE_DAT, reply_source, register, echo};
+                                if (!known)
+                                    status[STATUS_UNKNOWN_REGISTER] <= 1'b1;
+                                if (!is_read && !is_write)
+                                    status[STATUS_UNKNOWN_COMMAND] <= 1'b1;
+                                if (is_write && known && !writable)
+                                    status[STATUS_READ_ONLY] <= 1'b1;
+                            end
                         end
                     end
 
@@ -389,6 +435,21 @@ module sc_endpoint #(
 
                     default: ;
                 endcase
+            end
+
+            // trace request and reply
+            if (trace_request_valid && trace_request_ready)
+                trace_request_valid <= 1'b0;
+
+            if (trace_answer) begin
+                trace_wait  <= 1'b0;
+                reply_valid <= 1'b1;
+                reply_data  <= {TYPE_DAT, reply_source, ADDR_TRACE_FIRST[15:4], trace_request_address,
+                                trace_request_write ? trace_request_data : trace_reply_data};
+                if (trace_reply_status[0])
+                    status[STATUS_UNKNOWN_REGISTER] <= 1'b1;
+                if (trace_reply_status[1])
+                    status[STATUS_READ_ONLY] <= 1'b1;
             end
 
             if (sum_second)
