@@ -100,11 +100,13 @@ module far_end #(
   // stimulus controls
   integer    drop_mode = 0;       // 0 none, 1 noise, 2 low
   reg [63:0] silent_until = 0;
+  reg        hung = 1'b0;
   // planted errors per slot kind: pkt0, pkt1, pkt2, IDL, RTR, RSM, STU
   integer    corrupt_in [0:6];
   integer    corrupt_out [0:6];
   reg        stimulus_done = 1'b0;
   reg        trigger_seen [0:65535];
+  reg        reply_seen [0:65535];
   reg        request_seen [0:2*65536-1];
 
   integer c0;
@@ -118,8 +120,10 @@ module far_end #(
       corrupt_in[c0] = 0;
       corrupt_out[c0] = 0;
     end
-    for (c0 = 0; c0 < 65536; c0 = c0 + 1)
+    for (c0 = 0; c0 < 65536; c0 = c0 + 1) begin
       trigger_seen[c0] = 1'b0;
+      reply_seen[c0] = 1'b0;
+    end
     for (c0 = 0; c0 < 2 * 65536; c0 = c0 + 1)
       request_seen[c0] = 1'b0;
     clear_sequence_state();
@@ -253,6 +257,8 @@ module far_end #(
   reg        slot_corrupt = 1'b0;
   reg        slot_trigger = 1'b0;
   reg [15:0] slot_trigger_number = 0;
+  reg        slot_reply = 1'b0;
+  reg [15:0] slot_reply_number = 0;
   reg        tx_disparity = 1'b0;
   reg  [9:0] tx_code = 0;
   integer    tx_code_bits = 0;
@@ -281,10 +287,11 @@ module far_end #(
     reg [79:0] bits;
     c = -1;
     slot_trigger = 1'b0;
+    slot_reply = 1'b0;
     slot_comma = 1'b0;
 
-    // choose packet or ordered set
-    if (link_up && !rsm_pending) begin
+    // choose packet or ordered set, none while hung
+    if (link_up && !rsm_pending && !hung) begin
       c = pick_channel();
       if (c >= 0 && !(run_length < 8 && !rtr_due) && !(c == 0 && run_length < 9))
         c = -1;
@@ -296,6 +303,10 @@ module far_end #(
       if (c == 0 && packet[67:64] == HDR) begin
         slot_trigger = 1'b1;
         slot_trigger_number = packet[15:0];
+      end
+      if (c == 0 && packet[67:64] == TRM) begin
+        slot_reply = 1'b1;
+        slot_reply_number = packet[47:32];
       end
       if (send_seq[c] == sent_high[c]) begin
         sent_high[c] = sent_high[c] + 1;
@@ -314,6 +325,9 @@ module far_end #(
       if (!link_up) begin
         build_ordered_set(STU, {own_session, held_session, 6'd0, agree, held_valid, 8'd0});
         kind = 6;
+      end else if (hung) begin
+        build_ordered_set(IDL, expected_word());
+        kind = 3;
       end else if (rsm_pending) begin
         build_ordered_set(RSM, {send_seq[0], send_seq[1], send_seq[2], 8'd0});
         rsm_pending = 1'b0;
@@ -357,6 +371,12 @@ module far_end #(
           trigger_seen[slot_trigger_number] = 1'b1;
           observe_time(pin_time, 1'b0);
           $display("trig_first %0d", slot_trigger_number);
+        end
+        if (slot_reply && PORT != 0 && drop_mode == 0 && $time >= silent_until
+            && !reply_seen[slot_reply_number]) begin
+          reply_seen[slot_reply_number] = 1'b1;
+          observe_time(pin_time, 1'b0);
+          $display("reply_first %0d", slot_reply_number);
         end
         check_link_timers();
       end
@@ -519,6 +539,7 @@ module far_end #(
   // ------------------------------------------------------------------
 
   task automatic slot_error_found;
+    if (hung) return;
     if (trace) $display("TRACE %0t %0d slot error index %0d link %0d", $time, PORT, rx_index, link_up);
     slot_errors = slot_errors + 1;
     error_since_set = 1'b1;
@@ -634,6 +655,7 @@ module far_end #(
         return;
       end
     last_comma_time = $time;
+    if (hung) return;
     data = {rx_byte[2], rx_byte[3], rx_byte[4], rx_byte[5]};
     case (rx_byte[1])
       STU: receive_startup(data[31:24], data[23:16], data[15:8]);
@@ -750,6 +772,7 @@ module far_end #(
     integer c;
     reg [7:0] seq;
     reg [7:0] ahead;
+    if (hung) return;
     for (i = 0; i < 10; i = i + 1)
       bits[79 - 8*i -: 8] = rx_byte[i];
     if (crc8(bits) != rx_byte[10]) begin
@@ -863,6 +886,13 @@ module far_end #(
   task automatic check_link_timers;
     integer c;
     reg pending;
+    if (hung) begin
+      if (aligned && $time - last_comma_time > LOCK_LOSS_NS * 1000) begin
+        aligned = 1'b0;
+        rx_synced = 1'b0;
+      end
+      return;
+    end
     release_acks();
 
     // lock loss
@@ -1011,9 +1041,17 @@ module far_end #(
                 corrupt_in[count] = corrupt_in[count] + 1;
             end
             "drop": drop_mode = (word1 == "low") ? 2 : 1;
-            "resume": drop_mode = 0;
+            "hang": begin
+              hung = 1'b1;
+              $display("LINK %0t %0d hung", $time, PORT);
+            end
+            "resume": begin
+              drop_mode = 0;
+              hung = 1'b0;
+            end
             "restart": begin
               drop_mode = 0;
+              hung = 1'b0;
               power_cycle(RESTART_SILENCE_NS);
             end
             default: begin

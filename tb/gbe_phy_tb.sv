@@ -86,7 +86,12 @@ module gbe_phy_tb;
   ODDRX1F clock_out (.SCLK(tx_clk_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc));
   IDDRX1F control_in (.D(rx_ctl), .SCLK(rxc), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
 
-  rgmii_phy phy (.txc(txc), .txd(txd), .tx_ctl(tx_ctl), .tx_reset(1'b0), .rxc(rxc), .rxd(rxd), .rx_ctl(rx_ctl));
+  // Give the PHY model its scenario start at time 0
+  if (1) begin : hub_tb
+    wire start = 1'b1;
+  end
+
+  rgmii_phy #(.ARP_AT_NS(6000)) phy (.txc(txc), .txd(txd), .tx_ctl(tx_ctl), .tx_reset(1'b0), .rxc(rxc), .rxd(rxd), .rx_ctl(rx_ctl));
 
   initial begin
     #5000000;

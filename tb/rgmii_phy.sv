@@ -8,7 +8,7 @@ module rgmii_phy #(
   parameter [31:0] HUB_IP = 32'hC0A8_0102,
   parameter [15:0] UDP_PORT = 16'd50000,
   parameter integer RXC_PHASE_PS = 3300,
-  parameter integer ARP_AT_NS = 6000
+  parameter integer ARP_AT_NS = 0
 ) (
   input  wire       txc,
   input  wire [3:0] txd,
@@ -291,6 +291,17 @@ module rgmii_phy #(
     end
   end
 
+  // Count stimulus times from the scenario's time 0, which the enclosing bench gives as
+  // hub_tb.start, as the far ends do.
+  reg [63:0] zero_ps = 0;
+  reg        started = 1'b0;
+
+  initial begin
+    wait (hub_tb.start);
+    zero_ps = $time;
+    started = 1'b1;
+  end
+
   // stimulus lines of the gbe port
   initial begin : stimulus
     integer file, time_ns, quanta;
@@ -307,11 +318,14 @@ module rgmii_phy #(
           time_ns = 0;
           if ($sscanf(line, "%d %s %s %s", time_ns, port_name, event_name, word1) == 0) continue;
           if (port_name != "gbe") continue;
+          wait (started);
           at = time_ns;
-          at = at * 1000;
+          at = at * 1000 + zero_ps;
           if (at > $time) #(at - $time);
           if (event_name == "pause" && $sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, quanta) == 4)
             send_pause(quanta);
+          else if (event_name == "arp")
+            send_arp_request();
           else
             frame_error({"bad stimulus line: ", line});
         end

@@ -5,9 +5,10 @@ import re
 
 from .constants import TYPE_CODES, TRIGGER
 from . import subevent as se
+from . import host, trace
 
 LINE_RX = re.compile(r"^(\d+) (\d+) rx ([0-3]) (HDR|DAT|TRM) ([0-9a-fA-F]{16})$")
-LINE_TRIG = re.compile(r"^(\d+) (\d+) (trig_first|trig_last) (\d+)$")
+LINE_TRIG = re.compile(r"^(\d+) (\d+) (trig_first|trig_last|reply_first) (\d+)$")
 LINE_UDP = re.compile(r"^(\d+) gbe (udp|frame) ([0-9a-fA-F]*)$")
 LINE_LINK = re.compile(r"^(\d+) (\d+) link (up|down)$")
 
@@ -17,10 +18,12 @@ class Observation:
         self.rx = {}
         self.trig_first = {}
         self.trig_last = {}
+        self.reply_first = {}
         self.udp = []
         self.frames = []
         self.links = []
         self.bad_lines = []
+        self.host = []
 
     # Sort each line into its table, keeping the ones that match nothing
     def parse(self, lines):
@@ -40,13 +43,18 @@ class Observation:
             match = LINE_TRIG.match(line)
             if match:
                 time, port, kind, number = match.groups()
-                table = self.trig_first if kind == "trig_first" else self.trig_last
+                table = {"trig_first": self.trig_first, "trig_last": self.trig_last,
+                         "reply_first": self.reply_first}[kind]
                 table.setdefault((int(port), int(number)), int(time))
                 continue
             match = LINE_UDP.match(line)
             if match and len(match.group(3)) % 2 == 0:
                 time, kind, data = match.groups()
                 (self.udp if kind == "udp" else self.frames).append((int(time), data.lower()))
+                continue
+            match = host.LINE_HOST.match(line)
+            if match:
+                self.host.append((int(match.group(1)), "%s %s" % (match.group(2), match.group(3).lower())))
                 continue
             match = LINE_LINK.match(line)
             if match:
@@ -181,10 +189,13 @@ class Checker:
         self.check_parse()
         self.check_streams()
         self.check_triggers()
+        self.check_replies()
         self.check_udp()
+        self.check_rate()
         self.check_structure()
         self.check_frames()
         self.check_links()
+        self.check_host()
         total = self.passed + self.failed
         self.out("%d passed, %d failed" % (self.passed, self.failed))
         return self.failed == 0 and total > 0
@@ -237,6 +248,35 @@ class Checker:
                 latency = end - start
                 self.result(name, 0 <= latency <= limit, "latency %d ns over %d ns" % (latency, limit))
 
+    # The merged busy-release leaves the uplink within the bound of the reply's last packet at the port
+    def check_replies(self):
+        for entry in self.expected.get("replies", []):
+            port, number, bound = entry["port"], entry["number"], entry["bound_ns"]
+            name = "reply %d port %d" % (number, port)
+            start = self.observation.reply_first.get((port, number))
+            merged = [time for time, text in self.observation.rx.get("0/0", [])
+                      if text.startswith("HDR") and int(text.split()[1], 16) & 0xFFFF == number]
+            if start is None or not merged:
+                self.result(name, False, "no reply_first on port %d or no merged HDR on the uplink" % port)
+                continue
+            latency = merged[0] - start
+            self.result(name, 0 <= latency <= bound, "latency %d ns over %d ns" % (latency, bound))
+
+    # UDP payload after the first datagram, over the time from the first datagram to the last
+    def check_rate(self):
+        want = self.expected.get("rate")
+        if want is None:
+            return
+        datagrams = self.observation.udp
+        span = datagrams[-1][0] - datagrams[0][0] if len(datagrams) > 1 else 0
+        payload = sum(len(data) // 2 for _, data in datagrams[1:])
+        rate = payload * 1000.0 / span if span else 0.0
+        name = "rate %.2f MB/s over %d us in %d datagrams" % (rate, span // 1000, len(datagrams))
+        if span < want["span_ns"]:
+            self.result(name, False, "span shorter than %d us" % (want["span_ns"] // 1000))
+            return
+        self.result(name, rate >= want["bound_mb_s"], "under %.0f MB/s" % want["bound_mb_s"])
+
     def check_udp(self):
         observed = [data for _, data in self.observation.udp]
         self.compare("udp", self.expected["udp"], observed)
@@ -281,6 +321,10 @@ class Checker:
             if index < len(payloads) and fields["payload"].hex() != payloads[index]:
                 problems.append("payload differs from udp line %d" % index)
             self.result("frame %d" % index, not problems, ", ".join(problems))
+
+    def check_host(self):
+        host.check(self, self.expected.get("host", []), self.observation.host)
+        trace.check(self, self.expected.get("trace"), self.observation.host)
 
     def check_links(self):
         links = self.observation.links

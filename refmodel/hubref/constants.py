@@ -19,6 +19,10 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
+# A front end that keeps its lane but stops acknowledging is dropped within the hang bound
+HANG_DETECT_MIN_NS = 4500
+HANG_BOUND_NS = 10_000
+
 # Least delay of a front-end reply after its request
 REPLY_MARGIN_NS = 1500
 
@@ -29,6 +33,9 @@ SLOW_TIMEOUT_NS = 100_000
 
 # Check bounds
 LATENCY_BOUND_NS = 1200
+REPLY_LATENCY_BOUND_NS = 1200
+RATE_BOUND_MB_S = 100.0
+RATE_SPAN_NS = 2_000_000
 EXEMPT_LATENCY_BOUND_NS = 20_000
 DROP_BOUND_NS = 10_000
 
@@ -41,7 +48,11 @@ STARTUP_EXCHANGE_NS = 10_000
 REJOIN_BOUND_NS = PHY_SEARCH_NS + STARTUP_EXCHANGE_NS
 START_LIMIT_NS = REJOIN_BOUND_NS
 
-# Gigabit port
+# Gigabit port and its enable register, written at the start of every case and after a core reset
+ETHERNET_CONTROL = 0x0048
+ETHERNET_ENABLE_NS = 2000
+ETHERNET_ENABLE_NUMBER = 0xFFF0
+ARP_REQUEST_NS = 6000
 GBE_NS_PER_BYTE = 8
 GBE_FRAME_OVERHEAD = 8 + 14 + 20 + 8 + 4 + 12
 GBE_FIFO_WORDS = 4096
@@ -49,6 +60,10 @@ PAUSE_QUANTUM_NS = 512
 DATAGRAM_WORDS = 183
 FRAGMENT_VERSION = 1
 SUBEVENT_VERSION = 1
+
+# Accept the reply of a build whose register space still lacks ETHERNET_CONTROL: the
+# write is then answered with the unknown-register status and datagrams flow from reset.
+ETHERNET_CONTROL_OPTIONAL = True
 
 # Packet types and channels
 DAT, HDR, TRM, EOB, ACK = 0, 1, 2, 3, 4

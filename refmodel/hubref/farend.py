@@ -21,6 +21,8 @@ class Link:
         self.detect = None
         self.pending_up = None
         self.session_started = False
+        self.hung = False
+        self.hang_detect_ns = k.HANG_DETECT_MIN_NS
         self.far_end = None
         self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
         self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
@@ -93,8 +95,26 @@ class Link:
         if not self.lane_ok and self.port in self.hub.up:
             self.go_down(False)
 
+    # A hung front end keeps its lane locked but takes nothing and acknowledges nothing. The hub keeps
+    # what it sent for a replay and drops the port once it sees no progress.
+    def hang(self):
+        self.hung = True
+        self.lane_ok = False
+        self.listening = False
+        self.far_tx.disable()
+        self.hub_tx.disable()
+        self.sim.cancel(self.pending_up)
+        self.pending_up = None
+        self.sim.cancel(self.detect)
+        self.detect = self.sim.at(self.sim.now + self.hang_detect_ns, self.detected)
+
     # Resume the lane, or rejoin when the hub saw it go down
     def resume(self):
+        if self.hung:
+            self.hung = False
+            self.listening = True
+            if self.port in self.hub.up:
+                self.hub_tx.enable(k.RETRANSMIT_NS)
         self.lane_ok = True
         if self.detect is not None:
             self.sim.cancel(self.detect)

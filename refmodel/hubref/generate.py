@@ -7,10 +7,11 @@ from . import constants as k
 from .constants import TYPE_NAMES, TRIGGER, HDR
 from . import packets as pk
 from .model import Run
+from . import host, trace
 
 CORNERS = (
     {"name": "nominal"},
-    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS},
+    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_detect_ns": k.HANG_BOUND_NS - 1000},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
     {"name": "slow_rejoin", "rejoin_ns": k.REJOIN_BOUND_NS},
@@ -51,7 +52,7 @@ def stimulus(scenario, sends):
             text = "corrupt %s %s" % (event["slot"], event["direction"])
         elif kind == "drop":
             text = "drop %s" % event["mode"]
-        elif kind in ("resume", "restart"):
+        elif kind in ("resume", "restart", "hang", "arp"):
             text = kind
         elif kind == "pause":
             text = "pause %d" % event["quanta"]
@@ -59,6 +60,7 @@ def stimulus(scenario, sends):
             text = "reset %s %d" % (event["domain"], event["length_ns"])
         if text is not None:
             timed.append((event["time"], len(sends) + order, "%d %s %s" % (event["time"], event["port"], text)))
+    timed += host.stimulus_lines(scenario, len(sends))
     timed.sort(key=lambda item: (item[0], item[1]))
     lines += settings_lines(scenario.settings)
     lines += [text for _, _, text in timed]
@@ -153,6 +155,33 @@ def udp_items(scenario, recorder, tail):
     return items
 
 
+def without_register(item, address):
+    # Give a reply that wrote ETHERNET_CONTROL the unknown-register status
+    if item == "*":
+        return item
+    if isinstance(item, dict):
+        return {"optional": without_register(item["optional"], address)}
+    words = [int(text.split()[1], 16) for text in item if text.startswith("DAT")]
+    if not any(word >> 48 == address and (word >> 32) & 0xFFFF == k.ETHERNET_CONTROL for word in words):
+        return item
+    last = int(item[-1].split()[1], 16) | (0x0001 << 16)
+    return item[:-1] + [packet_text(pk.TRM, last)]
+
+
+def register_variants(alternatives, address):
+    variants = [[without_register(item, address) for item in alternative] for alternative in alternatives]
+    return unique(alternatives + variants)
+
+
+def rate_expectation(recorder):
+    # UDP payload after the first datagram, over the time from the first datagram to the last
+    times = [time for time, _, _ in recorder.datagrams]
+    payload = sum(len(data) for _, data, _ in recorder.datagrams[1:])
+    span = times[-1] - times[0] if len(times) > 1 else 0
+    return {"bound_mb_s": k.RATE_BOUND_MB_S, "span_ns": k.RATE_SPAN_NS,
+            "model_mb_s": round(payload * 1000.0 / span, 2) if span else 0, "model_span_ns": span}
+
+
 def unique(alternatives):
     seen = []
     for alternative in alternatives:
@@ -161,8 +190,21 @@ def unique(alternatives):
     return seen
 
 
+def hang_windows(scenario):
+    # A hung port takes a trigger only after it rejoins, so no bound applies from its hang to its rejoin
+    windows = []
+    for index, event in enumerate(scenario.events):
+        if event["event"] == "hang":
+            back = [other["time"] for other in scenario.events[index + 1:]
+                    if other["port"] == event["port"] and other["event"] == "resume"]
+            end = back[0] + k.REJOIN_BOUND_NS if back else scenario.end_ns
+            windows.append((event["port"], event["time"], end))
+    return windows
+
+
 def trigger_table(scenario, runs, tail, rejoins=()):
     per_number = {}
+    hung = hang_windows(scenario)
     for run, recorder in runs:
         uplink = run.uplink_trigger_slots()
         corrupt_in = {number_value for _, number_value in run.links[0].far_tx.corrupted_triggers}
@@ -188,6 +230,10 @@ def trigger_table(scenario, runs, tail, rejoins=()):
                     entry.setdefault("rejoining", set()).add(rejoin["port"])
                     entry["exempt"].add(rejoin["port"])
 
+            for port, start, end in hung:
+                if start <= slot <= end:
+                    entry.setdefault("hung", set()).add(port)
+
             # Exempt a trigger that was itself corrupted, on the uplink or on one downstream lane. A corrupted
             # packet of another channel never exempts the trigger behind it.
             if number_value in corrupt_in:
@@ -206,6 +252,8 @@ def trigger_table(scenario, runs, tail, rejoins=()):
             required = set()
         optional |= required & entry.get("rejoining", set())
         required -= entry.get("rejoining", set())
+        required -= entry.get("hung", set())
+        optional -= entry.get("hung", set())
         table.append({"number": number_value, "ports": sorted(required), "optional_ports": sorted(optional),
                       "exempt_ports": sorted(entry["exempt"]),
                       "model_latency_ns": {str(port): value for port, value in sorted(entry["latency"].items())}})
@@ -235,6 +283,18 @@ def drops_and_rejoins(scenario, runs):
             drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.DROP_BOUND_NS})
         if back_time is not None:
             rejoins.append({"port": port, "time_ns": back_time})
+    for index, event in enumerate(events):
+        port = event["port"]
+        if event["event"] != "hang":
+            continue
+
+        # A hung front end keeps its lane, so the hub must drop it within the hang bound
+        back = [other for other in events[index + 1:] if other["port"] == port and other["event"] == "resume"]
+        back_time = back[0]["time"] if back else None
+        if back_time is None or back_time - event["time"] > k.HANG_BOUND_NS:
+            drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.HANG_BOUND_NS})
+        if back_time is not None:
+            rejoins.append({"port": port, "time_ns": back_time})
     for event in events:
         if event["event"] == "reset" and event["domain"] in ("core", "lane_left", "lane_right"):
             ports = {"core": range(k.PORTS), "lane_left": k.LEFT_PORTS, "lane_right": k.RIGHT_PORTS}[event["domain"]]
@@ -254,7 +314,7 @@ def last_activity(run, recorder):
 
 
 def first_traffic(scenario):
-    times = [event["time"] for event in scenario.events if event["event"] == "send"]
+    times = [event["time"] for event in scenario.events if event["event"] == "send" and not event.get("startup")]
     return min(times) if times else scenario.end_ns
 
 
@@ -300,6 +360,8 @@ def generate(scenario, outdir, log=print):
         if scenario.open_end:
             alternatives = [alternative + ["*"] for alternative in alternatives]
         streams[key] = unique(alternatives)
+    if k.ETHERNET_CONTROL_OPTIONAL and "0/2" in streams:
+        streams["0/2"] = register_variants(streams["0/2"], scenario.settings["address"])
 
     # Refuse a case whose traffic is still running near its end
     last = max(last_activity(run, recorder) for run, recorder in runs)
@@ -348,9 +410,16 @@ def generate(scenario, outdir, log=print):
         "drops": drops,
         "rejoins": rejoins,
         "dead": dead,
+        "replies": [dict(item, bound_ns=k.REPLY_LATENCY_BOUND_NS) for item in scenario.replies],
         "subevents": nominal.subevents,
         "notes": nominal.notes,
     }
+
+    if scenario.rate:
+        expected["rate"] = rate_expectation(nominal)
+
+    expected["host"] = host.expected(scenario, runs)
+    expected["trace"] = trace.expected(scenario, runs)
 
     # Write both files
     with open(os.path.join(outdir, "stim.txt"), "w") as handle:

@@ -620,6 +620,7 @@ class Hub:
         self.clear_core()
         self.registers.reset()
         self.gbe.clear()
+        self.gbe.enabled = False
         for channel in pk.CHANNELS:
             self.active[channel].clear()
             self.pending_add[channel].clear()
@@ -658,6 +659,7 @@ class GigabitPort:
         self.rx_reset = False
         self.room_changed = None
         self.wake = None
+        self.enabled = False
 
     def room(self, words):
         return self.fill + words <= k.GBE_FIFO_WORDS
@@ -667,8 +669,13 @@ class GigabitPort:
         self.fill += words
         self.kick()
 
+    # Start no frame until ETHERNET_CONTROL enables the port
+    def set_enable(self, value):
+        self.enabled = value
+        self.kick()
+
     def kick(self):
-        if self.busy or self.in_reset or not self.queue:
+        if self.busy or self.in_reset or not self.enabled or not self.queue:
             return
         if self.sim.now < self.paused_until:
             if self.wake is None:

@@ -5,6 +5,8 @@ from .constants import HDR, TRIGGER
 from . import packets as pk
 from .farend import FrontEnd, Link
 from .hub import Hub
+from .host import HostPort
+from .trace import TraceModel
 from .lane import Simulator
 
 
@@ -64,6 +66,7 @@ class Run:
         detect_ns = corner.get("detect_ns", k.DOWN_DETECT_MIN_NS)
         for port in range(k.PORTS):
             link = Link(self.sim, port, self.hub, self.recorder, detect_ns)
+            link.hang_detect_ns = corner.get("hang_detect_ns", k.HANG_DETECT_MIN_NS)
             link.connected = port in scenario.connected
             link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
             self.links[port] = link
@@ -74,6 +77,10 @@ class Run:
                 front_end = FrontEnd(self.sim, port, config, link, self.send)
                 link.far_end = front_end
                 self.front_ends[port] = front_end
+
+        self.host = HostPort(self)
+        self.trace = TraceModel(self)
+        self.hub.trace = self.trace
 
     def send(self, port, channel, packets):
         self.recorder.sends.append((self.sim.now, port, channel, packets))
@@ -93,12 +100,18 @@ class Run:
         elif kind == "power_off":
             if port in self.front_ends:
                 self.front_ends[port].power_off()
+        elif kind == "hang":
+            self.links[port].hang()
         elif kind == "resume":
             self.links[port].resume()
         elif kind == "restart":
             self.links[port].restart()
         elif kind == "pause":
             self.hub.gbe.pause(event["quanta"])
+        elif kind == "host":
+            self.host.request(event)
+        elif kind == "trace_readback":
+            self.host.readback(event)
         elif kind == "reset":
             self.reset(event["domain"], event["length_ns"])
 
@@ -120,6 +133,10 @@ class Run:
             self.hub.gbe.tx_reset(length)
         elif domain == "gbe_rx":
             self.hub.gbe.rx_reset_start(length)
+        elif domain == "host":
+            self.host.reset(length)
+        elif domain == "sdram":
+            self.trace.sdram_reset(length)
 
     def core_links_back(self):
         for link in self.links.values():
@@ -144,6 +161,14 @@ class Run:
         for time, channel, ptype, payload in self.links[0].far_tx.sent_log:
             if channel == TRIGGER and ptype == HDR:
                 slots.setdefault(payload & 0xFFFF, time)
+        return slots
+
+    def reply_slots(self, port):
+        # First slot of the TRM of each busy-release that a front end sends
+        slots = {}
+        for time, channel, ptype, payload in self.links[port].far_tx.sent_log:
+            if channel == TRIGGER and ptype == pk.TRM:
+                slots.setdefault((payload >> 32) & 0xFFFF, time)
         return slots
 
     def downstream_trigger_slots(self, port):

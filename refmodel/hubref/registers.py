@@ -43,10 +43,12 @@ class HubRegisters:
             0x0045: dest_mac & 0xFFFFFFFF,
             0x0046: ip_value(settings["dest_ip"]),
             0x0047: settings["dest_udp_port"],
+            0x0048: 0,
         }
         self.widths = {0x0001: 0xFFFF, 0x0002: 0xFF, 0x0003: 0x1FFF, 0x0010: 0xFFFF, 0x0011: 0xFFFF,
                        0x0012: 0xFFFF, 0x0040: 0xFFFF, 0x0041: 0xFFFFFFFF, 0x0042: 0xFFFFFFFF,
-                       0x0043: 0xFFFF, 0x0044: 0xFFFF, 0x0045: 0xFFFFFFFF, 0x0046: 0xFFFFFFFF, 0x0047: 0xFFFF}
+                       0x0043: 0xFFFF, 0x0044: 0xFFFF, 0x0045: 0xFFFFFFFF, 0x0046: 0xFFFFFFFF, 0x0047: 0xFFFF,
+                       0x0048: 0x1}
 
     @property
     def address(self):
@@ -68,6 +70,8 @@ class HubRegisters:
                 if register == 0x0003:
                     data |= 0x1
                 self.values[register] = data & self.widths[register]
+                if register == 0x0048:
+                    hub.gbe.set_enable(bool(data & 0x1))
                 return data, 0
             return self.values[register], 0
         if register == 0x0000:
@@ -83,8 +87,8 @@ class HubRegisters:
                 return data, STATUS_READ_ONLY
             channel = register - 0x0006
             return sum(1 << port for port in hub.active[channel]), 0
-        if 0x0100 <= register <= 0x0107:
-            return (data if command == WRITE else 0), 0
+        if 0x0100 <= register <= 0x010E:
+            return hub.trace.access(command, register, data)
         if register == 0x002F and command == WRITE:
             raise Unpredictable("the status counters are not modelled")
         if register == 0x0005 or 0x0020 <= register <= 0x0030:

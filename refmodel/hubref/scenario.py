@@ -48,7 +48,21 @@ class Scenario:
         # Hold the lanes of absent far ends low from the start
         absent = [{"time": 0, "port": port, "event": "drop", "mode": "low"}
                   for port in range(k.PORTS) if port not in self.connected]
-        self.events = absent + self.events
+        self.events = sorted(absent + self.startup_events() + self.events, key=lambda event: event["time"])
+        self.rate = bool(data.get("rate_check", False))
+        self.replies = [{"port": number(item["port"]), "number": number(item["number"])}
+                        for item in data.get("reply_latency", [])]
+
+    # Enable the Ethernet port over the uplink, then let the PHY model ask for the hub's MAC address
+    def startup_events(self):
+        events = [{"time": k.ARP_REQUEST_NS, "port": "gbe", "event": "arp", "startup": True}]
+        if 0 in self.connected:
+            write = pk.slow_access(0x02, k.ETHERNET_CONTROL, 1)
+            packets = pk.slow_request(self.uplink_address, self.settings["address"], k.ETHERNET_ENABLE_NUMBER,
+                                      [write])
+            events.insert(0, {"time": k.ETHERNET_ENABLE_NS, "port": 0, "event": "send", "channel": SLOW,
+                              "packets": packets, "startup": True})
+        return events
 
     def front_end_configs(self, given):
         default = given.get("default", {})
@@ -138,7 +152,7 @@ class Scenario:
             return [event("corrupt", slot=item["slot"], direction=item.get("direction", "in"))]
         if kind == "drop":
             return [event("drop", mode=item.get("mode", "noise"))]
-        if kind in ("resume", "restart"):
+        if kind in ("resume", "restart", "hang"):
             return [event(kind)]
         if kind == "power_cycle":
             off = number(item.get("off_ns", 5000))
@@ -150,6 +164,9 @@ class Scenario:
             if item["domain"] not in k.RESET_DOMAINS:
                 raise ValueError("unknown reset domain %s" % item["domain"])
             return [event("reset", domain=item["domain"], length_ns=number(item.get("length_ns", 200)))]
+        if kind in ("host", "trace_readback"):
+            from . import host
+            return host.expand(self, item, time)
         raise ValueError("unknown scenario event %s" % kind)
 
 

@@ -7,6 +7,7 @@ import pytest
 
 from hubref.generate import generate
 from hubref.model import Run
+from hubref.constants import HDR as HDR_TYPE
 from hubref.scenario import load
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "cases")
@@ -106,3 +107,28 @@ def test_corrupted_trigger_is_exempt(tmp_path):
     assert exempt_ports(expected, 1) == []
     assert exempt_ports(expected, 2) == list(range(1, 13))
     assert exempt_ports(expected, 3) == []
+
+
+def test_trigger_behind_a_corrupted_slow_control_request_keeps_the_bound(outcome):
+    expected = outcome("slow_control_error_then_trigger")
+    assert exempt_ports(expected, 2) == []
+    scenario = load(os.path.join(CASES, "slow_control_error_then_trigger.json"))
+    run = Run(scenario, auto=True, corner={"name": "nominal"})
+    run.execute(scenario.events)
+    assert [kind for _, kind in run.links[0].far_tx.corrupted] == ["pkt2"]
+    assert run.uplink_trigger_slots()[2] <= 15220 + 2 * 220
+
+
+def test_busy_release_behind_a_corrupted_readout_packet(outcome):
+    expected = outcome("readout_error_then_busy_release_right")
+    assert expected["replies"] == [{"port": 10, "number": 1, "bound_ns": 1200}]
+
+    # Check the busy-release leaves port 10 right behind the hit packet and is the merge's last reply
+    scenario = load(os.path.join(CASES, "readout_error_then_busy_release_right.json"))
+    run = Run(scenario, auto=True, corner={"name": "nominal"})
+    recorder = run.execute(scenario.events)
+    hit = run.links[10].far_tx.corrupted[0][0]
+    assert run.reply_slots(10)[1] <= hit + 3 * 220
+    assert max(run.reply_slots(port)[1] for port in range(1, 13)) == run.reply_slots(10)[1]
+    merged = [time for time, ptype, payload in recorder.rx_log[(0, 0)] if ptype == HDR_TYPE]
+    assert merged[0] - run.reply_slots(10)[1] <= 1200

@@ -58,14 +58,21 @@ def test_match_sequence_optional_and_wildcard():
 def test_stimulus_lines(generated):
     outdir, expected, lines = generated
     stim = (outdir / "stim.txt").read_text().splitlines()
-    grammar = re.compile(r"^\d+ (\d+ send [0-2] (HDR|DAT|TRM) [0-9a-f]{16}|\d+ (drop (noise|low)|resume|restart|"
-                         r"corrupt \S+ (in|out))|gbe pause \d+|hub (config \S+ \S+|reset \S+ \d+|end))$")
+    grammar = re.compile(r"^\d+ (\d+ send [0-2] (HDR|DAT|TRM) [0-9a-f]{16}|\d+ (drop (noise|low)|resume|restart|hang|"
+                         r"corrupt \S+ (in|out))|gbe (pause \d+|arp)|hub (config \S+ \S+|reset \S+ \d+|end))$")
     assert all(grammar.match(line) for line in stim)
     times = [int(line.split()[0]) for line in stim]
     assert times == sorted(times)
     assert stim[-1] == "%d hub end" % (REJOIN_BOUND_NS + 90000)
     assert "10000 0 send 0 HDR 0001ffff01000001" in stim
     assert "30000 3 drop noise" in stim
+
+    # Check the start-up write of ETHERNET_CONTROL and the ARP request come before the case's traffic
+    start = stim.index("2000 0 send 2 HDR 0001f0000001fff0")
+    assert stim[start:start + 4] == ["2000 0 send 2 HDR 0001f0000001fff0", "2000 0 send 2 DAT 0200004800000001",
+                                     "2000 0 send 2 TRM 0001fff000000249", "6000 gbe arp"]
+    assert all(line.startswith("0 ") for line in stim[:start])
+    assert expected["links_up_by_ns"] == 10000
 
 
 def test_model_observation_passes(generated):
@@ -243,3 +250,52 @@ def test_core_reset_allows_a_cut_subevent_only_at_the_reset(tmp_path):
     late = "%d gbe udp 0000000000008001f000000101010000" % (scenario.end_ns - 1000)
     good, output = check_lines(expected, sorted(lines + [late], key=lambda text: int(text.split()[0])))
     assert not good
+
+
+def test_enable_reply_may_carry_only_the_unknown_register_status(generated):
+    outdir, expected, lines = generated
+    reply = [index for index, line in enumerate(lines) if " 0 rx 2 TRM f000fff0" in line][0]
+    time = lines[reply].split()[0]
+    for status, good in (("0000", True), ("0001", True), ("0004", False)):
+        changed = list(lines)
+        changed[reply] = "%s 0 rx 2 TRM f000fff0%s0000" % (time, status)
+        result, output = check_lines(expected, changed)
+        assert result == good, (status, [text for text in output if text.startswith("FAIL")])
+
+
+def rate_lines(count, gap_ns, size):
+    payload = "00" * size
+    return ["%d gbe udp %s" % (10000 + index * gap_ns, payload) for index in range(count)]
+
+
+def test_rate_check():
+    expected = {"streams": {}, "udp": [["*"]], "triggers": [], "connected": [], "dead": [], "drops": [],
+                "rejoins": [], "links_up_by_ns": 0, "latency_bound_ns": 1200, "exempt_latency_bound_ns": 20000,
+                "rejoin_bound_ns": 70000, "end_ns": 3000000, "frame": {},
+                "rate": {"bound_mb_s": 100.0, "span_ns": 2000000}}
+
+    # 1472 bytes every 14.72 us is 100 MB/s, and one nanosecond more per datagram is under it
+    good, output = check_lines(expected, rate_lines(201, 14720, 1472))
+    assert good and "PASS rate 100.00 MB/s over 2944 us in 201 datagrams" in output
+    good, output = check_lines(expected, rate_lines(201, 14721, 1472))
+    assert not good and any(text.startswith("FAIL rate 99.99 MB/s") for text in output)
+
+    # Check a span under 2 ms fails however fast, and so does a run without datagrams
+    good, output = check_lines(expected, rate_lines(100, 12000, 1472))
+    assert not good and any(text.endswith("span shorter than 2000 us") for text in output)
+    good, output = check_lines(expected, [])
+    assert not good and any(text.startswith("FAIL rate 0.00 MB/s over 0 us in 0 datagrams") for text in output)
+
+
+def test_reply_latency_check():
+    expected = {"streams": {"0/0": [[["HDR f000000100000007", "TRM f000000700000000"]]]}, "udp": [[]],
+                "triggers": [], "connected": [], "dead": [], "drops": [], "rejoins": [], "links_up_by_ns": 0,
+                "latency_bound_ns": 1200, "exempt_latency_bound_ns": 20000, "rejoin_bound_ns": 70000,
+                "end_ns": 50000, "frame": {}, "replies": [{"port": 10, "number": 7, "bound_ns": 1200}]}
+    for merged, good in ((21200, True), (21201, False)):
+        lines = ["20000 10 reply_first 7", "%d 0 rx 0 HDR f000000100000007" % merged,
+                 "%d 0 rx 0 TRM f000000700000000" % (merged + 220)]
+        result, output = check_lines(expected, lines)
+        assert result == good, output
+    result, output = check_lines(expected, ["21000 0 rx 0 HDR f000000100000007", "21220 0 rx 0 TRM f000000700000000"])
+    assert not result and "FAIL reply 7 port 10: no reply_first on port 10 or no merged HDR on the uplink" in output

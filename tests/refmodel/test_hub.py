@@ -27,6 +27,13 @@ def words_of(recorder):
     return by_sequence
 
 
+def slow_replies(recorder):
+    # Leave out the reply to the start-up write of ETHERNET_CONTROL
+    replies = received(recorder, 0, 2)
+    assert replies[:3] == [(HDR, 0xF00000010001FFF0), (DAT, 0xF000004800000001), (TRM, 0xF000FFF000000000)]
+    return replies[3:]
+
+
 def pattern(port, number, index):
     return (port << 56) | (number << 40) | (((index * 0x9E37) & 0xFFFF) << 16) | index
 
@@ -157,7 +164,7 @@ def test_slow_control_address_classes():
                    {"t": 30000, "do": "slow", "number": 3, "target": "0xFF22", "accesses": access},
                    {"t": 40000, "do": "slow", "number": 4, "target": "0x0202", "accesses": access},
                    {"t": 50000, "do": "slow", "number": 5, "target": "0x0000", "accesses": access}]})
-    assert received(recorder, 0, 2) == [
+    assert slow_replies(recorder) == [
         (HDR, 0xF000000100020001), (DAT, 0xF0000010000003E8), (DAT, 0xF000004000001234), (TRM, 0xF000000100000000),
         (HDR, 0xF000000100060002), (DAT, 0xF0000010000003E8), (DAT, 0xF000004000001234), (DAT, 0x0201001000000011), (DAT, 0x0201004000001234),
         (DAT, 0x0202001000000022), (DAT, 0x0202004000001234), (TRM, 0xF000000200000000),
@@ -186,7 +193,7 @@ def test_register_status_bits():
                               "events": [{"t": 10000, "do": "slow", "number": 6, "target": "0xF000",
                                           "accesses": [["read", "0x0099"], ["write", "0x0000", "0x5"],
                                                        ["read", "0x0000"]]}]})
-    assert received(recorder, 0, 2) == [
+    assert slow_replies(recorder) == [
         (HDR, 0xF000000100030006), (DAT, 0xF000009900000000), (DAT, 0xF000000000000005),
         (DAT, 0xF000000000010100), (TRM, 0xF000000600050000),
     ]
@@ -251,3 +258,38 @@ def test_first_block_leaves_one_ack_after_link_up():
                               "events": [{"t": 500, "port": 1, "do": "readout_data", "number": 1, "count": 2}]})
     first = [time for time, channel, _, _ in run.links[1].far_tx.sent_log if channel == 1]
     assert first and first[0] >= k.STARTUP_NS + k.ACK_NS
+
+
+def test_ethernet_port_waits_for_its_enable():
+    late_data = {"end_ns": 60000, "front_ends": {"1": {"auto": False}},
+                 "events": [{"t": 10000, "port": 1, "do": "readout_data", "number": 3, "count": 4}]}
+    run, recorder = simulate(dict(late_data, connected=[0, 1]))
+    assert len(recorder.datagrams) == 1 and run.hub.registers.values[0x0048] == 1
+    run, recorder = simulate(dict(late_data, connected=[1]))
+    assert recorder.datagrams == [] and len(run.hub.gbe.queue) == 1
+
+
+def test_core_reset_clears_the_enable():
+    events = [{"t": 10000, "do": "cycle", "number": 1, "readout_after_ns": 1000},
+              {"t": 30000, "port": "hub", "do": "reset", "domain": "core", "length_ns": 400},
+              {"t": "rejoin+40000", "do": "cycle", "number": 2, "readout_after_ns": 1000}]
+    write = {"t": "rejoin+30000", "do": "slow", "number": 5, "target": "0xF000", "accesses": [["write", "0x0048", "1"]]}
+    for extra, sent in (([], 1), ([write], 2)):
+        run, recorder = simulate({"end_ns": "rejoin+90000", "connected": [0, 1, 2], "events": events + extra})
+        assert len(recorder.datagrams) == sent
+
+
+def test_hung_port_is_dropped_and_rejoins():
+    run, recorder = simulate({"end_ns": "rejoin+120000", "connected": [0, 1, 9],
+                              "front_ends": {"default": {"data_packets": 254, "readout_ns": 2000}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1},
+                                         {"t": 20000, "port": 9, "do": "hang"},
+                                         {"t": 22000, "do": "trigger", "number": 2},
+                                         {"t": 45000, "port": 9, "do": "resume"}]})
+    changes = [(time, state) for time, port, state in recorder.links if port == 9]
+    assert changes[1][1] == "down" and 20000 < changes[1][0] <= 20000 + k.HANG_BOUND_NS
+    assert changes[2][1] == "up" and changes[2][0] >= 45000
+    assert [(entry["number"], entry["late"], entry["missing"]) for entry in recorder.subevents] == [
+        (1, False, 1 << 9), (1, True, 0)]
+    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]] == [2]
+    assert recorder.rx_log[(9, 0)][0][0] > changes[2][0]
