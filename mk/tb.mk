@@ -4,7 +4,8 @@ TB_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-WIDTH -Wn
 	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PROCASSINIT -Wno-ZERODLY -Wno-MULTITOP -Itb
 TB_LOOPBACK_SOURCES := tb/loopback_tb.sv tb/far_end.sv tb/far_end_code.sv
 
-.PHONY: tb-loopback tb-loopback-planted tb-loopback-icarus tb-gbe-phy tb-short tb-full tb-four-state
+.PHONY: tb-loopback tb-loopback-planted tb-loopback-icarus tb-gbe-phy tb-short tb-full tb-four-state \
+	tb-models-planted
 
 $(TB_BUILD)/loopback/loopback_tb: $(TB_LOOPBACK_SOURCES)
 	@echo "tb: building the loopback bench"
@@ -38,6 +39,9 @@ $(TB_BUILD)/gbe/gbe_phy_tb: $(TB_GBE_SOURCES)
 tb-gbe-phy: $(TB_BUILD)/gbe/gbe_phy_tb
 	python3 tb/gbe_phy.py $(TB_BUILD)/gbe/gbe_phy_tb $(TB_BUILD)/gbe/stim.txt
 
+tb-models-planted:
+	python3 tb/models_planted.py $(TB_BUILD)/models
+
 tb-short:
 	python3 tb/run_case.py --build $(TB_BUILD)/hub --jobs 4 --length short --known-misses tests/cases/known_misses.txt
 
@@ -47,5 +51,5 @@ tb-full:
 tb-four-state:
 	python3 tb/run_case.py --build $(TB_BUILD)/icarus-hub --simulator icarus --case twelve_ports_short
 
-CI_TARGETS += tb-loopback tb-loopback-planted tb-gbe-phy tb-short
+CI_TARGETS += tb-loopback tb-loopback-planted tb-gbe-phy tb-models-planted tb-short
 RELEASE_TARGETS += tb-full tb-loopback-icarus tb-four-state
