@@ -25,27 +25,56 @@ def crossing_groups(report):
     return groups
 
 
+def clock_name(key):
+    return key.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def constrained_clocks(log, lpf_path):
+    """Clock nets that the constraint file or nextpnr's derivation gives a frequency."""
+    names = set(re.findall(r"Derived frequency constraint of [\d.]+ MHz for net (\S+)", log))
+    with open(lpf_path) as handle:
+        for kind, name in re.findall(r'^\s*FREQUENCY\s+(PORT|NET)\s+"([^"]+)"', handle.read(), re.MULTILINE):
+            names.add(name)
+    return names
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_timing.py report.json pnr.log")
-    report_path, log_path = sys.argv[1], sys.argv[2]
+    arguments = sys.argv[1:]
+    lpf_path = None
+    if len(arguments) == 4 and arguments[2] == "--lpf":
+        lpf_path = arguments[3]
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        sys.exit("usage: check_timing.py report.json pnr.log [--lpf constraints.lpf]")
+    report_path, log_path = arguments
     try:
         with open(report_path) as handle:
             report = json.load(handle)
         with open(log_path) as handle:
             log = handle.read()
+        constrained = constrained_clocks(log, lpf_path) if lpf_path else None
     except (OSError, ValueError) as error:
         sys.exit(f"check_timing: FAIL cannot read the reports: {error}")
 
+    failures = []
     fmax = report.get("fmax")
     if not fmax:
         sys.exit("check_timing: FAIL no clock figures in the report")
-    if "Max frequency for clock" not in log:
-        sys.exit("check_timing: FAIL the log holds no timing summary")
+
+    # Judge the report that nextpnr writes after routing. It holds the
+    # critical paths and, only when there are any, the hold violations.
+    final = log.rsplit("Info: Routing complete.", 1)
+    if len(final) == 2:
+        final = final[1]
+    else:
+        final = log
+        failures.append("the log holds no report after routing (no 'Routing complete.')")
+    for section in ("Max frequency for clock", "Critical path report for clock"):
+        if section not in final:
+            failures.append(f"the routed report has no '{section}' section, so setup and hold are not known")
 
     # setup, per clock
-    failures = []
-    print(f"{'clock':60s} {'achieved':>10s} {'target':>8s}  result")
+    print(f"{'clock':40s} {'achieved':>12s} {'target':>10s}  result")
     for clock, figures in sorted(fmax.items()):
         achieved = figures.get("achieved")
         constraint = figures.get("constraint")
@@ -53,25 +82,39 @@ def main():
             failures.append(f"{clock}: figure missing")
             continue
         result = "meets" if achieved >= constraint else "FAILS"
-        print(f"{clock:60s} {achieved:8.2f} MHz {constraint:6.2f} MHz  {result}")
+        print(f"{clock_name(clock):40s} {achieved:8.2f} MHz {constraint:6.2f} MHz  {result}")
         if achieved < constraint:
-            failures.append(f"{clock}: {achieved:.2f} MHz against {constraint:.2f} MHz")
+            failures.append(f"{clock_name(clock)}: {achieved:.2f} MHz against {constraint:.2f} MHz")
+        if constrained is not None and clock_name(clock) not in constrained:
+            failures.append(f"{clock_name(clock)} has no frequency in the constraints "
+                            f"or among nextpnr's derived clocks")
+
+    # Every clock that times a net of the design needs its own figure.
+    timed = set()
+    for net in report.get("detailed_net_timings", []):
+        events = [net.get("event", "")] + [endpoint.get("event", "") for endpoint in net.get("endpoints", [])]
+        timed.update(event.split(" ", 1)[1] for event in events if event.startswith(("posedge ", "negedge ")))
+    for start, end in re.findall(r"Critical path report for cross-domain path '([^']*)' -> '([^']*)'", final):
+        timed.update(event.split(" ", 1)[1] for event in (start, end) if event.startswith(("posedge ", "negedge ")))
+    if "detailed_net_timings" not in report:
+        print("check_timing: the report has no net timings, clocks taken from the log's cross-domain paths only")
+    for clock in sorted(timed - set(fmax)):
+        failures.append(f"clock {clock_name(clock)} times nets of the design but has no figure")
+    print(f"clocks timing the design: {', '.join(sorted(clock_name(clock) for clock in timed)) or 'none found'}")
 
     # A clock that drives logic but has no constraint is not timed at all.
     for line in log.splitlines():
         if re.search(r"no clock constraint|unconstrained clock|not constrained", line, re.IGNORECASE):
             failures.append(f"unconstrained: {line.strip()}")
 
-    # hold, reported by nextpnr only when violated
-    hold = [line.strip() for line in log.splitlines() if "Hold/min time violation" in line]
-    print(f"hold: {len(hold)} violation lines in the log")
-    failures += [f"hold: {line}" for line in hold]
-
-    # crossings between clocks, listed for the record
-    crossings = [path for path in report.get("critical_paths", []) if path.get("from") != path.get("to")]
-    for path in crossings:
-        delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
-        print(f"crossing {path.get('from')} -> {path.get('to')}: {delay:.2f} ns")
+    # Hold, which nextpnr prints only when a same-clock path violates it.
+    counts = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", final)]
+    paths = [line.strip() for line in final.splitlines() if "Hold/min time violation for" in line]
+    violations = max(counts + [len(paths)])
+    print(f"hold: {violations} violations after routing"
+          + ("" if violations else " (nextpnr reports every same-clock path that violates hold)"))
+    if violations:
+        failures.append(f"hold: {violations} violations, first {paths[0] if paths else 'not listed'}")
 
     groups = crossing_groups(report)
     if groups:
@@ -83,7 +126,7 @@ def main():
         print(f"check_timing: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"check_timing: {len(fmax)} clocks meet their constraints")
+    print(f"check_timing: {len(fmax)} clocks meet their constraints, no hold violation")
 
 
 if __name__ == "__main__":

@@ -186,7 +186,7 @@ $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(FLOW_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
 	test -f $(FLOW_BUILD)/report.json || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }; \
 	python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800 || status=1; \
-	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log || status=1; \
+	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log --lpf $(LPF) || status=1; \
 	exit $$status
 	@touch $@
 
@@ -228,6 +228,46 @@ test-flow-checks:
 	@grep "FAIL cannot read" $(FLOW_BUILD)/planted/timing_missing.out
 	@echo "test-flow-checks: every planted fault caught"
 
+# See nextpnr report a hold violation and the timing check fail on it. The
+# shift register runs on a clock kept off the global network, whose routing
+# skew exceeds the data delay of some stages. The same design on a global
+# clock must pass, so an empty hold report is seen to mean no violation.
+HOLD_BUILD := $(FLOW_BUILD)/hold
+
+.PHONY: test-hold
+test-hold:
+	@mkdir -p $(HOLD_BUILD)
+	@echo "test-hold: synthesizing a 2048-stage shift register"
+	@$(YOSYS) -q -p "read_verilog tests/cases/flow/hold_shift.v; synth_ecp5 -top hold_shift -json $(HOLD_BUILD)/hold_shift.json"
+	@echo "test-hold: clock on fabric routing, nextpnr must report hold violations"
+	@! $(NEXTPNR) $(DEVICE_OPTIONS) --json $(HOLD_BUILD)/hold_shift.json --lpf tests/cases/flow/hold_shift.lpf --no-promote-globals \
+	    --seed 1 --report $(HOLD_BUILD)/fabric.json --detailed-timing-report --log $(HOLD_BUILD)/fabric.log --quiet > /dev/null 2>&1
+	@grep -m 1 "Hold/min time violations" $(HOLD_BUILD)/fabric.log
+	@! python3 flow/check_timing.py $(HOLD_BUILD)/fabric.json $(HOLD_BUILD)/fabric.log --lpf tests/cases/flow/hold_shift.lpf \
+	    > $(HOLD_BUILD)/fabric.out
+	@grep "FAIL hold" $(HOLD_BUILD)/fabric.out
+	@echo "test-hold: clock on the global network, no hold violation"
+	@$(NEXTPNR) $(DEVICE_OPTIONS) --json $(HOLD_BUILD)/hold_shift.json --lpf tests/cases/flow/hold_shift.lpf \
+	    --seed 1 --report $(HOLD_BUILD)/global.json --detailed-timing-report --log $(HOLD_BUILD)/global.log --quiet
+	@python3 flow/check_timing.py $(HOLD_BUILD)/global.json $(HOLD_BUILD)/global.log --lpf tests/cases/flow/hold_shift.lpf \
+	    > $(HOLD_BUILD)/global.out || { cat $(HOLD_BUILD)/global.out; exit 1; }
+	@grep "^hold: 0 violations" $(HOLD_BUILD)/global.out
+	@echo "test-hold: the same report with its clock figure removed"
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['fmax'] = {'other': d['fmax'].popitem()[1]}; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(HOLD_BUILD)/global.json $(HOLD_BUILD)/no_figure.json
+	@! python3 flow/check_timing.py $(HOLD_BUILD)/no_figure.json $(HOLD_BUILD)/global.log > $(HOLD_BUILD)/no_figure.out
+	@grep "FAIL clock clk times nets of the design but has no figure" $(HOLD_BUILD)/no_figure.out
+	@echo "test-hold: the same run judged against constraints without its clock"
+	@grep -v FREQUENCY tests/cases/flow/hold_shift.lpf > $(HOLD_BUILD)/no_frequency.lpf
+	@! python3 flow/check_timing.py $(HOLD_BUILD)/global.json $(HOLD_BUILD)/global.log --lpf $(HOLD_BUILD)/no_frequency.lpf \
+	    > $(HOLD_BUILD)/no_frequency.out
+	@grep "FAIL clk has no frequency in the constraints or among" $(HOLD_BUILD)/no_frequency.out
+	@echo "test-hold: the same log cut before routing ends"
+	@sed '/Routing complete/,$$d' $(HOLD_BUILD)/global.log > $(HOLD_BUILD)/unrouted.log
+	@! python3 flow/check_timing.py $(HOLD_BUILD)/global.json $(HOLD_BUILD)/unrouted.log > $(HOLD_BUILD)/unrouted.out
+	@grep "FAIL the log holds no report after routing" $(HOLD_BUILD)/unrouted.out
+	@echo "test-hold: passed"
+
 # Time one unit alone, for example make ooc-lane_phy OOC_FREQ=167.
 OOC_FREQ ?= 80
 OOC_BUILD := $(FLOW_BUILD)/ooc
@@ -243,5 +283,5 @@ ooc-%: $(ECP5_BLACKBOX)
 	    --log $(OOC_BUILD)/$*/pnr.log --quiet || { tail -30 $(OOC_BUILD)/$*/pnr.log; exit 1; }
 	@python3 flow/check_timing.py $(OOC_BUILD)/$*/report.json $(OOC_BUILD)/$*/pnr.log
 
-CI_TARGETS += test-flow-checks lint test-top synth pack
+CI_TARGETS += test-flow-checks test-hold lint test-top synth pack
 RELEASE_TARGETS += pnr
