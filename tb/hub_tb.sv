@@ -10,10 +10,6 @@ module hub_tb;
   reg reset_n = 1'b0;
   initial #500000 reset_n = 1'b1;
 
-  // FT232H clock, 60 MHz
-  reg ft_clkout = 1'b0;
-  always #8333 ft_clkout = ~ft_clkout;
-
   wire [12:0] lane_rx;
   wire [12:0] lane_tx;
   wire        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
@@ -25,6 +21,7 @@ module hub_tb;
   wire [31:0] sdram_dq;
   wire [3:0]  sdram_dqm;
   wire [7:0]  ft_data;
+  wire        ft_clkout, ft_rxf_n, ft_txe_n;
   wire        ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n;
 
   pullup (mdio);
@@ -55,8 +52,8 @@ module hub_tb;
     .sdram_dqm    (sdram_dqm),
     .ft_clkout    (ft_clkout),
     .ft_data      (ft_data),
-    .ft_rxf_n     (1'b1),
-    .ft_txe_n     (1'b1),
+    .ft_rxf_n     (ft_rxf_n),
+    .ft_txe_n     (ft_txe_n),
     .ft_rd_n      (ft_rd_n),
     .ft_wr_n      (ft_wr_n),
     .ft_oe_n      (ft_oe_n),
@@ -66,7 +63,7 @@ module hub_tb;
   // scenario start and domain resets
   reg         start = 1'b0;
   wire [12:0] far_link_up;
-  reg   [5:0] reset_held = 6'd0;
+  reg   [6:0] reset_held = 7'd0;
 
   // Each far end gets its own phase, drift span and session number.
   genvar port;
@@ -100,23 +97,52 @@ module hub_tb;
     .rx_ctl   (rgmii_rx_ctl)
   );
 
+  // The host purges the FT232H when it resets the host domain.
+  ft232h_model host (
+    .start      (start),
+    .purge      (reset_held[6]),
+    .host_reset (reset_held[6] || reset_n !== 1'b1),
+    .clkout     (ft_clkout),
+    .data       (ft_data),
+    .rxf_n      (ft_rxf_n),
+    .txe_n      (ft_txe_n),
+    .rd_n       (ft_rd_n),
+    .wr_n       (ft_wr_n),
+    .oe_n       (ft_oe_n),
+    .siwu_n     (ft_siwu_n)
+  );
+
+  sdram_model memory (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+
+  // The SDRAM and FT232H models check their own pins, so the idle checks get idle levels.
   pin_checks checks (
     .reset_n      (reset_n),
     .sdram_clk    (sdram_clk),
-    .sdram_cke    (sdram_cke),
-    .sdram_cs_n   (sdram_cs_n),
-    .sdram_ras_n  (sdram_ras_n),
-    .sdram_cas_n  (sdram_cas_n),
-    .sdram_we_n   (sdram_we_n),
-    .sdram_ba     (sdram_ba),
-    .sdram_a      (sdram_a),
-    .sdram_dqm    (sdram_dqm),
-    .sdram_dq     (sdram_dq),
-    .ft_rd_n      (ft_rd_n),
-    .ft_wr_n      (ft_wr_n),
-    .ft_oe_n      (ft_oe_n),
-    .ft_siwu_n    (ft_siwu_n),
-    .ft_data      (ft_data),
+    .sdram_cke    (1'b0),
+    .sdram_cs_n   (1'b1),
+    .sdram_ras_n  (1'b1),
+    .sdram_cas_n  (1'b1),
+    .sdram_we_n   (1'b1),
+    .sdram_ba     (2'b00),
+    .sdram_a      (13'd0),
+    .sdram_dqm    (4'b1111),
+    .sdram_dq     (32'hzzzzzzzz),
+    .ft_rd_n      (1'b1),
+    .ft_wr_n      (1'b1),
+    .ft_oe_n      (1'b1),
+    .ft_siwu_n    (1'b1),
+    .ft_data      (8'hzz),
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n),
@@ -218,7 +244,7 @@ module hub_tb;
   // ------------------------------------------------------------------
   // A domain reset forces the input of that domain's reset synchronizer low,
   // so the release goes through the same two flip-flops as a power-on reset.
-  reg [63:0] reset_until [0:5];
+  reg [63:0] reset_until [0:6];
 
   function automatic integer domain_index(input [8*16-1:0] domain);
     case (domain)
@@ -228,6 +254,7 @@ module hub_tb;
       "gbe_tx":     domain_index = 3;
       "gbe_rx":     domain_index = 4;
       "sdram":      domain_index = 5;
+      "host":       domain_index = 6;
       default:      domain_index = -1;
     endcase
   endfunction
@@ -239,7 +266,15 @@ module hub_tb;
       2: force dut.core_reset.rst_in_n = 1'b0;
       3: force dut.gbe_tx_reset.rst_in_n = 1'b0;
       4: force dut.gbe_rx_reset.rst_in_n = 1'b0;
-      default: force dut.sdram_reset.rst_in_n = 1'b0;
+      5: force dut.sdram_reset.rst_in_n = 1'b0;
+`ifdef HUB_HOST_RESET
+      default: force dut.host_reset.rst_in_n = 1'b0;
+`else
+      default: begin
+        errors = errors + 1;
+        $display("ERROR hub_tb: hub_top has no host reset synchronizer");
+      end
+`endif
     endcase
   endtask
 
@@ -250,7 +285,12 @@ module hub_tb;
       2: release dut.core_reset.rst_in_n;
       3: release dut.gbe_tx_reset.rst_in_n;
       4: release dut.gbe_rx_reset.rst_in_n;
-      default: release dut.sdram_reset.rst_in_n;
+      5: release dut.sdram_reset.rst_in_n;
+`ifdef HUB_HOST_RESET
+      default: release dut.host_reset.rst_in_n;
+`else
+      default: ;
+`endif
     endcase
   endtask
 
@@ -260,7 +300,7 @@ module hub_tb;
     forever begin
       #1000;
       if (reset_held != 0)
-        for (domain = 0; domain < 6; domain = domain + 1)
+        for (domain = 0; domain < 7; domain = domain + 1)
           if (reset_held[domain] && $time >= reset_until[domain]) begin
             release_reset(domain);
             reset_held[domain] = 1'b0;

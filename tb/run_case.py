@@ -28,7 +28,8 @@ CONFIG_DEFAULTS = {
     "slow_timeout": "100000",
 }
 
-TB_SOURCES = ["tb/hub_tb.sv", "tb/far_end.sv", "tb/rgmii_phy.sv", "tb/pin_checks.sv"]
+TB_SOURCES = ["tb/hub_tb.sv", "tb/far_end.sv", "tb/rgmii_phy.sv", "tb/pin_checks.sv", "tb/ft232h_model.sv",
+              "tb/sdram_model.sv"]
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                    "-Wno-MULTIDRIVEN", "-Wno-PINMISSING", "--top-module", "hub_tb", "-Itb"]
 
@@ -63,12 +64,19 @@ def design_sources(design):
 
 def build(work, jobs, simulator, design):
     sources = [os.path.join(ROOT, source) for source in TB_SOURCES] + design_sources(design)
+
+    # Apply host resets only to a top level that has the host domain's reset synchronizer
+    defines = []
+    with open(os.path.join(design, "rtl/fpga/hub_top.v")) as handle:
+        if re.search(r"lib_reset_sync\s+host_reset\b", handle.read()):
+            defines.append("-DHUB_HOST_RESET")
     if simulator == "icarus":
         binary = os.path.join(work, "hub_tb.vvp")
-        command = ["iverilog", "-g2012", "-I" + os.path.join(ROOT, "tb"), "-s", "hub_tb", "-o", binary] + sources
+        command = ["iverilog", "-g2012", "-I" + os.path.join(ROOT, "tb"), "-s", "hub_tb", "-o", binary] + defines \
+            + sources
     else:
         binary = os.path.join(work, "hub_tb")
-        command = ["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--Mdir", os.path.join(work, "obj"),
+        command = ["verilator"] + VERILATOR_FLAGS + defines + ["-j", str(jobs), "--Mdir", os.path.join(work, "obj"),
                    "-o", binary] + sources
     log("tb: building hub_tb for %s with %d design files from %s" % (simulator, len(sources) - len(TB_SOURCES),
                                                                      design))

@@ -233,8 +233,9 @@ module sdram_model #(
     value = dq;
     selected = cke === 1'b1 && cs_n === 1'b0 && code != NOP;
 
-    // judge pin timing once the clock runs
-    if (control_moved && cycle > 4)
+    // Judge pin timing once the clock runs. A reset of the hub's SDRAM domain clears the
+    // output registers at any moment, so an edge that finds CKE low is not judged.
+    if (control_moved && cycle > 4 && cke === 1'b1)
       judge("command", control_first, control_last);
     if (data_moved && (write_left > 0 || (selected && code == WRITE)))
       judge("write data", data_first, data_last);

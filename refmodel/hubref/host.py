@@ -75,6 +75,7 @@ class HostPort:
         self.read_byte_ns = READ_BYTE_NS[speed]
         self.latency_ns = REQUEST_LATENCY_NS[speed]
         self.log = []
+        self.readback_log = []
         self.owed = []
         self.sent = []
         self.reset_until = -1
@@ -174,7 +175,14 @@ class HostPort:
         self.reset_until = now + length
 
     def readback(self, event):
+        # The model's own readback, for its observation; the check matches it with a wildcard
+        from .trace import readback_replies
         self.readback_at = self.sim.now
+        start = max(self.sim.now, self.write_free)
+        for transfer in readback_replies(self.run.trace, self.hub.address, event["source"], event["number"],
+                                         event["per_request"]):
+            start += 10 * len(transfer) * (WRITE_BYTE_NS + self.read_byte_ns) + REPLY_GAP_NS
+            self.readback_log.append((start, transfer))
 
 
 def reply_texts(transfer, address):

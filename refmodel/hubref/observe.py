@@ -20,7 +20,7 @@ def observation_lines(run, recorder):
         lines.append((time, "%d gbe udp %s" % (time, data.hex())))
         frame = build_frame(run.scenario.settings, data, index)
         lines.append((time, "%d gbe frame %s" % (time, frame.hex())))
-    for time, transfer in run.host.log:
+    for time, transfer in run.host.log + run.host.readback_log:
         for ptype, payload in transfer:
             lines.append((time, "%d host rx %s %016x" % (time, TYPE_NAMES[ptype], payload)))
     for time, port, state in recorder.links:

@@ -3,6 +3,7 @@
 from . import constants as k
 from .constants import HDR, DAT, TRM, EOB, ACK, TRIGGER
 from .hub import Hub
+from . import packets as pk
 
 READ, WRITE = 0x01, 0x02
 STATUS_READ_ONLY = 0x4
@@ -53,6 +54,22 @@ class TraceModel:
         self.read_address = 0
         self.records = 0
         self.post = 0
+        self.trigger_index = 0
+        self.written = []
+        self.sequence = {}
+        self.sides = set()
+
+    # Keep the model's own record words, for its observation of a readback
+    def record(self, port, channel, ptype, payload, flags):
+        side = port in LEFT
+        if side not in self.sides:
+            flags |= 0x08
+            self.sides.add(side)
+        sequence = self.sequence.get((port, channel), 0)
+        self.sequence[(port, channel)] = (sequence + 1) & 0xFF
+        header = (ptype << 12) | (channel << 8) | sequence
+        self.written.append(((self.sim.now // 8) & 0xFFFFFFFF, (port << 24) | (flags << 16) | header,
+                             payload >> 32, payload & 0xFFFFFFFF))
 
     def chosen(self):
         ports = set()
@@ -70,13 +87,16 @@ class TraceModel:
         control = self.settings[CONTROL]
         if self.state == ARMED and port == 0 and channel == TRIGGER and ptype == HDR:
             if control & 0x2 or payload & 0xFFFF == control >> 16:
+                self.trigger_index = self.records
                 self.records += 1
+                self.record(0, channel, ptype, payload, 0x01)
                 self.flags |= TRIGGERED
                 self.state = POST_WINDOW if self.settings[POST] else DONE
                 return
         if port not in self.chosen():
             return
         self.records += 1
+        self.record(port, channel, ptype, payload, 0)
         if self.state == PRE_WINDOW and self.records >= self.settings[PRE]:
             self.state = ARMED
         elif self.state == POST_WINDOW:
@@ -91,7 +111,7 @@ class TraceModel:
 
     def status(self):
         now = self.sim.now
-        if abs(now - self.ready_at) < INIT_MARGIN_NS and now > INIT_DONE_NS:
+        if abs(now - self.ready_at) < INIT_MARGIN_NS:
             self.problems.append("TRACE_STATUS read at %d ns, too close to the end of the SDRAM start-up" % now)
         ready = INITIALIZED if now >= self.ready_at else 0
         return self.state | self.flags | ready
@@ -122,8 +142,10 @@ class TraceModel:
             return self.status(), 0
         if register == READ_DATA[3]:
             self.read_address = (self.read_address + 1) & 0x3FFFFF
-        if register == LOST:
-            return 0, 0
+        if register in (POINTER, WRITTEN):
+            return self.records, 0
+        if register == TRIGGER_INDEX:
+            return self.trigger_index, 0
         return 0, 0
 
     def command(self, data):
@@ -140,6 +162,18 @@ class TraceModel:
         elif data & 0x2 and self.state not in (STOPPED, DONE):
             self.state = STOPPED
             self.flags |= STOPPED_BY_COMMAND
+
+
+def readback_replies(trace, address, source, number, per_request):
+    # The replies that the host would receive when it reads back the model's own records
+    replies = []
+    for first in range(0, len(trace.written), per_request):
+        words = [pk.slow_reply_word(address, READ_ADDRESS, first)]
+        for record in trace.written[first:first + per_request]:
+            words += [pk.slow_reply_word(address, register, value) for register, value in zip(READ_DATA, record)]
+        replies.append(pk.reply_transfer(address, source, number, words, 0, 0))
+        number = (number + 1) & 0xFFFF
+    return replies
 
 
 def expected(scenario, runs):
@@ -221,10 +255,13 @@ def check(checker, want, packets):
         return
 
     # fields of every record
+    # The power-on reset restarts the time base, so the first record of each side
+    # carries the time-restart flag and every later one none.
     problems = []
     chosen = set(want["ports"])
     streams = {}
     order = []
+    sides_seen = set()
     for index in sorted(records):
         stamp, fields, high, low = records[index]
         port, flags, header = (fields >> 24) & 0xF, (fields >> 16) & 0xFF, fields & 0xFFFF
@@ -236,7 +273,10 @@ def check(checker, want, packets):
                 problems.append("trigger record %d is %08x %08x%08x" % (index, fields, high, low))
             order.append((index, port, stamp))
             continue
-        if fields >> 28 or flags or port not in chosen or ptype > ACK or channel > 2 \
+        side = port in LEFT
+        restart = 0x08 if side not in sides_seen else 0x00
+        sides_seen.add(side)
+        if fields >> 28 or flags != restart or port not in chosen or ptype > ACK or channel > 2 \
                 or (ptype in (EOB, ACK) and channel != 1):
             problems.append("record %d has fields %08x" % (index, fields))
             continue
