@@ -211,6 +211,12 @@ module link_layer #(
     wire [READOUT_DEPTH_LOG2:0] readout_level;
     wire [7:0] unused_set_data = set_data[7:0];
 
+    // Keep the trigger and slow-control receive queues in one block RAM, a
+    // region each, in place of two queues of distributed RAM.
+    wire [1:0]   plain_ready;
+    wire [1:0]   plain_valid;
+    wire [135:0] plain_data;
+
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : channel
@@ -263,26 +269,32 @@ module link_layer #(
                 assign core_rx_block_end = entry[68];
                 assign core_rx_block_bad = entry[69];
             end else begin : plain
-                wire [4:0] unused_receive_level;
-                wire [4:0] unused_receive_fill;
-                lib_fifo_dc #(
-                    .WIDTH      (68),
-                    .DEPTH_LOG2 (4),
-                    .RAM_STYLE  ("reg")
-                ) receive_queue (
-                    .wr_clk   (lane_clk),
-                    .wr_rst_n (queue_reset_n),
-                    .wr_valid (receive_valid[c]),
-                    .wr_ready (receive_ready[c]),
-                    .wr_data  (receive_data),
-                    .wr_level (unused_receive_level),
-                    .rd_clk   (core_clk),
-                    .rd_rst_n (core_rst_n),
-                    .rd_valid (core_rx_valid[c]),
-                    .rd_ready (core_rx_ready[c]),
-                    .rd_data  (core_rx_data[c*68 +: 68]),
-                    .rd_level (unused_receive_fill)
-                );
+                // Place the shared queue under channel 0, and show its
+                // channel 2 ready flag under the name the smoke testbench probes.
+                if (c == 0) begin : shared
+                    link_plain_queue #(
+                        .WIDTH      (68),
+                        .DEPTH_LOG2 (4)
+                    ) receive_queue (
+                        .wr_clk   (lane_clk),
+                        .wr_rst_n (queue_reset_n),
+                        .wr_valid ({receive_valid[2], receive_valid[0]}),
+                        .wr_ready (plain_ready),
+                        .wr_data  (receive_data),
+                        .rd_clk   (core_clk),
+                        .rd_rst_n (core_rst_n),
+                        .rd_valid (plain_valid),
+                        .rd_ready ({core_rx_ready[2], core_rx_ready[0]}),
+                        .rd_data  (plain_data)
+                    );
+                end else begin : receive_queue
+                    /* verilator lint_off UNUSEDSIGNAL */
+                    wire wr_ready = plain_ready[1];
+                    /* verilator lint_on UNUSEDSIGNAL */
+                end
+                assign receive_ready[c] = plain_ready[c / 2];
+                assign core_rx_valid[c] = plain_valid[c / 2];
+                assign core_rx_data[c*68 +: 68] = plain_data[(c / 2)*68 +: 68];
             end
         end
     endgenerate
