@@ -10,6 +10,8 @@ module hub_core (
     input  wire         gbe_tx_rst_n,
     input  wire         gbe_rx_clk,
     input  wire         gbe_rx_rst_n,
+    input  wire         sdram_clk,
+    input  wire         sdram_rst_n,
 
     // Lanes, port p in bits [4*p +: 4] and [p]
     input  wire [51:0]  lane_rx_bits,
@@ -37,6 +39,19 @@ module hub_core (
     input  wire         host_reply_ready,
     output wire [67:0]  host_reply_data,
 
+    // SDRAM pins, each from a register in the controller
+    output wire         sdram_cke,
+    output wire         sdram_cs_n,
+    output wire         sdram_ras_n,
+    output wire         sdram_cas_n,
+    output wire         sdram_we_n,
+    output wire [1:0]   sdram_ba,
+    output wire [12:0]  sdram_a,
+    output wire [3:0]   sdram_dqm,
+    output wire [31:0]  sdram_dq_out,
+    output wire         sdram_dq_enable,
+    input  wire [31:0]  sdram_dq_in,
+
     // Domain reset requests: lane left, lane right, core, GbE transmit,
     // GbE receive, SDRAM, host
     output wire [6:0]   soft_reset
@@ -57,6 +72,11 @@ module hub_core (
 
     wire [38:0]      crossbar_rx_ready;
     wire [11:0]      builder_ready;
+
+    // PHY receive streams for the trace taps, in each side's lane clock
+    wire [12:0]      phy_rx_valid;
+    wire [13*80-1:0] phy_rx_packet;
+    wire [12:0]      phy_rx_error;
 
     genvar port;
     generate
@@ -116,6 +136,10 @@ module hub_core (
                 .rx_locked    (rx_locked),
                 .rx_tap       (rx_tap)
             );
+
+            assign phy_rx_valid[port] = rx_pkt_valid;
+            assign phy_rx_packet[80*port +: 80] = rx_pkt;
+            assign phy_rx_error[port] = rx_error;
 
             // The uplink queue holds two blocks, a downstream queue four.
             link_layer #(
@@ -338,8 +362,21 @@ module hub_core (
     wire [47:0]  dest_mac;
     wire [31:0]  dest_ip;
     wire [15:0]  dest_udp_port;
+    wire         ethernet_enable;
 
-    sc_endpoint registers (
+    wire         trace_request_valid;
+    wire         trace_request_ready;
+    wire         trace_request_write;
+    wire [3:0]   trace_request_address;
+    wire [31:0]  trace_request_data;
+    wire         trace_reply_valid;
+    wire         trace_reply_ready;
+    wire [31:0]  trace_reply_data;
+    wire [1:0]   trace_reply_status;
+
+    sc_endpoint #(
+        .TRACE_REGISTERS (1)
+    ) registers (
         .clk                            (core_clk),
         .rst_n                          (core_rst_n),
         .hard_rst_n                     (core_hard_rst_n),
@@ -376,6 +413,16 @@ module hub_core (
         .dest_mac                       (dest_mac),
         .dest_ip                        (dest_ip),
         .dest_udp_port                  (dest_udp_port),
+        .ethernet_enable                (ethernet_enable),
+        .trace_request_valid            (trace_request_valid),
+        .trace_request_ready            (trace_request_ready),
+        .trace_request_write            (trace_request_write),
+        .trace_request_address          (trace_request_address),
+        .trace_request_data             (trace_request_data),
+        .trace_reply_valid              (trace_reply_valid),
+        .trace_reply_ready              (trace_reply_ready),
+        .trace_reply_data               (trace_reply_data),
+        .trace_reply_status             (trace_reply_status),
         .soft_reset                     (soft_reset)
     );
 
@@ -385,8 +432,6 @@ module hub_core (
     wire [31:0]  fcs_errors;
     wire [31:0]  arp_replies;
 
-    // The register space has no Ethernet enable yet, so the port is enabled
-    // whenever it is out of reset.
     gbe_port ethernet (
         .core_clk                (core_clk),
         .core_rst_n              (core_rst_n),
@@ -402,7 +447,7 @@ module hub_core (
         .config_destination_mac  (dest_mac),
         .config_destination_ip   (dest_ip),
         .config_destination_port (dest_udp_port),
-        .config_enable           (1'b1),
+        .config_enable           (ethernet_enable),
         .status_frames_sent      (frames_sent),
         .status_pause_frames     (pause_frames),
         .status_fcs_errors       (fcs_errors),
@@ -419,6 +464,116 @@ module hub_core (
         .rgmii_rxd_fall          (rgmii_rxd_fall),
         .rgmii_rx_ctl_rise       (rgmii_rx_ctl_rise),
         .rgmii_rx_ctl_fall       (rgmii_rx_ctl_fall)
+    );
+
+    // trace taps, one per side, and the ring writer
+    wire [31:0]  time_gray;
+    wire         time_running;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]  right_time_gray;
+    wire         right_time_running;
+    wire [9:0]   left_level;
+    wire [9:0]   right_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         settings_enable;
+    wire [14:0]  settings_selectors;
+    wire         settings_trigger_any;
+    wire [15:0]  settings_trigger_number;
+    wire         left_record_valid;
+    wire         left_record_ready;
+    wire [141:0] left_record_data;
+    wire         right_record_valid;
+    wire         right_record_ready;
+    wire [141:0] right_record_data;
+
+    trace_tap #(
+        .FIRST_PORT  (0),
+        .PORTS       (7),
+        .TIME_SOURCE (1)
+    ) trace_left (
+        .clk                     (lane_clk[0]),
+        .rst_n                   (lane_rst_n[0]),
+        .rx_pkt_valid            (phy_rx_valid[6:0]),
+        .rx_pkt                  (phy_rx_packet[7*80-1:0]),
+        .rx_error                (phy_rx_error[6:0]),
+        .time_gray               (time_gray),
+        .time_running            (time_running),
+        .time_gray_in            (32'd0),
+        .time_running_in         (1'b1),
+        .settings_enable         (settings_enable),
+        .settings_selectors      (settings_selectors),
+        .settings_trigger_any    (settings_trigger_any),
+        .settings_trigger_number (settings_trigger_number),
+        .sdram_clk               (sdram_clk),
+        .sdram_rst_n             (sdram_rst_n),
+        .record_valid            (left_record_valid),
+        .record_ready            (left_record_ready),
+        .record_data             (left_record_data),
+        .record_level            (left_level)
+    );
+
+    trace_tap #(
+        .FIRST_PORT  (7),
+        .PORTS       (6),
+        .TIME_SOURCE (0)
+    ) trace_right (
+        .clk                     (lane_clk[1]),
+        .rst_n                   (lane_rst_n[1]),
+        .rx_pkt_valid            (phy_rx_valid[12:7]),
+        .rx_pkt                  (phy_rx_packet[13*80-1:7*80]),
+        .rx_error                (phy_rx_error[12:7]),
+        .time_gray               (right_time_gray),
+        .time_running            (right_time_running),
+        .time_gray_in            (time_gray),
+        .time_running_in         (time_running),
+        .settings_enable         (settings_enable),
+        .settings_selectors      (settings_selectors),
+        .settings_trigger_any    (settings_trigger_any),
+        .settings_trigger_number (settings_trigger_number),
+        .sdram_clk               (sdram_clk),
+        .sdram_rst_n             (sdram_rst_n),
+        .record_valid            (right_record_valid),
+        .record_ready            (right_record_ready),
+        .record_data             (right_record_data),
+        .record_level            (right_level)
+    );
+
+    // The SDRAM controller sits inside the writer as trace.memory.
+    trace_capture trace (
+        .sdram_clk                (sdram_clk),
+        .sdram_rst_n              (sdram_rst_n),
+        .left_valid               (left_record_valid),
+        .left_ready               (left_record_ready),
+        .left_data                (left_record_data),
+        .right_valid              (right_record_valid),
+        .right_ready              (right_record_ready),
+        .right_data               (right_record_data),
+        .settings_enable          (settings_enable),
+        .settings_selectors       (settings_selectors),
+        .settings_trigger_any     (settings_trigger_any),
+        .settings_trigger_number  (settings_trigger_number),
+        .core_clk                 (core_clk),
+        .core_rst_n               (core_rst_n),
+        .register_request_valid   (trace_request_valid),
+        .register_request_ready   (trace_request_ready),
+        .register_request_write   (trace_request_write),
+        .register_request_address (trace_request_address),
+        .register_request_data    (trace_request_data),
+        .register_reply_valid     (trace_reply_valid),
+        .register_reply_ready     (trace_reply_ready),
+        .register_reply_data      (trace_reply_data),
+        .register_reply_status    (trace_reply_status),
+        .sdram_cke                (sdram_cke),
+        .sdram_cs_n               (sdram_cs_n),
+        .sdram_ras_n              (sdram_ras_n),
+        .sdram_cas_n              (sdram_cas_n),
+        .sdram_we_n               (sdram_we_n),
+        .sdram_ba                 (sdram_ba),
+        .sdram_a                  (sdram_a),
+        .sdram_dqm                (sdram_dqm),
+        .sdram_dq_out             (sdram_dq_out),
+        .sdram_dq_enable          (sdram_dq_enable),
+        .sdram_dq_in              (sdram_dq_in)
     );
 
 endmodule

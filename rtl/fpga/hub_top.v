@@ -207,6 +207,7 @@ module hub_top (
     );
 
     wire gbe_rx_clk = rgmii_rxc;
+    wire host_clk = ft_clkout;
 
     // Reset every domain from the pin, its PLL lock and its register request.
     wire [6:0] soft_reset;
@@ -216,6 +217,7 @@ module hub_top (
     wire       gbe_tx_rst_n;
     wire       gbe_rx_rst_n;
     wire       sdram_rst_n;
+    wire       host_rst_n;
 
     lib_reset_sync lane_left_reset (
         .clk       (lane_clk[0]),
@@ -257,6 +259,13 @@ module hub_top (
         .clk       (sdram_clk_internal),
         .rst_in_n  (reset_n & core_pll_locked & ~soft_reset[5]),
         .rst_out_n (sdram_rst_n)
+    );
+
+    // The host clock comes from the FT232H, so no PLL lock takes part.
+    lib_reset_sync host_reset (
+        .clk       (host_clk),
+        .rst_in_n  (reset_n & ~soft_reset[6]),
+        .rst_out_n (host_rst_n)
     );
 
     // lanes
@@ -375,6 +384,24 @@ module hub_top (
     );
 
     // core
+    wire         host_request_valid;
+    wire         host_request_ready;
+    wire [67:0]  host_request_data;
+    wire         host_reply_valid;
+    wire         host_reply_ready;
+    wire [67:0]  host_reply_data;
+    wire         sdram_cke_next;
+    wire         sdram_cs_n_next;
+    wire         sdram_ras_n_next;
+    wire         sdram_cas_n_next;
+    wire         sdram_we_n_next;
+    wire [1:0]   sdram_ba_next;
+    wire [12:0]  sdram_a_next;
+    wire [3:0]   sdram_dqm_next;
+    wire [31:0]  sdram_dq_next;
+    wire         sdram_dq_enable;
+    wire [31:0]  sdram_dq_sample;
+
     hub_core core (
         .lane_clk           (lane_clk),
         .lane_rst_n         (lane_rst_n),
@@ -385,6 +412,8 @@ module hub_top (
         .gbe_tx_rst_n       (gbe_tx_rst_n),
         .gbe_rx_clk         (gbe_rx_clk),
         .gbe_rx_rst_n       (gbe_rx_rst_n),
+        .sdram_clk          (sdram_clk_internal),
+        .sdram_rst_n        (sdram_rst_n),
         .lane_rx_bits       (lane_rx_bits),
         .lane_tx_bits       (lane_tx_bits),
         .lane_delay_step    (lane_delay_step),
@@ -399,32 +428,67 @@ module hub_top (
         .rgmii_rxd_fall     (rgmii_rxd_fall),
         .rgmii_rx_ctl_rise  (rgmii_rx_ctl_rise),
         .rgmii_rx_ctl_fall  (rgmii_rx_ctl_fall),
-        .host_request_valid (1'b0),
-        .host_request_ready (),
-        .host_request_data  (68'd0),
-        .host_reply_valid   (),
-        .host_reply_ready   (1'b1),
-        .host_reply_data    (),
+        .host_request_valid (host_request_valid),
+        .host_request_ready (host_request_ready),
+        .host_request_data  (host_request_data),
+        .host_reply_valid   (host_reply_valid),
+        .host_reply_ready   (host_reply_ready),
+        .host_reply_data    (host_reply_data),
+        .sdram_cke          (sdram_cke_next),
+        .sdram_cs_n         (sdram_cs_n_next),
+        .sdram_ras_n        (sdram_ras_n_next),
+        .sdram_cas_n        (sdram_cas_n_next),
+        .sdram_we_n         (sdram_we_n_next),
+        .sdram_ba           (sdram_ba_next),
+        .sdram_a            (sdram_a_next),
+        .sdram_dqm          (sdram_dqm_next),
+        .sdram_dq_out       (sdram_dq_next),
+        .sdram_dq_enable    (sdram_dq_enable),
+        .sdram_dq_in        (sdram_dq_sample),
         .soft_reset         (soft_reset)
     );
 
-    // Hold the SDRAM idle until its controller exists: clock running, CKE low,
-    // deselected with a NOP command, bytes masked and DQ released. Each level
-    // sits in an I/O register that configuration already sets or clears, so
-    // the pins never pass through another level.
-    localparam [23:0] SDRAM_IDLE = {1'b0, 1'b1, 3'b111, 2'b00, 13'd0, 4'b1111};
-    wire [23:0] sdram_idle_pins;
+    // SDRAM outputs, each in an I/O register with the controller's reset level
+    wire        sdram_pin_reset = ~sdram_rst_n;
+    wire [23:0] sdram_next_pins = {sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next,
+                                   sdram_we_n_next, sdram_ba_next, sdram_a_next, sdram_dqm_next};
+    wire [23:0] sdram_pins;
+    localparam [23:0] SDRAM_RESET_LEVEL = {1'b0, 1'b1, 3'b111, 2'b00, 13'd0, 4'b1111};
 
-    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = sdram_idle_pins;
-    assign sdram_dq = 32'bz;
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = sdram_pins;
 
     generate
-        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin : sdram_idle
-            if (SDRAM_IDLE[bit_index]) begin : high
-                OFS1P3BX level (.PD(1'b0), .D(1'b1), .SP(1'b1), .SCLK(sdram_clk_internal), .Q(sdram_idle_pins[bit_index]));
+        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin : sdram_output
+            if (SDRAM_RESET_LEVEL[bit_index]) begin : high
+                OFS1P3BX level (.PD(sdram_pin_reset), .D(sdram_next_pins[bit_index]), .SP(1'b1),
+                                .SCLK(sdram_clk_internal), .Q(sdram_pins[bit_index]));
             end else begin : low
-                OFS1P3DX level (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(sdram_clk_internal), .Q(sdram_idle_pins[bit_index]));
+                OFS1P3DX level (.CD(sdram_pin_reset), .D(sdram_next_pins[bit_index]), .SP(1'b1),
+                                .SCLK(sdram_clk_internal), .Q(sdram_pins[bit_index]));
             end
+        end
+    endgenerate
+
+    // SDRAM data, registered each way with a registered output enable. The
+    // input passes the zero-hold delay, as the interface budget assumes.
+    generate
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : sdram_data
+            wire driven;
+            wire released;
+            wire received;
+            wire delayed;
+
+            OFS1P3DX out (.CD(sdram_pin_reset), .D(sdram_dq_next[bit_index]), .SP(1'b1),
+                          .SCLK(sdram_clk_internal), .Q(driven));
+            OFS1P3BX enable (.PD(sdram_pin_reset), .D(~sdram_dq_enable), .SP(1'b1),
+                             .SCLK(sdram_clk_internal), .Q(released));
+
+            // Instantiate the buffer, so the tristate register drives its T pin.
+            BB buffer (.I(driven), .T(released), .O(received), .B(sdram_dq[bit_index]));
+
+            DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(received), .Z(delayed));
+            IFS1P3DX in (.CD(sdram_pin_reset), .D(delayed), .SP(1'b1), .SCLK(sdram_clk_internal),
+                         .Q(sdram_dq_sample[bit_index]));
         end
     endgenerate
 
@@ -436,17 +500,75 @@ module hub_top (
         .Q    (sdram_clk)
     );
 
-    // Hold the FT232H strobes high and its data released until the host bridge
-    // exists. Configuration sets these registers, so the strobes are high from
-    // the moment the outputs are enabled, before any clock runs.
-    wire [3:0] host_idle_pins;
+    // host bridge, with one I/O register each way
+    wire [7:0] ft_data_sample;
+    wire [7:0] ft_data_out;
+    wire       ft_data_out_enable;
+    wire       ft_rxf_sample_n;
+    wire       ft_txe_sample_n;
+    wire [3:0] ft_strobes;
 
-    assign {ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n} = host_idle_pins;
-    assign ft_data = 8'bz;
+    host_bridge #(
+        .PIN_STAGES (2)
+    ) host (
+        .host_clk           (host_clk),
+        .host_rst_n         (host_rst_n),
+        .ft_data_in         (ft_data_sample),
+        .ft_data_out        (ft_data_out),
+        .ft_data_out_enable (ft_data_out_enable),
+        .ft_rxf_n           (ft_rxf_sample_n),
+        .ft_txe_n           (ft_txe_sample_n),
+        .ft_rd_n            (ft_strobes[3]),
+        .ft_wr_n            (ft_strobes[2]),
+        .ft_oe_n            (ft_strobes[1]),
+        .ft_siwu_n          (ft_strobes[0]),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .host_request_valid (host_request_valid),
+        .host_request_ready (host_request_ready),
+        .host_request_data  (host_request_data),
+        .host_reply_valid   (host_reply_valid),
+        .host_reply_ready   (host_reply_ready),
+        .host_reply_data    (host_reply_data)
+    );
+
+    // Preset the strobes from the host reset, so they are high from
+    // configuration and throughout a reset even while CLKOUT is stopped.
+    wire       host_pin_reset = ~host_rst_n;
+    wire [3:0] ft_strobe_pins;
+
+    assign {ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n} = ft_strobe_pins;
 
     generate
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : host_idle
-            OFS1P3BX level (.PD(1'b0), .D(1'b1), .SP(1'b1), .SCLK(core_clk), .Q(host_idle_pins[bit_index]));
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : host_strobe
+            OFS1P3BX level (.PD(host_pin_reset), .D(ft_strobes[bit_index]), .SP(1'b1), .SCLK(host_clk),
+                            .Q(ft_strobe_pins[bit_index]));
+        end
+    endgenerate
+
+    // FT232H flags through the zero-hold delay, not ready in reset
+    wire ft_rxf_delayed;
+    wire ft_txe_delayed;
+
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) ft_rxf_delay (.A(ft_rxf_n), .Z(ft_rxf_delayed));
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) ft_txe_delay (.A(ft_txe_n), .Z(ft_txe_delayed));
+    IFS1P3BX ft_rxf_in (.PD(host_pin_reset), .D(ft_rxf_delayed), .SP(1'b1), .SCLK(host_clk), .Q(ft_rxf_sample_n));
+    IFS1P3BX ft_txe_in (.PD(host_pin_reset), .D(ft_txe_delayed), .SP(1'b1), .SCLK(host_clk), .Q(ft_txe_sample_n));
+
+    // FT232H data, registered each way with a registered output enable
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : host_data
+            wire driven;
+            wire released;
+            wire received;
+            wire delayed;
+
+            OFS1P3DX out (.CD(host_pin_reset), .D(ft_data_out[bit_index]), .SP(1'b1), .SCLK(host_clk), .Q(driven));
+            OFS1P3BX enable (.PD(host_pin_reset), .D(~ft_data_out_enable), .SP(1'b1), .SCLK(host_clk), .Q(released));
+            BB buffer (.I(driven), .T(released), .O(received), .B(ft_data[bit_index]));
+
+            DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(received), .Z(delayed));
+            IFS1P3DX in (.CD(host_pin_reset), .D(delayed), .SP(1'b1), .SCLK(host_clk), .Q(ft_data_sample[bit_index]));
         end
     endgenerate
 

@@ -1,0 +1,16 @@
+// BB bidirectional buffer model
+
+`timescale 1ps / 1ps
+
+module BB (
+    input  I,
+    input  T,
+    output O,
+    inout  B
+);
+
+    // drive the pad while T is low
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule
