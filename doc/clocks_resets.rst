@@ -20,12 +20,13 @@ Clocks
                                                                                   to 12
    core_clk            60 MHz    core PLL CLKOS, VCO 600 MHz divided by 10        crossbar, sub-event builder, slow control,
                                                                                   register space
-   sdram_clk           100 MHz   core PLL CLKOP, VCO divided by 6                 SDRAM controller, trace writer and settings
+   sdram_clk           100 MHz   core PLL CLKOP, VCO divided by 6                 SDRAM controller, trace writer and settings,
+                                                                                  SDRAM I/O registers
    sdram_clk_out       100 MHz   core PLL CLKOS2, shifted copy of sdram_clk       SDRAM clock pin only
    gbe_tx_clk          125 MHz   left lane PLL CLKOS                              MAC transmit, UDP framer
    gbe_tx_clk_90       125 MHz   left lane PLL CLKOS2, 90 degrees                 RGMII TXC pin only
    gbe_rx_clk          125 MHz   RGMII RXC pin                                    MAC receive, ARP
-   host_clk            60 MHz    FT232H CLKOUT pin                                host bridge
+   host_clk            60 MHz    FT232H CLKOUT pin (PCLKT1_0, ball D13)           host bridge, FT232H I/O registers
    ==================  ========  ===============================================  ============================================
 
 The device has four PLLs and the hub uses three. Each lane PLL feeds the edge clocks of its own side, and the left one also gives the Ethernet transmit clocks.
@@ -96,6 +97,8 @@ nextpnr treats all clocks of the hub as unrelated and reports the delay of each 
          frames, FCS errors)
    15    host requests and replies        host, core and      dual-clock FIFO each way
                                           back
+   15a   host reset, for the bridge's     host, core          two-flop synchronizer on a level
+         core port
    16    SDRAM status and lost-record     SDRAM, core         carried in the replies of crossing 10
          counts
    17    resets                           reset pin and       lib_reset_sync in every domain, asynchronous assert,
@@ -133,8 +136,25 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and released through a lib_reset_sync in that domain. A domain is reset in three ways:
 
 - The reset pin resets every domain.
-- A write to the domain reset register in the hub's register space (see :doc:`registers`) resets one domain alone for 16 cycles of its clock. The request for the core domain is held by a counter that only the reset pin clears, so a core reset always completes.
+- A write to SOFT_RESET in the hub's register space (see :doc:`registers`) resets one domain alone for 32 core cycles, through that domain's synchronizer. The request for the core domain is held by a counter that only the reset pin clears, so a core reset always completes.
 - A PLL that loses lock holds the domains that it clocks in reset until it locks again. The lane PLLs hold their side's lane domains (and the left one the Ethernet transmit domain), and the core PLL holds the core and SDRAM domains.
+
+.. table:: Reset synchronizers in hub_top
+
+   ================  ===========  ===========================================  ==============
+   Instance          Clock        Asynchronous input, all terms ANDed          soft_reset bit
+   ================  ===========  ===========================================  ==============
+   lane_left_reset   lane_clk[0]  reset_n, left lane PLL lock, gearing start   0
+   lane_right_reset  lane_clk[1]  reset_n, right lane PLL lock, gearing start  1
+   core_reset        core_clk     reset_n, core PLL lock                       2
+   core_hard_reset   core_clk     reset_n, core PLL lock                       none
+   gbe_tx_reset      gbe_tx_clk   reset_n, left lane PLL lock                  3
+   gbe_rx_reset      gbe_rx_clk   reset_n                                      4
+   sdram_reset       sdram_clk    reset_n, core PLL lock                       5
+   host_reset        host_clk     reset_n                                      6
+   ================  ===========  ===========================================  ==============
+
+The host clock comes from the FT232H and runs only while the FT232H is powered and configured. ``host_reset`` asserts its output at once without a clock, and the FT232H strobes and data enable are preset from it asynchronously, so the pins are idle in a host reset even while CLKOUT is stopped. The release then waits for two CLKOUT edges. The SDRAM I/O registers are cleared or preset asynchronously from ``sdram_rst_n`` in the same way, so the SDRAM pins take the controller's reset levels at once.
 
 A write that resets the core gets no reply, because the reply is lost with the core. A reset of the left lane domain also drops the uplink, so request it from the host.
 

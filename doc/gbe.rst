@@ -60,7 +60,7 @@ The event stream follows the unit port list. The configuration inputs come from 
 
 The status counters start at zero on ``core_rst_n`` and wrap at 2^32.
 
-With ``config_enable`` low the port starts no frame and takes no new sub-event, and the event stream stalls once the FIFO is full. A sub-event is taken only when ``config_enable`` is high at its first word, and one already started is finished. Datagrams already buffered wait until ``config_enable`` returns.
+With ``config_enable`` low the port starts no frame and takes no new sub-event, and the event stream stalls once the FIFO is full. A sub-event is taken only when ``config_enable`` is high at its first word, and one already started is finished. Datagrams already buffered wait until ``config_enable`` returns. In ``hub_core``, ``config_enable`` is bit 0 of ETHERNET_CONTROL (0x0048), which is 0 after a core reset (see :doc:`registers`), so the port sends nothing until the enable is written.
 
 Datagrams
 ---------
@@ -132,6 +132,8 @@ The port answers an ARP request (EtherType 0x0806, hardware type 1, protocol typ
    ======  =====  ==================================================
 
 A reply goes out before any buffered datagram at the next frame boundary. While a reply is being sent a new request is ignored, because the reply reads the requester's address byte by byte. The requester retries after its own time-out.
+
+ARP replies follow ``config_enable`` like datagrams, because the transmitter starts no frame of either kind while it is low. A request that arrives while it is low is kept, a later one replaces it, and the reply to the last one goes out when ``config_enable`` rises.
 
 PAUSE and back-pressure
 -----------------------

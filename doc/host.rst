@@ -180,19 +180,21 @@ A core reset clears both queues and the core port. The request in progress and i
 Connection in the top level
 ---------------------------
 
-``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` and connects these by name. It clocks the bridge from ``ft_clkout`` and makes ``host_rst_n`` with a ``lib_reset_sync`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``.
+``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` as ``host`` with ``PIN_STAGES`` 2 and connects these by name. It clocks the bridge from ``ft_clkout``, which enters on the PCLK ball D13, and makes ``host_rst_n`` with the ``lib_reset_sync`` instance ``host_reset`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``. A host request reaches the crossbar's host master port, so the host reaches the hub's registers, the trace registers behind them and every node's registers by network address, group and broadcast addresses included.
 
 .. table:: I/O cells in hub_top
 
    =================================  =====================================================================
    Pins                               Cell
    =================================  =====================================================================
-   ft_rd_n, ft_wr_n, ft_oe_n,         output register preset by ``host_rst_n``, so the strobe is high from
+   ft_rd_n, ft_wr_n, ft_oe_n,         OFS1P3BX preset by ``host_rst_n``, so the strobe is high from
    ft_siwu_n                          configuration and throughout a host reset
-   ft_data                            bidirectional buffer, output register on ``ft_data_out``, register
-                                      on ``ft_data_out_enable`` cleared by ``host_rst_n``, input register
-                                      with the zero-hold input delay
-   ft_rxf_n, ft_txe_n                 input register with the zero-hold input delay
+   ft_data                            bidirectional buffer with OFS1P3DX on ``ft_data_out``, OFS1P3BX on
+                                      the inverted ``ft_data_out_enable`` as the tristate register (preset,
+                                      so the bus is released in reset), and DELAYG in SCLK_ZEROHOLD mode
+                                      into IFS1P3DX. All three share ``host_rst_n`` as their reset.
+   ft_rxf_n, ft_txe_n                 DELAYG in SCLK_ZEROHOLD mode into IFS1P3BX, preset by ``host_rst_n``
+                                      so the bridge sees the FT232H not ready in reset
    =================================  =====================================================================
 
 With these registers ``PIN_STAGES`` is 2. The unit testbench runs with both 0 and 2.
@@ -235,7 +237,7 @@ Verification
                                                cycles after the reset ends, next request answered
    core reset in mid-request                   no reply to the lost request, the rest of it dropped outside
                                                a request, bus undisturbed, next request answered
-   20 random requests with every back-pressure  replies and requests
+   20 random requests with back-pressure       replies and requests
    whole run                                   no FT232H protocol violation, one SIWU# per reply TRM
    ==========================================  ==============================================================
 
@@ -246,7 +248,8 @@ The protocol checks in the model are: RD# low only with OE# low since the edge b
 Known limits
 ------------
 
-- The testbench applies a core reset only in mid-request, never in mid-reply, and nothing has run the bridge inside ``hub_core`` or ``hub_top``.
+- The testbench applies a core reset only in mid-request, never in mid-reply. The bridge is synthesized and packed inside ``hub_top``, but no simulation has run it there yet, because the pin-level testbench has no FT232H model at this point.
+- The ECP5 models in ``sim/ecp5`` pass DELAYG straight through, so the simulation shows no input delay.
 - A host that stops reading holds the crossbar's slow-control path once the reply queue is full, and uplink requests wait with it.
 - The timing budget rests on assumed figures. No routed report of the host pins exists yet.
 - Writes to the FT232H use a third of the bus rate, by design.

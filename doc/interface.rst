@@ -57,7 +57,9 @@ The hub sends its transmit data with the clock already delayed by 2 ns, and it e
    sdram_dqm          out  4       LVCMOS33     byte masks
    =================  ===  ======  ===========  ===============================================================
 
-The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 columns, used only by the trace unit (see :doc:`trace`). Its assumed timing is listed in :doc:`rates`.
+The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 columns, used only by the trace unit (see :doc:`trace`). Its assumed timing is listed in :doc:`sdram`.
+
+Every SDRAM output leaves from an I/O register on ``sdram_clk``, and ``sdram_clk`` at the pin is 5 ns later than that clock (three VCO steps of the core PLL). A command or data word therefore changes about half a period before the pin clock edge that takes it. The hub reads ``sdram_dq`` with an I/O register on the internal clock, and takes the first word of a read on the internal edge CAS latency plus one cycles after the edge that launched the READ. From configuration and throughout an SDRAM reset, CKE is low, the part is deselected with a NOP command, the masks are high and DQ is released. After the reset ends, the controller raises CKE and runs the power-up sequence of :doc:`sdram` (100 us of NOP, precharge all, two auto refreshes, mode register with burst length 4, sequential, CAS latency 2), refreshes every 7.6 us from then on, and drives DQ at all times except from a READ until its four words are in. Nothing but this sequence and refresh reaches the part until you start a capture or read a record back.
 
 .. table:: FT232H synchronous 245 FIFO
 
@@ -77,7 +79,7 @@ The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 
 Host port
 ---------
 
-The host reaches the slow-control channel through the FIFO. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, with channel 2 and sequence number 0 in every header, and pulses ft_siwu_n low for one clock cycle after the last byte of the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
+The host reaches the slow-control channel through the FIFO, so it can reach the hub's own registers and any node's registers by network address, group and broadcast addresses included, just as the uplink does. It writes a request as the packets of one slow-control transfer (HDR, one DAT per register access, TRM), each packet as 10 bytes with the header first and every field most significant byte first. The channel and sequence fields of the header are ignored. The hub answers with the packets of the merged reply in the same form, with channel 2 and sequence number 0 in every header, and pulses ft_siwu_n low for one clock cycle after the last byte of the reply's TRM so that the host gets it without waiting for the FT232H's buffer to fill. The host must wait for the reply before it sends its next request.
 
 The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no frame marker, so the bridge counts bytes from its reset on. When a packet is incomplete and no byte arrives for 65,536 cycles of ft_clkout (1.09 ms), its bytes are dropped, and the next byte starts a new packet. A host that has lost count of its bytes therefore pauses for longer than that and sends the request again.
 
@@ -97,19 +99,23 @@ The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no fra
                                                matches replies to requests by transfer number.
    ==========================================  ==================================================================
 
+The FT232H pins are registered in their I/O cells on ``ft_clkout``: the strobes and the data leave from output registers, the data output enable is registered too, and RXF#, TXE# and the data are taken by input registers behind the zero-hold input delay. The bus sequence with these two register stages (``PIN_STAGES`` 2) is given in :doc:`host`. The strobes are high and the data bus is released from configuration and throughout a host reset, even while ``ft_clkout`` is stopped. The bridge drives ``ft_data`` only while ``ft_oe_n`` is high, and it leaves at least two whole cycles between either side releasing the bus and the other side driving it.
+
 After a host reset the host purges the FT232H's buffers and sends its next request whole. A reply that the host does not read waits in the bridge's 512-packet queue. When the queue is full, the crossbar's slow-control path waits too, and uplink requests wait with it.
 
 Ethernet port
 -------------
 
-The hub sends each sub-event as one or more UDP datagrams in the format given in :doc:`formats`. It sends frames only while the Ethernet port is enabled in the register space, from the hub's own MAC address, IP address and UDP port to the destination MAC address, IP address and UDP port held in registers. Nothing is sent with the default settings.
+The hub sends each sub-event as one or more UDP datagrams in the format given in :doc:`formats`, from the hub's own MAC address, IP address and UDP port to the destination MAC address, IP address and UDP port held in registers. It sends frames, ARP replies included, only while bit 0 of ETHERNET_CONTROL (0x0048) is set. The bit is 0 after reset, so nothing is sent with the default settings. A test, or the host that sets the hub up, must write 0x00000001 to 0x0048 of the hub before it expects a datagram, and a core reset clears the bit again. While the bit is 0, sub-events are held in the hub, and readout stalls once its queues are full.
 
 .. table:: What the Ethernet port answers
 
    =========================================  ==================================================================
    Received frame                             Outcome
    =========================================  ==================================================================
-   ARP request for the hub's IP address       ARP reply, sent at the next frame boundary ahead of any datagram
+   ARP request for the hub's IP address       ARP reply, sent at the next frame boundary ahead of any datagram.
+                                              While the Ethernet enable is 0 no reply is sent, and the last
+                                              request received is answered once the enable is set.
    PAUSE frame                                no frame starts until the pause time has run out. A frame already
                                               on the wire is finished. A new PAUSE frame replaces the time left.
    frame with a bad FCS                       ignored and counted
@@ -147,6 +153,8 @@ The table below gives the outcome wherever two requests can meet on one address 
      - The port is removed from the merge. A reply that the merge took before the removal counts. A reply after the removal is discarded by the merge rule and counted.
    * - a late reply that carries an old number
      - The merge discards it and counts it, and never takes it as the answer to the open request.
+   * - a trace register access and an SDRAM reset
+     - An access in flight when the SDRAM domain is reset is answered with zero and status 0. The next access waits until both sides of the register path are out of reset, and a readback waits for the controller's power-up sequence.
    * - host readback of the SDRAM during capture
      - Capture has priority, and the readback is served between capture writes. A readback of a record that capture is overwriting returns either the whole old record or the whole new one, and which of the two is free.
    * - a write to the trace settings while a capture runs

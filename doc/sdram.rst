@@ -56,7 +56,23 @@ Ports
    sdram_dq_in      in   32     sdram_dq after the input register of its I/O cell
    ===============  ===  =====  ================================================================
 
-The top level must pass every output through one register in its I/O cell, clocked by ``sdram_clk`` and with the controller's reset values (CKE low, CS_n high, NOP, DQM high, DQ released), and register ``sdram_dq`` once in the input cell. The ``READ_LATENCY`` parameter (default CAS latency plus 3) counts from the controller's READ register to the cycle in which the first word reaches ``sdram_dq_in``, and it includes both I/O registers. A different I/O arrangement needs a different value.
+The top level must pass every output through one register in its I/O cell, clocked by ``sdram_clk`` and with the controller's reset values (CKE low, CS_n high, NOP, DQM high, DQ released), and register ``sdram_dq`` once in the input cell. ``hub_top`` does this as follows.
+
+.. table:: SDRAM I/O cells in hub_top
+
+   ==================================  =====================================================================
+   Pins                                Cell
+   ==================================  =====================================================================
+   sdram_cs_n, ras_n, cas_n, we_n,     OFS1P3BX preset by ``sdram_rst_n``
+   sdram_dqm
+   sdram_cke, sdram_ba, sdram_a        OFS1P3DX cleared by ``sdram_rst_n``
+   sdram_dq                            OFS1P3DX on ``sdram_dq_out``, OFS1P3BX on the inverted
+                                       ``sdram_dq_enable`` as the tristate register, DELAYG in SCLK_ZEROHOLD
+                                       mode into IFS1P3DX, all cleared or preset by ``sdram_rst_n``
+   sdram_clk                           ODDRX1F on ``sdram_clk_out`` with D0 high and D1 low
+   ==================================  =====================================================================
+
+The reset is asynchronous, so the pins take their reset levels at once in an SDRAM reset, and the release is synchronous to ``sdram_clk``. The ``READ_LATENCY`` parameter (default CAS latency plus 3) counts from the controller's READ register to the cycle in which the first word reaches ``sdram_dq_in``, and it includes both I/O registers. A different I/O arrangement needs a different value.
 
 Assumed timing
 --------------
@@ -95,7 +111,8 @@ The SDRAM clock pin is driven from ``sdram_clk_out``, a copy of ``sdram_clk`` th
    I/O register clock to pad, LVCMOS33 8 mA FAST       3.5 to 5.0 ns
    skew between clock and signal output paths          0.8 ns
    board trace, each way                               0.6 ns
-   FPGA input register setup and hold                  1.0 ns each
+   FPGA input register setup, with zero-hold delay     1.2 ns
+   FPGA input register hold, with zero-hold delay      0 ns
    SDRAM input setup (tIS) and hold (tIH)              1.5 ns, 0.8 ns
    SDRAM access time from clock (tAC), CAS latency 2   6.0 ns
    SDRAM access time from clock (tAC), CAS latency 3   5.4 ns
@@ -109,10 +126,10 @@ For the commands, addresses and write data, a signal launched at an edge of ``sd
 
 For the read data, the SDRAM clock pin lags ``sdram_clk`` by phi plus the clock's output delay (4.1 to 5.6 ns with the board trace). The input register takes word 0 at the edge CAS latency plus 1 cycles after the READ leaves its I/O register:
 
-- setup: 20 - tSU >= phi + 5.6 + tAC + 0.6, so phi <= 20 - 1.0 - 5.6 - 6.0 - 0.6 = 6.8 ns at CAS latency 2 (7.4 ns at 3),
-- hold: 10 + tH <= phi + 4.1 + tOH + 0.6, so phi >= 10 + 1.0 - 4.1 - 2.5 - 0.6 = 3.8 ns.
+- setup: 20 - tSU >= phi + 5.6 + tAC + 0.6, so phi <= 20 - 1.2 - 5.6 - 6.0 - 0.6 = 6.6 ns at CAS latency 2 (7.2 ns at 3),
+- hold: 10 + tH <= phi + 4.1 + tOH + 0.6, so phi >= 10 + 0 - 4.1 - 2.5 - 0.6 = 2.8 ns.
 
-Both directions hold for phi from 3.8 to 6.8 ns. Three VCO steps (5.0 ns, CLKOS2_CPHASE three above CLKOP_CPHASE) sit 1.2 ns inside the hold limit and 1.8 ns inside the setup limit, and this is the setting ``hub_top`` uses. Two steps (3.3 ns) fail the read hold and four (6.7 ns) leave 0.1 ns of read setup, so the setting must not move once the part and the board delays are known without redoing this budget with their real figures.
+Both directions hold for phi from 2.8 to 6.6 ns. Three VCO steps (5.0 ns, CLKOS2_CPHASE 8 against CLKOP_CPHASE 5) sit 2.2 ns inside the read hold limit and 1.6 ns inside the read setup limit, and this is the setting ``hub_top`` uses. Two steps (3.3 ns) leave 0.5 ns of read hold and four (6.7 ns) fail the read setup by 0.1 ns, so the setting must not move once the part and the board delays are known without redoing this budget with their real figures. The input figures assume the zero-hold input delay that ``hub_top`` places on every DQ input, with the same assumed values as the FT232H budget in :doc:`host`. Without that delay the 2.7 ns hold time of the input register would raise the lower limit to 5.5 ns, above the 5.0 ns in use.
 
 Efficiency
 ----------
@@ -165,11 +182,14 @@ Verification
    command timing errors in every model                    none
    ======================================================  ==================================
 
+``make trace-register-test`` runs ``tests/unit/trace/trace_register_tb.v``: ``sc_endpoint`` with ``TRACE_REGISTERS`` 1, ``trace_capture`` and the SDRAM model behind I/O registers. It sends slow-control requests that write and read the trace registers, poll TRACE_STATUS until the part is initialized, read two records placed in the model (under random reply back-pressure), write a read-only register, read 0x010F, address another node, and reset the SDRAM domain under a readback. It checks every reply DAT, its order, the TRM status and checksum, which accesses reached the trace unit, ETHERNET_CONTROL and the enable output, and the model's command timing. It then builds the bench again on an endpoint whose two trace status bits are swapped and fails unless the bench fails. The last run passed 18 checks and caught the swapped bits.
+
 The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). ``make trace-planted`` plants five faults in copies of the design (a write inside tRCD, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
 
 Limits
 ------
 
 - The budget rests on assumed figures and has not been checked against a routed design or a board. nextpnr does not time the I/O paths to the SDRAM.
+- The controller is synthesized and packed inside ``hub_top``, but no simulation has run it behind the pins of ``hub_top`` yet, because the pin-level testbench has no SDRAM model at this point. The DELAYG model passes the pin straight through.
 - Only one row is open at a time. A readback in another bank closes the capture row, where a controller with one open row per bank would not.
 - An SDRAM-domain reset alone leaves the open row unprecharged through the 100 us power-up wait, beyond tRAS maximum, and refresh stops for that time. The ring contents are undefined after such a reset, as :doc:`trace` states, and the testbench model treats the part as restarted.

@@ -1,14 +1,14 @@
 Trace capture
 =============
 
-The trace unit records the packets received on up to three chosen ports, stamps each with the time of its arrival, and writes it as a 16-byte record into a ring in the SDRAM. You set it up and read the records back through the hub's register space. The unit is not built yet, and this chapter is its specification.
+The trace unit records the packets received on up to three chosen ports, stamps each with the time of its arrival, and writes it as a 16-byte record into a ring in the SDRAM. You set it up and read the records back through the hub's register space, from the uplink or the host.
 
-The unit has a tap on each side of the device in that side's lane clock, one dual-clock FIFO per side into the SDRAM clock, and a writer in the SDRAM clock that owns the ring. Its control and status registers also sit in the SDRAM clock and are reached from the register space through a dual-clock FIFO pair, so a core reset leaves a running capture alone.
+The unit has a tap on each side of the device in that side's lane clock, one dual-clock FIFO per side into the SDRAM clock, and a writer in the SDRAM clock that owns the ring. In ``hub_core`` the taps are the instances ``trace_left`` (ports 0 to 6, time source) and ``trace_right`` (ports 7 to 12), the writer is ``trace``, and the SDRAM controller sits inside the writer as ``trace.memory``. Its control and status registers also sit in the SDRAM clock and are reached from the register space through a dual-clock FIFO pair, so a core reset leaves a running capture alone.
 
 Records
 -------
 
-A tap takes every packet that a chosen port's PHY delivers with a good CRC, before the link layer's sequence check. Replayed packets therefore appear as often as they were received. A slot that the PHY discards (CRC, code or disparity error) gives a record with the error flag and a zero packet.
+A tap takes every packet that a chosen port's PHY delivers with a good CRC, before the link layer's sequence check. Replayed packets therefore appear as often as they were received. A slot that the PHY discards (a CRC or code error) gives a record with the error flag and a zero packet. A slot whose only fault is a running-disparity error is delivered by the PHY (see :doc:`formats`), so it gives an ordinary record.
 
 A record is four 32-bit words at consecutive word addresses. Byte n of a record is bits 31 - 8(n mod 4) down to 24 - 8(n mod 4) of word n / 4, so the bytes of each field appear most significant first, as on the wire.
 
@@ -93,7 +93,7 @@ Capture has priority on the SDRAM. The controller serves a readback between capt
 Registers
 ---------
 
-The trace registers sit at 0x0100 to 0x010E of the hub's register space. They are held in the SDRAM clock and reached through ``trace_capture``'s register port, which takes one access at a time and answers each one, a write included. A read of TRACE_READ_DATA waits for the SDRAM, so its reply can take a few hundred nanoseconds while capture runs. An access that is in flight when the SDRAM domain is reset is answered with zero, and the next access waits until both sides of the register path are out of reset.
+The trace registers sit at 0x0100 to 0x010E of the hub's register space. ``sc_endpoint`` forwards every read or write of these addresses to ``trace_capture``'s register port and answers with its reply, holding the rest of the request until the reply is in (see :doc:`registers`). The registers are held in the SDRAM clock and reached through that port, which takes one access at a time and answers each one, a write included. A read of TRACE_READ_DATA waits for the SDRAM, so its reply can take a few hundred nanoseconds while capture runs. An access that is in flight when the SDRAM domain is reset is answered with zero, and the next access waits until both sides of the register path are out of reset.
 
 .. table:: Trace registers
 
