@@ -120,6 +120,11 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
                                                               drops, and after ``off_ns`` it restarts
    pause          quanta                                      (port ``gbe``) a PAUSE frame
    reset          domain, length_ns                           (port ``hub``) a reset of one domain
+   host           number, target, source, accesses            the host sends a slow-control request
+                                                              through the FT232H (source 0x0002 by
+                                                              default), accesses as for ``slow``
+   readback       number, target, source,                     the host reads back every trace record,
+                  records_per_request                         numbering its requests from ``number``
    =============  ==========================================  ==========================================
 
 Stimulus file
@@ -154,6 +159,10 @@ Stimulus file
    hub     ``reset <domain> <length_ns>``                Asserts the reset of that clock domain for ``length_ns`` and then
                                                          releases it. Domains are ``lane_left``, ``lane_right``, ``core``,
                                                          ``gbe_tx``, ``gbe_rx``, ``sdram`` and ``host``.
+   host    ``send <type> <payload_hex>``                 The host writes the packet's ten bytes into the FT232H. A request
+                                                         at time 0 is written before the power-on reset ends.
+   host    ``readback <src> <dst> <number> <n>``         The host waits for its replies, then reads back as many trace
+                                                         records as the last TRACE_WRITE_POINTER it read, n a request.
    hub     ``config <name> <value>``                     A hub setting, given at time 0 before any traffic (see below).
    hub     ``end``                                       The last line. The testbench stops at this time.
    ======  ===========================================  ==================================================================
@@ -209,6 +218,9 @@ The testbench writes one line per observed event, in time order. Times count fro
                                                 of the payload, without preamble, padding and FCS. When present,
                                                 the header fields are checked as well.
    ``<t> <port> link up`` or ``link down``      The hub's own view of that port (``core_port_up``) changed.
+   ``<t> host rx <type> <hex16>``               The host received a whole reply packet from the FT232H. The type
+                                                and payload are given, since the header must be channel 2 and
+                                                sequence 0.
    ===========================================  ==================================================================
 
 The number in ``trig_first`` and ``trig_last`` is the trigger number from the HDR payload (bits 15:0) in decimal. Hex strings are written without ``0x``, in either case.
@@ -238,6 +250,10 @@ Expected file
    start_limit_ns   the longest wait of the testbench for the far ends' links at the start
    subevents        the sub-events of the nominal corner (number, sequence, masks, flags, length)
    notes            discarded replies and dropped transfers of the nominal corner
+   host             a list of alternative sequences of host replies, each reply a list of packet texts.
+                    A ``_`` in a payload matches any hex digit, and ``"*"`` stands for the readback
+   trace            for a triggered capture, the chosen ports, both windows, the trigger HDR and each
+                    chosen port's packets on each channel from the capture's start
    ===============  ======================================================================================
 
 An item of a sequence can be ``{"optional": transfer}``, which matches that transfer or nothing, or the wildcard ``"*"``, which matches any number of items. Optional items mark deliveries near a reset or a restart, and the wildcard stands for the datagrams of a sub-event that a reset of the core or of the Ethernet transmitter overlaps, because the specification leaves their loss open. A wildcard is also placed at the time of every such reset, even where the model sent nothing, because a sub-event cut by a core reset can still leave its last buffered datagram, marked last and without a trailer (see :doc:`gbe`).
@@ -268,6 +284,22 @@ Checks
    ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns
    ``rejoin <port> at <t>``        a ``link up`` for that port follows t by at most the rejoin bound, and
                                    comes before the end of the run
+   ``host replies``                the host's replies, in order, equal one of the alternatives. A case
+                                   without host requests must see no reply
+   ``trace counts``                TRACE_RECORDS_WRITTEN equals TRACE_WRITE_POINTER and the trigger
+                                   index plus one plus the post-trigger window, and the trigger index is
+                                   at least the pre-trigger window
+   ``trace readback``              every record from 0 to the count was read once
+   ``trace record fields``         the trigger record is port 0's trigger HDR with the trigger flag alone,
+                                   every other record is of a chosen port with no flag but the time
+                                   restart on the first record of each side, and EOB and ACK appear only
+                                   on channel 1
+   ``trace port <p> channel <c>``  the sequence numbers follow each other, and the HDR, DAT and TRM
+                                   packets equal the model's packets of that port and channel from the
+                                   first one after the start
+   ``trace timestamps``            records of one port lie at least 27 counts (one slot) apart, records of
+                                   one side are in order, and no record is more than 16 counts older
+                                   than one written before it
    ==============================  ==================================================================================
 
 A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when that trigger packet was itself corrupted, on the uplink (every port is then exempt) or on that port's downstream lane, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A corrupted packet of another channel never exempts the trigger behind it, however close it comes. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
@@ -300,9 +332,29 @@ Cases
    twelve_ports_short                      short   twelve 512-byte fragments
    twelve_ports_8k                         full    twelve 8 KB fragments
    noisy_dead_lane                         short   a port with noise and no far end from the start
+   host_hub_access                         short   host requests to the hub's registers under readout,
+                                                   the first one waiting from the power-on reset
+   host_front_end_access                   short   host requests to port 3's front end, another front end
+                                                   and a missing address under readout
+   host_broadcast_access                   short   host requests to 0xFFFF and to the front ends' group
+                                                   under readout
+   trace_capture_short                     short   a triggered capture of ports 2, 5 and 9 at line rate,
+                                                   windows of 8 records, read back over the host port
+   trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
 The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound.
+
+Host port and trace capture
+---------------------------
+
+A host request takes the crossbar's slow-control path like an uplink request, and its merged reply goes to the host instead of the uplink. The model reads a request's bytes at two host cycles each and hands it to the crossbar 400 ns later. It writes the reply at five host cycles a byte (``PIN_STAGES`` 2), so a reply of ten packets takes 8.3 us. ``generate`` refuses a case in which the host sends a request less than 2 us after the model's reply to the one before, because the host must wait for each reply. A request for the hub alone may wait for an open merge, because no front end answers it. To place the front ends' replies late enough for a slower hub, the behaviour run reads host bytes at six cycles each and adds 3 us.
+
+A host reset discards every reply owed for a request that the crossbar has already taken, even when the reply arrives after the reset, and a request sent during the reset is read when it ends. ``generate`` refuses a host reset that meets a request being read or a reply being written, since the outcome then depends on the byte in flight.
+
+The trace model holds the trace registers. Settings are taken only while the capture is stopped or done, otherwise the refused-setting bit is set. A start clears the counts and enters the pre-trigger window. The model counts HDR, DAT and TRM packets of the chosen ports as records, fires on the chosen trigger once armed and stops after the post-trigger window. TRACE_WRITE_POINTER, TRACE_READ_DATA to TRACE_READ_DATA_3, TRACE_TRIGGER_INDEX and TRACE_RECORDS_WRITTEN depend on the hub's timing and match any value in the host check, while TRACE_STATUS, TRACE_RECORDS_LOST and the settings must match exactly. The SDRAM is taken to be initialized 80 us after time 0 and 100 us after the end of an SDRAM reset, and ``generate`` refuses a status read within 20 us of that moment. An SDRAM reset returns the registers to their reset values and ends the capture.
+
+The trace chapter does not say whether the capture goes on writing while it is armed. The check therefore reads the trigger index from the hub and requires only that it is at least the pre-trigger window. The power-on reset restarts the time base, so the first record of each side after it carries the time-restart flag.
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -328,7 +380,8 @@ Limits of the model
 - Corrupted ordered sets change neither content nor timing in the model. The checks of those cases rest on content and trigger latency.
 - A bad EOB checksum (block flag bit 2) cannot be injected, since the stimulus has no event for it.
 - The hub's status counters (0x0020 to 0x0028), PORT_LOCK and SOFT_RESET are not modelled, and ``generate`` refuses a case that reads or writes them.
-- Trace capture, the SDRAM and the host bridge are not modelled, so the ``sdram`` and ``host`` reset cases check only that every other output is unchanged.
-- The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench.
+- The trace records are not predicted one by one, because which packets fall inside the windows depends on the hub's timing. The check compares them with what crossed the ports instead. The number of records comes from the hub, and only its relation to the windows is checked.
+- The host's timing is modelled by fixed byte times, so the time of a host reply is not checked, only its content and order.
+- The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench. The host and SDRAM resets rely on a request that already waits when the reset ends.
 - The model's lane timing is slot-accurate but approximates the ACK and retransmission round trips with fixed delays. Outputs that depend on finer timing are kept out of the cases rather than predicted.
 - Every case has been run through ``generate`` and through ``check`` against the model's own observation, which tests the tools and the cases but not the RTL. The comparison with the RTL happens in the pin-level testbench.

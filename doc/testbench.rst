@@ -14,6 +14,10 @@ The testbench drives ``hub_top`` only through its pins. Thirteen far-end models 
    ``tb/far_end_code.sv``      8b/10b encoder tables and CRC-8, included by the far end
    ``tb/rgmii_phy.sv``         the RGMII PHY model
    ``tb/pin_checks.sv``        idle-level and unknown-level checks of the other pins
+   ``tb/ft232h_model.sv``      the FT232H model: host requests, replies, bus and pin timing checks
+   ``tb/sdram_model.sv``       the SDRAM model: storage, read data, command and pin timing checks
+   ``tb/models_tb.sv``         a bench that drives both models through planted faults
+   ``tb/models_planted.py``    runs ``models_tb`` once per planted fault
    ``tb/run_case.py``          builds the testbench once and runs cases through ``hubref``
    ``tb/loopback_tb.sv``       two far ends back to back over drifting wires
    ``tb/loopback.py``          stimulus and checks of the loopback bench
@@ -60,6 +64,7 @@ The simulation prints ``START`` lines while it waits, ``ZERO <ns>`` at time 0, a
    ``tb-loopback``           CI        the loopback bench under Verilator
    ``tb-loopback-planted``   CI        the loopback checks on four faulty copies of the far end
    ``tb-gbe-phy``            CI        the PHY model against ``gbe_port``
+   ``tb-models-planted``     CI        the FT232H and SDRAM models on a clean run and ten planted faults
    ``tb-short``              CI        every case in ``tests/cases`` with ``"length": "short"``, four at
                                        a time
    ``tb-full``               release   every case with ``"length": "full"``, two at a time
@@ -171,17 +176,69 @@ From 5 us after the power-on reset is released (the PLL models need about 2 us t
    ========================================  ===========================================================
    Check                                     Fails when
    ========================================  ===========================================================
-   unknown outputs                           any SDRAM, FT232H, Ethernet or lane output is X or Z
-   SDRAM idle                                CKE high, CS_N low and a command other than NOP
-   FT232H idle                               RD_N, WR_N or OE_N low (the testbench sends no host traffic)
-   released buses (Icarus only)              SDRAM DQ or FT232H data driven, or MDIO not at its pull-up
+   unknown outputs                           any Ethernet or lane output is X or Z
+   released buses (Icarus only)              MDIO not at its pull-up
    ========================================  ===========================================================
 
-A ``reset <domain> <length_ns>`` line forces the input of that domain's reset synchronizer in ``hub_top`` low for the given time and then releases it, so the release passes through the same two flip-flops as a power-on reset. The soft-reset register is not used, because a register write would add slow-control traffic that the reference model does not expect. The domains ``lane_left``, ``lane_right``, ``core``, ``gbe_tx``, ``gbe_rx`` and ``sdram`` are supported. ``hub_top`` has no host domain yet, so a ``reset host`` line is reported as an error and its case fails.
+A ``reset <domain> <length_ns>`` line forces the input of that domain's reset synchronizer in ``hub_top`` low for the given time and then releases it, so the release passes through the same two flip-flops as a power-on reset. The soft-reset register is not used, because a register write would add slow-control traffic that the reference model does not expect. The domains ``lane_left``, ``lane_right``, ``core``, ``gbe_tx``, ``gbe_rx``, ``sdram`` and ``host`` are supported. The runner defines ``HUB_HOST_RESET`` only when ``hub_top`` holds the ``lib_reset_sync`` instance ``host_reset``. Without it a ``reset host`` line is reported as an error and its case fails. The SDRAM and FT232H pins are checked by their own models (see below), so ``pin_checks`` gets idle levels in their place.
 
 ``config`` lines are not applied. The runner accepts a case only when every setting equals the register reset value, and fails it otherwise.
 
 The hub's own link state is read from ``hub_core``'s ``port_up`` at every core clock edge and logged as ``link up`` or ``link down``.
+
+Host port and SDRAM
+-------------------
+
+The FT232H model stands for the FT232H and the host software behind it. It makes CLKOUT at 60 MHz and hands it to the hub after 0.5 ns of board trace. RXF#, TXE# and the data bus change at a random delay of 1.0 to 7.15 ns after each of its own CLKOUT edges, plus the trace. It moves a byte at every edge at which RD# and RXF# were low, and takes a byte at every edge at which WR# and TXE# were low. It drives the bus while OE# is low. Written bytes wait in a 1 KB buffer until SIWU# or 512 bytes, and then reach the host at 25 ns each, where the model logs each whole packet as a ``host rx`` line. A host request at time 0 waits in the FIFO from the power-on reset on, so the hub's first cycles after that reset find RXF# low.
+
+The model judges every edge of RD#, WR#, OE# and SIWU#, and of the data bus at edges with WR# low, against the budget in :doc:`host`. A pin change at t reaches the FT232H between t + 1.5 ns and t + 5.9 ns (the assumed ECP5 output delay plus the trace), and it must arrive 8.0 ns before the next CLKOUT edge at the FT232H and no sooner than the edge before. The worst margins of the run are printed in its ``STATS`` line.
+
+.. table:: FT232H model checks
+
+   ========================================  ==========================================================
+   Check                                     Fails when
+   ========================================  ==========================================================
+   strobe and data timing                    setup or hold at the FT232H is negative
+   read                                      RD# low without OE# low at the edge before
+   write                                     WR# low while OE# is low or in the cycle after it rises
+   send immediate                            SIWU# low with WR#, or not right after the last byte of a
+                                             TRM, or twice for one TRM
+   bus                                       the bus differs from what the FT232H drives, or a written
+                                             byte is unknown
+   reply packets                             a reply header without channel 2 and sequence 0, a reserved
+                                             type, or a reply left inside a packet or without SIWU# at
+                                             the end
+   reset                                     a strobe low while the host domain is in reset, or OE#
+                                             still high 8 cycles after a host reset ends with RXF# low
+   ========================================  ==========================================================
+
+A ``reset host`` line also purges both buffers of the FT232H, as host software does. A ``host readback`` line reads back every trace record that the capture wrote. The model waits for all replies, takes the record count from the last TRACE_WRITE_POINTER that the host read, and sends one request per group of records (TRACE_READ_ADDRESS, then words 0 to 3 of each record), each after the reply to the one before.
+
+The SDRAM model stands for the part behind the hub's pins. It takes each command at the rising edge of ``sdram_clk`` and checks it against the assumed timing of :doc:`sdram`, which it counts in nanoseconds rather than in cycles. Read data leaves at the clock pin's delay (4.1 to 5.6 ns with the trace), the access time (6.0 ns at CAS latency 2, 5.4 ns at 3) and the trace (0.6 ns), and the bus holds an invalid value from the output hold on (an unknown value under Icarus), so a hub that samples a cycle early or late reads a wrong word. A fall of CKE starts the part again, and every word written before it counts as never written. An edge that finds CKE low is not judged for timing, because a reset of the SDRAM domain clears the output registers at any moment.
+
+.. table:: SDRAM model checks
+
+   ========================================  ==========================================================
+   Check                                     Fails when
+   ========================================  ==========================================================
+   power-up                                  a command before CKE rises, the first PRECHARGE sooner than
+                                             100 us after it, a REFRESH before that PRECHARGE, the mode
+                                             register before two refreshes, an ACTIVATE before it
+   mode register                             not a burst of four, sequential, write bursts as
+                                             programmed, or a CAS latency other than 2 or 3
+   command timing                            tRCD, tRP, tRAS (42 ns to 100 us), tRC, tWR, tRFC or tMRD
+                                             broken, or a bank opened twice or used closed
+   refresh                                   more than 7.8 us between refreshes, also at the end
+   bursts                                    a command inside a burst, a WRITE while read data is on
+                                             the bus, a masked word, auto precharge
+   data                                      a read of a word never written, unknown write data, or
+                                             the bus differs from the word the part drives
+   pin timing                                a command or write-data pin that changes less than 1.5 ns
+                                             (tIS) plus 0.8 ns of skew before a clock pin edge or
+                                             0.8 ns (tIH) plus the skew after it
+   ========================================  ==========================================================
+
+``tb-models-planted`` builds ``models_tb``, which drives both models as a controller and a bridge would, and runs it once clean and once with each planted fault: the power-up wait cut short, a burst of eight, a WRITE inside tRCD, a PRECHARGE inside tWR, an ACTIVATE inside tRP, a read of a column never written and a refresh 8 us late on the SDRAM, and a strobe 12 ns late, RD# without OE# and SIWU# in the middle of a packet on the FT232H. It passes only when the clean run reports no error and each plant reports its own. All eleven runs passed at commit b255cb3.
 
 Loopback bench
 --------------
@@ -351,6 +408,33 @@ The cut-frame rule of the PHY model was seen to fail without its marking. In a b
 
 The loopback bench passes all 41 checks under Verilator, each of its four planted faults is caught, and the PHY model bench passes its 17 checks against ``gbe_port``.
 
+Host, trace and SDRAM cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host, trace and SDRAM cases first ran on the working tree after commit b255cb3, with the host bridge, the trace capture, the SDRAM controller and ETHERNET_CONTROL wired into ``hub_top`` but not yet committed. On the committed ``hub_top`` of that time, which holds the FT232H and SDRAM pins idle, host_hub_access fails as it must: ``OE# still high 9 cycles after the host reset ended``, no host reply, and 13 of 100 checks fail.
+
+.. table:: Host, trace and SDRAM cases (working tree after b255cb3)
+
+   =====================  ======  ============  =========================================================
+   Case                   Result  Checks        Notes
+   =====================  ======  ============  =========================================================
+   host_hub_access        PASS    100 of 100    33 reply packets, OE# low 6 cycles after the power-on
+                                                reset with the first request waiting
+   host_front_end_access  PASS    100 of 100    21 reply packets
+   host_broadcast_access  PASS    100 of 100    88 reply packets
+   reset_host             PASS    101 of 101    the reply owed at the reset discarded, OE# low 7 cycles
+                                                after the reset with the next request waiting
+   reset_sdram            PASS    101 of 101    the part restarted at the reset (CKE low), the access
+                                                waiting at the reset answered with the reset values
+   trace_capture_short    FAIL    79 of 80      21 records (trigger index 12) read back whole. Port 5's
+                                                first record carries the time-restart flag, which the
+                                                trace chapter gives only to the first record of a side
+   =====================  ======  ============  =========================================================
+
+Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, so the run ends before the second power-up sequence is complete, and no capture write follows the reset.
+
+The host and trace checks were each seen to fail on a changed copy of the observation of trace_capture_short: a HUB_ID reply one higher, one record left out of the readback, a sequence number, a payload bit, a timestamp set back and a lost-record count of 1 each failed their check.
+
 Limits
 ------
 
@@ -361,6 +445,9 @@ The testbench does not cover the following:
 - The rejoin bound does not cover a lane that returns in the middle of an eye search.
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
-- The SDRAM, FT232H and MDIO checks only watch idle levels. There is no SDRAM, host or MDIO traffic.
+- The MDIO checks only watch idle levels. There is no MDIO traffic.
+- The FT232H and SDRAM models place every pin change at one delay inside the assumed range. They judge the hub's outputs against the budgets but do not sample the hub's inputs at the worst case, so the hub's own input timing is covered only by the budgets.
+- A host request reaches the hub at a time that the stimulus fixes. The access in the first cycle after a reset rests on the request waiting in the FT232H, or in the crossbar while the SDRAM domain is in reset, when the reset ends. No assertion inside ``hub_top`` confirms the cycle.
+- The models run under Icarus only as far as ``iverilog`` elaborates them. ``vvp`` 13 stopped with a segmentation fault on ``models_tb``, so ``tb-four-state`` has not run them.
 - The cut-frame path of the PHY model depends on a frame being on the line when the Ethernet transmit reset comes, which depends on the hub's speed.
 - Hub settings other than the register reset values cannot be applied.
