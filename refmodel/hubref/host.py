@@ -25,7 +25,7 @@ TRACE_DATA = (0x0107, 0x0108, 0x0109, 0x010A)
 TIMING_REGISTERS = (0x0105, 0x0107, 0x0108, 0x0109, 0x010A, 0x010C, 0x010D)
 READBACK_NS_PER_RECORD = 4 * 10 * WRITE_BYTE_NS + 200
 
-EVENT_KINDS = ("host", "trace_readback")
+EVENT_KINDS = ("host", "readback")
 
 
 class HostTransfer(list):
@@ -37,7 +37,7 @@ def expand(scenario, item, time):
     source = pk.MASK16 & int(str(item.get("source", HOST_SOURCE)), 0)
     target = int(str(item.get("target", "0xFFFF")), 0)
     number = int(str(item["number"]), 0)
-    if item["do"] == "trace_readback":
+    if item["do"] == "readback":
         per_request = int(item.get("records_per_request", 12))
         return [{"time": time, "port": "host", "event": "trace_readback", "source": source, "target": target,
                  "number": number, "per_request": per_request}]

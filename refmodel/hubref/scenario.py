@@ -164,7 +164,7 @@ class Scenario:
             if item["domain"] not in k.RESET_DOMAINS:
                 raise ValueError("unknown reset domain %s" % item["domain"])
             return [event("reset", domain=item["domain"], length_ns=number(item.get("length_ns", 200)))]
-        if kind in ("host", "trace_readback"):
+        if kind in ("host", "readback"):
             from . import host
             return host.expand(self, item, time)
         raise ValueError("unknown scenario event %s" % kind)
