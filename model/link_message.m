@@ -17,6 +17,7 @@ const
   LANE_LOSS: true;
   PROGRESS: true;
   UP_AT_START: false;
+  DROP_EVERY_CHANNEL: false;
 
 type
   end_t: 0..1;
@@ -272,46 +273,44 @@ end;
 procedure receive(e: end_t; m: msg_t);
 var
   c: chan_t;
-  ok: boolean;
+  ahead: seq_t;
 begin
   if node[e].mode = UP then
     switch m.kind
     case ERR:
       node[e].dropping := true;
     case PKT:
+      -- Take an in-sequence packet even while dropping. DROP_EVERY_CHANNEL
+      -- restores the rule that discards every packet until the RSM.
       c := m.chan;
-      if !node[e].dropping then
-        if m.seq = node[e].rx[c].expect then
+      ahead := distance(node[e].rx[c].expect, m.seq);
+      if !(DROP_EVERY_CHANNEL & node[e].dropping) then
+        if ahead = 0 then
           accept(e, m);
           node[e].ack_due := true;
-        elsif distance(node[e].rx[c].expect, m.seq) < WINDOW then
+        elsif ahead < WINDOW then
           node[e].dropping := true;
         else
           node[e].ack_due := true;
         end;
       end;
     case IDL:
+      -- The lane keeps order, so a point outside the window cannot arrive.
       for c: chan_t do
-        if in_window(e, c, m.point[c]) then
-          release(e, c, m.point[c]);
-        end;
+        assert in_window(e, c, m.point[c]) "acknowledgment outside the window";
+        release(e, c, m.point[c]);
       end;
     case RTR:
-      ok := true;
       for c: chan_t do
-        if !in_window(e, c, m.point[c]) then
-          ok := false;
-        end;
+        assert in_window(e, c, m.point[c]) "retransmit request outside the window";
       end;
-      if ok then
-        for c: chan_t do
-          release(e, c, m.point[c]);
-          node[e].tx[c].next := m.point[c];
-          node[e].rsm_point[c] := m.point[c];
-          node[e].rsm_replay[c] := true;
-        end;
-        node[e].rsm_pending := true;
+      for c: chan_t do
+        release(e, c, m.point[c]);
+        node[e].tx[c].next := m.point[c];
+        node[e].rsm_point[c] := m.point[c];
+        node[e].rsm_replay[c] := true;
       end;
+      node[e].rsm_pending := true;
     case RSM:
       for c: chan_t do
         assert !m.replay[c] | distance(m.point[c], node[e].rx[c].expect) <= WINDOW
@@ -382,10 +381,20 @@ ruleset e: end_t do
   ==>
   var
     m: msg_t;
+    fresh: boolean;
   begin
     m := lane[peer(e)].slot[0];
     pop(peer(e));
+    fresh := false;
+    if m.kind = PKT then
+      fresh := node[e].mode = UP & m.seq = node[e].rx[m.chan].expect;
+    end;
     receive(e, m);
+
+    -- check the take of an intact in-sequence packet
+    if fresh then
+      assert node[e].rx[m.chan].expect != m.seq "in-sequence packet discarded";
+    end;
   end;
 
   -- generate trigger packet
