@@ -39,17 +39,22 @@ The receiver keeps the next expected sequence number of each channel and takes a
    ==============================  ===========================================================
    Case                            Action
    ==============================  ===========================================================
-   receiver dropping               discarded
-   d = 0, queue has room           taken, expected number incremented
+   d = 0, queue has room           taken, expected number incremented, also while the
+                                   receiver is dropping
    d = 0, channel queue full       discarded without incrementing; the far end replays it
                                    after its acknowledgment time-out (channels 0 and 2 only,
                                    because the block credit keeps room on channel 1)
    d = 0, reserved type, or EOB    discarded, expected number incremented
    or ACK outside channel 1
-   1 <= d <= 31 (a gap)            discarded, receiver starts dropping and sends RTR
+   1 <= d <= 31 (a gap),           discarded, receiver starts dropping and sends RTR
+   receiver not dropping
+   1 <= d <= 31, receiver          discarded
+   dropping
    d >= 32 (a duplicate)           discarded silently
    channel field 3 to 15           discarded
    ==============================  ===========================================================
+
+The test d = 0 alone decides whether a packet is taken, so a channel that lost nothing goes on while the channel that lost a packet waits for its replay. A trigger right behind a damaged readout packet is therefore taken on its first arrival. Dropping is a single flag for the whole receiver, because a discarded slot does not tell which channel it belonged to. The waiting channel is the one whose packets leave a gap, and they are discarded until the replay brings the missing packet with d = 0. The flag decides only that an RTR is due and repeated, as described below. Note that ``link_receive.v`` still discards every packet while it is dropping, so this rule is checked in the message model but not yet built, and ``readout_request_error_then_trigger`` stays a listed miss until it is.
 
 The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
@@ -106,9 +111,11 @@ Every IDL acknowledges, per channel, every packet before the next expected numbe
 Retransmit request and resend marker
 ------------------------------------
 
-The receiver starts dropping on a slot that the PHY discards (``rx_error``) and on a packet that leaves a gap. It sends an RTR with its next expected numbers as the next ordered set and then discards every packet until an RSM arrives. Because an RTR or its RSM can be lost, it repeats the RTR every 512 lane cycles (4.096 us) while it is still dropping.
+The receiver starts dropping on a slot that the PHY discards (``rx_error``) and on a packet that leaves a gap. It sends an RTR with the next expected numbers of every channel as the next ordered set. While it is dropping, it goes on taking every packet with d = 0, discards the packets that leave a gap without a further RTR, and repeats the RTR every 512 lane cycles (4.096 us), because an RTR or its RSM can be lost. A repeated RTR carries the expected numbers of its own time, which can lie ahead of the first. The receiver stops dropping when it takes an RSM, when the link goes down and when the sequence state is cleared.
 
-The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It then frees the packets before each value, sets each channel's next packet to that value, and offers the RSM with the same values. It sends no packet until the PHY has taken the RSM, and then replays each channel from its point in priority order.
+The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It then frees the packets before each value, sets each channel's next packet to that value, and offers the RSM with the same values. It sends no packet until the PHY has taken the RSM, and then replays each channel from its point in priority order. The expected numbers only grow and ordered sets keep their order, so on a working link an RTR never lies outside the window.
+
+The RTR rewinds every channel, also those that the receiver kept taking. Packets that such a channel delivered between the RTR and the RSM arrive again after the RSM with d >= 32 and are discarded. A trigger right behind a damaged readout packet is often taken after the PHY has sent the RTR with the older trigger number. It is then sent a second time after the RSM, and a trigger that leaves the far end's queue just then waits one slot behind that copy. The same holds for an EOB or ACK on channel 1: the block state changes only when such a packet is taken with d = 0, so its replay counts nothing twice. A packet refused at a full queue while the receiver is dropping leaves its channel's expected number at its own, so every RTR points at or before it and the replay after the RSM brings it again. A time-out RSM that does not replay that channel leaves a gap, which starts a new RTR, and a refused last packet comes back through the time-out. When the link goes down while the receiver is dropping, the link-up rewind and its RSM take the place of the replay.
 
 Each channel has its own acknowledgment time-out. A channel that has sent packets which are not yet acknowledged, and whose own acknowledgment has not moved for 512 lane cycles, is rewound to its oldest unacknowledged packet, and an RSM is sent. The other channels go on from their next packet, which the RSM names. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
 
@@ -244,12 +251,14 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
    Model            Properties
    ===============  ==============================================================================
    message          every packet taken in order and exactly once per channel within a session;
-                    an acknowledgment or RTR frees only packets the far end has taken; an RSM never
-                    skips a packet on a channel that it replays; the readout queue never overflows
-                    and a second block never arrives before its ACK; an ACK never arrives with no
-                    block waiting; the window
-                    is never exceeded; with faults switched off, the link comes up with every
-                    packet acknowledged from every reachable state
+                    an intact packet that carries its channel's expected number is taken on
+                    arrival, also while the receiver is dropping; IDL and RTR points lie inside
+                    the window; an acknowledgment or RTR frees only packets the far end has
+                    taken; an RSM never skips a packet on a channel that it replays; the readout
+                    queue never overflows and a second block never arrives before its ACK; an ACK
+                    never arrives with no block waiting; the window is never exceeded; with faults
+                    switched off, the link comes up with every packet acknowledged from every
+                    reachable state
    pipeline         the packets taken by the PHY on each channel are the stored packets in sequence
                     order after every rewind, with the data stored for that number (no stale read);
                     no packet is taken while an RSM waits; a trigger that leaves its queue with
@@ -257,7 +266,7 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
                     eventually taken
    ===============  ==============================================================================
 
-The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations. Each configuration is the model with some of its constants changed by ``mk/model.mk``.
+The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations. Each configuration is the model with some of its constants changed by ``mk/model.mk``. A fifth, old-receive-safety, restores the receiver that discards every packet while it is dropping (``DROP_EVERY_CHANNEL``) and passes only when the model stops on the in-sequence check.
 
 .. table:: Message model configurations
 
@@ -272,6 +281,8 @@ The message model is too large to check whole in five minutes, so ``make model``
                      the progress property
    block-progress    readout blocks with loss and damage, starting with the link up,
                      no lane loss or restart, the progress property
+   old-receive-      data-safety with the receiver that discards every packet until the
+   safety            RSM, which must stop on the in-sequence check
    ================  =====================================================================
 
 The pipeline model is checked twice: for safety with data values counted modulo 4 (pipeline-safety), and for progress with a single data value, without the trigger timer, with sequence numbers modulo 3 and without RTR rewinds (pipeline-progress). In pipeline-progress the time-out of either or both channels is the only rewind, and an IDL may still move a channel's next pointer forward. With the registered interface the safety check with data values modulo 8 did not finish in five minutes, and the progress check with modulo 4 and RTR rewinds needed 12 minutes. The data values serve only to find a stale buffer read, which the safety check still does, and the trigger timer is a safety property. Most of a progress check's time is spent on the progress proof after the search, and that time grows faster than the state count.
@@ -284,7 +295,8 @@ What the models leave out:
 - more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
 - the progress property with lane loss or a restart, which the safety configurations do not check;
 - in the pipeline model, progress after an RTR rewind, and progress with a sequence number outside the window. With sequence numbers modulo 3 and a window of 2 every number lies inside the window. pipeline-safety checks both cases for safety only, so ``make model`` does not find a transmit pipeline that can stall only after an RTR or only with a number outside the window;
-- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue);
+- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue). To the protocol, a refused packet is a packet lost without a discarded slot, which the model covers;
+- any latency. The in-sequence check shows that a trigger behind a damaged packet is taken on arrival, but the 1200 ns bound is checked only by the pin-level case ``readout_request_error_then_trigger``;
 - the EOB checksum, which the smoke testbench covers only for good blocks;
 - the time-out count itself. A time-out may fire for any channel with packets in flight once everything in flight has arrived, so the message model cannot show a count that other channels keep restarting, and the smoke testbench covers that case;
 - the replay points carried by an RSM in the pipeline model, and their change by an acknowledgment while the RSM waits. The message model checks the points of replayed channels only, through a flag per channel that exists in the model alone, and keeps the points set at the rewind.
@@ -299,3 +311,5 @@ Writing the models fixed these rules, and the RTL follows them:
 - The offer register is cleared on every acknowledgment and rewind instead of comparing the offer with the pointers at the PHY, which shortens the path from ``tx_pkt_take`` to the pointers.
 - A registered take is dropped when a rewind, or an acknowledgment that lies ahead of the next pointer, acted in the cycle of the take, and a packet is shown to the PHY only if its pointer did not move in the cycle before. Without the first rule the pipeline and its reference disagree on the next packet, and without the second the PHY takes a packet while an RSM waits.
 - A time-out RSM names the next packet of every channel that it does not replay. Those points can lie ahead of what the receiver has, which is harmless because the receiver only stops dropping on an RSM, and a later gap starts an RTR.
+
+The receive rule that takes a packet with d = 0 while the receiver is dropping was checked in the model as well, and it needs no change to the transmitter rules. With the receiver that discarded every packet until the RSM, old-receive-safety stops after 14 steps on a damaged RSM at link-up and the trigger behind it. Restricted to damaged readout packets, the same search stops after 15 steps on the intact trigger behind one, which is the fault of ``readout_request_error_then_trigger``.
