@@ -15,6 +15,11 @@ DATABASE = os.environ.get("FLOORPLAN_IODB", "/usr/local/share/trellis/database/E
 PACKAGE = "CABGA554"
 REPORT = os.environ.get("FLOORPLAN_REPORT", "")
 FILL = float(os.environ.get("FLOORPLAN_FILL", "0.88"))
+# Flip-flops get more room than logic sites, because a slice's two
+# flip-flops share a clock enable and a tile's eight share a clock and LSR,
+# and the register stages of the core have no LUT to pack with.
+FILL_BY_TYPE = {"TRELLIS_FF": FILL * 0.85}
+REGIONS = os.environ.get("FLOORPLAN_REGIONS", "1") == "1"
 
 # Each group holds the cells whose names start with its pattern. A group
 # grows from the pins that its pattern names, or from the middle of its edge.
@@ -147,7 +152,7 @@ def capacity(rectangle, grid, claimed):
 
 
 def enough(need, have):
-    return all(have[kind] * FILL >= count for kind, count in need.items() if count)
+    return all(have[kind] * FILL_BY_TYPE.get(kind, FILL) >= count for kind, count in need.items() if count)
 
 
 # Grow a rectangle from its anchor, one step away from the edge and then one
@@ -166,22 +171,33 @@ def grow(edge, anchor, need, grid, claimed, bounds):
     step = 0
     while not enough(need, capacity(rectangle, grid, claimed)):
         whole = (rectangle.x0, rectangle.x1, rectangle.y0, rectangle.y1) == bounds
-        if whole:
+        stuck = (edge == "left" and rectangle.x1 == x_max) or (edge == "right" and rectangle.x0 == x_min) \
+            or (edge == "top" and rectangle.y1 == y_max)
+        if whole or stuck:
             fail(f"the device cannot hold {dict(need)} at {FILL:.0%} fill")
         deeper = step % 2 == 0
+        # Stop growing along the edge where another region holds the edge tile
+        # (the whole column for a top region), so no region wraps around another.
         if edge in ("left", "right"):
-            if deeper or (rectangle.y0, rectangle.y1) == (y_min, y_max):
+            column = rectangle.x0 if edge == "left" else rectangle.x1
+            lower = rectangle.y0 > y_min and (column, rectangle.y0 - 1) not in claimed
+            upper = rectangle.y1 < y_max and (column, rectangle.y1 + 1) not in claimed
+            if deeper or not (lower or upper):
                 if edge == "left" and rectangle.x1 < x_max:
                     rectangle.x1 += 1
                 elif edge == "right" and rectangle.x0 > x_min:
                     rectangle.x0 -= 1
             else:
-                rectangle.y0, rectangle.y1 = max(y_min, rectangle.y0 - 1), min(y_max, rectangle.y1 + 1)
+                rectangle.y0 -= 1 if lower else 0
+                rectangle.y1 += 1 if upper else 0
         else:
-            if deeper or (rectangle.x0, rectangle.x1) == (x_min, x_max):
+            lower = rectangle.x0 > x_min and not any((rectangle.x0 - 1, y) in claimed for y in range(y_min, y_max + 1))
+            upper = rectangle.x1 < x_max and not any((rectangle.x1 + 1, y) in claimed for y in range(y_min, y_max + 1))
+            if deeper or not (lower or upper):
                 rectangle.y1 = min(y_max, rectangle.y1 + 1)
             else:
-                rectangle.x0, rectangle.x1 = max(x_min, rectangle.x0 - 1), min(x_max, rectangle.x1 + 1)
+                rectangle.x0 -= 1 if lower else 0
+                rectangle.x1 += 1 if upper else 0
         step += 1
     return rectangle
 
@@ -231,7 +247,10 @@ def main():
     # place each group's region, first come first served
     claimed = set()
     regions = {}
-    for group, _, pin_pattern, edge in GROUPS:
+    if not REGIONS:
+        print("floorplan: regions switched off, control sets only", flush=True)
+        group_of.clear()
+    for group, _, pin_pattern, edge in GROUPS if REGIONS else ():
         if not need[group]:
             print(f"floorplan: group {group} has no cells, no region", flush=True)
             continue

@@ -173,13 +173,19 @@ pnr: $(FLOW_BUILD)/pnr.stamp
 # too small to share a tile, which the heap placer cannot legalize late.
 PNR_FLOORPLAN := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
+# Lift the heap legalizer's limit of attempts per cell. nextpnr 0.11.1 means
+# it to be max(10000, cells^2/8), but computes the square in int, which
+# overflows above 46,341 cells and leaves 10,000 for this design. Flip-flops
+# whose clock, LSR or clock enable few others share then fail to find a tile.
+PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
+
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)$(if $(PNR_FLOORPLAN), with the floorplan)"
 	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/floorplan.json
 	@status=0; \
 	FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(FLOW_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	    $(PNR_FLOORPLAN) --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
+	    $(PNR_PLACER_OPTIONS) $(PNR_FLOORPLAN) --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
 	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
 	    --log $(FLOW_BUILD)/pnr.log --quiet > $(FLOW_BUILD)/pnr.out 2>&1 || status=1; \
 	cat $(FLOW_BUILD)/pnr.out; \
