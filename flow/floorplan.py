@@ -20,6 +20,9 @@ FILL = float(os.environ.get("FLOORPLAN_FILL", "0.88"))
 # and the register stages of the core have no LUT to pack with.
 FILL_BY_TYPE = {"TRELLIS_FF": FILL * 0.85}
 REGIONS = os.environ.get("FLOORPLAN_REGIONS", "1") == "1"
+# Setting FLOORPLAN_BY_CLUSTER=0 groups each cell by its own name only, which
+# test-floorplan uses to see the split-cluster check fail.
+BY_CLUSTER = os.environ.get("FLOORPLAN_BY_CLUSTER", "1") == "1"
 
 # Each group holds the cells whose names start with its pattern. A group
 # grows from the pins that its pattern names, or from the middle of its edge.
@@ -159,7 +162,7 @@ def enough(need, have):
 # step along it, until every site type it needs is at most FILL used. The
 # anchor is the span of the group's pins on its edge, or the middle of the
 # free part of the edge.
-def grow(edge, anchor, need, grid, claimed, bounds):
+def grow(edge, anchor, need, grid, claimed, bounds, width):
     x_min, x_max, y_min, y_max = bounds
     low, high = anchor
     if edge == "left":
@@ -169,7 +172,7 @@ def grow(edge, anchor, need, grid, claimed, bounds):
     else:
         rectangle = Rectangle(max(low, x_min), min(high, x_max), y_min, y_min)
     step = 0
-    while not enough(need, capacity(rectangle, grid, claimed)):
+    while not enough(need, capacity(rectangle, grid, claimed)) or rectangle.x1 - rectangle.x0 + 1 < width:
         whole = (rectangle.x0, rectangle.x1, rectangle.y0, rectangle.y1) == bounds
         stuck = (edge == "left" and rectangle.x1 == x_max) or (edge == "right" and rectangle.x0 == x_min) \
             or (edge == "top" and rectangle.y1 == y_max)
@@ -230,7 +233,12 @@ def main():
         if len(votes) > 1 or count < len(members):
             disagreeing[group] += 1
         for member in members:
-            group_of[member] = group
+            if BY_CLUSTER:
+                group_of[member] = group
+            else:
+                own = [name for name, pattern in patterns if pattern.match(member)]
+                if own:
+                    group_of[member] = own[0]
 
     # count the sites that each group needs
     need = defaultdict(Counter)
@@ -243,6 +251,16 @@ def main():
             del group_of[member]
     for kind, count in sorted(other_types.items()):
         print(f"floorplan: {count} cells of type {kind} left to the placer", flush=True)
+
+    # A carry chain runs along a row, eight carry halves to a tile, so a
+    # region must be as wide as its longest chain.
+    chain_tiles = Counter()
+    for members in clusters.values():
+        carry = [member for member in members if cells[member].type == "TRELLIS_COMB"
+                 and {key: value for key, value in entries(cells[member].params)}.get("MODE") == "CCU2"]
+        if carry and members[0] in group_of:
+            group = group_of[members[0]]
+            chain_tiles[group] = max(chain_tiles[group], math.ceil(len(carry) / 8) + 1)
 
     # place each group's region, first come first served
     claimed = set()
@@ -264,7 +282,7 @@ def main():
             free = [x for x in range(bounds[0], bounds[1] + 1) if (x, bounds[2]) not in claimed]
             middle = (free[0] + free[-1]) // 2
             anchor = (middle, middle)
-        rectangle = grow(edge, anchor, need[group], grid, claimed, bounds)
+        rectangle = grow(edge, anchor, need[group], grid, claimed, bounds, chain_tiles[group])
         tiles = [tile for tile in rectangle.tiles() if tile not in claimed]
         claimed.update(tiles)
         have = capacity(rectangle, grid, claimed - set(tiles))
@@ -272,7 +290,8 @@ def main():
         box = Rectangle(min(x for x, _ in tiles), max(x for x, _ in tiles), min(y for _, y in tiles),
                         max(y for _, y in tiles))
         regions[group] = (box, tiles)
-        print(f"floorplan: region {group}: {len(tiles)} tiles within {box}, {usage}", flush=True)
+        print(f"floorplan: region {group}: {len(tiles)} tiles within {box}, {usage}, "
+              f"longest carry chain {chain_tiles[group]} tiles wide with a spare", flush=True)
 
     # Check that the cells left to the placer fit in what the regions leave.
     # They may also use the free sites inside a region.
@@ -359,8 +378,10 @@ def main():
             json.dump({
                 "fill": FILL,
                 "regions": {group: {"x0": rectangle.x0, "x1": rectangle.x1, "y0": rectangle.y0, "y1": rectangle.y1,
-                                    "tiles": len(tiles), "need": dict(need[group]), "cells": constrained[group]}
+                                    "tiles": len(tiles), "need": dict(need[group]), "cells": constrained[group],
+                                    "tile_list": sorted(tiles)}
                             for group, (rectangle, tiles) in regions.items()},
+                "members": {member: group for member, group in sorted(group_of.items()) if group in regions},
                 "pinned": [{"tile": list(tile), "group": group, "cells": members} for tile, group, members in pinned],
             }, handle, indent=1)
 

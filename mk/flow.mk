@@ -141,7 +141,8 @@ STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
 STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
-STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py
+STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py \
+    flow/check_floorplan.py
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
     floorplan $(FLOORPLAN)
 
@@ -191,6 +192,8 @@ $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	cat $(FLOW_BUILD)/pnr.out; \
 	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(FLOW_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
 	test -f $(FLOW_BUILD)/report.json || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }; \
+	if [ -n "$(PNR_FLOORPLAN)" ] && [ -f $(FLOW_BUILD)/routed.json ]; then \
+	    python3 flow/check_floorplan.py $(FLOW_BUILD)/routed.json $(FLOW_BUILD)/floorplan.json || status=1; fi; \
 	python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800 || status=1; \
 	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log --lpf $(LPF) || status=1; \
 	exit $$status
@@ -274,6 +277,36 @@ test-hold:
 	@grep "FAIL the log holds no report after routing" $(HOLD_BUILD)/unrouted.out
 	@echo "test-hold: passed"
 
+# Place a 32-bit adder under the floorplan. Its carry chain starts and ends
+# in cells that nextpnr adds while packing, which only the cluster rule puts
+# in the region. With that rule switched off the split check must fail.
+FLOORPLAN_BUILD := $(FLOW_BUILD)/floorplan
+
+.PHONY: test-floorplan
+test-floorplan:
+	@mkdir -p $(FLOORPLAN_BUILD)
+	@echo "test-floorplan: placing a carry chain inside the core region"
+	@$(YOSYS) -q -p "read_verilog tests/cases/flow/floorplan_case.v; synth_ecp5 -top floorplan_case -json $(FLOORPLAN_BUILD)/case.json"
+	@FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(FLOORPLAN_BUILD)/case_floorplan.json \
+	    $(NEXTPNR) $(DEVICE_OPTIONS) --out-of-context --json $(FLOORPLAN_BUILD)/case.json --pre-place flow/floorplan.py \
+	    --no-route --seed 1 --write $(FLOORPLAN_BUILD)/case_placed.json --log $(FLOORPLAN_BUILD)/case.log --quiet \
+	    > $(FLOORPLAN_BUILD)/case.out 2>&1 || { cat $(FLOORPLAN_BUILD)/case.out; exit 1; }
+	@grep "constrained 68 cells to core" $(FLOORPLAN_BUILD)/case.out
+	@python3 flow/check_floorplan.py $(FLOORPLAN_BUILD)/case_placed.json $(FLOORPLAN_BUILD)/case_floorplan.json
+	@echo "test-floorplan: the same placement against a region that lost its left column"
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); r = d['regions']['core']; \
+	    r['tile_list'] = [t for t in r['tile_list'] if t[0] != r['x0']]; json.dump(d, open(sys.argv[2], 'w'))" \
+	    $(FLOORPLAN_BUILD)/case_floorplan.json $(FLOORPLAN_BUILD)/shrunk_floorplan.json
+	@! python3 flow/check_floorplan.py $(FLOORPLAN_BUILD)/case_placed.json $(FLOORPLAN_BUILD)/shrunk_floorplan.json \
+	    > $(FLOORPLAN_BUILD)/shrunk.out 2>&1
+	@grep "FAIL" $(FLOORPLAN_BUILD)/shrunk.out
+	@echo "test-floorplan: the same design grouped by cell name only"
+	@! FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_BY_CLUSTER=0 \
+	    $(NEXTPNR) $(DEVICE_OPTIONS) --out-of-context --json $(FLOORPLAN_BUILD)/case.json --pre-place flow/floorplan.py \
+	    --no-route --seed 1 --log $(FLOORPLAN_BUILD)/split.log --quiet > $(FLOORPLAN_BUILD)/split.out 2>&1
+	@grep "FAIL 1 clusters are split" $(FLOORPLAN_BUILD)/split.out
+	@echo "test-floorplan: passed"
+
 # Time one unit alone, for example make ooc-lane_phy OOC_FREQ=167.
 OOC_FREQ ?= 80
 OOC_BUILD := $(FLOW_BUILD)/ooc
@@ -289,5 +322,5 @@ ooc-%: $(ECP5_BLACKBOX)
 	    --log $(OOC_BUILD)/$*/pnr.log --quiet || { tail -30 $(OOC_BUILD)/$*/pnr.log; exit 1; }
 	@python3 flow/check_timing.py $(OOC_BUILD)/$*/report.json $(OOC_BUILD)/$*/pnr.log
 
-CI_TARGETS += test-flow-checks test-hold lint test-top synth pack
+CI_TARGETS += test-flow-checks test-hold test-floorplan lint test-top synth pack
 RELEASE_TARGETS += pnr
