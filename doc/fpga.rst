@@ -117,6 +117,42 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
                no initial contents
    ==========  =====================================================================================
 
+Floorplan
+---------
+
+The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
+
+.. table:: Regions, in the order they are placed
+
+   ===========  ===========================================================  ==============================================
+   Region       Cells whose names start with                                 Grows from
+   ===========  ===========================================================  ==============================================
+   gigabit      ``core.ethernet.``                                           the columns of the RGMII data and control pins
+   lanes_left   ``core.ports[0]`` to ``[6]``, then ``.phy.`` or ``.link.``   the rows of those ports' lane pins, left edge
+   lanes_right  ``core.ports[7]`` to ``[12]``, then ``.phy.`` or ``.link.``  the rows of those ports' lane pins, right edge
+   core         ``core.switch.``, ``core.builder.``, ``core.registers.``,    the middle of the top edge left free
+                and the host, trace and SDRAM units
+   ===========  ===========================================================  ==============================================
+
+The port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The port-end stages are core-clock registers between a link layer and the crossbar, and the placer is free to put them between the two.
+
+Region sizes follow from the packed cell counts. A region starts as one column (or row) along the span of its pins and grows one step away from the edge, then one step along it, until its logic and distributed-RAM write sites are at most 88% used and its flip-flop sites at most 75%, and until it is one tile wider than its longest carry chain (eight carry halves to a tile, along a row). Flip-flops get more room because the two flip-flops of a slice share a clock enable and the eight of a tile share a clock and an LSR signal. A region never grows along the edge into tiles that an earlier region holds, and the tiles of earlier regions do not count toward its size. The script then checks that the cells left to the placer fit in the sites that the regions leave free.
+
+Every packed cell that is tied to another through a carry, through a LUT driving a flip-flop's DI or through a distributed-RAM write port forms a cluster with it, which nextpnr places as one piece. The script constrains each cluster whole, to the region that most of its named cells belong to, so the carry cells that packing adds without a hierarchical name follow their chain. It prints what it constrained per region and how many clusters had members of other names, and it fails if any cluster ends with members in two regions, or in a region and outside. After routing, ``flow/check_floorplan.py`` fails unless every constrained cell lies in a tile of its region.
+
+The script also places every flip-flop control set that cannot fill a tile (fewer than eight flip-flops, none driven by a LUT) in a tile of its own before the placer starts, nearest the middle of its region, or of the free device for cells outside the regions. These are the two flip-flops of each reset synchronizer. An ECP5 tile gives its eight flip-flops one clock and one LSR signal, and the heap placer's legalizer places such single cells last and moves one cell at a time, so it could only use a tile with no flip-flop left and often found none.
+
+.. table:: Regions on the design at commit f10ecf5 (128,410 packed cells)
+
+   ===========  =====  =========  ========  ======================  ======================
+   Region       Tiles  Columns    Rows      Logic sites used        Flip-flop sites used
+   ===========  =====  =========  ========  ======================  ======================
+   gigabit      378    2 to 28    2 to 15   1,869 of 2,808 (67%)    2,089 of 2,808 (74%)
+   lanes_left   4,290  2 to 56    16 to 93  27,633 of 31,680 (87%)  17,773 of 31,680 (56%)
+   lanes_right  3,655  82 to 124  9 to 93   23,338 of 26,832 (87%)  14,980 of 26,832 (56%)
+   core         1,975  57 to 81   2 to 80   9,808 of 14,600 (67%)   10,823 of 14,600 (74%)
+   ===========  =====  =========  ========  ======================  ======================
+
 Build flow
 ----------
 
@@ -135,16 +171,27 @@ The flow is run with make from the repository root. Each stage is redone only wh
    check-pins        yes           regenerates the pin plan and compares it with the committed files
    test-flow-checks  yes           plants an unregistered output, a slow clock and a hold violation and
                                    sees the checks fail
+   test-hold         yes           places a 2048-stage shift register twice: on a clock kept off the
+                                   global network, where nextpnr must report hold violations and
+                                   ``flow/check_timing.py`` must fail, and on a global clock, where both
+                                   must pass; then plants a missing clock figure, a missing frequency
+                                   constraint and a log cut before routing ends
+   test-floorplan    yes           places a 32-bit adder under the floorplan, checks that every
+                                   constrained cell lies in its region, and sees the split-cluster and
+                                   region checks fail on planted faults
    test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
                                    gearing start and reset release, and checks the clock periods and
                                    the idle pin levels from time zero
    synth             yes           yosys ``synth_ecp5 -nowidelut``, cell counts in
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
-   pnr               release       full place and route with ``--placer static`` and ``SEED`` (default 1),
-                                   then ``flow/check_timing.py``
+   pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
+                                   1) and the floorplan (``FLOORPLAN=1``), then ``flow/check_floorplan.py``
+                                   and ``flow/check_timing.py``
    ================  ============  ==========================================================================
 
-``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used. ``flow/check_timing.py`` fails unless every clock in nextpnr's report meets its constraint and the log shows no hold violation. It also lists the worst path of every pair of clocks. nextpnr prints hold results only when a hold check fails, so a passing run has no hold figure to show.
+``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used.
+
+``flow/check_timing.py`` judges the report that nextpnr writes after routing. It fails unless that report has its critical-path section, every clock meets its constraint, every clock that times a net of the design has a figure, every clock has a frequency in the constraint file or among nextpnr's derived clocks (with ``--lpf``), and no hold violation is reported. The clock list therefore comes from the design, and a clock that is added later is judged without a change to the script. nextpnr 0.11.1 checks setup and hold only between registers on one clock net, with the clock skew taken from the routed clock net, and treats every pair of different clocks as unrelated. It prints the hold result only when there is a violation (``N Hold/min time violations`` followed by one error per path, and a failing exit status). The same function prints the critical-path section, so a log that has that section and no hold line has no hold violation. ``make test-hold`` shows both cases on one design.
 
 When a unit that ``hub_core`` needs is not in ``rtl/core`` yet, the flow builds a stand-in of the same name from ``build/standin`` and prints its name. Stand-ins are never committed, so a clean checkout fails synthesis until every unit exists.
