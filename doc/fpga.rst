@@ -124,15 +124,14 @@ The floorplan keeps each side's lane logic against its own edge, the gigabit por
 
 .. table:: Regions, in the order they are placed
 
-   ===========  ===========================================================  ==============================================
-   Region       Cells whose names start with                                 Grows from
-   ===========  ===========================================================  ==============================================
-   gigabit      ``core.ethernet.``                                           the columns of the RGMII data and control pins
-   lanes_left   ``core.ports[0]`` to ``[6]``, then ``.phy.`` or ``.link.``   the rows of those ports' lane pins, left edge
-   lanes_right  ``core.ports[7]`` to ``[12]``, then ``.phy.`` or ``.link.``  the rows of those ports' lane pins, right edge
-   core         ``core.switch.``, ``core.builder.``, ``core.registers.``,    the middle of the top edge left free
-                and the host, trace and SDRAM units
-   ===========  ===========================================================  ==============================================
+   ===========  ====================================================================================  ==============================================
+   Region       Cells whose names start with                                                          Grows from
+   ===========  ====================================================================================  ==============================================
+   gigabit      ``core.ethernet.``                                                                    the columns of the RGMII data and control pins
+   lanes_left   ``core.ports[0]`` to ``[6]``, then ``.phy.`` or ``.link.``; ``core.trace_left.``      the rows of those ports' lane pins, left edge
+   lanes_right  ``core.ports[7]`` to ``[12]``, then ``.phy.`` or ``.link.``; ``core.trace_right.``    the rows of those ports' lane pins, right edge
+   core         ``core.switch.``, ``core.builder.``, ``core.registers.``, ``core.trace.``, ``host.``  the middle of the top edge left free
+   ===========  ====================================================================================  ==============================================
 
 The port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The port-end stages are core-clock registers between a link layer and the crossbar, and the placer is free to put them between the two.
 

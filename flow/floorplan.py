@@ -28,9 +28,10 @@ BY_CLUSTER = os.environ.get("FLOORPLAN_BY_CLUSTER", "1") == "1"
 # grows from the pins that its pattern names, or from the middle of its edge.
 GROUPS = (
     ("gigabit", r"core\.ethernet\.", r"rgmii_(rxd|rx_ctl|txd|tx_ctl)", "top"),
-    ("lanes_left", r"core\.ports\[[0-6]\]\.(phy|link)\.", r"lane_.x_p\[[0-6]\]$", "left"),
-    ("lanes_right", r"core\.ports\[([7-9]|1[0-2])\]\.(phy|link)\.", r"lane_.x_p\[([7-9]|1[0-2])\]$", "right"),
-    ("core", r"core\.(switch|builder|registers|host\w*|trace\w*|sdram\w*)\.", None, "top"),
+    ("lanes_left", r"core\.(ports\[[0-6]\]\.(phy|link)|trace_left)\.", r"lane_.x_p\[[0-6]\]$", "left"),
+    ("lanes_right", r"core\.(ports\[([7-9]|1[0-2])\]\.(phy|link)|trace_right)\.", r"lane_.x_p\[([7-9]|1[0-2])\]$",
+     "right"),
+    ("core", r"(core\.(switch|builder|registers|trace)|host)\.", None, "top"),
 )
 
 # Block RAMs are left to the placer, because their rows would stretch the
