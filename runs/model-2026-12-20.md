@@ -141,3 +141,57 @@ Two copies of the pipeline model, each with one rule changed, were checked with 
 |---|---|
 | the channel choice always picks channel 0, so a packet of channel 1 is never read | `every stored packet handed to the PHY` violated with a trace of 14 cycles (11,196 states, 14 s) |
 | a registered RSM take never clears the waiting RSM, so the pipeline stops after any rewind | `every stored packet handed to the PHY` violated with a trace of 17 cycles through a time-out of channel 1 (107,389 states, 297 s) |
+
+## Receiver that takes in-sequence packets while dropping (review row R13)
+
+The link receiver discarded every packet of every channel from a discarded slot or a gap until the RSM, so the intact trigger behind a damaged readout packet waited a retransmit round trip (1492 ns in `readout_request_error_then_trigger`). In `model/link_message.m` the receiver now takes every packet whose sequence number equals its channel's expected number, whether it is dropping or not. Dropping stays one flag that makes the RTR due and repeats it, and a gap while dropping is discarded without a further RTR. The transmitter rules are unchanged. The sizes are unchanged too (sequence numbers modulo 4, windows of 2, two channels, lanes one message deep), because a window of 1 leaves no gap at all and modulo 4 is the smallest that tells a gap from a duplicate with a window of 2.
+
+The model gained three assertions. After each received packet it checks that an intact packet carrying its channel's expected number on a link that is up was taken (`in-sequence packet discarded`). IDL and RTR points outside the window, which the model ignored before, are now errors (`acknowledgment outside the window`, `retransmit request outside the window`), because a lane that keeps order cannot deliver them. A new constant `DROP_EVERY_CHANNEL` restores the old receiver, and `mk/model.mk` runs it as the check old-receive-safety, which passes only when the model stops on `in-sequence packet discarded`.
+
+`make model`, Rumur v2025.02.02 on 2 threads, on a machine shared with other runs, with the model of commit b98e748:
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| data-safety | 3,202,358 | 67 s | 4,117,748 | 70 s | no error |
+| session-safety | 1,960,906 | 40 s | 3,385,534 | 65 s | no error |
+| trigger-progress | 1,148,104 | 36 s | 1,627,908 | 59 s | no error |
+| block-progress | 4,249,706 | 145 s | 6,131,324 | 269 s | no error, second run (see below) |
+| pipeline-safety | 371,265 | 113 s | 371,265 | 107 s | no error |
+| pipeline-progress | 174,025 | 147 s | 174,025 | 151 s | no error |
+| old-receive-safety | | | 284 | 0 s | stops on `in-sequence packet discarded` as required |
+
+The receiver that takes packets while dropping reaches more states, because replayed and new packets now interleave with a pending RTR. block-progress is now close to the limit. In the first full `make model` its search finished, but its progress proof ran at about 3,500 constraints a second against about 37,000 in an earlier run, at a load average of 28 to 50 on 15 cores, and it did not finish in 300 s, so that `make model` failed. A run of the four message checks alone, at a load of about 12, passed block-progress in 238 s, and the second run of the remaining checks passed it in 269 s. The pipeline model did not change.
+
+### The old rule
+
+With `DROP_EVERY_CHANNEL=true` every message configuration stops on the new assertion:
+
+| Configuration, old receiver | States | Steps | Trace |
+|---|---|---|---|
+| data-safety (old-receive-safety) | 284 | 14 | link comes up, A's RSM is damaged, B starts dropping and discards A's first trigger |
+| data-safety, only readout packets damaged (copy under `build/`) | 999 | 15 | A sends a readout packet and then a trigger, the readout packet is damaged, B discards the trigger |
+| session-safety | 11,596 | 24 | A's readout packet is lost, the next leaves a gap, A's time-out RSM is lost and B discards the replay of the lost packet while still dropping |
+| trigger-progress | 1,375 | 14 | as in data-safety |
+| block-progress | 272 | 9 | A takes B's block ACK and acknowledges it with an IDL, which is damaged, so B starts dropping and discards A's first readout packet |
+
+```
+model: old-receive-safety from model/link_message.m DROP_EVERY_CHANNEL=true HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
+model: old-receive-safety: 284 states, 730 rules fired in 0s.
+model: old-receive-safety: stopped on 'in-sequence packet discarded' after 14 steps
+model: old-receive-safety: failed as required in 0 s
+```
+
+The second row is the fault of `readout_request_error_then_trigger`. The first and last show that the old receiver also lost a slot on every damaged ordered set, since a set with a damaged copy is reported with `rx_error` as well.
+
+### Checks seen to fail
+
+| Changed rule | Configuration | Result |
+|---|---|---|
+| old receiver | old-receive-safety | stops on `in-sequence packet discarded`, above |
+| old-receive-safety run with `DROP_EVERY_CHANNEL=false` | old-receive-safety | `make model` fails with `the wrong rule was not caught` after 4,117,748 states |
+| IDL carries the expected number plus 2 | data-safety | `acknowledgment outside the window` after 814 states |
+| RTR carries the expected number plus 2 | data-safety | `retransmit request outside the window` after 629 states |
+
+### Not checked
+
+The model has no latency, so the 1200 ns bound is left to the pin-level case, which still fails because `link_receive.v` has not changed. A refused packet at a full queue is covered only as a packet lost without a discarded slot. The limits listed in the earlier sections still apply, in particular lanes one message deep, two channels and no lane loss together with trigger traffic.
