@@ -312,4 +312,4 @@ Writing the models fixed these rules, and the RTL follows them:
 - A registered take is dropped when a rewind, or an acknowledgment that lies ahead of the next pointer, acted in the cycle of the take, and a packet is shown to the PHY only if its pointer did not move in the cycle before. Without the first rule the pipeline and its reference disagree on the next packet, and without the second the PHY takes a packet while an RSM waits.
 - A time-out RSM names the next packet of every channel that it does not replay. Those points can lie ahead of what the receiver has, which is harmless because the receiver only stops dropping on an RSM, and a later gap starts an RTR.
 
-The receive rule that takes a packet with d = 0 while the receiver is dropping was checked in the model as well, and it needs no change to the transmitter rules. With the receiver that discarded every packet until the RSM, old-receive-safety stops after 14 steps on a damaged RSM at link-up and the trigger behind it. Restricted to damaged readout packets, the same search stops after 15 steps on the intact trigger behind one, which is the fault of ``readout_request_error_then_trigger``.
+The receive rule that takes a packet with d = 0 while the receiver is dropping was checked in the model as well, and it needs no change to the transmitter rules. With the receiver that discarded every packet until the RSM, old-receive-safety stops after 14 to 18 steps on a damaged ordered set at link-up and a trigger that arrives while the receiver drops, because the search on two threads does not always find the shortest trace. Restricted to damaged readout packets, the same search stops after 15 steps on the intact trigger behind one, which is the fault of ``readout_request_error_then_trigger``.

@@ -158,7 +158,7 @@ The model gained three assertions. After each received packet it checks that an 
 | block-progress | 4,249,706 | 145 s | 6,131,324 | 269 s | no error, second run (see below) |
 | pipeline-safety | 371,265 | 113 s | 371,265 | 107 s | no error |
 | pipeline-progress | 174,025 | 147 s | 174,025 | 151 s | no error |
-| old-receive-safety | | | 284 | 0 s | stops on `in-sequence packet discarded` as required |
+| old-receive-safety | | | 472 | 0 s | stops on `in-sequence packet discarded` after 18 steps, as required |
 
 The receiver that takes packets while dropping reaches more states, because replayed and new packets now interleave with a pending RTR. block-progress is now close to the limit. In the first full `make model` its search finished, but its progress proof ran at about 3,500 constraints a second against about 37,000 in an earlier run, at a load average of 28 to 50 on 15 cores, and it did not finish in 300 s, so that `make model` failed. A run of the four message checks alone, at a load of about 12, passed block-progress in 238 s, and the second run of the remaining checks passed it in 269 s. The pipeline model did not change.
 
@@ -169,10 +169,13 @@ With `DROP_EVERY_CHANNEL=true` every message configuration stops on the new asse
 | Configuration, old receiver | States | Steps | Trace |
 |---|---|---|---|
 | data-safety (old-receive-safety) | 284 | 14 | link comes up, A's RSM is damaged, B starts dropping and discards A's first trigger |
+| the same, second run | 472 | 18 | A's STU is damaged after B came up, B drops and sends an RTR that A, still down, discards, B's RSM brings A up, A's RSM is lost and B discards A's first trigger |
 | data-safety, only readout packets damaged (copy under `build/`) | 999 | 15 | A sends a readout packet and then a trigger, the readout packet is damaged, B discards the trigger |
 | session-safety | 11,596 | 24 | A's readout packet is lost, the next leaves a gap, A's time-out RSM is lost and B discards the replay of the lost packet while still dropping |
 | trigger-progress | 1,375 | 14 | as in data-safety |
 | block-progress | 272 | 9 | A takes B's block ACK and acknowledges it with an IDL, which is damaged, so B starts dropping and discards A's first readout packet |
+
+The first run of old-receive-safety by itself printed:
 
 ```
 model: old-receive-safety from model/link_message.m DROP_EVERY_CHANNEL=true HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
@@ -181,7 +184,7 @@ model: old-receive-safety: stopped on 'in-sequence packet discarded' after 14 st
 model: old-receive-safety: failed as required in 0 s
 ```
 
-The second row is the fault of `readout_request_error_then_trigger`. The first and last show that the old receiver also lost a slot on every damaged ordered set, since a set with a damaged copy is reported with `rx_error` as well.
+The search on two threads does not always find the shortest trace, so the step count of old-receive-safety varies between runs. The third row is the fault of `readout_request_error_then_trigger`. The others show that the old receiver also lost a slot on every damaged ordered set, since a set with a damaged copy is reported with `rx_error` as well.
 
 ### Checks seen to fail
 
