@@ -184,7 +184,7 @@ model: old-receive-safety: stopped on 'in-sequence packet discarded' after 14 st
 model: old-receive-safety: failed as required in 0 s
 ```
 
-The search on two threads does not always find the shortest trace, so the step count of old-receive-safety varies between runs. The third row is the fault of `readout_request_error_then_trigger`. The others show that the old receiver also lost a slot on every damaged ordered set, since a set with a damaged copy is reported with `rx_error` as well.
+The search on two threads does not always find the shortest trace, so the step count of old-receive-safety varies between runs. The third row is the fault of `readout_request_error_then_trigger`. The rows with a damaged RSM, STU or IDL show that the old receiver also lost a slot on every damaged ordered set, since a set with a damaged copy is reported with `rx_error` as well, and the session-safety row shows it discarding the replay itself after a lost time-out RSM. The rows other than old-receive-safety were run by hand on one thread, from copies made with the same constant settings.
 
 ### Checks seen to fail
 
