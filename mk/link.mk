@@ -13,8 +13,8 @@ LINK_LANE_MHZ ?= 167
 LINK_CORE_MHZ ?= 80
 LINK_OOC_SEED ?= 1
 
-.PHONY: link-lint link-smoke link-ooc
-CI_TARGETS += link-lint link-smoke
+.PHONY: link-lint link-smoke link-ooc link-region-queue
+CI_TARGETS += link-lint link-smoke link-region-queue
 RELEASE_TARGETS += link-ooc
 
 link-lint:
@@ -62,3 +62,36 @@ link-ooc:
 	         END { if (fmax + 0 < target) { print "link-ooc: " name " Fmax " fmax " MHz below " target " MHz"; exit 1 } \
 	               else print "link-ooc: " name " Fmax " fmax " MHz meets " target " MHz" }'; \
 	done
+
+# Region queue alone at three clock ratios, then with each planted fault,
+# which the bench must catch.
+LINK_QUEUE_SOURCES := rtl/core/lib/lib_sram_dc.v rtl/core/lib/lib_sync.v rtl/core/lib/lib_reset_sync.v
+LINK_QUEUE_RATIOS := 16.667:8.0 8.0:16.667 7.1:13.3
+LINK_QUEUE_PLANTS := "if (offered[s]) begin@if (wr_valid[s]) begin" \
+    "assign fetch[r] = wanted[r] & ~wanted_before[r];@assign fetch[r] = wanted[r];" \
+    "wr_ready[r] = wr_side_rst_n & wr_room[r] & ~write_before[r];@wr_ready[r] = wr_side_rst_n & wr_room[r];"
+
+link-region-queue:
+	@mkdir -p $(LINK_BUILD)/queue
+	@set -e; for ratio in $(LINK_QUEUE_RATIOS); do \
+	    echo "link-region-queue: write period $${ratio%%:*} ns, read period $${ratio#*:} ns"; \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/bench -P tb_link_region_queue.WR_PERIOD=$${ratio%%:*} \
+	        -P tb_link_region_queue.RD_PERIOD=$${ratio#*:} tb/unit/link/tb_link_region_queue.v \
+	        rtl/core/link_region_queue.v $(LINK_QUEUE_SOURCES); \
+	    $(VVP) -n $(LINK_BUILD)/queue/bench > $(LINK_BUILD)/queue/bench.log; \
+	    grep '^link-region-queue: [0-9]' $(LINK_BUILD)/queue/bench.log; \
+	    grep -q '^PASS' $(LINK_BUILD)/queue/bench.log || { grep FAIL $(LINK_BUILD)/queue/bench.log | head; exit 1; }; \
+	done
+	@set -e; for plant in $(LINK_QUEUE_PLANTS); do \
+	    original=$${plant%%@*}; planted=$${plant#*@}; \
+	    echo "link-region-queue: planted '$$planted'"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	        rtl/core/link_region_queue.v "$$original" "$$planted" $(LINK_BUILD)/queue/planted.v; \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/planted tb/unit/link/tb_link_region_queue.v \
+	        $(LINK_BUILD)/queue/planted.v $(LINK_QUEUE_SOURCES); \
+	    timeout 300 $(VVP) -n $(LINK_BUILD)/queue/planted > $(LINK_BUILD)/queue/planted.log || true; \
+	    if grep -q '^PASS' $(LINK_BUILD)/queue/planted.log; then echo "link-region-queue: planted fault not caught"; exit 1; fi; \
+	    grep -m 1 FAIL $(LINK_BUILD)/queue/planted.log; \
+	done
+	@echo "link-region-queue: passed, every planted fault caught"

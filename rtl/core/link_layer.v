@@ -211,6 +211,25 @@ module link_layer #(
     wire [READOUT_DEPTH_LOG2:0] readout_level;
     wire [7:0] unused_set_data = set_data[7:0];
 
+    // Keep the three transmit queues in one block RAM, a region each, in
+    // place of three queues of distributed RAM.
+    link_region_queue #(
+        .WIDTH      (68),
+        .DEPTH_LOG2 (4),
+        .REGIONS    (3)
+    ) transmit_queue (
+        .wr_clk   (core_clk),
+        .wr_rst_n (core_rst_n),
+        .wr_valid (core_tx_valid),
+        .wr_ready (core_tx_ready),
+        .wr_data  (core_tx_data),
+        .rd_clk   (lane_clk),
+        .rd_rst_n (queue_reset_n),
+        .rd_valid (transmit_queue_valid),
+        .rd_ready (transmit_queue_ready),
+        .rd_data  (transmit_queue_data)
+    );
+
     // Keep the trigger and slow-control receive queues in one block RAM, a
     // region each, in place of two queues of distributed RAM.
     wire [1:0]   plain_ready;
@@ -220,27 +239,6 @@ module link_layer #(
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : channel
-            wire [4:0] unused_transmit_level;
-            wire [4:0] unused_transmit_fill;
-            lib_fifo_dc #(
-                .WIDTH      (68),
-                .DEPTH_LOG2 (4),
-                .RAM_STYLE  ("reg")
-            ) transmit_queue (
-                .wr_clk   (core_clk),
-                .wr_rst_n (core_rst_n),
-                .wr_valid (core_tx_valid[c]),
-                .wr_ready (core_tx_ready[c]),
-                .wr_data  (core_tx_data[c*68 +: 68]),
-                .wr_level (unused_transmit_level),
-                .rd_clk   (lane_clk),
-                .rd_rst_n (queue_reset_n),
-                .rd_valid (transmit_queue_valid[c]),
-                .rd_ready (transmit_queue_ready[c]),
-                .rd_data  (transmit_queue_data[c*68 +: 68]),
-                .rd_level (unused_transmit_fill)
-            );
-
             if (c == 1) begin : readout
                 wire [71:0] entry;
                 wire [READOUT_DEPTH_LOG2:0] unused_readout_fill;
@@ -272,15 +270,16 @@ module link_layer #(
                 // Place the shared queue under channel 0, and show its
                 // channel 2 ready flag under the name the smoke testbench probes.
                 if (c == 0) begin : shared
-                    link_plain_queue #(
+                    link_region_queue #(
                         .WIDTH      (68),
-                        .DEPTH_LOG2 (4)
+                        .DEPTH_LOG2 (4),
+                        .REGIONS    (2)
                     ) receive_queue (
                         .wr_clk   (lane_clk),
                         .wr_rst_n (queue_reset_n),
                         .wr_valid ({receive_valid[2], receive_valid[0]}),
                         .wr_ready (plain_ready),
-                        .wr_data  (receive_data),
+                        .wr_data  ({receive_data, receive_data}),
                         .rd_clk   (core_clk),
                         .rd_rst_n (core_rst_n),
                         .rd_valid (plain_valid),
