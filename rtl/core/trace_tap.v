@@ -296,6 +296,12 @@ module trace_tap #(
 
     assign chosen_load = |(load & watching);
 
+    // Flag only the lowest chosen port of a cycle after a time restart,
+    // because that record is written first and the others follow it.
+    wire [PORTS-1:0] chosen_loads = load & watching;
+    wire [PORTS-1:0] first_chosen = chosen_loads & (~chosen_loads + 1'b1);
+    wire [PORTS-1:0] restart_flag = restart_pending ? (first_chosen | (load & ~watching)) : {PORTS{1'b0}};
+
     // grant the oldest waiting record, lower port first on a tie
     integer grant_port;
 
@@ -323,7 +329,7 @@ module trace_tap #(
             for (i = 0; i < PORTS; i = i + 1) begin
                 if (load[i]) begin
                     slot_error[i]     <= input_error[i] && !input_valid[i];
-                    slot_restart[i]   <= restart_pending || input_unknown;
+                    slot_restart[i]   <= restart_flag[i] || input_unknown;
                     slot_candidate[i] <= candidate[i];
                     slot_chosen[i]    <= watching[i];
                 end

@@ -163,8 +163,8 @@ module hub_top (
     wire sdram_clk_shifted;
     wire core_pll_locked;
 
-    // CLKOS2 runs three VCO cycles (5 ns, 180 degrees) behind CLKOP. This is
-    // the starting point for the SDRAM timing budget, which picks the step.
+    // CLKOS2 runs three VCO cycles (5 ns, 180 degrees) behind CLKOP, the
+    // step that the SDRAM timing budget picks. Redo the budget before moving it.
     EHXPLLL #(
         .CLKI_DIV      (5),
         .CLKFB_DIV     (4),
