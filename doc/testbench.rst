@@ -212,7 +212,7 @@ The model judges every edge of RD#, WR#, OE# and SIWU#, and of the data bus at e
                                              still high 8 cycles after a host reset ends with RXF# low
    ========================================  ==========================================================
 
-A ``reset host`` line also purges both buffers of the FT232H, as host software does. A ``host readback`` line reads back every trace record that the capture wrote. The model waits for all replies, takes the record count from the last TRACE_WRITE_POINTER that the host read, and sends one request per group of records (TRACE_READ_ADDRESS, then words 0 to 3 of each record), each after the reply to the one before.
+A ``reset host`` line also purges both buffers of the FT232H, as host software does. When an SDRAM reset ends, ``hub_tb`` requires a trace register access to be waiting at ``trace_capture``'s register port (``register_request_valid``) and to be taken within 16 core cycles after the SDRAM domain leaves reset, and it prints the number of cycles. A ``host readback`` line reads back every trace record that the capture wrote. The model waits for all replies, takes the record count from the last TRACE_WRITE_POINTER that the host read, and sends one request per group of records (TRACE_READ_ADDRESS, then words 0 to 3 of each record), each after the reply to the one before.
 
 The SDRAM model stands for the part behind the hub's pins. It takes each command at the rising edge of ``sdram_clk`` and checks it against the assumed timing of :doc:`sdram`, which it counts in nanoseconds rather than in cycles. Read data leaves at the clock pin's delay (4.1 to 5.6 ns with the trace), the access time (6.0 ns at CAS latency 2, 5.4 ns at 3) and the trace (0.6 ns), and the bus holds an invalid value from the output hold on (an unknown value under Icarus), so a hub that samples a cycle early or late reads a wrong word. A fall of CKE starts the part again, and every word written before it counts as never written. An edge that finds CKE low is not judged for timing, because a reset of the SDRAM domain clears the output registers at any moment.
 
@@ -425,13 +425,16 @@ The host, trace and SDRAM cases first ran on the working tree after commit b255c
    reset_host             PASS    101 of 101    the reply owed at the reset discarded, OE# low 7 cycles
                                                 after the reset with the next request waiting
    reset_sdram            PASS    101 of 101    the part restarted at the reset (CKE low), the access
-                                                waiting at the reset answered with the reset values
+                                                waiting at the reset taken 2 core cycles after it and
+                                                answered with the reset values
    trace_capture_short    FAIL    79 of 80      21 records (trigger index 12) read back whole. Port 5's
                                                 first record carries the time-restart flag, which the
                                                 trace chapter gives only to the first record of a side
    =====================  ======  ============  =========================================================
 
-Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, so the run ends before the second power-up sequence is complete, and no capture write follows the reset.
+Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, and the part went through its whole power-up sequence again after the reset, which ``make tb-short`` saw with the case run to 185 us and TRACE_STATUS read as initialized at 165 us. No capture write follows the reset. Moving the waiting access in reset_sdram to 2 us after the reset ends gives ``ERROR ... no trace register access waits when the SDRAM reset ends``.
+
+``make tb-short`` on the working tree after commit d62b91d (the host bridge, trace unit and SDRAM controller committed in ``hub_top``) ran all 26 short cases in 982 s with the build: 19 passed, 7 failed as listed misses (trace_capture_short among them), none failed unlisted and no listed miss passed. That run's ``hub_tb`` did not yet hold the SDRAM first-access check, which reset_sdram passed in a run of its own.
 
 The host and trace checks were each seen to fail on a changed copy of the observation of trace_capture_short: a HUB_ID reply one higher, one record left out of the readback, a sequence number, a payload bit, a timestamp set back and a lost-record count of 1 each failed their check.
 
@@ -447,7 +450,7 @@ The testbench does not cover the following:
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
 - The MDIO checks only watch idle levels. There is no MDIO traffic.
 - The FT232H and SDRAM models place every pin change at one delay inside the assumed range. They judge the hub's outputs against the budgets but do not sample the hub's inputs at the worst case, so the hub's own input timing is covered only by the budgets.
-- A host request reaches the hub at a time that the stimulus fixes. The access in the first cycle after a reset rests on the request waiting in the FT232H, or in the crossbar while the SDRAM domain is in reset, when the reset ends. No assertion inside ``hub_top`` confirms the cycle.
+- A host request reaches the hub at a time that the stimulus fixes, so a case must place it to be waiting when its reset ends. The FT232H model and ``hub_tb`` then confirm that the access was waiting and was taken within their limits (8 host cycles, 16 core cycles), not that it was taken in the very first cycle.
 - The models run under Icarus only as far as ``iverilog`` elaborates them. ``vvp`` 13 stopped with a segmentation fault on ``models_tb``, so ``tb-four-state`` has not run them.
 - The cut-frame path of the PHY model depends on a frame being on the line when the Ethernet transmit reset comes, which depends on the hub's speed.
 - Hub settings other than the register reset values cannot be applied.

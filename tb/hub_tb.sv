@@ -309,6 +309,37 @@ module hub_tb;
     end
   end
 
+  // An SDRAM reset must end with a trace register access waiting at trace_capture's
+  // port, and the access must be taken in the first cycles after both sides leave reset.
+  localparam integer SDRAM_ACCESS_LIMIT = 16;
+
+  initial begin : sdram_first_access
+    integer cycles;
+    forever begin
+      @(negedge reset_held[5]);
+      if (dut.core.trace.register_request_valid !== 1'b1) begin
+        errors = errors + 1;
+        $display("ERROR %0t hub_tb: no trace register access waits when the SDRAM reset ends", $time);
+      end else begin
+        cycles = 0;
+        @(posedge dut.core_clk);
+        while (!(dut.core.trace.register_request_valid && dut.core.trace.register_request_ready)
+               && cycles <= SDRAM_ACCESS_LIMIT + 8) begin
+          if (dut.sdram_rst_n === 1'b1)
+            cycles = cycles + 1;
+          @(posedge dut.core_clk);
+        end
+        if (cycles > SDRAM_ACCESS_LIMIT) begin
+          errors = errors + 1;
+          $display("ERROR %0t hub_tb: waiting trace register access not taken %0d core cycles after the SDRAM reset",
+                   $time, cycles);
+        end else
+          $display("NOTE %0t hub_tb: waiting trace register access taken %0d core cycles after the SDRAM domain left reset",
+                   $time, cycles);
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Hub events and the end of the run
   // ------------------------------------------------------------------
