@@ -197,3 +197,39 @@ Each row names the tests that cover it and gives their last recorded result. The
      - The link layer takes the link down after two trigger-channel acknowledgment time-outs without progress (8.2 us), before the 51 triggers are reached even at one trigger per uplink slot. As a backstop, the crossbar drops a port whose trigger register stays full for 8 core cycles, which costs the other ports at most 167 ns (1129 ns worst case). The port is dropped and rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
      - None yet. The pin-level cases, unit bench and link smoke-bench phases that would show it are listed in :doc:`core_units`.
      - Specified, not built.
+   * - R31
+     - high
+     - A bit error hits a readout request to port 3 and trigger 1 follows in the next slot. The front end takes trigger 1 on arrival, but its RTR, formed before, names trigger 1, so the hub rewinds channel 0 and sends trigger 1 again after the RSM. Trigger 2, reaching port 3 while a readout packet is on the wire and the RSM waits, leaves after the RSM and the copy: 660 + 302 + 220 + 220 = 1402 ns. :doc:`link` states the copy's slot, while :doc:`latency` allows only the RSM's 220 ns (1182 ns).
+     - None settled. The RTR must not rewind a channel that the far end kept taking, or the budget must hold an RSM and a copy of every trigger sent in one RTR round trip. Either changes the message model.
+     - To be written: ``downstream_error_trigger_pair`` in ``make tb-short`` (bit error in a readout request to port 3, trigger 1 in the next slot, trigger 2 placed to reach port 3 while the RSM waits, both held to 1200 ns).
+     - Open.
+   * - R32
+     - high
+     - Readouts 100 to 103 are outstanding. Port 4 sends its HDR and two of five blocks for 100 and stalls, and the second READOUT_TIMEOUT marks it missing. Readout 101 finds a DAT of 100 at port 4's head, so the rest leaves as a late sub-event numbered with the last request sent to port 4, which is 103. The event builder files data of 100 under 103, and sub-event 103 carries port 4 again. A parked block that does not start with its HDR is numbered the same way after a rejoin.
+     - Keep for each port the trigger number of the HDR last taken from it or parked, and number a remainder with it.
+     - To be written: ``remainder_with_queued_readouts`` in ``make unit-core`` (the case above, and a mid-block drop with the session kept while three readouts wait).
+     - Open.
+   * - R33
+     - medium
+     - Readouts 7 and 8 are outstanding and port 3 answers 8 without 7. The sub-event rule of :doc:`formats` sends any HDR with another number as a late sub-event, so transfer 8 of port 3 leaves as late data before sub-event 7 and is missing from sub-event 8. :doc:`core_units` marks port 3 missing in 7 and takes its transfer in 8.
+     - Give the three head cases of :doc:`core_units` in :doc:`formats` and in the reference model.
+     - To be written: ``port_skips_request`` in ``make refmodel-test``, and the unit-bench case of :doc:`core_units` for a port that answers N + 1 while N is open.
+     - Open.
+   * - R34
+     - high
+     - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
+     - Watch the trigger channel's oldest unacknowledged packet apart from the time-out count, and take the link down when it has not moved for 1024 lane cycles with triggers in flight, whatever RTRs arrive.
+     - To be written: link smoke phase ``refusing_end_with_gaps`` (an end that refuses triggers while more follow must go down within 8.3 us) and the pin-level hung-port case of :doc:`core_units` with triggers every 2 us.
+     - Open.
+   * - R35
+     - high
+     - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
+     - Let a backstop drop also take the link down in the link layer with the 100 us hold-off, so that the port rejoins through the start-up exchange as a lost port does.
+     - To be written: ``slow_trigger_port`` in ``make tb-short`` (port 7 takes triggers at half the rate for 30 us and then at full rate, and must be dropped and rejoin after the hold-off).
+     - Open.
+   * - R36
+     - medium
+     - A trigger waits the backstop's 10 core cycles for hung port 5 and then meets a waiting RSM on port 3, whose front end saw a bit error: 962 + 167 + 220 = 1349 ns. The 1129 ns of :doc:`core_units` leaves out the RSM wait, which alone leaves 18 ns. The hung-port table also gives the backstop 16 core cycles (267 ns) against 10 in the text, and its unit bench allows 16.
+     - Drop the port in the first cycle in which a trigger finds its register full, so that no broadcast waits for it, and give one figure for the backstop.
+     - To be written: ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger).
+     - Open.
