@@ -785,7 +785,7 @@ module far_end #(
       observe_time($time + 1000, 1'b1);
       $display("trig_last %0d", bits[15:0]);
     end
-    if (!link_up || dropping) return;
+    if (!link_up) return;
 
     kind = bits[79:76];
     c = bits[75:72];
@@ -795,12 +795,13 @@ module far_end #(
       return;
     end
 
-    // order by sequence number
+    // Take a packet with its channel's expected number, also while dropping, so a channel that lost
+    // nothing goes on while the one with a gap waits for its replay.
     ahead = seq - expected_seq[c];
     if (ahead != 0) begin
       if (ahead >= WINDOW) begin
         duplicates = duplicates + 1;
-      end else begin
+      end else if (!dropping) begin
         dropping = 1'b1;
         rtr_due = 1'b1;
       end

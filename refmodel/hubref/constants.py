@@ -61,10 +61,6 @@ DATAGRAM_WORDS = 183
 FRAGMENT_VERSION = 1
 SUBEVENT_VERSION = 1
 
-# Accept the reply of a build whose register space still lacks ETHERNET_CONTROL: the
-# write is then answered with the unknown-register status and datagrams flow from reset.
-ETHERNET_CONTROL_OPTIONAL = True
-
 # Packet types and channels
 DAT, HDR, TRM, EOB, ACK = 0, 1, 2, 3, 4
 TYPE_NAMES = {DAT: "DAT", HDR: "HDR", TRM: "TRM", EOB: "EOB", ACK: "ACK"}

@@ -155,24 +155,6 @@ def udp_items(scenario, recorder, tail):
     return items
 
 
-def without_register(item, address):
-    # Give a reply that wrote ETHERNET_CONTROL the unknown-register status
-    if item == "*":
-        return item
-    if isinstance(item, dict):
-        return {"optional": without_register(item["optional"], address)}
-    words = [int(text.split()[1], 16) for text in item if text.startswith("DAT")]
-    if not any(word >> 48 == address and (word >> 32) & 0xFFFF == k.ETHERNET_CONTROL for word in words):
-        return item
-    last = int(item[-1].split()[1], 16) | (0x0001 << 16)
-    return item[:-1] + [packet_text(pk.TRM, last)]
-
-
-def register_variants(alternatives, address):
-    variants = [[without_register(item, address) for item in alternative] for alternative in alternatives]
-    return unique(alternatives + variants)
-
-
 def rate_expectation(recorder):
     # UDP payload after the first datagram, over the time from the first datagram to the last
     times = [time for time, _, _ in recorder.datagrams]
@@ -360,8 +342,6 @@ def generate(scenario, outdir, log=print):
         if scenario.open_end:
             alternatives = [alternative + ["*"] for alternative in alternatives]
         streams[key] = unique(alternatives)
-    if k.ETHERNET_CONTROL_OPTIONAL and "0/2" in streams:
-        streams["0/2"] = register_variants(streams["0/2"], scenario.settings["address"])
 
     # Refuse a case whose traffic is still running near its end
     last = max(last_activity(run, recorder) for run, recorder in runs)

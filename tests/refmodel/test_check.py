@@ -252,11 +252,11 @@ def test_core_reset_allows_a_cut_subevent_only_at_the_reset(tmp_path):
     assert not good
 
 
-def test_enable_reply_may_carry_only_the_unknown_register_status(generated):
+def test_enable_reply_must_carry_status_zero(generated):
     outdir, expected, lines = generated
     reply = [index for index, line in enumerate(lines) if " 0 rx 2 TRM f000fff0" in line][0]
     time = lines[reply].split()[0]
-    for status, good in (("0000", True), ("0001", True), ("0004", False)):
+    for status, good in (("0000", True), ("0001", False), ("0004", False)):
         changed = list(lines)
         changed[reply] = "%s 0 rx 2 TRM f000fff0%s0000" % (time, status)
         result, output = check_lines(expected, changed)
