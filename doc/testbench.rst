@@ -429,7 +429,8 @@ The host, trace and SDRAM cases first ran on the working tree after commit b255c
                                                 answered with the reset values
    trace_capture_short    FAIL    79 of 80      21 records (trigger index 12) read back whole. Port 5's
                                                 first record carries the time-restart flag, which the
-                                                trace chapter gives only to the first record of a side
+                                                trace chapter gives only to the first record of a side.
+                                                Passes 80 of 80 since e0383ae, which flags each side once
    =====================  ======  ============  =========================================================
 
 Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, and the part went through its whole power-up sequence again after the reset, which ``make tb-short`` saw with the case run to 185 us and TRACE_STATUS read as initialized at 165 us. No capture write follows the reset. Moving the waiting access in reset_sdram to 2 us after the reset ends gives ``ERROR ... no trace register access waits when the SDRAM reset ends``.
@@ -451,6 +452,6 @@ The testbench does not cover the following:
 - The MDIO checks only watch idle levels. There is no MDIO traffic.
 - The FT232H and SDRAM models place every pin change at one delay inside the assumed range. They judge the hub's outputs against the budgets but do not sample the hub's inputs at the worst case, so the hub's own input timing is covered only by the budgets.
 - A host request reaches the hub at a time that the stimulus fixes, so a case must place it to be waiting when its reset ends. The FT232H model and ``hub_tb`` then confirm that the access was waiting and was taken within their limits (8 host cycles, 16 core cycles), not that it was taken in the very first cycle.
-- The models run under Icarus only as far as ``iverilog`` elaborates them. ``vvp`` 13 stopped with a segmentation fault on ``models_tb``, so ``tb-four-state`` has not run them.
+- Under Icarus the models build and run, but the clean run of ``models_tb`` fails, so its planted faults prove nothing there: the bench reads each SDRAM word one edge late and the model finds the bus released before its last read word. The cause has not been traced, and ``tb-four-state`` has not run the models. Two Icarus 13 faults shaped the code: ``$isunknown`` of a concatenation always gives 1, so the models reduce with XOR instead, and a queue inside an automatic task stops ``vvp`` with a segmentation fault.
 - The cut-frame path of the PHY model depends on a frame being on the line when the Ethernet transmit reset comes, which depends on the hub's speed.
 - Hub settings other than the register reset values cannot be applied.

@@ -153,7 +153,7 @@ module ft232h_model #(
     data_moved = 1'b0;
 
     // check the protocol
-    if ($isunknown({rd, wr, oe, siwu}))
+    if ((^{rd, wr, oe, siwu}) === 1'bx)
       model_error("unknown level on a strobe");
     if (host_reset && {rd, wr, oe, siwu} !== 4'b1111)
       model_error("strobe low while the host domain is in reset");
@@ -177,7 +177,7 @@ module ft232h_model #(
     // write: every edge with TXE# and WR# low takes one byte
     if (wr === 1'b0) begin
       if (txe_shown === 1'b0) begin
-        if ($isunknown(value))
+        if ((^value) === 1'bx)
           model_error("unknown data written");
         held.push_back(value);
         bytes_from_hub = bytes_from_hub + 1;
@@ -309,6 +309,9 @@ module ft232h_model #(
     trm_since_flush = 1'b0;
   end
 
+  // Icarus 13 stops on a queue inside an automatic task, so the readback's accesses sit here.
+  reg [63:0] accesses [$];
+
   // Wait for every reply owed, polled each microsecond.
   task automatic wait_replies(input integer limit_us, output reg late);
     integer waited;
@@ -324,7 +327,6 @@ module ft232h_model #(
   // comes from the last TRACE_WRITE_POINTER that the host read.
   task automatic readback(input [15:0] source, input [15:0] target, input [15:0] number, input integer per_request);
     integer first, count, i, requests;
-    reg [63:0] accesses [$];
     reg [63:0] access;
     reg [15:0] sum;
     reg        late;

@@ -163,22 +163,27 @@ module sdram_model #(
     integer early, late;
     early = CLOCK_OUT_MIN_PS + OUTPUT_HOLD_PS + TRACE_PS;
     late = CLOCK_OUT_MAX_PS + (cas_latency == 2 ? ACCESS_CL2_PS : ACCESS_CL3_PS) + TRACE_PS;
+    // Copy the arguments into the forked process, which outlives this call.
     fork
       begin
-        #(early);
+        automatic reg [31:0] word = value;
+        automatic reg        final_word = last;
+        automatic integer    valid_at = late;
+        automatic integer    invalid_at = early;
+        #(invalid_at);
         driving = 1'b1;
 `ifdef VERILATOR
-        drive_value = {16'hbad0, value[15:0] ^ 16'h5a5a};
+        drive_value = {16'hbad0, word[15:0] ^ 16'h5a5a};
 `else
         drive_value = 32'hxxxxxxxx;
 `endif
-        #(late - early);
-        drive_value = value;
+        #(valid_at - invalid_at);
+        drive_value = word;
         #1;
-        if (dq !== value)
-          model_error($sformatf("data bus %h while the SDRAM drives %h", dq, value));
-        if (last) begin
-          #(10000 + early - late - 1);
+        if (dq !== word)
+          model_error($sformatf("data bus %h while the SDRAM drives %h", dq, word));
+        if (final_word) begin
+          #(10000 + invalid_at - valid_at - 1);
           driving = 1'b0;
         end
       end
@@ -204,7 +209,7 @@ module sdram_model #(
   task automatic store_word(input [31:0] value, input [3:0] mask);
     if (mask != 4'b0000)
       model_error($sformatf("write word masked by DQM %b", mask));
-    if ($isunknown(value))
+    if ((^value) === 1'bx)
       model_error("unknown write data");
     if (burst_address >= (1 << STORE_BITS))
       model_error($sformatf("write to %h, outside the modelled store", burst_address));
@@ -243,7 +248,7 @@ module sdram_model #(
     data_moved = 1'b0;
     last_edge_ps = now;
 
-    if ($isunknown({cke, cs_n}) || (cs_n === 1'b0 && $isunknown({code, bank, address, mask})))
+    if ((^{cke, cs_n}) === 1'bx || (cs_n === 1'b0 && (^{code, bank, address, mask}) === 1'bx))
       model_error("unknown level on a command pin");
 
     // power and restart
