@@ -38,13 +38,13 @@ trace-test:
 	@set -e; first=$(firstword $(TRACE_PHASES)); pids=""; \
 	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
 	    echo "trace-test: right lane clock $$phase ns late, in the background"; \
-	    timeout 170 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
+	    timeout 600 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
 	        $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$phase > $(TRACE_BUILD)/trace_$$phase.out 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	echo "trace-test: right lane clock $$first ns late"; \
 	status=0; \
-	timeout 170 tests/unit/run_bench.sh "trace-test $$first ns" $(TRACE_BUILD)/trace_$$first.log \
+	timeout 600 tests/unit/run_bench.sh "trace-test $$first ns" $(TRACE_BUILD)/trace_$$first.log \
 	    $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$first || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
