@@ -59,7 +59,7 @@ The hub sends its transmit data with the clock already delayed by 2 ns, and it e
 
 The SDRAM is a 32-bit single data rate part of four banks with 8192 rows of 512 columns, used only by the trace unit (see :doc:`trace`). Its assumed timing is listed in :doc:`sdram`.
 
-Every SDRAM output leaves from an I/O register on ``sdram_clk``, and ``sdram_clk`` at the pin is 5 ns later than that clock (three VCO steps of the core PLL). A command or data word therefore changes about half a period before the pin clock edge that takes it. The hub reads ``sdram_dq`` with an I/O register on the internal clock, and takes the first word of a read on the internal edge CAS latency plus one cycles after the edge that launched the READ. From configuration and throughout an SDRAM reset, CKE is low, the part is deselected with a NOP command, the masks are high and DQ is released. After the reset ends, the controller raises CKE and runs the power-up sequence of :doc:`sdram` (100 us of NOP, precharge all, two auto refreshes, mode register with burst length 4, sequential, CAS latency 2), refreshes every 7.6 us from then on, and drives DQ at all times except from a READ until its four words are in. Nothing but this sequence and refresh reaches the part until you start a capture or read a record back.
+Every SDRAM output leaves from an I/O register on ``sdram_clk``, and ``sdram_clk`` at the pin is 5 ns later than that clock (three VCO steps of the core PLL). A command or data word therefore changes about half a period before the pin clock edge that takes it. The hub reads ``sdram_dq`` with an I/O register on the internal clock, and takes the first word of a read on the internal edge CAS latency plus one cycles after the edge that launched the READ. From configuration and throughout an SDRAM reset, CKE is low, the part is deselected with a NOP command, the masks are high and DQ is released. After the reset ends, the controller raises CKE and runs the power-up sequence of :doc:`sdram` (100 us of NOP, precharge all, two auto refreshes, mode register with burst length 4, sequential, CAS latency 2), refreshes every 7.6 us from then on, and from the end of that sequence drives DQ at all times except from a READ until its four words are in. Nothing but this sequence and refresh reaches the part until you start a capture or read a record back.
 
 .. table:: FT232H synchronous 245 FIFO
 
