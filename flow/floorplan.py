@@ -345,6 +345,9 @@ def main():
     for name, cell in cells.items():
         if cell.type == "TRELLIS_FF" and cell.bel is None:
             sets[control_set(cell)].append(name)
+    alone = sum(1 for members in sets.values() for member in members if cluster_size[member] == 1)
+    print(f"floorplan: {sum(len(members) for members in sets.values())} flip-flops in {len(sets)} clock and LSR "
+          f"sets, {alone} of them not packed with a LUT", flush=True)
     pinned = []
     used_tiles = set()
     for key, members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
