@@ -272,8 +272,9 @@ module link_layer #(
                 if (c == 0) begin : shared
                     link_region_queue #(
                         .WIDTH      (68),
-                        .DEPTH_LOG2 (4),
-                        .REGIONS    (2)
+                        .DEPTH_LOG2    (4),
+                        .REGIONS       (2),
+                        .SINGLE_WRITER (1)
                     ) receive_queue (
                         .wr_clk   (lane_clk),
                         .wr_rst_n (queue_reset_n),

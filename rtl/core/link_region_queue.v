@@ -3,7 +3,8 @@
 module link_region_queue #(
     parameter WIDTH = 68,
     parameter DEPTH_LOG2 = 4,
-    parameter REGIONS = 3
+    parameter REGIONS = 3,
+    parameter SINGLE_WRITER = 0
 ) (
     input  wire                     wr_clk,
     input  wire                     wr_rst_n,
@@ -58,7 +59,9 @@ module link_region_queue #(
 
     // write side state
     // The memory has one write port, so a region writes only when no lower
-    // region with room is offered a word in the same cycle.
+    // region with room is offered a word in the same cycle. A writer that
+    // never offers two regions at once (SINGLE_WRITER) selects the region by
+    // wr_valid alone, which keeps the room flags off the address path.
     reg  [POINTER_WIDTH-1:0] wr_count [0:REGIONS-1];
     reg  [POINTER_WIDTH-1:0] wr_count_after [0:REGIONS-1];
     reg  [POINTER_WIDTH-1:0] wr_gray [0:REGIONS-1];
@@ -66,7 +69,7 @@ module link_region_queue #(
     reg  [REGIONS-1:0]       wr_room;
     wire [POINTER_WIDTH-1:0] rd_gray_at_wr [0:REGIONS-1];
     wire [REGIONS-1:0]       write = wr_valid & wr_ready;
-    wire [REGIONS-1:0]       offered = wr_valid & wr_room;
+    wire [REGIONS-1:0]       offered = SINGLE_WRITER ? wr_valid : wr_valid & wr_room;
     wire [REGIONS-1:0]       write_before;
 
     // read side state
