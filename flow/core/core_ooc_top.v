@@ -15,6 +15,10 @@ module core_ooc_top (
     output wire [39*68-1:0] core_tx_data,
     input  wire [12:0]      port_up,
     input  wire [12:0]      port_restart,
+    input  wire [12:0]      port_hung,
+    output wire [12:0]      port_drop,
+    output wire [12:0]      hung_ports,
+    output wire             hung_drop_event,
     input  wire [12:0]      port_lock,
 
     input  wire             host_request_valid,
@@ -37,6 +41,7 @@ module core_ooc_top (
     output wire [47:0]      dest_mac,
     output wire [31:0]      dest_ip,
     output wire [15:0]      dest_udp_port,
+    output wire             ethernet_enable,
     output wire [6:0]       soft_reset
 );
 
@@ -86,7 +91,7 @@ module core_ooc_top (
         .clk(clk), .rst_n(rst_n),
         .core_rx_valid(core_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(core_rx_data),
         .core_tx_valid(core_tx_valid), .core_tx_ready(core_tx_ready), .core_tx_data(core_tx_data),
-        .port_up(port_up), .port_restart(port_restart),
+        .port_up(port_up), .port_restart(port_restart), .port_hung(port_hung), .port_drop(port_drop),
         .host_request_valid(host_request_valid), .host_request_ready(host_request_ready),
         .host_request_data(host_request_data),
         .host_reply_valid(host_reply_valid), .host_reply_ready(host_reply_ready),
@@ -101,6 +106,7 @@ module core_ooc_top (
         .hub_address(hub_address), .port_enable(port_enable),
         .trigger_timeout_us(trigger_timeout_us), .slow_control_timeout_us(slow_control_timeout_us),
         .active_trigger(active_trigger), .active_slow_control(active_slow_control),
+        .hung_ports(hung_ports), .hung_drop_event(hung_drop_event),
         .slow_control_idle(slow_control_idle),
         .trigger_discard_increment(trigger_discard_increment), .trigger_timeout_event(trigger_timeout_event),
         .trigger_overlap_event(trigger_overlap_event), .trigger_lost_event(trigger_lost_event),
@@ -113,7 +119,7 @@ module core_ooc_top (
         .clk(clk), .rst_n(rst_n),
         .readout_valid(readout_valid), .readout_ready(readout_ready), .readout_data(readout_data),
         .readout_block_end(core_rx_block_end), .readout_block_bad(core_rx_block_bad),
-        .port_up(port_up), .port_restart(port_restart),
+        .port_up(port_up), .port_restart(port_restart), .port_hung(port_hung),
         .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
         .readout_ports(readout_ports), .readout_done(readout_done), .readout_missing(readout_missing),
         .readout_status(readout_status),
@@ -122,6 +128,11 @@ module core_ooc_top (
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .event_last(event_last), .event_late(event_late), .event_seq(event_seq)
     );
+
+    // Leave the trace register port unconnected, as without a trace unit
+    wire        trace_request_valid, trace_request_write, trace_reply_ready;
+    wire [3:0]  trace_request_address;
+    wire [31:0] trace_request_data;
 
     sc_endpoint endpoint (
         .clk(clk), .rst_n(rst_n), .hard_rst_n(hard_rst_n),
@@ -142,11 +153,17 @@ module core_ooc_top (
         .slow_control_timeout_us(slow_control_timeout_us),
         .source_mac(source_mac), .source_ip(source_ip), .source_udp_port(source_udp_port),
         .dest_mac(dest_mac), .dest_ip(dest_ip), .dest_udp_port(dest_udp_port),
+        .ethernet_enable(ethernet_enable),
+        .trace_request_valid(trace_request_valid), .trace_request_write(trace_request_write),
+        .trace_request_address(trace_request_address), .trace_request_data(trace_request_data),
+        .trace_reply_ready(trace_reply_ready), .trace_request_ready(1'b0),
+        .trace_reply_valid(1'b0), .trace_reply_data(32'h0000_0000), .trace_reply_status(2'b00),
         .soft_reset(soft_reset)
     );
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, hub_group, xbar_rx_ready[37], xbar_rx_ready[34], xbar_rx_ready[31],
+    wire unused = &{1'b0, hub_group, trace_request_valid, trace_request_write, trace_reply_ready,
+                    trace_request_address, trace_request_data, xbar_rx_ready[37], xbar_rx_ready[34], xbar_rx_ready[31],
                     xbar_rx_ready[28], xbar_rx_ready[25], xbar_rx_ready[22], xbar_rx_ready[19],
                     xbar_rx_ready[16], xbar_rx_ready[13], xbar_rx_ready[10], xbar_rx_ready[7],
                     xbar_rx_ready[4]};

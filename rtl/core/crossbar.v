@@ -3,6 +3,7 @@
 module crossbar #(
     parameter CLOCK_MHZ          = 60,
     parameter TRIGGER_QUEUE      = 4,
+    parameter READOUT_QUEUE      = 4,
     parameter REPLY_DEPTH        = 512,
     parameter REPLY_ADDR_WIDTH   = 9
 ) (
@@ -18,6 +19,8 @@ module crossbar #(
     output wire [39*68-1:0] core_tx_data,
     input  wire [12:0]      port_up,
     input  wire [12:0]      port_restart,
+    input  wire [12:0]      port_hung,
+    output reg  [12:0]      port_drop,
 
     // Host bridge, slow-control channel only
     input  wire             host_request_valid,
@@ -52,6 +55,8 @@ module crossbar #(
     input  wire [15:0]      slow_control_timeout_us,
     output wire [11:0]      active_trigger,
     output wire [11:0]      active_slow_control,
+    output wire [12:0]      hung_ports,
+    output reg              hung_drop_event,
     output wire             slow_control_idle,
     output wire [3:0]       trigger_discard_increment,
     output wire             trigger_timeout_event,
@@ -84,17 +89,41 @@ module crossbar #(
     // Register port state
     reg [12:0] up;
     reg [12:0] restarted;
+    reg [12:0] hung_reported;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            up        <= 13'h0000;
-            restarted <= 13'h0000;
+            up            <= 13'h0000;
+            restarted     <= 13'h0000;
+            hung_reported <= 13'h0000;
         end else begin
-            up        <= port_up;
-            restarted <= port_restart;
+            up            <= port_up;
+            restarted     <= port_restart;
+            hung_reported <= port_hung;
         end
     end
 
-    wire [11:0] drop     = ~up[12:1] | restarted[12:1] | ~port_enable[12:1];
+    // Hung ports
+    // A port that loses a trigger because its pending entry is still full is
+    // dropped here and told to take its link down. It stays out until port_up
+    // falls, so it rejoins through the start-up exchange as a lost port does.
+    wire [12:0] trigger_overflow;
+    reg  [11:0] hung;
+    wire [11:0] hung_new = trigger_overflow[12:1] & ~hung;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hung            <= 12'h000;
+            port_drop       <= 13'h0000;
+            hung_drop_event <= 1'b0;
+        end else begin
+            hung            <= (hung & up[12:1]) | hung_new;
+            port_drop       <= {hung_new, 1'b0};
+            hung_drop_event <= hung_new != 12'h000;
+        end
+    end
+
+    assign hung_ports = {hung, 1'b0} | hung_reported;
+
+    wire [11:0] drop     = ~up[12:1] | restarted[12:1] | ~port_enable[12:1] | hung | hung_reported[12:1];
     wire [11:0] eligible = ~drop;
     wire        uplink_up = up[0];
 
@@ -198,16 +227,17 @@ module crossbar #(
     wire [12:0] trigger_out_valid;
     wire [13*68-1:0] trigger_out_data;
     wire [12:0] trigger_out_ready;
-    wire        trigger_forward = trigger_valid && trigger_is_header && trigger_fanout_ready;
+    wire        trigger_forward = trigger_valid && trigger_is_header;
 
-    // Drop anything but a trigger HDR on the uplink trigger channel
-    assign trigger_ready = trigger_is_header ? trigger_fanout_ready : 1'b1;
+    // Send every trigger HDR at once and drop anything else on the uplink trigger channel
+    assign trigger_ready = 1'b1;
 
-    xbar_fanout #(.PORTS(13), .WIDTH(68)) trigger_fanout (
+    xbar_fanout #(.PORTS(13), .WIDTH(68), .WAIT_ALL(0)) trigger_fanout (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(trigger_valid && trigger_is_header), .in_ready(trigger_fanout_ready),
+        .in_valid(trigger_forward), .in_ready(trigger_fanout_ready),
         .in_data(trigger_data), .in_ports(13'h1FFE), .port_live({active[0], 1'b0}),
-        .out_valid(trigger_out_valid), .out_ready(trigger_out_ready), .out_data(trigger_out_data)
+        .out_valid(trigger_out_valid), .out_ready(trigger_out_ready), .out_data(trigger_out_data),
+        .port_overflow(trigger_overflow)
     );
 
     // Busy-release merge
@@ -231,22 +261,28 @@ module crossbar #(
     );
 
     // Readout request broadcast
-    reg         readout_open;
+    // Up to READOUT_QUEUE readouts are outstanding, each from its forwarded request
+    // HDR until its status TRM is taken. The builder answers them in request order.
+    localparam [2:0] READOUT_LIMIT = READOUT_QUEUE;
+
+    reg  [2:0]  readout_outstanding;
     reg         readout_forwarding;
     reg  [11:0] readout_set;
-    reg  [15:0] readout_requester;
+    wire        readout_room       = (readout_outstanding != READOUT_LIMIT);
     wire        request_is_header  = (request_data[67:64] == TYPE_HDR);
     wire        request_is_trailer = (request_data[67:64] == TYPE_TRM);
     wire        readout_fanout_ready;
     wire        readout_fanout_valid = request_valid &&
-                                       (request_is_header ? !readout_open : readout_forwarding);
+                                       (request_is_header ? readout_room : readout_forwarding);
     wire [12:0] readout_out_valid;
     wire [12:0] readout_out_ready;
+    wire [12:0] readout_overflow_unused;
     wire [13*68-1:0] readout_out_data;
     wire        readout_forward = readout_fanout_valid && readout_fanout_ready;
+    wire        readout_opened  = readout_forward && request_is_header;
 
-    // Hold a new request while the last readout is open, drop stray packets
-    assign request_ready = request_is_header ? (!readout_open && readout_fanout_ready) :
+    // Hold a new request while four readouts are outstanding, drop stray packets
+    assign request_ready = request_is_header ? (readout_room && readout_fanout_ready) :
                            readout_forwarding ? readout_fanout_ready : 1'b1;
 
     xbar_fanout #(.PORTS(13), .WIDTH(68)) readout_fanout (
@@ -254,8 +290,32 @@ module crossbar #(
         .in_valid(readout_fanout_valid), .in_ready(readout_fanout_ready), .in_data(request_data),
         .in_ports(request_is_header ? {active[1], 1'b0} : {readout_set, 1'b0}),
         .port_live({active[1], 1'b0}),
-        .out_valid(readout_out_valid), .out_ready(readout_out_ready), .out_data(readout_out_data)
+        .out_valid(readout_out_valid), .out_ready(readout_out_ready), .out_data(readout_out_data),
+        .port_overflow(readout_overflow_unused)
     );
+
+    // Request descriptors and status replies, both in request order
+    wire        status_pop;
+    wire        descriptor_valid;
+    wire [31:0] descriptor;
+    wire        reply_valid;
+    wire [27:0] reply;
+    wire [2:0]  descriptor_count;
+    wire [2:0]  reply_count;
+    core_reg_fifo #(.WIDTH(32), .DEPTH(READOUT_QUEUE), .COUNT_WIDTH(3)) request_queue (
+        .clk(clk), .rst_n(rst_n),
+        .push(readout_opened), .push_data({request_data[63:48], request_data[15:0]}),
+        .out_valid(descriptor_valid), .out_ready(status_pop), .out_data(descriptor), .count(descriptor_count)
+    );
+
+    core_reg_fifo #(.WIDTH(28), .DEPTH(READOUT_QUEUE), .COUNT_WIDTH(3)) reply_queue (
+        .clk(clk), .rst_n(rst_n),
+        .push(readout_done), .push_data({readout_status, readout_missing}),
+        .out_valid(reply_valid), .out_ready(status_pop), .out_data(reply), .count(reply_count)
+    );
+
+    wire [15:0] status_requester = descriptor[31:16];
+    wire [15:0] status_number    = descriptor[15:0];
 
     // Readout status transfer
     reg         status_valid;
@@ -263,28 +323,27 @@ module crossbar #(
     reg         status_trailer;
     wire        status_stage_ready;
     wire        status_ready = status_stage_ready || !uplink_up;
+    assign      status_pop   = status_valid && status_ready && status_trailer;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            readout_open       <= 1'b0;
-            readout_forwarding <= 1'b0;
-            readout_set        <= 12'h000;
-            readout_requester  <= 16'h0000;
-            readout_start      <= 1'b0;
-            readout_number     <= 16'h0000;
-            readout_type       <= 8'h00;
-            readout_ports      <= 12'h000;
-            status_valid       <= 1'b0;
-            status_data        <= 68'h0;
-            status_trailer     <= 1'b0;
+            readout_outstanding <= 3'd0;
+            readout_forwarding  <= 1'b0;
+            readout_set         <= 12'h000;
+            readout_start       <= 1'b0;
+            readout_number      <= 16'h0000;
+            readout_type        <= 8'h00;
+            readout_ports       <= 12'h000;
+            status_valid        <= 1'b0;
+            status_data         <= 68'h0;
+            status_trailer      <= 1'b0;
         end else begin
-            readout_start <= 1'b0;
+            readout_start       <= 1'b0;
+            readout_outstanding <= readout_outstanding + {2'b00, readout_opened} - {2'b00, status_pop};
             if (readout_forward) begin
                 if (request_is_header) begin
-                    readout_open       <= 1'b1;
                     readout_forwarding <= 1'b1;
                     readout_set        <= active[1];
-                    readout_requester  <= request_data[63:48];
                     readout_start      <= 1'b1;
                     readout_number     <= request_data[15:0];
                     readout_type       <= request_data[31:24];
@@ -294,18 +353,17 @@ module crossbar #(
                 end
             end
 
-            if (readout_done && readout_open && !status_valid) begin
+            if (!status_valid && reply_valid && descriptor_valid) begin
                 status_valid   <= 1'b1;
                 status_trailer <= 1'b0;
-                status_data    <= {TYPE_HDR, hub_address, readout_requester, 16'h0000, readout_number};
+                status_data    <= {TYPE_HDR, hub_address, status_requester, 16'h0000, status_number};
             end else if (status_valid && status_ready) begin
                 if (!status_trailer) begin
                     status_trailer <= 1'b1;
-                    status_data    <= {TYPE_TRM, hub_address, readout_number, readout_status,
-                                       3'b000, readout_missing, 1'b0};
+                    status_data    <= {TYPE_TRM, hub_address, status_number, reply[27:12],
+                                       3'b000, reply[11:0], 1'b0};
                 end else begin
                     status_valid <= 1'b0;
-                    readout_open <= 1'b0;
                 end
             end
         end
@@ -333,6 +391,7 @@ module crossbar #(
                                   control_forwarding ? control_fanout_ready : 1'b1;
     wire [12:0] control_out_valid;
     wire [12:0] control_out_ready;
+    wire [12:0] control_overflow_unused;
     wire [13*68-1:0] control_out_data;
 
     assign host_control_ready   = choose_host && control_ready;
@@ -344,7 +403,8 @@ module crossbar #(
         .in_valid(control_fanout_valid), .in_ready(control_fanout_ready), .in_data(control_data),
         .in_ports(control_is_header ? {(hub_only ? 12'h000 : active[2]), 1'b1} : {control_set, 1'b1}),
         .port_live({active[2], 1'b1}),
-        .out_valid(control_out_valid), .out_ready(control_out_ready), .out_data(control_out_data)
+        .out_valid(control_out_valid), .out_ready(control_out_ready), .out_data(control_out_data),
+        .port_overflow(control_overflow_unused)
     );
 
     always @(posedge clk or negedge rst_n) begin
@@ -387,7 +447,7 @@ module crossbar #(
     );
 
     assign slow_control_idle = !control_merge_busy && !control_forwarding;
-    assign channel_idle = {slow_control_idle, !readout_open, !trigger_busy};
+    assign channel_idle = {slow_control_idle, !readout_forwarding, !trigger_busy};
 
     // Local endpoint request
     assign local_request_valid  = control_out_valid[0];
@@ -437,7 +497,8 @@ module crossbar #(
     endgenerate
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, readout_valid_unused, readout_data_unused, busy_source_unused, port_enable[0], restarted[0],
+    wire unused = &{1'b0, readout_valid_unused, trigger_fanout_ready, trigger_overflow[0], readout_overflow_unused,
+                    control_overflow_unused, descriptor_count, reply_count, readout_data_unused, busy_source_unused, port_enable[0], restarted[0],
                     trigger_out_valid[0], trigger_out_data[67:0], readout_out_valid[0], readout_out_data[67:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -14,6 +14,7 @@ module subevent_builder #(
     input  wire [11:0]      readout_block_bad,
     input  wire [12:0]      port_up,
     input  wire [12:0]      port_restart,
+    input  wire [12:0]      port_hung,
 
     // Crossbar
     input  wire             readout_start,
@@ -56,6 +57,7 @@ module subevent_builder #(
     localparam STATE_LATE_CLOSE  = 3'd6;
 
     localparam DESCRIPTOR_WIDTH = 43;
+    localparam STARTS = 4;
 
     // Microsecond tick
     reg [7:0] tick_count;
@@ -76,16 +78,19 @@ module subevent_builder #(
     // Register port state
     reg [11:0] up;
     reg [11:0] restarted;
+    reg [11:0] hung;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             up        <= 12'h000;
             restarted <= 12'h000;
+            hung      <= 12'h000;
         end else begin
             up        <= port_up[12:1];
             restarted <= port_restart[12:1];
+            hung      <= port_hung[12:1];
         end
     end
-    wire [11:0] lost = ~up | restarted;
+    wire [11:0] lost = ~up | restarted | hung;
 
     // Readout input queues
     // Drop what they hold one cycle after a restart reaches the builder. The
@@ -111,14 +116,16 @@ module subevent_builder #(
     endgenerate
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, port_up[0], port_restart[0]};
+    wire unused = &{1'b0, port_up[0], port_restart[0], port_hung[0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Latch a start that arrives during a late sub-event
-    reg        start_pending;
-    reg [15:0] start_number;
-    reg [7:0]  start_type;
-    reg [11:0] start_ports;
+    // Start queue, entry 0 is the next readout to open
+    reg [15:0] start_number  [0:STARTS-1];
+    reg [7:0]  start_type    [0:STARTS-1];
+    reg [11:0] start_ports   [0:STARTS-1];
+    reg [11:0] start_restart [0:STARTS-1];
+    reg [2:0]  start_count;
+    reg        start_recent;
 
     // Open sub-event
     reg        open;
@@ -131,6 +138,7 @@ module subevent_builder #(
     reg [11:0] session_lost;
     reg        flag_restart;
     reg        flag_timeout;
+    reg        flag_hung;
     reg        inactivity;
     reg [15:0] status;
     reg [15:0] elapsed;
@@ -142,12 +150,12 @@ module subevent_builder #(
     reg [11:0] late_error;
     reg        late_restart;
     reg        late_timeout;
+    reg        late_hung;
     reg [15:0] late_elapsed;
 
     reg [2:0]  state;
     reg [3:0]  current;
     reg [11:0] first_block;
-    reg [15:0] last_number [0:11];
     reg [15:0] transfer_sum [0:11];
     reg [15:0] transfer_number [0:11];
 
@@ -162,6 +170,40 @@ module subevent_builder #(
     reg [6:0]  restore_index;
     reg        restore_write;
     reg [6:0]  restore_address;
+
+    // Push every forwarded request, pop when the idle builder opens the head.
+    // A restart marks the port in every queued entry that holds it, because
+    // the new session has lost those requests.
+    wire        start_open   = (state == STATE_IDLE) && (start_count != 3'd0);
+    wire [11:0] open_restart = start_restart[0] | (start_ports[0] & restarted);
+    wire [2:0]  start_slot   = start_count - {2'b00, start_open};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            start_count <= 3'd0;
+        else
+            start_count <= start_count + {2'b00, readout_start} - {2'b00, start_open};
+    end
+
+    integer t;
+    always @(posedge clk) begin
+        for (t = 0; t < STARTS; t = t + 1) begin
+            if (start_open && t < STARTS - 1) begin
+                start_number[t]  <= start_number[t+1];
+                start_type[t]    <= start_type[t+1];
+                start_ports[t]   <= start_ports[t+1];
+                start_restart[t] <= start_restart[t+1] | (start_ports[t+1] & restarted);
+            end else begin
+                start_restart[t] <= start_restart[t] | (start_ports[t] & restarted);
+            end
+            if (readout_start && t == {29'd0, start_slot}) begin
+                start_number[t]  <= readout_number;
+                start_type[t]    <= readout_type;
+                start_ports[t]   <= readout_ports;
+                start_restart[t] <= readout_ports & restarted;
+            end
+        end
+    end
 
     // Selected port
     wire        head_valid = queue_valid[current];
@@ -249,28 +291,49 @@ module subevent_builder #(
                 next_port = n[3:0];
     end
 
-    // Compare every port's head with the open trigger number, one cycle behind
+    // Compare every port's head with the open trigger number and with every
+    // queued readout that holds the port, one cycle behind
     reg  [11:0] head_match;
     reg  [11:0] head_other;
+    reg  [11:0] head_queued;
+    reg  [11:0] queued_match;
     reg         check_armed;
     integer h;
+    integer e;
+    always @(*) begin
+        for (h = 0; h < 12; h = h + 1) begin
+            queued_match[h] = 1'b0;
+            for (e = 0; e < STARTS; e = e + 1)
+                if (e < start_count && start_ports[e][h] && queue_data[h*68 +: 16] == start_number[e])
+                    queued_match[h] = 1'b1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_match <= 12'h000;
-            head_other <= 12'h000;
+            head_match  <= 12'h000;
+            head_other  <= 12'h000;
+            head_queued <= 12'h000;
         end else begin
             for (h = 0; h < 12; h = h + 1) begin
-                head_match[h] <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR &&
-                                 queue_data[h*68 +: 16] == open_number;
-                head_other[h] <= queue_valid[h] && !(queue_data[h*68+64 +: 4] == TYPE_HDR &&
-                                 queue_data[h*68 +: 16] == open_number);
+                head_match[h]  <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                  queue_data[h*68 +: 16] == open_number;
+                head_other[h]  <= queue_valid[h] && !(queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                  queue_data[h*68 +: 16] == open_number);
+                head_queued[h] <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR && queued_match[h];
             end
         end
     end
 
-    // Lowest pending port whose head is a late transfer
+    // Decide on the heads only when the compare saw the current start queue
+    wire        heads_known = check_armed && !start_recent;
+
+    // Mark a port that answers a queued readout missing, and leave its head for that readout
     wire [11:0] unchecked = pending & ~checked & ~dropped & ~expired;
-    wire [11:0] late_heads = unchecked & head_other & {12{check_armed}};
+    wire [11:0] skipped = (state == STATE_CHECK && heads_known) ? (unchecked & ~head_match & head_queued) : 12'h000;
+
+    // Lowest pending port whose head is a late transfer
+    wire [11:0] late_heads = unchecked & head_other & ~head_queued & {12{heads_known}};
     reg  [3:0]  check_port;
     integer u;
     always @(*) begin
@@ -355,10 +418,7 @@ module subevent_builder #(
         if (!rst_n) begin
             state                 <= STATE_IDLE;
             current               <= 4'd0;
-            start_pending         <= 1'b0;
-            start_number          <= 16'h0000;
-            start_type            <= 8'h00;
-            start_ports           <= 12'h000;
+            start_recent          <= 1'b0;
             open                  <= 1'b0;
             open_number           <= 16'h0000;
             open_type             <= 8'h00;
@@ -369,6 +429,7 @@ module subevent_builder #(
             session_lost          <= 12'h000;
             flag_restart          <= 1'b0;
             flag_timeout          <= 1'b0;
+            flag_hung             <= 1'b0;
             inactivity            <= 1'b0;
             status                <= 16'h0000;
             elapsed               <= 16'h0000;
@@ -378,6 +439,7 @@ module subevent_builder #(
             late_error            <= 12'h000;
             late_restart          <= 1'b0;
             late_timeout          <= 1'b0;
+            late_hung             <= 1'b0;
             late_elapsed          <= 16'h0000;
             first_block           <= 12'h000;
             parked                <= 12'h000;
@@ -400,7 +462,6 @@ module subevent_builder #(
             readout_timeout_event <= 1'b0;
             late_event            <= 1'b0;
             for (i = 0; i < 12; i = i + 1) begin
-                last_number[i]     <= 16'h0000;
                 transfer_sum[i]    <= 16'h0000;
                 transfer_number[i] <= 16'h0000;
                 parked_count[i]    <= 8'd0;
@@ -414,12 +475,7 @@ module subevent_builder #(
             readout_timeout_event <= 1'b0;
             late_event            <= 1'b0;
 
-            if (readout_start) begin
-                start_pending <= 1'b1;
-                start_number  <= readout_number;
-                start_type    <= readout_type;
-                start_ports   <= readout_ports;
-            end
+            start_recent          <= readout_start;
 
             // Mark lost and timed-out ports missing
             if (open) begin
@@ -429,10 +485,11 @@ module subevent_builder #(
                     elapsed <= elapsed + 1'b1;
                 if (open_timed_out)
                     inactivity <= 1'b1;
-                missing      <= missing | dropped | expired;
-                pending      <= pending & ~dropped & ~expired;
+                missing      <= missing | dropped | expired | skipped;
+                pending      <= pending & ~dropped & ~expired & ~skipped;
                 session_lost <= session_lost | restart_lost;
                 flag_restart <= flag_restart | (restart_lost != 12'h000);
+                flag_hung    <= flag_hung | (((missing | dropped) & hung) != 12'h000);
                 flag_timeout <= flag_timeout | (expired != 12'h000);
                 readout_timeout_event <= (expired != 12'h000) && !flag_timeout;
             end
@@ -449,27 +506,25 @@ module subevent_builder #(
 
             case (state)
                 STATE_IDLE: begin
-                    if (start_pending && !readout_start) begin
-                        start_pending <= 1'b0;
+                    // Open the next readout, with the ports whose session restarted missing
+                    if (start_open) begin
                         open          <= 1'b1;
-                        open_number   <= start_number;
-                        open_type     <= start_type;
-                        pending       <= start_ports;
+                        open_number   <= start_number[0];
+                        open_type     <= start_type[0];
+                        pending       <= start_ports[0] & ~open_restart;
                         checked       <= 12'h000;
                         check_armed   <= 1'b0;
-                        missing       <= 12'h000;
+                        missing       <= open_restart;
                         error         <= 12'h000;
-                        session_lost  <= 12'h000;
-                        flag_restart  <= 1'b0;
+                        session_lost  <= open_restart;
+                        flag_restart  <= open_restart != 12'h000;
                         flag_timeout  <= 1'b0;
+                        flag_hung     <= 1'b0;
                         inactivity    <= 1'b0;
                         status        <= 16'h0000;
                         elapsed       <= 16'h0000;
-                        for (i = 0; i < 12; i = i + 1)
-                            if (start_ports[i])
-                                last_number[i] <= start_number;
-                        state <= STATE_CHECK;
-                    end else if (stray != 12'h000) begin
+                        state         <= STATE_CHECK;
+                    end else if (stray != 12'h000 && !readout_start && !start_recent) begin
                         current        <= waiting_port;
                         late_from_open <= 1'b0;
                         state          <= STATE_LATE_HEADER;
@@ -540,6 +595,7 @@ module subevent_builder #(
                             late_missing <= late_missing | current_bit;
                             late_restart <= late_restart | restarted[current];
                             late_timeout <= late_timeout | late_timed_out;
+                            late_hung    <= late_hung | hung[current];
                             state        <= STATE_LATE_CLOSE;
                         end else begin
                             current <= next_port;
@@ -587,7 +643,7 @@ module subevent_builder #(
                 STATE_CLOSE: begin
                     if (descriptor_room) begin
                         descriptor_push <= 1'b1;
-                        descriptor_in   <= {KIND_TRAILER, 1'b0, 13'h0000, flag_timeout, flag_restart,
+                        descriptor_in   <= {KIND_TRAILER, 1'b0, 12'h000, flag_hung, flag_timeout, flag_restart,
                                             1'b0, missing, error | session_lost};
                         readout_done    <= 1'b1;
                         readout_missing <= missing;
@@ -601,10 +657,10 @@ module subevent_builder #(
                 STATE_LATE_HEADER: begin
                     if (descriptor_room) begin
                         descriptor_push <= 1'b1;
+                        // Number a remainder with the HDR last taken or parked from the port
                         descriptor_in   <= {KIND_HEADER, 1'b1,
-                                            (parked[current] && parked_first[current]) ? transfer_number[current] :
-                                            (head_valid && head_type == TYPE_HDR) ? head_data[15:0]
-                                                                                  : last_number[current],
+                                            (!parked[current] && head_valid && head_type == TYPE_HDR) ?
+                                                head_data[15:0] : transfer_number[current],
                                             24'h000000};
                         first_block[current] <= head_valid && head_type == TYPE_HDR;
                         late          <= 1'b1;
@@ -612,6 +668,7 @@ module subevent_builder #(
                         late_error    <= 12'h000;
                         late_restart  <= 1'b0;
                         late_timeout  <= 1'b0;
+                        late_hung     <= 1'b0;
                         late_elapsed  <= 16'h0000;
                         state         <= STATE_BLOCK;
                     end
@@ -620,7 +677,7 @@ module subevent_builder #(
                 default: begin
                     if (descriptor_room) begin
                         descriptor_push <= 1'b1;
-                        descriptor_in   <= {KIND_TRAILER, 1'b1, 13'h0000, late_timeout, late_restart,
+                        descriptor_in   <= {KIND_TRAILER, 1'b1, 12'h000, late_hung, late_timeout, late_restart,
                                             1'b1, late_missing, late_error};
                         late_event      <= 1'b1;
                         late            <= 1'b0;
@@ -710,7 +767,7 @@ module subevent_builder #(
                     default: begin
                         if (emit_index == 8'd0) begin
                             land_word  <= {1'b0, descriptor_late, 16'hE0F5, 3'b000, field_b, 1'b0,
-                                           3'b000, field_c, 1'b0, 13'h0000, field_a[2:0]};
+                                           3'b000, field_c, 1'b0, 12'h000, field_a[3:0]};
                             emit_index <= 8'd1;
                         end else begin
                             land_word  <= {1'b1, descriptor_late, word_count + 32'd1, issue_seq};

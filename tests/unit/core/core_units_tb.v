@@ -34,6 +34,10 @@ module core_units_tb;
     wire [39*68-1:0] tx_data;
     reg  [12:0]      port_up = 13'd0;
     reg  [12:0]      port_restart = 13'd0;
+    reg  [12:0]      port_hung = 13'd0;
+    wire [12:0]      port_drop;
+    wire [12:0]      hung_ports;
+    wire             hung_drop_event;
 
     // Builder stream
     wire [11:0]      builder_ready;
@@ -128,6 +132,7 @@ module core_units_tb;
         .core_rx_valid (core_rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (core_rx_data),
         .core_tx_valid (core_tx_valid), .core_tx_ready (core_tx_ready), .core_tx_data (core_tx_data),
         .port_up (core_port_up), .port_restart (core_port_restart),
+        .port_hung (port_hung), .port_drop (port_drop),
         .host_request_valid (host_valid), .host_request_ready (host_request_ready), .host_request_data (host_data),
         .host_reply_valid (host_reply_valid), .host_reply_ready (1'b1), .host_reply_data (host_reply_data),
         .local_request_valid (local_request_valid), .local_request_ready (local_request_ready),
@@ -140,6 +145,7 @@ module core_units_tb;
         .hub_address (hub_address), .port_enable (port_enable),
         .trigger_timeout_us (trigger_timeout_us), .slow_control_timeout_us (slow_control_timeout_us),
         .active_trigger (active_trigger), .active_slow_control (active_slow_control),
+        .hung_ports (hung_ports), .hung_drop_event (hung_drop_event),
         .slow_control_idle (slow_control_idle),
         .trigger_discard_increment (trigger_discard_increment), .trigger_timeout_event (trigger_timeout_event),
         .trigger_overlap_event (trigger_overlap_event), .trigger_lost_event (trigger_lost_event),
@@ -152,7 +158,7 @@ module core_units_tb;
         .clk (clk), .rst_n (rst_n),
         .readout_valid (readout_valid), .readout_ready (builder_ready), .readout_data (readout_data),
         .readout_block_end (readout_end), .readout_block_bad (readout_bad),
-        .port_up (core_port_up), .port_restart (core_port_restart),
+        .port_up (core_port_up), .port_restart (core_port_restart), .port_hung (port_hung),
         .readout_start (readout_start), .readout_number (readout_number), .readout_type (readout_type),
         .readout_ports (readout_ports), .readout_done (readout_done), .readout_missing (readout_missing),
         .readout_status (readout_status),
@@ -203,6 +209,7 @@ module core_units_tb;
     reg        event_lasts [0:EVENTS-1];
     reg        event_lates [0:EVENTS-1];
     reg [31:0] event_seqs [0:EVENTS-1];
+    integer    event_cycles [0:EVENTS-1];
     integer    event_count = 0;
     integer    event_last_count = 0;
     integer    event_ready_percent = 100;
@@ -247,6 +254,7 @@ module core_units_tb;
             event_lasts[event_count % EVENTS] = event_last;
             event_lates[event_count % EVENTS] = event_late;
             event_seqs[event_count % EVENTS] = event_seq;
+            event_cycles[event_count % EVENTS] = cycle;
             event_count = event_count + 1;
             if (event_last) event_last_count = event_last_count + 1;
         end
@@ -662,15 +670,26 @@ module core_units_tb;
 
     // Compare the captured sub-event from a start index
     task automatic compare_subevent(input integer from, input late, input [8*40-1:0] name);
-        integer i;
-        integer shown;
         begin
-            shown = 0;
             if (event_count - from != expected_count) begin
                 error("sub-event length differs");
                 $display("    %0s: %0d words seen, %0d expected", name, event_count - from, expected_count);
             end
-            for (i = 0; i < expected_count && from + i < event_count; i = i + 1) begin
+            compare_words(from, late, name);
+        end
+    endtask
+
+    // Compare one sub-event of the stream word by word, later sub-events may follow
+    task automatic compare_words(input integer from, input late, input [8*40-1:0] name);
+        integer i;
+        integer shown;
+        begin
+            shown = 0;
+            if (from < 0 || from + expected_count > event_count) begin
+                error("sub-event not in the stream");
+                $display("    %0s: starts at %0d, %0d words expected, %0d logged", name, from, expected_count,
+                         event_count);
+            end else for (i = 0; i < expected_count && from + i < event_count; i = i + 1) begin
                 if (event_words[(from + i) % EVENTS] !== expected_words[i]) begin
                     if (shown < 4) begin
                         error("sub-event word differs");
@@ -808,10 +827,167 @@ module core_units_tb;
         end
     endtask
 
+    // Queued readouts
+    integer    counts [0:38];
+    reg [67:0] saved_transfer [0:4][1:12][0:299];
+    integer    saved_length [0:4][1:12];
+    integer    readout_starts = 0;
+    integer    first_done_cycle = 0;
+    integer    dones = 0;
+    always @(posedge clk) begin
+        if (readout_start) readout_starts <= readout_starts + 1;
+        if (readout_done) dones <= dones + 1;
+    end
+
+    // Keep a port's transfer for the sub-event of a readout slot
+    task automatic save_transfer(input integer slot, input integer port);
+        integer i;
+        begin
+            for (i = 0; i < transfer_length[port]; i = i + 1) saved_transfer[slot][port][i] = transfer[port][i];
+            saved_length[slot][port] = transfer_length[port];
+        end
+    endtask
+
+    task automatic restore_transfer(input integer slot, input integer port);
+        integer i;
+        begin
+            for (i = 0; i < saved_length[slot][port]; i = i + 1) transfer[port][i] = saved_transfer[slot][port][i];
+            transfer_length[port] = saved_length[slot][port];
+            for (i = 0; i < 64; i = i + 1) transfer_bad[port][i] = 1'b0;
+        end
+    endtask
+
+    // Answer a queued readout from one port and keep the transfer
+    task automatic answer(input integer slot, input integer port, input [15:0] number, input integer dats,
+                          input [15:0] status);
+        begin
+            make_transfer(port, number, dats, status, -1);
+            queue_blocks(port, 0, 63);
+            save_transfer(slot, port);
+        end
+    endtask
+
+    // First word of the sub-event after index sub-event ends from a log position, or -1
+    function automatic integer subevent_at(input integer from, input integer index);
+        integer i;
+        integer seen;
+        begin
+            subevent_at = -1;
+            seen = 0;
+            if (index == 0 && from < event_count) subevent_at = from;
+            for (i = from; i < event_count && subevent_at < 0; i = i + 1)
+                if (event_lasts[i % EVENTS]) begin
+                    seen = seen + 1;
+                    if (seen == index && i + 1 < event_count) subevent_at = i + 1;
+                end
+        end
+    endfunction
+
+    // Wait for a number of sub-event ends
+    task automatic wait_subevents(input integer from, input integer count, input integer limit, output integer ok);
+        integer start;
+        integer i;
+        integer seen;
+        begin
+            start = cycle;
+            seen = 0;
+            i = from;
+            while (seen < count && cycle - start < limit) begin
+                while (i < event_count) begin
+                    if (event_lasts[i % EVENTS]) seen = seen + 1;
+                    i = i + 1;
+                end
+                if (seen < count) @(posedge clk);
+            end
+            ok = seen >= count;
+        end
+    endtask
+
+    // Expected late sub-event of a transfer's remainder from one of its blocks
+    task automatic expect_remainder(input [15:0] number, input integer port, input integer first_block,
+                                    input [31:0] sequence_number);
+        integer round;
+        integer i;
+        integer count;
+        begin
+            expected_count = 0;
+            expected_words[0] = {HUB, number, 8'd0, 8'd1, 16'd0};
+            expected_count = 1;
+            for (round = first_block; round < blocks_of(port); round = round + 1) begin
+                count = transfer_length[port] - round * 128;
+                if (count > 128) count = 128;
+                expected_words[expected_count] = {16'hB10C, port[7:0], 5'd0, 1'b0, round == blocks_of(port) - 1,
+                                                  1'b0, count[15:0], 16'd0};
+                expected_count = expected_count + 1;
+                for (i = 0; i < count; i = i + 1) begin
+                    expected_words[expected_count] = transfer[port][round * 128 + i][63:0];
+                    expected_count = expected_count + 1;
+                end
+            end
+            expected_words[expected_count] = {16'hE0F5, 32'd0, 16'h0001};
+            expected_words[expected_count + 1] = {expected_count[31:0] + 32'd2, sequence_number};
+            expected_count = expected_count + 2;
+        end
+    endtask
+
+    // Compare the status transfer of the n-th readout from a log position on the uplink
+    task automatic check_status_at(input integer from, input integer index, input [15:0] number,
+                                   input [15:0] status, input [12:0] missing);
+        integer position;
+        begin
+            position = from + 2 * index;
+            if (tx_count[1] < position + 2) error("status transfer missing");
+            else if (kind_of(1, position) != HDR || kind_of(1, position + 1) != TRM)
+                error("readout status is not HDR then TRM");
+            else begin
+                check_value(payload_of(1, position), head_payload(HUB, MASTER, 16'd0, number), "status HDR");
+                check_value(payload_of(1, position + 1), tail_payload(HUB, number, status, {3'd0, missing}),
+                            "status TRM");
+            end
+        end
+    endtask
+
+    // Crossbar drops of hung ports
+    integer drop_pulses [0:12];
+    integer drop_cycle [0:12];
+    integer hung_events = 0;
+    integer drop_index;
+    initial for (drop_index = 0; drop_index < 13; drop_index = drop_index + 1) begin
+        drop_pulses[drop_index] = 0;
+        drop_cycle[drop_index] = 0;
+    end
+    always @(posedge clk) begin
+        for (drop_index = 0; drop_index < 13; drop_index = drop_index + 1)
+            if (port_drop[drop_index]) begin
+                drop_pulses[drop_index] = drop_pulses[drop_index] + 1;
+                drop_cycle[drop_index] = cycle;
+            end
+        if (hung_drop_event) hung_events = hung_events + 1;
+    end
+
+    // Let a port take triggers only every sixteenth cycle
+    reg slow_port_9 = 1'b0;
+    always @(posedge clk) if (slow_port_9) tx_ready[27] <= (cycle % 16 == 0);
+
+    // Trigger latency of one trigger on the given ports, counted from the transmit counts
+    task automatic trigger_latency(input [12:0] ports, input [15:0] number, inout integer worst);
+        integer port;
+        integer delay;
+        begin
+            for (port = 1; port <= 12; port = port + 1) if (ports[port]) begin
+                if (tx_count[port * 3] != counts[port * 3] + 1) error("port did not get exactly one trigger");
+                else begin
+                    check_value(tx_log[port * 3][counts[port * 3] % LOG][15:0], number, "trigger number");
+                    delay = tx_cycle[port * 3][counts[port * 3] % LOG] - rx_taken_cycle[0];
+                    if (delay > worst) worst = delay;
+                end
+            end
+        end
+    endtask
+
     // Main sequence
     integer ok;
     integer i, p, from, from_event, from_local, start, latency, worst_latency;
-    integer counts [0:38];
     reg [31:0] value;
     reg [15:0] status;
     reg [12:0] mask;
@@ -1335,8 +1511,8 @@ module core_units_tb;
         check_status_transfer(from, 16'h0304, 16'h8003, 13'b0001000000000);
         finish_case("port restart flagged, earlier block kept");
 
-        // Readout mask changes only between readouts
-        $display("case port 7 comes up during a readout");
+        // Readout mask changes only between a request's HDR and its TRM
+        $display("case port 7 comes up while a readout request is forwarded and while its readout is open");
         from = tx_count[1];
         from_event = event_count;
         sequence_before = event_last_count;
@@ -1344,24 +1520,26 @@ module core_units_tb;
         make_transfer(2, 16'h0306, 30, 16'h0001, -1);
         make_transfer(5, 16'h0306, 40, 16'h0002, -1);
         make_transfer(9, 16'h0306, 50, 16'h0004, -1);
-        send_readout(16'h0306, 8'h0F);
+        readout_request_number = 16'h0306;
+        push(0, 1, HDR, head_payload(MASTER, 16'hFFFF, 16'h0F00, 16'h0306), 1'b0, 1'b0);
         wait_readout_start(100);
         check_value(readout_ports, 12'b000100010010, "readout_ports");
+        port_up[7] = 1'b1;
+        cycles(20);
+        check(active_ports[6] == 1'b0, "port joined the readout mask between a request's HDR and TRM");
+        push(0, 1, TRM, tail_payload(MASTER, 16'h0306, 16'd0, 16'd0), 1'b0, 1'b0);
+        cycles(20);
+        check(active_ports[6] == 1'b1, "port not in the readout mask after the request's TRM");
+        check(tx_count[22] == counts[22], "part of the open request sent to the new port");
         queue_blocks(2, 0, 9);
         queue_blocks(5, 0, 9);
         cycles(20);
-        port_up[7] = 1'b1;
-        cycles(20);
-        check(active_ports[6] == 1'b0, "port joined the readout mask during a readout");
-        check(tx_count[22] == counts[22], "open readout request sent to the new port");
         queue_blocks(9, 0, 9);
         wait_subevent(from_event, 5000, ok);
         if (!ok) error("sub-event not closed");
         expect_subevent(16'h0306, 8'h0F, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before);
         compare_subevent(from_event, 1'b0, "sub-event while port 7 came up");
         check_status_transfer(from, 16'h0306, 16'h0007, 13'd0);
-        cycles(10);
-        check(active_ports[6] == 1'b1, "port not in the readout mask after the readout");
         from = tx_count[1];
         from_event = event_count;
         sequence_before = event_last_count;
@@ -1382,7 +1560,7 @@ module core_units_tb;
         expect_subevent(16'h0307, 8'h0F, 13'b0001010100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before);
         compare_subevent(from_event, 1'b0, "sub-event with port 7");
         check_status_transfer(from, 16'h0307, 16'h000F, 13'd0);
-        finish_case("readout mask changes only between readouts");
+        finish_case("readout mask changes only between requests");
 
         // Slow-control mask changes only between merges
         $display("case port 11 comes up during a slow-control merge");
@@ -1604,6 +1782,335 @@ module core_units_tb;
             check_value(tx_log[2][(from_local + 2) % LOG][47:32], transfer_number, "uplink reply number");
         end
         finish_case("host and uplink requests each answered on their own stream");
+
+        // Queued readout requests
+        $display("case five readout requests back to back, four outstanding");
+        port_up = 13'b0001000100101;
+        cycles(20);
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        start = readout_starts;
+        for (i = 0; i < 5; i = i + 1) send_readout(16'h0401 + i, 8'h20 + i);
+        cycles(60);
+        check_value(readout_starts - start, 4, "readouts started before any status");
+        check(tx_count[7] == counts[7] + 8, "port 2 did not get exactly four requests");
+        for (i = 0; i < 4 && tx_count[7] >= counts[7] + 2 * i + 2; i = i + 1)
+            check_value(tx_log[7][(counts[7] + 2 * i) % LOG],
+                        {HDR, head_payload(MASTER, 16'hFFFF, {8'h20 + i[7:0], 8'h00}, 16'h0401 + i[15:0])},
+                        "queued request HDR");
+        for (i = 0; i < 4; i = i + 1) begin
+            answer(i, 2, 16'h0401 + i, 3 + 2 * i, 16'h0001 << i);
+            answer(i, 5, 16'h0401 + i, 7 + i, 16'h0001 << i);
+            answer(i, 9, 16'h0401 + i, 12 - i, 16'h0001 << i);
+        end
+        wait_trm(1, from, 3000, i);
+        if (i < 0) error("no status TRM for the first readout");
+        else begin
+            start = tx_cycle[1][i % LOG];
+            wait_tx(7, counts[7] + 10, 200, ok);
+            if (!ok) error("fifth request not forwarded after the first status");
+            else if (tx_cycle[7][(counts[7] + 8) % LOG] <= start)
+                error("fifth request forwarded before the first status TRM was taken");
+        end
+        answer(4, 2, 16'h0405, 5, 16'h0010);
+        answer(4, 5, 16'h0405, 6, 16'h0010);
+        answer(4, 9, 16'h0405, 7, 16'h0010);
+        wait_subevents(from_event, 5, 5000, ok);
+        if (!ok) error("five sub-events not closed");
+        worst_latency = 0;
+        for (i = 0; i < 5; i = i + 1) begin
+            restore_transfer(i, 2);
+            restore_transfer(i, 5);
+            restore_transfer(i, 9);
+            expect_subevent(16'h0401 + i, 8'h20 + i, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0,
+                            sequence_before + i);
+            start = subevent_at(from_event, i);
+            compare_words(start, 1'b0, "queued sub-event");
+            if (i >= 1 && i <= 3 && start > 0) begin
+                latency = event_cycles[start % EVENTS] - event_cycles[(start - 1) % EVENTS];
+                if (latency > worst_latency) worst_latency = latency;
+            end
+        end
+        $display("  at most %0d cycles from a trailer to the next header while the heads wait", worst_latency);
+        if (worst_latency > 8) error("gap between queued sub-events over 8 cycles");
+        cycles(50);
+        check_value(event_last_count - sequence_before, 5, "sub-events sent");
+        for (i = 0; i < 5; i = i + 1)
+            check_status_at(from, i, 16'h0401 + i, i == 4 ? 16'h0010 : 16'h0001 << i, 13'd0);
+        finish_case("four readouts outstanding, fifth held, status replies in order");
+
+        $display("case port 5 answers the second of two queued readouts only");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        start = readout_starts;
+        send_readout(16'h0411, 8'h30);
+        send_readout(16'h0412, 8'h31);
+        cycles(40);
+        check_value(readout_starts - start, 2, "readouts started");
+        start = cycle;
+        answer(0, 2, 16'h0411, 12, 16'h0001);
+        answer(0, 9, 16'h0411, 20, 16'h0001);
+        answer(1, 5, 16'h0412, 30, 16'h0002);
+        answer(1, 2, 16'h0412, 8, 16'h0002);
+        answer(1, 9, 16'h0412, 9, 16'h0002);
+        wait_subevents(from_event, 2, 3000, ok);
+        if (!ok) error("two sub-events not closed");
+        else if (cycle - start > 300) error("skipped readout closed by a time-out");
+        $display("  both sub-events closed %0d cycles after the answers", cycle - start);
+        restore_transfer(0, 2);
+        restore_transfer(0, 9);
+        expect_subevent(16'h0411, 8'h30, 13'b0001000000100, 13'd0, 13'b0000000100000, 13'd0, 16'd0, sequence_before);
+        compare_words(subevent_at(from_event, 0), 1'b0, "skipped sub-event");
+        restore_transfer(1, 2);
+        restore_transfer(1, 5);
+        restore_transfer(1, 9);
+        expect_subevent(16'h0412, 8'h31, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0, sequence_before + 1);
+        compare_words(subevent_at(from_event, 1), 1'b0, "following sub-event");
+        cycles(200);
+        check_value(event_last_count - sequence_before, 2, "sub-events sent, a late one among them");
+        check_status_at(from, 0, 16'h0411, 16'h8001, 13'b0000000100000);
+        check_status_at(from, 1, 16'h0412, 16'h0002, 13'd0);
+        finish_case("skipped request: missing at once, transfer in the next readout");
+
+        $display("case port 5 stalls in the first of four queued readouts (R32)");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        for (i = 0; i < 4; i = i + 1) send_readout(16'h0421 + i, 8'h40 + i);
+        cycles(60);
+        make_transfer(5, 16'h0421, 600, 16'h0100, -1);
+        queue_blocks(5, 0, 0);
+        save_transfer(4, 5);
+        for (i = 0; i < 4; i = i + 1) begin
+            answer(i, 2, 16'h0421 + i, 4 + i, 16'h0001 << i);
+            answer(i, 9, 16'h0421 + i, 9 - i, 16'h0001 << i);
+        end
+        wait_subevent(from_event, 2 * 20 * 60 + 600, ok);
+        if (!ok) error("first readout not closed by the time-out");
+        restore_transfer(4, 5);
+        queue_blocks(5, 1, 63);
+        for (i = 1; i < 4; i = i + 1) answer(i, 5, 16'h0421 + i, 10 + i, 16'h0010 << i);
+        wait_subevents(from_event, 5, 5000, ok);
+        if (!ok) error("late remainder and three sub-events not sent");
+        restore_transfer(0, 2);
+        restore_transfer(0, 9);
+        restore_transfer(4, 5);
+        expect_subevent(16'h0421, 8'h40, 13'b0001000100100, 13'b0000000100000, 13'b0000000100000, 13'd0,
+                        16'h0004, sequence_before);
+        compare_words(subevent_at(from_event, 0), 1'b0, "stalled sub-event");
+        expect_remainder(16'h0421, 5, 1, sequence_before + 1);
+        compare_words(subevent_at(from_event, 1), 1'b1, "late remainder");
+        for (i = 1; i < 4; i = i + 1) begin
+            restore_transfer(i, 2);
+            restore_transfer(i, 5);
+            restore_transfer(i, 9);
+            expect_subevent(16'h0421 + i, 8'h40 + i, 13'b0001000100100, 13'd0, 13'd0, 13'd0, 16'd0,
+                            sequence_before + 1 + i);
+            compare_words(subevent_at(from_event, i + 1), 1'b0, "sub-event after the remainder");
+        end
+        check_status_at(from, 0, 16'h0421, 16'h8001, 13'b0000000100000);
+        for (i = 1; i < 4; i = i + 1) check_status_at(from, i, 16'h0421 + i, (16'h0011 << i), 13'd0);
+        settle;
+        finish_case("late remainder numbered with the port's last HDR, readouts queued");
+
+        $display("case port 9 restarts with three readouts outstanding");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        for (i = 0; i < 3; i = i + 1) send_readout(16'h0431 + i, 8'h50 + i);
+        cycles(60);
+        port_restart[9] = 1'b1;
+        cycles(1);
+        port_restart[9] = 1'b0;
+        for (i = 0; i < 3; i = i + 1) begin
+            answer(i, 2, 16'h0431 + i, 6, 16'h0001 << i);
+            answer(i, 5, 16'h0431 + i, 7, 16'h0001 << i);
+        end
+        wait_subevents(from_event, 3, 3000, ok);
+        if (!ok) error("three sub-events not closed");
+        for (i = 0; i < 3; i = i + 1) begin
+            restore_transfer(i, 2);
+            restore_transfer(i, 5);
+            expect_subevent(16'h0431 + i, 8'h50 + i, 13'b0000000100100, 13'd0, 13'b1000000000, 13'b1000000000,
+                            16'h0002, sequence_before + i);
+            compare_words(subevent_at(from_event, i), 1'b0, "sub-event after the restart");
+            check_status_at(from, i, 16'h0431 + i, 16'h8000 | (16'h0001 << i), 13'b1000000000);
+        end
+        cycles(300);
+        check_value(event_last_count - sequence_before, 3, "sub-events sent, a late one among them");
+        finish_case("restart marks every outstanding readout, no late data");
+
+        $display("case port 5 drops in mid-block with three readouts outstanding, session kept (R32)");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        for (i = 0; i < 3; i = i + 1) send_readout(16'h0441 + i, 8'h60 + i);
+        cycles(60);
+        make_transfer(5, 16'h0441, 200, 16'h0100, -1);
+        queue_blocks(5, 0, 0);
+        for (i = 128; i < 138; i = i + 1) push(5, 1, transfer[5][i][67:64], transfer[5][i][63:0], 1'b0, 1'b0);
+        save_transfer(4, 5);
+        for (i = 0; i < 3; i = i + 1) begin
+            answer(i, 2, 16'h0441 + i, 5, 16'h0001 << i);
+            answer(i, 9, 16'h0441 + i, 6, 16'h0001 << i);
+        end
+        start = cycle;
+        while (rx_head[16] != rx_tail[16] && cycle - start < 5000) @(posedge clk);
+        cycles(100);
+        port_up[5] = 1'b0;
+        wait_subevents(from_event, 3, 3000, ok);
+        if (!ok) error("three sub-events not closed after the drop");
+        restore_transfer(0, 2);
+        restore_transfer(0, 9);
+        restore_transfer(4, 5);
+        expect_subevent(16'h0441, 8'h60, 13'b0001000100100, 13'b0000000100000, 13'b0000000100000, 13'd0,
+                        16'd0, sequence_before);
+        compare_words(subevent_at(from_event, 0), 1'b0, "sub-event open at the drop");
+        for (i = 1; i < 3; i = i + 1) begin
+            restore_transfer(i, 2);
+            restore_transfer(i, 9);
+            expect_subevent(16'h0441 + i, 8'h60 + i, 13'b0001000000100, 13'd0, 13'b0000000100000, 13'd0,
+                            16'd0, sequence_before + i);
+            compare_words(subevent_at(from_event, i), 1'b0, "queued sub-event with the port down");
+            check_status_at(from, i, 16'h0441 + i, 16'h8000 | (16'h0001 << i), 13'b0000000100000);
+        end
+        cycles(50);
+        port_up[5] = 1'b1;
+        restore_transfer(4, 5);
+        for (i = 138; i < transfer_length[5]; i = i + 1)
+            push(5, 1, transfer[5][i][67:64], transfer[5][i][63:0], i == transfer_length[5] - 1, 1'b0);
+        for (i = 1; i < 3; i = i + 1) answer(i, 5, 16'h0441 + i, 3 + i, 16'h0010);
+        wait_subevents(from_event, 6, 3000, ok);
+        if (!ok) error("late sub-events not sent after the rejoin");
+        restore_transfer(4, 5);
+        expect_remainder(16'h0441, 5, 1, sequence_before + 3);
+        compare_words(subevent_at(from_event, 3), 1'b1, "parked block after the rejoin");
+        for (i = 1; i < 3; i = i + 1) begin
+            restore_transfer(i, 5);
+            expect_subevent(16'h0441 + i, 8'h00, 13'b0000000100000, 13'd0, 13'd0, 13'd0, 16'h0001,
+                            sequence_before + 3 + i);
+            compare_words(subevent_at(from_event, 3 + i), 1'b1, "replayed transfer as late data");
+        end
+        settle;
+        finish_case("drop with readouts outstanding, parked block numbered by its HDR");
+
+        // Hung front ends
+        $display("case port 5 takes no triggers, the broadcast never waits for it");
+        write_register(16'h0010, 32'd1000);
+        tx_ready[15] = 1'b0;
+        from = tx_count[0];
+        number = trigger_number + 1;
+        worst_latency = 0;
+        for (i = 0; i < 5; i = i + 1) begin
+            for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+            start = drop_pulses[5];
+            send_trigger(8'h70 + i);
+            cycles(12);
+            trigger_latency(13'b1000000100, trigger_number, worst_latency);
+            if (i < 4) check_value(drop_pulses[5] - start, 0, "port dropped before its pending entry was full");
+        end
+        $display("  worst latency %0d cycles on ports 2 and 9", worst_latency);
+        if (worst_latency > TRIGGER_BUDGET) error("trigger latency over the crossbar budget");
+        check_value(drop_pulses[5], 1, "port_drop pulses of port 5");
+        check_value(hung_events, 1, "hung drop events");
+        check(hung_ports[5], "hung_ports does not show port 5");
+        check(!active_trigger[4] && !active_ports[4] && !active_slow_control[4], "hung port still in a mask");
+        for (i = 0; i < 13; i = i + 1) if (i != 5) check_value(drop_pulses[i], 0, "port_drop of another port");
+        cycles(3);
+        port_hung[5] = 1'b1;
+        port_up[5] = 1'b0;
+        for (i = 0; i < 5; i = i + 1) begin
+            busy_reply(2, number + i, 16'd0);
+            busy_reply(9, number + i, 16'd0);
+        end
+        trigger_number = number;
+        collect_busy(from, 2000, ok);
+        if (ok) check_value(merged_missing, 16'h0020, "hung port not missing in the open merge");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        trigger_number = number + 4;
+        send_trigger(8'h75);
+        cycles(12);
+        trigger_latency(13'b1000000100, trigger_number, worst_latency);
+        check(tx_count[15] == counts[15], "trigger sent to the hung port");
+        busy_reply(2, trigger_number, 16'd0);
+        busy_reply(9, trigger_number, 16'd0);
+        cycles(300);
+        check(hung_ports[5], "hung_ports cleared while the link layer reports the port hung");
+        port_hung[5] = 1'b0;
+        tx_ready[15] = 1'b1;
+        port_up[5] = 1'b1;
+        cycles(3000);
+        check(!hung_ports[5], "hung_ports still set after the rejoin");
+        check(active_trigger[4], "port 5 did not rejoin the trigger mask");
+        check_value(drop_pulses[5], 1, "port_drop pulses of port 5 after the rejoin");
+        finish_case("full trigger queue: dropped on the second trigger, others never wait");
+
+        $display("case port 9 takes one trigger in 16 cycles, triggers every 3 cycles (R35)");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        from = tx_count[0];
+        number = trigger_number + 1;
+        slow_port_9 = 1'b1;
+        for (i = 0; i < 6; i = i + 1) begin
+            send_trigger(8'h78 + i);
+            cycles(3);
+        end
+        cycles(20);
+        check_value(drop_pulses[9], 1, "port_drop pulses of port 9");
+        check_value(tx_count[6] - counts[6], 6, "triggers at port 2");
+        check_value(tx_count[15] - counts[15], 6, "triggers at port 5");
+        port_hung[9] = 1'b1;
+        port_up[9] = 1'b0;
+        for (i = 0; i < 5; i = i + 1) begin
+            busy_reply(2, number + i, 16'd0);
+            busy_reply(5, number + i, 16'd0);
+        end
+        trigger_number = number + 4;
+        collect_busy(from + 8, 3000, ok);
+        cycles(300);
+        slow_port_9 = 1'b0;
+        cycles(1);
+        tx_ready[27] = 1'b1;
+        port_hung[9] = 1'b0;
+        port_up[9] = 1'b1;
+        cycles(20);
+        check(active_trigger[8], "port 9 did not rejoin after port_up rose");
+        check(!hung_ports[9], "hung_ports still set after the rejoin");
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        trigger_number = number + 5;
+        send_trigger(8'h7F);
+        cycles(12);
+        check(tx_count[27] > counts[27] && tx_log[27][(tx_count[27] - 1) % LOG][15:0] == trigger_number,
+              "rejoined port did not get the next trigger");
+        cycles(3000);
+        finish_case("slow port dropped and back after port_up falls and rises");
+
+        $display("case port 5 hung with a readout open");
+        from = tx_count[1];
+        from_event = event_count;
+        sequence_before = event_last_count;
+        send_readout(16'h0451, 8'h68);
+        cycles(40);
+        answer(0, 2, 16'h0451, 4, 16'h0001);
+        answer(0, 9, 16'h0451, 5, 16'h0001);
+        cycles(100);
+        port_up[5] = 1'b0;
+        cycles(2);
+        port_hung[5] = 1'b1;
+        wait_subevent(from_event, 500, ok);
+        if (!ok) error("sub-event not closed");
+        restore_transfer(0, 2);
+        restore_transfer(0, 9);
+        expect_subevent(16'h0451, 8'h68, 13'b1000000100, 13'd0, 13'b0000000100000, 13'd0, 16'h0008, sequence_before);
+        compare_words(subevent_at(from_event, 0), 1'b0, "sub-event with a hung port");
+        check_status_at(from, 0, 16'h0451, 16'h8001, 13'b0000000100000);
+        check(hung_ports[5], "hung_ports does not follow port_hung");
+        port_hung[5] = 1'b0;
+        port_up[5] = 1'b1;
+        cycles(20);
+        finish_case("hung port flagged with trailer bit 3");
 
         // Soft resets
         $display("case SOFT_RESET pulses");
