@@ -86,11 +86,9 @@ module xbar_busy_merge #(
         end
     end
 
-    // Remove a dropped port from every queued merge
-    integer q;
+    // Keep a port that drops while its merge waits in the set, so that the
+    // merge marks it missing when it opens
     always @(posedge clk) begin
-        for (q = 0; q < QUEUE_DEPTH; q = q + 1)
-            queue_ports[q] <= queue_ports[q] & ~port_drop;
         if (queue_push) begin
             queue_number[queue_tail] <= trigger_number;
             queue_source[queue_tail] <= trigger_source;

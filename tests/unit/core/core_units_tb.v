@@ -2026,9 +2026,11 @@ module core_units_tb;
             busy_reply(2, number + i, 16'd0);
             busy_reply(9, number + i, 16'd0);
         end
-        trigger_number = number;
-        collect_busy(from, 2000, ok);
-        if (ok) check_value(merged_missing, 16'h0020, "hung port not missing in the open merge");
+        for (i = 0; i < 5; i = i + 1) begin
+            trigger_number = number + i;
+            collect_busy(from + 2 * i, 2000, ok);
+            if (ok) check_value(merged_missing, 16'h0020, "hung port not missing in a merge it left");
+        end
         for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
         trigger_number = number + 4;
         send_trigger(8'h75);
