@@ -19,9 +19,12 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
-# A front end that keeps its lane but stops acknowledging is dropped within the hang bound
-HANG_DETECT_MIN_NS = 4500
-HANG_BOUND_NS = 10_000
+# A front end that keeps its lane but takes no packet is dropped two acknowledgment time-outs after
+# the first trigger it does not answer (8.2 us, with core_port_up low by 8.3 us), and the link is held
+# down for 100 us before it may rejoin
+HANG_DETECT_NS = 8200
+HANG_DETECT_MAX_NS = 8300
+HANG_HOLD_OFF_NS = 100_000
 
 # Least delay of a front-end reply after its request
 REPLY_MARGIN_NS = 1500

@@ -22,10 +22,12 @@ class Link:
         self.pending_up = None
         self.session_started = False
         self.hung = False
-        self.hang_detect_ns = k.HANG_DETECT_MIN_NS
+        self.hang_detect_ns = k.HANG_DETECT_NS
+        self.hold_until = 0
         self.far_end = None
         self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
         self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
+        self.hub_tx.offered = self.hub_offered
 
     def to_hub(self, channel, ptype, payload):
         self.hub.receive(self.port, channel, ptype, payload)
@@ -96,25 +98,39 @@ class Link:
             self.go_down(False)
 
     # A hung front end keeps its lane locked but takes nothing and acknowledges nothing. The hub keeps
-    # what it sent for a replay and drops the port once it sees no progress.
+    # what it sent for a replay, and it drops the port two acknowledgment time-outs after the first
+    # trigger that goes unanswered.
     def hang(self):
         self.hung = True
-        self.lane_ok = False
         self.listening = False
         self.far_tx.disable()
         self.hub_tx.disable()
-        self.sim.cancel(self.pending_up)
-        self.pending_up = None
-        self.sim.cancel(self.detect)
-        self.detect = self.sim.at(self.sim.now + self.hang_detect_ns, self.detected)
+
+    def hub_offered(self, channel):
+        if self.hung and channel == TRIGGER and self.detect is None and self.port in self.hub.up:
+            self.detect = self.sim.at(self.sim.now + self.hang_detect_ns, self.hang_detected)
+
+    def hang_detected(self):
+        self.detect = None
+        if self.hung and self.port in self.hub.up:
+            self.hold_until = self.sim.now + k.HANG_HOLD_OFF_NS
+            self.hub.port_down(self.port, False, hung=True)
+            self.far_tx.disable()
+            self.hub_tx.disable()
 
     # Resume the lane, or rejoin when the hub saw it go down
     def resume(self):
         if self.hung:
             self.hung = False
             self.listening = True
+            self.sim.cancel(self.detect)
+            self.detect = None
             if self.port in self.hub.up:
+                self.far_tx.enable()
                 self.hub_tx.enable(k.RETRANSMIT_NS)
+            else:
+                self.schedule_up(max(self.rejoin_ns, self.hold_until + k.STARTUP_NS - self.sim.now), False)
+            return
         self.lane_ok = True
         if self.detect is not None:
             self.sim.cancel(self.detect)
@@ -173,6 +189,9 @@ class FrontEnd:
         self.parts = {channel: [] for channel in pk.CHANNELS}
         self.powered = True
         self.epoch = 0
+        self.readouts = []
+        self.sending = None
+        link.far_tx.transfer_sent = self.transfer_sent
 
     def power_off(self):
         self.powered = False
@@ -183,6 +202,8 @@ class FrontEnd:
         self.epoch += 1
         self.registers = dict(self.config.get("registers", {}))
         self.parts = {channel: [] for channel in pk.CHANNELS}
+        self.readouts = []
+        self.sending = None
 
     def receive(self, channel, ptype, payload):
         parts = self.parts[channel]
@@ -207,6 +228,27 @@ class FrontEnd:
         if epoch == self.epoch and self.powered:
             self.sender(self.port, channel, packets)
 
+    # Answer readout requests one at a time in their order, each after its response time
+    def queue_readout(self, reply):
+        if not self.powered or not self.config.get("auto", True):
+            return
+        self.readouts.append(reply)
+        if self.sending is None and len(self.readouts) == 1:
+            self.sim.at(self.sim.now + self.config.get("readout_ns", 3000), self.send_readout, self.epoch)
+
+    def send_readout(self, epoch):
+        if epoch != self.epoch or not self.powered or not self.readouts:
+            return
+        self.sender(self.port, READOUT, self.readouts.pop(0))
+        self.sending = self.link.far_tx.last_transfer
+
+    def transfer_sent(self, channel, transfer):
+        if channel != READOUT or transfer != self.sending:
+            return
+        self.sending = None
+        if self.readouts:
+            self.sim.at(self.sim.now + self.config.get("readout_ns", 3000), self.send_readout, self.epoch)
+
     # Answer requests after the configured delays
     def on_trigger(self, payload):
         fields = pk.hdr_fields(payload)
@@ -225,7 +267,7 @@ class FrontEnd:
             count = self.data_count(number)
             status = self.config.get("readout_status", 0)
             reply = pk.readout_data(self.address, fields["source"], number, count, status, self.port)
-            self.later(self.config.get("readout_ns", 3000), READOUT, reply)
+            self.queue_readout(reply)
             return
 
         # Answer every slow-control request, with data only when addressed

@@ -11,7 +11,7 @@ from . import host, trace
 
 CORNERS = (
     {"name": "nominal"},
-    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_detect_ns": k.HANG_BOUND_NS - 1000},
+    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_detect_ns": k.HANG_DETECT_MAX_NS},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
     {"name": "slow_rejoin", "rejoin_ns": k.REJOIN_BOUND_NS},
@@ -172,15 +172,38 @@ def unique(alternatives):
     return seen
 
 
+def hangs(scenario):
+    # Give each hang its port, time, latest drop and resume. The hub drops a hung port two acknowledgment
+    # time-outs after the first trigger that it sends there, which reaches the port within the latency bound.
+    found = []
+    for index, event in enumerate(scenario.events):
+        if event["event"] != "hang":
+            continue
+        back = [other["time"] for other in scenario.events[index + 1:]
+                if other["port"] == event["port"] and other["event"] == "resume"]
+        triggers = [other["time"] for other in scenario.events
+                    if other["event"] == "send" and other["port"] == 0 and other["channel"] == TRIGGER
+                    and other["time"] >= event["time"]]
+        latest = None
+        if triggers:
+            latest = triggers[0] + k.SLOT_NS + k.LATENCY_BOUND_NS + k.HANG_DETECT_MAX_NS
+            if back and back[0] <= latest:
+                latest = None
+        found.append((event["port"], event["time"], latest, back[0] if back else None))
+    return found
+
+
 def hang_windows(scenario):
     # A hung port takes a trigger only after it rejoins, so no bound applies from its hang to its rejoin
     windows = []
-    for index, event in enumerate(scenario.events):
-        if event["event"] == "hang":
-            back = [other["time"] for other in scenario.events[index + 1:]
-                    if other["port"] == event["port"] and other["event"] == "resume"]
-            end = back[0] + k.REJOIN_BOUND_NS if back else scenario.end_ns
-            windows.append((event["port"], event["time"], end))
+    for port, time, latest, back in hangs(scenario):
+        if back is None:
+            end = scenario.end_ns
+        elif latest is None:
+            end = back + k.REJOIN_BOUND_NS
+        else:
+            end = max(back, latest + k.HANG_HOLD_OFF_NS) + k.REJOIN_BOUND_NS
+        windows.append((port, time, end))
     return windows
 
 
@@ -265,18 +288,13 @@ def drops_and_rejoins(scenario, runs):
             drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.DROP_BOUND_NS})
         if back_time is not None:
             rejoins.append({"port": port, "time_ns": back_time})
-    for index, event in enumerate(events):
-        port = event["port"]
-        if event["event"] != "hang":
-            continue
 
-        # A hung front end keeps its lane, so the hub must drop it within the hang bound
-        back = [other for other in events[index + 1:] if other["port"] == port and other["event"] == "resume"]
-        back_time = back[0]["time"] if back else None
-        if back_time is None or back_time - event["time"] > k.HANG_BOUND_NS:
-            drops.append({"port": port, "time_ns": event["time"], "latest_ns": event["time"] + k.HANG_BOUND_NS})
-        if back_time is not None:
-            rejoins.append({"port": port, "time_ns": back_time})
+    # A hung front end keeps its lane, so the hub must drop it by its own rule and hold it down for the hold-off
+    for port, time, latest, back in hangs(scenario):
+        if latest is not None:
+            drops.append({"port": port, "time_ns": time, "latest_ns": latest})
+            if back is not None:
+                rejoins.append({"port": port, "time_ns": max(back, time + k.HANG_HOLD_OFF_NS)})
     for event in events:
         if event["event"] == "reset" and event["domain"] in ("core", "lane_left", "lane_right"):
             ports = {"core": range(k.PORTS), "lane_left": k.LEFT_PORTS, "lane_right": k.RIGHT_PORTS}[event["domain"]]

@@ -10,6 +10,7 @@ from . import subevent as se
 from .registers import HubRegisters
 
 MERGE_QUEUE = 4
+OUTSTANDING_READOUTS = 4
 
 
 class Block:
@@ -58,6 +59,7 @@ class SubEvent:
         self.fragment_index = 0
         self.started = False
         self.sums = {}
+        self.restarted = set()
         self.serial = next(SubEvent.serials)
 
 
@@ -69,6 +71,7 @@ class Hub:
         self.registers = HubRegisters(settings)
         self.links = {}
         self.up = set()
+        self.hung = set()
         self.active = {channel: set() for channel in pk.CHANNELS}
         self.pending_add = {channel: set() for channel in pk.CHANNELS}
         self.in_reset = False
@@ -89,7 +92,8 @@ class Hub:
         self.ack_owed = {port: False for port in range(k.PORTS)}
         self.readout_waiting = deque()
         self.slow_waiting = deque()
-        self.readout_busy = False
+        self.outstanding = 0
+        self.starts = deque()
         self.open = None
         self.late = None
         self.late_port = None
@@ -188,9 +192,9 @@ class Hub:
             return
         if channel == READOUT:
             self.readout_waiting.append(transfer)
-            if self.readout_busy:
+            if self.outstanding >= OUTSTANDING_READOUTS:
                 number = pk.hdr_fields(transfer[0][1])["number"]
-                self.recorder.note("readout request %d held by the open sub-event" % number)
+                self.recorder.note("readout request %d held by the open readouts" % number)
             self.forward_readout()
         else:
             self.slow_waiting.append(transfer)
@@ -199,20 +203,36 @@ class Hub:
                 self.recorder.note("slow-control request %d held by the open merge" % number)
             self.forward_slow()
 
+    # Forward readout requests while fewer than four are outstanding, and queue their sub-events
     def forward_readout(self):
-        # Forward the next readout request only once the previous one is closed
-        if self.readout_busy or not self.readout_waiting or self.in_reset:
+        while self.outstanding < OUTSTANDING_READOUTS and self.readout_waiting and not self.in_reset:
+            transfer = self.readout_waiting.popleft()
+            fields = pk.hdr_fields(transfer[0][1])
+            ports = sorted(self.active[READOUT])
+            for port in ports:
+                self.links[port].hub_tx.offer(READOUT, transfer)
+            self.outstanding += 1
+            self.starts.append(SubEvent(fields["number"], (fields["length"] >> 8) & 0xFF, fields["source"], ports))
+        self.open_next()
+        self.step_builder()
+
+    # Open the oldest queued readout. A port that is down or restarted by then is missing from the start.
+    def open_next(self):
+        if self.open is not None or not self.starts:
             return
-        transfer = self.readout_waiting.popleft()
-        fields = pk.hdr_fields(transfer[0][1])
-        ports = sorted(self.active[READOUT])
-        for port in ports:
-            self.links[port].hub_tx.offer(READOUT, transfer)
-        self.readout_busy = True
-        self.open = SubEvent(fields["number"], (fields["length"] >> 8) & 0xFF, fields["source"], ports)
+        subevent = self.starts.popleft()
+        self.open = subevent
+        for port in subevent.ports:
+            if port in subevent.restarted:
+                subevent.missing.add(port)
+                subevent.errors.add(port)
+                subevent.flags |= se.TRAILER_RESTART
+            elif port not in self.up:
+                subevent.missing.add(port)
+                if port in self.hung:
+                    subevent.flags |= se.TRAILER_HUNG
         self.timeout_stage = 0
         self.restart_readout_timer()
-        self.step_builder()
 
     def forward_slow(self):
         if self.merges[SLOW] or not self.slow_waiting or self.in_reset:
@@ -329,11 +349,13 @@ class Hub:
 
     def channel_idle(self, channel):
         if channel == READOUT:
-            return not self.readout_busy
+            return True
         return not self.merges[channel]
 
     # Port state from the links
-    def port_down(self, port, restart):
+    def port_down(self, port, restart, hung=False):
+        if hung:
+            self.hung.add(port)
         if port not in self.up:
             if restart:
                 self.builder_port_lost(port, True)
@@ -356,6 +378,7 @@ class Hub:
         if port in self.up:
             return
         self.up.add(port)
+        self.hung.discard(port)
         self.recorder.link(port, "up", self.sim.now)
         if new_session:
             self.builder_port_lost(port, True)
@@ -387,6 +410,12 @@ class Hub:
             if restart:
                 subevent.errors.add(port)
                 subevent.flags |= se.TRAILER_RESTART
+            if port in self.hung:
+                subevent.flags |= se.TRAILER_HUNG
+        if restart:
+            for queued in self.starts:
+                if port in queued.ports:
+                    queued.restarted.add(port)
         if self.late is not None and self.late_port == port:
             self.late.missing.add(port)
             self.close_late()
@@ -462,6 +491,11 @@ class Hub:
             if block.first and block.number == subevent.number:
                 subevent.passed.add(port)
                 continue
+
+            # Leave the transfer of a later queued readout in place and count the port missing here
+            if block.first and any(block.number == queued.number and port in queued.ports for queued in self.starts):
+                subevent.missing.add(port)
+                continue
             self.start_late(port)
             return True
         subevent.started = True
@@ -530,12 +564,13 @@ class Hub:
         status = subevent.status | (k.MISSING_STATUS_BIT if missing else 0)
         reply = pk.reply_transfer(self.address, subevent.source, subevent.number, [], status, missing)
         self.sim.at(self.sim.now + self.merge_ns, self.readout_closed, reply)
+        self.open_next()
 
     def readout_closed(self, reply):
         if self.in_reset:
             return
         self.send_up(READOUT, reply)
-        self.readout_busy = False
+        self.outstanding -= 1
         self.readd(READOUT)
         self.forward_readout()
         self.step_builder()

@@ -71,10 +71,16 @@ class Transmitter:
         self.inflight = None
         self.started = set()
         self.sent_log = []
+        self.transfer_sent = None
+        self.last_transfer = None
+        self.offered = None
 
     # Queue a transfer
     def offer(self, channel, packets, tag=None):
         transfer = next(self.transfer_ids)
+        self.last_transfer = transfer
+        if self.offered is not None:
+            self.offered(channel)
         for index, (ptype, payload) in enumerate(packets):
             self.queues[channel].append(Entry(ptype, payload, transfer, index == len(packets) - 1, self.sim.now))
         self.kick()
@@ -166,6 +172,8 @@ class Transmitter:
         if entry.last:
             self.started.discard(entry.transfer)
         self.sent_log.append((now, channel, entry.ptype, entry.payload))
+        if entry.last and self.transfer_sent is not None:
+            self.transfer_sent(channel, entry.transfer)
         if channel == 1:
             self.block_count += 1
             if self.block_count == k.BLOCK_PACKETS or entry.ptype == TRM:
@@ -221,19 +229,28 @@ class Transmitter:
         self.stalled_until = max(self.stalled_until, self.sim.now + delay)
         self.kick()
 
-    # Drop transfers that already started, keep whole ones
+    # Drop transfers that already started, keep whole ones. A dropped transfer counts as finished.
     def flush_started(self):
         for channel in range(3):
+            dropped = {entry.transfer for entry in self.queues[channel] if entry.transfer in self.started}
             self.queues[channel] = deque(entry for entry in self.queues[channel]
                                          if entry.transfer not in self.started)
+            self.finish(channel, dropped)
         self.started.clear()
         self.reset_link_state()
 
     def flush_all(self):
         for channel in range(3):
+            dropped = {entry.transfer for entry in self.queues[channel]}
             self.queues[channel].clear()
+            self.finish(channel, dropped)
         self.started.clear()
         self.reset_link_state()
+
+    def finish(self, channel, transfers):
+        if self.transfer_sent is not None:
+            for transfer in sorted(transfers):
+                self.transfer_sent(channel, transfer)
 
     def reset_link_state(self):
         self.block_count = 0

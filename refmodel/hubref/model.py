@@ -66,7 +66,7 @@ class Run:
         detect_ns = corner.get("detect_ns", k.DOWN_DETECT_MIN_NS)
         for port in range(k.PORTS):
             link = Link(self.sim, port, self.hub, self.recorder, detect_ns)
-            link.hang_detect_ns = corner.get("hang_detect_ns", k.HANG_DETECT_MIN_NS)
+            link.hang_detect_ns = corner.get("hang_detect_ns", k.HANG_DETECT_NS)
             link.connected = port in scenario.connected
             link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
             self.links[port] = link

@@ -165,10 +165,10 @@ def test_frame_headers(generated):
 
 
 def test_generate_refuses_fragile_cases(tmp_path):
-    held = {"name": "held", "end_ns": 90000, "connected": [0, 1],
+    held = {"name": "held", "end_ns": 150000, "connected": [0, 1],
             "front_ends": {"1": {"data_packets": 0, "readout_ns": 20000}},
-            "events": [{"t": 10000, "do": "readout", "number": 1}, {"t": 12000, "do": "readout", "number": 2}]}
-    with pytest.raises(ValueError, match="readout request 2 held"):
+            "events": [{"t": 10000, "do": "readout", "number": 1, "repeat": 5, "period_ns": 2000}]}
+    with pytest.raises(ValueError, match="readout request 5 held"):
         generate(Scenario(held), str(tmp_path / "held"), log=lambda text: None)
     quick = {"name": "quick", "end_ns": 50000, "front_ends": {"default": {"busy_ns": 1000}}, "events": []}
     with pytest.raises(ValueError, match="busy_ns must be at least 1500"):

@@ -2,6 +2,7 @@
 
 from hubref import constants as k
 from hubref.constants import HDR, DAT, TRM
+from hubref import packets as pk
 from hubref.model import Run
 from hubref.scenario import Scenario
 
@@ -210,16 +211,39 @@ def test_trm_checksum_error_marks_the_port():
     assert words[0][-2] == 0xE0F5000000040000
 
 
-def test_readout_request_waits_for_the_open_subevent():
-    # Port 1 answers readout 1 after 20 us, so readout 2 must reach the port only after that
-    run, recorder = simulate({"end_ns": 80000, "connected": [0, 1],
+def test_four_readout_requests_are_forwarded_ahead():
+    # Port 1 answers each request 20 us after it arrives, so only four requests may reach it before the first status
+    run, recorder = simulate({"end_ns": 200000, "connected": [0, 1],
                               "front_ends": {"1": {"data_packets": 0, "readout_ns": 20000}},
-                              "events": [{"t": 10000, "do": "readout", "number": 1},
-                                         {"t": 12000, "do": "readout", "number": 2}]})
+                              "events": [{"t": 10000, "do": "readout", "number": 1, "repeat": 5, "period_ns": 500}]})
     arrivals = [(time, payload & 0xFFFF) for time, ptype, payload in recorder.rx_log[(1, 1)] if ptype == HDR]
-    closed = recorder.subevents[0]["time"]
-    assert [number for _, number in arrivals] == [1, 2]
-    assert arrivals[1][0] > closed > 30000
+    assert [number for _, number in arrivals] == [1, 2, 3, 4, 5]
+    assert arrivals[3][0] < recorder.subevents[0]["time"] < arrivals[4][0]
+    assert [entry["number"] for entry in recorder.subevents] == [1, 2, 3, 4, 5]
+    assert [entry["sequence"] for entry in recorder.subevents] == [0, 1, 2, 3, 4]
+    assert "readout request 5 held by the open readouts" in recorder.notes
+
+
+def test_port_that_skips_a_readout_is_missing_at_once():
+    # Port 2 answers only request 2, so it must be missing in sub-event 1 without a time-out
+    run, recorder = simulate({"end_ns": 120000, "connected": [0, 1, 2],
+                              "front_ends": {"default": {"data_packets": 2, "readout_ns": 8000},
+                                             "2": {"ignore_readouts": [1]}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1},
+                                         {"t": 10500, "do": "readout", "number": 2}]})
+    assert [(entry["number"], entry["late"], entry["missing"], entry["flags"]) for entry in recorder.subevents] == [
+        (1, False, 1 << 2, 0), (2, False, 0, 0)]
+    assert recorder.subevents[0]["time"] < 40000
+
+
+def test_restart_marks_every_queued_readout():
+    run, recorder = simulate({"end_ns": "rejoin+100000", "connected": [0, 1, 2],
+                              "front_ends": {"default": {"data_packets": 100, "readout_ns": 2000}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1, "repeat": 3, "period_ns": 500},
+                                         {"t": 14000, "port": 2, "do": "power_cycle", "off_ns": 3000}]})
+    assert [(entry["number"], entry["missing"], entry["errors"], entry["flags"])
+            for entry in recorder.subevents if not entry["late"]] == [(number, 1 << 2, 1 << 2, 0x2)
+                                                                       for number in (1, 2, 3)]
 
 
 def test_fifth_overlapping_trigger_gets_no_merge():
@@ -280,16 +304,36 @@ def test_core_reset_clears_the_enable():
 
 
 def test_hung_port_is_dropped_and_rejoins():
-    run, recorder = simulate({"end_ns": "rejoin+120000", "connected": [0, 1, 9],
+    run, recorder = simulate({"end_ns": "rejoin+200000", "connected": [0, 1, 9],
                               "front_ends": {"default": {"data_packets": 254, "readout_ns": 2000}},
                               "events": [{"t": 10000, "do": "readout", "number": 1},
                                          {"t": 20000, "port": 9, "do": "hang"},
                                          {"t": 22000, "do": "trigger", "number": 2},
                                          {"t": 45000, "port": 9, "do": "resume"}]})
     changes = [(time, state) for time, port, state in recorder.links if port == 9]
-    assert changes[1][1] == "down" and 20000 < changes[1][0] <= 20000 + k.HANG_BOUND_NS
-    assert changes[2][1] == "up" and changes[2][0] >= 45000
-    assert [(entry["number"], entry["late"], entry["missing"]) for entry in recorder.subevents] == [
-        (1, False, 1 << 9), (1, True, 0)]
+    assert changes[1][1] == "down" and 22000 + k.HANG_DETECT_NS < changes[1][0] <= 22000 + 1200 + k.HANG_DETECT_MAX_NS
+    assert changes[2][1] == "up" and changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
+    assert [(entry["number"], entry["late"], entry["missing"], entry["flags"]) for entry in recorder.subevents] == [
+        (1, False, 1 << 9, 0x8), (1, True, 0, 0x1)]
     assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]] == [2]
     assert recorder.rx_log[(9, 0)][0][0] > changes[2][0]
+
+
+def test_front_end_queues_a_readout_request_behind_its_transfer():
+    run, recorder = simulate({"end_ns": 200000, "connected": [0, 1], "front_ends": {"1": {"data_packets": 300}},
+                              "events": [{"t": 10000, "do": "readout", "number": 1}]})
+    front_end = run.front_ends[1]
+    requests = {}
+    for number in (7, 8):
+        request = pk.readout_request(0x0001, number, 1)
+        for ptype, payload in request:
+            front_end.receive(1, ptype, payload)
+        requests[number] = run.sim.now
+
+    # Check the reply to request 8 waits for the end of the transfer of 7, then for its own response time
+    run.sim.run(400000)
+    starts = [time for time, port, channel, packets in recorder.sends if port == 1 and channel == 1]
+    ends = [time for time, channel, ptype, payload in run.links[1].far_tx.sent_log if channel == 1 and ptype == TRM]
+    numbers = [packets[0][1] & 0xFFFF for _, port, channel, packets in recorder.sends if port == 1 and channel == 1]
+    assert numbers == [1, 7, 8]
+    assert starts[1] == requests[7] + 3000 and requests[8] < ends[1] and starts[2] == ends[1] + 3000
