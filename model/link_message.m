@@ -18,6 +18,7 @@ const
   PROGRESS: true;
   UP_AT_START: false;
   DROP_EVERY_CHANNEL: false;
+  REWIND_EVERY_CHANNEL: false;
 
 type
   end_t: 0..1;
@@ -37,6 +38,8 @@ type
     data: data_t;
     point: array [chan_t] of seq_t;
     replay: array [chan_t] of boolean;
+    mask: array [chan_t] of boolean;
+    taking: array [chan_t] of boolean;
     session: session_t;
     held: session_t;
     valid: boolean;
@@ -79,7 +82,8 @@ type
     block_count: 0..BLOCK;
     block_wait: boolean;
     rx: array [chan_t] of rx_t;
-    dropping: boolean;
+    dropping: array [chan_t] of boolean;
+    slot_drop: boolean;
     ack_due: boolean;
     rtr_sent: boolean;
     queue: 0..QUEUE;
@@ -149,6 +153,21 @@ begin
          & (lane[peer(e)].count = 0 | (lane[peer(e)].slot[0].kind != RSM & lane[peer(e)].slot[0].kind != IDL));
 end;
 
+-- receiver drop state
+function any_drop(e: end_t): boolean;
+begin
+  return node[e].slot_drop | exists c: chan_t do node[e].dropping[c] end;
+end;
+
+procedure stop_dropping(e: end_t);
+begin
+  for c: chan_t do
+    node[e].dropping[c] := false;
+  end;
+  node[e].slot_drop := false;
+  node[e].rtr_sent := false;
+end;
+
 -- sequence state
 procedure clear_state(e: end_t);
 begin
@@ -164,9 +183,8 @@ begin
   node[e].rsm_pending := false;
   undefine node[e].rsm_point;
   undefine node[e].rsm_replay;
-  node[e].dropping := false;
+  stop_dropping(e);
   node[e].ack_due := false;
-  node[e].rtr_sent := false;
   node[e].block_count := 0;
   node[e].queue := node[e].queue - node[e].partial;
   node[e].partial := 0;
@@ -182,9 +200,8 @@ procedure enter_start(e: end_t);
 begin
   node[e].mode := START;
   node[e].agree := false;
-  node[e].dropping := false;
+  stop_dropping(e);
   node[e].ack_due := false;
-  node[e].rtr_sent := false;
   node[e].rsm_pending := false;
   undefine node[e].rsm_point;
   undefine node[e].rsm_replay;
@@ -193,8 +210,7 @@ end;
 procedure enter_up(e: end_t);
 begin
   node[e].mode := UP;
-  node[e].dropping := false;
-  node[e].rtr_sent := false;
+  stop_dropping(e);
   for c: chan_t do
     node[e].tx[c].next := node[e].tx[c].oldest;
     node[e].rsm_point[c] := node[e].tx[c].oldest;
@@ -278,18 +294,26 @@ begin
   if node[e].mode = UP then
     switch m.kind
     case ERR:
-      node[e].dropping := true;
+      -- A discarded slot names no channel. The older rules start dropping
+      -- on it, the current one waits for the gap or the time-out.
+      if DROP_EVERY_CHANNEL | REWIND_EVERY_CHANNEL then
+        node[e].slot_drop := true;
+      end;
     case PKT:
       -- Take an in-sequence packet even while dropping. DROP_EVERY_CHANNEL
       -- restores the rule that discards every packet until the RSM.
       c := m.chan;
       ahead := distance(node[e].rx[c].expect, m.seq);
-      if !(DROP_EVERY_CHANNEL & node[e].dropping) then
+      if !(DROP_EVERY_CHANNEL & any_drop(e)) then
         if ahead = 0 then
           accept(e, m);
           node[e].ack_due := true;
         elsif ahead < WINDOW then
-          node[e].dropping := true;
+          -- A channel that starts dropping makes a new RTR due at once.
+          if !node[e].dropping[c] & !(DROP_EVERY_CHANNEL | REWIND_EVERY_CHANNEL) then
+            node[e].rtr_sent := false;
+          end;
+          node[e].dropping[c] := true;
         else
           node[e].ack_due := true;
         end;
@@ -301,14 +325,24 @@ begin
         release(e, c, m.point[c]);
       end;
     case RTR:
+      -- Rewind the masked channels and free the others as an IDL does.
       for c: chan_t do
         assert in_window(e, c, m.point[c]) "retransmit request outside the window";
       end;
+      -- check that no packet taken on a channel without a gap is sent again
+      for c: chan_t do
+        if m.mask[c] & m.taking[c] & node[e].tx[c].next != m.point[c] then
+          assert node[peer(e)].rx[c].expect = m.point[c]
+            "RTR sends again a packet taken on a channel without a gap";
+        end;
+      end;
       for c: chan_t do
         release(e, c, m.point[c]);
-        node[e].tx[c].next := m.point[c];
-        node[e].rsm_point[c] := m.point[c];
-        node[e].rsm_replay[c] := true;
+        if m.mask[c] then
+          node[e].tx[c].next := m.point[c];
+        end;
+        node[e].rsm_point[c] := node[e].tx[c].next;
+        node[e].rsm_replay[c] := m.mask[c];
       end;
       node[e].rsm_pending := true;
     case RSM:
@@ -316,8 +350,7 @@ begin
         assert !m.replay[c] | distance(m.point[c], node[e].rx[c].expect) <= WINDOW
           "resend marker skips packets";
       end;
-      node[e].dropping := false;
-      node[e].rtr_sent := false;
+      stop_dropping(e);
     case STU:
       if !(m.valid & m.ready & node[e].valid & node[e].held = m.session & m.held = node[e].session) then
         enter_start(e);
@@ -341,7 +374,6 @@ begin
     case RSM:
       if node[e].agree then
         enter_up(e);
-        node[e].dropping := false;
       end;
     case PKT, IDL, RTR, ERR:
     end;
@@ -524,7 +556,7 @@ ruleset e: end_t do
 
   -- send or repeat retransmit request
   rule "send RTR"
-    node[e].mode = UP & node[e].dropping & lane_free(e)
+    node[e].mode = UP & any_drop(e) & lane_free(e)
     & (!node[e].rtr_sent | round_trip(e))
   ==>
   var
@@ -532,8 +564,11 @@ ruleset e: end_t do
   begin
     undefine m;
     m.kind := RTR;
+    -- The taking flags exist in the model alone, to check the rewind.
     for c: chan_t do
       m.point[c] := node[e].rx[c].expect;
+      m.mask[c] := node[e].dropping[c] | DROP_EVERY_CHANNEL | REWIND_EVERY_CHANNEL;
+      m.taking[c] := !node[e].dropping[c] & !DROP_EVERY_CHANNEL;
     end;
     push(e, m);
     node[e].rtr_sent := true;
@@ -647,7 +682,7 @@ invariant "ACK owed only when a block is complete"
 liveness "link up with every packet acknowledged"
   faults
   | forall e: end_t do
-      node[e].mode = UP & !node[e].rsm_pending & !node[e].dropping & node[e].ack_owed = 0
+      node[e].mode = UP & !node[e].rsm_pending & !any_drop(e) & node[e].ack_owed = 0
       & forall c: chan_t do node[e].tx[c].oldest = node[e].tx[c].write end
     end
     & !node[0].block_wait;
