@@ -198,3 +198,46 @@ The search on two threads does not always find the shortest trace, so the step c
 ### Not checked
 
 The model has no latency, so the 1200 ns bound is left to the pin-level case, which still fails because `link_receive.v` has not changed. A refused packet at a full queue is covered only as a packet lost without a discarded slot. The limits listed in the earlier sections still apply, in particular lanes one message deep, two channels and no lane loss together with trigger traffic.
+
+## Receiver that drops only the channels with a gap (review rows R13 and R31)
+
+The rule of b98e748 took every in-sequence packet while dropping, but it kept one drop flag, started it on a discarded slot, and its RTR rewound every channel. A trigger taken after the RTR was formed was therefore sent again after the RSM, and the next trigger waited behind the RSM and the copy (row R31, 1402 ns against 1200 ns).
+
+In `model/link_message.m` the receiver now keeps a drop flag per channel and sets it only on that channel's own gap. A discarded slot starts nothing, because it names no channel. The damaged packet's channel shows a gap with its next packet, and a channel whose last packet was lost is replayed by its own acknowledgment time-out. A channel that starts dropping makes a new RTR due at once. The RTR carries a channel mask with the flags, the transmitter rewinds the masked channels and frees the others up to their points as an IDL would, and the RSM names every channel's next packet. A receiver that takes an RSM clears every flag. The constant `REWIND_EVERY_CHANNEL` restores the rule of 8d532fb.
+
+One assertion was added. The RTR carries a flag per channel, kept in the model alone, that says the receiver was not dropping that channel when it formed the RTR. When such a channel is rewound behind its next packet, the far end must not have taken the packet at the rewind point (`RTR sends again a packet taken on a channel without a gap`). Under the new rule the mask holds exactly the dropping channels, so the assertion guards the transmitter's use of the mask and cannot fail otherwise. It does fail on the rule of 8d532fb, as the table below shows.
+
+`make model` (with `BUILD=build/link/modelrun`), Rumur v2025.02.02 on 2 threads, machine shared with other runs at a load of 15 to 35, with the message model of commit 5d5dc16:
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| data-safety | 4,117,748 | 70 s | 2,552,008 | 40 s | no error |
+| session-safety | 3,385,534 | 65 s | 3,500,068 | 74 s | no error |
+| trigger-progress | 1,627,908 | 59 s | 224,366 | 9 s | no error |
+| block-progress | 6,131,324 | 269 s | 794,340 | 31 s | no error |
+| pipeline-safety | 371,265 | 107 s | 371,265 | 117 s | no error |
+| pipeline-progress | 174,025 | 151 s | 174,025 | 143 s | no error |
+| old-receive-safety | 472 | 0 s | 1,321 | 0 s | stops on `in-sequence packet discarded` after 14 steps, as required |
+
+The progress checks have loss and damage with no RTR on a discarded slot, so trigger-progress and block-progress show that no packet is lost or stuck without that RTR: once faults stop, every packet is taken and acknowledged from every reachable state. The state counts fell because a damaged slot no longer starts an RTR and its rewind. block-progress, which was close to the limit, now takes 31 s. The pipeline model did not change in this run.
+
+```
+model: block-progress: 794340 states, 3412163 rules fired in 31s.
+model: block-progress: passed in 31 s
+model: old-receive-safety: stopped on 'in-sequence packet discarded' after 14 steps
+model: all checks passed
+```
+
+### The rule of 8d532fb
+
+`mk/model.mk` has no check for `REWIND_EVERY_CHANNEL` yet. It was run by hand through `make model` with the settings of old-receive-safety replaced on the command line (`MODEL_SET_old-receive-safety="REWIND_EVERY_CHANNEL=true HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false"` and the new assertion as `MODEL_FAIL_old-receive-safety`), and on copies made with the same settings.
+
+| Configuration | Rule | States | Result |
+|---|---|---|---|
+| data-safety settings, 2 threads | 8d532fb | 1,156 | stops on `RTR sends again a packet taken on a channel without a gap` after 16 steps: A's RSM at link-up is damaged, B forms an RTR, takes A's first trigger, and the RTR rewinds channel 0 |
+| the same, only readout packets damaged, 1 thread | 8d532fb | 2,170 | stops on the same assertion after 17 steps: a readout packet is damaged with a trigger behind it, B's RTR names the trigger before it arrives, B takes it, and the RTR rewinds it. This is row R31 |
+| the same, only readout packets damaged, 2 threads | new | 1,863,293 | no error in 39 s |
+
+### Not checked
+
+The model has two channels, so the mask has two bits. The transmit pipeline's handling of the mask is checked in the pipeline model, not here. Latency is not modelled, so the 1200 ns bound is left to the pin-level cases.
