@@ -12,7 +12,8 @@ CENTER = ("switch", "builder", "registers")
 EDGE_PREFIX = "ports["
 STAGE = "xbar_port"
 PORTS = 13
-BLACKBOXES = ("lane_phy.v", "link_layer.v", "gbe_port.v", "lib/lib_sync.v", "lib/lib_sram_sdp.v")
+BLACKBOXES = ("lane_phy.v", "link_layer.v", "gbe_port.v", "trace_tap.v", "trace_capture.v", "lib/lib_sync.v",
+              "lib/lib_sram_sdp.v")
 SEQUENTIAL_BLACKBOXES = ("lib_sram_sdp",)
 UNITS = ("crossbar.v", "xbar_skid.v", "xbar_hold.v", "xbar_fanout.v", "xbar_busy_merge.v", "xbar_sc_merge.v",
          "xbar_port.v", "xbar_queue.v", "core_reg_fifo.v", "subevent_builder.v", "sc_endpoint.v", "hub_core.v")
