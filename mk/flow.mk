@@ -42,15 +42,17 @@ test-lib:
 YOSYS_ECP5 ?= /usr/local/share/yosys/ecp5
 ECP5_BLACKBOX := $(FLOW_BUILD)/ecp5_blackbox.v
 
-$(ECP5_BLACKBOX): $(YOSYS_ECP5)/cells_bb.v $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh mk/flow.mk
+$(ECP5_BLACKBOX): $(YOSYS_ECP5)/cells_bb.v $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_ff.vh $(YOSYS_ECP5)/cells_io.vh mk/flow.mk
 	@mkdir -p $(FLOW_BUILD)
 	@printf '/* verilator lint_off UNUSEDPARAM */\n/* verilator lint_off UNDRIVEN */\n/* verilator lint_off DECLFILENAME */\n' > $@.tmp
 	@sed -n '/^module DP16KD/,/^endmodule/p' $(YOSYS_ECP5)/cells_sim.v >> $@.tmp
 	@grep -q '^module DP16KD' $@.tmp || { echo "no DP16KD in $(YOSYS_ECP5)/cells_sim.v"; exit 1; }
 	@cat $(YOSYS_ECP5)/cells_bb.v >> $@.tmp
-	@sed -n 's/^\(module OFS1P3[BD]X([^)]*);\) *\(parameter GSR = "ENABLED";\).*/\1 \2 endmodule/p' \
+	@sed -n 's/^\(module [IO]FS1P3[BD]X([^)]*);\) *\(parameter GSR = "ENABLED";\).*/\1 \2 endmodule/p' \
 	    $(YOSYS_ECP5)/cells_ff.vh >> $@.tmp
-	@test $$(grep -c '^module OFS1P3[BD]X' $@.tmp) = 2 || { echo "no OFS1P3BX/DX in $(YOSYS_ECP5)/cells_ff.vh"; exit 1; }
+	@test $$(grep -c '^module [IO]FS1P3[BD]X' $@.tmp) = 4 || { echo "no IFS1P3BX/DX or OFS1P3BX/DX in $(YOSYS_ECP5)/cells_ff.vh"; exit 1; }
+	@sed -n 's/(\* iopad_external_pin \*) //; s/^\(module BB *([^)]*);\).*/\1 endmodule/p' $(YOSYS_ECP5)/cells_io.vh >> $@.tmp
+	@grep -q '^module BB' $@.tmp || { echo "no BB in $(YOSYS_ECP5)/cells_io.vh"; exit 1; }
 	@mv $@.tmp $@
 
 # Lint every library cell alone in both views.

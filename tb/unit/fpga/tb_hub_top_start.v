@@ -76,8 +76,11 @@ module tb_hub_top_start;
             errors = errors + 1;
             $display("%0t ERROR FT232H strobes %b", $time, {ft_rd_n, ft_wr_n, ft_oe_n, ft_siwu_n});
         end
-        if (sdram_cke !== 1'b0 || {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== 4'b1111 ||
-            sdram_dqm !== 4'b1111 || sdram_dq !== 32'bz || ft_data !== 8'bz || mdc !== 1'b0) begin
+        // Check the SDRAM pins only while its domain is in reset, because the
+        // controller raises CKE and issues NOPs once the reset ends.
+        if ((dut.sdram_rst_n !== 1'b1 && (sdram_cke !== 1'b0 ||
+             {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== 4'b1111 ||
+             sdram_dqm !== 4'b1111 || sdram_dq !== 32'bz)) || ft_data !== 8'bz || mdc !== 1'b0) begin
             errors = errors + 1;
             $display("%0t ERROR idle level: cke %b, command %b, dqm %b, mdc %b", $time, sdram_cke,
                      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n}, sdram_dqm, mdc);
