@@ -299,13 +299,14 @@ module subevent_builder #(
     reg  [11:0] queued_match;
     reg         check_armed;
     integer h;
+    integer m;
     integer e;
     always @(*) begin
-        for (h = 0; h < 12; h = h + 1) begin
-            queued_match[h] = 1'b0;
+        for (m = 0; m < 12; m = m + 1) begin
+            queued_match[m] = 1'b0;
             for (e = 0; e < STARTS; e = e + 1)
-                if (e < start_count && start_ports[e][h] && queue_data[h*68 +: 16] == start_number[e])
-                    queued_match[h] = 1'b1;
+                if (e < start_count && start_ports[e][m] && queue_data[m*68 +: 16] == start_number[e])
+                    queued_match[m] = 1'b1;
         end
     end
 
