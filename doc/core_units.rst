@@ -31,10 +31,10 @@ The figures below are counted at the link layer's core side, so they include bot
    slow-control request packet taken                     ``local_request_valid`` to the endpoint                 3
    ``port_up`` low at the link layer                     port p out of every active mask and every open merge    3
    last busy-release TRM taken from a link layer         merged HDR offered to the uplink's link layer           6
-   ``readout_done``                                      status HDR offered to the uplink's link layer           3
+   ``readout_done``                                      status HDR offered to the uplink's link layer           4
    ====================================================  ======================================================  ======
 
-A trigger therefore spends 4 cycles (67 ns) of its 83 ns crossbar budget (see :doc:`latency`), as long as every downstream trigger queue is ready. The smoke testbench and the unit testbench measure the trigger row. The other rows are read from the RTL.
+A trigger therefore spends 4 cycles (67 ns) of its 83 ns crossbar budget (see :doc:`latency`) at every port that can take it, and no port that cannot take it delays the others (see Broadcast below). The smoke testbench and the unit testbench measure the trigger row. The other rows are read from the RTL.
 
 Placement of the port stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,21 +85,21 @@ Active ports
 The crossbar keeps one active-port mask per channel. Port p is eligible while ``port_up[p]`` is high, its bit in PORT_ENABLE is set and ``port_restart[p]`` is not pulsing. An eligible port joins a channel's mask only in a cycle in which that channel is idle:
 
 - trigger channel: no busy-release merge open and none queued;
-- readout channel: no readout open (from the forwarded request HDR until the status TRM is taken);
+- readout channel: no request being forwarded (from its HDR until its TRM has been forwarded);
 - slow-control channel: no request being forwarded and no merge open or sending.
 
-A port that stops being eligible leaves all three masks in the next cycle. Every open merge stops waiting for it at the same time and marks it missing, and any packet waiting in its transmit register is cleared. The readout mask is the ``active_ports`` output to the builder.
+Port p is not eligible either while its bit in ``hung_ports`` is set (see Hung front end below). A port that stops being eligible leaves all three masks in the next cycle. Every open merge stops waiting for it at the same time and marks it missing, and any packet waiting in its transmit register is cleared. The readout mask is the ``active_ports`` output to the builder.
 
 Broadcast
 ---------
 
-A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask. It waits only while a downstream trigger register is still full, that is, while a link layer does not take triggers. It never waits for a merge. Any other packet on the uplink's channel 0 is dropped.
+A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask in the cycle after it reaches the head of the uplink's input register, and it never waits, neither for a port nor for a merge. Each port's trigger transmit register holds two entries, the output register and a pending entry behind it. A port whose output register is free, or is handed on in that cycle, takes the trigger there. A port whose output register is still full keeps the trigger in its pending entry, which moves into the output register as soon as the port-end stage has room. A port whose pending entry is still full when the next trigger is broadcast loses that trigger and is dropped as a hung port (see Hung front end below). Any other packet on the uplink's channel 0 is dropped.
 
-A readout request HDR waits while a readout is open. When it is forwarded, ``readout_start`` pulses with the HDR's trigger number, readout type (bits 31:24) and the readout mask as ``readout_ports``. The request's remaining packets go to the same ports. A packet that is not an HDR and arrives outside a request is dropped.
+A readout request HDR waits while four readouts are outstanding (see Queued readout requests below). When it is forwarded, ``readout_start`` pulses with the HDR's trigger number, readout type (bits 31:24) and the readout mask as ``readout_ports``. The request's remaining packets go to the same ports. A packet that is not an HDR and arrives outside a request is dropped.
 
 Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar. A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
 
-On every channel a packet moves only when the transmit registers of all active ports on that channel are free, even those of ports that the packet does not go to, which keeps the port set off the ready path.
+On the readout and slow-control channels a packet moves only when the transmit registers of all active ports on that channel are free, even those of ports that the packet does not go to, which keeps the port set off the ready path.
 
 Busy-release merge
 ------------------
@@ -136,16 +136,16 @@ While no slow-control merge is open, the crossbar discards everything that arriv
 Readout status
 --------------
 
-When the builder pulses ``readout_done``, the crossbar sends HDR (source the hub, target the readout request's source, length 0, the trigger number) and TRM (source the hub, the trigger number, ``readout_status``, and ``readout_missing`` shifted so that bit p stands for port p) on the uplink's channel 1. The readout stays open until that TRM is taken, so the next readout request is held until then.
+When the builder pulses ``readout_done``, the crossbar pushes ``readout_status`` and ``readout_missing`` into its status queue. It sends one status transfer at a time on the uplink's channel 1, HDR (source the hub, target the source of the request at the head of its descriptor queue, length 0, that request's trigger number) and TRM (source the hub, the trigger number, the status, and the missing mask shifted so that bit p stands for port p). It pops both queues when the TRM is taken, and only then does the readout stop counting as outstanding.
 
-While the uplink's ``port_up[0]`` is low, the crossbar drops the merged replies and status transfers that it would send to the uplink, so a lost uplink cannot stall the merges.
+While the uplink's ``port_up[0]`` is low, the crossbar drops the merged replies and status transfers that it would send to the uplink, so a lost uplink cannot stall the merges and the status queue keeps draining.
 
 Sub-event builder
 -----------------
 
-The builder takes one readout at a time. A ``readout_start`` that arrives while it is sending a late sub-event is kept and handled next.
+The builder builds one readout at a time. Every ``readout_start`` is pushed into a start queue of four entries, and the idle builder opens the readout at its head (see Queued readout requests below).
 
-It first compares the head of every port in ``readout_ports`` with the readout's trigger number, all ports at once and without taking anything. A port whose head is an HDR with that number passes. A port whose head is anything else holds a late transfer, which the builder sends as a late sub-event (lowest such port first) before it compares again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
+It first compares the head of every port in ``readout_ports`` with the readout's trigger number and with the numbers of the readouts still in the start queue, all ports at once and without taking anything. A port whose head is an HDR with the open number passes. A port whose head is an HDR with the number of a queued readout that holds the port has skipped the open one and is marked missing. A port whose head is anything else holds a late transfer, which the builder sends as a late sub-event (lowest such port first) before it compares again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
 
 Then the builder takes blocks in rotation, one block per port per round in port order, and skips a port whose transfer has ended or that is missing. It waits for a block that has not arrived. A block ends at the packet marked ``core_rx_block_end``, at a TRM, or after 128 packets. Each block is written whole into one of four 128-word slots of a ``lib_sram_sdp`` block memory and sent with its block header only when it is complete, because the header holds the packet count and the EOB checksum flag.
 
@@ -157,13 +157,14 @@ Then the builder takes blocks in rotation, one block per port per round in port 
    ``port_up`` low or ``port_restart`` pulse                    missing at once, a partly received block is parked
    ``port_restart`` pulse on a port that has not finished,      trailer flag bit 1 and the port's error bit, a parked
    pending or already missing                                   block is discarded
+   ``port_hung`` raised while the port is pending or missing    missing, trailer flag bit 3
    first readout time-out while its first HDR is not yet seen   missing, trailer flag bit 2
    later time-out while the builder waits for its block         missing, trailer flag bit 2
    a block with ``core_rx_block_bad``                           error bit, block flag bit 2
    TRM checksum differs from the sum of the DAT half-words       error bit
    ===========================================================  =======================================================
 
-The readout time-out (READOUT_TIMEOUT) starts at ``readout_start``. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer runs only while the builder waits for the current port's next block with room to take it, and it restarts whenever the builder is not waiting. When it expires again, only that port is marked missing and the rotation goes on. Back-pressure on the event stream therefore never marks a port missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
+The readout time-out (READOUT_TIMEOUT) starts when the readout opens, which for a queued readout is when the one before it closes. When it first expires, it marks missing the ports that have not yet shown their HDR, and the ports already delivering carry on. From then on the timer runs only while the builder waits for the current port's next block with room to take it, and it restarts whenever the builder is not waiting. When it expires again, only that port is marked missing and the rotation goes on. Back-pressure on the event stream therefore never marks a port missing. READOUT_TIMEOUTS counts each readout in which the time-out marked a port. The blocks already taken from a missing port stay in the sub-event. The packets left of its transfer reach the builder later as a late sub-event.
 
 A block that the builder is taking when its port drops or times out is not sent in the open sub-event. Its packets are parked in a second ``lib_sram_sdp`` of 2048 words, 128 for each port, because the link layer has already acknowledged them and a port that keeps its session sends only the rest of the block after the rejoin. When the builder next takes a block from that port, normally in the late sub-event that follows the rejoin, it first copies the parked packets back into the block slot at one per cycle and then takes the rest. The block therefore leaves whole, with its real packet count and its first-block flag, and the TRM checksum is checked across the drop. A ``port_restart`` pulse discards a parked block, because the far end of a new session drops the transfer as well. A block whose last packet is already staged when its port drops is finished and sent in the open sub-event, after which the port is missing.
 
@@ -174,7 +175,7 @@ When the last pending port is finished or missing, the builder writes trailer 0 
 Late sub-events
 ~~~~~~~~~~~~~~~
 
-A late sub-event is sent when a late transfer turns up during the first look at a readout's ports, or when the builder is idle and a port whose link is up holds data. Its header carries the HDR's trigger number (for a parked block that starts with its HDR, the parked HDR's number), or, for the remainder of a transfer that lost its beginning, the number of the last readout request that went to that port, and readout type 0. It contains that port's blocks up to the one that holds the TRM, and trailer 0 has flag bit 0 set. If the port drops, restarts or passes READOUT_TIMEOUT (counted from the start of the late sub-event) before the TRM, the late sub-event is closed with that port in its missing mask. LATE_SUBEVENTS counts late sub-events.
+A late sub-event is sent when a late transfer turns up during the first look at a readout's ports, or when the builder is idle and a port whose link is up holds data. Its header carries the trigger number of the HDR at the port's head, or, for a parked block and for the remainder of a transfer that lost its beginning, the number of the HDR last taken or parked from that port, which the builder keeps for each port. The readout type is 0. It contains that port's blocks up to the one that holds the TRM, and trailer 0 has flag bit 0 set. If the port drops, restarts or passes READOUT_TIMEOUT (counted from the start of the late sub-event) before the TRM, the late sub-event is closed with that port in its missing mask. LATE_SUBEVENTS counts late sub-events.
 
 Event stream
 ~~~~~~~~~~~~
@@ -202,6 +203,12 @@ Added ports
    slow_control_timeout_us          in   16     from ``sc_endpoint``
    active_trigger                   out  12     trigger mask, bit i for port i + 1
    active_slow_control              out  12     slow-control mask
+   port_hung                        in   13     the link layers' hung-port levels, bit p for port p
+   port_drop                        out  13     one-cycle pulse, bit p tells port p's link layer to take
+                                                its link down as for a hung front end
+   hung_ports                       out  13     ports dropped by the crossbar or reported hung, bit p for
+                                                port p
+   hung_drop_event                  out  1      one-cycle event when the crossbar drops one or more ports
    slow_control_idle                out  1      no request being forwarded and no merge open
    trigger_discard_increment        out  4      busy-release replies discarded in this cycle
    slow_control_discard_increment   out  4      slow-control replies discarded in this cycle
@@ -209,7 +216,7 @@ Added ports
    other ``*_event`` ports
    ===============================  ===  =====  ============================================================
 
-The crossbar drives ``core_rx_ready`` of the downstream readout channels (index p*3+1) low. ``hub_core`` connects those channels to the builder's ``readout_valid``, ``readout_ready`` and ``readout_data`` (bit or slice p - 1 for port p), together with ``core_rx_block_end`` and ``core_rx_block_bad``. The builder also takes ``port_up``, ``port_restart``, ``hub_address`` and ``readout_timeout_us``, and gives ``readout_timeout_event`` and ``late_event``. The endpoint takes ``hard_rst_n`` for the core reset stretcher.
+The crossbar drives ``core_rx_ready`` of the downstream readout channels (index p*3+1) low. ``hub_core`` connects those channels to the builder's ``readout_valid``, ``readout_ready`` and ``readout_data`` (bit or slice p - 1 for port p), together with ``core_rx_block_end`` and ``core_rx_block_bad``. The builder also takes ``port_up``, ``port_restart``, ``port_hung``, ``hub_address`` and ``readout_timeout_us``, and gives ``readout_timeout_event`` and ``late_event``. The endpoint takes ``hard_rst_n`` for the core reset stretcher.
 
 .. table:: Ports of the port-end stage ``xbar_port``
 
@@ -259,17 +266,17 @@ Smoke testbench
    endpoint replies                                    checksum of every endpoint TRM
    ==================================================  ==========================================================
 
-Queued readout requests (specified, not built)
-----------------------------------------------
+Queued readout requests
+-----------------------
 
-This section is the design for review row R25. None of it is in the RTL yet. Today a readout request waits until the open sub-event's status TRM is taken, so every sub-event pays the request's trip, the front ends' response and the first block at lane rate before the builder can start. With queued requests the crossbar forwards up to four readout requests ahead, the front ends answer them in order, and the builder finds the next sub-event's transfers already in the readout queues when it closes the current one. Sub-events then leave back to back and in request order. :doc:`rates` derives the sizes for which this holds 100 MB/s.
+Up to four readout requests are forwarded ahead (review row R25). The front ends answer them in order, and the builder finds the next sub-event's transfers already in the readout queues when it closes the current one, so sub-events leave back to back and in request order. Without the queue every sub-event would pay the request's trip, the front ends' response and the first block at lane rate before the builder could start. :doc:`rates` derives the sizes for which the queue holds 100 MB/s.
 
 Forwarding and the readout queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A readout is outstanding from the cycle its request HDR is forwarded until its status TRM has been taken by the uplink's link layer. The crossbar forwards a request HDR while fewer than four readouts are outstanding and holds it otherwise. Each forwarded request pulses ``readout_start`` as today, with the readout mask at that moment, and the crossbar pushes the request's source address and trigger number into its own queue of four entries. The builder pushes number, type and port mask into a start queue of four entries, which replaces the one-entry latch ``start_pending``. Both queues are filled in the same order and can never overflow, because the crossbar counts outstanding readouts.
+A readout is outstanding from the cycle its request HDR is forwarded until its status TRM has been taken by the uplink's link layer. The crossbar forwards a request HDR while fewer than four readouts are outstanding and holds it otherwise. Each forwarded request pulses ``readout_start`` with the readout mask at that moment, and the crossbar pushes the request's source address and trigger number into its descriptor queue. The builder pushes number, type and port mask into its start queue. Both queues are filled in the same order and never overflow, because the crossbar counts outstanding readouts.
 
-.. table:: Readout queue
+.. table:: Readout queues
 
    ======================  =========  ======  ===================================================
    Queue                   Unit       Depth   Entry
@@ -280,19 +287,19 @@ A readout is outstanding from the cycle its request HDR is forwarded until its s
                                               (12), restart mask (12)
    ======================  =========  ======  ===================================================
 
-The readout mask is no longer frozen while a readout is open. A port that becomes eligible joins it in the cycle after a request's TRM has been forwarded, so every request goes to one fixed set of ports and each start entry holds that set. A port that stops being eligible leaves the mask at once, as today.
+The readout mask is not frozen while readouts are outstanding. A port that becomes eligible joins it in the cycle after a request's TRM has been forwarded, so every request goes to one fixed set of ports and each start entry holds that set. A port that stops being eligible leaves the mask at once.
 
 Matching transfers to readouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A front end answers its requests in order, one transfer each, and every transfer's HDR carries the trigger number of its request. The builder opens the readout at the head of its start queue and compares each pending port's head HDR with three kinds of number:
+A front end answers its requests in order, one transfer each, and every transfer's HDR carries the trigger number of its request. The builder opens the readout at the head of its start queue and compares each pending port's head with three kinds of number:
 
 .. table:: Head of a port's queue while readout N is open
 
    ============================================================  =========================================
    Head                                                          Result
    ============================================================  =========================================
-   HDR with N                                                    the port passes, as today
+   HDR with N                                                    the port passes
    HDR with the number of a later entry of the start queue       the port has skipped N. It is marked
    that holds this port                                          missing at once with trailer flag bit 2
                                                                  left clear, and its head is left in
@@ -301,19 +308,23 @@ A front end answers its requests in order, one transfer each, and every transfer
    packet that is not an HDR)                                    before the builder compares again
    ============================================================  =========================================
 
-A port's transfer for N + 1 arrives behind its TRM for N. The builder stops taking from a port once its TRM for N is staged, exactly as today, so that transfer stays in the builder's input queue and the link layer's readout queue until N closes. The link layer acknowledges no block beyond its four-block queue, so a fast port is held back by its own block handshake and loses nothing. When N closes, the builder pops the start queue and opens N + 1 in the next cycle, and the comparison usually finds every head already waiting.
+The compare is registered, so the builder ignores its result in the first cycle after it opens a readout and in the cycle after a ``readout_start``, when the compare still saw the old start queue.
 
-The late-data rule of the idle builder changes in the same way: a port whose head is an HDR that matches a queued readout is not stray and waits for that readout.
+A port's transfer for N + 1 arrives behind its TRM for N. The builder stops taking from a port once its TRM for N is staged, so that transfer stays in the builder's input queue and the link layer's readout queue until N closes. The link layer acknowledges no block beyond its four-block queue, so a fast port is held back by its own block handshake and loses nothing. When N closes, the builder pops the start queue and opens N + 1 in the next cycle, and the comparison usually finds every head already waiting.
+
+The idle builder sends a port's data as a late sub-event only while its start queue is empty and no ``readout_start`` has just arrived, so a head that answers a queued readout always waits for that readout.
 
 Time-outs, missing and late transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-READOUT_TIMEOUT starts when a readout becomes the open one, not at its ``readout_start``, because a front end answers a queued request only after the earlier ones. Its two stages are unchanged: the first expiry marks the ports that have not shown their HDR, and later expiries mark only a port that the builder waits for with room to take its block. A port marked missing by the time-out sends its transfer later. That transfer then meets either a later open readout, which finds an older number at the head and sends it as a late sub-event, or the idle builder, which sends it as today. A late sub-event keeps the order of sub-events in the event stream, because it is written between two sub-events and never inside one.
+READOUT_TIMEOUT starts when a readout opens, not at its ``readout_start``, because a front end answers a queued request only after the earlier ones. A port marked missing by the time-out sends its transfer later. That transfer then meets either a later open readout, which finds an older number or a DAT at the head and sends it as a late sub-event, or the idle builder. A late sub-event keeps the order of sub-events in the event stream, because it is written between two sub-events and never inside one.
+
+The late sub-event of a remainder (a transfer that lost its beginning, or a parked block that does not start with its HDR) carries the trigger number of the HDR last taken or parked from that port (review row R32). The builder keeps that number for each port, because with readouts queued the last request sent to the port can be up to three readouts later than the transfer.
 
 Status replies
 ~~~~~~~~~~~~~~
 
-The builder pulses ``readout_done`` once per readout in start order. The crossbar pushes ``readout_status`` and ``readout_missing`` into its status queue and sends the status transfers one at a time on the uplink's channel 1, each with the source address and number of the request descriptor at the head. It pops both heads when the TRM is taken, and only then does the readout stop counting as outstanding. While ``port_up[0]`` is low the status transfers are dropped as today, so the queue keeps draining.
+The builder pulses ``readout_done`` once per readout in start order, and the crossbar answers them in that order (see Readout status above). ``readout_start`` and its fields, and ``readout_done`` with its fields, keep their meaning and width.
 
 Drop and restart with readouts outstanding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,101 +334,146 @@ Drop and restart with readouts outstanding
    ===============================  ========================================================================
    Event                            Result
    ===============================  ========================================================================
-   ``port_up`` low, session kept    missing in the open readout at once, as today. Each queued readout that
-                                    holds the port marks it missing at its opening unless the port is up
-                                    again by then. The link layer replays the requests after the rejoin, so
-                                    the port's transfers arrive and are taken either by a readout still
-                                    queued or as late sub-events
+   ``port_up`` low, session kept    missing in the open readout at once. Each queued readout that holds
+                                    the port marks it missing when it opens unless the port is up again by
+                                    then. The link layer replays the requests after the rejoin, so the
+                                    port's transfers arrive and are taken either by a readout still queued
+                                    or as late sub-events
    ``port_restart`` pulse           missing in the open readout with flag bit 1 and its error bit. The
                                     port's bit is set in the restart mask of every queued entry that holds
                                     it, because the new session has lost those requests. Each such readout
                                     then opens with the port missing, flag bit 1 and its error bit, and no
-                                    late data can follow for it
+                                    late data follows for it
    ===============================  ========================================================================
 
-Crossbar changes
+Unit-bench cases
 ~~~~~~~~~~~~~~~~
 
-The readout merge state ``readout_open`` becomes a count of outstanding readouts (0 to 4), and the channel-idle rule for the readout mask becomes "no request between its HDR and its TRM". The status sender takes its source address and number from the descriptor queue instead of the registers of the one open request. ``readout_start`` and its fields, and ``readout_done`` with its fields, keep their meaning and width.
+``make unit-core`` runs five cases of queued readouts, each of which fails on the RTL before the queue was built (commit 4759ee9, with the new ports left out of the bench). The figures are from commit 38dfd1b.
 
-Tests that would show it
-~~~~~~~~~~~~~~~~~~~~~~~~
+.. table:: Queued readout cases in the unit bench
 
-- Unit bench: four requests sent back to back to three ports that answer after a delay. Every request must be forwarded before the first status TRM, the sub-events must leave in order with no idle cycle between the trailer of one and the header of the next while the heads are waiting, and the status transfers must carry the numbers in order.
-- Unit bench: a fifth request held until the first status TRM is taken.
-- Unit bench: a port that answers N + 1 while N is open, with no transfer for N. The port must be missing in N at once, without a time-out, and its transfer must be taken whole in N + 1.
-- Unit bench: a restart with three readouts outstanding. Every one of them must carry the port missing, flag bit 1 and its error bit, and no late sub-event may follow.
-- Pin-level case: twelve ports with transfers of one DAT and requests back to back, in which the reference model checks the sub-event order and a rate check requires at least 100 MB/s of UDP payload over 40 sub-events.
+   ==============================================  =======================================================
+   Case                                            Checked
+   ==============================================  =======================================================
+   five requests back to back, ports 2, 5 and 9    four ``readout_start`` pulses and four requests at every
+                                                   port before any status, the fifth forwarded only after
+                                                   the first status TRM is taken, five sub-events word by
+                                                   word in order, at most 8 cycles from one trailer to the
+                                                   next header while the heads wait (1 measured), status
+                                                   transfers in order with their numbers and statuses
+   port 5 answers only the second of two           port 5 missing in the first with no flag, closed 146
+   readouts                                        cycles after the answers with no time-out, its transfer
+                                                   whole in the second, no late sub-event
+   port 5 stalls after its first block with        the first closed by the time-out with port 5 cut, the
+   four readouts queued (R32)                      remainder as a late sub-event numbered with the first
+                                                   readout, then the three later sub-events whole
+   port 9 restarts with three readouts             each of the three with port 9 missing, flag bit 1 and
+   outstanding                                     its error bit, no late sub-event
+   port 5 drops in the middle of its second        the open and both queued sub-events with port 5
+   block with three readouts outstanding,          missing, after the rejoin the parked block as a late
+   session kept (R32)                              sub-event numbered with the first readout, then the two
+                                                   replayed transfers as late sub-events
+   ==============================================  =======================================================
 
-Hung front end (specified, not built)
--------------------------------------
+A pin-level case with twelve ports, transfers of one DAT and requests back to back, in which the reference model checks the sub-event order and a rate check requires at least 100 MB/s of UDP payload over 40 sub-events, has not been run (see :doc:`rates`).
 
-This section is the design for review row R30. None of it is in the RTL yet. A front end whose lane stays locked but which stops taking packets sends no acknowledgment. Its link layer's trigger window of 32 packets fills, then the 16-entry trigger transmit queue, the two entries of the port-end stage and the crossbar's transmit register, so the port holds 51 triggers. After that the crossbar holds every broadcast, because a trigger moves only when every active port can take it. No lock is lost, so the 6 us loss timer never drops the port.
+Hung front end
+--------------
+
+A front end whose lane stays locked but which stops taking packets sends no acknowledgment and never loses lock, so the 6 us loss timer never drops it (review row R30). Two rules take such a port out, one in its link layer and one in the crossbar, and whichever fires first applies. Neither makes the broadcast wait for the port.
 
 Detection
 ~~~~~~~~~
-
-Two rules drop such a port, and whichever fires first applies.
 
 .. table:: Hung-port rules
 
    ======================  =====================================================================  ====================
    Rule                    Condition                                                              Time to drop
    ======================  =====================================================================  ====================
-   acknowledgment stall    in the link layer, two acknowledgment time-outs in a row on the        8.2 us after the
-                           trigger channel with no acknowledgment of that channel between them,   first unanswered
-                           while the lane is locked and the link is up                            trigger, at most
-   full trigger register   in the crossbar, a trigger waits and this port's transmit register     16 core cycles
-                           for channel 0 has stayed full for 8 core cycles (133 ns)               (267 ns)
+   oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has not moved     8.2 us after that
+                           for 1024 lane cycles while triggers are stored, whatever RTRs and      trigger became the
+                           time-outs arrive (see :doc:`link`)                                     oldest
+   pending entry full      in the crossbar, a trigger is broadcast while this port's pending      at that broadcast
+                           entry still holds the trigger before                                   (2 core cycles to
+                                                                                                  leave every mask)
    ======================  =====================================================================  ====================
 
-The acknowledgment time-out is 512 lane cycles (4.096 us), so the first rule fires 8.19 us after the last acknowledgment of the trigger channel, and ``core_port_up`` falls 3 core cycles later, within 8.3 us and within the specification's 10 us. A locked lane carries a valid ordered set at least every 6 us, or the loss timer drops it, and every IDL acknowledges every trigger that the far end has taken. Two time-outs without progress therefore mean that the far end took no trigger for 8.2 us. The rule watches only the trigger channel, because a front end may refuse slow-control and readout requests for a while at a full receive queue, and those channels have their own merge time-outs.
+The link-layer rule fires 8.19 us after the oldest trigger last moved, and ``core_port_up`` falls a few core cycles later, within 8.3 us and within the specification's 10 us. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
 
-At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), the port takes 8.3 / 0.22 = 38 triggers before the first rule drops it, against the 51 that it can hold. The broadcast therefore never waits for a hung port at any trigger rate, and the second rule is only a backstop for a front end that acknowledges now and then but too slowly to keep its queue from filling. A healthy port never fills its register, because triggers reach it no faster than its lane sends them. The backstop's wait of 8 cycles and the 2 cycles to clear the port's mask add at most 10 core cycles (167 ns) to a trigger, which takes the worst case of :doc:`latency` from 962 ns to 1129 ns, still within 1200 ns.
+A port holds 52 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 2 in the port-end stage and 2 in the crossbar's transmit register (the output register and the pending entry). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none is given 8.3 / 0.22 = 38 triggers before the link rule drops it, so a fully hung port is dropped by its link layer. A healthy port never fills its pending entry, because triggers reach it no faster than its lane sends them.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+A trigger is written to every port that can take it in the cycle it is broadcast, so a slow or hung port adds nothing to the latency of the others. The crossbar row of :doc:`latency` stays at 4 core cycles (67 ns) of its 5, and the worst case stays at 962 ns, or 1182 ns for a trigger that meets a waiting resend marker on its own downstream lane. A hung port on another lane adds nothing to either figure, where the earlier design with a wait of 10 core cycles would have reached 1349 ns (review row R36). The trigger that a port keeps in its pending entry leaves as soon as the port-end stage has room, so it is late only at the slow port itself.
 
 Drop and rejoin
 ~~~~~~~~~~~~~~~
 
-The acknowledgment-stall rule takes the link down in the link layer, with its session kept, as a loss of lock does. ``core_port_up`` then falls, and the crossbar and builder drop the port exactly as a lost port: it leaves every mask in the next cycle, every open merge marks it missing, and the open sub-event marks it missing. The full-register rule sets the port's bit in a new crossbar register ``hung_ports``, which acts on eligibility like a low ``port_up``. The bit is cleared when ``port_up`` is low or the port's PORT_ENABLE bit is cleared.
+The link-layer rule takes the link down with its session kept, as a loss of lock does. ``core_port_up`` then falls, and the crossbar and builder drop the port as a lost port. The link layer raises ``port_hung`` from the drop until the link is up again.
 
-After a hung drop the link layer holds the link down for 100 us before it answers the start-up exchange, so a front end that stays hung is dropped about once every 108 us instead of flapping. It then rejoins as a lost port does. With the session kept, the unacknowledged triggers are replayed, and their busy-release replies are discarded because their numbers match no open merge.
+The crossbar rule sets the port's bit in the crossbar register ``hung``, pulses ``port_drop`` for the port and ``hung_drop_event``. The bit makes the port ineligible in the next cycle, so it leaves every mask and every open and queued merge marks it missing, as for a lost port. ``port_drop`` makes the link layer take the link down as on its own detection. The bit is cleared when ``port_up`` is low, so the port rejoins once its link comes up again, through the start-up exchange as a lost port does. A port whose link layer does not take the link down stays out.
+
+After a hung drop the link layer holds the link down for 100 us before it answers the start-up exchange, so a front end that stays hung is dropped about once every 108 us instead of flapping. With the session kept, the unacknowledged triggers are replayed, and their busy-release replies are discarded because their numbers match no open merge.
 
 Flags
 ~~~~~
 
-A hung port is in the missing-port mask of every busy-release, slow-control and readout reply whose merge or readout it leaves, with bit 15 of the status set, as for a lost port. The sub-event trailer also sets flag bit 3 (see :doc:`formats`), so that the event builder can tell a hung front end from a lost one. The builder takes the flag from a new level ``port_hung`` that the link layer raises from the drop until the link is up again, and from the crossbar's ``hung_ports``.
+A hung port is in the missing-port mask of every busy-release, slow-control and readout reply whose merge or readout it leaves, with bit 15 of the status set, as for a lost port. The sub-event trailer also sets flag bit 3 (see :doc:`formats`) when ``port_hung`` of a port that the sub-event awaits or has marked missing is high while the sub-event is open, and a late sub-event sets it when its port is lost while ``port_hung`` is high, so that the event builder can tell a hung front end from a lost one. The builder sees a crossbar drop only through ``port_hung`` and ``port_up`` from the link layer.
+
+``hung_ports`` is the OR of the crossbar's ``hung`` bits and the registered ``port_hung`` levels. The endpoint shows it in HUNG_PORTS and counts ``hung_drop_event`` in HUNG_DROPS (see :doc:`registers`).
 
 .. table:: Figures of the hung-port design
 
    ================================================  ==========================
    Quantity                                          Value
    ================================================  ==========================
-   triggers held for one port                        32 + 16 + 2 + 1 = 51
-   acknowledgment time-out                           4.096 us
-   time-outs without progress before the drop        2 (8.2 us)
-   drop to ``core_port_up`` low                      3 core cycles
-   triggers sent to the port before the drop         38, at one trigger per uplink slot
-   full-register wait before the crossbar drops it   8 core cycles
-   worst trigger latency on the other ports          1129 ns (bound 1200 ns)
+   triggers held for one port                        32 + 16 + 2 + 2 = 52
+   oldest trigger unacknowledged before the drop     1024 lane cycles (8.192 us)
+   triggers sent to a hung port before the drop      38, at one trigger per uplink slot
+   crossbar drop to ``port_drop`` pulse              1 core cycle after the broadcast
+   crossbar drop to the port out of every mask       2 core cycles after the broadcast
+   added latency at the other ports                  0
+   worst trigger latency on the other ports          962 ns, 1182 ns behind a resend marker
    hold-off before the rejoin                        100 us
    ================================================  ==========================
 
-Tests that would show it
-~~~~~~~~~~~~~~~~~~~~~~~~
+Unit-bench cases
+~~~~~~~~~~~~~~~~
 
-- Pin-level case: the far end of port 5 stops taking packets while its lane stays locked, with triggers every 2 us and readout on every port. Port 5 must be down within 10 us, every other port must receive every trigger within 1200 ns, every reply after the drop must carry port 5 missing, and the sub-event open at the drop must carry trailer flag bit 3. The far end then takes packets again and must rejoin after the hold-off.
-- The same case with one trigger in every uplink slot, where the broadcast must never wait.
-- Unit bench: a port whose transmit register stays full must be dropped by the crossbar after 8 cycles with ``hung_ports`` set, and a trigger offered at the same time must reach the other ports within 16 cycles.
-- Link smoke bench: an end that stops taking packets must be taken down after two trigger time-outs, and an end that refuses slow-control packets for 20 us must not.
+``make unit-core`` runs three hung-port cases, each of which fails on the RTL before this design (commit 4759ee9, with the new ports left out of the bench). The bench plays the link layer: after a ``port_drop`` pulse it raises ``port_hung`` and lowers ``port_up``.
+
+.. table:: Hung-port cases in the unit bench
+
+   ==============================================  =======================================================
+   Case                                            Checked
+   ==============================================  =======================================================
+   port 5 takes no triggers, five triggers         ports 2 and 9 get every trigger within 4 cycles, no
+                                                   drop for the first four, one ``port_drop`` pulse and one
+                                                   ``hung_drop_event`` at the fifth, port 5 out of every
+                                                   mask, ``hung_ports`` set until ``port_hung`` falls,
+                                                   port 5 missing in all five merges, back in the trigger
+                                                   mask after the rejoin
+   port 9 takes one trigger in 16 cycles,          one ``port_drop`` pulse for port 9, ports 2 and 5 get
+   six triggers 3 cycles apart (R35)               all six, port 9 back in the trigger mask after
+                                                   ``port_up`` falls and rises, and it gets the next
+                                                   trigger
+   ``port_hung`` of port 5 raised 2 cycles         port 5 missing and trailer flag bit 3, status bit 15
+   after its ``port_up`` falls, readout open
+   ==============================================  =======================================================
+
+The pin-level case ``hung_front_end_port9`` and the link smoke phases that go with this design belong to the testbench and the link layer.
 
 Known limits
 ------------
 
 - A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
 - A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
-- The three merges serialize requests on their channel, so a readout request waits for the previous sub-event's status transfer. The design above lifts this for readout requests.
-- The crossbar moves a broadcast only when every active port can take it, so a front end that stops taking packets while its lane stays locked holds the triggers of every port. The design above bounds the wait.
+- The busy-release and slow-control merges serialize requests on their channel. Readout requests are queued up to four deep.
+- On the readout and slow-control channels a packet moves only when every active port can take it, so a port that stops taking readout requests or slow-control requests holds them for every port until it is dropped. Only the trigger broadcast never waits.
+- A trigger that a hung port holds in the port-end stage when its link goes down is not cleared there, because the stage is cleared only on ``port_restart``. It reaches the link layer when the link is up again.
 - A port-end stage drops whatever the link layer offers in the cycle of a ``port_restart`` pulse and the next. This relies on the link layer clearing its queues before it reports the restart, and on a new session's first packet arriving at least one slot after the link comes up. A packet in those two cycles would be lost without a count.
 - A packet that the crossbar offers to a port in the last cycle before it sees that port's restart passes the port-end stage after the stage's drop window and goes into the new session. Before the stages were added, the same held for packets written in the two cycles after the pulse.
 - The event stream to the gigabit port, the host bridge streams and the gigabit port's configuration are registered only at the centre. If those units are placed at an edge, their streams need a stage at that end as well, which the boundary check does not cover.
-- The smoke testbench does not reach the reply buffer overflow, a request longer than its HDR length, a readout request held behind an open readout, or a restart during a readout.
+- The smoke testbench does not reach the reply buffer overflow, a request longer than its HDR length, or a restart during a readout. The unit bench covers queued readout requests and hung ports.

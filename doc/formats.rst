@@ -64,12 +64,12 @@ The transmitter sends an ordered set after at most eight consecutive packets. A 
    T     Name  D0 to D3
    ====  ====  ==================================================================
    0x3C  IDL   next expected sequence number of channels 0, 1, 2 and 3 (cumulative acknowledgment)
-   0x5A  RTR   retransmit request: next expected sequence number of channels 0 to 3
+   0x5A  RTR   retransmit request: next expected sequence number of channels 0, 1 and 2, then the channel mask
    0x96  RSM   resend marker: the sequence number from which each channel 0 to 3 is replayed
    0xC3  STU   start-up: D0 own session number, D1 peer session number held, D2 flags, D3 zero
    ====  ====  ==================================================================
 
-Field D3 carries channel 3 and is zero until the fourth channel exists. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
+Field D3 of IDL and RSM carries channel 3 and is zero until the fourth channel exists. In RTR, D3 holds the mask of the channels that the receiver drops and that the transmitter must rewind: bit n stands for channel n, bit 3 is kept for the fourth channel and bits 7:4 are zero. The fourth channel therefore needs another field for its own number in RTR. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
 
 Transfers
 ---------
@@ -171,9 +171,15 @@ Network addresses
 Sub-events
 ----------
 
-The sub-event builder collects the readout of one trigger from every port that was active when the readout request went out. It reads one block at a time from each port in rotation, so all readout queues drain and refill together. In round r it takes block r of every port in port order, waiting for that block if it has not arrived, and it skips a port whose transfer ended in an earlier round. The order of blocks in a sub-event therefore depends only on the transfers' lengths, never on their timing. A port that drops, restarts or passes the readout time-out is marked missing and skipped from then on. The blocks already taken from it stay in the sub-event.
+The sub-event builder collects the readout of one trigger from every port that was active when the readout request went out. It reads one block at a time from each port in rotation, so all readout queues drain and refill together. In round r it takes block r of every port in port order, waiting for that block if it has not arrived, and it skips a port whose transfer ended in an earlier round. The order of blocks in a sub-event therefore depends only on the transfers' lengths, never on their timing. A port that drops, restarts, is reported hung or passes the readout time-out is marked missing and skipped from then on. The blocks already taken from it stay in the sub-event.
 
-A transfer whose HDR carries a trigger number other than the open sub-event's belongs to a sub-event already closed. The builder sends it alone as a late sub-event (header, that port's blocks, trailer with the late flag) and then goes on with the open one.
+Up to four readout requests can be outstanding, and each front end answers them in order with one transfer each. Before the sub-event header is written, the builder looks at the first packet waiting from every port of the open readout:
+
+- an HDR with the open sub-event's trigger number starts that port's part of the sub-event;
+- an HDR with the trigger number of a later outstanding readout that went to the port means that the port skipped the open one. The port is marked missing in the open sub-event, without the time-out flag, and its transfer is taken whole by the later readout;
+- anything else (an HDR with an older or unknown number, or a packet that is not an HDR) belongs to a sub-event already closed. The builder sends it alone as a late sub-event (header, that port's blocks, trailer with the late flag) and then goes on with the open one.
+
+A late sub-event carries the trigger number of its transfer's HDR. When the HDR was already taken in an earlier sub-event (the rest of a transfer that timed out or dropped), it carries the number of the HDR last taken from that port.
 
 A sub-event is a sequence of 64-bit words.
 
@@ -189,7 +195,7 @@ A sub-event is a sequence of 64-bit words.
    trailer 1       length of the sub-event in words including header and trailer [63:32], sub-event sequence number [31:0]
    ==============  =========================================================================
 
-Block flags are bit 0 first block of the port's transfer, bit 1 last block (it contains the TRM), and bit 2 checksum error in the EOB. In the port masks, bit p stands for port p. Trailer flags are bit 0 late (the sub-event carries data for a trigger that was already closed), bit 1 a port restarted during the readout and its transfer was lost, and bit 2 a port timed out. Bit 3 is assigned to a port dropped because it stopped taking packets while its lane stayed locked (the hung-port design of :doc:`core_units`, not yet built) and is 0 until then.
+Block flags are bit 0 first block of the port's transfer, bit 1 last block (it contains the TRM), and bit 2 checksum error in the EOB. In the port masks, bit p stands for port p. Trailer flags are bit 0 late (the sub-event carries data for a trigger that was already closed), bit 1 a port restarted during the readout and its transfer was lost, bit 2 a port timed out, and bit 3 a port was dropped because it stopped taking packets while its lane stayed locked (a hung front end, see :doc:`core_units`).
 
 UDP datagrams
 -------------

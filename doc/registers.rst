@@ -47,6 +47,9 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
    0x0006   ACTIVE_TRIGGER          RO      0                   active mask of the trigger channel, bit p for port p
    0x0007   ACTIVE_READOUT          RO      0                   active mask of the readout channel
    0x0008   ACTIVE_SLOW_CONTROL     RO      0                   active mask of the slow-control channel
+   0x0009   HUNG_PORTS              RO      0                   bit p is set from a crossbar drop of port p until
+                                                                its ``port_up`` falls, and while its link layer
+                                                                reports it hung (``hung_ports``)
    0x0010   TRIGGER_TIMEOUT         RW      1000                busy-release merge time-out in microseconds [15:0]
    0x0011   READOUT_TIMEOUT         RW      1000                readout time-out in microseconds [15:0]
    0x0012   SLOW_CONTROL_TIMEOUT    RW      100                 slow-control merge time-out in microseconds [15:0]
@@ -61,7 +64,9 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
    0x0026   SLOW_CONTROL_OVERFLOWS  RO      0                   reply DATs dropped because the merge buffer was full
    0x0027   READOUT_TIMEOUTS        RO      0                   readouts in which the time-out marked a port missing
    0x0028   LATE_SUBEVENTS          RO      0                   late sub-events sent
-   0x002F   COUNTER_CLEAR           W       --                  any write clears every counter (0x0020 to 0x0028)
+   0x0029   HUNG_DROPS              RO      0                   broadcasts at which the crossbar dropped one or more
+                                                                hung ports (``hung_drop_event``)
+   0x002F   COUNTER_CLEAR           W       --                  any write clears every counter (0x0020 to 0x0029)
    0x0030   SOFT_RESET              W       --                  one bit per clock domain, see below. Reads as zero
    0x0040   SOURCE_MAC_HIGH         RW      0x0200              hub MAC address bits 47:32, parameter SOURCE_MAC
    0x0041   SOURCE_MAC_LOW          RW      0x00000001          hub MAC address bits 31:0
@@ -80,7 +85,7 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
             it
    =======  ======================  ======  ==================  ===================================================
 
-Every counter is 16 bits wide and stops at 0xFFFF. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
+Every counter is 16 bits wide and stops at 0xFFFF. HUNG_PORTS and HUNG_DROPS are not yet served by ``sc_endpoint``, so they read as unknown addresses until the endpoint takes ``hung_ports`` and ``hung_drop_event`` from the crossbar. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
 
 The configuration leaves ``sc_endpoint`` as output ports (``hub_address``, ``hub_group``, ``port_enable``, the three time-outs, the six GbE fields and ``ethernet_enable``), which ``hub_core`` wires to the crossbar, the sub-event builder and the gigabit port. The GbE fields and the enable are core-clock registers, so the gigabit port takes them through its own synchronizer, between two frames.
 
