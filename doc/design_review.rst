@@ -158,15 +158,15 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R24
      - medium
      - A readout request forwarded while the previous sub-event is open lets front ends send data for the newer trigger, which the builder would treat as late data.
-     - The hub forwards the next readout request only after the open sub-event is closed.
-     - None. No pin-level case sends readout requests back to back, and the core smoke bench does not reach a readout request held behind an open readout.
-     - Not yet written.
+     - Replaced by the queued readout requests of R25. Up to four requests are forwarded ahead, and the builder matches each port's transfer to its readout by trigger number in request order, so data for a newer trigger waits for its own readout and is never taken as late data (see :doc:`core_units`).
+     - ``make unit-core``, cases five requests back to back and a port that skips a request. No pin-level case sends readout requests back to back.
+     - Passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case is not yet written.
    * - R25
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
      - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
-     - None yet. The unit bench and pin-level cases that would show it are listed in :doc:`core_units`. No rate run exists (see R8).
-     - Specified, not built.
+     - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. The pin-level rate case of :doc:`core_units` is not written and no rate run exists (see R8).
+     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The 100 MB/s figure is by calculation only.
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.
@@ -194,9 +194,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R30
      - high
      - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
-     - The link layer takes the link down after two trigger-channel acknowledgment time-outs without progress (8.2 us), before the 51 triggers are reached even at one trigger per uplink slot. As a backstop, the crossbar drops a port whose trigger register stays full for 8 core cycles, which costs the other ports at most 167 ns (1129 ns worst case). The port is dropped and rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
-     - None yet. The pin-level cases, unit bench and link smoke-bench phases that would show it are listed in :doc:`core_units`.
-     - Specified, not built.
+     - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 1024 lane cycles (8.2 us), before a port's 52 places fill even at one trigger per uplink slot (R34). The crossbar never waits for a port: a trigger goes to every port with room, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
+     - ``make unit-core``: a port whose trigger queue stays full, a port that takes triggers slowly and rejoins, and a hung port's sub-event with flag bit 3, each failing on the RTL of 4759ee9. The link layer's rule belongs to the link smoke bench. Pin-level case ``hung_front_end_port9`` in ``make tb-short``.
+     - Crossbar and builder built, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). ``port_hung`` and ``port_drop`` are not yet wired in ``hub_core``, so ``hung_front_end_port9`` stays a listed miss.
    * - R31
      - high
      - A bit error hits a readout request to port 3 and trigger 1 follows in the next slot. The front end takes trigger 1 on arrival, but its RTR, formed before, names trigger 1, so the hub rewinds channel 0 and sends trigger 1 again after the RSM. Trigger 2, reaching port 3 while a readout packet is on the wire and the RSM waits, leaves after the RSM and the copy: 660 + 302 + 220 + 220 = 1402 ns. :doc:`link` states the copy's slot, while :doc:`latency` allows only the RSM's 220 ns (1182 ns).
@@ -207,29 +207,29 @@ Each row names the tests that cover it and gives their last recorded result. The
      - high
      - Readouts 100 to 103 are outstanding. Port 4 sends its HDR and two of five blocks for 100 and stalls, and the second READOUT_TIMEOUT marks it missing. Readout 101 finds a DAT of 100 at port 4's head, so the rest leaves as a late sub-event numbered with the last request sent to port 4, which is 103. The event builder files data of 100 under 103, and sub-event 103 carries port 4 again. A parked block that does not start with its HDR is numbered the same way after a rejoin.
      - Keep for each port the trigger number of the HDR last taken from it or parked, and number a remainder with it.
-     - To be written: ``remainder_with_queued_readouts`` in ``make unit-core`` (the case above, and a mid-block drop with the session kept while three readouts wait).
-     - Open.
+     - ``make unit-core``, cases port 5 stalls in the first of four queued readouts (the case above) and port 5 drops in the middle of its second block with three readouts outstanding, session kept. Both fail on the RTL of 4759ee9.
+     - Fixed, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67).
    * - R33
      - medium
      - Readouts 7 and 8 are outstanding and port 3 answers 8 without 7. The sub-event rule of :doc:`formats` sends any HDR with another number as a late sub-event, so transfer 8 of port 3 leaves as late data before sub-event 7 and is missing from sub-event 8. :doc:`core_units` marks port 3 missing in 7 and takes its transfer in 8.
      - Give the three head cases of :doc:`core_units` in :doc:`formats` and in the reference model.
-     - To be written: ``port_skips_request`` in ``make refmodel-test``, and the unit-bench case of :doc:`core_units` for a port that answers N + 1 while N is open.
-     - Open.
+     - ``make unit-core``, case port 5 answers only the second of two readouts (missing at once in the first without the time-out flag, its transfer whole in the second), which fails on the RTL of 4759ee9. ``port_skips_request`` in ``make refmodel-test`` is not written.
+     - :doc:`formats` and the RTL agree, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The reference model is not yet changed.
    * - R34
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
-     - Watch the trigger channel's oldest unacknowledged packet apart from the time-out count, and take the link down when it has not moved for 1024 lane cycles with triggers in flight, whatever RTRs arrive.
-     - To be written: link smoke phase ``refusing_end_with_gaps`` (an end that refuses triggers while more follow must go down within 8.3 us) and the pin-level hung-port case of :doc:`core_units` with triggers every 2 us.
-     - Open.
+     - Watch the trigger channel's oldest unacknowledged packet apart from the time-out count, and take the link down when it has not moved for 1024 lane cycles with triggers in flight, whatever RTRs arrive. :doc:`core_units` now gives this rule, and the crossbar's pending-entry drop catches a port whose oldest trigger keeps moving.
+     - Link smoke phase ``refusing_end_with_gaps`` (an end that refuses triggers while more follow must go down within 8.3 us) and the pin-level case ``hung_front_end_port9``.
+     - The rule belongs to the link layer (see :doc:`link`), and its bench results are given there. No pin-level run with both sides of the hung-port design exists yet.
    * - R35
      - high
      - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
-     - Let a backstop drop also take the link down in the link layer with the 100 us hold-off, so that the port rejoins through the start-up exchange as a lost port does.
-     - To be written: ``slow_trigger_port`` in ``make tb-short`` (port 7 takes triggers at half the rate for 30 us and then at full rate, and must be dropped and rejoin after the hold-off).
-     - Open.
+     - A crossbar drop pulses ``port_drop``, which makes the link layer take the link down with the 100 us hold-off. The crossbar's ``hung`` bit clears when ``port_up`` falls, so the port rejoins through the start-up exchange as a lost port does, and no register write is needed.
+     - ``make unit-core``, case port 9 takes one trigger in 16 cycles with triggers 3 cycles apart, dropped once and back in the trigger mask after ``port_up`` falls and rises, which fails on the RTL of 4759ee9. ``slow_trigger_port`` in ``make tb-short`` (port 7 takes triggers at half the rate for 30 us and then at full rate) is not written.
+     - Crossbar side built, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The link layer's response to ``port_drop`` and the wiring in ``hub_core`` are not yet in the tree.
    * - R36
      - medium
      - A trigger waits the backstop's 10 core cycles for hung port 5 and then meets a waiting RSM on port 3, whose front end saw a bit error: 962 + 167 + 220 = 1349 ns. The 1129 ns of :doc:`core_units` leaves out the RSM wait, which alone leaves 18 ns. The hung-port table also gives the backstop 16 core cycles (267 ns) against 10 in the text, and its unit bench allows 16.
-     - Drop the port in the first cycle in which a trigger finds its register full, so that no broadcast waits for it, and give one figure for the backstop.
-     - To be written: ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger).
-     - Open.
+     - The broadcast never waits for a port. A trigger goes to every port with room in the cycle it is broadcast, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped. A hung port adds nothing to the latency of the others, so the worst case stays at 962 ns, or 1182 ns behind a resend marker.
+     - ``make unit-core``, case port 5 takes no triggers: ports 2 and 9 get all five triggers within 4 core cycles while port 5 is dropped at the fifth, which fails on the RTL of 4759ee9. ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger) is not written.
+     - Fixed in the crossbar, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case is not yet written.

@@ -60,14 +60,14 @@ The builder takes one block from each port in turn, as given in :doc:`formats`. 
 
 When the ports' fragments are of about equal size, all ports have blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
 
-Each sub-event starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so a sub-event costs about 26 us more than its line time, plus the front ends' response time. At twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
+A readout that is not queued behind others, such as the first after an idle spell, starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so such a sub-event costs about 26 us more than its line time, plus the front ends' response time. If every readout paid this cost, then at twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
 
 The largest sub-event that the formats allow has twelve transfers of 65,535 DAT packets each. With HDR and TRM each transfer is 65,537 packets in 513 blocks, and the sub-event is 792,603 words (6,340,824 bytes in 4,332 datagrams). The rate holds up to this size, as long as the fragments are of about equal size.
 
 Rate with queued readout requests
 ---------------------------------
 
-This derivation is for the queued readout requests specified in :doc:`core_units`, which are not built. With up to four readouts outstanding, the fixed cost of each sub-event above is paid while earlier sub-events are still leaving, and the rate is set by whichever of the line, the lanes and the builder is slowest for one sub-event.
+The hub queues up to four readout requests (see :doc:`core_units`). With up to four readouts outstanding, the fixed cost of each sub-event above is paid while earlier sub-events are still leaving, and the rate is set by whichever of the line, the lanes and the builder is slowest for one sub-event.
 
 Gigabit framing
 ~~~~~~~~~~~~~~~
@@ -105,7 +105,7 @@ The lanes take at most 62% of the line time at the smallest size and about a thi
 Builder
 ~~~~~~~
 
-The builder column counts one cycle per word, two per block for its descriptor and staging, and eight per sub-event for the head compare, the header and the trailer, at 60 MHz. It is read from the state sequence of ``subevent_builder`` and has not been measured. The builder needs at most 40% of the line time at every size, so it never sets the rate.
+The builder column counts one cycle per word, two per block for its descriptor and staging, and eight per sub-event for the head compare, the header and the trailer, at 60 MHz. It is read from the state sequence of ``subevent_builder``. The unit bench measures at most 1 cycle between one sub-event's trailer and the next header when the next transfers are already waiting (five queued readouts of three ports, commit 38dfd1b), because the header and trailer descriptors are queued ahead of the words. The builder needs at most 40% of the line time at every size, so it never sets the rate.
 
 Front-end response
 ~~~~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ Four outstanding readouts hide the request's trip (about 1.2 us), the front ends
 Result
 ~~~~~~
 
-With queued readout requests, the whole chip keeps 100 MB/s of UDP payload from the smallest twelve-port sub-event (39 words, 312 bytes) upwards, as long as the fragments are of about equal size, the front ends answer within the allowance above and the event builder sends no PAUSE frames. The gigabit framing alone would allow it from 32 words. A sub-event in which one port carries most of the data is limited by that port's lane in its last rounds, as given for the built design above.
+With queued readout requests, the whole chip keeps 100 MB/s of UDP payload from the smallest twelve-port sub-event (39 words, 312 bytes) upwards, by calculation, as long as the fragments are of about equal size, the front ends answer within the allowance above and the event builder sends no PAUSE frames. The gigabit framing alone would allow it from 32 words. A sub-event in which one port carries most of the data is limited by that port's lane in its last rounds, as given above. No pin-level rate run exists yet to confirm the figure.
 
 Gigabit Ethernet
 ----------------
