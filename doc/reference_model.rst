@@ -29,25 +29,28 @@ The model needs only the Python standard library. The unit tests need pytest, wh
 How the model works
 -------------------
 
-Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames.
+Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
 
-Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, when it receives a readout request it sends its data transfer, and it answers every slow-control request from its own register file. ``generate`` first runs the scenario with these models active, with every rejoin taking the whole rejoin bound, and records every packet they send. A front end behind a rejoining lane therefore answers as late as the hub can make it, and no reply in the stimulus can reach the hub before its request. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
+Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, and it answers every slow-control request from its own register file. It answers readout requests one at a time in the order they arrive, each with its data transfer after its response time. A request that arrives while an earlier transfer is still being sent waits until that transfer's TRM has left, and its response time counts from then. ``generate`` first runs the scenario with these models active, with every rejoin taking the whole rejoin bound, and records every packet they send. A front end behind a rejoining lane therefore answers as late as the hub can make it, and no reply in the stimulus can reach the hub before its request. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
 
 .. table:: Timing corners
 
    ============  =====================================================================
    Corner        Setting
    ============  =====================================================================
-   nominal       lock loss seen 400 ns after a drop, 300 ns from packet to forward
-   late_detect   lock loss seen 9 us after a drop
+   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 8.2 us after the first
+                 trigger offered to it, 300 ns from packet to forward
+   late_detect   lock loss seen 9 us after a drop, a hung front end dropped after 8.3 us
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
    slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
    ============  =====================================================================
 
+Every scenario starts the same way. At 2 us the uplink writes 1 to ETHERNET_CONTROL (0x0048) in a slow-control request to the hub's own address (transfer number 0xFFF0), and at 6 us the PHY model sends an ARP request. The model's gigabit port starts no frame until that write has reached the hub, and a core reset clears the register again, so a case with a core reset writes it again once the uplink is back (``reset_core`` does so at the rejoin bound plus 30 us). The reply to the write must carry status 0, which holds since the register was added (fe9493c).
+
 Every session of a lane starts with both senders waiting for the block credit. Each receiver sends its credit ACK 660 ns after link up, the hub only once its readout queue for that port has room for a whole block, so a front end's first block leaves one ACK later than it would without the credit.
 
-Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait for the previous sub-event to close, or a slow-control request for the previous merge, since that moment depends on the hub's speed. It also refuses a request from the uplink that is sent while a downstream port may still be rejoining (from the resume, restart or reset end up to the rejoin bound), since whether that port takes part depends on its rejoin time. A request sent while the uplink itself rejoins waits for the uplink and is accepted. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
+Because replies sit in the stimulus at fixed times, the hub's real latency must stay below the front ends' busy, readout and slow-control delays. ``generate`` refuses a delay under 1500 ns, and the cases use 2000 ns or more. For the same reason it refuses a case in which a readout request has to wait because four readouts are outstanding, or a slow-control request for the previous merge, since that moment depends on the hub's speed. It also refuses a request from the uplink that is sent while a downstream port may still be rejoining (from the resume, restart or reset end up to the rejoin bound), since whether that port takes part depends on its rejoin time. A request sent while the uplink itself rejoins waits for the uplink and is accepted. ``generate`` refuses a case whose traffic is still running within 20 us of its end, unless the case sets ``open_end``, in which case the last 20 us are not checked.
 
 Scenario files
 --------------
@@ -56,20 +59,23 @@ A scenario is one JSON object. Numbers may be given as integers or as strings su
 
 .. table:: Scenario keys
 
-   ============  =====================================================================================
-   Key           Meaning
-   ============  =====================================================================================
-   name          case name, used for the output directory
-   description   what the case exercises
-   length        ``short`` (run in CI) or ``full`` (run at a release)
-   end_ns        end of the run
-   open_end      true when traffic may still run at the end, so the last 20 us are left unchecked
-   connected     ports whose far end exists (default all 13). Others never come up
-   hub           hub settings, the names of the ``config`` table below
-   uplink        ``{"address": ...}``, the network address of the trigger system (default 0x0001)
-   front_ends    ``default`` and per-port objects with the front-end keys below
-   events        list of timed events, see below
-   ============  =====================================================================================
+   ==============  =====================================================================================
+   Key             Meaning
+   ==============  =====================================================================================
+   name            case name, used for the output directory
+   description     what the case exercises
+   length          ``short`` (run in CI) or ``full`` (run at a release)
+   end_ns          end of the run
+   open_end        true when traffic may still run at the end, so the last 20 us are left unchecked
+   rate_check      true to check the UDP payload rate (see the ``rate`` check)
+   reply_latency   list of ``{"port": p, "number": n}``, each a busy-release whose merged reply is held to
+                   1200 ns (see the ``reply`` check)
+   connected       ports whose far end exists (default all 13). Others never come up
+   hub             hub settings, the names of the ``config`` table below
+   uplink          ``{"address": ...}``, the network address of the trigger system (default 0x0001)
+   front_ends      ``default`` and per-port objects with the front-end keys below
+   events          list of timed events, see below
+   ==============  =====================================================================================
 
 .. table:: Front-end keys
 
@@ -114,6 +120,7 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
    readout_data   number, count, status                       a downstream far end sends a data transfer
    corrupt        slot, direction                             as the ``corrupt`` stimulus line
    drop           mode                                        as the ``drop`` stimulus line
+   hang                                                       as the ``hang`` stimulus line
    resume                                                     as the ``resume`` stimulus line
    restart                                                    as the ``restart`` stimulus line
    power_cycle    off_ns, mode                                the front end stops answering, the lane
@@ -149,13 +156,17 @@ Stimulus file
                                                          ``RTR``, ``RSM`` and ``STU`` (an ordered set of that type).
    0-12    ``drop noise`` or ``drop low``                The far end's transmitter stops and the lane into the hub carries
                                                          random bits or a constant low level. The far end keeps its session.
-   0-12    ``resume``                                    The lane carries the far end's transmitter again, with its session
-                                                         and sequence state kept.
+   0-12    ``hang``                                      The far end keeps its lane locked and keeps sending ordered sets, but
+                                                         from now on it sends no packet, takes no packet, answers no ordered
+                                                         set and keeps the acknowledgment numbers it last sent.
+   0-12    ``resume``                                    The lane carries the far end's transmitter again, or a hung far end
+                                                         goes on, with its session and sequence state kept.
    0-12    ``restart``                                   The far end comes back from a power cycle: new session number, all
                                                          queues and sequence state cleared, then the start-up exchange. If
                                                          the lane was dropped, ``restart`` also ends the drop.
    gbe     ``pause <quanta>``                            The PHY model sends one PAUSE frame with that quanta value (one
                                                          quantum is 512 bit times, 512 ns).
+   gbe     ``arp``                                       The PHY model sends an ARP request for the hub's IP address.
    hub     ``reset <domain> <length_ns>``                Asserts the reset of that clock domain for ``length_ns`` and then
                                                          releases it. Domains are ``lane_left``, ``lane_right``, ``core``,
                                                          ``gbe_tx``, ``gbe_rx``, ``sdram`` and ``host``.
@@ -212,6 +223,9 @@ The testbench writes one line per observed event, in time order. Times count fro
                                                 Log the first transmission only.
    ``<t> <port> trig_last <number>``            A downstream far end has received the last bit (the CRC symbol) of
                                                 a good trigger HDR. Log the first good reception only.
+   ``<t> <port> reply_first <number>``          A downstream far end puts the first bit of the TRM of a busy-release
+                                                on the wire. The number is the TRM's request number. Log the first
+                                                transmission only.
    ``<t> gbe udp <hex>``                        The PHY model received a good frame that holds a UDP datagram. The
                                                 hex string is the whole UDP payload, fragment header included.
    ``<t> gbe frame <hex>``                      Optional. The whole Ethernet frame from destination MAC to the end
@@ -245,7 +259,10 @@ Expected file
    rejoins          for each resume, restart or lane reset, the port and the time after which ``link up``
                     must follow
    dead             ports that must never come up
-   links_up_by_ns   the time of the first ``send`` line
+   links_up_by_ns   the time of the case's first ``send`` line, the start-up write not counted
+   replies          the busy-releases of ``reply_latency`` with their bound
+   rate             for a case with ``rate_check``, the bound (100 MB/s), the least span (2 ms) and the
+                    model's own rate
    rejoin_bound_ns  the longest time from a rejoin's cause to its ``link up``
    start_limit_ns   the longest wait of the testbench for the far ends' links at the start
    subevents        the sub-events of the nominal corner (number, sequence, masks, flags, length)
@@ -281,6 +298,11 @@ Checks
                                    and its payload equals the k-th ``udp`` line
    ``linkup <port>``               the port's first ``link up`` comes before the first ``send`` line
    ``dead <port>``                 the port never comes up
+   ``reply <n> port <p>``          the first ``rx`` of the merged busy-release HDR of request n on the uplink
+                                   follows ``reply_first`` of port p by at most 1200 ns
+   ``rate <figure>``               the UDP payload of every datagram after the first, divided by the time
+                                   from the first ``udp`` line to the last, is at least 100 MB/s, and that
+                                   time is at least 2 ms. Fewer than two datagrams fail
    ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns
    ``rejoin <port> at <t>``        a ``link up`` for that port follows t by at most the rejoin bound, and
                                    comes before the end of the run
@@ -303,6 +325,10 @@ Checks
    ==============================  ==================================================================================
 
 A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when that trigger packet was itself corrupted, on the uplink (every port is then exempt) or on that port's downstream lane, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A corrupted packet of another channel never exempts the trigger behind it, however close it comes. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
+
+The latency chapter bounds only the trigger on its way down. The ``reply`` check holds the merged busy-release to the same 1200 ns. Its path has the trigger path's three slots on the wire (the reply's TRM received whole, the slot already on the uplink, the merged HDR sent whole) and the same stages of logic, with the merge's 6 core cycles in place of the broadcast's 5, about 980 ns in all. A busy-release that waits a retransmit round trip (1088 ns) behind a lost readout packet therefore cannot pass.
+
+The ``rate`` check counts only what the PHY model received at the RGMII pins. Each ``udp`` line carries the time of the end of its frame, so the bytes of the first datagram lie before the span and are left out.
 
 Cases
 -----
@@ -329,6 +355,19 @@ Cases
    late_busy_release                       short   a busy-release with an old trigger number
    readout_request_error_then_trigger      short   a bit error in an uplink readout request and a trigger
                                                    220 ns later
+   slow_control_error_then_trigger         short   a bit error in an uplink slow-control request and a
+                                                   trigger 220 ns later
+   readout_error_then_busy_release_right   short   a bit error in port 10's first readout packet and its
+                                                   busy-release 220 ns later, the last reply of the merge,
+                                                   held to 1200 ns to the merged reply
+   hung_front_end_port9                    short   port 9 stops acknowledging for 25 us under readout load
+                                                   and triggers every 2 us, then resumes
+   rate_twelve_ports_4k                    full    six sub-events of twelve 4 KB fragments, one every
+                                                   445 us, at least 100 MB/s of UDP payload over 2 ms
+   rate_twelve_ports_8k                    full    three sub-events of twelve 8 KB fragments, one every
+                                                   860 us, the same rate check
+   rate_twelve_ports_smallest              full    700 sub-events of 39 words (HDR and TRM from each port),
+                                                   one request every 3.1 us, the same rate check
    twelve_ports_short                      short   twelve 512-byte fragments
    twelve_ports_8k                         full    twelve 8 KB fragments
    noisy_dead_lane                         short   a port with noise and no far end from the start
@@ -372,7 +411,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
 - The busy-release merge queue holds four merges including the open one, as the crossbar chapter says, while the operation chapter lets four merges wait besides the open one. A further trigger is forwarded without a merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
-- The Ethernet port sends datagrams from reset with the default addresses. The register chapter has no enable register, while the interface chapter says nothing is sent with the default settings. A testbench that needs an enable sets it before the first ``send``.
+- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, two trigger-channel acknowledgment time-outs after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 8.3 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule always fires first in the cases.
 
 Limits of the model
 -------------------

@@ -42,6 +42,8 @@ The lane PHYs need an eye search after the power-on reset, and the specification
 
 The simulation prints ``START`` lines while it waits, ``ZERO <ns>`` at time 0, and ten ``PROGRESS`` lines from there to the end time.
 
+The hub sends nothing on Ethernet until ETHERNET_CONTROL is set, so every stimulus writes 1 to it from the uplink at 2 us, and the PHY model asks for the hub's MAC address at 6 us (see :doc:`reference_model`). A case with a core reset writes it again after the reset.
+
 .. table:: Files of one case in ``build/tb/hub/<case>``
 
    =================  =====================================================
@@ -87,10 +89,10 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
    acknowledgment                  every IDL and RTR carries the next expected number of each
                                    channel. An IDL point outside the window is ignored, and an RTR
                                    with any point outside its window is ignored whole
-   error in a slot                 drop every packet until the next RSM, send RTR at once and again
-                                   every 4.096 us while dropping. A packet up to 31 ahead of the
-                                   expected number counts as an error, one further ahead or behind
-                                   as old
+   error in a slot                 send RTR at once and again every 4.096 us until the next RSM. A
+                                   packet with its channel's expected number is taken also in that
+                                   time, one up to 31 ahead is discarded and starts the RTR when
+                                   none is due, one further ahead or behind is old
    RTR received                    rewind every channel to the requested number and send RSM
                                    before any replayed packet
    acknowledgment time-out         no progress for 4.096 us rewinds every channel to its oldest
@@ -105,6 +107,10 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
    lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
    ==============================  ===============================================================
 
+A far end that hangs keeps its receiver aligned and its lock timer running, so its lane stays up at both ends, and it keeps sending IDL. It sends no packet, and it ignores every packet and ordered set it receives, so its acknowledgment numbers, its block credit and its link state stay as they were. After ``resume`` it goes on from that state. This is a front end whose link logic has stopped while its serializer runs, which the hub can tell from a lost lane only by the missing progress.
+
+The receive rule for a slot with an error follows the link chapter's rule for review row R13 (8d532fb): a packet with its channel's expected number is taken while the far end waits for the resend marker. Until then the far end discarded every packet in that time. The hub testbench's observations are unchanged by this, because a trigger is logged at its first good copy and every stream is logged in sequence either way, and the loopback bench passes all its checks with both rules. No planted fault restores the old rule.
+
 The start-up exchange follows the link message model in ``model/link_message.m``. While the link is down, the far end sends STU with its session number, the session it holds for the peer, bit 0 set when it holds one and bit 1 (ready) set when the peer's last STU showed that the peer holds the far end's own session. On every STU it receives, the far end clears its sequence state, retransmit buffers and partial blocks when it held a session that the STU does not confirm (another peer session, bit 0 clear, or another session held for the far end), and then holds the peer's session. It goes up when a ready STU confirms both sessions, or when an RSM arrives while the peer confirms the far end's session. Going up replays every channel from its oldest unacknowledged packet after an RSM. A far end that is up answers a ready STU that confirms both sessions with the same replay, and goes down on any other STU. A power cycle (``restart``) starts the far end with the next session number and empty queues. After a new session the far end drops the rest of a transfer it had started, so no orphan DAT or TRM is sent.
 
 .. table:: Stimulus events of a far end
@@ -118,7 +124,9 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                               (``out``)
    ``drop noise|low``         replaces its transmit line by random bits or a low level, and
                               keeps its state
-   ``resume``                 transmits again
+   ``hang``                   keeps its lane and sends IDL with the acknowledgment numbers it
+                              had, but sends no packet and ignores every slot it receives
+   ``resume``                 transmits again, or goes on after a hang with its state kept
    ``restart``                power cycle, which also ends a drop
    =========================  =================================================================
 
@@ -134,6 +142,9 @@ The start-up exchange follows the link message model in ``model/link_message.m``
    ``trig_last n``             end of the last bit of the first good copy of trigger n at a
                                downstream far end, whether or not the far end was dropping, rounded
                                up to the nanosecond
+   ``reply_first n``           start of the first bit of the TRM of the busy-release for request n
+                               at a downstream far end's pin, first transmission that reaches the
+                               pin, rounded down to the nanosecond
    ==========================  =====================================================================
 
 The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
@@ -164,7 +175,7 @@ The model samples TXD and TX_CTL at both TXC edges (bits 3:0 at the rising edge,
 
 A reset of the hub's Ethernet transmit domain may cut off the frame on the line, which then arrives with a bad FCS (see :doc:`gbe`). The model marks the frame that is in progress when the testbench asserts that reset. If that frame fails its preamble, length or FCS check, the model prints a ``NOTE`` instead of an ``ERROR`` and does not log it. Any other frame, and a marked frame with a good FCS, gets every check. The reference model expects the datagrams of the sub-event that such a reset overlaps as a wildcard.
 
-A datagram to UDP port 50000 is logged as ``gbe udp`` (the UDP payload) and as ``gbe frame`` (destination MAC to the end of the IPv4 datagram). The model sends one ARP request for 192.168.1.2 at 6 us and fails the run if no reply arrives within 40 us. A ``gbe pause q`` line sends one PAUSE frame with that quanta value.
+A datagram to UDP port 50000 is logged as ``gbe udp`` (the UDP payload) and as ``gbe frame`` (destination MAC to the end of the IPv4 datagram), both at the end of the frame. A ``gbe arp`` line sends an ARP request for 192.168.1.2, and the run fails if no reply arrives within 40 us. Every case has one at 6 us, after the start-up write of ETHERNET_CONTROL. A ``gbe pause q`` line sends one PAUSE frame with that quanta value. The model plays its lines from time 0 of the scenario (``hub_tb.start``), as the far ends do. Until commit 36b8003 it played them from the power-on reset, so every PAUSE frame came about 31 us earlier than the reference model placed it, which the content checks could not see. ``tb-gbe-phy`` gives the model a start at time 0 and its ARP request at 6 us through the ``ARP_AT_NS`` parameter.
 
 Pin checks and resets
 ---------------------

@@ -418,6 +418,8 @@ class Hub:
                     queued.restarted.add(port)
         if self.late is not None and self.late_port == port:
             self.late.missing.add(port)
+            if port in self.hung:
+                self.late.flags |= se.TRAILER_HUNG
             self.close_late()
         self.step_builder()
 
