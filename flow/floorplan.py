@@ -14,7 +14,7 @@ LPF = os.environ.get("FLOORPLAN_LPF", "constraints/hub_top.lpf")
 DATABASE = os.environ.get("FLOORPLAN_IODB", "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 PACKAGE = "CABGA554"
 REPORT = os.environ.get("FLOORPLAN_REPORT", "")
-FILL = float(os.environ.get("FLOORPLAN_FILL", "0.88"))
+FILL = float(os.environ.get("FLOORPLAN_FILL", "0.80"))
 # Flip-flops get more room than logic sites, because a slice's two
 # flip-flops share a clock enable and a tile's eight share a clock and LSR,
 # and the register stages of the core have no LUT to pack with.
@@ -28,9 +28,9 @@ BY_CLUSTER = os.environ.get("FLOORPLAN_BY_CLUSTER", "1") == "1"
 # grows from the pins that its pattern names, or from the middle of its edge.
 GROUPS = (
     ("gigabit", r"core\.ethernet\.", r"rgmii_(rxd|rx_ctl|txd|tx_ctl)", "top"),
-    ("lanes_left", r"core\.(ports\[[0-6]\]\.(phy|link)|trace_left)\.", r"lane_.x_p\[[0-6]\]$", "left"),
-    ("lanes_right", r"core\.(ports\[([7-9]|1[0-2])\]\.(phy|link)|trace_right)\.", r"lane_.x_p\[([7-9]|1[0-2])\]$",
-     "right"),
+    ("lanes_left", r"core\.(ports\[[0-6]\]\.(phy|link(?!\.channel\[))|trace_left)\.", r"lane_.x_p\[[0-6]\]$", "left"),
+    ("lanes_right", r"core\.(ports\[([7-9]|1[0-2])\]\.(phy|link(?!\.channel\[))|trace_right)\.",
+     r"lane_.x_p\[([7-9]|1[0-2])\]$", "right"),
     ("core", r"(core\.(switch|builder|registers|trace)|host)\.", None, "top"),
 )
 
