@@ -362,6 +362,9 @@ Cases
                                                    held to 1200 ns to the merged reply
    hung_front_end_port9                    short   port 9 stops acknowledging for 25 us under readout load
                                                    and triggers every 2 us, then resumes
+   hung_front_end_port9_trigger_burst      short   the same with a trigger in every uplink slot for 12 us
+                                                   from the hang (55 triggers)
+   trigger_burst_every_slot                short   the same burst with no hung port
    rate_twelve_ports_4k                    full    six sub-events of twelve 4 KB fragments, one every
                                                    445 us, at least 100 MB/s of UDP payload over 2 ms
    rate_twelve_ports_8k                    full    three sub-events of twelve 8 KB fragments, one every
