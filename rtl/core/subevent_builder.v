@@ -55,6 +55,7 @@ module subevent_builder #(
     localparam STATE_CLOSE       = 3'd4;
     localparam STATE_LATE_HEADER = 3'd5;
     localparam STATE_LATE_CLOSE  = 3'd6;
+    localparam STATE_CLASSIFY    = 3'd7;
 
     localparam DESCRIPTOR_WIDTH = 43;
     localparam STARTS = 4;
@@ -125,7 +126,6 @@ module subevent_builder #(
     reg [11:0] start_ports   [0:STARTS-1];
     reg [11:0] start_restart [0:STARTS-1];
     reg [2:0]  start_count;
-    reg        start_recent;
 
     // Open sub-event
     reg        open;
@@ -291,50 +291,43 @@ module subevent_builder #(
                 next_port = n[3:0];
     end
 
-    // Compare every port's head with the open trigger number and with every
-    // queued readout that holds the port, one cycle behind
+    // Compare every port's head with the open trigger number, one cycle behind
     reg  [11:0] head_match;
     reg  [11:0] head_other;
-    reg  [11:0] head_queued;
-    reg  [11:0] queued_match;
     reg         check_armed;
     integer h;
-    integer m;
-    integer e;
-    always @(*) begin
-        for (m = 0; m < 12; m = m + 1) begin
-            queued_match[m] = 1'b0;
-            for (e = 0; e < STARTS; e = e + 1)
-                if (e < start_count && start_ports[e][m] && queue_data[m*68 +: 16] == start_number[e])
-                    queued_match[m] = 1'b1;
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_match  <= 12'h000;
-            head_other  <= 12'h000;
-            head_queued <= 12'h000;
+            head_match <= 12'h000;
+            head_other <= 12'h000;
         end else begin
             for (h = 0; h < 12; h = h + 1) begin
-                head_match[h]  <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR &&
-                                  queue_data[h*68 +: 16] == open_number;
-                head_other[h]  <= queue_valid[h] && !(queue_data[h*68+64 +: 4] == TYPE_HDR &&
-                                  queue_data[h*68 +: 16] == open_number);
-                head_queued[h] <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR && queued_match[h];
+                head_match[h] <= queue_valid[h] && queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 queue_data[h*68 +: 16] == open_number;
+                head_other[h] <= queue_valid[h] && !(queue_data[h*68+64 +: 4] == TYPE_HDR &&
+                                 queue_data[h*68 +: 16] == open_number);
             end
         end
     end
 
-    // Decide on the heads only when the compare saw the current start queue
-    wire        heads_known = check_armed && !start_recent;
+    // Compare the selected port's head with every queued readout that holds the port.
+    // One port at a time, to avoid a comparator for every port and entry.
+    reg         head_queued;
+    integer     e;
+    always @(*) begin
+        head_queued = 1'b0;
+        for (e = 0; e < STARTS; e = e + 1)
+            if (e < start_count && start_ports[e][current] && head_data[15:0] == start_number[e])
+                head_queued = 1'b1;
+        head_queued = head_queued && head_valid && head_type == TYPE_HDR;
+    end
 
     // Mark a port that answers a queued readout missing, and leave its head for that readout
     wire [11:0] unchecked = pending & ~checked & ~dropped & ~expired;
-    wire [11:0] skipped = (state == STATE_CHECK && heads_known) ? (unchecked & ~head_match & head_queued) : 12'h000;
+    wire [11:0] skipped = (state == STATE_CLASSIFY && head_queued) ? (current_bit & pending) : 12'h000;
 
-    // Lowest pending port whose head is a late transfer
-    wire [11:0] late_heads = unchecked & head_other & ~head_queued & {12{heads_known}};
+    // Lowest pending port whose head is not the open readout's HDR
+    wire [11:0] late_heads = unchecked & head_other & {12{check_armed}};
     reg  [3:0]  check_port;
     integer u;
     always @(*) begin
@@ -419,7 +412,6 @@ module subevent_builder #(
         if (!rst_n) begin
             state                 <= STATE_IDLE;
             current               <= 4'd0;
-            start_recent          <= 1'b0;
             open                  <= 1'b0;
             open_number           <= 16'h0000;
             open_type             <= 8'h00;
@@ -476,7 +468,6 @@ module subevent_builder #(
             readout_timeout_event <= 1'b0;
             late_event            <= 1'b0;
 
-            start_recent          <= readout_start;
 
             // Mark lost and timed-out ports missing
             if (open) begin
@@ -525,7 +516,7 @@ module subevent_builder #(
                         status        <= 16'h0000;
                         elapsed       <= 16'h0000;
                         state         <= STATE_CHECK;
-                    end else if (stray != 12'h000 && !readout_start && !start_recent) begin
+                    end else if (stray != 12'h000 && !readout_start) begin
                         current        <= waiting_port;
                         late_from_open <= 1'b0;
                         state          <= STATE_LATE_HEADER;
@@ -541,7 +532,16 @@ module subevent_builder #(
                     if (unchecked == 12'h000) begin
                         state <= STATE_OPEN_HEADER;
                     end else if (late_heads != 12'h000) begin
-                        current        <= check_port;
+                        current <= check_port;
+                        state   <= STATE_CLASSIFY;
+                    end
+                end
+
+                // Leave a head that answers a queued readout in place, send anything else as late data
+                STATE_CLASSIFY: begin
+                    if (head_queued || !head_valid) begin
+                        state <= STATE_CHECK;
+                    end else begin
                         check_armed    <= 1'b0;
                         late_from_open <= 1'b1;
                         state          <= STATE_LATE_HEADER;
