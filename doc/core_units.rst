@@ -145,7 +145,7 @@ Sub-event builder
 
 The builder builds one readout at a time. Every ``readout_start`` is pushed into a start queue of four entries, and the idle builder opens the readout at its head (see Queued readout requests below).
 
-It first compares the head of every port in ``readout_ports`` with the readout's trigger number and with the numbers of the readouts still in the start queue, all ports at once and without taking anything. A port whose head is an HDR with the open number passes. A port whose head is an HDR with the number of a queued readout that holds the port has skipped the open one and is marked missing. A port whose head is anything else holds a late transfer, which the builder sends as a late sub-event (lowest such port first) before it compares again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
+It first compares the head of every port in ``readout_ports`` with the readout's trigger number, all ports at once and without taking anything, and compares a head that does not match with the numbers of the readouts still in the start queue. A port whose head is an HDR with the open number passes. A port whose head is an HDR with the number of a queued readout that holds the port has skipped the open one and is marked missing. A port whose head is anything else holds a late transfer, which the builder sends as a late sub-event (lowest such port first) before it compares again. The sub-event header is written only when every port has passed or been marked missing, so the header waits for the slowest port's first packet.
 
 Then the builder takes blocks in rotation, one block per port per round in port order, and skips a port whose transfer has ended or that is missing. It waits for a block that has not arrived. A block ends at the packet marked ``core_rx_block_end``, at a TRM, or after 128 packets. Each block is written whole into one of four 128-word slots of a ``lib_sram_sdp`` block memory and sent with its block header only when it is complete, because the header holds the packet count and the EOB checksum flag.
 
@@ -308,7 +308,7 @@ A front end answers its requests in order, one transfer each, and every transfer
    packet that is not an HDR)                                    before the builder compares again
    ============================================================  =========================================
 
-The compare is registered, so the builder ignores its result in the first cycle after it opens a readout and in the cycle after a ``readout_start``, when the compare still saw the old start queue.
+The builder compares every head with N at once, one cycle behind. Only the lowest port whose head is not an HDR with N is then compared with the queued readouts, in one further cycle before the builder decides between a skip and a late sub-event. One comparator for every port and queue entry would cost about 930 LUTs, which the builder's budget does not hold.
 
 A port's transfer for N + 1 arrives behind its TRM for N. The builder stops taking from a port once its TRM for N is staged, so that transfer stays in the builder's input queue and the link layer's readout queue until N closes. The link layer acknowledges no block beyond its four-block queue, so a fast port is held back by its own block handshake and loses nothing. When N closes, the builder pops the start queue and opens N + 1 in the next cycle, and the comparison usually finds every head already waiting.
 
