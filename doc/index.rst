@@ -24,6 +24,7 @@ The protocol follows "The HADES DAQ System: Trigger and Readout Board Network", 
    interface
    pins
    fpga
+   resources
    gbe
    host
    reference_model

@@ -119,3 +119,37 @@ Info: Max frequency for clock 'core_clk': 201.94 MHz (PASS at 80.00 MHz)
 The lane clock moved by +4.8, -1.3 and +6.1 MHz, within the placement spread of one netlist, and still misses 167 MHz on every seed. LUT4s grew from 2448 to 2543 and flip-flops from 1740 to 1862, most of them the 80-bit packet register and the 41 bits of the set register toward the PHY. The worst lane paths after the change are internal to the link layer, 6.1 to 6.4 ns with 3.7 to 4.7 ns of routing. As far as the merged net names show, they run from the received-set registers through carry chains into the start-up decision (seed 1) and into the transmitter's channel choice (seeds 2 and 3). On top of commit 8fd2ec2, before the ACK fields and the FIFO change, the same link change reached 165.56, 164.20 and 157.21 MHz against 166.58, 161.92 and 160.69 MHz for 8fd2ec2 itself.
 
 Not checked: the full-chip place and route was not run again, so the gain on the paths between the PHY and the link layer is not measured. The PHY still decodes its takes in the cycle of the offer, so one register-to-register path still leaves the link layer, passes the PHY's slot choice and returns to the link layer's take register.
+
+## Channel queues in block RAM
+
+The per-submodule count (`synth_ecp5 -noflatten`) showed that the five 16-entry channel queues of distributed RAM take 85 DPR16X4 per link layer, which nextpnr places as 510 LUT sites (`RAM LUTs` and `RAMW LUTs` in its report, six per cell), about a fifth of the layer. The queues now sit in two block RAM pairs, one for the three transmit queues and one for the trigger and slow-control receive queues, each queue a region of 16 packets (`link_region_queue`). The first step (commit 9ebb495) moved only the receive pair. The second (26ef325) moved the transmit queues as well, behind a 68-bit three-way multiplexer in front of the write port, because the port-end stage hands over each channel on its own bus. Its seed 1 then failed on a new path from the receive accept through the region choice into the block RAM's write address (6.46 ns, 4.78 ns of routing), so the receive pair now chooses its region from the write request alone (`SINGLE_WRITER`), since packets arrive a slot apart and never write both regions at once. The transmit pipeline is unchanged, so the pipeline model was not changed or run again.
+
+"Before" is a clean export of commit ec26e94, whose link layer equals that of 9b93fc1. Each seed ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/link-<run>-sn`, three side by side, at a machine load of 20 to 45.
+
+```
+Info:     Total LUT4s:      2196/83640     2%
+Info:           RAM LUTs:      0/10455     0%
+Info:      Total DFFs:      1862/83640     2%
+Info: 	              DP16KD:       8/    208     3%
+ERROR: Max frequency for clock 'lane_clk': 153.12 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 172.29 MHz (PASS at 80.00 MHz)
+```
+
+| | Before | Receive pair (9ebb495) | Both pairs (26ef325) | Both pairs, single-writer receive |
+|---|---|---|---|---|
+| Total LUT4s (nextpnr) | 2536 | 2382 | 2189 | 2196 |
+| DPR16X4 | 85 | 51 | 0 | 0 |
+| Total DFFs | 1862 | 1864 | 1862 | 1862 |
+| DP16KD | 4 | 6 | 8 | 8 |
+| lane_clk, seed 1 | 162.68 MHz | 150.60 MHz | 154.77 MHz | 153.12 MHz |
+| lane_clk, seed 2 | 163.24 MHz | 157.83 MHz | 148.88 MHz | 165.51 MHz |
+| lane_clk, seed 3 | 158.35 MHz | 157.21 MHz | 162.84 MHz | 160.80 MHz |
+| core_clk, seeds 1 to 3 | 233.0, 218.1, 213.0 MHz | 186.3, 165.8, 162.7 MHz | 194.8, 184.7, 181.9 MHz | 172.3, 178.9, 184.6 MHz |
+
+Every lane figure fails 167 MHz, as before the change. The last column is 9.6 MHz lower on seed 1 and 2.3 and 2.5 MHz higher on seeds 2 and 3, within the spread of up to 18 MHz that one netlist showed earlier, so the runs neither show a loss nor a gain. Its worst lane path on seed 1 runs from the readout queue's write-side flags into the transmitter's channel choice (6.53 ns). On the receive-pair netlist seeds 1 and 3 ended on the start-up decision into the ordered-set register (6.64 ns, 4.99 ns of routing) and on the core reset release, paths inside the link layer that the change did not touch. The core clock lost about 40 MHz and still passes 80 MHz by more than twice.
+
+Each layer lost 340 LUT4s as nextpnr counts them, 13% of the layer and 4,420 for the thirteen, and gained four block RAMs. The gap to the estimate of 1,200 LUTs per layer remains.
+
+`make link-smoke` passed seeds 1 to 3 on 26ef325 and on the final RTL. At a load of 45, vvp needed more than the target's 600 s per seed, so those seeds were run with the same bench and sources outside make without the limit. `make link-region-queue` (new, in CI) runs the region queue alone at three clock ratios and catches three planted faults: a write port that follows a full region, two regions fetched in one cycle and a write ready that ignores a lower region.
+
+Not checked: the full chip was not placed and routed with the change, and no seed beyond 3 was run.
