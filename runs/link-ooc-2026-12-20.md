@@ -145,11 +145,12 @@ Info: Max frequency for clock 'core_clk': 172.29 MHz (PASS at 80.00 MHz)
 | lane_clk, seed 2 | 163.24 MHz | 157.83 MHz | 148.88 MHz | 165.51 MHz |
 | lane_clk, seed 3 | 158.35 MHz | 157.21 MHz | 162.84 MHz | 160.80 MHz |
 | core_clk, seeds 1 to 3 | 233.0, 218.1, 213.0 MHz | 186.3, 165.8, 162.7 MHz | 194.8, 184.7, 181.9 MHz | 172.3, 178.9, 184.6 MHz |
+| lane_clk, seeds 4 and 5 | 157.06, 157.18 MHz | | | 155.55, 159.74 MHz |
 
-Every lane figure fails 167 MHz, as before the change. The last column is 9.6 MHz lower on seed 1 and 2.3 and 2.5 MHz higher on seeds 2 and 3, within the spread of up to 18 MHz that one netlist showed earlier, so the runs neither show a loss nor a gain. Its worst lane path on seed 1 runs from the readout queue's write-side flags into the transmitter's channel choice (6.53 ns). On the receive-pair netlist seeds 1 and 3 ended on the start-up decision into the ordered-set register (6.64 ns, 4.99 ns of routing) and on the core reset release, paths inside the link layer that the change did not touch. The core clock lost about 40 MHz and still passes 80 MHz by more than twice.
+Every lane figure fails 167 MHz, as before the change. The last column is 9.6 MHz lower on seed 1 and 2.3 and 2.5 MHz higher on seeds 2 and 3, within the spread of up to 18 MHz that one netlist showed earlier. Seeds 4 and 5 were run afterwards on both netlists to settle it. Over the five seeds the lane clock averages 159.7 MHz before and 158.9 MHz after, so the runs show neither a loss nor a gain. Its worst lane path on seed 1 runs from the readout queue's write-side flags into the transmitter's channel choice (6.53 ns). On the receive-pair netlist seeds 1 and 3 ended on the start-up decision into the ordered-set register (6.64 ns, 4.99 ns of routing) and on the core reset release, paths inside the link layer that the change did not touch. The core clock lost about 40 MHz and still passes 80 MHz by more than twice.
 
 Each layer lost 340 LUT4s as nextpnr counts them, 13% of the layer and 4,420 for the thirteen, and gained four block RAMs. The gap to the estimate of 1,200 LUTs per layer remains.
 
 `make link-smoke` passed seeds 1 to 3 on 26ef325 and on the final RTL. At a load of 45, vvp needed more than the target's 600 s per seed, so those seeds were run with the same bench and sources outside make without the limit. `make link-region-queue` (new, in CI) runs the region queue alone at three clock ratios and catches three planted faults: a write port that follows a full region, two regions fetched in one cycle and a write ready that ignores a lower region.
 
-Not checked: the full chip was not placed and routed with the change, and no seed beyond 3 was run.
+Not checked: the full chip was not placed and routed with the change, and no seed beyond 5 was run.
