@@ -24,6 +24,7 @@ INIT_MARGIN_NS = 20_000
 
 # One slot of a lane in time-base counts (8 ns), and the merge's order slack between sides
 SLOT_COUNTS = 27
+READBACK_NS_PER_RECORD = 6500
 SIDE_SLACK_COUNTS = 16
 LEFT = set(range(0, 7))
 
@@ -196,6 +197,12 @@ def expected(scenario, runs):
                 and (control & 0x2 or payload & 0xFFFF == control >> 16)]
     if not triggers:
         raise ValueError("%s: no trigger reaches the armed capture" % scenario.name)
+
+    # The host reads a record in about 6 us, so leave the readback that long
+    readbacks = [event["time"] for event in scenario.events if event["event"] == "trace_readback"]
+    if readbacks and readbacks[0] + trace.records * READBACK_NS_PER_RECORD > scenario.end_ns:
+        raise ValueError("%s: the readback of about %d records needs end_ns of at least %d" % (
+            scenario.name, trace.records, readbacks[0] + trace.records * READBACK_NS_PER_RECORD))
     return {"ports": sorted(trace.chosen()), "pre": trace.settings[PRE], "post": trace.settings[POST],
             "trigger": triggers[0], "packets": packets, "model_records": trace.records}
 
