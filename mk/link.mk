@@ -30,7 +30,7 @@ link-smoke:
 	@$(IVERILOG) -g2012 -o $(LINK_BUILD)/smoke $(LINK_TB) $(LINK_RTL) $(LINK_CORE_LIB)
 	@set -e; for seed in $(LINK_SEEDS); do \
 	    echo "link-smoke: seed $$seed"; \
-	    timeout 600 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1 || \
+	    timeout 900 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1 || \
 	        { tail -30 $(LINK_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^link-smoke:' $(LINK_BUILD)/smoke_$$seed.log || true; \
 	    grep -q '^PASS' $(LINK_BUILD)/smoke_$$seed.log || { grep 'FAIL' $(LINK_BUILD)/smoke_$$seed.log | head -20; exit 1; }; \

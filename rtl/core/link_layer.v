@@ -2,7 +2,9 @@
 
 module link_layer #(
     parameter READOUT_DEPTH_LOG2 = 9,
-    parameter TIMER_CYCLES = 512
+    parameter TIMER_CYCLES = 512,
+    parameter STALL_CYCLES = 1024,
+    parameter HOLD_CYCLES = 12500
 ) (
     input  wire          lane_clk,
     input  wire          lane_rst_n,
@@ -33,7 +35,9 @@ module link_layer #(
     output wire [2:0]    core_tx_ready,
     input  wire [203:0]  core_tx_data,
     output reg           core_port_up,
-    output reg           core_port_restart
+    output reg           core_port_restart,
+    output reg           core_port_hung,
+    input  wire          core_port_drop
 );
 
     localparam [7:0] SET_IDL = 8'h3C;
@@ -69,6 +73,11 @@ module link_layer #(
     reg  [7:0] cycle_count;
     reg        rtr_due;
     reg  [TIMER_WIDTH-1:0] repeat_count;
+    reg        hung;
+    reg  [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
+    reg        holding;
+    wire       stalled;
+    wire       drop_request;
 
     // register received ordered sets
     reg        set_idl;
@@ -112,9 +121,12 @@ module link_layer #(
     wire take_stu   = set_stu && !(up && stu_agrees);
     wire clear      = take_stu && valid && (!peer_session_held || !peer_valid || !peer_holds_session);
     wire agree_next = peer_valid && peer_holds_session;
-    wire enter_up   = !up && !flushing && rx_locked && session_set &&
+    // A hung port stays down for the hold-off and answers no start-up
+    // exchange meanwhile, so a front end that stays hung does not flap.
+    wire hung_event = (up && stalled) || drop_request;
+    wire enter_up   = !up && !flushing && !holding && !hung_event && rx_locked && session_set &&
                       ((set_stu && !clear && agree_next && peer_ready) || (set_rsm && agree));
-    wire leave_up   = up && (!rx_locked || take_stu);
+    wire leave_up   = up && (!rx_locked || take_stu || hung_event);
     wire resume     = enter_up || (stu_in_up && stu_agrees);
     // Use the registered state on the packet paths. A packet taken in the
     // cycle the lane is lost is replayed after the link comes back.
@@ -136,6 +148,20 @@ module link_layer #(
     reg  [7:0]   set_taken_type;
     wire         rsm_taken = set_taken && set_taken_type == SET_RSM;
     wire         rtr_taken = set_taken && set_taken_type == SET_RTR;
+    wire         idl_taken = set_taken && set_taken_type == SET_IDL;
+
+    // Mark the IDL urgent after an RSM, which took the slot of an
+    // acknowledgment. Without it, a far end whose RTRs come faster than the
+    // set cadence gets RSMs only, and its own packets time out as hung.
+    reg          ack_behind;
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            ack_behind <= 1'b0;
+        else if (rsm_taken)
+            ack_behind <= 1'b1;
+        else if (idl_taken || rtr_taken)
+            ack_behind <= 1'b0;
+    end
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n) begin
@@ -147,7 +173,7 @@ module link_layer #(
         end
     end
 
-    wire         dropping;
+    wire [2:0]   dropping;
     wire         error_event;
     wire [23:0]  expect_point;
     wire         eob_received;
@@ -159,7 +185,8 @@ module link_layer #(
     wire [71:0]  readout_data;
 
     link_transmit #(
-        .TIMEOUT_CYCLES (TIMER_CYCLES)
+        .TIMEOUT_CYCLES (TIMER_CYCLES),
+        .STALL_CYCLES   (STALL_CYCLES)
     ) transmit (
         .clk                (lane_clk),
         .rst_n              (lane_reset_n),
@@ -173,6 +200,7 @@ module link_layer #(
         .ack_point          (set_data[31:8]),
         .rewind_valid       (set_rtr && link_up),
         .rewind_point       (set_data[31:8]),
+        .rewind_mask        (set_data[2:0]),
         .resume             (resume),
         .block_ack_request  (block_ack_request),
         .block_ack_fields   (ack_fields),
@@ -183,7 +211,8 @@ module link_layer #(
         .rsm_taken          (rsm_taken),
         .tx_pkt_valid       (tx_pkt_valid),
         .tx_pkt             (tx_pkt),
-        .tx_pkt_take        (tx_pkt_take)
+        .tx_pkt_take        (tx_pkt_take),
+        .stalled            (stalled)
     );
 
     link_receive receive (
@@ -193,7 +222,6 @@ module link_layer #(
         .clear              (flushing),
         .rx_pkt_valid       (rx_pkt_valid),
         .rx_pkt             (rx_pkt),
-        .rx_error           (rx_error),
         .rsm_received       (set_rsm && link_up),
         .dropping           (dropping),
         .error_event        (error_event),
@@ -209,7 +237,8 @@ module link_layer #(
 
     // channel queues
     wire [READOUT_DEPTH_LOG2:0] readout_level;
-    wire [7:0] unused_set_data = set_data[7:0];
+    // A discarded slot names no channel, so the receiver ignores it.
+    wire [5:0] unused_set_data = {set_data[7:3], rx_error};
 
     // Keep the three transmit queues in one block RAM, a region each, in
     // place of three queues of distributed RAM.
@@ -395,13 +424,33 @@ module link_layer #(
         end
     end
 
+    // hung port and its hold-off
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            hung <= 1'b0;
+            hold_count <= 0;
+            holding <= 1'b0;
+        end else begin
+            if (hung_event)
+                hung <= 1'b1;
+            else if (enter_up)
+                hung <= 1'b0;
+
+            if (hung_event)
+                hold_count <= HOLD_CYCLES[$clog2(HOLD_CYCLES+1)-1:0];
+            else if (holding)
+                hold_count <= hold_count - 1'b1;
+            holding <= hung_event || hold_count > 1;
+        end
+    end
+
     // retransmit request and its repeat
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n) begin
             rtr_due <= 1'b0;
             repeat_count <= 0;
-        end else if (!link_up || !dropping) begin
+        end else if (!link_up || dropping == 3'b000) begin
             rtr_due <= 1'b0;
             repeat_count <= 0;
         end else if (error_event) begin
@@ -428,20 +477,20 @@ module link_layer #(
             tx_os_urgent <= 1'b0;
         end else if (!up) begin
             tx_os_type <= SET_STU;
-            tx_os_data <= {session, valid ? held : 8'd0, 6'd0, agree, valid, 8'd0};
+            tx_os_data <= {session, valid ? held : 8'd0, 6'd0, agree && !holding, valid, 8'd0};
             tx_os_urgent <= 1'b0;
         end else if (rsm_offered) begin
             tx_os_type <= SET_RSM;
             tx_os_data <= {rsm_point, 8'd0};
             tx_os_urgent <= 1'b1;
-        end else if (rtr_due) begin
+        end else if (rtr_due && dropping != 3'b000) begin
             tx_os_type <= SET_RTR;
-            tx_os_data <= {expect_point, 8'd0};
+            tx_os_data <= {expect_point, 5'd0, dropping};
             tx_os_urgent <= 1'b1;
         end else begin
             tx_os_type <= SET_IDL;
             tx_os_data <= {expect_point, 8'd0};
-            tx_os_urgent <= 1'b0;
+            tx_os_urgent <= ack_behind;
         end
     end
 
@@ -453,8 +502,37 @@ module link_layer #(
     // holds nothing of an older session.
     wire up_at_core;
     wire session_at_core;
+    wire hung_at_core;
     reg  session_seen;
     reg  core_linked;
+    reg  core_was_up;
+    reg  drop_toggle;
+    wire drop_at_lane;
+    reg  drop_seen;
+
+    lib_sync hung_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (hung),
+        .q     (hung_at_core)
+    );
+
+    // Carry the drop pulse as a toggle, because the lane clock may miss a
+    // one-cycle pulse of the core clock.
+    lib_sync drop_sync (
+        .clk   (lane_clk),
+        .rst_n (lane_reset_n),
+        .d     (drop_toggle),
+        .q     (drop_at_lane)
+    );
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            drop_seen <= 1'b0;
+        else
+            drop_seen <= drop_at_lane;
+    end
+    assign drop_request = drop_at_lane != drop_seen;
 
     lib_sync port_up_sync (
         .clk   (core_clk),
@@ -476,12 +554,23 @@ module link_layer #(
             core_linked <= 1'b0;
             core_port_up <= 1'b0;
             core_port_restart <= 1'b0;
+            core_port_hung <= 1'b0;
+            core_was_up <= 1'b0;
+            drop_toggle <= 1'b0;
         end else begin
             // Raise the port only together with or after its restart, so the
             // core never takes old-session data from a port shown up.
             core_port_up <= up_at_core && session_at_core;
             session_seen <= session_at_core;
-            core_port_restart <= session_at_core && !session_seen && core_linked;
+            // Report a restart also when the session level falls while the
+            // port is up, so a lane reset reaches the open sub-event. The port
+            // may fall a cycle before the level, since both cross apart.
+            core_port_restart <= (session_at_core && !session_seen && core_linked) ||
+                                 (!session_at_core && session_seen && (core_port_up || core_was_up));
+            core_was_up <= core_port_up;
+            core_port_hung <= hung_at_core;
+            if (core_port_drop)
+                drop_toggle <= !drop_toggle;
             if (session_at_core)
                 core_linked <= 1'b1;
         end

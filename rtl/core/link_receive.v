@@ -11,10 +11,9 @@ module link_receive #(
 
     input  wire          rx_pkt_valid,
     input  wire [79:0]   rx_pkt,
-    input  wire          rx_error,
     input  wire          rsm_received,
 
-    output reg           dropping,
+    output reg  [2:0]    dropping,
     output reg           error_event,
     output wire [23:0]   expect_point,
     output reg           eob_received,
@@ -46,7 +45,6 @@ module link_receive #(
     reg  [79:0] packet;
     reg         in_sequence;
     reg         in_front;
-    reg         slot_error;
     reg         data_type;
     reg         link_type;
     reg         stores;
@@ -64,7 +62,6 @@ module link_receive #(
             packet <= 80'd0;
             in_sequence <= 1'b0;
             in_front <= 1'b0;
-            slot_error <= 1'b0;
             data_type <= 1'b0;
             link_type <= 1'b0;
             stores <= 1'b0;
@@ -76,7 +73,6 @@ module link_receive #(
             stores <= arriving_data || arriving_eob;
             in_sequence <= arriving_chan < 4'd3 && arriving_ahead == 8'd0;
             in_front <= arriving_chan < 4'd3 && arriving_ahead != 8'd0 && arriving_ahead < WINDOW[7:0];
-            slot_error <= rx_error;
         end
     end
 
@@ -97,7 +93,9 @@ module link_receive #(
             open <= link_up && !clear;
     end
 
-    wire        arrive      = packet_valid && open && !dropping;
+    // Take a packet with its channel's expected number also while any
+    // channel drops, so a trigger behind a lost readout packet goes on.
+    wire        arrive      = packet_valid && open;
 
 
     // readout block state
@@ -142,7 +140,7 @@ module link_receive #(
         if (!rst_n) begin
             for (i = 0; i < 3; i = i + 1)
                 expected[i] <= 8'd0;
-            dropping <= 1'b0;
+            dropping <= 3'b000;
             error_event <= 1'b0;
             eob_received <= 1'b0;
             eob_fields <= 16'd0;
@@ -159,13 +157,13 @@ module link_receive #(
             block_ack_received <= 1'b0;
             readout_valid <= 1'b0;
 
-            // start dropping on an error or a gap
-            if (clear || !link_up) begin
-                dropping <= 1'b0;
-            end else if (rsm_received) begin
-                dropping <= 1'b0;
-            end else if (!dropping && (slot_error || (packet_valid && in_front))) begin
-                dropping <= 1'b1;
+            // Start dropping a channel on its own gap only. A discarded slot
+            // names no channel, so its channel shows the gap with its next
+            // packet, or its acknowledgment time-out replays it.
+            if (clear || !link_up || rsm_received) begin
+                dropping <= 3'b000;
+            end else if (packet_valid && in_front && !dropping[chan]) begin
+                dropping[chan] <= 1'b1;
                 error_event <= 1'b1;
             end
 

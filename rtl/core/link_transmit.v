@@ -2,7 +2,8 @@
 
 module link_transmit #(
     parameter WINDOW = 32,
-    parameter TIMEOUT_CYCLES = 512
+    parameter TIMEOUT_CYCLES = 512,
+    parameter STALL_CYCLES = 1024
 ) (
     input  wire          clk,
     input  wire          rst_n,
@@ -19,6 +20,7 @@ module link_transmit #(
     input  wire [23:0]   ack_point,
     input  wire          rewind_valid,
     input  wire [23:0]   rewind_point,
+    input  wire [2:0]    rewind_mask,
     input  wire          resume,
 
     input  wire          block_ack_request,
@@ -32,7 +34,9 @@ module link_transmit #(
 
     output reg           tx_pkt_valid,
     output reg  [79:0]   tx_pkt,
-    input  wire          tx_pkt_take
+    input  wire          tx_pkt_take,
+
+    output reg           stalled
 );
 
     localparam [3:0] TYPE_TRM = 4'd2;
@@ -319,10 +323,12 @@ module link_transmit #(
     // Decide on an acknowledgment or a rewind in the cycle it arrives and act
     // on it in the next. Ordered sets come at least a slot apart, so the
     // pointers it was checked against can only have grown in between.
+    // An RTR rewinds only the channels in its mask and acknowledges the
+    // others, so its points share the acknowledgment's value register.
     reg [2:0]  ack_use;
     reg [23:0] ack_value;
     reg        rewind_accept;
-    reg [23:0] rewind_value;
+    reg [2:0]  rewind_chans;
     reg        resume_taken;
 
     always @(posedge clk or negedge rst_n) begin
@@ -330,16 +336,20 @@ module link_transmit #(
             ack_use <= 3'b000;
             ack_value <= 24'd0;
             rewind_accept <= 1'b0;
-            rewind_value <= 24'd0;
+            rewind_chans <= 3'b000;
             resume_taken <= 1'b0;
         end else begin
             ack_use <= (ack_valid && !clear) ? ack_inside : 3'b000;
-            ack_value <= ack_point;
+            ack_value <= rewind_valid ? rewind_point : ack_point;
             rewind_accept <= rewind_valid && !clear && rewind_inside == 3'b111;
-            rewind_value <= rewind_point;
+            rewind_chans <= rewind_mask;
             resume_taken <= resume && !clear;
         end
     end
+
+    // channels that an accepted RTR rewinds and those it acknowledges
+    wire [2:0] rewound = rewind_accept ? rewind_chans : 3'b000;
+    wire [2:0] freed   = rewind_accept ? ~rewind_chans : 3'b000;
 
     // acknowledgment time-out, one count per channel
     // Progress on one channel must not restart the count of another, or a
@@ -347,7 +357,8 @@ module link_transmit #(
     // traffic flows. A count runs only while the channel has sent packets
     // that are not acknowledged, so a channel held back by higher priority
     // traffic never times out. It waits while an RSM is pending and restarts
-    // on its own time-out and on a rewind of every channel.
+    // on its own time-out, on a rewind of every channel and on an RTR that
+    // rewinds it.
     reg [$clog2(TIMEOUT_CYCLES)-1:0] timeout_count [0:2];
     reg [2:0]                         progress;
     reg [2:0]                         in_flight;
@@ -358,7 +369,7 @@ module link_transmit #(
 
     always @(*) begin
         for (n = 0; n < 3; n = n + 1) begin
-            progress[n] = ack_use[n] && ack_value[23 - 8*n -: 8] != oldest[n];
+            progress[n] = (ack_use[n] || freed[n]) && ack_value[23 - 8*n -: 8] != oldest[n];
             in_flight[n] = oldest[n] != next[n];
         end
     end
@@ -379,7 +390,7 @@ module link_transmit #(
                 timeout_count[y] <= 0;
         end else begin
             for (y = 0; y < 3; y = y + 1)
-                if (clear || !link_up || !in_flight[y] || progress[y] || rewind_accept || resume_taken || timeout[y])
+                if (clear || !link_up || !in_flight[y] || progress[y] || rewound[y] || resume_taken || timeout[y])
                     timeout_count[y] <= 0;
                 else if (!rsm_pending && !(&timeout_count[y]))
                     timeout_count[y] <= timeout_count[y] + 1'b1;
@@ -458,12 +469,14 @@ module link_transmit #(
         for (u = 0; u < 3; u = u + 1) begin
             loads[u] = load && load_chan == u[1:0];
             takes[u] = take && taken_chan == u[1:0];
-            jump[u] = rewind_accept ? rewind_value[23 - 8*u -: 8] :
+            jump[u] = rewound[u] ? ack_value[23 - 8*u -: 8] :
                       (resume_taken || timeout[u]) ? oldest[u] : next[u];
             acknowledged[u] = loads[u] ? ack_value[23 - 8*u -: 8] == write_plus[u] :
                                          ack_value[23 - 8*u -: 8] == write[u];
 
-            if (rewind_event)
+            // An RTR that only frees a channel acts on its flag as an
+            // acknowledgment, which keeps the window compare off this path.
+            if (rewind_event && !freed[u])
                 pending_next[u] = loads[u] ? jump[u] != write_plus[u] : jump[u] != write[u];
             else if (loads[u] && !takes[u])
                 pending_next[u] = 1'b1;
@@ -473,7 +486,7 @@ module link_transmit #(
                 pending_next[u] = pending[u];
 
             // clear on an acknowledgment of every stored packet
-            if (!rewind_event && ack_use[u] && acknowledged[u])
+            if (!(rewind_event && !freed[u]) && (ack_use[u] || freed[u]) && acknowledged[u])
                 pending_next[u] = 1'b0;
         end
     end
@@ -499,8 +512,8 @@ module link_transmit #(
             pending <= pending_next;
             for (q = 0; q < 3; q = q + 1) begin
                 if (rewind_accept) begin
-                    oldest[q] <= rewind_value[23 - 8*q -: 8];
-                    next[q] <= rewind_value[23 - 8*q -: 8];
+                    oldest[q] <= ack_value[23 - 8*q -: 8];
+                    next[q] <= rewind_chans[q] ? ack_value[23 - 8*q -: 8] : ack_next[q];
                 end else if (resume_taken || timeout_any) begin
                     next[q] <= jump[q];
                 end else if (ack_use[q]) begin
@@ -541,7 +554,9 @@ module link_transmit #(
             // register the take
             taken <= tx_pkt_take;
             taken_chan <= tx_pkt[73:72];
-            kept <= !clear && !rewind_event && !(ack_use[tx_pkt[73:72]] && ack_ahead[tx_pkt[73:72]][7]);
+            // A channel that an RTR only acknowledges keeps its take like an IDL.
+            kept <= !clear && !(rewind_event && !freed[tx_pkt[73:72]]) &&
+                    !((ack_use[tx_pkt[73:72]] || freed[tx_pkt[73:72]]) && ack_ahead[tx_pkt[73:72]][7]);
             rsm_kept <= !rewind_event && !ack_event;
         end
     end
@@ -553,6 +568,30 @@ module link_transmit #(
     // points from which each channel goes on.
     assign rsm_point = {next[0], next[1], next[2]};
     assign rsm_offered = rsm_pending && !rewind_event && !ack_event;
+
+    // trigger stall
+    // Time the oldest unacknowledged trigger apart from the time-out count,
+    // which RTRs restart, so a far end that refuses triggers while more
+    // follow is still found.
+    localparam STALL_WIDTH = $clog2(STALL_CYCLES);
+    reg [STALL_WIDTH-1:0] stall_count;
+    reg [7:0]             stall_oldest;
+    wire                  stall_run = link_up && !clear && oldest[0] != write[0] && oldest[0] == stall_oldest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall_count <= 0;
+            stall_oldest <= 8'd0;
+            stalled <= 1'b0;
+        end else begin
+            stall_oldest <= oldest[0];
+            if (!stall_run)
+                stall_count <= 0;
+            else if (!(&stall_count))
+                stall_count <= stall_count + 1'b1;
+            stalled <= stall_run && &stall_count;
+        end
+    end
 
     // block handshake
 

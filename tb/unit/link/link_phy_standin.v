@@ -12,6 +12,11 @@ module link_phy_standin #(
     input  wire        ack_os_valid,
     input  wire [7:0]  ack_os_type,
     input  wire [31:0] ack_os_data,
+    input  wire        fault_arm,
+    input  wire        fault_lose,
+    input  wire        fault_set,
+    input  wire [7:0]  fault_match,
+    input  wire [1:0]  fault_next,
 
     input  wire        tx_pkt_valid,
     input  wire [79:0] tx_pkt,
@@ -45,6 +50,27 @@ module link_phy_standin #(
     reg [79:0] flight_pkt;
     reg [7:0]  flight_type;
     reg [31:0] flight_data;
+
+    // Hit one chosen slot once per rise of fault_arm: a packet of channel
+    // fault_match or an ordered set of type fault_match, either discarded
+    // with rx_error or lost unseen. fault_next 1 waits for a trigger taken
+    // in the cycle of the delivery, 2 for a packet of the same channel, and
+    // 3 for a TRM with a packet of its channel taken behind it.
+    integer    fault_count;
+    reg        fault_used;
+    reg [79:0] fault_pkt;
+    reg [79:0] fault_taken_pkt;
+    reg        fault_taken_valid;
+    reg        follow_wait;
+    reg        follow_valid;
+    reg [79:0] follow_pkt;
+    wire       fault_slot = fault_set ? (!flight_packet && flight_type == fault_match) :
+                                        (flight_packet && flight_pkt[75:72] == fault_match[3:0]);
+    wire       fault_context = fault_next == 2'd0 ||
+                               (fault_next == 2'd1 && tx_pkt_take && tx_pkt[75:72] == 4'd0) ||
+                               (fault_next[1] && tx_pkt_take && tx_pkt[75:72] == flight_pkt[75:72] &&
+                                (!fault_next[0] || flight_pkt[79:76] == 4'd2));
+    wire       fault_now = fault_arm && !fault_used && fault_slot && fault_context;
     wire       trigger = tx_pkt[75:72] == 4'd0;
     wire       send_set = first_slot || !tx_pkt_valid || since_set >= 9 ||
                           ((since_set >= 8 || tx_os_urgent) && !trigger);
@@ -62,6 +88,7 @@ module link_phy_standin #(
         order_errors = 0;
         replay_check = 3'b000;
         replay_point = 24'd0;
+        fault_count = 0;
     end
 
     // After an RSM the first packet of each channel must lie between its
@@ -111,7 +138,12 @@ module link_phy_standin #(
             rx_os_valid <= 1'b0;
             rx_error <= 1'b0;
             rx_locked <= 1'b0;
+            fault_used <= 1'b0;
+            follow_wait <= 1'b0;
+            follow_valid <= 1'b0;
         end else begin
+            if (!fault_arm)
+                fault_used <= 1'b0;
             rx_pkt_valid <= 1'b0;
             rx_os_valid <= 1'b0;
             rx_error <= 1'b0;
@@ -132,7 +164,20 @@ module link_phy_standin #(
                 // deliver the previous slot
                 if (flight_valid && rx_locked && !lane_down) begin
                     random_state = random_state * 1103515245 + 12345;
-                    if (((random_state >>> 8) & 32'h3ff) < error_per_1024) begin
+                    if (fault_now) begin
+                        // record the chosen slot and the packet taken behind it
+                        fault_used <= 1'b1;
+                        fault_count = fault_count + 1;
+                        fault_pkt <= flight_pkt;
+                        fault_taken_valid <= tx_pkt_take;
+                        fault_taken_pkt <= tx_pkt;
+                        follow_wait <= 1'b1;
+                        follow_valid <= 1'b0;
+                        if (!fault_lose)
+                            rx_error <= 1'b1;
+                        else if (flight_packet)
+                            lost_count = lost_count + 1;
+                    end else if (((random_state >>> 8) & 32'h3ff) < error_per_1024) begin
                         if (flight_packet)
                             rx_error <= 1'b1;
                     end else if (flight_packet && ((random_state >>> 18) & 32'h3ff) < loss_per_1024) begin
@@ -147,6 +192,13 @@ module link_phy_standin #(
                         rx_os_data <= flight_data;
                     end
                 end
+            end
+
+            // note the slot taken one slot after a chosen fault
+            if (slot_count == 0 && follow_wait && !fault_now) begin
+                follow_wait <= 1'b0;
+                follow_valid <= tx_pkt_take;
+                follow_pkt <= tx_pkt;
             end
 
             // latch the slot in the cycle of the take

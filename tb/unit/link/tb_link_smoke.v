@@ -26,7 +26,25 @@ module tb_link_smoke;
     reg        down_ab = 1'b0;
     reg        down_ba = 1'b0;
     reg        generate_on = 1'b0;
+    reg        hang_b = 1'b0;
     integer    failures = 0;
+
+    // directed faults on each lane
+    reg        fault_arm [0:1];
+    reg        fault_lose [0:1];
+    reg        fault_set [0:1];
+    reg [7:0]  fault_match [0:1];
+    reg [1:0]  fault_next [0:1];
+    integer    fault_side;
+    initial begin
+        for (fault_side = 0; fault_side < 2; fault_side = fault_side + 1) begin
+            fault_arm[fault_side] = 1'b0;
+            fault_lose[fault_side] = 1'b0;
+            fault_set[fault_side] = 1'b0;
+            fault_match[fault_side] = 8'd0;
+            fault_next[fault_side] = 2'd0;
+        end
+    end
 
     // link ends and lane stand-ins
     wire        a_tx_pkt_valid, b_tx_pkt_valid;
@@ -54,11 +72,19 @@ module tb_link_smoke;
     reg  [203:0] tx_data [0:1];
     wire         port_up [0:1];
     wire         port_restart [0:1];
+    wire         port_hung [0:1];
+    reg          port_drop [0:1];
+    initial begin
+        port_drop[0] = 1'b0;
+        port_drop[1] = 1'b0;
+    end
 
     link_phy_standin lane_ab (
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
         .lane_down (down_ab | ~lane_rst_n_a),
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
+        .fault_arm (fault_arm[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
+        .fault_match (fault_match[0]), .fault_next (fault_next[0]),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
         .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
         .tx_os_take (a_tx_os_take),
@@ -71,6 +97,8 @@ module tb_link_smoke;
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
         .lane_down (down_ba | ~lane_rst_n_b),
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
+        .fault_arm (fault_arm[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
+        .fault_match (fault_match[1]), .fault_next (fault_next[1]),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
         .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
         .tx_os_take (b_tx_os_take),
@@ -91,7 +119,8 @@ module tb_link_smoke;
         .core_rx_valid (rx_valid[0]), .core_rx_ready (rx_ready[0]), .core_rx_data (rx_data[0]),
         .core_rx_block_end (rx_block_end[0]), .core_rx_block_bad (rx_block_bad[0]),
         .core_tx_valid (tx_valid[0]), .core_tx_ready (tx_ready[0]), .core_tx_data (tx_data[0]),
-        .core_port_up (port_up[0]), .core_port_restart (port_restart[0])
+        .core_port_up (port_up[0]), .core_port_restart (port_restart[0]),
+        .core_port_hung (port_hung[0]), .core_port_drop (port_drop[0])
     );
 
     link_layer #(.READOUT_DEPTH_LOG2 (8)) end_b (
@@ -106,7 +135,8 @@ module tb_link_smoke;
         .core_rx_valid (rx_valid[1]), .core_rx_ready (rx_ready[1]), .core_rx_data (rx_data[1]),
         .core_rx_block_end (rx_block_end[1]), .core_rx_block_bad (rx_block_bad[1]),
         .core_tx_valid (tx_valid[1]), .core_tx_ready (tx_ready[1]), .core_tx_data (tx_data[1]),
-        .core_port_up (port_up[1]), .core_port_restart (port_restart[1])
+        .core_port_up (port_up[1]), .core_port_restart (port_restart[1]),
+        .core_port_hung (port_hung[1]), .core_port_drop (port_drop[1])
     );
 
     // Each end sends numbered packets on every channel. Payload bits 31:0
@@ -207,7 +237,8 @@ module tb_link_smoke;
             tx_valid[side] <= valid_next;
             tx_data[side] <= data_next;
             rx_ready[side] <= ((next_random(0) % 8 != 0) ? 3'b111 : 3'b000) &
-                              (((hold_slow_control || block_slow_control) && side == 1) ? 3'b011 : 3'b111);
+                              (((hold_slow_control || block_slow_control) && side == 1) ? 3'b011 : 3'b111) &
+                              ((hang_b && side == 1) ? 3'b000 : 3'b111);
         end
     end
 
@@ -218,8 +249,9 @@ module tb_link_smoke;
             if (port_restart[side])
                 restarts[side] = restarts[side] + 1;
 
-            // fail a restart reported after the port was already shown up
-            if (port_restart[side] && up_before[side]) begin
+            // Fail a restart reported while the port is shown up. A restart
+            // reported as the port falls is the end of its session.
+            if (port_restart[side] && up_before[side] && port_up[side]) begin
                 $display("FAIL side %0d: restart reported after the port came up at %0t", side, $time);
                 failures = failures + 1;
             end
@@ -347,6 +379,121 @@ module tb_link_smoke;
         if (end_b.receive.accept && end_b.receive.chan == 2'd2 && end_b.receive.data_type)
             slow_control_accepted = slow_control_accepted + 1;
 
+    // Every packet with its channel's expected number, a good CRC and room
+    // in its queue must be written, also while another channel drops.
+    reg        good_valid [0:1];
+    reg [1:0]  good_chan [0:1];
+    reg [7:0]  good_expect [0:1];
+    integer    good_side;
+    always @(posedge lane_clk) begin
+        if (good_valid[0] && !end_a.flushing && end_a.receive.expected[good_chan[0]] !== good_expect[0] + 8'd1) begin
+            $display("FAIL end A discarded in-sequence packet %0d of channel %0d at %0t",
+                     good_expect[0], good_chan[0], $time);
+            failures = failures + 1;
+        end
+        if (good_valid[1] && !end_b.flushing && end_b.receive.expected[good_chan[1]] !== good_expect[1] + 8'd1) begin
+            $display("FAIL end B discarded in-sequence packet %0d of channel %0d at %0t",
+                     good_expect[1], good_chan[1], $time);
+            failures = failures + 1;
+        end
+        good_valid[0] = end_a.receive.packet_valid && end_a.receive.open && end_a.receive.in_sequence &&
+                        (!end_a.receive.stores || end_a.receive.store_ready);
+        good_chan[0] = end_a.receive.chan;
+        good_expect[0] = end_a.receive.expected[end_a.receive.chan];
+        good_valid[1] = end_b.receive.packet_valid && end_b.receive.open && end_b.receive.in_sequence &&
+                        (!end_b.receive.stores || end_b.receive.store_ready);
+        good_chan[1] = end_b.receive.chan;
+        good_expect[1] = end_b.receive.expected[end_b.receive.chan];
+    end
+
+    // Note for each trigger that end B takes how many RSMs it had received,
+    // count end A's sends of each trigger, and count the packets that end B
+    // takes on channels 0 and 2 and refuses on channel 2 while it drops.
+    integer rsm_at_b = 0;
+    integer trigger_rsm [0:255];
+    integer trigger_sends [0:255];
+    integer taken_while_dropping [0:2];
+    integer refused_while_dropping = 0;
+    integer first_rtr_point = -1;
+    integer first_rtr_mask = -1;
+    reg     watch_rtr = 1'b0;
+    integer watch_index;
+    task clear_watch;
+        begin
+            for (watch_index = 0; watch_index < 256; watch_index = watch_index + 1) begin
+                trigger_rsm[watch_index] = -1;
+                trigger_sends[watch_index] = 0;
+            end
+            for (watch_index = 0; watch_index < 3; watch_index = watch_index + 1)
+                taken_while_dropping[watch_index] = 0;
+            refused_while_dropping = 0;
+            first_rtr_point = -1;
+            first_rtr_mask = -1;
+            watch_rtr = 1'b1;
+        end
+    endtask
+    initial clear_watch;
+
+    always @(posedge lane_clk) begin
+        if (b_rx_os_valid && b_rx_os_type == 8'h96)
+            rsm_at_b = rsm_at_b + 1;
+        if (a_tx_pkt_take && a_tx_pkt[75:72] == 4'd0)
+            trigger_sends[a_tx_pkt[71:64]] = trigger_sends[a_tx_pkt[71:64]] + 1;
+        if (end_b.receive.accept && end_b.receive.chan == 2'd0)
+            trigger_rsm[end_b.receive.packet[71:64]] = rsm_at_b;
+        if (end_b.receive.accept && end_b.receive.data_type && end_b.receive.dropping != 0)
+            taken_while_dropping[end_b.receive.chan] = taken_while_dropping[end_b.receive.chan] + 1;
+        if (end_b.receive.arrive && end_b.receive.in_sequence && end_b.receive.chan == 2'd2 &&
+            end_b.receive.data_type && !end_b.receive.accept && end_b.receive.dropping != 0)
+            refused_while_dropping = refused_while_dropping + 1;
+        if (watch_rtr && b_tx_os_take && b_tx_os_type == 8'h5A) begin
+            first_rtr_point = b_tx_os_data[31:24];
+            first_rtr_mask = b_tx_os_data[2:0];
+            watch_rtr = 1'b0;
+        end
+    end
+
+    // Time end A's link loss against the last move of its oldest
+    // unacknowledged trigger.
+    reg  [7:0] oldest_trigger_a = 8'd0;
+    time       oldest_moved_a = 0;
+    always @(posedge lane_clk) begin
+        if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0])
+            oldest_moved_a = $time;
+        oldest_trigger_a = end_a.transmit.oldest[0];
+    end
+
+    // arm one directed fault on a lane and wait until it hits
+    task inject;
+        input integer lane;
+        input         lose_slot;
+        input         set_slot;
+        input [7:0]   match;
+        input [1:0]   next_slot;
+        input integer limit;
+        integer       hits_before;
+        integer       waited;
+        begin
+            hits_before = (lane == 0) ? lane_ab.fault_count : lane_ba.fault_count;
+            fault_lose[lane] = lose_slot;
+            fault_set[lane] = set_slot;
+            fault_match[lane] = match;
+            fault_next[lane] = next_slot;
+            fault_arm[lane] = 1'b1;
+            waited = 0;
+            while (((lane == 0) ? lane_ab.fault_count : lane_ba.fault_count) == hits_before && waited < limit) begin
+                @(posedge lane_clk);
+                waited = waited + 1;
+            end
+            fault_arm[lane] = 1'b0;
+            if (((lane == 0) ? lane_ab.fault_count : lane_ba.fault_count) == hits_before) begin
+                $display("FAIL directed fault on lane %0d did not hit within %0d lane cycles", lane, limit);
+                failures = failures + 1;
+            end
+            @(posedge lane_clk);
+        end
+    endtask
+
     // wait until both ends report the link up
     task wait_up;
         input integer limit;
@@ -395,6 +542,12 @@ module tb_link_smoke;
     endtask
 
     integer run_seed;
+    integer trigger_seq;
+    integer rsm_before;
+    integer rtr_before;
+    integer attempts;
+    reg     found;
+    time    down_at;
     initial begin
         if (!$value$plusargs("seed=%d", run_seed))
             run_seed = 1;
@@ -508,6 +661,224 @@ module tb_link_smoke;
         last_slow_control = 1'b0;
         drain(100000);
 
+        // A readout packet is discarded with rx_error and a trigger follows
+        // in the next slot. End B must take the trigger before any RSM.
+        $display("link-smoke: damaged readout slot with a trigger in the next slot");
+        clear_watch;
+        generate_on = 1'b1;
+        inject(0, 1'b0, 1'b0, 8'd1, 2'd1, 400000);
+        trigger_seq = lane_ab.fault_taken_pkt[71:64];
+        rsm_before = rsm_at_b;
+        #2000;
+        $display("link-smoke: trigger %0d behind the damaged slot taken after %0d of %0d RSMs", trigger_seq,
+                 trigger_rsm[trigger_seq] - rsm_before, rsm_at_b - rsm_before);
+        if (trigger_rsm[trigger_seq] != rsm_before) begin
+            $display("FAIL trigger %0d behind the damaged readout slot not taken before the RSM", trigger_seq);
+            failures = failures + 1;
+        end
+        generate_on = 1'b0;
+        drain(100000);
+
+        // A readout packet is lost unseen, the next readout packet shows the
+        // gap and a trigger follows it, so the RTR names that trigger while
+        // it is on the lane. End A must not send the trigger a second time.
+        $display("link-smoke: readout gap with a trigger behind, RTR formed before the trigger arrives");
+        generate_on = 1'b1;
+        attempts = 0;
+        found = 0;
+        while (!found && attempts < 200) begin
+            if (attempts != 0)
+                #5000;
+            inject(0, 1'b1, 1'b0, 8'd1, 2'd2, 400000);
+            clear_watch;
+            repeat (4 * 28) @(posedge lane_clk);
+            attempts = attempts + 1;
+
+            // A trigger that end B sends goes ahead of its RTR, which then
+            // names a later trigger, so such an attempt is tried again.
+            found = lane_ab.follow_valid && lane_ab.follow_pkt[75:72] == 4'd0 &&
+                    first_rtr_point == lane_ab.follow_pkt[71:64];
+        end
+        trigger_seq = lane_ab.follow_pkt[71:64];
+        #6000;
+        $display("link-smoke: after %0d losses, trigger %0d sent %0d times, first RTR names trigger %0d, mask %0d",
+                 attempts, trigger_seq, trigger_sends[trigger_seq], first_rtr_point, first_rtr_mask);
+        if (!found) begin
+            $display("FAIL no RTR named a trigger on the lane in %0d attempts", attempts);
+            failures = failures + 1;
+        end else if (trigger_sends[trigger_seq] != 1 || trigger_rsm[trigger_seq] < 0) begin
+            $display("FAIL trigger %0d taken by end B was sent %0d times", trigger_seq, trigger_sends[trigger_seq]);
+            failures = failures + 1;
+        end
+        generate_on = 1'b0;
+        drain(100000);
+
+        // The TRM of a readout transfer is lost unseen, so the EOB behind it
+        // shows the gap while end A waits for the block's ACK and sends
+        // triggers and slow control. Repeat until end B has taken both
+        // while its readout channel dropped.
+        $display("link-smoke: readout packets lost unseen with triggers and slow control behind");
+        generate_on = 1'b1;
+        clear_watch;
+        attempts = 0;
+        while ((taken_while_dropping[0] == 0 || taken_while_dropping[2] == 0) && attempts < 100) begin
+            inject(0, 1'b1, 1'b0, 8'd1, 2'd3, 400000);
+            #5000;
+            attempts = attempts + 1;
+        end
+        $display("link-smoke: %0d losses, %0d triggers and %0d slow-control packets taken while dropping",
+                 attempts, taken_while_dropping[0], taken_while_dropping[2]);
+        if (taken_while_dropping[0] == 0 || taken_while_dropping[2] == 0) begin
+            $display("FAIL end B took no trigger or no slow-control packet while its readout channel dropped");
+            failures = failures + 1;
+        end
+        generate_on = 1'b0;
+        drain(100000);
+
+        // Lose the RSM that answers a readout gap. End B repeats its RTR and
+        // keeps taking triggers meanwhile.
+        $display("link-smoke: readout gap and the RSM that answers it damaged");
+        generate_on = 1'b1;
+        clear_watch;
+        rtr_before = lane_ba.rtr_count;
+        inject(0, 1'b1, 1'b0, 8'd1, 2'd2, 400000);
+        inject(0, 1'b0, 1'b1, 8'h96, 2'd0, 400000);
+        rsm_before = rsm_at_b;
+        #12000;
+        $display("link-smoke: %0d RTRs, %0d RSMs after the damaged one, %0d triggers taken while dropping",
+                 lane_ba.rtr_count - rtr_before, rsm_at_b - rsm_before, taken_while_dropping[0]);
+        if (lane_ba.rtr_count - rtr_before < 2 || rsm_at_b == rsm_before) begin
+            $display("FAIL the RTR was not repeated or not answered after the damaged RSM");
+            failures = failures + 1;
+        end
+        if (taken_while_dropping[0] == 0) begin
+            $display("FAIL no trigger taken while end B waited for the lost RSM");
+            failures = failures + 1;
+        end
+        generate_on = 1'b0;
+        drain(100000);
+
+        // A damaged IDL names no channel and must not start an RTR.
+        $display("link-smoke: damaged IDL");
+        generate_on = 1'b1;
+        #5000;
+        rtr_before = lane_ab.rtr_count;
+        inject(1, 1'b0, 1'b1, 8'h3C, 2'd0, 400000);
+        #10000;
+        generate_on = 1'b0;
+        drain(100000);
+        $display("link-smoke: %0d RTRs from end A after the damaged IDL", lane_ab.rtr_count - rtr_before);
+        if (lane_ab.rtr_count != rtr_before) begin
+            $display("FAIL end A sent an RTR for a damaged IDL");
+            failures = failures + 1;
+        end
+
+        // End B's slow-control queue is filled with end A's readout paused,
+        // then stays full while readout TRMs are lost. Refused packets come
+        // back through their own gap or time-out.
+        $display("link-smoke: full slow-control queue while the readout channel drops");
+        clear_watch;
+        generate_on = 1'b1;
+        hold_slow_control = 1'b1;
+        #80000;
+        if (end_b.channel[2].plain.receive_queue.wr_ready !== 1'b0) begin
+            $display("FAIL end B's slow-control receive queue did not fill");
+            failures = failures + 1;
+        end
+        block_slow_control = 1'b1;
+        hold_slow_control = 1'b0;
+        attempts = 0;
+        while ((refused_while_dropping == 0 || taken_while_dropping[0] == 0) && attempts < 100) begin
+            inject(0, 1'b1, 1'b0, 8'd1, 2'd3, 400000);
+            #5000;
+            attempts = attempts + 1;
+        end
+        block_slow_control = 1'b0;
+        $display("link-smoke: %0d losses, %0d slow-control packets refused and %0d triggers taken while dropping",
+                 attempts, refused_while_dropping, taken_while_dropping[0]);
+        if (refused_while_dropping == 0 || taken_while_dropping[0] == 0) begin
+            $display("FAIL no slow-control refusal or no trigger taken while the readout channel dropped");
+            failures = failures + 1;
+        end
+        #20000;
+        generate_on = 1'b0;
+        drain(100000);
+
+        // End B's core stops taking packets while its lane stays up. End A
+        // must take the link down within 1024 lane cycles and a slot of its
+        // oldest trigger's last move, keep it down for 100 us and rejoin
+        // with the session kept.
+        $display("link-smoke: end B's core stops taking packets");
+        restarts_before[0] = restarts[0];
+        restarts_before[1] = restarts[1];
+        generate_on = 1'b1;
+        #20000;
+        hang_b = 1'b1;
+        attempts = 0;
+        while (end_a.up && attempts < 40000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        if (end_a.up) begin
+            $display("FAIL end A still up 320 us after end B stopped taking packets");
+            failures = failures + 1;
+        end
+        down_at = $time;
+        $display("link-smoke: end A down %0d ns after its oldest trigger last moved, hung %0b",
+                 down_at - oldest_moved_a, port_hung[0]);
+        if (down_at - oldest_moved_a > 1024 * 8 + 28 * 8 + 40) begin
+            $display("FAIL end A went down %0d ns after its oldest trigger last moved", down_at - oldest_moved_a);
+            failures = failures + 1;
+        end
+        #1000;
+        if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
+            $display("FAIL end A does not report the hung port (up %0b, hung %0b)", port_up[0], port_hung[0]);
+            failures = failures + 1;
+        end
+        #30000 hang_b = 1'b0;
+        wait (end_a.up);
+        $display("link-smoke: end A up again %0d ns after it went down", $time - down_at);
+        if ($time - down_at < 100000 || $time - down_at > 130000) begin
+            $display("FAIL end A came back %0d ns after the hung drop, expected 100 to 130 us", $time - down_at);
+            failures = failures + 1;
+        end
+        wait_up(4000);
+        #100;
+        if (port_hung[0] !== 1'b0) begin
+            $display("FAIL end A still reports the hung port after it came up");
+            failures = failures + 1;
+        end
+        #20000;
+        generate_on = 1'b0;
+        drain(200000);
+
+        // A drop from the core does the same.
+        $display("link-smoke: end A's core drops the port");
+        generate_on = 1'b1;
+        #20000;
+        @(posedge core_clk) port_drop[0] <= 1'b1;
+        @(posedge core_clk) port_drop[0] <= 1'b0;
+        down_at = $time;
+        #2000;
+        if (port_up[0] !== 1'b0 || port_hung[0] !== 1'b1) begin
+            $display("FAIL end A did not go down on the core's drop (up %0b, hung %0b)", port_up[0], port_hung[0]);
+            failures = failures + 1;
+        end
+        wait (end_a.up);
+        $display("link-smoke: end A up again %0d ns after the core's drop", $time - down_at);
+        if ($time - down_at < 100000 || $time - down_at > 130000) begin
+            $display("FAIL end A came back %0d ns after the core's drop, expected 100 to 130 us", $time - down_at);
+            failures = failures + 1;
+        end
+        wait_up(4000);
+        #20000;
+        generate_on = 1'b0;
+        drain(200000);
+        if (restarts[0] != restarts_before[0] || restarts[1] != restarts_before[1]) begin
+            $display("FAIL restart reported after a hung drop with the session kept");
+            failures = failures + 1;
+        end
+
         // lane loss with the session kept
         $display("link-smoke: lane A to B lost for 20 us in mid-traffic");
         generate_on = 1'b1;
@@ -521,14 +892,15 @@ module tb_link_smoke;
             failures = failures + 1;
         end
 
-        // restart of end B
+        // Restart end B. Its own core sees the session end while the port is
+        // up and the new session at the rejoin, end A only the rejoin.
         $display("link-smoke: end B restarts with a new session");
         lane_rst_n_b = 1'b0;
         #1000 lane_rst_n_b = 1'b1;
         wait_up(40000);
         #2000;
-        if (restarts[0] != 1 || restarts[1] != 1) begin
-            $display("FAIL ends A and B reported %0d and %0d restarts, expected 1 each", restarts[0], restarts[1]);
+        if (restarts[0] != 1 || restarts[1] != 2) begin
+            $display("FAIL ends A and B reported %0d and %0d restarts, expected 1 and 2", restarts[0], restarts[1]);
             failures = failures + 1;
         end
         for (index = 0; index < 6; index = index + 1)
@@ -554,13 +926,14 @@ module tb_link_smoke;
         generate_on = 1'b0;
         drain(100000);
         $display("link-smoke: %0d packets lost with the restart", skipped);
-        if (restarts[0] != 2 || restarts[1] != 2) begin
-            $display("FAIL ends A and B reported %0d and %0d restarts, expected 2 each", restarts[0], restarts[1]);
+        if (restarts[0] != 2 || restarts[1] != 4) begin
+            $display("FAIL ends A and B reported %0d and %0d restarts, expected 2 and 4", restarts[0], restarts[1]);
             failures = failures + 1;
         end
 
         // Reset end A's lane side alone under traffic. Its core keeps the
-        // transfers of the old session, so both ends report one restart.
+        // transfers of the old session, so both ends report the rejoin and
+        // end A also the end of its session.
         $display("link-smoke: end A's lane side resets in mid-traffic");
         restarts_before[0] = restarts[0];
         restarts_before[1] = restarts[1];
@@ -579,8 +952,8 @@ module tb_link_smoke;
         drain(100000);
         $display("link-smoke: %0d packets lost with the restarts, restarts %0d and %0d", skipped,
                  restarts[0] - restarts_before[0], restarts[1] - restarts_before[1]);
-        if (restarts[0] - restarts_before[0] != 1 || restarts[1] - restarts_before[1] != 1) begin
-            $display("FAIL lane reset of end A: restarts %0d at end A and %0d at end B, expected 1 each",
+        if (restarts[0] - restarts_before[0] != 2 || restarts[1] - restarts_before[1] != 1) begin
+            $display("FAIL lane reset of end A: restarts %0d at end A and %0d at end B, expected 2 and 1",
                      restarts[0] - restarts_before[0], restarts[1] - restarts_before[1]);
             failures = failures + 1;
         end
