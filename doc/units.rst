@@ -253,7 +253,7 @@ Trace unit
 Hub core and top level
 ----------------------
 
-``hub_core`` instantiates the thirteen lane PHYs and link layers, the crossbar, the sub-event builder and the gigabit port. Ports 0 to 6 run on ``lane_clk[0]`` (left side) and ports 7 to 12 on ``lane_clk[1]`` (right side). Lane port p uses ``lane_rx_bits[4*p +: 4]`` and the same slice of the other lane vectors. ``hub_top`` adds the pins, the PLLs, each side's ECLKSYNCB and CLKDIVF, DELAYF with IDDRX2F and ODDRX2F on every lane, ODDRX1F and IDDRX1F on RGMII, the reset synchronizers and an output register in the I/O cell of every output.
+``hub_core`` instantiates the thirteen lane PHYs and link layers, the crossbar, the sub-event builder, the gigabit port and the trace unit (``trace_left`` and ``trace_right`` taps, and ``trace`` with its SDRAM controller ``trace.memory``). Ports 0 to 6 run on ``lane_clk[0]`` (left side) and ports 7 to 12 on ``lane_clk[1]`` (right side). Lane port p uses ``lane_rx_bits[4*p +: 4]`` and the same slice of the other lane vectors. ``hub_top`` adds the pins, the PLLs, each side's ECLKSYNCB and CLKDIVF, DELAYF with IDDRX2F and ODDRX2F on every lane, ODDRX1F and IDDRX1F on RGMII, the reset synchronizers and an output register in the I/O cell of every output.
 
 ``hub_core`` also holds the slow-control endpoint ``sc_endpoint``, which drives the configuration of the other units and the domain reset requests. Every bus below without a clock of its own runs on ``core_clk``.
 
@@ -271,6 +271,8 @@ Hub core and top level
    gbe_tx_rst_n        in   1
    gbe_rx_clk          in   1      Ethernet receive clock
    gbe_rx_rst_n        in   1
+   sdram_clk           in   1      SDRAM controller clock (100 MHz)
+   sdram_rst_n         in   1
    lane_rx_bits        in   52     deserialized input of every port
    lane_tx_bits        out  52     serializer input of every port
    lane_delay_step     out  13     per port, as ``delay_step`` of ``lane_phy``
@@ -291,6 +293,17 @@ Hub core and top level
    host_reply_valid    out  1      slow-control replies to the host bridge
    host_reply_ready    in   1
    host_reply_data     out  68
+   sdram_cke           out  1      SDRAM command and address on ``sdram_clk``, as in :doc:`sdram`
+   sdram_cs_n          out  1
+   sdram_ras_n         out  1
+   sdram_cas_n         out  1
+   sdram_we_n          out  1
+   sdram_ba            out  2
+   sdram_a             out  13
+   sdram_dqm           out  4
+   sdram_dq_out        out  32     SDRAM write data, driven while ``sdram_dq_enable`` is high
+   sdram_dq_enable     out  1
+   sdram_dq_in         in   32     SDRAM read data from the input registers
    soft_reset          out  7      domain reset requests: left lane, right lane, core, GbE transmit,
                                    GbE receive, SDRAM and host, in bits 0 to 6
    ==================  ===  =====  ========================================================================
