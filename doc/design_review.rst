@@ -52,19 +52,19 @@ Each row names the tests that cover it and gives their last recorded result. The
      - Only the idle set carried a comma. A 1 KB block at line rate runs 28.4 us without one, so a lock-loss rule on commas drops a healthy port during every block.
      - Every ordered set begins with a comma, and every transmitter sends an ordered set after at most eight packets. The lock-loss time is more than twice the longest interval between sets.
      - ``back_to_back_blocks`` in ``make tb-short`` (two full blocks from port 1 with nothing sent downstream). ``back_to_back_blocks_full`` in ``make tb-full`` (100 blocks). ``make phy-smoke`` checks the set cadence at full load.
-     - The two-block case passes in CI (``tb-short``, 20 of 20). The 100-block case is a release run with no recorded result.
+     - The two-block case passes in CI (``tb-short``, 22 of 22 on db49b4c). The 100-block case passed 91 of 91 on ec26e94 and on 41234c4 (``runs/tb-full-2026-12-20.md``).
    * - R7
      - high
      - An ACK sent as soon as an EOB is accepted lets a two-block queue acknowledge blocks A and B under Ethernet back-pressure, and block C then arrives with no room.
      - ACK only when room for one more whole block remains after the EOB.
      - ``ethernet_backpressure`` in ``make tb-short`` (30 us of PAUSE, four ports of 1 KB). ``ethernet_backpressure_full`` in ``make tb-full`` (300 us of PAUSE with every readout queue full). Murphi message model, checks session-safety and block-progress (the readout queue never overflows). ``make unit-core`` (long back-pressure, nothing lost and no port marked missing).
-     - The short case passes in CI (``tb-short``, 33 of 33), and so does ``unit-core``. ``make model`` (outside CI) passes session-safety and block-progress. The full case, the only one that fills every queue, is a release run with no recorded result.
+     - The short case passes in CI (``tb-short``, 35 of 35 on db49b4c), and so does ``unit-core``. ``make model`` (outside CI) passes session-safety and block-progress. The full case, the only one that fills every queue, passed 95 of 95 on ec26e94 and on 41234c4 (``runs/tb-full-2026-12-20.md``).
    * - R8
      - high
      - With the builder reading ports in order and two-block queues, the port being read refills at one lane's rate, and twelve ports of 4 KB give about 60 MB/s against the 100 MB/s target.
      - Four blocks of readout queue per downstream port, and the block rotation of R14. The specification states the sub-event sizes for which 100 MB/s holds.
-     - None. ``twelve_ports_8k`` and ``subevent_over_66k`` in ``make tb-full`` carry full-size traffic, but ``hubref check`` has no rate check, and no case sends twelve fragments of 4 KB.
-     - Not yet written.
+     - ``rate_twelve_ports_4k`` (six sub-events of twelve 4 KB fragments, one every 445 us) and ``rate_twelve_ports_8k`` (three of twelve 8 KB, one every 860 us) in ``make tb-full``. The rate check of ``hubref check`` adds the UDP payload of every datagram after the first at the RGMII pins and divides by the time from the first to the last. It fails under 100 MB/s or under 2 ms (``test_rate_check`` and two planted model faults). The requests come at a fixed spacing, so a figure is the offered rate that the hub carried, not its highest. No case loads the downstream lanes at the same time (see R17).
+     - Passes: 113.14 MB/s over 2629 us (4 KB) and 117.05 MB/s over 2541 us (8 KB), each with every datagram checked, on ec26e94 and again on 41234c4 (``runs/tb-full-2026-12-20.md``).
    * - R9
      - medium
      - A sub-event over 65,507 bytes does not fit one UDP datagram, and a port that drops after the header went out cannot be flagged in it.
@@ -93,14 +93,14 @@ Each row names the tests that cover it and gives their last recorded result. The
      - high
      - A bit error in an uplink readout packet makes a receiver that drops everything until the resend marker also discard the intact trigger behind it. The trigger then waits a retransmit round trip and misses the 1.2 us bound.
      - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay. The lane PHY delivers a slot whose only fault is a running-disparity error, so a flipped bit that leaves its disparity error to the next slot does not cost the trigger there (see :doc:`phy`).
-     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later). Murphi message model, checks data-safety and trigger-progress of ``make model``. Lane PHY smoke bench (``make phy-smoke``): each bit of symbols 8 to 10 of a readout packet flipped in turn ahead of a trigger, which must arrive in its own slot (fails on the PHY before 21331a9). Reference model unit test that trigger 2 of the case is not exempt from the bound.
-     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency. The uplink PHY delivered trigger 2 with the PHY before and after 21331a9, so the disparity carry-over is not the cause in this case. The PHY part is fixed and tested in its smoke bench.
+     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later), ``slow_control_error_then_trigger`` (the same with a slow-control request) and ``readout_error_then_busy_release_right`` (bit error in port 10's first readout packet and its busy-release 220 ns behind, the last reply of the merge, whose merged reply must reach the uplink within 1200 ns of the first bit of that TRM). Murphi message model, checks data-safety and trigger-progress of ``make model``. Lane PHY smoke bench (``make phy-smoke``): each bit of symbols 8 to 10 of a readout packet flipped in turn ahead of a trigger, which must arrive in its own slot (fails on the PHY before 21331a9). Reference model unit test that trigger 2 of the case is not exempt from the bound.
+     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency. The uplink PHY delivered trigger 2 with the PHY before and after 21331a9, so the disparity carry-over is not the cause in this case. The PHY part is fixed and tested in its smoke bench. On db49b4c the three pin-level cases are listed misses: trigger 2 takes 1492 ns behind the readout and the slow-control error, and the merged busy-release reaches the uplink 1488 ns after port 10's TRM (828 ns without the bit error, on f10ecf5).
    * - R14
      - high
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
      - Block rotation. The builder takes one block from each port in turn, so all queues refill in parallel (see :doc:`rates`).
-     - None. ``twelve_ports_8k`` and ``subevent_over_66k`` in ``make tb-full`` carry full-size traffic, but ``hubref check`` has no rate check, and no case sends twelve fragments of 4 KB.
-     - Not yet written.
+     - ``rate_twelve_ports_8k`` in ``make tb-full``: three sub-events of twelve 8 KB fragments, whose last 4 KB of each fragment must arrive while the builder rotates, with the rate check of R8. ``twelve_ports_8k`` and ``subevent_over_66k`` check the content of full-size sub-events.
+     - Passes: 117.05 MB/s over 2541 us on ec26e94 and on 41234c4, with the datagrams equal to the model's block order (``runs/tb-full-2026-12-20.md``).
    * - R15
      - high
      - A lane that receives noise after its far end lost power can stay in the merge beyond 10 us. Random data shows the comma pattern often (about 1 in 64 aligned words), and only about 1 in 4 random 10-bit words is a code error, so 16 code errors in sequence almost never occur.
@@ -117,8 +117,8 @@ Each row names the tests that cover it and gives their last recorded result. The
      - medium
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
      - Rates recomputed as 4.04 M packets/s and 32.3 MB/s per lane, and 48.5 M/s or 81% of the 60 MHz core cycles (see :doc:`rates`). The core clock stays at 60 MHz.
-     - None. ``hubref check`` has no rate check. ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger).
-     - Not yet written.
+     - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). The rate cases of R8 run every upstream lane at line rate until the gigabit port holds it back through the block handshake, but no case runs the downstream lanes at line rate at the same time. ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
+     - Not yet written for both directions at once. ``trigger_burst_every_slot`` is a listed miss: 326 of 720 trigger deliveries take longer than 1200 ns, the worst 1932 ns (41234c4), with the cause not traced.
    * - R18
      - low
      - A short ordered set would have left no room for a fourth channel's sequence number, so the later channel would have needed a new wire format.
@@ -165,8 +165,8 @@ Each row names the tests that cover it and gives their last recorded result. The
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
      - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
-     - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. The pin-level rate case of :doc:`core_units` is not written and no rate run exists (see R8).
-     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The 100 MB/s figure is by calculation only.
+     - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. ``rate_twelve_ports_smallest`` in ``make tb-full``: 700 readout requests 3.1 us apart, each answered by every port with an HDR and a TRM only, so that each sub-event is the smallest of 39 words, with the reference model expecting every sub-event in request order and the rate check of R8.
+     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on 41234c4 at 103.22 MB/s over 2167 us (700 datagrams, ``runs/tb-full-2026-12-20.md``).
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.

@@ -69,3 +69,33 @@ core-ooc: sc_endpoint 1301 LUTs (1039 LUT4, 131 CCU2C), 0 DP16KD, budget 2500, w
 The before column is build 7 from the table above, the same RTL and tools, and was not run again. The three seeds ran side by side with `make core-ooc` (seeds 1 to 3 by default). The worst paths of the last build are the slow-control merge's buffer control (seed 1, 12.41 ns, 9.14 ns of it routing) and the builder's take into its staged packet register (seed 3, 12.39 ns, 9.84 ns of it routing), both inside the block and both met by less than 1%. The crossbar's LUT count nearly doubled, most of it the data multiplexers of the transmit skid buffers, which also spread the block and lengthen its routes.
 
 Not checked: the whole hub was not placed and routed again, so the 60 MHz core clock across the device is not yet shown. Hold times were not reviewed.
+
+## Queued readout requests and the hung-port broadcast
+
+The crossbar now queues up to four readout requests and never holds a trigger for a slow port, and the builder opens readouts from a start queue of four and tells a skipped request from late data. The first build compared every port's head with every queued readout (48 comparators of 16 bits) and met 80 MHz on both seeds, but the builder grew by about 1,060 LUTs, over its budget of 4,000. The compare was cut to the lowest unmatched port's head against the four entries, in one extra state before a late sub-event. Seed 1 of that build misses 80 MHz by 2%, on the builder's existing take path from ``current`` through the head multiplexer and the block-room logic into the staged packet (12.8 ns), and the builder is still 64 LUTs over its budget.
+
+```
+core-ooc: seed 1
+ERROR: Max frequency for clock 'clk': 78.21 MHz (FAIL at 80.00 MHz)
+core-ooc: seed 2
+core-ooc: clk Fmax 81.6 MHz against 80 MHz, met
+core-ooc: placed TRELLIS_COMB 12807 of 83640
+core-ooc: placed TRELLIS_FF 11497 of 83640
+core-ooc: crossbar 6138 LUTs (6046 LUT4, 46 CCU2C), 2 DP16KD, budget 7500, within
+core-ooc: subevent_builder 4064 LUTs (3820 LUT4, 122 CCU2C), 10 DP16KD, budget 4000, OVER
+core-ooc: sc_endpoint 1333 LUTs (1071 LUT4, 131 CCU2C), 0 DP16KD, budget 2500, within
+```
+
+| | Before (4759ee9, builder synthesized alone) | Every head against every entry (38c4d67) | Selected head only (b5c1645) |
+|---|---|---|---|
+| Fmax, seed 1 | | 83.1 MHz | 78.2 MHz |
+| Fmax, seed 2 | | 82.0 MHz | 81.6 MHz |
+| TRELLIS_COMB placed | | 13519 | 12807 |
+| TRELLIS_FF placed | | 11509 | 11497 |
+| crossbar LUTs | | 6137 | 6138 |
+| subevent_builder LUTs | 3761 (3517 LUT4, 122 CCU2C) | 4821 | 4064 |
+| subevent_builder DP16KD | 10 | 10 | 10 |
+
+The before column for the builder is a `synth_ecp5 -nowidelut` run of the 4759ee9 builder alone with the FPGA library cells, as `flow/core/core_units.ys` does, and was not placed. Its 10 DP16KD are the block and park memories, which the earlier rows of this record predate. Taking the hung-port input out of the b5c1645 builder saves 28 LUT4s and taking out the queued-readout compare saves 144, so the start queue and its restart masks account for most of the rest. Seeds 1 and 2 ran side by side with `make core-ooc CORE_OOC_SEEDS="1 2"`, and seed 3 was not run.
+
+Not checked: the whole hub was not placed and routed. `hub_core` does not yet connect `port_hung`, `port_drop`, `hung_ports` and `hung_drop_event`, so the out-of-context block is the only place where the crossbar's hung-port logic is timed. Hold times were not reviewed. `core-ooc` fails at b5c1645, on the builder's budget (both seeds) and on seed 1's frequency.
