@@ -166,7 +166,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
      - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
      - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. ``rate_twelve_ports_smallest`` in ``make tb-full``: 700 readout requests 3.1 us apart, each answered by every port with an HDR and a TRM only, so that each sub-event is the smallest of 39 words, with the reference model expecting every sub-event in request order and the rate check of R8.
-     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on 41234c4 at 103.22 MB/s over 2167 us (700 datagrams, ``runs/tb-full-2026-12-20.md``).
+     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on 41234c4 at 103.22 MB/s over 2167 us (700 datagrams, ``runs/tb-full-2026-12-20.md``). The builder is 64 LUTs over its budget of 4,000 and ``core-ooc`` seed 1 reaches 78.2 MHz against 80 MHz (commit b5c1645), so ``core-ooc`` fails.
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.
