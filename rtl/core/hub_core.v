@@ -69,6 +69,13 @@ module hub_core (
     wire [12:0]      port_up;
     wire [12:0]      port_restart;
     wire [12:0]      port_lock;
+    wire [12:0]      port_hung;
+    wire [12:0]      port_drop;
+
+    // Hung-port status for HUNG_PORTS and HUNG_DROPS, which the endpoint
+    // does not read yet.
+    wire [12:0]      hung_ports;
+    wire             hung_drop_event;
 
     wire [38:0]      crossbar_rx_ready;
     wire [11:0]      builder_ready;
@@ -110,6 +117,8 @@ module hub_core (
             wire            link_up;
             wire            link_restart;
             wire            link_lock;
+            wire            link_hung;
+            wire            link_drop;
 
             lane_phy phy (
                 .clk          (lane_clk[SIDE]),
@@ -172,7 +181,9 @@ module hub_core (
                 .core_tx_ready     (link_tx_ready),
                 .core_tx_data      (link_tx_data),
                 .core_port_up      (link_up),
-                .core_port_restart (link_restart)
+                .core_port_restart (link_restart),
+                .core_port_hung    (link_hung),
+                .core_port_drop    (link_drop)
             );
 
             // bring lock to the core for status
@@ -199,6 +210,8 @@ module hub_core (
                 .link_up           (link_up),
                 .link_restart      (link_restart),
                 .link_lock         (link_lock),
+                .link_hung         (link_hung),
+                .link_drop         (link_drop),
                 .core_rx_valid     (rx_valid[3*port +: 3]),
                 .core_rx_ready     (rx_ready[3*port +: 3]),
                 .core_rx_data      (rx_data[3*68*port +: 3*68]),
@@ -209,7 +222,9 @@ module hub_core (
                 .core_tx_data      (tx_data[3*68*port +: 3*68]),
                 .port_up           (port_up[port]),
                 .port_restart      (port_restart[port]),
-                .port_lock         (port_lock[port])
+                .port_lock         (port_lock[port]),
+                .port_hung         (port_hung[port]),
+                .port_drop         (port_drop[port])
             );
 
             // Send downstream readout data to the builder, all else to the crossbar.
@@ -282,6 +297,10 @@ module hub_core (
         .core_tx_data                   (tx_data),
         .port_up                        (port_up),
         .port_restart                   (port_restart),
+        .port_hung                      (port_hung),
+        .port_drop                      (port_drop),
+        .hung_ports                     (hung_ports),
+        .hung_drop_event                (hung_drop_event),
         .host_request_valid             (host_request_valid),
         .host_request_ready             (host_request_ready),
         .host_request_data              (host_request_data),
@@ -336,6 +355,7 @@ module hub_core (
         .readout_block_bad     (rx_block_bad[12:1]),
         .port_up               (port_up),
         .port_restart          (port_restart),
+        .port_hung             (port_hung),
         .readout_start         (readout_start),
         .readout_number        (readout_number),
         .readout_type          (readout_type),

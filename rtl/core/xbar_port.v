@@ -16,6 +16,8 @@ module xbar_port (
     input  wire           link_up,
     input  wire           link_restart,
     input  wire           link_lock,
+    input  wire           link_hung,
+    output reg            link_drop,
 
     // Crossbar, builder and endpoint
     output wire [2:0]     core_rx_valid,
@@ -28,7 +30,9 @@ module xbar_port (
     input  wire [3*68-1:0] core_tx_data,
     output reg            port_up,
     output reg            port_restart,
-    output reg            port_lock
+    output reg            port_lock,
+    output reg            port_hung,
+    input  wire           port_drop
 );
 
     // Register port state
@@ -37,10 +41,14 @@ module xbar_port (
             port_up      <= 1'b0;
             port_restart <= 1'b0;
             port_lock    <= 1'b0;
+            port_hung    <= 1'b0;
+            link_drop    <= 1'b0;
         end else begin
             port_up      <= link_up;
             port_restart <= link_restart;
             port_lock    <= link_lock;
+            port_hung    <= link_hung;
+            link_drop    <= port_drop;
         end
     end
 
