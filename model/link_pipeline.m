@@ -146,11 +146,16 @@ end;
 
 -- One lane clock cycle. The inputs are the PHY taking the packet or the RSM
 -- shown to it, a packet arriving in each transmit queue, and either no event,
--- an IDL acknowledgment or an RTR rewind with one point per channel, or an
+-- an IDL acknowledgment or an RTR with one point per channel, which rewinds
+-- the channels in its mask and acknowledges the others, or an
 -- acknowledgment time-out, whose points flag the channels that expired.
-procedure cycle(phy: phy_t; arrive0: boolean; arrive1: boolean; event: event_t; point0: seq_t; point1: seq_t);
+procedure cycle(phy: phy_t; arrive0: boolean; arrive1: boolean; event: event_t; point0: seq_t; point1: seq_t;
+                mask0: boolean; mask1: boolean);
 var
   point: array [chan_t] of seq_t;
+  mask: array [chan_t] of boolean;
+  rewound: array [chan_t] of boolean;
+  acknowledged: array [chan_t] of boolean;
   arrive: array [chan_t] of boolean;
   next_pointer: array [chan_t] of pointer_t;
   next_read: tag_t;
@@ -176,6 +181,12 @@ begin
   os_take := phy = 2;
   point[0] := point0;
   point[1] := point1;
+  mask[0] := mask0;
+  mask[1] := mask1;
+  for c: chan_t do
+    rewound[c] := event = 3 | (event = 2 & mask[c]);
+    acknowledged[c] := event = 1 | (event = 2 & !mask[c]);
+  end;
   arrive[0] := arrive0;
   arrive[1] := arrive1;
   next_pointer := pointer;
@@ -213,11 +224,13 @@ begin
   end;
 
   -- A take counts only when no rewind and no acknowledgment moves the next
-  -- pointer of its channel in the cycle of the take.
+  -- pointer of its channel in the cycle of the take. An RTR acts on the
+  -- channels outside its mask as an acknowledgment.
   next_kept := false;
   if take then
-    next_kept := event < 2
-                 & (event = 0 | between(point[take_chan], pointer[take_chan].next, pointer[take_chan].write));
+    next_kept := !rewound[take_chan]
+                 & (!acknowledged[take_chan]
+                    | between(point[take_chan], pointer[take_chan].next, pointer[take_chan].write));
   end;
 
   -- A registered RSM take clears the RSM unless a rewind or an
@@ -227,24 +240,25 @@ begin
   end;
 
   -- apply acknowledgment or rewind
-  if event = 1 then
+  if event = 1 | event = 2 then
     for c: chan_t do
       next_pointer[c].oldest := point[c];
-      if !between(point[c], next_pointer[c].next, pointer[c].write) then
+      if rewound[c] then
         next_pointer[c].next := point[c];
-      end;
-      if !between(point[c], expect[c], pointer[c].write) then
         expect[c] := point[c];
+      else
+        if !between(point[c], next_pointer[c].next, pointer[c].write) then
+          next_pointer[c].next := point[c];
+        end;
+        if !between(point[c], expect[c], pointer[c].write) then
+          expect[c] := point[c];
+        end;
       end;
     end;
-  elsif event = 2 then
-    for c: chan_t do
-      next_pointer[c].oldest := point[c];
-      next_pointer[c].next := point[c];
-      expect[c] := point[c];
+    if event = 2 then
+      next_rsm := true;
+      trigger_watch := false;
     end;
-    next_rsm := true;
-    trigger_watch := false;
   elsif event = 3 then
     for c: chan_t do
       if point[c] = 1 then
@@ -431,18 +445,30 @@ ruleset phy: phy_t; arrive0: boolean; arrive1: boolean do
     phy_allowed(phy)
   ==>
   begin
-    cycle(phy, arrive0, arrive1, 0, 0, 0);
+    cycle(phy, arrive0, arrive1, 0, 0, 0, true, true);
   end;
 endruleset;
 
-ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; event: 1..LAST_EVENT; point0: seq_t; point1: seq_t do
-  rule "cycle with an IDL or RTR"
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; point0: seq_t; point1: seq_t do
+  rule "cycle with an IDL"
     phy_allowed(phy)
     & between(pointer[0].oldest, point0, sent[0])
     & between(pointer[1].oldest, point1, sent[1])
   ==>
   begin
-    cycle(phy, arrive0, arrive1, event, point0, point1);
+    cycle(phy, arrive0, arrive1, 1, point0, point1, true, true);
+  end;
+endruleset;
+
+-- Mask 1 rewinds channel 0, 2 channel 1 and 3 both.
+ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; point0: seq_t; point1: seq_t; mask: 1..3 do
+  rule "cycle with an RTR"
+    LAST_EVENT >= 2 & phy_allowed(phy)
+    & between(pointer[0].oldest, point0, sent[0])
+    & between(pointer[1].oldest, point1, sent[1])
+  ==>
+  begin
+    cycle(phy, arrive0, arrive1, 2, point0, point1, mask != 2, mask != 1);
   end;
 endruleset;
 
@@ -453,7 +479,7 @@ ruleset phy: phy_t; arrive0: boolean; arrive1: boolean; expired0: boolean; expir
     & (!expired0 | in_flight(0)) & (!expired1 | in_flight(1))
   ==>
   begin
-    cycle(phy, arrive0, arrive1, 3, (expired0 ? 1 : 0), (expired1 ? 1 : 0));
+    cycle(phy, arrive0, arrive1, 3, (expired0 ? 1 : 0), (expired1 ? 1 : 0), true, true);
   end;
 endruleset;
 
