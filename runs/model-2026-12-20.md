@@ -241,3 +241,20 @@ model: all checks passed
 ### Not checked
 
 The model has two channels, so the mask has two bits. The transmit pipeline's handling of the mask is checked in the pipeline model, not here. Latency is not modelled, so the 1200 ns bound is left to the pin-level cases.
+
+## Masked RTR in the transmit pipeline
+
+`link_transmit.v` now rewinds only the channels in the RTR's mask and treats the others as an IDL would: their oldest packet moves up to the point, their next packet moves up to it when it lay behind, and a take given by the PHY in the cycle of the RTR counts under the acknowledgment rule. In `model/link_pipeline.m` the RTR rules take a mask (channel 0, channel 1 or both), and the IDL and RTR rules are now two rule sets. With `LAST_EVENT=1` the RTR rule set is switched off by its guard, so pipeline-progress is unchanged.
+
+`make model MODEL_CHECKS="pipeline-safety pipeline-progress"` (with `BUILD=build/link/modelrun2`), Rumur v2025.02.02 on 2 threads, load about 13, model of commit 5651c3b:
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| pipeline-safety | 371,265 | 117 s | 465,025 | 249 s | no error |
+| pipeline-progress | 174,025 | 143 s | 174,025 | 156 s | no error |
+
+pipeline-safety now fires 30.3 million rules against 12.9 million and leaves 51 s of the five-minute limit. A first form, with both mask bits as rule parameters on the IDL rules as well, found the same 465,025 states in 537 s at a load of 18 and was not kept. Progress after an RTR is still not checked, as before.
+
+| Changed rule | Configuration | Result |
+|---|---|---|
+| a take given in the cycle of an RTR is dropped for a channel outside the mask too | pipeline-safety settings, copy | `pipeline and reference agree on the next packet` fails after 622 states |
