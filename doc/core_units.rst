@@ -411,7 +411,7 @@ A trigger is written to every port that can take it in the cycle it is broadcast
 Drop and rejoin
 ~~~~~~~~~~~~~~~
 
-The link-layer rule takes the link down with its session kept, as a loss of lock does. ``core_port_up`` then falls, and the crossbar and builder drop the port as a lost port. The link layer raises ``port_hung`` from the drop until the link is up again.
+The link-layer rule takes the link down with its session kept, as a loss of lock does. ``core_port_up`` then falls, and the crossbar and builder drop the port as a lost port. The link layer raises ``port_hung`` from the drop until the link is up again. During the hold-off its STU says not ready, so the front end's link stays down as well. ``port_hung`` and ``port_drop`` pass the port-end stage through one register each, like ``port_up``. The link smoke testbench shows both drops, the hold-off and the rejoin with the session kept and nothing lost (see :doc:`link`).
 
 The crossbar rule sets the port's bit in the crossbar register ``hung``, pulses ``port_drop`` for the port and ``hung_drop_event``. The bit makes the port ineligible in the next cycle, so it leaves every mask and every open and queued merge marks it missing, as for a lost port. ``port_drop`` makes the link layer take the link down as on its own detection. The bit is cleared when ``port_up`` is low, so the port rejoins once its link comes up again, through the start-up exchange as a lost port does. A port whose link layer does not take the link down stays out.
 

@@ -91,22 +91,22 @@ The crossbar row runs from the uplink's receive queue to a downstream transmit q
 Errors on other traffic
 -----------------------
 
-Each channel has its own sequence numbers. A readout packet hit by a bit error makes the receiver request a retransmission and drop the packets of the readout channel until they are replayed, but a trigger that arrives intact behind it is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it, apart from the case given below. In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it. The replay starts with a resend marker, and the link layer offers no packet while the marker waits, so a trigger that reaches the transmitter in that time waits for the marker's slot as well, at most 220 ns more.
+Each channel has its own sequence numbers. A readout packet hit by a bit error is discarded, and the readout channel drops its packets from the next one, which shows the gap, until they are replayed. A trigger that arrives intact behind the damaged packet is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it.
 
-The link layer does not yet accept a trigger behind a lost readout packet. Its receiver discards the packets of every channel from a discarded slot until the resend marker (see :doc:`link`), so the intact trigger is dropped there and waits a retransmit round trip. The pin-level case ``readout_request_error_then_trigger`` measures 1492 ns for this trigger and is listed as a miss until the receiver drops only the channel of the lost packet.
+In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it. The replay starts with a resend marker, and the link layer offers no packet while the marker waits, so a trigger that reaches the transmitter in that time waits for the marker's slot as well, at most 220 ns more. This is the only retransmit term on the path of an intact trigger. A retransmit request rewinds only the channels that the far end drops and acknowledges the others (see :doc:`link`). A trigger that the far end took after it formed the request is therefore not sent again, and no copy of it stands between the marker and the next trigger. Before this rule the copy could add a second slot, 660 + 302 + 220 + 220 = 1402 ns (review row R31).
 
 A bit error that forms a comma inside another packet does not move the slot boundary of a locked receiver. Only the slot that holds the comma is discarded, and a trigger in the next slot is decoded at the old alignment and accepted on time (see :doc:`phy`). The lane PHY's smoke bench shows this for a comma at and away from a symbol boundary in the readout packet directly ahead of a trigger.
 
 A flipped bit can also leave a running-disparity error to the next slot, when every later sub-block of the hit packet is balanced. The PHY delivers a slot whose only fault is a disparity error, because the CRC or the inverted copy covers every byte (see :doc:`phy`), so the trigger behind is not lost this way. The lane PHY's smoke bench flips each bit of symbols 8 to 10 of a readout packet directly ahead of a trigger and requires the trigger in its own slot.
 
-Only a trigger packet that is itself corrupted is outside the bound. One case makes a trigger corrupted although the bit error lies in the packet ahead of it. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger and requests a retransmission, and the trigger arrives again one retransmit round trip later. When the far end's own delays equal the hub's, that round trip is 1088 ns plus twice the cable delay, counted from the last bit of the corrupted copy.
+Only a trigger packet that is itself corrupted is outside the bound. One case makes a trigger corrupted although the bit error lies in the packet ahead of it. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger, and the discarded slot alone requests nothing, because it does not name its channel. The next trigger shows the gap, and the hub then requests a retransmission, so the lost trigger arrives again one retransmit round trip after that next trigger. When the far end's own delays equal the hub's, that round trip is 1104 ns plus twice the cable delay, counted from the last bit of the next trigger. When no trigger follows, the far end's acknowledgment time-out of the trigger channel replays it, 4.096 us after its last acknowledgment and one slot for the marker. The reference model allows a corrupted trigger 20 us.
 
 .. table:: Retransmit round trip for a corrupted trigger
 
    ============================================================  =========
    Step                                                          Time
    ============================================================  =========
-   error found by the uplink PHY                                 48 ns
+   gap found by the uplink PHY and link receive                  64 ns
    retransmit request issued by the link layer                   16 ns
    slot already on the uplink transmit lane, at most             220 ns
    PHY transmit to the first bit at the pins                     40 ns
@@ -115,7 +115,7 @@ Only a trigger packet that is itself corrupted is outside the bound. One case ma
    slot already on the far end's lane, at most                   220 ns
    far end PHY transmit                                          40 ns
    resend marker sent whole                                      220 ns
-   total, plus the cable delay in each direction                 1088 ns
+   total, plus the cable delay in each direction                 1104 ns
    ============================================================  =========
 
 The replayed trigger follows the resend marker directly, and from its first bit the 1.2 us bound applies again.

@@ -23,6 +23,9 @@ Link layer
    READOUT_DEPTH_LOG2  9        readout receive queue of 2^n packets, at least 8 (two blocks)
    TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
                                 channel's acknowledgment time-out (4.096 us)
+   STALL_CYCLES        1024     lane cycles for which the oldest unacknowledged trigger may
+                                wait before the port is taken down as hung (8.192 us)
+   HOLD_CYCLES         12500    lane cycles of the hold-off after a hung drop (100 us)
    ==================  =======  ===============================================================
 
 Channels and sequence numbers
@@ -39,22 +42,22 @@ The receiver keeps the next expected sequence number of each channel and takes a
    ==============================  ===========================================================
    Case                            Action
    ==============================  ===========================================================
-   d = 0, queue has room           taken, expected number incremented, also while the
-                                   receiver is dropping
+   d = 0, queue has room           taken, expected number incremented, also while this
+                                   or another channel is dropping
    d = 0, channel queue full       discarded without incrementing; the far end replays it
                                    after its acknowledgment time-out (channels 0 and 2 only,
                                    because the block credit keeps room on channel 1)
    d = 0, reserved type, or EOB    discarded, expected number incremented
    or ACK outside channel 1
-   1 <= d <= 31 (a gap),           discarded, receiver starts dropping and sends RTR
-   receiver not dropping
-   1 <= d <= 31, receiver          discarded
+   1 <= d <= 31 (a gap),           discarded, the channel starts dropping and an RTR
+   channel not dropping            is due at once
+   1 <= d <= 31, channel           discarded
    dropping
    d >= 32 (a duplicate)           discarded silently
    channel field 3 to 15           discarded
    ==============================  ===========================================================
 
-The test d = 0 alone decides whether a packet is taken, so a channel that lost nothing goes on while the channel that lost a packet waits for its replay. A trigger right behind a damaged readout packet is therefore taken on its first arrival. Dropping is a single flag for the whole receiver, because a discarded slot does not tell which channel it belonged to. The waiting channel is the one whose packets leave a gap, and they are discarded until the replay brings the missing packet with d = 0. The flag decides only that an RTR is due and repeated, as described below. Note that ``link_receive.v`` still discards every packet while it is dropping, so this rule is checked in the message model but not yet built, and ``readout_request_error_then_trigger`` stays a listed miss until it is.
+The test d = 0 alone decides whether a packet is taken, so a channel that lost nothing goes on while the channel that lost a packet waits for its replay. A trigger right behind a damaged readout packet is therefore taken on its first arrival. Each channel has its own drop flag, set only by a gap on that channel. A slot that the PHY discards (``rx_error``) sets nothing, because it does not tell which channel it belonged to. The damaged packet's channel shows a gap with its next packet, and a channel whose last packet was lost is replayed by its own acknowledgment time-out, as a refused packet is. The flags decide only which channels an RTR names and that it is due and repeated, as described below.
 
 The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
@@ -67,7 +70,7 @@ The offer is a register filled from a retransmit-buffer read. The channel to rea
 
 The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers four cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
 
-The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
+The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
 
 .. table:: Ordered set offered by the link layer
 
@@ -76,8 +79,10 @@ The PHY sends an ordered set after at most 8 packets. A trigger that is waiting 
    ==================================  =====  ============================================  ======
    link not up                         STU    session, held peer session, flags, 0          no
    RSM pending                         RSM    replay point of channels 0, 1, 2, and 0       yes
-   receiver dropping and RTR due       RTR    next expected of channels 0, 1, 2, and 0      yes
-   otherwise                           IDL    next expected of channels 0, 1, 2, and 0      no
+   a channel dropping and RTR due      RTR    next expected of channels 0, 1, 2, and the    yes
+                                              mask of dropping channels
+   otherwise                           IDL    next expected of channels 0, 1, 2, and 0      after
+                                                                                            an RSM
    ==================================  =====  ============================================  ======
 
 Interface to the PHY
@@ -111,15 +116,15 @@ Every IDL acknowledges, per channel, every packet before the next expected numbe
 Retransmit request and resend marker
 ------------------------------------
 
-The receiver starts dropping on a slot that the PHY discards (``rx_error``) and on a packet that leaves a gap. It sends an RTR with the next expected numbers of every channel as the next ordered set. While it is dropping, it goes on taking every packet with d = 0, discards the packets that leave a gap without a further RTR, and repeats the RTR every 512 lane cycles (4.096 us), because an RTR or its RSM can be lost. A repeated RTR carries the expected numbers of its own time, which can lie ahead of the first. The receiver stops dropping when it takes an RSM, when the link goes down and when the sequence state is cleared.
+A channel starts dropping on a packet that leaves a gap, and the receiver then sends an RTR as the next ordered set. The RTR carries the next expected number of every channel and a mask of the channels that are dropping (field D3, see :doc:`formats`). While any channel drops, the receiver goes on taking every packet with d = 0 on every channel and discards the packets that leave a gap. A gap on a channel that was not yet dropping adds it to the mask and makes a new RTR due at once. A gap on a channel that is already dropping starts nothing. The RTR is repeated every 512 lane cycles (4.096 us), because an RTR or its RSM can be lost. A repeated RTR carries the expected numbers and the mask of its own time. The receiver clears every drop flag when it takes an RSM, when the link goes down and when the sequence state is cleared. Only an RTR with at least one mask bit set is sent.
 
-The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It then frees the packets before each value, sets each channel's next packet to that value, and offers the RSM with the same values. It sends no packet until the PHY has taken the RSM, and then replays each channel from its point in priority order. The expected numbers only grow and ordered sets keep their order, so on a working link an RTR never lies outside the window.
+The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It frees the packets before each value. It rewinds each channel of the mask to its value, and moves the next packet of every other channel up to its value as an IDL would, so a channel that the receiver kept taking is never sent again. It then offers the RSM with the next packet of every channel, sends no packet until the PHY has taken the RSM, and replays each rewound channel from its point in priority order. A take that the PHY gives in the cycle of the RTR counts for a channel outside the mask under the acknowledgment rule. The expected numbers only grow and ordered sets keep their order, so on a working link an RTR never lies outside the window.
 
-The RTR rewinds every channel, also those that the receiver kept taking. Packets that such a channel delivered between the RTR and the RSM arrive again after the RSM with d >= 32 and are discarded. A trigger right behind a damaged readout packet is often taken after the PHY has sent the RTR with the older trigger number. It is then sent a second time after the RSM, and a trigger that leaves the far end's queue just then waits one slot behind that copy. The same holds for an EOB or ACK on channel 1: the block state changes only when such a packet is taken with d = 0, so its replay counts nothing twice. A packet refused at a full queue while the receiver is dropping leaves its channel's expected number at its own, so every RTR points at or before it and the replay after the RSM brings it again. A time-out RSM that does not replay that channel leaves a gap, which starts a new RTR, and a refused last packet comes back through the time-out. When the link goes down while the receiver is dropping, the link-up rewind and its RSM take the place of the replay.
+A trigger right behind a damaged readout packet is therefore taken on arrival and never sent again, even when the RTR that a later readout gap causes was formed before the trigger arrived. A packet of a rewound channel that the receiver took between the RTR and the RSM arrives again after the RSM with d >= 32 and is discarded. The same holds for an EOB or ACK on channel 1: the block state changes only when such a packet is taken with d = 0, so its replay counts nothing twice. A packet refused at a full queue leaves its channel's expected number at its own and sets no flag. The channel's next packet then leaves a gap, which starts an RTR for that channel, and a refused last packet comes back through the time-out. An RSM clears every flag, including that of a channel the RSM does not replay, so a channel that still misses a packet shows a new gap. When the link goes down while the receiver is dropping, the link-up rewind and its RSM take the place of the replay.
 
 Each channel has its own acknowledgment time-out. A channel that has sent packets which are not yet acknowledged, and whose own acknowledgment has not moved for 512 lane cycles, is rewound to its oldest unacknowledged packet, and an RSM is sent. The other channels go on from their next packet, which the RSM names. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
 
-The time-out is the only recovery when a channel's last packet is refused at a full receive queue, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment, on its own time-out and on a rewind of every channel (RTR or start-up). It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
+The time-out is the only recovery when a channel's last packet is refused at a full receive queue or lost, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment (an IDL, or an RTR that frees it without rewinding it), on its own time-out, on an RTR that rewinds it and on the start-up rewind. It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
 
 Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. The 4.096 us timers therefore cover cables of up to 700 ns (about 140 m) each way.
 
@@ -180,7 +185,7 @@ An end takes its session number from a free-running lane-cycle counter when its 
 
 An end that is down and agrees also comes up when it receives an RSM, because that is the first ordered set an end sends once it is up. When the link comes up, every channel is rewound to its oldest unacknowledged packet, an RSM with those points is sent, and the receiver stops dropping. If both ends kept their session, go-back-N resumes and nothing is lost.
 
-Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_up`` follows the link state through a two-flop synchronizer and a register, and rises only while the session level below is seen high, so it never rises before the restart of its session is reported. A second level, set when the link comes up and cleared by a clear or a lane reset, rises at the first link-up of every new session at this end. ``core_port_restart`` pulses on each rise except the first after a core reset, because the core then holds nothing of an older session. The decision is made in the core domain, so a reset of the lane side alone, which loses the lane-side state, is still reported at the next link-up. The level stays low for at least the 7 lane cycles of the flush and high for at least a slot, so the synchronizer never misses a change. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
+Clearing the state sets all pointers and expected numbers to zero, drops the partial block and the block state, restores the session's block credit, and holds the lane side of all six channel queues in reset for 7 lane cycles, so a new session starts with empty queues. The link does not come up during those cycles. ``core_port_up`` follows the link state through a two-flop synchronizer and a register, and rises only while the session level below is seen high, so it never rises before the restart of its session is reported. A second level, set when the link comes up and cleared by a clear or a lane reset, rises at the first link-up of every new session at this end. ``core_port_restart`` pulses on each rise except the first after a core reset, because the core then holds nothing of an older session. It also pulses when the level falls while the port is shown up, or was shown up in the cycle before, because the two levels cross in separate synchronizers. A reset of the lane side therefore reaches the sub-event that is open during the reset, and not only the one open at the rejoin. The decision is made in the core domain, so a reset of the lane side alone, which loses the lane-side state, is still reported at the next link-up. The level stays low for at least the 7 lane cycles of the flush and high for at least a slot, so the synchronizer never misses a change. A core reset resets the lane side of the link layer too, so every link restarts with a new session.
 
 .. table:: Other messages while the link is down
 
@@ -192,10 +197,32 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
    discarded slot              ignored
    ==========================  ==========================================================
 
+Hung far end
+------------
+
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It does not restart on an RTR or a time-out, which a far end that refuses triggers while more follow keeps sending. When the oldest trigger has waited 1024 lane cycles (8.192 us), the link layer takes the link down with the session kept, as a loss of lock does.
+
+A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
+
+After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
+
+.. table:: Hung-port figures
+
+   ============================================  ===================================
+   Quantity                                      Value
+   ============================================  ===================================
+   oldest trigger unacknowledged before the      1024 lane cycles (8.192 us) and
+   drop                                          two cycles to take the link down
+   hold-off before the start-up exchange is      12500 lane cycles (100 us)
+   answered again
+   ``core_port_up`` low after the drop           3 core cycles (synchronizer and
+                                                 register)
+   ============================================  ===================================
+
 Smoke testbench
 ---------------
 
-``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
 
 - clean traffic,
 - 2% of slots damaged,
@@ -203,9 +230,18 @@ Smoke testbench
 - end B's core stops taking slow-control packets for 100 us while end A pauses its readout stream, so B's slow-control receive queue fills and refuses packets,
 - end B's core stops taking slow-control packets again, and end A sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
 - 20 us of lane loss in one direction,
+- a readout packet discarded with a trigger in the next slot,
+- a readout packet lost unseen, the next readout packet showing the gap and a trigger in the slot behind it, so that end B forms its RTR before the trigger arrives (repeated until end B's RTR names that trigger, because a trigger that end B sends goes ahead of the RTR),
+- a readout TRM lost unseen, so that the EOB shows the gap while end A waits for the block's ACK and sends triggers and slow control, repeated until end B has taken both while its readout channel dropped,
+- a readout gap followed by a discarded RSM,
+- a discarded IDL,
+- end B's slow-control queue filled and kept full while readout TRMs are lost,
+- end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps behind them, and takes packets again 31 us after end A's link went down, then end A's core drops the port,
 - a restart of end B with the lanes idle,
 - a restart of end B in mid-traffic,
 - a reset of end A's lane side alone in mid-traffic.
+
+The run takes about 4 minutes of wall time per seed at a machine load of 13, and the target allows 900 s per seed.
 
 .. table:: Smoke testbench checks
 
@@ -223,9 +259,11 @@ Smoke testbench
    no RTR on a clean lane                                          a buffer read used after its pointer moved
    a trigger leaving end A's queue with nothing older to send is   no direct path for triggers
    offered within two lane cycles
-   one restart reported at each end after each restart of end B    a lane-side reset that clears the
-   and after the lane reset of end A, none after lane loss, and    restart state, and a port shown up a
-   no restart reported after the port is shown up                  cycle before its restart
+   one restart reported at each end at each rejoin after a         a lane-side reset that clears the
+   restart of end B or the lane reset of end A, and one more at    restart state, and a port shown up a
+   the end whose lane side was reset, as its port falls. None      cycle before its restart
+   after lane loss or a hung drop, and none while the port is
+   shown up
    each pending flag equals the compare of its pointers            a pending flag not cleared by an
                                                                    acknowledgment of every stored packet
    a buffer read marked current names the next packet to send      a read mark that ignores a pointer move
@@ -238,7 +276,29 @@ Smoke testbench
    the last slow-control packet, refused with no later packet      one time-out for all channels, restarted
    behind it, reaches end B's core within 30 us while at least     by any acknowledgment (the RTL before
    20 readout packets are sent                                     the per-channel time-out)
+   every packet with its channel's expected number and room in     the receiver of 5f64f10, which discards
+   its queue is written, at either end and in every phase          every packet while it drops
+   the trigger behind a discarded readout slot is taken before     the receiver of 5f64f10
+   any RSM
+   a trigger that end B took after forming its RTR is sent once    the receiver of 5f64f10, which discards
+                                                                   it and has it sent again
+   end B takes a trigger and a slow-control packet while its       the receiver of 5f64f10
+   readout channel drops
+   after a discarded RSM, end B repeats its RTR, gets an RSM and   the receiver of 5f64f10
+   takes a trigger meanwhile
+   a discarded IDL makes no RTR                                    the receiver of 5f64f10, which drops on
+                                                                   every discarded slot
+   end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
+   takes a trigger while its readout channel drops
+   end A goes down within 1024 lane cycles and a slot of the last  the link layer of 5f64f10, which never
+   move of its oldest trigger, reports ``core_port_hung``, comes   goes down
+   back after 100 to 130 us and reports no restart, and nothing
+   is lost
+   end A goes down on a ``core_port_drop`` pulse and comes back    the link layer of 5f64f10, which has no
+   after 100 to 130 us                                             such input
    ==============================================================  ==========================================
+
+The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
 
 What the models check and leave out
 -----------------------------------
@@ -254,7 +314,8 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
                     an intact packet that carries its channel's expected number is taken on
                     arrival, also while the receiver is dropping; IDL and RTR points lie inside
                     the window; an acknowledgment or RTR frees only packets the far end has
-                    taken; an RSM never skips a packet on a channel that it replays; the readout
+                    taken; an RTR never sends again a packet taken on a channel that was not
+                    dropping; an RSM never skips a packet on a channel that it replays; the readout
                     queue never overflows and a second block never arrives before its ACK; an ACK
                     never arrives with no block waiting; the window is never exceeded; with faults
                     switched off, the link comes up with every packet acknowledged from every
@@ -312,4 +373,6 @@ Writing the models fixed these rules, and the RTL follows them:
 - A registered take is dropped when a rewind, or an acknowledgment that lies ahead of the next pointer, acted in the cycle of the take, and a packet is shown to the PHY only if its pointer did not move in the cycle before. Without the first rule the pipeline and its reference disagree on the next packet, and without the second the PHY takes a packet while an RSM waits.
 - A time-out RSM names the next packet of every channel that it does not replay. Those points can lie ahead of what the receiver has, which is harmless because the receiver only stops dropping on an RSM, and a later gap starts an RTR.
 
-The receive rule that takes a packet with d = 0 while the receiver is dropping was checked in the model as well, and it needs no change to the transmitter rules. With the receiver that discarded every packet until the RSM, old-receive-safety stops after 14 to 18 steps on a damaged ordered set at link-up and a trigger that arrives while the receiver drops, because the search on two threads does not always find the shortest trace. Restricted to damaged readout packets, the same search stops after 15 steps on the intact trigger behind one, which is the fault of ``readout_request_error_then_trigger``.
+The receive rule that takes a packet with d = 0 while the receiver is dropping was checked in the model as well. With the receiver that discarded every packet until the RSM, old-receive-safety stops after 14 to 18 steps on a damaged ordered set at link-up and a trigger that arrives while the receiver drops, because the search on two threads does not always find the shortest trace. Restricted to damaged readout packets, the same search stops after 15 steps on the intact trigger behind one, which is the fault of ``readout_request_error_then_trigger``.
+
+The drop flag per channel and the masked RTR were checked in the message model before the RTL changed. The constant ``REWIND_EVERY_CHANNEL`` restores the single flag started by a discarded slot and the RTR that rewinds every channel. With it, the model stops after 16 steps on the check that an RTR sends again no packet taken on a channel without a gap, and after 17 steps, with only readout packets damaged, on the copy of a trigger behind a damaged readout packet (review row R31). ``make model`` does not yet run this configuration, so it was run by hand. In the pipeline model an RTR rewinds the channels of its mask and acts on the others as an IDL, including the rule for a take in the cycle of the RTR.
