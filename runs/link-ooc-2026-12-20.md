@@ -154,3 +154,29 @@ Each layer lost 340 LUT4s as nextpnr counts them, 13% of the layer and 4,420 for
 `make link-smoke` passed seeds 1 to 3 on 26ef325 and on the final RTL. At a load of 45, vvp needed more than the target's 600 s per seed, so those seeds were run with the same bench and sources outside make without the limit. `make link-region-queue` (new, in CI) runs the region queue alone at three clock ratios and catches three planted faults: a write port that follows a full region, two regions fetched in one cycle and a write ready that ignores a lower region.
 
 Not checked: the full chip was not placed and routed with the change, and no seed beyond 5 was run.
+
+## Per-channel drop, masked RTR and hung detection (562bb68)
+
+The receiver now keeps a drop flag per channel and takes in-sequence packets while others drop, the transmitter rewinds only the channels in the RTR's mask and frees the others through the acknowledgment path, and the link layer gained the oldest-trigger stall count, the hold-off count, the drop toggle and the urgent IDL after an RSM. Each seed ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/link/ooc_562bb68_sn`, two side by side, at a machine load of about 13.
+
+The first build of the change reached only 144.72 and 133.67 MHz on seeds 1 and 2. Its worst path ran from the RTR's registered point through the acknowledgment's sign test and the next-pointer multiplexer into the pending flags, because a channel outside the mask took its new pending flag from the full next-pointer value. The flag of such a channel is now updated as for an IDL (set by a load, cleared by a take or by a point equal to the write pointer), which keeps the window compare off that path. `make link-smoke` checks the flags against the pointers in every cycle and passed seeds 1 to 3 with the change.
+
+```
+Info:     Total LUT4s:      2344/83640     2%
+Info:      Total DFFs:      1916/83640     2%
+ERROR: Max frequency for clock 'lane_clk': 163.48 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 182.08 MHz (PASS at 80.00 MHz)
+```
+
+| | 5f64f10 | First build of the change | 562bb68 |
+|---|---|---|---|
+| Total LUT4s (nextpnr) | 2196 | 2344 | 2344 |
+| Total DFFs | 1862 | 1916 | 1916 |
+| DP16KD | 8 | 8 | 8 |
+| lane_clk, seed 1 | 153.12 MHz | 144.72 MHz | 163.48 MHz |
+| lane_clk, seed 2 | 165.51 MHz | 133.67 MHz | 165.02 MHz |
+| core_clk, seeds 1 and 2 | 172.3, 178.9 MHz | | 182.1, 173.5 MHz |
+
+Both lane figures still fail 167 MHz, as every run before the change did. The worst lane path on seed 1 now runs from a registered take into the reset of the transmit queue's write-side synchronizer, through the flush flag, and on seed 2 from the trigger channel's oldest pointer into the address of the trigger and slow-control receive queue. Each layer grew by 148 LUT4s and 54 flip-flops, mostly the 14-bit hold-off count, the 10-bit stall count with its compare and the mask handling.
+
+Not checked: seeds 3 to 5, and the full chip with the change.
