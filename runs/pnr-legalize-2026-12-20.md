@@ -34,8 +34,12 @@ All runs place the a8791cf netlist (the one whose four heap seeds failed) or the
 | 1 | a8791cf | 1 | small control sets pinned to their own tiles by `flow/floorplan.py` with `FLOORPLAN_REGIONS=0` | the synchronizers placed, then stopped on `core.ports[10].boundary.readout_receive.spare_data_TRELLIS_FF_Q_50`, a lone flip-flop of a port-end stage |
 | 2 | f10ecf5 | 2 | first floorplan (86e4aea), limit 10,000 | stopped on `core.switch.downstream[4].busy_input.out_data_TRELLIS_FF_Q_9`, a lone flip-flop in the core region, whose flip-flop sites were 87% used |
 | 3 | a8791cf | 1 | `--placer-heap-cell-placement-timeout 0` (no limit), no pre-place script | legalized on every pass; heap placer 970 s, of which strict legalization 648 s |
+| 4 | f10ecf5 | 1, 2 | no limit, floorplan of 60d6786 (channel queues in the lane regions, logic sites 87% used) | first legalization pass not finished after 55 minutes on either seed, stopped |
+| 5 | f10ecf5 | 1 | no limit, no floorplan | heap placer 560 s |
 
-Run 1 shows that the synchronizers were only the first victims: any lone flip-flop with a rare clock enable can run out of tries. Run 3 shows that the legalizer finds a place for every cell once it may keep searching, which is what nextpnr intends for a design of this size.
+Run 1 shows that the synchronizers were only the first victims: any lone flip-flop with a rare clock enable can run out of tries. Runs 3 and 5 show that the legalizer finds a place for every cell once it may keep searching, which is what nextpnr intends for a design of this size.
+
+Run 4 shows the cost of lifting the limit together with dense regions. The legalizer keeps the search for a region's cell within half the region's width of the position that spreading gave it, so a cell near one side of a full region may never reach the free sites on the other side, and without a limit nothing stops the search. This reading of `placer_heap.cc` was not confirmed with a debugger. The floorplan was therefore made lighter (the channel queues are left to the placer, and regions are sized for 80% logic use) before the runs in the floorplan record.
 
 ## Fix
 
