@@ -109,6 +109,13 @@ module far_end #(
   reg        reply_seen [0:65535];
   reg        request_seen [0:2*65536-1];
 
+  // Answer readout requests in their order, each no sooner than the response time after its
+  // request arrived and after the transfer before it left (0: send at the stimulus times only).
+  integer    respond_ns = 0;
+  reg [63:0] request_time [0:65535];
+  reg        request_whole [0:65535];
+  reg [63:0] readout_done_time = 0;
+
   integer c0;
   initial begin
     for (c0 = 0; c0 < 3; c0 = c0 + 1) begin
@@ -123,6 +130,7 @@ module far_end #(
     for (c0 = 0; c0 < 65536; c0 = c0 + 1) begin
       trigger_seen[c0] = 1'b0;
       reply_seen[c0] = 1'b0;
+      request_whole[c0] = 1'b0;
     end
     for (c0 = 0; c0 < 2 * 65536; c0 = c0 + 1)
       request_seen[c0] = 1'b0;
@@ -212,14 +220,19 @@ module far_end #(
       blocks_sent = blocks_sent + 1;
     end else if (c == 1 && tx_waiting_ack) begin
       return 0;
+    end else if (c == 1 && respond_ns > 0 && PORT != 0 && app_head[c] != app_tail[c] && !readout_due()) begin
+      return 0;
     end else if (app_head[c] != app_tail[c]) begin
       packet = app_queue[c*APP_DEPTH + app_head[c]];
       app_head[c] = (app_head[c] + 1) % APP_DEPTH;
       // a trigger is a lone HDR, every other transfer ends with TRM
       if (packet[67:64] == HDR)
         app_in_transfer[c] = !(c == 0 && packet[47:32] == 16'hFFFF);
-      if (packet[67:64] == TRM)
+      if (packet[67:64] == TRM) begin
         app_in_transfer[c] = 1'b0;
+        if (c == 1)
+          readout_done_time = $time;
+      end
       if (c == 1) begin
         tx_block_count = tx_block_count + 1;
         tx_block_sum = tx_block_sum + packet[63:32] + packet[31:0];
@@ -235,6 +248,18 @@ module far_end #(
     retransmit[c*256 + next_seq[c]] = packet;
     next_seq[c] = next_seq[c] + 1;
     take_new_packet = 1;
+  endfunction
+
+  // Hold a readout transfer until its request is in and the response time has passed.
+  function automatic reg readout_due;
+    reg [67:0] head;
+    reg [63:0] ready;
+    head = app_queue[APP_DEPTH + app_head[1]];
+    readout_due = 1'b1;
+    if (head[67:64] != HDR) return 1'b1;
+    if (!request_whole[head[15:0]]) return 1'b0;
+    ready = request_time[head[15:0]] > readout_done_time ? request_time[head[15:0]] : readout_done_time;
+    readout_due = $time >= ready + respond_ns * 64'd1000;
   endfunction
 
   // Pick the channel of the next packet, -1 when none can go.
@@ -821,6 +846,10 @@ module far_end #(
       end
       if (kind == HDR && c > 0)
         request_seen[(c - 1) * 65536 + bits[15:0]] = 1'b1;
+      if (kind == TRM && c == 1) begin
+        request_whole[bits[47:32]] = 1'b1;
+        request_time[bits[47:32]] = $time;
+      end
       observe_time($time + 1000, 1'b0);
       $display("rx %0d %0s %016h", c, kind == HDR ? "HDR" : kind == TRM ? "TRM" : "DAT", bits[63:0]);
     end
@@ -1024,8 +1053,8 @@ module far_end #(
                 protocol_errors = protocol_errors + 1;
               end else begin
                 // Note a reply offered before its request arrived, which means the hub was slower than the stimulus assumes.
-                if (PORT != 0 && type_code(word2) == HDR && !(channel == 0 ? trigger_seen[payload[15:0]]
-                    : request_seen[(channel - 1) * 65536 + payload[15:0]]))
+                if (PORT != 0 && type_code(word2) == HDR && !(channel == 1 && respond_ns > 0)
+                    && !(channel == 0 ? trigger_seen[payload[15:0]] : request_seen[(channel - 1) * 65536 + payload[15:0]]))
                   $display("NOTE %0t far_end %0d: reply %0d on channel %0d offered before its request", $time, PORT,
                            payload[15:0], channel);
                 queue_packet(channel, type_code(word2), payload);
@@ -1042,6 +1071,12 @@ module far_end #(
                 corrupt_in[count] = corrupt_in[count] + 1;
             end
             "drop": drop_mode = (word1 == "low") ? 2 : 1;
+            "respond": begin
+              if ($sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, respond_ns) != 4 || respond_ns <= 0) begin
+                $display("ERROR far_end %0d: bad respond line: %0s", PORT, line);
+                protocol_errors = protocol_errors + 1;
+              end
+            end
             "hang": begin
               hung = 1'b1;
               $display("LINK %0t %0d hung", $time, PORT);

@@ -61,6 +61,11 @@ def stimulus(scenario, sends):
         if text is not None:
             timed.append((event["time"], len(sends) + order, "%d %s %s" % (event["time"], event["port"], text)))
     timed += host.stimulus_lines(scenario, len(sends))
+    # Let each far end hold a readout transfer until its request is in and its response time has passed
+    if scenario.reactive:
+        for port in sorted(scenario.connected - {0}):
+            readout_ns = scenario.front_ends[port].get("readout_ns", 3000)
+            timed.append((0, -1, "0 %d respond %d" % (port, readout_ns)))
     timed.sort(key=lambda item: (item[0], item[1]))
     lines += settings_lines(scenario.settings)
     lines += [text for _, _, text in timed]

@@ -50,6 +50,7 @@ class Scenario:
                   for port in range(k.PORTS) if port not in self.connected]
         self.events = sorted(absent + self.startup_events() + self.events, key=lambda event: event["time"])
         self.rate = bool(data.get("rate_check", False))
+        self.reactive = bool(data.get("reactive_readout", False))
         self.replies = [{"port": number(item["port"]), "number": number(item["number"])}
                         for item in data.get("reply_latency", [])]
 

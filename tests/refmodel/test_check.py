@@ -59,7 +59,7 @@ def test_stimulus_lines(generated):
     outdir, expected, lines = generated
     stim = (outdir / "stim.txt").read_text().splitlines()
     grammar = re.compile(r"^\d+ (\d+ send [0-2] (HDR|DAT|TRM) [0-9a-f]{16}|\d+ (drop (noise|low)|resume|restart|hang|"
-                         r"corrupt \S+ (in|out))|gbe (pause \d+|arp)|hub (config \S+ \S+|reset \S+ \d+|end))$")
+                         r"corrupt \S+ (in|out)|respond \d+)|gbe (pause \d+|arp)|hub (config \S+ \S+|reset \S+ \d+|end))$")
     assert all(grammar.match(line) for line in stim)
     times = [int(line.split()[0]) for line in stim]
     assert times == sorted(times)
