@@ -93,7 +93,8 @@ module far_end #(
 
   // receive sequence state
   reg  [7:0] expected_seq [0:2];
-  reg        dropping = 1'b0;
+  reg  [2:0] dropping = 3'b000;
+  reg        idl_urgent = 1'b0;
   reg [63:0] rtr_time = 0;
   reg        rtr_due = 1'b0;
 
@@ -174,8 +175,9 @@ module far_end #(
       ack_queue_count[0] = 8'd0;
       ack_deferred_count = 1;
     end
-    dropping = 1'b0;
+    dropping = 3'b000;
     rtr_due = 1'b0;
+    idl_urgent = 1'b0;
   endtask
 
   task automatic go_down;
@@ -183,7 +185,7 @@ module far_end #(
       $display("LINK %0t %0d down", $time, PORT);
     link_up = 1'b0;
     agree = 1'b0;
-    dropping = 1'b0;
+    dropping = 3'b000;
     rsm_pending = 1'b0;
     cleared_in_start = 1'b0;
   endtask
@@ -318,7 +320,7 @@ module far_end #(
     // choose packet or ordered set, none while hung
     if (link_up && !rsm_pending && !hung) begin
       c = pick_channel();
-      if (c >= 0 && !(run_length < 8 && !rtr_due) && !(c == 0 && run_length < 9))
+      if (c >= 0 && !(run_length < 8 && !rtr_due && !idl_urgent) && !(c == 0 && run_length < 9))
         c = -1;
     end
 
@@ -357,15 +359,17 @@ module far_end #(
         build_ordered_set(RSM, {send_seq[0], send_seq[1], send_seq[2], 8'd0});
         rsm_pending = 1'b0;
         rsm_sent = rsm_sent + 1;
+        idl_urgent = 1'b1;
         kind = 5;
       end else if (rtr_due) begin
-        build_ordered_set(RTR, expected_word());
+        build_ordered_set(RTR, {expected_word() | {29'd0, dropping}});
         rtr_due = 1'b0;
         rtr_time = $time;
         rtr_sent = rtr_sent + 1;
         kind = 4;
       end else begin
         build_ordered_set(IDL, expected_word());
+        idl_urgent = 1'b0;
         kind = 3;
       end
     end
@@ -568,10 +572,6 @@ module far_end #(
     if (trace) $display("TRACE %0t %0d slot error index %0d link %0d", $time, PORT, rx_index, link_up);
     slot_errors = slot_errors + 1;
     error_since_set = 1'b1;
-    if (link_up && !dropping) begin
-      dropping = 1'b1;
-      rtr_due = 1'b1;
-    end
   endtask
 
   task automatic receive_symbol(input [9:0] code);
@@ -716,18 +716,23 @@ module far_end #(
         release_packets(c, data[31 - 8*c -: 8]);
   endtask
 
-  // Replay from the requested points, ignored whole if any point is outside its window
+  // Replay the channels of the RTR's mask from their points and take the others as an IDL, ignoring the
+  // RTR whole if any point is outside its window. An empty mask, which ends before the masked RTR sent,
+  // rewinds every channel.
   task automatic receive_retransmit_request(input [31:0] data);
     integer c;
     reg all_inside;
+    reg [2:0] mask;
     rtr_received = rtr_received + 1;
+    mask = data[2:0] == 3'b000 ? 3'b111 : data[2:0];
     all_inside = 1'b1;
     for (c = 0; c < 3; c = c + 1)
       if (!in_window(c, data[31 - 8*c -: 8])) all_inside = 1'b0;
     if (all_inside) begin
       for (c = 0; c < 3; c = c + 1) begin
         release_packets(c, data[31 - 8*c -: 8]);
-        send_seq[c] = data[31 - 8*c -: 8];
+        if (mask[c])
+          send_seq[c] = data[31 - 8*c -: 8];
       end
       rsm_pending = 1'b1;
     end
@@ -736,10 +741,11 @@ module far_end #(
   task automatic receive_resend_marker(input [31:0] data);
     integer c;
     rsm_received = rsm_received + 1;
+    // Judge only the channels that wait for a replay, because the marker names the next packet of the others
     for (c = 0; c < 3; c = c + 1)
-      if (((expected_seq[c] - data[31 - 8*c -: 8]) & 8'hFF) > WINDOW)
+      if (dropping[c] && ((expected_seq[c] - data[31 - 8*c -: 8]) & 8'hFF) > WINDOW)
         protocol_error("resend marker skips packets");
-    dropping = 1'b0;
+    dropping = 3'b000;
   endtask
 
   // Keep or clear the session state against the peer's start-up set.
@@ -782,7 +788,7 @@ module far_end #(
     link_ups = link_ups + 1;
     if (!cleared_in_start)
       resumed_sessions = resumed_sessions + 1;
-    dropping = 1'b0;
+    dropping = 3'b000;
     for (c = 0; c < 3; c = c + 1)
       send_seq[c] = acked_seq[c];
     rsm_pending = 1'b1;
@@ -826,8 +832,8 @@ module far_end #(
     if (ahead != 0) begin
       if (ahead >= WINDOW) begin
         duplicates = duplicates + 1;
-      end else if (!dropping) begin
-        dropping = 1'b1;
+      end else if (!dropping[c]) begin
+        dropping[c] = 1'b1;
         rtr_due = 1'b1;
       end
       return;
@@ -933,7 +939,7 @@ module far_end #(
     end
 
     // repeat the retransmit request
-    if (link_up && dropping && !rtr_due && $time - rtr_time > RTR_REPEAT_NS * 1000)
+    if (link_up && dropping != 3'b000 && !rtr_due && $time - rtr_time > RTR_REPEAT_NS * 1000)
       rtr_due = 1'b1;
 
     // replay on acknowledgment time-out
