@@ -69,7 +69,7 @@ The transmitter sends an ordered set after at most eight consecutive packets. A 
    0xC3  STU   start-up: D0 own session number, D1 peer session number held, D2 flags, D3 zero
    ====  ====  ==================================================================
 
-Field D3 of IDL and RSM carries channel 3 and is zero until the fourth channel exists. In RTR, D3 holds the mask of the channels that the receiver drops and that the transmitter must rewind: bit n stands for channel n, bit 3 is kept for the fourth channel and bits 7:4 are zero. The fourth channel therefore needs another field for its own number in RTR. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
+Field D3 of IDL and RSM carries channel 3 and is zero until the fourth channel exists. In RTR, D3 holds the mask of the channels that the receiver drops and that the transmitter must rewind: bit n stands for channel n, bit 3 is kept for the fourth channel and bits 7:4 are zero. A receiver always names at least one channel, so a mask of zero can only come from a sender that carries no mask, and it asks for every channel. The fourth channel therefore needs another field for its own number in RTR. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
 
 Transfers
 ---------

@@ -118,7 +118,7 @@ Retransmit request and resend marker
 
 A channel starts dropping on a packet that leaves a gap, and the receiver then sends an RTR as the next ordered set. The RTR carries the next expected number of every channel and a mask of the channels that are dropping (field D3, see :doc:`formats`). While any channel drops, the receiver goes on taking every packet with d = 0 on every channel and discards the packets that leave a gap. A gap on a channel that was not yet dropping adds it to the mask and makes a new RTR due at once. A gap on a channel that is already dropping starts nothing. The RTR is repeated every 512 lane cycles (4.096 us), because an RTR or its RSM can be lost. A repeated RTR carries the expected numbers and the mask of its own time. The receiver clears every drop flag when it takes an RSM, when the link goes down and when the sequence state is cleared. Only an RTR with at least one mask bit set is sent.
 
-The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It frees the packets before each value. It rewinds each channel of the mask to its value, and moves the next packet of every other channel up to its value as an IDL would, so a channel that the receiver kept taking is never sent again. It then offers the RSM with the next packet of every channel, sends no packet until the PHY has taken the RSM, and replays each rewound channel from its point in priority order. A take that the PHY gives in the cycle of the RTR counts for a channel outside the mask under the acknowledgment rule. The expected numbers only grow and ordered sets keep their order, so on a working link an RTR never lies outside the window.
+The transmitter takes an RTR only when every channel's value lies inside its window, and ignores it otherwise. It frees the packets before each value. It rewinds each channel of the mask to its value, and moves the next packet of every other channel up to its value as an IDL would, so a channel that the receiver kept taking is never sent again. An RTR with an empty mask rewinds every channel, because only a far end that sends no mask gives one, and such an end expects the RSM to replay every channel. It then offers the RSM with the next packet of every channel, sends no packet until the PHY has taken the RSM, and replays each rewound channel from its point in priority order. A take that the PHY gives in the cycle of the RTR counts for a channel outside the mask under the acknowledgment rule. The expected numbers only grow and ordered sets keep their order, so on a working link an RTR never lies outside the window.
 
 A trigger right behind a damaged readout packet is therefore taken on arrival and never sent again, even when the RTR that a later readout gap causes was formed before the trigger arrived. A packet of a rewound channel that the receiver took between the RTR and the RSM arrives again after the RSM with d >= 32 and is discarded. The same holds for an EOB or ACK on channel 1: the block state changes only when such a packet is taken with d = 0, so its replay counts nothing twice. A packet refused at a full queue leaves its channel's expected number at its own and sets no flag. The channel's next packet then leaves a gap, which starts an RTR for that channel, and a refused last packet comes back through the time-out. An RSM clears every flag, including that of a channel the RSM does not replay, so a channel that still misses a packet shows a new gap. When the link goes down while the receiver is dropping, the link-up rewind and its RSM take the place of the replay.
 

@@ -324,7 +324,9 @@ module link_transmit #(
     // on it in the next. Ordered sets come at least a slot apart, so the
     // pointers it was checked against can only have grown in between.
     // An RTR rewinds only the channels in its mask and acknowledges the
-    // others, so its points share the acknowledgment's value register.
+    // others, so its points share the acknowledgment's value register. An
+    // empty mask comes only from a far end that sends none, so it rewinds
+    // every channel as such an end expects.
     reg [2:0]  ack_use;
     reg [23:0] ack_value;
     reg        rewind_accept;
@@ -342,7 +344,7 @@ module link_transmit #(
             ack_use <= (ack_valid && !clear) ? ack_inside : 3'b000;
             ack_value <= rewind_valid ? rewind_point : ack_point;
             rewind_accept <= rewind_valid && !clear && rewind_inside == 3'b111;
-            rewind_chans <= rewind_mask;
+            rewind_chans <= (rewind_mask == 3'b000) ? 3'b111 : rewind_mask;
             resume_taken <= resume && !clear;
         end
     end
