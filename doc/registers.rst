@@ -85,7 +85,7 @@ Unused bits read as zero and ignore writes. A write takes effect in the cycle af
             it
    =======  ======================  ======  ==================  ===================================================
 
-Every counter is 16 bits wide and stops at 0xFFFF. HUNG_PORTS and HUNG_DROPS are not yet served by ``sc_endpoint``, so they read as unknown addresses until the endpoint takes ``hung_ports`` and ``hung_drop_event`` from the crossbar. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
+Every counter is 16 bits wide and stops at 0xFFFF. A write to COUNTER_CLEAR clears the counters in the cycle after its DAT is taken, and an event in that cycle is not counted. HUNG_PORTS is not a counter and keeps its bits. The endpoint registers ``hung_ports`` once, so HUNG_PORTS follows the crossbar one core cycle late. A time-out register written with 0 closes its merge at the first microsecond tick after it opens, so every port that has not answered by then is missing.
 
 The configuration leaves ``sc_endpoint`` as output ports (``hub_address``, ``hub_group``, ``port_enable``, the three time-outs, the six GbE fields and ``ethernet_enable``), which ``hub_core`` wires to the crossbar, the sub-event builder and the gigabit port. The GbE fields and the enable are core-clock registers, so the gigabit port takes them through its own synchronizer, between two frames.
 

@@ -85,3 +85,35 @@ core-ooc:
 
 CI_TARGETS += core-lint core-smoke core-boundary
 RELEASE_TARGETS += core-ooc
+
+# Hung-port registers of the endpoint, and the same bench on planted faults
+ENDPOINT_HUNG_BUILD := $(BUILD)/endpoint/hung
+ENDPOINT_HUNG_TB := tests/unit/core/endpoint_hung_tb.v
+
+.PHONY: unit-endpoint-hung
+
+unit-endpoint-hung:
+	@mkdir -p $(ENDPOINT_HUNG_BUILD)/planted
+	@echo "unit-endpoint-hung: compile"
+	@$(IVERILOG) -g2012 -o $(ENDPOINT_HUNG_BUILD)/bench $(ENDPOINT_HUNG_TB) rtl/core/sc_endpoint.v
+	@timeout 300 tests/unit/run_bench.sh unit-endpoint-hung $(ENDPOINT_HUNG_BUILD)/bench.log \
+	    $(VVP) -n $(ENDPOINT_HUNG_BUILD)/bench
+	@set -e; for plant in \
+	        "clear-misses-hung-drops@late_subevents    <= 16'h0000;\n            hung_drops        <= 16'h0000;\n        end else begin@late_subevents    <= 16'h0000;\n        end else begin" \
+	        "hung-drops-wraps@saturate_add(hung_drops, {3'b000, hung_drop_event})@hung_drops + {15'h0000, hung_drop_event}" \
+	        "hung-ports-shifted@{19'h00000, hung_ports_seen}@{19'h00000, hung_ports_seen[12:1], 1'b0}"; do \
+	    name=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
+	    echo "unit-endpoint-hung: planted fault $$name"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); a, b = (x.replace('\\\\n', '\n') for x in sys.argv[2:4]); \
+	        assert s.count(a) == 1, 'pattern not found once'; open(sys.argv[4], 'w').write(s.replace(a, b))" \
+	        rtl/core/sc_endpoint.v "$$original" "$$planted" $(ENDPOINT_HUNG_BUILD)/planted/sc_endpoint_$$name.v; \
+	    $(IVERILOG) -g2012 -o $(ENDPOINT_HUNG_BUILD)/planted/$$name $(ENDPOINT_HUNG_TB) \
+	        $(ENDPOINT_HUNG_BUILD)/planted/sc_endpoint_$$name.v; \
+	    timeout 300 $(VVP) -n $(ENDPOINT_HUNG_BUILD)/planted/$$name > $(ENDPOINT_HUNG_BUILD)/planted/$$name.log 2>&1 || true; \
+	    if grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(ENDPOINT_HUNG_BUILD)/planted/$$name.log; then \
+	        echo "unit-endpoint-hung: caught by $$(grep -m 1 '^FAIL' $(ENDPOINT_HUNG_BUILD)/planted/$$name.log)"; \
+	    else echo "unit-endpoint-hung: planted fault $$name not caught"; exit 1; fi; \
+	done
+	@echo "unit-endpoint-hung: passed, every planted fault caught"
+
+CI_TARGETS += unit-endpoint-hung

@@ -35,6 +35,7 @@ module sc_endpoint #(
     input  wire [11:0] active_readout,
     input  wire [11:0] active_slow_control,
     input  wire        slow_control_idle,
+    input  wire [12:0] hung_ports,
 
     // Counter events
     input  wire [3:0]  trigger_discard_increment,
@@ -46,6 +47,7 @@ module sc_endpoint #(
     input  wire        slow_control_overflow_event,
     input  wire        readout_timeout_event,
     input  wire        late_event,
+    input  wire        hung_drop_event,
 
     // Configuration
     output reg  [15:0] hub_address,
@@ -96,6 +98,7 @@ module sc_endpoint #(
     localparam ADDR_ACTIVE_TRIGGER      = 16'h0006;
     localparam ADDR_ACTIVE_READOUT      = 16'h0007;
     localparam ADDR_ACTIVE_CONTROL      = 16'h0008;
+    localparam ADDR_HUNG_PORTS          = 16'h0009;
     localparam ADDR_TRIGGER_TIMEOUT     = 16'h0010;
     localparam ADDR_READOUT_TIMEOUT     = 16'h0011;
     localparam ADDR_CONTROL_TIMEOUT     = 16'h0012;
@@ -108,6 +111,7 @@ module sc_endpoint #(
     localparam ADDR_CONTROL_OVERFLOWS   = 16'h0026;
     localparam ADDR_READOUT_TIMEOUTS    = 16'h0027;
     localparam ADDR_LATE_SUBEVENTS      = 16'h0028;
+    localparam ADDR_HUNG_DROPS          = 16'h0029;
     localparam ADDR_COUNTER_CLEAR       = 16'h002F;
     localparam ADDR_SOFT_RESET          = 16'h0030;
     localparam ADDR_SOURCE_MAC_HIGH     = 16'h0040;
@@ -135,13 +139,16 @@ module sc_endpoint #(
     // Register port status from the port edges
     reg [12:0] port_up_seen;
     reg [12:0] port_lock_seen;
+    reg [12:0] hung_ports_seen;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            port_up_seen   <= 13'h0000;
-            port_lock_seen <= 13'h0000;
+            port_up_seen    <= 13'h0000;
+            port_lock_seen  <= 13'h0000;
+            hung_ports_seen <= 13'h0000;
         end else begin
-            port_up_seen   <= port_up;
-            port_lock_seen <= port_lock;
+            port_up_seen    <= port_up;
+            port_lock_seen  <= port_lock;
+            hung_ports_seen <= hung_ports;
         end
     end
 
@@ -155,6 +162,7 @@ module sc_endpoint #(
     reg  [15:0] control_overflows;
     reg  [15:0] readout_timeouts;
     reg  [15:0] late_subevents;
+    reg  [15:0] hung_drops;
     reg         counter_clear;
 
     function [15:0] saturate_add;
@@ -178,6 +186,7 @@ module sc_endpoint #(
             control_overflows <= 16'h0000;
             readout_timeouts  <= 16'h0000;
             late_subevents    <= 16'h0000;
+            hung_drops        <= 16'h0000;
         end else if (counter_clear) begin
             trigger_discards  <= 16'h0000;
             trigger_timeouts  <= 16'h0000;
@@ -188,6 +197,7 @@ module sc_endpoint #(
             control_overflows <= 16'h0000;
             readout_timeouts  <= 16'h0000;
             late_subevents    <= 16'h0000;
+            hung_drops        <= 16'h0000;
         end else begin
             trigger_discards  <= saturate_add(trigger_discards, trigger_discard_increment);
             trigger_timeouts  <= saturate_add(trigger_timeouts, {3'b000, trigger_timeout_event});
@@ -198,6 +208,7 @@ module sc_endpoint #(
             control_overflows <= saturate_add(control_overflows, {3'b000, slow_control_overflow_event});
             readout_timeouts  <= saturate_add(readout_timeouts, {3'b000, readout_timeout_event});
             late_subevents    <= saturate_add(late_subevents, {3'b000, late_event});
+            hung_drops        <= saturate_add(hung_drops, {3'b000, hung_drop_event});
         end
     end
 
@@ -254,6 +265,7 @@ module sc_endpoint #(
             ADDR_ACTIVE_TRIGGER:    read_data = {19'h00000, active_trigger, 1'b0};
             ADDR_ACTIVE_READOUT:    read_data = {19'h00000, active_readout, 1'b0};
             ADDR_ACTIVE_CONTROL:    read_data = {19'h00000, active_slow_control, 1'b0};
+            ADDR_HUNG_PORTS:        read_data = {19'h00000, hung_ports_seen};
             ADDR_TRIGGER_TIMEOUT:   begin read_data = {16'h0000, trigger_timeout_us}; writable = 1'b1; end
             ADDR_READOUT_TIMEOUT:   begin read_data = {16'h0000, readout_timeout_us}; writable = 1'b1; end
             ADDR_CONTROL_TIMEOUT:   begin read_data = {16'h0000, slow_control_timeout_us}; writable = 1'b1; end
@@ -266,6 +278,7 @@ module sc_endpoint #(
             ADDR_CONTROL_OVERFLOWS: read_data = {16'h0000, control_overflows};
             ADDR_READOUT_TIMEOUTS:  read_data = {16'h0000, readout_timeouts};
             ADDR_LATE_SUBEVENTS:    read_data = {16'h0000, late_subevents};
+            ADDR_HUNG_DROPS:        read_data = {16'h0000, hung_drops};
             ADDR_COUNTER_CLEAR:     writable = 1'b1;
             ADDR_SOFT_RESET:        writable = 1'b1;
             ADDR_SOURCE_MAC_HIGH:   begin read_data = {16'h0000, source_mac[47:32]}; writable = 1'b1; end
