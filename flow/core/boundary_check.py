@@ -12,6 +12,8 @@ CENTER = ("switch", "builder", "registers")
 EDGE_PREFIX = "ports["
 STAGE = "xbar_port"
 PORTS = 13
+CREDIT_PIN = "core_rx_credit"
+CREDITS = PORTS * 3
 BLACKBOXES = ("lane_phy.v", "link_layer.v", "gbe_port.v", "trace_tap.v", "trace_capture.v", "lib/lib_sync.v",
               "lib/lib_sram_sdp.v")
 SEQUENTIAL_BLACKBOXES = ("lib_sram_sdp",)
@@ -198,6 +200,7 @@ def check(rtl, work, depth_limit, tag):
     # Check every net bit between a port's edge and a centre unit
     crossings = 0
     deepest_seen = 0
+    credits = 0
     for bit, driver in top_drivers.items():
         if driver[0] != "cell":
             continue
@@ -225,8 +228,16 @@ def check(rtl, work, depth_limit, tag):
                 failures.append(f"{label}: reaches {outputs} of {target} before any register")
             if deepest > depth_limit:
                 failures.append(f"{label}: {deepest} LUT levels before the first register, limit {depth_limit}")
+            # A returned credit must be registered at the port end before it is counted
+            if target == edge and load[2] == CREDIT_PIN:
+                credits += 1
+                if deepest != 0:
+                    failures.append(f"{label}: credit passes {deepest} LUT levels before its port-end register")
 
     print(f"{tag}: {crossings} net bits between the port edges and the centre units", flush=True)
+    print(f"{tag}: {credits} credit bits returned to the port ends", flush=True)
+    if credits != CREDITS:
+        failures.append(f"{credits} credit bits reach a port-end stage, expected {CREDITS}")
     print(f"{tag}: at most {deepest_seen} LUT levels from a boundary input to its first register", flush=True)
     if crossings == 0:
         failures.append("no net found between a port edge and a centre unit")

@@ -6,7 +6,7 @@ module core_ooc_top (
     input  wire             hard_rst_n,
 
     input  wire [38:0]      core_rx_valid,
-    output wire [38:0]      core_rx_ready,
+    output wire [38:0]      core_rx_credit,
     input  wire [39*68-1:0] core_rx_data,
     input  wire [11:0]      core_rx_block_end,
     input  wire [11:0]      core_rx_block_bad,
@@ -45,8 +45,8 @@ module core_ooc_top (
     output wire [6:0]       soft_reset
 );
 
-    wire [38:0]      xbar_rx_ready;
-    wire [11:0]      readout_ready;
+    wire [38:0]      xbar_rx_credit;
+    wire [11:0]      readout_credit;
     wire [11:0]      readout_valid;
     wire [12*68-1:0] readout_data;
 
@@ -55,11 +55,11 @@ module core_ooc_top (
     generate
         for (p = 0; p < 13; p = p + 1) begin : port
             if (p == 0) begin : uplink
-                assign core_rx_ready[2:0] = xbar_rx_ready[2:0];
+                assign core_rx_credit[2:0] = xbar_rx_credit[2:0];
             end else begin : downstream
-                assign core_rx_ready[p*3]   = xbar_rx_ready[p*3];
-                assign core_rx_ready[p*3+1] = readout_ready[p-1];
-                assign core_rx_ready[p*3+2] = xbar_rx_ready[p*3+2];
+                assign core_rx_credit[p*3]   = xbar_rx_credit[p*3];
+                assign core_rx_credit[p*3+1] = readout_credit[p-1];
+                assign core_rx_credit[p*3+2] = xbar_rx_credit[p*3+2];
                 assign readout_valid[p-1]   = core_rx_valid[p*3+1];
                 assign readout_data[(p-1)*68 +: 68] = core_rx_data[(p*3+1)*68 +: 68];
             end
@@ -89,7 +89,7 @@ module core_ooc_top (
 
     crossbar xbar (
         .clk(clk), .rst_n(rst_n),
-        .core_rx_valid(core_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(core_rx_data),
+        .core_rx_valid(core_rx_valid), .core_rx_credit(xbar_rx_credit), .core_rx_data(core_rx_data),
         .core_tx_valid(core_tx_valid), .core_tx_ready(core_tx_ready), .core_tx_data(core_tx_data),
         .port_up(port_up), .port_restart(port_restart), .port_hung(port_hung), .port_drop(port_drop),
         .host_request_valid(host_request_valid), .host_request_ready(host_request_ready),
@@ -117,7 +117,7 @@ module core_ooc_top (
 
     subevent_builder builder (
         .clk(clk), .rst_n(rst_n),
-        .readout_valid(readout_valid), .readout_ready(readout_ready), .readout_data(readout_data),
+        .readout_valid(readout_valid), .readout_credit(readout_credit), .readout_data(readout_data),
         .readout_block_end(core_rx_block_end), .readout_block_bad(core_rx_block_bad),
         .port_up(port_up), .port_restart(port_restart), .port_hung(port_hung),
         .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
@@ -142,14 +142,12 @@ module core_ooc_top (
         .port_up(port_up), .port_lock(port_lock),
         .active_trigger(active_trigger), .active_readout(active_ports),
         .active_slow_control(active_slow_control), .slow_control_idle(slow_control_idle),
-        .hung_ports(hung_ports),
         .trigger_discard_increment(trigger_discard_increment), .trigger_timeout_event(trigger_timeout_event),
         .trigger_overlap_event(trigger_overlap_event), .trigger_lost_event(trigger_lost_event),
         .slow_control_discard_increment(slow_control_discard_increment),
         .slow_control_timeout_event(slow_control_timeout_event),
         .slow_control_overflow_event(slow_control_overflow_event),
         .readout_timeout_event(readout_timeout_event), .late_event(late_event),
-        .hung_drop_event(hung_drop_event),
         .hub_address(hub_address), .hub_group(hub_group), .port_enable(port_enable),
         .trigger_timeout_us(trigger_timeout_us), .readout_timeout_us(readout_timeout_us),
         .slow_control_timeout_us(slow_control_timeout_us),
@@ -165,10 +163,10 @@ module core_ooc_top (
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, hub_group, trace_request_valid, trace_request_write, trace_reply_ready,
-                    trace_request_address, trace_request_data, xbar_rx_ready[37], xbar_rx_ready[34], xbar_rx_ready[31],
-                    xbar_rx_ready[28], xbar_rx_ready[25], xbar_rx_ready[22], xbar_rx_ready[19],
-                    xbar_rx_ready[16], xbar_rx_ready[13], xbar_rx_ready[10], xbar_rx_ready[7],
-                    xbar_rx_ready[4]};
+                    trace_request_address, trace_request_data, xbar_rx_credit[37], xbar_rx_credit[34], xbar_rx_credit[31],
+                    xbar_rx_credit[28], xbar_rx_credit[25], xbar_rx_credit[22], xbar_rx_credit[19],
+                    xbar_rx_credit[16], xbar_rx_credit[13], xbar_rx_credit[10], xbar_rx_credit[7],
+                    xbar_rx_credit[4]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

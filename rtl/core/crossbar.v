@@ -12,7 +12,7 @@ module crossbar #(
 
     // Link layers, port p channel c at index p*3+c
     input  wire [38:0]      core_rx_valid,
-    output wire [38:0]      core_rx_ready,
+    output wire [38:0]      core_rx_credit,
     input  wire [39*68-1:0] core_rx_data,
     output wire [38:0]      core_tx_valid,
     input  wire [38:0]      core_tx_ready,
@@ -145,32 +145,40 @@ module crossbar #(
     assign active_ports        = active[1];
     assign active_slow_control = active[2];
 
-    // Uplink input registers
+    // Uplink input queues
+    // Each returns a credit per packet taken. Two entries against a credit
+    // round trip of four cycles give one packet every second cycle, the rate
+    // of the port end's transmit registers.
+    // A queue is cleared one cycle after a restart reaches the crossbar, when
+    // the port end has stopped sending and resets its credits.
     wire        trigger_valid;
     wire        trigger_ready;
     wire [67:0] trigger_data;
-    xbar_skid #(.WIDTH(68)) trigger_input (
-        .clk(clk), .rst_n(rst_n), .flush(1'b0),
-        .in_valid(core_rx_valid[0]), .in_ready(core_rx_ready[0]), .in_data(core_rx_data[0*68 +: 68]),
-        .out_valid(trigger_valid), .out_ready(trigger_ready), .out_data(trigger_data)
+    xbar_queue #(.WIDTH(68), .DEPTH(2)) trigger_input (
+        .clk(clk), .rst_n(rst_n), .flush(restarted[0]),
+        .in_valid(core_rx_valid[0]), .in_data(core_rx_data[0*68 +: 68]),
+        .out_valid(trigger_valid), .out_ready(trigger_ready), .out_data(trigger_data),
+        .credit(core_rx_credit[0])
     );
 
     wire        request_valid;
     wire        request_ready;
     wire [67:0] request_data;
-    xbar_skid #(.WIDTH(68)) readout_input (
-        .clk(clk), .rst_n(rst_n), .flush(1'b0),
-        .in_valid(core_rx_valid[1]), .in_ready(core_rx_ready[1]), .in_data(core_rx_data[1*68 +: 68]),
-        .out_valid(request_valid), .out_ready(request_ready), .out_data(request_data)
+    xbar_queue #(.WIDTH(68), .DEPTH(2)) readout_input (
+        .clk(clk), .rst_n(rst_n), .flush(restarted[0]),
+        .in_valid(core_rx_valid[1]), .in_data(core_rx_data[1*68 +: 68]),
+        .out_valid(request_valid), .out_ready(request_ready), .out_data(request_data),
+        .credit(core_rx_credit[1])
     );
 
     wire        uplink_control_valid;
     wire        uplink_control_ready;
     wire [67:0] uplink_control_data;
-    xbar_skid #(.WIDTH(68)) control_input (
-        .clk(clk), .rst_n(rst_n), .flush(1'b0),
-        .in_valid(core_rx_valid[2]), .in_ready(core_rx_ready[2]), .in_data(core_rx_data[2*68 +: 68]),
-        .out_valid(uplink_control_valid), .out_ready(uplink_control_ready), .out_data(uplink_control_data)
+    xbar_queue #(.WIDTH(68), .DEPTH(2)) control_input (
+        .clk(clk), .rst_n(rst_n), .flush(restarted[0]),
+        .in_valid(core_rx_valid[2]), .in_data(core_rx_data[2*68 +: 68]),
+        .out_valid(uplink_control_valid), .out_ready(uplink_control_ready), .out_data(uplink_control_data),
+        .credit(core_rx_credit[2])
     );
 
     wire        host_control_valid;
@@ -182,7 +190,7 @@ module crossbar #(
         .out_valid(host_control_valid), .out_ready(host_control_ready), .out_data(host_control_data)
     );
 
-    // Downstream reply input registers
+    // Downstream reply input queues
     wire [11:0]      busy_reply_valid;
     wire [11:0]      busy_reply_ready;
     wire [12*52-1:0] busy_reply_data;
@@ -193,23 +201,22 @@ module crossbar #(
     genvar p;
     generate
         for (p = 1; p < 13; p = p + 1) begin : downstream
-            xbar_hold #(.WIDTH(52)) busy_input (
-                .clk(clk), .rst_n(rst_n),
-                .in_valid(core_rx_valid[p*3]), .in_ready(core_rx_ready[p*3]),
+            xbar_queue #(.WIDTH(52), .DEPTH(2)) busy_input (
+                .clk(clk), .rst_n(rst_n), .flush(restarted[p]),
+                .in_valid(core_rx_valid[p*3]),
                 .in_data({core_rx_data[(p*3)*68+64 +: 4], core_rx_data[(p*3)*68 +: 48]}),
                 .out_valid(busy_reply_valid[p-1]), .out_ready(busy_reply_ready[p-1]),
-                .out_data(busy_reply_data[(p-1)*52 +: 52])
+                .out_data(busy_reply_data[(p-1)*52 +: 52]), .credit(core_rx_credit[p*3])
             );
 
-            // Readout data goes to the builder, which drives this ready in hub_core
-            assign core_rx_ready[p*3+1] = 1'b0;
+            // Readout data goes to the builder, which returns these credits in hub_core
+            assign core_rx_credit[p*3+1] = 1'b0;
 
-            xbar_hold #(.WIDTH(68)) control_reply_input (
-                .clk(clk), .rst_n(rst_n),
-                .in_valid(core_rx_valid[p*3+2]), .in_ready(core_rx_ready[p*3+2]),
-                .in_data(core_rx_data[(p*3+2)*68 +: 68]),
+            xbar_queue #(.WIDTH(68), .DEPTH(2)) control_reply_input (
+                .clk(clk), .rst_n(rst_n), .flush(restarted[p]),
+                .in_valid(core_rx_valid[p*3+2]), .in_data(core_rx_data[(p*3+2)*68 +: 68]),
                 .out_valid(control_reply_valid[p]), .out_ready(control_reply_ready[p]),
-                .out_data(control_reply_data[p*68 +: 68])
+                .out_data(control_reply_data[p*68 +: 68]), .credit(core_rx_credit[p*3+2])
             );
         end
     endgenerate
@@ -498,7 +505,7 @@ module crossbar #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, readout_valid_unused, trigger_fanout_ready, trigger_overflow[0], readout_overflow_unused,
-                    control_overflow_unused, descriptor_count, reply_count, readout_data_unused, busy_source_unused, port_enable[0], restarted[0],
+                    control_overflow_unused, descriptor_count, reply_count, readout_data_unused, busy_source_unused, port_enable[0],
                     trigger_out_valid[0], trigger_out_data[67:0], readout_out_valid[0], readout_out_data[67:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -59,7 +59,7 @@ module hub_core (
 
     // link layer core sides, port p channel c at p*3+c
     wire [38:0]      rx_valid;
-    wire [38:0]      rx_ready;
+    wire [38:0]      rx_credit;
     wire [39*68-1:0] rx_data;
     wire [12:0]      rx_block_end;
     wire [12:0]      rx_block_bad;
@@ -77,8 +77,8 @@ module hub_core (
     wire [12:0]      hung_ports;
     wire             hung_drop_event;
 
-    wire [38:0]      crossbar_rx_ready;
-    wire [11:0]      builder_ready;
+    wire [38:0]      crossbar_rx_credit;
+    wire [11:0]      builder_credit;
 
     // PHY receive streams for the trace taps, in each side's lane clock
     wire [12:0]      phy_rx_valid;
@@ -196,7 +196,11 @@ module hub_core (
 
             // Register every stream at the port end, next to the link layer.
             // The crossbar, builder and endpoint register them again at their end.
-            xbar_port boundary (
+            // The uplink's readout channel ends in a two-entry crossbar queue,
+            // a downstream one in a four-entry builder queue.
+            xbar_port #(
+                .READOUT_CREDITS (port == 0 ? 2 : 4)
+            ) boundary (
                 .clk               (core_clk),
                 .rst_n             (core_rst_n),
                 .link_rx_valid     (link_rx_valid),
@@ -213,7 +217,7 @@ module hub_core (
                 .link_hung         (link_hung),
                 .link_drop         (link_drop),
                 .core_rx_valid     (rx_valid[3*port +: 3]),
-                .core_rx_ready     (rx_ready[3*port +: 3]),
+                .core_rx_credit    (rx_credit[3*port +: 3]),
                 .core_rx_data      (rx_data[3*68*port +: 3*68]),
                 .core_rx_block_end (rx_block_end[port]),
                 .core_rx_block_bad (rx_block_bad[port]),
@@ -227,13 +231,13 @@ module hub_core (
                 .port_drop         (port_drop[port])
             );
 
-            // Send downstream readout data to the builder, all else to the crossbar.
+            // Return downstream readout credits from the builder, all others from the crossbar.
             if (port == 0) begin : uplink
-                assign rx_ready[2:0] = crossbar_rx_ready[2:0];
+                assign rx_credit[2:0] = crossbar_rx_credit[2:0];
             end else begin : downstream
-                assign rx_ready[3*port]     = crossbar_rx_ready[3*port];
-                assign rx_ready[3*port + 1] = builder_ready[port - 1];
-                assign rx_ready[3*port + 2] = crossbar_rx_ready[3*port + 2];
+                assign rx_credit[3*port]     = crossbar_rx_credit[3*port];
+                assign rx_credit[3*port + 1] = builder_credit[port - 1];
+                assign rx_credit[3*port + 2] = crossbar_rx_credit[3*port + 2];
             end
         end
     endgenerate
@@ -290,7 +294,7 @@ module hub_core (
         .clk                            (core_clk),
         .rst_n                          (core_rst_n),
         .core_rx_valid                  (rx_valid),
-        .core_rx_ready                  (crossbar_rx_ready),
+        .core_rx_credit                 (crossbar_rx_credit),
         .core_rx_data                   (rx_data),
         .core_tx_valid                  (tx_valid),
         .core_tx_ready                  (tx_ready),
@@ -349,7 +353,7 @@ module hub_core (
         .clk                   (core_clk),
         .rst_n                 (core_rst_n),
         .readout_valid         (readout_valid),
-        .readout_ready         (builder_ready),
+        .readout_credit        (builder_credit),
         .readout_data          (readout_data),
         .readout_block_end     (rx_block_end[12:1]),
         .readout_block_bad     (rx_block_bad[12:1]),

@@ -8,7 +8,7 @@ module subevent_builder #(
 
     // Readout channels of ports 1 to 12
     input  wire [11:0]      readout_valid,
-    output wire [11:0]      readout_ready,
+    output wire [11:0]      readout_credit,
     input  wire [12*68-1:0] readout_data,
     input  wire [11:0]      readout_block_end,
     input  wire [11:0]      readout_block_bad,
@@ -94,9 +94,12 @@ module subevent_builder #(
     wire [11:0] lost = ~up | restarted | hung;
 
     // Readout input queues
+    // Four entries cover the credit round trip of four cycles, so a port's
+    // blocks arrive at one packet per cycle while the builder takes them.
     // Drop what they hold one cycle after a restart reaches the builder. The
-    // port-end stage has already dropped the old session's data behind it, and
-    // the registered restart keeps port_restart off any gate at this end.
+    // port end sends nothing from the restart until the queue is empty and its
+    // last credit is back, and the registered restart keeps port_restart off
+    // any gate at this end.
     wire [11:0]      queue_valid;
     wire [11:0]      queue_ready;
     wire [12*68-1:0] queue_data;
@@ -106,12 +109,13 @@ module subevent_builder #(
     genvar q;
     generate
         for (q = 0; q < 12; q = q + 1) begin : port
-            xbar_queue #(.WIDTH(70)) input_stage (
+            xbar_queue #(.WIDTH(70), .DEPTH(4)) input_stage (
                 .clk(clk), .rst_n(rst_n), .flush(restarted[q]),
-                .in_valid(readout_valid[q]), .in_ready(readout_ready[q]),
+                .in_valid(readout_valid[q]),
                 .in_data({readout_block_bad[q], readout_block_end[q], readout_data[q*68 +: 68]}),
                 .out_valid(queue_valid[q]), .out_ready(queue_ready[q]),
-                .out_data({queue_bad[q], queue_end[q], queue_data[q*68 +: 68]})
+                .out_data({queue_bad[q], queue_end[q], queue_data[q*68 +: 68]}),
+                .credit(readout_credit[q])
             );
         end
     endgenerate

@@ -1,6 +1,10 @@
 // Crossbar port-end stage
 
-module xbar_port (
+module xbar_port #(
+    parameter TRIGGER_CREDITS = 2,
+    parameter READOUT_CREDITS = 4,
+    parameter CONTROL_CREDITS = 2
+) (
     input  wire           clk,
     input  wire           rst_n,
 
@@ -20,11 +24,11 @@ module xbar_port (
     output reg            link_drop,
 
     // Crossbar, builder and endpoint
-    output wire [2:0]     core_rx_valid,
-    input  wire [2:0]     core_rx_ready,
-    output wire [3*68-1:0] core_rx_data,
-    output wire           core_rx_block_end,
-    output wire           core_rx_block_bad,
+    output reg  [2:0]     core_rx_valid,
+    input  wire [2:0]     core_rx_credit,
+    output reg  [3*68-1:0] core_rx_data,
+    output reg            core_rx_block_end,
+    output reg            core_rx_block_bad,
     input  wire [2:0]     core_tx_valid,
     output wire [2:0]     core_tx_ready,
     input  wire [3*68-1:0] core_tx_data,
@@ -34,6 +38,8 @@ module xbar_port (
     output reg            port_hung,
     input  wire           port_drop
 );
+
+    localparam CREDIT_BITS = 3;
 
     // Register port state
     always @(posedge clk or negedge rst_n) begin
@@ -52,41 +58,92 @@ module xbar_port (
         end
     end
 
-    // Drop what the stage holds, and what the link offers, in the cycle of a
-    // restart and the next. The link clears its queues before it reports the
-    // restart, so anything held here belongs to the old session.
-    wire drop = link_restart || port_restart;
+    // Restart hold
+    // Take nothing from the restart until the far end's queues have been
+    // cleared and the last credit of the old session is back, five cycles in
+    // all. The sinks clear on their own registered restart, two cycles after
+    // link_restart, and a credit for a packet taken then needs two more.
+    reg  [2:0] restart_delay;
+    wire       hold = link_restart || port_restart || restart_delay != 3'b000;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            restart_delay <= 3'b000;
+        else
+            restart_delay <= {restart_delay[1:0], port_restart};
+    end
 
-    // Receive channels, the readout channel with its block flags
-    xbar_skid #(.WIDTH(68)) trigger_receive (
-        .clk(clk), .rst_n(rst_n), .flush(drop),
-        .in_valid(link_rx_valid[0]), .in_ready(link_rx_ready[0]), .in_data(link_rx_data[0 +: 68]),
-        .out_valid(core_rx_valid[0]), .out_ready(core_rx_ready[0]), .out_data(core_rx_data[0 +: 68])
-    );
+    // Receive channels
+    // Each channel holds as many credits as its sink at the crossbar or the
+    // builder has entries, and takes a packet from the link layer only against
+    // one. A returned credit is registered here before it is counted.
+    reg  [2:0]             credit_back;
+    reg  [CREDIT_BITS-1:0] credits [0:2];
+    wire [2:0]             take = link_rx_valid & link_rx_ready;
 
-    xbar_skid #(.WIDTH(70)) readout_receive (
-        .clk(clk), .rst_n(rst_n), .flush(drop),
-        .in_valid(link_rx_valid[1]), .in_ready(link_rx_ready[1]),
-        .in_data({link_rx_block_bad, link_rx_block_end, link_rx_data[68 +: 68]}),
-        .out_valid(core_rx_valid[1]), .out_ready(core_rx_ready[1]),
-        .out_data({core_rx_block_bad, core_rx_block_end, core_rx_data[68 +: 68]})
-    );
-
-    xbar_skid #(.WIDTH(68)) control_receive (
-        .clk(clk), .rst_n(rst_n), .flush(drop),
-        .in_valid(link_rx_valid[2]), .in_ready(link_rx_ready[2]), .in_data(link_rx_data[136 +: 68]),
-        .out_valid(core_rx_valid[2]), .out_ready(core_rx_ready[2]), .out_data(core_rx_data[136 +: 68])
-    );
-
-    // Transmit channels
     genvar c;
     generate
+        for (c = 0; c < 3; c = c + 1) begin : receive
+            localparam [CREDIT_BITS-1:0] LIMIT = (c == 0) ? TRIGGER_CREDITS :
+                                                 (c == 1) ? READOUT_CREDITS : CONTROL_CREDITS;
+
+            assign link_rx_ready[c] = !hold && (credits[c] != {CREDIT_BITS{1'b0}} || credit_back[c]);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    credit_back[c]   <= 1'b0;
+                    credits[c]       <= LIMIT;
+                    core_rx_valid[c] <= 1'b0;
+                end else begin
+                    credit_back[c]   <= core_rx_credit[c];
+                    core_rx_valid[c] <= take[c];
+                    if (hold)
+                        credits[c] <= LIMIT;
+                    else
+                        credits[c] <= credits[c] + {{(CREDIT_BITS-1){1'b0}}, credit_back[c]}
+                                                 - {{(CREDIT_BITS-1){1'b0}}, take[c]};
+                end
+            end
+        end
+    endgenerate
+
+    // Load the data registers every cycle, so they need no clock enable.
+    always @(posedge clk) begin
+        core_rx_data      <= link_rx_data;
+        core_rx_block_end <= link_rx_block_end;
+        core_rx_block_bad <= link_rx_block_bad;
+    end
+
+    // Transmit channels
+    // One register per channel, which takes a packet only while empty, so a
+    // channel passes one packet every second cycle. core_tx_ready is the
+    // empty flag itself. Drop what the register holds, and what it is
+    // offered, in the cycle of a restart and the next, because the link layer
+    // has cleared its queues for the new session.
+    wire           drop = link_restart || port_restart;
+    reg  [2:0]     transmit_empty;
+    reg  [3*68-1:0] transmit_data;
+
+    assign core_tx_ready = transmit_empty;
+    assign link_tx_valid = ~transmit_empty;
+    assign link_tx_data  = transmit_data;
+
+    generate
         for (c = 0; c < 3; c = c + 1) begin : transmit
-            xbar_skid #(.WIDTH(68)) stage (
-                .clk(clk), .rst_n(rst_n), .flush(drop),
-                .in_valid(core_tx_valid[c]), .in_ready(core_tx_ready[c]), .in_data(core_tx_data[c*68 +: 68]),
-                .out_valid(link_tx_valid[c]), .out_ready(link_tx_ready[c]), .out_data(link_tx_data[c*68 +: 68])
-            );
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    transmit_empty[c] <= 1'b1;
+                else if (drop)
+                    transmit_empty[c] <= 1'b1;
+                else if (!transmit_empty[c])
+                    transmit_empty[c] <= link_tx_ready[c];
+                else
+                    transmit_empty[c] <= !core_tx_valid[c];
+            end
+
+            always @(posedge clk) begin
+                if (transmit_empty[c])
+                    transmit_data[c*68 +: 68] <= core_tx_data[c*68 +: 68];
+            end
         end
     endgenerate
 

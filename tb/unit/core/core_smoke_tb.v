@@ -34,18 +34,18 @@ module core_smoke_tb;
     wire [38:0]      core_rx_valid;
     wire [38:0]      core_rx_ready;
     wire [39*68-1:0] core_rx_data;
-    wire [38:0]      xbar_rx_ready;
+    wire [38:0]      xbar_rx_credit;
     wire [38:0]      core_tx_valid;
     wire [38:0]      core_tx_ready;
     wire [39*68-1:0] core_tx_data;
-    wire [11:0]      readout_ready;
+    wire [11:0]      readout_credit;
     wire [11:0]      block_end;
     wire [11:0]      block_bad;
     reg  [38:0]      tx_stall = 39'h0;
 
     // Port-end stages between the link-layer models and the core units, as in hub_core
     wire [38:0]      stage_rx_valid;
-    wire [38:0]      stage_rx_ready;
+    wire [38:0]      stage_rx_credit;
     wire [39*68-1:0] stage_rx_data;
     wire [12:0]      stage_block_end;
     wire [12:0]      stage_block_bad;
@@ -59,7 +59,8 @@ module core_smoke_tb;
     genvar s;
     generate
         for (s = 0; s < 13; s = s + 1) begin : port
-            xbar_port boundary (
+            // The uplink's readout channel ends in a two-entry crossbar queue
+            xbar_port #(.READOUT_CREDITS(s == 0 ? 2 : 4)) boundary (
                 .clk(clk), .rst_n(rst_n),
                 .link_rx_valid(core_rx_valid[3*s +: 3]), .link_rx_ready(core_rx_ready[3*s +: 3]),
                 .link_rx_data(core_rx_data[3*68*s +: 3*68]),
@@ -67,7 +68,7 @@ module core_smoke_tb;
                 .link_tx_valid(core_tx_valid[3*s +: 3]), .link_tx_ready(core_tx_ready[3*s +: 3]),
                 .link_tx_data(core_tx_data[3*68*s +: 3*68]),
                 .link_up(port_up[s]), .link_restart(port_restart[s]), .link_lock(port_up[s]),
-                .core_rx_valid(stage_rx_valid[3*s +: 3]), .core_rx_ready(stage_rx_ready[3*s +: 3]),
+                .core_rx_valid(stage_rx_valid[3*s +: 3]), .core_rx_credit(stage_rx_credit[3*s +: 3]),
                 .core_rx_data(stage_rx_data[3*68*s +: 3*68]),
                 .core_rx_block_end(stage_block_end[s]), .core_rx_block_bad(stage_block_bad[s]),
                 .core_tx_valid(stage_tx_valid[3*s +: 3]), .core_tx_ready(stage_tx_ready[3*s +: 3]),
@@ -84,11 +85,11 @@ module core_smoke_tb;
             assign core_rx_valid[k] = rx_head[k] != rx_tail[k];
             assign core_rx_data[k*68 +: 68] = head[67:0];
             if (k % 3 == 1 && k > 1) begin : readout
-                assign stage_rx_ready[k] = readout_ready[k/3-1];
+                assign stage_rx_credit[k] = readout_credit[k/3-1];
                 assign block_end[k/3-1] = head[68];
                 assign block_bad[k/3-1] = head[69];
             end else begin : other
-                assign stage_rx_ready[k] = xbar_rx_ready[k];
+                assign stage_rx_credit[k] = xbar_rx_credit[k];
             end
             assign core_tx_ready[k] = !tx_stall[k];
 
@@ -152,7 +153,7 @@ module core_smoke_tb;
 
     crossbar xbar (
         .clk(clk), .rst_n(rst_n),
-        .core_rx_valid(stage_rx_valid), .core_rx_ready(xbar_rx_ready), .core_rx_data(stage_rx_data),
+        .core_rx_valid(stage_rx_valid), .core_rx_credit(xbar_rx_credit), .core_rx_data(stage_rx_data),
         .core_tx_valid(stage_tx_valid), .core_tx_ready(stage_tx_ready), .core_tx_data(stage_tx_data),
         .port_up(stage_port_up), .port_restart(stage_port_restart),
         .port_hung(13'h0000), .port_drop(),
@@ -190,7 +191,7 @@ module core_smoke_tb;
 
     subevent_builder builder (
         .clk(clk), .rst_n(rst_n),
-        .readout_valid(readout_valid), .readout_ready(readout_ready), .readout_data(readout_data),
+        .readout_valid(readout_valid), .readout_credit(readout_credit), .readout_data(readout_data),
         .readout_block_end(stage_block_end[12:1]), .readout_block_bad(stage_block_bad[12:1]),
         .port_up(stage_port_up), .port_restart(stage_port_restart), .port_hung(13'h0000),
         .readout_start(readout_start), .readout_number(readout_number), .readout_type(readout_type),
@@ -257,6 +258,42 @@ module core_smoke_tb;
                     worst_latency = cycle - offered[tx_count[m*3]];
             end
     end
+
+    // Credit overrun monitor, every queue that a port end sends to
+    integer overruns = 0;
+    task note_overrun;
+        input [255:0] label;
+        begin
+            overruns = overruns + 1;
+            if (overruns <= 4)
+                $display("FAIL credit overrun at %0s, cycle %0d", label, cycle);
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (xbar.trigger_input.in_valid && xbar.trigger_input.count == xbar.trigger_input.DEPTH)
+            note_overrun("uplink trigger");
+        if (xbar.readout_input.in_valid && xbar.readout_input.count == xbar.readout_input.DEPTH)
+            note_overrun("uplink readout");
+        if (xbar.control_input.in_valid && xbar.control_input.count == xbar.control_input.DEPTH)
+            note_overrun("uplink slow control");
+    end
+
+    generate
+        for (k = 1; k < 13; k = k + 1) begin : overrun
+            always @(posedge clk) begin
+                if (xbar.downstream[k].busy_input.in_valid &&
+                    xbar.downstream[k].busy_input.count == xbar.downstream[k].busy_input.DEPTH)
+                    note_overrun("busy reply");
+                if (xbar.downstream[k].control_reply_input.in_valid &&
+                    xbar.downstream[k].control_reply_input.count == xbar.downstream[k].control_reply_input.DEPTH)
+                    note_overrun("slow-control reply");
+                if (builder.port[k-1].input_stage.in_valid &&
+                    builder.port[k-1].input_stage.count == builder.port[k-1].input_stage.DEPTH)
+                    note_overrun("builder readout");
+            end
+        end
+    endgenerate
 
     // Check the checksum of every endpoint reply
     reg [15:0] endpoint_sum = 16'h0000;
@@ -497,7 +534,7 @@ module core_smoke_tb;
             push(p, 2, TRM, {16'h0100 + p[15:0], 16'd3, 16'h0000, 16'h0000}, 0, 0);
             wait_cycles(6);
         end
-        wait_cycles(30);
+        wait_cycles(40);
         expect_count("merged reply", 0, 2, uplink_control + 6);
         expect_packet("merged HDR", 0, 2, uplink_control, HDR, {HUB, MASTER, 16'd4, 16'd3});
         expect_packet("hub DAT first", 0, 2, uplink_control + 1, DAT, {HUB, 16'h0001, 32'h0000_F000});
@@ -659,7 +696,7 @@ module core_smoke_tb;
             $display("FAIL builder took data from a port that is down");
         end
         port_up[1] = 1'b1;
-        wait_cycles(200);
+        wait_cycles(240);
         base = 1462;
         expect_word("remainder header", base, 0, 1, {HUB, 16'h0013, 8'h00, 8'h01, 16'h0000});
         expect_word("remainder block", base + 1, 0, 1, {16'hB10C, 8'd1, 8'h02, 16'd74, 16'h0000});
@@ -719,7 +756,7 @@ module core_smoke_tb;
         wait_cycles(20);
         expect_count("merge waits for port 2", 0, 0, 8);
         port_up[2] = 1'b0;
-        wait_cycles(8);
+        wait_cycles(10);
         expect_count("merge closed by the drop", 0, 0, 10);
         expect_packet("drop merge TRM", 0, 0, 9, TRM, {HUB, 16'h0030, 16'h8000, 16'h0004});
         port_up[2] = 1'b1;
@@ -727,8 +764,10 @@ module core_smoke_tb;
 
         // Six triggers in a row fill the merge queue
         $display("core-smoke: six triggers in a row, one merge lost");
-        for (i = 0; i < 6; i = i + 1)
+        for (i = 0; i < 6; i = i + 1) begin
             push(0, 0, HDR, {MASTER, 16'hFFFF, 8'h05, 8'h00, 16'h0040 + i[15:0]}, 0, 0);
+            wait_cycles(2);
+        end
         wait_cycles(12);
         for (p = 1; p < 4; p = p + 1) begin
             expect_count("six triggers forwarded", p, 0, 11);
@@ -775,7 +814,7 @@ module core_smoke_tb;
         push(0, 2, DAT, {8'h01, 8'h00, 16'h0099, 32'h0}, 0, 0);
         push(0, 2, DAT, {8'h02, 8'h00, 16'h0004, 32'd5}, 0, 0);
         push(0, 2, TRM, {MASTER, 16'd16, 16'h0000, 16'h0000}, 0, 0);
-        wait_cycles(10);
+        wait_cycles(14);
         expect_count("group request forwarded", 3, 2, 7);
         for (p = 1; p < 3; p = p + 1) begin
             push(p, 2, HDR, {16'h0100 + p[15:0], MASTER, 16'd2, 16'd16}, 0, 0);
@@ -895,6 +934,11 @@ module core_smoke_tb;
             errors = errors + 1;
             $display("FAIL trigger latency");
         end
+
+        $display("core-smoke: %0d credit overruns", overruns);
+        checks = checks + 1;
+        if (overruns != 0)
+            errors = errors + 1;
 
         $display("core-smoke: %0d checks, %0d failed", checks, errors);
         if (errors == 0 && checks > 0)

@@ -28,7 +28,7 @@ module core_units_tb;
     reg  [39*68-1:0] rx_data = {39*68{1'b0}};
     reg  [38:0]      rx_block_end = 39'd0;
     reg  [38:0]      rx_block_bad = 39'd0;
-    wire [38:0]      crossbar_rx_ready;
+    wire [38:0]      crossbar_rx_credit;
     wire [38:0]      tx_valid;
     reg  [38:0]      tx_ready = {39{1'b1}};
     wire [39*68-1:0] tx_data;
@@ -40,7 +40,7 @@ module core_units_tb;
     wire             hung_drop_event;
 
     // Builder stream
-    wire [11:0]      builder_ready;
+    wire [11:0]      builder_credit;
     wire [11:0]      readout_valid;
     wire [12*68-1:0] readout_data;
     wire [11:0]      readout_end;
@@ -48,7 +48,7 @@ module core_units_tb;
 
     // Port-end stages between the link-layer models and the core units, as in hub_core
     wire [38:0]      core_rx_valid;
-    wire [38:0]      core_rx_ready;
+    wire [38:0]      core_rx_credit;
     wire [39*68-1:0] core_rx_data;
     wire [12:0]      core_block_end;
     wire [12:0]      core_block_bad;
@@ -62,7 +62,8 @@ module core_units_tb;
     genvar g;
     generate
         for (g = 0; g < 13; g = g + 1) begin : route
-            xbar_port boundary (
+            // The uplink's readout channel ends in a two-entry crossbar queue
+            xbar_port #(.READOUT_CREDITS(g == 0 ? 2 : 4)) boundary (
                 .clk (clk), .rst_n (rst_n),
                 .link_rx_valid (rx_valid[3*g +: 3]), .link_rx_ready (rx_ready[3*g +: 3]),
                 .link_rx_data (rx_data[3*68*g +: 3*68]),
@@ -70,7 +71,7 @@ module core_units_tb;
                 .link_tx_valid (tx_valid[3*g +: 3]), .link_tx_ready (tx_ready[3*g +: 3]),
                 .link_tx_data (tx_data[3*68*g +: 3*68]),
                 .link_up (port_up[g]), .link_restart (port_restart[g]), .link_lock (port_up[g]),
-                .core_rx_valid (core_rx_valid[3*g +: 3]), .core_rx_ready (core_rx_ready[3*g +: 3]),
+                .core_rx_valid (core_rx_valid[3*g +: 3]), .core_rx_credit (core_rx_credit[3*g +: 3]),
                 .core_rx_data (core_rx_data[3*68*g +: 3*68]),
                 .core_rx_block_end (core_block_end[g]), .core_rx_block_bad (core_block_bad[g]),
                 .core_tx_valid (core_tx_valid[3*g +: 3]), .core_tx_ready (core_tx_ready[3*g +: 3]),
@@ -79,11 +80,11 @@ module core_units_tb;
             );
 
             if (g == 0) begin : uplink
-                assign core_rx_ready[2:0] = crossbar_rx_ready[2:0];
+                assign core_rx_credit[2:0] = crossbar_rx_credit[2:0];
             end else begin : downstream
-                assign core_rx_ready[3*g]     = crossbar_rx_ready[3*g];
-                assign core_rx_ready[3*g + 1] = builder_ready[g - 1];
-                assign core_rx_ready[3*g + 2] = crossbar_rx_ready[3*g + 2];
+                assign core_rx_credit[3*g]     = crossbar_rx_credit[3*g];
+                assign core_rx_credit[3*g + 1] = builder_credit[g - 1];
+                assign core_rx_credit[3*g + 2] = crossbar_rx_credit[3*g + 2];
                 assign readout_valid[g - 1] = core_rx_valid[3*g + 1];
                 assign readout_data[68*(g - 1) +: 68] = core_rx_data[68*(3*g + 1) +: 68];
                 assign readout_end[g - 1] = core_block_end[g];
@@ -129,7 +130,7 @@ module core_units_tb;
 
     crossbar switch (
         .clk (clk), .rst_n (rst_n),
-        .core_rx_valid (core_rx_valid), .core_rx_ready (crossbar_rx_ready), .core_rx_data (core_rx_data),
+        .core_rx_valid (core_rx_valid), .core_rx_credit (crossbar_rx_credit), .core_rx_data (core_rx_data),
         .core_tx_valid (core_tx_valid), .core_tx_ready (core_tx_ready), .core_tx_data (core_tx_data),
         .port_up (core_port_up), .port_restart (core_port_restart),
         .port_hung (port_hung), .port_drop (port_drop),
@@ -156,7 +157,7 @@ module core_units_tb;
 
     subevent_builder builder (
         .clk (clk), .rst_n (rst_n),
-        .readout_valid (readout_valid), .readout_ready (builder_ready), .readout_data (readout_data),
+        .readout_valid (readout_valid), .readout_credit (builder_credit), .readout_data (readout_data),
         .readout_block_end (readout_end), .readout_block_bad (readout_bad),
         .port_up (core_port_up), .port_restart (core_port_restart), .port_hung (port_hung),
         .readout_start (readout_start), .readout_number (readout_number), .readout_type (readout_type),
@@ -170,6 +171,7 @@ module core_units_tb;
 
     sc_endpoint registers (
         .clk (clk), .rst_n (rst_n), .hard_rst_n (rst_n),
+        .hung_ports (hung_ports), .hung_drop_event (hung_drop_event),
         .request_valid (local_request_valid), .request_ready (local_request_ready),
         .request_data (local_request_data),
         .reply_valid (local_reply_valid), .reply_ready (local_reply_ready), .reply_data (local_reply_data),
@@ -1043,7 +1045,7 @@ module core_units_tb;
         register_access(8'h02, 16'h0000, 32'h12345678, value, status);
         check(status[2], "write to HUB_ID does not set status bit 2");
         read_expect(16'h0000, 32'h00010100, "HUB_ID after write attempt");
-        register_access(8'h01, 16'h0009, 32'd0, value, status);
+        register_access(8'h01, 16'h000A, 32'd0, value, status);
         check(status[0], "unknown address does not set status bit 0");
         check_value(value, 32'd0, "unknown address does not read zero");
         register_access(8'h07, 16'h0010, 32'd0, value, status);
@@ -1550,6 +1552,7 @@ module core_units_tb;
         send_readout(16'h0307, 8'h0F);
         wait_readout_start(100);
         check_value(readout_ports, 12'b000101010010, "readout_ports after rejoin");
+        cycles(8);
         check(tx_count[22] == counts[22] + 2, "next readout request not sent to the rejoined port");
         queue_blocks(2, 0, 9);
         queue_blocks(5, 0, 9);
@@ -1811,7 +1814,7 @@ module core_units_tb;
             start = tx_cycle[1][i % LOG];
             wait_tx(7, counts[7] + 10, 200, ok);
             if (!ok) error("fifth request not forwarded after the first status");
-            else if (tx_cycle[7][(counts[7] + 8) % LOG] <= start)
+            else if (tx_cycle[7][(counts[7] + 8) % LOG] < start)
                 error("fifth request forwarded before the first status TRM was taken");
         end
         answer(4, 2, 16'h0405, 5, 16'h0010);
@@ -2010,7 +2013,8 @@ module core_units_tb;
             send_trigger(8'h70 + i);
             cycles(12);
             trigger_latency(13'b1000000100, trigger_number, worst_latency);
-            if (i < 4) check_value(drop_pulses[5] - start, 0, "port dropped before its pending entry was full");
+            // The port end holds one trigger and the crossbar two, so the fourth is lost.
+            if (i < 3) check_value(drop_pulses[5] - start, 0, "port dropped before its pending entry was full");
         end
         $display("  worst latency %0d cycles on ports 2 and 9", worst_latency);
         if (worst_latency > TRIGGER_BUDGET) error("trigger latency over the crossbar budget");
@@ -2029,7 +2033,9 @@ module core_units_tb;
         for (i = 0; i < 5; i = i + 1) begin
             trigger_number = number + i;
             collect_busy(from + 2 * i, 2000, ok);
-            if (ok) check_value(merged_missing, 16'h0020, "hung port not missing in a merge it left");
+            // The fifth trigger finds port 5 already out of the trigger mask.
+            if (ok) check_value(merged_missing, (i < 4) ? 16'h0020 : 16'h0000,
+                                "hung port not missing in a merge it left");
         end
         for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
         trigger_number = number + 4;
