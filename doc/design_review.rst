@@ -44,9 +44,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R5
      - high
      - A core reset clears the write pointer of a dual-clock FIFO asynchronously, several Gray bits change at once, and the lane side reads 6 or 23 entries of stale data as triggers.
-     - Reset handshake on every dual-clock FIFO. Both pointers clear, and each side stays not-ready until it has seen the other side's reset end. A core reset restarts every link.
-     - The domain reset cases of ``make tb-short``: ``reset_core``, ``reset_gbe_rx``, ``reset_gbe_tx``, ``reset_sdram``, ``reset_host``, ``reset_lane_left`` and ``reset_lane_right``. The access in the first cycle after a reset is asserted only in unit benches, because the pin-level stimulus cannot place it in a given hub cycle: ``make unit-fifo`` (each side alone and both overlapping, in mid-traffic), ``make unit-gbe``, ``make host-test`` and ``make trace-test``.
-     - Four pin-level cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). Fails, listed miss: ``reset_host``, because ``hub_top`` has no host clock domain yet. Fails, listed misses: ``reset_lane_left`` and ``reset_lane_right``, because the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, the restart being reported only when the port rejoins. On commit f10ecf5 they passed 99 of 100 and 90 of 91 checks, failing only the ``udp`` check (trailer 0 of that sub-event shows no error ports and flags 0, where 0x007E or 0x1F80 and flag bit 1 are expected). The builder now flags a restart of any unfinished port while the sub-event is open and sets its error bit (``unit-core``, case port 9 restarts after its first block, which fails on the builder before the change). Both cases pass once the link layer also pulses ``core_port_restart`` when its own lane side loses the session while the port is up, which was run only on a copy of the tree with that change (see :doc:`core_units`).
+     - Reset handshake on every dual-clock FIFO. Both pointers clear, and each side stays not-ready until it has seen the other side's reset end. A core reset restarts every link. The link layer also pulses ``core_port_restart`` when its session level falls while the port is up (562bb68), so a lane-side reset reaches the sub-event open during the reset.
+     - The domain reset cases of ``make tb-short``: ``reset_core``, ``reset_gbe_rx``, ``reset_gbe_tx``, ``reset_sdram``, ``reset_host``, ``reset_lane_left`` and ``reset_lane_right``. The access in the first cycle after a reset is asserted only in unit benches, because the pin-level stimulus cannot place it in a given hub cycle: ``make unit-fifo`` (each side alone and both overlapping, in mid-traffic), ``make unit-gbe``, ``make host-test`` and ``make trace-test``. ``make link-smoke`` counts the restart reported as the port falls at the end whose lane side resets.
+     - The pin-level domain reset cases and the unit benches pass in CI (``tb-short``, ``unit-tests``, ``host-test``, ``trace-test``). ``reset_host`` left the listed misses in 6d49306. ``reset_lane_left`` and ``reset_lane_right`` passed 101 of 101 and 92 of 92 on 94ac861, with the far-end model of d971ef8, and are off the listed misses. ``make link-smoke`` passes seeds 1 to 3 and fails on the link layer of 5f64f10, which reports only the rejoin.
    * - R6
      - high
      - Only the idle set carried a comma. A 1 KB block at line rate runs 28.4 us without one, so a lock-loss rule on commas drops a healthy port during every block.
@@ -92,9 +92,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R13
      - high
      - A bit error in an uplink readout packet makes a receiver that drops everything until the resend marker also discard the intact trigger behind it. The trigger then waits a retransmit round trip and misses the 1.2 us bound.
-     - A sequence number per channel in every header. Packets of other channels that arrive in order are accepted at once, and only the channel of the lost packet waits for its replay. The lane PHY delivers a slot whose only fault is a running-disparity error, so a flipped bit that leaves its disparity error to the next slot does not cost the trigger there (see :doc:`phy`).
-     - ``readout_request_error_then_trigger`` in ``make tb-short`` (bit error in an uplink readout request, trigger 220 ns later), ``slow_control_error_then_trigger`` (the same with a slow-control request) and ``readout_error_then_busy_release_right`` (bit error in port 10's first readout packet and its busy-release 220 ns behind, the last reply of the merge, whose merged reply must reach the uplink within 1200 ns of the first bit of that TRM). Murphi message model, checks data-safety and trigger-progress of ``make model``. Lane PHY smoke bench (``make phy-smoke``): each bit of symbols 8 to 10 of a readout packet flipped in turn ahead of a trigger, which must arrive in its own slot (fails on the PHY before 21331a9). Reference model unit test that trigger 2 of the case is not exempt from the bound.
-     - Fails, listed miss: the uplink link receiver discards packets of every channel from a discarded readout packet until the resend marker, so the intact trigger behind it waits a retransmit round trip. On the tree at 17:45 UTC the case passed (69 of 69) only because the reference model exempted trigger 2 from the 1200 ns bound. With the model of 1a11b06, which holds it to the bound, trigger 2 took 1492 ns to all twelve ports on commit 39dd198 (57 of 69 checks). ``make model`` (outside CI) passes data-safety and trigger-progress, which check order and progress but not latency. The uplink PHY delivered trigger 2 with the PHY before and after 21331a9, so the disparity carry-over is not the cause in this case. The PHY part is fixed and tested in its smoke bench. On db49b4c the three pin-level cases are listed misses: trigger 2 takes 1492 ns behind the readout and the slow-control error, and the merged busy-release reaches the uplink 1488 ns after port 10's TRM (828 ns without the bit error, on f10ecf5).
+     - A sequence number per channel in every header. Packets of every channel that arrive in order are taken at once, also while another channel drops. Only a gap starts a channel's drop, a discarded slot starts nothing, and the RTR rewinds only the channels in its mask (5d5dc16 in the model, 562bb68 in the RTL, see R31). The lane PHY delivers a slot whose only fault is a running-disparity error, so a flipped bit that leaves its disparity error to the next slot does not cost the trigger there (see :doc:`phy`).
+     - ``readout_request_error_then_trigger``, ``slow_control_error_then_trigger`` and ``readout_error_then_busy_release_right`` in ``make tb-short``. Murphi message model, all checks of ``make model``, and old-receive-safety, which must stop on the in-sequence check. ``make link-smoke``: a trigger in the slot behind a discarded readout slot is taken before any RSM, triggers and slow control are taken while the readout channel drops, and every in-sequence packet with room is written in every phase. Lane PHY smoke bench (``make phy-smoke``) for the disparity carry-over (fails on the PHY before 21331a9).
+     - Passes: ``readout_request_error_then_trigger`` 71 of 71, ``slow_control_error_then_trigger`` 93 of 93 and ``readout_error_then_busy_release_right`` 58 of 58 on 94ac861, all three off the listed misses. ``trigger_during_readout_replay``, ``trigger_latency_readout_errors`` and ``ordered_set_errors`` pass as well. ``make model`` passes every check with the model of 5d5dc16 (``runs/model-2026-12-20.md``). ``make link-smoke`` passes seeds 1 to 3, and each new check fails on the link layer of 5f64f10, whose receiver discards every packet while it drops. A corrupted trigger with no trigger behind it now waits for the far end's acknowledgment time-out (4.1 us), within the reference model's 20 us for a corrupted trigger.
    * - R14
      - high
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
@@ -200,9 +200,9 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R31
      - high
      - A bit error hits a readout request to port 3 and trigger 1 follows in the next slot. The front end takes trigger 1 on arrival, but its RTR, formed before, names trigger 1, so the hub rewinds channel 0 and sends trigger 1 again after the RSM. Trigger 2, reaching port 3 while a readout packet is on the wire and the RSM waits, leaves after the RSM and the copy: 660 + 302 + 220 + 220 = 1402 ns. :doc:`link` states the copy's slot, while :doc:`latency` allows only the RSM's 220 ns (1182 ns).
-     - None settled. The RTR must not rewind a channel that the far end kept taking, or the budget must hold an RSM and a copy of every trigger sent in one RTR round trip. Either changes the message model.
-     - To be written: ``downstream_error_trigger_pair`` in ``make tb-short`` (bit error in a readout request to port 3, trigger 1 in the next slot, trigger 2 placed to reach port 3 while the RSM waits, both held to 1200 ns).
-     - Open.
+     - The RTR carries a mask of the channels that drop (field D3, see :doc:`formats`). The transmitter rewinds only those and frees the others as an IDL would, so a trigger that the far end took after it formed the RTR is not sent again, and an intact trigger waits at most for the RSM (1182 ns). An empty mask, which only a far end that sends none gives, rewinds every channel. Message model 5d5dc16, RTL 562bb68, pipeline model 5651c3b.
+     - Message model: with ``REWIND_EVERY_CHANNEL`` (the rule of 8d532fb) it stops on ``RTR sends again a packet taken on a channel without a gap``, after 17 steps on the trace of a damaged readout packet with a trigger behind, and the current rule passes (run by hand, ``make model`` has no such check yet). ``make link-smoke``: a readout gap with a trigger in the slot behind, end B's RTR naming that trigger, which must be sent exactly once. ``downstream_error_trigger_pair`` in ``make tb-short`` is not written, and it needs the far-end model to send the mask.
+     - Fixed in the link layer. The model and the smoke phase pass, and the smoke phase fails on the link layer of 5f64f10, which sends the trigger twice. No pin-level case exists. The far-end model sends the mask since d971ef8, and the pin-level runs on 94ac861 used it.
    * - R32
      - high
      - Readouts 100 to 103 are outstanding. Port 4 sends its HDR and two of five blocks for 100 and stalls, and the second READOUT_TIMEOUT marks it missing. Readout 101 finds a DAT of 100 at port 4's head, so the rest leaves as a late sub-event numbered with the last request sent to port 4, which is 103. The event builder files data of 100 under 103, and sub-event 103 carries port 4 again. A parked block that does not start with its HDR is numbered the same way after a rejoin.
@@ -218,15 +218,15 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R34
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
-     - Watch the trigger channel's oldest unacknowledged packet apart from the time-out count, and take the link down when it has not moved for 1024 lane cycles with triggers in flight, whatever RTRs arrive. :doc:`core_units` now gives this rule, and the crossbar's pending-entry drop catches a port whose oldest trigger keeps moving.
-     - Link smoke phase ``refusing_end_with_gaps`` (an end that refuses triggers while more follow must go down within 8.3 us) and the pin-level case ``hung_front_end_port9``.
-     - The rule belongs to the link layer (see :doc:`link`), and its bench results are given there. No pin-level run with both sides of the hung-port design exists yet.
+     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 1024 lane cycles, whatever RTRs arrive (562bb68). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
+     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within 1024 lane cycles and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``.
+     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It stays a listed miss.
    * - R35
      - high
      - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
      - A crossbar drop pulses ``port_drop``, which makes the link layer take the link down with the 100 us hold-off. The crossbar's ``hung`` bit clears when ``port_up`` falls, so the port rejoins through the start-up exchange as a lost port does, and no register write is needed.
-     - ``make unit-core``, case port 9 takes one trigger in 16 cycles with triggers 3 cycles apart, dropped once and back in the trigger mask after ``port_up`` falls and rises, which fails on the RTL of 4759ee9. ``slow_trigger_port`` in ``make tb-short`` (port 7 takes triggers at half the rate for 30 us and then at full rate) is not written.
-     - Crossbar side built, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The link layer's response to ``port_drop`` and the wiring in ``hub_core`` are not yet in the tree.
+     - ``make unit-core``, case port 9 takes one trigger in 16 cycles with triggers 3 cycles apart, dropped once and back in the trigger mask after ``port_up`` falls and rises, which fails on the RTL of 4759ee9. ``make link-smoke``, a ``core_port_drop`` pulse that must take end A's link down, report it hung and bring it back after 100 to 130 us with nothing lost. ``slow_trigger_port`` in ``make tb-short`` (port 7 takes triggers at half the rate for 30 us and then at full rate) is not written.
+     - Built on both sides. Crossbar unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The link layer's response to ``port_drop`` (562bb68) passes ``make link-smoke`` and fails on the link layer of 5f64f10, and ``hub_core`` carries ``port_hung`` and ``port_drop`` through the port-end stage (8e81355, ``core-boundary`` passes). No pin-level case covers it.
    * - R36
      - medium
      - A trigger waits the backstop's 10 core cycles for hung port 5 and then meets a waiting RSM on port 3, whose front end saw a bit error: 962 + 167 + 220 = 1349 ns. The 1129 ns of :doc:`core_units` leaves out the RSM wait, which alone leaves 18 ns. The hung-port table also gives the backstop 16 core cycles (267 ns) against 10 in the text, and its unit bench allows 16.
