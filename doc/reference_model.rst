@@ -394,7 +394,7 @@ A host request takes the crossbar's slow-control path like an uplink request, an
 
 A host reset discards every reply owed for a request that the crossbar has already taken, even when the reply arrives after the reset, and a request sent during the reset is read when it ends. ``generate`` refuses a host reset that meets a request being read or a reply being written, since the outcome then depends on the byte in flight.
 
-The trace model holds the trace registers. Settings are taken only while the capture is stopped or done, otherwise the refused-setting bit is set. A start clears the counts and enters the pre-trigger window. The model counts HDR, DAT and TRM packets of the chosen ports as records, fires on the chosen trigger once armed and stops after the post-trigger window. TRACE_WRITE_POINTER, TRACE_READ_DATA to TRACE_READ_DATA_3, TRACE_TRIGGER_INDEX and TRACE_RECORDS_WRITTEN depend on the hub's timing and match any value in the host check, while TRACE_STATUS, TRACE_RECORDS_LOST and the settings must match exactly. The SDRAM is taken to be initialized 80 us after time 0 and 100 us after the end of an SDRAM reset, and ``generate`` refuses a status read within 20 us of that moment. An SDRAM reset returns the registers to their reset values and ends the capture.
+The trace model holds the trace registers. Settings are taken only while the capture is stopped or done, otherwise the refused-setting bit is set. A start clears the counts and enters the pre-trigger window. The model counts HDR, DAT and TRM packets of the chosen ports as records, fires on the chosen trigger once armed and stops after the post-trigger window. TRACE_WRITE_POINTER, TRACE_READ_DATA to TRACE_READ_DATA_3, TRACE_TRIGGER_INDEX and TRACE_RECORDS_WRITTEN depend on the hub's timing and match any value in the host check, while TRACE_STATUS, TRACE_RECORDS_LOST and the settings must match exactly. The SDRAM is taken to be initialized 80 us after time 0 and 100 us after the end of an SDRAM reset, and ``generate`` refuses a status read within 20 us of that moment. An SDRAM reset returns the registers to their reset values and ends the capture. The host reads back a record in about 6 us (its four words and their share of a request), so ``generate`` refuses a case that leaves less than 6.5 us a record of the model's count between the readback and the end.
 
 The trace chapter does not say whether the capture goes on writing while it is armed. The check therefore reads the trigger index from the hub and requires only that it is at least the pre-trigger window. The power-on reset restarts the time base, so the first record of each side after it carries the time-restart flag.
 

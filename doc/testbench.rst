@@ -448,6 +448,8 @@ Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of
 
 ``make tb-short`` on the working tree after commit d62b91d (the host bridge, trace unit and SDRAM controller committed in ``hub_top``) ran all 26 short cases in 982 s with the build: 19 passed, 7 failed as listed misses (trace_capture_short among them), none failed unlisted and no listed miss passed. That run's ``hub_tb`` did not yet hold the SDRAM first-access check, which reset_sdram passed in a run of its own.
 
+trace_capture_full passed all 89 checks on an export of commit f50dfd4 run to 8 ms (``tb/run_case.py --length full``, 2063 s). The capture wrote 1086 records with the trigger record at index 318, the 767 records of the post-trigger window behind it and none lost, and the host read all of them back in 91 requests by 6.76 ms. The SDRAM model saw 219 activations, 1086 write and 1086 read bursts and 1045 refreshes with no error, the longest refresh interval being 7.70 us. The run to 5 ms before it stopped the readback at record 792, because a record takes about 6 us to read, which ``generate`` now checks.
+
 The host and trace checks were each seen to fail on a changed copy of the observation of trace_capture_short: a HUB_ID reply one higher, one record left out of the readback, a sequence number, a payload bit, a timestamp set back and a lost-record count of 1 each failed their check.
 
 Limits
