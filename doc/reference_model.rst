@@ -412,7 +412,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - Sub-event sequence numbers start at 0 after a core reset and are given in the order in which sub-events are sent, late ones included. A late sub-event found while the builder looks at the ports' first packets therefore takes a lower number than the sub-event that found it.
 - Datagrams are cut every 183 words with no regard to the trailer, so a sub-event of 183k + 1 words has trailer 0 in its second-to-last datagram and trailer 1 alone in its last.
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
-- The busy-release merge queue holds four merges including the open one, as the crossbar chapter says, while the operation chapter lets four merges wait besides the open one. A further trigger is forwarded without a merge.
+- Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
 - A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, two trigger-channel acknowledgment time-outs after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 8.3 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule always fires first in the cases.
 

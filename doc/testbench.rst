@@ -89,12 +89,16 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
    acknowledgment                  every IDL and RTR carries the next expected number of each
                                    channel. An IDL point outside the window is ignored, and an RTR
                                    with any point outside its window is ignored whole
-   error in a slot                 send RTR at once and again every 4.096 us until the next RSM. A
-                                   packet with its channel's expected number is taken also in that
-                                   time, one up to 31 ahead is discarded and starts the RTR when
-                                   none is due, one further ahead or behind is old
-   RTR received                    rewind every channel to the requested number and send RSM
-                                   before any replayed packet
+   error in a slot                 the slot is discarded and sets nothing. A packet up to 31 ahead
+                                   of its channel's expected number is discarded, sets that
+                                   channel's drop flag and makes an RTR due, which is repeated every
+                                   4.096 us until the next RSM. A packet with its channel's expected
+                                   number is always taken, one further ahead or behind is old
+   RTR sent                        the next expected numbers and the mask of dropping channels (D3)
+   RTR received                    rewind the channels of its mask to the requested numbers, take
+                                   the others as an IDL (an empty mask rewinds every channel) and
+                                   send RSM before any replayed packet. The first IDL after an RSM
+                                   goes at the next slot
    acknowledgment time-out         no progress for 4.096 us rewinds every channel to its oldest
                                    unacknowledged packet, with an RSM
    readout blocks                  a block only after an ACK, with one credit ACK owed at the start of
@@ -109,7 +113,7 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
 
 A far end that hangs keeps its receiver aligned and its lock timer running, so its lane stays up at both ends, and it keeps sending IDL. It sends no packet, and it ignores every packet and ordered set it receives, so its acknowledgment numbers, its block credit and its link state stay as they were. After ``resume`` it goes on from that state. This is a front end whose link logic has stopped while its serializer runs, which the hub can tell from a lost lane only by the missing progress.
 
-The receive rule for a slot with an error follows the link chapter's rule for review row R13 (8d532fb): a packet with its channel's expected number is taken while the far end waits for the resend marker. Until then the far end discarded every packet in that time. The hub testbench's observations are unchanged by this, because a trigger is logged at its first good copy and every stream is logged in sequence either way, and the loopback bench passes all its checks with both rules. No planted fault restores the old rule.
+The receive and retransmit rules follow the link chapter's per-channel drop flags and masked RTR for review rows R13 and R31 (720a554). Before commit 7e659d1 the far end discarded every packet from a discarded slot until the resend marker, and before d971ef8 it kept one drop flag for all channels and rewound every channel on an RTR. The hub testbench's observations do not depend on these rules, because a trigger is logged at its first good copy and every stream is logged in sequence, and the loopback bench passes all its checks with each of them. No planted fault restores an older rule. An RTR with an empty mask, which ends before 720a554 sent, rewinds every channel, so the far end also works against older commits.
 
 The start-up exchange follows the link message model in ``model/link_message.m``. While the link is down, the far end sends STU with its session number, the session it holds for the peer, bit 0 set when it holds one and bit 1 (ready) set when the peer's last STU showed that the peer holds the far end's own session. On every STU it receives, the far end clears its sequence state, retransmit buffers and partial blocks when it held a session that the STU does not confirm (another peer session, bit 0 clear, or another session held for the far end), and then holds the peer's session. It goes up when a ready STU confirms both sessions, or when an RSM arrives while the peer confirms the far end's session. Going up replays every channel from its oldest unacknowledged packet after an RSM. A far end that is up answers a ready STU that confirms both sessions with the same replay, and goes down on any other STU. A power cycle (``restart``) starts the far end with the next session number and empty queues. After a new session the far end drops the rest of a transfer it had started, so no orphan DAT or TRM is sent.
 
@@ -147,7 +151,7 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                                pin, rounded down to the nanosecond
    ==========================  =====================================================================
 
-The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
+The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets of a channel waiting for its replay, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
 
 RGMII PHY model
 ---------------
@@ -452,10 +456,47 @@ trace_capture_full passed all 89 checks on an export of commit f50dfd4 run to 8 
 
 The host and trace checks were each seen to fail on a changed copy of the observation of trace_capture_short: a HUB_ID reply one higher, one record left out of the readback, a sequence number, a payload bit, a timestamp set back and a lost-record count of 1 each failed their check.
 
+Link, hung-port and rate cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below were written against the link and crossbar chapters before the link layer's receive rule for review row R13 and its hung-port rule were built, and each short one was a listed miss until then. ``make tb-short`` on an export of commit db49b4c ran all 26 short cases of that commit in 398 s with the build: 20 passed, 6 failed as listed misses, none failed unlisted and no listed miss passed. On an export of d971ef8, with the per-channel drop rule and the hung-port drop built, it ran 28 short cases in 686 s: 20 passed, 3 failed as listed misses, and the five cases that the link fixes had mended passed while still listed (they were taken off in f2e830e).
+
+.. table:: Link and hung-port cases
+
+   ======================================  ============  ============  ==========================================
+   Case                                    Before        d971ef8       Figure on d971ef8
+   ======================================  ============  ============  ==========================================
+   slow_control_error_then_trigger         81 of 93      93 of 93      trigger 2 at 832 ns at every port, was
+                                           (db49b4c)                   1492 ns
+   readout_error_then_busy_release_right   57 of 58      58 of 58      merged busy-release 828 ns after the first
+                                           (db49b4c)                   bit of port 10's TRM, was 1488 ns
+   hung_front_end_port9                    254 of 261    271 of 271    port 9 down 28.9 us (8.9 us after its
+                                           (db49b4c)     (see below)   hang), up again 129.0 us after the 100 us
+                                                                       hold-off, other ports at 832 ns
+   hung_front_end_port9_trigger_burst      417 of 733    423 of 733    listed miss, see below
+                                           (41234c4)
+   trigger_burst_every_slot                457 of 784    457 of 784    listed miss, see below
+                                           (41234c4)
+   ======================================  ============  ============  ==========================================
+
+On d971ef8 hung_front_end_port9 first failed 1 of 271 checks, because the hub merged a busy-release for the fifth waiting merge, trigger 9, which the reference model did not expect. The model counted the open merge among the four that the crossbar chapter allows, while the operation chapter and the core units' unit bench let four wait besides the open one, as the RTL does. With the model changed to the second reading, the same observation passes 271 of 271.
+
+The reply check of readout_error_then_busy_release_right was seen to pass without the bit error. With the ``corrupt`` line taken out, on f10ecf5, the merged busy-release reached the uplink 828 ns after the first bit of port 10's busy-release TRM, and the case passed 58 of 58. On f10ecf5 the case had given the same 1488 ns, the hub's ``LINKSTATS`` for port 10 showed one discarded slot and one RTR, and the far end's ``STATS`` a replay of three packets, the busy-release HDR and TRM and the readout HDR.
+
+In hung_front_end_port9_trigger_burst the other ports refuse busy-release packets at their full trigger receive queues, because a reply waits in its link layer while merges are queued, and repeat an RTR about every 2 us (``LINKTRACE``: ``refused header 201b``, ``gap header 101c``, ``RTR sent 1b230000`` on port 4). Each RTR makes the far end send a resend marker at its next ordered-set slot, where it would otherwise send an IDL, so the hub's trigger windows fill. trigger_burst_every_slot shows no refused packet and no RTR, and the cause of its 1932 ns has not been traced.
+
+Full-length cases
+~~~~~~~~~~~~~~~~~
+
+``make tb-full`` ran on exports of commits ec26e94 and 41234c4, two cases at a time, and the rate cases ran again on d971ef8 with far ends that wait for each request (``runs/tb-full-2026-12-20.md`` gives every figure and the run times). Every case of this chapter passed on both commits. The rate cases gave 113.14 MB/s of UDP payload with twelve 4 KB fragments and 117.05 MB/s with twelve 8 KB fragments on both commits, and 103.22 MB/s with the smallest sub-event of 39 words on 41234c4, which holds the queued readout requests. trace_capture_full failed on 41234c4 (792 of 1086 records read back).
+
 Limits
 ------
 
 The testbench does not cover the following:
+
+- A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry, and no rate case loads the downstream lanes.
+- A hung far end stops its whole link logic at once. A front end that acknowledges now and then, or refuses only some channels, is not modelled.
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model, so a hub that is much slower than the model makes replies arrive before their requests. The far end then prints a ``NOTE``, and the case usually fails on a later check.
 - The far end's start-up and credit rules follow the link message model and the link layer.

@@ -9,7 +9,8 @@ from . import packets as pk
 from . import subevent as se
 from .registers import HubRegisters
 
-MERGE_QUEUE = 4
+# The open busy-release merge and four waiting behind it, as the operation chapter gives
+MERGE_QUEUE = 5
 OUTSTANDING_READOUTS = 4
 
 

@@ -46,7 +46,7 @@ FAULTS = [
      "            if block.first and any(block.number == queued.number and port in queued.ports for queued in self.starts):",
      "            if False:"),
     ("restart leaves the queued readouts", "hub.py", "                    queued.restarted.add(port)", "                    pass"),
-    ("merge queue unlimited", "hub.py", "MERGE_QUEUE = 4", "MERGE_QUEUE = 99"),
+    ("merge queue unlimited", "hub.py", "MERGE_QUEUE = 5", "MERGE_QUEUE = 99"),
     ("TRM checksum not compared", "hub.py", 'if port in subevent.sums and trailer["checksum"] != subevent.sums[port]:',
      "if False:"),
     ("trailer length not compared", "check.py", "if last >> 32 != len(words) or", "if False and"),

@@ -246,14 +246,14 @@ def test_restart_marks_every_queued_readout():
                                                                        for number in (1, 2, 3)]
 
 
-def test_fifth_overlapping_trigger_gets_no_merge():
+def test_sixth_overlapping_trigger_gets_no_merge():
     run, recorder = simulate({"end_ns": 60000, "connected": [0, 1],
                               "front_ends": {"1": {"busy_ns": 20000}},
-                              "events": [{"t": 10000, "do": "trigger", "number": 1, "repeat": 5, "period_ns": 1000}]})
+                              "events": [{"t": 10000, "do": "trigger", "number": 1, "repeat": 6, "period_ns": 1000}]})
     numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(0, 0)] if ptype == HDR]
-    assert numbers == [1, 2, 3, 4]
-    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(1, 0)]] == [1, 2, 3, 4, 5]
-    assert "trigger 5 forwarded without a merge" in recorder.notes
+    assert numbers == [1, 2, 3, 4, 5]
+    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(1, 0)]] == [1, 2, 3, 4, 5, 6]
+    assert "trigger 6 forwarded without a merge" in recorder.notes
 
 
 def test_first_block_waits_for_the_session_credit():

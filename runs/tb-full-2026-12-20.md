@@ -1,0 +1,65 @@
+# Full-length pin-level cases
+
+`make tb-full` runs every case of `tests/cases` marked `"length": "full"` through `tb/run_case.py`, two at a time. Each run below was made from an export of one commit (`git archive <commit>`) into `build/tbfull-<commit>`, so that no uncommitted file of the shared tree took part:
+
+```
+python3 tb/run_case.py --build build/tbfull-<commit>/run --jobs 2 --length full
+```
+
+The machine ran other work at the same time, at a load of about 23 to 30 on 15 cores. Wall times are those of that load.
+
+## Rate check
+
+The three rate cases give `"rate_check": true`. `hubref check` then takes the `gbe udp` lines that the PHY model writes at the end of every good frame at the RGMII pins, adds the UDP payload of every datagram after the first, and divides by the time from the first line to the last. It fails below 100 MB/s, and it fails when that time is under 2 ms or fewer than two datagrams arrive. `test_rate_check` shows it fail at 99.99 MB/s and on a short span, and two planted model faults (bound ignored, span not required) are caught.
+
+The cases send their readout requests at a fixed spacing, so a passing figure shows that the hub carried that offered rate, with every datagram checked against the reference model, and not the highest rate it can carry.
+
+| Case | Sub-event | Requests |
+|---|---|---|
+| `rate_twelve_ports_4k` | 12 x 4 KB, 6195 words, 34 datagrams | 6, one every 445 us (line time 417 us plus the 26 us fixed cost and 2 us of response of the rate chapter) |
+| `rate_twelve_ports_8k` | 12 x 8 KB, 12387 words, 68 datagrams | 3, one every 860 us |
+| `rate_twelve_ports_smallest` | 39 words (HDR and TRM from each port), one datagram | 700, one every 3.1 us, up to four outstanding |
+
+## Run at ec26e94
+
+Commit ec26e94 holds ETHERNET_CONTROL in the register space, but the gigabit port was still enabled from reset, and readout requests waited for the open sub-event. Started at 20:07 UTC, 2738 s for the six cases with the build.
+
+| Case | Result | Checks | Simulated, us | Wall, s | Figure |
+|---|---|---|---|---|---|
+| `back_to_back_blocks_full` | PASS | 91 of 91 | 3431 | 1258 | 100 blocks from port 1 |
+| `ethernet_backpressure_full` | PASS | 95 of 95 | 1232 | 751 | nothing lost or refused under 300 us of PAUSE |
+| `rate_twelve_ports_4k` | PASS | 326 of 326 | 3132 | 1391 | 113.14 MB/s over 2629 us, 204 datagrams |
+| `rate_twelve_ports_8k` | PASS | 287 of 287 | 2732 | 1052 | 117.05 MB/s over 2541 us, 204 datagrams |
+| `subevent_over_66k` | PASS | 103 of 103 | 932 | 349 | 47 datagrams |
+| `twelve_ports_8k` | PASS | 124 of 124 | 1332 | 423 | |
+
+```
+PASS rate 113.14 MB/s over 2629 us in 204 datagrams
+PASS rate 117.05 MB/s over 2541 us in 204 datagrams
+```
+
+The reference model gives 113.15 and 117.06 MB/s for the same stimulus, so the hub's datagrams left within a few hundred nanoseconds of the model's.
+
+## Run at 41234c4
+
+Commit 41234c4 gates the gigabit port with ETHERNET_CONTROL, queues up to four readout requests and holds the reference model of the queued requests. At that commit the far ends still sent every readout transfer at its stimulus time. Started at 20:54 UTC, 2794 s for the eight cases with the build.
+
+| Case | Result | Checks | Simulated, us | Wall, s | Figure |
+|---|---|---|---|---|---|
+| `back_to_back_blocks_full` | PASS | 91 of 91 | 3431 | 598 | |
+| `ethernet_backpressure_full` | PASS | 95 of 95 | 1232 | 333 | |
+| `rate_twelve_ports_4k` | PASS | 326 of 326 | 3132 | 789 | 113.14 MB/s over 2629 us |
+| `rate_twelve_ports_8k` | PASS | 287 of 287 | 2732 | 656 | 117.05 MB/s over 2541 us |
+| `rate_twelve_ports_smallest` | PASS | 1431 of 1431 | 2272 | 588 | 103.22 MB/s over 2167 us, 700 datagrams |
+| `subevent_over_66k` | PASS | 103 of 103 | 932 | 232 | |
+| `twelve_ports_8k` | PASS | 124 of 124 | 1332 | 328 | |
+| `trace_capture_full` | FAIL | 88 of 89 | 5032 | 1302 | 792 of 1086 trace records read back |
+
+```
+PASS rate 103.22 MB/s over 2167 us in 700 datagrams
+FAIL trace_capture_full: 1 testbench errors, first: ERROR ft232h: 270 reply bytes never sent to the host, no SIWU# after them
+```
+
+In `rate_twelve_ports_smallest` the datagrams came 3088 to 3288 ns apart, 3100 ns on average, which is the request spacing. `trace_capture_full` belongs to the trace capture and is not traced here.
+
+The smallest-size case did not show the queued requests. Run with the RTL of 5f64f10, the commit before the queue was built, and the testbench and model of 41234c4, it also passed, at 103.22 MB/s. Each far end sent its transfer at the time the model gave it, whether or not the hub had forwarded the request by then, so the old hub's wait for the open sub-event cost nothing. Commit c115a85 therefore makes the far ends of the three rate cases hold each transfer until its request has arrived and the response time of 2 us has passed, and send the transfers in request order.
