@@ -10,11 +10,27 @@ Port boundaries and latency
 
 The crossbar sits in the middle of the device and the link layers sit at its left and right edges (ports 0 to 6 left, 7 to 12 right), so every stream between them is registered at both ends and no path has to cross the device in one cycle.
 
-At the port end, ``xbar_port`` holds a two-entry skid buffer on each of the port's three receive and three transmit channels (the readout channel with its block flags) and registers ``port_up``, ``port_restart`` and the lock status. ``hub_core`` instantiates it in its port loop as ``ports[p].boundary``, next to ``ports[p].link``, so that a floorplan region for the port can hold both.
+The receive direction runs on credits. Each receive channel ends at the crossbar or the builder in a queue (``xbar_queue``) with no ``ready``, and the port end keeps one credit for every entry of that queue. The port end takes a packet from the link layer only while it holds a credit, and passes it on through one data register that loads in every cycle and a valid register that marks the packet. The queue returns a credit pulse (``core_rx_credit``) from a register when it hands a packet on, and the port end registers the pulse again before it counts it. A credit therefore comes back 4 cycles after its packet was taken, so a queue of two entries passes one packet every second cycle and a queue of four entries one packet per cycle.
 
-At the crossbar end, the uplink's three receive channels and the host request each enter a two-entry skid buffer, and the downstream reply channels enter a one-entry register, which takes one packet every second cycle, well above one lane's rate. Every transmit channel and the host reply leave through a two-entry skid buffer, and ``port_up`` and ``port_restart`` are registered. The builder takes each readout channel through its own two-entry queue and registers ``port_up`` and ``port_restart``, and the endpoint registers the port status that it reads. The queue selects its head with a read pointer, so the builder's ``ready`` drives three registers and not the clock enable of every data bit. The ``ready`` that every buffer gives is a register with no gate behind it, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle.
+.. table:: Receive queues and credits
 
-A port-end stage drops what it holds and what it is offered in the cycle of a ``port_restart`` pulse and in the next. The link layer clears its queues before it reports a restart, so that data belongs to the old session. Each of the builder's input queues is cleared one cycle after the registered restart reaches the builder.
+   ===========================================  =======  ==========================================
+   Channel                                      Entries  Rate
+   ===========================================  =======  ==========================================
+   uplink trigger, readout request and           2        one packet every second cycle
+   slow-control request (crossbar)
+   downstream busy-release and slow-control      2        one packet every second cycle
+   replies (crossbar)
+   downstream readout (builder)                  4        one packet per cycle
+   ===========================================  =======  ==========================================
+
+The builder takes a port's blocks one after another, so its queues need the full rate. Every other channel needs far less, because a port moves at most one packet per 13 core cycles. ``xbar_port`` takes the readout channel's credit count as the parameter ``READOUT_CREDITS``, which ``hub_core`` sets to 2 for the uplink and 4 for the downstream ports.
+
+In the transmit direction every channel leaves the crossbar through a two-entry skid buffer, and the port end holds one register per channel. The register takes a packet only while it is empty and offers it to the link layer's transmit queue, so a channel passes one packet every second cycle. The ``ready`` it gives the crossbar is the empty flag itself, a register with no gate behind it, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle. The host request enters and the host reply leaves the crossbar through a two-entry skid buffer, and the endpoint's reply through a one-entry register.
+
+The port end also registers ``port_up``, ``port_restart``, ``port_hung``, ``port_drop`` and the lock status. ``hub_core`` instantiates it in its port loop as ``ports[p].boundary``, next to ``ports[p].link``, so that a floorplan region for the port can hold both. The crossbar and the builder register ``port_up`` and ``port_restart`` again, and the endpoint registers the port status that it reads.
+
+A restart drops what is in flight on the port. The link layer clears its queues before it reports a restart, so that data belongs to the old session. From the cycle of ``link_restart`` the port end takes nothing from the link layer for 5 cycles and holds its credit counts at the queue sizes, and the crossbar's and the builder's queues of the port are cleared one cycle after the registered restart reaches them. The last credit of the old session therefore arrives while the counts are held, and the first packet of the new session finds empty queues. The transmit registers drop what they hold and what they are offered in the cycle of the restart and in the next.
 
 The figures below are counted at the link layer's core side, so they include both ends.
 
@@ -62,7 +78,10 @@ Boundary check
 - does not start or end at a port-end stage (``xbar_port``),
 - is driven by anything but a register or a constant,
 - reaches an output of the receiving unit before a register, or
-- passes more than 2 LUT levels before its first register.
+- passes more than 2 LUT levels before its first register, or
+- is a returned credit that passes any LUT before its register at the port end.
+
+The check also fails unless exactly 39 credit bits, one per port and channel, reach the port-end stages.
 
 The target then applies each fault of ``flow/core/boundary_plants.tsv`` to a copy of the sources and fails unless the check fails on the copy too.
 
@@ -71,12 +90,17 @@ The target then applies each fault of ``flow/core/boundary_plants.tsv`` to a cop
    ===============================================  ============================================================
    Input                                            Result
    ===============================================  ============================================================
-   ``hub_core`` with the port-end stages            passes, 6390 net bits, at most 2 LUT levels to a register
+   ``hub_core`` with the port-end stages            passes, 6429 net bits with 39 credit bits, at most 2 LUT
+                                                    levels to a register
    ``hub_core`` before the stages were added        fails, 6391 findings (link layer wired to the centre units)
    port's transmit ``ready`` ORed into the          fails, reaches the crossbar's event outputs before a register
    broadcast decision (``ready-into-broadcast``)    (7 LUT levels)
    transmit ``ready`` passed straight through a     fails, ``core_tx_ready`` driven by the link layer's
    port-end stage (``ready-through-port-stage``)    ``ready`` and not by a register
+   credit taken from the queue's pop without a      fails, ``readout_credit`` driven by logic and not by a
+   register (``credit-unregistered-at-sink``)       register
+   credit counted at the port end without its own   fails, the credit reaches the port end's
+   register (``credit-unregistered-at-port``)       ``link_rx_ready`` before a register
    ===============================================  ============================================================
 
 Active ports
@@ -450,11 +474,12 @@ Unit-bench cases
    Case                                            Checked
    ==============================================  =======================================================
    port 5 takes no triggers, five triggers         ports 2 and 9 get every trigger within 4 cycles, no
-                                                   drop for the first four, one ``port_drop`` pulse and one
-                                                   ``hung_drop_event`` at the fifth, port 5 out of every
-                                                   mask, ``hung_ports`` set until ``port_hung`` falls,
-                                                   port 5 missing in all five merges, back in the trigger
-                                                   mask after the rejoin
+                                                   drop for the first three, one ``port_drop`` pulse and
+                                                   one ``hung_drop_event`` at the fourth, port 5 out of
+                                                   every mask, ``hung_ports`` set until ``port_hung``
+                                                   falls, port 5 missing in the first four merges and
+                                                   outside the fifth, back in the trigger mask after the
+                                                   rejoin
    port 9 takes one trigger in 16 cycles,          one ``port_drop`` pulse for port 9, ports 2 and 5 get
    six triggers 3 cycles apart (R35)               all six, port 9 back in the trigger mask after
                                                    ``port_up`` falls and rises, and it gets the next

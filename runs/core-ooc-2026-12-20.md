@@ -99,3 +99,23 @@ core-ooc: sc_endpoint 1333 LUTs (1071 LUT4, 131 CCU2C), 0 DP16KD, budget 2500, w
 The before column for the builder is a `synth_ecp5 -nowidelut` run of the 4759ee9 builder alone with the FPGA library cells, as `flow/core/core_units.ys` does, and was not placed. Its 10 DP16KD are the block and park memories, which the earlier rows of this record predate. Taking the hung-port input out of the b5c1645 builder saves 28 LUT4s and taking out the queued-readout compare saves 144, so the start queue and its restart masks account for most of the rest. Seeds 1 and 2 ran side by side with `make core-ooc CORE_OOC_SEEDS="1 2"`, and seed 3 was not run.
 
 Not checked: the whole hub was not placed and routed. `hub_core` does not yet connect `port_hung`, `port_drop`, `hung_ports` and `hung_drop_event`, so the out-of-context block is the only place where the crossbar's hung-port logic is timed. Hold times were not reviewed. `core-ooc` fails at b5c1645, on the builder's budget (both seeds) and on seed 1's frequency.
+
+## Credit-counted port boundary (0df7243)
+
+Commit 0df7243 replaces the port-end skid buffers by credits on receive and one register per transmit channel, and turns the crossbar's uplink and reply inputs into credit queues (`xbar_queue`, two entries) and the builder's inputs into four-entry credit queues. `make core-ooc CORE_OOC_SEEDS="1 2"` ran on an export of 4b62f98 with the files of 0df7243, both seeds side by side.
+
+```
+ERROR: Max frequency for clock 'clk': 78.52 MHz (FAIL at 80.00 MHz)
+ERROR: Max frequency for clock 'clk': 78.03 MHz (FAIL at 80.00 MHz)
+```
+
+| | Selected head only (b5c1645) | Credit boundary (0df7243) |
+|---|---|---|
+| Fmax, seed 1 | 78.2 MHz | 78.52 MHz |
+| Fmax, seed 2 | 81.6 MHz | 78.03 MHz |
+| TRELLIS_COMB placed | 12807 | 15392 |
+| TRELLIS_FF placed | 11497 | 9911 |
+
+The worst path of seed 1 runs inside the builder, from its head selection over the twelve input queues to the clock enable of `status`, 2.91 ns of logic and 9.82 ns of routing. The queues are now four entries of distributed RAM with an asynchronous read, and the head multiplexer follows that read. The placed LUT count grew because the crossbar's 24 reply queues and 3 uplink queues went into distributed RAM (411 more DPR16X4), while 1,646 of its flip-flops went away.
+
+Not checked: seed 3 was not run, and the path was not worked on. `core-ooc` fails at 0df7243 on both seeds, where it failed on seed 1 only at b5c1645.

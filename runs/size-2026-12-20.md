@@ -38,3 +38,30 @@ The port-end stage was not changed. A stage of one register per direction (trigg
 The size script was seen to fail on a bad input: the first run stopped on the `$scopeinfo` cells that yosys leaves in the netlist (12 units reported as not synthesized), and a run on a folder without sources stopped with all 14 units not synthesized. The first version of the glue row assumed which units `hub_top` holds and counted `sdram_ctrl` twice, once alone and once inside `trace_capture`; the script now reads the hierarchy.
 
 Not checked: no place and route of the whole chip after the change, and the builder and crossbar rows were not worked on.
+
+## Credit-counted port boundary
+
+Commit 0df7243 (with 3908b2e, which only adds a constant probe name) replaces the port-end skid buffers. A receive channel takes a packet from the link layer only against a credit of its queue at the crossbar or the builder and passes it through one free-running data register, and each transmit channel is one register that takes a packet while empty. The crossbar's uplink and reply inputs became two-entry credit queues (`xbar_queue`), and the builder's inputs four-entry ones. Both columns below were synthesized from an export of 4b62f98, "after" with the files of 0df7243. The units were run alone with `synth_ecp5 -nowidelut` on the FPGA library cells, and the whole chip with `make synth`.
+
+| Unit | LUT4 before | LUT4 after | CCU2C | DPR16X4 before | DPR16X4 after | Flip-flops before | Flip-flops after |
+|---|---|---|---|---|---|---|---|
+| xbar_port, downstream | 441 | 35 | 0 | 0 | 0 | 837 | 436 |
+| xbar_port, uplink (`READOUT_CREDITS` 2) | 441 | 34 | 0 | 0 | 0 | 837 | 436 |
+| crossbar | 6000 | 6149 | 46 | 11 | 422 | 8917 | 7271 |
+| subevent_builder | 3820 | 3873 | 122 | 216 | 216 | 1971 | 2031 |
+
+Counted as nextpnr places them (CCU2C as two, DPR16X4 as six), the crossbar row (crossbar and thirteen stages) goes from 11,891 to 9,227 LUT sites and from 19,798 to 12,939 flip-flops, and the builder from 5,360 to 5,413 LUT sites. The crossbar's new queues are so shallow that yosys maps them into distributed RAM, which costs 2,615 LUT sites there. Forcing them into flip-flops (`ram_style` "registers", tried and not kept) gave the crossbar 7,446 LUT4 and 10,559 flip-flops and the builder 6,405 LUT4 and 5,391 flip-flops, more flip-flops in all than before the change, so the queues stay in distributed RAM as the builder's already were.
+
+| `make synth` | 4b62f98 | 4b62f98 with 0df7243 |
+|---|---|---|
+| LUT4 | 57100 | 52206 |
+| CCU2C | 4896 | 4903 |
+| TRELLIS_DPR16X4 | 263 | 674 |
+| LUTs, distributed RAM as four (report) | 67944 (81.2%) | 64708 (77.4%) |
+| LUTs, distributed RAM as six | 68470 | 66056 |
+| TRELLIS_FF | 63086 | 56543 |
+| DP16KD | 132 | 132 |
+
+The chip loses 2,414 LUT sites and 6,543 flip-flops. The port-end stages now hold 436 flip-flops each, of which 206 are the receive data registers that load in every cycle and so need no clock enable, and 204 the transmit registers, which share one enable per channel. The lone flip-flops with their own enable (the old spare entries, 204 or 206 per stage) are gone from the port ends.
+
+Not checked: no place and route of the whole chip, so the effect on the heap placer's legalization is not measured. `make size-table` was not rerun, so the resources chapter's table still shows 07a72b0.
