@@ -18,7 +18,7 @@ FILL = float(os.environ.get("FLOORPLAN_FILL", "0.80"))
 # Flip-flops get more room than logic sites, because a slice's two
 # flip-flops share a clock enable and a tile's eight share a clock and LSR,
 # and the register stages of the core have no LUT to pack with.
-FILL_BY_TYPE = {"TRELLIS_FF": FILL * 0.85}
+FILL_BY_TYPE = {"TRELLIS_FF": float(os.environ.get("FLOORPLAN_FF_FILL", str(FILL * 0.85)))}
 REGIONS = os.environ.get("FLOORPLAN_REGIONS", "1") == "1"
 # Setting FLOORPLAN_BY_CLUSTER=0 groups each cell by its own name only, which
 # test-floorplan uses to see the split-cluster check fail.
