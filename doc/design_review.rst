@@ -63,8 +63,8 @@ Each row names the tests that cover it and gives their last recorded result. The
      - high
      - With the builder reading ports in order and two-block queues, the port being read refills at one lane's rate, and twelve ports of 4 KB give about 60 MB/s against the 100 MB/s target.
      - Four blocks of readout queue per downstream port, and the block rotation of R14. The specification states the sub-event sizes for which 100 MB/s holds.
-     - ``rate_twelve_ports_4k`` (six sub-events of twelve 4 KB fragments, one every 445 us) and ``rate_twelve_ports_8k`` (three of twelve 8 KB, one every 860 us) in ``make tb-full``. The rate check of ``hubref check`` adds the UDP payload of every datagram after the first at the RGMII pins and divides by the time from the first to the last. It fails under 100 MB/s or under 2 ms (``test_rate_check`` and two planted model faults). The requests come at a fixed spacing, so a figure is the offered rate that the hub carried, not its highest. No case loads the downstream lanes at the same time (see R17).
-     - Passes: 113.14 MB/s over 2629 us (4 KB) and 117.05 MB/s over 2541 us (8 KB), each with every datagram checked, on ec26e94 and again on 41234c4 (``runs/tb-full-2026-12-20.md``).
+     - ``rate_twelve_ports_4k`` (six sub-events of twelve 4 KB fragments, one every 445 us) and ``rate_twelve_ports_8k`` (three of twelve 8 KB, one every 860 us) in ``make tb-full``. The rate check of ``hubref check`` adds the UDP payload of every datagram after the first at the RGMII pins and divides by the time from the first to the last. It fails under 100 MB/s or under 2 ms (``test_rate_check`` and two planted model faults). The requests come at a fixed spacing, and since c115a85 every far end sends each transfer only 2 us after its request has arrived, so a figure is the offered rate that the hub carried, not its highest. No case loads the downstream lanes at the same time (see R17).
+     - Passes: 113.14 MB/s over 2629 us (4 KB) and 117.05 MB/s over 2541 us (8 KB), each with every datagram checked, on ec26e94 and on 41234c4, and 113.15 and 117.06 MB/s with the waiting far ends on d971ef8 (``runs/tb-full-2026-12-20.md``).
    * - R9
      - medium
      - A sub-event over 65,507 bytes does not fit one UDP datagram, and a port that drops after the header went out cannot be flagged in it.
@@ -100,7 +100,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - Reading the ports one after another cannot sustain 100 MB/s once fragments exceed about 6 KB. At twelve ports of 8 KB with four-block queues, 4 KB of each fragment waits in the queue and the rest arrives at 31.1 MB/s, which gives about 62 MB/s.
      - Block rotation. The builder takes one block from each port in turn, so all queues refill in parallel (see :doc:`rates`).
      - ``rate_twelve_ports_8k`` in ``make tb-full``: three sub-events of twelve 8 KB fragments, whose last 4 KB of each fragment must arrive while the builder rotates, with the rate check of R8. ``twelve_ports_8k`` and ``subevent_over_66k`` check the content of full-size sub-events.
-     - Passes: 117.05 MB/s over 2541 us on ec26e94 and on 41234c4, with the datagrams equal to the model's block order (``runs/tb-full-2026-12-20.md``).
+     - Passes: 117.05 MB/s over 2541 us on ec26e94 and on 41234c4 and 117.06 MB/s on d971ef8, with the datagrams equal to the model's block order (``runs/tb-full-2026-12-20.md``).
    * - R15
      - high
      - A lane that receives noise after its far end lost power can stay in the merge beyond 10 us. Random data shows the comma pattern often (about 1 in 64 aligned words), and only about 1 in 4 random 10-bit words is a code error, so 16 code errors in sequence almost never occur.
@@ -118,7 +118,7 @@ Each row names the tests that cover it and gives their last recorded result. The
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
      - Rates recomputed as 4.04 M packets/s and 32.3 MB/s per lane, and 48.5 M/s or 81% of the 60 MHz core cycles (see :doc:`rates`). The core clock stays at 60 MHz.
      - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). The rate cases of R8 run every upstream lane at line rate until the gigabit port holds it back through the block handshake, but no case runs the downstream lanes at line rate at the same time. ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
-     - Not yet written for both directions at once. ``trigger_burst_every_slot`` is a listed miss: 326 of 720 trigger deliveries take longer than 1200 ns, the worst 1932 ns (41234c4), with the cause not traced.
+     - Not yet written for both directions at once. ``trigger_burst_every_slot`` is a listed miss: 326 of 720 trigger deliveries take longer than 1200 ns, the worst 1932 ns (41234c4 and 2f86b0e), with the cause not traced.
    * - R18
      - low
      - A short ordered set would have left no room for a fourth channel's sequence number, so the later channel would have needed a new wire format.
@@ -165,8 +165,8 @@ Each row names the tests that cover it and gives their last recorded result. The
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
      - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
-     - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. ``rate_twelve_ports_smallest`` in ``make tb-full``: 700 readout requests 3.1 us apart, each answered by every port with an HDR and a TRM only, so that each sub-event is the smallest of 39 words, with the reference model expecting every sub-event in request order and the rate check of R8.
-     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on 41234c4 at 103.22 MB/s over 2167 us (700 datagrams, ``runs/tb-full-2026-12-20.md``). The builder is 64 LUTs over its budget of 4,000 and ``core-ooc`` seed 1 reaches 78.2 MHz against 80 MHz (commit b5c1645), so ``core-ooc`` fails.
+     - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. ``rate_twelve_ports_smallest`` in ``make tb-full``: 700 readout requests 3.1 us apart, each answered by every port with an HDR and a TRM only, 2 us after the request arrives and after the port's previous transfer, so that each sub-event is the smallest of 39 words, with the reference model expecting every sub-event in request order and the rate check of R8.
+     - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on d971ef8 at 103.21 MB/s over 2167 us (700 datagrams) and fails on the RTL of 5f64f10, before the queue, at 76.56 MB/s with 532 sub-events by the end (``runs/tb-full-2026-12-20.md``). On 41234c4 it had passed at 103.22 MB/s while the far ends still sent at fixed times, which it did on 5f64f10 too. The builder is 64 LUTs over its budget of 4,000 and ``core-ooc`` seed 1 reaches 78.2 MHz against 80 MHz (commit b5c1645), so ``core-ooc`` fails.
    * - R26
      - low
      - In a tree of hubs with equal merge time-outs, an upper hub times out a whole subtree at the moment the hub below times out one slow front end.

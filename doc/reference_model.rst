@@ -59,23 +59,24 @@ A scenario is one JSON object. Numbers may be given as integers or as strings su
 
 .. table:: Scenario keys
 
-   ==============  =====================================================================================
-   Key             Meaning
-   ==============  =====================================================================================
-   name            case name, used for the output directory
-   description     what the case exercises
-   length          ``short`` (run in CI) or ``full`` (run at a release)
-   end_ns          end of the run
-   open_end        true when traffic may still run at the end, so the last 20 us are left unchecked
-   rate_check      true to check the UDP payload rate (see the ``rate`` check)
-   reply_latency   list of ``{"port": p, "number": n}``, each a busy-release whose merged reply is held to
-                   1200 ns (see the ``reply`` check)
-   connected       ports whose far end exists (default all 13). Others never come up
-   hub             hub settings, the names of the ``config`` table below
-   uplink          ``{"address": ...}``, the network address of the trigger system (default 0x0001)
-   front_ends      ``default`` and per-port objects with the front-end keys below
-   events          list of timed events, see below
-   ==============  =====================================================================================
+   ==================  =====================================================================================
+   Key                 Meaning
+   ==================  =====================================================================================
+   name                case name, used for the output directory
+   description         what the case exercises
+   length              ``short`` (run in CI) or ``full`` (run at a release)
+   end_ns              end of the run
+   open_end            true when traffic may still run at the end, so the last 20 us are left unchecked
+   rate_check          true to check the UDP payload rate (see the ``rate`` check)
+   reply_latency       list of ``{"port": p, "number": n}``, each a busy-release whose merged reply is held to
+                       1200 ns (see the ``reply`` check)
+   reactive_readout    true to give every far end a ``respond`` line with its front end's readout_ns
+   connected           ports whose far end exists (default all 13). Others never come up
+   hub                 hub settings, the names of the ``config`` table below
+   uplink              ``{"address": ...}``, the network address of the trigger system (default 0x0001)
+   front_ends          ``default`` and per-port objects with the front-end keys below
+   events              list of timed events, see below
+   ==================  =====================================================================================
 
 .. table:: Front-end keys
 
@@ -156,6 +157,10 @@ Stimulus file
                                                          ``RTR``, ``RSM`` and ``STU`` (an ordered set of that type).
    0-12    ``drop noise`` or ``drop low``                The far end's transmitter stops and the lane into the hub carries
                                                          random bits or a constant low level. The far end keeps its session.
+   0-12    ``respond <ns>``                              At time 0 only. From then on the far end holds each readout transfer
+                                                         until its request's TRM has arrived and ``ns`` have passed since
+                                                         then and since its previous transfer left, so its replies follow
+                                                         the hub's real forwarding as the model's front ends do.
    0-12    ``hang``                                      The far end keeps its lane locked and keeps sending ordered sets, but
                                                          from now on it sends no packet, takes no packet, answers no ordered
                                                          set and keeps the acknowledgment numbers it last sent.

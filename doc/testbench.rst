@@ -130,6 +130,8 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                               keeps its state
    ``hang``                   keeps its lane and sends IDL with the acknowledgment numbers it
                               had, but sends no packet and ignores every slot it receives
+   ``respond ns``             holds each readout transfer until its request's TRM has arrived
+                              and ns have passed since then and since its last transfer left
    ``resume``                 transmits again, or goes on after a hang with its state kept
    ``restart``                power cycle, which also ends a drop
    =========================  =================================================================
@@ -489,6 +491,8 @@ Full-length cases
 ~~~~~~~~~~~~~~~~~
 
 ``make tb-full`` ran on exports of commits ec26e94 and 41234c4, two cases at a time, and the rate cases ran again on d971ef8 with far ends that wait for each request (``runs/tb-full-2026-12-20.md`` gives every figure and the run times). Every case of this chapter passed on both commits. The rate cases gave 113.14 MB/s of UDP payload with twelve 4 KB fragments and 117.05 MB/s with twelve 8 KB fragments on both commits, and 103.22 MB/s with the smallest sub-event of 39 words on 41234c4, which holds the queued readout requests. trace_capture_full failed on 41234c4 (792 of 1086 records read back).
+
+The smallest-size case passed on the RTL before the queue as well, because every far end sent its transfer at the time the model gave it, whether or not the hub had forwarded the request. The far ends of the rate cases therefore wait for each request (the ``respond`` stimulus line) since c115a85. With that, the case passes at 103.21 MB/s on d971ef8 and fails at 76.56 MB/s on the RTL of 5f64f10, where only 532 of 700 sub-events leave by the end.
 
 Limits
 ------

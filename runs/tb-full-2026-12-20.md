@@ -63,3 +63,32 @@ FAIL trace_capture_full: 1 testbench errors, first: ERROR ft232h: 270 reply byte
 In `rate_twelve_ports_smallest` the datagrams came 3088 to 3288 ns apart, 3100 ns on average, which is the request spacing. `trace_capture_full` belongs to the trace capture and is not traced here.
 
 The smallest-size case did not show the queued requests. Run with the RTL of 5f64f10, the commit before the queue was built, and the testbench and model of 41234c4, it also passed, at 103.22 MB/s. Each far end sent its transfer at the time the model gave it, whether or not the hub had forwarded the request by then, so the old hub's wait for the open sub-event cost nothing. Commit c115a85 therefore makes the far ends of the three rate cases hold each transfer until its request has arrived and the response time of 2 us has passed, and send the transfers in request order.
+
+## Rate cases at d971ef8, far ends waiting for each request
+
+From c115a85 the far ends of the rate cases send each readout transfer no sooner than 2 us after its request's TRM arrived and after their previous transfer left. Commit d971ef8 also has the per-channel drop rule and the hung-port drop in the link layer. Started at 21:43 UTC, 1644 s for the three cases with the build.
+
+| Case | Result | Checks | Simulated, us | Wall, s | Figure |
+|---|---|---|---|---|---|
+| `rate_twelve_ports_4k` | PASS | 326 of 326 | 3132 | 1087 | 113.15 MB/s over 2629 us |
+| `rate_twelve_ports_8k` | PASS | 287 of 287 | 2732 | 964 | 117.06 MB/s over 2540 us |
+| `rate_twelve_ports_smallest` | PASS | 1431 of 1431 | 2272 | 666 | 103.21 MB/s over 2167 us, 700 datagrams |
+
+The same smallest-size case with the RTL of 5f64f10, before the queued readout requests, fails as the rate chapter predicts for a hub that forwards one request at a time. Only 532 of the 700 sub-events left by the end of the run, and the rate check failed:
+
+```
+FAIL rate 76.56 MB/s over 2219 us in 532 datagrams: under 100 MB/s
+```
+
+| Case, smallest sub-event | RTL | UDP payload | Datagrams by 2240 us |
+|---|---|---|---|
+| far ends at fixed times | 5f64f10 (no queue) | 103.22 MB/s, passes | 700 |
+| far ends at fixed times | 41234c4 (queue) | 103.22 MB/s, passes | 700 |
+| far ends waiting for each request | 5f64f10 (no queue) | 76.56 MB/s, fails | 532 |
+| far ends waiting for each request | d971ef8 (queue) | 103.21 MB/s, passes | 700 |
+
+## What was not run or checked
+
+- No case runs the downstream lanes at line rate while the upstream lanes carry readout at line rate (review row R17). `trigger_burst_every_slot`, a short case, sends a trigger in every uplink slot for 12 us and misses the 1200 ns bound on 326 of 720 deliveries.
+- The rate figures follow the request spacing that each case offers, so they show that the hub carried that rate, not its highest rate.
+- `back_to_back_blocks_full`, `ethernet_backpressure_full`, `subevent_over_66k` and `twelve_ports_8k` were not run again after 41234c4.
