@@ -252,11 +252,21 @@ module subevent_builder #(
     // A restart of a port that has not finished its transfer loses the
     // transfer, even when the port already left the sub-event at its drop
     wire [11:0] restart_lost = open ? ((pending | missing) & restarted) : 12'h000;
-    wire        starved = (state == STATE_BLOCK) && !late && block_room && !stage_valid && !head_valid &&
-                          !parked[current];
-    wire [11:0] expired = !open_timed_out ? 12'h000 :
-                          inactivity ? (pending & current_bit & {12{starved}}) : (pending & ~checked);
-    wire        abort_open = !late && (dropped[current] || expired[current]);
+    wire        waiting = (state == STATE_BLOCK) && !late && block_room && !stage_valid;
+    wire        starved = waiting && !head_valid && !parked[current];
+
+    // Select the current port's drop and expiry from per-port terms
+    // Combine the terms of every port first and select once, so the queues'
+    // valid flags pass one select instead of a decode and a second select.
+    wire [11:0] drop_terms      = pending & lost;
+    wire [11:0] starve_terms    = pending & ~queue_valid & ~parked;
+    wire [11:0] unchecked_terms = pending & ~checked;
+    wire        dropped_current = open && drop_terms[current];
+    wire        expired_current = open_timed_out &&
+                                  (inactivity ? (waiting && starve_terms[current]) : unchecked_terms[current]);
+    wire [11:0] expired = inactivity ? (current_bit & {12{expired_current}}) :
+                          open_timed_out ? unchecked_terms : 12'h000;
+    wire        abort_open = !late && (dropped_current || expired_current);
     wire        abort_late = late && (lost[current] || late_timed_out);
     wire        abort = late ? abort_late : abort_open;
 
@@ -274,30 +284,33 @@ module subevent_builder #(
     wire        take = reading && head_valid;
 
     // Next port in rotation after the current one
-    wire [11:0] pending_after = pending & ~dropped & ~expired &
-                                ~((stage_valid && stage_type == TYPE_TRM) ? current_bit : 12'h000);
+    // Search the other ports on registered terms only and decide on the
+    // current port last, so the expiry does not pass the priority search.
+    wire [11:0] others_after = pending & ~dropped & ~current_bit &
+                               ~((open_timed_out && !inactivity) ? ~checked : 12'h000);
+    wire        current_stays = pending[current] && !dropped_current && !expired_current &&
+                                !(stage_valid && stage_type == TYPE_TRM);
     reg  [11:0] above_mask;
     integer b;
     always @(*) begin
         for (b = 0; b < 12; b = b + 1)
             above_mask[b] = (b > current);
     end
-    wire [11:0] above_current = pending_after & above_mask;
-    reg  [3:0]  next_port;
-    reg         next_found;
+    wire [11:0] above_current = others_after & above_mask;
+    reg  [3:0]  other_port;
     integer n;
     always @(*) begin
-        next_port  = 4'd0;
-        next_found = 1'b0;
+        other_port = 4'd0;
         for (n = 11; n >= 0; n = n - 1)
-            if (pending_after[n]) begin
-                next_port  = n[3:0];
-                next_found = 1'b1;
-            end
+            if (others_after[n])
+                other_port = n[3:0];
         for (n = 11; n >= 0; n = n - 1)
             if (above_current[n])
-                next_port = n[3:0];
+                other_port = n[3:0];
     end
+    wire        others_found = others_after != 12'h000;
+    wire [3:0]  next_port  = others_found ? other_port : (current_stays ? current : 4'd0);
+    wire        next_found = others_found || current_stays;
 
     // Compare every port's head with the open trigger number, one cycle behind
     reg  [11:0] head_match;
