@@ -461,7 +461,7 @@ The host and trace checks were each seen to fail on a changed copy of the observ
 Link, hung-port and rate cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases below were written against the link and crossbar chapters before the link layer's receive rule for review row R13 and its hung-port rule were built, and each short one was a listed miss until then. ``make tb-short`` on an export of commit db49b4c ran all 26 short cases of that commit in 398 s with the build: 20 passed, 6 failed as listed misses, none failed unlisted and no listed miss passed. On an export of d971ef8, with the per-channel drop rule and the hung-port drop built, it ran 28 short cases in 686 s: 20 passed, 3 failed as listed misses, and the five cases that the link fixes had mended passed while still listed (they were taken off in f2e830e).
+The cases below were written against the link and crossbar chapters before the link layer's receive rule for review row R13 and its hung-port rule were built, and each short one was a listed miss until then. ``make tb-short`` on an export of commit db49b4c ran all 26 short cases of that commit in 398 s with the build: 20 passed, 6 failed as listed misses, none failed unlisted and no listed miss passed. On an export of d971ef8, with the per-channel drop rule and the hung-port drop built, it ran 28 short cases in 686 s: 20 passed, 3 failed as listed misses, and the five cases that the link fixes had mended passed while still listed (they were taken off in f2e830e). ``make tb-short`` on an export of e5714af then gave 26 passed and the 2 burst cases as listed misses, none failed unlisted and no listed miss passed, in 390 s for the cases.
 
 .. table:: Link and hung-port cases
 
