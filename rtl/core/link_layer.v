@@ -112,6 +112,29 @@ module link_layer #(
         end
     end
 
+    // Time the acknowledgments for the time-out
+    // A far end sends a set at least every 10 slots (275 cycles), but the PHY
+    // delivers no probed IDL and no damaged set, and an RSM in place of an
+    // IDL carries no acknowledgment. While the next IDL or RTR is overdue, no
+    // time-out fires until it has arrived and acted on the pointers.
+    localparam SET_GAP_CYCLES = 290;
+    localparam SET_AGE_WIDTH = $clog2(SET_GAP_CYCLES + 1);
+    reg [SET_AGE_WIDTH-1:0] set_age;
+    reg                     sets_current;
+
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n) begin
+            set_age <= 0;
+            sets_current <= 1'b0;
+        end else begin
+            if (rx_os_valid && (rx_os_type == SET_IDL || rx_os_type == SET_RTR))
+                set_age <= 0;
+            else if (set_age != SET_GAP_CYCLES[SET_AGE_WIDTH-1:0])
+                set_age <= set_age + 1'b1;
+            sets_current <= set_age >= 3 && set_age < SET_GAP_CYCLES[SET_AGE_WIDTH-1:0];
+        end
+    end
+
     wire [7:0] peer_session = set_data[31:24];
     wire       peer_valid   = set_data[8];
     wire       peer_ready   = set_data[9];
@@ -202,6 +225,7 @@ module link_layer #(
         .rewind_point       (set_data[31:8]),
         .rewind_mask        (set_data[2:0]),
         .resume             (resume),
+        .sets_current       (sets_current),
         .block_ack_request  (block_ack_request),
         .block_ack_fields   (ack_fields),
         .block_ack_loaded   (block_ack_loaded),

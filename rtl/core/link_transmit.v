@@ -22,6 +22,7 @@ module link_transmit #(
     input  wire [23:0]   rewind_point,
     input  wire [2:0]    rewind_mask,
     input  wire          resume,
+    input  wire          sets_current,
 
     input  wire          block_ack_request,
     input  wire [15:0]   block_ack_fields,
@@ -377,13 +378,18 @@ module link_transmit #(
     end
 
     // Fire a time-out a cycle after its count is complete, from a register.
+    // A complete count waits while the far end's sets are overdue, because
+    // a probed or damaged IDL would otherwise end a count that its
+    // acknowledgment should have restarted, and the rewind then sends again
+    // packets that the far end holds, ahead of every new trigger.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             timeout <= 3'b000;
         else
             for (v = 0; v < 3; v = v + 1)
                 timeout[v] <= !timeout_any && !clear && link_up && !rsm_pending && in_flight[v] &&
-                              &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken;
+                              &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken &&
+                              sets_current;
     end
 
     always @(posedge clk or negedge rst_n) begin
