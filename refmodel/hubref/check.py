@@ -192,6 +192,8 @@ class Checker:
         self.check_replies()
         self.check_udp()
         self.check_rate()
+        self.check_line_busy()
+        self.check_lanes()
         self.check_structure()
         self.check_frames()
         self.check_links()
@@ -276,6 +278,42 @@ class Checker:
             self.result(name, False, "span shorter than %d us" % (want["span_ns"] // 1000))
             return
         self.result(name, rate >= want["bound_mb_s"], "under %.0f MB/s" % want["bound_mb_s"])
+
+    # Each downstream lane must carry a packet in every slot that the link allows, less its EOB and ACK slots
+    def check_lanes(self):
+        want = self.expected.get("lanes")
+        if want is None:
+            return
+        start, end = want["from_ns"], want["to_ns"]
+        for port in range(1, 13):
+            count = 0
+            requests = 0
+            for key, packets in self.observation.rx.items():
+                if int(key.split("/")[0]) != port:
+                    continue
+                inside = [text for time, text in packets if start <= time < end]
+                count += len(inside)
+                if key.endswith("/1"):
+                    requests += sum(1 for text in inside if text.startswith("TRM"))
+            bound = want["line_packets"] - requests - want["ack_slots"] - want["edge_slots"]
+            rate = count * 1000.0 / (end - start)
+            name = "lane %d %.2f M packets/s over %d us" % (port, rate, (end - start) // 1000)
+            self.result(name, count >= bound, "%d packets, %d needed (model %d)" % (
+                count, bound, want["model_packets"].get(str(port), 0)))
+
+    # While the front ends are held back, the gigabit line must not stand idle
+    def check_line_busy(self):
+        limit = self.expected.get("line_idle_fraction")
+        if limit is None:
+            return
+        datagrams = self.observation.udp
+        if len(datagrams) < 2:
+            self.result("line busy", False, "fewer than two datagrams")
+            return
+        span = datagrams[-1][0] - datagrams[0][0]
+        wire = sum((len(data) // 2 + 74 - 8) * 8 for _, data in datagrams[1:])
+        idle = max(0, span - wire) / span
+        self.result("line busy, %.2f%% idle" % (100 * idle), idle <= limit, "over %.0f%%" % (100 * limit))
 
     def check_udp(self):
         observed = [data for _, data in self.observation.udp]

@@ -169,6 +169,25 @@ def rate_expectation(recorder):
             "model_mb_s": round(payload * 1000.0 / span, 2) if span else 0, "model_span_ns": span}
 
 
+# Downstream slot use: a lane carries a packet in 8 of 9 slots. The far ends log HDR, DAT and TRM only,
+# so every EOB and ACK that the hub sends on the lane is taken off, with one slot each for the window edges.
+def lane_expectation(scenario, recorder):
+    start, end = number_of(scenario.lane_window["from_ns"]), number_of(scenario.lane_window["to_ns"])
+    span = end - start
+    packets = {}
+    for port in k.DOWNSTREAM_PORTS:
+        packets[str(port)] = sum(1 for (rx_port, _), log in recorder.rx_log.items() if rx_port == port
+                                 for time, _, _ in log if start <= time < end)
+    block_slots = (k.BLOCK_PACKETS + 1) + (k.BLOCK_PACKETS + 1 + k.PACKETS_PER_ORDERED_SET - 1) // k.PACKETS_PER_ORDERED_SET
+    return {"from_ns": start, "to_ns": end,
+            "line_packets": span * k.PACKETS_PER_ORDERED_SET // ((k.PACKETS_PER_ORDERED_SET + 1) * k.SLOT_NS),
+            "ack_slots": -(-span // (block_slots * k.SLOT_NS)), "edge_slots": 2, "model_packets": packets}
+
+
+def number_of(value):
+    return int(value, 0) if isinstance(value, str) else int(value)
+
+
 def unique(alternatives):
     seen = []
     for alternative in alternatives:
@@ -420,6 +439,9 @@ def generate(scenario, outdir, log=print):
 
     if scenario.rate:
         expected["rate"] = rate_expectation(nominal)
+    if scenario.lane_window:
+        expected["lanes"] = lane_expectation(scenario, nominal)
+        expected["line_idle_fraction"] = k.LINE_IDLE_FRACTION
 
     expected["host"] = host.expected(scenario, runs)
     expected["trace"] = trace.expected(scenario, runs)

@@ -51,6 +51,7 @@ class Scenario:
         self.events = sorted(absent + self.startup_events() + self.events, key=lambda event: event["time"])
         self.rate = bool(data.get("rate_check", False))
         self.reactive = bool(data.get("reactive_readout", False))
+        self.lane_window = data.get("lane_check")
         self.replies = [{"port": number(item["port"]), "number": number(item["number"])}
                         for item in data.get("reply_latency", [])]
 
