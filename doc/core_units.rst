@@ -128,7 +128,7 @@ On the readout and slow-control channels a packet moves only when the transmit r
 Busy-release merge
 ------------------
 
-Each forwarded trigger queues a merge with its trigger number, the trigger's source address and the trigger mask at that moment. The queue holds four merges. A merge opens when the previous one has sent its reply. It waits for every port in its set that is still active, and ports of the set that left in the meantime are missing from the start.
+Each forwarded trigger queues a merge with its trigger number, the trigger's source address and the trigger mask at that moment. The queue holds the open merge and four waiting behind it. A merge opens when the previous one has sent its reply. It waits for every port in its set that is still active, and ports of the set that left in the meantime are missing from the start.
 
 .. table:: Busy-release replies
 
@@ -400,7 +400,7 @@ Unit-bench cases
                                                    replayed transfers as late sub-events
    ==============================================  =======================================================
 
-A pin-level case with twelve ports, transfers of one DAT and requests back to back, in which the reference model checks the sub-event order and a rate check requires at least 100 MB/s of UDP payload over 40 sub-events, has not been run (see :doc:`rates`).
+The pin-level rate cases of :doc:`testbench` ran on d971ef8 with far ends that wait for each request: 113.15 MB/s of UDP payload with twelve 4 KB fragments, 117.06 MB/s with twelve 8 KB fragments and 103.21 MB/s with the smallest sub-event of 39 words, each over more than 2 ms (``runs/tb-full-2026-12-20.md``).
 
 Hung front end
 --------------

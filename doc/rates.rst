@@ -115,7 +115,7 @@ Four outstanding readouts hide the request's trip (about 1.2 us), the front ends
 Result
 ~~~~~~
 
-With queued readout requests, the whole chip keeps 100 MB/s of UDP payload from the smallest twelve-port sub-event (39 words, 312 bytes) upwards, by calculation, as long as the fragments are of about equal size, the front ends answer within the allowance above and the event builder sends no PAUSE frames. The gigabit framing alone would allow it from 32 words. A sub-event in which one port carries most of the data is limited by that port's lane in its last rounds, as given above. No pin-level rate run exists yet to confirm the figure.
+With queued readout requests, the whole chip keeps 100 MB/s of UDP payload from the smallest twelve-port sub-event (39 words, 312 bytes) upwards, by calculation, as long as the fragments are of about equal size, the front ends answer within the allowance above and the event builder sends no PAUSE frames. The gigabit framing alone would allow it from 32 words. A sub-event in which one port carries most of the data is limited by that port's lane in its last rounds, as given above. The pin-level rate cases confirm it on d971ef8 with 103.21 MB/s for the smallest sub-event, and give 113.15 and 117.06 MB/s for twelve fragments of 4 KB and 8 KB (see :doc:`testbench`).
 
 Gigabit Ethernet
 ----------------
