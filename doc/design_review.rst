@@ -233,3 +233,9 @@ Each row names the tests that cover it and gives their last recorded result. The
      - The broadcast never waits for a port. A trigger goes to every port with room in the cycle it is broadcast, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped. A hung port adds nothing to the latency of the others, so the worst case stays at 962 ns, or 1182 ns behind a resend marker.
      - ``make unit-core``, case port 5 takes no triggers: ports 2 and 9 get all five triggers within 4 core cycles while port 5 is dropped at the fifth, which fails on the RTL of 4759ee9. ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger) is not written.
      - Fixed in the crossbar, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case is not yet written.
+   * - R37
+     - high
+     - A front end answers every trigger of a burst and sends an IDL only every 10 slots (2.2 us). The hub's PHY probes one of them and delivers nothing of it, or the front end sends an RSM in its place, so two acknowledgments lie 4.4 us apart, longer than the 4.096 us acknowledgment time-out. The time-out rewinds the trigger channel, and the RSM and the copies of the triggers sent since the last acknowledgment go out ahead of the next trigger. ``trigger_burst_every_slot`` had 326 of 720 deliveries late (worst 1932 ns at f0e0c8a). At the specification's rates a trigger that meets the RSM and one copy leaves after 962 + 440 = 1402 ns.
+     - A complete time-out count waits while the far end's next IDL or RTR is overdue (none for 290 lane cycles) and fires only after that set has acted on the pointers (725ac6f). A trigger in every uplink slot lies outside the specification's rates, as :doc:`latency` derives, but the downstream lanes can carry it when nothing else needs a slot.
+     - ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` in ``make tb-short``, both with late deliveries on f0e0c8a. The link smoke bench cannot lose an ordered set, so no unit phase covers a probed IDL.
+     - Fixed in the link layer. Every delivery of both bursts takes 832 ns on 725ac6f. Both cases stay listed misses for their busy-release and hung-port streams (see ``tests/cases/known_misses.txt``).

@@ -88,6 +88,59 @@ The crossbar row runs from the uplink's receive queue to a downstream transmit q
    ===============================  =================  =================
 
 
+
+Trigger rate and lane capacity
+------------------------------
+
+The specification gives no trigger rate, and the reference network is built for event rates of up to 100 kHz ("The HADES DAQ System: Trigger and Readout Board Network", sections III and V.A). The lanes bound the rate that can reach the hub at all. A far end sends an ordered set after at most eight packets, or nine when a trigger is waiting, so the uplink delivers at most 9 triggers in 10 slots, one every 244 ns on average (4.09 million a second, 41 times the reference's rate).
+
+Each downstream PHY follows the same rule, so a downstream lane can also send 9 triggers in 10 slots and nothing else. Against a trigger in every uplink slot it has no spare slot. Every other packet (a readout request, the ACK of a readout block, a slow-control request) and every ordered set beyond the one in 10 slots (an RSM, an RTR, an urgent IDL) then delays every later trigger of the burst by one slot, and the delay is only recovered once the uplink leaves a slot free. The downstream lanes are not in phase with the uplink either. A downstream PHY that has already sent packets since its last set when the burst starts has its set come due while a trigger waits, which costs one slot for the rest of the burst. The budget above holds one such slot (962 + 220 = 1182 ns) but not two (1402 ns).
+
+The reply direction cannot follow such a burst at all. Each trigger is answered by a busy-release of two packets, so a trigger in every slot needs 8.2 million packets a second on every front end's lane, twice what the lane carries (see :doc:`rates`). The replies fall further behind for the whole burst, and the busy-release merge, which holds the open trigger and four more, loses every trigger that finds it full. No readout can run either, because the uplink has no slot for a readout request and each front end's readout data waits behind its replies. A trigger in every uplink slot is therefore outside the rates that the specification requires, and "full readout load" cannot be combined with it.
+
+The pin-level cases ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` still send such a burst for 12 us, because it shows every slot that the hub adds on a downstream lane. Since commit 725ac6f every trigger of both bursts reaches every port in 832 ns, because in these cases nothing else needs a downstream slot during the burst and each downstream set falls into the uplink's free slot. Both cases stay listed misses, because the busy-release stream on the uplink, and the trigger stream of the hung port, differ from the reference model under the overload (see ``tests/cases/known_misses.txt``).
+
+Acknowledgment time-out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before commit 725ac6f, up to 326 of the 720 deliveries of the burst took longer than 1200 ns (worst 1932 ns). The cause was the acknowledgment time-out of the trigger channel (see :doc:`link`), traced with probes in a copy of the testbench. A front end that answers every trigger sends an IDL only every 10 slots (2.2 us). The hub's PHY probes up to one IDL in four and delivers nothing of it (see :doc:`phy`), and a far end may send an RSM in place of an IDL. Two acknowledgments then lie 4.4 us apart, which is longer than the 512 lane cycles (4.096 us) of the time-out. The count therefore expired about 300 ns before the next IDL arrived. It rewound the trigger channel to its oldest unacknowledged trigger and sent an RSM, and the next IDL moved the channel forward again. The RSM and the triggers sent in between went out again ahead of the next trigger, so every later trigger of the burst at that port lost two or three slots.
+
+.. table:: Trigger 26 at port 2, commit f0e0c8a (times from the start of the scenario)
+
+   ==============================================================  =========  ========
+   Step                                                            Time (ns)  Step (ns)
+   ==============================================================  =========  ========
+   first bit at the uplink receive pins                            24984
+   uplink PHY delivers the packet                                  25256      272
+   link receive writes it into the trigger queue                   25264      8
+   port end takes it from the link layer (lane to core)            25333      69
+   crossbar fan-out                                                25366      33
+   port 2's port end hands it to the link layer                    25399      33
+   port 2's link transmit stores it (core to lane)                 25432      33
+   time-out of port 2's trigger channel (oldest 5, next 24)        25416
+   IDL from the front end moves the channel to trigger 24          25496
+   PHY takes the RSM in the slot the trigger would have had        25568
+   PHY takes the copies of triggers 24 and 25                      25784,
+                                                                   26008
+   PHY takes trigger 26                                            26224
+   last bit at port 2's transmit pins                              26476      1492 in all
+   ==============================================================  =========  ========
+
+Every jump in latency during the burst followed a time-out at that port, and seven ports timed out within one lane cycle of each other, because their traffic was identical. The same fault can occur at the specification's rates. A trigger that reaches a downstream transmitter while the RSM and the copy of an earlier trigger wait, because that trigger's acknowledgment fell into a probed IDL, leaves after 962 + 440 = 1402 ns.
+
+A complete time-out count now waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles (a set interval of 10 slots and some margin). The time-out then fires only after that set has acted on the pointers, so it never ends between two acknowledgments that a working far end sends. A channel whose last packet was lost is replayed at most one set interval later than before.
+
+.. table:: Burst cases before and after commit 725ac6f
+
+   ======================================  ==============================  ==============================
+   Case                                    f0e0c8a                         725ac6f
+   ======================================  ==============================  ==============================
+   ``trigger_burst_every_slot``            326 of 720 deliveries late,     none late, every delivery
+                                           worst 1932 ns                   832 ns
+   ``hung_front_end_port9_trigger_burst``  308 of 660 deliveries late,     none late, every delivery to
+                                           worst 3252 ns                   the other ports 832 ns
+   ======================================  ==============================  ==============================
+
 Errors on other traffic
 -----------------------
 

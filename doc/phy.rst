@@ -151,7 +151,7 @@ The search stays under 60 µs on a fully loaded lane for every eye of 71 taps or
 Drift tracking
 ~~~~~~~~~~~~~~
 
-The far end is mesochronous, so its phase drifts slowly in either direction. The only place where a sample outside the eye does no harm is the second copy of an idle (IDL) set, because the set is then discarded and its cumulative acknowledgments come again in the next one. Every probe is therefore placed inside such a copy, and a probed set is never reported.
+The far end is mesochronous, so its phase drifts slowly in either direction. The only place where a sample outside the eye does no harm is the second copy of an idle (IDL) set, because the set is then discarded and its cumulative acknowledgments come again in the next one. Every probe is therefore placed inside such a copy, and a probed set is never reported. The link layer's acknowledgment time-out waits for that next set, so a probed IDL never causes a replay of packets that the far end already holds (see :doc:`link`).
 
 The second copy lasts 50 bits (12.5 cycles), and a step may come at most every second cycle. A probe can therefore step 3 taps out and 3 back (steps 2 cycles apart, 12 cycles in all). The sampler cannot reach an eye edge from the centre of a 70-tap eye in that time, so the PHY walks the sampler toward the edge first, over ordinary traffic, and probes from 2 or 3 taps inside the last measured edge. A walk moves one tap every third cycle. Packets and the first five bytes of every set are then sampled at least 2 taps (50 ps) inside the last measured edge, and otherwise at the centre. A second sampler would remove this limit, but the port list has one input per lane.
 
