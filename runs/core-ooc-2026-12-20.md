@@ -119,3 +119,37 @@ ERROR: Max frequency for clock 'clk': 78.03 MHz (FAIL at 80.00 MHz)
 The worst path of seed 1 runs inside the builder, from its head selection over the twelve input queues to the clock enable of `status`, 2.91 ns of logic and 9.82 ns of routing. The queues are now four entries of distributed RAM with an asynchronous read, and the head multiplexer follows that read. The placed LUT count grew because the crossbar's 24 reply queues and 3 uplink queues went into distributed RAM (411 more DPR16X4), while 1,646 of its flip-flops went away.
 
 Not checked: seed 3 was not run, and the path was not worked on. `core-ooc` fails at 0df7243 on both seeds, where it failed on seed 1 only at b5c1645.
+
+## Builder abort and rotation off the head select (a57f50a)
+
+At 42f0063 the builder's worst path ran from `current` through the select of the input queues' valid flags into `starved`, then through the decoded `expired` vector and a second select by `current` into `abort`, `cut` and the clock enable of `status` (seed 2, 14.27 ns, 2.74 ns logic and 11.53 ns routing, 13 logic steps). The rotation's priority search also took the expiry vector, so the same flag reached `current` through the search. Seed 1 of that build failed first on a crossbar path (busy merge `queue_pop` into a busy input queue, 12.85 ns).
+
+The builder now combines each port's terms first (`pending & lost`, `pending & ~queue_valid & ~parked`, `pending & ~checked`) and selects the current port once. The next port is searched on the other ports' registered terms, and whether the current port stays is decided after the search. A yosys `equiv_make` and `equiv_simple -seq 2` run proves the new builder equivalent to the one at 42f0063 (7,579 points), and fails with 5 unproven points when the staged-TRM term is left out of the current port's stay condition. The benches' cycle counts are unchanged.
+
+| Build | Worst path | Change | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 42f0063 | `current` to `status` enable through the queue valid select, `expired` and `abort` (seed 2, 14.27 ns) | none | 77.83 MHz | 70.08 MHz | |
+| a57f50a | builder queue 11 `read_slot` through the head's queued-readout compare into `state` (seed 1, 12.28 ns, 9.54 ns routing) | one select per term, current port decided after the rotation search | 81.45 MHz | 84.05 MHz | 87.05 MHz |
+
+```
+core-ooc: seed 1
+core-ooc: clk Fmax 81.5 MHz against 80 MHz, met
+core-ooc: seed 2
+core-ooc: clk Fmax 84.0 MHz against 80 MHz, met
+core-ooc: seed 3
+core-ooc: clk Fmax 87.1 MHz against 80 MHz, met
+core-ooc: placed TRELLIS_COMB 15601 of 83640
+core-ooc: placed TRELLIS_FF 9940 of 83640
+core-ooc: subevent_builder 4228 LUTs (3984 LUT4, 122 CCU2C), 10 DP16KD, budget 4000, OVER
+```
+
+| | 42f0063 | a57f50a |
+|---|---|---|
+| subevent_builder LUTs | 4117 (3873 LUT4, 122 CCU2C) | 4228 (3984 LUT4, 122 CCU2C) |
+| subevent_builder DPR16X4 | 216 | 216 |
+| TRELLIS_COMB placed | 15560 | 15601 |
+| TRELLIS_FF placed | 9940 | 9940 |
+
+The worst paths of a57f50a are the builder's classify decision on seed 1, a crossbar busy-input path into the slow-control buffer on seed 2 (11.90 ns) and the builder's park-memory read enable from `current` on seed 3 (11.49 ns). Seed 1 meets 80 MHz by less than 2%, on the compare of the selected head with the four queued readouts, which is the next path to register.
+
+Both builds ran from `git archive` exports, seeds side by side. The 42f0063 run had seeds 1 and 2 only. The selects cost 111 LUTs, so the builder is 228 LUTs over its estimate of 4,000 (the 216 DPR16X4 of its input queues are not in that count). `core-ooc` still fails at a57f50a, on the builder's size only. The same export passes `unit-core` (41 of 41), `core-smoke` (171 checks), `lint-core`, `core-lint`, `core-boundary`, `synth` (hub_top 64,849 LUTs with distributed RAM as four, 132 DP16KD) and the eleven short pin-level cases that carry readout data (`back_to_back_blocks`, `ethernet_backpressure`, `lane_drop_resume`, `hung_front_end_port9`, `port_drop_mid_transfer`, `power_cycle_mid_block`, `readout_error_then_busy_release_right`, `readout_request_error_then_trigger`, `trigger_during_readout_replay`, `trigger_latency_readout_errors`, `twelve_ports_short`). Hold times were not reviewed.
