@@ -117,8 +117,8 @@ Each row names the tests that cover it and gives their last recorded result. The
      - medium
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
      - Rates recomputed as 4.04 M packets/s and 32.3 MB/s per lane, and 48.5 M/s or 81% of the 60 MHz core cycles (see :doc:`rates`). The core clock stays at 60 MHz.
-     - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). The rate cases of R8 run every upstream lane at line rate until the gigabit port holds it back through the block handshake, but no case runs the downstream lanes at line rate at the same time. ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
-     - Not yet written for both directions at once. ``trigger_burst_every_slot`` is a listed miss: 326 of 720 trigger deliveries take longer than 1200 ns, the worst 1932 ns (41234c4 and 2f86b0e), with the cause not traced.
+     - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). ``line_rate_both_directions`` in ``make tb-full`` holds line-rate readout back at the gigabit port while the uplink sends a trigger every 880 ns and slow-control writes, and counts each downstream lane's packets against 8 of 9 slots less its EOB and ACK slots (see :doc:`testbench`). ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
+     - Miss. ``line_rate_both_directions`` on fd1ffda: 1.36 M packets/s on every downstream lane against 4.04 M, the same as the reference model for the offered stimulus, with 119.62 MB/s of UDP payload and every trigger in 832 ns. The hub refused packets and sent RTRs on six ports, so readout was not held back by the block handshake alone. ``trigger_burst_every_slot`` is recorded under R37.
    * - R18
      - low
      - A short ordered set would have left no room for a fourth channel's sequence number, so the later channel would have needed a new wire format.

@@ -487,6 +487,31 @@ The reply check of readout_error_then_busy_release_right was seen to pass withou
 
 In hung_front_end_port9_trigger_burst the other ports refuse busy-release packets at their full trigger receive queues, because a reply waits in its link layer while merges are queued, and repeat an RTR about every 2 us (``LINKTRACE``: ``refused header 201b``, ``gap header 101c``, ``RTR sent 1b230000`` on port 4). Each RTR makes the far end send a resend marker at its next ordered-set slot, where it would otherwise send an IDL, so the hub's trigger windows fill. trigger_burst_every_slot shows no refused packet and no RTR, and the cause of its 1932 ns has not been traced.
 
+Both directions at line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``line_rate_both_directions`` (full length, review row R17) loads both directions of every lane at once. Every front end answers queued readout requests with 4 KB fragments, four requests outstanding from the start and one more after each sub-event closes, so the front ends offer about three times what the gigabit port can take and are held back through the block handshake. From 20 us the uplink sends a trigger every 880 ns (one in four slots), which every front end answers with a busy-release. From 150 us it sends a slow-control request of 32 register writes every 150 us to each front end in turn, which every port answers. The case runs to 2450 us and leaves its last 20 us unchecked, because readout is still running at the end.
+
+Besides the stream, trigger, UDP and rate checks of every case, two checks apply:
+
+.. table:: Checks of line_rate_both_directions
+
+   ============  ===================================================================================
+   Check         Passes when
+   ============  ===================================================================================
+   lane p        far end p logs at least the slot bound below in packets from 200 us to 2200 us
+   line busy     the time from the first datagram to the last, less the wire time of every datagram
+                 after the first (its UDP payload plus 66 bytes), is at most 2% of that time
+   ============  ===================================================================================
+
+The slot bound comes from the lane figures of :doc:`rates`. A window of W = 2000 us holds W / 220 ns = 9090 slots, of which 8 in 9 carry a packet, 8080 packets or 4.04 M packets/s. The far ends log HDR, DAT and TRM only, so the slots that the hub fills with other packets are taken off. Each readout request on the lane costs one EOB (counted from the request TRMs logged in the window), and each block of a front end costs one ACK. A block is at least 129 packets and 17 ordered sets, 146 slots or 32.1 us, so a window holds at most 63 ACKs. Two more slots are allowed for the packets cut by the window edges. The bound is therefore 8080 - 63 - 2 - requests, about 8010 packets.
+
+The line-busy bound follows from the gigabit figures of :doc:`rates`. While the front ends are held back, only the gaps between sub-events may leave the line idle, and the builder needs at most one cycle there, so 2% is a wide margin. No check at the pins tells a withheld ACK from other causes of a held block. The far ends' ``STATS`` lines give ``rtr_received`` and ``replayed`` for each port, and a hub that refused readout packets instead of withholding the ACK would show RTRs there. These counts are read from ``sim.log`` by hand and are not part of ``hubref check``.
+
+The stimulus cannot offer the downstream lanes more traffic than this. The reference model refuses a case in which a request waits in the hub, since the front ends' replies sit at fixed times in the stimulus. The hub forwards one slow-control request at a time and keeps five busy-release merges, and in the model every slow-control merge of this case ends at its 100 us time-out, because the slow-control replies wait behind the front ends' readout. A trigger in every slot would fill the downstream lanes, but each trigger also costs every front end two packets of busy-release on its own lane. The reference model itself carries 2725 packets on each downstream lane in the window, 1.36 M packets/s, so the lane check fails on the model's own observation, and the case stays a listed miss until the hub can take requests faster than they are answered.
+
+On an export of fd1ffda the case fails 14 of 31,342 checks (``runs/tb-full-2026-12-20.md``). Every lane carried 2725 packets in the window, as the model does, against 8010. The UDP payload reached 119.62 MB/s with the line never idle, and all 31,080 trigger deliveries took 832 ns. The hub also refused packets and sent RTRs on six ports (13 on port 8), so readout was not held back by the block handshake alone, and one merged slow-control reply and the last two readout replies on the uplink differ from the model.
+
 Full-length cases
 ~~~~~~~~~~~~~~~~~
 
@@ -499,7 +524,7 @@ Limits
 
 The testbench does not cover the following:
 
-- A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry, and no rate case loads the downstream lanes.
+- A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry. Only ``line_rate_both_directions`` loads the downstream lanes, and it reaches about a third of their slots.
 - A hung far end stops its whole link logic at once. A front end that acknowledges now and then, or refuses only some channels, is not modelled.
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model, so a hub that is much slower than the model makes replies arrive before their requests. The far end then prints a ``NOTE``, and the case usually fails on a later check.

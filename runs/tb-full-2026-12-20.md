@@ -89,6 +89,35 @@ FAIL rate 76.56 MB/s over 2219 us in 532 datagrams: under 100 MB/s
 
 ## What was not run or checked
 
-- No case runs the downstream lanes at line rate while the upstream lanes carry readout at line rate (review row R17). `trigger_burst_every_slot`, a short case, sends a trigger in every uplink slot for 12 us and misses the 1200 ns bound on 326 of 720 deliveries.
+- No case runs the downstream lanes at line rate while the upstream lanes carry readout at line rate (review row R17). `line_rate_both_directions` reaches 1.36 M packets/s on each downstream lane (see above). `trigger_burst_every_slot`, a short case, sends a trigger in every uplink slot for 12 us and misses the 1200 ns bound on 326 of 720 deliveries.
 - The rate figures follow the request spacing that each case offers, so they show that the hub carried that rate, not its highest rate.
 - `back_to_back_blocks_full`, `ethernet_backpressure_full`, `subevent_over_66k` and `twelve_ports_8k` were not run again after 41234c4.
+
+## Both directions at once, fd1ffda
+
+`line_rate_both_directions` ran alone on an export of fd1ffda into `build/r17`, with a shortened copy of it (330 us, window 150 to 300 us, not committed) beside it. Started at 22:29 UTC, 87 s for the build and 569 s for the case (2482 us simulated, 4.4 us/s), at a load of about 18 to 26.
+
+| Check | Figure | Result |
+|---|---|---|
+| downstream slot use, every port, 200 to 2200 us | 2725 packets (1.36 M packets/s) against 8010 (4.04 M/s less EOB, ACK and edge slots) | FAIL on all 12 lanes, model 2725 |
+| UDP payload at the RGMII pins | 119.62 MB/s over 2353 us, 193 datagrams (model 119.62) | PASS |
+| gigabit line busy | 0.00% idle between the first and the last datagram | PASS |
+| trigger latency | 2590 triggers, 31,080 deliveries, worst 832 ns | PASS |
+| streams | every downstream stream and the UDP data as the model gives them | PASS |
+| uplink readout replies (stream 0/1) | 5 of the 7 expected by 2430 us | FAIL |
+| uplink slow-control replies (stream 0/2) | merged reply 0x5000 carries missing mask 0x1ffe, the model 0x003e | FAIL |
+
+```
+FAIL lane 1 1.36 M packets/s over 2000 us: 2725 packets, 8010 needed (model 2725)
+PASS rate 119.62 MB/s over 2353 us in 193 datagrams
+PASS line busy, 0.00% idle
+FAIL stream 0/2: item 5 expected HDR f000000100005000 | TRM f00050008000003e, observed HDR f000000100005000 | TRM f000500080001ffe (16 expected, 15 observed, 1 alternatives)
+31328 passed, 14 failed
+```
+
+The case is a miss. The downstream lanes carry a third of their slots, exactly what the reference model carries for the same stimulus, so the figure is set by the stimulus that the model accepts, not by a hub that drops traffic. The model refuses a request that would wait in the hub, the hub forwards one slow-control request at a time and keeps five busy-release merges, and every slow-control merge of this case ends at its 100 us time-out because the replies wait behind readout on the front ends' lanes. A trigger every 880 ns already costs each front end half of its own lane in busy-release packets.
+
+Readout was not held back only through the block handshake. The far ends' `STATS` show RTRs from the hub on ports 2, 6, 8, 9, 11 and 12 (13 on port 8) and 5 to 39 packets replayed, with no slot error, and the hub's `LINKSTATS` count the same refusals (`refused=13`, `gaps=26` on port 8). Which channel's queue refused was not traced. Ports 1, 3, 4, 5, 7 and 10 were held by the ACK alone (28 blocks sent, 28 ACKs received on port 1). The last readout replies on the uplink came after the checked end, because the hub's sub-events left up to 130 us later than the model's by the end. The shortened copy matched the model on the lane counts (205 packets a lane) and on the UDP data, and failed on the same stream 0/1 tail.
+
+The lane and line-busy checks were seen to fail and pass on changed observations of the shortened copy: 400 added packets on port 1 pass lane 1 at 4.03 M packets/s, and the last datagram moved 10 us later fails the line-busy check at 4.10% idle. Host slow-control traffic was not part of the case.
+
