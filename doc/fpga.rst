@@ -120,7 +120,7 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
 Floorplan
 ---------
 
-The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
+The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. Note that the heap placer has not yet legalized the design under this floorplan: the crossbar's register stages in the core region run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
 
 .. table:: Regions, in the order they are placed
 

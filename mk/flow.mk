@@ -180,7 +180,10 @@ PNR_FLOORPLAN := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 # it to be max(10000, cells^2/8), but computes the square in int, which
 # overflows above 46,341 cells and leaves 10,000 for this design. Flip-flops
 # whose clock, LSR or clock enable few others share then fail to find a tile.
-PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
+# Keep the limit with the floorplan, because without it the legalizer did not
+# finish its first pass inside the regions in over an hour; a region that
+# cannot be legalized then stops with an error instead.
+PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(PNR_FLOORPLAN),,--placer-heap-cell-placement-timeout 0))
 
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)$(if $(PNR_FLOORPLAN), with the floorplan)"

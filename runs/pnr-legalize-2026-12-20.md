@@ -36,14 +36,16 @@ All runs place the a8791cf netlist (the one whose four heap seeds failed) or the
 | 3 | a8791cf | 1 | `--placer-heap-cell-placement-timeout 0` (no limit), no pre-place script | legalized on every pass; heap placer 970 s, of which strict legalization 648 s |
 | 4 | f10ecf5 | 1, 2 | no limit, floorplan of 60d6786 (channel queues in the lane regions, logic sites 87% used) | first legalization pass not finished after 55 minutes on either seed, stopped |
 | 5 | f10ecf5 | 1 | no limit, no floorplan | heap placer 560 s |
+| 6 | f10ecf5 | 1, 2 | no limit, floorplan of 521deb8 (channel queues left to the placer, logic sites at most 80% used) | first legalization pass not finished after 70 minutes on either seed, stopped |
+| 7 | f10ecf5 | 1 | limit 10,000, floorplan of 521deb8 | stopped after 15 minutes on `core.switch.downstream[5].control_reply_input.out_data_TRELLIS_FF_Q_9`, a lone flip-flop in the core region |
 
 Run 1 shows that the synchronizers were only the first victims: any lone flip-flop with a rare clock enable can run out of tries. Runs 3 and 5 show that the legalizer finds a place for every cell once it may keep searching, which is what nextpnr intends for a design of this size.
 
-Run 4 shows the cost of lifting the limit together with dense regions. The legalizer keeps the search for a region's cell within half the region's width of the position that spreading gave it, so a cell near one side of a full region may never reach the free sites on the other side, and without a limit nothing stops the search. This reading of `placer_heap.cc` was not confirmed with a debugger. The floorplan was therefore made lighter (the channel queues are left to the placer, and regions are sized for 80% logic use) before the runs in the floorplan record.
+Run 4 shows the cost of lifting the limit together with dense regions. The legalizer keeps the search for a region's cell within half the region's width of the position that spreading gave it, so a cell near one side of a full region may never reach the free sites on the other side, and without a limit nothing stops the search. This reading of `placer_heap.cc` was not confirmed with a debugger (the installed nextpnr has no symbols). Making the floorplan lighter (run 6) did not help, and with the limit kept (run 7) the core region's lone flip-flops failed as before. The floorplan therefore does not yet place with the heap placer on this design; the floorplan run record gives the state.
 
 ## Fix
 
-The flow now lifts the limit (`--placer-heap-cell-placement-timeout 0`, which nextpnr 0.11.1 reads as no limit) whenever `PLACER=heap`, in `mk/flow.mk`. The floorplan keeps the two other measures: it places every control set that cannot fill a tile and has no LUT in a tile of its own before the placer starts (37 sets, all reset synchronizers, at f10ecf5), and it sizes regions so that their flip-flop sites are at most 75% used. The library cells were not changed, because the reset synchronizer needs its own asynchronous clear and the lone flip-flops are spread over many units.
+The flow now lifts the limit (`--placer-heap-cell-placement-timeout 0`, which nextpnr 0.11.1 reads as no limit) when `PLACER=heap` and the floorplan is off, in `mk/flow.mk`. Run 5 and the routed run of the floorplan record (f10ecf5, seed 1) placed this way. With the floorplan on, the limit stays at 10,000, because runs 4 and 6 show that the legalizer does not finish inside the regions without it, and a stop with an error is better than a search without end. The floorplan also places every control set that cannot fill a tile and has no LUT in a tile of its own before the placer starts (37 sets, all reset synchronizers, at f10ecf5), and sizes its regions with headroom for flip-flops. Runs 2 and 7 show that this is not enough for the core region's register stages, so the floorplan does not yet legalize. The library cells were not changed, because the reset synchronizer needs its own asynchronous clear and the lone flip-flops are spread over many units.
 
 The whole-chip runs with the floorplan are recorded in the floorplan run record of this date.
 
