@@ -23,6 +23,8 @@ REGIONS = os.environ.get("FLOORPLAN_REGIONS", "1") == "1"
 # Setting FLOORPLAN_BY_CLUSTER=0 groups each cell by its own name only, which
 # test-floorplan uses to see the split-cluster check fail.
 BY_CLUSTER = os.environ.get("FLOORPLAN_BY_CLUSTER", "1") == "1"
+# FLOORPLAN_GROUPS names the regions to apply, all of them by default.
+CHOSEN = os.environ.get("FLOORPLAN_GROUPS", "").split()
 
 # Each group holds the cells whose names start with its pattern. A group
 # grows from the pins that its pattern names, or from the middle of its edge.
@@ -218,7 +220,10 @@ def main():
     print(f"floorplan: {len(cells)} packed cells in {len(clusters)} clusters", flush=True)
 
     # give every cluster the group that most of its named cells belong to
-    patterns = [(name, re.compile(pattern)) for name, pattern, _, _ in GROUPS]
+    unknown = set(CHOSEN) - {name for name, _, _, _ in GROUPS}
+    if unknown:
+        fail(f"FLOORPLAN_GROUPS names no region {sorted(unknown)}")
+    patterns = [(name, re.compile(pattern)) for name, pattern, _, _ in GROUPS if not CHOSEN or name in CHOSEN]
     group_of = {}
     disagreeing = Counter()
     for root, members in clusters.items():
