@@ -236,6 +236,6 @@ Each row names the tests that cover it and gives their last recorded result. The
    * - R37
      - high
      - A front end answers every trigger of a burst and sends an IDL only every 10 slots (2.2 us). The hub's PHY probes one of them and delivers nothing of it, or the front end sends an RSM in its place, so two acknowledgments lie 4.4 us apart, longer than the 4.096 us acknowledgment time-out. The time-out rewinds the trigger channel, and the RSM and the copies of the triggers sent since the last acknowledgment go out ahead of the next trigger. ``trigger_burst_every_slot`` had 326 of 720 deliveries late (worst 1932 ns at f0e0c8a). At the specification's rates a trigger that meets the RSM and one copy leaves after 962 + 440 = 1402 ns.
-     - A complete time-out count waits while the far end's next IDL or RTR is overdue (none for 290 lane cycles) and fires only after that set has acted on the pointers (725ac6f). A trigger in every uplink slot lies outside the specification's rates, as :doc:`latency` derives, but the downstream lanes can carry it when nothing else needs a slot.
+     - A complete time-out count waits while the far end's next IDL or RTR is overdue (none for 290 lane cycles) and fires only after that set has acted on the pointers (725ac6f), or once none has arrived for 600 lane cycles. Without that limit the hung-port phase of ``make link-smoke`` failed on seed 3, because end B, answered only by RSMs, no longer timed out and took end A for hung. A trigger in every uplink slot lies outside the specification's rates, as :doc:`latency` derives, but the downstream lanes can carry it when nothing else needs a slot.
      - ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` in ``make tb-short``, both with late deliveries on f0e0c8a. The link smoke bench cannot lose an ordered set, so no unit phase covers a probed IDL.
-     - Fixed in the link layer. Every delivery of both bursts takes 832 ns on 725ac6f. Both cases stay listed misses for their busy-release and hung-port streams (see ``tests/cases/known_misses.txt``).
+     - Partly fixed in the link layer. With the 600-cycle limit every delivery of ``trigger_burst_every_slot`` takes 832 ns, and ``make link-smoke`` passes seeds 1 to 3, but 27 of 660 deliveries of the hung burst still take up to 2812 ns, where the limit expires. Both cases stay listed misses (see ``tests/cases/known_misses.txt``).

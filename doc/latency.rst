@@ -98,7 +98,7 @@ Each downstream PHY follows the same rule, so a downstream lane can also send 9 
 
 The reply direction cannot follow such a burst at all. Each trigger is answered by a busy-release of two packets, so a trigger in every slot needs 8.2 million packets a second on every front end's lane, twice what the lane carries (see :doc:`rates`). The replies fall further behind for the whole burst, and the busy-release merge, which holds the open trigger and four more, loses every trigger that finds it full. No readout can run either, because the uplink has no slot for a readout request and each front end's readout data waits behind its replies. A trigger in every uplink slot is therefore outside the rates that the specification requires, and "full readout load" cannot be combined with it.
 
-The pin-level cases ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` still send such a burst for 12 us, because it shows every slot that the hub adds on a downstream lane. Since commit 725ac6f every trigger of both bursts reaches every port in 832 ns, because in these cases nothing else needs a downstream slot during the burst and each downstream set falls into the uplink's free slot. Both cases stay listed misses, because the busy-release stream on the uplink, and the trigger stream of the hung port, differ from the reference model under the overload (see ``tests/cases/known_misses.txt``).
+The pin-level cases ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` still send such a burst for 12 us, because it shows every slot that the hub adds on a downstream lane. With the present link layer every trigger of ``trigger_burst_every_slot`` reaches every port in 832 ns, because nothing else needs a downstream slot during the burst and each downstream set falls into the uplink's free slot. With port 9 hung, 27 of the 660 deliveries to ports 4, 5 and 12 still take up to 2812 ns, because the wait of the time-out described below reaches its limit there. Both cases stay listed misses, also because the busy-release stream on the uplink, and the trigger stream of the hung port, differ from the reference model under the overload (see ``tests/cases/known_misses.txt``).
 
 Acknowledgment time-out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,18 +128,19 @@ Before commit 725ac6f, up to 326 of the 720 deliveries of the burst took longer 
 
 Every jump in latency during the burst followed a time-out at that port, and seven ports timed out within one lane cycle of each other, because their traffic was identical. The same fault can occur at the specification's rates. A trigger that reaches a downstream transmitter while the RSM and the copy of an earlier trigger wait, because that trigger's acknowledgment fell into a probed IDL, leaves after 962 + 440 = 1402 ns.
 
-A complete time-out count now waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles (a set interval of 10 slots and some margin). The time-out then fires only after that set has acted on the pointers, so it never ends between two acknowledgments that a working far end sends. A channel whose last packet was lost is replayed at most one set interval later than before.
+A complete time-out count now waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles (a set interval of 10 slots and some margin). The time-out then fires only after that set has acted on the pointers, or once none has arrived for 600 lane cycles (see :doc:`link`), so it never ends between two acknowledgments that lie at most two set intervals apart. A channel whose last packet was lost is replayed at most one set interval later than before.
 
-.. table:: Burst cases before and after commit 725ac6f
+.. table:: Burst cases before and after the fix
 
-   ======================================  ==============================  ==============================
-   Case                                    f0e0c8a                         725ac6f
-   ======================================  ==============================  ==============================
-   ``trigger_burst_every_slot``            326 of 720 deliveries late,     none late, every delivery
-                                           worst 1932 ns                   832 ns
-   ``hung_front_end_port9_trigger_burst``  308 of 660 deliveries late,     none late, every delivery to
-                                           worst 3252 ns                   the other ports 832 ns
-   ======================================  ==============================  ==============================
+   ======================================  ====================  ====================  ====================
+   Case                                    f0e0c8a               725ac6f               600-cycle limit
+   ======================================  ====================  ====================  ====================
+   ``trigger_burst_every_slot``            326 of 720 late,      none late, all        none late, all
+                                           worst 1932 ns         832 ns                832 ns
+   ``hung_front_end_port9_trigger_burst``  308 of 660 late,      none late, all        27 of 660 late,
+                                           worst 3252 ns         832 ns                worst 2812 ns
+   ``make link-smoke``                     passes seeds 1 to 3   fails seed 3          passes seeds 1 to 3
+   ======================================  ====================  ====================  ====================
 
 Errors on other traffic
 -----------------------

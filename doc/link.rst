@@ -124,7 +124,7 @@ A trigger right behind a damaged readout packet is therefore taken on arrival an
 
 Each channel has its own acknowledgment time-out. A channel that has sent packets which are not yet acknowledged, and whose own acknowledgment has not moved for 512 lane cycles, is rewound to its oldest unacknowledged packet, and an RSM is sent. The other channels go on from their next packet, which the RSM names. A receiver that takes an RSM stops dropping, whatever RTR it answers. Packets that it already has arrive again as duplicates and are discarded.
 
-The time-out is the only recovery when a channel's last packet is refused at a full receive queue or lost, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment (an IDL, or an RTR that frees it without rewinding it), on its own time-out, on an RTR that rewinds it and on the start-up rewind. It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A complete count also waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles, and fires only after that set has acted on the pointers. A far end sends a set at least every 10 slots (275 cycles), but the PHY delivers no probed IDL (see :doc:`phy`) and no damaged set, and an RSM carries no acknowledgment. Two acknowledgments of a loaded lane can therefore lie 4.4 us apart, and a count that expired between them rewound channels that the far end had taken whole, so every later trigger of a burst waited for the RSM and the copies (see :doc:`latency`). A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
+The time-out is the only recovery when a channel's last packet is refused at a full receive queue or lost, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment (an IDL, or an RTR that frees it without rewinding it), on its own time-out, on an RTR that rewinds it and on the start-up rewind. It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A complete count also waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles, and fires only after that set has acted on the pointers, or once none has arrived for 600 lane cycles. The limit is needed because a far end that answers a stream of RTRs can send RSMs only, and its own triggers, which this end then does not acknowledge, are released by the RSM of this end's time-out before the far end takes this end for hung. A far end sends a set at least every 10 slots (275 cycles), but the PHY delivers no probed IDL (see :doc:`phy`) and no damaged set, and an RSM carries no acknowledgment. Two acknowledgments of a loaded lane can therefore lie 4.4 us apart, and a count that expired between them rewound channels that the far end had taken whole, so every later trigger of a burst waited for the RSM and the copies (see :doc:`latency`). A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
 
 Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. The 4.096 us timers therefore cover cables of up to 700 ns (about 140 m) each way.
 

@@ -116,9 +116,13 @@ module link_layer #(
     // A far end sends a set at least every 10 slots (275 cycles), but the PHY
     // delivers no probed IDL and no damaged set, and an RSM in place of an
     // IDL carries no acknowledgment. While the next IDL or RTR is overdue, no
-    // time-out fires until it has arrived and acted on the pointers.
+    // time-out fires until it has arrived and acted on the pointers. The wait
+    // ends after 600 cycles, more than two set intervals, because a far end
+    // that answers a stream of RTRs can send RSMs only, and its own stalled
+    // triggers then need the RSM of this end's time-out.
     localparam SET_GAP_CYCLES = 290;
-    localparam SET_AGE_WIDTH = $clog2(SET_GAP_CYCLES + 1);
+    localparam SET_LIMIT_CYCLES = 600;
+    localparam SET_AGE_WIDTH = $clog2(SET_LIMIT_CYCLES + 1);
     reg [SET_AGE_WIDTH-1:0] set_age;
     reg                     sets_current;
 
@@ -129,9 +133,10 @@ module link_layer #(
         end else begin
             if (rx_os_valid && (rx_os_type == SET_IDL || rx_os_type == SET_RTR))
                 set_age <= 0;
-            else if (set_age != SET_GAP_CYCLES[SET_AGE_WIDTH-1:0])
+            else if (set_age != SET_LIMIT_CYCLES[SET_AGE_WIDTH-1:0])
                 set_age <= set_age + 1'b1;
-            sets_current <= set_age >= 3 && set_age < SET_GAP_CYCLES[SET_AGE_WIDTH-1:0];
+            sets_current <= (set_age >= 3 && set_age < SET_GAP_CYCLES[SET_AGE_WIDTH-1:0]) ||
+                            set_age == SET_LIMIT_CYCLES[SET_AGE_WIDTH-1:0];
         end
     end
 
