@@ -120,7 +120,7 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
 Floorplan
 ---------
 
-The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. Note that the heap placer has not yet legalized the design under this floorplan: the crossbar's register stages in the core region run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
+The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. Note that the heap placer has not yet legalized the design under this floorplan: flip-flops that are not packed with a LUT (the crossbar's register stages in the core region, Ethernet registers in the gigabit region) run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. ``FLOORPLAN_GROUPS`` (for example ``"lanes_left lanes_right"``) applies only the regions it names. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
 
 .. table:: Regions, in the order they are placed
 
@@ -133,23 +133,23 @@ The floorplan keeps each side's lane logic against its own edge, the gigabit por
    core         ``core.switch.``, ``core.builder.``, ``core.registers.``, ``core.trace.``, ``host.``  the middle of the top edge left free
    ===========  ====================================================================================  ==============================================
 
-The port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The port-end stages are core-clock registers between a link layer and the crossbar, and the placer is free to put them between the two.
+The link layers' channel queues (``.link.channel[c]``), the port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The queues and the port-end stages sit between a link layer and the crossbar, and the placer is free to put them between the two.
 
-Region sizes follow from the packed cell counts. A region starts as one column (or row) along the span of its pins and grows one step away from the edge, then one step along it, until its logic and distributed-RAM write sites are at most 88% used and its flip-flop sites at most 75%, and until it is one tile wider than its longest carry chain (eight carry halves to a tile, along a row). Flip-flops get more room because the two flip-flops of a slice share a clock enable and the eight of a tile share a clock and an LSR signal. A region never grows along the edge into tiles that an earlier region holds, and the tiles of earlier regions do not count toward its size. The script then checks that the cells left to the placer fit in the sites that the regions leave free.
+Region sizes follow from the packed cell counts. A region starts as one column (or row) along the span of its pins and grows one step away from the edge, then one step along it, until its logic and distributed-RAM write sites are at most 80% used and its flip-flop sites at most 68% (``FLOORPLAN_FILL`` and ``FLOORPLAN_FF_FILL`` change these), and until it is one tile wider than its longest carry chain (eight carry halves to a tile, along a row). Flip-flops get more room because the two flip-flops of a slice share a clock enable and the eight of a tile share a clock and an LSR signal. A region never grows along the edge into tiles that an earlier region holds, and the tiles of earlier regions do not count toward its size. The script then checks that the cells left to the placer fit in the sites that the regions leave free.
 
 Every packed cell that is tied to another through a carry, through a LUT driving a flip-flop's DI or through a distributed-RAM write port forms a cluster with it, which nextpnr places as one piece. The script constrains each cluster whole, to the region that most of its named cells belong to, so the carry cells that packing adds without a hierarchical name follow their chain. It prints what it constrained per region and how many clusters had members of other names, and it fails if any cluster ends with members in two regions, or in a region and outside. After routing, ``flow/check_floorplan.py`` fails unless every constrained cell lies in a tile of its region.
 
 The script also places every flip-flop control set that cannot fill a tile (fewer than eight flip-flops, none driven by a LUT) in a tile of its own before the placer starts, nearest the middle of its region, or of the free device for cells outside the regions. These are the two flip-flops of each reset synchronizer. An ECP5 tile gives its eight flip-flops one clock and one LSR signal, and the heap placer's legalizer places such single cells last and moves one cell at a time, so it could only use a tile with no flip-flop left and often found none.
 
-.. table:: Regions on the design at commit f10ecf5 (128,410 packed cells)
+.. table:: Regions on the netlist of f10ecf5 (128,410 packed cells)
 
    ===========  =====  =========  ========  ======================  ======================
    Region       Tiles  Columns    Rows      Logic sites used        Flip-flop sites used
    ===========  =====  =========  ========  ======================  ======================
-   gigabit      378    2 to 28    2 to 15   1,869 of 2,808 (67%)    2,089 of 2,808 (74%)
-   lanes_left   4,290  2 to 56    16 to 93  27,633 of 31,680 (87%)  17,773 of 31,680 (56%)
-   lanes_right  3,655  82 to 124  9 to 93   23,338 of 26,832 (87%)  14,980 of 26,832 (56%)
-   core         1,975  57 to 81   2 to 80   9,808 of 14,600 (67%)   10,823 of 14,600 (74%)
+   gigabit      420    2 to 29    2 to 16   1,869 of 3,136 (60%)    2,089 of 3,136 (67%)
+   lanes_left   3,542  2 to 47    17 to 93  20,580 of 26,128 (79%)  12,133 of 26,128 (46%)
+   lanes_right  2,960  88 to 124  14 to 93  17,342 of 21,904 (79%)  10,156 of 21,904 (46%)
+   core         2,160  48 to 87   2 to 55   9,822 of 16,000 (61%)   10,837 of 16,000 (68%)
    ===========  =====  =========  ========  ======================  ======================
 
 Build flow

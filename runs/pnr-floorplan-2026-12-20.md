@@ -21,7 +21,8 @@ The machine was shared, with a load between 13 and 89 on 15 cores, so the times 
 | 521deb8 s1, s2 | 521deb8 | 1, 2 | channel queues left to the placer, logic 80%, flip-flops 68%, limit lifted | first legalization pass not finished after 70 minutes, stopped |
 | 521deb8 limit s1 | 521deb8 | 1 | as above, limit 10,000 | legalization stopped on `core.switch.downstream[5].control_reply_input.out_data_TRELLIS_FF_Q_9` |
 | 521deb8 static s1 | 521deb8 | 1 | as above, `--placer static` | in strict legalization of 78,996 cells for over an hour when this record was written |
-| c335577 s1, s2 | c335577 | 1, 2 | as 521deb8 with `FLOORPLAN_FF_FILL=0.5` (core region 2,964 tiles) | in the first heap pass for over 30 minutes when this record was written |
+| c335577 s1, s2 | c335577 | 1, 2 | as 521deb8 with `FLOORPLAN_FF_FILL=0.5` (core region 2,964 tiles), limit lifted | first legalization pass not finished after 35 minutes, stopped |
+| 33fad27 s1, s2 | 33fad27 | 1, 2 | gigabit and lane regions only (`FLOORPLAN_GROUPS`), limit 10,000 | legalization stopped within 10 minutes, on `core.ethernet.transmitter.choose_arp_TRELLIS_FF_DI_Q_LUT4_D_Z_TRELLIS_FF_Q` (seed 1) and on a flip-flop of `core.ethernet.framer` (seed 2), both lone flip-flops in the gigabit region |
 | 60d6786 nofp s1 | 60d6786 | 1 | `FLOORPLAN=0`, limit lifted | placed (heap 560 s) and routed (router 5791 s) |
 
 The floorplan itself was built as designed in every run. The regions of 521deb8 were:
@@ -35,7 +36,7 @@ floorplan: left to the placer: TRELLIS_COMB 21051/34027, TRELLIS_FF 20979/48425,
 floorplan: pinned 37 small control sets
 ```
 
-Both failures with the limit kept are lone flip-flops of the crossbar's register stages in the core region, which holds more flip-flops than logic sites (10,837 against 9,822). With the limit lifted the heap legalizer did not finish its first pass in more than an hour, against 6 to 9 minutes for the whole heap placement without regions. The likely reason, read from `placer_heap.cc` and not confirmed, is that the legalizer searches for a region's cell only within half the region's width of the position that spreading gave it, and widens its search ring over the whole device on every failure. No setting of the floorplan tried here gave a legal placement, so the floorplan is not yet usable with nextpnr 0.11.1 on this design. After these runs `mk/flow.mk` keeps the attempt limit when the floorplan is on, so `make pnr` with the default `FLOORPLAN=1` stops with the legalization error (about 15 minutes) rather than searching without end, and `make pnr FLOORPLAN=0` gives the routed result below.
+Every failure with the limit kept is a lone flip-flop: twice in the crossbar's register stages in the core region, which holds more flip-flops than logic sites (10,837 against 9,822), and twice in the gigabit region, whose flip-flops run on three clocks (transmit, RXC and core clock) and so need tiles of their own clock in a region of 28 by 15 tiles. With the limit lifted the heap legalizer did not finish its first pass in more than an hour, against 6 to 9 minutes for the whole heap placement without regions. The likely reason, read from `placer_heap.cc` and not confirmed, is that the legalizer searches for a region's cell only within half the region's width of the position that spreading gave it, and widens its search ring over the whole device on every failure. No setting of the floorplan tried here gave a legal placement, so the floorplan is not yet usable with nextpnr 0.11.1 on this design. After these runs `mk/flow.mk` keeps the attempt limit when the floorplan is on, so `make pnr` with the default `FLOORPLAN=1` stops with the legalization error (about 15 minutes) rather than searching without end, and `make pnr FLOORPLAN=0` gives the routed result below.
 
 ## Routed run without the floorplan (f10ecf5 netlist, seed 1)
 
