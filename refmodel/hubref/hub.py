@@ -298,6 +298,10 @@ class Hub:
                     merge.waiting.discard(port)
                     break
                 self.recorder.note("discard reply port %d channel %d number %d" % (port, channel, number))
+
+            # Take slow-control sources strictly in port order, so a later port's reply waits for this one
+            if channel == SLOW and port in merge.waiting:
+                break
         if not merge.waiting:
             self.close_merge(channel)
 
