@@ -59,7 +59,9 @@ ETHERNET_ENABLE_NUMBER = 0xFFF0
 ARP_REQUEST_NS = 6000
 GBE_NS_PER_BYTE = 8
 GBE_FRAME_OVERHEAD = 8 + 14 + 20 + 8 + 4 + 12
-GBE_FIFO_WORDS = 4096
+# Words between the builder and the line: the gigabit port's 512-word FIFO and four 183-word datagram
+# slots, and the builder's four block slots of 128 packets and a block header
+GBE_FIFO_WORDS = 512 + 4 * 183 + 4 * 129
 PAUSE_QUANTUM_NS = 512
 DATAGRAM_WORDS = 183
 FRAGMENT_VERSION = 1
