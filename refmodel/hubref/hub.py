@@ -93,6 +93,9 @@ class Hub:
         self.ack_owed = {port: False for port in range(k.PORTS)}
         self.readout_waiting = deque()
         self.slow_waiting = deque()
+        self.header_time = {}
+        self.request_header = {}
+        self.slow_opened = {}
         self.outstanding = 0
         self.starts = deque()
         self.open = None
@@ -127,10 +130,13 @@ class Hub:
             if ptype == HDR:
                 self.sim.at(self.sim.now + self.forward_ns, self.trigger_in, payload)
             return
+        if port == 0 and ptype == HDR:
+            self.header_time[channel] = self.sim.now
         if ptype == TRM:
             transfer = list(parts)
             parts.clear()
             if port == 0:
+                self.request_header[id(transfer)] = self.header_time.get(channel, self.sim.now) + self.forward_ns
                 self.sim.at(self.sim.now + self.forward_ns, self.request_in, channel, transfer)
             else:
                 self.reply_in(port, channel, transfer)
@@ -189,6 +195,7 @@ class Hub:
 
     # Requests on the readout and slow-control channels
     def request_in(self, channel, transfer):
+        header = self.request_header.pop(id(transfer), None)
         if self.in_reset:
             return
         if channel == READOUT:
@@ -202,6 +209,8 @@ class Hub:
             if self.merges[SLOW]:
                 number = pk.hdr_fields(transfer[0][1])["number"]
                 self.recorder.note("slow-control request %d held by the open merge" % number)
+            else:
+                self.slow_opened[id(transfer)] = header
             self.forward_slow()
 
     # Forward readout requests while fewer than four are outstanding, and queue their sub-events
@@ -250,7 +259,9 @@ class Hub:
         ports = [] if target == address and address != 0 else sorted(self.active[SLOW])
         for port in ports:
             self.links[port].hub_tx.offer(SLOW, transfer)
-        self.merges[SLOW].append(Merge(SLOW, fields["number"], fields["source"], ports, words, status))
+        merge = Merge(SLOW, fields["number"], fields["source"], ports, words, status)
+        merge.opened = self.slow_opened.pop(id(transfer), None)
+        self.merges[SLOW].append(merge)
         self.open_merge(SLOW)
 
     def local_access(self, address, accesses):
@@ -272,7 +283,17 @@ class Hub:
                 merge.waiting.discard(port)
                 merge.missing.add(port)
         register = 0x0010 if channel == TRIGGER else 0x0012
-        merge.timer = self.sim.at(self.sim.now + self.registers.timeout_ns(register), self.merge_timeout, merge)
+        timeout = self.registers.timeout_ns(register)
+
+        # Time a slow-control merge from its request HDR, which the crossbar forwards before the rest arrives.
+        # A request that takes longer than the time-out to arrive leaves the endpoint's reply out as well.
+        opened = getattr(merge, "opened", None)
+        start = self.sim.now if opened is None else min(opened, self.sim.now)
+        if start + timeout <= self.sim.now:
+            merge.missing.add(0)
+            merge.local_words = []
+            merge.local_status = 0
+        merge.timer = self.sim.at(start + timeout, self.merge_timeout, merge)
         self.try_merge(channel)
 
     def reply_in(self, port, channel, transfer):
