@@ -133,6 +133,13 @@ class Scenario:
                 command = 0x02 if access[0] == "write" else 0x01
                 data = number(access[2]) if len(access) > 2 else 0
                 accesses.append(pk.slow_access(command, number(access[1]), data))
+
+            # Expand a run of writes to consecutive registers, each with its own data value
+            run = item.get("write_run")
+            if run:
+                for offset in range(number(run["count"])):
+                    accesses.append(pk.slow_access(0x02, (number(run["register"]) + offset) & 0xFFFF,
+                                                   (number(run["data"]) + offset) & 0xFFFFFFFF))
             packets = pk.slow_request(source, number(item.get("target", 0xFFFF)), number(item["number"]) + index,
                                       accesses)
             return [event("send", channel=SLOW, packets=packets)]
