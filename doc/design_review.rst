@@ -3,9 +3,9 @@ Design review
 
 Before any design work the plan of the hub was reviewed by reviewers who had no part in it. They were given only the requirements and the plan, worked concrete cases through it step by step (rates, buffer depths, clock crossings, resources and pins), recomputed its budgets, and reported only faults that they could show with a failing case. Each fault was fixed in the plan, and rows R1 to R11 below come from that review.
 
-Rows from R12 onwards are further failing cases, and changes to the plan found while this specification was written. They have not yet had an independent review of their own. Later work that changes the architecture is reviewed in the same way.
+Rows R12 to R30 and R37 are further failing cases, and changes to the plan found while this specification was written. The changes of R13 (the link receiver), R25 (queued readout requests) and R30 (a hung front end) were reviewed before their RTL in the same way, by a reviewer who had no part in them and was given the requirements and the changed chapters. Rows R31 to R36 are that review's findings. The other rows from R12 onwards have not had an independent review. The lighter port-end stage of the port boundary was not yet on the tree when that review ran, so it was not reviewed.
 
-Each row names the tests that cover it and gives their last recorded result. The pin-level results are those of the short cases in :doc:`testbench`, run on the committed tree at 17:45 UTC, with the number of checks passed. The full-length cases of ``make tb-full`` have no recorded run. The model results are recorded in ``runs/model-2026-12-20.md``. The unit and smoke targets named in the table (``core-smoke``, ``unit-core``, ``link-smoke``, ``host-test``, ``trace-test``, ``gbe-smoke`` and ``test-crossing-check``) were run again on commit a8791cf and passed. So were ``lane_drop_resume`` and ``power_cycle_mid_block`` of ``tb-short`` (see R4). ``readout_request_error_then_trigger``, ``reset_lane_left`` and ``reset_lane_right`` were run on commit 39dd198 and failed, and all three are now listed misses (see R5 and R13). The other targets are given as their chapters record them, and the remaining short cases have no recorded run on a committed tree since the link layer changed its PHY interface (96e72b4) and the builder began to park a partly read block (d96c59e).
+Each row names the tests that cover it and gives their last recorded result with its commit. Every CI target, the short pin-level cases included, passed on commit b1971b0 (26 cases passed and the two trigger-burst cases missed as listed in ``tests/cases/known_misses.txt``). The full-length cases of ``make tb-full`` are recorded in ``runs/tb-full-2026-12-20.md`` with their commits, and the model results in ``runs/model-2026-12-20.md``.
 
 .. list-table:: Findings
    :header-rows: 1
