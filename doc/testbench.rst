@@ -490,7 +490,9 @@ In hung_front_end_port9_trigger_burst the other ports refuse busy-release packet
 Both directions at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``line_rate_both_directions`` (full length, review row R17) loads both directions of every lane at once. Every front end answers queued readout requests with 4 KB fragments, four requests outstanding from the start and one more after each sub-event closes, so the front ends offer about three times what the gigabit port can take and are held back through the block handshake. From 20 us the uplink sends a trigger every 880 ns (one in four slots), which every front end answers with a busy-release. From 150 us it sends a slow-control request of 32 register writes every 150 us to each front end in turn, which every port answers. The case runs to 2450 us and leaves its last 20 us unchecked, because readout is still running at the end.
+``line_rate_both_directions`` (full length, review row R17) loads both directions of every lane at once. Every front end answers queued readout requests with 4 KB fragments, four requests outstanding from the start and one more after each readout status reaches the uplink, so the front ends offer about three times what the gigabit port can take and are held back through the block handshake. From 20 us the uplink sends a trigger every 880 ns (one in four slots), which every front end answers with a busy-release. From 30 us it sends slow-control requests back to back, each of 500 register writes to address 0x0200, which no node holds, so the endpoint and every front end answer with an empty reply. The case runs to 2450 us and leaves its last 20 us unchecked, because readout and slow control are still running at the end.
+
+A request of 500 writes takes about 170 us to arrive, longer than the slow-control time-out of 100 us (the reset value), which the crossbar counts from the request HDR. Every merge therefore ends at its time-out with every source missing (mask 0x1fff) before any reply can arrive, and the next request follows the last one's TRM at once. Shorter requests would leave the outcome to the front ends' lanes. A front end sends its reply at the lowest priority, behind busy-release packets (half of its lane) and readout, which fills the rest until the hub withholds the ACK. A reply can therefore wait longer than the time-out, and whether it arrives in time differs between the hub and the reference model. The requests are given with the scenario key ``write_run`` (first register, count and first data value), which expands into writes to consecutive registers.
 
 Besides the stream, trigger, UDP and rate checks of every case, two checks apply:
 
@@ -506,11 +508,11 @@ Besides the stream, trigger, UDP and rate checks of every case, two checks apply
 
 The slot bound comes from the lane figures of :doc:`rates`. A window of W = 2000 us holds W / 220 ns = 9090 slots, of which 8 in 9 carry a packet, 8080 packets or 4.04 M packets/s. The far ends log HDR, DAT and TRM only, so the slots that the hub fills with other packets are taken off. Each readout request on the lane costs one EOB (counted from the request TRMs logged in the window), and each block of a front end costs one ACK. A block is at least 129 packets and 17 ordered sets, 146 slots or 32.1 us, so a window holds at most 63 ACKs. Two more slots are allowed for the packets cut by the window edges. The bound is therefore 8080 - 63 - 2 - requests, about 8010 packets.
 
-The line-busy bound follows from the gigabit figures of :doc:`rates`. While the front ends are held back, only the gaps between sub-events may leave the line idle, and the builder needs at most one cycle there, so 2% is a wide margin. No check at the pins tells a withheld ACK from other causes of a held block. The far ends' ``STATS`` lines give ``rtr_received`` and ``replayed`` for each port, and a hub that refused readout packets instead of withholding the ACK would show RTRs there. These counts are read from ``sim.log`` by hand and are not part of ``hubref check``.
+The line-busy bound follows from the gigabit figures of :doc:`rates`. While the front ends are held back, only the gaps between sub-events may leave the line idle, and the builder needs at most one cycle there, so 2% is a wide margin. No check at the pins tells a withheld ACK from other causes of a held block. The far ends' ``STATS`` lines give ``rtr_received`` and ``replayed`` for each port, and the hub's ``LINKSTATS`` lines give ``refused`` and ``rtr_sent``. A hub that refused readout packets instead of withholding the ACK would show RTRs there. Run ``hub_tb`` with ``+link_trace`` to see the header of every refused packet and the data of every RTR, whose last byte is the mask of the channels it rewinds. These counts are read from ``sim.log`` by hand and are not part of ``hubref check``.
 
-The stimulus cannot offer the downstream lanes more traffic than this. The reference model refuses a case in which a request waits in the hub, since the front ends' replies sit at fixed times in the stimulus. The hub forwards one slow-control request at a time and keeps five busy-release merges, and in the model every slow-control merge of this case ends at its 100 us time-out, because the slow-control replies wait behind the front ends' readout. A trigger in every slot would fill the downstream lanes, but each trigger also costs every front end two packets of busy-release on its own lane. The reference model itself carries 2725 packets on each downstream lane in the window, 1.36 M packets/s, so the lane check fails on the model's own observation, and the case stays a listed miss until the hub can take requests faster than they are answered.
+The downstream lanes carry only what the uplink sends them, so the case fills them with slow-control requests. Triggers cannot take more of the slots. Each costs every front end two busy-release packets on its own lane, and the gigabit line needs about 1.25 M readout packets a second from each port, so a trigger in every third slot (1.52 M/s, 3.03 M packets/s of busy-release) would leave a front end less than the readout needs. The hub forwards one slow-control request at a time, and the next HDR waits for the previous TRM and merged reply. With requests longer than the time-out this costs no slot, and the downstream lanes lose only the slots of ordered sets, triggers, ACKs and the readout requests with their EOBs. In the reference model each lane carries 8106 packets in the window, more than 8 in 9 slots, because a trigger may take the slot of a due ordered set.
 
-On an export of fd1ffda the case fails 14 of 31,342 checks (``runs/tb-full-2026-12-20.md``). Every lane carried 2725 packets in the window, as the model does, against 8010. The UDP payload reached 119.62 MB/s with the line never idle, and all 31,080 trigger deliveries took 832 ns. The hub also refused packets and sent RTRs on six ports (13 on port 8), so readout was not held back by the block handshake alone, and one merged slow-control reply and the last two readout replies on the uplink differ from the model.
+On an export of 20ac365 the case passes 31,342 of 31,342 checks (``runs/tb-full-2026-12-20.md``). Every downstream lane carried 8087 to 8090 packets in the window (4.04 M packets/s) against the bound of 8010, with 2273 trigger packets, 10 readout request packets and about 5800 slow-control request packets on port 1. The UDP payload reached 119.62 MB/s with the line never idle, all 31,080 trigger deliveries took 830 to 832 ns, every merged slow-control reply carried mask 0x1fff as the model gives, and no port refused a packet or sent an RTR. The earlier form of the case, with 32-write requests to each front end in turn, failed 14 of 31,342 checks on fd1ffda at 1.36 M packets/s a lane. Its differences came from the reference model and the case, and its refused packets were slow-control packets only (review row R38).
 
 Full-length cases
 ~~~~~~~~~~~~~~~~~
@@ -524,7 +526,7 @@ Limits
 
 The testbench does not cover the following:
 
-- A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry. Only ``line_rate_both_directions`` loads the downstream lanes, and it reaches about a third of their slots.
+- A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry. Only ``line_rate_both_directions`` loads the downstream lanes, with slow-control requests that outlast the time-out, so no case loads them with merges that complete.
 - A hung far end stops its whole link logic at once. A front end that acknowledges now and then, or refuses only some channels, is not modelled.
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model, so a hub that is much slower than the model makes replies arrive before their requests. The far end then prints a ``NOTE``, and the case usually fails on a later check.
