@@ -117,8 +117,8 @@ Each row names the tests that cover it and gives their last recorded result with
      - medium
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
      - Rates recomputed as 4.04 M packets/s and 32.3 MB/s per lane, and 48.5 M/s or 81% of the 60 MHz core cycles (see :doc:`rates`). The core clock stays at 60 MHz.
-     - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). ``line_rate_both_directions`` in ``make tb-full`` holds line-rate readout back at the gigabit port while the uplink sends a trigger every 880 ns and slow-control writes, and counts each downstream lane's packets against 8 of 9 slots less its EOB and ACK slots (see :doc:`testbench`). ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
-     - Miss. ``line_rate_both_directions`` on fd1ffda: 1.36 M packets/s on every downstream lane against 4.04 M, the same as the reference model for the offered stimulus, with 119.62 MB/s of UDP payload and every trigger in 832 ns. The hub refused packets and sent RTRs on six ports, so readout was not held back by the block handshake alone. ``trigger_burst_every_slot`` is recorded under R37.
+     - ``make phy-smoke`` checks the set cadence at full load (at most eight packets between sets, nine behind a trigger). ``line_rate_both_directions`` in ``make tb-full`` holds line-rate readout back at the gigabit port while the uplink sends a trigger every 880 ns and, back to back, slow-control requests of 500 writes that outlast the slow-control time-out, and counts each downstream lane's packets against 8 of 9 slots less its EOB and ACK slots (see :doc:`testbench`). ``trigger_burst_every_slot`` in ``make tb-short`` sends a trigger in every uplink slot for 12 us under readout load.
+     - Passes. ``line_rate_both_directions`` on 20ac365: 8087 to 8090 packets on every downstream lane from 200 to 2200 us (4.04 M packets/s) against 8010, 119.62 MB/s of UDP payload with the line never idle, every trigger in 832 ns, no refused packet, 31,342 of 31,342 checks. On fd1ffda the earlier form of the case reached 1.36 M packets/s, limited by a request every 150 us, and its other differences were faults of the reference model (see R38 for its refused slow-control packets). The downstream lanes are full only with slow-control requests longer than the time-out, and triggers cannot take more than about one slot in three without starving readout on the front ends' lanes. ``trigger_burst_every_slot`` is recorded under R37.
    * - R18
      - low
      - A short ordered set would have left no room for a fourth channel's sequence number, so the later channel would have needed a new wire format.
@@ -239,3 +239,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - A complete time-out count waits while the far end's next IDL or RTR is overdue (none for 290 lane cycles) and fires only after that set has acted on the pointers (725ac6f), or once none has arrived for 600 lane cycles. Without that limit the hung-port phase of ``make link-smoke`` failed on seed 3, because end B, answered only by RSMs, no longer timed out and took end A for hung. A trigger in every uplink slot lies outside the specification's rates, as :doc:`latency` derives, but the downstream lanes can carry it when nothing else needs a slot.
      - ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` in ``make tb-short``, both with late deliveries on f0e0c8a. The link smoke bench cannot lose an ordered set, so no unit phase covers a probed IDL.
      - Partly fixed in the link layer. With the 600-cycle limit every delivery of ``trigger_burst_every_slot`` takes 832 ns, and ``make link-smoke`` passes seeds 1 to 3, but 27 of 660 deliveries of the hung burst still take up to 2812 ns, where the limit expires. Both cases stay listed misses (see ``tests/cases/known_misses.txt``).
+   * - R38
+     - low
+     - A request asks front end 8 for 32 register writes while the reply of port 1 waits behind readout on its lane. The slow-control merge takes its sources strictly in port order, so the 34-packet reply of port 8 fills that port's slow-control receive queue of 16 entries in the link layer. The receiver refuses the next packet (d = 0, queue full), the packet behind it leaves a gap, and the hub sends an RTR for channel 2. The front end answers with an RSM and replays from the refused packet, which is refused again, so the loop repeats every round trip (about 2.2 us) until the merge reaches port 8 or times out. ``line_rate_both_directions`` on fd1ffda refused 46 packets on ports 2, 6, 8, 9, 11 and 12, every one a slow-control HDR or DAT, and every RTR named channel 2 alone (mask 0x04). Port 8 sent 13 RTRs between 1270 and 1296 us. Each RSM takes a slot of the front end's lane ahead of every packet except a trigger, up to one slot in ten while the reply waits, for as long as the 100 us time-out.
+     - Not fixed. Readout is never refused and the replies keep their content, so only lane slots are lost. The receiver could send no RTR for a channel whose own receive queue is full, so that the refused packet returns with the acknowledgment time-out (4.096 us) rather than every round trip, or the slow-control channel could get a credit as the readout channel has.
+     - ``line_rate_both_directions`` as it stood at fd1ffda, run with ``+link_trace`` (``LINKTRACE`` lines of ``hub_tb``, read by hand). No committed case shows the loop, because the reworked case sends only two-packet replies.
+     - Open.
