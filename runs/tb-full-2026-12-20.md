@@ -121,3 +121,50 @@ Readout was not held back only through the block handshake. The far ends' `STATS
 
 The lane and line-busy checks were seen to fail and pass on changed observations of the shortened copy: 400 added packets on port 1 pass lane 1 at 4.03 M packets/s, and the last datagram moved 10 us later fails the line-busy check at 4.10% idle. Host slow-control traffic was not part of the case.
 
+
+## Trace of the fd1ffda misses, and the reworked case at 20ac365
+
+The four differences of the run above were traced on its build in `build/r17`. The full stimulus was run again with `+link_trace`, and a copy of the stimulus cut at 430 us ran on a private copy of `hub_tb` with probes on `readout_done`, the crossbar's status transfer and slow-control merge state, and the uplink link layer's block handshake. Three differences came from the reference model or the case. The refused packets come from the hub's own rules and are recorded as review row R38.
+
+Readout status replies. The hub pulsed `readout_done` for readout 1 at 389.5 us and its status left for the uplink at 390.1 us, while the trailer of that sub-event left the line at 495.7 us. Between the builder and the line the hub holds about 1760 words (the builder's four block slots, the gigabit port's 512-word FIFO and its four datagram slots), and the model held 4096. The model therefore closed every sub-event and answered 102 to 157 us before the hub. The case had placed readouts 5 to 9 after the model's replies, so the hub held each of them behind four outstanding readouts (readout 5, sent at 300 us, reached port 1 at 389.9 us), and the status of readout 6 fell after the end. Commit 470f0ca gives the model the hub's 1760 words. Its first reply now comes at 393.6 us, and the generator refuses the fd1ffda case with `readout request 5 held by the open readouts`, which is what the hub did.
+
+Merged slow-control replies. The crossbar takes the sources strictly in port order, and the model took any port whose reply had arrived. For request 0x5000 the reply of port 1 waited behind readout on its lane past the 100 us time-out, so the hub marked every port missing (0x1ffe), while the model had taken ports 6 to 12 (0x003e). With the model in port order (338f906) the same observation matches up to 0x6000 and differs at 0x7000, where the hub took ports 1 to 6 and 6 DATs of port 7 before the time-out and the model took none. Whether a reply beats the time-out depends on when each front end's readout is held back, which the model does not time to the slot, so the case was changed. The model also started the merge time-out at the request's TRM, while the crossbar opens the merge with the HDR (db69843).
+
+Refused packets. The hub refused 46 packets on ports 2, 6, 8, 9, 11 and 12, each a slow-control HDR or DAT, and every one of its 46 RTRs had the mask 0x04 (channel 2 alone). No readout packet was refused, so readout was held back by the block handshake alone, and the paragraph above that says otherwise is wrong. The refused packets belong to the 34-packet replies of the addressed front end, which waited in the port's 16-entry slow-control receive queue while the merge took lower ports:
+
+```
+LINKTRACE 1302024001 8 refused header 0220
+LINKTRACE 1302248001 8 gap header 0221
+LINKTRACE 1302544001 8 RTR sent 15182004
+```
+
+Downstream load. The downstream lanes carry only what the uplink sends, and the old case sent one 32-write request every 150 us. Since 20ac365 the uplink sends requests of 500 writes to address 0x0200, which no node holds, back to back from 30 us. Each takes about 170 us to arrive, longer than the time-out, so every merge ends the same way (mask 0x1fff) in the hub and the model, and the next request follows at once. Readouts 5 to 9 follow the model's status replies by 10 us. The triggers stay at one in four slots, because at one in three the busy-release packets and the readout that the gigabit line needs would exceed a front end's lane.
+
+The case ran on an export of 20ac365 into `build/r17trace` with a copy cut at 500 us (window 200 to 480 us, not committed) beside it:
+
+```
+python3 tb/run_case.py --build build/r17trace/run --jobs 2 --case line_rate_both_directions --case line_rate_both_directions_check
+```
+
+Started at 23:10 UTC, 87 s for the build and 644 s for the case (2482 us simulated, 3.9 us/s) at a load of about 15.
+
+```
+PASS lane 1 4.04 M packets/s over 2000 us
+PASS rate 119.62 MB/s over 2353 us in 193 datagrams
+PASS line busy, 0.00% idle
+31342 passed, 0 failed
+```
+
+| Figure | fd1ffda, old case | 20ac365, reworked case |
+|---|---|---|
+| checks | 31,328 of 31,342 | 31,342 of 31,342 |
+| packets on each downstream lane, 200 to 2200 us (bound 8010) | 2725 | 8087 to 8090 (model 8106) |
+| slow-control request packets on port 1 in the window | 442 | 5806 |
+| UDP payload | 119.62 MB/s | 119.62 MB/s |
+| trigger deliveries, worst latency | 31,080, 832 ns | 31,080, 832 ns |
+| refused packets and RTRs from the hub | 46, all on channel 2 | none |
+| readout status replies by 2430 us | 5 of 6 | 5 of 5 |
+
+The cut copy passed every check but the rate span (6366 of 6367, 1132 packets a lane against 1119), the same on fd1ffda and on 20ac365. Commit b1971b0, which changed the link layer, lies between the two, and the cut copy's observation did not change.
+
+Not run or checked: the other full-length cases on the changed model. Of the 37 cases only `trigger_latency_readout_errors` changes a checked stream with the 1760 words, and it passes 141 of 141 on the fd1ffda build, but `make tb-short` was not run on the new model. The model still forwards a slow-control request only when its TRM has arrived, so its merged reply to a request that outlasts the time-out comes about 70 us after the hub's. The content is the same and the time is not checked. One PHY error that no case planted appeared on port 7 at 2387 us in the `+link_trace` run on fd1ffda (tap 31), without a gap or a replay, and was not traced.
