@@ -138,7 +138,7 @@ LINKTRACE 1302248001 8 gap header 0221
 LINKTRACE 1302544001 8 RTR sent 15182004
 ```
 
-Downstream load. The downstream lanes carry only what the uplink sends, and the old case sent one 32-write request every 150 us. Since 20ac365 the uplink sends requests of 500 writes to address 0x0200, which no node holds, back to back from 30 us. Each takes about 170 us to arrive, longer than the time-out, so every merge ends the same way (mask 0x1fff) in the hub and the model, and the next request follows at once. Readouts 5 to 9 follow the model's status replies by 10 us. The triggers stay at one in four slots, because at one in three the busy-release packets and the readout that the gigabit line needs would exceed a front end's lane.
+Downstream load. The downstream lanes carry only what the uplink sends, and the old case sent one 32-write request every 150 us. Since 20ac365 the uplink sends requests of 500 writes to address 0x0200, which no node holds, back to back from 30 us. Each takes about 170 us to arrive, longer than the time-out, so every merge ends the same way (mask 0x1fff) in the hub and the model, and the next request follows at once. With the model of 470f0ca, before db69843, the merge was timed from the TRM and the endpoint's reply came in time, so the cut copy below failed stream 0/2 on the hub's 0x1fff against 0x1ffe. Readouts 5 to 9 follow the model's status replies by 10 us. The triggers stay at one in four slots, because at one in three the busy-release packets and the readout that the gigabit line needs would exceed a front end's lane.
 
 The case ran on an export of 20ac365 into `build/r17trace` with a copy cut at 500 us (window 200 to 480 us, not committed) beside it:
 
