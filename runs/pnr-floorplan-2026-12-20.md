@@ -1,6 +1,6 @@
 # Whole chip with the floorplan, 2026-12-20
 
-These runs tried the floorplan of `flow/floorplan.py` on the whole chip with the heap placer and the legalization fix of `runs/pnr-legalize-2026-12-20.md` (attempt limit lifted, small control sets pinned). No floorplan run reached routing. The one routed run of this record is the same netlist and flow without the floorplan, which gives the figures below.
+These runs tried the floorplan of `flow/floorplan.py` on the whole chip with the heap placer and the legalization fix of `runs/pnr-legalize-2026-12-20.md` (attempt limit lifted, small control sets pinned). Only the lane regions alone legalized, and no floorplan run reached routing in the time available. The one routed run of this record is the same netlist and flow without the floorplan, which gives the figures below.
 
 ## Netlist and commands
 
@@ -23,6 +23,7 @@ The machine was shared, with a load between 13 and 89 on 15 cores, so the times 
 | 521deb8 static s1 | 521deb8 | 1 | as above, `--placer static` | in strict legalization of 78,996 cells for over an hour when this record was written |
 | c335577 s1, s2 | c335577 | 1, 2 | as 521deb8 with `FLOORPLAN_FF_FILL=0.5` (core region 2,964 tiles), limit lifted | first legalization pass not finished after 35 minutes, stopped |
 | 33fad27 s1, s2 | 33fad27 | 1, 2 | gigabit and lane regions only (`FLOORPLAN_GROUPS`), limit 10,000 | legalization stopped within 10 minutes, on `core.ethernet.transmitter.choose_arp_TRELLIS_FF_DI_Q_LUT4_D_Z_TRELLIS_FF_Q` (seed 1) and on a flip-flop of `core.ethernet.framer` (seed 2), both lone flip-flops in the gigabit region |
+| 33fad27 lanes s1, s2 | 33fad27 | 1, 2 | lane regions only (`FLOORPLAN_GROUPS="lanes_left lanes_right"`), limit 10,000 | legalized: heap placer 901 s (seed 1) and 664 s (seed 2); seed 1 placed, routing running when this record was written |
 | 60d6786 nofp s1 | 60d6786 | 1 | `FLOORPLAN=0`, limit lifted | placed (heap 560 s) and routed (router 5791 s) |
 
 The floorplan itself was built as designed in every run. The regions of 521deb8 were:
@@ -36,7 +37,19 @@ floorplan: left to the placer: TRELLIS_COMB 21051/34027, TRELLIS_FF 20979/48425,
 floorplan: pinned 37 small control sets
 ```
 
-Every failure with the limit kept is a lone flip-flop: twice in the crossbar's register stages in the core region, which holds more flip-flops than logic sites (10,837 against 9,822), and twice in the gigabit region, whose flip-flops run on three clocks (transmit, RXC and core clock) and so need tiles of their own clock in a region of 28 by 15 tiles. With the limit lifted the heap legalizer did not finish its first pass in more than an hour, against 6 to 9 minutes for the whole heap placement without regions. The likely reason, read from `placer_heap.cc` and not confirmed, is that the legalizer searches for a region's cell only within half the region's width of the position that spreading gave it, and widens its search ring over the whole device on every failure. No setting of the floorplan tried here gave a legal placement, so the floorplan is not yet usable with nextpnr 0.11.1 on this design. After these runs `mk/flow.mk` keeps the attempt limit when the floorplan is on, so `make pnr` with the default `FLOORPLAN=1` stops with the legalization error (about 15 minutes) rather than searching without end, and `make pnr FLOORPLAN=0` gives the routed result below.
+Every failure with the limit kept is a lone flip-flop: twice in the crossbar's register stages in the core region, which holds more flip-flops than logic sites (10,837 against 9,822), and twice in the gigabit region, whose flip-flops run on three clocks (transmit, RXC and core clock) and so need tiles of their own clock in a region of 28 by 15 tiles. With the limit lifted the heap legalizer did not finish its first pass in more than an hour, against 6 to 9 minutes for the whole heap placement without regions. The likely reason, read from `placer_heap.cc` and not confirmed, is that the legalizer searches for a region's cell only within half the region's width of the position that spreading gave it, and widens its search ring over the whole device on every failure. The lane regions alone (left 3,570 tiles in columns 2 to 43, right 2,960 tiles in columns 88 to 124, logic sites 79% used) legalized on both seeds within nextpnr's limit, so the lane logic can be kept against its edges. The gigabit and core regions, whose flip-flops are mostly not packed with a LUT, could not be legalized in any setting tried, so the full floorplan is not yet usable with nextpnr 0.11.1 on this design. After these runs `mk/flow.mk` keeps the attempt limit when the floorplan is on, so `make pnr` with the default `FLOORPLAN=1` stops with the legalization error (about 15 minutes) rather than searching without end, and `make pnr FLOORPLAN=0` gives the routed result below.
+
+Estimates after placement, seed 1 on both sides, so the same netlist and seed with and without the lane regions:
+
+| Clock | Target | no floorplan | lane regions only |
+|---|---|---|---|
+| lane_clk[0] | 125 MHz | 86.17 | 80.69 |
+| lane_clk[1] | 125 MHz | 90.46 | 73.08 |
+| core_clk | 60 MHz | 54.97 | 52.61 |
+| gbe_tx_clk | 125 MHz | 110.02 | 105.49 |
+| RXC | 125 MHz | 111.31 | 101.50 |
+
+The lane regions made every estimate worse on this seed. Keeping each side's logic in a 42- or 37-column strip at 79% logic use packs it densely, and the failing lane paths are inside one port's link layer, where density lengthens nets rather than shortening them. One seed and estimates only, so this is a sign, not a result.
 
 ## Routed run without the floorplan (f10ecf5 netlist, seed 1)
 
@@ -85,4 +98,4 @@ The picture shows the logic spread evenly over the device, as in the earlier run
 
 ## Not checked
 
-No floorplan run was placed, so the floorplan's effect on timing is unknown, and `flow/check_floorplan.py` has run only on the adder of `make test-floorplan`. Only one seed was routed. The bitstream was not packed. HEAD's netlist, with the host bridge, trace unit and SDRAM controller wired in (12991c7), was not placed because it does not synthesize.
+No floorplan run was routed, and the lane-only runs had no timing estimate yet, so the floorplan's effect on timing is unknown, and `flow/check_floorplan.py` has run only on the adder of `make test-floorplan`. Only one seed was routed. The bitstream was not packed. HEAD's netlist, with the host bridge, trace unit and SDRAM controller wired in (12991c7), was not placed because it does not synthesize.
