@@ -84,6 +84,19 @@ FAULTS = [
      "        if restart:"),
     ("trigger stalled behind another channel's error", "lane.py",
      "self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS", "self.stalled_until = now + k.RETRANSMIT_NS"),
+    ("slow-control replies taken out of port order", "hub.py", "if channel == SLOW and port in merge.waiting:",
+     "if False:"),
+    ("slow-control time-out counted from the request TRM", "hub.py",
+     "start = self.sim.now if opened is None else min(opened, self.sim.now)", "start = self.sim.now"),
+    ("long request keeps the endpoint reply", "hub.py", "if start + timeout <= self.sim.now:", "if False:"),
+    ("gigabit buffer of 4096 words", "constants.py", "GBE_FIFO_WORDS = 512 + 4 * 183 + 4 * 129",
+     "GBE_FIFO_WORDS = 4096"),
+    ("gigabit buffer without the block slots", "constants.py", "GBE_FIFO_WORDS = 512 + 4 * 183 + 4 * 129",
+     "GBE_FIFO_WORDS = 512 + 4 * 183"),
+    ("write run to one register", "scenario.py", '(number(run["register"]) + offset) & 0xFFFF',
+     'number(run["register"]) & 0xFFFF'),
+    ("write run repeats its data", "scenario.py", '(number(run["data"]) + offset) & 0xFFFFFFFF',
+     'number(run["data"]) & 0xFFFFFFFF'),
 ]
 
 
