@@ -29,7 +29,11 @@ The model needs only the Python standard library. The unit tests need pytest, wh
 How the model works
 -------------------
 
-Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
+Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding, as the queued readout requests of the crossbar chapter (:doc:`core_units`) give (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
+
+Slow-control replies are merged as the crossbar chapter gives. The merge takes its sources strictly in the order endpoint, port 1, ..., port 12, and a reply that arrives before those of the lower ports waits until each lower port has answered, dropped or been marked missing. A silent port therefore takes the held replies of every higher port with it at the time-out. With port 1 silent and all twelve ports present, the merged reply carries the missing mask 0x1FFE even when ports 2 to 12 answered in time. The time-out (SLOW_CONTROL_TIMEOUT, 100 us unless the case sets ``slow_timeout``) counts from the request's HDR, because the crossbar opens the merge with it. The model starts it when the HDR reaches the hub plus the corner's forward delay. A request that takes longer than the time-out to arrive ends its merge before the endpoint can answer, so every source is missing, the endpoint as bit 0 of the mask, and the reply carries no DAT. The front ends' replies that follow are discarded. With the default time-out and no other traffic on the uplink, this happens from 404 accesses (406 packets) on, in the model at c0adf37.
+
+The builder and the gigabit port hold 1760 words between the builder's input and the line. They are the gigabit port's 512-word FIFO and its four 183-word datagram slots (:doc:`gbe`), and the builder's four block slots of 128 packets, each with its block header (129 words, :doc:`core_units`). The model keeps one count of these words. The builder takes a block only while the block, the two trailer words and one whole datagram still fit, and a datagram leaves the count when its frame has left the line. When the line is the bottleneck, a sub-event therefore closes, and its readout status goes to the uplink, only once the words of it still unsent fit in the 1760. In the unit test of this rule at ac99fe7, a readout at 10 us of twelve ports with 400 DATs each (a sub-event of 4875 words) has its status reach the uplink at 268 us, 152 us after the front ends finished sending, with 1581 words still to go out. The model held 4096 words before 470f0ca and answered the readouts of line_rate_both_directions about 100 us ahead of the hub on fd1ffda.
 
 Every front end in a scenario is a behaviour model. When it receives a trigger it sends a busy-release after its busy time, and it answers every slow-control request from its own register file. It answers readout requests one at a time in the order they arrive, each with its data transfer after its response time. A request that arrives while an earlier transfer is still being sent waits until that transfer's TRM has left, and its response time counts from then. ``generate`` first runs the scenario with these models active, with every rejoin taking the whole rejoin bound, and records every packet they send. A front end behind a rejoining lane therefore answers as late as the hub can make it, and no reply in the stimulus can reach the hub before its request. That record becomes the ``send`` lines of the stimulus, so the testbench's far ends never need to react to what they receive. The model then replays the fixed stimulus five times with different hub timing (the corners below) and keeps every result that occurs as an accepted alternative. This is how outputs that depend on timing the specification leaves free, such as the moment within 10 us at which a dropped port leaves the merges, are accepted either way.
 
@@ -112,7 +116,7 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
    readout        number, type                                uplink sends a readout request
    cycle          number, type, info, readout_after_ns        a trigger and, after the gap, its readout
                                                               request
-   slow           number, target, accesses                    uplink sends a slow-control request. Each
+   slow           number, target, accesses, write_run         uplink sends a slow-control request. Each
                                                               access is ``["read", reg]`` or
                                                               ``["write", reg, data]``
    send           channel, packets                            the far end sends raw packets, each
@@ -134,6 +138,8 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
    readback       number, target, source,                     the host reads back every trace record,
                   records_per_request                         numbering its requests from ``number``
    =============  ==========================================  ==========================================
+
+A ``slow`` event can add ``write_run``, an object ``{"register": r, "count": n, "data": d}``. It appends n writes after the listed accesses, the i-th of them (counting from 0) writing d + i to register r + i, with the register wrapping at 16 bits and the data at 32 bits. Use it for a long request, such as one that outlasts the slow-control time-out, instead of listing every access.
 
 Stimulus file
 -------------
@@ -419,7 +425,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
 - Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
-- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, two trigger-channel acknowledgment time-outs after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 8.3 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule always fires first in the cases.
+- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, two trigger-channel acknowledgment time-outs after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 8.3 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule always fires first in the cases.
 
 Limits of the model
 -------------------
@@ -430,5 +436,6 @@ Limits of the model
 - The trace records are not predicted one by one, because which packets fall inside the windows depends on the hub's timing. The check compares them with what crossed the ports instead. The number of records comes from the hub, and only its relation to the windows is checked.
 - The host's timing is modelled by fixed byte times, so the time of a host reply is not checked, only its content and order.
 - The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench. The host and SDRAM resets rely on a request that already waits when the reset ends.
+- The model forwards a readout or slow-control request only once its TRM has reached the hub, while the crossbar forwards each packet as it arrives. A long request therefore reaches the front ends about one request length later in the model, and their replies are placed that much later in the stimulus. A front end's reply to a request longer than about half the slow-control time-out (49 us with the default, at c0adf37) comes after the time-out in the model, so no case can check that the hub takes such a reply.
 - The model's lane timing is slot-accurate but approximates the ACK and retransmission round trips with fixed delays. Outputs that depend on finer timing are kept out of the cases rather than predicted.
 - Every case has been run through ``generate`` and through ``check`` against the model's own observation, which tests the tools and the cases but not the RTL. The comparison with the RTL happens in the pin-level testbench.
