@@ -185,8 +185,8 @@ The flow is run with make from the repository root. Each stage is redone only wh
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
    pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
-                                   1) and the floorplan (``FLOORPLAN=1``), then ``flow/check_floorplan.py``
-                                   and ``flow/check_timing.py``
+                                   1) and, with ``FLOORPLAN=1`` (default 0), the floorplan and
+                                   ``flow/check_floorplan.py``, then ``flow/check_timing.py``
    ================  ============  ==========================================================================
 
 ``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used.

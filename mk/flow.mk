@@ -100,7 +100,9 @@ YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
 PLACER ?= heap
-FLOORPLAN ?= 1
+# The floorplan is off by default, because its core and gigabit regions do not
+# legalize in nextpnr 0.11.1 (runs/pnr-floorplan-2026-12-20.md).
+FLOORPLAN ?= 0
 DEVICE_OPTIONS := --85k --package CABGA554 --speed 8
 HUB_UNITS := lane_phy link_layer crossbar subevent_builder gbe_port sc_endpoint
 CORE_SOURCES := $(sort $(wildcard rtl/core/*.v))
