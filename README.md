@@ -24,54 +24,54 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. It takes about 16 minutes with `-j4`. `.ci/run` installs what is missing and ends with a count of passed and failed targets.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit b1971b0 it took 1310 s on a machine that was running place-and-route jobs at the same time.
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
-| `make pnr SEED=n` | full place and route with the heap placer, the timing check and a placement picture |
+| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and a placement picture (`FLOORPLAN=1` adds the floorplan) |
 | `make check-crossings` | judges every routed clock crossing against `flow/crossings.tsv` |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
-| `make release` | all of the above and the full-length pin-level cases |
+| `make size-table` | every unit synthesized alone, written into the resources chapter |
+| `make tb-full` | the full-length pin-level cases, the rate runs among them |
+| `make release` | all of the above |
 
 Make `build/` a link to a folder outside the checkout to keep results between sessions. A stage is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit aebfdbd.
+The figures below come from the run records and commits that each row names. CI passed on commit b1971b0 with 43 targets, 26 short pin-level cases passing and 2 listed misses.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Every port has its pin and I/O standard, every output is registered in its I/O cell | 115 pins, 50 driven outputs registered | `make check-pins`, `make pack` |
-| Link protocol model-checked before the link RTL | six checks pass | `runs/model-2026-12-20.md` |
-| Trigger latency, pin to pin, under readout load | 832 ns on every undisturbed trigger, bound 1200 ns (a trigger behind a corrupted readout packet misses, see known issue 4) | `make tb-short` |
-| UDP payload rate of the gigabit port | 119.6 MB/s with full datagrams, 103.6 MB/s with the smallest 12-port sub-event | `make unit-gbe`, `doc/gbe.rst` |
-| Trace capture of three ports without drops | 11.94 M records/s for 195 us, 97.5% SDRAM efficiency | `make trace-test`, `doc/sdram.rst` |
-| Core clock in the full chip | 70.20 MHz against 60 MHz (commit c031c0c, heap placer, seed 2) | `runs/pnr-2026-12-20-a8791cf.md` |
-| Gigabit transmit clock in the full chip | 154.49 MHz against 125 MHz (same run) | `runs/pnr-2026-12-20-a8791cf.md` |
-| Clock crossings listed and within bound | 33 groups (one Gray counter was unlisted until this run) | `flow/check_crossings.py` on the c031c0c run |
+| Every port has its pin and I/O standard, every output is registered in its I/O cell | 90 driven outputs registered in their I/O cells, 25 inputs (12991c7 and later) | `make check-pins`, `make pack` |
+| Link protocol model-checked before the link RTL | six checks pass, and the two older receive rules each stop on the property they break | `runs/model-2026-12-20.md` |
+| Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on b1971b0 |
+| 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
+| Every lane at line rate in both directions | `line_rate_both_directions`: 8087 to 8090 packets on every downstream lane against a bound of 8010, 119.62 MB/s of UDP payload, every trigger in 832 ns (20ac365) | `runs/tb-full-2026-12-20.md` |
+| Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
+| A lost or hung port dropped within 10 us, flagged, and rejoining | a hung front end is taken down 8.9 us after it stops acknowledging, its sub-events flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns (2f86b0e) | `hung_front_end_port9` in `make tb-short` |
+| Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on b1971b0 |
+| Core clock in the full chip | 71.25 MHz against 60 MHz (f10ecf5 netlist, without the host and trace units) | `runs/pnr-floorplan-2026-12-20.md` |
+| RGMII receive clock in the full chip | 151.31 MHz against 125 MHz (same run) | `runs/pnr-floorplan-2026-12-20.md` |
+| Hold | no violation after routing (same run), and `make test-hold` shows that nextpnr reports a planted one | `runs/pnr-floorplan-2026-12-20.md` |
+| Clock crossings listed and within bound | 33 groups (same run); the crossings of the host, trace and SDRAM units are listed but not yet judged on a routed design | `flow/check_crossings.py` |
 | Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks and the RGMII receive clock miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz for the lanes and 111.30 MHz for RXC (c031c0c, heap placer, seed 2). The worst paths run through cells that the placer spreads over many columns, because the device is 81% full after packing. The port-boundary stages added for the core clock cost about 5,700 LUTs and 10,900 flip-flops. A floorplan that keeps each side's ports against their edge failed to legalize in nextpnr.
-2. The link layer alone misses its out-of-context aim of 167 MHz (156 to 163 MHz on three seeds) while it meets 125 MHz.
-3. The full-chip runs have no hold figures, because nextpnr prints hold results only for a violation. No bitstream has been packed from a routed design. Since the registered library FIFO flags (cd4e9a9), the heap placer fails to legalize the reset synchronizer flip-flops of some FIFOs on every seed tried at a8791cf, so that commit was placed with the static placer.
-4. Pin-level cases listed in `tests/cases/known_misses.txt` fail:
-   - `readout_request_error_then_trigger` (review row R13): the link receiver drops every channel from a discarded slot until the resend marker, so an intact trigger right behind a corrupted readout packet waits a retransmit round trip and leaves after 1492 ns against the 1200 ns bound.
-   - `reset_lane_left` and `reset_lane_right`: the trailer of the sub-event open during a lane-side reset lacks the restart flag and error-port mask, because the restart is reported only at the rejoin.
-   - `reset_host`: the host bridge is not in `hub_top`.
-5. The host bridge, trace capture and SDRAM controller are built and pass their unit benches but are not in `hub_top`. Their pins are driven to safe idle levels.
-6. The full-length pin-level cases (`make tb-full`), including the rate runs, coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run have not been run to completion. The four-state run failed before the lane reset fix in `hub_top`.
-7. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
-8. The crossbar moves a broadcast packet only when every active port can take it, so one stuck port stalls triggers to all ports. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out.
-9. 100 MB/s of UDP payload with all twelve ports is reached only from sub-events of about 16 KB, by calculation (review row R25): the hub forwards the next readout request only after the open sub-event closes, so each sub-event costs about 26 us beyond its line time. The gigabit port alone needs sub-events of at least 37 words. No full-chip rate run exists yet (rows R8, R14 and R17).
-10. There is no Ethernet enable register, so datagrams are sent from reset, unlike the interface chapter.
-11. Review rows from R12 on were not reviewed independently.
-12. The fourth virtual channel is specified but not built.
+1. The lane clocks miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz (c031c0c, heap seed 2) and 96.39 and 103.72 MHz (f10ecf5, heap seed 1). Three attempts are recorded. A floorplan that keeps each side's lane logic against its edge (`flow/floorplan.py`) does not legalize in nextpnr 0.11.1 with the core and gigabit regions, and with the lane regions alone its placement estimates were worse. The link layer's channel queues were moved into block RAM, which took synthesis from 82.8% to 80.1% of the LUTs (41234c4, `runs/size-2026-12-20.md`), and the port-end skid buffers were replaced by credits, from 81.2% to 77.4% of the LUTs and from 63,086 to 56,543 flip-flops (0df7243). At 6b5b0d9 synthesis reports 65,372 LUTs (78.2%) and 56,722 flip-flops. With every unit in the chip (6b5b0d9) the heap placer stopped in legalization on every seed tried with its attempt limit, nine runs in all, and two seeds without the limit had not finished their first pass when this was written (`runs/pnr-2026-12-20-6b5b0d9.md`). The worst lane paths are the link transmitter's channel choice, computed in one cycle from the receiver's end-of-block event and the transmit queue's handshake through eight LUT levels, with three quarters of the delay in routing because the placer spreads each port's logic. Registering the per-channel offer flags a cycle ahead is the next change. The gigabit transmit clock reached 119.39 MHz in the f10ecf5 run (154.49 MHz at c031c0c) on a path from the pause synchronizer across 64 columns.
+2. No whole chip with the host bridge, trace unit and SDRAM controller has been placed and routed, so the SDRAM and host clocks have no routed figure. The heap placer stops in legalization on lone flip-flops (26,752 flip-flops of the f10ecf5 netlist have no LUT to pack with), because nextpnr 0.11.1 computes its attempt limit in a 32-bit integer and falls back to 10,000 attempts (`runs/pnr-legalize-2026-12-20.md`). Lifting the limit placed f10ecf5 in 560 s, but the later netlists did not finish their first legalization pass in the time available. The remaining lone flip-flops are the reset synchronizers of the FIFOs and the head registers of the link layer's region queues. `make pnr FLOORPLAN=1` stops with that error, so the floorplan is off by default.
+3. The link layer alone reaches 159 to 165 MHz against its out-of-context aim of 167 MHz (`runs/link-ooc-2026-12-20.md`). The core units meet 80 MHz alone on three seeds, but `make core-ooc` fails its size check because the builder is 4,228 LUTs against its estimate of 4,000. The link layer is 82% over its estimate and uses eight block RAMs against six, and the crossbar is 58% over (`doc/resources.rst`).
+4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
+5. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles) and R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop) are open. The rows from R12 on, other than R13, R25 and R30, and the credit-counted port boundary have not had an independent review.
+6. Coverage of 90% of the RTL lines, the netlist smoke test, the four-state Icarus run and a bitstream packed from a routed design have not been done. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
+7. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
+8. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
+9. The fourth virtual channel is specified but not built.
