@@ -142,7 +142,7 @@ Each row names the tests that cover it and gives their last recorded result with
      - A line limit of 119.6 MB/s counts the 8-byte fragment header as sub-event data.
      - 1464 bytes of sub-event data per 1538 bytes on the wire give 119.0 MB/s. The 100 MB/s target needs 84% of the line either way.
      - ``make gbe-smoke`` prints sub-event data and UDP payload apart for back-to-back sub-events (183 words: 118.99 and 119.64 MB/s), at the gigabit port alone.
-     - Passes in CI (``gbe-smoke``). No full-chip rate run exists.
+     - Passes in CI (``gbe-smoke``). The full-length rate cases of R8 and R25 run the gigabit port at 113 to 120 MB/s (``runs/tb-full-2026-12-20.md``).
    * - R22
      - low
      - A trace rate of 218 MB/s assumes a packet in every slot of three lanes, which the ordered-set rule does not allow.
@@ -196,7 +196,7 @@ Each row names the tests that cover it and gives their last recorded result with
      - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
      - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 1024 lane cycles (8.2 us), before a port's 52 places fill even at one trigger per uplink slot (R34). The crossbar never waits for a port: a trigger goes to every port with room, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
      - ``make unit-core``: a port whose trigger queue stays full, a port that takes triggers slowly and rejoins, and a hung port's sub-event with flag bit 3, each failing on the RTL of 4759ee9. The link layer's rule belongs to the link smoke bench. Pin-level case ``hung_front_end_port9`` in ``make tb-short``.
-     - Crossbar and builder built, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). ``port_hung`` and ``port_drop`` are not yet wired in ``hub_core``, so ``hung_front_end_port9`` stays a listed miss.
+     - Built and wired (8e81355). Unit bench passes (``unit-core``, 41 of 41). ``hung_front_end_port9`` passes in CI (271 of 271 on 2f86b0e, and in ``tb-short`` on b1971b0): port 9 is taken down 8.9 us after it stops acknowledging and rejoins after the hold-off. ``hung_front_end_port9_trigger_burst`` is a listed miss (see R37).
    * - R31
      - high
      - A bit error hits a readout request to port 3 and trigger 1 follows in the next slot. The front end takes trigger 1 on arrival, but its RTR, formed before, names trigger 1, so the hub rewinds channel 0 and sends trigger 1 again after the RSM. Trigger 2, reaching port 3 while a readout packet is on the wire and the RSM waits, leaves after the RSM and the copy: 660 + 302 + 220 + 220 = 1402 ns. :doc:`link` states the copy's slot, while :doc:`latency` allows only the RSM's 220 ns (1182 ns).
