@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit b1971b0 it took 1310 s on a machine that was running place-and-route jobs at the same time.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 05bdfe5 it took 1129 s on a 15-core machine that was running two place-and-route jobs at the same time.
 
 Runs outside CI:
 
@@ -42,7 +42,7 @@ Make `build/` a link to a folder outside the checkout to keep results between se
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit b1971b0 with 43 targets, 26 short pin-level cases passing and 2 listed misses.
+The figures below come from the run records and commits that each row names. CI passed on commit 05bdfe5 with 43 targets, 26 short pin-level cases passing and 2 listed misses.
 
 ### Met
 
@@ -50,12 +50,12 @@ The figures below come from the run records and commits that each row names. CI 
 |---|---|---|
 | Every port has its pin and I/O standard, every output is registered in its I/O cell | 90 driven outputs registered in their I/O cells, 25 inputs (12991c7 and later) | `make check-pins`, `make pack` |
 | Link protocol model-checked before the link RTL | six checks pass, and the two older receive rules each stop on the property they break | `runs/model-2026-12-20.md` |
-| Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on b1971b0 |
+| Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on 05bdfe5 |
 | 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
 | Every lane at line rate in both directions | `line_rate_both_directions`: 8087 to 8090 packets on every downstream lane against a bound of 8010, 119.62 MB/s of UDP payload, every trigger in 832 ns (20ac365) | `runs/tb-full-2026-12-20.md` |
 | Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
 | A lost or hung port dropped within 10 us, flagged, and rejoining | a hung front end is taken down 8.9 us after it stops acknowledging, its sub-events flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns (2f86b0e) | `hung_front_end_port9` in `make tb-short` |
-| Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on b1971b0 |
+| Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on 05bdfe5 |
 | Core clock in the full chip | 71.25 MHz against 60 MHz (f10ecf5 netlist, without the host and trace units) | `runs/pnr-floorplan-2026-12-20.md` |
 | RGMII receive clock in the full chip | 151.31 MHz against 125 MHz (same run) | `runs/pnr-floorplan-2026-12-20.md` |
 | Hold | no violation after routing (same run), and `make test-hold` shows that nextpnr reports a planted one | `runs/pnr-floorplan-2026-12-20.md` |
