@@ -23,7 +23,7 @@ Each lane PLL multiplies the 125 MHz reference to a 500 MHz VCO. Its CLKOP (250 
 
 After each lane PLL locks, a short sequence on its 125 MHz CLKOS output starts the gearing. The lock is synchronized first, and the sequence then counts 32 cycles: the divider is held in reset for the first 16, the edge clock is stopped through ECLKSYNCB STOP from cycle 8 to cycle 23, and the side's lane reset is released only after cycle 31. The divider therefore leaves reset while the edge clock is stopped, and the divider and every gearing cell start on the same edge.
 
-A CPHASE of DIV - 1 is zero phase, and each step above it delays the output by one VCO cycle. The SDRAM pin clock phase of 180 degrees is a starting value, and you set the final one from the SDRAM timing budget.
+A CPHASE of DIV - 1 is zero phase, and each step above it delays the output by one VCO cycle. The SDRAM pin clock step of three VCO cycles is the one that the SDRAM timing budget in :doc:`sdram` chose, and it must be worked out again once the part and the board delays are known.
 
 Lane I/O
 --------
@@ -48,27 +48,22 @@ Ethernet I/O
 
 RGMII transmit data and control leave through ODDRX1F on ``gbe_tx_clk``, and TXC leaves through an ODDRX1F on the 90 degree clock with D0 high and D1 low, so TXC rises 2 ns after each data change. Receive data and control enter through IDDRX1F on the receive clock from the RXC pin.
 
-Pins of units not yet built
----------------------------
+Pins of the SDRAM, host and MDIO
+--------------------------------
 
-The SDRAM controller, the host bridge and the MDIO master are not part of the build yet. Until they are, ``hub_top`` drives their pins to the idle levels below. Each level comes from an output register in the I/O cell (OFS1P3BX for a high level, OFS1P3DX for a low one) that configuration sets or clears, so the pins hold their idle level from the moment the outputs are enabled, before any PLL locks. The SDRAM clock leaves through an ODDRX1F.
+The SDRAM controller and the host bridge drive their pins through I/O registers, and their bidirectional pins (``sdram_dq``, ``ft_data``) pass through BB buffers with a registered output, a registered output enable and an IFS1P3 input register behind a DELAYG set for zero hold. :doc:`sdram` and :doc:`host` give the I/O cells and timing budgets. The MDIO master is not built, so ``hub_top`` holds its pins at the idle levels below. Each level comes from an output register in the I/O cell (OFS1P3BX for a high level, OFS1P3DX for a low one) that configuration sets or clears, so the pins hold their level from the moment the outputs are enabled, before any PLL locks.
 
 .. table:: Idle levels
 
    ==================================  ====================================================
    Pins                                Level
    ==================================  ====================================================
-   sdram_clk                           100 MHz from the shifted core PLL output
-   sdram_cke                           low
-   sdram_cs_n, ras_n, cas_n, we_n      high (device deselected, NOP)
-   sdram_ba, sdram_a                   low
-   sdram_dqm                           high
-   sdram_dq, ft_data, mdio             released
-   ft_rd_n, ft_wr_n, ft_oe_n,          high
-   ft_siwu_n
+   mdio                                released
    mdc                                 low
    phy_reset_n                         low until the Ethernet transmit domain leaves reset
    ==================================  ====================================================
+
+The SDRAM pins hold the levels that :doc:`sdram` gives while the SDRAM domain is in reset (CKE low, NOP, DQM high, DQ released), and ``make test-top`` checks them only during that reset, because the controller starts its power-up sequence when the reset ends.
 
 Resets
 ------
@@ -87,6 +82,7 @@ Each domain's reset is released by a lib_reset_sync in that domain. Its asynchro
    GbE transmit    gbe_tx_clk   left lane PLL                  3
    GbE receive     gbe_rx_clk   none (RXC pin)                 4
    SDRAM           sdram_clk    core PLL                       5
+   host            ft_clkout    none (CLKOUT pin)              6
    ==============  ===========  =============================  ===================
 
 Simulation models
@@ -113,6 +109,10 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
    ODDRX1F     D0 during the high phase of SCLK, D1 during the low phase
    OFS1P3BX    output register that starts set, with an asynchronous preset
    OFS1P3DX    output register that starts clear, with an asynchronous clear
+   IFS1P3BX    input register that starts set, with an asynchronous preset
+   IFS1P3DX    input register that starts clear, with an asynchronous clear
+   DELAYG      passes its input through. The input delay is not modelled.
+   BB          bidirectional buffer, driven while T is low
    DP16KD      both ports of one width (1 to 36 bits), NORMAL write mode, chip selects tied low,
                no initial contents
    ==========  =====================================================================================
@@ -120,7 +120,7 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
 Floorplan
 ---------
 
-The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it unless you set ``FLOORPLAN=0``. Note that the heap placer has not yet legalized the design under this floorplan: flip-flops that are not packed with a LUT (the crossbar's register stages in the core region, Ethernet registers in the gigabit region) run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. ``FLOORPLAN_GROUPS`` (for example ``"lanes_left lanes_right"``) applies only the regions it names. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
+The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it when you set ``FLOORPLAN=1`` (the default is 0). Note that the heap placer has not yet legalized the design under this floorplan: flip-flops that are not packed with a LUT (the crossbar's register stages in the core region, Ethernet registers in the gigabit region) run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. ``FLOORPLAN_GROUPS`` (for example ``"lanes_left lanes_right"``) applies only the regions it names. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
 
 .. table:: Regions, in the order they are placed
 
