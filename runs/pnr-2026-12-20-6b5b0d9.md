@@ -18,7 +18,8 @@ All runs place the same netlist on one core each, side by side.
 |---|---|---|
 | 1, 2, 3, 6, 7, 8 | heap, attempt limit kept (10,000 in nextpnr 0.11.1) | each stopped in legalization after about 8 minutes, on a reset synchronizer flip-flop of the readout receive queue of port 11 (five seeds) or on a head register bit of port 12's trigger and slow-control receive queue (seed 1) |
 | 1, 2, 3 | as above, with `flow/floorplan.py` and `FLOORPLAN_REGIONS=0`, which only pins the 55 small control sets into tiles of their own | the synchronizers placed, and each seed stopped on a head register bit of a receive queue of port 11 or 12 (`...plain.shared.receive_queue.head_data[0]_TRELLIS_FF_Q_50`) |
-| 4, 5 | heap, attempt limit lifted (`--placer-heap-cell-placement-timeout 0`) | first legalization pass not finished after SEED45_MINUTES minutes of CPU time |
+| 4, 5 | heap, attempt limit lifted (`--placer-heap-cell-placement-timeout 0`) | first legalization pass not finished after 73 minutes of CPU time, stopped |
+| 1, 2 | limit lifted, with the 55 small control sets pinned (`FLOORPLAN_REGIONS=0`) | first legalization pass not finished after 24 minutes, stopped |
 
 The failing cells are lone flip-flops, as in `runs/pnr-legalize-2026-12-20.md`: a reset synchronizer's first stage (constant D, a clock and LSR net of its own) and the head registers of `link_region_queue`, which load a block RAM's output with a clock enable of their own region and have no LUT to pack with. The credit-counted boundary removed the port-end spare registers that stopped the pinned run at a8791cf, so the next lone flip-flops in line are these. Why every failure is on port 11 or 12 was not looked into.
 
