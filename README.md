@@ -66,7 +66,7 @@ The figures below come from the run records and commits that each row names. CI 
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. The lane clocks miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz (c031c0c, heap seed 2) and 96.39 and 103.72 MHz (f10ecf5, heap seed 1). Three attempts are recorded. A floorplan that keeps each side's lane logic against its edge (`flow/floorplan.py`) does not legalize in nextpnr 0.11.1 with the core and gigabit regions, and with the lane regions alone its placement estimates were worse. The link layer's channel queues were moved into block RAM, which took synthesis from 82.8% to 80.1% of the LUTs (41234c4, `runs/size-2026-12-20.md`), and the port-end skid buffers were replaced by credits, from 81.2% to 77.4% of the LUTs and from 63,086 to 56,543 flip-flops (0df7243). At 6b5b0d9 synthesis reports 65,372 LUTs (78.2%) and 56,722 flip-flops. With every unit in the chip (6b5b0d9) the heap placer stopped in legalization on every seed tried with its attempt limit, nine runs in all, and two seeds without the limit had not finished their first pass when this was written (`runs/pnr-2026-12-20-6b5b0d9.md`). The worst lane paths are the link transmitter's channel choice, computed in one cycle from the receiver's end-of-block event and the transmit queue's handshake through eight LUT levels, with three quarters of the delay in routing because the placer spreads each port's logic. Registering the per-channel offer flags a cycle ahead is the next change. The gigabit transmit clock reached 119.39 MHz in the f10ecf5 run (154.49 MHz at c031c0c) on a path from the pause synchronizer across 64 columns.
+1. The lane clocks miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz (c031c0c, heap seed 2) and 96.39 and 103.72 MHz (f10ecf5, heap seed 1). Three attempts are recorded. A floorplan that keeps each side's lane logic against its edge (`flow/floorplan.py`) does not legalize in nextpnr 0.11.1 with the core and gigabit regions, and with the lane regions alone its placement estimates were worse. The link layer's channel queues were moved into block RAM, which took synthesis from 82.8% to 80.1% of the LUTs (41234c4, `runs/size-2026-12-20.md`), and the port-end skid buffers were replaced by credits, from 81.2% to 77.4% of the LUTs and from 63,086 to 56,543 flip-flops (0df7243). At 6b5b0d9 synthesis reports 65,372 LUTs (78.2%) and 56,722 flip-flops. With every unit in the chip (6b5b0d9) the heap placer stopped in legalization on every seed tried with its attempt limit, nine runs in all, and four runs without the limit, two of them with the small control sets pinned, had not finished their first pass after 24 to 73 minutes (`runs/pnr-2026-12-20-6b5b0d9.md`). The worst lane paths are the link transmitter's channel choice, computed in one cycle from the receiver's end-of-block event and the transmit queue's handshake through eight LUT levels, with three quarters of the delay in routing because the placer spreads each port's logic. Registering the per-channel offer flags a cycle ahead is the next change. The gigabit transmit clock reached 119.39 MHz in the f10ecf5 run (154.49 MHz at c031c0c) on a path from the pause synchronizer across 64 columns.
 2. No whole chip with the host bridge, trace unit and SDRAM controller has been placed and routed, so the SDRAM and host clocks have no routed figure. The heap placer stops in legalization on lone flip-flops (26,752 flip-flops of the f10ecf5 netlist have no LUT to pack with), because nextpnr 0.11.1 computes its attempt limit in a 32-bit integer and falls back to 10,000 attempts (`runs/pnr-legalize-2026-12-20.md`). Lifting the limit placed f10ecf5 in 560 s, but the later netlists did not finish their first legalization pass in the time available. The remaining lone flip-flops are the reset synchronizers of the FIFOs and the head registers of the link layer's region queues. `make pnr FLOORPLAN=1` stops with that error, so the floorplan is off by default.
 3. The link layer alone reaches 159 to 165 MHz against its out-of-context aim of 167 MHz (`runs/link-ooc-2026-12-20.md`). The core units meet 80 MHz alone on three seeds, but `make core-ooc` fails its size check because the builder is 4,228 LUTs against its estimate of 4,000. The link layer is 82% over its estimate and uses eight block RAMs against six, and the crossbar is 58% over (`doc/resources.rst`).
 4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
