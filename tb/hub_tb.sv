@@ -226,8 +226,9 @@ module hub_tb;
       if (dut.core.builder.port_restart != 0)
         $display("BUILDTRACE %0t restart of ports %h", $time, dut.core.builder.port_restart);
       for (p = 0; p < 12; p = p + 1)
-        if (dut.core.builder.readout_valid[p] && dut.core.builder.readout_ready[p]
-            && dut.core.builder.readout_block_end[p])
+        // The builder's queues take every packet offered, since the port end
+        // sends only against a credit.
+        if (dut.core.builder.readout_valid[p] && dut.core.builder.readout_block_end[p])
           $display("BUILDTRACE %0t block end taken from port %0d", $time, p + 1);
       if (dut.core.builder.event_valid && dut.core.builder.event_ready) begin
         if (!event_open)

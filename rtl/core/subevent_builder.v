@@ -120,11 +120,7 @@ module subevent_builder #(
         end
     endgenerate
 
-    // Show the queues' acceptance under the name the pin-level testbench
-    // probes. A queue takes every packet offered, because the port end sends
-    // only against a credit.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0] readout_ready = 12'hFFF;
     wire unused = &{1'b0, port_up[0], port_restart[0], port_hung[0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
