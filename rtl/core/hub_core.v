@@ -72,8 +72,7 @@ module hub_core (
     wire [12:0]      port_hung;
     wire [12:0]      port_drop;
 
-    // Hung-port status for HUNG_PORTS and HUNG_DROPS, which the endpoint
-    // does not read yet.
+    // Hung-port status for HUNG_PORTS and HUNG_DROPS
     wire [12:0]      hung_ports;
     wire             hung_drop_event;
 
