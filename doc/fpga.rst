@@ -186,7 +186,12 @@ The flow is run with make from the repository root. Each stage is redone only wh
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
    pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
                                    1) and, with ``FLOORPLAN=1`` (default 0), the floorplan and
-                                   ``flow/check_floorplan.py``, then ``flow/check_timing.py``
+                                   ``flow/check_floorplan.py``, then ``flow/check_timing.py`` and
+                                   ``flow/check_crossings.py``, all in ``build/flow/seedN``
+   pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
+                                   placed and routed with every seed of ``PNR_SEEDS`` (default ``1 2``)
+                                   side by side, then ``flow/pnr_summary.py``, which tables every clock
+                                   of every seed with the hold and crossing results
    ================  ============  ==========================================================================
 
 ``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used.

@@ -19,7 +19,7 @@ CI_TARGETS += check-flow planted-faults
 
 # Judge every routed crossing against its listed bound
 check-crossings:
-	@python3 flow/check_crossings.py $(BUILD)/flow/report.json flow/crossings.tsv
+	@python3 flow/check_crossings.py $(PNR_BUILD)/report.json flow/crossings.tsv
 
 # Show the crossing check failing on a skewed and an unlisted crossing
 test-crossing-check:

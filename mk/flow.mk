@@ -146,7 +146,7 @@ STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
 STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py \
-    flow/check_floorplan.py
+    flow/check_floorplan.py flow/check_crossings.py flow/crossings.tsv
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
     floorplan $(FLOORPLAN)
 
@@ -163,7 +163,7 @@ $(FLOW_BUILD)/hub_top.json: $(FLOW_BUILD)/synth.inputs
 
 pack: $(FLOW_BUILD)/packed.stamp
 
-$(FLOW_BUILD)/pack.inputs $(FLOW_BUILD)/pnr.inputs: $(FLOW_BUILD)/hub_top.json
+$(FLOW_BUILD)/pack.inputs: $(FLOW_BUILD)/hub_top.json
 
 $(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs
 	@echo "pack: nextpnr-ecp5 --pack-only"
@@ -172,7 +172,16 @@ $(FLOW_BUILD)/packed.stamp: $(FLOW_BUILD)/pack.inputs
 	@python3 flow/check_io.py $(FLOW_BUILD)/packed.json
 	@touch $@
 
-pnr: $(FLOW_BUILD)/pnr.stamp
+# Each seed places and routes into a folder of its own, so that seeds can
+# run side by side on one synthesized netlist.
+PNR_BUILD := $(FLOW_BUILD)/seed$(SEED)
+
+pnr: $(PNR_BUILD)/pnr.stamp
+
+$(PNR_BUILD)/pnr.inputs: $(FLOW_BUILD)/hub_top.json flow-inputs-force
+	@mkdir -p $(PNR_BUILD)
+	@{ echo "$(STAGE_SETTINGS_pnr)"; sha256sum $(STAGE_INPUTS_pnr); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pnr: inputs changed"; fi
 
 # The floorplan runs after packing and also pins the flip-flop control sets
 # too small to share a tile, which the heap placer cannot legalize late.
@@ -187,24 +196,45 @@ PNR_FLOORPLAN := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 # cannot be legalized then stops with an error instead.
 PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(PNR_FLOORPLAN),,--placer-heap-cell-placement-timeout 0))
 
-$(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/pnr.inputs
+$(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)$(if $(PNR_FLOORPLAN), with the floorplan)"
-	@rm -f $(FLOW_BUILD)/report.json $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/floorplan.json
+	@rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/placed.svg $(PNR_BUILD)/floorplan.json
 	@status=0; \
-	FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(FLOW_BUILD)/floorplan.json \
+	FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	    $(PNR_PLACER_OPTIONS) $(PNR_FLOORPLAN) --report $(FLOW_BUILD)/report.json --detailed-timing-report --placed-svg $(FLOW_BUILD)/placed.svg \
-	    --textcfg $(FLOW_BUILD)/hub_top.config --write $(FLOW_BUILD)/routed.json \
-	    --log $(FLOW_BUILD)/pnr.log --quiet > $(FLOW_BUILD)/pnr.out 2>&1 || status=1; \
-	cat $(FLOW_BUILD)/pnr.out; \
-	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(FLOW_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
-	test -f $(FLOW_BUILD)/report.json || { tail -40 $(FLOW_BUILD)/pnr.log; exit 1; }; \
-	if [ -n "$(PNR_FLOORPLAN)" ] && [ -f $(FLOW_BUILD)/routed.json ]; then \
-	    python3 flow/check_floorplan.py $(FLOW_BUILD)/routed.json $(FLOW_BUILD)/floorplan.json || status=1; fi; \
-	python3 flow/svg_to_png.py $(FLOW_BUILD)/placed.svg $(FLOW_BUILD)/placed.png 800 || status=1; \
-	python3 flow/check_timing.py $(FLOW_BUILD)/report.json $(FLOW_BUILD)/pnr.log --lpf $(LPF) || status=1; \
+	    $(PNR_PLACER_OPTIONS) $(PNR_FLOORPLAN) --report $(PNR_BUILD)/report.json --detailed-timing-report --placed-svg $(PNR_BUILD)/placed.svg \
+	    --textcfg $(PNR_BUILD)/hub_top.config --write $(PNR_BUILD)/routed.json \
+	    --log $(PNR_BUILD)/pnr.log --quiet > $(PNR_BUILD)/pnr.out 2>&1 || status=1; \
+	cat $(PNR_BUILD)/pnr.out; \
+	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(PNR_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
+	test -f $(PNR_BUILD)/report.json || { tail -40 $(PNR_BUILD)/pnr.log; exit 1; }; \
+	if [ -n "$(PNR_FLOORPLAN)" ] && [ -f $(PNR_BUILD)/routed.json ]; then \
+	    python3 flow/check_floorplan.py $(PNR_BUILD)/routed.json $(PNR_BUILD)/floorplan.json || status=1; fi; \
+	python3 flow/svg_to_png.py $(PNR_BUILD)/placed.svg $(PNR_BUILD)/placed.png 800 || status=1; \
+	python3 flow/check_timing.py $(PNR_BUILD)/report.json $(PNR_BUILD)/pnr.log --lpf $(LPF) || status=1; \
+	python3 flow/check_crossings.py $(PNR_BUILD)/report.json flow/crossings.tsv || status=1; \
 	exit $$status
 	@touch $@
+
+# Place and route a clean export of one commit with several seeds side by
+# side, for example make pnr-seeds PNR_COMMIT=HEAD PNR_SEEDS="1 2 3". The
+# summary names every clock of every seed, the hold result and the crossings.
+PNR_COMMIT ?= HEAD
+PNR_SEEDS ?= 1 2
+PNR_EXPORT = $(abspath $(BUILD))/export-$(shell git rev-parse --short $(PNR_COMMIT))
+
+.PHONY: pnr-seeds
+pnr-seeds:
+	@echo "pnr-seeds: exporting $(PNR_COMMIT) into $(PNR_EXPORT)"
+	@rm -rf $(PNR_EXPORT)/src && mkdir -p $(PNR_EXPORT)/src
+	@git archive $(PNR_COMMIT) | tar -x -C $(PNR_EXPORT)/src
+	@$(MAKE) --no-print-directory -C $(PNR_EXPORT)/src synth BUILD=$(PNR_EXPORT)/build
+	@for seed in $(PNR_SEEDS); do \
+	    echo "pnr-seeds: seed $$seed started"; \
+	    $(MAKE) --no-print-directory -C $(PNR_EXPORT)/src pnr SEED=$$seed BUILD=$(PNR_EXPORT)/build \
+	        > $(PNR_EXPORT)/seed$$seed.out 2>&1 & \
+	done; wait
+	@python3 flow/pnr_summary.py $(PNR_EXPORT)/build/flow $(PNR_SEEDS) | tee $(PNR_EXPORT)/summary.md
 
 # Start hub_top at its pins with the ECP5 models: locks, gearing start,
 # resets and idle levels. Verilator runs it, since the models use delays.

@@ -31,7 +31,8 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
-| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and a placement picture (`FLOORPLAN=1` adds the floorplan) |
+| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (`FLOORPLAN=1` adds the floorplan) |
+| `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side, with a table of every clock per seed |
 | `make check-crossings` | judges every routed clock crossing against `flow/crossings.tsv` |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
 | `make size-table` | every unit synthesized alone, written into the resources chapter |
