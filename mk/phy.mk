@@ -99,10 +99,10 @@ PHY_MUTANTS := \
     "phy_tx.v@((set_due || tx_os_urgent) && @((set_due) && @urgent set ignored" \
     "phy_tx.v@            buffer <= 14'd0;@@transmit buffer without reset" \
     "phy_rx_align.v@({4{set_overdue}} & ~place_hit)@(~place_hit)@realign at every comma away from the slot start" \
-    "phy_rx_slot.v@(!locked || !in_slot || index == 4'd0 || realign_late)@(1'b1)@slot restart at every comma" \
+    "phy_rx_slot.v@(!locked || !in_slot || index_first || realign_late)@(1'b1)@slot restart at every comma" \
     "phy_rx_align.v@({4{!align_keep}} | candidate_hit | @({4{!align_keep}} | @no realignment on a repeated comma" \
     "phy_lock.v@set_overdue <= rx_locked && (set_timer >= REALIGN_LIMIT);@set_overdue <= 1'b0;@no realignment when sets are overdue" \
-    "phy_rx_align.v@{4{!emit_ahead && index_next == 4'd0}}@{4{!emit_ahead}}@slot index ignored for a comma in place" \
+    "phy_rx_align.v@!emit_ahead && index_next == 4'd0 && !comma_take@!emit_ahead && !comma_take@slot index ignored for a comma in place" \
     "phy_lock.v@if (idle_first_copy && !set_overdue) begin@if (idle_first_copy) begin@idle set probed while sets are overdue" \
     "phy_lock.v@measure_aligned <= measure_passed;@measure_aligned <= 1'b0;@comma wait at every tap of the search" \
     "phy_lock.v@step_request && !step_blocked && (delay_up == step_direction)@step_request && !step_blocked@direction turned with the step" \

@@ -20,6 +20,8 @@ module phy_tx (
     reg        disparity;
     reg [16:0] precode;
     reg [3:0]  index;
+    reg        index_zero;
+    reg        crc_due;
     reg        first;
     reg        slot_is_set;
     reg [63:0] packet;
@@ -42,21 +44,24 @@ module phy_tx (
     wire set_due = packets_since_set >= 4'd8;
     wire send_set = first || !tx_pkt_valid || (packets_since_set >= 4'd9) ||
                     ((set_due || tx_os_urgent) && !trigger_waiting);
-    wire slot_start = prepare && (index == 4'd0);
+    wire slot_start = prepare && index_zero;
 
     assign tx_pkt_take = slot_start && !send_set;
     assign tx_os_take = slot_start && send_set;
 
-    // Select the byte after this one, from the slot registers or, at symbol 0, from the offer
+    // Select the byte after this one, from the slot registers or, at symbol 0, from the offer. The CRC byte
+    // is chosen last, by a flag registered at symbol 8 of a packet.
     reg  [7:0] byte_ahead;
     reg  [7:0] byte_following;
     wire [3:0] index_following = index + 4'd1;
-    wire [7:0] table_byte = (index == 4'd0) ? tx_pkt[79:72] : byte_ahead;
+    wire [7:0] table_byte = index_zero ? tx_pkt[79:72] : byte_ahead;
     wire [7:0] crc_next;
 
     always @(*) begin
         byte_following = 8'h00;
-        if (index == 4'd0)
+        if (crc_due)
+            byte_following = crc_next;
+        else if (index_zero)
             byte_following = send_set ? tx_os_type : tx_pkt[71:64];
         else if (slot_is_set) begin
             case (index_following)
@@ -79,8 +84,7 @@ module phy_tx (
                 4'd6:  byte_following = packet[31:24];
                 4'd7:  byte_following = packet[23:16];
                 4'd8:  byte_following = packet[15:8];
-                4'd9:  byte_following = packet[7:0];
-                default: byte_following = crc_next;
+                default: byte_following = packet[7:0];
             endcase
         end
     end
@@ -95,7 +99,7 @@ module phy_tx (
 
     // K28.5 as the table stage gives it
     localparam [16:0] PRECODE_COMMA = {1'b1, 6'b001111, 1'b1, 1'b1, 4'b1010, 1'b0, 1'b0, 1'b0, 1'b0};
-    wire [16:0] precode_now = (index == 4'd0 && send_set) ? PRECODE_COMMA : precode_table;
+    wire [16:0] precode_now = (index_zero && send_set) ? PRECODE_COMMA : precode_table;
 
     wire [9:0] code_now;
     wire       disparity_next;
@@ -108,7 +112,7 @@ module phy_tx (
 
     // Run the CRC over the header and payload bytes as they are prepared
     phy_crc8 crc_step (
-        .crc_in(index == 4'd0 ? 8'hFF : crc),
+        .crc_in(index_zero ? 8'hFF : crc),
         .data(table_byte),
         .crc_out(crc_next)
     );
@@ -117,11 +121,15 @@ module phy_tx (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             index <= 4'd0;
+            index_zero <= 1'b1;
+            crc_due <= 1'b0;
             first <= 1'b1;
             slot_is_set <= 1'b1;
             packets_since_set <= 4'd0;
         end else if (prepare) begin
             index <= (index == 4'd10) ? 4'd0 : index_following;
+            index_zero <= index == 4'd10;
+            crc_due <= (index == 4'd8) && !slot_is_set;
             if (slot_start) begin
                 first <= 1'b0;
                 slot_is_set <= send_set;
