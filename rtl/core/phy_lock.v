@@ -62,10 +62,14 @@ module phy_lock #(
     localparam [6:0] MEASURE_LAST = MEASURE_SYMBOLS[6:0] - 7'd1;
     localparam [9:0] SETTLE_LAST = DELAY_LATENCY[9:0] + 10'd7;
 
-    // Refuse a delay line slower than the probe timing allows
+    // Refuse a delay line slower than the probe timing allows, and a count that the flags below cannot see
+    // one cycle ahead
     generate
         if (DELAY_LATENCY < 0 || DELAY_LATENCY > 3) begin : latency_above_three_cycles
             phy_lock_delay_latency_unsupported unsupported ();
+        end
+        if (MEASURE_SYMBOLS < 2) begin : measure_below_two_symbols
+            phy_lock_measure_symbols_unsupported unsupported ();
         end
     endgenerate
 
@@ -203,29 +207,59 @@ module phy_lock #(
         else
             lock_lost <= rx_locked && !lock_lost && ((set_timer == LOCK_LIMIT) || (error_run == 5'd16));
 
+    // Compare the timers and counts a cycle ahead. Each flag is set in the cycle before its count reaches
+    // the value in the state that reads it, and every such state starts its count from 0 (or from 1 for the
+    // scan), so no flag is read on entry.
+    reg settle_end;
+    reg measure_end;
+    reg count_end;
+    reg scan_end;
+    reg acquire_end;
+    reg out_ready;
+    reg align_end;
+    reg wait_end;
+    reg tap_end;
+    reg steps_pending;
+    reg moving;
+    wire count_step = decoded_valid && measure_seen;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            settle_end <= 1'b0;
+            measure_end <= 1'b0;
+            count_end <= 1'b0;
+            scan_end <= 1'b0;
+            acquire_end <= 1'b0;
+            out_ready <= 1'b0;
+            align_end <= 1'b0;
+            wait_end <= 1'b0;
+            tap_end <= 1'b0;
+        end else begin
+            settle_end <= (state == S_SETTLE) && (timer == SETTLE_LAST - 10'd1);
+            measure_end <= (state == S_MEASURE) && (timer == MEASURE_LIMIT - 10'd1);
+            count_end <= (state == S_MEASURE) &&
+                         (count_step ? measure_count == MEASURE_LAST - 7'd1 : measure_count == MEASURE_LAST);
+            scan_end <= (state == S_SCAN) && (scan_count == 8'd159);
+            acquire_end <= (state == S_ACQUIRE) && at_target && (timer == LOCK_LIMIT - 10'd1);
+            out_ready <= (state == T_OUT) && (timer == 10'd2 || timer == 10'd3);
+            align_end <= (ALIGN_WAIT == 10'd0) ? (state == T_ARMED) :
+                         (state == T_ALIGN) && (timer == ALIGN_WAIT - 10'd1);
+            wait_end <= (state == T_WAIT) && (timer == 10'd39);
+            tap_end <= delay_step ? (delay_up ? tap == 7'd79 : tap == 7'd81) : tap == 7'd80;
+        end
+
     // Classify the measurement symbol
     wire measure_fail = measure_seen && decoded_valid && (decoded_error || comma_misplaced);
-    wire measure_pass = measure_seen && decoded_valid && !decoded_error && !comma_misplaced &&
-                        (measure_count == MEASURE_LAST);
-    wire measure_done = measure_pass || measure_fail || (timer == MEASURE_LIMIT);
+    wire measure_pass = measure_seen && decoded_valid && !decoded_error && !comma_misplaced && count_end;
+    wire measure_done = measure_pass || measure_fail || measure_end;
 
-    // Request a step from the walk, the probe sequence or the eye search
-    reg step_request;
-    reg step_direction;
-    always @(*) begin
-        step_request = 1'b0;
-        step_direction = 1'b1;
-        if (walking && !at_target) begin
-            step_request = 1'b1;
-            step_direction = walk_up;
-        end
-        if (state == T_PROBE && steps_left != 7'd0 && !step_phase) begin
-            step_request = 1'b1;
-            step_direction = sequence_up;
-        end
-        if (state == S_RECORD && tap != 7'd80)
-            step_request = 1'b1;
-    end
+    // Request a step from the walk, the probe sequence or the eye search. The direction follows from the
+    // state alone, because each state has one source of steps.
+    wire walk_request = walking && !at_target;
+    wire probe_request = (state == T_PROBE) && steps_pending && !step_phase;
+    wire record_request = (state == S_RECORD) && !tap_end;
+    wire step_request = walk_request || probe_request || record_request;
+    wire step_direction = walking ? walk_up : (state == T_PROBE) ? sequence_up : 1'b1;
 
     // Issue a step, never in two cycles running and never past the end of the range. The limit flag is
     // registered first, which is safe because the tap count already keeps steps within 0 to 127.
@@ -304,6 +338,8 @@ module phy_lock #(
             error_run <= 5'd0;
             set_timer <= 10'd0;
             steps_left <= 7'd0;
+            steps_pending <= 1'b0;
+            moving <= 1'b0;
             step_phase <= 1'b0;
             settle_left <= 4'd0;
             sequence_up <= 1'b0;
@@ -327,6 +363,7 @@ module phy_lock #(
             edge_high <= edge_high + high_delta;
             low_delta <= 9'sd0;
             high_delta <= 9'sd0;
+            moving <= 1'b0;
             edge_hold <= {edge_hold[1] & edge_hold[0], edge_hold[1] & !edge_hold[0]};
 
             // Time sets and runs of code errors while locked
@@ -358,7 +395,7 @@ module phy_lock #(
                         timer <= 10'd0;
                         measure_passed <= 1'b0;
                         state <= S_RECORD;
-                    end else if (timer == SETTLE_LAST) begin
+                    end else if (settle_end) begin
                         timer <= 10'd0;
                         measure_seen <= measure_aligned;
                         measure_count <= 7'd0;
@@ -383,7 +420,7 @@ module phy_lock #(
                     // Record the tap and step to the next, keeping the symbol boundary of a passing tap
                     timer <= 10'd0;
                     measure_aligned <= measure_passed;
-                    if (tap == 7'd80) begin
+                    if (tap_end) begin
                         scan_count <= 8'd1;
                         run_length <= 8'd0;
                         best_length <= 8'd0;
@@ -407,7 +444,7 @@ module phy_lock #(
                         end
                     end else
                         run_length <= 8'd0;
-                    if (scan_count == 8'd160) begin
+                    if (scan_end) begin
                         edge_low <= $signed({1'b0, best_start});
                         edge_high <= $signed({1'b0, best_end});
                         edge_hold <= 2'd3;
@@ -422,10 +459,12 @@ module phy_lock #(
                     else if (!edges_moved && centre_over) begin
                         low_delta <= -9'sd80;
                         high_delta <= -9'sd80;
+                        moving <= 1'b1;
                         edge_hold <= 2'd3;
                     end else if (!edges_moved && !centre_placed) begin
                         low_delta <= 9'sd80;
                         high_delta <= 9'sd80;
+                        moving <= 1'b1;
                         edge_hold <= 2'd3;
                     end else if (!edges_moved) begin
                         delay_reset <= 1'b1;
@@ -445,7 +484,7 @@ module phy_lock #(
                         beyond_high <= 1'b0;
                         beyond_low <= 1'b0;
                         state <= T_CENTRE;
-                    end else if (timer == LOCK_LIMIT)
+                    end else if (acquire_end)
                         state <= S_START;
                 end
 
@@ -453,7 +492,7 @@ module phy_lock #(
                     // Probe one idle set in four, or wrap when the centre leaves taps -16 to 95
                     tap_target <= centre_tap;
                     timer <= 10'd0;
-                    if (idle_count == 2'd3 && !edges_moved && low_delta == 9'sd0 && high_delta == 9'sd0) begin
+                    if (idle_count == 2'd3 && !edges_moved && !moving) begin
                         if (centre_over) begin
                             mode <= MODE_WRAP_UP;
                             tap_target <= tap;
@@ -475,7 +514,7 @@ module phy_lock #(
                     // Wait for the late comparison to see the new target
                     if (timer != 10'd3)
                         timer <= timer + 10'd1;
-                    if (timer == 10'd3 && at_target && !delay_step)
+                    if (out_ready && at_target && !delay_step)
                         state <= T_ARMED;
                 end
 
@@ -491,12 +530,13 @@ module phy_lock #(
 
                 T_ALIGN: begin
                     timer <= timer + 10'd1;
-                    if (timer == ALIGN_WAIT) begin
+                    if (align_end) begin
                         timer <= 10'd0;
                         probe_ran <= 1'b1;
                         step_phase <= 1'b0;
                         settle_left <= SLIP_DELAY;
                         sequence_up <= (mode == MODE_WRAP_DOWN) || (mode == MODE_PROBE && side_high);
+                        steps_pending <= (mode == MODE_WRAP_DOWN) ? sweep_steps != 7'd0 : mode == MODE_PROBE;
                         steps_left <= (mode == MODE_WRAP_DOWN) ? sweep_steps :
                                       (mode == MODE_WRAP_UP) ? 7'd0 : 7'd6;
                         state <= T_PROBE;
@@ -505,19 +545,21 @@ module phy_lock #(
 
                 T_PROBE: begin
                     // Jump one bit period down at once for an upward wrap
-                    if (mode == MODE_WRAP_UP && steps_left == 7'd0 && settle_left == SLIP_DELAY && !step_phase) begin
+                    if (mode == MODE_WRAP_UP && !steps_pending && settle_left == SLIP_DELAY && !step_phase) begin
                         delay_reset <= 1'b1;
                         tap <= 7'd0;
                         low_delta <= -9'sd80;
                         high_delta <= -9'sd80;
+                        moving <= 1'b1;
                     end
 
                     // Step every second cycle, turning back half way through a probe, and ask again at once
                     // for a step held back by a turn
-                    if (steps_left != 7'd0) begin
+                    if (steps_pending) begin
                         step_phase <= !step_phase && step_now;
                         if (step_now) begin
                             steps_left <= steps_left - 7'd1;
+                            steps_pending <= steps_left != 7'd1;
                             if (mode == MODE_PROBE && steps_left == 7'd4)
                                 sequence_up <= !sequence_up;
                         end
@@ -532,6 +574,7 @@ module phy_lock #(
                             if (mode == MODE_WRAP_DOWN) begin
                                 low_delta <= 9'sd80;
                                 high_delta <= 9'sd80;
+                                moving <= 1'b1;
                             end
                             state <= T_WAIT;
                         end
@@ -540,7 +583,7 @@ module phy_lock #(
 
                 T_WAIT: begin
                     timer <= timer + 10'd1;
-                    if (probe_done || timer == 10'd40) begin
+                    if (probe_done || wait_end) begin
                         timer <= 10'd0;
                         state <= T_UPDATE;
 
@@ -549,6 +592,7 @@ module phy_lock #(
                             beyond_high <= probe_clean;
                             if (beyond_high == probe_clean) begin
                                 high_delta <= probe_delta;
+                                moving <= 1'b1;
                                 if (!low_reachable)
                                     low_delta <= probe_delta;
                             end
@@ -557,6 +601,7 @@ module phy_lock #(
                             beyond_low <= probe_clean;
                             if (beyond_low == probe_clean) begin
                                 low_delta <= probe_delta_low;
+                                moving <= 1'b1;
                                 if (!high_reachable)
                                     high_delta <= probe_delta_low;
                             end
