@@ -14,8 +14,9 @@ PHY_IO_RUNS := "+phase=700 +drift=-1 +run=300 +up=1" "+phase=2575 +drift=1.25 +r
 PHY_SEEDS ?= 7 11 23
 PHY_OOC_MHZ ?= 167
 PHY_OOC_SEED ?= 1
+PHY_OOC_SEEDS ?= 1 2 3 4
 
-.PHONY: phy-lint phy-smoke phy-ooc
+.PHONY: phy-lint phy-smoke phy-ooc phy-ooc-seeds
 CI_TARGETS += phy-lint phy-smoke
 RELEASE_TARGETS += phy-ooc
 
@@ -76,7 +77,7 @@ phy-ooc:
 	@echo "phy-ooc: nextpnr-ecp5 at $(PHY_OOC_MHZ) MHz"
 	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(PHY_OOC_MHZ) \
 	    --seed $(PHY_OOC_SEED) --json $(PHY_BUILD)/lane_phy.json --report $(PHY_BUILD)/ooc_report.json \
-	    -l $(PHY_BUILD)/ooc_pnr.log > /dev/null 2>&1 || { tail -30 $(PHY_BUILD)/ooc_pnr.log; exit 1; }
+	    --detailed-timing-report -l $(PHY_BUILD)/ooc_pnr.log > /dev/null 2>&1 || { tail -30 $(PHY_BUILD)/ooc_pnr.log; exit 1; }
 	@grep -q 'Max frequency for clock' $(PHY_BUILD)/ooc_pnr.log || { echo "phy-ooc: no Fmax in the report"; exit 1; }
 	@grep 'Max frequency for clock' $(PHY_BUILD)/ooc_pnr.log | tail -1
 	@grep -E 'Total LUT4s|logic LUTs|carry LUTs|Total DFFs' $(PHY_BUILD)/ooc_pnr.log || \
@@ -85,6 +86,13 @@ phy-ooc:
 	    awk -v target=$(PHY_OOC_MHZ) '{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { fmax = $$(i - 1); break } } \
 	        END { if (fmax + 0 < target) { print "phy-ooc: Fmax " fmax " MHz below " target " MHz"; exit 1 } \
 	              else print "phy-ooc: Fmax " fmax " MHz meets " target " MHz" }'
+
+# Run phy-ooc once per seed, each in its own folder, and fail if any seed misses the target.
+phy-ooc-seeds:
+	@set -e; for seed in $(PHY_OOC_SEEDS); do \
+	    echo "phy-ooc-seeds: seed $$seed"; \
+	    $(MAKE) --no-print-directory phy-ooc PHY_BUILD=$(PHY_BUILD)/s$$seed PHY_OOC_SEED=$$seed; \
+	done
 
 # Plant one fault at a time in a copy of the PHY and require phy-smoke's checks to catch each.
 PHY_MUTANTS := \

@@ -291,6 +291,52 @@ module phy_lock #(
         end
     end
 
+    // Count symbols, the scan and the probe steps without reset, since every count is loaded before the state
+    // that reads it
+    always @(posedge clk) begin
+        if (state == S_SETTLE && settle_end)
+            measure_count <= 7'd0;
+        else if (state == S_MEASURE && count_step)
+            measure_count <= measure_count + 7'd1;
+
+        // Find the widest run, reading the ring twice so that a run across tap 79 is seen whole
+        if (state == S_RECORD) begin
+            scan_count <= 8'd1;
+            run_length <= 8'd0;
+            best_length <= 8'd0;
+        end else if (state == S_SCAN) begin
+            scan_count <= scan_count + 8'd1;
+            if (pass_ring[79]) begin
+                if (run_length != 8'd80)
+                    run_length <= run_length + 8'd1;
+                if (run_length == 8'd0)
+                    run_start <= scan_count;
+                if (run_length >= best_length && run_length != 8'd80) begin
+                    best_length <= run_length + 8'd1;
+                    best_start <= (run_length == 8'd0) ? scan_count : run_start;
+                    best_end <= scan_count;
+                end
+            end else
+                run_length <= 8'd0;
+        end
+
+        // Load the probe sequence, turn back half way through a probe, then count down to the slip
+        if (state == T_ALIGN && align_end) begin
+            settle_left <= SLIP_DELAY;
+            sequence_up <= (mode == MODE_WRAP_DOWN) || (mode == MODE_PROBE && side_high);
+            steps_left <= (mode == MODE_WRAP_DOWN) ? sweep_steps : (mode == MODE_WRAP_UP) ? 7'd0 : 7'd6;
+        end else if (state == T_PROBE) begin
+            if (steps_pending) begin
+                if (step_now) begin
+                    steps_left <= steps_left - 7'd1;
+                    if (mode == MODE_PROBE && steps_left == 7'd4)
+                        sequence_up <= !sequence_up;
+                end
+            end else
+                settle_left <= settle_left - 4'd1;
+        end
+    end
+
     // Move the edges by a registered amount, one adder each
     reg signed [8:0] low_delta;
     reg signed [8:0] high_delta;
@@ -318,13 +364,6 @@ module phy_lock #(
             measure_seen <= 1'b0;
             measure_aligned <= 1'b0;
             measure_passed <= 1'b0;
-            measure_count <= 7'd0;
-            scan_count <= 8'd0;
-            run_length <= 8'd0;
-            run_start <= 8'd0;
-            best_length <= 8'd0;
-            best_start <= 8'd0;
-            best_end <= 8'd0;
             edge_low <= 9'sd0;
             edge_high <= 9'sd0;
             edge_hold <= 2'd3;
@@ -337,12 +376,9 @@ module phy_lock #(
             idle_count <= 2'd0;
             error_run <= 5'd0;
             set_timer <= 10'd0;
-            steps_left <= 7'd0;
             steps_pending <= 1'b0;
             moving <= 1'b0;
             step_phase <= 1'b0;
-            settle_left <= 4'd0;
-            sequence_up <= 1'b0;
             probe_ran <= 1'b0;
             delay_reset <= 1'b0;
             slip_skip <= 1'b0;
@@ -398,7 +434,6 @@ module phy_lock #(
                     end else if (settle_end) begin
                         timer <= 10'd0;
                         measure_seen <= measure_aligned;
-                        measure_count <= 7'd0;
                         state <= S_MEASURE;
                     end
                 end
@@ -408,8 +443,6 @@ module phy_lock #(
                     timer <= timer + 10'd1;
                     if (decoded_valid && !measure_seen && decoded_comma)
                         measure_seen <= 1'b1;
-                    else if (decoded_valid && measure_seen)
-                        measure_count <= measure_count + 7'd1;
                     if (measure_done) begin
                         measure_passed <= measure_pass;
                         state <= S_RECORD;
@@ -420,30 +453,13 @@ module phy_lock #(
                     // Record the tap and step to the next, keeping the symbol boundary of a passing tap
                     timer <= 10'd0;
                     measure_aligned <= measure_passed;
-                    if (tap_end) begin
-                        scan_count <= 8'd1;
-                        run_length <= 8'd0;
-                        best_length <= 8'd0;
+                    if (tap_end)
                         state <= S_SCAN;
-                    end else
+                    else
                         state <= S_SETTLE;
                 end
 
                 S_SCAN: begin
-                    // Find the widest run, reading the ring twice so that a run across tap 79 is seen whole
-                    scan_count <= scan_count + 8'd1;
-                    if (pass_ring[79]) begin
-                        if (run_length != 8'd80)
-                            run_length <= run_length + 8'd1;
-                        if (run_length == 8'd0)
-                            run_start <= scan_count;
-                        if (run_length >= best_length && run_length != 8'd80) begin
-                            best_length <= run_length + 8'd1;
-                            best_start <= (run_length == 8'd0) ? scan_count : run_start;
-                            best_end <= scan_count;
-                        end
-                    end else
-                        run_length <= 8'd0;
                     if (scan_end) begin
                         edge_low <= $signed({1'b0, best_start});
                         edge_high <= $signed({1'b0, best_end});
@@ -534,11 +550,7 @@ module phy_lock #(
                         timer <= 10'd0;
                         probe_ran <= 1'b1;
                         step_phase <= 1'b0;
-                        settle_left <= SLIP_DELAY;
-                        sequence_up <= (mode == MODE_WRAP_DOWN) || (mode == MODE_PROBE && side_high);
                         steps_pending <= (mode == MODE_WRAP_DOWN) ? sweep_steps != 7'd0 : mode == MODE_PROBE;
-                        steps_left <= (mode == MODE_WRAP_DOWN) ? sweep_steps :
-                                      (mode == MODE_WRAP_UP) ? 7'd0 : 7'd6;
                         state <= T_PROBE;
                     end
                 end
@@ -557,16 +569,11 @@ module phy_lock #(
                     // for a step held back by a turn
                     if (steps_pending) begin
                         step_phase <= !step_phase && step_now;
-                        if (step_now) begin
-                            steps_left <= steps_left - 7'd1;
+                        if (step_now)
                             steps_pending <= steps_left != 7'd1;
-                            if (mode == MODE_PROBE && steps_left == 7'd4)
-                                sequence_up <= !sequence_up;
-                        end
                     end else begin
                         // Slip once the last change has reached the gearbox
                         step_phase <= 1'b1;
-                        settle_left <= settle_left - 4'd1;
                         if (settle_left == 4'd0) begin
                             slip_skip <= mode == MODE_WRAP_UP;
                             slip_repeat <= mode == MODE_WRAP_DOWN;

@@ -49,8 +49,8 @@ module phy_tx (
     assign tx_pkt_take = slot_start && !send_set;
     assign tx_os_take = slot_start && send_set;
 
-    // Select the byte after this one, from the slot registers or, at symbol 0, from the offer. The CRC byte
-    // is chosen last, by a flag registered at symbol 8 of a packet.
+    // Select the byte after this one by the present index, from the slot registers or, at symbol 0, from the
+    // offer. The CRC byte is chosen last, by a flag registered at symbol 8 of a packet.
     reg  [7:0] byte_ahead;
     reg  [7:0] byte_following;
     wire [3:0] index_following = index + 4'd1;
@@ -64,26 +64,26 @@ module phy_tx (
         else if (index_zero)
             byte_following = send_set ? tx_os_type : tx_pkt[71:64];
         else if (slot_is_set) begin
-            case (index_following)
-                4'd2:  byte_following = set_bytes[31:24];
-                4'd3:  byte_following = set_bytes[23:16];
-                4'd4:  byte_following = set_bytes[15:8];
-                4'd5:  byte_following = set_bytes[7:0];
-                4'd6:  byte_following = ~set_bytes[39:32];
-                4'd7:  byte_following = ~set_bytes[31:24];
-                4'd8:  byte_following = ~set_bytes[23:16];
-                4'd9:  byte_following = ~set_bytes[15:8];
+            case (index)
+                4'd1:  byte_following = set_bytes[31:24];
+                4'd2:  byte_following = set_bytes[23:16];
+                4'd3:  byte_following = set_bytes[15:8];
+                4'd4:  byte_following = set_bytes[7:0];
+                4'd5:  byte_following = ~set_bytes[39:32];
+                4'd6:  byte_following = ~set_bytes[31:24];
+                4'd7:  byte_following = ~set_bytes[23:16];
+                4'd8:  byte_following = ~set_bytes[15:8];
                 default: byte_following = ~set_bytes[7:0];
             endcase
         end else begin
-            case (index_following)
-                4'd2:  byte_following = packet[63:56];
-                4'd3:  byte_following = packet[55:48];
-                4'd4:  byte_following = packet[47:40];
-                4'd5:  byte_following = packet[39:32];
-                4'd6:  byte_following = packet[31:24];
-                4'd7:  byte_following = packet[23:16];
-                4'd8:  byte_following = packet[15:8];
+            case (index)
+                4'd1:  byte_following = packet[63:56];
+                4'd2:  byte_following = packet[55:48];
+                4'd3:  byte_following = packet[47:40];
+                4'd4:  byte_following = packet[39:32];
+                4'd5:  byte_following = packet[31:24];
+                4'd6:  byte_following = packet[23:16];
+                4'd7:  byte_following = packet[15:8];
                 default: byte_following = packet[7:0];
             endcase
         end
