@@ -16,7 +16,7 @@ module gbe_arp (
     input  wire        frame_start,
     input  wire        frame_take,
     output wire [7:0]  frame_byte,
-    output wire        frame_end,
+    output reg         frame_end,
     output reg         reply_sent
 );
 
@@ -27,34 +27,69 @@ module gbe_arp (
     reg        active;
     reg [5:0]  index;
 
+    // Copy the receive fields every cycle and check the target address a
+    // cycle after the crossed request, so that neither the crossing nor the
+    // compare feeds the accept decision directly. The fields are stable for
+    // at least 84 byte times around every request.
+    reg [47:0] candidate_mac;
+    reg [31:0] candidate_ip;
+    reg [31:0] candidate_target;
+    reg        target_match;
+    reg        request_seen;
+    reg        request_checked;
+
+    always @(posedge clk) begin
+        candidate_mac    <= request_sender_mac;
+        candidate_ip     <= request_sender_ip;
+        candidate_target <= request_target_ip;
+        target_match     <= (candidate_target == local_ip);
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen    <= 1'b0;
+            request_checked <= 1'b0;
+        end else begin
+            request_seen    <= request;
+            request_checked <= request_seen;
+        end
+    end
+
     // Accept requests only while no reply is being sent, because the reply
     // reads the peer address byte by byte. A request dropped here is retried
     // by its sender.
+    wire accept = request_checked && target_match && !active && !frame_start;
+
+    always @(posedge clk) begin
+        if (accept) begin
+            peer_mac <= candidate_mac;
+            peer_ip  <= candidate_ip;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            peer_mac    <= 48'h0;
-            peer_ip     <= 32'h0;
             frame_valid <= 1'b0;
             active      <= 1'b0;
             index       <= 6'd0;
+            frame_end   <= 1'b0;
             reply_sent  <= 1'b0;
         end else begin
             reply_sent <= 1'b0;
 
             // take request
-            if (request && !active && !frame_start && request_target_ip == local_ip) begin
-                peer_mac    <= request_sender_mac;
-                peer_ip     <= request_sender_ip;
+            if (accept)
                 frame_valid <= 1'b1;
-            end
 
-            // send reply
+            // send reply, marking the last byte one byte ahead
             if (frame_start) begin
                 active      <= 1'b1;
                 frame_valid <= 1'b0;
                 index       <= 6'd0;
+                frame_end   <= 1'b0;
             end else if (active && frame_take) begin
-                index <= index + 6'd1;
+                index     <= index + 6'd1;
+                frame_end <= (index == REPLY_BYTES - 2);
                 if (frame_end) begin
                     active     <= 1'b0;
                     reply_sent <= 1'b1;
@@ -83,21 +118,20 @@ module gbe_arp (
         end
     endgenerate
 
+    always @(posedge clk) begin
+        if (frame_start || (active && frame_take))
+            reply_byte <= reply_in_order[next_position*8 +: 8];
+    end
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reply_byte    <= 8'h00;
+        if (!rst_n)
             next_position <= 6'd0;
-        end else begin
-            if (frame_start || (active && frame_take))
-                reply_byte <= reply_in_order[next_position*8 +: 8];
-            if (active && frame_take && frame_end)
-                next_position <= 6'd0;
-            else if (frame_start || (active && frame_take))
-                next_position <= next_position + 6'd1;
-        end
+        else if (active && frame_take && frame_end)
+            next_position <= 6'd0;
+        else if (frame_start || (active && frame_take))
+            next_position <= next_position + 6'd1;
     end
 
     assign frame_byte = reply_byte;
-    assign frame_end  = (index == REPLY_BYTES - 1);
 
 endmodule

@@ -7,8 +7,8 @@ module gbe_event_cross (
 
     input  wire       destination_clk,
     input  wire       destination_rst_n,
-    output wire       destination_pulse,
-    output wire [1:0] destination_count
+    output reg        destination_pulse,
+    output reg  [1:0] destination_count
 );
 
     // count in Gray code
@@ -35,7 +35,8 @@ module gbe_event_cross (
     );
 
     // Skip the first three cycles after reset so that the synchronizer fills
-    // before any difference is counted.
+    // before any difference is counted. The count and pulse leave from
+    // registers, so the decode stays next to the synchronizer.
     reg [1:0] settle;
     reg [1:0] previous;
     wire [1:0] binary_seen = {gray_seen[1], gray_seen[1] ^ gray_seen[0]};
@@ -43,16 +44,17 @@ module gbe_event_cross (
 
     always @(posedge destination_clk or negedge destination_rst_n) begin
         if (!destination_rst_n) begin
-            settle   <= 2'd0;
-            previous <= 2'b00;
+            settle            <= 2'd0;
+            previous          <= 2'b00;
+            destination_count <= 2'b00;
+            destination_pulse <= 1'b0;
         end else begin
             previous <= binary_seen;
             if (settle != 2'd3)
                 settle <= settle + 2'd1;
+            destination_count <= (settle == 2'd3) ? difference : 2'b00;
+            destination_pulse <= (settle == 2'd3) && (difference != 2'b00);
         end
     end
-
-    assign destination_count = (settle == 2'd3) ? difference : 2'b00;
-    assign destination_pulse = (destination_count != 2'b00);
 
 endmodule

@@ -46,6 +46,7 @@ module gbe_mac_rx (
     // frame state
     reg  [1:0]                state;
     reg  [10:0]               position;
+    reg                       in_head;
     reg  [31:0]               crc;
     reg                       coding_error;
     reg  [HEAD_BYTES*8-1:0]   head;
@@ -70,13 +71,18 @@ module gbe_mac_rx (
     wire frame_end = (state == BODY) && !rx_dv;
 
     // Register the frame checks one cycle after the end, because the header
-    // compares and the CRC residue together are too deep for one cycle.
+    // compares and the CRC residue together are too deep for one cycle. Each
+    // header compare is kept in its own register so that none is more than
+    // three LUTs deep.
     reg ending;
     reg crc_match;
     reg length_match;
     reg clean;
-    reg is_arp;
-    reg is_pause;
+    reg arp_type;
+    reg arp_fields;
+    reg pause_type;
+    reg pause_address;
+    reg pause_opcode;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,26 +90,32 @@ module gbe_mac_rx (
             crc_match    <= 1'b0;
             length_match <= 1'b0;
             clean        <= 1'b0;
-            is_arp       <= 1'b0;
-            is_pause     <= 1'b0;
         end else begin
             ending       <= frame_end;
             crc_match    <= (crc == CRC_RESIDUE);
             length_match <= (position >= 11'd64);
             clean        <= !coding_error;
-            is_arp       <= (ether_type == 16'h0806) && (arp_fixed == 64'h0001_0800_0604_0001);
-            is_pause     <= (destination == 48'h0180C2000001) && (ether_type == 16'h8808) &&
-                            (pause_code == 16'h0001);
         end
     end
 
+    always @(posedge clk) begin
+        arp_type      <= (ether_type == 16'h0806);
+        arp_fields    <= (arp_fixed == 64'h0001_0800_0604_0001);
+        pause_type    <= (ether_type == 16'h8808);
+        pause_address <= (destination == 48'h0180C2000001);
+        pause_opcode  <= (pause_code == 16'h0001);
+    end
+
     wire frame_good = ending && crc_match && length_match && clean;
+    wire is_arp     = arp_type && arp_fields;
+    wire is_pause   = pause_type && pause_address && pause_opcode;
 
     // track frame
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
             position     <= 11'd0;
+            in_head      <= 1'b0;
             crc          <= 32'hFFFFFFFF;
             coding_error <= 1'b0;
         end else begin
@@ -115,6 +127,7 @@ module gbe_mac_rx (
 
                 PREAMBLE: begin
                     position     <= 11'd0;
+                    in_head      <= 1'b1;
                     crc          <= 32'hFFFFFFFF;
                     coding_error <= 1'b0;
                     if (!rx_dv)
@@ -132,6 +145,8 @@ module gbe_mac_rx (
                         crc <= crc_next;
                         if (position != 11'h7FF)
                             position <= position + 11'd1;
+                        if (position == HEAD_BYTES - 1)
+                            in_head <= 1'b0;
                         if (rx_er)
                             coding_error <= 1'b1;
                     end
@@ -145,32 +160,53 @@ module gbe_mac_rx (
         end
     end
 
-    // capture header bytes
+    // Capture the header bytes while in_head, which stands for
+    // position < HEAD_BYTES and keeps the wide shift enable shallow.
     always @(posedge clk) begin
-        if (state == BODY && rx_dv && position < HEAD_BYTES)
+        if (state == BODY && rx_dv && in_head)
             head <= {head[HEAD_BYTES*8-9:0], rx_byte};
     end
 
-    // report frame
+    // Report a good frame one cycle after the checks, and catch its fields
+    // at the same edge as the event. The header does not change for at
+    // least two cycles after the frame ends.
+    reg arp_good;
+    reg pause_good;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            arp_seen       <= 1'b0;
-            arp_sender_mac <= 48'h0;
-            arp_sender_ip  <= 32'h0;
-            arp_target_ip  <= 32'h0;
-            pause_seen     <= 1'b0;
-            pause_quanta   <= 16'h0;
-            frame_error    <= 1'b0;
+            arp_good    <= 1'b0;
+            pause_good  <= 1'b0;
+            arp_seen    <= 1'b0;
+            pause_seen  <= 1'b0;
+            frame_error <= 1'b0;
         end else begin
-            arp_seen    <= frame_good && is_arp;
-            pause_seen  <= frame_good && is_pause;
+            arp_good    <= frame_good && is_arp;
+            pause_good  <= frame_good && is_pause;
+            arp_seen    <= arp_good;
+            pause_seen  <= pause_good;
             frame_error <= ending && !frame_good;
-            if (frame_good && is_arp) begin
-                arp_sender_mac <= sender_mac;
-                arp_sender_ip  <= sender_ip;
-                arp_target_ip  <= target_ip;
-            end
-            if (frame_good && is_pause)
+        end
+    end
+
+    always @(posedge clk) begin
+        if (arp_good) begin
+            arp_sender_mac <= sender_mac;
+            arp_sender_ip  <= sender_ip;
+        end
+    end
+
+    // Keep the reset on the target address and the quanta. A receive reset
+    // alone can make the event crossings count a false event, and with these
+    // values it matches no address and sets no pause.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arp_target_ip <= 32'h0;
+            pause_quanta  <= 16'h0;
+        end else begin
+            if (arp_good)
+                arp_target_ip <= target_ip;
+            if (pause_good)
                 pause_quanta <= quanta;
         end
     end

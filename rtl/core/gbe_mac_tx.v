@@ -34,35 +34,64 @@ module gbe_mac_tx (
     localparam [2:0] FCS      = 3'd4;
     localparam [2:0] GAP      = 3'd5;
 
-    localparam [10:0] MIN_BODY = 11'd60;
+    localparam [5:0]  MIN_BODY  = 6'd60;
     localparam [3:0]  GAP_BYTES = 4'd12;
+
+    // Register the crossed pause request and the enable once more here, so
+    // that no path runs from a synchronizer or the settings copy straight
+    // into the start decision.
+    reg        pause_load_seen;
+    reg [15:0] pause_quanta_seen;
+    reg        enable_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pause_load_seen <= 1'b0;
+            enable_seen     <= 1'b0;
+        end else begin
+            pause_load_seen <= pause_load;
+            enable_seen     <= enable;
+        end
+    end
+
+    always @(posedge clk)
+        pause_quanta_seen <= pause_quanta;
 
     // pause timer
     reg  [15:0] pause_left;
     reg  [5:0]  pause_slot;
-    wire        paused = (pause_left != 16'h0);
+    reg         paused;
 
     // One quantum is 512 bit times, 64 cycles of the byte clock. A new PAUSE
-    // frame replaces whatever is left of the previous one.
+    // frame replaces whatever is left of the previous one. The paused flag is
+    // kept in step with pause_left != 0 from the values before the update.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pause_left <= 16'h0;
             pause_slot <= 6'd0;
-        end else if (pause_load) begin
-            pause_left <= pause_quanta;
+            paused     <= 1'b0;
+        end else if (pause_load_seen) begin
+            pause_left <= pause_quanta_seen;
             pause_slot <= 6'd0;
+            paused     <= (pause_quanta_seen != 16'h0);
         end else if (paused) begin
             pause_slot <= pause_slot + 6'd1;
-            if (pause_slot == 6'd63)
+            if (pause_slot == 6'd63) begin
                 pause_left <= pause_left - 16'h1;
+                paused     <= (pause_left != 16'h1);
+            end
         end
     end
 
     // frame sequencer
     reg  [2:0]  state;
     reg  [3:0]  count;
-    reg  [10:0] length;
+    reg  [5:0]  length;
+    reg         long_enough;
     reg         use_arp;
+    reg         in_body;
+    reg         start_window;
+    reg         allow_copy;
 
     reg  [7:0]  a_byte;
     reg         a_enable;
@@ -73,10 +102,13 @@ module gbe_mac_tx (
     // Decide in the last gap cycle as well, so back-to-back frames keep
     // exactly twelve idle bytes. The source hears of it one cycle later,
     // which still leaves it seven preamble cycles before its first byte.
-    wire can_start       = (state == IDLE) || (state == GAP && count == GAP_BYTES - 4'd1);
-    wire go              = can_start && enable && !paused;
+    // Every input of the decision is a register, and start_window is set one
+    // cycle ahead of the idle state or the last gap cycle.
+    wire go              = start_window && enable_seen && !paused;
     wire choose_arp      = go && arp_valid;
     wire choose_datagram = go && !arp_valid && datagram_valid;
+    wire go_start        = choose_arp || choose_datagram;
+    wire gap_ending      = (state == GAP) && (count == GAP_BYTES - 4'd2);
     reg  arp_chosen;
     reg  datagram_chosen;
 
@@ -87,28 +119,35 @@ module gbe_mac_tx (
         if (!rst_n) begin
             arp_chosen      <= 1'b0;
             datagram_chosen <= 1'b0;
+            start_window    <= 1'b1;
+            allow_copy      <= 1'b1;
         end else begin
             arp_chosen      <= choose_arp;
             datagram_chosen <= choose_datagram;
+            start_window    <= !go_start && (start_window || gap_ending);
+            allow_copy      <= !go_start && (start_window || state == GAP ||
+                                             (state == FCS && count == 4'd3));
         end
     end
 
-    wire       in_body     = (state == BODY);
     assign arp_take       = in_body && use_arp;
     assign datagram_take  = in_body && !use_arp;
     wire [7:0] source_byte = use_arp ? arp_byte : datagram_byte;
     wire       source_end  = use_arp ? arp_end  : datagram_end;
 
     // The configuration is read only from the preamble on, so it may change
-    // in any idle or gap cycle.
-    assign between_frames = (state == IDLE) || (state == GAP);
+    // in any idle or gap cycle. allow_copy is high exactly in those cycles
+    // and drops in the cycle after a start is chosen.
+    assign between_frames = allow_copy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= IDLE;
             count       <= 4'd0;
-            length      <= 11'd0;
+            length      <= 6'd0;
+            long_enough <= 1'b0;
             use_arp     <= 1'b0;
+            in_body     <= 1'b0;
             a_byte      <= 8'h00;
             a_enable    <= 1'b0;
             a_data      <= 1'b0;
@@ -125,8 +164,10 @@ module gbe_mac_tx (
                     a_enable <= 1'b1;
                     count    <= count + 4'd1;
                     if (count == 4'd7) begin
-                        state  <= BODY;
-                        length <= 11'd0;
+                        state       <= BODY;
+                        in_body     <= 1'b1;
+                        length      <= 6'd0;
+                        long_enough <= 1'b0;
                     end
                 end
 
@@ -134,10 +175,13 @@ module gbe_mac_tx (
                     a_byte   <= source_byte;
                     a_enable <= 1'b1;
                     a_data   <= 1'b1;
-                    length   <= length + 11'd1;
+                    length   <= length + 6'd1;
+                    if (length == MIN_BODY - 6'd2)
+                        long_enough <= 1'b1;
                     if (source_end) begin
-                        state <= (length + 11'd1 < MIN_BODY) ? PAD : FCS;
-                        count <= 4'd0;
+                        state   <= long_enough ? FCS : PAD;
+                        in_body <= 1'b0;
+                        count   <= 4'd0;
                     end
                 end
 
@@ -145,8 +189,10 @@ module gbe_mac_tx (
                     a_byte   <= 8'h00;
                     a_enable <= 1'b1;
                     a_data   <= 1'b1;
-                    length   <= length + 11'd1;
-                    if (length + 11'd1 == MIN_BODY) begin
+                    length   <= length + 6'd1;
+                    if (length == MIN_BODY - 6'd2)
+                        long_enough <= 1'b1;
+                    if (long_enough) begin
                         state <= FCS;
                         count <= 4'd0;
                     end
@@ -171,7 +217,7 @@ module gbe_mac_tx (
                         count <= count + 4'd1;
                     if (state == GAP && count == GAP_BYTES - 4'd1)
                         state <= IDLE;
-                    if (choose_arp || choose_datagram) begin
+                    if (go_start) begin
                         state   <= PREAMBLE;
                         count   <= 4'd0;
                         use_arp <= choose_arp;

@@ -89,22 +89,27 @@ module gbe_port (
     );
 
     // Register the FIFO output, because the block RAM read data arrives late
-    // in the cycle and the framer decodes the tag of every word.
+    // in the cycle and the framer decodes the tag of every word. The FIFO is
+    // read only into an empty register, so its read handshake comes from a
+    // register and not through the framer. That halves the read rate to one
+    // word in two cycles, four times the line rate.
     reg         word_valid;
     reg  [65:0] word_data;
 
-    assign fifo_read_ready = !word_valid || word_ready;
+    assign fifo_read_ready = !word_valid;
 
     always @(posedge gbe_tx_clk or negedge gbe_tx_rst_n) begin
-        if (!gbe_tx_rst_n) begin
+        if (!gbe_tx_rst_n)
             word_valid <= 1'b0;
-            word_data  <= 66'h0;
-        end else begin
-            if (fifo_read_ready)
-                word_valid <= fifo_read_valid;
-            if (fifo_read_ready && fifo_read_valid)
-                word_data <= fifo_read_data;
-        end
+        else if (fifo_read_ready)
+            word_valid <= fifo_read_valid;
+        else if (word_ready)
+            word_valid <= 1'b0;
+    end
+
+    always @(posedge gbe_tx_clk) begin
+        if (fifo_read_ready && fifo_read_valid)
+            word_data <= fifo_read_data;
     end
 
     // copy configuration
@@ -112,7 +117,8 @@ module gbe_port (
     wire [CONFIG_WIDTH-1:0] tx_config;
 
     gbe_config_sync #(
-        .WIDTH (CONFIG_WIDTH)
+        .WIDTH       (CONFIG_WIDTH),
+        .RESET_WIDTH (1)
     ) config_crossing (
         .source_clk        (core_clk),
         .source_rst_n      (core_rst_n),
@@ -159,8 +165,9 @@ module gbe_port (
     );
 
     // The ARP and PAUSE fields stay unchanged for at least one minimum frame
-    // after their event, far longer than the four transmit cycles the event
-    // needs to cross, so they are sampled without synchronizers.
+    // after their event, far longer than the six transmit cycles the event
+    // needs to cross and be registered, so they are sampled without
+    // synchronizers.
     wire       arp_request;
     wire       pause_load;
     wire [1:0] arp_request_count_unused;

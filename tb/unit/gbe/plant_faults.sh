@@ -29,13 +29,13 @@ plant() {
 
 plant crc_polynomial  rtl/core/gbe_crc32.v   's/EDB88320/EDB88321/'
 plant gap_11_bytes    rtl/core/gbe_mac_tx.v  "s/GAP_BYTES = 4'd12/GAP_BYTES = 4'd11/"
-plant gap_decision    rtl/core/gbe_mac_tx.v  "/wire can_start/s/(state == GAP \&\& count == GAP_BYTES - 4'd1)/1'b0/"
+plant gap_decision    rtl/core/gbe_mac_tx.v  "/wire gap_ending/s/GAP_BYTES - 4'd2/GAP_BYTES - 4'd1/"
 plant quantum_32      rtl/core/gbe_mac_tx.v  "s/pause_slot == 6'd63/pause_slot[4:0] == 5'd31/"
-plant pause_no_reload rtl/core/gbe_mac_tx.v  "s/end else if (pause_load) begin/end else if (pause_load \&\& !paused) begin/"
+plant pause_no_reload rtl/core/gbe_mac_tx.v  "s/end else if (pause_load_seen) begin/end else if (pause_load_seen \&\& !paused) begin/"
 plant words_182       rtl/core/gbe_framer.v  "s/DATAGRAM_WORDS = 8'd183/DATAGRAM_WORDS = 8'd182/"
 plant late_flag       rtl/core/gbe_framer.v  "s/slot_late\[send_slot\], 6'b0/1'b0, 6'b0/"
 plant checksum        rtl/core/gbe_framer.v  "s/19'h0C511/19'h0C510/"
-plant arp_any_address rtl/core/gbe_arp.v     "s/request_target_ip == local_ip/1'b1/"
+plant arp_any_address rtl/core/gbe_arp.v     "s/(candidate_target == local_ip)/1'b1/"
 plant fcs_ignored     rtl/core/gbe_mac_rx.v  "s/(crc == CRC_RESIDUE)/1'b1/"
 plant rx_er_ignored   rtl/core/gbe_mac_rx.v  "s/coding_error <= 1'b1;/coding_error <= 1'b0;/"
 
