@@ -52,7 +52,7 @@ Receive path
 Gearbox and alignment
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot and registered after the comma choice) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. The gearbox also counts the symbols of the slot, so it knows at which position a comma would start slot symbol 0.
+Each ``rx_bits`` word enters a 20-bit window, oldest bit lowest. The gearbox keeps the count of unread bits (3 to 14, held one-hot and registered after the comma choice) and takes a symbol whenever 10 or more are unread, which gives the 2-3-2-3 rhythm of 2.5 cycles per symbol. Each cycle the window is searched for K28.5 of either disparity at the four positions that end in the newest word. The gearbox also counts the symbols of the slot, so it knows at which position a comma would start slot symbol 0. That position, the position of a stray comma one slot later and whether the next count reaches a symbol are registered a cycle ahead, so the comma choice reads registers only.
 
 While ``rx_locked`` is low, every comma found is taken. It sets the unread count so that the comma is the next symbol, which realigns both the symbol boundary and the slot (the comma is symbol 0). A comma that arrives at another bit position than expected, or at a symbol index other than 0, is a comma out of place, and the eye search counts it as a failure.
 
@@ -70,7 +70,7 @@ A bit slip moves the symbol boundary by one bit without losing data. ``slip_skip
 Decoding and slots
 ~~~~~~~~~~~~~~~~~~
 
-The decoder accepts exactly the 256 data codes of each column and K28.5. A code that is in neither column, a run of more than five and a misused alternate D.x.7 are code errors. A code of the other column than the running disparity gives is a disparity error. The decoder then takes the running disparity from the column the received code belongs to, so the error is reported once and the next symbol is checked against the disparity the far end used. K28.5 is accepted in either column and resets the running disparity.
+The decoder accepts exactly the 256 data codes of each column and K28.5. A code that is in neither column, a run of more than five and a misused alternate D.x.7 are code errors. A code of the other column than the running disparity gives is a disparity error. The decoder then takes the running disparity from the column the received code belongs to, so the error is reported once and the next symbol is checked against the disparity the far end used. K28.5 is accepted in either column and resets the running disparity. The symbol is decoded for both running disparities at once, and the running disparity chooses between the two results in the next cycle, so the disparity loop does not pass through the decoder.
 
 A disparity error alone does not discard a slot. One flipped bit can turn a code into a valid code of the other column, and the disparity error then shows at the next unbalanced sub-block, which may lie in the next slot. The flipped byte is caught by the CRC of its packet or by the inverted copy of its set, so the slot that holds only the disparity error is delivered. Disparity errors still count as errors toward lock loss, in the eye search and in the judgement of a probe.
 
@@ -271,14 +271,14 @@ Parameters
    DELAY_LATENCY      1        cycles from a delay change to ``rx_bits``, 0 to 3
    LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
    REALIGN_TIMEOUT    440      cycles without a valid set after which one stray comma realigns
-   MEASURE_SYMBOLS    12       clean symbols a tap needs during the eye search
+   MEASURE_SYMBOLS    12       clean symbols a tap needs during the eye search, 2 or more
    MEASURE_TIMEOUT    330      cycles after which a tap fails
    =================  =======  ===========================================================
 
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants twenty faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants twenty faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
@@ -390,20 +390,23 @@ The same bench with the PHY before the changes above reported 377 errors and los
                                                (75 ps run, sets only during the search)
    ==========================================  ===============================================
 
-.. table:: Out-of-context results (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
+.. table:: Out-of-context results at c0e6a32 (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
 
    ==============================  ======================================
    Figure                          Value
    ==============================  ======================================
-   Fmax, seed 1                    183.7 MHz (target 167)
-   LUT4 before packing             1146 (1006 logic, 140 in carry chains)
-   logic cells after packing       1216 (TRELLIS_COMB)
-   flip-flops                      668
+   Fmax, seed 1                    197.3 MHz (target 167)
+   Fmax, seed 2                    189.8 MHz
+   Fmax, seed 3                    192.8 MHz
+   Fmax, seed 4                    197.0 MHz
+   LUT4 before packing             1079 (939 logic, 140 in carry chains)
+   logic cells after packing       1149 (TRELLIS_COMB)
+   flip-flops                      673
    ==============================  ======================================
 
-Seeds 2 to 4 were last run before the disparity rule, at 170.1, 186.5 and 191.3 MHz, when seed 1 gave 186.7 MHz.
+Every seed keeps at least 13.6% above 167 MHz. Before the changes of ``runs/phy-ooc-2026-12-21.md`` the same seeds gave 183.7, 186.2, 184.0 and 165.7 MHz with 1146 LUT4.
 
-The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,898 LUT4, or 15,808 logic cells after packing, which exceeds the budget by 4.2% and 10.5%. The held alignment added 78 LUT4, the eye search, direction and disparity changes another 16, and the rule that delivers a slot with a disparity error alone another 17.
+The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,027 LUT4, which is within the budget, or 14,937 logic cells after packing, which exceeds it by 4.5%.
 
 Limits
 ------
