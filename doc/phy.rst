@@ -278,7 +278,7 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants twenty faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 21 faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
