@@ -147,14 +147,14 @@ This is how the event-builder computer applies back-pressure, and it reaches the
    ==================================  ========================  ========================
    Case                                Expected release          Next frame started
    ==================================  ========================  ========================
-   300 quanta under load               end of PAUSE + 153.6 us   92 ns after release
-   400 quanta, then 100 quanta 50 us   second PAUSE + 51.2 us    95 ns after release
+   300 quanta under load               end of PAUSE + 153.6 us   116 ns after release
+   400 quanta, then 100 quanta 50 us   second PAUSE + 51.2 us    119 ns after release
    later
-   1000 quanta, then 0 quanta 20 us    end of the second PAUSE   91 ns after release
+   1000 quanta, then 0 quanta 20 us    end of the second PAUSE   115 ns after release
    later
    ==================================  ========================  ========================
 
-The delay of 90 to 95 ns is the receive pipeline, the crossing into ``gbe_tx_clk`` and the transmit pipeline, and it varies with the phase between the two 125 MHz clocks. In the first case no event word was accepted from 30 us to 150 us into the pause while ``event_valid`` was high.
+The delay of 115 to 119 ns (996a390) is the receive pipeline, the crossing into ``gbe_tx_clk`` with the registers that follow it, and the transmit pipeline, and it varies with the phase between the two 125 MHz clocks. A PAUSE frame goes through the same pipeline before it holds the transmitter, and the testbench fails if any frame starts from 200 ns after the end of a PAUSE frame until its release. In the first case no event word was accepted from 30 us to 150 us into the pause while ``event_valid`` was high.
 
 Rates
 -----
@@ -176,7 +176,7 @@ The transmitter sends buffered frames back to back with exactly 12 bytes of gap,
    3 to 700 words       92      117.61                118.41               0
    ===================  ======  ====================  ===================  ======================
 
-The core side of the FIFO accepts one word per ``core_clk`` cycle (480 MB/s), so the bridge is never the limit.
+The core side of the FIFO accepts one word per ``core_clk`` cycle (480 MB/s). The transmit side reads it only into an empty register, one word in two ``gbe_tx_clk`` cycles (500 MB/s), so that the FIFO's read handshake starts at a register. Both are about four times the line rate, so the bridge is never the limit.
 
 Clock crossings
 ---------------
@@ -193,16 +193,20 @@ Clock crossings
                                                  destination copies the snapshot while the MAC is idle
                                                  or in a gap.
    ARP request fields  gbe_rx_clk, gbe_tx_clk    gbe_event_cross for the event. The 112 field bits are
-                                                 sampled directly because they change only at the end of
-                                                 a good frame, at least 84 byte times apart, and are read
-                                                 four transmit cycles after the event.
+                                                 copied into ``gbe_tx_clk`` registers every cycle without
+                                                 a synchronizer, because they change only at the end of
+                                                 a good frame, at least 84 byte times apart. The copy is
+                                                 used three or more transmit cycles after the Gray count
+                                                 changes.
    PAUSE quanta        gbe_rx_clk, gbe_tx_clk    same as the ARP fields (16 bits)
    status events       gbe_tx_clk or             gbe_event_cross, a 2-bit Gray count through lib_sync. The
                        gbe_rx_clk, to core_clk   core side adds the difference every cycle, which is exact
                                                  while fewer than four events fall in three core cycles.
    ==================  ========================  ===========================================================
 
-The unsynchronized fields need a routed delay of less than two destination cycles (16 ns), which the top-level constraints must bound. A reset of ``gbe_tx_rst_n`` or ``gbe_rx_rst_n`` alone can add up to three to a status counter, because the source count returns to zero while the destination keeps its last value.
+No synchronizer output drives decision logic directly. Each one, and the enable bit of the settings copy, is registered once more in the unit that uses it (the request and acknowledge of ``gbe_config_sync``, the event count of ``gbe_event_cross``, the enable in the MAC and the framer, the PAUSE request in the MAC and the ARP request in ``gbe_arp``). This adds latency but no throughput limit.
+
+The unsynchronized fields need a routed delay of less than two destination cycles (16 ns), which the top-level constraints must bound. A reset of ``gbe_tx_rst_n`` or ``gbe_rx_rst_n`` alone can add up to three to a status counter, because the source count returns to zero while the destination keeps its last value. For the same reason a reset of ``gbe_rx_rst_n`` alone can give the transmit side a false ARP or PAUSE event. The ARP target address and the PAUSE quanta therefore keep their reset to zero, so that such an event matches no address and sets no pause, although it ends a pause in progress.
 
 RGMII timing
 ------------
@@ -291,6 +295,6 @@ Verification
 
 ``make gbe-faults`` plants eleven faults in copies of the port, one at a time (CRC polynomial, gap length, the last-gap start decision, PAUSE quantum length, PAUSE reload, datagram size, late flag, checksum constant, ARP address match, FCS check, RX_ER check), and fails unless the smoke testbench catches each one.
 
-``make gbe-lint`` runs Verilator with ``-Wall`` on the port and its library cells. ``make gbe-ooc`` synthesizes the port alone for the LFE5U-85F and places and routes it out of context with ``gbe_tx_clk`` and ``gbe_rx_clk`` at 167 MHz and ``core_clk`` at 80 MHz.
+``make gbe-lint`` runs Verilator with ``-Wall`` on the port and its library cells. ``make gbe-ooc`` synthesizes the port alone for the LFE5U-85F and places and routes it out of context with ``gbe_tx_clk`` and ``gbe_rx_clk`` at 167 MHz and ``core_clk`` at 80 MHz, and prints the worst path of each clock from nextpnr's report. ``GBE_SEED`` sets the placer seed and ``GBE_BUILD`` the output folder, so you can run several seeds side by side (``make gbe-ooc GBE_SEED=2 GBE_BUILD=build/gbe/seed2``). At 996a390 the transmit clock reaches 168 to 181 MHz on seeds 1 to 3, and on every seed its worst path is a block RAM read (4.26 ns from clock to output, because the library's DP16KD mapping leaves the output register off) into the register that catches it. The receive clock reaches 241 to 277 MHz.
 
 Not covered yet: the content of the datagrams cut short by a reset (the testbench skips them), an access checked in the first cycle after each reset, a frame with a missing SFD, a source MAC or IP change under load, and the RGMII pins through I/O cell models with real delays.
