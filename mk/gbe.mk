@@ -43,7 +43,9 @@ gbe-faults: gbe-sources
 	@tb/unit/gbe/plant_faults.sh $(GBE_BUILD)
 
 # Synthesize the port alone and place it out of context with every clock a
-# third above its rate (transmit and receive 167 MHz, core 80 MHz).
+# third above its rate (transmit and receive 167 MHz, core 80 MHz). Print the
+# worst path of each clock even when a clock fails. Give each seed its own
+# GBE_BUILD to run seeds side by side.
 gbe-ooc: gbe-sources
 	@mkdir -p $(GBE_BUILD)
 	@echo "gbe-ooc: yosys synth_ecp5"
@@ -51,9 +53,15 @@ gbe-ooc: gbe-sources
 	    -p "read_verilog $(GBE_RTL) $(GBE_FPGA_LIB); synth_ecp5 -nowidelut -top gbe_port -json $(GBE_BUILD)/gbe_port.json; tee -o $(GBE_BUILD)/yosys_stat.txt stat"
 	@printf 'ctx.addClock("gbe_tx_clk", 167)\nctx.addClock("gbe_rx_clk", 167)\nctx.addClock("core_clk", 80)\n' > $(GBE_BUILD)/clocks.py
 	@echo "gbe-ooc: nextpnr-ecp5 --85k CABGA554 speed 8, seed $(GBE_SEED)"
-	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(GBE_SEED) \
+	@rm -f $(GBE_BUILD)/report.json
+	@status=0; nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(GBE_SEED) \
 	    --json $(GBE_BUILD)/gbe_port.json --pre-pack $(GBE_BUILD)/clocks.py \
-	    --report $(GBE_BUILD)/report.json --log $(GBE_BUILD)/nextpnr.log --quiet
+	    --report $(GBE_BUILD)/report.json --log $(GBE_BUILD)/nextpnr.log --quiet || status=$$?; \
+	 if [ -f $(GBE_BUILD)/report.json ]; then \
+	     echo "gbe-ooc: worst path of each clock"; \
+	     python3 flow/report_paths.py $(GBE_BUILD)/report.json | tee $(GBE_BUILD)/paths.txt; \
+	 fi; \
+	 exit $$status
 	@grep -E 'TRELLIS_COMB:|DP16KD:|TRELLIS_FF:' $(GBE_BUILD)/nextpnr.log | tail -3 > $(GBE_BUILD)/summary.txt
 	@grep -E 'Max frequency for clock' $(GBE_BUILD)/nextpnr.log | tail -3 >> $(GBE_BUILD)/summary.txt
 	@cat $(GBE_BUILD)/summary.txt
