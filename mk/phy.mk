@@ -2,9 +2,13 @@
 
 PHY_BUILD := $(BUILD)/phy
 PHY_RTL := rtl/core/lane_phy.v $(sort $(wildcard rtl/core/phy_*.v))
-PHY_TB := tb/unit/phy/tb_lane_phy.v tb/unit/phy/phy_line_model.v
+PHY_TB := tb/unit/phy/tb_lane_phy.v tb/unit/phy/phy_line_model.v tb/unit/phy/phy_assert.v
 PHY_IO_TB := tb/unit/phy/tb_lane_phy_io.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v \
-    sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
+    sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v tb/unit/phy/phy_assert.v
+PHY_RESET_TB := tb/unit/phy/tb_phy_reset.v tb/unit/phy/phy_assert.v
+# Benches pass with listed assertion misses only, and every assertion must be checked in some run
+PHY_VERDICT := python3 tb/unit/phy/phy_assert_check.py verdict --misses tb/unit/phy/phy_assert_misses.txt
+PHY_COVERAGE := python3 tb/unit/phy/phy_assert_check.py coverage --misses tb/unit/phy/phy_assert_misses.txt
 # Wire phase, drift in ps per us, microseconds of traffic, the wraps each run must show, and sets only
 # during the eye search, where a comma can fall between a step and the count
 PHY_IO_RUNS := "+phase=700 +drift=-1 +run=300 +up=1" "+phase=2575 +drift=1.25 +run=900 +down=1" \
@@ -35,15 +39,18 @@ phy-smoke:
 	@grep -q '^PASS' $(PHY_BUILD)/code.log || { cat $(PHY_BUILD)/code.log; exit 1; }
 	@grep '^phy-code\|^PASS' $(PHY_BUILD)/code.log
 	@echo "phy-smoke: four-state reset check"
-	@$(IVERILOG) -g2012 -o $(PHY_BUILD)/reset tb/unit/phy/tb_phy_reset.v $(PHY_RTL)
+	@$(IVERILOG) -g2012 -Itb/unit/phy -o $(PHY_BUILD)/reset $(PHY_RESET_TB) $(PHY_RTL)
 	@$(VVP) -n $(PHY_BUILD)/reset > $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
 	@grep -q '^PASS' $(PHY_BUILD)/reset.log || { cat $(PHY_BUILD)/reset.log; exit 1; }
 	@grep '^PASS' $(PHY_BUILD)/reset.log
 	@$(VVP) -n $(PHY_BUILD)/reset +plant > $(PHY_BUILD)/reset_plant.log 2>&1 || true
 	@grep -q '^FAILED' $(PHY_BUILD)/reset_plant.log || { echo "phy-smoke: unknown set data after lock not seen"; exit 1; }
 	@echo "phy-smoke: unknown set data after lock was seen at tx_bits"
+	@echo "phy-smoke: four-state eye search on a dead line"
+	@$(VVP) -n $(PHY_BUILD)/reset +dead_line > $(PHY_BUILD)/reset_dead.log || { cat $(PHY_BUILD)/reset_dead.log; exit 1; }
+	@$(PHY_VERDICT) $(PHY_BUILD)/reset_dead.log | sed 's/^/phy-smoke: /'; exit $${PIPESTATUS[0]}
 	@echo "phy-smoke: building the bench with Verilator"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy -Itb/unit/phy \
 	    -Mdir $(PHY_BUILD)/bench -o tb_lane_phy $(PHY_TB) $(PHY_RTL) > $(PHY_BUILD)/bench_build.log 2>&1 || \
 	    { tail -30 $(PHY_BUILD)/bench_build.log; exit 1; }
 	@set -e; for seed in $(PHY_SEEDS); do \
@@ -51,12 +58,15 @@ phy-smoke:
 	    timeout 120 $(PHY_BUILD)/bench/tb_lane_phy +seed=$$seed > $(PHY_BUILD)/smoke_$$seed.log 2>&1 || \
 	        { tail -30 $(PHY_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^phy-smoke:' $(PHY_BUILD)/smoke_$$seed.log | grep -v '^phy-smoke: drift [0-9]' || true; \
-	    grep -q '^PASS' $(PHY_BUILD)/smoke_$$seed.log || { grep 'FAIL' $(PHY_BUILD)/smoke_$$seed.log | head -20; exit 1; }; \
+	    $(PHY_VERDICT) $(PHY_BUILD)/smoke_$$seed.log > $(PHY_BUILD)/smoke_$$seed.verdict || \
+	        { grep 'FAIL' $(PHY_BUILD)/smoke_$$seed.log | head -20; exit 1; }; \
+	    grep '^MISS' $(PHY_BUILD)/smoke_$$seed.verdict | sed 's/^/phy-smoke: /' || true; \
 	done
 	@echo "phy-smoke: building the bench through the ECP5 lane cells"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io -Itb/unit/phy \
 	    -Mdir $(PHY_BUILD)/io -o tb_lane_phy_io $(PHY_IO_TB) $(PHY_RTL) > $(PHY_BUILD)/io_build.log 2>&1 || \
 	    { tail -30 $(PHY_BUILD)/io_build.log; exit 1; }
+	@rm -f $(PHY_BUILD)/io_[0-9]*.log
 	@set -e; number=0; for run in $(PHY_IO_RUNS); do \
 	    number=$$((number + 1)); \
 	    echo "phy-smoke: lane cells $$run"; \
@@ -64,8 +74,13 @@ phy-smoke:
 	        { tail -30 $(PHY_BUILD)/io_$$number.log; exit 1; }; \
 	    grep '^phy-io: locked' $(PHY_BUILD)/io_$$number.log; \
 	    grep '^phy-io: [0-9]* us' $(PHY_BUILD)/io_$$number.log | tail -1; \
-	    grep -q '^PASS' $(PHY_BUILD)/io_$$number.log || { grep 'FAIL' $(PHY_BUILD)/io_$$number.log | head -20; exit 1; }; \
+	    $(PHY_VERDICT) $(PHY_BUILD)/io_$$number.log > $(PHY_BUILD)/io_$$number.verdict || \
+	        { grep 'FAIL' $(PHY_BUILD)/io_$$number.log | head -20; exit 1; }; \
+	    grep '^MISS' $(PHY_BUILD)/io_$$number.verdict | sed 's/^/phy-smoke: /' || true; \
 	done
+	@echo "phy-smoke: look-ahead assertions over every run"
+	@$(PHY_COVERAGE) --name phy-smoke $(PHY_BUILD)/reset.log $(PHY_BUILD)/reset_dead.log \
+	    $(foreach seed,$(PHY_SEEDS),$(PHY_BUILD)/smoke_$(seed).log) $(PHY_BUILD)/io_[0-9]*.log
 	@echo "phy-smoke: passed"
 
 # Synthesize lane_phy alone and place and route it out of context at a third above the lane clock.
@@ -138,30 +153,31 @@ phy-mutants:
 	    $(VVP) -n $$directory/code > $$directory/code.log 2>&1 || true; \
 	    grep -q '^PASS' $$directory/code.log || caught="code tables"; \
 	    if [ -z "$$caught" ]; then \
-	        $(IVERILOG) -g2012 -o $$directory/reset tb/unit/phy/tb_phy_reset.v $$directory/rtl/*.v; \
+	        $(IVERILOG) -g2012 -Itb/unit/phy -o $$directory/reset $(PHY_RESET_TB) $$directory/rtl/*.v; \
 	        $(VVP) -n $$directory/reset > $$directory/reset.log 2>&1 || true; \
-	        grep -q '^PASS' $$directory/reset.log || caught="four-state reset check"; \
+	        grep -q '^PASS' $$directory/reset.log || \
+	            caught="four-state reset check: $$(grep -m1 '^FAIL' $$directory/reset.log | sed 's/^FAIL at [^:]*: //')"; \
 	    fi; \
 	    if [ -z "$$caught" ]; then \
-	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy \
+	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy -Itb/unit/phy \
 	            -Mdir $$directory/bench -o tb_lane_phy $(PHY_TB) $$directory/rtl/*.v > $$directory/build.log 2>&1 || \
 	            { tail -20 $$directory/build.log; exit 1; }; \
 	        for seed in $(PHY_SEEDS); do \
 	            timeout 120 $$directory/bench/tb_lane_phy +seed=$$seed > $$directory/smoke_$$seed.log 2>&1 || true; \
-	            if ! grep -q '^PASS' $$directory/smoke_$$seed.log; then \
-	                caught="seed $$seed: $$(grep -m1 'FAIL' $$directory/smoke_$$seed.log | sed 's/^FAIL at cycle [0-9]*: //')"; \
+	            if ! $(PHY_VERDICT) $$directory/smoke_$$seed.log > $$directory/smoke_$$seed.verdict; then \
+	                caught="seed $$seed: $$(tail -1 $$directory/smoke_$$seed.verdict)"; \
 	                break; \
 	            fi; \
 	        done; \
 	    fi; \
 	    if [ -z "$$caught" ]; then \
-	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io \
+	        $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io -Itb/unit/phy \
 	            -Mdir $$directory/io -o tb_lane_phy_io $(PHY_IO_TB) $$directory/rtl/*.v > $$directory/io_build.log 2>&1 || \
 	            { tail -20 $$directory/io_build.log; exit 1; }; \
 	        for run in $(PHY_IO_RUNS); do \
 	            timeout 120 $$directory/io/tb_lane_phy_io $$run > $$directory/io.log 2>&1 || true; \
-	            if ! grep -q '^PASS' $$directory/io.log; then \
-	                caught="lane cells $$run: $$(grep -m1 'FAIL' $$directory/io.log | sed 's/^FAIL at cycle [0-9]*: //')"; \
+	            if ! $(PHY_VERDICT) $$directory/io.log > $$directory/io.verdict; then \
+	                caught="lane cells $$run: $$(tail -1 $$directory/io.verdict)"; \
 	                break; \
 	            fi; \
 	        done; \
@@ -170,3 +186,68 @@ phy-mutants:
 	    echo "phy-mutants: caught by $$caught"; \
 	done
 	@echo "phy-mutants: every planted fault was caught"
+
+# Plant one fault at a time in a copy of the PHY and require the named look-ahead assertion to report it, in
+# the four-state reset bench, the smoke bench on the first seed or the first lane-cell run
+PHY_ASSERT_BUILD := $(BUILD)/phyassert
+PHY_ASSERT_IO_RUN := +phase=700 +drift=-1 +run=300 +up=1
+PHY_ASSERT_MUTANTS := \
+    "phy_rx_align.v@(fill_next & {13{!comma_take}});@fill_next;@fill not one-hot after a comma@fill" \
+    "phy_rx_align.v@emit <= comma_take || emit_ahead;@emit <= emit_ahead;@emit flag without a comma taken@emit" \
+    "phy_rx_align.v@place_hit <= fill_next[9:6]@place_hit <= fill_next[8:5]@slot-start comma mask one bit off@place_hit" \
+    "phy_rx_align.v@{candidate == 7'd11, candidate == 7'd12, candidate == 7'd13, candidate == 7'd14}@{candidate == 7'd12, candidate == 7'd13, candidate == 7'd14, candidate == 7'd15}@stray-comma mask one bit off@candidate_hit" \
+    "phy_lock.v@(timer == SETTLE_LAST - 10'd1)@(timer == SETTLE_LAST)@settle end a cycle late@settle_end" \
+    "phy_lock.v@(timer == MEASURE_LIMIT - 10'd1)@(timer == MEASURE_LIMIT)@measurement time-out a cycle late@measure_end" \
+    "phy_lock.v@measure_count == MEASURE_LAST - 7'd1 : measure_count == MEASURE_LAST)@measure_count == MEASURE_LAST : measure_count == MEASURE_LAST + 7'd1)@symbol count end a cycle late@count_end" \
+    "phy_lock.v@(scan_count == 8'd159)@(scan_count == 8'd160)@scan end a cycle late@scan_end" \
+    "phy_lock.v@(timer == LOCK_LIMIT - 10'd1)@(timer == 10'd0)@acquisition time-out at the wrong count@acquire_end" \
+    "phy_lock.v@(timer == 10'd2 || timer == 10'd3)@(timer == 10'd3)@walk-out wait a cycle late@out_ready" \
+    "phy_lock.v@(timer == ALIGN_WAIT - 10'd1)@(timer == ALIGN_WAIT)@probe alignment wait a cycle late@align_end" \
+    "phy_lock.v@(timer == 10'd39)@(timer == 10'd40)@probe result time-out a cycle late@wait_end" \
+    "phy_lock.v@: tap == 7'd80;@: tap == 7'd81;@search end a tap late@tap_end" \
+    "phy_lock.v@steps_pending <= steps_left != 7'd1;@steps_pending <= steps_left != 7'd0;@pending steps a cycle late@steps_pending" \
+    "phy_lock.v@moving <= 1'b1;@moving <= 1'b0;@edge move flag never set@moving" \
+    "phy_lock.v@measure_count <= 7'd0;@measure_count <= 7'd1;@symbol count starts at 1@entry_count" \
+    "phy_lock.v@scan_count <= 8'd1;@scan_count <= 8'd2;@scan count starts at 2@entry_count" \
+    "phy_lock.v@settle_left <= SLIP_DELAY;@settle_left <= SLIP_DELAY + 4'd1;@slip delay starts a cycle long@entry_count" \
+    "phy_lock.v@state <= T_ALIGN;@state <= T_PROBE;@probe entered without loading its counts@probe_counts" \
+    "phy_lock.v@settle_end <= 1'b0;@@settle end flag without reset@unknown"
+
+.PHONY: phy-assert-mutants
+CI_TARGETS += phy-assert-mutants
+
+phy-assert-mutants:
+	@set -e; number=0; for mutant in $(PHY_ASSERT_MUTANTS); do \
+	    number=$$((number + 1)); \
+	    IFS='@' read file original planted name check <<< "$$mutant"; \
+	    echo "phy-assert-mutants: $$number $$name in $$file"; \
+	    directory=$(PHY_ASSERT_BUILD)/mutant_$$number; \
+	    rm -rf $$directory; mkdir -p $$directory/rtl; \
+	    cp $(PHY_RTL) $$directory/rtl/; \
+	    grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-assert-mutants: line not found in $$file"; exit 1; }; \
+	    ORIGINAL="$$original" PLANTED="$$planted" perl -pi -e 's/\Q$$ENV{ORIGINAL}\E/$$ENV{PLANTED}/' $$directory/rtl/$$file; \
+	    ! grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-assert-mutants: fault not planted"; exit 1; }; \
+	    catch="python3 tb/unit/phy/phy_assert_check.py caught --check $$check"; \
+	    $(IVERILOG) -g2012 -Itb/unit/phy -o $$directory/reset $(PHY_RESET_TB) $$directory/rtl/*.v; \
+	    timeout 120 $(VVP) -n $$directory/reset > $$directory/reset.log 2>&1 || true; \
+	    if caught=$$($$catch $$directory/reset.log); then \
+	        echo "phy-assert-mutants: caught in the four-state reset bench: $$caught"; continue; \
+	    fi; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy -Itb/unit/phy \
+	        -Mdir $$directory/bench -o tb_lane_phy $(PHY_TB) $$directory/rtl/*.v > $$directory/build.log 2>&1 || \
+	        { tail -20 $$directory/build.log; exit 1; }; \
+	    seed=$(firstword $(PHY_SEEDS)); \
+	    timeout 120 $$directory/bench/tb_lane_phy +seed=$$seed > $$directory/smoke.log 2>&1 || true; \
+	    if caught=$$($$catch $$directory/smoke.log); then \
+	        echo "phy-assert-mutants: caught in the smoke bench, seed $$seed: $$caught"; continue; \
+	    fi; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_lane_phy_io -Itb/unit/phy \
+	        -Mdir $$directory/io -o tb_lane_phy_io $(PHY_IO_TB) $$directory/rtl/*.v > $$directory/io_build.log 2>&1 || \
+	        { tail -20 $$directory/io_build.log; exit 1; }; \
+	    timeout 120 $$directory/io/tb_lane_phy_io $(PHY_ASSERT_IO_RUN) > $$directory/io.log 2>&1 || true; \
+	    if caught=$$($$catch $$directory/io.log); then \
+	        echo "phy-assert-mutants: caught in the lane-cell bench, $(PHY_ASSERT_IO_RUN): $$caught"; continue; \
+	    fi; \
+	    echo "phy-assert-mutants: $$name was not caught by $$check"; exit 1; \
+	done
+	@echo "phy-assert-mutants: every planted fault was caught by its assertion"

@@ -1,6 +1,7 @@
 // Lane PHY smoke testbench
 
 `timescale 1ns / 1ps
+`include "phy_assert.vh"
 
 module tb_lane_phy;
 
@@ -63,6 +64,10 @@ module tb_lane_phy;
         .rx_pkt_valid(b_rx_pkt_valid), .rx_pkt(b_rx_pkt), .rx_os_valid(b_rx_os_valid),
         .rx_os_type(b_rx_os_type), .rx_os_data(b_rx_os_data), .rx_error(b_rx_error),
         .rx_locked(b_locked), .rx_tap(b_tap));
+
+    // Check the look-ahead flags of both PHYs
+    `PHY_ASSERT(assert_a, phy_a, DELAY_LATENCY, 0);
+    `PHY_ASSERT(assert_b, phy_b, DELAY_LATENCY, 0);
 
     phy_line_model #(.LATENCY(DELAY_LATENCY - 1), .ZONE_PS(ZONE_PS), .SEED(SEED)) line_ab (
         .clk(clk), .tx_bits(a_tx_bits), .rx_bits(b_rx_bits),
@@ -829,6 +834,10 @@ module tb_lane_phy;
         if (line_ab.step_rule_violations != 0 || line_ba.step_rule_violations != 0)
             fail("delay stepped in consecutive cycles");
 
+        assert_a.report;
+        assert_b.report;
+        if (assert_a.failures + assert_b.failures != 0)
+            fail("look-ahead assertions failed");
         if (failures == 0)
             $display("PASS lane_phy smoke");
         else

@@ -1,6 +1,7 @@
 // Lane PHY through the ECP5 lane cells
 
 `timescale 1ps / 1ps
+`include "phy_assert.vh"
 
 module tb_lane_phy_io;
 
@@ -73,6 +74,10 @@ module tb_lane_phy_io;
         .rx_pkt_valid(b_rx_pkt_valid), .rx_pkt(b_rx_pkt), .rx_os_valid(b_rx_os_valid),
         .rx_os_type(b_rx_os_type), .rx_os_data(b_rx_os_data), .rx_error(b_rx_error),
         .rx_locked(b_locked), .rx_tap(b_tap));
+
+    // Check the look-ahead flags of both PHYs
+    `PHY_ASSERT(assert_a, phy_a, DELAY_LATENCY, 0);
+    `PHY_ASSERT(assert_b, phy_b, DELAY_LATENCY, 0);
 
     // Serialize A as the wrapper does, D0 first on the wire
     wire a_pin;
@@ -234,6 +239,10 @@ module tb_lane_phy_io;
         release line;
         wait_lock(limit_us);
 
+        assert_a.report;
+        assert_b.report;
+        if (assert_a.failures + assert_b.failures != 0)
+            fail("look-ahead assertions failed");
         if (failures == 0)
             $display("PASS lane_phy through the ECP5 lane cells");
         else

@@ -1,6 +1,7 @@
 // Lane PHY reset check in four-state simulation
 
 `timescale 1ns / 1ps
+`include "phy_assert.vh"
 
 module tb_phy_reset;
 
@@ -29,12 +30,16 @@ module tb_phy_reset;
         .rx_pkt_valid(rx_pkt_valid), .rx_pkt(rx_pkt), .rx_os_valid(rx_os_valid), .rx_os_type(rx_os_type),
         .rx_os_data(rx_os_data), .rx_error(rx_error), .rx_locked(rx_locked), .rx_tap(rx_tap));
 
+    // Check the look-ahead flags and look for unknown bits inside the PHY
+    `PHY_ASSERT(assert_phy, phy, 1, 1);
+
     wire [23:0] controls = {tx_bits, delay_step, delay_up, delay_reset, tx_pkt_take, tx_os_take, rx_pkt_valid,
                             rx_os_valid, rx_error, rx_locked, rx_tap, 3'd0};
 
-    integer cycle, unknown = 0, seed = 3, lock_cycle = -1;
+    integer cycle, unknown = 0, seed = 3, lock_cycle = -1, search_end;
     reg     loopback = 1'b0;
     reg     plant = 1'b0;
+    reg     dead_line = 1'b0;
 
     // Check every control output at each falling edge
     task check_controls(input [8*24-1:0] phase);
@@ -67,17 +72,20 @@ module tb_phy_reset;
         repeat (3) @(posedge clk);
         #1 rst_n = 1'b1;
 
-        // Run on random input after reset
-        for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
+        // Run on random input after reset, or on a dead line for one whole eye search when asked
+        dead_line = $test$plusargs("dead_line");
+        for (cycle = 0; cycle < (dead_line ? 30000 : 3000); cycle = cycle + 1) begin
             @(negedge clk);
             check_controls("after reset");
-            rx_bits = $random(seed);
+            rx_bits = dead_line ? 4'd0 : $random(seed);
             offer;
         end
 
         // Lock on its own transmit words, then keep checking
         loopback = 1'b1;
-        for (cycle = 3000; cycle < 20000 && (lock_cycle < 0 || cycle < lock_cycle + 3000); cycle = cycle + 1) begin
+        search_end = cycle;
+        for (cycle = search_end; cycle < search_end + 17000 && (lock_cycle < 0 || cycle < lock_cycle + 3000);
+             cycle = cycle + 1) begin
             @(negedge clk);
             check_controls(rx_locked ? "after lock" : "while searching");
             if (rx_locked && lock_cycle < 0)
@@ -93,10 +101,12 @@ module tb_phy_reset;
         else
             $display("phy-reset: locked on the looped-back line at cycle %0d", lock_cycle);
 
-        if (unknown == 0 && lock_cycle >= 0)
+        assert_phy.report;
+        if (unknown == 0 && lock_cycle >= 0 && assert_phy.failures == 0)
             $display("PASS lane_phy four-state reset check, %0d cycles, locked at cycle %0d", cycle, lock_cycle);
         else
-            $display("FAILED lane_phy four-state reset check: %0d cycles with unknown controls", unknown);
+            $display("FAILED lane_phy four-state reset check: %0d cycles with unknown controls, %0d assertion failures",
+                     unknown, assert_phy.failures);
         $finish;
     end
 
