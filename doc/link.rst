@@ -31,7 +31,7 @@ Link layer
 Channels and sequence numbers
 -----------------------------
 
-Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and never more than 32 packets of one channel are stored. The window check is registered, so a packet enters only if at most 30 were stored in the cycle before.
+Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and never more than 32 packets of one channel are stored. The window check is registered and a packet is chosen a cycle before it is stored, so a packet enters only if at most 30 were stored two cycles before. A channel stores at most every second cycle, which keeps the count at 32 or below.
 
 The retransmit buffer is one ``lib_sram_sdp`` of 256 words of 72 bits (one block RAM), which holds ``{4'b0, type, payload}``. It is split into four regions of 64 words, one per channel, and region 3 is reserved for the fourth channel. A packet is stored at address ``{channel[1:0], seq[5:0]}``. The region is twice the window, so a stored packet is never overwritten before it is acknowledged.
 
@@ -66,9 +66,13 @@ Sending order
 
 The transmitter offers one packet to the PHY in every cycle, and the PHY takes it or sends an ordered set at the next slot start. The offered packet is the next packet of the highest-priority channel that has one to send: trigger, then readout, then slow control. The same order holds during a replay, so a trigger never waits behind a replay of another channel.
 
-The offer is a register filled from a retransmit-buffer read. The channel to read is chosen in one cycle, its next sequence number is registered in the second, the buffer is read in the third, and the result enters the offer register in the fourth. It enters only if the read is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then. A trigger that leaves its transmit queue while the trigger channel has nothing older to send is written into the buffer and into the offer register in the same cycle. It enters the offer register in the next lane cycle whatever the other channels are reading, so it never waits for a buffer read.
+The packet to store is chosen one lane cycle before it leaves its queue, from registers only: the queue head flags, the room flags, the owed ACK and the block state. The choice follows the sending order, with the owed ACK and a due EOB ahead of readout data, and it is registered. In the next cycle the packet leaves its queue, the write pointer moves and the packet is registered for the buffer write. A channel that stores in a cycle is not chosen in that cycle, because its queue head and room flag are then a cycle old, so each channel stores at most every second cycle. This is far above the one packet per slot (27.5 lane cycles) that the lane carries, and the transmit queues present a packet at most every third cycle anyway. The choice is thus decoupled from every decision that uses the stored packet, such as the pending flags and the write pointer.
 
-The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers four cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger that leaves its queue in the cycle of an acknowledgment still takes the direct path.
+The offer is a register filled from a retransmit-buffer read. The channel to read and its next sequence number are registered in one cycle, straight from the registered pending flags, the buffer is read in the second, and the result enters the offer register in the third. A read enters the offer only if it is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A rewind or an acknowledgment takes its new flag from compares of its point and of the oldest pointer with the write pointer, registered in the cycle before it acts, so no pointer compare lies in front of the flag. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then.
+
+A trigger that is chosen while the trigger channel has nothing older to send takes the direct path. It enters the offer register at the end of the cycle in which it is chosen, whatever the other channels are reading, and leaves its queue for the buffer in the next cycle, so it never waits for a buffer read. A trigger that was chosen while an older trigger still waited takes the direct path as it leaves its queue, if the older one was taken in between.
+
+The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers three cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger chosen in the cycle of an acknowledgment still takes the direct path.
 
 The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
 
@@ -104,14 +108,14 @@ Every port toward the PHY is a register, and each take is only registered. This 
 
 The PHY takes at most once per slot (27.5 cycles), so the packet it took is still shown for one cycle after the take but cannot be taken again. The registered take advances the next pointer of the channel shown, unless a rewind, or an acknowledgment that lies ahead of that pointer, acted in the cycle of the take. In that case the packet that went out is sent again after the RSM, or it was already acknowledged, so nothing is lost or repeated in sequence order. A packet is shown only when the offer register held it in the cycle before and no take, acknowledgment or rewind moved its channel's next pointer in that cycle, no RSM waits and the link is not going down.
 
-A trigger on the direct path is held in the offer register in the lane cycle after it leaves its transmit queue and is shown to the PHY in the cycle after that. The link layer therefore offers it two lane cycles after it leaves the queue, which is the link transmit row of :doc:`latency`.
+A trigger on the direct path is held in the offer register in the lane cycle after its queue presents it and is shown to the PHY in the cycle after that. The link layer therefore offers it two lane cycles after the queue presents it, which is the link transmit row of :doc:`latency`.
 
 The RSM carries the next pointer of every channel. No take moves these pointers while the RSM waits, but an acknowledgment can, so the RSM is hidden for the cycle after a rewind or an acknowledgment, and an RSM taken in such a cycle is sent again. The RSM that the PHY sends therefore always names the packet from which each channel goes on. RTR and IDL carry the receiver's next expected numbers of the cycle before, which does no harm because they are cumulative.
 
 Acknowledgment
 --------------
 
-Every IDL acknowledges, per channel, every packet before the next expected number it carries. The transmitter takes a channel's value only when it lies inside the window, from the oldest unacknowledged packet up to the write pointer. It then frees the packets before it and, when the next packet to send lies behind it, moves that pointer up to it. A value outside the window is ignored, because it can only be a stale or damaged copy. A received IDL, RTR or RSM acts on the pointers two lane cycles after the PHY delivers it. It is checked against the window in the first of them, which is safe because ordered sets arrive at least a slot apart and the window can only have grown in between.
+Every IDL acknowledges, per channel, every packet before the next expected number it carries. The transmitter takes a channel's value only when it lies inside the window, from the oldest unacknowledged packet up to the write pointer. It then frees the packets before it and, when the next packet to send lies behind it, moves that pointer up to it. A value outside the window is ignored, because it can only be a stale or damaged copy. A received IDL or RTR acts on the pointers three lane cycles after the PHY delivers it. Each point is measured from the oldest packet in the first of them and tested against the window in the second, which is safe because ordered sets arrive at least a slot apart, so the oldest pointers hold and the window can only have grown in between. A received RSM acts two lane cycles after delivery.
 
 Retransmit request and resend marker
 ------------------------------------
@@ -137,8 +141,8 @@ Both timers must exceed one round trip, because the message models assume it. Th
    far-end PHY receive and link layer                            72 ns
    wait for the far end's next ordered-set slot, at most         1980 ns
    IDL sent whole, after the far-end PHY transmit                276 ns
-   PHY receive, ordered-set register and pointer update          72 ns
-   total, plus the cable delay in each direction                 2620 ns
+   PHY receive, set register, window test, pointer update        80 ns
+   total, plus the cable delay in each direction                 2628 ns
    ============================================================  =========
 
 Block handshake
@@ -303,7 +307,7 @@ The rows that name 5f64f10 were run with the present bench on the link layer of 
 What the models check and leave out
 -----------------------------------
 
-Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the channel choice and selection registers, the buffer with its registered write and one-cycle read, the registered priority and window checks, the marks that tell a current buffer read, the three pointers per channel, the offer register and the trigger's direct path, the registers that show the offer to the PHY, and the registered packet and RSM takes. An acknowledgment, a rewind or a time-out of either or both channels is possible in any cycle, including one with a read in flight or a take registered. The PHY may take in any cycle but the one after a take, which covers every slot length. The results are recorded in ``runs/model-2026-12-20.md``.
+Two Murphi models in ``model/`` were written and checked with Rumur before the RTL (``make model``, outside CI). ``link_message.m`` models two link ends over a lane in each direction that can lose any message or deliver it damaged, which the receiver sees as a discarded slot. It has two channels with sequence numbers modulo 4, a window of 2, blocks of two packets closed by an EOB, a readout queue of three packets, lane loss with the sessions kept and one restart with a new session. ``link_pipeline.m`` models the transmit path cycle by cycle: two transmit queues, the registered choice of the packet to store, the selection register, the buffer with its registered write and one-cycle read, the registered priority and window checks, the marks that tell a current buffer read, the three pointers per channel, the offer register and the trigger's direct path, the registers that show the offer to the PHY, and the registered packet and RSM takes. An acknowledgment, a rewind or a time-out of either or both channels is possible in any cycle, including one with a read in flight or a take registered. The PHY may take in any cycle but the one after a take, which covers every slot length. The results are recorded in ``runs/model-2026-12-20.md`` and ``runs/model-2026-12-21.md``.
 
 .. table:: Checks
 
@@ -322,9 +326,10 @@ Two Murphi models in ``model/`` were written and checked with Rumur before the R
                     reachable state
    pipeline         the packets taken by the PHY on each channel are the stored packets in sequence
                     order after every rewind, with the data stored for that number (no stale read);
-                    no packet is taken while an RSM waits; a trigger that leaves its queue with
-                    nothing older to send is offered within two cycles; every stored packet is
-                    eventually taken
+                    no packet is taken while an RSM waits; a trigger that is chosen, or leaves its
+                    queue, with nothing older to send is offered within two cycles; a chosen queue
+                    still holds its packet when it is stored; every stored packet is eventually
+                    taken
    ===============  ==============================================================================
 
 The message model is too large to check whole in five minutes, so ``make model`` checks it in four configurations. Each configuration is the model with some of its constants changed by ``mk/model.mk``. A fifth, old-receive-safety, restores the receiver that discards every packet while it is dropping (``DROP_EVERY_CHANNEL``) and passes only when the model stops on the in-sequence check.

@@ -34,7 +34,7 @@ module link_transmit #(
     input  wire          rsm_taken,
 
     output reg           tx_pkt_valid,
-    output reg  [79:0]   tx_pkt,
+    output wire [79:0]   tx_pkt,
     input  wire          tx_pkt_take,
 
     output reg           stalled
@@ -44,7 +44,7 @@ module link_transmit #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer j, k, m, n, p, q, r, t, u, v, w, x, y;
+    integer g, h, j, k, m, n, p, q, r, t, u, v, w, x, y, z;
 
     reg        rsm_pending;
 
@@ -57,8 +57,12 @@ module link_transmit #(
     // offer enable never waits for a pointer compare.
     reg  [2:0] pending;
 
-    // Register the window check one packet early to shorten the load path.
-    // At most one packet is stored per cycle, so the window still holds.
+    // set point equal to the oldest pointer
+    reg  [2:0] point_at_oldest;
+
+    // Register the window check. A packet is chosen a cycle before it is
+    // stored and a channel stores at most every second cycle, so no more
+    // than 32 packets of a channel are ever stored.
     reg  [2:0] room;
     reg  [7:0] stored [0:2];
     always @(*) begin
@@ -83,53 +87,76 @@ module link_transmit #(
     reg  [7:0] block_number;
     reg  [31:0] block_sum;
 
-    // choose the packet to store
-    reg        load;
-    reg  [1:0] load_chan;
-    reg  [67:0] load_data;
-    reg        load_block_ack;
-    reg        load_eob;
+    // Choose the packet to store a cycle ahead, from registers only, and
+    // store it in the next cycle. A channel that stores in this cycle is not
+    // chosen again, because its queue head and room flag are a cycle old.
+    reg  [2:0] pick;
+    reg  [2:0] pull;
+    reg        pick_ack;
+    reg        pick_eob;
+    reg  [2:0] choose;
+    reg  [2:0] choose_pull;
+    reg        choose_ack;
+    reg        choose_eob;
     always @(*) begin
-        load = 1'b0;
-        load_chan = 2'd0;
-        load_block_ack = 1'b0;
-        load_eob = 1'b0;
-        queue_ready = 3'b000;
+        choose = 3'b000;
+        choose_pull = 3'b000;
+        choose_ack = 1'b0;
+        choose_eob = 1'b0;
         if (link_up && !clear) begin
-            if (queue_valid[0] && room[0]) begin
-                load = 1'b1;
-                load_chan = 2'd0;
-                queue_ready[0] = 1'b1;
-            end else if (block_ack_request && room[1]) begin
-                load = 1'b1;
-                load_chan = 2'd1;
-                load_block_ack = 1'b1;
-            end else if (eob_due && room[1]) begin
-                load = 1'b1;
-                load_chan = 2'd1;
-                load_eob = 1'b1;
-            end else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted) begin
-                load = 1'b1;
-                load_chan = 2'd1;
-                queue_ready[1] = 1'b1;
-            end else if (queue_valid[2] && room[2]) begin
-                load = 1'b1;
-                load_chan = 2'd2;
-                queue_ready[2] = 1'b1;
+            if (queue_valid[0] && room[0] && !pick[0]) begin
+                choose[0] = 1'b1;
+                choose_pull[0] = 1'b1;
+            end else if (block_ack_request && room[1] && !pick[1]) begin
+                choose[1] = 1'b1;
+                choose_ack = 1'b1;
+            end else if (eob_due && room[1] && !pick[1]) begin
+                choose[1] = 1'b1;
+                choose_eob = 1'b1;
+            end else if (queue_valid[1] && room[1] && !block_wait && !counted && !pick[1]) begin
+                choose[1] = 1'b1;
+                choose_pull[1] = 1'b1;
+            end else if (queue_valid[2] && room[2] && !pick[2]) begin
+                choose[2] = 1'b1;
+                choose_pull[2] = 1'b1;
             end
         end
     end
 
-    // Choose the stored data without the link state and the last condition,
-    // which only matter when a packet is stored at all.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick <= 3'b000;
+            pull <= 3'b000;
+            pick_ack <= 1'b0;
+            pick_eob <= 1'b0;
+        end else begin
+            pick <= choose;
+            pull <= choose_pull;
+            pick_ack <= choose_ack;
+            pick_eob <= choose_eob;
+        end
+    end
+
+    // store the chosen packet unless the link left meanwhile
+    wire       store_now = link_up && !clear;
+    wire [2:0] loads = store_now ? pick : 3'b000;
+    wire       load = loads != 3'b000;
+    wire [1:0] load_chan = {pick[2], pick[1]};
+    wire       load_block_ack = store_now && pick_ack;
+    wire       load_eob = store_now && pick_eob;
     always @(*) begin
-        if (queue_valid[0] && room[0])
+        queue_ready = store_now ? pull : 3'b000;
+    end
+
+    reg  [67:0] load_data;
+    always @(*) begin
+        if (pull[0])
             load_data = queue_data[0 +: 68];
-        else if (block_ack_request && room[1])
+        else if (pick_ack)
             load_data = {TYPE_ACK, block_ack_fields, 48'd0};
-        else if (eob_due && room[1])
+        else if (pick_eob)
             load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
-        else if (queue_valid[1] && room[1] && !block_wait && !eob_due && !counted)
+        else if (pull[1])
             load_data = queue_data[68 +: 68];
         else
             load_data = queue_data[136 +: 68];
@@ -139,13 +166,18 @@ module link_transmit #(
 
     // Drop the offer whenever an acknowledgment or a rewind may move a
     // pointer, so a valid offer always holds the next packet of its channel.
-    wire rewind_event;
-    wire ack_event;
+    reg  rewind_event;
+    reg  ack_event;
 
     // Send a trigger straight from its queue when the trigger channel has
-    // nothing older to send, so it never waits for a buffer read. An
-    // acknowledgment cannot move the pointer of a channel with nothing to send.
-    wire bypass = link_up && !clear && queue_valid[0] && room[0] && !pending[0] && !rewind_event;
+    // nothing older to send, so it never waits for a buffer read. It enters
+    // the offer register in the cycle it is chosen and the buffer a cycle
+    // later. A trigger chosen while an older one waited takes the same path
+    // as it leaves its queue, if the older one has gone meanwhile. An
+    // acknowledgment cannot move the pointer of a channel with nothing to
+    // send.
+    reg  direct_early;
+    wire bypass = !pending[0] && !rewind_event && (choose[0] || (loads[0] && !direct_early));
 
     // retransmit buffer
     reg         select_valid;
@@ -167,13 +199,14 @@ module link_transmit #(
         if (!rst_n) begin
             store_valid <= 1'b0;
             store_address <= 8'd0;
-            store_data <= 72'd0;
         end else begin
             store_valid <= load;
             store_address <= {load_chan, write[load_chan][5:0]};
-            store_data <= {4'd0, load_data};
         end
     end
+
+    always @(posedge clk)
+        store_data <= {4'd0, load_data};
 
     // Read in every cycle the packet chosen in the cycle before. A read whose
     // pointer has moved meanwhile fails the check below and is not used.
@@ -246,13 +279,10 @@ module link_transmit #(
     wire hold  = offer_valid && !(take && taken_chan == offer_chan) && first[offer_chan];
     wire ready = read_valid && read_match && !take && first[read_chan];
 
-    // The channel to read is chosen a cycle before its pointer is read, and
-    // the read counts only if that channel still has a packet to send.
-    reg  [1:0] choice;
-
+    // Select the next packet of the highest-priority channel from the
+    // registered pending flags, and read it in the next cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            choice <= 2'd0;
             select_fresh <= 1'b0;
             read_match <= 1'b0;
             select_valid <= 1'b0;
@@ -264,15 +294,15 @@ module link_transmit #(
             offer_valid <= 1'b0;
             offer_chan <= 2'd0;
             offer_seq <= 8'd0;
-            direct_data <= 68'd0;
             direct <= 1'b0;
+            direct_early <= 1'b0;
         end else begin
-            choice <= wanted;
-            select_fresh <= !moved[choice];
+            direct_early <= bypass && choose[0];
+            select_fresh <= !moved[wanted];
             read_match <= select_valid && select_fresh && !moved[select_chan];
-            select_valid <= pending[choice];
-            select_chan <= choice;
-            select_seq <= next[choice];
+            select_valid <= pending != 3'b000;
+            select_chan <= wanted;
+            select_seq <= next[wanted];
             read_valid <= select_valid;
             read_chan <= select_chan;
             read_seq <= select_seq;
@@ -284,7 +314,6 @@ module link_transmit #(
                 offer_valid <= 1'b1;
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
-                direct_data <= queue_data[0 +: 68];
                 direct <= 1'b1;
             end else if (ack_event) begin
                 offer_valid <= 1'b0;
@@ -304,26 +333,55 @@ module link_transmit #(
     // Load the buffer data on every current read unless a held offer still
     // uses it. The data matters only while the offer is valid and not direct,
     // so the enable needs none of the clearing conditions.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            offer_data <= 68'd0;
-        else if (ready && !(hold && !direct))
+    always @(posedge clk) begin
+        if (ready && !(hold && !direct))
             offer_data <= read_data[67:0];
+        if (bypass)
+            direct_data <= queue_data[0 +: 68];
     end
 
-    // acknowledgment checks
-    reg [2:0] ack_inside;
-    reg [2:0] rewind_inside;
-    always @(*) begin
-        for (m = 0; m < 3; m = m + 1) begin
-            ack_inside[m] = (ack_point[23 - 8*m -: 8] - oldest[m]) <= (write[m] - oldest[m]);
-            rewind_inside[m] = (rewind_point[23 - 8*m -: 8] - oldest[m]) <= (write[m] - oldest[m]);
+    // Measure each point from the oldest packet in the cycle a set arrives,
+    // test it against the window in the next and act on it in the cycle
+    // after. Ordered sets come at least a slot apart, so the oldest pointers
+    // hold meanwhile and the write pointers can only have grown. A point
+    // beyond the write pointer of the cycle before cannot be valid, because
+    // a packet stored since has not reached the far end.
+    reg        heard_ack;
+    reg        heard_rewind;
+    reg  [7:0] ack_offset [0:2];
+    reg  [7:0] rewind_offset [0:2];
+    reg  [7:0] span [0:2];
+    wire [23:0] point = heard_rewind ? rewind_point : ack_point;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            heard_ack <= 1'b0;
+            heard_rewind <= 1'b0;
+            for (m = 0; m < 3; m = m + 1) begin
+                ack_offset[m] <= 8'd0;
+                rewind_offset[m] <= 8'd0;
+                span[m] <= 8'd0;
+            end
+        end else begin
+            heard_ack <= ack_valid && !clear;
+            heard_rewind <= rewind_valid && !clear;
+            for (m = 0; m < 3; m = m + 1) begin
+                ack_offset[m] <= ack_point[23 - 8*m -: 8] - oldest[m];
+                rewind_offset[m] <= rewind_point[23 - 8*m -: 8] - oldest[m];
+                span[m] <= stored[m];
+            end
         end
     end
 
-    // Decide on an acknowledgment or a rewind in the cycle it arrives and act
-    // on it in the next. Ordered sets come at least a slot apart, so the
-    // pointers it was checked against can only have grown in between.
+    reg [2:0] ack_inside;
+    reg [2:0] rewind_inside;
+    always @(*) begin
+        for (h = 0; h < 3; h = h + 1) begin
+            ack_inside[h] = ack_offset[h] <= span[h];
+            rewind_inside[h] = rewind_offset[h] <= span[h];
+        end
+    end
+
     // An RTR rewinds only the channels in its mask and acknowledges the
     // others, so its points share the acknowledgment's value register. An
     // empty mask comes only from a far end that sends none, so it rewinds
@@ -333,6 +391,9 @@ module link_transmit #(
     reg        rewind_accept;
     reg [2:0]  rewind_chans;
     reg        resume_taken;
+    wire [2:0] ack_use_next = (heard_ack && !clear) ? ack_inside : 3'b000;
+    wire       rewind_accept_next = heard_rewind && !clear && rewind_inside == 3'b111;
+    wire       resume_next = resume && !clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -342,11 +403,11 @@ module link_transmit #(
             rewind_chans <= 3'b000;
             resume_taken <= 1'b0;
         end else begin
-            ack_use <= (ack_valid && !clear) ? ack_inside : 3'b000;
-            ack_value <= rewind_valid ? rewind_point : ack_point;
-            rewind_accept <= rewind_valid && !clear && rewind_inside == 3'b111;
+            ack_use <= ack_use_next;
+            ack_value <= point;
+            rewind_accept <= rewind_accept_next;
             rewind_chans <= (rewind_mask == 3'b000) ? 3'b111 : rewind_mask;
-            resume_taken <= resume && !clear;
+            resume_taken <= resume_next;
         end
     end
 
@@ -366,13 +427,12 @@ module link_transmit #(
     reg [2:0]                         progress;
     reg [2:0]                         in_flight;
     reg [2:0]                         timeout;
+    reg [2:0]                         timeout_due;
     wire                              timeout_any = timeout != 3'b000;
-    assign rewind_event = rewind_accept || resume_taken || timeout_any;
-    assign ack_event = ack_use != 3'b000;
 
     always @(*) begin
         for (n = 0; n < 3; n = n + 1) begin
-            progress[n] = (ack_use[n] || freed[n]) && ack_value[23 - 8*n -: 8] != oldest[n];
+            progress[n] = (ack_use[n] || freed[n]) && !point_at_oldest[n];
             in_flight[n] = oldest[n] != next[n];
         end
     end
@@ -382,14 +442,25 @@ module link_transmit #(
     // a probed or damaged IDL would otherwise end a count that its
     // acknowledgment should have restarted, and the rewind then sends again
     // packets that the far end holds, ahead of every new trigger.
+    always @(*) begin
+        for (v = 0; v < 3; v = v + 1)
+            timeout_due[v] = !timeout_any && !clear && link_up && !rsm_pending && in_flight[v] &&
+                             &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken &&
+                             sets_current;
+    end
+
+    // Keep the rewind and acknowledgment events in registers of their own,
+    // since nearly every decision of the pipeline reads them.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             timeout <= 3'b000;
-        else
-            for (v = 0; v < 3; v = v + 1)
-                timeout[v] <= !timeout_any && !clear && link_up && !rsm_pending && in_flight[v] &&
-                              &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken &&
-                              sets_current;
+            rewind_event <= 1'b0;
+            ack_event <= 1'b0;
+        end else begin
+            timeout <= timeout_due;
+            rewind_event <= rewind_accept_next || resume_next || timeout_due != 3'b000;
+            ack_event <= ack_use_next != 3'b000;
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -421,39 +492,54 @@ module link_transmit #(
         end
     end
 
-    reg  [7:0] ack_next [0:2];
-    reg  [7:0] ack_ahead [0:2];
-
-    // Test the sign of next minus the acknowledgment. Both lie inside a
-    // window of at most 32 packets, so the difference is within +-32.
-    always @(*) begin
-        for (p = 0; p < 3; p = p + 1) begin
-            next_after_take[p] = (take && taken_chan == p[1:0]) ? next_plus[p] : next[p];
-            ack_ahead[p] = next[p] - ack_value[23 - 8*p -: 8];
-            if (ack_ahead[p][7])
-                ack_next[p] = ack_value[23 - 8*p -: 8];
-            else
-                ack_next[p] = next_after_take[p];
-        end
-    end
-
-    // Test a cycle early whether an acknowledgment will move a next pointer.
-    // A take in between moves the pointer at most up to the acknowledgment,
-    // and a rewind or acknowledgment in between marks the channel, so the
-    // mark never misses.
-    reg  [2:0] ack_moves;
+    // Test the sign of next minus the point in the cycle before the set acts,
+    // for the pointer as it stands and as a take leaves it. Both lie inside
+    // a window of at most 32 packets, so the difference is within +-32. A
+    // start-up rewind or a time-out in that cycle moves the pointer to the
+    // oldest packet, which lies behind every point but its own, and drops
+    // the take of every channel.
     reg  [7:0] early_ahead [0:2];
     always @(*) begin
         for (r = 0; r < 3; r = r + 1)
-            early_ahead[r] = next[r] - ack_point[23 - 8*r -: 8];
+            early_ahead[r] = next[r] - point[23 - 8*r -: 8];
     end
 
+    reg  [2:0] ahead_sign;
+    reg  [2:0] taken_sign;
+    reg  [2:0] took;
+    reg  [2:0] jumped;
+    reg  [2:0] ack_moves;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            ahead_sign <= 3'b000;
+            taken_sign <= 3'b000;
+            took <= 3'b000;
+            jumped <= 3'b000;
             ack_moves <= 3'b000;
-        else
-            for (w = 0; w < 3; w = w + 1)
+        end else begin
+            for (w = 0; w < 3; w = w + 1) begin
+                ahead_sign[w] <= early_ahead[w][7];
+                taken_sign[w] <= early_ahead[w][7] && early_ahead[w] != 8'hff;
+                took[w] <= take && taken_chan == w[1:0] && !resume_taken && !timeout_any;
+                jumped[w] <= resume_taken || timeout[w];
+
+                // Mark a channel whose next pointer an acknowledgment may
+                // move. A take in between moves the pointer at most up to
+                // the point, and a rewind or acknowledgment in between marks
+                // the channel, so the mark never misses.
                 ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][7];
+            end
+        end
+    end
+
+    reg  [2:0] behind;
+    reg  [7:0] ack_next [0:2];
+    always @(*) begin
+        for (p = 0; p < 3; p = p + 1) begin
+            next_after_take[p] = (take && taken_chan == p[1:0]) ? next_plus[p] : next[p];
+            behind[p] = jumped[p] ? !point_at_oldest[p] : took[p] ? taken_sign[p] : ahead_sign[p];
+            ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];
+        end
     end
 
     // next pointer moves
@@ -462,30 +548,54 @@ module link_transmit #(
             moved[t] = clear || rewind_event || (ack_use[t] && ack_moves[t]) || (take && taken_chan == t[1:0]);
     end
 
-    // Derive each pending flag from the registered pointers and this cycle's
-    // take and store. A rewind or an acknowledgment compares its point with
-    // the write pointer and its successor, both known before the store. An
-    // acknowledgment that lies ahead of the next pointer but short of the
-    // write pointer leaves a packet to send, so only one of every stored
-    // packet changes the flag.
+    // Compare the set's point and the oldest pointer with the write pointer
+    // a cycle ahead, so a rewind or an acknowledgment finds its pending flag
+    // in a register. Sets arrive a slot apart, and no rewind or
+    // acknowledgment moves an oldest pointer in the cycle before a start-up
+    // rewind or a time-out. Neither an accepted point nor the oldest pointer
+    // lies beyond the write pointer, so after a store neither equals it.
+    reg  [2:0] point_at;
+    reg  [2:0] oldest_at;
+    reg  [2:0] grown;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            point_at <= 3'b000;
+            oldest_at <= 3'b000;
+            point_at_oldest <= 3'b000;
+            grown <= 3'b000;
+        end else begin
+            grown <= loads;
+            for (z = 0; z < 3; z = z + 1) begin
+                point_at[z] <= point[23 - 8*z -: 8] == write[z];
+                oldest_at[z] <= oldest[z] == write[z];
+                point_at_oldest[z] <= point[23 - 8*z -: 8] == oldest[z];
+            end
+        end
+    end
+
+    wire [2:0] point_at_write = ~grown & point_at;
+    wire [2:0] oldest_at_write = ~grown & oldest_at;
+
+    // Derive each pending flag from the registered compares and this cycle's
+    // take and store. An acknowledgment that lies ahead of the next pointer
+    // but short of the write pointer leaves a packet to send, so only one of
+    // every stored packet changes the flag. A channel that a time-out passes
+    // over keeps its flag, since its next pointer stays.
     reg  [2:0] pending_next;
     reg  [7:0] jump [0:2];
-    reg  [2:0] acknowledged;
-    reg  [2:0] loads;
+    reg  [2:0] jump_pending;
     reg  [2:0] takes;
     always @(*) begin
         for (u = 0; u < 3; u = u + 1) begin
-            loads[u] = load && load_chan == u[1:0];
             takes[u] = take && taken_chan == u[1:0];
-            jump[u] = rewound[u] ? ack_value[23 - 8*u -: 8] :
-                      (resume_taken || timeout[u]) ? oldest[u] : next[u];
-            acknowledged[u] = loads[u] ? ack_value[23 - 8*u -: 8] == write_plus[u] :
-                                         ack_value[23 - 8*u -: 8] == write[u];
+            jump[u] = (resume_taken || timeout[u]) ? oldest[u] : next[u];
+            jump_pending[u] = rewound[u] ? !point_at_write[u] :
+                              (resume_taken || timeout[u]) ? !oldest_at_write[u] : pending[u];
 
             // An RTR that only frees a channel acts on its flag as an
             // acknowledgment, which keeps the window compare off this path.
             if (rewind_event && !freed[u])
-                pending_next[u] = loads[u] ? jump[u] != write_plus[u] : jump[u] != write[u];
+                pending_next[u] = loads[u] || jump_pending[u];
             else if (loads[u] && !takes[u])
                 pending_next[u] = 1'b1;
             else if (takes[u] && !loads[u])
@@ -494,7 +604,7 @@ module link_transmit #(
                 pending_next[u] = pending[u];
 
             // clear on an acknowledgment of every stored packet
-            if (!(rewind_event && !freed[u]) && (ack_use[u] || freed[u]) && acknowledged[u])
+            if (!(rewind_event && !freed[u]) && (ack_use[u] || freed[u]) && !loads[u] && point_at_write[u])
                 pending_next[u] = 1'b0;
         end
     end
@@ -547,24 +657,41 @@ module link_transmit #(
     // Drive the PHY from registers only. A packet is shown a cycle after the
     // offer register holds it, and not at all when its channel's next
     // pointer moves in that cycle, an RSM waits or the link goes down.
+    reg  [1:0]  shown_chan;
+    reg  [7:0]  shown_seq;
+
+    // A channel that an RTR only acknowledges keeps its take like an IDL.
+    reg  [3:0]  keeps;
+    always @(*) begin
+        keeps[3] = 1'b0;
+        for (g = 0; g < 3; g = g + 1)
+            keeps[g] = !(rewind_event && !freed[g]) && !((ack_use[g] || freed[g]) && behind[g]);
+    end
+
+    reg  [67:0] shown_data;
+    assign tx_pkt = {shown_data[67:64], 2'b00, shown_chan, shown_seq, shown_data[63:0]};
+
+    always @(posedge clk)
+        shown_data <= offered;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tx_pkt_valid <= 1'b0;
-            tx_pkt <= 80'd0;
+            shown_chan <= 2'd0;
+            shown_seq <= 8'd0;
             taken <= 1'b0;
             taken_chan <= 2'd0;
             kept <= 1'b0;
             rsm_kept <= 1'b0;
         end else begin
             tx_pkt_valid <= offer_valid && link_up && !link_leaving && !rsm_pending && !moved[offer_chan];
-            tx_pkt <= {offered[67:64], 2'b00, offer_chan, offer_seq, offered[63:0]};
+            shown_chan <= offer_chan;
+            shown_seq <= offer_seq;
 
             // register the take
             taken <= tx_pkt_take;
-            taken_chan <= tx_pkt[73:72];
-            // A channel that an RTR only acknowledges keeps its take like an IDL.
-            kept <= !clear && !(rewind_event && !freed[tx_pkt[73:72]]) &&
-                    !((ack_use[tx_pkt[73:72]] || freed[tx_pkt[73:72]]) && ack_ahead[tx_pkt[73:72]][7]);
+            taken_chan <= shown_chan;
+            kept <= !clear && keeps[shown_chan];
             rsm_kept <= !rewind_event && !ack_event;
         end
     end
@@ -583,16 +710,18 @@ module link_transmit #(
     // follow is still found.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
-    reg [7:0]             stall_oldest;
-    wire                  stall_run = link_up && !clear && oldest[0] != write[0] && oldest[0] == stall_oldest;
+    reg                   oldest_held;
+    wire                  stall_run = link_up && !clear && !oldest_at_write[0] && oldest_held;
 
+    // Note the oldest trigger's move from the registered compare of its
+    // point, as the progress of the time-out does.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stall_count <= 0;
-            stall_oldest <= 8'd0;
+            oldest_held <= 1'b0;
             stalled <= 1'b0;
         end else begin
-            stall_oldest <= oldest[0];
+            oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
             if (!stall_run)
                 stall_count <= 0;
             else if (!(&stall_count))
@@ -602,13 +731,14 @@ module link_transmit #(
     end
 
     // block handshake
+    always @(posedge clk)
+        counted_data <= queue_data[68 +: 68];
 
     // Count a readout packet in the cycle after it is stored, and store no
     // other readout packet in that cycle, so a due EOB is seen in time.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counted <= 1'b0;
-            counted_data <= 68'd0;
             block_wait <= 1'b1;
             eob_due <= 1'b0;
             block_count <= 8'd0;
@@ -623,7 +753,6 @@ module link_transmit #(
             block_sum <= 32'd0;
         end else begin
             counted <= queue_ready[1];
-            counted_data <= load_data;
             if (block_ack_received)
                 block_wait <= 1'b0;
             if (load_eob) begin
