@@ -291,6 +291,10 @@ Verification
    core_rst_n low for 1 us under load                   status counters cleared, a later sub-event
                                                         whole after it, status_frames_sent within
                                                         one of the frames seen after the reset
+   every cycle outside a reset                          each flag kept a cycle ahead (paused, start window,
+                                                        copy window, body, minimum length, fill count,
+                                                        frame end, word boundary, header, ARP last byte,
+                                                        header capture) equals the state it stands for
    ===================================================  =====================================================
 
 ``make gbe-faults`` plants eleven faults in copies of the port, one at a time (CRC polynomial, gap length, the last-gap start decision, PAUSE quantum length, PAUSE reload, datagram size, late flag, checksum constant, ARP address match, FCS check, RX_ER check), and fails unless the smoke testbench catches each one.

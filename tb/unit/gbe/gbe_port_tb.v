@@ -128,6 +128,65 @@ module gbe_port_tb;
         .rgmii_rx_ctl_fall       (rgmii_rx_ctl_fall)
     );
 
+    // Check every flag that the port keeps a cycle ahead against the state
+    // it stands for, in every cycle outside a reset.
+    integer flag_errors = 0;
+    integer flag_checks = 0;
+
+    task flag;
+        input       ok;
+        input [8*40-1:0] name;
+        begin
+            flag_checks = flag_checks + 1;
+            if (!ok) begin
+                if (flag_errors < 10)
+                    $display("ERROR %0t: flag %0s differs from the state it stands for", $time, name);
+                flag_errors = flag_errors + 1;
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // count the body and padding bytes of the frame on the line
+    integer body_bytes = 0;
+
+    always @(posedge gbe_tx_clk) begin
+        if (dut.transmitter.state == 3'd1)
+            body_bytes <= 0;
+        else if (dut.transmitter.state == 3'd2 || dut.transmitter.state == 3'd3)
+            body_bytes <= body_bytes + 1;
+    end
+
+    always @(posedge gbe_tx_clk) begin
+        if (gbe_tx_rst_n) begin
+            flag(dut.transmitter.paused == (dut.transmitter.pause_left != 16'h0), "MAC paused");
+            flag(dut.transmitter.start_window == (dut.transmitter.state == 3'd0 ||
+                 (dut.transmitter.state == 3'd5 && dut.transmitter.count == 4'd11)), "MAC start_window");
+            flag(dut.transmitter.allow_copy == (dut.transmitter.state == 3'd0 || dut.transmitter.state == 3'd5),
+                 "MAC allow_copy");
+            flag(dut.transmitter.in_body == (dut.transmitter.state == 3'd2), "MAC in_body");
+            if (dut.transmitter.state == 3'd2 || dut.transmitter.state == 3'd3)
+                flag(dut.transmitter.long_enough == (body_bytes >= 59), "MAC long_enough");
+            flag(dut.framer.fill_started == (dut.framer.fill_count != 8'd0), "framer fill_started");
+            flag(dut.framer.fill_at_limit == (dut.framer.fill_count == 8'd182), "framer fill_at_limit");
+            if (dut.framer.send_active) begin
+                flag(dut.framer.frame_end == (dut.framer.send_index == dut.framer.send_before_last + 11'd1),
+                     "framer frame_end");
+                flag(dut.framer.send_boundary == (dut.framer.send_index == 11'd49 ||
+                     (dut.framer.send_index >= 11'd50 && dut.framer.send_index[2:0] == 3'd1)),
+                     "framer send_boundary");
+                flag(dut.framer.in_header == (dut.framer.send_index < 11'd50), "framer in_header");
+            end
+            if (dut.responder.active)
+                flag(dut.responder.frame_end == (dut.responder.index == 6'd41), "ARP frame_end");
+        end
+    end
+
+    always @(posedge gbe_rx_clk) begin
+        if (gbe_rx_rst_n && dut.receiver.state == 2'd2)
+            flag(dut.receiver.in_head == (dut.receiver.position < 11'd42), "receiver in_head");
+    end
+
     // reference CRC-32, bitwise
     function [31:0] crc_byte;
         input [31:0] crc;
@@ -820,6 +879,8 @@ module gbe_port_tb;
         check(status_frames_sent + 1 >= datagram_frames - frames_before &&
               status_frames_sent <= datagram_frames - frames_before + 1, "frames sent after core reset");
 
+        $display("FLAGS: %0d checks, %0d mismatches", flag_checks, flag_errors);
+        check(flag_checks > 100000, "too few flag checks");
         if (errors == 0)
             $display("GBE SMOKE PASS: %0d frames, %0d sub-events", frame_total, receive_index);
         else
