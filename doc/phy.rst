@@ -278,11 +278,11 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 21 faults one at a time in a copy of the RTL and fails unless these checks catch each. All three are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 21 faults one at a time in a copy of the RTL and fails unless these checks catch each. Every bench also carries the look-ahead assertions described below, and ``make phy-assert-mutants`` plants 20 faults that each assertion must report. All four are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
-The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. Data outputs such as ``rx_pkt`` are not checked, because their registers have no reset. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
+The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. The bench itself does not check data outputs such as ``rx_pkt``, because their registers have no reset. The look-ahead assertions check them while their valid is high. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
 
 The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, or overwrite a set's second copy with its first. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
 
@@ -364,20 +364,23 @@ The same bench with the PHY before the changes above reported 377 errors and los
    ==========================================  ===============================================
    CRC polynomial 0x05                         code tables
    one 5b/6b table entry changed               code tables
-   probe three cycles late                     probe placement
+   probe three cycles late                     align_end assertion, four-state bench (probe
+                                               placement before the assertions)
    no slip at an upward wrap                   error while tracking the drift
    lock timeout of 1000 cycles                 lock-loss time with bad second copies
    no inverted-copy check                      damaged sets not ignored
    set due after nine packets                  set cadence
    trigger held behind a due set               slot priority
    urgent set ignored                          slot priority
-   transmit buffer without reset               four-state reset check
+   transmit buffer without reset               unknown assertion at ``tx_bits``, four-state
+                                               bench
    realignment at every stray comma            trigger behind a false comma lost
    slot restarted at every comma               trigger behind a false comma lost
    no realignment on a repeated comma          realignment after a slip too late
    no realignment when sets are overdue        packet at the old alignment delivered wrong
                                                (seed 7)
-   slot index ignored for a comma in place     slip of 40 bits not recovered in 6 µs
+   slot index ignored for a comma in place     place_hit assertion, four-state bench (slip
+                                               of 40 bits not recovered in 6 µs before)
    idle set probed while sets are overdue      slip not recovered in 6 µs (seed 11, seed 7
                                                no longer catches it)
    comma wait at every tap of the search       slip not recovered in 6 µs (seed 7)
@@ -407,6 +410,130 @@ The same bench with the PHY before the changes above reported 377 errors and los
 Every seed keeps at least 13.6% above 167 MHz. Before the changes of ``runs/phy-ooc-2026-12-21.md`` the same seeds gave 183.7, 186.2, 184.0 and 165.7 MHz with 1146 LUT4.
 
 The budget is about 1100 LUTs per PHY, 14,300 for thirteen. Thirteen PHYs use 14,027 LUT4, which is within the budget, or 14,937 logic cells after packing, which exceeds it by 4.5%.
+
+Look-ahead assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+The gearbox and the tracker decide from flags that are registered a cycle ahead of the compare they stand for. ``tb/unit/phy/phy_assert.v`` recomputes each of these compares from the present counts and states, in the form the RTL used before the flags, and compares the flag with it. Every PHY bench places one checker beside each PHY with the ``PHY_ASSERT`` macro of ``phy_assert.vh``, which connects the checker to the PHY's internal signals by hierarchical names. A mismatch prints ``FAIL`` with the simulation time, the checker, the signal, its value, the expected value, the cycle since reset and the tracker state, and the bench then fails. At the end each checker prints one line per assertion with the cycles checked, the cycles in which the flag was high and the mismatches.
+
+.. table:: Look-ahead assertions
+
+   ==============  ==================================  ======================================================
+   Assertion       Checked in                          Must hold
+   ==============  ==================================  ======================================================
+   fill            every cycle                         one-hot, unread count 3 to 14
+   emit            every cycle                         high exactly when 10 or more bits are unread
+   place_hit       every cycle with ``align_keep``     bit i exactly when i - 4 bits are unread at slot
+                   high and ``align_hold`` low         index 0
+   candidate_hit   every cycle                         bit i exactly when ``candidate_valid`` is high and
+                                                       ``candidate`` is 20 - i
+   settle_end      S_SETTLE                            ``timer`` = ``DELAY_LATENCY`` + 7
+   measure_end     S_MEASURE                           ``timer`` = 330
+   count_end       S_MEASURE                           ``measure_count`` = 11
+   scan_end        S_SCAN                              ``scan_count`` = 160
+   acquire_end     S_ACQUIRE                           ``timer`` = 750
+   out_ready       T_OUT                               ``timer`` = 3
+   align_end       T_ALIGN                             ``timer`` = 3 - ``DELAY_LATENCY``
+   wait_end        T_WAIT                              ``timer`` = 40
+   tap_end         S_RECORD                            ``tap`` = 80
+   steps_pending   T_PROBE                             ``steps_left`` is not 0
+   moving          every cycle (T_CENTRE reads it)     ``low_delta`` or ``high_delta`` is not 0
+   entry_count     first cycle of each state above     ``timer`` 0 (and ``measure_count`` 0 in S_MEASURE),
+                   that counts                         ``scan_count`` 1 in S_SCAN, ``settle_left``
+                                                       ``DELAY_LATENCY`` + 2 in T_PROBE
+   window_late     every cycle that takes a symbol     clocked at least once
+   candidate       every cycle with a stray comma      loaded at a comma since reset
+                   held while aligned
+   measure_count   S_MEASURE                           loaded at the end of S_SETTLE since reset
+   scan_registers  S_SCAN and S_PLACE                  loaded in S_RECORD since reset
+   run_start       a new best run that started         loaded at the start of a run since reset
+                   earlier
+   best_start_end  the last cycle of S_SCAN            loaded at a best run since reset
+   probe_counts    T_PROBE                             loaded at the end of T_ALIGN since reset
+   unknown         every cycle, four-state bench only  no unknown bit in the control outputs, in ``rx_pkt``
+                                                       while ``rx_pkt_valid`` is high, in ``rx_os_type``
+                                                       and ``rx_os_data`` while ``rx_os_valid`` is high, in
+                                                       the tracker's state, mode, timer, taps, edges,
+                                                       set timer, error run, idle count and flags, or in
+                                                       the gearbox's fill, emit, slot index, masks, symbol
+                                                       and comma search
+   ==============  ==================================  ======================================================
+
+The checker takes ``DELAY_LATENCY`` only. The other compare values are the defaults of ``phy_lock``, and you must change the checker with them. In Verilator the load assertions follow the load conditions that the checker recomputes, so they find a state that reads a register before the state that loads it, not a load that the RTL leaves out. The four-state assertion in Icarus covers the second case.
+
+``phy-smoke`` runs the four-state bench a second time with ``+dead_line``, which holds ``rx_bits`` at 0 for 30,000 cycles, one whole eye search, before the loop-back. A run passes when the bench passes or when every assertion that fails is listed in ``tb/unit/phy/phy_assert_misses.txt``, and such a failure is printed as ``MISS``. After the last run the checked cycles are summed over every checker and run, and ``phy-smoke`` fails if any assertion was never checked or a listed miss no longer fails.
+
+.. table:: Assertion coverage in phy-smoke at 25c19f6, summed over all runs
+
+   ==============  ==========  ===========  =========
+   Assertion       Checked     Flag high    Failed
+   ==============  ==========  ===========  =========
+   fill            2,824,318   (all)        0
+   emit            2,824,318   1,129,767    0
+   place_hit       2,326,769   84,320       0
+   candidate_hit   2,824,318   113          0
+   settle_end      33,695      3,473        0
+   measure_end     411,953     984          0
+   count_end       411,953     5,306        0
+   scan_end        6,080       38           0
+   acquire_end     7,909       0            0
+   out_ready       148,128     143,526      0
+   align_end       2,026       1,518        0
+   wait_end        5,408       3            0
+   tap_end         3,466       38           0
+   steps_pending   26,812      18,212       0
+   moving          2,824,318   307          0
+   entry_count     13,101      (all)        0
+   window_late     1,129,767   (all)        0
+   candidate       3,292       (all)        0
+   measure_count   411,953     (all)        0
+   scan_registers  6,227       (all)        0
+   run_start       2,173       (all)        0
+   best_start_end  38          (all)        7 (listed)
+   probe_counts    26,812      (all)        0
+   unknown         45,206      (all)        5,384 (listed)
+   ==============  ==========  ===========  =========
+
+No bench lets an acquisition time out, so ``acquire_end`` was checked low only. ``wait_end`` was high in 3 probes whose result did not come, and ``candidate_hit`` in 113 cycles, all in the smoke bench.
+
+.. table:: Planted faults (phy-assert-mutants)
+
+   ===============================================  ==============================  ===================
+   Fault                                            Reported by                     Bench
+   ===============================================  ==============================  ===================
+   fill keeps its bit when a comma is taken         fill                            four-state
+   emit flag not set by a comma taken               emit                            four-state
+   slot-start comma mask one bit off                place_hit                       four-state
+   stray-comma mask one bit off                     candidate_hit                   smoke, seed 7
+   ``settle_end`` a cycle late                      settle_end                      four-state
+   ``measure_end`` a cycle late                     measure_end                     four-state
+   ``count_end`` a cycle late                       count_end                       four-state
+   ``scan_end`` a cycle late                        scan_end                        four-state
+   ``acquire_end`` at ``timer`` 0                   acquire_end                     four-state
+   ``out_ready`` a cycle late                       out_ready                       four-state
+   ``align_end`` a cycle late                       align_end                       four-state
+   ``wait_end`` a cycle late                        wait_end                        smoke, seed 7
+   ``tap_end`` at tap 81                            tap_end                         four-state
+   ``steps_pending`` a cycle late                   steps_pending                   four-state
+   ``moving`` never set                             moving                          four-state
+   ``measure_count`` starts at 1                    entry_count                     four-state
+   ``scan_count`` starts at 2                       entry_count                     four-state
+   ``settle_left`` starts one cycle long            entry_count                     four-state
+   T_ARMED goes to T_PROBE without T_ALIGN          probe_counts                    four-state
+   ``settle_end`` without reset                     unknown                         four-state
+   ===============================================  ==============================  ===================
+
+A late ``tap_end`` cannot be planted, because the tap has settled for several cycles whenever S_RECORD reads the flag, and an ``acquire_end`` a cycle late is never reached in the benches. Both are therefore planted as a wrong compare value.
+
+Known fault
+~~~~~~~~~~~
+
+``best_start`` and ``best_end`` have no reset and are loaded only at a passing tap. When the first eye search after reset passes no tap, the last cycle of S_SCAN copies them into ``edge_low`` and ``edge_high`` although neither was ever loaded. The assertions report this in two places:
+
+- In the lane-cell bench, PHY A receives a dead line. ``best_start_end`` fails at 222,310,000 ps (cycle 27,781 after reset) in the three runs of 300 µs or more, and again at every later search in the 900 µs run.
+- In the four-state bench with ``+dead_line``, ``best_start_end`` fails at 222,276,000 ps (cycle 27,781), and ``edge_low`` and ``edge_high`` are unknown from the next cycle for 5384 cycles, until a search on the looped-back line passes a tap.
+
+The eye is then shorter than 16 taps, so S_PLACE returns to S_START and nothing reads the edges before the next scan loads them. The tracker state and every output stayed known in the run. The fault is still a read of unloaded registers into reset registers. A fix in ``rtl/core/phy_lock.v`` has not been made, for example loading both registers in S_RECORD together with ``best_length``. Until then the three failures are listed misses.
 
 Limits
 ------

@@ -85,3 +85,24 @@ The PHY's latency figures are unchanged (5 lane cycles receive, 3 transmit), so 
 - No place and route of the whole chip was run, so the PHY's paths in the full device have no new figure.
 - The path levels were counted with a script in the build folder that is not part of the project.
 - Only the three pin-level cases above were run, not `make tb-short`.
+
+## Assertions
+
+The flags of the change were checked directly in simulation with `tb/unit/phy/phy_assert.v`, which recomputes each replaced compare from the counts and states in every cycle of the state that reads the flag, checks each count on entry to its state and checks that the registers without reset are loaded before they are read. Every PHY bench carries one checker per PHY, and the four-state bench also looks for unknown bits in the outputs and reset registers.
+
+| Check | Result at 25c19f6 (RTL of c0e6a32) |
+|---|---|
+| `make phy-smoke` | passed with three listed misses; every assertion checked in some run (least: `best_start_end` 38 cycles, `align_end` 2026); `acquire_end` never high |
+| `make phy-assert-mutants` | passed, 20 of 20 planted faults reported by their assertion (17 in the four-state bench, 2 in the smoke bench on seed 7) |
+| `make phy-mutants` | passed, 21 of 21 caught; the assertions now catch three of them first (probe three cycles late, transmit buffer without reset, slot index ignored for a comma in place) |
+
+Every compare of 215406c and 927ff1d held in every checked cycle, and every count started where its state expects it. One read before load was found. `best_start` and `best_end` lost their reset in c0e6a32 and are loaded only at a passing tap, so an eye search from reset that passes no tap copies them into `edge_low` and `edge_high` at the end of the scan:
+
+```
+FAIL at 222310000: phy-assert tb_lane_phy_io.assert_a best_start_end is 'h0, expected 'h1, cycle 27781 after reset, state 3, timer 0
+FAIL at 222284000: phy-assert tb_phy_reset.assert_phy unknown in tracker registers, cycle 27782 after reset: ...xxxxxxxx0xxxxxxxx...
+```
+
+The first line comes from PHY A of the lane-cell bench, whose receive line is dead, and the second from the four-state bench with `+dead_line`, where the edges stay unknown for 5384 cycles. The eye is too narrow, so S_PLACE restarts the search and no output or state became unknown. The RTL was not changed. The three failures are listed in `tb/unit/phy/phy_assert_misses.txt` and in the PHY chapter as a known fault.
+
+Not checked: an acquisition that times out (`acquire_end` high), a wrap in the four-state bench, and any parameter set other than the defaults of `phy_lock` with `DELAY_LATENCY` 1 and 3.
