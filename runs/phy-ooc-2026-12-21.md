@@ -93,7 +93,7 @@ The flags of the change were checked directly in simulation with `tb/unit/phy/ph
 | Check | Result at 25c19f6 (RTL of c0e6a32) |
 |---|---|
 | `make phy-smoke` | passed with three listed misses; every assertion checked in some run (least: `best_start_end` 38 cycles, `align_end` 2026); `acquire_end` never high |
-| `make phy-assert-mutants` | passed, 20 of 20 planted faults reported by their assertion (17 in the four-state bench, 2 in the smoke bench on seed 7) |
+| `make phy-assert-mutants` | passed, 20 of 20 planted faults reported by their assertion (18 in the four-state bench, 2 in the smoke bench on seed 7) |
 | `make phy-mutants` | passed, 21 of 21 caught; the assertions now catch three of them first (probe three cycles late, transmit buffer without reset, slot index ignored for a comma in place) |
 
 Every compare of 215406c and 927ff1d held in every checked cycle, and every count started where its state expects it. One read before load was found. `best_start` and `best_end` lost their reset in c0e6a32 and are loaded only at a passing tap, so an eye search from reset that passes no tap copies them into `edge_low` and `edge_high` at the end of the scan:
