@@ -50,8 +50,9 @@ var
   rsm_kept: boolean;
   rsm_pending: boolean;
   room: array [chan_t] of boolean;
+  pick: boolean;
+  pick_chan: chan_t;
   was_pending: boolean;
-  choice: chan_t;
 
   -- reference state
   expect: array [chan_t] of seq_t;
@@ -138,8 +139,9 @@ begin
   set_taken := false;
   rsm_kept := false;
   rsm_pending := false;
+  pick := false;
+  undefine pick_chan;
   was_pending := false;
-  choice := 0;
   trigger_age := 0;
   trigger_watch := false;
 end;
@@ -164,6 +166,9 @@ var
   next_rsm: boolean;
   load: boolean;
   load_chan: chan_t;
+  choose: boolean;
+  choose_chan: chan_t;
+  direct_early: boolean;
   bypass: boolean;
   c: chan_t;
   s: seq_t;
@@ -272,15 +277,28 @@ begin
     trigger_watch := false;
   end;
 
-  -- pick the queue to load, trigger first
-  load := false;
+  -- Store the packet chosen in the cycle before, and choose the next from
+  -- the registers, trigger first. A channel that stores in this cycle is not
+  -- chosen, because its queue head is a cycle old.
+  load := pick;
+  undefine load_chan;
+  if load then
+    load_chan := pick_chan;
+    assert queue[load_chan] "chosen queue head missing";
+  end;
+  choose := false;
+  undefine choose_chan;
   for c: chan_t do
-    if !load & queue[c] & room[c] then
-      load := true;
-      load_chan := c;
+    if !choose & queue[c] & room[c] & !(load & load_chan = c) then
+      choose := true;
+      choose_chan := c;
     end;
   end;
-  bypass := load & load_chan = 0 & !pending(0) & event < 2;
+  -- A trigger chosen while its channel had a packet to send still takes the
+  -- direct path as it leaves the queue if that packet has gone. A trigger
+  -- that took it when chosen is in the offer register, not yet stored.
+  direct_early := offer.valid & offer.chan = 0 & offer.seq = pointer[0].write;
+  bypass := !pending(0) & event < 2 & ((choose & choose_chan = 0) | (load & load_chan = 0 & !direct_early));
 
   -- select the offer
   next_read.valid := false;
@@ -327,15 +345,14 @@ begin
     ram[store.chan][store.seq] := store.data;
   end;
 
-  -- select the next packet to read on the channel chosen a cycle before
+  -- select the next packet to read, highest priority first
   undefine next_select;
-  next_select.valid := pending(choice);
+  next_select.valid := any_pending();
   if next_select.valid then
-    next_select.chan := choice;
-    next_select.seq := pointer[choice].next;
-    next_select.current := !moved[choice];
+    next_select.chan := wanted();
+    next_select.seq := pointer[wanted()].next;
+    next_select.current := !moved[wanted()];
   end;
-  choice := wanted();
 
   if !next_offer.valid then
     undefine next_offer.chan;
@@ -355,10 +372,19 @@ begin
     next_pointer[c].generated := (pointer[c].generated + 1) % DATA_MOD;
     queue[c] := false;
     undefine queue_data[c];
-    if TRIGGER_TIMING & c = 0 & !pending(0) & !rsm_pending & event < 2 then
-      trigger_watch := true;
-      trigger_age := 0;
-    end;
+  end;
+  -- time every trigger chosen, or leaving its queue, with nothing older to send
+  if TRIGGER_TIMING & !pending(0) & !rsm_pending & event < 2
+     & ((choose & choose_chan = 0) | (load & load_chan = 0)) then
+    trigger_watch := true;
+    trigger_age := 0;
+  end;
+
+  pick := choose;
+  if choose then
+    pick_chan := choose_chan;
+  else
+    undefine pick_chan;
   end;
 
   -- accept new queue entries

@@ -1,0 +1,46 @@
+# Link transmit pipeline model, 2026-12-21
+
+`make model` with Rumur v2025.02.02, the generated C compiled with `cc -O2 -mcx16` and run on 2 threads. Only `model/link_pipeline.m` changed, so only its two checks were run. The message model is unchanged and was not run again.
+
+## Store choice a cycle ahead
+
+The link transmitter now chooses the packet to store one lane cycle before it leaves its queue, from registers only, and stores it in the next cycle (`rtl/core/link_transmit.v`, see `runs/link-ooc-2026-12-21.md`). A channel that stores in a cycle is not chosen in that cycle. A trigger that is chosen while the trigger channel has nothing older to send enters the offer register in the cycle of the choice, and a trigger chosen while an older one waited takes the direct path as it leaves its queue if the older one has gone. The select stage now reads the registered pending flags directly, so the separate choice register in front of it is gone and a buffer read reaches the offer a cycle sooner.
+
+`model/link_pipeline.m` follows these rules:
+
+- a registered choice (`pick`, `pick_chan`) made from the queue heads and room flags of the cycle, in priority order, skipping the channel that stores in the cycle; the store, the write pointer and the queue take happen in the next cycle;
+- the direct path decided in the cycle of the choice, or in the cycle of the store when no direct offer of that trigger was made, with the trigger's data taken from its queue head;
+- the select stage fed from `wanted()` in the same cycle, without the `choice` variable.
+
+The trigger timer now starts for every trigger that is chosen, or leaves its queue, while its channel has nothing older to send and no RSM waits. A new assertion, `chosen queue head missing`, checks that a chosen queue still holds its packet when the packet is stored.
+
+The other RTL changes of this step do not change the model's rules. The pending flags and the acknowledgment sign now come from compares registered a cycle ahead, but they stand for the same pointer compares that the model makes, and the smoke testbench checks every pending flag against its pointers in every cycle. IDL and RTR points are window-tested a cycle later than before, and the model's events are the cycles in which a set acts on the pointers, which this does not change.
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| pipeline-safety | 465,025 | 249 s | 423,552 | 356 s | no error |
+| pipeline-progress | 174,025 | 156 s | 160,956 | 292 s | no error |
+
+The "before" figures are those of the masked-RTR section of `runs/model-2026-12-20.md`, at a load of about 13 to 18. The runs above were made at a load average of 30 to 40 on 15 cores, with each check getting 0.9 to 1.3 cores, so pipeline-safety went over the five-minute limit of `make model` although it has fewer states and fires fewer rules (26.9 million against 30.3 million) than before. It was run with `MODEL_LIMIT=1500` to finish.
+
+```
+model: pipeline-safety: 423552 states, 26896000 rules fired in 356s.
+model: pipeline-safety: passed in 356 s
+model: pipeline-progress: 160956 states, 3456720 rules fired in 292s.
+model: pipeline-progress: passed in 292 s
+```
+
+An intermediate form held one more register between the buffer read and the offer, as the RTL did for one run. Its pipeline-safety check found 919,552 states, no error, in 495 s on 4 threads. The RTL dropped that register because the routed path from the block RAM did not get shorter, and the model dropped it with the RTL.
+
+## Checks seen to fail
+
+| Changed rule | Configuration | Result |
+|---|---|---|
+| a channel may be chosen in the cycle in which it stores | pipeline-safety settings, copy | `chosen queue head missing` after 132 states |
+| no direct path when the trigger leaves its queue | pipeline-safety settings, copy | not found: stopped by hand after 6 minutes without an error |
+
+The second copy does not fail because the model cannot reach the case. With a window of 2 a channel has room only when nothing is stored, so a trigger is never chosen while an older trigger waits to be sent. The RTL reaches it with a window of 32, and `make link-smoke` catches the missing path: an earlier step of this change, which had the direct path at the choice only, failed the bench's two-cycle check on seeds 1 to 3 with 26, 32 and 25 failures and no other failure.
+
+## Not checked
+
+The direct path of a trigger that leaves its queue after an older trigger has gone is checked only by the smoke testbench, as explained above. Progress after an RTR rewind and with a sequence number outside the window is still not checked, as before. The model has no link state, so a store that is cancelled because the link went down between the choice and the store is not modelled.
