@@ -8,7 +8,7 @@ Operation
 
 After its reset the controller raises CKE, sends NOP commands for 100 us, precharges all banks, gives two auto refreshes and loads the mode register. The mode register sets a burst of four, sequential order, write bursts as programmed and the CAS latency of the ``CAS_LATENCY`` parameter (2 or 3). TRACE_STATUS bit 8 shows when this has finished, and until then no request is served.
 
-The controller keeps one row open at a time. A request to the open row is served at once, and back-to-back writes to it follow each other with no idle cycle, one WRITE command every four cycles. A request to any other row closes the open row with a precharge of all banks and opens the new one. The record index maps onto the part as shown below, so the ring fills a row of one bank (128 records), then the same row of the next bank.
+The controller keeps one row open at a time. It compares the requested row with the open row in a register, so a request to the open row is served from its second cycle on, and back-to-back writes to it still follow each other with no idle cycle, one WRITE command every four cycles, because the next request waits out the burst in progress anyway. A request to any other row closes the open row with a precharge of all banks and opens the new one. The record index maps onto the part as shown below, so the ring fills a row of one bank (128 records), then the same row of the next bank.
 
 .. table:: Record index to SDRAM address
 
@@ -34,7 +34,8 @@ Ports
    ===============  ===  =====  ================================================================
    clk              in   1      sdram_clk
    rst_n            in   1      SDRAM domain reset
-   request_valid    in   1      a burst is requested
+   request_valid    in   1      a burst is requested. The request holds request_write,
+                                request_address and request_data until request_ready
    request_ready    out  1      the burst is issued in this cycle
    request_write    in   1      1 for a write, 0 for a read
    request_address  in   24     word address {row, bank, column}, bits 1:0 zero
@@ -50,7 +51,7 @@ Ports
    sdram_ba         out  2
    sdram_a          out  13
    sdram_dqm        out  4
-   sdram_dq_out     out  32     write data
+   sdram_dq_out     out  32     write data. Between bursts it shows word 0 of the request
    sdram_dq_enable  out  1      drive sdram_dq with sdram_dq_out, low from a READ until its words
                                 are in
    sdram_dq_in      in   32     sdram_dq after the input register of its I/O cell
@@ -184,7 +185,7 @@ Verification
 
 ``make trace-register-test`` runs ``tests/unit/trace/trace_register_tb.v``: ``sc_endpoint`` with ``TRACE_REGISTERS`` 1, ``trace_capture`` and the SDRAM model behind I/O registers. It sends slow-control requests that write and read the trace registers, poll TRACE_STATUS until the part is initialized, read two records placed in the model (under random reply back-pressure), write a read-only register, read 0x010F, address another node, and reset the SDRAM domain under a readback. It checks every reply DAT, its order, the TRM status and checksum, which accesses reached the trace unit, ETHERNET_CONTROL and the enable output, and the model's command timing. It then builds the bench again on an endpoint whose two trace status bits are swapped and fails unless the bench fails. At fe9493c it passed 18 checks and caught the swapped bits.
 
-The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). ``make trace-planted`` plants five faults in copies of the design (a write inside tRCD, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
+The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). ``make trace-planted`` plants five faults in copies of the design (every command one cycle early after a wait, which cuts tRFC and the write bursts short, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
 
 Limits
 ------

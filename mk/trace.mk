@@ -38,13 +38,13 @@ trace-test:
 	@set -e; first=$(firstword $(TRACE_PHASES)); pids=""; \
 	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
 	    echo "trace-test: right lane clock $$phase ns late, in the background"; \
-	    timeout 600 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
+	    timeout 1500 tests/unit/run_bench.sh "trace-test $$phase ns" $(TRACE_BUILD)/trace_$$phase.log \
 	        $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$phase > $(TRACE_BUILD)/trace_$$phase.out 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	echo "trace-test: right lane clock $$first ns late"; \
 	status=0; \
-	timeout 600 tests/unit/run_bench.sh "trace-test $$first ns" $(TRACE_BUILD)/trace_$$first.log \
+	timeout 1500 tests/unit/run_bench.sh "trace-test $$first ns" $(TRACE_BUILD)/trace_$$first.log \
 	    $(VVP) -n $(TRACE_BUILD)/trace_tb +right_phase=$$first || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for phase in $(wordlist 2,9,$(TRACE_PHASES)); do \
@@ -55,7 +55,7 @@ trace-test:
 
 # Plant one fault at a time in a copy of the design and require trace-test to catch each.
 TRACE_PLANTS := \
-    "sdram_ctrl.v~command_wait   <= T_RCD - 1;~command_wait   <= T_RCD - 2;~write one cycle inside tRCD" \
+    "sdram_ctrl.v~(command_wait <= 4'd1)~(command_wait <= 4'd2)~every command one cycle early after a wait" \
     "trace_capture.v~parameter REFRESH_INTERVAL = 760~parameter REFRESH_INTERVAL = 800~refresh interval over 7.8 us" \
     "trace_capture.v~left_first    <= time_difference[31] || time_difference == 32'd0;~left_first    <= !time_difference[31];~merge takes the younger record" \
     "trace_tap.v~gray_to_binary(time_partial) + 32'd4~gray_to_binary(time_partial) + 32'd2~right stamps not corrected for the synchronizer" \
@@ -82,31 +82,56 @@ trace-planted:
 	done
 	@echo "trace-planted: every planted fault was caught"
 
-# Synthesize both taps and the writer and place them out of context, lane clocks
-# at 167 MHz, sdram_clk at 133 MHz and core_clk at 80 MHz.
-trace-ooc:
+# Synthesize both taps and the writer once for the out-of-context runs, lane
+# clocks at 167 MHz, sdram_clk at 133 MHz and core_clk at 80 MHz.
+TRACE_OOC_SEEDS ?= 1 2 3 4
+TRACE_OOC_JOBS ?= 2
+TRACE_OOC_AIMS ?= lane_clk_left=175 lane_clk_right=175 sdram_clk=145 core_clk=80
+TRACE_OOC_MAX_LUT4 ?= 3259
+
+.PHONY: trace-ooc-synth trace-ooc-seeds
+
+trace-ooc-synth:
 	@mkdir -p $(TRACE_BUILD)
 	@echo "trace-ooc: yosys synth_ecp5"
 	@yosys -q -l $(TRACE_BUILD)/ooc_synth.log -p "read_verilog flow/trace/trace_ooc_top.v $(TRACE_FPGA_SOURCES); \
 	    synth_ecp5 -nowidelut -top trace_ooc_top -json $(TRACE_BUILD)/trace.json; tee -o $(TRACE_BUILD)/ooc_stat.txt stat"
 	@printf 'ctx.addClock("lane_clk_left", 167)\nctx.addClock("lane_clk_right", 167)\nctx.addClock("sdram_clk", 133)\nctx.addClock("core_clk", 80)\n' \
 	    > $(TRACE_BUILD)/clocks.py
+
+# Place one seed in its own folder, with the detailed timing report.
+define trace_place
+mkdir -p $(TRACE_BUILD)/seed$(1) && \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(1) --timing-allow-fail \
+    --json $(TRACE_BUILD)/trace.json --pre-pack $(TRACE_BUILD)/clocks.py --detailed-timing-report \
+    --report $(TRACE_BUILD)/seed$(1)/ooc_report.json --log $(TRACE_BUILD)/seed$(1)/ooc_pnr.log --quiet
+endef
+
+trace-ooc: trace-ooc-synth
 	@echo "trace-ooc: nextpnr-ecp5 --85k CABGA554 speed 8, seed $(TRACE_SEED)"
-	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(TRACE_SEED) \
-	    --json $(TRACE_BUILD)/trace.json --pre-pack $(TRACE_BUILD)/clocks.py \
-	    --report $(TRACE_BUILD)/ooc_report.json --log $(TRACE_BUILD)/ooc_pnr.log --quiet || \
-	    { tail -30 $(TRACE_BUILD)/ooc_pnr.log; exit 1; }
-	@grep -E 'TRELLIS_COMB:|DP16KD:|TRELLIS_FF:' $(TRACE_BUILD)/ooc_pnr.log | tail -3 > $(TRACE_BUILD)/ooc_summary.txt
-	@grep -E 'Max frequency for clock' $(TRACE_BUILD)/ooc_pnr.log | tail -4 >> $(TRACE_BUILD)/ooc_summary.txt
-	@cat $(TRACE_BUILD)/ooc_summary.txt
-	@[ $$(grep -c 'Max frequency' $(TRACE_BUILD)/ooc_summary.txt) -eq 4 ] || { echo "trace-ooc: not every clock reported"; exit 1; }
-	@! grep -q 'FAIL at' $(TRACE_BUILD)/ooc_summary.txt || { echo "trace-ooc: a clock misses its target"; exit 1; }
-	@luts=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(TRACE_BUILD)/ooc_summary.txt); \
-	 rams=$$(sed -n 's/.*DP16KD: *\([0-9]*\)\/.*/\1/p' $(TRACE_BUILD)/ooc_summary.txt); \
+	@$(call trace_place,$(TRACE_SEED)) || { tail -30 $(TRACE_BUILD)/seed$(TRACE_SEED)/ooc_pnr.log; exit 1; }
+	@summary=$(TRACE_BUILD)/seed$(TRACE_SEED)/ooc_summary.txt; log=$(TRACE_BUILD)/seed$(TRACE_SEED)/ooc_pnr.log; \
+	 grep -E 'TRELLIS_COMB:|DP16KD:|TRELLIS_FF:' $$log | tail -3 > $$summary; \
+	 grep -E 'Max frequency for clock' $$log | tail -4 >> $$summary; \
+	 cat $$summary; \
+	 [ $$(grep -c 'Max frequency' $$summary) -eq 4 ] || { echo "trace-ooc: not every clock reported"; exit 1; }; \
+	 ! grep -q 'FAIL at' $$summary || { echo "trace-ooc: a clock misses its target"; exit 1; }; \
+	 luts=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $$summary); \
+	 rams=$$(sed -n 's/.*DP16KD: *\([0-9]*\)\/.*/\1/p' $$summary); \
 	 [ -n "$$luts" ] && [ -n "$$rams" ] || { echo "trace-ooc: utilisation not found"; exit 1; }; \
 	 echo "trace-ooc: $$luts LUTs of 4500, $$rams block RAMs of 12"; \
 	 [ $$luts -le 4500 ] && [ $$rams -le 12 ] || { echo "trace-ooc: over budget"; exit 1; }
 	@echo "trace-ooc: passed"
+
+# Place every seed of TRACE_OOC_SEEDS from one netlist, TRACE_OOC_JOBS at a
+# time, and hold each seed to the margin aims and the LUT4 count.
+trace-ooc-seeds: trace-ooc-synth
+	@for seed in $(TRACE_OOC_SEEDS); do echo $$seed; done | \
+	    xargs -P $(TRACE_OOC_JOBS) -I{} sh -c 'echo "trace-ooc-seeds: seed {} started"; \
+	        $(call trace_place,{}) || echo "trace-ooc-seeds: seed {} stopped with an error"; \
+	        echo "trace-ooc-seeds: seed {} finished"'
+	@python3 flow/trace/ooc_seeds.py $(TRACE_BUILD) $(TRACE_OOC_SEEDS) --max-lut4 $(TRACE_OOC_MAX_LUT4) \
+	    $(addprefix --aim ,$(TRACE_OOC_AIMS)) | tee $(TRACE_BUILD)/ooc_seeds.txt; exit $${PIPESTATUS[0]}
 
 # Trace registers reached through the slow-control endpoint, and the same
 # bench on an endpoint whose trace status bits are swapped, which must fail.

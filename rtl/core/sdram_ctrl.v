@@ -64,26 +64,35 @@ module sdram_ctrl #(
     reg [2:0]            init_step;
     reg [13:0]           init_count;
     reg [3:0]            command_wait;
+    reg                  command_idle;
     reg [3:0]            precharge_wait;
+    reg                  precharge_allowed;
     reg [9:0]            refresh_count;
     reg                  refresh_due;
     reg                  row_open;
     reg [14:0]           open_row;
+    reg                  row_hit_seen;
+    reg                  row_miss_seen;
     reg [1:0]            burst_left;
     reg [95:0]           burst_words;
     reg [READ_SHIFT-1:0] read_shift;
 
+    // Compare the requested row a cycle ahead. A request holds its address
+    // until it is taken, so the registered compare is valid from its second
+    // cycle on, and the cycle after an activate waits out tRCD anyway.
     wire [14:0] request_row = request_address[23:9];
-    wire        row_hit = row_open && (open_row == request_row);
-    wire        can_issue = (init_step == INIT_DONE) && (command_wait == 4'd0);
+    wire        row_same = open_row == request_row;
+    wire        row_hit = row_open && row_hit_seen;
+    wire        can_issue = initialized && command_idle;
     wire        refresh_first = refresh_due;
 
     // decide this cycle's command
-    wire issue_burst     = can_issue && !refresh_first && request_valid && row_hit;
+    wire issue_burst     = can_issue && !refresh_first && row_hit;
     wire issue_activate  = can_issue && !refresh_first && request_valid && !row_open;
-    wire close_for_row   = request_valid && row_open && !row_hit;
-    wire issue_precharge = can_issue && (precharge_wait == 4'd0) && row_open && (refresh_first || close_for_row);
+    wire close_for_row   = row_open && row_miss_seen;
+    wire issue_precharge = can_issue && precharge_allowed && row_open && (refresh_first || close_for_row);
     wire issue_refresh   = can_issue && refresh_first && !row_open;
+    wire init_command    = (init_step != INIT_DONE) && (init_step != INIT_WAIT) && (command_wait == 4'd0);
 
     assign request_ready = issue_burst;
 
@@ -105,6 +114,23 @@ module sdram_ctrl #(
         end
     end
 
+    // Keep the wait counts' zero tests in flags of their own. Every command
+    // loads a wait of at least one, so the flag only needs the count's low end.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_idle      <= 1'b1;
+            precharge_allowed <= 1'b1;
+            row_hit_seen      <= 1'b0;
+            row_miss_seen     <= 1'b0;
+        end else begin
+            command_idle      <= !(init_command || issue_precharge || issue_refresh || issue_activate || issue_burst) &&
+                                 (command_wait <= 4'd1);
+            precharge_allowed <= !(issue_activate || (issue_burst && request_write)) && (precharge_wait <= 4'd1);
+            row_hit_seen      <= request_valid && !issue_burst && !issue_activate && row_same;
+            row_miss_seen     <= request_valid && !issue_burst && !issue_activate && !row_same;
+        end
+    end
+
     // command sequencer
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -114,16 +140,13 @@ module sdram_ctrl #(
             command_wait    <= 4'd0;
             precharge_wait  <= 4'd0;
             row_open        <= 1'b0;
-            open_row        <= 15'd0;
             burst_left      <= 2'd0;
-            burst_words     <= 96'd0;
             sdram_cke       <= 1'b0;
             sdram_cs_n      <= 1'b1;
             {sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
             sdram_ba        <= 2'd0;
             sdram_a         <= 13'd0;
             sdram_dqm       <= 4'b1111;
-            sdram_dq_out    <= 32'd0;
             sdram_dq_enable <= 1'b0;
         end else begin
             sdram_cke  <= 1'b1;
@@ -140,12 +163,8 @@ module sdram_ctrl #(
             sdram_dq_enable <= initialized && !(issue_burst && !request_write) &&
                                (read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}});
 
-            // shift out write data
-            if (burst_left != 2'd0) begin
-                burst_left   <= burst_left - 1'b1;
-                sdram_dq_out <= burst_words[95:64];
-                burst_words  <= {burst_words[63:0], 32'd0};
-            end
+            if (burst_left != 2'd0)
+                burst_left <= burst_left - 1'b1;
 
             // power-up wait, precharge, two refreshes, mode register
             if (init_step != INIT_DONE && command_wait == 4'd0) begin
@@ -197,7 +216,6 @@ module sdram_ctrl #(
                 sdram_ba       <= request_address[10:9];
                 sdram_a        <= request_address[23:11];
                 row_open       <= 1'b1;
-                open_row       <= request_row;
                 command_wait   <= T_RCD - 1;
                 precharge_wait <= T_RAS - 1;
             end
@@ -210,8 +228,6 @@ module sdram_ctrl #(
                 sdram_a       <= {4'b0000, request_address[8:0]};
                 if (request_write) begin
                     {sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_WRITE;
-                    sdram_dq_out    <= request_data[127:96];
-                    burst_words     <= request_data[95:0];
                     burst_left      <= 2'd3;
                     command_wait    <= 4'd3;
                     if (precharge_wait < 2 + T_WR)
@@ -224,19 +240,38 @@ module sdram_ctrl #(
         end
     end
 
+    // Open row and write words, no reset. Between bursts the data register
+    // follows the request, so a WRITE finds its first word on the bus and the
+    // rest waiting without a wide load on the issue decision. The bus carries
+    // no write data outside a burst, so what it shows there does not matter.
+    always @(posedge clk) begin
+        if (issue_activate)
+            open_row <= request_row;
+
+        if (burst_left != 2'd0) begin
+            sdram_dq_out <= burst_words[95:64];
+            burst_words  <= {burst_words[63:0], burst_words[95:64]};
+        end else begin
+            sdram_dq_out <= request_data[127:96];
+            burst_words  <= request_data[95:0];
+        end
+    end
+
     // capture read words
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_shift <= {READ_SHIFT{1'b0}};
             read_valid <= 1'b0;
-            read_data  <= 128'd0;
         end else begin
             read_shift <= {read_shift[READ_SHIFT-2:0], issue_burst && !request_write};
             read_valid <= read_shift[READ_LATENCY+2];
-            if (read_shift[READ_LATENCY-1] | read_shift[READ_LATENCY] |
-                read_shift[READ_LATENCY+1] | read_shift[READ_LATENCY+2])
-                read_data <= {read_data[95:0], sdram_dq_in};
         end
+    end
+
+    always @(posedge clk) begin
+        if (read_shift[READ_LATENCY-1] | read_shift[READ_LATENCY] |
+            read_shift[READ_LATENCY+1] | read_shift[READ_LATENCY+2])
+            read_data <= {read_data[95:0], sdram_dq_in};
     end
 
 endmodule

@@ -174,6 +174,7 @@ module trace_capture #(
     reg  [21:0] trigger_index;
     reg  [21:0] window_count;
     reg  [31:0] records_written;
+    reg         written_full;
     reg  [31:0] records_lost;
     reg  [21:0] read_address;
     reg  [95:0] readback;
@@ -300,12 +301,13 @@ module trace_capture #(
     reg         path_reset_seen;
 
     reg [2:0] settle_count;
+    reg       settling;
     wire settings_access = access_write && access_address <= REGISTER_POST_WINDOW;
 
     // Hold a settings write until the taps have seen the enable fall, so the
     // settings never change under a synchronized enable.
     assign request_take = request_valid && !register_busy && reply_room &&
-                          !(settings_access && !running && settle_count != 3'd0);
+                          !(settings_access && !running && settling);
     assign reply_push = reply_pending && reply_room && !path_reset_seen;
 
     wire command_start = request_take && access_write && access_address == REGISTER_COMMAND && access_data[0];
@@ -371,7 +373,6 @@ module trace_capture #(
             reply_pending   <= 1'b0;
             fetch_wait      <= 1'b0;
             path_reset_seen <= 1'b0;
-            reply_word      <= 34'd0;
             read_pending    <= 1'b0;
             read_address    <= 22'd0;
             readback        <= 96'd0;
@@ -392,8 +393,6 @@ module trace_capture #(
                     read_pending <= 1'b1;
                 end else begin
                     reply_pending <= 1'b1;
-                    reply_word <= {access_write && read_only, unknown_address,
-                                   access_write ? access_data : read_value};
                 end
                 if (access_write && access_address == REGISTER_READ_ADDRESS)
                     read_address <= access_data[21:0];
@@ -410,10 +409,17 @@ module trace_capture #(
                 if (fetch_wait) begin
                     fetch_wait    <= 1'b0;
                     reply_pending <= 1'b1;
-                    reply_word    <= {2'b00, memory_read_data[127:96]};
                 end
             end
         end
+    end
+
+    // reply word, no reset
+    always @(posedge sdram_clk) begin
+        if (request_take && !(!access_write && access_address == REGISTER_READ_DATA))
+            reply_word <= {access_write && read_only, unknown_address, access_write ? access_data : read_value};
+        else if (memory_read_valid && fetch_wait)
+            reply_word <= {2'b00, memory_read_data[127:96]};
     end
 
     // settings, taken only while stopped
@@ -464,8 +470,7 @@ module trace_capture #(
             records_lost    <= 32'd0;
             lost_step       <= 12'd0;
             capture_valid   <= 1'b0;
-            capture_record  <= 128'd0;
-            capture_index   <= 22'd0;
+            written_full    <= 1'b0;
         end else begin
             if (capture_accept)
                 capture_valid <= 1'b0;
@@ -480,11 +485,11 @@ module trace_capture #(
             // write one record
             if (store) begin
                 capture_valid  <= 1'b1;
-                capture_record <= merged[127:0] | {47'd0, fire, 80'd0};
-                capture_index  <= write_index;
                 write_index    <= (write_index + 1'b1) & RING_MASK;
-                if (records_written != 32'hFFFF_FFFF)
+                if (!written_full)
                     records_written <= records_written + 1'b1;
+                if (records_written == 32'hFFFF_FFFE)
+                    written_full <= 1'b1;
 
                 case (state)
                     STATE_PRE: begin
@@ -519,6 +524,7 @@ module trace_capture #(
                 trigger_index   <= 22'd0;
                 window_count    <= pre_window;
                 records_written <= 32'd0;
+                written_full    <= 1'b0;
                 records_lost    <= 32'd0;
             end else if (command_stop && (running || state == STATE_DONE)) begin
                 state   <= STATE_STOPPED;
@@ -531,14 +537,31 @@ module trace_capture #(
         end
     end
 
+    // Let the capture register follow the merge and the write index while it
+    // is empty. A store needs it empty, so it then holds exactly the stored
+    // record until the controller takes it. The packet of an error record is
+    // zeroed here rather than in the taps, where it would load every slot.
+    always @(posedge sdram_clk) begin
+        if (!capture_valid) begin
+            capture_record <= merged[127:0] | {47'd0, fire, 80'd0};
+            capture_index  <= write_index;
+            if (merged[81])
+                capture_record[79:0] <= 80'd0;
+        end
+    end
+
     // count down after the enable falls
     always @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n)
+        if (!sdram_rst_n) begin
             settle_count <= 3'd0;
-        else if (settings_enable)
-            settle_count <= 3'd7;
-        else if (settle_count != 3'd0)
-            settle_count <= settle_count - 1'b1;
+            settling     <= 1'b0;
+        end else begin
+            if (settings_enable)
+                settle_count <= 3'd7;
+            else if (settle_count != 3'd0)
+                settle_count <= settle_count - 1'b1;
+            settling <= settings_enable || settle_count[2:1] != 2'd0;
+        end
     end
 
     // hold a readback once it is chosen, so capture cannot starve it

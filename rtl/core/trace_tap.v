@@ -163,33 +163,18 @@ module trace_tap #(
     reg                input_unknown;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_valid   <= {PORTS{1'b0}};
-            input_error   <= {PORTS{1'b0}};
+        if (!rst_n)
             input_unknown <= 1'b1;
-        end else begin
-            input_valid   <= rx_pkt_valid;
-            input_error   <= rx_error;
+        else
             input_unknown <= stamp_unknown;
-        end
     end
 
+    // packet fields, read only with an arrival
     always @(posedge clk) begin
+        input_valid  <= rx_pkt_valid;
+        input_error  <= rx_error;
         input_packet <= rx_pkt;
         input_stamp  <= stamp;
-    end
-
-    // time restart still to be flagged
-    reg restart_pending;
-    wire chosen_load;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            restart_pending <= (TIME_SOURCE != 0);
-        else if (!source_running)
-            restart_pending <= 1'b1;
-        else if (chosen_load && !input_unknown)
-            restart_pending <= 1'b0;
     end
 
     // chosen ports and trigger candidates
@@ -238,11 +223,8 @@ module trace_tap #(
 
                 assign candidate_now[port] = rx_pkt_valid[port] && header_match && number_match;
 
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n)
-                        trigger_seen <= 1'b0;
-                    else
-                        trigger_seen <= candidate_now[port];
+                always @(posedge clk) begin
+                    trigger_seen <= candidate_now[port];
                 end
 
                 assign candidate[port] = trigger_seen;
@@ -284,23 +266,64 @@ module trace_tap #(
 
     // Pick a slot in one cycle and copy it out in the next, and refill the
     // output register and the slots only when they are empty, so the FIFO's
-    // full flag reaches no wide enable. The copy never meets a refill of the
-    // picked slot, because a pick waits for an empty output register. A slot
-    // still full at its port's next packet has waited a whole slot time, so
-    // its FIFO is full and the record is lost either way.
+    // full flag reaches no wide enable. The picked slot stays valid until the
+    // copy, so the grant never reaches the valid flags, but it counts as free
+    // in the copy cycle, where an arrival refills it after the copy has read
+    // it. A slot still full at its port's next packet has waited a whole slot
+    // time, so its FIFO is full and the record is lost either way.
     wire pick = (|slot_valid) && !picked && !out_valid;
     wire push = picked;
-    wire [PORTS-1:0] pop = grant & {PORTS{pick}};
-    wire [PORTS-1:0] load = arrival & ~slot_valid;
-    wire [PORTS-1:0] drop = arrival & slot_valid;
+    wire [PORTS-1:0] held = slot_valid & ~(picked_slot & {PORTS{push}});
+    wire [PORTS-1:0] load = arrival & ~held;
+    wire [PORTS-1:0] drop = arrival & held;
 
-    assign chosen_load = |(load & watching);
+    // Keep this cycle's loads for the restart flags, which are written a
+    // cycle after their slot. A loaded slot is copied out two cycles later at
+    // the earliest (pick, then push), so the copy always sees the flag.
+    reg [PORTS-1:0] loaded;
+    reg [PORTS-1:0] loaded_chosen;
+    reg             loaded_unknown;
+    reg             loaded_running;
+
+    // The time restart still to be flagged is kept one cycle behind, from
+    // the registered loads, so it holds the pending state of the loads that
+    // the flags below are written for.
+    reg restart_pending;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded          <= {PORTS{1'b0}};
+            loaded_chosen   <= {PORTS{1'b0}};
+            loaded_running  <= 1'b1;
+            restart_pending <= (TIME_SOURCE != 0);
+        end else begin
+            loaded         <= load & {PORTS{enabled}};
+            loaded_chosen  <= load & watching;
+            loaded_running <= source_running;
+            if (!loaded_running)
+                restart_pending <= 1'b1;
+            else if ((|loaded_chosen) && !loaded_unknown)
+                restart_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        loaded_unknown <= input_unknown;
+    end
 
     // Flag only the lowest chosen port of a cycle after a time restart,
     // because that record is written first and the others follow it.
-    wire [PORTS-1:0] chosen_loads = load & watching;
-    wire [PORTS-1:0] first_chosen = chosen_loads & (~chosen_loads + 1'b1);
-    wire [PORTS-1:0] restart_flag = restart_pending ? (first_chosen | (load & ~watching)) : {PORTS{1'b0}};
+    reg [PORTS-1:0] restart_flag;
+    reg             lower_chosen;
+    integer flag_port;
+
+    always @(*) begin
+        lower_chosen = 1'b0;
+        for (flag_port = 0; flag_port < PORTS; flag_port = flag_port + 1) begin
+            restart_flag[flag_port] = restart_pending && !(loaded_chosen[flag_port] && lower_chosen);
+            lower_chosen = lower_chosen || loaded_chosen[flag_port];
+        end
+    end
 
     // grant the oldest waiting record, lower port first on a tie
     integer grant_port;
@@ -315,44 +338,35 @@ module trace_tap #(
     integer j;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slot_valid     <= {PORTS{1'b0}};
-            slot_error     <= {PORTS{1'b0}};
-            slot_restart   <= {PORTS{1'b0}};
-            slot_candidate <= {PORTS{1'b0}};
-            slot_chosen    <= {PORTS{1'b0}};
-            older          <= {PORTS*PORTS{1'b0}};
-        end else if (!enabled) begin
+        if (!rst_n)
             slot_valid <= {PORTS{1'b0}};
-        end else begin
-            slot_valid <= (slot_valid & ~pop) | load;
-            for (i = 0; i < PORTS; i = i + 1) begin
-                if (load[i]) begin
-                    slot_error[i]     <= input_error[i] && !input_valid[i];
-                    slot_restart[i]   <= restart_flag[i] || input_unknown;
-                    slot_candidate[i] <= candidate[i];
-                    slot_chosen[i]    <= watching[i];
-                end
-
-                // age order
-                for (j = 0; j < PORTS; j = j + 1) begin
-                    if (load[i])
-                        older[PORTS*i+j] <= (j != i) && (slot_valid[j] || (load[j] && j < i));
-                    else if (load[j])
-                        older[PORTS*i+j] <= 1'b0;
-                end
-            end
-        end
+        else if (!enabled)
+            slot_valid <= {PORTS{1'b0}};
+        else
+            slot_valid <= held | load;
     end
 
-    // slot contents, no reset
-    integer store_port;
-
+    // Slot contents and age order, no reset. Each holds a defined value
+    // whenever its slot is valid. The writer zeroes an error slot's packet.
     always @(posedge clk) begin
-        for (store_port = 0; store_port < PORTS; store_port = store_port + 1) begin
-            if (load[store_port]) begin
-                slot_time[store_port]   <= input_stamp;
-                slot_packet[store_port] <= input_packet[80*store_port +: 80];
+        for (i = 0; i < PORTS; i = i + 1) begin
+            if (load[i]) begin
+                slot_time[i]      <= input_stamp;
+                slot_packet[i]    <= input_packet[80*i +: 80];
+                slot_error[i]     <= input_error[i] && !input_valid[i];
+                slot_candidate[i] <= candidate[i];
+                slot_chosen[i]    <= watching[i];
+            end
+
+            if (loaded[i])
+                slot_restart[i] <= restart_flag[i] || loaded_unknown;
+
+            // age order
+            for (j = 0; j < PORTS; j = j + 1) begin
+                if (load[i])
+                    older[PORTS*i+j] <= (j != i) && (held[j] || (load[j] && j < i));
+                else if (load[j])
+                    older[PORTS*i+j] <= 1'b0;
             end
         end
     end
@@ -370,14 +384,15 @@ module trace_tap #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            picked      <= 1'b0;
-            picked_slot <= {PORTS{1'b0}};
-        end else begin
+        if (!rst_n)
+            picked <= 1'b0;
+        else
             picked <= pick;
-            if (pick)
-                picked_slot <= grant;
-        end
+    end
+
+    always @(posedge clk) begin
+        if (pick)
+            picked_slot <= grant;
     end
 
     // form the picked record
@@ -389,7 +404,7 @@ module trace_tap #(
     integer record_port;
 
     always @(*) begin
-        record = 128'd0;
+        record = {45'd0, lost_count != 12'd0, 82'd0};
         record_candidate = 1'b0;
         record_chosen = 1'b0;
         port_number = 4'd0;
@@ -397,9 +412,8 @@ module trace_tap #(
             if (picked_slot[record_port]) begin
                 port_number = FIRST_PORT[3:0] + record_port[3:0];
                 record = record | {slot_time[record_port], 4'd0, port_number,
-                                   4'd0, slot_restart[record_port], lost_count != 12'd0,
-                                   slot_error[record_port], 1'b0,
-                                   slot_error[record_port] ? 80'd0 : slot_packet[record_port]};
+                                   4'd0, slot_restart[record_port], 1'b0,
+                                   slot_error[record_port], 1'b0, slot_packet[record_port]};
                 record_candidate = record_candidate | slot_candidate[record_port];
                 record_chosen = record_chosen | slot_chosen[record_port];
             end
