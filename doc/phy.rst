@@ -525,15 +525,10 @@ No bench lets an acquisition time out, so ``acquire_end`` was checked low only. 
 
 A late ``tap_end`` cannot be planted, because the tap has settled for several cycles whenever S_RECORD reads the flag, and an ``acquire_end`` a cycle late is never reached in the benches. Both are therefore planted as a wrong compare value.
 
-Known fault
-~~~~~~~~~~~
+Fault found by the assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``best_start`` and ``best_end`` have no reset and are loaded only at a passing tap. When the first eye search after reset passes no tap, the last cycle of S_SCAN copies them into ``edge_low`` and ``edge_high`` although neither was ever loaded. The assertions report this in two places:
-
-- In the lane-cell bench, PHY A receives a dead line. ``best_start_end`` fails at 222,310,000 ps (cycle 27,781 after reset) in the three runs of 300 µs or more, and again at every later search in the 900 µs run.
-- In the four-state bench with ``+dead_line``, ``best_start_end`` fails at 222,276,000 ps (cycle 27,781), and ``edge_low`` and ``edge_high`` are unknown from the next cycle for 5384 cycles, until a search on the looped-back line passes a tap.
-
-The eye is then shorter than 16 taps, so S_PLACE returns to S_START and nothing reads the edges before the next scan loads them. The tracker state and every output stayed known in the run. The fault is still a read of unloaded registers into reset registers. A fix in ``rtl/core/phy_lock.v`` has not been made, for example loading both registers in S_RECORD together with ``best_length``. Until then the three failures are listed misses.
+At c0e6a32 ``best_start`` and ``best_end`` had no reset and were loaded only at a passing tap. When the first eye search after reset passed no tap, the last cycle of S_SCAN copied them into ``edge_low`` and ``edge_high`` although neither had been loaded. ``best_start_end`` failed at cycle 27,781 after reset in the lane-cell bench (PHY A on a dead line) and in the four-state bench with ``+dead_line``, where ``edge_low`` and ``edge_high`` then stayed unknown for 5384 cycles. Both registers are now cleared in S_RECORD together with ``best_length``, and the checker counts that as a load. ``phy-smoke``, ``phy-mutants`` and ``phy-assert-mutants`` pass with no listed miss.
 
 Limits
 ------

@@ -304,6 +304,8 @@ module phy_lock #(
             scan_count <= 8'd1;
             run_length <= 8'd0;
             best_length <= 8'd0;
+            best_start <= 8'd0;
+            best_end <= 8'd0;
         end else if (state == S_SCAN) begin
             scan_count <= scan_count + 8'd1;
             if (pass_ring[79]) begin

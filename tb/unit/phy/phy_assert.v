@@ -239,7 +239,7 @@ module phy_assert #(
                 scan_loaded <= 1'b1;
             if (run_load)
                 run_loaded <= 1'b1;
-            if (best_load)
+            if (best_load || state == S_RECORD)
                 best_loaded <= 1'b1;
             if (state == T_ALIGN && align_end)
                 probe_loaded <= 1'b1;
