@@ -68,7 +68,7 @@ The transmitter offers one packet to the PHY in every cycle, and the PHY takes i
 
 The packet to store is chosen one lane cycle before it leaves its queue, from registers only: the queue head flags, the room flags, the owed ACK and the block state. The choice follows the sending order, with the owed ACK and a due EOB ahead of readout data, and it is registered. In the next cycle the packet leaves its queue, the write pointer moves and the packet is registered for the buffer write. A channel that stores in a cycle is not chosen in that cycle, because its queue head and room flag are then a cycle old, so each channel stores at most every second cycle. This is far above the one packet per slot (27.5 lane cycles) that the lane carries, and the transmit queues present a packet at most every third cycle anyway. The choice is thus decoupled from every decision that uses the stored packet, such as the pending flags and the write pointer.
 
-The offer is a register filled from a retransmit-buffer read. The channel to read and its next sequence number are registered in one cycle, straight from the registered pending flags, the buffer is read in the second, and the result enters the offer register in the third. A read enters the offer only if it is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A rewind or an acknowledgment takes its new flag from compares of its point and of the oldest pointer with the write pointer, registered in the cycle before it acts, so no pointer compare lies in front of the flag. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then.
+The offer is a register filled from a retransmit-buffer read. The channel to read and its next sequence number are registered in one cycle, straight from the registered pending flags, the buffer is read in the second, and the result enters the offer register in the third. A read enters the offer only if it is still current and no channel of higher priority had a packet waiting in the cycle before. A read is current when no take, acknowledgment or rewind has moved the next pointer of its channel since that pointer was registered, so the offer enable needs no sequence compare. An acknowledgment marks a channel when it is found a cycle early to lie ahead of the next pointer, and a rewind marks every channel. The pending flag of each channel (next packet to send differs from the write pointer) is a register that is updated together with the pointers. A rewind or an acknowledgment takes its new flag from compares of its point and of the oldest pointer with the write pointer, registered in the cycle before it acts, and a take from a compare of the next pointer's successor with the write pointer, registered likewise, so no pointer compare lies in front of the flag. A packet is written into the buffer in the cycle after it leaves its queue, and it cannot be chosen for a read before then.
 
 A trigger that is chosen while the trigger channel has nothing older to send takes the direct path. It enters the offer register at the end of the cycle in which it is chosen, whatever the other channels are reading, and leaves its queue for the buffer in the next cycle, so it never waits for a buffer read. A trigger that was chosen while an older trigger still waited takes the direct path as it leaves its queue, if the older one was taken in between.
 

@@ -44,7 +44,7 @@ module link_transmit #(
     localparam [3:0] TYPE_EOB = 4'd3;
     localparam [3:0] TYPE_ACK = 4'd4;
 
-    integer g, h, j, k, m, n, p, q, r, t, u, v, w, x, y, z;
+    integer g, h, i, j, k, m, n, p, q, r, t, u, v, w, x, y, z;
 
     reg        rsm_pending;
 
@@ -148,19 +148,12 @@ module link_transmit #(
         queue_ready = store_now ? pull : 3'b000;
     end
 
-    reg  [67:0] load_data;
-    always @(*) begin
-        if (pull[0])
-            load_data = queue_data[0 +: 68];
-        else if (pick_ack)
-            load_data = {TYPE_ACK, block_ack_fields, 48'd0};
-        else if (pick_eob)
-            load_data = {TYPE_EOB, block_number, block_count, 16'd0, block_sum};
-        else if (pull[1])
-            load_data = queue_data[68 +: 68];
-        else
-            load_data = queue_data[136 +: 68];
-    end
+    // Merge the stored data from one-hot terms, since at most one is chosen.
+    wire [67:0] load_data = ({68{pull[0]}} & queue_data[0 +: 68]) |
+                            ({68{pull[1]}} & queue_data[68 +: 68]) |
+                            ({68{pull[2]}} & queue_data[136 +: 68]) |
+                            ({68{pick_ack}} & {TYPE_ACK, block_ack_fields, 48'd0}) |
+                            ({68{pick_eob}} & {TYPE_EOB, block_number, block_count, 16'd0, block_sum});
 
     assign block_ack_loaded = load_block_ack;
 
@@ -492,36 +485,33 @@ module link_transmit #(
         end
     end
 
-    // Test the sign of next minus the point in the cycle before the set acts,
-    // for the pointer as it stands and as a take leaves it. Both lie inside
-    // a window of at most 32 packets, so the difference is within +-32. A
-    // start-up rewind or a time-out in that cycle moves the pointer to the
-    // oldest packet, which lies behind every point but its own, and drops
-    // the take of every channel.
+    // Test in the cycle before a set acts whether its point will lie ahead of
+    // the next pointer, from the sign of next minus the point as the pointer
+    // stands or as a take leaves it. Both lie inside a window of at most 32
+    // packets, so the difference is within +-32. A start-up rewind or a
+    // time-out in that cycle moves the pointer to the oldest packet, which
+    // lies behind every point but its own, and drops the take of every
+    // channel.
     reg  [7:0] early_ahead [0:2];
     always @(*) begin
         for (r = 0; r < 3; r = r + 1)
             early_ahead[r] = next[r] - point[23 - 8*r -: 8];
     end
 
-    reg  [2:0] ahead_sign;
-    reg  [2:0] taken_sign;
-    reg  [2:0] took;
-    reg  [2:0] jumped;
+    reg  [2:0] behind;
     reg  [2:0] ack_moves;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ahead_sign <= 3'b000;
-            taken_sign <= 3'b000;
-            took <= 3'b000;
-            jumped <= 3'b000;
+            behind <= 3'b000;
             ack_moves <= 3'b000;
         end else begin
             for (w = 0; w < 3; w = w + 1) begin
-                ahead_sign[w] <= early_ahead[w][7];
-                taken_sign[w] <= early_ahead[w][7] && early_ahead[w] != 8'hff;
-                took[w] <= take && taken_chan == w[1:0] && !resume_taken && !timeout_any;
-                jumped[w] <= resume_taken || timeout[w];
+                if (resume_taken || timeout[w])
+                    behind[w] <= point[23 - 8*w -: 8] != oldest[w];
+                else if (take && taken_chan == w[1:0] && !timeout_any)
+                    behind[w] <= early_ahead[w][7] && early_ahead[w] != 8'hff;
+                else
+                    behind[w] <= early_ahead[w][7];
 
                 // Mark a channel whose next pointer an acknowledgment may
                 // move. A take in between moves the pointer at most up to
@@ -532,12 +522,10 @@ module link_transmit #(
         end
     end
 
-    reg  [2:0] behind;
     reg  [7:0] ack_next [0:2];
     always @(*) begin
         for (p = 0; p < 3; p = p + 1) begin
             next_after_take[p] = (take && taken_chan == p[1:0]) ? next_plus[p] : next[p];
-            behind[p] = jumped[p] ? !point_at_oldest[p] : took[p] ? taken_sign[p] : ahead_sign[p];
             ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];
         end
     end
@@ -576,6 +564,19 @@ module link_transmit #(
     wire [2:0] point_at_write = ~grown & point_at;
     wire [2:0] oldest_at_write = ~grown & oldest_at;
 
+    // Decide a cycle ahead whether a channel still has a packet to send after
+    // a take. The PHY takes at most once per slot, and a take counts only if
+    // no rewind or acknowledgment moved its pointer in the cycle before, so
+    // the next pointer holds until the take acts.
+    reg  [2:0] left_after_take;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            left_after_take <= 3'b000;
+        else
+            for (i = 0; i < 3; i = i + 1)
+                left_after_take[i] <= loads[i] ? next[i] != write[i] : next_plus[i] != write[i];
+    end
+
     // Derive each pending flag from the registered compares and this cycle's
     // take and store. An acknowledgment that lies ahead of the next pointer
     // but short of the write pointer leaves a packet to send, so only one of
@@ -599,7 +600,7 @@ module link_transmit #(
             else if (loads[u] && !takes[u])
                 pending_next[u] = 1'b1;
             else if (takes[u] && !loads[u])
-                pending_next[u] = next_plus[u] != write[u];
+                pending_next[u] = left_after_take[u];
             else
                 pending_next[u] = pending[u];
 
