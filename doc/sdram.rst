@@ -185,7 +185,7 @@ Verification
 
 ``make trace-register-test`` runs ``tests/unit/trace/trace_register_tb.v``: ``sc_endpoint`` with ``TRACE_REGISTERS`` 1, ``trace_capture`` and the SDRAM model behind I/O registers. It sends slow-control requests that write and read the trace registers, poll TRACE_STATUS until the part is initialized, read two records placed in the model (under random reply back-pressure), write a read-only register, read 0x010F, address another node, and reset the SDRAM domain under a readback. It checks every reply DAT, its order, the TRM status and checksum, which accesses reached the trace unit, ETHERNET_CONTROL and the enable output, and the model's command timing. It then builds the bench again on an endpoint whose two trace status bits are swapped and fails unless the bench fails. At fe9493c it passed 18 checks and caught the swapped bits.
 
-The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). ``make trace-planted`` plants five faults in copies of the design (every command one cycle early after a wait, which cuts tRFC and the write bursts short, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
+The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). It also fails when a request to ``trace.memory`` changes before the controller takes it, and when a tap copies out a slot in the cycle that its restart flag is written. ``make trace-planted`` plants five faults in copies of the design (every command one cycle early after a wait, which cuts tRFC and the write bursts short, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
 
 ``make trace-ooc`` is a release target. It synthesizes both taps, the writer and the controller with ``flow/trace/trace_ooc_top.v`` and places and routes them out of context, with the lane clocks at 167 MHz and ``sdram_clk`` at 133 MHz, a third above their clocks, and writes the detailed timing report. ``make trace-ooc-seeds`` places one netlist on seeds 1 to 4 (``TRACE_OOC_SEEDS``), ``TRACE_OOC_JOBS`` at a time, each in its own folder, and fails unless every seed reaches 175 MHz on both lane clocks and 145 MHz on ``sdram_clk`` with no more LUT4 than before. At 15733d8 the seeds reach 179.92 to 195.35 MHz on the left lane clock, 180.25 to 199.60 MHz on the right and 168.44 to 173.28 MHz on ``sdram_clk``.
 

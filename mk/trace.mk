@@ -83,7 +83,8 @@ trace-planted:
 	@echo "trace-planted: every planted fault was caught"
 
 # Synthesize both taps and the writer once for the out-of-context runs, lane
-# clocks at 167 MHz, sdram_clk at 133 MHz and core_clk at 80 MHz.
+# clocks at 167 MHz, sdram_clk at 133 MHz and core_clk at 80 MHz. The seed
+# runs hold every seed to the aims below and to the LUT4 count of c0e6a32.
 TRACE_OOC_SEEDS ?= 1 2 3 4
 TRACE_OOC_JOBS ?= 2
 TRACE_OOC_AIMS ?= lane_clk_left=175 lane_clk_right=175 sdram_clk=145 core_clk=80

@@ -328,6 +328,47 @@ module trace_tb;
         left_enable_seen = left_tap.enabled;
     end
 
+    // A controller request must hold its fields until it is taken, because
+    // the controller compares the row a cycle ahead. Write data counts only
+    // for a write.
+    reg [152:0] request_held;
+    reg         request_waiting = 1'b0;
+    integer     request_violations = 0;
+
+    always @(posedge sdram_clk) begin
+        if (request_waiting && sdram_rst_n &&
+            (!capture.memory.request_valid ||
+             request_held != {capture.memory.request_write, capture.memory.request_address,
+                              capture.memory.request_write ? capture.memory.request_data : 128'd0})) begin
+            request_violations = request_violations + 1;
+            if (request_violations <= 3)
+                $display("trace-test: controller request changed before it was taken at %0t", $realtime);
+        end
+        request_held = {capture.memory.request_write, capture.memory.request_address,
+                        capture.memory.request_write ? capture.memory.request_data : 128'd0};
+        request_waiting = sdram_rst_n && capture.memory.request_valid && !capture.memory.request_ready;
+    end
+
+    // A tap writes a slot's restart flag a cycle after the slot, so the slot
+    // must not be copied out in that cycle.
+    integer copy_violations = 0;
+
+    always @(posedge left_clk) begin
+        if (left_tap.push && (left_tap.picked_slot & left_tap.loaded) != 0) begin
+            copy_violations = copy_violations + 1;
+            if (copy_violations <= 3)
+                $display("trace-test: left slot copied before its restart flag at %0t", $realtime);
+        end
+    end
+
+    always @(posedge right_clk) begin
+        if (right_tap.push && (right_tap.picked_slot & right_tap.loaded) != 0) begin
+            copy_violations = copy_violations + 1;
+            if (copy_violations <= 3)
+                $display("trace-test: right slot copied before its restart flag at %0t", $realtime);
+        end
+    end
+
     // deepest side FIFO
     integer deepest = 0;
 
@@ -1246,6 +1287,8 @@ module trace_tb;
 
         // case: settings crossing
         check(settings_violations == 0, "settings never change while a tap sees the enable high");
+        check(request_violations == 0, "every controller request held until it was taken");
+        check(copy_violations == 0, "no slot copied out before its restart flag was written");
 
         // case: efficiency with the controller saturated
         wait (stream2_done && stream3_done);
