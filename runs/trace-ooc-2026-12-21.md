@@ -65,7 +65,7 @@ Every seed meets the aims. The worst `sdram_clk` path of three seeds is now a bl
 
 Two intermediate builds of the same changes, before the picked slot was freed at the copy and before the input and trigger registers lost their reset, gave 186.36 to 224.97 MHz and 179.50 to 217.16 MHz on the lane clocks and 165.73 to 174.46 MHz on `sdram_clk` (`build/trace2/run2`, `run3`), so the spread between builds is of the same size as the last change.
 
-`make trace-lint`, `make trace-test` (45 checks at both lane phases, the same record counts as before the change), `make trace-register-test`, `make trace-planted` (five of five caught, the new fault by the model's command timing check among others) and `make lint-core` pass on 15733d8. The pin-level cases `trace_capture_short` (80 checks), `reset_sdram` (101) and `host_hub_access` (100) pass under Verilator on a clean export of 15733d8 (`python3 tb/run_case.py --build build/trace2/tb --design build/trace2/design --case ... --jobs 2`). Two checks were added to `trace-test` for the rules that the change relies on: every request to the writer's controller holds its write flag, address and write data until it is taken, and no tap copies out a slot in the cycle that its restart flag is written. At 9ee02e1 with the checks, `trace-test` passes 47 checks at both phases and `trace-register-test` passes. Each check was seen to fail on a copy of the design built to break its rule: with the capture register following the merge under a waiting request, "every controller request held until it was taken" failed along with 12 other checks, and with the restart flags written two cycles after their slot, "no slot copied out before its restart flag was written" failed along with 5 others.
+`make trace-lint`, `make trace-test` (45 checks at both lane phases, the same record counts as before the change), `make trace-register-test`, `make trace-planted` (five of five caught, the new fault by the model's command timing check among others) and `make lint-core` pass on 15733d8. The pin-level cases `trace_capture_short` (80 checks), `reset_sdram` (101) and `host_hub_access` (100) pass under Verilator on a clean export of 15733d8 (`python3 tb/run_case.py --build build/trace2/tb --design build/trace2/design --case ... --jobs 2`). Two checks were added to `trace-test` for the rules that the change relies on: every request to the writer's controller holds its write flag, address and write data until it is taken, and no tap copies out a slot in the cycle that its restart flag is written. At d2b65b9 with the checks, `trace-test` passes 47 checks at both phases and `trace-register-test` passes. Each check was seen to fail on a copy of the design built to break its rule: with the capture register following the merge under a waiting request, "every controller request held until it was taken" failed along with 12 other checks, and with the restart flags written two cycles after their slot, "no slot copied out before its restart flag was written" failed along with 5 others.
 
 The per-phase time-out of `trace-test` was raised from 600 s to 1500 s, because at a machine load of about 50 one phase took about seven minutes and a first run stopped on the time-out with no result.
 
