@@ -3,7 +3,8 @@
 module lib_fifo_dc #(
     parameter WIDTH = 68,
     parameter DEPTH_LOG2 = 4,
-    parameter RAM_STYLE = "block"
+    parameter RAM_STYLE = "block",
+    parameter RESET_SYNC = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst_n,
@@ -43,22 +44,33 @@ module lib_fifo_dc #(
     // Reset both sides when either reset is asserted. The clear reaches every
     // pointer and synchronizer flop at once, so a pointer never jumps while the
     // other side is still reading it, and each side is released in its own clock
-    // only after both resets have ended.
-    wire both_rst_n = wr_rst_n & rd_rst_n;
+    // only after both resets have ended. Without RESET_SYNC the owner keeps
+    // that rule: it gives each side a reset already synchronized to its clock,
+    // asserted whenever either side is in reset, and may share the pair among
+    // all its FIFOs between the same two clocks.
     wire wr_side_rst_n;
     wire rd_side_rst_n;
 
-    lib_reset_sync wr_reset (
-        .clk       (wr_clk),
-        .rst_in_n  (both_rst_n),
-        .rst_out_n (wr_side_rst_n)
-    );
+    generate
+        if (RESET_SYNC) begin : own_reset
+            wire both_rst_n = wr_rst_n & rd_rst_n;
 
-    lib_reset_sync rd_reset (
-        .clk       (rd_clk),
-        .rst_in_n  (both_rst_n),
-        .rst_out_n (rd_side_rst_n)
-    );
+            lib_reset_sync wr_reset (
+                .clk       (wr_clk),
+                .rst_in_n  (both_rst_n),
+                .rst_out_n (wr_side_rst_n)
+            );
+
+            lib_reset_sync rd_reset (
+                .clk       (rd_clk),
+                .rst_in_n  (both_rst_n),
+                .rst_out_n (rd_side_rst_n)
+            );
+        end else begin : shared_reset
+            assign wr_side_rst_n = wr_rst_n;
+            assign rd_side_rst_n = rd_rst_n;
+        end
+    endgenerate
 
     // pointers
     reg  [POINTER_WIDTH-1:0] wr_count;

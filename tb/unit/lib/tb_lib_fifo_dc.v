@@ -10,6 +10,7 @@ module tb_lib_fifo_dc;
     parameter RD_PERIOD = 16667;
     parameter ROUNDS = 40;
     parameter SEED = 1;
+    parameter RESET_SYNC = 1;
 
     localparam WIDTH = 32;
     localparam DEPTH = 1 << DEPTH_LOG2;
@@ -28,19 +29,44 @@ module tb_lib_fifo_dc;
     wire [WIDTH-1:0] rd_data;
     wire [DEPTH_LOG2:0] rd_level;
 
+    // Give the FIFO two resets synchronized apart when it has no
+    // synchronizers of its own, as its owner must.
+    wire fifo_wr_rst_n;
+    wire fifo_rd_rst_n;
+
+    generate
+        if (RESET_SYNC) begin : own_reset
+            assign fifo_wr_rst_n = wr_rst_n;
+            assign fifo_rd_rst_n = rd_rst_n;
+        end else begin : shared_reset
+            lib_reset_sync wr_reset (
+                .clk       (wr_clk),
+                .rst_in_n  (wr_rst_n & rd_rst_n),
+                .rst_out_n (fifo_wr_rst_n)
+            );
+
+            lib_reset_sync rd_reset (
+                .clk       (rd_clk),
+                .rst_in_n  (wr_rst_n & rd_rst_n),
+                .rst_out_n (fifo_rd_rst_n)
+            );
+        end
+    endgenerate
+
     lib_fifo_dc #(
         .WIDTH      (WIDTH),
         .DEPTH_LOG2 (DEPTH_LOG2),
-        .RAM_STYLE  (RAM_STYLE)
+        .RAM_STYLE  (RAM_STYLE),
+        .RESET_SYNC (RESET_SYNC)
     ) dut (
         .wr_clk   (wr_clk),
-        .wr_rst_n (wr_rst_n),
+        .wr_rst_n (fifo_wr_rst_n),
         .wr_valid (wr_valid),
         .wr_ready (wr_ready),
         .wr_data  (wr_data),
         .wr_level (wr_level),
         .rd_clk   (rd_clk),
-        .rd_rst_n (rd_rst_n),
+        .rd_rst_n (fifo_rd_rst_n),
         .rd_valid (rd_valid),
         .rd_ready (rd_ready),
         .rd_data  (rd_data),
@@ -187,8 +213,8 @@ module tb_lib_fifo_dc;
     integer drain;
 
     initial begin
-        $display("tb_lib_fifo_dc: RAM_STYLE %0s, depth %0d, write %0d ps, read %0d ps",
-                 RAM_STYLE, DEPTH, WR_PERIOD, RD_PERIOD);
+        $display("tb_lib_fifo_dc: RAM_STYLE %0s, depth %0d, write %0d ps, read %0d ps, own reset synchronizers %0d",
+                 RAM_STYLE, DEPTH, WR_PERIOD, RD_PERIOD, RESET_SYNC);
 
         // start both sides
         repeat (3) @(posedge wr_clk);
