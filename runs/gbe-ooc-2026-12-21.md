@@ -64,7 +64,7 @@ The smoke testbench with the flag checks is fdb2576. The other benches are uncha
 | `make tb-gbe-phy` | 17 of 17 checks passed |
 | `make tb-loopback` | 41 of 41 checks passed |
 | `make lint-core` | passed (on the working tree, which held other units' uncommitted edits) |
-| pin-level cases | twelve_ports_short, host_hub_access, ethernet_backpressure, reset_gbe_tx and reset_gbe_rx passed, built from an export of 996a390 |
+| pin-level cases | every short case, as `make tb-short` runs them, built from an export of 996a390: 26 passed, the 2 listed misses failed as listed |
 
 The smoke testbench now checks in every cycle that each flag kept a cycle ahead equals the state it stands for (the paused flag against `pause_left != 0`, the start window against the idle state or last gap cycle, and so on). Each of three wrong updates planted by hand in copies of the port was reported by its own check: `pause_left != 16'h2` for the paused flag, `HEADER_BYTES - 3` for the word boundary and `HEAD_BYTES - 2` for the header capture flag. A first version of the check compared the minimum-length flag with the 6-bit length counter, which wraps, and failed on the clean design. It now counts the body bytes itself.
 
