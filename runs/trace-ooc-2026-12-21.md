@@ -61,14 +61,16 @@ The planted fault "write one cycle inside tRCD" (`command_wait <= T_RCD - 2`) ca
 | TRELLIS_FF | 4,981 | 5,016 |
 | DP16KD | 8 | 8 |
 
-Every seed meets the aims. The worst `sdram_clk` path of three seeds is now a block RAM read of a side FIFO into its holding register (5.8 to 5.9 ns, 4.26 ns of it the DP16KD clock to output, because the library's mapping leaves the output register off). The other `sdram_clk` paths reach the register-access reply word through five LUT levels (5.90 ns on seed 4). The worst lane paths are three to five LUT levels, about three quarters routing: the picked slot through the free-slot test and the drop OR into the lost-record count, and the copy flag through the free-slot test and the load into the synchronous clear of the age order. On the right side the Gray-code conversion adder is the worst path of two seeds (5.01 to 5.27 ns).
+Every seed meets the aims. The seed table's check had failed on the c0e6a32 build, on the LUT4 limit (run against the 3,104 of the earlier record) and on the missed aims. The worst `sdram_clk` path of three seeds is now a block RAM read of a side FIFO into its holding register (5.8 to 5.9 ns, 4.26 ns of it the DP16KD clock to output, because the library's mapping leaves the output register off). The other `sdram_clk` paths reach the register-access reply word through five LUT levels (5.90 ns on seed 4). The worst lane paths are three to five LUT levels, about three quarters routing: the picked slot through the free-slot test and the drop OR into the lost-record count, and the copy flag through the free-slot test and the load into the synchronous clear of the age order. On the right side the Gray-code conversion adder is the worst path of two seeds (5.01 to 5.27 ns).
 
 Two intermediate builds of the same changes, before the picked slot was freed at the copy and before the input and trigger registers lost their reset, gave 186.36 to 224.97 MHz and 179.50 to 217.16 MHz on the lane clocks and 165.73 to 174.46 MHz on `sdram_clk` (`build/trace2/run2`, `run3`), so the spread between builds is of the same size as the last change.
 
-`make trace-lint`, `make trace-test` (45 checks at both lane phases, the same record counts as before the change), `make trace-register-test`, `make trace-planted` (five of five caught, the new fault by the model's command timing check among others) and `make lint-core` pass on 15733d8. The pin-level cases `trace_capture_short` (80 checks), `reset_sdram` (101) and `host_hub_access` (100) pass under Verilator on a clean export of 15733d8 (`python3 tb/run_case.py --build build/trace2/tb --design build/trace2/design --case ... --jobs 2`). Two checks were added to `trace-test` for the rules that the change relies on: every request to the writer's controller holds its write flag, address and write data until it is taken, and no tap copies out a slot in the cycle that its restart flag is written. At d2b65b9 with the checks, `trace-test` passes 47 checks at both phases and `trace-register-test` passes. Each check was seen to fail on a copy of the design built to break its rule: with the capture register following the merge under a waiting request, "every controller request held until it was taken" failed along with 12 other checks, and with the restart flags written two cycles after their slot, "no slot copied out before its restart flag was written" failed along with 5 others.
+`make trace-lint`, `make lint-core` and `make trace-test` (45 checks at both lane phases, the same record counts as before the change) pass on 15733d8. The pin-level cases `trace_capture_short` (80 checks), `reset_sdram` (101) and `host_hub_access` (100) pass under Verilator on a clean export of 15733d8 (`python3 tb/run_case.py --build build/trace2/tb --design build/trace2/design --case ... --jobs 2`).
+
+Two checks were added to `trace-test` for the rules that the change relies on: every request to the writer's controller holds its write flag, address and write data until it is taken, and no tap copies out a slot in the cycle that its restart flag is written. On a clean export of d2b65b9 (`git archive`, so that no uncommitted library change in the checkout enters the build), `trace-test` passes 47 checks at both phases, `trace-register-test` passes, and `trace-planted` catches five of five faults, the new one by the model's command timing check among others. Each check was seen to fail on a copy of the design built to break its rule: with the capture register following the merge under a waiting request, "every controller request held until it was taken" failed along with 12 other checks, and with the restart flags written two cycles after their slot, "no slot copied out before its restart flag was written" failed along with 5 others.
 
 The per-phase time-out of `trace-test` was raised from 600 s to 1500 s, because at a machine load of about 50 one phase took about seven minutes and a first run stopped on the time-out with no result.
 
 ## Not run
 
-The unit was not placed with the rest of the chip, so the whole-chip `sdram_clk` estimate of 65 to 72 MHz has no new figure. Hold was checked only by nextpnr's router. The cross-domain paths (settings into the lane clocks, the Gray time base, the FIFO pointers) have no constraint, as before. The SDRAM pins are not timed, because their I/O registers belong to `hub_top`.
+The unit was not placed with the rest of the chip, so the 65 to 72 MHz placement estimate of `sdram_clk` in the whole chip at 6b5b0d9 (static placer) has no new figure. Hold was checked only by nextpnr's router. The cross-domain paths (settings into the lane clocks, the Gray time base, the FIFO pointers) have no constraint, as before. The SDRAM pins are not timed, because their I/O registers belong to `hub_top`.
