@@ -16,19 +16,22 @@ The trigger timer now starts for every trigger that is chosen, or leaves its que
 
 The other RTL changes of this step do not change the model's rules. The pending flags and the acknowledgment sign now come from compares registered a cycle ahead, but they stand for the same pointer compares that the model makes, and the smoke testbench checks every pending flag against its pointers in every cycle. IDL and RTR points are window-tested a cycle later than before, and the model's events are the cycles in which a set acts on the pointers, which this does not change.
 
+`make model MODEL_CHECKS="pipeline-safety pipeline-progress"` on the model of c96b249, at a load average of 14 to 25 on 15 cores:
+
 | Check | States before | Time before | States after | Time after | Result after |
 |---|---|---|---|---|---|
-| pipeline-safety | 465,025 | 249 s | 423,552 | 356 s | no error |
-| pipeline-progress | 174,025 | 156 s | 160,956 | 292 s | no error |
-
-The "before" figures are those of the masked-RTR section of `runs/model-2026-12-20.md`, at a load of about 13 to 18. The runs above were made at a load average of 30 to 40 on 15 cores, with each check getting 0.9 to 1.3 cores, so pipeline-safety went over the five-minute limit of `make model` although it has fewer states and fires fewer rules (26.9 million against 30.3 million) than before. It was run with `MODEL_LIMIT=1500` to finish.
+| pipeline-safety | 465,025 | 249 s | 423,552 | 240 s | no error |
+| pipeline-progress | 174,025 | 156 s | 160,956 | 138 s | no error |
 
 ```
-model: pipeline-safety: 423552 states, 26896000 rules fired in 356s.
-model: pipeline-safety: passed in 356 s
-model: pipeline-progress: 160956 states, 3456720 rules fired in 292s.
-model: pipeline-progress: passed in 292 s
+model: pipeline-safety: 423552 states, 26896000 rules fired in 240s.
+model: pipeline-safety: passed in 240 s
+model: pipeline-progress: 160956 states, 3456720 rules fired in 138s.
+model: pipeline-progress: passed in 138 s
+model: all checks passed
 ```
+
+The "before" figures are those of the masked-RTR section of `runs/model-2026-12-20.md`. pipeline-safety fires 26.9 million rules against 30.3 million before. The check time depends on the machine load. Earlier runs of the same model at a load of 30 to 50, with each check getting 0.9 to 1.3 cores, took 356 s for pipeline-safety (finished with `MODEL_LIMIT=1500`) and 292 s for pipeline-progress, and two `make model` runs stopped pipeline-safety at the 300 s limit. The compiled check alone, given its two cores, used 435 s of CPU time and finished in 217 s.
 
 An intermediate form held one more register between the buffer read and the offer, as the RTL did for one run. Its pipeline-safety check found 919,552 states, no error, in 495 s on 4 threads. The RTL dropped that register because the routed path from the block RAM did not get shorter, and the model dropped it with the RTL.
 
