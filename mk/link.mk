@@ -13,8 +13,8 @@ LINK_LANE_MHZ ?= 167
 LINK_CORE_MHZ ?= 80
 LINK_OOC_SEED ?= 1
 
-.PHONY: link-lint link-smoke link-ooc link-region-queue
-CI_TARGETS += link-lint link-smoke link-region-queue
+.PHONY: link-lint link-smoke link-ooc link-region-queue link-fifo-reset
+CI_TARGETS += link-lint link-smoke link-region-queue link-fifo-reset
 RELEASE_TARGETS += link-ooc
 
 link-lint:
@@ -63,35 +63,74 @@ link-ooc:
 	               else print "link-ooc: " name " Fmax " fmax " MHz meets " target " MHz" }'; \
 	done
 
-# Region queue alone at three clock ratios, then with each planted fault,
-# which the bench must catch.
+# Region queue alone at three clock ratios, with and without its head
+# register and reset synchronizers, then with each planted fault, which the
+# bench must catch in the form named after the last @ (1 with the head
+# register, 0 without).
 LINK_QUEUE_SOURCES := rtl/core/lib/lib_sram_dc.v rtl/core/lib/lib_sync.v rtl/core/lib/lib_reset_sync.v
 LINK_QUEUE_RATIOS := 16.667:8.0 8.0:16.667 7.1:13.3
-LINK_QUEUE_PLANTS := "if (offered[s]) begin@if (wr_valid[s]) begin" \
-    "assign fetch[r] = wanted[r] & ~wanted_before[r];@assign fetch[r] = wanted[r];" \
-    "wr_ready[r] = wr_side_rst_n & wr_room[r] & ~write_before[r];@wr_ready[r] = wr_side_rst_n & wr_room[r];"
+LINK_QUEUE_FORMS := 1 0
+LINK_QUEUE_PLANTS := "if (offered[s]) begin@if (wr_valid[s]) begin@1" \
+    "wr_ready[r] = wr_side_rst_n & wr_room[r] & ~write_before[r];@wr_ready[r] = wr_side_rst_n & wr_room[r];@1" \
+    "fetch = later & {REGIONS{!first}};@fetch = later;@1" \
+    "wr_gray_at_rd[0] && !landing[0] && !head_valid[0];@wr_gray_at_rd[0] && !landing[0];@1" \
+    "wr_gray_at_rd[c] && !later[c] && !landing[c] &&@wr_gray_at_rd[c] && !landing[c] &&@1" \
+    "                if (waiting[0]) begin@                if (waiting[0] && output_free) begin@0" \
+    "end else if (output_stale) begin@end else if (1'b0) begin@0" \
+    "waiting[f] = !shown[f] && unread[f] && !just_taken[f];@waiting[f] = !shown[f] && unread[f];@0"
 
 link-region-queue:
 	@mkdir -p $(LINK_BUILD)/queue
-	@set -e; for ratio in $(LINK_QUEUE_RATIOS); do \
-	    echo "link-region-queue: write period $${ratio%%:*} ns, read period $${ratio#*:} ns"; \
+	@set -e; for form in $(LINK_QUEUE_FORMS); do for ratio in $(LINK_QUEUE_RATIOS); do \
+	    echo "link-region-queue: head register $$form, write period $${ratio%%:*} ns, read period $${ratio#*:} ns"; \
 	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/bench -P tb_link_region_queue.WR_PERIOD=$${ratio%%:*} \
-	        -P tb_link_region_queue.RD_PERIOD=$${ratio#*:} tb/unit/link/tb_link_region_queue.v \
+	        -P tb_link_region_queue.RD_PERIOD=$${ratio#*:} -P tb_link_region_queue.OWN_HEADS=$$form \
+	        -P tb_link_region_queue.RESET_SYNC=$$form tb/unit/link/tb_link_region_queue.v \
 	        rtl/core/link_region_queue.v $(LINK_QUEUE_SOURCES); \
-	    $(VVP) -n $(LINK_BUILD)/queue/bench > $(LINK_BUILD)/queue/bench.log; \
+	    timeout 300 $(VVP) -n $(LINK_BUILD)/queue/bench > $(LINK_BUILD)/queue/bench.log; \
 	    grep '^link-region-queue: [0-9]' $(LINK_BUILD)/queue/bench.log; \
 	    grep -q '^PASS' $(LINK_BUILD)/queue/bench.log || { grep FAIL $(LINK_BUILD)/queue/bench.log | head; exit 1; }; \
-	done
+	done; done
 	@set -e; for plant in $(LINK_QUEUE_PLANTS); do \
-	    original=$${plant%%@*}; planted=$${plant#*@}; \
-	    echo "link-region-queue: planted '$$planted'"; \
+	    original=$${plant%%@*}; rest=$${plant#*@}; planted=$${rest%@*}; form=$${rest##*@}; \
+	    echo "link-region-queue: planted '$$planted', head register $$form"; \
 	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
 	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
 	        rtl/core/link_region_queue.v "$$original" "$$planted" $(LINK_BUILD)/queue/planted.v; \
-	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/planted tb/unit/link/tb_link_region_queue.v \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/planted -P tb_link_region_queue.OWN_HEADS=$$form \
+	        -P tb_link_region_queue.RESET_SYNC=$$form tb/unit/link/tb_link_region_queue.v \
 	        $(LINK_BUILD)/queue/planted.v $(LINK_QUEUE_SOURCES); \
 	    timeout 300 $(VVP) -n $(LINK_BUILD)/queue/planted > $(LINK_BUILD)/queue/planted.log || true; \
 	    if grep -q '^PASS' $(LINK_BUILD)/queue/planted.log; then echo "link-region-queue: planted fault not caught"; exit 1; fi; \
 	    grep -m 1 FAIL $(LINK_BUILD)/queue/planted.log; \
 	done
 	@echo "link-region-queue: passed, every planted fault caught"
+
+# The FIFO with one reset pair shared by its owner, as the link layer uses
+# it, in both views. A bench that gives the write side its own reset alone
+# breaks the rule that either reset clears both sides and must fail.
+LINK_FIFO_CASES := core:block:4:16667:8000 core:reg:4:8000:16667 fpga:block:9:8000:16667
+
+link-fifo-reset:
+	@mkdir -p $(LINK_BUILD)/fifo
+	@set -e; for case in $(LINK_FIFO_CASES); do \
+	    IFS=: read view style depth write read <<< "$$case"; \
+	    if [ $$view = core ]; then sources="$(CORE_LIB)"; else sources="$(FPGA_LIB) $(ECP5_MODELS)"; fi; \
+	    echo "link-fifo-reset: lib_fifo_dc $$view view, $$style, depth 2^$$depth, periods $$write/$$read ps, shared resets"; \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/fifo/bench -P tb_lib_fifo_dc.RAM_STYLE=\"$$style\" -P tb_lib_fifo_dc.RESET_SYNC=0 \
+	        -P tb_lib_fifo_dc.DEPTH_LOG2=$$depth -P tb_lib_fifo_dc.WR_PERIOD=$$write -P tb_lib_fifo_dc.RD_PERIOD=$$read \
+	        tb/unit/lib/tb_lib_fifo_dc.v $$sources; \
+	    $(VVP) -n $(LINK_BUILD)/fifo/bench > $(LINK_BUILD)/fifo/bench.log || { tail -20 $(LINK_BUILD)/fifo/bench.log; exit 1; }; \
+	    grep '^PASS' $(LINK_BUILD)/fifo/bench.log || { tail -20 $(LINK_BUILD)/fifo/bench.log; exit 1; }; \
+	done
+	@echo "link-fifo-reset: planted write-side reset that ignores the read side"
+	@python3 -c "import sys; s = open(sys.argv[1]).read(); old = '.rst_in_n  (wr_rst_n & rd_rst_n),\n                .rst_out_n (fifo_wr_rst_n)'; \
+	    assert s.count(old) == 1, 'pattern not found once'; \
+	    open(sys.argv[2], 'w').write(s.replace(old, '.rst_in_n  (wr_rst_n),\n                .rst_out_n (fifo_wr_rst_n)'))" \
+	    tb/unit/lib/tb_lib_fifo_dc.v $(LINK_BUILD)/fifo/planted.v
+	@$(IVERILOG) -g2012 -o $(LINK_BUILD)/fifo/planted -P tb_lib_fifo_dc.RAM_STYLE=\"block\" -P tb_lib_fifo_dc.RESET_SYNC=0 \
+	    $(LINK_BUILD)/fifo/planted.v $(CORE_LIB)
+	@$(VVP) -n $(LINK_BUILD)/fifo/planted > $(LINK_BUILD)/fifo/planted.log 2>&1 || true
+	@if grep -q '^PASS' $(LINK_BUILD)/fifo/planted.log; then echo "link-fifo-reset: planted fault not caught"; exit 1; fi
+	@grep -m 1 ERROR $(LINK_BUILD)/fifo/planted.log
+	@echo "link-fifo-reset: passed, planted fault caught"
