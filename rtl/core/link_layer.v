@@ -60,7 +60,21 @@ module link_layer #(
     // sequence state is cleared, so a new session starts with empty queues.
     reg  [2:0] flush_count;
     reg        flushing;
-    wire       queue_reset_n = lane_reset_n & ~flushing;
+
+    // queue resets
+    // Give all three queues one reset per side instead of two synchronizers
+    // each. The lane side takes a register that the lane reset clears and
+    // the flush holds low, so no logic lies in front of its LSR net. The core
+    // side synchronizes the core reset together with it, so either reset
+    // still resets both sides of every queue.
+    reg        queue_lane_rst_n;
+    wire       queue_core_rst_n;
+
+    lib_reset_sync queue_core_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n & queue_lane_rst_n),
+        .rst_out_n (queue_core_rst_n)
+    );
 
     // control state
     reg        up;
@@ -85,8 +99,10 @@ module link_layer #(
     reg        set_rsm;
     reg        set_stu;
     reg [31:0] set_data;
-    reg        peer_session_held;
-    reg        peer_holds_session;
+    reg        peer_agrees;
+    reg        peer_differs;
+    reg        peer_keeps;
+    reg        peer_enters;
 
     always @(posedge lane_clk or negedge lane_reset_n) begin
         if (!lane_reset_n) begin
@@ -95,8 +111,10 @@ module link_layer #(
             set_rsm <= 1'b0;
             set_stu <= 1'b0;
             set_data <= 32'd0;
-            peer_session_held <= 1'b0;
-            peer_holds_session <= 1'b0;
+            peer_agrees <= 1'b0;
+            peer_differs <= 1'b0;
+            peer_keeps <= 1'b0;
+            peer_enters <= 1'b0;
         end else begin
             set_idl <= rx_os_valid && rx_os_type == SET_IDL;
             set_rtr <= rx_os_valid && rx_os_type == SET_RTR;
@@ -105,10 +123,14 @@ module link_layer #(
             if (rx_os_valid)
                 set_data <= rx_os_data;
 
-            // Compare the sessions as the set is registered. Held and own
-            // session change only on an STU, and sets are a slot apart.
-            peer_session_held <= rx_os_data[31:24] == held;
-            peer_holds_session <= rx_os_data[23:16] == session;
+            // Compare the sessions and decode the flags as the set is
+            // registered. Held and own session change only on an STU, and
+            // sets are a slot apart.
+            peer_agrees <= rx_os_data[8] && rx_os_data[9] && rx_os_data[31:24] == held &&
+                           rx_os_data[23:16] == session;
+            peer_differs <= !rx_os_data[8] || rx_os_data[31:24] != held || rx_os_data[23:16] != session;
+            peer_keeps <= rx_os_data[8] && rx_os_data[23:16] == session;
+            peer_enters <= rx_os_data[8] && rx_os_data[9] && rx_os_data[23:16] == session;
         end
     end
 
@@ -141,19 +163,17 @@ module link_layer #(
     end
 
     wire [7:0] peer_session = set_data[31:24];
-    wire       peer_valid   = set_data[8];
-    wire       peer_ready   = set_data[9];
 
-    wire stu_agrees = peer_valid && peer_ready && valid && peer_session_held && peer_holds_session;
+    wire stu_agrees = valid && peer_agrees;
     wire stu_in_up  = set_stu && up;
     wire take_stu   = set_stu && !(up && stu_agrees);
-    wire clear      = take_stu && valid && (!peer_session_held || !peer_valid || !peer_holds_session);
-    wire agree_next = peer_valid && peer_holds_session;
+    wire clear      = take_stu && valid && peer_differs;
+    wire agree_next = peer_keeps;
     // A hung port stays down for the hold-off and answers no start-up
     // exchange meanwhile, so a front end that stays hung does not flap.
     wire hung_event = (up && stalled) || drop_request;
     wire enter_up   = !up && !flushing && !holding && !hung_event && rx_locked && session_set &&
-                      ((set_stu && !clear && agree_next && peer_ready) || (set_rsm && agree));
+                      ((set_stu && !clear && peer_enters) || (set_rsm && agree));
     wire leave_up   = up && (!rx_locked || take_stu || hung_event);
     wire resume     = enter_up || (stu_in_up && stu_agrees);
     // Use the registered state on the packet paths. A packet taken in the
@@ -274,15 +294,17 @@ module link_layer #(
     link_region_queue #(
         .WIDTH      (68),
         .DEPTH_LOG2 (4),
-        .REGIONS    (3)
+        .REGIONS    (3),
+        .OWN_HEADS  (1),
+        .RESET_SYNC (0)
     ) transmit_queue (
         .wr_clk   (core_clk),
-        .wr_rst_n (core_rst_n),
+        .wr_rst_n (queue_core_rst_n),
         .wr_valid (core_tx_valid),
         .wr_ready (core_tx_ready),
         .wr_data  (core_tx_data),
         .rd_clk   (lane_clk),
-        .rd_rst_n (queue_reset_n),
+        .rd_rst_n (queue_lane_rst_n),
         .rd_valid (transmit_queue_valid),
         .rd_ready (transmit_queue_ready),
         .rd_data  (transmit_queue_data)
@@ -305,16 +327,17 @@ module link_layer #(
                 lib_fifo_dc #(
                     .WIDTH      (72),
                     .DEPTH_LOG2 (READOUT_DEPTH_LOG2),
-                    .RAM_STYLE  ("block")
+                    .RAM_STYLE  ("block"),
+                    .RESET_SYNC (0)
                 ) receive_queue (
                     .wr_clk   (lane_clk),
-                    .wr_rst_n (queue_reset_n),
+                    .wr_rst_n (queue_lane_rst_n),
                     .wr_valid (receive_valid[1]),
                     .wr_ready (receive_ready[1]),
                     .wr_data  (readout_data),
                     .wr_level (readout_level),
                     .rd_clk   (core_clk),
-                    .rd_rst_n (core_rst_n),
+                    .rd_rst_n (queue_core_rst_n),
                     .rd_valid (core_rx_valid[1]),
                     .rd_ready (core_rx_ready[1]),
                     .rd_data  (entry),
@@ -327,20 +350,25 @@ module link_layer #(
             end else begin : plain
                 // Place the shared queue under channel 0, and show its
                 // channel 2 ready flag under the name the smoke testbench probes.
+                // The core side takes these packets straight from the
+                // memory's output word, which the two channels share, so a
+                // shown slow-control packet can give way to a trigger.
                 if (c == 0) begin : shared
                     link_region_queue #(
-                        .WIDTH      (68),
+                        .WIDTH         (68),
                         .DEPTH_LOG2    (4),
                         .REGIONS       (2),
-                        .SINGLE_WRITER (1)
+                        .SINGLE_WRITER (1),
+                        .OWN_HEADS     (0),
+                        .RESET_SYNC    (0)
                     ) receive_queue (
                         .wr_clk   (lane_clk),
-                        .wr_rst_n (queue_reset_n),
+                        .wr_rst_n (queue_lane_rst_n),
                         .wr_valid ({receive_valid[2], receive_valid[0]}),
                         .wr_ready (plain_ready),
                         .wr_data  ({receive_data, receive_data}),
                         .rd_clk   (core_clk),
-                        .rd_rst_n (core_rst_n),
+                        .rd_rst_n (queue_core_rst_n),
                         .rd_valid (plain_valid),
                         .rd_ready ({core_rx_ready[2], core_rx_ready[0]}),
                         .rd_data  (plain_data)
@@ -451,6 +479,14 @@ module link_layer #(
                 agree <= 1'b0;
             end
         end
+    end
+
+    // Release the lane side of the queues as the flush flag falls.
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            queue_lane_rst_n <= 1'b0;
+        else
+            queue_lane_rst_n <= !(clear || flush_count > 3'd1);
     end
 
     // hung port and its hold-off

@@ -23,7 +23,7 @@ module link_receive #(
     output wire [2:0]    queue_valid,
     input  wire [2:0]    queue_ready,
     output wire [67:0]   queue_data,
-    output reg  [71:0]   readout_data
+    output wire [71:0]   readout_data
 );
 
     localparam [3:0] TYPE_DAT = 4'd0;
@@ -46,33 +46,63 @@ module link_receive #(
     reg         in_sequence;
     reg         in_front;
     reg         data_type;
-    reg         link_type;
     reg         stores;
+    reg         trigger_write;
+    reg         control_write;
+    reg         readout_write;
+    reg         held_load;
+    reg         eob_load;
+    reg         eob_mismatch;
 
     // decode the type on the way in
     wire [3:0]  arriving_type = rx_pkt[79:76];
     wire        arriving_data = arriving_type == TYPE_DAT || arriving_type == TYPE_HDR ||
                                 arriving_type == TYPE_TRM;
     wire        arriving_eob  = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_EOB;
-    wire        arriving_ack  = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_ACK;
+
+    // Decide the write of a trigger or slow-control packet as it is
+    // registered, from the terms that the accept below uses a cycle later:
+    // the link state and the queue's ready flag, which the accept takes from
+    // registers of this same edge. The queue's write enable and the memory
+    // address then come straight from a register.
+    wire        arriving_plain = rx_pkt_valid && link_up && !clear && arriving_data && arriving_ahead == 8'd0;
+
+    // Readout packets wait for the block end. Decide their write in the same
+    // way and write the held packet in the cycle its successor or the EOB is
+    // taken, so no register lies between the held packet and the queue. The
+    // block state changes only when a packet is taken, a slot before, so the
+    // EOB checks can be made as the EOB is registered.
+    reg         held_valid;
+    reg  [7:0]  block_count;
+    reg  [31:0] block_sum;
+    wire        arriving_block = rx_pkt_valid && link_up && !clear && arriving_ahead == 8'd0 &&
+                                 arriving_chan == 4'd1 && (arriving_data || arriving_type == TYPE_EOB);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_valid <= 1'b0;
-            packet <= 80'd0;
             in_sequence <= 1'b0;
             in_front <= 1'b0;
             data_type <= 1'b0;
-            link_type <= 1'b0;
             stores <= 1'b0;
+            trigger_write <= 1'b0;
+            control_write <= 1'b0;
+            readout_write <= 1'b0;
+            held_load <= 1'b0;
+            eob_load <= 1'b0;
+            eob_mismatch <= 1'b0;
         end else begin
             packet_valid <= rx_pkt_valid;
-            packet <= rx_pkt;
             data_type <= arriving_data;
-            link_type <= arriving_eob || arriving_ack;
             stores <= arriving_data || arriving_eob;
             in_sequence <= arriving_chan < 4'd3 && arriving_ahead == 8'd0;
             in_front <= arriving_chan < 4'd3 && arriving_ahead != 8'd0 && arriving_ahead < WINDOW[7:0];
+            trigger_write <= arriving_plain && arriving_chan == 4'd0 && queue_ready[0];
+            control_write <= arriving_plain && arriving_chan == 4'd2 && queue_ready[2];
+            readout_write <= arriving_block && held_valid && queue_ready[1];
+            held_load <= arriving_block && arriving_data && (!held_valid || queue_ready[1]);
+            eob_load <= arriving_block && !arriving_data && (!held_valid || queue_ready[1]);
+            eob_mismatch <= rx_pkt[31:0] != block_sum || rx_pkt[55:48] != block_count;
         end
     end
 
@@ -99,10 +129,7 @@ module link_receive #(
 
 
     // readout block state
-    reg         held_valid;
     reg  [67:0] held_data;
-    reg  [7:0]  block_count;
-    reg  [31:0] block_sum;
 
     // A data packet is taken only when its queue can store it. One that is
     // refused is dropped without advancing, and the far end replays it after
@@ -125,16 +152,12 @@ module link_receive #(
     wire accept        = arrive && in_sequence && (!stores || store_ready);
 
     // Write trigger and slow-control packets straight into their queues, to
-    // keep the trigger path short. Readout packets wait for the block end.
-    reg  readout_valid;
-    wire plain_write = accept && data_type;
-    assign queue_valid = {plain_write && chan == 2'd2, readout_valid, plain_write && chan == 2'd0};
+    // keep the trigger path short. A clear in the cycle of a readout write
+    // drops the block, as it drops the take.
+    wire readout_eob = packet_type == TYPE_EOB;
+    assign queue_valid = {control_write, readout_write && !clear, trigger_write};
+    assign readout_data = {2'b00, readout_eob && eob_mismatch, readout_eob, held_data};
     assign queue_data = {packet_type, payload};
-
-    // EOB checks
-    wire [7:0]  eob_count    = payload[55:48];
-    wire [31:0] eob_checksum = payload[31:0];
-    wire        eob_bad      = eob_checksum != block_sum || eob_count != block_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -143,19 +166,14 @@ module link_receive #(
             dropping <= 3'b000;
             error_event <= 1'b0;
             eob_received <= 1'b0;
-            eob_fields <= 16'd0;
             block_ack_received <= 1'b0;
-            readout_valid <= 1'b0;
-            readout_data <= 72'd0;
             held_valid <= 1'b0;
-            held_data <= 68'd0;
             block_count <= 8'd0;
             block_sum <= 32'd0;
         end else begin
             error_event <= 1'b0;
             eob_received <= 1'b0;
             block_ack_received <= 1'b0;
-            readout_valid <= 1'b0;
 
             // Start dropping a channel on its own gap only. A discarded slot
             // names no channel, so its channel shows the gap with its next
@@ -176,35 +194,33 @@ module link_receive #(
             end else if (accept) begin
                 expected[chan] <= expected[chan] + 1'b1;
 
-                // Drop a reserved type. It still used its sequence number.
-                if (!data_type && !link_type) begin
-                    readout_valid <= 1'b0;
-                end else if (chan != 2'd1) begin
-                    readout_valid <= 1'b0;
-                end else if (packet_type == TYPE_ACK) begin
+                // Build the readout block. A reserved type is dropped but
+                // still used its sequence number.
+                if (chan == 2'd1 && packet_type == TYPE_ACK) begin
                     block_ack_received <= 1'b1;
-                end else if (packet_type == TYPE_EOB) begin
+                end else if (chan == 2'd1 && packet_type == TYPE_EOB) begin
                     eob_received <= 1'b1;
-                    eob_fields <= payload[63:48];
-                    if (held_valid) begin
-                        readout_valid <= 1'b1;
-                        readout_data <= {2'b00, eob_bad, 1'b1, held_data};
-                    end
                     held_valid <= 1'b0;
                     block_count <= 8'd0;
                     block_sum <= 32'd0;
-                end else begin
-                    if (held_valid) begin
-                        readout_valid <= 1'b1;
-                        readout_data <= {2'b00, 1'b0, 1'b0, held_data};
-                    end
+                end else if (chan == 2'd1 && data_type) begin
                     held_valid <= 1'b1;
-                    held_data <= {packet_type, payload};
                     block_count <= block_count + 1'b1;
                     block_sum <= block_sum + payload[63:32] + payload[31:0];
                 end
             end
         end
+    end
+
+    // Keep the packet words without a reset, since only the flags above say
+    // whether they hold anything. Their loads are decided with the readout
+    // write above.
+    always @(posedge clk) begin
+        packet <= rx_pkt;
+        if (eob_load && !clear)
+            eob_fields <= payload[63:48];
+        if (held_load && !clear)
+            held_data <= {packet_type, payload};
     end
 
 endmodule
