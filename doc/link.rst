@@ -5,15 +5,16 @@ Link layer
 
 .. table:: Source files in rtl/core
 
-   =================  ==================================================================
-   File               Contents
-   =================  ==================================================================
-   link_layer.v       start-up exchange, ordered-set choice, timers, channel queues,
-                      block credit, core-side status
-   link_transmit.v    sequence pointers, retransmit buffer, packet offer, EOB and ACK
-                      insertion, acknowledgment time-out
-   link_receive.v     sequence check, error handling, readout block assembly and EOB check
-   =================  ==================================================================
+   ====================  ==================================================================
+   File                  Contents
+   ====================  ==================================================================
+   link_layer.v          start-up exchange, ordered-set choice, timers, channel queues,
+                         block credit, core-side status
+   link_transmit.v       sequence pointers, retransmit buffer, packet offer, EOB and ACK
+                         insertion, acknowledgment time-out
+   link_receive.v        sequence check, error handling, readout block assembly and EOB check
+   link_region_queue.v   dual-clock queues of several channels in one block RAM pair
+   ====================  ==================================================================
 
 .. table:: Parameters
 
@@ -59,7 +60,7 @@ The receiver keeps the next expected sequence number of each channel and takes a
 
 The test d = 0 alone decides whether a packet is taken, so a channel that lost nothing goes on while the channel that lost a packet waits for its replay. A trigger right behind a damaged readout packet is therefore taken on its first arrival. Each channel has its own drop flag, set only by a gap on that channel. A slot that the PHY discards (``rx_error``) sets nothing, because it does not tell which channel it belonged to. The damaged packet's channel shows a gap with its next packet, and a channel whose last packet was lost is replayed by its own acknowledgment time-out, as a refused packet is. The flags decide only which channels an RTR names and that it is due and repeated, as described below.
 
-The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
+The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. Every queue write is decided from those same registered terms as the packet is registered, so the write enable and the block RAM address come straight from a register. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
 Sending order
 -------------
@@ -152,7 +153,7 @@ The readout channel is cut into blocks. The transmitter inserts an EOB after the
 
 The receiver owes one ACK for every EOB it takes and one at the start of every session. It sends an owed ACK only while its readout queue has room for a whole block (at most 2^READOUT_DEPTH_LOG2 - 128 entries used). A sender therefore starts each session waiting for an ACK, and a block always finds room for all of its packets. An empty queue of 512 packets acknowledges the first three blocks at once and the fourth only after the core has taken 128 packets.
 
-The receiver holds the latest packet of a block back until the next packet or the EOB arrives. The last packet of a block enters the readout queue with ``core_rx_block_end`` set, and with ``core_rx_block_bad`` set when the EOB's checksum or count differs from the block as received. A bad block is still acknowledged and kept. The sub-event builder flags the port for it. ``core_rx_block_bad`` is valid only together with ``core_rx_block_end``.
+The receiver holds the latest packet of a block back until the next packet or the EOB arrives, and writes it into the readout queue in the cycle in which that packet is taken. The last packet of a block enters the readout queue with ``core_rx_block_end`` set, and with ``core_rx_block_bad`` set when the EOB's checksum or count differs from the block as received. The checksum and count are compared as the EOB is registered, because the block state last changed a slot before. A bad block is still acknowledged and kept. The sub-event builder flags the port for it. ``core_rx_block_bad`` is valid only together with ``core_rx_block_end``.
 
 .. table:: Readout receive queue entry (lib_fifo_dc, 72 bits, block RAM)
 
@@ -164,6 +165,31 @@ The receiver holds the latest packet of a block back until the next packet or th
    68      block end, on the last packet of the block
    67:0    packet, type and payload
    ======  ==================================================
+
+Channel queues
+--------------
+
+The six channel queues cross between the lane clock and ``core_clk``. The three transmit queues share one ``link_region_queue``, a ``lib_sram_dc`` of 48 words of 68 bits (two block RAMs) in which each channel owns a region of 16 packets with its own Gray-coded pointers. The trigger and slow-control receive queues share a second one with two regions. The readout receive queue is a ``lib_fifo_dc`` of 2^READOUT_DEPTH_LOG2 entries (see the entry table above).
+
+.. table:: Channel queues
+
+   ====================  ===========  ===========  ===================================================
+   Queue                 Write side   Read side    Output
+   ====================  ===========  ===========  ===================================================
+   transmit, 3 regions   core_clk     lane clock   one head register per region, which holds a shown
+                                                   packet until it is taken
+   trigger and slow      lane clock   core_clk     the block RAM's output word, shared by both
+   control, 2 regions                              regions
+   readout               lane clock   core_clk     ``lib_fifo_dc``
+   ====================  ===========  ===========  ===================================================
+
+The transmitter decides a cycle ahead which queue it takes from, so a transmit head must not change before it is taken. Each transmit region therefore fetches its next packet into its own head register once the head is empty. The trigger region compares the synchronized write pointer directly and goes first, so a trigger is shown at the fourth lane-clock edge after its write at the earliest, as with ``lib_fifo_dc``. The readout and slow-control regions are chosen a cycle ahead from registers, which keeps their pointer compares off the block RAM address and costs them one lane cycle.
+
+The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after its write at the earliest.
+
+All three queues share one reset per side. The lane side is a register that the lane reset (which includes ``core_rst_n``) clears and that the flush holds low. The core side is one ``lib_reset_sync`` of ``core_rst_n`` together with the lane side. A reset of either side therefore clears both sides of every queue, and each side leaves reset only after both resets have ended, as each ``lib_fifo_dc`` with its own synchronizers does. The queues are built with ``RESET_SYNC`` set to 0 for this.
+
+``make link-region-queue`` (in CI) runs the region queue alone in both forms at three clock ratios. It checks order and completeness on every region, that a trigger region word is shown within five reader periods of its write, that region 2 keeps moving while region 1 is refused for 50 us at a time, and, with head registers, that no shown word changes or disappears before it is taken. Eight planted faults are each caught. ``make link-fifo-reset`` runs ``lib_fifo_dc`` with a reset pair shared by its owner in both views, and catches a bench that resets the write side alone.
 
 Start-up exchange
 -----------------
