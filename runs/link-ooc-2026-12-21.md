@@ -63,3 +63,62 @@ The levels were counted on the synthesized link layer with a script that walks t
 The aim of about four levels is not reached everywhere. What remains at five or six: the registered take through the next pointer's source into the next pointers (6), the window test into the acknowledgment and rewind decisions (5 and 6), the start-up decision of `link_layer.v` (`resume`) into the rewind event register (6), the pointers through the in-flight compare into the time-out counts (5), and the link state through the choice and the direct path into the offer (5).
 
 Not run or not reached: the whole chip was not placed and routed with the change, so the routed gain on the paths of `runs/pnr-floorplan-2026-12-20.md` is not measured. Seed 3 misses 167 MHz on a region queue path, and no seed reaches 175 MHz, which needs the block RAM's output register on the transmitter's buffer and on the region queues (`lib_sram_sdp` and `lib_sram_dc` offer none). Seeds beyond 3 were not run. The working tree's uncommitted region queue (one output word for all regions, region 0 read over another region's word) withdraws a shown transmit-queue word without a take, which the registered choice cannot follow. With it `make link-smoke` stored a trigger's data as a readout packet, so the transmit pair needs a head that stays until it is taken. The pin-level cases of the brief (readout_request_error_then_trigger, slow_control_error_then_trigger, lane_drop_resume, hung_front_end_port9, twelve_ports_short) pass on both commits with every trigger delivery of a port that is up at 832 ns.
+
+## Receive side and region queues (2026-12-21)
+
+The record of 2026-12-20 named four lane paths outside the transmitter: a registered take into the reset of the transmit queue's write-side synchronizer through the flush flag, the trigger channel's oldest pointer into the address of the trigger and slow-control receive queue, the start-up decision into the ordered-set register (6.64 ns, 4.99 ns routing) and the core reset release. At 852cbbd, after the transmitter's pipelining above, the worst path of seed 3 was the transmit region queue's fetch choice into the block RAM address (6.05 ns, 4.58 ns routing). The flush flag reached the LSR nets through a LUT that also combined the lane and core resets. Every queue write of the receiver was decided from the accept, and the region queue chose the region to fetch from its pointer compares and priority in the cycle of the read.
+
+The whole-chip placer stops on lone flip-flops (`runs/pnr-2026-12-20-6b5b0d9.md`). Counted in the yosys netlist of `make link-ooc` at 852cbbd, one link layer holds 1995 flip-flops, of which 1119 have no LUT4 or CCU2C output on their D input, in 33 sets of clock, LSR and clock enable. The largest sets are the head registers of the transmit pair (204, loaded from the block RAM with the landing enable), the head registers of the receive pair (136), the receiver's packet, held-packet and readout-entry words, the transmitter's packet words, and the synchronizer stages.
+
+What changed (1c3b1fa, 22c100f, fd138b2):
+
+- The trigger and slow-control receive pair keeps no head registers. Its core side reads the block RAM's output word, which holds until the next read, so at most one of the two channels is shown at a time. A trigger is read at once, also over a shown slow-control packet, and a packet that the core refuses for a cycle gives way. The compare with the write pointer is registered, so a trigger is still shown at the fourth `core_clk` edge after its write at the earliest.
+- The transmit pair keeps one head register per region, because the transmitter chooses a cycle ahead and needs a head that stays until it is taken. A first form that shared one output word there too was dropped before it was committed, for the reason given in the section above. The trigger region keeps its direct compare, and the readout and slow-control regions are chosen a cycle ahead from registers, which costs them one lane cycle.
+- The three queues share one reset pair. The lane side is a register that the lane reset clears and the flush holds low, and the core side is one `lib_reset_sync` of `core_rst_n` together with it. `lib_fifo_dc` and `link_region_queue` take such a pair when `RESET_SYNC` is 0 (default 1, which keeps the old cell for every other user).
+- The receiver decides the trigger, slow-control and readout writes, the held-packet and EOB-field loads and the EOB checks as the packet is registered, from the same registered link state and ready flags that the accept uses a cycle later. The held packet is written into the readout queue without the readout entry register, and the packet words have no reset.
+- The STU's session compares and flags are decoded as the set is registered.
+
+Each seed ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/linkrx/<run>-sN`, three side by side, from clean exports: "before" is 852cbbd, whose link files equal those of the later commits up to 1c3b1fa, and "after" is 1c3b1fa with the working files that became 22c100f and fd138b2. The transmitter in both is that of 852cbbd.
+
+```
+Info:     Total LUT4s:      2291/83640     2%
+Info:      Total DFFs:      1785/83640     2%
+Info: 	              DP16KD:       8/    208     3%
+Info: Max frequency for clock 'lane_clk': 169.78 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 190.95 MHz (PASS at 80.00 MHz)
+```
+
+| | 852cbbd (before) | after |
+|---|---|---|
+| Total LUT4s (nextpnr) | 2305 | 2291 |
+| Total DFFs | 1995 | 1785 |
+| lone flip-flops | 1119 | 909 |
+| clock, LSR and CE sets of lone flip-flops (of one or two) | 33 (11) | 27 (7) |
+| DP16KD | 8 | 8 |
+| lane_clk, seeds 1, 2, 3 | 169.00, 170.24, 165.37 MHz | 169.78, 164.80, 168.95 MHz |
+| core_clk, seeds 1, 2, 3 | 180.57, 178.76, 193.69 MHz | 190.95, 190.33, 199.28 MHz |
+| lane_clk, seeds 4, 5 | 168.44, 164.37 MHz | 166.83, 166.92 MHz |
+
+The lone flip-flops were counted with `flow/control_sets.py` and grouped by a short script over the same netlist (`build/linkrx/lone_groups.py`, not committed). Of the 210 fewer per layer, 136 are the receive pair's heads, and most of the rest is the readout entry register (70 bits after its two constant bits are trimmed). For the thirteen layers that is 2,730 fewer lone flip-flops in the whole chip, if synthesis there merges as it does here.
+
+| Seed | Worst lane path after the change |
+|---|---|
+| 1 | PHY packet register through the sequence compare into the registered trigger and slow-control write decision, 5.89 ns, 3.95 ns routing |
+| 2 | transmitter's time-out count into its time-out decision, 6.07 ns, 3.98 ns routing, FAIL |
+| 3 | transmitter's buffer block RAM into the offer data, 5.92 ns (4.26 ns clock to output) |
+| 4, 5 | transmit region queue's block RAM into the region 2 head register, 5.99 ns (4.26 ns clock to output), FAIL by 0.2 MHz |
+
+The intermediate runs, each on seeds 1 to 3:
+
+| Form | lane_clk, seeds 1, 2, 3 | Worst path |
+|---|---|---|
+| receive pair from the block RAM's output word, shared reset pair, trigger and slow-control writes registered, transmit pair as at 852cbbd | 166.20, 161.42, 157.28 MHz | transmit fetch choice into the block RAM address (seeds 1, 3) |
+| readout write and EOB checks registered, transmit readout and slow-control regions chosen a cycle ahead from this cycle's fetch and take | 166.61, 160.08, 165.37 MHz | take through the choice into its register (seed 2), start-up decision into the transmitter's rewind event (seed 3) |
+| choice from registers only, STU decoded as registered | 167.98, 167.22, 161.00 MHz | readout queue flags through the accept into the held-packet load enable (seed 3) |
+| held-packet and EOB loads decided as registered (final) | 169.78, 164.80, 168.95 MHz | see above |
+
+Two of seeds 1 to 3 meet 167 MHz and none reaches 175 MHz. Seed 2 misses by 2.2 MHz on a path inside `link_transmit.v`, and none of the four paths named above, nor the fetch choice, is the worst on any seed. Seeds 4 and 5 were run afterwards on both netlists and miss by 0.1 to 0.2 MHz on the transmit queue's block RAM read into a head register, which has no logic. Over the five seeds the lane clock averages 167.48 MHz before and 167.46 MHz after, so the change shows no gain in lane Fmax. The lowest seed rises from 164.37 to 164.80 MHz and the core clock gains about 10 MHz. Every remaining worst path is either a block RAM read with no logic, whose clock to output alone is 4.26 ns, or five to seven LUT levels with two thirds of the delay in routing.
+
+`make link-lint`, `link-smoke` (seeds 1 to 3), `link-region-queue`, `link-fifo-reset`, `lint-core`, `test-lib` and `lint-lib` pass on the final RTL. The pin-level cases lane_drop_resume, reset_lane_left, hung_front_end_port9, host_hub_access and twelve_ports_short pass on it (`tb/run_case.py --design` on the same export). reset_lane_left reports 4 replies offered before their request, as it does at 852cbbd.
+
+Not run: the whole chip was not placed and routed with the change, so the effect on legalization is not measured. The transmit pair's 204 head flip-flops remain lone. Removing them needs the block RAM's output register with its clock enable, which `lib_sram_dc` does not offer and the ECP5 model in `sim/ecp5` does not register on the lower half of a 36-bit read. The receiver's packet and held-packet words (136) and the transmitter's packet words remain lone too. `doc/units.rst` still describes `core_rx_valid` without the rule that channels 0 and 2 may drop it without a take. No seed beyond 5 was run, and the spread of 5 MHz between seeds of one netlist is larger than any difference between the two netlists.
