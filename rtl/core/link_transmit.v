@@ -435,11 +435,13 @@ module link_transmit #(
     // a probed or damaged IDL would otherwise end a count that its
     // acknowledgment should have restarted, and the rewind then sends again
     // packets that the far end holds, ahead of every new trigger.
+    // A complete count implies packets in flight, because whatever empties
+    // the channel restarts its count in the same cycle.
+    reg [2:0] complete;
     always @(*) begin
         for (v = 0; v < 3; v = v + 1)
-            timeout_due[v] = !timeout_any && !clear && link_up && !rsm_pending && in_flight[v] &&
-                             &timeout_count[v] && !progress[v] && !rewind_accept && !resume_taken &&
-                             sets_current;
+            timeout_due[v] = !timeout_any && !clear && link_up && !rsm_pending && complete[v] &&
+                             !progress[v] && !rewind_accept && !resume_taken && sets_current;
     end
 
     // Keep the rewind and acknowledgment events in registers of their own,
@@ -456,16 +458,22 @@ module link_transmit #(
         end
     end
 
+    // Keep the complete count as a flag beside the count.
+    localparam COUNT_LAST = TIMEOUT_CYCLES - 2;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (y = 0; y < 3; y = y + 1)
                 timeout_count[y] <= 0;
+            complete <= 3'b000;
         end else begin
             for (y = 0; y < 3; y = y + 1)
-                if (clear || !link_up || !in_flight[y] || progress[y] || rewound[y] || resume_taken || timeout[y])
+                if (clear || !link_up || !in_flight[y] || progress[y] || rewound[y] || resume_taken || timeout[y]) begin
                     timeout_count[y] <= 0;
-                else if (!rsm_pending && !(&timeout_count[y]))
+                    complete[y] <= 1'b0;
+                end else if (!rsm_pending && !complete[y]) begin
                     timeout_count[y] <= timeout_count[y] + 1'b1;
+                    complete[y] <= timeout_count[y] == COUNT_LAST[$clog2(TIMEOUT_CYCLES)-1:0];
+                end
         end
     end
 
