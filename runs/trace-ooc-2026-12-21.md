@@ -63,7 +63,7 @@ The planted fault "write one cycle inside tRCD" (`command_wait <= T_RCD - 2`) ca
 
 Every seed meets the aims. The seed table's check had failed on the c0e6a32 build, on the LUT4 limit (run against the 3,104 of the earlier record) and on the missed aims. The worst `sdram_clk` path of three seeds is now a block RAM read of a side FIFO into its holding register (5.8 to 5.9 ns, 4.26 ns of it the DP16KD clock to output, because the library's mapping leaves the output register off). The other `sdram_clk` paths reach the register-access reply word through five LUT levels (5.90 ns on seed 4). The worst lane paths are three to five LUT levels, about three quarters routing: the picked slot through the free-slot test and the drop OR into the lost-record count, and the copy flag through the free-slot test and the load into the synchronous clear of the age order. On the right side the Gray-code conversion adder is the worst path of two seeds (5.01 to 5.27 ns).
 
-The 15733d8 figures come from the working tree at that commit, and yosys gives the same 2,846 LUT4 on a clean export of 15733d8. The library FIFO gained a reset option later (1c3b1fa), which adds 11 LUT4 to the unit. `make trace-ooc` on seed 1 at 51d28bf, with that FIFO, reaches 181.88 MHz (left), 188.29 MHz (right), 165.34 MHz (`sdram_clk`) and 294.99 MHz (`core_clk`) with 2,857 LUT4.
+The 15733d8 figures come from the working tree at that commit, and yosys gives the same 2,846 LUT4 on a clean export of 15733d8. The library FIFO gained a reset option later (1c3b1fa), which adds 11 LUT4 to the unit. `make trace-ooc` on seed 1 at 51d28bf, with that FIFO, reaches 181.88 MHz (left), 188.29 MHz (right), 165.34 MHz (`sdram_clk`) and 294.99 MHz (`core_clk`) with 2,857 LUT4, and `trace-test` passes 47 checks at both phases on a clean export of b0e896c.
 
 Two intermediate builds of the same changes, before the picked slot was freed at the copy and before the input and trigger registers lost their reset, gave 186.36 to 224.97 MHz and 179.50 to 217.16 MHz on the lane clocks and 165.73 to 174.46 MHz on `sdram_clk` (`build/trace2/run2`, `run3`), so the spread between builds is of the same size as the last change.
 
