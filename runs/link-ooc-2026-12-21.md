@@ -46,11 +46,11 @@ Seeds 1 and 2 meet 167 MHz and seed 3 misses it by 1.6 MHz on a path inside `lin
 
 The transmitter's own paths were also timed by placing `link_transmit` alone (yosys `synth_ecp5 -nowidelut`, nextpnr `--out-of-context` at 167 MHz, by a script in `build/linktx/`, not a make target):
 
-| `link_transmit` alone | e7d4b9f | f88cd55 | 852cbbd |
-|---|---|---|---|
-| Total LUT4s | 1388 | 1289 | 1289 |
-| lane clock, seeds 1, 2, 3 | 153.70, 164.66, 160.08 MHz | 192.31, 181.13, 186.39 MHz | 191.02, 175.38, 169.29 MHz |
-| worst path | resume through the rewind into the offer, pending flags through the choice | buffer block RAM into the offer data (seeds 1 and 3), next pointer update (seed 2, 5.52 ns) | buffer block RAM into the offer data on every seed, 0.97 to 1.64 ns of routing |
+| `link_transmit` alone | e7d4b9f | f88cd55 | 852cbbd | 4841001 |
+|---|---|---|---|---|
+| Total LUT4s | 1388 | 1289 | 1289 | 1299 |
+| lane clock, seeds 1, 2, 3 | 153.70, 164.66, 160.08 MHz | 192.31, 181.13, 186.39 MHz | 191.02, 175.38, 169.29 MHz | 192.23, 179.24, 178.48 MHz |
+| worst path | resume through the rewind into the offer, pending flags through the choice | buffer block RAM into the offer data (seeds 1 and 3), next pointer update (seed 2, 5.52 ns) | buffer block RAM into the offer data on every seed, 0.97 to 1.64 ns of routing | RTR flag through the point into the selection (seed 1, 5.20 ns), buffer block RAM into the offer data (seeds 2 and 3) |
 
 The levels were counted on the synthesized link layer with a script that walks the netlist from every flip-flop and block RAM input back to the nearest register, a CCU2C counting as one level however long its carry chain (`build/linktx/levels.py`, not a make target). Register inputs in `link_transmit` or fed from it:
 
@@ -59,10 +59,25 @@ The levels were counted on the synthesized link layer with a script that walks t
 | e7d4b9f | 289 | 120 | 79 | 78 | 1 |
 | f88cd55 | 238 | 72 | 26 | 1 | 0 |
 | 852cbbd | 200 | 78 | 22 | 0 | 0 |
+| 4841001 | 199 | 59 | 45 | 2 | 0 |
 
-The aim of about four levels is not reached everywhere. What remains at five or six: the registered take through the next pointer's source into the next pointers (6), the window test into the acknowledgment and rewind decisions (5 and 6), the start-up decision of `link_layer.v` (`resume`) into the rewind event register (6), the pointers through the in-flight compare into the time-out counts (5), and the link state through the choice and the direct path into the offer (5).
+The aim of about four levels is not reached everywhere, and the count moves by tens between netlists that differ in one path, because ABC maps wide compares into LUT chains of varying depth. What remains at five or six at 852cbbd: the registered take through the next pointer's source into the next pointers (6), the window test into the acknowledgment and rewind decisions (5 and 6), the start-up decision of `link_layer.v` (`resume`) into the rewind event register (6), the pointers through the in-flight compare into the time-out counts (5), and the link state through the choice and the direct path into the offer (5).
 
 Not run or not reached: the whole chip was not placed and routed with the change, so the routed gain on the paths of `runs/pnr-floorplan-2026-12-20.md` is not measured. Seed 3 misses 167 MHz on a region queue path, and no seed reaches 175 MHz, which needs the block RAM's output register on the transmitter's buffer and on the region queues (`lib_sram_sdp` and `lib_sram_dc` offer none). Seeds beyond 3 were not run. The working tree's uncommitted region queue (one output word for all regions, region 0 read over another region's word) withdraws a shown transmit-queue word without a take, which the registered choice cannot follow. With it `make link-smoke` stored a trigger's data as a readout packet, so the transmit pair needs a head that stays until it is taken. The pin-level cases of the brief (readout_request_error_then_trigger, slow_control_error_then_trigger, lane_drop_resume, hung_front_end_port9, twelve_ports_short) pass on both commits with every trigger delivery of a port that is up at 832 ns.
+
+### Time-out decision (4841001)
+
+With the receive side and region queues of fd138b2 (next section), seed 2 failed on a path inside the transmitter: the time-out count through the all-ones test, the in-flight compare and the time-out decision into the time-out and rewind event registers (6.07 ns, 11 logic steps, 164.80 MHz). The complete count is now a flag kept beside the count and set as the count reaches its last value, and the decision no longer tests the in-flight compare, because whatever empties a channel (an acknowledgment that frees it, a rewind, a time-out, the start-up rewind or a clear) restarts its count in the same cycle, so a complete count always has packets in flight. The count restarts, runs and fires in the same cycles as before. `make link-smoke` passes seeds 1 to 3 and the five pin-level cases pass on 4841001 with every trigger delivery of a port that is up at 832 ns. `make link-lint`, `lint-core` and `link-region-queue` pass on a clean export of 4841001.
+
+| | fd138b2 (852cbbd's transmitter) | 4841001 |
+|---|---|---|
+| Total LUT4s (nextpnr) | 2291 | 2305 |
+| Total DFFs | 1785 | 1788 |
+| lane_clk, seeds 1, 2, 3 | 169.78, 164.80, 168.95 MHz | 165.37, 168.46, 166.78 MHz |
+| core_clk, seeds 1, 2, 3 | 190.95, 190.33, 199.28 MHz | 197.24, 199.96, 189.25 MHz |
+| worst lane path | receive write decision (1), transmitter's time-out decision (2), transmitter's buffer block RAM into the offer data (3) | transmit region queue's block RAM into its head register on every seed, 6.05, 5.94 and 6.00 ns with 1.67 to 1.78 ns of routing |
+
+Each column ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/linktx/ooc-sN` (fd138b2 under `build/linktx/ooc-fd138b2-sN`) from a clean export, and the fd138b2 figures equal those of the next section. Seed 2 now meets 167 MHz, and seeds 1 and 3 miss it by 1.6 and 0.2 MHz on a block RAM read with no logic, whose clock to output alone is 4.26 ns, in `link_region_queue.v`. No path of `link_transmit.v` is the worst on any seed. The lowest seed is 165.37 MHz against 164.80 MHz before, which is within the spread of one netlist over seeds. 175 MHz is not reached on any seed and needs the block RAM's output register on the transmit region queue and on the transmitter's buffer.
 
 ## Receive side and region queues (2026-12-21)
 
