@@ -35,6 +35,8 @@ The "before" figures are those of the masked-RTR section of `runs/model-2026-12-
 
 An intermediate form held one more register between the buffer read and the offer, as the RTL did for one run. Its pipeline-safety check found 919,552 states, no error, in 495 s on 4 threads. The RTL dropped that register because the routed path from the block RAM did not get shorter, and the model dropped it with the RTL.
 
+The later transmitter commits 852cbbd and 4841001 change how the acknowledgment sign, a take's pending flag and the complete time-out count are computed, each from registers set a cycle ahead, but not the rules of the model, so the model was not changed or run again for them. The smoke testbench checks the pending flags against the pointers in every cycle on both.
+
 ## Checks seen to fail
 
 | Changed rule | Configuration | Result |
