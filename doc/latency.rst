@@ -72,7 +72,7 @@ The slot already on the output lane costs at most one slot because a trigger tha
      - 
      - 302 ns
 
-The link transmit row is used in full. The link layer drives the PHY from registers, so a trigger that its transmit queue presents while nothing older waits to be sent is held in the offer register in the next lane cycle and shown to the PHY in the cycle after that (see :doc:`link`). The smoke testbench checks the two cycles on every such trigger. A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 302 = 962 ns in the worst case, which leaves 18 ns against the design target and 238 ns against the specification's limit.
+The link transmit row is used in full. The link layer drives the PHY from registers, so a trigger that its transmit queue presents while nothing older waits to be sent is held in the offer register in the next lane cycle and shown to the PHY in the cycle after that (see :doc:`link`). The smoke testbench checks that every such trigger is offered within two lane cycles of leaving its queue, which is one cycle after the queue presents it, so the two cycles from the presentation are shown by the pin-level cases' 832 ns. A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 302 = 962 ns in the worst case, which leaves 18 ns against the design target and 238 ns against the specification's limit.
 
 The crossbar row runs from the uplink's receive queue to a downstream transmit queue. Every stream between the crossbar and a port is registered once at the port and once at the crossbar, so that no path crosses the device in one cycle (see :doc:`core_units`). A trigger therefore passes four registers and takes 4 core cycles (67 ns) when every downstream trigger queue is ready, against 5 budgeted. The port end takes the trigger from the uplink's link layer against a credit of the crossbar's input queue, and it always holds one while triggers arrive no faster than one every second cycle, far above the lane's one per slot, so the credits add no cycle. The two PHY rows give up the time for this. They are budgeted at one and two lane cycles above the PHY's design figures of 5 cycles for receive and 3 for transmit (see :doc:`phy`), where 7 each had been allowed.
 
