@@ -41,17 +41,17 @@ The handshake costs each block one acknowledgment round trip, during which the s
    Step                                                          Time
    ============================================================  =========
    EOB received and checked by the PHY                           56 ns
-   ACK queued by the link layer                                  16 ns
+   ACK queued by the link layer                                  24 ns
    slot already on the hub's transmit lane, at most              220 ns
    PHY transmit to the first bit at the pins                     56 ns
    ACK sent whole                                                220 ns
-   far end receive and link layer                                72 ns
+   far end receive and link layer                                80 ns
    slot already on the far end's lane, at most                   220 ns
    far end PHY transmit                                          56 ns
-   total, plus the cable delay in each direction                 916 ns
+   total, plus the cable delay in each direction                 932 ns
    ============================================================  =========
 
-A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way (an assumed figure) the round trip adds 1.02 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
+A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way (an assumed figure) the round trip adds 1.03 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
 
 Sub-event builder
 -----------------
@@ -81,9 +81,9 @@ For a single datagram (f = 1), 100 MB/s needs 8n + 8 >= 0.8 x (8n + 74), that is
 Lanes and block handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port sends its transfer of d DAT packets as d + 2 packets in b = ceil((d + 2) / 128) blocks, each closed by an EOB, with an ordered set after at most eight packets. After each block the sender waits for the ACK. The round trip is 916 ns from the table above plus 50 ns of cable each way, 1.02 us. One port's transfer therefore occupies its lane for
+Each port sends its transfer of d DAT packets as d + 2 packets in b = ceil((d + 2) / 128) blocks, each closed by an EOB, with an ordered set after at most eight packets. After each block the sender waits for the ACK. The round trip is 932 ns from the table above plus 50 ns of cable each way, 1.03 us. One port's transfer therefore occupies its lane for
 
-   T_lane = (p + ceil(p / 8)) x 220 ns + b x 1.02 us, with p = d + 2 + b,
+   T_lane = (p + ceil(p / 8)) x 220 ns + b x 1.03 us, with p = d + 2 + b,
 
 and the twelve lanes run in parallel. The ACK comes back at once, because the builder drains each queue at line rate or faster and an empty queue acknowledges three blocks ahead.
 
@@ -93,11 +93,11 @@ and the twelve lanes run in parallel. The ACK comes back at once, because the bu
    d       Words   UDP bytes   Line (us)  Lanes (us)  Builder    UDP rate
                                                       (us)       (MB/s)
    ======  ======  ==========  =========  ==========  =========  =========
-   0       39      320         3.09       1.90        1.2        103.6
-   1       51      416         3.86       2.12        1.4        107.9
-   10      159     1280        10.77      4.32        3.2        118.9
-   126     1551    12480       104.6      33.1        26.4       119.3
-   1000    12123   97520       815.5      258.3       205.4      119.6
+   0       39      320         3.09       1.91        1.2        103.6
+   1       51      416         3.86       2.13        1.4        107.9
+   10      159     1280        10.77      4.33        3.2        118.9
+   126     1551    12480       104.6      33.2        26.4       119.3
+   1000    12123   97520       815.5      258.4       205.4      119.6
    ======  ======  ==========  =========  ==========  =========  =========
 
 The lanes take at most 62% of the line time at the smallest size and about a third of it from one full block a port upwards, so they never set the rate with equal transfers. The same lanes also carry the trigger (one slot), the busy-release reply (two packets) and the readout request (HDR, TRM and EOB with its own ACK round trip) of each sub-event. On a downstream lane that is 2 + 3 packets and one round trip, 2.4 us per sub-event at the smallest size, and on the uplink 1.9 us each way, both under the 3.09 us of line time.
