@@ -136,6 +136,8 @@ Two of seeds 1 to 3 meet 167 MHz and none reaches 175 MHz. Seed 2 misses by 2.2 
 
 `make link-lint`, `link-smoke` (seeds 1 to 3), `link-region-queue`, `link-fifo-reset`, `lint-core`, `test-lib` and `lint-lib` pass on the final RTL. The pin-level cases lane_drop_resume, reset_lane_left, hung_front_end_port9, host_hub_access and twelve_ports_short pass on it (`tb/run_case.py --design` on the same export). reset_lane_left reports 4 replies offered before their request, as it does at 852cbbd.
 
+With the transmitter's time-out change (4841001) on top, the committed RTL at 8fc9f5b reaches 165.37, 168.46 and 166.78 MHz on seeds 1 to 3 (2305 LUT4, 1788 flip-flops), and every seed ends on the transmit queue's block RAM read into the head register of region 1 or 2 (5.93 to 6.04 ns, 4.26 ns of it clock to output). A form that passed the words of regions 1 and 2 through one staging register, so that each block RAM output bit drives two flip-flops instead of three, reached only 166.69, 158.15 and 158.23 MHz on the same seeds, ending on the trigger region's fetch decision into the block RAM address, and was dropped.
+
 The whole chip was synthesized (`make synth`) from clean exports of 852cbbd and ff39fe5 and counted with `flow/control_sets.py`: 30,349 of 57,695 flip-flops are lone at 852cbbd and 26,209 of 53,555 at ff39fe5. The rows of the thirteen link layers go from 13,816 to 10,429 lone flip-flops. Other units changed between the two commits too, and the tool assigns a flip-flop to a unit by its merged net name, so only the total per commit is exact.
 
 Not run: the whole chip was not placed and routed with the change, so the effect on legalization is not measured. The transmit pair's 204 head flip-flops remain lone. Removing them needs the block RAM's output register with its clock enable, which `lib_sram_dc` does not offer and the ECP5 model in `sim/ecp5` does not register on the lower half of a 36-bit read. The receiver's packet and held-packet words (136) and the transmitter's packet words remain lone too. `doc/units.rst` still describes `core_rx_valid` without the rule that channels 0 and 2 may drop it without a take. No seed beyond 5 was run, and the spread of 5 MHz between seeds of one netlist is larger than any difference between the two netlists.
