@@ -3,7 +3,7 @@ Design review
 
 Before any design work the plan of the hub was reviewed by reviewers who had no part in it. They were given only the requirements and the plan, worked concrete cases through it step by step (rates, buffer depths, clock crossings, resources and pins), recomputed its budgets, and reported only faults that they could show with a failing case. Each fault was fixed in the plan, and rows R1 to R11 below come from that review.
 
-Rows R12 to R30 and R37 are further failing cases, and changes to the plan found while this specification was written. The changes of R13 (the link receiver), R25 (queued readout requests) and R30 (a hung front end) were reviewed before their RTL in the same way, by a reviewer who had no part in them and was given the requirements and the changed chapters. Rows R31 to R36 are that review's findings. The other rows from R12 onwards have not had an independent review. The lighter port-end stage of the port boundary was not yet on the tree when that review ran, so it was not reviewed.
+Rows R12 to R30 and R37 are further failing cases, and changes to the plan found while this specification was written. The changes of R13 (the link receiver), R25 (queued readout requests) and R30 (a hung front end) were reviewed before their RTL in the same way, by a reviewer who had no part in them and was given the requirements and the changed chapters. Rows R31 to R36 are that review's findings. The other rows from R12 to R38 have not had an independent review. The lighter port-end stage of the port boundary was not yet on the tree when that review ran, so it was not reviewed. Rows R39 to R45 come from a review of the link layer and channel queue changes from 6f66c8b to 6a08ab4 (f88cd55, 852cbbd, 4841001, 1c3b1fa, 22c100f and fd138b2), by a reviewer who had no part in them. It read the RTL, the pipeline model and the link, latency, rates and port-boundary chapters, and ran benches and probes of its own that are not part of the tree. It did not prove the transmitter and ran no pin-level case.
 
 Each row names the tests that cover it and gives their last recorded result with its commit. Every CI target, the short pin-level cases included, passed on commit b1971b0 (26 cases passed and the two trigger-burst cases missed as listed in ``tests/cases/known_misses.txt``). The full-length cases of ``make tb-full`` are recorded in ``runs/tb-full-2026-12-20.md`` with their commits, and the model results in ``runs/model-2026-12-20.md``.
 
@@ -245,3 +245,45 @@ Each row names the tests that cover it and gives their last recorded result with
      - Not fixed. Readout is never refused and the replies keep their content, so only lane slots are lost. The receiver could send no RTR for a channel whose own receive queue is full, so that the refused packet returns with the acknowledgment time-out (4.096 us) rather than every round trip, or the slow-control channel could get a credit as the readout channel has.
      - ``line_rate_both_directions`` as it stood at fd1ffda, run with ``+link_trace`` (``LINKTRACE`` lines of ``hub_tb``, read by hand). No committed case shows the loop, because the reworked case sends only two-packet replies.
      - Open.
+   * - R39
+     - high
+     - An IDL that acts on the transmitter in the lane cycle before a slot start hides the waiting packet from the PHY at that slot start. Every IDL whose points lie inside the window sets ``ack_event``, also when it moves no next pointer, and ``ack_event`` clears the offer register and hides the RSM (``rsm_offered``) in ``link_transmit.v``. The offer is refilled from the buffer a cycle later, so ``tx_pkt_valid`` is low for one cycle, and the PHY sends an ordered set when ``tx_pkt_valid`` is low at the slot start (``send_set`` in ``phy_tx.v``). A trigger that is already shown then leaves one slot (220 ns) later. Behind a waiting RSM, the RSM and the trigger both leave a slot later, 1182 + 220 = 1402 ns, and an RSM taken in the cycle of an acknowledgment is not kept and goes again. An idle far end sends an IDL in every slot, so while its slot phase sits at that cycle the transmitter sends no packet at all, and a stored trigger waits until the hung-trigger rule takes the port down after 8.2 us (this last step by reading). The far end's lane clock is independent of the hub's, so the phase passes through that cycle (about 80 us for each cycle of phase at 100 ppm). The rule is older than the reviewed commits. The transmitter of 6f66c8b stalls in the same way at the phase one cycle earlier.
+     - Clear the offer, and refuse a buffer read, on an acknowledgment only when it moves the next pointer of that channel (``ack_use`` and ``ack_moves`` of the offer's or the read's channel, which ``moved`` already forms), and hide the RSM or drop its take only when an acknowledgment moves some next pointer. Change the pipeline model's rule to match and add the assertion that a shown packet stays shown until it is taken, unless a rewind acts or its channel's next pointer moves. Give the smoke bench's PHY stand-in a delivery offset per lane, so that IDLs act at every phase of the slot.
+     - A bench of ``link_transmit`` alone (not in the tree) with a PHY that takes at the start of 28-cycle slots. An IDL that changes no point, acting 1 to 20 cycles before the slot start, delays a trigger already shown by 28 cycles at one phase (51 instead of 23 cycles from its presentation). With an RSM waiting, the RSM and the trigger go a slot later at two phases (79 instead of 51 cycles). With a full slow-control queue and an IDL in every slot, one phase of 28 carries 0 packets in 100 slots and every other phase 100. ``make link-smoke`` cannot show it, because both stand-ins count their slots in step, so every IDL clears the offer at the same cycle of the slot, away from its start (a probe on seeds 1 and 2 found no trigger hidden at a slot start). Its trigger check, like the model's, ends at the first cycle in which the trigger is shown.
+     - Open. Shown in simulation at 6a08ab4, and the stall also at 6f66c8b.
+   * - R40
+     - low
+     - The block acknowledgment round trip of :doc:`rates` (932 ns) allows the hub's link layer 24 ns from the EOB to the ACK offered, and the far end 80 ns for its PHY receive and link layer together. The ACK is a channel 1 packet and reaches the PHY through the retransmit buffer. The EOB is taken a cycle after delivery and counted two cycles late, and the owed ACK is then chosen, stored, selected, read and offered, 10 lane cycles (80 ns) in all. The far end needs 9 lane cycles (72 ns) from the ACK delivered to its next readout packet offered, plus its PHY receive. The 8 ns that 053133a added for a set that acts a cycle later do not belong to this path, which carries no ordered set. With the chapter's own PHY rows the round trip is 1036 ns, and with the PHY figures of :doc:`latency` (48 ns receive, 40 ns transmit) it is 988 ns. Each block then costs 0.06 to 0.11 us more than the 1.03 us used for ``T_lane``, and the smallest sub-event's lane time grows from 1.91 to about 2.0 us against 3.09 us of line time, so no rate conclusion changes.
+     - Recount the table from the RTL (80 ns for the hub's link layer, 72 ns plus its PHY receive at the far end), use the PHY figures of :doc:`latency`, and name the commit.
+     - A probe on ``make link-smoke`` (not in the tree) that takes the least number of lane cycles from an EOB delivered to end B to end B's ACK offered, and from the ACK delivered to end A to end A's next readout packet offered: 10 over 64 and 65 blocks, and 9 over 66 and 67, on seeds 1 and 2. A check of the same kind in the smoke bench would hold the table to the RTL.
+     - Open. Shown in simulation at 6a08ab4.
+   * - R41
+     - low
+     - :doc:`latency` counts each clock crossing as one source cycle to write, two destination cycles for the synchronizer and one to present, and calls that the worst case over every phase. The first synchronizer stage can miss the write by almost a whole destination period, so the word is shown at the fourth destination edge after the write edge, 3 to 4 destination periods later, in both directions. Measured on ``link_region_queue`` alone over 400 phases each, lane to core takes 50.0 to 66.7 ns from the write edge (the table allows 58 ns, and the link receive row already holds the write) and core to lane 24.0 to 32.0 ns (3 lane cycles, 24 ns, after the write cycle). The two rows are together up to 16.7 ns short. The 302 ns total still holds, but only because the crossbar takes 4 of its 5 budgeted core cycles. :doc:`link` says that a trigger is shown at the fourth ``core_clk`` edge after its write "at the earliest", which is in fact always, and ``make link-region-queue`` allows five reader periods, so it would not catch one more cycle.
+     - Count four destination cycles for each crossing, take the crossbar row at 4 cycles, and bound the region queue bench at four reader periods of the write.
+     - A bench of ``link_region_queue`` alone (not in the tree) that writes a lone region 0 word every 37 writer cycles, with the shared output word from lane to core and with head registers from core to lane, and measures the time from the writing edge to the reader edge that shows it.
+     - Open. Shown in simulation at 6a08ab4.
+   * - R42
+     - low
+     - Since fd138b2 ``core_rx_valid[0]`` and ``[2]`` can fall without a take, when a trigger is read over a shown slow-control packet or a refused packet gives way. The only consumer is ``xbar_port``. Its ``link_rx_ready`` depends on the credits and the restart hold alone, never on ``link_rx_valid`` (``xbar_port.v`` line 89), its take is the AND of both in the same cycle (line 81), and it registers the take and the data of that cycle (lines 98 and 111). A withdrawn packet is therefore never counted, and the queue reads it again from ``rd_count``, which moves only on a take. The crossbar, builder and endpoint see only the registered take pulses against credits. A refused trigger gives way to a waiting slow-control packet and is shown again a core cycle later, which delays a trigger only after a refusal, and the credits rule that out below one trigger every second cycle.
+     - None needed. A consumer of these two channels must not act on a valid flag seen in an earlier cycle, which :doc:`core_units` could state at the port-end stage.
+     - A bench (not in the tree) of the shared pair with the reset pair of ``link_layer`` and ``xbar_port``, writes to both regions, credits returned after random delays and stalls of 20 to 220 cycles per channel: 4000 packets per channel arrive in order, none lost or repeated, at four clock ratios, with 4132 to 7555 packets withdrawn without a take. A port end that acts on the valid flag of the cycle before fails 7401 checks.
+     - Harmless, shown in simulation at 6a08ab4.
+   * - R43
+     - low
+     - Either reset still resets both sides of every queue that shares the pair. ``core_rst_n`` or ``lane_rst_n`` clears ``lane_reset_n`` at once, which clears ``queue_lane_rst_n`` at once, which clears ``queue_core_rst_n`` at once through its synchronizer, and the core side leaves reset two core edges after the lane side, so no side leaves reset while the other holds pointers from before. After a flush the lane side now leaves reset in the cycle the flush flag falls, two lane cycles earlier than with the FIFOs' own synchronizers, and the receiver may write while the core side is still in reset. Those writes cross as ordinary writes once the core side's synchronizers are released. The transmit queue is written from the core side, which is still in reset then. As before the change, the core side's reset is asserted at any point of a ``core_clk`` cycle, so a take in that cycle may be counted by ``xbar_port`` and not by the queue, and the restart hold that follows every flush and lane reset sets the credits again.
+     - None needed.
+     - A bench of the shared receive pair (not in the tree) that flushes the lane side for 7 lane cycles 40 times in mid-traffic, numbers the packets of each flush anew and checks every take: no packet from before a flush after it, and each new numbering from 0 in order. It passes at four clock ratios, with 31 and 32 packets written while the core side was in reset at the two ratios with the slower core clock. A flush that resets the lane side alone fails 53 checks. The readout FIFO and the transmit queue were covered by reading only.
+     - Harmless, shown in simulation for the receive pair at 6a08ab4.
+   * - R44
+     - low
+     - The words without a reset are ``store_data``, ``direct_data``, ``offer_data``, ``shown_data`` and ``counted_data`` in ``link_transmit.v``, ``packet``, ``held_data`` and ``eob_fields`` in ``link_receive.v``, and ``head_data`` in ``link_region_queue.v``. Each is read only under a flag with a reset that is set with or after its load: ``store_valid``, ``direct`` with ``offer_valid``, ``offer_valid``, ``tx_pkt_valid``, ``counted``, ``packet_valid`` with ``open``, ``held_valid`` through ``readout_write``, ``eob_received`` and ``head_valid``. The one control use of ``packet`` is the channel of the gap test, which ``packet_valid`` and ``in_front`` gate. No register was found that is read before its first load.
+     - None needed.
+     - A probe on ``make link-smoke`` seed 2 (not in the tree) that fails on an unknown bit in every word that reaches the PHY, the buffer write, the block sum, a receive queue write, the EOB fields or a core-side take: 706,158 words checked and none unknown. The same probe fails at once with ``held_data`` never loaded. A four-state simulation treats an unknown condition as false, so the run supports the reading and does not prove it.
+     - Harmless, by reading and in simulation at 6a08ab4.
+   * - R45
+     - medium
+     - No fault was found in the transmitter's choice a cycle ahead. A chosen head stays until it is taken, because a region fetches only into an empty head and a channel is not chosen in the cycle it stores. A choice whose store falls in a cycle without ``link_up`` or in the flush is dropped whole (``store_now`` gates the queue take, the write pointer, the EOB and ACK loads and ``counted``), and the direct-path offer of such a trigger is never shown, because the rewind at the next link-up clears it first. A readout packet is chosen at most every third cycle, so a due EOB is seen before the next one, and the EOB fields are taken at the store, after the last count. The pipeline model checks the choice with acknowledgments, masked RTRs and time-outs in any cycle. It leaves out the link going down and the flush between choice and store, the block state (EOB and ACK insertion, count, checksum, ``block_wait``), the third channel, the three stages in which a set acts (the model acts in the cycle of the set), and the registered flags of 852cbbd and 4841001 (``pending`` as a register, ``behind``, ``ack_moves``, ``left_after_take``, ``point_at``, ``oldest_at``, ``grown`` and ``complete``), which it computes from the pointers. Its trigger check, like the smoke bench's, ends at the first cycle in which the trigger is shown, which is why neither found R39.
+     - Add the probe's checks of ``ack_next`` and ``ack_moves`` and a check of ``left_after_take`` to the smoke bench, and give the model a configuration with link loss and a readout channel with its block state.
+     - ``make link-smoke`` passes seeds 4, 5 and 6 at 6a08ab4 (run for this review, besides the recorded seeds 1 to 3). A probe on seed 3 (not in the tree) compares, in every cycle in which an acknowledgment or the freed part of an RTR acts, the next pointer that ``ack_next`` leaves with the point or the pointer after the take, and checks that ``ack_moves`` marks every move: 11,263 results and none wrong, but only 5 that moved a next pointer. A ``behind`` flag that never sets fails 8 times.
+     - Open, as a gap in coverage. By reading and in simulation, no proof.
