@@ -136,10 +136,12 @@ lint-fpga: $(ECP5_BLACKBOX)
 # Redo a stage only when the content of its inputs changes, not their dates.
 .PRECIOUS: $(FLOW_BUILD)/%.inputs
 
+# Write the new list under a name of its own, because seeds that run side
+# by side check the same synthesis inputs at the same time.
 $(FLOW_BUILD)/%.inputs: flow-inputs-force
 	@mkdir -p $(FLOW_BUILD)
-	@{ echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; { echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
 STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
