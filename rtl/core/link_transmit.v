@@ -157,10 +157,12 @@ module link_transmit #(
 
     assign block_ack_loaded = load_block_ack;
 
-    // Drop the offer whenever an acknowledgment or a rewind may move a
-    // pointer, so a valid offer always holds the next packet of its channel.
+    // Drop the offer whenever a rewind acts, or an acknowledgment may move
+    // the next pointer of its channel, so a valid offer always holds the next
+    // packet of its channel. An acknowledgment that moves no next pointer
+    // leaves the offer alone, since a cleared offer at a slot start makes the
+    // PHY send an ordered set instead of the waiting packet.
     reg  rewind_event;
-    reg  ack_event;
 
     // Send a trigger straight from its queue when the trigger channel has
     // nothing older to send, so it never waits for a buffer read. It enters
@@ -269,8 +271,8 @@ module link_transmit #(
     reg        select_fresh;
     reg        read_match;
 
-    wire hold  = offer_valid && !(take && taken_chan == offer_chan) && first[offer_chan];
-    wire ready = read_valid && read_match && !take && first[read_chan];
+    wire hold  = offer_valid && !moved[offer_chan] && first[offer_chan];
+    wire ready = read_valid && read_match && !take && !moved[read_chan] && first[read_chan];
 
     // Select the next packet of the highest-priority channel from the
     // registered pending flags, and read it in the next cycle.
@@ -308,8 +310,6 @@ module link_transmit #(
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
                 direct <= 1'b1;
-            end else if (ack_event) begin
-                offer_valid <= 1'b0;
             end else if (hold) begin
                 offer_valid <= 1'b1;
             end else if (ready) begin
@@ -444,17 +444,15 @@ module link_transmit #(
                              !progress[v] && !rewind_accept && !resume_taken && sets_current;
     end
 
-    // Keep the rewind and acknowledgment events in registers of their own,
-    // since nearly every decision of the pipeline reads them.
+    // Keep the rewind event in a register of its own, since nearly every
+    // decision of the pipeline reads it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             timeout <= 3'b000;
             rewind_event <= 1'b0;
-            ack_event <= 1'b0;
         end else begin
             timeout <= timeout_due;
             rewind_event <= rewind_accept_next || resume_next || timeout_due != 3'b000;
-            ack_event <= ack_use_next != 3'b000;
         end
     end
 
@@ -539,9 +537,10 @@ module link_transmit #(
     end
 
     // next pointer moves
+    wire [2:0] ack_moved = ack_use & ack_moves;
     always @(*) begin
         for (t = 0; t < 3; t = t + 1)
-            moved[t] = clear || rewind_event || (ack_use[t] && ack_moves[t]) || (take && taken_chan == t[1:0]);
+            moved[t] = clear || rewind_event || ack_moved[t] || (take && taken_chan == t[1:0]);
     end
 
     // Compare the set's point and the oldest pointer with the write pointer
@@ -701,17 +700,17 @@ module link_transmit #(
             taken <= tx_pkt_take;
             taken_chan <= shown_chan;
             kept <= !clear && keeps[shown_chan];
-            rsm_kept <= !rewind_event && !ack_event;
+            rsm_kept <= !rewind_event && ack_moved == 3'b000;
         end
     end
 
     // The RSM carries the next pointers, which no take moves while it waits.
     // An acknowledgment can still move them, so the RSM is hidden for the
-    // cycle after a rewind or an acknowledgment, and one taken in such a
-    // cycle is sent again. The set the PHY takes then always carries the
-    // points from which each channel goes on.
+    // cycle after a rewind or an acknowledgment that may move a next
+    // pointer, and one taken in such a cycle is sent again. The set the PHY
+    // takes then always carries the points from which each channel goes on.
     assign rsm_point = {next[0], next[1], next[2]};
-    assign rsm_offered = rsm_pending && !rewind_event && !ack_event;
+    assign rsm_offered = rsm_pending && !rewind_event && ack_moved == 3'b000;
 
     // trigger stall
     // Time the oldest unacknowledged trigger apart from the time-out count,
