@@ -268,11 +268,12 @@ module link_transmit #(
     // its channel's next pointer since the pointer was registered. This
     // replaces the sequence compare in front of the offer enable.
     reg  [2:0] moved;
+    wire [2:0] ack_moved;
     reg        select_fresh;
     reg        read_match;
 
-    wire hold  = offer_valid && !moved[offer_chan] && first[offer_chan];
-    wire ready = read_valid && read_match && !take && !moved[read_chan] && first[read_chan];
+    wire hold  = offer_valid && !(take && taken_chan == offer_chan) && first[offer_chan];
+    wire ready = read_valid && read_match && !take && first[read_chan];
 
     // Select the next packet of the highest-priority channel from the
     // registered pending flags, and read it in the next cycle.
@@ -310,9 +311,11 @@ module link_transmit #(
                 offer_chan <= 2'd0;
                 offer_seq <= write[0];
                 direct <= 1'b1;
+            end else if (offer_valid && ack_moved[offer_chan]) begin
+                offer_valid <= 1'b0;
             end else if (hold) begin
                 offer_valid <= 1'b1;
-            end else if (ready) begin
+            end else if (ready && !ack_moved[read_chan]) begin
                 offer_valid <= 1'b1;
                 offer_chan <= read_chan;
                 offer_seq <= read_seq;
@@ -325,7 +328,8 @@ module link_transmit #(
 
     // Load the buffer data on every current read unless a held offer still
     // uses it. The data matters only while the offer is valid and not direct,
-    // so the enable needs none of the clearing conditions.
+    // so the enable needs none of the clearing conditions, and an offer that
+    // an acknowledgment clears may be overwritten.
     always @(posedge clk) begin
         if (ready && !(hold && !direct))
             offer_data <= read_data[67:0];
@@ -537,7 +541,7 @@ module link_transmit #(
     end
 
     // next pointer moves
-    wire [2:0] ack_moved = ack_use & ack_moves;
+    assign ack_moved = ack_use & ack_moves;
     always @(*) begin
         for (t = 0; t < 3; t = t + 1)
             moved[t] = clear || rewind_event || ack_moved[t] || (take && taken_chan == t[1:0]);
