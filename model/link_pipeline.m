@@ -9,6 +9,9 @@ const
   TIMEOUTS: true;
   -- 1 for IDL only, 2 for IDL and RTR
   LAST_EVENT: 2;
+  -- true for the rule before review row R39, under which every IDL clears
+  -- the offer and hides the RSM
+  ACK_CLEARS_OFFER: false;
 
 type
   chan_t: 0..1;
@@ -46,6 +49,7 @@ var
   taken_chan: chan_t;
   kept: boolean;
   shown_rsm: boolean;
+  shown_rsm_point: array [chan_t] of seq_t;
   set_taken: boolean;
   rsm_kept: boolean;
   rsm_pending: boolean;
@@ -136,6 +140,7 @@ begin
   undefine taken_chan;
   kept := false;
   shown_rsm := false;
+  undefine shown_rsm_point;
   set_taken := false;
   rsm_kept := false;
   rsm_pending := false;
@@ -175,6 +180,8 @@ var
   hold: boolean;
   ready: boolean;
   moved: array [chan_t] of boolean;
+  ack_moves: boolean;
+  rsm_shift: boolean;
   take_now: boolean;
   take: boolean;
   os_take: boolean;
@@ -222,11 +229,19 @@ begin
   end;
 
   -- mark the next pointers that this cycle moves
+  ack_moves := false;
   for c: chan_t do
+    if event = 1 & !between(point[c], pointer[c].next, pointer[c].write) then
+      ack_moves := true;
+    end;
     moved[c] := event >= 2
                 | (take_now & taken_chan = c)
                 | (event = 1 & !between(point[c], pointer[c].next, pointer[c].write));
   end;
+
+  -- An RSM is hidden, and a take of it dropped, in a cycle that may change
+  -- its points.
+  rsm_shift := event >= 2 | (event = 1 & (ack_moves | ACK_CLEARS_OFFER));
 
   -- A take counts only when no rewind and no acknowledgment moves the next
   -- pointer of its channel in the cycle of the take. An RTR acts on the
@@ -238,8 +253,15 @@ begin
                     | between(point[take_chan], pointer[take_chan].next, pointer[take_chan].write));
   end;
 
+  -- check the replay points of an RSM taken for good
+  if os_take & !rsm_shift & !isundefined(shown_rsm_point[0]) then
+    for c: chan_t do
+      assert shown_rsm_point[c] = pointer[c].next "RSM sent with stale replay points";
+    end;
+  end;
+
   -- A registered RSM take clears the RSM unless a rewind or an
-  -- acknowledgment came in the cycle of the take, which may move the points.
+  -- acknowledgment that moved a next pointer came in the cycle of the take.
   if set_taken & rsm_kept then
     next_rsm := false;
   end;
@@ -316,11 +338,13 @@ begin
     next_offer.chan := 0;
     next_offer.seq := pointer[0].write;
     next_offer.data := queue_data[0];
-  elsif event = 1 then
+  elsif ACK_CLEARS_OFFER & event = 1 then
+    next_offer.valid := false;
+  elsif offer.valid & moved[offer.chan] then
     next_offer.valid := false;
   elsif hold then
     next_offer := offer;
-  elsif ready then
+  elsif ready & !moved[read.chan] then
     next_offer := read;
     undefine next_offer.current;
   else
@@ -424,8 +448,27 @@ begin
     next_shown.seq := offer.seq;
     next_shown.data := offer.data;
   end;
+
+  -- A shown packet stays shown until it is taken, unless a rewind acts, its
+  -- channel's next pointer moves or a packet of a higher-priority channel
+  -- takes its place.
+  if shown.valid & !take & event < 2 & !moved[shown.chan] then
+    assert next_shown.valid
+           & (next_shown.chan < shown.chan | (next_shown.chan = shown.chan & next_shown.seq = shown.seq))
+           "shown packet withdrawn before its take";
+  end;
+
   shown := next_shown;
-  shown_rsm := rsm_pending & event = 0;
+  shown_rsm := rsm_pending & !rsm_shift;
+  -- Leave the points of an RSM unchecked when a take acts in the cycle it is
+  -- registered. The set then holds the point from before the take for one
+  -- cycle, which the PHY cannot take, because it takes at most once a slot.
+  undefine shown_rsm_point;
+  if shown_rsm & !take_now then
+    for c: chan_t do
+      shown_rsm_point[c] := pointer[c].next;
+    end;
+  end;
 
   -- register the takes
   taken := take;
@@ -436,7 +479,7 @@ begin
   end;
   kept := next_kept;
   set_taken := os_take;
-  rsm_kept := os_take & event = 0;
+  rsm_kept := os_take & !rsm_shift;
 
   pointer := next_pointer;
   select := next_select;

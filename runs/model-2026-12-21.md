@@ -49,3 +49,43 @@ The second copy does not fail because the model cannot reach the case. With a wi
 ## Not checked
 
 The direct path of a trigger that leaves its queue after an older trigger has gone is checked only by the smoke testbench, as explained above. Progress after an RTR rewind and with a sequence number outside the window is still not checked, as before. The model has no link state, so a store that is cancelled because the link went down between the choice and the store is not modelled.
+
+## Offer kept through an acknowledgment that moves no next pointer (review row R39)
+
+The transmitter used to clear its offer register, and hide the RSM, on every IDL whose points lay inside the window. The offer came back from the buffer a cycle later, so `tx_pkt_valid` was low for one cycle, and when that cycle was a slot start the PHY sent an ordered set instead of the waiting packet. From 4734705 and a56c9ae the offer is cleared, and a buffer read refused, only when the acknowledgment may move the next pointer of that channel (`ack_use` and `ack_moves`), and the RSM is hidden and its take dropped only when an acknowledgment may move some next pointer.
+
+`model/link_pipeline.m` follows the new rule, and the constant `ACK_CLEARS_OFFER` (default false) restores the old one. Two assertions are new:
+
+- `shown packet withdrawn before its take`: a packet shown to the PHY is still shown in the next cycle unless the PHY takes it, a rewind or time-out acts, its channel's next pointer moves, or a packet of a higher-priority channel takes its place;
+- `RSM sent with stale replay points`: an RSM that the PHY takes, in a cycle that keeps the take, carries the next pointer of every channel. An RSM registered in the cycle in which a packet take acts is not checked, because the set holds the point from before the take for that one cycle and the PHY, which takes at most once a slot, cannot take it then.
+
+`make model MODEL_CHECKS="pipeline-safety pipeline-progress" MODEL_BUILD=build/r39fix/model/make` on the model committed with this section, at a load average of 7 to 19 on 15 cores:
+
+| Check | States before | Time before | States after | Time after | Result after |
+|---|---|---|---|---|---|
+| pipeline-safety | 423,552 | 240 s | 333,536 | 197 s | no error |
+| pipeline-progress | 160,956 | 138 s | 115,668 | 130 s | no error |
+
+```
+model: pipeline-safety: 333536 states, 21180032 rules fired in 197s.
+model: pipeline-safety: passed in 197 s
+model: pipeline-progress: 115668 states, 2486448 rules fired in 130s.
+model: pipeline-progress: passed in 130 s
+model: all checks passed
+```
+
+The state count falls because an offer is no longer cleared and refilled after every IDL. An earlier run of the same rule with the offer's hold and read conditions written through `moved` (the form of 4734705) found the same 333,536 states in 185 s.
+
+### Checks seen to fail
+
+Each copy was made with the pipeline-safety settings by `build/r39fix/model/run_copy.sh` (not committed), which applies the constants as `make model` does and runs Rumur on 2 threads.
+
+| Changed rule | Result |
+|---|---|
+| `ACK_CLEARS_OFFER=true` (the rule before R39) | `shown packet withdrawn before its take` after 4 steps and 150 states: a trigger on the direct path is shown, an IDL with the points of the oldest packets clears the offer, and the trigger is gone in the next cycle |
+| RSM shown through an IDL that moves a next pointer (`shown_rsm := rsm_pending & event < 2`) | `RSM sent with stale replay points` after 7 steps and 1,736 states |
+| the withdrawal check without the higher-priority exception | fails after 8 steps and 4,628 states on a readout packet that a trigger on the direct path replaces, so the exception is needed |
+
+### Not checked
+
+The model still acts on a set in the cycle it arrives and computes `ack_moves` from the pointers, so the check covers the rule and not the RTL's registered flag. That the flag marks every move is checked only by reading and by the smoke bench. The RSM check rests on the PHY taking at most once a slot and on `phy_allowed`, which forbids only the cycle after a take. The message model was not run, because `model/link_message.m` did not change. `mk/model.mk` runs no configuration with `ACK_CLEARS_OFFER=true`, so the failing run above was made by hand.
