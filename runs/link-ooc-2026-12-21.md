@@ -141,3 +141,50 @@ With the transmitter's time-out change (4841001) on top, the committed RTL at 8f
 The whole chip was synthesized (`make synth`) from clean exports of 852cbbd and ff39fe5 and counted with `flow/control_sets.py`: 30,349 of 57,695 flip-flops are lone at 852cbbd and 26,209 of 53,555 at ff39fe5. The rows of the thirteen link layers go from 13,816 to 10,429 lone flip-flops. Other units changed between the two commits too, and the tool assigns a flip-flop to a unit by its merged net name, so only the total per commit is exact.
 
 Not run: the whole chip was not placed and routed with the change, so the effect on legalization is not measured. The transmit pair's 204 head flip-flops remain lone. Removing them needs the block RAM's output register with its clock enable, which `lib_sram_dc` does not offer and the ECP5 model in `sim/ecp5` does not register on the lower half of a 36-bit read. The receiver's packet and held-packet words (136) and the transmitter's packet words remain lone too. `doc/units.rst` still describes `core_rx_valid` without the rule that channels 0 and 2 may drop it without a take. No seed beyond 5 was run, and the spread of 5 MHz between seeds of one netlist is larger than any difference between the two netlists.
+
+## R39
+
+An IDL whose points lay inside the window set `ack_event`, which cleared the offer register and hid the RSM even when the IDL moved no next pointer. The offer came back from the buffer a cycle later, so `tx_pkt_valid` was low for one cycle, and at a slot start the PHY then sent an ordered set instead of the waiting packet (review row R39). In 4734705 the offer is cleared, and a buffer read refused, only when `ack_use` and `ack_moves` of its channel are both set, and the RSM is hidden and its take dropped only when they are set for some channel. `ack_event` is gone.
+
+Out of context, 4734705 ended seed 1 on the new terms through the hold into the load enable of the 68 offer data flip-flops (150.51 MHz, 1.48 ns logic and 5.17 ns routing). In a56c9ae an offer whose channel an acknowledgment moves is cleared ahead of the hold, and a read of such a channel is refused at the offer register alone, so the data enable keeps the terms it had at 4841001 and may load a word into an offer that is being cleared.
+
+A bench of `link_transmit` alone (`build/r39fix/tb_r39_phase.v`, not committed) takes a packet at the start of every 28-cycle slot when one is shown and a set otherwise, and registers the RSM offer and take as `link_layer` does. An idle far end sends an IDL at one phase of the slot, acknowledging what was taken up to the slot before, and the phase is swept over all 28. The trigger is presented at phase 5.
+
+| Case, IDL at each of 28 phases | 4841001 | a56c9ae |
+|---|---|---|
+| trigger alone, cycles from presentation to take | 22 at 27 phases, 50 at one | 22 at every phase |
+| trigger with an IDL in every slot | 22 at 27 phases, never sent at one | 22 at every phase |
+| trigger behind an RSM from a start-up rewind, IDL in every slot | 50 at 25 phases, never sent at three, one of them with 6 RSMs | 50 and one RSM at every phase |
+| full slow-control queue, packets in 100 slots | 100 at 27 phases, 0 at one | 100 at every phase |
+
+`make link-lint` and `make link-smoke` (seeds 1 to 3) pass on both commits from clean exports with the committed bench, and the five pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass on both (`tb/run_case.py --design` on the export). The smoke bench of those commits has no delivery offset between its lanes, so it does not reach the phase of R39.
+
+Each seed ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/r39fix/<run>-sN` from a clean export, up to four side by side at a load of 6 to 19. Seeds 1 to 3 of 4841001 are those of the section on the time-out decision (8fc9f5b and 9f365cf hold the same link files). Seeds 4 to 7 of 4841001 were run on 9f365cf for this comparison.
+
+```
+Info:     Total LUT4s:      2312/83640     2%
+Info:      Total DFFs:      1787/83640     2%
+Info: Max frequency for clock 'lane_clk': 173.01 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 183.65 MHz (PASS at 80.00 MHz)
+```
+
+| | 4841001 (before) | 4734705 | a56c9ae |
+|---|---|---|---|
+| Total LUT4s (nextpnr) | 2305 | 2325 | 2312 |
+| Total DFFs | 1788 | 1787 | 1787 |
+| lane_clk, seeds 1, 2, 3 | 165.37, 168.46, 166.78 MHz | 150.51, 171.64, 168.46 MHz | 166.67, 173.01, 154.11 MHz |
+| lane_clk, seeds 4, 5, 6, 7 | 170.21, 163.53, 164.20, 172.83 MHz | not run | 167.06, 164.10, 160.31, 170.10 MHz |
+| lane_clk, mean of the seeds run | 167.34 MHz (7) | 163.54 MHz (3) | 165.05 MHz (7) |
+| core_clk, seeds 1 to 7 | 197.24, 199.96, 189.25, 214.59, 202.35, 189.54, 198.85 MHz | 181.29, 176.62, 175.99 MHz | 193.20, 183.65, 173.55, 185.43, 178.73, 173.64, 186.29 MHz |
+
+| Seed | Worst lane path at a56c9ae |
+|---|---|
+| 1 | transmit region queue's block RAM into a head register, 6.00 ns (4.26 ns clock to output) |
+| 2 | transmitter's buffer block RAM into the offer data, 5.78 ns (4.26 ns clock to output) |
+| 3 | a next pointer through its increment (a CCU2C chain) and five LUTs into a pointer register, 6.49 ns, 4.38 ns routing |
+| 4, 5, 6 | receiver's sequence compare (`link_receive.v` line 43) into a receive queue write or the readout queue's write enable, 5.99 to 6.24 ns |
+| 7 | transmit region queue's block RAM into a head register, 5.88 ns |
+
+No worst path at a56c9ae runs through the terms that the change added. Seed 3 loses 12.67 MHz against 4841001 on the take and next pointer path that the change does not touch, and seeds 1 and 2 gain 1.30 and 4.55 MHz. Over the seven seeds the lane clock averages 2.3 MHz less, within the spread of one netlist over seeds (154.11 to 173.01 MHz here), and the core clock about 15 MHz less with every seed far above 80 MHz. The change adds 7 LUT4 and removes one flip-flop.
+
+Not run or not checked: the whole chip was not placed and routed. The smoke bench with a delivery offset per lane was not part of these runs. No proof covers the transmitter. That `ack_moves` marks every move of a next pointer, on which the kept offer now rests as the read marks already did, is checked by reading and by the pipeline model's rule, not in the RTL (review row R45).
