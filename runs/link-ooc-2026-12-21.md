@@ -152,9 +152,9 @@ A bench of `link_transmit` alone (`build/r39fix/tb_r39_phase.v`, not committed) 
 
 | Case, IDL at each of 28 phases | 4841001 | a56c9ae |
 |---|---|---|
-| trigger alone, cycles from presentation to take | 22 at 27 phases, 50 at one | 22 at every phase |
-| trigger with an IDL in every slot | 22 at 27 phases, never sent at one | 22 at every phase |
-| trigger behind an RSM from a start-up rewind, IDL in every slot | 50 at 25 phases, never sent at three, one of them with 6 RSMs | 50 and one RSM at every phase |
+| trigger with one IDL in its slot, cycles from presentation to take | 22 at 27 phases, 50 at one | 22 at every phase |
+| trigger with an IDL in every slot | 22 at 27 phases, not sent within six slots at one | 22 at every phase |
+| trigger behind an RSM from a start-up rewind, IDL in every slot | 50 and one RSM at 25 phases, not sent within six slots at three (one RSM, none, and six RSMs none of which was kept) | 50 and one RSM at every phase |
 | full slow-control queue, packets in 100 slots | 100 at 27 phases, 0 at one | 100 at every phase |
 
 `make link-lint` and `make link-smoke` (seeds 1 to 3) pass on both commits from clean exports with the committed bench, and the five pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass on both (`tb/run_case.py --design` on the export). The smoke bench of those commits has no delivery offset between its lanes, so it does not reach the phase of R39.
