@@ -157,7 +157,7 @@ A bench of `link_transmit` alone (`build/r39fix/tb_r39_phase.v`, not committed) 
 | trigger behind an RSM from a start-up rewind, IDL in every slot | 50 and one RSM at 25 phases, not sent within six slots at three (one RSM, none, and six RSMs none of which was kept) | 50 and one RSM at every phase |
 | full slow-control queue, packets in 100 slots | 100 at 27 phases, 0 at one | 100 at every phase |
 
-`make link-lint` and `make link-smoke` (seeds 1 to 3) pass on both commits from clean exports with the committed bench, and the five pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass on both (`tb/run_case.py --design` on the export). The smoke bench of those commits has no delivery offset between its lanes, so it does not reach the phase of R39.
+`make link-lint` and `make link-smoke` (seeds 1 to 3) pass on both commits from clean exports with the committed bench, and seeds 4 to 6 pass on a56c9ae, and the five pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass on both (`tb/run_case.py --design` on the export). The smoke bench of those commits has no delivery offset between its lanes, so it does not reach the phase of R39.
 
 Each seed ran as `make link-ooc LINK_OOC_SEED=n LINK_BUILD=build/r39fix/<run>-sN` from a clean export, up to four side by side at a load of 6 to 19. Seeds 1 to 3 of 4841001 are those of the section on the time-out decision (8fc9f5b and 9f365cf hold the same link files). Seeds 4 to 7 of 4841001 were run on 9f365cf for this comparison.
 
