@@ -100,9 +100,10 @@ YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
 PLACER ?= heap
-# The floorplan is off by default, because its core and gigabit regions do not
-# legalize in nextpnr 0.11.1 (runs/pnr-floorplan-2026-12-20.md).
-FLOORPLAN ?= 0
+# The floorplan's regions are off by default, because its core and gigabit
+# regions do not legalize in nextpnr 0.11.1 (runs/pnr-floorplan-2026-12-20.md).
+# FLOORPLAN=sets only pins the control sets too small to share a tile.
+FLOORPLAN ?= sets
 DEVICE_OPTIONS := --85k --package CABGA554 --speed 8
 HUB_UNITS := lane_phy link_layer crossbar subevent_builder gbe_port sc_endpoint
 CORE_SOURCES := $(sort $(wildcard rtl/core/*.v))
@@ -187,22 +188,23 @@ $(PNR_BUILD)/pnr.inputs: $(FLOW_BUILD)/hub_top.json flow-inputs-force
 
 # The floorplan runs after packing and also pins the flip-flop control sets
 # too small to share a tile, which the heap placer cannot legalize late.
-PNR_FLOORPLAN := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+PNR_FLOORPLAN := $(if $(filter 1 sets,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),1,0)
 
 # Lift the heap legalizer's limit of attempts per cell. nextpnr 0.11.1 means
 # it to be max(10000, cells^2/8), but computes the square in int, which
 # overflows above 46,341 cells and leaves 10,000 for this design. Flip-flops
 # whose clock, LSR or clock enable few others share then fail to find a tile.
-# Keep the limit with the floorplan, because without it the legalizer did not
+# Keep the limit with the floorplan's regions, because without it the legalizer did not
 # finish its first pass inside the regions in over an hour; a region that
 # cannot be legalized then stops with an error instead.
-PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(PNR_FLOORPLAN),,--placer-heap-cell-placement-timeout 0))
+PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(filter 1,$(PNR_REGIONS)),,--placer-heap-cell-placement-timeout 0))
 
 $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
-	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED)$(if $(PNR_FLOORPLAN), with the floorplan)"
+	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED), floorplan $(FLOORPLAN)"
 	@rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/placed.svg $(PNR_BUILD)/floorplan.json
 	@status=0; \
-	FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan.json \
+	FLOORPLAN_REGIONS=$(PNR_REGIONS) FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	    $(PNR_PLACER_OPTIONS) $(PNR_FLOORPLAN) --report $(PNR_BUILD)/report.json --detailed-timing-report --placed-svg $(PNR_BUILD)/placed.svg \
 	    --textcfg $(PNR_BUILD)/hub_top.config --write $(PNR_BUILD)/routed.json \
@@ -210,7 +212,7 @@ $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 	cat $(PNR_BUILD)/pnr.out; \
 	if [ -n "$(PNR_FLOORPLAN)" ]; then test -f $(PNR_BUILD)/floorplan.json || { echo "pnr: FAIL the floorplan did not finish"; exit 1; }; fi; \
 	test -f $(PNR_BUILD)/report.json || { tail -40 $(PNR_BUILD)/pnr.log; exit 1; }; \
-	if [ -n "$(PNR_FLOORPLAN)" ] && [ -f $(PNR_BUILD)/routed.json ]; then \
+	if [ "$(PNR_REGIONS)" = 1 ] && [ -f $(PNR_BUILD)/routed.json ]; then \
 	    python3 flow/check_floorplan.py $(PNR_BUILD)/routed.json $(PNR_BUILD)/floorplan.json || status=1; fi; \
 	python3 flow/svg_to_png.py $(PNR_BUILD)/placed.svg $(PNR_BUILD)/placed.png 800 || status=1; \
 	python3 flow/check_timing.py $(PNR_BUILD)/report.json $(PNR_BUILD)/pnr.log --lpf $(LPF) || status=1; \
