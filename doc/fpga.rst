@@ -120,7 +120,7 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
 Floorplan
 ---------
 
-The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` runs it when you set ``FLOORPLAN=1`` (the default is 0). Note that the heap placer has not yet legalized the design under this floorplan: flip-flops that are not packed with a LUT (the crossbar's register stages in the core region, Ethernet registers in the gigabit region) run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. ``FLOORPLAN_GROUPS`` (for example ``"lanes_left lanes_right"``) applies only the regions it names. The flow therefore keeps nextpnr's limit when the floorplan is on and lifts it when the floorplan is off. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
+The floorplan keeps each side's lane logic against its own edge, the gigabit port at its RGMII pins and the core units between the two lane regions, from the top edge down. ``flow/floorplan.py`` applies it as a nextpnr pre-place script, so it sees the packed design, including the carry cells and LUT and flip-flop pairs that packing creates. ``make pnr`` applies the regions when you set ``FLOORPLAN=1``. The default, ``FLOORPLAN=sets``, runs the same script without regions, so that it only pins the control sets too small to share a tile (below), and ``FLOORPLAN=0`` runs no script. Note that the heap placer has not yet legalized the design under the regions: flip-flops that are not packed with a LUT (the crossbar's register stages in the core region, Ethernet registers in the gigabit region) run out of legalization attempts, and without the attempt limit the first pass did not finish in over an hour. ``FLOORPLAN_GROUPS`` (for example ``"lanes_left lanes_right"``) applies only the regions it names. The flow therefore keeps nextpnr's limit when the regions are on and lifts it otherwise. The regions are derived from the pin plan (``constraints/hub_top.lpf`` and the Trellis I/O database give each pin's column and row), so no coordinate is typed in.
 
 .. table:: Regions, in the order they are placed
 
@@ -136,6 +136,11 @@ The floorplan keeps each side's lane logic against its own edge, the gigabit por
 The link layers' channel queues (``.link.channel[c]``), the port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The queues and the port-end stages sit between a link layer and the crossbar, and the placer is free to put them between the two.
 
 Region sizes follow from the packed cell counts. A region starts as one column (or row) along the span of its pins and grows one step away from the edge, then one step along it, until its logic and distributed-RAM write sites are at most 80% used and its flip-flop sites at most 68% (``FLOORPLAN_FILL`` and ``FLOORPLAN_FF_FILL`` change these), and until it is one tile wider than its longest carry chain (eight carry halves to a tile, along a row). Flip-flops get more room because the two flip-flops of a slice share a clock enable and the eight of a tile share a clock and an LSR signal. A region never grows along the edge into tiles that an earlier region holds, and the tiles of earlier regions do not count toward its size. The script then checks that the cells left to the placer fit in the sites that the regions leave free.
+
+Control sets
+~~~~~~~~~~~~
+
+The eight flip-flops of an ECP5 logic tile share one clock and one LSR net with one reset mode, and the two of a slice share a clock enable. A flip-flop that no LUT feeds is placed alone, late in the heap placer's legalization, and it can only go where its clock, LSR and clock enable already match or where a tile holds no flip-flop at all. The whole-chip synthesis therefore keeps synchronous resets and sets in logic, in front of the flip-flop's D input, instead of on its LSR pin, where each distinct clear would be a control set of its own. At 6a08ab4 this cost 1,935 LUTs and cut the clock and LSR sets after packing from 306 to 90 (``runs/pnr-2026-12-21.md``). ``flow/control_sets.py`` counts the flip-flops, LSR nets and lone flip-flops of a netlist per clock and unit. The units placed alone (``make link-ooc`` and the others) still map synchronous resets onto LSR. The floorplan script pins every clock and LSR set of one or two flip-flops (the first stages of the reset synchronizers) in a tile of its own before placement.
 
 Every packed cell that is tied to another through a carry, through a LUT driving a flip-flop's DI or through a distributed-RAM write port forms a cluster with it, which nextpnr places as one piece. The script constrains each cluster whole, to the region that most of its named cells belong to, so the carry cells that packing adds without a hierarchical name follow their chain. It prints what it constrained per region and how many clusters had members of other names, and it fails if any cluster ends with members in two regions, or in a region and outside. After routing, ``flow/check_floorplan.py`` fails unless every constrained cell lies in a tile of its region.
 
@@ -181,12 +186,12 @@ The flow is run with make from the repository root. Each stage is redone only wh
    test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
                                    gearing start and reset release, and checks the clock periods and
                                    the idle pin levels from time zero
-   synth             yes           yosys ``synth_ecp5 -nowidelut``, cell counts in
+   synth             yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic, cell counts in
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
    pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
-                                   1) and, with ``FLOORPLAN=1`` (default 0), the floorplan and
-                                   ``flow/check_floorplan.py``, then ``flow/check_timing.py`` and
+                                   1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
+                                   ``flow/check_floorplan.py``), then ``flow/check_timing.py`` and
                                    ``flow/check_crossings.py``, all in ``build/flow/seedN``
    pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
                                    placed and routed with every seed of ``PNR_SEEDS`` (default ``1 2``)
