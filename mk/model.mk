@@ -10,7 +10,8 @@ MODEL_LIMIT ?= 300
 # -safety drops the liveness property, whose proof takes most of the time.
 # A check with a MODEL_FAIL_ message runs a rule that is known to be wrong and
 # passes only when the model stops on that assertion.
-MODEL_CHECKS := data-safety session-safety trigger-progress block-progress pipeline-safety pipeline-progress old-receive-safety rewind-all-safety
+MODEL_CHECKS := data-safety session-safety trigger-progress block-progress pipeline-safety pipeline-progress old-receive-safety rewind-all-safety \
+    old-offer-safety
 MODEL_SET_data-safety := HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
 MODEL_SET_session-safety := TRIGGER_TRAFFIC=false CORRUPTION=false PROGRESS=false
 MODEL_SET_trigger-progress := BLOCK_TRAFFIC=false RESTARTS=false LANE_LOSS=false
@@ -21,6 +22,8 @@ MODEL_SET_old-receive-safety := DROP_EVERY_CHANNEL=true HANDSHAKE=false RESTARTS
 MODEL_FAIL_old-receive-safety := in-sequence packet discarded
 MODEL_SET_rewind-all-safety := REWIND_EVERY_CHANNEL=true HANDSHAKE=false RESTARTS=false LANE_LOSS=false PROGRESS=false
 MODEL_FAIL_rewind-all-safety := RTR sends again a packet taken on a channel without a gap
+MODEL_SET_old-offer-safety := DATA_MOD=4 ACK_CLEARS_OFFER=true
+MODEL_FAIL_old-offer-safety := shown packet withdrawn before its take
 
 .PHONY: model
 model:
@@ -36,6 +39,7 @@ model:
 	        pipeline-progress) source=model/link_pipeline.m; settings="$(MODEL_SET_pipeline-progress)" ;; \
 	        old-receive-safety) source=model/link_message.m; settings="$(MODEL_SET_old-receive-safety)"; failure="$(MODEL_FAIL_old-receive-safety)" ;; \
 	        rewind-all-safety) source=model/link_message.m; settings="$(MODEL_SET_rewind-all-safety)"; failure="$(MODEL_FAIL_rewind-all-safety)" ;; \
+	        old-offer-safety) source=model/link_pipeline.m; settings="$(MODEL_SET_old-offer-safety)"; failure="$(MODEL_FAIL_old-offer-safety)" ;; \
 	        *) echo "model: unknown check $$check"; exit 1 ;; \
 	    esac; \
 	    echo "model: $$check from $$source $$settings"; \
