@@ -88,7 +88,7 @@ Each copy was made with the pipeline-safety settings by `build/r39fix/model/run_
 
 ### Not checked
 
-The model still acts on a set in the cycle it arrives and computes `ack_moves` from the pointers, so the check covers the rule and not the RTL's registered flag. That the flag marks every move is checked only by reading and by the smoke bench. The RSM check rests on the PHY taking at most once a slot and on `phy_allowed`, which forbids only the cycle after a take. The message model was not run, because `model/link_message.m` did not change. `mk/model.mk` runs no configuration with `ACK_CLEARS_OFFER=true`, so the failing run above was made by hand.
+The model still acts on a set in the cycle it arrives and computes `ack_moves` from the pointers, so the check covers the rule and not the RTL's registered flag. That the flag marks every move is checked only by reading and by the smoke bench. The RSM check rests on the PHY taking at most once a slot and on `phy_allowed`, which forbids only the cycle after a take. The message model was not run, because `model/link_message.m` did not change. At the time `mk/model.mk` ran no configuration with `ACK_CLEARS_OFFER=true`, so the failing run above was made by hand (the check below now runs it).
 
 ## Old offer rule as a check of its own
 
