@@ -7,7 +7,9 @@ LINK_CORE_LIB := rtl/core/lib/lib_fifo_dc.v rtl/core/lib/lib_sram_sdp.v rtl/core
     rtl/core/lib/lib_sync.v rtl/core/lib/lib_reset_sync.v
 LINK_FPGA_LIB := rtl/fpga/lib/lib_fifo_dc.v rtl/fpga/lib/lib_sram_sdp.v rtl/fpga/lib/lib_sram_dc.v \
     rtl/fpga/lib/lib_sync.v rtl/fpga/lib/lib_reset_sync.v
-LINK_TB := tb/unit/link/tb_link_smoke.v tb/unit/link/link_phy_standin.v
+LINK_TB := tb/unit/link/tb_link_smoke.v tb/unit/link/link_phy_standin.v tb/unit/link/link_transmit_watch.v
+LINK_SMOKE_MISSES := tb/unit/link/link_smoke_misses.txt
+LINK_SMOKE_VERDICT := python3 tb/unit/link/link_smoke_verdict.py
 LINK_SEEDS ?= 1 2 3
 LINK_LANE_MHZ ?= 167
 LINK_CORE_MHZ ?= 80
@@ -24,6 +26,9 @@ link-lint:
 	@echo "link-lint: passed"
 
 # Two link layers back to back through a slot-level stand-in for the PHY.
+# A check listed in LINK_SMOKE_MISSES is reported as a miss with its reason.
+# It must fail on at least one seed, so a listing outlives no fix, and every
+# other failure fails the target.
 link-smoke:
 	@mkdir -p $(LINK_BUILD)
 	@echo "link-smoke: building the bench with Icarus"
@@ -33,9 +38,49 @@ link-smoke:
 	    timeout 900 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1 || \
 	        { tail -30 $(LINK_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^link-smoke:' $(LINK_BUILD)/smoke_$$seed.log || true; \
-	    grep -q '^PASS' $(LINK_BUILD)/smoke_$$seed.log || { grep 'FAIL' $(LINK_BUILD)/smoke_$$seed.log | head -20; exit 1; }; \
+	    $(LINK_SMOKE_VERDICT) $(LINK_SMOKE_MISSES) $(LINK_BUILD)/smoke_$$seed.log | sed 's/^MISS/link-smoke: listed miss/'; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
-	@echo "link-smoke: passed"
+	@$(LINK_SMOKE_VERDICT) --all $(LINK_SMOKE_MISSES) $(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/smoke_$(seed).log)
+	@if grep -q '^[a-z]' $(LINK_SMOKE_MISSES); then \
+	    echo "link-smoke: passed except the listed misses of $(LINK_SMOKE_MISSES)"; \
+	else echo "link-smoke: passed"; fi
+
+# The smoke bench's own checks, each run on seed 1 against a planted fault
+# in a copy of the link layer that the check named after the last @ must
+# catch. A fault is given as file@original@planted, where a plant may hold
+# several pairs of original and planted text separated by ~~. The run stops
+# at the check's first failure, and the round trip check fails only at the
+# end of a whole run.
+LINK_SMOKE_PLANTS := \
+    "link_transmit.v@ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][7];@ack_moves[w] <= rewind_event || ack_use[w];@r45-ack-moves" \
+    "link_transmit.v@ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];@ack_next[p] = next_after_take[p];@r45-ack-next" \
+    "link_transmit.v@left_after_take[i] <= loads[i] ? next[i] != write[i] : next_plus[i] != write[i];@left_after_take[i] <= next_plus[i] != write[i];@r45-left-after-take" \
+    "link_layer.v@reg eob_counted;~~eob_counted <= eob_received;@reg eob_counted; reg eob_late;~~eob_late <= eob_received; eob_counted <= eob_late;@r40-round-trip" \
+    "link_transmit.v@reg        block_wait;~~if (block_ack_received)@reg        block_wait; reg ack_late;~~ack_late <= block_ack_received; if (ack_late)@r40-round-trip"
+
+.PHONY: link-smoke-plants
+CI_TARGETS += link-smoke-plants
+
+link-smoke-plants:
+	@mkdir -p $(LINK_BUILD)/plants
+	@set -e; number=0; for plant in $(LINK_SMOKE_PLANTS); do \
+	    number=$$((number + 1)); file=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; rest=$${rest#*@}; \
+	    tag=$${rest##*@}; planted=$${rest%@*}; \
+	    echo "link-smoke-plants: $$tag must catch '$$planted' in $$file"; \
+	    rm -f $(LINK_BUILD)/plants/*.v; cp $(LINK_RTL) $(LINK_BUILD)/plants/; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); \
+	        pairs = list(zip(sys.argv[2].split('~~'), sys.argv[3].split('~~'))); \
+	        assert all(s.count(old) == 1 for old, new in pairs), 'pattern not found once'; \
+	        [s := s.replace(old, new) for old, new in pairs]; open(sys.argv[1], 'w').write(s)" \
+	        $(LINK_BUILD)/plants/$$file "$$original" "$$planted"; \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/plants/smoke $(LINK_TB) $(LINK_BUILD)/plants/*.v $(LINK_CORE_LIB); \
+	    timeout 900 $(VVP) -n $(LINK_BUILD)/plants/smoke +seed=1 +stop_on=$$tag > $(LINK_BUILD)/plants/plant_$$number.log 2>&1 || true; \
+	    grep -m 1 "^FAIL \[$$tag\]" $(LINK_BUILD)/plants/plant_$$number.log || \
+	        { echo "link-smoke-plants: planted fault not caught by $$tag"; exit 1; }; \
+	    grep '^link-smoke: .*least' $(LINK_BUILD)/plants/plant_$$number.log || true; \
+	done
+	@echo "link-smoke-plants: passed, every planted fault caught"
 
 # Synthesize link_layer alone on the FPGA cells and place and route it out of
 # context with the lane and core clocks a third above their rates.
@@ -63,10 +108,20 @@ link-ooc:
 	               else print "link-ooc: " name " Fmax " fmax " MHz meets " target " MHz" }'; \
 	done
 
+# One more read cycle on the write pointer crossing, which the four read
+# periods allowed for a region 0 word must catch in both forms.
+LINK_QUEUE_LATE_DECLARE := wire [POINTER_WIDTH-1:0] wr_gray_at_rd [0:REGIONS-1];
+LINK_QUEUE_LATE_SYNC := $(LINK_QUEUE_LATE_DECLARE)~~.q     (wr_gray_at_rd[r])@$(LINK_QUEUE_LATE_DECLARE) \
+    wire [POINTER_WIDTH-1:0] wr_gray_synced [0:REGIONS-1]; reg [POINTER_WIDTH-1:0] wr_gray_late [0:REGIONS-1]; \
+    genvar late; for (late = 0; late < REGIONS; late = late + 1) begin : late_sync \
+    always @(posedge rd_clk) wr_gray_late[late] <= wr_gray_synced[late]; \
+    assign wr_gray_at_rd[late] = wr_gray_late[late]; end~~.q     (wr_gray_synced[r])
+
 # Region queue alone at three clock ratios, with and without its head
 # register and reset synchronizers, then with each planted fault, which the
 # bench must catch in the form named after the last @ (1 with the head
-# register, 0 without).
+# register, 0 without). A plant may hold several pairs of original and
+# planted text, separated by ~~.
 LINK_QUEUE_SOURCES := rtl/core/lib/lib_sram_dc.v rtl/core/lib/lib_sync.v rtl/core/lib/lib_reset_sync.v
 LINK_QUEUE_RATIOS := 16.667:8.0 8.0:16.667 7.1:13.3
 LINK_QUEUE_FORMS := 1 0
@@ -77,7 +132,8 @@ LINK_QUEUE_PLANTS := "if (offered[s]) begin@if (wr_valid[s]) begin@1" \
     "wr_gray_at_rd[c] && !later[c] && !landing[c] &&@wr_gray_at_rd[c] && !landing[c] &&@1" \
     "                if (waiting[0]) begin@                if (waiting[0] && output_free) begin@0" \
     "end else if (output_stale) begin@end else if (1'b0) begin@0" \
-    "waiting[f] = !shown[f] && unread[f] && !just_taken[f];@waiting[f] = !shown[f] && unread[f];@0"
+    "waiting[f] = !shown[f] && unread[f] && !just_taken[f];@waiting[f] = !shown[f] && unread[f];@0" \
+    "$(LINK_QUEUE_LATE_SYNC)@1" "$(LINK_QUEUE_LATE_SYNC)@0"
 
 link-region-queue:
 	@mkdir -p $(LINK_BUILD)/queue
@@ -94,8 +150,10 @@ link-region-queue:
 	@set -e; for plant in $(LINK_QUEUE_PLANTS); do \
 	    original=$${plant%%@*}; rest=$${plant#*@}; planted=$${rest%@*}; form=$${rest##*@}; \
 	    echo "link-region-queue: planted '$$planted', head register $$form"; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); \
+	        pairs = list(zip(sys.argv[2].split('~~'), sys.argv[3].split('~~'))); \
+	        assert all(s.count(old) == 1 for old, new in pairs), 'pattern not found once'; \
+	        [s := s.replace(old, new) for old, new in pairs]; open(sys.argv[4], 'w').write(s)" \
 	        rtl/core/link_region_queue.v "$$original" "$$planted" $(LINK_BUILD)/queue/planted.v; \
 	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/queue/planted -P tb_link_region_queue.OWN_HEADS=$$form \
 	        -P tb_link_region_queue.RESET_SYNC=$$form tb/unit/link/tb_link_region_queue.v \

@@ -6,6 +6,8 @@ module link_phy_standin #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire [31:0] seed,
+    input  wire [4:0]  start_phase,
+    input  wire [7:0]  stretch_every,
     input  wire [9:0]  error_per_1024,
     input  wire [9:0]  loss_per_1024,
     input  wire        lane_down,
@@ -42,6 +44,8 @@ module link_phy_standin #(
     reg [2:0]  replay_check;
     reg [23:0] replay_point;
     integer    slot_count;
+    integer    slot_last;
+    integer    slots_to_stretch;
     integer    since_set;
     integer    lock_wait;
     reg        first_slot;
@@ -128,7 +132,9 @@ module link_phy_standin #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             random_state <= seed;
-            slot_count <= 0;
+            slot_count <= start_phase;
+            slot_last <= SLOT_CYCLES - 1;
+            slots_to_stretch <= stretch_every;
             since_set <= 0;
             lock_wait <= 200;
             first_slot <= 1'b1;
@@ -158,7 +164,22 @@ module link_phy_standin #(
                 rx_locked <= 1'b1;
             end
 
-            slot_count <= (slot_count == SLOT_CYCLES - 1) ? 0 : slot_count + 1;
+            // Stretch one slot by a cycle every stretch_every slots, so the
+            // slot phase of this lane drifts against the other lane's.
+            if (slot_count >= slot_last) begin
+                slot_count <= 0;
+                slot_last <= SLOT_CYCLES - 1;
+                if (stretch_every != 0) begin
+                    if (slots_to_stretch <= 1) begin
+                        slot_last <= SLOT_CYCLES;
+                        slots_to_stretch <= stretch_every;
+                    end else begin
+                        slots_to_stretch <= slots_to_stretch - 1;
+                    end
+                end
+            end else begin
+                slot_count <= slot_count + 1;
+            end
 
             if (slot_count == 0) begin
                 // deliver the previous slot

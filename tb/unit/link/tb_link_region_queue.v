@@ -79,16 +79,19 @@ module tb_link_region_queue;
     integer r;
 
     // Time every region 0 word written while region 0 holds no other word,
-    // from the write edge to the read edge that first sees it, and count the
+    // from the write edge to the read edge that shows it, and count the
     // packets of region 2 taken while region 1 is refused throughout. The
-    // pointer crossing takes two read edges and the memory read two more, so
-    // the word must be seen by the fifth read edge after its write.
-    localparam real LATENCY_LIMIT = 5 * RD_PERIOD + 0.001;
+    // first synchronizer stage can miss the write edge by almost a read
+    // period, so the word is shown at the fourth read edge after the write
+    // edge, 3 to 4 read periods after it.
+    localparam real LATENCY_LIMIT = 4 * RD_PERIOD + 0.001;
     integer probe_packet = -1;
     realtime probe_start = 0;
     realtime probe_time = 0;
+    realtime read_edge_before = 0;
     integer probes = 0;
     realtime worst_time = 0;
+    realtime best_time = 1.0e9;
     integer passed_stall = 0;
     reg     region_1_stall = 1'b0;
     always @(posedge rd_clk) region_1_stall <= ($time / 50000) % 5 == 2;
@@ -148,12 +151,15 @@ module tb_link_region_queue;
             $finish;
         end
         if (probe_packet >= 0 && rd_valid[0] && rd_data[31:0] == probe_packet) begin
-            probe_time = $realtime - probe_start;
+            probe_time = read_edge_before - probe_start;
             probes = probes + 1;
             if (probe_time > worst_time)
                 worst_time = probe_time;
+            if (probe_time < best_time)
+                best_time = probe_time;
             probe_packet = -1;
         end
+        read_edge_before = $realtime;
         if (rd_rst_n) begin
             if (region_1_stall && rd_valid[2] && rd_ready[2])
                 passed_stall = passed_stall + 1;
@@ -194,8 +200,8 @@ module tb_link_region_queue;
         end
         $display("link-region-queue: %0d cycles with writes offered on several regions, %0d full refusals",
                  writes_together, full_seen);
-        $display("link-region-queue: %0d region 0 words timed, worst %0.3f ns (limit %0.3f ns), %0d region 2 words taken while region 1 stalls",
-                 probes, worst_time, LATENCY_LIMIT, passed_stall);
+        $display("link-region-queue: %0d region 0 words timed, %0.3f to %0.3f ns (limit %0.3f ns), %0d region 2 words taken while region 1 stalls",
+                 probes, best_time, worst_time, LATENCY_LIMIT, passed_stall);
         if (probes < 100 || worst_time > LATENCY_LIMIT) begin
             failures = failures + 1;
             $display("FAIL region 0 word shown late or never timed");

@@ -79,8 +79,14 @@ module tb_link_smoke;
         port_drop[1] = 1'b0;
     end
 
+    // Start lane B to A at a slot phase drawn from the seed and stretch one
+    // of its slots by a cycle every 17 slots, so the sets that each end
+    // receives act at every phase of its own transmit slot during a run.
+    wire [4:0] phase_ba = (seed * 11) % 28;
+
     link_phy_standin lane_ab (
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
+        .start_phase (5'd0), .stretch_every (8'd0),
         .lane_down (down_ab | ~lane_rst_n_a),
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
         .fault_arm (fault_arm[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
@@ -95,6 +101,7 @@ module tb_link_smoke;
 
     link_phy_standin lane_ba (
         .clk (lane_clk), .rst_n (lane_rst_n_a & lane_rst_n_b), .seed (seed + 7), .error_per_1024 (error_rate), .loss_per_1024 (loss_rate),
+        .start_phase (phase_ba), .stretch_every (8'd17),
         .lane_down (down_ba | ~lane_rst_n_b),
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
         .fault_arm (fault_arm[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
@@ -137,6 +144,45 @@ module tb_link_smoke;
         .core_tx_valid (tx_valid[1]), .core_tx_ready (tx_ready[1]), .core_tx_data (tx_data[1]),
         .core_port_up (port_up[1]), .core_port_restart (port_restart[1]),
         .core_port_hung (port_hung[1]), .core_port_drop (port_drop[1])
+    );
+
+    // watch both transmitters
+    link_transmit_watch #(.NAME ("end A")) watch_a (
+        .clk (lane_clk),
+        .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
+        .tx_os_take (a_tx_os_take), .tx_os_type (a_tx_os_type),
+        .since_set (lane_ab.since_set), .first_slot (lane_ab.first_slot),
+        .link_up (end_a.transmit.link_up), .link_leaving (end_a.transmit.link_leaving), .clear (end_a.transmit.clear),
+        .rewind_event (end_a.transmit.rewind_event), .rsm_pending (end_a.transmit.rsm_pending),
+        .pending (end_a.transmit.pending),
+        .room_trigger (end_a.transmit.room[0]), .queue_valid_trigger (end_a.transmit.queue_valid[0]),
+        .queue_ready_trigger (end_a.transmit.queue_ready[0]), .queue_data_trigger (end_a.transmit.queue_data[67:0]),
+        .next_pointers ({end_a.transmit.next[0], end_a.transmit.next[1], end_a.transmit.next[2]}),
+        .write_pointers ({end_a.transmit.write[0], end_a.transmit.write[1], end_a.transmit.write[2]}),
+        .oldest_pointers ({end_a.transmit.oldest[0], end_a.transmit.oldest[1], end_a.transmit.oldest[2]}),
+        .ack_use (end_a.transmit.ack_use), .freed (end_a.transmit.freed), .ack_value (end_a.transmit.ack_value),
+        .ack_next ({end_a.transmit.ack_next[0], end_a.transmit.ack_next[1], end_a.transmit.ack_next[2]}),
+        .ack_moves (end_a.transmit.ack_moves), .take (end_a.transmit.take), .taken_chan (end_a.transmit.taken_chan),
+        .left_after_take (end_a.transmit.left_after_take)
+    );
+
+    link_transmit_watch #(.NAME ("end B")) watch_b (
+        .clk (lane_clk),
+        .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
+        .tx_os_take (b_tx_os_take), .tx_os_type (b_tx_os_type),
+        .since_set (lane_ba.since_set), .first_slot (lane_ba.first_slot),
+        .link_up (end_b.transmit.link_up), .link_leaving (end_b.transmit.link_leaving), .clear (end_b.transmit.clear),
+        .rewind_event (end_b.transmit.rewind_event), .rsm_pending (end_b.transmit.rsm_pending),
+        .pending (end_b.transmit.pending),
+        .room_trigger (end_b.transmit.room[0]), .queue_valid_trigger (end_b.transmit.queue_valid[0]),
+        .queue_ready_trigger (end_b.transmit.queue_ready[0]), .queue_data_trigger (end_b.transmit.queue_data[67:0]),
+        .next_pointers ({end_b.transmit.next[0], end_b.transmit.next[1], end_b.transmit.next[2]}),
+        .write_pointers ({end_b.transmit.write[0], end_b.transmit.write[1], end_b.transmit.write[2]}),
+        .oldest_pointers ({end_b.transmit.oldest[0], end_b.transmit.oldest[1], end_b.transmit.oldest[2]}),
+        .ack_use (end_b.transmit.ack_use), .freed (end_b.transmit.freed), .ack_value (end_b.transmit.ack_value),
+        .ack_next ({end_b.transmit.ack_next[0], end_b.transmit.ack_next[1], end_b.transmit.ack_next[2]}),
+        .ack_moves (end_b.transmit.ack_moves), .take (end_b.transmit.take), .taken_chan (end_b.transmit.taken_chan),
+        .left_after_take (end_b.transmit.left_after_take)
     );
 
     // Each end sends numbered packets on every channel. Payload bits 31:0
@@ -317,6 +363,49 @@ module tb_link_smoke;
             trigger_wait = 0;
     end
 
+    // Hold the link layers' share of the block acknowledgment round trip to
+    // the rates chapter. Take the least lane cycles from an in-sequence EOB
+    // delivered to end B to end B showing that block's ACK, and from the ACK
+    // delivered to end A, while end A waits for it with nothing of channel 1
+    // to send, to end A showing its next readout packet.
+    localparam EOB_TO_ACK = 10;
+    localparam ACK_TO_READOUT = 9;
+    integer    lane_cycles = 0;
+    integer    eob_at = -1;
+    integer    ack_at = -1;
+    reg [15:0] eob_fields = 16'd0;
+    integer    eob_to_ack_least = 1000000;
+    integer    ack_to_readout_least = 1000000;
+    integer    eob_to_ack_count = 0;
+    integer    ack_to_readout_count = 0;
+    always @(posedge lane_clk) begin
+        lane_cycles = lane_cycles + 1;
+        if (end_b.transmit.rewind_event || !end_b.transmit.link_up)
+            eob_at = -1;
+        if (end_a.transmit.rewind_event || !end_a.transmit.link_up)
+            ack_at = -1;
+        if (eob_at >= 0 && b_tx_pkt_valid && b_tx_pkt[79:76] == 4'd4 && b_tx_pkt[63:48] == eob_fields) begin
+            eob_to_ack_count = eob_to_ack_count + 1;
+            if (lane_cycles - eob_at < eob_to_ack_least)
+                eob_to_ack_least = lane_cycles - eob_at;
+            eob_at = -1;
+        end
+        if (ack_at >= 0 && a_tx_pkt_valid && a_tx_pkt[73:72] == 2'd1 && a_tx_pkt[79:76] < 4'd3) begin
+            ack_to_readout_count = ack_to_readout_count + 1;
+            if (lane_cycles - ack_at < ack_to_readout_least)
+                ack_to_readout_least = lane_cycles - ack_at;
+            ack_at = -1;
+        end
+        if (b_rx_pkt_valid && b_rx_pkt[73:72] == 2'd1 && b_rx_pkt[79:76] == 4'd3 &&
+            b_rx_pkt[71:64] == end_b.receive.expected[1]) begin
+            eob_at = lane_cycles;
+            eob_fields = b_rx_pkt[63:48];
+        end
+        if (a_rx_pkt_valid && a_rx_pkt[73:72] == 2'd1 && a_rx_pkt[79:76] == 4'd4 &&
+            a_rx_pkt[71:64] == end_a.receive.expected[1] && end_a.transmit.block_wait && !end_a.transmit.pending[1])
+            ack_at = lane_cycles;
+    end
+
     // Check the registered pending flags and read marks of both ends against
     // the pointers they stand for.
     integer flag_chan;
@@ -380,18 +469,19 @@ module tb_link_smoke;
             slow_control_accepted = slow_control_accepted + 1;
 
     // Every packet with its channel's expected number, a good CRC and room
-    // in its queue must be written, also while another channel drops.
+    // in its queue must be written, also while another channel drops. A
+    // lane reset in the next cycle clears the count instead.
     reg        good_valid [0:1];
     reg [1:0]  good_chan [0:1];
     reg [7:0]  good_expect [0:1];
     integer    good_side;
     always @(posedge lane_clk) begin
-        if (good_valid[0] && !end_a.flushing && end_a.receive.expected[good_chan[0]] !== good_expect[0] + 8'd1) begin
+        if (good_valid[0] && lane_rst_n_a && !end_a.flushing && end_a.receive.expected[good_chan[0]] !== good_expect[0] + 8'd1) begin
             $display("FAIL end A discarded in-sequence packet %0d of channel %0d at %0t",
                      good_expect[0], good_chan[0], $time);
             failures = failures + 1;
         end
-        if (good_valid[1] && !end_b.flushing && end_b.receive.expected[good_chan[1]] !== good_expect[1] + 8'd1) begin
+        if (good_valid[1] && lane_rst_n_b && !end_b.flushing && end_b.receive.expected[good_chan[1]] !== good_expect[1] + 8'd1) begin
             $display("FAIL end B discarded in-sequence packet %0d of channel %0d at %0t",
                      good_expect[1], good_chan[1], $time);
             failures = failures + 1;
@@ -542,6 +632,7 @@ module tb_link_smoke;
     endtask
 
     integer run_seed;
+    integer hung_report_failures = 0;
     integer trigger_seq;
     integer rsm_before;
     integer rtr_before;
@@ -832,8 +923,9 @@ module tb_link_smoke;
         end
         #1000;
         if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
-            $display("FAIL end A does not report the hung port (up %0b, hung %0b)", port_up[0], port_hung[0]);
+            $display("FAIL [hung-report] end A does not report the hung port (up %0b, hung %0b)", port_up[0], port_hung[0]);
             failures = failures + 1;
+            hung_report_failures = hung_report_failures + 1;
         end
         #30000 hang_b = 1'b0;
         wait (end_a.up);
@@ -957,6 +1049,42 @@ module tb_link_smoke;
                      restarts[0] - restarts_before[0], restarts[1] - restarts_before[1]);
             failures = failures + 1;
         end
+
+        // block round trip against the rates chapter
+        $display("link-smoke: EOB delivered to ACK shown, least %0d lane cycles over %0d blocks (table %0d)",
+                 eob_to_ack_least, eob_to_ack_count, EOB_TO_ACK);
+        $display("link-smoke: ACK delivered to next readout packet shown, least %0d lane cycles over %0d blocks (table %0d)",
+                 ack_to_readout_least, ack_to_readout_count, ACK_TO_READOUT);
+        if (eob_to_ack_least != EOB_TO_ACK || ack_to_readout_least != ACK_TO_READOUT) begin
+            $display("FAIL [r40-round-trip] link layer cycles of the block round trip differ from the rates chapter");
+            failures = failures + 1;
+        end
+
+        // transmit watches
+        $display("link-smoke: %0d and %0d triggers timed to their slot, %0d and %0d slots given to an older trigger or a due set",
+                 watch_a.triggers_checked, watch_b.triggers_checked, watch_a.triggers_late_allowed,
+                 watch_b.triggers_late_allowed);
+        $display("link-smoke: %0d and %0d shown packets gave way to a channel of higher priority with a cycle not shown",
+                 watch_a.gave_way, watch_b.gave_way);
+        $display("link-smoke: %0d and %0d acknowledgment results checked, %0d and %0d of them moving a next pointer",
+                 watch_a.acks_checked, watch_b.acks_checked, watch_a.ack_moves_seen, watch_b.ack_moves_seen);
+        $display("TAGGED r39-shown %0d first %0t", watch_a.shown_failures + watch_b.shown_failures,
+                 (watch_a.shown_failures != 0) ? watch_a.shown_first : watch_b.shown_first);
+        $display("TAGGED r39-trigger-slot %0d first %0t", watch_a.trigger_failures + watch_b.trigger_failures,
+                 (watch_a.trigger_failures != 0) ? watch_a.trigger_first : watch_b.trigger_first);
+        $display("TAGGED r45-ack-next %0d", watch_a.ack_next_failures + watch_b.ack_next_failures);
+        $display("TAGGED r45-ack-moves %0d", watch_a.ack_moves_failures + watch_b.ack_moves_failures);
+        $display("TAGGED r45-left-after-take %0d", watch_a.left_failures + watch_b.left_failures);
+        $display("TAGGED hung-report %0d", hung_report_failures);
+        if (watch_a.triggers_checked == 0 || watch_b.triggers_checked == 0 || watch_a.acks_checked == 0 ||
+            watch_b.acks_checked == 0) begin
+            $display("FAIL a transmit watch saw no trigger or no acknowledgment");
+            failures = failures + 1;
+        end
+        failures = failures + watch_a.shown_failures + watch_b.shown_failures + watch_a.trigger_failures +
+                   watch_b.trigger_failures + watch_a.ack_next_failures + watch_b.ack_next_failures +
+                   watch_a.ack_moves_failures + watch_b.ack_moves_failures + watch_a.left_failures +
+                   watch_b.left_failures;
 
         failures = failures + lane_ab.order_errors + lane_ba.order_errors;
         $display("link-smoke: %0d and %0d retransmit requests, %0d triggers timed on the direct path",
