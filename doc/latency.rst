@@ -53,15 +53,15 @@ The slot already on the output lane costs at most one slot because a trigger tha
    * - link receive, sequence check and write into the trigger queue
      - 2 lane
      - 16 ns
-   * - lane-to-core crossing
-     - 1 lane + 3 core
-     - 58 ns
+   * - lane-to-core crossing, from the write edge
+     - 4 core
+     - 67 ns
    * - crossbar broadcast, port stages included
-     - 5 core
-     - 83 ns
-   * - core-to-lane crossing
-     - 1 core + 3 lane
-     - 41 ns
+     - 4 core
+     - 67 ns
+   * - core-to-lane crossing, write cycle included
+     - 1 core + 4 lane
+     - 49 ns
    * - link transmit select
      - 2 lane
      - 16 ns
@@ -72,9 +72,9 @@ The slot already on the output lane costs at most one slot because a trigger tha
      - 
      - 302 ns
 
-The link transmit row is used in full. The link layer drives the PHY from registers, so a trigger that its transmit queue presents while nothing older waits to be sent is held in the offer register in the next lane cycle and shown to the PHY in the cycle after that (see :doc:`link`). The smoke testbench checks that every such trigger is offered within two lane cycles of leaving its queue, which is one cycle after the queue presents it, so the two cycles from the presentation are shown by the pin-level cases' 832 ns. A lane cycle is 8 ns and a core cycle 16.7 ns. Each crossing counts one cycle to write the entry, two destination cycles for the pointer synchronizer and one destination cycle to present the entry, which is its worst case over every phase of the two clocks. The same figures hold for ports on either side of the device. The path takes 660 + 302 = 962 ns in the worst case, which leaves 18 ns against the design target and 238 ns against the specification's limit.
+The link transmit row is used in full. The link layer drives the PHY from registers, so a trigger that its transmit queue presents while nothing older waits to be sent is held in the offer register in the next lane cycle and shown to the PHY in the cycle after that (see :doc:`link`). The smoke testbench checks that every such trigger is offered within two lane cycles of leaving its queue, which is one cycle after the queue presents it, so the two cycles from the presentation are shown by the pin-level cases' 832 ns. A lane cycle is 8 ns and a core cycle 16.7 ns. A crossing shows the entry at the fourth destination clock edge after the source edge that writes it, because the first synchronizer stage can miss the write by almost a whole destination period. That is 3 to 4 destination periods after the write edge, whatever the phase of the two clocks, and each crossing row takes 4. The lane-to-core row starts at the write edge, because the link receive row already holds the write cycle, and the core-to-lane row counts the core cycle that writes the entry. ``make link-region-queue`` measures 50.0 to 66.7 ns from lane to core and 24.0 to 32.0 ns from core to lane on the region queue alone, and fails when a trigger word is shown later than 4 reader periods after its write edge. The same figures hold for ports on either side of the device. The path takes 660 + 302 = 962 ns in the worst case, which leaves 18 ns against the design target and 238 ns against the specification's limit.
 
-The crossbar row runs from the uplink's receive queue to a downstream transmit queue. Every stream between the crossbar and a port is registered once at the port and once at the crossbar, so that no path crosses the device in one cycle (see :doc:`core_units`). A trigger therefore passes four registers and takes 4 core cycles (67 ns) when every downstream trigger queue is ready, against 5 budgeted. The port end takes the trigger from the uplink's link layer against a credit of the crossbar's input queue, and it always holds one while triggers arrive no faster than one every second cycle, far above the lane's one per slot, so the credits add no cycle. The two PHY rows give up the time for this. They are budgeted at one and two lane cycles above the PHY's design figures of 5 cycles for receive and 3 for transmit (see :doc:`phy`), where 7 each had been allowed.
+The crossbar row runs from the uplink's receive queue to a downstream transmit queue. Every stream between the crossbar and a port is registered once at the port and once at the crossbar, so that no path crosses the device in one cycle (see :doc:`core_units`). A trigger therefore passes four registers and takes 4 core cycles (67 ns) when every downstream trigger queue is ready. The row had 5 core cycles until the crossing rows were counted to their fourth destination edge, which needs 8.7 ns more from lane to core and 8 ns more from core to lane, and the crossbar's fifth cycle now pays for both. With the fifth cycle kept, the logic would take 319 ns and the path 979 ns, still 1 ns under the design target and 221 ns under the specification's limit. The port end takes the trigger from the uplink's link layer against a credit of the crossbar's input queue, and it always holds one while triggers arrive no faster than one every second cycle, far above the lane's one per slot, so the credits add no cycle. The two PHY rows give up the time for this. They are budgeted at one and two lane cycles above the PHY's design figures of 5 cycles for receive and 3 for transmit (see :doc:`phy`), where 7 each had been allowed.
 
 .. table:: Change of the budget for the crossbar's port registers
 

@@ -16,7 +16,7 @@ A lane runs at 500 Mb/s with 8b/10b coding, so a symbol takes 20 ns. Packets and
    slots                                         4.545 M/s
    packets (8 of 9 slots)                        4.04 M/s
    payload (8 bytes a packet)                    32.3 MB/s
-   readout block payload, after EOB and ACK      31.1 MB/s
+   readout block payload, after EOB and ACK      31.0 MB/s
    ============================================  ==================
 
 A trigger may take the slot of a due ordered set, which stretches one interval to nine packets. Triggers are rare enough that this does not change the figures.
@@ -40,27 +40,30 @@ The handshake costs each block one acknowledgment round trip, during which the s
    ============================================================  =========
    Step                                                          Time
    ============================================================  =========
-   EOB received and checked by the PHY                           56 ns
-   ACK queued by the link layer                                  24 ns
+   EOB received and checked by the PHY                           48 ns
+   link layer, EOB delivered to the ACK offered (10 lane)        80 ns
    slot already on the hub's transmit lane, at most              220 ns
-   PHY transmit to the first bit at the pins                     56 ns
+   PHY transmit to the first bit at the pins                     40 ns
    ACK sent whole                                                220 ns
-   far end receive and link layer                                80 ns
+   far end PHY receive                                           48 ns
+   far end link layer, ACK to the next readout packet (9 lane)   72 ns
    slot already on the far end's lane, at most                   220 ns
-   far end PHY transmit                                          56 ns
-   total, plus the cable delay in each direction                 932 ns
+   far end PHY transmit                                          40 ns
+   total, plus the cable delay in each direction                 988 ns
    ============================================================  =========
 
-A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way (an assumed figure) the round trip adds 1.03 us, about 3%, and a lane delivers 1024 bytes every 32.9 us, or 31.1 MB/s of block payload.
+The PHY rows are the design figures of :doc:`latency` (6 lane cycles to receive, 5 to transmit), and the far end is taken to have the hub's PHY and link layer. The two link layer rows are counted in the RTL of 9f365cf. The ACK is a channel 1 packet and reaches the PHY through the retransmit buffer. The EOB is taken a cycle after its delivery and counted two cycles later, and the owed ACK is then chosen, stored, selected, read and offered. At the far end the ACK clears the wait for it, and the next readout packet is chosen, stored and read in the same way. ``make link-smoke`` takes the least of each count over every block of a run and fails when it differs from the table (10 and 9 lane cycles over 57 to 68 blocks per end on seeds 1 to 3 at 9f365cf). No ordered set lies on this path, so the cycle in which a received IDL acts plays no part.
+
+A whole block with its EOB is 129 packets and 16 ordered sets, 145 slots or 31.9 us. With cables of up to 50 ns each way (an assumed figure) the round trip adds 1.09 us, about 3%, and a lane delivers 1024 bytes every 33.0 us, or 31.0 MB/s of block payload.
 
 Sub-event builder
 -----------------
 
-The builder takes one block from each port in turn, as given in :doc:`formats`. While it copies a block from one port, the other ports' queues refill at its own lane rate, so all twelve queues refill in parallel. The lanes supply 12 x 32.3 MB/s = 388 MB/s, or 373 MB/s after EOB and ACK, against a line that carries at most 125 MB/s. The builder therefore never waits for a port in the middle of a sub-event while at least four ports still have blocks to send (4 x 31.1 MB/s = 124 MB/s).
+The builder takes one block from each port in turn, as given in :doc:`formats`. While it copies a block from one port, the other ports' queues refill at its own lane rate, so all twelve queues refill in parallel. The lanes supply 12 x 32.3 MB/s = 388 MB/s, or 372 MB/s after EOB and ACK, against a line that carries at most 125 MB/s. The builder therefore never waits for a port in the middle of a sub-event while at least four ports still have blocks to send (4 x 31.0 MB/s = 124 MB/s).
 
-When the ports' fragments are of about equal size, all ports have blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.1 MB/s.
+When the ports' fragments are of about equal size, all ports have blocks until the last round, and the line limits the rate for any sub-event size. When one port carries much more than the others, the last rounds take blocks from that port only. The blocks already in its queue (up to four) go out at line rate, and the rest at its lane rate of 31.0 MB/s.
 
-A readout that is not queued behind others, such as the first after an idle spell, starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 32.9 us on the lane against 8.6 us on the line, so such a sub-event costs about 26 us more than its line time, plus the front ends' response time. If every readout paid this cost, then at twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
+A readout that is not queued behind others, such as the first after an idle spell, starts with a fixed cost. The readout request needs about 1.2 us to reach the front ends, the first packet about 0.3 us to come back, and the builder then copies port 1's first block as it arrives, at lane rate. That block takes 33.0 us on the lane against 8.6 us on the line, so such a sub-event costs about 26 us more than its line time, plus the front ends' response time. If every readout paid this cost, then at twelve ports of 4 KB the sub-event is 49,560 bytes and takes 417 us on the line, so it reaches 112 MB/s, and 100 MB/s holds for a front-end response of up to 53 us. With an immediate response, 100 MB/s holds from a sub-event of about 16 KB upwards.
 
 The largest sub-event that the formats allow has twelve transfers of 65,535 DAT packets each. With HDR and TRM each transfer is 65,537 packets in 513 blocks, and the sub-event is 792,603 words (6,340,824 bytes in 4,332 datagrams). The rate holds up to this size, as long as the fragments are of about equal size.
 
@@ -81,9 +84,9 @@ For a single datagram (f = 1), 100 MB/s needs 8n + 8 >= 0.8 x (8n + 74), that is
 Lanes and block handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port sends its transfer of d DAT packets as d + 2 packets in b = ceil((d + 2) / 128) blocks, each closed by an EOB, with an ordered set after at most eight packets. After each block the sender waits for the ACK. The round trip is 932 ns from the table above plus 50 ns of cable each way, 1.03 us. One port's transfer therefore occupies its lane for
+Each port sends its transfer of d DAT packets as d + 2 packets in b = ceil((d + 2) / 128) blocks, each closed by an EOB, with an ordered set after at most eight packets. After each block the sender waits for the ACK. The round trip is 988 ns from the table above plus 50 ns of cable each way, 1.088 us. One port's transfer therefore occupies its lane for
 
-   T_lane = (p + ceil(p / 8)) x 220 ns + b x 1.03 us, with p = d + 2 + b,
+   T_lane = (p + ceil(p / 8)) x 220 ns + b x 1.088 us, with p = d + 2 + b,
 
 and the twelve lanes run in parallel. The ACK comes back at once, because the builder drains each queue at line rate or faster and an empty queue acknowledges three blocks ahead.
 
@@ -93,14 +96,14 @@ and the twelve lanes run in parallel. The ACK comes back at once, because the bu
    d       Words   UDP bytes   Line (us)  Lanes (us)  Builder    UDP rate
                                                       (us)       (MB/s)
    ======  ======  ==========  =========  ==========  =========  =========
-   0       39      320         3.09       1.91        1.2        103.6
-   1       51      416         3.86       2.13        1.4        107.9
-   10      159     1280        10.77      4.33        3.2        118.9
+   0       39      320         3.09       1.97        1.2        103.6
+   1       51      416         3.86       2.19        1.4        107.9
+   10      159     1280        10.77      4.39        3.2        118.9
    126     1551    12480       104.6      33.2        26.4       119.3
-   1000    12123   97520       815.5      258.4       205.4      119.6
+   1000    12123   97520       815.5      258.8       205.4      119.6
    ======  ======  ==========  =========  ==========  =========  =========
 
-The lanes take at most 62% of the line time at the smallest size and about a third of it from one full block a port upwards, so they never set the rate with equal transfers. The same lanes also carry the trigger (one slot), the busy-release reply (two packets) and the readout request (HDR, TRM and EOB with its own ACK round trip) of each sub-event. On a downstream lane that is 2 + 3 packets and one round trip, 2.4 us per sub-event at the smallest size, and on the uplink 1.9 us each way, both under the 3.09 us of line time.
+The lanes take at most 64% of the line time at the smallest size and about a third of it from one full block a port upwards, so they never set the rate with equal transfers. The same lanes also carry the trigger (one slot), the busy-release reply (two packets) and the readout request (HDR, TRM and EOB with its own ACK round trip) of each sub-event. On a downstream lane that is 2 + 3 packets and one round trip, 2.4 us per sub-event at the smallest size, and on the uplink 2.0 us each way, both under the 3.09 us of line time.
 
 Builder
 ~~~~~~~
@@ -110,7 +113,7 @@ The builder column counts one cycle per word, two per block for its descriptor a
 Front-end response
 ~~~~~~~~~~~~~~~~~~
 
-Four outstanding readouts hide the request's trip (about 1.2 us), the front ends' response time and the first packet's return (about 0.3 us), as long as these and the sub-event's own lane time fit into four sub-event periods. At exactly 100 MB/s the smallest sub-event has a period of 3.2 us, so a front end must answer within 4 x 3.2 - 1.2 - 0.3 - 1.9 = 9.4 us. The allowance grows in proportion to the sub-event size. The requests must also arrive at least once per period, 312,500 a second at the smallest size.
+Four outstanding readouts hide the request's trip (about 1.2 us), the front ends' response time and the first packet's return (about 0.3 us), as long as these and the sub-event's own lane time fit into four sub-event periods. At exactly 100 MB/s the smallest sub-event has a period of 3.2 us, so a front end must answer within 4 x 3.2 - 1.2 - 0.3 - 2.0 = 9.3 us. The allowance grows in proportion to the sub-event size. The requests must also arrive at least once per period, 312,500 a second at the smallest size.
 
 Result
 ~~~~~~
