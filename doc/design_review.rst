@@ -249,20 +249,20 @@ Each row names the tests that cover it and gives their last recorded result with
      - high
      - An IDL that acts on the transmitter in the lane cycle before a slot start hides the waiting packet from the PHY at that slot start. Every IDL whose points lie inside the window sets ``ack_event``, also when it moves no next pointer, and ``ack_event`` clears the offer register and hides the RSM (``rsm_offered``) in ``link_transmit.v``. The offer is refilled from the buffer a cycle later, so ``tx_pkt_valid`` is low for one cycle, and the PHY sends an ordered set when ``tx_pkt_valid`` is low at the slot start (``send_set`` in ``phy_tx.v``). A trigger that is already shown then leaves one slot (220 ns) later. Behind a waiting RSM, the RSM and the trigger both leave a slot later, 1182 + 220 = 1402 ns, and an RSM taken in the cycle of an acknowledgment is not kept and goes again. An idle far end sends an IDL in every slot, so while its slot phase sits at that cycle the transmitter sends no packet at all, and a stored trigger waits until the hung-trigger rule takes the port down after 8.2 us (this last step by reading). The far end's lane clock is independent of the hub's, so the phase passes through that cycle (about 80 us for each cycle of phase at 100 ppm). The rule is older than the reviewed commits. The transmitter of 6f66c8b stalls in the same way at the phase one cycle earlier.
      - Fixed as proposed in 4734705 and a56c9ae. The offer is cleared, and a buffer read is refused at the offer register, only when ``ack_use`` and ``ack_moves`` of its channel are both set (``ack_moved``), and the RSM is hidden and its take dropped only when they are set for some channel. ``ack_event`` is gone. In a56c9ae an offer that an acknowledgment moves is cleared ahead of the hold, so the load enable of the offer data keeps the terms it had before (4734705 ended seed 1 out of context on that enable at 150.51 MHz). The pipeline model has the new rule, keeps the old one as ``ACK_CLEARS_OFFER``, and asserts that a shown packet stays shown until it is taken unless a rewind acts, its channel's next pointer moves or a packet of a higher-priority channel replaces it, and that a kept RSM carries the next pointers (75f874f). The delivery offset per lane in the smoke bench's PHY stand-in is not part of these commits.
-     - A bench of ``link_transmit`` alone (not in the tree) with a PHY that takes at the start of 28-cycle slots. An IDL that changes no point, acting 1 to 20 cycles before the slot start, delays a trigger already shown by 28 cycles at one phase (51 instead of 23 cycles from its presentation). With an RSM waiting, the RSM and the trigger go a slot later at two phases (79 instead of 51 cycles). With a full slow-control queue and an IDL in every slot, one phase of 28 carries 0 packets in 100 slots and every other phase 100. ``make link-smoke`` cannot show it, because both stand-ins count their slots in step, so every IDL clears the offer at the same cycle of the slot, away from its start (a probe on seeds 1 and 2 found no trigger hidden at a slot start). Its trigger check, like the model's, ends at the first cycle in which the trigger is shown. After the fix, the same kind of bench (not in the tree, trigger presented at phase 5 of a 28-cycle slot, an IDL at each of the 28 phases) gives at a56c9ae 22 cycles to the take at every phase with one IDL or an IDL in every slot, 50 cycles and one RSM behind an RSM at every phase, and 100 slow-control packets in 100 slots at every phase. At 4841001 it gives 50 cycles at one phase, no trigger within six slots at one phase with an IDL in every slot, none at three phases behind an RSM, and 0 packets at one phase. The pipeline model with ``ACK_CLEARS_OFFER`` stops on the new assertion after 4 steps, and pipeline-safety (333,536 states, 197 s) and pipeline-progress (115,668 states, 130 s) pass (``runs/model-2026-12-21.md``). ``make link-lint``, ``make link-smoke`` seeds 1 to 3 and the pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass at a56c9ae. Out of context the lane clock reaches 166.67, 173.01 and 154.11 MHz on seeds 1 to 3 (165.37, 168.46 and 166.78 at 4841001), and no worst path runs through the changed terms (``runs/link-ooc-2026-12-21.md``).
+     - A bench of ``link_transmit`` alone (not in the tree) with a PHY that takes at the start of 28-cycle slots. An IDL that changes no point, acting 1 to 20 cycles before the slot start, delays a trigger already shown by 28 cycles at one phase (51 instead of 23 cycles from its presentation). With an RSM waiting, the RSM and the trigger go a slot later at two phases (79 instead of 51 cycles). With a full slow-control queue and an IDL in every slot, one phase of 28 carries 0 packets in 100 slots and every other phase 100. ``make link-smoke`` at 4641f62 gives the lane from end B to end A a slot phase drawn from the seed and one slot in 17 a cycle longer, so received sets act at every phase of each end's transmit slot. Its check ``r39-shown`` (a shown packet stays shown until it is taken unless a rewind acts, its channel's next pointer moves or a channel of higher priority has a packet to send) fails at 9f365cf on seeds 1 to 3 (3383, 3774 and 3485 times, first at 3420, 3556 and 7508 ns), and ``r39-trigger-slot`` (a trigger leaves at the first slot start, from the cycle its queue presents it, at which no older trigger is taken, no RSM is due, the PHY forces no set and no acknowledgment moves a next pointer) fails 27, 18 and 28 times (first at 127,564, 275,180 and 423,916 ns, each an ordered set sent at a slot start while the trigger waited). Both pass on seeds 1 to 3 at 4734705 and at a56c9ae, with 2,986 to 3,101 triggers timed per end and run. A lower channel's packet still gives way with a cycle not shown when a higher channel gets a packet to send through a buffer read (44 to 66 times per end and run), which the bench counts apart. At 4734705 and a56c9ae seed 2 fails the existing check that end A reports its hung port, because end B's link layer leaves first while its core takes nothing (listed as ``hung-report``, not traced). After the fix, the same kind of bench (not in the tree, trigger presented at phase 5 of a 28-cycle slot, an IDL at each of the 28 phases) gives at a56c9ae 22 cycles to the take at every phase with one IDL or an IDL in every slot, 50 cycles and one RSM behind an RSM at every phase, and 100 slow-control packets in 100 slots at every phase. At 4841001 it gives 50 cycles at one phase, no trigger within six slots at one phase with an IDL in every slot, none at three phases behind an RSM, and 0 packets at one phase. The pipeline model with ``ACK_CLEARS_OFFER`` stops on the new assertion after 4 steps, and pipeline-safety (333,536 states, 197 s) and pipeline-progress (115,668 states, 130 s) pass (``runs/model-2026-12-21.md``). ``make link-lint``, ``make link-smoke`` seeds 1 to 3 and the pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass at a56c9ae. Out of context the lane clock reaches 166.67, 173.01 and 154.11 MHz on seeds 1 to 3 (165.37, 168.46 and 166.78 at 4841001), and no worst path runs through the changed terms (``runs/link-ooc-2026-12-21.md``).
      - Fixed in a56c9ae. Shown in simulation of the transmitter alone and in the pipeline model, no proof of the RTL. The smoke bench was run without a delivery offset between its lanes, so it does not yet reach the phase.
    * - R40
      - low
      - The block acknowledgment round trip of :doc:`rates` (932 ns) allows the hub's link layer 24 ns from the EOB to the ACK offered, and the far end 80 ns for its PHY receive and link layer together. The ACK is a channel 1 packet and reaches the PHY through the retransmit buffer. The EOB is taken a cycle after delivery and counted two cycles late, and the owed ACK is then chosen, stored, selected, read and offered, 10 lane cycles (80 ns) in all. The far end needs 9 lane cycles (72 ns) from the ACK delivered to its next readout packet offered, plus its PHY receive. The 8 ns that 053133a added for a set that acts a cycle later do not belong to this path, which carries no ordered set. With the chapter's own PHY rows the round trip is 1036 ns, and with the PHY figures of :doc:`latency` (48 ns receive, 40 ns transmit) it is 988 ns. Each block then costs 0.06 to 0.11 us more than the 1.03 us used for ``T_lane``, and the smallest sub-event's lane time grows from 1.91 to about 2.0 us against 3.09 us of line time, so no rate conclusion changes.
-     - Recount the table from the RTL (80 ns for the hub's link layer, 72 ns plus its PHY receive at the far end), use the PHY figures of :doc:`latency`, and name the commit.
-     - A probe on ``make link-smoke`` (not in the tree) that takes the least number of lane cycles from an EOB delivered to end B to end B's ACK offered, and from the ACK delivered to end A to end A's next readout packet offered: 10 over 64 and 65 blocks, and 9 over 66 and 67, on seeds 1 and 2. A check of the same kind in the smoke bench would hold the table to the RTL.
-     - Open. Shown in simulation at 6a08ab4.
+     - Recounted from the RTL of 9f365cf: 80 ns (10 lane cycles) for the hub's link layer from the EOB delivered to the ACK offered, 48 ns of PHY receive and 72 ns (9 lane cycles) of link layer at the far end, and the PHY figures of :doc:`latency` (48 ns receive, 40 ns transmit). The round trip is 48 + 80 + 220 + 40 + 220 + 48 + 72 + 220 + 40 = 988 ns, 1.088 us with 50 ns of cable each way. A block then takes 31.9 + 1.09 = 33.0 us on its lane, 31.0 MB/s of block payload (31.1), and the lane column of the sub-event table is (p + ceil(p / 8)) x 0.22 us + b x 1.088 us: 4 x 0.22 + 1.088 = 1.97 us for d = 0 (1.91), 2.19 (2.13), 4.39 (4.33), 33.2 (33.2) and 1137 x 0.22 + 8 x 1.088 = 258.8 us for d = 1000 (258.4). The smallest sub-event's lanes take 64% of its 3.09 us of line time (62%), the uplink's share per sub-event is 2.0 us each way (1.9), and the front-end allowance at the smallest size becomes 4 x 3.2 - 1.2 - 0.3 - 2.0 = 9.3 us (9.4). No rate conclusion changes.
+     - A probe on ``make link-smoke`` (not in the tree) that takes the least number of lane cycles from an EOB delivered to end B to end B's ACK offered, and from the ACK delivered to end A to end A's next readout packet offered: 10 over 64 and 65 blocks, and 9 over 66 and 67, on seeds 1 and 2. A check of the same kind in the smoke bench would hold the table to the RTL. ``make link-smoke`` (check ``r40-round-trip``) takes the least lane cycles from an in-sequence EOB delivered to end B to end B showing that block's ACK, and from the ACK delivered to end A, while it waits for it with nothing of channel 1 to send, to end A showing its next readout packet, and fails when they differ from the 10 and 9 of the table. Seeds 1 to 3 give 10 and 9 over 57 to 68 blocks per count at 9f365cf and over 50 to 69 at a56c9ae. ``make link-smoke-plants`` makes the check fail with the EOB counted a cycle later and with the ACK acted on a cycle later.
+     - Fixed in the rates chapter. The link layer counts are held by the smoke bench. The PHY rows are design figures and were not measured for this path.
    * - R41
      - low
      - :doc:`latency` counts each clock crossing as one source cycle to write, two destination cycles for the synchronizer and one to present, and calls that the worst case over every phase. The first synchronizer stage can miss the write by almost a whole destination period, so the word is shown at the fourth destination edge after the write edge, 3 to 4 destination periods later, in both directions. Measured on ``link_region_queue`` alone over 400 phases each, lane to core takes 50.0 to 66.7 ns from the write edge (the table allows 58 ns, and the link receive row already holds the write) and core to lane 24.0 to 32.0 ns (3 lane cycles, 24 ns, after the write cycle). The two rows are together up to 16.7 ns short. The 302 ns total still holds, but only because the crossbar takes 4 of its 5 budgeted core cycles. :doc:`link` says that a trigger is shown at the fourth ``core_clk`` edge after its write "at the earliest", which is in fact always, and ``make link-region-queue`` allows five reader periods, so it would not catch one more cycle.
-     - Count four destination cycles for each crossing, take the crossbar row at 4 cycles, and bound the region queue bench at four reader periods of the write.
-     - A bench of ``link_region_queue`` alone (not in the tree) that writes a lone region 0 word every 37 writer cycles, with the shared output word from lane to core and with head registers from core to lane, and measures the time from the writing edge to the reader edge that shows it.
-     - Open. Shown in simulation at 6a08ab4.
+     - Each crossing row of :doc:`latency` counts the fourth destination edge after the write edge: lane to core 4 core cycles (67 ns) from the write edge, whose cycle is in the link receive row, and core to lane 1 core + 4 lane cycles (49 ns) with the write cycle. The crossbar row is taken at the 4 core cycles (67 ns) it uses. The logic total stays 302 ns and the path 962 ns, 238 ns under 1.2 us (with the crossbar's fifth cycle kept, 319 ns and 979 ns, 221 ns under). :doc:`link` says that a trigger is shown at the fourth edge after the edge that writes it, 3 to 4 destination periods later, in place of "at the earliest". The region queue bench allows four reader periods.
+     - A bench of ``link_region_queue`` alone (not in the tree) that writes a lone region 0 word every 37 writer cycles, with the shared output word from lane to core and with head registers from core to lane, and measures the time from the writing edge to the reader edge that shows it. ``make link-region-queue`` times every lone region 0 word from its write edge to the reader edge that shows it (the bench used to read the clock at the edge after that one) and fails above four reader periods. At 9f365cf it measures 24.0 to 32.0 ns with an 8 ns reader, 50.0 to 66.7 ns with a 16.667 ns reader and 40.0 to 53.2 ns with a 13.3 ns reader, in both forms. One more read cycle on the write pointer's crossing, planted in either form, is caught (32.0 to 40.0 ns with the 8 ns reader), as are the eight earlier plants.
+     - Fixed in the latency and link chapters and the region queue bench. The crossing figures come from simulation of the region queue alone, and the release flow still adds the routed data path of each crossing.
    * - R42
      - low
      - Since fd138b2 ``core_rx_valid[0]`` and ``[2]`` can fall without a take, when a trigger is read over a shown slow-control packet or a refused packet gives way. The only consumer is ``xbar_port``. Its ``link_rx_ready`` depends on the credits and the restart hold alone, never on ``link_rx_valid`` (``xbar_port.v`` line 89), its take is the AND of both in the same cycle (line 81), and it registers the take and the data of that cycle (lines 98 and 111). A withdrawn packet is therefore never counted, and the queue reads it again from ``rd_count``, which moves only on a take. The crossbar, builder and endpoint see only the registered take pulses against credits. A refused trigger gives way to a waiting slow-control packet and is shown again a core cycle later, which delays a trigger only after a refusal, and the credits rule that out below one trigger every second cycle.
@@ -284,6 +284,6 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R45
      - medium
      - No fault was found in the transmitter's choice a cycle ahead. A chosen head stays until it is taken, because a region fetches only into an empty head and a channel is not chosen in the cycle it stores. A choice whose store falls in a cycle without ``link_up`` or in the flush is dropped whole (``store_now`` gates the queue take, the write pointer, the EOB and ACK loads and ``counted``), and the direct-path offer of such a trigger is never shown, because the rewind at the next link-up clears it first. A readout packet is chosen at most every third cycle, so a due EOB is seen before the next one, and the EOB fields are taken at the store, after the last count. The pipeline model checks the choice with acknowledgments, masked RTRs and time-outs in any cycle. It leaves out the link going down and the flush between choice and store, the block state (EOB and ACK insertion, count, checksum, ``block_wait``), the third channel, the three stages in which a set acts (the model acts in the cycle of the set), and the registered flags of 852cbbd and 4841001 (``pending`` as a register, ``behind``, ``ack_moves``, ``left_after_take``, ``point_at``, ``oldest_at``, ``grown`` and ``complete``), which it computes from the pointers. Its trigger check, like the smoke bench's, ends at the first cycle in which the trigger is shown, which is why neither found R39.
-     - Add the probe's checks of ``ack_next`` and ``ack_moves`` and a check of ``left_after_take`` to the smoke bench, and give the model a configuration with link loss and a readout channel with its block state.
-     - ``make link-smoke`` passes seeds 4, 5 and 6 at 6a08ab4 (run for this review, besides the recorded seeds 1 to 3). A probe on seed 3 (not in the tree) compares, in every cycle in which an acknowledgment or the freed part of an RTR acts, the next pointer that ``ack_next`` leaves with the point or the pointer after the take, and checks that ``ack_moves`` marks every move: 11,263 results and none wrong, but only 5 that moved a next pointer. A ``behind`` flag that never sets fails 8 times.
-     - Open, as a gap in coverage. By reading and in simulation, no proof.
+     - The probe's checks are in ``make link-smoke`` at both ends and in every cycle. ``r45-ack-next`` compares the next pointer that ``ack_next`` leaves on every acknowledgment, and on every channel that an accepted RTR frees, with the point or the pointer after the take, whichever lies further from the oldest. ``r45-ack-moves`` requires ``ack_moves`` on every acknowledgment that moves a next pointer. ``r45-left-after-take`` compares ``left_after_take`` with the compare of the next pointer's successor and the write pointer in every cycle after which the next pointer held. The model's configuration with link loss and a readout channel with its block state is not written.
+     - ``make link-smoke`` passes seeds 4, 5 and 6 at 6a08ab4 (run for this review, besides the recorded seeds 1 to 3). A probe on seed 3 (not in the tree) compares, in every cycle in which an acknowledgment or the freed part of an RTR acts, the next pointer that ``ack_next`` leaves with the point or the pointer after the take, and checks that ``ack_moves`` marks every move: 11,263 results and none wrong, but only 5 that moved a next pointer. A ``behind`` flag that never sets fails 8 times. ``make link-smoke`` seeds 1 to 3 pass the three checks at 9f365cf and at a56c9ae, with 5,536 to 7,500 acknowledgment results checked per end and run, 1 to 9 of them moving a next pointer. ``make link-smoke-plants`` makes each fail on seed 1: ``ack_next`` that ignores ``behind`` (first at 394 us), ``ack_moves`` without the early compare (at 2154 us) and ``left_after_take`` that ignores a store in the cycle before (at 2.7 us).
+     - Open, as a gap in the model's coverage. The bench checks are in, shown in simulation with few moving acknowledgments per run, no proof.

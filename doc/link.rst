@@ -183,13 +183,13 @@ The six channel queues cross between the lane clock and ``core_clk``. The three 
    readout               lane clock   core_clk     ``lib_fifo_dc``
    ====================  ===========  ===========  ===================================================
 
-The transmitter decides a cycle ahead which queue it takes from, so a transmit head must not change before it is taken. Each transmit region therefore fetches its next packet into its own head register once the head is empty. The trigger region compares the synchronized write pointer directly and goes first, so a trigger is shown at the fourth lane-clock edge after its write at the earliest, as with ``lib_fifo_dc``. The readout and slow-control regions are chosen a cycle ahead from registers, which keeps their pointer compares off the block RAM address and costs them one lane cycle.
+The transmitter decides a cycle ahead which queue it takes from, so a transmit head must not change before it is taken. Each transmit region therefore fetches its next packet into its own head register once the head is empty. The trigger region compares the synchronized write pointer directly and goes first, so a trigger is shown at the fourth lane-clock edge after the edge that writes it, 3 to 4 lane periods later whatever the phase of the two clocks, as with ``lib_fifo_dc``. The readout and slow-control regions are chosen a cycle ahead from registers, which keeps their pointer compares off the block RAM address and costs them one lane cycle.
 
-The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after its write at the earliest.
+The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after the edge that writes it, 3 to 4 core periods later.
 
 All three queues share one reset per side. The lane side is a register that the lane reset (which includes ``core_rst_n``) clears and that the flush holds low. The core side is one ``lib_reset_sync`` of ``core_rst_n`` together with the lane side. A reset of either side therefore clears both sides of every queue, and each side leaves reset only after both resets have ended, as each ``lib_fifo_dc`` with its own synchronizers does. The queues are built with ``RESET_SYNC`` set to 0 for this.
 
-``make link-region-queue`` (in CI) runs the region queue alone in both forms at three clock ratios. It checks order and completeness on every region, that a trigger region word is shown within five reader periods of its write, that region 2 keeps moving while region 1 is refused for 50 us at a time, and, with head registers, that no shown word changes or disappears before it is taken. Eight planted faults are each caught. ``make link-fifo-reset`` runs ``lib_fifo_dc`` with a reset pair shared by its owner in both views, and catches a bench that resets the write side alone.
+``make link-region-queue`` (in CI) runs the region queue alone in both forms at three clock ratios. It checks order and completeness on every region, that a trigger region word is shown within four reader periods of its write edge, that region 2 keeps moving while region 1 is refused for 50 us at a time, and, with head registers, that no shown word changes or disappears before it is taken. Nine planted faults are each caught, among them one more read cycle on the write pointer's crossing in either form, which a bound of five reader periods let pass. ``make link-fifo-reset`` runs ``lib_fifo_dc`` with a reset pair shared by its owner in both views, and catches a bench that resets the write side alone.
 
 Start-up exchange
 -----------------
@@ -252,7 +252,7 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
 Smoke testbench
 ---------------
 
-``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
 
 - clean traffic,
 - 2% of slots damaged,
@@ -326,7 +326,33 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
    is lost
    end A goes down on a ``core_port_drop`` pulse and comes back    the link layer of 5f64f10, which has no
    after 100 to 130 us                                             such input
+   at either end, a packet shown and not taken is shown again in   the transmitter of 9f365cf (review row
+   the next cycle, unless a rewind acted, its channel's next       R39), in every seed
+   pointer moved, the PHY took it a cycle earlier, the link is
+   leaving or a channel of higher priority has a packet to send
+   (``r39-shown``)
+   at either end, a trigger leaves at the first slot start two     the transmitter of 9f365cf (review row
+   lane cycles or more after its queue presents it at which no     R39), in every seed
+   older trigger is taken, no RSM is due, the PHY forces no set
+   and no acknowledgment moves a next pointer
+   (``r39-trigger-slot``)
+   each acknowledgment, or RTR that frees a channel, leaves the    ``ack_next`` that ignores ``behind``
+   next pointer at its point or at the pointer after the take,
+   whichever lies further from the oldest (``r45-ack-next``)
+   ``ack_moves`` is set for every acknowledgment that moves a      ``ack_moves`` without the early compare
+   next pointer (``r45-ack-moves``)
+   ``left_after_take`` equals the compare of the next pointer's    a flag that ignores a store in the cycle
+   successor with the write pointer in every cycle after which     before
+   the next pointer held (``r45-left-after-take``)
+   the least lane cycles from an EOB delivered to end B until it   the EOB counted a cycle later, and the
+   shows that block's ACK, and from the ACK delivered to end A     ACK acted on a cycle later
+   until it shows its next readout packet, equal the 10 and 9 of
+   the block round trip in :doc:`rates` (``r40-round-trip``)
    ==============================================================  ==========================================
+
+The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
+
+A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. The check that end A reports its hung port is listed (``hung-report``), because on seed 2 at 4734705 and a56c9ae end B's link layer leaves first while its core takes nothing, and end A then reports no hung port. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each fault of the last five rows planted, and requires the check of that row to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
 
