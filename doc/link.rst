@@ -352,7 +352,7 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
 
 The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
 
-A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. The check that end A reports its hung port is listed (``hung-report``), because on seed 2 at 4734705 and a56c9ae end B's link layer leaves first while its core takes nothing, and end A then reports no hung port. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each fault of the last five rows planted, and requires the check of that row to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
+A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. The check that end A reports its hung port is listed (``hung-report``), because on seed 2 at 4734705 and a56c9ae end B's own trigger stall takes the link down first while its core takes nothing, and end A then reports no hung port. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each fault of the last five rows planted, and requires the check of that row to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
 
