@@ -164,7 +164,7 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R25
      - medium
      - Each sub-event costs about 26 us beyond its line time, for the request's trip and for the first block, which arrives at lane rate. 100 MB/s is therefore reached only from sub-events of about 16 KB, with front ends that answer at once.
-     - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.4 us at that size (see :doc:`rates`). This replaces the rule of R24.
+     - Queued readout requests: up to four readouts outstanding, a start queue in the builder and a descriptor and status queue in the crossbar, transfers matched to readouts by trigger number in request order, and a port that answers a later request marked missing at once (see :doc:`core_units`). With it the chip keeps 100 MB/s from the smallest twelve-port sub-event of 39 words, for front ends that answer within 9.3 us at that size (see :doc:`rates`, recounted with the block acknowledgment round trip of R40). This replaces the rule of R24.
      - ``make unit-core``: five requests back to back (four outstanding, the fifth held until the first status TRM, sub-events and status transfers in order, at most 1 cycle from one trailer to the next header), a port that skips a request, a remainder with readouts queued, a restart and a mid-block drop with readouts outstanding. Each fails on the RTL of 4759ee9. ``rate_twelve_ports_smallest`` in ``make tb-full``: 700 readout requests 3.1 us apart, each answered by every port with an HDR and a TRM only, 2 us after the request arrives and after the port's previous transfer, so that each sub-event is the smallest of 39 words, with the reference model expecting every sub-event in request order and the rate check of R8.
      - Built. Unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case passes 1431 of 1431 on d971ef8 at 103.21 MB/s over 2167 us (700 datagrams) and fails on the RTL of 5f64f10, before the queue, at 76.56 MB/s with 532 sub-events by the end (``runs/tb-full-2026-12-20.md``). On 41234c4 it had passed at 103.22 MB/s while the far ends still sent at fixed times, which it did on 5f64f10 too. The builder is 64 LUTs over its budget of 4,000 and ``core-ooc`` seed 1 reaches 78.2 MHz against 80 MHz (commit b5c1645), so ``core-ooc`` fails.
    * - R26
@@ -248,9 +248,9 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R39
      - high
      - An IDL that acts on the transmitter in the lane cycle before a slot start hides the waiting packet from the PHY at that slot start. Every IDL whose points lie inside the window sets ``ack_event``, also when it moves no next pointer, and ``ack_event`` clears the offer register and hides the RSM (``rsm_offered``) in ``link_transmit.v``. The offer is refilled from the buffer a cycle later, so ``tx_pkt_valid`` is low for one cycle, and the PHY sends an ordered set when ``tx_pkt_valid`` is low at the slot start (``send_set`` in ``phy_tx.v``). A trigger that is already shown then leaves one slot (220 ns) later. Behind a waiting RSM, the RSM and the trigger both leave a slot later, 1182 + 220 = 1402 ns, and an RSM taken in the cycle of an acknowledgment is not kept and goes again. An idle far end sends an IDL in every slot, so while its slot phase sits at that cycle the transmitter sends no packet at all, and a stored trigger waits until the hung-trigger rule takes the port down after 8.2 us (this last step by reading). The far end's lane clock is independent of the hub's, so the phase passes through that cycle (about 80 us for each cycle of phase at 100 ppm). The rule is older than the reviewed commits. The transmitter of 6f66c8b stalls in the same way at the phase one cycle earlier.
-     - Fixed as proposed in 4734705 and a56c9ae. The offer is cleared, and a buffer read is refused at the offer register, only when ``ack_use`` and ``ack_moves`` of its channel are both set (``ack_moved``), and the RSM is hidden and its take dropped only when they are set for some channel. ``ack_event`` is gone. In a56c9ae an offer that an acknowledgment moves is cleared ahead of the hold, so the load enable of the offer data keeps the terms it had before (4734705 ended seed 1 out of context on that enable at 150.51 MHz). The pipeline model has the new rule, keeps the old one as ``ACK_CLEARS_OFFER``, and asserts that a shown packet stays shown until it is taken unless a rewind acts, its channel's next pointer moves or a packet of a higher-priority channel replaces it, and that a kept RSM carries the next pointers (75f874f). The delivery offset per lane in the smoke bench's PHY stand-in is not part of these commits.
+     - Fixed as proposed in 4734705 and a56c9ae. The offer is cleared, and a buffer read is refused at the offer register, only when ``ack_use`` and ``ack_moves`` of its channel are both set (``ack_moved``), and the RSM is hidden and its take dropped only when they are set for some channel. ``ack_event`` is gone. In a56c9ae an offer that an acknowledgment moves is cleared ahead of the hold, so the load enable of the offer data keeps the terms it had before (4734705 ended seed 1 out of context on that enable at 150.51 MHz). The pipeline model has the new rule, keeps the old one as ``ACK_CLEARS_OFFER``, and asserts that a shown packet stays shown until it is taken unless a rewind acts, its channel's next pointer moves or a packet of a higher-priority channel replaces it, and that a kept RSM carries the next pointers (75f874f). The delivery offset per lane in the smoke bench's PHY stand-in came with the bench commits 4641f62 and 5f25bb0.
      - A bench of ``link_transmit`` alone (not in the tree) with a PHY that takes at the start of 28-cycle slots. An IDL that changes no point, acting 1 to 20 cycles before the slot start, delays a trigger already shown by 28 cycles at one phase (51 instead of 23 cycles from its presentation). With an RSM waiting, the RSM and the trigger go a slot later at two phases (79 instead of 51 cycles). With a full slow-control queue and an IDL in every slot, one phase of 28 carries 0 packets in 100 slots and every other phase 100. ``make link-smoke`` at 4641f62 gives the lane from end B to end A a slot phase drawn from the seed and one slot in 17 a cycle longer, so received sets act at every phase of each end's transmit slot. Its check ``r39-shown`` (a shown packet stays shown until it is taken unless a rewind acts, its channel's next pointer moves or a channel of higher priority has a packet to send) fails at 9f365cf on seeds 1 to 3 (3383, 3774 and 3485 times, first at 3420, 3556 and 7508 ns), and ``r39-trigger-slot`` (a trigger leaves at the first slot start, from the cycle its queue presents it, at which no older trigger is taken, no RSM is due, the PHY forces no set and no acknowledgment moves a next pointer) fails 27, 18 and 28 times (first at 127,564, 275,180 and 423,916 ns, each an ordered set sent at a slot start while the trigger waited). Both pass on seeds 1 to 3 at 4734705 and at a56c9ae, with 2,986 to 3,101 triggers timed per end and run. A lower channel's packet still gives way with a cycle not shown when a higher channel gets a packet to send through a buffer read (44 to 66 times per end and run), which the bench counts apart. At 4734705 and a56c9ae seed 2 fails the existing check that end A reports its hung port, because end B's own trigger stall fires first while its core takes nothing (9 of its triggers unacknowledged for 8.2 us) and takes the link down (listed as ``hung-report``). Why end A's acknowledgments did not reach end B is not traced. After the fix, the same kind of bench (not in the tree, trigger presented at phase 5 of a 28-cycle slot, an IDL at each of the 28 phases) gives at a56c9ae 22 cycles to the take at every phase with one IDL or an IDL in every slot, 50 cycles and one RSM behind an RSM at every phase, and 100 slow-control packets in 100 slots at every phase. At 4841001 it gives 50 cycles at one phase, no trigger within six slots at one phase with an IDL in every slot, none at three phases behind an RSM, and 0 packets at one phase. The pipeline model with ``ACK_CLEARS_OFFER`` stops on the new assertion after 4 steps, and pipeline-safety (333,536 states, 197 s) and pipeline-progress (115,668 states, 130 s) pass (``runs/model-2026-12-21.md``). ``make link-lint``, ``make link-smoke`` seeds 1 to 3 and the pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass at a56c9ae. Out of context the lane clock reaches 166.67, 173.01 and 154.11 MHz on seeds 1 to 3 (165.37, 168.46 and 166.78 at 4841001), and no worst path runs through the changed terms (``runs/link-ooc-2026-12-21.md``).
-     - Fixed in a56c9ae. Shown in simulation of the transmitter alone and in the pipeline model, no proof of the RTL. The smoke bench was run without a delivery offset between its lanes, so it does not yet reach the phase.
+     - Fixed in a56c9ae. Shown in simulation of the transmitter alone, in the pipeline model (``old-offer-safety`` in ``make model`` stops on the old rule) and in ``make link-smoke``, whose lanes now drift in slot phase, so received sets act at every phase: ``r39-shown`` and ``r39-trigger-slot`` fail on every seed at 9f365cf and pass on seeds 1 to 3 at a56c9ae. No proof of the RTL. With the drift, seed 2 fails the older ``hung-report`` check at a56c9ae, listed in ``tb/unit/link/link_smoke_misses.txt``.
    * - R40
      - low
      - The block acknowledgment round trip of :doc:`rates` (932 ns) allows the hub's link layer 24 ns from the EOB to the ACK offered, and the far end 80 ns for its PHY receive and link layer together. The ACK is a channel 1 packet and reaches the PHY through the retransmit buffer. The EOB is taken a cycle after delivery and counted two cycles late, and the owed ACK is then chosen, stored, selected, read and offered, 10 lane cycles (80 ns) in all. The far end needs 9 lane cycles (72 ns) from the ACK delivered to its next readout packet offered, plus its PHY receive. The 8 ns that 053133a added for a set that acts a cycle later do not belong to this path, which carries no ordered set. With the chapter's own PHY rows the round trip is 1036 ns, and with the PHY figures of :doc:`latency` (48 ns receive, 40 ns transmit) it is 988 ns. Each block then costs 0.06 to 0.11 us more than the 1.03 us used for ``T_lane``, and the smallest sub-event's lane time grows from 1.91 to about 2.0 us against 3.09 us of line time, so no rate conclusion changes.
