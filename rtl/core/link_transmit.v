@@ -665,10 +665,46 @@ module link_transmit #(
         end
     end
 
+    // acknowledgment slot after a trigger replay
+    // A trigger goes ahead of the urgent IDL that follows an RSM. A far end
+    // that refuses triggers while more follow sends an RTR every few slots,
+    // and each RSM is then followed by replayed triggers only, so the far end
+    // gets no acknowledgment and takes this end for hung. Hide a replayed
+    // trigger for 31 lane cycles after the RSM is taken, more than one slot
+    // and less than two, so the IDL takes the next slot. A trigger that has
+    // not been sent before is never held back.
+    localparam [4:0] ACK_SLOT_CYCLES = 5'd31;
+    reg       replay_due;
+    reg [4:0] ack_slot_count;
+    wire      ack_slot = ack_slot_count != 5'd0;
+    wire      trigger_rewound = (rewind_accept && rewind_chans[0] && ack_value[23:16] != next[0]) ||
+                                ((resume_taken || timeout[0]) && in_flight[0]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_due <= 1'b0;
+            ack_slot_count <= 5'd0;
+        end else if (clear) begin
+            replay_due <= 1'b0;
+            ack_slot_count <= 5'd0;
+        end else begin
+            if (ack_slot)
+                ack_slot_count <= ack_slot_count - 5'd1;
+            if (trigger_rewound) begin
+                replay_due <= 1'b1;
+            end else if (rsm_pending && rsm_taken && rsm_kept) begin
+                replay_due <= 1'b0;
+                if (replay_due)
+                    ack_slot_count <= ACK_SLOT_CYCLES;
+            end
+        end
+    end
+
     // offer to the PHY
     // Drive the PHY from registers only. A packet is shown a cycle after the
     // offer register holds it, and not at all when its channel's next
-    // pointer moves in that cycle, an RSM waits or the link goes down.
+    // pointer moves in that cycle, an RSM waits, the link goes down or a
+    // replayed trigger gives its slot to the IDL.
     reg  [1:0]  shown_chan;
     reg  [7:0]  shown_seq;
 
@@ -696,7 +732,8 @@ module link_transmit #(
             kept <= 1'b0;
             rsm_kept <= 1'b0;
         end else begin
-            tx_pkt_valid <= offer_valid && link_up && !link_leaving && !rsm_pending && !moved[offer_chan];
+            tx_pkt_valid <= offer_valid && link_up && !link_leaving && !rsm_pending && !moved[offer_chan] &&
+                            !(ack_slot && offer_chan == 2'd0);
             shown_chan <= offer_chan;
             shown_seq <= offer_seq;
 

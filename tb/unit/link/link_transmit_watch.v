@@ -51,6 +51,7 @@ module link_transmit_watch #(
     time    trigger_first = 0;
     integer triggers_checked = 0;
     integer triggers_late_allowed = 0;
+    integer acknowledgment_slots = 0;
     integer acks_checked = 0;
     integer ack_moves_seen = 0;
 
@@ -122,12 +123,15 @@ module link_transmit_watch #(
     // after its queue presents it, at which no older trigger is taken, no
     // RSM is due and the PHY does not force an ordered set. A slot start
     // next to an acknowledgment that moves a next pointer also passes,
-    // because the offer or the RSM is then hidden on purpose. A rewind, the
-    // link leaving or a full window ends the watch.
+    // because the offer or the RSM is then hidden on purpose, and so does
+    // the IDL in the slot after an RSM while the trigger waits behind an
+    // older one, which is then a replay. A rewind, the link leaving or a
+    // full window ends the watch.
     localparam DEPTH = 8;
     localparam PIPELINE = 2;
     reg [63:0] wait_payload [0:DEPTH-1];
     time       wait_since [0:DEPTH-1];
+    reg        wait_behind [0:DEPTH-1];
     integer    waiting = 0;
     integer    slot_index;
     integer    lane_cycle = 0;
@@ -140,6 +144,8 @@ module link_transmit_watch #(
     reg        slot_forced = 1'b0;
     reg        slot_rsm = 1'b0;
     reg        slot_rsm_pending = 1'b0;
+    reg        slot_after_rsm = 1'b0;
+    reg        start_rsm = 1'b0;
     integer    slot_cycle = 0;
     reg        moved_near;
 
@@ -155,6 +161,7 @@ module link_transmit_watch #(
                 for (slot_index = 1; slot_index < DEPTH; slot_index = slot_index + 1) begin
                     wait_payload[slot_index - 1] = wait_payload[slot_index];
                     wait_since[slot_index - 1] = wait_since[slot_index];
+                    wait_behind[slot_index - 1] = wait_behind[slot_index];
                 end
                 waiting = waiting - 1;
             end else if (slot_taken && slot_pkt[75:72] == 4'd0 && waiting > 1 && slot_pkt[63:0] == wait_payload[1]) begin
@@ -167,6 +174,8 @@ module link_transmit_watch #(
             end else if ((slot_taken && slot_pkt[75:72] == 4'd0) || (slot_set && (slot_forced || slot_rsm)) ||
                          moved_near) begin
                 triggers_late_allowed = triggers_late_allowed + 1;
+            end else if (slot_set && slot_after_rsm && wait_behind[0]) begin
+                acknowledgment_slots = acknowledgment_slots + 1;
             end else begin
                 if (trigger_failures < SHOWN_LIMIT)
                     $display("FAIL [r39-trigger-slot] %0s: trigger %h presented %0d lane cycles before a free slot start not taken, %0s %h at %0t",
@@ -181,6 +190,10 @@ module link_transmit_watch #(
         end
 
         // note this cycle's slot start
+        if (tx_pkt_take || tx_os_take) begin
+            slot_after_rsm = start_rsm;
+            start_rsm = tx_os_take && tx_os_type == SET_RSM;
+        end
         slot_before = tx_pkt_take || tx_os_take;
         slot_taken = tx_pkt_take;
         slot_pkt = tx_pkt;
@@ -197,6 +210,7 @@ module link_transmit_watch #(
             if (waiting < DEPTH) begin
                 wait_payload[waiting] = queue_data_trigger[63:0];
                 wait_since[waiting] = lane_cycle;
+                wait_behind[waiting] = pending[0];
                 waiting = waiting + 1;
             end
         end
