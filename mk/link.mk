@@ -57,7 +57,9 @@ LINK_SMOKE_PLANTS := \
     "link_transmit.v@ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];@ack_next[p] = next_after_take[p];@r45-ack-next" \
     "link_transmit.v@left_after_take[i] <= loads[i] ? next[i] != write[i] : next_plus[i] != write[i];@left_after_take[i] <= next_plus[i] != write[i];@r45-left-after-take" \
     "link_layer.v@reg eob_counted;~~eob_counted <= eob_received;@reg eob_counted; reg eob_late;~~eob_late <= eob_received; eob_counted <= eob_late;@r40-round-trip" \
-    "link_transmit.v@reg        block_wait;~~if (block_ack_received)@reg        block_wait; reg ack_late;~~ack_late <= block_ack_received; if (ack_late)@r40-round-trip"
+    "link_transmit.v@reg        block_wait;~~if (block_ack_received)@reg        block_wait; reg ack_late;~~ack_late <= block_ack_received; if (ack_late)@r40-round-trip" \
+    "link_transmit.v@!(ack_slot && offer_chan == 2'd0);@1'b1;@hung-ack" \
+    "link_transmit.v@if (replay_due)@if (1'b1)@r39-trigger-slot"
 
 .PHONY: link-smoke-plants
 CI_TARGETS += link-smoke-plants

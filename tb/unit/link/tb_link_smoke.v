@@ -553,6 +553,19 @@ module tb_link_smoke;
         oldest_trigger_a = end_a.transmit.oldest[0];
     end
 
+    // While end B's core takes nothing and end A is up, end B keeps sending
+    // triggers, which end A takes. End A must acknowledge them although it
+    // answers a stream of RTRs, so end B's oldest trigger may never wait
+    // half the stall time.
+    localparam ACK_WAIT_LIMIT = 512;
+    reg     hung_ack_watch = 1'b0;
+    integer hung_ack_longest = 0;
+    integer hung_ack_failures = 0;
+    always @(posedge lane_clk) begin
+        if (hung_ack_watch && end_a.up && end_b.up && end_b.transmit.stall_count > hung_ack_longest)
+            hung_ack_longest = end_b.transmit.stall_count;
+    end
+
     // arm one directed fault on a lane and wait until it hits
     task inject;
         input integer lane;
@@ -905,6 +918,8 @@ module tb_link_smoke;
         generate_on = 1'b1;
         #20000;
         hang_b = 1'b1;
+        hung_ack_longest = 0;
+        hung_ack_watch = 1'b1;
         attempts = 0;
         while (end_a.up && attempts < 40000) begin
             @(posedge lane_clk);
@@ -915,8 +930,18 @@ module tb_link_smoke;
             failures = failures + 1;
         end
         down_at = $time;
+        hung_ack_watch = 1'b0;
         $display("link-smoke: end A down %0d ns after its oldest trigger last moved, hung %0b",
                  down_at - oldest_moved_a, port_hung[0]);
+        $display("link-smoke: end B's oldest trigger waited at most %0d lane cycles while end A was up",
+                 hung_ack_longest);
+        if (hung_ack_longest >= ACK_WAIT_LIMIT) begin
+            $display("FAIL [hung-ack] end B's oldest trigger waited %0d lane cycles for end A's acknowledgment",
+                     hung_ack_longest);
+            failures = failures + 1;
+            hung_ack_failures = hung_ack_failures + 1;
+            watch_a.stop_if("hung-ack");
+        end
         if (down_at - oldest_moved_a > 1024 * 8 + 28 * 8 + 40) begin
             $display("FAIL end A went down %0d ns after its oldest trigger last moved", down_at - oldest_moved_a);
             failures = failures + 1;
@@ -1064,6 +1089,8 @@ module tb_link_smoke;
         $display("link-smoke: %0d and %0d triggers timed to their slot, %0d and %0d slots given to an older trigger or a due set",
                  watch_a.triggers_checked, watch_b.triggers_checked, watch_a.triggers_late_allowed,
                  watch_b.triggers_late_allowed);
+        $display("link-smoke: %0d and %0d IDL slots after an RSM while a trigger waited behind a replay",
+                 watch_a.acknowledgment_slots, watch_b.acknowledgment_slots);
         $display("link-smoke: %0d and %0d shown packets gave way to a channel of higher priority with a cycle not shown",
                  watch_a.gave_way, watch_b.gave_way);
         $display("link-smoke: %0d and %0d acknowledgment results checked, %0d and %0d of them moving a next pointer",
@@ -1076,6 +1103,7 @@ module tb_link_smoke;
         $display("TAGGED r45-ack-moves %0d", watch_a.ack_moves_failures + watch_b.ack_moves_failures);
         $display("TAGGED r45-left-after-take %0d", watch_a.left_failures + watch_b.left_failures);
         $display("TAGGED hung-report %0d", hung_report_failures);
+        $display("TAGGED hung-ack %0d", hung_ack_failures);
         if (watch_a.triggers_checked == 0 || watch_b.triggers_checked == 0 || watch_a.acks_checked == 0 ||
             watch_b.acks_checked == 0) begin
             $display("FAIL a transmit watch saw no trigger or no acknowledgment");
