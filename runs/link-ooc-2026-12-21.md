@@ -188,3 +188,44 @@ Info: Max frequency for clock 'core_clk': 183.65 MHz (PASS at 80.00 MHz)
 No worst path at a56c9ae runs through the terms that the change added. Seed 3 loses 12.67 MHz against 4841001 on the take and next pointer path that the change does not touch, and seeds 1 and 2 gain 1.30 and 4.55 MHz. Over the seven seeds the lane clock averages 2.3 MHz less, within the spread of one netlist over seeds (154.11 to 173.01 MHz here), and the core clock about 15 MHz less with every seed far above 80 MHz. The change adds 7 LUT4 and removes one flip-flop.
 
 Not run or not checked: the whole chip was not placed and routed. The smoke bench with a delivery offset per lane was not part of these runs. No proof covers the transmitter. That `ack_moves` marks every move of a next pointer, on which the kept offer now rests as the read marks already did, is checked by reading and by the pipeline model's rule, not in the RTL (review row R45).
+
+## hung-report
+
+In the hung-core phase of `make link-smoke`, end B's core takes nothing while its lane stays up. End B refuses end A's trigger 49 at its full queue, the trigger behind it leaves a gap, and end B sends an RTR for channel 0 about every five slots (1.12 us). End A answers each RTR with an RSM, and the IDL after the RSM is urgent. The PHY sends an urgent set only ahead of a packet that is not a trigger, and behind every RSM end A has the replayed triggers 49 to 53 to send, so the urgent IDL never got a slot. On seed 2 at a56c9ae end A sent its last IDL at 2165.06 us and only RSMs and triggers after that. End A kept taking end B's triggers, but end B saw no acknowledgment, and its own trigger stall fired at 2174.26 us (oldest trigger 27, stored at 2166.07 us). End B took the link down 704 ns before end A's stall would have fired, and end A left 336 ns later on end B's STU without a hung event. The probes were `build/hungdebug/hung_probe.v` (not committed), which prints the sets, packets, pointers and stall counts of both ends from a chosen time and leaves the run's log unchanged up to that time. A probe that watched from time zero moved one drain of the run by a core cycle (1513.331 against 1513.314 us) and with it the rest of the run, because the drain task and the checker that counts received packets wake on the same core clock edge.
+
+```
+2166848 ns A TXSET RSM 316d8800 urg 1
+2167072 ns A TXPKT ch 0 seq 49 type 1
+2167296 ns A TXPKT ch 0 seq 50 type 1
+2167520 ns A TXPKT ch 0 seq 51 type 1
+2167744 ns A TXPKT ch 0 seq 52 type 1
+2167888 ns A REWIND chans 001 value 316d88
+2167968 ns A TXSET RSM 316d8800 urg 1
+...
+2174264 ns B STALLED
+2174600 ns A LEAVE hung_event 0 locked 1 stu 1
+```
+
+The fault is older than the R39 change. At 9f365cf, on the same seed and bench, end A sent no IDL for 5.8 us of the same loop, until one IDL went out at 2212.32 us and restarted end B's count, so end A's stall fired first. Which end fires first follows from when each count starts, so it moved with the slot phase. This is a fault of the design, because the link chapter requires the urgent IDL after an RSM exactly so that a far end sending a stream of RTRs is acknowledged (review row R46).
+
+The fix (ac7ee0a) is in `link_transmit.v`. A rewind that moves the trigger channel back with packets in flight marks a replay, and when the PHY takes the following RSM, a replayed trigger is hidden from the PHY for 31 lane cycles, more than one slot and less than two. The IDL then takes the next slot and the replay goes a slot later. A trigger sent for the first time is never held back, so the 1182 ns bound behind an RSM stays. With the fix every RSM of the loop is followed by an IDL one slot later (2272.58 and 2272.80 us on seed 2), and end A goes down on its own stall, reports the hung port and comes back after 100.2 us.
+
+A new check, `hung-ack` (e73c33e), requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up in that phase. It catches the fault on every seed, where `hung-report` needed the phase of seed 2. The transmit watch lets the IDL slot after an RSM pass for a trigger that waits behind an older one. Without that allowance the fixed RTL fails `r39-trigger-slot` from 265 us on seed 2.
+
+| Run | 9f365cf | a56c9ae | ac7ee0a and e73c33e |
+|---|---|---|---|
+| `hung-report`, seeds 1 to 3 | passes | fails on seed 2 | passes, also seeds 4 to 6 |
+| `hung-ack`, longest wait of end B's oldest trigger, seeds 1, 2, 3 | 834, 727, 446 lane cycles | 839, 1023, 867 lane cycles | 279, 251, 300 lane cycles |
+| IDL slots after an RSM met by a trigger waiting behind a replay, per end and run | | 0 (seeds 1 to 3) | 6 to 18 (seeds 1 to 6) |
+| lane_clk out of context, seeds 1, 2, 3 | | 166.67, 173.01, 154.11 MHz | 175.53, 167.84, 169.55 MHz |
+| core_clk out of context, seeds 1, 2, 3 | | 193.20, 183.65, 173.55 MHz | 182.98, 178.67, 195.89 MHz |
+| Total LUT4s, DFFs (nextpnr) | | 2312, 1787 | 2329, 1793 |
+
+```
+Info: Max frequency for clock 'lane_clk': 175.53 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 182.98 MHz (PASS at 80.00 MHz)
+```
+
+The worst lane paths of the three seeds run from a block RAM into the offer data or a transmit head register (5.70 to 5.96 ns), not through the new terms. `make link-lint` passes. The pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass on the working tree with the fix (`tb/run_case.py --build build/hungdebug/tb`), and `make model MODEL_CHECKS="pipeline-safety pipeline-progress old-offer-safety"` passes (333,536 states in 212 s, 115,668 states in 99 s, and the old rule stops after 4 steps). The two listed pin-level misses fail as before the fix (on an export of 9915893). trigger_burst_every_slot fails the same 1 of 784 checks, and hung_front_end_port9_trigger_burst the same 29 checks with 27 late deliveries, worst 2812 ns, four of which now take 2592 ns in place of 2812 ns. `make link-smoke` passes seeds 1 to 3 with no listed miss left.
+
+Not checked: the pipeline model does not contain the hidden replay slot, so its passes say nothing about it. The window of 31 cycles rests on the slot length of the PHY (27 or 28 lane cycles) and of the smoke bench's stand-in (28 or 29), by reading. The added slot for a trigger queued behind a replay is not in the latency chapter. No proof covers the transmitter.
