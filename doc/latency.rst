@@ -147,7 +147,7 @@ Errors on other traffic
 
 Each channel has its own sequence numbers. A readout packet hit by a bit error is discarded, and the readout channel drops its packets from the next one, which shows the gap, until they are replayed. A trigger that arrives intact behind the damaged packet is in sequence on channel 0 and is accepted at once. A bit error on readout traffic therefore does not delay the trigger behind it.
 
-In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it. The replay starts with a resend marker, and the link layer offers no packet while the marker waits, so a trigger that reaches the transmitter in that time waits for the marker's slot as well, at most 220 ns more. This is the only retransmit term on the path of an intact trigger. A retransmit request rewinds only the channels that the far end drops and acknowledges the others (see :doc:`link`). A trigger that the far end took after it formed the request is therefore not sent again, and no copy of it stands between the marker and the next trigger. Before this rule the copy could add a second slot, 660 + 302 + 220 + 220 = 1402 ns (review row R31).
+In the other direction, a readout replay on a downstream lane obeys channel priority, so the trigger is sent first and the replay resumes after it. The replay starts with a resend marker, and the link layer offers no packet while the marker waits, so a trigger that reaches the transmitter in that time waits for the marker's slot as well, at most 220 ns more. This is the only retransmit term on the path of an intact trigger. When the trigger channel itself is rewound, because an earlier trigger was damaged or refused, a trigger queued behind the replayed ones waits for them and for the IDL slot that follows their marker (review row R46), one slot more than before ac7ee0a. Such a trigger follows a lost one and is held to the retransmit figures below, not to 1.2 us. A retransmit request rewinds only the channels that the far end drops and acknowledges the others (see :doc:`link`). A trigger that the far end took after it formed the request is therefore not sent again, and no copy of it stands between the marker and the next trigger. Before this rule the copy could add a second slot, 660 + 302 + 220 + 220 = 1402 ns (review row R31).
 
 A bit error that forms a comma inside another packet does not move the slot boundary of a locked receiver. Only the slot that holds the comma is discarded, and a trigger in the next slot is decoded at the old alignment and accepted on time (see :doc:`phy`). The lane PHY's smoke bench shows this for a comma at and away from a symbol boundary in the readout packet directly ahead of a trigger.
 

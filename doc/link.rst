@@ -75,7 +75,7 @@ A trigger that is chosen while the trigger channel has nothing older to send tak
 
 The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers three cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger chosen in the cycle of an acknowledgment still takes the direct path.
 
-The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot.
+The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot. Because a trigger goes ahead of the urgent IDL, an RSM that follows a rewind of the trigger channel with triggers in flight would be followed by replayed triggers only, and the same far end would still receive no acknowledgment (review row R46). The link layer therefore hides a replayed trigger for 31 lane cycles after the PHY takes such an RSM, more than one slot and less than two, so the IDL takes the next slot. A trigger sent for the first time is never held back, but one queued behind a replay waits that slot as well.
 
 .. table:: Ordered set offered by the link layer
 
@@ -334,7 +334,8 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
    at either end, a trigger leaves at the first slot start two     the transmitter of 9f365cf (review row
    lane cycles or more after its queue presents it at which no     R39), in every seed
    older trigger is taken, no RSM is due, the PHY forces no set
-   and no acknowledgment moves a next pointer
+   and no acknowledgment moves a next pointer, allowing the IDL
+   slot after an RSM for a trigger queued behind an older one
    (``r39-trigger-slot``)
    each acknowledgment, or RTR that frees a channel, leaves the    ``ack_next`` that ignores ``behind``
    next pointer at its point or at the pointer after the take,
@@ -352,7 +353,7 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
 
 The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
 
-A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. The check that end A reports its hung port is listed (``hung-report``), because on seed 2 at 4734705 and a56c9ae end B's own trigger stall takes the link down first while its core takes nothing, and end A then reports no hung port. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each fault of the last five rows planted, and requires the check of that row to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
+A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
 
