@@ -153,7 +153,7 @@ A bit error that forms a comma inside another packet does not move the slot boun
 
 A flipped bit can also leave a running-disparity error to the next slot, when every later sub-block of the hit packet is balanced. The PHY delivers a slot whose only fault is a disparity error, because the CRC or the inverted copy covers every byte (see :doc:`phy`), so the trigger behind is not lost this way. The lane PHY's smoke bench flips each bit of symbols 8 to 10 of a readout packet directly ahead of a trigger and requires the trigger in its own slot.
 
-Only a trigger packet that is itself corrupted is outside the bound. One case makes a trigger corrupted although the bit error lies in the packet ahead of it. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger, and the discarded slot alone requests nothing, because it does not name its channel. The next trigger shows the gap, and the hub then requests a retransmission, so the lost trigger arrives again one retransmit round trip after that next trigger. When the far end's own delays equal the hub's, that round trip is 1112 ns plus twice the cable delay, counted from the last bit of the next trigger. When no trigger follows, the far end's acknowledgment time-out of the trigger channel replays it, 4.096 us after its last acknowledgment and one slot for the marker. The reference model allows a corrupted trigger 20 us.
+Only a trigger packet that is itself corrupted, and the triggers replayed or queued behind it on its lane, are outside the bound. One case makes a trigger corrupted although the bit error lies in the packet ahead of it. A false comma that arrives after 3.5 us without a valid ordered set still moves the slot boundary until the next set, which at full load can happen shortly before the first valid set after a probed set. The hub discards a corrupted trigger, and the discarded slot alone requests nothing, because it does not name its channel. The next trigger shows the gap, and the hub then requests a retransmission, so the lost trigger arrives again one retransmit round trip after that next trigger. When the far end's own delays equal the hub's, that round trip is 1112 ns plus twice the cable delay, counted from the last bit of the next trigger. When no trigger follows, the far end's acknowledgment time-out of the trigger channel replays it, 4.096 us after its last acknowledgment and one slot for the marker. The reference model allows a corrupted trigger 20 us.
 
 .. table:: Retransmit round trip for a corrupted trigger
 
