@@ -59,6 +59,8 @@ The 6b5b0d9 placements did not route. With router1, seed 2 still had 75,512 of 3
 
 The 6a08ab4 static placements fared no better with router1: after 3,130 s (seed 1) and 4,052 s (seed 2) 188,578 and 175,203 arcs were still unrouted, and both were stopped to free the machine for the heap placements. The static placer does not give this design a routable placement in the time available.
 
+The heap placements routed no faster with router1. About 330,000 arcs had to be routed per seed. When the runs were stopped to free the machine, 182,297 and 168,336 arcs were left on the two 6a08ab4 seeds after about 3,700 s of routing, and 190,925, 212,993 and 214,510 on the three 8eba4dd seeds after about 2,900 s, with the count falling by about 1,200 arcs a minute and slowing. At that rate no seed would have finished in under two more hours, and none of these placements has a routed figure.
+
 ![placement of 8eba4dd, heap seed 3](pnr-2026-12-21-8eba4dd.png)
 
 The picture shows every logic tile in use, as in the earlier runs, with no region of the device left for any one unit.
