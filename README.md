@@ -24,17 +24,18 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 05bdfe5 it took 1129 s on a 15-core machine that was running two place-and-route jobs at the same time.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit a8453d0 it took 1779 s on a 15-core machine that was running five place-and-route jobs at the same time.
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
-| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (`FLOORPLAN=1` adds the floorplan) |
+| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions) |
 | `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side, with a table of every clock per seed |
 | `make check-crossings` | judges every routed clock crossing against `flow/crossings.tsv` |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
+| `make phy-ooc-seeds trace-ooc-seeds` | the PHY on seeds 1 to 4 and the trace unit on seeds 1 to 4, each held to its aims |
 | `make size-table` | every unit synthesized alone, written into the resources chapter |
 | `make tb-full` | the full-length pin-level cases, the rate runs among them |
 | `make release` | all of the above |
@@ -43,36 +44,34 @@ Make `build/` a link to a folder outside the checkout to keep results between se
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit 05bdfe5 with 43 targets, 26 short pin-level cases passing and 2 listed misses.
+The figures below come from the run records and commits that each row names. CI passed on commit a8453d0 with 46 targets, 26 short pin-level cases passing and 2 listed misses.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
 | Every port has its pin and I/O standard, every output is registered in its I/O cell | 90 driven outputs registered in their I/O cells, 25 inputs (12991c7 and later) | `make check-pins`, `make pack` |
-| Link protocol model-checked before the link RTL | six checks pass, and the two older receive rules each stop on the property they break | `runs/model-2026-12-20.md` |
-| Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on 05bdfe5 |
+| Link protocol model-checked before the link RTL | six checks pass, and the two older receive rules and the old transmit offer rule each stop on the property they break | `runs/model-2026-12-20.md`, `runs/model-2026-12-21.md` |
+| Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on a8453d0 |
 | 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
 | Every lane at line rate in both directions | `line_rate_both_directions`: 8087 to 8090 packets on every downstream lane against a bound of 8010, 119.62 MB/s of UDP payload, every trigger in 832 ns (20ac365) | `runs/tb-full-2026-12-20.md` |
 | Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
 | A lost or hung port dropped within 10 us, flagged, and rejoining | a hung front end is taken down 8.9 us after it stops acknowledging, its sub-events flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns (2f86b0e) | `hung_front_end_port9` in `make tb-short` |
-| Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on 05bdfe5 |
-| Core clock in the full chip | 71.25 MHz against 60 MHz (f10ecf5 netlist, without the host and trace units) | `runs/pnr-floorplan-2026-12-20.md` |
-| RGMII receive clock in the full chip | 151.31 MHz against 125 MHz (same run) | `runs/pnr-floorplan-2026-12-20.md` |
-| Hold | no violation after routing (same run), and `make test-hold` shows that nextpnr reports a planted one | `runs/pnr-floorplan-2026-12-20.md` |
-| Clock crossings listed and within bound | 33 groups (same run); the crossings of the host, trace and SDRAM units are listed but not yet judged on a routed design | `flow/check_crossings.py` |
+| Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
+| Each lane-clock unit a third faster than its clock out of context, except the link layer | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), trace taps 179.92 to 199.60 MHz and sdram_clk 168.44 to 173.28 MHz on four seeds (15733d8), gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390) | `runs/phy-ooc-2026-12-21.md`, `runs/trace-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md` |
+| The whole chip with every unit placed | all three seeds of 8eba4dd placed by the heap placer from a clean export, after the synthesis kept synchronous resets in logic (306 clock and LSR sets down to 90) | `runs/pnr-2026-12-21.md` |
+| Hold is reported | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run | `runs/pnr-floorplan-2026-12-20.md` |
 | Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. The lane clocks miss 125 MHz in the full chip. The best routed figures are 103.75 and 114.67 MHz (c031c0c, heap seed 2) and 96.39 and 103.72 MHz (f10ecf5, heap seed 1). Three attempts are recorded. A floorplan that keeps each side's lane logic against its edge (`flow/floorplan.py`) does not legalize in nextpnr 0.11.1 with the core and gigabit regions, and with the lane regions alone its placement estimates were worse. The link layer's channel queues were moved into block RAM, which took synthesis from 82.8% to 80.1% of the LUTs (41234c4, `runs/size-2026-12-20.md`), and the port-end skid buffers were replaced by credits, from 81.2% to 77.4% of the LUTs and from 63,086 to 56,543 flip-flops (0df7243). At 6b5b0d9 synthesis reports 65,372 LUTs (78.2%) and 56,722 flip-flops. With every unit in the chip (6b5b0d9) the heap placer stopped in legalization on every seed tried with its attempt limit, nine runs in all, and four runs without the limit, two of them with the small control sets pinned, had not finished their first pass after 24 to 73 minutes (`runs/pnr-2026-12-20-6b5b0d9.md`). The worst lane paths are the link transmitter's channel choice, computed in one cycle from the receiver's end-of-block event and the transmit queue's handshake through eight LUT levels, with three quarters of the delay in routing because the placer spreads each port's logic. Registering the per-channel offer flags a cycle ahead is the next change. The gigabit transmit clock reached 119.39 MHz in the f10ecf5 run (154.49 MHz at c031c0c) on a path from the pause synchronizer across 64 columns.
-2. No whole chip with the host bridge, trace unit and SDRAM controller has been placed and routed, so the SDRAM and host clocks have no routed figure. The heap placer stops in legalization on lone flip-flops (26,752 flip-flops of the f10ecf5 netlist have no LUT to pack with), because nextpnr 0.11.1 computes its attempt limit in a 32-bit integer and falls back to 10,000 attempts (`runs/pnr-legalize-2026-12-20.md`). Lifting the limit placed f10ecf5 in 560 s, but the later netlists did not finish their first legalization pass in the time available. The remaining lone flip-flops are the reset synchronizers of the FIFOs and the head registers of the link layer's region queues. `make pnr FLOORPLAN=1` stops with that error, so the floorplan is off by default.
-3. The link layer alone reaches 159 to 165 MHz against its out-of-context aim of 167 MHz (`runs/link-ooc-2026-12-20.md`). The core units meet 80 MHz alone on three seeds, but `make core-ooc` fails its size check because the builder is 4,228 LUTs against its estimate of 4,000. The link layer is 82% over its estimate and uses eight block RAMs against six, and the crossbar is 58% over (`doc/resources.rst`).
-4. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
-5. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles) and R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop) are open. The rows from R12 on, other than R13, R25 and R30, and the credit-counted port boundary have not had an independent review.
-6. Coverage of 90% of the RTL lines, the netlist smoke test, the four-state Icarus run and a bitstream packed from a routed design have not been done. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
-7. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
-8. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
-9. The fourth virtual channel is specified but not built.
+1. The clocks of the whole chip with every unit in it are not met. The whole chip with every unit now places (8eba4dd, three seeds, heap placer), but no such placement has been routed: router1 left 168,000 to 215,000 of about 330,000 arcs after 49 to 62 minutes on five seeds, and the static placements did not route at all (`runs/pnr-2026-12-21.md`), so no clock of this chip has a routed figure, hold and the crossings of the host, trace and SDRAM units are not judged, and no bitstream exists. The estimates after placement at 8eba4dd are 56 to 74 MHz on lane_clk[0], 73 to 80 MHz on lane_clk[1], 47 to 51 MHz on the core clock, 94 to 97 MHz on the gigabit transmit clock, 102 to 111 MHz on the RGMII receive clock and 56 to 57 MHz on the SDRAM clock, against 125, 125, 60, 125, 125 and 100 MHz (`runs/pnr-2026-12-21.md`). The best routed lane figures remain 103.75 and 114.67 MHz at c031c0c, a netlist without the host bridge, trace unit and SDRAM controller. Four attempts are recorded: the heap placer without a floorplan (c031c0c, f10ecf5), the floorplan of `flow/floorplan.py`, whose core and gigabit regions do not legalize in nextpnr 0.11.1 and whose lane regions alone gave worse estimates (`runs/pnr-floorplan-2026-12-20.md`), smaller link layers and port ends (channel queues in block RAM, credits at the port boundary, `runs/size-2026-12-20.md`), and the pipelining of every lane-clock unit with the control-set fix of this record. What limits them: 84% of the logic cells are used, each port's logic is spread over the device, and the lone flip-flops leave the heap legalizer little freedom. The SDRAM pins are split between the top banks (data, masks, commands) and the bottom banks (address, clock enable), so its controller spans the height of the die.
+2. The link layer alone reaches 154.11 to 173.01 MHz on the lane clock against its out-of-context aim of 167 MHz (a56c9ae, `runs/link-ooc-2026-12-21.md`). The worst paths are a block RAM read into a region queue's head register, 4.26 ns of which is the DP16KD's clock-to-output time, and a pointer increment. The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 93% over its LUT estimate and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`).
+3. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
+4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop) and R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) are open. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed today, and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
+5. Coverage of 90% of the RTL lines, the netlist smoke test, the four-state Icarus run of the whole chip and a bitstream packed from a routed design have not been done. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
+6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
+7. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
+8. The fourth virtual channel is specified but not built.
