@@ -67,7 +67,7 @@ The figures below come from the run records and commits that each row names. CI 
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. The clocks of the whole chip with every unit in it are not met. The whole chip with every unit now places (8eba4dd, three seeds, heap placer), but no such placement has been routed: router1 left 168,000 to 215,000 of about 330,000 arcs after 49 to 62 minutes on five seeds, and the static placements did not route at all (`runs/pnr-2026-12-21.md`), so no clock of this chip has a routed figure, hold and the crossings of the host, trace and SDRAM units are not judged, and no bitstream exists. The estimates after placement at 8eba4dd are 56 to 74 MHz on lane_clk[0], 73 to 80 MHz on lane_clk[1], 47 to 51 MHz on the core clock, 94 to 97 MHz on the gigabit transmit clock, 102 to 111 MHz on the RGMII receive clock and 56 to 57 MHz on the SDRAM clock, against 125, 125, 60, 125, 125 and 100 MHz (`runs/pnr-2026-12-21.md`). The best routed lane figures remain 103.75 and 114.67 MHz at c031c0c, a netlist without the host bridge, trace unit and SDRAM controller. Four attempts are recorded: the heap placer without a floorplan (c031c0c, f10ecf5), the floorplan of `flow/floorplan.py`, whose core and gigabit regions do not legalize in nextpnr 0.11.1 and whose lane regions alone gave worse estimates (`runs/pnr-floorplan-2026-12-20.md`), smaller link layers and port ends (channel queues in block RAM, credits at the port boundary, `runs/size-2026-12-20.md`), and the pipelining of every lane-clock unit with the control-set fix of `runs/pnr-2026-12-21.md`. What limits them: 84% of the logic cells are used, each port's logic is spread over the device, and the lone flip-flops leave the heap legalizer little freedom. The SDRAM pins are split between the top banks (data, masks, commands) and the bottom banks (address, clock enable), so its controller spans the height of the die.
+1. The clocks of the whole chip with every unit in it are not met. The whole chip with every unit now places (8eba4dd, three seeds, heap placer), but no such placement has been routed: router1 left 168,000 to 215,000 of about 330,000 arcs after 49 to 62 minutes on five seeds, router2 with 12 threads flattened at about 39,000 overused wires on seed 3, and the static placements did not route at all (`runs/pnr-2026-12-21.md`), so no clock of this chip has a routed figure, hold and the crossings of the host, trace and SDRAM units are not judged, and no bitstream exists. The estimates after placement at 8eba4dd are 56 to 74 MHz on lane_clk[0], 73 to 80 MHz on lane_clk[1], 47 to 51 MHz on the core clock, 94 to 97 MHz on the gigabit transmit clock, 102 to 111 MHz on the RGMII receive clock and 56 to 57 MHz on the SDRAM clock, against 125, 125, 60, 125, 125 and 100 MHz (`runs/pnr-2026-12-21.md`). The best routed lane figures remain 103.75 and 114.67 MHz at c031c0c, a netlist without the host bridge, trace unit and SDRAM controller. Four attempts are recorded: the heap placer without a floorplan (c031c0c, f10ecf5), the floorplan of `flow/floorplan.py`, whose core and gigabit regions do not legalize in nextpnr 0.11.1 and whose lane regions alone gave worse estimates (`runs/pnr-floorplan-2026-12-20.md`), smaller link layers and port ends (channel queues in block RAM, credits at the port boundary, `runs/size-2026-12-20.md`), and the pipelining of every lane-clock unit with the control-set fix of `runs/pnr-2026-12-21.md`. What limits them: 84% of the logic cells are used, so the placements are congested beyond what either router clears, each port's logic is spread over the device, and the lone flip-flops leave the heap legalizer little freedom. The SDRAM pins are split between the top banks (data, masks, commands) and the bottom banks (address, clock enable), so its controller spans the height of the die.
 2. The link layer alone reaches 175.53, 167.84 and 169.55 MHz on the lane clock on seeds 1 to 3 at ac7ee0a, but seed 3 gave 154.11 MHz at a56c9ae, so its seeds fall on both sides of the out-of-context aim of 167 MHz (`runs/link-ooc-2026-12-21.md`). The worst paths are a block RAM read into a region queue's head register, 4.26 ns of which is the DP16KD's clock-to-output time, and a pointer increment. The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 93% over its LUT estimate and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`).
 3. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop) and R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) are open. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.

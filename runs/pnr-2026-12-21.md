@@ -61,6 +61,8 @@ The 6a08ab4 static placements fared no better with router1: after 3,130 s (seed 
 
 The heap placements routed no faster with router1. About 330,000 arcs had to be routed per seed. When the runs were stopped to free the machine, 182,297 and 168,336 arcs were left on the two 6a08ab4 seeds after about 3,700 s of routing, and 190,925, 212,993 and 214,510 on the three 8eba4dd seeds after about 2,900 s, with the count falling by about 1,200 arcs a minute and slowing. At that rate no seed would have finished in under two more hours, and none of these placements has a routed figure.
 
+Router2 with 12 threads was then tried on the same netlist and seed (heap placement again, 1,037 s, with the same estimates as seed 3 above, so the placement is repeatable). Its overused wires fell from 110,920 after the first iteration to 72,062, 52,659, 44,303, 40,714 and 39,212 after the sixth, about a minute an iteration, and then flattened, as on the static placement of 6b5b0d9. It was stopped after the sixth iteration. At 84% of the logic cells in use the placements of this netlist are congested beyond what either router clears in the time available, so routability, not the legalizer, is now the first limit of the whole chip, and the next attempt has to use fewer logic cells or spread the congested regions.
+
 ![placement of 8eba4dd, heap seed 3](pnr-2026-12-21-8eba4dd.png)
 
 The picture shows every logic tile in use, as in the earlier runs, with no region of the device left for any one unit.
