@@ -139,10 +139,14 @@ lint-fpga: $(ECP5_BLACKBOX)
 
 # Write the new list under a name of its own, because seeds that run side
 # by side check the same synthesis inputs at the same time.
+define write_inputs
+	@mkdir -p $(dir $@)
+	@new=$@.new.$$$$; { echo "$(STAGE_SETTINGS_$(1))"; sha256sum $(STAGE_INPUTS_$(1)); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(1): inputs changed"; fi
+endef
+
 $(FLOW_BUILD)/%.inputs: flow-inputs-force
-	@mkdir -p $(FLOW_BUILD)
-	@new=$@.new.$$$$; { echo "$(STAGE_SETTINGS_$*)"; sha256sum $(STAGE_INPUTS_$*); } > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
+	$(call write_inputs,$*)
 
 STAGE_INPUTS_synth = $(FPGA_SOURCES) flow/synth.tcl flow/report_synth.py
 STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
@@ -182,9 +186,7 @@ PNR_BUILD := $(FLOW_BUILD)/seed$(SEED)
 pnr: $(PNR_BUILD)/pnr.stamp
 
 $(PNR_BUILD)/pnr.inputs: $(FLOW_BUILD)/hub_top.json flow-inputs-force
-	@mkdir -p $(PNR_BUILD)
-	@{ echo "$(STAGE_SETTINGS_pnr)"; sha256sum $(STAGE_INPUTS_pnr); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pnr: inputs changed"; fi
+	$(call write_inputs,pnr)
 
 # The floorplan runs after packing and also pins the flip-flop control sets
 # too small to share a tile, which the heap placer cannot legalize late.
