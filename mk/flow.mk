@@ -100,6 +100,8 @@ YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
 PLACER ?= heap
+ROUTER ?= router1
+PNR_THREADS ?= 1
 # The floorplan's regions are off by default, because its core and gigabit
 # regions do not legalize in nextpnr 0.11.1 (runs/pnr-floorplan-2026-12-20.md).
 # FLOORPLAN=sets only pins the control sets too small to share a tile.
@@ -155,7 +157,7 @@ STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTI
 STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py \
     flow/check_floorplan.py flow/check_crossings.py flow/crossings.tsv
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
-    floorplan $(FLOORPLAN)
+    floorplan $(FLOORPLAN) router $(ROUTER) threads $(PNR_THREADS)
 
 synth: $(FLOW_BUILD)/hub_top.json
 
@@ -202,13 +204,17 @@ PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),1,0)
 # cannot be legalized then stops with an error instead.
 PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(filter 1,$(PNR_REGIONS)),,--placer-heap-cell-placement-timeout 0))
 
+# Write router2's congestion map of every pass, to see where overuse stays.
+PNR_ROUTER_OPTIONS := --router $(ROUTER) --threads $(PNR_THREADS) \
+    $(if $(filter router2,$(ROUTER)),--router2-heatmap $(PNR_BUILD)/heatmap)
+
 $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
-	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --seed $(SEED), floorplan $(FLOORPLAN)"
+	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --router $(ROUTER) --seed $(SEED), floorplan $(FLOORPLAN)"
 	@rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/placed.svg $(PNR_BUILD)/floorplan.json
 	@status=0; \
 	FLOORPLAN_REGIONS=$(PNR_REGIONS) FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	    $(PNR_PLACER_OPTIONS) $(PNR_FLOORPLAN) --report $(PNR_BUILD)/report.json --detailed-timing-report --placed-svg $(PNR_BUILD)/placed.svg \
+	    $(PNR_PLACER_OPTIONS) $(PNR_ROUTER_OPTIONS) $(PNR_FLOORPLAN) --report $(PNR_BUILD)/report.json --detailed-timing-report --placed-svg $(PNR_BUILD)/placed.svg \
 	    --textcfg $(PNR_BUILD)/hub_top.config --write $(PNR_BUILD)/routed.json \
 	    --log $(PNR_BUILD)/pnr.log --quiet > $(PNR_BUILD)/pnr.out 2>&1 || status=1; \
 	cat $(PNR_BUILD)/pnr.out; \
