@@ -33,6 +33,22 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
+# groups kept together along an edge
+SDRAM_LANES = [bus("sdram_dq", 32)[8 * lane:8 * lane + 8] + [f"sdram_dqm[{lane}]"] for lane in range(4)]
+SDRAM_COMMAND = (["sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
+                 + bus("sdram_ba", 2) + bus("sdram_a", 13))
+RGMII = bus("rgmii_rxd", 4) + ["rgmii_rx_ctl", "rgmii_txc"] + bus("rgmii_txd", 4) + ["rgmii_tx_ctl", "phy_reset_n"]
+MANAGEMENT = ["mdc", "mdio"]
+HOST_BUS = bus("ft_data", 8) + ["ft_rxf_n", "ft_txe_n", "ft_rd_n", "ft_wr_n", "ft_siwu_n", "ft_oe_n"]
+
+# A run must lie along one edge with no other port's ball inside it, except
+# a clock input on its PCLK ball.
+RUNS = ([("SDRAM", SDRAM_COMMAND + sum(SDRAM_LANES, []))]
+        + [(f"SDRAM byte lane {lane}", ports) for lane, ports in enumerate(SDRAM_LANES)]
+        + [("SDRAM command and address", SDRAM_COMMAND), ("Ethernet PHY", RGMII), ("PHY management", MANAGEMENT),
+           ("host bus", HOST_BUS)])
+
+
 def load_pins(path):
     if not os.path.isfile(path):
         fail(f"device database {path} not found (give --database)")
@@ -90,56 +106,54 @@ def plan(pins):
             rows.append((f"lane_tx_p[{port}]", ball_at(pins, bank, row, column, "A"), LVDS, f"lane {side}", "lvds_output"))
             rows.append((f"lane_rx_p[{port}]", ball_at(pins, bank, row, column, "C"), LVDS, f"lane {side}", "lvds_input"))
 
-    # top banks, clock inputs first on PCLK balls
-    top = {0: sorted((p for p in pins.values() if p["bank"] == 0), key=lambda p: (p["col"], p["pio"])),
-           1: sorted((p for p in pins.values() if p["bank"] == 1), key=lambda p: (p["col"], p["pio"]))}
+    # 3.3 V banks in order along their edge, configuration balls left out
+    free = {bank: sorted((p for p in pins.values() if p["bank"] == bank
+                          and not any(function in p["function"] for function in CONFIG_FUNCTIONS)),
+                         key=lambda p: (p["col"], p["pio"]))
+            for bank in (0, 1, 4, 8)}
     used = {row[1] for row in rows}
 
     def take_pclk(bank, function):
-        for pin in top[bank]:
+        for pin in free[bank]:
             if pin["function"] == function and pin["ball"] not in used:
                 used.add(pin["ball"])
                 return pin["ball"]
         fail(f"no free {function} ball in bank {bank}")
 
-    rows.append(("rgmii_rxc", take_pclk(0, "PCLKT0_0"), INPUT, "rgmii", "pclk_input"))
-    rows.append(("ft_clkout", take_pclk(1, "PCLKT1_0"), INPUT, "host", "pclk_input"))
-
     def take(banks, ports, settings, interface):
         for port in ports:
-            ball = None
-            for bank in banks:
-                for pin in top.get(bank, []) + bottom.get(bank, []):
-                    if pin["ball"] not in used:
-                        ball = pin["ball"]
-                        break
-                if ball:
-                    break
+            ball = next((pin["ball"] for bank in banks for pin in free[bank] if pin["ball"] not in used), None)
             if ball is None:
                 fail(f"no free ball in banks {banks} for {port}")
             used.add(ball)
             rows.append((port, ball, settings, interface, "single"))
 
-    bottom = {4: sorted((p for p in pins.values() if p["bank"] == 4), key=lambda p: (p["col"], p["pio"])),
-              8: sorted((p for p in pins.values() if p["bank"] == 8
-                         and not any(function in p["function"] for function in CONFIG_FUNCTIONS)),
-                        key=lambda p: (p["col"], p["pio"]))}
+    # Place both clock inputs on top PCLK balls. Banks 4 and 8 have no PCLK
+    # input, so the host clock stays on top and reaches the host's I/O
+    # registers at the bottom over the global network.
+    rows.append(("rgmii_rxc", take_pclk(0, "PCLKT0_0"), INPUT, "rgmii", "pclk_input"))
+    rows.append(("ft_clkout", take_pclk(1, "PCLKT1_0"), INPUT, "host", "pclk_input"))
 
-    # Ethernet PHY and host FIFO
+    # Ethernet PHY at the low columns of bank 0
     take([0], bus("rgmii_rxd", 4) + ["rgmii_rx_ctl"], INPUT, "rgmii")
     take([0], ["rgmii_txc"] + bus("rgmii_txd", 4) + ["rgmii_tx_ctl"], FAST_OUTPUT, "rgmii")
-    take([0], ["mdc", "phy_reset_n"], SLOW_OUTPUT, "rgmii")
-    take([0], ["mdio"], PULLED_BIDIR, "rgmii")
-    take([1], ["ft_rxf_n", "ft_txe_n"], PULLED_INPUT, "host")
-    take([1], ["ft_rd_n", "ft_wr_n", "ft_oe_n", "ft_siwu_n"], FAST_OUTPUT, "host")
-    take([1], bus("ft_data", 8), BIDIR, "host")
+    take([0], ["phy_reset_n"], SLOW_OUTPUT, "rgmii")
 
-    # SDRAM data on top, address on the bottom, the rest where room is left
-    take([0, 1], ["sdram_clk"] + bus("sdram_dqm", 4), FAST_OUTPUT, "sdram")
-    take([0, 1], bus("sdram_dq", 32), BIDIR, "sdram")
-    take([4], bus("sdram_a", 13) + ["sdram_ba[0]"], FAST_OUTPUT, "sdram")
-    take([0, 1], ["sdram_ba[1]", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"], FAST_OUTPUT, "sdram")
-    take([0, 1, 4, 8], ["sdram_cke"], FAST_OUTPUT, "sdram")
+    # SDRAM in one run along the top: byte lane 0, command and address, lanes 1 to 3
+    for group in SDRAM_LANES[:1] + [SDRAM_COMMAND] + SDRAM_LANES[1:]:
+        for port in group:
+            take([0, 1], [port], BIDIR if port.startswith("sdram_dq[") else FAST_OUTPUT, "sdram")
+
+    # The top banks hold one ball fewer than the SDRAM, the Ethernet PHY and
+    # the host clock need, so the PHY management pair goes to bank 8. MDC is
+    # held low and MDIO released until a management master is built.
+    take([8], ["mdc"], SLOW_OUTPUT, "rgmii")
+    take([8], ["mdio"], PULLED_BIDIR, "rgmii")
+
+    # host FIFO on the bottom, in the FT232H's bus order
+    take([4, 8], bus("ft_data", 8), BIDIR, "host")
+    take([4, 8], ["ft_rxf_n", "ft_txe_n"], PULLED_INPUT, "host")
+    take([4, 8], ["ft_rd_n", "ft_wr_n", "ft_siwu_n", "ft_oe_n"], FAST_OUTPUT, "host")
 
     # board reset in bank 8
     take([8], ["reset_n"], PULLED_INPUT, "reset")
@@ -149,8 +163,9 @@ def plan(pins):
 def check(pins, rows):
     """Check every ball's bank and pair role against the database."""
     bank_voltage = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5, 8: 3.3}
-    expected_banks = {"lane left": {6, 7}, "lane right": {2, 3}, "clock": {6}, "rgmii": {0, 1},
-                      "host": {0, 1}, "sdram": {0, 1, 4, 8}, "reset": {8}}
+    expected_banks = {"lane left": {6, 7}, "lane right": {2, 3}, "clock": {6}, "rgmii": {0},
+                      "host": {1, 4, 8}, "sdram": {0, 1}, "reset": {8}}
+    port_banks = {port: {8} for port in MANAGEMENT}
     balls = set()
     ports = set()
     for port, ball, settings, interface, role in rows:
@@ -163,8 +178,9 @@ def check(pins, rows):
         pin = pins.get(ball)
         if pin is None:
             fail(f"{port}: ball {ball} not in {PACKAGE}")
-        if pin["bank"] not in expected_banks[interface]:
-            fail(f"{port}: ball {ball} in bank {pin['bank']}, expected {sorted(expected_banks[interface])}")
+        allowed = port_banks.get(port, expected_banks[interface])
+        if pin["bank"] not in allowed:
+            fail(f"{port}: ball {ball} in bank {pin['bank']}, expected {sorted(allowed)}")
         if any(function in pin["function"] for function in CONFIG_FUNCTIONS):
             fail(f"{port}: ball {ball} is a configuration pin ({pin['function']})")
         lvds = "LVDS" in settings
@@ -188,6 +204,28 @@ def check(pins, rows):
             fail(f"{port}: ball {ball} does not feed a PLL ({pin['function']})")
         if role == "pclk_input" and not pin["function"].startswith("PCLKT"):
             fail(f"{port}: ball {ball} is not a PCLK input ({pin['function']})")
+        if interface == "host" and role != "pclk_input" and pin["bank"] not in (4, 8):
+            fail(f"{port}: ball {ball} in bank {pin['bank']}, the host bus belongs in the bottom banks")
+
+    # check that every run stays together along its edge
+    ball_of = {row[0]: row[1] for row in rows}
+    taken = set(ball_of.values())
+    clock_balls = {row[1] for row in rows if row[4] == "pclk_input"}
+    for name, members in RUNS:
+        missing = [port for port in members if port not in ball_of]
+        if missing:
+            fail(f"{name}: {', '.join(missing)} not placed")
+        group = {ball_of[port] for port in members}
+        edge_rows = {pins[ball]["row"] for ball in group}
+        if len(edge_rows) != 1:
+            fail(f"{name} spans rows {sorted(edge_rows)}, not one edge")
+        edge = [pin["ball"] for pin in sorted((p for p in pins.values() if p["row"] in edge_rows),
+                                              key=lambda p: (p["col"], p["pio"]))]
+        places = [edge.index(ball) for ball in group]
+        inside = edge[min(places):max(places) + 1]
+        others = [ball for ball in inside if ball in taken and ball not in group | clock_balls]
+        if others:
+            fail(f"{name} is split by {', '.join(others)}")
 
 
 def complement(pins, ball):
@@ -240,13 +278,19 @@ def table(headers, body):
     return ["   " + line for line in out]
 
 
+def spelled(number):
+    words = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine")
+    return words[number] if 0 <= number < len(words) else str(number)
+
+
 def write_doc(path, pins, rows):
     text = ["Pins and banks", "==============", "",
             "The hub's pins follow the board: lanes and the reference clock on the left and right sides at 2.5 V, "
-            "and memory, Ethernet and host on the top and bottom at 3.3 V. "
-            "The table below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis "
+            "the SDRAM and the Ethernet PHY on the top and the host FIFO on the bottom at 3.3 V. "
+            "The tables below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis "
             "I/O database, and the script stops if a ball is in the wrong bank, is not the true side of a pair, "
-            "or is a configuration pin. "
+            "or is a configuration pin, and if a ball of another port splits the SDRAM, one of its byte lanes, "
+            "its command and address group, the Ethernet PHY group or the host bus along the edge. "
             "To change a pin, you edit the plan in the script and run ``python3 flow/pinplan.py``, "
             "never the generated files.", ""]
     use = {}
@@ -265,10 +309,56 @@ def write_doc(path, pins, rows):
              "every right-side lane in bank 3, so one edge clock per side reaches all of its gearing cells. "
              "The reference clock enters on the lower-left PLL input pair. "
              "A differential port is named by its true ball, and the complement ball follows it.", ""]
-    text += ["The top and bottom need one ball more than banks 0, 1 and 4 hold, so ``sdram_cke``, the SDRAM signal "
-             "that changes least often, is placed in bank 8 on a ball that configuration leaves free. "
-             "The reset input is placed there too. "
-             "The flash keeps its chip select, data and hold balls.", ""]
+    top = [pin for pin in pins.values() if pin["bank"] in (0, 1)]
+    top_used = sum(1 for row in rows if pins[row[1]]["bank"] in (0, 1))
+    sdram = [row for row in rows if row[3] == "sdram"]
+    rgmii = [row for row in rows if row[3] == "rgmii"]
+    host_bottom = [row for row in rows if row[3] == "host" and pins[row[1]]["bank"] in (4, 8)]
+    text += [f"The SDRAM takes one run of {len(sdram)} balls along the top edge in banks 0 and 1, so its "
+             "controller reaches all of its I/O registers along one edge. Along the edge the run holds byte "
+             "lane 0 with its mask, then the clock, clock enable, commands, bank and address, then byte lanes 1 to 3, "
+             "each with its mask. Only the clock inputs ``rgmii_rxc`` and ``ft_clkout`` sit inside the run, "
+             "because their PCLK balls are in the middle of the top edge. The Ethernet PHY's data, control and "
+             "reset pins take the lowest columns of bank 0.", ""]
+    text += ["Banks 4 and 8 have no PCLK input, so ``ft_clkout`` stays on its top PCLK ball and reaches the I/O "
+             f"registers of the host pins over the global clock network. The other {len(host_bottom)} host pins "
+             "fill bank 4 in the FT232H's bus order.", ""]
+    text += [f"The top banks hold {len(top)} balls, {spelled(len(sdram) + len(rgmii) + 1 - len(top))} fewer than "
+             f"the {len(sdram)} SDRAM pins, the {len(rgmii)} Ethernet PHY pins and ``ft_clkout`` need, so the PHY "
+             "management pair (``mdc``, ``mdio``) is placed in bank 8 on balls that configuration leaves free. "
+             "MDC is held low and MDIO released until a management master is built, and MDC never runs faster "
+             "than 2.5 MHz, so the path to the bottom edge is not critical. "
+             "The reset input is placed in bank 8 too, and the flash keeps its chip select, data and hold balls. "
+             f"That leaves {spelled(len(top) - top_used)} top ball spare.", ""]
+
+    # span of each interface along each edge
+    last_row = max(pin["row"] for pin in pins.values())
+    last_col = max(pin["col"] for pin in pins.values())
+
+    def edge_of(pin):
+        if pin["row"] == 0:
+            return "top"
+        if pin["row"] == last_row:
+            return "bottom"
+        return "left" if pin["col"] == 0 else "right" if pin["col"] == last_col else "inside"
+
+    def span(values):
+        values = sorted(set(values))
+        return str(values[0]) if len(values) == 1 else f"{values[0]} to {values[-1]}"
+
+    body = []
+    for interface, title in INTERFACE_TITLES:
+        for edge in ("top", "left", "right", "bottom"):
+            placed = [pins[row[1]] for row in rows if row[3] == interface and edge_of(pins[row[1]]) == edge]
+            if placed:
+                banks = ", ".join(str(bank) for bank in sorted({pin["bank"] for pin in placed}))
+                body.append((title, edge, banks, len(placed), span(pin["col"] for pin in placed),
+                             span(pin["row"] for pin in placed)))
+    text += ["The table below gives the span of each interface in the device's columns and rows, where the "
+             f"Trellis I/O database places its balls. The die has columns 0 to {last_col} and rows 0 to {last_row}, "
+             "with row 0 at the top.", ""]
+    text += [".. table:: Span of each interface", ""] + table(
+        ("Interface", "Edge", "Banks", "Ports", "Columns", "Rows"), body) + [""]
     text += [".. table:: Clock inputs", ""] + table(
         ("Port", "Frequency (MHz)", "Ball"),
         [(port, megahertz, next(ball for p, ball, *_ in rows if p == port)) for port, megahertz in CLOCKS]) + [""]
@@ -300,7 +390,7 @@ def main():
     print(f"pinplan: {len(rows)} ports placed")
 
     check(pins, rows)
-    print("pinplan: banks, pair roles and configuration pins checked")
+    print("pinplan: banks, pair roles, configuration pins and edge runs checked")
 
     write_lpf(arguments.lpf, pins, rows)
     write_doc(arguments.doc, pins, rows)
