@@ -123,7 +123,7 @@ Between reading and writing, the bridge raises ``ft_rd_n`` and ``ft_oe_n`` toget
 Timing budget
 -------------
 
-The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board figure is an assumed value, marked (A), and must be checked against the FT232H data sheet and the board. The ECP5 I/O register figures are assumed too, until a routed timing report of ``hub_top`` with the host pins replaces them. Times are measured from the rising edge of CLKOUT at the FT232H.
+The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board figure is an assumed value, marked (A), and must be checked against the FT232H data sheet and the board. The ECP5 I/O register figures are assumed too, until a routed timing report of ``hub_top`` with the host pins replaces them. Times are measured from the rising edge of CLKOUT at the FT232H. CLKOUT enters the hub at the top edge and the rest of the bus at the bottom edge (see :doc:`pins`), about 20 mm further across the package, so the CLKOUT trace is assumed 0.2 ns longer than the others. The ECP5 figures include the global clock network from the top PCLK ball to the I/O registers at the bottom.
 
 .. table:: Assumed figures
 
@@ -133,7 +133,8 @@ The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board fi
    FT232H output delay after CLKOUT (RXF#, TXE#, data) (A)     1.0 to 7.15 ns
    FT232H input setup before CLKOUT (RD#, WR#, OE#, data) (A)  8.0 ns
    FT232H input hold after CLKOUT (A)                          0 ns
-   board trace, each way (A)                                   0.5 ns
+   board trace of the data and strobes, each way (A)           0.5 ns
+   board trace of CLKOUT to the hub (A)                        0.7 ns
    ECP5 clock to output through an output register (A)         1.0 to 5.4 ns
    ECP5 input register setup, with input delay (A)             1.2 ns
    ECP5 input register hold, with input delay (A)              0 ns
@@ -145,11 +146,11 @@ The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board fi
    ===================================  ===========================================  ==========
    Path                                 Arithmetic                                   Margin
    ===================================  ===========================================  ==========
-   hub to FT232H, setup                 16.67 - 8.0 - (0.5 + 5.4 + 0.5)              2.27 ns
-   hub to FT232H, hold                  0.5 + 1.0 + 0.5 - 0                          2.0 ns
-   FT232H to hub, setup                 (16.67 + 0.5) - (7.15 + 0.5) - 1.2           8.32 ns
-   FT232H to hub, hold with delay       (1.0 + 0.5) - (0.5 + 0)                      1.0 ns
-   FT232H to hub, hold without delay    (1.0 + 0.5) - (0.5 + 2.7)                    -1.7 ns
+   hub to FT232H, setup                 16.67 - 8.0 - (0.7 + 5.4 + 0.5)              2.07 ns
+   hub to FT232H, hold                  0.7 + 1.0 + 0.5 - 0                          2.2 ns
+   FT232H to hub, setup                 (16.67 + 0.7) - (7.15 + 0.5) - 1.2           8.52 ns
+   FT232H to hub, hold with delay       (1.0 + 0.5) - (0.7 + 0)                      0.8 ns
+   FT232H to hub, hold without delay    (1.0 + 0.5) - (0.7 + 2.7)                    -1.9 ns
    ===================================  ===========================================  ==========
 
 The input registers must therefore use the input delay that zeroes their hold time, and the outputs must leave from I/O registers, which makes ``PIN_STAGES`` 2. The bus turnaround needs no figure of its own, because the bridge leaves at least two whole cycles between one side releasing the bus and the other driving it.
@@ -180,7 +181,9 @@ A core reset clears both queues and the core port. The request in progress and i
 Connection in the top level
 ---------------------------
 
-``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` as ``host`` with ``PIN_STAGES`` 2 and connects these by name. It clocks the bridge from ``ft_clkout``, which enters on the PCLK ball D13, and makes ``host_rst_n`` with the ``lib_reset_sync`` instance ``host_reset`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``. A host request reaches the crossbar's host master port, so the host reaches the hub's registers, the trace registers behind them and every node's registers by network address, group and broadcast addresses included.
+``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` as ``host`` with ``PIN_STAGES`` 2 and connects these by name. It clocks the bridge from ``ft_clkout``, which enters on the PCLK ball D13 at the top edge, and makes ``host_rst_n`` with the ``lib_reset_sync`` instance ``host_reset`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``. A host request reaches the crossbar's host master port, so the host reaches the hub's registers, the trace registers behind them and every node's registers by network address, group and broadcast addresses included.
+
+The other 14 host pins fill bank 4 at the bottom edge. Banks 4 and 8 have no PCLK input, so ``ft_clkout`` stays on the top edge and reaches their I/O registers over the global clock network.
 
 .. table:: I/O cells in hub_top
 

@@ -102,7 +102,7 @@ The testbench's SDRAM model checks every command against this table and the burs
 Interface timing
 ----------------
 
-The SDRAM clock pin is driven from ``sdram_clk_out``, a copy of ``sdram_clk`` that the core PLL delays by a phase step of one VCO cycle (1.67 ns). The clock pin leaves through an ODDRX1F and every other signal through an I/O register, so the output delays of the clock and of the signals largely cancel. The budget below gives the range of the shift (phi) in which both directions work, with the device and board figures marked as assumed.
+The SDRAM clock pin is driven from ``sdram_clk_out``, a copy of ``sdram_clk`` that the core PLL delays by a phase step of one VCO cycle (1.67 ns). The clock pin leaves through an ODDRX1F and every other signal through an I/O register, so the output delays of the clock and of the signals largely cancel. Every SDRAM pin sits in one run along the top edge in banks 0 and 1 (see :doc:`pins`), so the clock and every signal leave through I/O cells of the same edge, and their board traces can be matched. The budget below gives the range of the shift (phi) in which both directions work, with the device and board figures marked as assumed.
 
 .. table:: Assumed figures for the interface budget
 
