@@ -83,7 +83,39 @@ core-ooc:
 	        --units $(CORE_UNITS_BUILD) --target 80 || status=1; \
 	done; exit $$status
 
-CI_TARGETS += core-lint core-smoke core-boundary
+# Broadcast fan-out alone, and the same bench on planted faults
+CORE_FANOUT_TB := tb/unit/core/xbar_fanout_tb.v
+
+.PHONY: core-fanout
+
+core-fanout:
+	@mkdir -p $(CORE_UNITS_BUILD)/fanout/planted
+	@echo "core-fanout: compile"
+	@$(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/fanout/bench $(CORE_FANOUT_TB) rtl/core/xbar_fanout.v
+	@timeout 300 tests/unit/run_bench.sh core-fanout $(CORE_UNITS_BUILD)/fanout/bench.log \
+	    $(VVP) -n $(CORE_UNITS_BUILD)/fanout/bench
+	@set -e; for plant in \
+	        "pending-never-cleared@(port_load | (pending & ~out_ready))@(port_load | pending)" \
+	        "overflow-not-raised@port_overflow <= port_lost;@port_overflow <= {PORTS{1'b0}};" \
+	        "overflow-when-taken@(port_load & pending & ~out_ready)@(port_load & pending)" \
+	        "wait-all-ignored@(WAIT_ALL != 0) ? &port_free : 1'b1@1'b1" \
+	        "left-port-not-flushed@pending       <= port_live & (@pending       <= (" \
+	        "left-port-holds-ready@port_room | ~port_live;@port_room;"; do \
+	    name=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
+	    echo "core-fanout: planted fault $$name"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	        rtl/core/xbar_fanout.v "$$original" "$$planted" $(CORE_UNITS_BUILD)/fanout/planted/xbar_fanout_$$name.v; \
+	    $(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/fanout/planted/$$name $(CORE_FANOUT_TB) \
+	        $(CORE_UNITS_BUILD)/fanout/planted/xbar_fanout_$$name.v; \
+	    timeout 300 $(VVP) -n $(CORE_UNITS_BUILD)/fanout/planted/$$name > $(CORE_UNITS_BUILD)/fanout/planted/$$name.log 2>&1 || true; \
+	    if grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(CORE_UNITS_BUILD)/fanout/planted/$$name.log; then \
+	        echo "core-fanout: caught by $$(grep -m 1 '^FAIL' $(CORE_UNITS_BUILD)/fanout/planted/$$name.log)"; \
+	    else echo "core-fanout: planted fault $$name not caught"; exit 1; fi; \
+	done
+	@echo "core-fanout: passed, every planted fault caught"
+
+CI_TARGETS += core-lint core-smoke core-boundary core-fanout
 RELEASE_TARGETS += core-ooc
 
 # Hung-port registers of the endpoint, and the same bench on planted faults

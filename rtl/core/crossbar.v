@@ -103,7 +103,7 @@ module crossbar #(
     end
 
     // Hung ports
-    // A port that loses a trigger because its pending entry is still full is
+    // A port that loses a trigger because it had not taken the one before is
     // dropped here and told to take its link down. It stays out until port_up
     // falls, so it rejoins through the start-up exchange as a lost port does.
     wire [12:0] trigger_overflow;

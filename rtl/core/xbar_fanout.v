@@ -15,33 +15,50 @@ module xbar_fanout #(
     output wire [PORTS-1:0]       out_valid,
     input  wire [PORTS-1:0]       out_ready,
     output wire [PORTS*WIDTH-1:0] out_data,
-    output wire [PORTS-1:0]       port_overflow
+    output reg  [PORTS-1:0]       port_overflow
 );
 
+    reg  [WIDTH-1:0] shared_data;
+    reg  [PORTS-1:0] pending;
     wire [PORTS-1:0] port_room;
     wire [PORTS-1:0] port_free;
     wire [PORTS-1:0] port_load;
+    wire [PORTS-1:0] port_lost;
+    wire             load;
 
     // Wait for every live port, addressed or not, to keep the port set off the ready path.
-    // Each port's room is a register of its skid buffer, so the ready from the port
-    // never reaches this decision in the same cycle.
-    // Without WAIT_ALL the packet never waits. A port whose output register is busy
-    // keeps it in the spare entry, and a port whose spare entry is still full loses
-    // it and is reported in port_overflow.
+    // A port's room is its pending bit alone, so the ready from the port never
+    // reaches this decision in the same cycle.
+    assign port_room     = ~pending;
     assign port_free     = port_room | ~port_live;
     assign in_ready      = (WAIT_ALL != 0) ? &port_free : 1'b1;
-    assign port_load     = {PORTS{in_valid && in_ready}} & in_ports & port_live;
-    assign port_overflow = (WAIT_ALL != 0) ? {PORTS{1'b0}} : (port_load & ~port_room);
+    assign load          = in_valid && in_ready;
+    assign port_load     = {PORTS{load}} & in_ports & port_live;
 
-    genvar p;
-    generate
-        for (p = 0; p < PORTS; p = p + 1) begin : port
-            xbar_skid #(.WIDTH(WIDTH)) stage (
-                .clk(clk), .rst_n(rst_n), .flush(!port_live[p]),
-                .in_valid(port_load[p] && port_room[p]), .in_ready(port_room[p]), .in_data(in_data),
-                .out_valid(out_valid[p]), .out_ready(out_ready[p]), .out_data(out_data[p*WIDTH +: WIDTH])
-            );
+    // Without WAIT_ALL the packet never waits and overwrites the shared register.
+    // A port that has not taken the one before loses that older packet, keeps its
+    // bit for the new one and is reported one cycle later, so that its ready
+    // passes one gate before a register.
+    assign port_lost     = (WAIT_ALL != 0) ? {PORTS{1'b0}} : (port_load & pending & ~out_ready);
+
+    // Hold the packet once for every port
+    always @(posedge clk) begin
+        if (load)
+            shared_data <= in_data;
+    end
+
+    // Track the ports still to take it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending       <= {PORTS{1'b0}};
+            port_overflow <= {PORTS{1'b0}};
+        end else begin
+            pending       <= port_live & (port_load | (pending & ~out_ready));
+            port_overflow <= port_lost;
         end
-    endgenerate
+    end
+
+    assign out_valid = pending;
+    assign out_data  = {PORTS{shared_data}};
 
 endmodule
