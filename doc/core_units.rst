@@ -26,7 +26,7 @@ The receive direction runs on credits. Each receive channel ends at the crossbar
 
 The builder takes a port's blocks one after another, so its queues need the full rate. Every other channel needs far less, because a port moves at most one packet per 13 core cycles. ``xbar_port`` takes the readout channel's credit count as the parameter ``READOUT_CREDITS``, which ``hub_core`` sets to 2 for the uplink and 4 for the downstream ports.
 
-In the transmit direction every channel leaves the crossbar through a two-entry skid buffer, and the port end holds one register per channel. The register takes a packet only while it is empty and offers it to the link layer's transmit queue, so a channel passes one packet every second cycle. The ``ready`` it gives the crossbar is the empty flag itself, a register with no gate behind it, so a link layer's ``ready`` never reaches the broadcast decision in the same cycle. The host request enters and the host reply leaves the crossbar through a two-entry skid buffer, and the endpoint's reply through a one-entry register.
+In the transmit direction the three broadcast channels leave the crossbar from their fan-out's shared data register and a pending bit per port (see Broadcast below), and the uplink's three channels leave through a two-entry skid buffer each. The port end holds one register per channel. The register takes a packet only while it is empty and offers it to the link layer's transmit queue, so a channel passes one packet every second cycle. The ``ready`` it gives the crossbar is the empty flag itself, a register with no gate behind it, and the crossbar passes it through at most two LUT levels before a register (see Boundary check below), so a link layer's ``ready`` never reaches the broadcast decision in the same cycle. The host request enters and the host reply leaves the crossbar through a two-entry skid buffer, and the endpoint's reply through a one-entry register.
 
 The port end also registers ``port_up``, ``port_restart``, ``port_hung``, ``port_drop`` and the lock status. ``hub_core`` instantiates it in its port loop as ``ports[p].boundary``, next to ``ports[p].link``, so that a floorplan region for the port can hold both. The crossbar and the builder register ``port_up`` and ``port_restart`` again, and the endpoint registers the port status that it reads.
 
@@ -117,13 +117,43 @@ Port p is not eligible either while its bit in ``hung_ports`` is set (see Hung f
 Broadcast
 ---------
 
-A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask in the cycle after it reaches the head of the uplink's input register, and it never waits, neither for a port nor for a merge. Each port's trigger transmit register holds two entries, the output register and a pending entry behind it. A port whose output register is free, or is handed on in that cycle, takes the trigger there. A port whose output register is still full keeps the trigger in its pending entry, which moves into the output register as soon as the port-end stage has room. A port whose pending entry is still full when the next trigger is broadcast loses that trigger and is dropped as a hung port (see Hung front end below). Any other packet on the uplink's channel 0 is dropped.
+Each broadcast channel has one fan-out (``xbar_fanout``: ``trigger_fanout``, ``readout_fanout`` and ``control_fanout``). It holds the packet once, in a shared data register that drives ``core_tx_data`` of every port, and sets a pending bit for every live port that the packet goes to. The pending bit is the port's ``core_tx_valid`` and clears in the cycle the port end takes the packet. A port that leaves its channel's mask, which includes a restart, has its pending bit cleared in the next cycle and is ignored by the fan-out from the cycle it leaves.
+
+.. table:: Fan-out registers
+
+   =================  ======================  ==============================================================
+   Register           Width                   Meaning
+   =================  ======================  ==============================================================
+   ``shared_data``    68                      the packet, loaded when the fan-out takes one
+   ``pending``        13                      bit p set while port p has not taken the packet
+   ``port_overflow``  13 (trigger fan-out)    bit p set for one cycle after port p lost a trigger
+   =================  ======================  ==============================================================
+
+Port 0 is the local endpoint on the slow-control channel, which is always live and gets every request, and it is unused on the trigger and readout channels.
+
+Because every port receives the same word, one register replaces the two entries and the multiplexer that each port had before. The crossbar synthesized alone (``synth_ecp5 -nowidelut``, yosys 0.69) shrinks as follows.
+
+.. table:: Crossbar alone, before and after the shared register
+
+   =====================================  ======  =====  ===============  ========
+   Commit                                 LUT4    CCU2C  TRELLIS_FF       DPR16X4
+   =====================================  ======  =====  ===============  ========
+   3cf4e7c, a skid buffer for each port   6,080   46     7,271            422
+   be56837, one register for each         3,443   46     2,418            422
+   fan-out
+   =====================================  ======  =====  ===============  ========
+
+A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask in the cycle after it reaches the head of the uplink's input register, and it never waits, neither for a port nor for a merge. A port that takes it while it is shown, or in the cycle the next trigger is broadcast, gets every trigger. A port that has still not taken it when the next trigger is broadcast loses the older trigger, because the shared register now holds the newer one. Its pending bit stays set, so it gets the newer trigger when its port-end stage has room, and ``port_overflow`` reports it in the next cycle. The crossbar then drops the port as a hung port (see Hung front end below). Any other packet on the uplink's channel 0 is dropped.
+
+The older trigger is given up for three reasons. The newer one can still meet the 1.2 us bound at that port, while the older one has already waited there for at least one trigger interval. The port leaves every open and queued busy-release merge three cycles later and is marked missing there, so no reply is awaited from it for either trigger. Keeping the older trigger would also need a copy for each port, which is what the shared register saves.
+
+Up to commit 3cf4e7c every port had a two-entry skid buffer in each fan-out, an output register and a spare entry. A port then lost a trigger only when it had taken neither of the two before, and it lost the newest one and kept the two older ones. A port now loses a trigger, and is dropped, one trigger earlier. The report also comes one cycle later than before, because the port's ``ready`` must pass a register before it reaches the hung-port logic. Taken straight from ``ready``, the report fails ``make core-boundary`` with 4 LUT levels on every trigger channel.
 
 A readout request HDR waits while four readouts are outstanding (see Queued readout requests below). When it is forwarded, ``readout_start`` pulses with the HDR's trigger number, readout type (bits 31:24) and the readout mask as ``readout_ports``. The request's remaining packets go to the same ports. A packet that is not an HDR and arrives outside a request is dropped.
 
 Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar. A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
 
-On the readout and slow-control channels a packet moves only when the transmit registers of all active ports on that channel are free, even those of ports that the packet does not go to, which keeps the port set off the ready path.
+On the readout and slow-control channels the fan-out takes a packet only in a cycle in which no live port has its pending bit set, even a port that the packet does not go to. Its ``ready`` is therefore an AND of registers, and neither the port set nor a port's ``ready`` is on that path. Nothing is lost on these channels. When every port takes the packet in the cycle it is shown, a packet moves every second cycle, the rate of the port-end register, and a port that takes it later holds the channel for every port.
 
 Busy-release merge
 ------------------
@@ -290,6 +320,47 @@ Smoke testbench
    endpoint replies                                    checksum of every endpoint TRM
    ==================================================  ==========================================================
 
+Fan-out testbench
+~~~~~~~~~~~~~~~~~
+
+``make core-fanout`` (in CI, about 30 seconds with its planted faults) runs ``tb/unit/core/xbar_fanout_tb.v`` in Icarus Verilog. It drives a trigger fan-out (WAIT_ALL 0) and a request fan-out (WAIT_ALL 1) of 13 ports, each port played by a register that is empty when ready and busy for one cycle after a take, as in the port-end stage.
+
+.. table:: Fan-out testbench cases
+
+   ==============================================  =======================================================
+   Case                                            Checked
+   ==============================================  =======================================================
+   trigger to twelve free ports                    shown at every live port in the cycle after it is
+                                                   taken, one copy each, nothing at port 0
+   port 5 takes neither of two triggers, port 7    ports other than 5 get both in order, port 7 not
+   takes the first as the second is broadcast      reported, port 5 reported once and given only the
+                                                   second when it resumes
+   port 9 leaves with a trigger pending            offer withdrawn, no report at the next trigger, the
+                                                   trigger after the rejoin taken
+   3000 request packets to random port sets,       every port takes exactly the packets sent to it, in
+   port 3 ready one cycle in ten, the others       order, the fan-out waits for port 3 and never reports
+   three in four                                   an overflow
+   port 4 stalls a request and then leaves         the next packet waits while port 4 is live, ``in_ready``
+                                                   rises in the cycle port 4 leaves, port 4 gets the
+                                                   packet after its rejoin
+   ==============================================  =======================================================
+
+The target then runs the bench on six planted faults in copies of ``xbar_fanout.v`` and fails unless each one fails a case. On the design of commit 3cf4e7c, with two entries for each port, the second and fifth cases fail, because a port loses nothing at the first trigger it does not take and a stalled port does not hold the request fan-out until its spare entry is full.
+
+.. table:: Planted faults of the fan-out testbench
+
+   ======================  =================================================  =============================
+   Fault                   Change                                             First case that fails
+   ======================  =================================================  =============================
+   pending-never-cleared   a pending bit is not cleared by a take             trigger to free ports
+   overflow-not-raised     ``port_overflow`` held low                         port 5 misses a trigger
+   overflow-when-taken     a port that takes the older trigger in the         port 5 misses a trigger
+                           broadcast cycle is reported as well                (port 7)
+   wait-all-ignored        ``in_ready`` high on the request fan-out           3000 request packets
+   left-port-not-flushed   a port that leaves keeps its pending bit           port 9 leaves
+   left-port-holds-ready   ``in_ready`` waits for a port that left            port 4 leaves
+   ======================  =================================================  =============================
+
 Queued readout requests
 -----------------------
 
@@ -418,19 +489,19 @@ Detection
    oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has not moved     8.2 us after that
                            for 1024 lane cycles while triggers are stored, whatever RTRs and      trigger became the
                            time-outs arrive (see :doc:`link`)                                     oldest
-   pending entry full      in the crossbar, a trigger is broadcast while this port's pending      at that broadcast
-                           entry still holds the trigger before                                   (2 core cycles to
+   trigger not taken       in the crossbar, a trigger is broadcast while this port's pending      2 core cycles after
+                           bit still holds the trigger before                                     that broadcast (3 to
                                                                                                   leave every mask)
    ======================  =====================================================================  ====================
 
 The link-layer rule fires 8.19 us after the oldest trigger last moved, and ``core_port_up`` falls a few core cycles later, within 8.3 us and within the specification's 10 us. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
 
-A port holds 52 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 2 in the port-end stage and 2 in the crossbar's transmit register (the output register and the pending entry). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none is given 8.3 / 0.22 = 38 triggers before the link rule drops it, so a fully hung port is dropped by its link layer. A healthy port never fills its pending entry, because triggers reach it no faster than its lane sends them.
+A port holds 50 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 1 in the port-end stage's transmit register and 1 in the crossbar (the shared register with the port's pending bit). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none is given 8.3 / 0.22 = 38 triggers before the link rule drops it, so a fully hung port is dropped by its link layer. A healthy port takes a trigger within two cycles of its broadcast, because its port-end register empties whenever the link layer's trigger queue has room, and triggers reach the crossbar at most one per uplink slot (13 core cycles).
 
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-A trigger is written to every port that can take it in the cycle it is broadcast, so a slow or hung port adds nothing to the latency of the others. The crossbar row of :doc:`latency` stays at 4 core cycles (67 ns) of its 5, and the worst case stays at 962 ns, or 1182 ns for a trigger that meets a waiting resend marker on its own downstream lane. A hung port on another lane adds nothing to either figure, where the earlier design with a wait of 10 core cycles would have reached 1349 ns (review row R36). The trigger that a port keeps in its pending entry leaves as soon as the port-end stage has room, so it is late only at the slow port itself.
+A trigger is written to every port that can take it in the cycle it is broadcast, so a slow or hung port adds nothing to the latency of the others. The crossbar row of :doc:`latency` stays at 4 core cycles (67 ns) of its 5, and the worst case stays at 962 ns, or 1182 ns for a trigger that meets a waiting resend marker on its own downstream lane. A hung port on another lane adds nothing to either figure, where the earlier design with a wait of 10 core cycles would have reached 1349 ns (review row R36). A port that has not yet taken the trigger takes it from the shared register as soon as its port-end stage has room, so the trigger is late only at that port.
 
 Drop and rejoin
 ~~~~~~~~~~~~~~~
@@ -453,11 +524,11 @@ A hung port is in the missing-port mask of every busy-release, slow-control and 
    ================================================  ==========================
    Quantity                                          Value
    ================================================  ==========================
-   triggers held for one port                        32 + 16 + 2 + 2 = 52
+   triggers held for one port                        32 + 16 + 1 + 1 = 50
    oldest trigger unacknowledged before the drop     1024 lane cycles (8.192 us)
    triggers sent to a hung port before the drop      38, at one trigger per uplink slot
-   crossbar drop to ``port_drop`` pulse              1 core cycle after the broadcast
-   crossbar drop to the port out of every mask       2 core cycles after the broadcast
+   crossbar drop to ``port_drop`` pulse              2 core cycles after the broadcast
+   crossbar drop to the port out of every mask       3 core cycles after the broadcast
    added latency at the other ports                  0
    worst trigger latency on the other ports          962 ns, 1182 ns behind a resend marker
    hold-off before the rejoin                        100 us
@@ -474,12 +545,12 @@ Unit-bench cases
    Case                                            Checked
    ==============================================  =======================================================
    port 5 takes no triggers, five triggers         ports 2 and 9 get every trigger within 4 cycles, no
-                                                   drop for the first three, one ``port_drop`` pulse and
-                                                   one ``hung_drop_event`` at the fourth, port 5 out of
+                                                   drop for the first two, one ``port_drop`` pulse and
+                                                   one ``hung_drop_event`` at the third, port 5 out of
                                                    every mask, ``hung_ports`` set until ``port_hung``
-                                                   falls, port 5 missing in the first four merges and
-                                                   outside the fifth, back in the trigger mask after the
-                                                   rejoin
+                                                   falls, port 5 missing in the first three merges and
+                                                   outside the fourth and fifth, back in the trigger mask
+                                                   after the rejoin
    port 9 takes one trigger in 16 cycles,          one ``port_drop`` pulse for port 9, ports 2 and 5 get
    six triggers 3 cycles apart (R35)               all six, port 9 back in the trigger mask after
                                                    ``port_up`` falls and rises, and it gets the next
