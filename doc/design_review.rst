@@ -194,7 +194,7 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R30
      - high
      - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
-     - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 1024 lane cycles (8.2 us), before a port's 52 places fill even at one trigger per uplink slot (R34). The crossbar never waits for a port: a trigger goes to every port with room, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
+     - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 1024 lane cycles (8.2 us), before a port's 50 places fill even at one trigger per uplink slot (R34). The crossbar never waits for a port: a trigger goes to every port with room, and a port that has not taken it when the next trigger is broadcast loses it and is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
      - ``make unit-core``: a port whose trigger queue stays full, a port that takes triggers slowly and rejoins, and a hung port's sub-event with flag bit 3, each failing on the RTL of 4759ee9. The link layer's rule belongs to the link smoke bench. Pin-level case ``hung_front_end_port9`` in ``make tb-short``.
      - Built and wired (8e81355). Unit bench passes (``unit-core``, 41 of 41). ``hung_front_end_port9`` passes in CI (271 of 271 on 2f86b0e, and in ``tb-short`` on b1971b0): port 9 is taken down 8.9 us after it stops acknowledging and rejoins after the hold-off. ``hung_front_end_port9_trigger_burst`` is a listed miss (see R37).
    * - R31
@@ -230,8 +230,8 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R36
      - medium
      - A trigger waits the backstop's 10 core cycles for hung port 5 and then meets a waiting RSM on port 3, whose front end saw a bit error: 962 + 167 + 220 = 1349 ns. The 1129 ns of :doc:`core_units` leaves out the RSM wait, which alone leaves 18 ns. The hung-port table also gives the backstop 16 core cycles (267 ns) against 10 in the text, and its unit bench allows 16.
-     - The broadcast never waits for a port. A trigger goes to every port with room in the cycle it is broadcast, a port without room keeps it in its pending entry, and a port whose pending entry is still full at the next trigger is dropped. A hung port adds nothing to the latency of the others, so the worst case stays at 962 ns, or 1182 ns behind a resend marker.
-     - ``make unit-core``, case port 5 takes no triggers: ports 2 and 9 get all five triggers within 4 core cycles while port 5 is dropped at the fifth, which fails on the RTL of 4759ee9. ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger) is not written.
+     - The broadcast never waits for a port. A trigger goes to every port with room in the cycle it is broadcast. The crossbar holds it once for all ports, and a port that has not taken it when the next trigger is broadcast loses it and is dropped (be56837; until then each port kept one more trigger in an entry of its own). A hung port adds nothing to the latency of the others, so the worst case stays at 962 ns, or 1182 ns behind a resend marker.
+     - ``make unit-core``, case port 5 takes no triggers: ports 2 and 9 get all five triggers within 4 core cycles while port 5 is dropped at the third (at the fifth before be56837), which fails on the RTL of 4759ee9. ``hung_port_with_downstream_replay`` in ``make tb-short`` (port 5 hung, bit error in a readout request to port 3 just before a trigger) is not written.
      - Fixed in the crossbar, unit bench passes (``unit-core``, 41 of 41, commit 38c4d67). The pin-level case is not yet written.
    * - R37
      - high

@@ -2013,8 +2013,8 @@ module core_units_tb;
             send_trigger(8'h70 + i);
             cycles(12);
             trigger_latency(13'b1000000100, trigger_number, worst_latency);
-            // The port end holds one trigger and the crossbar two, so the fourth is lost.
-            if (i < 3) check_value(drop_pulses[5] - start, 0, "port dropped before its pending entry was full");
+            // The port end holds one trigger and the crossbar one, so the third is lost.
+            if (i < 2) check_value(drop_pulses[5] - start, 0, "port dropped before it missed a trigger");
         end
         $display("  worst latency %0d cycles on ports 2 and 9", worst_latency);
         if (worst_latency > TRIGGER_BUDGET) error("trigger latency over the crossbar budget");
@@ -2033,8 +2033,8 @@ module core_units_tb;
         for (i = 0; i < 5; i = i + 1) begin
             trigger_number = number + i;
             collect_busy(from + 2 * i, 2000, ok);
-            // The fifth trigger finds port 5 already out of the trigger mask.
-            if (ok) check_value(merged_missing, (i < 4) ? 16'h0020 : 16'h0000,
+            // The fourth and fifth triggers find port 5 already out of the trigger mask.
+            if (ok) check_value(merged_missing, (i < 3) ? 16'h0020 : 16'h0000,
                                 "hung port not missing in a merge it left");
         end
         for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
@@ -2054,7 +2054,7 @@ module core_units_tb;
         check(!hung_ports[5], "hung_ports still set after the rejoin");
         check(active_trigger[4], "port 5 did not rejoin the trigger mask");
         check_value(drop_pulses[5], 1, "port_drop pulses of port 5 after the rejoin");
-        finish_case("full trigger queue: dropped on the second trigger, others never wait");
+        finish_case("full trigger queue: dropped on the third trigger, others never wait");
 
         $display("case port 9 takes one trigger in 16 cycles, triggers every 3 cycles (R35)");
         for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
