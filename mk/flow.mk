@@ -92,6 +92,13 @@ check-pins:
 	    --doc $(FLOW_BUILD)/planted.rst > $(FLOW_BUILD)/planted_pins.out 2>&1
 	@grep "complement of V4 is not bonded" $(FLOW_BUILD)/planted_pins.out
 	@echo "check-pins: planted unbonded complement caught"
+	@! python3 -c "import sys; sys.path.insert(0, 'flow'); import pinplan; pins = pinplan.load_pins(sys.argv[1]); \
+	    rows = pinplan.plan(pins); ball = {r[0]: r[1] for r in rows}; \
+	    swap = {'sdram_dq[0]': ball['sdram_a[0]'], 'sdram_a[0]': ball['sdram_dq[0]']}; \
+	    pinplan.check(pins, [(r[0], swap.get(r[0], r[1]), *r[2:]) for r in rows])" $(TRELLIS_IODB) \
+	    > $(FLOW_BUILD)/planted_split.out 2>&1
+	@grep "SDRAM byte lane 0 is split by" $(FLOW_BUILD)/planted_split.out
+	@echo "check-pins: planted split of an SDRAM byte lane caught"
 
 CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
 
