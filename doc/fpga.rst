@@ -130,10 +130,10 @@ The floorplan keeps each side's lane logic against its own edge, the gigabit por
    gigabit      ``core.ethernet.``                                                                    the columns of the RGMII data and control pins
    lanes_left   ``core.ports[0]`` to ``[6]``, then ``.phy.`` or ``.link.``; ``core.trace_left.``      the rows of those ports' lane pins, left edge
    lanes_right  ``core.ports[7]`` to ``[12]``, then ``.phy.`` or ``.link.``; ``core.trace_right.``    the rows of those ports' lane pins, right edge
-   core         ``core.switch.``, ``core.builder.``, ``core.registers.``, ``core.trace.``, ``host.``  the middle of the top edge left free
+   core         ``core.switch.``, ``core.builder.``, ``core.registers.``, ``core.trace.``             the middle of the top edge left free
    ===========  ====================================================================================  ==============================================
 
-The link layers' channel queues (``.link.channel[c]``), the port-end stages (``core.ports[p].boundary``), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The queues and the port-end stages sit between a link layer and the crossbar, and the placer is free to put them between the two.
+The link layers' channel queues (``.link.channel[c]``), the port-end stages (``core.ports[p].boundary``), the host bridge (its bus is on the bottom edge), the top-level glue and every block RAM are left to the placer, which may also use the free sites inside a region. The queues and the port-end stages sit between a link layer and the crossbar, and the placer is free to put them between the two.
 
 Region sizes follow from the packed cell counts. A region starts as one column (or row) along the span of its pins and grows one step away from the edge, then one step along it, until its logic and distributed-RAM write sites are at most 80% used and its flip-flop sites at most 68% (``FLOORPLAN_FILL`` and ``FLOORPLAN_FF_FILL`` change these), and until it is one tile wider than its longest carry chain (eight carry halves to a tile, along a row). Flip-flops get more room because the two flip-flops of a slice share a clock enable and the eight of a tile share a clock and an LSR signal. A region never grows along the edge into tiles that an earlier region holds, and the tiles of earlier regions do not count toward its size. The script then checks that the cells left to the placer fit in the sites that the regions leave free.
 

@@ -33,8 +33,8 @@ Port 0 is the uplink and ports 1 to 12 lead to front ends. Ports 0 to 6 sit on t
    rgmii_rxc          in   1       LVCMOS33     125 MHz receive clock, on a PCLK pin
    rgmii_rxd          in   4       LVCMOS33     receive data, both edges
    rgmii_rx_ctl       in   1       LVCMOS33     receive valid and error, both edges
-   phy_mdc            out  1       LVCMOS33     management clock
-   phy_mdio           io   1       LVCMOS33     management data, with a pull-up
+   mdc                out  1       LVCMOS33     management clock
+   mdio               io   1       LVCMOS33     management data, with a pull-up
    phy_reset_n        out  1       LVCMOS33     PHY reset
    =================  ===  ======  ===========  ===============================================================
 

@@ -33,7 +33,7 @@ GROUPS = (
     ("lanes_left", r"core\.(ports\[[0-6]\]\.(phy|link(?!\.channel\[))|trace_left)\.", r"lane_.x_p\[[0-6]\]$", "left"),
     ("lanes_right", r"core\.(ports\[([7-9]|1[0-2])\]\.(phy|link(?!\.channel\[))|trace_right)\.",
      r"lane_.x_p\[([7-9]|1[0-2])\]$", "right"),
-    ("core", r"(core\.(switch|builder|registers|trace)|host)\.", None, "top"),
+    ("core", r"core\.(switch|builder|registers|trace)\.", None, "top"),
 )
 
 # Block RAMs are left to the placer, because their rows would stretch the
