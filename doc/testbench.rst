@@ -450,7 +450,7 @@ The host, trace and SDRAM cases first ran on the working tree after commit b255c
                                                 Passes 80 of 80 since e0383ae, which flags each side once
    =====================  ======  ============  =========================================================
 
-Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, and the part went through its whole power-up sequence again after the reset, which ``make tb-short`` saw with the case run to 185 us and TRACE_STATUS read as initialized at 165 us. No capture write follows the reset. Moving the waiting access in reset_sdram to 2 us after the reset ends gives ``ERROR ... no trace register access waits when the SDRAM reset ends``.
+Every case showed the same margins at the FT232H, 2.27 ns of setup and 2.0 ns of hold, the figures of the budget in :doc:`host`, and 2.7 ns of setup and 3.4 ns of hold at the SDRAM pins. In trace_capture_short the SDRAM model saw 6 activations, 21 write and 21 read bursts and 29 refreshes with no timing error, the longest refresh interval being 7.68 us. In every case the controller loaded the mode register (CAS latency 2) 100 us after raising CKE. In reset_sdram the reset came before that point, and the part went through its whole power-up sequence again after the reset, which ``make tb-short`` saw with the case run to 185 us and TRACE_STATUS read as initialized at 165 us. No capture write follows the reset. Moving the waiting access in reset_sdram to 2 us after the reset ends gives ``ERROR ... no trace register access waits when the SDRAM reset ends``. Since the host bus moved to the bottom edge (60bd0a5), the FT232H model gives CLKOUT a trace of 0.7 ns against 0.5 ns for the bus (``CLOCK_TRACE_PS``), as the budget now assumes, and host_front_end_access and reset_host show 2.07 ns of setup and 2.2 ns of hold at the FT232H, the budget's new figures (run on the working tree after 3f1d41a). The other cases were not run again with it.
 
 ``make tb-short`` on the working tree after commit d62b91d (the host bridge, trace unit and SDRAM controller committed in ``hub_top``) ran all 26 short cases in 982 s with the build: 19 passed, 7 failed as listed misses (trace_capture_short among them), none failed unlisted and no listed miss passed. That run's ``hub_tb`` did not yet hold the SDRAM first-access check, which reset_sdram passed in a run of its own.
 

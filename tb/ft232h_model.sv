@@ -4,6 +4,7 @@
 module ft232h_model #(
   parameter integer HALF_PERIOD_PS  = 8333,
   parameter integer TRACE_PS        = 500,
+  parameter integer CLOCK_TRACE_PS  = 700,
   parameter integer OUTPUT_MIN_PS   = 1000,
   parameter integer OUTPUT_MAX_PS   = 7150,
   parameter integer SETUP_PS        = 8000,
@@ -47,10 +48,10 @@ module ft232h_model #(
     clkout = 1'b0;
     forever begin
       ft_clk = 1'b1;
-      #(TRACE_PS) clkout = 1'b1;
-      #(HALF_PERIOD_PS - TRACE_PS) ft_clk = 1'b0;
-      #(TRACE_PS) clkout = 1'b0;
-      #(HALF_PERIOD_PS - TRACE_PS);
+      #(CLOCK_TRACE_PS) clkout = 1'b1;
+      #(HALF_PERIOD_PS - CLOCK_TRACE_PS) ft_clk = 1'b0;
+      #(CLOCK_TRACE_PS) clkout = 1'b0;
+      #(HALF_PERIOD_PS - CLOCK_TRACE_PS);
     end
   end
 
