@@ -16,7 +16,12 @@ foreach file [split [string trim [read $sources]] "\n"] {
 close $sources
 
 # map onto the ECP5
-synth_ecp5 -nowidelut -top $top -run :map_ffs
+synth_ecp5 -nowidelut -top $top -run :map_gates
+
+# Map adders and comparators of up to 10 bits onto LUTs. A short carry
+# chain also takes the cells that nextpnr adds to enter and leave it.
+techmap -map +/techmap.v {t:$alu} r:Y_WIDTH<=10 %i
+synth_ecp5 -nowidelut -top $top -run map_gates:map_ffs
 
 # Keep synchronous resets and sets in logic. On the LSR pin each one is a
 # control set of its own, and the eight flip-flops of a tile must share one,
