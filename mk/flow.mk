@@ -109,6 +109,8 @@ SEED ?= 1
 PLACER ?= heap
 ROUTER ?= router1
 PNR_THREADS ?= 1
+# Highest local density that the heap placer spreads to (nextpnr's default 0.9)
+PNR_DENSITY ?= 0.9
 # The floorplan's regions are off by default, because its core and gigabit
 # regions do not legalize in nextpnr 0.11.1 (runs/pnr-floorplan-2026-12-20.md).
 # FLOORPLAN=sets only pins the control sets too small to share a tile.
@@ -164,7 +166,7 @@ STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTI
 STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py \
     flow/check_floorplan.py flow/check_crossings.py flow/crossings.tsv
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
-    floorplan $(FLOORPLAN) router $(ROUTER) threads $(PNR_THREADS)
+    floorplan $(FLOORPLAN) router $(ROUTER) threads $(PNR_THREADS) density $(PNR_DENSITY)
 
 synth: $(FLOW_BUILD)/hub_top.json
 
@@ -209,7 +211,8 @@ PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),1,0)
 # Keep the limit with the floorplan's regions, because without it the legalizer did not
 # finish its first pass inside the regions in over an hour; a region that
 # cannot be legalized then stops with an error instead.
-PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(filter 1,$(PNR_REGIONS)),,--placer-heap-cell-placement-timeout 0))
+PNR_PLACER_OPTIONS := $(if $(filter heap,$(PLACER)),$(if $(filter 1,$(PNR_REGIONS)),,--placer-heap-cell-placement-timeout 0) \
+    --placer-heap-beta $(PNR_DENSITY))
 
 # Write router2's congestion map of every pass, to see where overuse stays.
 PNR_ROUTER_OPTIONS := --router $(ROUTER) --threads $(PNR_THREADS) \
