@@ -17,7 +17,7 @@ LINK_OOC_SEED ?= 1
 
 .PHONY: link-lint link-smoke link-ooc link-region-queue link-fifo-reset
 CI_TARGETS += link-lint link-smoke link-region-queue link-fifo-reset
-RELEASE_TARGETS += link-ooc
+RELEASE_TARGETS += link-ooc-seeds
 
 link-lint:
 	@echo "link-lint: link_layer and submodules with the library cells"
@@ -84,31 +84,70 @@ link-smoke-plants:
 	done
 	@echo "link-smoke-plants: passed, every planted fault caught"
 
-# Synthesize link_layer alone on the FPGA cells and place and route it out of
-# context with the lane and core clocks a third above their rates.
-link-ooc:
-	@mkdir -p $(LINK_BUILD)
-	@echo "link-ooc: yosys synth_ecp5"
-	@$(YOSYS) -q -l $(LINK_BUILD)/ooc_synth.log -p "read_verilog $(LINK_RTL) $(LINK_FPGA_LIB); \
-	    synth_ecp5 -nowidelut -top link_layer -json $(LINK_BUILD)/link_layer.json; tee -o $(LINK_BUILD)/ooc_stat.txt stat"
-	@printf 'ctx.addClock("lane_clk", %s)\nctx.addClock("core_clk", %s)\n' $(LINK_LANE_MHZ) $(LINK_CORE_MHZ) > $(LINK_BUILD)/clocks.py
-	@echo "link-ooc: nextpnr-ecp5, lane_clk $(LINK_LANE_MHZ) MHz, core_clk $(LINK_CORE_MHZ) MHz"
-	@status=0; $(NEXTPNR_ECP5) --85k --package CABGA554 --speed 8 --out-of-context --pre-pack $(LINK_BUILD)/clocks.py \
-	    --seed $(LINK_OOC_SEED) --json $(LINK_BUILD)/link_layer.json --report $(LINK_BUILD)/ooc_report.json \
-	    -l $(LINK_BUILD)/ooc_pnr.log > /dev/null 2>&1 || status=$$?; \
-	    grep -q 'Max frequency for clock' $(LINK_BUILD)/ooc_pnr.log || { tail -30 $(LINK_BUILD)/ooc_pnr.log; exit 1; }; \
-	    [ $$status -eq 0 ] || echo "link-ooc: nextpnr failed timing, figures follow"
-	@grep -E 'Total LUT4s|Total DFFs|DP16KD' $(LINK_BUILD)/ooc_pnr.log | head -3
-	@set -e; for clock in lane_clk:$(LINK_LANE_MHZ) core_clk:$(LINK_CORE_MHZ); do \
-	    name=$${clock%%:*}; target=$${clock#*:}; \
-	    line=$$(grep "Max frequency for clock '$$name'" $(LINK_BUILD)/ooc_pnr.log | tail -1); \
-	    [ -n "$$line" ] || { echo "link-ooc: no Fmax for $$name in the report"; exit 1; }; \
-	    echo "$$line"; \
-	    echo "$$line" | awk -v target=$$target -v name=$$name \
-	        '{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { fmax = $$(i - 1); break } } \
-	         END { if (fmax + 0 < target) { print "link-ooc: " name " Fmax " fmax " MHz below " target " MHz"; exit 1 } \
-	               else print "link-ooc: " name " Fmax " fmax " MHz meets " target " MHz" }'; \
-	done
+# Synthesize link_layer alone with the whole chip's synthesis script, so the
+# narrow arithmetic and the synchronous resets are mapped as in hub_top, then
+# place and route it out of context with the lane and core clocks a third
+# above their rates. Each seed routes into a folder of its own, so seeds can
+# run side by side on one netlist. link-ooc routes LINK_OOC_SEED and fails
+# below either target. link-ooc-seeds routes LINK_OOC_SEEDS side by side and
+# fails unless at least LINK_OOC_LEAST of them meet both targets.
+LINK_OOC_BUILD := $(LINK_BUILD)/ooc
+LINK_OOC_SEEDS ?= 1 2 3
+LINK_OOC_LEAST ?= 2
+
+.PHONY: link-ooc-synth link-ooc-route link-ooc-judge link-ooc-seeds
+
+link-ooc-synth:
+	@mkdir -p $(LINK_OOC_BUILD)
+	@echo "link-ooc: yosys flow/synth.tcl, TOP=link_layer"
+	@printf '%s\n' $(LINK_RTL) $(LINK_FPGA_LIB) > $(LINK_OOC_BUILD)/sources.txt
+	@rm -f $(LINK_OOC_BUILD)/link_layer.json
+	@FLOW_BUILD=$(LINK_OOC_BUILD) TOP=link_layer TMPDIR=/tmp $(YOSYS) -q -l $(LINK_OOC_BUILD)/synth.log -c flow/synth.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(LINK_OOC_BUILD)/synth.log; exit 1; }
+	@grep -E '^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_FF)$$' $(LINK_OOC_BUILD)/yosys_stat.txt | tail -4 | sed 's/^ */link-ooc: synthesized /'
+	@printf 'ctx.addClock("lane_clk", %s)\nctx.addClock("core_clk", %s)\n' $(LINK_LANE_MHZ) $(LINK_CORE_MHZ) \
+	    > $(LINK_OOC_BUILD)/clocks.py
+
+link-ooc-route:
+	@mkdir -p $(LINK_OOC_BUILD)/seed$(LINK_OOC_SEED)
+	@echo "link-ooc: nextpnr-ecp5, seed $(LINK_OOC_SEED), lane_clk $(LINK_LANE_MHZ) MHz, core_clk $(LINK_CORE_MHZ) MHz"
+	@$(NEXTPNR_ECP5) --85k --package CABGA554 --speed 8 --out-of-context --pre-pack $(LINK_OOC_BUILD)/clocks.py \
+	    --seed $(LINK_OOC_SEED) --json $(LINK_OOC_BUILD)/link_layer.json --detailed-timing-report \
+	    --report $(LINK_OOC_BUILD)/seed$(LINK_OOC_SEED)/report.json -l $(LINK_OOC_BUILD)/seed$(LINK_OOC_SEED)/pnr.log \
+	    > /dev/null 2>&1 || echo "link-ooc: nextpnr failed timing on seed $(LINK_OOC_SEED), figures follow"
+	@grep -q 'Max frequency for clock' $(LINK_OOC_BUILD)/seed$(LINK_OOC_SEED)/pnr.log \
+	    || { tail -30 $(LINK_OOC_BUILD)/seed$(LINK_OOC_SEED)/pnr.log; exit 1; }
+
+# Read the routed figures of every seed in LINK_OOC_SEEDS. A seed whose log
+# lacks either clock's figure after routing fails the target.
+link-ooc-judge:
+	@met=0; status=0; worst=""; for seed in $(LINK_OOC_SEEDS); do \
+	    log=$(LINK_OOC_BUILD)/seed$$seed/pnr.log; \
+	    grep -q 'Routing complete' $$log 2>/dev/null || { echo "link-ooc: seed $$seed has no routed result in $$log"; status=1; continue; }; \
+	    lane=$$(sed -n "s/.*Max frequency for clock 'lane_clk': \([0-9.]*\) MHz.*/\1/p" $$log | tail -1); \
+	    core=$$(sed -n "s/.*Max frequency for clock 'core_clk': \([0-9.]*\) MHz.*/\1/p" $$log | tail -1); \
+	    [ -n "$$lane" ] && [ -n "$$core" ] || { echo "link-ooc: seed $$seed lacks a clock figure in $$log"; status=1; continue; }; \
+	    verdict=$$(awk -v l=$$lane -v c=$$core 'BEGIN { print (l >= $(LINK_LANE_MHZ) && c >= $(LINK_CORE_MHZ)) ? "meets" : "misses" }'); \
+	    [ $$verdict = meets ] && met=$$((met + 1)); \
+	    path=$$(grep -A200 "Critical path report for clock 'lane_clk'" $$log | grep -m 1 'ns logic'); \
+	    cells=$$(sed -n 's/.*Total \(LUT4s\|DFFs\): *\([0-9]*\)\/.*/\2 \1/p' $$log | head -2 | paste -sd, | sed 's/,/, /'); \
+	    echo "link-ooc: seed $$seed lane_clk $$lane MHz, core_clk $$core MHz, $$verdict $(LINK_LANE_MHZ) and $(LINK_CORE_MHZ) MHz ($$cells)"; \
+	    echo "link-ooc: seed $$seed worst lane path$${path#Info:}"; \
+	    worst=$$(printf '%s\n%s %s\n' "$$worst" $$lane $$seed | sort -n | sed '/^$$/d' | head -1); \
+	done; \
+	[ -n "$$worst" ] && echo "link-ooc: lowest lane_clk $${worst% *} MHz on seed $${worst#* }"; \
+	echo "link-ooc: $$met of $(words $(LINK_OOC_SEEDS)) seeds meet both clocks, at least $(LINK_OOC_LEAST) needed"; \
+	[ $$status -eq 0 ] && [ $$met -ge $(LINK_OOC_LEAST) ]
+
+link-ooc: link-ooc-synth
+	@$(MAKE) --no-print-directory link-ooc-route
+	@$(MAKE) --no-print-directory link-ooc-judge LINK_OOC_SEEDS=$(LINK_OOC_SEED) LINK_OOC_LEAST=1
+
+link-ooc-seeds: link-ooc-synth
+	@for seed in $(LINK_OOC_SEEDS); do \
+	    $(MAKE) --no-print-directory link-ooc-route LINK_OOC_SEED=$$seed & \
+	done; wait
+	@$(MAKE) --no-print-directory link-ooc-judge
 
 # One more read cycle on the write pointer crossing, which the four read
 # periods allowed for a region 0 word must catch in both forms.
