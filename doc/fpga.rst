@@ -142,6 +142,13 @@ Control sets
 
 The eight flip-flops of an ECP5 logic tile share one clock and one LSR net with one reset mode, and the two of a slice share a clock enable. A flip-flop that no LUT feeds is placed alone, late in the heap placer's legalization, and it can only go where its clock, LSR and clock enable already match or where a tile holds no flip-flop at all. The whole-chip synthesis therefore keeps synchronous resets and sets in logic, in front of the flip-flop's D input, instead of on its LSR pin, where each distinct clear would be a control set of its own. At 6a08ab4 this cost 1,935 LUTs and cut the clock and LSR sets after packing from 306 to 90 (``runs/pnr-2026-12-21.md``). ``flow/control_sets.py`` counts the flip-flops, LSR nets and lone flip-flops of a netlist per clock and unit. The units placed alone (``make link-ooc`` and the others) still map synchronous resets onto LSR. The floorplan script pins every clock and LSR set of one or two flip-flops (the first stages of the reset synchronizers) in a tile of its own before placement.
 
+Short carry chains
+~~~~~~~~~~~~~~~~~~
+
+yosys maps every adder and comparator onto CCU2C carry cells, and nextpnr adds logic cells to bring each chain's carry in from the fabric and its result out. Most chains of the hub are three to five CCU2C long (pointer, count and window compares of 5 to 10 bits), so these added cells were a large share of the device. At 3f1d41a the packed design held 68,725 logic cells against 63,107 LUT sites in the synthesis count (4,873 CCU2C). The whole-chip synthesis therefore maps adders and comparators of up to 10 bits onto LUTs (``flow/synth.tcl``). At the same source this leaves 1,064 CCU2C and 6,648 more LUT4, and the packed design falls to 63,939 logic cells (76% against 82%), although synthesis counts only 970 LUT sites fewer.
+
+A compare in LUTs is deeper than on a carry chain. Synthesized this way, the link layer alone reached 166.42, 162.73 and 158.96 MHz on seeds 1 to 3 against 175.53, 167.84 and 169.55 MHz with carry chains, and the lane PHY 183.12, 186.32 and 175.69 MHz against 189.75 to 197.28 MHz (hand runs on the source of e082687, ``--out-of-context`` at 167 MHz).
+
 Every packed cell that is tied to another through a carry, through a LUT driving a flip-flop's DI or through a distributed-RAM write port forms a cluster with it, which nextpnr places as one piece. The script constrains each cluster whole, to the region that most of its named cells belong to, so the carry cells that packing adds without a hierarchical name follow their chain. It prints what it constrained per region and how many clusters had members of other names, and it fails if any cluster ends with members in two regions, or in a region and outside. After routing, ``flow/check_floorplan.py`` fails unless every constrained cell lies in a tile of its region.
 
 The script also places every flip-flop control set that cannot fill a tile (fewer than eight flip-flops, none driven by a LUT) in a tile of its own before the placer starts, nearest the middle of its region, or of the free device for cells outside the regions. These are the two flip-flops of each reset synchronizer. An ECP5 tile gives its eight flip-flops one clock and one LSR signal, and the heap placer's legalizer places such single cells last and moves one cell at a time, so it could only use a tile with no flip-flop left and often found none.
@@ -186,13 +193,17 @@ The flow is run with make from the repository root. Each stage is redone only wh
    test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
                                    gearing start and reset release, and checks the clock periods and
                                    the idle pin levels from time zero
-   synth             yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic, cell counts in
+   synth             yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic and
+                                   adders and comparators of up to 10 bits in LUTs, cell counts in
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
    pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
                                    1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
-                                   ``flow/check_floorplan.py``), then ``flow/check_timing.py`` and
-                                   ``flow/check_crossings.py``, all in ``build/flow/seedN``
+                                   ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
+                                   highest local density, default 0.9), ``ROUTER`` (default router1) and
+                                   ``PNR_THREADS``, then ``flow/check_timing.py`` and
+                                   ``flow/check_crossings.py``, all in ``build/flow/seedN``. With
+                                   router2 the congestion map of every pass is written there too
    pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
                                    placed and routed with every seed of ``PNR_SEEDS`` (default ``1 2``)
                                    side by side, then ``flow/pnr_summary.py``, which tables every clock
