@@ -7,7 +7,8 @@ LINK_CORE_LIB := rtl/core/lib/lib_fifo_dc.v rtl/core/lib/lib_sram_sdp.v rtl/core
     rtl/core/lib/lib_sync.v rtl/core/lib/lib_reset_sync.v
 LINK_FPGA_LIB := rtl/fpga/lib/lib_fifo_dc.v rtl/fpga/lib/lib_sram_sdp.v rtl/fpga/lib/lib_sram_dc.v \
     rtl/fpga/lib/lib_sync.v rtl/fpga/lib/lib_reset_sync.v
-LINK_TB := tb/unit/link/tb_link_smoke.v tb/unit/link/link_phy_standin.v tb/unit/link/link_transmit_watch.v
+LINK_TB := tb/unit/link/tb_link_smoke.v tb/unit/link/link_phy_standin.v tb/unit/link/link_transmit_watch.v \
+    tb/unit/link/link_lookahead_watch.v
 LINK_SMOKE_MISSES := tb/unit/link/link_smoke_misses.txt
 LINK_SMOKE_VERDICT := python3 tb/unit/link/link_smoke_verdict.py
 LINK_SEEDS ?= 1 2 3
@@ -53,13 +54,17 @@ link-smoke:
 # at the check's first failure, and the round trip check fails only at the
 # end of a whole run.
 LINK_SMOKE_PLANTS := \
-    "link_transmit.v@ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][7];@ack_moves[w] <= rewind_event || ack_use[w];@r45-ack-moves" \
+    "link_transmit.v@ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][6];@ack_moves[w] <= rewind_event || ack_use[w];@r45-ack-moves" \
     "link_transmit.v@ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];@ack_next[p] = next_after_take[p];@r45-ack-next" \
     "link_transmit.v@left_after_take[i] <= loads[i] ? next[i] != write[i] : next_plus[i] != write[i];@left_after_take[i] <= next_plus[i] != write[i];@r45-left-after-take" \
     "link_layer.v@reg eob_counted;~~eob_counted <= eob_received;@reg eob_counted; reg eob_late;~~eob_late <= eob_received; eob_counted <= eob_late;@r40-round-trip" \
     "link_transmit.v@reg        block_wait;~~if (block_ack_received)@reg        block_wait; reg ack_late;~~ack_late <= block_ack_received; if (ack_late)@r40-round-trip" \
     "link_transmit.v@!(ack_slot && offer_chan == 2'd0);@1'b1;@hung-ack" \
-    "link_transmit.v@if (replay_due)@if (1'b1)@r39-trigger-slot"
+    "link_transmit.v@if (replay_due)@if (1'b1)@r39-trigger-slot" \
+    "link_transmit.v@next_succ[x] <= next[x] + 8'd1;@next_succ[x] <= {next[x][7:6], next[x][5:0] + 6'd1};@lookahead-next" \
+    "link_transmit.v@write_succ[q] <= write_succ[q] + 8'd1;@write_succ[q] <= write_succ[q];@lookahead-write" \
+    "link_transmit.v@write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW)@1'b0@lookahead-room" \
+    "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected"
 
 .PHONY: link-smoke-plants
 CI_TARGETS += link-smoke-plants

@@ -33,6 +33,7 @@ module link_receive #(
     localparam [3:0] TYPE_ACK = 4'd4;
 
     integer i;
+    integer k;
 
     reg [7:0] expected [0:2];
     assign expect_point = {expected[0], expected[1], expected[2]};
@@ -40,7 +41,23 @@ module link_receive #(
     // Register each packet with its sequence check. Packets arrive a slot
     // apart, so the expected number cannot change before the packet acts.
     wire [3:0]  arriving_chan  = rx_pkt[75:72];
-    wire [7:0]  arriving_ahead = rx_pkt[71:64] - expected[arriving_chan[1:0]];
+
+    // Compare the sequence number with every channel's expected number at
+    // once and pick the channel's results after, so no multiplexer lies in
+    // front of the subtraction. A packet is in sequence on an equality alone.
+    reg  [2:0]  arriving_equal;
+    reg  [2:0]  arriving_near;
+    reg  [7:0]  arriving_offset [0:2];
+    always @(*) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            arriving_offset[k] = rx_pkt[71:64] - expected[k];
+            arriving_equal[k] = rx_pkt[71:64] == expected[k];
+            arriving_near[k] = arriving_offset[k] < WINDOW[7:0];
+        end
+    end
+    wire        arriving_match = arriving_chan < 4'd3 && arriving_equal[arriving_chan[1:0]];
+    wire        arriving_gap   = arriving_chan < 4'd3 && !arriving_equal[arriving_chan[1:0]] &&
+                                 arriving_near[arriving_chan[1:0]];
     reg         packet_valid;
     reg  [79:0] packet;
     reg         in_sequence;
@@ -65,7 +82,7 @@ module link_receive #(
     // the link state and the queue's ready flag, which the accept takes from
     // registers of this same edge. The queue's write enable and the memory
     // address then come straight from a register.
-    wire        arriving_plain = rx_pkt_valid && link_up && !clear && arriving_data && arriving_ahead == 8'd0;
+    wire        arriving_plain = rx_pkt_valid && link_up && !clear && arriving_data && arriving_match;
 
     // Readout packets wait for the block end. Decide their write in the same
     // way and write the held packet in the cycle its successor or the EOB is
@@ -75,7 +92,7 @@ module link_receive #(
     reg         held_valid;
     reg  [7:0]  block_count;
     reg  [31:0] block_sum;
-    wire        arriving_block = rx_pkt_valid && link_up && !clear && arriving_ahead == 8'd0 &&
+    wire        arriving_block = rx_pkt_valid && link_up && !clear && arriving_equal[1] &&
                                  arriving_chan == 4'd1 && (arriving_data || arriving_type == TYPE_EOB);
 
     always @(posedge clk or negedge rst_n) begin
@@ -95,8 +112,8 @@ module link_receive #(
             packet_valid <= rx_pkt_valid;
             data_type <= arriving_data;
             stores <= arriving_data || arriving_eob;
-            in_sequence <= arriving_chan < 4'd3 && arriving_ahead == 8'd0;
-            in_front <= arriving_chan < 4'd3 && arriving_ahead != 8'd0 && arriving_ahead < WINDOW[7:0];
+            in_sequence <= arriving_match;
+            in_front <= arriving_gap;
             trigger_write <= arriving_plain && arriving_chan == 4'd0 && queue_ready[0];
             control_write <= arriving_plain && arriving_chan == 4'd2 && queue_ready[2];
             readout_write <= arriving_block && held_valid && queue_ready[1];
@@ -147,6 +164,24 @@ module link_receive #(
             room <= queue_ready;
     end
 
+    // Register the successors of the expected numbers and the block count
+    // a cycle behind them, so an accept only selects. Packets arrive a slot
+    // apart and a clear is followed by at least 7 cycles without a packet
+    // taken, so each successor is current whenever it is used.
+    reg  [7:0] expected_succ [0:2];
+    reg  [7:0] block_count_succ;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 3; i = i + 1)
+                expected_succ[i] <= 8'd1;
+            block_count_succ <= 8'd1;
+        end else begin
+            for (i = 0; i < 3; i = i + 1)
+                expected_succ[i] <= expected[i] + 8'd1;
+            block_count_succ <= block_count + 8'd1;
+        end
+    end
+
     wire readout_store = chan == 2'd1 && held_valid;
     wire store_ready   = chan == 2'd1 ? (!readout_store || room[1]) : room[chan];
     wire accept        = arrive && in_sequence && (!stores || store_ready);
@@ -192,7 +227,7 @@ module link_receive #(
                 block_count <= 8'd0;
                 block_sum <= 32'd0;
             end else if (accept) begin
-                expected[chan] <= expected[chan] + 1'b1;
+                expected[chan] <= expected_succ[chan];
 
                 // Build the readout block. A reserved type is dropped but
                 // still used its sequence number.
@@ -205,7 +240,7 @@ module link_receive #(
                     block_sum <= 32'd0;
                 end else if (chan == 2'd1 && data_type) begin
                     held_valid <= 1'b1;
-                    block_count <= block_count + 1'b1;
+                    block_count <= block_count_succ;
                     block_sum <= block_sum + payload[63:32] + payload[31:0];
                 end
             end

@@ -60,6 +60,10 @@ module link_transmit #(
     // set point equal to the oldest pointer
     reg  [2:0] point_at_oldest;
 
+    // successors of the next and write pointers
+    reg  [7:0] next_succ  [0:2];
+    reg  [7:0] write_succ [0:2];
+
     // Register the window check. A packet is chosen a cycle before it is
     // stored and a channel stores at most every second cycle, so no more
     // than 32 packets of a channel are ever stored.
@@ -70,12 +74,19 @@ module link_transmit #(
             stored[j] = write[j] - oldest[j];
     end
 
+    // Test the window with two equalities on the low six bits in place of
+    // a subtraction and a compare, which the LUT mapping of short adders
+    // makes eight levels deep. At most 32 packets are stored, so fewer than
+    // 31 are stored unless the write pointer or its successor lies 32
+    // beyond the oldest.
+    localparam [5:0] WINDOW_LOW = WINDOW;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             room <= 3'b111;
         else
             for (k = 0; k < 3; k = k + 1)
-                room[k] <= clear || stored[k] < WINDOW[7:0] - 8'd1;
+                room[k] <= clear || !(write[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW) ||
+                                      write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW));
     end
 
     // block state
@@ -484,28 +495,40 @@ module link_transmit #(
     // it, so the window test can use the pointer before the take.
     reg  [7:0] next_after_take [0:2];
     reg  [7:0] next_plus [0:2];
-    reg  [7:0] write_plus [0:2];
 
-    // Increment the pointers ahead of the take and store decisions, which
-    // then only select.
     always @(*) begin
-        for (x = 0; x < 3; x = x + 1) begin
+        for (x = 0; x < 3; x = x + 1)
             next_plus[x] = next[x] + 8'd1;
-            write_plus[x] = write[x] + 8'd1;
-        end
+    end
+
+    // Register the successor of each next pointer a cycle behind the
+    // pointer, so a take only selects. A take counts only if its pointer
+    // held in the cycle of the take, and the PHY shows a packet only if its
+    // pointer held in the cycle before, so the successor is current whenever
+    // a take acts.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            for (x = 0; x < 3; x = x + 1)
+                next_succ[x] <= 8'd1;
+        else
+            for (x = 0; x < 3; x = x + 1)
+                next_succ[x] <= next[x] + 8'd1;
     end
 
     // Test in the cycle before a set acts whether its point will lie ahead of
     // the next pointer, from the sign of next minus the point as the pointer
     // stands or as a take leaves it. Both lie inside a window of at most 32
-    // packets, so the difference is within +-32. A start-up rewind or a
-    // time-out in that cycle moves the pointer to the oldest packet, which
-    // lies behind every point but its own, and drops the take of every
-    // channel.
-    reg  [7:0] early_ahead [0:2];
+    // packets, so the difference is within +-32 and seven bits hold it. A
+    // start-up rewind or a time-out in that cycle moves the pointer to the
+    // oldest packet, which lies behind every point but its own, and drops
+    // the take of every channel.
+    reg  [6:0] early_ahead [0:2];
+    reg  [2:0] succ_at_point;
     always @(*) begin
-        for (r = 0; r < 3; r = r + 1)
-            early_ahead[r] = next[r] - point[23 - 8*r -: 8];
+        for (r = 0; r < 3; r = r + 1) begin
+            early_ahead[r] = next[r][6:0] - point[22 - 8*r -: 7];
+            succ_at_point[r] = next_succ[r] == point[23 - 8*r -: 8];
+        end
     end
 
     reg  [2:0] behind;
@@ -519,15 +542,15 @@ module link_transmit #(
                 if (resume_taken || timeout[w])
                     behind[w] <= point[23 - 8*w -: 8] != oldest[w];
                 else if (take && taken_chan == w[1:0] && !timeout_any)
-                    behind[w] <= early_ahead[w][7] && early_ahead[w] != 8'hff;
+                    behind[w] <= early_ahead[w][6] && !succ_at_point[w];
                 else
-                    behind[w] <= early_ahead[w][7];
+                    behind[w] <= early_ahead[w][6];
 
                 // Mark a channel whose next pointer an acknowledgment may
                 // move. A take in between moves the pointer at most up to
                 // the point, and a rewind or acknowledgment in between marks
                 // the channel, so the mark never misses.
-                ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][7];
+                ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][6];
             end
         end
     end
@@ -535,7 +558,7 @@ module link_transmit #(
     reg  [7:0] ack_next [0:2];
     always @(*) begin
         for (p = 0; p < 3; p = p + 1) begin
-            next_after_take[p] = (take && taken_chan == p[1:0]) ? next_plus[p] : next[p];
+            next_after_take[p] = (take && taken_chan == p[1:0]) ? next_succ[p] : next[p];
             ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];
         end
     end
@@ -627,6 +650,7 @@ module link_transmit #(
                 oldest[q] <= 8'd0;
                 next[q] <= 8'd0;
                 write[q] <= 8'd0;
+                write_succ[q] <= 8'd1;
             end
             pending <= 3'b000;
             rsm_pending <= 1'b0;
@@ -635,6 +659,7 @@ module link_transmit #(
                 oldest[q] <= 8'd0;
                 next[q] <= 8'd0;
                 write[q] <= 8'd0;
+                write_succ[q] <= 8'd1;
             end
             pending <= 3'b000;
             rsm_pending <= 1'b0;
@@ -652,8 +677,10 @@ module link_transmit #(
                 end else begin
                     next[q] <= next_after_take[q];
                 end
-                if (load && load_chan == q[1:0])
-                    write[q] <= write_plus[q];
+                if (load && load_chan == q[1:0]) begin
+                    write[q] <= write_succ[q];
+                    write_succ[q] <= write_succ[q] + 8'd1;
+                end
             end
 
             // resend marker
@@ -759,6 +786,12 @@ module link_transmit #(
     // follow is still found.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
+
+    // Count in two halves, the upper one stepped by the carry of the lower,
+    // so neither increment spans the whole count.
+    localparam STALL_LOW = STALL_WIDTH / 2;
+    wire                  stall_carry = &stall_count[STALL_LOW-1:0];
+    wire                  stall_full = stall_carry && &stall_count[STALL_WIDTH-1:STALL_LOW];
     reg                   oldest_held;
     wire                  stall_run = link_up && !clear && !oldest_at_write[0] && oldest_held;
 
@@ -773,9 +806,10 @@ module link_transmit #(
             oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
             if (!stall_run)
                 stall_count <= 0;
-            else if (!(&stall_count))
-                stall_count <= stall_count + 1'b1;
-            stalled <= stall_run && &stall_count;
+            else if (!stall_full)
+                stall_count <= {stall_count[STALL_WIDTH-1:STALL_LOW] + {{(STALL_WIDTH-STALL_LOW-1){1'b0}}, stall_carry},
+                                stall_count[STALL_LOW-1:0] + 1'b1};
+            stalled <= stall_run && stall_full;
         end
     end
 

@@ -185,6 +185,41 @@ module tb_link_smoke;
         .left_after_take (end_b.transmit.left_after_take)
     );
 
+    // check each look-ahead register against the value it replaces
+    link_lookahead_watch #(.NAME ("end A")) lookahead_a (
+        .clk (lane_clk),
+        .rst_n (end_a.transmit.rst_n),
+        .clear (end_a.transmit.clear), .take (end_a.transmit.take), .taken_chan (end_a.transmit.taken_chan),
+        .next_pointers ({end_a.transmit.next[0], end_a.transmit.next[1], end_a.transmit.next[2]}),
+        .next_succ ({end_a.transmit.next_succ[0], end_a.transmit.next_succ[1], end_a.transmit.next_succ[2]}),
+        .write_pointers ({end_a.transmit.write[0], end_a.transmit.write[1], end_a.transmit.write[2]}),
+        .write_succ ({end_a.transmit.write_succ[0], end_a.transmit.write_succ[1], end_a.transmit.write_succ[2]}),
+        .oldest_pointers ({end_a.transmit.oldest[0], end_a.transmit.oldest[1], end_a.transmit.oldest[2]}),
+        .room (end_a.transmit.room),
+        .accept (end_a.receive.accept), .chan (end_a.receive.chan),
+        .expected ({end_a.receive.expected[0], end_a.receive.expected[1], end_a.receive.expected[2]}),
+        .expected_succ ({end_a.receive.expected_succ[0], end_a.receive.expected_succ[1],
+                         end_a.receive.expected_succ[2]}),
+        .block_count (end_a.receive.block_count), .block_count_succ (end_a.receive.block_count_succ)
+    );
+
+    link_lookahead_watch #(.NAME ("end B")) lookahead_b (
+        .clk (lane_clk),
+        .rst_n (end_b.transmit.rst_n),
+        .clear (end_b.transmit.clear), .take (end_b.transmit.take), .taken_chan (end_b.transmit.taken_chan),
+        .next_pointers ({end_b.transmit.next[0], end_b.transmit.next[1], end_b.transmit.next[2]}),
+        .next_succ ({end_b.transmit.next_succ[0], end_b.transmit.next_succ[1], end_b.transmit.next_succ[2]}),
+        .write_pointers ({end_b.transmit.write[0], end_b.transmit.write[1], end_b.transmit.write[2]}),
+        .write_succ ({end_b.transmit.write_succ[0], end_b.transmit.write_succ[1], end_b.transmit.write_succ[2]}),
+        .oldest_pointers ({end_b.transmit.oldest[0], end_b.transmit.oldest[1], end_b.transmit.oldest[2]}),
+        .room (end_b.transmit.room),
+        .accept (end_b.receive.accept), .chan (end_b.receive.chan),
+        .expected ({end_b.receive.expected[0], end_b.receive.expected[1], end_b.receive.expected[2]}),
+        .expected_succ ({end_b.receive.expected_succ[0], end_b.receive.expected_succ[1],
+                         end_b.receive.expected_succ[2]}),
+        .block_count (end_b.receive.block_count), .block_count_succ (end_b.receive.block_count_succ)
+    );
+
     // Each end sends numbered packets on every channel. Payload bits 31:0
     // count the packets of that channel, and bits 63:60 name the sender.
     integer sent [0:5];
@@ -1113,6 +1148,16 @@ module tb_link_smoke;
                    watch_b.trigger_failures + watch_a.ack_next_failures + watch_b.ack_next_failures +
                    watch_a.ack_moves_failures + watch_b.ack_moves_failures + watch_a.left_failures +
                    watch_b.left_failures;
+
+        $display("link-smoke: look-ahead registers checked on %0d and %0d takes and %0d and %0d accepts, %0d and %0d cycles with 31 or 32 packets stored",
+                 lookahead_a.takes_checked, lookahead_b.takes_checked, lookahead_a.accepts_checked,
+                 lookahead_b.accepts_checked, lookahead_a.full_windows, lookahead_b.full_windows);
+        if (lookahead_a.takes_checked == 0 || lookahead_b.takes_checked == 0 || lookahead_a.accepts_checked == 0 ||
+            lookahead_b.accepts_checked == 0) begin
+            $display("FAIL a look-ahead watch saw no take or no accept");
+            failures = failures + 1;
+        end
+        failures = failures + lookahead_a.failures + lookahead_b.failures;
 
         failures = failures + lane_ab.order_errors + lane_ba.order_errors;
         $display("link-smoke: %0d and %0d retransmit requests, %0d triggers timed on the direct path",
