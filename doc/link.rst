@@ -32,7 +32,7 @@ Link layer
 Channels and sequence numbers
 -----------------------------
 
-Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and never more than 32 packets of one channel are stored. The window check is registered and a packet is chosen a cycle before it is stored, so a packet enters only if at most 30 were stored two cycles before. A channel stores at most every second cycle, which keeps the count at 32 or below.
+Each channel has its own 8-bit sequence space, counted per packet of that channel, and its own window of 32 packets. The transmitter keeps three pointers per channel: the oldest unacknowledged packet, the next packet to send and the write pointer behind the last stored packet. A packet enters the retransmit buffer when it leaves the channel's transmit queue, and never more than 32 packets of one channel are stored. The window check is registered and a packet is chosen a cycle before it is stored, so a packet enters only if at most 30 were stored two cycles before. A channel stores at most every second cycle, which keeps the count at 32 or below. Because of that bound the check needs no subtraction: fewer than 31 packets are stored unless the low six bits of the write pointer, or of its successor, equal those of the oldest pointer plus 32.
 
 The retransmit buffer is one ``lib_sram_sdp`` of 256 words of 72 bits (one block RAM), which holds ``{4'b0, type, payload}``. It is split into four regions of 64 words, one per channel, and region 3 is reserved for the fourth channel. A packet is stored at address ``{channel[1:0], seq[5:0]}``. The region is twice the window, so a stored packet is never overwritten before it is acknowledged.
 
@@ -349,13 +349,47 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
    shows that block's ACK, and from the ACK delivered to end A     ACK acted on a cycle later
    until it shows its next readout packet, equal the 10 and 9 of
    the block round trip in :doc:`rates` (``r40-round-trip``)
+   each look-ahead register equals the value it stands for: the    a successor that loses the carry into bit
+   next pointer's successor when a take acts (``lookahead-next``), 6 (next and expected), a write successor
+   the write pointer's successor in every cycle                    that does not advance, and a window test
+   (``lookahead-write``), the room flag against the compare of     without the successor term
+   the stored count, with at most 32 stored (``lookahead-room``),
+   and the successors of the expected number and block count on
+   every accept (``lookahead-expected``)
    ==============================================================  ==========================================
 
 The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
 
-A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run.
+A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run. The four look-ahead plants are caught within 27 us of seed 1.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
+
+Out-of-context timing
+---------------------
+
+``make link-ooc`` synthesizes ``link_layer`` alone with ``flow/synth.tcl``, the script of the whole chip, so adders and compares of up to 10 bits become LUTs and synchronous resets stay in logic. It then places and routes the netlist out of context with the lane clock at 167 MHz and ``core_clk`` at 80 MHz, a third above their rates, on the seed in ``LINK_OOC_SEED``, and fails if either clock misses. ``make link-ooc-seeds`` (a release target) routes seeds 1 to 3 (``LINK_OOC_SEEDS``) side by side on one netlist, prints each seed's figures, worst lane path and the lowest seed, and fails unless two seeds (``LINK_OOC_LEAST``) meet both clocks. Every seed writes nextpnr's detailed timing report into its own folder under ``build/link/ooc``.
+
+Under this synthesis an 8-bit subtraction followed by a compare maps onto about eight LUT levels, where a carry chain took one. The lane-clock logic therefore keeps such arithmetic off its register-to-register paths:
+
+- the window check uses the two 6-bit equalities described above;
+- the successors of the next and write pointers, of the expected numbers and of the block count are registers, so a take, a store or an accept only selects;
+- whether an acknowledgment lies ahead of the next pointer is the sign of a 7-bit difference, which holds the distance of at most 32;
+- the receiver compares an arriving sequence number with the expected number of every channel at once and picks the channel's result afterwards;
+- the trigger stall count steps its upper half by the carry of its lower half.
+
+None of these moves a cycle. The successor of the next pointer follows the pointer a cycle late, which is enough because a take acts only on a pointer that held for the two cycles before it. The successors of the expected numbers follow a cycle late too, because packets arrive a slot apart and none is taken in the 7 cycles after a clear.
+
+.. table:: Lane clock out of context (seeds 1, 2, 3)
+
+   ==========  ================================  ===========================================================
+   Commit      lane_clk                          Worst lane path
+   ==========  ================================  ===========================================================
+   e082687     155.59, 165.37, 155.33 MHz        window check (seed 1), transmit queue block RAM into a head
+                                                 register (seed 2), point against the next pointer (seed 3)
+   c6a3af5     160.36, 164.39, 166.58 MHz        transmit queue block RAM into a head register on every seed
+   ==========  ================================  ===========================================================
+
+No seed meets 167 MHz at c6a3af5, and the lowest is 160.36 MHz. Every seed now ends on the transmit region queue's block RAM read into a head register, 4.26 ns from clock to output and 1.74 to 1.97 ns of routing, with no logic. The core clock reaches 165.59 to 174.46 MHz. The run record is ``runs/link-ooc-2026-12-21b.md``.
 
 What the models check and leave out
 -----------------------------------
