@@ -355,7 +355,8 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
    cycle (``lookahead-write``), the room flag against the compare  without the successor term
    of the stored count, with at most 32 stored
    (``lookahead-room``), and the successors of the expected
-   number and block count on every accept (``lookahead-expected``)
+   number and block count on every accept
+   (``lookahead-expected``)
    ==============================================================  ==========================================
 
 The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
