@@ -293,3 +293,15 @@ Each row names the tests that cover it and gives their last recorded result with
      - After an RSM that follows a rewind of the trigger channel with packets in flight, the transmitter hides a replayed trigger from the PHY for 31 lane cycles from the RSM's take, more than one slot and less than two, so the IDL takes the next slot and the replay the slot after (ac7ee0a). A trigger sent for the first time is never held back, so a trigger behind an RSM still leaves after 1182 ns. A trigger queued behind a replay waits one slot more.
      - ``make link-smoke``, check ``hung-ack`` (e73c33e): while both ends are up in the hung-core phase, end B's oldest trigger must wait less than 512 lane cycles. It waits 839, 1023 and 867 cycles on seeds 1 to 3 at a56c9ae, 834, 727 and 446 at 9f365cf, and 279, 251 and 300 with the fix. ``hung-report`` fails on seed 2 at a56c9ae and passes on seeds 1 to 6 with the fix. ``make link-smoke-plants`` removes the hidden slot (``hung-ack`` fails on seed 1) and opens it after every RSM (``r39-trigger-slot`` fails at 278 us). The pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass with the fix (``runs/link-ooc-2026-12-21.md``).
      - Fixed in ac7ee0a, shown in simulation. The pipeline model does not contain the hidden slot, and the window's fit to the slot length (27 or 28 lane cycles) is by reading. :doc:`link` does not yet describe the rule.
+   * - R47
+     - low
+     - The trigger fan-out (``xbar_fanout`` with WAIT_ALL 0, since be56837) reports a lost packet only for a port that the new packet goes to. A live port outside ``in_ports`` keeps its pending bit while the shared register is overwritten, so it loses its own packet without a ``port_overflow`` report and then takes the new packet, which was not addressed to it. The crossbar gives the trigger fan-out ``in_ports`` 0x1FFE, which covers every live port, so this cannot happen as the crossbar is wired. It would on any never-waiting fan-out given a narrower port set.
+     - None needed as wired. A fan-out that never waits must be given a port set that covers every live port, or must end every pending bit at each load and report each port that had not taken its packet. :doc:`core_units` could state the restriction at the fan-out.
+     - A bench of ``xbar_fanout`` (not in the tree) with port ends that behave as ``xbar_port``: a trigger to every port while port 8's link layer has no room, then one addressed to ports 1 to 4 only. Port 8 takes the second packet, loses the first and is not reported. The same bench shows that triggers in two consecutive cycles of every four, the highest rate of the uplink's input queue, lose nothing at port ends whose link layer has room, and that two cycles without room lose one trigger with one report.
+     - Open, not reachable in the crossbar at be56837.
+   * - R48
+     - low
+     - Since c6a3af5 the transmitter's window check compares the write pointer and its successor with ``oldest ^ WINDOW`` on six bits. This equals the compare it replaced (fewer than WINDOW - 1 packets stored) only for WINDOW = 32, where the XOR on bit 5 adds 32 modulo 64, and only while at most 32 packets are stored. Over all 65,536 pairs of 8-bit pointers with no more than WINDOW stored, 256 to 512 pairs give a different result for a WINDOW of 16, 24, 40 or 48, and none for 32. WINDOW is a parameter of ``link_transmit`` with no check on its value. With more than 32 packets stored, which no run has shown, the new check gives room again at 33 to 62, so the channel's 64-entry region of the retransmit buffer would be overwritten where the old compare stopped.
+     - None needed at WINDOW = 32, the only value used. An elaboration check that stops on any other WINDOW, or an addition in place of the XOR, would keep a later change of the window from breaking the check without notice. The bound of 32 stored packets is held in every cycle by the look-ahead watch of ``make link-smoke``.
+     - A bench (not in the tree) of both window checks over every pointer pair for windows 16 to 48. A lockstep bench (not in the tree) that drives ``link_transmit`` of c6a3af5 and of its parent with the same random inputs: with WINDOW 16 the room flags and ``queue_ready`` differ from cycle 91 on seed 4, and with WINDOW 32 they agree on every output and pointer over 1.5 million cycles on seven seeds.
+     - Open, not reachable at WINDOW = 32.
