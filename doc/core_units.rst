@@ -143,7 +143,7 @@ Because every port receives the same word, one register replaces the two entries
    fan-out
    =====================================  ======  =====  ===============  ========
 
-A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask in the cycle after it reaches the head of the uplink's input register, and it never waits, neither for a port nor for a merge. A port that takes it while it is shown, or in the cycle the next trigger is broadcast, gets every trigger. A port that has still not taken it when the next trigger is broadcast loses the older trigger, because the shared register now holds the newer one. Its pending bit stays set, so it gets the newer trigger when its port-end stage has room, and ``port_overflow`` reports it in the next cycle. The crossbar then drops the port as a hung port (see Hung front end below). Any other packet on the uplink's channel 0 is dropped.
+A trigger (an HDR on the uplink's channel 0) is forwarded to every port in the trigger mask in the cycle after it reaches the head of the uplink's input register, and it never waits, neither for a port nor for a merge. A port that takes it while it is shown, or in the cycle the next trigger is broadcast, gets every trigger. A port that has still not taken it when the next trigger is broadcast loses the older trigger, because the shared register now holds the newer one. Its pending bit stays set, and ``port_overflow`` reports it in the next cycle. The crossbar raises ``port_drop`` 2 cycles after the broadcast and takes the port out of the trigger mask a cycle later, so it takes the newer trigger only if its port-end stage has room before then. A live port that a broadcast does not address loses a packet it had not taken in the same way, is reported and has its bit cleared (review row R47), although the crossbar addresses every live port with each trigger. The crossbar then drops the port as a hung port (see Hung front end below). Any other packet on the uplink's channel 0 is dropped.
 
 The older trigger is given up for three reasons. The newer one can still meet the 1.2 us bound at that port, while the older one has already waited there for at least one trigger interval. The port leaves every open and queued busy-release merge three cycles later and is marked missing there, so no reply is awaited from it for either trigger. Keeping the older trigger would also need a copy for each port, which is what the shared register saves.
 
@@ -337,6 +337,8 @@ Fan-out testbench
                                                    second when it resumes
    port 9 leaves with a trigger pending            offer withdrawn, no report at the next trigger, the
                                                    trigger after the rejoin taken
+   port 8 holds a trigger when the next one        port 8 reported once, its offer withdrawn, neither
+   leaves it out                                   trigger taken by it, the other ports get both
    3000 request packets to random port sets,       every port takes exactly the packets sent to it, in
    port 3 ready one cycle in ten, the others       order, the fan-out waits for port 3 and never reports
    three in four                                   an overflow
@@ -345,7 +347,7 @@ Fan-out testbench
                                                    packet after its rejoin
    ==============================================  =======================================================
 
-The target then runs the bench on six planted faults in copies of ``xbar_fanout.v`` and fails unless each one fails a case. On the design of commit 3cf4e7c, with two entries for each port, the second and fifth cases fail, because a port loses nothing at the first trigger it does not take and a stalled port does not hold the request fan-out until its spare entry is full.
+The target then runs the bench on seven planted faults in copies of ``xbar_fanout.v`` and fails unless each one fails a case. On the design of commit 3cf4e7c, with two entries for each port, the second and fifth cases fail, because a port loses nothing at the first trigger it does not take and a stalled port does not hold the request fan-out until its spare entry is full.
 
 .. table:: Planted faults of the fan-out testbench
 
@@ -359,6 +361,8 @@ The target then runs the bench on six planted faults in copies of ``xbar_fanout.
    wait-all-ignored        ``in_ready`` high on the request fan-out           3000 request packets
    left-port-not-flushed   a port that leaves keeps its pending bit           port 9 leaves
    left-port-holds-ready   ``in_ready`` waits for a port that left            port 4 leaves
+   unaddressed-port-       a port left out of a trigger keeps its bit for     port 8 left out of a trigger
+   keeps-bit               the overwritten packet
    ======================  =================================================  =============================
 
 Queued readout requests

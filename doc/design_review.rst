@@ -298,7 +298,7 @@ Each row names the tests that cover it and gives their last recorded result with
      - The trigger fan-out (``xbar_fanout`` with WAIT_ALL 0, since be56837) reports a lost packet only for a port that the new packet goes to. A live port outside ``in_ports`` keeps its pending bit while the shared register is overwritten, so it loses its own packet without a ``port_overflow`` report and then takes the new packet, which was not addressed to it. The crossbar gives the trigger fan-out ``in_ports`` 0x1FFE, which covers every live port, so this cannot happen as the crossbar is wired. It would on any never-waiting fan-out given a narrower port set.
      - None needed as wired. A fan-out that never waits must be given a port set that covers every live port, or must end every pending bit at each load and report each port that had not taken its packet. :doc:`core_units` could state the restriction at the fan-out.
      - A bench of ``xbar_fanout`` (not in the tree) with port ends that behave as ``xbar_port``: a trigger to every port while port 8's link layer has no room, then one addressed to ports 1 to 4 only. Port 8 takes the second packet, loses the first and is not reported. The same bench shows that triggers in two consecutive cycles of every four, the highest rate of the uplink's input queue, lose nothing at port ends whose link layer has room, and that two cycles without room lose one trigger with one report.
-     - Open, not reachable in the crossbar at be56837.
+     - Fixed in the fan-out: at each load every live port that has not taken its packet loses it, is reported in ``port_overflow`` and keeps its bit only if the new packet addresses it. ``make core-fanout`` has a case with port 8 left out of the second trigger, and its plant ``unaddressed-port-keeps-bit`` is caught. The crossbar's behaviour does not change, because its port set covers every live port.
    * - R48
      - low
      - Since c6a3af5 the transmitter's window check compares the write pointer and its successor with ``oldest ^ WINDOW`` on six bits. This equals the compare it replaced (fewer than WINDOW - 1 packets stored) only for WINDOW = 32, where the XOR on bit 5 adds 32 modulo 64, and only while at most 32 packets are stored. Over all 65,536 pairs of 8-bit pointers with no more than WINDOW stored, 256 to 512 pairs give a different result for a WINDOW of 16, 24, 40 or 48, and none for 32. WINDOW is a parameter of ``link_transmit`` with no check on its value. With more than 32 packets stored, which no run has shown, the new check gives room again at 33 to 62, so the channel's 64-entry region of the retransmit buffer would be overwritten where the old compare stopped.

@@ -95,9 +95,10 @@ core-fanout:
 	@timeout 300 tests/unit/run_bench.sh core-fanout $(CORE_UNITS_BUILD)/fanout/bench.log \
 	    $(VVP) -n $(CORE_UNITS_BUILD)/fanout/bench
 	@set -e; for plant in \
-	        "pending-never-cleared@(port_load | (pending & ~out_ready))@(port_load | pending)" \
+	        "pending-never-cleared@(port_load | (pending & ~out_ready & ~{PORTS{load}}))@(port_load | pending)" \
 	        "overflow-not-raised@port_overflow <= port_lost;@port_overflow <= {PORTS{1'b0}};" \
-	        "overflow-when-taken@(port_load & pending & ~out_ready)@(port_load & pending)" \
+	        "overflow-when-taken@({PORTS{load}} & pending & ~out_ready)@({PORTS{load}} & pending)" \
+	        "unaddressed-port-keeps-bit@(pending & ~out_ready & ~{PORTS{load}})@(pending & ~out_ready)" \
 	        "wait-all-ignored@(WAIT_ALL != 0) ? &port_free : 1'b1@1'b1" \
 	        "left-port-not-flushed@pending       <= port_live & (@pending       <= (" \
 	        "left-port-holds-ready@port_room | ~port_live;@port_room;"; do \

@@ -36,10 +36,10 @@ module xbar_fanout #(
     assign port_load     = {PORTS{load}} & in_ports & port_live;
 
     // Without WAIT_ALL the packet never waits and overwrites the shared register.
-    // A port that has not taken the one before loses that older packet, keeps its
-    // bit for the new one and is reported one cycle later, so that its ready
-    // passes one gate before a register.
-    assign port_lost     = (WAIT_ALL != 0) ? {PORTS{1'b0}} : (port_load & pending & ~out_ready);
+    // A port that has not taken the one before loses that older packet and is
+    // reported one cycle later, so that its ready passes one gate before a
+    // register. It keeps its bit only if the new packet addresses it.
+    assign port_lost     = (WAIT_ALL != 0) ? {PORTS{1'b0}} : ({PORTS{load}} & pending & ~out_ready);
 
     // Hold the packet once for every port
     always @(posedge clk) begin
@@ -53,7 +53,7 @@ module xbar_fanout #(
             pending       <= {PORTS{1'b0}};
             port_overflow <= {PORTS{1'b0}};
         end else begin
-            pending       <= port_live & (port_load | (pending & ~out_ready));
+            pending       <= port_live & (port_load | (pending & ~out_ready & ~{PORTS{load}}));
             port_overflow <= port_lost;
         end
     end

@@ -319,6 +319,26 @@ module xbar_fanout_tb;
         check_value(trigger_count[9], 1, "triggers taken by port 9 after it rejoined");
         finish_case("a port that leaves drops its trigger and is not reported");
 
+        // Port 8 holds a trigger when the next one leaves it out
+        $display("case port 8 holds a trigger that the next one does not address");
+        clear_counts;
+        @(negedge clk);
+        trigger_allow[8] = 1'b0;
+        send_trigger(68'h1_0000_0000_0000_0111);
+        cycles(4);
+        in_ports = 13'h1FFE & ~13'h0100;
+        send_trigger(68'h1_0000_0000_0000_0112);
+        cycles(3);
+        in_ports = 13'h1FFE;
+        check_value(trigger_overflows[8], 1, "overflow reports of port 8, whose trigger was overwritten");
+        if (trigger_valid[8]) error("port 8 still offered a trigger after its own was overwritten");
+        @(negedge clk);
+        trigger_allow[8] = 1'b1;
+        cycles(4);
+        check_value(trigger_count[8], 0, "triggers taken by port 8, which was left out of the second");
+        check_value(trigger_count[2], 2, "triggers taken by a port that keeps up");
+        finish_case("a port left out of a trigger loses the older one it held and is reported");
+
         // Request fan-out with one slow port
         $display("case %0d request packets, port 3 takes one in ten cycles", PACKETS);
         clear_counts;
