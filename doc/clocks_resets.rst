@@ -107,6 +107,8 @@ nextpnr treats all clocks of the hub as unrelated and reports the delay of each 
    18    core reset into the lane side    core, lane          lib_reset_sync in the lane domain on the AND of the
          of each link layer                                   lane and core resets, asynchronous assert, two-flop
                                                               release, so a core reset restarts every link
+   19    port drop request, per port      core, lane          two-flop synchronizer on a toggle, one-cycle pulse
+                                                              on each change on the lane side
    ====  ===============================  ==================  ======================================================
 
 .. table:: Crossing bounds in the routed design
