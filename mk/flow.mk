@@ -220,7 +220,7 @@ PNR_ROUTER_OPTIONS := --router $(ROUTER) --threads $(PNR_THREADS) \
 
 $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 	@echo "pnr: nextpnr-ecp5 --placer $(PLACER) --router $(ROUTER) --seed $(SEED), floorplan $(FLOORPLAN)"
-	@rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/placed.svg $(PNR_BUILD)/floorplan.json
+	@rm -f $(PNR_BUILD)/report.json $(PNR_BUILD)/placed.svg $(PNR_BUILD)/floorplan.json $(PNR_BUILD)/hub_top.config $(PNR_BUILD)/hub_top.bit
 	@status=0; \
 	FLOORPLAN_REGIONS=$(PNR_REGIONS) FLOORPLAN_LPF=$(LPF) FLOORPLAN_IODB=$(TRELLIS_IODB) FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan.json \
 	$(NEXTPNR) $(DEVICE_OPTIONS) --json $(FLOW_BUILD)/hub_top.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
@@ -235,6 +235,9 @@ $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 	python3 flow/svg_to_png.py $(PNR_BUILD)/placed.svg $(PNR_BUILD)/placed.png 800 || status=1; \
 	python3 flow/check_timing.py $(PNR_BUILD)/report.json $(PNR_BUILD)/pnr.log --lpf $(LPF) || status=1; \
 	python3 flow/check_crossings.py $(PNR_BUILD)/report.json flow/crossings.tsv || status=1; \
+	if [ -f $(PNR_BUILD)/hub_top.config ]; then \
+	    ecppack --compress $(PNR_BUILD)/hub_top.config $(PNR_BUILD)/hub_top.bit && echo "pnr: bitstream packed" || status=1; \
+	else echo "pnr: FAIL no routed configuration to pack"; status=1; fi; \
 	exit $$status
 	@touch $@
 
