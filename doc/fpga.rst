@@ -201,9 +201,10 @@ The flow is run with make from the repository root. Each stage is redone only wh
                                    1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
                                    ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
                                    highest local density, default 0.9), ``ROUTER`` (default router1) and
-                                   ``PNR_THREADS``, then ``flow/check_timing.py`` and
-                                   ``flow/check_crossings.py``, all in ``build/flow/seedN``. With
-                                   router2 the congestion map of every pass is written there too
+                                   ``PNR_THREADS``, then ``flow/check_timing.py``,
+                                   ``flow/check_crossings.py`` and ``ecppack``, all in
+                                   ``build/flow/seedN``. With router2 the congestion map of every
+                                   pass is written there too
    pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
                                    placed and routed with every seed of ``PNR_SEEDS`` (default ``1 2``)
                                    side by side, then ``flow/pnr_summary.py``, which tables every clock

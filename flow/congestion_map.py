@@ -34,7 +34,7 @@ def main():
     grid = read_grid(sys.argv[1])
     columns, rows = len(grid), len(grid[0])
     total = sum(map(sum, grid))
-    print(f"congestion_map: {total} overused wire uses over {columns} columns and {rows} rows")
+    print(f"congestion_map: map sum {total} over {columns} columns and {rows} rows")
 
     # Print the sums of blocks of 8 by 8 tiles, rows down the page
     print("rows   " + " ".join(f"x{x:<4d}" for x in range(0, columns, BLOCK)))

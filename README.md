@@ -24,18 +24,19 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit a8453d0 it took 1779 s on a 15-core machine that was running five place-and-route jobs at the same time.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 613479e it took 1449 s on a 15-core machine that was running four place-and-route jobs at the same time.
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
-| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions) |
+| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions; `ROUTER`, `PNR_THREADS` and `PNR_DENSITY` choose the router, its threads and the placer's highest local density) |
 | `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side, with a table of every clock per seed |
 | `make check-crossings` | judges every routed clock crossing against `flow/crossings.tsv` |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
-| `make phy-ooc-seeds trace-ooc-seeds` | the PHY on seeds 1 to 4 and the trace unit on seeds 1 to 4, each held to its aims |
+| `make phy-ooc-seeds link-ooc-seeds trace-ooc-seeds` | the PHY on seeds 1 to 4, the link layer on seeds 1 to 3 under the whole-chip synthesis and the trace unit on seeds 1 to 4, each held to its aims |
+| `python3 flow/congestion_map.py map.csv map.png` | router2's congestion map of one pass as a table of 8 by 8 tile blocks and a picture |
 | `make size-table` | every unit synthesized alone, written into the resources chapter |
 | `make tb-full` | the full-length pin-level cases, the rate runs among them |
 | `make release` | all of the above |
@@ -44,7 +45,7 @@ Make `build/` a link to a folder outside the checkout to keep results between se
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit a8453d0 with 46 targets, 26 short pin-level cases passing and 2 listed misses.
+The figures below come from the run records and commits that each row names. CI passed on commit 613479e with 47 targets, 26 short pin-level cases passing and 2 listed misses.
 
 ### Met
 
@@ -58,8 +59,8 @@ The figures below come from the run records and commits that each row names. CI 
 | Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
 | A lost or hung port dropped within 10 us, flagged, and rejoining | a hung front end is taken down 8.9 us after it stops acknowledging, its sub-events flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns (2f86b0e) | `hung_front_end_port9` in `make tb-short` |
 | Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
-| Each lane-clock unit a third faster than its clock out of context, except the link layer | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), trace taps 179.92 to 199.60 MHz and sdram_clk 168.44 to 173.28 MHz on four seeds (15733d8), gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390) | `runs/phy-ooc-2026-12-21.md`, `runs/trace-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md` |
-| The whole chip with every unit placed | all three seeds of 8eba4dd placed by the heap placer from a clean export, after the synthesis kept synchronous resets in logic (306 clock and LSR sets down to 90) | `runs/pnr-2026-12-21.md` |
+| Each lane-clock unit a third faster than its clock out of context, except the link layer | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); trace taps 179.92 to 199.60 MHz and sdram_clk 168.44 to 173.28 MHz on four seeds (15733d8), gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), both with plain `synth_ecp5` and not run again with the whole-chip synthesis | `runs/phy-ooc-2026-12-21.md`, `runs/trace-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
+| The whole chip with every unit placed and routed, and five of its seven clocks | e082687 seed 3 (router1): core 70.17 MHz (60), gigabit transmit 139.80 (125), RGMII receive 152.16 (125), SDRAM 115.18 (100), host 156.99 (60); no hold violation, 50 crossing groups within their bounds, bitstream packed; the lane clocks fail (known issue 1) | `runs/pnr-2026-12-21b.md` |
 | Hold is reported | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run | `runs/pnr-floorplan-2026-12-20.md` |
 | Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
 
@@ -67,11 +68,11 @@ The figures below come from the run records and commits that each row names. CI 
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. The clocks of the whole chip with every unit in it are not met. The whole chip with every unit now places (8eba4dd, three seeds, heap placer), but no such placement has been routed: router1 left 168,000 to 215,000 of about 330,000 arcs after 49 to 62 minutes on five seeds, router2 with 12 threads flattened at about 39,000 overused wires on seed 3, and the static placements did not route at all (`runs/pnr-2026-12-21.md`), so no clock of this chip has a routed figure, hold and the crossings of the host, trace and SDRAM units are not judged, and no bitstream exists. The estimates after placement at 8eba4dd are 56 to 74 MHz on lane_clk[0], 73 to 80 MHz on lane_clk[1], 47 to 51 MHz on the core clock, 94 to 97 MHz on the gigabit transmit clock, 102 to 111 MHz on the RGMII receive clock and 56 to 57 MHz on the SDRAM clock, against 125, 125, 60, 125, 125 and 100 MHz (`runs/pnr-2026-12-21.md`). The best routed lane figures remain 103.75 and 114.67 MHz at c031c0c, a netlist without the host bridge, trace unit and SDRAM controller. Four attempts are recorded: the heap placer without a floorplan (c031c0c, f10ecf5), the floorplan of `flow/floorplan.py`, whose core and gigabit regions do not legalize in nextpnr 0.11.1 and whose lane regions alone gave worse estimates (`runs/pnr-floorplan-2026-12-20.md`), smaller link layers and port ends (channel queues in block RAM, credits at the port boundary, `runs/size-2026-12-20.md`), and the pipelining of every lane-clock unit with the control-set fix of `runs/pnr-2026-12-21.md`. What limits them: 84% of the logic cells are used, so the placements are congested beyond what either router clears, each port's logic is spread over the device, and the lone flip-flops leave the heap legalizer little freedom. The SDRAM pins are split between the top banks (data, masks, commands) and the bottom banks (address, clock enable), so its controller spans the height of the die.
-2. The link layer alone reaches 175.53, 167.84 and 169.55 MHz on the lane clock on seeds 1 to 3 at ac7ee0a, but seed 3 gave 154.11 MHz at a56c9ae, so its seeds fall on both sides of the out-of-context aim of 167 MHz (`runs/link-ooc-2026-12-21.md`). The worst paths are a block RAM read into a region queue's head register, 4.26 ns of which is the DP16KD's clock-to-output time, and a pointer increment. The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 93% over its LUT estimate and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`).
+1. Both lane clocks of the whole chip with every unit in it miss 125 MHz. The whole chip routes since e082687 (seed 3, router1, 76% of the logic cells) with lane_clk[0] at 93.85 MHz and lane_clk[1] at 112.79 MHz, while the core (70.17 against 60 MHz), gigabit transmit (139.80 against 125), RGMII receive (152.16 against 125), SDRAM (115.18 against 100) and host (156.99 against 60) clocks meet, hold shows no violation, all 50 crossing groups are within their bounds and the bitstream packs (`runs/pnr-2026-12-21b.md`). Only that one seed has routed. The attempts on the whole chip with every unit, with their best figures: the heap placement with the control-set fix and every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85% of the logic cells) did not route with router1 or router2 (router2 with four threads turned at 37,725 overused wires), so its best figures are the estimates of 56 to 84 MHz on the lane clocks (`runs/pnr-2026-12-21.md`); fewer logic cells (one shared register per broadcast fan-out, the SDRAM pins on one edge and short adders and comparators in LUTs, 76%) routed with router1 only, to the figures above, while router2 turned at 14,814 to 17,921 overused wires with either placement density; and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) had not finished routing with router1 on three seeds when this was written. The floorplan's regions still do not legalize in nextpnr 0.11.1. What limits the lane clocks: routing congestion where the crossbar and the builder sit (upper middle of the die, 74% of the sites used there, where every port's boundary buses and the trace taps' inputs end), a path from the PHY's packet register through the link receiver's decode (11 LUT levels) that no out-of-context run times because nextpnr leaves a unit's inputs and outputs untimed, and units spread over 20 to 40 rows, such as a PHY whose lock logic sits 38 rows from its slot logic. The record names the changes these point to.
+2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 160.36, 164.39 and 166.58 MHz on the lane clock on seeds 1 to 3 at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 102% over its LUT estimate at 4f37407 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`).
 3. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
-4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop) and R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) are open. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
-5. Coverage of 90% of the RTL lines, the netlist smoke test, the four-state Icarus run of the whole chip and a bitstream packed from a routed design have not been done. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
+4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
+5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
