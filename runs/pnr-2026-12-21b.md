@@ -34,7 +34,7 @@ The fan-out change removed 4,853 flip-flops and about 2,600 LUT4 of per-port cop
 | e082687 | 4 | 0.8 | 100,337 ... 15,885 at pass 9, then 16,024 to 16,627 at pass 12 |
 | e082687 | 5 | 0.8 | 100,425 ... 17,921 at pass 10, then 18,915 at pass 11 |
 
-Each run was stopped once its overuse had risen for three passes or more. Fewer logic cells lowered the floor at which router2 turns, from about 38,000 overused wires at 85% to about 15,000 at 76%, but on no netlist did it fall further. A lower highest density for the heap placer (0.8 against 0.9) gave the same floor.
+Each run was stopped after its overuse had risen again for one to four passes. Fewer logic cells lowered the floor at which router2 turns, from about 38,000 overused wires at 85% to about 15,000 at 76%, but on no netlist did it fall further. A lower highest density for the heap placer (0.8 against 0.9) gave the same floor.
 
 The congestion map of seed 3 of e082687 at its lowest pass puts the overuse in the upper middle of the die, columns 40 to 90 and rows 8 to 40 (sums over blocks of 8 by 8 tiles from `flow/congestion_map.py`):
 
@@ -52,7 +52,7 @@ By net name the overuse of that pass falls on the link layers' own nets (27%), t
 
 ## Router1
 
-Router1 routed seed 3 of e082687, the placement of the router2 map above. It took 7,760 s after 525 s of heap placement and 699 s of detail placement. The count of arcs still to route fell from 303,591 to about 11,000 in 4,900 s, moved between 6,500 and 11,500 for about 2,000 s, and then reached zero. This is the first routed whole chip with every unit in it.
+Router1 routed seed 3 of e082687, the placement of the router2 map above. It took 7,760 s after 525 s of heap placement and 699 s of detail placement. The count of arcs still to route fell from 303,591 to about 11,000 in 4,900 s, moved between 6,500 and 11,500 for about 2,500 s, and then reached zero within 300 s. This is the first routed whole chip with every unit in it.
 
 ```
 Info: Max frequency for clock                '$glbnet$core_clk': 70.17 MHz (PASS at 60.00 MHz)
@@ -88,7 +88,7 @@ Worst paths (`flow/report_paths.py` and the detailed report):
 |---|---|---|---|---|---|
 | lane_clk[0] | `ports[6].phy.slot.data` to `ports[6].link.channel[0].plain.shared.receive_queue.write` | 10.66 ns | 2.38 / 8.28 ns, 11 LUT levels | columns 47 to 48, rows 42 to 63 | the link receiver decodes the PHY's registered packet through eight LUT levels next to the PHY and three more at its receive queue 19 rows away. Neither unit alone times this path: out of context nextpnr leaves a unit's inputs and outputs untimed, so the PHY's output and the link layer's input logic were never seen together |
 | lane_clk[1] | `ports[11].phy.slot.byte_late` to `ports[11].phy.slot.rx_error` | 8.87 ns | 1.84 / 7.03 ns, 8 LUT levels | columns 91 to 94, rows 47 to 85 | a path inside one PHY that goes through its lock logic and back. The lock logic sits at row 47, toward the core that reads its status, and the slot logic at row 85 near the lane pins, so two nets of 2.42 and 2.52 ns cross 38 rows |
-| core_clk (meets) | `switch.busy_output.advance` to `switch.hung_reported` | 14.25 ns | 3.75 / 10.50 ns, 27 steps | columns 42 to 87 | a carry chain over the port-lock flags of the port ends |
+| core_clk (meets) | `switch.busy_output.advance` to `switch.hung_reported` | 14.25 ns | 3.75 / 10.50 ns, 27 steps | columns 42 to 87 | the busy-release merge reads the busy input queues of several downstream ports (distributed RAM in columns 57 to 87) and feeds a carry chain into the hung-port report |
 
 
 ## Router1 on 7f857bf
@@ -99,7 +99,7 @@ The three seeds of 7f857bf (78% of the logic cells, the link layer's look-ahead 
 
 With every unit in it the whole chip now routes at 76% of the logic cells, and five of its seven clocks meet with margin: core 17%, gigabit transmit 12%, RGMII receive 22%, SDRAM 15% and host 162%. The SDRAM clock meets because its pins are now on one edge (56 to 58 MHz estimated before the move, 115.18 MHz routed after). Both lane clocks fail, by 25% and 10%. Three causes limit them, in this order:
 
-1. Routability. At 82% to 85% of the logic cells neither router finished, and at 76% only router1 did, after more than two hours. The overuse sits in the upper middle of the die, where the core units, every port's boundary buses and both trace taps' packet inputs meet. A denser netlist (the 78% of 7f857bf, below) routes more slowly again.
+1. Routability. At 82% to 85% of the logic cells neither router finished, and at 76% only router1 did, after more than two hours. The overuse sits in the upper middle of the die, where the core units, every port's boundary buses and both trace taps' packet inputs meet. A denser netlist (the 78% of 7f857bf, above) routes more slowly again.
 2. Paths between units that no out-of-context run times. The worst lane path of the left side runs from the PHY's packet register through the link receiver's decode into its receive queue, 11 LUT levels, and out of context nextpnr times neither the PHY's outputs nor the link layer's inputs.
 3. Units spread over the die. A PHY's lock logic is pulled toward the core that reads its status, 38 rows from its slot logic, and each unit spreads over 20 to 40 rows at 76% use, so nets of 1.5 to 2.5 ns appear inside one port.
 
@@ -109,7 +109,7 @@ The floorplan was not used: its regions still do not legalize in nextpnr 0.11.1 
 
 ## Not checked
 
-- Only one seed of one netlist was routed (e082687, seed 3). The requirement of the committed seed and one of three others is not met, and the router1 runs of 7f857bf are described below as far as they got.
+- Only one seed of one netlist was routed (e082687, seed 3). The requirement of the committed seed and one of three others is not met, and the router1 runs of 7f857bf are described above as far as they got.
 - The bitstream of the routed run was packed by hand (`ecppack --compress`, 1.66 MB); `make pnr` packs it since 6e55f0f, which no routed run has used yet.
 - No simulation of the routed netlist, and no four-state run of it.
 - The router2 runs were stopped once their overuse rose, and the router1 run of 3cf4e7c was not tried, so at 82% and 85% it is not known whether router1 would finish given more time.
