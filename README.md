@@ -61,7 +61,7 @@ The figures below come from the run records and commits that each row names. CI 
 | Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
 | Each lane-clock unit a third faster than its clock out of context, except the link layer | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); trace taps 179.92 to 199.60 MHz and sdram_clk 168.44 to 173.28 MHz on four seeds (15733d8), gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), both with plain `synth_ecp5` and not run again with the whole-chip synthesis | `runs/phy-ooc-2026-12-21.md`, `runs/trace-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
 | The whole chip with every unit placed and routed, and five of its seven clocks | e082687 seed 3 (router1): core 70.17 MHz (60), gigabit transmit 139.80 (125), RGMII receive 152.16 (125), SDRAM 115.18 (100), host 156.99 (60); no hold violation, 50 crossing groups within their bounds, bitstream packed; the lane clocks fail (known issue 1) | `runs/pnr-2026-12-21b.md` |
-| Hold is reported | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run | `runs/pnr-floorplan-2026-12-20.md` |
+| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation in the whole chip with every unit (e082687 seed 3) | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-21b.md` |
 | Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
 
 ### Known issues
