@@ -93,28 +93,28 @@ Worst paths (`flow/report_paths.py` and the detailed report):
 
 ## Router1 on 7f857bf
 
-The three seeds of 7f857bf (78% of the logic cells, the link layer's look-ahead registers added) were placed and routed with router1 side by side. Their estimates after placement were 65.25 to 74.61 MHz on lane_clk[0], 83.18 to 89.12 MHz on lane_clk[1], 58.08 to 61.65 MHz on the core clock, 99.62 to 104.80 MHz on the gigabit transmit clock, 98.41 to 106.88 MHz on the RGMII receive clock, 67.80 to 72.69 MHz on the SDRAM clock and 109.05 to 113.68 MHz on the host clock. Seed 2 routed after 9,622 s of router1 (538 s heap and 470 s detail placement). Seeds 1 and 3 were still routing when this was written, with about 5,300 and 10,500 arcs left after 9,560 s.
+The three seeds of 7f857bf (78% of the logic cells, the link layer's look-ahead registers added) were placed and routed with router1 side by side. Their estimates after placement were 65.25 to 74.61 MHz on lane_clk[0], 83.18 to 89.12 MHz on lane_clk[1], 58.08 to 61.65 MHz on the core clock, 99.62 to 104.80 MHz on the gigabit transmit clock, 98.41 to 106.88 MHz on the RGMII receive clock, 67.80 to 72.69 MHz on the SDRAM clock and 109.05 to 113.68 MHz on the host clock. Seed 2 routed after 9,622 s of router1 (538 s heap and 470 s detail placement) and seed 1 after 10,279 s. Seed 3 was still routing when this was written, with about 9,200 arcs left after 10,200 s.
 
-| Clock | Target | 7f857bf seed 2 | e082687 seed 3 |
-|---|---|---|---|
-| lane_clk[0] | 125 | 93.80 (fails) | 93.85 (fails) |
-| lane_clk[1] | 125 | 106.19 (fails) | 112.79 (fails) |
-| core_clk | 60 | 74.19 | 70.17 |
-| gbe_tx_clk | 125 | 152.11 | 139.80 |
-| rgmii_rxc | 125 | 150.76 | 152.16 |
-| sdram_clk_internal | 100 | 107.83 | 115.18 |
-| ft_clkout (host) | 60 | 148.28 | 156.99 |
+| Clock | Target | 7f857bf seed 1 | 7f857bf seed 2 | e082687 seed 3 |
+|---|---|---|---|---|
+| lane_clk[0] | 125 | 90.71 (fails) | 93.80 (fails) | 93.85 (fails) |
+| lane_clk[1] | 125 | 113.55 (fails) | 106.19 (fails) | 112.79 (fails) |
+| core_clk | 60 | 72.41 | 74.19 | 70.17 |
+| gbe_tx_clk | 125 | 143.08 | 152.11 | 139.80 |
+| rgmii_rxc | 125 | 166.00 | 150.76 | 152.16 |
+| sdram_clk_internal | 100 | 107.05 | 107.83 | 115.18 |
+| ft_clkout (host) | 60 | 160.75 | 148.28 | 156.99 |
 
-Hold: no violation. Crossings: the export's own table lacked the seven groups listed in 486edf1, so its `make pnr` failed on them; `flow/check_crossings.py` with the table of 486edf1 finds all 51 groups listed and within their bounds. The routed configuration packs (`ecppack --compress`, by hand, since this export predates 6e55f0f).
+Hold: no violation on either seed. Crossings: the export's own table lacked the seven groups listed in 486edf1, so its `make pnr` failed on them; `flow/check_crossings.py` with the table of 486edf1 finds all 51 groups listed and within their bounds on both seeds. Both routed configurations pack (`ecppack --compress`, by hand, since this export predates 6e55f0f).
 
-On both lane clocks the worst path now runs from the PHY's packet register into the link receiver, to `ports[6].link.receive.arriving_match` (10.66 ns, 12 logic steps, columns 40 to 54, rows 45 to 60) and to `ports[12].link.receive.arriving_data` (9.42 ns, 12 logic steps). Taking the link layer's own compares off its internal paths therefore did not move the lane clocks of the whole chip: the path that limits them crosses from the PHY into the link layer and is timed in neither unit alone. The core clock's worst path (13.48 ns) runs from the control fan-out's shared register through the register file into the host reset synchronizer, whose first flip-flop the floorplan script pins near the middle of the die.
+On both lane clocks of both seeds the worst path now runs from the PHY's packet register into the link receiver, to `ports[6].link.receive.arriving_match` (10.66 and 11.02 ns, 12 logic steps, over 15 to 20 rows) and to `ports[12].link.receive.arriving_data` (9.42 and 8.81 ns, 12 logic steps). Taking the link layer's own compares off its internal paths therefore did not move the lane clocks of the whole chip: the path that limits them crosses from the PHY into the link layer and is timed in neither unit alone. The core clock's worst path (13.48 ns) runs from the control fan-out's shared register through the register file into the host reset synchronizer, whose first flip-flop the floorplan script pins near the middle of the die.
 
 ## What limits the whole chip
 
-With every unit in it the whole chip now routes at 76% and 78% of the logic cells, and five of its seven clocks meet with margin on both routed runs: core 17% and 24%, gigabit transmit 12% and 22%, RGMII receive 22% and 21%, SDRAM 15% and 8%, host 162% and 147%. The SDRAM clock meets because its pins are now on one edge (56 to 58 MHz estimated before the move, 115.18 MHz routed after). Both lane clocks fail, at best by 25% (93.85 MHz) and 10% (112.79 MHz). Three causes limit them, in this order:
+With every unit in it the whole chip now routes at 76% and 78% of the logic cells, and five of its seven clocks meet on all three routed runs, with at least 17% of margin on the core clock, 12% on the gigabit transmit clock, 21% on the RGMII receive clock, 7% on the SDRAM clock and 147% on the host clock. The SDRAM clock meets because its pins are now on one edge (56 to 58 MHz estimated before the move, 115.18 MHz routed after). Both lane clocks fail, at best by 25% (93.85 MHz) and 10% (112.79 MHz). Three causes limit them, in this order:
 
 1. Routability. At 82% to 85% of the logic cells neither router finished, and at 76% only router1 did, after more than two hours. The overuse sits in the upper middle of the die, where the core units, every port's boundary buses and both trace taps' packet inputs meet. A denser netlist (the 78% of 7f857bf, above) routes more slowly again.
-2. Paths between units that no out-of-context run times. On three of the four routed lane clocks the worst path runs from the PHY's packet register through the link receiver's decode, 11 or 12 LUT levels, and out of context nextpnr times neither the PHY's outputs nor the link layer's inputs.
+2. Paths between units that no out-of-context run times. On five of the six routed lane clocks the worst path runs from the PHY's packet register through the link receiver's decode, 11 or 12 LUT levels, and out of context nextpnr times neither the PHY's outputs nor the link layer's inputs.
 3. Units spread over the die. A PHY's lock logic is pulled toward the core that reads its status, 38 rows from its slot logic, and each unit spreads over 20 to 40 rows at 76% use, so nets of 1.5 to 2.5 ns appear inside one port.
 
 The changes these point to are a register between the PHY's receive packet and the link receiver's decode (and input and output registers in the out-of-context wrappers, so that such paths are timed), registered PHY status toward the core so that the lock logic stays with the slot logic, narrower port-boundary buses (the control channels need one packet per 13 core cycles, so the three receive channels of a port can share one bus), a trace port selection made at the ports so that only the chosen packet streams cross the die, and the DP16KD output register, on whose clock-to-output time the link layer, the gigabit port and the trace unit all end out of context.
@@ -123,7 +123,7 @@ The floorplan was not used: its regions still do not legalize in nextpnr 0.11.1 
 
 ## Not checked
 
-- Two runs were routed, seed 3 of e082687 and seed 2 of 7f857bf; seeds 1 and 3 of 7f857bf had not finished when this was written. The requirement of the committed seed and one of three others is not met.
+- Three runs were routed, seed 3 of e082687 and seeds 1 and 2 of 7f857bf; seed 3 of 7f857bf had not finished when this was written. The requirement of the committed seed and one of three others is not met.
 - The bitstream of the routed run was packed by hand (`ecppack --compress`, 1.66 MB); `make pnr` packs it since 6e55f0f, which no routed run has used yet.
 - No simulation of the routed netlist, and no four-state run of it.
 - The router2 runs were stopped once their overuse rose, and the router1 run of 3cf4e7c was not tried, so at 82% and 85% it is not known whether router1 would finish given more time.
