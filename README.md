@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 613479e it took 1449 s on a 15-core machine that was running four place-and-route jobs at the same time.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit dd46e09 it took 1755 s on a 15-core machine that was running three place-and-route jobs at the same time.
 
 Runs outside CI:
 
@@ -45,7 +45,7 @@ Make `build/` a link to a folder outside the checkout to keep results between se
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit 613479e with 47 targets, 26 short pin-level cases passing and 2 listed misses.
+The figures below come from the run records and commits that each row names. CI passed on commit dd46e09 with 47 targets, 26 short pin-level cases passing and 2 listed misses.
 
 ### Met
 
