@@ -41,7 +41,7 @@ Runs outside CI:
 | `make tb-full` | the full-length pin-level cases, the rate runs among them |
 | `make release` | all of the above |
 
-Make `build/` a link to a folder outside the checkout to keep results between sessions. A stage is redone when the content of its inputs changes.
+Make `build/` a link to a folder outside the checkout to keep results from one checkout to the next. A stage is redone when the content of its inputs changes.
 
 ## Status
 
