@@ -111,7 +111,7 @@ On both lane clocks of both seeds the worst path now runs from the PHY's packet 
 
 ## What limits the whole chip
 
-With every unit in it the whole chip now routes at 76% and 78% of the logic cells, and five of its seven clocks meet on all three routed runs, with at least 17% of margin on the core clock, 12% on the gigabit transmit clock, 21% on the RGMII receive clock, 7% on the SDRAM clock and 147% on the host clock. The SDRAM clock meets because its pins are now on one edge (56 to 58 MHz estimated before the move, 115.18 MHz routed after). Both lane clocks fail, at best by 25% (93.85 MHz) and 10% (112.79 MHz). Three causes limit them, in this order:
+With every unit in it the whole chip now routes at 76% and 78% of the logic cells, and five of its seven clocks meet on all three routed runs, with at least 17% of margin on the core clock, 12% on the gigabit transmit clock, 21% on the RGMII receive clock, 7% on the SDRAM clock and 147% on the host clock. The SDRAM clock meets because its pins are now on one edge (56 to 58 MHz estimated before the move, 115.18 MHz routed after). Both lane clocks fail, at best 93.85 MHz (25% short) and 113.55 MHz (9% short). Three causes limit them, in this order:
 
 1. Routability. At 82% to 85% of the logic cells neither router finished, and at 76% only router1 did, after more than two hours. The overuse sits in the upper middle of the die, where the core units, every port's boundary buses and both trace taps' packet inputs meet. A denser netlist (the 78% of 7f857bf, above) routes more slowly again.
 2. Paths between units that no out-of-context run times. On five of the six routed lane clocks the worst path runs from the PHY's packet register through the link receiver's decode, 11 or 12 LUT levels, and out of context nextpnr times neither the PHY's outputs nor the link layer's inputs.
@@ -123,8 +123,8 @@ The floorplan was not used: its regions still do not legalize in nextpnr 0.11.1 
 
 ## Not checked
 
-- Three runs were routed, seed 3 of e082687 and seeds 1 and 2 of 7f857bf; seed 3 of 7f857bf had not finished when this was written. The requirement of the committed seed and one of three others is not met.
-- The bitstream of the routed run was packed by hand (`ecppack --compress`, 1.66 MB); `make pnr` packs it since 6e55f0f, which no routed run has used yet.
+- Three runs were routed, seed 3 of e082687 and seeds 1 and 2 of 7f857bf; seed 3 of 7f857bf had not finished when this was written. The release requirement, every clock met on the committed seed and on one of three others, is not met.
+- The bitstreams of the three routed runs were packed by hand (`ecppack --compress`, 1.66 to 1.68 MB); `make pnr` packs them since 6e55f0f, which no routed run has used yet.
 - No simulation of the routed netlist, and no four-state run of it.
 - The router2 runs were stopped once their overuse rose, and the router1 run of 3cf4e7c was not tried, so at 82% and 85% it is not known whether router1 would finish given more time.
 - The out-of-context figures of the trace unit and the gigabit port were not measured again with the whole-chip synthesis.
