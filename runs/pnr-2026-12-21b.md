@@ -93,7 +93,7 @@ Worst paths (`flow/report_paths.py` and the detailed report):
 
 ## Router1 on 7f857bf
 
-The three seeds of 7f857bf (78% of the logic cells, the link layer's look-ahead registers added) were placed and routed with router1 side by side. Their estimates after placement were 65.25 to 74.61 MHz on lane_clk[0], 83.18 to 89.12 MHz on lane_clk[1], 58.08 to 61.65 MHz on the core clock, 99.62 to 104.80 MHz on the gigabit transmit clock, 98.41 to 106.88 MHz on the RGMII receive clock, 67.80 to 72.69 MHz on the SDRAM clock and 109.05 to 113.68 MHz on the host clock. Seed 2 routed after 9,622 s of router1 (538 s heap and 470 s detail placement) and seed 1 after 10,279 s. Seed 3 was still routing when this was written, with about 9,200 arcs left after 10,200 s.
+The three seeds of 7f857bf (78% of the logic cells, the link layer's look-ahead registers added) were placed and routed with router1 side by side. Their estimates after placement were 65.25 to 74.61 MHz on lane_clk[0], 83.18 to 89.12 MHz on lane_clk[1], 58.08 to 61.65 MHz on the core clock, 99.62 to 104.80 MHz on the gigabit transmit clock, 98.41 to 106.88 MHz on the RGMII receive clock, 67.80 to 72.69 MHz on the SDRAM clock and 109.05 to 113.68 MHz on the host clock. Seed 2 routed after 9,622 s of router1 (538 s heap and 470 s detail placement) and seed 1 after 10,279 s. Seed 3 still had 8,768 arcs to route after 11,547 s, moving by a few hundred in 20 minutes, and was stopped.
 
 | Clock | Target | 7f857bf seed 1 | 7f857bf seed 2 | e082687 seed 3 |
 |---|---|---|---|---|
@@ -123,7 +123,7 @@ The floorplan was not used: its regions still do not legalize in nextpnr 0.11.1 
 
 ## Not checked
 
-- Three runs were routed, seed 3 of e082687 and seeds 1 and 2 of 7f857bf; seed 3 of 7f857bf had not finished when this was written. The release requirement, every clock met on the committed seed and on one of three others, is not met.
+- Three runs were routed, seed 3 of e082687 and seeds 1 and 2 of 7f857bf; seed 3 of 7f857bf was stopped with 8,768 arcs left after 11,547 s. The release requirement, every clock met on the committed seed and on one of three others, is not met.
 - The bitstreams of the three routed runs were packed by hand (`ecppack --compress`, 1.66 to 1.68 MB); `make pnr` packs them since 6e55f0f, which no routed run has used yet.
 - No simulation of the routed netlist, and no four-state run of it.
 - The router2 runs were stopped once their overuse rose, and the router1 run of 3cf4e7c was not tried, so at 82% and 85% it is not known whether router1 would finish given more time.
