@@ -337,6 +337,8 @@ Fan-out testbench
                                                    second when it resumes
    port 9 leaves with a trigger pending            offer withdrawn, no report at the next trigger, the
                                                    trigger after the rejoin taken
+   port 10 leaves in the cycle the next trigger    no report for port 10, its offer withdrawn
+   is broadcast
    port 8 holds a trigger when the next one        port 8 reported once, its offer withdrawn, neither
    leaves it out                                   trigger taken by it, the other ports get both
    3000 request packets to random port sets,       every port takes exactly the packets sent to it, in
@@ -347,7 +349,7 @@ Fan-out testbench
                                                    packet after its rejoin
    ==============================================  =======================================================
 
-The target then runs the bench on seven planted faults in copies of ``xbar_fanout.v`` and fails unless each one fails a case. On the design of commit 3cf4e7c, with two entries for each port, the second and fifth cases fail, because a port loses nothing at the first trigger it does not take and a stalled port does not hold the request fan-out until its spare entry is full.
+The target then runs the bench on eight planted faults in copies of ``xbar_fanout.v`` and fails unless each one fails a case. On the design of commit 3cf4e7c, with two entries for each port, the second and fifth cases fail, because a port loses nothing at the first trigger it does not take and a stalled port does not hold the request fan-out until its spare entry is full.
 
 .. table:: Planted faults of the fan-out testbench
 
@@ -363,6 +365,8 @@ The target then runs the bench on seven planted faults in copies of ``xbar_fanou
    left-port-holds-ready   ``in_ready`` waits for a port that left            port 4 leaves
    unaddressed-port-       a port left out of a trigger keeps its bit for     port 8 left out of a trigger
    keeps-bit               the overwritten packet
+   left-port-reported      a port that leaves as a trigger is broadcast is    port 10 leaves as a trigger
+                           reported                                           is broadcast
    ======================  =================================================  =============================
 
 Queued readout requests

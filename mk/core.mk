@@ -97,7 +97,8 @@ core-fanout:
 	@set -e; for plant in \
 	        "pending-never-cleared@(port_load | (pending & ~out_ready & ~{PORTS{load}}))@(port_load | pending)" \
 	        "overflow-not-raised@port_overflow <= port_lost;@port_overflow <= {PORTS{1'b0}};" \
-	        "overflow-when-taken@({PORTS{load}} & pending & ~out_ready)@({PORTS{load}} & pending)" \
+	        "overflow-when-taken@({PORTS{load}} & port_live & pending & ~out_ready)@({PORTS{load}} & port_live & pending)" \
+	        "left-port-reported@({PORTS{load}} & port_live & pending & ~out_ready)@({PORTS{load}} & pending & ~out_ready)" \
 	        "unaddressed-port-keeps-bit@(pending & ~out_ready & ~{PORTS{load}})@(pending & ~out_ready)" \
 	        "wait-all-ignored@(WAIT_ALL != 0) ? &port_free : 1'b1@1'b1" \
 	        "left-port-not-flushed@pending       <= port_live & (@pending       <= (" \

@@ -38,8 +38,9 @@ module xbar_fanout #(
     // Without WAIT_ALL the packet never waits and overwrites the shared register.
     // A port that has not taken the one before loses that older packet and is
     // reported one cycle later, so that its ready passes one gate before a
-    // register. It keeps its bit only if the new packet addresses it.
-    assign port_lost     = (WAIT_ALL != 0) ? {PORTS{1'b0}} : ({PORTS{load}} & pending & ~out_ready);
+    // register. It keeps its bit only if the new packet addresses it. A port
+    // that leaves in that cycle drops its packet without a report.
+    assign port_lost     = (WAIT_ALL != 0) ? {PORTS{1'b0}} : ({PORTS{load}} & port_live & pending & ~out_ready);
 
     // Hold the packet once for every port
     always @(posedge clk) begin

@@ -319,6 +319,31 @@ module xbar_fanout_tb;
         check_value(trigger_count[9], 1, "triggers taken by port 9 after it rejoined");
         finish_case("a port that leaves drops its trigger and is not reported");
 
+        // Port 10 leaves in the cycle of the next trigger's broadcast
+        $display("case port 10 leaves as the next trigger is broadcast");
+        clear_counts;
+        @(negedge clk);
+        trigger_allow[10] = 1'b0;
+        send_trigger(68'h1_0000_0000_0000_0107);
+        cycles(4);
+        @(negedge clk);
+        port_live[10] = 1'b0;
+        trigger_select = 1'b1;
+        in_valid = 1'b1;
+        in_data = 68'h1_0000_0000_0000_0108;
+        @(negedge clk);
+        in_valid = 1'b0;
+        trigger_select = 1'b0;
+        cycles(3);
+        check_value(trigger_overflows[10], 0, "overflow reports of a port that left as a trigger was broadcast");
+        if (trigger_valid[10]) error("trigger offered to a port that is not live");
+        check_value(trigger_count[2], 2, "triggers taken by a port that keeps up");
+        @(negedge clk);
+        trigger_allow[10] = 1'b1;
+        port_live[10] = 1'b1;
+        cycles(3);
+        finish_case("a port that leaves as a trigger is broadcast is not reported");
+
         // Port 8 holds a trigger when the next one leaves it out
         $display("case port 8 holds a trigger that the next one does not address");
         clear_counts;
