@@ -116,7 +116,18 @@ The bridge samples ``ft_rxf_n``, ``ft_txe_n`` and the data bus in input register
 
 To read, the bridge drives ``ft_oe_n`` low, and one cycle later ``ft_rd_n`` low while the last sample of ``ft_rxf_n`` was low. Every edge at which both RXF# and RD# were low delivers a byte. The bridge stops reading while fewer than ``PIN_STAGES`` + 3 byte places are free in its packet assembly, because that many bytes can still arrive after the decision.
 
-To write, the bridge drives the bus and pulses ``ft_wr_n`` low for one cycle, only after a sample of ``ft_txe_n`` low. It then waits until the outcome of that edge is known. A byte refused because TXE# had gone high is written again before any later byte, so the host receives every byte once and in order. A write therefore takes ``PIN_STAGES`` + 3 cycles, which gives 20 MB/s with the default and 12 MB/s with I/O registers. That is far more than register traffic needs.
+To write, the bridge drives the bus and pulses ``ft_wr_n`` low for one cycle, only after a sample of ``ft_txe_n`` low. It then waits until the outcome of that edge is known. A byte refused because TXE# had gone high is written again before any later byte, so the host receives every byte once and in order. A byte within a packet therefore takes ``PIN_STAGES`` + 3 cycles. After the last byte of a packet the bridge leaves the write state and turns the bus round before it takes the next packet, which adds ``PIN_STAGES`` + 5 cycles at each packet boundary. A reply of 10-byte packets with TXE# low throughout streams at the rates below, far more than register traffic needs.
+
+.. table:: Write rate at 60 MHz
+
+   =====================================  ======================  ============
+   Figure                                 PIN_STAGES 0 (default)  PIN_STAGES 2
+   =====================================  ======================  ============
+   cycles per byte within a packet        3                       5
+   cycles added at each packet boundary   5                       7
+   cycles per 10-byte packet              35                      57
+   reply rate                             17.1 MB/s               10.5 MB/s
+   =====================================  ======================  ============
 
 Between reading and writing, the bridge raises ``ft_rd_n`` and ``ft_oe_n`` together and waits at least ``PIN_STAGES`` + 3 cycles before it drives the bus. After writing, it releases the bus and waits as long before ``ft_oe_n`` goes low. A reply waiting with TXE# low goes ahead of further reading.
 
