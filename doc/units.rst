@@ -78,7 +78,7 @@ Lane PHY
 
 The link layer offers its best packet and its current ordered set in every cycle and may change them in any cycle. The PHY decides at each slot start, which keeps a late trigger ahead of anything not yet started.
 
-``lane_phy`` has one parameter, ``DELAY_LATENCY`` (0 to 3, default 3): the number of cycles from a cycle in which ``delay_step`` or ``delay_reset`` is high to the first ``rx_bits`` word sampled at the new delay. ``hub_core`` sets it to the value of the delay line and input cells in use, because the PHY times its eye probes to the exact cycle.
+``lane_phy`` has one parameter, ``DELAY_LATENCY`` (0 to 3, default 1): the number of cycles from a cycle in which ``delay_step`` or ``delay_reset`` is high to the first ``rx_bits`` word sampled at the new delay. It must match the delay line and input cells in use, because the PHY times its eye probes to the exact cycle. The default is the latency of the ECP5 lane cells, and ``hub_core`` passes no value, so every lane of the hub runs with 1.
 
 Link layer
 ----------
@@ -273,7 +273,9 @@ Hub core and top level
    gbe_rx_rst_n        in   1
    sdram_clk           in   1      SDRAM controller clock (100 MHz)
    sdram_rst_n         in   1
-   lane_rx_bits        in   52     deserialized input of every port
+   lane_rx_bits        in   52     deserialized input of every port. A word sampled at the new tap
+                                   arrives one lane cycle after ``lane_delay_step`` or
+                                   ``lane_delay_reset`` is high (``DELAY_LATENCY`` 1).
    lane_tx_bits        out  52     serializer input of every port
    lane_delay_step     out  13     per port, as ``delay_step`` of ``lane_phy``
    lane_delay_up       out  13
