@@ -30,7 +30,7 @@ Library cells
                                                                       clk_out and a constant clk_en
    =================  ==============================================  =============================================
 
-Logic behind a clock gate or divider is written as ``always @(posedge gclk) if (enable)`` or ``if (clk_en)``, so it is correct in both views and no gated or divided clock reaches a flip-flop clock pin in the FPGA build.
+Logic behind a clock gate or divider is written as ``always @(posedge gclk) if (enable)`` or ``if (clk_en)``, so it is correct in both views and no gated or divided clock reaches a flip-flop clock pin in the FPGA build. The divider's output during its own reset is free (the chip view holds ``clk_out`` low and the FPGA view holds ``clk_en`` high), so logic behind a divider must be reset together with it.
 
 lib_fifo_dc clears both pointers when either side is reset. Each side holds ``wr_ready`` or ``rd_valid`` low from its own reset until it has seen the other side leave reset, so no transfer is accepted while either side is in reset.
 
