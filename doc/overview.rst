@@ -21,7 +21,7 @@ Trigger and busy-release
 
 A trigger arrives on the uplink as a single HDR packet on channel 0. The crossbar forwards it at once to the downstream ports in the active-port mask, and the link layers send it ahead of any readout or slow-control packet. The time from the uplink pins to the downstream pins is bounded in :doc:`latency`.
 
-Sending the trigger opens the busy-release merge for its trigger number. Each front end answers with a busy-release transfer (HDR and TRM) that carries the same trigger number. When all ports of the merge have answered, the hub sends one merged busy-release to the uplink. Its TRM holds the OR of the front ends' status bits, bit 15 set when a port is missing, and the missing-port mask. A trigger sent while no downstream port is active closes its merge at once with an empty reply.
+Sending the trigger opens the busy-release merge for its trigger number. Each front end answers with a busy-release transfer (HDR and TRM) that carries the same trigger number, and it must answer triggers in the order in which it received them. When all ports of the merge have answered, the hub sends one merged busy-release to the uplink. Its TRM holds the OR of the front ends' status bits, bit 15 set when a port is missing, and the missing-port mask. A trigger sent while no downstream port is active closes its merge at once with an empty reply.
 
 The central trigger system normally sends the next trigger only after it has the busy-release of the previous one. A trigger that arrives while a busy-release merge is still open is forwarded without delay all the same, and its merge waits. Up to four merges can wait, and each opens when the one before it closes. A busy-release for a waiting merge is held at its port until that merge opens, so it is not discarded as a reply with the wrong number. A trigger that finds four merges waiting is still forwarded, but gets no merge, and the hub counts it as lost.
 
@@ -71,11 +71,11 @@ A merge collects the replies to one request on one channel. The trigger channel 
    readout          the request forwarded, then the last        1 ms       port marked missing and skipped
                     block taken from the port whose block the              (trailer flag bit 2)
                     builder waits for
-   slow control     the request forwarded                       100 us     merged reply sent, missing
+   slow control     the request's HDR forwarded                 100 us     merged reply sent, missing
                                                                            ports flagged
    ===============  ==========================================  =========  ==============================
 
-Each time-out is held in a 16-bit register in microseconds (see :doc:`registers`), so it can be set up to 65.5 ms. It is counted in ticks of 1 us and expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next, and it starts again with each block taken. It stops while the Ethernet port holds the builder back, so neither a large sub-event nor back-pressure from the event builder marks a port missing.
+Each time-out is held in a 16-bit register in microseconds (see :doc:`registers`), so it can be set up to 65.5 ms. It is counted in ticks of 1 us and expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next, and it starts again with each block taken. It stops while the Ethernet port holds the builder back, so neither a large sub-event nor back-pressure from the event builder marks a port missing. The slow-control time-out runs from the request's HDR, so a request must be forwarded whole within it (about 450 accesses at line rate with the default), or every source is marked missing, the endpoint included.
 
 In a tree of hubs, set each hub's time-outs longer than those of the hubs below it, by at least the time that a merged reply takes to climb one level. Otherwise a hub would time out a whole subtree in which only one front end is slow. The defaults suit a hub whose downstream ports lead to front ends.
 
