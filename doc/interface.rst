@@ -153,6 +153,8 @@ The table below gives the outcome wherever two requests can meet on one address 
      - The port is removed from the merge. A reply that the merge took before the removal counts. A reply after the removal is discarded by the merge rule and counted.
    * - a late reply that carries an old number
      - The merge discards it and counts it, and never takes it as the answer to the open request.
+   * - a busy-release reply and the expiry of TRIGGER_TIMEOUT in the same core cycle
+     - The reply is taken, so its port is not missing and its status counts. The merge counts as closed by the time-out in TRIGGER_TIMEOUTS.
    * - a trace register access and an SDRAM reset
      - An access in flight when the SDRAM domain is reset is answered with zero and status 0. The next access waits until both sides of the register path are out of reset, and a readback waits for the controller's power-up sequence.
    * - host readback of the SDRAM during capture
