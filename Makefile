@@ -13,6 +13,7 @@ ci: $(CI_TARGETS)
 	@echo "ci: all targets passed ($(CI_TARGETS))"
 
 # Full-size runs outside CI
+RELEASE_TARGETS += model link-ooc phy-ooc-seeds trace-ooc-seeds
 release: $(RELEASE_TARGETS)
 	@echo "release: all targets finished ($(RELEASE_TARGETS))"
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Check nextpnr's timing report: every clock meets its constraint, no hold violation."""
 
+import argparse
 import json
 import re
 import sys
+
+import check_clocks
 
 
 def crossing_groups(report):
@@ -39,14 +42,13 @@ def constrained_clocks(log, lpf_path):
 
 
 def main():
-    arguments = sys.argv[1:]
-    lpf_path = None
-    if len(arguments) == 4 and arguments[2] == "--lpf":
-        lpf_path = arguments[3]
-        arguments = arguments[:2]
-    if len(arguments) != 2:
-        sys.exit("usage: check_timing.py report.json pnr.log [--lpf constraints.lpf]")
-    report_path, log_path = arguments
+    parser = argparse.ArgumentParser(usage="check_timing.py report.json pnr.log [--lpf constraints.lpf] [--clocks clocks.tsv]")
+    parser.add_argument("report")
+    parser.add_argument("log")
+    parser.add_argument("--lpf")
+    parser.add_argument("--clocks", help="also hold every clock's constraint to the specification's figure")
+    arguments = parser.parse_args()
+    report_path, log_path, lpf_path = arguments.report, arguments.log, arguments.lpf
     try:
         with open(report_path) as handle:
             report = json.load(handle)
@@ -60,6 +62,14 @@ def main():
     fmax = report.get("fmax")
     if not fmax:
         sys.exit("check_timing: FAIL no clock figures in the report")
+
+    # Hold each constraint to the specification, since nextpnr derives the
+    # PLL clocks from the pin figures and a wrong figure would be met.
+    if arguments.clocks:
+        try:
+            failures += check_clocks.check(arguments.clocks, [lpf_path] if lpf_path else [], [log_path], [report_path])
+        except (OSError, ValueError) as error:
+            failures.append(f"cannot judge the constraints against the specification: {error}")
 
     # Judge the report that nextpnr writes after routing. It holds the
     # critical paths and, only when there are any, the hold violations.

@@ -164,7 +164,7 @@ STAGE_SETTINGS_synth = $(shell $(YOSYS) -V 2>/dev/null)
 STAGE_INPUTS_pack = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_io.py
 STAGE_SETTINGS_pack = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS)
 STAGE_INPUTS_pnr = $(FLOW_BUILD)/hub_top.json $(LPF) flow/check_timing.py flow/svg_to_png.py flow/floorplan.py \
-    flow/check_floorplan.py flow/check_crossings.py flow/crossings.tsv
+    flow/check_floorplan.py flow/check_crossings.py flow/crossings.tsv flow/check_clocks.py flow/clocks.tsv
 STAGE_SETTINGS_pnr = $(shell $(NEXTPNR) --version 2>&1 | head -1) $(DEVICE_OPTIONS) placer $(PLACER) seed $(SEED) \
     floorplan $(FLOORPLAN) router $(ROUTER) threads $(PNR_THREADS) density $(PNR_DENSITY)
 
@@ -233,7 +233,7 @@ $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 	if [ "$(PNR_REGIONS)" = 1 ] && [ -f $(PNR_BUILD)/routed.json ]; then \
 	    python3 flow/check_floorplan.py $(PNR_BUILD)/routed.json $(PNR_BUILD)/floorplan.json || status=1; fi; \
 	python3 flow/svg_to_png.py $(PNR_BUILD)/placed.svg $(PNR_BUILD)/placed.png 800 || status=1; \
-	python3 flow/check_timing.py $(PNR_BUILD)/report.json $(PNR_BUILD)/pnr.log --lpf $(LPF) || status=1; \
+	python3 flow/check_timing.py $(PNR_BUILD)/report.json $(PNR_BUILD)/pnr.log --lpf $(LPF) --clocks flow/clocks.tsv || status=1; \
 	python3 flow/check_crossings.py $(PNR_BUILD)/report.json flow/crossings.tsv || status=1; \
 	if [ -f $(PNR_BUILD)/hub_top.config ]; then \
 	    ecppack --compress $(PNR_BUILD)/hub_top.config $(PNR_BUILD)/hub_top.bit && echo "pnr: bitstream packed" || status=1; \
@@ -243,23 +243,26 @@ $(PNR_BUILD)/pnr.stamp: $(PNR_BUILD)/pnr.inputs
 
 # Place and route a clean export of one commit with several seeds side by
 # side, for example make pnr-seeds PNR_COMMIT=HEAD PNR_SEEDS="1 2 3". The
-# summary names every clock of every seed, the hold result and the crossings.
+# summary names every clock of every seed, the hold result and the crossings,
+# and passes when the committed seed (SEED) and at least one other meet all.
 PNR_COMMIT ?= HEAD
-PNR_SEEDS ?= 1 2
+PNR_SEEDS ?= $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 PNR_EXPORT = $(abspath $(BUILD))/export-$(shell git rev-parse --short $(PNR_COMMIT))
 
+# The export runs under make -n too, so that a dry run can show the seeds.
 .PHONY: pnr-seeds
 pnr-seeds:
 	@echo "pnr-seeds: exporting $(PNR_COMMIT) into $(PNR_EXPORT)"
-	@rm -rf $(PNR_EXPORT)/src && mkdir -p $(PNR_EXPORT)/src
-	@git archive $(PNR_COMMIT) | tar -x -C $(PNR_EXPORT)/src
+	+@rm -rf $(PNR_EXPORT)/src && mkdir -p $(PNR_EXPORT)/src
+	+@git archive $(PNR_COMMIT) | tar -x -C $(PNR_EXPORT)/src
 	@$(MAKE) --no-print-directory -C $(PNR_EXPORT)/src synth BUILD=$(PNR_EXPORT)/build
 	@for seed in $(PNR_SEEDS); do \
 	    echo "pnr-seeds: seed $$seed started"; \
 	    $(MAKE) --no-print-directory -C $(PNR_EXPORT)/src pnr SEED=$$seed BUILD=$(PNR_EXPORT)/build \
 	        > $(PNR_EXPORT)/seed$$seed.out 2>&1 & \
 	done; wait
-	@python3 flow/pnr_summary.py $(PNR_EXPORT)/build/flow $(PNR_SEEDS) | tee $(PNR_EXPORT)/summary.md
+	@python3 flow/pnr_summary.py $(PNR_EXPORT)/build/flow $(PNR_SEEDS) --committed $(SEED) \
+	    | tee $(PNR_EXPORT)/summary.md; exit $${PIPESTATUS[0]}
 
 # Start hub_top at its pins with the ECP5 models: locks, gearing start,
 # resets and idle levels. Verilator runs it, since the models use delays.
@@ -385,4 +388,4 @@ ooc-%: $(ECP5_BLACKBOX)
 	@python3 flow/check_timing.py $(OOC_BUILD)/$*/report.json $(OOC_BUILD)/$*/pnr.log
 
 CI_TARGETS += test-flow-checks test-hold test-floorplan lint test-top synth pack
-RELEASE_TARGETS += pnr
+RELEASE_TARGETS += pnr pnr-seeds
