@@ -28,12 +28,15 @@ OPERATORS = [
     ("frequency-halved", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\"|\S+) ([0-9.]+) MHZ"),
      lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHZ"),
     ("speed-grade-down", re.compile(r"--speed 8\b"), lambda m: "--speed 6"),
+    ("clock-table-halved", re.compile(r'(?<!\w)\("(\w+)", ([0-9.]+)\)'),
+     lambda m: f'("{m.group(1)}", {float(m.group(2)) / 2:g})'),
 ]
 OPERATOR_BY_NAME = {name: (pattern, replace) for name, pattern, replace in OPERATORS}
 
 # Files to draw from, and the checks that must catch a fault in each
 DESIGN_GLOBS = ["rtl/core/*.v", "rtl/core/lib/*.v", "rtl/fpga/*.v"]
 CONSTRAINT_GLOBS = ["constraints/*.lpf", "mk/flow.mk"]
+CLOCK_TABLE_GLOBS = ["flow/pinplan.py"]
 CHECKS = {
     "rtl/core/lane_phy": "phy-smoke",
     "rtl/core/phy_": "phy-smoke",
@@ -52,6 +55,7 @@ CHECKS = {
     "rtl/fpga/": "test-top tb-short",
     "constraints/": "check-pins",
     "mk/flow.mk": "check-flow",
+    "flow/pinplan.py": "check-clocks",
 }
 
 
@@ -67,10 +71,19 @@ def code_part(line):
 
 
 CONSTRAINT_OPERATORS = {"iotype-lvds-to-lvcmos", "frequency-halved", "speed-grade-down"}
+CLOCK_TABLE_OPERATORS = {"clock-table-halved"}
+
+
+def operators_for(path):
+    if path.endswith(".v"):
+        return {name for name, _, _ in OPERATORS} - CONSTRAINT_OPERATORS - CLOCK_TABLE_OPERATORS
+    if path in files_from(CLOCK_TABLE_GLOBS):
+        return CLOCK_TABLE_OPERATORS
+    return CONSTRAINT_OPERATORS
 
 
 def candidates(path):
-    constraint = not path.endswith(".v")
+    allowed = operators_for(path)
     lines = (ROOT / path).read_text().splitlines()
     found = []
     for number, line in enumerate(lines, 1):
@@ -78,7 +91,7 @@ def candidates(path):
         if not code.strip() or code.lstrip().startswith(("`", "module", "parameter", "localparam", "input", "output", "#")):
             continue
         for name, pattern, _ in OPERATORS:
-            if (name in CONSTRAINT_OPERATORS) != constraint:
+            if name not in allowed:
                 continue
             if pattern.search(code):
                 found.append((number, name))
@@ -117,14 +130,16 @@ def files_from(globs):
     return sorted(str(path.relative_to(ROOT)) for pattern in globs for path in ROOT.glob(pattern))
 
 
-def draw(count, constraint_count, seed):
+def draw(count, constraint_count, clock_table_count, seed):
     rows = read_table()
     generator = random.Random(seed)
     taken = {(row["file"], row["line"]) for row in rows}
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
 
     # Draw design and constraint lines
-    for pool, wanted in ((files_from(DESIGN_GLOBS), count), (files_from(CONSTRAINT_GLOBS), constraint_count)):
+    pools = ((files_from(DESIGN_GLOBS), count), (files_from(CONSTRAINT_GLOBS), constraint_count),
+             (files_from(CLOCK_TABLE_GLOBS), clock_table_count))
+    for pool, wanted in pools:
         if wanted and not pool:
             raise SystemExit("plant_faults: no file to draw from")
         drawn = 0
@@ -160,7 +175,7 @@ def locate(path, row):
     return matches[0] if len(matches) == 1 else None
 
 
-def run(selected, jobs):
+def run(selected, jobs, build):
     rows = read_table()
     if not rows:
         raise SystemExit("plant_faults: the table is empty")
@@ -169,7 +184,7 @@ def run(selected, jobs):
     for row in rows:
         if selected and row["id"] not in selected:
             continue
-        work = ROOT / "build" / "faults" / row["id"]
+        work = Path(build).resolve() / "faults" / row["id"]
         if work.exists():
             shutil.rmtree(work)
         work.mkdir(parents=True)
@@ -196,13 +211,17 @@ def run(selected, jobs):
         print(f"plant_faults: {row['id']} planted {row['operator']} at {row['file']}:{number} ({digest})", flush=True)
 
         # Drop a fault that no longer parses
+        parse = 0
         if target.suffix == ".v":
             parse = subprocess.run(["yosys", "-q", "-p", f"read_verilog -sv {target}"],
                                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
-            if parse != 0:
-                print(f"plant_faults: {row['id']} does not build")
-                results.append((row["id"], "does not build"))
-                continue
+        if target.suffix == ".py":
+            parse = subprocess.run([sys.executable, "-m", "py_compile", str(target)],
+                                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
+        if parse != 0:
+            print(f"plant_faults: {row['id']} does not build")
+            results.append((row["id"], "does not build"))
+            continue
 
         # Run the checks that must catch it
         caught = False
@@ -231,15 +250,17 @@ def main():
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--clock-table", type=int, default=0)
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = commands.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--build", default=str(ROOT / "build"))
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.constraints, arguments.seed)
+        draw(arguments.count, arguments.constraints, arguments.clock_table, arguments.seed)
     else:
-        run(arguments.ids, arguments.jobs)
+        run(arguments.ids, arguments.jobs, arguments.build)
 
 
 if __name__ == "__main__":
