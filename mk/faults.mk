@@ -15,7 +15,7 @@ planted-faults:
 
 CI_TARGETS += check-flow planted-faults
 
-.PHONY: check-clocks check-clocks-packed test-clock-check
+.PHONY: check-clocks check-pll-clocks test-clock-check
 CLOCK_BUILD = $(FLOW_BUILD)/clocks
 
 # Hold the clocks of the pin plan and of the committed constraints to the
@@ -35,16 +35,16 @@ check-clocks:
 
 # Hold the clocks that nextpnr derives from the synthesized PLLs to the
 # specification, then see the check fail on a core clock of 30 MHz.
-check-clocks-packed: pack
+check-pll-clocks: pack
 	@mkdir -p $(CLOCK_BUILD)
-	@echo "check-clocks-packed: clocks derived while packing"
+	@echo "check-pll-clocks: clocks derived while packing"
 	@python3 flow/check_clocks.py --lpf $(LPF) --log $(FLOW_BUILD)/pack.log
-	@echo "check-clocks-packed: the same log with the core clock derived at 30 MHz"
+	@echo "check-pll-clocks: the same log with the core clock derived at 30 MHz"
 	@sed 's/Derived frequency constraint of 60.0 MHz for net core_clk$$/Derived frequency constraint of 30.0 MHz for net core_clk/' \
 	    $(FLOW_BUILD)/pack.log > $(CLOCK_BUILD)/pack_halved.log
 	@! python3 flow/check_clocks.py --log $(CLOCK_BUILD)/pack_halved.log > $(CLOCK_BUILD)/pack_halved.out
 	@grep "FAIL .*core_clk is constrained to 30 MHz, the specification's core_clk is 60 MHz" $(CLOCK_BUILD)/pack_halved.out
-	@echo "check-clocks-packed: passed"
+	@echo "check-pll-clocks: passed"
 
 # A routed report met against a reference clock of 62.5 MHz passes the plain
 # timing check, and must fail once the clocks are held to the specification.
@@ -74,7 +74,7 @@ test-clock-check:
 	@grep "FAIL no seed besides the committed one" $(CLOCK_BUILD)/seeds_3.out
 	@echo "test-clock-check: passed"
 
-CI_TARGETS += check-clocks check-clocks-packed test-clock-check
+CI_TARGETS += check-clocks check-pll-clocks test-clock-check
 
 .PHONY: check-crossings test-crossing-check
 
