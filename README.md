@@ -32,14 +32,14 @@ Runs outside CI:
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
 | `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions; `ROUTER`, `PNR_THREADS` and `PNR_DENSITY` choose the router, its threads and the placer's highest local density) |
-| `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side, with a table of every clock per seed |
-| `make check-crossings` | judges every routed clock crossing against `flow/crossings.tsv` |
+| `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side (by default the committed seed `SEED` and three others), with a table of every clock per seed against the specification's figure; it passes when the committed seed and at least one other meet every clock, hold and crossing |
+| `make check-crossings` | judges every clock crossing of the `make pnr` run against `flow/crossings.tsv`, after running `make pnr` where it is not current |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
 | `make phy-ooc-seeds link-ooc-seeds trace-ooc-seeds` | the PHY on seeds 1 to 4, the link layer on seeds 1 to 3 under the whole-chip synthesis and the trace unit on seeds 1 to 4, each held to its aims |
 | `python3 flow/congestion_map.py map.csv map.png` | router2's congestion map of one pass as a table of 8 by 8 tile blocks and a picture |
 | `make size-table` | every unit synthesized alone, written into the resources chapter |
 | `make tb-full` | the full-length pin-level cases, the rate runs among them |
-| `make release` | all of the above |
+| `make release` | every `make` command above |
 
 Make `build/` a link to a folder outside the checkout to keep results from one checkout to the next. A stage is redone when the content of its inputs changes.
 
