@@ -1,7 +1,7 @@
 Pins and banks
 ==============
 
-The hub's pins follow the board: lanes and the reference clock on the left and right sides at 2.5 V, the SDRAM and the Ethernet PHY on the top and the host FIFO on the bottom at 3.3 V. The tables below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis I/O database, and the script stops if a ball is in the wrong bank, is not the true side of a pair, or is a configuration pin, and if a ball of another port splits the SDRAM, one of its byte lanes, its command and address group, the Ethernet PHY group or the host bus along the edge. To change a pin, you edit the plan in the script and run ``python3 flow/pinplan.py``, never the generated files.
+The hub's pins follow the board: lanes and the reference clock on the left and right sides at 2.5 V, the SDRAM and the Ethernet PHY on the top and the host FIFO on the bottom at 3.3 V. The tables below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis I/O database, and the script stops if a ball is in the wrong bank, is not the true side of a pair, is a configuration pin or is a receive pair without its termination, and if a ball of another port splits the SDRAM, one of its byte lanes, its command and address group, the Ethernet PHY group or the host bus along the edge. To change a pin, you edit the plan in the script and run ``python3 flow/pinplan.py``, never the generated files.
 
 .. table:: Banks
 
@@ -19,6 +19,8 @@ The hub's pins follow the board: lanes and the reference clock on the left and r
    ====  =====  =====  ====  ============
 
 Each lane is one LVDS pair per direction. Transmit pairs are A/B pairs, which have the true LVDS driver, and receive pairs are the C/D pairs of the same row. Every left-side lane sits in bank 6 and every right-side lane in bank 3, so one edge clock per side reaches all of its gearing cells. The reference clock enters on the lower-left PLL input pair. A differential port is named by its true ball, and the complement ball follows it.
+
+Every receive pair, the reference clock included, is terminated on chip by the 100 ohm differential resistor of its side bank (``DIFFRESISTOR=100``, shown as 100 in the settings below), so the board places no termination resistor at these receivers. The resistor exists only in the left and right banks, and the script stops if a receive pair lacks it or sits in a top or bottom bank.
 
 The SDRAM takes one run of 57 balls along the top edge in banks 0 and 1, so its controller reaches all of its I/O registers along one edge. Along the edge the run holds byte lane 0 with its mask, then the clock, clock enable, commands, bank and address, then byte lanes 1 to 3, each with its mask. Only the clock inputs ``rgmii_rxc`` and ``ft_clkout`` sit inside the run, because their PCLK balls are in the middle of the top edge. The Ethernet PHY's data, control and reset pins take the lowest columns of bank 0.
 
@@ -62,7 +64,7 @@ Reference clock
    =========  ====  ==========  ====  ========
    Port       Ball  Complement  Bank  Settings
    =========  ====  ==========  ====  ========
-   ref_clk_p  W2    W3          6     LVDS
+   ref_clk_p  W2    W3          6     LVDS 100
    =========  ====  ==========  ====  ========
 
 Reset
@@ -85,19 +87,19 @@ Left lanes
    Port          Ball  Complement  Bank  Settings
    ============  ====  ==========  ====  ========
    lane_tx_p[0]  K2    J1          6     LVDS
-   lane_rx_p[0]  K3    L3          6     LVDS
+   lane_rx_p[0]  K3    L3          6     LVDS 100
    lane_tx_p[1]  L2    M1          6     LVDS
-   lane_rx_p[1]  K1    L1          6     LVDS
+   lane_rx_p[1]  K1    L1          6     LVDS 100
    lane_tx_p[2]  P4    P5          6     LVDS
-   lane_rx_p[2]  P6    N4          6     LVDS
+   lane_rx_p[2]  P6    N4          6     LVDS 100
    lane_tx_p[3]  R4    T5          6     LVDS
-   lane_rx_p[3]  R6    T4          6     LVDS
+   lane_rx_p[3]  R6    T4          6     LVDS 100
    lane_tx_p[4]  V4    U5          6     LVDS
-   lane_rx_p[4]  U6    U4          6     LVDS
+   lane_rx_p[4]  U6    U4          6     LVDS 100
    lane_tx_p[5]  W4    V6          6     LVDS
-   lane_rx_p[5]  W5    W6          6     LVDS
+   lane_rx_p[5]  W5    W6          6     LVDS 100
    lane_tx_p[6]  T3    U3          6     LVDS
-   lane_rx_p[6]  R3    P3          6     LVDS
+   lane_rx_p[6]  R3    P3          6     LVDS 100
    ============  ====  ==========  ====  ========
 
 Right lanes
@@ -109,17 +111,17 @@ Right lanes
    Port           Ball  Complement  Bank  Settings
    =============  ====  ==========  ====  ========
    lane_tx_p[7]   K25   J26         3     LVDS
-   lane_rx_p[7]   K24   L24         3     LVDS
+   lane_rx_p[7]   K24   L24         3     LVDS 100
    lane_tx_p[8]   L25   M26         3     LVDS
-   lane_rx_p[8]   K26   L26         3     LVDS
+   lane_rx_p[8]   K26   L26         3     LVDS 100
    lane_tx_p[9]   P23   P22         3     LVDS
-   lane_rx_p[9]   P21   N23         3     LVDS
+   lane_rx_p[9]   P21   N23         3     LVDS 100
    lane_tx_p[10]  R23   T22         3     LVDS
-   lane_rx_p[10]  R21   T23         3     LVDS
+   lane_rx_p[10]  R21   T23         3     LVDS 100
    lane_tx_p[11]  V23   U22         3     LVDS
-   lane_rx_p[11]  U21   U23         3     LVDS
+   lane_rx_p[11]  U21   U23         3     LVDS 100
    lane_tx_p[12]  W23   V21         3     LVDS
-   lane_rx_p[12]  W22   W21         3     LVDS
+   lane_rx_p[12]  W22   W21         3     LVDS 100
    =============  ====  ==========  ====  ========
 
 Ethernet PHY

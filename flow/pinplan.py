@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 DEFAULT_DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
@@ -16,6 +17,7 @@ LEFT_LANE_ROWS = [50, 53, 71, 74, 77, 80, 83]
 RIGHT_LANE_ROWS = [50, 53, 71, 74, 77, 80]
 
 LVDS = "IO_TYPE=LVDS"
+TERMINATED_LVDS = "IO_TYPE=LVDS DIFFRESISTOR=100"
 FAST_OUTPUT = "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST"
 SLOW_OUTPUT = "IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW"
 INPUT = "IO_TYPE=LVCMOS33 PULLMODE=NONE"
@@ -96,7 +98,7 @@ def plan(pins):
     reference = [pin for pin in pins.values() if pin["function"] == "LLC_GPLL0T_IN"]
     if len(reference) != 1:
         fail("no single LLC_GPLL0T_IN ball")
-    rows.append(("ref_clk_p", reference[0]["ball"], LVDS, "clock", "pll_input"))
+    rows.append(("ref_clk_p", reference[0]["ball"], TERMINATED_LVDS, "clock", "pll_input"))
 
     # lanes, transmit on A/B and receive on C/D of one row
     for side, bank, lane_rows, first_port in (("left", 6, LEFT_LANE_ROWS, 0), ("right", 3, RIGHT_LANE_ROWS, 7)):
@@ -104,7 +106,8 @@ def plan(pins):
         for index, row in enumerate(lane_rows):
             port = first_port + index
             rows.append((f"lane_tx_p[{port}]", ball_at(pins, bank, row, column, "A"), LVDS, f"lane {side}", "lvds_output"))
-            rows.append((f"lane_rx_p[{port}]", ball_at(pins, bank, row, column, "C"), LVDS, f"lane {side}", "lvds_input"))
+            rows.append((f"lane_rx_p[{port}]", ball_at(pins, bank, row, column, "C"), TERMINATED_LVDS, f"lane {side}",
+                         "lvds_input"))
 
     # 3.3 V banks in order along their edge, configuration balls left out
     free = {bank: sorted((p for p in pins.values() if p["bank"] == bank
@@ -192,6 +195,8 @@ def check(pins, rows):
                 fail(f"{port}: ball {ball} is PIO {pin['pio']}, not the true side of a pair")
             if role == "lvds_output" and pin["bank"] not in (2, 3, 6, 7):
                 fail(f"{port}: true LVDS output outside the side banks")
+            if role != "lvds_output":
+                check_termination(port, settings, pin["bank"])
             partner = "B" if pin["pio"] == "A" else "D"
             partners = [p for p in pins.values()
                         if (p["row"], p["col"], p["pio"]) == (pin["row"], pin["col"], partner)]
@@ -226,6 +231,38 @@ def check(pins, rows):
         others = [ball for ball in inside if ball in taken and ball not in group | clock_balls]
         if others:
             fail(f"{name} is split by {', '.join(others)}")
+
+
+def check_termination(port, settings, bank):
+    """Fail unless a receive pair has the on-chip 100 ohm termination."""
+    if "DIFFRESISTOR=100" not in settings.split():
+        fail(f"{port}: receive pair without DIFFRESISTOR=100")
+    if bank not in (2, 3, 6, 7):
+        fail(f"{port}: on-chip termination exists only in the side banks, not in bank {bank}")
+
+
+def check_lpf(path):
+    """Check the termination of every receive pair in a constraint file."""
+    if not os.path.isfile(path):
+        fail(f"constraint file {path} not found")
+    settings = {}
+    banks = {}
+    with open(path) as handle:
+        for line in handle:
+            located = re.match(r'LOCATE COMP "([^"]+)" SITE "[^"]+";\s*# bank (\d+)', line)
+            if located:
+                banks[located.group(1)] = int(located.group(2))
+            buffered = re.match(r'IOBUF PORT "([^"]+)" (.*);', line)
+            if buffered:
+                settings[buffered.group(1)] = buffered.group(2)
+    receivers = [port for port in settings if port == "ref_clk_p" or port.startswith("lane_rx_p[")]
+    if len(receivers) != 14:
+        fail(f"{path}: {len(receivers)} receive pairs found, expected 14")
+    for port in receivers:
+        if port not in banks:
+            fail(f"{path}: {port} has no bank")
+        check_termination(port, settings[port], banks[port])
+    print(f"pinplan: {len(receivers)} receive pairs in {path} terminated on chip")
 
 
 def complement(pins, ball):
@@ -289,7 +326,8 @@ def write_doc(path, pins, rows):
             "the SDRAM and the Ethernet PHY on the top and the host FIFO on the bottom at 3.3 V. "
             "The tables below and ``constraints/hub_top.lpf`` are written by ``flow/pinplan.py`` from the Trellis "
             "I/O database, and the script stops if a ball is in the wrong bank, is not the true side of a pair, "
-            "or is a configuration pin, and if a ball of another port splits the SDRAM, one of its byte lanes, "
+            "is a configuration pin or is a receive pair without its termination, and if a ball of another port "
+            "splits the SDRAM, one of its byte lanes, "
             "its command and address group, the Ethernet PHY group or the host bus along the edge. "
             "To change a pin, you edit the plan in the script and run ``python3 flow/pinplan.py``, "
             "never the generated files.", ""]
@@ -308,7 +346,11 @@ def write_doc(path, pins, rows):
              "driver, and receive pairs are the C/D pairs of the same row. Every left-side lane sits in bank 6 and "
              "every right-side lane in bank 3, so one edge clock per side reaches all of its gearing cells. "
              "The reference clock enters on the lower-left PLL input pair. "
-             "A differential port is named by its true ball, and the complement ball follows it.", ""]
+             "A differential port is named by its true ball, and the complement ball follows it.", "",
+             "Every receive pair, the reference clock included, is terminated on chip by the 100 ohm differential "
+             "resistor of its side bank (``DIFFRESISTOR=100``, shown as 100 in the settings below), so the board "
+             "places no termination resistor at these receivers. The resistor exists only in the left and right "
+             "banks, and the script stops if a receive pair lacks it or sits in a top or bottom bank.", ""]
     top = [pin for pin in pins.values() if pin["bank"] in (0, 1)]
     top_used = sum(1 for row in rows if pins[row[1]]["bank"] in (0, 1))
     sdram = [row for row in rows if row[3] == "sdram"]
@@ -381,7 +423,12 @@ def main():
     parser.add_argument("--database", default=os.environ.get("TRELLIS_IODB", DEFAULT_DATABASE))
     parser.add_argument("--lpf", default="constraints/hub_top.lpf")
     parser.add_argument("--doc", default="doc/pins.rst")
+    parser.add_argument("--check-lpf", help="only check the receive termination in this constraint file")
     arguments = parser.parse_args()
+
+    if arguments.check_lpf:
+        check_lpf(arguments.check_lpf)
+        return
 
     print(f"pinplan: reading {arguments.database}")
     pins = load_pins(arguments.database)

@@ -77,7 +77,8 @@ test-ecp5:
 	@grep -q '^PASS' $(LIB_BUILD)/ecp5_models.log
 
 # Regenerate the pin plan, compare it with the committed files, and see the
-# bank and pair check fail on a database with one complement ball removed.
+# bank and pair check fail on a database with one complement ball removed
+# and the termination check on a receive pair without its resistor.
 TRELLIS_IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 
 check-pins:
@@ -99,6 +100,12 @@ check-pins:
 	    > $(FLOW_BUILD)/planted_split.out 2>&1
 	@grep "SDRAM byte lane 0 is split by" $(FLOW_BUILD)/planted_split.out
 	@echo "check-pins: planted split of an SDRAM byte lane caught"
+	@python3 flow/pinplan.py --check-lpf constraints/hub_top.lpf
+	@sed 's/^\(IOBUF PORT "lane_rx_p\[9\]" IO_TYPE=LVDS\) DIFFRESISTOR=100;/\1;/' constraints/hub_top.lpf \
+	    > $(FLOW_BUILD)/planted_termination.lpf
+	@! python3 flow/pinplan.py --check-lpf $(FLOW_BUILD)/planted_termination.lpf > $(FLOW_BUILD)/planted_termination.out 2>&1
+	@grep "lane_rx_p\[9\]: receive pair without DIFFRESISTOR=100" $(FLOW_BUILD)/planted_termination.out
+	@echo "check-pins: planted unterminated receive pair caught"
 
 CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
 
