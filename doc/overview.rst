@@ -75,7 +75,7 @@ A merge collects the replies to one request on one channel. The trigger channel 
                                                                            ports flagged
    ===============  ==========================================  =========  ==============================
 
-Each time-out is held in a 16-bit register in microseconds (see :doc:`registers`), so it can be set up to 65.5 ms. It is counted in ticks of 1 us and expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next, and it starts again with each block taken. It stops while the Ethernet port holds the builder back, so neither a large sub-event nor back-pressure from the event builder marks a port missing. The slow-control time-out runs from the request's HDR, so a request must be forwarded whole within it (about 450 accesses at line rate with the default), or every source is marked missing, the endpoint included.
+Each time-out is held in a 16-bit register in microseconds (see :doc:`registers`), so it can be set up to 65.5 ms. It is counted in ticks of 1 us and expires between its value and its value plus 1 us. The readout time-out runs only while the builder is waiting for the port whose block is next, and it starts again with each block taken. It stops while the Ethernet port holds the builder back, so neither a large sub-event nor back-pressure from the event builder marks a port missing. The slow-control time-out runs from the request's HDR, so a request must be forwarded whole within it (up to about 400 accesses at line rate with the default, since an ordered set follows every eight packets), or every source is marked missing, the endpoint included.
 
 In a tree of hubs, set each hub's time-outs longer than those of the hubs below it, by at least the time that a merged reply takes to climb one level. Otherwise a hub would time out a whole subtree in which only one front end is slow. The defaults suit a hub whose downstream ports lead to front ends.
 
