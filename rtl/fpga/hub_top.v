@@ -1,6 +1,9 @@
 // Readout hub top level
 
-module hub_top (
+module hub_top #(
+    // PHY reset hold in gbe_tx_clk cycles, 10 ms at 125 MHz
+    parameter integer PHY_RESET_CYCLES = 1250000
+) (
     // reference and reset
     input  wire        ref_clk_p,
     input  wire        reset_n,
@@ -572,11 +575,37 @@ module hub_top (
         end
     endgenerate
 
-    // Keep MDC low and MDIO released, and hold the PHY in reset from
-    // configuration until the Ethernet transmit domain leaves reset.
+    // Keep MDC low and MDIO released
     assign mdio = 1'bz;
 
     OFS1P3DX management_clock_out (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(gbe_tx_clk), .Q(mdc));
-    OFS1P3DX phy_reset_out (.CD(1'b0), .D(gbe_tx_rst_n), .SP(1'b1), .SCLK(gbe_tx_clk), .Q(phy_reset_n));
+
+    // Hold the PHY in reset for PHY_RESET_CYCLES after the reset pin and the
+    // left lane PLL lock. No soft reset reaches this count, so a reset of the
+    // Ethernet transmit domain alone leaves the PHY running.
+    localparam integer                PHY_COUNT_BITS = $clog2(PHY_RESET_CYCLES);
+    localparam [31:0]                 PHY_COUNT_LAST = PHY_RESET_CYCLES - 1;
+    wire                              phy_hold_rst_n;
+    reg        [PHY_COUNT_BITS-1:0]   phy_reset_count;
+    reg                               phy_reset_done;
+
+    lib_reset_sync phy_reset (
+        .clk       (gbe_tx_clk),
+        .rst_in_n  (reset_n & lane_pll_locked[0]),
+        .rst_out_n (phy_hold_rst_n)
+    );
+
+    always @(posedge gbe_tx_clk or negedge phy_hold_rst_n) begin
+        if (!phy_hold_rst_n) begin
+            phy_reset_count <= 0;
+            phy_reset_done  <= 1'b0;
+        end else if (!phy_reset_done) begin
+            phy_reset_count <= phy_reset_count + 1'b1;
+            phy_reset_done  <= (phy_reset_count == PHY_COUNT_LAST[PHY_COUNT_BITS-1:0]);
+        end
+    end
+
+    OFS1P3DX phy_reset_out (.CD(~phy_hold_rst_n), .D(phy_reset_done), .SP(1'b1), .SCLK(gbe_tx_clk),
+                            .Q(phy_reset_n));
 
 endmodule

@@ -34,7 +34,12 @@ module tb_hub_top_start;
     wire        ft_oe_n;
     wire        ft_siwu_n;
 
-    hub_top dut (
+    // PHY reset hold, shortened from the 10 ms of the build
+    localparam integer PHY_HOLD = 200;
+
+    hub_top #(
+        .PHY_RESET_CYCLES (PHY_HOLD)
+    ) dut (
         .ref_clk_p    (ref_clk),
         .reset_n      (reset_n),
         .lane_rx_p    (13'd0),
@@ -69,6 +74,30 @@ module tb_hub_top_start;
     );
 
     integer errors = 0;
+
+    // Note the start of the PHY reset hold, the later of the reset pin and
+    // the left lane PLL lock, and the release of the PHY reset.
+    realtime hold_start = 0.0;
+    realtime phy_release = 0.0;
+
+    always @(posedge dut.lane_pll_locked[0] or posedge reset_n) hold_start = $realtime;
+
+    // count PHY reset pulses and transmit domain resets while watched
+    reg     phy_watch = 1'b0;
+    reg     gbe_tx_reset_seen = 1'b0;
+    reg     phy_reset_last = 1'b0;
+    integer phy_reset_pulses = 0;
+
+    // Sample every nanosecond rather than wait on edges of the pins.
+    always #1000 begin
+        if (phy_release == 0.0 && phy_reset_n === 1'b1)
+            phy_release = $realtime;
+        if (phy_watch && phy_reset_last === 1'b1 && phy_reset_n !== 1'b1)
+            phy_reset_pulses = phy_reset_pulses + 1;
+        if (phy_watch && dut.gbe_tx_rst_n !== 1'b1)
+            gbe_tx_reset_seen = 1'b1;
+        phy_reset_last = phy_reset_n;
+    end
 
     // Check the idle pins at every nanosecond from time zero.
     always #1000 begin
@@ -136,10 +165,43 @@ module tb_hub_top_start;
         measure("sdram_clk", 3, 10000);
         measure("rgmii_txc", 4, 8000);
 
-        repeat (4) @(posedge dut.gbe_tx_clk);
+        // check the PHY reset hold
+        fork
+            wait (phy_reset_n === 1'b1);
+            #((PHY_HOLD + 100) * 8000);
+        join_any
+        disable fork;
+        #1000;
         if (phy_reset_n !== 1'b1) begin
             errors = errors + 1;
             $display("ERROR PHY reset not released");
+        end else begin
+            $display("PHY reset held %0.1f ns", (phy_release - hold_start) / 1000.0);
+            if (phy_release - hold_start < PHY_HOLD * 8000.0) begin
+                errors = errors + 1;
+                $display("ERROR PHY reset hold shorter than %0d gbe_tx_clk cycles", PHY_HOLD);
+            end
+        end
+
+        // reset the Ethernet transmit domain alone for 32 core cycles, as a
+        // SOFT_RESET write of bit 3 does, and watch the PHY reset
+        $display("%0t soft reset of the Ethernet transmit domain", $time);
+        phy_watch = 1'b1;
+        @(posedge dut.core_clk);
+        force dut.soft_reset = 7'b0001000;
+        repeat (32) @(posedge dut.core_clk);
+        release dut.soft_reset;
+        #2000000;
+        phy_watch = 1'b0;
+        if (!gbe_tx_reset_seen) begin
+            errors = errors + 1;
+            $display("ERROR the Ethernet transmit domain did not enter reset");
+        end
+        if (phy_reset_pulses != 0) begin
+            errors = errors + 1;
+            $display("ERROR PHY reset pulsed low %0d times by the domain reset", phy_reset_pulses);
+        end else begin
+            $display("%0t PHY reset stayed high through the domain reset", $time);
         end
         if (^lane_tx === 1'bx) begin
             errors = errors + 1;
