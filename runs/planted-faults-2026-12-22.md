@@ -2,7 +2,7 @@
 
 The clock figures of the flow were held only by `check-flow`, which compares `DEVICE_OPTIONS` with a fixed string, and by `flow/check_timing.py`, which judged each clock against the constraint that nextpnr reported. nextpnr derives the PLL, edge and divided clocks from the reference frequency in the constraints, which `flow/pinplan.py` generates from its clock table, so a halved reference would have halved every PLL clock and passed both. `flow/check_clocks.py` now holds every constraint to the figure of `flow/clocks.tsv`, in `make check-clocks` (generated and committed constraints), `make check-pll-clocks` (the clocks derived while packing) and `check_timing.py --clocks` for routed runs.
 
-`flow/plant_faults.py draw --count 0 --constraints 0 --clock-table 1 --seed 20261222` drew one line from the clock table with the operator `clock-table-halved`, and the table was committed at 8581cb0 before this run. `make planted-faults` then planted every row in an export of fbb0bbf.
+`flow/plant_faults.py draw --count 0 --constraints 0 --clock-table 1 --seed 20261222` drew one line from the clock table with the operator `clock-table-halved`, and the table was committed at 8581cb0 before this run. `make planted-faults` then planted every row in an export of 8581cb0.
 
 | Fault | Line | Operator | Caught by |
 |---|---|---|---|
