@@ -24,4 +24,4 @@ In the copy of F5, `make check-clocks` stops on its first step:
 check_clocks: FAIL .../flow/clocks/hub_top.lpf: ref_clk_p is constrained to 62.5 MHz, the specification's ref_clk is 125 MHz (Clocks and resets, Clocks table)
 ```
 
-The run took 643 s. Every fault was caught, and no row was dropped. The clock table has one line, so later draws from it find no free line. A wrong PLL divider in `rtl/fpga/hub_top.v` is judged by `make check-pll-clocks`, which needs the whole-chip synthesis and is not among the checks of the design rows.
+The run took 642 s. Every fault was caught, and no row was dropped. The clock table has one line, so later draws from it find no free line. A wrong PLL divider in `rtl/fpga/hub_top.v` is judged by `make check-pll-clocks`, which needs the whole-chip synthesis and is not among the checks of the design rows.
