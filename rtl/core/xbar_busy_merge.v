@@ -86,13 +86,14 @@ module xbar_busy_merge #(
         end
     end
 
-    // Keep a port that drops while its merge waits in the set, so that the
-    // merge marks it missing when it opens
+    // Store the set as broadcast. A port whose drop rises in the cycle of the
+    // broadcast still gets the trigger, so it stays in the set and is marked
+    // missing when the merge opens, as is a port that drops while it waits.
     always @(posedge clk) begin
         if (queue_push) begin
             queue_number[queue_tail] <= trigger_number;
             queue_source[queue_tail] <= trigger_source;
-            queue_ports[queue_tail]  <= trigger_ports & ~port_drop;
+            queue_ports[queue_tail]  <= trigger_ports;
         end
     end
 

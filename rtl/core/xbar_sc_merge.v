@@ -64,10 +64,13 @@ module xbar_sc_merge #(
     reg  [ADDR_WIDTH:0]   issued;
 
     // Register the open request
+    // Keep the drops of the cycle of the HDR as well. A source whose drop
+    // pulses in that cycle still gets the HDR and must be marked missing.
     reg         open_pending;
     reg  [15:0] open_number_held;
     reg  [15:0] open_requester_held;
     reg  [12:0] open_sources_held;
+    reg  [12:0] open_dropped_held;
     reg         open_host_held;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,6 +78,7 @@ module xbar_sc_merge #(
             open_number_held    <= 16'h0000;
             open_requester_held <= 16'h0000;
             open_sources_held   <= 13'h0000;
+            open_dropped_held   <= 13'h0000;
             open_host_held      <= 1'b0;
         end else begin
             open_pending <= open_valid;
@@ -82,6 +86,7 @@ module xbar_sc_merge #(
                 open_number_held    <= open_number;
                 open_requester_held <= open_requester;
                 open_sources_held   <= open_sources;
+                open_dropped_held   <= source_drop;
                 open_host_held      <= open_host;
             end
         end
@@ -266,8 +271,8 @@ module xbar_sc_merge #(
                         number    <= open_number_held;
                         requester <= open_requester_held;
                         to_host   <= open_host_held;
-                        waiting   <= open_sources_held & ~source_drop;
-                        missing   <= open_sources_held & source_drop;
+                        waiting   <= open_sources_held & ~(source_drop | open_dropped_held);
+                        missing   <= open_sources_held & (source_drop | open_dropped_held);
                         status    <= 16'h0000;
                         overflow  <= 1'b0;
                         elapsed   <= 16'h0000;
