@@ -75,7 +75,8 @@ module xbar_port #(
     // Receive channels
     // Each channel holds as many credits as its sink at the crossbar or the
     // builder has entries, and takes a packet from the link layer only against
-    // one. A returned credit is registered here before it is counted.
+    // one. A returned credit is registered here before it is counted. ready
+    // is low in reset and rises in the first cycle after it.
     reg  [2:0]             credit_back;
     reg  [CREDIT_BITS-1:0] credits [0:2];
     wire [2:0]             take = link_rx_valid & link_rx_ready;
@@ -86,7 +87,7 @@ module xbar_port #(
             localparam [CREDIT_BITS-1:0] LIMIT = (c == 0) ? TRIGGER_CREDITS :
                                                  (c == 1) ? READOUT_CREDITS : CONTROL_CREDITS;
 
-            assign link_rx_ready[c] = !hold && (credits[c] != {CREDIT_BITS{1'b0}} || credit_back[c]);
+            assign link_rx_ready[c] = rst_n && !hold && (credits[c] != {CREDIT_BITS{1'b0}} || credit_back[c]);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin

@@ -7,7 +7,7 @@ module xbar_skid #(
     input  wire             rst_n,
     input  wire             flush,
     input  wire             in_valid,
-    output reg              in_ready,
+    output wire             in_ready,
     input  wire [WIDTH-1:0] in_data,
     output reg              out_valid,
     input  wire             out_ready,
@@ -15,29 +15,35 @@ module xbar_skid #(
 );
 
     reg [WIDTH-1:0] spare_data;
+    reg             spare_empty;
     wire            advance = out_ready || !out_valid;
 
-    // Take input only while the spare entry is empty. in_ready is that
-    // register itself, with no gate behind it, so the boundary check can see it.
+    // Hold in_ready low in reset and raise it in the first cycle after, so
+    // that nothing is taken into a buffer in reset and a transfer offered as
+    // the reset ends is taken at once. It is the AND of two flops, the spare
+    // entry's empty flag and the last flop of the reset synchronizer.
+    assign in_ready = rst_n && spare_empty;
+
+    // Take input only while the spare entry is empty
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-            in_ready  <= 1'b1;
+            out_valid   <= 1'b0;
+            spare_empty <= 1'b1;
         end else if (flush) begin
-            out_valid <= 1'b0;
-            in_ready  <= 1'b1;
+            out_valid   <= 1'b0;
+            spare_empty <= 1'b1;
         end else if (advance) begin
-            out_valid <= !in_ready || in_valid;
-            in_ready  <= 1'b1;
-        end else if (in_valid && in_ready) begin
-            in_ready  <= 1'b0;
+            out_valid   <= !spare_empty || in_valid;
+            spare_empty <= 1'b1;
+        end else if (in_valid && spare_empty) begin
+            spare_empty <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         if (advance)
-            out_data <= in_ready ? in_data : spare_data;
-        if (!advance && in_valid && in_ready)
+            out_data <= spare_empty ? in_data : spare_data;
+        if (!advance && in_valid && spare_empty)
             spare_data <= in_data;
     end
 
