@@ -151,3 +151,41 @@ unit-endpoint-hung:
 	@echo "unit-endpoint-hung: passed, every planted fault caught"
 
 CI_TARGETS += unit-endpoint-hung
+
+# Drop and reset cases of the unit bench, and the same cases on planted faults
+CORE_UNITS_TB := tests/unit/core/core_units_tb.v
+
+.PHONY: core-units-plants
+
+core-units-plants:
+	@mkdir -p $(CORE_UNITS_BUILD)/units/planted
+	@echo "core-units-plants: compile"
+	@$(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/units/bench $(CORE_UNITS_TB) $(CORE_UNITS_SOURCES) rtl/core/lib/lib_sram_sdp.v
+	@timeout 300 tests/unit/run_bench.sh core-units-plants $(CORE_UNITS_BUILD)/units/bench.log \
+	    $(VVP) -n $(CORE_UNITS_BUILD)/units/bench +drop_and_reset_only
+	@set -e; for plant in \
+	        "busy-set-without-dropped-port@xbar_busy_merge.v@queue_ports[queue_tail]  <= trigger_ports;@queue_ports[queue_tail]  <= trigger_ports & ~port_drop;" \
+	        "control-open-forgets-drop@xbar_sc_merge.v@open_dropped_held   <= source_drop;@open_dropped_held   <= 13'h0000;" \
+	        "skid-ready-in-reset@xbar_skid.v@assign in_ready = rst_n && spare_empty;@assign in_ready = spare_empty;" \
+	        "skid-ready-late@xbar_skid.v@out_valid   <= 1'b0;\n            spare_empty <= 1'b1;\n        end else if (flush)@out_valid   <= 1'b0;\n            spare_empty <= 1'b0;\n        end else if (flush)" \
+	        "port-ready-in-reset@xbar_port.v@rst_n && !hold &&@!hold &&"; do \
+	    name=$${plant%%@*}; rest=$${plant#*@}; file=$${rest%%@*}; rest=$${rest#*@}; \
+	    original=$${rest%%@*}; planted=$${rest#*@}; \
+	    echo "core-units-plants: planted fault $$name in $$file"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); a, b = (x.replace('\\\\n', '\n') for x in sys.argv[2:4]); \
+	        assert s.count(a) == 1, 'pattern not found once'; open(sys.argv[4], 'w').write(s.replace(a, b))" \
+	        rtl/core/$$file "$$original" "$$planted" $(CORE_UNITS_BUILD)/units/planted/$$name.v; \
+	    sources=""; for source in $(CORE_UNITS_SOURCES); do \
+	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_UNITS_BUILD)/units/planted/$$name.v"; \
+	        else sources="$$sources $$source"; fi; \
+	    done; \
+	    $(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/units/planted/$$name $(CORE_UNITS_TB) $$sources rtl/core/lib/lib_sram_sdp.v; \
+	    timeout 300 $(VVP) -n $(CORE_UNITS_BUILD)/units/planted/$$name +drop_and_reset_only \
+	        > $(CORE_UNITS_BUILD)/units/planted/$$name.log 2>&1 || true; \
+	    if grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(CORE_UNITS_BUILD)/units/planted/$$name.log; then \
+	        echo "core-units-plants: caught by $$(grep -m 1 '^FAIL' $(CORE_UNITS_BUILD)/units/planted/$$name.log)"; \
+	    else echo "core-units-plants: planted fault $$name not caught"; exit 1; fi; \
+	done
+	@echo "core-units-plants: passed, every planted fault caught"
+
+CI_TARGETS += core-units-plants

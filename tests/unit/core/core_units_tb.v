@@ -987,6 +987,25 @@ module core_units_tb;
         end
     endtask
 
+    // Watch the port handshakes through a reset and after it
+    integer ready_in_reset = 0;
+    integer first_edges = 0;
+    reg     reset_before = 1'b0;
+    reg     first_host = 1'b0;
+    reg     first_trigger = 1'b0;
+    reg     first_control = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            if (host_request_ready || rx_ready != 39'd0) ready_in_reset = ready_in_reset + 1;
+        end else if (reset_before) begin
+            first_edges = first_edges + 1;
+            first_host = host_valid && host_request_ready;
+            first_trigger = rx_valid[0] && rx_ready[0];
+            first_control = rx_valid[2] && rx_ready[2];
+        end
+        reset_before = !rst_n;
+    end
+
     // Main sequence
     integer ok;
     integer i, p, from, from_event, from_local, start, latency, worst_latency;
@@ -998,6 +1017,8 @@ module core_units_tb;
     reg [31:0] sequence_before;
     reg [31:0] timeouts_before;
     reg [31:0] lates_before;
+    integer    offset, got_count, kept_count, sweep;
+    reg [15:0] first_number;
 
     initial begin
         $display("core_units_tb: crossbar, sub-event builder and slow-control endpoint");
@@ -1005,6 +1026,10 @@ module core_units_tb;
         rst_n = 1'b1;
         port_up = 13'h0001;
         cycles(20);
+
+        // Skip to the drop and reset cases with +drop_and_reset_only, for the planted faults
+        begin : earlier_cases
+        if ($test$plusargs("drop_and_reset_only")) disable earlier_cases;
 
         // Register reset values
         $display("case register reset values");
@@ -2141,6 +2166,258 @@ module core_units_tb;
             check(soft_reset == 7'd0, "soft reset still asserted");
         end
         finish_case("SOFT_RESET pulses of 32 cycles, core after its reply");
+        end
+
+        // Port leaving in the cycle of a trigger broadcast
+        // The drop reaches the crossbar three edges after it is applied, so
+        // offsets 0 to 8 pass the broadcast cycle of the trigger. Answer the
+        // merge that the cases before leave open first.
+        port_up = 13'b0001000100101;
+        write_register(16'h0010, 32'd1000);
+        busy_reply(2, trigger_number, 16'h0000);
+        busy_reply(5, trigger_number, 16'h0000);
+        busy_reply(9, trigger_number, 16'h0000);
+        cycles(100);
+        for (sweep = 0; sweep < 2; sweep = sweep + 1) begin
+            $display("case port 9 %0s around a trigger broadcast, swept cycle by cycle",
+                     sweep == 0 ? "drops" : "restarts");
+            got_count = 0;
+            kept_count = 0;
+            for (offset = 0; offset < 9; offset = offset + 1) begin
+                start = cycle;
+                while (!active_trigger[8] && cycle - start < 200) @(posedge clk);
+                check(active_trigger[8], "port 9 not back in the trigger mask");
+                counts[27] = tx_count[27];
+                from = tx_count[0];
+                send_trigger(8'h90 + offset[7:0]);
+                cycles(offset);
+                @(negedge clk);
+                if (sweep == 0) port_up[9] = 1'b0;
+                else port_restart[9] = 1'b1;
+                @(negedge clk);
+                port_restart[9] = 1'b0;
+                cycles(20);
+                busy_reply(2, trigger_number, 16'h0001);
+                busy_reply(5, trigger_number, 16'h0001);
+                collect_busy(from, 600, ok);
+                if (ok) begin
+                    if (tx_count[27] != counts[27]) begin
+                        got_count = got_count + 1;
+                        if (!merged_missing[9]) begin
+                            error("port 9 got the trigger and is not in the missing mask");
+                            $display("    offset %0d: missing mask %h, status %h", offset, merged_missing,
+                                     merged_status);
+                        end
+                    end else kept_count = kept_count + 1;
+                end
+                port_up[9] = 1'b1;
+                cycles(10);
+            end
+            $display("  port 9 got the trigger at %0d of 9 offsets", got_count);
+            check(got_count > 0 && kept_count > 0, "sweep does not pass the broadcast cycle");
+            finish_case(sweep == 0 ? "port dropped as a trigger is broadcast: no trigger, or missing"
+                                   : "port restarted as a trigger is broadcast: no trigger, or missing");
+        end
+
+        // Port restarting in the cycle of a slow-control request's HDR
+        // A restart pulses the drop for one cycle only.
+        $display("case port 9 restarts around a slow-control broadcast, swept cycle by cycle");
+        write_register(16'h0012, 32'd50);
+        got_count = 0;
+        kept_count = 0;
+        for (offset = 0; offset < 9; offset = offset + 1) begin
+            start = cycle;
+            while (!active_slow_control[8] && cycle - start < 200) @(posedge clk);
+            check(active_slow_control[8], "port 9 not back in the slow-control mask");
+            counts[29] = tx_count[29];
+            from = tx_count[2];
+            timeouts_before = slow_control_timeout_pulses;
+            request_length = 1;
+            request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+            send_request(16'hFFFF, 16'd1);
+            cycles(offset);
+            @(negedge clk);
+            port_restart[9] = 1'b1;
+            @(negedge clk);
+            port_restart[9] = 1'b0;
+            cycles(20);
+            for (p = 2; p <= 5; p = p + 3) begin
+                push(p, 2, HDR, head_payload(16'h1000 + p, MASTER, 16'd1, transfer_number), 1'b0, 1'b0);
+                push(p, 2, DAT, {16'h0000, 16'h0000, p[15:0], 16'hAB00 + p[15:0]}, 1'b0, 1'b0);
+                push(p, 2, TRM, tail_payload(16'h1000 + p, transfer_number, 16'h0000, 16'd0), 1'b0, 1'b0);
+            end
+            collect_reply(from, 600);
+            if (reply_ok) begin
+                if (tx_count[29] != counts[29]) begin
+                    got_count = got_count + 1;
+                    if (!reply_check[9]) begin
+                        error("port 9 got the request and is not in the missing mask");
+                        $display("    offset %0d: missing mask %h, status %h", offset, reply_check, reply_status);
+                    end
+                end else kept_count = kept_count + 1;
+                check(slow_control_timeout_pulses == timeouts_before, "merge closed by its time-out");
+            end else cycles(3500);
+            cycles(10);
+        end
+        $display("  port 9 got the request at %0d of 9 offsets", got_count);
+        check(got_count > 0 && kept_count > 0, "sweep does not pass the HDR's cycle");
+        finish_case("port restarted as a request is broadcast: no request, or missing");
+
+        // Reset of one lane side
+        // The link layers of ports 7 to 12 report a lane reset as a drop with a
+        // restart pulse, as on the fall of their session. The reset lasts 32
+        // cycles and is swept over a trigger broadcast. The host and the uplink
+        // offer a request and a trigger in the first cycle after it ends.
+        $display("case right lane side reset over a trigger broadcast, accesses in the first cycle after it");
+        port_up = 13'b0101000100101;
+        got_count = 0;
+        kept_count = 0;
+        for (offset = 0; offset < 9; offset = offset + 1) begin
+            start = cycle;
+            while (active_trigger != 12'b010100010010 && cycle - start < 200) @(posedge clk);
+            check_value(active_trigger, 12'b010100010010, "trigger mask before the lane reset");
+            for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+            from = tx_count[0];
+            send_trigger(8'hB0 + offset[7:0]);
+            first_number = trigger_number;
+            cycles(offset);
+            @(negedge clk);
+            port_up[11] = 1'b0;
+            port_up[9] = 1'b0;
+            port_restart[11] = 1'b1;
+            port_restart[9] = 1'b1;
+            @(negedge clk);
+            port_restart = 13'd0;
+            repeat (20) @(negedge clk);
+            busy_reply(2, first_number, 16'h0001);
+            busy_reply(5, first_number, 16'h0001);
+            repeat (11) @(negedge clk);
+
+            // First cycle after the reset ends
+            transfer_number = transfer_number + 1;
+            host_queue[host_tail % 256] = {HDR, head_payload(16'h0200, HUB, 16'd1, transfer_number)};
+            host_queue[(host_tail + 1) % 256] = {DAT, 8'h01, 8'h00, 16'h0000, 32'd0};
+            host_queue[(host_tail + 2) % 256] = {TRM, tail_payload(16'h0200, transfer_number, 16'd0, 16'd0)};
+            from_local = host_count;
+            number = host_head;
+            host_tail = host_tail + 3;
+            send_trigger(8'hC0 + offset[7:0]);
+            @(posedge clk);
+            @(posedge clk);
+            #1;
+            check(host_head > number, "host HDR offered in the first cycle after the lane reset not taken in it");
+            check(rx_head[0] == rx_tail[0], "uplink trigger offered in the first cycle after the lane reset not taken in it");
+            cycles(10);
+            for (p = 9; p <= 11; p = p + 2)
+                for (i = counts[p * 3]; i < tx_count[p * 3]; i = i + 1)
+                    check_value(tx_log[p * 3][i % LOG][15:0], first_number, "trigger at a port of the reset side");
+            check(tx_count[6] == counts[6] + 2 && tx_count[15] == counts[15] + 2, "ports 2 and 5 missed a trigger");
+            busy_reply(2, trigger_number, 16'h0002);
+            busy_reply(5, trigger_number, 16'h0002);
+
+            // Merged replies of both triggers
+            number = trigger_number;
+            trigger_number = first_number;
+            collect_busy(from, 600, ok);
+            if (ok) begin
+                if (tx_count[27] != counts[27] || tx_count[33] != counts[33]) begin
+                    got_count = got_count + 1;
+                    if (merged_missing[9] != (tx_count[27] != counts[27]) ||
+                        merged_missing[11] != (tx_count[33] != counts[33])) begin
+                        error("a port of the reset side got the trigger and is not in the missing mask");
+                        $display("    offset %0d: missing mask %h", offset, merged_missing);
+                    end
+                end else kept_count = kept_count + 1;
+            end
+            trigger_number = number;
+            collect_busy(from + 2, 600, ok);
+            if (ok) begin
+                check_value(merged_missing, 16'h0000, "missing mask of the trigger after the lane reset");
+                check_value(merged_status, 16'h0002, "status of the trigger after the lane reset");
+            end
+            start = cycle;
+            while (host_count - from_local < 3 && cycle - start < 300) @(posedge clk);
+            if (host_count - from_local != 3) error("host request after the lane reset not answered");
+            else begin
+                check_value(host_log[(from_local + 1) % 256], {DAT, HUB, 16'h0000, 32'h00010100}, "host reply DAT");
+                check_value(host_log[(from_local + 2) % 256] >> 32, {TRM, HUB, transfer_number}, "host reply TRM");
+            end
+
+            // Rejoin with a new session
+            @(negedge clk);
+            port_up[11] = 1'b1;
+            port_up[9] = 1'b1;
+            port_restart[11] = 1'b1;
+            port_restart[9] = 1'b1;
+            @(negedge clk);
+            port_restart = 13'd0;
+        end
+        start = cycle;
+        while (active_trigger != 12'b010100010010 && cycle - start < 200) @(posedge clk);
+        check_value(active_trigger, 12'b010100010010, "trigger mask after the rejoin");
+        $display("  the reset side got the swept trigger at %0d of 9 offsets", got_count);
+        check(got_count > 0 && kept_count > 0, "sweep does not pass the broadcast cycle");
+        finish_case("lane reset over a broadcast, host and uplink taken in the cycle after");
+
+        // Core reset in mid-traffic
+        // The trigger's merge is open when the reset starts. A host request, an
+        // uplink trigger and an uplink request are offered through the reset.
+        $display("case core reset in mid-traffic, host and uplink offered through it and in the first cycle after");
+        from = tx_count[0];
+        send_trigger(8'hD0);
+        cycles(20);
+        @(negedge clk);
+        rst_n = 1'b0;
+        ready_in_reset = 0;
+        first_edges = 0;
+        transfer_number = transfer_number + 1;
+        host_queue[host_tail % 256] = {HDR, head_payload(16'h0200, HUB, 16'd1, transfer_number)};
+        host_queue[(host_tail + 1) % 256] = {DAT, 8'h01, 8'h00, 16'h0000, 32'd0};
+        host_queue[(host_tail + 2) % 256] = {TRM, tail_payload(16'h0200, transfer_number, 16'd0, 16'd0)};
+        from_local = host_count;
+        host_tail = host_tail + 3;
+        send_trigger(8'hD1);
+        request_length = 1;
+        request_dat[0] = {8'h01, 8'h00, 16'h0000, 32'd0};
+        from_event = tx_count[2];
+        send_request(HUB, 16'd1);
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        repeat (32) @(negedge clk);
+        rst_n = 1'b1;
+        cycles(3);
+        if (ready_in_reset != 0) begin
+            error("a port was ready while the core was in reset");
+            $display("    ready at %0d of 32 edges in reset", ready_in_reset);
+        end
+        check(first_edges == 1, "no first edge after the reset seen");
+        check(first_host, "host request not taken in the first cycle after the reset");
+        check(first_trigger, "uplink trigger not taken in the first cycle after the reset");
+        check(first_control, "uplink request not taken in the first cycle after the reset");
+        cycles(20);
+        mask = 13'd0;
+        for (p = 1; p <= 12; p = p + 1) begin
+            if (tx_count[p * 3] == counts[p * 3] + 1) begin
+                busy_reply(p, trigger_number, 16'h0004);
+                mask[p] = 1'b1;
+            end else if (tx_count[p * 3] != counts[p * 3]) error("port got more than one trigger");
+        end
+        $display("  trigger after the reset sent to ports %b", mask);
+        collect_busy(from, 600, ok);
+        if (ok) begin
+            check_value(merged_missing, 16'h0000, "missing mask of the trigger after the core reset");
+            check_value(merged_status, mask != 13'd0 ? 16'h0004 : 16'h0000, "status of the trigger after the core reset");
+        end
+        collect_reply(from_event, 600);
+        if (reply_ok && reply_length == 1) check_value(reply_dat[0], {HUB, 16'h0000, 32'h00010100}, "uplink reply DAT");
+        else error("uplink request after the core reset not answered with one DAT");
+        start = cycle;
+        while (host_count - from_local < 3 && cycle - start < 300) @(posedge clk);
+        if (host_count - from_local != 3) error("host request after the core reset not answered");
+        else begin
+            check_value(host_log[(from_local + 1) % 256], {DAT, HUB, 16'h0000, 32'h00010100}, "host reply DAT");
+            check_value(host_log[(from_local + 2) % 256] >> 32, {TRM, HUB, transfer_number - 16'd1}, "host reply TRM");
+        end
+        finish_case("core reset: no port ready in it, host and uplink taken just after it");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");
