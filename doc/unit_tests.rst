@@ -12,6 +12,8 @@ Running
 
 ``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three and a half minutes. Both targets are in ``CI_TARGETS``.
 
+``make core-units-plants`` (in CI, about half a minute) runs only the drop and reset cases of ``core_units_tb.v``, through the plusarg ``+drop_and_reset_only``, and then runs them on five planted faults in copies of the busy-release merge, the slow-control merge, the skid buffer and the port-end stage. It fails unless every fault fails a case.
+
 Testbenches
 -----------
 
@@ -29,7 +31,7 @@ Testbenches
      - ``lib_sync`` reset value and two-edge delay, ``lib_reset_sync`` asynchronous assertion and release on the second edge, ``lib_clock_gate`` edge count against a latched enable and no glitch under random enable changes, ``lib_clock_divider`` period for DIVIDE 2, 3 and 4 and a constant ``clk_en``.
    * - ``unit-core``
      - ``tests/unit/core/core_units_tb.v``
-     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven through a port-end stage (``xbar_port``) on every port. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 5 core cycles, counted at the link layers' side of the port-end stages. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges. PORT_ENABLE, also while a merge waits for the port, a downstream trigger register held full, the queue of four waiting busy-release merges, COUNTER_CLEAR, requests from the host bridge, also together with one from the uplink, and the SOFT_RESET pulses.
+     - ``crossbar``, ``subevent_builder`` and ``sc_endpoint`` connected as in ``hub_core``, with the 13 ports' core-side streams driven through a port-end stage (``xbar_port``) on every port. Register reset values, writes, read-after-write in one request and the four reply status bits. Trigger broadcast to exactly the active ports within 5 core cycles, counted at the link layers' side of the port-end stages. Busy-release merges with old-number replies, a time-out, a port dropped from an open merge and a port re-added only between merges. Slow-control requests to the hub, to 0xFFFF, to the hub's group, to another group, to 0x0000 and to another node, and the slow-control time-out. Sub-events from three and four ports of different lengths checked word by word, a long back-pressure, readout time-outs, a late sub-event, a port restart and a port drop in mid-readout. Every packet is checked to leave exactly once and in order, late sub-events included. The readout and slow-control masks take a port that comes up only between merges. PORT_ENABLE, also while a merge waits for the port, a downstream trigger register held full, the queue of four waiting busy-release merges, COUNTER_CLEAR, requests from the host bridge, also together with one from the uplink, and the SOFT_RESET pulses. A port that drops or restarts at each cycle around a trigger or slow-control broadcast either gets nothing or is missing from the merge. A reset of one lane side and a reset of the core in mid-traffic, with a host request and uplink packets offered in the first cycle after each (see :doc:`clocks_resets`).
    * - ``unit-gbe``
      - ``tests/unit/gbe/gbe_port_unit_tb.v``
      - An RGMII receiver model decodes the transmit pins (rising and falling nibbles through an ODDRX1F model and a TXC shifted by 2 ns) and checks preamble, SFD, FCS, length, gap, every IPv4 and UDP header field, the IPv4 checksum, the fragment header and every word against the event stream. Sub-events of 1, 3, 183 and 8400 words. ARP requests for the hub, for another address, with a bad FCS and with RX_ER, and a PAUSE with a bad FCS. PAUSE of 300 quanta under load and of 1000 quanta ended by quanta 0. Sustained rate and the status counters. A reset of ``gbe_tx_clk`` alone in the middle of a frame, a reset of ``core_clk`` alone in the middle of a sub-event, and a reset of ``gbe_rx_clk`` alone in the middle of a received frame and just before one. ``config_enable`` low for 100 us in the middle of a sub-event, and every address and port changed at once under load, after which each frame carries either all old or all new fields.

@@ -62,7 +62,7 @@ The figures below come from the run records and commits that each row names. CI 
 | Each lane-clock unit a third faster than its clock out of context, except the link layer | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); trace taps 179.92 to 199.60 MHz and sdram_clk 168.44 to 173.28 MHz on four seeds (15733d8), gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), both with plain `synth_ecp5` and not run again with the whole-chip synthesis | `runs/phy-ooc-2026-12-21.md`, `runs/trace-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
 | The whole chip with every unit placed and routed, and five of its seven clocks | e082687 seed 3 (router1): core 70.17 MHz (60), gigabit transmit 139.80 (125), RGMII receive 152.16 (125), SDRAM 115.18 (100), host 156.99 (60); 7f857bf seeds 1 and 2: 72.41 and 74.19, 143.08 and 152.11, 166.00 and 150.76, 107.05 and 107.83, 160.75 and 148.28 MHz; no hold violation, every crossing group within its bound, bitstream packed; the lane clocks fail (known issue 1) | `runs/pnr-2026-12-21b.md` |
 | Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation in the whole chip with every unit (e082687 seed 3) | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-21b.md` |
-| Planted faults caught | 4 of 4 drawn faults | `runs/planted-faults-2026-12-20.md` |
+| Planted faults caught | 5 of 5 drawn faults, one of them in the pin plan's clock table | `runs/planted-faults-2026-12-22.md` |
 
 ### Known issues
 
@@ -72,7 +72,7 @@ Each item is a missed target, a failing test or a part not yet built.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 160.36, 164.39 and 166.58 MHz on the lane clock on seeds 1 to 3 at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 102% over its LUT estimate at 4f37407 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`).
 3. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (27 of 660 deliveries late, worst 2812 ns, when the acknowledgment time-out's wait for an overdue IDL expires during the burst).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (a slow-control reply that waits for a lower port in a full receive queue is refused and resent in a loop), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
-5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus.
+5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus. An access in the first cycle after a reset is checked for the core and lane domains only, at the crossbar's ports in `make unit-core`. For the host and SDRAM domains the pin-level cases check only an access that already waits and is taken within 8 or 16 cycles, and for the two gigabit domains none (`doc/clocks_resets.rst`).
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
