@@ -3,6 +3,7 @@
 module host_bridge #(
     parameter PIN_STAGES = 0,
     parameter RESYNC_CYCLES_LOG2 = 16,
+    parameter CUT_QUIET_CYCLES_LOG2 = 9,
     parameter REPLY_DEPTH_LOG2 = 9
 ) (
     // FT232H, host clock
@@ -11,6 +12,7 @@ module host_bridge #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire        host_rst_n,
     /* verilator lint_on SYNCASYNCNET */
+    input  wire        host_hard_rst_n,
     input  wire [7:0]  ft_data_in,
     output wire [7:0]  ft_data_out,
     output wire        ft_data_out_enable,
@@ -36,6 +38,8 @@ module host_bridge #(
     wire       rx_valid;
     wire [7:0] rx_byte;
     wire [4:0] rx_space;
+    wire       rx_empty;
+    wire       rx_pending;
     wire       tx_valid;
     wire [7:0] tx_byte;
     wire       tx_flush;
@@ -56,6 +60,8 @@ module host_bridge #(
         .rx_valid           (rx_valid),
         .rx_byte            (rx_byte),
         .rx_space           (rx_space),
+        .rx_empty           (rx_empty),
+        .rx_pending         (rx_pending),
         .tx_valid           (tx_valid),
         .tx_byte            (tx_byte),
         .tx_flush           (tx_flush),
@@ -70,12 +76,18 @@ module host_bridge #(
     wire        host_side_reply_ready;
     wire [67:0] host_side_reply_data;
 
-    host_framer #(.RESYNC_CYCLES_LOG2(RESYNC_CYCLES_LOG2)) framer (
+    host_framer #(
+        .RESYNC_CYCLES_LOG2    (RESYNC_CYCLES_LOG2),
+        .CUT_QUIET_CYCLES_LOG2 (CUT_QUIET_CYCLES_LOG2)
+    ) framer (
         .clk           (host_clk),
         .rst_n         (host_rst_n),
+        .hard_rst_n    (host_hard_rst_n),
         .rx_valid      (rx_valid),
         .rx_byte       (rx_byte),
         .rx_space      (rx_space),
+        .rx_empty      (rx_empty),
+        .rx_pending    (rx_pending),
         .request_valid (host_side_request_valid),
         .request_ready (host_side_request_ready),
         .request_data  (host_side_request_data),

@@ -21,6 +21,8 @@ module host_bus #(
     output wire       rx_valid,
     output wire [7:0] rx_byte,
     input  wire [4:0] rx_space,
+    output wire       rx_empty,
+    output wire       rx_pending,
 
     // bytes to send, held until taken
     input  wire       tx_valid,
@@ -91,6 +93,10 @@ module host_bus #(
     assign rx_valid = read_seen && !rxf_sample_n;
     assign rx_byte  = data_sample;
     assign tx_taken = write_seen && !txe_sample_n;
+
+    // receive state for the framer
+    assign rx_empty   = rxf_sample_n;
+    assign rx_pending = !ft_rd_n || (|read_line);
 
     // sequencer
     reg [2:0] state;

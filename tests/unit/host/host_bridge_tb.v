@@ -12,7 +12,10 @@ module host_bridge_tb;
     localparam [3:0]  TYPE_TRM = 4'd2;
     localparam [15:0] HUB = 16'hF000;
     localparam [15:0] HOST = 16'h0001;
-    localparam integer RESYNC_LOG2 = 8;
+    localparam integer RESYNC_LOG2 = 11;
+    localparam integer CUT_QUIET_LOG2 = 9;
+    localparam [15:0] GROUP = 16'h0002;
+    localparam [15:0] SOFT_RESET = 16'h0030;
 
     integer passed = 0;
     integer failed = 0;
@@ -33,13 +36,16 @@ module host_bridge_tb;
     reg  core_clk = 1'b0;
     reg  host_reset_request_n = 1'b0;
     reg  core_reset_request_n = 1'b0;
+    reg  power_request_n = 1'b0;
     wire host_rst_n;
+    wire host_hard_rst_n;
     wire core_rst_n;
 
     // Run the core clock slightly slow so the two clocks drift.
     always #8.35 core_clk = !core_clk;
 
     lib_reset_sync host_reset (.clk(host_clk), .rst_in_n(host_reset_request_n), .rst_out_n(host_rst_n));
+    lib_reset_sync host_hard_reset (.clk(host_clk), .rst_in_n(power_request_n), .rst_out_n(host_hard_rst_n));
     lib_reset_sync core_reset (.clk(core_clk), .rst_in_n(core_reset_request_n), .rst_out_n(core_rst_n));
 
     // bridge
@@ -60,11 +66,13 @@ module host_bridge_tb;
     reg  [67:0] host_reply_data = 68'd0;
 
     host_bridge #(
-        .PIN_STAGES         (PIN_STAGES),
-        .RESYNC_CYCLES_LOG2 (RESYNC_LOG2)
+        .PIN_STAGES            (PIN_STAGES),
+        .RESYNC_CYCLES_LOG2    (RESYNC_LOG2),
+        .CUT_QUIET_CYCLES_LOG2 (CUT_QUIET_LOG2)
     ) bridge (
         .host_clk           (host_clk),
         .host_rst_n         (host_rst_n),
+        .host_hard_rst_n    (host_hard_rst_n),
         .ft_data_in         (ft_data_in),
         .ft_data_out        (ft_data_out),
         .ft_data_out_enable (ft_data_out_enable),
@@ -270,6 +278,7 @@ module host_bridge_tb;
     integer     expected_count;
     reg  [15:0] transfer_number = 16'h0100;
     integer     host_read = 0;
+    integer     reply_wait = 400000;
     integer     host_trailers = 0;
     integer     log_start;
 
@@ -287,36 +296,58 @@ module host_bridge_tb;
         end
     endtask
 
-    // Build a request of random accesses and the reply the host expects.
-    task build_request(input integer accesses, input integer write_percent);
-        integer access;
-        reg [7:0]  command;
-        reg [15:0] address;
-        reg [31:0] data;
-        reg [15:0] sum;
-        reg [15:0] reply_sum_local;
+    // Build a request access by access, with the reply the host expects.
+    reg [15:0] request_sum;
+    reg [15:0] expected_sum;
+
+    task start_request;
         begin
             transfer_number = transfer_number + 1;
-            sent[0] = {TYPE_HDR, HOST, HUB, accesses[15:0], transfer_number};
-            sum = 16'h0000;
-            reply_sum_local = 16'h0000;
+            sent_count = 1;
+            expected_count = 1;
+            request_sum = 16'h0000;
+            expected_sum = 16'h0000;
+        end
+    endtask
+
+    task add_access(input [7:0] command, input [15:0] address, input [31:0] data);
+        begin
+            sent[sent_count] = {TYPE_DAT, command, 8'h00, address, data};
+            sent_count = sent_count + 1;
+            request_sum = request_sum + {command, 8'h00} + address + data[31:16] + data[15:0];
+            if (command == 8'h02)
+                host_registers[address[7:0]] = data;
+            expected[expected_count] = {TYPE_DAT, HUB, address, host_registers[address[7:0]]};
+            expected_count = expected_count + 1;
+            expected_sum = expected_sum + HUB + address +
+                           host_registers[address[7:0]][31:16] + host_registers[address[7:0]][15:0];
+        end
+    endtask
+
+    task finish_request;
+        reg [15:0] accesses;
+        begin
+            accesses = sent_count - 1;
+            sent[0] = {TYPE_HDR, HOST, HUB, accesses, transfer_number};
+            sent[sent_count] = {TYPE_TRM, HOST, transfer_number, 16'h0000, request_sum};
+            sent_count = sent_count + 1;
+            expected[0] = {TYPE_HDR, HUB, HOST, accesses, transfer_number};
+            expected[expected_count] = {TYPE_TRM, HUB, transfer_number, 16'h0000, expected_sum};
+            expected_count = expected_count + 1;
+        end
+    endtask
+
+    // Build a request of random accesses.
+    task build_request(input integer accesses, input integer write_percent);
+        integer access;
+        reg [7:0] command;
+        begin
+            start_request;
             for (access = 0; access < accesses; access = access + 1) begin
                 command = (($urandom % 100) < write_percent) ? 8'h02 : 8'h01;
-                address = {8'h00, 8'($urandom % 64)};
-                data    = (command == 8'h02) ? $urandom : 32'h0;
-                sent[1 + access] = {TYPE_DAT, command, 8'h00, address, data};
-                sum = sum + {command, 8'h00} + address + data[31:16] + data[15:0];
-                if (command == 8'h02)
-                    host_registers[address[7:0]] = data;
-                expected[1 + access] = {TYPE_DAT, HUB, address, host_registers[address[7:0]]};
-                reply_sum_local = reply_sum_local + HUB + address +
-                                  host_registers[address[7:0]][31:16] + host_registers[address[7:0]][15:0];
+                add_access(command, {8'h00, 8'($urandom % 64)}, (command == 8'h02) ? $urandom : 32'h0);
             end
-            sent[1 + accesses] = {TYPE_TRM, HOST, transfer_number, 16'h0000, sum};
-            sent_count = accesses + 2;
-            expected[0] = {TYPE_HDR, HUB, HOST, accesses[15:0], transfer_number};
-            expected[1 + accesses] = {TYPE_TRM, HUB, transfer_number, 16'h0000, reply_sum_local};
-            expected_count = accesses + 2;
+            finish_request;
         end
     endtask
 
@@ -367,7 +398,7 @@ module host_bridge_tb;
         begin
             reply_good = 1'b1;
             for (packet = 0; packet < expected_count && reply_good; packet = packet + 1) begin
-                receive_packet(received, ok, 400000);
+                receive_packet(received, ok, reply_wait);
                 if (!ok || received !== expected[packet]) begin
                     reply_good = 1'b0;
                     $display("  %0s: reply packet %0d is %h, expected %h%0s", name, packet, received,
@@ -421,11 +452,12 @@ module host_bridge_tb;
     integer cut_number;
     integer cut_start;
 
-    task host_reset_pulse(input integer cycles);
+    task host_reset_pulse(input integer cycles, input purge_now);
         integer count;
         begin
             host_reset_request_n = 1'b0;
-            ft.purge;
+            if (purge_now)
+                ft.purge;
             host_read = ft.flushed;
             pins_idle = 1'b1;
             for (count = 0; count < cycles; count = count + 1) begin
@@ -450,6 +482,95 @@ module host_bridge_tb;
         end
     endtask
 
+    // Find the TRM that closes the cut request among the first packets that
+    // the crossbar took after the reset.
+    integer closing_index;
+    reg     found;
+
+    task find_closing_trailer(input integer first);
+        integer waited;
+        integer position;
+        begin
+            found = 1'b0;
+            closing_index = first;
+            for (waited = 0; waited < 1000 && !found; waited = waited + 1) begin
+                @(posedge core_clk);
+                for (position = first; position < first + 2 && position < request_log_count && !found;
+                     position = position + 1)
+                    if (request_log[position % 8192] === {TYPE_TRM, 16'h0000, cut_number[15:0], 32'h0}) begin
+                        found = 1'b1;
+                        closing_index = position;
+                    end
+            end
+        end
+    endtask
+
+    // state of the reset scenarios
+    integer orphans_before;
+    integer read_before_purge;
+    integer cut_log;
+    integer cycles;
+    integer discarded;
+    integer read_start;
+
+    // Follow the rule after a host reset that cut a request: wait 20 us,
+    // purge the FT232H and send the next request whole. Nothing of the cut
+    // request may reach the crossbar after its closing TRM.
+    task send_after_cut(input [8*40-1:0] name, input integer accesses);
+        begin
+            wait_host_cycles(1200);
+            read_before_purge = ft.bytes_read;
+            ft.purge;
+            host_read = ft.flushed;
+            adopt_registers;
+            check(request_log_count == closing_index + 1 && orphans == orphans_before,
+                  {name, ": nothing of the cut request after its TRM"});
+            if (accesses > 0) begin
+                build_request(accesses, 50);
+            end else begin
+                start_request;
+                add_access(8'h02, GROUP, 32'h0000_0052);
+                add_access(8'h01, GROUP, 32'h0000_0000);
+                finish_request;
+            end
+            send_request;
+            reply_wait = 20000;
+            check_reply(name);
+            reply_wait = 400000;
+            check(orphans == orphans_before, {name, ": no packet outside a request"});
+        end
+    endtask
+
+    // Send a request whose SOFT_RESET write resets the host side once 32 of
+    // its 40 bytes are read, for the 32 core cycles of a soft reset.
+    task own_reset_request;
+        begin
+            adopt_registers;
+            start_request;
+            add_access(8'h02, SOFT_RESET, 32'h0000_0040);
+            add_access(8'h02, GROUP, 32'h0000_0031);
+            finish_request;
+            cut_number = transfer_number;
+            read_start = ft.bytes_read;
+            send_request;
+            cut_start = log_start;
+            wait (ft.bytes_read - read_start >= 32);
+            cut_log = request_log_count;
+            discarded = replies_taken;
+            orphans_before = orphans;
+            host_reset_request_n = 1'b0;
+            repeat (32) @(posedge core_clk);
+            fork
+                first_access_after_reset(cycles);
+                host_reset_request_n = 1'b1;
+            join
+            $display("  OE_N %0d cycles after the reset ended", cycles);
+            check(cycles <= 3, "own reset: access right after the reset");
+            find_closing_trailer(cut_log);
+            check(found, "own reset: request closed by a TRM of its number");
+        end
+    endtask
+
     // TXE_N back-pressure bursts
     reg txe_bursts = 1'b0;
 
@@ -466,10 +587,7 @@ module host_bridge_tb;
 
     integer  seed_value;
     integer  count;
-    integer  cycles;
-    integer  discarded;
     reg      ok;
-    reg      found;
     reg [67:0] packet;
 
     initial begin
@@ -481,6 +599,7 @@ module host_bridge_tb;
 
         // Release both resets.
         #100;
+        power_request_n = 1'b1;
         core_reset_request_n = 1'b1;
         host_reset_request_n = 1'b1;
         wait_host_cycles(10);
@@ -536,7 +655,34 @@ module host_bridge_tb;
         wait_host_cycles((1 << RESYNC_LOG2) + 20);
         run_request(3, 50, "after resync");
 
-        // Reset the host side while the crossbar is taking a request.
+        // Let the host's own request reset the host side after 32 of its 40
+        // bytes, as a SOFT_RESET write of bit 6 does.
+        $display("host reset by its own request");
+        own_reset_request;
+        send_after_cut("after own reset", 0);
+        $display("  %0d bytes of the cut request read after the reset", read_before_purge - read_start - 32);
+        check(read_before_purge - read_start == 40, "own reset: rest of the cut request read before the purge");
+        check(reply_head == reply_tail, "own reset: crossbar replies all taken");
+        check(replies_taken - discarded - expected_count == 2 + (closing_index - cut_start - 1),
+              "own reset: cut request's reply discarded");
+
+        // Send the next request 2 us after such a reset, too soon. It must be
+        // dropped whole, and the one sent by the rule answered.
+        $display("request too soon after a cut");
+        own_reset_request;
+        wait_host_cycles(120);
+        count = ft.bytes_read;
+        build_request(2, 50);
+        send_request;
+        wait_host_cycles(1200);
+        $display("  %0d of %0d bytes of the early request read", ft.bytes_read - count, sent_count * 10);
+        check(ft.bytes_read - count == sent_count * 10 && request_log_count == closing_index + 1 &&
+              orphans == orphans_before, "too soon: early request read and dropped whole");
+        check(ft.flushed == host_read, "too soon: no reply to the early request");
+        send_after_cut("after the early request", 2);
+
+        // Reset the host side while the crossbar is taking a request. The
+        // rest of the request still waits in the FT232H when the reset ends.
         $display("host reset in mid-request");
         request_ready_percent = 15;
         build_request(40, 50);
@@ -546,11 +692,9 @@ module host_bridge_tb;
         wait (request_log_count - log_start >= 6);
         count = request_log_count;
         discarded = replies_taken;
-        host_reset_pulse(20);
+        orphans_before = orphans;
+        host_reset_pulse(20, 1'b0);
         check(pins_idle, "reset in mid-request: pins idle during reset");
-        adopt_registers;
-        build_request(2, 50);
-        send_request;
         fork
             first_access_after_reset(cycles);
             host_reset_request_n = 1'b1;
@@ -559,20 +703,13 @@ module host_bridge_tb;
         check(cycles <= 3, "reset in mid-request: access right after the reset");
 
         // Look for the closing TRM among the packets after the reset.
-        found = 1'b0;
-        for (cycles = 0; cycles < 1000 && !found; cycles = cycles + 1) begin
-            @(posedge core_clk);
-            for (index = count; index < count + 2 && index < request_log_count && !found; index = index + 1)
-                if (request_log[index % 8192] === {TYPE_TRM, 16'h0000, cut_number[15:0], 32'h0})
-                    found = 1'b1;
-        end
+        find_closing_trailer(count);
         check(found, "reset in mid-request: request closed by a TRM of its number");
-        log_start = index;
         request_ready_percent = 100;
-        check_reply("after reset in mid-request");
+        send_after_cut("after reset in mid-request", 2);
         $display("  %0d reply packets discarded", replies_taken - discarded - expected_count);
         check(reply_head == reply_tail, "reset in mid-request: crossbar replies all taken");
-        check(replies_taken - discarded - expected_count == 2 + (index - 1 - cut_start - 1),
+        check(replies_taken - discarded - expected_count == 2 + (closing_index - cut_start - 1),
               "reset in mid-request: cut request's reply discarded");
 
         // Reset the host side while a reply is on its way.
@@ -584,7 +721,7 @@ module host_bridge_tb;
         wait (replies_taken - discarded > 0);
         discarded = replies_taken;
         wait (replies_taken - discarded >= 8);
-        host_reset_pulse(16);
+        host_reset_pulse(16, 1'b1);
         check(pins_idle, "reset in mid-reply: pins idle during reset");
         reply_valid_percent = 100;
         build_request(3, 50);
