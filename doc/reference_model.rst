@@ -42,9 +42,9 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    ============  =====================================================================
    Corner        Setting
    ============  =====================================================================
-   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 8.2 us after the first
+   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 16.4 us after the first
                  trigger offered to it, 300 ns from packet to forward
-   late_detect   lock loss seen 9 us after a drop, a hung front end dropped after 8.3 us
+   late_detect   lock loss seen 9 us after a drop, a hung front end dropped after 16.5 us
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
    slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
@@ -161,6 +161,8 @@ Stimulus file
                                                          receiver. The slot kinds are ``pkt0``, ``pkt1`` and ``pkt2`` (a
                                                          packet of that channel, EOB and ACK count as ``pkt1``) and ``IDL``,
                                                          ``RTR``, ``RSM`` and ``STU`` (an ordered set of that type).
+                                                         A planted error that has found no slot of its kind by the end
+                                                         of the run is reported as a testbench error.
    0-12    ``drop noise`` or ``drop low``                The far end's transmitter stops and the lane into the hub carries
                                                          random bits or a constant low level. The far end keeps its session.
    0-12    ``respond <ns>``                              At time 0 only. From then on the far end holds each readout transfer
@@ -376,6 +378,9 @@ Cases
    hung_front_end_port9_trigger_burst      short   the same with a trigger in every uplink slot for 12 us
                                                    from the hang (55 triggers)
    trigger_burst_every_slot                short   the same burst with no hung port
+   damaged_trigger_loaded_front_ends       short   ports 1 and 2 send two 1500-DAT transfers while 24 lone
+                                                   triggers, 22 to 26 us apart, are each damaged once on
+                                                   the way to both ports
    rate_twelve_ports_4k                    full    six sub-events of twelve 4 KB fragments, one every
                                                    445 us, at least 100 MB/s of UDP payload over 2 ms
    rate_twelve_ports_8k                    full    three sub-events of twelve 8 KB fragments, one every
@@ -396,7 +401,7 @@ Cases
    trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends`` runs 830 us, because two long transfers keep its front ends' lanes loaded throughout.
 
 Host port and trace capture
 ---------------------------
@@ -425,7 +430,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
 - Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
-- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, two trigger-channel acknowledgment time-outs after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 8.3 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule always fires first in the cases.
+- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, 16.4 us after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 16.5 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule fires first in every case but ``hung_front_end_port9_trigger_burst``, a listed miss.
 
 Limits of the model
 -------------------

@@ -1108,8 +1108,11 @@ module far_end #(
     end
   end
 
-  // Report counters at the end of the run.
+  // Report counters at the end of the run, and fail a planted error that never found its slot.
   final begin
+    for (int k = 0; k < 7; k = k + 1)
+      if (corrupt_in[k] > 0 || corrupt_out[k] > 0)
+        protocol_error($sformatf("%0d planted errors of slot kind %0d left unused", corrupt_in[k] + corrupt_out[k], k));
     $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,

@@ -19,11 +19,11 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
-# A front end that keeps its lane but takes no packet is dropped two acknowledgment time-outs after
-# the first trigger it does not answer (8.2 us, with core_port_up low by 8.3 us), and the link is held
+# A front end that keeps its lane but takes no packet is dropped when the first trigger it does not
+# answer has waited 16.4 us (2048 lane cycles, with core_port_up low by 16.5 us), and the link is held
 # down for 100 us before it may rejoin
-HANG_DETECT_NS = 8200
-HANG_DETECT_MAX_NS = 8300
+HANG_DETECT_NS = 16400
+HANG_DETECT_MAX_NS = 16500
 HANG_HOLD_OFF_NS = 100_000
 
 # Least delay of a front-end reply after its request

@@ -98,8 +98,8 @@ class Link:
             self.go_down(False)
 
     # A hung front end keeps its lane locked but takes nothing and acknowledges nothing. The hub keeps
-    # what it sent for a replay, and it drops the port two acknowledgment time-outs after the first
-    # trigger that goes unanswered.
+    # what it sent for a replay, and it drops the port once the first trigger that goes unanswered has
+    # waited the hung limit.
     def hang(self):
         self.hung = True
         self.listening = False

@@ -197,8 +197,8 @@ def unique(alternatives):
 
 
 def hangs(scenario):
-    # Give each hang its port, time, latest drop and resume. The hub drops a hung port two acknowledgment
-    # time-outs after the first trigger that it sends there, which reaches the port within the latency bound.
+    # Give each hang its port, time, latest drop and resume. The hub drops a hung port the hung limit after
+    # the first trigger that it sends there, which reaches the port within the latency bound.
     found = []
     for index, event in enumerate(scenario.events):
         if event["event"] != "hang":

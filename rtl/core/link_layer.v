@@ -3,7 +3,7 @@
 module link_layer #(
     parameter READOUT_DEPTH_LOG2 = 9,
     parameter TIMER_CYCLES = 512,
-    parameter STALL_CYCLES = 1024,
+    parameter STALL_CYCLES = 2048,
     parameter HOLD_CYCLES = 12500
 ) (
     input  wire          lane_clk,

@@ -3,7 +3,7 @@
 module link_transmit #(
     parameter WINDOW = 32,
     parameter TIMEOUT_CYCLES = 512,
-    parameter STALL_CYCLES = 1024
+    parameter STALL_CYCLES = 2048
 ) (
     input  wire          clk,
     input  wire          rst_n,
@@ -783,7 +783,9 @@ module link_transmit #(
     // trigger stall
     // Time the oldest unacknowledged trigger apart from the time-out count,
     // which RTRs restart, so a far end that refuses triggers while more
-    // follow is still found.
+    // follow is still found. The limit must exceed the longest recovery of
+    // a damaged trigger by the time-out, about 1780 cycles, and must be a
+    // power of two because the count ends when every bit is set.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
 

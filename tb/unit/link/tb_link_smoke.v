@@ -944,7 +944,7 @@ module tb_link_smoke;
         drain(100000);
 
         // End B's core stops taking packets while its lane stays up. End A
-        // must take the link down within 1024 lane cycles and a slot of its
+        // must take the link down within 2048 lane cycles and a slot of its
         // oldest trigger's last move, keep it down for 100 us and rejoin
         // with the session kept.
         $display("link-smoke: end B's core stops taking packets");
@@ -977,7 +977,7 @@ module tb_link_smoke;
             hung_ack_failures = hung_ack_failures + 1;
             watch_a.stop_if("hung-ack");
         end
-        if (down_at - oldest_moved_a > 1024 * 8 + 28 * 8 + 40) begin
+        if (down_at - oldest_moved_a > end_a.STALL_CYCLES * 8 + 28 * 8 + 40) begin
             $display("FAIL end A went down %0d ns after its oldest trigger last moved", down_at - oldest_moved_a);
             failures = failures + 1;
         end
