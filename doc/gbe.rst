@@ -215,9 +215,9 @@ The port drives and reads RGMII through I/O cells that the top level places. It 
 
 Transmit: one ODDRX1F per TXD bit and for TX_CTL, clocked by ``gbe_tx_clk``, with D0 from the ``_rise`` output and D1 from the ``_fall`` output. The outputs of ``gbe_port`` are registered in ``gbe_tx_clk``. TXC comes from a second ODDRX1F (D0 = 1, D1 = 0) clocked by a copy of ``gbe_tx_clk`` that the PLL shifts by 90 degrees (2 ns), so every TXC edge falls in the middle of its data bit. The PHY's own transmit delay must be off.
 
-Receive: one IDDRX1F per RXD bit and for RX_CTL, clocked by ``gbe_rx_clk`` (RXC). In each ``gbe_rx_clk`` cycle, ``rgmii_rxd_rise`` must hold the nibble sampled at a rising edge of RXC and ``rgmii_rxd_fall`` the nibble sampled at the falling edge that follows it. If the I/O cell pairs a falling-edge nibble with the next rising edge instead, the top level delays the rising-edge outputs by one cycle. The PHY's internal receive delay must be on, so that RXC arrives at the FPGA about 2 ns after the data changes.
+Receive: one DELAYG in SCLK_CENTERED mode and one IDDRX1F per RXD bit and for RX_CTL, clocked by ``gbe_rx_clk`` (RXC). In each ``gbe_rx_clk`` cycle, ``rgmii_rxd_rise`` must hold the nibble sampled at a rising edge of RXC and ``rgmii_rxd_fall`` the nibble sampled at the falling edge that follows it. If the I/O cell pairs a falling-edge nibble with the next rising edge instead, the top level delays the rising-edge outputs by one cycle. The PHY's internal receive delay must be on, so that RXC arrives at the FPGA about 2 ns after the data changes.
 
-The budget below uses a 4 ns bit time (125 MHz DDR). Every figure marked "assumed" must be replaced by the PHY data sheet, the board layout and the routed I/O timing before the margins can be trusted.
+The budget below uses a 4 ns bit time (125 MHz DDR). Every figure marked "assumed" must be replaced by the PHY data sheet, the board layout and the routed I/O timing before the margins can be trusted. The FPGA input figures are the ones that :doc:`fpga` gives for every input register on a global clock.
 
 .. table:: Transmit budget (FPGA to PHY)
 
@@ -244,14 +244,19 @@ The budget below uses a 4 ns bit time (125 MHz DDR). Every figure marked "assume
    PHY data valid before RXC (internal delay on)   1.20         assumed
    PHY data valid after RXC                        1.20         assumed
    board skew between RXC and RXD traces           +/-0.10      assumed
-   RXC insertion delay against the data path       +/-0.30      assumed
-   IDDRX1F setup time                              0.60         assumed
-   IDDRX1F hold time                               0.60         assumed
-   setup margin: 1.20 - 0.10 - 0.30 - 0.60         0.20
-   hold margin: 1.20 - 0.10 - 0.30 - 0.60          0.20
+   spread of the RXC insertion delay               +/-0.30      assumed
+   IDDRX1F setup at the ball, SCLK_CENTERED delay  0.70         assumed
+   IDDRX1F hold at the ball, SCLK_CENTERED delay   0.50         assumed
+   setup margin: 1.20 - 0.10 - 0.30 - 0.70         0.10
+   hold margin: 1.20 - 0.10 - 0.30 - 0.50          0.30
    ==============================================  ===========  =====================
 
-Both margins are positive but thin. The receive side depends most on the RXC insertion delay, because RXC enters through a clock input and reaches the IDDRX1F cells over the clock network while the data arrives directly. If the routed figure is larger than assumed, a DELAYF on each data input can restore the balance.
+RXC reaches the IDDRX1F cells over the global clock network, so without a delay the hold at the ball would be 2.7 ns and the hold margin 1.20 - 0.10 - 0.30 - 2.70 = -1.90 ns. The zero-hold delay would instead leave a setup margin of 1.20 - 0.10 - 0.30 - 1.20 = -0.40 ns. Of the named modes only SCLK_CENTERED meets both, and its setup margin is thin. Once the routed figures are known, a USER_DEFINED delay can move the window in steps of one tap (25 ps).
+
+PHY reset
+---------
+
+``hub_top`` holds ``phy_reset_n`` low from configuration until ``PHY_RESET_CYCLES`` cycles of ``gbe_tx_clk`` after the reset pin is released and the left lane PLL has locked. The default of 1,250,000 cycles gives 10 ms, which is an assumed figure for the reset pulse that a gigabit PHY needs after its supplies are up, and it must be checked against the PHY's data sheet. No soft reset reaches the pin, so the PHY keeps its link through a reset of either Ethernet domain (see :doc:`clocks_resets`). ``make test-top`` sets ``PHY_RESET_CYCLES`` to 200 to keep the simulation short. The pin-level testbench keeps the default, because its PHY model does not use the pin.
 
 Verification
 ------------

@@ -360,7 +360,9 @@ module hub_top #(
         .Q    (rgmii_txc)
     );
 
-    // RGMII receive, Q0 from the rising edge
+    // RGMII receive, Q0 from the rising edge. RXC reaches the IDDRX1F cells
+    // over the global clock network, so each input passes the centred-mode
+    // delay that the receive budget in the gigabit chapter sets against it.
     wire [3:0] rgmii_rxd_rise;
     wire [3:0] rgmii_rxd_fall;
     wire       rgmii_rx_ctl_rise;
@@ -368,8 +370,11 @@ module hub_top #(
 
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : rgmii_receive
+            wire delayed;
+
+            DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (.A(rgmii_rxd[bit_index]), .Z(delayed));
             IDDRX1F data (
-                .D    (rgmii_rxd[bit_index]),
+                .D    (delayed),
                 .SCLK (gbe_rx_clk),
                 .RST  (1'b0),
                 .Q0   (rgmii_rxd_rise[bit_index]),
@@ -378,8 +383,11 @@ module hub_top #(
         end
     endgenerate
 
+    wire rgmii_rx_ctl_delayed;
+
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) rgmii_control_delay (.A(rgmii_rx_ctl), .Z(rgmii_rx_ctl_delayed));
     IDDRX1F rgmii_control_in (
-        .D    (rgmii_rx_ctl),
+        .D    (rgmii_rx_ctl_delayed),
         .SCLK (gbe_rx_clk),
         .RST  (1'b0),
         .Q0   (rgmii_rx_ctl_rise),

@@ -10,8 +10,8 @@ module DELAYG (
     parameter DEL_MODE = "USER_DEFINED";
     parameter DEL_VALUE = 0;
 
-    // Pass the pin straight through. The zero-hold delay of the device is
-    // not modelled, so the testbench drives inputs well clear of the edge.
+    // Pass the pin straight through. The device's delay offsets the insertion
+    // delay of the clock network, which the models leave out as well.
     assign Z = A;
 
 endmodule
