@@ -221,6 +221,7 @@ module hub_top #(
     wire       gbe_rx_rst_n;
     wire       sdram_rst_n;
     wire       host_rst_n;
+    wire       host_hard_rst_n;
 
     lib_reset_sync lane_left_reset (
         .clk       (lane_clk[0]),
@@ -269,6 +270,12 @@ module hub_top #(
         .clk       (host_clk),
         .rst_in_n  (reset_n & ~soft_reset[6]),
         .rst_out_n (host_rst_n)
+    );
+
+    lib_reset_sync host_hard_reset (
+        .clk       (host_clk),
+        .rst_in_n  (reset_n),
+        .rst_out_n (host_hard_rst_n)
     );
 
     // lanes
@@ -524,6 +531,7 @@ module hub_top #(
     ) host (
         .host_clk           (host_clk),
         .host_rst_n         (host_rst_n),
+        .host_hard_rst_n    (host_hard_rst_n),
         .ft_data_in         (ft_data_sample),
         .ft_data_out        (ft_data_out),
         .ft_data_out_enable (ft_data_out_enable),
