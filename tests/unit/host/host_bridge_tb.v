@@ -542,17 +542,23 @@ module host_bridge_tb;
     endtask
 
     // Send a request whose SOFT_RESET write resets the host side once 32 of
-    // its 40 bytes are read, for the 32 core cycles of a soft reset.
-    task own_reset_request;
+    // its first 40 bytes are read, for the 32 core cycles of a soft reset.
+    // Packets beyond the first four are left to the caller.
+    task own_reset_request(input integer extra_accesses);
+        integer packet;
         begin
             adopt_registers;
             start_request;
             add_access(8'h02, SOFT_RESET, 32'h0000_0040);
             add_access(8'h02, GROUP, 32'h0000_0031);
+            for (packet = 0; packet < extra_accesses; packet = packet + 1)
+                add_access(8'h02, {8'h00, 8'(8 + packet)}, $urandom);
             finish_request;
             cut_number = transfer_number;
             read_start = ft.bytes_read;
-            send_request;
+            log_start = request_log_count;
+            for (packet = 0; packet < 4; packet = packet + 1)
+                send_packet(sent[packet]);
             cut_start = log_start;
             wait (ft.bytes_read - read_start >= 32);
             cut_log = request_log_count;
@@ -658,7 +664,7 @@ module host_bridge_tb;
         // Let the host's own request reset the host side after 32 of its 40
         // bytes, as a SOFT_RESET write of bit 6 does.
         $display("host reset by its own request");
-        own_reset_request;
+        own_reset_request(0);
         send_after_cut("after own reset", 0);
         $display("  %0d bytes of the cut request read after the reset", read_before_purge - read_start - 32);
         check(read_before_purge - read_start == 40, "own reset: rest of the cut request read before the purge");
@@ -669,7 +675,7 @@ module host_bridge_tb;
         // Send the next request 2 us after such a reset, too soon. It must be
         // dropped whole, and the one sent by the rule answered.
         $display("request too soon after a cut");
-        own_reset_request;
+        own_reset_request(0);
         wait_host_cycles(120);
         count = ft.bytes_read;
         build_request(2, 50);
@@ -680,6 +686,19 @@ module host_bridge_tb;
               orphans == orphans_before, "too soon: early request read and dropped whole");
         check(ft.flushed == host_read, "too soon: no reply to the early request");
         send_after_cut("after the early request", 2);
+
+        // Let the rest of a longer cut request reach the FT232H in pieces,
+        // 5 us apart, as USB packets can. Every piece must be dropped.
+        $display("rest of a cut request in pieces");
+        own_reset_request(8);
+        for (index = 4; index < sent_count; index = index + 1) begin
+            if (index % 2 == 0)
+                wait_host_cycles(300);
+            send_packet(sent[index]);
+        end
+        send_after_cut("after the pieces", 2);
+        $display("  %0d bytes of the cut request read after the reset", read_before_purge - read_start - 32);
+        check(read_before_purge - read_start == 120, "pieces: rest of the cut request read before the purge");
 
         // Reset the host side while the crossbar is taking a request. The
         // rest of the request still waits in the FT232H when the reset ends.
