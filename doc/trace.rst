@@ -33,7 +33,8 @@ A record is four 32-bit words at consecutive word addresses. Byte n of a record 
    ===  ============  ===================================================================
    0    trigger       this record is the trigger packet that fired the capture
    1    error         the slot was discarded by the PHY, and header and payload are zero
-   2    lost          records of this side were lost before this one (FIFO full)
+   2    lost          records of this port were lost between its previous record and this
+                      one (FIFO full)
    3    time restart  the time base restarted before this record, so its timestamp cannot
                       be compared with those of earlier records
    7:4  reserved      zero
@@ -81,7 +82,7 @@ Record order in the SDRAM
 
 The writer takes the records from the two side FIFOs. When both hold a record it takes the one with the older timestamp, and when only one holds a record it takes that one without waiting. Records from opposite sides that arrive within the FIFO latency of each other can therefore be written out of timestamp order, so sort them by timestamp when you need the exact order. The same applies to right-side records close to the trigger record, which may fall on either side of it.
 
-If the SDRAM is held for longer than a side FIFO can cover, that side drops records, counts them in the lost-record count, and sets the lost flag on its next record that is written.
+If the SDRAM is held for longer than a side FIFO can cover, the slots of that side's tap stay full and the tap drops every packet that arrives for a full slot. Each dropped record is counted in TRACE_RECORDS_LOST, and the next record of each port that lost records carries the lost flag. Records that were already waiting when the drops began are written ahead of the gap without the flag, so the flag marks the first record after each gap in a port's sequence. The tap passes its count on with its next record, so records lost after the last record of a side that is written before a stop are not counted.
 
 Host readback
 -------------

@@ -59,7 +59,10 @@ TRACE_PLANTS := \
     "trace_capture.v~parameter REFRESH_INTERVAL = 760~parameter REFRESH_INTERVAL = 800~refresh interval over 7.8 us" \
     "trace_capture.v~left_first    <= time_difference[31] || time_difference == 32'd0;~left_first    <= !time_difference[31];~merge takes the younger record" \
     "trace_tap.v~gray_to_binary(time_partial) + 32'd4~gray_to_binary(time_partial) + 32'd2~right stamps not corrected for the synchronizer" \
-    "sdram_ctrl.v~(read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}})~1'b1~data bus driven into a read"
+    "sdram_ctrl.v~(read_shift[READ_SHIFT-2:0] == {(READ_SHIFT-1){1'b0}})~1'b1~data bus driven into a read" \
+    "trace_tap.v~dropped_count <= ones(dropped);~dropped_count <= {3'd0, |dropped};~one lost record counted per cycle of drops" \
+    "trace_tap.v~record = 128'd0;~record = {45'd0, lost_count != 12'd0, 82'd0};~lost flag on the record passed on after a drop" \
+    "trace_tap.v~) | drop;~) | drop | port_lost;~lost flag kept past the port's next record"
 
 trace-planted:
 	@set -e; number=0; for plant in $(TRACE_PLANTS); do \

@@ -257,6 +257,10 @@ module trace_tap #(
     reg [PORTS-1:0]    slot_chosen;
     reg [PORTS*PORTS-1:0] older;
     reg [PORTS-1:0]    grant;
+    reg [PORTS-1:0]    slot_lost;
+    reg [PORTS-1:0]    port_lost;
+    reg [PORTS-1:0]    dropped;
+    reg [3:0]          dropped_count;
     reg [11:0]         lost_count;
 
     wire fifo_ready;
@@ -356,6 +360,7 @@ module trace_tap #(
                 slot_error[i]     <= input_error[i] && !input_valid[i];
                 slot_candidate[i] <= candidate[i];
                 slot_chosen[i]    <= watching[i];
+                slot_lost[i]      <= port_lost[i];
             end
 
             if (loaded[i])
@@ -371,16 +376,50 @@ module trace_tap #(
         end
     end
 
-    // count records lost since the last one passed on
+    // A dropped record marks its port, and the port's next record that is
+    // loaded carries the lost flag. Records already waiting in a slot or the
+    // FIFO arrived before the loss, so they never take the flag.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port_lost <= {PORTS{1'b0}};
+        else if (!enabled)
+            port_lost <= {PORTS{1'b0}};
+        else
+            port_lost <= (port_lost & ~load) | drop;
+    end
+
+    // Count the dropped records two cycles late, so the count and its
+    // adder are registered apart from the slot logic.
+    function [3:0] ones;
+        input [PORTS-1:0] bits;
+        integer bit_index;
+        begin
+            ones = 4'd0;
+            for (bit_index = 0; bit_index < PORTS; bit_index = bit_index + 1)
+                ones = ones + {3'd0, bits[bit_index]};
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped       <= {PORTS{1'b0}};
+            dropped_count <= 4'd0;
+        end else begin
+            dropped       <= drop & {PORTS{enabled}};
+            dropped_count <= ones(dropped);
+        end
+    end
+
+    // records lost since the last one passed on, held at all ones
+    wire [12:0] lost_sum = {1'b0, push ? 12'd0 : lost_count} + {9'd0, dropped_count};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             lost_count <= 12'd0;
         else if (!enabled)
             lost_count <= 12'd0;
-        else if (push)
-            lost_count <= (drop != {PORTS{1'b0}}) ? 12'd1 : 12'd0;
-        else if (drop != {PORTS{1'b0}} && lost_count != 12'hFFF)
-            lost_count <= lost_count + 1'b1;
+        else
+            lost_count <= lost_sum[12] ? 12'hFFF : lost_sum[11:0];
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -404,7 +443,7 @@ module trace_tap #(
     integer record_port;
 
     always @(*) begin
-        record = {45'd0, lost_count != 12'd0, 82'd0};
+        record = 128'd0;
         record_candidate = 1'b0;
         record_chosen = 1'b0;
         port_number = 4'd0;
@@ -412,7 +451,7 @@ module trace_tap #(
             if (picked_slot[record_port]) begin
                 port_number = FIRST_PORT[3:0] + record_port[3:0];
                 record = record | {slot_time[record_port], 4'd0, port_number,
-                                   4'd0, slot_restart[record_port], 1'b0,
+                                   4'd0, slot_restart[record_port], slot_lost[record_port],
                                    slot_error[record_port], 1'b0, slot_packet[record_port]};
                 record_candidate = record_candidate | slot_candidate[record_port];
                 record_chosen = record_chosen | slot_chosen[record_port];

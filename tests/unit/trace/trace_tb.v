@@ -610,7 +610,8 @@ module trace_tb;
     integer ring_records;
     integer close_pairs;
     integer gap_total;
-    reg     side_lost_seen [0:1];
+    integer flag_misses;
+    integer flag_strays;
     integer largest_inversion = 0;
     integer trigger_records;
     integer trigger_position;
@@ -619,12 +620,19 @@ module trace_tb;
     integer error_records;
     integer lost_flags;
     integer first_serial [0:12];
+    integer walk_first   [0:12];
     integer last_serial  [0:12];
     integer port_records [0:12];
     integer record_port  [0:RING-1];
     integer record_entry [0:RING-1];
     reg [31:0] record_stamp [0:RING-1];
     reg [7:0]  record_flags [0:RING-1];
+
+    integer walk_port;
+    initial begin
+        for (walk_port = 0; walk_port < 13; walk_port = walk_port + 1)
+            walk_first[walk_port] = -1;
+    end
 
     task ring_error;
         input integer position;
@@ -639,16 +647,17 @@ module trace_tb;
     task walk_ring;
         input integer oldest;
         input integer count;
-        integer position, index, port, serial, entry, other, side, other_side, search;
+        integer position, index, port, serial, entry, other, side, other_side, search, missing;
         reg [127:0] value;
         reg [7:0]   flags;
         reg [31:0]  stamp;
+        reg         judged;
         begin
             ring_errors = 0;
             ring_records = count;
             gap_total = 0;
-            side_lost_seen[0] = 0;
-            side_lost_seen[1] = 0;
+            flag_misses = 0;
+            flag_strays = 0;
             close_pairs = 0;
             trigger_records = 0;
             trigger_position = -1;
@@ -718,14 +727,28 @@ module trace_tb;
                         end else if ($signed(stamp - event_low[entry]) < 0 || $signed(event_high[entry] - stamp) < 0) begin
                             ring_error(position, "timestamp outside its bounds");
                         end
-                        // a gap is allowed only after a lost flag on its side
-                        if (flags[2])
-                            side_lost_seen[port >= 7] = 1;
-                        if (last_serial[port] >= 0 && serial != last_serial[port] + 1) begin
-                            if (side_lost_seen[port >= 7] && serial > last_serial[port] + 1)
-                                gap_total = gap_total + serial - last_serial[port] - 1;
-                            else
-                                ring_error(position, "slot missing or repeated");
+                        // Count the slots missing ahead of this record in its port,
+                        // and require the lost flag exactly where some are missing.
+                        // A port's first record is judged against walk_first if set.
+                        judged = 1'b1;
+                        missing = 0;
+                        if (last_serial[port] >= 0)
+                            missing = serial - last_serial[port] - 1;
+                        else if (walk_first[port] >= 0)
+                            missing = serial - walk_first[port];
+                        else
+                            judged = 1'b0;
+                        if (judged && missing < 0) begin
+                            ring_error(position, "slot repeated or out of order");
+                        end else if (judged && missing > 0) begin
+                            gap_total = gap_total + missing;
+                            if (!flags[2]) begin
+                                flag_misses = flag_misses + 1;
+                                ring_error(position, "slot missing without the lost flag");
+                            end
+                        end else if (judged && flags[2]) begin
+                            flag_strays = flag_strays + 1;
+                            ring_error(position, "lost flag on a record that follows its port's last");
                         end
                         if (first_serial[port] < 0)
                             first_serial[port] = serial;
@@ -764,6 +787,8 @@ module trace_tb;
                     end
                 end
             end
+            for (port = 0; port < 13; port = port + 1)
+                walk_first[port] = -1;
         end
     endtask
 
@@ -1274,13 +1299,60 @@ module trace_tb;
         read_register(WRITTEN);
         written = access_value;
         read_register(LOST);
+        walk_first[2] = start_count[2];
+        walk_first[5] = start_count[5];
+        walk_first[9] = start_count[9];
         walk_ring(0, written);
         $display("trace-test: %0d records written, %0d lost, %0d missing from the port sequences, %0d lost flags",
                  written, access_value, gap_total, lost_flags);
         check(access_value > 0 && earlier[7] && lost_flags > 0 && gap_total == access_value && ring_errors == 0 &&
               written + access_value == (event_count[2] - start_count[2]) + (event_count[5] - start_count[5]) +
               (event_count[9] - start_count[9]),
-              "lost records counted, flagged on the next record and missing from the ring only");
+              "lost records counted, flagged on the next record of their port and missing from the ring only");
+
+        // case: three ports of one side losing records in the same cycles
+        $display("trace-test: ports 1, 2 and 3 at line rate from 98 us before the SDRAM is ready, the left FIFO overflows");
+        reset_domain(3, 16);
+        #2000;
+        for (port = 0; port < 13; port = port + 1)
+            start_count[port] = event_count[port];
+        // align the slots of the three ports, so their packets arrive together
+        for (port = 1; port < 4; port = port + 1) begin
+            slot_cycles[port] = 0;
+            slot_number[port] = 0;
+        end
+        write_register(PORTS, three_ports(4'd1, 4'd2, 4'd3));
+        write_register(COMMAND, 32'd1);
+        traffic(13'b0_0000_0000_1110);
+        index = 0;
+        read_register(STATUS);
+        while (!access_value[8] && index < 3000) begin
+            index = index + 1;
+            read_register(STATUS);
+        end
+        #10000;
+        traffic(13'd0);
+        #60000;
+        write_register(COMMAND, 32'd2);
+        wait_state(3'd0, 10);
+        read_register(STATUS);
+        earlier = access_value;
+        read_register(WRITTEN);
+        written = access_value;
+        read_register(LOST);
+        for (port = 1; port < 4; port = port + 1)
+            walk_first[port] = start_count[port];
+        walk_ring(0, written);
+        $display("trace-test: %0d records written, %0d lost, %0d missing from the port sequences, %0d lost flags",
+                 written, access_value, gap_total, lost_flags);
+        $display("trace-test: %0d records after a gap without the lost flag, %0d with it after none",
+                 flag_misses, flag_strays);
+        check(access_value > 0 && earlier[7] && gap_total == access_value &&
+              written + access_value == (event_count[1] - start_count[1]) + (event_count[2] - start_count[2]) +
+              (event_count[3] - start_count[3]),
+              "TRACE_RECORDS_LOST counts every record missing from ports 1, 2 and 3");
+        check(lost_flags > 0 && flag_misses == 0 && flag_strays == 0 && ring_errors == 0,
+              "lost flag on the first record of each port after its gap and on no other record");
         check(memory.part.errors == 0, "SDRAM command timing held through the resets");
 
         $display("trace-test: largest cross-side write-order inversion %0d counts", largest_inversion);
