@@ -100,6 +100,21 @@ A transfer is an HDR packet, zero or more DAT packets and a TRM packet, all on o
 
 Every reply carries the number of the request that caused it. A merge counts only replies whose number equals that of the open merge and discards any other, so a late reply can never be taken for the answer to a later request.
 
+A receiver never gets an HDR without its TRM. When the hub must cut a transfer short, because the master that sends it or the port that carries it is lost, it ends the transfer with a closing TRM of its own instead.
+
+.. table:: Closing TRM
+
+   =====  ===========  ===========================================================
+   Bits   Field        Value
+   =====  ===========  ===========================================================
+   63:48  source       0x0000, which no node uses as its own address
+   47:32  number       the number of the cut transfer's HDR
+   31:16  status       0x8000 (bit 15, the transfer was cut)
+   15:0   checksum     0
+   =====  ===========  ===========================================================
+
+The cut transfer holds fewer DATs than its HDR's length field gives, and its checksum is not valid. A node that receives a cut request answers it as any other request. The hub takes that answer only when the request's merge still awaits the node, and discards it otherwise.
+
 Trigger channel (0)
 ~~~~~~~~~~~~~~~~~~~
 

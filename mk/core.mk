@@ -189,3 +189,46 @@ core-units-plants:
 	@echo "core-units-plants: passed, every planted fault caught"
 
 CI_TARGETS += core-units-plants
+
+# Ports lost in the middle of a transfer, and the same bench on planted faults
+CORE_DROP_BUILD := $(CORE_UNITS_BUILD)/drop
+CORE_DROP_TB := tests/unit/core/xbar_drop_tb.v
+CORE_DROP_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hold.v rtl/core/xbar_fanout.v \
+                rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/xbar_port.v rtl/core/xbar_queue.v \
+                rtl/core/core_reg_fifo.v rtl/core/lib/lib_sram_sdp.v
+
+.PHONY: core-drop
+
+core-drop:
+	@mkdir -p $(CORE_DROP_BUILD)/planted
+	@echo "core-drop: compile"
+	@$(IVERILOG) -g2012 -o $(CORE_DROP_BUILD)/bench $(CORE_DROP_TB) $(CORE_DROP_SOURCES)
+	@timeout 300 tests/unit/run_bench.sh core-drop $(CORE_DROP_BUILD)/bench.log $(VVP) -n $(CORE_DROP_BUILD)/bench
+	@set -e; for plant in \
+	        "crossbar.v@uplink-request-kept@end else if (uplink_drop && !choose_host && (control_forwarding || control_forward)) begin@end else if (1'b0) begin" \
+	        "crossbar.v@uplink-readout-kept@end else if (uplink_drop && (readout_forwarding || readout_opened)) begin@end else if (1'b0) begin" \
+	        "crossbar.v@uplink-not-left@port_left <= {drop, uplink_drop};@port_left <= {drop, 1'b0};" \
+	        "xbar_port.v@left-ignored@due <= open_after && (due || left) && !close;@due <= open_after && due && !close;" \
+	        "xbar_port.v@due-not-kept@due <= open_after && (due || left) && !close;@due <= open_after && left && !close;" \
+	        "xbar_port.v@restart-keeps-open@end else if (drop) begin@end else if (1'b0) begin" \
+	        "xbar_port.v@trailer-lost-at-take@transmit_empty[c] <= link_tx_ready[c] && !trailer_due;@transmit_empty[c] <= link_tx_ready[c];" \
+	        "xbar_port.v@trailer-without-number@{TYPE_TRM, 16'h0000, close_number, 16'h8000, 16'h0000}@{TYPE_TRM, 16'h0000, 16'h0000, 16'h8000, 16'h0000}"; do \
+	    file=$${plant%%@*}; rest=$${plant#*@}; name=$${rest%%@*}; rest=$${rest#*@}; \
+	    original=$${rest%%@*}; planted=$${rest#*@}; \
+	    echo "core-drop: planted fault $$name in $$file"; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	        rtl/core/$$file "$$original" "$$planted" $(CORE_DROP_BUILD)/planted/$$name.v; \
+	    sources=""; for source in $(CORE_DROP_SOURCES); do \
+	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_DROP_BUILD)/planted/$$name.v"; \
+	        else sources="$$sources $$source"; fi; \
+	    done; \
+	    $(IVERILOG) -g2012 -o $(CORE_DROP_BUILD)/planted/$$name $(CORE_DROP_TB) $$sources; \
+	    timeout 300 $(VVP) -n $(CORE_DROP_BUILD)/planted/$$name > $(CORE_DROP_BUILD)/planted/$$name.log 2>&1 || true; \
+	    if grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(CORE_DROP_BUILD)/planted/$$name.log; then \
+	        echo "core-drop: caught by $$(grep -m 1 '^FAIL' $(CORE_DROP_BUILD)/planted/$$name.log)"; \
+	    else echo "core-drop: planted fault $$name not caught"; exit 1; fi; \
+	done
+	@echo "core-drop: passed, every planted fault caught"
+
+CI_TARGETS += core-drop

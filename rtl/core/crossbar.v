@@ -21,6 +21,7 @@ module crossbar #(
     input  wire [12:0]      port_restart,
     input  wire [12:0]      port_hung,
     output reg  [12:0]      port_drop,
+    output reg  [12:0]      port_left,
 
     // Host bridge, slow-control channel only
     input  wire             host_request_valid,
@@ -126,6 +127,15 @@ module crossbar #(
     wire [11:0] drop     = ~up[12:1] | restarted[12:1] | ~port_enable[12:1] | hung | hung_reported[12:1];
     wire [11:0] eligible = ~drop;
     wire        uplink_up = up[0];
+    wire        uplink_drop = ~up[0] | restarted[0] | hung_reported[0];
+
+    // Tell each port end that its port is out, so it closes a cut transfer
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port_left <= 13'h0000;
+        else
+            port_left <= {drop, uplink_drop};
+    end
 
     // Active-port masks, one per channel
     reg  [11:0] active [0:2];
@@ -274,13 +284,16 @@ module crossbar #(
 
     reg  [2:0]  readout_outstanding;
     reg         readout_forwarding;
+    reg         readout_cut;
     reg  [11:0] readout_set;
     wire        readout_room       = (readout_outstanding != READOUT_LIMIT);
-    wire        request_is_header  = (request_data[67:64] == TYPE_HDR);
-    wire        request_is_trailer = (request_data[67:64] == TYPE_TRM);
+    wire        request_is_header  = (request_data[67:64] == TYPE_HDR) && !readout_cut;
+    wire        request_is_trailer = (request_data[67:64] == TYPE_TRM) || readout_cut;
     wire        readout_fanout_ready;
-    wire        readout_fanout_valid = request_valid &&
-                                       (request_is_header ? readout_room : readout_forwarding);
+    wire        readout_fanout_valid = readout_cut || (request_valid &&
+                                       (request_is_header ? readout_room : readout_forwarding));
+    wire [67:0] readout_data = readout_cut ? {TYPE_TRM, 16'h0000, readout_number, 16'h8000, 16'h0000} :
+                                             request_data;
     wire [12:0] readout_out_valid;
     wire [12:0] readout_out_ready;
     wire [12:0] readout_overflow_unused;
@@ -289,12 +302,13 @@ module crossbar #(
     wire        readout_opened  = readout_forward && request_is_header;
 
     // Hold a new request while four readouts are outstanding, drop stray packets
-    assign request_ready = request_is_header ? (readout_room && readout_fanout_ready) :
+    assign request_ready = readout_cut ? 1'b0 :
+                           request_is_header ? (readout_room && readout_fanout_ready) :
                            readout_forwarding ? readout_fanout_ready : 1'b1;
 
     xbar_fanout #(.PORTS(13), .WIDTH(68)) readout_fanout (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(readout_fanout_valid), .in_ready(readout_fanout_ready), .in_data(request_data),
+        .in_valid(readout_fanout_valid), .in_ready(readout_fanout_ready), .in_data(readout_data),
         .in_ports(request_is_header ? {active[1], 1'b0} : {readout_set, 1'b0}),
         .port_live({active[1], 1'b0}),
         .out_valid(readout_out_valid), .out_ready(readout_out_ready), .out_data(readout_out_data),
@@ -336,6 +350,7 @@ module crossbar #(
         if (!rst_n) begin
             readout_outstanding <= 3'd0;
             readout_forwarding  <= 1'b0;
+            readout_cut         <= 1'b0;
             readout_set         <= 12'h000;
             readout_start       <= 1'b0;
             readout_number      <= 16'h0000;
@@ -355,9 +370,15 @@ module crossbar #(
                     readout_number     <= request_data[15:0];
                     readout_type       <= request_data[31:24];
                     readout_ports      <= active[1];
-                end else if (request_is_trailer) begin
-                    readout_forwarding <= 1'b0;
                 end
+            end
+
+            // Close a request cut by an uplink drop
+            if (readout_forward && request_is_trailer) begin
+                readout_forwarding <= 1'b0;
+                readout_cut        <= 1'b0;
+            end else if (uplink_drop && (readout_forwarding || readout_opened)) begin
+                readout_cut        <= 1'b1;
             end
 
             if (!status_valid && reply_valid && descriptor_valid) begin
@@ -377,17 +398,23 @@ module crossbar #(
     end
 
     // Slow-control request arbitration, one request at a time
+    // An uplink request whose uplink drops before its TRM is closed here with
+    // a TRM of source 0 and status bit 15, so that the request cannot hold the
+    // other master and the uplink's next session starts with a new request.
     reg         control_forwarding;
     reg         control_from_host;
+    reg         control_cut;
     reg         last_from_host;
     reg  [11:0] control_set;
+    reg  [15:0] control_number;
     wire        control_merge_busy;
     wire        choose_host   = control_forwarding ? control_from_host :
                                 (host_control_valid && (!last_from_host || !uplink_control_valid));
-    wire        control_valid = choose_host ? host_control_valid : uplink_control_valid;
-    wire [67:0] control_data  = choose_host ? host_control_data : uplink_control_data;
-    wire        control_is_header  = (control_data[67:64] == TYPE_HDR);
-    wire        control_is_trailer = (control_data[67:64] == TYPE_TRM);
+    wire        control_valid = control_cut || (choose_host ? host_control_valid : uplink_control_valid);
+    wire [67:0] control_data  = control_cut ? {TYPE_TRM, 16'h0000, control_number, 16'h8000, 16'h0000} :
+                                choose_host ? host_control_data : uplink_control_data;
+    wire        control_is_header  = (control_data[67:64] == TYPE_HDR) && !control_cut;
+    wire        control_is_trailer = (control_data[67:64] == TYPE_TRM) || control_cut;
     wire [15:0] control_target     = control_data[47:32];
     wire        hub_only           = (control_target == hub_address) && (hub_address != 16'h0000);
     wire        control_fanout_ready;
@@ -401,8 +428,8 @@ module crossbar #(
     wire [12:0] control_overflow_unused;
     wire [13*68-1:0] control_out_data;
 
-    assign host_control_ready   = choose_host && control_ready;
-    assign uplink_control_ready = !choose_host && control_ready;
+    assign host_control_ready   = choose_host && control_ready && !control_cut;
+    assign uplink_control_ready = !choose_host && control_ready && !control_cut;
 
     // Send every request to the local endpoint at index 0
     xbar_fanout #(.PORTS(13), .WIDTH(68)) control_fanout (
@@ -418,16 +445,25 @@ module crossbar #(
         if (!rst_n) begin
             control_forwarding <= 1'b0;
             control_from_host  <= 1'b0;
+            control_cut        <= 1'b0;
             last_from_host     <= 1'b0;
             control_set        <= 12'h000;
-        end else if (control_forward) begin
-            if (control_is_header) begin
+            control_number     <= 16'h0000;
+        end else begin
+            if (control_forward && control_is_header) begin
                 control_forwarding <= 1'b1;
                 control_from_host  <= choose_host;
                 last_from_host     <= choose_host;
                 control_set        <= hub_only ? 12'h000 : active[2];
-            end else if (control_is_trailer) begin
+                control_number     <= control_data[15:0];
+            end
+
+            // Close an uplink request cut by an uplink drop
+            if (control_forward && control_is_trailer) begin
                 control_forwarding <= 1'b0;
+                control_cut        <= 1'b0;
+            end else if (uplink_drop && !choose_host && (control_forwarding || control_forward)) begin
+                control_cut        <= 1'b1;
             end
         end
     end

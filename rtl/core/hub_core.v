@@ -71,6 +71,7 @@ module hub_core (
     wire [12:0]      port_lock;
     wire [12:0]      port_hung;
     wire [12:0]      port_drop;
+    wire [12:0]      port_left;
 
     // Hung-port status for HUNG_PORTS and HUNG_DROPS
     wire [12:0]      hung_ports;
@@ -198,7 +199,8 @@ module hub_core (
             // The uplink's readout channel ends in a two-entry crossbar queue,
             // a downstream one in a four-entry builder queue.
             xbar_port #(
-                .READOUT_CREDITS (port == 0 ? 2 : 4)
+                .READOUT_CREDITS (port == 0 ? 2 : 4),
+                .CLOSE_CHANNELS  (port == 0 ? 3'b111 : 3'b110)
             ) boundary (
                 .clk               (core_clk),
                 .rst_n             (core_rst_n),
@@ -227,7 +229,8 @@ module hub_core (
                 .port_restart      (port_restart[port]),
                 .port_lock         (port_lock[port]),
                 .port_hung         (port_hung[port]),
-                .port_drop         (port_drop[port])
+                .port_drop         (port_drop[port]),
+                .port_left         (port_left[port])
             );
 
             // Return downstream readout credits from the builder, all others from the crossbar.
@@ -302,6 +305,7 @@ module hub_core (
         .port_restart                   (port_restart),
         .port_hung                      (port_hung),
         .port_drop                      (port_drop),
+        .port_left                      (port_left),
         .hung_ports                     (hung_ports),
         .hung_drop_event                (hung_drop_event),
         .host_request_valid             (host_request_valid),

@@ -3,7 +3,8 @@
 module xbar_port #(
     parameter TRIGGER_CREDITS = 2,
     parameter READOUT_CREDITS = 4,
-    parameter CONTROL_CREDITS = 2
+    parameter CONTROL_CREDITS = 2,
+    parameter CLOSE_CHANNELS  = 3'b110
 ) (
     input  wire           clk,
     input  wire           rst_n,
@@ -36,7 +37,8 @@ module xbar_port #(
     output reg            port_restart,
     output reg            port_lock,
     output reg            port_hung,
-    input  wire           port_drop
+    input  wire           port_drop,
+    input  wire           port_left
 );
 
     localparam CREDIT_BITS = 3;
@@ -120,7 +122,11 @@ module xbar_port #(
     // empty flag itself. Drop what the register holds, and what it is
     // offered, in the cycle of a restart and the next, because the link layer
     // has cleared its queues for the new session.
+    localparam TYPE_HDR = 4'd1;
+    localparam TYPE_TRM = 4'd2;
+
     wire           drop = link_restart || port_restart;
+    reg            left;
     reg  [2:0]     transmit_empty;
     reg  [3*68-1:0] transmit_data;
 
@@ -128,22 +134,79 @@ module xbar_port #(
     assign link_tx_valid = ~transmit_empty;
     assign link_tx_data  = transmit_data;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            left <= 1'b0;
+        else
+            left <= port_left;
+    end
+
     generate
         for (c = 0; c < 3; c = c + 1) begin : transmit
+            wire trailer_due;
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     transmit_empty[c] <= 1'b1;
                 else if (drop)
                     transmit_empty[c] <= 1'b1;
                 else if (!transmit_empty[c])
-                    transmit_empty[c] <= link_tx_ready[c];
+                    transmit_empty[c] <= link_tx_ready[c] && !trailer_due;
                 else
-                    transmit_empty[c] <= !core_tx_valid[c];
+                    transmit_empty[c] <= !core_tx_valid[c] && !trailer_due;
             end
 
-            always @(posedge clk) begin
-                if (transmit_empty[c])
-                    transmit_data[c*68 +: 68] <= core_tx_data[c*68 +: 68];
+            if (CLOSE_CHANNELS[c]) begin : closing
+                // Close a transfer cut by the port leaving
+                // A port that leaves the crossbar's masks in the middle of a
+                // transfer gets nothing more of it, while its link layer keeps
+                // what it already holds and sends it on a kept session. Queue a
+                // TRM of source 0 and status bit 15 behind it, so that the far
+                // end never sees an HDR without a TRM. The transfer state is
+                // read from the register's own packet and the TRM is owed from
+                // a register, which keeps the crossbar's packet within two LUT
+                // levels of a register.
+                reg         open;
+                reg         due;
+                reg  [15:0] number;
+                wire [3:0]  held_type    = transmit_data[c*68+64 +: 4];
+                wire        held_header  = !transmit_empty[c] && held_type == TYPE_HDR;
+                wire        held_trailer = !transmit_empty[c] && held_type == TYPE_TRM;
+                wire        open_after   = held_header || (open && !held_trailer);
+                wire        take_in      = transmit_empty[c] && core_tx_valid[c];
+                wire        take_out     = !transmit_empty[c] && link_tx_ready[c];
+                wire        close        = due && !take_in && (transmit_empty[c] || take_out);
+                wire [15:0] close_number = held_header ? transmit_data[c*68 +: 16] : number;
+                assign trailer_due = due;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        open <= 1'b0;
+                        due  <= 1'b0;
+                    end else if (drop) begin
+                        open <= 1'b0;
+                        due  <= 1'b0;
+                    end else begin
+                        if (take_out)
+                            open <= open_after && !due;
+                        due <= open_after && (due || left) && !close;
+                    end
+                end
+
+                always @(posedge clk) begin
+                    if (held_header)
+                        number <= transmit_data[c*68 +: 16];
+                    if (transmit_empty[c] || take_out)
+                        transmit_data[c*68 +: 68] <= close ? {TYPE_TRM, 16'h0000, close_number, 16'h8000, 16'h0000} :
+                                                             core_tx_data[c*68 +: 68];
+                end
+            end else begin : plain
+                assign trailer_due = 1'b0;
+
+                always @(posedge clk) begin
+                    if (transmit_empty[c])
+                        transmit_data[c*68 +: 68] <= core_tx_data[c*68 +: 68];
+                end
             end
         end
     endgenerate

@@ -55,6 +55,7 @@ module core_smoke_tb;
     wire [12:0]      stage_port_up;
     wire [12:0]      stage_port_restart;
     wire [12:0]      stage_port_lock;
+    wire [12:0]      stage_port_left;
 
     genvar s;
     generate
@@ -73,7 +74,8 @@ module core_smoke_tb;
                 .core_rx_block_end(stage_block_end[s]), .core_rx_block_bad(stage_block_bad[s]),
                 .core_tx_valid(stage_tx_valid[3*s +: 3]), .core_tx_ready(stage_tx_ready[3*s +: 3]),
                 .core_tx_data(stage_tx_data[3*68*s +: 3*68]),
-                .port_up(stage_port_up[s]), .port_restart(stage_port_restart[s]), .port_lock(stage_port_lock[s])
+                .port_up(stage_port_up[s]), .port_restart(stage_port_restart[s]), .port_lock(stage_port_lock[s]),
+                .port_left(stage_port_left[s])
             );
         end
     endgenerate
@@ -156,7 +158,7 @@ module core_smoke_tb;
         .core_rx_valid(stage_rx_valid), .core_rx_credit(xbar_rx_credit), .core_rx_data(stage_rx_data),
         .core_tx_valid(stage_tx_valid), .core_tx_ready(stage_tx_ready), .core_tx_data(stage_tx_data),
         .port_up(stage_port_up), .port_restart(stage_port_restart),
-        .port_hung(13'h0000), .port_drop(),
+        .port_hung(13'h0000), .port_drop(), .port_left(stage_port_left),
         .host_request_valid(host_request_valid), .host_request_ready(host_request_ready),
         .host_request_data(host_request_data),
         .host_reply_valid(host_reply_valid), .host_reply_ready(1'b1), .host_reply_data(host_reply_data),

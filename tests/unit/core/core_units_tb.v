@@ -36,6 +36,7 @@ module core_units_tb;
     reg  [12:0]      port_restart = 13'd0;
     reg  [12:0]      port_hung = 13'd0;
     wire [12:0]      port_drop;
+    wire [12:0]      port_left;
     wire [12:0]      hung_ports;
     wire             hung_drop_event;
 
@@ -76,7 +77,8 @@ module core_units_tb;
                 .core_rx_block_end (core_block_end[g]), .core_rx_block_bad (core_block_bad[g]),
                 .core_tx_valid (core_tx_valid[3*g +: 3]), .core_tx_ready (core_tx_ready[3*g +: 3]),
                 .core_tx_data (core_tx_data[3*68*g +: 3*68]),
-                .port_up (core_port_up[g]), .port_restart (core_port_restart[g]), .port_lock (core_port_lock[g])
+                .port_up (core_port_up[g]), .port_restart (core_port_restart[g]), .port_lock (core_port_lock[g]),
+                .port_left (port_left[g])
             );
 
             if (g == 0) begin : uplink
@@ -133,7 +135,7 @@ module core_units_tb;
         .core_rx_valid (core_rx_valid), .core_rx_credit (crossbar_rx_credit), .core_rx_data (core_rx_data),
         .core_tx_valid (core_tx_valid), .core_tx_ready (core_tx_ready), .core_tx_data (core_tx_data),
         .port_up (core_port_up), .port_restart (core_port_restart),
-        .port_hung (port_hung), .port_drop (port_drop),
+        .port_hung (port_hung), .port_drop (port_drop), .port_left (port_left),
         .host_request_valid (host_valid), .host_request_ready (host_request_ready), .host_request_data (host_data),
         .host_reply_valid (host_reply_valid), .host_reply_ready (1'b1), .host_reply_data (host_reply_data),
         .local_request_valid (local_request_valid), .local_request_ready (local_request_ready),
