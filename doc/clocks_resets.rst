@@ -154,16 +154,32 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    gbe_rx_reset      gbe_rx_clk   reset_n                                      4
    sdram_reset       sdram_clk    reset_n, core PLL lock                       5
    host_reset        host_clk     reset_n                                      6
+   host_hard_reset   host_clk     reset_n                                      none
+   phy_reset         gbe_tx_clk   reset_n, left lane PLL lock                  none
    ================  ===========  ===========================================  ==============
 
 The host clock comes from the FT232H and runs only while the FT232H is powered and configured. ``host_reset`` asserts its output at once without a clock, and the FT232H strobes and data enable are preset from it asynchronously, so the pins are idle in a host reset even while CLKOUT is stopped. The release then waits for two CLKOUT edges. The SDRAM I/O registers are cleared or preset asynchronously from ``sdram_rst_n`` in the same way, so the SDRAM pins take the controller's reset levels at once.
 
 A write that resets the core gets no reply, because the reply is lost with the core. A reset of the left lane domain also drops the uplink, so request it from the host.
 
+The Ethernet PHY's reset pin ``phy_reset_n`` is not a domain reset. ``phy_reset`` clears a counter on ``gbe_tx_clk`` and the pin's output register, and the pin rises when the counter has run for ``PHY_RESET_CYCLES`` cycles (10 ms, see :doc:`gbe`). No soft reset reaches it, so a reset of an Ethernet domain leaves the PHY and its link running.
+
+.. table:: Resets and phy_reset_n
+
+   ========================  ================================================
+   Reset                     phy_reset_n
+   ========================  ================================================
+   configuration             low until the reset pin and the lock release it
+   reset pin                 low at once, high 10 ms after the release
+   left lane PLL lock lost   low at once, high 10 ms after the lock returns
+   core PLL lock lost        unchanged
+   SOFT_RESET, every bit     unchanged
+   ========================  ================================================
+
 Reset of one domain alone
 -------------------------
 
-No port accepts a transfer while the logic behind it is in reset. A dual-clock FIFO clears both of its pointers when either side is reset, through its reset handshake, and each side holds its ready or valid signal low until it has seen the other side's reset end. A lane transmitter in reset drives a constant level, so its far end loses lock.
+No port accepts a transfer while the logic behind it is in reset. A dual-clock FIFO clears both of its pointers when either side is reset, through its reset handshake, and each side holds its ready or valid signal low until it has seen the other side's reset end. The crossbar's host input (``host_request_ready``) and the receive side of every port-end stage hold their ``ready`` low while the core is in reset. Each is the AND of a register and ``core_rst_n``, so it rises in the first cycle after the reset ends and a transfer offered in that cycle is taken at once. A lane transmitter in reset drives a constant level, so its far end loses lock.
 
 .. table:: Effect of a reset of one domain
 
@@ -189,4 +205,18 @@ No port accepts a transfer while the logic behind it is in reset. A dual-clock F
                    its reply is discarded.
    ==============  ==========================================================================================
 
-The testbench resets each domain alone in mid-traffic and checks an access in the first cycle after the reset ends.
+The pin-level testbench resets each domain alone in mid-traffic (see :doc:`testbench`). The unit testbench of the core units (``make unit-core``) checks the first cycle after a reset for the core and lane domains, at the crossbar's ports with the port-end stages in place. It resets the core while a busy-release merge is open and offers a host request, an uplink trigger and an uplink slow-control request through the reset. No port may be ready during the reset, all three must be taken in the first cycle after it, and each must be answered. The trigger goes to no port and its busy-release is sent at once, because it is forwarded in the third cycle after the reset and the active-port masks are formed again from ``port_up`` one cycle later. A lane reset reaches the crossbar only as a drop of that side's ports, with a restart, so the bench drops two ports of the right side for 32 cycles at each cycle around a trigger broadcast. A host request and an uplink trigger offered in the first cycle after the drop's 32 cycles must be taken in that cycle and answered, and the dropped ports must be missing from every merge whose packet they received.
+
+The first cycle after a reset is not checked for the other domains, which is a miss:
+
+.. table:: Accesses checked after a reset at the pins
+
+   ==============  ========================================================================================
+   Domain          Check
+   ==============  ========================================================================================
+   lane, one side  none at the lanes of the reset side, which rejoin only after the start-up exchange
+   GbE transmit    none in the domain itself. A trigger is offered on the uplink as the reset ends.
+   GbE receive     none at the first cycle. A PAUSE frame arrives as the reset ends.
+   SDRAM           a trace register access that waits when the reset ends is taken within 16 core cycles
+   host            OE# must fall within 8 host cycles when a request waits in the FT232H as the reset ends
+   ==============  ========================================================================================

@@ -46,7 +46,7 @@ The delay line is driven as follows: ``delay_step`` pulses MOVE, DIRECTION is th
 Ethernet I/O
 ------------
 
-RGMII transmit data and control leave through ODDRX1F on ``gbe_tx_clk``, and TXC leaves through an ODDRX1F on the 90 degree clock with D0 high and D1 low, so TXC rises 2 ns after each data change. Receive data and control enter through IDDRX1F on the receive clock from the RXC pin.
+RGMII transmit data and control leave through ODDRX1F on ``gbe_tx_clk``, and TXC leaves through an ODDRX1F on the 90 degree clock with D0 high and D1 low, so TXC rises 2 ns after each data change. Receive data and control pass a DELAYG in SCLK_CENTERED mode into IDDRX1F on the receive clock from the RXC pin (see `Input timing`_).
 
 Pins of the SDRAM, host and MDIO
 --------------------------------
@@ -60,10 +60,44 @@ The SDRAM controller and the host bridge drive their pins through I/O registers,
    ==================================  ====================================================
    mdio                                released
    mdc                                 low
-   phy_reset_n                         low until the Ethernet transmit domain leaves reset
+   phy_reset_n                         low until ``PHY_RESET_CYCLES`` cycles of ``gbe_tx_clk`` after the
+                                       reset pin and the left lane PLL lock (see :doc:`gbe`)
    ==================================  ====================================================
 
+Of these registers only the PHY reset has an asynchronous clear, from the ``lib_reset_sync`` instance ``phy_reset``, so the pin goes low at once when the reset pin falls.
+
 The SDRAM pins hold the levels that :doc:`sdram` gives while the SDRAM domain is in reset (CKE low, NOP, DQM high, DQ released), and ``make test-top`` checks them only during that reset, because the controller starts its power-up sequence when the reset ends.
+
+Input timing
+------------
+
+The RGMII, FT232H and SDRAM inputs are captured in I/O registers on clocks that reach them over the global clock network: ``rgmii_rxc`` and ``ft_clkout`` from their PCLK balls, ``sdram_clk`` from the core PLL. Each of these inputs passes a DELAYG in front of its register, which delays the data against the clock's insertion delay. The gigabit, host and SDRAM budgets (:doc:`gbe`, :doc:`host`, :doc:`sdram`) all use the figures below. They are assumed for speed grade 8 and must be replaced by the routed I/O timing of ``hub_top``.
+
+.. table:: Assumed ECP5 input timing
+
+   =======================================================  ==========
+   Figure                                                   Value
+   =======================================================  ==========
+   input register setup at the ball, without delay          -1.5 ns
+   input register hold at the ball, without delay           2.7 ns
+   spread of the clock's insertion delay between I/O cells  +/-0.3 ns
+   DELAYG in SCLK_ZEROHOLD mode (59 taps)                   2.7 ns
+   DELAYG in SCLK_CENTERED mode (39 taps)                   2.2 ns
+   =======================================================  ==========
+
+Setup and hold are referred to the data ball and the clock's ball, so they include the clock's insertion delay, and IDDRX1F is assumed to have the same window as an IFS1P3 register at each of its edges. A delay d moves the window later by d, so the setup becomes -1.5 ns + d and the hold 2.7 ns - d. The zero-hold delay is 2.7 ns because it cancels the hold. The centred delay is assumed 0.5 ns shorter, which is the 20 taps of 25 ps between the tap counts that nextpnr writes for the two modes.
+
+.. table:: Input registers and their delays
+
+   ===========================  ========  =============  ====  ======  ======
+   Inputs                       Register  DELAYG mode    Taps  Setup   Hold
+   ===========================  ========  =============  ====  ======  ======
+   rgmii_rxd, rgmii_rx_ctl      IDDRX1F   SCLK_CENTERED  39    0.7 ns  0.5 ns
+   ft_data, ft_rxf_n, ft_txe_n  IFS1P3    SCLK_ZEROHOLD  59    1.2 ns  0 ns
+   sdram_dq                     IFS1P3DX  SCLK_ZEROHOLD  59    1.2 ns  0 ns
+   ===========================  ========  =============  ====  ======  ======
+
+The Trellis database has no setting for the delay mode. nextpnr writes the mode's tap count into the DELAY.DEL_VALUE setting of the I/O logic, and ``flow/check_io.py`` fails on the packed design unless each of these 47 inputs reaches its I/O register through a delay of exactly the tap count above.
 
 Resets
 ------
@@ -81,6 +115,7 @@ Each domain's reset is released by a lib_reset_sync in that domain. Its asynchro
    core, hard      core_clk     core PLL                       none
    GbE transmit    gbe_tx_clk   left lane PLL                  3
    GbE receive     gbe_rx_clk   none (RXC pin)                 4
+   PHY reset pin   gbe_tx_clk   left lane PLL                  none
    SDRAM           sdram_clk    core PLL                       5
    host            ft_clkout    none (CLKOUT pin)              6
    ==============  ===========  =============================  ===================
@@ -111,7 +146,8 @@ The pin-level testbench uses the behavioural models in ``sim/ecp5`` for the prim
    OFS1P3DX    output register that starts clear, with an asynchronous clear
    IFS1P3BX    input register that starts set, with an asynchronous preset
    IFS1P3DX    input register that starts clear, with an asynchronous clear
-   DELAYG      passes its input through. The input delay is not modelled.
+   DELAYG      passes its input through. The delay offsets the clock network's insertion delay,
+               which the models leave out as well.
    BB          bidirectional buffer, driven while T is low
    DP16KD      both ports of one width (1 to 36 bits), NORMAL write mode, chip selects tied low,
                no initial contents
@@ -179,9 +215,16 @@ The flow is run with make from the repository root. Each stage is redone only wh
    lint-lib          yes           every library cell alone, both views
    test-lib          yes           FIFO and divider smoke tests in both views
    test-ecp5         yes           the primitive models
-   check-pins        yes           regenerates the pin plan and compares it with the committed files
+   check-pins        yes           regenerates the pin plan, compares it with the committed files and
+                                   checks the on-chip termination of every receive pair
    test-flow-checks  yes           plants an unregistered output, a slow clock and a hold violation and
                                    sees the checks fail
+   check-clocks      yes           regenerates the constraints from the pin plan and holds their clock
+                                   figures and those of the committed constraints to the specification,
+                                   then sees the check fail on a halved reference clock
+   test-clock-check  yes           sees ``flow/check_timing.py --clocks`` fail on a routed report whose
+                                   clocks are derived from a halved reference and met, which the plain
+                                   check passes, and ``flow/pnr_summary.py`` apply the release rule
    test-hold         yes           places a 2048-stage shift register twice: on a clock kept off the
                                    global network, where nextpnr must report hold violations and
                                    ``flow/check_timing.py`` must fail, and on a global clock, where both
@@ -191,28 +234,35 @@ The flow is run with make from the repository root. Each stage is redone only wh
                                    constrained cell lies in its region, and sees the split-cluster and
                                    region checks fail on planted faults
    test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
-                                   gearing start and reset release, and checks the clock periods and
-                                   the idle pin levels from time zero
+                                   gearing start and reset release, and checks the clock periods, the
+                                   idle pin levels from time zero, the PHY reset hold, and that a reset
+                                   of the Ethernet transmit domain leaves the PHY reset high
    synth             yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic and
                                    adders and comparators of up to 10 bits in LUTs, cell counts in
                                    ``build/flow/utilization.txt``
    pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
+   check-pll-clocks  yes           holds the clocks that nextpnr derives from the PLLs while packing to
+                                   the specification, then sees the check fail on a core clock of 30 MHz
    pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
                                    1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
                                    ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
                                    highest local density, default 0.9), ``ROUTER`` (default router1) and
-                                   ``PNR_THREADS``, then ``flow/check_timing.py``,
+                                   ``PNR_THREADS``, then ``flow/check_timing.py --clocks``,
                                    ``flow/check_crossings.py`` and ``ecppack``, all in
                                    ``build/flow/seedN``. With router2 the congestion map of every
                                    pass is written there too
    pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
-                                   placed and routed with every seed of ``PNR_SEEDS`` (default ``1 2``)
-                                   side by side, then ``flow/pnr_summary.py``, which tables every clock
-                                   of every seed with the hold and crossing results
+                                   placed and routed with every seed of ``PNR_SEEDS`` (default ``SEED``
+                                   and three others, 1 to 4) side by side, then ``flow/pnr_summary.py``,
+                                   which tables every clock of every seed with the hold and crossing
+                                   results and passes when ``SEED`` and at least one other seed meet all
+   check-crossings   release       ``flow/check_crossings.py`` on the ``pnr`` run, which it needs
    ================  ============  ==========================================================================
 
-``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used.
+``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used, and unless every RGMII, FT232H and SDRAM input reaches its I/O register through the delay that `Input timing`_ gives.
 
-``flow/check_timing.py`` judges the report that nextpnr writes after routing. It fails unless that report has its critical-path section, every clock meets its constraint, every clock that times a net of the design has a figure, every clock has a frequency in the constraint file or among nextpnr's derived clocks (with ``--lpf``), and no hold violation is reported. The clock list therefore comes from the design, and a clock that is added later is judged without a change to the script. nextpnr 0.11.1 checks setup and hold only between registers on one clock net, with the clock skew taken from the routed clock net, and treats every pair of different clocks as unrelated. It prints the hold result only when there is a violation (``N Hold/min time violations`` followed by one error per path, and a failing exit status). The same function prints the critical-path section, so a log that has that section and no hold line has no hold violation. ``make test-hold`` shows both cases on one design.
+``flow/check_timing.py`` judges the report that nextpnr writes after routing. It fails unless that report has its critical-path section, every clock meets its constraint, every clock that times a net of the design has a figure, every clock has a frequency in the constraint file or among nextpnr's derived clocks (with ``--lpf``), and no hold violation is reported. The clock list therefore comes from the design, and a clock that is added later is judged without a change to the script. With ``--clocks`` it also holds every constraint in the constraint file, in nextpnr's derived clocks and in the report to the specification's figure in ``flow/clocks.tsv``, because nextpnr derives the PLL clocks from the figures of the pin plan and would meet a wrong figure as readily as the right one. A clock that the table does not name then fails. nextpnr 0.11.1 checks setup and hold only between registers on one clock net, with the clock skew taken from the routed clock net, and treats every pair of different clocks as unrelated. It prints the hold result only when there is a violation (``N Hold/min time violations`` followed by one error per path, and a failing exit status). The same function prints the critical-path section, so a log that has that section and no hold line has no hold violation. ``make test-hold`` shows both cases on one design.
+
+``make planted-faults`` plants each row of ``tests/planted_faults.tsv`` in a clean export of the committed tree and passes only when one of the row's checks fails on it. ``flow/plant_faults.py draw`` draws the rows from the RTL, the constraints, the flow settings and the clock table of the pin plan, each with an operator from its fixed list, and only adds rows to the table. A fault in the clock table is judged by ``make check-clocks``, because ``make check-pins`` would catch it only as long as the committed constraints were not generated again.
 
 When a unit that ``hub_core`` needs is not in ``rtl/core`` yet, the flow builds a stand-in of the same name from ``build/standin`` and prints its name. Stand-ins are never committed, so a clean checkout fails synthesis until every unit exists.

@@ -26,6 +26,7 @@ Ports
    ====================  ===  =====  ==========================================================
    host_clk              in   1      FT232H CLKOUT, 60 MHz
    host_rst_n            in   1      host reset, released in ``host_clk``
+   host_hard_rst_n       in   1      reset from the reset pin alone, released in ``host_clk``
    ft_data_in            in   8      data bus as received
    ft_data_out           out  8      data bus to drive
    ft_data_out_enable    out  1      drive ``ft_data_out`` onto the bus
@@ -49,16 +50,18 @@ Every pin output comes straight from a flip-flop and every pin input goes straig
 
 .. table:: Parameters
 
-   ===================  =======  ==================================================================
-   Parameter            Default  Meaning
-   ===================  =======  ==================================================================
-   PIN_STAGES           0        register stages that the top level adds between the bridge and
-                                 the balls, outputs and inputs counted together (2 with an I/O
-                                 register each way)
-   RESYNC_CYCLES_LOG2   16       silence, in ``host_clk`` cycles as a power of two, after which a
-                                 partial packet is dropped
-   REPLY_DEPTH_LOG2     9        reply queue depth
-   ===================  =======  ==================================================================
+   =====================  =======  ==================================================================
+   Parameter              Default  Meaning
+   =====================  =======  ==================================================================
+   PIN_STAGES             0        register stages that the top level adds between the bridge and
+                                   the balls, outputs and inputs counted together (2 with an I/O
+                                   register each way)
+   RESYNC_CYCLES_LOG2     16       silence, in ``host_clk`` cycles as a power of two, after which a
+                                   partial packet is dropped
+   CUT_QUIET_CYCLES_LOG2  9        silence of the FT232H, in ``host_clk`` cycles as a power of two,
+                                   that ends the drop after a host reset that cut a request
+   REPLY_DEPTH_LOG2       9        reply queue depth
+   =====================  =======  ==================================================================
 
 Byte protocol
 -------------
@@ -134,7 +137,7 @@ Between reading and writing, the bridge raises ``ft_rd_n`` and ``ft_oe_n`` toget
 Timing budget
 -------------
 
-The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board figure is an assumed value, marked (A), and must be checked against the FT232H data sheet and the board. The ECP5 I/O register figures are assumed too, until a routed timing report of ``hub_top`` with the host pins replaces them. Times are measured from the rising edge of CLKOUT at the FT232H. CLKOUT enters the hub at the top edge and the rest of the bus at the bottom edge (see :doc:`pins`), about 20 mm further across the package, so the CLKOUT trace is assumed 0.2 ns longer than the others. The ECP5 figures include the global clock network from the top PCLK ball to the I/O registers at the bottom.
+The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board figure is an assumed value, marked (A), and must be checked against the FT232H data sheet and the board. The ECP5 I/O register figures are assumed too, until a routed timing report of ``hub_top`` with the host pins replaces them, and the input figures are the ones that :doc:`fpga` gives for every input register on a global clock. Times are measured from the rising edge of CLKOUT at the FT232H. CLKOUT enters the hub at the top edge and the rest of the bus at the bottom edge (see :doc:`pins`), about 20 mm further across the package, so the CLKOUT trace is assumed 0.2 ns longer than the others. The ECP5 figures include the global clock network from the top PCLK ball to the I/O registers at the bottom.
 
 .. table:: Assumed figures
 
@@ -147,9 +150,10 @@ The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board fi
    board trace of the data and strobes, each way (A)           0.5 ns
    board trace of CLKOUT to the hub (A)                        0.7 ns
    ECP5 clock to output through an output register (A)         1.0 to 5.4 ns
-   ECP5 input register setup, with input delay (A)             1.2 ns
-   ECP5 input register hold, with input delay (A)              0 ns
+   ECP5 input register setup, SCLK_ZEROHOLD delay (A)          1.2 ns
+   ECP5 input register hold, SCLK_ZEROHOLD delay (A)           0 ns
    ECP5 input register hold, without input delay (A)           2.7 ns
+   spread of the CLKOUT insertion delay at the inputs (A)      +/-0.3 ns
    ==========================================================  ===============
 
 .. table:: Budget
@@ -159,9 +163,9 @@ The budget below is for the pins at 60 MHz (16.67 ns). Every FT232H and board fi
    ===================================  ===========================================  ==========
    hub to FT232H, setup                 16.67 - 8.0 - (0.7 + 5.4 + 0.5)              2.07 ns
    hub to FT232H, hold                  0.7 + 1.0 + 0.5 - 0                          2.2 ns
-   FT232H to hub, setup                 (16.67 + 0.7) - (7.15 + 0.5) - 1.2           8.52 ns
-   FT232H to hub, hold with delay       (1.0 + 0.5) - (0.7 + 0)                      0.8 ns
-   FT232H to hub, hold without delay    (1.0 + 0.5) - (0.7 + 2.7)                    -1.9 ns
+   FT232H to hub, setup                 (16.67 + 0.7) - (7.15 + 0.5) - 1.2 - 0.3     8.22 ns
+   FT232H to hub, hold with delay       (1.0 + 0.5) - (0.7 + 0 + 0.3)                0.5 ns
+   FT232H to hub, hold without delay    (1.0 + 0.5) - (0.7 + 2.7 + 0.3)              -2.2 ns
    ===================================  ===========================================  ==========
 
 The input registers must therefore use the input delay that zeroes their hold time, and the outputs must leave from I/O registers, which makes ``PIN_STAGES`` 2. The bus turnaround needs no figure of its own, because the bridge leaves at least two whole cycles between one side releasing the bus and the other driving it.
@@ -185,14 +189,18 @@ While ``host_rst_n`` is low, ``host_bus`` holds every strobe high and releases t
                                                crossbar and discarded
    ==========================================  ==================================================================
 
-The core port counts the replies that it still owes. Every reply owed when the host reset starts is discarded, even when the reset has already ended and the host has sent a new request, so the new request always gets its own reply. The bridge reads again in the first cycles after the reset ends. You purge the FT232H's buffers during the reset, because a byte count that the reset cut short would misalign the next request.
+The core port counts the replies that it still owes. Every reply owed when the host reset starts is discarded, even when the reset has already ended and the host has sent a new request, so the new request always gets its own reply.
+
+The bridge reads again in the first cycles after the reset ends. ``host_framer`` keeps a flag through the host reset (only ``host_hard_rst_n`` resets it) that tells whether the reset cut a request (its HDR framed and its TRM not), a packet, or a byte on its way from the FT232H. After a reset that cut none of these, the first byte read starts a packet, so a request that waits in the FT232H when the reset ends is read at once and answered. After a host reset that cut a request, a packet or a byte on its way from the FT232H, the bridge reads the rest of the request at once and drops every byte until the FT232H has held no byte for 512 cycles of ft_clkout (8.5 us). The next byte starts a packet, so the rest of the cut request never reaches the crossbar as long as it reaches the FT232H without such a pause.
+
+After a host reset the host purges the FT232H's buffers, waits at least 10 us and sends its next request whole. A request that reaches the bridge sooner can be dropped whole, and then no reply comes. A request that writes bit 6 of SOFT_RESET gets no reply, because the reset that it starts discards the reply, so the host takes these steps once it stops waiting for that reply.
 
 A core reset clears both queues and the core port. The request in progress and its reply are lost, but ``host_framer`` keeps counting bytes, so packet alignment survives. The rest of a cut request reaches the crossbar after the reset as packets outside a request, which the crossbar drops. The host sees no reply and must send the request again. When the core reset cuts a reply, the packet that ``host_framer`` is sending is finished, and it reaches the host ahead of the next reply without a TRM, so you match each reply to its request by its transfer number.
 
 Connection in the top level
 ---------------------------
 
-``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` as ``host`` with ``PIN_STAGES`` 2 and connects these by name. It clocks the bridge from ``ft_clkout``, which enters on the PCLK ball D13 at the top edge, and makes ``host_rst_n`` with the ``lib_reset_sync`` instance ``host_reset`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``. A host request reaches the crossbar's host master port, so the host reaches the hub's registers, the trace registers behind them and every node's registers by network address, group and broadcast addresses included.
+``hub_core`` carries the crossbar's host ports out as ``host_request_valid``, ``host_request_ready``, ``host_request_data``, ``host_reply_valid``, ``host_reply_ready`` and ``host_reply_data``, all on ``core_clk``. ``hub_top`` instantiates ``host_bridge`` as ``host`` with ``PIN_STAGES`` 2 and connects these by name. It clocks the bridge from ``ft_clkout``, which enters on the PCLK ball D13 at the top edge, and makes ``host_rst_n`` with the ``lib_reset_sync`` instance ``host_reset`` on ``ft_clkout`` from ``reset_n`` and ``soft_reset[6]``, and ``host_hard_rst_n`` with the instance ``host_hard_reset`` from ``reset_n`` alone. A host request reaches the crossbar's host master port, so the host reaches the hub's registers, the trace registers behind them and every node's registers by network address, group and broadcast addresses included.
 
 The other 14 host pins fill bank 4 at the bottom edge. Banks 4 and 8 have no PCLK input, so ``ft_clkout`` stays on the top edge and reaches their I/O registers over the global clock network.
 
@@ -244,11 +252,27 @@ Verification
    crossbar not ready for 3000 cycles          reading stops (190 of 420 bytes read), then the reply
    packet of a reserved type                   dropped before the crossbar
    partial packet and silence                  alignment regained
-   host reset in mid-request                   pins idle in reset, closing TRM with the request's number,
-                                               cut reply discarded, OE# two cycles after the reset ends,
+   host reset by the host's own request        a request of HDR, a SOFT_RESET write, a GROUP write and TRM,
+                                               the host reset from its 32nd byte for 32 core cycles, then
+                                               20 us, a purge and a request that writes and reads GROUP.
+                                               OE# two cycles after the reset ends, the last 8 bytes read
+                                               and dropped, closing TRM with the request's number, no
+                                               packet of the cut request after it, cut reply discarded,
                                                next request answered
+   request too soon after a cut                as above, with a request sent 2 us after the reset: read and
+                                               dropped whole, no reply, the request sent by the rule
+                                               answered
+   rest of a cut request in pieces             as above, with 8 more writes in the cut request, whose last
+                                               80 bytes reach the FT232H after the reset in four pieces
+                                               5 us apart: all read and dropped, nothing of them at the
+                                               crossbar, next request answered
+   host reset in mid-request                   pins idle in reset, OE# two cycles after the reset ends, the
+                                               rest of the request read and dropped, closing TRM with the
+                                               request's number, cut reply discarded, next request (20 us
+                                               later, after a purge) answered
    host reset in mid-reply                     pins idle in reset, rest of the reply discarded, OE# two
-                                               cycles after the reset ends, next request answered
+                                               cycles after the reset ends, next request (sent during the
+                                               reset, which cut no request) read at once and answered
    core reset in mid-request                   no reply to the lost request, the rest of it dropped outside
                                                a request, bus undisturbed, next request answered
    20 random requests with back-pressure       replies and requests
@@ -257,7 +281,7 @@ Verification
 
 The protocol checks in the model are: RD# low only with OE# low since the edge before, RD# and WR# started only on a sample of RXF# or TXE# low, WR# only while the hub drives the bus, the hub never driving while OE# is low or in the cycle after, SIWU# never together with WR#, and no unknown value on a driven bus.
 
-``make host-faults`` plants each fault of ``tests/unit/host/faults.tsv`` in a copy of the bridge under ``build/host/faults`` and fails unless the testbench fails on it. Six of the seven are caught. The seventh (the core port not discarding replies in the first cycle of a host reset) is listed as equivalent, because the stale-reply count takes over one cycle later.
+``make host-faults`` plants each fault of ``tests/unit/host/faults.tsv`` in a copy of the bridge under ``build/host/faults`` and fails unless the testbench fails on it. Eight of the nine are caught. The other one (the core port not discarding replies in the first cycle of a host reset) is listed as equivalent, because the stale-reply count takes over one cycle later.
 
 Known limits
 ------------
@@ -265,5 +289,8 @@ Known limits
 - The testbench applies a core reset only in mid-request, never in mid-reply. The bridge is synthesized and packed inside ``hub_top``, but no simulation has run it there yet, because the pin-level testbench has no FT232H model at this point.
 - The ECP5 models in ``sim/ecp5`` pass DELAYG straight through, so the simulation shows no input delay.
 - A host that stops reading holds the crossbar's slow-control path once the reply queue is full, and uplink requests wait with it.
+- The drop after a cut ends at the first silence of 8.5 us. If the rest of the cut request reaches the FT232H only after such a pause, that rest is framed as packets. A request sent in one write of at most 512 bytes travels in one USB packet and is not expected to pause that long.
+- The reset pin clears the flag along with everything else, so after a reset from the pin the bridge frames from the first byte that it reads. Purge the FT232H while the pin is held.
+- The testbench applies the host reset of a SOFT_RESET write by its timing alone, because its crossbar model has no endpoint.
 - The timing budget rests on assumed figures. No routed report of the host pins exists yet.
 - Writes to the FT232H use a third of the bus rate, by design.

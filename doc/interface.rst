@@ -93,6 +93,9 @@ The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no fra
    before the TRM                              request's number, status and checksum 0). The accesses taken before
                                                the reset are carried out, and the reply is discarded.
    host reset after the core took the TRM      the reply, and any part of it not yet sent, is discarded
+   host reset that cut a request, a packet or  the bridge reads the rest of the request at once and drops every
+   a byte on its way from the FT232H           byte until the FT232H has held no byte for 512 cycles of
+                                               ft_clkout (8.5 us). The next byte starts a packet.
    core reset                                  the request in progress and its reply are lost. Bytes of a packet
                                                are still counted, so alignment is kept. A reply packet that was
                                                on its way can reach the host ahead of the next reply, so the host
@@ -101,7 +104,7 @@ The bridge drops a packet whose type is not HDR, DAT or TRM. Packets have no fra
 
 The FT232H pins are registered in their I/O cells on ``ft_clkout``: the strobes and the data leave from output registers, the data output enable is registered too, and RXF#, TXE# and the data are taken by input registers behind the zero-hold input delay. The bus sequence with these two register stages (``PIN_STAGES`` 2) is given in :doc:`host`. The strobes are high and the data bus is released from configuration and throughout a host reset, even while ``ft_clkout`` is stopped. The bridge drives ``ft_data`` only while ``ft_oe_n`` is high, and it leaves at least two whole cycles between either side releasing the bus and the other side driving it.
 
-After a host reset the host purges the FT232H's buffers and sends its next request whole. A reply that the host does not read waits in the bridge's 512-packet queue. When the queue is full, the crossbar's slow-control path waits too, and uplink requests wait with it.
+After a host reset the host purges the FT232H's buffers, waits at least 10 us and sends its next request whole. A request that reaches the bridge sooner can be dropped whole, and then no reply comes. A request that writes bit 6 of SOFT_RESET gets no reply, because the reset that it starts discards the reply, so the host takes these steps once it stops waiting for that reply. A reply that the host does not read waits in the bridge's 512-packet queue. When the queue is full, the crossbar's slow-control path waits too, and uplink requests wait with it.
 
 Ethernet port
 -------------
@@ -141,6 +144,10 @@ The table below gives the outcome wherever two requests can meet on one address 
      - Outcome
    * - slow-control requests from the uplink and from the host
      - The hub serves one request at a time, and the other waits in its queue until the merged reply of the first is sent. Each master's requests are served in the order sent. The order between the two masters is free.
+   * - a slow-control or readout request from the uplink, and the uplink's drop before the request's TRM
+     - The hub ends the request toward every port it went to with the closing TRM given in :doc:`formats`, and drops whatever of the request arrives later. A request of the other master is then served as soon as the cut request's merge has closed, and the uplink's first request after it rejoins gets its own reply.
+   * - a transfer toward a far end, and that port's drop or disable before the transfer's TRM
+     - The far end receives the packets that its link layer held when the port left, then the closing TRM. After a restart the far end's new session receives nothing of the transfer. This holds for requests sent down to a front end and for replies sent up to the uplink.
    * - a trigger and a readout replay on one downstream lane
      - The trigger goes first by channel priority, and the replay resumes in the next slot.
    * - a trigger and an ordered set that is due

@@ -114,6 +114,7 @@ The SDRAM clock pin is driven from ``sdram_clk_out``, a copy of ``sdram_clk`` th
    board trace, each way                               0.6 ns
    FPGA input register setup, with zero-hold delay     1.2 ns
    FPGA input register hold, with zero-hold delay      0 ns
+   insertion delay spread of the clock at the inputs   +/-0.3 ns
    SDRAM input setup (tIS) and hold (tIH)              1.5 ns, 0.8 ns
    SDRAM access time from clock (tAC), CAS latency 2   6.0 ns
    SDRAM access time from clock (tAC), CAS latency 3   5.4 ns
@@ -127,10 +128,10 @@ For the commands, addresses and write data, a signal launched at an edge of ``sd
 
 For the read data, the SDRAM clock pin lags ``sdram_clk`` by phi plus the clock's output delay (4.1 to 5.6 ns with the board trace). The input register takes word 0 at the edge CAS latency plus 1 cycles after the READ leaves its I/O register:
 
-- setup: 20 - tSU >= phi + 5.6 + tAC + 0.6, so phi <= 20 - 1.2 - 5.6 - 6.0 - 0.6 = 6.6 ns at CAS latency 2 (7.2 ns at 3),
-- hold: 10 + tH <= phi + 4.1 + tOH + 0.6, so phi >= 10 + 0 - 4.1 - 2.5 - 0.6 = 2.8 ns.
+- setup: 20 - tSU - spread >= phi + 5.6 + tAC + 0.6, so phi <= 20 - 1.2 - 0.3 - 5.6 - 6.0 - 0.6 = 6.3 ns at CAS latency 2 (6.9 ns at 3),
+- hold: 10 + tH + spread <= phi + 4.1 + tOH + 0.6, so phi >= 10 + 0 + 0.3 - 4.1 - 2.5 - 0.6 = 3.1 ns.
 
-Both directions hold for phi from 2.8 to 6.6 ns. Three VCO steps (5.0 ns, CLKOS2_CPHASE 8 against CLKOP_CPHASE 5) sit 2.2 ns inside the read hold limit and 1.6 ns inside the read setup limit, and this is the setting ``hub_top`` uses. Two steps (3.3 ns) leave 0.5 ns of read hold and four (6.7 ns) fail the read setup by 0.1 ns, so the setting must not move once the part and the board delays are known without redoing this budget with their real figures. The input figures assume the zero-hold input delay that ``hub_top`` places on every DQ input, with the same assumed values as the FT232H budget in :doc:`host`. Without that delay the 2.7 ns hold time of the input register would raise the lower limit to 5.5 ns, above the 5.0 ns in use.
+Both directions hold for phi from 3.1 to 6.3 ns. Three VCO steps (5.0 ns, CLKOS2_CPHASE 8 against CLKOP_CPHASE 5) sit 1.9 ns inside the read hold limit and 1.3 ns inside the read setup limit, and this is the setting ``hub_top`` uses. Two steps (3.3 ns) leave 0.2 ns of read hold and four (6.7 ns) fail the read setup by 0.4 ns, so the setting must not move once the part and the board delays are known without redoing this budget with their real figures. The input figures assume the zero-hold input delay that ``hub_top`` places on every DQ input, with the values that :doc:`fpga` gives for every input register on a global clock. Without that delay the 2.7 ns hold time of the input register would raise the lower limit to 5.8 ns, above the 5.0 ns in use.
 
 Efficiency
 ----------
@@ -162,7 +163,7 @@ Each side's records wait in a dual-clock FIFO of 512 records while the controlle
 
 The 290 ns, with about 110 ns from the PHY through the tap, the FIFO and the merge registers before the writer sees a record, cover six records arriving at 73 ns. The FIFO holds 512, so a side drops no record unless the SDRAM stays unavailable for about 37 us, which only an SDRAM reset or a capture started during initialization causes. After a gap the controller drains the backlog at one record per 40 ns against one arriving every 73 ns.
 
-In the testbench the line-rate case (three ports, 2,332 records, 44 row activations, 26 refreshes and host readback running) never had more than one record waiting in either FIFO. A capture started 50 us before the SDRAM was ready filled the left FIFO to 402 records and lost none, and one started 95 us before overflowed it and lost 249 records, all counted and flagged.
+In the testbench the line-rate case (three ports, 2,332 records, 44 row activations, 26 refreshes and host readback running) never had more than one record waiting in either FIFO. A capture started 50 us before the SDRAM was ready filled the left FIFO to 402 records and lost none, and one started 95 us before overflowed it and lost 249 records, all counted and flagged. With ports 1, 2 and 3 of the left side, whose packets arrive in the same cycles, a capture started 98 us before lost 670 records, all counted, and the lost flag was on the first record of each port after its gap and on no other record.
 
 Verification
 ------------
@@ -185,7 +186,7 @@ Verification
 
 ``make trace-register-test`` runs ``tests/unit/trace/trace_register_tb.v``: ``sc_endpoint`` with ``TRACE_REGISTERS`` 1, ``trace_capture`` and the SDRAM model behind I/O registers. It sends slow-control requests that write and read the trace registers, poll TRACE_STATUS until the part is initialized, read two records placed in the model (under random reply back-pressure), write a read-only register, read 0x010F, address another node, and reset the SDRAM domain under a readback. It checks every reply DAT, its order, the TRM status and checksum, which accesses reached the trace unit, ETHERNET_CONTROL and the enable output, and the model's command timing. It then builds the bench again on an endpoint whose two trace status bits are swapped and fails unless the bench fails. At fe9493c it passed 18 checks and caught the swapped bits.
 
-The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). It also fails when a request to ``trace.memory`` changes before the controller takes it, and when a tap copies out a slot in the cycle that its restart flag is written. ``make trace-planted`` plants five faults in copies of the design (every command one cycle early after a wait, which cuts tRFC and the write bursts short, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer and the data bus driven into a read) and fails unless the testbench catches each.
+The testbench fails when a record is written after a record of the other side that is more than 16 counts (128 ns) younger, which is the order that the merge must keep (see :doc:`trace`). It also fails when a request to ``trace.memory`` changes before the controller takes it, and when a tap copies out a slot in the cycle that its restart flag is written. ``make trace-planted`` plants eight faults in copies of the design (every command one cycle early after a wait, which cuts tRFC and the write bursts short, a refresh interval over 7.8 us, a merge that takes the younger record, right-side stamps not corrected for their synchronizer, the data bus driven into a read, one lost record counted per cycle of drops, the lost flag on the record passed on after a drop and the lost flag kept past the port's next record) and fails unless the testbench catches each.
 
 ``make trace-ooc`` is a release target. It synthesizes both taps, the writer and the controller with ``flow/trace/trace_ooc_top.v`` and places and routes them out of context, with the lane clocks at 167 MHz and ``sdram_clk`` at 133 MHz, a third above their clocks, and writes the detailed timing report. ``make trace-ooc-seeds`` places one netlist on seeds 1 to 4 (``TRACE_OOC_SEEDS``), ``TRACE_OOC_JOBS`` at a time, each in its own folder, and fails unless every seed reaches 175 MHz on both lane clocks and 145 MHz on ``sdram_clk`` with no more LUT4 than before. At 15733d8 the seeds reach 179.92 to 195.35 MHz on the left lane clock, 180.25 to 199.60 MHz on the right and 168.44 to 173.28 MHz on ``sdram_clk``.
 
