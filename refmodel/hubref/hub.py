@@ -13,6 +13,10 @@ from .registers import HubRegisters
 MERGE_QUEUE = 5
 OUTSTANDING_READOUTS = 4
 
+# The slow-control merge buffer keeps this many reply DATs and drops the rest, with status bit 14
+SLOW_REPLY_WORDS = 512
+OVERFLOW_STATUS_BIT = 0x4000
+
 
 class Block:
     __slots__ = ("packets", "first", "last", "number")
@@ -347,6 +351,9 @@ class Hub:
         mask = port_mask(merge.missing)
         if mask:
             status |= k.MISSING_STATUS_BIT
+        if len(words) > SLOW_REPLY_WORDS:
+            words = words[:SLOW_REPLY_WORDS]
+            status |= OVERFLOW_STATUS_BIT
         if channel == TRIGGER:
             words = []
         reply = pk.reply_transfer(self.address, merge.source, merge.number, words, status, mask)
