@@ -32,6 +32,8 @@ The port end also registers ``port_up``, ``port_restart``, ``port_hung``, ``port
 
 A restart drops what is in flight on the port. The link layer clears its queues before it reports a restart, so that data belongs to the old session. From the cycle of ``link_restart`` the port end takes nothing from the link layer for 5 cycles and holds its credit counts at the queue sizes, and the crossbar's and the builder's queues of the port are cleared one cycle after the registered restart reaches them. The last credit of the old session therefore arrives while the counts are held, and the first packet of the new session finds empty queues. The transmit registers drop what they hold and what they are offered in the cycle of the restart and in the next.
 
+A port that leaves the masks in the middle of a transfer gets nothing more of it from the fan-out, while its link layer keeps what it already holds and sends it on a kept session, and a disabled port's link stays up. The port end therefore closes such a transfer itself. The crossbar gives it ``port_left``, a register that is high while the port is not eligible (see Active ports below), and for the uplink while ``port_up[0]`` is low, a restart is pulsing or ``port_hung[0]`` is high. It reaches the port end's own register when the fan-out no longer offers the port anything. On the readout and slow-control channels of a downstream port, and on all three channels of the uplink (parameter ``CLOSE_CHANNELS``), the port end follows the packets in its transmit register: an HDR opens a transfer, whose number (bits 15:0) it keeps, and a TRM ends it. The state is read from the register's own packet, and the TRM is owed from a register (``due``), so the crossbar's packet still passes at most 2 LUT levels before a register. When the port end sees ``port_left`` while a transfer is open, it sets ``due``, and from the next cycle it loads the closing TRM of :doc:`formats` (source 0x0000, the HDR's number, status 0x8000, checksum 0) in a cycle its register is empty, or in the cycle the link layer takes the packet it holds. While ``due`` is set the register does not become empty, so no later packet of the crossbar can pass the TRM. A restart clears ``due`` and the open transfer, because both ends of the new session drop the transfer.
+
 The figures below are counted at the link layer's core side, so they include both ends.
 
 .. table:: Latency in core cycles
@@ -90,7 +92,7 @@ The target then applies each fault of ``flow/core/boundary_plants.tsv`` to a cop
    ===============================================  ============================================================
    Input                                            Result
    ===============================================  ============================================================
-   ``hub_core`` with the port-end stages            passes, 6429 net bits with 39 credit bits, at most 2 LUT
+   ``hub_core`` with the port-end stages            passes, 6442 net bits with 39 credit bits, at most 2 LUT
                                                     levels to a register
    ``hub_core`` before the stages were added        fails, 6391 findings (link layer wired to the centre units)
    port's transmit ``ready`` ORed into the          fails, reaches the crossbar's event outputs before a register
@@ -117,7 +119,7 @@ Port p is not eligible either while its bit in ``hung_ports`` is set (see Hung f
 Broadcast
 ---------
 
-Each broadcast channel has one fan-out (``xbar_fanout``: ``trigger_fanout``, ``readout_fanout`` and ``control_fanout``). It holds the packet once, in a shared data register that drives ``core_tx_data`` of every port, and sets a pending bit for every live port that the packet goes to. The pending bit is the port's ``core_tx_valid`` and clears in the cycle the port end takes the packet. A port that leaves its channel's mask, which includes a restart, has its pending bit cleared in the next cycle and is ignored by the fan-out from the cycle it leaves.
+Each broadcast channel has one fan-out (``xbar_fanout``: ``trigger_fanout``, ``readout_fanout`` and ``control_fanout``). It holds the packet once, in a shared data register that drives ``core_tx_data`` of every port, and sets a pending bit for every live port that the packet goes to. The pending bit is the port's ``core_tx_valid`` and clears in the cycle the port end takes the packet. A port that leaves its channel's mask, which includes a restart, has its pending bit cleared in the next cycle and is ignored by the fan-out from the cycle it leaves. Its port end closes the transfer that this cuts (see Port boundaries and latency above).
 
 .. table:: Fan-out registers
 
@@ -151,7 +153,9 @@ Up to commit 3cf4e7c every port had a two-entry skid buffer in each fan-out, an 
 
 A readout request HDR waits while four readouts are outstanding (see Queued readout requests below). When it is forwarded, ``readout_start`` pulses with the HDR's trigger number, readout type (bits 31:24) and the readout mask as ``readout_ports``. The request's remaining packets go to the same ports. A packet that is not an HDR and arrives outside a request is dropped.
 
-Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar. A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
+Slow-control requests come from the uplink and from the host bridge, one request at a time. When both have a request waiting, they take turns. A request HDR waits until the previous request's TRM has been forwarded and its merged reply has left the crossbar.
+
+The uplink can drop before its request's TRM arrives. When ``port_up[0]`` is low, ``port_restart[0]`` pulses or ``port_hung[0]`` is high while an uplink request is being forwarded, the crossbar ends the request in the next cycles with the closing TRM of :doc:`formats` (source 0x0000, the request's number, status 0x8000, checksum 0), sent to the endpoint and to every port of the request. The merge then closes as for any other request, its reply is dropped while the uplink is down, and a waiting host request is served next. Whatever arrives later of the cut request is dropped as packets outside a request, so the first HDR of the uplink's next session starts a new request. A readout request cut between its HDR and its TRM is closed in the same way on the readout channel. A host request is closed by the bridge's own TRM at a host reset (see :doc:`interface`). A request whose target is the hub's network address (not 0x0000) goes only to the endpoint. Any other request goes to the endpoint and to every port in the slow-control mask, and the endpoint decides from the address classes whether it answers with data.
 
 On the readout and slow-control channels the fan-out takes a packet only in a cycle in which no live port has its pending bit set, even a port that the packet does not go to. Its ``ready`` is therefore an AND of registers, and neither the port set nor a port's ``ready`` is on that path. Nothing is lost on these channels. When every port takes the packet in the cycle it is shown, a packet moves every second cycle, the rate of the port-end register, and a port that takes it later holds the channel for every port.
 
@@ -183,7 +187,7 @@ The merge opens with the request HDR. Its sources are the endpoint and the ports
 
 For the source being taken, an HDR with the request's transfer number starts the reply. Each following DAT is stored with bits 63:48 replaced by the source address of that HDR, and the TRM ORs its status in and finishes the source. An HDR with another number starts a transfer that is discarded and counted, and packets before an HDR are dropped. A source that drops is marked missing at once. At the time-out (SLOW_CONTROL_TIMEOUT) every source not yet finished is marked missing. The DATs already stored from a missing source stay in the reply.
 
-The merged reply goes to the master that sent the request, the uplink's channel 2 or the host reply stream. It is HDR (source the hub, target the request's source, length the number of DATs stored, the transfer number), the DATs, and TRM (source the hub, the transfer number, status the OR of every source's status with bit 15 set when a source is missing and bit 14 set when DATs were dropped, and the missing-port mask in place of the checksum). The DATs are held in a 512-word buffer (``lib_sram_sdp``, 64 bits wide) until every source is finished, because the HDR must carry their count. A DAT that finds the buffer full is dropped and counted in SLOW_CONTROL_OVERFLOWS. A broadcast to the hub and twelve ports fits for requests of up to 39 accesses.
+The merged reply goes to the master that sent the request, the uplink's channel 2 or the host reply stream. It is HDR (source the hub, target the request's source, length the number of DATs stored, the transfer number), the DATs, and TRM (source the hub, the transfer number, status the OR of every source's status with bit 15 set when a source is missing and bit 14 set when DATs were dropped, and the missing-port mask in place of the checksum). The HDR and TRM carry the network address that the hub holds when they are sent, so after a request that writes NETWORK_ADDRESS they carry the new address. The DATs are held in a 512-word buffer (``lib_sram_sdp``, 64 bits wide) until every source is finished, because the HDR must carry their count. A DAT that finds the buffer full is dropped and counted in SLOW_CONTROL_OVERFLOWS. A broadcast to the hub and twelve ports fits for requests of up to 39 accesses.
 
 While no slow-control merge is open, the crossbar discards everything that arrives on the downstream slow-control channels and on the endpoint's reply, and counts each discarded HDR.
 
@@ -260,6 +264,8 @@ Added ports
    port_hung                        in   13     the link layers' hung-port levels, bit p for port p
    port_drop                        out  13     one-cycle pulse, bit p tells port p's link layer to take
                                                 its link down as for a hung front end
+   port_left                        out  13     registered, bit p high while port p is out of the masks
+                                                (the uplink while it is down, restarting or hung)
    hung_ports                       out  13     ports dropped by the crossbar or reported hung, bit p for
                                                 port p
    hung_drop_event                  out  1      one-cycle event when the crossbar drops one or more ports
@@ -283,6 +289,7 @@ The crossbar drives ``core_rx_ready`` of the downstream readout channels (index 
    core_rx_valid/ready/data, core_rx_block_end/bad  out  3+204  to the crossbar and the builder, registered
    core_tx_valid/ready/data                         in   3+204  from the crossbar, ``core_tx_ready`` registered
    port_up, port_restart, port_lock                 out  1      the status, one cycle later
+   port_left                                        in   1      from the crossbar, registered here
    ===============================================  ===  =====  ===================================================
 
 Smoke testbench
@@ -368,6 +375,56 @@ The target then runs the bench on eight planted faults in copies of ``xbar_fanou
    left-port-reported      a port that leaves as a trigger is broadcast is    port 10 leaves as a trigger
                            reported                                           is broadcast
    ======================  =================================================  =============================
+
+Drop testbench
+~~~~~~~~~~~~~~
+
+``make core-drop`` (in CI, about 35 seconds with its planted faults) runs ``tests/unit/core/xbar_drop_tb.v`` in Icarus Verilog. It connects the crossbar to a port-end stage on every port as ``hub_core`` does, with ports 0 to 5 up. Behavioural link layers log every packet that a stage gives them, which is what the far end receives on a kept session, and the front ends answer every slow-control request at its TRM. The endpoint and the host bridge are models. Every case except the last fails on commit fa0e333, with the stages' and the crossbar's new ports left out of the bench.
+
+.. table:: Drop testbench cases
+
+   ==============================================  =======================================================
+   Case                                            Checked
+   ==============================================  =======================================================
+   the uplink drops after 40 of the 300 reads      ports 1 to 5 get the HDR, the DATs forwarded and the
+   of its request to 0x0000, the host then reads   closing TRM, the host's reply arrives, and after a
+   the hub, the uplink returns with a new          restart the uplink's next request gets its own reply
+   session
+   port 3 drops after 30 of 250 reads and          port 3 gets the DATs forwarded, the closing TRM and the
+   rejoins with its session kept                   next request whole, port 3 missing in the merged
+                                                   reply, the other ports get the request whole
+   port 5 drops and rejoins while its stage        port 5 gets the HDR and then the closing TRM once its
+   holds a readout request HDR                     link layer takes packets again
+   port 2 disabled after 20 of 100 reads of a      the closing TRM at port 2, then the next request whole
+   broadcast
+   the uplink drops between a readout request's    every port gets the HDR and the closing TRM, then the
+   HDR and TRM and returns with a new session      next readout request whole
+   the uplink drops while its stage holds the      the uplink gets the HDR and the closing TRM, and the
+   merged reply's HDR                              next reply whole after it returns
+   port 4 restarts in the middle of a request      no closing TRM in port 4's new session, the next
+   with its link up                                request whole
+   ==============================================  =======================================================
+
+The target then runs the bench on eight planted faults in copies of ``crossbar.v`` and ``xbar_port.v`` and fails unless each one fails a case.
+
+.. table:: Planted faults of the drop testbench
+
+   ========================  ====================================================  ===========================
+   Fault                     Change                                                First case that fails
+   ========================  ====================================================  ===========================
+   uplink-request-kept       an uplink request is never cut                        uplink drops in a request
+   uplink-readout-kept       an uplink readout request is never cut                uplink drops in a readout
+                                                                                   request
+   uplink-not-left           ``port_left`` of the uplink held low                  uplink drops during its
+                                                                                   reply
+   left-ignored              the port end ignores ``port_left``                    port 3 drops
+   owed-not-kept             the owed TRM is forgotten when ``port_left`` falls    port 5 drops with a held
+                                                                                   HDR
+   restart-keeps-open        a restart does not clear the open transfer            port 4 restarts
+   held-packet-overwritten   the closing TRM replaces the packet the register      port 5 drops with a held
+                             holds                                                 HDR
+   trailer-without-number    the closing TRM carries number 0                      port 3 drops
+   ========================  ====================================================  ===========================
 
 Queued readout requests
 -----------------------
@@ -494,17 +551,17 @@ Detection
    ======================  =====================================================================  ====================
    Rule                    Condition                                                              Time to drop
    ======================  =====================================================================  ====================
-   oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has not moved     8.2 us after that
-                           for 1024 lane cycles while triggers are stored, whatever RTRs and      trigger became the
+   oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has not moved     16.4 us after that
+                           for 2048 lane cycles while triggers are stored, whatever RTRs and      trigger became the
                            time-outs arrive (see :doc:`link`)                                     oldest
    trigger not taken       in the crossbar, a trigger is broadcast while this port's pending      2 core cycles after
                            bit still holds the trigger before                                     that broadcast (3 to
                                                                                                   leave every mask)
    ======================  =====================================================================  ====================
 
-The link-layer rule fires 8.19 us after the oldest trigger last moved, and ``core_port_up`` falls a few core cycles later, within 8.3 us and within the specification's 10 us. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
+The link-layer rule fires 16.38 us after the oldest trigger last moved, and ``core_port_up`` falls a few core cycles later, within 16.5 us. The limit lies above the longest recovery of a trigger damaged once, which :doc:`link` derives, and the specification's 10 us applies to a port that loses lock or power. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
 
-A port holds 50 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 1 in the port-end stage's transmit register and 1 in the crossbar (the shared register with the port's pending bit). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none is given 8.3 / 0.22 = 38 triggers before the link rule drops it, so a fully hung port is dropped by its link layer. A healthy port takes a trigger within two cycles of its broadcast, because its port-end register empties whenever the link layer's trigger queue has room, and triggers reach the crossbar at most one per uplink slot (13 core cycles).
+A port holds 50 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 1 in the port-end stage's transmit register and 1 in the crossbar (the shared register with the port's pending bit). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none would be given 16.5 / 0.22 = 75 triggers before the link rule drops it, so at that rate a fully hung port is dropped by the crossbar rule at its 51st trigger, about 11 us after its first. A healthy port takes a trigger within two cycles of its broadcast, because its port-end register empties whenever the link layer's trigger queue has room, and triggers reach the crossbar at most one per uplink slot (13 core cycles).
 
 Trigger latency
 ~~~~~~~~~~~~~~~
@@ -518,7 +575,7 @@ The link-layer rule takes the link down with its session kept, as a loss of lock
 
 The crossbar rule sets the port's bit in the crossbar register ``hung``, pulses ``port_drop`` for the port and ``hung_drop_event``. The bit makes the port ineligible in the next cycle, so it leaves every mask and every open and queued merge marks it missing, as for a lost port. ``port_drop`` makes the link layer take the link down as on its own detection. The bit is cleared when ``port_up`` is low, so the port rejoins once its link comes up again, through the start-up exchange as a lost port does. A port whose link layer does not take the link down stays out.
 
-After a hung drop the link layer holds the link down for 100 us before it answers the start-up exchange, so a front end that stays hung is dropped about once every 108 us instead of flapping. With the session kept, the unacknowledged triggers are replayed, and their busy-release replies are discarded because their numbers match no open merge.
+After a hung drop the link layer holds the link down for 100 us before it answers the start-up exchange, so a front end that stays hung is dropped about once every 116 us instead of flapping. With the session kept, the unacknowledged triggers are replayed, and their busy-release replies are discarded because their numbers match no open merge.
 
 Flags
 ~~~~~
@@ -533,8 +590,8 @@ A hung port is in the missing-port mask of every busy-release, slow-control and 
    Quantity                                          Value
    ================================================  ==========================
    triggers held for one port                        32 + 16 + 1 + 1 = 50
-   oldest trigger unacknowledged before the drop     1024 lane cycles (8.192 us)
-   triggers sent to a hung port before the drop      38, at one trigger per uplink slot
+   oldest trigger unacknowledged before the drop     2048 lane cycles (16.384 us)
+   triggers sent to a hung port before the drop      51, at one trigger per uplink slot
    crossbar drop to ``port_drop`` pulse              2 core cycles after the broadcast
    crossbar drop to the port out of every mask       3 core cycles after the broadcast
    added latency at the other ports                  0
@@ -572,7 +629,6 @@ The pin-level case ``hung_front_end_port9`` and the link smoke phases that go wi
 Known limits
 ------------
 
-- A request that loses its TRM because the uplink or host drops mid-request keeps its master selected until a TRM arrives. The crossbar does not end the request on ``port_restart[0]``.
 - A port disabled through PORT_ENABLE during a readout is not marked missing by the builder, which does not see PORT_ENABLE. It waits for the port's data or the readout time-out.
 - The busy-release and slow-control merges serialize requests on their channel. Readout requests are queued up to four deep.
 - On the readout and slow-control channels a packet moves only when every active port can take it, so a port that stops taking readout requests or slow-control requests holds them for every port until it is dropped. Only the trigger broadcast never waits.

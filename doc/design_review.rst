@@ -194,9 +194,9 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R30
      - high
      - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
-     - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 1024 lane cycles (8.2 us), before a port's 50 places fill even at one trigger per uplink slot (R34). The crossbar never waits for a port: a trigger goes to every port with room, and a port that has not taken it when the next trigger is broadcast loses it and is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
+     - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 2048 lane cycles (16.4 us), longer than the recovery of a trigger damaged once (see :doc:`link`). At one trigger per uplink slot a port's 50 places fill first, and the crossbar's rule drops it (R34). The crossbar never waits for a port: a trigger goes to every port with room, and a port that has not taken it when the next trigger is broadcast loses it and is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
      - ``make unit-core``: a port whose trigger queue stays full, a port that takes triggers slowly and rejoins, and a hung port's sub-event with flag bit 3, each failing on the RTL of 4759ee9. The link layer's rule belongs to the link smoke bench. Pin-level case ``hung_front_end_port9`` in ``make tb-short``.
-     - Built and wired (8e81355). Unit bench passes (``unit-core``, 41 of 41). ``hung_front_end_port9`` passes in CI (271 of 271 on 2f86b0e, and in ``tb-short`` on b1971b0): port 9 is taken down 8.9 us after it stops acknowledging and rejoins after the hold-off. ``hung_front_end_port9_trigger_burst`` is a listed miss (see R37).
+     - Built and wired (8e81355). Unit bench passes (``unit-core``, 41 of 41). ``hung_front_end_port9`` passes in CI (271 of 271 on 2f86b0e, and in ``tb-short`` on b1971b0): port 9 is taken down 17.1 us after it stops acknowledging (8.9 us with the limit of 1024 lane cycles) and rejoins after the hold-off. ``hung_front_end_port9_trigger_burst`` is a listed miss (see R37).
    * - R31
      - high
      - A bit error hits a readout request to port 3 and trigger 1 follows in the next slot. The front end takes trigger 1 on arrival, but its RTR, formed before, names trigger 1, so the hub rewinds channel 0 and sends trigger 1 again after the RSM. Trigger 2, reaching port 3 while a readout packet is on the wire and the RSM waits, leaves after the RSM and the copy: 660 + 302 + 220 + 220 = 1402 ns. :doc:`link` states the copy's slot, while :doc:`latency` allows only the RSM's 220 ns (1182 ns).
@@ -219,8 +219,8 @@ Each row names the tests that cover it and gives their last recorded result with
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
      - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 1024 lane cycles, whatever RTRs arrive (562bb68). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
-     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within 1024 lane cycles and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``.
-     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It stays a listed miss.
+     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``.
+     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It stays a listed miss.
    * - R35
      - high
      - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
@@ -238,13 +238,13 @@ Each row names the tests that cover it and gives their last recorded result with
      - A front end answers every trigger of a burst and sends an IDL only every 10 slots (2.2 us). The hub's PHY probes one of them and delivers nothing of it, or the front end sends an RSM in its place, so two acknowledgments lie 4.4 us apart, longer than the 4.096 us acknowledgment time-out. The time-out rewinds the trigger channel, and the RSM and the copies of the triggers sent since the last acknowledgment go out ahead of the next trigger. ``trigger_burst_every_slot`` had 326 of 720 deliveries late (worst 1932 ns at f0e0c8a). At the specification's rates a trigger that meets the RSM and one copy leaves after 962 + 440 = 1402 ns.
      - A complete time-out count waits while the far end's next IDL or RTR is overdue (none for 290 lane cycles) and fires only after that set has acted on the pointers (725ac6f), or once none has arrived for 600 lane cycles. Without that limit the hung-port phase of ``make link-smoke`` failed on seed 3, because end B, answered only by RSMs, no longer timed out and took end A for hung. A trigger in every uplink slot lies outside the specification's rates, as :doc:`latency` derives, but the downstream lanes can carry it when nothing else needs a slot.
      - ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` in ``make tb-short``, both with late deliveries on f0e0c8a. The link smoke bench cannot lose an ordered set, so no unit phase covers a probed IDL.
-     - Partly fixed in the link layer. With the 600-cycle limit every delivery of ``trigger_burst_every_slot`` takes 832 ns, and ``make link-smoke`` passes seeds 1 to 3, but 27 of 660 deliveries of the hung burst still take up to 2812 ns, where the limit expires. Both cases stay listed misses (see ``tests/cases/known_misses.txt``).
+     - Partly fixed in the link layer. With the 600-cycle limit every delivery of ``trigger_burst_every_slot`` takes 832 ns, and ``make link-smoke`` passes seeds 1 to 3. In the hung burst 27 of 660 deliveries took up to 2812 ns, where the limit expires. Since the hung limit is 2048 lane cycles, the crossbar's rule drops port 9 there at trigger 56, and until then the other front ends' busy-releases are refused and answered with RTRs. 75 of 660 deliveries then take up to 7212 ns, and why the refusals delay the downstream triggers is not traced. Both cases stay listed misses (see ``tests/cases/known_misses.txt``).
    * - R38
-     - low
-     - A request asks front end 8 for 32 register writes while the reply of port 1 waits behind readout on its lane. The slow-control merge takes its sources strictly in port order, so the 34-packet reply of port 8 fills that port's slow-control receive queue of 16 entries in the link layer. The receiver refuses the next packet (d = 0, queue full), the packet behind it leaves a gap, and the hub sends an RTR for channel 2. The front end answers with an RSM and replays from the refused packet, which is refused again, so the loop repeats every round trip (about 2.2 us) until the merge reaches port 8 or times out. ``line_rate_both_directions`` on fd1ffda refused 46 packets on ports 2, 6, 8, 9, 11 and 12, every one a slow-control HDR or DAT, and every RTR named channel 2 alone (mask 0x04). Port 8 sent 13 RTRs between 1270 and 1296 us. Each RSM takes a slot of the front end's lane ahead of every packet except a trigger, up to one slot in ten while the reply waits, for as long as the 100 us time-out.
-     - Not fixed. Readout is never refused and the replies keep their content, so only lane slots are lost. The receiver could send no RTR for a channel whose own receive queue is full, so that the refused packet returns with the acknowledgment time-out (4.096 us) rather than every round trip, or the slow-control channel could get a credit as the readout channel has.
-     - ``line_rate_both_directions`` as it stood at fd1ffda, run with ``+link_trace`` (``LINKTRACE`` lines of ``hub_tb``, read by hand). No committed case shows the loop, because the reworked case sends only two-packet replies.
-     - Open.
+     - high
+     - A slow-control reply that waits for a lower port fills its port's slow-control receive queue in the link layer, because the merge takes its sources strictly in port order. The receiver refuses the next packet (d = 0, queue full), the packet behind it leaves a gap, and the hub sends an RTR for channel 2. The front end answers with an RSM and replays from the refused packet, which is refused again, so the loop repeats every round trip (about 2.2 us) while the reply waits, and each RSM takes a slot of the front end's lane ahead of everything but a trigger. ``line_rate_both_directions`` on fd1ffda refused 46 slow-control packets on six ports, and port 8 sent 13 RTRs between 1270 and 1296 us. The loop also costs time, not only slots. When the merge reaches the port, only the 16 packets in the queue are there, the refused packet comes back after one or more round trips, and the rest of the reply follows at one packet per slot. A broadcast read of 45 hub registers from the uplink with the default time-out of 100 us, every front end answering 2 us after the request reached it in the reference model, marked ports 9 to 12 missing on fa0e333 and kept 443 DATs, and one of 60 reads marked ports 6 to 12 missing with 401 DATs (``slow_control_broadcast_long``).
+     - Partly fixed in 638dd97. The trigger and slow-control receive regions hold 64 packets instead of 16, in the same two block RAMs, so the reply to a request of up to 62 accesses waits whole and a broadcast of up to 62 accesses ends within about 30 us (see :doc:`link`). A longer reply still meets the refusal loop. A receiver that asks for a refused slow-control packet only once its queue has room, and keeps asking across an RSM until it is taken, sends one RTR per port in ``slow_control_broadcast_long`` instead of 2 to 27, but together with the 64-packet regions it fails the ``r39-trigger-slot`` check of ``make link-smoke`` on seeds 1 and 2 at 6f65888, while each change alone passes seed 2. It is not in the tree.
+     - ``slow_control_broadcast_long`` in ``make tb-short``: broadcast reads of 45, 60 and 70 hub registers from the uplink with the default time-out, checked against the reference model. The far ends answer 2 us after the request reaches them in the reference model, which forwards a request whole, so in the testbench they answer 11 to 18 us after its TRM reached them. On fa0e333 the three merges mark ports 9 to 12, 6 to 12 and 5 to 12 missing and keep 443, 401 and 377 DATs, and the hub sends 25 to 333 RTRs per downstream port. With the 64-packet regions on fa0e333 every merge keeps 512 DATs with status bit 14 and no port missing, and the ports send 2 to 27 RTRs each (``LINKSTATS`` of ``hub_tb``).
+     - Partly fixed. ``slow_control_broadcast_long`` fails on fa0e333 and passes with 638dd97's regions.
    * - R39
      - high
      - An IDL that acts on the transmitter in the lane cycle before a slot start hides the waiting packet from the PHY at that slot start. Every IDL whose points lie inside the window sets ``ack_event``, also when it moves no next pointer, and ``ack_event`` clears the offer register and hides the RSM (``rsm_offered``) in ``link_transmit.v``. The offer is refilled from the buffer a cycle later, so ``tx_pkt_valid`` is low for one cycle, and the PHY sends an ordered set when ``tx_pkt_valid`` is low at the slot start (``send_set`` in ``phy_tx.v``). A trigger that is already shown then leaves one slot (220 ns) later. Behind a waiting RSM, the RSM and the trigger both leave a slot later, 1182 + 220 = 1402 ns, and an RSM taken in the cycle of an acknowledgment is not kept and goes again. An idle far end sends an IDL in every slot, so while its slot phase sits at that cycle the transmitter sends no packet at all, and a stored trigger waits until the hung-trigger rule takes the port down after 8.2 us (this last step by reading). The far end's lane clock is independent of the hub's, so the phase passes through that cycle (about 80 us for each cycle of phase at 100 ppm). The rule is older than the reviewed commits. The transmitter of 6f66c8b stalls in the same way at the phase one cycle earlier.

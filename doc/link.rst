@@ -24,8 +24,9 @@ Link layer
    READOUT_DEPTH_LOG2  9        readout receive queue of 2^n packets, at least 8 (two blocks)
    TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
                                 channel's acknowledgment time-out (4.096 us)
-   STALL_CYCLES        1024     lane cycles for which the oldest unacknowledged trigger may
-                                wait before the port is taken down as hung (8.192 us)
+   STALL_CYCLES        2048     lane cycles for which the oldest unacknowledged trigger may
+                                wait before the port is taken down as hung (16.384 us), a
+                                power of two
    HOLD_CYCLES         12500    lane cycles of the hold-off after a hung drop (100 us)
    ==================  =======  ===============================================================
 
@@ -169,7 +170,7 @@ The receiver holds the latest packet of a block back until the next packet or th
 Channel queues
 --------------
 
-The six channel queues cross between the lane clock and ``core_clk``. The three transmit queues share one ``link_region_queue``, a ``lib_sram_dc`` of 48 words of 68 bits (two block RAMs) in which each channel owns a region of 16 packets with its own Gray-coded pointers. The trigger and slow-control receive queues share a second one with two regions. The readout receive queue is a ``lib_fifo_dc`` of 2^READOUT_DEPTH_LOG2 entries (see the entry table above).
+The six channel queues cross between the lane clock and ``core_clk``. The three transmit queues share one ``link_region_queue``, a ``lib_sram_dc`` of 48 words of 68 bits (two block RAMs) in which each channel owns a region of 16 packets with its own Gray-coded pointers. The trigger and slow-control receive queues share a second one with two regions of 64 packets, which takes the same two block RAMs as regions of 16 would. The readout receive queue is a ``lib_fifo_dc`` of 2^READOUT_DEPTH_LOG2 entries (see the entry table above).
 
 .. table:: Channel queues
 
@@ -186,6 +187,20 @@ The six channel queues cross between the lane clock and ``core_clk``. The three 
 The transmitter decides a cycle ahead which queue it takes from, so a transmit head must not change before it is taken. Each transmit region therefore fetches its next packet into its own head register once the head is empty. The trigger region compares the synchronized write pointer directly and goes first, so a trigger is shown at the fourth lane-clock edge after the edge that writes it, 3 to 4 lane periods later whatever the phase of the two clocks, as with ``lib_fifo_dc``. The readout and slow-control regions are chosen a cycle ahead from registers, which keeps their pointer compares off the block RAM address and costs them one lane cycle.
 
 The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after the edge that writes it, 3 to 4 core periods later.
+
+The slow-control merge takes its sources strictly in port order (see :doc:`core_units`), so a reply waits in its receive queue until every lower port has answered. A region of 64 packets holds the reply to a request of up to 62 accesses whole. The table gives the time from a broadcast's HDR to the end of its merge, for a request of n accesses from the uplink to the hub and twelve ports whose front ends answer 2 us after the request's TRM, without cable delay.
+
+.. table:: Slow-control broadcast of n accesses
+
+   ===============================================================  =============================
+   Step                                                             Time
+   ===============================================================  =============================
+   request of n + 2 packets at one per slot, HDR to TRM              (n + 2) x 220 ns
+   front end's answer                                               2 us
+   reply of port 1 at one per slot                                  (n + 2) x 220 ns
+   ===============================================================  =============================
+
+Up to 62 accesses a broadcast therefore ends within 2 x 64 x 220 ns + 2 us = 30.2 us, well within the default SLOW_CONTROL_TIMEOUT of 100 us. A longer reply fills its region and is refused while it waits, and the RTR loop of the retransmission rules then brings the rest. The merge buffer keeps only the first 512 reply DATs, so a long broadcast drops and counts the rest as :doc:`core_units` describes.
 
 All three queues share one reset per side. The lane side is a register that the lane reset (which includes ``core_rst_n``) clears and that the flush holds low. The core side is one ``lib_reset_sync`` of ``core_rst_n`` together with the lane side. A reset of either side therefore clears both sides of every queue, and each side leaves reset only after both resets have ended, as each ``lib_fifo_dc`` with its own synchronizers does. The queues are built with ``RESET_SYNC`` set to 0 for this.
 
@@ -230,9 +245,32 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Hung far end
 ------------
 
-A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It does not restart on an RTR or a time-out, which a far end that refuses triggers while more follow keeps sending. When the oldest trigger has waited 1024 lane cycles (8.192 us), the link layer takes the link down with the session kept, as a loss of lock does.
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It does not restart on an RTR or a time-out, which a far end that refuses triggers while more follow keeps sending. A far end that acknowledges nothing also times out this end's trigger channel every 512 to 600 lane cycles, so a count that restarted on the time-out would never end. When the oldest trigger has waited 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
+
+The limit must exceed every recovery of a trigger whose copy is damaged once on its way to a working far end. When no later trigger shows the gap, only the trigger channel's time-out recovers it, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest such recovery from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
+
+.. table:: Longest recovery of a damaged trigger
+
+   ==============================================================  ===============
+   Step                                                            Lane cycles
+   ==============================================================  ===============
+   trigger stored until the PHY takes it, behind a waiting RSM     56
+   acknowledgment time-out                                         512
+   wait for an overdue IDL or RTR, at most 600 - 290               310
+   RSM taken at the next slot start                                28
+   replay taken two slots after the RSM (the hidden slot)          56
+   replay sent whole, far-end PHY receive and link layer           37
+   wait for the far end's next ordered set, 10 slots at most       275
+   that IDL probed, so one more set interval                       275
+   IDL sent whole, PHY receive, window test, pointer update        45
+   move of the oldest trigger registered                           2
+   cable delay, 700 ns each way                                    175
+   total                                                           1771 (14.17 us)
+   ==============================================================  ===============
+
+The next power of two, 2048 cycles, leaves 277 cycles (2.2 us) above that total. A trigger whose replay is damaged as well needs a second time-out and can take the port down.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
@@ -241,7 +279,7 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
    ============================================  ===================================
    Quantity                                      Value
    ============================================  ===================================
-   oldest trigger unacknowledged before the      1024 lane cycles (8.192 us) and
+   oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) and
    drop                                          two cycles to take the link down
    hold-off before the start-up exchange is      12500 lane cycles (100 us)
    answered again
@@ -320,7 +358,7 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
                                                                    every discarded slot
    end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
    takes a trigger while its readout channel drops
-   end A goes down within 1024 lane cycles and a slot of the last  the link layer of 5f64f10, which never
+   end A goes down within 2048 lane cycles and a slot of the last  the link layer of 5f64f10, which never
    move of its oldest trigger, reports ``core_port_hung``, comes   goes down
    back after 100 to 130 us and reports no restart, and nothing
    is lost
