@@ -30,7 +30,9 @@ CORE_REVIEW_PLANTS := \
     "disabled-source-awaited@enable-at-take-sweep@crossbar.v@.source_drop({drop, 1'b0})@.source_drop({drop & port_enable[12:1], 1'b0})" \
     "host-reply-lost@core-reset-offer-sweep@crossbar.v@.out_valid(host_reply_valid), .out_ready(host_reply_ready)@.out_valid(), .out_ready(host_reply_ready)" \
     "busy-release-never-sent@uplink-drop-in-replies@xbar_busy_merge.v@out_valid <= 1'b1;@out_valid <= 1'b0;" \
-    "status-never-sent@uplink-drop-in-replies@crossbar.v@if (!status_valid && reply_valid && descriptor_valid) begin@if (1'b0) begin"
+    "status-never-sent@uplink-drop-in-replies@crossbar.v@if (!status_valid && reply_valid && descriptor_valid) begin@if (1'b0) begin" \
+    "rejoined-port-given-rest@rejoin-sweep@crossbar.v@: {control_set, 1'b1}),@: {active[2], 1'b1})," \
+    "rejoined-port-given-readout-trailer@rejoin-sweep@crossbar.v@: {readout_set, 1'b0}),@: {active[1], 1'b0}),"
 
 .PHONY: core-review
 

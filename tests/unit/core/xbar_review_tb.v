@@ -827,6 +827,47 @@ module xbar_review_tb;
             finish_case;
         end
 
+        // Enable port 3 again at each cycle of a broadcast and of a readout request that it was left out of
+        if (selected("rejoin-sweep")) begin
+            begin_case("rejoin-sweep", "port 3 enabled again at each cycle of a request it was left out of");
+            for (offset = -2; offset <= 24; offset = offset + 2) begin
+                mark;
+                number = 16'h01C0 + offset[7:0];
+                enable_mask[3] = 1'b0;
+                tick(10);
+                for (c = -3; c <= 30; c = c + 1) begin
+                    if (c == 0) push_reads(2, MASTER, 16'hFFFF, number, 8, 1);
+                    if (c == 0) readout_request(number, 0);
+                    if (c == 20) push(1, {TRM, MASTER, number, 32'h0});
+                    if (c == offset) enable_mask[3] = 1'b1;
+                    tick(1);
+                end
+                merged_reply(2, number, found);
+                tick(20);
+                code = transfer(11, start[11], MASTER, number, 8);
+                seen[code] = 1'b1;
+                i = transfer(10, start[10], MASTER, number, 0);
+                seen[i] = 1'b1;
+                $display("  offset %0d: port 3 got %0s of the broadcast and %0s of the readout request", offset,
+                         outcome(code), outcome(i));
+                if (found < 0) error("no merged reply to the broadcast");
+                else if (reply_trailer[15:0] !== 16'h0000 || reply_header[31:16] != 16'd8)
+                    error("merged reply with a port missing or without the hub's eight DATs");
+                if (code != NONE && code != WHOLE) error("port 3 given part of a broadcast it was left out of");
+                if (i != NONE && i != WHOLE) error("port 3 given part of a readout request it was left out of");
+                if (readout_seen != number || readout_set[number][2] !== (i == WHOLE))
+                    error("readout set does not hold exactly the ports that received the request");
+                check_closed(11, start[11]);
+                check_closed(10, start[10]);
+                for (p = 1; p < 6; p = p + 1)
+                    if (p != 3 && transfer(3 * p + 2, start[3 * p + 2], MASTER, number, 8) != WHOLE)
+                        error("request not whole at a port that stayed");
+                tick(40);
+            end
+            check_spans(NONE, WHOLE);
+            finish_case;
+        end
+
         // Clear PORT_ENABLE at every cycle around a readout broadcast
         if (selected("enable-sweep-readout")) begin
             begin_case("enable-sweep-readout", "port 3 disabled at each cycle from 4 before to 8 after a readout request");
