@@ -32,16 +32,36 @@ CORE_REVIEW_PLANTS := \
     "busy-release-never-sent@uplink-drop-in-replies@xbar_busy_merge.v@out_valid <= 1'b1;@out_valid <= 1'b0;" \
     "status-never-sent@uplink-drop-in-replies@crossbar.v@if (!status_valid && reply_valid && descriptor_valid) begin@if (1'b0) begin" \
     "rejoined-port-given-rest@rejoin-sweep@crossbar.v@: {control_set, 1'b1}),@: {active[2], 1'b1})," \
-    "rejoined-port-given-readout-trailer@rejoin-sweep@crossbar.v@: {readout_set, 1'b0}),@: {active[1], 1'b0}),"
+    "rejoined-port-given-readout-trailer@rejoin-sweep@crossbar.v@: {readout_set, 1'b0}),@: {active[1], 1'b0})," \
+    "due-not-kept@short-drop-sweep@xbar_port.v@due <= open_after && (due || left) && !close;@due <= open_after && left && !close;" \
+    "uplink-restart-not-a-drop@uplink-restart-sweep@crossbar.v@wire        uplink_drop = ~up[0] | restarted[0] | hung_reported[0];@wire        uplink_drop = ~up[0] | hung_reported[0];"
 
 .PHONY: core-review
 
 core-review:
 	@mkdir -p $(CORE_REVIEW_BUILD)/planted
+	@rm -f $(CORE_REVIEW_BUILD)/bench.log $(CORE_REVIEW_BUILD)/planted/*.log
 	@echo "core-review: compile"
 	@$(IVERILOG) -g2012 -o $(CORE_REVIEW_BUILD)/bench $(CORE_REVIEW_TB) $(CORE_REVIEW_SOURCES)
-	@echo "core-review: run"
-	@timeout 300 $(VVP) -n $(CORE_REVIEW_BUILD)/bench 2>&1 | tee $(CORE_REVIEW_BUILD)/bench.log | grep -v '^    '
+	@# Run the planted faults three at a time, each on its own case, beside the run of every case
+	@echo "core-review: run, with the planted faults beside it"
+	@( running=0; for plant in $(CORE_REVIEW_PLANTS); do \
+	    name=$${plant%%@*}; rest=$${plant#*@}; case=$${rest%%@*}; rest=$${rest#*@}; \
+	    file=$${rest%%@*}; rest=$${rest#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
+	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	        rtl/core/$$file "$$original" "$$planted" $(CORE_REVIEW_BUILD)/planted/$$name.v || continue; \
+	    sources=""; for source in $(CORE_REVIEW_SOURCES); do \
+	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_REVIEW_BUILD)/planted/$$name.v"; \
+	        else sources="$$sources $$source"; fi; \
+	    done; \
+	    ( $(IVERILOG) -g2012 -o $(CORE_REVIEW_BUILD)/planted/$$name $(CORE_REVIEW_TB) $$sources && \
+	      timeout 300 $(VVP) -n $(CORE_REVIEW_BUILD)/planted/$$name +case=$$case \
+	          > $(CORE_REVIEW_BUILD)/planted/$$name.log 2>&1 ) & \
+	    running=$$((running + 1)); if [ $$running -ge 3 ]; then wait -n; running=$$((running - 1)); fi; \
+	done; wait ) & plants=$$!; \
+	timeout 300 $(VVP) -n $(CORE_REVIEW_BUILD)/bench 2>&1 | tee $(CORE_REVIEW_BUILD)/bench.log | grep -v '^    '; \
+	wait $$plants
 	@# Judge the run against the listed misses
 	@log=$(CORE_REVIEW_BUILD)/bench.log; \
 	grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log || { echo "core-review: no summary line"; exit 1; }; \
@@ -55,23 +75,8 @@ core-review:
 	    grep -q "^FAIL $$name\b" $$log || { echo "core-review: listed miss $$name did not fail"; status=1; }; \
 	done; \
 	exit $$status
-	@# Each planted fault must fail its case, which passes on the design, four runs at a time
+	@# Each planted fault must fail its case, which passes on the design
 	@grep '^PASS ' $(CORE_REVIEW_BUILD)/bench.log | cut -d' ' -f2 > $(CORE_REVIEW_BUILD)/passing.txt
-	@running=0; for plant in $(CORE_REVIEW_PLANTS); do \
-	    name=$${plant%%@*}; rest=$${plant#*@}; case=$${rest%%@*}; rest=$${rest#*@}; \
-	    file=$${rest%%@*}; rest=$${rest#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
-	        rtl/core/$$file "$$original" "$$planted" $(CORE_REVIEW_BUILD)/planted/$$name.v || exit 1; \
-	    sources=""; for source in $(CORE_REVIEW_SOURCES); do \
-	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_REVIEW_BUILD)/planted/$$name.v"; \
-	        else sources="$$sources $$source"; fi; \
-	    done; \
-	    ( $(IVERILOG) -g2012 -o $(CORE_REVIEW_BUILD)/planted/$$name $(CORE_REVIEW_TB) $$sources && \
-	      timeout 300 $(VVP) -n $(CORE_REVIEW_BUILD)/planted/$$name +case=$$case \
-	          > $(CORE_REVIEW_BUILD)/planted/$$name.log 2>&1 ) & \
-	    running=$$((running + 1)); if [ $$running -ge 4 ]; then wait -n; running=$$((running - 1)); fi; \
-	done; wait
 	@status=0; for plant in $(CORE_REVIEW_PLANTS); do \
 	    name=$${plant%%@*}; rest=$${plant#*@}; case=$${rest%%@*}; log=$(CORE_REVIEW_BUILD)/planted/$$name.log; \
 	    if ! grep -qxF "$$case" $(CORE_REVIEW_BUILD)/passing.txt; then \

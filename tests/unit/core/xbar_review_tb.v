@@ -868,6 +868,86 @@ module xbar_review_tb;
             finish_case;
         end
 
+        // Drop port 3 for 1 to 4 cycles, session kept, at each cycle of a broadcast
+        if (selected("short-drop-sweep")) begin
+            begin_case("short-drop-sweep", "port 3 down for 1 to 4 cycles, session kept, its link layer ready or not");
+            for (offset = 0; offset <= 40; offset = offset + 1) begin
+                mark;
+                number = 16'h1000 + offset[7:0];
+                for (c = -3; c <= 60; c = c + 1) begin
+                    if (c == 0) push_reads(2, MASTER, 16'hFFFF, number, 12, 1);
+                    if (c == offset % 10 + 4) link_up[3] = 1'b0;
+                    if (c == offset % 10 + 4) tx_stall[11] = offset % 2;
+                    if (c == offset % 10 + 4 + offset / 10 + 1) link_up[3] = 1'b1;
+                    if (c == offset % 10 + 4 + offset / 10 + 7) tx_stall[11] = 1'b0;
+                    tick(1);
+                end
+                merged_reply(2, number, found);
+                code = transfer(11, start[11], MASTER, number, 12);
+                seen[code] = 1'b1;
+                if (found < 0) error("no merged reply to the broadcast");
+                else if (reply_trailer[3] !== (code != WHOLE) || reply_trailer[15:0] & ~16'h0008) begin
+                    error("port 3 missing from the merged reply unless it got the request whole");
+                    $display("  offset %0d, %0d cycles down: port 3 got %0s, merged TRM %h", offset % 10 + 4,
+                             offset / 10 + 1, outcome(code), reply_trailer);
+                end
+                if (code != WHOLE && code != CLOSED) begin
+                    error("port 3 given the broadcast neither whole nor closed");
+                    $display("  offset %0d, %0d cycles down: port 3 got %0s", offset % 10 + 4, offset / 10 + 1,
+                             outcome(code));
+                end
+                check_closed(11, start[11]);
+                if (timeouts != timeouts_start) error("merge closed by its time-out");
+                tick(30);
+            end
+            check_spans(CLOSED, CLOSED);
+            finish_case;
+        end
+
+        // Restart the uplink, link up, at each cycle of its request
+        if (selected("uplink-restart-sweep")) begin
+            begin_case("uplink-restart-sweep", "the uplink restarts at each cycle of its request");
+            for (offset = 0; offset <= 30; offset = offset + 2) begin
+                mark;
+                number = 16'h1100 + offset[7:0];
+                for (c = -3; c <= 40; c = c + 1) begin
+                    if (c == 0) push_reads(2, MASTER, 16'h0000, number, 10, 1);
+                    if (c == offset) begin
+                        rx_head[0] = rx_tail[0];
+                        rx_head[1] = rx_tail[1];
+                        rx_head[2] = rx_tail[2];
+                        link_restart[0] = 1'b1;
+                    end else
+                        link_restart[0] = 1'b0;
+                    tick(1);
+                end
+                tick(30);
+                for (p = 1; p < 6; p = p + 1) begin
+                    code = transfer(3 * p + 2, start[3 * p + 2], MASTER, number, 10);
+                    if (p == 1) begin
+                        seen[code] = 1'b1;
+                        $display("  offset %0d: port 1 got %0s", offset, outcome(code));
+                    end
+                    if (code != NONE && code != CLOSED && code != WHOLE) begin
+                        error("request cut by the uplink's restart neither closed nor whole at a front end");
+                        $display("  offset %0d: port %0d got %0s", offset, p, outcome(code));
+                    end
+                    check_closed(3 * p + 2, start[3 * p + 2]);
+                end
+                mark;
+                push_reads(2, MASTER, HUB, number | 16'h0800, 1, 1);
+                wait_trailer(2, number | 16'h0800, REPLY_LIMIT, found);
+                if (found < 0) error("no reply to the uplink's first request after its restart");
+                else if (logged(2, start[2]) !== {HDR, HUB, MASTER, 16'd1, number | 16'h0800}) begin
+                    error("uplink's first packet after its restart is not its reply's HDR");
+                    $display("  offset %0d: %h", offset, logged(2, start[2]));
+                end
+                tick(20);
+            end
+            check_spans(NONE, CLOSED);
+            finish_case;
+        end
+
         // Clear PORT_ENABLE at every cycle around a readout broadcast
         if (selected("enable-sweep-readout")) begin
             begin_case("enable-sweep-readout", "port 3 disabled at each cycle from 4 before to 8 after a readout request");
