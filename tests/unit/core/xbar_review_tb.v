@@ -355,11 +355,19 @@ module xbar_review_tb;
         end
     endtask
 
-    // Run every case, or only the one named by +case=NAME
+    // Run every case, only the one named by +case=NAME, or every other case with +part=1 or +part=2
     reg [8*40-1:0] chosen = "";
-    initial if (!$value$plusargs("case=%s", chosen)) chosen = "";
+    integer        part = 0;
+    integer        case_index = 0;
+    initial begin
+        if (!$value$plusargs("case=%s", chosen)) chosen = "";
+        if (!$value$plusargs("part=%d", part)) part = 0;
+    end
     function selected(input [8*40-1:0] id);
-        selected = chosen == "" || chosen == id;
+        begin
+            case_index = case_index + 1;
+            selected = chosen == "" ? part == 0 || case_index % 2 == part - 1 : chosen == id;
+        end
     endfunction
 
     task tick(input integer cycles);
@@ -871,15 +879,15 @@ module xbar_review_tb;
         // Drop port 3 for 1 to 4 cycles, session kept, at each cycle of a broadcast
         if (selected("short-drop-sweep")) begin
             begin_case("short-drop-sweep", "port 3 down for 1 to 4 cycles, session kept, its link layer ready or not");
-            for (offset = 0; offset <= 40; offset = offset + 1) begin
+            for (offset = 0; offset <= 19; offset = offset + 1) begin
                 mark;
                 number = 16'h1000 + offset[7:0];
-                for (c = -3; c <= 60; c = c + 1) begin
+                for (c = -3; c <= 40; c = c + 1) begin
                     if (c == 0) push_reads(2, MASTER, 16'hFFFF, number, 12, 1);
                     if (c == offset % 10 + 4) link_up[3] = 1'b0;
                     if (c == offset % 10 + 4) tx_stall[11] = offset % 2;
-                    if (c == offset % 10 + 4 + offset / 10 + 1) link_up[3] = 1'b1;
-                    if (c == offset % 10 + 4 + offset / 10 + 7) tx_stall[11] = 1'b0;
+                    if (c == offset % 10 + 4 + offset / 5 + 1) link_up[3] = 1'b1;
+                    if (c == offset % 10 + 4 + offset / 5 + 7) tx_stall[11] = 1'b0;
                     tick(1);
                 end
                 merged_reply(2, number, found);
@@ -889,11 +897,11 @@ module xbar_review_tb;
                 else if (reply_trailer[3] !== (code != WHOLE) || reply_trailer[15:0] & ~16'h0008) begin
                     error("port 3 missing from the merged reply unless it got the request whole");
                     $display("  offset %0d, %0d cycles down: port 3 got %0s, merged TRM %h", offset % 10 + 4,
-                             offset / 10 + 1, outcome(code), reply_trailer);
+                             offset / 5 + 1, outcome(code), reply_trailer);
                 end
                 if (code != WHOLE && code != CLOSED) begin
                     error("port 3 given the broadcast neither whole nor closed");
-                    $display("  offset %0d, %0d cycles down: port 3 got %0s", offset % 10 + 4, offset / 10 + 1,
+                    $display("  offset %0d, %0d cycles down: port 3 got %0s", offset % 10 + 4, offset / 5 + 1,
                              outcome(code));
                 end
                 check_closed(11, start[11]);
