@@ -634,6 +634,6 @@ Known limits
 - On the readout and slow-control channels a packet moves only when every active port can take it, so a port that stops taking readout requests or slow-control requests holds them for every port until it is dropped. Only the trigger broadcast never waits.
 - A trigger that a hung port holds in the port-end stage when its link goes down is not cleared there, because the stage is cleared only on ``port_restart``. It reaches the link layer when the link is up again.
 - A port-end stage drops whatever the link layer offers in the cycle of a ``port_restart`` pulse and the next. This relies on the link layer clearing its queues before it reports the restart, and on a new session's first packet arriving at least one slot after the link comes up. A packet in those two cycles would be lost without a count.
-- A packet that the crossbar offers to a port in the last cycle before it sees that port's restart passes the port-end stage after the stage's drop window and goes into the new session. Before the stages were added, the same held for packets written in the two cycles after the pulse.
+- A packet that the crossbar offers to a port in the cycles before it sees that port's restart passes the port-end stage after the stage's drop window and goes into the new session, because the crossbar sees the restart two registers after the stage. ``make core-review`` shows it for a restart at each cycle around a slow-control broadcast (``restart-sweep-control``, a listed miss): the new session receives a lone DAT, the request's TRM without its HDR, or the HDR with its closing TRM. The stage's drop window would have to last until the crossbar has removed the port.
 - The event stream to the gigabit port, the host bridge streams and the gigabit port's configuration are registered only at the centre. If those units are placed at an edge, their streams need a stage at that end as well, which the boundary check does not cover.
 - The smoke testbench does not reach the reply buffer overflow, a request longer than its HDR length, or a restart during a readout. The unit bench covers queued readout requests and hung ports.

@@ -147,7 +147,7 @@ The table below gives the outcome wherever two requests can meet on one address 
    * - a slow-control or readout request from the uplink, and the uplink's drop before the request's TRM
      - The hub ends the request toward every port it went to with the closing TRM given in :doc:`formats`, and drops whatever of the request arrives later. A request of the other master is then served as soon as the cut request's merge has closed, and the uplink's first request after it rejoins gets its own reply.
    * - a transfer toward a far end, and that port's drop or disable before the transfer's TRM
-     - The far end receives the packets that its link layer held when the port left, then the closing TRM. After a restart the far end's new session receives nothing of the transfer. This holds for requests sent down to a front end and for replies sent up to the uplink.
+     - The far end receives the packets that its link layer held when the port left, then the closing TRM. After a restart the far end's new session receives nothing of the transfer, except that one packet which the crossbar offered to the port in the cycles before it saw the restart can pass into the new session (a DAT, the transfer's TRM, or its HDR followed by the closing TRM, see the Known limits of :doc:`core_units`). This holds for requests sent down to a front end and for replies sent up to the uplink.
    * - a trigger and a readout replay on one downstream lane
      - The trigger goes first by channel priority, and the replay resumes in the next slot.
    * - a trigger and an ordered set that is due
