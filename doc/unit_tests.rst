@@ -190,6 +190,115 @@ Each row below was planted in a copy of the design by ``make unit-planted``, and
 
 A fault that removes the number check on the busy-release HDR alone is not caught, because the merge still refuses the TRM with the old number and the merged status stays right. It is not in the table.
 
+Crossbar port-end cases
+-----------------------
+
+``make core-review`` (in CI, under two minutes) runs ``tests/unit/core/xbar_review_tb.v``, written from the contention table of :doc:`interface`, the closing TRM of :doc:`formats`, the reset rule of :doc:`clocks_resets` and the active-port and merge rules of :doc:`overview` and :doc:`core_units`. It connects ``crossbar`` and ``sc_endpoint`` with a port-end stage on every port as ``hub_core`` does, ports 0 to 5 up. The link layers are models that log every packet a stage gives them, which is what the far end receives, and the front ends answer every slow-control request at its TRM and every trigger at once. The bench reads PORT_ENABLE from the endpoint, ANDed with a mask of its own, so that a port can be disabled in any cycle of a broadcast. Each sweep also checks that it reaches both outcomes, so that it cannot pass by missing the cycle where the outcome changes. You can run one case with ``+case=NAME``, and the target runs every other case with ``+part=1`` and the rest with ``+part=2`` side by side.
+
+.. table:: Crossbar port-end cases
+
+   ================================  ===============================================================================
+   Case                              Checked
+   ================================  ===============================================================================
+   readout-cut-kept                  port 3 drops after a readout request's HDR reached it and before the TRM
+                                     arrives, and keeps its session. It gets the HDR, the closing TRM and then the
+                                     next request whole, and stays in both readout sets
+   readout-cut-restart               the same with a restart while its stage holds the closing TRM. The new session
+                                     gets nothing of the cut request
+   enable-sweep-control,             port 3 disabled (or dropped with its session kept) at each cycle from 4 before
+   enable-sweep-control-held,        to 8 after a broadcast of 6 reads, with its link layer ready or not. Port 3
+   drop-sweep-control-held           gets nothing or the request closed, is missing exactly when it got the HDR,
+                                     the merge closes without its time-out, and port 3 is in the next request
+   enable-at-take-sweep              port 3 disabled at each cycle around the one in which its link layer takes
+                                     the packet its stage held. A port given the closing TRM is missing
+   restart-sweep-control             port 3 restarts with its link up at each cycle of a broadcast. Its new
+                                     session gets nothing of the broadcast
+   rejoin-sweep                      port 3, disabled, is enabled again at each cycle of a broadcast and of a
+                                     readout request whose TRM comes 20 cycles after its HDR. It gets each whole
+                                     or not at all, the readout set matches, and no port is missing
+   short-drop-sweep                  port 3 down for 1 to 4 cycles with its session kept, at each of 10 cycles of
+                                     a broadcast, its link layer not ready from the drop until 6 cycles after it
+                                     at every second one. It gets the request whole, or closed and is missing
+   uplink-restart-sweep              the uplink restarts with its link up at every second cycle of its request.
+                                     Every port gets nothing, the request closed or whole, and the uplink's next
+                                     request is answered first
+   enable-sweep-readout,             port 3 disabled or dropped at each cycle around a readout request. The
+   drop-sweep-readout                readout set holds port 3 exactly when it received the HDR, and port 3 gets
+                                     nothing or the request closed or whole
+   uplink-drop-at-trailer-control,   the uplink drops from 3 cycles before to 3 after its request's TRM arrives.
+   uplink-drop-at-trailer-readout    Every port gets the closing TRM when the drop comes 2 or more cycles first,
+                                     the real TRM when it comes 3 or more cycles after, and exactly one TRM in
+                                     between. The host is answered, and the uplink's next session is answered
+                                     first with its own reply
+   uplink-drop-while-waiting         the uplink drops while its request waits behind a host broadcast. The host's
+                                     request is whole at every port, the uplink's request closed or never sent
+   uplink-drop-in-replies            the uplink drops while its stages hold a merged busy-release HDR and a
+                                     readout status HDR. Each is followed by the closing TRM, and the next replies
+                                     are whole
+   two-ports-kept,                   ports 2 and 4 leave in one cycle, port 4's stage full, both with their
+   two-ports-restart-and-kept        sessions kept, or port 2 with a restart. Missing mask exactly 2 and 4, no
+                                     time-out, the closing TRM at each kept port, nothing in the new session
+   uplink-and-port                   the uplink and port 3 drop in one cycle in a request whose TRM never comes.
+                                     Exactly one closing TRM at every port, the host is answered
+   address-moved                     after NETWORK_ADDRESS is written, the reply, a merged busy-release, a readout
+                                     status and a merged reply carry the new address, a request to the new
+                                     address is answered by the hub alone, and a broadcast write sets it back
+   core-reset-offer-sweep            a host request and an uplink request offered from 3 cycles before to 3 after
+                                     a core reset ends. No port is ready in the reset, both are taken in the first
+                                     cycle after it (or the cycle they are offered) and answered
+   ================================  ===============================================================================
+
+A failing case fails the target unless it is listed in ``tests/unit/core/xbar_review_misses.txt``, and a listed case that passes fails it too. restart-sweep-control is listed. A port that restarts with its link up while a broadcast passes gets one packet of that transfer in its new session, 3 or 4 cycles after the restart: a DAT, the request's TRM, or the HDR and a closing TRM. This is the known limit of :doc:`core_units` on a packet offered in the last cycle before the crossbar sees the restart, and it breaks the rule of the contention table that the new session receives nothing of the transfer.
+
+The target then runs each of 26 planted faults in copies of ``crossbar.v``, ``xbar_port.v``, ``xbar_skid.v``, ``xbar_sc_merge.v`` and ``xbar_busy_merge.v`` on the case named for it, and fails unless that case, which passes on the design, fails.
+
+Host reset and trace loss cases
+-------------------------------
+
+``make host-review`` and ``make trace-review`` (both in CI, each under two minutes) check the host reset rule of :doc:`host` and :doc:`interface` and the lost-record rule of :doc:`trace` with testbenches of their own, written from those chapters alone. Each prints one ``PASS`` or ``FAIL`` line per case and a summary line. A failing case fails the target unless it is listed, with its reason, in the misses file next to the testbench (``tests/unit/host/host_review_misses.txt``, ``tests/unit/trace/trace_review_misses.txt``), and a listed case that passes fails the target too, so a listing is removed with its fix. Both lists are empty.
+
+``tests/unit/host/host_review_tb.v`` runs ``host_bridge`` with ``PIN_STAGES`` 0 and 2, the second with the top level's I/O registers, including the preset of the RXF# and TXE# input registers in the host reset. The FT232H model is the one of ``make host-test``. The crossbar model answers each request 2 us after its TRM and logs every packet that it takes, inside a request or not. A host reset lasts 32 core cycles, as a SOFT_RESET write of bit 6 makes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - ``cut-hdr-byte-k``, ``cut-dat-byte-k``, ``cut-trm-byte-k``
+     - A request of HDR, three writes and TRM waits whole in the FT232H, and the host reset starts once the FT232H has given k bytes (0 to 9, 1 to 9 in the HDR) of the HDR, the second DAT or the TRM. The host then follows the rule: it purges 0 ns, 300 ns or 20 us after the reset ends, waits 10 us and sends a request that writes a register and reads it back, and then at once a second request. Both replies are exact, nothing else reaches the host after the purge, and the crossbar takes a prefix of the cut request, the closing TRM (source 0, the request's number, status and checksum 0) when the prefix holds the HDR but not the TRM, and then the next request, with no other packet.
+   * - ``boundary-after-hdr``, ``boundary-after-trm``
+     - As above, with the reset after the whole HDR and after the whole request. After the whole request its reply, owed when the reset starts, must never reach the host.
+   * - ``cut-long-request``
+     - As above, with a request of 45 writes (470 bytes) cut in its third packet.
+   * - ``pin-reset-cut-dat-byte-k``
+     - The reset pin cuts the request at byte 0, 3, 6 or 9 of its second DAT, and the host purges while the pin is held. The request sent 10 us after the pin is released is answered.
+   * - ``mid-reply``
+     - The reset starts once the host has 20 packets of a 62-packet reply. The rest of the reply never reaches the host after the purge, and the request sent by the rule is answered.
+   * - ``waiting-request-idle``, ``waiting-request-mid-reply``
+     - A reset that cuts no request, while the hub is idle or in mid-reply (the host purging in the reset), with the next request sent into the FT232H during the reset. OE# falls at the bridge 2 cycles after the reset ends (3 with ``PIN_STAGES`` 2, behind the preset input register), and the request is answered without a purge.
+   * - ``ft232h-protocol``
+     - No FT232H protocol violation in the whole run.
+
+On the bridge of fa0e333 68 of the 106 cases fail with ``PIN_STAGES`` 0 and 64 with 2: every cut with a purge 300 ns or 20 us after the reset, because the rest of the cut request is framed as packets, and a few cases with the purge at once that follow such a cut, because the bridge is still out of step. Each of these faults, planted in a copy of the present bridge, fails cases too: the cut flag never kept, no closing TRM, the owed reply not marked stale, a cut quiet time of 17 us (``CUT_QUIET_CYCLES_LOG2`` 10), OE# low in the reset and three more cycles before the first read after it. A drop that ends at the first sample of an empty FT232H is not caught here, because the rest of every cut request reaches the FT232H whole.
+
+``tests/unit/trace/trace_review_tb.v`` runs both taps, ``trace_capture`` and the SDRAM model in ring mode. Each port sends numbered packets, and the testbench can hold back a side's records between its tap and the writer, as an SDRAM held too long does. Every case stops its traffic, lets the FIFOs drain and stops the capture, then walks the records. For each chosen port the numbers must rise, a record must carry the lost flag exactly when numbers are missing between it and the port's previous record, TRACE_RECORDS_LOST must equal the numbers missing, status bit 7 must agree with it, TRACE_WRITE_POINTER with TRACE_RECORDS_WRITTEN, and the readback window with the SDRAM model for the first and last record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Drops
+   * - ``started-in-initialization``
+     - Ports 1, 2 and 3 send in every slot, all in the same lane cycle, from a start during the SDRAM's 100 us initialization, so the left FIFO fills and every drop takes three ports at once.
+   * - ``left-held-ports-1-2-3``, ``right-held-ports-7-11-12``
+     - One side is held until its FIFO is full and its slots are loaded, then packets are sent in single lane cycles on one, two and three of its ports, in every combination.
+   * - ``both-held-ports-0-6-9``
+     - Both sides are held, and the same patterns drop on two left ports and one right port.
+   * - ``left-held-port-4-silent``
+     - As the left case, with port 4 silent while the side is held. Its records after the hold must carry no flag.
+
+On the trace unit of fa0e333 every case fails the count and the flag rule (the first case counts 268 of 804 lost records and flags one record). A copy of the present tap that keeps the lost flag past the port's next record fails every case. Planted faults in a copy of the present design that hold status bit 7 low, read TRACE_RECORDS_WRITTEN one high, swap the readback words or shift the port number are caught as well.
+
 Not covered
 -----------
 
