@@ -191,7 +191,7 @@ While ``host_rst_n`` is low, ``host_bus`` holds every strobe high and releases t
 
 The core port counts the replies that it still owes. Every reply owed when the host reset starts is discarded, even when the reset has already ended and the host has sent a new request, so the new request always gets its own reply.
 
-The bridge reads again in the first cycles after the reset ends. ``host_framer`` keeps a flag through the host reset (only ``host_hard_rst_n`` resets it) that tells whether the reset cut a request (its HDR framed and its TRM not), a packet, or a byte on its way from the FT232H. After a reset that cut none of these, the first byte read starts a packet, so a request that waits in the FT232H when the reset ends is read at once and answered. After a host reset that cut a request, a packet or a byte on its way from the FT232H, the bridge reads the rest of the request at once and drops every byte until the FT232H has held no byte for 512 cycles of ft_clkout (8.5 us). The next byte starts a packet, so the rest of the cut request never reaches the crossbar as long as it reaches the FT232H without such a pause.
+The bridge reads again in the first cycles after the reset ends. OE# falls two cycles after the reset ends when a byte waits, and three in ``hub_top``, whose RXF# input register is preset during the reset. The bridge bench's pin model leaves that preset out and checks two. ``host_framer`` keeps a flag through the host reset (only ``host_hard_rst_n`` resets it) that tells whether the reset cut a request (its HDR framed and its TRM not), a packet, or a byte on its way from the FT232H. After a reset that cut none of these, the first byte read starts a packet, so a request that waits in the FT232H when the reset ends is read at once and answered. After a host reset that cut a request, a packet or a byte on its way from the FT232H, the bridge reads the rest of the request at once and drops every byte until the FT232H has held no byte for 512 cycles of ft_clkout (8.5 us). The next byte starts a packet, so the rest of the cut request never reaches the crossbar as long as it reaches the FT232H without such a pause.
 
 After a host reset the host purges the FT232H's buffers, waits at least 10 us and sends its next request whole. A request that reaches the bridge sooner can be dropped whole, and then no reply comes. A request that writes bit 6 of SOFT_RESET gets no reply, because the reset that it starts discards the reply, so the host takes these steps once it stops waiting for that reply.
 
