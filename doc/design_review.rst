@@ -305,3 +305,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - None needed at WINDOW = 32, the only value used. An elaboration check that stops on any other WINDOW, or an addition in place of the XOR, would keep a later change of the window from breaking the check without notice. The bound of 32 stored packets is held in every cycle by the look-ahead watch of ``make link-smoke``.
      - A bench (not in the tree) of both window checks over every pointer pair for windows 16 to 48. A lockstep bench (not in the tree) that drives ``link_transmit`` of c6a3af5 and of its parent with the same random inputs: with WINDOW 16 the room flags and ``queue_ready`` differ from cycle 91 on seed 4, and with WINDOW 32 they agree on every output and pointer over 1.5 million cycles on seven seeds.
      - Open, not reachable at WINDOW = 32.
+   * - R49
+     - medium
+     - A transfer toward a far end can be cut by the hub: the uplink drops in the middle of its request, or a port leaves the masks while the fan-out forwards a transfer that its link layer has partly stored. The plan gives the hub no way to end such a transfer, so a far end on a kept session received an HDR with no TRM, and a lost uplink held the slow-control path until its next TRM.
+     - The hub ends a transfer that it cuts with a TRM of its own (source 0x0000, the transfer's number, status bit 15, checksum 0, see :doc:`formats`), sent by the crossbar to the endpoint and the request's ports when the uplink drops, and queued by a port's port-end stage behind what it holds when the port leaves (0c6eeba). A far end answers a cut request as usual, and the hub discards that answer if the port has left the merge.
+     - ``make core-drop`` (seven cases and eight plants) and ``make core-review`` (21 cases, 26 plants). The reference model does not predict the closing TRM, so no pin-level case checks it.
+     - Fixed, shown in simulation at the crossbar's ports. ``restart-sweep-control`` in ``make core-review`` is a listed miss: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes into the new session (:doc:`core_units`, Known limits).
