@@ -7,6 +7,9 @@ VERILATOR ?= verilator
 YOSYS ?= yosys
 NEXTPNR_ECP5 ?= nextpnr-ecp5
 
+# Copy a file with one text replaced, which must occur exactly once
+PLANT_COPY = python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))"
+
 CORE_UNITS_SOURCES := rtl/core/crossbar.v rtl/core/xbar_skid.v rtl/core/xbar_hold.v rtl/core/xbar_fanout.v \
                 rtl/core/xbar_busy_merge.v rtl/core/xbar_sc_merge.v rtl/core/xbar_port.v rtl/core/xbar_queue.v rtl/core/core_reg_fifo.v \
                 rtl/core/subevent_builder.v rtl/core/sc_endpoint.v
@@ -36,8 +39,7 @@ core-smoke:
 	        "xbar_sc_merge.v@for (c = 12; c >= 0; c = c - 1)@for (c = 0; c <= 12; c = c + 1)"; do \
 	    file=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
 	    echo "core-smoke: planted fault in $$file: '$$planted'"; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    $(PLANT_COPY) \
 	        rtl/core/$$file "$$original" "$$planted" $(CORE_UNITS_BUILD)/planted/$$file; \
 	    sources=""; for source in $(CORE_UNITS_SOURCES); do \
 	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_UNITS_BUILD)/planted/$$file"; \
@@ -105,8 +107,7 @@ core-fanout:
 	        "left-port-holds-ready@port_room | ~port_live;@port_room;"; do \
 	    name=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
 	    echo "core-fanout: planted fault $$name"; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    $(PLANT_COPY) \
 	        rtl/core/xbar_fanout.v "$$original" "$$planted" $(CORE_UNITS_BUILD)/fanout/planted/xbar_fanout_$$name.v; \
 	    $(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/fanout/planted/$$name $(CORE_FANOUT_TB) \
 	        $(CORE_UNITS_BUILD)/fanout/planted/xbar_fanout_$$name.v; \
@@ -216,8 +217,7 @@ core-drop:
 	    file=$${plant%%@*}; rest=$${plant#*@}; name=$${rest%%@*}; rest=$${rest#*@}; \
 	    original=$${rest%%@*}; planted=$${rest#*@}; \
 	    echo "core-drop: planted fault $$name in $$file"; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    $(PLANT_COPY) \
 	        rtl/core/$$file "$$original" "$$planted" $(CORE_DROP_BUILD)/planted/$$name.v; \
 	    sources=""; for source in $(CORE_DROP_SOURCES); do \
 	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_DROP_BUILD)/planted/$$name.v"; \

@@ -48,8 +48,7 @@ core-review:
 	@( running=0; for plant in $(CORE_REVIEW_PLANTS); do \
 	    name=$${plant%%@*}; rest=$${plant#*@}; case=$${rest%%@*}; rest=$${rest#*@}; \
 	    file=$${rest%%@*}; rest=$${rest#*@}; original=$${rest%%@*}; planted=$${rest#*@}; \
-	    python3 -c "import sys; s = open(sys.argv[1]).read(); assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	        open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    $(PLANT_COPY) \
 	        rtl/core/$$file "$$original" "$$planted" $(CORE_REVIEW_BUILD)/planted/$$name.v || continue; \
 	    sources=""; for source in $(CORE_REVIEW_SOURCES); do \
 	        if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(CORE_REVIEW_BUILD)/planted/$$name.v"; \
