@@ -15,7 +15,6 @@ OUTSTANDING_READOUTS = 4
 
 # The slow-control merge buffer keeps this many reply DATs and drops the rest, with status bit 14
 SLOW_REPLY_WORDS = 512
-OVERFLOW_STATUS_BIT = 0x4000
 
 
 class Block:
@@ -353,7 +352,7 @@ class Hub:
             status |= k.MISSING_STATUS_BIT
         if len(words) > SLOW_REPLY_WORDS:
             words = words[:SLOW_REPLY_WORDS]
-            status |= OVERFLOW_STATUS_BIT
+            status |= k.OVERFLOW_STATUS_BIT
         if channel == TRIGGER:
             words = []
         reply = pk.reply_transfer(self.address, merge.source, merge.number, words, status, mask)
