@@ -207,57 +207,60 @@ The flow is run with make from the repository root. Each stage is redone only wh
 
 .. table:: Flow targets
 
-   ================  ============  ==========================================================================
-   Target            In CI         What it does
-   ================  ============  ==========================================================================
-   lint              yes           verilator over ``rtl/core`` with ``rtl/core/lib``, and over ``rtl/fpga``
-                                   with ``rtl/fpga/lib`` and the yosys ECP5 blackboxes
-   lint-lib          yes           every library cell alone, both views
-   test-lib          yes           FIFO and divider smoke tests in both views
-   test-ecp5         yes           the primitive models
-   check-pins        yes           regenerates the pin plan, compares it with the committed files and
-                                   checks the on-chip termination of every receive pair
-   test-flow-checks  yes           plants an unregistered output, a slow clock and a hold violation and
-                                   sees the checks fail
-   check-clocks      yes           regenerates the constraints from the pin plan and holds their clock
-                                   figures and those of the committed constraints to the specification,
-                                   then sees the check fail on a halved reference clock
-   test-clock-check  yes           sees ``flow/check_timing.py --clocks`` fail on a routed report whose
-                                   clocks are derived from a halved reference and met, which the plain
-                                   check passes, and ``flow/pnr_summary.py`` apply the release rule
-   test-hold         yes           places a 2048-stage shift register twice: on a clock kept off the
-                                   global network, where nextpnr must report hold violations and
-                                   ``flow/check_timing.py`` must fail, and on a global clock, where both
-                                   must pass; then plants a missing clock figure, a missing frequency
-                                   constraint and a log cut before routing ends
-   test-floorplan    yes           places a 32-bit adder under the floorplan, checks that every
-                                   constrained cell lies in its region, and sees the split-cluster and
-                                   region checks fail on planted faults
-   test-top          yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
-                                   gearing start and reset release, and checks the clock periods, the
-                                   idle pin levels from time zero, the PHY reset hold, and that a reset
-                                   of the Ethernet transmit domain leaves the PHY reset high
-   synth             yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic and
-                                   adders and comparators of up to 10 bits in LUTs, cell counts in
-                                   ``build/flow/utilization.txt``
-   pack              yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
-   check-pll-clocks  yes           holds the clocks that nextpnr derives from the PLLs while packing to
-                                   the specification, then sees the check fail on a core clock of 30 MHz
-   pnr               release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
-                                   1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
-                                   ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
-                                   highest local density, default 0.9), ``ROUTER`` (default router1) and
-                                   ``PNR_THREADS``, then ``flow/check_timing.py --clocks``,
-                                   ``flow/check_crossings.py`` and ``ecppack``, all in
-                                   ``build/flow/seedN``. With router2 the congestion map of every
-                                   pass is written there too
-   pnr-seeds         release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
-                                   placed and routed with every seed of ``PNR_SEEDS`` (default ``SEED``
-                                   and three others, 1 to 4) side by side, then ``flow/pnr_summary.py``,
-                                   which tables every clock of every seed with the hold and crossing
-                                   results and passes when ``SEED`` and at least one other seed meet all
-   check-crossings   release       ``flow/check_crossings.py`` on the ``pnr`` run, which it needs
-   ================  ============  ==========================================================================
+   ======================  ============  ==========================================================================
+   Target                  In CI         What it does
+   ======================  ============  ==========================================================================
+   lint                    yes           verilator over ``rtl/core`` with ``rtl/core/lib``, and over ``rtl/fpga``
+                                         with ``rtl/fpga/lib`` and the yosys ECP5 blackboxes
+   lint-lib                yes           every library cell alone, both views
+   test-lib                yes           FIFO and divider smoke tests in both views
+   test-ecp5               yes           the primitive models
+   check-pins              yes           regenerates the pin plan, compares it with the committed files and
+                                         checks the on-chip termination of every receive pair
+   test-flow-checks        yes           plants an unregistered output, a slow clock and a hold violation and
+                                         sees the checks fail
+   check-clocks            yes           regenerates the constraints from the pin plan and holds their clock
+                                         figures and those of the committed constraints to the specification,
+                                         then sees the check fail on a halved reference clock
+   test-clock-check        yes           sees ``flow/check_timing.py --clocks`` fail on a routed report whose
+                                         clocks are derived from a halved reference and met, which the plain
+                                         check passes, and ``flow/pnr_summary.py`` apply the release rule
+   test-hold               yes           places a 2048-stage shift register twice: on a clock kept off the
+                                         global network, where nextpnr must report hold violations and
+                                         ``flow/check_timing.py`` must fail, and on a global clock, where both
+                                         must pass; then plants a missing clock figure, a missing frequency
+                                         constraint and a log cut before routing ends
+   test-floorplan          yes           places a 32-bit adder under the floorplan, checks that every
+                                         constrained cell lies in its region, and sees the split-cluster and
+                                         region checks fail on planted faults
+   test-top                yes           runs ``hub_top`` with the ECP5 models under Verilator through PLL lock,
+                                         gearing start and reset release, and checks the clock periods, the
+                                         idle pin levels from time zero, the PHY reset hold, and that a reset
+                                         of the Ethernet transmit domain leaves the PHY reset high
+   synth                   yes           yosys ``synth_ecp5 -nowidelut`` with synchronous resets kept in logic and
+                                         adders and comparators of up to 10 bits in LUTs, cell counts in
+                                         ``build/flow/utilization.txt``
+   pack                    yes           nextpnr ``--pack-only``, then ``flow/check_io.py``
+   test-input-delay-check  yes           sees ``flow/check_io.py`` fail on copies of the packed chip with
+                                         one RGMII input's delay taken out and one FT232H input given the
+                                         RGMII inputs' tap count
+   check-pll-clocks        yes           holds the clocks that nextpnr derives from the PLLs while packing to
+                                         the specification, then sees the check fail on a core clock of 30 MHz
+   pnr                     release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
+                                         1) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
+                                         ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
+                                         highest local density, default 0.9), ``ROUTER`` (default router1) and
+                                         ``PNR_THREADS``, then ``flow/check_timing.py --clocks``,
+                                         ``flow/check_crossings.py`` and ``ecppack``, all in
+                                         ``build/flow/seedN``. With router2 the congestion map of every
+                                         pass is written there too
+   pnr-seeds               release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
+                                         placed and routed with every seed of ``PNR_SEEDS`` (default ``SEED``
+                                         and three others, 1 to 4) side by side, then ``flow/pnr_summary.py``,
+                                         which tables every clock of every seed with the hold and crossing
+                                         results and passes when ``SEED`` and at least one other seed meet all
+   check-crossings         release       ``flow/check_crossings.py`` on the ``pnr`` run, which it needs
+   ======================  ============  ==========================================================================
 
 ``flow/check_io.py`` fails unless every pin that the packed design drives takes its data from an I/O register (IOLOGIC or SIOLOGIC, which hold the DDR cells and the OFS1P3 registers), and its output enable too where one is used, and unless every RGMII, FT232H and SDRAM input reaches its I/O register through the delay that `Input timing`_ gives.
 

@@ -309,6 +309,30 @@ test-flow-checks:
 	@grep "FAIL cannot read" $(FLOW_BUILD)/planted/timing_missing.out
 	@echo "test-flow-checks: every planted fault caught"
 
+# See the input-delay check fail on the packed chip with one RGMII input's
+# delay taken out of its I/O cell, and with one FT232H input given the
+# other mode's tap count.
+.PHONY: test-input-delay-check
+test-input-delay-check: $(FLOW_BUILD)/packed.stamp
+	@mkdir -p $(FLOW_BUILD)/planted
+	@echo "test-input-delay-check: rgmii_rxd[2] without its input delay"
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    cells = list(d['modules'].values())[0]['cells']; \
+	    del cells['rgmii_rxd[2]\$$tr_io\$$IOL']['parameters']['DELAY.DEL_VALUE']; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(FLOW_BUILD)/packed.json $(FLOW_BUILD)/planted/no_delay.json
+	@! python3 flow/check_io.py $(FLOW_BUILD)/planted/no_delay.json > $(FLOW_BUILD)/planted/no_delay.out
+	@grep "FAIL rgmii_rxd\[2\]: input delay 0 taps, expected 39" $(FLOW_BUILD)/planted/no_delay.out
+	@echo "test-input-delay-check: ft_rxf_n with the centred delay"
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    cells = list(d['modules'].values())[0]['cells']; \
+	    cells['ft_rxf_n\$$tr_io\$$IOL']['parameters']['DELAY.DEL_VALUE'] = format(39, '032b'); \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(FLOW_BUILD)/packed.json $(FLOW_BUILD)/planted/wrong_delay.json
+	@! python3 flow/check_io.py $(FLOW_BUILD)/planted/wrong_delay.json > $(FLOW_BUILD)/planted/wrong_delay.out
+	@grep "FAIL ft_rxf_n: input delay 39 taps, expected 59" $(FLOW_BUILD)/planted/wrong_delay.out
+	@echo "test-input-delay-check: both planted delays caught"
+
+CI_TARGETS += test-input-delay-check
+
 # See nextpnr report a hold violation and the timing check fail on it. The
 # shift register runs on a clock kept off the global network, whose routing
 # skew exceeds the data delay of some stages. The same design on a global

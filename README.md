@@ -51,7 +51,7 @@ The figures below come from the run records and commits that each row names. CI 
 
 | Target | Figure | Source |
 |---|---|---|
-| Every port has its pin and I/O standard, every output is registered in its I/O cell, every input register that needs it has its input delay, and every LVDS receive pair is terminated | 90 driven outputs registered in their I/O cells, 25 inputs (12991c7 and later); the 47 RGMII, FT232H and SDRAM inputs each pass their DELAYG (26f4f0f), and the 13 lane receive pairs and the reference clock pair have the on-chip 100 ohm termination of the side banks (2cf17a7) | `make check-pins`, `make pack` |
+| Every port has its pin and I/O standard, every output is registered in its I/O cell, every input register that needs it has its input delay, and every LVDS receive pair is terminated | 90 driven outputs registered in their I/O cells, 25 inputs (12991c7 and later); the 47 RGMII, FT232H and SDRAM inputs each pass their DELAYG (26f4f0f), and the 13 lane receive pairs and the reference clock pair have the on-chip 100 ohm termination of the side banks (2cf17a7) | `make check-pins`, `make pack`, `make test-input-delay-check` |
 | Link protocol model-checked before the link RTL | six checks pass, and the two older receive rules and the old transmit offer rule each stop on the property they break | `runs/model-2026-12-20.md`, `runs/model-2026-12-21.md` |
 | Trigger latency, pin to pin, under readout load | 832 ns on every delivery of every passing case, bound 1200 ns, also behind a corrupted readout or slow-control packet on the uplink and for a busy-release behind a corrupted packet on a right-side port | `make tb-short` on a8453d0 |
 | 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
@@ -76,4 +76,4 @@ Each item is a missed target, a failing test or a part not yet built.
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
-9. Weaknesses of the port and reset mends that no case covers. A trigger whose replay is damaged too can still get a loaded front end taken down as hung, since the hung limit covers one damage. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`), and the check that every delayed input has its delay cell has no planted fault in CI.
+9. Weaknesses of the port and reset mends that no case covers. A trigger whose replay is damaged too can still get a loaded front end taken down as hung, since the hung limit covers one damage. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`).
