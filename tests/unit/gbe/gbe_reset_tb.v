@@ -26,7 +26,7 @@ module gbe_reset_tb;
 
     // clocks
     // The receive clock runs 500 ppm slow so that its phase against the
-    // transmit clock moves through the run. No two clocks ever share an edge.
+    // transmit clock moves through the run. No two rising edges ever coincide.
     reg core_clk = 1'b0;
     reg gbe_tx_clk = 1'b0;
     reg gbe_rx_clk = 1'b0;
@@ -364,7 +364,6 @@ module gbe_reset_tb;
     integer   arp_replies_seen = 0;
     longint   datagram_start [0:QUEUE-1];
     longint   arp_reply_start = 0;
-    reg [31:0] arp_reply_ip = 32'd0;
 
     always @(posedge gbe_tx_clk) begin
         if (tx_ctl_rise !== tx_ctl_fall) error("TX_ER asserted");
@@ -519,7 +518,6 @@ module gbe_reset_tb;
             arp_reply_start = frame_start_time;
             model_arp_replies = model_arp_replies + 1;
             replies_since_tx_reset = replies_since_tx_reset + 1;
-            arp_reply_ip = field32(38);
             check_value(body, 64, "ARP reply length");
             if (arp_head == arp_tail) begin
                 error("ARP reply to a request that must be ignored");
@@ -882,7 +880,7 @@ module gbe_reset_tb;
                 expect_arp_reply(32'hC0A8_0150 + iteration);
                 send_with_release(iteration, 1'b0);
                 wait_delivered(200);
-                $display("  event in transmit cycle %0d after the release: %0d reply", iteration,
+                $display("  event in transmit cycle %0d after the release: %0d reply", iteration + 1,
                          arp_replies_seen - replies_before);
             end
             check_status;
