@@ -77,8 +77,10 @@ nextpnr treats all clocks of the hub as unrelated and reports the delay of each 
          port, for status                                     at a time), two-flop synchronizers
    6     time base                        left lane, right    Gray-coded count, two-flop synchronizer
                                           lane
-   7     left lane reset, for the time    left lane, right    two-flop synchronizer on a level
-         base                             lane
+   7     left lane reset, for the time    left lane, right    two-flop synchronizer on a level. Its source register
+         base                             lane                is the same as every left PHY transmitter's running
+                                                              flag, so synthesis merges them and the routed report
+                                                              names the crossing after a left port's transmitter.
    8     trace records, per side          lane, SDRAM         dual-clock FIFO, 512 records of 128 bits
    9     trace settings (port selectors,  SDRAM, lane         settings bus qualified by an enable level through a
          trigger source and number)                           two-flop synchronizer
