@@ -209,16 +209,24 @@ No port accepts a transfer while the logic behind it is in reset. A dual-clock F
 
 The pin-level testbench resets each domain alone in mid-traffic (see :doc:`testbench`). The unit testbench of the core units (``make unit-core``) checks the first cycle after a reset for the core and lane domains, at the crossbar's ports with the port-end stages in place. It resets the core while a busy-release merge is open and offers a host request, an uplink trigger and an uplink slow-control request through the reset. No port may be ready during the reset, all three must be taken in the first cycle after it, and each must be answered. The trigger goes to no port and its busy-release is sent at once, because it is forwarded in the third cycle after the reset and the active-port masks are formed again from ``port_up`` one cycle later. A lane reset reaches the crossbar only as a drop of that side's ports, with a restart, so the bench drops two ports of the right side for 32 cycles at each cycle around a trigger broadcast. A host request and an uplink trigger offered in the first cycle after the drop's 32 cycles must be taken in that cycle and answered, and the dropped ports must be missing from every merge whose packet they received.
 
-The first cycle after a reset is not checked for the other domains, which is a miss:
+The table gives what is checked for the other domains. The first cycle after a reset is not checked for the lanes of the reset side, nor for the SDRAM and host domains, where only an access that already waits is checked, which is a miss:
 
-.. table:: Accesses checked after a reset at the pins
+.. table:: Accesses checked after a reset of the other domains
 
    ==============  ========================================================================================
    Domain          Check
    ==============  ========================================================================================
    lane, one side  none at the lanes of the reset side, which rejoin only after the start-up exchange
-   GbE transmit    none in the domain itself. A trigger is offered on the uplink as the reset ends.
-   GbE receive     none at the first cycle. A PAUSE frame arrives as the reset ends.
+   GbE transmit    ``make gbe-reset-first`` resets the transmit domain alone while a datagram is on the
+                   line and offers the next sub-event in the first cycle after the reset. ``event_ready``
+                   stays low through the reset and the first two core cycles after it, the first word is
+                   taken within five core cycles, and the sub-event leaves whole with identification 0
+                   while the cut frame fails its FCS. An ARP or PAUSE event that reaches the transmit
+                   domain in its first cycle after the reset is lost, which is a listed miss.
+   GbE receive     ``make gbe-reset-first`` resets the receive domain alone while an ARP request or a
+                   PAUSE frame is received, and starts the next one with its first nibble in the first
+                   ``rgmii_rxc`` cycle after the reset. Only that frame is answered or obeyed, and the
+                   datagrams keep leaving without loss.
    SDRAM           a trace register access that waits when the reset ends is taken within 16 core cycles
    host            OE# must fall within 8 host cycles when a request waits in the FT232H as the reset ends
    ==============  ========================================================================================

@@ -299,6 +299,31 @@ On the bridge of fa0e333 68 of the 106 cases fail with ``PIN_STAGES`` 0 and 64 w
 
 On the trace unit of fa0e333 every case fails the count and the flag rule (the first case counts 268 of 804 lost records and flags one record). A copy of the present tap that keeps the lost flag past the port's next record fails every case. Planted faults in a copy of the present design that hold status bit 7 low, read TRACE_RECORDS_WRITTEN one high, swap the readback words or shift the port number are caught as well.
 
+Gigabit reset cases
+-------------------
+
+``make gbe-reset-first`` (in CI, under a minute) resets each gigabit domain of ``gbe_port`` alone in mid-traffic and offers an access in the first cycle of that domain's clock after the reset, with a testbench of its own (``tests/unit/gbe/gbe_reset_tb.v``). Each reset is released just after an edge of its own clock, as the domain's reset synchronizer releases it. A model on the transmit pins checks every frame whole: preamble, SFD, FCS, length and padding, both addresses, every IPv4 field and the header checksum, the UDP ports, length and zero checksum, the fragment header, the payload order and the 12-byte gap. The four status counters are checked exactly, allowing for the step that each reset adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - ``no-reset``
+     - One sub-event and one ARP request, answered, with no reset.
+   * - ``tx-first-word``
+     - At six release phases, a transmit reset while the second datagram of a 400-word sub-event is on the line, and the next sub-event offered at the release edge. ``event_ready`` is low through the reset and the first two core edges after it, and the first word is taken within five core edges. The cut frame fails its FCS, the rest of the cut sub-event never appears, and the new sub-events leave whole, the first with IPv4 identification 0.
+   * - ``tx-held-builder``
+     - The builder is in the middle of a sub-event when the transmit reset starts, and the destination addresses and port change during the reset. No word is taken while the builder is held, the rest of the cut sub-event is taken and dropped, and the next two sub-events leave whole with the new settings.
+   * - ``tx-arp-first-cycle``
+     - An ARP request whose event reaches the transmit domain in its first, second, third or fourth cycle after a transmit reset is answered each time.
+   * - ``tx-pause-first-cycle``
+     - A PAUSE of 100 quanta whose event reaches the transmit domain in its first cycle after the reset holds every frame for 51.2 us.
+   * - ``rx-arp-first-cycle``, ``rx-pause-first-cycle``
+     - Under traffic, a receive reset cuts one ARP request or PAUSE frame, a second arrives whole inside the reset, and the next one's first nibble arrives in the first ``rgmii_rxc`` cycle after the reset. Only that one is answered or obeyed, no datagram is lost, and frames keep leaving during the reset.
+
+``tx-arp-first-cycle`` and ``tx-pause-first-cycle`` fail and are listed in ``tests/unit/gbe/gbe_reset_misses.txt``. The event crossing ``gbe_event_cross`` spends its first three cycles after its reset taking the synchronized count as its starting value, so an event that reaches it in the first cycle is lost (no ARP reply, and a datagram 15.5 us into the pause). ``make gbe-reset-first-plants`` runs five planted faults on the case named for each and fails unless it is caught: a FIFO write ready that ignores the reset, a FIFO reset of one side only, a sub-event start without its start word, an RGMII receive valid preset high, and a receiver without its reset.
+
 Not covered
 -----------
 
