@@ -3,7 +3,7 @@
 ```
 make pnr-seeds PNR_COMMIT=690a3e0 PNR_SEEDS="2 3 5 6 7"
 make -C build/export-690a3e0/src pnr SEED=8 BUILD=build/export-690a3e0/build   # and SEED=9
-python3 flow/pnr_summary.py build/export-690a3e0/build/flow 2 3 5 6 7 9 --committed 3
+python3 flow/pnr_summary.py build/export-690a3e0/build/flow 2 3 5 6 7 8 9 --committed 3
 python3 flow/check_crossings.py build/export-690a3e0/build/flow/seedN/report.json flow/crossings.tsv
 ```
 
@@ -20,21 +20,21 @@ Seeds 2, 3 and 5 gave the same placement estimates as in the first record, so th
 | 5 | 726 s | 404 s | 5,858 s | routed |
 | 6 | 1,046 s | 377 s | 7,557 s | routed |
 | 7 | 1,091 s | 382 s | 8,070 s | routed |
-| 8 | 858 s | 381 s | not finished | about 4,000 arcs left after 9,500 s |
+| 8 | 858 s | 381 s | 10,546 s | routed |
 | 9 | 769 s | 459 s | 7,180 s | routed |
 
 ## Clocks
 
-| Clock | Target | Seed 2 | Seed 3 | Seed 5 | Seed 6 | Seed 7 | Seed 9 |
-|---|---|---|---|---|---|---|---|
-| lane_clk[0] | 125.00 MHz | 104.83 (fails) | 108.01 (fails) | 101.18 (fails) | 100.73 (fails) | 96.27 (fails) | 99.55 (fails) |
-| lane_clk[1] | 125.00 MHz | 110.02 (fails) | 107.54 (fails) | 104.65 (fails) | 110.11 (fails) | 104.24 (fails) | 100.63 (fails) |
-| core_clk | 60.00 MHz | 70.87 | 66.49 | 71.19 | 72.99 | 70.54 | 71.75 |
-| gbe_tx_clk | 125.00 MHz | 150.85 | 148.99 | 135.85 | 137.65 | 143.72 | 150.04 |
-| rgmii_rxc | 125.00 MHz | 151.49 | 168.41 | 156.25 | 148.50 | 147.56 | 153.02 |
-| ft_clkout | 60.00 MHz | 129.50 | 138.29 | 146.61 | 147.78 | 114.04 | 141.52 |
-| lane_word_clk[1] | 125.00 MHz | 459.77 | 397.61 | 338.64 | 415.97 | 491.16 | 318.88 |
-| sdram_clk_internal | 100.00 MHz | 114.16 | 106.81 | 114.76 | 105.97 | 105.51 | 109.24 |
+| Clock | Target | Seed 2 | Seed 3 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 |
+|---|---|---|---|---|---|---|---|---|
+| lane_clk[0] | 125.00 MHz | 104.83 (fails) | 108.01 (fails) | 101.18 (fails) | 100.73 (fails) | 96.27 (fails) | 99.55 (fails) | 99.55 (fails) |
+| lane_clk[1] | 125.00 MHz | 110.02 (fails) | 107.54 (fails) | 104.65 (fails) | 110.11 (fails) | 104.24 (fails) | 110.36 (fails) | 100.63 (fails) |
+| core_clk | 60.00 MHz | 70.87 | 66.49 | 71.19 | 72.99 | 70.54 | 72.11 | 71.75 |
+| gbe_tx_clk | 125.00 MHz | 150.85 | 148.99 | 135.85 | 137.65 | 143.72 | 151.47 | 150.04 |
+| rgmii_rxc | 125.00 MHz | 151.49 | 168.41 | 156.25 | 148.50 | 147.56 | 147.17 | 153.02 |
+| ft_clkout | 60.00 MHz | 129.50 | 138.29 | 146.61 | 147.78 | 114.04 | 125.49 | 141.52 |
+| lane_word_clk[1] | 125.00 MHz | 459.77 | 397.61 | 338.64 | 415.97 | 491.16 | 384.76 | 318.88 |
+| sdram_clk_internal | 100.00 MHz | 114.16 | 106.81 | 114.76 | 105.97 | 105.51 | 107.96 | 109.24 |
 
 ```
 seed 3: ERROR: Max frequency for clock             '$glbnet$lane_clk[0]': 108.01 MHz (FAIL at 125.00 MHz)
@@ -44,7 +44,7 @@ every seed: hold: 0 violations after routing (nextpnr reports every same-clock p
 every seed: check_crossings: 52 crossing groups, each listed and within its bound
 ```
 
-Hold shows no violation on any seed, and every routed configuration packs into a bitstream of about 1.70 MB (`ecppack --compress` in `make pnr`). The lane clocks fail on every seed, as before the mends, at best 108.01 MHz (lane_clk[0], seed 3, 86% of the target) and 110.11 MHz (lane_clk[1], seed 6, 88%). The other six clocks meet on every seed, with the least margin on the core clock (66.49 MHz on seed 3, 11%) and the SDRAM clock (105.51 MHz on seed 7, 5.5%). The release rule (the committed seed and one other meet every clock) is not met.
+Hold shows no violation on any seed, and every routed configuration packs into a bitstream of about 1.70 MB (`ecppack --compress` in `make pnr`). The lane clocks fail on every seed, as before the mends, at best 108.01 MHz (lane_clk[0], seed 3, 86% of the target) and 110.36 MHz (lane_clk[1], seed 8, 88%). The other six clocks meet on every seed, with the least margin on the core clock (66.49 MHz on seed 3, 11%) and the SDRAM clock (105.51 MHz on seed 7, 5.5%). The release rule (the committed seed and one other meet every clock) is not met.
 
 Seed 3 is now the committed seed (`SEED` in the flow), because seeds 1 and 4 do not place and seed 3 has the best worst lane clock. `make pnr-seeds` runs it with three of seeds 2, 5 and 6.
 
@@ -77,6 +77,5 @@ The lane clocks are limited by the same two paths as before the mends: the PHY's
 
 ## Not checked
 
-- Seed 8 had not finished routing when this record was written.
 - No simulation of a routed netlist and no four-state run of it.
 - The bitstreams were packed but not loaded into a device.
