@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 034d550 it took 3152 s on a 15-core machine that was running six place-and-route jobs at the same time.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit dbc7ef3 it took 1132 s on a 15-core machine.
 
 Runs outside CI:
 
@@ -45,7 +45,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed on commit 034d550 with 55 targets, 29 short pin-level cases passing and 3 listed misses, and one listed unit-bench miss (`restart-sweep-control` of `make core-review`).
+The figures below come from the run records and commits that each row names. CI passed on commit dbc7ef3 with 58 targets, 30 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). The whole-chip figures come from 690a3e0, whose RTL, constraints and synthesis script are those of this commit.
 
 ### Met
 
