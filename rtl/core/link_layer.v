@@ -353,13 +353,13 @@ module link_layer #(
                 // The core side takes these packets straight from the
                 // memory's output word, which the two channels share, so a
                 // shown slow-control packet can give way to a trigger.
-                // Give each region 64 entries, so a slow-control reply of
-                // up to 62 DATs waits here whole until its merge turn. The
+                // Give each region 256 entries, so a slow-control reply of
+                // up to 254 DATs waits here whole until its merge turn. The
                 // block RAM pair is the same at 16 entries.
                 if (c == 0) begin : shared
                     link_region_queue #(
                         .WIDTH         (68),
-                        .DEPTH_LOG2    (6),
+                        .DEPTH_LOG2    (8),
                         .REGIONS       (2),
                         .SINGLE_WRITER (1),
                         .OWN_HEADS     (0),

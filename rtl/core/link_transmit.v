@@ -781,11 +781,12 @@ module link_transmit #(
     assign rsm_offered = rsm_pending && !rewind_event && ack_moved == 3'b000;
 
     // trigger stall
-    // Time the oldest unacknowledged trigger apart from the time-out count,
-    // which RTRs restart, so a far end that refuses triggers while more
-    // follow is still found. The limit must exceed the longest recovery of
-    // a damaged trigger by the time-out, about 1780 cycles, and must be a
-    // power of two because the count ends when every bit is set.
+    // Time the oldest unacknowledged trigger from its last move or from the
+    // trigger channel's last time-out. RTRs restart neither, so a far end
+    // that refuses triggers while more follow is still found. Each damaged
+    // copy of a lone trigger costs one time-out, and the limit must exceed
+    // the recovery after it, about 900 cycles. It must be a power of two
+    // because the count ends when every bit is set.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
 
@@ -797,21 +798,31 @@ module link_transmit #(
     reg                   oldest_held;
     wire                  stall_run = link_up && !clear && !oldest_at_write[0] && oldest_held;
 
+    // A far end that never takes a lone trigger only times it out, so give
+    // up at the sixteenth time-out without a move.
+    reg [3:0]             stall_tries;
+    wire                  stall_last_try = timeout[0] && &stall_tries;
+
     // Note the oldest trigger's move from the registered compare of its
     // point, as the progress of the time-out does.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stall_count <= 0;
+            stall_tries <= 4'd0;
             oldest_held <= 1'b0;
             stalled <= 1'b0;
         end else begin
             oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
-            if (!stall_run)
+            if (!stall_run || timeout[0])
                 stall_count <= 0;
             else if (!stall_full)
                 stall_count <= {stall_count[STALL_WIDTH-1:STALL_LOW] + {{(STALL_WIDTH-STALL_LOW-1){1'b0}}, stall_carry},
                                 stall_count[STALL_LOW-1:0] + 1'b1};
-            stalled <= stall_run && stall_full;
+            if (!stall_run)
+                stall_tries <= 4'd0;
+            else if (timeout[0])
+                stall_tries <= stall_tries + 4'd1;
+            stalled <= stall_run && (stall_full || stall_last_try);
         end
     end
 
