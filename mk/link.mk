@@ -64,7 +64,9 @@ LINK_SMOKE_PLANTS := \
     "link_transmit.v@next_succ[x] <= next[x] + 8'd1;@next_succ[x] <= {next[x][7:6], next[x][5:0] + 6'd1};@lookahead-next" \
     "link_transmit.v@write_succ[q] <= write_succ[q] + 8'd1;@write_succ[q] <= write_succ[q];@lookahead-write" \
     "link_transmit.v@write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW)@1'b0@lookahead-room" \
-    "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected"
+    "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected" \
+    "link_transmit.v@if (!stall_run || (timeout[0] && trigger_lone))@if (!stall_run)@trigger-replays" \
+    "link_transmit.v@stalled <= stall_run && (stall_full || stall_last_try);@stalled <= stall_run && stall_full;@trigger-tries"
 
 .PHONY: link-smoke-plants
 CI_TARGETS += link-smoke-plants

@@ -15,6 +15,7 @@ module link_phy_standin #(
     input  wire [7:0]  ack_os_type,
     input  wire [31:0] ack_os_data,
     input  wire        fault_arm,
+    input  wire        fault_repeat,
     input  wire        fault_lose,
     input  wire        fault_set,
     input  wire [7:0]  fault_match,
@@ -55,11 +56,12 @@ module link_phy_standin #(
     reg [7:0]  flight_type;
     reg [31:0] flight_data;
 
-    // Hit one chosen slot once per rise of fault_arm: a packet of channel
-    // fault_match or an ordered set of type fault_match, either discarded
-    // with rx_error or lost unseen. fault_next 1 waits for a trigger taken
-    // in the cycle of the delivery, 2 for a packet of the same channel, and
-    // 3 for a TRM with a packet of its channel taken behind it.
+    // Hit one chosen slot once per rise of fault_arm, or every such slot
+    // while fault_repeat is set as well: a packet of channel fault_match or
+    // an ordered set of type fault_match, either discarded with rx_error or
+    // lost unseen. fault_next 1 waits for a trigger taken in the cycle of
+    // the delivery, 2 for a packet of the same channel, and 3 for a TRM with
+    // a packet of its channel taken behind it.
     integer    fault_count;
     reg        fault_used;
     reg [79:0] fault_pkt;
@@ -74,7 +76,7 @@ module link_phy_standin #(
                                (fault_next == 2'd1 && tx_pkt_take && tx_pkt[75:72] == 4'd0) ||
                                (fault_next[1] && tx_pkt_take && tx_pkt[75:72] == flight_pkt[75:72] &&
                                 (!fault_next[0] || flight_pkt[79:76] == 4'd2));
-    wire       fault_now = fault_arm && !fault_used && fault_slot && fault_context;
+    wire       fault_now = fault_arm && (!fault_used || fault_repeat) && fault_slot && fault_context;
     wire       trigger = tx_pkt[75:72] == 4'd0;
     wire       send_set = first_slot || !tx_pkt_valid || since_set >= 9 ||
                           ((since_set >= 8 || tx_os_urgent) && !trigger);

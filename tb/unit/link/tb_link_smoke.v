@@ -27,10 +27,14 @@ module tb_link_smoke;
     reg        down_ba = 1'b0;
     reg        generate_on = 1'b0;
     reg        hang_b = 1'b0;
+    reg        hold_triggers = 1'b0;
+    reg        lone_trigger = 1'b0;
+    integer    lone_number = -1;
     integer    failures = 0;
 
     // directed faults on each lane
     reg        fault_arm [0:1];
+    reg        fault_repeat [0:1];
     reg        fault_lose [0:1];
     reg        fault_set [0:1];
     reg [7:0]  fault_match [0:1];
@@ -39,6 +43,7 @@ module tb_link_smoke;
     initial begin
         for (fault_side = 0; fault_side < 2; fault_side = fault_side + 1) begin
             fault_arm[fault_side] = 1'b0;
+            fault_repeat[fault_side] = 1'b0;
             fault_lose[fault_side] = 1'b0;
             fault_set[fault_side] = 1'b0;
             fault_match[fault_side] = 8'd0;
@@ -89,7 +94,7 @@ module tb_link_smoke;
         .start_phase (5'd0), .stretch_every (8'd0),
         .lane_down (down_ab | ~lane_rst_n_a),
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
-        .fault_arm (fault_arm[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
+        .fault_arm (fault_arm[0]), .fault_repeat (fault_repeat[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
         .fault_match (fault_match[0]), .fault_next (fault_next[0]),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
         .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
@@ -104,7 +109,7 @@ module tb_link_smoke;
         .start_phase (phase_ba), .stretch_every (8'd17),
         .lane_down (down_ba | ~lane_rst_n_b),
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
-        .fault_arm (fault_arm[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
+        .fault_arm (fault_arm[1]), .fault_repeat (fault_repeat[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
         .fault_match (fault_match[1]), .fault_next (fault_next[1]),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
         .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
@@ -293,6 +298,10 @@ module tb_link_smoke;
             for (chan = 0; chan < 3; chan = chan + 1) begin
                 index = side * 3 + chan;
                 if (tx_valid[side][chan] && tx_ready[side][chan]) begin
+                    if (index == 0 && lone_trigger) begin
+                        lone_number = sent[0];
+                        lone_trigger = 1'b0;
+                    end
                     sent[index] = sent[index] + 1;
                     if (chan != 0) begin
                         if (left_in_transfer[index] == 0)
@@ -302,6 +311,7 @@ module tb_link_smoke;
                     valid_next[chan] = 1'b0;
                 end
                 if (!valid_next[chan] && (generate_on || left_in_transfer[index] != 0) &&
+                    !(hold_triggers && chan == 0 && !(index == 0 && lone_trigger)) &&
                     !(hold_slow_control && index == 1) &&
                     !(single_slow_control && index == 2 &&
                       (last_slow_control || sent[2] + slow_control_offset != slow_control_accepted)) &&
@@ -579,14 +589,81 @@ module tb_link_smoke;
     end
 
     // Time end A's link loss against the last move of its oldest
-    // unacknowledged trigger.
+    // unacknowledged trigger and its last trigger time-out, and count the
+    // time-outs since that move.
     reg  [7:0] oldest_trigger_a = 8'd0;
     time       oldest_moved_a = 0;
+    time       trigger_timeout_a = 0;
+    time       sixteenth_timeout_a = 0;
+    integer    trigger_tries_a = 0;
     always @(posedge lane_clk) begin
-        if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0])
+        if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0]) begin
             oldest_moved_a = $time;
+            trigger_tries_a = 0;
+        end
+        if (end_a.transmit.timeout[0]) begin
+            if (end_a.transmit.write[0] == end_a.transmit.oldest[0] + 8'd1)
+                trigger_timeout_a = $time;
+            trigger_tries_a = trigger_tries_a + 1;
+            if (trigger_tries_a == 16)
+                sixteenth_timeout_a = $time;
+        end
         oldest_trigger_a = end_a.transmit.oldest[0];
     end
+
+    // Follow end A's lone trigger: each copy that lane A to B takes, end
+    // A's trigger time-outs and stall count, the acknowledgment, the
+    // packets on the lane, and any fall of end A's link.
+    reg     lone_watch = 1'b0;
+    integer lone_packets = 0;
+    integer lone_copies = 0;
+    integer lone_foreign = 0;
+    integer lone_seq = -1;
+    time    lone_first_at = 0;
+    time    lone_acked_at = 0;
+    integer lone_timeouts = 0;
+    integer lone_stall_most = 0;
+    integer lone_taken = 0;
+    integer lone_taken_wrong = 0;
+    time    lone_taken_at = 0;
+    reg     lone_fell = 1'b0;
+    reg     lone_hung = 1'b0;
+    always @(posedge lane_clk) begin
+        if (lone_watch) begin
+            if (end_a.transmit.timeout[0])
+                lone_timeouts = lone_timeouts + 1;
+            if (a_tx_pkt_take)
+                lone_packets = lone_packets + 1;
+            if (a_tx_pkt_take && a_tx_pkt[75:72] == 4'd0) begin
+                if (lone_copies == 0) begin
+                    lone_seq = a_tx_pkt[71:64];
+                    lone_first_at = $time;
+                end
+                if (a_tx_pkt[71:64] != lone_seq)
+                    lone_foreign = lone_foreign + 1;
+                lone_copies = lone_copies + 1;
+                $display("link-smoke: copy %0d of trigger %0d taken at +%0d ns, after %0d trigger time-outs",
+                         lone_copies, a_tx_pkt[71:64], $time - lone_first_at, lone_timeouts);
+            end
+            if (lone_copies != 0 && lone_acked_at == 0 && end_a.transmit.oldest[0] == end_a.transmit.write[0])
+                lone_acked_at = $time;
+            if (end_a.transmit.stall_count > lone_stall_most)
+                lone_stall_most = end_a.transmit.stall_count;
+            if (!end_a.up)
+                lone_fell = 1'b1;
+            if (port_hung[0])
+                lone_hung = 1'b1;
+        end
+    end
+
+    // count the triggers that end B's core takes meanwhile
+    always @(posedge core_clk)
+        if (lone_watch && rx_valid[1][0] && rx_ready[1][0]) begin
+            lone_taken = lone_taken + 1;
+            lone_taken_at = $time;
+            if (rx_data[1][31:0] != lone_number || rx_data[1][63:60] != 4'd0)
+                lone_taken_wrong = lone_taken_wrong + 1;
+        end
 
     // While end B's core takes nothing and end A is up, end B keeps sending
     // triggers, which end A takes. End A must acknowledge them although it
@@ -600,6 +677,20 @@ module tb_link_smoke;
         if (hung_ack_watch && end_a.up && end_b.up && end_b.transmit.stall_count > hung_ack_longest)
             hung_ack_longest = end_b.transmit.stall_count;
     end
+
+    // Wait until end B's slow-control region refuses, since a region of
+    // 256 packets takes longer than the generator's 80 us to fill.
+    task wait_queue_full;
+        input integer limit_ns;
+        integer waited;
+        begin
+            waited = 0;
+            while (end_b.channel[2].plain.receive_queue.wr_ready !== 1'b0 && waited < limit_ns) begin
+                #100;
+                waited = waited + 100;
+            end
+        end
+    endtask
 
     // arm one directed fault on a lane and wait until it hits
     task inject;
@@ -679,14 +770,83 @@ module tb_link_smoke;
         end
     endtask
 
+    // Hold the triggers of both ends until end A has none in flight, arm
+    // the discard of every trigger slot at end B's PHY, and let end A's core
+    // send one trigger while the other channels keep both lanes loaded.
+    integer lone_hits;
+    integer lone_readout;
+    time    lone_at;
+    time    lone_up_at;
+    task start_lone_trigger;
+        integer waited;
+        begin
+            generate_on = 1'b1;
+            hold_triggers = 1'b1;
+            #20000;
+            waited = 0;
+            while ((tx_valid[0][0] || end_a.transmit.queue_valid[0] ||
+                    end_a.transmit.oldest[0] != end_a.transmit.write[0]) && waited < 200) begin
+                #100;
+                waited = waited + 1;
+            end
+            if (waited == 200) begin
+                $display("FAIL end A still had a trigger in flight 40 us after triggers were held");
+                failures = failures + 1;
+            end
+
+            // clear the watch
+            lone_packets = 0;
+            lone_copies = 0;
+            lone_foreign = 0;
+            lone_seq = -1;
+            lone_first_at = 0;
+            lone_acked_at = 0;
+            lone_timeouts = 0;
+            lone_stall_most = 0;
+            lone_taken = 0;
+            lone_taken_wrong = 0;
+            lone_taken_at = 0;
+            lone_fell = 1'b0;
+            lone_hung = 1'b0;
+            lone_readout = sent[1];
+
+            // arm the discard and send the trigger
+            @(posedge lane_clk);
+            lone_hits = lane_ab.fault_count;
+            fault_lose[0] = 1'b0;
+            fault_set[0] = 1'b0;
+            fault_match[0] = 8'd0;
+            fault_next[0] = 2'd0;
+            fault_repeat[0] = 1'b1;
+            fault_arm[0] = 1'b1;
+            lone_watch = 1'b1;
+            lone_trigger = 1'b1;
+            waited = 0;
+            while (lone_trigger && waited < 1000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            lone_at = $time;
+            if (lone_trigger) begin
+                $display("FAIL end A's core sent no trigger within 1000 core cycles");
+                failures = failures + 1;
+                lone_trigger = 1'b0;
+            end
+        end
+    endtask
+
     integer run_seed;
     integer hung_report_failures = 0;
+    integer hung_limit_failures = 0;
+    integer trigger_replays_failures = 0;
+    integer trigger_tries_failures = 0;
     integer trigger_seq;
     integer rsm_before;
     integer rtr_before;
     integer attempts;
     reg     found;
     time    down_at;
+    time    hung_since;
     initial begin
         if (!$value$plusargs("seed=%d", run_seed))
             run_seed = 1;
@@ -709,6 +869,135 @@ module tb_link_smoke;
         drain(40000);
         if (lane_ab.rtr_count != 0 || lane_ba.rtr_count != 0) begin
             $display("FAIL %0d retransmit requests on a clean lane", lane_ab.rtr_count + lane_ba.rtr_count);
+            failures = failures + 1;
+        end
+
+        // End B's PHY discards the first copy of a lone trigger from end A
+        // and its next four replays, and takes the fifth replay. Each copy
+        // costs one trigger time-out, and end A must stay up throughout.
+        $display("link-smoke: lone trigger discarded at end B five times, the sixth copy taken");
+        restarts_before[0] = restarts[0];
+        restarts_before[1] = restarts[1];
+        start_lone_trigger;
+        attempts = 0;
+        while (lane_ab.fault_count - lone_hits < 5 && attempts < 7500) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        fault_arm[0] = 1'b0;
+        fault_repeat[0] = 1'b0;
+        if ($time < lone_at + 60000)
+            #(lone_at + 60000 - $time);
+        lone_watch = 1'b0;
+        $display("link-smoke: %0d copies discarded, %0d sent, %0d trigger time-outs, %0d taken by end B's core",
+                 lane_ab.fault_count - lone_hits, lone_copies, lone_timeouts, lone_taken);
+        if (lone_taken != 0 && lone_acked_at != 0)
+            $display("link-smoke: taken by end B's core at +%0d ns and acknowledged at +%0d ns",
+                     lone_taken_at - lone_first_at, lone_acked_at - lone_first_at);
+        $display("link-smoke: stall count at most %0d of %0d, lane A to B took %0d packets, end A's core sent %0d readout packets",
+                 lone_stall_most, end_a.STALL_CYCLES, lone_packets, sent[1] - lone_readout);
+        if (lane_ab.fault_count - lone_hits != 5 || lone_copies != 6 || lone_foreign != 0) begin
+            $display("FAIL [trigger-replays] lone trigger sent %0d times with %0d copies discarded, expected 6 and 5",
+                     lone_copies, lane_ab.fault_count - lone_hits);
+            failures = failures + 1;
+            trigger_replays_failures = trigger_replays_failures + 1;
+            watch_a.stop_if("trigger-replays");
+        end
+        if (lone_fell || lone_hung) begin
+            $display("FAIL [trigger-replays] end A went down (%0b) or reported the port hung (%0b) for a lone trigger damaged five times",
+                     lone_fell, lone_hung);
+            failures = failures + 1;
+            trigger_replays_failures = trigger_replays_failures + 1;
+            watch_a.stop_if("trigger-replays");
+        end
+        if (lone_taken != 1 || lone_taken_wrong != 0) begin
+            $display("FAIL [trigger-replays] end B's core took %0d triggers, %0d of them not the lone trigger %0d",
+                     lone_taken, lone_taken_wrong, lone_number);
+            failures = failures + 1;
+            trigger_replays_failures = trigger_replays_failures + 1;
+            watch_a.stop_if("trigger-replays");
+        end
+        hold_triggers = 1'b0;
+        #10000;
+        generate_on = 1'b0;
+        drain(200000);
+
+        // End B's PHY discards every copy of a lone trigger from end A and
+        // takes everything else. End A must go down at its sixteenth
+        // trigger time-out without a move, report the hung port, come back
+        // after the hold-off and then deliver the trigger once.
+        $display("link-smoke: lone trigger discarded at end B on every copy");
+        start_lone_trigger;
+        attempts = 0;
+        while (end_a.up && attempts < 25000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        down_at = $time;
+        fault_arm[0] = 1'b0;
+        fault_repeat[0] = 1'b0;
+        $display("link-smoke: end A down %0b at +%0d ns after %0d trigger time-outs without a move and %0d copies",
+                 !end_a.up, down_at - lone_first_at, trigger_tries_a, lone_copies);
+        if (trigger_tries_a >= 16)
+            $display("link-smoke: sixteenth trigger time-out at +%0d ns, %0d ns before the drop",
+                     sixteenth_timeout_a - lone_first_at, down_at - sixteenth_timeout_a);
+        if (end_a.up) begin
+            $display("FAIL [trigger-tries] end A still up 200 us after a lone trigger that end B never receives");
+            failures = failures + 1;
+            trigger_tries_failures = trigger_tries_failures + 1;
+            watch_a.stop_if("trigger-tries");
+        end else if (trigger_tries_a != 16 || down_at - sixteenth_timeout_a > 28 * 8) begin
+            $display("FAIL [trigger-tries] end A went down after %0d trigger time-outs without a move, not within a slot of the sixteenth",
+                     trigger_tries_a);
+            failures = failures + 1;
+            trigger_tries_failures = trigger_tries_failures + 1;
+            watch_a.stop_if("trigger-tries");
+        end
+        #1000;
+        if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
+            $display("FAIL [trigger-tries] end A does not report the hung port (up %0b, hung %0b)", port_up[0], port_hung[0]);
+            failures = failures + 1;
+            trigger_tries_failures = trigger_tries_failures + 1;
+            watch_a.stop_if("trigger-tries");
+        end
+        attempts = 0;
+        while (!end_a.up && attempts < 20000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        lone_up_at = $time;
+        $display("link-smoke: end A up again %0d ns after it went down", $time - down_at);
+        if ($time - down_at < 100000 || $time - down_at > 130000) begin
+            $display("FAIL [trigger-tries] end A came back %0d ns after the drop, expected 100 to 130 us", $time - down_at);
+            failures = failures + 1;
+            trigger_tries_failures = trigger_tries_failures + 1;
+            watch_a.stop_if("trigger-tries");
+        end
+        wait_up(4000);
+        attempts = 0;
+        while (lone_taken == 0 && attempts < 2500) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        #5000;
+        lone_watch = 1'b0;
+        $display("link-smoke: trigger taken by end B's core %0d times, %0d copies sent in all",
+                 lone_taken, lone_copies);
+        if (lone_taken != 0)
+            $display("link-smoke: first taken %0d ns after end A came up", lone_taken_at - lone_up_at);
+        if (port_hung[0] !== 1'b0 || lone_taken != 1 || lone_taken_wrong != 0) begin
+            $display("FAIL [trigger-tries] end B's core took %0d triggers after the rejoin, %0d of them not the lone trigger %0d, hung %0b",
+                     lone_taken, lone_taken_wrong, lone_number, port_hung[0]);
+            failures = failures + 1;
+            trigger_tries_failures = trigger_tries_failures + 1;
+            watch_a.stop_if("trigger-tries");
+        end
+        hold_triggers = 1'b0;
+        #20000;
+        generate_on = 1'b0;
+        drain(200000);
+        if (restarts[0] != restarts_before[0] || restarts[1] != restarts_before[1]) begin
+            $display("FAIL restart reported after a lone trigger damaged or lost with the session kept");
             failures = failures + 1;
         end
 
@@ -737,10 +1026,11 @@ module tb_link_smoke;
 
         // Pause end A's readout stream meanwhile, so slow-control packets get
         // the lane at full load.
-        $display("link-smoke: end B stops taking slow-control packets for 100 us");
+        $display("link-smoke: end B stops taking slow-control packets until its queue is full and 20 us more");
         generate_on = 1'b1;
         hold_slow_control = 1'b1;
         #80000;
+        wait_queue_full(400000);
         if (end_b.core_rx_valid[2] !== 1'b1 || end_b.channel[2].plain.receive_queue.wr_ready !== 1'b0) begin
             $display("FAIL end B's slow-control receive queue did not fill");
             failures = failures + 1;
@@ -920,6 +1210,7 @@ module tb_link_smoke;
         generate_on = 1'b1;
         hold_slow_control = 1'b1;
         #80000;
+        wait_queue_full(400000);
         if (end_b.channel[2].plain.receive_queue.wr_ready !== 1'b0) begin
             $display("FAIL end B's slow-control receive queue did not fill");
             failures = failures + 1;
@@ -945,8 +1236,9 @@ module tb_link_smoke;
 
         // End B's core stops taking packets while its lane stays up. End A
         // must take the link down within 2048 lane cycles and a slot of its
-        // oldest trigger's last move, keep it down for 100 us and rejoin
-        // with the session kept.
+        // oldest trigger's last move or its last trigger time-out, whichever
+        // came later, keep it down for 100 us and rejoin with the session
+        // kept.
         $display("link-smoke: end B's core stops taking packets");
         restarts_before[0] = restarts[0];
         restarts_before[1] = restarts[1];
@@ -966,8 +1258,9 @@ module tb_link_smoke;
         end
         down_at = $time;
         hung_ack_watch = 1'b0;
-        $display("link-smoke: end A down %0d ns after its oldest trigger last moved, hung %0b",
-                 down_at - oldest_moved_a, port_hung[0]);
+        hung_since = (trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a;
+        $display("link-smoke: end A down %0d ns after its oldest trigger last moved and %0d ns after its last time-out as the only trigger stored, %0d time-outs since the move, hung %0b",
+                 down_at - oldest_moved_a, down_at - trigger_timeout_a, trigger_tries_a, port_hung[0]);
         $display("link-smoke: end B's oldest trigger waited at most %0d lane cycles while end A was up",
                  hung_ack_longest);
         if (hung_ack_longest >= ACK_WAIT_LIMIT) begin
@@ -977,9 +1270,12 @@ module tb_link_smoke;
             hung_ack_failures = hung_ack_failures + 1;
             watch_a.stop_if("hung-ack");
         end
-        if (down_at - oldest_moved_a > end_a.STALL_CYCLES * 8 + 28 * 8 + 40) begin
-            $display("FAIL end A went down %0d ns after its oldest trigger last moved", down_at - oldest_moved_a);
+        if (down_at - hung_since > end_a.STALL_CYCLES * 8 + 28 * 8 + 40) begin
+            $display("FAIL [hung-limit] end A went down %0d ns after its oldest trigger last moved or timed out alone",
+                     down_at - hung_since);
             failures = failures + 1;
+            hung_limit_failures = hung_limit_failures + 1;
+            watch_a.stop_if("hung-limit");
         end
         #1000;
         if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
@@ -1139,6 +1435,9 @@ module tb_link_smoke;
         $display("TAGGED r45-left-after-take %0d", watch_a.left_failures + watch_b.left_failures);
         $display("TAGGED hung-report %0d", hung_report_failures);
         $display("TAGGED hung-ack %0d", hung_ack_failures);
+        $display("TAGGED hung-limit %0d", hung_limit_failures);
+        $display("TAGGED trigger-replays %0d", trigger_replays_failures);
+        $display("TAGGED trigger-tries %0d", trigger_tries_failures);
         if (watch_a.triggers_checked == 0 || watch_b.triggers_checked == 0 || watch_a.acks_checked == 0 ||
             watch_b.acks_checked == 0) begin
             $display("FAIL a transmit watch saw no trigger or no acknowledgment");
