@@ -551,9 +551,10 @@ Detection
    ======================  =====================================================================  ====================
    Rule                    Condition                                                              Time to drop
    ======================  =====================================================================  ====================
-   oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has not moved     16.4 us after that
-                           for 2048 lane cycles while triggers are stored, whatever RTRs and      trigger became the
-                           time-outs arrive (see :doc:`link`)                                     oldest
+   oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has waited 2048   16.4 us after the
+                           lane cycles since its last move, or since the last time-out while it   last move or
+                           is the only trigger stored, whatever RTRs arrive, or the trigger       time-out, or 69 to
+                           channel has timed out 16 times without a move (see :doc:`link`)        109 us
    trigger not taken       in the crossbar, a trigger is broadcast while this port's pending      2 core cycles after
                            bit still holds the trigger before                                     that broadcast (3 to
                                                                                                   leave every mask)
@@ -591,6 +592,8 @@ A hung port is in the missing-port mask of every busy-release, slow-control and 
    ================================================  ==========================
    triggers held for one port                        32 + 16 + 1 + 1 = 50
    oldest trigger unacknowledged before the drop     2048 lane cycles (16.384 us)
+                                                     after its last move or time-out,
+                                                     or 16 trigger time-outs
    triggers sent to a hung port before the drop      51, at one trigger per uplink slot
    crossbar drop to ``port_drop`` pulse              2 core cycles after the broadcast
    crossbar drop to the port out of every mask       3 core cycles after the broadcast

@@ -25,8 +25,9 @@ Link layer
    TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
                                 channel's acknowledgment time-out (4.096 us)
    STALL_CYCLES        2048     lane cycles for which the oldest unacknowledged trigger may
-                                wait before the port is taken down as hung (16.384 us), a
-                                power of two
+                                wait after its last move, or after the last time-out of a
+                                lone trigger, before the port is taken down as hung
+                                (16.384 us), a power of two
    HOLD_CYCLES         12500    lane cycles of the hold-off after a hung drop (100 us)
    ==================  =======  ===============================================================
 
@@ -170,7 +171,7 @@ The receiver holds the latest packet of a block back until the next packet or th
 Channel queues
 --------------
 
-The six channel queues cross between the lane clock and ``core_clk``. The three transmit queues share one ``link_region_queue``, a ``lib_sram_dc`` of 48 words of 68 bits (two block RAMs) in which each channel owns a region of 16 packets with its own Gray-coded pointers. The trigger and slow-control receive queues share a second one with two regions of 64 packets, which takes the same two block RAMs as regions of 16 would. The readout receive queue is a ``lib_fifo_dc`` of 2^READOUT_DEPTH_LOG2 entries (see the entry table above).
+The six channel queues cross between the lane clock and ``core_clk``. The three transmit queues share one ``link_region_queue``, a ``lib_sram_dc`` of 48 words of 68 bits (two block RAMs) in which each channel owns a region of 16 packets with its own Gray-coded pointers. The trigger and slow-control receive queues share a second one with two regions of 256 packets, which takes the same two block RAMs as regions of 16 would. The readout receive queue is a ``lib_fifo_dc`` of 2^READOUT_DEPTH_LOG2 entries (see the entry table above).
 
 .. table:: Channel queues
 
@@ -188,19 +189,23 @@ The transmitter decides a cycle ahead which queue it takes from, so a transmit h
 
 The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after the edge that writes it, 3 to 4 core periods later.
 
-The slow-control merge takes its sources strictly in port order (see :doc:`core_units`), so a reply waits in its receive queue until every lower port has answered. A region of 64 packets holds the reply to a request of up to 62 accesses whole. The table gives the time from a broadcast's HDR to the end of its merge, for a request of n accesses from the uplink to the hub and twelve ports whose front ends answer 2 us after the request's TRM, without cable delay.
+The slow-control merge takes its sources strictly in port order (see :doc:`core_units`), so a reply waits in its receive queue until every lower port has answered. A region of 256 packets holds the reply to a request of up to 254 accesses whole, and the merge then takes each waiting reply at one packet every 3 core cycles (50 ns). The table gives the time from a broadcast's HDR leaving the uplink's far end to the merged reply's HDR reaching it, for a request of n reads from the uplink to the hub and twelve ports whose front ends answer 2 us after the request's TRM, without cable delay. A lane carries 8 packets in 9 slots, because the PHY sends an ordered set after at most 8 packets.
 
 .. table:: Slow-control broadcast of n accesses
 
    ===============================================================  =============================
    Step                                                             Time
    ===============================================================  =============================
-   request of n + 2 packets at one per slot, HDR to TRM              (n + 2) x 220 ns
+   request of n + 2 packets, from its HDR at the uplink to its      (n + 2) x 247.5 ns + 0.45 us
+   TRM at the front ends
    front end's answer                                               2 us
-   reply of port 1 at one per slot                                  (n + 2) x 220 ns
+   reply of port 1, to its TRM                                      (n + 2) x 247.5 ns - 0.35 us
+   the eleven waiting replies taken from their regions, and the     11 x (n + 2) x 50 ns + 0.61 us
+   merged reply's HDR sent to the uplink's far end
+   total                                                            (n + 2) x 1.045 us + 2.7 us
    ===============================================================  =============================
 
-Up to 62 accesses a broadcast therefore ends within 2 x 64 x 220 ns + 2 us = 30.2 us, well within the default SLOW_CONTROL_TIMEOUT of 100 us. A longer reply fills its region and is refused while it waits, and the RTR loop of the retransmission rules then brings the rest. The merge buffer keeps only the first 512 reply DATs, so a long broadcast drops and counts the rest as :doc:`core_units` describes.
+With the pin-level testbench the total is 25.7 us for 20 accesses, 69.5 us for 62, 92.6 us for 84 and 161.4 us for 150, within a slot of the formula (``runs/broadcast-time-2026-12-22.md``). A broadcast of up to about 90 accesses therefore ends within the default SLOW_CONTROL_TIMEOUT of 100 us, and a longer one needs a longer time-out, which you can set from the total. A reply of more than 254 accesses fills its region and is refused while it waits, and the retransmission rules then bring the rest in several round trips once its turn comes (review row R38). The merge buffer keeps only the first 512 reply DATs, so a long broadcast drops and counts the rest as :doc:`core_units` describes.
 
 All three queues share one reset per side. The lane side is a register that the lane reset (which includes ``core_rst_n``) clears and that the flush holds low. The core side is one ``lib_reset_sync`` of ``core_rst_n`` together with the lane side. A reset of either side therefore clears both sides of every queue, and each side leaves reset only after both resets have ended, as each ``lib_fifo_dc`` with its own synchronizers does. The queues are built with ``RESET_SYNC`` set to 0 for this.
 
@@ -245,13 +250,15 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Hung far end
 ------------
 
-A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It does not restart on an RTR or a time-out, which a far end that refuses triggers while more follow keeps sending. A far end that acknowledges nothing also times out this end's trigger channel every 512 to 600 lane cycles, so a count that restarted on the time-out would never end. When the oldest trigger has waited 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. While the channel holds a single trigger, it also restarts on the channel's own acknowledgment time-out, because only the time-out recovers a lone trigger that was damaged. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+
+With two or more triggers stored, a working far end sees the gap behind a damaged trigger and recovers it through an RTR within a round trip. A far end that takes no trigger while more follow is therefore found 16.4 us after its oldest trigger last moved, whether it refuses them and sends RTRs (review row R34) or acknowledges nothing and is only timed out. A far end that never takes a lone trigger, with no later trigger to show the gap, restarts the count at every time-out. The link layer therefore also takes the link down at the sixteenth time-out of the trigger channel without a move of the oldest trigger.
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
 
-The limit must exceed every recovery of a trigger whose copy is damaged once on its way to a working far end. When no later trigger shows the gap, only the trigger channel's time-out recovers it, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest such recovery from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
+A working far end must never reach either limit while it takes the replays. A damaged copy of a lone trigger is recovered only by the trigger channel's time-out, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
 
-.. table:: Longest recovery of a damaged trigger
+.. table:: Longest intervals between restarts of the hung count
 
    ==============================================================  ===============
    Step                                                            Lane cycles
@@ -259,6 +266,7 @@ The limit must exceed every recovery of a trigger whose copy is damaged once on 
    trigger stored until the PHY takes it, behind a waiting RSM     56
    acknowledgment time-out                                         512
    wait for an overdue IDL or RTR, at most 600 - 290               310
+   first time-out after the store                                  878
    RSM taken at the next slot start                                28
    replay taken two slots after the RSM (the hidden slot)          56
    replay sent whole, far-end PHY receive and link layer           37
@@ -267,10 +275,12 @@ The limit must exceed every recovery of a trigger whose copy is damaged once on 
    IDL sent whole, PHY receive, window test, pointer update        45
    move of the oldest trigger registered                           2
    cable delay, 700 ns each way                                    175
-   total                                                           1771 (14.17 us)
+   acknowledgment of a replay that arrives whole, after its        893
+   time-out
+   next time-out after a time-out, 28 + 512 + 310                  850
    ==============================================================  ===============
 
-The next power of two, 2048 cycles, leaves 277 cycles (2.2 us) above that total. A trigger whose replay is damaged as well needs a second time-out and can take the port down.
+Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port. A far end that never takes a lone trigger is dropped 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the trigger was stored. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
@@ -279,8 +289,11 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
    ============================================  ===================================
    Quantity                                      Value
    ============================================  ===================================
-   oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) and
-   drop                                          two cycles to take the link down
+   oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) after
+   drop                                          its last move or the last time-out
+                                                 of a lone trigger, or at the
+                                                 sixteenth trigger time-out, and two
+                                                 cycles to take the link down
    hold-off before the start-up exchange is      12500 lane cycles (100 us)
    answered again
    ``core_port_up`` low after the drop           3 core cycles (synchronizer and
@@ -293,9 +306,11 @@ Smoke testbench
 ``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
 
 - clean traffic,
+- a lone trigger of end A whose first copy and next four replays end B's PHY discards, with end A's readout on the lane, so that only the trigger channel's time-out recovers each copy,
+- a lone trigger of end A every copy of which end B's PHY discards, with nothing behind it,
 - 2% of slots damaged,
 - 2% of packets lost without a discarded slot, so the next packet of the channel leaves a gap,
-- end B's core stops taking slow-control packets for 100 us while end A pauses its readout stream, so B's slow-control receive queue fills and refuses packets,
+- end B's core stops taking slow-control packets while end A pauses its readout stream, until B's slow-control receive queue is full and 20 us more, so it refuses packets,
 - end B's core stops taking slow-control packets again, and end A sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
 - 20 us of lane loss in one direction,
 - a readout packet discarded with a trigger in the next slot,
@@ -309,7 +324,7 @@ Smoke testbench
 - a restart of end B in mid-traffic,
 - a reset of end A's lane side alone in mid-traffic.
 
-The run takes about 4 minutes of wall time per seed at a machine load of 13, and the target allows 900 s per seed.
+The run takes 4 to 5 minutes of wall time per seed at a machine load of 13, and the target allows 900 s per seed.
 
 .. table:: Smoke testbench checks
 
@@ -359,9 +374,18 @@ The run takes about 4 minutes of wall time per seed at a machine load of 13, and
    end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
    takes a trigger while its readout channel drops
    end A goes down within 2048 lane cycles and a slot of the last  the link layer of 5f64f10, which never
-   move of its oldest trigger, reports ``core_port_hung``, comes   goes down
-   back after 100 to 130 us and reports no restart, and nothing
-   is lost
+   move of its oldest trigger or of its last time-out as the only  goes down, and a hung count restarted by
+   trigger stored, reports ``core_port_hung``, comes back after    RTRs
+   100 to 130 us and reports no restart, and nothing is lost
+   (``hung-limit``)
+   a lone trigger whose first five copies are discarded is sent    a hung count that does not restart on the
+   six times and reaches end B's core once, and end A neither      time-out, as in the link layer of
+   goes down nor reports a hung port (``trigger-replays``)         acdfd05
+   a lone trigger every copy of which is discarded takes end A     no drop at the sixteenth time-out
+   down within a slot of its sixteenth trigger time-out without
+   a move and not before, end A reports ``core_port_hung``,
+   comes back after 100 to 130 us, and the trigger then reaches
+   end B's core once (``trigger-tries``)
    end A goes down on a ``core_port_drop`` pulse and comes back    the link layer of 5f64f10, which has no
    after 100 to 130 us                                             such input
    at either end, a packet shown and not taken is shown again in   the transmitter of 9f365cf (review row

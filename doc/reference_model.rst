@@ -381,6 +381,12 @@ Cases
    damaged_trigger_loaded_front_ends       short   ports 1 and 2 send two 1500-DAT transfers while 24 lone
                                                    triggers, 22 to 26 us apart, are each damaged once on
                                                    the way to both ports
+   damaged_trigger_three_times             short   ports 1 and 12 send two 1500-DAT transfers while 15 lone
+                                                   triggers, 42 to 46 us apart, are each damaged on their
+                                                   first copy and first two replays to both ports
+   slow_control_broadcast_84_host          short   the host reads 84 hub registers at 0xFFFF with the
+                                                   default time-out, front-end replies sent as fixed
+                                                   packets 0.3 to 2 us after the request's TRM
    rate_twelve_ports_4k                    full    six sub-events of twelve 4 KB fragments, one every
                                                    445 us, at least 100 MB/s of UDP payload over 2 ms
    rate_twelve_ports_8k                    full    three sub-events of twelve 8 KB fragments, one every
@@ -401,7 +407,7 @@ Cases
    trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends`` runs 830 us, because two long transfers keep its front ends' lanes loaded throughout.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends`` and ``damaged_trigger_three_times`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout. ``slow_control_broadcast_84_host`` gives the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out.
 
 Host port and trace capture
 ---------------------------

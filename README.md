@@ -71,9 +71,9 @@ Each item is a missed target, a failing test or a part not yet built.
 1. Both lane clocks of the whole chip miss 125 MHz. The design of this commit (690a3e0's netlist, 81% of the logic cells) routes with router1 on seven seeds, 2, 3, 5, 6, 7, 8 and 9, in 1.6 to 2.9 h of routing each, with lane_clk[0] at 96.27 to 108.01 MHz and lane_clk[1] at 100.63 to 110.36 MHz, and on the committed seed 3 at 108.01 and 107.54 MHz, while the other six clocks meet on every seed, hold shows no violation and all 52 crossing groups are within their bounds (`runs/pnr-2026-12-22b.md`). The release rule, every clock met on the committed seed and on one of three others, is therefore not met. Seeds 1 and 4 do not leave the heap placer's first legalization pass on this netlist (3.7 h, `runs/pnr-2026-12-22.md`), so the committed seed is now 3. The worst lane paths are those of the runs before the mends: a path from the PHY's packet register through the link receiver's decode (11 or 12 LUT levels, three quarters routing) that no out-of-context run times because nextpnr leaves a unit's inputs and outputs untimed, and a PHY whose lock logic sits up to 40 rows from its slot logic. Routing congestion where the crossbar and the builder sit (upper middle of the die) makes router1 take hours at this size. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with the control-set fix and every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85% of the logic cells) did not route with router1 or router2, so its best figures are the estimates of 56 to 84 MHz on the lane clocks (`runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed with router1 to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz, because the worst paths cross from the PHY into the link receiver (`runs/pnr-2026-12-21b.md`). The floorplan's regions still do not legalize in nextpnr 0.11.1. `runs/pnr-2026-12-21b.md` names the changes these causes point to: a register between the PHY's receive packet and the link receiver's decode, registered PHY status toward the core, narrower port-boundary buses and a trace port selection made at the ports. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures on this design (108.01 and 110.36 MHz, and 113.55 MHz on lane_clk[1] before the mends) and these causes.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 165.45, 166.89 and 164.18 MHz on the lane clock on seeds 1 to 3 with the RTL of 092ce56 (`runs/link-ooc-2026-12-22.md`), and reached 160.36, 164.39 and 166.58 MHz at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 106% over its LUT estimate at 3b71799 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`). The trace unit reaches 169.18 to 207.86 MHz on its left lane clock and 179.24 to 187.76 MHz on its right one on seeds 1 to 4 at 22ce3ab, so seed 3 misses the aim of 175 MHz on the left lane (the 167 MHz constraint is met), and `sdram_clk` meets its aim on every seed (`runs/trace-ooc-2026-12-22.md`). Its worst lane paths run from the picked slot into the age order, about 80% routing. The netlist of fa0e333 missed the same aim on seeds 2 and 3.
 3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (75 of 660 deliveries late, worst 7212 ns, since the hung limit of 2048 lane cycles lets the crossbar's rule drop port 9 first, at trigger 56, while the busy-release merges wait for it).
-4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (partly fixed: the slow-control receive regions hold 64 packets, so a reply of up to 62 DATs waits whole for its merge turn, while a longer one is still refused and resent in a loop), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
+4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R38 (partly fixed: the slow-control receive regions hold 256 packets, so a reply of up to 254 accesses waits whole for its merge turn, while a longer one is still refused and resent in a loop), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
 5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus. An access in the first cycle after a reset is checked for the core and lane domains at the crossbar's ports in `make unit-core`, and for the two gigabit domains at the ports of `gbe_port` in `make gbe-reset-first`, which fails on two listed cases (known issue 3). For the host and SDRAM domains the pin-level cases check only an access that already waits and is taken within 8 or 16 cycles (`doc/clocks_resets.rst`).
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. Slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
-9. Weaknesses of the port and reset mends that no case covers. A trigger whose replay is damaged too can still get a loaded front end taken down as hung, since the hung limit covers one damage. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`).
+9. Weaknesses of the port and reset mends that no case covers. A far end that never takes a lone trigger is dropped only at the sixteenth time-out of the trigger channel, 69 to 109 us after the trigger by the derivation in `doc/link.rst`, and a working far end whose lone trigger is damaged sixteen times in a row is dropped as well. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed at end B about 2.8 us after the lost lane of the lane-loss phase came back, on seed 1 with the link layer of acdfd05 and with a build of the present link layer given 64-packet regions, and passed on that same build with only a passive probe added, so there its result depends on the simulator's event order. The committed bench passes seeds 1 to 5 at 97a1f2d, and the cause is not traced.
