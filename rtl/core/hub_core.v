@@ -186,11 +186,17 @@ module hub_core (
                 .core_port_drop    (link_drop)
             );
 
-            // bring lock to the core for status
+            // Bring lock to the core for status from a copy of the flag, so
+            // the synchronizer does not pull the PHY's lock register away
+            // from the slot logic that it drives.
+            reg lock_status;
+            always @(posedge lane_clk[SIDE])
+                lock_status <= rx_locked;
+
             lib_sync lock_sync (
                 .clk   (core_clk),
                 .rst_n (core_rst_n),
-                .d     (rx_locked),
+                .d     (lock_status),
                 .q     (link_lock)
             );
 

@@ -232,6 +232,23 @@ module link_layer #(
     wire [67:0]  receive_data;
     wire [71:0]  readout_data;
 
+    // slow-control hold
+    // A receiver whose slow-control region is three quarters full sets D3
+    // bit 6 of every IDL and RTR, and the transmitter that receives it stores
+    // no new slow-control packet until a set clears it. A reply that waits
+    // for its merge turn then stays in its far end instead of being refused
+    // and replayed in a loop.
+    wire         local_hold;
+    reg          peer_hold;
+    always @(posedge lane_clk or negedge lane_reset_n) begin
+        if (!lane_reset_n)
+            peer_hold <= 1'b0;
+        else if (!up || flushing)
+            peer_hold <= 1'b0;
+        else if (set_idl || set_rtr)
+            peer_hold <= set_data[6];
+    end
+
     link_transmit #(
         .TIMEOUT_CYCLES (TIMER_CYCLES),
         .STALL_CYCLES   (STALL_CYCLES)
@@ -241,7 +258,7 @@ module link_layer #(
         .link_up            (link_up),
         .link_leaving       (leave_up),
         .clear              (flushing),
-        .queue_valid        (transmit_queue_valid),
+        .queue_valid        ({transmit_queue_valid[2] && !peer_hold, transmit_queue_valid[1:0]}),
         .queue_ready        (transmit_queue_ready),
         .queue_data         (transmit_queue_data),
         .ack_valid          (set_idl && link_up),
@@ -287,10 +304,13 @@ module link_layer #(
     // channel queues
     wire [READOUT_DEPTH_LOG2:0] readout_level;
     // A discarded slot names no channel, so the receiver ignores it.
-    wire [5:0] unused_set_data = {set_data[7:3], rx_error};
+    wire [4:0] unused_set_data = {set_data[7], set_data[5:3], rx_error};
 
     // Keep the three transmit queues in one block RAM, a region each, in
     // place of three queues of distributed RAM.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0] unused_transmit_high;
+    /* verilator lint_on UNUSEDSIGNAL */
     link_region_queue #(
         .WIDTH      (68),
         .DEPTH_LOG2 (4),
@@ -302,6 +322,7 @@ module link_layer #(
         .wr_rst_n (queue_core_rst_n),
         .wr_valid (core_tx_valid),
         .wr_ready (core_tx_ready),
+        .wr_high  (unused_transmit_high),
         .wr_data  (core_tx_data),
         .rd_clk   (lane_clk),
         .rd_rst_n (queue_lane_rst_n),
@@ -313,6 +334,7 @@ module link_layer #(
     // Keep the trigger and slow-control receive queues in one block RAM, a
     // region each, in place of two queues of distributed RAM.
     wire [1:0]   plain_ready;
+    wire [1:0]   plain_high;
     wire [1:0]   plain_valid;
     wire [135:0] plain_data;
 
@@ -353,9 +375,9 @@ module link_layer #(
                 // The core side takes these packets straight from the
                 // memory's output word, which the two channels share, so a
                 // shown slow-control packet can give way to a trigger.
-                // Give each region 256 entries, so a slow-control reply of
-                // up to 254 DATs waits here whole until its merge turn. The
-                // block RAM pair is the same at 16 entries.
+                // Give each region 256 entries, so a slow-control reply
+                // waits here until its merge turn, and hold the far end at
+                // three quarters. The block RAM pair is the same at 16 entries.
                 if (c == 0) begin : shared
                     link_region_queue #(
                         .WIDTH         (68),
@@ -363,12 +385,14 @@ module link_layer #(
                         .REGIONS       (2),
                         .SINGLE_WRITER (1),
                         .OWN_HEADS     (0),
-                        .RESET_SYNC    (0)
+                        .RESET_SYNC    (0),
+                        .HIGH_EIGHTHS  (6)
                     ) receive_queue (
                         .wr_clk   (lane_clk),
                         .wr_rst_n (queue_lane_rst_n),
                         .wr_valid ({receive_valid[2], receive_valid[0]}),
                         .wr_ready (plain_ready),
+                        .wr_high  (plain_high),
                         .wr_data  ({receive_data, receive_data}),
                         .rd_clk   (core_clk),
                         .rd_rst_n (queue_core_rst_n),
@@ -379,7 +403,9 @@ module link_layer #(
                 end else begin : receive_queue
                     /* verilator lint_off UNUSEDSIGNAL */
                     wire wr_ready = plain_ready[1];
+                    wire trigger_high = plain_high[0];
                     /* verilator lint_on UNUSEDSIGNAL */
+                    assign local_hold = plain_high[1];
                 end
                 assign receive_ready[c] = plain_ready[c / 2];
                 assign core_rx_valid[c] = plain_valid[c / 2];
@@ -553,11 +579,11 @@ module link_layer #(
             tx_os_urgent <= 1'b1;
         end else if (rtr_due && dropping != 3'b000) begin
             tx_os_type <= SET_RTR;
-            tx_os_data <= {expect_point, 5'd0, dropping};
+            tx_os_data <= {expect_point, 1'b0, local_hold, 3'd0, dropping};
             tx_os_urgent <= 1'b1;
         end else begin
             tx_os_type <= SET_IDL;
-            tx_os_data <= {expect_point, 8'd0};
+            tx_os_data <= {expect_point, 1'b0, local_hold, 6'd0};
             tx_os_urgent <= ack_behind;
         end
     end

@@ -38,9 +38,18 @@ module link_receive #(
     reg [7:0] expected [0:2];
     assign expect_point = {expected[0], expected[1], expected[2]};
 
-    // Register each packet with its sequence check. Packets arrive a slot
-    // apart, so the expected number cannot change before the packet acts.
+    // Check each packet against the sequence state in the cycle before it is
+    // valid. The PHY's packet register holds the whole packet from the last
+    // payload symbol on, a symbol before the valid flag, and the expected
+    // numbers and block state change only a slot away from any packet, so
+    // the checks registered as the flag rises are those of the packet
+    // itself. This keeps the compares off the path from the PHY to the queue
+    // write. The benches assert that the packet holds in the cycle before.
     wire [3:0]  arriving_chan  = rx_pkt[75:72];
+    wire [3:0]  arriving_type  = rx_pkt[79:76];
+    wire        arriving_data  = arriving_type == TYPE_DAT || arriving_type == TYPE_HDR ||
+                                 arriving_type == TYPE_TRM;
+    wire        arriving_eob   = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_EOB;
 
     // Compare the sequence number with every channel's expected number at
     // once and pick the channel's results after, so no multiplexer lies in
@@ -55,9 +64,31 @@ module link_receive #(
             arriving_near[k] = arriving_offset[k] < WINDOW[7:0];
         end
     end
-    wire        arriving_match = arriving_chan < 4'd3 && arriving_equal[arriving_chan[1:0]];
-    wire        arriving_gap   = arriving_chan < 4'd3 && !arriving_equal[arriving_chan[1:0]] &&
-                                 arriving_near[arriving_chan[1:0]];
+
+    reg         held_valid;
+    reg  [7:0]  block_count;
+    reg  [31:0] block_sum;
+
+    reg         reads_data;
+    reg         reads_stored;
+    reg         reads_match;
+    reg         reads_gap;
+    reg         reads_trigger;
+    reg         reads_control;
+    reg         reads_block;
+    reg         reads_mismatch;
+    always @(posedge clk) begin
+        reads_data <= arriving_data;
+        reads_stored <= arriving_data || arriving_eob;
+        reads_match <= arriving_chan < 4'd3 && arriving_equal[arriving_chan[1:0]];
+        reads_gap <= arriving_chan < 4'd3 && !arriving_equal[arriving_chan[1:0]] &&
+                     arriving_near[arriving_chan[1:0]];
+        reads_trigger <= arriving_chan == 4'd0 && arriving_data && arriving_equal[0];
+        reads_control <= arriving_chan == 4'd2 && arriving_data && arriving_equal[2];
+        reads_block <= arriving_chan == 4'd1 && arriving_equal[1] && (arriving_data || arriving_type == TYPE_EOB);
+        reads_mismatch <= rx_pkt[31:0] != block_sum || rx_pkt[55:48] != block_count;
+    end
+
     reg         packet_valid;
     reg  [79:0] packet;
     reg         in_sequence;
@@ -71,29 +102,19 @@ module link_receive #(
     reg         eob_load;
     reg         eob_mismatch;
 
-    // decode the type on the way in
-    wire [3:0]  arriving_type = rx_pkt[79:76];
-    wire        arriving_data = arriving_type == TYPE_DAT || arriving_type == TYPE_HDR ||
-                                arriving_type == TYPE_TRM;
-    wire        arriving_eob  = arriving_chan[1:0] == 2'd1 && arriving_type == TYPE_EOB;
-
     // Decide the write of a trigger or slow-control packet as it is
     // registered, from the terms that the accept below uses a cycle later:
     // the link state and the queue's ready flag, which the accept takes from
     // registers of this same edge. The queue's write enable and the memory
     // address then come straight from a register.
-    wire        arriving_plain = rx_pkt_valid && link_up && !clear && arriving_data && arriving_match;
+    wire        arriving_open  = rx_pkt_valid && link_up && !clear;
 
     // Readout packets wait for the block end. Decide their write in the same
     // way and write the held packet in the cycle its successor or the EOB is
     // taken, so no register lies between the held packet and the queue. The
     // block state changes only when a packet is taken, a slot before, so the
     // EOB checks can be made as the EOB is registered.
-    reg         held_valid;
-    reg  [7:0]  block_count;
-    reg  [31:0] block_sum;
-    wire        arriving_block = rx_pkt_valid && link_up && !clear && arriving_equal[1] &&
-                                 arriving_chan == 4'd1 && (arriving_data || arriving_type == TYPE_EOB);
+    wire        arriving_block = arriving_open && reads_block;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -110,16 +131,16 @@ module link_receive #(
             eob_mismatch <= 1'b0;
         end else begin
             packet_valid <= rx_pkt_valid;
-            data_type <= arriving_data;
-            stores <= arriving_data || arriving_eob;
-            in_sequence <= arriving_match;
-            in_front <= arriving_gap;
-            trigger_write <= arriving_plain && arriving_chan == 4'd0 && queue_ready[0];
-            control_write <= arriving_plain && arriving_chan == 4'd2 && queue_ready[2];
+            data_type <= reads_data;
+            stores <= reads_stored;
+            in_sequence <= reads_match;
+            in_front <= reads_gap;
+            trigger_write <= arriving_open && reads_trigger && queue_ready[0];
+            control_write <= arriving_open && reads_control && queue_ready[2];
             readout_write <= arriving_block && held_valid && queue_ready[1];
-            held_load <= arriving_block && arriving_data && (!held_valid || queue_ready[1]);
-            eob_load <= arriving_block && !arriving_data && (!held_valid || queue_ready[1]);
-            eob_mismatch <= rx_pkt[31:0] != block_sum || rx_pkt[55:48] != block_count;
+            held_load <= arriving_block && reads_data && (!held_valid || queue_ready[1]);
+            eob_load <= arriving_block && !reads_data && (!held_valid || queue_ready[1]);
+            eob_mismatch <= reads_mismatch;
         end
     end
 

@@ -6,12 +6,14 @@ module link_region_queue #(
     parameter REGIONS = 3,
     parameter SINGLE_WRITER = 0,
     parameter OWN_HEADS = 1,
-    parameter RESET_SYNC = 1
+    parameter RESET_SYNC = 1,
+    parameter HIGH_EIGHTHS = 0
 ) (
     input  wire                     wr_clk,
     input  wire                     wr_rst_n,
     input  wire [REGIONS-1:0]       wr_valid,
     output wire [REGIONS-1:0]       wr_ready,
+    output wire [REGIONS-1:0]       wr_high,
     input  wire [REGIONS*WIDTH-1:0] wr_data,
 
     input  wire                     rd_clk,
@@ -155,6 +157,26 @@ module link_region_queue #(
                     wr_room[r]        <= write[r] ? (wr_count_after[r] ^ rd_count_at_wr[r]) != FULL_DISTANCE
                                                   : (wr_count[r] ^ rd_count_at_wr[r]) != FULL_DISTANCE;
                 end
+            end
+
+            // Flag a region that holds HIGH_EIGHTHS eighths of its depth or
+            // more, from the upper four bits of its pointers alone. The flag
+            // is set at most one eighth early and is only a hint for flow
+            // control, so the lag of the read pointer does no harm.
+            if (HIGH_EIGHTHS > 0) begin : high_mark
+                localparam [3:0] HIGH_LIMIT = HIGH_EIGHTHS;
+                reg       high;
+                wire [3:0] upper_used = wr_count[r][DEPTH_LOG2 -: 4] - rd_count_at_wr[r][DEPTH_LOG2 -: 4];
+
+                always @(posedge wr_clk or negedge wr_side_rst_n) begin
+                    if (!wr_side_rst_n)
+                        high <= 1'b0;
+                    else
+                        high <= upper_used >= HIGH_LIMIT;
+                end
+                assign wr_high[r] = high;
+            end else begin : no_high_mark
+                assign wr_high[r] = 1'b0;
             end
 
             // bring the write pointer across

@@ -782,13 +782,14 @@ module link_transmit #(
 
     // trigger stall
     // Time the oldest unacknowledged trigger from its last move, or from the
-    // trigger channel's last time-out while it is the only trigger stored.
-    // Each damaged copy of a lone trigger costs one time-out, and the limit
-    // must exceed the recovery after it, about 900 cycles. A later trigger
-    // shows a working far end the gap, so with two or more stored neither
-    // RTRs nor time-outs restart the count, and a far end that takes no
-    // trigger while more follow is still found. The limit must be a power
-    // of two because the count ends when every bit is set.
+    // trigger channel's last time-out when no trigger was stored since the
+    // count or the time-out before it. Every stored copy of a damaged trigger
+    // may be lost, and then only time-outs recover them, each within about
+    // 900 cycles. A trigger sent for the first time in the interval shows a
+    // working far end the gap, so a far end that takes no trigger while more
+    // follow is still found within the limit. RTRs never restart the count.
+    // The limit must be a power of two because the count ends when every bit
+    // is set.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
 
@@ -804,7 +805,7 @@ module link_transmit #(
     // up at the sixteenth time-out without a move.
     reg [3:0]             stall_tries;
     wire                  stall_last_try = timeout[0] && &stall_tries;
-    reg                   trigger_lone;
+    reg                   trigger_fresh;
 
     // Note the oldest trigger's move from the registered compare of its
     // point, as the progress of the time-out does.
@@ -812,13 +813,13 @@ module link_transmit #(
         if (!rst_n) begin
             stall_count <= 0;
             stall_tries <= 4'd0;
-            trigger_lone <= 1'b0;
+            trigger_fresh <= 1'b0;
             oldest_held <= 1'b0;
             stalled <= 1'b0;
         end else begin
             oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
-            trigger_lone <= write[0] == oldest[0] + 8'd1;
-            if (!stall_run || (timeout[0] && trigger_lone))
+            trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));
+            if (!stall_run || (timeout[0] && !trigger_fresh))
                 stall_count <= 0;
             else if (!stall_full)
                 stall_count <= {stall_count[STALL_WIDTH-1:STALL_LOW] + {{(STALL_WIDTH-STALL_LOW-1){1'b0}}, stall_carry},

@@ -50,7 +50,7 @@ module xbar_sc_merge #(
     localparam PHASE_DISCARD = 2'd2;
 
     reg  [2:0]            state;
-    reg  [1:0]            phase;
+    reg  [25:0]           phases;
     reg  [15:0]           number;
     reg  [15:0]           requester;
     reg                   to_host;
@@ -92,13 +92,20 @@ module xbar_sc_merge #(
         end
     end
 
-    // Pick the lowest waiting source, which keeps hub, then ports 1 to 12, in order
-    reg [3:0] lowest;
+    // Pick the lowest waiting source, which keeps hub, then ports 1 to 12, in
+    // order. Once the buffer is full every further DAT is dropped, so the
+    // order no longer matters and the lowest waiting source with a packet is
+    // taken. A reply longer than its link layer's receive region then never
+    // waits for the sources ahead of it.
+    wire        buffer_full = written[ADDR_WIDTH];
+    wire [12:0] offering    = waiting & reply_valid;
+    wire [12:0] eligible    = (buffer_full && offering != 13'h0000) ? offering : waiting;
+    reg  [3:0]  lowest;
     integer c;
     always @(*) begin
         lowest = 4'd0;
         for (c = 12; c >= 0; c = c - 1)
-            if (waiting[c])
+            if (eligible[c])
                 lowest = c[3:0];
     end
 
@@ -146,6 +153,7 @@ module xbar_sc_merge #(
     wire        is_data       = (current_type == TYPE_DAT);
     wire        is_trailer    = (current_type == TYPE_TRM);
     wire        header_match  = (current_data[15:0] == number);
+    wire [1:0]  phase         = phases[stage_source*2 +: 2];
     wire        timed_out     = (state == STATE_COLLECT) && (waiting != 13'h0000) && (elapsed > timeout_us);
 
     // Drain every source while no merge is open, and only the current one while collecting
@@ -176,7 +184,7 @@ module xbar_sc_merge #(
     assign discard_increment = discard_total;
 
     // Reply buffer
-    wire                  buffer_write = take && is_data && phase == PHASE_DATA && !written[ADDR_WIDTH];
+    wire                  buffer_write = take && is_data && phase == PHASE_DATA && !buffer_full;
     wire [63:0]           buffer_word;
     wire                  buffer_read;
     lib_sram_sdp #(
@@ -245,10 +253,11 @@ module xbar_sc_merge #(
     end
 
     // Merge state
+    integer r;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= STATE_IDLE;
-            phase          <= PHASE_HEADER;
+            phases         <= {13{PHASE_HEADER}};
             number         <= 16'h0000;
             requester      <= 16'h0000;
             to_host        <= 1'b0;
@@ -278,7 +287,7 @@ module xbar_sc_merge #(
                         elapsed   <= 16'h0000;
                         written   <= 0;
                         issued    <= 0;
-                        phase     <= PHASE_HEADER;
+                        phases    <= {13{PHASE_HEADER}};
                         state     <= STATE_COLLECT;
                     end
                 end
@@ -301,10 +310,10 @@ module xbar_sc_merge #(
                             default: ;
                         endcase
                         if (is_header) begin
-                            phase        <= header_match ? PHASE_DATA : PHASE_DISCARD;
+                            phases[stage_source*2 +: 2] <= header_match ? PHASE_DATA : PHASE_DISCARD;
                             node_address <= current_data[63:48];
                         end else if (is_trailer) begin
-                            phase <= PHASE_HEADER;
+                            phases[stage_source*2 +: 2] <= PHASE_HEADER;
                         end
                     end
 
@@ -313,13 +322,14 @@ module xbar_sc_merge #(
                         missing       <= missing | waiting;
                         waiting       <= 13'h0000;
                         timeout_event <= 1'b1;
-                        phase         <= PHASE_HEADER;
+                        phases        <= {13{PHASE_HEADER}};
                     end else begin
                         missing <= missing | (waiting & source_drop);
                         waiting <= waiting & ~source_drop &
                                    ~((take && is_trailer && phase == PHASE_DATA) ? (13'h0001 << stage_source) : 13'h0000);
-                        if (source_drop[current])
-                            phase <= PHASE_HEADER;
+                        for (r = 0; r < 13; r = r + 1)
+                            if (source_drop[r])
+                                phases[r*2 +: 2] <= PHASE_HEADER;
                     end
 
                     if (waiting == 13'h0000 && !stage_valid)
