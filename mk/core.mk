@@ -153,7 +153,8 @@ unit-endpoint-hung:
 
 CI_TARGETS += unit-endpoint-hung
 
-# Drop and reset cases of the unit bench, and the same cases on planted faults
+# Drop, reset and full merge buffer cases of the unit bench, and the same cases on
+# planted faults. A plant whose name ends in =CASE must fail that case.
 CORE_UNITS_TB := tests/unit/core/core_units_tb.v
 
 .PHONY: core-units-plants
@@ -169,8 +170,10 @@ core-units-plants:
 	        "control-open-forgets-drop@xbar_sc_merge.v@open_dropped_held   <= source_drop;@open_dropped_held   <= 13'h0000;" \
 	        "skid-ready-in-reset@xbar_skid.v@assign in_ready = rst_n && spare_empty;@assign in_ready = spare_empty;" \
 	        "skid-ready-late@xbar_skid.v@out_valid   <= 1'b0;\n            spare_empty <= 1'b1;\n        end else if (flush)@out_valid   <= 1'b0;\n            spare_empty <= 1'b0;\n        end else if (flush)" \
-	        "port-ready-in-reset@xbar_port.v@rst_n && !hold &&@!hold &&"; do \
+	        "port-ready-in-reset@xbar_port.v@rst_n && !hold &&@!hold &&" \
+	        "merge-lowest-waiting-when-full=full buffer: later ports finished before port 1 ends@xbar_sc_merge.v@if (eligible[c])@if (waiting[c])"; do \
 	    name=$${plant%%@*}; rest=$${plant#*@}; file=$${rest%%@*}; rest=$${rest#*@}; \
+	    required=""; case "$$name" in *=*) required=$${name#*=}; name=$${name%%=*};; esac; \
 	    original=$${rest%%@*}; planted=$${rest#*@}; \
 	    echo "core-units-plants: planted fault $$name in $$file"; \
 	    python3 -c "import sys; s = open(sys.argv[1]).read(); a, b = (x.replace('\\\\n', '\n') for x in sys.argv[2:4]); \
@@ -183,8 +186,10 @@ core-units-plants:
 	    $(IVERILOG) -g2012 -o $(CORE_UNITS_BUILD)/units/planted/$$name $(CORE_UNITS_TB) $$sources rtl/core/lib/lib_sram_sdp.v; \
 	    timeout 300 $(VVP) -n $(CORE_UNITS_BUILD)/units/planted/$$name +drop_and_reset_only \
 	        > $(CORE_UNITS_BUILD)/units/planted/$$name.log 2>&1 || true; \
-	    if grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(CORE_UNITS_BUILD)/units/planted/$$name.log; then \
-	        echo "core-units-plants: caught by $$(grep -m 1 '^FAIL' $(CORE_UNITS_BUILD)/units/planted/$$name.log)"; \
+	    if [ -n "$$required" ] && ! grep -qF "FAIL $$required (" $(CORE_UNITS_BUILD)/units/planted/$$name.log; then \
+	        echo "core-units-plants: planted fault $$name does not fail '$$required'"; exit 1; \
+	    elif grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(CORE_UNITS_BUILD)/units/planted/$$name.log; then \
+	        echo "core-units-plants: caught by $$(grep -m 1 "^FAIL $$required" $(CORE_UNITS_BUILD)/units/planted/$$name.log)"; \
 	    else echo "core-units-plants: planted fault $$name not caught"; exit 1; fi; \
 	done
 	@echo "core-units-plants: passed, every planted fault caught"

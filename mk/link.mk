@@ -48,11 +48,11 @@ link-smoke:
 	else echo "link-smoke: passed"; fi
 
 # The smoke bench's own checks, each run on seed 1 against a planted fault
-# in a copy of the link layer that the check named after the last @ must
-# catch. A fault is given as file@original@planted, where a plant may hold
-# several pairs of original and planted text separated by ~~. The run stops
-# at the check's first failure, and the round trip check fails only at the
-# end of a whole run.
+# in a copy of the link layer, or of the bench's PHY stand-in, that the
+# check named after the last @ must catch. A fault is given as
+# file@original@planted, where a plant may hold several pairs of original
+# and planted text separated by ~~. The run stops at the check's first
+# failure, and the round trip check fails only at the end of a whole run.
 LINK_SMOKE_PLANTS := \
     "link_transmit.v@ack_moves[w] <= rewind_event || ack_use[w] || early_ahead[w][6];@ack_moves[w] <= rewind_event || ack_use[w];@r45-ack-moves" \
     "link_transmit.v@ack_next[p] = behind[p] ? ack_value[23 - 8*p -: 8] : next_after_take[p];@ack_next[p] = next_after_take[p];@r45-ack-next" \
@@ -65,8 +65,14 @@ LINK_SMOKE_PLANTS := \
     "link_transmit.v@write_succ[q] <= write_succ[q] + 8'd1;@write_succ[q] <= write_succ[q];@lookahead-write" \
     "link_transmit.v@write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW)@1'b0@lookahead-room" \
     "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected" \
-    "link_transmit.v@if (!stall_run || (timeout[0] && trigger_lone))@if (!stall_run)@trigger-replays" \
-    "link_transmit.v@stalled <= stall_run && (stall_full || stall_last_try);@stalled <= stall_run && stall_full;@trigger-tries"
+    "link_transmit.v@if (!stall_run || (timeout[0] && !trigger_fresh))@if (!stall_run)@trigger-replays" \
+    "link_transmit.v@stalled <= stall_run && (stall_full || stall_last_try);@stalled <= stall_run && stall_full;@trigger-tries" \
+    "link_transmit.v@trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));~~(timeout[0] && !trigger_fresh)@trigger_fresh <= write[0] == oldest[0] + 8'd1;~~(timeout[0] && trigger_fresh)@trigger-pair-replays" \
+    "link_layer.v@{expect_point, 1'b0, local_hold, 3'd0, dropping}~~{expect_point, 1'b0, local_hold, 6'd0}@{expect_point, 5'd0, dropping}~~{expect_point, 8'd0}@slow-control-hold" \
+    "link_layer.v@{transmit_queue_valid[2] && !peer_hold, transmit_queue_valid[1:0]}@transmit_queue_valid@slow-control-hold" \
+    "link_layer.v@.HIGH_EIGHTHS  (6)@.HIGH_EIGHTHS  (8)@slow-control-hold" \
+    "link_layer.v@{expect_point, 1'b0, local_hold, 6'd0}@{expect_point, 8'd0}@hold-field" \
+    "link_phy_standin.v@slot_count == slot_last - 1 && flight_valid && flight_packet@slot_count == 0 && flight_valid && flight_packet@packet-settled"
 
 .PHONY: link-smoke-plants
 CI_TARGETS += link-smoke-plants
@@ -77,13 +83,16 @@ link-smoke-plants:
 	    number=$$((number + 1)); file=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; rest=$${rest#*@}; \
 	    tag=$${rest##*@}; planted=$${rest%@*}; \
 	    echo "link-smoke-plants: $$tag must catch '$$planted' in $$file"; \
-	    rm -f $(LINK_BUILD)/plants/*.v; cp $(LINK_RTL) $(LINK_BUILD)/plants/; \
+	    rm -rf $(LINK_BUILD)/plants/rtl $(LINK_BUILD)/plants/tb; mkdir -p $(LINK_BUILD)/plants/rtl $(LINK_BUILD)/plants/tb; \
+	    cp $(LINK_RTL) $(LINK_BUILD)/plants/rtl/; cp $(LINK_TB) $(LINK_BUILD)/plants/tb/; \
+	    target=$(LINK_BUILD)/plants/rtl/$$file; [ -f $$target ] || target=$(LINK_BUILD)/plants/tb/$$file; \
 	    python3 -c "import sys; s = open(sys.argv[1]).read(); \
 	        pairs = list(zip(sys.argv[2].split('~~'), sys.argv[3].split('~~'))); \
 	        assert all(s.count(old) == 1 for old, new in pairs), 'pattern not found once'; \
 	        [s := s.replace(old, new) for old, new in pairs]; open(sys.argv[1], 'w').write(s)" \
-	        $(LINK_BUILD)/plants/$$file "$$original" "$$planted"; \
-	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/plants/smoke $(LINK_TB) $(LINK_BUILD)/plants/*.v $(LINK_CORE_LIB); \
+	        $$target "$$original" "$$planted"; \
+	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/plants/smoke $(addprefix $(LINK_BUILD)/plants/tb/,$(notdir $(LINK_TB))) \
+	        $(LINK_BUILD)/plants/rtl/*.v $(LINK_CORE_LIB); \
 	    timeout 900 $(VVP) -n $(LINK_BUILD)/plants/smoke +seed=1 +stop_on=$$tag > $(LINK_BUILD)/plants/plant_$$number.log 2>&1 || true; \
 	    grep -m 1 "^FAIL \[$$tag\]" $(LINK_BUILD)/plants/plant_$$number.log || \
 	        { echo "link-smoke-plants: planted fault not caught by $$tag"; exit 1; }; \

@@ -211,7 +211,8 @@ PHY_ASSERT_MUTANTS := \
     "phy_lock.v@scan_count <= 8'd1;@scan_count <= 8'd2;@scan count starts at 2@entry_count" \
     "phy_lock.v@settle_left <= SLIP_DELAY;@settle_left <= SLIP_DELAY + 4'd1;@slip delay starts a cycle long@entry_count" \
     "phy_lock.v@state <= T_ALIGN;@state <= T_PROBE;@probe entered without loading its counts@probe_counts" \
-    "phy_lock.v@settle_end <= 1'b0;@@settle end flag without reset@unknown"
+    "phy_lock.v@settle_end <= 1'b0;@@settle end flag without reset@unknown" \
+    "phy_rx_slot.v@if (slot_is_set || !index_last)@if (1'b1)@packet shifted on its CRC symbol@packet-settled"
 
 .PHONY: phy-assert-mutants
 CI_TARGETS += phy-assert-mutants

@@ -20,6 +20,7 @@ module link_phy_standin #(
     input  wire        fault_set,
     input  wire [7:0]  fault_match,
     input  wire [1:0]  fault_next,
+    input  wire [3:0]  fault_copies,
 
     input  wire        tx_pkt_valid,
     input  wire [79:0] tx_pkt,
@@ -61,7 +62,8 @@ module link_phy_standin #(
     // an ordered set of type fault_match, either discarded with rx_error or
     // lost unseen. fault_next 1 waits for a trigger taken in the cycle of
     // the delivery, 2 for a packet of the same channel, and 3 for a TRM with
-    // a packet of its channel taken behind it.
+    // a packet of its channel taken behind it. A nonzero fault_copies hits
+    // each packet sequence number at most that often while fault_arm is set.
     integer    fault_count;
     reg        fault_used;
     reg [79:0] fault_pkt;
@@ -70,13 +72,16 @@ module link_phy_standin #(
     reg        follow_wait;
     reg        follow_valid;
     reg [79:0] follow_pkt;
+    reg        arm_before;
+    reg [3:0]  copy_hits [0:255];
+    wire       copies_left = fault_copies == 4'd0 || fault_set || copy_hits[flight_pkt[71:64]] < fault_copies;
     wire       fault_slot = fault_set ? (!flight_packet && flight_type == fault_match) :
                                         (flight_packet && flight_pkt[75:72] == fault_match[3:0]);
     wire       fault_context = fault_next == 2'd0 ||
                                (fault_next == 2'd1 && tx_pkt_take && tx_pkt[75:72] == 4'd0) ||
                                (fault_next[1] && tx_pkt_take && tx_pkt[75:72] == flight_pkt[75:72] &&
                                 (!fault_next[0] || flight_pkt[79:76] == 4'd2));
-    wire       fault_now = fault_arm && (!fault_used || fault_repeat) && fault_slot && fault_context;
+    wire       fault_now = fault_arm && (!fault_used || fault_repeat) && fault_slot && fault_context && copies_left;
     wire       trigger = tx_pkt[75:72] == 4'd0;
     wire       send_set = first_slot || !tx_pkt_valid || since_set >= 9 ||
                           ((since_set >= 8 || tx_os_urgent) && !trigger);
@@ -95,6 +100,22 @@ module link_phy_standin #(
         replay_check = 3'b000;
         replay_point = 24'd0;
         fault_count = 0;
+        arm_before = 1'b0;
+    end
+
+    // Count the hits of each sequence number while fault_arm is set, and
+    // clear the counts as it falls.
+    integer copy_seq;
+    initial
+        for (copy_seq = 0; copy_seq < 256; copy_seq = copy_seq + 1)
+            copy_hits[copy_seq] = 4'd0;
+    always @(posedge clk) begin
+        if (!fault_arm && arm_before)
+            for (copy_seq = 0; copy_seq < 256; copy_seq = copy_seq + 1)
+                copy_hits[copy_seq] <= 4'd0;
+        if (rst_n && slot_count == 0 && flight_valid && rx_locked && !lane_down && fault_now && flight_packet)
+            copy_hits[flight_pkt[71:64]] <= copy_hits[flight_pkt[71:64]] + 4'd1;
+        arm_before <= fault_arm;
     end
 
     // After an RSM the first packet of each channel must lie between its
@@ -208,7 +229,6 @@ module link_phy_standin #(
                         lost_count = lost_count + 1;
                     end else if (flight_packet) begin
                         rx_pkt_valid <= 1'b1;
-                        rx_pkt <= flight_pkt;
                     end else begin
                         rx_os_valid <= 1'b1;
                         rx_os_type <= flight_type;
@@ -216,6 +236,11 @@ module link_phy_standin #(
                     end
                 end
             end
+
+            // Show the packet two cycles before its valid flag and hold it
+            // through the valid cycle, as the PHY's packet register does.
+            if (slot_count == slot_last - 1 && flight_valid && flight_packet)
+                rx_pkt <= flight_pkt;
 
             // note the slot taken one slot after a chosen fault
             if (slot_count == 0 && follow_wait && !fault_now) begin

@@ -18,6 +18,7 @@ module tb_link_smoke;
     reg        hold_slow_control = 1'b0;
     reg        block_slow_control = 1'b0;
     reg        single_slow_control = 1'b0;
+    reg        slow_readout = 1'b0;
     reg        last_slow_control = 1'b0;
     integer    slow_control_offset = 0;
     integer    slow_control_accepted = 0;
@@ -39,6 +40,7 @@ module tb_link_smoke;
     reg        fault_set [0:1];
     reg [7:0]  fault_match [0:1];
     reg [1:0]  fault_next [0:1];
+    reg [3:0]  fault_copies [0:1];
     integer    fault_side;
     initial begin
         for (fault_side = 0; fault_side < 2; fault_side = fault_side + 1) begin
@@ -48,6 +50,7 @@ module tb_link_smoke;
             fault_set[fault_side] = 1'b0;
             fault_match[fault_side] = 8'd0;
             fault_next[fault_side] = 2'd0;
+            fault_copies[fault_side] = 4'd0;
         end
     end
 
@@ -95,7 +98,7 @@ module tb_link_smoke;
         .lane_down (down_ab | ~lane_rst_n_a),
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
         .fault_arm (fault_arm[0]), .fault_repeat (fault_repeat[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
-        .fault_match (fault_match[0]), .fault_next (fault_next[0]),
+        .fault_match (fault_match[0]), .fault_next (fault_next[0]), .fault_copies (fault_copies[0]),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
         .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
         .tx_os_take (a_tx_os_take),
@@ -110,7 +113,7 @@ module tb_link_smoke;
         .lane_down (down_ba | ~lane_rst_n_b),
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
         .fault_arm (fault_arm[1]), .fault_repeat (fault_repeat[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
-        .fault_match (fault_match[1]), .fault_next (fault_next[1]),
+        .fault_match (fault_match[1]), .fault_next (fault_next[1]), .fault_copies (fault_copies[1]),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
         .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
         .tx_os_take (b_tx_os_take),
@@ -229,6 +232,7 @@ module tb_link_smoke;
     // count the packets of that channel, and bits 63:60 name the sender.
     integer sent [0:5];
     integer received [0:5];
+    integer stream_failures [0:5];
     integer left_in_transfer [0:5];
     integer since_block_end [0:1];
     integer restarts [0:1];
@@ -255,6 +259,7 @@ module tb_link_smoke;
         for (index = 0; index < 6; index = index + 1) begin
             sent[index] = 0;
             received[index] = 0;
+            stream_failures[index] = 0;
             left_in_transfer[index] = 0;
         end
         since_block_end[0] = 0;
@@ -316,7 +321,8 @@ module tb_link_smoke;
                     !(single_slow_control && index == 2 &&
                       (last_slow_control || sent[2] + slow_control_offset != slow_control_accepted)) &&
                     !(single_slow_control && index == 4) &&
-                    next_random(0) % ((chan == 0 || (single_slow_control && index == 1)) ? 40 : 4) == 0) begin
+                    next_random(0) % ((index == 0 && lone_trigger) ? 1 :
+                                      (chan == 0 || ((single_slow_control || slow_readout) && index == 1)) ? 40 : 4) == 0) begin
                     valid_next[chan] = 1'b1;
                     data_next[chan*68 +: 68] = {next_type(index, chan), side[3:0], 28'd0, sent[index]};
 
@@ -361,6 +367,7 @@ module tb_link_smoke;
                                  side, chan, rx_data[side][chan*68 +: 32], rx_data[side][chan*68 + 60 +: 4],
                                  received[index], $time);
                         failures = failures + 1;
+                        stream_failures[index] = stream_failures[index] + 1;
                     end
                     received[index] = rx_data[side][chan*68 +: 32] + 1;
                     resync[index] = 1'b0;
@@ -513,6 +520,129 @@ module tb_link_smoke;
         if (end_b.receive.accept && end_b.receive.chan == 2'd2 && end_b.receive.data_type)
             slow_control_accepted = slow_control_accepted + 1;
 
+    // The receivers decode rx_pkt in the cycle before rx_pkt_valid, so at
+    // each link layer's input the packet must equal that of the cycle before
+    // whenever its valid flag is set.
+    reg [79:0] a_rx_pkt_before;
+    reg [79:0] b_rx_pkt_before;
+    integer    settled_checked = 0;
+    integer    settled_failures = 0;
+    always @(posedge lane_clk) begin
+        if (a_rx_pkt_valid || b_rx_pkt_valid)
+            settled_checked = settled_checked + 1;
+        if ((a_rx_pkt_valid && a_rx_pkt !== a_rx_pkt_before) || (b_rx_pkt_valid && b_rx_pkt !== b_rx_pkt_before)) begin
+            if (settled_failures < 5)
+                $display("FAIL [packet-settled] rx_pkt of end %0s changed in its valid cycle at %0t",
+                         (a_rx_pkt_valid && a_rx_pkt !== a_rx_pkt_before) ? "A" : "B", $time);
+            failures = failures + 1;
+            settled_failures = settled_failures + 1;
+            watch_a.stop_if("packet-settled");
+        end
+        a_rx_pkt_before <= a_rx_pkt;
+        b_rx_pkt_before <= b_rx_pkt;
+    end
+
+    // Every IDL and RTR that an end sends carries its hold flag of the
+    // cycle before in D3 bit 6, and every RSM and STU a zero there.
+    localparam [7:0] SET_IDL = 8'h3C;
+    localparam [7:0] SET_RTR = 8'h5A;
+    reg     a_hold_before = 1'b0;
+    reg     b_hold_before = 1'b0;
+    integer hold_field_checked = 0;
+    integer hold_field_set = 0;
+    integer hold_field_failures = 0;
+    task check_hold_field;
+        input [8*5-1:0] name;
+        input [7:0]     set_type;
+        input [31:0]    set_data;
+        input           hold;
+        reg             wanted;
+        begin
+            wanted = (set_type == SET_IDL || set_type == SET_RTR) && hold;
+            hold_field_checked = hold_field_checked + 1;
+            if (set_data[6])
+                hold_field_set = hold_field_set + 1;
+            if (set_data[6] !== wanted) begin
+                if (hold_field_failures < 5)
+                    $display("FAIL [hold-field] %0s sent set %h with D3 bit 6 %0b, hold flag %0b at %0t",
+                             name, set_type, set_data[6], hold, $time);
+                failures = failures + 1;
+                hold_field_failures = hold_field_failures + 1;
+                watch_a.stop_if("hold-field");
+            end
+        end
+    endtask
+    always @(posedge lane_clk) begin
+        if (a_tx_os_take)
+            check_hold_field("end A", a_tx_os_type, a_tx_os_data, a_hold_before);
+        if (b_tx_os_take)
+            check_hold_field("end B", b_tx_os_type, b_tx_os_data, b_hold_before);
+        a_hold_before <= end_a.local_hold;
+        b_hold_before <= end_b.local_hold;
+    end
+
+    // During the hold phase, watch end B's slow-control region as its lane
+    // side sees it, end B's hold flag and end A's slow-control stores. The
+    // flag must be set before the region holds 193 packets, and the region
+    // must never be full. End A's store may follow its peer_hold by one
+    // cycle, because the packet was chosen in the cycle before.
+    localparam HOLD_LIMIT = 193;
+    localparam REGION_SIZE = 256;
+    reg        hold_watch = 1'b0;
+    reg [8:0]  control_fill;
+    integer    control_fill_most = 0;
+    integer    control_fill_at_hold = -1;
+    integer    control_after_hold = 0;
+    integer    control_after_hold_most = 0;
+    reg [7:0]  write_control_a = 8'd0;
+    reg        peer_hold_before = 1'b0;
+    reg        peer_hold_before2 = 1'b0;
+    reg        local_hold_before = 1'b0;
+    integer    local_hold_rises = 0;
+    integer    peer_hold_cycles = 0;
+    integer    hold_late = 0;
+    integer    held_stores = 0;
+    reg        hold_phase_down = 1'b0;
+    time       hold_late_first = 0;
+    time       held_store_first = 0;
+    always @(posedge lane_clk) begin
+        control_fill = end_b.channel[0].plain.shared.receive_queue.wr_count[1] -
+                       end_b.channel[0].plain.shared.receive_queue.rd_count_at_wr[1];
+        if (hold_watch) begin
+            if (control_fill > control_fill_most)
+                control_fill_most = control_fill;
+            if (control_fill >= HOLD_LIMIT && !end_b.local_hold) begin
+                if (hold_late == 0)
+                    hold_late_first = $time;
+                hold_late = hold_late + 1;
+            end
+            if (end_b.local_hold && !local_hold_before) begin
+                local_hold_rises = local_hold_rises + 1;
+                control_after_hold = 0;
+                if (control_fill_at_hold < 0)
+                    control_fill_at_hold = control_fill;
+            end
+            if (end_b.local_hold && end_b.receive.accept && end_b.receive.chan == 2'd2 && end_b.receive.data_type) begin
+                control_after_hold = control_after_hold + 1;
+                if (control_after_hold > control_after_hold_most)
+                    control_after_hold_most = control_after_hold;
+            end
+            if (end_a.peer_hold)
+                peer_hold_cycles = peer_hold_cycles + 1;
+            if (end_a.transmit.write[2] != write_control_a && peer_hold_before && peer_hold_before2) begin
+                if (held_stores == 0)
+                    held_store_first = $time;
+                held_stores = held_stores + 1;
+            end
+            if (!end_a.up || !end_b.up)
+                hold_phase_down = 1'b1;
+        end
+        write_control_a = end_a.transmit.write[2];
+        peer_hold_before2 = peer_hold_before;
+        peer_hold_before = end_a.peer_hold;
+        local_hold_before = end_b.local_hold;
+    end
+
     // Every packet with its channel's expected number, a good CRC and room
     // in its queue must be written, also while another channel drops. A
     // lane reset in the next cycle clears the count instead.
@@ -588,10 +718,14 @@ module tb_link_smoke;
         end
     end
 
-    // Time end A's link loss against the last move of its oldest
-    // unacknowledged trigger and its last trigger time-out, and count the
-    // time-outs since that move.
+    // Time end A's link loss against the last restart of its hung count:
+    // the last move of its oldest unacknowledged trigger, or its last
+    // trigger time-out with no trigger stored since that move or the
+    // time-out before. A store into an empty trigger channel does not
+    // count. Count the time-outs since the move as well.
     reg  [7:0] oldest_trigger_a = 8'd0;
+    reg  [7:0] write_trigger_a = 8'd0;
+    reg        trigger_fresh_a = 1'b0;
     time       oldest_moved_a = 0;
     time       trigger_timeout_a = 0;
     time       sixteenth_timeout_a = 0;
@@ -600,15 +734,20 @@ module tb_link_smoke;
         if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0]) begin
             oldest_moved_a = $time;
             trigger_tries_a = 0;
+            trigger_fresh_a = 1'b0;
         end
         if (end_a.transmit.timeout[0]) begin
-            if (end_a.transmit.write[0] == end_a.transmit.oldest[0] + 8'd1)
+            if (!trigger_fresh_a)
                 trigger_timeout_a = $time;
+            trigger_fresh_a = 1'b0;
             trigger_tries_a = trigger_tries_a + 1;
             if (trigger_tries_a == 16)
                 sixteenth_timeout_a = $time;
         end
+        if (end_a.transmit.write[0] != write_trigger_a && write_trigger_a != oldest_trigger_a)
+            trigger_fresh_a = 1'b1;
         oldest_trigger_a = end_a.transmit.oldest[0];
+        write_trigger_a = end_a.transmit.write[0];
     end
 
     // Follow end A's lone trigger: each copy that lane A to B takes, end
@@ -625,6 +764,7 @@ module tb_link_smoke;
     integer lone_stall_most = 0;
     integer lone_taken = 0;
     integer lone_taken_wrong = 0;
+    integer lone_taken_numbers [0:3];
     time    lone_taken_at = 0;
     reg     lone_fell = 1'b0;
     reg     lone_hung = 1'b0;
@@ -659,6 +799,8 @@ module tb_link_smoke;
     // count the triggers that end B's core takes meanwhile
     always @(posedge core_clk)
         if (lone_watch && rx_valid[1][0] && rx_ready[1][0]) begin
+            if (lone_taken < 4)
+                lone_taken_numbers[lone_taken] = rx_data[1][63:60] == 4'd0 ? rx_data[1][31:0] : -1;
             lone_taken = lone_taken + 1;
             lone_taken_at = $time;
             if (rx_data[1][31:0] != lone_number || rx_data[1][63:60] != 4'd0)
@@ -778,6 +920,7 @@ module tb_link_smoke;
     time    lone_at;
     time    lone_up_at;
     task start_lone_trigger;
+        input [3:0] copies;
         integer waited;
         begin
             generate_on = 1'b1;
@@ -817,6 +960,7 @@ module tb_link_smoke;
             fault_set[0] = 1'b0;
             fault_match[0] = 8'd0;
             fault_next[0] = 2'd0;
+            fault_copies[0] = copies;
             fault_repeat[0] = 1'b1;
             fault_arm[0] = 1'b1;
             lone_watch = 1'b1;
@@ -840,6 +984,14 @@ module tb_link_smoke;
     integer hung_limit_failures = 0;
     integer trigger_replays_failures = 0;
     integer trigger_tries_failures = 0;
+    integer trigger_pair_failures = 0;
+    integer control_hold_failures = 0;
+    integer pair_first;
+    integer pair_second;
+    integer pair_gap;
+    integer control_before;
+    integer control_failures_before;
+    time    resume_at;
     integer trigger_seq;
     integer rsm_before;
     integer rtr_before;
@@ -878,7 +1030,7 @@ module tb_link_smoke;
         $display("link-smoke: lone trigger discarded at end B five times, the sixth copy taken");
         restarts_before[0] = restarts[0];
         restarts_before[1] = restarts[1];
-        start_lone_trigger;
+        start_lone_trigger(4'd0);
         attempts = 0;
         while (lane_ab.fault_count - lone_hits < 5 && attempts < 7500) begin
             @(posedge lane_clk);
@@ -922,12 +1074,81 @@ module tb_link_smoke;
         generate_on = 1'b0;
         drain(200000);
 
+        // End A sends two triggers 0.5 to 2 us apart while its readout fills
+        // the lane, and end B's PHY discards the first copy and the first two
+        // replays of each. Only the trigger channel's time-outs recover
+        // them, and the second trigger was stored after the count started,
+        // so end A must stay up while the time-outs go on.
+        $display("link-smoke: two triggers discarded at end B three times each, the fourth copies taken");
+        clear_watch;
+        start_lone_trigger(4'd3);
+        pair_first = lone_number;
+        pair_gap = 500 + next_random(0) % 1500;
+        #(pair_gap);
+        lone_trigger = 1'b1;
+        attempts = 0;
+        while (lone_trigger && attempts < 1000) begin
+            @(posedge core_clk);
+            attempts = attempts + 1;
+        end
+        if (lone_trigger) begin
+            $display("FAIL end A's core sent no second trigger within 1000 core cycles");
+            failures = failures + 1;
+            lone_trigger = 1'b0;
+        end
+        pair_second = lone_number;
+        $display("link-smoke: triggers %0d and %0d sent %0d ns apart by end A's core", pair_first, pair_second,
+                 $time - lone_at);
+        attempts = 0;
+        while (lone_taken < 2 && attempts < 7500) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        if ($time < lone_at + 60000)
+            #(lone_at + 60000 - $time);
+        fault_arm[0] = 1'b0;
+        fault_repeat[0] = 1'b0;
+        fault_copies[0] = 4'd0;
+        lone_watch = 1'b0;
+        $display("link-smoke: %0d copies discarded, triggers %0d and %0d sent %0d and %0d times, %0d trigger time-outs, %0d taken by end B's core",
+                 lane_ab.fault_count - lone_hits, lone_seq, (lone_seq + 1) % 256, trigger_sends[lone_seq],
+                 trigger_sends[(lone_seq + 1) % 256], lone_timeouts, lone_taken);
+        if (lone_taken != 0)
+            $display("link-smoke: last taken by end B's core at +%0d ns, stall count at most %0d of %0d",
+                     lone_taken_at - lone_first_at, lone_stall_most, end_a.STALL_CYCLES);
+        if (lane_ab.fault_count - lone_hits != 6 || trigger_sends[lone_seq] != 4 ||
+            trigger_sends[(lone_seq + 1) % 256] != 4) begin
+            $display("FAIL [trigger-pair-replays] %0d copies discarded and the triggers sent %0d and %0d times, expected 6, 4 and 4",
+                     lane_ab.fault_count - lone_hits, trigger_sends[lone_seq], trigger_sends[(lone_seq + 1) % 256]);
+            failures = failures + 1;
+            trigger_pair_failures = trigger_pair_failures + 1;
+            watch_a.stop_if("trigger-pair-replays");
+        end
+        if (lone_fell || lone_hung) begin
+            $display("FAIL [trigger-pair-replays] end A went down (%0b) or reported the port hung (%0b) for two triggers damaged three times each",
+                     lone_fell, lone_hung);
+            failures = failures + 1;
+            trigger_pair_failures = trigger_pair_failures + 1;
+            watch_a.stop_if("trigger-pair-replays");
+        end
+        if (lone_taken != 2 || lone_taken_numbers[0] != pair_first || lone_taken_numbers[1] != pair_second) begin
+            $display("FAIL [trigger-pair-replays] end B's core took %0d triggers, first %0d and %0d, expected %0d and %0d",
+                     lone_taken, lone_taken_numbers[0], lone_taken_numbers[1], pair_first, pair_second);
+            failures = failures + 1;
+            trigger_pair_failures = trigger_pair_failures + 1;
+            watch_a.stop_if("trigger-pair-replays");
+        end
+        hold_triggers = 1'b0;
+        #10000;
+        generate_on = 1'b0;
+        drain(200000);
+
         // End B's PHY discards every copy of a lone trigger from end A and
         // takes everything else. End A must go down at its sixteenth
         // trigger time-out without a move, report the hung port, come back
         // after the hold-off and then deliver the trigger once.
         $display("link-smoke: lone trigger discarded at end B on every copy");
-        start_lone_trigger;
+        start_lone_trigger(4'd0);
         attempts = 0;
         while (end_a.up && attempts < 25000) begin
             @(posedge lane_clk);
@@ -1001,6 +1222,93 @@ module tb_link_smoke;
             failures = failures + 1;
         end
 
+        // End B's core stops taking slow-control packets while end A sends a
+        // long slow-control stream beside readout and triggers that take
+        // about two thirds of the lane. End B must hold end A through D3 bit
+        // 6 before its region fills, so it refuses nothing and sends no RTR,
+        // and its core takes the stream again 60 us after the hold was set.
+        $display("link-smoke: end B holds end A's slow-control stream while its core takes none");
+        refused_before = refused_count;
+        rtr_before = lane_ba.rtr_count;
+        control_before = sent[2];
+        control_failures_before = stream_failures[2];
+        control_fill_most = 0;
+        control_fill_at_hold = -1;
+        control_after_hold_most = 0;
+        local_hold_rises = 0;
+        peer_hold_cycles = 0;
+        hold_late = 0;
+        held_stores = 0;
+        hold_phase_down = 1'b0;
+        hold_watch = 1'b1;
+        block_slow_control = 1'b1;
+        slow_readout = 1'b1;
+        generate_on = 1'b1;
+        attempts = 0;
+        while (!end_b.local_hold && attempts < 4000) begin
+            #100;
+            attempts = attempts + 1;
+        end
+        $display("link-smoke: end B's hold set after %0d slow-control packets sent, region at %0d",
+                 sent[2] - control_before, control_fill_at_hold);
+        #60000;
+        block_slow_control = 1'b0;
+        resume_at = $time;
+        attempts = 0;
+        while ((sent[2] - control_before < 400 || $time < resume_at + 20000) && attempts < 8000) begin
+            #100;
+            attempts = attempts + 1;
+        end
+        generate_on = 1'b0;
+        drain(200000);
+        hold_watch = 1'b0;
+        slow_readout = 1'b0;
+        $display("link-smoke: %0d slow-control packets sent, region at most %0d of %0d, %0d taken after the hold was set, %0d cycles of peer hold at end A",
+                 sent[2] - control_before, control_fill_most, REGION_SIZE, control_after_hold_most, peer_hold_cycles);
+        $display("link-smoke: %0d refused, %0d RTRs from end B, %0d stores of end A while held, %0d cycles above %0d packets without the hold",
+                 refused_count - refused_before, lane_ba.rtr_count - rtr_before, held_stores, hold_late, HOLD_LIMIT - 1);
+        if (local_hold_rises == 0 || peer_hold_cycles == 0 || sent[2] - control_before < 400) begin
+            $display("FAIL [slow-control-hold] hold set %0d times at end B and seen for %0d cycles at end A with %0d packets sent",
+                     local_hold_rises, peer_hold_cycles, sent[2] - control_before);
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+        if (refused_count != refused_before || lane_ba.rtr_count != rtr_before) begin
+            $display("FAIL [slow-control-hold] end B refused %0d slow-control packets and sent %0d RTRs on a clean lane",
+                     refused_count - refused_before, lane_ba.rtr_count - rtr_before);
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+        if (hold_late != 0 || control_fill_most >= REGION_SIZE) begin
+            $display("FAIL [slow-control-hold] end B's region held %0d packets or more without the hold from %0t, at most %0d",
+                     HOLD_LIMIT, hold_late_first, control_fill_most);
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+        if (held_stores != 0) begin
+            $display("FAIL [slow-control-hold] end A stored %0d slow-control packets while held, first at %0t",
+                     held_stores, held_store_first);
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+        if (hold_phase_down) begin
+            $display("FAIL [slow-control-hold] a link went down while end B held end A");
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+        if (received[2] != sent[2] || stream_failures[2] != control_failures_before) begin
+            $display("FAIL [slow-control-hold] end B's core took %0d of %0d slow-control packets, %0d out of order",
+                     received[2], sent[2], stream_failures[2] - control_failures_before);
+            failures = failures + 1;
+            control_hold_failures = control_hold_failures + 1;
+            watch_a.stop_if("slow-control-hold");
+        end
+
         // bit errors
         $display("link-smoke: traffic with 2%% of slots corrupted");
         error_rate = 10'd20;
@@ -1025,8 +1333,11 @@ module tb_link_smoke;
         end
 
         // Pause end A's readout stream meanwhile, so slow-control packets get
-        // the lane at full load.
+        // the lane at full load. Hold end A's peer_hold low, as in a far end
+        // that ignores the hold flag, because end B's hold would otherwise
+        // stop end A before the queue fills.
         $display("link-smoke: end B stops taking slow-control packets until its queue is full and 20 us more");
+        force end_a.peer_hold = 1'b0;
         generate_on = 1'b1;
         hold_slow_control = 1'b1;
         #80000;
@@ -1041,6 +1352,7 @@ module tb_link_smoke;
         #50000;
         generate_on = 1'b0;
         drain(100000);
+        release end_a.peer_hold;
         $display("link-smoke: %0d slow-control packets refused at a full queue", refused_count);
         if (refused_count == 0) begin
             $display("FAIL no packet was refused at a full queue");
@@ -1054,8 +1366,10 @@ module tb_link_smoke;
         // meanwhile, so readout keeps being acknowledged but leaves slots for
         // slow control. End
         // B sends no readout, so its block ACKs never wait behind a window of
-        // readout packets and end A's readout never stalls.
+        // readout packets and end A's readout never stalls. End A ignores the
+        // hold flag here, so end B's queue fills.
         $display("link-smoke: last slow-control packet refused while readout traffic flows");
+        force end_a.peer_hold = 1'b0;
         slow_control_offset = slow_control_accepted - sent[2];
         refused_before = refused_count;
         block_slow_control = 1'b1;
@@ -1089,6 +1403,7 @@ module tb_link_smoke;
         single_slow_control = 1'b0;
         last_slow_control = 1'b0;
         drain(100000);
+        release end_a.peer_hold;
 
         // A readout packet is discarded with rx_error and a trigger follows
         // in the next slot. End B must take the trigger before any RSM.
@@ -1204,8 +1519,10 @@ module tb_link_smoke;
 
         // End B's slow-control queue is filled with end A's readout paused,
         // then stays full while readout TRMs are lost. Refused packets come
-        // back through their own gap or time-out.
+        // back through their own gap or time-out. End A ignores the hold flag
+        // here, so the queue fills.
         $display("link-smoke: full slow-control queue while the readout channel drops");
+        force end_a.peer_hold = 1'b0;
         clear_watch;
         generate_on = 1'b1;
         hold_slow_control = 1'b1;
@@ -1233,12 +1550,12 @@ module tb_link_smoke;
         #20000;
         generate_on = 1'b0;
         drain(100000);
+        release end_a.peer_hold;
 
         // End B's core stops taking packets while its lane stays up. End A
-        // must take the link down within 2048 lane cycles and a slot of its
-        // oldest trigger's last move or its last trigger time-out, whichever
-        // came later, keep it down for 100 us and rejoin with the session
-        // kept.
+        // must take the link down within 2048 lane cycles and a slot of the
+        // last restart of its hung count, keep it down for 100 us and rejoin
+        // with the session kept.
         $display("link-smoke: end B's core stops taking packets");
         restarts_before[0] = restarts[0];
         restarts_before[1] = restarts[1];
@@ -1259,7 +1576,7 @@ module tb_link_smoke;
         down_at = $time;
         hung_ack_watch = 1'b0;
         hung_since = (trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a;
-        $display("link-smoke: end A down %0d ns after its oldest trigger last moved and %0d ns after its last time-out as the only trigger stored, %0d time-outs since the move, hung %0b",
+        $display("link-smoke: end A down %0d ns after its oldest trigger last moved and %0d ns after its last time-out that restarts the count, %0d time-outs since the move, hung %0b",
                  down_at - oldest_moved_a, down_at - trigger_timeout_a, trigger_tries_a, port_hung[0]);
         $display("link-smoke: end B's oldest trigger waited at most %0d lane cycles while end A was up",
                  hung_ack_longest);
@@ -1271,7 +1588,7 @@ module tb_link_smoke;
             watch_a.stop_if("hung-ack");
         end
         if (down_at - hung_since > end_a.STALL_CYCLES * 8 + 28 * 8 + 40) begin
-            $display("FAIL [hung-limit] end A went down %0d ns after its oldest trigger last moved or timed out alone",
+            $display("FAIL [hung-limit] end A went down %0d ns after the last restart of its hung count",
                      down_at - hung_since);
             failures = failures + 1;
             hung_limit_failures = hung_limit_failures + 1;
@@ -1438,6 +1755,16 @@ module tb_link_smoke;
         $display("TAGGED hung-limit %0d", hung_limit_failures);
         $display("TAGGED trigger-replays %0d", trigger_replays_failures);
         $display("TAGGED trigger-tries %0d", trigger_tries_failures);
+        $display("TAGGED trigger-pair-replays %0d", trigger_pair_failures);
+        $display("TAGGED slow-control-hold %0d", control_hold_failures);
+        $display("link-smoke: %0d packet deliveries checked settled, %0d ordered sets checked for the hold flag, %0d of them with it set",
+                 settled_checked, hold_field_checked, hold_field_set);
+        $display("TAGGED packet-settled %0d", settled_failures);
+        $display("TAGGED hold-field %0d", hold_field_failures);
+        if (settled_checked == 0 || hold_field_set == 0) begin
+            $display("FAIL no packet delivery checked settled or no ordered set seen with the hold flag");
+            failures = failures + 1;
+        end
         if (watch_a.triggers_checked == 0 || watch_b.triggers_checked == 0 || watch_a.acks_checked == 0 ||
             watch_b.acks_checked == 0) begin
             $display("FAIL a transmit watch saw no trigger or no acknowledgment");

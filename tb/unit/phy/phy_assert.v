@@ -49,6 +49,10 @@ module phy_assert #(
     input wire        steps_pending,
     input wire        moving,
 
+    // Received packet
+    input wire        rx_pkt_valid,
+    input wire [79:0] rx_pkt,
+
     // Outputs and reset registers that must never be unknown in four-state simulation, data outputs only
     // while their valid is high
     input wire [139:0] known_outputs,
@@ -79,7 +83,7 @@ module phy_assert #(
                        ENTRY = 15,
                        LOAD_WINDOW = 16, LOAD_CANDIDATE = 17, LOAD_COUNT = 18, LOAD_SCAN = 19, LOAD_RUN = 20,
                        LOAD_BEST = 21, LOAD_PROBE = 22,
-                       UNKNOWN = 23, CHECKS = 24;
+                       UNKNOWN = 23, SETTLED = 24, CHECKS = 25;
 
     integer failures = 0;
     string  path;
@@ -130,6 +134,7 @@ module phy_assert #(
             LOAD_BEST: check_name = "best_start_end";
             LOAD_PROBE: check_name = "probe_counts";
             UNKNOWN: check_name = "unknown";
+            SETTLED: check_name = "packet-settled";
             default: check_name = "?";
         endcase
     endfunction
@@ -262,6 +267,15 @@ module phy_assert #(
             if (state == T_PROBE)
                 check(LOAD_PROBE, probe_loaded, 1, 1);
         end
+
+    // Check that the packet output holds in the cycle before its valid flag, which the link layer's receiver
+    // decodes ahead
+    reg [79:0] rx_pkt_before;
+    always @(posedge clk) begin
+        if (rst_n === 1'b1 && rx_pkt_valid)
+            check(SETTLED, rx_pkt, rx_pkt_before, 1);
+        rx_pkt_before <= rx_pkt;
+    end
 
     // Look for unknown bits in the outputs and reset registers, in four-state simulation only
     always @(posedge clk)

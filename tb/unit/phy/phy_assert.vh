@@ -17,6 +17,7 @@
         .scan_end(PHY.lock.scan_end), .acquire_end(PHY.lock.acquire_end), .out_ready(PHY.lock.out_ready), \
         .align_end(PHY.lock.align_end), .wait_end(PHY.lock.wait_end), .tap_end(PHY.lock.tap_end), \
         .steps_pending(PHY.lock.steps_pending), .moving(PHY.lock.moving), \
+        .rx_pkt_valid(PHY.rx_pkt_valid), .rx_pkt(PHY.rx_pkt), \
         .known_outputs({PHY.tx_bits, PHY.delay_step, PHY.delay_up, PHY.delay_reset, PHY.tx_pkt_take, \
                         PHY.tx_os_take, PHY.rx_pkt_valid, PHY.rx_pkt_valid ? PHY.rx_pkt : 80'd0, PHY.rx_os_valid, \
                         PHY.rx_os_valid ? {PHY.rx_os_type, PHY.rx_os_data} : 40'd0, PHY.rx_error, \

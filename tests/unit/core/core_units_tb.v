@@ -416,7 +416,7 @@ module core_units_tb;
 
     // Slow-control access from the uplink
     reg [15:0] transfer_number = 16'h2000;
-    reg [63:0] request_dat [0:63];
+    reg [63:0] request_dat [0:255];
     integer    request_length;
     reg [63:0] reply_dat [0:1023];
     integer    reply_length;
@@ -1008,6 +1008,109 @@ module core_units_tb;
         reset_before = !rst_n;
     end
 
+    // Packets the crossbar takes from each slow-control reply queue, seen as its credit pulses
+    integer control_taken [1:12];
+    integer control_taken_cycle [1:12][0:1023];
+    integer control_from [1:12];
+    integer overflow_cycles = 0;
+    integer discards_seen = 0;
+    integer queue_port;
+    initial for (queue_port = 1; queue_port <= 12; queue_port = queue_port + 1) begin
+        control_taken[queue_port] = 0;
+        control_from[queue_port] = 0;
+    end
+    always @(posedge clk) begin
+        for (queue_port = 1; queue_port <= 12; queue_port = queue_port + 1)
+            if (crossbar_rx_credit[queue_port * 3 + 2]) begin
+                control_taken_cycle[queue_port][control_taken[queue_port] % 1024] = cycle;
+                control_taken[queue_port] = control_taken[queue_port] + 1;
+            end
+        if (slow_control_overflow_event) overflow_cycles = overflow_cycles + 1;
+        if (rst_n) discards_seen = discards_seen + slow_control_discard_increment;
+    end
+
+    // Cycle in which the crossbar took a port's packet, counted from the start of the case
+    function automatic integer taken_at(input integer port, input integer index);
+        taken_at = control_taken_cycle[port][(control_from[port] + index) % 1024];
+    endfunction
+
+    // Mark the start of a case on the reply queues
+    task automatic mark_control_queues;
+        integer port;
+        for (port = 1; port <= 12; port = port + 1) control_from[port] = control_taken[port];
+    endtask
+
+    // Wait until the crossbar has taken a number of a port's packets in this case
+    task automatic wait_taken(input integer port, input integer count, input integer limit, output integer ok);
+        integer start;
+        begin
+            start = cycle;
+            while (control_taken[port] - control_from[port] < count && cycle - start < limit) @(posedge clk);
+            ok = control_taken[port] - control_from[port] >= count;
+        end
+    endtask
+
+    // Front-end reply packets, with bits 63:48 of each DAT set to be overwritten
+    function automatic [63:0] front_end_dat(input integer port, input integer index);
+        front_end_dat = {16'h5A5A ^ index[15:0], 16'h0C00 + port[15:0], index[15:0], 16'hD000 + port[15:0]};
+    endfunction
+
+    task automatic reply_header(input integer port, input integer dats, input [15:0] number);
+        push(port, 2, HDR, head_payload(16'h1000 + port[15:0], MASTER, dats[15:0], number), 1'b0, 1'b0);
+    endtask
+
+    task automatic reply_dats(input integer port, input integer first, input integer count);
+        integer i;
+        for (i = first; i < first + count; i = i + 1) push(port, 2, DAT, front_end_dat(port, i), 1'b0, 1'b0);
+    endtask
+
+    task automatic reply_trailer(input integer port, input [15:0] number, input [15:0] status);
+        push(port, 2, TRM, tail_payload(16'h1000 + port[15:0], number, status, 16'd0), 1'b0, 1'b0);
+    endtask
+
+    // Broadcast a request of register reads and wait until ports 1 to 4 hold all of it
+    task automatic broadcast_reads(input integer accesses, output integer ok);
+        integer i;
+        integer port;
+        integer sent [1:4];
+        integer whole;
+        reg [15:0] address;
+        begin
+            for (port = 1; port <= 4; port = port + 1) sent[port] = tx_count[port * 3 + 2];
+            request_length = accesses;
+            for (i = 0; i < accesses; i = i + 1) begin
+                address = (i % 2) ? 16'h0040 + (i / 2) % 8 : (i / 2) % 4;
+                request_dat[i] = {8'h01, 8'h00, address, 32'd0};
+            end
+            send_request(16'hFFFF, accesses[15:0]);
+            ok = 1;
+            for (port = 1; port <= 4; port = port + 1) begin
+                wait_tx(port * 3 + 2, sent[port] + accesses + 2, 4 * accesses + 200, whole);
+                if (!whole) ok = 0;
+            end
+        end
+    endtask
+
+    // Compare the merged DATs with the endpoint's reply and port 1's DATs, in source order
+    task automatic check_first_dats(input integer from_local, input integer endpoint_dats, input integer length);
+        integer i;
+        reg [63:0] expected;
+        begin
+            for (i = 0; i < length && i < reply_length; i = i + 1) begin
+                if (i < endpoint_dats)
+                    expected = {local_log[from_local % LOG][63:48], local_log[(from_local + 1 + i) % LOG][47:0]};
+                else begin
+                    expected = front_end_dat(1, i - endpoint_dats);
+                    expected[63:48] = 16'h1001;
+                end
+                if (reply_dat[i] !== expected) begin
+                    error("merged DAT out of source order or not tagged");
+                    if (case_errors <= 12) $display("    DAT %0d seen %h, expected %h", i, reply_dat[i], expected);
+                end
+            end
+        end
+    endtask
+
     // Main sequence
     integer ok;
     integer i, p, from, from_event, from_local, start, latency, worst_latency;
@@ -1021,6 +1124,11 @@ module core_units_tb;
     reg [31:0] lates_before;
     integer    offset, got_count, kept_count, sweep;
     reg [15:0] first_number;
+    reg [31:0] overflows_before, discards_before, overflows_after, discards_after;
+    integer    overflow_cycles_before, discards_seen_before;
+    integer    fill_cycle, last_trailer_cycle, merge_cycle;
+    reg [15:0] local_status;
+    reg [63:0] expected_dat;
 
     initial begin
         $display("core_units_tb: crossbar, sub-event builder and slow-control endpoint");
@@ -2420,6 +2528,238 @@ module core_units_tb;
             check_value(host_log[(from_local + 2) % 256] >> 32, {TRM, HUB, transfer_number - 16'd1}, "host reply TRM");
         end
         finish_case("core reset: no port ready in it, host and uplink taken just after it");
+
+        // Slow-control merge with its reply buffer full
+        // Ports 1 to 4 answer a broadcast of 200 register reads. The endpoint's
+        // 200 DATs and port 1's first 312 fill the 512-word buffer, so every
+        // later DAT is dropped and counted.
+        $display("case slow-control broadcast overflowing the merge buffer, port 1 slow after it fills");
+        tx_ready = {39{1'b1}};
+        stall_percent = 0;
+        rx_stall = 39'd0;
+        port_hung = 13'd0;
+        port_up = 13'b0000000011111;
+        start = cycle;
+        while (active_slow_control != 12'h00F && cycle - start < 400) @(posedge clk);
+        check_value(active_slow_control, 12'h00F, "slow-control mask of ports 1 to 4");
+        for (p = 1; p <= 4; p = p + 1) flush(p, 2);
+        cycles(20);
+        write_register(16'h0012, 32'd1000);
+        read_value(16'h0026, overflows_before);
+        overflow_cycles_before = overflow_cycles;
+        mark_control_queues;
+        from = tx_count[2];
+        from_local = local_count;
+        broadcast_reads(200, ok);
+        check(ok, "request not forwarded whole to ports 1 to 4");
+
+        // Port 1 up to the full buffer, ports 2 to 4 whole
+        reply_header(1, 400, transfer_number);
+        reply_dats(1, 0, 312);
+        for (p = 2; p <= 4; p = p + 1) begin
+            reply_header(p, 200, transfer_number);
+            reply_dats(p, 0, 200);
+            reply_trailer(p, transfer_number, 16'h0001 << (p * 2));
+        end
+        wait_taken(1, 313, 4000, ok);
+        check(ok, "port 1 DATs up to the full buffer not taken");
+        fill_cycle = taken_at(1, 312);
+
+        // Send the rest of port 1 one packet every 40 cycles
+        for (i = 312; i < 400; i = i + 1) begin
+            cycles(40);
+            reply_dats(1, i, 1);
+        end
+        cycles(40);
+        reply_trailer(1, transfer_number, 16'h0002);
+        collect_reply(from, 20000);
+        wait_taken(1, 402, 100, ok);
+        check(ok, "port 1 TRM not taken");
+        last_trailer_cycle = taken_at(1, 401);
+        if (local_count - from_local != 202) error("endpoint reply is not HDR, 200 DATs and TRM");
+        local_status = local_log[(from_local + 201) % LOG][31:16];
+        if (reply_ok) begin
+            check_value(reply_length, 512, "merged reply length");
+            check_first_dats(from_local, 200, 512);
+            check_value(reply_status, local_status | 16'h4000 | 16'h0002 | 16'h0010 | 16'h0040 | 16'h0100,
+                        "merged status: statuses and bit 14, not bit 15");
+            check_value(reply_check, 16'd0, "missing mask");
+        end
+        read_value(16'h0026, overflows_after);
+        $display("  SLOW_CONTROL_OVERFLOWS up by %0d, %0d overflow event cycles",
+                 overflows_after - overflows_before, overflow_cycles - overflow_cycles_before);
+        check_value(overflows_after - overflows_before, 32'd688, "SLOW_CONTROL_OVERFLOWS increase");
+        check_value(overflow_cycles - overflow_cycles_before, 32'd688, "slow_control_overflow_event cycles");
+        finish_case("full buffer: first 512 DATs in source order, status, overflows");
+
+        // Strict order up to the full buffer
+        for (p = 2; p <= 4; p = p + 1)
+            if (taken_at(p, 0) <= fill_cycle) begin
+                error("later port taken before the buffer was full");
+                $display("    port %0d first taken at %0d, buffer full at %0d", p, taken_at(p, 0), fill_cycle);
+            end
+        finish_case("full buffer: no later port taken before it fills");
+
+        // Later ports taken while port 1 trickles
+        for (p = 2; p <= 4; p = p + 1) begin
+            $display("  port %0d taken from cycle %0d to %0d, port 1 TRM at %0d",
+                     p, taken_at(p, 0) - fill_cycle, taken_at(p, 201) - fill_cycle, last_trailer_cycle - fill_cycle);
+            if (control_taken[p] - control_from[p] != 202) error("later port not taken whole");
+            else if (taken_at(p, 201) >= last_trailer_cycle) error("later port not finished before port 1 TRM");
+        end
+        // The uplink's port-end register passes one packet every second cycle, so the
+        // 514 packets of the reply end about 1028 cycles after its HDR.
+        if (reply_ok) begin
+            merge_cycle = tx_cycle[2][from % LOG];
+            $display("  merged HDR %0d cycles and TRM %0d cycles after port 1 TRM taken",
+                     merge_cycle - last_trailer_cycle, tx_cycle[2][(from + 513) % LOG] - last_trailer_cycle);
+            if (merge_cycle - last_trailer_cycle > 24) error("merged HDR not sent soon after the last TRM");
+            if (tx_cycle[2][(from + 513) % LOG] - last_trailer_cycle > 2 * 514 + 24)
+                error("merged reply not ended soon after the last TRM");
+        end
+        finish_case("full buffer: later ports finished before port 1 ends");
+
+        // Strict order while the buffer has room
+        $display("case slow-control broadcast with room in the buffer, port 1 TRM late");
+        mark_control_queues;
+        from = tx_count[2];
+        from_local = local_count;
+        broadcast_reads(2, ok);
+        check(ok, "request not forwarded whole to ports 1 to 4");
+        reply_header(1, 3, transfer_number);
+        reply_dats(1, 0, 3);
+        for (p = 2; p <= 4; p = p + 1) begin
+            reply_header(p, 2, transfer_number);
+            reply_dats(p, 0, 2);
+            reply_trailer(p, transfer_number, 16'h0001 << (p * 2));
+        end
+        wait_taken(1, 4, 400, ok);
+        check(ok, "port 1 HDR and DATs not taken");
+        cycles(300);
+        for (p = 2; p <= 4; p = p + 1)
+            check(control_taken[p] == control_from[p], "later port taken before port 1 finished");
+        reply_trailer(1, transfer_number, 16'h0002);
+        collect_reply(from, 2000);
+        if (local_count - from_local != 4) error("endpoint reply is not HDR, 2 DATs and TRM");
+        for (p = 2; p <= 4; p = p + 1) begin
+            if (control_taken[p] - control_from[p] != 4) error("later port not taken whole");
+            else if (taken_at(p, 0) <= taken_at(p - 1, p == 2 ? 4 : 3)) begin
+                error("port taken before the port ahead of it finished");
+                $display("    port %0d first taken at %0d, port %0d TRM at %0d",
+                         p, taken_at(p, 0), p - 1, taken_at(p - 1, p == 2 ? 4 : 3));
+            end
+        end
+        if (reply_ok) begin
+            check_value(reply_length, 11, "merged reply length");
+            check_first_dats(from_local, 2, 5);
+            for (p = 2; p <= 4; p = p + 1) for (i = 0; i < 2; i = i + 1) begin
+                expected_dat = front_end_dat(p, i);
+                expected_dat[63:48] = 16'h1000 + p[15:0];
+                check_value(reply_dat[5 + (p - 2) * 2 + i], expected_dat, "later port DAT in port order");
+            end
+            check_value(reply_status, local_log[(from_local + 3) % LOG][31:16] | 16'h0152, "merged status");
+            check_value(reply_check, 16'd0, "missing mask");
+        end
+        finish_case("room in the buffer: sources taken strictly in order");
+
+        // Transfer with another number after the buffer is full
+        // Port 3 sends a whole transfer with another number while port 1 holds its
+        // TRM back, then its own reply only after port 1 has finished.
+        $display("case full buffer, port 3 sends a transfer with another number first");
+        read_value(16'h0026, overflows_before);
+        read_value(16'h0024, discards_before);
+        overflow_cycles_before = overflow_cycles;
+        discards_seen_before = discards_seen;
+        mark_control_queues;
+        from = tx_count[2];
+        from_local = local_count;
+        broadcast_reads(200, ok);
+        check(ok, "request not forwarded whole to ports 1 to 4");
+        reply_header(1, 400, transfer_number);
+        reply_dats(1, 0, 400);
+        for (p = 2; p <= 4; p = p + 2) begin
+            reply_header(p, 200, transfer_number);
+            reply_dats(p, 0, 200);
+            reply_trailer(p, transfer_number, 16'h0001 << (p * 2));
+        end
+        reply_header(3, 5, transfer_number ^ 16'h0100);
+        reply_dats(3, 500, 5);
+        reply_trailer(3, transfer_number ^ 16'h0100, 16'h2000);
+        wait_taken(3, 7, 4000, ok);
+        check(ok, "transfer with another number not taken while port 1 is open");
+        wait_taken(1, 401, 2000, ok);
+        check(ok, "port 1 DATs not taken");
+        for (p = 2; p <= 4; p = p + 2) begin
+            wait_taken(p, 202, 2000, ok);
+            check(ok, "later port not taken whole while port 1 is open");
+        end
+        reply_trailer(1, transfer_number, 16'h0002);
+        wait_taken(1, 402, 400, ok);
+        check(ok, "port 1 TRM not taken");
+        cycles(300);
+        check(tx_count[2] == from, "merge closed by the TRM with another number");
+        reply_header(3, 20, transfer_number);
+        reply_dats(3, 0, 20);
+        reply_trailer(3, transfer_number, 16'h0040);
+        collect_reply(from, 4000);
+        if (reply_ok) begin
+            check_value(reply_length, 512, "merged reply length");
+            check_first_dats(from_local, 200, 512);
+            check_value(reply_status, local_log[(from_local + 201) % LOG][31:16] | 16'h4152,
+                        "merged status without the other transfer's TRM");
+            check_value(reply_check, 16'd0, "missing mask");
+        end
+        read_value(16'h0026, overflows_after);
+        read_value(16'h0024, discards_after);
+        check_value(overflows_after - overflows_before, 32'd508, "SLOW_CONTROL_OVERFLOWS increase");
+        check_value(overflow_cycles - overflow_cycles_before, 32'd508, "slow_control_overflow_event cycles");
+        check_value(discards_after - discards_before, 32'd1, "SLOW_CONTROL_DISCARDS increase");
+        check_value(discards_seen - discards_seen_before, 32'd1, "slow_control_discard_increment sum");
+        finish_case("full buffer: other transfer discarded once, its TRM ignored");
+
+        // Silent source after the buffer is full
+        $display("case full buffer, port 2 never sends its TRM, time-out of 60 us");
+        write_register(16'h0012, 32'd60);
+        read_value(16'h0026, overflows_before);
+        read_value(16'h0025, timeouts_before);
+        overflow_cycles_before = overflow_cycles;
+        mark_control_queues;
+        from = tx_count[2];
+        from_local = local_count;
+        for (p = 0; p < 39; p = p + 1) counts[p] = tx_count[p];
+        broadcast_reads(200, ok);
+        check(ok, "request not forwarded whole to ports 1 to 4");
+        start = tx_cycle[5][counts[5] % LOG];
+        reply_header(1, 400, transfer_number);
+        reply_dats(1, 0, 400);
+        reply_trailer(1, transfer_number, 16'h0002);
+        reply_header(2, 10, transfer_number);
+        reply_dats(2, 0, 10);
+        for (p = 3; p <= 4; p = p + 1) begin
+            reply_header(p, 200, transfer_number);
+            reply_dats(p, 0, 200);
+            reply_trailer(p, transfer_number, 16'h0001 << (p * 2));
+        end
+        collect_reply(from, 8000);
+
+        // Count from the request HDR at port 1, a few cycles after the merge opened
+        if (reply_ok) begin
+            latency = tx_cycle[2][from % LOG] - start;
+            $display("  merged HDR %0d cycles after the request HDR reached port 1", latency);
+            if (latency < 60 * 60 || latency > 61 * 60 + 24) error("merge not closed between 60 and 61 us");
+            check_value(reply_length, 512, "merged reply length");
+            check_first_dats(from_local, 200, 512);
+            check_value(reply_status, local_log[(from_local + 201) % LOG][31:16] | 16'hC142,
+                        "merged status with bits 15 and 14");
+            check_value(reply_check, 16'h0004, "missing mask, port 2 alone");
+        end
+        read_value(16'h0026, overflows_after);
+        read_value(16'h0025, value);
+        check_value(overflows_after - overflows_before, 32'd498, "SLOW_CONTROL_OVERFLOWS increase");
+        check_value(overflow_cycles - overflow_cycles_before, 32'd498, "slow_control_overflow_event cycles");
+        check_value(value - timeouts_before, 32'd1, "SLOW_CONTROL_TIMEOUTS increase");
+        finish_case("full buffer: silent port missing at the time-out, others finished");
+        write_register(16'h0012, 32'd100);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core_units_tb: failures");
