@@ -39,6 +39,7 @@ module far_end #(
   integer blocks_sent = 0, acks_received = 0, acks_sent = 0, acks_deferred = 0;
   integer ack_timeouts = 0, new_sessions = 0, resumed_sessions = 0, link_ups = 0;
   integer protocol_errors = 0, duplicates = 0, corruptions = 0;
+  integer hold_starts = 0, hold_longest_ns = 0;
 
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
   task automatic observe_time(input [63:0] time_ps, input reg round_up);
@@ -72,6 +73,10 @@ module far_end #(
   reg  [7:0] sent_high [0:2];
   reg        rsm_pending = 1'b0;
   reg [63:0] ack_progress_time = 0;
+
+  // slow-control hold from the peer, D3 bit 6 of its IDL and RTR
+  reg        peer_hold = 1'b0;
+  reg [63:0] hold_start_time = 0;
 
   // block handshake, transmit side
   integer    tx_block_count = 0;
@@ -183,11 +188,23 @@ module far_end #(
   task automatic go_down;
     if (link_up)
       $display("LINK %0t %0d down", $time, PORT);
+    set_peer_hold(1'b0);
     link_up = 1'b0;
     agree = 1'b0;
     dropping = 3'b000;
     rsm_pending = 1'b0;
     cleared_in_start = 1'b0;
+  endtask
+
+  // Follow the peer's slow-control hold and time each hold for the statistics.
+  task automatic set_peer_hold(input reg hold);
+    if (hold && !peer_hold) begin
+      hold_starts = hold_starts + 1;
+      hold_start_time = $time;
+    end
+    if (!hold && peer_hold && ($time - hold_start_time) / 1000 > hold_longest_ns)
+      hold_longest_ns = ($time - hold_start_time) / 1000;
+    peer_hold = hold;
   endtask
 
   // ------------------------------------------------------------------
@@ -223,6 +240,9 @@ module far_end #(
     end else if (c == 1 && tx_waiting_ack) begin
       return 0;
     end else if (c == 1 && respond_ns > 0 && PORT != 0 && app_head[c] != app_tail[c] && !readout_due()) begin
+      return 0;
+    end else if (c == 2 && peer_hold) begin
+      // stored packets still go out and are replayed, new ones wait
       return 0;
     end else if (app_head[c] != app_tail[c]) begin
       packet = app_queue[c*APP_DEPTH + app_head[c]];
@@ -338,6 +358,9 @@ module far_end #(
       if (send_seq[c] == sent_high[c]) begin
         sent_high[c] = sent_high[c] + 1;
         sent_packets = sent_packets + 1;
+        // time a slow-control reply for the runner
+        if (c == 2 && PORT != 0 && packet[67:64] == TRM)
+          $display("NOTE %0t far_end %0d: slow-control TRM %0d first sent", $time, PORT, packet[47:32]);
       end else begin
         replayed_packets = replayed_packets + 1;
       end
@@ -684,8 +707,14 @@ module far_end #(
     data = {rx_byte[2], rx_byte[3], rx_byte[4], rx_byte[5]};
     case (rx_byte[1])
       STU: receive_startup(data[31:24], data[23:16], data[15:8]);
-      IDL: if (link_up) receive_acknowledge(data);
-      RTR: if (link_up) receive_retransmit_request(data);
+      IDL: if (link_up) begin
+        set_peer_hold(data[6]);
+        receive_acknowledge(data);
+      end
+      RTR: if (link_up) begin
+        set_peer_hold(data[6]);
+        receive_retransmit_request(data);
+      end
       RSM: begin
         // a resend marker from a peer that is already up ends the start-up
         if (!link_up && agree)
@@ -1110,13 +1139,17 @@ module far_end #(
 
   // Report counters at the end of the run, and fail a planted error that never found its slot.
   final begin
+    // close a hold that lasts to the end, so its length counts
+    if (peer_hold)
+      set_peer_hold(1'b0);
     for (int k = 0; k < 7; k = k + 1)
       if (corrupt_in[k] > 0 || corrupt_out[k] > 0)
         protocol_error($sformatf("%0d planted errors of slot kind %0d left unused", corrupt_in[k] + corrupt_out[k], k));
-    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d protocol_errors=%0d",
+    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d hold_starts=%0d hold_longest_ns=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,
-      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, protocol_errors);
+      new_sessions, resumed_sessions, link_ups, duplicates, corruptions, hold_starts, hold_longest_ns,
+      protocol_errors);
   end
 
 endmodule

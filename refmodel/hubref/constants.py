@@ -20,10 +20,18 @@ DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
 # A front end that keeps its lane but takes no packet is dropped when the first trigger it does not
-# answer has waited 16.4 us (2048 lane cycles, with core_port_up low by 16.5 us), and the link is held
-# down for 100 us before it may rejoin
+# answer has waited 16.4 us (2048 lane cycles, with core_port_up low by 16.5 us), as long as a further
+# trigger is stored between every two trigger time-outs. Otherwise the hung count restarts on a time-out
+# and the sixteenth time-out drops the port, 16 x 540 to 878 + 15 x 850 lane cycles after the trigger
+# (69.1 to 109.0 us, low by 109.1 us). The link is held down for 100 us before it may rejoin.
 HANG_DETECT_NS = 16400
 HANG_DETECT_MAX_NS = 16500
+HANG_TIMEOUTS_NS = 16 * 540 * 8
+HANG_TIMEOUTS_MAX_NS = 109_100
+# Trigger time-outs toward a far end that sends an ordered set in every slot, which never leaves a time-out
+# waiting for an overdue set: 540 lane cycles apart, the first 540 to 56 + 512 after the trigger is stored
+HANG_TIMEOUT_NS = 540 * 8
+HANG_FIRST_TIMEOUT_MAX_NS = 568 * 8
 HANG_HOLD_OFF_NS = 100_000
 
 # Least delay of a front-end reply after its request

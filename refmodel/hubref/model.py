@@ -67,6 +67,7 @@ class Run:
         for port in range(k.PORTS):
             link = Link(self.sim, port, self.hub, self.recorder, detect_ns)
             link.hang_detect_ns = corner.get("hang_detect_ns", k.HANG_DETECT_NS)
+            link.hang_timeouts_ns = corner.get("hang_timeouts_ns", k.HANG_TIMEOUTS_NS)
             link.connected = port in scenario.connected
             link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
             self.links[port] = link

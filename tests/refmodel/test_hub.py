@@ -308,15 +308,63 @@ def test_hung_port_is_dropped_and_rejoins():
                               "front_ends": {"default": {"data_packets": 254, "readout_ns": 2000}},
                               "events": [{"t": 10000, "do": "readout", "number": 1},
                                          {"t": 20000, "port": 9, "do": "hang"},
-                                         {"t": 22000, "do": "trigger", "number": 2},
+                                         {"t": 22000, "do": "trigger", "number": 2, "repeat": 10,
+                                          "period_ns": 2000},
                                          {"t": 45000, "port": 9, "do": "resume"}]})
     changes = [(time, state) for time, port, state in recorder.links if port == 9]
     assert changes[1][1] == "down" and 22000 + k.HANG_DETECT_NS < changes[1][0] <= 22000 + 1200 + k.HANG_DETECT_MAX_NS
     assert changes[2][1] == "up" and changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
     assert [(entry["number"], entry["late"], entry["missing"], entry["flags"]) for entry in recorder.subevents] == [
         (1, False, 1 << 9, 0x8), (1, True, 0, 0x1)]
-    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]] == [2]
+
+    # The triggers sent before the drop reach the port after the rejoin, in order
+    numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]]
+    assert numbers == list(range(2, 2 + len(numbers))) and 2 <= len(numbers) < 10
     assert recorder.rx_log[(9, 0)][0][0] > changes[2][0]
+
+
+def hung_scenario(triggers):
+    return {"end_ns": "rejoin+300000", "connected": [0, 1, 9],
+            "events": [{"t": 20000, "port": 9, "do": "hang"}] + triggers + [
+                {"t": 240000, "port": 9, "do": "resume"}]}
+
+
+def test_lone_hung_trigger_waits_for_the_sixteenth_time_out():
+    # A lone trigger restarts the hung count at every time-out, so only the sixteenth drops the port
+    run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2}]))
+    changes = [(time, state) for time, port, state in recorder.links if port == 9]
+    assert changes[1][1] == "down" and 22000 + k.HANG_TIMEOUTS_NS <= changes[1][0] <= 22000 + 1200 + k.HANG_TIMEOUTS_MAX_NS
+    assert changes[2][1] == "up" and changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
+
+    # Triggers 6 us apart leave a time-out with none stored since the one before
+    run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2, "repeat": 5,
+                                             "period_ns": 6000}]))
+    changes = [(time, state) for time, port, state in recorder.links if port == 9]
+    assert changes[1][1] == "down" and changes[1][0] >= 22000 + k.HANG_TIMEOUTS_NS
+
+    # A trigger every 2 us keeps the count running from the first one
+    run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2, "repeat": 10,
+                                             "period_ns": 2000}]))
+    changes = [(time, state) for time, port, state in recorder.links if port == 9]
+    assert changes[1][1] == "down" and 22000 + k.HANG_DETECT_NS < changes[1][0] <= 22000 + 1200 + k.HANG_DETECT_MAX_NS
+
+
+def test_hung_drop_bound_follows_the_trigger_spacing():
+    from hubref.generate import hangs
+    first = 22000 + k.SLOT_NS + k.LATENCY_BOUND_NS
+    cases = [([{"t": 22000, "do": "trigger", "number": 2, "repeat": 10, "period_ns": 2000}], k.HANG_DETECT_MAX_NS),
+             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 55, "period_ns": 220}], k.HANG_DETECT_MAX_NS),
+             ([{"t": 22000, "do": "trigger", "number": 2}], k.HANG_TIMEOUTS_MAX_NS),
+             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 5, "period_ns": 6000}], k.HANG_TIMEOUTS_MAX_NS),
+             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 4, "period_ns": 2000}], k.HANG_TIMEOUTS_MAX_NS)]
+    for triggers, limit in cases:
+        [(port, time, latest, back, certain)] = hangs(Scenario(hung_scenario(triggers)))
+        assert (port, time, latest, back, certain) == (9, 20000, first + limit, 240000, True)
+
+    # A resume after the earliest drop and before the latest leaves the drop open
+    data = hung_scenario([{"t": 22000, "do": "trigger", "number": 2}])
+    data["events"][-1]["t"] = 60000
+    assert hangs(Scenario(data))[0][2:] == (first + k.HANG_TIMEOUTS_MAX_NS, 60000, False)
 
 
 def test_front_end_queues_a_readout_request_behind_its_transfer():
