@@ -323,11 +323,18 @@ class Hub:
                     break
                 self.recorder.note("discard reply port %d channel %d number %d" % (port, channel, number))
 
-            # Take slow-control sources strictly in port order, so a later port's reply waits for this one
-            if channel == SLOW and port in merge.waiting:
+            # Take slow-control sources strictly in port order, so a later port's reply waits for this one,
+            # until the buffer is full. Every further DAT is dropped then, and the crossbar takes any source.
+            if channel == SLOW and port in merge.waiting and self.merge_words(merge) < SLOW_REPLY_WORDS:
                 break
         if not merge.waiting:
             self.close_merge(channel)
+
+    def merge_words(self, merge):
+        words = len(merge.local_words)
+        for transfer in merge.replies.values():
+            words += sum(1 for ptype, _ in transfer if ptype == DAT)
+        return words
 
     def merge_timeout(self, merge):
         queue = self.merges[merge.channel]

@@ -102,3 +102,98 @@ def test_write_run_gives_consecutive_registers():
     accesses = [0x0100000200000000, 0x0200FFFEFFFFFFFE, 0x0200FFFFFFFFFFFF, 0x0200000000000000, 0x0200000100000001]
     assert sends[0]["packets"] == ([(HDR, 0x0001010100050007)] + [(DAT, access) for access in accesses]
                                    + [(TRM, 0x0001000700000000 | pk.dat_checksum(accesses))])
+
+
+# Broadcast reads of three hub timeout registers, which the endpoint answers itself
+TIMEOUT_REGISTERS = (0x0010, 0x0011, 0x0012)
+HUB_TIMEOUTS = {"trigger_timeout": 20000, "readout_timeout": 30000, "slow_timeout": 500000}
+
+
+def timeout_reads(count):
+    return [["read", "0x%04x" % TIMEOUT_REGISTERS[index % 3]] for index in range(count)]
+
+
+def read_words(address, values, count):
+    return [pk.slow_reply_word(address, TIMEOUT_REGISTERS[index % 3], values[index % 3]) for index in range(count)]
+
+
+def endpoint_words(count):
+    return read_words(0xF000, (20, 30, 500), count)
+
+
+def broadcast(count, front_ends, end_ns, extra=()):
+    return start({"end_ns": end_ns, "hub": HUB_TIMEOUTS, "front_ends": front_ends,
+                  "events": [{"t": 10000, "do": "slow", "number": 9, "target": "0xFFFF",
+                              "accesses": timeout_reads(count)}] + list(extra)})
+
+
+def test_silent_port_holds_back_the_rest_below_a_full_buffer():
+    # 511 endpoint words leave room in the buffer, so port 1 keeps ports 2 to 12 waiting until the time-out
+    run, recorder = broadcast(511, {"1": {"auto": False}}, 500000)
+    merge = run.hub.merges[SLOW][0]
+    print("at 500 us: waiting", sorted(merge.waiting), "held", [port for port in range(2, 13)
+                                                               if run.hub.replies[SLOW][port]])
+    assert sorted(merge.waiting) == list(range(1, 13)) and not merge.replies
+    assert all(len(run.hub.replies[SLOW][port]) == 1 for port in range(2, 13))
+
+    # Check every port is missing in the reply closed by the time-out
+    run.sim.run(700000)
+    slots = request_slots(run)
+    replies = merged_replies(recorder)
+    print("request at %d ns, merged reply at %d ns" % (slots[0], replies[0][0]))
+    assert 0 < replies[0][0] - (slots[0] + 500000) <= 2000
+    assert [(ptype, payload) for _, ptype, payload in replies] == (
+        [(HDR, 0xF000000101FF0009)] + [(DAT, word) for word in endpoint_words(511)]
+        + [(TRM, 0xF000000980001FFE)])
+
+
+def test_full_buffer_frees_the_ports_behind_a_silent_port():
+    # The endpoint fills the buffer, so ports 2 to 12 are taken as they answer and only port 1 is missing
+    for count in (512, 520):
+        run, recorder = broadcast(count, {"1": {"auto": False}}, 500000)
+        merge = run.hub.merges[SLOW][0]
+        print("%d reads, at 500 us: waiting" % count, sorted(merge.waiting), "taken", sorted(merge.replies))
+        assert sorted(merge.waiting) == [1] and sorted(merge.replies) == list(range(2, 13))
+
+        # Check the reply closed by the time-out keeps the first 512 DATs with bits 15 and 14 set
+        run.sim.run(700000)
+        slots = request_slots(run)
+        replies = merged_replies(recorder)
+        print("request at %d ns, merged reply at %d ns" % (slots[0], replies[0][0]))
+        assert 0 < replies[0][0] - (slots[0] + 500000) <= 2000
+        assert [(ptype, payload) for _, ptype, payload in replies] == (
+            [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(512)]
+            + [(TRM, 0xF0000009C0000002)])
+
+
+def test_full_buffer_keeps_the_strict_order_content():
+    port1 = {"slow_ns": 60000, "registers": {"0x0010": "0x11", "0x0011": "0x12", "0x0012": "0x13"}}
+
+    # Port 1 answers last while the 300 endpoint words still leave room in the buffer
+    run, recorder = broadcast(300, {"1": port1}, 700000)
+    port1_end = [time for time, channel, ptype, _ in run.links[1].far_tx.sent_log if channel == SLOW and ptype == TRM]
+    replies = merged_replies(recorder)
+    print("port 1 reply ends at %d ns, merged reply at %d ns" % (port1_end[0], replies[0][0]))
+    assert 0 < replies[0][0] - port1_end[0] <= 2000
+    assert [(ptype, payload) for _, ptype, payload in replies] == (
+        [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(300)]
+        + [(DAT, word) for word in read_words(0x0101, (0x11, 0x12, 0x13), 212)]
+        + [(TRM, 0xF000000940000000)])
+
+    # Port 1 answers last behind a full buffer, and port 7 reports status bit 2 by hand
+    port7_reply = [["HDR", "0107000100000009"], ["TRM", "0107000900040000"]]
+    extra = [{"t": 300000, "port": 7, "do": "send", "channel": 2, "packets": port7_reply}]
+    run, recorder = broadcast(520, {"1": port1, "7": {"auto": False}}, 450000, extra)
+    merge = run.hub.merges[SLOW][0]
+    print("at 450 us: waiting", sorted(merge.waiting), "taken", sorted(merge.replies))
+    assert sorted(merge.waiting) == [1] and sorted(merge.replies) == list(range(2, 13))
+
+    # Check the reply matches the strict order once port 1 answers, well before the time-out
+    run.sim.run(700000)
+    port1_end = [time for time, channel, ptype, _ in run.links[1].far_tx.sent_log if channel == SLOW and ptype == TRM]
+    replies = merged_replies(recorder)
+    print("port 1 reply ends at %d ns, merged reply at %d ns" % (port1_end[0], replies[0][0]))
+    assert 0 < replies[0][0] - port1_end[0] <= 2000 and replies[0][0] < 510000
+    assert [(ptype, payload) for _, ptype, payload in replies] == (
+        [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(512)]
+        + [(TRM, 0xF000000940040000)])
