@@ -183,9 +183,9 @@ A trigger that arrives while a merge is open or queued is forwarded at once, its
 Slow-control merge
 ------------------
 
-The merge opens with the request HDR. Its sources are the endpoint and the ports the request went to. It takes them strictly in the order endpoint, port 1, ..., port 12, and a later source's reply waits in its link layer until its turn.
+The merge opens with the request HDR. Its sources are the endpoint and the ports the request went to. It takes them strictly in the order endpoint, port 1, ..., port 12 while its DAT buffer has room, and a later source's reply waits in its link layer until its turn. Once the buffer is full, every further DAT is dropped whatever its source, so the merge then takes the lowest waiting source that offers a packet, and a long reply no longer waits for the sources ahead of it. When every source answers before the time-out, the merged reply is the same as strict order gives. A silent source no longer holds back the sources behind it once the buffer is full, so at the time-out only the sources that did not finish are missing, and the statuses of the others are in the OR.
 
-For the source being taken, an HDR with the request's transfer number starts the reply. Each following DAT is stored with bits 63:48 replaced by the source address of that HDR, and the TRM ORs its status in and finishes the source. An HDR with another number starts a transfer that is discarded and counted, and packets before an HDR are dropped. A source that drops is marked missing at once. At the time-out (SLOW_CONTROL_TIMEOUT) every source not yet finished is marked missing. The DATs already stored from a missing source stay in the reply.
+Each source has its own phase. An HDR with the request's transfer number starts the source's reply. Each following DAT is stored with bits 63:48 replaced by the source address of that HDR, and the TRM ORs its status in and finishes the source. An HDR with another number starts a transfer that is discarded and counted, and packets before an HDR are dropped. A source that drops is marked missing at once. At the time-out (SLOW_CONTROL_TIMEOUT) every source not yet finished is marked missing. The DATs already stored from a missing source stay in the reply.
 
 The merged reply goes to the master that sent the request, the uplink's channel 2 or the host reply stream. It is HDR (source the hub, target the request's source, length the number of DATs stored, the transfer number), the DATs, and TRM (source the hub, the transfer number, status the OR of every source's status with bit 15 set when a source is missing and bit 14 set when DATs were dropped, and the missing-port mask in place of the checksum). The HDR and TRM carry the network address that the hub holds when they are sent, so after a request that writes NETWORK_ADDRESS they carry the new address. The DATs are held in a 512-word buffer (``lib_sram_sdp``, 64 bits wide) until every source is finished, because the HDR must carry their count. A DAT that finds the buffer full is dropped and counted in SLOW_CONTROL_OVERFLOWS. A broadcast to the hub and twelve ports fits for requests of up to 39 accesses.
 

@@ -218,9 +218,9 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R34
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
-     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). A time-out restarts the count only while the channel holds a single trigger, and the sixteenth time-out without a move also takes the link down (97a1f2d). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
+     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). A time-out restarts the count unless a trigger was sent for the first time since the count's last restart or the time-out before (4f8a202, R50), and the sixteenth time-out without a move also takes the link down (97a1f2d). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
      - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``. For the restart on a lone trigger's time-out, the smoke phases ``trigger-replays`` (five copies discarded, the port kept) and ``trigger-tries`` (every copy discarded, the port dropped at the sixteenth time-out), and the pin-level case ``damaged_trigger_three_times`` (the copies of 15 lone triggers to two loaded ports each damaged three times).
-     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It passes 270 of 270 at 97a1f2d. ``damaged_trigger_three_times`` fails on acdfd05 (ports 1 and 12 down 16.9 us after the first trigger) and passes on 5d0fe71 and 97a1f2d, and ``hung_front_end_port9`` fails on 5d0fe71, whose count restarted on every time-out (port 9 kept), and passes on 97a1f2d. ``trigger-replays`` fails on the link layer of acdfd05.
+     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It passes 270 of 270 at 97a1f2d. ``damaged_trigger_three_times`` fails on acdfd05 (ports 1 and 12 down 16.9 us after the first trigger) and passes on 5d0fe71 and 97a1f2d, and ``hung_front_end_port9`` fails on 5d0fe71, whose count restarted on every time-out (port 9 kept), and passes on 97a1f2d. ``trigger-replays`` fails on the link layer of acdfd05. ``hung_front_end_port9`` passes on 4f8a202 (270 of 270).
    * - R35
      - high
      - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
@@ -242,9 +242,9 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R38
      - high
      - A slow-control reply that waits for a lower port fills its port's slow-control receive queue in the link layer, because the merge takes its sources strictly in port order. The receiver refuses the next packet (d = 0, queue full), the packet behind it leaves a gap, and the hub sends an RTR for channel 2. The front end answers with an RSM and replays from the refused packet, which is refused again, so the loop repeats every round trip (about 2.2 us) while the reply waits, and each RSM takes a slot of the front end's lane ahead of everything but a trigger. ``line_rate_both_directions`` on fd1ffda refused 46 slow-control packets on six ports, and port 8 sent 13 RTRs between 1270 and 1296 us. The loop also costs time, not only slots. When the merge reaches the port, only the 16 packets in the queue are there, the refused packet comes back after one or more round trips, and the rest of the reply follows at one packet per slot. A broadcast read of 45 hub registers from the uplink with the default time-out of 100 us, every front end answering 2 us after the request reached it in the reference model, marked ports 9 to 12 missing on fa0e333 and kept 443 DATs, and one of 60 reads marked ports 6 to 12 missing with 401 DATs (``slow_control_broadcast_long``).
-     - Partly fixed. The trigger and slow-control receive regions hold 256 packets instead of 16, in the same two block RAMs (64 in 638dd97, 256 in 5d0fe71), so the reply to a request of up to 254 accesses waits whole and the merge takes it at one packet every 3 core cycles once its turn comes. A broadcast of up to about 90 accesses ends within the default time-out (see :doc:`link` for the time of n accesses). A longer reply still meets the refusal loop. A receiver that asks for a refused slow-control packet only once its queue has room, and keeps asking across an RSM until it is taken, sends one RTR per port in ``slow_control_broadcast_long`` instead of 2 to 27, but together with the 64-packet regions it fails the ``r39-trigger-slot`` check of ``make link-smoke`` on seeds 1 and 2 at 6f65888, while each change alone passes seed 2. It is not in the tree.
+     - The trigger and slow-control receive regions hold 256 packets instead of 16, in the same two block RAMs (64 in 638dd97, 256 in 5d0fe71), and the merge takes a waiting reply at one packet every 3 core cycles once its turn comes. Since 4f8a202 the receiver also holds back its far end's slow-control packets, through bit 6 of D3 in every IDL and RTR, while its slow-control region holds 161 to 192 packets or more, and the merge takes any waiting source once its 512-word buffer is full, because every further DAT is dropped anyway. A reply of any length therefore waits without a refusal, up to about 159 accesses whole in its region and the rest in its far end, and a broadcast whose replies overflow the buffer no longer waits for each reply in turn (see :doc:`link` for the time of n accesses). The receiver that asked for a refused packet only once its queue had room is no longer needed and was never in the tree.
      - ``slow_control_broadcast_long`` in ``make tb-short``: broadcast reads of 45, 60 and 70 hub registers from the uplink with the default time-out, checked against the reference model. The far ends answer 2 us after the request reaches them in the reference model, which forwards a request whole, so in the testbench they answer 11 to 18 us after its TRM reached them. On fa0e333 the three merges mark ports 9 to 12, 6 to 12 and 5 to 12 missing and keep 443, 401 and 377 DATs, and the hub sends 25 to 333 RTRs per downstream port. With the 64-packet regions on fa0e333 every merge keeps 512 DATs with status bit 14 and no port missing, and the ports send 2 to 27 RTRs each (``LINKSTATS`` of ``hub_tb``). ``slow_control_broadcast_84_host`` in ``make tb-short``: the host reads 84 hub registers at 0xFFFF with the default time-out, every front end answering 0.3 to 2 us after the request's TRM. On acdfd05 (64-packet regions) port 12 is marked missing (status 0xC000, mask 0x1000), the hub refuses 3 packets at port 2 up to 48 at port 12, and far end 12 replays 191 packets after 48 RTRs and 15 time-outs.
-     - Partly fixed. ``slow_control_broadcast_long`` fails on fa0e333 and passes with 638dd97's regions. ``slow_control_broadcast_84_host`` fails on acdfd05 and passes on 5d0fe71 and 97a1f2d (HDR, 512 DATs and TRM with status 0x4000, mask 0, no packet refused). A reply of more than 254 accesses is not covered by a case.
+     - Fixed in 4f8a202, shown in simulation. ``slow_control_broadcast_long`` fails on fa0e333 and passes with 638dd97's regions. ``slow_control_broadcast_84_host`` fails on acdfd05 and passes on 5d0fe71, 97a1f2d and 4f8a202 (HDR, 512 DATs and TRM with status 0x4000, mask 0, no packet refused). ``slow_control_broadcast_400_host`` in ``make tb-short`` (the host reads 400 hub registers at 0xFFFF with SLOW_CONTROL_TIMEOUT 5000, every front end answering 0.3 to 2 us after the request's TRM) fails on ecb6deb, where ports 2 to 12 refuse 25 to 286 packets and send as many RTRs and the merged TRM reaches the host only at 1111 us, and passes on 4f8a202 with no packet refused, no RTR, port 12 held and the merged HDR written 279.6 us after the host sent the request. A far end that ignores the flag makes it fail (ports 8 to 12 refuse 18 to 45 packets). ``make unit-core`` checks the merge's order before and after the buffer is full, and ``make link-smoke`` the hold between two link layers.
    * - R39
      - high
      - An IDL that acts on the transmitter in the lane cycle before a slot start hides the waiting packet from the PHY at that slot start. Every IDL whose points lie inside the window sets ``ack_event``, also when it moves no next pointer, and ``ack_event`` clears the offer register and hides the RSM (``rsm_offered``) in ``link_transmit.v``. The offer is refilled from the buffer a cycle later, so ``tx_pkt_valid`` is low for one cycle, and the PHY sends an ordered set when ``tx_pkt_valid`` is low at the slot start (``send_set`` in ``phy_tx.v``). A trigger that is already shown then leaves one slot (220 ns) later. Behind a waiting RSM, the RSM and the trigger both leave a slot later, 1182 + 220 = 1402 ns, and an RSM taken in the cycle of an acknowledgment is not kept and goes again. An idle far end sends an IDL in every slot, so while its slot phase sits at that cycle the transmitter sends no packet at all, and a stored trigger waits until the hung-trigger rule takes the port down after 8.2 us (this last step by reading). The far end's lane clock is independent of the hub's, so the phase passes through that cycle (about 80 us for each cycle of phase at 100 ppm). The rule is older than the reviewed commits. The transmitter of 6f66c8b stalls in the same way at the phase one cycle earlier.
@@ -311,3 +311,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - The hub ends a transfer that it cuts with a TRM of its own (source 0x0000, the transfer's number, status bit 15, checksum 0, see :doc:`formats`), sent by the crossbar to the endpoint and the request's ports when the uplink drops, and queued by a port's port-end stage behind what it holds when the port leaves (0c6eeba). A far end answers a cut request as usual, and the hub discards that answer if the port has left the merge.
      - ``make core-drop`` (seven cases and eight plants) and ``make core-review`` (21 cases, 26 plants). The reference model does not predict the closing TRM, so no pin-level case checks it.
      - Fixed, shown in simulation at the crossbar's ports. ``restart-sweep-control`` in ``make core-review`` is a listed miss: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes into the new session (:doc:`core_units`, Known limits).
+   * - R50
+     - high
+     - Two front ends (ports 4 and 8) stream readout toward the hub, and every 42 to 46 us the uplink sends two triggers 0.5 to 2 us apart. The copies of both triggers to those ports are damaged on their first transmission and on their first two replays. With two triggers stored, the hung count of 97a1f2d restarted on no time-out, because a later trigger was taken to show a working far end the gap. Here every copy of both is lost, so only the time-outs recover them, each round adds about 850 lane cycles, and the third round takes a healthy port down 17.5 us after the first trigger and holds it down for 100 us.
+     - The count restarts on a trigger time-out unless a trigger was sent for the first time since its last restart or the time-out before (4f8a202). Only a trigger sent for the first time can show the far end a gap, so triggers sent together restart the count from the second time-out on, while a far end that takes no trigger while more follow is still found 16.4 us after its oldest trigger last moved (:doc:`link`, Hung far end).
+     - ``two_damaged_triggers_loaded`` in ``make tb-short`` (16 pairs of triggers, each copy to ports 4 and 8 damaged three times, no port may go down, exactly 48 time-out RSMs per port besides the two at start-up). It fails on ecb6deb, where port 8 goes down 17.1 us after the first trigger and port 4 at 168.6 us, and passes on 4f8a202 with triggers to those ports in 12.9 to 16.2 us and every other port in 832 ns. ``make link-smoke`` phase ``trigger-pair-replays``, with a plant of the old rule in ``make link-smoke-plants``. ``hung_front_end_port9``, ``damaged_trigger_three_times`` and ``damaged_trigger_loaded_front_ends`` pass on 4f8a202.
+     - Fixed in 4f8a202, shown in simulation.

@@ -63,13 +63,13 @@ The transmitter sends an ordered set after at most eight consecutive packets. A 
    ====  ====  ==================================================================
    T     Name  D0 to D3
    ====  ====  ==================================================================
-   0x3C  IDL   next expected sequence number of channels 0, 1, 2 and 3 (cumulative acknowledgment)
-   0x5A  RTR   retransmit request: next expected sequence number of channels 0, 1 and 2, then the channel mask
+   0x3C  IDL   next expected sequence number of channels 0, 1 and 2 (cumulative acknowledgment), then flags
+   0x5A  RTR   retransmit request: next expected sequence number of channels 0, 1 and 2, then the channel mask and flags
    0x96  RSM   resend marker: the sequence number from which each channel 0 to 3 is replayed
    0xC3  STU   start-up: D0 own session number, D1 peer session number held, D2 flags, D3 zero
    ====  ====  ==================================================================
 
-Field D3 of IDL and RSM carries channel 3 and is zero until the fourth channel exists. In RTR, D3 holds the mask of the channels that the receiver drops and that the transmitter must rewind: bit n stands for channel n, bit 3 is kept for the fourth channel and bits 7:4 are zero. A receiver always names at least one channel, so a mask of zero can only come from a sender that carries no mask, and it asks for every channel. The fourth channel therefore needs another field for its own number in RTR. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
+Field D3 of RSM is kept for channel 3 and is zero. In IDL and RTR, bit 6 of D3 is the receiver's slow-control hold flag, which asks the transmitter to take no new slow-control packet while it is set (see the link chapter), and bits 7 and 5:4 are zero. In RTR, bits 3:0 of D3 hold the mask of the channels that the receiver drops and that the transmitter must rewind: bit n stands for channel n and bit 3 is kept for the fourth channel. In IDL, bits 3:0 are zero. A receiver always names at least one channel, so a mask of zero can only come from a sender that carries no mask, and it asks for every channel. The fourth channel therefore needs another field for its own number in IDL and RTR. In STU, flag bit 0 says that D1 is valid (the sender holds sequence state for that peer session), and flag bit 1 says that the sender is ready to resume. The start-up exchange, session rules and retransmission timers are given in the link chapter.
 
 Transfers
 ---------

@@ -27,7 +27,7 @@ What is already reserved
 The present formats and hardware leave room for channel 3 in every place that the wire or the memory fixes:
 
 - The 4-bit channel field of the packet header already holds the value 3. Until the fourth channel exists, a receiver drops a packet of channel 3 and counts a protocol error.
-- An ordered set is 11 symbols like a packet, so it has room for a type byte and four data bytes, each sent twice. Field D3 of IDL and RSM carries channel 3's sequence number and is zero until then. In RTR, D3 already holds the channel mask, so channel 3's expected number needs another place there, for example a second RTR type that carries channel 3 alone.
+- An ordered set is 11 symbols like a packet, so it has room for a type byte and four data bytes, each sent twice. Field D3 of RSM is free for channel 3's sequence number. In IDL and RTR, D3 already holds the slow-control hold flag, and in RTR the channel mask as well, so channel 3's expected number needs another place there, for example a second set type that carries channel 3 alone.
 - The retransmit RAM of each link layer is organized as four regions of 64 entries, one per channel, and region 3 is unused.
 - The link layer's channel queue memories have a region reserved for channel 3 in the same way.
 

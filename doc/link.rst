@@ -25,8 +25,8 @@ Link layer
    TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
                                 channel's acknowledgment time-out (4.096 us)
    STALL_CYCLES        2048     lane cycles for which the oldest unacknowledged trigger may
-                                wait after its last move, or after the last time-out of a
-                                lone trigger, before the port is taken down as hung
+                                wait after its last move, or after a trigger time-out that
+                                restarts the count, before the port is taken down as hung
                                 (16.384 us), a power of two
    HOLD_CYCLES         12500    lane cycles of the hold-off after a hung drop (100 us)
    ==================  =======  ===============================================================
@@ -62,7 +62,7 @@ The receiver keeps the next expected sequence number of each channel and takes a
 
 The test d = 0 alone decides whether a packet is taken, so a channel that lost nothing goes on while the channel that lost a packet waits for its replay. A trigger right behind a damaged readout packet is therefore taken on its first arrival. Each channel has its own drop flag, set only by a gap on that channel. A slot that the PHY discards (``rx_error``) sets nothing, because it does not tell which channel it belonged to. The damaged packet's channel shows a gap with its next packet, and a channel whose last packet was lost is replayed by its own acknowledgment time-out, as a refused packet is. The flags decide only which channels an RTR names and that it is due and repeated, as described below.
 
-The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. Every queue write is decided from those same registered terms as the packet is registered, so the write enable and the block RAM address are at most two LUTs from a register. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
+The receiver registers each packet together with its sequence check and acts on it in the next lane cycle. A trigger or slow-control packet that it takes is written into its receive queue in that cycle, so the link receive stage takes two lane cycles. The sequence compares, the type and channel decode and the EOB checks are made in every cycle from the PHY's packet register and registered, and the receiver uses the results registered as ``rx_pkt_valid`` rises. The PHY's packet register holds the whole packet from its last payload symbol on, a symbol before the CRC that raises ``rx_pkt_valid``, so those results belong to the packet itself, and the path from the PHY to the queue write holds no compare. Every testbench that drives a link layer must therefore show ``rx_pkt`` unchanged in the cycle before ``rx_pkt_valid``, and the link smoke and PHY testbenches assert it. The ready flag of each receive queue and the link state are registered too, which is safe because packets arrive a slot apart. Every queue write is decided from those same registered terms as the packet is registered, so the write enable and the block RAM address are at most two LUTs from a register. A queue that was full in the cycle before therefore refuses the packet, and a packet that arrives in the cycle the lock is lost is still taken and later discarded as a duplicate of the replay. A duplicate lies at most 32 packets behind. Values of d between 32 and 223 cannot occur on a working link and are treated as duplicates.
 
 Sending order
 -------------
@@ -87,9 +87,10 @@ The PHY sends an ordered set after at most 8 packets. A trigger that is waiting 
    link not up                         STU    session, held peer session, flags, 0          no
    RSM pending                         RSM    replay point of channels 0, 1, 2, and 0       yes
    a channel dropping and RTR due      RTR    next expected of channels 0, 1, 2, and the    yes
-                                              mask of dropping channels
-   otherwise                           IDL    next expected of channels 0, 1, 2, and 0      after
-                                                                                            an RSM
+                                              mask of dropping channels with the hold flag
+                                              in bit 6
+   otherwise                           IDL    next expected of channels 0, 1, 2, and the    after
+                                              hold flag in bit 6                            an RSM
    ==================================  =====  ============================================  ======
 
 Interface to the PHY
@@ -189,9 +190,11 @@ The transmitter decides a cycle ahead which queue it takes from, so a transmit h
 
 The core side of the receive pair needs no copy of each head, because the port end takes a packet in the cycle it sees ``core_rx_valid`` and its ``core_rx_ready``. Both regions are read straight from the block RAM's output word, which holds until the next read, so at most one of ``core_rx_valid[0]`` and ``core_rx_valid[2]`` is high. A trigger is read at once, even over a slow-control packet that is shown, and a packet that the core refuses for one cycle gives way to the other region. A region that gives way is read again from its oldest packet, so on these two channels ``core_rx_valid`` can fall without a take. The compare with the write pointer is registered, so a trigger is still shown at the fourth ``core_clk`` edge after the edge that writes it, 3 to 4 core periods later.
 
-The slow-control merge takes its sources strictly in port order (see :doc:`core_units`), so a reply waits in its receive queue until every lower port has answered. A region of 256 packets holds the reply to a request of up to 254 accesses whole, and the merge then takes each waiting reply at one packet every 3 core cycles (50 ns). The table gives the time from a broadcast's HDR leaving the uplink's far end to the merged reply's HDR reaching it, for a request of n reads from the uplink to the hub and twelve ports whose front ends answer 2 us after the request's TRM, without cable delay. A lane carries 8 packets in 9 slots, because the PHY sends an ordered set after at most 8 packets.
+The slow-control merge takes its sources in port order until its 512-word DAT buffer is full, and then takes any waiting source (see :doc:`core_units`). Until then a reply waits in its receive region until every lower source has finished, and the merge takes each waiting reply at one packet every 3 core cycles (50 ns). Once the buffer is full, the merge alternates between two sources that offer packets, 25 ns a packet. A region of 256 packets holds a reply of up to about 159 accesses whole. A longer one is held in its far end once the region is three quarters full (see Slow-control hold below), and the rest follows at the lane's rate when the merge drains the region.
 
-.. table:: Slow-control broadcast of n accesses
+The table gives the time from a broadcast's HDR leaving the uplink's far end to the merged reply's HDR reaching it, for a request of n reads from the uplink to the hub and twelve ports whose front ends answer 2 us after the request's TRM, without cable delay, while the buffer never fills (13 x n up to 512, so n up to 39). A lane carries 8 packets in 9 slots, because the PHY sends an ordered set after at most 8 packets.
+
+.. table:: Slow-control broadcast of n accesses, n up to 39
 
    ===============================================================  =============================
    Step                                                             Time
@@ -205,7 +208,49 @@ The slow-control merge takes its sources strictly in port order (see :doc:`core_
    total                                                            (n + 2) x 1.045 us + 2.7 us
    ===============================================================  =============================
 
-With the pin-level testbench the total is 25.7 us for 20 accesses, 69.5 us for 62, 92.6 us for 84 and 161.4 us for 150, within a slot of the formula (``runs/broadcast-time-2026-12-22.md``). A broadcast of up to about 90 accesses therefore ends within the default SLOW_CONTROL_TIMEOUT of 100 us, and a longer one needs a longer time-out, which you can set from the total. A reply of more than 254 accesses fills its region and is refused while it waits, and the retransmission rules then bring the rest in several round trips once its turn comes (review row R38). The merge buffer keeps only the first 512 reply DATs, so a long broadcast drops and counts the rest as :doc:`core_units` describes.
+For larger n the buffer fills while the merge takes the waiting replies, and the rest of them is drained two at a time, so the total stays below the formula. From about 250 accesses on, port 12's reply is held in its far end until the merge reaches it, and its rest crosses the lane after that, so port 12's TRM ends the reply. ``make broadcast-times`` runs the full-length cases of the table below, checked against the reference model, and prints each step.
+
+.. table:: Measured broadcast time at 4f8a202
+
+   =====  ==============  ===================  ===========================  =========
+   n      request         port 1's reply       port 1's TRM to the merged   total
+                                               HDR at the uplink
+   =====  ==============  ===================  ===========================  =========
+   20     5.89 us         5.09 us              12.72 us                     25.69 us
+   62     16.23 us        15.43 us             29.65 us                     63.31 us
+   84     21.73 us        20.93 us             35.38 us                     80.03 us
+   150    38.01 us        37.21 us             49.67 us                     126.89 us
+   300    75.19 us        74.39 us             78.27 us                     229.85 us
+   400    100.05 us       99.25 us             82.01 us                     283.31 us
+   =====  ==============  ===================  ===========================  =========
+
+The total of 20 accesses equals the formula, and 62 accesses took 69.47 us with the strict order of ecb6deb. A broadcast of 84 accesses therefore ends within the default SLOW_CONTROL_TIMEOUT of 100 us and one of 150 does not, so a longer broadcast needs a longer time-out, which you can set from the table. The merge buffer keeps only the first 512 reply DATs, so a long broadcast drops and counts the rest as :doc:`core_units` describes.
+
+Slow-control hold
+-----------------
+
+A reply that waits for its merge turn must not fill its receive region, because a receiver that refuses a packet at a full queue starts the refusal and RTR loop of review row R38, which repeats every round trip while the reply waits. The receiver therefore asks its far end to hold back slow-control packets while its slow-control region is about three quarters full. The region flags itself from the upper four bits of its write pointer and of the synchronized read pointer alone: the flag is set when the difference of those bits is 6 or more, that is at 161 to 192 packets stored, and cleared below that. The link layer copies the flag into bit 6 of field D3 of every IDL and RTR that it sends (see :doc:`formats`).
+
+A transmitter that receives an IDL or RTR with bit 6 of D3 set takes no new packet from its slow-control transmit queue until an IDL or RTR arrives with the bit clear, or the link goes down. Packets already stored in the retransmit buffer are still sent, replayed and acknowledged as usual, and triggers and readout are never held. The bit is zero in every set of a far end that does not hold, so such a far end is served by the refusal rules as before.
+
+The flag is set with 64 packets of room left, and the table bounds the packets that can still arrive after it is set. Every one of them finds room, so a far end that follows the hold has no slow-control packet refused on a clean lane.
+
+.. table:: Slow-control packets that arrive after the hold flag is set
+
+   ==================================================================  ===================
+   Step                                                                Time or packets
+   ==================================================================  ===================
+   next set slot of this end, after at most 8 packets and a trigger    1980 ns
+   an RSM in that slot, and the urgent IDL behind it                   440 ns
+   the IDL probed by the far end's PHY, one more set interval          1980 ns
+   IDL sent whole, far-end PHY receive and link layer                  300 ns
+   cable, 700 ns each way                                              1400 ns
+   packets that arrive meanwhile, 8 in 9 slots over 6100 ns            25 packets
+   packets stored in the far end's window before it held               32 packets
+   packets after the flag, at most                                     57 packets
+   ==================================================================  ===================
+
+In ``make link-smoke`` (seeds 1 to 3 at 4f8a202) the flag was set at 168 to 188 packets as the lane side saw them, 27 to 30 packets arrived after it, and the region held at most 215. When the merge takes the waiting reply, the region drains below the mark, the next IDL clears the flag, and the far end sends the rest of the reply at the lane's rate.
 
 All three queues share one reset per side. The lane side is a register that the lane reset (which includes ``core_rst_n``) clears and that the flush holds low. The core side is one ``lib_reset_sync`` of ``core_rst_n`` together with the lane side. A reset of either side therefore clears both sides of every queue, and each side leaves reset only after both resets have ended, as each ``lib_fifo_dc`` with its own synchronizers does. The queues are built with ``RESET_SYNC`` set to 0 for this.
 
@@ -250,13 +295,13 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Hung far end
 ------------
 
-A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. While the channel holds a single trigger, it also restarts on the channel's own acknowledgment time-out, because only the time-out recovers a lone trigger that was damaged. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It also restarts on the trigger channel's own acknowledgment time-out, unless a trigger was sent for the first time since the count's last restart or the time-out before, whichever came later. A trigger stored into an empty channel does not count, because the count starts with it. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
 
-With two or more triggers stored, a working far end sees the gap behind a damaged trigger and recovers it through an RTR within a round trip. A far end that takes no trigger while more follow is therefore found 16.4 us after its oldest trigger last moved, whether it refuses them and sends RTRs (review row R34) or acknowledges nothing and is only timed out. A far end that never takes a lone trigger, with no later trigger to show the gap, restarts the count at every time-out. The link layer therefore also takes the link down at the sixteenth time-out of the trigger channel without a move of the oldest trigger.
+Only the time-out recovers a damaged trigger when every later copy on the lane was damaged too, because the far end then sees no gap. A trigger that is sent for the first time and arrives whole shows a working far end the gap behind any damaged one, and the far end recovers it through an RTR within a round trip. A far end that takes no trigger while more follow is therefore found 16.4 us after its oldest trigger last moved, whether it refuses them and sends RTRs (review row R34) or acknowledges nothing and is only timed out, as long as a new trigger is sent between every two time-outs. A far end that never takes the triggers it holds, with no new trigger to show the gap, restarts the count at every time-out. The link layer therefore also takes the link down at the sixteenth time-out of the trigger channel without a move of the oldest trigger.
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
 
-A working far end must never reach either limit while it takes the replays. A damaged copy of a lone trigger is recovered only by the trigger channel's time-out, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
+A working far end must never reach either limit while it takes the replays. The damaged copies of triggers that no new trigger follows are recovered only by the trigger channel's time-out, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
 
 .. table:: Longest intervals between restarts of the hung count
 
@@ -280,7 +325,7 @@ A working far end must never reach either limit while it takes the replays. A da
    next time-out after a time-out, 28 + 512 + 310                  850
    ==============================================================  ===============
 
-Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port. A far end that never takes a lone trigger is dropped 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the trigger was stored. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
+Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. Triggers sent together, such as two triggers 0.5 to 2 us apart, are all stored before the first time-out, which therefore does not restart the count. The count then reaches at most 878 + 850 = 1728 cycles at the second time-out, which restarts it, and each further time-out restarts it again. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. A far end that never takes the triggers it holds is dropped at the sixteenth time-out at the latest, 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the oldest was stored, and earlier when new triggers follow. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
@@ -291,7 +336,7 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
    ============================================  ===================================
    oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) after
    drop                                          its last move or the last time-out
-                                                 of a lone trigger, or at the
+                                                 that restarted the count, or at the
                                                  sixteenth trigger time-out, and two
                                                  cycles to take the link down
    hold-off before the start-up exchange is      12500 lane cycles (100 us)
@@ -303,28 +348,30 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
 Smoke testbench
 ---------------
 
-``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. Like the PHY, the stand-in shows each packet on ``rx_pkt`` two lane cycles before it sets ``rx_pkt_valid`` and holds it through that cycle, and it can discard each copy of a channel's packets up to a given number of times per sequence number. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
 
 - clean traffic,
 - a lone trigger of end A whose first copy and next four replays end B's PHY discards, with end A's readout on the lane, so that only the trigger channel's time-out recovers each copy,
+- two triggers of end A sent 0.5 to 2 us apart with end A's readout on the lane, whose first copies and first two replays end B's PHY discards, so that only the trigger channel's time-outs recover them,
 - a lone trigger of end A every copy of which end B's PHY discards, with nothing behind it,
+- end B's core stops taking slow-control packets while end A sends at least 400 of them, with its readout and triggers taking about two thirds of the lane, and takes them again 60 us after end B's hold flag is set,
 - 2% of slots damaged,
 - 2% of packets lost without a discarded slot, so the next packet of the channel leaves a gap,
-- end B's core stops taking slow-control packets while end A pauses its readout stream, until B's slow-control receive queue is full and 20 us more, so it refuses packets,
-- end B's core stops taking slow-control packets again, and end A sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
+- end B's core stops taking slow-control packets while end A pauses its readout stream, until B's slow-control receive queue is full and 20 us more, so it refuses packets, with end A ignoring the hold flag (its ``peer_hold`` forced low),
+- end B's core stops taking slow-control packets again, and end A, ignoring the hold flag, sends them one at a time until one is refused, then sends no more. End B takes packets again 2 us after the refusal. End A's readout and triggers fill about two thirds of the lane throughout and end B sends no readout, so end A's readout is acknowledged at least every few microseconds,
 - 20 us of lane loss in one direction,
 - a readout packet discarded with a trigger in the next slot,
 - a readout packet lost unseen, the next readout packet showing the gap and a trigger in the slot behind it, so that end B forms its RTR before the trigger arrives (repeated until end B's RTR names that trigger, because a trigger that end B sends goes ahead of the RTR),
 - a readout TRM lost unseen, so that the EOB shows the gap while end A waits for the block's ACK and sends triggers and slow control, repeated until end B has taken both while its readout channel dropped,
 - a readout gap followed by a discarded RSM,
 - a discarded IDL,
-- end B's slow-control queue filled and kept full while readout TRMs are lost,
+- end B's slow-control queue filled and kept full while readout TRMs are lost, with end A ignoring the hold flag,
 - end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps behind them, and takes packets again 31 us after end A's link went down, then end A's core drops the port,
 - a restart of end B with the lanes idle,
 - a restart of end B in mid-traffic,
 - a reset of end A's lane side alone in mid-traffic.
 
-The run takes 4 to 5 minutes of wall time per seed at a machine load of 13, and the target allows 900 s per seed.
+The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8, and the target allows 900 s per seed.
 
 .. table:: Smoke testbench checks
 
@@ -374,13 +421,32 @@ The run takes 4 to 5 minutes of wall time per seed at a machine load of 13, and 
    end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
    takes a trigger while its readout channel drops
    end A goes down within 2048 lane cycles and a slot of the last  the link layer of 5f64f10, which never
-   move of its oldest trigger or of its last time-out as the only  goes down, and a hung count restarted by
-   trigger stored, reports ``core_port_hung``, comes back after    RTRs
-   100 to 130 us and reports no restart, and nothing is lost
-   (``hung-limit``)
+   restart of its hung count (the last move of its oldest          goes down, and a hung count restarted by
+   trigger, or its last trigger time-out with no trigger stored    RTRs
+   since that move or the time-out before, a store into an empty
+   channel not counting), reports ``core_port_hung``, comes back
+   after 100 to 130 us and reports no restart, and nothing is
+   lost (``hung-limit``)
    a lone trigger whose first five copies are discarded is sent    a hung count that does not restart on the
    six times and reaches end B's core once, and end A neither      time-out, as in the link layer of
    goes down nor reports a hung port (``trigger-replays``)         acdfd05
+   two triggers whose first copy and first two replays are         a hung count that restarts on a time-out
+   discarded are each sent four times and reach end B's core       only while a single trigger is stored,
+   once and in order, and end A neither goes down nor reports a    as in the link layer of 97a1f2d
+   hung port (``trigger-pair-replays``)
+   while end B's core takes no slow-control packet, end B sets     a receiver that never sets D3 bit 6, a
+   ``local_hold`` before its region holds 193 packets as its lane  transmitter that ignores ``peer_hold``,
+   side sees it, the region never fills, end B refuses nothing     and a hold flag set only when the region
+   and sends no RTR, end A stores no slow-control packet while     is full
+   its ``peer_hold`` is set (a packet chosen in the cycle before
+   excepted), both links stay up, and every packet arrives once
+   and in order after end B resumes (``slow-control-hold``)
+   every IDL and RTR that an end sends carries its ``local_hold``  IDLs sent without the flag
+   of the cycle before in D3 bit 6, and every RSM and STU a zero
+   (``hold-field``)
+   at each link layer's input, ``rx_pkt`` equals its value of the  a stand-in that changes ``rx_pkt`` in the
+   cycle before whenever ``rx_pkt_valid`` is set                   cycle of ``rx_pkt_valid``
+   (``packet-settled``)
    a lone trigger every copy of which is discarded takes end A     no drop at the sixteenth time-out
    down within a slot of its sixteenth trigger time-out without
    a move and not before, end A reports ``core_port_hung``,
@@ -511,7 +577,7 @@ What the models leave out:
 - more than one restart in a run, lane loss together with trigger traffic, and damaged slots together with lane loss and restarts;
 - the progress property with lane loss or a restart, which the safety configurations do not check;
 - in the pipeline model, progress after an RTR rewind, and progress with a sequence number outside the window. With sequence numbers modulo 3 and a window of 2 every number lies inside the window. pipeline-safety checks both cases for safety only, so ``make model`` does not find a transmit pipeline that can stall only after an RTR or only with a number outside the window;
-- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, and the core side (the smoke testbench fills the slow-control receive queue). To the protocol, a refused packet is a packet lost without a discarded slot, which the model covers;
+- a full channel queue on channels 0 and 2, the channel queues and their clock crossing, the slow-control hold of D3 bit 6, and the core side (the smoke testbench fills the slow-control receive queue and checks the hold). To the protocol, a refused packet is a packet lost without a discarded slot, which the model covers;
 - any latency. The in-sequence check shows that a trigger behind a damaged packet is taken on arrival, but the 1200 ns bound is checked only by the pin-level case ``readout_request_error_then_trigger``;
 - the EOB checksum, which the smoke testbench covers only for good blocks;
 - the time-out count itself. A time-out may fire for any channel with packets in flight once everything in flight has arrived, so the message model cannot show a count that other channels keep restarting, and the smoke testbench covers that case;

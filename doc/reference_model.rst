@@ -31,7 +31,7 @@ How the model works
 
 Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding, as the queued readout requests of the crossbar chapter (:doc:`core_units`) give (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
 
-Slow-control replies are merged as the crossbar chapter gives. The merge takes its sources strictly in the order endpoint, port 1, ..., port 12, and a reply that arrives before those of the lower ports waits until each lower port has answered, dropped or been marked missing. A silent port therefore takes the held replies of every higher port with it at the time-out. With port 1 silent and all twelve ports present, the merged reply carries the missing mask 0x1FFE even when ports 2 to 12 answered in time. The time-out (SLOW_CONTROL_TIMEOUT, 100 us unless the case sets ``slow_timeout``) counts from the request's HDR, because the crossbar opens the merge with it. The model starts it when the HDR reaches the hub plus the corner's forward delay. A request that takes longer than the time-out to arrive ends its merge before the endpoint can answer, so every source is missing, the endpoint as bit 0 of the mask, and the reply carries no DAT. The front ends' replies that follow are discarded. With the default time-out and no other traffic on the uplink, this happens from 404 accesses (406 packets) on, in the model at c0adf37.
+Slow-control replies are merged as the crossbar chapter gives. The merge takes its sources in the order endpoint, port 1, ..., port 12, and a reply that arrives before those of the lower ports waits until each lower port has answered, dropped or been marked missing. Once the DATs taken fill the 512-word buffer, any later source whose reply has arrived is taken. The model takes whole replies, so it sees the buffer full only after the reply that fills it, where the crossbar may take later sources while that reply still arrives. While the buffer has room, a silent port therefore takes the held replies of every higher port with it at the time-out. With port 1 silent and all twelve ports present, the merged reply carries the missing mask 0x1FFE even when ports 2 to 12 answered in time. The time-out (SLOW_CONTROL_TIMEOUT, 100 us unless the case sets ``slow_timeout``) counts from the request's HDR, because the crossbar opens the merge with it. The model starts it when the HDR reaches the hub plus the corner's forward delay. A request that takes longer than the time-out to arrive ends its merge before the endpoint can answer, so every source is missing, the endpoint as bit 0 of the mask, and the reply carries no DAT. The front ends' replies that follow are discarded. With the default time-out and no other traffic on the uplink, this happens from 404 accesses (406 packets) on, in the model at c0adf37.
 
 The builder and the gigabit port hold 1760 words between the builder's input and the line. They are the gigabit port's 512-word FIFO and its four 183-word datagram slots (:doc:`gbe`), and the builder's four block slots of 128 packets, each with its block header (129 words, :doc:`core_units`). The model keeps one count of these words. The builder takes a block only while the block, the two trailer words and one whole datagram still fit, and a datagram leaves the count when its frame has left the line. When the line is the bottleneck, a sub-event therefore closes, and its readout status goes to the uplink, only once the words of it still unsent fit in the 1760. In the unit test of this rule at ac99fe7, a readout at 10 us of twelve ports with 400 DATs each (a sub-event of 4875 words) has its status reach the uplink at 268 us, 152 us after the front ends finished sending, with 1581 words still to go out. The model held 4096 words before 470f0ca and answered the readouts of line_rate_both_directions about 100 us ahead of the hub on fd1ffda.
 
@@ -42,9 +42,11 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    ============  =====================================================================
    Corner        Setting
    ============  =====================================================================
-   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 16.4 us after the first
-                 trigger offered to it, 300 ns from packet to forward
+   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 16.4 us after the
+                 first trigger offered to it (69.1 us when its hung count may restart), 300 ns
+                 from packet to forward
    late_detect   lock loss seen 9 us after a drop, a hung front end dropped after 16.5 us
+                 (109.1 us when its hung count may restart)
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
    slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
@@ -75,6 +77,8 @@ A scenario is one JSON object. Numbers may be given as integers or as strings su
    reply_latency       list of ``{"port": p, "number": n}``, each a busy-release whose merged reply is held to
                        1200 ns (see the ``reply`` check)
    reactive_readout    true to give every far end a ``respond`` line with its front end's readout_ns
+   link_checks         checks of link events that the pin-level runner makes and the model ignores
+                       (see :doc:`testbench`)
    connected           ports whose far end exists (default all 13). Others never come up
    hub                 hub settings, the names of the ``config`` table below
    uplink              ``{"address": ...}``, the network address of the trigger system (default 0x0001)
@@ -193,7 +197,7 @@ Stimulus file
 
 A ``send`` line gives the time at which the far end's application offers the packet, not the time it goes on the wire. Every packet of a transfer usually carries the same time, and the far-end link sends it when the channel priority and the readout block handshake allow. A far end never reacts to what it receives, so every reply in the stimulus was placed by the model at a time that leaves a margin over the hub's worst-case latency.
 
-The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK. When either end starts a new session, the far end drops every transfer of which it has already sent a packet and keeps the transfers it has not started, which it sends once the link is up again. A ``restart`` clears everything the far end held.
+The far-end link transmitter follows the same rules as the hub's link layer: an ordered set after at most eight packets, a waiting trigger ahead of an ordered set that is due, a readout block closed by EOB after 128 packets or after a TRM, and the next block only after the ACK. It also takes no new slow-control packet while the hub's last IDL or RTR carried the hold flag of the link chapter. When either end starts a new session, the far end drops every transfer of which it has already sent a packet and keeps the transfers it has not started, which it sends once the link is up again. A ``restart`` clears everything the far end held.
 
 Time 0 of the stimulus is the start of the scenario, not the power-on reset. The testbench holds every line back until the link of every far end present at the start is up, and that moment becomes time 0. The specification bounds no start-up time, so the testbench waits up to the start limit (70 us, the same figure as the rejoin bound below) and fails the case after it. The hub's own view of every connected port must then be up before the first ``send`` line. A port without a far end gets a ``drop low`` line at time 0, which is applied from the power-on reset, and it must never come up.
 
@@ -384,9 +388,15 @@ Cases
    damaged_trigger_three_times             short   ports 1 and 12 send two 1500-DAT transfers while 15 lone
                                                    triggers, 42 to 46 us apart, are each damaged on their
                                                    first copy and first two replays to both ports
+   two_damaged_triggers_loaded             short   the same on ports 4 and 8 with 16 pairs of triggers 0.5
+                                                   to 2 us apart, neither port dropped and three time-out
+                                                   resend markers a pair to each
    slow_control_broadcast_84_host          short   the host reads 84 hub registers at 0xFFFF with the
                                                    default time-out, front-end replies sent as fixed
                                                    packets 0.3 to 2 us after the request's TRM
+   slow_control_broadcast_400_host         short   the same with 400 registers and a 5 ms time-out, so a
+                                                   reply of 402 packets that waits for its merge turn is
+                                                   held in its far end, with no RTR and no refused packet
    rate_twelve_ports_4k                    full    six sub-events of twelve 4 KB fragments, one every
                                                    445 us, at least 100 MB/s of UDP payload over 2 ms
    rate_twelve_ports_8k                    full    three sub-events of twelve 8 KB fragments, one every
@@ -407,7 +417,7 @@ Cases
    trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends`` and ``damaged_trigger_three_times`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout. ``slow_control_broadcast_84_host`` gives the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends``, ``damaged_trigger_three_times`` and ``two_damaged_triggers_loaded`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout. ``slow_control_broadcast_84_host`` and ``slow_control_broadcast_400_host`` give the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out. ``slow_control_broadcast_400_host`` runs 880 us, because the host port takes about 430 us to pass on its merged reply of 514 packets.
 
 Host port and trace capture
 ---------------------------
@@ -436,7 +446,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
 - Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
-- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's rule of the crossbar chapter, 16.4 us after the first trigger it leaves unanswered, with its session kept. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 16.5 us, and the rejoin from the later of the resume and the hang plus 100 us. From the hang until the rejoin bound after that, no trigger is required at that port or held to a bound. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule fires first in every case but ``hung_front_end_port9_trigger_burst``, a listed miss.
+- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's hung rule (see :doc:`link`), with its session kept. As long as a new trigger follows between every two trigger time-outs, it is dropped 16.4 us after the first trigger it leaves unanswered. When a time-out can come with no trigger sent since the one before, the hung count may restart there, and the model drops the port at the sixteenth time-out instead, 16 x 540 lane cycles (69.1 us) after that trigger in the nominal corner. To decide, the model assumes that a hung far end sends an ordered set in every slot, as the testbench's does, so no time-out waits for an overdue set. The time-outs then come 540 lane cycles (4.32 us) apart, the first 540 to 568 cycles after the trigger is stored. A later trigger counts for an interval only when it lies at least a slot inside it, because its store time is known to a slot. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 16.5 us, or 109.1 us when the count may restart (the link chapter's 878 + 15 x 850 lane cycles, with ``core_port_up`` low by then). The rejoin is checked from the later of the resume and the hang plus 100 us. No drop is expected after a resume within 16.4 us of the first trigger, and a resume between then and the latest drop leaves the drop unchecked. In both cases no rejoin is checked. No trigger is required at that port or held to a bound from the hang until the rejoin bound has passed after the later of the resume and the latest drop plus 100 us, or after the resume when no drop is expected. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule fires first in every case but ``hung_front_end_port9_trigger_burst``, a listed miss.
 
 Limits of the model
 -------------------
@@ -448,5 +458,6 @@ Limits of the model
 - The host's timing is modelled by fixed byte times, so the time of a host reply is not checked, only its content and order.
 - The stimulus places an access at the end of a reset, but which cycle of the hub it reaches depends on the testbench's lane timing. An access in the very first cycle after a reset needs an assertion inside the testbench. The host and SDRAM resets rely on a request that already waits when the reset ends.
 - The model forwards a readout or slow-control request only once its TRM has reached the hub, while the crossbar forwards each packet as it arrives. A long request therefore reaches the front ends about one request length later in the model, and their replies are placed that much later in the stimulus. A front end's reply to a request longer than about half the slow-control time-out (49 us with the default, at c0adf37) comes after the time-out in the model, so no case can check that the hub takes such a reply.
+- The hub's 256-packet slow-control receive regions and their hold flag are not modelled, so the model takes a reply of any length whole as its lane delivers it. Only the time of a long merged reply can differ from the hub's, and ``check`` compares its content and order.
 - The model's lane timing is slot-accurate but approximates the ACK and retransmission round trips with fixed delays. Outputs that depend on finer timing are kept out of the cases rather than predicted.
 - Every case has been run through ``generate`` and through ``check`` against the model's own observation, which tests the tools and the cases but not the RTL. The comparison with the RTL happens in the pin-level testbench.

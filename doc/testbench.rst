@@ -33,7 +33,26 @@ You run every short case with ``make tb-short`` and every full-length case with 
 
    python3 tb/run_case.py --build build/tb/hub --jobs 4 --case twelve_ports_short --case reset_core
 
-The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. ``--jobs`` sets how many cases run side by side (and the build threads). ``--design`` takes the RTL from another tree, for example an export of one commit (``git archive HEAD rtl sim``), when the working tree holds edits that you do not want to test. The runner prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the links are not up by the start limit, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, or ``hubref check`` fails. A missing ``hub_top`` or an empty case list also fails the run.
+The runner builds ``hub_tb`` with Verilator once, and then for each case it runs ``hubref generate``, the simulation and ``hubref check``. ``--jobs`` sets how many cases run side by side (and the build threads). ``--design`` takes the RTL from another tree, for example an export of one commit (``git archive HEAD rtl sim``), when the working tree holds edits that you do not want to test. The runner prints progress as the simulation runs, one ``PASS`` or ``FAIL`` line per case with its reason and speed, and ``N passed, M failed`` at the end. It exits with status 1 when any case fails. A case fails when the testbench does not build, the links are not up by the start limit, the simulation exits early or runs past its wall-clock time-out (30 minutes for a short case, 4 hours for a full one), any model reports an ``ERROR`` line, ``hubref check`` fails, or one of the case's own link checks fails. A missing ``hub_top`` or an empty case list also fails the run.
+
+A case can add checks of its link events and counters with the scenario key ``link_checks``, which ``hubref`` ignores. The runner judges them from the observation and from the ``LINKSTATS`` and ``STATS`` lines at the end of ``sim.log`` (see Diagnosis), and prints every value it measures. An unknown key, a counter rule without a source, a counter name or a bound, and a listed port without that counter each fail the case.
+
+.. table:: Link checks of a case
+
+   ====================  ==========================================================================
+   Key                   Value and rule
+   ====================  ==========================================================================
+   ``stay_up``           list of ports. Fails on any ``link down`` of one of them
+   ``counters``          list of rules ``{"source", "counter", "ports", "least", "most"}``. The
+                         counter of every listed port (all 13 by default) must lie within the
+                         bounds. The source ``hub`` reads the ``LINKSTATS`` lines (``rx_errors``,
+                         ``gaps``, ``refused``, ``rtr_sent``, ``rsm_sent``, ``rsm_received``) and
+                         ``far_end`` the far ends' ``STATS`` lines
+   ``slow_reply_times``  true to time every host slow-control request whose merged reply reached
+                         the host. Fails only when no request can be timed
+   ====================  ==========================================================================
+
+With ``slow_reply_times`` the runner runs ``hub_tb`` with ``+trace_lanes`` and keeps only the uplink's slow-control HDR lines of that trace in ``sim.log``. For each request it gives when the host sent it and its TRM reached the far ends, when each front end first sent its reply TRM (the far end's ``NOTE`` line), and when the merged reply reached the host, with its DAT count and TRM status. The FT232H passes the reply on in 512-byte USB packets, so the runner estimates when the hub wrote the merged HDR from the step between the first two of them. It prints the steps of the link chapter's broadcast table beside their formulas for the request's n accesses and writes the lines to ``reply_times.txt``. These figures are not judged.
 
 Start of a case
 ---------------
@@ -46,15 +65,16 @@ The hub sends nothing on Ethernet until ETHERNET_CONTROL is set, so every stimul
 
 .. table:: Files of one case in ``build/tb/hub/<case>``
 
-   =================  =====================================================
-   File               Contents
-   =================  =====================================================
-   ``stim.txt``       stimulus from ``hubref generate``
-   ``expected.json``  expected result from ``hubref generate``
-   ``sim.log``        the whole simulator output
-   ``observed.txt``   the observation lines, sorted by time
-   ``check.log``      the output of ``hubref check``
-   =================  =====================================================
+   ===================  =====================================================
+   File                 Contents
+   ===================  =====================================================
+   ``stim.txt``         stimulus from ``hubref generate``
+   ``expected.json``    expected result from ``hubref generate``
+   ``sim.log``          the simulator output
+   ``observed.txt``     the observation lines, sorted by time
+   ``check.log``        the output of ``hubref check``
+   ``reply_times.txt``  the slow-control reply times of ``slow_reply_times``
+   ===================  =====================================================
 
 ``build/tb/hub/results.txt`` holds one line per case with its verdict, simulated time, wall time and reason.
 
@@ -108,6 +128,9 @@ The serializer is clocked by the reference clock. Four bits follow every rising 
                                    count of the EOB it answers, and zero in both for the credit ACK
    ACK as receiver                 sent only while the readout queue still has room for a whole
                                    block after this one (queue of 512 packets, drained at once)
+   slow-control hold               no new slow-control packet leaves the queue while the last IDL
+                                   or RTR from the hub had bit 6 of D3 set. Stored packets are
+                                   still sent and replayed, and a link that goes down ends the hold
    lock loss                       no valid ordered set for 6 us, or 16 code errors in a row
    ==============================  ===============================================================
 
@@ -153,7 +176,7 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                                pin, rounded down to the nanosecond
    ==========================  =====================================================================
 
-The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets of a channel waiting for its replay, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
+The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets of a channel waiting for its replay, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters, among them ``hold_starts``, the number of holds that the hub began, and ``hold_longest_ns``, the longest hold (one still running at the end counts to the end). A downstream far end also prints a ``NOTE`` line when it first sends the TRM of a slow-control reply, which the runner uses for the reply times. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
 
 RGMII PHY model
 ---------------
@@ -534,6 +557,7 @@ The testbench does not cover the following:
 - The rejoin bound does not cover a lane that returns in the middle of an eye search.
 - The receiver samples ideally, so the hub's transmit jitter and eye are not checked. The far-end drift is within the stated rate only.
 - The far end drains its readout queue at once, so in the hub testbench the hub never waits for an ACK from a full far end.
+- The far end never sets the hold flag in its own IDL and RTR, so the hub's reaction to a far end's hold is not exercised at the pins.
 - The MDIO checks only watch idle levels. There is no MDIO traffic.
 - The FT232H and SDRAM models place every pin change at one delay inside the assumed range. They judge the hub's outputs against the budgets but do not sample the hub's inputs at the worst case, so the hub's own input timing is covered only by the budgets.
 - A host request reaches the hub at a time that the stimulus fixes, so a case must place it to be waiting when its reset ends. The FT232H model and ``hub_tb`` then confirm that the access was waiting and was taken within their limits (8 host cycles, 16 core cycles), not that it was taken in the very first cycle.

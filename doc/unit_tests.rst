@@ -12,7 +12,9 @@ Running
 
 ``make unit-planted`` checks that the testbenches catch real faults. For each row of ``tests/unit/plants.tsv`` it copies ``rtl/core`` to ``build/unit/planted/<name>``, replaces one line in the copy, runs the row's target on the copy and requires a case that passes on the clean design to fail. The design files are never edited. It takes about three and a half minutes. Both targets are in ``CI_TARGETS``.
 
-``make core-units-plants`` (in CI, about half a minute) runs only the drop and reset cases of ``core_units_tb.v``, through the plusarg ``+drop_and_reset_only``, and then runs them on five planted faults in copies of the busy-release merge, the slow-control merge, the skid buffer and the port-end stage. It fails unless every fault fails a case.
+``make core-units-plants`` (in CI, about two minutes) runs only the drop and reset cases and the full-buffer merge cases of ``core_units_tb.v``, through the plusarg ``+drop_and_reset_only``, and then runs them on six planted faults in copies of the busy-release merge, the slow-control merge, the skid buffer and the port-end stage. It fails unless every fault fails a case, and a fault whose row names a case must fail that case. The sixth fault takes the lowest waiting source even when the buffer is full, and must fail the check that ports 2 to 4 finish before port 1 ends.
+
+Five cases fill the 512-word slow-control merge buffer from the endpoint's reply to 200 register reads and from ports 1 to 4. They check that the merged reply holds the first 512 DATs in source order, with the HDR length, status, bit 14, missing mask and SLOW_CONTROL_OVERFLOWS that strict order gives. No later port is taken before the buffer is full, and once it is full ports 2 to 4 are taken whole while port 1 still sends one packet every 40 cycles, so the merged HDR leaves within 24 cycles of port 1's TRM. After the buffer is full, a transfer with another number is discarded and counted once and its TRM finishes nothing, and a port that never sends its TRM is the only one missing at SLOW_CONTROL_TIMEOUT. Order is judged at the crossbar's queues, because each port-end stage takes up to two packets early.
 
 Testbenches
 -----------
@@ -144,7 +146,7 @@ Where the documents leave a point open, the testbenches assume the following.
 - ``core_rx_block_bad`` is high only on the last packet of a bad block, together with ``core_rx_block_end``. A bad block sets its block flag bit 2 and the error-port mask but not the status sent to the uplink.
 - A port restart clears the port's readout queue, because the link layer starts a new session.
 - Four busy-release merges can wait behind the open one, as the operation chapter says, so the sixth trigger in a row gets no merge. The core units chapter says only that the queue holds four merges.
-- Slow-control sources are taken strictly in port order, so a silent port holds back the replies of every higher port, and the time-out marks all of them missing. The testbench expects this, as specified. Note that it hides the replies of healthy nodes behind one silent node.
+- While the merge buffer has room, slow-control sources are taken strictly in port order, so a silent port holds back the replies of every higher port, and the time-out marks all of them missing. The testbench expects this, as specified. Note that it hides the replies of healthy nodes behind one silent node. DATs of a discarded transfer are not counted in SLOW_CONTROL_OVERFLOWS.
 - The PAUSE timer starts at the end of the PAUSE frame on the receive pins. A frame may start up to 200 ns after that, while the PAUSE is still in the receive pipeline, and the first frame after the hold must start within 500 ns of its end.
 - After a reset of ``gbe_tx_clk`` the first datagram has IPv4 identification 0, because the framer is in that domain. After a reset of ``core_clk`` the event source restarts its sequence numbers at 0, as the builder does, and ``status_frames_sent`` may be up to one below or three above the datagrams seen after the reset.
 - The rate is the UDP payload (fragment header included) from the start of the fifth datagram of a run to the start of the last, divided by that time, so that the FIFO is full and only the line limits it.

@@ -53,3 +53,30 @@ tb-four-state:
 
 CI_TARGETS += tb-loopback tb-loopback-planted tb-gbe-phy tb-models-planted tb-short
 RELEASE_TARGETS += tb-full tb-loopback-icarus tb-four-state
+
+# Slow-control broadcast time against its size
+BROADCAST_SIZES ?= 20 62 84 150 300 400
+BROADCAST_BUILD ?= $(TB_BUILD)/broadcast-times
+BROADCAST_DESIGN ?= .
+BROADCAST_JOBS ?= 3
+
+.PHONY: broadcast-times
+broadcast-times:
+	@rm -f $(BROADCAST_SIZES:%=$(BROADCAST_BUILD)/slow_control_broadcast_time_%/reply_times.txt)
+	@status=0; \
+	python3 tb/run_case.py --build $(BROADCAST_BUILD) --design $(BROADCAST_DESIGN) --jobs $(BROADCAST_JOBS) \
+		$(BROADCAST_SIZES:%=--case slow_control_broadcast_time_%) || status=1; \
+	echo "broadcast-times: us from the request's HDR leaving the uplink's far end, design $(BROADCAST_DESIGN)"; \
+	printf "%5s %8s %7s %8s %15s %8s %8s\n" n request answer "port 1" "to last TRM" "to HDR" total; \
+	for size in $(BROADCAST_SIZES); do \
+		line=$$(grep -s "^steps accesses=$$size " \
+			$(BROADCAST_BUILD)/slow_control_broadcast_time_$$size/reply_times.txt); \
+		if [ -z "$$line" ]; then echo "$$size: no times"; status=1; continue; fi; \
+		echo "$$line" | awk '{ for (i = 2; i <= NF; i++) { split($$i, pair, "="); v[pair[1]] = pair[2] } \
+			good = v["answer_min"] >= 1995 && v["answer_max"] <= 2005; \
+			printf "%5d %8.2f %7.2f %8.2f %8.2f (p%2d) %8.2f %8.2f%s\n", v["accesses"], v["request"] / 1000, \
+				v["answer_max"] / 1000, v["first_reply"] / 1000, v["first_to_last"] / 1000, v["last_port"], \
+				v["last_to_merged"] / 1000, v["total"] / 1000, good ? "" : "  answer not 2.00 us"; \
+			exit !good }' || status=1; \
+	done; \
+	exit $$status

@@ -431,13 +431,16 @@ def uplink_reply_times(stimulus, output, observed, zero_ns):
         trm = request_trm.get(number, {})
         replies = reply_trm.get(number, {})
         back = [moment for moment in merged.get(number, []) if leaving is not None and moment > leaving]
-        gaps = [what for what, absent in (("its HDR in the uplink's lane trace", leaving is None),
-                                          ("its TRM at every answering far end", set(answers[number]) - set(trm)),
-                                          ("a reply TRM from every answering port",
+        gaps = [what for what, absent in (("the request's HDR in the uplink's lane trace", leaving is None),
+                                          ("its TRM at ports %s" % port_list(sorted(set(answers[number]) - set(trm))),
+                                           set(answers[number]) - set(trm)),
+                                          ("reply TRMs of ports %s" % port_list(sorted(set(answers[number]) -
+                                                                                       set(replies))),
                                            set(answers[number]) - set(replies)),
-                                          ("a merged HDR at the uplink's far end", not back)) if absent]
+                                          ("the merged HDR at the uplink's far end",
+                                           leaving is not None and not back)) if absent]
         if gaps:
-            missing.append("uplink request %d: no %s" % (number, ", no ".join(gaps)))
+            missing.append("uplink request %d not timed, missing %s" % (number, ", ".join(gaps)))
             continue
         back = back[0]
         first_port = min(replies)
