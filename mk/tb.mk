@@ -55,6 +55,7 @@ CI_TARGETS += tb-loopback tb-loopback-planted tb-gbe-phy tb-models-planted tb-sh
 RELEASE_TARGETS += tb-full tb-loopback-icarus tb-four-state
 
 # Slow-control broadcast time against its size
+RELEASE_TARGETS += broadcast-times
 BROADCAST_SIZES ?= 20 62 84 150 300 400
 BROADCAST_BUILD ?= $(TB_BUILD)/broadcast-times
 BROADCAST_DESIGN ?= .

@@ -39,6 +39,7 @@ Runs outside CI:
 | `python3 flow/congestion_map.py map.csv map.png` | router2's congestion map of one pass as a table of 8 by 8 tile blocks and a picture |
 | `make size-table` | every unit synthesized alone, written into the resources chapter |
 | `make tb-full` | the full-length pin-level cases, the rate runs among them |
+| `make broadcast-times` | the slow-control broadcast of 20 to 400 accesses, timed step by step (`BROADCAST_SIZES`) |
 | `make release` | every `make` command above |
 
 Make `build/` a link to a folder outside the checkout to keep results from one checkout to the next. A stage is redone when the content of its inputs changes.
