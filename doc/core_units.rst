@@ -552,15 +552,16 @@ Detection
    Rule                    Condition                                                              Time to drop
    ======================  =====================================================================  ====================
    oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has waited 2048   16.4 us after the
-                           lane cycles since its last move, or since the last time-out while it   last move or
-                           is the only trigger stored, whatever RTRs arrive, or the trigger       time-out, or 69 to
-                           channel has timed out 16 times without a move (see :doc:`link`)        109 us
+                           lane cycles since its last move, or since the last time-out with no    last move or
+                           trigger sent for the first time in its interval, whatever RTRs         time-out, or 69 to
+                           arrive, or the trigger channel has timed out 16 times without a move   109 us
+                           (see :doc:`link`)
    trigger not taken       in the crossbar, a trigger is broadcast while this port's pending      2 core cycles after
                            bit still holds the trigger before                                     that broadcast (3 to
                                                                                                   leave every mask)
    ======================  =====================================================================  ====================
 
-The link-layer rule fires 16.38 us after the oldest trigger last moved, and ``core_port_up`` falls a few core cycles later, within 16.5 us. The limit lies above the longest recovery of a trigger damaged once, which :doc:`link` derives, and the specification's 10 us applies to a port that loses lock or power. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
+The link-layer rule fires 16.38 us after the oldest trigger last moved while new triggers follow, and ``core_port_up`` falls a few core cycles later, within 16.5 us. The limit lies above the longest interval between two restarts of the count while a far end takes the replays of damaged triggers, which :doc:`link` derives, and the specification's 10 us applies to a port that loses lock or power. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped as well (review row R34). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
 
 A port holds 50 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 1 in the port-end stage's transmit register and 1 in the crossbar (the shared register with the port's pending bit). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none would be given 16.5 / 0.22 = 75 triggers before the link rule drops it, so at that rate a fully hung port is dropped by the crossbar rule at its 51st trigger, about 11 us after its first. A healthy port takes a trigger within two cycles of its broadcast, because its port-end register empties whenever the link layer's trigger queue has room, and triggers reach the crossbar at most one per uplink slot (13 core cycles).
 
