@@ -317,3 +317,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - The count restarts on a trigger time-out unless a trigger was sent for the first time since its last restart or the time-out before (4f8a202). Only a trigger sent for the first time can show the far end a gap, so triggers sent together restart the count from the second time-out on, while a far end that takes no trigger while more follow is still found 16.4 us after its oldest trigger last moved (:doc:`link`, Hung far end).
      - ``two_damaged_triggers_loaded`` in ``make tb-short`` (16 pairs of triggers, each copy to ports 4 and 8 damaged three times, no port may go down, exactly 48 time-out RSMs per port besides the two at start-up). It fails on ecb6deb, where port 8 goes down 17.1 us after the first trigger and port 4 at 168.6 us, and passes on 4f8a202 with triggers to those ports in 12.9 to 16.2 us and every other port in 832 ns. ``make link-smoke`` phase ``trigger-pair-replays``, with a plant of the old rule in ``make link-smoke-plants``. ``hung_front_end_port9``, ``damaged_trigger_three_times`` and ``damaged_trigger_loaded_front_ends`` pass on 4f8a202.
      - Fixed in 4f8a202, shown in simulation.
+   * - R51
+     - medium
+     - The 256-packet receive regions of 97a1f2d widened the region compare behind the receive pair's write by two bits, and the whole chip's lane clocks fell to 104.19 and 108.33 MHz at best, against 108.01 and 110.36 MHz for 690a3e0. On two seeds the worst left-lane path ran from the PHY's packet register through the receiver's sequence compare to that write (12 to 13 logic steps).
+     - The receiver registers its sequence compares, type decode and EOB checks from the PHY's packet register in the cycle before the valid flag, which the packet register holds from its last payload symbol on, so the path to the queue write holds no compare and no cycle is added (4f8a202). The core-side lock synchronizer is fed from a copy of the lock flag.
+     - ``packet-settled`` in ``make link-smoke`` and ``make phy-smoke`` (the packet register unchanged in the cycle before its valid flag, each with a planted fault). ``make pnr-seeds`` on 4f8a202 (``runs/pnr-2026-12-22d.md``).
+     - Fixed as asked: seeds 2, 5 and 10 reach 108.33, 103.99 and 108.92 MHz on lane_clk[0] and 113.47, 110.33 and 113.80 MHz on lane_clk[1]. The lane clocks still miss 125 MHz (README known issue 1).

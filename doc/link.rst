@@ -325,7 +325,7 @@ A working far end must never reach either limit while it takes the replays. The 
    next time-out after a time-out, 28 + 512 + 310                  850
    ==============================================================  ===============
 
-Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. Triggers sent together, such as two triggers 0.5 to 2 us apart, are all stored before the first time-out, which therefore does not restart the count. The count then reaches at most 878 + 850 = 1728 cycles at the second time-out, which restarts it, and each further time-out restarts it again. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. A far end that never takes the triggers it holds is dropped at the sixteenth time-out at the latest, 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the oldest was stored, and earlier when new triggers follow. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
+Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. Triggers sent together, such as two triggers 0.5 to 2 us apart, are all stored before the first time-out, which therefore does not restart the count. The count then reaches at most 878 + 850 = 1728 cycles at the second time-out, which restarts it, and each further time-out restarts it again. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. A far end that never takes the triggers it holds is dropped at the sixteenth time-out at the latest, 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the oldest was stored, and earlier when new triggers follow. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d and 4f8a202) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
