@@ -127,6 +127,25 @@ def broadcast(count, front_ends, end_ns, extra=()):
                               "accesses": timeout_reads(count)}] + list(extra)})
 
 
+def reply_at_timeout(run, recorder):
+    # Run past the 500 us time-out and check the merged reply follows it within 2 us
+    run.sim.run(700000)
+    slots = request_slots(run)
+    replies = merged_replies(recorder)
+    print("request at %d ns, merged reply at %d ns" % (slots[0], replies[0][0]))
+    assert 0 < replies[0][0] - (slots[0] + 500000) <= 2000
+    return [(ptype, payload) for _, ptype, payload in replies]
+
+
+def reply_after_port1(run, recorder):
+    # Check the merged reply follows port 1's TRM within 2 us
+    port1_end = [time for time, channel, ptype, _ in run.links[1].far_tx.sent_log if channel == SLOW and ptype == TRM]
+    replies = merged_replies(recorder)
+    print("port 1 reply ends at %d ns, merged reply at %d ns" % (port1_end[0], replies[0][0]))
+    assert 0 < replies[0][0] - port1_end[0] <= 2000
+    return replies[0][0], [(ptype, payload) for _, ptype, payload in replies]
+
+
 def test_silent_port_holds_back_the_rest_below_a_full_buffer():
     # 511 endpoint words leave room in the buffer, so port 1 keeps ports 2 to 12 waiting until the time-out
     run, recorder = broadcast(511, {"1": {"auto": False}}, 500000)
@@ -137,12 +156,7 @@ def test_silent_port_holds_back_the_rest_below_a_full_buffer():
     assert all(len(run.hub.replies[SLOW][port]) == 1 for port in range(2, 13))
 
     # Check every port is missing in the reply closed by the time-out
-    run.sim.run(700000)
-    slots = request_slots(run)
-    replies = merged_replies(recorder)
-    print("request at %d ns, merged reply at %d ns" % (slots[0], replies[0][0]))
-    assert 0 < replies[0][0] - (slots[0] + 500000) <= 2000
-    assert [(ptype, payload) for _, ptype, payload in replies] == (
+    assert reply_at_timeout(run, recorder) == (
         [(HDR, 0xF000000101FF0009)] + [(DAT, word) for word in endpoint_words(511)]
         + [(TRM, 0xF000000980001FFE)])
 
@@ -156,12 +170,7 @@ def test_full_buffer_frees_the_ports_behind_a_silent_port():
         assert sorted(merge.waiting) == [1] and sorted(merge.replies) == list(range(2, 13))
 
         # Check the reply closed by the time-out keeps the first 512 DATs with bits 15 and 14 set
-        run.sim.run(700000)
-        slots = request_slots(run)
-        replies = merged_replies(recorder)
-        print("request at %d ns, merged reply at %d ns" % (slots[0], replies[0][0]))
-        assert 0 < replies[0][0] - (slots[0] + 500000) <= 2000
-        assert [(ptype, payload) for _, ptype, payload in replies] == (
+        assert reply_at_timeout(run, recorder) == (
             [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(512)]
             + [(TRM, 0xF0000009C0000002)])
 
@@ -171,11 +180,8 @@ def test_full_buffer_keeps_the_strict_order_content():
 
     # Port 1 answers last while the 300 endpoint words still leave room in the buffer
     run, recorder = broadcast(300, {"1": port1}, 700000)
-    port1_end = [time for time, channel, ptype, _ in run.links[1].far_tx.sent_log if channel == SLOW and ptype == TRM]
-    replies = merged_replies(recorder)
-    print("port 1 reply ends at %d ns, merged reply at %d ns" % (port1_end[0], replies[0][0]))
-    assert 0 < replies[0][0] - port1_end[0] <= 2000
-    assert [(ptype, payload) for _, ptype, payload in replies] == (
+    _, packets = reply_after_port1(run, recorder)
+    assert packets == (
         [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(300)]
         + [(DAT, word) for word in read_words(0x0101, (0x11, 0x12, 0x13), 212)]
         + [(TRM, 0xF000000940000000)])
@@ -190,10 +196,8 @@ def test_full_buffer_keeps_the_strict_order_content():
 
     # Check the reply matches the strict order once port 1 answers, well before the time-out
     run.sim.run(700000)
-    port1_end = [time for time, channel, ptype, _ in run.links[1].far_tx.sent_log if channel == SLOW and ptype == TRM]
-    replies = merged_replies(recorder)
-    print("port 1 reply ends at %d ns, merged reply at %d ns" % (port1_end[0], replies[0][0]))
-    assert 0 < replies[0][0] - port1_end[0] <= 2000 and replies[0][0] < 510000
-    assert [(ptype, payload) for _, ptype, payload in replies] == (
+    reply_time, packets = reply_after_port1(run, recorder)
+    assert reply_time < 510000
+    assert packets == (
         [(HDR, 0xF000000102000009)] + [(DAT, word) for word in endpoint_words(512)]
         + [(TRM, 0xF000000940040000)])
