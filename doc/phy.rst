@@ -231,7 +231,7 @@ Lock and lock loss
 - 750 cycles (6 µs) pass without a valid ordered set. A set counts only when its second copy matched, and a probed set never counts.
 - 16 consecutive symbols have code or disparity errors. Symbols of a probed slot are not counted.
 
-A far end whose slots move by whole bits is realigned within the lock timeout (see `Gearbox and alignment`_) and normally keeps its lock. The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
+A far end whose slots move by whole bits is realigned within the lock timeout (see `Gearbox and alignment`_) and normally keeps its lock. The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. After a run of 16 code errors, ``rx_locked`` therefore falls at most 10 cycles after the last bit of the 16th symbol reaches ``rx_bits``. That is the 7 cycles that the receive latency budget allows for the symbol's result (see `Latency`_), one cycle to count the symbol, the registered decision and the fall of ``rx_locked``. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
 
 .. table:: Lock-loss times measured in the smoke bench
 
@@ -241,6 +241,9 @@ A far end whose slots move by whole bits is realigned within the lock timeout (s
    dead (constant 0)                                47 to 51 cycles after the line dies
    every set's second copy equal to its first        753 cycles (6.02 µs) after the last valid set
    random bits                                      495 to 752 cycles after the noise starts
+   16 code errors in a row at full load             8 cycles after the last bit of the 16th symbol
+                                                    reaches ``rx_bits``, 68 to 88 cycles after the
+                                                    last valid set
    ===============================================  ==============================================
 
 Of the 10 µs in which the hub must drop a port that loses lock or power, the lane takes at most 6.02 µs to detect it. The link layer and the crossbar have the remaining 3.98 µs.
@@ -278,13 +281,15 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 21 faults one at a time in a copy of the RTL and fails unless these checks catch each. Every bench also carries the look-ahead assertions described below, and ``make phy-assert-mutants`` plants 20 faults that each assertion must report. All four are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 23 faults one at a time in a copy of the RTL and fails unless these checks catch each. Every bench also carries the look-ahead assertions described below, and ``make phy-assert-mutants`` plants 20 faults that each assertion must report. All four are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
 The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. The bench itself does not check data outputs such as ``rx_pkt``, because their registers have no reset. The look-ahead assertions check them while their valid is high. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
 
-The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, or overwrite a set's second copy with its first. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
+The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, overwrite a set's second copy with its first, or replace a run of whole symbols on the sender's symbol boundaries by code errors. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
+
+A run of code errors uses two words, 1011110111 and 0100001000 in wire order. Their 6b sub-blocks are valid in neither column, so each word is a code error whatever the running disparity, and their 4b sub-blocks, one with three ones and one with a single one, leave a known running disparity. For each symbol of the run, the model takes the word that leaves the running disparity that the sender had after the symbol it replaces, so the symbol after the run decodes without a disparity error. Neither word forms a comma, or a run of more than four equal bits, with itself, with the other word or with any valid code next to it. The bench checks the decoder's error flags at B, and a run must show as exactly its own symbols in a row. A run starts at least two slots after a probe or a wrap at B. A try that a probe or a wrap overlaps is void and is moved to a later slot, and the bench fails after eight void tries.
 
 .. table:: Smoke-bench checks
 
@@ -334,6 +339,17 @@ The testbench joins two PHYs by two models of the serial line (``phy_line_model.
    random bits                                    lock lost within 781 cycles
    relock at full load                            lock within 7500 cycles, then 200 slots of traffic
                                                   pass with no loss and no error
+   run of 15 code errors at full load from a      exactly the 15 symbols flagged, 11 clean symbols after
+   random symbol of a packet slot                 them, a valid set after the run, no lock loss in 40
+                                                  slots, one ``rx_error`` per slot of the run, every lost
+                                                  packet reported
+   run of 16 code errors from the last symbol of  no lock loss, at least 16 symbols in a row flagged and
+   an idle set that B probes                      11 clean symbols after them, every lost packet reported
+   run of 16 code errors at full load from a      exactly the 16 symbols flagged, lock lost within 10
+   random symbol of a packet slot                 cycles of the run's last bit at ``rx_bits`` and less
+                                                  than 750 cycles after the last valid set, then lock
+                                                  within 7500 cycles and 200 slots of traffic with no
+                                                  loss and no error
    delay steps                                    never two in consecutive cycles
    =============================================  ======================================================
 
@@ -391,6 +407,9 @@ The same bench with the PHY before the changes above reported 377 errors and los
    value on a disparity error
    comma while a tap settles ignored           lane-cell bench, error without a planted error
                                                (75 ps run, sets only during the search)
+   error run held at zero while locked         lock kept after 16 code errors (seed 7)
+   symbols of a probed slot counted            lock lost on a run that starts in a probed slot
+                                               (seed 7)
    ==========================================  ===============================================
 
 .. table:: Out-of-context results at c0e6a32 (nextpnr-ecp5 0.11.1, LFE5U-85F-8, CABGA554)
@@ -549,5 +568,8 @@ Limits
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
 - A probe that leaves code errors in the second copy can leave a disparity error to the next slot. That slot was once lost and reported (seed 4 of the smoke bench failed its drift check this way), and a later rule stopped the disparity check after a probed slot. The general rule for disparity errors now covers this case, so that rule and its planted fault were removed. Seed 4 passes its drift checks with the present RTL and still fails the slip checks, as the next item describes.
 - In hand runs of seeds 1 to 20 with the present RTL, seeds 4, 13 and 14 failed the slip checks, and the CI seeds 7, 11 and 23 passed. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
+- The runs of code errors hold code errors only. No bench sends 16 symbols in a row whose only fault is the running disparity, which also counts toward lock loss.
+- The word of each replaced symbol is chosen from the sender's running disparity, so that the run ends cleanly. A run of errors on a real lane usually leaves a disparity error in the symbol after it, which adds one to the run.
+- The probed-slot case places one symbol of the run in the probed slot and so shows that it is not counted. It does not show whether a run of errors that spans a probed slot goes on counting after it or starts again, which the rule leaves open.
 - A slot with a disparity error alone is delivered, so two bit errors in one packet, one that the disparity check would have caught and one the CRC misses, now pass. The CRC-8 catches every error confined to one byte, which covers every single flipped bit, but it does not catch every pair of damaged bytes. The rate of such pairs on a real lane was not measured.
 - Before disparity errors were separated from code errors, a flipped bit whose disparity error showed only in the next slot cost that slot, so a trigger directly behind the hit packet could be lost. In a hand run of the bench with random payloads, 13 of 185 comma-forming flips (seeds 7, 11 and 23) cost the trigger behind in this way, and every such flip lay in symbols 8 to 10. With the bench's fixed payload, 6 of the 30 flips in symbols 8 to 10 cost the trigger with the earlier RTL (seed 7), and none does now. The directed case covers one payload, so the smoke bench shows the rule on 5 carried disparity errors per seed, not on every code.

@@ -131,7 +131,9 @@ PHY_MUTANTS := \
     "phy_lock.v@step_request && !step_blocked && (delay_up == step_direction)@step_request && !step_blocked@direction turned with the step" \
     "phy_rx_slot.v@wire symbol_code_error = decoded_code_error @wire symbol_code_error = decoded_error @slot discarded on a disparity error" \
     "phy_decoder.v@wire column = (fits_running || !fits_other) ? rd_in : !rd_in;@wire column = rd_in;@disparity kept from the running value" \
-    "phy_lock.v@if (measure_aligned && decoded_valid && comma_misplaced) begin@if (1'b0) begin@comma while a tap settles ignored"
+    "phy_lock.v@if (measure_aligned && decoded_valid && comma_misplaced) begin@if (1'b0) begin@comma while a tap settles ignored" \
+    "phy_lock.v@if (!rx_locked || align_hold)@if (!(!rx_locked || align_hold))@error run held at zero while locked" \
+    "phy_lock.v@if (!rx_locked || align_hold)@if (!rx_locked)@symbols of a probed slot counted"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants
@@ -144,7 +146,8 @@ phy-mutants:
 	    directory=$(PHY_BUILD)/mutant_$$number; \
 	    rm -rf $$directory; mkdir -p $$directory/rtl; \
 	    cp $(PHY_RTL) $$directory/rtl/; \
-	    grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-mutants: line not found in $$file"; exit 1; }; \
+	    lines=$$(grep -cF "$$original" $$directory/rtl/$$file || true); \
+	    [ "$$lines" = 1 ] || { echo "phy-mutants: $$lines lines of $$file hold the original, not one"; exit 1; }; \
 	    ORIGINAL="$$original" PLANTED="$$planted" perl -pi -e 's/\Q$$ENV{ORIGINAL}\E/$$ENV{PLANTED}/' $$directory/rtl/$$file; \
 	    ! grep -qF "$$original" $$directory/rtl/$$file || { echo "phy-mutants: fault not planted"; exit 1; }; \
 	    caught=""; \

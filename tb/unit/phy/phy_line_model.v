@@ -20,6 +20,12 @@ module phy_line_model #(
     localparam real BIT_PS = 2000.0;
     localparam real TAP_PS = 25.0;
 
+    // Code errors in either column (bit 0 first on the wire, no valid 6b sub-block), with one 4b sub-block of
+    // three ones and one of a single one, so that the running disparity after the word is known. Neither
+    // word forms a comma or a run over four with the other, with itself or with any valid code next to it.
+    localparam [9:0] RUN_WORD_POSITIVE = 10'b1110111101;
+    localparam [9:0] RUN_WORD_NEGATIVE = 10'b0001000010;
+
     // Line state set by the testbench
     real    phase_ps;
     real    drift_ps_per_cycle;
@@ -37,11 +43,19 @@ module phy_line_model #(
     integer plant_bit;
     integer plant_comma_start;
     integer flip_at;
+    integer run_first;
+    integer run_symbols;
+    integer run_late;
+    integer run_unknown;
+    integer run_positive;
+    integer run_negative;
+    integer sampled_last;
     reg     plant_armed;
     reg [9:0] plant_word;
     reg [9:0] recent;
 
     reg       history [0:4095];
+    reg       sent [0:4095];
     reg [3:0] pipe_bits [0:7];
     integer   pipe_source [0:7];
     integer   newest_source;
@@ -70,6 +84,13 @@ module phy_line_model #(
         plant_comma_start = -1;
         plant_armed = 1'b0;
         flip_at = -1000000;
+        run_first = -1000000;
+        run_symbols = 0;
+        run_late = 0;
+        run_unknown = 0;
+        run_positive = 0;
+        run_negative = 0;
+        sampled_last = -1;
         recent = 10'd0;
         rx_bits = 4'd0;
         delay_limit = 1'b1;
@@ -115,6 +136,63 @@ module phy_line_model #(
         end
     endtask
 
+    // Replace the symbols starting at bit first, on a symbol boundary of the sender, by code errors
+    task replace_symbols(input integer first, input integer symbols);
+        begin
+            run_first = first;
+            run_symbols = symbols;
+        end
+    endtask
+
+    // Find the running disparity after the sent symbol starting at bit first from the last unbalanced
+    // sub-block sent up to its end
+    task sent_disparity(input integer first, output reg positive);
+        integer symbol, ones, k;
+        reg     known;
+        begin
+            known = 1'b0;
+            positive = 1'b0;
+            for (symbol = first; !known && symbol > first - 1200; symbol = symbol - 10) begin
+                ones = 0;
+                for (k = 6; k < 10; k = k + 1)
+                    ones = ones + sent[(symbol + k) & 4095];
+                if (ones != 2) begin
+                    known = 1'b1;
+                    positive = ones > 2;
+                end else begin
+                    ones = 0;
+                    for (k = 0; k < 6; k = k + 1)
+                        ones = ones + sent[(symbol + k) & 4095];
+                    if (ones != 3) begin
+                        known = 1'b1;
+                        positive = ones > 3;
+                    end
+                end
+            end
+            if (!known)
+                run_unknown = run_unknown + 1;
+        end
+    endtask
+
+    // Overwrite one symbol of the run once it is sent whole, with the word that leaves the running disparity
+    // the sender had after the symbol it replaces, so that the next symbol decodes cleanly. The sampler runs
+    // about 18 bits behind the newest sent bit, so the whole symbol can still be changed.
+    task replace_symbol(input integer first);
+        integer k;
+        reg     positive;
+        begin
+            sent_disparity(first, positive);
+            if (first <= sampled_last + 1)
+                run_late = run_late + 1;
+            if (positive)
+                run_positive = run_positive + 1;
+            else
+                run_negative = run_negative + 1;
+            for (k = 0; k < 10; k = k + 1)
+                history[(first + k) & 4095] = positive ? RUN_WORD_POSITIVE[k] : RUN_WORD_NEGATIVE[k];
+        end
+    endtask
+
     // Sample one bit at the receiver's edge
     function sample_bit(input integer word_cycle, input integer bit_in_word);
         real    position;
@@ -147,6 +225,7 @@ module phy_line_model #(
         // Record the transmitted word, overwriting a set's second copy with its first when asked, or in
         // mode 3 for every set
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+            sent[(4 * cycle + bit_index) & 4095] = tx_bits[bit_index];
             recent = {tx_bits[bit_index], recent[9:1]};
             if (recent == 10'b0101111100 || recent == 10'b1010000011)
                 comma_start = 4 * cycle + bit_index - 9;
@@ -159,6 +238,11 @@ module phy_line_model #(
             // Flip the bit armed by the testbench
             if (4 * cycle + bit_index == flip_at)
                 history[(4 * cycle + bit_index) & 4095] = !tx_bits[bit_index];
+
+            // Replace each symbol of the armed run
+            if (4 * cycle + bit_index >= run_first && 4 * cycle + bit_index < run_first + 10 * run_symbols &&
+                (4 * cycle + bit_index - run_first) % 10 == 9)
+                replace_symbol(4 * cycle + bit_index - 9);
 
             if (plant_armed && 4 * cycle + bit_index - 9 >= plant_first + 10 && 4 * cycle + bit_index <= plant_first + 89 &&
                 (((4 * cycle + bit_index - 9 - plant_first) % 10 == 0) == (plant_aligned != 0)))
@@ -196,6 +280,8 @@ module phy_line_model #(
                 begin
                 word[bit_index] = sample_bit(cycle, bit_index);
                 source = sample_source;
+                if (sample_source > sampled_last)
+                    sampled_last = sample_source;
                 word_index[bit_index] = sample_source;
                 word_margin[bit_index] = sample_margin;
             end

@@ -271,10 +271,13 @@ module tb_lane_phy;
 
     // Watch lock and delay resets while locked
     integer b_lock_drops = 0, b_wraps = 0, a_lock_drops = 0;
+    integer b_lock_lost_cycle = -1;
     reg b_locked_last = 1'b0, a_locked_last = 1'b0;
     always @(posedge clk) begin
-        if (b_locked_last && !b_locked)
+        if (b_locked_last && !b_locked) begin
             b_lock_drops = b_lock_drops + 1;
+            b_lock_lost_cycle = cycle;
+        end
         if (a_locked_last && !a_locked)
             a_lock_drops = a_lock_drops + 1;
         if (b_locked && b_reset)
@@ -356,12 +359,53 @@ module tb_lane_phy;
                 line_ab.flip_at = slot_grid + 110 * slot_taken + directed_flip;
             else if (a_pkt_take && directed_left == 2)
                 line_ab.plant_comma(slot_grid + 110 * slot_taken, directed_aligned);
+            if (a_pkt_take && run_request) begin
+                line_ab.replace_symbols(slot_grid + 110 * slot_taken + 10 * run_offset, run_length);
+                run_request = 1'b0;
+            end
             if (a_os_take && a_os_type == SET_RETRANSMIT) begin
                 retransmit_slot = slot_taken;
                 retransmits_taken = retransmits_taken + 1;
             end
             slot_taken = slot_taken + 1;
         end
+
+    // Follow the decoder's error flags at B through a run of code errors: the streaks of symbols with an error,
+    // the clean symbols since the last streak, and any probe or wrap while the run is watched
+    reg     run_request = 1'b0;
+    integer run_offset = 0;
+    integer run_length = 0;
+    reg     run_watch = 1'b0;
+    reg     run_held = 1'b0;
+    integer run_streak = 0, run_longest = 0, run_streaks = 0, run_error_symbols = 0, run_clean_after = 0;
+    integer run_last_bit = 0;
+    integer run_arrival = -1;
+    integer hold_quiet = 0;
+    always @(posedge clk) begin
+        if (phy_b.lock.align_hold)
+            hold_quiet = 0;
+        else
+            hold_quiet = hold_quiet + 1;
+        if (run_watch && phy_b.lock.align_hold)
+            run_held = 1'b1;
+        if (run_watch && run_arrival < 0 && line_ab.newest_source >= run_last_bit)
+            run_arrival = cycle;
+        if (run_watch && b_locked && phy_b.slot.decoded_valid) begin
+            if (phy_b.slot.decoded_error) begin
+                if (run_streak == 0)
+                    run_streaks = run_streaks + 1;
+                run_streak = run_streak + 1;
+                run_error_symbols = run_error_symbols + 1;
+                run_clean_after = 0;
+                if (run_streak > run_longest)
+                    run_longest = run_streak;
+            end else begin
+                run_streak = 0;
+                if (run_streaks != 0)
+                    run_clean_after = run_clean_after + 1;
+            end
+        end
+    end
 
     // Check that a probe moves the sampler only inside a set's second copy, and find where its samples fall
     integer armed_tap = 0;
@@ -588,6 +632,213 @@ module tb_lane_phy;
                      packets_sent, packets_received, packets_skipped, b_errors, b_errors - index);
             if (b_errors != index || packets_skipped > b_errors || packets_received + packets_skipped != packets_sent)
                 fail("error after the realignment, or loss not reported");
+        end
+    endtask
+
+    // Clear the record of the decoder's error flags and watch the next run, whose last bit is not yet known
+    task watch_run;
+        begin
+            run_streak = 0;
+            run_longest = 0;
+            run_streaks = 0;
+            run_error_symbols = 0;
+            run_clean_after = 0;
+            run_held = 1'b0;
+            run_arrival = -1;
+            run_last_bit = 32'h7FFFFFFF;
+            run_watch = 1'b1;
+        end
+    endtask
+
+    // Follow a run until lock is lost or 11 clean symbols have followed it
+    task follow_run(input integer drops);
+        integer start;
+        begin
+            start = cycle;
+            while (b_lock_drops == drops && run_clean_after < 11 && cycle - start < 400)
+                @(posedge clk);
+            run_watch = 1'b0;
+        end
+    endtask
+
+    // Replace a run of whole symbols by code errors at full load, starting at a random symbol of a packet slot.
+    // A run of 16 must drop the lock within 10 cycles of its last bit at B (the 7-cycle receive latency
+    // budget, the count, the registered decision and the fall of rx_locked), a shorter run must keep it. The run
+    // starts at least two slots after a probe or wrap at B, and a try that one overlaps is void and moved to a
+    // later slot.
+    task error_run(input integer symbols);
+        integer tries, drops, waited;
+        reg     done;
+        begin
+            traffic_percent = 100;
+            run_slots(20);
+            done = 1'b0;
+            for (tries = 1; tries <= 8 && !done; tries = tries + 1) begin
+                start_checking;
+                drops = b_lock_drops;
+                waited = cycle;
+                while (hold_quiet < 55 && cycle - waited < 5000)
+                    @(posedge clk);
+                watch_run;
+                @(negedge clk);
+                run_offset = draw(11);
+                run_length = symbols;
+                run_request = 1'b1;
+                while (run_request)
+                    @(posedge clk);
+                run_last_bit = line_ab.run_first + 10 * symbols - 1;
+                follow_run(drops);
+                if (run_held) begin
+                    $display("phy-smoke: run of %0d from slot symbol %0d met a probe or wrap at B, try %0d void",
+                             symbols, run_offset, tries);
+                    if (!b_locked) begin
+                        wait_lock(7500);
+                        run_slots(20);
+                    end
+                end else
+                    done = 1'b1;
+            end
+            if (!done)
+                fail("every try of a run of code errors met a probe");
+            else
+                check_run(symbols, drops);
+        end
+    endtask
+
+    // Check the lock and the traffic after a run of code errors that no probe or wrap overlapped
+    task check_run(input integer symbols, input integer drops);
+        integer spanned, waited, delay;
+        begin
+            delay = b_lock_lost_cycle - run_arrival;
+            $display("phy-smoke: run of %0d code errors from slot symbol %0d, decoder saw %0d in %0d streaks, longest %0d, %0d clean symbols after it",
+                     symbols, run_offset, run_error_symbols, run_streaks, run_longest, run_clean_after);
+            if (run_streaks != 1 || run_longest != symbols || run_error_symbols != symbols)
+                fail("decoder did not see the run alone as consecutive errors");
+            if (line_ab.run_late != 0 || line_ab.run_unknown != 0)
+                fail("run written after B sampled it, or sent disparity unknown");
+
+            if (symbols >= 16) begin
+                if (b_lock_drops == drops) begin
+                    $display("phy-smoke: lock kept after the run, %0d cycles since the last valid set", cycle - last_valid_set);
+                    fail("lock kept after 16 consecutive code errors");
+                end else begin
+                    $display("phy-smoke: lock lost %0d cycles after the last run bit reached B, %0d cycles after the last valid set",
+                             delay, b_lock_lost_cycle - last_valid_set);
+                    if (delay < 1 || delay > 10)
+                        fail("lock not lost within 10 cycles of the 16th code error");
+                    if (b_lock_lost_cycle - last_valid_set >= 750)
+                        fail("lock timer could have dropped the lock");
+                end
+
+                // Lock again at full load and check the traffic
+                wait_lock(7500);
+                start_checking;
+                run_slots(200);
+                traffic_percent = 0;
+                settle_queues;
+                $display("phy-smoke: after relocking, %0d packets sent, %0d received, %0d errors", packets_sent,
+                         packets_received, b_errors);
+                if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
+                    fail("traffic wrong after relocking from a run of code errors");
+            end else begin
+                // Keep the lock past the lock timeout, with valid sets after the run
+                spanned = (run_offset + symbols + 10) / 11;
+                waited = cycle;
+                while (last_valid_set <= run_arrival && cycle - waited < 750)
+                    @(posedge clk);
+                $display("phy-smoke: first valid set %0d cycles after the last run bit reached B", last_valid_set - run_arrival);
+                if (last_valid_set <= run_arrival)
+                    fail("no valid set after a short run of code errors");
+                run_slots(40);
+                traffic_percent = 0;
+                settle_queues;
+                $display("phy-smoke: %0d packets sent, %0d received, %0d lost, %0d errors for %0d slots in the run",
+                         packets_sent, packets_received, packets_skipped, b_errors, spanned);
+                if (b_lock_drops != drops) begin
+                    fail("lock lost on fewer than 16 code errors");
+                    wait_lock(7500);
+                end else if (b_errors != spanned || packets_skipped > b_errors ||
+                             packets_received + packets_skipped != packets_sent)
+                    fail("errors do not match the slots of a short run, or loss not reported");
+            end
+        end
+    endtask
+
+    // Start a run of 16 code errors at the last symbol of an idle set that B probes, so that only 15 count and
+    // the lock must be kept. A try is void when the probe is not still running as the first run symbol
+    // reaches B, or when the set is too far gone to arm the run.
+    task probed_error_run;
+        integer tries, drops, waited, slot, position, first;
+        reg     done, held;
+        begin
+            traffic_percent = 100;
+            run_slots(20);
+            done = 1'b0;
+            for (tries = 1; tries <= 8 && !done; tries = tries + 1) begin
+                start_checking;
+                drops = b_lock_drops;
+
+                // Wait for a probe to start at B
+                waited = cycle;
+                while (phy_b.lock.align_hold && cycle - waited < 5000)
+                    @(posedge clk);
+                while (!(phy_b.lock.align_hold && phy_b.lock.mode == 2'd0) && cycle - waited < 5000)
+                    @(posedge clk);
+
+                // Find the probed slot from the newest bit at B, which must lie after the set's type byte and
+                // before its second copy, and arm the run at the slot's last symbol
+                slot = (line_ab.newest_source - slot_grid) / 110;
+                position = (line_ab.newest_source - slot_grid) % 110;
+                first = slot_grid + 110 * slot + 100;
+                if (!phy_b.lock.align_hold || !slot_is_set[slot % 4096] || position < 20 || position >= 60 ||
+                    first < 4 * line_ab.cycle + 4) begin
+                    $display("phy-smoke: probe at slot bit %0d not usable, try %0d void", position, tries);
+                end else begin
+                    watch_run;
+                    run_last_bit = first + 159;
+                    line_ab.replace_symbols(first, 16);
+                    while (line_ab.newest_source < first + 9)
+                        @(posedge clk);
+                    held = phy_b.lock.align_hold;
+                    follow_run(drops);
+                    if (!held) begin
+                        $display("phy-smoke: probe over before the run reached B, try %0d void", tries);
+                        if (!b_locked) begin
+                            wait_lock(7500);
+                            run_slots(20);
+                        end
+                    end else
+                        done = 1'b1;
+                end
+            end
+            if (!done)
+                fail("no probe to start a run of code errors in");
+            else
+                check_probed_run(position, drops);
+        end
+    endtask
+
+    // Check the lock and the traffic after a run that starts in a probed slot
+    task check_probed_run(input integer position, input integer drops);
+        begin
+            $display("phy-smoke: run of 16 code errors from the last symbol of a set probed from slot bit %0d, longest streak %0d, %0d clean symbols after it",
+                     position, run_longest, run_clean_after);
+            if (b_lock_drops != drops) begin
+                fail("lock lost on a run that starts in a probed slot");
+                wait_lock(7500);
+            end else begin
+                if (run_longest < 16 || run_clean_after < 11)
+                    fail("decoder did not see 16 consecutive errors and clean symbols after them");
+                run_slots(40);
+                traffic_percent = 0;
+                settle_queues;
+                $display("phy-smoke: %0d packets sent, %0d received, %0d lost, %0d errors", packets_sent, packets_received,
+                         packets_skipped, b_errors);
+                if (b_lock_drops != drops)
+                    fail("lock lost after a run that starts in a probed slot");
+                if (packets_skipped > b_errors || packets_received + packets_skipped != packets_sent)
+                    fail("loss after a run in a probed slot not reported");
+            end
         end
     endtask
 
@@ -828,6 +1079,14 @@ module tb_lane_phy;
                  packets_received, b_errors);
         if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
             fail("traffic wrong after relocking at full load");
+
+        // Drop the lock on 16 consecutive code errors and keep it on 15, and on 16 when one lies in a probed slot
+        $display("phy-smoke: runs of code errors");
+        error_run(15);
+        probed_error_run;
+        error_run(16);
+        $display("phy-smoke: %0d run words of positive and %0d of negative disparity", line_ab.run_positive,
+                 line_ab.run_negative);
 
         if (priority_violations != 0 || cadence_violations != 0 || triggers_ahead == 0)
             fail("slot priority or cadence broken, or no trigger went ahead of a set");
