@@ -42,17 +42,37 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    ============  =====================================================================
    Corner        Setting
    ============  =====================================================================
-   nominal       lock loss seen 400 ns after a drop, a hung front end dropped 16.4 us after the
-                 first trigger offered to it (69.1 us when its hung count may restart), 300 ns
-                 from packet to forward
-   late_detect   lock loss seen 9 us after a drop, a hung front end dropped after 16.5 us
-                 (109.1 us when its hung count may restart)
+   nominal       lock loss seen 400 ns after a drop and 600 ns after a run of code errors, a hung
+                 front end dropped 16.4 us after the first trigger offered to it (69.1 us when its
+                 hung count may restart), 300 ns from packet to forward
+   late_detect   lock loss seen 9 us after a drop and 1 us after a run of code errors, a hung front
+                 end dropped after 16.5 us (109.1 us when its hung count may restart)
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
    slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
    ============  =====================================================================
 
 Every scenario starts the same way. At 2 us the uplink writes 1 to ETHERNET_CONTROL (0x0048) in a slow-control request to the hub's own address (transfer number 0xFFF0), and at 6 us the PHY model sends an ARP request. The model's gigabit port starts no frame until that write has reached the hub, and a core reset clears the register again, so a case with a core reset writes it again once the uplink is back (``reset_core`` does so at the rejoin bound plus 30 us). The reply to the write must carry status 0, which holds since the register was added (fe9493c).
+
+A run of code errors (the ``garble`` event) acts by its length. From the sixteenth symbol in a row the hub's lane PHY loses lock (see :doc:`phy`), and the link goes down with the session kept. The lane is clean again right after the run, so the eye search starts at once and the port rejoins as after a short drop, with nothing lost. A block that was partly received at the drop therefore leaves whole in a late sub-event. A shorter run only loses the packets of the slots it covers. The model takes every packet whose slot starts within one slot plus the run after the event, and each one stalls its channel for a retransmission round trip, as a corrupted packet does. No link goes down, and only timing changes. The hub must take the port down within 1 us of the event, far below the 6 us of the PHY's loss timer, which alone would not fire at all while valid sets still arrive behind the run. The table derives the bound.
+
+.. table:: Drop after a run of 16 code errors, from its event to ``core_port_up`` low
+
+   ============================================================  =======
+   Part                                                          Time
+   ============================================================  =======
+   far end's wait for a slot start behind a packet slot, at      440 ns
+   most two slots on a lane that carries packets
+   16 symbols on the wire                                        320 ns
+   PHY receive path to the decision (6 lane cycles, see          56 ns
+   :doc:`latency`) and ``rx_locked`` low in the next cycle
+   link layer down (2 lane cycles, see :doc:`link`)              16 ns
+   crossing to ``core_port_up`` at the fourth core edge, and     83 ns
+   the port end's register (5 core cycles)
+   total                                                         915 ns
+   ============================================================  =======
+
+The bound of 1 us leaves 85 ns for the far end's phase (at most 13 ns in the testbench). The rejoin is checked from the event, which makes the rejoin bound stricter by the length of the run. ``generate`` refuses a ``garble`` at a moment when the far end of the behaviour run has no packet to send, because the far end starts its run behind a packet slot.
 
 Every session of a lane starts with both senders waiting for the block credit. Each receiver sends its credit ACK 660 ns after link up, the hub only once its readout queue for that port has room for a whole block, so a front end's first block leaves one ACK later than it would without the credit.
 
@@ -129,6 +149,7 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
    readout_data   number, count, status                       a downstream far end sends a data transfer
    corrupt        slot, direction                             as the ``corrupt`` stimulus line
    drop           mode                                        as the ``drop`` stimulus line
+   garble         symbols                                     as the ``garble`` stimulus line
    hang                                                       as the ``hang`` stimulus line
    resume                                                     as the ``resume`` stimulus line
    restart                                                    as the ``restart`` stimulus line
@@ -169,6 +190,9 @@ Stimulus file
                                                          of the run is reported as a testbench error.
    0-12    ``drop noise`` or ``drop low``                The far end's transmitter stops and the lane into the hub carries
                                                          random bits or a constant low level. The far end keeps its session.
+   0-12    ``garble <n>``                                From the next slot start behind a packet slot, the far end sends a
+                                                         code error in place of each of its next n symbols and then goes on
+                                                         with its stream, with its state kept.
    0-12    ``respond <ns>``                              At time 0 only. From then on the far end holds each readout transfer
                                                          until its request's TRM has arrived and ``ns`` have passed since
                                                          then and since its previous transfer left, so its replies follow
@@ -320,7 +344,8 @@ Checks
    ``rate <figure>``               the UDP payload of every datagram after the first, divided by the time
                                    from the first ``udp`` line to the last, is at least 100 MB/s, and that
                                    time is at least 2 ms. Fewer than two datagrams fail
-   ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns
+   ``drop <port> at <t>``          a ``link down`` for that port lies between t and t + 10000 ns, or t + 1000 ns
+                                   for a run of 16 code errors or more
    ``rejoin <port> at <t>``        a ``link up`` for that port follows t by at most the rejoin bound, and
                                    comes before the end of the run
    ``host replies``                the host's replies, in order, equal one of the alternatives. A case
@@ -341,7 +366,7 @@ Checks
                                    than one written before it
    ==============================  ==================================================================================
 
-A drop is checked when the lane stays down for more than 10 us, and always for a power cycle, because the new session takes the port down even when the lane comes back sooner. A port is exempt from the latency bound for one trigger when that trigger packet was itself corrupted, on the uplink (every port is then exempt) or on that port's downstream lane, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A corrupted packet of another channel never exempts the trigger behind it, however close it comes. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
+A drop is checked when the lane stays down for more than 10 us, always for a power cycle, because the new session takes the port down even when the lane comes back sooner, and always for a run of 16 code errors or more. A port is exempt from the latency bound for one trigger when that trigger packet was itself corrupted, on the uplink (every port is then exempt) or on that port's downstream lane, or when the model's nominal corner itself needs more than 1200 ns, which happens only behind a link restart. Such a trigger must still arrive within 20 us. A corrupted packet of another channel never exempts the trigger behind it, however close it comes. A port that may still be rejoining when the trigger is sent (within the rejoin bound after its resume, restart or reset end) may miss the trigger and is exempt from the bound, because the trigger can find its link just coming up, behind the resend marker that starts the session.
 
 The latency chapter bounds only the trigger on its way down. The ``reply`` check holds the merged busy-release to the same 1200 ns. Its path has the trigger path's three slots on the wire (the reply's TRM received whole, the slot already on the uplink, the merged HDR sent whole) and the same stages of logic, with the merge's 6 core cycles in place of the broadcast's 5, about 980 ns in all. A busy-release that waits a retransmit round trip (1088 ns) behind a lost readout packet therefore cannot pass.
 
@@ -364,6 +389,10 @@ Cases
    ethernet_backpressure                   short   30 us of PAUSE during readout
    ethernet_backpressure_full              full    300 us of PAUSE with every readout queue full
    lane_drop_resume                        short   noise for 15 us in the middle of a block, session kept
+   code_error_runs                         short   runs of 15 and 16 code errors from ports 9 and 3 in the
+                                                   middle of their 60-DAT transfers under readout and
+                                                   triggers, port 3 dropped within 1 us and back with its
+                                                   block whole while port 9 and the others stay up
    power_cycle_mid_block                   short   a front end power-cycled in the middle of a block
    port_drop_mid_transfer                  short   a lane held low for good during a transfer
    subevent_over_66k                       full    one sub-event of 67,992 bytes in 47 datagrams
@@ -452,6 +481,7 @@ Limits of the model
 -------------------
 
 - Corrupted ordered sets change neither content nor timing in the model. The checks of those cases rest on content and trigger latency.
+- The model does not know the far end's slot boundaries, so a run of fewer than 16 code errors can hit other packets in the model than in the hub, and a run on a lane without packets is refused rather than predicted.
 - A bad EOB checksum (block flag bit 2) cannot be injected, since the stimulus has no event for it.
 - The hub's status counters (0x0020 to 0x0028), PORT_LOCK and SOFT_RESET are not modelled, and ``generate`` refuses a case that reads or writes them.
 - The trace records are not predicted one by one, because which packets fall inside the windows depends on the hub's timing. The check compares them with what crossed the ports instead. The number of records comes from the hub, and only its relation to the windows is checked.

@@ -151,6 +151,9 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                               (``out``)
    ``drop noise|low``         replaces its transmit line by random bits or a low level, and
                               keeps its state
+   ``garble n``               replaces the next n symbols of its transmit stream by a code
+                              error, from the first slot start behind a packet slot, and keeps
+                              its state
    ``hang``                   keeps its lane and sends IDL with the acknowledgment numbers it
                               had, but sends no packet and ignores every slot it receives
    ``respond ns``             holds each readout transfer until its request's TRM has arrived
@@ -167,16 +170,20 @@ The start-up exchange follows the link message model in ``model/link_message.m``
    ``rx c type payload``       end of the last bit of the packet, once accepted in sequence
    ``trig_first n``            start of the first bit of a trigger HDR at the pin of far end 0,
                                first transmission that reaches the pin (a copy sent into a drop
-                               does not), rounded down to the nanosecond
+                               or a garbled run does not), rounded down to the nanosecond
    ``trig_last n``             end of the last bit of the first good copy of trigger n at a
                                downstream far end, whether or not the far end was dropping, rounded
                                up to the nanosecond
    ``reply_first n``           start of the first bit of the TRM of the busy-release for request n
                                at a downstream far end's pin, first transmission that reaches the
-                               pin, rounded down to the nanosecond
+                               pin (as for ``trig_first``), rounded down to the nanosecond
    ==========================  =====================================================================
 
 The rounding can only lengthen a measured latency. Besides the observation, a far end reports as ``ERROR`` every hub behaviour that breaks a format rule: a reserved type or channel, EOB or ACK outside channel 1, an EOB with a wrong block number, count or checksum, a block longer than 128 packets, an ACK for a block it is not waiting for, an ACK whose block number and count differ from those of the EOB it answers (or are not zero in the credit ACK), more than nine packets between ordered sets on an error-free stretch, a resend marker that skips packets of a channel waiting for its replay, more than eight unacknowledged blocks, and an unreadable stimulus line. At the end of the run it prints a ``STATS`` line with its counters, among them ``hold_starts``, the number of holds that the hub began, and ``hold_longest_ns``, the longest hold (one still running at the end counts to the end). A downstream far end also prints a ``NOTE`` line when it first sends the TRM of a slow-control reply, which the runner uses for the reply times. The loopback bench runs its far ends with the timers of 3 us (RTR repeat) and 5 us (acknowledgment time-out), and the hub testbench sets both to the link chapter's 4.096 us.
+
+A ``garble`` run replaces whole symbols on the far end's own symbol boundaries, and the far end goes on with its stream after them with its link state untouched, as with ``corrupt``. The word sent is 0011110001 while the running disparity is negative and 1100001110 while it is positive (bit a first). It is in neither column, and it forms no comma, not even the seven-bit comma sequence, with itself or with any valid code next to it. It is balanced, and its sub-blocks end at the disparity it started from, so the far end keeps its running disparity, and the hub's decoder ends the run at the same disparity whether it keeps its own over a code error or takes it from the sub-blocks. The symbol after the run is therefore never a further error, and a run of 15 stays one symbol short of the PHY's lock-loss rule. A copy of the far end that always sends the negative column's word fails ``code_error_runs``, because port 9's run of 15 then leaves a disparity error behind it and the hub drops the port.
+
+The run starts at a slot start behind a packet slot, because the PHY may still hold its alignment for the first symbols after a probed idle set (see :doc:`phy`, Limits) and would not count them. Every slot that the run touches then starts inside it, so no set inside the run can be probed either. On a lane that carries packets the run starts within two slots of its line. The far end reports a run that has not started by the end of the simulation as an ``ERROR``, and its ``STATS`` line counts the symbols it sent as ``garbled``.
 
 RGMII PHY model
 ---------------
@@ -331,7 +338,7 @@ Simulator
 
 The testbench is built with Verilator 5 (``--binary --timing``), because a case needs hundreds of microseconds of a design with thirteen lanes at 500 Mb/s. With the lane PHYs running, the testbench ran 31 us of simulated time per wall second under Verilator and 2.8 us per second under Icarus (the same 105 us case, the link layer replaced by a placeholder). The loopback bench runs at about 700 us per second.
 
-The models also elaborate and run in Icarus (``-g2012``), for the four-state run, and ``tb-loopback-icarus`` passes. Three Verilator behaviours shaped the code. An intra-assignment delay on a non-blocking assignment is not scheduled per assignment, so the serializer and the wires use explicit processes with queues of due times. An ``always @(signal)`` block with a blocking assignment is not run on every change, so edges are written as ``posedge or negedge``. ``$sscanf`` returns -1 on a line with fewer fields than the format, so lines are judged by the fields they filled. The four-state checks of released buses run only under Icarus, because Verilator has no Z level.
+The models also elaborate and run in Icarus (``-g2012``), for the four-state run, except the far end, whose ``final`` block calls tasks, which Icarus 13 refuses ("final procedures cannot enable/call tasks"), so ``tb-loopback-icarus`` stops at elaboration. Three Verilator behaviours shaped the code. An intra-assignment delay on a non-blocking assignment is not scheduled per assignment, so the serializer and the wires use explicit processes with queues of due times. An ``always @(signal)`` block with a blocking assignment is not run on every change, so edges are written as ``posedge or negedge``. ``$sscanf`` returns -1 on a line with fewer fields than the format, so lines are judged by the fields they filled. The four-state checks of released buses run only under Icarus, because Verilator has no Z level.
 
 Results
 -------
@@ -510,6 +517,32 @@ The reply check of readout_error_then_busy_release_right was seen to pass withou
 
 In hung_front_end_port9_trigger_burst the other ports refuse busy-release packets at their full trigger receive queues, because a reply waits in its link layer while merges are queued, and repeat an RTR about every 2 us (``LINKTRACE``: ``refused header 201b``, ``gap header 101c``, ``RTR sent 1b230000`` on port 4). Each RTR makes the far end send a resend marker at its next ordered-set slot, where it would otherwise send an IDL, so the hub's trigger windows fill. trigger_burst_every_slot shows no refused packet and no RTR, and the cause of its 1932 ns has not been traced.
 
+Runs of code errors
+~~~~~~~~~~~~~~~~~~~
+
+``code_error_runs`` checks the PHY's lock-loss rule of 16 code or disparity errors in a row at the pins, with runs short enough that valid sets still arrive behind them, so the 6 us timer cannot stand in for the rule. With the RTL of 069e8d0 the case passes 113 of 113 checks and all its link checks. Port 3's run started 8 ns after its line at 23.000 us, and the hub took the port down at 23.482 us, 154 ns after the run's last symbol left the far end. The port came up again with its session kept at 51.966 us, and its transfer left whole in a late sub-event. Port 9's run cost the two slots it covered (``rx_errors`` 2 and one RTR), and no other port showed an ``rx_error`` or went down.
+
+.. table:: code_error_runs on the RTL and on planted faults
+
+   ==========================================  ===================  =============  ===============================
+   Design                                      Port 3 down          Port 9         Result
+   ==========================================  ===================  =============  ===============================
+   RTL of 069e8d0                              23.482 us            up             PASS, 113 of 113
+   error count held at 0 while locked (its     never                up             FAIL, drop and rejoin of port
+   clear condition inverted in ``phy_lock``)                                       3, uplink streams and UDP
+   lock lost at the fifteenth error            23.466 us            down at        FAIL, ``stay_up`` and
+                                                                    19.499 us      ``rx_errors`` of port 9, its
+                                                                                   trigger 4, uplink streams, UDP
+   far end sends the negative column's word    23.482 us            down at        FAIL, as the fault above
+   at either disparity                                              19.516 us
+   far end garbles one symbol fewer            never                up             FAIL, ``garbled`` counts and
+                                                                                   drop of port 3
+   a further run of 3 symbols on port 5        23.482 us            up             FAIL, ``garbled`` and
+   (case copy)                                                                     ``rx_errors`` of port 5
+   ==========================================  ===================  =============  ===============================
+
+The planted faults were run by hand on copies of the RTL, the far end or the case, and no target runs them. The short cases on the same tree, run as ``make tb-short`` runs them, gave 35 passed and the two listed misses in 470 s.
+
 Both directions at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -551,6 +584,7 @@ The testbench does not cover the following:
 
 - A rate case sends its readout requests at a fixed spacing, so its figure shows that the hub carried that offered rate, not the highest rate it can carry. Only ``line_rate_both_directions`` loads the downstream lanes, with slow-control requests that outlast the time-out, so no case loads them with merges that complete.
 - A hung far end stops its whole link logic at once. A front end that acknowledges now and then, or refuses only some channels, is not modelled.
+- A ``garble`` run starts only behind a packet slot, so it cannot be placed on a lane that carries ordered sets only, and no case sends code errors that are separated by single good symbols.
 
 - Far ends never react to what they receive. Every reply is placed in the stimulus by the reference model, so a hub that is much slower than the model makes replies arrive before their requests. The far end then prints a ``NOTE``, and the case usually fails on a later check.
 - The far end's start-up and credit rules follow the link message model and the link layer.

@@ -38,7 +38,7 @@ module far_end #(
   integer slot_errors = 0, rtr_sent = 0, rsm_sent = 0, rtr_received = 0, rsm_received = 0;
   integer blocks_sent = 0, acks_received = 0, acks_sent = 0, acks_deferred = 0;
   integer ack_timeouts = 0, new_sessions = 0, resumed_sessions = 0, link_ups = 0;
-  integer protocol_errors = 0, duplicates = 0, corruptions = 0;
+  integer protocol_errors = 0, duplicates = 0, corruptions = 0, garbled_symbols = 0;
   integer hold_starts = 0, hold_longest_ns = 0;
 
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
@@ -111,6 +111,12 @@ module far_end #(
   integer    corrupt_in [0:6];
   integer    corrupt_out [0:6];
   reg        stimulus_done = 1'b0;
+
+  // code-error runs of garble lines, in symbols
+  integer    garble_pending = 0;
+  integer    garble_left = 0;
+  reg        slot_garbled = 1'b0;
+  reg        last_slot_packet = 1'b0;
   reg        trigger_seen [0:65535];
   reg        reply_seen [0:65535];
   reg        request_seen [0:2*65536-1];
@@ -415,16 +421,26 @@ module far_end #(
     reg [10:0] encoded;
     if (tx_code_bits == 0) begin
       if (slot_index == 11) begin
+        // Start a garbled run only behind a packet slot, because the hub's PHY may still hold its
+        // alignment for the first symbols after a probed idle set and would not count them.
+        if (garble_pending > 0 && last_slot_packet) begin
+          garble_left = garble_pending;
+          garble_pending = 0;
+          if (trace) $display("TRACE %0t %0d garble %0d symbols", $time, PORT, garble_left);
+        end
         build_slot();
         slot_index = 0;
-        // log a trigger the first time it reaches the pin, which is after a drop for one sent into it
-        if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until
+        last_slot_packet = !slot_comma;
+        slot_garbled = garble_left > 0;
+
+        // log a trigger the first time it reaches the pin, which is after a drop or a garbled run for one sent into it
+        if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until && !slot_garbled
             && !trigger_seen[slot_trigger_number]) begin
           trigger_seen[slot_trigger_number] = 1'b1;
           observe_time(pin_time, 1'b0);
           $display("trig_first %0d", slot_trigger_number);
         end
-        if (slot_reply && PORT != 0 && drop_mode == 0 && $time >= silent_until
+        if (slot_reply && PORT != 0 && drop_mode == 0 && $time >= silent_until && !slot_garbled
             && !reply_seen[slot_reply_number]) begin
           reply_seen[slot_reply_number] = 1'b1;
           observe_time(pin_time, 1'b0);
@@ -433,10 +449,19 @@ module far_end #(
         check_link_timers();
       end
       encoded = encode_symbol(slot_byte[slot_index], slot_comma && slot_index == 0, tx_disparity);
-      tx_disparity = encoded[10];
-      tx_code = encoded[9:0];
-      if (slot_corrupt && slot_index == 4)
-        tx_code[6] = ~tx_code[6];
+      if (garble_left > 0) begin
+        // Send a balanced word that is in neither column and forms no comma with itself or a valid
+        // neighbour. Its sub-blocks lead to the running disparity it started from, so the far end
+        // keeps its own and the symbol after the run decodes cleanly.
+        tx_code = tx_disparity ? 10'b1100001110 : 10'b0011110001;
+        garble_left = garble_left - 1;
+        garbled_symbols = garbled_symbols + 1;
+      end else begin
+        tx_disparity = encoded[10];
+        tx_code = encoded[9:0];
+        if (slot_corrupt && slot_index == 4)
+          tx_code[6] = ~tx_code[6];
+      end
       slot_index = slot_index + 1;
       tx_code_bits = 10;
     end
@@ -1106,6 +1131,13 @@ module far_end #(
                 corrupt_in[count] = corrupt_in[count] + 1;
             end
             "drop": drop_mode = (word1 == "low") ? 2 : 1;
+            "garble": begin
+              if ($sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, count) != 4 || count <= 0) begin
+                $display("ERROR far_end %0d: bad garble line: %0s", PORT, line);
+                protocol_errors = protocol_errors + 1;
+              end else
+                garble_pending = garble_pending + count;
+            end
             "respond": begin
               if ($sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, respond_ns) != 4 || respond_ns <= 0) begin
                 $display("ERROR far_end %0d: bad respond line: %0s", PORT, line);
@@ -1145,11 +1177,15 @@ module far_end #(
     for (int k = 0; k < 7; k = k + 1)
       if (corrupt_in[k] > 0 || corrupt_out[k] > 0)
         protocol_error($sformatf("%0d planted errors of slot kind %0d left unused", corrupt_in[k] + corrupt_out[k], k));
-    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d hold_starts=%0d hold_longest_ns=%0d protocol_errors=%0d",
+    if (garble_pending > 0) begin
+      protocol_errors = protocol_errors + 1;
+      $display("ERROR %0t far_end %0d: garbled run of %0d symbols never started", $time, PORT, garble_pending);
+    end
+    $display("STATS %0d sent=%0d replayed=%0d received=%0d slot_errors=%0d rtr_sent=%0d rtr_received=%0d rsm_sent=%0d rsm_received=%0d blocks_sent=%0d acks_sent=%0d acks_received=%0d acks_deferred=%0d ack_timeouts=%0d new_sessions=%0d resumed=%0d link_ups=%0d duplicates=%0d corruptions=%0d hold_starts=%0d hold_longest_ns=%0d garbled=%0d protocol_errors=%0d",
       PORT, sent_packets, replayed_packets, received_packets, slot_errors, rtr_sent, rtr_received,
       rsm_sent, rsm_received, blocks_sent, acks_sent, acks_received, acks_deferred, ack_timeouts,
       new_sessions, resumed_sessions, link_ups, duplicates, corruptions, hold_starts, hold_longest_ns,
-      protocol_errors);
+      garbled_symbols, protocol_errors);
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 # Wire timing
 SLOT_NS = 220
+SYMBOL_NS = 20
 PACKETS_PER_ORDERED_SET = 8
 BLOCK_PACKETS = 128
 
@@ -33,6 +34,15 @@ HANG_TIMEOUTS_MAX_NS = 109_100
 HANG_TIMEOUT_NS = 540 * 8
 HANG_FIRST_TIMEOUT_MAX_NS = 568 * 8
 HANG_HOLD_OFF_NS = 100_000
+
+# A run of code errors from a far end. The lane PHY loses lock at the sixteenth symbol in a row. A run
+# starts at a slot start behind a packet slot, at most two slots after its event on a lane that carries
+# packets, and core_port_up falls at most 155 ns after its sixteenth symbol (7 lane cycles in the PHY, 2 in
+# the link layer, 5 core cycles for the crossing and the port registers). 440 + 320 + 155 ns, with the far
+# end's phase, is rounded up to 1 us.
+LOCK_LOSS_SYMBOLS = 16
+GARBLE_DETECT_MIN_NS = 600
+GARBLE_DROP_BOUND_NS = 1000
 
 # Least delay of a front-end reply after its request
 REPLY_MARGIN_NS = 1500

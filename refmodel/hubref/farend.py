@@ -49,6 +49,8 @@ class Link:
         self.hang_timeouts_ns = k.HANG_TIMEOUTS_NS
         self.hang_triggers = []
         self.hold_until = 0
+        self.garble_detect_ns = k.GARBLE_DETECT_MIN_NS
+        self.garbles = []
         self.far_end = None
         self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
         self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
@@ -121,6 +123,29 @@ class Link:
         self.detect = None
         if not self.lane_ok and self.port in self.hub.up:
             self.go_down(False)
+
+    # A run of code errors from the far end. A short run loses the packets of the slots it covers, which
+    # are sent again. From the sixteenth symbol on the hub's lane loses lock, and the link goes down with
+    # the session kept, while the lane is clean again at once, so the port rejoins as after a short drop.
+    def garble(self, symbols):
+        self.garbles.append((self.sim.now, symbols, self.far_tx.has_work()))
+        if not self.lane_ok or self.hung or self.port not in self.hub.up:
+            return
+        if symbols < k.LOCK_LOSS_SYMBOLS:
+            self.far_tx.spoil(self.sim.now + k.SLOT_NS + symbols * k.SYMBOL_NS)
+            return
+        end = self.sim.now + 2 * k.SLOT_NS + symbols * k.SYMBOL_NS
+        self.far_tx.disable()
+        self.sim.cancel(self.pending_up)
+        self.pending_up = None
+        self.sim.cancel(self.detect)
+        self.detect = self.sim.at(self.sim.now + self.garble_detect_ns, self.garble_lost, end)
+
+    def garble_lost(self, end):
+        self.detect = None
+        if self.port in self.hub.up:
+            self.go_down(False)
+        self.schedule_up(max(0, end - self.sim.now) + self.rejoin_ns, False)
 
     # A hung front end keeps its lane locked but takes nothing and acknowledges nothing. The hub keeps
     # what it sent for a replay, and it drops the port once the first trigger that goes unanswered has

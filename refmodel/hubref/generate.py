@@ -13,7 +13,7 @@ from . import host, trace
 CORNERS = (
     {"name": "nominal"},
     {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_detect_ns": k.HANG_DETECT_MAX_NS,
-     "hang_timeouts_ns": k.HANG_TIMEOUTS_MAX_NS},
+     "hang_timeouts_ns": k.HANG_TIMEOUTS_MAX_NS, "garble_detect_ns": k.GARBLE_DROP_BOUND_NS},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
     {"name": "slow_rejoin", "rejoin_ns": k.REJOIN_BOUND_NS},
@@ -54,6 +54,8 @@ def stimulus(scenario, sends):
             text = "corrupt %s %s" % (event["slot"], event["direction"])
         elif kind == "drop":
             text = "drop %s" % event["mode"]
+        elif kind == "garble":
+            text = "garble %d" % event["symbols"]
         elif kind in ("resume", "restart", "hang", "arp"):
             text = kind
         elif kind == "pause":
@@ -320,6 +322,13 @@ def drops_and_rejoins(scenario, runs):
         if back_time is not None:
             rejoins.append({"port": port, "time_ns": back_time})
 
+    # A run of code errors long enough to lose lock drops the port at once, and the port rejoins with its session
+    for event in events:
+        if event["event"] == "garble" and event["symbols"] >= k.LOCK_LOSS_SYMBOLS and event["port"] in scenario.connected:
+            drops.append({"port": event["port"], "time_ns": event["time"],
+                          "latest_ns": event["time"] + k.GARBLE_DROP_BOUND_NS})
+            rejoins.append({"port": event["port"], "time_ns": event["time"]})
+
     # A hung front end keeps its lane, so the hub must drop it by its own rule and hold it down for the hold-off
     for port, time, latest, back, certain in hangs(scenario):
         if latest is not None and certain:
@@ -365,6 +374,13 @@ def generate(scenario, outdir, log=print):
     first.execute(scenario.events)
     sends = first.recorder.sends
     log("generate: %d transfers sent by far ends" % len(sends))
+
+    # Refuse a garble on a lane without a packet to send, because the far end starts its run behind a packet slot
+    for link in first.links.values():
+        for time, symbols, busy in link.garbles:
+            if not busy:
+                raise ValueError("%s: garble at %d ns on port %d finds no packet on the lane, so place it inside "
+                                 "a transfer" % (scenario.name, time, link.port))
 
     # Replay the fixed stimulus in every timing corner
     runs = []

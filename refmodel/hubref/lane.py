@@ -66,6 +66,7 @@ class Transmitter:
         self.eob_pending = False
         self.awaiting_ack = False
         self.corrupt_pending = []
+        self.spoiled_until = 0
         self.corrupted = []
         self.corrupted_triggers = []
         self.inflight = None
@@ -141,14 +142,17 @@ class Transmitter:
             return
         channel = ready[0]
 
-        # Hit the slot with a pending bit error. Only the hit channel waits for its replay, because every channel
-        # has its own sequence numbers.
+        # Hit the slot with a pending bit error or a run of code errors. Only the hit channel waits for its
+        # replay, because every channel has its own sequence numbers. A trigger lost to a run of code errors
+        # counts from its next copy, which is the first whole one at the pins.
         kind = "pkt%d" % channel
-        if kind in self.corrupt_pending:
-            self.corrupt_pending.remove(kind)
-            self.corrupted.append((now, kind))
-            if channel == 0 and self.queues[0][0].ptype == HDR:
-                self.corrupted_triggers.append((now, self.queues[0][0].payload & 0xFFFF))
+        spoiled = now < self.spoiled_until
+        if spoiled or kind in self.corrupt_pending:
+            if not spoiled:
+                self.corrupt_pending.remove(kind)
+                if channel == 0 and self.queues[0][0].ptype == HDR:
+                    self.corrupted_triggers.append((now, self.queues[0][0].payload & 0xFFFF))
+            self.corrupted.append((now, "garble" if spoiled else kind))
             self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS
             self.free_at = now + k.SLOT_NS
             self.since_set = 0
@@ -193,6 +197,9 @@ class Transmitter:
         if kind in self.corrupt_pending:
             self.corrupt_pending.remove(kind)
             self.corrupted.append((self.sim.now, kind))
+
+    def spoil(self, until):
+        self.spoiled_until = max(self.spoiled_until, until)
 
     def corrupt(self, kind):
         # Ordered sets other than IDL only change timing, so they are consumed at once

@@ -70,6 +70,7 @@ class Run:
             link.hang_timeouts_ns = corner.get("hang_timeouts_ns", k.HANG_TIMEOUTS_NS)
             link.connected = port in scenario.connected
             link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
+            link.garble_detect_ns = corner.get("garble_detect_ns", k.GARBLE_DETECT_MIN_NS)
             self.links[port] = link
             self.hub.links[port] = link
             if port != 0 and port in scenario.front_ends:
@@ -98,6 +99,8 @@ class Run:
             target.corrupt(event["slot"])
         elif kind == "drop":
             self.links[port].drop(event["mode"])
+        elif kind == "garble":
+            self.links[port].garble(event["symbols"])
         elif kind == "power_off":
             if port in self.front_ends:
                 self.front_ends[port].power_off()

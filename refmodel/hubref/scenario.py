@@ -161,6 +161,11 @@ class Scenario:
             return [event("corrupt", slot=item["slot"], direction=item.get("direction", "in"))]
         if kind == "drop":
             return [event("drop", mode=item.get("mode", "noise"))]
+        if kind == "garble":
+            symbols = number(item["symbols"])
+            if symbols < 1:
+                raise ValueError("a garble needs at least one symbol")
+            return [event("garble", symbols=symbols)]
         if kind in ("resume", "restart", "hang"):
             return [event(kind)]
         if kind == "power_cycle":

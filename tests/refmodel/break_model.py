@@ -106,6 +106,17 @@ FAULTS = [
      'number(run["register"]) & 0xFFFF'),
     ("write run repeats its data", "scenario.py", '(number(run["data"]) + offset) & 0xFFFFFFFF',
      'number(run["data"]) & 0xFFFFFFFF'),
+    ("run of sixteen code errors keeps the lock", "farend.py", "        if symbols < k.LOCK_LOSS_SYMBOLS:\n",
+     "        if symbols <= k.LOCK_LOSS_SYMBOLS:\n"),
+    ("port never rejoins after a run of code errors", "farend.py",
+     "        self.schedule_up(max(0, end - self.sim.now) + self.rejoin_ns, False)\n", ""),
+    ("packets of a garbled slot delivered", "lane.py", "spoiled = now < self.spoiled_until", "spoiled = False"),
+    ("no drop expected for a run of sixteen", "generate.py",
+     'event["symbols"] >= k.LOCK_LOSS_SYMBOLS and event["port"]', 'event["symbols"] > k.LOCK_LOSS_SYMBOLS and event["port"]'),
+    ("drop after a run of code errors bounded by the loss timer", "constants.py", "GARBLE_DROP_BOUND_NS = 1000",
+     "GARBLE_DROP_BOUND_NS = 6100"),
+    ("garble on an idle lane accepted", "generate.py", "            if not busy:\n", "            if False:\n"),
+    ("garble left out of the stimulus", "generate.py", 'text = "garble %d" % event["symbols"]', "text = None"),
 ]
 
 

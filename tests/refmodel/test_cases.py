@@ -132,3 +132,27 @@ def test_busy_release_behind_a_corrupted_readout_packet(outcome):
     assert max(run.reply_slots(port)[1] for port in range(1, 13)) == run.reply_slots(10)[1]
     merged = [time for time, ptype, payload in recorder.rx_log[(0, 0)] if ptype == HDR_TYPE]
     assert merged[0] - run.reply_slots(10)[1] <= 1200
+
+
+def test_code_error_runs_drop_only_the_port_of_sixteen(outcome):
+    expected = outcome("code_error_runs")
+    assert expected["drops"] == [{"port": 3, "time_ns": 23000, "latest_ns": 23000 + 1000}]
+    assert expected["rejoins"] == [{"port": 3, "time_ns": 23000}]
+    assert summary(expected) == [(1, False, 0x8, 0, 0), (1, True, 0, 0, 0x1), (10, False, 0, 0, 0)]
+
+
+def test_garble_stimulus_and_idle_lane(tmp_path):
+    scenario = {"name": "idle_garble", "length": "short", "end_ns": 160000,
+                "front_ends": {"default": {"data_packets": 40}},
+                "events": [{"t": 10000, "do": "cycle", "number": 1},
+                           {"t": 16000, "port": 5, "do": "garble", "symbols": 16}]}
+    path = tmp_path / "idle_garble.json"
+    path.write_text(json.dumps(scenario))
+    generate(load(str(path)), str(tmp_path / "busy"), log=lambda text: None)
+    assert "16000 5 garble 16" in (tmp_path / "busy" / "stim.txt").read_text().splitlines()
+
+    # Refuse a garble on a lane that has nothing to send, where the far end would start the run late
+    scenario["events"][1]["t"] = 40000
+    path.write_text(json.dumps(scenario))
+    with pytest.raises(ValueError, match="finds no packet"):
+        generate(load(str(path)), str(tmp_path / "idle"), log=lambda text: None)

@@ -385,3 +385,39 @@ def test_front_end_queues_a_readout_request_behind_its_transfer():
     numbers = [packets[0][1] & 0xFFFF for _, port, channel, packets in recorder.sends if port == 1 and channel == 1]
     assert numbers == [1, 7, 8]
     assert starts[1] == requests[7] + 3000 and requests[8] < ends[1] and starts[2] == ends[1] + 3000
+
+
+def garble_scenario(symbols):
+    return {"end_ns": 150000, "connected": [0, 1, 2],
+            "front_ends": {"1": {"data_packets": 0}, "2": {"data_packets": 60}},
+            "events": [{"t": 10000, "do": "readout", "number": 1},
+                       {"t": 20000, "port": 2, "do": "garble", "symbols": symbols}]}
+
+
+def transfer_words(recorder, port, number):
+    words = words_of(recorder)
+    return [word for sequence in sorted(words) for word in words[sequence]
+            if word >> 56 == port and (word >> 40) & 0xFFFF == number]
+
+
+def test_code_error_run_of_sixteen_drops_the_port_and_loses_nothing():
+    run, recorder = simulate(garble_scenario(16))
+    changes = [(time, state) for time, port, state in recorder.links if port == 2]
+    assert [state for _, state in changes] == ["up", "down", "up"]
+    assert 20000 + k.LOCK_LOSS_SYMBOLS * k.SYMBOL_NS <= changes[1][0] <= 20000 + k.GARBLE_DROP_BOUND_NS
+    assert transfer_words(recorder, 2, 1) == [pattern(2, 1, index) for index in range(60)]
+    assert [(entry["number"], entry["late"], entry["missing"]) for entry in recorder.subevents] == [
+        (1, False, 1 << 2), (1, True, 0)]
+
+
+def test_code_error_run_of_fifteen_only_delays_packets():
+    clean_run, clean = simulate({**garble_scenario(15), "events": garble_scenario(15)["events"][:1]})
+    run, recorder = simulate(garble_scenario(15))
+    assert [state for _, port, state in recorder.links if port == 2] == ["up"]
+    assert transfer_words(recorder, 2, 1) == [pattern(2, 1, index) for index in range(60)]
+    assert [(entry["number"], entry["late"], entry["missing"]) for entry in recorder.subevents] == [(1, False, 0)]
+
+    # Check the run lost the packets of the slots it covered and each came again later
+    lost = [time for time, kind in run.links[2].far_tx.corrupted if kind == "garble"]
+    assert 1 <= len(lost) <= 3 and all(20000 <= time < 20000 + k.SLOT_NS + 15 * k.SYMBOL_NS for time in lost)
+    assert recorder.subevents[0]["time"] > clean.subevents[0]["time"]
