@@ -105,8 +105,8 @@ Each row names the tests that cover it and gives their last recorded result with
      - high
      - A lane that receives noise after its far end lost power can stay in the merge beyond 10 us. Random data shows the comma pattern often (about 1 in 64 aligned words), and only about 1 in 4 random 10-bit words is a code error, so 16 code errors in sequence almost never occur.
      - The loss timer restarts only on a complete ordered set whose inverted copy matches, and it runs for 6 us.
-     - ``ordered_set_errors`` (port 6 sends noise for 12 us) and ``lane_drop_resume`` (port 4, 15 us) in ``make tb-short``, each checked for link down within 10 us. ``noisy_dead_lane`` (noise from the start, never up). ``make phy-smoke`` (random bits lose lock within 781 cycles). ``make unit-core`` (a port dropped from an open merge gives the merged reply within 8 core cycles).
-     - Passes in CI (``tb-short``, ``ordered_set_errors`` and ``noisy_dead_lane``, ``phy-smoke``, ``unit-core``). For ``lane_drop_resume`` see R4.
+     - ``ordered_set_errors`` (port 6 sends noise for 12 us) and ``lane_drop_resume`` (port 4, 15 us) in ``make tb-short``, each checked for link down within 10 us. ``noisy_dead_lane`` (noise from the start, never up). ``make phy-smoke`` (random bits lose lock within 781 cycles, and a run of 16 code errors at full load within 10 cycles of its last bit while a run of 15 keeps it). ``code_error_runs`` (port 3 dropped within 1 us of a run of 16 while valid sets follow). ``make unit-core`` (a port dropped from an open merge gives the merged reply within 8 core cycles).
+     - Passes in CI (``tb-short``, ``ordered_set_errors``, ``noisy_dead_lane`` and ``code_error_runs``, ``phy-smoke``, ``unit-core``). For ``lane_drop_resume`` see R4.
    * - R16
      - high
      - With the trigger allowed to take a due ordered set's slot, valid ordered sets can be ten slots (2.2 us) apart. One corrupted set then leaves 4.4 us without a valid set, and a 4 us loss time drops a healthy port.

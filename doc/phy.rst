@@ -567,7 +567,7 @@ Limits
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
 - A probe that leaves code errors in the second copy can leave a disparity error to the next slot. That slot was once lost and reported (seed 4 of the smoke bench failed its drift check this way), and a later rule stopped the disparity check after a probed slot. The general rule for disparity errors now covers this case, so that rule and its planted fault were removed. Seed 4 passes its drift checks with the present RTL and still fails the slip checks, as the next item describes.
-- In hand runs of seeds 1 to 20 with the present RTL, seeds 4, 13 and 14 failed the slip checks, and the CI seeds 7, 11 and 23 passed. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
+- In hand runs of seeds 1 to 40 with the RTL of 069e8d0, seeds 4, 17, 27, 29, 32 and 37 failed the slip checks (no recovery from a slip within 6 µs without lock loss, and an error after the realignment), and the CI seeds 7, 11 and 23 passed. The cause on this RTL was not traced. With an earlier RTL, seeds 4, 13 and 14 of seeds 1 to 20 failed the same checks. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
 - The runs of code errors hold code errors only. No bench sends 16 symbols in a row whose only fault is the running disparity, which also counts toward lock loss.
 - The word of each replaced symbol is chosen from the sender's running disparity, so that the run ends cleanly. A run of errors on a real lane usually leaves a disparity error in the symbol after it, which adds one to the run.
 - The probed-slot case places one symbol of the run in the probed slot and so shows that it is not counted. It does not show whether a run of errors that spans a probed slot goes on counting after it or starts again, which the rule leaves open.
