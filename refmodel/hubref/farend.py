@@ -113,11 +113,15 @@ class Link:
     # Lose the lane into the hub, keeping the session
     def drop(self, mode):
         self.lane_ok = False
+        self.lose_lane(self.detect_ns, self.detected)
+
+    # Stop the far end's sender and let the hub act on the lost lane after its detection time
+    def lose_lane(self, detect_ns, action, *args):
         self.far_tx.disable()
         self.sim.cancel(self.pending_up)
         self.pending_up = None
         self.sim.cancel(self.detect)
-        self.detect = self.sim.at(self.sim.now + self.detect_ns, self.detected)
+        self.detect = self.sim.at(self.sim.now + detect_ns, action, *args)
 
     def detected(self):
         self.detect = None
@@ -135,11 +139,7 @@ class Link:
             self.far_tx.spoil(self.sim.now + k.SLOT_NS + symbols * k.SYMBOL_NS)
             return
         end = self.sim.now + 2 * k.SLOT_NS + symbols * k.SYMBOL_NS
-        self.far_tx.disable()
-        self.sim.cancel(self.pending_up)
-        self.pending_up = None
-        self.sim.cancel(self.detect)
-        self.detect = self.sim.at(self.sim.now + self.garble_detect_ns, self.garble_lost, end)
+        self.lose_lane(self.garble_detect_ns, self.garble_lost, end)
 
     def garble_lost(self, end):
         self.detect = None

@@ -146,23 +146,28 @@ module phy_line_model #(
 
     // Find the running disparity after the sent symbol starting at bit first from the last unbalanced
     // sub-block sent up to its end
+    function integer sent_ones(input integer first, input integer width);
+        integer k;
+        begin
+            sent_ones = 0;
+            for (k = 0; k < width; k = k + 1)
+                sent_ones = sent_ones + sent[(first + k) & 4095];
+        end
+    endfunction
+
     task sent_disparity(input integer first, output reg positive);
-        integer symbol, ones, k;
+        integer symbol, ones;
         reg     known;
         begin
             known = 1'b0;
             positive = 1'b0;
             for (symbol = first; !known && symbol > first - 1200; symbol = symbol - 10) begin
-                ones = 0;
-                for (k = 6; k < 10; k = k + 1)
-                    ones = ones + sent[(symbol + k) & 4095];
+                ones = sent_ones(symbol + 6, 4);
                 if (ones != 2) begin
                     known = 1'b1;
                     positive = ones > 2;
                 end else begin
-                    ones = 0;
-                    for (k = 0; k < 6; k = k + 1)
-                        ones = ones + sent[(symbol + k) & 4095];
+                    ones = sent_ones(symbol, 6);
                     if (ones != 3) begin
                         known = 1'b1;
                         positive = ones > 3;

@@ -635,6 +635,32 @@ module tb_lane_phy;
         end
     endtask
 
+    // Lock again while A sends at full load, then require 200 slots of exact traffic
+    task relock_traffic(input [8*80-1:0] message);
+        begin
+            traffic_percent = 100;
+            wait_lock(7500);
+            start_checking;
+            run_slots(200);
+            traffic_percent = 0;
+            settle_queues;
+            $display("phy-smoke: after relocking at full load, %0d packets sent, %0d received, %0d errors",
+                     packets_sent, packets_received, b_errors);
+            if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
+                fail(message);
+        end
+    endtask
+
+    // Lock again after a void try that lost the lock
+    task relock_void_try;
+        begin
+            if (!b_locked) begin
+                wait_lock(7500);
+                run_slots(20);
+            end
+        end
+    endtask
+
     // Clear the record of the decoder's error flags and watch the next run, whose last bit is not yet known
     task watch_run;
         begin
@@ -691,10 +717,7 @@ module tb_lane_phy;
                 if (run_held) begin
                     $display("phy-smoke: run of %0d from slot symbol %0d met a probe or wrap at B, try %0d void",
                              symbols, run_offset, tries);
-                    if (!b_locked) begin
-                        wait_lock(7500);
-                        run_slots(20);
-                    end
+                    relock_void_try;
                 end else
                     done = 1'b1;
             end
@@ -730,16 +753,7 @@ module tb_lane_phy;
                         fail("lock timer could have dropped the lock");
                 end
 
-                // Lock again at full load and check the traffic
-                wait_lock(7500);
-                start_checking;
-                run_slots(200);
-                traffic_percent = 0;
-                settle_queues;
-                $display("phy-smoke: after relocking, %0d packets sent, %0d received, %0d errors", packets_sent,
-                         packets_received, b_errors);
-                if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
-                    fail("traffic wrong after relocking from a run of code errors");
+                relock_traffic("traffic wrong after relocking from a run of code errors");
             end else begin
                 // Keep the lock past the lock timeout, with valid sets after the run
                 spanned = (run_offset + symbols + 10) / 11;
@@ -803,10 +817,7 @@ module tb_lane_phy;
                     follow_run(drops);
                     if (!held) begin
                         $display("phy-smoke: probe over before the run reached B, try %0d void", tries);
-                        if (!b_locked) begin
-                            wait_lock(7500);
-                            run_slots(20);
-                        end
+                        relock_void_try;
                     end else
                         done = 1'b1;
                 end
@@ -1067,18 +1078,8 @@ module tb_lane_phy;
         $display("phy-smoke: lock lost %0d cycles after noise began", cycle - start_cycle);
         if (b_locked || cycle - start_cycle > 781)
             fail("lock not lost within 6 us plus margin");
-        // Lock again while the far end sends at full load, then check the traffic
-        traffic_percent = 100;
         line_ab.mode = 0;
-        wait_lock(7500);
-        start_checking;
-        run_slots(200);
-        traffic_percent = 0;
-        settle_queues;
-        $display("phy-smoke: after relocking at full load, %0d packets sent, %0d received, %0d errors", packets_sent,
-                 packets_received, b_errors);
-        if (packets_received != packets_sent || packets_skipped != 0 || b_errors != 0 || packets_sent < 100)
-            fail("traffic wrong after relocking at full load");
+        relock_traffic("traffic wrong after relocking at full load");
 
         // Drop the lock on 16 consecutive code errors and keep it on 15, and on 16 when one lies in a probed slot
         $display("phy-smoke: runs of code errors");
