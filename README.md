@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit c2d0aa2 it took 1632 s on a 15-core machine.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit b5f33d7 it took 1732 s on a 15-core machine.
 
 Runs outside CI:
 
@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit c2d0aa2 with an empty HOME: 58 targets in 1632 s, 35 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README. The whole-chip figures come from 4f8a202, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit b5f33d7 with an empty HOME: 58 targets in 1732 s, 35 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README. The whole-chip figures come from 4f8a202, whose RTL and synthesis script are those of this commit.
 
 ### Met
 
