@@ -781,15 +781,15 @@ module link_transmit #(
     assign rsm_offered = rsm_pending && !rewind_event && ack_moved == 3'b000;
 
     // trigger stall
-    // Time the oldest unacknowledged trigger from its last move, or from the
-    // trigger channel's last time-out when no trigger was stored since the
-    // count or the time-out before it. Every stored copy of a damaged trigger
-    // may be lost, and then only time-outs recover them, each within about
-    // 900 cycles. A trigger sent for the first time in the interval shows a
-    // working far end the gap, so a far end that takes no trigger while more
-    // follow is still found within the limit. RTRs never restart the count.
-    // The limit must be a power of two because the count ends when every bit
-    // is set.
+    // Time the oldest unacknowledged trigger from its last move or from the
+    // trigger channel's last time-out. When every copy of a trigger is
+    // damaged, the far end sees no gap and only the time-outs recover it, so
+    // a far end that takes nothing looks the same and is given up at the
+    // seventeenth time-out without a move. The sixteenth can still come
+    // before the acknowledgment of a sixteenth copy that arrived whole. RTRs
+    // never restart the count, so a far end that refuses triggers while more
+    // follow is found at the limit. The limit must be a power of two because
+    // the count ends when every bit is set.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
 
@@ -801,33 +801,29 @@ module link_transmit #(
     reg                   oldest_held;
     wire                  stall_run = link_up && !clear && !oldest_at_write[0] && oldest_held;
 
-    // A far end that never takes a lone trigger only times it out, so give
-    // up at the sixteenth time-out without a move.
-    reg [3:0]             stall_tries;
-    wire                  stall_last_try = timeout[0] && &stall_tries;
-    reg                   trigger_fresh;
+    // count time-outs without a move
+    reg [4:0]             stall_tries;
+    wire                  stall_last_try = timeout[0] && stall_tries[4];
 
     // Note the oldest trigger's move from the registered compare of its
     // point, as the progress of the time-out does.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stall_count <= 0;
-            stall_tries <= 4'd0;
-            trigger_fresh <= 1'b0;
+            stall_tries <= 5'd0;
             oldest_held <= 1'b0;
             stalled <= 1'b0;
         end else begin
             oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
-            trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));
-            if (!stall_run || (timeout[0] && !trigger_fresh))
+            if (!stall_run || timeout[0])
                 stall_count <= 0;
             else if (!stall_full)
                 stall_count <= {stall_count[STALL_WIDTH-1:STALL_LOW] + {{(STALL_WIDTH-STALL_LOW-1){1'b0}}, stall_carry},
                                 stall_count[STALL_LOW-1:0] + 1'b1};
             if (!stall_run)
-                stall_tries <= 4'd0;
+                stall_tries <= 5'd0;
             else if (timeout[0])
-                stall_tries <= stall_tries + 4'd1;
+                stall_tries <= stall_tries + 5'd1;
             stalled <= stall_run && (stall_full || stall_last_try);
         end
     end
