@@ -43,10 +43,10 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
    Corner        Setting
    ============  =====================================================================
    nominal       lock loss seen 400 ns after a drop and 600 ns after a run of code errors, a hung
-                 front end dropped 16.4 us after the first trigger offered to it (69.1 us when its
-                 hung count may restart), 300 ns from packet to forward
+                 front end dropped 73.44 us after the first trigger offered to it, 300 ns from
+                 packet to forward
    late_detect   lock loss seen 9 us after a drop and 1 us after a run of code errors, a hung front
-                 end dropped after 16.5 us (109.1 us when its hung count may restart)
+                 end dropped after 123.1 us
    fast_hub      100 ns from packet to forward and from last reply to merged reply
    slow_hub      600 ns to forward, 2000 ns from last reply to merged reply
    slow_rejoin   the rejoin bound (70 us) from resume, restart or reset end to link up
@@ -147,7 +147,7 @@ Every event has ``t`` (ns), ``port`` (0 to 12, ``gbe`` or ``hub``, default 0) an
                                                               ``[type, payload_hex]``
    busy_release   number, status                              a downstream far end sends a busy-release
    readout_data   number, count, status                       a downstream far end sends a data transfer
-   corrupt        slot, direction                             as the ``corrupt`` stimulus line
+   corrupt        slot, direction, copies                     as the ``corrupt`` stimulus line
    drop           mode                                        as the ``drop`` stimulus line
    garble         symbols                                     as the ``garble`` stimulus line
    hang                                                       as the ``hang`` stimulus line
@@ -188,6 +188,12 @@ Stimulus file
                                                          ``RTR``, ``RSM`` and ``STU`` (an ordered set of that type).
                                                          A planted error that has found no slot of its kind by the end
                                                          of the run is reported as a testbench error.
+   0-12    ``corrupt pkt0 out <n>``                      Takes the next packet of that channel from the hub that the far
+           ``corrupt pkt2 out <n>``                      end has not yet accepted, by its sequence number, and flips one
+                                                         bit in each of its first n copies, replays included. Several
+                                                         lines claim packets in their order. A claim that found no packet,
+                                                         or copies still owed at the end of the run, are reported as
+                                                         testbench errors.
    0-12    ``drop noise`` or ``drop low``                The far end's transmitter stops and the lane into the hub carries
                                                          random bits or a constant low level. The far end keeps its session.
    0-12    ``garble <n>``                                From the next slot start behind a packet slot, the far end sends a
@@ -420,6 +426,11 @@ Cases
    two_damaged_triggers_loaded             short   the same on ports 4 and 8 with 16 pairs of triggers 0.5
                                                    to 2 us apart, neither port dropped and three time-out
                                                    resend markers a pair to each
+   damaged_trigger_rounds_loaded           short   ports 3 and 10 send one 1500-DAT transfer while six
+                                                   rounds of four triggers 3.6 to 4.4 us apart, the rounds
+                                                   54 to 58 us apart, lose the first copy and the first two
+                                                   replays of every trigger to both ports (``copies`` 3),
+                                                   neither port dropped and no RTR
    slow_control_broadcast_84_host          short   the host reads 84 hub registers at 0xFFFF with the
                                                    default time-out, front-end replies sent as fixed
                                                    packets 0.3 to 2 us after the request's TRM
@@ -446,7 +457,7 @@ Cases
    trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends``, ``damaged_trigger_three_times`` and ``two_damaged_triggers_loaded`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout. ``slow_control_broadcast_84_host`` and ``slow_control_broadcast_400_host`` give the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out. ``slow_control_broadcast_400_host`` runs 880 us, because the host port takes about 430 us to pass on its merged reply of 514 packets.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends``, ``damaged_trigger_three_times`` and ``two_damaged_triggers_loaded`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout, and ``damaged_trigger_rounds_loaded`` runs 445 us with one. ``slow_control_broadcast_84_host`` and ``slow_control_broadcast_400_host`` give the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out. ``slow_control_broadcast_400_host`` runs 880 us, because the host port takes about 430 us to pass on its merged reply of 514 packets.
 
 Host port and trace capture
 ---------------------------
@@ -475,7 +486,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - A reply that arrives while no merge of its channel is open or queued is discarded at once.
 - Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
-- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's hung rule (see :doc:`link`), with its session kept. As long as a new trigger follows between every two trigger time-outs, it is dropped 16.4 us after the first trigger it leaves unanswered. When a time-out can come with no trigger sent since the one before, the hung count may restart there, and the model drops the port at the sixteenth time-out instead, 16 x 540 lane cycles (69.1 us) after that trigger in the nominal corner. To decide, the model assumes that a hung far end sends an ordered set in every slot, as the testbench's does, so no time-out waits for an overdue set. The time-outs then come 540 lane cycles (4.32 us) apart, the first 540 to 568 cycles after the trigger is stored. A later trigger counts for an interval only when it lies at least a slot inside it, because its store time is known to a slot. The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 16.5 us, or 109.1 us when the count may restart (the link chapter's 878 + 15 x 850 lane cycles, with ``core_port_up`` low by then). The rejoin is checked from the later of the resume and the hang plus 100 us. No drop is expected after a resume within 16.4 us of the first trigger, and a resume between then and the latest drop leaves the drop unchecked. In both cases no rejoin is checked. No trigger is required at that port or held to a bound from the hang until the rejoin bound has passed after the later of the resume and the latest drop plus 100 us, or after the resume when no drop is expected. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because the link-layer rule fires first in every case but ``hung_front_end_port9_trigger_burst``, a listed miss.
+- A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's hung rule (see :doc:`link`), with its session kept. It takes nothing and sends no RTR, so every trigger time-out restarts the hung count, and the port is dropped at the seventeenth time-out after the first trigger it leaves unanswered, whether or not more triggers follow. The model assumes that a hung far end sends an ordered set in every slot, as the testbench's does, so no time-out waits for an overdue set. The time-outs then come at least 540 lane cycles (4.32 us) apart, the first 540 to 568 cycles after the trigger is stored, and the model drops the port at the earliest, 17 x 540 lane cycles (73.44 us) after the store, in the nominal corner and 115.9 us after it in the late corner (the link chapter's 878 + 16 x 850 lane cycles, with ``core_port_up`` low by then). The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 123.1 us. The earliest drop is 73.44 us after that trigger, and the rejoin is checked from the later of the resume and the earliest drop plus 100 us. The latest drop comes 49.7 us after the earliest, which leaves 20.3 us of the rejoin bound for the start-up exchange. No drop is expected after a resume before the earliest drop, and a resume between the earliest and the latest drop leaves the drop unchecked. In both cases no rejoin is checked. No trigger is required at that port or held to a bound from the hang until the rejoin bound has passed after the later of the resume and the latest drop plus 100 us, or after the resume when no drop is expected. On 7f68302's RTL, ``hung_front_end_port9``, whose front end stays hung until 150 us, saw the trigger replayed every 21 slots (4.62 us) and port 9 taken down 78.7 us after the first bit of its first unanswered trigger, between the two corners. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because only ``hung_front_end_port9_trigger_burst``, a listed miss, fills that register.
 
 Limits of the model
 -------------------

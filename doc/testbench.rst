@@ -149,6 +149,9 @@ The start-up exchange follows the link message model in ``model/link_message.m``
    ``corrupt kind [in|out]``  flips one bit in symbol 4 of the next slot of that kind, in its
                               own transmit slot (``in``) or in the hub's slot before decoding
                               (``out``)
+   ``corrupt kind out n``     claims the next packet of the hub on channel 0 or 2 (``pkt0``,
+                              ``pkt2``) whose sequence number is not yet accepted, and flips
+                              the same bit in its first n copies, replays included
    ``drop noise|low``         replaces its transmit line by random bits or a low level, and
                               keeps its state
    ``garble n``               replaces the next n symbols of its transmit stream by a code
@@ -511,6 +514,8 @@ The cases below were written against the link and crossbar chapters before the l
                                            (41234c4)
    ======================================  ============  ============  ==========================================
 
+Since 7f68302 the link layer drops a hung far end only at the seventeenth trigger time-out, so hung_front_end_port9's front end now stays hung until 150 us instead of 45 us, and the case ends 400 us after the rejoin bound. On 7f68302's RTL it passes 271 of 271, with port 9 down 78.7 us after the first bit of its first unanswered trigger. hung_front_end_port9_trigger_burst keeps the resume at 45 us and ends 20 us later than before, because the reference model no longer expects the link-layer drop there.
+
 On d971ef8 hung_front_end_port9 first failed 1 of 271 checks, because the hub merged a busy-release for the fifth waiting merge, trigger 9, which the reference model did not expect. The model counted the open merge among the four that the crossbar chapter allows, while the operation chapter and the core units' unit bench let four wait besides the open one, as the RTL does. With the model changed to the second reading, the same observation passes 271 of 271.
 
 The reply check of readout_error_then_busy_release_right was seen to pass without the bit error. With the ``corrupt`` line taken out, on f10ecf5, the merged busy-release reached the uplink 828 ns after the first bit of port 10's busy-release TRM, and the case passed 58 of 58. On f10ecf5 the case had given the same 1488 ns, the hub's ``LINKSTATS`` for port 10 showed one discarded slot and one RTR, and the far end's ``STATS`` a replay of three packets, the busy-release HDR and TRM and the readout HDR.
@@ -542,6 +547,32 @@ Runs of code errors
    ==========================================  ===================  =============  ===============================
 
 The planted faults were run by hand on copies of the RTL, the far end or the case, and no target runs them. The short cases on the same tree, run as ``make tb-short`` runs them, gave 35 passed and the two listed misses in 470 s.
+
+Rounds of damaged triggers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``damaged_trigger_rounds_loaded`` checks the hung rule of :doc:`link` against a working far end whose trigger copies are all damaged while later triggers follow less than a time-out apart. Ports 3 and 10 stream a transfer of 1500 DATs, so their far ends send an ordered set only every 9 or 10 slots. From 25 us, 15 us after the readout request, the uplink sends six rounds of four triggers, the rounds 54 to 58 us apart and the triggers of a round 3.6 to 4.4 us apart. Before each round both far ends get four ``corrupt pkt0 out 3`` lines, so the first copy and the first two replays of every trigger are damaged. The damage is counted by sequence number, because new triggers go out between the time-out replays of older ones, and the next twelve trigger slots would not hit each trigger three times. Every replay sends the older triggers first, and an older trigger has never had fewer copies than a newer one, so the copies that arrive whole come ahead of the damaged ones. The far end therefore sees no gap and sends no RTR, and only the time-outs recover the triggers. The case runs 445 us, as long as the transfer keeps the lanes loaded, and all six rounds fall inside it.
+
+Besides the reference model's checks, the case has these link checks:
+
+.. table:: Link checks of damaged_trigger_rounds_loaded
+
+   ==================================  =====================================================================
+   Check                               Passes when
+   ==================================  =====================================================================
+   ``stay_up``                         no port goes down
+   hub ``rsm_sent``                    24 to 44 on ports 3 and 10. A round takes at least one time-out
+                                       before its fourth trigger and three after it, and at most three
+                                       before, three after and one before the acknowledgment of a whole
+                                       copy, with two resend markers at the start
+   hub ``refused`` and ``rtr_sent``    0 on every port
+   far end ``slot_errors``             exactly 72 on ports 3 and 10
+   far end ``rtr_sent``                0 on ports 3 and 10
+   ==================================  =====================================================================
+
+The case fails on a link layer whose hung count restarts at a time-out only when no trigger was sent for the first time in its interval, and ``runs/hung-rounds-2026-12-24.md`` gives both runs.
+
+The link checks were seen to fail on copies of the case run on the working tree. Without the ``corrupt`` lines, the hub sent 2 resend markers to each of the two ports and the far ends saw no damaged slot, so 4 link checks failed. With ``copies`` 6, the hub sent 50 and the far ends saw 144 damaged slots, and 48 trigger checks failed with latencies up to 34.5 us, but neither port went down. A far end given a ``copies`` line for channel 1, towards the hub or with an unreadable count reports an ``ERROR``, and so does one whose claim never finds a packet by the end of the run. A claim must never take the whole copy of a packet claimed before. With a fifth claim on port 3 before round 1, run to 60 us, the far end reports that claim as never used and counts 12 damaged slots. A copy of the far end that let the claim take the whole copy of trigger 10 counted 15 damaged slots and sent 3 RTRs, and reported nothing.
 
 Both directions at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -110,6 +110,13 @@ module far_end #(
   // planted errors per slot kind: pkt0, pkt1, pkt2, IDL, RTR, RSM, STU
   integer    corrupt_in [0:6];
   integer    corrupt_out [0:6];
+  // Planted errors by sequence number in the hub's packets. Each claim takes the next packet of its channel
+  // that is not yet taken and damages that many of its copies, replays included.
+  integer    copy_claims [0:2][0:63];
+  integer    copy_claim_count [0:2];
+  integer    copies_left [0:3*256-1];
+  reg        copy_claimed [0:3*256-1];
+  integer    copies_dropped = 0;
   reg        stimulus_done = 1'b0;
 
   // code-error runs of garble lines, in symbols
@@ -139,6 +146,12 @@ module far_end #(
       corrupt_in[c0] = 0;
       corrupt_out[c0] = 0;
     end
+    for (c0 = 0; c0 < 3; c0 = c0 + 1)
+      copy_claim_count[c0] = 0;
+    for (c0 = 0; c0 < 3 * 256; c0 = c0 + 1) begin
+      copies_left[c0] = 0;
+      copy_claimed[c0] = 1'b0;
+    end
     for (c0 = 0; c0 < 65536; c0 = c0 + 1) begin
       trigger_seen[c0] = 1'b0;
       reply_seen[c0] = 1'b0;
@@ -152,6 +165,12 @@ module far_end #(
   // Clear every sequence, buffer and block state of the session.
   task automatic clear_sequence_state;
     integer c;
+    // a new session never replays a claimed packet, so its copies still owed are counted as never used
+    for (c = 0; c < 3 * 256; c = c + 1) begin
+      copies_dropped = copies_dropped + copies_left[c];
+      copies_left[c] = 0;
+      copy_claimed[c] = 1'b0;
+    end
     for (c = 0; c < 3; c = c + 1) begin
       next_seq[c] = 0;
       acked_seq[c] = 0;
@@ -622,6 +641,24 @@ module far_end #(
     error_since_set = 1'b1;
   endtask
 
+  // Take one planted copy error of this packet's sequence number. A claim takes a number not yet accepted
+  // and not claimed before, so neither an old replay nor the whole copy of a claimed packet is claimed again.
+  function automatic reg damage_copy(input integer c, input [7:0] seq);
+    integer i;
+    damage_copy = 1'b0;
+    if (!copy_claimed[c*256 + seq] && copy_claim_count[c] > 0 && ((seq - expected_seq[c]) & 8'hFF) < WINDOW) begin
+      copy_claimed[c*256 + seq] = 1'b1;
+      copies_left[c*256 + seq] = copy_claims[c][0];
+      for (i = 1; i < copy_claim_count[c]; i = i + 1)
+        copy_claims[c][i - 1] = copy_claims[c][i];
+      copy_claim_count[c] = copy_claim_count[c] - 1;
+    end
+    if (copies_left[c*256 + seq] > 0) begin
+      copies_left[c*256 + seq] = copies_left[c*256 + seq] - 1;
+      damage_copy = 1'b1;
+    end
+  endfunction
+
   task automatic receive_symbol(input [9:0] code);
     reg comma;
     reg bad;
@@ -640,6 +677,9 @@ module far_end #(
       if (kind < 7 && corrupt_out[kind] > 0) begin
         code[6] = ~code[6];
         corrupt_out[kind] = corrupt_out[kind] - 1;
+        corruptions = corruptions + 1;
+      end else if (kind < 3 && damage_copy(kind, rx_byte[1])) begin
+        code[6] = ~code[6];
         corruptions = corruptions + 1;
       end
     end
@@ -892,6 +932,7 @@ module far_end #(
       end
       return;
     end
+    copy_claimed[c*256 + expected_seq[c]] = 1'b0;
     expected_seq[c] = expected_seq[c] + 1;
     received_packets = received_packets + 1;
     if (kind == EOB) receive_end_of_block(bits[63:0]);
@@ -1066,7 +1107,7 @@ module far_end #(
 
   reg [8*1024-1:0] stim_path;
   initial begin : stimulus
-    integer file, fields, time_ns, channel, count;
+    integer file, fields, time_ns, channel, count, copies;
     string line;
     reg [8*16-1:0] port_name, event_name, word1, word2, word3;
     reg [63:0] payload;
@@ -1122,9 +1163,18 @@ module far_end #(
             end
             "corrupt": begin
               count = corrupt_kind(word1);
-              if (count < 0 || !(word2 == 0 || word2 == "in" || word2 == "out")) begin
+              copies = 0;
+              if (word3 != 0 && $sscanf(line, "%d %s %s %s %s %d", time_ns, port_name, event_name, word1, word2,
+                                        copies) != 6)
+                copies = -1;
+              if (count < 0 || !(word2 == 0 || word2 == "in" || word2 == "out")
+                  || (word3 != 0 && (copies <= 0 || word2 != "out" || (count != 0 && count != 2)
+                                    || copy_claim_count[count] == 64))) begin
                 $display("ERROR far_end %0d: bad corrupt line: %0s", PORT, line);
                 protocol_errors = protocol_errors + 1;
+              end else if (copies > 0) begin
+                copy_claims[count][copy_claim_count[count]] = copies;
+                copy_claim_count[count] = copy_claim_count[count] + 1;
               end else if (word2 == "out")
                 corrupt_out[count] = corrupt_out[count] + 1;
               else
@@ -1177,6 +1227,15 @@ module far_end #(
     for (int k = 0; k < 7; k = k + 1)
       if (corrupt_in[k] > 0 || corrupt_out[k] > 0)
         protocol_error($sformatf("%0d planted errors of slot kind %0d left unused", corrupt_in[k] + corrupt_out[k], k));
+    for (int k = 0; k < 3; k = k + 1) begin
+      if (copy_claim_count[k] > 0)
+        protocol_error($sformatf("%0d planted copy errors of channel %0d never found their packet", copy_claim_count[k], k));
+      for (int s = 0; s < 256; s = s + 1)
+        if (copies_left[k*256 + s] > 0)
+          protocol_error($sformatf("%0d planted copy errors of channel %0d sequence %0d left unused", copies_left[k*256 + s], k, s));
+    end
+    if (copies_dropped > 0)
+      protocol_error($sformatf("%0d planted copy errors dropped with their packets by a new session", copies_dropped));
     if (garble_pending > 0) begin
       protocol_errors = protocol_errors + 1;
       $display("ERROR %0t far_end %0d: garbled run of %0d symbols never started", $time, PORT, garble_pending);

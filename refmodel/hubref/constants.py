@@ -20,19 +20,17 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
-# A front end that keeps its lane but takes no packet is dropped when the first trigger it does not
-# answer has waited 16.4 us (2048 lane cycles, with core_port_up low by 16.5 us), as long as a further
-# trigger is stored between every two trigger time-outs. Otherwise the hung count restarts on a time-out
-# and the sixteenth time-out drops the port, 16 x 540 to 878 + 15 x 850 lane cycles after the trigger
-# (69.1 to 109.0 us, low by 109.1 us). The link is held down for 100 us before it may rejoin.
-HANG_DETECT_NS = 16400
-HANG_DETECT_MAX_NS = 16500
-HANG_TIMEOUTS_NS = 16 * 540 * 8
-HANG_TIMEOUTS_MAX_NS = 109_100
-# Trigger time-outs toward a far end that sends an ordered set in every slot, which never leaves a time-out
-# waiting for an overdue set: 540 lane cycles apart, the first 540 to 56 + 512 after the trigger is stored
+# A front end that keeps its lane but takes nothing, acknowledges nothing and sends no RTR restarts the
+# hung count at every trigger time-out, so the link layer drops it at the seventeenth time-out without a
+# move, whether or not more triggers follow. It sends an ordered set in every slot, so no time-out waits
+# for an overdue set, and the time-outs come at least 540 lane cycles apart, the first 540 to 56 + 512
+# after the trigger is stored. The drop therefore comes 17 x 540 lane cycles (73.44 us) after the store at
+# the earliest. The link chapter bounds it by 878 + 16 x 906 lane cycles (123.0 us), with core_port_up low
+# by 123.1 us. The link is held down for 100 us before it may rejoin.
 HANG_TIMEOUT_NS = 540 * 8
-HANG_FIRST_TIMEOUT_MAX_NS = 568 * 8
+HANG_TIMEOUTS = 17
+HANG_TIMEOUTS_NS = HANG_TIMEOUTS * HANG_TIMEOUT_NS
+HANG_TIMEOUTS_MAX_NS = 123_100
 HANG_HOLD_OFF_NS = 100_000
 
 # A run of code errors from a far end. The lane PHY loses lock at the sixteenth symbol in a row. A run

@@ -6,29 +6,6 @@ from . import packets as pk
 from .lane import Transmitter
 
 
-# Whether a trigger time-out can come before the hung limit with no trigger stored since the time-out before
-# it (or since the first store), which restarts the hung count. A hung far end sends an ordered set in every
-# slot, so no time-out waits for an overdue one. Store times are known to a slot.
-def hung_count_may_restart(stores):
-    start = stores[0]
-    later = stores[1:]
-    limit = start + k.HANG_DETECT_NS
-    low = high = start
-    index = 1
-    while low < limit:
-        lengths = range(k.HANG_TIMEOUT_NS, k.HANG_FIRST_TIMEOUT_MAX_NS + 1, 8) if index == 1 else (k.HANG_TIMEOUT_NS,)
-        for before in range(int(low), int(high) + 1, 8):
-            for length in lengths:
-                end = before + length
-                if end < limit and not any(before < store - k.SLOT_NS and store + k.SLOT_NS <= end
-                                           for store in later):
-                    return True
-        low = start + index * k.HANG_TIMEOUT_NS
-        high = start + k.HANG_FIRST_TIMEOUT_MAX_NS + (index - 1) * k.HANG_TIMEOUT_NS
-        index += 1
-    return False
-
-
 class Link:
     def __init__(self, sim, port, hub, recorder, detect_ns):
         self.sim = sim
@@ -45,9 +22,7 @@ class Link:
         self.pending_up = None
         self.session_started = False
         self.hung = False
-        self.hang_detect_ns = k.HANG_DETECT_NS
         self.hang_timeouts_ns = k.HANG_TIMEOUTS_NS
-        self.hang_triggers = []
         self.hold_until = 0
         self.garble_detect_ns = k.GARBLE_DETECT_MIN_NS
         self.garbles = []
@@ -147,28 +122,18 @@ class Link:
             self.go_down(False)
         self.schedule_up(max(0, end - self.sim.now) + self.rejoin_ns, False)
 
-    # A hung front end keeps its lane locked but takes nothing and acknowledges nothing. The hub keeps
-    # what it sent for a replay, and it drops the port once the first trigger that goes unanswered has
-    # waited the hung limit while more triggers follow, or else at the sixteenth trigger time-out.
+    # A hung front end keeps its lane locked but takes nothing, acknowledges nothing and sends no RTR. The
+    # hub keeps what it sent for a replay. Every trigger time-out restarts the hung count, so the port is
+    # dropped at the seventeenth time-out after the first trigger stored for it, however many follow.
     def hang(self):
         self.hung = True
-        self.hang_triggers = []
         self.listening = False
         self.far_tx.disable()
         self.hub_tx.disable()
 
     def hub_offered(self, channel):
-        if self.hung and channel == TRIGGER and self.port in self.hub.up:
-            self.hang_triggers.append(self.sim.now)
         if self.hung and channel == TRIGGER and self.detect is None and self.port in self.hub.up:
-            self.detect = self.sim.at(self.sim.now + self.hang_detect_ns, self.hang_detected)
-
-    def hang_detected(self):
-        self.detect = None
-        if self.hung and self.port in self.hub.up and hung_count_may_restart(self.hang_triggers):
-            self.detect = self.sim.at(self.hang_triggers[0] + self.hang_timeouts_ns, self.hang_dropped)
-            return
-        self.hang_dropped()
+            self.detect = self.sim.at(self.sim.now + self.hang_timeouts_ns, self.hang_dropped)
 
     def hang_dropped(self):
         self.detect = None

@@ -7,13 +7,12 @@ from . import constants as k
 from .constants import TYPE_NAMES, TRIGGER, HDR
 from . import packets as pk
 from .model import Run
-from .farend import hung_count_may_restart
 from . import host, trace
 
 CORNERS = (
     {"name": "nominal"},
-    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_detect_ns": k.HANG_DETECT_MAX_NS,
-     "hang_timeouts_ns": k.HANG_TIMEOUTS_MAX_NS, "garble_detect_ns": k.GARBLE_DROP_BOUND_NS},
+    {"name": "late_detect", "detect_ns": k.DOWN_DETECT_MAX_NS, "hang_timeouts_ns": k.HANG_TIMEOUTS_MAX_NS,
+     "garble_detect_ns": k.GARBLE_DROP_BOUND_NS},
     {"name": "fast_hub", "forward_ns": 100, "merge_ns": 100},
     {"name": "slow_hub", "forward_ns": 600, "merge_ns": 2000},
     {"name": "slow_rejoin", "rejoin_ns": k.REJOIN_BOUND_NS},
@@ -52,6 +51,8 @@ def stimulus(scenario, sends):
         text = None
         if kind == "corrupt":
             text = "corrupt %s %s" % (event["slot"], event["direction"])
+            if event.get("copies"):
+                text += " %d" % event["copies"]
         elif kind == "drop":
             text = "drop %s" % event["mode"]
         elif kind == "garble":
@@ -201,10 +202,10 @@ def unique(alternatives):
 
 
 def hangs(scenario):
-    # Give each hang its port, time, latest drop, resume and whether the drop is certain. The hub drops a
-    # hung port the hung limit after the first trigger that it sends there, which reaches the port within
-    # the latency bound, when a trigger is stored between every two trigger time-outs, and otherwise by the
-    # sixteenth trigger time-out. A resume between the earliest and the latest drop leaves the drop open.
+    # Give each hang its port, time, earliest and latest drop, resume and whether the drop is certain. The
+    # hub drops a hung port at the seventeenth trigger time-out after the first trigger that it stores for
+    # it, which is stored within the latency bound after the uplink sends it. No drop is expected after a
+    # resume before the earliest drop, and a resume between the earliest and the latest leaves it open.
     found = []
     for index, event in enumerate(scenario.events):
         if event["event"] != "hang":
@@ -214,22 +215,22 @@ def hangs(scenario):
         triggers = [other["time"] for other in scenario.events
                     if other["event"] == "send" and other["port"] == 0 and other["channel"] == TRIGGER
                     and other["time"] >= event["time"]]
-        latest = None
+        earliest = latest = None
         certain = False
         if triggers:
-            limit = k.HANG_TIMEOUTS_MAX_NS if hung_count_may_restart(triggers) else k.HANG_DETECT_MAX_NS
-            latest = triggers[0] + k.SLOT_NS + k.LATENCY_BOUND_NS + limit
+            earliest = triggers[0] + k.HANG_TIMEOUTS_NS
+            latest = triggers[0] + k.SLOT_NS + k.LATENCY_BOUND_NS + k.HANG_TIMEOUTS_MAX_NS
             certain = not back or back[0] > latest
-            if back and back[0] <= triggers[0] + k.HANG_DETECT_NS:
-                latest = None
-        found.append((event["port"], event["time"], latest, back[0] if back else None, certain))
+            if back and back[0] <= earliest:
+                earliest = latest = None
+        found.append((event["port"], event["time"], earliest, latest, back[0] if back else None, certain))
     return found
 
 
 def hang_windows(scenario):
     # A hung port takes a trigger only after it rejoins, so no bound applies from its hang to its rejoin
     windows = []
-    for port, time, latest, back, _ in hangs(scenario):
+    for port, time, _, latest, back, _ in hangs(scenario):
         if back is None:
             end = scenario.end_ns
         elif latest is None:
@@ -329,12 +330,13 @@ def drops_and_rejoins(scenario, runs):
                           "latest_ns": event["time"] + k.GARBLE_DROP_BOUND_NS})
             rejoins.append({"port": event["port"], "time_ns": event["time"]})
 
-    # A hung front end keeps its lane, so the hub must drop it by its own rule and hold it down for the hold-off
-    for port, time, latest, back, certain in hangs(scenario):
+    # A hung front end keeps its lane, so the hub must drop it by its own rule and hold it down for the
+    # hold-off, which ends no sooner than the hold-off after the earliest drop
+    for port, time, earliest, latest, back, certain in hangs(scenario):
         if latest is not None and certain:
             drops.append({"port": port, "time_ns": time, "latest_ns": latest})
             if back is not None:
-                rejoins.append({"port": port, "time_ns": max(back, time + k.HANG_HOLD_OFF_NS)})
+                rejoins.append({"port": port, "time_ns": max(back, earliest + k.HANG_HOLD_OFF_NS)})
     for event in events:
         if event["event"] == "reset" and event["domain"] in ("core", "lane_left", "lane_right"):
             ports = {"core": range(k.PORTS), "lane_left": k.LEFT_PORTS, "lane_right": k.RIGHT_PORTS}[event["domain"]]

@@ -66,6 +66,8 @@ class Transmitter:
         self.eob_pending = False
         self.awaiting_ack = False
         self.corrupt_pending = []
+        self.copy_claims = {"pkt0": [], "pkt1": [], "pkt2": []}
+        self.copies_left = {}
         self.spoiled_until = 0
         self.corrupted = []
         self.corrupted_triggers = []
@@ -147,9 +149,10 @@ class Transmitter:
         # counts from its next copy, which is the first whole one at the pins.
         kind = "pkt%d" % channel
         spoiled = now < self.spoiled_until
-        if spoiled or kind in self.corrupt_pending:
+        if spoiled or kind in self.corrupt_pending or self.copy_hit(channel):
             if not spoiled:
-                self.corrupt_pending.remove(kind)
+                if kind in self.corrupt_pending:
+                    self.corrupt_pending.remove(kind)
                 if channel == 0 and self.queues[0][0].ptype == HDR:
                     self.corrupted_triggers.append((now, self.queues[0][0].payload & 0xFFFF))
             self.corrupted.append((now, "garble" if spoiled else kind))
@@ -193,6 +196,21 @@ class Transmitter:
         self.awaiting_ack = False
         self.kick()
 
+    # Damage a copy of the packet at the head of the channel when it has copies left to lose, claiming it
+    # first when a claim waits. The head is always a packet not yet taken, because it leaves on delivery.
+    def copy_hit(self, channel):
+        queue = self.queues[channel]
+        if not queue:
+            return False
+        head = queue[0]
+        claims = self.copy_claims["pkt%d" % channel]
+        if head not in self.copies_left and claims:
+            self.copies_left[head] = claims.pop(0)
+        if self.copies_left.get(head, 0) > 0:
+            self.copies_left[head] -= 1
+            return True
+        return False
+
     def consume_set_corruption(self, kind):
         if kind in self.corrupt_pending:
             self.corrupt_pending.remove(kind)
@@ -201,7 +219,11 @@ class Transmitter:
     def spoil(self, until):
         self.spoiled_until = max(self.spoiled_until, until)
 
-    def corrupt(self, kind):
+    def corrupt(self, kind, copies=0):
+        if copies:
+            self.copy_claims[kind].append(copies)
+            return
+
         # Ordered sets other than IDL only change timing, so they are consumed at once
         if kind.startswith("pkt") or kind == "IDL":
             self.corrupt_pending.append(kind)

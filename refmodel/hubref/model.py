@@ -66,7 +66,6 @@ class Run:
         detect_ns = corner.get("detect_ns", k.DOWN_DETECT_MIN_NS)
         for port in range(k.PORTS):
             link = Link(self.sim, port, self.hub, self.recorder, detect_ns)
-            link.hang_detect_ns = corner.get("hang_detect_ns", k.HANG_DETECT_NS)
             link.hang_timeouts_ns = corner.get("hang_timeouts_ns", k.HANG_TIMEOUTS_NS)
             link.connected = port in scenario.connected
             link.rejoin_ns = corner.get("rejoin_ns", k.STARTUP_NS)
@@ -96,7 +95,7 @@ class Run:
         elif kind == "corrupt":
             link = self.links[port]
             target = link.far_tx if event.get("direction", "in") == "in" else link.hub_tx
-            target.corrupt(event["slot"])
+            target.corrupt(event["slot"], event.get("copies", 0))
         elif kind == "drop":
             self.links[port].drop(event["mode"])
         elif kind == "garble":

@@ -158,7 +158,15 @@ class Scenario:
         if kind == "corrupt":
             if item["slot"] not in k.SLOT_KINDS:
                 raise ValueError("unknown slot kind %s" % item["slot"])
-            return [event("corrupt", slot=item["slot"], direction=item.get("direction", "in"))]
+            direction = item.get("direction", "in")
+            copies = number(item.get("copies", 0))
+            # Channel 1 also carries EOB and ACK, which have sequence numbers but no packet in the model
+            if "copies" in item and (copies < 1 or direction != "out" or item["slot"] not in ("pkt0", "pkt2")):
+                raise ValueError("copies needs the slot kind pkt0 or pkt2, the direction out and a count of at "
+                                 "least one")
+            if copies:
+                return [event("corrupt", slot=item["slot"], direction=direction, copies=copies)]
+            return [event("corrupt", slot=item["slot"], direction=direction)]
         if kind == "drop":
             return [event("drop", mode=item.get("mode", "noise"))]
         if kind == "garble":

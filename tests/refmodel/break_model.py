@@ -76,13 +76,24 @@ FAULTS = [
      "if self.busy or self.in_reset or not self.queue:"),
     ("core reset keeps the enable", "hub.py", "        self.gbe.enabled = False\n", ""),
     ("hung front end never dropped", "farend.py",
-     "            self.detect = self.sim.at(self.sim.now + self.hang_detect_ns, self.hang_detected)",
+     "            self.detect = self.sim.at(self.sim.now + self.hang_timeouts_ns, self.hang_dropped)",
      "            self.detect = None"),
-    ("hung count never restarts on a time-out", "farend.py",
-     "if self.hung and self.port in self.hub.up and hung_count_may_restart(self.hang_triggers):", "if False:"),
-    ("hung drop bound ignores the trigger spacing", "generate.py",
-     "limit = k.HANG_TIMEOUTS_MAX_NS if hung_count_may_restart(triggers) else k.HANG_DETECT_MAX_NS",
-     "limit = k.HANG_DETECT_MAX_NS"),
+    ("hung port dropped at the sixteenth time-out", "constants.py", "HANG_TIMEOUTS = 17", "HANG_TIMEOUTS = 16"),
+    ("hung port dropped 16.4 us after its first trigger while more follow", "farend.py",
+     "            self.detect = self.sim.at(self.sim.now + self.hang_timeouts_ns, self.hang_dropped)\n",
+     "            self.detect = self.sim.at(self.sim.now + self.hang_timeouts_ns, self.hang_dropped)\n"
+     "        elif self.hung and channel == TRIGGER and self.port in self.hub.up:\n"
+     "            first = self.detect[0] - self.hang_timeouts_ns\n"
+     "            self.sim.cancel(self.detect)\n"
+     "            self.detect = self.sim.at(max(self.sim.now, first + 16400), self.hang_dropped)\n"),
+    ("hung drop bound of 16.5 us while triggers follow", "generate.py",
+     "            latest = triggers[0] + k.SLOT_NS + k.LATENCY_BOUND_NS + k.HANG_TIMEOUTS_MAX_NS",
+     "            latest = triggers[0] + k.SLOT_NS + k.LATENCY_BOUND_NS + (16500 if len(triggers) > 1 else "
+     "k.HANG_TIMEOUTS_MAX_NS)"),
+    ("hung drop expected after a resume before the earliest drop", "generate.py",
+     "            if back and back[0] <= earliest:", "            if back and back[0] <= triggers[0] + 16400:"),
+    ("hung port's rejoin checked from the hang plus the hold-off", "generate.py",
+     "max(back, earliest + k.HANG_HOLD_OFF_NS)", "max(back, time + k.HANG_HOLD_OFF_NS)"),
     ("trigger time-outs too far apart", "constants.py", "HANG_TIMEOUT_NS = 540 * 8", "HANG_TIMEOUT_NS = 1000 * 8"),
     ("hung port rejoins without the hold-off", "farend.py", "            self.hold_until = self.sim.now + k.HANG_HOLD_OFF_NS\n",
      ""),
@@ -117,6 +128,11 @@ FAULTS = [
      "GARBLE_DROP_BOUND_NS = 6100"),
     ("garble on an idle lane accepted", "generate.py", "            if not busy:\n", "            if False:\n"),
     ("garble left out of the stimulus", "generate.py", 'text = "garble %d" % event["symbols"]', "text = None"),
+    ("claimed packet loses one copy fewer", "lane.py", "self.copies_left[head] = claims.pop(0)",
+     "self.copies_left[head] = claims.pop(0) - 1"),
+    ("copy claims ignored by the lane", "lane.py", "or self.copy_hit(channel):", "or False:"),
+    ("copy count left out of the stimulus", "generate.py", 'text += " %d" % event["copies"]', 'text += ""'),
+    ("copies accepted towards the hub", "scenario.py", '(copies < 1 or direction != "out" or', "(copies < 1 or"),
 ]
 
 

@@ -141,6 +141,15 @@ def test_code_error_runs_drop_only_the_port_of_sixteen(outcome):
     assert summary(expected) == [(1, False, 0x8, 0, 0), (1, True, 0, 0, 0x1), (10, False, 0, 0, 0)]
 
 
+def test_trigger_rounds_exempt_only_the_damaged_ports(outcome):
+    expected = outcome("damaged_trigger_rounds_loaded")
+    assert [entry["number"] for entry in expected["triggers"]] == list(range(10, 34))
+    for entry in expected["triggers"]:
+        assert entry["ports"] == list(range(1, 13)) and entry["exempt_ports"] == [3, 10]
+    assert expected["drops"] == [] and expected["rejoins"] == []
+    assert [(entry["number"], entry["missing"], entry["flags"]) for entry in expected["subevents"]] == [(1, 0, 0)]
+
+
 def test_garble_stimulus_and_idle_lane(tmp_path):
     scenario = {"name": "idle_garble", "length": "short", "end_ns": 160000,
                 "front_ends": {"default": {"data_packets": 40}},

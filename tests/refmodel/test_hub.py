@@ -1,5 +1,7 @@
 # Hub model tests
 
+import pytest
+
 from hubref import constants as k
 from hubref.constants import HDR, DAT, TRM
 from hubref import packets as pk
@@ -303,68 +305,88 @@ def test_core_reset_clears_the_enable():
         assert len(recorder.datagrams) == sent
 
 
+def port_changes(recorder, port):
+    return [(time, state) for time, port_seen, state in recorder.links if port_seen == port]
+
+
 def test_hung_port_is_dropped_and_rejoins():
-    run, recorder = simulate({"end_ns": "rejoin+200000", "connected": [0, 1, 9],
+    run, recorder = simulate({"end_ns": "rejoin+300000", "connected": [0, 1, 9],
                               "front_ends": {"default": {"data_packets": 254, "readout_ns": 2000}},
                               "events": [{"t": 10000, "do": "readout", "number": 1},
                                          {"t": 20000, "port": 9, "do": "hang"},
                                          {"t": 22000, "do": "trigger", "number": 2, "repeat": 10,
                                           "period_ns": 2000},
-                                         {"t": 45000, "port": 9, "do": "resume"}]})
-    changes = [(time, state) for time, port, state in recorder.links if port == 9]
-    assert changes[1][1] == "down" and 22000 + k.HANG_DETECT_NS < changes[1][0] <= 22000 + 1200 + k.HANG_DETECT_MAX_NS
+                                         {"t": 150000, "port": 9, "do": "resume"}]})
+    changes = port_changes(recorder, 9)
+    assert changes[1][1] == "down" and 22000 + k.HANG_TIMEOUTS_NS < changes[1][0] <= 22000 + 1420 + k.HANG_TIMEOUTS_MAX_NS
     assert changes[2][1] == "up" and changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
     assert [(entry["number"], entry["late"], entry["missing"], entry["flags"]) for entry in recorder.subevents] == [
         (1, False, 1 << 9, 0x8), (1, True, 0, 0x1)]
 
     # The triggers sent before the drop reach the port after the rejoin, in order
     numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]]
-    assert numbers == list(range(2, 2 + len(numbers))) and 2 <= len(numbers) < 10
+    assert numbers == list(range(2, 12))
     assert recorder.rx_log[(9, 0)][0][0] > changes[2][0]
 
 
-def hung_scenario(triggers):
+def hung_scenario(triggers, resume=240000):
     return {"end_ns": "rejoin+300000", "connected": [0, 1, 9],
             "events": [{"t": 20000, "port": 9, "do": "hang"}] + triggers + [
-                {"t": 240000, "port": 9, "do": "resume"}]}
+                {"t": resume, "port": 9, "do": "resume"}]}
 
 
-def test_lone_hung_trigger_waits_for_the_sixteenth_time_out():
-    # A lone trigger restarts the hung count at every time-out, so only the sixteenth drops the port
-    run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2}]))
-    changes = [(time, state) for time, port, state in recorder.links if port == 9]
-    assert changes[1][1] == "down" and 22000 + k.HANG_TIMEOUTS_NS <= changes[1][0] <= 22000 + 1200 + k.HANG_TIMEOUTS_MAX_NS
-    assert changes[2][1] == "up" and changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
+def test_hung_port_waits_for_the_seventeenth_time_out():
+    # Every trigger time-out restarts the hung count, so the seventeenth after the first store drops the
+    # port, whether the trigger is alone or more follow it closer than a time-out or further apart
+    spacings = [[{"t": 22000, "do": "trigger", "number": 2}],
+                [{"t": 22000, "do": "trigger", "number": 2, "repeat": 10, "period_ns": 2000}],
+                [{"t": 22000, "do": "trigger", "number": 2, "repeat": 5, "period_ns": 6000}]]
+    drops = []
+    for triggers in spacings:
+        run, recorder = simulate(hung_scenario(triggers))
+        changes = port_changes(recorder, 9)
+        assert [state for _, state in changes] == ["up", "down", "up"]
+        assert changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
+        drops.append(changes[1][0])
+    assert drops[0] == drops[1] == drops[2]
+    assert 22000 + k.HANG_TIMEOUTS_NS < drops[0] <= 22000 + 1420 + k.HANG_TIMEOUTS_MAX_NS
 
-    # Triggers 6 us apart leave a time-out with none stored since the one before
-    run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2, "repeat": 5,
-                                             "period_ns": 6000}]))
-    changes = [(time, state) for time, port, state in recorder.links if port == 9]
-    assert changes[1][1] == "down" and changes[1][0] >= 22000 + k.HANG_TIMEOUTS_NS
+    # The sixteenth time-out at the latest cadence still comes before the drop
+    assert drops[0] > 22000 + 1420 + 568 * 8 + 15 * k.HANG_TIMEOUT_NS
 
-    # A trigger every 2 us keeps the count running from the first one
+
+def test_hung_port_resumed_in_time_stays_up():
     run, recorder = simulate(hung_scenario([{"t": 22000, "do": "trigger", "number": 2, "repeat": 10,
-                                             "period_ns": 2000}]))
-    changes = [(time, state) for time, port, state in recorder.links if port == 9]
-    assert changes[1][1] == "down" and 22000 + k.HANG_DETECT_NS < changes[1][0] <= 22000 + 1200 + k.HANG_DETECT_MAX_NS
+                                             "period_ns": 2000}], resume=60000))
+    assert [state for _, state in port_changes(recorder, 9)] == ["up"]
+    numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(9, 0)]]
+    assert numbers == list(range(2, 12))
 
 
-def test_hung_drop_bound_follows_the_trigger_spacing():
-    from hubref.generate import hangs
-    first = 22000 + k.SLOT_NS + k.LATENCY_BOUND_NS
-    cases = [([{"t": 22000, "do": "trigger", "number": 2, "repeat": 10, "period_ns": 2000}], k.HANG_DETECT_MAX_NS),
-             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 55, "period_ns": 220}], k.HANG_DETECT_MAX_NS),
-             ([{"t": 22000, "do": "trigger", "number": 2}], k.HANG_TIMEOUTS_MAX_NS),
-             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 5, "period_ns": 6000}], k.HANG_TIMEOUTS_MAX_NS),
-             ([{"t": 22000, "do": "trigger", "number": 2, "repeat": 4, "period_ns": 2000}], k.HANG_TIMEOUTS_MAX_NS)]
-    for triggers, limit in cases:
-        [(port, time, latest, back, certain)] = hangs(Scenario(hung_scenario(triggers)))
-        assert (port, time, latest, back, certain) == (9, 20000, first + limit, 240000, True)
+def test_hung_drop_bound_ignores_the_trigger_spacing():
+    from hubref.generate import hangs, drops_and_rejoins
+    earliest = 22000 + k.HANG_TIMEOUTS_NS
+    latest = 22000 + k.SLOT_NS + k.LATENCY_BOUND_NS + k.HANG_TIMEOUTS_MAX_NS
+    spacings = [[{"t": 22000, "do": "trigger", "number": 2, "repeat": 10, "period_ns": 2000}],
+                [{"t": 22000, "do": "trigger", "number": 2, "repeat": 55, "period_ns": 220}],
+                [{"t": 22000, "do": "trigger", "number": 2}],
+                [{"t": 22000, "do": "trigger", "number": 2, "repeat": 5, "period_ns": 6000}]]
+    for triggers in spacings:
+        scenario = Scenario(hung_scenario(triggers, resume=150000))
+        assert hangs(scenario) == [(9, 20000, earliest, latest, 150000, True)]
 
-    # A resume after the earliest drop and before the latest leaves the drop open
-    data = hung_scenario([{"t": 22000, "do": "trigger", "number": 2}])
-    data["events"][-1]["t"] = 60000
-    assert hangs(Scenario(data))[0][2:] == (first + k.HANG_TIMEOUTS_MAX_NS, 60000, False)
+        # The drop is checked from the hang, the rejoin from the hold-off after the earliest drop
+        drops, rejoins, _ = drops_and_rejoins(scenario, [])
+        assert {"port": 9, "time_ns": 20000, "latest_ns": latest} in drops
+        assert rejoins == [{"port": 9, "time_ns": earliest + k.HANG_HOLD_OFF_NS}]
+
+    # A resume between the earliest and the latest drop leaves the drop open, one before the earliest
+    # expects none
+    triggers = [{"t": 22000, "do": "trigger", "number": 2}]
+    assert hangs(Scenario(hung_scenario(triggers, resume=100000))) == [(9, 20000, earliest, latest, 100000, False)]
+    assert hangs(Scenario(hung_scenario(triggers, resume=60000))) == [(9, 20000, None, None, 60000, False)]
+    drops, rejoins, _ = drops_and_rejoins(Scenario(hung_scenario(triggers, resume=100000)), [])
+    assert all(entry["port"] != 9 for entry in drops + rejoins)
 
 
 def test_front_end_queues_a_readout_request_behind_its_transfer():
@@ -421,3 +443,26 @@ def test_code_error_run_of_fifteen_only_delays_packets():
     lost = [time for time, kind in run.links[2].far_tx.corrupted if kind == "garble"]
     assert 1 <= len(lost) <= 3 and all(20000 <= time < 20000 + k.SLOT_NS + 15 * k.SYMBOL_NS for time in lost)
     assert recorder.subevents[0]["time"] > clean.subevents[0]["time"]
+
+
+def test_trigger_copies_damaged_by_sequence_number():
+    from hubref.generate import stimulus
+    data = {"end_ns": 80000, "connected": [0, 1, 2],
+            "events": [{"t": 9000, "port": 1, "do": "corrupt", "slot": "pkt0", "direction": "out", "copies": 3,
+                        "repeat": 2},
+                       {"t": 10000, "do": "trigger", "number": 5},
+                       {"t": 10500, "do": "trigger", "number": 6},
+                       {"t": 30000, "do": "trigger", "number": 7}]}
+    run, recorder = simulate(data)
+
+    # Each claim takes the next trigger not yet delivered and damages three of its copies
+    assert [number for _, number in run.links[1].hub_tx.corrupted_triggers] == [5, 5, 5, 6, 6, 6]
+    assert run.links[2].hub_tx.corrupted_triggers == []
+    assert [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(1, 0)]] == [5, 6, 7]
+    assert [line for line in stimulus(Scenario(data), []) if "corrupt" in line] == ["9000 1 corrupt pkt0 out 3"] * 2
+
+    # Copies are counted for the hub's packets of channels 0 and 2 only
+    for slot, direction in (("pkt0", "in"), ("pkt1", "out"), ("IDL", "out")):
+        event = {"t": 9000, "port": 1, "do": "corrupt", "slot": slot, "direction": direction, "copies": 3}
+        with pytest.raises(ValueError):
+            Scenario({"end_ns": 80000, "events": [event]})
