@@ -218,8 +218,8 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R34
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
-     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). A time-out restarts the count unless a trigger was sent for the first time since the count's last restart or the time-out before (4f8a202, R50), and the sixteenth time-out without a move also takes the link down (97a1f2d). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
-     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``. For the restart on a lone trigger's time-out, the smoke phases ``trigger-replays`` (five copies discarded, the port kept) and ``trigger-tries`` (every copy discarded, the port dropped at the sixteenth time-out), and the pin-level case ``damaged_trigger_three_times`` (the copies of 15 lone triggers to two loaded ports each damaged three times).
+     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). Every trigger time-out restarts the count, and the seventeenth time-out without a move also takes the link down (7f68302, R52). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
+     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``. For the restart on a lone trigger's time-out, the smoke phases ``trigger-replays`` (five copies discarded, the port kept) and ``trigger-tries`` (every copy discarded, the port dropped at the seventeenth time-out), and the pin-level case ``damaged_trigger_three_times`` (the copies of 15 lone triggers to two loaded ports each damaged three times).
      - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It passes 270 of 270 at 97a1f2d. ``damaged_trigger_three_times`` fails on acdfd05 (ports 1 and 12 down 16.9 us after the first trigger) and passes on 5d0fe71 and 97a1f2d, and ``hung_front_end_port9`` fails on 5d0fe71, whose count restarted on every time-out (port 9 kept), and passes on 97a1f2d. ``trigger-replays`` fails on the link layer of acdfd05. ``hung_front_end_port9`` passes on 4f8a202 (270 of 270).
    * - R35
      - high
@@ -314,7 +314,7 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R50
      - high
      - Two front ends (ports 4 and 8) stream readout toward the hub, and every 42 to 46 us the uplink sends two triggers 0.5 to 2 us apart. The copies of both triggers to those ports are damaged on their first transmission and on their first two replays. With two triggers stored, the hung count of 97a1f2d restarted on no time-out, because a later trigger was taken to show a working far end the gap. Here every copy of both is lost, so only the time-outs recover them, each round adds about 850 lane cycles, and the third round takes a healthy port down 17.5 us after the first trigger and holds it down for 100 us.
-     - The count restarts on a trigger time-out unless a trigger was sent for the first time since its last restart or the time-out before (4f8a202). Only a trigger sent for the first time can show the far end a gap, so triggers sent together restart the count from the second time-out on, while a far end that takes no trigger while more follow is still found 16.4 us after its oldest trigger last moved (:doc:`link`, Hung far end).
+     - Every trigger time-out restarts the count (7f68302, R52). From 4f8a202 to 1a9145d the count restarted on a time-out only when no trigger had been sent for the first time in its interval, which R52 showed to be wrong.
      - ``two_damaged_triggers_loaded`` in ``make tb-short`` (16 pairs of triggers, each copy to ports 4 and 8 damaged three times, no port may go down, exactly 48 time-out RSMs per port besides the two at start-up). It fails on ecb6deb, where port 8 goes down 17.1 us after the first trigger and port 4 at 168.6 us, and passes on 4f8a202 with triggers to those ports in 12.9 to 16.2 us and every other port in 832 ns. ``make link-smoke`` phase ``trigger-pair-replays``, with a plant of the old rule in ``make link-smoke-plants``. ``hung_front_end_port9``, ``damaged_trigger_three_times`` and ``damaged_trigger_loaded_front_ends`` pass on 4f8a202.
      - Fixed in 4f8a202, shown in simulation.
    * - R51
@@ -323,3 +323,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - The receiver registers its sequence compares, type decode and EOB checks from the PHY's packet register in the cycle before the valid flag, which the packet register holds from its last payload symbol on, so the path to the queue write holds no compare and no cycle is added (4f8a202). The core-side lock synchronizer is fed from a copy of the lock flag.
      - ``packet-settled`` in ``make link-smoke`` and ``make phy-smoke`` (the packet register unchanged in the cycle before its valid flag, each with a planted fault). ``make pnr-seeds`` on 4f8a202 (``runs/pnr-2026-12-22d.md``).
      - Fixed as asked: seeds 2, 5 and 10 reach 108.33, 103.99 and 108.92 MHz on lane_clk[0] and 113.47, 110.33 and 113.80 MHz on lane_clk[1]. The lane clocks still miss 125 MHz (README known issue 1).
+   * - R52
+     - high
+     - Two loaded front ends (ports 3 and 10) send an ordered set only every 9 or 10 slots, and the uplink sends rounds of four triggers 3.6 to 4.4 us apart. The first copy of each trigger and its first two replays are damaged toward both ports. The hung count of 4f8a202 restarted on a time-out only when no trigger had been sent for the first time in its interval, on the premise that a new trigger shows a working far end the gap. Here the new triggers' copies are damaged too, the far end sees no gap, and the count runs from the first store through three time-outs to 2048 cycles before the acknowledgment of the whole copies arrives, so a healthy port is dropped 16.4 to 17.5 us after the first trigger of a round and held down for 100 us. The same rule also dropped at the sixteenth time-out, which can come before the acknowledgment of a sixteenth copy that arrived whole.
+     - On the trigger channel alone a working far end whose every copy is damaged looks exactly like one that takes nothing and asks for nothing. Every trigger time-out therefore restarts the count, and the link goes down at the seventeenth time-out without a move, since two time-outs take at least 1080 cycles and the acknowledgment of a whole copy comes within 893 cycles of its time-out (7f68302, :doc:`link`, Hung far end). A far end that acknowledges nothing and sends no RTR is now dropped at the seventeenth time-out, 73.4 to 123.0 us after its oldest trigger, also while triggers follow. A far end that refuses triggers with RTRs is still dropped 16.4 us after its oldest trigger last moved or timed out.
+     - ``damaged_trigger_rounds_loaded`` in ``make tb-short``, which fails on 1a9145d (ports 3 and 10 down 16.94 us after the first trigger of round 3) and passes on 7f68302 (350 of 350, five time-outs a round, no RTR, ``runs/hung-rounds-2026-12-24.md``). ``make link-smoke`` phases ``trigger-rounds``, ``trigger-fifteen-copies``, ``silent-far-end`` and ``trigger-tries``, with plants of the old restart rule and of the drop at the sixteenth and fifteenth time-outs in ``make link-smoke-plants``. ``hung_front_end_port9`` now keeps its front end hung until 150 us and passes on 7f68302 with port 9 down 78.7 us after its first unanswered trigger.
+     - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's stand-in has no cable delay and probes no set, so the seventeenth-time-out limit rests on the derivation.

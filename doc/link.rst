@@ -295,13 +295,13 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Hung far end
 ------------
 
-A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves. It also restarts on the trigger channel's own acknowledgment time-out, unless a trigger was sent for the first time since the count's last restart or the time-out before, whichever came later. A trigger stored into an empty channel does not count, because the count starts with it. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves and at every acknowledgment time-out of the trigger channel. A trigger stored into an empty channel does not count, because the count starts with it. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), or at the seventeenth time-out of the trigger channel without a move of the oldest trigger, the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
 
-Only the time-out recovers a damaged trigger when every later copy on the lane was damaged too, because the far end then sees no gap. A trigger that is sent for the first time and arrives whole shows a working far end the gap behind any damaged one, and the far end recovers it through an RTR within a round trip. A far end that takes no trigger while more follow is therefore found 16.4 us after its oldest trigger last moved, whether it refuses them and sends RTRs (review row R34) or acknowledges nothing and is only timed out, as long as a new trigger is sent between every two time-outs. A far end that never takes the triggers it holds, with no new trigger to show the gap, restarts the count at every time-out. The link layer therefore also takes the link down at the sixteenth time-out of the trigger channel without a move of the oldest trigger.
+A damaged trigger is recovered through an RTR when a later trigger arrives whole and shows the far end the gap. When every copy is damaged, those of the later triggers included, the far end sees no gap and only the time-outs recover the triggers. On the trigger channel alone such a far end looks exactly like one that takes nothing and asks for nothing, so each time-out counts as one try and restarts the count. A far end that acknowledges nothing and sends no RTR is therefore dropped at the seventeenth time-out, whether or not more triggers follow. A far end that refuses triggers while more follow sends an RTR for the gap behind each of them (review row R34). An RTR that rewinds the trigger channel restarts its time-out but not the hung count, so such a far end is dropped by the 2048-cycle limit.
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
 
-A working far end must never reach either limit while it takes the replays. The damaged copies of triggers that no new trigger follows are recovered only by the trigger channel's time-out, and the far end acknowledges the replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
+A working far end must never reach either limit while it takes the replays. It acknowledges a replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
 
 .. table:: Longest intervals between restarts of the hung count
 
@@ -322,10 +322,11 @@ A working far end must never reach either limit while it takes the replays. The 
    cable delay, 700 ns each way                                    175
    acknowledgment of a replay that arrives whole, after its        893
    time-out
-   next time-out after a time-out, 28 + 512 + 310                  850
+   next time-out after a time-out, 28 + 56 + 512 + 310, because    906
+   the count waits until the replay is taken
    ==============================================================  ===============
 
-Every interval stays below 2048 cycles, so the count never ends while the time-outs go on. Each damaged copy costs one time-out, and one more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the 540 from one time-out to the next at the earliest. Triggers sent together, such as two triggers 0.5 to 2 us apart, are all stored before the first time-out, which therefore does not restart the count. The count then reaches at most 878 + 850 = 1728 cycles at the second time-out, which restarts it, and each further time-out restarts it again. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. A far end that never takes the triggers it holds is dropped at the sixteenth time-out at the latest, 16 x 540 to 878 + 15 x 850 lane cycles (69 to 109 us) after the oldest was stored, and earlier when new triggers follow. In ``make link-smoke`` (seeds 1 to 3 at 97a1f2d and 4f8a202) such a trigger is sent every 4.7 us and the link goes down 74.7 us after its first copy, and a lone trigger whose first five copies are discarded reaches the far end's core 23.8 us after its first copy while the link stays up.
+Every interval stays below 2048 cycles, so the count never ends while the time-outs go on, however many triggers are stored and however far apart they came. Each damaged copy costs one time-out. One more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the at least 540 from one time-out to the next (512 and the RSM's slot start), but not two, since two intervals take at least 1080 cycles. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. This holds while the time-outs recover the copies. When a later trigger arrives whole, the far end recovers the damaged one through RTRs instead, and an RTR restarts the time-out but not the hung count, so the count runs through every RTR round from the oldest trigger's last move. A probe bench built from the smoke bench, which is not in the tree, took 168 to 196 lane cycles a round without cable delay and dropped a working far end at the ninth to eleventh damaged copy of a trigger whose follower arrived whole, on 7f68302 as on 1a9145d. A far end that never takes the triggers it holds and sends no RTR is dropped at the seventeenth time-out, 17 x 540 to 878 + 16 x 906 lane cycles (73.4 to 123.0 us) after the oldest was stored. In ``make link-smoke`` (seeds 1 to 3, RTL of 7f68302), a lone trigger whose every copy is discarded takes end A down 79.4 us after its first copy, 16 ns after its seventeenth time-out, as does a far end that takes none of the 20 or 21 triggers sent every 3.5 to 4.5 us. Rounds of four triggers 3.6 to 4.4 us apart whose first copy and first two replays are discarded cost five time-outs each, none of them after the last whole copies, and the count never passes 587 cycles.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
@@ -335,10 +336,11 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
    Quantity                                      Value
    ============================================  ===================================
    oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) after
-   drop                                          its last move or the last time-out
-                                                 that restarted the count, or at the
-                                                 sixteenth trigger time-out, and two
-                                                 cycles to take the link down
+   drop                                          its last move or the trigger
+                                                 channel's last time-out, or at the
+                                                 seventeenth trigger time-out without
+                                                 a move, and two cycles to take the
+                                                 link down
    hold-off before the start-up exchange is      12500 lane cycles (100 us)
    answered again
    ``core_port_up`` low after the drop           3 core cycles (synchronizer and
@@ -353,7 +355,10 @@ Smoke testbench
 - clean traffic,
 - a lone trigger of end A whose first copy and next four replays end B's PHY discards, with end A's readout on the lane, so that only the trigger channel's time-out recovers each copy,
 - two triggers of end A sent 0.5 to 2 us apart with end A's readout on the lane, whose first copies and first two replays end B's PHY discards, so that only the trigger channel's time-outs recover them,
+- six rounds of four triggers of end A sent 3.6 to 4.4 us apart, whose first copies and first two replays end B's PHY discards. Both lanes are loaded, so end B sends a set after every 8 packets. Each round starts 20 us after the lanes were drained, which puts the acknowledgment of the first trigger's whole copy late in end B's set interval, 2.2 to 2.5 us after end A sends it,
+- a lone trigger of end A whose first fifteen copies end B's PHY discards,
 - a lone trigger of end A every copy of which end B's PHY discards, with nothing behind it,
+- a new trigger of end A every 3.5 to 4.5 us, every copy of which end B's PHY discards, so that end B takes no trigger and sends no RTR while it goes on acknowledging the other channels,
 - end B's core stops taking slow-control packets while end A sends at least 400 of them, with its readout and triggers taking about two thirds of the lane, and takes them again 60 us after end B's hold flag is set,
 - 2% of slots damaged,
 - 2% of packets lost without a discarded slot, so the next packet of the channel leaves a gap,
@@ -371,7 +376,7 @@ Smoke testbench
 - a restart of end B in mid-traffic,
 - a reset of end A's lane side alone in mid-traffic.
 
-The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8, and the target allows 900 s per seed.
+The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9, and the target allows 900 s per seed.
 
 .. table:: Smoke testbench checks
 
@@ -420,13 +425,13 @@ The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8,
                                                                    every discarded slot
    end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
    takes a trigger while its readout channel drops
-   end A goes down within 2048 lane cycles and a slot of the last  the link layer of 5f64f10, which never
-   restart of its hung count (the last move of its oldest          goes down, and a hung count restarted by
-   trigger, or its last trigger time-out with no trigger stored    RTRs
-   since that move or the time-out before, a store into an empty
-   channel not counting), reports ``core_port_hung``, comes back
-   after 100 to 130 us and reports no restart, and nothing is
-   lost (``hung-limit``)
+   end A goes down no earlier than 2048 lane cycles and at most a  a hung count restarted by RTRs, which
+   slot and 40 ns after the last restart of its hung count (the    never goes down, and a count that ends at
+   last move of its oldest trigger or its last trigger time-out),  1024 cycles
+   or within a slot of its seventeenth trigger time-out without a
+   move, reports ``core_port_hung``, comes back after 100 to 130
+   us and reports no restart, and nothing is lost
+   (``hung-limit``)
    a lone trigger whose first five copies are discarded is sent    a hung count that does not restart on the
    six times and reaches end B's core once, and end A neither      time-out, as in the link layer of
    goes down nor reports a hung port (``trigger-replays``)         acdfd05
@@ -434,6 +439,18 @@ The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8,
    discarded are each sent four times and reach end B's core       only while a single trigger is stored,
    once and in order, and end A neither goes down nor reports a    as in the link layer of 97a1f2d
    hung port (``trigger-pair-replays``)
+   in six rounds of four triggers 3.6 to 4.4 us apart whose first  the hung count of 1a9145d, restarted at a
+   copy and first two replays are discarded, every trigger         time-out only when no trigger was stored
+   reaches end B's core once and in order, end A neither goes      for the first time since its last restart
+   down nor reports a hung port, and each round costs at least     or the time-out before, which takes end A
+   three trigger time-outs, at most one of them after every        down 16.2 to 16.3 us after the first copy
+   stored trigger was sent whole (``trigger-rounds``)              in 6, 4 and 6 of the six rounds on seeds 1
+                                                                   to 3
+   a lone trigger whose first fifteen copies are discarded         a drop at the fifteenth time-out without a
+   reaches end B's core once and is sent once more than the        move
+   trigger time-outs that fire, at most one of which comes after
+   its whole copy, and end A neither goes down nor reports a hung
+   port (``trigger-fifteen-copies``)
    while end B's core takes no slow-control packet, end B sets     a receiver that never sets D3 bit 6, a
    ``local_hold`` before its region holds 193 packets as its lane  transmitter that ignores ``peer_hold``,
    side sees it, the region never fills, end B refuses nothing     and a hold flag set only when the region
@@ -447,11 +464,17 @@ The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8,
    at each link layer's input, ``rx_pkt`` equals its value of the  a stand-in that changes ``rx_pkt`` in the
    cycle before whenever ``rx_pkt_valid`` is set                   cycle of ``rx_pkt_valid``
    (``packet-settled``)
-   a lone trigger every copy of which is discarded takes end A     no drop at the sixteenth time-out
-   down within a slot of its sixteenth trigger time-out without
-   a move and not before, end A reports ``core_port_hung``,
-   comes back after 100 to 130 us, and the trigger then reaches
-   end B's core once (``trigger-tries``)
+   a lone trigger every copy of which is discarded takes end A     no drop at the seventeenth time-out, and a
+   down within a slot of its seventeenth trigger time-out without  drop at the sixteenth
+   a move and not before, end A reports ``core_port_hung``, comes
+   back after 100 to 130 us, and the trigger then reaches end B's
+   core once (``trigger-tries``)
+   while end B takes no trigger and sends no RTR and end A sends   the restart rule of 1a9145d, planted,
+   a new trigger every 3.5 to 4.5 us, end A goes down within a     which takes end A down at its third
+   slot of its seventeenth trigger time-out without a move,        time-out, 16.2 us after the first copy on
+   reports ``core_port_hung`` and comes back after 100 to 130 us,  seed 1
+   and end B's core then takes every trigger once and in order
+   (``silent-far-end``)
    end A goes down on a ``core_port_drop`` pulse and comes back    the link layer of 5f64f10, which has no
    after 100 to 130 us                                             such input
    at either end, a packet shown and not taken is shown again in   the transmitter of 9f365cf (review row
@@ -486,6 +509,8 @@ The run takes about 5 minutes of wall time per seed at a machine load of 6 to 8,
    number and block count on every accept
    (``lookahead-expected``)
    ==============================================================  ==========================================
+
+In the hung-core phase end A went down 16.40 us after its oldest trigger last moved and 16.0 to 17.6 us after end B refused its first trigger, at the limit of its count and with no trigger time-out since the move (seeds 1 to 3, RTL of 7f68302).
 
 The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
 

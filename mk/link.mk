@@ -34,10 +34,14 @@ link-smoke:
 	@mkdir -p $(LINK_BUILD)
 	@echo "link-smoke: building the bench with Icarus"
 	@$(IVERILOG) -g2012 -o $(LINK_BUILD)/smoke $(LINK_TB) $(LINK_RTL) $(LINK_CORE_LIB)
+	@for seed in $(LINK_SEEDS); do \
+	    echo "link-smoke: seed $$seed started"; \
+	    { timeout 900 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1; \
+	      echo $$? > $(LINK_BUILD)/smoke_$$seed.status; } & \
+	done; wait
 	@set -e; for seed in $(LINK_SEEDS); do \
 	    echo "link-smoke: seed $$seed"; \
-	    timeout 900 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1 || \
-	        { tail -30 $(LINK_BUILD)/smoke_$$seed.log; exit 1; }; \
+	    [ "$$(cat $(LINK_BUILD)/smoke_$$seed.status)" = 0 ] || { tail -30 $(LINK_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^link-smoke:' $(LINK_BUILD)/smoke_$$seed.log || true; \
 	    $(LINK_SMOKE_VERDICT) $(LINK_SMOKE_MISSES) $(LINK_BUILD)/smoke_$$seed.log | sed 's/^MISS/link-smoke: listed miss/'; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
@@ -46,6 +50,11 @@ link-smoke:
 	@if grep -q '^[a-z]' $(LINK_SMOKE_MISSES); then \
 	    echo "link-smoke: passed except the listed misses of $(LINK_SMOKE_MISSES)"; \
 	else echo "link-smoke: passed"; fi
+
+# The hung count of 1a9145d, restarted at a time-out only when no trigger
+# was stored for the first time since its last restart or the time-out
+# before.
+LINK_FRESH_RULE := link_transmit.v@reg [4:0]             stall_tries;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);~~if (!stall_run || timeout[0])@reg [4:0]             stall_tries; reg trigger_fresh;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]); trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));~~if (!stall_run || (timeout[0] && !trigger_fresh))
 
 # The smoke bench's own checks, each run on seed 1 against a planted fault
 # in a copy of the link layer, or of the bench's PHY stand-in, that the
@@ -65,9 +74,15 @@ LINK_SMOKE_PLANTS := \
     "link_transmit.v@write_succ[q] <= write_succ[q] + 8'd1;@write_succ[q] <= write_succ[q];@lookahead-write" \
     "link_transmit.v@write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW)@1'b0@lookahead-room" \
     "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected" \
-    "link_transmit.v@if (!stall_run || (timeout[0] && !trigger_fresh))@if (!stall_run)@trigger-replays" \
+    "link_transmit.v@if (!stall_run || timeout[0])@if (!stall_run)@trigger-replays" \
     "link_transmit.v@stalled <= stall_run && (stall_full || stall_last_try);@stalled <= stall_run && stall_full;@trigger-tries" \
-    "link_transmit.v@trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));~~(timeout[0] && !trigger_fresh)@trigger_fresh <= write[0] == oldest[0] + 8'd1;~~(timeout[0] && trigger_fresh)@trigger-pair-replays" \
+    "link_transmit.v@reg [4:0]             stall_tries;~~if (!stall_run || timeout[0])@reg [4:0]             stall_tries; wire trigger_lone = write[0] == oldest[0] + 8'd1;~~if (!stall_run || (timeout[0] && trigger_lone))@trigger-pair-replays" \
+    "$(LINK_FRESH_RULE)@trigger-rounds" \
+    "$(LINK_FRESH_RULE)@silent-far-end" \
+    "link_transmit.v@stall_tries[4]@&stall_tries[3:0]@trigger-tries" \
+    "link_transmit.v@stall_tries[4]@&stall_tries[3:1]@trigger-fifteen-copies" \
+    "link_transmit.v@if (!stall_run || timeout[0])@if (!stall_run || timeout[0] || rewind_accept)@hung-limit" \
+    "link_transmit.v@&stall_count[STALL_WIDTH-1:STALL_LOW]@&stall_count[STALL_WIDTH-2:STALL_LOW]@hung-limit" \
     "link_layer.v@{expect_point, 1'b0, local_hold, 3'd0, dropping}~~{expect_point, 1'b0, local_hold, 6'd0}@{expect_point, 5'd0, dropping}~~{expect_point, 8'd0}@slow-control-hold" \
     "link_layer.v@{transmit_queue_valid[2] && !peer_hold, transmit_queue_valid[1:0]}@transmit_queue_valid@slow-control-hold" \
     "link_layer.v@.HIGH_EIGHTHS  (6)@.HIGH_EIGHTHS  (8)@slow-control-hold" \
@@ -75,28 +90,33 @@ LINK_SMOKE_PLANTS := \
     "link_phy_standin.v@slot_count == slot_last - 1 && flight_valid && flight_packet@slot_count == 0 && flight_valid && flight_packet@packet-settled"
 
 .PHONY: link-smoke-plants
+LINK_PLANT_JOBS ?= 6
 CI_TARGETS += link-smoke-plants
 
 link-smoke-plants:
-	@mkdir -p $(LINK_BUILD)/plants
+	@rm -rf $(LINK_BUILD)/plants && mkdir -p $(LINK_BUILD)/plants
 	@set -e; number=0; for plant in $(LINK_SMOKE_PLANTS); do \
 	    number=$$((number + 1)); file=$${plant%%@*}; rest=$${plant#*@}; original=$${rest%%@*}; rest=$${rest#*@}; \
-	    tag=$${rest##*@}; planted=$${rest%@*}; \
+	    tag=$${rest##*@}; planted=$${rest%@*}; folder=$(LINK_BUILD)/plants/$$number; \
 	    echo "link-smoke-plants: $$tag must catch '$$planted' in $$file"; \
-	    rm -rf $(LINK_BUILD)/plants/rtl $(LINK_BUILD)/plants/tb; mkdir -p $(LINK_BUILD)/plants/rtl $(LINK_BUILD)/plants/tb; \
-	    cp $(LINK_RTL) $(LINK_BUILD)/plants/rtl/; cp $(LINK_TB) $(LINK_BUILD)/plants/tb/; \
-	    target=$(LINK_BUILD)/plants/rtl/$$file; [ -f $$target ] || target=$(LINK_BUILD)/plants/tb/$$file; \
+	    mkdir -p $$folder/rtl $$folder/tb; cp $(LINK_RTL) $$folder/rtl/; cp $(LINK_TB) $$folder/tb/; \
+	    target=$$folder/rtl/$$file; [ -f $$target ] || target=$$folder/tb/$$file; \
 	    python3 -c "import sys; s = open(sys.argv[1]).read(); \
 	        pairs = list(zip(sys.argv[2].split('~~'), sys.argv[3].split('~~'))); \
 	        assert all(s.count(old) == 1 for old, new in pairs), 'pattern not found once'; \
 	        [s := s.replace(old, new) for old, new in pairs]; open(sys.argv[1], 'w').write(s)" \
 	        $$target "$$original" "$$planted"; \
-	    $(IVERILOG) -g2012 -o $(LINK_BUILD)/plants/smoke $(addprefix $(LINK_BUILD)/plants/tb/,$(notdir $(LINK_TB))) \
-	        $(LINK_BUILD)/plants/rtl/*.v $(LINK_CORE_LIB); \
-	    timeout 900 $(VVP) -n $(LINK_BUILD)/plants/smoke +seed=1 +stop_on=$$tag > $(LINK_BUILD)/plants/plant_$$number.log 2>&1 || true; \
-	    grep -m 1 "^FAIL \[$$tag\]" $(LINK_BUILD)/plants/plant_$$number.log || \
-	        { echo "link-smoke-plants: planted fault not caught by $$tag"; exit 1; }; \
-	    grep '^link-smoke: .*least' $(LINK_BUILD)/plants/plant_$$number.log || true; \
+	    $(IVERILOG) -g2012 -o $$folder/smoke $(addprefix $$folder/tb/,$(notdir $(LINK_TB))) $$folder/rtl/*.v $(LINK_CORE_LIB); \
+	    echo $$tag > $$folder/tag; \
+	done
+	@echo "link-smoke-plants: running $$(ls -d $(LINK_BUILD)/plants/*/ | wc -l) planted benches, $(LINK_PLANT_JOBS) at a time"
+	@ls -d $(LINK_BUILD)/plants/*/ | xargs -P $(LINK_PLANT_JOBS) -I{} sh -c \
+	    'timeout 900 $(VVP) -n {}smoke +seed=1 +stop_on=$$(cat {}tag) > {}plant.log 2>&1 || true'
+	@set -e; for folder in $$(ls -d $(LINK_BUILD)/plants/*/ | sort -V); do \
+	    tag=$$(cat $${folder}tag); \
+	    grep -m 1 "^FAIL \[$$tag\]" $${folder}plant.log || \
+	        { echo "link-smoke-plants: planted fault $$folder not caught by $$tag"; exit 1; }; \
+	    grep '^link-smoke: .*least' $${folder}plant.log || true; \
 	done
 	@echo "link-smoke-plants: passed, every planted fault caught"
 

@@ -719,36 +719,44 @@ module tb_link_smoke;
     end
 
     // Time end A's link loss against the last restart of its hung count:
-    // the last move of its oldest unacknowledged trigger, or its last
-    // trigger time-out with no trigger stored since that move or the
-    // time-out before. A store into an empty trigger channel does not
-    // count. Count the time-outs since the move as well.
+    // the last move of its oldest unacknowledged trigger or its last
+    // trigger time-out. An empty trigger channel counts as a move. Count
+    // the time-outs since the move as well, and note the seventeenth.
+    localparam STALL_TRIES = 17;
     reg  [7:0] oldest_trigger_a = 8'd0;
-    reg  [7:0] write_trigger_a = 8'd0;
-    reg        trigger_fresh_a = 1'b0;
     time       oldest_moved_a = 0;
     time       trigger_timeout_a = 0;
-    time       sixteenth_timeout_a = 0;
+    time       last_try_a = 0;
     integer    trigger_tries_a = 0;
     always @(posedge lane_clk) begin
         if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0]) begin
             oldest_moved_a = $time;
             trigger_tries_a = 0;
-            trigger_fresh_a = 1'b0;
         end
         if (end_a.transmit.timeout[0]) begin
-            if (!trigger_fresh_a)
-                trigger_timeout_a = $time;
-            trigger_fresh_a = 1'b0;
+            trigger_timeout_a = $time;
             trigger_tries_a = trigger_tries_a + 1;
-            if (trigger_tries_a == 16)
-                sixteenth_timeout_a = $time;
+            if (trigger_tries_a == STALL_TRIES)
+                last_try_a = $time;
         end
-        if (end_a.transmit.write[0] != write_trigger_a && write_trigger_a != oldest_trigger_a)
-            trigger_fresh_a = 1'b1;
         oldest_trigger_a = end_a.transmit.oldest[0];
-        write_trigger_a = end_a.transmit.write[0];
     end
+
+    // Judge a fall of end A's link against its hung rule. The count ends
+    // 2048 lane cycles after its last restart, and the link falls two
+    // cycles later, or the seventeenth time-out without a move drops it.
+    // Either must come within a slot, and nothing else is a hung drop.
+    reg        hung_by_limit;
+    reg        hung_by_tries;
+    task judge_hung_drop;
+        input time fell_at;
+        time       since_restart;
+        begin
+            since_restart = fell_at - ((trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a);
+            hung_by_limit = since_restart >= end_a.STALL_CYCLES * 8 && since_restart <= end_a.STALL_CYCLES * 8 + 28 * 8 + 40;
+            hung_by_tries = trigger_tries_a == STALL_TRIES && fell_at >= last_try_a && fell_at - last_try_a <= 28 * 8;
+        end
+    endtask
 
     // Follow end A's lone trigger: each copy that lane A to B takes, end
     // A's trigger time-outs and stall count, the acknowledgment, the
@@ -764,14 +772,42 @@ module tb_link_smoke;
     integer lone_stall_most = 0;
     integer lone_taken = 0;
     integer lone_taken_wrong = 0;
-    integer lone_taken_numbers [0:3];
+    integer lone_taken_numbers [0:63];
     time    lone_taken_at = 0;
     reg     lone_fell = 1'b0;
     reg     lone_hung = 1'b0;
+    time    lone_down_at = 0;
+    time    lone_moved_at = 0;
+    reg     lone_quiet = 1'b0;
+    integer lone_spare = 0;
+    integer lone_set_gap = 0;
+    integer lone_set_gap_most = 0;
+    integer spare_seq;
+    reg     spare_all;
     always @(posedge lane_clk) begin
         if (lone_watch) begin
             if (end_a.transmit.timeout[0])
                 lone_timeouts = lone_timeouts + 1;
+
+            // Count a time-out as spare when every stored trigger was sent
+            // whole before it, so it only came ahead of the acknowledgment.
+            if (end_a.transmit.timeout[0] && fault_copies[0] != 4'd0) begin
+                spare_all = 1'b1;
+                for (spare_seq = end_a.transmit.oldest[0]; spare_seq != end_a.transmit.write[0];
+                     spare_seq = (spare_seq + 1) % 256)
+                    if (trigger_sends[spare_seq] <= fault_copies[0])
+                        spare_all = 1'b0;
+                if (spare_all)
+                    lone_spare = lone_spare + 1;
+            end
+
+            // longest wait for an ordered set from end B while end A is up
+            if (a_rx_os_valid || !end_a.up)
+                lone_set_gap = 0;
+            else
+                lone_set_gap = lone_set_gap + 1;
+            if (lone_set_gap > lone_set_gap_most)
+                lone_set_gap_most = lone_set_gap;
             if (a_tx_pkt_take)
                 lone_packets = lone_packets + 1;
             if (a_tx_pkt_take && a_tx_pkt[75:72] == 4'd0) begin
@@ -782,13 +818,18 @@ module tb_link_smoke;
                 if (a_tx_pkt[71:64] != lone_seq)
                     lone_foreign = lone_foreign + 1;
                 lone_copies = lone_copies + 1;
-                $display("link-smoke: copy %0d of trigger %0d taken at +%0d ns, after %0d trigger time-outs",
-                         lone_copies, a_tx_pkt[71:64], $time - lone_first_at, lone_timeouts);
+                if (!lone_quiet)
+                    $display("link-smoke: copy %0d of trigger %0d taken at +%0d ns, after %0d trigger time-outs",
+                             lone_copies, a_tx_pkt[71:64], $time - lone_first_at, lone_timeouts);
             end
             if (lone_copies != 0 && lone_acked_at == 0 && end_a.transmit.oldest[0] == end_a.transmit.write[0])
                 lone_acked_at = $time;
+            if (lone_copies != 0 && lone_moved_at == 0 && end_a.transmit.oldest[0] != lone_seq)
+                lone_moved_at = $time;
             if (end_a.transmit.stall_count > lone_stall_most)
                 lone_stall_most = end_a.transmit.stall_count;
+            if (!end_a.up && !lone_fell)
+                lone_down_at = $time;
             if (!end_a.up)
                 lone_fell = 1'b1;
             if (port_hung[0])
@@ -799,7 +840,7 @@ module tb_link_smoke;
     // count the triggers that end B's core takes meanwhile
     always @(posedge core_clk)
         if (lone_watch && rx_valid[1][0] && rx_ready[1][0]) begin
-            if (lone_taken < 4)
+            if (lone_taken < 64)
                 lone_taken_numbers[lone_taken] = rx_data[1][63:60] == 4'd0 ? rx_data[1][31:0] : -1;
             lone_taken = lone_taken + 1;
             lone_taken_at = $time;
@@ -815,9 +856,15 @@ module tb_link_smoke;
     reg     hung_ack_watch = 1'b0;
     integer hung_ack_longest = 0;
     integer hung_ack_failures = 0;
+    time    first_refusal_b = 0;
     always @(posedge lane_clk) begin
         if (hung_ack_watch && end_a.up && end_b.up && end_b.transmit.stall_count > hung_ack_longest)
             hung_ack_longest = end_b.transmit.stall_count;
+
+        // note the first trigger that end B refuses
+        if (hung_ack_watch && first_refusal_b == 0 && end_b.receive.arrive && end_b.receive.in_sequence &&
+            end_b.receive.chan == 2'd0 && end_b.receive.data_type && !end_b.receive.accept)
+            first_refusal_b = $time;
     end
 
     // Wait until end B's slow-control region refuses, since a region of
@@ -951,6 +998,11 @@ module tb_link_smoke;
             lone_taken_at = 0;
             lone_fell = 1'b0;
             lone_hung = 1'b0;
+            lone_down_at = 0;
+            lone_moved_at = 0;
+            lone_spare = 0;
+            lone_set_gap = 0;
+            lone_set_gap_most = 0;
             lone_readout = sent[1];
 
             // arm the discard and send the trigger
@@ -979,12 +1031,41 @@ module tb_link_smoke;
         end
     endtask
 
+    // let end A's core send one more trigger and wait until it leaves
+    task send_lone_trigger;
+        integer waited;
+        begin
+            lone_trigger = 1'b1;
+            waited = 0;
+            while (lone_trigger && waited < 1000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (lone_trigger) begin
+                $display("FAIL end A's core sent no trigger within 1000 core cycles");
+                failures = failures + 1;
+                lone_trigger = 1'b0;
+            end
+        end
+    endtask
+
     integer run_seed;
     integer hung_report_failures = 0;
     integer hung_limit_failures = 0;
     integer trigger_replays_failures = 0;
     integer trigger_tries_failures = 0;
     integer trigger_pair_failures = 0;
+    integer trigger_rounds_failures = 0;
+    integer trigger_fifteen_failures = 0;
+    integer silent_failures = 0;
+    localparam ROUNDS = 6;
+    integer round;
+    integer round_gap;
+    integer round_trigger;
+    integer round_sent [0:3];
+    integer round_sends_least;
+    integer silent_sent;
+    integer silent_numbers [0:63];
     integer control_hold_failures = 0;
     integer pair_first;
     integer pair_second;
@@ -998,7 +1079,6 @@ module tb_link_smoke;
     integer attempts;
     reg     found;
     time    down_at;
-    time    hung_since;
     initial begin
         if (!$value$plusargs("seed=%d", run_seed))
             run_seed = 1;
@@ -1085,17 +1165,7 @@ module tb_link_smoke;
         pair_first = lone_number;
         pair_gap = 500 + next_random(0) % 1500;
         #(pair_gap);
-        lone_trigger = 1'b1;
-        attempts = 0;
-        while (lone_trigger && attempts < 1000) begin
-            @(posedge core_clk);
-            attempts = attempts + 1;
-        end
-        if (lone_trigger) begin
-            $display("FAIL end A's core sent no second trigger within 1000 core cycles");
-            failures = failures + 1;
-            lone_trigger = 1'b0;
-        end
+        send_lone_trigger;
         pair_second = lone_number;
         $display("link-smoke: triggers %0d and %0d sent %0d ns apart by end A's core", pair_first, pair_second,
                  $time - lone_at);
@@ -1143,8 +1213,135 @@ module tb_link_smoke;
         generate_on = 1'b0;
         drain(200000);
 
+        // End A sends rounds of four triggers 3.6 to 4.4 us apart, and end
+        // B's PHY discards the first copy and the first two replays of each.
+        // Only the trigger channel's time-outs recover them, and a fresh
+        // trigger is stored between every two of them. End A must stay up,
+        // and a time-out may come before the acknowledgment of the last whole
+        // copies but never two. Both lanes are loaded, so end B sends a set
+        // after every 8 packets. Each round starts 20 us after the lanes were
+        // drained, which puts the acknowledgment of the first trigger's whole
+        // copy late in end B's set interval. In rounds under continuous
+        // traffic it came about 1 us after the copy, in time even for a count
+        // that the three time-outs do not restart.
+        for (round = 0; round < ROUNDS; round = round + 1) begin
+            $display("link-smoke: round %0d of four triggers discarded at end B three times each", round + 1);
+            clear_watch;
+            start_lone_trigger(4'd3);
+            round_sent[0] = lone_number;
+            for (round_trigger = 1; round_trigger < 4; round_trigger = round_trigger + 1) begin
+                round_gap = 3600 + next_random(0) % 801;
+                #(round_gap);
+                send_lone_trigger;
+                round_sent[round_trigger] = lone_number;
+                $display("link-smoke: trigger %0d sent %0d ns after the one before", lone_number, round_gap);
+            end
+            attempts = 0;
+            while (!(lone_taken >= 4 && end_a.up && end_a.transmit.oldest[0] == end_a.transmit.write[0]) &&
+                   attempts < 20000) begin
+                @(posedge lane_clk);
+                attempts = attempts + 1;
+            end
+            #1000;
+            fault_arm[0] = 1'b0;
+            fault_repeat[0] = 1'b0;
+            fault_copies[0] = 4'd0;
+            lone_watch = 1'b0;
+            round_sends_least = 1000;
+            for (round_trigger = 0; round_trigger < 4; round_trigger = round_trigger + 1)
+                if (trigger_sends[(lone_seq + round_trigger) % 256] < round_sends_least)
+                    round_sends_least = trigger_sends[(lone_seq + round_trigger) % 256];
+            $display("link-smoke: %0d copies discarded, triggers %0d to %0d sent %0d, %0d, %0d and %0d times, %0d taken by end B's core",
+                     lane_ab.fault_count - lone_hits, lone_seq, (lone_seq + 3) % 256, trigger_sends[lone_seq],
+                     trigger_sends[(lone_seq + 1) % 256], trigger_sends[(lone_seq + 2) % 256],
+                     trigger_sends[(lone_seq + 3) % 256], lone_taken);
+            $display("link-smoke: %0d trigger time-outs, %0d of them spare, last taken by end B's core at +%0d ns, stall count at most %0d of %0d",
+                     lone_timeouts, lone_spare, lone_taken_at - lone_first_at, lone_stall_most, end_a.STALL_CYCLES);
+            $display("link-smoke: first trigger acknowledged at +%0d ns, end B's ordered sets at most %0d lane cycles apart",
+                     lone_moved_at - lone_first_at, lone_set_gap_most);
+            if (lone_fell || lone_hung) begin
+                $display("FAIL [trigger-rounds] end A went down (%0b) at +%0d ns or reported the port hung (%0b) in round %0d",
+                         lone_fell, lone_down_at - lone_first_at, lone_hung, round + 1);
+                failures = failures + 1;
+                trigger_rounds_failures = trigger_rounds_failures + 1;
+                watch_a.stop_if("trigger-rounds");
+            end
+            found = lone_taken == 4;
+            for (round_trigger = 0; round_trigger < 4; round_trigger = round_trigger + 1)
+                if (lone_taken_numbers[round_trigger] != round_sent[round_trigger])
+                    found = 1'b0;
+            if (!found) begin
+                $display("FAIL [trigger-rounds] end B's core took %0d triggers, first %0d, %0d, %0d and %0d, expected %0d to %0d",
+                         lone_taken, lone_taken_numbers[0], lone_taken_numbers[1], lone_taken_numbers[2],
+                         lone_taken_numbers[3], round_sent[0], round_sent[3]);
+                failures = failures + 1;
+                trigger_rounds_failures = trigger_rounds_failures + 1;
+                watch_a.stop_if("trigger-rounds");
+            end
+            if (lane_ab.fault_count - lone_hits != 12 || round_sends_least < 4 || lone_timeouts - lone_spare < 3 ||
+                lone_spare > 1) begin
+                $display("FAIL [trigger-rounds] %0d copies discarded, %0d time-outs of which %0d spare, expected 12, at least 3 and at most 1",
+                         lane_ab.fault_count - lone_hits, lone_timeouts, lone_spare);
+                failures = failures + 1;
+                trigger_rounds_failures = trigger_rounds_failures + 1;
+                watch_a.stop_if("trigger-rounds");
+            end
+            hold_triggers = 1'b0;
+            #10000;
+            generate_on = 1'b0;
+            drain(200000);
+        end
+
+        // End B's PHY discards the first fifteen copies of a lone trigger
+        // from end A, the most that the hung rule must ride out, and takes
+        // the sixteenth. End A must stay up.
+        $display("link-smoke: lone trigger discarded at end B fifteen times, the sixteenth copy taken");
+        clear_watch;
+        start_lone_trigger(4'd15);
+        attempts = 0;
+        while (!(lone_taken != 0 && end_a.transmit.oldest[0] == end_a.transmit.write[0]) && attempts < 25000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        #1000;
+        fault_arm[0] = 1'b0;
+        fault_repeat[0] = 1'b0;
+        fault_copies[0] = 4'd0;
+        lone_watch = 1'b0;
+        $display("link-smoke: %0d copies discarded, %0d sent, %0d trigger time-outs of which %0d spare, %0d taken by end B's core",
+                 lane_ab.fault_count - lone_hits, lone_copies, lone_timeouts, lone_spare, lone_taken);
+        if (lone_taken != 0 && lone_acked_at != 0)
+            $display("link-smoke: taken by end B's core at +%0d ns and acknowledged at +%0d ns, stall count at most %0d of %0d",
+                     lone_taken_at - lone_first_at, lone_acked_at - lone_first_at, lone_stall_most, end_a.STALL_CYCLES);
+        if (lane_ab.fault_count - lone_hits != 15 || lone_copies != lone_timeouts + 1 || lone_spare > 1 ||
+            lone_foreign != 0) begin
+            $display("FAIL [trigger-fifteen-copies] lone trigger sent %0d times after %0d time-outs, %0d spare, with %0d copies discarded, expected 15",
+                     lone_copies, lone_timeouts, lone_spare, lane_ab.fault_count - lone_hits);
+            failures = failures + 1;
+            trigger_fifteen_failures = trigger_fifteen_failures + 1;
+            watch_a.stop_if("trigger-fifteen-copies");
+        end
+        if (lone_fell || lone_hung) begin
+            $display("FAIL [trigger-fifteen-copies] end A went down (%0b) at +%0d ns or reported the port hung (%0b) for a lone trigger damaged fifteen times",
+                     lone_fell, lone_down_at - lone_first_at, lone_hung);
+            failures = failures + 1;
+            trigger_fifteen_failures = trigger_fifteen_failures + 1;
+            watch_a.stop_if("trigger-fifteen-copies");
+        end
+        if (lone_taken != 1 || lone_taken_wrong != 0) begin
+            $display("FAIL [trigger-fifteen-copies] end B's core took %0d triggers, %0d of them not the lone trigger %0d",
+                     lone_taken, lone_taken_wrong, lone_number);
+            failures = failures + 1;
+            trigger_fifteen_failures = trigger_fifteen_failures + 1;
+            watch_a.stop_if("trigger-fifteen-copies");
+        end
+        hold_triggers = 1'b0;
+        #10000;
+        generate_on = 1'b0;
+        drain(200000);
+
         // End B's PHY discards every copy of a lone trigger from end A and
-        // takes everything else. End A must go down at its sixteenth
+        // takes everything else. End A must go down at its seventeenth
         // trigger time-out without a move, report the hung port, come back
         // after the hold-off and then deliver the trigger once.
         $display("link-smoke: lone trigger discarded at end B on every copy");
@@ -1159,16 +1356,16 @@ module tb_link_smoke;
         fault_repeat[0] = 1'b0;
         $display("link-smoke: end A down %0b at +%0d ns after %0d trigger time-outs without a move and %0d copies",
                  !end_a.up, down_at - lone_first_at, trigger_tries_a, lone_copies);
-        if (trigger_tries_a >= 16)
-            $display("link-smoke: sixteenth trigger time-out at +%0d ns, %0d ns before the drop",
-                     sixteenth_timeout_a - lone_first_at, down_at - sixteenth_timeout_a);
+        if (trigger_tries_a >= STALL_TRIES)
+            $display("link-smoke: seventeenth trigger time-out at +%0d ns, %0d ns before the drop",
+                     last_try_a - lone_first_at, down_at - last_try_a);
         if (end_a.up) begin
             $display("FAIL [trigger-tries] end A still up 200 us after a lone trigger that end B never receives");
             failures = failures + 1;
             trigger_tries_failures = trigger_tries_failures + 1;
             watch_a.stop_if("trigger-tries");
-        end else if (trigger_tries_a != 16 || down_at - sixteenth_timeout_a > 28 * 8) begin
-            $display("FAIL [trigger-tries] end A went down after %0d trigger time-outs without a move, not within a slot of the sixteenth",
+        end else if (trigger_tries_a != STALL_TRIES || down_at - last_try_a > 28 * 8) begin
+            $display("FAIL [trigger-tries] end A went down after %0d trigger time-outs without a move, not within a slot of the seventeenth",
                      trigger_tries_a);
             failures = failures + 1;
             trigger_tries_failures = trigger_tries_failures + 1;
@@ -1212,6 +1409,102 @@ module tb_link_smoke;
             failures = failures + 1;
             trigger_tries_failures = trigger_tries_failures + 1;
             watch_a.stop_if("trigger-tries");
+        end
+        hold_triggers = 1'b0;
+        #20000;
+        generate_on = 1'b0;
+        drain(200000);
+
+        // End B's PHY discards every trigger copy from end A while end A's
+        // core sends a new trigger every 3.5 to 4.5 us, so end B takes no
+        // trigger and asks for none while the other channels go on. End A
+        // must go down at its seventeenth trigger time-out without a move
+        // although fresh triggers follow, report the hung port, come back
+        // after the hold-off and then deliver every trigger once and in order.
+        $display("link-smoke: every trigger copy discarded at end B while end A sends one every 3.5 to 4.5 us");
+        clear_watch;
+        lone_quiet = 1'b1;
+        rtr_before = lane_ba.rtr_count;
+        start_lone_trigger(4'd0);
+        silent_sent = 1;
+        silent_numbers[0] = lone_number;
+        while (end_a.up && $time < lone_at + 200000 && silent_sent < 64) begin
+            round_gap = 3500 + next_random(0) % 1001;
+            #(round_gap);
+            if (end_a.up) begin
+                send_lone_trigger;
+                silent_numbers[silent_sent] = lone_number;
+                silent_sent = silent_sent + 1;
+            end
+        end
+        fault_arm[0] = 1'b0;
+        fault_repeat[0] = 1'b0;
+        down_at = lone_down_at;
+        judge_hung_drop(down_at);
+        $display("link-smoke: end A down %0b at +%0d ns after %0d trigger time-outs without a move, %0d triggers sent and %0d copies, %0d RTRs from end B",
+                 lone_fell, down_at - lone_first_at, trigger_tries_a, silent_sent, lone_copies,
+                 lane_ba.rtr_count - rtr_before);
+        if (lane_ba.rtr_count != rtr_before || lone_taken != 0) begin
+            $display("FAIL end B sent %0d RTRs and its core took %0d triggers while every trigger copy was discarded",
+                     lane_ba.rtr_count - rtr_before, lone_taken);
+            failures = failures + 1;
+        end
+        if (trigger_tries_a >= STALL_TRIES)
+            $display("link-smoke: seventeenth trigger time-out at +%0d ns, %0d ns before the drop",
+                     last_try_a - lone_first_at, down_at - last_try_a);
+        #1000;
+        if (!lone_fell) begin
+            $display("FAIL [silent-far-end] end A still up 200 us after end B stopped taking triggers");
+            failures = failures + 1;
+            silent_failures = silent_failures + 1;
+            watch_a.stop_if("silent-far-end");
+        end else if (!hung_by_tries) begin
+            $display("FAIL [silent-far-end] end A went down after %0d trigger time-outs without a move, not within a slot of the seventeenth",
+                     trigger_tries_a);
+            failures = failures + 1;
+            silent_failures = silent_failures + 1;
+            watch_a.stop_if("silent-far-end");
+        end
+        if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
+            $display("FAIL [silent-far-end] end A does not report the hung port (up %0b, hung %0b)", port_up[0], port_hung[0]);
+            failures = failures + 1;
+            silent_failures = silent_failures + 1;
+            watch_a.stop_if("silent-far-end");
+        end
+        attempts = 0;
+        while (!end_a.up && attempts < 20000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        lone_up_at = $time;
+        $display("link-smoke: end A up again %0d ns after it went down", $time - down_at);
+        if ($time - down_at < 100000 || $time - down_at > 130000) begin
+            $display("FAIL [silent-far-end] end A came back %0d ns after the drop, expected 100 to 130 us", $time - down_at);
+            failures = failures + 1;
+            silent_failures = silent_failures + 1;
+            watch_a.stop_if("silent-far-end");
+        end
+        wait_up(4000);
+        attempts = 0;
+        while (lone_taken < silent_sent && attempts < 5000) begin
+            @(posedge lane_clk);
+            attempts = attempts + 1;
+        end
+        #5000;
+        lone_watch = 1'b0;
+        lone_quiet = 1'b0;
+        found = lone_taken == silent_sent;
+        for (round_trigger = 0; round_trigger < silent_sent; round_trigger = round_trigger + 1)
+            if (lone_taken_numbers[round_trigger] != silent_numbers[round_trigger])
+                found = 1'b0;
+        $display("link-smoke: end B's core took %0d of %0d triggers after the rejoin, the last %0d ns after end A came up",
+                 lone_taken, silent_sent, lone_taken_at - lone_up_at);
+        if (!found || port_hung[0] !== 1'b0) begin
+            $display("FAIL [silent-far-end] end B's core took %0d of %0d triggers, in order %0b, hung %0b",
+                     lone_taken, silent_sent, found, port_hung[0]);
+            failures = failures + 1;
+            silent_failures = silent_failures + 1;
+            watch_a.stop_if("silent-far-end");
         end
         hold_triggers = 1'b0;
         #20000;
@@ -1552,10 +1845,10 @@ module tb_link_smoke;
         drain(100000);
         release end_a.peer_hold;
 
-        // End B's core stops taking packets while its lane stays up. End A
-        // must take the link down within 2048 lane cycles and a slot of the
-        // last restart of its hung count, keep it down for 100 us and rejoin
-        // with the session kept.
+        // End B's core stops taking packets while its lane stays up, so it
+        // refuses triggers and sends RTRs for the gaps behind them. End A
+        // must take the link down by its hung rule, keep it down for 100 us
+        // and rejoin with the session kept.
         $display("link-smoke: end B's core stops taking packets");
         restarts_before[0] = restarts[0];
         restarts_before[1] = restarts[1];
@@ -1563,6 +1856,7 @@ module tb_link_smoke;
         #20000;
         hang_b = 1'b1;
         hung_ack_longest = 0;
+        first_refusal_b = 0;
         hung_ack_watch = 1'b1;
         attempts = 0;
         while (end_a.up && attempts < 40000) begin
@@ -1570,14 +1864,19 @@ module tb_link_smoke;
             attempts = attempts + 1;
         end
         if (end_a.up) begin
-            $display("FAIL end A still up 320 us after end B stopped taking packets");
+            $display("FAIL [hung-limit] end A still up 320 us after end B stopped taking packets");
             failures = failures + 1;
+            hung_limit_failures = hung_limit_failures + 1;
+            watch_a.stop_if("hung-limit");
         end
         down_at = $time;
         hung_ack_watch = 1'b0;
-        hung_since = (trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a;
-        $display("link-smoke: end A down %0d ns after its oldest trigger last moved and %0d ns after its last time-out that restarts the count, %0d time-outs since the move, hung %0b",
-                 down_at - oldest_moved_a, down_at - trigger_timeout_a, trigger_tries_a, port_hung[0]);
+        judge_hung_drop(down_at);
+        $display("link-smoke: end A down %0d ns after its oldest trigger last moved, %0d ns after its last trigger time-out and %0d ns after end B refused its first trigger, %0d time-outs since the move, hung %0b",
+                 down_at - oldest_moved_a, down_at - trigger_timeout_a, down_at - first_refusal_b, trigger_tries_a,
+                 port_hung[0]);
+        $display("link-smoke: end A's hung drop %0s", hung_by_limit ? "at the limit of its count" :
+                 hung_by_tries ? "at the seventeenth time-out without a move" : "outside its rule");
         $display("link-smoke: end B's oldest trigger waited at most %0d lane cycles while end A was up",
                  hung_ack_longest);
         if (hung_ack_longest >= ACK_WAIT_LIMIT) begin
@@ -1587,9 +1886,10 @@ module tb_link_smoke;
             hung_ack_failures = hung_ack_failures + 1;
             watch_a.stop_if("hung-ack");
         end
-        if (down_at - hung_since > end_a.STALL_CYCLES * 8 + 28 * 8 + 40) begin
-            $display("FAIL [hung-limit] end A went down %0d ns after the last restart of its hung count",
-                     down_at - hung_since);
+        if (!end_a.up && !hung_by_limit && !hung_by_tries) begin
+            $display("FAIL [hung-limit] end A went down %0d ns after the last restart of its hung count, %0d time-outs since the move",
+                     down_at - ((trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a),
+                     trigger_tries_a);
             failures = failures + 1;
             hung_limit_failures = hung_limit_failures + 1;
             watch_a.stop_if("hung-limit");
@@ -1756,6 +2056,9 @@ module tb_link_smoke;
         $display("TAGGED trigger-replays %0d", trigger_replays_failures);
         $display("TAGGED trigger-tries %0d", trigger_tries_failures);
         $display("TAGGED trigger-pair-replays %0d", trigger_pair_failures);
+        $display("TAGGED trigger-rounds %0d", trigger_rounds_failures);
+        $display("TAGGED trigger-fifteen-copies %0d", trigger_fifteen_failures);
+        $display("TAGGED silent-far-end %0d", silent_failures);
         $display("TAGGED slow-control-hold %0d", control_hold_failures);
         $display("link-smoke: %0d packet deliveries checked settled, %0d ordered sets checked for the hold flag, %0d of them with it set",
                  settled_checked, hold_field_checked, hold_field_set);
