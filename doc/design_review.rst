@@ -328,4 +328,4 @@ Each row names the tests that cover it and gives their last recorded result with
      - Two loaded front ends (ports 3 and 10) send an ordered set only every 9 or 10 slots, and the uplink sends rounds of four triggers 3.6 to 4.4 us apart. The first copy of each trigger and its first two replays are damaged toward both ports. The hung count of 4f8a202 restarted on a time-out only when no trigger had been sent for the first time in its interval, on the premise that a new trigger shows a working far end the gap. Here the new triggers' copies are damaged too, the far end sees no gap, and the count runs from the first store through three time-outs to 2048 cycles before the acknowledgment of the whole copies arrives, so a healthy port is dropped 16.4 to 17.5 us after the first trigger of a round and held down for 100 us. The same rule also dropped at the sixteenth time-out, which can come before the acknowledgment of a sixteenth copy that arrived whole.
      - On the trigger channel alone a working far end whose every copy is damaged looks exactly like one that takes nothing and asks for nothing. Every trigger time-out therefore restarts the count, and the link goes down at the seventeenth time-out without a move, since two time-outs take at least 1080 cycles and the acknowledgment of a whole copy comes within 893 cycles of its time-out (7f68302, :doc:`link`, Hung far end). A far end that acknowledges nothing and sends no RTR is now dropped at the seventeenth time-out, 73.4 to 123.0 us after its oldest trigger, also while triggers follow. A far end that refuses triggers with RTRs is still dropped 16.4 us after its oldest trigger last moved or timed out.
      - ``damaged_trigger_rounds_loaded`` in ``make tb-short``, which fails on 1a9145d (ports 3 and 10 down 16.94 us after the first trigger of round 3) and passes on 7f68302 (350 of 350, five time-outs a round, no RTR, ``runs/hung-rounds-2026-12-24.md``). ``make link-smoke`` phases ``trigger-rounds``, ``trigger-fifteen-copies``, ``silent-far-end`` and ``trigger-tries``, with plants of the old restart rule and of the drop at the sixteenth and fifteenth time-outs in ``make link-smoke-plants``. ``hung_front_end_port9`` now keeps its front end hung until 150 us and passes on 7f68302 with port 9 down 78.7 us after its first unanswered trigger.
-     - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's stand-in has no cable delay and probes no set, so the seventeenth-time-out limit rests on the derivation.
+     - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's stand-in has no cable delay and probes no set, so the seventeenth-time-out limit rests on the derivation. A damaged trigger whose follower arrives whole is recovered through RTR rounds, which restart no hung count, and a probe dropped a working far end at its ninth to eleventh damaged copy (``runs/hung-rounds-2026-12-24.md``). It stays open.

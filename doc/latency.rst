@@ -98,7 +98,7 @@ Each downstream PHY follows the same rule, so a downstream lane can also send 9 
 
 The reply direction cannot follow such a burst at all. Each trigger is answered by a busy-release of two packets, so a trigger in every slot needs 8.2 million packets a second on every front end's lane, twice what the lane carries (see :doc:`rates`). The replies fall further behind for the whole burst, and the busy-release merge, which holds the open trigger and four more, loses every trigger that finds it full. No readout can run either, because the uplink has no slot for a readout request and each front end's readout data waits behind its replies. A trigger in every uplink slot is therefore outside the rates that the specification requires, and "full readout load" cannot be combined with it.
 
-The pin-level cases ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` still send such a burst for 12 us, because it shows every slot that the hub adds on a downstream lane. With the present link layer every trigger of ``trigger_burst_every_slot`` reaches every port in 832 ns, because nothing else needs a downstream slot during the burst and each downstream set falls into the uplink's free slot. With port 9 hung, its link layer's rule (2048 lane cycles, see :doc:`link`) does not fire during the burst, and the crossbar's rule drops it at trigger 56. Until then the busy-release merges wait for port 9, the hub refuses the other front ends' busy-releases at their full receive queues and sends RTRs, and 75 of the 660 deliveries take longer than 1200 ns: triggers 46 to 54 at port 12 and triggers 55 to 60 at every live port, up to 7212 ns. Both cases stay listed misses, also because the busy-release stream on the uplink, and the trigger stream of the hung port, differ from the reference model under the overload (see ``tests/cases/known_misses.txt``).
+The pin-level cases ``trigger_burst_every_slot`` and ``hung_front_end_port9_trigger_burst`` still send such a burst for 12 us, because it shows every slot that the hub adds on a downstream lane. With the present link layer every trigger of ``trigger_burst_every_slot`` reaches every port in 832 ns, because nothing else needs a downstream slot during the burst and each downstream set falls into the uplink's free slot. With port 9 hung, its link layer's rule (the seventeenth trigger time-out, see :doc:`link`) does not fire during the burst, and the crossbar's rule drops it at 32.6 us, before triggers 54 to 60 reach it. On 7f68302 no other front end then refuses a packet or sends an RTR, and every delivery to the other ports takes at most 1200 ns. Both cases stay listed misses, also because the busy-release stream on the uplink, and the trigger stream of the hung port, differ from the reference model under the overload (see ``tests/cases/known_misses.txt``).
 
 Acknowledgment time-out
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit b5f33d7 with an empty HOME: 58 targets in 1732 s, 35 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README. The whole-chip figures come from 4f8a202, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit b5f33d7 with an empty HOME: 58 targets in 1732 s, 35 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README. The whole-chip figures come from 7f68302, whose RTL and synthesis script are those of this commit.
 
 ### Met
 
@@ -58,24 +58,24 @@ The figures below come from the run records and commits that each row names. CI 
 | 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
 | Every lane at line rate in both directions | `line_rate_both_directions`: 8087 to 8090 packets on every downstream lane against a bound of 8010, 119.62 MB/s of UDP payload, every trigger in 832 ns (20ac365) | `runs/tb-full-2026-12-20.md` |
 | Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
-| A port that loses lock or power dropped within 10 us, flagged, and rejoining, and a hung front end dropped too | `lane_drop_resume` (port 4 receives noise for 15 us) is checked for its link down within 10 us and for port 4 taking part after the rejoin; a run of 16 code errors from port 3 takes it down 482 ns after the run's event (bound 1 us) while valid sets follow, and it rejoins with its block whole, while port 9's run of 15 costs two slots and no drop (`code_error_runs`, RTL of 069e8d0), and in the PHY smoke bench a run of 16 drops the lock 8 cycles after its last bit (`runs/error-run-2026-12-23.md`); a hung front end (lane locked, nothing acknowledged, triggers every 2 us) is taken down 16.4 us after its oldest trigger last moved, its sub-events are flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns; a lone trigger damaged once, or three times in a row, and pairs of triggers whose copies are each damaged three times, on their way to two loaded front ends cost one replay per damaged copy and never a drop (`damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded`, 4f8a202), since the hung count restarts on a trigger time-out unless a new trigger was sent in its interval and the link chapter's longest interval between restarts is 893 lane cycles against 2048 | `lane_drop_resume`, `code_error_runs`, `hung_front_end_port9`, `damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times` and `two_damaged_triggers_loaded` in `make tb-short`, phases `trigger-replays`, `trigger-pair-replays` and `trigger-tries` of `make link-smoke`, runs of code errors in `make phy-smoke` |
+| A port that loses lock or power dropped within 10 us, flagged, and rejoining, and a hung front end dropped too | `lane_drop_resume` (port 4 receives noise for 15 us) is checked for its link down within 10 us and for port 4 taking part after the rejoin; a run of 16 code errors from port 3 takes it down 482 ns after the run's event (bound 1 us) while valid sets follow, and it rejoins with its block whole, while port 9's run of 15 costs two slots and no drop (`code_error_runs`, RTL of 069e8d0), and in the PHY smoke bench a run of 16 drops the lock 8 cycles after its last bit (`runs/error-run-2026-12-23.md`); a hung front end (lane locked, nothing acknowledged, no RTR, triggers every 2 us) is taken down at the seventeenth trigger time-out, 78.7 us after its first unanswered trigger, its sub-events are flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns, and a front end that refuses triggers with RTRs is dropped 16.4 us after its oldest trigger last moved (`make link-smoke`); a lone trigger damaged once, three or fifteen times in a row, pairs of triggers and rounds of four triggers 3.6 to 4.4 us apart whose copies are each damaged three times, on their way to loaded front ends, cost one replay per damaged copy and never a drop (`damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded`, `damaged_trigger_rounds_loaded`, 7f68302; `runs/hung-rounds-2026-12-24.md`), since every trigger time-out restarts the hung count and the link chapter's longest interval between restarts is 906 lane cycles against 2048; a damaged trigger whose follower arrives whole is the exception of known issue 9 | `lane_drop_resume`, `code_error_runs`, `hung_front_end_port9`, `damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded` and `damaged_trigger_rounds_loaded` in `make tb-short`, phases `trigger-replays`, `trigger-pair-replays`, `trigger-rounds`, `trigger-fifteen-copies`, `trigger-tries` and `silent-far-end` of `make link-smoke`, runs of code errors in `make phy-smoke` |
 | Slow-control replies of any length merged without a refused packet | a far end is held through bit 6 of D3 while its reply waits, and the merge takes any waiting source once its buffer is full: a 400-access host broadcast refuses no packet and sends no RTR (25 to 286 refused per port at ecb6deb), and broadcasts of 20 to 400 accesses take 25.69 to 283.31 us (4f8a202) | `slow_control_broadcast_400_host` in `make tb-short`, `make broadcast-times`, phase `slow-control-hold` of `make link-smoke`, `runs/broadcast-time-2026-12-22b.md` |
 | Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
 | Each lane-clock unit a third faster than its clock out of context, except the link layer and the trace unit | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), with plain `synth_ecp5` and not run again with the whole-chip synthesis; the trace unit misses on one seed (known issue 2) | `runs/phy-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
-| The whole chip with every unit placed and routed, and every clock but the two lane clocks | 4f8a202 (the design of this commit, 83% of the logic cells), three seeds routed with router1, the committed seed 2 among them: core 66.64 to 73.03 MHz (60), gigabit transmit 145.60 to 157.01 (125), RGMII receive 145.79 to 150.65 (125), SDRAM 104.56 to 112.97 (100), host 121.24 to 135.54 (60); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail (known issue 1) | `runs/pnr-2026-12-22d.md` |
-| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the three routed seeds of 4f8a202 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-22d.md` |
+| The whole chip with every unit placed and routed, and every clock but the two lane clocks on at least one seed | 7f68302 (the design of this commit, 83% of the logic cells), three seeds routed with router1, the committed seed 2 among them: core 69.82 to 72.51 MHz (60), gigabit transmit 139.72 to 156.03 (125), RGMII receive 146.03 to 155.84 (125), host 135.52 to 150.67 (60), SDRAM 109.05 and 100.19 on seeds 7 and 10 (100); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail on every seed and the SDRAM clock on the committed seed (known issue 1) | `runs/pnr-2026-12-24.md` |
+| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the three routed seeds of 7f68302 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-24.md` |
 | Planted faults caught | 5 of 5 drawn faults, one of them in the pin plan's clock table | `runs/planted-faults-2026-12-22.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks of the whole chip miss 125 MHz. The design of this commit (4f8a202's netlist, 83% of the logic cells) routes with router1 on seeds 2, 5 and 10, in 1.8 to 2.7 h of routing each, with lane_clk[0] at 103.99 to 108.92 MHz and lane_clk[1] at 110.33 to 113.80 MHz, the best figures of any netlist with every unit, while the other six clocks meet on every routed seed, hold shows no violation and all 51 crossing groups are within their bounds (`runs/pnr-2026-12-22d.md`). The committed seed is now 2 (108.33 and 113.47 MHz), because seeds 3 and 6 did not leave the heap placer in 3 h on this netlist, as seeds 1 and 4 had not on earlier ones; seeds 7, 8 and 9 had not finished routing when the record was written. The release rule, every clock met on the committed seed and on one of three others, is not met. Before these mends, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths now run from a PHY's byte register to its slot close (`rx_error`), placed up to 33 rows apart, from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and, on one seed, from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (108.92 and 113.80 MHz on this design) and these causes.
+1. Both lane clocks of the whole chip miss 125 MHz, and on the committed seed the SDRAM clock misses 100 MHz. The design of this commit (7f68302's netlist, 83% of the logic cells) routes with router1 on seeds 2, 7 and 10, in 1.4 to 2.3 h of routing each, with lane_clk[0] at 106.95 to 109.71 MHz and lane_clk[1] at 107.32 to 114.72 MHz (`runs/pnr-2026-12-24.md`). The committed seed 2 reaches 109.24 and 114.72 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on the same seed (`runs/pnr-2026-12-22d.md`), but its SDRAM clock reaches only 98.23 MHz: a reset synchronizer stage of the trace unit's request FIFO drives the trace settings' enable across the die (10.18 ns, 8.52 ns of it routing). Seeds 7 and 10 meet the SDRAM clock, and the other five clocks meet on every routed seed, hold shows no violation and all 51 crossing groups are within their bounds. Seed 5 had not finished routing and seed 8 did not leave the heap placer when the record was written, as seeds 3 and 6 had not on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths now run from a PHY's byte register to its slot close (`rx_error`), placed up to 33 rows apart, from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and, on one seed, from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (109.71 and 114.72 MHz on this design) and these causes.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 165.45, 166.89 and 164.18 MHz on the lane clock on seeds 1 to 3 with the RTL of 092ce56 (`runs/link-ooc-2026-12-22.md`), and reached 160.36, 164.39 and 166.58 MHz at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 106% over its LUT estimate at 3b71799 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`). The trace unit reaches 169.18 to 207.86 MHz on its left lane clock and 179.24 to 187.76 MHz on its right one on seeds 1 to 4 at 22ce3ab, so seed 3 misses the aim of 175 MHz on the left lane (the 167 MHz constraint is met), and `sdram_clk` meets its aim on every seed (`runs/trace-ooc-2026-12-22.md`). Its worst lane paths run from the picked slot into the age order, about 80% routing. The netlist of fa0e333 missed the same aim on seeds 2 and 3.
-3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (75 of 660 deliveries late, worst 7212 ns, since the hung limit of 2048 lane cycles lets the crossbar's rule drop port 9 first, at trigger 56, while the busy-release merges wait for it).
+3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (the crossbar's rule drops port 9 at 32.6 us, every delivery to the other ports takes at most 1200 ns, and 4 of 731 checks fail because the reference model leaves out the crossbar's rule, 7f68302).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
 5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus, and the release target `make tb-loopback-icarus` fails at elaboration under Icarus 13 ("final procedures cannot enable/call tasks"), because the far end's `final` block calls tasks (since 631a34b). An access in the first cycle after a reset is checked for the core and lane domains at the crossbar's ports in `make unit-core`, and for the two gigabit domains at the ports of `gbe_port` in `make gbe-reset-first`, which fails on two listed cases (known issue 3). For the host and SDRAM domains the pin-level cases check only an access that already waits and is taken within 8 or 16 cycles (`doc/clocks_resets.rst`). A bench of the host domain's first cycles after its reset, which is not in the tree, found that a request whose HDR or DAT waits at a crossbar that holds the host input not ready through the whole host reset is sent after the reset without its closing TRM, so the next request joins the same transfer and its reply is discarded, because `host_core_port` closes a cut request only while the synchronized host reset is low and its request register is free.
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. The runs of code errors that test the lock-loss rule hold code errors only, never 16 symbols whose only fault is the running disparity, and their words keep the sender's running disparity, so the symbol after a run is clean, which a real burst seldom leaves. Whether a run that spans a probed slot goes on counting after it is not specified, and no case sends a run on a lane that carries ordered sets only. The PHY smoke bench fails its slip checks on seeds 4, 17, 27, 29, 32 and 37 of hand runs of seeds 1 to 40 (the CI seeds 7, 11 and 23 pass), and the cause was not traced on the present RTL. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. While the merge buffer has room, slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
-9. Weaknesses of the port and reset mends that no case covers. A far end that never takes the triggers it holds, with no new trigger following, is dropped only at the sixteenth time-out of the trigger channel, 69 to 109 us after the oldest trigger by the derivation in `doc/link.rst`, and a working far end whose triggers are damaged sixteen times in a row is dropped as well. A far end that takes nothing while new triggers follow further apart than a time-out interval (about 7 us) is found later than 16.4 us, at the latest at the sixteenth time-out, because the count restarts at every time-out whose interval held no new trigger; the smoke bench has no phase of a far end that takes nothing and sends no RTR while triggers follow, and its hung-core phase fires no trigger time-out before the drop. The slow-control hold's bound of 57 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed at end B about 2.8 us after the lost lane of the lane-loss phase came back, on seed 1 with the link layer of acdfd05 and with a build of the present link layer given 64-packet regions, and passed on that same build with only a passive probe added, so there its result depends on the simulator's event order. The committed bench passes seeds 1 to 5 at 97a1f2d, and the cause is not traced.
+9. Weaknesses of the port and reset mends that no case covers. A working far end whose damaged trigger is followed by a trigger that arrives whole recovers the damaged one through RTR rounds, which restart the time-out but not the hung count, so it is dropped as hung at about the tenth damaged copy of that trigger in a row (ninth to eleventh in a probe bench without cable delay that is not in the tree, fewer with long cables; `runs/hung-rounds-2026-12-24.md`); counting such an RTR as a try removed the drop in a copy of the RTL but delayed the drop of a far end that refuses triggers with RTRs from 16.4 to 24 to 28 us, and no change was made. A far end that takes nothing and sends no RTR is dropped only at the seventeenth trigger time-out, 73.4 to 123.0 us after its oldest trigger by the derivation in `doc/link.rst`, whether or not triggers follow, because on the trigger channel it looks exactly like a working far end whose every copy is damaged, and a working far end whose trigger is damaged sixteen times in a row can be dropped as well. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, the case that the seventeenth-time-out limit is for, because the smoke bench's stand-in has no cable delay and probes no set. The rounds phase of the smoke bench fails on the old rule only because each round starts 20 us after the lanes are drained, a phase choice that a change of the bench's traffic can move. The slow-control hold's bound of 57 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed at end B about 2.8 us after the lost lane of the lane-loss phase came back, on seed 1 with the link layer of acdfd05 and with a build of the present link layer given 64-packet regions, and passed on that same build with only a passive probe added, so there its result depends on the simulator's event order. The committed bench passes seeds 1 to 5 at 97a1f2d, and the cause is not traced.
