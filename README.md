@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit b5f33d7 with an empty HOME: 58 targets in 1732 s, 35 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README. The whole-chip figures come from 7f68302, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit f8c74b4 with an empty HOME: 58 targets in 1329 s, 36 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README, the documents and runs/. The whole-chip figures come from 7f68302, whose RTL and synthesis script are those of this commit.
 
 ### Met
 
