@@ -70,7 +70,7 @@ The figures below come from the run records and commits that each row names. CI 
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks of the whole chip miss 125 MHz, and on the committed seed the SDRAM clock misses 100 MHz. The design of this commit (7f68302's netlist, 83% of the logic cells) routes with router1 on seeds 2, 7 and 10, in 1.4 to 2.3 h of routing each, with lane_clk[0] at 106.95 to 109.71 MHz and lane_clk[1] at 107.32 to 114.72 MHz (`runs/pnr-2026-12-24.md`). The committed seed 2 reaches 109.24 and 114.72 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on the same seed (`runs/pnr-2026-12-22d.md`), but its SDRAM clock reaches only 98.23 MHz: a reset synchronizer stage of the trace unit's request FIFO drives the trace settings' enable across the die (10.18 ns, 8.52 ns of it routing). Seeds 7 and 10 meet the SDRAM clock, and the other five clocks meet on every routed seed, hold shows no violation and all 51 crossing groups are within their bounds. Seed 5 had not finished routing and seed 8 did not leave the heap placer when the record was written, as seeds 3 and 6 had not on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths now run from a PHY's byte register to its slot close (`rx_error`), placed up to 33 rows apart, from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and, on one seed, from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (109.71 and 114.72 MHz on this design) and these causes.
+1. Both lane clocks of the whole chip miss 125 MHz, and on the committed seed the SDRAM clock misses 100 MHz. The design of this commit (7f68302's netlist, 83% of the logic cells) routes with router1 on seeds 2, 7 and 10, in 1.4 to 2.3 h of routing each, with lane_clk[0] at 106.95 to 109.71 MHz and lane_clk[1] at 107.32 to 114.72 MHz (`runs/pnr-2026-12-24.md`). The committed seed 2 reaches 109.24 and 114.72 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on the same seed (`runs/pnr-2026-12-22d.md`), but its SDRAM clock reaches only 98.23 MHz: a reset synchronizer stage of the trace unit's request FIFO drives the trace settings' enable across the die (10.18 ns, 8.52 ns of it routing). Seeds 7 and 10 meet the SDRAM clock, and the other five clocks meet on every routed seed, hold shows no violation and all 51 crossing groups are within their bounds. Seed 5 was stopped after 2.9 h of routing with 4,482 arcs left and seed 8 did not leave the heap placer in 1.5 h, as seeds 3 and 6 had not on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths now run from a PHY's byte register to its slot close (`rx_error`), placed up to 33 rows apart, from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and, on one seed, from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (109.71 and 114.72 MHz on this design) and these causes.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 165.45, 166.89 and 164.18 MHz on the lane clock on seeds 1 to 3 with the RTL of 092ce56 (`runs/link-ooc-2026-12-22.md`), and reached 160.36, 164.39 and 166.58 MHz at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 106% over its LUT estimate at 3b71799 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`). The trace unit reaches 169.18 to 207.86 MHz on its left lane clock and 179.24 to 187.76 MHz on its right one on seeds 1 to 4 at 22ce3ab, so seed 3 misses the aim of 175 MHz on the left lane (the 167 MHz constraint is met), and `sdram_clk` meets its aim on every seed (`runs/trace-ooc-2026-12-22.md`). Its worst lane paths run from the picked slot into the age order, about 80% routing. The netlist of fa0e333 missed the same aim on seeds 2 and 3.
 3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (the crossbar's rule drops port 9 at 32.6 us, every delivery to the other ports takes at most 1200 ns, and 4 of 731 checks fail because the reference model leaves out the crossbar's rule, 7f68302).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.

@@ -13,7 +13,7 @@ python3 flow/report_paths.py build/export-7f68302/build/flow/seedN/report.json
 | Seed | Heap and detail placement | Router1 | Result |
 |---|---|---|---|
 | 2 | about 15 min | 8,280 s | routed |
-| 5 | about 15 min | over 8,500 s | not finished when this record was written (5,368 arcs left) |
+| 5 | about 15 min | over 10,500 s | stopped with 4,482 arcs left |
 | 7 | about 15 min | 5,188 s | routed |
 | 8 | over 1.5 h | | did not leave the heap placer's main pass, stopped |
 | 10 | about 15 min | 8,059 s | routed |
@@ -60,5 +60,5 @@ The PHY's slot close is still the worst lane path on four of six, placed over 30
 
 ## Not checked
 
-- Seed 5 had not finished routing, and seed 8 did not leave the heap placer, so neither has figures here.
+- Seed 5 was stopped after 2.9 h of routing with 4,482 arcs left, and seed 8 did not leave the heap placer, so neither has figures here.
 - No simulation of a routed netlist and no four-state run of it.
