@@ -781,15 +781,15 @@ module link_transmit #(
     assign rsm_offered = rsm_pending && !rewind_event && ack_moved == 3'b000;
 
     // trigger stall
-    // Time the oldest unacknowledged trigger from its last move or from the
-    // trigger channel's last time-out. When every copy of a trigger is
-    // damaged, the far end sees no gap and only the time-outs recover it, so
-    // a far end that takes nothing looks the same and is given up at the
-    // seventeenth time-out without a move. The sixteenth can still come
-    // before the acknowledgment of a sixteenth copy that arrived whole. RTRs
-    // never restart the count, so a far end that refuses triggers while more
-    // follow is found at the limit. The limit must be a power of two because
-    // the count ends when every bit is set.
+    // Time the oldest unacknowledged trigger from its last move, from the
+    // trigger channel's last time-out or from the last RTR that rewound the
+    // trigger channel to it. Each damaged copy of a trigger is recovered by
+    // one of the two, a time-out when no later trigger shows the gap and an
+    // RTR when one does, so each counts as one try, and a far end that takes
+    // nothing is given up at the seventeenth try without a move. The
+    // sixteenth can still come before the acknowledgment of a sixteenth copy
+    // that arrived whole. The limit must be a power of two because the count
+    // ends when every bit is set.
     localparam STALL_WIDTH = $clog2(STALL_CYCLES);
     reg [STALL_WIDTH-1:0] stall_count;
 
@@ -801,9 +801,13 @@ module link_transmit #(
     reg                   oldest_held;
     wire                  stall_run = link_up && !clear && !oldest_at_write[0] && oldest_held;
 
-    // count time-outs without a move
+    // count tries without a move: the trigger channel's time-outs and the
+    // RTRs that rewind it while its oldest trigger stays where it is
     reg [4:0]             stall_tries;
-    wire                  stall_last_try = timeout[0] && stall_tries[4];
+    wire                  stall_retry = rewind_accept && rewind_chans[0] && ack_value[23:16] != next[0] &&
+                                        point_at_oldest[0];
+    wire                  stall_try = timeout[0] || stall_retry;
+    wire                  stall_last_try = stall_try && stall_tries[4];
 
     // Note the oldest trigger's move from the registered compare of its
     // point, as the progress of the time-out does.
@@ -815,14 +819,14 @@ module link_transmit #(
             stalled <= 1'b0;
         end else begin
             oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);
-            if (!stall_run || timeout[0])
+            if (!stall_run || stall_try)
                 stall_count <= 0;
             else if (!stall_full)
                 stall_count <= {stall_count[STALL_WIDTH-1:STALL_LOW] + {{(STALL_WIDTH-STALL_LOW-1){1'b0}}, stall_carry},
                                 stall_count[STALL_LOW-1:0] + 1'b1};
             if (!stall_run)
                 stall_tries <= 5'd0;
-            else if (timeout[0])
+            else if (stall_try)
                 stall_tries <= stall_tries + 5'd1;
             stalled <= stall_run && (stall_full || stall_last_try);
         end

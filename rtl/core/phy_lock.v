@@ -2,7 +2,7 @@
 
 module phy_lock #(
     parameter integer DELAY_LATENCY = 1,
-    parameter integer LOCK_TIMEOUT = 750,
+    parameter integer LOCK_TIMEOUT = 850,
     parameter integer REALIGN_TIMEOUT = 440,
     parameter integer MEASURE_SYMBOLS = 12,
     parameter integer MEASURE_TIMEOUT = 330
@@ -135,7 +135,7 @@ module phy_lock #(
         end
 
     // Let one stray comma realign after 440 cycles (3.5 us) without a valid set, so that a slip just after a
-    // probed set is realigned at the first moved set and inside the 750-cycle lock timeout
+    // probed set is realigned at the first moved set and inside the lock timeout
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             set_overdue <= 1'b0;

@@ -93,14 +93,15 @@ module lib_fifo_dc #(
     reg                      word_valid;
 
     // write side
-    // wr_ready is the AND of two flops, so the storage write enable is one LUT
-    // from registers. A single ready flop would need the first stage of the
-    // reset synchronizer to keep the two-cycle release.
+    // wr_ready is a flop of its own, cleared by the reset and set in the first
+    // cycle after the release, so no reset synchronizer output reaches the
+    // write handshake through logic and the storage write enable is one LUT
+    // from registers.
     wire                     write = wr_valid & wr_ready;
     wire [POINTER_WIDTH-1:0] wr_used_write = wr_count_after - rd_count_at_wr;
     wire [POINTER_WIDTH-1:0] wr_used_hold = wr_count - rd_count_at_wr;
 
-    assign wr_ready = wr_side_rst_n & wr_room;
+    assign wr_ready = wr_room;
     assign wr_level = wr_used;
 
     // bring read pointer across
@@ -121,7 +122,7 @@ module lib_fifo_dc #(
             wr_count_after <= ONE;
             wr_gray        <= {POINTER_WIDTH{1'b0}};
             rd_count_at_wr <= {POINTER_WIDTH{1'b0}};
-            wr_room        <= 1'b1;
+            wr_room        <= 1'b0;
             wr_used        <= {POINTER_WIDTH{1'b0}};
         end else begin
             if (write) begin
