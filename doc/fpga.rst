@@ -213,7 +213,7 @@ The flow is run with make from the repository root. Each stage is redone only wh
    lint                    yes           verilator over ``rtl/core`` with ``rtl/core/lib``, and over ``rtl/fpga``
                                          with ``rtl/fpga/lib`` and the yosys ECP5 blackboxes
    lint-lib                yes           every library cell alone, both views
-   test-lib                yes           FIFO and divider smoke tests in both views
+   test-lib                yes           FIFO and divider smoke tests in both views, FIFO outputs from flip-flops
    test-ecp5               yes           the primitive models
    check-pins              yes           regenerates the pin plan, compares it with the committed files and
                                          checks the on-chip termination of every receive pair

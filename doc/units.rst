@@ -36,7 +36,7 @@ lib_fifo_dc clears both pointers when either side is reset. Each side holds ``wr
 
 Either reset clears both sides of lib_fifo_dc at once, and each side leaves reset two cycles of its own clock after both resets have ended. Whatever the FIFO held is then lost. ``wr_level`` counts the words written and not yet taken as the write side sees them, and ``rd_level`` counts the words the read side can take, including the one shown on ``rd_data``. Both levels are zero while either side is in reset. ``RAM_STYLE`` defaults to ``"block"``. With ``"reg"`` the FPGA build may place the storage in distributed RAM, which keeps the synchronous write and the registered read.
 
-The full and empty decisions and both levels are made one cycle ahead and held in registers. Each is computed for both outcomes of the cycle's own transfer, and the handshake only selects between the two results. ``rd_valid`` is a register output, and ``wr_ready`` is the AND of the write side's reset synchronizer output and a registered room flag, so you can use either in your own logic without an adder or pointer compare ahead of it. A word written shows on ``rd_valid`` and ``rd_level`` at the fourth read-clock edge after the write at the earliest, and a slot freed by a read raises ``wr_ready`` and lowers ``wr_level`` at the fourth write-clock edge after it at the earliest. ``wr_level`` counts your own write from the next write-clock edge.
+The full and empty decisions and both levels are made one cycle ahead and held in registers. Each is computed for both outcomes of the cycle's own transfer, and the handshake only selects between the two results. ``rd_valid`` and ``wr_ready`` are register outputs, so you can use either in your own logic without an adder, a pointer compare or a reset synchronizer ahead of it. ``wr_ready`` is cleared by the reset and rises at the first write-clock edge after the write side's reset synchronizer releases, and ``make test-lib`` checks on the synthesized FIFO that both outputs come straight from flip-flops. A word written shows on ``rd_valid`` and ``rd_level`` at the fourth read-clock edge after the write at the earliest, and a slot freed by a read raises ``wr_ready`` and lowers ``wr_level`` at the fourth write-clock edge after it at the earliest. ``wr_level`` counts your own write from the next write-clock edge.
 
 A read of the address that is written in the same cycle returns undefined data from both SRAM cells, and the chip view returns unknown bits in simulation.
 

@@ -36,7 +36,25 @@ test-lib:
 	    $(VVP) -n $(LIB_BUILD)/divider > $(LIB_BUILD)/divider.log || { cat $(LIB_BUILD)/divider.log; exit 1; }; \
 	    grep '^PASS' $(LIB_BUILD)/divider.log || { cat $(LIB_BUILD)/divider.log; exit 1; }; \
 	done
+	@for style in reg block; do \
+	    $(YOSYS) -q -l $(LIB_BUILD)/fifo_outputs_$$style.log -p "$(call fifo_outputs_script,$(CORE_LIB),$$style)" > /dev/null \
+	        || { tail -5 $(LIB_BUILD)/fifo_outputs_$$style.log; echo "test-lib: FAIL a lib_fifo_dc handshake output ($$style) is not a flip-flop output"; exit 1; }; \
+	    echo "test-lib: wr_ready and rd_valid are flip-flop outputs ($$style)"; \
+	done
+	@sed 's/assign wr_ready = wr_room;/assign wr_ready = wr_side_rst_n \& wr_room;/' rtl/core/lib/lib_fifo_dc.v > $(LIB_BUILD)/planted_fifo_dc.v
+	@grep -q 'wr_side_rst_n & wr_room' $(LIB_BUILD)/planted_fifo_dc.v
+	@! $(YOSYS) -q -p "$(call fifo_outputs_script,$(LIB_BUILD)/planted_fifo_dc.v $(filter-out %/lib_fifo_dc.v,$(CORE_LIB)),reg)" \
+	    > $(LIB_BUILD)/planted_fifo_dc.out 2>&1 || { echo "test-lib: FAIL planted ready through the reset synchronizer not caught"; exit 1; }
+	@grep -q "Assertion failed" $(LIB_BUILD)/planted_fifo_dc.out
+	@echo "test-lib: planted ready through the reset synchronizer caught"
 	@echo "test-lib: passed"
+
+# Check that the FIFO's handshake outputs come straight from flip-flops, so no
+# reset synchronizer output reaches a user's logic through a gate.
+fifo_outputs_script = read_verilog $(1); chparam -set RAM_STYLE \"$(2)\" lib_fifo_dc; hierarchy -top lib_fifo_dc; \
+    proc; flatten; opt_clean -purge; \
+    select -assert-count 1 w:wr_ready %ci1 c:* %i; select -assert-count 1 w:wr_ready %ci1 t:\$$adff %i; \
+    select -assert-count 1 w:rd_valid %ci1 c:* %i; select -assert-count 1 w:rd_valid %ci1 t:\$$adff %i
 
 # Collect the ECP5 primitive blackboxes that yosys ships.
 YOSYS_ECP5 ?= /usr/local/share/yosys/ecp5
