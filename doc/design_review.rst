@@ -104,15 +104,15 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R15
      - high
      - A lane that receives noise after its far end lost power can stay in the merge beyond 10 us. Random data shows the comma pattern often (about 1 in 64 aligned words), and only about 1 in 4 random 10-bit words is a code error, so 16 code errors in sequence almost never occur.
-     - The loss timer restarts only on a complete ordered set whose inverted copy matches, and it runs for 6 us.
-     - ``ordered_set_errors`` (port 6 sends noise for 12 us) and ``lane_drop_resume`` (port 4, 15 us) in ``make tb-short``, each checked for link down within 10 us. ``noisy_dead_lane`` (noise from the start, never up). ``make phy-smoke`` (random bits lose lock within 781 cycles, and a run of 16 code errors at full load within 10 cycles of its last bit while a run of 15 keeps it). ``code_error_runs`` (port 3 dropped within 1 us of a run of 16 while valid sets follow). ``make unit-core`` (a port dropped from an open merge gives the merged reply within 8 core cycles).
+     - The loss timer restarts only on a complete ordered set whose inverted copy matches, and it runs for 850 lane cycles (6.8 us, R53).
+     - ``ordered_set_errors`` (port 6 sends noise for 12 us) and ``lane_drop_resume`` (port 4, 15 us) in ``make tb-short``, each checked for link down within 10 us. ``noisy_dead_lane`` (noise from the start, never up). ``make phy-smoke`` (random bits lose lock within 881 cycles, and a run of 16 code errors at full load within 10 cycles of its last bit while a run of 15 keeps it). ``code_error_runs`` (port 3 dropped within 1 us of a run of 16 while valid sets follow). ``make unit-core`` (a port dropped from an open merge gives the merged reply within 8 core cycles).
      - Passes in CI (``tb-short``, ``ordered_set_errors``, ``noisy_dead_lane`` and ``code_error_runs``, ``phy-smoke``, ``unit-core``). For ``lane_drop_resume`` see R4.
    * - R16
      - high
      - With the trigger allowed to take a due ordered set's slot, valid ordered sets can be ten slots (2.2 us) apart. One corrupted set then leaves 4.4 us without a valid set, and a 4 us loss time drops a healthy port.
-     - A loss time of 6 us, more than two of the longest intervals between sets.
-     - ``make phy-smoke`` checks the parts: sets with a spoiled second copy lose lock 750 to 760 cycles after the last valid set, damaged sets are ignored, and a trigger goes ahead of a due set. No bench corrupts the set directly after a trigger took a set's slot.
-     - Not yet written. The parts pass in CI (``phy-smoke``).
+     - A loss time of 850 lane cycles (6.8 us), more than three of the longest intervals between sets (825 cycles), because one of two unusable sets in a row can be a probed one (R53).
+     - ``make phy-smoke``: sets with a spoiled second copy lose lock 850 to 860 cycles after the last valid set, damaged sets are ignored, and a trigger goes ahead of a due set. Its phase of R53 damages the set directly behind a trigger that took a set's slot, after a probed set, and the lock must be kept.
+     - Passes in CI (``phy-smoke`` on seeds 7, 11 and 23, RTL of 0ba85b8).
    * - R17
      - medium
      - Ordered sets fill an 11-symbol slot like packets, so at full load only 8 of 9 slots carry a packet. The 4.4 M packets/s per lane and 53 M/s into the core first assumed were too high.
@@ -188,12 +188,12 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R29
      - medium
      - The receiver aligns its symbols and slots to every comma while it is locked. A bit error that forms a comma inside a readout packet moves the slot boundary until the next ordered set, up to nine slots, and a trigger in those slots is discarded and waits a retransmit round trip, beyond the 1.2 us bound.
-     - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
+     - A locked receiver keeps its slot alignment. A comma away from the slot start discards only the slot it falls in (``rx_error``). The receiver realigns at a comma that repeats at the same new position with no comma at the slot start in between, or at the first such comma after 440 cycles (3.5 us) without a valid ordered set, which keeps a slip just after a probed set inside the 6.8 us lock timeout (see :doc:`phy`). The wire rule in :doc:`formats` says so. The change has not had an independent review. A false comma after 3.5 us without a valid set still moves the slots (see :doc:`latency`).
      - Lane PHY smoke bench (``make phy-smoke``). A comma formed by one flipped bit in the readout packet directly ahead of a trigger, at and away from a symbol boundary, and each of the 30 bits of symbols 8 to 10 flipped in turn, where the trigger must arrive one slot after the error. Line slips of 3 and 40 bits at full load (once while a probe is armed) and of 3 bits on an idle lane, which must realign within the lock timeout. Six of the planted faults in ``make phy-mutants``. The far end's planted error flips one bit in symbol 4, and no top-level case is set up so that the flip forms a comma.
-     - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``), as :doc:`phy` records. In hand runs seeds 4, 13 and 14 failed the slip checks. Until 21331a9 a flip whose disparity error reached the next slot cost the trigger behind (13 of 185 random comma-forming flips, 6 of the 30 directed flips on seed 7). The PHY now delivers a slot whose only fault is a disparity error. The top-level case is not yet written.
+     - The PHY part passes in CI (``phy-smoke`` on seeds 7, 11 and 23, ``phy-mutants``), as :doc:`phy` records. In hand runs of seeds 1 to 40 on 0ba85b8 only seed 32 failed the slip checks, by a packet at the old alignment that passed its CRC. Until 21331a9 a flip whose disparity error reached the next slot cost the trigger behind (13 of 185 random comma-forming flips, 6 of the 30 directed flips on seed 7). The PHY now delivers a slot whose only fault is a disparity error. The top-level case is not yet written.
    * - R30
      - high
-     - A front end that stops taking packets while its lane stays locked never loses lock, so the 6 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
+     - A front end that stops taking packets while its lane stays locked never loses lock, so the 6.8 us loss timer never drops it. Its trigger path fills after 51 triggers, and the crossbar then holds the broadcast to every port, so every trigger misses the 1.2 us bound.
      - The link layer takes the link down when its oldest unacknowledged trigger has not moved for 2048 lane cycles (16.4 us), longer than the recovery of a trigger damaged once (see :doc:`link`). At one trigger per uplink slot a port's 50 places fill first, and the crossbar's rule drops it (R34). The crossbar never waits for a port: a trigger goes to every port with room, and a port that has not taken it when the next trigger is broadcast loses it and is dropped, told to take its link down (``port_drop``) and kept out until ``port_up`` falls (R35, R36). The port rejoins as a lost port does, after a hold-off of 100 us, and trailer flag bit 3 marks it (see :doc:`core_units`).
      - ``make unit-core``: a port whose trigger queue stays full, a port that takes triggers slowly and rejoins, and a hung port's sub-event with flag bit 3, each failing on the RTL of 4759ee9. The link layer's rule belongs to the link smoke bench. Pin-level case ``hung_front_end_port9`` in ``make tb-short``.
      - Built and wired (8e81355). Unit bench passes (``unit-core``, 41 of 41). ``hung_front_end_port9`` passes in CI (271 of 271 on 2f86b0e, and in ``tb-short`` on b1971b0): port 9 is taken down 17.1 us after it stops acknowledging (8.9 us with the limit of 1024 lane cycles) and rejoins after the hold-off. ``hung_front_end_port9_trigger_burst`` is a listed miss (see R37).
@@ -329,3 +329,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - On the trigger channel alone a working far end whose every copy is damaged looks exactly like one that takes nothing and asks for nothing. Every trigger time-out therefore restarts the count, and the link goes down at the seventeenth time-out without a move, since two time-outs take at least 1080 cycles and the acknowledgment of a whole copy comes within 893 cycles of its time-out (7f68302, :doc:`link`, Hung far end). A far end that acknowledges nothing and sends no RTR is now dropped at the seventeenth time-out, 73.4 to 123.0 us after its oldest trigger, also while triggers follow. A far end that refuses triggers with RTRs is still dropped 16.4 us after its oldest trigger last moved or timed out.
      - ``damaged_trigger_rounds_loaded`` in ``make tb-short``, which fails on 1a9145d (ports 3 and 10 down 16.94 us after the first trigger of round 3) and passes on 7f68302 (350 of 350, five time-outs a round, no RTR, ``runs/hung-rounds-2026-12-24.md``). ``make link-smoke`` phases ``trigger-rounds``, ``trigger-fifteen-copies``, ``silent-far-end`` and ``trigger-tries``, with plants of the old restart rule and of the drop at the sixteenth and fifteenth time-outs in ``make link-smoke-plants``. ``hung_front_end_port9`` now keeps its front end hung until 150 us and passes on 7f68302 with port 9 down 78.7 us after its first unanswered trigger.
      - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's stand-in has no cable delay and probes no set, so the seventeenth-time-out limit rests on the derivation. A damaged trigger whose follower arrives whole is recovered through RTR rounds, which restart no hung count, and a probe dropped a working far end at its ninth to eleventh damaged copy (``runs/hung-rounds-2026-12-24.md``). It stays open.
+   * - R53
+     - high
+     - A loaded front end (port 5) sends 8 packets between ordered sets, and a busy-release that waits as a set comes due takes that set's slot, so its sets come 9 or 10 slots apart. After a valid set the hub's PHY probes the next IDL, and the IDL after that, 10 slots later, arrives with its second copy damaged by one flipped bit. The lock timer of ab671c5 ran out 750 lane cycles after the valid set, while the three intervals of 9, 10 and 9 slots take 770 cycles, so ``rx_locked`` fell about 22 cycles before the next set would have counted and a healthy port went down. The PHY chapter's bound counted 9-slot intervals only.
+     - The lock timeout is 850 lane cycles (6.8 us), above three set intervals of 10 slots (825 cycles), so two unusable sets in a row, one of them probed, keep the lock in any order of 9- and 10-slot intervals (0ba85b8). A lost lane is detected at most 853 cycles (6.82 us) after its last valid set, which leaves 3.18 us of the 10 us to the link layer and the crossbar (:doc:`phy`, Lock and lock loss).
+     - ``make phy-smoke``, phase of a probed and a damaged set: at full load the three sets after a valid set S0 come 9, 10 and 9 slots apart (and 10, 9 and 9, 9, 9 and 10, and 10, 10 and 10), a trigger taking the due set's slot in each 10-slot interval, the receiving PHY probes the first, and one bit of the second copy of the second is flipped. The third must count with the lock kept. With ``LOCK_TIMEOUT`` 750, as in ab671c5, ``rx_locked`` falls 753 cycles after S0 counted in all four runs on seeds 7, 11 and 23, and ``make phy-mutants`` plants that value. ``noisy_dead_lane``, ``lane_drop_resume``, ``ordered_set_errors`` and ``code_error_runs`` in ``make tb-short``.
+     - Fixed in 0ba85b8, shown in simulation. The third set counts 770 cycles after S0 (825 with three 10-slot intervals) on seeds 1 to 40. The four pin-level cases pass on 0ba85b8, and noise takes ports 4 and 6 down 1.92 and 5.47 us after it starts. No pin-level case damages the set after one that the hub probes, because the far end cannot tell which set the hub will probe.

@@ -89,7 +89,7 @@ A port that comes up takes part only in merges opened after it came up. It does 
 Port loss
 ---------
 
-The lane PHY declares lock lost when it has received no valid ordered set (one whose inverted copy matched) for 6 us, or 16 consecutive code errors. A healthy lane carries a valid ordered set at least every ten slots (2.2 us), so a single corrupted ordered set does not drop a working port. Random data on a dead lane is very unlikely to form a valid ordered set, so the timer also catches a lane that receives noise after its far end lost power. Lock loss takes the link down, and the crossbar then removes the port from the active-port mask and from all open merges.
+The lane PHY declares lock lost when it has received no valid ordered set (one whose inverted copy matched) for 6.8 us, or 16 consecutive code errors. A healthy lane carries a valid ordered set at least every ten slots (2.2 us), so a single corrupted ordered set does not drop a working port. Random data on a dead lane is very unlikely to form a valid ordered set, so the timer also catches a lane that receives noise after its far end lost power. Lock loss takes the link down, and the crossbar then removes the port from the active-port mask and from all open merges.
 
 .. list-table:: Drop budget at hub level
    :header-rows: 1
@@ -97,13 +97,13 @@ The lane PHY declares lock lost when it has received no valid ordered set (one w
    * - Step
      - Bound
    * - lane detection, last valid ordered set to lock lost
-     - 6.0 us
+     - 6.9 us
    * - link down passed to the core through the PHY and link pipelines and the two-flop synchronizer
      - 0.1 us
    * - removal from the active-port mask and every open merge
      - 1.0 us
    * - margin
-     - 2.9 us
+     - 2.0 us
    * - total, the specification's limit
      - 10.0 us
 

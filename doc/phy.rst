@@ -61,7 +61,7 @@ While ``rx_locked`` is high, the alignment is kept. A comma that starts slot sym
 - The comma before it was a stray comma at the same position, a whole number of slots earlier. Any comma at the slot start, a probe, a wrap or a lock loss in between cancels this.
 - No valid ordered set has come for 440 cycles (3.5 µs, ``REALIGN_TIMEOUT``).
 
-A bit error that forms a comma inside a packet therefore costs that packet only, and the next slot is decoded at the old alignment. A far end whose slots have moved (for example after its transmitter restarted at another phase) is realigned at its second moved set, or at its first moved set once the sets are overdue. The second condition is needed when the last set before the move was probed, because the set timer then already runs from two sets back and two more sets can take up to 550 cycles. The realignment comes at most 440 cycles plus one set interval (275 cycles at 10 slots) after the last valid set, if at most one set before the move was unusable, and the realigned set is reported valid 27 cycles later. That is 742 cycles at the latest, within the 750-cycle lock timeout. To keep this bound, the tracker probes no idle set while the sets are overdue, because a probed set does not count. The cut-short slot at the old alignment is reported with ``rx_error``.
+A bit error that forms a comma inside a packet therefore costs that packet only, and the next slot is decoded at the old alignment. A far end whose slots have moved (for example after its transmitter restarted at another phase) is realigned at its second moved set, or at its first moved set once the sets are overdue. The realignment comes at most 440 cycles plus one set interval (275 cycles at 10 slots) after the last valid set, if at most one set before the move was unusable, and the realigned set is reported valid 27 cycles later. That is 742 cycles at the latest, 108 cycles inside the lock timeout (see `Lock and lock loss`_). The second condition keeps this margin when the last set before the move was probed, because the set timer then already runs from two sets back, and waiting for two moved sets would take the count to three set intervals (825 cycles). To keep this bound, the tracker probes no idle set while the sets are overdue, because a probed set does not count. The cut-short slot at the old alignment is reported with ``rx_error``.
 
 While a probe or a wrap is in progress every comma is ignored, so a comma-like pattern in a probed copy can neither move the boundary nor count as a stray comma.
 
@@ -106,7 +106,7 @@ The eye search runs after reset and after every lock loss. It pulses ``delay_res
 2. If the previous tap passed, the symbol boundary is still known, so count at once. Otherwise wait for a comma, which aligns the gearbox.
 3. Count 12 symbols. The tap passes if none has a code error and no comma is out of place. It fails on the first error, or when 330 cycles pass without a result.
 
-Counting without a new comma is what finds the bit boundary on a clean line. A step across the boundary between two bits shifts every symbol by one bit, so the first tap beyond it shows code errors and fails, even where every sample is clean. While the PHY is not locked the gearbox takes every comma, so a comma that arrives while the tap settles would realign the gearbox and hide the shift. Such a comma is out of place, and it fails the tap in step 1. Tap 80 samples the point of tap 0 one bit later, and its result is combined with that of tap 0 (both must pass), so that a boundary between taps 79 and 80 is also seen. The 80 results form a ring of positions, one bit period round. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, walks up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within 6 µs, the search starts again.
+Counting without a new comma is what finds the bit boundary on a clean line. A step across the boundary between two bits shifts every symbol by one bit, so the first tap beyond it shows code errors and fails, even where every sample is clean. While the PHY is not locked the gearbox takes every comma, so a comma that arrives while the tap settles would realign the gearbox and hide the shift. Such a comma is out of place, and it fails the tap in step 1. Tap 80 samples the point of tap 0 one bit later, and its result is combined with that of tap 0 (both must pass), so that a boundary between taps 79 and 80 is also seen. The 80 results form a ring of positions, one bit period round. The widest run of passing positions round the ring gives the eye, its first good tap L and its last good tap U. The search restarts if the widest run is shorter than 16 taps. The centre (L + U) / 2 is moved by 80 taps until it lies within taps 16 to 95, and L and U move with it. L or U may then lie outside 0 to 127, where they cannot be reached. The PHY pulses ``delay_reset`` again, walks up to the centre, and sets ``rx_locked`` at the first valid ordered set received there. If none arrives within the lock timeout (see `Lock and lock loss`_), the search starts again.
 
 .. table:: Eye search time on a fully loaded lane (lane cycles of 8 ns, ``DELAY_LATENCY`` of 1)
 
@@ -188,7 +188,7 @@ The second copy lasts 50 bits (12.5 cycles), and a step may come at most every s
 
 An edge that lies outside taps 0 to 127 (or 1 for the low edge, 126 for the high edge) cannot be probed. It then moves together with the other edge, which keeps the measured width.
 
-The tracking rate follows from the probe rate. At most one idle set in four is probed, so the 6 µs lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. With the eye search used before, a bench copy run by hand at 0.04 and 0.05 taps per µs on seeds 7 and 11 also passed, while at 0.08 taps per µs the downward drift lost lock, so the design rate has little margin. The lane-cell bench drifts at 0.04 and 0.05 taps per µs (1 and 1.25 ps per µs) at full load on a clean line. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
+The tracking rate follows from the probe rate. At most one idle set in four is probed, so the lock timer always sees valid sets in between. At full load, with eight packets between sets, a set comes every 1.98 µs and a probe every 8 µs. The smoke bench measured 11 probes in 88 µs at full load. Each edge moves by one tap per probe of that edge, and the two edges take turns. The PHY is therefore designed to follow a drift of up to 0.05 taps per µs (1.25 ps per µs, one tap in 20 µs) under any traffic in which the sets are idle sets, and by the same reckoning about 0.3 taps per µs on a lane with no packets. The smoke bench drifts at 0.02 taps per µs (0.5 ps per µs) at full load, which is 40% of the design rate. With the eye search used before, a bench copy run by hand at 0.04 and 0.05 taps per µs on seeds 7 and 11 also passed, while at 0.08 taps per µs the downward drift lost lock, so the design rate has little margin. The lane-cell bench drifts at 0.04 and 0.05 taps per µs (1 and 1.25 ps per µs) at full load on a clean line. Sets other than IDL are never probed, so a long run of RTR, RSM or STU sets slows the tracking.
 
 Delay wraps
 ~~~~~~~~~~~
@@ -228,25 +228,26 @@ Lock and lock loss
 
 ``rx_locked`` is high from the first valid set at the centre after an eye search until lock is lost. Lock is lost on either of these conditions:
 
-- 750 cycles (6 µs) pass without a valid ordered set. A set counts only when its second copy matched, and a probed set never counts.
+- 850 cycles (6.8 µs, ``LOCK_TIMEOUT``) pass without a valid ordered set. A set counts only when its second copy matched, and a probed set never counts.
 - 16 consecutive symbols have code or disparity errors. Symbols of a probed slot are not counted.
 
-A far end whose slots move by whole bits is realigned within the lock timeout (see `Gearbox and alignment`_) and normally keeps its lock. The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. After a run of 16 code errors, ``rx_locked`` therefore falls at most 10 cycles after the last bit of the 16th symbol reaches ``rx_bits``. That is the 7 cycles that the receive latency budget allows for the symbol's result (see `Latency`_), one cycle to count the symbol, the registered decision and the fall of ``rx_locked``. Because at most one idle set in four is probed and a set comes at least every 9 slots (1.98 µs), a lane with up to two unusable sets in a row still keeps its lock.
+A far end whose slots move by whole bits is realigned within the lock timeout (see `Gearbox and alignment`_) and normally keeps its lock. The decision is registered, and ``rx_locked`` falls in the next cycle. The eye search then starts at once. After a run of 16 code errors, ``rx_locked`` therefore falls at most 10 cycles after the last bit of the 16th symbol reaches ``rx_bits``. That is the 7 cycles that the receive latency budget allows for the symbol's result (see `Latency`_), one cycle to count the symbol, the registered decision and the fall of ``rx_locked``. A set comes 9 slots (247.5 cycles) after the one before it, or 10 slots (275 cycles) when a trigger took the due set's slot (see `Transmit path`_). After two unusable sets in a row, one of them probed or both damaged, the next set therefore counts at most three intervals (825 cycles) after the last valid set, in any order of 9- and 10-slot intervals, and the lane keeps its lock. A third unusable set cannot be a probed one, because the tracker probes no idle set once 440 cycles have passed without a valid set.
 
 .. table:: Lock-loss times measured in the smoke bench
 
    ===============================================  ==============================================
    Line                                             ``rx_locked`` falls
    ===============================================  ==============================================
-   dead (constant 0)                                47 to 51 cycles after the line dies
-   every set's second copy equal to its first        753 cycles (6.02 µs) after the last valid set
-   random bits                                      495 to 752 cycles after the noise starts
+   dead (constant 0)                                48 to 71 cycles after the line dies
+   every set's second copy equal to its first       853 cycles (6.82 µs) after the last valid set
+   random bits                                      50 to 852 cycles after the noise starts (852
+                                                    on seeds 7, 11 and 23)
    16 code errors in a row at full load             8 cycles after the last bit of the 16th symbol
-                                                    reaches ``rx_bits``, 68 to 88 cycles after the
+                                                    reaches ``rx_bits``, 43 to 118 cycles after the
                                                     last valid set
    ===============================================  ==============================================
 
-Of the 10 µs in which the hub must drop a port that loses lock or power, the lane takes at most 6.02 µs to detect it. The link layer and the crossbar have the remaining 3.98 µs.
+The table gives seeds 1 to 40 of the smoke bench with the RTL of 0ba85b8. Of the 10 µs in which the hub must drop a port that loses lock or power, the lane takes at most 6.82 µs to detect it. The link layer and the crossbar have the remaining 3.18 µs, of which the hub's drop budget in :doc:`overview` uses 1.1 µs.
 
 Latency
 -------
@@ -272,7 +273,8 @@ Parameters
    Parameter          Default  Meaning
    =================  =======  ===========================================================
    DELAY_LATENCY      1        cycles from a delay change to ``rx_bits``, 0 to 3
-   LOCK_TIMEOUT       750      cycles without a valid set before lock is lost
+   LOCK_TIMEOUT       850      cycles without a valid set before lock is lost, and the longest
+                               wait for the first valid set at the centre
    REALIGN_TIMEOUT    440      cycles without a valid set after which one stray comma realigns
    MEASURE_SYMBOLS    12       clean symbols a tap needs during the eye search, 2 or more
    MEASURE_TIMEOUT    330      cycles after which a tap fails
@@ -281,13 +283,15 @@ Parameters
 Verification
 ------------
 
-``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 23 faults one at a time in a copy of the RTL and fails unless these checks catch each. Every bench also carries the look-ahead assertions described below, and ``make phy-assert-mutants`` plants 20 faults that each assertion must report. All four are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
+``make phy-lint`` runs Verilator's lint with every warning on. ``make phy-smoke`` checks the code tables, runs a four-state reset check in Icarus, runs the two-PHY testbench in ``tb/unit/phy`` in Verilator and then the lane-cell bench. ``make phy-mutants`` plants 24 faults one at a time in a copy of the RTL and fails unless these checks catch each. Every bench also carries the look-ahead assertions described below, and ``make phy-assert-mutants`` plants 21 faults that each assertion must report. All four are in CI. ``make phy-ooc`` is a release target. It synthesizes ``lane_phy`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context at 167 MHz, a third above the lane clock, and writes the detailed timing report. ``make phy-ooc-seeds`` runs it on seeds 1 to 4 (``PHY_OOC_SEEDS``), each in its own folder, and fails if any seed misses 167 MHz.
 
 The code-table test encodes every byte and K28.5 from both disparities, decodes them again and checks the disparity rules. It then feeds all 1024 words to the decoder in both columns, which must accept exactly 516 of them (two columns of 256 data codes, and K28.5 in either form from either disparity) with no run over five. A second decoder takes every word from the other disparity, and a word must be a code error for both or neither. A word that is a disparity error for one must be accepted by the other, with the same byte and the same running disparity after it (368 such words over both disparities). Finally it compares the CRC of ten bytes with a bitwise reference.
 
 The four-state reset check holds ``rst_n`` low from power-up for three cycles and runs 3000 cycles on random input and random offers. It then loops ``tx_bits`` back to ``rx_bits``, waits for the PHY to lock and runs 3000 more cycles. It fails if the PHY does not lock within 20,000 cycles or if any control output (``tx_bits``, the delay controls, the takes, the receive pulses, ``rx_locked`` and ``rx_tap``) is ever unknown, after reset, during the search or after lock. While no packet is offered, ``tx_pkt`` is driven unknown, as a link layer reading an unwritten buffer would drive it. The bench itself does not check data outputs such as ``rx_pkt``, because their registers have no reset. The look-ahead assertions check them while their valid is high. ``phy-smoke`` also runs the check once with the set data made unknown 1000 cycles after lock, and fails unless the check then reports unknown values at ``tx_bits``.
 
-The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, overwrite a set's second copy with its first, or replace a run of whole symbols on the sender's symbol boundaries by code errors. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below.
+The testbench joins two PHYs by two models of the serial line (``phy_line_model.v``). Each model serializes ``tx_bits`` at 2 ns per bit and samples the receiver's bits at the tap delay plus a phase that drifts at a set rate. A sample within 100 ps of a transition between unequal bits returns a random value, which gives an eye of about 72 taps. The model delays ``rx_bits`` by ``DELAY_LATENCY - 1`` words, counts steps that break the two-cycle rule, and can kill the line, fill it with noise, flip a bit, flip the first bit of a slot that forms a comma, overwrite a set's second copy with its first, or replace a run of whole symbols on the sender's symbol boundaries by code errors. A jump of the line phase by whole bits stands for a far end that restarts at another phase. The bench runs on seeds 7, 11 and 23 and checks the cases below. Every bound that follows from the lock timeout is taken from ``tb/unit/phy/phy_timing.vh``, which the look-ahead checker reads too.
+
+For the case of a probed and a damaged set, the bench sends no trigger of its own. Once B has counted two idle sets since its last probe, the next set that A sends is S0, which B counts and after which it probes the next idle set (S1). A then offers a trigger as the ninth packet of every interval that the plan makes 10 slots long, so that the trigger takes the due set's slot, and the line flips bit 85 of the set after S1 (S2), in its second copy. The set after S2 (S3) must count with the lock kept. A try in which B probes another set than S1 is void, and the bench fails after eight void tries. With the RTL of 0ba85b8, S3 counted 770 cycles after S0 in every order with one 10-slot interval and 825 cycles after it with three, on seeds 1 to 40, and no try was void. With ``LOCK_TIMEOUT`` at 750, as in ab671c5, ``rx_locked`` fell 753 cycles after S0 counted in all four runs on seeds 7, 11 and 23.
 
 A run of code errors uses two words, 1011110111 and 0100001000 in wire order. Their 6b sub-blocks are valid in neither column, so each word is a code error whatever the running disparity, and their 4b sub-blocks, one with three ones and one with a single one, leave a known running disparity. For each symbol of the run, the model takes the word that leaves the running disparity that the sender had after the symbol it replaces, so the symbol after the run decodes without a disparity error. Neither word forms a comma, or a run of more than four equal bits, with itself, with the other word or with any valid code next to it. The bench checks the decoder's error flags at B, and a run must show as exactly its own symbols in a row. A run starts at least two slots after a probe or a wrap at B. A try that a probe or a wrap overlaps is void and is moved to a later slot, and the bench fails after eight void tries.
 
@@ -315,7 +319,8 @@ A run of code errors uses two words, 1011110111 and 0100001000 in wire order. Th
                                                   is half a tap outside the random zone
    probe placement                                every sample taken away from the armed tap during a
                                                   probe lies in bits 60 to 109 of a set
-   dead line                                      lock lost within 781 cycles (6 µs plus 0.25 µs)
+   dead line                                      lock lost within 881 cycles (the lock timeout plus
+                                                  0.25 µs)
    drift of 6 taps up at 0.02 taps/µs, full load  at least one upward wrap, no error, no lock loss, no
    from tap 93                                    packet lost, margins as above
    drift of 40 taps down at 0.02 taps/µs          at least one downward wrap, no lock loss, every lost
@@ -329,14 +334,19 @@ A run of code errors uses two words, 1011110111 and 0100001000 in wire order. Th
    followed by a trigger                          cycles after that error, no realignment, no lock
                                                   loss, and at least one flip leaves a disparity error
                                                   to the trigger slot
-   slip of 3 bits and of 40 bits at full load     exactly one realignment, a valid set within 750
+   slip of 3 bits and of 40 bits at full load     exactly one realignment, a valid set within 850
                                                   cycles of the slip, no lock loss, no error after
                                                   that set, every lost packet reported
    slip of 3 bits at full load while a probe is   as above
    armed
    slip of 3 bits on an idle lane                 realignment within 110 cycles (four slots)
-   every set's second copy equal to its first     lock lost 750 to 760 cycles after the last valid set
-   random bits                                    lock lost within 781 cycles
+   S0 to S3 at intervals of 9, 10 and 9 slots at  the intervals sent as planned, S0 and S3 counted and
+   full load, S1 probed at B, one bit of the      S1 and S2 not, no lock loss until 20 slots after S3,
+   second copy of S2 flipped, and the same with   every lost packet reported and at least one error
+   intervals of 10, 9 and 9, of 9, 9 and 10 and
+   of 10, 10 and 10 slots
+   every set's second copy equal to its first     lock lost 850 to 860 cycles after the last valid set
+   random bits                                    lock lost within 881 cycles
    relock at full load                            lock within 7500 cycles, then 200 slots of traffic
                                                   pass with no loss and no error
    run of 15 code errors at full load from a      exactly the 15 symbols flagged, 11 clean symbols after
@@ -347,9 +357,12 @@ A run of code errors uses two words, 1011110111 and 0100001000 in wire order. Th
    an idle set that B probes                      11 clean symbols after them, every lost packet reported
    run of 16 code errors at full load from a      exactly the 16 symbols flagged, lock lost within 10
    random symbol of a packet slot                 cycles of the run's last bit at ``rx_bits`` and less
-                                                  than 750 cycles after the last valid set, then lock
+                                                  than 850 cycles after the last valid set, then lock
                                                   within 7500 cycles and 200 slots of traffic with no
                                                   loss and no error
+   probes and wraps, whole run                    no idle set is marked for a probe or a wrap more than
+                                                  442 cycles after the last valid set (440 cycles and
+                                                  the registered overdue flag and mark)
    delay steps                                    never two in consecutive cycles
    =============================================  ======================================================
 
@@ -397,9 +410,9 @@ The same bench with the PHY before the changes above reported 377 errors and los
                                                (seed 7)
    slot index ignored for a comma in place     place_hit assertion, four-state bench (slip
                                                of 40 bits not recovered in 6 µs before)
-   idle set probed while sets are overdue      slip not recovered in 6 µs (seed 11, seed 7
-                                               no longer catches it)
-   comma wait at every tap of the search       slip not recovered in 6 µs (seed 7)
+   idle set probed while sets are overdue      idle set marked while sets were overdue
+                                               (seed 7)
+   comma wait at every tap of the search       no lock within 7500 cycles (seed 7)
    direction turned with the step              no lock within 7500 cycles
    slot discarded on a disparity error         flip in a readout packet cost the trigger
                                                behind it (seed 7)
@@ -409,6 +422,8 @@ The same bench with the PHY before the changes above reported 377 errors and los
                                                (75 ps run, sets only during the search)
    error run held at zero while locked         lock kept after 16 code errors (seed 7)
    symbols of a probed slot counted            lock lost on a run that starts in a probed slot
+                                               (seed 7)
+   lock timeout of 750 cycles                  lock lost over a probed set and a damaged one
                                                (seed 7)
    ==========================================  ===============================================
 
@@ -450,7 +465,7 @@ The gearbox and the tracker decide from flags that are registered a cycle ahead 
    measure_end     S_MEASURE                           ``timer`` = 330
    count_end       S_MEASURE                           ``measure_count`` = 11
    scan_end        S_SCAN                              ``scan_count`` = 160
-   acquire_end     S_ACQUIRE                           ``timer`` = 750
+   acquire_end     S_ACQUIRE                           ``timer`` = 850
    out_ready       T_OUT                               ``timer`` = 3
    align_end       T_ALIGN                             ``timer`` = 3 - ``DELAY_LATENCY``
    wait_end        T_WAIT                              ``timer`` = 40
@@ -478,7 +493,7 @@ The gearbox and the tracker decide from flags that are registered a cycle ahead 
                                                        and comma search
    ==============  ==================================  ======================================================
 
-The checker takes ``DELAY_LATENCY`` only. The other compare values are the defaults of ``phy_lock``, and you must change the checker with them. In Verilator the load assertions follow the load conditions that the checker recomputes, so they find a state that reads a register before the state that loads it, not a load that the RTL leaves out. The four-state assertion in Icarus covers the second case.
+The checker takes ``DELAY_LATENCY`` as a parameter and the lock timeout from ``phy_timing.vh``. The other compare values are the defaults of ``phy_lock``, and you must change the checker with them. In Verilator the load assertions follow the load conditions that the checker recomputes, so they find a state that reads a register before the state that loads it, not a load that the RTL leaves out. The four-state assertion in Icarus covers the second case.
 
 ``phy-smoke`` runs the four-state bench a second time with ``+dead_line``, which holds ``rx_bits`` at 0 for 30,000 cycles, one whole eye search, before the loop-back. A run passes when the bench passes or when every assertion that fails is listed in ``tb/unit/phy/phy_assert_misses.txt``, and such a failure is printed as ``MISS``. After the last run the checked cycles are summed over every checker and run, and ``phy-smoke`` fails if any assertion was never checked or a listed miss no longer fails.
 
@@ -540,6 +555,7 @@ No bench lets an acquisition time out, so ``acquire_end`` was checked low only. 
    ``settle_left`` starts one cycle long            entry_count                     four-state
    T_ARMED goes to T_PROBE without T_ALIGN          probe_counts                    four-state
    ``settle_end`` without reset                     unknown                         four-state
+   packet shifted on its CRC symbol                 packet-settled                  four-state
    ===============================================  ==============================  ===================
 
 A late ``tap_end`` cannot be planted, because the tap has settled for several cycles whenever S_RECORD reads the flag, and an ``acquire_end`` a cycle late is never reached in the benches. Both are therefore planted as a wrong compare value.
@@ -562,12 +578,12 @@ Limits
 - The line model has a fixed random zone and no jitter, so the bench shows the tracking logic, not its behaviour on a real eye.
 - Tracking uses idle sets only. A far end that sends other sets for long periods is tracked more slowly.
 - A false comma still moves the slots when it arrives after 440 cycles without a valid set. At full load that is the case in the last 55 to 110 cycles before the first valid set after a probed set, and likewise after a set lost to an error. The slots are then lost until the next set, as before.
-- The bound of 742 cycles for a realignment after a slip leaves 8 cycles against the lock timeout, and it holds only when at most one set before the slip was unusable. The smoke bench measured at most 504 cycles from a slip to the first valid set.
+- The bound of 742 cycles for a realignment after a slip leaves 108 cycles against the lock timeout, and it holds only when at most one set before the slip was unusable. When two sets before it were unusable, the realigned set counts up to three set intervals (825 cycles) after the last valid set, 25 cycles inside the timeout. The smoke bench measured at most 532 cycles from a slip to the first valid set (seeds 1 to 40, RTL of 0ba85b8).
 - Between a slip and the realignment, the slots at the old alignment are judged by their code checks and CRC alone. After a slip by whole symbols every symbol decodes, so each such packet slot passes its CRC with a probability of 1 in 256. The slots in question last up to two set intervals, where the earlier rule gave one.
 - A slip by a few bits turns most symbols at the old alignment into code errors, and 16 in a row still drop the lock before the realignment. The smoke bench did not see this, and its likelihood was not measured.
 - The comma of the set after a probed set arrives before the probe's hold ends and is ignored, so on an idle lane a slip just after a probe is realigned one set later (82 cycles instead of 55 in the smoke bench).
 - A probe that leaves code errors in the second copy can leave a disparity error to the next slot. That slot was once lost and reported (seed 4 of the smoke bench failed its drift check this way), and a later rule stopped the disparity check after a probed slot. The general rule for disparity errors now covers this case, so that rule and its planted fault were removed. Seed 4 passes its drift checks with the present RTL and still fails the slip checks, as the next item describes.
-- In hand runs of seeds 1 to 40 with the RTL of 069e8d0, seeds 4, 17, 27, 29, 32 and 37 failed the slip checks (no recovery from a slip within 6 µs without lock loss, and an error after the realignment), and the CI seeds 7, 11 and 23 passed. The cause on this RTL was not traced. With an earlier RTL, seeds 4, 13 and 14 of seeds 1 to 20 failed the same checks. On seeds 4 and 13 a slip of 3 bits at full load cut the set after a probed set, so two sets before the slip were unusable, the realigned set came 10 and 17 cycles after the lock timeout, and the lock was lost (see the 742-cycle bound above). On seed 14 a packet at the old alignment after a slip of 3 bits passed its code checks and its CRC and was delivered wrong. With the RTL before the new eye search these three seeds took other random paths, and seeds 13 and 14 passed.
+- In hand runs of seeds 1 to 40 with the RTL of 0ba85b8, only seed 32 failed, and only its slip checks. After its slip of 3 bits at full load a packet at the old alignment passed its code checks and its CRC and was delivered wrong, and the slip of 40 bits after it then failed its count of lost packets. With the RTL of ab671c5 (``LOCK_TIMEOUT`` 750) and the same bench, seeds 4, 17, 27, 29 and 37 also lost the lock on the slip of 3 bits at full load, and seed 32 failed as above. These are the six seeds that failed the slip checks with the RTL of 069e8d0. With the present timeout these five seeds realigned 234 or 235 cycles after the slip, counted the realigned set 27 cycles later and kept the lock. With an earlier RTL, seeds 4, 13 and 14 of seeds 1 to 20 failed the same checks, seeds 4 and 13 by such a lock loss (the realigned set came 10 and 17 cycles after the timeout of 750 cycles) and seed 14 by a packet delivered wrong, as on seed 32.
 - The runs of code errors hold code errors only. No bench sends 16 symbols in a row whose only fault is the running disparity, which also counts toward lock loss.
 - The word of each replaced symbol is chosen from the sender's running disparity, so that the run ends cleanly. A run of errors on a real lane usually leaves a disparity error in the symbol after it, which adds one to the run.
 - The probed-slot case places one symbol of the run in the probed slot and so shows that it is not counted. It does not show whether a run of errors that spans a probed slot goes on counting after it or starts again, which the rule leaves open.

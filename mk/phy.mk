@@ -115,7 +115,7 @@ PHY_MUTANTS := \
     "phy_encode_table.v@six_negative = 6'b101001;@six_negative = 6'b101010;@5b/6b table entry" \
     "phy_lock.v@10'd3 - DELAY_LATENCY@10'd6 - DELAY_LATENCY@probe three cycles late" \
     "phy_lock.v@slip_skip <= mode == MODE_WRAP_UP;@slip_skip <= 1'b0;@no slip at an upward wrap" \
-    "phy_lock.v@LOCK_TIMEOUT = 750@LOCK_TIMEOUT = 1000@lock timeout of 8 us" \
+    "phy_lock.v@LOCK_TIMEOUT = 850@LOCK_TIMEOUT = 1000@lock timeout of 8 us" \
     "phy_rx_slot.v@wire copy_match = (byte_late == ~data[39:32]);@wire copy_match = 1'b1;@no inverted-copy check" \
     "phy_tx.v@set_due = packets_since_set >= 4'd8;@set_due = packets_since_set >= 4'd9;@set cadence of nine" \
     "phy_tx.v@((set_due || tx_os_urgent) && !trigger_waiting)@(set_due || tx_os_urgent)@trigger behind a due set" \
@@ -133,7 +133,8 @@ PHY_MUTANTS := \
     "phy_decoder.v@wire column = (fits_running || !fits_other) ? rd_in : !rd_in;@wire column = rd_in;@disparity kept from the running value" \
     "phy_lock.v@if (measure_aligned && decoded_valid && comma_misplaced) begin@if (1'b0) begin@comma while a tap settles ignored" \
     "phy_lock.v@if (!rx_locked || align_hold)@if (!(!rx_locked || align_hold))@error run held at zero while locked" \
-    "phy_lock.v@if (!rx_locked || align_hold)@if (!rx_locked)@symbols of a probed slot counted"
+    "phy_lock.v@if (!rx_locked || align_hold)@if (!rx_locked)@symbols of a probed slot counted" \
+    "phy_lock.v@LOCK_TIMEOUT = 850@LOCK_TIMEOUT = 750@lock timeout of 6 us"
 
 .PHONY: phy-mutants
 CI_TARGETS += phy-mutants

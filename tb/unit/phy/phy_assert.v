@@ -1,6 +1,7 @@
 // Lane PHY look-ahead assertions
 
 `timescale 1ns / 1ps
+`include "phy_timing.vh"
 
 module phy_assert #(
     parameter integer DELAY_LATENCY = 1,
@@ -69,7 +70,7 @@ module phy_assert #(
     localparam integer MEASURE_TIMEOUT = 330;
     localparam integer MEASURE_LAST = 11;
     localparam integer SCAN_LAST = 160;
-    localparam integer LOCK_TIMEOUT = 750;
+    localparam integer LOCK_TIMEOUT = `PHY_LOCK_TIMEOUT;
     localparam integer OUT_WAIT = 3;
     localparam integer ALIGN_WAIT = 3 - DELAY_LATENCY;
     localparam integer WAIT_LAST = 40;

@@ -2,6 +2,7 @@
 
 `timescale 1ns / 1ps
 `include "phy_assert.vh"
+`include "phy_timing.vh"
 
 module tb_lane_phy;
 
@@ -10,6 +11,8 @@ module tb_lane_phy;
     parameter integer DOWN_TAPS = 40;
 
     localparam integer DELAY_LATENCY = 3;
+    localparam integer LOCK_TIMEOUT = `PHY_LOCK_TIMEOUT;
+    localparam integer REALIGN_TIMEOUT = `PHY_REALIGN_TIMEOUT;
     localparam real ZONE_PS = 100.0;
     localparam [7:0] SET_IDLE = 8'h3C;
     localparam [7:0] SET_RETRANSMIT = 8'h5A;
@@ -103,6 +106,15 @@ module tb_lane_phy;
     integer directed_flip = -1;
     reg [79:0] directed_trigger;
 
+    // Planned set intervals from a valid set S0, and the cycle in which B counted each of S0 to S3
+    reg     interval_watch = 1'b0;
+    integer interval_plan [0:2];
+    integer interval_set = -1;
+    integer interval_slot [0:3];
+    reg [39:0] interval_value [0:3];
+    integer interval_counted [0:3];
+    integer probed_slot = -1;
+
     function integer draw(input integer limit);
         begin
             draw = $unsigned($random(seed)) % limit;
@@ -113,6 +125,11 @@ module tb_lane_phy;
         reg [3:0] channel;
         begin
             channel = (draw(100) < trigger_percent) ? 4'd0 : 4'd1 + (draw(2));
+
+            // Offer a trigger as the ninth packet of a planned 10-slot interval, so that it takes the due set's slot
+            if (interval_watch && interval_set >= 0 && interval_set < 3 && packets_since_set == 8 &&
+                interval_plan[interval_set] == 10)
+                channel = 4'd0;
             a_pkt = {4'd0, channel, serial[7:0], serial[31:0], $random(seed)};
             a_pkt_valid = (draw(100)) < traffic_percent;
         end
@@ -263,6 +280,18 @@ module tb_lane_phy;
         probing_last <= phy_b.lock.state == 4'd12;
     end
 
+    // Note which slot B probes and when it counts S0 to S3
+    integer planned;
+    always @(posedge clk)
+        if (interval_watch && interval_set >= 0) begin
+            if (phy_b.lock.probe_mark && probed_slot < 0)
+                probed_slot = (line_ab.newest_source - slot_grid) / 110;
+            if (b_rx_os_valid)
+                for (planned = 0; planned < 4 && planned <= interval_set; planned = planned + 1)
+                    if (interval_counted[planned] < 0 && {b_rx_os_type, b_rx_os_data} == interval_value[planned])
+                        interval_counted[planned] = cycle;
+        end
+
     // Note the last valid set at B
     integer last_valid_set = 0;
     always @(posedge clk)
@@ -284,6 +313,22 @@ module tb_lane_phy;
             b_wraps = b_wraps + 1;
         b_locked_last <= b_locked;
         a_locked_last <= a_locked;
+    end
+
+    // Check that B marks no idle set for a probe or a wrap once REALIGN_TIMEOUT cycles have passed without a
+    // valid set. The overdue flag and the mark are registered, so a mark may come 2 cycles after that.
+    integer set_quiet_since = 0;
+    integer overdue_marks = 0;
+    integer mark_quiet_most = 0;
+    always @(posedge clk) begin
+        if (b_locked && phy_b.lock.probe_mark) begin
+            if (cycle - set_quiet_since > mark_quiet_most)
+                mark_quiet_most = cycle - set_quiet_since;
+            if (cycle - set_quiet_since > REALIGN_TIMEOUT + 2)
+                overdue_marks = overdue_marks + 1;
+        end
+        if (b_rx_os_valid || (b_locked && !b_locked_last))
+            set_quiet_since = cycle;
     end
 
     // Measure transmit latency from a set take to its comma at tx_bits
@@ -366,6 +411,21 @@ module tb_lane_phy;
             if (a_os_take && a_os_type == SET_RETRANSMIT) begin
                 retransmit_slot = slot_taken;
                 retransmits_taken = retransmits_taken + 1;
+            end
+
+            // Start the planned intervals at the third idle set since B's last probe, so that B probes the next
+            // set, and flip a bit in the second copy of the set after that
+            if (a_os_take && interval_watch) begin
+                if (interval_set >= 0)
+                    interval_set = interval_set + 1;
+                else if (a_os_type == SET_IDLE && phy_b.lock.state == 4'd8 && phy_b.lock.idle_count == 2'd2)
+                    interval_set = 0;
+                if (interval_set >= 0 && interval_set <= 3) begin
+                    interval_slot[interval_set] = slot_taken;
+                    interval_value[interval_set] = {a_os_type, a_os_data};
+                end
+                if (interval_set == 2)
+                    line_ab.flip_at = slot_grid + 110 * slot_taken + 85;
             end
             slot_taken = slot_taken + 1;
         end
@@ -618,8 +678,8 @@ module tb_lane_phy;
             end
             $display("phy-smoke: slip of %0d bits at %0d%% load, probe %0s, realigned after %0d cycles, first valid set after %0d cycles",
                      bits, load, armed ? "armed" : "free", realigned - jump, recovered - jump);
-            if (recovered < 0 || recovered - jump >= 750 || b_lock_drops != drops)
-                fail("no recovery from a slip within 6 us without lock loss");
+            if (recovered < 0 || recovered - jump >= LOCK_TIMEOUT || b_lock_drops != drops)
+                fail("no recovery from a slip within the lock timeout without lock loss");
             if (realigned < 0 || realigned - jump > bound)
                 fail("realignment after a slip too late");
             if (realigns != 1)
@@ -749,7 +809,7 @@ module tb_lane_phy;
                              delay, b_lock_lost_cycle - last_valid_set);
                     if (delay < 1 || delay > 10)
                         fail("lock not lost within 10 cycles of the 16th code error");
-                    if (b_lock_lost_cycle - last_valid_set >= 750)
+                    if (b_lock_lost_cycle - last_valid_set >= LOCK_TIMEOUT)
                         fail("lock timer could have dropped the lock");
                 end
 
@@ -758,7 +818,7 @@ module tb_lane_phy;
                 // Keep the lock past the lock timeout, with valid sets after the run
                 spanned = (run_offset + symbols + 10) / 11;
                 waited = cycle;
-                while (last_valid_set <= run_arrival && cycle - waited < 750)
+                while (last_valid_set <= run_arrival && cycle - waited < LOCK_TIMEOUT)
                     @(posedge clk);
                 $display("phy-smoke: first valid set %0d cycles after the last run bit reached B", last_valid_set - run_arrival);
                 if (last_valid_set <= run_arrival)
@@ -849,6 +909,95 @@ module tb_lane_phy;
                     fail("lock lost after a run that starts in a probed slot");
                 if (packets_skipped > b_errors || packets_received + packets_skipped != packets_sent)
                     fail("loss after a run in a probed slot not reported");
+            end
+        end
+    endtask
+
+    // Send the three sets after a valid set S0 at planned intervals of 9 or 10 slots at full load, with S1 probed
+    // at B and the second copy of S2 damaged, and require S3 to count with the lock kept. A try in which B
+    // probes another set is void.
+    task probed_damaged_sets(input integer first, input integer second, input integer third);
+        integer tries, drops, waited, number;
+        reg     done;
+        begin
+            traffic_percent = 100;
+            trigger_percent = 0;
+            run_slots(20);
+            done = 1'b0;
+            for (tries = 1; tries <= 8 && !done; tries = tries + 1) begin
+                start_checking;
+                drops = b_lock_drops;
+
+                // Arm the plan and wait for S3 to count or the lock to fall
+                @(negedge clk);
+                interval_plan[0] = first;
+                interval_plan[1] = second;
+                interval_plan[2] = third;
+                for (number = 0; number < 4; number = number + 1)
+                    interval_counted[number] = -1;
+                interval_set = -1;
+                probed_slot = -1;
+                interval_watch = 1'b1;
+                waited = cycle;
+                while (interval_set < 3 && cycle - waited < 8000)
+                    @(posedge clk);
+                waited = cycle;
+                while (interval_counted[3] < 0 && b_lock_drops == drops && cycle - waited < 200)
+                    @(posedge clk);
+                interval_watch = 1'b0;
+
+                if (interval_set < 3 || probed_slot == interval_slot[1])
+                    done = 1'b1;
+                else begin
+                    $display("phy-smoke: B probed slot %0d, not slot %0d after the valid set, try %0d void", probed_slot,
+                             interval_slot[1], tries);
+                    relock_void_try;
+                end
+            end
+            if (!done)
+                fail("every try of planned set intervals missed the probe");
+            else
+                check_probed_damaged(first, second, third, drops);
+            trigger_percent = 10;
+        end
+    endtask
+
+    // Check the intervals sent, the sets counted at B and the lock
+    task check_probed_damaged(input integer first, input integer second, input integer third, input integer drops);
+        begin
+            if (interval_set < 3)
+                fail("planned set intervals never started");
+            else begin
+                $display("phy-smoke: sets %0d, %0d and %0d slots apart after a valid set, the first probed, the second with a flipped bit in its second copy",
+                         interval_slot[1] - interval_slot[0], interval_slot[2] - interval_slot[1],
+                         interval_slot[3] - interval_slot[2]);
+                if (interval_slot[1] - interval_slot[0] != first || interval_slot[2] - interval_slot[1] != second ||
+                    interval_slot[3] - interval_slot[2] != third)
+                    fail("set intervals differ from the plan");
+                if (interval_counted[0] < 0)
+                    fail("valid set before the probed one not counted");
+                if (interval_counted[1] >= 0 || interval_counted[2] >= 0)
+                    fail("probed or damaged set counted");
+                if (b_lock_drops != drops) begin
+                    $display("phy-smoke: lock lost %0d cycles after the valid set counted",
+                             b_lock_lost_cycle - interval_counted[0]);
+                    fail("lock lost over a probed set and a damaged one");
+                    wait_lock(7500);
+                end else if (interval_counted[3] < 0)
+                    fail("set after a probed and a damaged set not counted");
+                else begin
+                    $display("phy-smoke: lock kept, next set counted %0d cycles after the valid set",
+                             interval_counted[3] - interval_counted[0]);
+                    run_slots(20);
+                    traffic_percent = 0;
+                    settle_queues;
+                    $display("phy-smoke: %0d packets sent, %0d received, %0d lost, %0d errors", packets_sent,
+                             packets_received, packets_skipped, b_errors);
+                    if (b_lock_drops != drops)
+                        fail("lock lost after a probed set and a damaged one");
+                    if (b_errors == 0 || packets_skipped > b_errors || packets_received + packets_skipped != packets_sent)
+                        fail("damaged set not reported, or loss not reported");
+                end
             end
         end
     endtask
@@ -982,17 +1131,17 @@ module tb_lane_phy;
 
         // Realign after a slip of a few bits and of whole symbols
         $display("phy-smoke: line slips");
-        line_slip(3, 100, 750, 0);
-        line_slip(40, 100, 750, 0);
-        line_slip(3, 100, 750, 1);
+        line_slip(3, 100, LOCK_TIMEOUT, 0);
+        line_slip(40, 100, LOCK_TIMEOUT, 0);
+        line_slip(3, 100, LOCK_TIMEOUT, 1);
         line_slip(3, 0, 110, 0);
         $display("phy-smoke: dead line");
         line_ab.mode = 1;
         start_cycle = cycle;
-        while (b_locked && cycle - start_cycle < 1000) @(posedge clk);
+        while (b_locked && cycle - start_cycle < 2 * LOCK_TIMEOUT) @(posedge clk);
         $display("phy-smoke: lock lost %0d cycles after the line died", cycle - start_cycle);
-        if (b_locked || cycle - start_cycle > 781)
-            fail("lock not lost within 6 us plus margin");
+        if (b_locked || cycle - start_cycle > LOCK_TIMEOUT + 31)
+            fail("lock not lost within the lock timeout plus 31 cycles");
         // Move the eye to tap 93 while the line is dead, so that the drift below soon wraps
         line_ab.phase_ps = 675.0;
         line_ab.mode = 0;
@@ -1057,7 +1206,14 @@ module tb_lane_phy;
         if (b_lock_drops != start_drops)
             fail("lock lost at a downward wrap");
 
-        // Drop lock when every set fails its copy check, after 6 us and no later than one cycle after
+        // Keep the lock over a probed set and a damaged one in every order of 9- and 10-slot intervals
+        $display("phy-smoke: probed and damaged sets");
+        probed_damaged_sets(9, 10, 9);
+        probed_damaged_sets(10, 9, 9);
+        probed_damaged_sets(9, 9, 10);
+        probed_damaged_sets(10, 10, 10);
+
+        // Drop lock when every set fails its copy check, at the lock timeout and at most ten cycles after it
         $display("phy-smoke: sets without a valid copy");
         traffic_percent = 60;
         run_slots(20);
@@ -1065,8 +1221,8 @@ module tb_lane_phy;
         start_cycle = cycle;
         while (b_locked && cycle - start_cycle < 2000) @(posedge clk);
         $display("phy-smoke: lock lost %0d cycles after the last valid set", cycle - last_valid_set);
-        if (b_locked || cycle - last_valid_set < 750 || cycle - last_valid_set > 760)
-            fail("lock not lost between 6 us and 6 us plus ten cycles");
+        if (b_locked || cycle - last_valid_set < LOCK_TIMEOUT || cycle - last_valid_set > LOCK_TIMEOUT + 10)
+            fail("lock not lost within ten cycles after the lock timeout");
         line_ab.mode = 0;
         traffic_percent = 0;
         wait_lock(7500);
@@ -1074,10 +1230,10 @@ module tb_lane_phy;
         $display("phy-smoke: noise");
         line_ab.mode = 2;
         start_cycle = cycle;
-        while (b_locked && cycle - start_cycle < 1000) @(posedge clk);
+        while (b_locked && cycle - start_cycle < 2 * LOCK_TIMEOUT) @(posedge clk);
         $display("phy-smoke: lock lost %0d cycles after noise began", cycle - start_cycle);
-        if (b_locked || cycle - start_cycle > 781)
-            fail("lock not lost within 6 us plus margin");
+        if (b_locked || cycle - start_cycle > LOCK_TIMEOUT + 31)
+            fail("lock not lost within the lock timeout plus 31 cycles");
         line_ab.mode = 0;
         relock_traffic("traffic wrong after relocking at full load");
 
@@ -1093,6 +1249,10 @@ module tb_lane_phy;
             fail("slot priority or cadence broken, or no trigger went ahead of a set");
         if (line_ab.step_rule_violations != 0 || line_ba.step_rule_violations != 0)
             fail("delay stepped in consecutive cycles");
+        $display("phy-smoke: probes and wraps marked at most %0d cycles after a valid set, %0d once sets were overdue",
+                 mark_quiet_most, overdue_marks);
+        if (overdue_marks != 0)
+            fail("idle set marked for a probe or wrap while sets were overdue");
 
         assert_a.report;
         assert_b.report;
