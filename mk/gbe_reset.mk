@@ -9,7 +9,7 @@ VVP ?= vvp
 
 # Planted faults: name, the case that must catch it, file under rtl/core, original text, planted text
 GBE_RESET_PLANTS := \
-    "fifo-ready-in-reset@tx-held-builder@lib/lib_fifo_dc.v@assign wr_ready = wr_side_rst_n & wr_room;@assign wr_ready = wr_room;" \
+    "fifo-ready-in-reset@tx-held-builder@lib/lib_fifo_dc.v@wr_room        <= 1'b0;@wr_room        <= 1'b1;" \
     "fifo-reset-one-side@tx-first-word@lib/lib_fifo_dc.v@wire both_rst_n = wr_rst_n & rd_rst_n;@wire both_rst_n = wr_rst_n;" \
     "start-word-without-room@tx-first-word@gbe_port.v@else if (event_valid && fifo_write_ready)@else if (event_valid)" \
     "receive-valid-preset@rx-arp-first-cycle@gbe_mac_rx.v@rx_dv   <= 1'b0;@rx_dv   <= 1'b1;" \
