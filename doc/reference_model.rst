@@ -29,7 +29,7 @@ The model needs only the Python standard library. The unit tests need pytest, wh
 How the model works
 -------------------
 
-Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding, as the queued readout requests of the crossbar chapter (:doc:`core_units`) give (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
+Each lane is modelled in both directions by a transmitter with three channel queues. It sends one packet or ordered set per 220 ns slot, an ordered set after eight packets unless a trigger waits, the channels in fixed priority, and readout blocks closed by EOB after 128 packets or a TRM, each block held until its ACK. The hub's readout queues hold 512 packets per downstream port, and the ACK for a block is sent only while room for another whole block remains. A corrupted packet stalls its own channel in that direction for one retransmission round trip (1320 ns) and is then sent again, so a bit error changes timing and never content. The other channels go on, because each channel has its own sequence numbers, so a trigger offered behind a corrupted readout packet is sent in the next slot. A cable (``cable_ns``) delays every packet and ACK of its lane by its length and adds twice its length to each retransmission round trip, and the model logs what a far end receives and sends at the hub's pins, as the testbench does. The hub's core follows the operation and crossbar chapters: triggers are forwarded at once, busy-release and slow-control replies are merged, the builder takes blocks in rotation, and the gigabit port sends one datagram at a time and obeys PAUSE frames. Up to four readout requests are outstanding, as the queued readout requests of the crossbar chapter (:doc:`core_units`) give (review row R25). Each sub-event opens when the one before has closed, in request order, and its readout time-out starts then. A port whose first HDR belongs to a later queued readout is missing at once, without a time-out flag, and a restart marks the port in every queued readout as well.
 
 Slow-control replies are merged as the crossbar chapter gives. The merge takes its sources in the order endpoint, port 1, ..., port 12, and a reply that arrives before those of the lower ports waits until each lower port has answered, dropped or been marked missing. Once the DATs taken fill the 512-word buffer, any later source whose reply has arrived is taken. The model takes whole replies, so it sees the buffer full only after the reply that fills it, where the crossbar may take later sources while that reply still arrives. While the buffer has room, a silent port therefore takes the held replies of every higher port with it at the time-out. With port 1 silent and all twelve ports present, the merged reply carries the missing mask 0x1FFE even when ports 2 to 12 answered in time. The time-out (SLOW_CONTROL_TIMEOUT, 100 us unless the case sets ``slow_timeout``) counts from the request's HDR, because the crossbar opens the merge with it. The model starts it when the HDR reaches the hub plus the corner's forward delay. A request that takes longer than the time-out to arrive ends its merge before the endpoint can answer, so every source is missing, the endpoint as bit 0 of the mask, and the reply carries no DAT. The front ends' replies that follow are discarded. With the default time-out and no other traffic on the uplink, this happens from 404 accesses (406 packets) on, in the model at c0adf37.
 
@@ -124,6 +124,7 @@ A scenario is one JSON object. Numbers may be given as integers or as strings su
    slow_ns          2000       delay from slow-control request received to reply sent
    ignore_triggers  none       trigger numbers it never answers
    ignore_readouts  none       readout numbers it never answers
+   cable_ns         0          cable between the hub and the far end, each way, from 0 to 700 ns
    auto             true       false turns the behaviour model off, so only explicit events send
    ===============  =========  ==================================================================
 
@@ -211,6 +212,9 @@ Stimulus file
    0-12    ``restart``                                   The far end comes back from a power cycle: new session number, all
                                                          queues and sequence state cleared, then the start-up exchange. If
                                                          the lane was dropped, ``restart`` also ends the drop.
+   0-12    ``cable <ns>``                                At time 0 only. Both directions of the lane run through ``ns`` of
+                                                         cable from the power-on reset, and the far end logs its times at
+                                                         the hub's pins.
    gbe     ``pause <quanta>``                            The PHY model sends one PAUSE frame with that quanta value (one
                                                          quantum is 512 bit times, 512 ns).
    gbe     ``arp``                                       The PHY model sends an ARP request for the hub's IP address.
@@ -431,6 +435,13 @@ Cases
                                                    54 to 58 us apart, lose the first copy and the first two
                                                    replays of every trigger to both ports (``copies`` 3),
                                                    neither port dropped and no RTR
+   damaged_trigger_whole_follower          short   ports 3 and 10 send one 1500-DAT transfer while the first
+                                                   of two triggers 0.94 us apart loses its first 12 copies to
+                                                   both ports and the second arrives whole, so 12 RTR rounds
+                                                   recover the first, neither port dropped
+   damaged_trigger_whole_follower_cable    short   the same with 700 ns of cable each way to both ports,
+                                                   triggers 1.15 us apart and 5 damaged copies, and a whole
+                                                   trigger at 110 us held to the latency and reply bounds
    slow_control_broadcast_84_host          short   the host reads 84 hub registers at 0xFFFF with the
                                                    default time-out, front-end replies sent as fixed
                                                    packets 0.3 to 2 us after the request's TRM
@@ -457,7 +468,7 @@ Cases
    trace_capture_full                      full    the same with windows of 256 and 767 records
    ======================================  ======  ============================================================
 
-The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends``, ``damaged_trigger_three_times`` and ``two_damaged_triggers_loaded`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout, and ``damaged_trigger_rounds_loaded`` runs 445 us with one. ``slow_control_broadcast_84_host`` and ``slow_control_broadcast_400_host`` give the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out. ``slow_control_broadcast_400_host`` runs 880 us, because the host port takes about 430 us to pass on its merged reply of 514 packets.
+The short cases run between 50 and 230 us of simulated time after time 0, because the gigabit line needs about 12 us for every full datagram and the cases with a rejoin place their later traffic after the rejoin bound. ``damaged_trigger_loaded_front_ends``, ``damaged_trigger_three_times`` and ``two_damaged_triggers_loaded`` run 830 us, because two long transfers keep their front ends' lanes loaded throughout, and ``damaged_trigger_rounds_loaded`` and ``damaged_trigger_whole_follower`` run 445 us with one, ``damaged_trigger_whole_follower_cable`` 460 us, because every block handshake of its transfer crosses the cable both ways. ``slow_control_broadcast_84_host`` and ``slow_control_broadcast_400_host`` give the front ends' replies as fixed sends, because the model hands a host request to the crossbar only after its last byte and its behaviour run would place the replies after the time-out. ``slow_control_broadcast_400_host`` runs 880 us, because the host port takes about 430 us to pass on its merged reply of 514 packets.
 
 Host port and trace capture
 ---------------------------
@@ -487,6 +498,7 @@ The model decides the following points. Each one is a proposal for the specifica
 - Four busy-release merges wait besides the open one, as the operation chapter and the unit bench of the core units give, while the crossbar chapter says only that the queue holds four merges. A further trigger is forwarded without a merge. The model first counted the open merge among the four, and hung_front_end_port9 then met the RTL's merged reply for the fifth waiting merge.
 - A power cycle always takes the port down, so it is checked against the 10 us drop bound even when the far end returns within 10 us.
 - A front end that hangs (keeps its lane but stops acknowledging) is dropped by the link layer's hung rule (see :doc:`link`), with its session kept. It takes nothing and sends no RTR, so every trigger time-out restarts the hung count, and the port is dropped at the seventeenth time-out after the first trigger it leaves unanswered, whether or not more triggers follow. The model assumes that a hung far end sends an ordered set in every slot, as the testbench's does, so no time-out waits for an overdue set. The time-outs then come at least 540 lane cycles (4.32 us) apart, the first 540 to 568 cycles after the trigger is stored, and the model drops the port at the earliest, 17 x 540 lane cycles (73.44 us) after the store, in the nominal corner and 115.9 us after it in the late corner (the link chapter's 878 + 16 x 850 lane cycles, with ``core_port_up`` low by then). The open sub-event gets trailer flag bit 3, and so does a queued one that opens while the port is still down after such a drop, or a late sub-event whose port is dropped this way before its TRM. The link stays down for the 100 us hold-off. What the hub had sent to the port is replayed after the rejoin, and the rest of its transfer leaves as a late sub-event. The drop is checked from the hang to the first trigger offered after it plus one slot, the 1200 ns latency bound and 123.1 us. The earliest drop is 73.44 us after that trigger, and the rejoin is checked from the later of the resume and the earliest drop plus 100 us. The latest drop comes 49.7 us after the earliest, which leaves 20.3 us of the rejoin bound for the start-up exchange. No drop is expected after a resume before the earliest drop, and a resume between the earliest and the latest drop leaves the drop unchecked. In both cases no rejoin is checked. No trigger is required at that port or held to a bound from the hang until the rejoin bound has passed after the later of the resume and the latest drop plus 100 us, or after the resume when no drop is expected. On 7f68302's RTL, ``hung_front_end_port9``, whose front end stays hung until 150 us, saw the trigger replayed every 21 slots (4.62 us) and port 9 taken down 78.7 us after the first bit of its first unanswered trigger, between the two corners. The crossbar's backstop rule, which drops a port whose trigger register stays full, is not modelled, because only ``hung_front_end_port9_trigger_burst``, a listed miss, fills that register.
+- A working far end whose trigger copies are damaged is dropped by the same rule only when the hung count gives up. Each damaged copy of the oldest trigger is one try. When a later trigger arrives whole, it shows the far end the gap and an RTR round brings the replay, otherwise a time-out does. The model takes the try at the replay, one retransmission round trip after the damaged copy, and both kinds count and restart the count, as the link layer does since 0ba85b8. A port is therefore dropped at the seventeenth try without a move, with trailer flag bit 3 and the 100 us hold-off, and rejoins with its session kept. The count of 2048 lane cycles (16.384 us) is never reached between tries 1320 ns apart, or 2720 ns behind 700 ns of cable. With 16 damaged copies the seventeenth try can come before the acknowledgment of the whole copy or not (see :doc:`link`), so ``generate`` refuses a case in which a trigger loses 16 or more copies in a row. In ``damaged_trigger_whole_follower`` the model replays the first trigger every 1.32 us from 57.94 us, and on 0ba85b8 far end 3 sends its twelve RTRs every 1.32 us from 57.99 us. Behind 700 ns of cable a round takes 2.72 us in the model and 2.64 us at far end 3. With the planted fault of ``refmodel-faults`` that restores the rule of ab671c5, under which an RTR neither counts nor restarts the count, the model drops port 3 of that case at 73.004 us, and the RTL of ab671c5 at 73.166 us. That model keeps port 3 of the cable case, which the RTL of ab671c5 drops at 74.016 us, because it takes the acknowledgment of the whole copy 660 ns after its arrival, while a loaded far end can send its next set up to 2.2 us later.
 
 Limits of the model
 -------------------

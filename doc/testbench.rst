@@ -8,8 +8,8 @@ The testbench drives ``hub_top`` only through its pins. Thirteen far-end models 
    ==========================  ===========================================================================
    File                        Contents
    ==========================  ===========================================================================
-   ``tb/hub_tb.sv``            top level: clocks, power-on reset, ``hub_top``, the models, domain resets,
-                               the hub's link state, progress and end of run
+   ``tb/hub_tb.sv``            top level: clocks, power-on reset, ``hub_top``, the models, lane cables,
+                               domain resets, the hub's link state, progress and end of run
    ``tb/far_end.sv``           the far-end lane model, one instance per port
    ``tb/far_end_code.sv``      8b/10b encoder tables and CRC-8, included by the far end
    ``tb/rgmii_phy.sv``         the RGMII PHY model
@@ -46,8 +46,8 @@ A case can add checks of its link events and counters with the scenario key ``li
    ``counters``          list of rules ``{"source", "counter", "ports", "least", "most"}``. The
                          counter of every listed port (all 13 by default) must lie within the
                          bounds. The source ``hub`` reads the ``LINKSTATS`` lines (``rx_errors``,
-                         ``gaps``, ``refused``, ``rtr_sent``, ``rsm_sent``, ``rsm_received``) and
-                         ``far_end`` the far ends' ``STATS`` lines
+                         ``gaps``, ``refused``, ``rtr_sent``, ``rsm_sent``, ``rsm_received``,
+                         ``timeouts``) and ``far_end`` the far ends' ``STATS`` lines
    ``slow_reply_times``  true to time every host slow-control request whose merged reply reached
                          the host. Fails only when no request can be timed
    ====================  ==========================================================================
@@ -163,6 +163,9 @@ The start-up exchange follows the link message model in ``model/link_message.m``
                               and ns have passed since then and since its last transfer left
    ``resume``                 transmits again, or goes on after a hang with its state kept
    ``restart``                power cycle, which also ends a drop
+   ``cable ns``               given at time 0 only. Moves every logged time to the hub's pin,
+                              ns earlier for what it receives and ns later for what it sends
+                              (see Lane cables)
    =========================  =================================================================
 
 .. table:: Observation lines of a far end
@@ -187,6 +190,15 @@ The rounding can only lengthen a measured latency. Besides the observation, a fa
 A ``garble`` run replaces whole symbols on the far end's own symbol boundaries, and the far end goes on with its stream after them with its link state untouched, as with ``corrupt``. The word sent is 0011110001 while the running disparity is negative and 1100001110 while it is positive (bit a first). It is in neither column, and it forms no comma, not even the seven-bit comma sequence, with itself or with any valid code next to it. It is balanced, and its sub-blocks end at the disparity it started from, so the far end keeps its running disparity, and the hub's decoder ends the run at the same disparity whether it keeps its own over a code error or takes it from the sub-blocks. The symbol after the run is therefore never a further error, and a run of 15 stays one symbol short of the PHY's lock-loss rule. A copy of the far end that always sends the negative column's word fails ``code_error_runs``, because port 9's run of 15 then leaves a disparity error behind it and the hub drops the port.
 
 The run starts at a slot start behind a packet slot, because the PHY may still hold its alignment for the first symbols after a probed idle set (see :doc:`phy`, Limits) and would not count them. Every slot that the run touches then starts inside it, so no set inside the run can be probed either. On a lane that carries packets the run starts within two slots of its line. The far end reports a run that has not started by the end of the simulation as an ``ERROR``, and its ``STATS`` line counts the symbols it sent as ``garbled``.
+
+Lane cables
+~~~~~~~~~~~
+
+A case can put a cable between the hub and a front end with the front-end key ``cable_ns`` (see :doc:`reference_model`), up to the 700 ns each way that the link timers allow. ``hubref`` writes it as a ``cable`` line at time 0, and ``hub_tb`` delays both directions of that port's lane by it from the power-on reset. A port without a cable is wired straight through, so every case without one runs exactly as before. hung_front_end_port9 and damaged_trigger_rounds_loaded gave the same observation, byte for byte, and the same counters with the testbench of 0ba85b8 and with the cables in place.
+
+The delay is a transport delay. The cable queues every edge with its due time and drives it out then, so every pulse passes whatever its width, where an inertial delay would swallow every bit. The queue holds 1024 edges, and 700 ns of lane carry at most 350. A cable whose queue fills reports an ``ERROR``. The usual forms do not work in Verilator 5.046. In a bench of the cable alone (not in the tree), fed a random bit every 2 ns for 10 us, the cable passed 2497 of 2498 edges, the last one still on its way at the end, and matched the input of 700 ns before at every bit. A non-blocking assignment with an intra-assignment delay of 700 ns passed 1174 edges, and a continuous assignment with that delay passed none.
+
+The far end moves every time it logs to the hub's pin: a packet it receives arrived the cable delay earlier, and a trigger or reply it sends reaches the hub that much later. The latency and reply checks therefore stay pin to pin at the hub with any cable.
 
 RGMII PHY model
 ---------------
@@ -319,14 +331,15 @@ The loopback bench tests the far end against itself before it meets the hub. Two
 Diagnosis
 ---------
 
-At the end of a run the testbench prints a ``LINKSTATS`` line per port with the hub's own link events: slots that the PHY discarded while locked (``rx_error``), packets that left a sequence gap, packets refused by a full queue, and the RTR and RSM sets sent and received. A far end prints a ``STATS`` line with its counters. Three plusargs, given when you run ``hub_tb`` by hand from a case directory, print traces:
+At the end of a run the testbench prints a ``LINKSTATS`` line per port with the hub's own link events: slots that the PHY discarded while locked (``rx_error``), packets that left a sequence gap, packets refused by a full queue, the RTR and RSM sets sent and received, and the acknowledgment time-outs of the link transmitter (``timeouts``, one for each cycle in which any channel times out). A far end prints a ``STATS`` line with its counters. Three plusargs, given when you run ``hub_tb`` by hand from a case directory, print traces:
 
 .. table:: Trace options of ``hub_tb``
 
    ================  ==================================================================================
    Plusarg           Lines printed
    ================  ==================================================================================
-   ``+link_trace``   ``LINKTRACE``: each ``rx_error`` with the delay tap, each gap, refused packet and RTR
+   ``+link_trace``   ``LINKTRACE``: each ``rx_error`` with the delay tap, each gap, refused packet, RTR and
+                     time-out
    ``+build_trace``  ``BUILDTRACE``: readout start and done, blocks taken, first and last event words
    ``+trace_lanes``  ``TRACE``: every slot a far end sends and receives
    ================  ==================================================================================
@@ -573,6 +586,71 @@ Besides the reference model's checks, the case has these link checks:
 The case fails on a link layer whose hung count restarts at a time-out only when no trigger was sent for the first time in its interval, and ``runs/hung-rounds-2026-12-24.md`` gives both runs.
 
 The link checks were seen to fail on copies of the case run on the working tree. Without the ``corrupt`` lines, the hub sent 2 resend markers to each of the two ports and the far ends saw no damaged slot, so 4 link checks failed. With ``copies`` 6, the hub sent 50 and the far ends saw 144 damaged slots, and 48 trigger checks failed with latencies up to 34.5 us, but neither port went down. A far end given a ``copies`` line for channel 1, towards the hub or with an unreadable count reports an ``ERROR``, and so does one whose claim never finds a packet by the end of the run. A claim must never take the whole copy of a packet claimed before. With a fifth claim on port 3 before round 1, run to 60 us, the far end reports that claim as never used and counts 12 damaged slots. A copy of the far end that let the claim take the whole copy of trigger 10 counted 15 damaged slots and sent 3 RTRs, and reported nothing.
+
+RTR rounds of a damaged trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``damaged_trigger_whole_follower`` and ``damaged_trigger_whole_follower_cable`` check the hung rule of :doc:`link` against a working far end that recovers a damaged trigger through RTR rounds. Ports 3 and 10 stream a transfer of 1500 DATs, as in the rounds case, and the uplink sends two triggers. A ``corrupt pkt0 out n`` line on each port, 1 us before the first trigger, claims that trigger, so its first copy and its next n - 1 replays are damaged. No claim is left for the second trigger, and every copy of it arrives whole. Each whole copy shows the far end the gap, so every damaged copy costs one RTR, one resend marker and one replay, and no time-out fires. The first case damages 12 copies of trigger 3f0e, sent at 56.10 us, with trigger 3f0f at 57.04 us and no cable. The second damages 5 copies of trigger 59a8, sent at 57.00 us, with trigger 59a9 at 58.15 us and 700 ns of cable each way on both lanes, and it adds trigger 59aa at 110 us, which arrives whole. Its latency at ports 3 and 10 and the merged busy-release behind their replies are held to 1200 ns, so the cable's shift of the far end's times to the hub's pins is checked as well. The cases run 445 and 460 us.
+
+.. table:: Link checks of the RTR-round cases, for n damaged copies
+
+   ==================================  =====================================================================
+   Check                               Passes when
+   ==================================  =====================================================================
+   ``stay_up``                         no port goes down
+   hub ``refused`` and ``rtr_sent``    0 on every port
+   hub ``rsm_sent``                    at least n on ports 3 and 10, one for each RTR
+   hub ``timeouts``                    0 on ports 3 and 10
+   far end ``rtr_sent``                exactly n on ports 3 and 10, one a round
+   far end ``slot_errors``             exactly n on ports 3 and 10
+   ==================================  =====================================================================
+
+The resend markers are bounded from below only, because the hub repeats the start-up marker in every slot until the far end's answer arrives, twice without a cable and eight times behind 700 ns. The time-out count stands in for an upper bound.
+
+.. table:: RTR-round cases on the RTL before and after the hung count took an RTR round as a try
+
+   ======================================  =======  ============================  ================================
+   Case                                    RTL      Ports 3 and 10                Result
+   ======================================  =======  ============================  ================================
+   damaged_trigger_whole_follower          ab671c5  down at 73.166 us, up at      FAIL, 71 of 77 and 3 link check
+                                                    173.182 us                    failures (both ports down, 15
+                                                                                  RTRs from the hub to port 3)
+   damaged_trigger_whole_follower          0ba85b8  up, 3f0e whole at 73.556 us   PASS, 86 of 86
+   damaged_trigger_whole_follower_cable    ab671c5  down at 74.016 us, up at      FAIL, 81 of 91 and the same 3
+                                                    174.082 us                    link check failures
+   damaged_trigger_whole_follower_cable    0ba85b8  up, 59a8 whole at 71.996 us   PASS, 100 of 100
+   ======================================  =======  ============================  ================================
+
+On 0ba85b8 far end 3 sent its RTRs every 1.32 us from 57.99 to 72.51 us without a cable, and every 2.64 us from 59.73 to 70.29 us with it. The hub sent 14 and 13 resend markers to each port and had no time-out. On ab671c5 the hub took both ports down 2048 lane cycles after it stored the damaged trigger, before the thirteenth copy in the first case and after the sixth copy had arrived whole in the second, whose acknowledgment had not yet reached the hub. The times are at the hub's pins.
+
+The cable was measured in the same runs with ``+trace_lanes``. Trigger 59a9 reached far end 3 at 59.715 us and far end 4, which has no cable, at 59.015 us, while both far ends took trigger 3f0f at the same moment in the first case. Far end 3 received the resend marker for each RTR 607 ns after sending it without a cable and 1967 ns after with it. The round trip grows by 1360 ns and not 1400 ns, because the hub sends the marker at its next slot start. Neither the hub nor the far ends saw a slot error on the cabled lanes other than the planted ones.
+
+The link checks and the cable were seen to fail on planted faults, each run on a copy in a build folder, with the RTL of 0ba85b8 unless the table names another.
+
+.. table:: Planted faults of the RTR-round cases and the lane cables
+
+   ===============================================  ====================================  ====================================
+   Fault                                            Case                                  Failed checks
+   ===============================================  ====================================  ====================================
+   every trigger-channel packet refused             damaged_trigger_whole_follower        ``refused`` (283 to 403 a port),
+   (``store_ready`` of ``link_receive``)                                                  hub ``rtr_sent``, ``timeouts`` (55
+                                                                                          and 52), 28 of 72 reference checks
+   case copy without the second trigger             damaged_trigger_whole_follower        ``timeouts`` (12 a port), far end
+                                                                                          ``rtr_sent`` (0), trigger 3f0e at
+                                                                                          57.6 us over the 20 us bound
+   case copy with 13 damaged copies                 damaged_trigger_whole_follower        far end ``rtr_sent`` and
+                                                                                          ``slot_errors`` (13)
+   case copy without the ``corrupt`` lines          damaged_trigger_whole_follower        ``rsm_sent`` (2), far end
+                                                                                          ``rtr_sent`` and ``slot_errors`` (0)
+   cable that drops an edge less than 4 ns after    damaged_trigger_whole_follower_cable  ports 3 and 10 never come up
+   the one before
+   cable queue of 128 edges                         damaged_trigger_whole_follower_cable  ``ERROR`` of a full queue at
+                                                                                          0.45 us, ports 3 and 10 never up
+   far end that logs at its own pin                 damaged_trigger_whole_follower_cable  trigger 59aa at ports 3 and 10 in
+                                                                                          1532 ns, both replies in 1488 ns
+   ===============================================  ====================================  ====================================
+
+The hung and damaged-trigger cases before these passed on 0ba85b8 as on 7f68302. hung_front_end_port9 passed 271 of 271 with port 9 down at 98.866 us, 78.7 us after the first bit of its first unanswered trigger, and up again at 198.916 us. damaged_trigger_three_times passed 261 of 261, damaged_trigger_loaded_front_ends 369 of 369, damaged_trigger_rounds_loaded 350 of 350 (32 resend markers to each port, 72 damaged slots, no RTR) and two_damaged_triggers_loaded 465 of 465 (50 resend markers, 96 damaged slots, no RTR). The listed miss hung_front_end_port9_trigger_burst still fails 4 of 731 checks, with port 9 down at 32.566 us by the crossbar's rule and up at 132.699 us, every delivery to the other ports in 832 ns and no refused packet or RTR on them.
 
 Both directions at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

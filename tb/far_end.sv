@@ -41,6 +41,9 @@ module far_end #(
   integer protocol_errors = 0, duplicates = 0, corruptions = 0, garbled_symbols = 0;
   integer hold_starts = 0, hold_longest_ns = 0;
 
+  // cable to the hub, each way. Every logged time is moved to the hub's pin.
+  reg [63:0] cable_ps = 0;
+
   // Times are logged in whole nanoseconds, rounded to widen a measured latency.
   task automatic observe_time(input [63:0] time_ps, input reg round_up);
     $write("OBS %0d %0d ", round_up ? (time_ps + 999) / 1000 : time_ps / 1000, PORT);
@@ -385,7 +388,7 @@ module far_end #(
         sent_packets = sent_packets + 1;
         // time a slow-control reply for the runner
         if (c == 2 && PORT != 0 && packet[67:64] == TRM)
-          $display("NOTE %0t far_end %0d: slow-control TRM %0d first sent", $time, PORT, packet[47:32]);
+          $display("NOTE %0t far_end %0d: slow-control TRM %0d first sent", $time + cable_ps, PORT, packet[47:32]);
       end else begin
         replayed_packets = replayed_packets + 1;
       end
@@ -456,13 +459,13 @@ module far_end #(
         if (slot_trigger && PORT == 0 && drop_mode == 0 && $time >= silent_until && !slot_garbled
             && !trigger_seen[slot_trigger_number]) begin
           trigger_seen[slot_trigger_number] = 1'b1;
-          observe_time(pin_time, 1'b0);
+          observe_time(pin_time + cable_ps, 1'b0);
           $display("trig_first %0d", slot_trigger_number);
         end
         if (slot_reply && PORT != 0 && drop_mode == 0 && $time >= silent_until && !slot_garbled
             && !reply_seen[slot_reply_number]) begin
           reply_seen[slot_reply_number] = 1'b1;
-          observe_time(pin_time, 1'b0);
+          observe_time(pin_time + cable_ps, 1'b0);
           $display("reply_first %0d", slot_reply_number);
         end
         check_link_timers();
@@ -907,7 +910,7 @@ module far_end #(
     // log the first good copy of a trigger
     if (bits[79:72] == {HDR, 4'd0} && PORT != 0 && link_up && !trigger_seen[bits[15:0]]) begin
       trigger_seen[bits[15:0]] = 1'b1;
-      observe_time($time + 1000, 1'b1);
+      observe_time($time + 1000 - cable_ps, 1'b1);
       $display("trig_last %0d", bits[15:0]);
     end
     if (!link_up) return;
@@ -951,7 +954,7 @@ module far_end #(
         request_whole[bits[47:32]] = 1'b1;
         request_time[bits[47:32]] = $time;
       end
-      observe_time($time + 1000, 1'b0);
+      observe_time($time + 1000 - cable_ps, 1'b0);
       $display("rx %0d %0s %016h", c, kind == HDR ? "HDR" : kind == TRM ? "TRM" : "DAT", bits[63:0]);
     end
   endtask
@@ -1137,6 +1140,16 @@ module far_end #(
             continue;
           end
 
+          // take the cable length, which hub_tb applies to the lane from the power-on reset
+          if (time_ns == 0 && event_name == "cable" && !start) begin
+            if ($sscanf(line, "%d %s %s %d", time_ns, port_name, event_name, count) != 4 || count < 0) begin
+              $display("ERROR far_end %0d: bad cable line: %0s", PORT, line);
+              protocol_errors = protocol_errors + 1;
+            end else
+              cable_ps = count * 64'd1000;
+            continue;
+          end
+
           // wait for time zero of the scenario
           if (!start) begin
             wait (start);
@@ -1206,6 +1219,10 @@ module far_end #(
               drop_mode = 0;
               hung = 1'b0;
               power_cycle(RESTART_SILENCE_NS);
+            end
+            "cable": begin
+              $display("ERROR far_end %0d: a cable is given at time 0 only: %0s", PORT, line);
+              protocol_errors = protocol_errors + 1;
             end
             default: begin
               $display("ERROR far_end %0d: unknown event: %0s", PORT, line);

@@ -65,10 +65,15 @@ module hub_tb;
   wire [12:0] far_link_up;
   reg   [6:0] reset_held = 7'd0;
 
+  // cable delay of each port, the same each way, from the stimulus
+  integer cable_ns [0:12];
+
   // Each far end gets its own phase, drift span and session number.
   genvar port;
   generate
     for (port = 0; port < 13; port = port + 1) begin : far
+      wire far_tx, far_rx, cable_to_hub, cable_to_far;
+
       far_end #(
         .PORT            (port),
         .PHASE_PS        ((port * 1237 + 300) % 8000),
@@ -80,10 +85,16 @@ module hub_tb;
       ) lane (
         .ref_clk (ref_clk),
         .start   (start),
-        .rx      (lane_tx[port]),
-        .tx      (lane_rx[port])
+        .rx      (far_rx),
+        .tx      (far_tx)
       );
       assign far_link_up[port] = lane.link_up;
+
+      // A port without a cable is wired straight through, so its timing stays exactly as before.
+      lane_cable #(.PORT(port)) to_hub (.in(far_tx), .delay_ns(cable_ns[port]), .out(cable_to_hub));
+      lane_cable #(.PORT(port)) to_far (.in(lane_tx[port]), .delay_ns(cable_ns[port]), .out(cable_to_far));
+      assign lane_rx[port] = cable_ns[port] == 0 ? far_tx : cable_to_hub;
+      assign far_rx = cable_ns[port] == 0 ? lane_tx[port] : cable_to_far;
     end
   endgenerate
 
@@ -174,7 +185,7 @@ module hub_tb;
 
   generate
     for (port = 0; port < 13; port = port + 1) begin : link_monitor
-      integer rx_errors = 0, gaps = 0, refused = 0, rtr_sent = 0, rsm_sent = 0, rsm_received = 0;
+      integer rx_errors = 0, gaps = 0, refused = 0, rtr_sent = 0, rsm_sent = 0, rsm_received = 0, timeouts = 0;
 
       always @(posedge dut.core.ports[port].link.lane_clk) begin
         if (dut.core.ports[port].rx_error && dut.core.ports[port].rx_locked) begin
@@ -203,11 +214,16 @@ module hub_tb;
           rsm_sent = rsm_sent + 1;
         if (dut.core.ports[port].rx_os_valid && dut.core.ports[port].rx_os_type == 8'h96)
           rsm_received = rsm_received + 1;
+        if (dut.core.ports[port].link.transmit.timeout != 3'b000) begin
+          timeouts = timeouts + 1;
+          if (link_trace)
+            $display("LINKTRACE %0t %0d time-out of channels %b", $time, port, dut.core.ports[port].link.transmit.timeout);
+        end
       end
 
       final
-        $display("LINKSTATS %0d rx_errors=%0d gaps=%0d refused=%0d rtr_sent=%0d rsm_sent=%0d rsm_received=%0d",
-                 port, rx_errors, gaps, refused, rtr_sent, rsm_sent, rsm_received);
+        $display("LINKSTATS %0d rx_errors=%0d gaps=%0d refused=%0d rtr_sent=%0d rsm_sent=%0d rsm_received=%0d timeouts=%0d",
+                 port, rx_errors, gaps, refused, rtr_sent, rsm_sent, rsm_received, timeouts);
     end
   endgenerate
 
@@ -360,7 +376,9 @@ module hub_tb;
       $finish;
     end
 
-    // find the end time first
+    // find the end time and the cables first
+    for (index = 0; index < 13; index = index + 1)
+      cable_ns[index] = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("ERROR hub_tb: cannot open %0s", path);
@@ -375,6 +393,18 @@ module hub_tb;
       if (time_ns == 0 && event_name == "drop" && $sscanf(line, "%d %d", time_ns, index) == 2 && index >= 0
           && index < 13)
         present[index] = 1'b0;
+
+      // A cable is in place from the power-on reset.
+      if (event_name == "cable") begin
+        if ($sscanf(line, "%d %d %s %d", time_ns, index, event_name, length_ns) == 4 && time_ns == 0
+            && index >= 0 && index < 13 && length_ns >= 0) begin
+          cable_ns[index] = length_ns;
+          $display("CABLE port %0d: %0d ns each way", index, length_ns);
+        end else begin
+          errors = errors + 1;
+          $display("ERROR hub_tb: bad cable line: %0s", line);
+        end
+      end
     end
     $fclose(file);
     if (end_ps == 0) begin
@@ -466,6 +496,48 @@ module hub_tb;
       $fflush;
     end
     $finish;
+  end
+
+endmodule
+
+// Lane cable
+module lane_cable #(
+  parameter integer PORT = 0
+) (
+  input  wire        in,
+  input  wire [31:0] delay_ns,
+  output reg         out
+);
+
+  // Every edge is queued with its due time, so pulses shorter than the delay pass
+  // as they are. Verilator does not schedule intra-assignment delays one by one.
+  localparam integer DEPTH = 1024;
+  reg [63:0] due [0:DEPTH-1];
+  reg        value [0:DEPTH-1];
+  integer    written = 0;
+  integer    read = 0;
+  reg        overflow = 1'b0;
+
+  always @(posedge in or negedge in) begin
+    if (delay_ns != 0) begin
+      if (written - read >= DEPTH && !overflow) begin
+        overflow = 1'b1;
+        $display("ERROR %0t lane_cable %0d: more than %0d edges on the way", $time, PORT, DEPTH);
+      end
+      due[written % DEPTH] = $time + delay_ns * 64'd1000;
+      value[written % DEPTH] = in;
+      written = written + 1;
+    end
+  end
+
+  initial begin
+    out = 1'b0;
+    forever begin
+      wait (read != written);
+      if (due[read % DEPTH] > $time) #(due[read % DEPTH] - $time);
+      out = value[read % DEPTH];
+      read = read + 1;
+    end
   end
 
 endmodule

@@ -20,6 +20,11 @@ DOWN_DETECT_MIN_NS = 400
 DOWN_DETECT_MAX_NS = 9000
 RESTART_DETECT_NS = 660
 
+# The link layer's hung count runs from the oldest unacknowledged trigger's store or last move and restarts
+# at every try, which is a trigger time-out or an RTR that rewinds the trigger channel to that trigger. The
+# link goes down at the seventeenth try without a move or when the count reaches 2048 lane cycles.
+HUNG_COUNT_NS = 2048 * 8
+
 # A front end that keeps its lane but takes nothing, acknowledges nothing and sends no RTR restarts the
 # hung count at every trigger time-out, so the link layer drops it at the seventeenth time-out without a
 # move, whether or not more triggers follow. It sends an ordered set in every slot, so no time-out waits
@@ -41,6 +46,9 @@ HANG_HOLD_OFF_NS = 100_000
 LOCK_LOSS_SYMBOLS = 16
 GARBLE_DETECT_MIN_NS = 600
 GARBLE_DROP_BOUND_NS = 1000
+
+# Longest cable to a front end, each way, that the link chapter's timers allow
+CABLE_MAX_NS = 700
 
 # Least delay of a front-end reply after its request
 REPLY_MARGIN_NS = 1500

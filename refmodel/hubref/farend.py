@@ -27,9 +27,17 @@ class Link:
         self.garble_detect_ns = k.GARBLE_DETECT_MIN_NS
         self.garbles = []
         self.far_end = None
+        self.cable_ns = 0
         self.far_tx = Transmitter(sim, port, "in%d" % port, self.to_hub, self.hub_block_end)
         self.hub_tx = Transmitter(sim, port, "out%d" % port, self.to_far, self.far_block_end)
         self.hub_tx.offered = self.hub_offered
+        self.hub_tx.gave_up = self.stall_dropped
+
+    # A cable delays both directions alike
+    def set_cable(self, cable_ns):
+        self.cable_ns = cable_ns
+        self.far_tx.wire_ns = cable_ns
+        self.hub_tx.wire_ns = cable_ns
 
     def to_hub(self, channel, ptype, payload):
         self.hub.receive(self.port, channel, ptype, payload)
@@ -40,7 +48,8 @@ class Link:
     def to_far(self, channel, ptype, payload):
         if not self.listening:
             return
-        self.recorder.rx(self.port, channel, ptype, payload, self.sim.now)
+        # log the arrival at the hub's pin, as the testbench does
+        self.recorder.rx(self.port, channel, ptype, payload, self.sim.now - self.cable_ns)
         if self.far_end is not None:
             self.far_end.receive(channel, ptype, payload)
 
@@ -142,6 +151,17 @@ class Link:
             self.hub.port_down(self.port, False, hung=True)
             self.far_tx.disable()
             self.hub_tx.disable()
+
+    # The hung count gave up on a working far end whose trigger lost too many copies in a row. The link is held
+    # down for the hold-off and then rejoins with its session kept.
+    def stall_dropped(self):
+        if self.port not in self.hub.up:
+            return
+        self.hold_until = self.sim.now + k.HANG_HOLD_OFF_NS
+        self.hub.port_down(self.port, False, hung=True)
+        self.far_tx.disable()
+        self.hub_tx.disable()
+        self.schedule_up(k.HANG_HOLD_OFF_NS + self.rejoin_ns, False)
 
     # Resume the lane, or rejoin when the hub saw it go down
     def resume(self):

@@ -66,6 +66,10 @@ def stimulus(scenario, sends):
         if text is not None:
             timed.append((event["time"], len(sends) + order, "%d %s %s" % (event["time"], event["port"], text)))
     timed += host.stimulus_lines(scenario, len(sends))
+    # Give each cable at time 0, which the testbench applies from the power-on reset
+    for port in sorted(scenario.connected - {0}):
+        if scenario.front_ends[port]["cable_ns"]:
+            timed.append((0, -2, "0 %d cable %d" % (port, scenario.front_ends[port]["cable_ns"])))
     # Let each far end hold a readout transfer until its request is in and its response time has passed
     if scenario.reactive:
         for port in sorted(scenario.connected - {0}):
@@ -391,6 +395,14 @@ def generate(scenario, outdir, log=print):
         run = Run(scenario, auto=False, corner=corner)
         recorder = run.execute(replay_events(scenario, sends))
         runs.append((run, recorder))
+
+    # Refuse a trigger that loses 16 copies or more in a row. The seventeenth try may then come before the
+    # acknowledgment of a whole copy, so whether and when the link layer drops the port is left open.
+    for run in [first] + [run for run, _ in runs]:
+        for link in run.links.values():
+            if link.hub_tx.most_tries >= k.HANG_TIMEOUTS - 1:
+                raise ValueError("%s: a trigger to port %d loses %d copies in a row, more than the 15 that keep a "
+                                 "working far end" % (scenario.name, link.port, link.hub_tx.most_tries))
 
     # Leave the last stretch of an open-ended case unchecked
     tail = scenario.end_ns - END_MARGIN_NS if scenario.open_end else scenario.end_ns

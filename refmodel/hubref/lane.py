@@ -78,6 +78,17 @@ class Transmitter:
         self.last_transfer = None
         self.offered = None
 
+        # cable delay of this direction, the same as the other's
+        self.wire_ns = 0
+
+        # hung count of the trigger channel, kept for the hub's transmitters, which set gave_up
+        self.gave_up = None
+        self.stall_entry = None
+        self.stall_tries = 0
+        self.stall_check = None
+        self.tries = []
+        self.most_tries = 0
+
     # Queue a transfer
     def offer(self, channel, packets, tag=None):
         transfer = next(self.transfer_ids)
@@ -156,7 +167,9 @@ class Transmitter:
                 if channel == 0 and self.queues[0][0].ptype == HDR:
                     self.corrupted_triggers.append((now, self.queues[0][0].payload & 0xFFFF))
             self.corrupted.append((now, "garble" if spoiled else kind))
-            self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS
+            self.channel_stalled_until[channel] = now + k.RETRANSMIT_NS + 2 * self.wire_ns
+            if channel == 0 and self.gave_up is not None:
+                self.trigger_damaged(self.queues[0][0], self.channel_stalled_until[channel])
             self.free_at = now + k.SLOT_NS
             self.since_set = 0
             self.kick()
@@ -169,7 +182,7 @@ class Transmitter:
             self.eob_pending = False
             self.awaiting_ack = True
             self.block_count = 0
-            self.inflight = (None, self.sim.at(now + k.SLOT_NS, self.block_end))
+            self.inflight = (None, self.sim.at(now + k.SLOT_NS + self.wire_ns, self.block_end))
             self.kick()
             return
 
@@ -185,16 +198,88 @@ class Transmitter:
             self.block_count += 1
             if self.block_count == k.BLOCK_PACKETS or entry.ptype == TRM:
                 self.eob_pending = True
-        self.inflight = ((channel, entry), self.sim.at(now + k.SLOT_NS, self.arrive, channel, entry))
+        self.inflight = ((channel, entry), self.sim.at(now + k.SLOT_NS + self.wire_ns, self.arrive, channel, entry))
+        if entry is self.stall_entry:
+            self.sim.at(now + k.SLOT_NS + 2 * self.wire_ns + k.ACK_NS, self.trigger_moved, entry)
         self.kick()
 
     def arrive(self, channel, entry):
         self.inflight = None
         self.deliver(channel, entry.ptype, entry.payload)
 
+    # The ACK crosses the cable before it frees the sender
     def ack(self):
+        if self.wire_ns:
+            self.sim.at(self.sim.now + self.wire_ns, self.take_ack)
+        else:
+            self.take_ack()
+
+    def take_ack(self):
         self.awaiting_ack = False
         self.kick()
+
+    # The hung count of the trigger channel runs from the oldest trigger's store, here its first damaged copy,
+    # until the far end acknowledges a whole copy. A replay comes either from an acknowledgment time-out or,
+    # when a later trigger arrives whole and shows the far end the gap, from the far end's RTR. Each one is a
+    # try that restarts the count, and the link gives up at the seventeenth try without a move or when the
+    # count reaches 2048 lane cycles.
+    def trigger_damaged(self, entry, replay):
+        if entry is not self.stall_entry:
+            self.stall_entry = entry
+            self.stall_tries = 0
+            self.restart_count()
+        self.sim.at(replay, self.trigger_try, entry)
+
+    def trigger_try(self, entry):
+        if entry is not self.stall_entry or not self.enabled:
+            return
+        by_rtr = self.follower_whole()
+        self.stall_tries += 1
+        self.most_tries = max(self.most_tries, self.stall_tries)
+        self.restart_count()
+        self.tries.append((self.sim.now, "rtr" if by_rtr else "timeout", self.stall_tries))
+        if self.stall_tries >= k.HANG_TIMEOUTS:
+            self.give_up()
+
+    # A later trigger arrives whole when no claim or pending error is left to take its first copy
+    def follower_whole(self):
+        claims = len(self.copy_claims["pkt0"])
+        pending = self.corrupt_pending.count("pkt0")
+        for entry in list(self.queues[0])[1:]:
+            if self.copies_left.get(entry, 0) > 0:
+                continue
+            if entry in self.copies_left:
+                return True
+            if claims:
+                claims -= 1
+            elif pending:
+                pending -= 1
+            else:
+                return True
+        return False
+
+    def restart_count(self):
+        self.sim.cancel(self.stall_check)
+        self.stall_check = self.sim.at(self.sim.now + k.HUNG_COUNT_NS, self.count_ended, self.stall_entry)
+
+    def count_ended(self, entry):
+        self.stall_check = None
+        if entry is self.stall_entry and self.enabled:
+            self.give_up()
+
+    def trigger_moved(self, entry):
+        if entry is self.stall_entry:
+            self.clear_count()
+
+    def clear_count(self):
+        self.sim.cancel(self.stall_check)
+        self.stall_check = None
+        self.stall_entry = None
+        self.stall_tries = 0
+
+    def give_up(self):
+        self.clear_count()
+        self.gave_up()
 
     # Damage a copy of the packet at the head of the channel when it has copies left to lose, claiming it
     # first when a claim waits. The head is always a packet not yet taken, because it leaves on delivery.
@@ -235,6 +320,7 @@ class Transmitter:
         self.enabled = False
         self.sim.cancel(self.scheduled)
         self.scheduled = None
+        self.clear_count()
 
         # Take back the packet on the wire, which the far end never completes
         if self.inflight is not None:

@@ -73,6 +73,7 @@ class Run:
             self.links[port] = link
             self.hub.links[port] = link
             if port != 0 and port in scenario.front_ends:
+                link.set_cable(scenario.front_ends[port].get("cable_ns", 0))
                 config = dict(scenario.front_ends[port])
                 config["auto"] = auto and config.get("auto", True)
                 front_end = FrontEnd(self.sim, port, config, link, self.send)
@@ -167,11 +168,12 @@ class Run:
         return slots
 
     def reply_slots(self, port):
-        # First slot of the TRM of each busy-release that a front end sends
+        # First slot of the TRM of each busy-release that a front end sends, at the hub's pin
         slots = {}
-        for time, channel, ptype, payload in self.links[port].far_tx.sent_log:
+        link = self.links[port]
+        for time, channel, ptype, payload in link.far_tx.sent_log:
             if channel == TRIGGER and ptype == pk.TRM:
-                slots.setdefault((payload >> 32) & 0xFFFF, time)
+                slots.setdefault((payload >> 32) & 0xFFFF, time + link.cable_ns)
         return slots
 
     def downstream_trigger_slots(self, port):

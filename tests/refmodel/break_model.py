@@ -133,6 +133,18 @@ FAULTS = [
     ("copy claims ignored by the lane", "lane.py", "or self.copy_hit(channel):", "or False:"),
     ("copy count left out of the stimulus", "generate.py", 'text += " %d" % event["copies"]', 'text += ""'),
     ("copies accepted towards the hub", "scenario.py", '(copies < 1 or direction != "out" or', "(copies < 1 or"),
+    ("RTR round neither counts nor restarts the hung count", "lane.py",
+     "        self.stall_tries += 1\n        self.most_tries = max(self.most_tries, self.stall_tries)\n"
+     "        self.restart_count()\n",
+     "        if not by_rtr:\n            self.stall_tries += 1\n"
+     "            self.most_tries = max(self.most_tries, self.stall_tries)\n            self.restart_count()\n"),
+    ("seventeenth try keeps a working far end", "lane.py", "        if self.stall_tries >= k.HANG_TIMEOUTS:\n",
+     "        if False:\n"),
+    ("sixteen damaged copies accepted", "generate.py", "if link.hub_tx.most_tries >= k.HANG_TIMEOUTS - 1:",
+     "if link.hub_tx.most_tries >= k.HANG_TIMEOUTS:"),
+    ("replay round without the cable", "lane.py", "now + k.RETRANSMIT_NS + 2 * self.wire_ns", "now + k.RETRANSMIT_NS"),
+    ("far end's arrivals logged behind the cable", "farend.py", "self.sim.now - self.cable_ns)", "self.sim.now)"),
+    ("cable left out of the stimulus", "generate.py", 'if scenario.front_ends[port]["cable_ns"]:', "if False:"),
 ]
 
 

@@ -466,3 +466,68 @@ def test_trigger_copies_damaged_by_sequence_number():
         event = {"t": 9000, "port": 1, "do": "corrupt", "slot": slot, "direction": direction, "copies": 3}
         with pytest.raises(ValueError):
             Scenario({"end_ns": 80000, "events": [event]})
+
+
+def damaged_trigger_scenario(copies, follower=True, cable_ns=0):
+    front_end = {"cable_ns": cable_ns} if cable_ns else {}
+    events = [{"t": 9000, "port": 3, "do": "corrupt", "slot": "pkt0", "direction": "out", "copies": copies},
+              {"t": 10000, "do": "trigger", "number": 5}]
+    if follower:
+        events.append({"t": 10940, "do": "trigger", "number": 6})
+    return {"end_ns": "rejoin+200000", "connected": [0, 1, 3], "front_ends": {"3": front_end}, "events": events}
+
+
+def test_rtr_round_counts_as_a_try():
+    # A whole follower shows the far end the gap, so every replay comes from an RTR round, which must restart
+    # the hung count like a time-out. Fifteen damaged copies keep the port, also behind 700 ns of cable.
+    for copies, follower, cable_ns, kind in ((12, True, 0, "rtr"), (15, True, 0, "rtr"), (15, True, 700, "rtr"),
+                                             (15, False, 0, "timeout")):
+        run, recorder = simulate(damaged_trigger_scenario(copies, follower, cable_ns))
+        tries = run.links[3].hub_tx.tries
+        assert [state for _, state in port_changes(recorder, 3)] == ["up"]
+        assert [(found, count) for _, found, count in tries] == [(kind, index + 1) for index in range(copies)]
+        assert all(later - earlier == k.RETRANSMIT_NS + 2 * cable_ns
+                   for (earlier, _, _), (later, _, _) in zip(tries, tries[1:]))
+        numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(3, 0)]]
+        assert numbers == ([5, 6] if follower else [5])
+
+
+def test_seventeenth_try_drops_a_working_far_end():
+    for follower in (True, False):
+        run, recorder = simulate(damaged_trigger_scenario(17, follower))
+        tries = run.links[3].hub_tx.tries
+        changes = port_changes(recorder, 3)
+        assert [state for _, state in changes] == ["up", "down", "up"]
+        assert len(tries) == 17 and changes[1][0] == tries[-1][0]
+        assert changes[2][0] >= changes[1][0] + k.HANG_HOLD_OFF_NS
+
+        # The port rejoins with its session kept, and the eighteenth copy brings the triggers in order
+        numbers = [payload & 0xFFFF for _, ptype, payload in recorder.rx_log[(3, 0)]]
+        assert numbers == ([5, 6] if follower else [5])
+        assert recorder.rx_log[(3, 0)][0][0] > changes[2][0]
+
+
+def test_sixteen_damaged_copies_refused():
+    from hubref.generate import generate
+    with pytest.raises(ValueError, match="loses 16 copies"):
+        generate(Scenario(damaged_trigger_scenario(16)), "/nonexistent/never-written", log=lambda text: None)
+
+
+def test_cable_delays_both_directions():
+    from hubref.generate import stimulus
+    data = damaged_trigger_scenario(2, cable_ns=700)
+    run, recorder = simulate(data)
+    plain_run, plain = simulate(damaged_trigger_scenario(2))
+
+    # Each round grows by the cable both ways, and the far end's arrivals are logged at the hub's pin
+    assert [time for time, _, _ in run.links[3].hub_tx.tries] == [
+        time + (index + 1) * 1400 for index, (time, _, _) in enumerate(plain_run.links[3].hub_tx.tries)]
+    assert recorder.rx_log[(3, 0)][0][0] == plain.rx_log[(3, 0)][0][0] + 2 * 1400
+    assert recorder.rx_log[(1, 0)] == plain.rx_log[(1, 0)]
+    assert [line for line in stimulus(Scenario(data), []) if "cable" in line] == ["0 3 cable 700"]
+
+    # The busy-release leaves the far end a cable later and reaches the hub another cable later
+    assert run.reply_slots(3)[5] == plain_run.reply_slots(3)[5] + 2 * 1400 + 2 * 700
+    for cable_ns in (-1, k.CABLE_MAX_NS + 1):
+        with pytest.raises(ValueError):
+            Scenario(damaged_trigger_scenario(2, cable_ns=cable_ns))
