@@ -54,7 +54,7 @@ Every front end in a scenario is a behaviour model. When it receives a trigger i
 
 Every scenario starts the same way. At 2 us the uplink writes 1 to ETHERNET_CONTROL (0x0048) in a slow-control request to the hub's own address (transfer number 0xFFF0), and at 6 us the PHY model sends an ARP request. The model's gigabit port starts no frame until that write has reached the hub, and a core reset clears the register again, so a case with a core reset writes it again once the uplink is back (``reset_core`` does so at the rejoin bound plus 30 us). The reply to the write must carry status 0, which holds since the register was added (fe9493c).
 
-A run of code errors (the ``garble`` event) acts by its length. From the sixteenth symbol in a row the hub's lane PHY loses lock (see :doc:`phy`), and the link goes down with the session kept. The lane is clean again right after the run, so the eye search starts at once and the port rejoins as after a short drop, with nothing lost. A block that was partly received at the drop therefore leaves whole in a late sub-event. A shorter run only loses the packets of the slots it covers. The model takes every packet whose slot starts within one slot plus the run after the event, and each one stalls its channel for a retransmission round trip, as a corrupted packet does. No link goes down, and only timing changes. The hub must take the port down within 1 us of the event, far below the 6 us of the PHY's loss timer, which alone would not fire at all while valid sets still arrive behind the run. The table derives the bound.
+A run of code errors (the ``garble`` event) acts by its length. From the sixteenth symbol in a row the hub's lane PHY loses lock (see :doc:`phy`), and the link goes down with the session kept. The lane is clean again right after the run, so the eye search starts at once and the port rejoins as after a short drop, with nothing lost. A block that was partly received at the drop therefore leaves whole in a late sub-event. A shorter run only loses the packets of the slots it covers. The model takes every packet whose slot starts within one slot plus the run after the event, and each one stalls its channel for a retransmission round trip, as a corrupted packet does. No link goes down, and only timing changes. The hub must take the port down within 1 us of the event, far below the 6.8 us of the PHY's loss timer, which alone would not fire at all while valid sets still arrive behind the run. The table derives the bound.
 
 .. table:: Drop after a run of 16 code errors, from its event to ``core_port_up`` low
 

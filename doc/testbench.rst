@@ -538,7 +538,7 @@ In hung_front_end_port9_trigger_burst the other ports refuse busy-release packet
 Runs of code errors
 ~~~~~~~~~~~~~~~~~~~
 
-``code_error_runs`` checks the PHY's lock-loss rule of 16 code or disparity errors in a row at the pins, with runs short enough that valid sets still arrive behind them, so the 6 us timer cannot stand in for the rule. With the RTL of 069e8d0 the case passes 113 of 113 checks and all its link checks. Port 3's run started 8 ns after its line at 23.000 us, and the hub took the port down at 23.482 us, 154 ns after the run's last symbol left the far end. The port came up again with its session kept at 51.966 us, and its transfer left whole in a late sub-event. Port 9's run cost the two slots it covered (``rx_errors`` 2 and one RTR), and no other port showed an ``rx_error`` or went down.
+``code_error_runs`` checks the PHY's lock-loss rule of 16 code or disparity errors in a row at the pins, with runs short enough that valid sets still arrive behind them, so the lock timer cannot stand in for the rule. With the RTL of 069e8d0 the case passes 113 of 113 checks and all its link checks. Port 3's run started 8 ns after its line at 23.000 us, and the hub took the port down at 23.482 us, 154 ns after the run's last symbol left the far end. The port came up again with its session kept at 51.966 us, and its transfer left whole in a late sub-event. Port 9's run cost the two slots it covered (``rx_errors`` 2 and one RTR), and no other port showed an ``rx_error`` or went down.
 
 .. table:: code_error_runs on the RTL and on planted faults
 
