@@ -552,16 +552,15 @@ Detection
    Rule                    Condition                                                              Time to drop
    ======================  =====================================================================  ====================
    oldest trigger stalled  in the link layer, the oldest unacknowledged trigger has waited 2048   16.4 us after the
-                           lane cycles since its last move or the trigger channel's last          last move or
-                           time-out, whatever RTRs arrive, or the trigger channel times out for   time-out, or 73 to
-                           the seventeenth time without a move (see :doc:`link`)                  123 us after the
-                                                                                                  store
+                           lane cycles since its last move or its last try, or the seventeenth    last move or try,
+                           try comes without a move. A try is a time-out of the trigger channel   or at the
+                           or an RTR that rewinds the channel to that trigger (see :doc:`link`)   seventeenth try
    trigger not taken       in the crossbar, a trigger is broadcast while this port's pending      2 core cycles after
                            bit still holds the trigger before                                     that broadcast (3 to
                                                                                                   leave every mask)
    ======================  =====================================================================  ====================
 
-A front end that takes nothing and sends no RTR is dropped at the seventeenth time-out, whether or not new triggers follow, because a working front end whose every copy of a trigger is damaged shows the hub nothing else. The 2048-cycle limit lies above the longest interval between two restarts of the count while a far end takes the replays of damaged triggers, which :doc:`link` derives, and the specification's 10 us applies to a port that loses lock or power. It does not restart on an RTR, so a front end that refuses triggers while more follow is dropped 16.38 us after the oldest trigger last moved or timed out, and ``core_port_up`` falls a few core cycles later (review row R34). In ``make link-smoke`` such a front end went down 16.40 us after its oldest trigger last moved, with no time-out in between (RTL of 7f68302). The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
+A front end that takes nothing and sends no RTR is dropped at the seventeenth time-out, 73 to 123 us after the store, whether or not new triggers follow, because a working front end whose every copy of a trigger is damaged shows the hub nothing else. A front end that refuses triggers while more follow sends an RTR for the gap behind each of them. Every such RTR rewinds the trigger channel to the refused trigger and counts as a try, so the front end is dropped at its seventeenth RTR, and ``core_port_up`` falls a few core cycles later (review rows R34 and R54). In ``make link-smoke`` such a front end went down 23.4 to 27.8 us after its oldest trigger last moved, with no time-out in between (seeds 1 to 5, RTL of 0ba85b8). The 2048-cycle limit lies above the longest interval between two restarts of the count while a far end takes the replays of damaged triggers, which :doc:`link` derives, and the specification's 10 us applies to a port that loses lock or power. The crossbar rule catches a front end that acknowledges now and then but takes triggers more slowly than they arrive, whose oldest trigger keeps moving (review row R35).
 
 A port holds 50 triggers before the crossbar rule can fire: 32 in the link layer's trigger window, 16 in its trigger transmit queue, 1 in the port-end stage's transmit register and 1 in the crossbar (the shared register with the port's pending bit). At the highest trigger rate, one trigger in every slot of the uplink (4.55 M/s), a port that takes none and sends no RTR would be given more than 300 triggers before the link rule drops it at its seventeenth time-out, 73 us or more after the first, so at that rate a fully hung port is dropped by the crossbar rule at its 51st trigger, about 11 us after its first. A healthy port takes a trigger within two cycles of its broadcast, because its port-end register empties whenever the link layer's trigger queue has room, and triggers reach the crossbar at most one per uplink slot (13 core cycles).
 
@@ -593,8 +592,8 @@ A hung port is in the missing-port mask of every busy-release, slow-control and 
    ================================================  ==========================
    triggers held for one port                        32 + 16 + 1 + 1 = 50
    oldest trigger unacknowledged before the drop     2048 lane cycles (16.384 us)
-                                                     after its last move or time-out,
-                                                     or 17 trigger time-outs
+                                                     after its last move or try,
+                                                     or 17 tries
    triggers sent to a hung port before the drop      51, at one trigger per uplink slot
    crossbar drop to ``port_drop`` pulse              2 core cycles after the broadcast
    crossbar drop to the port out of every mask       3 core cycles after the broadcast

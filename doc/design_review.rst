@@ -218,9 +218,9 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R34
      - high
      - The front end of port 5 stops taking packets, with triggers every 2 us. Trigger k is refused at its full queue (d = 0) and trigger k + 1 leaves a gap, so the front end sends an RTR. The RTR rewinds every channel and restarts the hub's trigger time-out count, and the replay repeats the refusal and the gap, so an RTR arrives about every 1.5 us. The count never reaches 512 cycles and the 8.2 us rule never fires. Only the backstop drops the port, once 51 triggers wait, about 102 us after trigger k.
-     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). Every trigger time-out restarts the count, and the seventeenth time-out without a move also takes the link down (7f68302, R52). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
-     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of its oldest trigger's last move, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``. For the restart on a lone trigger's time-out, the smoke phases ``trigger-replays`` (five copies discarded, the port kept) and ``trigger-tries`` (every copy discarded, the port dropped at the seventeenth time-out), and the pin-level case ``damaged_trigger_three_times`` (the copies of 15 lone triggers to two loaded ports each damaged three times).
-     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It passes 270 of 270 at 97a1f2d. ``damaged_trigger_three_times`` fails on acdfd05 (ports 1 and 12 down 16.9 us after the first trigger) and passes on 5d0fe71 and 97a1f2d, and ``hung_front_end_port9`` fails on 5d0fe71, whose count restarted on every time-out (port 9 kept), and passes on 97a1f2d. ``trigger-replays`` fails on the link layer of acdfd05. ``hung_front_end_port9`` passes on 4f8a202 (270 of 270).
+     - The link layer times the trigger channel's oldest unacknowledged packet apart from the time-out count and takes the link down when it has not moved for 2048 lane cycles, whatever RTRs arrive (562bb68). Every trigger time-out restarts the count, and the seventeenth time-out without a move also takes the link down (7f68302, R52). An RTR that rewinds the trigger channel to its unmoved oldest trigger restarts the count too and counts as a try, so such a front end is dropped at its seventeenth RTR (0ba85b8, R54). The first smoke run showed that the end answering a stream of RTRs sent only RSMs, so its own triggers went unacknowledged and the far end took it for hung. The IDL after an RSM is therefore urgent.
+     - ``make link-smoke``, phase in which end B's core stops taking packets while its lane stays up, so that it refuses triggers and sends RTRs for the gaps: end A must go down within ``STALL_CYCLES`` lane cycles (1024, 2048 since the hung limit was raised) and a slot of the last restart of its count, or within a slot of its seventeenth try, report ``core_port_hung``, come back after 100 to 130 us without a restart and lose nothing. The pin-level case ``hung_front_end_port9``. For the restart on a lone trigger's time-out, the smoke phases ``trigger-replays`` (five copies discarded, the port kept) and ``trigger-tries`` (every copy discarded, the port dropped at the seventeenth time-out), and the pin-level case ``damaged_trigger_three_times`` (the copies of 15 lone triggers to two loaded ports each damaged three times).
+     - Link side built. ``make link-smoke`` passes seeds 1 to 3 (end A down 8208 ns after the oldest trigger last moved, 16400 ns with the limit of 2048 cycles, back after 100.2 us), and the phase fails on the link layer of 5f64f10, which stays up. ``hung_front_end_port9`` on 94ac861 drops port 9 and lets it rejoin, but fails 1 of 271 checks: the uplink gets a busy-release for trigger 9 with port 9 missing that the reference model does not expect. It passes 270 of 270 at 97a1f2d. ``damaged_trigger_three_times`` fails on acdfd05 (ports 1 and 12 down 16.9 us after the first trigger) and passes on 5d0fe71 and 97a1f2d, and ``hung_front_end_port9`` fails on 5d0fe71, whose count restarted on every time-out (port 9 kept), and passes on 97a1f2d. ``trigger-replays`` fails on the link layer of acdfd05. ``hung_front_end_port9`` passes on 4f8a202 (270 of 270). With 0ba85b8 end A goes down at the seventeenth RTR, 23.4 to 27.8 us after its oldest trigger last moved (``make link-smoke``, seeds 1 to 5).
    * - R35
      - high
      - The backstop sets ``hung_ports``, which clears only when ``port_up`` falls or PORT_ENABLE is cleared. A front end that takes one trigger every 440 ns while one arrives every 220 ns fills its 51 places in about 22 us and is dropped by the backstop. Its acknowledgments keep moving, so its link stays up, and when it recovers it never rejoins without a register write. The port of R34 ends the same way.
@@ -314,7 +314,7 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R50
      - high
      - Two front ends (ports 4 and 8) stream readout toward the hub, and every 42 to 46 us the uplink sends two triggers 0.5 to 2 us apart. The copies of both triggers to those ports are damaged on their first transmission and on their first two replays. With two triggers stored, the hung count of 97a1f2d restarted on no time-out, because a later trigger was taken to show a working far end the gap. Here every copy of both is lost, so only the time-outs recover them, each round adds about 850 lane cycles, and the third round takes a healthy port down 17.5 us after the first trigger and holds it down for 100 us.
-     - Every trigger time-out restarts the count (7f68302, R52). From 4f8a202 to 1a9145d the count restarted on a time-out only when no trigger had been sent for the first time in its interval, which R52 showed to be wrong.
+     - Every trigger time-out restarts the count (7f68302, R52), and so does an RTR that rewinds the trigger channel to its unmoved oldest trigger (0ba85b8, R54). From 4f8a202 to 1a9145d the count restarted on a time-out only when no trigger had been sent for the first time in its interval, which R52 showed to be wrong.
      - ``two_damaged_triggers_loaded`` in ``make tb-short`` (16 pairs of triggers, each copy to ports 4 and 8 damaged three times, no port may go down, exactly 48 time-out RSMs per port besides the two at start-up). It fails on ecb6deb, where port 8 goes down 17.1 us after the first trigger and port 4 at 168.6 us, and passes on 4f8a202 with triggers to those ports in 12.9 to 16.2 us and every other port in 832 ns. ``make link-smoke`` phase ``trigger-pair-replays``, with a plant of the old rule in ``make link-smoke-plants``. ``hung_front_end_port9``, ``damaged_trigger_three_times`` and ``damaged_trigger_loaded_front_ends`` pass on 4f8a202.
      - Fixed in 4f8a202, shown in simulation.
    * - R51
@@ -326,12 +326,18 @@ Each row names the tests that cover it and gives their last recorded result with
    * - R52
      - high
      - Two loaded front ends (ports 3 and 10) send an ordered set only every 9 or 10 slots, and the uplink sends rounds of four triggers 3.6 to 4.4 us apart. The first copy of each trigger and its first two replays are damaged toward both ports. The hung count of 4f8a202 restarted on a time-out only when no trigger had been sent for the first time in its interval, on the premise that a new trigger shows a working far end the gap. Here the new triggers' copies are damaged too, the far end sees no gap, and the count runs from the first store through three time-outs to 2048 cycles before the acknowledgment of the whole copies arrives, so a healthy port is dropped 16.4 to 17.5 us after the first trigger of a round and held down for 100 us. The same rule also dropped at the sixteenth time-out, which can come before the acknowledgment of a sixteenth copy that arrived whole.
-     - On the trigger channel alone a working far end whose every copy is damaged looks exactly like one that takes nothing and asks for nothing. Every trigger time-out therefore restarts the count, and the link goes down at the seventeenth time-out without a move, since two time-outs take at least 1080 cycles and the acknowledgment of a whole copy comes within 893 cycles of its time-out (7f68302, :doc:`link`, Hung far end). A far end that acknowledges nothing and sends no RTR is now dropped at the seventeenth time-out, 73.4 to 123.0 us after its oldest trigger, also while triggers follow. A far end that refuses triggers with RTRs is still dropped 16.4 us after its oldest trigger last moved or timed out.
+     - On the trigger channel alone a working far end whose every copy is damaged looks exactly like one that takes nothing and asks for nothing. Every trigger time-out therefore restarts the count, and the link goes down at the seventeenth time-out without a move, since two time-outs take at least 1080 cycles and the acknowledgment of a whole copy comes within 893 cycles of its time-out (7f68302, :doc:`link`, Hung far end). A far end that acknowledges nothing and sends no RTR is now dropped at the seventeenth time-out, 73.4 to 123.0 us after its oldest trigger, also while triggers follow. A far end that refuses triggers with RTRs is dropped at its seventeenth RTR since R54.
      - ``damaged_trigger_rounds_loaded`` in ``make tb-short``, which fails on 1a9145d (ports 3 and 10 down 16.94 us after the first trigger of round 3) and passes on 7f68302 (350 of 350, five time-outs a round, no RTR, ``runs/hung-rounds-2026-12-24.md``). ``make link-smoke`` phases ``trigger-rounds``, ``trigger-fifteen-copies``, ``silent-far-end`` and ``trigger-tries``, with plants of the old restart rule and of the drop at the sixteenth and fifteenth time-outs in ``make link-smoke-plants``. ``hung_front_end_port9`` now keeps its front end hung until 150 us and passes on 7f68302 with port 9 down 78.7 us after its first unanswered trigger.
-     - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's stand-in has no cable delay and probes no set, so the seventeenth-time-out limit rests on the derivation. A damaged trigger whose follower arrives whole is recovered through RTR rounds, which restart no hung count, and a probe dropped a working far end at its ninth to eleventh damaged copy (``runs/hung-rounds-2026-12-24.md``). It stays open.
+     - Fixed in 7f68302, shown in simulation. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, because the smoke bench's time-out phases have no cable delay and its stand-in probes no set, so the seventeenth-time-out limit rests on the derivation. The RTR rounds of a damaged trigger whose follower arrives whole, which dropped a working far end at its ninth to eleventh damaged copy in a probe (``runs/hung-rounds-2026-12-24.md``), are R54.
    * - R53
      - high
      - A loaded front end (port 5) sends 8 packets between ordered sets, and a busy-release that waits as a set comes due takes that set's slot, so its sets come 9 or 10 slots apart. After a valid set the hub's PHY probes the next IDL, and the IDL after that, 10 slots later, arrives with its second copy damaged by one flipped bit. The lock timer of ab671c5 ran out 750 lane cycles after the valid set, while the three intervals of 9, 10 and 9 slots take 770 cycles, so ``rx_locked`` fell about 22 cycles before the next set would have counted and a healthy port went down. The PHY chapter's bound counted 9-slot intervals only.
      - The lock timeout is 850 lane cycles (6.8 us), above three set intervals of 10 slots (825 cycles), so two unusable sets in a row, one of them probed, keep the lock in any order of 9- and 10-slot intervals (0ba85b8). A lost lane is detected at most 853 cycles (6.82 us) after its last valid set, which leaves 3.18 us of the 10 us to the link layer and the crossbar (:doc:`phy`, Lock and lock loss).
      - ``make phy-smoke``, phase of a probed and a damaged set: at full load the three sets after a valid set S0 come 9, 10 and 9 slots apart (and 10, 9 and 9, 9, 9 and 10, and 10, 10 and 10), a trigger taking the due set's slot in each 10-slot interval, the receiving PHY probes the first, and one bit of the second copy of the second is flipped. The third must count with the lock kept. With ``LOCK_TIMEOUT`` 750, as in ab671c5, ``rx_locked`` falls 753 cycles after S0 counted in all four runs on seeds 7, 11 and 23, and ``make phy-mutants`` plants that value. ``noisy_dead_lane``, ``lane_drop_resume``, ``ordered_set_errors`` and ``code_error_runs`` in ``make tb-short``.
      - Fixed in 0ba85b8, shown in simulation. The third set counts 770 cycles after S0 (825 with three 10-slot intervals) on seeds 1 to 40. The four pin-level cases pass on 0ba85b8, and noise takes ports 4 and 6 down 1.92 and 5.47 us after it starts. No pin-level case damages the set after one that the hub probes, because the far end cannot tell which set the hub will probe.
+   * - R54
+     - high
+     - Two loaded front ends (ports 3 and 10) send 8 packets between sets. The copies of trigger 3f0e toward both ports are damaged on their first send and their next 11 replays, while trigger 3f0f, sent 0.94 us later, arrives whole every time. Each whole 3f0f shows the far end the gap, and its RTR rewinds the trigger channel and restarts its time-out, so an RTR comes every 1.32 us and no time-out fires. The hung count of ab671c5 restarted only on a move or a time-out, so it ran 2048 lane cycles from the store of 3f0e, and the hub dropped port 10 (its STU reached the far end at 73.44 us, before the 13th copy) and port 3 with it. With 700 ns of cable each way five damaged copies were enough: RTRs 2.86 us apart, the sixth copy of trigger 59a8 taken whole at 74.62 us and the STU at 75.94 us.
+     - Each damaged copy is recovered by one try, a time-out when no later trigger shows the gap and an RTR when one does. An accepted RTR that rewinds the trigger channel to its unmoved oldest trigger therefore restarts the count and counts as a try, as a time-out does, and the link goes down at the seventeenth try without a move (0ba85b8, :doc:`link`, Hung far end). An RTR round takes at most 397 lane cycles with 700 ns of cable each way, so the rounds cost no time-out, and a trigger damaged up to 15 times in a row keeps its port whether time-outs or RTR rounds bring the replays. A front end that refuses triggers with RTRs (R34) is now dropped at its seventeenth RTR.
+     - ``make link-smoke`` phases ``rtr-rounds`` (12 copies discarded while the trigger behind arrives whole, exactly one RTR and no time-out a round), ``rtr-rounds-cable`` (5 copies, 704 ns of cable each way), ``rtr-fifteen-copies`` (15 copies without and with the cable), ``rtr-tries`` (16 copies keep the port, and 17 drop it within a slot of the seventeenth RTR) and ``rtr-every-slot`` (an RTR in every slot, which the 2048-cycle limit drops). ``make link-smoke-plants`` plants the tries of ab671c5, every accepted RTR counted as a try, an RTR counted that moves no pointer back or names only the readout channel, RTRs that restart the count without a try or count without a restart, drops at the fifteenth and sixteenth try, and a count that ends at 1024 cycles.
+     - Fixed in 0ba85b8, shown in simulation. With ab671c5's ``link_transmit.v`` end A goes down 16.2 to 16.4 us after the first copy in ``rtr-rounds`` and ``rtr-rounds-cable`` (seed 1, and seeds 2 to 4 in a copy of the bench, not in the tree, that runs these phases alone), and all five phases pass on seeds 1 to 5 with 0ba85b8, with rounds of 1.34 to 1.58 us, or 2.69 to 2.92 us with the cable. No phase damages or probes an RTR during the rounds, so a round that ends in a time-out is not run.

@@ -25,9 +25,9 @@ Link layer
    TIMER_CYCLES        512      lane cycles of the retransmit-request repeat and of each
                                 channel's acknowledgment time-out (4.096 us)
    STALL_CYCLES        2048     lane cycles for which the oldest unacknowledged trigger may
-                                wait after its last move, or after a trigger time-out that
-                                restarts the count, before the port is taken down as hung
-                                (16.384 us), a power of two
+                                wait after its last move or its last try (see Hung far end),
+                                before the port is taken down as hung (16.384 us), a power
+                                of two
    HOLD_CYCLES         12500    lane cycles of the hold-off after a hung drop (100 us)
    ==================  =======  ===============================================================
 
@@ -295,13 +295,18 @@ Clearing the state sets all pointers and expected numbers to zero, drops the par
 Hung far end
 ------------
 
-A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves and at every acknowledgment time-out of the trigger channel. A trigger stored into an empty channel does not count, because the count starts with it. It never restarts on an RTR. When the count reaches 2048 lane cycles (16.384 us), or at the seventeenth time-out of the trigger channel without a move of the oldest trigger, the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+A far end whose lane stays locked but which stops taking packets never loses lock, so the loss timer never drops it. The link layer therefore times the oldest unacknowledged trigger. The count runs while the trigger channel has stored packets that are not acknowledged, and restarts whenever the oldest of them moves and at every try without a move. A try is either of two events:
 
-A damaged trigger is recovered through an RTR when a later trigger arrives whole and shows the far end the gap. When every copy is damaged, those of the later triggers included, the far end sees no gap and only the time-outs recover the triggers. On the trigger channel alone such a far end looks exactly like one that takes nothing and asks for nothing, so each time-out counts as one try and restarts the count. A far end that acknowledges nothing and sends no RTR is therefore dropped at the seventeenth time-out, whether or not more triggers follow. A far end that refuses triggers while more follow sends an RTR for the gap behind each of them (review row R34). An RTR that rewinds the trigger channel restarts its time-out but not the hung count, so such a far end is dropped by the 2048-cycle limit.
+- an acknowledgment time-out of the trigger channel;
+- an accepted RTR that rewinds the trigger channel (bit 0 of its mask set, or an empty mask) to the oldest unacknowledged trigger, so its point for channel 0 equals the oldest pointer and lies behind the next trigger to send.
+
+A trigger stored into an empty channel does not count, because the count starts with it. When the count reaches 2048 lane cycles (16.384 us), or at the seventeenth try without a move of the oldest trigger, the link layer takes the link down with the session kept, as a loss of lock does. The specification's 10 us applies to a port that loses lock or power, which the loss timer drops.
+
+Each damaged copy of a trigger is recovered by one try. When a later trigger arrives whole, the far end sees the gap and asks for the damaged trigger with an RTR, which rewinds the trigger channel to it. When every copy is damaged, those of the later triggers included, the far end sees no gap and only the time-outs recover the triggers. On the trigger channel alone such a far end looks exactly like one that takes nothing and asks for nothing, so a far end that acknowledges nothing and sends no RTR is dropped at the seventeenth time-out, whether or not more triggers follow. A far end that refuses triggers while more follow sends an RTR for the gap behind each of them (review row R34). Each of these RTRs rewinds the trigger channel to the refused trigger, so such a far end is dropped at its seventeenth RTR. An RTR that names only other channels, or that arrives before the replay has left and so moves no pointer back, is no try and leaves the count running. A far end that sends nothing but RTRs therefore meets the 2048-cycle limit.
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
 
-A working far end must never reach either limit while it takes the replays. It acknowledges a replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow.
+A working far end must never reach either limit while it takes the replays. It acknowledges a replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow. An RTR round is timed for a far end whose own triggers do not hold back its RTR, which is urgent.
 
 .. table:: Longest intervals between restarts of the hung count
 
@@ -324,9 +329,19 @@ A working far end must never reach either limit while it takes the replays. It a
    time-out
    next time-out after a time-out, 28 + 56 + 512 + 310, because    906
    the count waits until the replay is taken
+   RSM taken at the next slot start after an RTR                   28
+   replay taken two slots after the RSM (the hidden slot)          56
+   later trigger taken in the next slot                            28
+   later trigger sent whole, far-end PHY receive and link layer    37
+   far end's RTR at its next slot start                            28
+   RTR sent whole, PHY receive, window test, pointer update        45
+   cable delay, 700 ns each way                                    175
+   next RTR after an RTR                                           397
    ==============================================================  ===============
 
-Every interval stays below 2048 cycles, so the count never ends while the time-outs go on, however many triggers are stored and however far apart they came. Each damaged copy costs one time-out. One more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the at least 540 from one time-out to the next (512 and the RSM's slot start), but not two, since two intervals take at least 1080 cycles. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too. This holds while the time-outs recover the copies. When a later trigger arrives whole, the far end recovers the damaged one through RTRs instead, and an RTR restarts the time-out but not the hung count, so the count runs through every RTR round from the oldest trigger's last move. A probe bench built from the smoke bench, which is not in the tree, took 168 to 196 lane cycles a round without cable delay and dropped a working far end at the ninth to eleventh damaged copy of a trigger whose follower arrived whole, on 7f68302 as on 1a9145d. A far end that never takes the triggers it holds and sends no RTR is dropped at the seventeenth time-out, 17 x 540 to 878 + 16 x 906 lane cycles (73.4 to 123.0 us) after the oldest was stored. In ``make link-smoke`` (seeds 1 to 3, RTL of 7f68302), a lone trigger whose every copy is discarded takes end A down 79.4 us after its first copy, 16 ns after its seventeenth time-out, as does a far end that takes none of the 20 or 21 triggers sent every 3.5 to 4.5 us. Rounds of four triggers 3.6 to 4.4 us apart whose first copy and first two replays are discarded cost five time-outs each, none of them after the last whole copies, and the count never passes 587 cycles.
+Every interval stays below 2048 cycles, so the count never ends while the tries go on, however many triggers are stored and however far apart they came. Each damaged copy costs one try, a time-out when no later trigger shows the gap and an RTR when one does. An RTR round takes less than the 512 cycles of the time-out, so the rounds cost no time-out. One more time-out can fire before the acknowledgment of the copy that arrives whole, since 893 cycles exceed the at least 540 from one try to the next time-out (512 and the RSM's slot start), but not two, since two intervals take at least 1080 cycles. A trigger whose copies are damaged up to 15 times in a row therefore keeps its port, alone or together with others whose copies are damaged too, whether time-outs or RTR rounds bring the replays. A far end that never takes the triggers it holds and sends no RTR is dropped at the seventeenth time-out, 17 x 540 to 878 + 16 x 906 lane cycles (73.4 to 123.0 us) after the oldest was stored.
+
+In ``make link-smoke`` (seeds 1 to 5, RTL of 0ba85b8), a lone trigger whose every copy is discarded takes end A down 79.4 us after its first copy, 16 ns after its seventeenth time-out, as does a far end that takes none of the 20 triggers sent every 3.5 to 4.5 us. Rounds of four triggers 3.6 to 4.4 us apart whose first copy and first two replays are discarded cost five time-outs each, none of them after the last whole copies, and the count never passes 587 cycles. A trigger whose first copy and next 11 replays are discarded, while a trigger sent about 1 us behind it arrives whole, costs 12 RTR rounds of 1.34 to 1.58 us (168 to 197 lane cycles) and no time-out, and the count never passes 253 cycles. With 704 ns of cable each way the rounds take 2.69 to 2.92 us (336 to 365 cycles) and the count reaches 505 cycles. Sixteen damaged copies cost sixteen rounds and keep the port, because the whole copy is acknowledged before a time-out, and seventeen take end A down within a cycle of the seventeenth RTR, 23.2 to 27.0 us after the first copy. No phase damages an RTR or probes a set during the rounds, so a round that ends in a time-out is not run.
 
 After either drop the link layer holds the link down for 100 us. Meanwhile its STU says not ready and it does not come up on an STU or an RSM, so the far end also stays down. The link then rejoins through the start-up exchange, resumes the kept session and replays the unacknowledged packets, so nothing is lost. ``core_port_hung`` is set in the core domain from the drop until the link is up again, which the crossbar and the sub-event builder use to tell a hung port from a lost one.
 
@@ -336,11 +351,9 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
    Quantity                                      Value
    ============================================  ===================================
    oldest trigger unacknowledged before the      2048 lane cycles (16.384 us) after
-   drop                                          its last move or the trigger
-                                                 channel's last time-out, or at the
-                                                 seventeenth trigger time-out without
-                                                 a move, and two cycles to take the
-                                                 link down
+   drop                                          its last move or its last try, or at
+                                                 the seventeenth try without a move,
+                                                 and two cycles to take the link down
    hold-off before the start-up exchange is      12500 lane cycles (100 us)
    answered again
    ``core_port_up`` low after the drop           3 core cycles (synchronizer and
@@ -350,13 +363,16 @@ After either drop the link layer holds the link down for 100 us. Meanwhile its S
 Smoke testbench
 ---------------
 
-``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. Like the PHY, the stand-in shows each packet on ``rx_pkt`` two lane cycles before it sets ``rx_pkt_valid`` and holds it through that cycle, and it can discard each copy of a channel's packets up to a given number of times per sequence number. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
+``make link-smoke`` (in CI) runs ``tb/unit/link/tb_link_smoke.v`` in Icarus on seeds 1 to 3. Two link layers are joined back to back through a slot-level stand-in for the PHY (``link_phy_standin.v``), which follows the PHY's slot choice, delivers each slot one slot later, and can replace a packet slot by a discarded slot, lose a packet slot without a trace, drop an ordered set or lose the lane. For the directed phases it also hits one chosen slot: a packet of a given channel or an ordered set of a given type, discarded with ``rx_error`` or lost unseen, and optionally only when a trigger or a packet of the same channel is taken behind it. Like the PHY, the stand-in shows each packet on ``rx_pkt`` two lane cycles before it sets ``rx_pkt_valid`` and holds it through that cycle, and it can discard each copy of a channel's packets up to a given number of times per sequence number, or only the copies of the first sequence number it hits. It can also delay every delivery by a cable delay, which the bench sets to 88 lane cycles (704 ns) in each direction while the lanes carry ordered sets only. A slot in flight when the delay is shortened is lost. The lane from end B to end A starts at a slot phase drawn from the seed, and one of its slots in 17 is a cycle longer, so the two ends' slots are not in step. The sets that each end receives then act at every phase of its own transmit slot, a full turn every 476 slots (105 us). Both cores send numbered packets on all three channels, with readout transfers of 2 to 301 packets, and take received packets with random stalls. The run passes through these phases:
 
 - clean traffic,
 - a lone trigger of end A whose first copy and next four replays end B's PHY discards, with end A's readout on the lane, so that only the trigger channel's time-out recovers each copy,
 - two triggers of end A sent 0.5 to 2 us apart with end A's readout on the lane, whose first copies and first two replays end B's PHY discards, so that only the trigger channel's time-outs recover them,
 - six rounds of four triggers of end A sent 3.6 to 4.4 us apart, whose first copies and first two replays end B's PHY discards. Both lanes are loaded, so end B sends a set after every 8 packets. Each round starts 20 us after the lanes were drained, which puts the acknowledgment of the first trigger's whole copy late in end B's set interval, 2.2 to 2.5 us after end A sends it,
 - a lone trigger of end A whose first fifteen copies end B's PHY discards,
+- a trigger of end A whose first copy and next 11 replays end B's PHY discards, while a second trigger sent about 1 us later (0.95 to 1.12 us) arrives whole every time, so end B sees the gap and recovers the first through RTR rounds,
+- the same with five damaged copies and 704 ns of cable each way, with fifteen without and with the cable, and with sixteen and seventeen without it,
+- end B's ordered sets replaced by an RTR in every slot, which carries end B's expected numbers and a mask of the trigger channel alone and then of the readout channel alone, while end B's PHY discards every copy of a lone trigger of end A,
 - a lone trigger of end A every copy of which end B's PHY discards, with nothing behind it,
 - a new trigger of end A every 3.5 to 4.5 us, every copy of which end B's PHY discards, so that end B takes no trigger and sends no RTR while it goes on acknowledging the other channels,
 - end B's core stops taking slow-control packets while end A sends at least 400 of them, with its readout and triggers taking about two thirds of the lane, and takes them again 60 us after end B's hold flag is set,
@@ -376,7 +392,7 @@ Smoke testbench
 - a restart of end B in mid-traffic,
 - a reset of end A's lane side alone in mid-traffic.
 
-The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9, and the target allows 900 s per seed.
+The run takes about 13 minutes of wall time per seed at a machine load of about 10, and the target allows 1500 s per seed.
 
 .. table:: Smoke testbench checks
 
@@ -425,11 +441,12 @@ The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9,
                                                                    every discarded slot
    end B refuses a slow-control packet at its full queue and       the receiver of 5f64f10
    takes a trigger while its readout channel drops
-   end A goes down no earlier than 2048 lane cycles and at most a  a hung count restarted by RTRs, which
-   slot and 40 ns after the last restart of its hung count (the    never goes down, and a count that ends at
-   last move of its oldest trigger or its last trigger time-out),  1024 cycles
-   or within a slot of its seventeenth trigger time-out without a
-   move, reports ``core_port_hung``, comes back after 100 to 130
+   end A goes down no earlier than 2048 lane cycles and at most a  the tries of ab671c5, time-outs alone,
+   slot and 40 ns after the last restart of its hung count (the    which take end A down at the 2048-cycle
+   last move of its oldest trigger, its last trigger time-out or   limit, 0.7 us after its eleventh RTR on
+   its last RTR that rewound the trigger channel to that           seed 1, and RTRs that restart the count
+   trigger), or within a slot of its seventeenth try without a     without adding a try, which never take it
+   move, reports ``core_port_hung``, comes back after 100 to 130   down
    us and reports no restart, and nothing is lost
    (``hung-limit``)
    a lone trigger whose first five copies are discarded is sent    a hung count that does not restart on the
@@ -451,6 +468,28 @@ The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9,
    trigger time-outs that fire, at most one of which comes after
    its whole copy, and end A neither goes down nor reports a hung
    port (``trigger-fifteen-copies``)
+   a trigger whose first copy and next 11 replays are discarded    the tries of ab671c5 (end A down 16.2 to
+   while a second trigger sent about 1 us later arrives whole      16.4 us after the first copy), tries that
+   costs exactly 12 RTRs from end B, each of which rewinds end     do not restart the count, and a stand-in
+   A's trigger channel to the unmoved oldest trigger, and no       that discards the copies of every trigger
+   trigger time-out, both triggers are sent 13 times and reach
+   end B's core once and in order, and end A neither goes down
+   nor reports a hung port (``rtr-rounds``)
+   the same with five copies discarded and 704 ns of cable each    the tries of ab671c5 (end A down 16.2 us
+   way, each RTR round taking at least the cable both ways and     after the first copy), and a cable of one
+   three slots (``rtr-rounds-cable``)                              lane cycle
+   the same with fifteen copies discarded, without and with the    a drop at the fifteenth try without a move
+   cable (``rtr-fifteen-copies``)
+   the same with sixteen copies discarded, and with seventeen end  a drop at the sixteenth try, and RTRs that
+   A goes down within a slot of the seventeenth RTR and not        restart the count without adding a try
+   before, reports ``core_port_hung``, comes back after 100 to
+   130 us, and both triggers then reach end B's core once and in
+   order (``rtr-tries``)
+   while end B sends an RTR in every slot and every copy of end    every accepted RTR counted as a try, an
+   A's trigger is discarded, end A goes down as ``hung-limit``     RTR counted that names the trigger channel
+   requires, reports ``core_port_hung`` and comes back after 100   without moving its next pointer back or
+   to 130 us, and the trigger then reaches end B's core once       names only the readout channel, and a
+   (``rtr-every-slot``)                                            count that ends at 1024 cycles
    while end B's core takes no slow-control packet, end B sets     a receiver that never sets D3 bit 6, a
    ``local_hold`` before its region holds 193 packets as its lane  transmitter that ignores ``peer_hold``,
    side sees it, the region never fills, end B refuses nothing     and a hold flag set only when the region
@@ -485,7 +524,8 @@ The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9,
    at either end, a trigger leaves at the first slot start two     the transmitter of 9f365cf (review row
    lane cycles or more after its queue presents it at which no     R39), in every seed
    older trigger is taken, no RSM is due, the PHY forces no set
-   and no acknowledgment moves a next pointer, allowing the IDL
+   and no acknowledgment moved a next pointer from three cycles
+   before to one cycle after the slot start, allowing the IDL
    slot after an RSM for a trigger queued behind an older one
    (``r39-trigger-slot``)
    each acknowledgment, or RTR that frees a channel, leaves the    ``ack_next`` that ignores ``behind``
@@ -510,11 +550,11 @@ The run takes about 6 minutes of wall time per seed at a machine load of 7 to 9,
    (``lookahead-expected``)
    ==============================================================  ==========================================
 
-In the hung-core phase end A went down 16.40 us after its oldest trigger last moved and 16.0 to 17.6 us after end B refused its first trigger, at the limit of its count and with no trigger time-out since the move (seeds 1 to 3, RTL of 7f68302).
+In the hung-core phase end A went down at the seventeenth RTR that rewound its trigger channel, 23.4 to 27.8 us after its oldest trigger last moved and 23.7 to 28.8 us after end B refused its first trigger, with no trigger time-out since the move (seeds 1 to 5, RTL of 0ba85b8).
 
-The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
+The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet of a lower channel still gives way with a cycle in which nothing is shown when a channel of higher priority gets a packet to send, because that packet comes through a buffer read. The bench counts these cycles apart (44 to 66 per end and run at 9f365cf and a56c9ae), and a slot start that falls into one goes to an ordered set. A trigger replaces a shown packet at once, because it takes the direct path. An acknowledgment that moves a next pointer forward, as one does after a lane loss when the far end already holds the replayed triggers, clears the offer, which is refilled through a buffer read and shown four cycles after the move, so a slot start in those cycles also goes to an ordered set. The check that every in-sequence packet is written skips a packet whose receiver a lane reset clears in the next cycle, which seed 3 met at a56c9ae.
 
-A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run. The four look-ahead plants are caught within 27 us of seed 1.
+A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer, or of the PHY stand-in, with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. Its 37 plants run six at a time (``LINK_PLANT_JOBS``), and three at a time they took 33 minutes at a machine load of about 10. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run. The four look-ahead plants are caught within 27 us of seed 1.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
 

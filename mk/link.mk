@@ -36,7 +36,7 @@ link-smoke:
 	@$(IVERILOG) -g2012 -o $(LINK_BUILD)/smoke $(LINK_TB) $(LINK_RTL) $(LINK_CORE_LIB)
 	@for seed in $(LINK_SEEDS); do \
 	    echo "link-smoke: seed $$seed started"; \
-	    { timeout 900 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1; \
+	    { timeout 1500 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1; \
 	      echo $$? > $(LINK_BUILD)/smoke_$$seed.status; } & \
 	done; wait
 	@set -e; for seed in $(LINK_SEEDS); do \
@@ -54,7 +54,11 @@ link-smoke:
 # The hung count of 1a9145d, restarted at a time-out only when no trigger
 # was stored for the first time since its last restart or the time-out
 # before.
-LINK_FRESH_RULE := link_transmit.v@reg [4:0]             stall_tries;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);~~if (!stall_run || timeout[0])@reg [4:0]             stall_tries; reg trigger_fresh;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]); trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));~~if (!stall_run || (timeout[0] && !trigger_fresh))
+LINK_FRESH_RULE := link_transmit.v@reg [4:0]             stall_tries;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]);~~if (!stall_run || stall_try)@reg [4:0]             stall_tries; reg trigger_fresh;~~oldest_held <= !clear && !((ack_use[0] || rewind_accept) && !point_at_oldest[0]); trigger_fresh <= stall_run && (loads[0] || (trigger_fresh && !timeout[0]));~~if (!stall_run || stall_retry || (timeout[0] && !trigger_fresh))
+
+# The hung tries of ab671c5, which counted trigger time-outs alone, so RTRs
+# neither restarted the count nor added a try.
+LINK_TIMEOUT_TRIES := link_transmit.v@wire                  stall_try = timeout[0] || stall_retry;@wire                  stall_try = timeout[0];
 
 # The smoke bench's own checks, each run on seed 1 against a planted fault
 # in a copy of the link layer, or of the bench's PHY stand-in, that the
@@ -74,20 +78,32 @@ LINK_SMOKE_PLANTS := \
     "link_transmit.v@write_succ[q] <= write_succ[q] + 8'd1;@write_succ[q] <= write_succ[q];@lookahead-write" \
     "link_transmit.v@write_succ[k][5:0] == (oldest[k][5:0] ^ WINDOW_LOW)@1'b0@lookahead-room" \
     "link_receive.v@expected_succ[i] <= expected[i] + 8'd1;@expected_succ[i] <= {expected[i][7:6], expected[i][5:0] + 6'd1};@lookahead-expected" \
-    "link_transmit.v@if (!stall_run || timeout[0])@if (!stall_run)@trigger-replays" \
+    "link_transmit.v@if (!stall_run || stall_try)@if (!stall_run || stall_retry)@trigger-replays" \
     "link_transmit.v@stalled <= stall_run && (stall_full || stall_last_try);@stalled <= stall_run && stall_full;@trigger-tries" \
-    "link_transmit.v@reg [4:0]             stall_tries;~~if (!stall_run || timeout[0])@reg [4:0]             stall_tries; wire trigger_lone = write[0] == oldest[0] + 8'd1;~~if (!stall_run || (timeout[0] && trigger_lone))@trigger-pair-replays" \
+    "link_transmit.v@reg [4:0]             stall_tries;~~if (!stall_run || stall_try)@reg [4:0]             stall_tries; wire trigger_lone = write[0] == oldest[0] + 8'd1;~~if (!stall_run || stall_retry || (timeout[0] && trigger_lone))@trigger-pair-replays" \
     "$(LINK_FRESH_RULE)@trigger-rounds" \
     "$(LINK_FRESH_RULE)@silent-far-end" \
     "link_transmit.v@stall_tries[4]@&stall_tries[3:0]@trigger-tries" \
+    "link_transmit.v@stall_tries[4]@&stall_tries[3:0]@rtr-tries" \
     "link_transmit.v@stall_tries[4]@&stall_tries[3:1]@trigger-fifteen-copies" \
-    "link_transmit.v@if (!stall_run || timeout[0])@if (!stall_run || timeout[0] || rewind_accept)@hung-limit" \
-    "link_transmit.v@&stall_count[STALL_WIDTH-1:STALL_LOW]@&stall_count[STALL_WIDTH-2:STALL_LOW]@hung-limit" \
+    "link_transmit.v@stall_tries[4]@&stall_tries[3:1]@rtr-fifteen-copies" \
+    "$(LINK_TIMEOUT_TRIES)@rtr-rounds" \
+    "$(LINK_TIMEOUT_TRIES)@rtr-rounds-cable" \
+    "$(LINK_TIMEOUT_TRIES)@hung-limit" \
+    "link_transmit.v@wire                  stall_try = timeout[0] || stall_retry;@wire                  stall_try = timeout[0] || rewind_accept;@rtr-every-slot" \
+    "link_transmit.v@stall_retry = rewind_accept && rewind_chans[0] && ack_value[23:16] != next[0] &&@stall_retry = rewind_accept && rewind_chans[0] &&@rtr-every-slot" \
+    "link_transmit.v@stall_retry = rewind_accept && rewind_chans[0] &&@stall_retry = rewind_accept &&@rtr-every-slot" \
+    "link_transmit.v@else if (stall_try)@else if (timeout[0])@rtr-tries" \
+    "link_transmit.v@else if (stall_try)@else if (timeout[0])@hung-limit" \
+    "link_transmit.v@if (!stall_run || stall_try)@if (!stall_run || timeout[0])@rtr-rounds" \
+    "link_transmit.v@&stall_count[STALL_WIDTH-1:STALL_LOW]@&stall_count[STALL_WIDTH-2:STALL_LOW]@rtr-every-slot" \
     "link_layer.v@{expect_point, 1'b0, local_hold, 3'd0, dropping}~~{expect_point, 1'b0, local_hold, 6'd0}@{expect_point, 5'd0, dropping}~~{expect_point, 8'd0}@slow-control-hold" \
     "link_layer.v@{transmit_queue_valid[2] && !peer_hold, transmit_queue_valid[1:0]}@transmit_queue_valid@slow-control-hold" \
     "link_layer.v@.HIGH_EIGHTHS  (6)@.HIGH_EIGHTHS  (8)@slow-control-hold" \
     "link_layer.v@{expect_point, 1'b0, local_hold, 6'd0}@{expect_point, 8'd0}@hold-field" \
-    "link_phy_standin.v@slot_count == slot_last - 1 && flight_valid && flight_packet@slot_count == 0 && flight_valid && flight_packet@packet-settled"
+    "link_phy_standin.v@slot_count == slot_last - 1 && flight_valid && flight_packet@slot_count == 0 && flight_valid && flight_packet@packet-settled" \
+    "link_phy_standin.v@seq_chosen = !fault_one_seq ||@seq_chosen = 1'b1 ||@rtr-rounds" \
+    "link_phy_standin.v@cable_line[cable_at - cable_cycles]@cable_line[cable_at - 8'd1]@rtr-rounds-cable"
 
 .PHONY: link-smoke-plants
 LINK_PLANT_JOBS ?= 6
@@ -111,7 +127,7 @@ link-smoke-plants:
 	done
 	@echo "link-smoke-plants: running $$(ls -d $(LINK_BUILD)/plants/*/ | wc -l) planted benches, $(LINK_PLANT_JOBS) at a time"
 	@ls -d $(LINK_BUILD)/plants/*/ | xargs -P $(LINK_PLANT_JOBS) -I{} sh -c \
-	    'timeout 900 $(VVP) -n {}smoke +seed=1 +stop_on=$$(cat {}tag) > {}plant.log 2>&1 || true'
+	    'timeout 1500 $(VVP) -n {}smoke +seed=1 +stop_on=$$(cat {}tag) > {}plant.log 2>&1 || true'
 	@set -e; for folder in $$(ls -d $(LINK_BUILD)/plants/*/ | sort -V); do \
 	    tag=$$(cat $${folder}tag); \
 	    grep -m 1 "^FAIL \[$$tag\]" $${folder}plant.log || \

@@ -20,7 +20,9 @@ module link_phy_standin #(
     input  wire        fault_set,
     input  wire [7:0]  fault_match,
     input  wire [1:0]  fault_next,
-    input  wire [3:0]  fault_copies,
+    input  wire [4:0]  fault_copies,
+    input  wire        fault_one_seq,
+    input  wire [7:0]  cable_cycles,
 
     input  wire        tx_pkt_valid,
     input  wire [79:0] tx_pkt,
@@ -30,12 +32,12 @@ module link_phy_standin #(
     input  wire        tx_os_urgent,
     output reg         tx_os_take,
 
-    output reg         rx_pkt_valid,
-    output reg  [79:0] rx_pkt,
-    output reg         rx_os_valid,
-    output reg  [7:0]  rx_os_type,
-    output reg  [31:0] rx_os_data,
-    output reg         rx_error,
+    output wire        rx_pkt_valid,
+    output wire [79:0] rx_pkt,
+    output wire        rx_os_valid,
+    output wire [7:0]  rx_os_type,
+    output wire [31:0] rx_os_data,
+    output wire        rx_error,
     output reg         rx_locked
 );
 
@@ -56,6 +58,12 @@ module link_phy_standin #(
     reg [79:0] flight_pkt;
     reg [7:0]  flight_type;
     reg [31:0] flight_data;
+    reg        near_pkt_valid;
+    reg [79:0] near_pkt;
+    reg        near_os_valid;
+    reg [7:0]  near_os_type;
+    reg [31:0] near_os_data;
+    reg        near_error;
 
     // Hit one chosen slot once per rise of fault_arm, or every such slot
     // while fault_repeat is set as well: a packet of channel fault_match or
@@ -63,7 +71,8 @@ module link_phy_standin #(
     // lost unseen. fault_next 1 waits for a trigger taken in the cycle of
     // the delivery, 2 for a packet of the same channel, and 3 for a TRM with
     // a packet of its channel taken behind it. A nonzero fault_copies hits
-    // each packet sequence number at most that often while fault_arm is set.
+    // each packet sequence number at most that often while fault_arm is set,
+    // and fault_one_seq limits the hits to the sequence number of the first.
     integer    fault_count;
     reg        fault_used;
     reg [79:0] fault_pkt;
@@ -73,15 +82,19 @@ module link_phy_standin #(
     reg        follow_valid;
     reg [79:0] follow_pkt;
     reg        arm_before;
-    reg [3:0]  copy_hits [0:255];
-    wire       copies_left = fault_copies == 4'd0 || fault_set || copy_hits[flight_pkt[71:64]] < fault_copies;
+    reg [4:0]  copy_hits [0:255];
+    reg        hit_seq_valid;
+    reg [7:0]  hit_seq;
+    wire       copies_left = fault_copies == 5'd0 || fault_set || copy_hits[flight_pkt[71:64]] < fault_copies;
+    wire       seq_chosen = !fault_one_seq || fault_set || !hit_seq_valid || flight_pkt[71:64] == hit_seq;
     wire       fault_slot = fault_set ? (!flight_packet && flight_type == fault_match) :
                                         (flight_packet && flight_pkt[75:72] == fault_match[3:0]);
     wire       fault_context = fault_next == 2'd0 ||
                                (fault_next == 2'd1 && tx_pkt_take && tx_pkt[75:72] == 4'd0) ||
                                (fault_next[1] && tx_pkt_take && tx_pkt[75:72] == flight_pkt[75:72] &&
                                 (!fault_next[0] || flight_pkt[79:76] == 4'd2));
-    wire       fault_now = fault_arm && (!fault_used || fault_repeat) && fault_slot && fault_context && copies_left;
+    wire       fault_now = fault_arm && (!fault_used || fault_repeat) && fault_slot && fault_context && copies_left &&
+                           seq_chosen;
     wire       trigger = tx_pkt[75:72] == 4'd0;
     wire       send_set = first_slot || !tx_pkt_valid || since_set >= 9 ||
                           ((since_set >= 8 || tx_os_urgent) && !trigger);
@@ -101,20 +114,26 @@ module link_phy_standin #(
         replay_point = 24'd0;
         fault_count = 0;
         arm_before = 1'b0;
+        hit_seq_valid = 1'b0;
     end
 
-    // Count the hits of each sequence number while fault_arm is set, and
-    // clear the counts as it falls.
+    // Count the hits of each sequence number while fault_arm is set, note
+    // the first one hit, and clear both as fault_arm falls.
     integer copy_seq;
     initial
         for (copy_seq = 0; copy_seq < 256; copy_seq = copy_seq + 1)
-            copy_hits[copy_seq] = 4'd0;
+            copy_hits[copy_seq] = 5'd0;
     always @(posedge clk) begin
-        if (!fault_arm && arm_before)
+        if (!fault_arm && arm_before) begin
             for (copy_seq = 0; copy_seq < 256; copy_seq = copy_seq + 1)
-                copy_hits[copy_seq] <= 4'd0;
-        if (rst_n && slot_count == 0 && flight_valid && rx_locked && !lane_down && fault_now && flight_packet)
-            copy_hits[flight_pkt[71:64]] <= copy_hits[flight_pkt[71:64]] + 4'd1;
+                copy_hits[copy_seq] <= 5'd0;
+            hit_seq_valid <= 1'b0;
+        end
+        if (rst_n && slot_count == 0 && flight_valid && rx_locked && !lane_down && fault_now && flight_packet) begin
+            copy_hits[flight_pkt[71:64]] <= copy_hits[flight_pkt[71:64]] + 5'd1;
+            hit_seq_valid <= 1'b1;
+            hit_seq <= flight_pkt[71:64];
+        end
         arm_before <= fault_arm;
     end
 
@@ -163,9 +182,9 @@ module link_phy_standin #(
             first_slot <= 1'b1;
             flight_valid <= 1'b0;
             flight_packet <= 1'b0;
-            rx_pkt_valid <= 1'b0;
-            rx_os_valid <= 1'b0;
-            rx_error <= 1'b0;
+            near_pkt_valid <= 1'b0;
+            near_os_valid <= 1'b0;
+            near_error <= 1'b0;
             rx_locked <= 1'b0;
             fault_used <= 1'b0;
             follow_wait <= 1'b0;
@@ -173,9 +192,9 @@ module link_phy_standin #(
         end else begin
             if (!fault_arm)
                 fault_used <= 1'b0;
-            rx_pkt_valid <= 1'b0;
-            rx_os_valid <= 1'b0;
-            rx_error <= 1'b0;
+            near_pkt_valid <= 1'b0;
+            near_os_valid <= 1'b0;
+            near_error <= 1'b0;
 
             // follow the far end's lock
             if (lane_down) begin
@@ -218,21 +237,21 @@ module link_phy_standin #(
                         follow_wait <= 1'b1;
                         follow_valid <= 1'b0;
                         if (!fault_lose)
-                            rx_error <= 1'b1;
+                            near_error <= 1'b1;
                         else if (flight_packet)
                             lost_count = lost_count + 1;
                     end else if (((random_state >>> 8) & 32'h3ff) < error_per_1024) begin
                         if (flight_packet)
-                            rx_error <= 1'b1;
+                            near_error <= 1'b1;
                     end else if (flight_packet && ((random_state >>> 18) & 32'h3ff) < loss_per_1024) begin
                         // lose the packet without a discarded slot, so the next one leaves a gap
                         lost_count = lost_count + 1;
                     end else if (flight_packet) begin
-                        rx_pkt_valid <= 1'b1;
+                        near_pkt_valid <= 1'b1;
                     end else begin
-                        rx_os_valid <= 1'b1;
-                        rx_os_type <= flight_type;
-                        rx_os_data <= flight_data;
+                        near_os_valid <= 1'b1;
+                        near_os_type <= flight_type;
+                        near_os_data <= flight_data;
                     end
                 end
             end
@@ -240,7 +259,7 @@ module link_phy_standin #(
             // Show the packet two cycles before its valid flag and hold it
             // through the valid cycle, as the PHY's packet register does.
             if (slot_count == slot_last - 1 && flight_valid && flight_packet)
-                rx_pkt <= flight_pkt;
+                near_pkt <= flight_pkt;
 
             // note the slot taken one slot after a chosen fault
             if (slot_count == 0 && follow_wait && !fault_now) begin
@@ -266,5 +285,33 @@ module link_phy_standin #(
             end
         end
     end
+
+    // Delay every delivery by cable_cycles lane cycles. A slot that entered
+    // the line before the last change of the delay is not delivered, so a
+    // longer delay leaves a quiet gap and a shorter one loses the slots in
+    // flight instead of delivering them twice.
+    localparam CABLE_BITS = 1 + 80 + 1 + 8 + 32 + 1;
+    reg [CABLE_BITS-1:0] cable_line [0:255];
+    reg [7:0]            cable_at = 8'd0;
+    reg [7:0]            cable_before = 8'd0;
+    integer              cable_since = 0;
+    always @(posedge clk) begin
+        cable_line[cable_at] <= {near_pkt_valid, near_pkt, near_os_valid, near_os_type, near_os_data, near_error};
+        cable_at <= cable_at + 8'd1;
+        cable_before <= cable_cycles;
+        if (cable_cycles != cable_before)
+            cable_since <= 0;
+        else if (cable_since < 256)
+            cable_since <= cable_since + 1;
+    end
+    wire [CABLE_BITS-1:0] cable_out = cable_line[cable_at - cable_cycles];
+    wire                  cable_settled = cable_since >= cable_cycles && cable_cycles == cable_before;
+
+    assign rx_pkt_valid = (cable_cycles == 8'd0) ? near_pkt_valid : cable_settled && cable_out[CABLE_BITS-1];
+    assign rx_pkt       = (cable_cycles == 8'd0) ? near_pkt : cable_out[CABLE_BITS-2 -: 80];
+    assign rx_os_valid  = (cable_cycles == 8'd0) ? near_os_valid : cable_settled && cable_out[41];
+    assign rx_os_type   = (cable_cycles == 8'd0) ? near_os_type : cable_out[40:33];
+    assign rx_os_data   = (cable_cycles == 8'd0) ? near_os_data : cable_out[32:1];
+    assign rx_error     = (cable_cycles == 8'd0) ? near_error : cable_settled && cable_out[0];
 
 endmodule

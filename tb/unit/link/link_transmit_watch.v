@@ -74,6 +74,9 @@ module link_transmit_watch #(
     // pointer history
     reg [23:0] next_before = 24'd0;
     reg [23:0] next_before2 = 24'd0;
+    reg [23:0] next_before3 = 24'd0;
+    reg [23:0] next_before4 = 24'd0;
+    reg [23:0] next_before5 = 24'd0;
     reg        rewind_before = 1'b0;
     reg        rewind_before2 = 1'b0;
     reg        quiet_before = 1'b0;
@@ -122,11 +125,12 @@ module link_transmit_watch #(
     // A trigger leaves at the first slot start, two lane cycles or more
     // after its queue presents it, at which no older trigger is taken, no
     // RSM is due and the PHY does not force an ordered set. A slot start
-    // next to an acknowledgment that moves a next pointer also passes,
-    // because the offer or the RSM is then hidden on purpose, and so does
-    // the IDL in the slot after an RSM while the trigger waits behind an
-    // older one, which is then a replay. A rewind, the link leaving or a
-    // full window ends the watch.
+    // from one cycle before to three cycles after an acknowledgment that
+    // moves a next pointer also passes, because the RSM is then hidden on
+    // purpose and the offer takes three cycles to refill from the buffer
+    // and one more to be shown. So does the IDL in the slot after an RSM
+    // while the trigger waits behind an older one, which is then a replay.
+    // A rewind, the link leaving or a full window ends the watch.
     localparam DEPTH = 8;
     localparam PIPELINE = 2;
     reg [63:0] wait_payload [0:DEPTH-1];
@@ -155,7 +159,8 @@ module link_transmit_watch #(
         // judge the slot start of the cycle before, now that its pointer
         // moves are known
         if (slot_before && waiting > 0 && slot_cycle >= wait_since[0] + PIPELINE) begin
-            moved_near = next_pointers != next_before || next_before != next_before2;
+            moved_near = next_pointers != next_before || next_before != next_before2 || next_before2 != next_before3 ||
+                         next_before3 != next_before4 || next_before4 != next_before5;
             if (slot_taken && slot_pkt[75:72] == 4'd0 && slot_pkt[63:0] == wait_payload[0]) begin
                 triggers_checked = triggers_checked + 1;
                 for (slot_index = 1; slot_index < DEPTH; slot_index = slot_index + 1) begin
@@ -269,6 +274,9 @@ module link_transmit_watch #(
     // Keep the history with nonblocking updates, so every check above reads
     // the values of the cycles before.
     always @(posedge clk) begin
+        next_before5 <= next_before4;
+        next_before4 <= next_before3;
+        next_before3 <= next_before2;
         next_before2 <= next_before;
         next_before <= next_pointers;
         rewind_before2 <= rewind_before;

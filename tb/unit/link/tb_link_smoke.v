@@ -40,7 +40,10 @@ module tb_link_smoke;
     reg        fault_set [0:1];
     reg [7:0]  fault_match [0:1];
     reg [1:0]  fault_next [0:1];
-    reg [3:0]  fault_copies [0:1];
+    reg [4:0]  fault_copies [0:1];
+    reg        fault_one_seq [0:1];
+    reg [7:0]  cable_cycles = 8'd0;
+    localparam [7:0] CABLE_CYCLES = 8'd88;
     integer    fault_side;
     initial begin
         for (fault_side = 0; fault_side < 2; fault_side = fault_side + 1) begin
@@ -50,7 +53,8 @@ module tb_link_smoke;
             fault_set[fault_side] = 1'b0;
             fault_match[fault_side] = 8'd0;
             fault_next[fault_side] = 2'd0;
-            fault_copies[fault_side] = 4'd0;
+            fault_copies[fault_side] = 5'd0;
+            fault_one_seq[fault_side] = 1'b0;
         end
     end
 
@@ -99,6 +103,7 @@ module tb_link_smoke;
         .ack_os_valid (a_rx_os_valid), .ack_os_type (a_rx_os_type), .ack_os_data (a_rx_os_data),
         .fault_arm (fault_arm[0]), .fault_repeat (fault_repeat[0]), .fault_lose (fault_lose[0]), .fault_set (fault_set[0]),
         .fault_match (fault_match[0]), .fault_next (fault_next[0]), .fault_copies (fault_copies[0]),
+        .fault_one_seq (fault_one_seq[0]), .cable_cycles (cable_cycles),
         .tx_pkt_valid (a_tx_pkt_valid), .tx_pkt (a_tx_pkt), .tx_pkt_take (a_tx_pkt_take),
         .tx_os_type (a_tx_os_type), .tx_os_data (a_tx_os_data), .tx_os_urgent (a_tx_os_urgent),
         .tx_os_take (a_tx_os_take),
@@ -114,6 +119,7 @@ module tb_link_smoke;
         .ack_os_valid (b_rx_os_valid), .ack_os_type (b_rx_os_type), .ack_os_data (b_rx_os_data),
         .fault_arm (fault_arm[1]), .fault_repeat (fault_repeat[1]), .fault_lose (fault_lose[1]), .fault_set (fault_set[1]),
         .fault_match (fault_match[1]), .fault_next (fault_next[1]), .fault_copies (fault_copies[1]),
+        .fault_one_seq (fault_one_seq[1]), .cable_cycles (cable_cycles),
         .tx_pkt_valid (b_tx_pkt_valid), .tx_pkt (b_tx_pkt), .tx_pkt_take (b_tx_pkt_take),
         .tx_os_type (b_tx_os_type), .tx_os_data (b_tx_os_data), .tx_os_urgent (b_tx_os_urgent),
         .tx_os_take (b_tx_os_take),
@@ -719,40 +725,65 @@ module tb_link_smoke;
     end
 
     // Time end A's link loss against the last restart of its hung count:
-    // the last move of its oldest unacknowledged trigger or its last
-    // trigger time-out. An empty trigger channel counts as a move. Count
-    // the time-outs since the move as well, and note the seventeenth.
+    // the last move of its oldest unacknowledged trigger, its last trigger
+    // time-out or its last accepted RTR that rewound the trigger channel
+    // while that trigger stayed the oldest. An empty trigger channel counts
+    // as a move. Count these tries since the move as well, and note the
+    // seventeenth.
     localparam STALL_TRIES = 17;
     reg  [7:0] oldest_trigger_a = 8'd0;
+    reg  [7:0] next_trigger_a = 8'd0;
+    reg        rtr_accepted_a = 1'b0;
+    reg        rtr_try_a;
     time       oldest_moved_a = 0;
     time       trigger_timeout_a = 0;
+    time       trigger_rtr_a = 0;
     time       last_try_a = 0;
     integer    trigger_tries_a = 0;
+    integer    rtr_tries_a = 0;
+    integer    timeouts_a = 0;
     always @(posedge lane_clk) begin
+        // Such an RTR shows in the cycle after its accept: the next trigger
+        // pointer has moved back onto the oldest, which has not moved.
+        rtr_try_a = rtr_accepted_a && next_trigger_a != oldest_trigger_a &&
+                    end_a.transmit.oldest[0] == oldest_trigger_a && end_a.transmit.next[0] == oldest_trigger_a;
         if (end_a.transmit.oldest[0] != oldest_trigger_a || end_a.transmit.oldest[0] == end_a.transmit.write[0]) begin
             oldest_moved_a = $time;
             trigger_tries_a = 0;
         end
-        if (end_a.transmit.timeout[0]) begin
-            trigger_timeout_a = $time;
+        if (end_a.transmit.timeout[0] || rtr_try_a) begin
             trigger_tries_a = trigger_tries_a + 1;
             if (trigger_tries_a == STALL_TRIES)
                 last_try_a = $time;
         end
+        if (end_a.transmit.timeout[0]) begin
+            trigger_timeout_a = $time;
+            timeouts_a = timeouts_a + 1;
+        end
+        if (rtr_try_a) begin
+            trigger_rtr_a = $time;
+            rtr_tries_a = rtr_tries_a + 1;
+        end
         oldest_trigger_a = end_a.transmit.oldest[0];
+        next_trigger_a = end_a.transmit.next[0];
+        rtr_accepted_a = end_a.transmit.rewind_accept;
     end
 
     // Judge a fall of end A's link against its hung rule. The count ends
     // 2048 lane cycles after its last restart, and the link falls two
-    // cycles later, or the seventeenth time-out without a move drops it.
-    // Either must come within a slot, and nothing else is a hung drop.
+    // cycles later, or the seventeenth try without a move drops it. Either
+    // must come within a slot, and nothing else is a hung drop.
     reg        hung_by_limit;
     reg        hung_by_tries;
+    time       last_restart_a;
     task judge_hung_drop;
         input time fell_at;
         time       since_restart;
         begin
-            since_restart = fell_at - ((trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a);
+            last_restart_a = (trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a;
+            if (trigger_rtr_a > last_restart_a)
+                last_restart_a = trigger_rtr_a;
+            since_restart = fell_at - last_restart_a;
             hung_by_limit = since_restart >= end_a.STALL_CYCLES * 8 && since_restart <= end_a.STALL_CYCLES * 8 + 28 * 8 + 40;
             hung_by_tries = trigger_tries_a == STALL_TRIES && fell_at >= last_try_a && fell_at - last_try_a <= 28 * 8;
         end
@@ -791,7 +822,7 @@ module tb_link_smoke;
 
             // Count a time-out as spare when every stored trigger was sent
             // whole before it, so it only came ahead of the acknowledgment.
-            if (end_a.transmit.timeout[0] && fault_copies[0] != 4'd0) begin
+            if (end_a.transmit.timeout[0] && fault_copies[0] != 5'd0) begin
                 spare_all = 1'b1;
                 for (spare_seq = end_a.transmit.oldest[0]; spare_seq != end_a.transmit.write[0];
                      spare_seq = (spare_seq + 1) % 256)
@@ -967,7 +998,7 @@ module tb_link_smoke;
     time    lone_at;
     time    lone_up_at;
     task start_lone_trigger;
-        input [3:0] copies;
+        input [4:0] copies;
         integer waited;
         begin
             generate_on = 1'b1;
@@ -1058,6 +1089,12 @@ module tb_link_smoke;
     integer trigger_rounds_failures = 0;
     integer trigger_fifteen_failures = 0;
     integer silent_failures = 0;
+    integer rtr_rounds_failures = 0;
+    integer rtr_cable_failures = 0;
+    integer rtr_fifteen_failures = 0;
+    integer rtr_tries_failures = 0;
+    integer rtr_every_slot_failures = 0;
+    integer rtr_phase_failures;
     localparam ROUNDS = 6;
     integer round;
     integer round_gap;
@@ -1076,9 +1113,323 @@ module tb_link_smoke;
     integer trigger_seq;
     integer rsm_before;
     integer rtr_before;
+    integer rtr_tries_before;
+    integer timeouts_before;
     integer attempts;
     reg     found;
     time    down_at;
+
+    // End B's PHY discards the first copies of one trigger of end A while a
+    // second trigger, sent about 1 us later, arrives whole every time.
+    // End B sees the gap behind each damaged copy and asks for it with an
+    // RTR, so every damaged copy costs one RTR round and no time-out. Up to
+    // sixteen damaged copies keep the port, and the seventeenth RTR without
+    // a move takes end A down, after which both triggers arrive in order.
+    integer rounds_first;
+    integer rounds_second;
+    integer rounds_gap;
+    integer rounds_rtrs;
+    integer rounds_tries;
+    integer rounds_timeouts;
+    integer rounds_discarded;
+    integer rounds_waited;
+    integer rounds_seen;
+    reg     rounds_drop;
+    time    rounds_down_at;
+    time    rounds_last_at;
+    time    rounds_shortest;
+    time    rounds_longest;
+    task rtr_rounds;
+        input [4:0]      copies;
+        input [7:0]      cable;
+        input [8*24-1:0] tag;
+        output integer   phase_failures;
+        begin
+            phase_failures = 0;
+            rounds_drop = copies >= STALL_TRIES;
+            $display("link-smoke: %0s, %0d copies of a trigger discarded at end B, its follower whole, %0d ns of cable each way",
+                     tag, copies, cable * 8);
+
+            // change the cable while the lanes carry only ordered sets
+            cable_cycles = cable;
+            #2000;
+            clear_watch;
+            lone_quiet = 1'b1;
+            restarts_before[0] = restarts[0];
+            restarts_before[1] = restarts[1];
+            fault_one_seq[0] = 1'b1;
+            start_lone_trigger(copies);
+            rtr_before = lane_ba.rtr_count;
+            rtr_tries_before = rtr_tries_a;
+            timeouts_before = timeouts_a;
+            rounds_first = lone_number;
+            rounds_gap = 900 + next_random(0) % 201;
+            #(rounds_gap);
+            send_lone_trigger;
+            rounds_second = lone_number;
+            $display("link-smoke: triggers %0d and %0d sent %0d ns apart by end A's core", rounds_first, rounds_second,
+                     $time - lone_at);
+
+            // Wait for both acknowledged, or for the drop, and time the
+            // shortest round, which must cover the cable both ways and the
+            // slots of the RSM, the replay and its follower.
+            rounds_waited = 0;
+            rounds_seen = rtr_tries_a;
+            rounds_last_at = 0;
+            rounds_shortest = 0;
+            rounds_longest = 0;
+            while (!(lone_taken >= 2 && end_a.up && end_a.transmit.oldest[0] == end_a.transmit.write[0]) &&
+                   !(rounds_drop && lone_fell) && rounds_waited < 20000) begin
+                @(posedge lane_clk);
+                rounds_waited = rounds_waited + 1;
+                if (rtr_tries_a != rounds_seen) begin
+                    if (rounds_last_at != 0 && (rounds_shortest == 0 || trigger_rtr_a - rounds_last_at < rounds_shortest))
+                        rounds_shortest = trigger_rtr_a - rounds_last_at;
+                    if (rounds_last_at != 0 && trigger_rtr_a - rounds_last_at > rounds_longest)
+                        rounds_longest = trigger_rtr_a - rounds_last_at;
+                    rounds_last_at = trigger_rtr_a;
+                    rounds_seen = rtr_tries_a;
+                end
+            end
+            rounds_discarded = lane_ab.fault_count - lone_hits;
+            rounds_rtrs = lane_ba.rtr_count - rtr_before;
+            rounds_tries = rtr_tries_a - rtr_tries_before;
+            rounds_timeouts = timeouts_a - timeouts_before;
+            rounds_down_at = lone_down_at;
+            judge_hung_drop(rounds_down_at);
+            $display("link-smoke: %0d copies discarded, %0d RTRs from end B, %0d of them rewinding end A's unmoved oldest trigger, %0d trigger time-outs, stall count at most %0d of %0d",
+                     rounds_discarded, rounds_rtrs, rounds_tries, rounds_timeouts, lone_stall_most, end_a.STALL_CYCLES);
+            $display("link-smoke: RTR rounds of %0d to %0d ns, at least %0d ns", rounds_shortest, rounds_longest,
+                     cable * 16 + 660);
+            if (rounds_shortest < cable * 16 + 660) begin
+                $display("FAIL [%0s] the shortest RTR round took %0d ns (0 with fewer than two), less than the cable both ways and three slots",
+                         tag, rounds_shortest);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            if (lone_fell)
+                $display("link-smoke: end A down at +%0d ns after %0d tries without a move, %0d ns after the seventeenth",
+                         rounds_down_at - lone_first_at, trigger_tries_a, rounds_down_at - last_try_a);
+            else if (lone_taken >= 2)
+                $display("link-smoke: both taken by end B's core, the last at +%0d ns, the first acknowledged at +%0d ns",
+                         lone_taken_at - lone_first_at, lone_moved_at - lone_first_at);
+            if (rounds_discarded != copies || rounds_rtrs != copies || rounds_tries != copies || rounds_timeouts != 0) begin
+                $display("FAIL [%0s] %0d copies discarded, %0d RTRs, %0d of them counted as tries, %0d time-outs, expected %0d, %0d, %0d and none",
+                         tag, rounds_discarded, rounds_rtrs, rounds_tries, rounds_timeouts, copies, copies, copies);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            if (!rounds_drop && (lone_fell || lone_hung)) begin
+                $display("FAIL [%0s] end A went down (%0b) at +%0d ns or reported the port hung (%0b) after %0d RTR rounds",
+                         tag, lone_fell, rounds_down_at - lone_first_at, lone_hung, rounds_tries);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            if (!rounds_drop && (trigger_sends[lone_seq] != copies + 1 ||
+                                 trigger_sends[(lone_seq + 1) % 256] != copies + 1)) begin
+                $display("FAIL [%0s] triggers sent %0d and %0d times, expected %0d each", tag,
+                         trigger_sends[lone_seq], trigger_sends[(lone_seq + 1) % 256], copies + 1);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+
+            // judge the drop, then wait for the rejoin and the triggers
+            if (rounds_drop) begin
+                if (!lone_fell) begin
+                    $display("FAIL [%0s] end A still up after %0d RTR rounds without a move", tag, rounds_tries);
+                    failures = failures + 1;
+                    phase_failures = phase_failures + 1;
+                    watch_a.stop_if(tag);
+                end else if (!hung_by_tries || hung_by_limit) begin
+                    $display("FAIL [%0s] end A went down after %0d tries without a move, not within a slot of the seventeenth",
+                             tag, trigger_tries_a);
+                    failures = failures + 1;
+                    phase_failures = phase_failures + 1;
+                    watch_a.stop_if(tag);
+                end
+                #1000;
+                if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
+                    $display("FAIL [%0s] end A does not report the hung port (up %0b, hung %0b)", tag, port_up[0],
+                             port_hung[0]);
+                    failures = failures + 1;
+                    phase_failures = phase_failures + 1;
+                    watch_a.stop_if(tag);
+                end
+                rounds_waited = 0;
+                while (!end_a.up && rounds_waited < 20000) begin
+                    @(posedge lane_clk);
+                    rounds_waited = rounds_waited + 1;
+                end
+                $display("link-smoke: end A up again %0d ns after it went down", $time - rounds_down_at);
+                if ($time - rounds_down_at < 100000 || $time - rounds_down_at > 130000) begin
+                    $display("FAIL [%0s] end A came back %0d ns after the drop, expected 100 to 130 us", tag,
+                             $time - rounds_down_at);
+                    failures = failures + 1;
+                    phase_failures = phase_failures + 1;
+                    watch_a.stop_if(tag);
+                end
+                wait_up(4000);
+                rounds_waited = 0;
+                while (lone_taken < 2 && rounds_waited < 5000) begin
+                    @(posedge lane_clk);
+                    rounds_waited = rounds_waited + 1;
+                end
+            end
+            #1000;
+            fault_arm[0] = 1'b0;
+            fault_repeat[0] = 1'b0;
+            fault_copies[0] = 5'd0;
+            fault_one_seq[0] = 1'b0;
+            lone_watch = 1'b0;
+            lone_quiet = 1'b0;
+            $display("link-smoke: triggers sent %0d and %0d times, end B's core took %0d", trigger_sends[lone_seq],
+                     trigger_sends[(lone_seq + 1) % 256], lone_taken);
+            if (lone_taken != 2 || lone_taken_numbers[0] != rounds_first || lone_taken_numbers[1] != rounds_second ||
+                port_hung[0] !== 1'b0) begin
+                $display("FAIL [%0s] end B's core took %0d triggers, first %0d and %0d, expected %0d and %0d, hung %0b",
+                         tag, lone_taken, lone_taken_numbers[0], lone_taken_numbers[1], rounds_first, rounds_second,
+                         port_hung[0]);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            hold_triggers = 1'b0;
+            #10000;
+            generate_on = 1'b0;
+            drain(200000);
+
+            // Shorten the cable only once the lanes carry ordered sets
+            // alone, because the slots in flight are lost.
+            #5000;
+            cable_cycles = 8'd0;
+            #2000;
+            if (restarts[0] != restarts_before[0] || restarts[1] != restarts_before[1]) begin
+                $display("FAIL restart reported after RTR rounds with the session kept");
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // End B's PHY discards every copy of a lone trigger of end A, and end B
+    // sends an RTR with the given mask in every slot, its points those of
+    // its receiver. End A then sends nothing but RSMs, so its oldest trigger
+    // stays and no replay moves its next pointer back, and only the limit
+    // of its count or the seventeenth try may take it down. The RTR stream
+    // ends with the drop, and the trigger must arrive after the rejoin.
+    integer    storm_rtrs;
+    integer    storm_waited;
+    time       storm_down_at;
+    reg [2:0]  storm_mask = 3'b000;
+    reg [31:0] storm_data = 32'd0;
+    always @(posedge lane_clk)
+        storm_data <= {end_b.expect_point, 1'b0, end_b.local_hold, 3'd0, storm_mask};
+    task rtr_every_slot;
+        input [2:0]      mask;
+        input [8*24-1:0] tag;
+        output integer   phase_failures;
+        begin
+            phase_failures = 0;
+            $display("link-smoke: %0s, end B sends an RTR with mask %b in every slot while every copy of a trigger is discarded",
+                     tag, mask);
+            clear_watch;
+            restarts_before[0] = restarts[0];
+            restarts_before[1] = restarts[1];
+            rtr_tries_before = rtr_tries_a;
+            timeouts_before = timeouts_a;
+            start_lone_trigger(5'd0);
+            storm_waited = 0;
+            while (lane_ab.fault_count == lone_hits && storm_waited < 2000) begin
+                @(posedge lane_clk);
+                storm_waited = storm_waited + 1;
+            end
+            rtr_before = lane_ba.rtr_count;
+            storm_mask = mask;
+            @(posedge lane_clk);
+            force end_b.tx_os_type = SET_RTR;
+            force end_b.tx_os_urgent = 1'b1;
+            force end_b.tx_os_data = storm_data;
+            storm_waited = 0;
+            while (!lone_fell && storm_waited < 40000) begin
+                @(posedge lane_clk);
+                storm_waited = storm_waited + 1;
+            end
+            release end_b.tx_os_type;
+            release end_b.tx_os_urgent;
+            release end_b.tx_os_data;
+            fault_arm[0] = 1'b0;
+            fault_repeat[0] = 1'b0;
+            storm_rtrs = lane_ba.rtr_count - rtr_before;
+            storm_down_at = lone_down_at;
+            judge_hung_drop(storm_down_at);
+            $display("link-smoke: end A down %0b at +%0d ns, %0d ns after the last restart of its hung count, %0d tries since the move, %0d RTRs from end B",
+                     lone_fell, storm_down_at - lone_first_at, storm_down_at - last_restart_a, trigger_tries_a, storm_rtrs);
+            $display("link-smoke: %0d RTRs that rewound end A's unmoved oldest trigger and %0d trigger time-outs, end A's hung drop %0s",
+                     rtr_tries_a - rtr_tries_before, timeouts_a - timeouts_before,
+                     hung_by_limit ? "at the limit of its count" : hung_by_tries ? "at the seventeenth try without a move" :
+                     "outside its rule");
+            if (!lone_fell) begin
+                $display("FAIL [%0s] end A still up 320 us after end B started its RTR stream", tag);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end else if (!hung_by_limit && !hung_by_tries) begin
+                $display("FAIL [%0s] end A went down %0d ns after the last restart of its hung count, %0d tries since the move",
+                         tag, storm_down_at - last_restart_a, trigger_tries_a);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            #1000;
+            if (port_hung[0] !== 1'b1 || port_up[0] !== 1'b0) begin
+                $display("FAIL [%0s] end A does not report the hung port (up %0b, hung %0b)", tag, port_up[0], port_hung[0]);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            storm_waited = 0;
+            while (!end_a.up && storm_waited < 20000) begin
+                @(posedge lane_clk);
+                storm_waited = storm_waited + 1;
+            end
+            $display("link-smoke: end A up again %0d ns after it went down", $time - storm_down_at);
+            if ($time - storm_down_at < 100000 || $time - storm_down_at > 130000) begin
+                $display("FAIL [%0s] end A came back %0d ns after the drop, expected 100 to 130 us", tag,
+                         $time - storm_down_at);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            wait_up(4000);
+            storm_waited = 0;
+            while (lone_taken == 0 && storm_waited < 2500) begin
+                @(posedge lane_clk);
+                storm_waited = storm_waited + 1;
+            end
+            #5000;
+            lone_watch = 1'b0;
+            $display("link-smoke: trigger taken by end B's core %0d times after the rejoin", lone_taken);
+            if (port_hung[0] !== 1'b0 || lone_taken != 1 || lone_taken_wrong != 0) begin
+                $display("FAIL [%0s] end B's core took %0d triggers after the rejoin, %0d of them not the lone trigger %0d, hung %0b",
+                         tag, lone_taken, lone_taken_wrong, lone_number, port_hung[0]);
+                failures = failures + 1;
+                phase_failures = phase_failures + 1;
+                watch_a.stop_if(tag);
+            end
+            hold_triggers = 1'b0;
+            #20000;
+            generate_on = 1'b0;
+            drain(200000);
+            if (restarts[0] != restarts_before[0] || restarts[1] != restarts_before[1]) begin
+                $display("FAIL restart reported after an RTR stream with the session kept");
+                failures = failures + 1;
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("seed=%d", run_seed))
             run_seed = 1;
@@ -1178,7 +1529,7 @@ module tb_link_smoke;
             #(lone_at + 60000 - $time);
         fault_arm[0] = 1'b0;
         fault_repeat[0] = 1'b0;
-        fault_copies[0] = 4'd0;
+        fault_copies[0] = 5'd0;
         lone_watch = 1'b0;
         $display("link-smoke: %0d copies discarded, triggers %0d and %0d sent %0d and %0d times, %0d trigger time-outs, %0d taken by end B's core",
                  lane_ab.fault_count - lone_hits, lone_seq, (lone_seq + 1) % 256, trigger_sends[lone_seq],
@@ -1245,7 +1596,7 @@ module tb_link_smoke;
             #1000;
             fault_arm[0] = 1'b0;
             fault_repeat[0] = 1'b0;
-            fault_copies[0] = 4'd0;
+            fault_copies[0] = 5'd0;
             lone_watch = 1'b0;
             round_sends_least = 1000;
             for (round_trigger = 0; round_trigger < 4; round_trigger = round_trigger + 1)
@@ -1306,7 +1657,7 @@ module tb_link_smoke;
         #1000;
         fault_arm[0] = 1'b0;
         fault_repeat[0] = 1'b0;
-        fault_copies[0] = 4'd0;
+        fault_copies[0] = 5'd0;
         lone_watch = 1'b0;
         $display("link-smoke: %0d copies discarded, %0d sent, %0d trigger time-outs of which %0d spare, %0d taken by end B's core",
                  lane_ab.fault_count - lone_hits, lone_copies, lone_timeouts, lone_spare, lone_taken);
@@ -1339,6 +1690,29 @@ module tb_link_smoke;
         #10000;
         generate_on = 1'b0;
         drain(200000);
+
+        // RTR rounds: twelve damaged copies, then five with 704 ns of cable
+        // each way, fifteen without and with the cable, and the limit of
+        // sixteen kept and seventeen dropped.
+        rtr_rounds(5'd12, 8'd0, "rtr-rounds", rtr_phase_failures);
+        rtr_rounds_failures = rtr_rounds_failures + rtr_phase_failures;
+        rtr_rounds(5'd5, CABLE_CYCLES, "rtr-rounds-cable", rtr_phase_failures);
+        rtr_cable_failures = rtr_cable_failures + rtr_phase_failures;
+        rtr_rounds(5'd15, 8'd0, "rtr-fifteen-copies", rtr_phase_failures);
+        rtr_fifteen_failures = rtr_fifteen_failures + rtr_phase_failures;
+        rtr_rounds(5'd15, CABLE_CYCLES, "rtr-fifteen-copies", rtr_phase_failures);
+        rtr_fifteen_failures = rtr_fifteen_failures + rtr_phase_failures;
+        rtr_rounds(5'd16, 8'd0, "rtr-tries", rtr_phase_failures);
+        rtr_tries_failures = rtr_tries_failures + rtr_phase_failures;
+        rtr_rounds(5'd17, 8'd0, "rtr-tries", rtr_phase_failures);
+        rtr_tries_failures = rtr_tries_failures + rtr_phase_failures;
+
+        // RTRs in every slot, naming the trigger channel and then the
+        // readout channel alone
+        rtr_every_slot(3'b001, "rtr-every-slot", rtr_phase_failures);
+        rtr_every_slot_failures = rtr_every_slot_failures + rtr_phase_failures;
+        rtr_every_slot(3'b010, "rtr-every-slot", rtr_phase_failures);
+        rtr_every_slot_failures = rtr_every_slot_failures + rtr_phase_failures;
 
         // End B's PHY discards every copy of a lone trigger from end A and
         // takes everything else. End A must go down at its seventeenth
@@ -1858,6 +2232,8 @@ module tb_link_smoke;
         hung_ack_longest = 0;
         first_refusal_b = 0;
         hung_ack_watch = 1'b1;
+        rtr_tries_before = rtr_tries_a;
+        timeouts_before = timeouts_a;
         attempts = 0;
         while (end_a.up && attempts < 40000) begin
             @(posedge lane_clk);
@@ -1872,11 +2248,13 @@ module tb_link_smoke;
         down_at = $time;
         hung_ack_watch = 1'b0;
         judge_hung_drop(down_at);
-        $display("link-smoke: end A down %0d ns after its oldest trigger last moved, %0d ns after its last trigger time-out and %0d ns after end B refused its first trigger, %0d time-outs since the move, hung %0b",
-                 down_at - oldest_moved_a, down_at - trigger_timeout_a, down_at - first_refusal_b, trigger_tries_a,
+        $display("link-smoke: end A down %0d ns after its oldest trigger last moved, %0d ns after the last restart of its hung count and %0d ns after end B refused its first trigger, %0d tries since the move, hung %0b",
+                 down_at - oldest_moved_a, down_at - last_restart_a, down_at - first_refusal_b, trigger_tries_a,
                  port_hung[0]);
+        $display("link-smoke: %0d RTRs that rewound end A's unmoved oldest trigger and %0d trigger time-outs since end B stopped",
+                 rtr_tries_a - rtr_tries_before, timeouts_a - timeouts_before);
         $display("link-smoke: end A's hung drop %0s", hung_by_limit ? "at the limit of its count" :
-                 hung_by_tries ? "at the seventeenth time-out without a move" : "outside its rule");
+                 hung_by_tries ? "at the seventeenth try without a move" : "outside its rule");
         $display("link-smoke: end B's oldest trigger waited at most %0d lane cycles while end A was up",
                  hung_ack_longest);
         if (hung_ack_longest >= ACK_WAIT_LIMIT) begin
@@ -1887,9 +2265,8 @@ module tb_link_smoke;
             watch_a.stop_if("hung-ack");
         end
         if (!end_a.up && !hung_by_limit && !hung_by_tries) begin
-            $display("FAIL [hung-limit] end A went down %0d ns after the last restart of its hung count, %0d time-outs since the move",
-                     down_at - ((trigger_timeout_a > oldest_moved_a) ? trigger_timeout_a : oldest_moved_a),
-                     trigger_tries_a);
+            $display("FAIL [hung-limit] end A went down %0d ns after the last restart of its hung count, %0d tries since the move",
+                     down_at - last_restart_a, trigger_tries_a);
             failures = failures + 1;
             hung_limit_failures = hung_limit_failures + 1;
             watch_a.stop_if("hung-limit");
@@ -2059,6 +2436,11 @@ module tb_link_smoke;
         $display("TAGGED trigger-rounds %0d", trigger_rounds_failures);
         $display("TAGGED trigger-fifteen-copies %0d", trigger_fifteen_failures);
         $display("TAGGED silent-far-end %0d", silent_failures);
+        $display("TAGGED rtr-rounds %0d", rtr_rounds_failures);
+        $display("TAGGED rtr-rounds-cable %0d", rtr_cable_failures);
+        $display("TAGGED rtr-fifteen-copies %0d", rtr_fifteen_failures);
+        $display("TAGGED rtr-tries %0d", rtr_tries_failures);
+        $display("TAGGED rtr-every-slot %0d", rtr_every_slot_failures);
         $display("TAGGED slow-control-hold %0d", control_hold_failures);
         $display("link-smoke: %0d packet deliveries checked settled, %0d ordered sets checked for the hold flag, %0d of them with it set",
                  settled_checked, hold_field_checked, hold_field_set);
