@@ -541,7 +541,7 @@ The pin-level rate cases of :doc:`testbench` ran on d971ef8 with far ends that w
 Hung front end
 --------------
 
-A front end whose lane stays locked but which stops taking packets sends no acknowledgment and never loses lock, so the 6 us loss timer never drops it (review row R30). Two rules take such a port out, one in its link layer and one in the crossbar, and whichever fires first applies. Neither makes the broadcast wait for the port.
+A front end whose lane stays locked but which stops taking packets sends no acknowledgment and never loses lock, so the 6.8 us loss timer never drops it (review row R30). Two rules take such a port out, one in its link layer and one in the crossbar, and whichever fires first applies. Neither makes the broadcast wait for the port.
 
 Detection
 ~~~~~~~~~

@@ -291,7 +291,7 @@ Each row names the tests that cover it and gives their last recorded result with
      - medium
      - End B's core stops taking packets while its lane stays up (the hung-core phase of ``make link-smoke``, seed 2 at a56c9ae). End B refuses end A's trigger at its full queue and sends an RTR for the gap behind it about every five slots. End A answers each with an RSM and marks the next IDL urgent, but the PHY sends an urgent set only ahead of a packet that is not a trigger, and behind every RSM end A has its replayed triggers to send. End A sent no IDL from 2165.1 us until it left at 2174.6 us, so end B's triggers, which end A took, were never acknowledged. End B's own trigger stall fired 704 ns before end A's would have, end B took the link down, and end A left on end B's STU without reporting a hung port. :doc:`link` gives the urgent IDL after an RSM exactly so that a far end sending a stream of RTRs is acknowledged. The loop is older than R39: at 9f365cf end A sent no IDL for 5.8 us of it on seed 2, and one IDL then restarted end B's count, so which end fired first depended on the slot phase.
      - After an RSM that follows a rewind of the trigger channel with packets in flight, the transmitter hides a replayed trigger from the PHY for 31 lane cycles from the RSM's take, more than one slot and less than two, so the IDL takes the next slot and the replay the slot after (ac7ee0a). A trigger sent for the first time is never held back, so a trigger behind an RSM still leaves after 1182 ns. A trigger queued behind a replay waits one slot more.
-     - ``make link-smoke``, check ``hung-ack`` (e73c33e): while both ends are up in the hung-core phase, end B's oldest trigger must wait less than 512 lane cycles. It waits 839, 1023 and 867 cycles on seeds 1 to 3 at a56c9ae, 834, 727 and 446 at 9f365cf, and 279, 251 and 300 with the fix. ``hung-report`` fails on seed 2 at a56c9ae and passes on seeds 1 to 6 with the fix. ``make link-smoke-plants`` removes the hidden slot (``hung-ack`` fails on seed 1) and opens it after every RSM (``r39-trigger-slot`` fails at 278 us). The pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass with the fix (``runs/link-ooc-2026-12-21.md``).
+     - ``make link-smoke``, check ``hung-ack`` (e73c33e): while both ends are up in the hung-core phase, end B's oldest trigger must wait less than 512 lane cycles. It waits 839, 1023 and 867 cycles on seeds 1 to 3 at a56c9ae, 834, 727 and 446 at 9f365cf, and 279, 251 and 300 with the fix. ``hung-report`` fails on seed 2 at a56c9ae and passes on seeds 1 to 6 with the fix. ``make link-smoke-plants`` removes the hidden slot (``hung-ack`` fails on seed 1) and opens it after every RSM (``r39-trigger-slot`` fails at 3891 us on seed 1 at 977b4e1, 278 us before its watch allowed the offer refill after an acknowledgment). The pin-level cases readout_request_error_then_trigger, slow_control_error_then_trigger, trigger_during_readout_replay, hung_front_end_port9 and twelve_ports_short pass with the fix (``runs/link-ooc-2026-12-21.md``).
      - Fixed in ac7ee0a, shown in simulation. The pipeline model does not contain the hidden slot, and the window's fit to the slot length (27 or 28 lane cycles) is by reading. :doc:`link` does not yet describe the rule.
    * - R47
      - low
