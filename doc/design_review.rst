@@ -341,3 +341,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - Each damaged copy is recovered by one try, a time-out when no later trigger shows the gap and an RTR when one does. An accepted RTR that rewinds the trigger channel to its unmoved oldest trigger therefore restarts the count and counts as a try, as a time-out does, and the link goes down at the seventeenth try without a move (0ba85b8, :doc:`link`, Hung far end). An RTR round takes at most 397 lane cycles with 700 ns of cable each way, so the rounds cost no time-out, and a trigger damaged up to 15 times in a row keeps its port whether time-outs or RTR rounds bring the replays. A front end that refuses triggers with RTRs (R34) is now dropped at its seventeenth RTR.
      - ``make link-smoke`` phases ``rtr-rounds`` (12 copies discarded while the trigger behind arrives whole, exactly one RTR and no time-out a round), ``rtr-rounds-cable`` (5 copies, 704 ns of cable each way), ``rtr-fifteen-copies`` (15 copies without and with the cable), ``rtr-tries`` (16 copies keep the port, and 17 drop it within a slot of the seventeenth RTR) and ``rtr-every-slot`` (an RTR in every slot, which the 2048-cycle limit drops). ``make link-smoke-plants`` plants the tries of ab671c5, every accepted RTR counted as a try, an RTR counted that moves no pointer back or names only the readout channel, RTRs that restart the count without a try or count without a restart, drops at the fifteenth and sixteenth try, and a count that ends at 1024 cycles.
      - Fixed in 0ba85b8, shown in simulation. With ab671c5's ``link_transmit.v`` end A goes down 16.2 to 16.4 us after the first copy in ``rtr-rounds`` and ``rtr-rounds-cable`` (seed 1, and seeds 2 to 4 in a copy of the bench, not in the tree, that runs these phases alone), and all five phases pass on seeds 1 to 5 with 0ba85b8, with rounds of 1.34 to 1.58 us, or 2.69 to 2.92 us with the cable. No phase damages or probes an RTR during the rounds, so a round that ends in a time-out is not run.
+   * - R55
+     - high
+     - The committed layout of 7f68302 (seed 2) missed the SDRAM clock at 98.23 MHz. Its worst path started at the reset synchronizer that the trace unit's request and reply FIFOs share in the SDRAM domain, placed at column 65, row 49, and ran through the reply FIFO's ``wr_ready``, the AND of that synchronizer's output and the registered room flag, into the request take and the trace settings' enable at column 118, row 5 (10.18 ns, a 4.57 ns net across the die). Nothing kept that net short, so a change elsewhere in the RTL moved it.
+     - ``wr_ready`` of ``lib_fifo_dc`` is the registered room flag alone, cleared by the reset and set at the first write-clock edge after the synchronizer releases, so no reset synchronizer output reaches a FIFO handshake through logic, in this FIFO or any other (0ba85b8, :doc:`units`). The committed seed is 10, which meets every clock but the lane clocks with lane figures above those of 4f8a202's committed seed.
+     - ``make test-lib`` synthesizes the FIFO in both storage styles and checks that ``wr_ready`` and ``rd_valid`` come straight from flip-flops, and fails on the ready of ab671c5. ``gbe-reset-first-plants`` plants a room flag reset to 1, which ``tx-held-builder`` catches. ``make pnr-seeds`` on 0ba85b8 (``runs/pnr-2026-12-26.md``).
+     - Fixed in 0ba85b8. The SDRAM clock meets on seeds 10, 11 and 13 at 114.39 to 117.26 MHz, its worst path now inside the trace unit's record merge, with no hold violation and every crossing group within its bound. The lane clocks still miss 125 MHz (110.67 and 114.55 MHz on seed 10).

@@ -247,7 +247,7 @@ The flow is run with make from the repository root. Each stage is redone only wh
    check-pll-clocks        yes           holds the clocks that nextpnr derives from the PLLs while packing to
                                          the specification, then sees the check fail on a core clock of 30 MHz
    pnr                     release       full place and route with ``PLACER`` (default heap), ``SEED`` (default
-                                         3) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
+                                         10) and ``FLOORPLAN`` (default ``sets``, or 1 for the regions and
                                          ``flow/check_floorplan.py``), ``PNR_DENSITY`` (the heap placer's
                                          highest local density, default 0.9), ``ROUTER`` (default router1) and
                                          ``PNR_THREADS``, then ``flow/check_timing.py --clocks``,
@@ -256,7 +256,7 @@ The flow is run with make from the repository root. Each stage is redone only wh
                                          pass is written there too
    pnr-seeds               release       a clean export of ``PNR_COMMIT`` (default HEAD) synthesized once and
                                          placed and routed with every seed of ``PNR_SEEDS`` (default ``SEED``
-                                         and three of 2, 3, 5 and 6) side by side, then ``flow/pnr_summary.py``,
+                                         and three of 2, 5, 7 and 8) side by side, then ``flow/pnr_summary.py``,
                                          which tables every clock of every seed with the hold and crossing
                                          results and passes when ``SEED`` and at least one other seed meet all
    check-crossings         release       ``flow/check_crossings.py`` on the ``pnr`` run, which it needs

@@ -131,9 +131,11 @@ CI_TARGETS += lint-lib test-lib test-ecp5 check-pins
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 # Seeds 1, 3, 4 and 6 do not leave the heap placer's first legalization pass
-# on this netlist (runs/pnr-2026-12-22.md, runs/pnr-2026-12-22d.md), so seed 2
-# is the committed one.
-SEED ?= 2
+# (runs/pnr-2026-12-22.md, runs/pnr-2026-12-22d.md). Seed 10 is the committed
+# one, because on 0ba85b8 it is the routed seed that meets every clock but the
+# lane clocks and reaches the lane figures of the seed committed before
+# (runs/pnr-2026-12-26.md).
+SEED ?= 10
 PLACER ?= heap
 ROUTER ?= router1
 PNR_THREADS ?= 1

@@ -31,7 +31,7 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the Murphi models, each check under five minutes |
-| `make pnr SEED=n` | full place and route with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions; `ROUTER`, `PNR_THREADS` and `PNR_DENSITY` choose the router, its threads and the placer's highest local density) |
+| `make pnr SEED=n` | full place and route (committed seed 10) with the heap placer, the timing and hold check and the crossing check and a placement picture, in `build/flow/seedN` (the default `FLOORPLAN=sets` pins the small control sets, `FLOORPLAN=1` adds the floorplan's regions; `ROUTER`, `PNR_THREADS` and `PNR_DENSITY` choose the router, its threads and the placer's highest local density) |
 | `make pnr-seeds PNR_COMMIT=c PNR_SEEDS="1 2"` | a clean export of one commit placed and routed with several seeds side by side (by default the committed seed `SEED` and three others), with a table of every clock per seed against the specification's figure; it passes when the committed seed and at least one other meet every clock, hold and crossing |
 | `make check-crossings` | judges every clock crossing of the `make pnr` run against `flow/crossings.tsv`, after running `make pnr` where it is not current |
 | `make phy-ooc link-ooc core-ooc gbe-ooc host-ooc trace-ooc` | each unit placed and routed alone, a third faster than its clock |
@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit f8c74b4 with an empty HOME: 58 targets in 1329 s, 36 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README, the documents and runs/. The whole-chip figures come from 7f68302, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit f8c74b4 with an empty HOME: 58 targets in 1329 s, 36 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README, the documents and runs/. The whole-chip figures come from 0ba85b8, whose RTL and synthesis script are those of this commit.
 
 ### Met
 
@@ -58,24 +58,24 @@ The figures below come from the run records and commits that each row names. CI 
 | 100 MB/s of UDP payload with all twelve ports | 113.15 MB/s with 12 x 4 KB, 117.06 MB/s with 12 x 8 KB, 103.21 MB/s with the smallest sub-event of 39 words, each over at least 2 ms at the RGMII pins (d971ef8) | `runs/tb-full-2026-12-20.md` |
 | Every lane at line rate in both directions | `line_rate_both_directions`: 8087 to 8090 packets on every downstream lane against a bound of 8010, 119.62 MB/s of UDP payload, every trigger in 832 ns (20ac365) | `runs/tb-full-2026-12-20.md` |
 | Three-port trace capture without drops | a whole capture window of 1086 records at line rate, none lost, every record read back over the host port and compared (f50dfd4) | `runs/tb-full-2026-12-20.md` |
-| A port that loses lock or power dropped within 10 us, flagged, and rejoining, and a hung front end dropped too | `lane_drop_resume` (port 4 receives noise for 15 us) is checked for its link down within 10 us and for port 4 taking part after the rejoin; a run of 16 code errors from port 3 takes it down 482 ns after the run's event (bound 1 us) while valid sets follow, and it rejoins with its block whole, while port 9's run of 15 costs two slots and no drop (`code_error_runs`, RTL of 069e8d0), and in the PHY smoke bench a run of 16 drops the lock 8 cycles after its last bit (`runs/error-run-2026-12-23.md`); a hung front end (lane locked, nothing acknowledged, no RTR, triggers every 2 us) is taken down at the seventeenth trigger time-out, 78.7 us after its first unanswered trigger, its sub-events are flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns, and a front end that refuses triggers with RTRs is dropped 16.4 us after its oldest trigger last moved (`make link-smoke`); a lone trigger damaged once, three or fifteen times in a row, pairs of triggers and rounds of four triggers 3.6 to 4.4 us apart whose copies are each damaged three times, on their way to loaded front ends, cost one replay per damaged copy and never a drop (`damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded`, `damaged_trigger_rounds_loaded`, 7f68302; `runs/hung-rounds-2026-12-24.md`), since every trigger time-out restarts the hung count and the link chapter's longest interval between restarts is 906 lane cycles against 2048; a damaged trigger whose follower arrives whole is the exception of known issue 9 | `lane_drop_resume`, `code_error_runs`, `hung_front_end_port9`, `damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded` and `damaged_trigger_rounds_loaded` in `make tb-short`, phases `trigger-replays`, `trigger-pair-replays`, `trigger-rounds`, `trigger-fifteen-copies`, `trigger-tries` and `silent-far-end` of `make link-smoke`, runs of code errors in `make phy-smoke` |
+| A port that loses lock or power dropped within 10 us, flagged, and rejoining, and a hung front end dropped too | `lane_drop_resume` (port 4 receives noise for 15 us) is checked for its link down within 10 us and for port 4 taking part after the rejoin; a run of 16 code errors from port 3 takes it down 482 ns after the run's event (bound 1 us) while valid sets follow, and it rejoins with its block whole, while port 9's run of 15 costs two slots and no drop (`code_error_runs`, RTL of 069e8d0), and in the PHY smoke bench a run of 16 drops the lock 8 cycles after its last bit (`runs/error-run-2026-12-23.md`); a hung front end (lane locked, nothing acknowledged, no RTR, triggers every 2 us) is taken down at the seventeenth trigger time-out, 78.7 us after its first unanswered trigger, its sub-events are flagged, and it rejoins after 100 us while every other port keeps every trigger in 832 ns, and a front end that refuses triggers with RTRs is dropped at its seventeenth RTR, 23.4 to 27.8 us after its oldest trigger last moved (`make link-smoke`, seeds 1 to 5, 0ba85b8); a lone trigger damaged once, three or fifteen times in a row, pairs of triggers and rounds of four triggers 3.6 to 4.4 us apart whose copies are each damaged three times, on their way to loaded front ends, cost one replay per damaged copy and never a drop (`damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded`, `damaged_trigger_rounds_loaded`), and so does a trigger damaged 12 times, or 5 times behind 700 ns of cable each way, whose follower arrives whole, through one RTR round per damaged copy (`damaged_trigger_whole_follower` and `damaged_trigger_whole_follower_cable`, which drop both ports at 73.17 and 74.02 us on ab671c5), since every trigger time-out and every RTR that rewinds the trigger channel to its unmoved oldest trigger restarts the hung count as one try (0ba85b8, `runs/hung-rtr-2026-12-26.md`); a healthy lane keeps its lock through a probed set and a damaged one in a row at set intervals of 9 or 10 slots, since the lock timeout is 850 lane cycles (6.8 us) against at most 825 for three intervals, and a lost lane is detected within 6.82 us (`make phy-smoke`, which loses the lock 753 cycles after the valid set on ab671c5's 750-cycle timeout) | `lane_drop_resume`, `code_error_runs`, `hung_front_end_port9`, `damaged_trigger_loaded_front_ends`, `damaged_trigger_three_times`, `two_damaged_triggers_loaded`, `damaged_trigger_rounds_loaded`, `damaged_trigger_whole_follower` and `damaged_trigger_whole_follower_cable` in `make tb-short`, phases `trigger-replays`, `trigger-pair-replays`, `trigger-rounds`, `trigger-fifteen-copies`, `trigger-tries`, `silent-far-end`, `rtr-rounds`, `rtr-rounds-cable`, `rtr-fifteen-copies`, `rtr-tries` and `rtr-every-slot` of `make link-smoke`, runs of code errors and the phase of a probed and a damaged set in `make phy-smoke` |
 | Slow-control replies of any length merged without a refused packet | a far end is held through bit 6 of D3 while its reply waits, and the merge takes any waiting source once its buffer is full: a 400-access host broadcast refuses no packet and sends no RTR (25 to 286 refused per port at ecb6deb), and broadcasts of 20 to 400 accesses take 25.69 to 283.31 us (4f8a202) | `slow_control_broadcast_400_host` in `make tb-short`, `make broadcast-times`, phase `slow-control-hold` of `make link-smoke`, `runs/broadcast-time-2026-12-22b.md` |
 | Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
 | Each lane-clock unit a third faster than its clock out of context, except the link layer and the trace unit | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), with plain `synth_ecp5` and not run again with the whole-chip synthesis; the trace unit misses on one seed (known issue 2) | `runs/phy-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
-| The whole chip with every unit placed and routed, and every clock but the two lane clocks on at least one seed | 7f68302 (the design of this commit, 83% of the logic cells), three seeds routed with router1, the committed seed 2 among them: core 69.82 to 72.51 MHz (60), gigabit transmit 139.72 to 156.03 (125), RGMII receive 146.03 to 155.84 (125), host 135.52 to 150.67 (60), SDRAM 109.05 and 100.19 on seeds 7 and 10 (100); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail on every seed and the SDRAM clock on the committed seed (known issue 1) | `runs/pnr-2026-12-24.md` |
-| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the three routed seeds of 7f68302 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-24.md` |
+| The whole chip with every unit placed and routed, and every clock but the two lane clocks on the committed seed and two others | 0ba85b8 (the design of this commit, 83% of the logic cells), three seeds routed with router1, the committed seed 10 among them: core 67.93 to 72.60 MHz (60), gigabit transmit 131.35 to 149.99 (125), RGMII receive 143.33 to 152.35 (125), host 118.06 to 136.11 (60), SDRAM 114.39 to 117.26 (100); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail on every seed (known issue 1) | `runs/pnr-2026-12-26.md` |
+| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the three routed seeds of 0ba85b8 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-26.md` |
 | Planted faults caught | 5 of 5 drawn faults, one of them in the pin plan's clock table | `runs/planted-faults-2026-12-22.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks of the whole chip miss 125 MHz, and on the committed seed the SDRAM clock misses 100 MHz. The design of this commit (7f68302's netlist, 83% of the logic cells) routes with router1 on seeds 2, 7 and 10, in 1.4 to 2.3 h of routing each, with lane_clk[0] at 106.95 to 109.71 MHz and lane_clk[1] at 107.32 to 114.72 MHz (`runs/pnr-2026-12-24.md`). The committed seed 2 reaches 109.24 and 114.72 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on the same seed (`runs/pnr-2026-12-22d.md`), but its SDRAM clock reaches only 98.23 MHz: a reset synchronizer stage of the trace unit's request FIFO drives the trace settings' enable across the die (10.18 ns, 8.52 ns of it routing). Seeds 7 and 10 meet the SDRAM clock, and the other five clocks meet on every routed seed, hold shows no violation and all 51 crossing groups are within their bounds. Seed 5 was stopped after 2.9 h of routing with 4,482 arcs left and seed 8 did not leave the heap placer in 1.5 h, as seeds 3 and 6 had not on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths now run from a PHY's byte register to its slot close (`rx_error`), placed up to 33 rows apart, from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and, on one seed, from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (109.71 and 114.72 MHz on this design) and these causes.
+1. Both lane clocks of the whole chip miss 125 MHz. The design of this commit (0ba85b8's netlist, 83% of the logic cells) routes with router1 on seeds 10, 11 and 13, in 2.4 to 2.6 h of routing each, with lane_clk[0] at 103.32 to 110.67 MHz and lane_clk[1] at 105.30 to 115.23 MHz (`runs/pnr-2026-12-26.md`). The committed seed is now 10, which reaches 110.67 and 114.55 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on its committed seed 2 (`runs/pnr-2026-12-22d.md`) and 109.24 and 114.72 MHz for 7f68302's seed 2, which missed the SDRAM clock (`runs/pnr-2026-12-24.md`), so its lane_clk[1] is 0.17 MHz below that figure. The SDRAM clock, which the FIFO's ready gated by a reset synchronizer output held to 98.23 MHz on 7f68302's seed 2, now meets on every routed seed (114.39 to 117.26 MHz), as do the other four clocks, hold shows no violation and all 51 crossing groups are within their bounds. Seeds 2, 5, 7 and 12 were still routing after more than 2.3 h, with 9,273 to 11,947 arcs left, when this record was written, and seed 9 did not leave the heap placer in 1.3 h, as seed 8 had not on 7f68302, seeds 3 and 6 on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths of 0ba85b8 run from a PHY's byte register to its slot close (`rx_error` or `rx_os_valid`), placed about 30 rows apart, on four of six, from a trace tap's input register, which shares the PHY's packet register, into a receiver's EOB check, and from a link's up flag into its transmit queue's take. On earlier netlists they also ran from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (110.67 and 115.23 MHz on this design, on different seeds) and these causes.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 165.45, 166.89 and 164.18 MHz on the lane clock on seeds 1 to 3 with the RTL of 092ce56 (`runs/link-ooc-2026-12-22.md`), and reached 160.36, 164.39 and 166.58 MHz at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 106% over its LUT estimate at 3b71799 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`). The trace unit reaches 169.18 to 207.86 MHz on its left lane clock and 179.24 to 187.76 MHz on its right one on seeds 1 to 4 at 22ce3ab, so seed 3 misses the aim of 175 MHz on the left lane (the 167 MHz constraint is met), and `sdram_clk` meets its aim on every seed (`runs/trace-ooc-2026-12-22.md`). Its worst lane paths run from the picked slot into the age order, about 80% routing. The netlist of fa0e333 missed the same aim on seeds 2 and 3.
-3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (the crossbar's rule drops port 9 at 32.6 us, every delivery to the other ports takes at most 1200 ns, and 4 of 731 checks fail because the reference model leaves out the crossbar's rule, 7f68302).
+3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (the crossbar's rule drops port 9 at 32.6 us, every delivery to the other ports takes at most 1200 ns, and 4 of 731 checks fail because the reference model leaves out the crossbar's rule, on 7f68302 and the same on 0ba85b8).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
 5. Coverage of 90% of the RTL lines, the netlist smoke test and the four-state Icarus run of the whole chip have not been done. A bitstream was packed from the one routed run, by hand; `make pnr` packs it since 6e55f0f. The FT232H and SDRAM models do not yet pass their own clean run under Icarus, and the release target `make tb-loopback-icarus` fails at elaboration under Icarus 13 ("final procedures cannot enable/call tasks"), because the far end's `final` block calls tasks (since 631a34b). An access in the first cycle after a reset is checked for the core and lane domains at the crossbar's ports in `make unit-core`, and for the two gigabit domains at the ports of `gbe_port` in `make gbe-reset-first`, which fails on two listed cases (known issue 3). For the host and SDRAM domains the pin-level cases check only an access that already waits and is taken within 8 or 16 cycles (`doc/clocks_resets.rst`). A bench of the host domain's first cycles after its reset, which is not in the tree, found that a request whose HDR or DAT waits at a crossbar that holds the host input not ready through the whole host reset is sent after the reset without its closing TRM, so the next request joins the same transfer and its reply is discarded, because `host_core_port` closes a cut request only while the synchronized host reset is low and its request register is free.
-6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. The runs of code errors that test the lock-loss rule hold code errors only, never 16 symbols whose only fault is the running disparity, and their words keep the sender's running disparity, so the symbol after a run is clean, which a real burst seldom leaves. Whether a run that spans a probed slot goes on counting after it is not specified, and no case sends a run on a lane that carries ordered sets only. The PHY smoke bench fails its slip checks on seeds 4, 17, 27, 29, 32 and 37 of hand runs of seeds 1 to 40 (the CI seeds 7, 11 and 23 pass), and the cause was not traced on the present RTL. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
+6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. The runs of code errors that test the lock-loss rule hold code errors only, never 16 symbols whose only fault is the running disparity, and their words keep the sender's running disparity, so the symbol after a run is clean, which a real burst seldom leaves. Whether a run that spans a probed slot goes on counting after it is not specified, and no case sends a run on a lane that carries ordered sets only. The PHY smoke bench fails its slip checks on seed 32 of hand runs of seeds 1 to 40 with the RTL of 0ba85b8 (the CI seeds 7, 11 and 23 pass): after its slip of 3 bits at full load a packet at the old alignment passed its code checks and its CRC and was delivered wrong. Seeds 4, 17, 27, 29 and 37, which lost the lock on that slip with the 750-cycle timeout, keep it with 850 cycles. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. While the merge buffer has room, slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
-9. Weaknesses of the port and reset mends that no case covers. A working far end whose damaged trigger is followed by a trigger that arrives whole recovers the damaged one through RTR rounds, which restart the time-out but not the hung count, so it is dropped as hung at about the tenth damaged copy of that trigger in a row (ninth to eleventh in a probe bench without cable delay that is not in the tree, fewer with long cables; `runs/hung-rounds-2026-12-24.md`); counting such an RTR as a try removed the drop in a copy of the RTL but delayed the drop of a far end that refuses triggers with RTRs from 16.4 to 24 to 28 us, and no change was made. A far end that takes nothing and sends no RTR is dropped only at the seventeenth trigger time-out, 73.4 to 123.0 us after its oldest trigger by the derivation in `doc/link.rst`, whether or not triggers follow, because on the trigger channel it looks exactly like a working far end whose every copy is damaged, and a working far end whose trigger is damaged sixteen times in a row can be dropped as well. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, the case that the seventeenth-time-out limit is for, because the smoke bench's stand-in has no cable delay and probes no set. The rounds phase of the smoke bench fails on the old rule only because each round starts 20 us after the lanes are drained, a phase choice that a change of the bench's traffic can move. The slow-control hold's bound of 57 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed at end B about 2.8 us after the lost lane of the lane-loss phase came back, on seed 1 with the link layer of acdfd05 and with a build of the present link layer given 64-packet regions, and passed on that same build with only a passive probe added, so there its result depends on the simulator's event order. The committed bench passes seeds 1 to 5 at 97a1f2d, and the cause is not traced.
+9. Weaknesses of the port and reset mends that no case covers. A far end that takes nothing and sends no RTR is dropped only at the seventeenth trigger time-out, 73.4 to 123.0 us after its oldest trigger by the derivation in `doc/link.rst`, whether or not triggers follow, because on the trigger channel it looks exactly like a working far end whose every copy is damaged, and a far end that refuses triggers with RTRs only at its seventeenth RTR (23.4 to 27.8 us). A working far end whose trigger is damaged sixteen times in a row can be dropped as well: the smoke bench keeps the port with sixteen copies recovered by RTR rounds, but the design only guarantees fifteen. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, the case that the seventeenth-try limit is for, because the smoke bench's stand-in probes no set. No phase damages or probes an RTR or an RSM during the RTR rounds, so whether a repeated RTR behind a long cable adds a second try for one damaged copy is not settled. The reference model times every replay at a fixed round trip and takes the acknowledgment of a whole copy 660 ns after its arrival, where a loaded far end can send its next set up to 2.2 us later, so with the rule of ab671c5 planted it keeps port 3 of `damaged_trigger_whole_follower_cable`, which that RTL drops. The rounds phase of the smoke bench fails on the old rule only because each round starts 20 us after the lanes are drained, a phase choice that a change of the bench's traffic can move. The slow-control hold's bound of 57 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed on seed 1 about 2.8 us after the lost lane of the lane-loss phase came back, where an acknowledgment moved the next pointer one cycle before a slot start and the offer took four cycles to refill from the buffer; its watch allowed only two, and since 977b4e1 it allows the refill, so a trigger held by such a refill is no longer checked against the first slot start.
