@@ -346,4 +346,4 @@ Each row names the tests that cover it and gives their last recorded result with
      - The committed layout of 7f68302 (seed 2) missed the SDRAM clock at 98.23 MHz. Its worst path started at the reset synchronizer that the trace unit's request and reply FIFOs share in the SDRAM domain, placed at column 65, row 49, and ran through the reply FIFO's ``wr_ready``, the AND of that synchronizer's output and the registered room flag, into the request take and the trace settings' enable at column 118, row 5 (10.18 ns, a 4.57 ns net across the die). Nothing kept that net short, so a change elsewhere in the RTL moved it.
      - ``wr_ready`` of ``lib_fifo_dc`` is the registered room flag alone, cleared by the reset and set at the first write-clock edge after the synchronizer releases, so no reset synchronizer output reaches a FIFO handshake through logic, in this FIFO or any other (0ba85b8, :doc:`units`). The committed seed is 10, which meets every clock but the lane clocks with lane figures above those of 4f8a202's committed seed.
      - ``make test-lib`` synthesizes the FIFO in both storage styles and checks that ``wr_ready`` and ``rd_valid`` come straight from flip-flops, and fails on the ready of ab671c5. ``gbe-reset-first-plants`` plants a room flag reset to 1, which ``tx-held-builder`` catches. ``make pnr-seeds`` on 0ba85b8 (``runs/pnr-2026-12-26.md``).
-     - Fixed in 0ba85b8. The SDRAM clock meets on seeds 10, 11 and 13 at 114.39 to 117.26 MHz, its worst path now inside the trace unit's record merge, with no hold violation and every crossing group within its bound. The lane clocks still miss 125 MHz (110.67 and 114.55 MHz on seed 10).
+     - Fixed in 0ba85b8. The SDRAM clock meets on seeds 5, 10, 11, 12 and 13 at 114.39 to 117.26 MHz, its worst path now inside the trace unit's record merge, with no hold violation and every crossing group within its bound. The lane clocks still miss 125 MHz (110.67 and 114.55 MHz on seed 10).

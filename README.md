@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit b5f33d7 it took 1732 s on a 15-core machine.
+It lints every unit, runs every unit bench and the short pin-level cases against the reference model, runs the planted-fault checks, and synthesizes and packs the whole design for the device. `.ci/run` installs what is missing, runs `make -k -j4 ci` and ends with a count of passed and failed targets. On commit 08d4c0e it took 1849 s on a 15-core machine shared with place and route.
 
 Runs outside CI:
 
@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit f8c74b4 with an empty HOME: 58 targets in 1329 s, 36 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README, the documents and runs/. The whole-chip figures come from 0ba85b8, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit 08d4c0e with an empty HOME: 58 targets in 1849 s, while four place-and-route runs shared the machine, 38 short pin-level cases passing and 2 listed misses, and three listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`). Later commits change only the README and runs/. The whole-chip figures come from 0ba85b8, whose RTL and synthesis script are those of this commit.
 
 ### Met
 
@@ -62,15 +62,15 @@ The figures below come from the run records and commits that each row names. CI 
 | Slow-control replies of any length merged without a refused packet | a far end is held through bit 6 of D3 while its reply waits, and the merge takes any waiting source once its buffer is full: a 400-access host broadcast refuses no packet and sends no RTR (25 to 286 refused per port at ecb6deb), and broadcasts of 20 to 400 accesses take 25.69 to 283.31 us (4f8a202) | `slow_control_broadcast_400_host` in `make tb-short`, `make broadcast-times`, phase `slow-control-hold` of `make link-smoke`, `runs/broadcast-time-2026-12-22b.md` |
 | Host access and resets of each domain alone | host reads and writes to the hub, a front end and by broadcast, `reset_host` and `reset_sdram` with an access waiting as each reset ends | `make tb-short` on a8453d0 |
 | Each lane-clock unit a third faster than its clock out of context, except the link layer and the trace unit | lane PHY 189.75 to 197.28 MHz on four seeds (c0e6a32), and 175.69 to 186.32 MHz on seeds 1 to 3 with the whole-chip synthesis's mapping of short compares onto LUTs (hand run on the source of e082687); gigabit port 168.12 to 180.70 MHz transmit and 240.96 to 276.85 MHz receive on three seeds (996a390), with plain `synth_ecp5` and not run again with the whole-chip synthesis; the trace unit misses on one seed (known issue 2) | `runs/phy-ooc-2026-12-21.md`, `runs/gbe-ooc-2026-12-21.md`, `doc/fpga.rst` |
-| The whole chip with every unit placed and routed, and every clock but the two lane clocks on the committed seed and two others | 0ba85b8 (the design of this commit, 83% of the logic cells), three seeds routed with router1, the committed seed 10 among them: core 67.93 to 72.60 MHz (60), gigabit transmit 131.35 to 149.99 (125), RGMII receive 143.33 to 152.35 (125), host 118.06 to 136.11 (60), SDRAM 114.39 to 117.26 (100); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail on every seed (known issue 1) | `runs/pnr-2026-12-26.md` |
-| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the three routed seeds of 0ba85b8 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-26.md` |
+| The whole chip with every unit placed and routed, and every clock but the two lane clocks on the committed seed and two others | 0ba85b8 (the design of this commit, 83% of the logic cells), five seeds routed with router1, the committed seed 10 among them: core 67.93 to 72.60 MHz (60), gigabit transmit 131.35 to 152.30 (125), RGMII receive 143.33 to 156.72 (125), host 118.06 to 136.11 (60), SDRAM 114.39 to 117.26 (100); no hold violation, all 51 crossing groups within their bounds, bitstreams packed; the lane clocks fail on every seed (known issue 1) | `runs/pnr-2026-12-26.md` |
+| Hold is reported, and met in the routed whole chip | `make test-hold` shows that nextpnr reports a planted violation, and `flow/check_timing.py` reads the hold result of every routed run; no violation on any of the five routed seeds of 0ba85b8 | `runs/pnr-floorplan-2026-12-20.md`, `runs/pnr-2026-12-26.md` |
 | Planted faults caught | 5 of 5 drawn faults, one of them in the pin plan's clock table | `runs/planted-faults-2026-12-22.md` |
 
 ### Known issues
 
 Each item is a missed target, a failing test or a part not yet built.
 
-1. Both lane clocks of the whole chip miss 125 MHz. The design of this commit (0ba85b8's netlist, 83% of the logic cells) routes with router1 on seeds 10, 11 and 13, in 2.4 to 2.6 h of routing each, with lane_clk[0] at 103.32 to 110.67 MHz and lane_clk[1] at 105.30 to 115.23 MHz (`runs/pnr-2026-12-26.md`). The committed seed is now 10, which reaches 110.67 and 114.55 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on its committed seed 2 (`runs/pnr-2026-12-22d.md`) and 109.24 and 114.72 MHz for 7f68302's seed 2, which missed the SDRAM clock (`runs/pnr-2026-12-24.md`), so its lane_clk[1] is 0.17 MHz below that figure. The SDRAM clock, which the FIFO's ready gated by a reset synchronizer output held to 98.23 MHz on 7f68302's seed 2, now meets on every routed seed (114.39 to 117.26 MHz), as do the other four clocks, hold shows no violation and all 51 crossing groups are within their bounds. Seeds 2, 5, 7 and 12 were still routing after more than 2.3 h, with 9,273 to 11,947 arcs left, when this record was written, and seed 9 did not leave the heap placer in 1.3 h, as seed 8 had not on 7f68302, seeds 3 and 6 on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths of 0ba85b8 run from a PHY's byte register to its slot close (`rx_error` or `rx_os_valid`), placed about 30 rows apart, on four of six, from a trace tap's input register, which shares the PHY's packet register, into a receiver's EOB check, and from a link's up flag into its transmit queue's take. On earlier netlists they also ran from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (110.67 and 115.23 MHz on this design, on different seeds) and these causes.
+1. Both lane clocks of the whole chip miss 125 MHz. The design of this commit (0ba85b8's netlist, 83% of the logic cells) routes with router1 on seeds 5, 10, 11, 12 and 13, in 2.4 to 3.9 h of routing each, with lane_clk[0] at 103.32 to 111.27 MHz and lane_clk[1] at 104.70 to 117.44 MHz (`runs/pnr-2026-12-26.md`). The committed seed is now 10, the only one of them whose two lane clocks both reach 4f8a202's committed figures. It reaches 110.67 and 114.55 MHz, against 108.33 and 113.47 MHz for 4f8a202's netlist on its committed seed 2 (`runs/pnr-2026-12-22d.md`) and 109.24 and 114.72 MHz for 7f68302's seed 2, which missed the SDRAM clock (`runs/pnr-2026-12-24.md`), so its lane_clk[1] is 0.17 MHz below that figure. The SDRAM clock, which the FIFO's ready gated by a reset synchronizer output held to 98.23 MHz on 7f68302's seed 2, now meets on every routed seed (114.39 to 117.26 MHz), as do the other four clocks, hold shows no violation and all 51 crossing groups are within their bounds. Seeds 2 and 7 were stopped after 4.0 and 3.5 h of routing with 7,686 and 7,211 arcs left, and seed 9 did not leave the heap placer in 1.3 h, as seed 8 had not on 7f68302, seeds 3 and 6 on 4f8a202 and seeds 1 and 4 on earlier netlists. The release rule, every clock met on the committed seed and on one of three others, is not met. On 4f8a202, seeds 2, 5 and 10 gave 103.99 to 108.92 and 110.33 to 113.80 MHz with every other clock met. Before the mends of 4f8a202, 97a1f2d reached 104.19 and 108.33 MHz and 690a3e0 108.01 and 110.36 MHz at best (`runs/pnr-2026-12-22c.md`, `runs/pnr-2026-12-22b.md`). The worst lane paths of 0ba85b8 run from a PHY's byte register to its slot close (`rx_error` or `rx_os_valid`), placed about 30 rows apart, on six of ten, from a trace tap's input register or the PHY's packet register into a receiver, and from a link's up flag or a receive queue's write count into its transmit queue's take. On earlier netlists they also ran from the PHY's packet register into the receiver's early gap check, whose window test is an 8-bit subtraction mapped onto LUTs, and from the time base's running flag, which synthesis merges with the left PHY transmitters' identical flag, across the die to port 0's transmitter. Routing congestion where the crossbar and the builder sit makes router1 take hours at this size, and the floorplan's regions still do not legalize in nextpnr 0.11.1. Earlier attempts on the whole chip with every unit, with their best figures: the heap placement with every lane-clock unit pipelined (8eba4dd, 3cf4e7c, 84% to 85%) did not route (estimates of 56 to 84 MHz, `runs/pnr-2026-12-21.md`); fewer logic cells (e082687, 76%) routed to 93.85 and 112.79 MHz, and the link layer's short compares taken off its lane-clock paths (7f857bf, 78%) gave 90.71 to 93.80 and 106.19 to 113.55 MHz (`runs/pnr-2026-12-21b.md`). Changes these causes point to: the slot close and the gap check computed a cycle earlier, a running flag that synthesis keeps apart per unit, registered PHY status toward the core and narrower port-boundary buses. Three different attempts have missed the lane clocks, so the target stays listed here with its best figures (111.27 and 117.44 MHz on this design, on seeds 5 and 12) and these causes.
 2. The link layer alone misses the out-of-context aim of 167 MHz. Synthesized as the whole chip is (`make link-ooc-seeds`), it reaches 165.45, 166.89 and 164.18 MHz on the lane clock on seeds 1 to 3 with the RTL of 092ce56 (`runs/link-ooc-2026-12-22.md`), and reached 160.36, 164.39 and 166.58 MHz at c6a3af5, after its short compares were taken off the lane-clock paths (155.59, 165.37 and 155.33 MHz before), and every seed ends on a block RAM read into a transmit region's head register, 4.26 ns of which is the DP16KD's clock-to-output time (`runs/link-ooc-2026-12-21b.md`). With plain `synth_ecp5` it reached 175.53, 167.84 and 169.55 MHz at ac7ee0a (`runs/link-ooc-2026-12-21.md`). The library's block RAM cells do not use the DP16KD output register, which would cost a cycle of read latency, and the DP16KD model in `sim/ecp5` leaves the lower half of a 36-bit read unregistered in that mode. The gigabit port and the trace unit are limited by the same block RAM reads. The link layer is 106% over its LUT estimate at 3b71799 and uses eight block RAMs against six, and `make core-ooc` fails its size check (the builder is 4,228 LUTs against its estimate of 4,000, `doc/resources.rst`). The trace unit reaches 169.18 to 207.86 MHz on its left lane clock and 179.24 to 187.76 MHz on its right one on seeds 1 to 4 at 22ce3ab, so seed 3 misses the aim of 175 MHz on the left lane (the 167 MHz constraint is met), and `sdram_clk` meets its aim on every seed (`runs/trace-ooc-2026-12-22.md`). Its worst lane paths run from the picked slot into the age order, about 80% routing. The netlist of fa0e333 missed the same aim on seeds 2 and 3.
 3. The unit-bench case `restart-sweep-control` of `make core-review`, listed in `tests/unit/core/xbar_review_misses.txt`, fails: a packet that the crossbar offers to a port in the cycles before it sees the port's restart passes the port-end stage after its drop window and reaches the far end's new session (a lone DAT, a TRM without its HDR, or an HDR with its closing TRM), because the crossbar sees the restart two registers after the stage (`doc/core_units.rst`, Known limits). The unit-bench cases `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, listed in `tests/unit/gbe/gbe_reset_misses.txt`, fail: an ARP or PAUSE event that reaches the gigabit transmit domain in its first cycle after a reset of that domain is lost, so the ARP request gets no reply and a datagram starts 15.5 us into a pause of 51.2 us, because `gbe_event_cross` takes the synchronized count as its starting value for three cycles after its reset. Pin-level cases listed in `tests/cases/known_misses.txt` fail: `trigger_burst_every_slot` (a trigger in every uplink slot, outside the specification's rates, every delivery in 832 ns but one busy-release stream item differs from the model) and `hung_front_end_port9_trigger_burst` (the crossbar's rule drops port 9 at 32.6 us, every delivery to the other ports takes at most 1200 ns, and 4 of 731 checks fail because the reference model leaves out the crossbar's rule, on 7f68302 and the same on 0ba85b8).
 4. Review rows R37 (the time-out's wait for an overdue IDL, limited to 600 lane cycles), R45 (the transmit pipeline model leaves out the link going down between choice and store, the block state, the third channel and the registered flags) and R48 (the link transmitter's window check holds only for a window of 32, the one used, and nothing checks the parameter) are open. An independent review of the shared broadcast register (be56837) and of the link layer's look-ahead registers (c6a3af5) found no fault; it compared the new link transmitter and receiver with their parents cycle by cycle in benches that are not in the tree, and its finding R47 (a never-waiting fan-out lost a packet without a report at a port it did not address) is fixed in 4f37407. R39 (an IDL hid a waiting packet at a slot start) and R46 (replayed triggers crowded out the IDL after an RSM) were found and fixed (a56c9ae, ac7ee0a), and the fix of R46 has not had an independent review. The rows from R12 on, other than R13, R25, R30 and R39 to R45, and the credit-counted port boundary have not had one either.
