@@ -51,6 +51,53 @@ link-smoke:
 	    echo "link-smoke: passed except the listed misses of $(LINK_SMOKE_MISSES)"; \
 	else echo "link-smoke: passed"; fi
 
+# Lone triggers of end A behind 704 ns of cable each way, while end B's own
+# triggers keep its sets 10 slots apart. The verdict is that of link-smoke
+# against LINK_ACK_CABLE_MISSES. The load check must also fail on a copy of
+# the bench whose end B sends nothing, which runs beside the seeds.
+LINK_ACK_CABLE_BUILD := $(LINK_BUILD)/ack_cable
+LINK_ACK_CABLE_TB := tb/unit/link/tb_link_ack_cable.v tb/unit/link/link_phy_standin.v
+LINK_ACK_CABLE_MISSES := tb/unit/link/link_ack_cable_misses.txt
+LINK_ACK_CABLE_SEEDS ?= 1
+LINK_ACK_CABLE_TRIGGERS ?= 120
+LINK_ACK_CABLE_IDLE := reg        far_end_loaded = 1'b1;@reg        far_end_loaded = 1'b0;
+
+.PHONY: link-ack-cable
+CI_TARGETS += link-ack-cable
+
+link-ack-cable:
+	@mkdir -p $(LINK_ACK_CABLE_BUILD)
+	@echo "link-ack-cable: building the bench with Icarus"
+	@$(IVERILOG) -g2012 -o $(LINK_ACK_CABLE_BUILD)/bench $(LINK_ACK_CABLE_TB) $(LINK_RTL) $(LINK_CORE_LIB)
+	@echo "link-ack-cable: planting an idle end B in a copy of the bench"
+	@plant="$(LINK_ACK_CABLE_IDLE)"; python3 -c "import sys; s = open(sys.argv[1]).read(); \
+	    assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
+	    open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	    tb/unit/link/tb_link_ack_cable.v "$${plant%%@*}" "$${plant#*@}" $(LINK_ACK_CABLE_BUILD)/idle.v
+	@$(IVERILOG) -g2012 -o $(LINK_ACK_CABLE_BUILD)/idle $(LINK_ACK_CABLE_BUILD)/idle.v tb/unit/link/link_phy_standin.v \
+	    $(LINK_RTL) $(LINK_CORE_LIB)
+	@{ timeout 600 $(VVP) -n $(LINK_ACK_CABLE_BUILD)/idle +triggers=10 > $(LINK_ACK_CABLE_BUILD)/idle.log 2>&1; } & \
+	for seed in $(LINK_ACK_CABLE_SEEDS); do \
+	    echo "link-ack-cable: seed $$seed, $(LINK_ACK_CABLE_TRIGGERS) lone triggers"; \
+	    timeout 900 $(VVP) -n $(LINK_ACK_CABLE_BUILD)/bench +seed=$$seed +triggers=$(LINK_ACK_CABLE_TRIGGERS) 2>&1 \
+	        | tee $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log | grep --line-buffered '^link-ack-cable: [^t]'; \
+	    echo $${PIPESTATUS[0]} > $(LINK_ACK_CABLE_BUILD)/seed_$$seed.status; \
+	done; wait
+	@set -e; for seed in $(LINK_ACK_CABLE_SEEDS); do \
+	    [ "$$(cat $(LINK_ACK_CABLE_BUILD)/seed_$$seed.status)" = 0 ] || { tail -30 $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log; exit 1; }; \
+	    $(LINK_SMOKE_VERDICT) --bench link-ack-cable $(LINK_ACK_CABLE_MISSES) $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log \
+	        | sed 's/^MISS/link-ack-cable: listed miss/'; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+	@$(LINK_SMOKE_VERDICT) --bench link-ack-cable --all $(LINK_ACK_CABLE_MISSES) \
+	    $(foreach seed,$(LINK_ACK_CABLE_SEEDS),$(LINK_ACK_CABLE_BUILD)/seed_$(seed).log)
+	@caught=$$(grep -m 1 '^FAIL \[ack-cable-load\]' $(LINK_ACK_CABLE_BUILD)/idle.log) \
+	    || { echo "link-ack-cable: the idle end B was not caught by ack-cable-load"; tail -20 $(LINK_ACK_CABLE_BUILD)/idle.log; exit 1; }; \
+	echo "link-ack-cable: idle end B caught, $$caught"
+	@if grep -q '^[a-z]' $(LINK_ACK_CABLE_MISSES); then \
+	    echo "link-ack-cable: passed except the listed misses of $(LINK_ACK_CABLE_MISSES), idle end B caught"; \
+	else echo "link-ack-cable: passed, idle end B caught"; fi
+
 # The hung count of 1a9145d, restarted at a time-out only when no trigger
 # was stored for the first time since its last restart or the time-out
 # before.

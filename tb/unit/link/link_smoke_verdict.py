@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Link smoke verdict: listed misses against the bench logs."""
+"""Link bench verdict: listed misses against the bench logs."""
 
 import re
 import sys
+
+BENCH = "link-smoke"
 
 
 def read_misses(path):
@@ -14,7 +16,7 @@ def read_misses(path):
                 continue
             tag, _, reason = line.partition("\t")
             if not reason:
-                sys.exit(f"link-smoke: no reason given for listed miss {tag} in {path}")
+                sys.exit(f"{BENCH}: no reason given for listed miss {tag} in {path}")
             misses[tag] = reason
     return misses
 
@@ -27,7 +29,7 @@ def judge(path, misses):
     with open(path) as handle:
         lines = handle.read().splitlines()
     for line in lines:
-        if line.startswith("PASS link-smoke seed") or line.startswith("FAIL link-smoke seed"):
+        if line.startswith(f"PASS {BENCH} seed") or line.startswith(f"FAIL {BENCH} seed"):
             summary = True
             continue
         tagged = re.match(r"TAGGED (\S+) (\d+)(?: first (.*))?$", line)
@@ -40,15 +42,15 @@ def judge(path, misses):
             listed = re.match(r"FAIL \[(\S+)\]", line)
             if listed and listed.group(1) in misses:
                 continue
-            print(f"link-smoke: {path}: {line}")
+            print(f"{BENCH}: {path}: {line}")
             good = False
     seen = {match.group(1) for match in (re.match(r"TAGGED (\S+) ", line) for line in lines) if match}
     for tag in misses:
         if tag not in seen:
-            print(f"link-smoke: {path}: no result for the listed check {tag}")
+            print(f"{BENCH}: {path}: no result for the listed check {tag}")
             good = False
     if not summary:
-        print(f"link-smoke: {path}: the run ended without its summary line")
+        print(f"{BENCH}: {path}: the run ended without its summary line")
         good = False
     for tag, (count, first) in sorted(failed.items()):
         when = f", first at {first}" if first else ""
@@ -57,8 +59,14 @@ def judge(path, misses):
 
 
 def main():
-    every = sys.argv[1] == "--all"
-    arguments = sys.argv[2:] if every else sys.argv[1:]
+    global BENCH
+    arguments = sys.argv[1:]
+    if arguments[0] == "--bench":
+        BENCH = arguments[1]
+        arguments = arguments[2:]
+    every = arguments[0] == "--all"
+    if every:
+        arguments = arguments[1:]
     misses = read_misses(arguments[0])
     failed_somewhere = set()
     good = True
@@ -71,7 +79,7 @@ def main():
     if every:
         for tag in misses:
             if tag not in failed_somewhere:
-                print(f"link-smoke: listed miss {tag} passed on every seed, remove it from the list")
+                print(f"{BENCH}: listed miss {tag} passed on every seed, remove it from the list")
                 good = False
     sys.exit(0 if good else 1)
 
