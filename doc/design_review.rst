@@ -347,3 +347,9 @@ Each row names the tests that cover it and gives their last recorded result with
      - ``wr_ready`` of ``lib_fifo_dc`` is the registered room flag alone, cleared by the reset and set at the first write-clock edge after the synchronizer releases, so no reset synchronizer output reaches a FIFO handshake through logic, in this FIFO or any other (0ba85b8, :doc:`units`). The committed seed is 10, which meets every clock but the lane clocks with lane figures above those of 4f8a202's committed seed.
      - ``make test-lib`` synthesizes the FIFO in both storage styles and checks that ``wr_ready`` and ``rd_valid`` come straight from flip-flops, and fails on the ready of ab671c5. ``gbe-reset-first-plants`` plants a room flag reset to 1, which ``tx-held-builder`` catches. ``make pnr-seeds`` on 0ba85b8 (``runs/pnr-2026-12-26.md``).
      - Fixed in 0ba85b8. The SDRAM clock meets on seeds 5, 10, 11, 12 and 13 at 114.39 to 117.26 MHz, its worst path now inside the trace unit's record merge, with no hold violation and every crossing group within its bound. The lane clocks still miss 125 MHz (110.67 and 114.55 MHz on seed 10).
+   * - R56
+     - medium
+     - A loaded far end whose own trigger-channel packet takes the slot of a due set sends its sets 10 slots apart. A packet that reaches it just after its PHY took a set waits almost 10 slots (2200 ns) for the set that acknowledges it, where the link chapter's longest acknowledgment round trip allowed 9 slots (1980 ns) and so covered cables of 700 ns each way. The round trip is 2848 ns plus twice the cable, so behind more than 624 ns each way the 512-cycle time-out can fire before the acknowledgment of a packet that the far end took whole. It then sends an RSM and replays packets that the far end discards, a trigger behind them waits for the RSM and the replays, and the time-out is one try of the hung count until the acknowledgment arrives.
+     - Not fixed. The link chapter now gives the 10-slot wait and the 624 ns that the time-out covers. A time-out of about 544 lane cycles would cover 700 ns, and a cable limit of 620 ns would keep the time-out. Either changes derived figures of the hung count, the latency chapter and the reference model, and the first also the layout, so neither is made. The testbench and the reference model still accept cables of up to 700 ns.
+     - ``make link-ack-cable``: 120 lone triggers behind 704 ns of cable each way while the far end's sets come 10 slots apart, and a copy whose far end sends nothing, which ``ack-cable-load`` must catch.
+     - Open, listed miss ``ack-cable-timeout`` of ``make link-ack-cable``: 12, 10 and 10 of 120 triggers time out up to 5 lane cycles before the acknowledgment of their whole copy on seeds 1 to 3, none at 680 ns or with the far end's sets 9 slots apart (RTL of b2b559c, :doc:`link`, Acknowledgment behind a long cable).

@@ -77,7 +77,7 @@ A trigger that is chosen while the trigger channel has nothing older to send tak
 
 The offer register is cleared in every cycle in which an acknowledgment or a rewind acts, and it is refilled from the buffer with the new pointers three cycles later. A valid offer therefore always holds the next packet of its channel, and no stale buffer read reaches the PHY. A trigger chosen in the cycle of an acknowledgment still takes the direct path.
 
-The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at least every 9 slots (1.98 us). The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot. Because a trigger goes ahead of the urgent IDL, an RSM that follows a rewind of the trigger channel with triggers in flight would be followed by replayed triggers only, and the same far end would still receive no acknowledgment (review row R46). The link layer therefore hides a replayed trigger for 31 lane cycles after the PHY takes such an RSM, more than one slot and less than two, so the IDL takes the next slot. A trigger sent for the first time is never held back, but one queued behind a replay waits that slot as well.
+The PHY sends an ordered set after at most 8 packets. A trigger that is waiting at the slot start goes ahead of a due ordered set, so at most 9 packets run between two sets and a set follows at most 10 slots (2.2 us) after the one before. The link layer marks RTR and RSM urgent, and the PHY sends an urgent set at the next slot ahead of any packet other than a trigger. It also marks urgent the first IDL after an RSM, because the RSM took the slot of an acknowledgment. Without it, a far end that sends RTRs faster than every 8 slots (a front end that refuses triggers while more follow) receives only RSMs, its own packets go unacknowledged, and it takes this end for hung. While an RSM waits, the link layer offers no packet at all, so the RSM also goes ahead of a trigger, which then waits at most one slot. Because a trigger goes ahead of the urgent IDL, an RSM that follows a rewind of the trigger channel with triggers in flight would be followed by replayed triggers only, and the same far end would still receive no acknowledgment (review row R46). The link layer therefore hides a replayed trigger for 31 lane cycles after the PHY takes such an RSM, more than one slot and less than two, so the IDL takes the next slot. A trigger sent for the first time is never held back, but one queued behind a replay waits that slot as well.
 
 .. table:: Ordered set offered by the link layer
 
@@ -134,7 +134,7 @@ Each channel has its own acknowledgment time-out. A channel that has sent packet
 
 The time-out is the only recovery when a channel's last packet is refused at a full receive queue or lost, because no later packet shows a gap. Its count therefore restarts only on that channel's own acknowledgment (an IDL, or an RTR that frees it without rewinding it), on its own time-out, on an RTR that rewinds it and on the start-up rewind. It waits while an RSM is pending, and it does not run while the channel has no packet in flight, so a channel held back by higher-priority traffic never times out. A complete count also waits while the far end's next IDL or RTR is overdue, that is, when none has arrived for 290 lane cycles, and fires only after that set has acted on the pointers, or once none has arrived for 600 lane cycles. The limit is needed because a far end that answers a stream of RTRs can send RSMs only, and its own triggers, which this end then does not acknowledge, are released by the RSM of this end's time-out before the far end takes this end for hung. A far end sends a set at least every 10 slots (275 cycles), but the PHY delivers no probed IDL (see :doc:`phy`) and no damaged set, and an RSM carries no acknowledgment. Two acknowledgments of a loaded lane can therefore lie 4.4 us apart, and a count that expired between them rewound channels that the far end had taken whole, so every later trigger of a burst waited for the RSM and the copies (see :doc:`latency`). A single count for all channels, restarted by any acknowledgment, never expired while readout traffic was acknowledged, and the refused packet then waited until the readout stopped.
 
-Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. The 4.096 us timers therefore cover cables of up to 700 ns (about 140 m) each way.
+Both timers must exceed one round trip, because the message models assume it. The table derives the longest round trip of an acknowledgment, which is the longer one because an IDL is not urgent. A packet that reaches the far end just after its PHY took a set waits for the next set, which comes 10 slots later when a trigger-channel packet took the due set's slot. The 4.096 us acknowledgment time-out therefore covers cables of up to 624 ns (about 125 m) each way, and the RTR's repeat timer covers longer ones.
 
 .. table:: Longest acknowledgment round trip
 
@@ -143,11 +143,13 @@ Both timers must exceed one round trip, because the message models assume it. Th
    ============================================================  =========
    packet sent whole                                             220 ns
    far-end PHY receive and link layer                            72 ns
-   wait for the far end's next ordered-set slot, at most         1980 ns
+   wait for the far end's next ordered-set slot, 10 slots        2200 ns
    IDL sent whole, after the far-end PHY transmit                276 ns
    PHY receive, set register, window test, pointer update        80 ns
-   total, plus the cable delay in each direction                 2628 ns
+   total, plus the cable delay in each direction                 2848 ns
    ============================================================  =========
+
+Behind a longer cable, a packet that the far end took whole can time out before its acknowledgment arrives. The time-out sends an RSM and replays the packet and every later one of its channel, which the far end discards as duplicates, and a trigger that follows waits behind the RSM and the replays. A trigger time-out is also one try of the hung count (see `Hung far end`_), and the late acknowledgment then moves the oldest trigger and restarts the count. The testbench, the reference model and the derivation of the hung count allow cables of up to 700 ns. ``make link-ack-cable`` measures the early time-outs behind 704 ns (see `Acknowledgment behind a long cable`_).
 
 Block handshake
 ---------------
@@ -240,14 +242,14 @@ The flag is set with 64 packets of room left, and the table bounds the packets t
    ==================================================================  ===================
    Step                                                                Time or packets
    ==================================================================  ===================
-   next set slot of this end, after at most 8 packets and a trigger    1980 ns
+   next set slot of this end, 10 slots at most                         2200 ns
    an RSM in that slot, and the urgent IDL behind it                   440 ns
-   the IDL probed by the far end's PHY, one more set interval          1980 ns
+   that IDL probed by the far end's PHY, 9 packets to the next set     1980 ns
    IDL sent whole, far-end PHY receive and link layer                  300 ns
    cable, 700 ns each way                                              1400 ns
-   packets that arrive meanwhile, 8 in 9 slots over 6100 ns            25 packets
+   packets that arrive meanwhile, 8 in 9 slots over 6320 ns            26 packets
    packets stored in the far end's window before it held               32 packets
-   packets after the flag, at most                                     57 packets
+   packets after the flag, at most                                     58 packets
    ==================================================================  ===================
 
 In ``make link-smoke`` (seeds 1 to 3 at 4f8a202) the flag was set at 168 to 188 packets as the lane side saw them, 27 to 30 packets arrived after it, and the region held at most 215. When the merge takes the waiting reply, the region drains below the mark, the next IDL clears the flag, and the far end sends the rest of the reply at the lane's rate.
@@ -306,7 +308,7 @@ Each damaged copy of a trigger is recovered by one try. When a later trigger arr
 
 A pulse on ``core_port_drop`` from the crossbar does the same. It crosses to the lane clock as a toggle, because the lane clock can miss a single core cycle.
 
-A working far end must never reach either limit while it takes the replays. It acknowledges a replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with the same 700 ns of cable each way that the timers allow. An RTR round is timed for a far end whose own triggers do not hold back its RTR, which is urgent.
+A working far end must never reach either limit while it takes the replays. It acknowledges a replay in an ordered set that the PHY may probe. The table gives the longest intervals between two restarts of the count from the figures above and those of :doc:`phy`, with 700 ns of cable each way, the longest cable that the testbench and the reference model allow. An RTR round is timed for a far end whose own triggers do not hold back its RTR, which is urgent.
 
 .. table:: Longest intervals between restarts of the hung count
 
@@ -557,6 +559,30 @@ The two R39 checks pass on seeds 1 to 3 at 4734705 and a56c9ae. A shown packet o
 A check that fails on the design as it stands is listed with its reason in ``tb/unit/link/link_smoke_misses.txt``. The target reports its failure count and first failure as a listed miss, fails on every other failure and on a run that ends without its summary, and fails when a listed check passes on every seed, so a listing is removed with its fix. No check is listed at ac7ee0a. The check that end A reports its hung port (``hung-report``) failed on seed 2 at 4734705 and a56c9ae, because end B's own trigger stall took the link down first, and this led to review row R46 and its fix. In the hung-core phase the bench also requires end B's oldest trigger to wait less than 512 lane cycles while both ends are up (``hung-ack``), which fails on every seed without the fix. ``make link-smoke-plants`` (in CI) runs seed 1 on a copy of the link layer, or of the PHY stand-in, with each planted fault of the table and the two of R46 (no hidden slot, and a slot hidden after every RSM), and requires its check to fail. Its 37 plants run six at a time (``LINK_PLANT_JOBS``), and three at a time they took 33 minutes at a machine load of about 10. The run stops at the first failure of its check, except for the round trip, which is judged at the end of the run. The four look-ahead plants are caught within 27 us of seed 1.
 
 The rows that name 5f64f10 were run with the present bench on the link layer of that commit, whose receiver and transmitter equal those of 4759ee9. The bench was built without the two new ports for that run, and a second run left out the in-sequence check, which fails there in every phase with errors and would hide the other checks.
+
+Acknowledgment behind a long cable
+----------------------------------
+
+``make link-ack-cable`` (in CI, about a minute) connects two link layers through the stand-in of the smoke bench with 704 ns (88 lane cycles) of cable each way. End B sends readout and slow control without pause, and its core offers a trigger half a slot before each set falls due, so the trigger takes the set's slot and end B's sets come 10 slots apart. End A sends 120 lone triggers, each one alone in flight, every second one aimed at the first slot of end B's set interval and the others at slots 1 to 9 in turn. For every trigger that end B takes whole, the bench fails ``ack-cable-timeout`` when end A's trigger channel times out before end B's acknowledging set acts on end A's pointers, and it gives the margin in lane cycles. It fails ``ack-cable-load`` when no trigger reaches end B in the first slot of a 10-slot interval or fewer than half are acknowledged after one, and the target runs a copy whose end B sends nothing, which that check must catch.
+
+``ack-cable-timeout`` fails on the design as it stands and is listed in ``tb/unit/link/link_ack_cable_misses.txt``. The stand-in has a 28-cycle slot and less PHY latency than the PHY of :doc:`phy`, about 6.5 lane cycles less toward end B and 12.5 cycles less back. The runs with a cable that differs by direction add that latency as cable.
+
+.. table:: Trigger time-outs before the acknowledgment of a whole copy (RTL of b2b559c, 120 lone triggers)
+
+   ==================================================  =======  ==============  =============
+   Cable, end A to end B and back                      Seeds    Time-outs       Worst margin
+   ==================================================  =======  ==============  =============
+   704 and 704 ns                                      1, 2, 3  12, 10 and 10   -5 cycles
+   688 and 688 ns                                      1        4               -2 cycles
+   680 and 680 ns                                      1, 2, 3  0               +1 cycle
+   640 and 640 ns                                      1        0               +11 cycles
+   none                                                1        0               +171 cycles
+   664 and 704 ns, 608 ns with the PHY's latency       1        0               +1 cycle
+   672 and 712 ns, 616 ns with the PHY's latency       1        4               -2 cycles
+   704 and 704 ns, end B's sets 9 slots apart          1        0               +24 cycles
+   ==================================================  =======  ==============  =============
+
+Every early time-out came in the first slot of a 10-slot interval. The last row is a copy of the bench in which end B sends no trigger, so its sets come 9 slots apart. With the stand-in's 280-cycle interval the time-outs start between 608 and 616 ns of cable, and with the PHY's 275 cycles that is about 630 ns, next to the 624 ns of the round-trip table. By the same figures the time-out comes about 19 lane cycles early behind 704 ns with the PHY of :doc:`phy`. End A's readout channel, which carries its ACKs of end B's blocks, also timed out once or twice a run behind 688 ns and more, which the bench counts but does not judge.
 
 Out-of-context timing
 ---------------------

@@ -194,7 +194,7 @@ The run starts at a slot start behind a packet slot, because the PHY may still h
 Lane cables
 ~~~~~~~~~~~
 
-A case can put a cable between the hub and a front end with the front-end key ``cable_ns`` (see :doc:`reference_model`), up to the 700 ns each way that the link timers allow. ``hubref`` writes it as a ``cable`` line at time 0, and ``hub_tb`` delays both directions of that port's lane by it from the power-on reset. A port without a cable is wired straight through, so every case without one runs exactly as before. hung_front_end_port9 and damaged_trigger_rounds_loaded gave the same observation, byte for byte, and the same counters with the testbench of 0ba85b8 and with the cables in place.
+A case can put a cable between the hub and a front end with the front-end key ``cable_ns`` (see :doc:`reference_model`), up to 700 ns each way. The acknowledgment time-out of :doc:`link` covers 624 ns, so a cable above that can cost a time-out that the case does not predict. ``hubref`` writes it as a ``cable`` line at time 0, and ``hub_tb`` delays both directions of that port's lane by it from the power-on reset. A port without a cable is wired straight through, so every case without one runs exactly as before. hung_front_end_port9 and damaged_trigger_rounds_loaded gave the same observation, byte for byte, and the same counters with the testbench of 0ba85b8 and with the cables in place.
 
 The delay is a transport delay. The cable queues every edge with its due time and drives it out then, so every pulse passes whatever its width, where an inertial delay would swallow every bit. The queue holds 1024 edges, and 700 ns of lane carry at most 350. A cable whose queue fills reports an ``ERROR``. The usual forms do not work in Verilator 5.046. In a bench of the cable alone (not in the tree), fed a random bit every 2 ns for 10 us, the cable passed 2497 of 2498 edges, the last one still on its way at the end, and matched the input of 700 ns before at every bit. A non-blocking assignment with an intra-assignment delay of 700 ns passed 1174 edges, and a continuous assignment with that delay passed none.
 

@@ -47,7 +47,9 @@ LOCK_LOSS_SYMBOLS = 16
 GARBLE_DETECT_MIN_NS = 600
 GARBLE_DROP_BOUND_NS = 1000
 
-# Longest cable to a front end, each way, that the link chapter's timers allow
+# Longest cable to a front end, each way, that a case may give. The
+# acknowledgment time-out covers 624 ns, so longer cables can cost time-outs
+# that the model does not predict.
 CABLE_MAX_NS = 700
 
 # Least delay of a front-end reply after its request

@@ -81,7 +81,7 @@ class Scenario:
                 if key in config and number(config[key]) < k.REPLY_MARGIN_NS:
                     raise ValueError("port %d: %s must be at least %d ns" % (port, key, k.REPLY_MARGIN_NS))
 
-            # A cable delays both directions of the lane by the same time, within what the link timers allow
+            # A cable delays both directions of the lane by the same time
             config["cable_ns"] = number(config.get("cable_ns", 0))
             if not 0 <= config["cable_ns"] <= k.CABLE_MAX_NS:
                 raise ValueError("port %d: cable_ns must lie between 0 and %d ns" % (port, k.CABLE_MAX_NS))

@@ -78,4 +78,5 @@ Each item is a missed target, a failing test or a part not yet built.
 6. The lane PHY keeps a guard of only 2 taps (50 ps) while it probes the eye, and a downward delay wrap costs one slot. The runs of code errors that test the lock-loss rule hold code errors only, never 16 symbols whose only fault is the running disparity, and their words keep the sender's running disparity, so the symbol after a run is clean, which a real burst seldom leaves. Whether a run that spans a probed slot goes on counting after it is not specified, and no case sends a run on a lane that carries ordered sets only. The PHY smoke bench fails its slip checks on seed 32 of hand runs of seeds 1 to 40 with the RTL of 0ba85b8 (the CI seeds 7, 11 and 23 pass): after its slip of 3 bits at full load a packet at the old alignment passed its code checks and its CRC and was delivered wrong. Seeds 4, 17, 27, 29 and 37, which lost the lock on that slip with the 750-cycle timeout, keep it with 850 cycles. Every delay-line and I/O figure (25 ps taps, DELAYF and DELAYG latency, RGMII, FT232H and SDRAM timing) is assumed, not measured.
 7. While the merge buffer has room, slow-control replies are merged strictly in port order, so one silent port delays the replies of higher ports until its time-out. A corrupted trigger with no trigger behind it is resent only after the 4.1 us acknowledgment time-out.
 8. The fourth virtual channel is specified but not built.
-9. Weaknesses of the port and reset mends that no case covers. A far end that takes nothing and sends no RTR is dropped only at the seventeenth trigger time-out, 73.4 to 123.0 us after its oldest trigger by the derivation in `doc/link.rst`, whether or not triggers follow, because on the trigger channel it looks exactly like a working far end whose every copy is damaged, and a far end that refuses triggers with RTRs only at its seventeenth RTR (23.4 to 27.8 us). A working far end whose trigger is damaged sixteen times in a row can be dropped as well: the smoke bench keeps the port with sixteen copies recovered by RTR rounds, but the design only guarantees fifteen. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, the case that the seventeenth-try limit is for, because the smoke bench's stand-in probes no set. No phase damages or probes an RTR or an RSM during the RTR rounds, so whether a repeated RTR behind a long cable adds a second try for one damaged copy is not settled. The reference model times every replay at a fixed round trip and takes the acknowledgment of a whole copy 660 ns after its arrival, where a loaded far end can send its next set up to 2.2 us later, so with the rule of ab671c5 planted it keeps port 3 of `damaged_trigger_whole_follower_cable`, which that RTL drops. The rounds phase of the smoke bench fails on the old rule only because each round starts 20 us after the lanes are drained, a phase choice that a change of the bench's traffic can move. The slow-control hold's bound of 57 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed on seed 1 about 2.8 us after the lost lane of the lane-loss phase came back, where an acknowledgment moved the next pointer one cycle before a slot start and the offer took four cycles to refill from the buffer; its watch allowed only two, and since 977b4e1 it allows the refill, so a trigger held by such a refill is no longer checked against the first slot start.
+9. Weaknesses of the port and reset mends that no case covers. A far end that takes nothing and sends no RTR is dropped only at the seventeenth trigger time-out, 73.4 to 123.0 us after its oldest trigger by the derivation in `doc/link.rst`, whether or not triggers follow, because on the trigger channel it looks exactly like a working far end whose every copy is damaged, and a far end that refuses triggers with RTRs only at its seventeenth RTR (23.4 to 27.8 us). A working far end whose trigger is damaged sixteen times in a row can be dropped as well: the smoke bench keeps the port with sixteen copies recovered by RTR rounds, but the design only guarantees fifteen. No bench produces a sixteenth time-out before the acknowledgment of a whole sixteenth copy, the case that the seventeenth-try limit is for, because the smoke bench's stand-in probes no set. No phase damages or probes an RTR or an RSM during the RTR rounds, so whether a repeated RTR behind a long cable adds a second try for one damaged copy is not settled. The reference model times every replay at a fixed round trip and takes the acknowledgment of a whole copy 660 ns after its arrival, where a loaded far end can send its next set up to 2.2 us later, so with the rule of ab671c5 planted it keeps port 3 of `damaged_trigger_whole_follower_cable`, which that RTL drops. The rounds phase of the smoke bench fails on the old rule only because each round starts 20 us after the lanes are drained, a phase choice that a change of the bench's traffic can move. The slow-control hold's bound of 58 packets after the flag is derived, not measured at its worst (27 to 30 seen in `make link-smoke`), and a far end that ignores the flag is served by the refusal rules; the pin-level far-end model never sets the flag itself, so the hub's own reaction to a held uplink or front end is checked only in `make link-smoke`. Once the merge buffer is full, the merge prefers the lowest sources, so the highest ports' replies are held in their far ends longest (ports 7 to 12 in the 400-access host case). The reference model takes whole replies, so it sees the merge buffer full only after the reply that fills it. After a host reset that cut a request, the drop ends at the first 8.5 us in which the FT232H holds no byte, so a rest of the request that reaches the FT232H only after such a pause is framed as packets; a reset from the pin clears the cut flag, so the host must purge while the pin is held; whether the cut flag can go metastable when a reset meets its update was reasoned through, not checked. The reference model does not predict the closing TRM of a cut transfer, so no pin-level case checks it (the drop bench `make core-drop` does). When the uplink returns while its cut merged reply is still being sent, the rest of that reply reaches it as stray packets after the closing TRM. The trace taps never count drops after the last record that a side writes before a stop, and count a dropped trigger packet of port 0 while port 0 is not chosen. The RGMII receive setup margin is 0.10 ns on assumed figures (`doc/gbe.rst`). The link smoke bench's `r39-trigger-slot` check failed on seed 1 about 2.8 us after the lost lane of the lane-loss phase came back, where an acknowledgment moved the next pointer one cycle before a slot start and the offer took four cycles to refill from the buffer; its watch allowed only two, and since 977b4e1 it allows the refill, so a trigger held by such a refill is no longer checked against the first slot start.
+10. The acknowledgment time-out of 512 lane cycles covers cables of up to 624 ns each way, not the 700 ns that the testbench and the reference model accept. A loaded far end whose trigger-channel packet takes the slot of a due set sends its sets 10 slots apart, so the longest acknowledgment round trip is 2848 ns plus twice the cable (`doc/link.rst`, review row R56). Behind a longer cable a packet that the far end took whole can time out, which sends an RSM and replays that the far end discards, delays a trigger that follows and counts one try of the hung count until the acknowledgment arrives. `make link-ack-cable` lists this as the miss `ack-cable-timeout`: behind 704 ns of cable each way 12, 10 and 10 of 120 lone triggers time out up to 5 lane cycles before the acknowledgment of their whole copy on seeds 1 to 3, and none do at 680 ns or with the far end's sets 9 slots apart (RTL of b2b559c, a stand-in with less PHY latency than the PHY). The mend, a longer time-out or a shorter cable limit, is not made. No pin-level case has shown such a time-out, since `damaged_trigger_whole_follower_cable` counts none behind 700 ns.
