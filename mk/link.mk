@@ -26,6 +26,21 @@ link-lint:
 	@$(VERILATOR) --lint-only -Wall -GREADOUT_DEPTH_LOG2=8 --top-module link_layer $(LINK_RTL) $(LINK_CORE_LIB)
 	@echo "link-lint: passed"
 
+# Judge a link bench's logs (bench name, misses file, logs, each log with
+# its exit status beside it): every log alone, then the listed misses over
+# all of them.
+define LINK_VERDICT
+	@set -e; for log in $(3); do \
+	    [ "$$(cat $${log%.log}.status)" = 0 ] || { tail -30 $$log; exit 1; }; \
+	    $(LINK_SMOKE_VERDICT) --bench $(1) $(2) $$log | sed 's/^MISS/$(1): listed miss/'; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+	@$(LINK_SMOKE_VERDICT) --bench $(1) --all $(2) $(3)
+	@if grep -q '^[a-z]' $(2); then \
+	    echo "$(1): passed except the listed misses of $(2)"; \
+	else echo "$(1): passed"; fi
+endef
+
 # Two link layers back to back through a slot-level stand-in for the PHY.
 # A check listed in LINK_SMOKE_MISSES is reported as a miss with its reason.
 # It must fail on at least one seed, so a listing outlives no fix, and every
@@ -39,17 +54,11 @@ link-smoke:
 	    { timeout 1500 $(VVP) -n $(LINK_BUILD)/smoke +seed=$$seed > $(LINK_BUILD)/smoke_$$seed.log 2>&1; \
 	      echo $$? > $(LINK_BUILD)/smoke_$$seed.status; } & \
 	done; wait
-	@set -e; for seed in $(LINK_SEEDS); do \
+	@for seed in $(LINK_SEEDS); do \
 	    echo "link-smoke: seed $$seed"; \
-	    [ "$$(cat $(LINK_BUILD)/smoke_$$seed.status)" = 0 ] || { tail -30 $(LINK_BUILD)/smoke_$$seed.log; exit 1; }; \
 	    grep '^link-smoke:' $(LINK_BUILD)/smoke_$$seed.log || true; \
-	    $(LINK_SMOKE_VERDICT) $(LINK_SMOKE_MISSES) $(LINK_BUILD)/smoke_$$seed.log | sed 's/^MISS/link-smoke: listed miss/'; \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
-	@$(LINK_SMOKE_VERDICT) --all $(LINK_SMOKE_MISSES) $(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/smoke_$(seed).log)
-	@if grep -q '^[a-z]' $(LINK_SMOKE_MISSES); then \
-	    echo "link-smoke: passed except the listed misses of $(LINK_SMOKE_MISSES)"; \
-	else echo "link-smoke: passed"; fi
+	$(call LINK_VERDICT,link-smoke,$(LINK_SMOKE_MISSES),$(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/smoke_$(seed).log))
 
 # Lone triggers of end A behind 704 ns of cable each way, while end B's own
 # triggers keep its sets 10 slots apart. The verdict is that of link-smoke
@@ -70,9 +79,7 @@ link-ack-cable:
 	@echo "link-ack-cable: building the bench with Icarus"
 	@$(IVERILOG) -g2012 -o $(LINK_ACK_CABLE_BUILD)/bench $(LINK_ACK_CABLE_TB) $(LINK_RTL) $(LINK_CORE_LIB)
 	@echo "link-ack-cable: planting an idle end B in a copy of the bench"
-	@plant="$(LINK_ACK_CABLE_IDLE)"; python3 -c "import sys; s = open(sys.argv[1]).read(); \
-	    assert s.count(sys.argv[2]) == 1, 'pattern not found once'; \
-	    open(sys.argv[4], 'w').write(s.replace(sys.argv[2], sys.argv[3]))" \
+	@plant="$(LINK_ACK_CABLE_IDLE)"; $(PLANT_COPY) \
 	    tb/unit/link/tb_link_ack_cable.v "$${plant%%@*}" "$${plant#*@}" $(LINK_ACK_CABLE_BUILD)/idle.v
 	@$(IVERILOG) -g2012 -o $(LINK_ACK_CABLE_BUILD)/idle $(LINK_ACK_CABLE_BUILD)/idle.v tb/unit/link/link_phy_standin.v \
 	    $(LINK_RTL) $(LINK_CORE_LIB)
@@ -83,20 +90,10 @@ link-ack-cable:
 	        | tee $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log | grep --line-buffered '^link-ack-cable: [^t]'; \
 	    echo $${PIPESTATUS[0]} > $(LINK_ACK_CABLE_BUILD)/seed_$$seed.status; \
 	done; wait
-	@set -e; for seed in $(LINK_ACK_CABLE_SEEDS); do \
-	    [ "$$(cat $(LINK_ACK_CABLE_BUILD)/seed_$$seed.status)" = 0 ] || { tail -30 $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log; exit 1; }; \
-	    $(LINK_SMOKE_VERDICT) --bench link-ack-cable $(LINK_ACK_CABLE_MISSES) $(LINK_ACK_CABLE_BUILD)/seed_$$seed.log \
-	        | sed 's/^MISS/link-ack-cable: listed miss/'; \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
-	done
-	@$(LINK_SMOKE_VERDICT) --bench link-ack-cable --all $(LINK_ACK_CABLE_MISSES) \
-	    $(foreach seed,$(LINK_ACK_CABLE_SEEDS),$(LINK_ACK_CABLE_BUILD)/seed_$(seed).log)
 	@caught=$$(grep -m 1 '^FAIL \[ack-cable-load\]' $(LINK_ACK_CABLE_BUILD)/idle.log) \
 	    || { echo "link-ack-cable: the idle end B was not caught by ack-cable-load"; tail -20 $(LINK_ACK_CABLE_BUILD)/idle.log; exit 1; }; \
 	echo "link-ack-cable: idle end B caught, $$caught"
-	@if grep -q '^[a-z]' $(LINK_ACK_CABLE_MISSES); then \
-	    echo "link-ack-cable: passed except the listed misses of $(LINK_ACK_CABLE_MISSES), idle end B caught"; \
-	else echo "link-ack-cable: passed, idle end B caught"; fi
+	$(call LINK_VERDICT,link-ack-cable,$(LINK_ACK_CABLE_MISSES),$(foreach seed,$(LINK_ACK_CABLE_SEEDS),$(LINK_ACK_CABLE_BUILD)/seed_$(seed).log))
 
 # The hung count of 1a9145d, restarted at a time-out only when no trigger
 # was stored for the first time since its last restart or the time-out
