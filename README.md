@@ -46,7 +46,7 @@ Make `build/` a link to a folder outside the checkout to keep results from one c
 
 ## Status
 
-The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit 25a368c with an empty HOME: 59 targets in 1721 s, 38 short pin-level cases passing and 2 listed misses, and four listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, and `ack-cable-timeout` of `make link-ack-cable`). The commit after it changes only this sentence and the last one of `runs/ack-cable-2026-12-28.md`. The whole-chip figures come from 0ba85b8, whose RTL and synthesis script are those of this commit.
+The figures below come from the run records and commits that each row names. CI passed locally on a clean clone of commit 9991f30 with an empty HOME: 59 targets in 2311 s, 38 short pin-level cases passing and 2 listed misses, and four listed unit-bench misses (`restart-sweep-control` of `make core-review`, `tx-arp-first-cycle` and `tx-pause-first-cycle` of `make gbe-reset-first`, and `ack-cable-timeout` of `make link-ack-cable`). The commit after it changes only this sentence and the last one of `runs/ack-cable-2026-12-28.md`. The whole-chip figures come from 0ba85b8, whose RTL and synthesis script are those of this commit.
 
 ### Met
 

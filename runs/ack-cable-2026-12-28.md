@@ -23,4 +23,4 @@ link-ack-cable: idle end B caught, FAIL [ack-cable-load] 0 of 10 measured trigge
 
 Every early time-out fell in the first slot of a 10-slot interval, and with 9-slot intervals the margin behind 704 ns is +24 cycles, so the 10-slot interval is the cause. The stand-in's slot is 28 cycles and its latency lower than the PHY's. Adding the missing latency as cable puts the start of the time-outs between 608 and 616 ns at 280-cycle intervals, about 628 ns at the PHY's 275, next to the table's 624 ns.
 
-The check is listed as the miss `ack-cable-timeout`. It passed at 640 ns, where the verdict then failed with "passed on every seed, remove it from the list", and a truncated log failed for its missing summary. The mend, a time-out of about 544 lane cycles or a cable limit of 620 ns, is not made (review row R56, README known issue 10). The bench changes none of `make link-smoke`'s files but the verdict script's optional bench name, and `link-smoke` and `link-smoke-plants` passed in the local CI run of 25a368c (59 of 59 targets in 1721 s).
+The check is listed as the miss `ack-cable-timeout`. It passed at 640 ns, where the verdict then failed with "passed on every seed, remove it from the list", and a truncated log failed for its missing summary. The mend, a time-out of about 544 lane cycles or a cable limit of 620 ns, is not made (review row R56, README known issue 10). The bench changes none of `make link-smoke`'s files but the verdict script's optional bench name, and `link-smoke` and `link-smoke-plants` passed in the local CI runs of 25a368c (59 of 59 targets in 1721 s) and of 9991f30 (59 of 59 in 2311 s), where both link benches share one verdict recipe.
